@@ -1,0 +1,78 @@
+# Router build and test
+SHELL := /bin/bash
+BUILD ?= build
+SEED ?= 1
+JOBS ?= $(shell nproc)
+
+PACKAGES := rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv rtl/pkg/router_regs_pkg.sv
+SKELETON_FILES := $(shell grep -v '^\#' rtl/skeleton.f)
+ROUTER_FILES := $(shell grep -v '^\#' rtl/router.f)
+VERILATOR_TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt
+
+.PHONY: all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model full release clean check-generated
+
+all: lint test synth pack
+
+# generated files must match their generators
+check-generated:
+	python3 scripts/pinplan.py --check
+	python3 scripts/gen_hash.py --check
+
+# lint with Verilator and slang
+lint: check-generated
+	@echo "lint: verilator"
+	verilator --lint-only -Wall lint/verilator.vlt tb/sim/ecp5_models.sv -Wno-BLKSEQ -Wno-ZERODLY --timing $(ROUTER_FILES) --top-module router_top
+	@echo "lint: slang"
+	yosys -q -p "read_slang rtl/io/ecp5_cells.sv $(ROUTER_FILES) --top router_top; hierarchy -check -top router_top"
+	@echo "lint: pass"
+
+# skeleton testbench in Verilator and the four-state run in Icarus
+$(BUILD)/tb/skeleton/skeleton_tb: $(SKELETON_FILES) tb/skeleton/skeleton_tb.sv tb/sim/ecp5_models.sv
+	mkdir -p $(BUILD)/tb/skeleton
+	verilator $(VERILATOR_TB_FLAGS) --top-module skeleton_tb -Mdir $(BUILD)/tb/skeleton -o skeleton_tb \
+	  tb/sim/ecp5_models.sv $(SKELETON_FILES) tb/skeleton/skeleton_tb.sv > $(BUILD)/tb/skeleton/build.log
+
+test-skeleton: $(BUILD)/tb/skeleton/skeleton_tb
+	$(BUILD)/tb/skeleton/skeleton_tb
+
+test-skeleton-icarus:
+	mkdir -p $(BUILD)/tb/icarus
+	iverilog -g2012 -o $(BUILD)/tb/icarus/skeleton.vvp tb/sim/ecp5_models.sv $(SKELETON_FILES) tb/skeleton/skeleton_tb.sv -s skeleton_tb
+	vvp -n $(BUILD)/tb/icarus/skeleton.vvp
+
+test-checks:
+	bash tests/check_checks.sh
+
+-include model/model.mk
+-include refmodel/refmodel.mk
+-include $(wildcard tb/unit/*/unit.mk)
+-include tb/top/top.mk
+
+UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
+
+test: check-generated test-checks test-skeleton test-skeleton-icarus $(UNIT_TESTS) $(TEST_EXTRA)
+	@echo "test: pass"
+
+# synthesis, place and route, and packing of the whole design
+synth:
+	flow/synth.sh rtl/router.f $(BUILD)/synth
+
+pnr: synth
+	flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
+	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json --lpf constraints/router.lpf --pack-only --log $(BUILD)/synth/pack.log --quiet
+	@echo "pack: pass"
+
+skeleton:
+	flow/synth.sh rtl/skeleton.f $(BUILD)/skeleton/synth
+	flow/pnr.sh $(BUILD)/skeleton/synth/router.json $(BUILD)/skeleton/pnr $(SEED)
+	python3 flow/report.py $(BUILD)/skeleton/pnr/pnr.log --routed $(BUILD)/skeleton/pnr/routed.json
+	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
+
+# every result from committed files
+release: lint test model full pnr skeleton
+
+clean:
+	rm -rf $(BUILD)/*

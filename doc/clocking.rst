@@ -1,0 +1,489 @@
+Clocks and resets
+=================
+
+The router runs on twelve clocks. Two PLLs at the upper corners turn the
+25 MHz board reference into the core, SRAM and transmit clocks. Each PHY
+supplies its own receive clock, and the management processor supplies the
+host clock. Every clock reaches its loads through the primary (global) clock
+network, and every transfer between two clocks goes through an asynchronous
+FIFO, a handshake or a synchronizer listed under `Clock-domain crossings`_.
+The numeric settings are collected in ``doc/io_settings.txt``, and the I/O
+timing that depends on them is derived in ``doc/interface_budgets.rst``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Clock
+     - Frequency
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 90 MHz
+     - upper-left PLL, CLKOP
+     - the whole datapath, MDC and MDIO registers
+   * - ``sram_clk``
+     - 150 MHz
+     - upper-left PLL, CLKOS
+     - SRAM controller and SRAM I/O registers, forwarded as the SRAM CLK
+   * - ``tx_clk``
+     - 125 MHz
+     - upper-right PLL, CLKOP
+     - eight transmit MACs and their ODDRX1F cells, forwarded as TXC
+   * - ``rx_clk[0..7]``
+     - 125 MHz ±100 ppm
+     - RXC of each PHY on a PCLKT pin
+     - its own IDDRX1F cells, receive MAC and FIFO write side
+   * - ``host_clk``
+     - up to 50 MHz
+     - management processor on PCLKT0_0 (C17)
+     - host bus I/O registers and host port
+
+The receive clocks enter on the PCLKT pins of the side banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 18 34
+
+   * - Clock
+     - Bank
+     - Pin
+     - Function
+     - PHY
+   * - ``rx_clk[0]``
+     - 7
+     - N6
+     - PCLKT7_1
+     - PHY 0
+   * - ``rx_clk[1]``
+     - 7
+     - P6
+     - PCLKT7_0
+     - PHY 1
+   * - ``rx_clk[2]``
+     - 6
+     - P5
+     - PCLKT6_1
+     - PHY 2
+   * - ``rx_clk[3]``
+     - 6
+     - R7
+     - PCLKT6_0
+     - PHY 3
+   * - ``rx_clk[4]``
+     - 2
+     - N27
+     - PCLKT2_1
+     - PHY 4
+   * - ``rx_clk[5]``
+     - 2
+     - P27
+     - PCLKT2_0
+     - PHY 5
+   * - ``rx_clk[6]``
+     - 3
+     - P28
+     - PCLKT3_1
+     - PHY 6
+   * - ``rx_clk[7]``
+     - 3
+     - R26
+     - PCLKT3_0
+     - PHY 7
+
+MDC is not a clock in the FPGA. It is a ``core_clk`` register output
+divided by 40 (2.25 MHz), and MDIO is timed against it at the pins. A divide
+by 36 would give exactly 2.5 MHz, but a reference that runs 50 ppm fast would
+then push MDC past the 400 ns minimum period of IEEE 802.3 clause 22.
+
+PLL settings
+------------
+
+Both PLLs use the CLKOP output as feedback (``FEEDBK_PATH = "CLKOP"``), so
+the VCO runs at the phase detector frequency times ``CLKFB_DIV`` times
+``CLKOP_DIV``. The zero-phase setting of an output follows the convention of
+the Project Trellis ``ecppll`` tool: ``CLKOP_CPHASE`` is half of
+``CLKOP_DIV`` rounded down, and a secondary output at zero degrees takes the
+same CPHASE as the primary.
+
+.. list-table:: Upper-left PLL (reference on ULC_GPLL1T_IN, B3)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Parameter
+     - Value
+     - Derivation
+   * - ``CLKI_DIV``
+     - 5
+     - phase detector at 25 MHz / 5 = 5 MHz
+   * - ``CLKFB_DIV``
+     - 18
+     - VCO at 5 MHz × 18 × 5 = 450 MHz
+   * - ``CLKOP_DIV``
+     - 5
+     - ``core_clk`` = 450 MHz / 5 = 90 MHz
+   * - ``CLKOP_CPHASE``, ``CLKOP_FPHASE``
+     - 2, 0
+     - ⌊5 / 2⌋
+   * - ``CLKOS_ENABLE``
+     - ``"ENABLED"``
+     -
+   * - ``CLKOS_DIV``
+     - 3
+     - ``sram_clk`` = 450 MHz / 3 = 150 MHz
+   * - ``CLKOS_CPHASE``, ``CLKOS_FPHASE``
+     - 2, 0
+     - equal to the primary, so zero degrees
+   * - ``CLKOS2_ENABLE``
+     - ``"DISABLED"``
+     - no SRAM capture clock, see below
+
+.. list-table:: Upper-right PLL (reference on URC_GPLL1T_IN, B29)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Parameter
+     - Value
+     - Derivation
+   * - ``CLKI_DIV``
+     - 1
+     - phase detector at 25 MHz
+   * - ``CLKFB_DIV``
+     - 5
+     - VCO at 25 MHz × 5 × 5 = 625 MHz
+   * - ``CLKOP_DIV``
+     - 5
+     - ``tx_clk`` = 625 MHz / 5 = 125 MHz
+   * - ``CLKOP_CPHASE``, ``CLKOP_FPHASE``
+     - 2, 0
+     - ⌊5 / 2⌋
+
+Every other EHXPLLL parameter keeps its default. Give both instances the
+attributes that ``ecppll`` writes for the loop filter (``ICP_CURRENT = 12``,
+``LPF_RESISTOR = 8``, ``MFG_ENABLE_FILTEROPAMP = 1``, ``MFG_GMCREF_SEL = 2``)
+and the ``FREQUENCY_PIN_*`` attributes of each used pin, so that nextpnr
+derives the output clock constraints itself.
+
+The limits below are those coded in ``ecppll`` (Project Trellis). The ECP5
+and ECP5-5G Family Data Sheet gives them in its sysCLOCK PLL timing table,
+whose text was not available to check, so they are assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - Allowed (assumed)
+     - Upper left
+     - Upper right
+   * - Input frequency
+     - 8 to 400 MHz
+     - 25 MHz
+     - 25 MHz
+   * - Phase detector
+     - 3.125 to 400 MHz
+     - 5 MHz
+     - 25 MHz
+   * - VCO
+     - 400 to 800 MHz
+     - 450 MHz
+     - 625 MHz
+   * - Outputs
+     - 10 to 400 MHz
+     - 90 and 150 MHz
+     - 125 MHz
+
+The upper-left PLL runs its phase detector at 5 MHz and its VCO 50 MHz above
+the minimum. The VCO must be a multiple of 450 MHz to give both 90 MHz and
+150 MHz, and with CLKOP as feedback a reference divide of 5 is the only one
+that reaches it. Feeding back from CLKOS instead (``CLKI_DIV = 1``,
+``CLKFB_DIV = 6``, ``FEEDBK_PATH = "CLKOS"``) would give the same VCO with the
+phase detector at 25 MHz. That setting has not been tried, and the plan keeps
+CLKOP feedback. The PLL's jitter is not known, and the budgets carry an
+assumed figure for it.
+
+SRAM capture clock
+~~~~~~~~~~~~~~~~~~
+
+The SRAM read budget closes with positive setup and hold slack with the DQ
+input registers on ``sram_clk`` itself (see the SRAM section of
+``doc/interface_budgets.rst``), so CLKOS2 stays disabled. If board
+measurements move the read window, CLKOS2 can be enabled as a lagging copy of
+``sram_clk`` with ``CLKOS2_DIV = 3`` and a lag of (``CLKOS2_CPHASE`` − 2 +
+``CLKOS2_FPHASE`` / 8) VCO cycles of 2.222 ns, which is 0.278 ns per FPHASE
+step. That adds a thirteenth primary clock and a capture-to-``sram_clk``
+transfer that nextpnr does not time, so budget that transfer before you use
+it.
+
+Primary clock network
+---------------------
+
+nextpnr-ecp5 inserts a DCCA on each clock and routes it onto one of 16
+primary clock channels, so the twelve clocks take 12 of them. Note that
+nextpnr lets only channels 0 to 7 drive ordinary logic inputs as well. A clock that
+feeds a LUT or a flip-flop data pin needs one of those eight, so keep every
+clock off data pins (MDC is generated as data for this reason).
+
+A probe design was placed and routed to check this plan. It held both PLLs with the settings above, the eight RXC pins, each
+feeding five DELAYG and IDDRX1F receive cells, eight transmit groups of
+ODDRX1F cells on ``tx_clk``, a forwarded ``sram_clk`` and registered I/O on
+``sram_clk`` and ``host_clk``. It is not kept in the repository.
+
+.. list-table:: Probe design, nextpnr-ecp5 0.11.1, ``--85k --package CABGA756 --speed 8``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Seeds 1 to 4
+   * - Clocks promoted to the primary network
+     - 12, on channels 0 to 11
+   * - DCCA used
+     - 12 of 56
+   * - IOLOGIC cells with ``DELAY.DEL_VALUE`` 39 in the configuration
+     - 40 of 40 receive inputs
+   * - Bitstream
+     - packed by ``ecppack`` (seed 1)
+
+The same run, with a post-route script that read the routed delay of every
+clock net, showed that nextpnr gives the primary network no delay. It
+reports 0.25 ns from a PCLKT pin to its DCCA and 0.15 ns from a PLL output to
+its DCCA, and 0 ns from there to every load. The clock insertion delay that
+the RGMII and host budgets need therefore cannot be read from the router,
+and those budgets use an assumed range instead (see
+``doc/interface_budgets.rst``).
+
+Resets
+------
+
+Every clock domain has its own reset. It is asserted asynchronously, so it
+acts even while the domain's clock is stopped, and released synchronously
+through a two-stage synchronizer in the domain's own clock. The reset
+synchronizer of every domain starts in the reset state at the end of
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Domain
+     - Asserted while any of these holds
+     - Notes
+   * - ``host_clk``
+     - RESET_N low
+     - kept running through a core reset, so the host port can answer
+   * - ``core_clk``
+     - RESET_N low, or either PLL not locked
+     - held until both PLLs lock
+   * - ``sram_clk``
+     - RESET_N low, upper-left PLL not locked, or the SRAM reset bit set by
+       the host
+     - outstanding lookups become counted misses in the core
+   * - ``tx_clk``
+     - RESET_N low, upper-right PLL not locked, or the transmit reset bit set
+       by the host
+     - a frame cut by the reset ends with a corrupted FCS
+   * - ``rx_clk[i]``
+     - RESET_N low, core in reset, port ``i`` disabled by the host, or
+       ``rx_clk[i]`` missing
+     - released on the first activity toggle after the clock returns
+
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Each asynchronous FIFO is reset as a unit. Both sides synchronize the other
+side's reset state (asynchronous assertion, two-stage release) and combine it
+with their own. Both pointers are held at zero, and both ends report not
+ready, until each side has seen the other leave reset. A reset on either side
+therefore empties the FIFO on both sides, and neither side can read or write
+a stale pointer.
+
+Missing receive clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Each receive domain drives an activity toggle from bit 3 of a free-running
+counter, which changes every 8 ``rx_clk`` cycles (64 ns). The core
+synchronizes the toggle, and because a change lasts more than five
+``core_clk`` cycles, it sees every one. It counts ``core_clk`` cycles since
+the last change. At 90 cycles (1 µs) the port's clock is declared missing. The core then
+asserts the port's receive reset, aborts the partial frame, releases its
+cells and resets its receive FIFO as a unit. When the toggle changes again,
+the core releases the reset, and the port resumes at the next start of frame.
+
+The counter behind the toggle must not be reset by the domain's own reset.
+Otherwise the domain, once held because its clock went missing, would never
+toggle again and would stay in reset for good.
+
+Host port during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host domain keeps a synchronized copy of the core-ready flag and of both
+PLL lock signals. While the core is not ready, a core access completes at
+once with a not-ready status instead of holding WAIT_N, and the request
+handshake is rebuilt from the host side when the core reset ends.
+
+Configuration bits
+~~~~~~~~~~~~~~~~~~
+
+Every register that the host writes lives in the core domain. The receive
+and transmit MACs and the SRAM controller take no host setting in their own
+domains. A host bit that affects another domain (port disable, SRAM reset,
+transmit reset) reaches it as one of the reset sources above, through that
+domain's reset synchronizer.
+
+Clock-domain crossings
+----------------------
+
+Every crossing uses two-stage synchronizers. The bound keeps every bit of a
+gray-coded pointer or handshake bus within one period of the faster of the
+two clocks, which is stricter than the gray code needs (one period of the
+launching clock). The bound is that period,
+taken at the fast limit of each clock (reference +50 ppm, receive clock
++100 ppm, host clock 50 MHz), less 1.0 ns for the launching clock-to-output
+time, the capturing setup time and the difference in insertion delay between
+two primary clocks, which nextpnr does not model. It is rounded down to
+0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 22 16 18
+
+   * - Crossing
+     - Count
+     - Direction
+     - Synchronizer
+     - Bound (ns)
+   * - Receive FIFO write pointer, 10-bit gray
+     - 8
+     - ``rx_clk[i]`` to core
+     - 2 stages per bit
+     - 6.9
+   * - Receive FIFO read pointer, 10-bit gray
+     - 8
+     - core to ``rx_clk[i]``
+     - 2 stages per bit
+     - 6.9
+   * - Transmit FIFO write pointer, 10-bit gray
+     - 8
+     - core to ``tx_clk``
+     - 2 stages per bit
+     - 6.9
+   * - Transmit FIFO read pointer, 10-bit gray
+     - 8
+     - ``tx_clk`` to core
+     - 2 stages per bit
+     - 6.9
+   * - Lookup request FIFO write pointer, 10-bit gray
+     - 1
+     - core to ``sram_clk``
+     - 2 stages per bit
+     - 5.6
+   * - Lookup request FIFO read pointer, 10-bit gray
+     - 1
+     - ``sram_clk`` to core
+     - 2 stages per bit
+     - 5.6
+   * - Lookup response FIFO write pointer, 10-bit gray
+     - 1
+     - ``sram_clk`` to core
+     - 2 stages per bit
+     - 5.6
+   * - Lookup response FIFO read pointer, 10-bit gray
+     - 1
+     - core to ``sram_clk``
+     - 2 stages per bit
+     - 5.6
+   * - FIFO reset state, each side to the other
+     - 36
+     - both ways, per FIFO
+     - 2 stages, asynchronous assertion
+     - bound of that FIFO
+   * - Host request toggle
+     - 1
+     - host to core
+     - 2 stages
+     - 10.1
+   * - Host request bus (address, write data, direction)
+     - 1
+     - host to core
+     - loaded on the synchronized toggle
+     - 10.1
+   * - Host response toggle
+     - 1
+     - core to host
+     - 2 stages
+     - 10.1
+   * - Host response bus (read data, status)
+     - 1
+     - core to host
+     - loaded on the synchronized toggle
+     - 10.1
+   * - Core-ready flag
+     - 1
+     - core to host
+     - 2 stages
+     - 10.1
+   * - PLL lock, each PLL
+     - 2
+     - PLL to host
+     - 2 stages
+     - 19.0
+   * - PLL lock, each PLL
+     - 2
+     - PLL to core, SRAM and transmit resets
+     - reset synchronizer
+     - 10.1, 5.6, 6.9
+   * - Receive activity toggle
+     - 8
+     - ``rx_clk[i]`` to core
+     - 2 stages
+     - 6.9
+   * - Receive reset (missing clock, port disable, core reset)
+     - 8
+     - core to ``rx_clk[i]``
+     - reset synchronizer
+     - 6.9
+   * - SRAM and transmit reset bits
+     - 2
+     - core to ``sram_clk``, ``tx_clk``
+     - reset synchronizer
+     - 5.6, 6.9
+   * - RESET_N pin
+     - 1
+     - pin to every domain
+     - reset synchronizer per domain
+     - capture period − 1.0
+   * - PHY interrupt, left and right
+     - 2
+     - pin to core
+     - 2 stages
+     - 10.1
+
+The launching side of a request bus loads the bus one cycle before it flips
+the toggle, and the far side loads the bus only after its synchronized toggle
+has changed. The bus then has at least one capturing period plus the
+synchronizer delay to settle, and the 10.1 ns bound keeps it inside that.
+
+MDIO input is not a crossing. The PHY drives it in response to MDC, which is
+itself a ``core_clk`` register, and it is sampled by a ``core_clk`` input
+register at a fixed point of the MDC period (see the MDIO budget).
+
+Checking the bounds
+~~~~~~~~~~~~~~~~~~~
+
+The bounds are checked against the routed design, because nextpnr does not
+time any path between two clocks. Run nextpnr-ecp5 with ``--report`` and
+``--detailed-timing-report``. For every crossing net, the routed delay from
+the launching register to the first synchronizer stage (the per-sink
+``delay`` of that net in the report) must not exceed the bound. Two further
+rules apply to every synchronizer:
+
+- the first stage is named with the suffix ``_meta``, so the check can find
+  every crossing by its capturing register,
+- no logic sits between the launching register and the first stage, or
+  between the two stages.
+
+The mean time between failures of the synchronizers has not been computed,
+because no metastability figures for the ECP5 were found.

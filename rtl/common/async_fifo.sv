@@ -1,0 +1,93 @@
+// Asynchronous FIFO with unit reset
+module async_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512,
+  localparam int ADDRESS_BITS = $clog2(DEPTH)
+) (
+  input  logic write_clock,
+  input  logic write_reset,
+  input  logic write_valid,
+  output logic write_ready,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [ADDRESS_BITS:0] write_level,
+
+  input  logic read_clock,
+  input  logic read_reset,
+  output logic read_valid,
+  input  logic read_ready,
+  output logic [WIDTH-1:0] read_data,
+
+  output logic write_held,
+  output logic read_held
+);
+
+  // hold both sides while either side is in reset
+  logic either_reset;
+  assign either_reset = write_reset | read_reset;
+
+  reset_sync write_hold_sync (.clock(write_clock), .async_reset(either_reset), .reset(write_held));
+  reset_sync read_hold_sync (.clock(read_clock), .async_reset(either_reset), .reset(read_held));
+
+  function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDRESS_BITS:0] from_gray(input logic [ADDRESS_BITS:0] gray);
+    logic [ADDRESS_BITS:0] value;
+    value[ADDRESS_BITS] = gray[ADDRESS_BITS];
+    for (int bit_index = ADDRESS_BITS - 1; bit_index >= 0; bit_index--)
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    return value;
+  endfunction
+
+  logic [ADDRESS_BITS:0] write_pointer, write_gray, read_gray_at_write, read_pointer_at_write;
+  logic [ADDRESS_BITS:0] read_pointer, read_gray, write_gray_at_read;
+  logic push, words_waiting, fetch;
+
+  // write side
+
+  bit_sync #(.WIDTH(ADDRESS_BITS + 1)) read_gray_sync (
+    .clock(write_clock), .reset(write_held), .data_in(read_gray), .data_out(read_gray_at_write));
+
+  assign read_pointer_at_write = from_gray(read_gray_at_write);
+  assign write_level = write_pointer - read_pointer_at_write;
+  assign write_ready = !write_held && (write_level != DEPTH[ADDRESS_BITS:0]);
+  assign push = write_valid && write_ready;
+
+  always_ff @(posedge write_clock or posedge write_held)
+    if (write_held) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray <= to_gray(write_pointer + 1'b1);
+    end
+
+  // read side, one word held in the output register
+  bit_sync #(.WIDTH(ADDRESS_BITS + 1)) write_gray_sync (
+    .clock(read_clock), .reset(read_held), .data_in(write_gray), .data_out(write_gray_at_read));
+
+  assign words_waiting = (write_gray_at_read != to_gray(read_pointer));
+  assign fetch = !read_held && words_waiting && (!read_valid || read_ready);
+
+  always_ff @(posedge read_clock or posedge read_held)
+    if (read_held) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray <= to_gray(read_pointer + 1'b1);
+      end
+      if (fetch) read_valid <= 1'b1;
+      else if (read_ready) read_valid <= 1'b0;
+    end
+
+  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+    .write_clock(write_clock), .write_enable(push), .write_address(write_pointer[ADDRESS_BITS-1:0]),
+    .write_data(write_data),
+    .read_clock(read_clock), .read_enable(fetch), .read_address(read_pointer[ADDRESS_BITS-1:0]),
+    .read_data(read_data));
+
+endmodule

@@ -1,0 +1,19 @@
+// Reset synchronizer
+module reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clock,
+  input  logic async_reset,
+  output logic reset
+);
+
+  logic [STAGES-1:0] chain = '1;
+
+  // assert at once, release on the third edge
+  always_ff @(posedge clock or posedge async_reset)
+    if (async_reset) chain <= '1;
+    else chain <= {chain[STAGES-2:0], 1'b0};
+
+  assign reset = chain[STAGES-1];
+
+endmodule

@@ -1,0 +1,16 @@
+// Output register in the I/O cell
+module output_register #(
+  parameter int WIDTH = 1
+) (
+  input  logic clock,
+  input  logic [WIDTH-1:0] data,
+  output logic [WIDTH-1:0] pin
+);
+
+  // Use the output DDR register with equal halves, because yosys merges plain flops that share
+  // an input and nextpnr then cannot place the merged flop in every pin's I/O cell.
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : pin_register
+    ODDRX1F register (.SCLK(clock), .RST(1'b0), .D0(data[bit_index]), .D1(data[bit_index]), .Q(pin[bit_index]));
+  end
+
+endmodule

@@ -1,0 +1,143 @@
+// Host register map
+package router_regs_pkg;
+
+  // host domain, served without the core
+  localparam logic [15:0] HOST_DOMAIN_LAST = 16'h0003;
+  localparam logic [15:0] NOT_READY_DATA = 16'hDEAD;
+
+  // identification and global control
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_VERSION = 16'h0001;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_CONTROL = 16'h0003;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0004;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0005;
+  localparam logic [15:0] REG_PHY_RESET = 16'h0006;
+  localparam logic [15:0] REG_FREE_CELLS = 16'h0007;
+
+  localparam logic [15:0] ID_VALUE = 16'h4D52;
+  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] PHY_RESET_VALUE = 16'h00FF;
+
+  // STATUS bits
+  localparam int STATUS_CORE_READY = 0;
+  localparam int STATUS_CORE_PLL_LOCKED = 1;
+  localparam int STATUS_TX_PLL_LOCKED = 2;
+  localparam int STATUS_SRAM_READY = 3;
+  localparam int STATUS_REFUSED = 4;
+  localparam int STATUS_CORE_RESET_SEEN = 5;
+
+  // CONTROL bits, each holds its domain in reset while set, receive port p at CONTROL_RX_RESET + p
+  localparam int CONTROL_CORE_RESET = 0;
+  localparam int CONTROL_SRAM_RESET = 1;
+  localparam int CONTROL_TX_RESET = 2;
+  localparam int CONTROL_RX_RESET = 8;
+
+  // IRQ bits, port p at IRQ_RX_CLOCK_LOST + p, side s at IRQ_MDIO_DONE + s and IRQ_PHY + s
+  localparam int IRQ_RX_CLOCK_LOST = 0;
+  localparam int IRQ_ECC = 8;
+  localparam int IRQ_ENTRY_DONE = 9;
+  localparam int IRQ_RECORD_DONE = 10;
+  localparam int IRQ_MDIO_DONE = 11;
+  localparam int IRQ_PHY = 13;
+
+  // per-port control and status, base plus port
+  localparam logic [15:0] REG_PORT_CONTROL = 16'h0008;
+  localparam logic [15:0] REG_PORT_STATUS = 16'h0010;
+  localparam logic [15:0] REG_PORT_CHARGE = 16'h0018;
+  localparam logic [15:0] PORT_CONTROL_VALUE = 16'h0010;
+  localparam int PORT_CONTROL_ENABLE = 0;
+  localparam int PORT_CONTROL_LINK_UP = 1;
+  localparam int PORT_CONTROL_PVID = 4;
+  localparam int PORT_STATUS_RX_CLOCK = 0;
+  localparam int PORT_STATUS_LINK_UP = 1;
+  localparam int PORT_STATUS_RX_IN_RESET = 2;
+  localparam int PORT_STATUS_FLUSHING = 3;
+
+  // MDIO masters, base plus side (0 left, 1 right)
+  localparam logic [15:0] REG_MDIO_COMMAND = 16'h0020;
+  localparam logic [15:0] REG_MDIO_DATA = 16'h0022;
+  localparam int MDIO_COMMAND_START = 15;
+  localparam int MDIO_COMMAND_READ = 14;
+  localparam int MDIO_COMMAND_BUSY = 13;
+  localparam int MDIO_COMMAND_PHY = 5;
+  localparam int MDIO_COMMAND_REGISTER = 0;
+
+  // displacement table, writing DISP_INDEX loads the entry and writing DISP_HIGH stores it
+  localparam logic [15:0] REG_DISP_INDEX = 16'h0040;
+  localparam logic [15:0] REG_DISP_LOW = 16'h0041;
+  localparam logic [15:0] REG_DISP_HIGH = 16'h0042;
+
+  // SRAM entry staging, word w part k at ENTRY_WORD + 4w + k
+  localparam logic [15:0] REG_ENTRY_WORD = 16'h0050;
+  localparam logic [15:0] REG_ENTRY_BUCKET = 16'h0068;
+  localparam logic [15:0] REG_ENTRY_COMMAND = 16'h0069;
+  localparam logic [15:0] REG_ENTRY_STATUS = 16'h006A;
+  localparam logic [1:0] ENTRY_COMMAND_COMMIT = 2'd1;
+  localparam logic [1:0] ENTRY_COMMAND_READ = 2'd2;
+  localparam int ENTRY_STATUS_BUSY = 0;
+  localparam int ENTRY_STATUS_INTERRUPTED = 1;
+  localparam int ENTRY_STATUS_UNCORRECTABLE = 2;
+  localparam int ENTRY_STATUS_CORRECTED = 3;
+
+  // interface records, part k of the staged record at RECORD_DATA + k
+  localparam logic [15:0] REG_RECORD_INDEX = 16'h0070;
+  localparam logic [15:0] REG_RECORD_DATA = 16'h0071;
+  localparam logic [15:0] REG_RECORD_COMMAND = 16'h0075;
+  localparam logic [15:0] REG_RECORD_STATUS = 16'h0076;
+  localparam logic [1:0] RECORD_COMMAND_COMMIT = 2'd1;
+  localparam logic [1:0] RECORD_COMMAND_READ = 2'd2;
+  localparam int RECORD_STATUS_BUSY = 0;
+  localparam int RECORD_STATUS_EPOCH = 1;
+  localparam int RECORD_STATUS_DRAINING = 2;
+
+  // counters, reading LOW takes a snapshot whose upper half HIGH returns
+  localparam logic [15:0] REG_COUNTER_SELECT = 16'h0080;
+  localparam logic [15:0] REG_COUNTER_LOW = 16'h0081;
+  localparam logic [15:0] REG_COUNTER_HIGH = 16'h0082;
+  localparam int COUNTER_SELECT_KIND = 0;
+  localparam int COUNTER_SELECT_INDEX = 8;
+
+  // per-interface counter kinds
+  localparam logic [4:0] COUNT_COPIES_SENT = 5'd0;
+  localparam logic [4:0] COUNT_BYTES_SENT = 5'd1;
+  localparam logic [4:0] COUNT_ENQUEUE_DROPS = 5'd2;
+  localparam logic [4:0] COUNT_PRUNED_DISABLED = 5'd3;
+  localparam logic [4:0] COUNT_PRUNED_ARRIVAL = 5'd4;
+  localparam logic [4:0] COUNT_PRUNED_BOUNDARY = 5'd5;
+  localparam logic [4:0] COUNT_PRUNED_TTL = 5'd6;
+  localparam logic [4:0] COUNT_PRUNED_MTU = 5'd7;
+
+  // per-port counter kinds
+  localparam logic [4:0] COUNT_RX_GOOD = 5'd8;
+  localparam logic [4:0] COUNT_RX_BYTES = 5'd9;
+  localparam logic [4:0] COUNT_RX_FCS_ERROR = 5'd10;
+  localparam logic [4:0] COUNT_RX_ERROR = 5'd11;
+  localparam logic [4:0] COUNT_RX_RUNT = 5'd12;
+  localparam logic [4:0] COUNT_RX_TOO_LONG = 5'd13;
+  localparam logic [4:0] COUNT_RX_OVERFLOW = 5'd14;
+  localparam logic [4:0] COUNT_RX_NOT_MULTICAST = 5'd15;
+  localparam logic [4:0] COUNT_RX_HEADER_ERROR = 5'd16;
+  localparam logic [4:0] COUNT_RX_TTL_EXPIRED = 5'd17;
+  localparam logic [4:0] COUNT_RX_NO_BUFFER = 5'd18;
+  localparam logic [4:0] COUNT_LOOKUP_MISS = 5'd19;
+  localparam logic [4:0] COUNT_LOOKUP_UNCORRECTABLE = 5'd20;
+  localparam logic [4:0] COUNT_RPF_FAIL = 5'd21;
+  localparam logic [4:0] COUNT_TX_FRAMES = 5'd22;
+  localparam logic [4:0] COUNT_TX_BYTES = 5'd23;
+  localparam logic [4:0] COUNT_TX_ABORTED = 5'd24;
+  localparam logic [4:0] COUNT_RX_ABORTED = 5'd25;
+
+  // further kinds, per interface, per port and device-wide (index 0)
+  localparam logic [4:0] COUNT_COPIES_FLUSHED = 5'd26;
+  localparam logic [4:0] COUNT_TX_CORRUPTED = 5'd27;
+  localparam logic [4:0] COUNT_LOOKUP_DISCARDED = 5'd28;
+  localparam logic [4:0] COUNT_SRAM_CORRECTED = 5'd29;
+  localparam logic [4:0] COUNT_BUFFER_CORRECTED = 5'd30;
+  localparam logic [4:0] COUNT_BUFFER_UNCORRECTABLE = 5'd31;
+
+  // banked kinds are folded from partial counts on a low-half read
+  localparam int FOLD_INTERVAL_CYCLES = 8192;
+  localparam int PARTIAL_COUNT_BITS_MIN = 14;
+
+endpackage

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Each project check must fail on a bad input
+set -uo pipefail
+scratch=${BUILD:-build}/check_checks
+rm -rf "$scratch"
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+expect_failure() {
+  local name=$1
+  shift
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    echo "check_checks: FAIL $name was accepted"
+    failed=$((failed + 1))
+  else
+    echo "check_checks: ok   $name rejected"
+    passed=$((passed + 1))
+  fi
+}
+
+# pin plan: a receive clock off its PCLKT pin, a 3.3 V standard in a 2.5 V bank, a pin used twice
+sed 's/^rgmii_rxc\[3\],R7,/rgmii_rxc[3],T6,/' constraints/pins.csv > "$scratch/pins_clock.csv"
+expect_failure pinplan_clock_pin python3 scripts/pinplan.py --check --pins "$scratch/pins_clock.csv"
+sed 's/^rgmii_txd\[0\],\(.*\),LVCMOS25,/rgmii_txd[0],\1,LVCMOS33,/' constraints/pins.csv > "$scratch/pins_standard.csv"
+expect_failure pinplan_bank_voltage python3 scripts/pinplan.py --check --pins "$scratch/pins_standard.csv"
+sed 's/^sram_addr\[0\],[A-Z0-9]*,/sram_addr[0],A2,/' constraints/pins.csv > "$scratch/pins_twice.csv"
+expect_failure pinplan_pin_twice python3 scripts/pinplan.py --check --pins "$scratch/pins_twice.csv"
+
+# pin plan: a hand edit of the generated constraints
+sed 's/SITE "N6"/SITE "N7"/' constraints/router.lpf > "$scratch/router.lpf"
+expect_failure pinplan_stale_lpf python3 scripts/pinplan.py --check --lpf "$scratch/router.lpf"
+
+# hash tables: a hand edit of the generated package
+mkdir -p "$scratch/hash/rtl/pkg" "$scratch/hash/refmodel/include"
+sed '0,/64.h/s/64.h\(.\)/64'"'"'h0/' rtl/pkg/router_hash_pkg.sv > "$scratch/hash/rtl/pkg/router_hash_pkg.sv"
+cp refmodel/include/hash_masks.h "$scratch/hash/refmodel/include/"
+expect_failure hash_stale python3 scripts/gen_hash.py --check --root "$scratch/hash"
+
+# place-and-route report: a failed clock, a missing clock, an unfinished run
+log="$scratch/pnr.log"
+for clock in core_clock sram_clock tx_clock 'host_clk$TRELLIS_IO_IN' 'rgmii_rxc[0]$TRELLIS_IO_IN' 'rgmii_rxc[1]$TRELLIS_IO_IN' \
+             'rgmii_rxc[2]$TRELLIS_IO_IN' 'rgmii_rxc[3]$TRELLIS_IO_IN' 'rgmii_rxc[4]$TRELLIS_IO_IN' \
+             'rgmii_rxc[5]$TRELLIS_IO_IN' 'rgmii_rxc[6]$TRELLIS_IO_IN' 'rgmii_rxc[7]$TRELLIS_IO_IN'; do
+  echo "Info: Max frequency for clock '\$glbnet\$$clock': 200.00 MHz (PASS at 125.00 MHz)" >> "$log"
+done
+echo "Info: Program finished normally." >> "$log"
+if ! python3 flow/report.py "$log" > "$scratch/report_good.log"; then
+  echo "check_checks: FAIL report rejects a good log"
+  failed=$((failed + 1))
+fi
+sed "s/'\$glbnet\$core_clock': 200.00 MHz (PASS/'\$glbnet\$core_clock': 80.00 MHz (FAIL/" "$log" > "$scratch/pnr_fail.log"
+expect_failure report_failed_clock python3 flow/report.py "$scratch/pnr_fail.log"
+grep -v 'rgmii_rxc\[5\]' "$log" > "$scratch/pnr_missing.log"
+expect_failure report_missing_clock python3 flow/report.py "$scratch/pnr_missing.log"
+grep -v 'finished normally' "$log" > "$scratch/pnr_unfinished.log"
+expect_failure report_unfinished python3 flow/report.py "$scratch/pnr_unfinished.log"
+
+# four-state run: an unknown control output
+iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
+  tb/skeleton/skeleton_tb.sv -s skeleton_tb
+expect_failure four_state_unknown vvp -n "$scratch/planted.vvp"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
