@@ -40,7 +40,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13 and g++. `build/` holds ev
 
 ## Status
 
-Figures below come from commit `SKELETON_COMMIT` (run record `runs/skeleton/record.rst`).
+Figures below come from commit `bf3976b` (run record `runs/skeleton/record.rst`).
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
