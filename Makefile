@@ -69,6 +69,7 @@ skeleton:
 	flow/synth.sh rtl/skeleton.f $(BUILD)/skeleton/synth
 	flow/pnr.sh $(BUILD)/skeleton/synth/router.json $(BUILD)/skeleton/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/skeleton/pnr/pnr.log --routed $(BUILD)/skeleton/pnr/routed.json
+	python3 flow/crossings.py $(BUILD)/skeleton/pnr/report.json --minimum 92
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files

@@ -12,7 +12,7 @@ echo "pnr: $netlist, seed $seed, placer $placer"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --seed "$seed" --placer "$placer" \
-  --textcfg "$out/router.config" --report "$out/report.json" --write "$out/routed.json" \
+  --textcfg "$out/router.config" --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --sdf "$out/router.sdf" --log "$out/pnr.log" --quiet
 
 # pack the bitstream

@@ -56,6 +56,24 @@ expect_failure report_missing_clock python3 flow/report.py "$scratch/pnr_missing
 grep -v 'finished normally' "$log" > "$scratch/pnr_unfinished.log"
 expect_failure report_unfinished python3 flow/report.py "$scratch/pnr_unfinished.log"
 
+# crossing check: a synchronizer input beyond its bound, a report without net timings
+python3 - "$scratch" <<'PY'
+import json, sys
+scratch = sys.argv[1]
+net = {"net": "gray[0]", "event": "posedge $glbnet$tx_clock",
+       "endpoints": [{"cell": "sync.first_meta_TRELLIS_FF_Q", "delay": [0.5, 0.8], "event": "posedge $glbnet$core_clock"}]}
+json.dump({"detailed_net_timings": [net]}, open(f"{scratch}/crossing_good.json", "w"))
+net["endpoints"][0]["delay"] = [0.5, 7.4]
+json.dump({"detailed_net_timings": [net]}, open(f"{scratch}/crossing_late.json", "w"))
+json.dump({"critical_paths": []}, open(f"{scratch}/crossing_none.json", "w"))
+PY
+if ! python3 flow/crossings.py "$scratch/crossing_good.json" > "$scratch/crossing_good.log"; then
+  echo "check_checks: FAIL crossings rejects a good report"
+  failed=$((failed + 1))
+fi
+expect_failure crossing_late python3 flow/crossings.py "$scratch/crossing_late.json"
+expect_failure crossing_no_timings python3 flow/crossings.py "$scratch/crossing_none.json"
+
 # four-state run: an unknown control output
 iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
   tb/skeleton/skeleton_tb.sv -s skeleton_tb

@@ -32,7 +32,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13 and g++. `build/` holds ev
 | `make synth` | `synth_ecp5` of the whole design |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
 | `make pnr` | place, route and bitstream of the whole design, with the clock report |
-| `make skeleton` | place, route and bitstream of the skeleton image, with the clock report and placement picture |
+| `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, the routed delay of every clock-domain crossing against its bound, and the placement picture |
 | `make release` | every result above from a clean checkout |
 
 `.ci/run` installs the distribution packages that it uses and runs `make lint`, `make test`,
@@ -52,8 +52,8 @@ Open:
 - The datapath (MACs, parsers, lookup, lanes, compaction, cell buffer, egress, host port) is not yet in
   the top level. The skeleton core stands in for it.
 - Hold is not checked. nextpnr-ecp5 0.11.1 reports setup only.
-- The routed delays of the clock-domain crossings are not yet checked against the bounds of the
-  clock plan.
+- The crossing check (`flow/crossings.py`) runs on the skeleton only, whose crossings are those of
+  its loop FIFOs and monitors.
 - The planted-fault check of CI (three faults drawn from a fixed table) is not yet written.
 
 ## Known issues
