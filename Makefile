@@ -60,6 +60,7 @@ synth:
 pnr: synth
 	flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
+	python3 flow/hold.py $(BUILD)/pnr/router.sdf
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json --lpf constraints/router.lpf --pack-only --log $(BUILD)/synth/pack.log --quiet
@@ -70,6 +71,7 @@ skeleton:
 	flow/pnr.sh $(BUILD)/skeleton/synth/router.json $(BUILD)/skeleton/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/skeleton/pnr/pnr.log --routed $(BUILD)/skeleton/pnr/routed.json
 	python3 flow/crossings.py $(BUILD)/skeleton/pnr/report.json --minimum 92
+	python3 flow/hold.py $(BUILD)/skeleton/pnr/router.sdf
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files

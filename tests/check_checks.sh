@@ -74,6 +74,30 @@ fi
 expect_failure crossing_late python3 flow/crossings.py "$scratch/crossing_late.json"
 expect_failure crossing_no_timings python3 flow/crossings.py "$scratch/crossing_none.json"
 
+# hold check: a register feeding a register whose hold exceeds the clock-to-output time
+write_sdf() {
+  cat > "$1" <<SDF
+(DELAYFILE (SDFVERSION "3.0") (DESIGN "top") (TIMESCALE 1ps)
+  (CELL (CELLTYPE "top") (INSTANCE )
+    (DELAY (ABSOLUTE (INTERCONNECT first/Q second/M (20:30:40) (20:30:40)))))
+  (CELL (CELLTYPE "TRELLIS_FF") (INSTANCE first)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (329:362:395) (329:362:395))))
+    (TIMINGCHECK (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:$2))))
+  (CELL (CELLTYPE "TRELLIS_FF") (INSTANCE second)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (329:362:395) (329:362:395))))
+    (TIMINGCHECK (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:$2)))))
+SDF
+}
+write_sdf "$scratch/hold_good.sdf" 231
+write_sdf "$scratch/hold_bad.sdf" 400
+if ! python3 flow/hold.py "$scratch/hold_good.sdf" > "$scratch/hold_good.log"; then
+  echo "check_checks: FAIL hold rejects a good netlist"
+  failed=$((failed + 1))
+fi
+expect_failure hold_violation python3 flow/hold.py "$scratch/hold_bad.sdf"
+echo "(DELAYFILE)" > "$scratch/hold_empty.sdf"
+expect_failure hold_no_paths python3 flow/hold.py "$scratch/hold_empty.sdf"
+
 # four-state run: an unknown control output
 iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
   tb/skeleton/skeleton_tb.sv -s skeleton_tb

@@ -70,10 +70,20 @@ flops that share an input, which left eight PHY reset outputs on one flop, so pl
 ODDRX1F with equal inputs. An output register, an enable register and an input register do fit
 one I/O cell together.
 
+Hold
+----
+
+nextpnr-ecp5 0.11.1 reports setup only, so hold was checked afterwards on the routed SDF of each
+seed with \`\`flow/hold.py\`\` (added after this run, same netlists). Every register-to-register
+data pin passes on all four seeds, with a worst slack of 0.359 ns (clock-to-output 0.329 ns plus
+the shortest route, against the 0.231 ns hold of a slice flop input). nextpnr gives the primary
+clock network zero delay, so this slack is also the clock skew that the design tolerates on its
+shortest paths.
+
 Not checked
 -----------
 
-Hold is not checked, because nextpnr-ecp5 0.11.1 reports setup only. The routed delays between
+The routed delays between
 clocks are reported but not yet checked crossing by crossing against the clock plan. The largest
 between the two sides of a FIFO is 5.4 ns (transmit read pointer into receive domain 0, bound
 6.9 ns), and the largest overall is 6.4 ns, the host's SRAM reset request into its reset

@@ -46,12 +46,14 @@ Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
   database by `scripts/pinplan.py --check`.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
-  and packs on the frozen LPF with every clock constrained, on four seeds, every clock passing.
+  and packs on the frozen LPF with every clock constrained, on four seeds, every clock passing,
+  hold passing and every crossing within its bound.
 
 Open:
 - The datapath (MACs, parsers, lookup, lanes, compaction, cell buffer, egress, host port) is not yet in
   the top level. The skeleton core stands in for it.
-- Hold is not checked. nextpnr-ecp5 0.11.1 reports setup only.
+- Hold is checked by `flow/hold.py` on nextpnr's SDF, whose model gives the primary clock network
+  zero delay. The skew that the design tolerates is the worst hold slack (0.359 ns on the skeleton).
 - The crossing check (`flow/crossings.py`) runs on the skeleton only, whose crossings are those of
   its loop FIFOs and monitors.
 - The planted-fault check of CI (three faults drawn from a fixed table) is not yet written.
