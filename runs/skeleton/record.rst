@@ -65,7 +65,7 @@ enable per byte group.
 
 Three packing facts of nextpnr-ecp5 0.11.1 decided the I/O ring. An inferred output-enable flop
 is never packed into the I/O cell ("Failed to pack flipflop ... with 'syn_useioff' set into
-IOLOGIC"), so every enable flop is an instantiated FD1S3BX with \`\`keep\`\`. yosys merges inferred
+IOLOGIC"), so every enable flop is an instantiated FD1S3BX with ``keep``. yosys merges inferred
 flops that share an input, which left eight PHY reset outputs on one flop, so plain outputs use
 ODDRX1F with equal inputs. An output register, an enable register and an input register do fit
 one I/O cell together.
@@ -74,7 +74,7 @@ Hold
 ----
 
 nextpnr-ecp5 0.11.1 reports setup only, so hold was checked afterwards on the routed SDF of each
-seed with \`\`flow/hold.py\`\` (added after this run, same netlists). Every register-to-register
+seed with ``flow/hold.py`` (added after this run, same netlists). Every register-to-register
 data pin passes on all four seeds, with a worst slack of 0.359 ns (clock-to-output 0.329 ns plus
 the shortest route, against the 0.231 ns hold of a slice flop input). nextpnr gives the primary
 clock network zero delay, so this slack is also the clock skew that the design tolerates on its
@@ -83,8 +83,8 @@ shortest paths.
 Crossings
 ---------
 
-The four seeds were routed again from the same netlist with \`\`--detailed-timing-report\`\` and
-\`\`flow/crossings.py\`\` found all 92 synchronizer inputs of the skeleton on each seed, every one
+The four seeds were routed again from the same netlist with ``--detailed-timing-report`` and
+``flow/crossings.py`` found all 92 synchronizer inputs of the skeleton on each seed, every one
 within the bound of the clock plan. The worst is 6.16 ns from the PHY interrupt pins into the core
 (bound 10.1 ns). Between the two sides of a FIFO the worst is 1.38 ns (bound 6.9 ns).
 
