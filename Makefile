@@ -56,6 +56,7 @@ test: check-generated test-checks test-skeleton test-skeleton-icarus $(UNIT_TEST
 # synthesis, place and route, and packing of the whole design
 synth:
 	flow/synth.sh rtl/router.f $(BUILD)/synth
+	python3 flow/io_check.py $(BUILD)/synth/router.json
 
 pnr: synth
 	flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
@@ -68,6 +69,9 @@ pack: synth
 
 skeleton:
 	flow/synth.sh rtl/skeleton.f $(BUILD)/skeleton/synth
+	python3 flow/io_check.py $(BUILD)/skeleton/synth/router.json
+	sed 's/^RGMII_RX_DEL_VALUE = [0-9]*/RGMII_RX_DEL_VALUE = 38/' doc/io_settings.txt > $(BUILD)/skeleton/io_settings_wrong.txt
+	! python3 flow/io_check.py $(BUILD)/skeleton/synth/router.json --settings $(BUILD)/skeleton/io_settings_wrong.txt > /dev/null
 	flow/pnr.sh $(BUILD)/skeleton/synth/router.json $(BUILD)/skeleton/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/skeleton/pnr/pnr.log --routed $(BUILD)/skeleton/pnr/routed.json
 	python3 flow/crossings.py $(BUILD)/skeleton/pnr/report.json --minimum 92

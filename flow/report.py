@@ -56,6 +56,8 @@ def main():
         print(f"{clock:<20}  {mhz:>10.2f}  {target:>12.2f}  {verdict}")
         if verdict != "PASS":
             failures.append(f"{clock}: {mhz:.2f} MHz against {target:.2f} MHz")
+        if clock in CLOCKS and abs(target - CLOCKS[clock]) > 0.005 * CLOCKS[clock]:
+            failures.append(f"{clock}: constrained at {target:.2f} MHz, the clock plan says {CLOCKS[clock]:.2f} MHz")
     for clock in sorted(set(fmax) - set(args.clocks.split(","))):
         mhz, target, verdict = fmax[clock]
         print(f"{clock:<20}  {mhz:>10.2f}  {target:>12.2f}  {verdict} (not in the clock plan)")

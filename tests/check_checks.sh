@@ -39,10 +39,11 @@ expect_failure hash_stale python3 scripts/gen_hash.py --check --root "$scratch/h
 
 # place-and-route report: a failed clock, a missing clock, an unfinished run
 log="$scratch/pnr.log"
-for clock in core_clock sram_clock tx_clock 'host_clk$TRELLIS_IO_IN' 'rgmii_rxc[0]$TRELLIS_IO_IN' 'rgmii_rxc[1]$TRELLIS_IO_IN' \
-             'rgmii_rxc[2]$TRELLIS_IO_IN' 'rgmii_rxc[3]$TRELLIS_IO_IN' 'rgmii_rxc[4]$TRELLIS_IO_IN' \
-             'rgmii_rxc[5]$TRELLIS_IO_IN' 'rgmii_rxc[6]$TRELLIS_IO_IN' 'rgmii_rxc[7]$TRELLIS_IO_IN'; do
-  echo "Info: Max frequency for clock '\$glbnet\$$clock': 200.00 MHz (PASS at 125.00 MHz)" >> "$log"
+for entry in core_clock:90 sram_clock:150 tx_clock:125 'host_clk$TRELLIS_IO_IN:50' \
+             'rgmii_rxc[0]$TRELLIS_IO_IN:125' 'rgmii_rxc[1]$TRELLIS_IO_IN:125' 'rgmii_rxc[2]$TRELLIS_IO_IN:125' \
+             'rgmii_rxc[3]$TRELLIS_IO_IN:125' 'rgmii_rxc[4]$TRELLIS_IO_IN:125' 'rgmii_rxc[5]$TRELLIS_IO_IN:125' \
+             'rgmii_rxc[6]$TRELLIS_IO_IN:125' 'rgmii_rxc[7]$TRELLIS_IO_IN:125'; do
+  echo "Info: Max frequency for clock '\$glbnet\$${entry%:*}': 200.00 MHz (PASS at ${entry##*:}.00 MHz)" >> "$log"
 done
 echo "Info: Program finished normally." >> "$log"
 if ! python3 flow/report.py "$log" > "$scratch/report_good.log"; then
@@ -54,6 +55,8 @@ expect_failure report_failed_clock python3 flow/report.py "$scratch/pnr_fail.log
 grep -v 'rgmii_rxc\[5\]' "$log" > "$scratch/pnr_missing.log"
 expect_failure report_missing_clock python3 flow/report.py "$scratch/pnr_missing.log"
 grep -v 'finished normally' "$log" > "$scratch/pnr_unfinished.log"
+sed "s/(PASS at 125.00 MHz)/(PASS at 100.00 MHz)/" "$log" > "$scratch/pnr_target.log"
+expect_failure report_wrong_target python3 flow/report.py "$scratch/pnr_target.log"
 expect_failure report_unfinished python3 flow/report.py "$scratch/pnr_unfinished.log"
 
 # crossing check: a synchronizer input beyond its bound, a report without net timings
