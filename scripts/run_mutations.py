@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# Plant each fault of the table in a copy of the tree and expect the checks to catch it
+import argparse
+import csv
+import os
+import shutil
+import subprocess
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--table", default="tests/mutations/table.csv")
+    parser.add_argument("--work", default=os.path.join(os.environ.get("BUILD", "build"), "mutants"))
+    args = parser.parse_args()
+
+    rows = list(csv.DictReader(open(args.table)))
+    if len(rows) < 3:
+        print(f"run_mutations: error: the table holds {len(rows)} faults, at least 3 are needed")
+        sys.exit(1)
+    tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+
+    caught, escaped, broken = 0, 0, 0
+    for row in rows:
+        tree = os.path.join(args.work, f"fault{row['id']}")
+        shutil.rmtree(tree, ignore_errors=True)
+        for path in tracked:
+            os.makedirs(os.path.join(tree, os.path.dirname(path)), exist_ok=True)
+            shutil.copy2(path, os.path.join(tree, path))
+
+        # plant the fault on the line it names, wherever that line now stands
+        target = os.path.join(tree, row["file"])
+        lines = open(target).read().split("\n")
+        hits = [index for index, line in enumerate(lines) if line == row["original"]]
+        if len(hits) != 1:
+            print(f"run_mutations: error: fault {row['id']}: line found {len(hits)} times in {row['file']}")
+            broken += 1
+            continue
+        lines[hits[0]] = row["mutated"]
+        open(target, "w").write("\n".join(lines))
+
+        print(f"run_mutations: fault {row['id']} ({row['operator']} in {row['file']}): {row['check']}", flush=True)
+        log = os.path.join(args.work, f"fault{row['id']}.log")
+        with open(log, "w") as handle:
+            result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                    env={**os.environ, "BUILD": "build"})
+        if result.returncode != 0:
+            caught += 1
+            print(f"run_mutations: fault {row['id']} caught")
+        else:
+            escaped += 1
+            print(f"run_mutations: fault {row['id']} escaped, see {log}")
+        shutil.rmtree(tree, ignore_errors=True)
+
+    print(f"{caught} passed, {escaped + broken} failed")
+    sys.exit(0 if escaped == 0 and broken == 0 else 1)
+
+
+if __name__ == "__main__":
+    main()
