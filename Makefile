@@ -9,7 +9,7 @@ SKELETON_FILES := $(shell grep -v '^\#' rtl/skeleton.f)
 ROUTER_FILES := $(shell grep -v '^\#' rtl/router.f)
 VERILATOR_TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt
 
-.PHONY: all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model full release clean check-generated
+.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model full release clean check-generated
 
 all: lint test synth pack
 
@@ -52,6 +52,12 @@ UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 
 test: check-generated test-checks test-skeleton test-skeleton-icarus $(UNIT_TESTS) $(TEST_EXTRA)
 	@echo "test: pass"
+
+# the checks that every planted fault must trip
+mutant-check: test skeleton
+
+mutants:
+	python3 scripts/run_mutations.py
 
 # synthesis, place and route, and packing of the whole design
 synth:

@@ -54,11 +54,8 @@ def setting_operators(path, line):
 
 
 def check_for(path):
-    if path.startswith("rtl/"):
-        return "make test-skeleton test-skeleton-icarus skeleton"
-    if path == "scripts/pinplan.py":
-        return "python3 scripts/pinplan.py && make skeleton"
-    return "make skeleton"
+    # every fault faces the whole test suite and the skeleton build
+    return "make mutant-check"
 
 
 def main():

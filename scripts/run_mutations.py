@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", default="tests/mutations/table.csv")
     parser.add_argument("--work", default=os.path.join(os.environ.get("BUILD", "build"), "mutants"))
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
     rows = list(csv.DictReader(open(args.table)))
@@ -20,8 +21,7 @@ def main():
         sys.exit(1)
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
 
-    caught, escaped, broken = 0, 0, 0
-    for row in rows:
+    def plant_and_check(row):
         tree = os.path.join(args.work, f"fault{row['id']}")
         shutil.rmtree(tree, ignore_errors=True)
         for path in tracked:
@@ -34,8 +34,7 @@ def main():
         hits = [index for index, line in enumerate(lines) if line == row["original"]]
         if len(hits) != 1:
             print(f"run_mutations: error: fault {row['id']}: line found {len(hits)} times in {row['file']}")
-            broken += 1
-            continue
+            return "broken"
         lines[hits[0]] = row["mutated"]
         open(target, "w").write("\n".join(lines))
 
@@ -44,13 +43,20 @@ def main():
         with open(log, "w") as handle:
             result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
                                     env={**os.environ, "BUILD": "build"})
-        if result.returncode != 0:
-            caught += 1
-            print(f"run_mutations: fault {row['id']} caught")
-        else:
-            escaped += 1
-            print(f"run_mutations: fault {row['id']} escaped, see {log}")
         shutil.rmtree(tree, ignore_errors=True)
+        if result.returncode != 0:
+            print(f"run_mutations: fault {row['id']} caught", flush=True)
+            return "caught"
+        print(f"run_mutations: fault {row['id']} escaped, see {log}", flush=True)
+        return "escaped"
+
+    # run the faults side by side, each in its own tree
+    from concurrent.futures import ThreadPoolExecutor
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(plant_and_check, rows))
+    caught = outcomes.count("caught")
+    escaped = outcomes.count("escaped")
+    broken = outcomes.count("broken")
 
     print(f"{caught} passed, {escaped + broken} failed")
     sys.exit(0 if escaped == 0 and broken == 0 else 1)
