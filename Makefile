@@ -50,7 +50,7 @@ test-checks:
 
 UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 
-test: check-generated test-checks test-skeleton test-skeleton-icarus $(UNIT_TESTS) $(TEST_EXTRA)
+test: check-generated test-checks test-skeleton test-skeleton-icarus refmodel-test $(UNIT_TESTS) $(TEST_EXTRA)
 	@echo "test: pass"
 
 # the checks that every planted fault must trip

@@ -1,0 +1,139 @@
+// Router reference model
+#pragma once
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <optional>
+#include <unordered_map>
+#include <vector>
+
+#include "counters.h"
+#include "forward.h"
+#include "frame.h"
+#include "lookup.h"
+#include "model_types.h"
+
+namespace router {
+
+// one copy offered at enqueue
+struct CopyOutcome {
+  uint8_t leg = 0;
+  uint8_t port = 0;
+  unsigned group = 0;
+  unsigned slot = 0;
+  bool admitted = false;
+};
+
+// bundle word as written into a queue
+struct QueueWord {
+  unsigned group = 0;
+  unsigned port = 0;
+  Bundle bundle;
+};
+
+struct PacketResult {
+  uint32_t packet = 0;
+  bool discarded = false;
+  ParseResult parse;
+  bool looked_up = false;
+  uint16_t bucket = 0;
+  LookupResult lookup;
+  std::vector<LegDecision> legs;
+  std::vector<GroupBundles> groups;
+  std::vector<CopyOutcome> copies;
+  std::vector<QueueWord> words;
+  unsigned admitted = 0;
+};
+
+// one host step of an install, in the order in which the host must send them
+struct HostWrite {
+  enum class Kind { commit, displacement, clear };
+  Kind kind = Kind::commit;
+  uint16_t bucket = 0;
+  std::array<uint64_t, kEntryWords> words{};
+  uint16_t index = 0;
+  Displacement entry;
+};
+
+struct Transmission {
+  uint32_t packet = 0;
+  uint8_t port = 0;
+  uint8_t leg = 0;
+  uint8_t epoch = 0;
+  Bytes frame;
+  bool corrupted = false;
+  bool chain_freed = false;
+};
+
+class Router {
+ public:
+  Router();
+
+  // PORT_CONTROL, enable in bit 0, link_up in bit 1, pvid in 15:4, returns the copies flushed
+  unsigned write_port_control(unsigned port, uint16_t value);
+  uint16_t port_control(unsigned port) const { return port_control_.at(port); }
+
+  // tables
+  void write_displacement(unsigned index, const Displacement& entry) { displacement_.at(index) = entry; }
+  const Displacement& displacement(unsigned index) const { return displacement_.at(index); }
+  void write_sram(uint32_t address, const Word72& word);
+  Word72 read_sram(uint32_t address) const;
+  bool commit_record(unsigned index, const InterfaceRecord& record) { return records_.commit(index, record); }
+  const RecordEpochs& records() const { return records_; }
+
+  // host install and removal of one entry, moving its h2 group when needed
+  bool install(const Entry& entry, std::vector<HostWrite>* writes = nullptr, uint16_t start = 0);
+  bool remove(uint64_t key, std::vector<HostWrite>* writes = nullptr);
+  std::optional<uint16_t> bucket_of_key(uint64_t key) const;
+
+  // events
+  PacketResult receive(unsigned port, const Bytes& frame, const RxFlags& flags = RxFlags(), uint16_t head = 0);
+  void set_sram_in_reset(bool held) { sram_in_reset_ = held; }
+  std::optional<Transmission> transmit(unsigned port, bool corrupt = false);
+  unsigned flush(unsigned port);
+
+  // state
+  unsigned queued(unsigned port) const { return unsigned(queues_.at(port).size()); }
+  unsigned charge(unsigned port) const { return admission_.charge(port); }
+  unsigned cells_in_use() const;
+  const Counters& counters() const { return counters_; }
+  Counters& counters() { return counters_; }
+
+ private:
+  struct Packet {
+    std::shared_ptr<const Bytes> stored;
+    unsigned cells = 0;
+    unsigned references = 0;
+  };
+
+  struct QueuedCopy {
+    uint32_t packet = 0;
+    uint8_t leg = 0;
+    Bundle bundle;
+  };
+
+  void write_entry(uint16_t bucket, const Entry& entry, std::vector<HostWrite>* writes);
+  void invalidate(uint16_t bucket, std::vector<HostWrite>* writes);
+  bool release(unsigned port, const QueuedCopy& copy);
+
+  bool enabled(unsigned port) const { return port_control_.at(port) & 1; }
+  bool link_up(unsigned port) const { return port_control_.at(port) & 2; }
+  uint16_t pvid(unsigned port) const { return uint16_t(port_control_.at(port) >> 4); }
+
+  std::array<uint16_t, kPorts> port_control_{};
+  std::array<Displacement, 1u << kH2Bits> displacement_{};
+  std::unordered_map<uint32_t, Word72> sram_;
+  std::map<uint16_t, std::vector<Entry>> groups_;
+  BucketSet used_;
+  RecordEpochs records_;
+  Admission admission_;
+  std::array<std::deque<QueuedCopy>, kPorts> queues_;
+  std::map<uint32_t, Packet> packets_;
+  uint32_t next_packet_ = 0;
+  Counters counters_;
+  bool sram_in_reset_ = false;
+};
+
+}  // namespace router
