@@ -273,21 +273,20 @@ configuration.
      - Notes
    * - ``host_clk``
      - RESET_N low
-     - kept running through a core reset, so the host port can answer
+     - resets the host port and the CONTROL register only, so a reboot of the
+       management processor does not stop forwarding
    * - ``core_clk``
-     - RESET_N low, or either PLL not locked
+     - either PLL not locked, or ``CONTROL.core_reset`` set
      - held until both PLLs lock
    * - ``sram_clk``
-     - RESET_N low, upper-left PLL not locked, or the SRAM reset bit set by
-       the host
+     - upper-left PLL not locked, or ``CONTROL.sram_reset`` set
      - outstanding lookups become counted misses in the core
    * - ``tx_clk``
-     - RESET_N low, upper-right PLL not locked, or the transmit reset bit set
-       by the host
-     - a frame cut by the reset ends with a corrupted FCS
+     - upper-right PLL not locked, or ``CONTROL.tx_reset`` set
+     - the egress reader drops the rest of a cut copy
    * - ``rx_clk[i]``
-     - RESET_N low, core in reset, port ``i`` disabled by the host, or
-       ``rx_clk[i]`` missing
+     - upper-left PLL not locked, core in reset, ``CONTROL.rx_reset[i]`` set,
+       or ``rx_clk[i]`` missing
      - released on the first activity toggle after the clock returns
 
 Asynchronous FIFOs
@@ -327,11 +326,14 @@ handshake is rebuilt from the host side when the core reset ends.
 Configuration bits
 ~~~~~~~~~~~~~~~~~~
 
-Every register that the host writes lives in the core domain. The receive
-and transmit MACs and the SRAM controller take no host setting in their own
-domains. A host bit that affects another domain (port disable, SRAM reset,
-transmit reset) reaches it as one of the reset sources above, through that
-domain's reset synchronizer.
+The CONTROL register and the identification and status registers at 0x0000
+to 0x0003 live in the host domain, and every other register that the host
+writes lives in the core domain. The receive and transmit MACs and the SRAM
+controller take no host setting in their own domains. A CONTROL bit that
+holds another domain in reset (core, SRAM, transmit, receive) reaches it as
+one of the reset sources above, through that domain's reset synchronizer.
+``PORT_CONTROL.enable`` only makes the port's parser discard frames and does
+not reset the receive domain.
 
 Clock-domain crossings
 ----------------------
@@ -440,21 +442,21 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - ``rx_clk[i]`` to core
      - 2 stages
      - 6.9
-   * - Receive reset (missing clock, port disable, core reset)
+   * - Receive reset (missing clock, ``CONTROL.rx_reset``, core reset)
      - 8
      - core to ``rx_clk[i]``
      - reset synchronizer
      - 6.9
-   * - SRAM and transmit reset bits
-     - 2
-     - core to ``sram_clk``, ``tx_clk``
+   * - CONTROL reset bits (core, SRAM, transmit, receive)
+     - 11
+     - host to ``core_clk``, ``sram_clk``, ``tx_clk``, ``rx_clk[i]``
      - reset synchronizer
-     - 5.6, 6.9
+     - not bounded, asynchronous assertion
    * - RESET_N pin
      - 1
-     - pin to every domain
-     - reset synchronizer per domain
-     - capture period − 1.0
+     - pin to ``host_clk``
+     - reset synchronizer
+     - not bounded, asynchronous assertion
    * - PHY interrupt, left and right
      - 2
      - pin to core

@@ -564,13 +564,14 @@ t_ob33 (+ t_slow) ± t_load, which gives 4.16 to 7.08 ns.
 AD turnaround
 ~~~~~~~~~~~~~
 
-The FPGA drives AD only during the data phase of a read. It turns its
-drivers on at the edge after it samples RD_N low and off at the edge after it
-samples RD_N high. The enable path from the clock pin takes 4.20 to 7.18 ns
+The FPGA drives AD only during the data phase of a read, from cycle D2 to
+the idle cycle that ends the access, as Interface, section Host bus, sets
+out. The host releases AD in D1, the turnaround cycle, so a full host clock
+period separates the two drivers at each handover. The enable path from the clock pin takes 4.20 to 7.18 ns
 (t_ib33 + G_host + t_tsreg + t_oz33, with t_slow and ± t_load). Two rules of
 the processor bus are assumed (A): the processor releases AD within
-t_hco,max of the edge at which it asserts RD_N, and it drives AD again no
-earlier than the second edge after it deasserts RD_N.
+t_hco,max of the edge that starts D1, and it drives AD again no earlier than
+the edge that ends the idle cycle.
 
 .. list-table::
    :header-rows: 1

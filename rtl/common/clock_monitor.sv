@@ -8,16 +8,16 @@ module clock_monitor #(
   output logic lost
 );
 
-  // Toggle at an eighth of the watched clock, slow enough to sample at 90 MHz. The divider
+  // Toggle every eight cycles of the watched clock, slow enough to sample at 90 MHz. The divider
   // has no reset because its stopping is what the monitor detects.
-  logic [2:0] divider = '0;
+  logic [3:0] divider = '0;
 
   always_ff @(posedge watched_clock)
     divider <= divider + 1'b1;
 
   logic toggle_sync, toggle_last;
 
-  bit_sync toggle_synchronizer (.clock(clock), .reset(reset), .data_in(divider[2]), .data_out(toggle_sync));
+  bit_sync toggle_synchronizer (.clock(clock), .reset(reset), .data_in(divider[3]), .data_out(toggle_sync));
 
   // count core cycles since the last toggle edge
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] idle;

@@ -111,7 +111,7 @@ module router_core (
   logic [3:0][15:0] scratch;
   logic [1:0] locks_sync;
   logic [1:0] irq_sync;
-  logic [10:0] host_control;
+  logic [15:0] host_control;
 
   bit_sync #(.WIDTH(2)) lock_synchronizer (
     .clock(host_clock), .reset(host_reset), .data_in({tx_pll_locked, core_pll_locked}), .data_out(locks_sync));
@@ -129,13 +129,13 @@ module router_core (
     end else begin
       if (host_ale) host_address <= host_ad_in[7:0];
       if (!host_cs_n && !host_wr_n) begin
-        if (host_address == 8'h03) host_control <= host_ad_in[10:0];
+        if (host_address == 8'h03) host_control <= host_ad_in;
         else scratch[host_address[1:0]] <= host_ad_in;
       end
       host_ad_drive <= !host_cs_n && !host_rd_n;
       case (host_address)
         8'h02: host_ad_out <= {14'd0, locks_sync};
-        8'h03: host_ad_out <= {5'd0, host_control};
+        8'h03: host_ad_out <= host_control;
         default: host_ad_out <= scratch[host_address[1:0]];
       endcase
     end
@@ -145,7 +145,7 @@ module router_core (
   assign core_reset_request = host_control[0];
   assign sram_reset_request = host_control[1];
   assign tx_reset_request = host_control[2];
-  assign rx_reset_request = host_control[10:3];
+  assign rx_reset_request = host_control[15:8];
 
   // management loop at MDC of core clock over 36
   logic [5:0] mdc_divider;
