@@ -1,0 +1,623 @@
+Specification
+=============
+
+The router forwards IPv4 multicast between eight gigabit Ethernet ports. A frame that passes the receive and header checks is stored once, as a chain of 64-byte cells in the on-chip buffer, and is looked up by its source and group address in the external SRAM. The entry lists up to 32 legs, and each leg names one of 256 logical interfaces (a port and a VLAN). Each leg is checked against its interface record, the legs that survive are packed into dense copy slots, and each port's queue admits a descriptor of the stored frame for every copy that fits. On the way out each copy gets its VLAN tag, a TTL one lower, an updated header checksum and a new FCS. The stored chain goes back to the free list when its last copy has been read.
+
+Pins and registers are in Interface. Clocks, reset synchronizers and crossings are in Clocks and resets, and the protocol that allocates, shares and returns cells is in Cell lifetime.
+
+The core runs at 90 MHz (11.1 ns), the SRAM controller at 150 MHz (6.67 ns), the transmit MACs at 125 MHz and each receive MAC on its PHY's 125 MHz clock (8 ns, within 100 ppm). The formats below are declared in the package ``router_pkg``, which is the reference for every bit position.
+
+Frame acceptance
+----------------
+
+Receive MAC
+~~~~~~~~~~~
+
+The receive MAC of each port runs on its PHY's receive clock and looks at RXD only while RX_DV is high. A frame starts at the first 0xD5 byte after RX_DV rises. Any number of 0x55 bytes before it is accepted, including none. If another byte comes first, the MAC ignores the burst until RX_DV falls and counts it as a receive error. A frame ends when RX_DV falls.
+
+The frame length L counts the bytes from the destination address through the FCS. The MAC checks the FCS (the CRC-32 of IEEE 802.3) and holds back the last four bytes of the frame, so the FCS never enters the receive FIFO and a stored frame holds L − 4 bytes. The MAC writes four bytes per 36-bit word and closes every frame with one status word. It makes the words of a frame visible to the core only once 15 data words (60 bytes) have been written or the frame has ended. When a runt ends, the MAC withdraws its data words and writes the status word alone, so a runt never takes a cell.
+
+Every frame gets exactly one outcome. Where several checks fail, the first row that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Check
+     - Fails when
+     - Action
+     - Counter
+   * - Overflow
+     - a data word finds the receive FIFO full except for the place kept for the status word
+     - rest of the frame dropped
+     - ``RX_OVERFLOW``
+   * - Length
+     - byte 1,523 of the frame arrives
+     - frame cut, rest ignored until RX_DV falls
+     - ``RX_TOO_LONG``
+   * - Receive error
+     - RX_ER is asserted during the frame, or a byte other than 0x55 precedes the SFD
+     - frame dropped
+     - ``RX_ERROR``
+   * - Runt
+     - L < 64
+     - frame dropped, data withdrawn
+     - ``RX_RUNT``
+   * - FCS
+     - the CRC of the frame does not match its FCS
+     - frame dropped
+     - ``RX_FCS_ERROR``
+   * - none
+     -
+     - frame passed to the parser
+     - ``RX_GOOD``, ``RX_BYTES``
+
+A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while the core runs, because the parser empties the FIFO at four bytes per core cycle (360 MB/s against 125 MB/s). It is counted so that a fault shows.
+
+Receive FIFO words
+~~~~~~~~~~~~~~~~~~
+
+The receive FIFO holds 512 words of 36 bits (``rx_word_t``) in one block RAM. The first byte of a word is in bits 7:0.
+
+==========  ======  =======================================================================
+Field       Bits    Meaning
+==========  ======  =======================================================================
+kind        35:34   01 data word, 10 status word
+last_bytes  33:32   valid bytes minus one, 3 in every data word except the last of a frame
+data        31:0    four frame bytes, or the status below
+==========  ======  =======================================================================
+
+The status word (``rx_status_t``) carries the flags of the table above and the length.
+
+==========  ======  =======================================================================
+Field       Bits    Meaning
+==========  ======  =======================================================================
+overflow    15      receive FIFO overflow
+runt        14      L < 64
+too_long    13      cut at byte 1,523
+rx_error    12      RX_ER during the frame or a bad byte before the SFD
+fcs_error   11      FCS mismatch
+length      10:0    L, or 1,523 for a cut frame
+==========  ======  =======================================================================
+
+Header checks
+~~~~~~~~~~~~~
+
+Each port has its own parser in the core. It reads one FIFO word per cycle, packs 32-byte rows for the cell buffer, takes a new cell at byte 1, 65, 129 and so on, and checks the headers as they pass. It decides at the status word.
+
+If bytes 12 and 13 are 0x8100, the frame carries an 802.1Q tag. Its tag control field is at bytes 14 and 15, its EtherType at bytes 16 and 17 and its IPv4 header at byte 18. Otherwise the EtherType is at bytes 12 and 13 and the IPv4 header at byte 14. The header length H is 18 or 14 accordingly. The arrival VLAN is the VID of the tag, or ``PORT_CONTROL.pvid`` of the port when the frame is untagged or its VID is 0. The priority and DEI bits stay in the stored frame for the rewrite.
+
+The checks below apply to frames that passed the MAC, in this order. The first that fails decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Step
+     - Frame is dropped when
+     - Counter
+   * - 1
+     - the EtherType, after at most one tag, is not 0x0800
+     - ``RX_NOT_MULTICAST``
+   * - 2
+     - the IP version is not 4, or IHL < 5
+     - ``RX_HEADER_ERROR``
+   * - 3
+     - the total length is below 4 × IHL, or above L − 4 − H
+     - ``RX_HEADER_ERROR``
+   * - 4
+     - the ones-complement sum of the 4 × IHL header bytes, taken as 16-bit words, is not 0xFFFF
+     - ``RX_HEADER_ERROR``
+   * - 5
+     - the destination address is outside 224.0.0.0/4, or the destination MAC is not 01:00:5E followed by a zero bit and the low 23 bits of the group
+     - ``RX_NOT_MULTICAST``
+   * - 6
+     - the TTL is 0 or 1
+     - ``RX_TTL_EXPIRED``
+   * - 7
+     - the parser met an empty free list while it stored the frame
+     - ``RX_NO_BUFFER``
+
+IP options are allowed. A header with IHL from 6 to 15 is checked over its full length and its options are forwarded unchanged. Bytes after the IP packet (Ethernet padding of a short frame, or trailing bytes of a long one) are stored and forwarded as received. Fragments are forwarded like any other packet, because the key holds no port numbers. The source address is not checked.
+
+Every other frame is dropped and counted in ``RX_NOT_MULTICAST``: broadcast and unicast frames, ARP, IPv6, frames with two tags or an 802.1ad tag (0x88A8), and MAC control frames. The router never sends PAUSE and ignores it. Link-local groups (224.0.0.0/24) are looked up like any other group, so do not install them if they must stay on their link.
+
+A frame that passes every step gives a lookup request. Its context (key, head cell, cell count, stored length, arrival port and VLAN, tag flag, TTL and IP total length, ``packet_context_t``) waits in order in the core. A frame that fails any step is counted and its chain is released at once.
+
+Bucket hashing
+--------------
+
+The flow key (``flow_key_t``) is 64 bits, the source address in bits 63:32 and the group address in bits 31:0. Five hash functions of the key are used, all linear over GF(2). Bit ``j`` of a hash is the parity of the key ANDed with one 64-bit mask:
+
+* ``h2(key)`` has 12 bits. Bit ``j`` uses ``H2_MASK[64j+63:64j]``.
+* ``h1_i(key)`` for ``i`` = 0 to 3 has 16 bits. Bit ``j`` uses ``H1_MASK[64(16i+j)+63:64(16i+j)]``.
+
+The masks are in ``router_hash_pkg`` and its C++ twin, both written by ``scripts/gen_hash.py``. The script keeps a draw of masks only if each pair (h2, h1_i) has full rank 28 and all 76 masks together have rank 64. Two different keys therefore never share h2 and all four h1 values, and any two keys share h2 and one given h1_i only if their difference lies in a subspace of dimension 36, which for random keys has probability 2^-28.
+
+h2 selects one of the 4,096 entries of the displacement table (``displacement_t``, 18 bits):
+
+============  ======  ============================================
+Field         Bits    Meaning
+============  ======  ============================================
+select        17:16   which h1 function the group of this h2 uses
+displacement  15:0    XORed into that h1 value
+============  ======  ============================================
+
+The bucket of a key is ``h1_select(key) xor displacement``, with both fields taken from entry ``h2(key)``. Word ``w`` (0 to 5) of bucket ``b`` is at SRAM address ``{b, w[2:0]}``, so the 512K-word SRAM holds 65,536 buckets. Words 6 and 7 of each bucket are unused. A lookup reads the displacement table once, when its request is granted.
+
+SRAM entry
+----------
+
+Each SRAM word has 64 data bits and 8 SECDED check bits (bits 71:64). An entry takes words 0 to 5 of its bucket.
+
+======  ==========================================================
+Word    Contents
+======  ==========================================================
+0       the key
+1       entry control (``entry_control_t``, below)
+2 to 5  legs. Leg ``8(w−2)+k`` is in bits ``8k+7:8k`` of word ``w``
+======  ==========================================================
+
+=============  ======  ===================================================================
+Field          Bits    Meaning
+=============  ======  ===================================================================
+valid          63      the entry is installed
+rpf_check      62      drop frames that did not arrive on the expected port and VLAN
+reserved       61:60   write 0
+arrival_port   59:57   expected arrival port
+arrival_vlan   56:45   expected arrival VLAN
+scope_zone     44:41   scope zone (0 to 15) of the group, selects a record's boundary bit
+reserved       40:6    write 0
+leg_count      5:0     number of legs, 0 to 32. A larger value is taken as 32
+=============  ======  ===================================================================
+
+Only legs 0 to ``leg_count`` − 1 are evaluated. Legs at or above ``leg_count`` are not offered and not counted. An entry with no legs is valid, and its frames are released without a copy.
+
+SECDED(72,64) protects every word. Check bit ``j`` is the parity of the data ANDed with ``SECDED_MASK[64j+63:64j]``. The column of data bit ``i`` is the ``i``-th of the 56 bytes of weight 3 in increasing order, followed by the first eight bytes of weight 5. The syndrome is the received check byte XOR the recomputed one:
+
+===================================  ===========================================
+Syndrome                             Result
+===================================  ===========================================
+zero                                 clean
+equal to the column of data bit i    bit i flipped back, corrected
+weight one                           a check bit is wrong, data clean, corrected
+any other value                      uncorrectable
+===================================  ===========================================
+
+The same code protects each 64-bit quarter of a cell buffer row.
+
+A lookup has one outcome, and the first row that applies decides:
+
+=========================================================  ==========================  ===================
+Condition                                                  Outcome                     Counter
+=========================================================  ==========================  ===================
+any of the six words is uncorrectable                      dropped                     ``LOOKUP_UNCORRECTABLE``
+word 1 is not valid, or word 0 differs from the key        dropped                     ``LOOKUP_MISS``
+rpf_check is set and the arrival port or VLAN differs      dropped                     ``RPF_FAIL``
+none                                                       legs evaluated
+=========================================================  ==========================  ===================
+
+Lookup crossing
+~~~~~~~~~~~~~~~
+
+Only the bucket and an 8-bit sequence number cross to the SRAM domain (``lookup_request_t``: sequence number in bits 23:16, bucket in 15:0). The SRAM controller reads the six words in order with no dependent read, decodes them and returns six response words (``lookup_response_t``):
+
+=============  ======  ==========================================
+Field          Bits    Meaning
+=============  ======  ==========================================
+sequence_low   71:69   low three bits of the request's sequence
+word_index     68:66   word number, 0 to 5
+uncorrectable  65      the word could not be corrected
+corrected      64      one bit was corrected
+data           63:0    the word after correction
+=============  ======  ==========================================
+
+At most eight lookups are outstanding. The core grants no new request while eight contexts wait, so the three sequence bits name every outstanding lookup uniquely. The core takes one response word per cycle and compares its sequence bits with the context at the head of the context FIFO. A word that does not match is discarded and counted in ``LOOKUP_DISCARDED``. Such a word can only come from a fault, because of the reset rule below.
+
+The request FIFO, the response FIFO and the controller's lookup engine are reset as a unit from either side. A core-only reset therefore cancels every lookup in progress, and no response from before the reset can reach the core. An SRAM-domain reset turns every outstanding lookup into a miss, counted in ``LOOKUP_MISS`` for the frame's port, and releases its chain. While the SRAM domain is held in reset, every new lookup is a miss at once.
+
+Entry commit
+~~~~~~~~~~~~
+
+You write a whole entry through the staging registers (six words and a bucket) and then commit it. The controller writes word 1 with its valid bit clear, then words 0, 2, 3, 4 and 5, then word 1 as staged, as one burst between two lookups. No lookup reads between the writes of a burst. If the SRAM domain is reset during the burst, word 1 is left invalid or as it was, never valid over words of two entries, and ``ENTRY_STATUS.interrupted`` stays set until the next commit. You must then repeat the commit. The pin-level sequence is in Interface, section Entry commit.
+
+SRAM contents are undefined after power-up. Commit every one of the 65,536 buckets (an all-zero entry will do) before you enable a port.
+
+Installing groups
+~~~~~~~~~~~~~~~~~
+
+Keys with the same h2 form a group, and the group shares one select and one displacement. You keep a shadow of the displacement table, of which buckets are used, and of the keys of every group. To install a key K:
+
+1. Compute ``g = h2(K)`` and read the group's select ``s`` and displacement ``D`` from your shadow.
+2. If bucket ``h1_s(K) xor D`` is free, commit K's entry there. No other entry moves.
+3. Otherwise find a new select and displacement for the whole group G (its keys and K). Try the current select first, then the other three. Skip a select under which two keys of G share the h1 value, because no displacement can separate them. For the select kept, step through the 65,536 displacements from a random start and take the first for which every bucket ``h1_s(k) xor D`` of G is free and is not one of G's current buckets.
+4. Move the group under traffic:
+
+   a. Commit every key of G into its new bucket, and wait for ``ENTRY_STATUS.busy`` to clear after each commit.
+   b. Write the new displacement and select for ``g`` (``DISP_INDEX``, ``DISP_LOW``, then ``DISP_HIGH``, which stores both fields in one write).
+   c. Commit an invalid entry into each old bucket of G.
+
+A lookup reads the displacement entry once and sees the old or the new pair whole. Until step b it reaches an old bucket, which still holds its key's entry. After step b it reaches a new bucket, which was complete before the switch. The new buckets never overlap the old ones, so no entry that a lookup can reach is ever half written or belongs to another key. The controller holds each commit until every lookup whose bucket was computed before the command write has read the SRAM (Interface, section Requests that meet), so step c needs no wait after step b. K itself misses until step b, as it should.
+
+To remove a key, commit an invalid entry into its bucket. To change its legs, commit the new entry into the same bucket.
+
+The table is sized for a load of one bucket in four, for example 16,384 entries. Groups then hold 4 keys on average. A random displacement puts a group of ``n`` keys into free buckets with a probability of about 0.75^n, so step 3 tries about 3 displacements for a group of 4 and about 32 for a group of 12. With 16,384 random keys there are 1.34 × 10^8 pairs, each sharing h2 and h1_0 with probability 2^-28, so 0.50 such pairs are expected, and a table of that size holds at least one with probability 1 − e^-0.5 = 39 %. Step 3 then moves that pair's group to another select. The pair defeats that select only if it also shares the second h1 value, and no pair can share all four.
+
+Interface records
+-----------------
+
+Each of the 256 logical interfaces has a 64-bit record (``interface_record_t``). Each of the sixteen lanes holds its own copy of all 256 records, and the egress holds a copy in two sets (epochs).
+
+==============  ======  ======================================================================
+Field           Bits    Meaning
+==============  ======  ======================================================================
+enable          63      the interface forwards
+port            62:60   output port
+tag_out         59      1: send tagged with ``vlan``. 0: send untagged
+vlan            58:47   VLAN of the interface, for tagging and for the arrival rule
+ttl_threshold   46:39   smallest received TTL that is forwarded
+mtu             38:25   largest IP total length, in bytes, that is forwarded
+boundary        24:9    bit ``z`` set: the interface is a boundary of scope zone ``z``
+reserved        8:0     write 0
+==============  ======  ======================================================================
+
+Prune rules
+~~~~~~~~~~~
+
+A leg is checked against its record with the values of its frame and entry. The rules apply in this order, and a pruned leg is counted under the first rule that prunes it and no other. The TTL is the TTL as received, before the decrement. The IP length is the total length field of the IPv4 header.
+
+====  ==========  ==========================================================  ======================
+Rule  Name        The leg is pruned when                                      Counter
+====  ==========  ==========================================================  ======================
+1     disabled    ``enable = 0``                                              ``PRUNED_DISABLED``
+2     arrival     ``port`` = arrival port and ``vlan`` = arrival VLAN         ``PRUNED_ARRIVAL``
+3     boundary    ``boundary[scope_zone] = 1``                                ``PRUNED_BOUNDARY``
+4     TTL         received TTL < ``ttl_threshold``                            ``PRUNED_TTL``
+5     MTU         IP total length > ``mtu``                                   ``PRUNED_MTU``
+====  ==========  ==========================================================  ======================
+
+A frame whose TTL equals the threshold is forwarded, and so is one whose IP length equals the MTU. A threshold of 2 or less never prunes, because frames with a TTL below 2 are dropped at ingress. Note that the common convention of multicast routing daemons forwards when the TTL exceeds the threshold, so add one to a threshold taken from such a configuration.
+
+The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes. Set ``mtu`` to 1,500 or less on tagged interfaces to keep copies within 1,522 bytes.
+
+Record update
+~~~~~~~~~~~~~
+
+You stage a record and commit it (Interface, section Interface records). The sixteen lane copies and the egress copy change together, between packets, so both passes of a packet use one set of records. Each packet carries the epoch of the set that it was evaluated with, in every bundle word, and the reader rewrites each copy with the record of that epoch. A commit works on the inactive set:
+
+1. It waits until nothing of the inactive epoch is outstanding. ``RECORD_STATUS.busy`` and ``draining`` stay set while it waits, and staging writes and commands are ignored.
+2. It replays the record of the previous commit into the inactive set, so that both sets differ only by the newest record.
+3. Between two packets, it writes the new record into the inactive set and into every lane copy, and makes that set active. Later packets carry the new epoch.
+
+The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
+
+A queue of 320 cells drains in at most 235.5 µs at line rate (see Queue time), so a commit waits at most that long while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+
+Compaction and dispatch
+-----------------------
+
+Sixteen lanes evaluate one leg each per cycle, legs 0 to 15 in the first pass and 16 to 31 in the second. A surviving leg (``survivor_t``) carries its leg number and its record's port.
+
+A 32-input prefix sum gives each survivor its dense slot: the slot of leg ``i`` is the number of survivors among legs 0 to ``i`` − 1. Slot ``n`` falls in group ``n / 8`` at slot position ``n mod 8``, so a packet with ``m`` survivors uses ``ceil(m / 8)`` groups (at most four) and pruned legs cost no cycle. A packet with no survivor uses no group.
+
+The dispatcher offers one group per cycle to all eight queues at once. From a group, each port takes one bundle word that holds the group's copies for that port in slot order. Each queue therefore takes at most one bundle word per cycle, and dispatch takes one to four cycles per packet and never waits on a queue.
+
+Bundle word (``bundle_t``, 108 bits):
+
+==============  ======  ================================================================
+Field           Bits    Meaning
+==============  ======  ================================================================
+reserved        107:98  zero
+head            97:86   first cell of the chain
+cells           85:81   cells in the chain, 1 to 24, charged per copy
+length          80:70   stored bytes, L − 4
+epoch           69      record set that evaluated the packet
+ingress_tagged  68      the frame arrived with a tag
+copies          67:64   admitted copies in this word, 1 to 8
+legs            63:0    leg ``k`` (interface number) of the word in bits ``8k+7:8k``
+==============  ======  ================================================================
+
+Legs from ``copies`` upward are zero. A word with no admitted copy is not written.
+
+Queue admission
+~~~~~~~~~~~~~~~
+
+Each port has a charge, in cells. A queue admits the copies of its bundle word in slot order while ``charge + cells ≤ 320`` and drops the rest, because every copy of a packet has the same cell count. Each admitted copy adds ``cells`` to the charge. A copy for a port whose link is down is dropped. Every dropped copy is counted in ``ENQUEUE_DROPS`` of its interface. The bundle queue of a port has 512 words and never fills, because every written word charges at least one cell, so at most 320 words are queued.
+
+Dropped copies are counted in eight banks of 256 counters, one bank per slot position. A group has at most one copy at each position, so each bank takes at most one increment per cycle. The host reads the sum of the banks (Interface, section Counters).
+
+When the last group of a packet has been offered, the packet's refcount is written with the total number of admitted copies. A count of zero reclaims the chain at once. The bundle words of a packet become visible to the reader and to a queue flush only after that write has retired.
+
+Buffer
+------
+
+The buffer holds 2,816 cells of 64 bytes, each two 256-bit rows. It has eleven banks of 512 rows, and cell ``n`` is rows ``2(n mod 256)`` and ``2(n mod 256) + 1`` of bank ``n / 256``. Each row has 32 check bits, one SECDED byte for each 64-bit quarter. Byte ``k`` of a row is in data bits ``8k+7:8k``. One write port serves the eight parsers round-robin, and one read port serves the eight egress readers round-robin.
+
+A frame of length L holds ``ceil((L − 4) / 64)`` cells: one for 64 to 68 bytes, two for 69 to 132 bytes, and 24 for 1,477 to 1,522 bytes. No stored frame holds more than 24 cells.
+
+The eight queues can charge 8 × 320 = 2,560 cells. The other 2,816 − 2,560 = 256 cells are a reserve that no queue can charge. It holds the frames that are in reception, in lookup, in dispatch or waiting for reclaim without being admitted, so that a port whose queue has room never loses a frame for lack of cells.
+
+Buffer reserve
+~~~~~~~~~~~~~~
+
+Cells in use are of two kinds. Cells of admitted chains are covered by charges: a chain of ``c`` cells with ``k`` admitted copies charges ``k·c ≥ c``. This holds until the chain is back on the free list, because the copy whose release frees a chain keeps its charge until the walker has returned the chain's last cell. Admitted chains thus hold at most 2,560 cells. All other cells belong to frames that were never admitted, and they must fit in the reserve.
+
+The derivation assumes frames on the wire with the standard 20 bytes of preamble and gap, and rests on three rules:
+
+* A runt never takes a cell (see Receive MAC).
+* The walker takes chains that were never admitted before released chains. It finishes the chain it is walking first, which takes at most 23 more cycles (256 ns).
+* A frame is admitted, or handed to the walker, within Δ = 1,002 ns of its end. That is stages 1 to 12 of the latency table plus the 42-cycle lookup queue (see Latency). Frames dropped by a check are handed over sooner.
+
+Pick any instant t, and let t0 be the last instant before t at which the walker held no chain of an unadmitted frame. Every unadmitted cell held at t belongs to a frame that is still in reception or that ended after t0 − Δ. A frame that ended earlier was admitted or handed over before t0, and in the latter case it had been walked by t0. On one port such frames are the first of them, which can hold 24 cells, and the frames received after it. The frame size with the most cells per byte on the wire has 65 stored bytes (69 bytes, two cells), so a port takes at most two cells per 712 ns. Since t0 the walker has returned at least one cell per cycle after its first 256 ns. With T = t − t0, the cells held outside every charge are at most
+
+``U(T) = 8 × (24 + 2 × ceil((T + 1,002 ns) / 712 ns)) − max(0, floor((T − 256 ns) / 11.1 ns))``
+
+U is largest just after the step at T = 422 ns:
+
+====================================================================  =====
+Part                                                                  Cells
+====================================================================  =====
+one frame per port, in lookup, dispatch or waiting for reclaim        192
+frames received since, in reception, lookup or reclaim (8 × 2 × 3)    48
+returned by the walker between 256 and 422 ns                         −14
+held at most                                                          226
+reserve                                                               256
+====================================================================  =====
+
+The reserve therefore holds with 30 cells to spare, and with all 2,560 charged cells in use at the same time 2,786 of 2,816 cells are taken. The bound stays within 256 cells for any Δ up to 2.4 µs.
+
+Queue time
+~~~~~~~~~~
+
+A queue holds 320 cells (20 KB). Counted as bytes at line rate that is 163.8 µs, which is the requirement's "about 160 µs". Counted as copies, the time to send a full queue at line rate is ``floor(320 / cells) × (copy bytes + 20) × 8 ns``:
+
+=================================  ======================  =====  ======  ===========
+Frame received                     Copy sent               Cells  Copies  Queue time
+=================================  ======================  =====  ======  ===========
+64 bytes                           64 bytes                1      320     215.0 µs
+65 bytes, untagged                 65 bytes                1      320     217.6 µs
+69 bytes, untagged                 69 bytes                2      160     113.9 µs
+69 bytes, tagged                   65 bytes, tag stripped  2      160     108.8 µs
+1,522 bytes                        1,522 bytes             24     13      160.4 µs
+68 bytes, untagged                 72 bytes, tag inserted  1      320     235.5 µs
+=================================  ======================  =====  ======  ===========
+
+The shortest time is 108.8 µs, for 65-byte copies of tagged 69-byte frames: the copy charges two cells because its frame stored 65 bytes. Because the FCS is not stored, an untagged 65-byte frame takes one cell. The 20 KB per port is kept. The longest time, 235.5 µs, bounds the wait of a record commit.
+
+Cell lifetime
+-------------
+
+A frame's cells pass through five steps, specified with their arbitration, pipeline and outcomes in Cell lifetime:
+
+=======  ==================================================================================
+Step     What happens
+=======  ==================================================================================
+ALLOC    a parser takes a free cell at byte 1, 65, 129 and so on, and links it after the last
+ABORT    a frame dropped before admission (check failed, miss, lost clock) releases its chain
+ADMIT    dispatch writes the refcount with the number of admitted copies
+RELEASE  a reader releases a copy after its last row, and a flush releases every visible copy
+RECLAIM  the walker returns a chain to the free list, one cell per cycle
+=======  ==================================================================================
+
+The refcount of a packet is kept by its head cell. A chain whose count reaches zero, or that was never admitted, is reclaimed. The buffer reserve above needs two rules of this protocol: the charge of the copy whose release frees a chain is returned only when the walker has returned the chain's last cell, and the walker takes chains that were never admitted before released chains. After traffic stops and every queue has drained, all 2,816 cells are on the free list and every charge is zero.
+
+Egress and rewrite
+------------------
+
+Each port's reader pops a bundle word once its refcount write has retired, reads the record of the word's epoch for each copy, and reads the chain once per copy, in the order of the legs. It rewrites the copy on a 32-bit path and writes it into the port's transmit FIFO (512 words of 36 bits, ``tx_word_t``: last in bit 35, corrupt in 34, valid bytes minus one in 33:32 of the last word, data in 31:0 with the first byte in 7:0). It releases the copy after reading its last row. The transmit MAC starts a frame when the FIFO holds its first eight words or its last word. After that start the reader delivers a row at least every 16 cycles (178 ns) while the wire takes 256 ns per row, so the FIFO cannot run empty during a frame.
+
+The rewrite of a copy, with the record ``r`` of its epoch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Rule
+   * - Addresses
+     - destination and source unchanged
+   * - Tag
+     - ``r.tag_out = 1``: tag 0x8100 with VID ``r.vlan``, inserted if the frame arrived untagged, translated if it arrived tagged. PCP and DEI are kept from the arriving tag, or 0 for an untagged frame. ``r.tag_out = 0``: the tag is stripped, or none is added
+   * - TTL
+     - received TTL − 1
+   * - Header checksum
+     - RFC 1624 equation 3 with the TTL word ``m = TTL·256 + protocol`` and ``m' = m − 256``, which reduces to ``HC' = ~(~HC + 0xFEFF)`` in ones-complement arithmetic. It gives the same value as a full recomputation for every header that passed the checksum check
+   * - Rest
+     - IP options, payload and trailing bytes unchanged
+   * - Padding
+     - zero bytes up to 60 bytes before the FCS, when a strip leaves fewer
+   * - FCS
+     - computed over the new frame, inverted bit for bit if any row of the copy was uncorrectable
+
+A copy therefore has ``max(L − 4 + 4·tag_out − 4·ingress_tagged, 60) + 4`` bytes.
+
+Counters
+--------
+
+Every counter is 32 bits and lives in the core, so no count crosses a clock. Reading, width, wrap and folding are in Interface, section Counters. Per port (index is the port):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Counter
+     - Counts
+   * - ``RX_GOOD``, ``RX_BYTES``
+     - frames that pass every receive MAC check, and their bytes L
+   * - ``RX_OVERFLOW``, ``RX_TOO_LONG``, ``RX_ERROR``, ``RX_RUNT``, ``RX_FCS_ERROR``
+     - frames with that MAC outcome (see Receive MAC)
+   * - ``RX_ABORTED``
+     - partial frames aborted because their receive domain entered reset (a lost receive clock or ``CONTROL.rx_reset``)
+   * - ``RX_NOT_MULTICAST``, ``RX_HEADER_ERROR``, ``RX_TTL_EXPIRED``, ``RX_NO_BUFFER``
+     - frames dropped by the parser (see Header checks)
+   * - ``LOOKUP_MISS``, ``LOOKUP_UNCORRECTABLE``, ``RPF_FAIL``
+     - frames dropped by the lookup, including misses caused by an SRAM-domain reset
+   * - ``TX_FRAMES``, ``TX_BYTES``
+     - copies whose first word the reader wrote into the port's transmit FIFO, and their bytes as sent (destination address through FCS)
+   * - ``TX_ABORTED``
+     - copies whose writing into the transmit FIFO was cut by a transmit-domain reset
+   * - ``TX_CORRUPTED``
+     - copies sent with an inverted FCS after an uncorrectable row
+
+Per interface (index is the interface number):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Counter
+     - Counts
+   * - ``COPIES_SENT``, ``BYTES_SENT``
+     - the same events as ``TX_FRAMES`` and ``TX_BYTES``, by the copy's leg
+   * - ``ENQUEUE_DROPS``
+     - copies dropped at enqueue, by a full charge or a link down, banked by slot position
+   * - ``COPIES_FLUSHED``
+     - copies released by a queue flush
+   * - ``PRUNED_DISABLED`` to ``PRUNED_MTU``
+     - legs pruned by each rule, banked by lane
+
+Global (index 0): ``LOOKUP_DISCARDED`` (response words dropped on a sequence mismatch), ``SRAM_CORRECTED`` (SRAM words corrected), ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` (64-bit quarters of cell rows).
+
+The counts add up. On a port whose receive domain and the core stay out of reset, every frame that starts with an SFD while the port is enabled is counted once in ``RX_GOOD``, ``RX_OVERFLOW``, ``RX_TOO_LONG``, ``RX_ERROR``, ``RX_RUNT``, ``RX_FCS_ERROR`` or ``RX_ABORTED``. Every ``RX_GOOD`` frame is dropped under one parser or lookup counter or has its legs evaluated. For every interface, every evaluated leg is counted once in ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` or one prune counter, once the queues are empty. ``TX_FRAMES`` of a port is the sum of ``COPIES_SENT`` over the copies sent on it. A copy cut by a transmit-domain reset, and a complete copy lost with the transmit FIFO, count as sent because their transmission began.
+
+Rates
+-----
+
+The worst case is every port receiving 64-byte frames at line rate, each with 32 legs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Minimum frame on the wire
+     - 84 bytes, 672 ns
+     - 64 + 8 preamble + 12 gap
+   * - Packet rate
+     - 11.905 Mpps
+     - 8 × 1.488 Mpps
+   * - Core cycles per packet
+     - 7.56
+     - 90 MHz / 11.905 Mpps
+   * - Lookup reads
+     - 71.4 M/s of 105 M/s
+     - 6 per packet, against 70 % of 150 MHz, which leaves room for entry commits and turnaround
+   * - Response words taken by the core
+     - 71.4 M/s of 90 M/s (79 %)
+     - one per core cycle
+   * - Legs offered
+     - 381 M/s
+     - 32 per packet
+   * - Lane cycles
+     - 2 per packet, 26 %
+     - two passes of 16 lanes
+   * - Dispatch cycles
+     - 1 to 4 per packet, at most 53 %
+     - one group of 8 slots per cycle
+   * - Buffer writes
+     - 23.8 M rows/s, at most 33.7 M of 90 M
+     - 2 rows per 64-byte frame. The most is 3 rows per 89 bytes on the wire (65 stored bytes)
+   * - Buffer reads
+     - 23.8 M rows/s, at most 35.3 M of 90 M
+     - the most is 3 rows per 85-byte copy (65 stored bytes, tag stripped)
+   * - Write and read share of a port
+     - 360 MB/s
+     - one 32-byte row per 8 core cycles, against 125 MB/s
+   * - Refcount operations
+     - 23.8 M/s of 90 M
+     - one admission and one release per copy sent
+   * - Prune counter increments
+     - at most 1 per lane bank per cycle, 26 % on average
+     - a lane sees at most two legs per packet
+   * - Drop counter increments
+     - at most 1 per slot bank per cycle, 53 % on average
+     - one copy per slot position per group
+   * - Sent counter increments
+     - 11.9 M/s of 90 M
+     - one per copy at line rate
+
+Latency
+-------
+
+The requirement is that no more than 2 µs pass from the last bit of a frame at the receive pins to the first preamble bit of its first copy at an idle port. The worst case has the other seven ports loaded with 64-byte frames at line rate, 32 legs each, and one frame from each of them ending in the cycle before the measured frame. The measured frame also has 32 legs, and its copy for the idle port is in its fourth group.
+
+The stages below are the most cycles that the RTL may take. Each crossing counts one cycle of the launching clock and three of the capturing clock (two synchronizer stages and the read).
+
+====  ===========================================================  ====================  =======
+Step  Stage                                                        Cycles at most        Time
+====  ===========================================================  ====================  =======
+1     receive MAC, last FCS bit to status word written             4 receive             32.0 ns
+2     receive FIFO crossing                                        1 receive + 3 core    41.3 ns
+3     parser, status word to lookup request                        2 core                22.2 ns
+4     grant, displacement read, request written                    3 core                33.3 ns
+5     request FIFO crossing                                        1 core + 3 SRAM       31.1 ns
+6     request read to first response word written                  7 SRAM                46.7 ns
+7     response FIFO crossing                                       1 SRAM + 3 core       40.0 ns
+8     six response words taken                                     6 core                66.7 ns
+9     second leg pass, record read and prune                       2 core                22.2 ns
+10    prefix sum and grouping                                      2 core                22.2 ns
+11    dispatch of four groups                                      4 core                44.4 ns
+12    refcount write retired, words visible                        12 core               133.3 ns
+13    bundle pop and record read to first row request              4 core                44.4 ns
+14    row grant, read pipeline (5), rewrite, eight words written   15 core               166.7 ns
+15    transmit FIFO crossing                                       1 core + 3 transmit   35.1 ns
+16    transmit MAC to first preamble bit at the pin                3 transmit            24.0 ns
+\     pipeline total                                                                     805.8 ns
+\     lookup queue, 7 lookups of 6 response words                  42 core               466.7 ns
+\     read round-robin, 7 readers ahead of the first row           7 core                77.8 ns
+\     latency                                                                            1,350 ns
+====  ===========================================================  ====================  =======
+
+Step 6 covers the request read, the address register, the SRAM read latency of three ``sram_clk`` edges from launch to capture (Interface timing budgets), the SECDED decode and the FIFO write. Step 12 includes waiting behind up to eight releases at the refcount manager.
+
+Only two stages queue. The SRAM reads a lookup in 40 ns, but the core takes one response word per cycle, so each lookup ahead costs 66.7 ns at step 8. Dispatch (at most 4 cycles) and the SRAM are faster than that and add no wait. The read port serves eight readers round-robin, so the first row waits for at most seven others. Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core.
+
+The latency is 1.35 µs, 0.65 µs inside the requirement. The plan's first estimate was 1.1 µs. It took 300 ns for the SRAM and dispatch, where the response words cost 467 ns, and 180 ns for the round-robin, where 78 ns suffice because the MAC starts after one row.
+
+The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, and grant the read port round-robin. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
+
+Resets
+------
+
+Each clock domain can be reset alone. The sources, synchronizers and FIFO reset rules are in Clocks and resets, section Resets. No interface accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - Domain
+     - Held in reset by
+     - While held
+     - After release
+   * - Core
+     - either PLL unlocked, ``CONTROL.core_reset``, configuration
+     - Forwarding stops. The receive, transmit and lookup FIFOs are reset as units, so the receive domains stop taking frames, every transmit MAC ends its frame in progress with an inverted FCS, and the SRAM lookup engine is held in reset. An entry commit in progress stops. Queues, cells, charges, refcounts, epochs and counters are lost. Host accesses to core registers complete at once with read data 0xDEAD and ``STATUS.refused`` set. Every PHY reset is asserted and MDC stops
+     - The core clears the displacement table, every record copy and every counter, puts all 2,816 cells on the free list and then sets ``STATUS.core_ready``. SRAM entries are kept. You must write the displacement table and the records again, release the PHYs and enable the ports. The first host access after ``core_ready`` is executed once
+   * - SRAM
+     - upper-left PLL unlocked, ``CONTROL.sram_reset``
+     - Outstanding lookups and every new lookup are misses (``LOOKUP_MISS``) and their chains are released. A commit in progress leaves the entry invalid or as it was, with ``ENTRY_STATUS.interrupted`` set. New entry commands wait. The SRAM pins are idle and ``STATUS.sram_ready`` is 0
+     - The first lookup request after the release is read normally. A waiting entry command runs
+   * - Transmit
+     - upper-right PLL unlocked, ``CONTROL.tx_reset``
+     - All eight transmit FIFOs are reset as a unit and every transmit MAC stops, so a frame on the wire is cut without a valid FCS and complete copies left in a FIFO are lost. Each reader drops the rest of the copy it was writing, releases it and counts it in ``TX_ABORTED``. Readers then wait. Queues keep admitting until their charge is full. Record commits wait. TXC keeps running
+     - Each reader starts with its next copy, so the first word that a MAC takes after the release is the first word of a copy
+   * - Receive, port p
+     - ``CONTROL.rx_reset`` bit p, lost receive clock, core reset
+     - The port's receive FIFO is reset as a unit. A frame that the parser was storing is aborted, counted in ``RX_ABORTED``, and its cells are released. Frames on the wire are lost uncounted. The port's egress is not affected
+     - The MAC starts at the next SFD. A frame already under way at the release is ignored to its end
+   * - Host
+     - ``host_reset_n``
+     - The bus logic and ``CONTROL`` are reset, so every domain that ``CONTROL`` held is released. Forwarding goes on. An access cut by the reset may or may not take effect
+     - The handshake is rebuilt from the core side, and the first core access after ``core_ready`` reads 1 is executed once
+
+Lost receive clock
+~~~~~~~~~~~~~~~~~~
+
+The core watches an activity toggle from each receive domain. When it has not changed for 1 µs, the port's receive domain is held in reset as in the table above, ``PORT_STATUS.rx_clock`` reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The port counts as down while its clock is lost, so its egress queue is flushed as below. When the toggle changes again, the domain is released and the port receives from the next SFD, with no device reset. The other ports are not affected at any point.
+
+Link down
+~~~~~~~~~
+
+A port is down while ``PORT_CONTROL.link_up`` is 0 or its receive clock is lost. The copy that its reader is sending is finished with a valid FCS. Every other visible copy of its queue is released and counted in ``COPIES_FLUSHED``, and copies offered to the port are dropped at enqueue. A flush never sees a bundle word whose packet's refcount write has not retired, so a link that drops during a 32-copy dispatch cannot release a copy before it is counted. When the port is up again, its queue admits copies offered after that.
