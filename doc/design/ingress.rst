@@ -1,0 +1,149 @@
+Ingress parser
+==============
+
+Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_clk``. It reads the port's receive FIFO one word per cycle, packs 32-byte rows for the cell buffer, takes a cell from the refcount manager every 64 bytes, checks the 802.1Q tag and the IPv4 header as the words pass, and decides each frame at its status word. A good frame becomes a lookup request carrying its packet context. Any other frame is counted by reason and its chain is aborted. The parameter ``PORT`` gives the port number written into the context.
+
+Ports
+-----
+
+===============================  =========  ==================================================================
+Port                             Direction  Meaning
+===============================  =========  ==================================================================
+``clock``, ``reset``             in         ``core_clk`` and ``core_reset``
+``port_enable``                  in         ``PORT_CONTROL.enable``, sampled at the first word of each frame
+``pvid``                         in         ``PORT_CONTROL.pvid``, sampled at the status word
+``port_lost``                    in         the port's receive clock is lost (clock monitor)
+``word_valid``, ``word_ready``   in, out    receive FIFO handshake
+``word``                         in         ``rx_word_t``
+``word_held``                    in         the receive FIFO is held in reset (``held`` of ``mac_rx``)
+``row_valid``, ``row_ready``     out, in    row write handshake to the cell buffer
+``row_cell``, ``row_half``       out        cell and half of the row
+``row_data``                     out        256 bits, byte ``k`` of the row in bits ``8k+7:8k``
+``alloc_valid``, ``alloc_ready`` out, in    cell allocation handshake
+``alloc_first``                  out        the cell is the head of a new chain
+``alloc_previous``               out        the cell after which the new cell is linked, when not first
+``alloc_cell``                   in         the cell given, valid with ``alloc_ready``
+``alloc_empty``                  in         with ``alloc_ready``: the free list was empty and no cell is given
+``abort_valid``, ``abort_ready`` out, in    chain abort handshake
+``abort_head``, ``abort_cells``  out        head cell and number of cells of the chain
+``request_valid``                out        lookup request
+``request_ready``                in         the request is taken at this edge
+``request_context``              out        ``packet_context_t``, with ``sequence_number`` 0
+``count_valid``                  out        a counter event, one cycle
+``count_kind``                   out        counter kind of ``router_regs_pkg``
+``count_amount``                 out        amount to add, 1 or the frame length L for ``RX_BYTES``
+===============================  =========  ==================================================================
+
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+
+Operation
+---------
+
+Words are first registered. A data word ``w`` (numbered from 0 within its frame) goes to position ``w mod 8`` of the row being gathered, and the eighth word moves the whole row into the outgoing row register, which drives ``row_data``. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain.
+
+The first cell is requested when word 14 is taken (15 words, 60 bytes), because a frame of at least 64 bytes is then certain, so a runt never takes a cell. Row 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing row still needs the current cell, so only the latest cell is ever pending for a row. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
+
+The header fields are captured at fixed word positions. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The halfword sums are added into an 18-bit accumulator whose carries are folded back each cycle.
+
+At the status word the frame is decided in the order of the specification. The MAC outcome comes first:
+
+================================================  ==========================
+Status word or parser state                       Counted as
+================================================  ==========================
+``overflow``                                      ``RX_OVERFLOW``
+``too_long``, or more than 384 data words         ``RX_TOO_LONG``
+``rx_error``                                      ``RX_ERROR``
+``runt``, or fewer than 15 data words             ``RX_RUNT``
+``fcs_error``                                     ``RX_FCS_ERROR``
+none                                              ``RX_GOOD`` and ``RX_BYTES``
+================================================  ==========================
+
+A good frame is then checked as in the specification, section Header checks, steps 1 to 6, and finally for an empty free list (step 7, ``RX_NO_BUFFER``). The arrival VLAN is the tag's VID, or ``pvid`` for an untagged frame or VID 0. The context holds the key (source above group), the head cell, the cell count, the stored length L − 4, ``PORT``, the arrival VLAN, the tag flag, the received TTL and the IP total length.
+
+Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
+
+Pipeline
+--------
+
+Cycle ``t`` is the edge at which the status word leaves the FIFO.
+
+======  ===========================================================================================
+Cycle   Step
+======  ===========================================================================================
+t       the status word is taken into the input register
+t + 1   the frame is decided, and the decision registered
+t + 2   ``request_valid`` or ``abort_valid`` rises, and the first counter event is given
+t + 3   ``RX_BYTES`` for a good frame
+t + 4   the drop reason, if any
+======  ===========================================================================================
+
+The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A frame with no cell (a runt, a frame with an error before word 14) takes two cycles at its status word, so 2-byte runts every 32 ns (2.88 cycles) are absorbed.
+
+Stalls
+------
+
+=========================================================  =================================================
+Condition                                                  Stall
+=========================================================  =================================================
+the eighth word of a row, while the outgoing row waits     until the row is taken by the cell buffer
+the status word, within two cycles of a checksum input     until the checksum result is registered
+a request or abort not yet taken                           the next frame waits
+=========================================================  =================================================
+
+The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. A 64-byte frame (15 data words and a status word) takes 20.2 cycles on average with every sink ready, against 60.5 cycles between frames at line rate.
+
+Hazards
+-------
+
+The last, partial row of a good frame is handed to the cell buffer after the lookup request when both are due in one cycle. The buffer stores a row at most ten cycles after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
+
+An abort is given only after every row of the chain has been handed to the cell buffer, so a row of an aborted frame never waits in the parser while its cell is reused. A row held in the buffer's port register is stored within ten cycles, before the walker can return the cell and another parser can fill it.
+
+Requests that meet
+------------------
+
+=========================================================  ==============================================================
+Case                                                       Outcome
+=========================================================  ==============================================================
+``alloc_empty`` while a good frame is stored               the frame is counted ``RX_NO_BUFFER`` and its cells are aborted
+``alloc_empty`` for a frame with an error                  the error is counted, the partial chain is aborted
+``port_lost`` or ``word_held`` in the middle of a frame    the chain is aborted after any pending allocation and offered row, and ``RX_ABORTED`` is counted once
+``port_lost`` or ``word_held`` between frames              nothing is counted
+``port_lost`` or ``word_held`` after the status word       the frame is finished normally
+``pvid`` or ``port_enable`` written during a frame         the frame uses one value, ``enable`` from its first word and ``pvid`` from its status word
+=========================================================  ==============================================================
+
+After a loss or a FIFO reset the parser drops every word until both ``port_lost`` and ``word_held`` are low, and starts with the next frame. The core must assert the port's receive reset while ``port_lost`` is high, so that the receive FIFO is emptied before the parser resumes.
+
+Verification
+------------
+
+``make unit-ingress`` builds ``tb/unit/ingress/ingress_tb.cpp`` with the parser as port 5 and runs it in Verilator. The bench builds frames from recipes, computes every expected outcome, event and context with its own model of the specification's checks, and plays a free list, the cell buffer, the lookup unit and the abort path with random ready. It checks every counter event in order, every request context, the stored rows of every forwarded frame, the links of every chain, that no row goes to a cell outside its chain, at most 24 cells per frame, and that every cell is back in the pool at the end. It prints ``N passed, N failed``.
+
+========================  ==================================================================================
+Phase                     Frames
+========================  ==================================================================================
+directed                  untagged, tagged, VID 0, IHL 4 and 15, version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, runts, overflow, bad FCS, RX_ER
+random                    400 frames with one error drawn from the list above, 40 % tagged, IHL 5 to 15, trailing bytes, MAC errors and overflow
+empty free list           twelve 600-byte frames against nine free cells
+port disabled             ten frames, no cell, event or request
+lost port, FIFO reset     a 1,000-byte and a 700-byte frame cut in the middle
+full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with every sink ready, against line rate
+========================  ==================================================================================
+
+With seed 1 the run checked 749 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,219 checks, 0 failed), and seeds 2 to 6 also passed. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
+
+Resources and timing
+--------------------
+
+``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser.
+
+==========  =====  ===========  =====  =====  ========
+Unit        LUT4   Carry cells  FF     EBR    Fmax
+==========  =====  ===========  =====  =====  ========
+parser      659    78           807    0      148.3 MHz
+==========  =====  ===========  =====  =====  ========
+
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz.
+
+The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The refcount manager is not yet written, so the allocation handshake above is this unit's proposal and has been checked only against the testbench's free list.

@@ -1,0 +1,151 @@
+Gigabit MACs
+============
+
+Each port has one receive MAC (``rtl/mac/mac_rx.sv``) and one transmit MAC (``rtl/mac/mac_tx.sv``). Each contains its own 512 x 36 asynchronous FIFO (``rtl/common/async_fifo.sv``, one EBR), so the receive MAC hands 36-bit words to the core and the transmit MAC takes 36-bit words from the core. Both compute the IEEE 802.3 CRC-32 one byte per cycle with ``crc_byte`` of ``rtl/mac/mac_crc_pkg.sv``. You instantiate one of each per port in the core, next to the I/O ring cells ``rgmii_rx_io`` and ``rgmii_tx_io``.
+
+Receive MAC
+-----------
+
+Ports
+~~~~~
+
+===============  =========  ===========  ===================================================================
+Port             Direction  Clock        Meaning
+===============  =========  ===========  ===================================================================
+``rx_clock``     in                      the PHY's RXC
+``rx_reset``     in         rx_clock     receive domain reset, asserted asynchronously
+``rise[4:0]``    in         rx_clock     IDDRX1F Q0: RXD[3:0] and RX_DV
+``fall[4:0]``    in         rx_clock     IDDRX1F Q1: RXD[7:4] and RX_DV xor RX_ER
+``core_clock``   in                      ``core_clk``
+``core_reset``   in         core_clock   core reset
+``word_valid``   out        core_clock   a receive FIFO word (``rx_word_t``) is offered
+``word_ready``   in         core_clock   the word is taken at this edge
+``word``         out        core_clock   the word
+``held``         out        core_clock   the FIFO is held in reset, seen from the core side
+===============  =========  ===========  ===================================================================
+
+Operation
+~~~~~~~~~
+
+A byte is ``{fall[3:0], rise[3:0]}``, RX_DV is ``rise[4]`` and RX_ER is ``rise[4] ^ fall[4]``. While RX_DV is low nothing is looked at, so false carrier and in-band status are ignored. A burst starts with any number of 0x55 bytes, including none, and the frame starts after the first 0xD5. Any other byte, or RX_ER, before the SFD makes the MAC ignore the burst until RX_DV falls and then write one status word with ``rx_error`` set and length 0.
+
+Inside a frame every byte is counted in the length L and passed through the CRC. The last four bytes are held back in a shift register, so the FCS never reaches the FIFO. Bytes that leave the shift register are gathered four at a time into a data word (first byte in bits 7:0, ``last_bytes`` 3). When RX_DV falls, a partial word with 1 to 3 bytes is written with ``last_bytes`` set to its byte count minus one and its unused bytes zero, and the status word follows in the next cycle. The FCS is good when the CRC register holds the residue 0xDEBB20E3.
+
+========================  =================================================================
+Status field              Set when
+========================  =================================================================
+``length``                L, the bytes from the destination address through the FCS
+``fcs_error``             the CRC register does not hold the residue at the end
+``rx_error``              RX_ER was seen during the frame
+``runt``                  L < 64
+``too_long``              byte 1,523 arrived, and ``length`` is then 1,523
+``overflow``              a data word of the frame found no room
+========================  =================================================================
+
+A frame is cut when byte 1,523 arrives. The status word is written in that cycle, the bytes still in the shift register and the partial word are dropped, and the rest of the burst is ignored until RX_DV falls. A cut frame has therefore written at most 379 data words (1,516 bytes), which is 24 cells.
+
+Every frame writes its data words as they complete, including a runt. The runt rule of the specification (a runt never takes a cell) is kept by the ingress parser, which takes the first cell of a frame only at its fifteenth data word. Holding the words back in the MAC instead would publish fifteen words at once at the end of a 64-byte frame, and a gray-coded pointer can only step one word per ``rx_clock`` cycle, so the status word of every minimum frame would reach the core about fifteen receive cycles late.
+
+FIFO room
+~~~~~~~~~
+
+A data word is written only if the FIFO, as seen on its write side, held fewer than 510 words in the cycle before. The level grows by at most one word per cycle, so at least one place is always left for the status word. The compare is made a cycle early to keep it off the FIFO write path. A data word that finds no room sets ``overflow`` and every later data word of that frame is dropped, so the core sees a prefix of the frame and then its status word. A status word is written whenever the FIFO is not full. If the core does not read while two frames end, the second status word can find the FIFO full and that frame is lost without a count. This needs the parser to stall for a whole frame, which no unit of the core does, because the parser empties the FIFO at 360 MB/s against 125 MB/s.
+
+Pipeline
+~~~~~~~~
+
+Edges are ``rx_clock`` rising edges, counted from the falling edge at which the IDDRX1F samples the high nibble of the last FCS byte.
+
+======  ==============================================================================
+Edge    Step
+======  ==============================================================================
+1       IDDRX1F presents the last byte on ``rise`` and ``fall``
+2       the byte enters the shift register and the CRC, and the last data byte enters the gatherer
+3       RX_DV low is seen, and the partial word is written (or the status word if there is none)
+4       the status word is written
+======  ==============================================================================
+
+The status word is therefore written 3.5 receive cycles after the last FCS bit is sampled, within the four cycles of the specification's latency table.
+
+Resets
+~~~~~~
+
+The MAC logic is reset by ``rx_reset`` or by the FIFO's write-side hold, so a reset from either side of the FIFO (``rx_reset``, ``core_reset``) clears the MAC and empties the FIFO as a unit. After the reset the MAC waits for RX_DV low before it looks for a preamble, so a frame under way at the release is ignored to its end. The write-side hold ends three ``rx_clock`` edges after ``rx_reset`` falls (the FIFO's reset synchronizer), and a frame whose SFD arrives after that is received. The core side sees ``held`` high and no word while the FIFO is held, and the first word after the release is the first word of a frame.
+
+Transmit MAC
+------------
+
+Ports
+~~~~~
+
+===============  =========  ===========  ===================================================================
+Port             Direction  Clock        Meaning
+===============  =========  ===========  ===================================================================
+``core_clock``   in                      ``core_clk``
+``core_reset``   in         core_clock   core reset
+``word_valid``   in         core_clock   a transmit word (``tx_word_t``) is offered
+``word_ready``   out        core_clock   the word is taken at this edge
+``word``         in         core_clock   the word
+``held``         out        core_clock   the FIFO is held in reset, seen from the core side
+``tx_clock``     in                      ``tx_clk``
+``tx_reset``     in         tx_clock     transmit domain reset
+``rise[4:0]``    out        tx_clock     ODDRX1F D0: TXD[3:0] and TX_EN
+``fall[4:0]``    out        tx_clock     ODDRX1F D1: TXD[7:4] and TX_EN (TX_ER is never asserted)
+===============  =========  ===========  ===================================================================
+
+Operation
+~~~~~~~~~
+
+The MAC moves words from the FIFO into a 16-word staging buffer in distributed RAM, because the FIFO shows only its head word and the start rule needs a count. A frame starts when the staging buffer holds eight words (one row) or a word marked ``last``, and at least twelve idle cycles have passed since the previous FCS. The MAC then sends seven bytes 0x55 and 0xD5, the data bytes (``last_bytes`` + 1 of the last word), zero bytes up to 60 bytes, and the four FCS bytes, first byte in bits 7:0. If any word of the frame has ``corrupt`` set, the FCS is sent inverted bit for bit. ``rise`` and ``fall`` are registered in the MAC, and TXD is zero while TX_EN is low.
+
+The start rule cannot underrun at line rate. The specification has the egress reader deliver a row (eight words) at least every 16 core cycles (178 ns) after a frame has started, while the wire takes 256 ns per row. At the start eight words are staged, which last 64 ns of preamble plus 256 ns of data. The next row is written within 178 ns and staged about 45 ns later (one core and three transmit cycles of crossing, one cycle into the stage), well before the 320 ns at which it is needed, and each further row gains 78 ns.
+
+Cut frames
+~~~~~~~~~~
+
+=================================  ==========================================================================
+Event in mid-frame                 Outcome
+=================================  ==========================================================================
+``tx_reset``                       TX_EN falls at the next edge, so the frame ends without a valid FCS
+FIFO reset from the core side      the frame ends at once with four bytes of inverted FCS over the bytes sent
+staging buffer empty (underrun)    as for a core reset, then the rest of that frame's words are dropped up to its ``last`` word
+=================================  ==========================================================================
+
+A frame that has reached its padding or its FCS when the core resets the FIFO is completed normally, because all of its data were already taken. After either reset the staging buffer is empty and the first word taken is the first word of a copy, because the egress unit resumes at the start of its next copy.
+
+Pipeline
+~~~~~~~~
+
+From the edge at which the eighth word (or the last word) enters the staging buffer, the start is decided in the next cycle, the first preamble byte is registered on ``rise`` and ``fall`` at the edge after that, and the ODDRX1F drives it at the pin in the following cycle, three ``tx_clock`` cycles in all.
+
+Verification
+------------
+
+``make unit-mac`` builds ``tb/unit/mac/mac_tb.cpp`` against ``tb/unit/mac/mac_bench.sv`` (one receive and one transmit MAC) in Verilator and runs it with receive, core and transmit clocks of 8.001, 11.111 and 8.000 ns. It checks every receive FIFO word and every transmitted byte against its own frame model and prints ``N passed, N failed``.
+
+========================================  ============================================================================
+Phase                                     Checked
+========================================  ============================================================================
+directed receive frames                   64, 63, 1,522, 1,523 and 3,000 bytes, no and long preamble, bad preamble, bad FCS, RX_ER at the first and last byte, 0, 2 and 3-byte runts with a one-cycle gap, false carrier, preamble-only bursts
+random receive frames, slow reader        150 frames with random length, gap, preamble, RX_ER and FCS, reader ready 35 % of cycles
+stalled reader                            overflow truncates to a prefix and flags the status, later frames exact
+receive and core reset in mid-frame       the cut frame is lost whole, the next frame is exact
+random transmit frames                    160 frames of 1 to 1,518 bytes, padding, corrupt words, writer at the specified minimum rate, 12-byte gap, TXD zero when idle
+underrun, transmit and core reset         a prefix of the frame, with an inverted FCS where the specification requires one, and exact frames afterwards
+========================================  ============================================================================
+
+With seed 1 the run checked 202 receive and 192 transmit frames (112,179 checks, 0 failed), and seeds 2 to 4 also passed. Two bugs planted in copies of the RTL were each caught: a runt flag set one byte late failed the 64-byte frame, and a gap of eleven bytes failed the gap check.
+
+Resources and timing
+--------------------
+
+``make ooc-mac`` synthesizes each MAC alone with ``synth_ecp5 -nowidelut`` and places and routes it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120``. The I/O cells are not part of these runs.
+
+=========  =====  ===========  =====  =============  ================  ================
+Unit       LUT4   Carry cells  FF     EBR (DP16KD)   Fmax, own clock   Fmax, core_clk
+=========  =====  ===========  =====  =============  ================  ================
+mac_rx     228    25           216    1              151.0 MHz         195.4 MHz
+mac_tx     329    27           169    1              142.2 MHz         141.2 MHz
+=========  =====  ===========  =====  =============  ================  ================
+
+``mac_tx`` also uses 9 ``TRELLIS_DPR16X4`` for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left is the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable.

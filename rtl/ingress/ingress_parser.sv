@@ -1,0 +1,530 @@
+// Ingress parser and key builder
+module ingress_parser
+  import router_pkg::*;
+  import router_regs_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic clock,
+  input  logic reset,
+
+  input  logic port_enable,
+  input  vlan_t pvid,
+  input  logic port_lost,
+
+  input  logic word_valid,
+  output logic word_ready,
+  input  rx_word_t word,
+  input  logic word_held,
+
+  output logic row_valid,
+  input  logic row_ready,
+  output cell_t row_cell,
+  output logic row_half,
+  output logic [ROW_BITS-1:0] row_data,
+
+  output logic alloc_valid,
+  input  logic alloc_ready,
+  output logic alloc_first,
+  output cell_t alloc_previous,
+  input  cell_t alloc_cell,
+  input  logic alloc_empty,
+
+  output logic abort_valid,
+  input  logic abort_ready,
+  output cell_t abort_head,
+  output cell_count_t abort_cells,
+
+  output logic request_valid,
+  input  logic request_ready,
+  output packet_context_t request_context,
+
+  output logic count_valid,
+  output logic [4:0] count_kind,
+  output length_t count_amount
+);
+
+  localparam int ROW_WORDS = ROW_BYTES / 4;
+  localparam int CELL_WORDS = CELL_BYTES / 4;
+  localparam int WORD_COUNT_BITS = 10;
+  localparam int MAX_WORDS = FRAME_CELLS_MAX * CELL_WORDS;
+
+  // A frame takes its first cell only after 15 data words (60 bytes), when it can no longer be
+  // a runt, so a runt never takes a cell.
+  localparam int FIRST_CELL_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
+
+  typedef logic [WORD_COUNT_BITS-1:0] word_count_t;
+
+  typedef enum logic [1:0] {
+    RECEIVE,
+    FINISH,
+    ABORT,
+    HOLD
+  } state_t;
+
+  state_t state;
+
+  // input register
+  logic in_valid, take, take_data, take_status;
+
+  // the status word gives the length, so last_bytes is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_word_t in_word;
+  rx_status_t status;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][7:0] in_bytes;
+  logic stall;
+
+  logic in_data, in_status;
+
+  assign in_bytes = in_word.data;
+  assign in_data = in_word.kind == RX_WORD_DATA;
+  assign in_status = in_word.kind == RX_WORD_STATUS;
+  assign take = in_valid && state == RECEIVE && !port_lost && !word_held && !stall;
+  assign take_data = take && in_data;
+  assign take_status = take && in_status;
+  assign word_ready = !word_held && (state == HOLD || !in_valid || take);
+
+  always_ff @(posedge clock)
+    if (reset || word_held || state == HOLD) in_valid <= 1'b0;
+    else if (word_ready) in_valid <= word_valid;
+
+  always_ff @(posedge clock)
+    if (word_ready) in_word <= word;
+
+  // frame progress
+  word_count_t words;
+  logic in_frame, enabled, frame_enabled, oversize;
+  cell_count_t allocated, cells_wanted;
+  cell_t head, current_cell;
+  logic no_buffer;
+
+  assign frame_enabled = in_frame ? enabled : port_enable;
+
+  // Count the cells that the words taken so far need, one more at the fifteenth word and at the
+  // first word of every later cell.
+  logic cell_due;
+
+  assign cell_due = take_data && frame_enabled && !oversize && words != word_count_t'(MAX_WORDS) &&
+                    (words == word_count_t'(FIRST_CELL_WORDS - 1) || (words[3:0] == '0 && words != '0));
+
+  // row assembly, seven words gathered and the eighth completes the outgoing row
+  logic [ROW_WORDS-2:0][31:0] assemble;
+  logic out_full;
+  cell_count_t out_cells;
+  logic out_half;
+  logic [2:0] position;
+  logic storing, row_offered, tail_pending;
+
+  assign position = words[2:0];
+  assign storing = frame_enabled && !no_buffer;
+  assign row_offered = out_full && storing && allocated == out_cells;
+
+  // frame end decision, held through FINISH
+  logic final_good, final_candidate, final_resolved, final_forward, final_drop;
+  logic [4:0] final_mac_kind, final_parser_kind;
+  length_t final_length;
+  logic final_enabled;
+  vlan_t final_vlan;
+
+  assign final_resolved = !alloc_valid && (no_buffer || !storing || !final_candidate || allocated == cells_wanted);
+  assign final_forward = final_candidate && !no_buffer;
+  assign final_drop = !final_forward;
+
+  // Data word stalls: a completed row needs the outgoing register. A status word waits two
+  // cycles after the last checksum input so that the registered checksum result is current.
+  logic checksum_changed, pair_valid;
+
+  always_comb begin
+    stall = 1'b0;
+    if (in_data && position == 3'(ROW_WORDS - 1) && out_full && storing && !oversize)
+      stall = 1'b1;
+    if (in_status && (pair_valid || checksum_changed)) stall = 1'b1;
+  end
+
+  // allocation, blocked while the outgoing row still needs the current cell
+  logic alloc_needed, alloc_blocked;
+
+  assign alloc_blocked = out_full && allocated == out_cells;
+
+  always_comb begin
+    alloc_needed = storing && !alloc_blocked && (allocated != cells_wanted || cell_due);
+    if (state == FINISH && !final_candidate) alloc_needed = 1'b0;
+    if (state == ABORT || state == HOLD) alloc_needed = 1'b0;
+  end
+
+  assign alloc_first = allocated == '0;
+  assign alloc_previous = current_cell;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      alloc_valid <= 1'b0;
+    end else if (alloc_valid) begin
+      if (alloc_ready) alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= alloc_needed;
+    end
+
+  // outgoing row
+  assign row_valid = row_offered;
+  assign row_cell = current_cell;
+  assign row_half = out_half;
+
+  logic [ROW_BITS-1:0] tail_data;
+
+  always_comb begin
+    tail_data = '0;
+    for (int index = 0; index < ROW_WORDS - 1; index++)
+      if (3'(index) < position) tail_data[32*index +: 32] = assemble[index];
+  end
+
+  // header fields
+  logic frame_tagged, type_ok, version_ok, mac_prefix_ok, group_ok, checksum_ok;
+  logic [11:0] vid;
+  logic [3:0] ihl;
+  logic [15:0] total_length;
+  logic [16:0] total_bound;
+  logic [7:0] ttl;
+  logic [31:0] source, group;
+  logic [22:0] mac_low;
+  logic [17:0] checksum_sum;
+
+  // Track the IPv4 header with small counters. It always starts in the upper half of a word, at
+  // word 3, or at word 4 behind a tag.
+  logic tag_here, ip_start, header_open;
+  logic [2:0] ip_position;
+  logic [3:0] header_left;
+
+  assign tag_here = {in_bytes[0], in_bytes[1]} == 16'h8100;
+  assign ip_start = (words == word_count_t'(3) && !tag_here) || (words == word_count_t'(4) && frame_tagged);
+
+  logic include_low, include_high;
+  logic [15:0] low_half, high_half;
+
+  assign low_half = {in_bytes[0], in_bytes[1]};
+  assign high_half = {in_bytes[2], in_bytes[3]};
+  assign include_high = take_data && (ip_start || (header_open && header_left != '0));
+  assign include_low = take_data && !ip_start && header_open;
+
+  // add the included halves, then accumulate a cycle later
+  logic [16:0] pair_sum;
+
+  always_ff @(posedge clock) begin
+    pair_sum <= (include_low ? {1'b0, low_half} : 17'd0) + (include_high ? {1'b0, high_half} : 17'd0);
+    pair_valid <= include_low || include_high;
+    if (reset) pair_valid <= 1'b0;
+  end
+
+  logic [16:0] checksum_fold;
+  logic [15:0] checksum_final;
+
+  assign checksum_fold = {1'b0, checksum_sum[15:0]} + {15'd0, checksum_sum[17:16]};
+  assign checksum_final = checksum_fold[15:0] + {15'd0, checksum_fold[16]};
+
+  // status word checks, in the order of the specification
+  logic [4:0] mac_kind, parser_kind;
+  logic mac_good, candidate;
+
+  logic status_overflow, status_too_long, status_rx_error, status_runt, status_fcs_error;
+  length_t status_length;
+
+  assign status = in_word.data;
+  assign status_overflow = status.overflow;
+  assign status_too_long = status.too_long;
+  assign status_rx_error = status.rx_error;
+  assign status_runt = status.runt;
+  assign status_fcs_error = status.fcs_error;
+  assign status_length = status.length;
+
+  always_comb begin
+    mac_good = 1'b0;
+    if (status_overflow) mac_kind = COUNT_RX_OVERFLOW;
+    else if (status_too_long || oversize) mac_kind = COUNT_RX_TOO_LONG;
+    else if (status_rx_error) mac_kind = COUNT_RX_ERROR;
+    else if (status_runt || words < word_count_t'(FIRST_CELL_WORDS)) mac_kind = COUNT_RX_RUNT;
+    else if (status_fcs_error) mac_kind = COUNT_RX_FCS_ERROR;
+    else begin
+      mac_kind = COUNT_RX_GOOD;
+      mac_good = 1'b1;
+    end
+
+    candidate = 1'b0;
+    if (!type_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
+    else if (!version_ok || ihl < 4'd5) parser_kind = COUNT_RX_HEADER_ERROR;
+    else if (total_length < {10'd0, ihl, 2'd0} || total_bound > {6'd0, status_length}) parser_kind = COUNT_RX_HEADER_ERROR;
+    else if (!checksum_ok) parser_kind = COUNT_RX_HEADER_ERROR;
+    else if (!group_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
+    else if (ttl < 8'd2) parser_kind = COUNT_RX_TTL_EXPIRED;
+    else begin
+      parser_kind = COUNT_RX_NO_BUFFER;
+      candidate = mac_good && frame_enabled;
+    end
+  end
+
+  // counter events, one a cycle
+  logic [1:0] event_step;
+  logic events_done, finish_done, abort_done, handed_over;
+
+  logic [1:0] event_next;
+
+  always_comb begin
+    count_valid = 1'b0;
+    count_kind = final_mac_kind;
+    count_amount = length_t'(1);
+    events_done = 1'b1;
+    event_next = event_step;
+    if (state == FINISH && final_enabled)
+      case (event_step)
+        2'd0: begin
+          count_valid = 1'b1;
+          events_done = !final_good;
+          event_next = final_good ? 2'd1 : 2'd3;
+        end
+        2'd1: begin
+          count_valid = 1'b1;
+          count_kind = COUNT_RX_BYTES;
+          count_amount = final_length;
+          events_done = final_forward && final_resolved;
+          event_next = 2'd2;
+        end
+        2'd2: begin
+          count_valid = final_resolved && final_drop;
+          count_kind = final_candidate ? COUNT_RX_NO_BUFFER : final_parser_kind;
+          events_done = final_resolved;
+          if (final_resolved) event_next = 2'd3;
+        end
+        default: ;
+      endcase
+    if (abort_done && in_frame) begin
+      count_valid = 1'b1;
+      count_kind = COUNT_RX_ABORTED;
+    end
+  end
+
+  // lookup request and chain abort
+  assign request_valid = state == FINISH && final_forward && final_resolved && !handed_over;
+
+  assign abort_valid = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
+                       !alloc_valid && !out_full && allocated != '0 && !handed_over;
+  assign abort_head = head;
+  assign abort_cells = allocated;
+
+  always_comb begin
+    request_context = '0;
+    request_context.key = {source, group};
+    request_context.head = head;
+    request_context.cells = allocated;
+    request_context.length = final_length - length_t'(FCS_BYTES);
+    request_context.port = port_t'(PORT);
+    request_context.vlan = final_vlan;
+    request_context.vlan_tagged = frame_tagged;
+    request_context.ttl = ttl;
+    request_context.ip_length = total_length;
+  end
+
+  assign finish_done = state == FINISH && events_done && !out_full && !tail_pending &&
+                       (handed_over || (request_valid && request_ready) || (abort_valid && abort_ready) ||
+                        (final_drop && final_resolved && allocated == '0));
+  assign abort_done = state == ABORT && !alloc_valid && !out_full &&
+                      (allocated == '0 || handed_over || (abort_valid && abort_ready));
+
+  // main sequence
+  always_ff @(posedge clock)
+    if (reset) begin
+      state <= RECEIVE;
+      words <= '0;
+      in_frame <= 1'b0;
+      enabled <= 1'b0;
+      oversize <= 1'b0;
+      allocated <= '0;
+      cells_wanted <= '0;
+      no_buffer <= 1'b0;
+      out_full <= 1'b0;
+      tail_pending <= 1'b0;
+      event_step <= '0;
+      handed_over <= 1'b0;
+      checksum_changed <= 1'b0;
+      final_enabled <= 1'b0;
+      final_good <= 1'b0;
+      final_candidate <= 1'b0;
+    end else begin
+      checksum_changed <= pair_valid;
+
+      // cell allocation answers
+      if (alloc_valid && alloc_ready) begin
+        if (alloc_empty) begin
+          no_buffer <= 1'b1;
+        end else begin
+          current_cell <= alloc_cell;
+          allocated <= allocated + 1'b1;
+          if (allocated == '0) head <= alloc_cell;
+        end
+      end
+
+      // outgoing row written, or discarded when it can no longer be stored
+      if (row_valid && row_ready) out_full <= 1'b0;
+      else if (out_full && !row_offered && (!storing || state == ABORT || (state == FINISH && final_drop)))
+        out_full <= 1'b0;
+
+      if (cell_due) cells_wanted <= cells_wanted + 1'b1;
+
+      // data words
+      if (take_data) begin
+        if (!in_frame) enabled <= port_enable;
+        in_frame <= 1'b1;
+        if (words == word_count_t'(MAX_WORDS)) begin
+          oversize <= 1'b1;
+        end else if (!oversize) begin
+          words <= words + 1'b1;
+          if (position == 3'(ROW_WORDS - 1)) begin
+            out_full <= 1'b1;
+            out_cells <= cell_count_t'(words >> 4) + 1'b1;
+            out_half <= words[3];
+            row_data <= {in_word.data, assemble};
+          end else begin
+            assemble[position] <= in_word.data;
+          end
+        end
+      end
+
+      // status word
+      if (take_status) begin
+        state <= FINISH;
+        event_step <= '0;
+        handed_over <= 1'b0;
+        final_enabled <= frame_enabled;
+        final_good <= mac_good;
+        final_candidate <= candidate;
+        final_mac_kind <= mac_kind;
+        final_parser_kind <= parser_kind;
+        final_length <= status_length;
+        final_vlan <= frame_tagged && vid != '0 ? vid : pvid;
+        tail_pending <= position != '0 && candidate;
+      end
+
+      // end of frame
+      if (state == FINISH) begin
+        event_step <= event_next;
+        if (tail_pending && !out_full) begin
+          tail_pending <= 1'b0;
+          if (final_forward) begin
+            out_full <= 1'b1;
+            out_cells <= cell_count_t'(words >> 4) + 1'b1;
+            out_half <= words[3];
+            row_data <= tail_data;
+          end
+        end
+        if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;
+        if (finish_done) begin
+          handed_over <= 1'b0;
+          if (port_lost || word_held) state <= ABORT;
+          else state <= RECEIVE;
+          words <= '0;
+          in_frame <= 1'b0;
+          oversize <= 1'b0;
+          allocated <= '0;
+          cells_wanted <= '0;
+          no_buffer <= 1'b0;
+        end
+      end
+
+      // lost port or FIFO reset, release the partial frame
+      if (state == RECEIVE && (port_lost || word_held)) state <= ABORT;
+      if (abort_done) begin
+        state <= HOLD;
+        words <= '0;
+        in_frame <= 1'b0;
+        oversize <= 1'b0;
+        allocated <= '0;
+        cells_wanted <= '0;
+        no_buffer <= 1'b0;
+        handed_over <= 1'b0;
+      end
+      if (state == HOLD && !port_lost && !word_held) state <= RECEIVE;
+    end
+
+  // header fields from the data words
+  always_ff @(posedge clock)
+    if (reset || state == HOLD || (state == FINISH && finish_done)) begin
+      frame_tagged <= 1'b0;
+      type_ok <= 1'b0;
+      version_ok <= 1'b0;
+      mac_prefix_ok <= 1'b0;
+      ihl <= '0;
+      total_length <= '0;
+      total_bound <= '0;
+      ttl <= '0;
+      header_open <= 1'b0;
+      header_left <= '0;
+      ip_position <= '0;
+    end else if (take_data) begin
+      case (words)
+        word_count_t'(0): begin
+          mac_prefix_ok <= in_bytes[0] == 8'h01 && in_bytes[1] == 8'h00 && in_bytes[2] == 8'h5E && !in_bytes[3][7];
+          mac_low[22:16] <= in_bytes[3][6:0];
+        end
+        word_count_t'(1):
+          mac_low[15:0] <= {in_bytes[0], in_bytes[1]};
+        word_count_t'(3): begin
+          frame_tagged <= tag_here;
+          vid <= {in_bytes[2][3:0], in_bytes[3]};
+          type_ok <= low_half == 16'h0800;
+        end
+        word_count_t'(4):
+          if (frame_tagged) type_ok <= low_half == 16'h0800;
+        default: ;
+      endcase
+
+      if (ip_start) begin
+        version_ok <= in_bytes[2][7:4] == 4'd4;
+        ihl <= in_bytes[2][3:0];
+        header_left <= in_bytes[2][3:0] - 1'b1;
+        header_open <= 1'b1;
+        ip_position <= 3'd1;
+      end else begin
+        if (header_open) begin
+          if (header_left == '0) header_open <= 1'b0;
+          else header_left <= header_left - 1'b1;
+        end
+        if (ip_position != '0 && ip_position != '1) ip_position <= ip_position + 1'b1;
+        case (ip_position)
+          3'd1: begin
+            total_length <= low_half;
+            total_bound <= {1'b0, low_half} + (frame_tagged ? 17'd22 : 17'd18);
+          end
+          3'd2:
+            ttl <= in_bytes[2];
+          3'd3:
+            source[31:16] <= high_half;
+          3'd4: begin
+            source[15:0] <= low_half;
+            group[31:16] <= high_half;
+          end
+          3'd5:
+            group[15:0] <= low_half;
+          default: ;
+        endcase
+      end
+    end
+
+  // accumulate the header checksum, folding the carries back in
+  always_ff @(posedge clock)
+    if (reset || state == HOLD || (state == FINISH && finish_done)) checksum_sum <= '0;
+    else if (pair_valid) checksum_sum <= {2'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[17:16]} + {1'b0, pair_sum};
+
+  // results of the field checks, a cycle after their last input
+  always_ff @(posedge clock) begin
+    checksum_ok <= checksum_final == 16'hFFFF;
+    group_ok <= mac_prefix_ok && group[31:28] == 4'hE && group[22:0] == mac_low;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset) begin
+      assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
+      assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: row behind its cell");
+      assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
+    end
+`endif
+
+endmodule

@@ -1,0 +1,228 @@
+// Gigabit receive MAC
+module mac_rx
+  import router_pkg::*;
+  import mac_crc_pkg::*;
+(
+  input  logic rx_clock,
+  input  logic rx_reset,
+  input  logic [4:0] rise,
+  input  logic [4:0] fall,
+
+  input  logic core_clock,
+  input  logic core_reset,
+  output logic word_valid,
+  input  logic word_ready,
+  output rx_word_t word,
+  output logic held
+);
+
+  localparam int FIFO_DEPTH = 512;
+  localparam int LEVEL_BITS = $clog2(FIFO_DEPTH) + 1;
+  localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
+  localparam logic [7:0] SFD_BYTE = 8'hD5;
+  localparam length_t CUT_LENGTH = length_t'(FRAME_MAX + 1);
+
+  // CRC register after a frame and its own FCS have passed
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  typedef enum logic [2:0] {
+    WAIT_IDLE,
+    IDLE,
+    PREAMBLE,
+    FRAME,
+    ENDING,
+    BAD,
+    CUT
+  } state_t;
+
+  // decode the two halves of the cycle
+  logic data_valid, data_error;
+  logic [7:0] data_byte;
+
+  assign data_valid = rise[4];
+  assign data_error = rise[4] ^ fall[4];
+  assign data_byte = {fall[3:0], rise[3:0]};
+
+  // receive FIFO
+  logic push;
+  rx_word_t push_word;
+  logic write_ready, write_held;
+  logic [LEVEL_BITS-1:0] write_level;
+
+  async_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH)) receive_fifo (
+    .write_clock(rx_clock), .write_reset(rx_reset),
+    .write_valid(push), .write_ready, .write_data(push_word), .write_level,
+    .read_clock(core_clock), .read_reset(core_reset),
+    .read_valid(word_valid), .read_ready(word_ready), .read_data(word),
+    .write_held, .read_held(held));
+
+  // A data word needs one free place beyond its own, so the status word of its frame always
+  // finds room. The level is compared a cycle early, against one place less, to keep the
+  // compare off the FIFO write path. The level grows by at most one word a cycle.
+  logic data_room;
+
+  always_ff @(posedge rx_clock)
+    data_room <= write_level < LEVEL_BITS'(FIFO_DEPTH - 2);
+
+  // frame state
+  state_t state;
+  length_t length;
+  logic [31:0] crc;
+  logic frame_error, frame_overflow, at_limit, minimum_seen;
+  logic [3:0][7:0] hold_bytes;
+  logic [2:0] hold_count;
+  logic [2:0][7:0] gather_bytes;
+  logic [1:0] gather_count;
+  rx_status_t pending_status;
+
+  // status of the frame that ends now
+  rx_status_t end_status;
+
+  always_comb begin
+    end_status = '0;
+    end_status.length = length;
+    end_status.fcs_error = crc != CRC_RESIDUE;
+    end_status.runt = !minimum_seen;
+    end_status.rx_error = frame_error;
+    end_status.overflow = frame_overflow;
+  end
+
+  // frame start, seen from IDLE, PREAMBLE and ENDING
+  logic start_frame, start_preamble, start_bad;
+
+  always_comb begin
+    start_frame = data_valid && !data_error && data_byte == SFD_BYTE;
+    start_preamble = data_valid && !data_error && data_byte == PREAMBLE_BYTE;
+    start_bad = data_valid && !start_frame && !start_preamble;
+  end
+
+  // next state and FIFO writes
+  logic byte_in, byte_out, word_out, cut, frame_end;
+  logic [7:0] out_byte;
+
+  assign byte_in = state == FRAME && data_valid;
+  assign cut = byte_in && at_limit;
+  assign byte_out = byte_in && !cut && hold_count == 3'd4;
+  assign out_byte = hold_bytes[3];
+  assign word_out = byte_out && gather_count == 2'd3;
+  assign frame_end = state == FRAME && !data_valid;
+
+  rx_status_t cut_status, bad_status;
+
+  always_comb begin
+    cut_status = '0;
+    cut_status.length = CUT_LENGTH;
+    cut_status.too_long = 1'b1;
+    cut_status.rx_error = frame_error || data_error;
+    cut_status.overflow = frame_overflow;
+    bad_status = '0;
+    bad_status.rx_error = 1'b1;
+  end
+
+  // data word, the bytes above the end of a partial word are zero
+  logic [31:0] full_data, partial_data;
+
+  assign full_data = {out_byte, gather_bytes[2], gather_bytes[1], gather_bytes[0]};
+  assign partial_data = {8'd0, gather_count > 2'd2 ? gather_bytes[2] : 8'd0,
+                         gather_count > 2'd1 ? gather_bytes[1] : 8'd0, gather_bytes[0]};
+
+  always_comb begin
+    push = 1'b0;
+    push_word = '0;
+
+    // status words
+    if (cut || state == ENDING || (state == BAD && !data_valid) || (frame_end && gather_count == 2'd0)) begin
+      push = write_ready;
+      push_word.kind = RX_WORD_STATUS;
+    end
+    if (cut) push_word.data = cut_status;
+    else if (state == ENDING) push_word.data = pending_status;
+    else if (state == BAD) push_word.data = bad_status;
+    else if (frame_end) push_word.data = end_status;
+
+    // data words, dropped for the rest of the frame once one finds no room
+    if (word_out || (frame_end && gather_count != 2'd0)) begin
+      push = data_room && !frame_overflow;
+      push_word.kind = RX_WORD_DATA;
+      push_word.last_bytes = word_out ? 2'd3 : gather_count - 2'd1;
+      push_word.data = word_out ? full_data : partial_data;
+    end
+  end
+
+  always_ff @(posedge rx_clock)
+    if (rx_reset || write_held) begin
+      state <= WAIT_IDLE;
+      length <= '0;
+      crc <= CRC_INITIAL;
+      frame_error <= 1'b0;
+      frame_overflow <= 1'b0;
+      at_limit <= 1'b0;
+      minimum_seen <= 1'b0;
+      hold_count <= '0;
+      gather_count <= '0;
+      pending_status <= '0;
+    end else begin
+      // take a byte of the frame, holding back the last four as the FCS
+      // Flag the length limits a byte ahead to keep the 11-bit compares off the FIFO write path.
+      if (byte_in && !cut) begin
+        length <= length + 1'b1;
+        if (length == length_t'(FRAME_MAX - 1)) at_limit <= 1'b1;
+        if (length == length_t'(FRAME_MIN - 1)) minimum_seen <= 1'b1;
+        crc <= crc_byte(crc, data_byte);
+        hold_bytes <= {hold_bytes[2:0], data_byte};
+        if (hold_count != 3'd4) hold_count <= hold_count + 1'b1;
+        if (data_error) frame_error <= 1'b1;
+      end
+
+      // gather four bytes per word
+      if (byte_out) begin
+        gather_bytes[gather_count] <= out_byte;
+        gather_count <= gather_count + 1'b1;
+      end
+      if ((word_out || (frame_end && gather_count != 2'd0)) && !data_room) frame_overflow <= 1'b1;
+
+      case (state)
+        WAIT_IDLE:
+          if (!data_valid) state <= IDLE;
+        IDLE, ENDING, PREAMBLE:
+          if (state == PREAMBLE && !data_valid) state <= IDLE;
+          else if (start_frame) state <= FRAME;
+          else if (start_preamble) state <= PREAMBLE;
+          else if (start_bad) state <= BAD;
+          else state <= IDLE;
+        FRAME:
+          if (cut) begin
+            state <= CUT;
+          end else if (!data_valid) begin
+            if (gather_count != 2'd0) state <= ENDING;
+            else state <= IDLE;
+            pending_status <= end_status;
+            if (gather_count != 2'd0 && !(data_room && !frame_overflow)) pending_status.overflow <= 1'b1;
+          end
+        BAD, CUT:
+          if (!data_valid) state <= IDLE;
+        default:
+          state <= IDLE;
+      endcase
+
+      // clear the frame state at the start frame delimiter
+      if ((state == IDLE || state == ENDING || state == PREAMBLE) && start_frame) begin
+        length <= '0;
+        crc <= CRC_INITIAL;
+        frame_error <= 1'b0;
+        frame_overflow <= 1'b0;
+        at_limit <= 1'b0;
+        minimum_seen <= 1'b0;
+        hold_count <= '0;
+        gather_count <= '0;
+      end
+    end
+
+`ifndef SYNTHESIS
+  // one FIFO write per cycle
+  always @(posedge rx_clock)
+    if (!rx_reset && !write_held)
+      assert (!(cut && word_out)) else $error("mac_rx: status and data word in one cycle");
+`endif
+
+endmodule

@@ -1,0 +1,212 @@
+// Gigabit transmit MAC
+module mac_tx
+  import router_pkg::*;
+  import mac_crc_pkg::*;
+(
+  input  logic core_clock,
+  input  logic core_reset,
+  input  logic word_valid,
+  output logic word_ready,
+  input  tx_word_t word,
+  output logic held,
+
+  input  logic tx_clock,
+  input  logic tx_reset,
+  output logic [4:0] rise,
+  output logic [4:0] fall
+);
+
+  localparam int FIFO_DEPTH = 512;
+  localparam int STAGE_DEPTH = 16;
+  localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
+  localparam int START_WORDS = 8;
+  localparam int PREAMBLE_BYTES = 7;
+  localparam int GAP_BYTES = 12;
+  localparam int PADDED_BYTES = FRAME_MIN - FCS_BYTES;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PREAMBLE,
+    DATA,
+    PAD,
+    CHECK
+  } state_t;
+
+  // transmit FIFO
+  logic fifo_valid, fifo_ready, read_held;
+  tx_word_t fifo_word;
+
+  async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(FIFO_DEPTH)) transmit_fifo (
+    .write_clock(core_clock), .write_reset(core_reset),
+    .write_valid(word_valid), .write_ready(word_ready), .write_data(word), .write_level(),
+    .read_clock(tx_clock), .read_reset(tx_reset),
+    .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_word),
+    .write_held(held), .read_held);
+
+  // Stage up to 16 words in distributed RAM. The FIFO shows its reader only the head word, so
+  // the start threshold is counted here.
+  tx_word_t stage [STAGE_DEPTH];
+  logic [STAGE_BITS-1:0] stage_write, stage_read;
+  logic [STAGE_BITS:0] stage_count;
+  logic [STAGE_BITS:0] stage_lasts;
+  logic stage_push, stage_pop;
+  tx_word_t head;
+
+  assign fifo_ready = !read_held && stage_count != (STAGE_BITS+1)'(STAGE_DEPTH);
+  assign stage_push = fifo_valid && fifo_ready;
+  assign head = stage[stage_read];
+
+  always_ff @(posedge tx_clock)
+    if (stage_push) stage[stage_write] <= fifo_word;
+
+  // frame state
+  state_t state;
+  logic [2:0] step;
+  logic [1:0] byte_index;
+  logic [5:0] sent;
+  logic [3:0] gap;
+  logic [31:0] crc;
+  logic corrupt, skipping, flushed;
+
+  // head word and start rule
+  logic [7:0] head_byte;
+  logic head_end, underrun, cut, start;
+
+  logic [3:0][7:0] head_bytes;
+  assign head_bytes = head.data;
+  assign head_byte = head_bytes[byte_index];
+  assign head_end = byte_index == 2'd3 || (head.last && byte_index == head.last_bytes);
+  assign underrun = state == DATA && stage_count == '0;
+  assign cut = state == DATA && (underrun || read_held);
+  assign start = state == IDLE && !skipping && gap == 4'(GAP_BYTES - 1) &&
+                 (stage_count >= (STAGE_BITS+1)'(START_WORDS) || stage_lasts != '0);
+
+  // After an underrun, drop the rest of the frame up to its last word, so that the next start
+  // is a frame start. A FIFO reset already removed those words.
+  logic skip_pop;
+  assign skip_pop = skipping && stage_count != '0;
+  assign stage_pop = (state == DATA && !cut && head_end) || skip_pop;
+
+  always_ff @(posedge tx_clock)
+    if (tx_reset || read_held) begin
+      stage_write <= '0;
+      stage_read <= '0;
+      stage_count <= '0;
+      stage_lasts <= '0;
+    end else begin
+      if (stage_push) stage_write <= stage_write + 1'b1;
+      if (stage_pop) stage_read <= stage_read + 1'b1;
+      stage_count <= stage_count + (STAGE_BITS+1)'(stage_push) - (STAGE_BITS+1)'(stage_pop);
+      stage_lasts <= stage_lasts + (STAGE_BITS+1)'(stage_push && fifo_word.last)
+                                 - (STAGE_BITS+1)'(stage_pop && head.last);
+    end
+
+  // step through preamble, data, pad and FCS
+  always_ff @(posedge tx_clock)
+    if (tx_reset) begin
+      state <= IDLE;
+      step <= '0;
+      byte_index <= '0;
+      sent <= '0;
+      gap <= 4'(GAP_BYTES - 1);
+      crc <= CRC_INITIAL;
+      corrupt <= 1'b0;
+      skipping <= 1'b0;
+      flushed <= 1'b0;
+    end else begin
+      if ((skip_pop && head.last) || read_held) skipping <= 1'b0;
+      if (read_held && state != IDLE) flushed <= 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (gap != 4'(GAP_BYTES - 1)) gap <= gap + 1'b1;
+          if (start) begin
+            state <= PREAMBLE;
+            step <= '0;
+            byte_index <= '0;
+            sent <= '0;
+            crc <= CRC_INITIAL;
+            corrupt <= 1'b0;
+            flushed <= 1'b0;
+          end
+        end
+
+        PREAMBLE: begin
+          step <= step + 1'b1;
+          if (step == 3'(PREAMBLE_BYTES)) state <= DATA;
+        end
+
+        DATA:
+          if (cut) begin
+            state <= CHECK;
+            step <= 3'd1;
+            corrupt <= 1'b1;
+            if (!read_held && !flushed) skipping <= 1'b1;
+          end else begin
+            crc <= crc_byte(crc, head_byte);
+            if (sent != 6'(PADDED_BYTES)) sent <= sent + 1'b1;
+            byte_index <= head_end ? 2'd0 : byte_index + 1'b1;
+            if (head.corrupt) corrupt <= 1'b1;
+            if (head_end && head.last) begin
+              if (sent >= 6'(PADDED_BYTES - 1)) state <= CHECK;
+              else state <= PAD;
+              step <= '0;
+            end
+          end
+
+        PAD: begin
+          crc <= crc_byte(crc, 8'd0);
+          sent <= sent + 1'b1;
+          if (sent == 6'(PADDED_BYTES - 1)) begin
+            state <= CHECK;
+            step <= '0;
+          end
+        end
+
+        CHECK: begin
+          step <= step + 1'b1;
+          if (step == 3'd3) begin
+            state <= IDLE;
+            gap <= '0;
+          end
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+  // byte on the wire, a cut frame sends the first byte of its inverted FCS at once
+  logic [31:0] fcs;
+  logic wire_enable;
+  logic [7:0] wire_byte;
+
+  logic [3:0][7:0] fcs_bytes;
+  logic [7:0] cut_byte;
+  logic [1:0] fcs_index;
+
+  assign fcs = ~crc ^ {32{corrupt}};
+  assign fcs_bytes = fcs;
+  assign cut_byte = crc[7:0];
+  assign fcs_index = step[1:0];
+  assign wire_enable = state != IDLE;
+
+  always_comb
+    case (state)
+      PREAMBLE: wire_byte = step == 3'(PREAMBLE_BYTES) ? 8'hD5 : 8'h55;
+      DATA:     wire_byte = cut ? cut_byte : head_byte;
+      CHECK:    wire_byte = fcs_bytes[fcs_index];
+      default:  wire_byte = 8'd0;
+    endcase
+
+  // register the pins' inputs, TX_ER is never asserted
+  always_ff @(posedge tx_clock)
+    if (tx_reset) begin
+      rise <= '0;
+      fall <= '0;
+    end else begin
+      rise <= {wire_enable, wire_byte[3:0]};
+      fall <= {wire_enable, wire_byte[7:4]};
+    end
+
+endmodule

@@ -1,0 +1,723 @@
+// Ingress parser testbench
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "Vingress_parser.h"
+#include "verilated.h"
+
+using Bytes = std::vector<uint8_t>;
+
+namespace {
+
+constexpr unsigned PORT = 5;
+
+// counter kinds of the register map
+enum Kind : unsigned {
+  RX_GOOD = 8, RX_BYTES = 9, RX_FCS_ERROR = 10, RX_ERROR = 11, RX_RUNT = 12, RX_TOO_LONG = 13,
+  RX_OVERFLOW = 14, RX_NOT_MULTICAST = 15, RX_HEADER_ERROR = 16, RX_TTL_EXPIRED = 17, RX_NO_BUFFER = 18,
+  RX_ABORTED = 25
+};
+
+std::mt19937_64 rng;
+int passed = 0;
+int failed = 0;
+
+unsigned pick(unsigned low, unsigned high) { return low + rng() % (high - low + 1); }
+bool chance(double probability) { return std::uniform_real_distribution<double>(0, 1)(rng) < probability; }
+
+void check(bool condition, const std::string& what) {
+  if (condition) {
+    passed++;
+  } else {
+    failed++;
+    if (failed < 25) std::printf("FAIL: %s\n", what.c_str());
+  }
+}
+
+// ---------------------------------------------------------------- frames and the model
+
+struct MacFlags {
+  bool fcs_error = false, rx_error = false, overflow = false;
+  unsigned truncate_words = 0;  // words kept by an overflow
+};
+
+struct Frame {
+  std::string name;
+  Bytes stored;       // destination address up to the FCS
+  unsigned length;    // L on the wire with the FCS, 1,523 for a cut frame
+  MacFlags flags;
+  bool enabled = true;
+  unsigned pvid = 1;
+  // model results
+  std::vector<std::pair<unsigned, unsigned>> events;  // kind, amount
+  bool forward = false;
+  bool takes_cells = false;
+  bool refused = false;
+  bool lost = false;
+  uint64_t key = 0;
+  unsigned vlan = 0, ttl = 0, ip_length = 0;
+  bool tagged = false;
+};
+
+uint16_t ones_sum(const uint8_t* data, size_t length) {
+  uint32_t sum = 0;
+  for (size_t index = 0; index + 1 < length; index += 2) sum += (data[index] << 8) | data[index + 1];
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  return uint16_t(sum);
+}
+
+// Header checks of the specification, applied to the stored bytes.
+void model(Frame& frame) {
+  frame.events.clear();
+  frame.forward = false;
+  unsigned words = unsigned((frame.stored.size() + 3) / 4);
+  if (frame.flags.overflow) words = frame.flags.truncate_words;
+  frame.takes_cells = frame.enabled && words >= 15;
+  if (!frame.enabled) return;
+
+  unsigned mac_kind = RX_GOOD;
+  if (frame.flags.overflow) mac_kind = RX_OVERFLOW;
+  else if (frame.length >= 1523) mac_kind = RX_TOO_LONG;
+  else if (frame.flags.rx_error) mac_kind = RX_ERROR;
+  else if (frame.length < 64) mac_kind = RX_RUNT;
+  else if (frame.flags.fcs_error) mac_kind = RX_FCS_ERROR;
+  frame.events.push_back({mac_kind, 1});
+  if (mac_kind != RX_GOOD) return;
+  frame.events.push_back({RX_BYTES, frame.length});
+
+  const Bytes& b = frame.stored;
+  unsigned header = 14;
+  frame.tagged = b[12] == 0x81 && b[13] == 0x00;
+  unsigned vid = ((b[14] & 0xF) << 8) | b[15];
+  if (frame.tagged) header = 18;
+  frame.vlan = frame.tagged && vid != 0 ? vid : frame.pvid;
+  unsigned type = (b[header - 2] << 8) | b[header - 1];
+  const uint8_t* ip = &b[header];
+  unsigned version = ip[0] >> 4, ihl = ip[0] & 0xF;
+  unsigned total = (ip[2] << 8) | ip[3];
+  frame.ip_length = total;
+  frame.ttl = ip[8];
+  uint32_t source = (ip[12] << 24) | (ip[13] << 16) | (ip[14] << 8) | ip[15];
+  uint32_t group = (ip[16] << 24) | (ip[17] << 16) | (ip[18] << 8) | ip[19];
+  frame.key = (uint64_t(source) << 32) | group;
+  bool mac_ok = b[0] == 0x01 && b[1] == 0x00 && b[2] == 0x5E && (b[3] & 0x80) == 0 && (b[3] & 0x7F) == ((group >> 16) & 0x7F) &&
+                b[4] == ((group >> 8) & 0xFF) && b[5] == (group & 0xFF);
+
+  unsigned parser_kind = 0;
+  if (type != 0x0800) parser_kind = RX_NOT_MULTICAST;
+  else if (version != 4 || ihl < 5) parser_kind = RX_HEADER_ERROR;
+  else if (total < 4 * ihl || int(total) > int(frame.length) - 4 - int(header)) parser_kind = RX_HEADER_ERROR;
+  else if (ones_sum(ip, 4 * ihl) != 0xFFFF) parser_kind = RX_HEADER_ERROR;
+  else if ((group >> 28) != 0xE || !mac_ok) parser_kind = RX_NOT_MULTICAST;
+  else if (frame.ttl < 2) parser_kind = RX_TTL_EXPIRED;
+  if (parser_kind != 0) frame.events.push_back({parser_kind, 1});
+  else frame.forward = true;
+}
+
+void no_buffer(Frame& frame) {
+  frame.refused = true;
+  if (frame.forward) {
+    frame.forward = false;
+    frame.events.push_back({RX_NO_BUFFER, 1});
+  }
+}
+
+struct Recipe {
+  bool tagged = false;
+  unsigned vid = 100;
+  unsigned type = 0x0800;
+  unsigned version = 4;
+  unsigned ihl = 5;
+  int total_delta = 0;  // added to the correct total length
+  bool bad_checksum = false;
+  uint32_t group = 0xE1020304;
+  bool mac_mismatch = false;
+  unsigned ttl = 64;
+  unsigned payload = 46;
+  unsigned trailing = 0;
+};
+
+Bytes build(const Recipe& recipe) {
+  Bytes b;
+  b.push_back(0x01);
+  b.push_back(0x00);
+  b.push_back(0x5E);
+  b.push_back((recipe.group >> 16) & 0x7F);
+  b.push_back((recipe.group >> 8) & 0xFF);
+  b.push_back(recipe.group & 0xFF);
+  if (recipe.mac_mismatch) b[5] ^= 0x01;
+  for (int index = 0; index < 6; index++) b.push_back(uint8_t(rng()));
+  if (recipe.tagged) {
+    b.push_back(0x81);
+    b.push_back(0x00);
+    b.push_back(uint8_t((pick(0, 7) << 5) | ((recipe.vid >> 8) & 0xF)));
+    b.push_back(recipe.vid & 0xFF);
+  }
+  b.push_back(recipe.type >> 8);
+  b.push_back(recipe.type & 0xFF);
+  size_t ip = b.size();
+  unsigned header_bytes = 4 * std::max(recipe.ihl, 1u);
+  unsigned total = header_bytes + recipe.payload;
+  b.resize(ip + header_bytes);
+  for (size_t index = ip; index < b.size(); index++) b[index] = uint8_t(rng());
+  b[ip] = uint8_t((recipe.version << 4) | recipe.ihl);
+  unsigned written_total = unsigned(int(total) + recipe.total_delta) & 0xFFFF;
+  b[ip + 2] = written_total >> 8;
+  b[ip + 3] = written_total & 0xFF;
+  b[ip + 8] = uint8_t(recipe.ttl);
+  b[ip + 10] = 0;
+  b[ip + 11] = 0;
+  uint32_t source = uint32_t(rng());
+  for (int index = 0; index < 4; index++) {
+    b[ip + 12 + index] = uint8_t(source >> (24 - 8 * index));
+    b[ip + 16 + index] = uint8_t(recipe.group >> (24 - 8 * index));
+  }
+  if (recipe.ihl >= 5) {
+    uint16_t checksum = uint16_t(~ones_sum(&b[ip], header_bytes));
+    if (recipe.bad_checksum) checksum ^= 0x0100;
+    b[ip + 10] = checksum >> 8;
+    b[ip + 11] = checksum & 0xFF;
+  }
+  for (unsigned index = 0; index < recipe.payload + recipe.trailing; index++) b.push_back(uint8_t(rng()));
+  while (b.size() < 60) b.push_back(0);
+  return b;
+}
+
+Frame make_frame(const std::string& name, const Recipe& recipe, unsigned pvid) {
+  Frame frame;
+  frame.name = name;
+  frame.stored = build(recipe);
+  frame.length = unsigned(frame.stored.size() + 4);
+  frame.pvid = pvid;
+  return frame;
+}
+
+Frame random_frame(const std::string& name, unsigned pvid) {
+  Recipe recipe;
+  recipe.tagged = chance(0.4);
+  recipe.vid = chance(0.2) ? 0 : pick(1, 4094);
+  recipe.ihl = chance(0.7) ? 5 : pick(5, 15);
+  recipe.payload = chance(0.5) ? pick(0, 60) : pick(0, 1400);
+  recipe.trailing = chance(0.2) ? pick(0, 8) : 0;
+  recipe.group = 0xE0000000u | uint32_t(rng() & 0x0FFFFFFF);
+  recipe.ttl = chance(0.1) ? pick(0, 2) : pick(2, 255);
+  switch (pick(0, 14)) {
+    case 0: recipe.type = chance(0.5) ? 0x86DD : 0x88A8; break;
+    case 1: recipe.version = 6; break;
+    case 2: recipe.ihl = pick(0, 4); break;
+    case 3: recipe.total_delta = chance(0.5) ? 1 : -int(pick(1, 30)); break;
+    case 4: recipe.bad_checksum = true; break;
+    case 5: recipe.group = uint32_t(rng()) & 0xDFFFFFFF; break;
+    case 6: recipe.mac_mismatch = true; break;
+    default: break;
+  }
+  // keep the frame within 1,518 stored bytes
+  unsigned header = recipe.tagged ? 18 : 14;
+  unsigned limit = 1518 - header - 4 * std::max(recipe.ihl, 1u) - recipe.trailing;
+  recipe.payload = std::min(recipe.payload, limit);
+  Frame frame = make_frame(name, recipe, pvid);
+  if (chance(0.04)) frame.flags.fcs_error = true;
+  if (chance(0.03)) frame.flags.rx_error = true;
+  return frame;
+}
+
+// FIFO words of one frame
+std::vector<uint64_t> words_of(const Frame& frame) {
+  std::vector<uint64_t> words;
+  const Bytes& b = frame.stored;
+  for (size_t start = 0; start < b.size(); start += 4) {
+    size_t count = std::min<size_t>(4, b.size() - start);
+    uint32_t data = 0;
+    for (size_t index = 0; index < count; index++) data |= uint32_t(b[start + index]) << (8 * index);
+    words.push_back((1ull << 34) | (uint64_t(count - 1) << 32) | data);
+  }
+  if (frame.flags.overflow) words.resize(frame.flags.truncate_words);
+  uint32_t status = std::min(frame.length, 1523u) | (frame.flags.fcs_error << 11) | (frame.flags.rx_error << 12) |
+                    ((frame.length >= 1523) << 13) | ((frame.length < 64) << 14) | (frame.flags.overflow << 15);
+  words.push_back((2ull << 34) | status);
+  return words;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  uint64_t seed = 1;
+  for (int index = 1; index < argc; index++)
+    if (std::string(argv[index]).rfind("+seed=", 0) == 0) seed = std::stoull(std::string(argv[index]).substr(6));
+  rng.seed(seed);
+  std::printf("ingress_tb: seed %llu\n", (unsigned long long)seed);
+
+  auto context = std::make_unique<VerilatedContext>();
+  auto dut = std::make_unique<Vingress_parser>(context.get());
+
+  std::vector<Frame> frames;
+  std::deque<std::pair<size_t, uint64_t>> word_queue;  // frame index, word
+  std::deque<size_t> free_cells;
+  std::set<size_t> owned;
+  std::map<size_t, std::vector<uint8_t>> memory;  // row 2 * cell + half
+  for (size_t cell = 0; cell < 2816; cell += 7) free_cells.push_back(cell);
+  size_t pool_size = free_cells.size();
+  size_t hidden = 0;  // cells kept out of reach to empty the free list
+
+  // chain of the frame in reception
+  std::vector<size_t> chain;
+  size_t chain_frame = 0;
+  size_t alloc_cursor = 0;  // next frame that takes cells
+  size_t event_frame = 0, event_index = 0;
+  size_t request_cursor = 0;
+  struct Release {
+    uint64_t due;
+    std::vector<size_t> chain;
+    size_t frame;
+  };
+  std::deque<Release> releases;
+  unsigned forwarded = 0, aborted = 0, refused = 0, max_chain = 0;
+  std::map<unsigned, unsigned> kind_totals;
+
+  double word_probability = 0.8, row_probability = 0.8, alloc_probability = 0.7, request_probability = 0.7,
+         abort_probability = 0.7;
+  unsigned pvid = 1;
+  bool enable = true;
+  uint64_t cycle = 0;
+  int phase = 0;
+  uint64_t lost_from = 0, lost_until = 0, held_from = 0, held_until = 0;
+  uint64_t throughput_start = 0, throughput_frames = 0;
+  double throughput_limit = 0;
+
+  auto feed = [&](Frame frame) {
+    frame.enabled = enable;
+    frame.pvid = pvid;
+    model(frame);
+    size_t index = frames.size();
+    if (std::getenv("INGRESS_TRACE")) {
+      std::printf("trace: frame %zu %s stored %zu forward %d events", index, frame.name.c_str(), frame.stored.size(),
+                  int(frame.forward));
+      for (auto& entry : frame.events) std::printf(" %u", entry.first);
+      std::printf("\n");
+    }
+    frames.push_back(frame);
+    for (uint64_t word : words_of(frame)) word_queue.push_back({index, word});
+  };
+
+  auto events_left = [&]() {
+    size_t left = 0;
+    for (size_t index = event_frame; index < frames.size(); index++) left += frames[index].events.size();
+    return left - (event_frame < frames.size() ? event_index : 0);
+  };
+
+
+  dut->reset = 1;
+  dut->port_enable = 1;
+  dut->pvid = pvid;
+  for (int index = 0; index < 4; index++) {
+    dut->clock = 0;
+    dut->eval();
+    dut->clock = 1;
+    dut->eval();
+  }
+  dut->reset = 0;
+
+  const uint64_t cycle_limit = 3'000'000;
+  while (cycle < cycle_limit) {
+    cycle++;
+
+    // sample the handshakes before the edge
+    bool word_taken = dut->word_valid && dut->word_ready;
+    bool alloc_taken = dut->alloc_valid && dut->alloc_ready;
+    bool alloc_first = dut->alloc_first;
+    size_t alloc_previous = dut->alloc_previous;
+    bool alloc_empty = dut->alloc_empty;
+    size_t alloc_cell = dut->alloc_cell;
+    bool row_taken = dut->row_valid && dut->row_ready;
+    size_t row_cell = dut->row_cell;
+    unsigned row_half = dut->row_half;
+    Bytes row(32);
+    for (int index = 0; index < 32; index++) row[index] = uint8_t(dut->row_data[index / 4] >> (8 * (index % 4)));
+    bool abort_taken = dut->abort_valid && dut->abort_ready;
+    size_t abort_head = dut->abort_head;
+    unsigned abort_cells = dut->abort_cells;
+    bool request_taken = dut->request_valid && dut->request_ready;
+    VlWide<5> request = dut->request_context;
+    bool event = dut->count_valid;
+    unsigned event_kind = dut->count_kind, event_amount = dut->count_amount;
+
+    dut->clock = 0;
+    dut->eval();
+    dut->clock = 1;
+    dut->eval();
+
+    if (word_taken) word_queue.pop_front();
+
+    // allocation
+    if (alloc_taken) {
+      if (alloc_first) {
+        check(chain.empty(), "a new chain starts only after the last one ended");
+        while (alloc_cursor < frames.size() && !frames[alloc_cursor].takes_cells) alloc_cursor++;
+        chain_frame = alloc_cursor++;
+        chain.clear();
+      } else {
+        check(!chain.empty() && alloc_previous == chain.back(), "allocation links after the last cell");
+      }
+      if (alloc_empty) {
+        check(free_cells.size() <= hidden, "empty answer only from an empty free list");
+        no_buffer(frames[chain_frame]);
+        refused++;
+      } else {
+        chain.push_back(alloc_cell);
+        owned.insert(alloc_cell);
+        free_cells.pop_front();
+        max_chain = std::max<unsigned>(max_chain, unsigned(chain.size()));
+        check(chain.size() <= 24, "at most 24 cells per frame");
+      }
+    }
+
+    // rows
+    if (row_taken && std::getenv("INGRESS_TRACE"))
+      std::printf("trace %llu: row cell %zu half %u\n", (unsigned long long)cycle, row_cell, row_half);
+    if (alloc_taken && std::getenv("INGRESS_TRACE"))
+      std::printf("trace %llu: alloc first %d empty %d cell %zu\n", (unsigned long long)cycle, alloc_first, alloc_empty, alloc_cell);
+    if (request_taken && std::getenv("INGRESS_TRACE")) std::printf("trace %llu: request\n", (unsigned long long)cycle);
+    if (abort_taken && std::getenv("INGRESS_TRACE"))
+      std::printf("trace %llu: abort head %zu cells %u\n", (unsigned long long)cycle, abort_head, abort_cells);
+    if (row_taken) {
+      bool known = std::find(chain.begin(), chain.end(), row_cell) != chain.end();
+      for (auto& release : releases)
+        known = known || std::find(release.chain.begin(), release.chain.end(), row_cell) != release.chain.end();
+      check(known, "row written into a cell of its chain");
+      check(owned.count(row_cell) == 1, "row written into an owned cell");
+      memory[2 * row_cell + row_half] = row;
+    }
+
+    // requests, checked against the model, content checked once the last row has landed
+    if (request_taken) {
+      while (request_cursor < frames.size() && !frames[request_cursor].forward) request_cursor++;
+      if (request_cursor >= frames.size()) {
+        check(false, "lookup request without a forwarded frame");
+      } else {
+        Frame& frame = frames[request_cursor++];
+        check(chain_frame == request_cursor - 1, "request for the frame of the open chain");
+        auto field = [&](unsigned low, unsigned width) {
+          uint64_t value = 0;
+          for (unsigned bit = 0; bit < width; bit++)
+            value |= uint64_t((request[(low + bit) / 32] >> ((low + bit) % 32)) & 1) << bit;
+          return value;
+        };
+        unsigned ip_length = unsigned(field(0, 16));
+        unsigned ttl = unsigned(field(16, 8));
+        unsigned tagged = unsigned(field(24, 1));
+        unsigned vlan = unsigned(field(25, 12));
+        unsigned port = unsigned(field(37, 3));
+        unsigned length = unsigned(field(40, 11));
+        unsigned cells = unsigned(field(51, 5));
+        unsigned head = unsigned(field(56, 12));
+        unsigned sequence = unsigned(field(68, 8));
+        uint64_t key = field(76, 64);
+        unsigned expect_cells = unsigned((frame.stored.size() + 63) / 64);
+        bool same = key == frame.key && cells == expect_cells && chain.size() == expect_cells &&
+                    head == (chain.empty() ? ~0u : chain.front()) && length == frame.stored.size() &&
+                    port == PORT && vlan == frame.vlan && tagged == frame.tagged && ttl == frame.ttl &&
+                    ip_length == frame.ip_length && sequence == 0;
+        if (!same && failed < 25)
+          std::printf("request %s: key %016llx/%016llx cells %u/%u head %u length %u/%zu port %u vlan %u/%u tag %u ttl %u/%u ip %u/%u\n",
+                      frame.name.c_str(), (unsigned long long)key, (unsigned long long)frame.key, cells, expect_cells,
+                      head, length, frame.stored.size(), port, vlan, frame.vlan, tagged, ttl, frame.ttl, ip_length,
+                      frame.ip_length);
+        check(same, "request context of " + frame.name);
+        releases.push_back({cycle + 40, chain, request_cursor - 1});
+        chain.clear();
+        forwarded++;
+      }
+    }
+
+    // aborts release the open chain
+    if (abort_taken) {
+      check(!chain.empty() && abort_head == chain.front() && abort_cells == chain.size(),
+            "abort names the head and length of the open chain");
+      check(!frames[chain_frame].forward, "abort of a frame that is not forwarded");
+      for (size_t cell : chain) {
+        owned.erase(cell);
+        free_cells.push_back(cell);
+      }
+      chain.clear();
+      aborted++;
+    }
+
+    // stored rows must match the frame
+    while (!releases.empty() && releases.front().due <= cycle) {
+      const Release& release = releases.front();
+      const Frame& frame = frames[release.frame];
+      bool same = true;
+      for (size_t index = 0; index < frame.stored.size(); index++) {
+        size_t cell = release.chain[index / 64];
+        auto found = memory.find(2 * cell + (index / 32) % 2);
+        if (found == memory.end() || found->second[index % 32] != frame.stored[index]) same = false;
+      }
+      check(same, "stored rows of " + frame.name);
+      for (size_t cell : release.chain) {
+        owned.erase(cell);
+        memory.erase(2 * cell);
+        memory.erase(2 * cell + 1);
+        free_cells.push_back(cell);
+      }
+      releases.pop_front();
+    }
+
+    // counter events in frame order
+    if (event && std::getenv("INGRESS_TRACE"))
+      std::printf("trace %llu: event kind %u amount %u\n", (unsigned long long)cycle, event_kind, event_amount);
+    if (event) {
+      kind_totals[event_kind] += event_kind == RX_BYTES ? 0 : 1;
+      while (event_frame < frames.size() && event_index >= frames[event_frame].events.size()) {
+        event_frame++;
+        event_index = 0;
+      }
+      if (event_frame >= frames.size()) {
+        check(false, "counter event without a frame");
+      } else {
+        auto expect = frames[event_frame].events[event_index++];
+        bool same = expect.first == event_kind && expect.second == event_amount;
+        if (!same && failed < 25)
+          std::printf("event of %s: kind %u amount %u, expected kind %u amount %u\n", frames[event_frame].name.c_str(),
+                      event_kind, event_amount, expect.first, expect.second);
+        check(same, "counter event of " + frames[event_frame].name);
+      }
+    }
+
+    // phases
+    bool drained = word_queue.empty() && events_left() == 0 && chain.empty() && releases.empty() &&
+                   !dut->alloc_valid && !dut->row_valid && !dut->request_valid && !dut->abort_valid &&
+                   cycle > lost_until + 20;
+    if (drained) {
+      if (throughput_start != 0) {
+        double per_frame = double(cycle - throughput_start) / double(throughput_frames);
+        std::printf("ingress_tb: %.1f cycles per frame\n", per_frame);
+        check(per_frame < throughput_limit, "frames at line rate");
+        throughput_start = 0;
+      }
+      if (phase == 0) {
+        std::printf("ingress_tb: directed frames\n");
+        Recipe good;
+        feed(make_frame("untagged minimum", good, pvid));
+        Recipe tagged = good;
+        tagged.tagged = true;
+        feed(make_frame("tagged", tagged, pvid));
+        tagged.vid = 0;
+        feed(make_frame("priority tagged", tagged, pvid));
+        Recipe options = good;
+        options.ihl = 15;
+        options.payload = 200;
+        feed(make_frame("IHL 15", options, pvid));
+        Recipe ihl4 = good;
+        ihl4.ihl = 4;
+        feed(make_frame("IHL 4", ihl4, pvid));
+        Recipe version = good;
+        version.version = 6;
+        feed(make_frame("version 6", version, pvid));
+        Recipe above = good;
+        above.total_delta = 1;
+        feed(make_frame("total length one above", above, pvid));
+        Recipe exact = good;
+        exact.payload = 100;
+        feed(make_frame("total length exact", exact, pvid));
+        Recipe below = good;
+        below.ihl = 6;
+        below.payload = 0;
+        below.total_delta = -1;
+        feed(make_frame("total length below the header", below, pvid));
+        Recipe checksum = good;
+        checksum.bad_checksum = true;
+        feed(make_frame("bad checksum", checksum, pvid));
+        Recipe unicast = good;
+        unicast.group = 0x0A000001;
+        feed(make_frame("unicast group", unicast, pvid));
+        Recipe mac = good;
+        mac.mac_mismatch = true;
+        feed(make_frame("group MAC mismatch", mac, pvid));
+        for (unsigned ttl : {0u, 1u, 2u}) {
+          Recipe expired = good;
+          expired.ttl = ttl;
+          feed(make_frame("TTL " + std::to_string(ttl), expired, pvid));
+        }
+        Recipe ipv6 = good;
+        ipv6.type = 0x86DD;
+        feed(make_frame("IPv6", ipv6, pvid));
+        Recipe double_tag = good;
+        double_tag.tagged = true;
+        double_tag.type = 0x8100;
+        feed(make_frame("two tags", double_tag, pvid));
+        Recipe largest = good;
+        largest.tagged = true;
+        largest.payload = 1500 - 20;
+        feed(make_frame("1,522 bytes tagged", largest, pvid));
+        Frame cut = make_frame("cut at 1,523", largest, pvid);
+        cut.stored.resize(1516);
+        cut.length = 1523;
+        feed(cut);
+        Frame runt = make_frame("runt", good, pvid);
+        runt.stored.resize(55);
+        runt.length = 59;
+        feed(runt);
+        Frame tiny = make_frame("2-byte runt", good, pvid);
+        tiny.stored.clear();
+        tiny.length = 2;
+        feed(tiny);
+        Frame overflow = make_frame("overflow", exact, pvid);
+        overflow.flags.overflow = true;
+        overflow.flags.truncate_words = 20;
+        feed(overflow);
+        Frame fcs = make_frame("bad FCS", good, pvid);
+        fcs.flags.fcs_error = true;
+        feed(fcs);
+        Frame error = make_frame("receive error", exact, pvid);
+        error.flags.rx_error = true;
+        feed(error);
+        phase = 1;
+      } else if (phase == 1) {
+        std::printf("ingress_tb: random frames with back-pressure\n");
+        pvid = pick(1, 4094);
+        dut->pvid = pvid;
+        for (int index = 0; index < 400; index++) {
+          Frame frame = random_frame("random " + std::to_string(index), pvid);
+          if (chance(0.03)) {
+            frame.flags.overflow = true;
+            frame.flags.truncate_words = pick(0, unsigned(frame.stored.size() / 4));
+          }
+          feed(frame);
+        }
+        phase = 2;
+      } else if (phase == 2) {
+        std::printf("ingress_tb: empty free list\n");
+        hidden = free_cells.size() - 9;
+        Recipe big;
+        big.payload = 600;
+        for (int index = 0; index < 12; index++) feed(make_frame("no buffer " + std::to_string(index), big, pvid));
+        word_probability = 1.0;
+        alloc_probability = 1.0;
+        phase = 3;
+      } else if (phase == 3) {
+        hidden = 0;
+        std::printf("ingress_tb: port disabled\n");
+        word_probability = 0.8;
+        enable = false;
+        dut->port_enable = 0;
+        for (int index = 0; index < 10; index++) feed(random_frame("disabled " + std::to_string(index), pvid));
+        phase = 4;
+      } else if (phase == 4) {
+        enable = true;
+        dut->port_enable = 1;
+        std::printf("ingress_tb: lost port in mid-frame\n");
+        Recipe big;
+        big.payload = 1000;
+        feed(make_frame("before loss", big, pvid));
+        feed(make_frame("lost", big, pvid));
+        frames.back().lost = true;
+        frames.back().takes_cells = true;
+        frames.back().forward = false;
+        frames.back().events = {{RX_ABORTED, 1}};
+        phase = 5;
+      } else if (phase == 6) {
+        std::printf("ingress_tb: FIFO reset in mid-frame\n");
+        Recipe big;
+        big.payload = 700;
+        feed(make_frame("held", big, pvid));
+        frames.back().lost = true;
+        frames.back().takes_cells = true;
+        frames.back().forward = false;
+        frames.back().events = {{RX_ABORTED, 1}};
+        phase = 7;
+      } else if (phase == 8) {
+        std::printf("ingress_tb: 64-byte frames at full rate\n");
+        word_probability = 1.0;
+        row_probability = alloc_probability = request_probability = abort_probability = 1.0;
+        Recipe small;
+        small.payload = 26;
+        for (int index = 0; index < 200; index++) feed(make_frame("minimum " + std::to_string(index), small, pvid));
+        // 672 ns per 64-byte frame on the wire is 60.5 core cycles
+        throughput_start = cycle;
+        throughput_frames = 200;
+        throughput_limit = 60.0;
+        phase = 9;
+      } else if (phase == 9) {
+        std::printf("ingress_tb: runt storm\n");
+        for (int index = 0; index < 100; index++) {
+          Frame runt = make_frame("storm " + std::to_string(index), Recipe(), pvid);
+          runt.stored.clear();
+          runt.length = 2;
+          feed(runt);
+        }
+        // a 2-byte runt every 32 ns is one per 2.88 core cycles
+        throughput_start = cycle;
+        throughput_frames = 100;
+        throughput_limit = 2.88;
+        phase = 10;
+      } else if (phase == 10) {
+        break;
+      }
+    }
+
+    // loss and FIFO reset in the middle of a frame: drop the rest of its words
+    if ((phase == 5 || phase == 7) && lost_from == 0) {
+      size_t target = frames.size() - 1;
+      bool started = !word_queue.empty() && word_queue.front().first == target;
+      size_t remaining = 0;
+      for (auto& entry : word_queue) remaining += entry.first == target;
+      if (started && remaining < words_of(frames[target]).size() - 60) {
+        if (phase == 5) {
+          lost_from = cycle;
+          lost_until = cycle + 40;
+        } else {
+          held_from = cycle;
+          held_until = cycle + 6;
+          lost_until = cycle + 10;
+          lost_from = cycle;
+        }
+        word_queue.clear();
+      }
+    }
+    if ((phase == 5 || phase == 7) && lost_from != 0 && cycle > lost_until + 20) {
+      phase++;
+      lost_from = 0;
+    }
+    dut->port_lost = phase == 5 && cycle >= lost_from && cycle < lost_until && lost_from != 0;
+    dut->word_held = phase == 7 && cycle >= held_from && cycle < held_until && lost_from != 0;
+    if (dut->port_lost || dut->word_held) word_queue.clear();
+
+    // drive the next cycle
+    dut->word_valid = !word_queue.empty() && !dut->word_held && chance(word_probability);
+    if (!word_queue.empty()) {
+      uint64_t word = word_queue.front().second;
+      dut->word = word;
+    }
+    dut->row_ready = chance(row_probability);
+    dut->alloc_ready = chance(alloc_probability);
+    dut->alloc_empty = free_cells.size() <= hidden;
+    dut->alloc_cell = free_cells.size() <= hidden ? 0 : unsigned(free_cells.front());
+    dut->request_ready = chance(request_probability);
+    dut->abort_ready = chance(abort_probability);
+    dut->eval();
+  }
+
+  std::printf("ingress_tb: %zu frames, %u forwarded, %u aborted, %u refused, longest chain %u cells\n", frames.size(),
+              forwarded, aborted, refused, max_chain);
+  check(phase == 10, "every phase finished within the cycle limit");
+  check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");
+  check(refused > 0, "the empty free list was met");
+  check(max_chain == 24, "a 1,522-byte frame takes 24 cells");
+  check(forwarded > 100 && aborted > 100, "enough frames forwarded and aborted");
+  for (unsigned kind : {RX_GOOD, RX_FCS_ERROR, RX_ERROR, RX_RUNT, RX_TOO_LONG, RX_OVERFLOW, RX_NOT_MULTICAST,
+                        RX_HEADER_ERROR, RX_TTL_EXPIRED, RX_NO_BUFFER, RX_ABORTED})
+    check(kind_totals[kind] > 0, "counter kind " + std::to_string(kind) + " seen");
+  dut->final();
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 ? 0 : 1;
+}
