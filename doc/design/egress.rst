@@ -1,0 +1,207 @@
+Egress queues, readers and rewrite
+==================================
+
+The egress unit holds one bundle queue and one reader per port. Dispatch writes bundle words into the queues, and each word becomes visible once its packet's ADMIT has retired at the refcount manager. A reader pops a visible word and sends its copies one after the other. For each copy it reads the record of the word's epoch, reads the packet's chain row by row through the shared cell buffer read port, rewrites the frame on a 32-bit path and writes ``tx_word_t`` words into its port's transmit FIFO. When the copy is done it releases its refcount and returns its charge. The unit runs on ``core_clk`` with the synchronous reset ``core_reset``. Its sources are ``rtl/egress/egress.sv`` (queues, visibility marks, record store), ``rtl/egress/egress_queue.sv`` and ``rtl/egress/egress_reader.sv``.
+
+Ports
+-----
+
+Every per-port bus is indexed by port, and every handshake is valid/ready unless the table says otherwise.
+
+==================================  =========  ===================================================================================================================================
+Port                                Direction  Meaning
+==================================  =========  ===================================================================================================================================
+``clock``, ``reset``                in         ``core_clk`` and ``core_reset``
+``queue_write[p]``, ``queue_word``  in         a ``bundle_t`` word for queue ``p``, at most one per queue per cycle, no ready
+``queue_mark``                      in         the words of this cycle end a packet (fanout's last group)
+``admit_retired``                   in         one pulse per packet when its refcount write has retired, in mark order
+``link_up[p]``                      in         ``PORT_CONTROL.link_up`` and the receive clock of port ``p`` are both present
+``queue_flushing[p]``               out        the link is down, so dispatch must drop copies for ``p`` (fanout's ``queue_flushing``)
+``port_flushing[p]``                out        the link is down and the queue or reader still holds copies (``PORT_STATUS.flushing``)
+``record_write_*``                  in/out     record commit: ``epoch``, ``index`` and an ``interface_record_t``
+``row_read_*``                      out/in     cell buffer read port: ``valid``, ``ready``, ``cell``, ``half`` per reader
+``row_response_*``                  in         ``valid[p]``, shared ``data`` and ``uncorrectable`` flags, no ready
+``link_read_*``                     out/in     link table read: ``valid``, ``ready``, ``cell`` per reader
+``link_response_*``                 in         ``valid[p]`` and the shared next cell ``next``, no ready
+``release_*``                       out/in     RELEASE: ``valid``, ``ready``, ``head``, ``cells``, ``copies`` (1 to 8), ``epoch``
+``charge_valid[p]``                 out        the RELEASE of port ``p`` is taken in this cycle. Its ``cells``, ``copies`` and ``epoch`` feed the fanout's charge and epoch counts
+``tx_valid``, ``tx_ready``          out/in     transmit FIFO write side of each port (``mac_tx`` ``word_*``)
+``tx_word[p]``                      out        ``tx_word_t``
+``tx_held[p]``                      in         the FIFO is held in reset (``mac_tx`` ``held``)
+``sent_valid``, ``sent_interface``  out        a copy started, with its leg and its bytes as sent in ``sent_bytes``
+``flushed_valid``                   out        a copy released by a flush, with its leg in ``flushed_interface``
+``aborted[p]``, ``corrupted[p]``    out        a copy cut by a transmit reset, a copy sent with its FCS to be inverted
+==================================  =========  ===================================================================================================================================
+
+Counter events are one-cycle strobes per port. ``sent_*`` feeds ``COPIES_SENT`` and ``BYTES_SENT`` by interface and ``TX_FRAMES`` and ``TX_BYTES`` by port. ``flushed_*`` feeds ``COPIES_FLUSHED``, ``aborted`` feeds ``TX_ABORTED`` and ``corrupted`` feeds ``TX_CORRUPTED``. Up to eight ports can strobe in one cycle, so the counter store must take one event per port per cycle.
+
+Bundle queues
+-------------
+
+Each queue is a 512 x 108 simple dual-port RAM (three EBRs) with a write pointer, a read pointer and a count of visible words. The RAM's registered output holds the head word for the reader. A queue never fills, because every word charges at least one cell and a port's charge stays within 320 cells (Specification, section Queue admission).
+
+Visibility follows the marks of the packets. The unit counts each queue's words of the packet being dispatched, and on ``queue_mark`` it pushes the eight counts (0 to 4 each) into a 16-entry mark FIFO. Each ``admit_retired`` pulse pops the oldest entry and adds its counts to the queues' visible counts. A word is fetched only while the visible count is above zero, so neither a reader nor a flush sees a word whose ADMIT has not retired. The fanout keeps at most six packets between its intake and the ADMIT handshake, and a few more can wait in the refcount pipeline, so 16 entries leave room. A retirement without a mark and a seventeenth waiting mark stop the simulation with an error.
+
+Reader
+------
+
+A reader handles one bundle word at a time and one copy at a time. A copy reads ``ceil(length / 32)`` rows. Row ``r`` lies in the chain's cell ``r / 2``, half ``r mod 2``. The head is in the word, and each further cell comes from the link table. The reader asks for the link of a cell when it requests that cell's first row, so the answer is back long before the cell's second row has been read.
+
+Rows land in two 256-bit buffers. The catch buffer takes the response bus, and the shift buffer hands one 32-bit word per cycle to the rewrite. A row is requested only while the requests in flight and the rows held add up to less than two, so a response always finds the catch buffer free. The words of a row past the end of the frame are dropped.
+
+The cycles below start when an ``admit_retired`` pulse makes a word visible to an idle reader. Cycle ``g`` is the cycle in which the cell buffer grants the first row, ``g = 5`` without contention.
+
+==========  ==============================================================================
+Cycle       Step
+==========  ==============================================================================
+0           ``admit_retired``, the visible count rises at the edge
+1           the queue fetches the word from its RAM
+2           the reader takes the word from the RAM output register
+3           the reader works out the word's sizes (state LOAD) and asks for the record
+4           the record store serves the reader's slot at the earliest, at 11 at the latest
+5           the first row request is on ``row_read_valid``
+``g``       the cell buffer grants the first row, ``5 ≤ g ≤ 12``
+``g + 8``   the row is on the response bus and is caught
+``g + 9``   the row moves to the shift buffer, and the new checksum is computed from it
+``g + 10``  the first word enters the output buffer, ``sent_valid`` follows a cycle later
+``g + 11``  the first word is written into the transmit FIFO
+``g + 18``  the eighth word is written
+==========  ==============================================================================
+
+The reader takes the word from the RAM without any logic and works out its sizes a cycle later, because the EBR's clock-to-output delay (4.3 ns in the routed design) leaves no time for an adder. The testbench measured the first word 16 to 23 cycles after the retirement with eight readers starting at once (``unit-egress`` seed 1, test ``visibility``).
+
+Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 8 (Cell buffer and refcount manager, section Read path). From the grant in cycle ``g`` to the eighth word written at the end of cycle ``g + 18`` the step takes 19 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 5 cycles (56 ns) to the latency of 1,350 ns in that table, which stays within the 2 µs of the requirement.
+
+Between copies the reader ends one copy only when its last word is in the FIFO and nothing it asked for is in flight, releases it, and starts the next copy in the following cycle. A copy of 60 stored bytes (a 64-byte frame) therefore takes 31.9 cycles when eight readers share the read port, against 60.5 cycles at line rate, and 32.9 cycles with a tag inserted, against 63.4 (``unit-egress`` seed 1, tests ``rate_64`` and ``rate_64_tag_insert``). In the same tests no reader waited more than 5 cycles for a row after its copy had started, within the 16 cycles that the transmit MAC's start rule assumes.
+
+Rewrite
+~~~~~~~
+
+The reader rewrites whole words. Word ``i`` of the stored frame holds bytes ``4i`` to ``4i + 3``, the first byte in bits 7:0. The record of the bundle's epoch decides the tag:
+
+=========================  =========================================================================
+Case                       Words
+=========================  =========================================================================
+untagged in, ``tag_out``   after word 2 a tag word (0x8100, PCP and DEI 0, VID ``vlan``) is inserted
+tagged in, ``tag_out``     word 3 keeps its upper four TCI bits and gets VID ``vlan``
+tagged in, no ``tag_out``  word 3 is dropped
+untagged in, no tag        no tag change
+=========================  =========================================================================
+
+The TTL is byte 2 of word 5 (untagged) or word 6 (tagged) and is decremented. The header checksum is bytes 0 and 1 of the following word and becomes ``~(~HC + 0xFEFF)`` in ones-complement arithmetic, which is RFC 1624 equation 3 for the TTL word (Specification, section Egress and rewrite). The reader computes it from the first row when that row enters the shift buffer, so no adder sits on the word path. The last word carries ``last``, ``last_bytes = (length − 1) mod 4``, and ``corrupt`` when any row of the copy came back with an uncorrectable quarter. The transmit MAC pads a frame shorter than 60 bytes and appends the FCS, inverted when ``corrupt`` is set.
+
+``sent_bytes`` is ``max(length + 4·tag_out − 4·ingress_tagged, 60) + 4``. The three possible values are computed once per bundle word.
+
+Record store
+------------
+
+The egress copy of the records keeps only ``tag_out`` and ``vlan`` of each record, because the rewrite uses no other field. Two epochs of 256 records at ``{epoch, index}`` make 512 x 13 bits in one EBR. A record commit writes through ``record_write_*`` at any time. The commit logic may only write the epoch whose outstanding count is zero (Specification, section Record update), so no reader reads a record while it changes. After reset the store is cleared in 512 cycles, during which ``record_write_ready`` is low.
+
+The eight readers read records in fixed slots. A counter steps through the readers, and in slot ``s`` the store reads for reader ``s`` if it asks. The answer comes back two cycles later, so a reader waits at most ten cycles for its record, which is well before its first row.
+
+Releases and charges
+--------------------
+
+Each reader has one RELEASE register. A copy that was sent or cut releases one copy of its packet. A flush releases the rest of a bundle word in one RELEASE with ``copies`` from 1 to 8. ``charge_valid`` marks the cycle in which the refcount manager takes the RELEASE, and its ``cells`` times ``copies`` is the charge returned. The reader waits for the register to empty before it loads the next RELEASE or takes the next word.
+
+A copy is released after its last row has arrived and its last word is in the FIFO, so no read of its chain is in flight when the refcount can reach zero.
+
+Link down and transmit reset
+----------------------------
+
+``link_up`` is registered once. While a port's link is down, ``queue_flushing`` asks dispatch to drop its copies, and every word fetched from its queue is flushed: the reader releases the whole word and strobes ``flushed_valid`` for each of its copies, one per cycle. The queue also counts the words that were queued when the link went down, and those are flushed even if the link comes back before the reader reaches them. Words written after the link came back are sent.
+
+A copy whose first word is not yet written is not being sent. If the link is down when the reader is about to write that word, the reader drops the rows it holds, waits for its reads in flight, and flushes the copy together with the rest of its word. A copy whose first word was written is finished with a valid FCS.
+
+The first word of a copy goes into the output buffer only when the buffer is empty, the FIFO was ready in the previous cycle and ``tx_held`` is low. The copy counts as started from then. If ``tx_held`` rises before the copy's last word is in the FIFO, the reader drops the buffered words and the rows it holds, ignores the rows still in flight, strobes ``aborted`` and releases the copy once those rows have landed. The next copy waits while ``tx_held`` is high and starts with its first word, so the MAC sees only whole copies after the reset.
+
+Requests that meet
+------------------
+
+=================================================  ========================================================================
+Case                                               Outcome
+=================================================  ========================================================================
+``queue_mark`` and ``admit_retired`` in one cycle  the mark is pushed and the oldest mark popped, both take effect
+``admit_retired`` and a fetch in one cycle         the fetch uses the old visible count, the new words follow a cycle later
+link goes down while the first word waits          the copy and the rest of its word are flushed
+link goes down after the first word was written    the copy is sent whole, the rest of its word is flushed
+link comes back while old words are queued         the words queued before are flushed, later words are sent
+``tx_held`` and the last word in one cycle         the copy is cut, because its last word did not enter the FIFO
+``tx_held`` and a link down at a copy's start      the copy is flushed, a flush does not wait for the FIFO
+record commit to the epoch a copy uses             does not happen, the commit logic waits for the epoch to drain
+two readers ask for records in one cycle           each is served in its own slot
+=================================================  ========================================================================
+
+Integration
+-----------
+
+The refcount manager's ports were not yet written when this unit was, so the egress side of them is defined here: ``admit_retired`` (one pulse per retired ADMIT, in the order of the fan-out's ADMIT queue), the link table read port and the RELEASE port, each a valid/ready handshake or a response bus like the cell buffer's.
+
+``charge_valid`` returns a copy's charge in the cycle its RELEASE is taken. Specification, section Buffer reserve, keeps the charge of the copy whose release frees a chain until the walker has returned the chain's last cell. Only the refcount manager knows which RELEASE frees a chain, so if it applies that rule it must return that charge itself, and ``charge_valid`` must then not be wired straight to the fan-out's ``release_valid``.
+
+The counter events are strobes, one per port and kind, while the host's counter store takes one event (kind, index, amount) per source and cycle. A sent copy strobes four counters at once, and a flush strobes one per cycle. A serializer per port is needed between the two.
+
+Resources and timing
+--------------------
+
+The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1`` (``make -f tb/unit/egress/unit.mk ooc-egress``).
+
+============================  =========================================
+Item                          Figure
+============================  =========================================
+LUT4                          6,935
+CCU2C (carry, two LUTs each)  781
+TRELLIS_FF                    9,579
+DP16KD                        25 (24 queues, 1 record store)
+Distributed RAM               6 TRELLIS_DPR16X4 (mark FIFO)
+Fmax after routing            124.0 MHz, target 120 MHz
+============================  =========================================
+
+LUT4 and carry together come to 8,497 LUTs against the 8,800 that the plan gives egress and rewrite, and the unit uses 25 EBRs where the plan counts 28 (24 for the queues and 4 for the records).
+
+Three earlier runs with the same command missed the target, and each fix is in the RTL:
+
+=========  ====================================================================  ========================================================
+Fmax       Critical path                                                         Fix
+=========  ====================================================================  ========================================================
+94.4 MHz   word length through three adders to the byte count of ``sent_bytes``  the three possible counts are registered once per word
+97.2 MHz   queue RAM output (4.3 ns) through the size adders to ``rows_total``   the word goes into plain registers, sizes follow in LOAD
+111.2 MHz  state through the word decision to the 256 shift register enables     word position, insert and strip kept as registered flags
+124.0 MHz  word decision to the insert flag                                      none needed
+=========  ====================================================================  ========================================================
+
+Tests
+-----
+
+``make unit-egress`` builds a Verilator C++ testbench (``tb/unit/egress/egress_tb.cpp``) against the reference model library and runs it with seed 1. The testbench models the dispatch, the refcount manager's retirements and releases, the cell buffer with its fixed eight-cycle read latency and round-robin grants, the link table and the transmit FIFOs. Every copy that reaches the FIFO is padded, given its FCS and compared with ``rewrite_copy`` of the reference model. It also checks that each copy is sent, cut or flushed exactly once in queue order, that no row, RELEASE or flush touches a packet before its retirement, that no row or link read of a chain is in flight when its last RELEASE frees it, and that every cell and epoch count is back to zero after each drain. RTL assertion failures count as errors of the running test.
+
+======================  ======================================================================================================
+Test                    What it drives
+======================  ======================================================================================================
+``reset_and_records``   reset, the start-up sweep and both record epochs written with random records
+``rewrite_cases``       the nine hand-worked cases of the reference model's rewrite cases, compared with their expected frames
+``visibility``          a packet on all eight ports whose ADMIT retires 400 cycles late, and the latency to the first word
+``rate_64``             120 copies of 64-byte frames per port, all eight readers busy, against 60.5 cycles per copy
+``rate_64_tag_insert``  the same with a tag inserted into every copy, against 63.4 cycles per copy (68-byte copies)
+``link_flush``          a link down with 60 words queued on a slow FIFO, then up again
+``transmit_reset``      six transmit resets during long copies on all ports
+``corrupt_rows``        uncorrectable rows in eight of sixteen packets
+``random``              6,000 packets with back-pressure on every handshake, link drops, transmit resets and commits
+======================  ======================================================================================================
+
+The run with seed 1 (``make -f tb/unit/egress/unit.mk unit-egress``) passed all nine tests. Seeds 2 to 4 passed too.
+
+======================  ========================================================================
+Test                    Figures of the seed 1 run
+======================  ========================================================================
+``rewrite_cases``       9 cases, 64 to 1,518 bytes, equal to the worked frames
+``visibility``          nothing left before the retirement, first words 16 to 23 cycles after it
+``rate_64``             31.9 cycles per copy for the slowest reader, longest row wait 5 cycles
+``rate_64_tag_insert``  32.9 cycles per copy, longest row wait 5 cycles
+``link_flush``          179 copies flushed on port 3, none elsewhere
+``transmit_reset``      24 copies cut, every other copy whole
+``corrupt_rows``        16 copies with an inverted FCS, 16 ``corrupted`` strobes
+``random``              28,573 copies compared, 33,101 flushed, 279 cut, 6 record commits
+======================  ========================================================================
+
+``make -f tb/unit/egress/unit.mk unit-egress-planted`` plants three faults in copies of the RTL under ``build/unit/egress/planted`` and fails unless the testbench fails on each: words made visible when written instead of when retired, a wrong checksum constant, and a first word written while the link is down.

@@ -1,0 +1,1170 @@
+// Egress unit testbench
+#include <algorithm>
+#include <array>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include <verilated.h>
+
+#include "Vegress.h"
+#include "router_model.h"
+
+namespace {
+
+using router::Bytes;
+
+constexpr int kPorts = 8;
+constexpr int kCells = 2816;
+constexpr int kCellBytes = 64;
+constexpr int kRowBytes = 32;
+constexpr int kSweepCycles = 512;
+constexpr int kQueueWords = 512;
+constexpr int kTpid = 0x8100;
+
+// read latency of the cell buffer, from grant to response (cell buffer design note)
+constexpr int kRowLatency = 8;
+
+// line rate of 64-byte copies: 84 bytes on the wire at 8 ns, in 90 MHz cycles
+constexpr double kCopyCycles64 = 84 * 8.0 / (1000.0 / 90.0);
+
+// bit access to Verilator ports of any width
+uint64_t get_bits(uint64_t value, int lsb, int width) {
+  return (value >> lsb) & (width == 64 ? ~0ull : ((1ull << width) - 1));
+}
+
+template <std::size_t N>
+uint64_t get_bits(const VlWide<N>& words, int lsb, int width) {
+  uint64_t result = 0;
+  for (int bit = 0; bit < width; bit++)
+    if ((words[(lsb + bit) / 32] >> ((lsb + bit) % 32)) & 1) result |= 1ull << bit;
+  return result;
+}
+
+template <typename T>
+void put_bits(T& value, int lsb, int width, uint64_t field) {
+  uint64_t mask = (width == 64 ? ~0ull : ((1ull << width) - 1)) << lsb;
+  value = T((uint64_t(value) & ~mask) | ((field << lsb) & mask));
+}
+
+template <std::size_t N>
+void put_bits(VlWide<N>& words, int lsb, int width, uint64_t field) {
+  for (int bit = 0; bit < width; bit++) {
+    int index = lsb + bit;
+    uint32_t mask = 1u << (index % 32);
+    if ((field >> bit) & 1) words[index / 32] |= mask;
+    else words[index / 32] &= ~mask;
+  }
+}
+
+template <typename T>
+bool bit(const T& value, int index) {
+  return get_bits(value, index, 1) != 0;
+}
+
+// bundle word fields (router_pkg::bundle_t)
+constexpr int kBundleBits = 108;
+constexpr int kLegsLsb = 0;
+constexpr int kCopiesLsb = 64;
+constexpr int kTaggedLsb = 68;
+constexpr int kEpochLsb = 69;
+constexpr int kLengthLsb = 70;
+constexpr int kCellsLsb = 81;
+constexpr int kHeadLsb = 86;
+
+// transmit word fields (router_pkg::tx_word_t)
+constexpr int kTxWordBits = 36;
+
+struct Record {
+  bool tag_out = false;
+  int vlan = 0;
+};
+
+struct Packet {
+  int id = 0;
+  Bytes stored;
+  bool tagged = false;
+  int epoch = 0;
+  std::vector<int> chain;
+  int corrupt_row = -1;
+  bool retired = false;
+  bool freed = false;
+  int admitted = 0;
+  int released = 0;
+};
+
+struct Copy {
+  int packet = 0;
+  int leg = 0;
+  uint64_t down_cycles_at_write = 0;
+};
+
+struct Started {
+  Copy copy;
+  Bytes expected;
+  bool corrupt = false;
+};
+
+struct RowRead {
+  uint64_t due = 0;
+  int port = 0;
+  int cell = 0;
+  int half = 0;
+};
+
+struct LinkRead {
+  uint64_t due = 0;
+  int port = 0;
+  int cell = 0;
+};
+
+struct Settings {
+  int row_enable_percent = 100;
+  int link_ready_percent = 100;
+  int link_latency_max = 2;
+  int release_ready_percent = 100;
+  int tx_ready_percent = 100;
+};
+
+class Bench {
+ public:
+  explicit Bench(uint32_t seed) : random_(seed) {
+    top_ = std::make_unique<Vegress>();
+    for (int cell = 0; cell < kCells; cell++) free_cells_.push_back(cell);
+    std::shuffle(free_cells_.begin(), free_cells_.end(), random_);
+    cell_owner_.assign(kCells, -1);
+    link_.assign(kCells, -1);
+    memory_.assign(size_t(kCells) * kCellBytes, 0);
+    link_up_.fill(true);
+    down_cycles_.fill(0);
+    link_history_.fill(0xFF);
+  }
+
+  // errors of the current test, the RTL's own assertions included
+  int errors() const { return errors_ + rtl_errors(); }
+  void clear_errors() {
+    errors_ = 0;
+    rtl_error_base_ = Verilated::threadContextp()->errorCount();
+  }
+  int rtl_errors() const { return Verilated::threadContextp()->errorCount() - rtl_error_base_; }
+
+  void error(const char* format, ...) {
+    if (errors_ < 20) {
+      va_list arguments;
+      va_start(arguments, format);
+      std::printf("  error at cycle %llu: ", static_cast<unsigned long long>(cycle_));
+      std::vprintf(format, arguments);
+      std::printf("\n");
+      va_end(arguments);
+    }
+    errors_++;
+  }
+
+  Settings settings;
+  std::array<bool, kPorts> link_up_{};
+  bool tx_held = false;
+  std::function<void()> on_cycle;
+
+  // per-port event totals
+  std::array<uint64_t, kPorts> frames_sent{}, frames_complete{}, copies_flushed{}, copies_aborted{},
+      copies_corrupted{}, corrupt_frames{};
+
+  std::array<Record, 256> records_[2];
+  int dispatch_epoch = 0;
+
+  uint64_t cycle() const { return cycle_; }
+
+  void reset() {
+    top_->reset = 1;
+    top_->clock = 0;
+    top_->eval();
+    for (int index = 0; index < 4; index++) tick();
+    top_->reset = 0;
+    for (int index = 0; index < kSweepCycles + 4; index++) tick();
+  }
+
+  // write one record into one epoch through the record port
+  void write_record(int epoch, int index, const Record& record) {
+    router::InterfaceRecord full;
+    full.enable = true;
+    full.port = uint8_t(random_() % 8);
+    full.tag_out = record.tag_out;
+    full.vlan = uint16_t(record.vlan);
+    full.ttl_threshold = uint8_t(random_());
+    full.mtu = uint16_t(random_() % 16384);
+    full.boundary = uint16_t(random_());
+    top_->record_write_valid = 1;
+    top_->record_write_epoch = uint8_t(epoch);
+    top_->record_write_index = uint8_t(index);
+    top_->record_write_data = full.pack();
+    while (true) {
+      top_->eval();
+      bool taken = top_->record_write_ready;
+      tick();
+      if (taken) break;
+    }
+    top_->record_write_valid = 0;
+    records_[epoch][index] = record;
+  }
+
+  Record random_record() {
+    Record record;
+    record.tag_out = random_() % 2;
+    record.vlan = int(random_() % 4095) + 1;
+    return record;
+  }
+
+  // a stored IPv4 multicast frame without FCS
+  Bytes random_frame(bool tagged, int stored_length) {
+    Bytes frame(size_t(stored_length), 0);
+    for (auto& byte : frame) byte = uint8_t(random_());
+    frame[0] = 0x01;
+    frame[1] = 0x00;
+    frame[2] = 0x5E;
+    frame[3] &= 0x7F;
+    int ip = 14;
+    if (tagged) {
+      frame[12] = kTpid >> 8;
+      frame[13] = kTpid & 0xFF;
+      ip = 18;
+    }
+    frame[ip - 2] = 0x08;
+    frame[ip - 1] = 0x00;
+    int ip_length = stored_length - ip - int(random_() % 4);
+    frame[ip] = 0x45;
+    frame[ip + 2] = uint8_t(ip_length >> 8);
+    frame[ip + 3] = uint8_t(ip_length);
+    frame[ip + 8] = uint8_t(2 + random_() % 254);
+    frame[ip + 16] = uint8_t(0xE0 | (random_() % 16));
+    frame[ip + 10] = 0;
+    frame[ip + 11] = 0;
+    uint16_t checksum = router::ipv4_checksum(&frame[size_t(ip)], 20);
+    frame[ip + 10] = uint8_t(checksum >> 8);
+    frame[ip + 11] = uint8_t(checksum);
+    return frame;
+  }
+
+  // Store a frame in cells. Returns the packet number, or -1 when the free list is short.
+  int store(const Bytes& stored, bool tagged, int corrupt_row = -1) {
+    int cells = int((stored.size() + kCellBytes - 1) / kCellBytes);
+    if (int(free_cells_.size()) < cells) return -1;
+    Packet packet;
+    packet.id = int(packets_.size());
+    packet.stored = stored;
+    packet.tagged = tagged;
+    packet.epoch = dispatch_epoch;
+    packet.corrupt_row = corrupt_row;
+    for (int index = 0; index < cells; index++) {
+      int cell = free_cells_.front();
+      free_cells_.pop_front();
+      cell_owner_[size_t(cell)] = packet.id;
+      packet.chain.push_back(cell);
+      for (int byte = 0; byte < kCellBytes; byte++) {
+        size_t offset = size_t(index) * kCellBytes + size_t(byte);
+        memory_[size_t(cell) * kCellBytes + size_t(byte)] = offset < stored.size() ? stored[offset] : uint8_t(random_());
+      }
+    }
+    for (int index = 0; index + 1 < cells; index++) link_[size_t(packet.chain[size_t(index)])] = packet.chain[size_t(index) + 1];
+    link_[size_t(packet.chain.back())] = -1;
+    packets_.push_back(packet);
+    return packet.id;
+  }
+
+  // Offer a packet in four group cycles: words[g][p] lists the legs of port p in group g.
+  void dispatch(int id, const std::array<std::array<std::vector<int>, kPorts>, 4>& words, int retire_delay) {
+    Packet& packet = packets_[size_t(id)];
+    for (int group = 0; group < 4; group++) {
+      for (int port = 0; port < kPorts; port++) {
+        // the fanout drops copies for a port whose queue is flushing
+        const auto& legs = words[size_t(group)][size_t(port)];
+        if (legs.empty() || bit(top_->queue_flushing, port)) continue;
+        VlWide<27>& bus = top_->queue_word;
+        int base = port * kBundleBits;
+        for (int index = 0; index < 8; index++)
+          put_bits(bus, base + kLegsLsb + 8 * index, 8, index < int(legs.size()) ? uint64_t(legs[size_t(index)]) : 0);
+        put_bits(bus, base + kCopiesLsb, 4, legs.size());
+        put_bits(bus, base + kTaggedLsb, 1, packet.tagged);
+        put_bits(bus, base + kEpochLsb, 1, uint64_t(packet.epoch));
+        put_bits(bus, base + kLengthLsb, 11, packet.stored.size());
+        put_bits(bus, base + kCellsLsb, 5, packet.chain.size());
+        put_bits(bus, base + kHeadLsb, 12, uint64_t(packet.chain.front()));
+        put_bits(bus, base + kHeadLsb + 12, 10, 0);
+        top_->queue_write |= uint8_t(1u << port);
+        for (int leg : legs) {
+          expected_[size_t(port)].push_back(Copy{id, leg, down_cycles_[size_t(port)]});
+          packet.admitted++;
+          admitted_[size_t(port)][id]++;
+          outstanding_epoch_[packet.epoch]++;
+        }
+        words_queued_[size_t(port)]++;
+        word_copies_left_[size_t(port)].push_back(int(legs.size()));
+      }
+      top_->queue_mark = group == 3;
+      tick();
+      top_->queue_write = 0;
+      top_->queue_mark = 0;
+    }
+    retire_queue_.push_back({cycle_ + uint64_t(retire_delay), id});
+  }
+
+  // random legs for one packet, keeping every queue below its 512 words
+  std::array<std::array<std::vector<int>, kPorts>, 4> random_words(int max_copies) {
+    std::array<std::array<std::vector<int>, kPorts>, 4> words;
+    int total = 0;
+    int groups = 1 + int(random_() % 4);
+    for (int group = 0; group < groups; group++)
+      for (int port = 0; port < kPorts; port++) {
+        if (random_() % 3 != 0 || words_queued_[size_t(port)] > kQueueWords - 16) continue;
+        int copies = 1 + int(random_() % 3);
+        if (random_() % 8 == 0) copies = 1 + int(random_() % 8);
+        copies = std::min(copies, max_copies - total);
+        for (int index = 0; index < copies; index++) words[size_t(group)][size_t(port)].push_back(int(random_() % 256));
+        total += copies;
+      }
+    return words;
+  }
+
+  int random_length() {
+    int choice = int(random_() % 10);
+    if (choice < 5) return 60 + int(random_() % 8);
+    if (choice < 8) return 60 + int(random_() % 140);
+    return 60 + int(random_() % (1518 - 60 + 1));
+  }
+
+  bool idle() const {
+    for (int port = 0; port < kPorts; port++)
+      if (!expected_[size_t(port)].empty() || !started_[size_t(port)].empty()) return false;
+    return retire_queue_.empty() && row_reads_.empty() && link_reads_.empty();
+  }
+
+  bool quiet() const {
+    return row_reads_.empty() && link_reads_.empty() && top_->release_valid == 0 && top_->tx_valid == 0;
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t index = 0; index < cycles; index++) tick();
+  }
+
+  // run until every queued copy has left, and return false on a time-out
+  bool drain(uint64_t limit) {
+    uint64_t end = cycle_ + limit;
+    while (cycle_ < end) {
+      if (idle() && quiet()) {
+        run(20);
+        if (idle() && quiet()) return true;
+      }
+      tick();
+    }
+    return false;
+  }
+
+  // close the books after a drain
+  void check_drained() {
+    int live = 0;
+    for (const auto& packet : packets_) {
+      if (!packet.freed) live++;
+      if (packet.released != packet.admitted)
+        error("packet %d released %d of %d copies", packet.id, packet.released, packet.admitted);
+    }
+    if (live != 0) error("%d packets still hold cells after the drain", live);
+    if (int(free_cells_.size()) != kCells) error("%zu of %d cells free after the drain", free_cells_.size(), kCells);
+    for (int port = 0; port < kPorts; port++) {
+      for (const auto& [id, count] : admitted_[size_t(port)]) {
+        int released = released_[size_t(port)][id];
+        if (released != count) error("port %d released %d of %d copies of packet %d", port, released, count, id);
+      }
+      if (!partial_[size_t(port)].empty()) error("port %d holds %zu bytes of an unfinished frame", port, partial_[size_t(port)].size());
+    }
+    if (outstanding_epoch_[0] != 0 || outstanding_epoch_[1] != 0)
+      error("epochs hold %d and %d copies after the drain", outstanding_epoch_[0], outstanding_epoch_[1]);
+    if (top_->port_flushing != 0 && std::all_of(link_up_.begin(), link_up_.end(), [](bool up) { return up; }))
+      error("port_flushing %02x with every link up", top_->port_flushing);
+  }
+
+  int outstanding(int epoch) const { return outstanding_epoch_[epoch]; }
+  bool dispatch_idle() const { return retire_queue_.empty(); }
+  int words_queued(int port) const { return words_queued_[size_t(port)]; }
+  uint64_t frames_compared() const { return frames_compared_; }
+  std::mt19937& random() { return random_; }
+  Vegress& top() { return *top_; }
+
+  // cycle of the latest retirement and of each port's latest first word
+  uint64_t last_retire_cycle = 0;
+  std::array<uint64_t, kPorts> first_word_cycle{};
+
+  // row intervals seen within a started copy, for the rate check
+  int longest_row_interval = 0;
+  std::array<uint64_t, kPorts> first_start{}, last_complete{};
+
+  // queue length in words as the testbench counts them
+  std::array<int, kPorts> words_queued_{};
+
+ private:
+  void tick() {
+    // inputs that depend on this cycle's registered outputs
+    drive_ready();
+    top_->clock = 0;
+    top_->eval();
+    observe();
+    top_->clock = 1;
+    top_->eval();
+    top_->clock = 0;
+    top_->eval();
+    cycle_++;
+    for (int port = 0; port < kPorts; port++) {
+      link_history_[size_t(port)] = uint8_t((link_history_[size_t(port)] << 1) | (link_up_[size_t(port)] ? 1 : 0));
+      if (!link_up_[size_t(port)]) down_cycles_[size_t(port)]++;
+    }
+    if (on_cycle) on_cycle();
+  }
+
+  int percent() { return int(random_() % 100); }
+
+  void drive_ready() {
+    top_->clock = 0;
+    top_->eval();
+
+    // link state and transmit reset
+    uint8_t link = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (link_up_[size_t(port)]) link |= uint8_t(1u << port);
+    top_->link_up = link;
+    top_->tx_held = tx_held ? 0xFF : 0x00;
+    uint8_t tx_ready = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (!tx_held && percent() < settings.tx_ready_percent) tx_ready |= uint8_t(1u << port);
+    top_->tx_ready = tx_ready;
+
+    // a transmit reset empties every FIFO, so partial frames are lost
+    if (tx_held)
+      for (auto& partial : partial_) partial.clear();
+
+    // cell buffer grant, round-robin from the last grant
+    uint8_t requests = top_->row_read_valid;
+    uint8_t grant = 0;
+    if (requests != 0 && percent() < settings.row_enable_percent) {
+      for (int step = 1; step <= kPorts; step++) {
+        int port = (row_last_ + step) % kPorts;
+        if ((requests >> port) & 1) {
+          grant = uint8_t(1u << port);
+          row_last_ = port;
+          break;
+        }
+      }
+    }
+    top_->row_read_ready = grant;
+
+    // row response due in this cycle
+    top_->row_response_valid = 0;
+    top_->row_response_uncorrectable = 0;
+    if (!row_reads_.empty() && row_reads_.front().due == cycle_) {
+      RowRead read = row_reads_.front();
+      row_reads_.pop_front();
+      int owner = cell_owner_[size_t(read.cell)];
+      if (owner < 0 || packets_[size_t(owner)].freed) error("row of cell %d answered after its packet was freed", read.cell);
+      for (int word = 0; word < 8; word++) {
+        uint32_t value = 0;
+        for (int byte = 0; byte < 4; byte++)
+          value |= uint32_t(memory_[size_t(read.cell) * kCellBytes + size_t(read.half) * kRowBytes + size_t(4 * word + byte)]) << (8 * byte);
+        top_->row_response_data[size_t(word)] = value;
+      }
+      if (owner >= 0) {
+        const Packet& packet = packets_[size_t(owner)];
+        int position = int(std::find(packet.chain.begin(), packet.chain.end(), read.cell) - packet.chain.begin());
+        if (2 * position + read.half == packet.corrupt_row) top_->row_response_uncorrectable = uint8_t(1u << (random_() % 4));
+      }
+      top_->row_response_valid = uint8_t(1u << read.port);
+      if (copy_running_[size_t(read.port)])
+        longest_row_interval = std::max(longest_row_interval, int(cycle_ - last_row_[size_t(read.port)]));
+      last_row_[size_t(read.port)] = cycle_;
+    }
+
+    // link table
+    top_->link_read_ready = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (percent() < settings.link_ready_percent) top_->link_read_ready |= uint8_t(1u << port);
+    top_->link_response_valid = 0;
+    if (!link_reads_.empty() && link_reads_.front().due <= cycle_) {
+      LinkRead read = link_reads_.front();
+      link_reads_.pop_front();
+      top_->link_response_valid = uint8_t(1u << read.port);
+      top_->link_response_next = uint16_t(link_[size_t(read.cell)] < 0 ? 0 : link_[size_t(read.cell)]);
+      if (link_[size_t(read.cell)] < 0) error("port %d read the link of the last cell %d", read.port, read.cell);
+    }
+
+    // RELEASE
+    top_->release_ready = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (percent() < settings.release_ready_percent) top_->release_ready |= uint8_t(1u << port);
+
+    // ADMIT retirements in order, at most one per cycle
+    top_->admit_retired = 0;
+    if (!retire_queue_.empty() && retire_queue_.front().first <= cycle_) {
+      int id = retire_queue_.front().second;
+      retire_queue_.pop_front();
+      top_->admit_retired = 1;
+      retire_pending_ = id;
+      last_retire_cycle = cycle_;
+    }
+  }
+
+  bool retired(int id) const { return packets_[size_t(id)].retired; }
+
+  void free_packet(Packet& packet) {
+    packet.freed = true;
+    for (int cell : packet.chain) {
+      cell_owner_[size_t(cell)] = -1;
+      link_[size_t(cell)] = -1;
+      free_cells_.push_back(cell);
+    }
+  }
+
+  void observe() {
+    top_->eval();
+
+    // the retirement pulse of this cycle makes the packet visible from the next edge
+    if (retire_pending_ >= 0) {
+      Packet& packet = packets_[size_t(retire_pending_)];
+      packet.retired = true;
+      if (packet.admitted == 0) free_packet(packet);
+      retire_pending_ = -1;
+    }
+
+    for (int port = 0; port < kPorts; port++) {
+      // row requests
+      if (bit(top_->row_read_valid, port) && bit(top_->row_read_ready, port)) {
+        int cell = int(get_bits(top_->row_read_cell, 12 * port, 12));
+        int half = int(bit(top_->row_read_half, port));
+        int owner = cell >= kCells ? -1 : cell_owner_[size_t(cell)];
+        if (owner < 0) error("port %d reads free cell %d", port, cell);
+        else if (!retired(owner)) error("port %d reads cell %d of packet %d before its ADMIT retired", port, cell, owner);
+        row_reads_.push_back({cycle_ + kRowLatency, port, cell < kCells ? cell : 0, half});
+      }
+
+      // link requests
+      if (bit(top_->link_read_valid, port) && bit(top_->link_read_ready, port)) {
+        int cell = int(get_bits(top_->link_read_cell, 12 * port, 12));
+        int owner = cell >= kCells ? -1 : cell_owner_[size_t(cell)];
+        if (owner < 0) error("port %d reads the link of free cell %d", port, cell);
+        uint64_t latency = 1 + random_() % uint64_t(settings.link_latency_max);
+        uint64_t due = std::max(cycle_ + latency, link_reads_.empty() ? 0 : link_reads_.back().due + 1);
+        link_reads_.push_back({due, port, cell < kCells ? cell : 0});
+      }
+
+      // RELEASE and its charge
+      bool release = bit(top_->release_valid, port) && bit(top_->release_ready, port);
+      if (bit(top_->charge_valid, port) != release) error("port %d charge_valid differs from the RELEASE handshake", port);
+      if (release) handle_release(port);
+
+      // counter events, in the order in which they arise
+      if (bit(top_->sent_valid, port)) handle_sent(port);
+      if (bit(top_->flushed_valid, port)) handle_flushed(port);
+      if (bit(top_->aborted, port)) handle_aborted(port);
+      if (bit(top_->corrupted, port)) copies_corrupted[size_t(port)]++;
+
+      // transmit words
+      if (bit(top_->tx_valid, port) && bit(top_->tx_ready, port)) handle_word(port);
+    }
+  }
+
+  void handle_release(int port) {
+    int head = int(get_bits(top_->release_head, 12 * port, 12));
+    int cells = int(get_bits(top_->release_cells, 5 * port, 5));
+    int copies = int(get_bits(top_->release_copies, 4 * port, 4));
+    int epoch = int(bit(top_->release_epoch, port));
+    int owner = head >= kCells ? -1 : cell_owner_[size_t(head)];
+    if (owner < 0 || packets_[size_t(owner)].chain.front() != head) {
+      error("port %d releases cell %d, which heads no packet", port, head);
+      return;
+    }
+    Packet& packet = packets_[size_t(owner)];
+    if (!packet.retired) error("port %d releases packet %d before its ADMIT retired", port, owner);
+    if (cells != int(packet.chain.size())) error("port %d releases packet %d with %d cells, not %zu", port, owner, cells, packet.chain.size());
+    if (epoch != packet.epoch) error("port %d releases packet %d in epoch %d, not %d", port, owner, epoch, packet.epoch);
+    if (copies < 1) error("port %d releases no copy of packet %d", port, owner);
+    int& released = released_[size_t(port)][owner];
+    if (released + copies > admitted_[size_t(port)][owner])
+      error("port %d releases %d copies of packet %d beyond the %d admitted", port, released + copies, owner,
+            admitted_[size_t(port)][owner]);
+    released += copies;
+    packet.released += copies;
+    outstanding_epoch_[packet.epoch] -= copies;
+    if (packet.released != packet.admitted) return;
+
+    // the last release frees the chain, so no read of it may still be in flight
+    for (const auto& read : row_reads_)
+      if (cell_owner_[size_t(read.cell)] == owner) error("packet %d freed with a row read of cell %d in flight", owner, read.cell);
+    for (const auto& read : link_reads_)
+      if (cell_owner_[size_t(read.cell)] == owner) error("packet %d freed with a link read of cell %d in flight", owner, read.cell);
+    free_packet(packet);
+  }
+
+  Copy next_copy(int port, const char* event) {
+    auto& queue = expected_[size_t(port)];
+    if (queue.empty()) {
+      error("port %d shows %s with no copy queued", port, event);
+      return Copy{-1, -1, 0};
+    }
+    Copy copy = queue.front();
+    queue.pop_front();
+
+    // the reader took the word before its first copy, so this count runs late and stays safe
+    auto& left = word_copies_left_[size_t(port)];
+    if (!left.empty() && --left.front() == 0) {
+      left.pop_front();
+      words_queued_[size_t(port)]--;
+    }
+    return copy;
+  }
+
+  void handle_sent(int port) {
+    Copy copy = next_copy(port, "a sent copy");
+    if (copy.packet < 0) return;
+    const Packet& packet = packets_[size_t(copy.packet)];
+    int leg = int(get_bits(top_->sent_interface, 8 * port, 8));
+    int bytes = int(get_bits(top_->sent_bytes, 11 * port, 11));
+    if (leg != copy.leg) error("port %d sent interface %d, expected %d", port, leg, copy.leg);
+    if (!packet.retired) error("port %d sends packet %d before its ADMIT retired", port, copy.packet);
+
+    // the link was up in the cycle that the reader looked at it
+    if (!((link_history_[size_t(port)] >> 1) & 1)) error("port %d starts a copy after its link went down", port);
+
+    Started started;
+    started.copy = copy;
+    const Record& record = records_[packet.epoch][size_t(copy.leg)];
+    router::InterfaceRecord full;
+    full.tag_out = record.tag_out;
+    full.vlan = uint16_t(record.vlan);
+    started.corrupt = packet.corrupt_row >= 0 && packet.corrupt_row < int((packet.stored.size() + kRowBytes - 1) / kRowBytes);
+    started.expected = router::rewrite_copy(packet.stored, packet.tagged, full, started.corrupt);
+    if (bytes != int(started.expected.size())) error("port %d counts %d bytes, expected %zu", port, bytes, started.expected.size());
+    started_[size_t(port)].push_back(started);
+    frames_sent[size_t(port)]++;
+    copy_running_[size_t(port)] = true;
+    last_row_[size_t(port)] = cycle_;
+    if (first_start[size_t(port)] == 0) first_start[size_t(port)] = cycle_;
+  }
+
+  void handle_flushed(int port) {
+    Copy copy = next_copy(port, "a flushed copy");
+    if (copy.packet < 0) return;
+    int leg = int(get_bits(top_->flushed_interface, 8 * port, 8));
+    if (leg != copy.leg) error("port %d flushed interface %d, expected %d", port, leg, copy.leg);
+    if (!packets_[size_t(copy.packet)].retired) error("port %d flushes packet %d before its ADMIT retired", port, copy.packet);
+    if (down_cycles_[size_t(port)] == copy.down_cycles_at_write) error("port %d flushes a copy while its link stayed up", port);
+    copies_flushed[size_t(port)]++;
+  }
+
+  void handle_aborted(int port) {
+    auto& started = started_[size_t(port)];
+    if (started.empty()) {
+      error("port %d aborts with no copy started", port);
+      return;
+    }
+    started.pop_front();
+    partial_[size_t(port)].clear();
+    copies_aborted[size_t(port)]++;
+    copy_running_[size_t(port)] = false;
+  }
+
+  void handle_word(int port) {
+    uint64_t word = get_bits(top_->tx_word, kTxWordBits * port, kTxWordBits);
+    bool last = (word >> 35) & 1;
+    bool corrupt = (word >> 34) & 1;
+    int valid = last ? int((word >> 32) & 3) + 1 : 4;
+    if (corrupt && !last) error("port %d sets corrupt on a word that is not last", port);
+    auto& partial = partial_[size_t(port)];
+    if (partial.empty() && first_word_cycle[size_t(port)] == 0) first_word_cycle[size_t(port)] = cycle_;
+    for (int byte = 0; byte < valid; byte++) partial.push_back(uint8_t(word >> (8 * byte)));
+    if (!last) return;
+
+    auto& started = started_[size_t(port)];
+    if (started.empty()) {
+      error("port %d ends a frame that was never started", port);
+      partial.clear();
+      return;
+    }
+    Started copy = started.front();
+    started.pop_front();
+    Bytes frame = partial;
+    partial.clear();
+    if (frame.size() < 60) frame.resize(60, 0);
+    frame = router::with_fcs(frame);
+    if (corrupt)
+      for (size_t index = frame.size() - 4; index < frame.size(); index++) frame[index] = uint8_t(~frame[index]);
+    if (corrupt != copy.corrupt) error("port %d corrupt flag %d, expected %d", port, corrupt, copy.corrupt);
+    if (frame != copy.expected) {
+      error("port %d copy of packet %d leg %d differs from the reference model (%zu bytes, expected %zu)", port,
+            copy.copy.packet, copy.copy.leg, frame.size(), copy.expected.size());
+      for (size_t index = 0; index < std::min(frame.size(), copy.expected.size()); index++)
+        if (frame[index] != copy.expected[index]) {
+          std::printf("    first difference at byte %zu: %02x, expected %02x\n", index, frame[index], copy.expected[index]);
+          break;
+        }
+    }
+    frames_compared_++;
+    frames_complete[size_t(port)]++;
+    if (corrupt) corrupt_frames[size_t(port)]++;
+    copy_running_[size_t(port)] = false;
+    last_complete[size_t(port)] = cycle_;
+  }
+
+  std::mt19937 random_;
+  std::unique_ptr<Vegress> top_;
+  uint64_t cycle_ = 0;
+  int errors_ = 0;
+  int rtl_error_base_ = 0;
+  uint64_t frames_compared_ = 0;
+
+  std::vector<Packet> packets_;
+  std::deque<int> free_cells_;
+  std::vector<int> cell_owner_, link_;
+  std::vector<uint8_t> memory_;
+  std::array<std::deque<int>, kPorts> word_copies_left_;
+
+  std::deque<std::pair<uint64_t, int>> retire_queue_;
+  int retire_pending_ = -1;
+  std::deque<RowRead> row_reads_;
+  std::deque<LinkRead> link_reads_;
+  int row_last_ = kPorts - 1;
+  std::array<uint64_t, kPorts> last_row_{};
+  std::array<bool, kPorts> copy_running_{};
+
+  std::array<std::deque<Copy>, kPorts> expected_;
+  std::array<std::deque<Started>, kPorts> started_;
+  std::array<Bytes, kPorts> partial_;
+  std::array<std::map<int, int>, kPorts> admitted_, released_;
+  int outstanding_epoch_[2] = {0, 0};
+  std::array<uint64_t, kPorts> down_cycles_{};
+  std::array<uint8_t, kPorts> link_history_{};
+};
+
+// test bookkeeping
+int passed = 0;
+int failed = 0;
+
+void finish(Bench& bench, const char* name) {
+  if (bench.errors() == 0) {
+    passed++;
+    std::printf("%s: pass\n", name);
+  } else {
+    failed++;
+    std::printf("%s: FAIL, %d errors, %d of them RTL assertions\n", name, bench.errors(), bench.rtl_errors());
+  }
+  bench.clear_errors();
+}
+
+void load_records(Bench& bench, bool random_tags) {
+  for (int epoch = 0; epoch < 2; epoch++)
+    for (int index = 0; index < 256; index++) {
+      Record record = bench.random_record();
+      if (!random_tags) record.tag_out = false;
+      bench.write_record(epoch, index, record);
+    }
+}
+
+// one copy on one port
+std::array<std::array<std::vector<int>, kPorts>, 4> single(int port, int leg) {
+  std::array<std::array<std::vector<int>, kPorts>, 4> words;
+  words[0][size_t(port)].push_back(leg);
+  return words;
+}
+
+Bytes parse_hex(const std::string& text) {
+  Bytes bytes;
+  std::string digits;
+  for (char character : text)
+    if (std::isxdigit(static_cast<unsigned char>(character))) digits.push_back(character);
+  for (size_t index = 0; index + 1 < digits.size(); index += 2)
+    bytes.push_back(uint8_t(std::stoul(digits.substr(index, 2), nullptr, 16)));
+  if (digits.size() % 2 != 0) bytes.clear();
+  return bytes;
+}
+
+// The rewrite cases of the reference model, worked by hand. Each gives the received frame with
+// its FCS, the record and the copy on the wire.
+struct RewriteCase {
+  std::string name;
+  bool tagged = false;
+  Record record;
+  Bytes frame, expected;
+};
+
+std::vector<RewriteCase> read_cases(const std::string& path, std::string& problem) {
+  std::ifstream file(path);
+  std::vector<RewriteCase> cases;
+  if (!file) {
+    problem = "cannot open " + path;
+    return cases;
+  }
+  std::vector<std::string> lines;
+  std::string line;
+  while (std::getline(file, line)) {
+    size_t comment = line.find('#');
+    if (comment != std::string::npos) line.erase(comment);
+    if (!line.empty() && std::isspace(static_cast<unsigned char>(line[0])) && !lines.empty()) lines.back() += " " + line;
+    else if (line.find_first_not_of(" \t") != std::string::npos) lines.push_back(line);
+  }
+  RewriteCase current;
+  bool open = false, rewrite = false;
+  auto close = [&]() {
+    if (open && rewrite) cases.push_back(current);
+    open = false;
+  };
+  for (const auto& text : lines) {
+    std::istringstream words(text);
+    std::string key;
+    words >> key;
+    if (key == "case") {
+      close();
+      current = RewriteCase();
+      words >> current.name;
+      open = true;
+      rewrite = false;
+    } else if (key == "op") {
+      std::string op;
+      words >> op;
+      rewrite = op == "rewrite";
+    } else if (key == "tagged") {
+      int value = 0;
+      words >> value;
+      current.tagged = value != 0;
+    } else if (key == "record") {
+      std::string field;
+      while (words >> field) {
+        size_t equals = field.find('=');
+        if (equals == std::string::npos) continue;
+        std::string name = field.substr(0, equals);
+        int value = int(std::stol(field.substr(equals + 1), nullptr, 0));
+        if (name == "tag_out") current.record.tag_out = value != 0;
+        if (name == "vlan") current.record.vlan = value;
+      }
+    } else if (key == "frame") {
+      std::string rest;
+      std::getline(words, rest);
+      current.frame = parse_hex(rest);
+    } else if (key == "expect") {
+      std::string name, rest;
+      words >> name;
+      std::getline(words, rest);
+      if (name == "frame") current.expected = parse_hex(rest);
+    }
+  }
+  close();
+  for (const auto& item : cases)
+    if (item.frame.size() < 64 || item.expected.size() < 64) problem = "case " + item.name + " has no frame";
+  if (cases.empty() && problem.empty()) problem = "no rewrite case in " + path;
+  return cases;
+}
+
+void test_cases(Bench& bench, const std::string& path) {
+  std::printf("rewrite_cases: hand-worked copies from %s\n", path.c_str());
+  std::string problem;
+  auto cases = read_cases(path, problem);
+  if (!problem.empty()) {
+    bench.error("%s", problem.c_str());
+    finish(bench, "rewrite_cases");
+    return;
+  }
+  int port = 0;
+  for (const auto& item : cases) {
+    Record record = item.record;
+    int leg = 17 + port;
+    bench.write_record(bench.dispatch_epoch, leg, record);
+    Bytes stored(item.frame.begin(), item.frame.end() - 4);
+    uint64_t before = bench.frames_complete[size_t(port)];
+    int id = bench.store(stored, item.tagged);
+    bench.dispatch(id, single(port, leg), 5);
+    if (!bench.drain(20000)) bench.error("case %s did not drain", item.name.c_str());
+    if (bench.frames_complete[size_t(port)] != before + 1) bench.error("case %s sent no frame", item.name.c_str());
+    std::printf("  case %s on port %d: %zu bytes\n", item.name.c_str(), port, item.expected.size());
+    port = (port + 1) % kPorts;
+  }
+
+  // The bench compares with the model's rewrite_copy, so compare the model with the cases too.
+  for (const auto& item : cases) {
+    router::InterfaceRecord full;
+    full.tag_out = item.record.tag_out;
+    full.vlan = uint16_t(item.record.vlan);
+    Bytes stored(item.frame.begin(), item.frame.end() - 4);
+    if (router::rewrite_copy(stored, item.tagged, full) != item.expected)
+      bench.error("case %s: the reference model differs from the worked copy", item.name.c_str());
+  }
+  bench.check_drained();
+  finish(bench, "rewrite_cases");
+}
+
+void test_visibility(Bench& bench) {
+  std::printf("visibility: words wait for their ADMIT to retire\n");
+  std::array<std::array<std::vector<int>, kPorts>, 4> words;
+  for (int port = 0; port < kPorts; port++) words[size_t(port % 4)][size_t(port)] = {port, port + 8};
+  int id = bench.store(bench.random_frame(false, 100), false);
+  uint64_t start = bench.cycle();
+  bench.first_word_cycle.fill(0);
+  bench.dispatch(id, words, 400);
+  uint64_t sent_before = 0;
+  for (auto count : bench.frames_sent) sent_before += count;
+  bench.run(380);
+  uint64_t sent_early = 0;
+  for (auto count : bench.frames_sent) sent_early += count;
+  if (sent_early != sent_before) bench.error("%llu copies left before the ADMIT retired", (unsigned long long)(sent_early - sent_before));
+  if (!bench.drain(20000)) bench.error("visibility did not drain");
+  uint64_t first = ~0ull, last = 0;
+  for (int port = 0; port < kPorts; port++) {
+    first = std::min(first, bench.first_word_cycle[size_t(port)] - bench.last_retire_cycle);
+    last = std::max(last, bench.first_word_cycle[size_t(port)] - bench.last_retire_cycle);
+  }
+  std::printf("  retired %llu cycles after the first word, 16 copies sent afterwards\n",
+              (unsigned long long)(bench.last_retire_cycle - start));
+  std::printf("  first word written %llu to %llu cycles after the retirement, eight ports at once\n",
+              (unsigned long long)first, (unsigned long long)last);
+  bench.check_drained();
+  finish(bench, "visibility");
+}
+
+// every reader busy with 64-byte copies, everything else ready
+void test_rate(Bench& bench, bool insert) {
+  const char* name = insert ? "rate_64_tag_insert" : "rate_64";
+  std::printf("%s: eight readers, one copy per word, cell buffer shared\n", name);
+  Settings saved = bench.settings;
+  bench.settings = Settings();
+  int per_port = 120;
+
+  for (int index = 0; index < 256; index++) {
+    Record record;
+    record.tag_out = insert;
+    record.vlan = 100 + index;
+    bench.write_record(bench.dispatch_epoch, index, record);
+  }
+  bench.first_start.fill(0);
+  bench.last_complete.fill(0);
+  bench.longest_row_interval = 0;
+  std::array<uint64_t, kPorts> before = bench.frames_complete;
+
+  // Queue every copy while the FIFOs are not ready, so that no reader waits for words, then
+  // open the FIFOs and time the readers alone.
+  bench.settings.tx_ready_percent = 0;
+  for (int round = 0; round < per_port; round++)
+    for (int port = 0; port < kPorts; port++) {
+      int id = bench.store(bench.random_frame(false, 60), false);
+      bench.dispatch(id, single(port, (round * kPorts + port) % 256), 0);
+    }
+  bench.run(100);
+  bench.settings.tx_ready_percent = 100;
+  uint64_t opened = bench.cycle();
+  if (!bench.drain(200000)) bench.error("%s did not drain", name);
+
+  double worst = 0;
+  for (int port = 0; port < kPorts; port++) {
+    uint64_t copies = bench.frames_complete[size_t(port)] - before[size_t(port)];
+    if (copies != uint64_t(per_port)) bench.error("port %d sent %llu of %d copies", port, (unsigned long long)copies, per_port);
+    double cycles = double(bench.last_complete[size_t(port)] - opened) / double(per_port);
+    worst = std::max(worst, cycles);
+  }
+  double limit = insert ? kCopyCycles64 * 88.0 / 84.0 : kCopyCycles64;
+  std::printf("  slowest reader %.1f cycles per copy, line rate %.1f, longest row interval %d cycles\n", worst, limit,
+              bench.longest_row_interval);
+  if (worst > limit) bench.error("reader below line rate: %.1f cycles per copy", worst);
+  if (bench.longest_row_interval > 16) bench.error("a reader waited %d cycles for a row", bench.longest_row_interval);
+  bench.settings = saved;
+  bench.check_drained();
+  finish(bench, name);
+}
+
+void test_flush(Bench& bench) {
+  std::printf("link_flush: a link goes down with copies queued and comes back\n");
+  std::array<uint64_t, kPorts> flushed = bench.copies_flushed;
+  bench.settings.tx_ready_percent = 10;
+  int port = 3;
+  for (int index = 0; index < 60; index++) {
+    int id = bench.store(bench.random_frame(index % 2, 60 + int(bench.random()() % 200)), index % 2);
+    std::array<std::array<std::vector<int>, kPorts>, 4> words;
+    for (int copy = 0; copy < 1 + index % 5; copy++) words[0][size_t(port)].push_back(int(bench.random()() % 256));
+    words[1][size_t(port ^ 1)].push_back(7);
+    bench.dispatch(id, words, 3 + int(bench.random()() % 20));
+  }
+  bench.run(300);
+  bench.link_up_[size_t(port)] = false;
+  bench.run(2000);
+  if ((bench.top().port_flushing >> port) & 1) bench.error("port %d still flushing with its queue empty", port);
+  bench.link_up_[size_t(port)] = true;
+  for (int index = 0; index < 10; index++) {
+    int id = bench.store(bench.random_frame(false, 80), false);
+    bench.dispatch(id, single(port, index), 4);
+  }
+  bench.settings.tx_ready_percent = 100;
+  if (!bench.drain(50000)) bench.error("link_flush did not drain");
+  uint64_t count = bench.copies_flushed[size_t(port)] - flushed[size_t(port)];
+  std::printf("  port %d flushed %llu copies, the other ports none\n", port, (unsigned long long)count);
+  if (count == 0) bench.error("port %d flushed nothing", port);
+  for (int other = 0; other < kPorts; other++)
+    if (other != port && bench.copies_flushed[size_t(other)] != flushed[size_t(other)]) bench.error("port %d flushed copies", other);
+  bench.check_drained();
+  finish(bench, "link_flush");
+}
+
+void test_transmit_reset(Bench& bench) {
+  std::printf("transmit_reset: FIFOs held in reset in the middle of long copies\n");
+  std::array<uint64_t, kPorts> aborted = bench.copies_aborted;
+  for (int index = 0; index < 24; index++) {
+    int port = index % kPorts;
+    int id = bench.store(bench.random_frame(false, 1000 + int(bench.random()() % 500)), false);
+    bench.dispatch(id, single(port, index), 3);
+  }
+  bench.settings.tx_ready_percent = 40;
+  for (int episode = 0; episode < 6; episode++) {
+    bench.run(300 + bench.random()() % 300);
+    bench.tx_held = true;
+    bench.run(3 + bench.random()() % 40);
+    bench.tx_held = false;
+  }
+  bench.settings.tx_ready_percent = 100;
+  if (!bench.drain(100000)) bench.error("transmit_reset did not drain");
+  uint64_t count = 0;
+  for (int port = 0; port < kPorts; port++) count += bench.copies_aborted[size_t(port)] - aborted[size_t(port)];
+  std::printf("  %llu copies cut, every other copy whole\n", (unsigned long long)count);
+  if (count == 0) bench.error("no copy was cut");
+  bench.check_drained();
+  finish(bench, "transmit_reset");
+}
+
+void test_corrupt(Bench& bench) {
+  std::printf("corrupt_rows: an uncorrectable row inverts the FCS\n");
+  std::array<uint64_t, kPorts> before = bench.corrupt_frames;
+  std::array<uint64_t, kPorts> strobes = bench.copies_corrupted;
+  for (int index = 0; index < 16; index++) {
+    int length = 60 + int(bench.random()() % 300);
+    int rows = (length + kRowBytes - 1) / kRowBytes;
+    int id = bench.store(bench.random_frame(index % 3 == 0, length), index % 3 == 0, index % 2 ? int(bench.random()() % uint32_t(rows)) : -1);
+    std::array<std::array<std::vector<int>, kPorts>, 4> words;
+    words[0][size_t(index % kPorts)] = {index, index + 1};
+    bench.dispatch(id, words, 6);
+  }
+  if (!bench.drain(50000)) bench.error("corrupt_rows did not drain");
+  uint64_t frames = 0, counted = 0;
+  for (int port = 0; port < kPorts; port++) {
+    frames += bench.corrupt_frames[size_t(port)] - before[size_t(port)];
+    counted += bench.copies_corrupted[size_t(port)] - strobes[size_t(port)];
+  }
+  std::printf("  %llu corrupted copies, %llu counted\n", (unsigned long long)frames, (unsigned long long)counted);
+  if (frames != 16) bench.error("%llu corrupted copies, expected 16", (unsigned long long)frames);
+  if (counted != frames) bench.error("corrupted strobes %llu for %llu copies", (unsigned long long)counted, (unsigned long long)frames);
+  bench.check_drained();
+  finish(bench, "corrupt_rows");
+}
+
+// everything at once, with back-pressure everywhere and record commits between epochs
+void test_random(Bench& bench, int packets) {
+  std::printf("random: %d packets with back-pressure, link drops, transmit resets and commits\n", packets);
+  bench.settings.row_enable_percent = 70;
+  bench.settings.link_ready_percent = 60;
+  bench.settings.link_latency_max = 6;
+  bench.settings.release_ready_percent = 50;
+  bench.settings.tx_ready_percent = 45;
+  uint64_t compared = bench.frames_compared();
+  int commits = 0;
+  std::array<uint64_t, kPorts> flushed = bench.copies_flushed, aborted = bench.copies_aborted;
+
+  int sent = 0;
+  while (sent < packets) {
+    auto& random = bench.random();
+
+    // link and transmit events
+    if (random() % 500 == 0) {
+      int port = int(random() % kPorts);
+      bench.link_up_[size_t(port)] = !bench.link_up_[size_t(port)];
+    }
+    for (int port = 0; port < kPorts; port++)
+      if (!bench.link_up_[size_t(port)] && random() % 30 == 0) bench.link_up_[size_t(port)] = true;
+    if (random() % 400 == 0) {
+      bench.tx_held = true;
+      bench.run(3 + random() % 30);
+      bench.tx_held = false;
+    }
+
+    // commit records into the inactive epoch once its copies are gone
+    int inactive = 1 - bench.dispatch_epoch;
+    if (random() % 10 == 0 && bench.outstanding(inactive) == 0) {
+      for (int index = 0; index < 1 + int(random() % 4); index++)
+        bench.write_record(inactive, int(random() % 256), bench.random_record());
+      bench.dispatch_epoch = inactive;
+      commits++;
+    }
+
+    int length = bench.random_length();
+    bool tagged = random() % 2;
+    int id = bench.store(bench.random_frame(tagged, length), tagged, random() % 25 == 0 ? int(random() % 4) : -1);
+    if (id < 0) {
+      bench.run(20);
+      continue;
+    }
+    bench.dispatch(id, bench.random_words(32), 3 + int(random() % 20));
+    bench.run(1 + random() % 40);
+    sent++;
+    if (sent % 1000 == 0)
+      std::printf("  %d packets dispatched, %llu copies compared\n", sent, (unsigned long long)(bench.frames_compared() - compared));
+  }
+  bench.link_up_.fill(true);
+  bench.settings.tx_ready_percent = 100;
+  if (!bench.drain(2000000)) bench.error("random did not drain");
+  uint64_t flush_count = 0, abort_count = 0;
+  for (int port = 0; port < kPorts; port++) {
+    flush_count += bench.copies_flushed[size_t(port)] - flushed[size_t(port)];
+    abort_count += bench.copies_aborted[size_t(port)] - aborted[size_t(port)];
+  }
+  std::printf("  %llu copies compared, %llu flushed, %llu cut, %d record commits\n",
+              (unsigned long long)(bench.frames_compared() - compared), (unsigned long long)flush_count,
+              (unsigned long long)abort_count, commits);
+  if (flush_count == 0 || abort_count == 0 || commits == 0) bench.error("the random test hit no flush, cut or commit");
+  bench.check_drained();
+  bench.settings = Settings();
+  finish(bench, "random");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+
+  // count RTL assertion failures as errors of the running test instead of stopping
+  Verilated::threadContextp()->errorLimit(1000000);
+  uint32_t seed = 1;
+  int packets = 6000;
+  std::string cases = "tests/cases/refmodel/rewrite.txt";
+  for (int index = 1; index < argc; index++) {
+    std::string argument = argv[index];
+    if (argument.rfind("+seed=", 0) == 0) seed = uint32_t(std::stoul(argument.substr(6)));
+    if (argument.rfind("+packets=", 0) == 0) packets = std::stoi(argument.substr(9));
+    if (argument.rfind("+cases=", 0) == 0) cases = argument.substr(7);
+  }
+  std::printf("egress unit testbench, seed %u\n", seed);
+
+  Bench bench(seed);
+  bench.reset();
+  std::printf("reset: start-up sweep done\n");
+  load_records(bench, true);
+  std::printf("records: 512 written\n");
+  finish(bench, "reset_and_records");
+
+  test_cases(bench, cases);
+  test_visibility(bench);
+  test_rate(bench, false);
+  test_rate(bench, true);
+  test_flush(bench);
+  test_transmit_reset(bench);
+  test_corrupt(bench);
+  test_random(bench, packets);
+
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed == 0 && passed > 0 ? 0 : 1;
+}

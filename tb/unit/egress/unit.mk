@@ -1,0 +1,82 @@
+# Egress unit test, lint and out-of-context timing
+
+EGRESS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+EGRESS_BUILD ?= $(EGRESS_ROOT)/build/unit/egress
+EGRESS_OOC := $(EGRESS_ROOT)/build/ooc/egress
+EGRESS_SEED ?= 1
+EGRESS_PACKETS ?= 6000
+
+# EGRESS_RTL_DIR points the testbench at a copy of the RTL, for planted faults
+EGRESS_RTL_DIR ?= $(EGRESS_ROOT)/rtl/egress
+EGRESS_SOURCES := $(addprefix $(EGRESS_ROOT)/,\
+  rtl/pkg/router_hash_pkg.sv \
+  rtl/pkg/router_pkg.sv \
+  rtl/common/sdp_ram.sv) \
+  $(addprefix $(EGRESS_RTL_DIR)/,egress_queue.sv egress_reader.sv egress.sv)
+
+EGRESS_MODEL := $(EGRESS_ROOT)/build/refmodel/librouter_model.a
+
+.PHONY: unit-egress lint-egress ooc-egress
+
+# the top-level Makefile already has the reference model's own rules
+ifndef REFMODEL_LIBRARY
+$(EGRESS_MODEL):
+	$(MAKE) -f $(EGRESS_ROOT)/refmodel/refmodel.mk -C $(EGRESS_ROOT) refmodel
+endif
+
+$(EGRESS_BUILD)/Vegress: $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp $(EGRESS_MODEL)
+	@mkdir -p $(EGRESS_BUILD)
+	@echo "unit-egress: building the testbench"
+	@verilator --cc --exe --build -j 0 --assert --x-assign unique --x-initial unique \
+	  $(EGRESS_ROOT)/lint/verilator.vlt -Mdir $(EGRESS_BUILD)/obj -o $(EGRESS_BUILD)/Vegress --top-module egress \
+	  -CFLAGS "-O2 -std=c++17 -I$(EGRESS_ROOT)/refmodel/include" -LDFLAGS "$(EGRESS_MODEL)" \
+	  $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp \
+	  > $(EGRESS_BUILD)/build.log 2>&1 || { cat $(EGRESS_BUILD)/build.log; exit 1; }
+
+unit-egress: $(EGRESS_BUILD)/Vegress
+	@echo "unit-egress: running seed $(EGRESS_SEED)"
+	@status=0; cd $(EGRESS_ROOT) && $(EGRESS_BUILD)/Vegress +seed=$(EGRESS_SEED) +packets=$(EGRESS_PACKETS) \
+	  > $(EGRESS_BUILD)/unit.log 2>&1 || status=$$?; \
+	  cat $(EGRESS_BUILD)/unit.log; \
+	  test $$status -eq 0 && grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(EGRESS_BUILD)/unit.log \
+	  || { echo "unit-egress: FAILED"; exit 1; }
+
+lint-egress:
+	verilator --lint-only -Wall $(EGRESS_ROOT)/lint/verilator.vlt $(EGRESS_SOURCES) --top-module egress
+	iverilog -g2012 -o /dev/null $(EGRESS_SOURCES)
+	yosys -q -p "read_slang $(EGRESS_SOURCES) --top egress; hierarchy -check -top egress"
+
+# out-of-context timing, run outside CI
+ooc-egress:
+	@mkdir -p $(EGRESS_OOC)
+	yosys -q -l $(EGRESS_OOC)/synth.log -p "read_slang -D SYNTHESIS $(EGRESS_SOURCES) --top egress; \
+	  synth_ecp5 -nowidelut -top egress -json $(EGRESS_OOC)/egress.json; tee -o $(EGRESS_OOC)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 \
+	  --seed 1 --json $(EGRESS_OOC)/egress.json --report $(EGRESS_OOC)/report.json \
+	  --log $(EGRESS_OOC)/pnr.log -q
+	@grep -E "Max frequency|Device utilisation" -A0 $(EGRESS_OOC)/pnr.log | tail -3
+
+# Plant three faults in copies of the RTL and require the testbench to fail on each. The
+# copies and their builds stay under the build folder.
+EGRESS_PLANTED := $(EGRESS_BUILD)/planted
+
+define egress_plant
+	@rm -rf $(EGRESS_PLANTED)/$(1) && mkdir -p $(EGRESS_PLANTED)/$(1)
+	@cp $(EGRESS_ROOT)/rtl/egress/*.sv $(EGRESS_PLANTED)/$(1)/
+	@grep -qF "$(2)" $(EGRESS_PLANTED)/$(1)/$(4) || { echo "unit-egress-planted: $(1) finds no line to change"; exit 1; }
+	@sed -i "s/$(2)/$(3)/" $(EGRESS_PLANTED)/$(1)/$(4)
+	@echo "unit-egress-planted: $(1)"
+	@if $(MAKE) --no-print-directory -f $(EGRESS_ROOT)/tb/unit/egress/unit.mk unit-egress \
+	    EGRESS_RTL_DIR=$(EGRESS_PLANTED)/$(1) EGRESS_BUILD=$(EGRESS_PLANTED)/$(1)/build \
+	    > $(EGRESS_PLANTED)/$(1).log 2>&1; then \
+	  echo "unit-egress-planted: $(1) was not caught"; exit 1; \
+	else \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(EGRESS_PLANTED)/$(1).log || true; \
+	fi
+endef
+
+.PHONY: unit-egress-planted
+unit-egress-planted:
+	$(call egress_plant,visibility,+ pointer_t'(retired_words),+ pointer_t'(write_valid),egress_queue.sv)
+	$(call egress_plant,checksum,17'h0FEFF,17'h0FF00,egress_reader.sv)
+	$(call egress_plant,flush,!link_down && !tx_held,!tx_held,egress_reader.sv)
