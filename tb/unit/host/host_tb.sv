@@ -1,0 +1,1076 @@
+// Host port unit testbench
+`timescale 1ps/1fs
+module host_tb;
+  import router_pkg::*;
+  import router_regs_pkg::*;
+
+  localparam int RECEIVE_SOURCES = 9;
+  localparam int TRANSMIT_SOURCES = 8;
+  localparam int SOURCES = RECEIVE_SOURCES + TRANSMIT_SOURCES;
+  localparam realtime CORE_PERIOD = 11111.111;
+
+  // clocks, the core clock can be stopped to mimic an unlocked PLL
+  realtime host_period = 20000.0;
+  logic core_clock_free = 1'b0, core_clock_run = 1'b1, core_clock;
+  logic host_clock = 1'b0;
+
+  logic core_clock_run_q = 1'b1;
+  always #(CORE_PERIOD / 2.0) core_clock_free = !core_clock_free;
+  always @(negedge core_clock_free) core_clock_run_q <= core_clock_run;
+  assign core_clock = core_clock_free && core_clock_run_q;
+
+  initial begin
+    if ($value$plusargs("host_period_ps=%f", host_period)) ;
+    forever #(host_period / 2.0) host_clock = !host_clock;
+  end
+
+  // resets as the clock and reset block makes them
+  logic core_pll_locked = 1'b1, tx_pll_locked = 1'b1, host_reset_n = 1'b0;
+  logic core_reset, host_reset;
+  logic core_reset_request, sram_reset_request, tx_reset_request;
+  logic [7:0] rx_reset_request;
+
+  reset_sync core_reset_sync (
+    .clock(core_clock), .async_reset(!core_pll_locked || !tx_pll_locked || core_reset_request), .reset(core_reset));
+  reset_sync host_reset_sync (.clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
+
+  // pins
+  wire  [15:0] host_ad;
+  logic host_ale = 1'b0, host_cs_n = 1'b1, host_wr_n = 1'b1, host_rd_n = 1'b1;
+  wire  host_wait_n, host_irq_n;
+  logic [15:0] host_value = '0;
+  logic host_driving = 1'b0;
+
+  assign host_ad = host_driving ? host_value : 'z;
+
+  tri1  [1:0] mdio;
+  wire  [1:0] mdc_pin;
+  wire  [7:0] phy_reset_n_pin;
+  logic [1:0] phy_irq_pin = 2'b11;
+
+  logic [15:0] ad_in, ad_out;
+  logic ad_drive, ale, cs_n, wr_n, rd_n, wait_n, irq_n;
+  logic [1:0] mdc, mdio_out, mdio_drive, mdio_in, phy_irq_n;
+  logic [7:0] phy_reset_n;
+
+  host_io host_pins (
+    .host_clock(host_clock), .ad_in(ad_in), .ad_out(ad_out), .ad_drive(ad_drive), .ale(ale), .cs_n(cs_n),
+    .wr_n(wr_n), .rd_n(rd_n), .wait_n(wait_n), .irq_n(irq_n),
+    .host_ad_pin(host_ad), .host_ale_pin(host_ale), .host_cs_n_pin(host_cs_n), .host_wr_n_pin(host_wr_n),
+    .host_rd_n_pin(host_rd_n), .host_wait_n_pin(host_wait_n), .host_irq_n_pin(host_irq_n));
+
+  mdio_io management_pins (
+    .core_clock(core_clock), .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in),
+    .phy_reset_n(phy_reset_n), .phy_irq_n(phy_irq_n),
+    .mdc_pin(mdc_pin), .mdio_pin(mdio), .phy_reset_n_pin(phy_reset_n_pin), .phy_irq_n_pin(phy_irq_pin));
+
+  // models of the units around the host port
+  logic units_ready;
+  logic [PORTS-1:0] rx_clock_lost = '0, rx_in_reset = '0, port_flushing = '0;
+  logic [PORTS-1:0][8:0] port_charge = '0;
+  logic [CELL_BITS-1:0] free_cells = 12'd2816;
+  logic [PORTS-1:0] port_enable, port_link_up;
+  vlan_t [PORTS-1:0] port_pvid;
+
+  logic table_write_valid, table_write_ready = 1'b1, table_read_valid, table_read_ready = 1'b1;
+  logic [H2_BITS-1:0] table_write_index, table_read_index;
+  displacement_t table_write_data, table_read_data = '0;
+  logic table_read_done = 1'b0;
+
+  logic stage_write, entry_command_write;
+  logic [4:0] stage_address, stage_read_address;
+  logic [15:0] stage_write_data, stage_read_data = '0;
+  logic [1:0] entry_command_data;
+  logic entry_busy = 1'b0, entry_interrupted = 1'b0, entry_uncorrectable = 1'b0, entry_corrected = 1'b0;
+  logic entry_done = 1'b0;
+
+  logic record_valid, record_ready = 1'b0, record_switch_epoch;
+  leg_t record_index;
+  interface_record_t record_data;
+  logic active_epoch = 1'b0;
+  logic [1:0] epoch_drained;
+
+  logic egress_record_valid, egress_record_ready = 1'b1, egress_record_epoch;
+  leg_t egress_record_index;
+  interface_record_t egress_record_data;
+
+  logic counter_valid, counter_ready, result_valid = 1'b0;
+  logic [4:0] counter_kind;
+  leg_t counter_index;
+  logic [31:0] result_value = '0;
+
+  logic [SOURCES-1:0] event_valid = '0;
+  logic [SOURCES-1:0][4:0] event_kind = '0;
+  logic [SOURCES-1:0][7:0] event_index = '0;
+  logic [SOURCES-1:0][15:0] event_amount = '0;
+  logic [3:0][2:0] global_amount = '0;
+
+  host_port #(.RECEIVE_SOURCES(RECEIVE_SOURCES), .TRANSMIT_SOURCES(TRANSMIT_SOURCES)) dut (
+    .clock(core_clock), .reset(core_reset), .host_clock(host_clock), .host_reset(host_reset),
+    .core_pll_locked(core_pll_locked), .tx_pll_locked(tx_pll_locked), .sram_reset(sram_reset_request),
+    .ad_in(ad_in), .ad_out(ad_out), .ad_drive(ad_drive), .ale(ale), .cs_n(cs_n), .wr_n(wr_n), .rd_n(rd_n),
+    .wait_n(wait_n), .irq_n(irq_n),
+    .core_reset_request(core_reset_request), .sram_reset_request(sram_reset_request),
+    .tx_reset_request(tx_reset_request), .rx_reset_request(rx_reset_request),
+    .units_ready(units_ready),
+    .port_enable(port_enable), .port_link_up(port_link_up), .port_pvid(port_pvid),
+    .rx_clock_lost(rx_clock_lost), .rx_in_reset(rx_in_reset), .port_flushing(port_flushing),
+    .port_charge(port_charge), .free_cells(free_cells),
+    .table_write_valid(table_write_valid), .table_write_ready(table_write_ready),
+    .table_write_index(table_write_index), .table_write_data(table_write_data),
+    .table_read_valid(table_read_valid), .table_read_ready(table_read_ready), .table_read_index(table_read_index),
+    .table_read_done(table_read_done), .table_read_data(table_read_data),
+    .stage_write(stage_write), .stage_address(stage_address), .stage_write_data(stage_write_data),
+    .stage_read_address(stage_read_address), .stage_read_data(stage_read_data),
+    .entry_command_write(entry_command_write), .entry_command_data(entry_command_data),
+    .entry_busy(entry_busy), .entry_interrupted(entry_interrupted), .entry_uncorrectable(entry_uncorrectable),
+    .entry_corrected(entry_corrected), .entry_done(entry_done),
+    .record_valid(record_valid), .record_ready(record_ready), .record_index(record_index),
+    .record_data(record_data), .record_switch_epoch(record_switch_epoch), .active_epoch(active_epoch),
+    .epoch_drained(epoch_drained),
+    .egress_record_valid(egress_record_valid), .egress_record_ready(egress_record_ready),
+    .egress_record_epoch(egress_record_epoch), .egress_record_index(egress_record_index),
+    .egress_record_data(egress_record_data),
+    .counter_valid(counter_valid), .counter_ready(counter_ready), .counter_kind(counter_kind),
+    .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
+    .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
+    .global_amount(global_amount),
+    .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n),
+    .phy_irq_n(phy_irq_n));
+
+  // results
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed <= 40) $display("FAIL at %t: %s", $realtime, what);
+    end
+  endtask
+
+  longint core_cycle = 0;
+  always @(posedge core_clock) core_cycle <= core_cycle + 1;
+
+  // --------------------------------------------------------------------------------------------
+  // lookup model: displacement table and entry staging
+  displacement_t table_model [4096];
+  int table_writes = 0;
+  logic [1:0] table_read_slot = '0;
+  int table_stall = 0;
+  displacement_t table_read_word;
+  logic [15:0] stage_model [25];
+  int entry_countdown = 0;
+  int entry_commands = 0;
+  logic [1:0] entry_command_kind = '0;
+
+  initial begin
+    for (int index = 0; index < 4096; index++) table_model[index] = '0;
+    for (int index = 0; index < 25; index++) stage_model[index] = '0;
+  end
+
+  always @(posedge core_clock) begin
+    table_read_done <= table_read_slot[1];
+    if (table_read_slot[1]) table_read_data <= table_read_word;
+    table_read_slot <= {table_read_slot[0], table_read_valid && table_read_ready};
+    if (table_read_valid && table_read_ready) table_read_word <= table_model[table_read_index];
+    if (table_write_valid && table_write_ready) begin
+      table_model[table_write_index] = table_write_data;
+      table_writes++;
+    end
+    table_read_ready <= table_stall == 0 || ($urandom % 3 == 0);
+    table_write_ready <= table_stall == 0 || ($urandom % 3 == 0);
+
+    if (stage_write && !entry_busy) stage_model[stage_address] = stage_write_data;
+    stage_read_data <= stage_read_address < 25 ? stage_model[stage_read_address] : '0;
+    entry_done <= 1'b0;
+    if (entry_countdown > 0) begin
+      entry_countdown--;
+      if (entry_countdown == 0) begin
+        entry_busy <= 1'b0;
+        entry_done <= 1'b1;
+        entry_uncorrectable <= entry_command_kind == ENTRY_COMMAND_READ && ($urandom % 2 == 0);
+      end
+    end else if (entry_command_write && !entry_busy
+                 && (entry_command_data == ENTRY_COMMAND_COMMIT || entry_command_data == ENTRY_COMMAND_READ)) begin
+      entry_busy <= 1'b1;
+      entry_countdown = 400 + $urandom % 40;
+      entry_command_kind = entry_command_data;
+      entry_commands++;
+    end
+  end
+
+  // --------------------------------------------------------------------------------------------
+  // fan-out model: lane records, epochs and the counter fold port
+  interface_record_t lane_model [256];
+  interface_record_t egress_model [2][256];
+  interface_record_t committed [256];
+  int outstanding [2] = '{0, 0};
+  int record_writes = 0, egress_writes = 0;
+  int egress_write_while_busy = 0;
+  logic [4:0] phase = 5'b00001;
+  logic hold_records = 1'b0;
+
+  initial
+    for (int index = 0; index < 256; index++) begin
+      lane_model[index] = '0;
+      egress_model[0][index] = '0;
+      egress_model[1][index] = '0;
+      committed[index] = '0;
+    end
+
+  assign epoch_drained[0] = outstanding[0] == 0;
+  assign epoch_drained[1] = outstanding[1] == 0;
+
+  always @(posedge core_clock) begin
+    phase <= core_reset ? 5'b00001 : {phase[3:0], phase[4]};
+    record_ready <= !core_reset && phase[1] && !hold_records;
+    if (record_valid && record_ready) begin
+      lane_model[record_index] = record_data;
+      record_writes++;
+      if (record_switch_epoch) active_epoch <= !active_epoch;
+    end
+    if (egress_record_valid && egress_record_ready) begin
+      egress_model[egress_record_epoch][egress_record_index] = egress_record_data;
+      egress_writes++;
+      if (outstanding[egress_record_epoch] != 0) egress_write_while_busy++;
+      if (egress_record_epoch == active_epoch) egress_write_while_busy++;
+    end
+    egress_record_ready <= ($urandom % 4 != 0);
+    if (core_reset) active_epoch <= 1'b0;
+  end
+
+  // partial counts of the banked kinds, folded as the fan-out does
+  longint partial [6][256];
+  longint folded_total [6][256];
+  longint last_fold [6][256];
+  logic fold_pending = 1'b0, fold_stall = 1'b0;
+  logic [2:0] fold_offset;
+  leg_t fold_leg;
+  logic [4:0] fold_issue = '0;
+  longint fold_value [5];
+  longint fold_sweep_worst = 0;
+  logic fold_bumps = 1'b0, fold_measure = 1'b0;
+
+  initial
+    for (int kind = 0; kind < 6; kind++)
+      for (int index = 0; index < 256; index++) begin
+        partial[kind][index] = 0;
+        folded_total[kind][index] = 0;
+        last_fold[kind][index] = 0;
+      end
+
+  assign counter_ready = !core_reset && !fold_pending && !fold_stall;
+
+  always @(posedge core_clock) begin
+    logic issue;
+    int bump_kind, bump_index;
+    issue = fold_pending && ((fold_offset == 3'd0 && phase[1]) || (fold_offset != 3'd0 && phase[3]));
+    bump_kind = $urandom % 6;
+    bump_index = $urandom % 256;
+    if (!core_reset && fold_bumps && $urandom % 2 == 0) partial[bump_kind][bump_index] += 1;
+    result_valid <= fold_issue[4];
+    result_value <= 32'(fold_value[4]);
+    fold_issue <= {fold_issue[3:0], issue};
+    for (int step = 4; step > 0; step--) fold_value[step] = fold_value[step - 1];
+    if (issue) begin
+      fold_value[0] = partial[fold_offset][fold_leg];
+      folded_total[fold_offset][fold_leg] += partial[fold_offset][fold_leg];
+      if (fold_measure && last_fold[fold_offset][fold_leg] != 0
+          && core_cycle - last_fold[fold_offset][fold_leg] > fold_sweep_worst)
+        fold_sweep_worst = core_cycle - last_fold[fold_offset][fold_leg];
+      last_fold[fold_offset][fold_leg] = core_cycle;
+      partial[fold_offset][fold_leg] = 0;
+      fold_pending <= 1'b0;
+    end
+    if (counter_valid && counter_ready) begin
+      fold_pending <= 1'b1;
+      fold_offset <= 3'(counter_kind - COUNT_ENQUEUE_DROPS);
+      fold_leg <= counter_index;
+    end
+    if (core_reset) begin
+      fold_pending <= 1'b0;
+      fold_issue <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------------------------
+  // counter events and the reference counts
+  longint model_count [32][256];
+  logic events_on = 1'b0;
+  int event_gap [SOURCES];
+  int event_burst [SOURCES];
+  logic [SOURCES-1:0][1:0] queued_kind_phase;
+
+  initial
+    for (int kind = 0; kind < 32; kind++)
+      for (int index = 0; index < 256; index++) model_count[kind][index] = 0;
+
+  function automatic logic [4:0] random_receive_kind();
+    int pick;
+    pick = $urandom % 15;
+    return pick == 14 ? COUNT_RX_ABORTED : 5'(COUNT_RX_GOOD + pick);
+  endfunction
+
+  function automatic logic [4:0] random_transmit_kind();
+    case ($urandom % 7)
+      0: return COUNT_COPIES_SENT;
+      1: return COUNT_BYTES_SENT;
+      2: return COUNT_COPIES_FLUSHED;
+      3: return COUNT_TX_FRAMES;
+      4: return COUNT_TX_BYTES;
+      5: return COUNT_TX_ABORTED;
+      default: return COUNT_TX_CORRUPTED;
+    endcase
+  endfunction
+
+  // Receive sources send bursts of up to three strobes at least 17 cycles apart, as a parser
+  // does at the end of a frame, and transmit sources up to four per 60 cycles.
+  logic inject = 1'b0;
+  logic [4:0] inject_kind;
+  logic [7:0] inject_index;
+
+  always @(negedge core_clock) begin
+    event_valid <= '0;
+    global_amount <= '0;
+    if (inject) begin
+      inject = 1'b0;
+      event_valid[8] <= 1'b1;
+      event_kind[8] <= inject_kind;
+      event_index[8] <= inject_index;
+      event_amount[8] <= 16'd1;
+      model_count[inject_kind][inject_index] += 1;
+    end
+    if (events_on && !core_reset) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        logic fire;
+        logic [4:0] kind;
+        logic [7:0] index;
+        logic [15:0] amount;
+        fire = 1'b0;
+        if (event_burst[source] > 0) begin
+          fire = 1'b1;
+          event_burst[source]--;
+        end else if (event_gap[source] > 0) begin
+          event_gap[source]--;
+        end else if ($urandom % 8 == 0) begin
+          fire = 1'b1;
+          event_burst[source] = source < RECEIVE_SOURCES ? $urandom % 3 : $urandom % 4;
+          event_gap[source] = source < RECEIVE_SOURCES ? 17 : 56;
+        end
+        if (fire) begin
+          if (source < 8) begin
+            kind = random_receive_kind();
+            index = 8'(source);
+          end else if (source == 8) begin
+            kind = 5'(COUNT_LOOKUP_MISS + $urandom % 3);
+            index = 8'($urandom % 8);
+          end else begin
+            kind = random_transmit_kind();
+            index = (kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT || kind == COUNT_COPIES_FLUSHED)
+                    ? 8'($urandom % 256) : 8'(source - RECEIVE_SOURCES);
+          end
+          amount = (kind == COUNT_RX_BYTES || kind == COUNT_BYTES_SENT || kind == COUNT_TX_BYTES)
+                   ? 16'(64 + $urandom % 1463) : 16'd1;
+          event_valid[source] <= 1'b1;
+          event_kind[source] <= kind;
+          event_index[source] <= index;
+          event_amount[source] <= amount;
+          model_count[kind][index] += longint'(amount);
+        end
+      end
+      for (int counter = 0; counter < 4; counter++) begin
+        logic [2:0] amount;
+        amount = ($urandom % 4 == 0) ? 3'($urandom % (counter < 2 ? 2 : 5)) : 3'd0;
+        global_amount[counter] <= amount;
+        model_count[COUNT_LOOKUP_DISCARDED + counter][0] += longint'(amount);
+      end
+    end
+  end
+
+  initial
+    for (int source = 0; source < SOURCES; source++) begin
+      event_gap[source] = 0;
+      event_burst[source] = 0;
+    end
+
+  function automatic longint reference_count(input logic [4:0] kind, input logic [7:0] index);
+    if (kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU)
+      return folded_total[kind - COUNT_ENQUEUE_DROPS][index] + partial[kind - COUNT_ENQUEUE_DROPS][index];
+    return model_count[kind][index];
+  endfunction
+
+  // --------------------------------------------------------------------------------------------
+  // PHY models on both MDIO lines
+  logic [15:0] phy_register [8][32];
+  logic [1:0] phy_drive = '0, phy_value = '0;
+  int phy_writes = 0, phy_reads = 0, mdc_errors = 0, mdc_rises [2] = '{0, 0};
+  logic [4:0] last_write_phy;
+  logic [4:0] last_write_register;
+  logic [15:0] last_write_data;
+
+  initial
+    for (int phy = 0; phy < 8; phy++)
+      for (int register = 0; register < 32; register++) phy_register[phy][register] = 16'(phy * 256 + register * 7 + 1);
+
+  for (genvar side = 0; side < 2; side++) begin : phys
+    assign mdio[side] = phy_drive[side] ? phy_value[side] : 1'bz;
+
+    // MDC high and low times of 20 core cycles within a frame
+    realtime rise_time = 0, fall_time = 0;
+    always @(posedge mdc_pin[side]) begin
+      rise_time = $realtime;
+      mdc_rises[side]++;
+      if (fall_time != 0 && $realtime - fall_time > 20 * CORE_PERIOD + 2 && $realtime - fall_time < 30 * CORE_PERIOD) mdc_errors++;
+      if (fall_time != 0 && $realtime - fall_time < 20 * CORE_PERIOD - 2) mdc_errors++;
+    end
+    always @(negedge mdc_pin[side]) begin
+      fall_time = $realtime;
+      if ($realtime - rise_time > 20 * CORE_PERIOD + 2 || $realtime - rise_time < 20 * CORE_PERIOD - 2) mdc_errors++;
+    end
+
+    // frame decoder, answering reads of PHY addresses 4s to 4s+3 between 1 and 300 ns after MDC rises
+    initial begin
+      logic [63:0] bits;
+      int count;
+      forever begin
+        @(posedge mdc_pin[side]);
+        bits = {bits[62:0], mdio[side]};
+        count++;
+        if (bits[35:0] == {32'hFFFF_FFFF, 2'b01, 2'b10} || bits[35:0] == {32'hFFFF_FFFF, 2'b01, 2'b01}) count = 36;
+        if (count == 46 && bits[11:10] == 2'b10) begin
+          logic [4:0] phy, register;
+          logic [15:0] data;
+          phy = bits[9:5];
+          register = bits[4:0];
+          if (phy[4:2] == 3'(side)) begin
+            data = phy_register[phy[2:0]][register];
+            phy_reads++;
+            @(posedge mdc_pin[side]);
+            #(1000 + $urandom % 299000);
+            check(management_pins.side_pins[side].data_pin.release_pad == 1'b1, "MDIO released before the PHY drives");
+            phy_value[side] = 1'b0;
+            phy_drive[side] = 1'b1;
+            for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+              @(posedge mdc_pin[side]);
+              #(1000 + $urandom % 299000);
+              phy_value[side] = data[bit_index];
+            end
+            @(posedge mdc_pin[side]);
+            #(1000 + $urandom % 299000);
+            phy_drive[side] = 1'b0;
+          end
+          count = 0;
+          bits = '0;
+        end else if (count == 64 && bits[29:28] == 2'b01) begin
+          if (bits[17:16] == 2'b10 && bits[27:25] == 3'(side)) begin
+            phy_register[bits[25:23]][bits[22:18]] = bits[15:0];
+            last_write_phy = bits[27:23];
+            last_write_register = bits[22:18];
+            last_write_data = bits[15:0];
+            phy_writes++;
+          end
+          count = 0;
+          bits = '0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------------------------
+  // host bus model, one call per access
+  int wait_limit_base, wait_limit_counter;
+  int worst_wait [2] = '{0, 0};
+  logic expect_refusal = 1'b0;
+
+  function automatic int wait_bound(input int service);
+    return int'($ceil((4.0 + service) * CORE_PERIOD / host_period)) + 5;
+  endfunction
+
+  task automatic access(input bit write, input logic [15:0] address, inout logic [15:0] data, output int waits,
+                        input bit check_bound = 1'b1);
+    bit done;
+    waits = 0;
+    @(negedge host_clock);
+    host_cs_n = 1'b0;
+    host_ale = 1'b1;
+    host_wr_n = !write;
+    host_rd_n = write;
+    host_value = address;
+    host_driving = 1'b1;
+    @(negedge host_clock);
+    check(host_wait_n == 1'b1, $sformatf("WAIT_N high in D1 of 0x%04h", address));
+    check(host_pins.data_pins.release_pad == '1, "AD released by the device in D1");
+    host_ale = 1'b0;
+    if (write) host_value = data;
+    else host_driving = 1'b0;
+    done = 1'b0;
+    while (!done) begin
+      @(negedge host_clock);
+      if (!write && check_bound) check(host_pins.data_pins.release_pad == '0, "AD driven by the device from D2 of a read");
+      if (host_wait_n) begin
+        done = 1'b1;
+        if (!write) data = host_ad;
+      end else begin
+        waits++;
+        if (waits > 200) begin
+          check(1'b0, $sformatf("access to 0x%04h never ends", address));
+          done = 1'b1;
+        end
+      end
+    end
+    @(negedge host_clock);
+    host_cs_n = 1'b1;
+    host_wr_n = 1'b1;
+    host_rd_n = 1'b1;
+    host_driving = 1'b0;
+    if (check_bound) begin
+      int bound;
+      check(host_pins.data_pins.release_pad == '1, "AD released in the idle cycle");
+      if (address <= HOST_DOMAIN_LAST || expect_refusal) bound = 0;
+      else if (address == REG_COUNTER_LOW) bound = wait_bound(40);
+      else bound = wait_bound(4);
+      check(waits <= bound, $sformatf("access to 0x%04h waited %0d cycles, bound %0d", address, waits, bound));
+      if (address > HOST_DOMAIN_LAST) begin
+        if (address == REG_COUNTER_LOW && waits > worst_wait[1]) worst_wait[1] = waits;
+        if (address != REG_COUNTER_LOW && waits > worst_wait[0]) worst_wait[0] = waits;
+      end
+    end
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [15:0] value);
+    int waits;
+    logic [15:0] data;
+    data = value;
+    access(1'b1, address, data, waits);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [15:0] value);
+    int waits;
+    value = '0;
+    access(1'b0, address, value, waits);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    read_register(address, value);
+    check(value == expected, $sformatf("%s: 0x%04h reads 0x%04h, expected 0x%04h", what, address, value, expected));
+  endtask
+
+  task automatic wait_ready(input int limit);
+    logic [15:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (!status[STATUS_CORE_READY] && polls < limit);
+    check(status[STATUS_CORE_READY] == 1'b1, "core becomes ready");
+  endtask
+
+  // read a counter and check it against the reference counts at both ends of the low read
+  task automatic check_counter(input logic [4:0] kind, input logic [7:0] index);
+    logic [15:0] low, high;
+    longint earliest, latest;
+    int waits;
+    logic [31:0] value;
+    bit in_range;
+    write_register(REG_COUNTER_SELECT, {index, 3'b000, kind});
+    @(negedge host_clock);
+    earliest = reference_count(kind, index);
+    low = '0;
+    access(1'b0, REG_COUNTER_LOW, low, waits);
+    latest = reference_count(kind, index);
+    read_register(REG_COUNTER_HIGH, high);
+    value = {high, low};
+    in_range = 1'b1;
+    if ((kind >= COUNT_RX_GOOD && kind <= COUNT_RX_ABORTED) || kind == COUNT_TX_CORRUPTED) in_range = index < 8;
+    if (kind >= COUNT_LOOKUP_DISCARDED) in_range = index == 0;
+    if (!in_range)
+      check(value == 0, $sformatf("counter %0d[%0d] out of range reads %0d", kind, index, value));
+    else
+      check(longint'(value) >= earliest && longint'(value) <= latest,
+            $sformatf("counter %0d[%0d] reads %0d, reference %0d to %0d", kind, index, value, earliest, latest));
+  endtask
+
+  // --------------------------------------------------------------------------------------------
+  // directed and random sequences
+  logic [15:0] value;
+  int waits;
+
+  // the other units finish their sweeps 600 cycles after the core reset
+  int units_count = 0;
+
+  always @(posedge core_clock)
+    if (core_reset) units_count <= 0;
+    else if (units_count < 600) units_count <= units_count + 1;
+
+  assign units_ready = units_count >= 600;
+
+  // a core reset clears every count, record and epoch
+  always @(posedge core_reset) begin
+    for (int kind = 0; kind < 32; kind++)
+      for (int index = 0; index < 256; index++) model_count[kind][index] = 0;
+    for (int kind = 0; kind < 6; kind++)
+      for (int index = 0; index < 256; index++) begin
+        partial[kind][index] = 0;
+        folded_total[kind][index] = 0;
+        last_fold[kind][index] = 0;
+      end
+    for (int index = 0; index < 256; index++) begin
+      lane_model[index] = '0;
+      egress_model[0][index] = '0;
+      egress_model[1][index] = '0;
+      committed[index] = '0;
+    end
+    outstanding[0] = 0;
+    outstanding[1] = 0;
+  end
+
+  task automatic registers_test();
+    $display("registers: global, port, displacement, staging");
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_VERSION, VERSION_VALUE, "VERSION");
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL after reset");
+    expect_register(REG_PHY_RESET, PHY_RESET_VALUE, "PHY_RESET after reset");
+    check(phy_reset_n_pin == 8'h00, "every PHY held in reset");
+    expect_register(REG_FREE_CELLS, 16'd2816, "FREE_CELLS");
+    for (int port = 0; port < PORTS; port++)
+      expect_register(REG_PORT_CONTROL + 16'(port), PORT_CONTROL_VALUE, "PORT_CONTROL after reset");
+
+    write_register(REG_PHY_RESET, 16'h00A5);
+    expect_register(REG_PHY_RESET, 16'h00A5, "PHY_RESET");
+    repeat (4) @(posedge core_clock);
+    check(phy_reset_n_pin == 8'h5A, "phy_reset_n follows PHY_RESET");
+
+    for (int port = 0; port < PORTS; port++) begin
+      logic [15:0] control;
+      control = {12'($urandom), 2'b00, 2'($urandom)};
+      write_register(REG_PORT_CONTROL + 16'(port), control | 16'h000C);
+      expect_register(REG_PORT_CONTROL + 16'(port), control, "PORT_CONTROL");
+      check(port_enable[port] == control[0] && port_link_up[port] == control[1] && port_pvid[port] == control[15:4],
+            "port outputs follow PORT_CONTROL");
+    end
+
+    rx_clock_lost = 8'b0000_0101;
+    rx_in_reset = 8'b1000_0001;
+    port_flushing = 8'b0100_0100;
+    for (int port = 0; port < PORTS; port++) port_charge[port] = 9'($urandom % 321);
+    free_cells = 12'd1234;
+    repeat (4) @(posedge core_clock);
+    for (int port = 0; port < PORTS; port++) begin
+      logic [15:0] expected;
+      expected = {12'd0, port_flushing[port], rx_in_reset[port], port_link_up[port] && !rx_clock_lost[port],
+                  !rx_clock_lost[port]};
+      expect_register(REG_PORT_STATUS + 16'(port), expected, "PORT_STATUS");
+      expect_register(REG_PORT_CHARGE + 16'(port), 16'(port_charge[port]), "PORT_CHARGE");
+    end
+    expect_register(REG_FREE_CELLS, 16'd1234, "FREE_CELLS");
+    rx_clock_lost = '0;
+    rx_in_reset = '0;
+
+    write_register(16'h0030, 16'hFFFF);
+    expect_register(16'h0030, 16'h0000, "unmapped address");
+    write_register(REG_FREE_CELLS, 16'h0001);
+    expect_register(REG_FREE_CELLS, 16'd1234, "FREE_CELLS ignores writes");
+
+    // displacement table through the window
+    table_stall = 1;
+    for (int round = 0; round < 40; round++) begin
+      int index;
+      displacement_t entry;
+      index = $urandom % 4096;
+      entry = 18'($urandom);
+      write_register(REG_DISP_INDEX, 16'(index));
+      write_register(REG_DISP_LOW, entry.displacement);
+      write_register(REG_DISP_HIGH, 16'(entry.select) | 16'hFFFC);
+      expect_register(REG_DISP_HIGH, 16'(entry.select), "DISP_HIGH");
+      check(table_model[index] == entry, "DISP_HIGH stores the entry before the next access");
+      index = $urandom % 4096;
+      write_register(REG_DISP_INDEX, 16'(index));
+      expect_register(REG_DISP_LOW, table_model[index].displacement, "DISP_INDEX loads DISP_LOW");
+      expect_register(REG_DISP_HIGH, 16'(table_model[index].select), "DISP_INDEX loads DISP_HIGH");
+      expect_register(REG_DISP_INDEX, 16'(index), "DISP_INDEX");
+    end
+    table_stall = 0;
+
+    // entry staging passes through to the lookup unit
+    for (int round = 0; round < 60; round++) begin
+      int offset;
+      logic [15:0] word;
+      offset = $urandom % 25;
+      word = 16'($urandom);
+      write_register(REG_ENTRY_WORD + 16'(offset), word);
+      if (!entry_busy) check(stage_model[offset] == word, "ENTRY_WORD write reaches the staging");
+      expect_register(REG_ENTRY_WORD + 16'(offset), stage_model[offset], "ENTRY_WORD readback");
+    end
+    begin
+      int earliest;
+      earliest = entry_commands;
+      write_register(REG_ENTRY_COMMAND, 16'h0001);
+      expect_register(REG_ENTRY_STATUS, 16'h0001, "ENTRY_STATUS busy");
+      check(entry_commands == earliest + 1, "ENTRY_COMMAND reaches the lookup unit once");
+      wait (!entry_busy);
+      repeat (3) @(posedge core_clock);
+      expect_register(REG_ENTRY_STATUS, 16'h0000, "ENTRY_STATUS idle");
+      expect_register(REG_ENTRY_COMMAND, 16'h0000, "ENTRY_COMMAND reads 0");
+    end
+  endtask
+
+  task automatic counter_test(input int reads);
+    $display("counters: %0d random reads under traffic", reads);
+    events_on = 1'b1;
+    fold_bumps = 1'b1;
+    fold_measure = 1'b0;
+    for (int kind = 0; kind < 6; kind++)
+      for (int index = 0; index < 256; index++) last_fold[kind][index] = 0;
+    fold_measure = 1'b1;
+    repeat (2000) @(posedge core_clock);
+    for (int round = 0; round < reads; round++) begin
+      logic [4:0] kind;
+      logic [7:0] index;
+      kind = 5'($urandom % 32);
+      index = ($urandom % 4 == 0) ? 8'($urandom) : 8'($urandom % 8);
+      if (round % 8 == 7) index = 8'($urandom);
+      check_counter(kind, index);
+      if (round % 100 == 99) $display("  %0d reads, %0d passed, %0d failed", round + 1, passed, failed);
+    end
+  endtask
+
+  // stop every event and read every counter once
+  task automatic counter_sweep_test();
+    $display("counters: full read after the traffic stops");
+    events_on = 1'b0;
+    fold_measure = 1'b0;
+    fold_bumps = 1'b0;
+    repeat (100) @(posedge core_clock);
+    for (int kind = 0; kind < 32; kind++) begin
+      int last;
+      last = (kind >= COUNT_RX_GOOD && kind <= COUNT_RX_ABORTED) || kind == COUNT_TX_CORRUPTED ? 8 :
+             kind >= COUNT_LOOKUP_DISCARDED ? 1 : 256;
+      for (int index = 0; index < last; index += (last == 256 ? 17 : 1)) check_counter(5'(kind), 8'(index));
+    end
+  endtask
+
+  task automatic record_test(input int commits);
+    $display("records: %0d commits with copies outstanding", commits);
+    for (int round = 0; round < commits; round++) begin
+      int index;
+      interface_record_t record;
+      logic [15:0] status;
+      int writes_before;
+      bit was_draining;
+      index = $urandom % 256;
+      if (round % 5 == 0) index = 7;
+      record = {$urandom, $urandom};
+      write_register(REG_RECORD_INDEX, 16'(index));
+      for (int part = 0; part < 4; part++) write_register(REG_RECORD_DATA + 16'(part), record[16 * part +: 16]);
+
+      // leave copies on the inactive epoch for some commits
+      if (round % 3 == 0) outstanding[!active_epoch] = 1 + $urandom % 3;
+      writes_before = egress_writes;
+      write_register(REG_RECORD_COMMAND, 16'h0001);
+      read_register(REG_RECORD_STATUS, status);
+      was_draining = status[RECORD_STATUS_DRAINING];
+      if (outstanding[!active_epoch] != 0) begin
+        check(status[RECORD_STATUS_BUSY] == 1'b1, "RECORD_STATUS busy while copies are outstanding");
+        check(was_draining, "RECORD_STATUS draining while copies are outstanding");
+        write_register(REG_RECORD_DATA, 16'h1234);
+        expect_register(REG_RECORD_DATA, record[15:0], "RECORD_DATA ignores writes while busy");
+        write_register(REG_RECORD_INDEX, 16'h00FF);
+        expect_register(REG_RECORD_INDEX, 16'(index), "RECORD_INDEX ignores writes while busy");
+        check(egress_writes == writes_before, "no egress write while the inactive epoch drains");
+        while (outstanding[!active_epoch] != 0) begin
+          repeat (50) @(posedge core_clock);
+          outstanding[!active_epoch]--;
+        end
+      end
+      do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
+      committed[index] = record;
+      check(status[RECORD_STATUS_EPOCH] == active_epoch, "RECORD_STATUS epoch");
+      check(egress_writes == writes_before + 2, "commit replays and writes one record each");
+      for (int leg = 0; leg < 256; leg++) begin
+        if (egress_model[active_epoch][leg] != committed[leg] || lane_model[leg] != committed[leg]) begin
+          check(1'b0, $sformatf("active set or lanes differ from the commits at interface %0d", leg));
+          break;
+        end
+        if (leg != index && egress_model[!active_epoch][leg] != committed[leg]) begin
+          check(1'b0, $sformatf("inactive set differs at interface %0d besides the newest record", leg));
+          break;
+        end
+      end
+      passed++;
+    end
+    check(egress_write_while_busy == 0, "every egress write went to a drained inactive set");
+
+    // read back through RECORD_COMMAND
+    for (int round = 0; round < 20; round++) begin
+      int index;
+      logic [15:0] status;
+      index = (round == 0) ? 7 : $urandom % 256;
+      write_register(REG_RECORD_INDEX, 16'(index));
+      write_register(REG_RECORD_COMMAND, 16'h0002);
+      do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
+      for (int part = 0; part < 4; part++)
+        expect_register(REG_RECORD_DATA + 16'(part), committed[index][16 * part +: 16], "record read");
+    end
+  endtask
+
+  task automatic mdio_test();
+    $display("mdio: write and read frames on both sides");
+    for (int round = 0; round < 6; round++) begin
+      int side, phy, register;
+      logic [15:0] data, status;
+      int writes_before, reads_before;
+      side = round % 2;
+      phy = 4 * side + $urandom % 4;
+      register = $urandom % 32;
+      data = 16'($urandom);
+      writes_before = phy_writes;
+      write_register(REG_MDIO_DATA + 16'(side), data);
+      write_register(REG_MDIO_COMMAND + 16'(side), 16'h8000 | 16'(phy << 5) | 16'(register));
+      read_register(REG_MDIO_COMMAND + 16'(side), status);
+      check(status[MDIO_COMMAND_BUSY] == 1'b1, "MDIO busy after start");
+      write_register(REG_MDIO_DATA + 16'(side), 16'hBEEF);
+      expect_register(REG_MDIO_DATA + 16'(side), data, "MDIO_DATA ignores writes while busy");
+      do read_register(REG_MDIO_COMMAND + 16'(side), status); while (status[MDIO_COMMAND_BUSY]);
+      check(phy_writes == writes_before + 1 && last_write_phy == 5'(phy) && last_write_register == 5'(register)
+            && last_write_data == data, "MDIO write frame reaches the PHY");
+      read_register(REG_IRQ_STATUS, status);
+      check(status[IRQ_MDIO_DONE +: 2] == 2'(1 << side), "mdio_done set for its side");
+      write_register(REG_IRQ_STATUS, 16'h7FFF);
+
+      reads_before = phy_reads;
+      write_register(REG_MDIO_COMMAND + 16'(side), 16'hC000 | 16'(phy << 5) | 16'(register));
+      do read_register(REG_MDIO_COMMAND + 16'(side), status); while (status[MDIO_COMMAND_BUSY]);
+      check(phy_reads == reads_before + 1, "MDIO read frame answered");
+      check(status == (16'h4000 | 16'(phy << 5) | 16'(register)), $sformatf("MDIO_COMMAND after a read: %04h", status));
+      expect_register(REG_MDIO_DATA + 16'(side), data, "MDIO read returns the PHY register");
+
+      // an absent PHY leaves the pull-up
+      write_register(REG_MDIO_COMMAND + 16'(side), 16'hC000 | 16'((4 * (1 - side)) << 5) | 16'(register));
+      do read_register(REG_MDIO_COMMAND + 16'(side), status); while (status[MDIO_COMMAND_BUSY]);
+      check(status[12] == 1'b1, "MDIO no_response for an absent PHY");
+      expect_register(REG_MDIO_DATA + 16'(side), 16'hFFFF, "MDIO read of an absent PHY");
+      write_register(REG_IRQ_STATUS, 16'h7FFF);
+    end
+    check(mdc_errors == 0, $sformatf("MDC half periods of 20 core cycles (%0d wrong)", mdc_errors));
+    check(mdc_rises[0] == 3 * 3 * 64 && mdc_rises[1] == 3 * 3 * 64, $sformatf("64 MDC rising edges per frame (%0d, %0d)",
+          mdc_rises[0], mdc_rises[1]));
+    check(mdc_pin == 2'b00, "MDC low between frames");
+  endtask
+
+  task automatic irq_test();
+    logic [15:0] status;
+    $display("interrupts: set, enable, clear and pin");
+    write_register(REG_IRQ_STATUS, 16'h7FFF);
+    expect_register(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS clear");
+    write_register(REG_IRQ_ENABLE, 16'h7FFF);
+    expect_register(REG_IRQ_ENABLE, 16'h7FFF, "IRQ_ENABLE");
+    repeat (10) @(posedge host_clock);
+    check(host_irq_n == 1'b1, "IRQ_N high with nothing pending");
+
+    rx_clock_lost[3] = 1'b1;
+    repeat (3) @(posedge core_clock);
+    repeat (4) @(posedge host_clock);
+    #1;
+    check(host_irq_n == 1'b0, "IRQ_N low within 3 core and 4 host cycles of an event");
+    expect_register(REG_IRQ_STATUS, 16'h0008, "rx_clock_lost bit");
+    write_register(REG_IRQ_STATUS, 16'h0008);
+    repeat (4) @(negedge host_clock);
+    check(host_irq_n == 1'b1, "IRQ_N high within 4 host cycles of the clearing write");
+    rx_clock_lost[3] = 1'b0;
+
+    phy_irq_pin = 2'b01;
+    repeat (10) @(posedge core_clock);
+    expect_register(REG_IRQ_STATUS, 16'h4000, "phy bit follows the line");
+    write_register(REG_IRQ_STATUS, 16'h4000);
+    expect_register(REG_IRQ_STATUS, 16'h4000, "phy bit is not cleared by a write");
+    phy_irq_pin = 2'b11;
+    repeat (10) @(posedge core_clock);
+    expect_register(REG_IRQ_STATUS, 16'h0000, "phy bit clears at the line");
+
+    inject_kind = COUNT_LOOKUP_UNCORRECTABLE;
+    inject_index = 8'd2;
+    inject = 1'b1;
+    repeat (6) @(posedge core_clock);
+    expect_register(REG_IRQ_STATUS, 16'h0100, "ecc bit on an uncorrectable lookup");
+    write_register(REG_IRQ_STATUS, 16'h0100);
+    write_register(REG_ENTRY_COMMAND, 16'h0002);
+    wait (entry_done);
+    repeat (4) @(posedge core_clock);
+    read_register(REG_IRQ_STATUS, status);
+    check(status[IRQ_ENTRY_DONE] == 1'b1, "entry_done bit");
+    write_register(REG_IRQ_STATUS, 16'h7FFF);
+    write_register(REG_IRQ_ENABLE, 16'h0000);
+  endtask
+
+  // host accesses across a core reset, latest odd and even access counts
+  task automatic core_reset_test(input int accesses_before, input bit by_lock);
+    int writes_before;
+    $display("core reset by %s after %0d accesses", by_lock ? "lock loss" : "CONTROL", accesses_before);
+    for (int round = 0; round < accesses_before; round++) write_register(REG_DISP_LOW, 16'(round));
+    writes_before = table_writes;
+    if (by_lock) begin
+      core_pll_locked = 1'b0;
+      #(3 * CORE_PERIOD);
+      core_clock_run = 1'b0;
+      #(20 * CORE_PERIOD);
+    end else begin
+      write_register(REG_CONTROL, 16'h0001);
+    end
+
+    // refused at once while the core is held
+    expect_refusal = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      value = '0;
+      access(1'b0, REG_DISP_LOW, value, waits);
+      check(value == NOT_READY_DATA && waits == 0, "core read refused with 0xDEAD and no wait");
+      write_register(REG_DISP_HIGH, 16'h0001);
+    end
+    expect_refusal = 1'b0;
+    read_register(REG_STATUS, value);
+    check(value[STATUS_REFUSED] && value[STATUS_CORE_RESET_SEEN] && !value[STATUS_CORE_READY], "STATUS while held");
+    check(table_writes == writes_before, "refused writes have no effect");
+
+    if (by_lock) begin
+      core_clock_run = 1'b1;
+      #(5 * CORE_PERIOD);
+      core_pll_locked = 1'b1;
+    end else begin
+      write_register(REG_CONTROL, 16'h0000);
+    end
+
+    // access as soon as core_ready reads 1
+    wait_ready(1000);
+    write_register(REG_DISP_HIGH, 16'h0002);
+    repeat (10) @(posedge core_clock);
+    check(table_writes == writes_before + 1, "first write after the reset executed once");
+    expect_register(REG_DISP_HIGH, 16'h0002, "first read after the reset");
+    read_register(REG_STATUS, value);
+    check(value[5:0] == 6'b111111, $sformatf("STATUS after the reset 0x%04h", value));
+    write_register(REG_STATUS, 16'h0030);
+    expect_register(REG_STATUS, 16'h000F, "STATUS cleared after the reset");
+    for (int round = 0; round < 3; round++) write_register(REG_DISP_HIGH, 16'(round));
+    repeat (10) @(posedge core_clock);
+    check(table_writes == writes_before + 4, "later writes executed once each");
+  endtask
+
+  // a waiting access when the core loses its clock ends within 4 cycles
+  task automatic reset_during_wait_test();
+    realtime dropped;
+    int writes_before;
+    $display("core reset during a waiting access");
+    fold_stall = 1'b1;
+    write_register(REG_COUNTER_SELECT, 16'h0003);
+    fork
+      begin
+        value = '0;
+        access(1'b0, REG_COUNTER_LOW, value, waits, 1'b0);
+      end
+      begin
+        repeat (6) @(posedge host_clock);
+        core_pll_locked = 1'b0;
+        dropped = $realtime;
+        core_clock_run = 1'b0;
+      end
+    join
+    check(value == NOT_READY_DATA, "waiting read ends with 0xDEAD");
+    check($realtime - dropped <= 6 * host_period, "waiting access ends within 4 cycles of the lock loss");
+    fold_stall = 1'b0;
+    writes_before = table_writes;
+    core_clock_run = 1'b1;
+    #(5 * CORE_PERIOD);
+    core_pll_locked = 1'b1;
+    wait_ready(1000);
+    write_register(REG_DISP_HIGH, 16'h0001);
+    repeat (10) @(posedge core_clock);
+    check(table_writes == writes_before + 1, "first write after a cut access executed once");
+  endtask
+
+  // host reset in the middle of a waiting access, core running
+  task automatic host_reset_test();
+    int writes_before, cycles;
+    $display("host reset during a waiting access");
+    write_register(REG_CONTROL, 16'h0106);
+    expect_register(REG_CONTROL, 16'h0106, "CONTROL");
+    check(sram_reset_request && tx_reset_request && rx_reset_request == 8'h01 && !core_reset_request, "CONTROL holds");
+    fold_stall = 1'b1;
+    write_register(REG_COUNTER_SELECT, 16'h0004);
+    fork
+      begin
+        value = '0;
+        access(1'b0, REG_COUNTER_LOW, value, waits, 1'b0);
+      end
+      begin
+        repeat (5) @(posedge host_clock);
+        host_reset_n = 1'b0;
+        repeat (3) @(posedge host_clock);
+        fold_stall = 1'b0;
+        #1 host_reset_n = 1'b1;
+      end
+    join
+    wait (!host_reset);
+    cycles = 0;
+    while (!dut.bus.ready && cycles < 100) begin
+      @(posedge host_clock);
+      cycles++;
+    end
+    check(cycles <= 32, $sformatf("core_ready within 32 host cycles of the host reset (%0d)", cycles));
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL cleared by the host reset");
+    check(!sram_reset_request && !tx_reset_request && rx_reset_request == 8'h00, "holds released");
+    read_register(REG_STATUS, value);
+    check(value[STATUS_CORE_RESET_SEEN] == 1'b1, "core_reset_seen after a host reset");
+    writes_before = table_writes;
+    write_register(REG_DISP_HIGH, 16'h0003);
+    repeat (10) @(posedge core_clock);
+    check(table_writes == writes_before + 1, "first write after the host reset executed once");
+    expect_register(REG_DISP_HIGH, 16'h0003, "read after the host reset");
+  endtask
+
+  // --------------------------------------------------------------------------------------------
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 0);
+    $display("host port testbench, host clock period %0.1f ns", host_period / 1000.0);
+    repeat (10) @(posedge host_clock);
+    host_reset_n = 1'b1;
+    repeat (5) @(posedge host_clock);
+    wait_ready(2000);
+    read_register(REG_STATUS, value);
+    check(value == 16'h002F, $sformatf("STATUS after start-up 0x%04h", value));
+    write_register(REG_STATUS, 16'h0030);
+    expect_register(REG_STATUS, 16'h000F, "STATUS after clearing");
+
+    registers_test();
+    irq_test();
+    counter_test(400);
+    record_test(24);
+    mdio_test();
+    counter_sweep_test();
+    core_reset_test(3, 1'b0);
+    core_reset_test(4, 1'b0);
+    core_reset_test(5, 1'b1);
+    core_reset_test(6, 1'b1);
+    reset_during_wait_test();
+    host_reset_test();
+    counter_test(150);
+    counter_sweep_test();
+    check(fold_sweep_worst > 0 && fold_sweep_worst <= FOLD_INTERVAL_CYCLES,
+          $sformatf("every banked counter folded within %0d cycles (worst %0d)", FOLD_INTERVAL_CYCLES, fold_sweep_worst));
+    $display("worst wait: %0d host cycles for a register, %0d for COUNTER_LOW (bounds %0d and %0d)",
+             worst_wait[0], worst_wait[1], wait_bound(4), wait_bound(40));
+    $display("worst fold interval: %0d core cycles", fold_sweep_worst);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(60ms);
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,97 @@
+# Host port unit testbench
+
+HOST_ROOT := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)/))
+HOST_BUILD := $(HOST_ROOT)/build/unit/host
+HOST_SOURCES := \
+	$(HOST_ROOT)/rtl/pkg/router_hash_pkg.sv \
+	$(HOST_ROOT)/rtl/pkg/router_pkg.sv \
+	$(HOST_ROOT)/rtl/pkg/router_regs_pkg.sv \
+	$(HOST_ROOT)/rtl/common/reset_sync.sv \
+	$(HOST_ROOT)/rtl/common/bit_sync.sv \
+	$(HOST_ROOT)/rtl/common/sdp_ram.sv \
+	$(HOST_ROOT)/rtl/common/sync_fifo.sv \
+	$(HOST_ROOT)/rtl/io/output_register.sv \
+	$(HOST_ROOT)/rtl/io/bidir_register.sv \
+	$(HOST_ROOT)/rtl/io/host_io.sv \
+	$(HOST_ROOT)/rtl/io/mdio_io.sv \
+	$(HOST_ROOT)/rtl/host/host_counter_bank.sv \
+	$(HOST_ROOT)/rtl/host/host_counters.sv \
+	$(HOST_ROOT)/rtl/host/host_mdio.sv \
+	$(HOST_ROOT)/rtl/host/host_records.sv \
+	$(HOST_ROOT)/rtl/host/host_registers.sv \
+	$(HOST_ROOT)/rtl/host/host_bus.sv \
+	$(HOST_ROOT)/rtl/host/host_port.sv \
+	$(HOST_ROOT)/tb/sim/ecp5_models.sv \
+	$(HOST_ROOT)/tb/unit/host/host_tb.sv
+
+# host clock periods in ps: the fastest bus, an unrelated ratio and a slow bus
+HOST_PERIODS := 20000 27300 100000
+
+.PHONY: unit-host
+
+$(HOST_BUILD)/host_tb: $(HOST_SOURCES)
+	@mkdir -p $(HOST_BUILD)
+	verilator --binary --timing -j 0 -O2 --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-TIMESCALEMOD --top-module host_tb --Mdir $(HOST_BUILD)/obj -o $@ $(HOST_SOURCES) \
+		> $(HOST_BUILD)/build.log
+
+unit-host: $(HOST_BUILD)/host_tb
+	@for period in $(HOST_PERIODS); do \
+		echo "unit-host: host clock period $$period ps"; \
+		$(HOST_BUILD)/host_tb +host_period_ps=$$period +seed=$$period | tee $(HOST_BUILD)/host_tb_$$period.log; \
+		grep -q '^[0-9]* passed, 0 failed$$' $(HOST_BUILD)/host_tb_$$period.log || exit 1; \
+	done
+
+# out-of-context synthesis and place and route of the host port alone, at 120 MHz
+HOST_OOC := $(HOST_ROOT)/build/ooc/host
+HOST_RTL := $(filter $(HOST_ROOT)/rtl/pkg/% $(HOST_ROOT)/rtl/common/% $(HOST_ROOT)/rtl/host/%,$(HOST_SOURCES))
+
+.PHONY: ooc-host
+
+ooc-host:
+	@mkdir -p $(HOST_OOC)
+	yosys -q -l $(HOST_OOC)/synth.log -p "read_slang $(HOST_RTL) --top host_port; hierarchy -top host_port; \
+		synth_ecp5 -top host_port -nowidelut -json $(HOST_OOC)/host_port.json; tee -o $(HOST_OOC)/utilization.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1 \
+		--json $(HOST_OOC)/host_port.json --report $(HOST_OOC)/report.json --log $(HOST_OOC)/pnr.log --quiet
+	grep -E 'Max frequency for clock' $(HOST_OOC)/pnr.log | tail -2
+
+# Planted faults: each copy of the RTL carries one fault, and the testbench must fail on it.
+# 1: the counter bank stops forwarding the result written in the cycle of its read
+# 2: the core forgets to adopt the host's toggle when its reset ends
+# 3: the MDIO master samples ten cycles after the rising MDC edge instead of one before
+HOST_MUTANTS := \
+	'host_counter_bank.sv|else if (add_match\[2\]) base = settled;|else if (1'"'"'b0) base = settled;' \
+	'host_registers.sv|        answer_toggle <= toggle_sync;|        answer_toggle <= answer_toggle;' \
+	'host_mdio.sv|assign sample = busy \&\& phase == '"'"'0;|assign sample = busy \&\& phase == 10;'
+
+.PHONY: unit-host-mutants
+
+unit-host-mutants:
+	@number=0; for mutant in $(HOST_MUTANTS); do \
+		number=$$((number + 1)); \
+		file=$${mutant%%|*}; rest=$${mutant#*|}; from=$${rest%%|*}; to=$${rest#*|}; \
+		copy=$(HOST_BUILD)/mutant$$number; rm -rf $$copy; mkdir -p $$copy/rtl/host; \
+		cp $(HOST_ROOT)/rtl/host/*.sv $$copy/rtl/host/; \
+		sed -i "s|$$from|$$to|" $$copy/rtl/host/$$file; \
+		if cmp -s $(HOST_ROOT)/rtl/host/$$file $$copy/rtl/host/$$file; then \
+			echo "unit-host-mutants: fault $$number did not apply to $$file"; exit 1; fi; \
+		echo "unit-host-mutants: fault $$number in $$file"; \
+		sources=$$(echo $(HOST_SOURCES) | sed "s|$(HOST_ROOT)/rtl/host/|$$copy/rtl/host/|g"); \
+		verilator --binary --timing -j 0 -O2 --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+			-Wno-TIMESCALEMOD --top-module host_tb --Mdir $$copy/obj -o $$copy/host_tb $$sources \
+			> $$copy/build.log || exit 1; \
+		$$copy/host_tb +host_period_ps=20000 +seed=20000 > $$copy/host_tb.log; \
+		tail -1 $$copy/host_tb.log; \
+		if grep -q '^[0-9]* passed, 0 failed$$' $$copy/host_tb.log; then \
+			echo "unit-host-mutants: fault $$number was not caught"; exit 1; fi; \
+	done; echo "unit-host-mutants: every fault caught"
+
+# lint of the host port RTL with all three front ends
+.PHONY: lint-host
+
+lint-host:
+	@mkdir -p $(HOST_BUILD)
+	verilator --lint-only -Wall $(HOST_ROOT)/lint/verilator.vlt $(HOST_RTL) --top-module host_port
+	iverilog -g2012 -o $(HOST_BUILD)/lint.vvp $(HOST_RTL) -s host_port
+	yosys -q -p "read_slang $(HOST_RTL) --top host_port; hierarchy -check -top host_port"
