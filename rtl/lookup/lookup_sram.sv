@@ -1,0 +1,303 @@
+// SRAM lookup engine
+module lookup_sram
+  import router_pkg::*;
+  import router_regs_pkg::*;
+#(
+  parameter int PIN_READ_LATENCY = 3,
+  parameter int READ_TO_WRITE_IDLE = 2,
+  parameter int WRITE_TO_READ_IDLE = 1,
+  parameter int RESPONSE_DEPTH = 512,
+  localparam int LEVEL_BITS = $clog2(RESPONSE_DEPTH) + 1
+) (
+  input  logic clock,
+  input  logic reset,
+
+  input  logic request_valid,
+  output logic request_ready,
+  input  logic [LOOKUP_SEQ_BITS+BUCKET_BITS:0] request,
+
+  output logic response_valid,
+  input  logic response_ready,
+  output lookup_response_t response,
+  input  logic [LEVEL_BITS-1:0] response_level,
+
+  input  logic [ENTRY_WORDS-1:0][63:0] staged_words,
+  output logic done_toggle,
+  output logic [ENTRY_WORDS-1:0][63:0] readback_words,
+  output logic readback_uncorrectable,
+  output logic readback_corrected,
+
+  output logic [SRAM_ADDR_BITS-1:0] sram_address,
+  output logic sram_ce_n,
+  output logic sram_we_n,
+  output logic sram_adv_ld_n,
+  output logic sram_oe_n,
+  output logic [SRAM_WORD_BITS-1:0] sram_write_data,
+  output logic sram_drive,
+  input  logic [SRAM_WORD_BITS-1:0] sram_read_data
+);
+
+  // Read data reaches sram_read_data one edge later than the pin latency, because the command
+  // passes the output register in the I/O cell first.
+  localparam int READ_DELAY = PIN_READ_LATENCY + 1;
+  localparam int WRITES = ENTRY_WORDS + 1;
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_READ,
+    ENGINE_TURN_IN,
+    ENGINE_WRITE,
+    ENGINE_TURN_OUT
+  } engine_state_t;
+
+  typedef struct packed {
+    logic valid;
+    logic readback;
+    logic [2:0] sequence_low;
+    logic [2:0] word_index;
+  } read_tag_t;
+
+  engine_state_t state;
+  logic [1:0] turn_count;
+  logic [2:0] word_count;
+  logic [BUCKET_BITS-1:0] bucket;
+  logic readback;
+  logic [2:0] sequence_low;
+
+  // Split the FIFO word. Only the low three sequence bits return with the response.
+  logic request_command;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LOOKUP_SEQ_BITS-1:0] request_sequence;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [BUCKET_BITS-1:0] request_bucket;
+
+  assign {request_command, request_sequence, request_bucket} = request;
+
+  // Reserve response space for a whole lookup before it starts. The level and the check are
+  // registered for timing, so two spare words cover the writes of the last two cycles.
+  logic [LEVEL_BITS:0] reserved;
+  logic [LEVEL_BITS-1:0] level;
+  logic room;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      level <= '0;
+      room <= 1'b0;
+    end else begin
+      level <= response_level;
+      room <= ({1'b0, level} + reserved + (LEVEL_BITS + 1)'(ENTRY_WORDS + 2))
+        <= (LEVEL_BITS + 1)'(RESPONSE_DEPTH);
+    end
+
+  // choose the next operation at a lookup boundary
+  logic boundary, start, start_lookup, start_readback, start_commit;
+
+  assign boundary = state == ENGINE_IDLE || (state == ENGINE_TURN_OUT && turn_count == '0)
+    || (state == ENGINE_READ && word_count == 3'd5);
+  assign start = boundary && request_valid && (request_command || room);
+  assign start_lookup = start && !request_command;
+  assign start_readback = start && request_command && request_sequence[1:0] == ENTRY_COMMAND_READ;
+  assign start_commit = start && request_command && request_sequence[1:0] == ENTRY_COMMAND_COMMIT;
+  assign request_ready = start;
+
+  // command sequencer
+  logic issue_read, issue_write;
+  logic [2:0] write_step;
+  logic [2:0] write_word;
+  logic [1:0] quiet_edges;
+  logic writes_may_start;
+
+  assign issue_read = state == ENGINE_READ;
+  assign issue_write = state == ENGINE_WRITE;
+
+  // count edges since the last read, this one included
+  assign writes_may_start = !issue_read && {1'b0, quiet_edges} + 3'd1 >= 3'(READ_TO_WRITE_IDLE);
+
+  // word 1 goes first with valid clear and last as staged
+  always_comb
+    case (write_step)
+      3'd0: write_word = 3'd1;
+      3'd1: write_word = 3'd0;
+      3'd6: write_word = 3'd1;
+      default: write_word = write_step;
+    endcase
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      state <= ENGINE_IDLE;
+      word_count <= '0;
+      write_step <= '0;
+      turn_count <= '0;
+      quiet_edges <= '0;
+      sram_ce_n <= 1'b1;
+      sram_we_n <= 1'b1;
+      sram_oe_n <= 1'b1;
+      sram_address <= '0;
+    end else begin
+      sram_ce_n <= !(issue_read || issue_write);
+      sram_we_n <= !issue_write;
+      sram_oe_n <= 1'b0;
+      if (issue_read) sram_address <= {bucket, word_count};
+      else if (issue_write) sram_address <= {bucket, write_word};
+
+      if (issue_read) quiet_edges <= '0;
+      else if (quiet_edges != 2'd3) quiet_edges <= quiet_edges + 1'b1;
+
+      case (state)
+        ENGINE_READ:
+          if (word_count != 3'd5) word_count <= word_count + 1'b1;
+        ENGINE_TURN_IN:
+          if (writes_may_start) state <= ENGINE_WRITE;
+        ENGINE_WRITE: begin
+          write_step <= write_step + 1'b1;
+          turn_count <= 2'(WRITE_TO_READ_IDLE - 1);
+          if (write_step == 3'(WRITES - 1)) state <= ENGINE_TURN_OUT;
+        end
+        ENGINE_TURN_OUT:
+          turn_count <= turn_count - 1'b1;
+        default: ;
+      endcase
+
+      if (boundary) begin
+        word_count <= '0;
+        write_step <= '0;
+        if (start_lookup || start_readback) state <= ENGINE_READ;
+        else if (start_commit && writes_may_start) state <= ENGINE_WRITE;
+        else if (start_commit) state <= ENGINE_TURN_IN;
+        else state <= ENGINE_IDLE;
+      end
+    end
+
+  assign sram_adv_ld_n = 1'b0;
+
+  always_ff @(posedge clock)
+    if (start) begin
+      bucket <= request_bucket;
+      readback <= request_command;
+      sequence_low <= request_sequence[2:0];
+    end
+
+  always_ff @(posedge clock)
+    if (reset) reserved <= '0;
+    else reserved <= reserved + (start_lookup ? (LEVEL_BITS + 1)'(ENTRY_WORDS) : '0)
+      - ((LEVEL_BITS + 1)'(response_valid && response_ready));
+
+  // Write data follows its command by two edges, and the drivers turn on one edge earlier to
+  // give the first word its full setup. These registers take no reset, so a write that reached
+  // the pins before a reset still gets its data and no entry mixes two groups.
+  logic [63:0] write_stage_data;
+  logic [SRAM_WORD_BITS-1:0] write_encoded;
+  logic write_first = 1'b0;
+  logic write_issued = 1'b0;
+  logic write_driven = 1'b0;
+
+  always_ff @(posedge clock) begin
+    write_first <= issue_write && write_step == 3'd0;
+    write_stage_data <= staged_words[write_word];
+  end
+
+  always_ff @(posedge clock) begin
+    write_issued <= !sram_ce_n && !sram_we_n;
+    write_driven <= write_issued;
+  end
+
+  logic [63:0] write_stage_word;
+
+  always_comb begin
+    write_stage_word = write_stage_data;
+    if (write_first) write_stage_word[63] = 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    write_encoded <= {secded_check(write_stage_word), write_stage_word};
+    sram_write_data <= write_encoded;
+  end
+
+  assign sram_drive = write_issued || write_driven;
+
+  // tag each read until its data returns
+  read_tag_t [READ_DELAY:0] tags;
+
+  always_ff @(posedge clock)
+    if (reset) tags <= '0;
+    else begin
+      tags[0] <= {issue_read, readback, sequence_low, word_count};
+      for (int stage = 1; stage <= READ_DELAY; stage++) tags[stage] <= tags[stage - 1];
+    end
+
+  // SECDED syndrome
+  function automatic logic [7:0] column(input int data_bit);
+    for (int check_bit = 0; check_bit < 8; check_bit++)
+      column[check_bit] = router_hash_pkg::SECDED_MASK[64 * check_bit + data_bit];
+  endfunction
+
+  function automatic logic [255:0] correctable_syndromes();
+    logic [255:0] table_bits = '0;
+    for (int data_bit = 0; data_bit < 64; data_bit++) table_bits[column(data_bit)] = 1'b1;
+    for (int check_bit = 0; check_bit < 8; check_bit++) table_bits[1 << check_bit] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [255:0] CORRECTABLE = correctable_syndromes();
+
+  read_tag_t syndrome_tag;
+  logic [7:0] syndrome;
+  logic [63:0] syndrome_data;
+
+  always_ff @(posedge clock)
+    if (reset) syndrome_tag <= '0;
+    else syndrome_tag <= tags[READ_DELAY];
+
+  always_ff @(posedge clock) begin
+    syndrome <= sram_read_data[71:64] ^ secded_check(sram_read_data[63:0]);
+    syndrome_data <= sram_read_data[63:0];
+  end
+
+  // correct one bit
+  read_tag_t decoded_tag;
+  logic [63:0] decoded_data;
+  logic decoded_uncorrectable, decoded_corrected;
+
+  always_ff @(posedge clock)
+    if (reset) decoded_tag <= '0;
+    else decoded_tag <= syndrome_tag;
+
+  always_ff @(posedge clock) begin
+    for (int data_bit = 0; data_bit < 64; data_bit++)
+      decoded_data[data_bit] <= syndrome_data[data_bit] ^ (syndrome == column(data_bit));
+    decoded_uncorrectable <= syndrome != 8'd0 && !CORRECTABLE[syndrome];
+    decoded_corrected <= syndrome != 8'd0 && CORRECTABLE[syndrome];
+  end
+
+  // lookup words to the core
+  assign response_valid = decoded_tag.valid && !decoded_tag.readback;
+  assign response = {decoded_tag.sequence_low, decoded_tag.word_index, decoded_uncorrectable, decoded_corrected,
+    decoded_data};
+
+  // host reads and completion
+  logic readback_last, commit_last;
+
+  assign readback_last = decoded_tag.valid && decoded_tag.readback && decoded_tag.word_index == 3'd5;
+  assign commit_last = state == ENGINE_TURN_OUT && turn_count == '0;
+
+  always_ff @(posedge clock)
+    if (reset) done_toggle <= 1'b0;
+    else if (readback_last || commit_last) done_toggle <= !done_toggle;
+
+  always_ff @(posedge clock)
+    if (start_readback) begin
+      readback_uncorrectable <= 1'b0;
+      readback_corrected <= 1'b0;
+    end else if (decoded_tag.valid && decoded_tag.readback) begin
+      readback_words[decoded_tag.word_index] <= decoded_data;
+      readback_uncorrectable <= readback_uncorrectable || decoded_uncorrectable;
+      readback_corrected <= readback_corrected || decoded_corrected;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset && response_valid)
+      assert (response_ready) else $error("lookup response FIFO overflow");
+`endif
+
+endmodule
