@@ -30,8 +30,13 @@ Port                                            Dir     Meaning
 ``epoch_drained``                               in      per epoch, from the fan-out
 ``egress_record_*``                             out/in  egress record port: ``valid``, ``ready``, ``epoch``, ``index``, ``data``
 ``counter_*``, ``result_*``                     out/in  fold port of the fan-out
-``event_valid``, ``event_kind``,                in      one event per source and cycle: counter kind, index (port or
-``event_index``, ``event_amount``                       interface) and amount, no ready
+``event_valid``, ``event_kind``,                in      receive events, one per source and cycle: counter kind, port
+``event_index``, ``event_amount``                       index and amount, no ready
+``sent_valid``, ``sent_interface``,             in      per port, a copy started, with its leg and its bytes as sent,
+``sent_bytes``                                          no ready (the egress unit's ports of the same names)
+``flushed_valid``, ``flushed_interface``        in      per port, a copy released by a flush, with its leg, no ready
+``aborted``, ``corrupted``                      in      per port, a copy cut by a transmit reset or sent with an
+                                                        inverted FCS, no ready
 ``global_amount``                               in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
                                                         ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
 ``mdc``, ``mdio_out``, ``mdio_drive``           out     ``mdio_io`` per side
@@ -39,7 +44,7 @@ Port                                            Dir     Meaning
 ``phy_reset_n``                                 out     inverse of ``PHY_RESET``
 ==============================================  ======  ======================================================================
 
-The parameters ``RECEIVE_SOURCES`` (9) and ``TRANSMIT_SOURCES`` (8) set the event sources. Receive sources come first and may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``), which fits the eight parsers and the lookup unit. Transmit sources may carry ``COPIES_SENT``, ``BYTES_SENT``, ``COPIES_FLUSHED``, ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED`` and ``TX_CORRUPTED``. An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error.
+The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
 
 Bus access
 ----------
@@ -73,7 +78,7 @@ Registers
 
 Host-domain registers are decoded in ``host_bus``. ``STATUS.core_reset_seen`` is set whenever the core is not trusted or the toggles differ with no access running, and a set wins over a W1C clear in the same cycle. ``STATUS.refused`` is set by every refusal. ``CONTROL`` keeps bits 15:8 and 2:0.
 
-Core registers live in ``host_registers``. A new interrupt event wins over a W1C clear of its bit. ``IRQ_STATUS.phy`` follows ``phy_irq_n`` with one cycle of delay, ``rx_clock_lost`` is set on the rising edge of a port's lost flag, and ``ecc`` is set by a ``LOOKUP_UNCORRECTABLE`` event, a nonzero ``BUFFER_UNCORRECTABLE`` amount or an entry read that ends uncorrectable. The interrupt level is registered once in the core and synchronized in the host domain, and ``irq_n`` is high while the core is not trusted. ``MDIO_COMMAND`` bit 12 (``no_response``) has no constant in ``router_regs_pkg``, so it is defined locally.
+Core registers live in ``host_registers``. A new interrupt event wins over a W1C clear of its bit. ``IRQ_STATUS.phy`` follows ``phy_irq_n`` with one cycle of delay, ``rx_clock_lost`` is set on the rising edge of a port's lost flag, and ``ecc`` is set by a ``LOOKUP_UNCORRECTABLE`` event, a nonzero ``BUFFER_UNCORRECTABLE`` amount or an entry read that ends uncorrectable. The interrupt level is registered once in the core and synchronized in the host domain, and ``irq_n`` is high while the core is not trusted. ``MDIO_COMMAND`` bit 12 is ``no_response`` (``MDIO_COMMAND_NO_RESPONSE`` in ``router_regs_pkg``).
 
 Interface records
 -----------------
@@ -97,43 +102,61 @@ The shadow RAM (512 x 32, one EBR) holds the active set, because the active set 
 Counters
 --------
 
-Counters are kept in five block RAMs with one read-modify-write pipeline each:
+Counters are kept in six block RAMs with one read-modify-write pipeline per bank, and in one small distributed RAM that is updated in turn:
 
-===============  ==========================================================  ===========================
-Bank             Counters                                                    Fed by
-===============  ==========================================================  ===========================
-receive, low     receive kinds of ports 0 to 3, address ``{port[1:0], kind}``  receive sources
-receive, high    receive kinds of ports 4 to 7                               receive sources
-transmit         transmit kinds and device-wide kinds at ``{0, kind, port}``,  transmit sources and the
-                 ``COPIES_FLUSHED`` at ``{1, interface}``                    device-wide accumulators
-sent             ``COPIES_SENT`` and ``BYTES_SENT`` at ``{kind[0], interface}``  transmit sources
-fold totals      32-bit totals of the six banked kinds, 1,536 words           fold results of the fan-out
-===============  ==========================================================  ===========================
+=================  ==============================================================  ==================================
+Bank               Counters                                                        Fed by
+=================  ==============================================================  ==================================
+receive, low       receive kinds of ports 0 to 3, address ``{port[1:0], kind}``     receive sources
+receive, high      receive kinds of ports 4 to 7                                   receive sources
+sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at     ``sent_*`` of every port
+                   the interface number
+flushed            ``COPIES_FLUSHED`` at the interface number                       ``flushed_*`` of every port
+rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED`` and ``TX_CORRUPTED``   ``sent_*``, ``aborted``,
+                   in row ``port``, the four device-wide kinds in row 8              ``corrupted``, ``global_amount``
+fold totals        32-bit totals of the six banked kinds, 1,536 words               fold results of the fan-out
+=================  ==============================================================  ==================================
 
-Each source writes into its own four-entry queue (``sync_fifo``), and the event is decoded into its bank and address as it is pushed. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The device-wide counts wait in 16-bit accumulators and go into the transmit bank in a cycle that no event uses, or ahead of the events once an accumulator passes 32,767.
+Each receive source writes into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
+
+A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and the rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate.
 
 The bank pipeline registers the operation in cycle s0, reads the RAM in s1, registers the word in s2, adds in s3 and writes in s4. An operation up to three places ahead may not have reached the RAM when the word was read, so s3 takes the newest of the three results in s4, s5 and s6 that has the same address instead of the RAM word. Two events for one counter in successive cycles therefore both land.
+
+Input rates
+~~~~~~~~~~~
+
+The egress strobes have no ready, so the store must keep up with their worst rate. You can rely on these rules, which the egress unit meets:
+
+==================  =========================================================  ======================================
+Strobe              Rule at the input                                          Why the egress unit meets it
+==================  =========================================================  ======================================
+``sent_valid``      at most one per port in 15 cycles                          a copy writes at least 15 words, one
+                                                                               per cycle, before the next copy starts
+``flushed_valid``   one port at a time, at most eight strobes in nine cycles   a reader strobes the copies of a word
+                                                                               in a row and spends at least one cycle
+                                                                               in IDLE before the next word
+``aborted``,        any cycle                                                  taken by the rows
+``corrupted``
+==================  =========================================================  ======================================
+
+With every port sending every 15 cycles, the sent bank is busy 8 / 15 = 53% of its cycles. A port that flushes takes at most 8 / 9 of the flushed bank, and the rest leaves room for a host snapshot. In ``unit-host`` (all three clock periods) the deepest sent queue held 1 entry of 4 and the deepest flushed queue 3 of 16, with every port sending every 15 cycles, port 3 flushing 3,000 copies in words of eight, ``aborted`` and ``corrupted`` strobed on every port in every cycle for the first 60 counter reads, and counter reads running throughout. A queue that overflows stops the simulation with an error.
+
+A receive source sends at most three events per frame of at least 17 words, so four parsers and the lookup unit send at most 4 x 3 / 20 + 1 / 6 = 0.77 events per cycle into one receive bank even when their FIFOs drain a backlog.
 
 Snapshots
 ~~~~~~~~~
 
 A ``COUNTER_LOW`` read sends one snapshot request:
 
-* a kind that the bank set does not keep at that index returns 0 at once,
+* a kind that the store does not keep at that index returns 0 at once,
 * a banked kind (``ENQUEUE_DROPS`` and the five prune kinds) is folded in the fan-out, ahead of the background sweep. The fold result is added to the total with a capture, and the new total is the snapshot,
-* a device-wide kind takes the accumulator's amount in the same operation and clears it,
-* any other kind first waits until every event that its queues held at the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
+* a per-port transmit kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
+* any other kind first waits until every event that its queues held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
 
-An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
+The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
 
 The background sweep folds the six banked kinds of interface 0, then of interface 1 and so on, with the drop fold first so that it fits between the prune folds. A prune fold takes one fan-out frame of five cycles, so a sweep takes 256 x 5 x 5 = 6,400 cycles plus any host folds, inside the 8,192 cycles of Interface, section Counters.
-
-Rates
-~~~~~
-
-Each event bank takes one event per cycle. A parser sends at most three events per frame of at least 17 words, so four parsers and the lookup unit send at most 4 x 3 / 20 + 1 / 6 = 0.77 events per cycle into one receive bank even when their FIFOs drain a backlog. A transmit source that sends one event per copy of a 64-byte frame sends 1 / 60.5 per cycle per counter.
-
-Note that the egress unit (Egress queues, readers and rewrite, section Ports) strobes ``sent_valid`` for four counters at once, and a flush strobes ``flushed_valid`` once per cycle per port. Neither fits the one-event-per-source input directly, and a sustained flush of one port at one event per cycle would take the whole transmit bank. This is listed as an open point in Known issues below.
 
 MDIO
 ----
@@ -171,8 +194,10 @@ Requests that meet
      - Events queued before the request are in the snapshot. Later ones are in this or the next.
    * - A host fold and the background sweep
      - The host fold goes first. A sweep fold already taken by the fan-out stays ahead of it, and the results come back in order.
-   * - Accumulator flush and an event in the transmit bank
-     - The event goes first unless the accumulator has passed 32,767.
+   * - A strobe in the cycle in which its row is drained
+     - The strobe goes into the cleared accumulator and is added in the next turn.
+   * - A host capture and the events of its bank
+     - The capture takes the cycle, and the arbiter grants nothing in it.
    * - A record commit and a drained epoch
      - The commit writes the inactive set only after ``epoch_drained`` of that epoch has been high, with the replay first.
    * - ``DISP_INDEX`` or ``DISP_HIGH`` write and the next access
@@ -185,34 +210,46 @@ Requests that meet
 Resources and timing
 --------------------
 
-``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1).
+``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only.
 
-=============================  ==============  ==============
-Figure                         First run       Second run
-=============================  ==============  ==============
-LUT4 after synthesis           4,826           4,567
-TRELLIS_COMB after packing     6,572           6,039
-Flip-flops                     3,284           3,441
-Distributed RAM (DPR16X4)      139             122
-EBR (DP16KD)                   8               8
-Fmax ``clock`` (target 120)    55.4 MHz        93.8 MHz
-Fmax ``host_clock``            257.3 MHz       192.6 MHz
-=============================  ==============  ==============
+==========  =================================================================  ===========================================  ========================
+Run         Change                                                             Critical path on ``clock``                   Fmax ``clock`` (MHz)
+==========  =================================================================  ===========================================  ========================
+committed   decode at push, registered bank operation, masked priority arbiter  device-wide accumulators through the        93.8 (seed 1)
+                                                                               transmit grant to the accumulator reset
+1           egress strobes as sent, flushed and row inputs, device-wide and     masked arbiter (two carry chains) to its     114.9 (seed 1)
+            per-port kinds in rows taken in turn, no accumulator flush          own pointer enable
+2           arbiter pointer moves every cycle, priority written as a loop       queue head through the arbiter and ``pop``  108.2, 108.1, 99.8, 114.2
+                                                                               into the barrier load ``level - pop``
+3           barrier counted a cycle after the request, pops of that cycle       queue head through the arbiter and ``pop``  102.6, 99.3, 107.6, 103.9
+            taken off a cycle later                                            into the barrier decrement
+==========  =================================================================  ===========================================  ========================
 
-The first run decoded each event at the head of its queue and fed the arbiters straight into the RAM address. The second decodes events when they are pushed, registers every bank operation and uses a masked priority arbiter. Its critical path (10.66 ns, 3.31 ns of logic) runs from the device-wide accumulators through the transmit bank's grant to the accumulator reset. Registering the accumulator choice, which only delays a flush by one cycle, is the next step and has not been run.
+Each row lists the change of that run against the one before. Routing takes 6.5 to 7.8 ns of the 9.2 to 10.0 ns paths in runs 2 and 3, because the 25 barrier counts are spread over the queues. The RTL now also counts every pop a cycle late, so that no arbiter output reaches the barrier counts. That change passes ``unit-host`` but has no out-of-context result yet.
+
+=============================  ==============  ==============  ==============
+Figure (synthesis)             Committed       Run 1           Run 3
+=============================  ==============  ==============  ==============
+LUT4                           4,567           4,974           5,019
+CCU2C (two LUTs each)          261             561             578
+Flip-flops                     3,441           4,071           4,115
+Distributed RAM (DPR16X4)      122             145             145
+EBR (DP16KD)                   8               9               9
+=============================  ==============  ==============  ==============
+
+The EBR count rises by one because the flushed strobes need a bank of their own. One port can flush at close to one strobe per cycle while the other ports send, and the sent bank then has no room for it. The old transmit bank is gone, because the per-port and device-wide kinds now live in a 16 x 128 distributed RAM.
 
 Known issues
 ------------
 
-* The core clock does not reach the 120 MHz out-of-context target (table above). The long paths run from the event queue heads through the arbiters into the queue read logic.
-* The unit uses about twice the 2,200 LUTs of the plan. Most of them are in the seventeen event queues and the four arbiters.
-* It uses 8 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, which is more than four EBRs hold (73,728 bits), because ``COPIES_FLUSHED`` and the per-port and device-wide kinds were added after the plan. Two receive banks keep a backlog of short frames from eight parsers within one event per cycle per bank, and the shadow RAM of the active record set takes one more.
-* The egress unit strobes ``sent_valid`` for four counters at once and ``flushed_valid`` once per cycle while it flushes. An adapter must turn each ``sent`` strobe into four events, and a long flush of one port at one event per cycle would fill its queue, because the transmit bank also serves the other seven ports. Neither has been built or run, and the counter input must change before the egress unit is connected.
+* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 114.9 MHz (run 1, seed 1), and the four seeds of run 3 reach 99.3 to 107.6 MHz. The remaining path runs from a queue head through the arbiter and ``pop`` into the snapshot barrier counts.
+* The unit uses about 6,200 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
+* Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
 
 Testbench
 ---------
 
-``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, seventeen event sources and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model, every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. It ends with ``N passed, N failed``.
+``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, nine receive sources, the egress counter strobes of eight ports and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model, every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. Test ``egress_rate_test`` drives ``sent_valid`` on every port every 15 cycles in step, flushes 3,000 copies of port 3 in words of eight, strobes ``aborted`` and ``corrupted`` on every port in every cycle for a while, reads counters throughout and then reads every interface and transmit counter. It ends with ``N passed, N failed``.
 
-``make -f tb/unit/host/unit.mk unit-host-mutants`` builds three copies of the RTL, each with one planted fault (no forwarding of the oldest bank result, no toggle adoption at the end of a core reset, MDIO sampled ten cycles after the MDC rise), and fails unless the bench fails on each.
+``make -f tb/unit/host/unit.mk unit-host-mutants`` builds six copies of the RTL, each with one planted fault, and fails unless the bench fails on each. The faults are listed above the target in ``tb/unit/host/unit.mk``.

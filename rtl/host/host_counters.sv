@@ -1,22 +1,31 @@
 // Counter store
 module host_counters
+  import router_pkg::*;
   import router_regs_pkg::*;
 #(
   parameter int RECEIVE_SOURCES = 9,
-  parameter int TRANSMIT_SOURCES = 8,
   parameter int QUEUE_DEPTH = 4,
-  localparam int SOURCES = RECEIVE_SOURCES + TRANSMIT_SOURCES,
-  localparam int LEVEL_BITS = $clog2(QUEUE_DEPTH) + 1
+  parameter int FLUSH_DEPTH = 16,
+  localparam int LEVEL_BITS = $clog2(FLUSH_DEPTH) + 1
 ) (
   input  logic clock,
   input  logic reset,
   output logic clearing,
 
-  // event strobes, receive sources first
-  input  logic [SOURCES-1:0] event_valid,
-  input  logic [SOURCES-1:0][4:0] event_kind,
-  input  logic [SOURCES-1:0][7:0] event_index,
-  input  logic [SOURCES-1:0][15:0] event_amount,
+  // receive events, one per source and cycle
+  input  logic [RECEIVE_SOURCES-1:0] event_valid,
+  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
+  input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
+
+  // egress strobes, one set per port
+  input  logic [PORTS-1:0] sent_valid,
+  input  leg_t [PORTS-1:0] sent_interface,
+  input  logic [PORTS-1:0][10:0] sent_bytes,
+  input  logic [PORTS-1:0] flushed_valid,
+  input  leg_t [PORTS-1:0] flushed_interface,
+  input  logic [PORTS-1:0] aborted,
+  input  logic [PORTS-1:0] corrupted,
 
   // device-wide counts of this cycle, LOOKUP_DISCARDED to BUFFER_UNCORRECTABLE
   input  logic [3:0][2:0] global_amount,
@@ -37,21 +46,18 @@ module host_counters
   output logic [31:0] snapshot_value
 );
 
-  typedef struct packed {
-    logic discard;
-    logic [1:0] bank;
-    logic [8:0] address;
-    logic [15:0] amount;
-  } counter_event_t;
-
   typedef enum logic [1:0] {
     BANK_LOW = 2'd0,
     BANK_HIGH = 2'd1,
-    BANK_TRANSMIT = 2'd2,
-    BANK_SENT = 2'd3
+    BANK_SENT = 2'd2,
+    BANK_FLUSHED = 2'd3
   } bank_t;
 
   localparam int BANKS = 4;
+  localparam int SENT_FIRST = RECEIVE_SOURCES;
+  localparam int FLUSHED_FIRST = RECEIVE_SOURCES + PORTS;
+  localparam int QUEUES = RECEIVE_SOURCES + 2 * PORTS;
+  localparam int ROWS = PORTS + 1;
   localparam int FOLD_KINDS = 6;
   localparam int FOLD_DEPTH = FOLD_KINDS * 256;
 
@@ -73,25 +79,18 @@ module host_counters
     return kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU;
   endfunction
 
-  // place of a counter in the banks
-  function automatic logic counter_kept(input logic [4:0] kind, input logic [7:0] index);
-    if (receive_kind(kind) || transmit_kind(kind)) return index < 8'd8;
-    if (global_kind(kind)) return index == 8'd0;
-    return kind == COUNT_COPIES_FLUSHED || kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT;
+  function automatic logic sent_kind(input logic [4:0] kind);
+    return kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT;
   endfunction
 
-  function automatic bank_t counter_bank(input logic [4:0] kind, input logic high_port);
-    if (receive_kind(kind) && high_port) return BANK_HIGH;
-    if (receive_kind(kind)) return BANK_LOW;
-    if (kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT) return BANK_SENT;
-    return BANK_TRANSMIT;
-  endfunction
-
-  function automatic logic [8:0] counter_address(input logic [4:0] kind, input logic [7:0] index);
-    if (receive_kind(kind)) return {2'b00, index[1:0], kind};
-    if (kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT) return {kind[0], index};
-    if (kind == COUNT_COPIES_FLUSHED) return {1'b1, index};
-    return {1'b0, kind, index[2:0]};
+  // column of a per-port transmit kind in its row
+  function automatic logic [1:0] transmit_field(input logic [4:0] kind);
+    case (kind)
+      COUNT_TX_FRAMES: return 2'd0;
+      COUNT_TX_BYTES: return 2'd1;
+      COUNT_TX_ABORTED: return 2'd2;
+      default: return 2'd3;
+    endcase
   endfunction
 
   // clear every bank after reset
@@ -106,42 +105,32 @@ module host_counters
       if (clear_address == 11'(FOLD_DEPTH - 1)) clearing <= 1'b0;
     end
 
-  // source queues, each event decoded to its bank and address as it is pushed
-  logic [SOURCES-1:0] head_valid, pop, write_ready;
-  counter_event_t [SOURCES-1:0] head;
-  logic [SOURCES-1:0][LEVEL_BITS-1:0] level;
-  logic [SOURCES-1:0] head_discard;
+  // event queues: receive sources, then sent and flushed strobes of each port
+  logic [QUEUES-1:0] head_valid, head_high, pop, push, write_ready;
+  logic [QUEUES-1:0][7:0] head_address;
+  logic [QUEUES-1:0][15:0] head_amount;
+  logic [QUEUES-1:0][LEVEL_BITS-1:0] level;
 
-  for (genvar source = 0; source < SOURCES; source++) begin : queues
-    counter_event_t pushed;
-    logic kept, allowed;
-    bank_t bank;
+  for (genvar source = 0; source < RECEIVE_SOURCES; source++) begin : receive_queues
+    logic allowed;
+    logic [$clog2(QUEUE_DEPTH):0] queue_level;
 
-    assign kept = counter_kept(event_kind[source], event_index[source]);
-    assign bank = counter_bank(event_kind[source], event_index[source][2]);
+    assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8;
+    assign push[source] = event_valid[source] && allowed;
 
-    // receive sources feed only the two receive banks, transmit sources only the other two
-    if (source < RECEIVE_SOURCES) begin : receive_source
-      assign allowed = kept && receive_kind(event_kind[source]);
-    end else begin : transmit_source
-      assign allowed = kept && (bank == BANK_TRANSMIT || bank == BANK_SENT) && !global_kind(event_kind[source]);
-    end
-
-    assign pushed = {!allowed, bank, counter_address(event_kind[source], event_index[source]), event_amount[source]};
-
-    sync_fifo #(.WIDTH($bits(counter_event_t)), .DEPTH(QUEUE_DEPTH)) queue (
+    sync_fifo #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
-      .write_valid(event_valid[source]), .write_ready(write_ready[source]), .write_data(pushed),
-      .read_valid(head_valid[source]), .read_ready(pop[source]), .read_data(head[source]),
-      .level(level[source]));
+      .write_valid(push[source]), .write_ready(write_ready[source]),
+      .write_data({event_index[source][2], 1'b0, event_index[source][1:0], event_kind[source], event_amount[source]}),
+      .read_valid(head_valid[source]), .read_ready(pop[source]),
+      .read_data({head_high[source], head_address[source], head_amount[source]}),
+      .level(queue_level));
 
-    assign head_discard[source] = head_valid[source] && head[source].discard;
+    assign level[source] = LEVEL_BITS'(queue_level);
 
 `ifndef SYNTHESIS
     always @(posedge clock)
       if (!reset) begin
-        assert (!(event_valid[source] && !write_ready[source]))
-          else $error("host_counters: event queue %0d overflows", source);
         assert (!(event_valid[source] && !allowed))
           else $error("host_counters: source %0d sent kind %0d index %0d that it cannot count", source,
                       event_kind[source], event_index[source]);
@@ -149,12 +138,55 @@ module host_counters
 `endif
   end
 
+  for (genvar port = 0; port < PORTS; port++) begin : port_queues
+    logic [$clog2(QUEUE_DEPTH):0] sent_level;
+    logic [10:0] sent_head_bytes;
+
+    assign push[SENT_FIRST + port] = sent_valid[port];
+    assign push[FLUSHED_FIRST + port] = flushed_valid[port];
+
+    sync_fifo #(.WIDTH(19), .DEPTH(QUEUE_DEPTH)) sent_queue (
+      .clock(clock), .reset(reset),
+      .write_valid(sent_valid[port]), .write_ready(write_ready[SENT_FIRST + port]),
+      .write_data({sent_interface[port], sent_bytes[port]}),
+      .read_valid(head_valid[SENT_FIRST + port]), .read_ready(pop[SENT_FIRST + port]),
+      .read_data({head_address[SENT_FIRST + port], sent_head_bytes}),
+      .level(sent_level));
+
+    assign head_amount[SENT_FIRST + port] = 16'(sent_head_bytes);
+    assign head_high[SENT_FIRST + port] = 1'b0;
+    assign level[SENT_FIRST + port] = LEVEL_BITS'(sent_level);
+
+    sync_fifo #(.WIDTH(8), .DEPTH(FLUSH_DEPTH)) flushed_queue (
+      .clock(clock), .reset(reset),
+      .write_valid(flushed_valid[port]), .write_ready(write_ready[FLUSHED_FIRST + port]),
+      .write_data(flushed_interface[port]),
+      .read_valid(head_valid[FLUSHED_FIRST + port]), .read_ready(pop[FLUSHED_FIRST + port]),
+      .read_data(head_address[FLUSHED_FIRST + port]),
+      .level(level[FLUSHED_FIRST + port]));
+
+    assign head_amount[FLUSHED_FIRST + port] = 16'd1;
+    assign head_high[FLUSHED_FIRST + port] = 1'b0;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset)
+      for (int queue = 0; queue < QUEUES; queue++)
+        assert (!(push[queue] && !write_ready[queue]))
+          else $error("host_counters: event queue %0d overflows", queue);
+`endif
+
   // host snapshot sequence
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SNAPSHOT_IDLE,
+    SNAPSHOT_ARM,
+    SNAPSHOT_SETTLE,
     SNAPSHOT_BARRIER,
     SNAPSHOT_OPERATE,
     SNAPSHOT_CAPTURE,
+    SNAPSHOT_SLOT,
+    SNAPSHOT_SLOT_CAPTURE,
     SNAPSHOT_FOLD,
     SNAPSHOT_FOLD_WAIT
   } snapshot_state_t;
@@ -162,32 +194,50 @@ module host_counters
   snapshot_state_t snapshot_state;
   logic [4:0] host_kind;
   logic [7:0] host_index;
-  logic host_operate;
   bank_t host_bank;
   logic [8:0] host_address;
-  logic [SOURCES-1:0][LEVEL_BITS-1:0] older;
+  logic [3:0] host_row;
+  logic [1:0] host_field;
+  logic host_operate;
+  logic [QUEUES-1:0][LEVEL_BITS-1:0] older;
+  logic [QUEUES-1:0] host_group, popped;
   logic older_clear;
-  logic [3:0][15:0] accumulated;
-  logic [31:0] host_amount;
   logic [BANKS-1:0] capture_valid;
   logic [BANKS-1:0][31:0] capture_value;
+  logic [31:0] bytes_capture_value;
   logic fold_capture_valid;
   logic [31:0] fold_capture_value;
   logic host_fold_pending, host_fold_taken;
-  logic request_located, request_folded;
+  logic [3:0] slot;
+  logic [3:0][31:0] row_sum;
+  logic request_kept, request_rowed;
+  bank_t request_bank;
+  logic [QUEUES-1:0] request_group;
 
-  assign request_located = counter_kept(snapshot_kind, snapshot_index);
-  assign request_folded = folded_kind(snapshot_kind);
+  always_comb begin
+    request_rowed = (transmit_kind(snapshot_kind) && snapshot_index < 8'd8)
+                    || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
+    request_kept = (receive_kind(snapshot_kind) && snapshot_index < 8'd8) || sent_kind(snapshot_kind)
+                   || snapshot_kind == COUNT_COPIES_FLUSHED;
+    if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank = BANK_FLUSHED;
+    else if (sent_kind(snapshot_kind)) request_bank = BANK_SENT;
+    else if (snapshot_index[2]) request_bank = BANK_HIGH;
+    else request_bank = BANK_LOW;
+    request_group = '0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      case (request_bank)
+        BANK_SENT: request_group[queue] = queue >= SENT_FIRST && queue < FLUSHED_FIRST;
+        BANK_FLUSHED: request_group[queue] = queue >= FLUSHED_FIRST;
+        default: request_group[queue] = queue < SENT_FIRST;
+      endcase
+  end
 
-  assign host_bank = counter_bank(host_kind, host_index[2]);
-  assign host_address = counter_address(host_kind, host_index);
   assign host_operate = snapshot_state == SNAPSHOT_OPERATE;
-  assign host_amount = global_kind(host_kind) ? 32'(accumulated[host_kind[1:0]]) : '0;
 
   always_comb begin
     older_clear = 1'b1;
-    for (int source = 0; source < SOURCES; source++)
-      if (older[source] != '0) older_clear = 1'b0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      if (older[queue] != '0) older_clear = 1'b0;
   end
 
   always_ff @(posedge clock)
@@ -196,40 +246,63 @@ module host_counters
       snapshot_done <= 1'b0;
       host_fold_pending <= 1'b0;
       older <= '0;
+      popped <= '0;
     end else begin
       snapshot_done <= 1'b0;
-      for (int source = 0; source < SOURCES; source++)
-        if (older[source] != '0 && pop[source]) older[source] <= older[source] - 1'b1;
+      popped <= pop;
+      for (int queue = 0; queue < QUEUES; queue++)
+        if (snapshot_state == SNAPSHOT_SETTLE && host_group[queue])
+          older[queue] <= older[queue] - LEVEL_BITS'(popped[queue]);
+        else if (older[queue] != '0 && popped[queue])
+          older[queue] <= older[queue] - 1'b1;
       case (snapshot_state)
         SNAPSHOT_IDLE:
           if (snapshot_request) begin
             host_kind <= snapshot_kind;
             host_index <= snapshot_index;
-            if (!request_located && !request_folded) begin
-              snapshot_value <= '0;
-              snapshot_done <= 1'b1;
-            end else if (request_folded) begin
+            host_bank <= request_bank;
+            host_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
+                            ? {1'b0, snapshot_index} : {2'b00, snapshot_index[1:0], snapshot_kind};
+            host_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
+            host_field <= global_kind(snapshot_kind) ? snapshot_kind[1:0] : transmit_field(snapshot_kind);
+            if (folded_kind(snapshot_kind)) begin
               snapshot_state <= SNAPSHOT_FOLD;
               host_fold_pending <= 1'b1;
+            end else if (request_rowed) begin
+              snapshot_state <= SNAPSHOT_SLOT;
+            end else if (request_kept) begin
+              snapshot_state <= SNAPSHOT_ARM;
+              host_group <= request_group;
             end else begin
-              // wait for the events queued before the request
-              snapshot_state <= SNAPSHOT_BARRIER;
-              for (int source = 0; source < SOURCES; source++)
-                if (receive_kind(snapshot_kind) == (source < RECEIVE_SOURCES))
-                  older[source] <= level[source] - LEVEL_BITS'(pop[source]);
-                else older[source] <= '0;
+              snapshot_value <= '0;
+              snapshot_done <= 1'b1;
             end
           end
+        // Count the events queued a cycle after the request and count every pop a cycle late, so
+        // that no arbiter output reaches the barrier counts. The barrier then clears a cycle late.
+        SNAPSHOT_ARM: begin
+          for (int queue = 0; queue < QUEUES; queue++) older[queue] <= host_group[queue] ? level[queue] : '0;
+          snapshot_state <= SNAPSHOT_SETTLE;
+        end
+        SNAPSHOT_SETTLE:
+          snapshot_state <= SNAPSHOT_BARRIER;
         SNAPSHOT_BARRIER:
           if (older_clear) snapshot_state <= SNAPSHOT_OPERATE;
         SNAPSHOT_OPERATE:
           snapshot_state <= SNAPSHOT_CAPTURE;
         SNAPSHOT_CAPTURE:
           if (capture_valid[host_bank]) begin
-            snapshot_value <= capture_value[host_bank];
+            snapshot_value <= host_kind == COUNT_BYTES_SENT ? bytes_capture_value : capture_value[host_bank];
             snapshot_done <= 1'b1;
             snapshot_state <= SNAPSHOT_IDLE;
           end
+        SNAPSHOT_SLOT:
+          if (slot == host_row) snapshot_state <= SNAPSHOT_SLOT_CAPTURE;
+        SNAPSHOT_SLOT_CAPTURE: begin
+          snapshot_value <= row_sum[host_field];
+          snapshot_done <= 1'b1;
+          snapshot_state <= SNAPSHOT_IDLE;
+        end
         SNAPSHOT_FOLD:
           if (host_fold_taken) begin
             host_fold_pending <= 1'b0;
@@ -244,100 +317,87 @@ module host_counters
       endcase
     end
 
-  // device-wide counts wait in accumulators for a free slot of the transmit bank
-  logic [3:0] accumulated_nonzero, accumulated_urgent;
-  logic [1:0] flush_choice;
-  logic flush_any, flush_urgent, flush_take, host_takes_global;
-
-  always_comb begin
-    flush_any = 1'b0;
-    flush_urgent = 1'b0;
-    flush_choice = '0;
-    for (int counter = 0; counter < 4; counter++) begin
-      accumulated_nonzero[counter] = accumulated[counter] != '0;
-      accumulated_urgent[counter] = accumulated[counter] >= 16'h8000;
-    end
-    for (int counter = 3; counter >= 0; counter--)
-      if (accumulated_nonzero[counter]) begin
-        flush_any = 1'b1;
-        flush_choice = 2'(counter);
-      end
-    if (accumulated_urgent != '0) begin
-      flush_urgent = 1'b1;
-      for (int counter = 3; counter >= 0; counter--)
-        if (accumulated_urgent[counter]) flush_choice = 2'(counter);
-    end
-  end
-
-  assign host_takes_global = host_operate && global_kind(host_kind);
-
-  always_ff @(posedge clock)
-    if (reset) begin
-      accumulated <= '0;
-    end else begin
-      for (int counter = 0; counter < 4; counter++)
-        if ((flush_take && flush_choice == 2'(counter))
-            || (host_takes_global && host_kind[1:0] == 2'(counter)))
-          accumulated[counter] <= 16'(global_amount[counter]);
-        else
-          accumulated[counter] <= accumulated[counter] + 16'(global_amount[counter]);
-    end
-
-  // one round-robin arbiter per event bank
+  // one round-robin arbiter per event bank, with a registered operation behind it
   logic [BANKS-1:0] bank_op_valid, bank_op_write, bank_op_capture;
   logic [BANKS-1:0][8:0] bank_op_address;
   logic [BANKS-1:0][31:0] bank_op_amount;
-  logic [BANKS-1:0][SOURCES-1:0] grant;
+  logic [BANKS-1:0][QUEUES-1:0] grant;
   logic [BANKS-1:0] grant_any;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
-    localparam int FIRST = (bank < 2) ? 0 : RECEIVE_SOURCES;
-    localparam int COUNT = (bank < 2) ? RECEIVE_SOURCES : TRANSMIT_SOURCES;
+    localparam int FIRST = bank < 2 ? 0 : bank == 2 ? SENT_FIRST : FLUSHED_FIRST;
+    localparam int COUNT = bank < 2 ? RECEIVE_SOURCES : PORTS;
 
-    logic [COUNT-1:0] request, chosen;
-    logic host_here, flush_here, slot_free;
-    counter_event_t granted;
-    logic [8:0] granted_address;
+    logic [COUNT-1:0] request, chosen, above;
+    logic [$clog2(COUNT)-1:0] pointer;
+    logic host_here, slot_free;
+    logic [7:0] granted_address;
+    logic [15:0] granted_amount;
 
     assign host_here = host_operate && host_bank == bank_t'(bank);
-    assign flush_here = bank == BANK_TRANSMIT && flush_any;
-    assign slot_free = !clearing && !host_here && !(flush_here && flush_urgent);
+    assign slot_free = !clearing && !host_here;
 
     for (genvar offset = 0; offset < COUNT; offset++) begin : requests
-      assign request[offset] = head_valid[FIRST + offset] && !head[FIRST + offset].discard
-                               && head[FIRST + offset].bank == 2'(bank);
+      if (bank < 2) begin : receive_request
+        assign request[offset] = head_valid[FIRST + offset] && head_high[FIRST + offset] == 1'(bank);
+      end else begin : port_request
+        assign request[offset] = head_valid[FIRST + offset];
+      end
     end
 
-    // lowest requester above the last grant, else the lowest one
-    logic [COUNT-1:0] above, masked_first, plain_first;
-
-    assign masked_first = (request & above) & ~((request & above) - 1'b1);
-    assign plain_first = request & ~(request - 1'b1);
-    assign chosen = !slot_free ? '0 : (request & above) != '0 ? masked_first : plain_first;
-
+    // Rotate the first choice every cycle instead of after each grant, which keeps the grant out
+    // of the arbiter state and still serves a waiting source within COUNT cycles.
     always_ff @(posedge clock)
-      if (reset) above <= '1;
-      else if (chosen != '0) above <= ~((chosen << 1) - 1'b1);
+      if (reset) begin
+        pointer <= '0;
+        above <= '1;
+      end else if (pointer == ($bits(pointer))'(COUNT - 1)) begin
+        pointer <= '0;
+        above <= '1;
+      end else begin
+        pointer <= pointer + 1'b1;
+        above <= above << 1;
+      end
+
+    // lowest requester at or above the pointer, else the lowest one
+    always_comb begin
+      logic found;
+      chosen = '0;
+      found = 1'b0;
+      for (int offset = 0; offset < COUNT; offset++)
+        if (!found && request[offset] && above[offset]) begin
+          chosen[offset] = 1'b1;
+          found = 1'b1;
+        end
+      for (int offset = 0; offset < COUNT; offset++)
+        if (!found && request[offset]) begin
+          chosen[offset] = 1'b1;
+          found = 1'b1;
+        end
+      if (!slot_free) chosen = '0;
+    end
 
     always_comb begin
       grant[bank] = '0;
       grant[bank][FIRST +: COUNT] = chosen;
-      granted = '0;
       granted_address = '0;
+      granted_amount = '0;
       for (int candidate = 0; candidate < COUNT; candidate++)
-        if (chosen[candidate]) granted = granted | head[FIRST + candidate];
-      granted_address = granted.address;
+        if (chosen[candidate]) begin
+          granted_address = granted_address | head_address[FIRST + candidate];
+          granted_amount = granted_amount | head_amount[FIRST + candidate];
+        end
     end
 
     assign grant_any[bank] = chosen != '0;
 
-    // host read first, then an urgent accumulator, then the events, then any accumulator
+    // clearing first, then the host capture, then the events
     always_comb begin
-      bank_op_valid[bank] = 1'b0;
+      bank_op_valid[bank] = grant_any[bank];
       bank_op_write[bank] = 1'b0;
       bank_op_capture[bank] = 1'b0;
-      bank_op_address[bank] = granted_address;
-      bank_op_amount[bank] = 32'(granted.amount);
+      bank_op_address[bank] = {1'b0, granted_address};
+      bank_op_amount[bank] = bank == int'(BANK_FLUSHED) ? 32'd1 : 32'(granted_amount);
       if (clearing) begin
         bank_op_valid[bank] = clear_address < 11'd512;
         bank_op_write[bank] = 1'b1;
@@ -347,30 +407,97 @@ module host_counters
         bank_op_valid[bank] = 1'b1;
         bank_op_capture[bank] = 1'b1;
         bank_op_address[bank] = host_address;
-        bank_op_amount[bank] = host_amount;
-      end else if (flush_here && (flush_urgent || !grant_any[bank])) begin
-        bank_op_valid[bank] = 1'b1;
-        bank_op_address[bank] = {1'b0, 3'b111, flush_choice, 3'b000};
-        bank_op_amount[bank] = 32'(accumulated[flush_choice]);
-      end else if (grant_any[bank]) begin
-        bank_op_valid[bank] = 1'b1;
+        bank_op_amount[bank] = '0;
       end
     end
 
-    host_counter_bank #(.DEPTH(512)) storage (
-      .clock(clock), .reset(reset),
-      .op_valid(bank_op_valid[bank]), .op_address(bank_op_address[bank]), .op_amount(bank_op_amount[bank]),
-      .op_write(bank_op_write[bank]), .op_capture(bank_op_capture[bank]),
-      .capture_valid(capture_valid[bank]), .capture_value(capture_value[bank]));
-  end
+    // The sent bank holds COPIES_SENT and BYTES_SENT at the same address in two RAMs, so one
+    // operation counts the copy and its bytes.
+    if (bank == int'(BANK_SENT)) begin : pair
+      host_counter_bank #(.DEPTH(512)) copies (
+        .clock(clock), .reset(reset),
+        .op_valid(bank_op_valid[bank]), .op_address(bank_op_address[bank]),
+        .op_amount(32'(grant_any[bank])), .op_write(bank_op_write[bank]), .op_capture(bank_op_capture[bank]),
+        .capture_valid(capture_valid[bank]), .capture_value(capture_value[bank]));
 
-  assign flush_take = !clearing && flush_any && !(host_operate && host_bank == BANK_TRANSMIT)
-                      && (flush_urgent || !grant_any[BANK_TRANSMIT]);
+      host_counter_bank #(.DEPTH(512)) bytes (
+        .clock(clock), .reset(reset),
+        .op_valid(bank_op_valid[bank]), .op_address(bank_op_address[bank]),
+        .op_amount(bank_op_amount[bank]), .op_write(bank_op_write[bank]), .op_capture(bank_op_capture[bank]),
+        .capture_valid(), .capture_value(bytes_capture_value));
+    end else begin : single
+      host_counter_bank #(.DEPTH(512)) storage (
+        .clock(clock), .reset(reset),
+        .op_valid(bank_op_valid[bank]), .op_address(bank_op_address[bank]),
+        .op_amount(bank_op_amount[bank]), .op_write(bank_op_write[bank]), .op_capture(bank_op_capture[bank]),
+        .capture_valid(capture_valid[bank]), .capture_value(capture_value[bank]));
+    end
+  end
 
   always_comb begin
-    pop = head_discard;
+    pop = '0;
     for (int bank = 0; bank < BANKS; bank++) pop = pop | grant[bank];
   end
+
+  // Per-port transmit counts and the device-wide counts wait in small accumulators, and one row
+  // (a port, or the device-wide row) is added into the row RAM per cycle in turn. Every row comes
+  // round every nine cycles, so no accumulator can pass nine strobes and none can overflow.
+  logic [PORTS-1:0][3:0] frames_waiting, aborted_waiting, corrupted_waiting;
+  logic [PORTS-1:0][14:0] bytes_waiting;
+  logic [3:0][5:0] global_waiting;
+  logic [3:0] slot_written;
+  logic [3:0][31:0] row_amount, row_value;
+  logic [127:0] row_memory [16];
+
+  always_ff @(posedge clock)
+    if (reset) slot <= '0;
+    else if (slot == 4'(ROWS - 1)) slot <= '0;
+    else slot <= slot + 4'd1;
+
+  // drain the row of this slot and count the strobes of this cycle
+  always_ff @(posedge clock)
+    if (reset) begin
+      frames_waiting <= '0;
+      bytes_waiting <= '0;
+      aborted_waiting <= '0;
+      corrupted_waiting <= '0;
+      global_waiting <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++)
+        if (slot == 4'(port)) begin
+          frames_waiting[port] <= 4'(sent_valid[port]);
+          bytes_waiting[port] <= sent_valid[port] ? 15'(sent_bytes[port]) : '0;
+          aborted_waiting[port] <= 4'(aborted[port]);
+          corrupted_waiting[port] <= 4'(corrupted[port]);
+        end else begin
+          frames_waiting[port] <= frames_waiting[port] + 4'(sent_valid[port]);
+          bytes_waiting[port] <= bytes_waiting[port] + (sent_valid[port] ? 15'(sent_bytes[port]) : '0);
+          aborted_waiting[port] <= aborted_waiting[port] + 4'(aborted[port]);
+          corrupted_waiting[port] <= corrupted_waiting[port] + 4'(corrupted[port]);
+        end
+      for (int counter = 0; counter < 4; counter++)
+        if (slot == 4'(PORTS)) global_waiting[counter] <= 6'(global_amount[counter]);
+        else global_waiting[counter] <= global_waiting[counter] + 6'(global_amount[counter]);
+    end
+
+  always_ff @(posedge clock) begin
+    slot_written <= slot;
+    row_value <= row_memory[slot];
+    row_amount <= '0;
+    for (int port = 0; port < PORTS; port++)
+      if (slot == 4'(port))
+        row_amount <= {32'(corrupted_waiting[port]), 32'(aborted_waiting[port]), 32'(bytes_waiting[port]),
+                       32'(frames_waiting[port])};
+    if (slot == 4'(PORTS))
+      for (int counter = 0; counter < 4; counter++) row_amount[counter] <= 32'(global_waiting[counter]);
+  end
+
+  always_comb
+    for (int field = 0; field < 4; field++) row_sum[field] = row_value[field] + row_amount[field];
+
+  always_ff @(posedge clock)
+    if (clearing && clear_address < 11'd16) row_memory[clear_address[3:0]] <= '0;
+    else row_memory[slot_written] <= row_sum;
 
   // background fold sweep over every banked counter
   logic [7:0] sweep_index;

@@ -3,9 +3,7 @@ module host_port
   import router_pkg::*;
 #(
   parameter int RECEIVE_SOURCES = 9,
-  parameter int TRANSMIT_SOURCES = 8,
-  parameter int MDC_HALF_PERIOD = 20,
-  localparam int SOURCES = RECEIVE_SOURCES + TRANSMIT_SOURCES
+  parameter int MDC_HALF_PERIOD = 20
 ) (
   input  logic clock,
   input  logic reset,
@@ -94,11 +92,22 @@ module host_port
   input  logic result_valid,
   input  logic [31:0] result_value,
 
-  // counter events
-  input  logic [SOURCES-1:0] event_valid,
-  input  logic [SOURCES-1:0][4:0] event_kind,
-  input  logic [SOURCES-1:0][7:0] event_index,
-  input  logic [SOURCES-1:0][15:0] event_amount,
+  // receive counter events
+  input  logic [RECEIVE_SOURCES-1:0] event_valid,
+  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
+  input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
+
+  // egress counter strobes
+  input  logic [PORTS-1:0] sent_valid,
+  input  leg_t [PORTS-1:0] sent_interface,
+  input  logic [PORTS-1:0][10:0] sent_bytes,
+  input  logic [PORTS-1:0] flushed_valid,
+  input  leg_t [PORTS-1:0] flushed_interface,
+  input  logic [PORTS-1:0] aborted,
+  input  logic [PORTS-1:0] corrupted,
+
+  // device-wide counts
   input  logic [3:0][2:0] global_amount,
 
   // PHY management
@@ -126,9 +135,7 @@ module host_port
     .request_data(request_data), .response_toggle(response_toggle), .response_data(response_data),
     .core_ready(core_ready), .core_irq(core_irq));
 
-  host_registers #(
-    .RECEIVE_SOURCES(RECEIVE_SOURCES), .TRANSMIT_SOURCES(TRANSMIT_SOURCES), .MDC_HALF_PERIOD(MDC_HALF_PERIOD)
-  ) registers (
+  host_registers #(.RECEIVE_SOURCES(RECEIVE_SOURCES), .MDC_HALF_PERIOD(MDC_HALF_PERIOD)) registers (
     .request_toggle(request_toggle), .request_address(request_address), .request_write(request_write),
     .request_data(request_data), .response_toggle(response_toggle), .response_data(response_data),
     .core_ready(core_ready), .core_irq(core_irq),
@@ -152,7 +159,9 @@ module host_port
     .counter_valid(counter_valid), .counter_ready(counter_ready), .counter_kind(counter_kind),
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index),
-    .event_amount(event_amount), .global_amount(global_amount), .mdc(mdc), .mdio_out(mdio_out),
+    .event_amount(event_amount), .sent_valid(sent_valid), .sent_interface(sent_interface),
+    .sent_bytes(sent_bytes), .flushed_valid(flushed_valid), .flushed_interface(flushed_interface),
+    .aborted(aborted), .corrupted(corrupted), .global_amount(global_amount), .mdc(mdc), .mdio_out(mdio_out),
     .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n), .phy_irq_n(phy_irq_n));
 
 endmodule

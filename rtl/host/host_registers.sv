@@ -4,9 +4,7 @@ module host_registers
   import router_regs_pkg::*;
 #(
   parameter int RECEIVE_SOURCES = 9,
-  parameter int TRANSMIT_SOURCES = 8,
-  parameter int MDC_HALF_PERIOD = 20,
-  localparam int SOURCES = RECEIVE_SOURCES + TRANSMIT_SOURCES
+  parameter int MDC_HALF_PERIOD = 20
 ) (
   input  logic clock,
   input  logic reset,
@@ -84,10 +82,17 @@ module host_registers
   input  logic [31:0] result_value,
 
   // counter events
-  input  logic [SOURCES-1:0] event_valid,
-  input  logic [SOURCES-1:0][4:0] event_kind,
-  input  logic [SOURCES-1:0][7:0] event_index,
-  input  logic [SOURCES-1:0][15:0] event_amount,
+  input  logic [RECEIVE_SOURCES-1:0] event_valid,
+  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
+  input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
+  input  logic [PORTS-1:0] sent_valid,
+  input  leg_t [PORTS-1:0] sent_interface,
+  input  logic [PORTS-1:0][10:0] sent_bytes,
+  input  logic [PORTS-1:0] flushed_valid,
+  input  leg_t [PORTS-1:0] flushed_interface,
+  input  logic [PORTS-1:0] aborted,
+  input  logic [PORTS-1:0] corrupted,
   input  logic [3:0][2:0] global_amount,
 
   // PHY management
@@ -98,9 +103,6 @@ module host_registers
   output logic [PORTS-1:0] phy_reset_n,
   input  logic [1:0] phy_irq_n
 );
-
-  // status bit missing from router_regs_pkg
-  localparam int MDIO_COMMAND_NO_RESPONSE = 12;
 
   // synchronize the request toggle
   logic toggle_sync;
@@ -292,10 +294,12 @@ module host_registers
 
   assign snapshot_request = decode && !writing && select_counter_low;
 
-  host_counters #(.RECEIVE_SOURCES(RECEIVE_SOURCES), .TRANSMIT_SOURCES(TRANSMIT_SOURCES)) counters (
+  host_counters #(.RECEIVE_SOURCES(RECEIVE_SOURCES)) counters (
     .clock(clock), .reset(reset), .clearing(counters_clearing),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
-    .global_amount(global_amount),
+    .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
+    .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .aborted(aborted),
+    .corrupted(corrupted), .global_amount(global_amount),
     .fold_valid(counter_valid), .fold_ready(counter_ready), .fold_kind(counter_kind), .fold_index(counter_index),
     .fold_result_valid(result_valid), .fold_result_value(result_value),
     .snapshot_request(snapshot_request), .snapshot_kind(select_kind), .snapshot_index(select_index),
@@ -370,7 +374,7 @@ module host_registers
 
   always_comb begin
     ecc_event = global_amount[3] != '0 || (entry_done && entry_uncorrectable);
-    for (int source = 0; source < SOURCES; source++)
+    for (int source = 0; source < RECEIVE_SOURCES; source++)
       if (event_valid[source] && event_kind[source] == COUNT_LOOKUP_UNCORRECTABLE) ecc_event = 1'b1;
     irq_events = '0;
     irq_events[IRQ_RX_CLOCK_LOST +: PORTS] = rx_clock_lost & ~clock_lost_before;

@@ -60,6 +60,7 @@ package router_regs_pkg;
   localparam int MDIO_COMMAND_START = 15;
   localparam int MDIO_COMMAND_READ = 14;
   localparam int MDIO_COMMAND_BUSY = 13;
+  localparam int MDIO_COMMAND_NO_RESPONSE = 12;
   localparam int MDIO_COMMAND_PHY = 5;
   localparam int MDIO_COMMAND_REGISTER = 0;
 

@@ -5,8 +5,7 @@ module host_tb;
   import router_regs_pkg::*;
 
   localparam int RECEIVE_SOURCES = 9;
-  localparam int TRANSMIT_SOURCES = 8;
-  localparam int SOURCES = RECEIVE_SOURCES + TRANSMIT_SOURCES;
+  localparam int SOURCES = RECEIVE_SOURCES;
   localparam realtime CORE_PERIOD = 11111.111;
 
   // clocks, the core clock can be stopped to mimic an unlocked PLL
@@ -104,8 +103,11 @@ module host_tb;
   logic [SOURCES-1:0][7:0] event_index = '0;
   logic [SOURCES-1:0][15:0] event_amount = '0;
   logic [3:0][2:0] global_amount = '0;
+  logic [PORTS-1:0] sent_valid = '0, flushed_valid = '0, aborted = '0, corrupted = '0;
+  leg_t [PORTS-1:0] sent_interface = '0, flushed_interface = '0;
+  logic [PORTS-1:0][10:0] sent_bytes = '0;
 
-  host_port #(.RECEIVE_SOURCES(RECEIVE_SOURCES), .TRANSMIT_SOURCES(TRANSMIT_SOURCES)) dut (
+  host_port #(.RECEIVE_SOURCES(RECEIVE_SOURCES)) dut (
     .clock(core_clock), .reset(core_reset), .host_clock(host_clock), .host_reset(host_reset),
     .core_pll_locked(core_pll_locked), .tx_pll_locked(tx_pll_locked), .sram_reset(sram_reset_request),
     .ad_in(ad_in), .ad_out(ad_out), .ad_drive(ad_drive), .ale(ale), .cs_n(cs_n), .wr_n(wr_n), .rd_n(rd_n),
@@ -134,6 +136,8 @@ module host_tb;
     .counter_valid(counter_valid), .counter_ready(counter_ready), .counter_kind(counter_kind),
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
+    .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
+    .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .aborted(aborted), .corrupted(corrupted),
     .global_amount(global_amount),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n),
     .phy_irq_n(phy_irq_n));
@@ -312,20 +316,8 @@ module host_tb;
     return pick == 14 ? COUNT_RX_ABORTED : 5'(COUNT_RX_GOOD + pick);
   endfunction
 
-  function automatic logic [4:0] random_transmit_kind();
-    case ($urandom % 7)
-      0: return COUNT_COPIES_SENT;
-      1: return COUNT_BYTES_SENT;
-      2: return COUNT_COPIES_FLUSHED;
-      3: return COUNT_TX_FRAMES;
-      4: return COUNT_TX_BYTES;
-      5: return COUNT_TX_ABORTED;
-      default: return COUNT_TX_CORRUPTED;
-    endcase
-  endfunction
-
   // Receive sources send bursts of up to three strobes at least 17 cycles apart, as a parser
-  // does at the end of a frame, and transmit sources up to four per 60 cycles.
+  // does at the end of a frame.
   logic inject = 1'b0;
   logic [4:0] inject_kind;
   logic [7:0] inject_index;
@@ -355,23 +347,18 @@ module host_tb;
           event_gap[source]--;
         end else if ($urandom % 8 == 0) begin
           fire = 1'b1;
-          event_burst[source] = source < RECEIVE_SOURCES ? $urandom % 3 : $urandom % 4;
-          event_gap[source] = source < RECEIVE_SOURCES ? 17 : 56;
+          event_burst[source] = $urandom % 3;
+          event_gap[source] = 17;
         end
         if (fire) begin
           if (source < 8) begin
             kind = random_receive_kind();
             index = 8'(source);
-          end else if (source == 8) begin
+          end else begin
             kind = 5'(COUNT_LOOKUP_MISS + $urandom % 3);
             index = 8'($urandom % 8);
-          end else begin
-            kind = random_transmit_kind();
-            index = (kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT || kind == COUNT_COPIES_FLUSHED)
-                    ? 8'($urandom % 256) : 8'(source - RECEIVE_SOURCES);
           end
-          amount = (kind == COUNT_RX_BYTES || kind == COUNT_BYTES_SENT || kind == COUNT_TX_BYTES)
-                   ? 16'(64 + $urandom % 1463) : 16'd1;
+          amount = kind == COUNT_RX_BYTES ? 16'(64 + $urandom % 1463) : 16'd1;
           event_valid[source] <= 1'b1;
           event_kind[source] <= kind;
           event_index[source] <= index;
@@ -393,6 +380,113 @@ module host_tb;
       event_gap[source] = 0;
       event_burst[source] = 0;
     end
+
+  // Egress strobes as the readers make them: a port sends a copy at most once per SENT_SPACING
+  // cycles, and a flush strobes up to eight copies of a bundle word in consecutive cycles with
+  // at least one free cycle before the next word. Aborted and corrupted may come in any cycle.
+  localparam int SENT_SPACING = 15;
+  logic egress_on = 1'b0, egress_full = 1'b0, port_counts_full = 1'b0;
+  int flush_port = -1, flush_left = 0, flush_word = 8, flush_word_left = 0;
+  int sent_wait [PORTS];
+  longint sent_total = 0, flushed_total = 0, flush_idle_cycles = 0;
+
+  initial
+    for (int port = 0; port < PORTS; port++) sent_wait[port] = 0;
+
+  // deepest sent and flushed queues seen
+  int sent_queue_worst = 0, flushed_queue_worst = 0;
+
+  always @(posedge core_clock)
+    for (int port = 0; port < PORTS; port++) begin
+      if (int'(dut.registers.counters.level[RECEIVE_SOURCES + port]) > sent_queue_worst)
+        sent_queue_worst = int'(dut.registers.counters.level[RECEIVE_SOURCES + port]);
+      if (int'(dut.registers.counters.level[RECEIVE_SOURCES + PORTS + port]) > flushed_queue_worst)
+        flushed_queue_worst = int'(dut.registers.counters.level[RECEIVE_SOURCES + PORTS + port]);
+    end
+
+  // build each cycle's strobes in blocking copies and drive them whole
+  logic [PORTS-1:0] sent_next, flushed_next, aborted_next, corrupted_next;
+  leg_t [PORTS-1:0] sent_interface_next, flushed_interface_next;
+  logic [PORTS-1:0][10:0] sent_bytes_next;
+
+  always @(negedge core_clock) begin
+    sent_next = '0;
+    flushed_next = '0;
+    aborted_next = '0;
+    corrupted_next = '0;
+    sent_interface_next = sent_interface;
+    sent_bytes_next = sent_bytes;
+    flushed_interface_next = flushed_interface;
+    if (!core_reset) begin
+      for (int port = 0; port < PORTS; port++) begin
+        bit send, abort, corrupt;
+        abort = port_counts_full || (egress_on && $urandom % 64 == 0);
+        corrupt = port_counts_full || (egress_on && $urandom % 64 == 0);
+        if (sent_wait[port] > 0) sent_wait[port]--;
+        send = sent_wait[port] == 0 && (egress_full || (egress_on && $urandom % 24 == 0));
+        if (send) begin
+          leg_t leg;
+          logic [10:0] bytes;
+          leg = 8'($urandom);
+          bytes = 11'(64 + $urandom % 1463);
+          sent_next = sent_next | (PORTS'(1) << port);
+          sent_interface_next[port] = leg;
+          sent_bytes_next[port] = bytes;
+          model_count[COUNT_COPIES_SENT][leg] += 1;
+          model_count[COUNT_BYTES_SENT][leg] += longint'(bytes);
+          model_count[COUNT_TX_FRAMES][port] += 1;
+          model_count[COUNT_TX_BYTES][port] += longint'(bytes);
+          sent_wait[port] = SENT_SPACING + (egress_full ? 0 : $urandom % 40);
+          sent_total++;
+        end
+        if (abort) begin
+          aborted_next = aborted_next | (PORTS'(1) << port);
+          model_count[COUNT_TX_ABORTED][port] += 1;
+        end
+        if (corrupt) begin
+          corrupted_next = corrupted_next | (PORTS'(1) << port);
+          model_count[COUNT_TX_CORRUPTED][port] += 1;
+        end
+      end
+
+      // one port at a time flushes, a word of up to eight copies after each free cycle
+      if (flush_port < 0 && egress_on && $urandom % 200 == 0) begin
+        flush_port = $urandom % PORTS;
+        flush_left = 1 + $urandom % 60;
+        flush_word = 1 + $urandom % 8;
+      end
+      if (flush_port >= 0) begin
+        if (flush_word_left == 0) begin
+          flush_word_left = flush_word;
+          flush_idle_cycles++;
+        end else begin
+          leg_t leg;
+          leg = 8'($urandom);
+          flushed_next = flushed_next | (PORTS'(1) << flush_port);
+          flushed_interface_next[flush_port] = leg;
+          model_count[COUNT_COPIES_FLUSHED][leg] += 1;
+          flushed_total++;
+          flush_word_left--;
+          flush_left--;
+          if (flush_left == 0) begin
+            flush_port = -1;
+            flush_word_left = 0;
+          end
+        end
+      end
+    end else begin
+      flush_port = -1;
+      flush_left = 0;
+      flush_word_left = 0;
+    end
+    sent_valid <= sent_next;
+    sent_interface <= sent_interface_next;
+    sent_bytes <= sent_bytes_next;
+    flushed_valid <= flushed_next;
+    flushed_interface <= flushed_interface_next;
+    aborted <= aborted_next;
+    corrupted <= corrupted_next;
+  end
 
   function automatic longint reference_count(input logic [4:0] kind, input logic [7:0] index);
     if (kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU)
@@ -720,6 +814,7 @@ module host_tb;
   task automatic counter_test(input int reads);
     $display("counters: %0d random reads under traffic", reads);
     events_on = 1'b1;
+    egress_on = 1'b1;
     fold_bumps = 1'b1;
     fold_measure = 1'b0;
     for (int kind = 0; kind < 6; kind++)
@@ -741,6 +836,8 @@ module host_tb;
   task automatic counter_sweep_test();
     $display("counters: full read after the traffic stops");
     events_on = 1'b0;
+    egress_on = 1'b0;
+    wait (flush_port < 0);
     fold_measure = 1'b0;
     fold_bumps = 1'b0;
     repeat (100) @(posedge core_clock);
@@ -750,6 +847,57 @@ module host_tb;
              kind >= COUNT_LOOKUP_DISCARDED ? 1 : 256;
       for (int index = 0; index < last; index += (last == 256 ? 17 : 1)) check_counter(5'(kind), 8'(index));
     end
+  endtask
+
+  // every port sends at the closest spacing while one port flushes for a long time
+  task automatic egress_rate_test(input int flushes);
+    longint sent_before, flushed_before;
+    int reads;
+    $display("egress strobes: sent on all ports every %0d cycles, %0d flushes of port 3 in words of 8",
+             SENT_SPACING, flushes);
+    events_on = 1'b1;
+    egress_on = 1'b0;
+    wait (flush_port < 0);
+    sent_before = sent_total;
+    flushed_before = flushed_total;
+    egress_full = 1'b1;
+    port_counts_full = 1'b1;
+    flush_word = 8;
+    flush_left = flushes;
+    flush_port = 3;
+    reads = 0;
+    while (flush_port >= 0) begin
+      logic [4:0] kind;
+      logic [7:0] index;
+      case (reads % 4)
+        0: kind = COUNT_COPIES_FLUSHED;
+        1: kind = COUNT_COPIES_SENT;
+        2: kind = COUNT_BYTES_SENT;
+        default: kind = 5'(COUNT_TX_FRAMES + $urandom % 3);
+      endcase
+      if (reads % 9 == 8) kind = COUNT_TX_CORRUPTED;
+      index = kind >= COUNT_TX_FRAMES ? 8'($urandom % 8) : 8'($urandom);
+      check_counter(kind, index);
+      reads++;
+      if (reads == 60) port_counts_full = 1'b0;
+    end
+    egress_full = 1'b0;
+    port_counts_full = 1'b0;
+    events_on = 1'b0;
+    $display("  %0d copies sent and %0d flushed during the flush, %0d counter reads, %0d passed, %0d failed",
+             sent_total - sent_before, flushed_total - flushed_before, reads, passed, failed);
+    check(flushed_total - flushed_before == longint'(flushes), "every flush strobe was driven");
+    $display("  deepest sent queue %0d of 4, deepest flushed queue %0d of 16", sent_queue_worst, flushed_queue_worst);
+    repeat (100) @(posedge core_clock);
+    for (int index = 0; index < 256; index++) begin
+      check_counter(COUNT_COPIES_FLUSHED, 8'(index));
+      check_counter(COUNT_COPIES_SENT, 8'(index));
+      check_counter(COUNT_BYTES_SENT, 8'(index));
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int kind = COUNT_TX_FRAMES; kind <= COUNT_TX_ABORTED; kind++) check_counter(5'(kind), 8'(port));
+    for (int port = 0; port < PORTS; port++) check_counter(COUNT_TX_CORRUPTED, 8'(port));
+    $display("  every transmit and interface counter read, %0d passed, %0d failed", passed, failed);
   endtask
 
   task automatic record_test(input int commits);
@@ -1046,6 +1194,7 @@ module host_tb;
     registers_test();
     irq_test();
     counter_test(400);
+    egress_rate_test(3000);
     record_test(24);
     mdio_test();
     counter_sweep_test();

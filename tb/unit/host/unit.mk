@@ -42,9 +42,11 @@ unit-host: $(HOST_BUILD)/host_tb
 		grep -q '^[0-9]* passed, 0 failed$$' $(HOST_BUILD)/host_tb_$$period.log || exit 1; \
 	done
 
-# out-of-context synthesis and place and route of the host port alone, at 120 MHz
+# out-of-context synthesis and place and route of the host port alone, at 120 MHz, one seed per
+# nextpnr process side by side because the placer and router use one core each
 HOST_OOC := $(HOST_ROOT)/build/ooc/host
 HOST_RTL := $(filter $(HOST_ROOT)/rtl/pkg/% $(HOST_ROOT)/rtl/common/% $(HOST_ROOT)/rtl/host/%,$(HOST_SOURCES))
+HOST_SEEDS ?= 1 2 3 4
 
 .PHONY: ooc-host
 
@@ -52,18 +54,33 @@ ooc-host:
 	@mkdir -p $(HOST_OOC)
 	yosys -q -l $(HOST_OOC)/synth.log -p "read_slang $(HOST_RTL) --top host_port; hierarchy -top host_port; \
 		synth_ecp5 -top host_port -nowidelut -json $(HOST_OOC)/host_port.json; tee -o $(HOST_OOC)/utilization.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1 \
-		--json $(HOST_OOC)/host_port.json --report $(HOST_OOC)/report.json --log $(HOST_OOC)/pnr.log --quiet
-	grep -E 'Max frequency for clock' $(HOST_OOC)/pnr.log | tail -2
+	@for seed in $(HOST_SEEDS); do \
+		mkdir -p $(HOST_OOC)/seed$$seed; \
+		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed $$seed \
+			--json $(HOST_OOC)/host_port.json --report $(HOST_OOC)/seed$$seed/report.json \
+			--log $(HOST_OOC)/seed$$seed/pnr.log --quiet > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(HOST_SEEDS); do \
+		result=$$(grep -E "Max frequency for clock +'clock'" $(HOST_OOC)/seed$$seed/pnr.log | tail -1); \
+		if [ -z "$$result" ]; then echo "ooc-host: seed $$seed has no timing result"; status=1; \
+		else echo "ooc-host: seed $$seed: $${result#*: }"; fi; \
+		echo "$$result" | grep -q PASS || status=1; \
+	done; exit $$status
 
 # Planted faults: each copy of the RTL carries one fault, and the testbench must fail on it.
 # 1: the counter bank stops forwarding the result written in the cycle of its read
 # 2: the core forgets to adopt the host's toggle when its reset ends
 # 3: the MDIO master samples ten cycles after the rising MDC edge instead of one before
+# 4: a per-port row drops the sent strobe of the cycle in which it is drained
+# 5: the snapshot barrier forgets the pops made while it loads, and waits for pops that never come
+# 6: a flushed strobe is lost when its queue is popped in the same cycle, as in a long flush
 HOST_MUTANTS := \
 	'host_counter_bank.sv|else if (add_match\[2\]) base = settled;|else if (1'"'"'b0) base = settled;' \
 	'host_registers.sv|        answer_toggle <= toggle_sync;|        answer_toggle <= answer_toggle;' \
-	'host_mdio.sv|assign sample = busy \&\& phase == '"'"'0;|assign sample = busy \&\& phase == 10;'
+	'host_mdio.sv|assign sample = busy \&\& phase == '"'"'0;|assign sample = busy \&\& phase == 10;' \
+	'host_counters.sv|frames_waiting\[port\] <= 4'"'"'(sent_valid\[port\]);|frames_waiting[port] <= '"'"'0;' \
+	'host_counters.sv|older\[queue\] - LEVEL_BITS'"'"'(popped\[queue\]);|older[queue];' \
+	'host_counters.sv|.write_valid(flushed_valid\[port\]),|.write_valid(flushed_valid[port] \&\& !pop[FLUSHED_FIRST + port]),'
 
 .PHONY: unit-host-mutants
 
