@@ -63,31 +63,44 @@ module async_fifo #(
       write_gray <= to_gray(write_pointer + 1'b1);
     end
 
-  // read side, one word held in the output register
+  // read side: the block RAM output, then a fabric register
   bit_sync #(.WIDTH(ADDRESS_BITS + 1)) write_gray_sync (
     .clock(read_clock), .reset(read_held), .data_in(write_gray), .data_out(write_gray_at_read));
 
+  // Keep the block RAM output off every consumer's logic, because its clock-to-output time alone
+  // is about 4.3 ns. A word moves from the RAM output to read_data in one cycle, so one RAM read
+  // and one output word are in flight and the FIFO still gives a word every cycle.
+  logic [WIDTH-1:0] ram_data;
+  logic ram_valid, move;
+
   assign words_waiting = (write_gray_at_read != to_gray(read_pointer));
-  assign fetch = !read_held && words_waiting && (!read_valid || read_ready);
+  assign move = ram_valid && (!read_valid || read_ready);
+  assign fetch = !read_held && words_waiting && (!ram_valid || move);
 
   always_ff @(posedge read_clock or posedge read_held)
     if (read_held) begin
       read_pointer <= '0;
       read_gray <= '0;
+      ram_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch) read_valid <= 1'b1;
+      if (fetch) ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+      if (move) read_valid <= 1'b1;
       else if (read_ready) read_valid <= 1'b0;
     end
+
+  always_ff @(posedge read_clock)
+    if (move) read_data <= ram_data;
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
     .write_clock(write_clock), .write_enable(push), .write_address(write_pointer[ADDRESS_BITS-1:0]),
     .write_data(write_data),
     .read_clock(read_clock), .read_enable(fetch), .read_address(read_pointer[ADDRESS_BITS-1:0]),
-    .read_data(read_data));
+    .read_data(ram_data));
 
 endmodule

@@ -16,30 +16,39 @@ module sync_fifo #(
 );
 
   logic [ADDRESS_BITS:0] write_pointer, read_pointer;
-  logic push, fetch, words_waiting;
+  logic [WIDTH-1:0] ram_data;
+  logic push, fetch, move, words_waiting, ram_valid;
 
+  // read through a fabric register to keep the RAM output off the consumer's logic
   assign write_ready = (write_pointer - read_pointer) != DEPTH[ADDRESS_BITS:0];
   assign push = write_valid && write_ready;
   assign words_waiting = write_pointer != read_pointer;
-  assign fetch = words_waiting && (!read_valid || read_ready);
-  assign level = write_pointer - read_pointer + {{ADDRESS_BITS{1'b0}}, read_valid};
+  assign move = ram_valid && (!read_valid || read_ready);
+  assign fetch = words_waiting && (!ram_valid || move);
+  assign level = write_pointer - read_pointer + {{ADDRESS_BITS{1'b0}}, ram_valid} + {{ADDRESS_BITS{1'b0}}, read_valid};
 
   always_ff @(posedge clock)
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      ram_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
-      if (fetch) read_valid <= 1'b1;
+      if (fetch) ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+      if (move) read_valid <= 1'b1;
       else if (read_ready) read_valid <= 1'b0;
     end
+
+  always_ff @(posedge clock)
+    if (move) read_data <= ram_data;
 
   sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
     .write_clock(clock), .write_enable(push), .write_address(write_pointer[ADDRESS_BITS-1:0]),
     .write_data(write_data),
     .read_clock(clock), .read_enable(fetch), .read_address(read_pointer[ADDRESS_BITS-1:0]),
-    .read_data(read_data));
+    .read_data(ram_data));
 
 endmodule

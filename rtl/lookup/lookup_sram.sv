@@ -11,6 +11,7 @@ module lookup_sram
 ) (
   input  logic clock,
   input  logic reset,
+  input  logic domain_reset,
 
   input  logic request_valid,
   output logic request_ready,
@@ -122,6 +123,11 @@ module lookup_sram
       default: write_word = write_step;
     endcase
 
+  // Hold OE_N on the SRAM domain's own reset only, because a core reset also holds the engine
+  // while the SRAM may still be driving the data of a read.
+  always_ff @(posedge clock)
+    sram_oe_n <= domain_reset;
+
   always_ff @(posedge clock)
     if (reset) begin
       state <= ENGINE_IDLE;
@@ -131,12 +137,10 @@ module lookup_sram
       quiet_edges <= '0;
       sram_ce_n <= 1'b1;
       sram_we_n <= 1'b1;
-      sram_oe_n <= 1'b1;
       sram_address <= '0;
     end else begin
       sram_ce_n <= !(issue_read || issue_write);
       sram_we_n <= !issue_write;
-      sram_oe_n <= 1'b0;
       if (issue_read) sram_address <= {bucket, word_count};
       else if (issue_write) sram_address <= {bucket, write_word};
 

@@ -150,7 +150,7 @@ module lookup_unit
 
   // SRAM side
   lookup_sram #(.PIN_READ_LATENCY(PIN_READ_LATENCY), .RESPONSE_DEPTH(FIFO_DEPTH)) engine (
-    .clock(sram_clock), .reset(engine_reset),
+    .clock(sram_clock), .reset(engine_reset), .domain_reset(sram_reset),
     .request_valid(engine_request_valid), .request_ready(engine_request_ready), .request(engine_request),
     .response_valid(engine_response_valid), .response_ready(engine_response_ready),
     .response(engine_response), .response_level,

@@ -82,7 +82,7 @@ module async_fifo_tb;
     end
     @(negedge write_clock) write_valid = 1'b0;
     repeat (8) @(posedge write_clock);
-    check(written == DEPTH + 1, $sformatf("accepted %0d words with one in the output register, expected %0d", written, DEPTH + 1));
+    check(written == DEPTH + 2, $sformatf("accepted %0d words with two in the output stages, expected %0d", written, DEPTH + 2));
     check(!write_ready, "not ready when full");
 
     $display("async_fifo_tb: drain in order");

@@ -80,7 +80,8 @@ module lookup_tb;
 
   sram_model sram (
     .clock(sram_clk_pin), .address(sram_addr_pin), .ce_n(sram_ce_n_pin), .we_n(sram_we_n_pin),
-    .adv_ld_n(sram_adv_ld_n_pin), .oe_n(sram_oe_n_pin), .dq(sram_dq), .driving(sram_driving));
+    .adv_ld_n(sram_adv_ld_n_pin), .oe_n(sram_oe_n_pin), .controller_reset(sram_reset), .dq(sram_dq),
+    .driving(sram_driving));
 
   // results
   int passed = 0, failed = 0;

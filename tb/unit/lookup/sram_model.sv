@@ -15,6 +15,7 @@ module sram_model #(
   input  logic we_n,
   input  logic adv_ld_n,
   input  logic oe_n,
+  input  logic controller_reset,
   inout  wire  [71:0] dq,
   output logic driving
 );
@@ -29,6 +30,7 @@ module sram_model #(
   // powers up with random contents.
   logic [71:0] memory [bit [18:0]];
   int violations = 0;
+  bit reset_since_read = 1'b0;
   longint reads = 0, writes = 0;
 
   command_t command_now, command_last, command_before;
@@ -104,8 +106,11 @@ module sram_model #(
         violation($sformatf("write %0d edges after a read", since_read));
       if (command_now.read && since_write <= WRITE_TO_READ_IDLE)
         violation($sformatf("read %0d edges after a write", since_write));
-      if (command_last.read && oe_n !== 1'b0) violation("OE_N high at the data edge of a read");
+      if (command_last.read && oe_n !== 1'b0 && !reset_since_read && !controller_reset)
+        violation("OE_N high at the data edge of a read");
     end
+    // a read cut by the controller's own reset may lose its data edge
+    reset_since_read = controller_reset || (reset_since_read && !command_now.read);
     since_read = command_now.read ? 1 : since_read + 1;
     since_write = command_now.write ? 1 : since_write + 1;
 
