@@ -101,6 +101,15 @@ expect_failure hold_violation python3 flow/hold.py "$scratch/hold_bad.sdf"
 echo "(DELAYFILE)" > "$scratch/hold_empty.sdf"
 expect_failure hold_no_paths python3 flow/hold.py "$scratch/hold_empty.sdf"
 
+# known misses: an unlisted failure, and a listed test that passes
+printf 'tb_a: reason\n' > "$scratch/misses.txt"
+if ! python3 tests/known_misses.py "$scratch/misses.txt" tb_a tb_b --failed tb_a > "$scratch/misses_good.log"; then
+  echo "check_checks: FAIL known_misses rejects a listed failure"
+  failed=$((failed + 1))
+fi
+expect_failure misses_unlisted python3 tests/known_misses.py "$scratch/misses.txt" tb_a tb_b --failed tb_a tb_b
+expect_failure misses_stale python3 tests/known_misses.py "$scratch/misses.txt" tb_a tb_b --failed
+
 # four-state run: an unknown control output
 iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
   tb/skeleton/skeleton_tb.sv -s skeleton_tb

@@ -1,0 +1,178 @@
+// RGMII PHY model
+`timescale 1fs/1fs
+module rgmii_phy_model (
+  output logic rxc,
+  output logic rx_ctl,
+  output logic [3:0] rxd,
+  input  logic txc,
+  input  logic tx_ctl,
+  input  logic [3:0] txd
+);
+
+  // times in femtoseconds
+  localparam longint NOMINAL_HALF_PERIOD = 64'd4_000_000;
+  localparam longint MONITOR_DELAY = 64'd2_000_000;
+
+  // receive clock, 125 MHz off by the port's drift
+  longint half_period = NOMINAL_HALF_PERIOD;
+  bit clock_running = 1'b1;
+
+  initial begin
+    rxc = 1'b0;
+    rx_ctl = 1'b0;
+    rxd = '0;
+  end
+
+  always begin
+    #(half_period);
+    if (clock_running) rxc = !rxc;
+  end
+
+  // drift in thousandths of a ppm
+  function automatic void set_drift(input int milli_ppm);
+    half_period = NOMINAL_HALF_PERIOD * 64'd1_000_000_000 / (64'd1_000_000_000 + 64'(milli_ppm));
+  endfunction
+
+  // Symbols, one per RXC cycle, in a ring: bit 10 marks the last byte of a frame, bit 9 is RX_DV
+  // and bit 8 RX_ER. The feeder keeps fewer than 200 symbols and one frame ahead, so the rings of
+  // 4,096 symbols and 64 frame numbers cannot overflow.
+  localparam int RING = 4096;
+  logic [10:0] symbols [RING];
+  int symbol_head = 0, symbol_tail = 0;
+  int frame_numbers [64];
+  int number_head = 0, number_tail = 0;
+
+  function automatic int queued();
+    return symbol_tail - symbol_head;
+  endfunction
+
+  // idle with RX_DV low, carrying data only where a test plants it
+  function automatic void push_idle(input int cycles, input logic [7:0] data);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      symbols[symbol_tail % RING] = {3'b000, data};
+      symbol_tail++;
+    end
+  endfunction
+
+  function automatic void push_byte(input logic [7:0] data, input bit error, input bit last);
+    symbols[symbol_tail % RING] = {last, 1'b1, error, data};
+    symbol_tail++;
+  endfunction
+
+  function automatic void push_number(input int frame_number);
+    frame_numbers[number_tail % 64] = frame_number;
+    number_tail++;
+  endfunction
+
+  // Present each nibble a quarter period before the edge that samples it, as a PHY with its
+  // internal receive delay does.
+  logic [10:0] current = '0;
+  int frames_ended = 0;
+  int ended_number = 0;
+  longint ended_time = 0;
+
+  always @(negedge rxc) begin
+    if (current[10]) begin
+      ended_time = $time;
+      ended_number = number_head < number_tail ? frame_numbers[number_head % 64] : -1;
+      number_head++;
+      frames_ended++;
+    end
+    #(half_period / 2);
+    current = 11'd0;
+    if (symbol_head < symbol_tail) begin
+      current = symbols[symbol_head % RING];
+      symbol_head++;
+    end
+    rxd = current[3:0];
+    rx_ctl = current[9];
+  end
+
+  always @(posedge rxc) begin
+    #(half_period / 2);
+    rxd = current[7:4];
+    rx_ctl = current[9] ^ current[8];
+  end
+
+  // transmit monitor, a quarter period after each TXC edge
+  logic [4:0] rise_sample = '0;
+  longint rise_time = 0;
+
+  always @(posedge txc) begin
+    rise_time = $time;
+    #(MONITOR_DELAY);
+    rise_sample = {tx_ctl, txd};
+  end
+
+  localparam int BURST_MAX = 4096;
+  logic [7:0] burst [BURST_MAX];
+  int burst_length = 0;
+  logic [7:0] frame_bytes [BURST_MAX];
+  int frame_length = 0;
+  bit in_frame = 1'b0;
+  bit burst_error = 1'b0;
+  bit idle_data = 1'b0;
+  int idle_cycles = 1000;
+  longint burst_start = 0;
+
+  int frames_seen = 0;
+  longint seen_start = 0, seen_end = 0;
+  int seen_preamble = 0;
+  bit seen_preamble_ok = 1'b0;
+  int seen_gap = 0;
+  bit seen_error = 1'b0;
+  bit seen_idle_data = 1'b0;
+
+  always @(negedge txc) begin
+    logic enable, error;
+    logic [7:0] data;
+    #(MONITOR_DELAY);
+    enable = rise_sample[4];
+    error = rise_sample[4] ^ tx_ctl;
+    data = {txd, rise_sample[3:0]};
+
+    if (enable) begin
+      if (!in_frame) begin
+        in_frame = 1'b1;
+        burst_length = 0;
+        burst_error = 1'b0;
+        burst_start = rise_time;
+      end
+      if (burst_length < BURST_MAX) burst[burst_length] = data;
+      burst_length++;
+      burst_error |= error;
+    end else begin
+      if (in_frame) publish();
+      in_frame = 1'b0;
+      idle_cycles++;
+      if (data != 8'd0 || error) idle_data = 1'b1;
+    end
+  end
+
+  // split the burst at its first 0xD5 into preamble and frame, then hand it on
+  task automatic publish();
+    int preamble = 0;
+    bit clean = 1'b1;
+    int stored = burst_length < BURST_MAX ? burst_length : BURST_MAX;
+    while (preamble < stored && burst[preamble] != 8'hD5) begin
+      if (burst[preamble] != 8'h55) clean = 1'b0;
+      preamble++;
+    end
+    frame_length = 0;
+    for (int index = preamble + 1; index < stored; index++) begin
+      frame_bytes[frame_length] = burst[index];
+      frame_length++;
+    end
+    seen_start = burst_start;
+    seen_end = $time;
+    seen_preamble = preamble;
+    seen_preamble_ok = clean && preamble == 7 && preamble < stored;
+    seen_gap = idle_cycles;
+    seen_error = burst_error;
+    seen_idle_data = idle_data;
+    idle_cycles = 0;
+    idle_data = 1'b0;
+    frames_seen++;
+  endtask
+
+endmodule

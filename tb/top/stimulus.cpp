@@ -1,0 +1,524 @@
+// Case files and frame building
+#include <fstream>
+#include <set>
+#include <sstream>
+#include <stdexcept>
+
+#include "bench.h"
+
+namespace bench {
+
+namespace {
+
+uint32_t parse_address(const std::string& text) {
+  unsigned parts[4];
+  char tail;
+  if (std::sscanf(text.c_str(), "%u.%u.%u.%u%c", &parts[0], &parts[1], &parts[2], &parts[3], &tail) != 4)
+    throw std::runtime_error("bad address " + text);
+  uint32_t value = 0;
+  for (unsigned part : parts) {
+    if (part > 255)
+      throw std::runtime_error("bad address " + text);
+    value = (value << 8) | part;
+  }
+  return value;
+}
+
+long parse_number(const std::string& text) {
+  size_t used = 0;
+  long value = std::stol(text, &used, 0);
+  if (used != text.size())
+    throw std::runtime_error("bad number " + text);
+  return value;
+}
+
+// a list of numbers and ranges such as 0-15 20 22
+void parse_range(const std::string& text, std::vector<unsigned>& out) {
+  size_t dash = text.find('-');
+  if (dash == std::string::npos) {
+    out.push_back(unsigned(parse_number(text)));
+    return;
+  }
+  long first = parse_number(text.substr(0, dash));
+  long last = parse_number(text.substr(dash + 1));
+  if (last < first)
+    throw std::runtime_error("bad range " + text);
+  for (long value = first; value <= last; value++)
+    out.push_back(unsigned(value));
+}
+
+// ports as all, or ranges separated by commas such as 0,5 or 0-3
+std::vector<unsigned> port_list(const std::string& text) {
+  std::vector<unsigned> ports;
+  if (text == "all") {
+    for (unsigned port = 0; port < kPorts; port++)
+      ports.push_back(port);
+  } else {
+    std::istringstream parts(text);
+    std::string part;
+    while (std::getline(parts, part, ','))
+      parse_range(part, ports);
+  }
+  for (unsigned port : ports) {
+    if (port >= kPorts)
+      throw std::runtime_error("bad port " + text);
+  }
+  return ports;
+}
+
+class Tokens {
+ public:
+  explicit Tokens(const std::string& line) {
+    std::istringstream stream(line);
+    std::string word;
+    while (stream >> word)
+      words_.push_back(word);
+  }
+  bool done() const { return next_ >= words_.size(); }
+  std::string take() {
+    if (done())
+      throw std::runtime_error("line ends early");
+    return words_[next_++];
+  }
+  long number() { return parse_number(take()); }
+  const std::string& peek() const { return words_.at(next_); }
+
+ private:
+  std::vector<std::string> words_;
+  size_t next_ = 0;
+};
+
+int entry_index(const Case& test_case, const std::string& name) {
+  for (size_t index = 0; index < test_case.entry_names.size(); index++) {
+    if (test_case.entry_names[index] == name)
+      return int(index);
+  }
+  throw std::runtime_error("unknown entry " + name);
+}
+
+// entry names, a trailing * takes every entry with that prefix
+std::vector<int> entry_list(const Case& test_case, const std::string& name) {
+  std::vector<int> list;
+  if (!name.empty() && name.back() == '*') {
+    std::string prefix = name.substr(0, name.size() - 1);
+    for (size_t index = 0; index < test_case.entry_names.size(); index++) {
+      if (test_case.entry_names[index].compare(0, prefix.size(), prefix) == 0)
+        list.push_back(int(index));
+    }
+    if (list.empty())
+      throw std::runtime_error("no entry matches " + name);
+  } else {
+    list.push_back(entry_index(test_case, name));
+  }
+  return list;
+}
+
+void parse_record(Tokens& tokens, router::InterfaceRecord& record) {
+  record.enable = true;
+  while (!tokens.done()) {
+    std::string field = tokens.take();
+    if (field == "disabled")
+      record.enable = false;
+    else if (field == "port")
+      record.port = uint8_t(tokens.number() & 7);
+    else if (field == "vlan")
+      record.vlan = uint16_t(tokens.number() & 0xFFF);
+    else if (field == "tag")
+      record.tag_out = tokens.number() != 0;
+    else if (field == "ttl")
+      record.ttl_threshold = uint8_t(tokens.number());
+    else if (field == "mtu")
+      record.mtu = uint16_t(tokens.number() & 0x3FFF);
+    else if (field == "boundary")
+      record.boundary = uint16_t(tokens.number());
+    else if (field == "spread")
+      record.reserved = uint16_t(tokens.number());  // ports to spread a range over, cleared by the caller
+    else
+      throw std::runtime_error("unknown record field " + field);
+  }
+}
+
+void parse_frame_fields(Tokens& tokens, const Case& test_case, FrameSpec& frame, unsigned& repeat) {
+  while (!tokens.done()) {
+    std::string field = tokens.take();
+    if (field == "entry") {
+      std::string name = tokens.take();
+      frame.entry = name == "none" ? -1 : entry_index(test_case, name);
+    } else if (field == "length") {
+      frame.length = unsigned(tokens.number());
+    } else if (field == "iplen") {
+      frame.ip_length = int(tokens.number());
+    } else if (field == "tag") {
+      frame.vid = int(tokens.number());
+      frame.pcp = unsigned(tokens.number());
+    } else if (field == "ttl") {
+      frame.ttl = unsigned(tokens.number());
+    } else if (field == "ihl") {
+      frame.ihl = unsigned(tokens.number());
+    } else if (field == "bad_fcs") {
+      frame.bad_fcs = true;
+    } else if (field == "truncate") {
+      frame.truncate = int(tokens.number());
+    } else if (field == "rx_error") {
+      frame.rx_error_at = int(tokens.number());
+    } else if (field == "preamble") {
+      frame.preamble = unsigned(tokens.number());
+    } else if (field == "bad_preamble") {
+      frame.bad_preamble_at = int(tokens.number());
+    } else if (field == "gap") {
+      frame.gap = unsigned(tokens.number());
+    } else if (field == "kind") {
+      frame.kind = tokens.take();
+    } else if (field == "idle_data") {
+      frame.idle_data = unsigned(tokens.number() & 0xFF);
+    } else if (field == "wire_flip") {
+      frame.wire_flip = int(tokens.number());
+    } else if (field == "planted") {
+      frame.planted = true;
+    } else if (field == "repeat") {
+      repeat = unsigned(tokens.number());
+    } else {
+      throw std::runtime_error("unknown frame field " + field);
+    }
+  }
+}
+
+void parse_stream_fields(Tokens& tokens, const Case& test_case, StreamSpec& stream) {
+  while (!tokens.done()) {
+    std::string field = tokens.take();
+    if (field == "entry") {
+      for (int index : entry_list(test_case, tokens.take()))
+        stream.entries.push_back(index);
+    } else if (field == "length") {
+      stream.length_min = unsigned(tokens.number());
+      stream.length_max = stream.length_min;
+      if (!tokens.done() && std::isdigit(static_cast<unsigned char>(tokens.peek()[0])))
+        stream.length_max = unsigned(tokens.number());
+    } else if (field == "gap") {
+      stream.gap = unsigned(tokens.number());
+    } else if (field == "ttl") {
+      std::string value = tokens.take();
+      stream.ttl = value == "random" ? -1 : int(parse_number(value));
+    } else if (field == "tags") {
+      stream.tags = true;
+    } else if (field == "options") {
+      stream.options = true;
+    } else if (field == "errors") {
+      stream.errors = true;
+    } else if (field == "unknown") {
+      stream.unknown = true;
+    } else {
+      throw std::runtime_error("unknown stream field " + field);
+    }
+  }
+  if (stream.entries.empty())
+    throw std::runtime_error("stream without entries");
+}
+
+}  // namespace
+
+Case load_case(const std::string& path) {
+  std::ifstream file(path);
+  if (!file)
+    throw std::runtime_error("cannot open case file " + path);
+  Case test_case;
+  test_case.file = path;
+  std::string line;
+  unsigned number = 0;
+  std::mt19937 random(1);
+  while (std::getline(file, line)) {
+    number++;
+    size_t comment = line.find('#');
+    if (comment != std::string::npos)
+      line.resize(comment);
+    Tokens tokens(line);
+    if (tokens.done())
+      continue;
+    try {
+      std::string keyword = tokens.take();
+      if (keyword == "test") {
+        test_case.name = tokens.take();
+      } else if (keyword == "frames") {
+        unsigned count_short = unsigned(tokens.number());
+        unsigned count_full = unsigned(tokens.number());
+        for (PortSetup& port : test_case.ports) {
+          port.frames_short = count_short;
+          port.frames_full = count_full;
+        }
+      } else if (keyword == "count") {
+        std::vector<unsigned> ports = port_list(tokens.take());
+        unsigned count_short = unsigned(tokens.number());
+        unsigned count_full = unsigned(tokens.number());
+        for (unsigned port : ports) {
+          test_case.ports[port].frames_short = count_short;
+          test_case.ports[port].frames_full = count_full;
+        }
+      } else if (keyword == "seed") {
+        test_case.seed = uint32_t(tokens.number());
+        random.seed(test_case.seed);
+      } else if (keyword == "loopback") {
+        test_case.loopback = true;
+      } else if (keyword == "ppm") {
+        for (unsigned port = 0; port < kPorts; port++)
+          test_case.ports[port].ppm = double(tokens.number());
+      } else if (keyword == "port") {
+        std::vector<unsigned> ports = port_list(tokens.take());
+        while (!tokens.done()) {
+          std::string field = tokens.take();
+          long pvid = field == "pvid" ? tokens.number() : 0;
+          if (field != "pvid" && field != "link_down")
+            throw std::runtime_error("unknown port field " + field);
+          for (unsigned port : ports) {
+            if (field == "pvid")
+              test_case.ports[port].pvid = uint16_t(pvid & 0xFFF);
+            else
+              test_case.ports[port].link_up = false;
+          }
+        }
+      } else if (keyword == "record") {
+        unsigned index = unsigned(tokens.number());
+        router::InterfaceRecord record;
+        parse_record(tokens, record);
+        test_case.records.push_back({index, record});
+      } else if (keyword == "records") {
+        // interfaces FIRST to FIRST+COUNT-1, VLAN counting up from the given one, and with
+        // spread N the port counting up from the given one modulo N
+        unsigned first = unsigned(tokens.number());
+        unsigned count = unsigned(tokens.number());
+        router::InterfaceRecord record;
+        parse_record(tokens, record);
+        unsigned spread = record.reserved;
+        record.reserved = 0;
+        for (unsigned step = 0; step < count; step++) {
+          router::InterfaceRecord copy = record;
+          copy.vlan = uint16_t((record.vlan + step) & 0xFFF);
+          if (spread)
+            copy.port = uint8_t((record.port + step % spread) & 7);
+          test_case.records.push_back({first + step, copy});
+        }
+      } else if (keyword == "entry" || keyword == "collide") {
+        std::string name = tokens.take();
+        unsigned count = 1;
+        router::Entry entry;
+        entry.control.valid = true;
+        uint32_t source = 0, group = 0;
+        unsigned stride = 0;
+        std::vector<unsigned> legs;
+        if (keyword == "collide")
+          count = unsigned(tokens.number());
+        while (!tokens.done()) {
+          std::string field = tokens.take();
+          if (field == "source")
+            source = parse_address(tokens.take());
+          else if (field == "group")
+            group = parse_address(tokens.take());
+          else if (field == "zone")
+            entry.control.scope_zone = uint8_t(tokens.number() & 0xF);
+          else if (field == "rpf") {
+            entry.control.rpf_check = true;
+            entry.control.arrival_port = uint8_t(tokens.number() & 7);
+            entry.control.arrival_vlan = uint16_t(tokens.number() & 0xFFF);
+          } else if (field == "stride") {
+            stride = unsigned(tokens.number());
+          } else if (field == "legs") {
+            while (!tokens.done())
+              parse_range(tokens.take(), legs);
+          } else {
+            throw std::runtime_error("unknown entry field " + field);
+          }
+        }
+        if (legs.size() > router::kLegs)
+          throw std::runtime_error("more than 32 legs");
+        entry.control.leg_count = uint8_t(legs.size());
+        for (size_t leg = 0; leg < legs.size(); leg++)
+          entry.legs[leg] = uint8_t(legs[leg]);
+        std::vector<uint64_t> keys;
+        if (keyword == "collide")
+          keys = colliding_keys(count, random);
+        else
+          keys.push_back(router::make_key(source, group));
+        for (size_t key = 0; key < keys.size(); key++) {
+          entry.key = keys[key];
+          for (size_t leg = 0; leg < legs.size(); leg++)
+            entry.legs[leg] = uint8_t(legs[leg] + key * stride);
+          test_case.entry_names.push_back(keyword == "collide" ? name + std::to_string(key) : name);
+          test_case.entries.push_back(entry);
+        }
+      } else if (keyword == "frame") {
+        std::vector<unsigned> ports = port_list(tokens.take());
+        FrameSpec frame;
+        unsigned repeat = 1;
+        parse_frame_fields(tokens, test_case, frame, repeat);
+        for (unsigned port : ports) {
+          for (unsigned copy = 0; copy < repeat; copy++)
+            test_case.frames[port].push_back(frame);
+        }
+      } else if (keyword == "stream") {
+        std::vector<unsigned> ports = port_list(tokens.take());
+        StreamSpec stream;
+        parse_stream_fields(tokens, test_case, stream);
+        for (unsigned port : ports)
+          test_case.streams[port].push_back(stream);
+      } else if (keyword == "action") {
+        HostAction action;
+        action.at_us = double(tokens.number());
+        if (tokens.take() != "port_control")
+          throw std::runtime_error("only port_control actions are known");
+        action.port = unsigned(tokens.number());
+        action.value = uint16_t(tokens.number());
+        test_case.actions.push_back(action);
+      } else if (keyword == "drain") {
+        if (tokens.take() != "flush")
+          throw std::runtime_error("only drain flush is known");
+        test_case.flush_drain = true;
+      } else if (keyword == "expect") {
+        std::string what = tokens.take();
+        if (what == "no_drops") {
+          test_case.expect_no_drops = true;
+        } else if (what == "no_copies") {
+          test_case.expect_no_copies = true;
+        } else if (what == "line_rate") {
+          for (unsigned port : port_list(tokens.take()))
+            test_case.line_rate_ports |= 1u << port;
+        } else if (what == "latency") {
+          test_case.latency_port = int(tokens.number());
+          test_case.latency_limit_ns = double(tokens.number());
+        } else {
+          throw std::runtime_error("unknown expectation " + what);
+        }
+      } else if (keyword == "sample") {
+        while (!tokens.done()) {
+          std::vector<unsigned> list;
+          parse_range(tokens.take(), list);
+          test_case.sample_interfaces.insert(test_case.sample_interfaces.end(), list.begin(), list.end());
+        }
+      } else {
+        throw std::runtime_error("unknown keyword " + keyword);
+      }
+      if (!tokens.done())
+        throw std::runtime_error("unused words from " + tokens.peek());
+    } catch (const std::exception& error) {
+      throw std::runtime_error(path + ":" + std::to_string(number) + ": " + error.what());
+    }
+  }
+  if (test_case.name.empty())
+    throw std::runtime_error(path + ": no test line");
+  return test_case;
+}
+
+// Draw multicast keys until one per h2 value shares the h1_0 of the first. One draw in 65,536
+// matches, so the search takes a few million hashes.
+std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random) {
+  std::vector<uint64_t> keys;
+  std::set<uint16_t> groups;
+  auto draw = [&random]() {
+    uint32_t source = 0x0A000000u | (random() & 0x00FFFFFFu);
+    uint32_t group = 0xE0000000u | (random() & 0x0FFFFFFFu);
+    return router::make_key(source, group);
+  };
+  uint64_t first = draw();
+  uint16_t target = router::hash_h1(first, 0);
+  keys.push_back(first);
+  groups.insert(router::hash_h2(first));
+  while (keys.size() < count) {
+    uint64_t key = draw();
+    if (router::hash_h1(key, 0) != target || groups.count(router::hash_h2(key)))
+      continue;
+    keys.push_back(key);
+    groups.insert(router::hash_h2(key));
+  }
+  return keys;
+}
+
+Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence) {
+  uint32_t source = router::key_source(key);
+  uint32_t group = router::key_group(key);
+  Bytes frame;
+
+  // addresses
+  if (spec.kind == "unicast") {
+    frame = {0x02, 0x10, 0x20, 0x30, 0x40, 0x50};
+  } else if (spec.kind == "broadcast") {
+    frame.assign(6, 0xFF);
+  } else {
+    frame = {0x01, 0x00, 0x5E, uint8_t((group >> 16) & 0x7F), uint8_t(group >> 8), uint8_t(group)};
+  }
+  Bytes sender = {0x02, 0x00, 0x00, 0x00, uint8_t(sequence >> 8), uint8_t(port)};
+  frame.insert(frame.end(), sender.begin(), sender.end());
+
+  // optional tag, then EtherType
+  if (spec.vid >= 0) {
+    uint16_t control = uint16_t((spec.pcp << 13) | (unsigned(spec.vid) & 0xFFF));
+    frame.insert(frame.end(), {0x81, 0x00, uint8_t(control >> 8), uint8_t(control)});
+  }
+  if (spec.kind == "arp")
+    frame.insert(frame.end(), {0x08, 0x06});
+  else
+    frame.insert(frame.end(), {0x08, 0x00});
+  size_t ip = frame.size();
+
+  // IPv4 header with NOP options
+  unsigned header_bytes = 4 * spec.ihl;
+  unsigned total = spec.ip_length >= 0 ? unsigned(spec.ip_length)
+                                       : unsigned(std::max<long>(long(spec.length) - 4 - long(ip), header_bytes + 6));
+  Bytes header(header_bytes, 0x01);
+  header[0] = uint8_t(0x40 | (spec.ihl & 0xF));
+  header[1] = 0;
+  header[2] = uint8_t(total >> 8);
+  header[3] = uint8_t(total);
+  header[4] = uint8_t(sequence >> 8);
+  header[5] = uint8_t(sequence);
+  header[6] = header[7] = 0;
+  header[8] = uint8_t(spec.ttl);
+  header[9] = 17;
+  header[10] = header[11] = 0;
+  for (unsigned byte = 0; byte < 4; byte++) {
+    header[12 + byte] = uint8_t(source >> (24 - 8 * byte));
+    header[16 + byte] = uint8_t(group >> (24 - 8 * byte));
+  }
+  if (header_bytes > 20)
+    header[header_bytes - 1] = 0;
+  uint16_t checksum = router::ipv4_checksum(header.data(), header.size());
+  header[10] = uint8_t(checksum >> 8);
+  header[11] = uint8_t(checksum);
+  frame.insert(frame.end(), header.begin(), header.end());
+
+  // marker, then a pattern that changes with the sequence number
+  Bytes marker = {uint8_t(kMarker), uint8_t(port), uint8_t(sequence >> 24), uint8_t(sequence >> 16),
+                  uint8_t(sequence >> 8), uint8_t(sequence)};
+  frame.insert(frame.end(), marker.begin(), marker.end());
+  while (frame.size() < ip + total)
+    frame.push_back(uint8_t(sequence * 7 + frame.size()));
+  if (frame.size() > ip + total)
+    frame.resize(ip + total);
+
+  // trailing bytes or Ethernet padding up to the frame length
+  while (frame.size() + 4 < spec.length)
+    frame.push_back(uint8_t(0xA0 + (frame.size() & 0xF)));
+
+  frame = router::with_fcs(frame);
+  if (spec.bad_fcs)
+    frame.back() ^= 0x01;
+  if (spec.truncate >= 0 && size_t(spec.truncate) < frame.size())
+    frame.resize(size_t(spec.truncate));
+  return frame;
+}
+
+bool find_marker(const Bytes& frame, unsigned& port, uint32_t& sequence) {
+  if (frame.size() < 14)
+    return false;
+  size_t ip = 14;
+  if (frame[12] == 0x81 && frame[13] == 0x00)
+    ip = 18;
+  if (frame.size() < ip + 1)
+    return false;
+  size_t marker = ip + 4 * (frame[ip] & 0xF);
+  if (frame.size() < marker + 6 || frame[marker] != kMarker)
+    return false;
+  port = frame[marker + 1];
+  sequence = (uint32_t(frame[marker + 2]) << 24) | (uint32_t(frame[marker + 3]) << 16) |
+             (uint32_t(frame[marker + 4]) << 8) | frame[marker + 5];
+  return port < kPorts;
+}
+
+}  // namespace bench

@@ -1,0 +1,295 @@
+// Router top-level testbench
+`timescale 1ps/1fs
+module tb_top;
+
+  import "DPI-C" function int tb_setup(input string case_path, input int full);
+  import "DPI-C" function real tb_port_ppm(input int port);
+  import "DPI-C" function int tb_loopback();
+  import "DPI-C" function void tb_plan_tables();
+  import "DPI-C" function void tb_plan_drain();
+  import "DPI-C" function void tb_plan_free_list();
+  import "DPI-C" function int tb_host_op(output int kind, output int address, output int data, output int mask,
+                                         output int limit_us);
+  import "DPI-C" function int tb_next_frame(input int port, output int preamble, output int bad_preamble_at,
+                                            output int rx_error_at, output int gap, output byte unsigned idle_data,
+                                            output int frame_number);
+  import "DPI-C" function int tb_frame_byte(input int port, input int index);
+  import "DPI-C" function void tb_rx_end(input int port, input int frame_number, input real end_time);
+  import "DPI-C" function void tb_tx_byte(input int port, input int value);
+  import "DPI-C" function void tb_tx_end(input int port, input real start, input real end_time, input int preamble,
+                                         input int preamble_ok, input int gap, input int tx_error, input int idle_data);
+  import "DPI-C" function int tb_action(input real now_us, output int port, output int value);
+  import "DPI-C" function int tb_counter_next(output int kind, output int index);
+  import "DPI-C" function void tb_counter_value(input int kind, input int index, input int value);
+  import "DPI-C" function int tb_sram_next(output int address, output longint unsigned data,
+                                           output byte unsigned check);
+  import "DPI-C" function void tb_check(input int condition, input string what);
+  import "DPI-C" function void tb_note(input string what);
+  import "DPI-C" function int tb_finish(input int counters_read);
+
+  // pins
+  logic [1:0] ref_clk = '0;
+  logic host_clk = 1'b0;
+  wire  [7:0] rgmii_rxc, rgmii_rx_ctl;
+  wire  [31:0] rgmii_rxd;
+  wire  [7:0] rgmii_txc, rgmii_tx_ctl;
+  wire  [31:0] rgmii_txd;
+  // PHY management is not exercised by these tests
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire  [7:0] phy_reset_n;
+  wire  [1:0] mdc;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire  [1:0] mdio;
+  logic [1:0] phy_irq_n = 2'b11;
+  wire  sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n;
+  wire  [18:0] sram_addr;
+  wire  [71:0] sram_dq;
+  wire  [15:0] host_ad;
+  wire  host_ale, host_cs_n, host_wr_n, host_rd_n, host_wait_n, host_irq_n;
+  logic host_reset_n = 1'b0;
+
+  assign mdio = 2'bzz;
+
+  router_top dut (.*);
+
+  // reference at 25 MHz and host clock at 50 MHz unless the run asks for a slower one
+  realtime host_half_period = 10000;
+  always #20000 ref_clk = ~ref_clk;
+  always #(host_half_period) host_clk = ~host_clk;
+
+  // SRAM and host bus
+  sram_nbt_model sram (
+    .clock(sram_clk), .address(sram_addr), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
+    .oe_n(sram_oe_n), .dq(sram_dq), .device_driving(!dut.sram_pins.data_pins.release_pad[0]));
+
+  host_bus_model host (.*);
+
+  // PHYs, with one feeder and two reporters each
+  bit feeding = 1'b0;
+  bit [7:0] port_done = '0;
+
+  for (genvar port = 0; port < 8; port++) begin : phy_port
+    rgmii_phy_model phy (
+      .rxc(rgmii_rxc[port]), .rx_ctl(rgmii_rx_ctl[port]), .rxd(rgmii_rxd[4*port +: 4]),
+      .txc(rgmii_txc[port]), .tx_ctl(rgmii_tx_ctl[port]), .txd(rgmii_txd[4*port +: 4]));
+
+    // keep a few frames of symbols queued so that a port at line rate never idles
+    always @(posedge rgmii_rxc[port]) begin
+      int length, preamble, bad_preamble_at, rx_error_at, gap, frame_number;
+      byte unsigned idle_data;
+      if (feeding && !port_done[port] && phy.queued() < 200) begin
+        length = tb_next_frame(port, preamble, bad_preamble_at, rx_error_at, gap, idle_data, frame_number);
+        if (length == 0) begin
+          port_done[port] = 1'b1;
+        end else begin
+          phy.push_idle(gap, idle_data);
+          for (int index = 0; index < preamble; index++)
+            phy.push_byte(index == bad_preamble_at ? 8'h57 : 8'h55, 1'b0, 1'b0);
+          phy.push_byte(8'hD5, 1'b0, 1'b0);
+          for (int index = 0; index < length; index++)
+            phy.push_byte(8'(tb_frame_byte(port, index)), index == rx_error_at, index == length - 1);
+          phy.push_number(frame_number);
+        end
+      end
+    end
+
+    // the PHY model keeps femtoseconds, the scoreboard picoseconds
+    always @(phy.frames_ended)
+      if (phy.frames_ended > 0) tb_rx_end(port, phy.ended_number, real'(phy.ended_time) / 1000.0);
+
+    always @(phy.frames_seen) if (phy.frames_seen > 0) begin
+      for (int index = 0; index < phy.frame_length; index++) tb_tx_byte(port, int'(phy.frame_bytes[index]));
+      tb_tx_end(port, real'(phy.seen_start) / 1000.0, real'(phy.seen_end) / 1000.0, phy.seen_preamble,
+                int'(phy.seen_preamble_ok), phy.seen_gap,
+                int'(phy.seen_error), int'(phy.seen_idle_data));
+    end
+  end
+
+  // wait bounds of Interface, section Wait bounds, for a core service of 4 or 40 core cycles
+  function automatic int wait_limit(input logic [15:0] address);
+    real host_period_ns = 2.0 * host_half_period / 1000.0;
+    if (address <= 16'h0003) return 0;
+    if (address == 16'h0081) return int'($ceil(44 * 11.1 / host_period_ns)) + 5;
+    return int'($ceil(8 * 11.1 / host_period_ns)) + 5;
+  endfunction
+
+  task automatic host_write(input logic [15:0] address, input logic [15:0] data);
+    host.write(address, data, wait_limit(address));
+  endtask
+
+  task automatic host_read(input logic [15:0] address, output logic [15:0] data);
+    host.read(address, data, wait_limit(address));
+  endtask
+
+  // run the register accesses that the scoreboard planned
+  task automatic run_host_ops();
+    int kind, address, data, mask, limit_us;
+    logic [15:0] value;
+    realtime deadline;
+    while (tb_host_op(kind, address, data, mask, limit_us) != 0) begin
+      case (kind)
+        1: host_write(16'(address), 16'(data));
+        2: begin
+          deadline = $realtime + limit_us * 1.0e6;
+          do host_read(16'(address), value);
+          while ((int'(value) & mask) != data && $realtime < deadline);
+          tb_check(int'((int'(value) & mask) == data),
+                   $sformatf("register %0h reads %h, mask %0h never showed %0h within %0d us", address, value, mask,
+                             data, limit_us));
+        end
+        default: begin
+          host_read(16'(address), value);
+          tb_check(int'((int'(value) & mask) == data),
+                   $sformatf("register %0h reads %h, expected %0h under mask %0h", address, value, data, mask));
+        end
+      endcase
+    end
+  endtask
+
+  // wait for the core after configuration and both PLL locks
+  task automatic wait_core_ready();
+    logic [15:0] status;
+    realtime deadline = $realtime + 300.0e6;
+    do begin
+      #1000000;
+      host_read(16'h0002, status);
+    end while (!status[0] && $realtime < deadline);
+    tb_check(int'(status[0]), $sformatf("STATUS.core_ready never rose, STATUS %h", status));
+  endtask
+
+  // SRAM image against the reference model's
+  task automatic check_sram_image();
+    int address, words = 0, wrong = 0;
+    byte unsigned check;
+    longint unsigned data;
+    logic [71:0] stored;
+    while (tb_sram_next(address, data, check) != 0) begin
+      stored = sram.peek(19'(address));
+      words++;
+      if (stored != {check, data}) begin
+        wrong++;
+        if (wrong <= 5) $display("tb_top: SRAM word %h holds %h, model %h", address, stored, {check, data});
+      end
+    end
+    tb_check(int'(wrong == 0 && words > 0), $sformatf("%0d of %0d installed SRAM words differ", wrong, words));
+  endtask
+
+  // read every counter that the scoreboard asks for
+  task automatic read_counters();
+    int kind, index, count = 0;
+    logic [15:0] low, high;
+    while (tb_counter_next(kind, index) != 0) begin
+      host_write(16'h0080, 16'(kind) | 16'(index << 8));
+      host_read(16'h0081, low);
+      host_read(16'h0082, high);
+      tb_counter_value(kind, index, int'({high, low}));
+      count++;
+    end
+    tb_note($sformatf("%0d counters read", count));
+  endtask
+
+  // forwarding run on the router image
+  task automatic run_router();
+    realtime traffic_start, quiet_since;
+    int port, value, seen;
+
+    tb_note("waiting for core_ready");
+    wait_core_ready();
+
+    tb_note("installing records, entries and ports");
+    tb_plan_tables();
+    run_host_ops();
+    check_sram_image();
+    sram.checking = 1'b1;
+
+    tb_note("traffic");
+    traffic_start = $realtime;
+    feeding = 1'b1;
+    while (port_done != 8'hFF || phy_queues() != 0) begin
+      #1000000;
+      while (tb_action(($realtime - traffic_start) / 1.0e6, port, value) != 0) begin
+        tb_note($sformatf("PORT_CONTROL[%0d] <= %h", port, value));
+        host_write(16'h0008 + 16'(port), 16'(value));
+      end
+    end
+    tb_note($sformatf("traffic ended after %0.1f us", ($realtime - traffic_start) / 1.0e6));
+
+    tb_note("draining");
+    #2000000;
+    tb_plan_drain();
+    run_host_ops();
+
+    // copies still on the wire after their release
+    seen = frames_seen_total();
+    quiet_since = $realtime;
+    while ($realtime - quiet_since < 5.0e6) begin
+      #1000000;
+      if (frames_seen_total() != seen) begin
+        seen = frames_seen_total();
+        quiet_since = $realtime;
+      end
+    end
+    tb_plan_free_list();
+    run_host_ops();
+
+    tb_note("reading counters");
+    read_counters();
+    tb_check(int'(!host.interrupt()), "IRQ_N low while every interrupt is disabled");
+  endtask
+
+  function automatic int phy_queues();
+    return phy_port[0].phy.queued() + phy_port[1].phy.queued() + phy_port[2].phy.queued() +
+           phy_port[3].phy.queued() + phy_port[4].phy.queued() + phy_port[5].phy.queued() +
+           phy_port[6].phy.queued() + phy_port[7].phy.queued();
+  endfunction
+
+  function automatic int frames_seen_total();
+    return phy_port[0].phy.frames_seen + phy_port[1].phy.frames_seen + phy_port[2].phy.frames_seen +
+           phy_port[3].phy.frames_seen + phy_port[4].phy.frames_seen + phy_port[5].phy.frames_seen +
+           phy_port[6].phy.frames_seen + phy_port[7].phy.frames_seen;
+  endfunction
+
+  `include "tb_models.svh"
+
+  // scenario selected by +test=NAME, cases in +cases=DIR
+  initial begin
+    string test_name, case_dir;
+    int failed;
+    real host_mhz;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "tb_smoke";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/top";
+    if ($value$plusargs("host_mhz=%f", host_mhz)) host_half_period = 500000.0 / host_mhz;
+    $display("tb_top: %s", test_name);
+    if (tb_setup({case_dir, "/", test_name, ".txt"}, int'($test$plusargs("full"))) != 0) begin
+      $display("0 passed, 1 failed");
+      $fatal(1, "tb_top: case file not loaded");
+    end
+    set_drift();
+
+    #200000 host_reset_n = 1'b1;
+    if (tb_loopback() != 0) run_models();
+    else run_router();
+
+    tb_check(int'(sram.violations == 0), $sformatf("%0d SRAM bus rule violations", sram.violations));
+    tb_check(int'(host.violations == 0), $sformatf("%0d host bus violations", host.violations));
+    if (tb_loopback() == 0) begin
+      tb_note($sformatf("host bus: %0d accesses, longest wait %0d cycles", host.accesses, host.longest_wait));
+      tb_note($sformatf("SRAM: %0d lookups, %0d commits", sram.lookups, sram.commits));
+    end
+    failed = tb_finish(tb_loopback() == 0 ? 1 : 0);
+    if (failed != 0) $fatal(1, "tb_top: %s failed", test_name);
+    $finish;
+  end
+
+  function automatic void set_drift();
+    phy_port[0].phy.set_drift(int'(tb_port_ppm(0) * 1000.0));
+    phy_port[1].phy.set_drift(int'(tb_port_ppm(1) * 1000.0));
+    phy_port[2].phy.set_drift(int'(tb_port_ppm(2) * 1000.0));
+    phy_port[3].phy.set_drift(int'(tb_port_ppm(3) * 1000.0));
+    phy_port[4].phy.set_drift(int'(tb_port_ppm(4) * 1000.0));
+    phy_port[5].phy.set_drift(int'(tb_port_ppm(5) * 1000.0));
+    phy_port[6].phy.set_drift(int'(tb_port_ppm(6) * 1000.0));
+    phy_port[7].phy.set_drift(int'(tb_port_ppm(7) * 1000.0));
+  endfunction
+
+endmodule

@@ -1,0 +1,73 @@
+# Top-level testbench
+
+TB_TOP_BUILD := $(BUILD)/tb/top
+TB_TOP_MODELS := tb/top/rgmii_phy_model.sv tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv
+TB_TOP_SOURCES := $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/tb_models.svh
+TB_TOP_CPP := tb/top/stimulus.cpp tb/top/scoreboard.cpp tb/top/dpi.cpp
+TB_TOP_CASES := $(wildcard tests/cases/top/*.txt)
+TB_TOP_HEADERS := tb/top/bench.h $(wildcard refmodel/include/*.h)
+TB_TOP_VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ \
+	-Wno-ZERODLY --top-module tb_top -Itb/top \
+	-CFLAGS "-std=c++17 -O2 -I$(abspath refmodel/include) -I$(abspath tb/top)" \
+	-LDFLAGS "$(abspath $(REFMODEL_LIBRARY))"
+
+# short runs for CI, the skeleton first, then the router image
+TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
+	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list
+TB_TOP_FULL := $(TB_TOP_SHORT)
+
+# the router image still holds the skeleton core until the datapath is integrated
+TB_TOP_ON_SKELETON := $(filter rtl/skeleton/router_core.sv,$(ROUTER_FILES))
+
+TEST_EXTRA += test-top
+
+.PHONY: test-top test-top-full tb-top-lint
+
+# scoreboard and case files against the reference model standing in for the design
+$(TB_TOP_BUILD)/bench_check: tb/top/bench_check.cpp $(TB_TOP_CPP) $(TB_TOP_HEADERS) $(REFMODEL_LIBRARY)
+	mkdir -p $(TB_TOP_BUILD)
+	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Irefmodel/include -Itb/top -o $@ tb/top/bench_check.cpp $(TB_TOP_CPP) \
+	  $(REFMODEL_LIBRARY)
+
+$(TB_TOP_BUILD)/skeleton/tb_top: $(SKELETON_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $(TB_TOP_HEADERS) \
+		tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
+	mkdir -p $(TB_TOP_BUILD)/skeleton
+	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/skeleton -o tb_top tb/sim/ecp5_models.sv $(SKELETON_FILES) \
+	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/skeleton/build.log
+
+$(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $(TB_TOP_HEADERS) \
+		tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
+	mkdir -p $(TB_TOP_BUILD)/router
+	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
+	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/router/build.log
+
+# run each test into its own log, and fail at the end if any of them failed or could not run
+define tb_top_run
+	@set -o pipefail; failed=""; \
+	$(TB_TOP_BUILD)/bench_check tests/cases/top > $(TB_TOP_BUILD)/bench_check.log \
+	  && tail -n 1 $(TB_TOP_BUILD)/bench_check.log || { tail -n 30 $(TB_TOP_BUILD)/bench_check.log; failed=" bench_check"; }; \
+	$(TB_TOP_BUILD)/skeleton/tb_top +test=tb_models | tee $(TB_TOP_BUILD)/tb_models.log \
+	  && grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/tb_models.log || failed="$$failed tb_models"; \
+	for name in $(1); do \
+	  if [ -n "$(TB_TOP_ON_SKELETON)" ]; then \
+	    echo "tb_top: $$name not run, rtl/router.f still builds the skeleton core" | tee $(TB_TOP_BUILD)/$$name.log; \
+	    failed="$$failed $$name"; continue; \
+	  fi; \
+	  timeout $(2) $(TB_TOP_BUILD)/router/tb_top +test=$$name $(3) | tee $(TB_TOP_BUILD)/$$name.log \
+	    && grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/$$name.log || failed="$$failed $$name"; \
+	done; \
+	python3 tests/known_misses.py tests/known_misses.txt $(1) bench_check tb_models --failed $$failed
+endef
+
+test-top: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_BUILD)/router/tb_top
+	$(call tb_top_run,$(TB_TOP_SHORT),600,)
+
+test-top-full: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_BUILD)/router/tb_top
+	$(call tb_top_run,$(TB_TOP_FULL),36000,+full)
+
+# lint the testbench with all three front ends, Icarus on the models only because it has no DPI
+tb-top-lint:
+	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt -Itb/top --top-module tb_top \
+	  tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv
+	iverilog -g2012 -o /dev/null rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv $(TB_TOP_MODELS)
+	tb/top/slang_lint.sh -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv --top tb_top
