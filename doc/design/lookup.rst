@@ -8,18 +8,18 @@ evaluation with its entry. A miss, an RPF failure or an uncorrectable entry abor
 chain and gives one counter event. The host stages and commits entries, reads them back and
 keeps the displacement table through the same unit.
 
-The unit has two halves joined by two ``async_fifo`` instances of 512 words. The core half runs on
-``clock`` (``core_clk``, 90 MHz) and the SRAM half on ``sram_clock`` (150 MHz). Only the bucket, an
-8-bit sequence number and one command flag cross towards the SRAM (25 bits, a
-``lookup_request_t`` below the flag). The packet context stays in a 16-entry ``sync_fifo`` in the
-core, so at most 16 lookups are outstanding. Six decoded ``lookup_response_t`` words come back per
-lookup.
+The unit has two halves joined by two ``async_fifo`` instances. The core half runs on ``clock``
+(``core_clk``, 90 MHz) and the SRAM half on ``sram_clock`` (150 MHz). Only the bucket, an 8-bit
+sequence number and one command flag cross towards the SRAM (25 bits, a ``lookup_request_t``
+below the flag). The packet context stays in an 8-entry ``sync_fifo`` in the core, and at most
+eight lookups are outstanding, the specification's limit. Six decoded ``lookup_response_t`` words
+come back per lookup, two to a FIFO entry.
 
 ========================  ============================================================
 File                      Contents
 ========================  ============================================================
 ``lookup_unit.sv``        top level, FIFOs and the hold logic
-``lookup_issue.sv``       round-robin arbiter, hashes, displacement table, issue stage
+``lookup_issue.sv``       round-robin arbiter, issue slot, hashes, displacement table
 ``lookup_result.sv``      sequence and entry checks, result register, counter events
 ``lookup_staging.sv``     host staging registers and entry command state
 ``lookup_sram.sv``        SRAM command sequencer, read tags, SECDED decode, readback
@@ -73,46 +73,81 @@ host port can pass ``address - ENTRY_WORD`` through. The host port loads ``DISP_
 ``DISP_HIGH`` from ``table_read_data`` after a ``DISP_INDEX`` write and writes the table on a
 ``DISP_HIGH`` write.
 
+A requester must hold ``request_valid`` and its context until it sees ``request_ready``, because
+the arbiter picks the port one cycle before it grants it.
+
+FIFOs and sizes
+---------------
+
+=====================  ==========  ==============  ===================================================
+FIFO                   Depth       Storage         Why this depth
+=====================  ==========  ==============  ===================================================
+context (core)         8           LUT RAM         one entry per outstanding lookup
+request (crossing)     16          LUT RAM         8 lookups and one entry command, with room to spare
+response (crossing)    8 pairs     LUT RAM         16 words cover the round trip of the space check
+=====================  ==========  ==============  ===================================================
+
+The response depth was found by simulation: with 16 words the rate test gives 6.0 core cycles per
+lookup, and a single-word FIFO of 8 words gave 13.0. Both crossing FIFOs sit in distributed RAM, so
+the 4.3 ns clock-to-output time of a block RAM never starts a path in the SRAM domain. The only
+block RAMs left are the four of the displacement table.
+
 Lookup pipeline
 ---------------
 
-A lookup passes these core cycles. All stages move together on ``advance``, which is low only
-when stage 3 cannot push or the host writes the table.
+The issue side has one slot, which holds a lookup or an entry command from its grant to its push.
+The arbiter registers its choice of port every cycle, the first requesting port at or after its
+pointer, so the grant and the context multiplexer both start from a register.
 
 =======  ===============================================================================
 Cycle    Action
 =======  ===============================================================================
-0        The arbiter grants the first valid port at or after its pointer, which then moves
-         past the granted port. The context is registered in stage 1.
+0        The chosen port is granted if the slot is free, a credit is left, the FIFOs are
+         not held and no host read or entry command is waiting. Its context is loaded
+         into the slot and the pointer moves past the port.
 1        h2 of the key addresses the displacement table (4,096 x 18, four DP16KD).
-         The four h1 values are computed in parallel.
-2        The bucket is ``h1[select] ^ displacement`` and is registered in stage 3.
-3        The request is written to the request FIFO and the context, with its sequence
-         number, to the context FIFO.
+         The four h1 values are registered.
+2        The table word is registered.
+3        The bucket ``h1[select] ^ displacement`` goes straight into the request FIFO,
+         and the context, with its sequence number, into the context FIFO. A new grant
+         can load the slot in the same cycle.
 =======  ===============================================================================
+
+The slot therefore issues at most one lookup every three cycles. A lookup holds a credit from its
+grant until its context leaves the context FIFO, and no port is granted while all eight credits
+are out. The pop is counted a cycle late, so the credit count never falls below the FIFO's use and
+neither FIFO's ready is looked at on the push (both are asserted in simulation).
 
 The SRAM half pops a request at a lookup boundary and issues the six reads at six consecutive
 ``sram_clock`` edges, word 0 first. The next lookup starts at the edge after word 5, so lookups
-follow each other with no gap. A lookup starts only while the response FIFO has room for its six
-words (level and reserved words, registered, with two spare words). Each read carries a tag of
-the sequence bits and the word index for ``PIN_READ_LATENCY + 1`` edges, the edge that reaches
-the output registers plus the pin latency. The syndrome is registered at the next edge, the
-corrected word and its flags one edge later, and the word is then written to the response FIFO.
+follow each other with no gap. The boundary is a register of its own. A lookup starts only while
+the registered response level plus the reserved entries leaves room for three pairs. The reserve
+grows by three when a lookup starts and shrinks by one per pair written, both a cycle late, which
+is exactly the lag of the level register. Each read carries a tag of the sequence bits and the
+word index for ``PIN_READ_LATENCY + 1`` edges, the edge that reaches the output registers plus the
+pin latency. The syndrome is registered at the next edge, the corrected word and its flags one edge
+later. An even word waits in a register for its odd partner, and the pair is written to the
+response FIFO.
 
-The core takes one response word per cycle through an input register. A word whose sequence bits
-differ from the head context (or that arrives with no context) is discarded and counted. Word 0
-is compared with the key, word 1 is kept as the control word and words 2 to 4 as legs. With word 5
-the outcome is decided in this order and loaded into the result register, and the context is
-popped:
+The core takes one response entry at a time into a pair register and uses the low word, then the
+high word, one per cycle. A word whose sequence bits differ from the head context (or that arrives
+with no context) is discarded and counted. Word 0 is compared with the key, word 1 is kept as the
+control word and words 2 to 4 as legs. With word 5 the outcome is decided in this order and loaded
+into the result register, and the context is popped:
 
 #. uncorrectable, if any word was uncorrectable or a word of the entry was discarded,
 #. miss, if word 1 is not valid or word 0 differs from the key,
 #. RPF failure, if ``rpf_check`` is set and the arrival port or VLAN differs,
 #. hit.
 
-The core reads six words in six cycles, so it sustains one lookup per 6 core cycles against the
-7.56 that the aggregate packet rate needs. The SRAM half needs 6 of its cycles (3.6 core cycles)
-per lookup.
+Word 5 is taken only while the result register is empty, which keeps ``hit_ready`` and
+``abort_ready`` off the FIFO read logic. The core reads six words in six cycles, so it sustains one
+lookup per 6 core cycles against the 7.56 that the aggregate packet rate needs. The SRAM half needs
+6 of its cycles (3.6 core cycles) and the issue slot 3 core cycles per lookup.
+
+Two steps are one cycle longer than in the specification's latency table. The registered choice
+adds a core cycle between a request and its grant (step 4), and word 0 is written one SRAM cycle
+later, together with word 1 (step 6). Together they add 17.8 ns to the 1,350 ns of the worst case.
 
 Stalls
 ~~~~~~
@@ -120,30 +155,30 @@ Stalls
 ========================================  ===============================================
 Cause                                     Effect
 ========================================  ===============================================
-``hit_ready`` or ``abort_ready`` low      word 5 waits in the input register, the
-                                          response FIFO fills, the SRAM half stops
-                                          starting lookups, 16 outstanding lookups fill
-                                          the context FIFO and stage 3 stops pushing
-host table write                          the whole issue pipeline stalls for that cycle
-host table read                           the arbiter grants nothing for one cycle, the
-                                          read takes the empty stage 1 slot
-entry command                             the command marker takes one stage 1 slot
-FIFO hold or flush                        no grant and no push until both have ended
+``hit_ready`` or ``abort_ready`` low      the result register stays full, word 5 waits
+                                          in the pair register, the response FIFO fills,
+                                          the SRAM half stops starting lookups, the
+                                          credits run out and no port is granted
+host table write                          waits for the cycle after a lookup's table read
+host table read                           no grant while it is requested; it uses the
+                                          table in any cycle but a lookup's table read
+entry command                             takes the slot ahead of the ports
+FIFO hold or flush                        the slot holds its lookup or command, and no
+                                          grant is made while held
 table clear after reset                   no grant for 4,096 cycles
 ========================================  ===============================================
 
-The request FIFO is never full, because it holds at most the 16 lookups of the context FIFO and
-one command marker. Its ready is therefore not used on the push path (it is asserted in
-simulation).
+No stall passes from one register stage to the next in the same cycle. The push waits only on
+``held`` and the flush, each one gate behind registers, and every grant condition comes from
+registers or from the requester's own valid.
 
 Entry commands
 --------------
 
 The host writes 24 staging parts and the bucket, then writes ``command_data``. The command is
 refused (ignored) while ``entry_busy`` is set, and so are staging writes. An accepted command
-enters stage 1 as a marker in place of a lookup and travels through the request FIFO behind every
-lookup whose bucket was already computed. The SRAM half runs it when it reaches the head, between
-two lookups.
+takes the issue slot as a marker in place of a lookup and travels through the request FIFO behind
+every lookup already pushed. The SRAM half runs it when it reaches the head, between two lookups.
 
 A commit issues seven writes to the bucket in this order: word 1 with the valid bit clear, words
 0, 2, 3, 4 and 5, then word 1 as staged. The SRAM half reads the staged words from the core
@@ -165,21 +200,24 @@ Requests that meet
 =========================================  ==================================================
 Requests                                   Outcome
 =========================================  ==================================================
-Commit and a lookup of the same bucket     A lookup whose bucket was computed before the
-                                           command was accepted reads the old entry, because
-                                           the marker follows it through the FIFO. A lookup
-                                           computed after ``entry_busy`` cleared reads the
-                                           new entry. One computed in between reads either
-                                           entry, whole, since no read falls inside a burst.
-Table write and a lookup of that index     The lookup in stage 1 reads the table after the
-                                           write and sees the new value. Lookups already in
-                                           stage 2 or 3 keep the old bucket.
+Commit and a lookup of the same bucket     A lookup granted before the command took the slot
+                                           reads the old entry, because the marker follows
+                                           it through the FIFO. A lookup granted after
+                                           ``entry_busy`` cleared reads the new entry. One
+                                           granted in between reads either entry, whole,
+                                           since no read falls inside a burst.
+Table write and a lookup of that index     The lookup reads the table in the cycle after its
+                                           grant, and the write waits out that cycle. A
+                                           write in the cycle of the grant is seen, a later
+                                           one is not.
 Table move, then invalidating the old      Safe without a wait: every lookup that used the
 bucket                                     old displacement is ahead of the commit marker.
-Host table read and port requests          The read wins, the ports lose one cycle.
-Entry command and port requests            The command wins one stage 1 slot.
+Host table read and port requests          The read wins, and no port is granted while it
+                                           is requested.
+Entry command and port requests            The command wins the slot.
 Two entry commands                         The second is ignored while ``entry_busy`` is set.
-Eight ports requesting at once             Round robin, one grant per cycle.
+Eight ports requesting at once             Round robin, one grant per three cycles, and
+                                           with credits short one grant per lookup completed.
 =========================================  ==================================================
 
 Resets
@@ -192,15 +230,16 @@ side) follow the FIFO holds, so the SRAM half is held in reset whenever the FIFO
 Reset                          Effect
 =============================  ===============================================================
 ``reset`` (core)               Everything in the core half is cleared, including the staging
-                               registers and the status bits. The SRAM half is held through
-                               the FIFO hold, so every lookup in progress is dropped with no
-                               output. After the reset the table is cleared to zero in 4,096
-                               cycles, and no request is accepted until ``table_ready`` rises.
+                               registers, the credits and the status bits. The SRAM half is
+                               held through the FIFO hold, so every lookup in progress is
+                               dropped with no output. After the reset the table is cleared to
+                               zero in 4,096 cycles, and no request is accepted until
+                               ``table_ready`` rises.
 ``sram_reset``                 Every outstanding lookup becomes a counted miss and its chain
-                               is aborted. The flush pops the context FIFO one context per
-                               cycle after ``held`` rises, and no request is granted or pushed
-                               until the flush has ended and the hold has released.
-                               Lookups waiting in stages 1 to 3 are issued afterwards.
+                               is aborted. The flush pops the context FIFO one context every
+                               second cycle after ``held`` rises, and each pop returns its
+                               credit. No request is granted while held, and a lookup in the
+                               issue slot is pushed once the hold and the flush have ended.
 Commit pushed before the hold  Cut. ``entry_busy`` clears, ``entry_interrupted`` is set and
                                ``entry_done`` pulses. The bucket holds its old entry, an
                                invalid entry or the whole new entry, because word 1 is written
@@ -211,6 +250,10 @@ Command not yet pushed         Waits and runs when the hold ends, including a co
                                written while the SRAM domain is held.
 Readback pushed before hold    Runs again from word 0 when the hold ends.
 =============================  ===============================================================
+
+The specification also says that a new lookup is a miss at once while the SRAM domain is held.
+This unit refuses requests while held instead, as the requirement that no port accepts a transfer
+while the logic behind it is in reset asks, and its testbench checks that.
 
 Crossings
 ---------
@@ -225,15 +268,19 @@ Verification
 ------------
 
 ``make unit-lookup`` (``tb/unit/lookup/unit.mk``) builds ``lookup_tb`` with Verilator and runs it.
-The testbench drives the unit, the real ``sram_io`` with the ECP5 cell models and the SRAM model
+``make lint-lookup`` lints the unit with Verilator, Icarus Verilog and slang. The testbench drives
+the unit, the real ``sram_io`` with the ECP5 cell models and the SRAM model
 ``tb/unit/lookup/sram_model.sv``, and checks every result in request order against its own decode
 of the SRAM contents. It covers table clear and host access, staging registers, 48 entries
 placed with shared-h2 and shared-h1 keys, readback of clean, corrected and uncorrectable entries,
-random traffic with 30% back-pressure, the rate with every port requesting, commits and an h2
-group move under traffic, SRAM resets in mid-traffic and during every step of a commit, a readback
-cut by a reset, a core reset in mid-traffic, requests in the first cycle after each reset, and
-discarded response words. The SRAM model checks the turnaround rules and OE_N, and the testbench
-counts every sample with DQ driven from both ends.
+random traffic with 30% back-pressure, the rate and the round-robin share with every port
+requesting, commits, an h2 group move and host table reads under traffic, SRAM resets in
+mid-traffic and during every step of a commit, a readback cut by a reset, a core reset in
+mid-traffic, requests in the first cycle after each reset, and discarded response words. It
+checks that no more than eight lookups are ever outstanding (granted and not yet in the result
+register). The SRAM model checks the turnaround rules and OE_N, and the testbench counts every
+sample with DQ driven from both ends. The RTL asserts that neither issue FIFO is full on a push,
+that the response FIFO has room on every write and that the registered boundary matches the state.
 
 The SRAM model is a 512K x 72 pipelined NBT part clocked by ``sram_clk``: a read at an edge drives
 its word for the second edge after it, and a write takes its data at the second edge after it.
@@ -241,50 +288,104 @@ Its ``ENABLE_DELAY`` (3.5 ns) and ``OUTPUT_DELAY`` (8 ns) place the data window 
 does, so a controller with the wrong read latency captures stale words. Unwritten words read as
 zero, a clean code word with valid clear. ``load``, ``peek`` and ``flip`` give back-door access.
 
-The run of the code in this commit gave the following figures.
+The run of the code in this revision gave the following figures.
 
 =====================================  ==========================================
 Item                                   Result
 =====================================  ==========================================
-Checks                                 21,766 passed, 0 failed
-Lookups accepted and completed         8,038 accepted, 8,018 completed (20 dropped by the core reset)
+Checks                                 21,904 passed, 0 failed
+Lookups accepted and completed         8,046 accepted, 8,038 completed (8 dropped by the core reset)
 Rate, every port always requesting     6.000 core cycles per lookup (limit 7.56)
+Grants per port in the rate test       250 to 250
+Most lookups outstanding               8 (limit 8)
 SRAM bus rule violations, contention   0, 0
 =====================================  ==========================================
 
-Three bugs were planted one at a time and each made ``make unit-lookup`` fail: the last commit
-write sent to word 5 instead of word 1 (80 failed checks), the RPF check without the VLAN compare
-(65 failed checks) and one deselect instead of two before a write (10 bus rule violations and 10
-contention samples).
+Each of these faults was planted alone in a copy of the RTL, and each made the test fail:
+
+==============================================================  ==========================================
+Planted fault                                                   Result
+==============================================================  ==========================================
+one credit more than the context FIFO holds                     9 lookups outstanding, 1 failed check
+arbiter pointer not moved past the granted port                 grants 0 to 2000 per port, 1 failed check
+host table read allowed in a lookup's table cycle               11 failed table reads under traffic
+reserve of one entry per lookup instead of three                run stalls, 9 failed checks
+pair halves swapped                                             10,515 failed checks
+boundary register one read early                                assertion stops the run, no closing line
+response FIFO of 8 single words                                 13.0 cycles per lookup, 1 failed check
+==============================================================  ==========================================
 
 Not covered by a test: a single response word lost to a sequence mismatch (the whole-lookup
 mismatch is tested), and the 8-bit sequence wrapping with 256 lookups outstanding, which the
-16-entry context FIFO rules out.
+credits rule out.
 
 Out-of-context timing
 ---------------------
 
 ``make ooc-lookup`` synthesizes the unit alone with ``synth_ecp5 -nowidelut`` and places and routes
-it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static``, the core
-clock at 120 MHz and ``sram_clock`` at 200 MHz (``tb/unit/lookup/ooc_clocks.py``).
+it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap``, the core
+clock at 120 MHz and ``sram_clock`` at 200 MHz (``tb/unit/lookup/ooc_clocks.py``), on seeds 1 to 4
+side by side. The static placer did not converge on this unit in two earlier runs (over 13
+minutes, at iterations 5,000 to 10,000), so the target uses the heap placer. It passes when seed 1 and at
+least one other seed meet both clocks. Set ``LOOKUP_OOC`` to place the results elsewhere.
 
-The first run failed both targets, at 93.3 MHz for ``clock`` and 78.4 MHz for ``sram_clock``. Both
-critical paths started in the level logic of an ``async_fifo`` (gray decode and subtraction). On the
-core side the request FIFO ready fed the push and ``advance``. On the SRAM side the response level
-fed the space check and the start of a lookup. The push no longer uses the request FIFO ready,
-and the SRAM half registers the level and the space check.
+The committed unit before this revision reached 93.65 MHz on ``clock`` and 122.77 MHz on
+``sram_clock`` (heap placer, seed 1). Its two critical paths were stalls and levels computed on the
+path:
 
-======================  ===================  ========================
-Item                    Before the fix       After the fix
-======================  ===================  ========================
-LUT4                    3,068                3,588
-CCU2C                   not recorded         64
-TRELLIS_DPR16X4         35                   35
-TRELLIS_FF              2,977                2,988
-DP16KD                  7                    7
-Fmax ``clock``          93.3 MHz (fail)      not finished
-Fmax ``sram_clock``     78.4 MHz (fail)      not finished
-======================  ===================  ========================
+* ``sram_clock``, 8.15 ns: the response level (gray decode and subtraction) through the response
+  FIFO push into the adder of the reserve count, 5.11 ns of it routing.
+* ``clock``, 10.68 ns: the context FIFO pointers through its full check into the push, the
+  pipeline ``advance``, the table read handshake and the arbiter, a stall that rippled back
+  through every stage of the issue pipeline, 7.49 ns of it routing.
 
-The place and route run after the fix had not finished when this note was written, so the unit
-has no timing result yet. The LUT count is above the 3,500 of the plan's budget.
+Four runs followed, each on seeds 1 to 4.
+
+#. Credits and a single issue slot replaced the stalling pipeline. The reserve count was
+   registered and no longer looks at the FIFO's ready, and the boundary of the SRAM sequencer
+   became a register. The crossing FIFOs moved to distributed RAM (16 requests, 32 responses)
+   and the outstanding limit to eight. The core then failed on the table's block RAM output
+   (8.9 ns through the read-during-write bypass into the bucket) and on the 140-bit context
+   multiplexer behind the combinational arbiter (9.7 ns, 7.9 ns routing). The SRAM clock failed
+   inside ``async_fifo``, from the synchronized read pointer through the full check to the RAM
+   write enable.
+#. The arbiter choice and the table word were registered, the bucket is computed on the way
+   into the request FIFO, and the response FIFO shrank to 16 words. The core met 120 MHz on every
+   seed. The SRAM clock still failed on the
+   FIFO's full check, and on seed 2 on the start of a readback gating the readback registers.
+#. Responses cross in pairs, so the response FIFO has 8 entries and 4-bit pointers, and the
+   readback registers no longer wait on the start. The SRAM clock reached 198 MHz on seed 2.
+   Its remaining paths were the FIFO's full check and the start of a lookup feeding the next
+   boundary through the state decode.
+#. The boundary register is now set from the counters alone, or cleared by a start. Seed 1
+   meets both clocks.
+
+=========  ===================  ===================  ===================  ===================
+Run        Seed 1 (MHz)         Seed 2 (MHz)         Seed 3 (MHz)         Seed 4 (MHz)
+           core / SRAM          core / SRAM          core / SRAM          core / SRAM
+=========  ===================  ===================  ===================  ===================
+before     93.65 / 122.77       not run              not run              not run
+1          112.25 / 126.82      116.23 / 133.08      108.39 / 143.60      102.75 / 149.30
+2          144.22 / 170.62      137.19 / 163.83      140.61 / 156.13      141.10 / 167.14
+3          137.29 / 184.06      128.02 / 198.10      130.77 / 182.35      136.44 / 190.62
+4          139.78 / 207.47      126.65 / 182.02      132.15 / 191.68      121.55 / 191.57
+=========  ===================  ===================  ===================  ===================
+
+======================  ===================  ====================
+Resource (nextpnr)      Before               Run 4
+======================  ===================  ====================
+LUT4 (total)            3,707                3,643
+TRELLIS_FF              3,223                3,262
+DP16KD                  7                    4
+TRELLIS_RAMW            35                   77
+======================  ===================  ====================
+
+The core clock meets 120 MHz on all four seeds (121.55 MHz at worst). Its critical path on seeds
+2 to 4 runs from the slot key through the h2 hash and the table's read address into the
+address compare that yosys adds for a read during a write, 7.6 ns to 8.2 ns. The SRAM clock meets
+200 MHz on seed 1 only, so ``make ooc-lookup`` fails. On seeds 2 to 4 its critical path (5.2 ns to
+5.5 ns, 3.7 ns to 3.9 ns of it routing) lies wholly inside ``rtl/common/async_fifo.sv``, from the
+synchronized read pointer through the gray decode and the full check to the write enable of the
+distributed RAM. It does not depend on this unit's logic. A registered, conservative full flag in
+the FIFO's write side would remove it. The SRAM domain runs at 150 MHz in the device. The worst seed
+leaves 21% out of context, short of the third that a full device is expected to take back.

@@ -1,7 +1,9 @@
 // Lookup arbiter and bucket hash
 module lookup_issue
   import router_pkg::*;
-(
+#(
+  parameter int CONTEXT_DEPTH = 8
+) (
   input  logic clock,
   input  logic reset,
 
@@ -26,7 +28,9 @@ module lookup_issue
   output displacement_t table_read_data,
   output logic table_ready,
 
-  input  logic issue_enable,
+  input  logic held,
+  input  logic flushing,
+  input  logic context_popped,
   output logic fifo_request_valid,
   input  logic fifo_request_ready,
   output logic [LOOKUP_SEQ_BITS+BUCKET_BITS:0] fifo_request,
@@ -36,26 +40,25 @@ module lookup_issue
 );
 
   localparam int TABLE_ENTRIES = 1 << H2_BITS;
+  localparam int CREDIT_BITS = $clog2(CONTEXT_DEPTH) + 1;
 
-  // pipeline stages
-  logic stage1_valid, stage1_command;
-  packet_context_t stage1_context;
-  logic [1:0] stage1_kind;
-  logic [BUCKET_BITS-1:0] stage1_bucket;
+  typedef enum logic [1:0] {
+    SLOT_EMPTY,
+    SLOT_HASH,
+    SLOT_TABLE,
+    SLOT_READY
+  } slot_state_t;
 
-  logic stage2_valid, stage2_command;
-  packet_context_t stage2_context;
-  logic [1:0] stage2_kind;
-  logic [BUCKET_BITS-1:0] stage2_bucket;
-  logic [H1_FUNCTIONS-1:0][BUCKET_BITS-1:0] stage2_h1;
-
-  logic stage3_valid, stage3_command;
-  packet_context_t stage3_context;
-  logic [1:0] stage3_kind;
-  logic [BUCKET_BITS-1:0] stage3_bucket;
+  // issue slot
+  slot_state_t slot_state;
+  logic slot_command;
+  packet_context_t slot_context;
+  logic [H1_FUNCTIONS-1:0][BUCKET_BITS-1:0] slot_h1;
+  displacement_t slot_table;
+  logic [BUCKET_BITS-1:0] slot_bucket;
 
   logic [LOOKUP_SEQ_BITS-1:0] sequence_number;
-  logic advance, push, table_write_fire, table_read_fire, arbitrate;
+  logic push, slot_free, slot_open, arbitrate, grant_taken, table_write_fire, table_read_fire;
   logic sweeping;
   logic [H2_BITS-1:0] sweep_index;
 
@@ -71,94 +74,98 @@ module lookup_issue
 
   assign table_ready = !sweeping;
 
-  // A host write stalls the whole pipeline for one cycle, so the lookup in stage 1 reads the
-  // table after the write and no read meets a write on one address.
-  assign table_write_ready = !reset && !sweeping;
+  // A lookup reads the table only in its hash cycle. Host writes wait out that cycle, so a read
+  // never meets a write on one address, and host reads use the port in any other cycle.
+  assign table_write_ready = !reset && !sweeping && slot_state != SLOT_HASH;
   assign table_write_fire = sweeping || (table_write_valid && table_write_ready);
-
-  // Push both FIFOs together. The request FIFO holds at most the context FIFO's lookups and one
-  // entry command, so it refuses only while held, and its slow level logic stays off this path.
-  logic push_enable;
-
-  assign push_enable = issue_enable && !table_write_fire;
-  assign push = stage3_valid && push_enable && (stage3_command || context_ready);
-  assign advance = !table_write_fire && (!stage3_valid || push);
-
-  assign fifo_request_valid = push;
-  assign context_valid = push && !stage3_command;
-  assign fifo_request = stage3_command
-    ? {1'b1, {(LOOKUP_SEQ_BITS - 2){1'b0}}, stage3_kind, stage3_bucket}
-    : {1'b0, sequence_number, stage3_bucket};
-
-  always_comb begin
-    issue_context = stage3_context;
-    issue_context.sequence_number = sequence_number;
-  end
-
-  assign command_pushed = push && stage3_command;
-
-  // round-robin arbiter
-  logic [2:0] priority_port, grant_port;
-  logic [PORTS-1:0] grant;
-  logic any_request;
-
-  always_comb begin
-    grant_port = priority_port;
-    any_request = 1'b0;
-    for (int offset = PORTS - 1; offset >= 0; offset--)
-      if (request_valid[priority_port + 3'(offset)]) begin
-        grant_port = priority_port + 3'(offset);
-        any_request = 1'b1;
-      end
-  end
-
-  // Host table reads and entry commands take the stage 1 slot ahead of the ports.
-  assign arbitrate = !reset && !sweeping && advance && issue_enable && !table_read_valid && !command_valid;
-  assign command_taken = !reset && !sweeping && advance && issue_enable && !table_read_valid && command_valid;
-  assign table_read_ready = !reset && !sweeping && advance && !stage1_valid;
+  assign table_read_ready = !reset && !sweeping && slot_state != SLOT_HASH;
   assign table_read_fire = table_read_valid && table_read_ready;
 
-  always_comb begin
-    grant = '0;
-    grant[grant_port] = arbitrate && any_request;
-  end
+  // Every lookup holds a credit from its grant until its context leaves the context FIFO. The
+  // pop is taken a cycle late, so the count is never below the FIFO's use and both FIFOs are
+  // pushed without looking at their ready.
+  logic [CREDIT_BITS-1:0] outstanding;
+  logic popped, credit_available;
 
-  assign request_ready = grant;
+  always_ff @(posedge clock)
+    if (reset) begin
+      popped <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      popped <= context_popped;
+      outstanding <= outstanding + CREDIT_BITS'(grant_taken) - CREDIT_BITS'(popped);
+    end
+
+  assign credit_available = outstanding != CREDIT_BITS'(CONTEXT_DEPTH);
+
+  // Push from the ready slot. The slot takes the next request in the cycle of the push, so
+  // a stall of the push holds only the slot and no grant is made.
+  assign push = slot_state == SLOT_READY && !held && !flushing;
+  assign slot_free = slot_state == SLOT_EMPTY || push;
+  assign slot_open = !reset && !sweeping && !held && slot_free;
+
+  // Choose the port a cycle ahead, so the grant and the context multiplexer start from a
+  // register. A requester holds its valid until it is granted, and the choice is taken only
+  // while its valid is still up. The slot is busy for three cycles after a grant, which is
+  // time enough for the choice to move past the granted port.
+  logic [2:0] priority_port, chosen_port;
+
+  always_ff @(posedge clock)
+    if (reset) chosen_port <= '0;
+    else begin
+      chosen_port <= priority_port;
+      for (int offset = PORTS - 1; offset >= 0; offset--)
+        if (request_valid[priority_port + 3'(offset)]) chosen_port <= priority_port + 3'(offset);
+    end
+
+  // Host table reads and entry commands go ahead of the ports.
+  assign command_taken = slot_open && !table_read_valid && command_valid;
+  assign arbitrate = slot_open && !table_read_valid && !command_valid && credit_available;
+  assign grant_taken = arbitrate && request_valid[chosen_port];
+
+  always_comb begin
+    request_ready = '0;
+    request_ready[chosen_port] = grant_taken;
+  end
 
   always_ff @(posedge clock)
     if (reset) priority_port <= '0;
-    else if (arbitrate && any_request) priority_port <= grant_port + 1'b1;
+    else if (grant_taken) priority_port <= chosen_port + 1'b1;
 
-  // stage 1: arbiter output
+  // step the slot
   always_ff @(posedge clock)
-    if (reset) begin
-      stage1_valid <= 1'b0;
-      stage1_command <= 1'b0;
-    end else if (advance) begin
-      stage1_valid <= (arbitrate && any_request) || command_taken;
-      stage1_command <= command_taken;
-    end
+    if (reset) slot_state <= SLOT_EMPTY;
+    else
+      case (slot_state)
+        SLOT_HASH: slot_state <= SLOT_TABLE;
+        SLOT_TABLE: slot_state <= SLOT_READY;
+        default:
+          if (grant_taken || command_taken) slot_state <= SLOT_HASH;
+          else if (push) slot_state <= SLOT_EMPTY;
+      endcase
 
   always_ff @(posedge clock)
-    if (advance) begin
-      stage1_context <= request_context[grant_port];
-      stage1_kind <= command_kind;
-      stage1_bucket <= command_bucket;
-    end
+    if (grant_taken || command_taken) slot_command <= command_taken;
+
+  // Load the chosen context whenever the slot is free. It only counts once the slot state moves.
+  always_ff @(posedge clock)
+    if (slot_free) slot_context <= request_context[chosen_port];
 
   // displacement table
   displacement_t table_data;
   logic [H2_BITS-1:0] table_read_address, table_write_address;
   displacement_t table_write_word;
+  logic table_read_enable;
 
-  assign table_read_address = stage1_valid ? hash_h2(stage1_context.key) : table_read_index;
+  assign table_read_enable = slot_state == SLOT_HASH || table_read_fire;
+  assign table_read_address = slot_state == SLOT_HASH ? hash_h2(slot_context.key) : table_read_index;
   assign table_write_address = sweeping ? sweep_index : table_write_index;
   assign table_write_word = sweeping ? '0 : table_write_data;
 
   sdp_ram #(.WIDTH($bits(displacement_t)), .DEPTH(TABLE_ENTRIES)) displacement_table (
     .write_clock(clock), .write_enable(table_write_fire), .write_address(table_write_address),
     .write_data(table_write_word),
-    .read_clock(clock), .read_enable(advance), .read_address(table_read_address),
+    .read_clock(clock), .read_enable(table_read_enable), .read_address(table_read_address),
     .read_data(table_data));
 
   // return host reads
@@ -176,50 +183,43 @@ module lookup_issue
   always_ff @(posedge clock)
     if (table_read_slot) table_read_data <= table_data;
 
-  // stage 2: table read and the four h1 hashes
+  // hash the slot key
   always_ff @(posedge clock)
-    if (reset) begin
-      stage2_valid <= 1'b0;
-      stage2_command <= 1'b0;
-    end else if (advance) begin
-      stage2_valid <= stage1_valid;
-      stage2_command <= stage1_command;
-    end
+    for (int select = 0; select < H1_FUNCTIONS; select++)
+      slot_h1[select] <= hash_h1(slot_context.key, 2'(select));
 
+  // Register the table word before use, because the block RAM output arrives 4.3 ns into the
+  // cycle and yosys adds a read-during-write bypass behind it. The bucket goes straight into
+  // the request FIFO from the ready slot.
   always_ff @(posedge clock)
-    if (advance) begin
-      stage2_context <= stage1_context;
-      stage2_kind <= stage1_kind;
-      stage2_bucket <= stage1_bucket;
-      for (int select = 0; select < H1_FUNCTIONS; select++)
-        stage2_h1[select] <= hash_h1(stage1_context.key, 2'(select));
-    end
+    if (slot_state == SLOT_TABLE) slot_table <= table_data;
 
-  // stage 3: bucket
-  always_ff @(posedge clock)
-    if (reset) begin
-      stage3_valid <= 1'b0;
-      stage3_command <= 1'b0;
-    end else if (advance) begin
-      stage3_valid <= stage2_valid;
-      stage3_command <= stage2_command;
-    end
+  assign slot_bucket = slot_command ? command_bucket : slot_h1[slot_table.select] ^ slot_table.displacement;
 
-  always_ff @(posedge clock)
-    if (advance) begin
-      stage3_context <= stage2_context;
-      stage3_kind <= stage2_kind;
-      stage3_bucket <= stage2_command ? stage2_bucket : stage2_h1[table_data.select] ^ table_data.displacement;
-    end
+  // request and context words
+  assign fifo_request_valid = push;
+  assign context_valid = push && !slot_command;
+  assign command_pushed = push && slot_command;
+  assign fifo_request = slot_command
+    ? {1'b1, {(LOOKUP_SEQ_BITS - 2){1'b0}}, command_kind, slot_bucket}
+    : {1'b0, sequence_number, slot_bucket};
+
+  always_comb begin
+    issue_context = slot_context;
+    issue_context.sequence_number = sequence_number;
+  end
 
 `ifndef SYNTHESIS
   always @(posedge clock)
-    if (!reset && push) assert (fifo_request_ready) else $error("lookup request FIFO full");
+    if (!reset && push) begin
+      assert (fifo_request_ready) else $error("lookup request FIFO full");
+      assert (slot_command || context_ready) else $error("lookup context FIFO full");
+    end
 `endif
 
   // number lookups in issue order
   always_ff @(posedge clock)
     if (reset) sequence_number <= '0;
-    else if (push && !stage3_command) sequence_number <= sequence_number + 1'b1;
+    else if (push && !slot_command) sequence_number <= sequence_number + 1'b1;
 
 endmodule

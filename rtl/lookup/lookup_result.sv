@@ -9,7 +9,7 @@ module lookup_result
 
   input  logic response_valid,
   output logic response_ready,
-  input  lookup_response_t response,
+  input  lookup_response_t [1:0] response,
 
   input  logic head_valid,
   output logic head_ready,
@@ -26,6 +26,7 @@ module lookup_result
   output logic abort_valid,
   input  logic abort_ready,
   output cell_t abort_head,
+  output cell_count_t abort_cells,
 
   output logic count_valid,
   output logic [4:0] count_kind,
@@ -39,29 +40,41 @@ module lookup_result
   localparam logic [1:0] OUTCOME_UNCORRECTABLE = 2'd2;
   localparam logic [1:0] OUTCOME_RPF_FAIL = 2'd3;
 
-  // input register
-  logic word_valid;
+  // input register, a pair of words taken low half first
+  logic word_valid, upper;
+  lookup_response_t [1:0] pair;
   lookup_response_t word;
   logic word_take, word_matches, word_last;
+
+  assign word = pair[upper];
 
   // result register
   logic result_valid;
   logic [1:0] result_outcome;
   logic result_free;
 
-  assign result_free = !result_valid || (result_outcome == OUTCOME_HIT ? hit_ready : abort_ready);
+  // Load the result register only when it is empty, to keep hit_ready and abort_ready off the
+  // response and context FIFO reads. A lookup takes six cycles, so no rate is lost.
+  assign result_free = !result_valid;
 
   assign word_matches = head_valid && !flushing && word.sequence_low == head_context.sequence_number[2:0];
   assign word_last = word.word_index == 3'd5;
   assign word_take = word_valid && (!word_matches || !word_last || result_free);
-  assign response_ready = !held && (!word_valid || word_take);
+  assign response_ready = !held && (!word_valid || (upper && word_take));
 
   always_ff @(posedge clock)
-    if (reset || held) word_valid <= 1'b0;
-    else if (response_ready) word_valid <= response_valid;
+    if (reset || held) begin
+      word_valid <= 1'b0;
+      upper <= 1'b0;
+    end else if (response_ready) begin
+      word_valid <= response_valid;
+      upper <= 1'b0;
+    end else if (word_take) begin
+      upper <= 1'b1;
+    end
 
   always_ff @(posedge clock)
-    if (response_ready) word <= response;
+    if (response_ready) pair <= response;
 
   // flush outstanding contexts as misses after a hold
   logic flush_pending, flush_pop;
@@ -119,6 +132,7 @@ module lookup_result
   always_ff @(posedge clock)
     if (reset) result_valid <= 1'b0;
     else if (result_free) result_valid <= complete || flush_pop;
+    else if (hit_valid ? hit_ready : abort_ready) result_valid <= 1'b0;
 
   always_ff @(posedge clock)
     if (result_free && (complete || flush_pop)) begin
@@ -131,6 +145,7 @@ module lookup_result
   assign hit_valid = result_valid && result_outcome == OUTCOME_HIT;
   assign abort_valid = result_valid && result_outcome != OUTCOME_HIT;
   assign abort_head = hit_context.head;
+  assign abort_cells = hit_context.cells;
 
   // counter events
   always_ff @(posedge clock)

@@ -6,7 +6,7 @@ module lookup_sram
   parameter int PIN_READ_LATENCY = 3,
   parameter int READ_TO_WRITE_IDLE = 2,
   parameter int WRITE_TO_READ_IDLE = 1,
-  parameter int RESPONSE_DEPTH = 512,
+  parameter int RESPONSE_DEPTH = 8,
   localparam int LEVEL_BITS = $clog2(RESPONSE_DEPTH) + 1
 ) (
   input  logic clock,
@@ -19,7 +19,7 @@ module lookup_sram
 
   output logic response_valid,
   input  logic response_ready,
-  output lookup_response_t response,
+  output lookup_response_t [1:0] response,
   input  logic [LEVEL_BITS-1:0] response_level,
 
   input  logic [ENTRY_WORDS-1:0][63:0] staged_words,
@@ -74,11 +74,14 @@ module lookup_sram
 
   assign {request_command, request_sequence, request_bucket} = request;
 
-  // Reserve response space for a whole lookup before it starts. The level and the check are
-  // registered for timing, so two spare words cover the writes of the last two cycles.
+  // Reserve response space for a whole lookup (three pairs) before it starts. The level, the
+  // space check and both events of the reserve are registered, and the reserve lags the writes
+  // by exactly the cycle that the level register adds, so no spare entries are needed.
+  localparam int LOOKUP_PAIRS = ENTRY_WORDS / 2;
+
   logic [LEVEL_BITS:0] reserved;
   logic [LEVEL_BITS-1:0] level;
-  logic room;
+  logic room, lookup_started, pair_written;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -86,15 +89,12 @@ module lookup_sram
       room <= 1'b0;
     end else begin
       level <= response_level;
-      room <= ({1'b0, level} + reserved + (LEVEL_BITS + 1)'(ENTRY_WORDS + 2))
-        <= (LEVEL_BITS + 1)'(RESPONSE_DEPTH);
+      room <= {1'b0, level} + reserved <= (LEVEL_BITS + 1)'(RESPONSE_DEPTH - LOOKUP_PAIRS);
     end
 
   // choose the next operation at a lookup boundary
   logic boundary, start, start_lookup, start_readback, start_commit;
 
-  assign boundary = state == ENGINE_IDLE || (state == ENGINE_TURN_OUT && turn_count == '0)
-    || (state == ENGINE_READ && word_count == 3'd5);
   assign start = boundary && request_valid && (request_command || room);
   assign start_lookup = start && !request_command;
   assign start_readback = start && request_command && request_sequence[1:0] == ENTRY_COMMAND_READ;
@@ -128,9 +128,58 @@ module lookup_sram
   always_ff @(posedge clock)
     sram_oe_n <= domain_reset;
 
+  // next state
+  engine_state_t state_next;
+  logic [2:0] word_count_next, write_step_next;
+  logic [1:0] turn_count_next;
+
+  always_comb begin
+    state_next = state;
+    word_count_next = word_count;
+    write_step_next = write_step;
+    turn_count_next = turn_count;
+
+    case (state)
+      ENGINE_READ:
+        if (word_count != 3'd5) word_count_next = word_count + 1'b1;
+      ENGINE_TURN_IN:
+        if (writes_may_start) state_next = ENGINE_WRITE;
+      ENGINE_WRITE: begin
+        write_step_next = write_step + 1'b1;
+        turn_count_next = 2'(WRITE_TO_READ_IDLE - 1);
+        if (write_step == 3'(WRITES - 1)) state_next = ENGINE_TURN_OUT;
+      end
+      ENGINE_TURN_OUT:
+        turn_count_next = turn_count - 1'b1;
+      default: ;
+    endcase
+
+    if (boundary) begin
+      word_count_next = '0;
+      write_step_next = '0;
+      if (start_lookup || start_readback) state_next = ENGINE_READ;
+      else if (start_commit && writes_may_start) state_next = ENGINE_WRITE;
+      else if (start_commit) state_next = ENGINE_TURN_IN;
+      else state_next = ENGINE_IDLE;
+    end
+  end
+
+  // Register the boundary, so a start waits on no state decode. Away from a boundary the next
+  // one follows from the counters alone, and at a boundary only a start leaves it.
+  logic boundary_after;
+
+  always_comb
+    case (state)
+      ENGINE_READ: boundary_after = word_count == 3'd4;
+      ENGINE_WRITE: boundary_after = write_step == 3'(WRITES - 1) && WRITE_TO_READ_IDLE == 1;
+      ENGINE_TURN_OUT: boundary_after = turn_count == 2'd1;
+      default: boundary_after = 1'b0;
+    endcase
+
   always_ff @(posedge clock)
     if (reset) begin
       state <= ENGINE_IDLE;
+      boundary <= 1'b1;
       word_count <= '0;
       write_step <= '0;
       turn_count <= '0;
@@ -139,6 +188,12 @@ module lookup_sram
       sram_we_n <= 1'b1;
       sram_address <= '0;
     end else begin
+      state <= state_next;
+      boundary <= boundary ? !start : boundary_after;
+      word_count <= word_count_next;
+      write_step <= write_step_next;
+      turn_count <= turn_count_next;
+
       sram_ce_n <= !(issue_read || issue_write);
       sram_we_n <= !issue_write;
       if (issue_read) sram_address <= {bucket, word_count};
@@ -146,30 +201,6 @@ module lookup_sram
 
       if (issue_read) quiet_edges <= '0;
       else if (quiet_edges != 2'd3) quiet_edges <= quiet_edges + 1'b1;
-
-      case (state)
-        ENGINE_READ:
-          if (word_count != 3'd5) word_count <= word_count + 1'b1;
-        ENGINE_TURN_IN:
-          if (writes_may_start) state <= ENGINE_WRITE;
-        ENGINE_WRITE: begin
-          write_step <= write_step + 1'b1;
-          turn_count <= 2'(WRITE_TO_READ_IDLE - 1);
-          if (write_step == 3'(WRITES - 1)) state <= ENGINE_TURN_OUT;
-        end
-        ENGINE_TURN_OUT:
-          turn_count <= turn_count - 1'b1;
-        default: ;
-      endcase
-
-      if (boundary) begin
-        word_count <= '0;
-        write_step <= '0;
-        if (start_lookup || start_readback) state <= ENGINE_READ;
-        else if (start_commit && writes_may_start) state <= ENGINE_WRITE;
-        else if (start_commit) state <= ENGINE_TURN_IN;
-        else state <= ENGINE_IDLE;
-      end
     end
 
   assign sram_adv_ld_n = 1'b0;
@@ -182,9 +213,16 @@ module lookup_sram
     end
 
   always_ff @(posedge clock)
-    if (reset) reserved <= '0;
-    else reserved <= reserved + (start_lookup ? (LEVEL_BITS + 1)'(ENTRY_WORDS) : '0)
-      - ((LEVEL_BITS + 1)'(response_valid && response_ready));
+    if (reset) begin
+      lookup_started <= 1'b0;
+      pair_written <= 1'b0;
+      reserved <= '0;
+    end else begin
+      lookup_started <= start_lookup;
+      pair_written <= response_valid;
+      reserved <= reserved + (lookup_started ? (LEVEL_BITS + 1)'(LOOKUP_PAIRS) : '0)
+        - (LEVEL_BITS + 1)'(pair_written);
+    end
 
   // Write data follows its command by two edges, and the drivers turn on one edge earlier to
   // give the first word its full setup. These registers take no reset, so a write that reached
@@ -273,10 +311,20 @@ module lookup_sram
     decoded_corrected <= syndrome != 8'd0 && CORRECTABLE[syndrome];
   end
 
-  // lookup words to the core
-  assign response_valid = decoded_tag.valid && !decoded_tag.readback;
-  assign response = {decoded_tag.sequence_low, decoded_tag.word_index, decoded_uncorrectable, decoded_corrected,
+  // Send lookup words to the core in pairs, even word low. A pair per FIFO entry halves the
+  // pointer width, which shortens the FIFO's full check that gates every write.
+  lookup_response_t decoded_word, even_word;
+  logic decoded_lookup;
+
+  assign decoded_word = {decoded_tag.sequence_low, decoded_tag.word_index, decoded_uncorrectable, decoded_corrected,
     decoded_data};
+  assign decoded_lookup = decoded_tag.valid && !decoded_tag.readback;
+
+  always_ff @(posedge clock)
+    if (decoded_lookup && !decoded_tag.word_index[0]) even_word <= decoded_word;
+
+  assign response_valid = decoded_lookup && decoded_tag.word_index[0];
+  assign response = {decoded_word, even_word};
 
   // host reads and completion
   logic readback_last, commit_last;
@@ -288,17 +336,26 @@ module lookup_sram
     if (reset) done_toggle <= 1'b0;
     else if (readback_last || commit_last) done_toggle <= !done_toggle;
 
+  // A readback starts only after the previous one has completed, so its words never meet
+  // the clear of the flags.
+  always_ff @(posedge clock)
+    if (decoded_tag.valid && decoded_tag.readback) readback_words[decoded_tag.word_index] <= decoded_data;
+
   always_ff @(posedge clock)
     if (start_readback) begin
       readback_uncorrectable <= 1'b0;
       readback_corrected <= 1'b0;
     end else if (decoded_tag.valid && decoded_tag.readback) begin
-      readback_words[decoded_tag.word_index] <= decoded_data;
       readback_uncorrectable <= readback_uncorrectable || decoded_uncorrectable;
       readback_corrected <= readback_corrected || decoded_corrected;
     end
 
 `ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset)
+      assert (boundary == (state == ENGINE_IDLE || (state == ENGINE_TURN_OUT && turn_count == '0)
+        || (state == ENGINE_READ && word_count == 3'd5))) else $error("lookup engine boundary out of step");
+
   always @(posedge clock)
     if (!reset && response_valid)
       assert (response_ready) else $error("lookup response FIFO overflow");

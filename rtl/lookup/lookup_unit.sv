@@ -22,6 +22,7 @@ module lookup_unit
   output logic abort_valid,
   input  logic abort_ready,
   output cell_t abort_head,
+  output cell_count_t abort_cells,
 
   output logic count_valid,
   output logic [4:0] count_kind,
@@ -63,8 +64,12 @@ module lookup_unit
   input  logic [SRAM_WORD_BITS-1:0] sram_read_data
 );
 
-  localparam int FIFO_DEPTH = 512;
-  localparam int CONTEXT_DEPTH = 16;
+  // The request FIFO holds every outstanding lookup and one entry command. The response FIFO
+  // carries two words per entry, and 16 words cover the round trip of its space check. Both
+  // fit in distributed RAM, which keeps the 4.3 ns block RAM output out of the SRAM domain.
+  localparam int CONTEXT_DEPTH = 8;
+  localparam int REQUEST_DEPTH = 16;
+  localparam int RESPONSE_DEPTH = 8;
   localparam int REQUEST_BITS = LOOKUP_SEQ_BITS + BUCKET_BITS + 1;
 
   // FIFO holds
@@ -82,21 +87,22 @@ module lookup_unit
   logic [REQUEST_BITS-1:0] fifo_request;
   packet_context_t issue_context;
   logic flushing;
+  logic head_valid, head_ready;
 
-  lookup_issue issue (
+  lookup_issue #(.CONTEXT_DEPTH(CONTEXT_DEPTH)) issue (
     .clock, .reset,
     .request_valid, .request_ready, .request_context,
     .command_valid, .command_kind, .command_bucket, .command_taken, .command_pushed,
     .table_write_valid, .table_write_ready, .table_write_index, .table_write_data,
     .table_read_valid, .table_read_ready, .table_read_index, .table_read_done, .table_read_data, .table_ready,
-    .issue_enable(!held && !flushing),
+    .held, .flushing, .context_popped(head_valid && head_ready),
     .fifo_request_valid, .fifo_request_ready, .fifo_request,
     .context_valid, .context_ready, .issue_context);
 
   // contexts in issue order
-  logic head_valid, head_ready;
   packet_context_t head_context;
   logic [$clog2(CONTEXT_DEPTH):0] context_level;
+  logic contexts_empty;
 
   sync_fifo #(.WIDTH($bits(packet_context_t)), .DEPTH(CONTEXT_DEPTH)) contexts (
     .clock, .reset,
@@ -104,14 +110,19 @@ module lookup_unit
     .read_valid(head_valid), .read_ready(head_ready), .read_data(head_context),
     .level(context_level));
 
+  // The empty flag only ends a flush, when nothing is pushed, so it may lag the level by a cycle.
+  always_ff @(posedge clock)
+    if (reset) contexts_empty <= 1'b1;
+    else contexts_empty <= context_level == '0;
+
   // crossings
   logic engine_request_valid, engine_request_ready;
   logic [REQUEST_BITS-1:0] engine_request;
   logic engine_response_valid, engine_response_ready, response_valid, response_ready;
-  lookup_response_t engine_response, response;
-  logic [$clog2(FIFO_DEPTH):0] response_level;
+  lookup_response_t [1:0] engine_response, response;
+  logic [$clog2(RESPONSE_DEPTH):0] response_level;
 
-  async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(FIFO_DEPTH)) request_fifo (
+  async_fifo #(.WIDTH(REQUEST_BITS), .DEPTH(REQUEST_DEPTH)) request_fifo (
     .write_clock(clock), .write_reset(reset),
     .write_valid(fifo_request_valid), .write_ready(fifo_request_ready), .write_data(fifo_request),
     .write_level(),
@@ -119,7 +130,7 @@ module lookup_unit
     .read_valid(engine_request_valid), .read_ready(engine_request_ready), .read_data(engine_request),
     .write_held(request_write_held), .read_held(request_read_held));
 
-  async_fifo #(.WIDTH($bits(lookup_response_t)), .DEPTH(FIFO_DEPTH)) response_fifo (
+  async_fifo #(.WIDTH(2 * $bits(lookup_response_t)), .DEPTH(RESPONSE_DEPTH)) response_fifo (
     .write_clock(sram_clock), .write_reset(sram_reset),
     .write_valid(engine_response_valid), .write_ready(engine_response_ready), .write_data(engine_response),
     .write_level(response_level),
@@ -130,9 +141,9 @@ module lookup_unit
   lookup_result result (
     .clock, .reset, .held,
     .response_valid, .response_ready, .response,
-    .head_valid, .head_ready, .head_context, .contexts_empty(context_level == '0), .flushing,
+    .head_valid, .head_ready, .head_context, .contexts_empty, .flushing,
     .hit_valid, .hit_ready, .hit_context, .hit_control, .hit_legs,
-    .abort_valid, .abort_ready, .abort_head,
+    .abort_valid, .abort_ready, .abort_head, .abort_cells,
     .count_valid, .count_kind, .count_port, .discard_event, .corrected_event);
 
   // host staging, read by the SRAM side only while a command is in flight
@@ -149,7 +160,7 @@ module lookup_unit
     .staged_words, .done_toggle, .readback_words, .readback_uncorrectable, .readback_corrected);
 
   // SRAM side
-  lookup_sram #(.PIN_READ_LATENCY(PIN_READ_LATENCY), .RESPONSE_DEPTH(FIFO_DEPTH)) engine (
+  lookup_sram #(.PIN_READ_LATENCY(PIN_READ_LATENCY), .RESPONSE_DEPTH(RESPONSE_DEPTH)) engine (
     .clock(sram_clock), .reset(engine_reset), .domain_reset(sram_reset),
     .request_valid(engine_request_valid), .request_ready(engine_request_ready), .request(engine_request),
     .response_valid(engine_response_valid), .response_ready(engine_response_ready),

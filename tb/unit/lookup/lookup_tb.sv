@@ -10,6 +10,7 @@ module lookup_tb;
   localparam int RANDOM_LOOKUPS = 4000;
   localparam int RATE_LOOKUPS = 2000;
   localparam real RATE_LIMIT = 7.56;
+  localparam int OUTSTANDING_LIMIT = 8;
 
   localparam logic [1:0] OUTCOME_HIT = 2'd0;
   localparam logic [1:0] OUTCOME_MISS = 2'd1;
@@ -36,6 +37,7 @@ module lookup_tb;
   leg_t [LEGS-1:0] hit_legs;
   logic abort_valid, abort_ready = 1'b1;
   cell_t abort_head;
+  cell_count_t abort_cells;
   logic count_valid, discard_event, corrected_event;
   logic [4:0] count_kind;
   port_t count_port;
@@ -56,7 +58,7 @@ module lookup_tb;
     .clock(core_clock), .reset, .sram_clock, .sram_reset,
     .request_valid, .request_ready, .request_context,
     .hit_valid, .hit_ready, .hit_context, .hit_control, .hit_legs,
-    .abort_valid, .abort_ready, .abort_head,
+    .abort_valid, .abort_ready, .abort_head, .abort_cells,
     .count_valid, .count_kind, .count_port, .discard_event, .corrected_event,
     .table_write_valid, .table_write_ready, .table_write_index, .table_write_data,
     .table_read_valid, .table_read_ready, .table_read_index, .table_read_done, .table_read_data, .table_ready,
@@ -282,6 +284,8 @@ module lookup_tb;
           end
         check(abort_head == record.frame.head, $sformatf("abort head %0d, expected %0d", abort_head,
           record.frame.head));
+        check(abort_cells == record.frame.cells, $sformatf("abort of %0d cells, expected %0d", abort_cells,
+          record.frame.cells));
         check(matched, $sformatf("abort for head %0d, expected outcome %0d", record.frame.head,
           record.choice[0].outcome));
         count_expected_kind.push_back(outcomes);
@@ -315,6 +319,23 @@ module lookup_tb;
     if (corrected_event) corrected_seen++;
     if (discard_event) discards_seen++;
   end
+
+  // Lookups granted and not yet presented, sampled away from the clock edge. The one in the
+  // result register has left the context FIFO and does not count.
+  int outstanding_most = 0;
+
+  always @(negedge core_clock) begin
+    int outstanding;
+    outstanding = pending.size() - ((hit_valid || abort_valid) ? 1 : 0);
+    if (outstanding > outstanding_most) outstanding_most = outstanding;
+  end
+
+  // grants per port, for the fairness check
+  int grants [PORTS];
+
+  always @(posedge core_clock)
+    for (int port = 0; port < PORTS; port++)
+      if (request_valid[port] && request_ready[port]) grants[port]++;
 
   // keys, entries and traffic
   flow_key_t keys [KEYS];
@@ -701,6 +722,7 @@ module lookup_tb;
     wait_accepted(100);
     start = accepted;
     first_cycle = core_cycle;
+    for (int port = 0; port < PORTS; port++) grants[port] = 0;
     wait_accepted(RATE_LOOKUPS);
     last_cycle = core_cycle;
     traffic_on = 1'b0;
@@ -708,6 +730,19 @@ module lookup_tb;
     $display("[%0t] rate: %0.3f core cycles per lookup", $time, cycles_per_lookup);
     check(cycles_per_lookup <= RATE_LIMIT, $sformatf("rate %0.3f cycles per lookup within %0.2f",
       cycles_per_lookup, RATE_LIMIT));
+
+    // every port requests all the time, so round robin keeps the grants within one of each other
+    begin
+      int fewest, most;
+      fewest = grants[0];
+      most = grants[0];
+      for (int port = 1; port < PORTS; port++) begin
+        if (grants[port] < fewest) fewest = grants[port];
+        if (grants[port] > most) most = grants[port];
+      end
+      $display("[%0t] rate: %0d to %0d grants per port", $time, fewest, most);
+      check(most - fewest <= 1, $sformatf("round robin grants %0d to %0d per port", fewest, most));
+    end
     drain("rate traffic");
     request_gap_percent = 50;
   endtask
@@ -752,6 +787,15 @@ module lookup_tb;
       buckets[1] = new1;
       bucket_used[new0] = 1'b1;
       bucket_used[new1] = 1'b1;
+    end
+
+    $display("[%0t] table: host reads under traffic", $time);
+    for (int index = 0; index < 24; index++) begin
+      logic [H2_BITS-1:0] group;
+      displacement_t entry;
+      group = hash_h2(keys[index]);
+      read_table(group, entry);
+      check(entry == displacement_shadow[group], $sformatf("table entry %0d reads back under traffic", group));
     end
     traffic_on = 1'b0;
     drain("commit traffic");
@@ -972,6 +1016,9 @@ module lookup_tb;
     check(sram.violations == 0, $sformatf("%0d SRAM bus rule violations", sram.violations));
     check(contention == 0, $sformatf("%0d samples with DQ driven from both ends", contention));
     check(count_expected_kind.size() == 0, "every abort gave a counter event");
+    $display("[%0t] at most %0d lookups outstanding", $time, outstanding_most);
+    check(outstanding_most <= OUTSTANDING_LIMIT, $sformatf("%0d lookups outstanding, limit %0d", outstanding_most,
+      OUTSTANDING_LIMIT));
     $display("[%0t] %0d lookups accepted, %0d completed, SRAM reads %0d, writes %0d", $time, accepted,
       completed, sram.reads, sram.writes);
     $display("%0d passed, %0d failed", passed, failed);
