@@ -5,6 +5,7 @@
 #include <deque>
 #include <map>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -61,10 +62,22 @@ struct PortSetup {
   double ppm = 0;
 };
 
+// one timed step of the host during traffic, expanded into bus operations when it falls due
 struct HostAction {
   double at_us = 0;
-  unsigned port = 0;
-  uint16_t value = 0;
+  std::string kind;
+  std::vector<long> values;
+  router::InterfaceRecord record;
+  int entry = -1;
+  int other = -1;
+};
+
+// a counter bound that a test adds to the comparison with the model
+struct CounterExpect {
+  router::CounterKind kind = router::CounterKind::rx_good;
+  unsigned index = 0;
+  uint64_t low = 0;
+  uint64_t high = 0;
 };
 
 struct Case {
@@ -86,10 +99,14 @@ struct Case {
   int latency_port = -1;
   double latency_limit_ns = 0;
   std::vector<unsigned> sample_interfaces;
+  std::set<int> uninstalled;        // entries that only actions write
+  double host_mhz = 0;              // 0 keeps the plusarg or 50 MHz
+  unsigned no_drop_ports = 0;       // interfaces of these ports must lose no copy
+  std::vector<CounterExpect> counter_expects;
 };
 
 // parse tests/cases/top/NAME.txt, throws std::runtime_error with the line on any error
-Case load_case(const std::string& path);
+Case load_case(const std::string& path, bool full);
 
 // keys that share h1_0 and differ in h2
 std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random);
@@ -118,15 +135,30 @@ struct ExpectedCopy {
   uint8_t leg = 0;
   Bytes frame;
   bool seen = false;
-  bool closed = false;
+};
+
+// one way in which the design may handle a frame, with the counts that it adds
+struct Outcome {
+  std::string label;
+  std::map<std::pair<unsigned, unsigned>, uint64_t> counts;  // kind and index
+  std::vector<uint8_t> offered;                              // legs evaluated
+  std::vector<ExpectedCopy> copies;                          // survivors in slot order
+  std::array<size_t, kPorts> cursor{};
+  bool possible = true;
 };
 
 struct Packet {
   unsigned ingress = 0;
   uint32_t sequence = 0;
+  double offered_at = 0;
   double end_time = -1;
-  std::vector<ExpectedCopy> copies;
-  std::array<size_t, kPorts> cursor{};
+  Bytes frame;
+  router::ParseResult parse;
+  bool planted = false;
+  int aborted = 0;          // 1: aborted by a receive reset, 2: aborted or lost uncounted
+  bool resolved = false;
+  std::vector<Outcome> outcomes;
+  unsigned seen = 0;
 };
 
 struct TxFrame {
@@ -140,47 +172,90 @@ struct TxFrame {
   Bytes bytes;
 };
 
+// a time span in which the design may lose, cut or miss frames, in picoseconds
+enum class Disturbance { core_reset, sram_reset, tx_reset, rx_reset, link_down };
+
+struct Window {
+  Disturbance kind = Disturbance::core_reset;
+  int port = -1;
+  double start = 0;
+  double end = 1e300;
+  unsigned cuts_seen[kPorts] = {};
+};
+
+// a table change with the time of its command write and of its completion
+struct RecordVersion {
+  double written = 0;
+  double done = 1e300;
+  router::RecordTable table;
+};
+
+struct BucketVersion {
+  uint16_t bucket = 0;
+  double written = 0;
+  double done = 1e300;
+  std::array<router::Word72, router::kEntryWords> words;
+};
+
 class Scoreboard {
  public:
   Scoreboard(router::Router& model, Tally& tally, bool loopback) : model_(model), tally_(tally), loopback_(loopback) {}
 
-  // a frame handed to a PHY model, predicted at once because the tables do not change under traffic
-  void offer(unsigned port, uint32_t sequence, const Bytes& frame, const router::RxFlags& flags, bool planted);
+  // a frame handed to a PHY model, parsed at once and predicted when its end time is known
+  void offer(unsigned port, uint32_t sequence, const Bytes& frame, const router::RxFlags& flags, bool planted,
+             double now);
   void received(unsigned port, uint32_t sequence, double end_time);
   void transmitted(unsigned port, const TxFrame& frame);
+
+  // the tables as installed, then changes and disturbances during traffic
+  void set_records(const router::RecordTable& table) { records_.assign(1, RecordVersion{-1e300, -1e300, table}); }
+  size_t record_written(const router::RecordTable& table, double now);
+  void record_done(size_t version, double now) { records_.at(version).done = now; }
+  size_t bucket_written(uint16_t bucket, const std::array<router::Word72, router::kEntryWords>& words, double now);
+  void bucket_done(size_t version, double now) { buckets_.at(version).done = now; }
+  size_t open_window(Disturbance kind, int port, double now);
+  void close_window(size_t window, double now) { windows_.at(window).end = now; }
+  void abort_frame(unsigned port, uint32_t sequence, bool exact);
+  void wipe(double now);
 
   // close the run, then compare the counters that the host read
   void drain();
   void compare_counter(unsigned kind, unsigned index, uint32_t value);
   void final_checks(const Case& test_case, bool flushed);
 
-  const router::Counters& predicted() const { return predicted_; }
   double latency_max(unsigned port) const { return latency_max_[port]; }
   unsigned latency_samples(unsigned port) const { return latency_samples_[port]; }
-  unsigned frames_out(unsigned port) const { return frames_out_[port]; }
+  unsigned frames_out(unsigned port) const { return unsigned(frames_out_[port]); }
+  unsigned tx_resets() const;
 
  private:
   using PacketKey = uint64_t;
   static PacketKey key_of(unsigned port, uint32_t sequence) { return (uint64_t(port) << 32) | sequence; }
 
-  void close_before(unsigned egress, unsigned ingress, uint32_t sequence);
-  void close_copy(ExpectedCopy& copy);
+  void resolve(Packet& packet);
+  Outcome predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
+                  const router::RecordTable& records, const std::string& label) const;
+  bool cut_allowed(unsigned port, const TxFrame& frame);
   void check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs);
+  void loopback_frame(unsigned port, const TxFrame& frame, bool marked, unsigned ingress, uint32_t sequence);
 
   router::Router& model_;
   Tally& tally_;
   bool loopback_;
-  router::Counters predicted_;
   std::map<PacketKey, Packet> packets_;
-  std::array<std::array<std::deque<uint32_t>, kPorts>, kPorts> pending_;  // [egress][ingress] sequences
-  std::map<PacketKey, bool> loopback_expected_;                          // planted flag per frame
+  std::vector<RecordVersion> records_;
+  std::vector<BucketVersion> buckets_;
+  std::vector<Window> windows_;
+  double wiped_at_ = -1e300;
+  std::array<std::array<int64_t, kPorts>, kPorts> last_sequence_{};  // [egress][ingress]
+  std::array<std::deque<uint32_t>, kPorts> loopback_pending_;
+  std::map<PacketKey, bool> loopback_expected_;
   std::map<PacketKey, Bytes> loopback_frames_;
-  std::array<uint64_t, router::kInterfaces> offered_{};
   std::array<uint64_t, router::kInterfaces> sent_{};
   std::array<uint64_t, router::kInterfaces> sent_bytes_{};
-  std::array<uint64_t, router::kInterfaces> unseen_{};
   std::array<uint64_t, kPorts> frames_out_{};
   std::array<uint64_t, kPorts> bytes_out_{};
+  std::array<uint64_t, kPorts> cut_out_{};
   std::array<double, kPorts> first_start_{};
   std::array<double, kPorts> last_start_{};
   std::array<unsigned, kPorts> max_gap_{};
@@ -192,6 +267,7 @@ class Scoreboard {
 // the model with the tables that the planned host accesses install
 const router::Router& installed_model();
 const Case& loaded_case();
+Scoreboard& running_scoreboard();
 
 }  // namespace bench
 
@@ -205,6 +281,11 @@ int tb_next_frame(int port, int* preamble, int* bad_preamble_at, int* rx_error_a
                   int* number_out);
 int tb_frame_byte(int port, int index);
 void tb_rx_end(int port, int number, double time);
+int tb_action(double now_us);
+int tb_host_result(int value, int final_read);
+void tb_op_time(double time);
+void tb_op_value(int value);
+void tb_op_word(int word, uint64_t data, uint8_t check);
 void tb_tx_byte(int port, int value);
 void tb_tx_end(int port, double start, double end, int preamble, int preamble_ok, int gap, int tx_error,
                int idle_data);

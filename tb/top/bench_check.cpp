@@ -13,7 +13,9 @@ using namespace bench;
 
 // faults planted between the stand-in device and the scoreboard
 enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, prune_count, drop_count, tx_count,
-                   short_gap, late_copy };
+                   short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice,
+                   copy_after_link_down, abort_kept, abort_delivered, record_new_epoch, record_old_epoch_rewritten,
+                   counters_kept_over_reset };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -27,6 +29,16 @@ const char* fault_name(Fault fault) {
     case Fault::tx_count: return "TX_FRAMES one high";
     case Fault::short_gap: return "a gap of 11 cycles";
     case Fault::late_copy: return "a copy 2.5 us late";
+    case Fault::cut_in_reset: return "a copy cut during a transmit reset (allowed)";
+    case Fault::cut_rest_resent: return "the rest of a cut copy sent as a frame with a valid FCS";
+    case Fault::cut_outside_reset: return "a cut copy without a transmit reset";
+    case Fault::cut_twice: return "two cut copies on one port in one transmit reset";
+    case Fault::copy_after_link_down: return "copies sent 22 us after the link went down";
+    case Fault::abort_kept: return "a frame aborted by a receive reset and counted (allowed)";
+    case Fault::abort_delivered: return "a frame that must be aborted forwarded instead";
+    case Fault::record_new_epoch: return "a record commit between frames (allowed)";
+    case Fault::record_old_epoch_rewritten: return "a queued copy rewritten with the record committed after it";
+    case Fault::counters_kept_over_reset: return "counters not cleared by a core reset";
   }
   return "";
 }
@@ -68,6 +80,15 @@ int run_case(const std::string& path, Fault fault) {
   // frames round-robin over the ports, each received whole before the next
   std::array<bool, kPorts> done{};
   unsigned active = kPorts;
+  unsigned received = 0;
+  Scoreboard& board = running_scoreboard();
+  router::InterfaceRecord moved;
+  moved.enable = true;
+  moved.port = 6;
+  moved.tag_out = true;
+  moved.vlan = 300;
+  moved.ttl_threshold = 2;
+  moved.mtu = 1500;
   while (active > 0) {
     active = 0;
     for (unsigned port = 0; port < kPorts; port++) {
@@ -87,6 +108,26 @@ int run_case(const std::string& path, Fault fault) {
       router::RxFlags flags;
       flags.rx_error = (rx_error_at >= 0 && rx_error_at < length) || bad_preamble_at >= 0;
       now += (length + 20) * 1000.0;
+      received++;
+
+      // a receive reset aborts this frame, which the stand-in then counts or wrongly forwards
+      if ((fault == Fault::abort_kept || fault == Fault::abort_delivered) && received == 10) {
+        board.abort_frame(port, uint32_t(number), true);
+        if (fault == Fault::abort_kept) {
+          device.counters().add(router::CounterKind::rx_aborted, port);
+          tb_rx_end(int(port), number, now);
+          continue;
+        }
+      }
+
+      // interface 40 moves to port 6 between two frames, a new record set for the scoreboard
+      if ((fault == Fault::record_new_epoch || fault == Fault::record_old_epoch_rewritten) && received == 40) {
+        router::RecordTable table = device.records().lanes();
+        table[40] = moved;
+        device.commit_record(40, moved);
+        size_t version = board.record_written(table, now);
+        board.record_done(version, now);
+      }
       device.receive(port, frame, flags);
       tb_rx_end(int(port), number, now);
       for (unsigned egress = 0; egress < kPorts; egress++) {
@@ -111,12 +152,14 @@ int run_case(const std::string& path, Fault fault) {
     }
   }
 
-  // plant the fault on the busiest port
+  // plant the fault on the busiest port, or on port 3 for the record faults
   unsigned busiest = 0;
   for (unsigned port = 1; port < kPorts; port++) {
     if (wire[port].size() > wire[busiest].size())
       busiest = port;
   }
+  if (fault == Fault::record_old_epoch_rewritten)
+    busiest = 3;
   if (fault == Fault::late_copy && test_case.latency_port >= 0)
     busiest = unsigned(test_case.latency_port);
   std::vector<Wire>& victim = wire[busiest];
@@ -126,6 +169,41 @@ int run_case(const std::string& path, Fault fault) {
       case Fault::lose_frame: victim.erase(victim.begin() + 2); break;
       case Fault::duplicate_frame: victim.insert(victim.begin() + 2, victim[2]); break;
       case Fault::late_copy: for (Wire& copy : victim) copy.start += 2.5e6; break;
+      case Fault::cut_in_reset:
+      case Fault::cut_rest_resent:
+      case Fault::cut_outside_reset:
+      case Fault::cut_twice: {
+        // the copy cut after 40 bytes, its tail never a valid frame
+        Wire& cut = victim[2];
+        if (fault != Fault::cut_outside_reset)
+          board.open_window(Disturbance::tx_reset, -1, cut.start + 100.0e3);
+        Bytes rest(cut.sent.frame.begin() + 40, cut.sent.frame.end() - 4);
+        cut.sent.frame.resize(40);
+        if (fault == Fault::cut_rest_resent) {
+          Wire tail = cut;
+          tail.start += 1.0e6;
+          tail.sent.frame = router::with_fcs(rest);
+          victim.insert(victim.begin() + 3, tail);
+        }
+        if (fault == Fault::cut_twice)
+          victim[3].sent.frame.resize(50);
+        break;
+      }
+      case Fault::copy_after_link_down:
+        board.open_window(Disturbance::link_down, int(busiest), victim[1].start - 23.0e6);
+        break;
+      case Fault::record_old_epoch_rewritten:
+        // the last copy of interface 40 admitted before the commit, rewritten with the new record
+        for (size_t index = victim.size(); index-- > 0;) {
+          Wire& copy = victim[index];
+          if (copy.sent.leg == 40 && copy.sent.epoch == 0) {
+            Bytes frame = copy.sent.frame;
+            frame.resize(frame.size() - 4);
+            copy.sent.frame = router::rewrite_copy(frame, true, moved);
+            break;
+          }
+        }
+        break;
       case Fault::swap_frames:
         // two copies of different frames from one ingress port
         for (size_t later = 1; later < victim.size(); later++) {
@@ -153,6 +231,10 @@ int run_case(const std::string& path, Fault fault) {
                 short_gap ? 11 : 12, 0, 0);
     }
   }
+
+  // a core reset halfway through the wire that the stand-in's counters ignore
+  if (fault == Fault::counters_kept_over_reset)
+    board.wipe(now / 2);
 
   // counters as the host would read them from the design
   bool prune_planted = false;
@@ -214,7 +296,23 @@ int main(int argc, char** argv) {
       {"tb_fanout_32_all_pruned", {Fault::prune_count}},
       {"tb_fanout_32_one_port", {Fault::drop_count, Fault::lose_frame}},
       {"tb_latency_idle_port", {Fault::late_copy}},
+      {"tb_reset_tx", {Fault::cut_rest_resent, Fault::cut_outside_reset, Fault::cut_twice}},
+      {"tb_link_down_dispatch", {Fault::copy_after_link_down}},
+      {"tb_rx_clock_loss", {Fault::abort_delivered}},
+      {"tb_record_update_queued", {Fault::record_old_epoch_rewritten}},
+      {"tb_reset_core", {Fault::counters_kept_over_reset}},
+      {"tb_copy_two_cells", {Fault::drop_count}},
   };
+  const std::vector<std::pair<std::string, Fault>> allowed = {
+      {"tb_reset_tx", Fault::cut_in_reset},
+      {"tb_rx_clock_loss", Fault::abort_kept},
+      {"tb_record_update_queued", Fault::record_new_epoch},
+  };
+  for (const auto& plant : allowed) {
+    int failures = run_case(directory + "/" + plant.first + ".txt", plant.second);
+    result(failures == 0, plant.first + " with " + fault_name(plant.second) + " closes with " +
+                              std::to_string(failures) + " failures");
+  }
   for (const auto& plant : plants) {
     for (Fault fault : plant.second) {
       int failures = run_case(directory + "/" + plant.first + ".txt", fault);

@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <stdexcept>
 
@@ -12,13 +13,20 @@ namespace {
 using namespace bench;
 
 // register map, as in Interface
-constexpr int kId = 0x0000, kVersion = 0x0001, kPhyReset = 0x0006, kFreeCells = 0x0007;
-constexpr int kPortControl = 0x0008, kPortCharge = 0x0018;
+constexpr int kId = 0x0000, kVersion = 0x0001, kStatus = 0x0002, kControl = 0x0003, kIrqStatus = 0x0004;
+constexpr int kPhyReset = 0x0006, kFreeCells = 0x0007;
+constexpr int kPortControl = 0x0008, kPortStatus = 0x0010, kPortCharge = 0x0018;
+constexpr int kCounterSelect = 0x0080, kCounterLow = 0x0081, kCounterHigh = 0x0082;
 constexpr int kDispIndex = 0x0040, kDispLow = 0x0041, kDispHigh = 0x0042;
 constexpr int kEntryWord = 0x0050, kEntryBucket = 0x0068, kEntryCommand = 0x0069, kEntryStatus = 0x006A;
 constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x0075, kRecordStatus = 0x0076;
 
-enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3 };
+// steps that tb_top.sv runs in order, bus accesses and timed waits on the models
+enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
+              kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
+              kSramBucket = 12 };
+
+using Words = std::array<router::Word72, router::kEntryWords>;
 
 struct HostOp {
   int kind = kNone;
@@ -26,6 +34,17 @@ struct HostOp {
   int data = 0;
   int mask = 0xFFFF;
   int limit_us = 0;
+  std::string what;
+  std::function<void(double)> at_time;
+  std::function<void(int)> with_value;
+  std::function<void(const Words&)> with_words;
+};
+
+// one SRAM reset during an entry commit
+struct CutAttempt {
+  int writes_before = 0;
+  int writes_at_reset = 0;
+  int status = 0;
 };
 
 struct PortState {
@@ -53,18 +72,43 @@ struct Run {
   std::vector<uint16_t> buckets;
   size_t next_word = 0;
   bool flushed = false;
+  HostOp current;
+  Words words_seen;
+  double now = 0;
+  uint16_t control = 0;
+  std::array<size_t, kPorts + 3> open_windows{};
+  std::array<bool, kPorts + 3> window_open{};
+  router::RecordTable records{};
+  std::map<uint16_t, size_t> bucket_current;
+  std::vector<CutAttempt> cuts;
+  std::array<unsigned, 8> cut_landed{};
 };
 
 std::unique_ptr<Run> run;
 
-void write(int address, int data) { run->ops.push_back(HostOp{kWrite, address, data & 0xFFFF, 0xFFFF, 0}); }
-void poll(int address, int mask, int value, int limit_us) {
-  run->ops.push_back(HostOp{kPoll, address, value, mask, limit_us});
+HostOp& step(int kind, int address = 0, int data = 0, int mask = 0xFFFF, int limit_us = 0) {
+  HostOp op;
+  op.kind = kind;
+  op.address = address;
+  op.data = data;
+  op.mask = mask;
+  op.limit_us = limit_us;
+  run->ops.push_back(op);
+  return run->ops.back();
 }
-void expect(int address, int mask, int value) { run->ops.push_back(HostOp{kExpect, address, value, mask, 0}); }
+void write(int address, int data) { step(kWrite, address, data & 0xFFFF); }
+void poll(int address, int mask, int value, int limit_us, const std::string& what = "") {
+  step(kPoll, address, value, mask, limit_us).what = what;
+}
+void expect(int address, int mask, int value, const std::string& what = "") {
+  step(kExpect, address, value, mask).what = what;
+}
+void mark(std::function<void(double)> action) { step(kMark).at_time = std::move(action); }
+void delay_ns(int nanoseconds) { step(kDelay, 0, nanoseconds); }
+void read_value(int address, std::function<void(int)> action) { step(kReadValue, address).with_value = std::move(action); }
 
 // stage the six words, writing only the parts that differ from the staging registers
-void commit_entry(uint16_t bucket, const std::array<uint64_t, router::kEntryWords>& words) {
+void stage_entry(uint16_t bucket, const std::array<uint64_t, router::kEntryWords>& words) {
   for (unsigned word = 0; word < router::kEntryWords; word++) {
     for (unsigned part = 0; part < 4; part++) {
       uint16_t value = uint16_t(words[word] >> (16 * part));
@@ -75,20 +119,29 @@ void commit_entry(uint16_t bucket, const std::array<uint64_t, router::kEntryWord
     }
   }
   write(kEntryBucket, bucket);
-  write(kEntryCommand, 1);
-  run->buckets.push_back(bucket);
-  poll(kEntryStatus, 0x1, 0, 50);
-  expect(kEntryStatus, 0x2, 0);
 }
 
-void commit_record(unsigned index, const router::InterfaceRecord& record) {
+void commit_entry(uint16_t bucket, const std::array<uint64_t, router::kEntryWords>& words) {
+  stage_entry(bucket, words);
+  write(kEntryCommand, 1);
+  run->buckets.push_back(bucket);
+  poll(kEntryStatus, 0x1, 0, 50, "ENTRY_STATUS.busy after a commit");
+  expect(kEntryStatus, 0x2, 0, "ENTRY_STATUS.interrupted after a commit");
+}
+
+void stage_record(unsigned index, const router::InterfaceRecord& record) {
   uint64_t packed = record.pack();
   write(kRecordIndex, int(index));
   for (unsigned part = 0; part < 4; part++)
     write(kRecordData + int(part), int(uint16_t(packed >> (16 * part))));
+}
+
+void commit_record(unsigned index, const router::InterfaceRecord& record) {
+  stage_record(index, record);
   write(kRecordCommand, 1);
-  poll(kRecordStatus, 0x1, 0, 50);
-  run->tally.check(run->model.commit_record(index, record), "model refused record commit " + std::to_string(index));
+  poll(kRecordStatus, 0x1, 0, 50, "RECORD_STATUS.busy after a commit");
+  run->model.commit_record(index, record);
+  run->records[index] = record;
 }
 
 uint16_t port_control_value(unsigned port) {
@@ -135,18 +188,349 @@ FrameSpec draw_frame(const StreamSpec& stream, std::mt19937& random) {
   return frame;
 }
 
+// windows of the scoreboard, one per receive port, then SRAM, transmit and core
+size_t& window_slot(Disturbance kind, int port) {
+  size_t slot = kind == Disturbance::rx_reset ? size_t(port) : kind == Disturbance::sram_reset ? kPorts
+                : kind == Disturbance::tx_reset ? kPorts + 1 : kPorts + 2;
+  return run->open_windows[slot];
+}
+
+void open_window(Disturbance kind, int port) {
+  mark([kind, port](double now) { window_slot(kind, port) = run->scoreboard->open_window(kind, port, now); });
+}
+
+void close_window(Disturbance kind, int port) {
+  mark([kind, port](double now) { run->scoreboard->close_window(window_slot(kind, port), now); });
+}
+
+// CONTROL writes, a window opening before the write that sets its hold and closing after the one that clears it
+void write_control(uint16_t value) {
+  uint16_t rising = value & ~run->control, falling = run->control & ~value;
+  run->control = value;
+  auto windows = [](uint16_t bits, bool open) {
+    if (bits & 2)
+      open ? open_window(Disturbance::sram_reset, -1) : close_window(Disturbance::sram_reset, -1);
+    if (bits & 4)
+      open ? open_window(Disturbance::tx_reset, -1) : close_window(Disturbance::tx_reset, -1);
+    for (unsigned port = 0; port < kPorts; port++) {
+      if (bits >> (8 + port) & 1)
+        open ? open_window(Disturbance::rx_reset, int(port)) : close_window(Disturbance::rx_reset, int(port));
+    }
+  };
+  if (rising & 2)
+    step(kSramChecking, 0, 0);
+  windows(rising, true);
+  write(kControl, value);
+  windows(falling, false);
+}
+
+// every table again after a core reset, records first so that no frame meets a disabled leg
+void reinstall_tables() {
+  write(kPhyReset, 0);
+  for (unsigned index = 0; index < router::kInterfaces; index++) {
+    if (run->records[index].pack() != 0)
+      commit_record(index, run->records[index]);
+  }
+  std::vector<uint16_t> groups;
+  for (const router::Entry& entry : run->test_case.entries)
+    groups.push_back(router::hash_h2(entry.key));
+  std::sort(groups.begin(), groups.end());
+  groups.erase(std::unique(groups.begin(), groups.end()), groups.end());
+  for (uint16_t group : groups) {
+    const router::Displacement& entry = run->model.displacement(group);
+    if (entry.displacement == 0 && entry.select == 0)
+      continue;
+    write(kDispIndex, group);
+    write(kDispLow, entry.displacement);
+    write(kDispHigh, entry.select);
+  }
+  for (unsigned port = 0; port < kPorts; port++)
+    write(kPortControl + int(port), run->model.port_control(port));
+}
+
+void expect_counter(router::CounterKind kind, unsigned index, uint32_t value, const std::string& what) {
+  write(kCounterSelect, int(unsigned(kind) | (index << 8)));
+  expect(kCounterLow, 0xFFFF, int(value & 0xFFFF), what);
+  expect(kCounterHigh, 0xFFFF, int(value >> 16), what);
+}
+
+// a core reset in mid-traffic, with accesses before, during and just after it
+void plan_core_reset(double hold_us, unsigned accesses) {
+  for (unsigned access = 0; access < accesses; access++)
+    write(kDispLow, int(0x1000 + access));
+  step(kSramChecking, 0, 0);
+  open_window(Disturbance::core_reset, -1);
+  mark([](double now) { run->scoreboard->wipe(now); });
+  write(kControl, run->control | 1);
+  expect(kStatus, 0x1, 0, "STATUS.core_ready while the core is held");
+  expect(kDispLow, 0xFFFF, 0xDEAD, "a core read while the core is held");
+  run->ops.back().limit_us = -1;
+  write(kDispLow, 0x7777);
+  run->ops.back().limit_us = -1;
+  expect(kStatus, 0x10, 0x10, "STATUS.refused after refused accesses");
+  delay_ns(int(hold_us * 1000.0));
+  write(kControl, run->control);
+  poll(kStatus, 0x1, 0x1, 100, "STATUS.core_ready after a core reset");
+
+  // the first access after core_ready sees reset state, so nothing was replayed
+  expect(kDispLow, 0xFFFF, 0, "DISP_LOW after a core reset, an access before it replayed");
+  write(kDispLow, 0x5A5A);
+  expect(kDispLow, 0xFFFF, 0x5A5A, "DISP_LOW written just after a core reset");
+  expect(kStatus, 0x20, 0x20, "STATUS.core_reset_seen after a core reset");
+  write(kStatus, 0x30);
+  expect(kStatus, 0x30, 0, "STATUS.refused and core_reset_seen after clearing them");
+  expect(kFreeCells, 0xFFFF, int(router::kCells), "FREE_CELLS after a core reset");
+  expect_counter(router::CounterKind::rx_good, 0, 0, "RX_GOOD[0] after a core reset with the ports disabled");
+  for (unsigned index = 0; index < router::kInterfaces; index++) {
+    if (run->records[index].pack() == 0)
+      continue;
+    write(kRecordIndex, int(index));
+    write(kRecordCommand, 2);
+    poll(kRecordStatus, 0x1, 0, 50, "RECORD_STATUS.busy after a record read");
+    expect(kRecordData + 3, 0xFFFF, 0, "record " + std::to_string(index) + " after a core reset");
+    break;
+  }
+  reinstall_tables();
+  close_window(Disturbance::core_reset, -1);
+  delay_ns(2000);
+  step(kSramChecking, 0, 1);
+}
+
+// an entry commit cut by an SRAM reset DELAY ns after its command write, then repeated
+void plan_entry_cut(int target, int source, int delay) {
+  const router::Entry& entry = run->test_case.entries.at(size_t(target));
+  uint16_t bucket = *run->model.bucket_of_key(entry.key);
+  std::array<uint64_t, router::kEntryWords> target_words = router::entry_words(entry);
+  std::array<uint64_t, router::kEntryWords> source_words = router::entry_words(run->test_case.entries.at(size_t(source)));
+  Words target_image, source_image, invalid_image;
+  for (unsigned word = 0; word < router::kEntryWords; word++) {
+    target_image[word] = router::secded_encode(target_words[word]);
+    source_image[word] = router::secded_encode(source_words[word]);
+    invalid_image[word] = router::secded_encode(word == 1 ? source_words[1] & ~(uint64_t(1) << 63)
+                                                          : source_words[word]);
+  }
+  size_t attempt = run->cuts.size();
+  run->cuts.push_back(CutAttempt{});
+
+  // the bucket may hold the old entry, the new one or an invalid word 1 until the repeat has completed
+  std::shared_ptr<std::array<size_t, 3>> versions = std::make_shared<std::array<size_t, 3>>();
+  step(kSramChecking, 0, 0);
+  stage_entry(bucket, source_words);
+  step(kSramWrites).with_value = [attempt](int writes) { run->cuts[attempt].writes_before = writes; };
+  mark([bucket, versions, target_image, source_image, invalid_image](double now) {
+    auto current = run->bucket_current.find(bucket);
+    if (current == run->bucket_current.end())
+      (*versions)[0] = run->scoreboard->bucket_written(bucket, target_image, -1e300);
+    else
+      (*versions)[0] = current->second;
+    (*versions)[1] = run->scoreboard->bucket_written(bucket, invalid_image, now);
+    (*versions)[2] = run->scoreboard->bucket_written(bucket, source_image, now);
+    run->scoreboard->bucket_done((*versions)[2], 1e300);
+  });
+  write(kEntryCommand, 1);
+  delay_ns(delay);
+  write(kControl, run->control | 2);
+  step(kSramWrites).with_value = [attempt](int writes) { run->cuts[attempt].writes_at_reset = writes; };
+  delay_ns(2000);
+  write(kControl, run->control);
+  poll(kStatus, 0x8, 0x8, 10, "STATUS.sram_ready after an SRAM reset");
+  poll(kEntryStatus, 0x1, 0, 10, "ENTRY_STATUS.busy after an SRAM reset");
+  read_value(kEntryStatus, [attempt](int status) {
+    CutAttempt& cut = run->cuts[attempt];
+    cut.status = status;
+    int writes = cut.writes_at_reset - cut.writes_before;
+    run->cut_landed[std::min(std::max(writes, 0), 7)]++;
+    run->tally.note("entry commit cut after " + std::to_string(writes) + " of 7 writes, ENTRY_STATUS " +
+                    std::to_string(status));
+    if (writes > 0 && writes < 7)
+      run->tally.check(status & 2, "ENTRY_STATUS.interrupted clear after a commit cut after " +
+                                       std::to_string(writes) + " writes");
+  });
+
+  // no valid word 1 over words of two entries
+  step(kSramBucket, bucket).with_words = [target_image, source_image](const Words& words) {
+    bool invalid = !(words[1].data >> 63 & 1);
+    run->tally.check(invalid || words == target_image || words == source_image,
+                     "bucket holds a valid word 1 over words of two entries after a cut commit");
+  };
+  write(kEntryCommand, 1);
+  poll(kEntryStatus, 0x1, 0, 10, "ENTRY_STATUS.busy after the repeated commit");
+  expect(kEntryStatus, 0x2, 0, "ENTRY_STATUS.interrupted after the repeated commit");
+  step(kSramBucket, bucket).with_words = [source_image](const Words& words) {
+    run->tally.check(words == source_image, "bucket does not hold the new entry after the repeated commit");
+  };
+  mark([bucket, versions](double now) {
+    run->scoreboard->bucket_done((*versions)[0], now);
+    run->scoreboard->bucket_done((*versions)[1], now);
+    run->bucket_current[bucket] = (*versions)[2];
+  });
+
+  // put the old entry back for the next attempt
+  stage_entry(bucket, target_words);
+  mark([bucket, target_image, versions](double now) {
+    size_t restored = run->scoreboard->bucket_written(bucket, target_image, now);
+    run->bucket_current[bucket] = restored;
+    (*versions)[0] = restored;
+  });
+  write(kEntryCommand, 1);
+  poll(kEntryStatus, 0x1, 0, 10, "ENTRY_STATUS.busy after restoring the old entry");
+  mark([versions](double now) { run->scoreboard->bucket_done((*versions)[2], now); });
+  delay_ns(2000);
+  step(kSramChecking, 0, 1);
+}
+
+void plan_action(const HostAction& action) {
+  const std::vector<long>& values = action.values;
+  auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
+  if (action.kind == "port_control") {
+    unsigned port = unsigned(values.at(0));
+    uint16_t control = uint16_t(values.at(1));
+    bool was_up = run->model.port_control(port) & 2;
+    run->model.write_port_control(port, control);
+    write(kPortControl + int(port), control);
+    if (was_up && !(control & 2))
+      mark([port](double now) { run->open_windows[port] = run->scoreboard->open_window(Disturbance::link_down,
+                                                                                          int(port), now); });
+    if (!was_up && (control & 2))
+      mark([port](double now) { run->scoreboard->close_window(run->open_windows[port], now); });
+  } else if (action.kind == "link_drop") {
+    unsigned port = unsigned(values.at(0));
+    uint16_t control = run->model.port_control(port);
+    write(kPortControl + int(port), control & ~2);
+    auto window = std::make_shared<size_t>();
+    mark([port, window](double now) { *window = run->scoreboard->open_window(Disturbance::link_down, int(port), now); });
+    delay_ns(int(values.at(1) * 1000));
+    expect(kPortCharge + int(port), 0x1FF, 0, "PORT_CHARGE of a port whose link is down");
+    write(kPortControl + int(port), control);
+    mark([window](double now) { run->scoreboard->close_window(*window, now); });
+  } else if (action.kind == "control") {
+    write_control(uint16_t(values.at(0)));
+  } else if (action.kind == "core_reset") {
+    plan_core_reset(double(values.at(0)), unsigned(value(1, 0)));
+  } else if (action.kind == "sram_reset") {
+    write_control(run->control | 2);
+    delay_ns(500);
+    expect(kStatus, 0x8, 0, "STATUS.sram_ready while the SRAM domain is held");
+    if (action.entry >= 0) {
+      const router::Entry& entry = run->test_case.entries.at(size_t(action.entry));
+      stage_entry(*run->model.bucket_of_key(entry.key), router::entry_words(entry));
+      write(kEntryCommand, 1);
+      expect(kEntryStatus, 0x1, 0x1, "ENTRY_STATUS.busy for a command that waits for the SRAM domain");
+    }
+    delay_ns(int(values.at(0) * 1000));
+    write_control(run->control & ~2);
+    poll(kStatus, 0x8, 0x8, 10, "STATUS.sram_ready after an SRAM reset");
+    if (action.entry >= 0) {
+      poll(kEntryStatus, 0x1, 0, 10, "ENTRY_STATUS.busy for the command after the SRAM reset");
+      expect(kEntryStatus, 0x2, 0, "ENTRY_STATUS.interrupted for a command that waited");
+    }
+    delay_ns(2000);
+    step(kSramChecking, 0, 1);
+  } else if (action.kind == "tx_reset" || action.kind == "tx_cut") {
+    // the reset reaches the MAC about 80 ns (ten bytes) after the CONTROL write starts
+    if (action.kind == "tx_cut")
+      step(kWaitTransmit, int(values.at(0)), int(std::max(1L, 8 + values.at(1) - 10)), 0xFFFF, 2000);
+    write_control(run->control | 4);
+    delay_ns(int(values.at(action.kind == "tx_cut" ? 2 : 0) * 1000));
+    write_control(run->control & ~4);
+  } else if (action.kind == "rx_reset" || action.kind == "rx_stop") {
+    unsigned port = unsigned(values.at(0));
+    long byte = values.at(1);
+    step(kWaitReceive, int(port), byte < 0 ? -1 : int(8 + byte), 0xFFFF, 2000).with_value = [port, byte](int number) {
+      if (byte >= 0 && number >= 0)
+        run->scoreboard->abort_frame(port, uint32_t(number), byte >= 64);
+    };
+    if (action.kind == "rx_reset") {
+      write_control(uint16_t(run->control | (0x100 << port)));
+      expect(kPortStatus + int(port), 0x4, 0x4, "PORT_STATUS.rx_in_reset while CONTROL.rx_reset is set");
+      delay_ns(int(values.at(2) * 1000));
+      step(kWaitReceive, int(port), -1, 0xFFFF, 2000);
+      write_control(uint16_t(run->control & ~(0x100 << port)));
+    } else {
+      auto link = std::make_shared<size_t>();
+      step(kReceiveClock, int(port), 0);
+      open_window(Disturbance::rx_reset, int(port));
+      mark([port, link](double now) { *link = run->scoreboard->open_window(Disturbance::link_down, int(port), now); });
+      delay_ns(700);
+      expect(kPortStatus + int(port), 0x1, 0x1, "PORT_STATUS.rx_clock before 0.9 us without a receive clock");
+      delay_ns(400);
+      expect(kPortStatus + int(port), 0x1, 0, "PORT_STATUS.rx_clock 1.3 us after the receive clock stopped");
+      expect(kIrqStatus, 1 << port, 1 << port, "IRQ_STATUS.rx_clock_lost after the receive clock stopped");
+      delay_ns(std::max(0, int(values.at(2)) - 1700));
+      step(kReceiveClock, int(port), 1);
+      delay_ns(1000);
+      expect(kPortStatus + int(port), 0x1, 0x1, "PORT_STATUS.rx_clock 1 us after the receive clock returned");
+      close_window(Disturbance::rx_reset, int(port));
+      mark([link](double now) { run->scoreboard->close_window(*link, now); });
+      write(kIrqStatus, 1 << port);
+    }
+  } else if (action.kind == "record" || action.kind == "record_queued") {
+    unsigned index = unsigned(values.at(0));
+    router::InterfaceRecord record = action.record;
+    router::RecordTable table = run->records;
+    table[index] = record;
+    auto version = std::make_shared<size_t>();
+    stage_record(index, record);
+    mark([table, version](double now) { *version = run->scoreboard->record_written(table, now); });
+    write(kRecordCommand, 1);
+    if (action.kind == "record_queued") {
+      expect(kRecordStatus, 0x5, 0x5, "RECORD_STATUS.busy and draining for a commit behind queued copies");
+      uint64_t packed = record.pack();
+      write(kRecordIndex, int(index ^ 1));
+      write(kRecordData, int(uint16_t(~packed)));
+      write(kRecordCommand, 1);
+      poll(kRecordStatus, 0x1, 0, 300, "RECORD_STATUS.busy of a commit behind queued copies");
+      mark([version](double now) { run->scoreboard->record_done(*version, now); });
+      expect(kRecordIndex, 0xFF, int(index), "RECORD_INDEX written while busy was set");
+      write(kRecordCommand, 2);
+      poll(kRecordStatus, 0x1, 0, 50, "RECORD_STATUS.busy after a record read");
+      for (unsigned part = 0; part < 4; part++)
+        expect(kRecordData + int(part), 0xFFFF, int(uint16_t(packed >> (16 * part))),
+               "record " + std::to_string(index) + " after a commit while staging writes were ignored");
+    } else {
+      poll(kRecordStatus, 0x1, 0, 300, "RECORD_STATUS.busy after a record commit in traffic");
+      mark([version](double now) { run->scoreboard->record_done(*version, now); });
+    }
+    run->model.commit_record(index, record);
+    run->records[index] = record;
+  } else if (action.kind == "entry_cut") {
+    plan_entry_cut(action.entry, action.other, int(values.at(0)));
+  } else if (action.kind == "expect") {
+    expect(int(values.at(0)), int(values.at(1)), int(values.at(2)),
+           "register " + std::to_string(values.at(0)) + " in traffic");
+  } else if (action.kind == "poll") {
+    poll(int(values.at(0)), int(values.at(1)), int(values.at(2)), int(values.at(3)),
+         "register " + std::to_string(values.at(0)) + " in traffic");
+  } else {
+    run->tally.check(false, "action " + action.kind + " has no plan");
+  }
+}
+
 }  // namespace
 
 const router::Router& bench::installed_model() { return run->model; }
 const bench::Case& bench::loaded_case() { return run->test_case; }
+bench::Scoreboard& bench::running_scoreboard() { return *run->scoreboard; }
 
 extern "C" {
+
+// the steps of a host action due at this time of the traffic phase
+int tb_action(double now_us) {
+  const std::vector<HostAction>& actions = run->test_case.actions;
+  if (run->next_action >= actions.size() || actions[run->next_action].at_us > now_us)
+    return 0;
+  const HostAction& action = actions[run->next_action++];
+  run->tally.note("action at " + std::to_string(now_us) + " us: " + action.kind);
+  plan_action(action);
+  return 1;
+}
+
 
 int tb_setup(const char* case_path, int full) {
   run = std::make_unique<Run>();
   run->full = full != 0;
   try {
-    run->test_case = load_case(case_path);
+    run->test_case = load_case(case_path, run->full);
   } catch (const std::exception& error) {
     std::printf("FAIL: %s\n", error.what());
     return 1;
@@ -162,13 +546,16 @@ int tb_loopback() { return run->test_case.loopback ? 1 : 0; }
 
 // identification, records, entries and ports, in the order the host must send them
 void tb_plan_tables() {
-  expect(kId, 0xFFFF, 0x4D52);
-  expect(kVersion, 0xFFFF, 0x0100);
-  expect(kFreeCells, 0xFFFF, int(router::kCells));
+  expect(kId, 0xFFFF, 0x4D52, "ID");
+  expect(kVersion, 0xFFFF, 0x0100, "VERSION");
+  expect(kFreeCells, 0xFFFF, int(router::kCells), "FREE_CELLS after start-up");
   write(kPhyReset, 0);
   for (const auto& record : run->test_case.records)
     commit_record(record.first, record.second);
+  run->scoreboard->set_records(run->records);
   for (size_t index = 0; index < run->test_case.entries.size(); index++) {
+    if (run->test_case.uninstalled.count(int(index)))
+      continue;
     std::vector<router::HostWrite> writes;
     uint16_t start = uint16_t(run->random());
     const router::Entry& entry = run->test_case.entries[index];
@@ -210,8 +597,9 @@ void tb_plan_free_list() { expect(kFreeCells, 0xFFFF, int(router::kCells)); }
 int tb_host_op(int* kind, int* address, int* data, int* mask, int* limit_us) {
   if (run->ops.empty())
     return 0;
-  HostOp op = run->ops.front();
+  run->current = run->ops.front();
   run->ops.pop_front();
+  const HostOp& op = run->current;
   *kind = op.kind;
   *address = op.address;
   *data = op.data;
@@ -219,6 +607,38 @@ int tb_host_op(int* kind, int* address, int* data, int* mask, int* limit_us) {
   *limit_us = op.limit_us;
   return 1;
 }
+
+// a register read of an expect or poll step, checked once it is final
+int tb_host_result(int value, int final_read) {
+  const HostOp& op = run->current;
+  bool match = (value & op.mask) == op.data;
+  if (final_read) {
+    char text[200];
+    std::snprintf(text, sizeof text, "register %04x reads %04x, %s %04x under mask %04x", op.address, value & 0xFFFF,
+                  op.kind == kPoll ? "never showed" : "expected", op.data, op.mask);
+    run->tally.check(match, (op.what.empty() ? std::string() : op.what + ": ") + text);
+  }
+  return match ? 1 : 0;
+}
+
+void tb_op_time(double time) {
+  run->now = std::max(run->now, time);
+  if (run->current.at_time)
+    run->current.at_time(time);
+}
+
+void tb_op_value(int value) {
+  if (run->current.with_value)
+    run->current.with_value(value);
+}
+
+void tb_op_word(int word, uint64_t data, uint8_t check) {
+  run->words_seen.at(size_t(word)) = router::Word72{data, check};
+  if (word == int(router::kEntryWords) - 1 && run->current.with_words)
+    run->current.with_words(run->words_seen);
+}
+
+double tb_host_mhz() { return run->test_case.host_mhz; }
 
 // next frame for a PHY model, 0 once the port has sent all of its frames
 int tb_next_frame(int port, int* preamble, int* bad_preamble_at, int* rx_error_at, int* gap, uint8_t* idle_data,
@@ -247,7 +667,7 @@ int tb_next_frame(int port, int* preamble, int* bad_preamble_at, int* rx_error_a
   router::RxFlags flags;
   flags.rx_error = (spec.rx_error_at >= 0 && size_t(spec.rx_error_at) < state.frame.size()) ||
                    spec.bad_preamble_at >= 0;
-  run->scoreboard->offer(unsigned(port), number, offered, flags, spec.planted);
+  run->scoreboard->offer(unsigned(port), number, offered, flags, spec.planted, run->now);
   *preamble = int(spec.preamble);
   *bad_preamble_at = spec.bad_preamble_at;
   *rx_error_at = spec.rx_error_at;
@@ -278,6 +698,7 @@ int tb_sram_next(int* address, uint64_t* data, uint8_t* check) {
 int tb_frame_byte(int port, int index) { return run->ports.at(size_t(port)).frame.at(size_t(index)); }
 
 void tb_rx_end(int port, int number, double time) {
+  run->now = std::max(run->now, time);
   run->scoreboard->received(unsigned(port), uint32_t(number), time);
 }
 
@@ -295,18 +716,6 @@ void tb_tx_end(int port, double start, double end, int preamble, int preamble_ok
   frame.idle_data = idle_data != 0;
   run->scoreboard->transmitted(unsigned(port), frame);
   frame = TxFrame();
-}
-
-// a PORT_CONTROL write due at this time of the traffic phase
-int tb_action(double now_us, int* port, int* value) {
-  const std::vector<HostAction>& actions = run->test_case.actions;
-  if (run->next_action >= actions.size() || actions[run->next_action].at_us > now_us)
-    return 0;
-  const HostAction& action = actions[run->next_action++];
-  *port = int(action.port);
-  *value = action.value;
-  run->model.write_port_control(action.port, action.value);
-  return 1;
 }
 
 // every per-port and global counter, and the accounting kinds of each interface in use
@@ -348,6 +757,16 @@ void tb_check(int condition, const char* what) { run->tally.check(condition != 0
 void tb_note(const char* what) { run->tally.note(what); }
 
 int tb_finish(int counters_read) {
+  if (!run->cuts.empty()) {
+    std::string landed;
+    for (unsigned writes = 0; writes < run->cut_landed.size(); writes++)
+      landed += " " + std::to_string(run->cut_landed[writes]);
+    run->tally.note("entry commits cut after 0 to 7 writes:" + landed);
+    unsigned inside = 0;
+    for (unsigned writes = 1; writes < 7; writes++)
+      inside += run->cut_landed[writes];
+    run->tally.check(inside > 0, "no SRAM reset of the sweep landed inside a commit burst");
+  }
   run->scoreboard->drain();
   if (counters_read)
     run->scoreboard->final_checks(run->test_case, run->flushed);

@@ -71,6 +71,9 @@ module rgmii_phy_model (
   int ended_number = 0;
   longint ended_time = 0;
 
+  // position in the RX_DV burst on the pins, -1 between bursts
+  int burst_index = -1;
+
   always @(negedge rxc) begin
     if (current[10]) begin
       ended_time = $time;
@@ -84,9 +87,20 @@ module rgmii_phy_model (
       current = symbols[symbol_head % RING];
       symbol_head++;
     end
+    burst_index = current[9] ? burst_index + 1 : -1;
     rxd = current[3:0];
     rx_ctl = current[9];
   end
+
+  // number of the frame on the pins or next to come, -1 when none is queued
+  function automatic int current_number();
+    return number_head < number_tail ? frame_numbers[number_head % 64] : -1;
+  endfunction
+
+  // the symbol after the one on the pins starts a burst
+  function automatic bit burst_next();
+    return symbol_head < symbol_tail && symbols[symbol_head % RING][9] && !current[9];
+  endfunction
 
   always @(posedge rxc) begin
     #(half_period / 2);
@@ -115,6 +129,9 @@ module rgmii_phy_model (
   int idle_cycles = 1000;
   longint burst_start = 0;
 
+  // bytes of the burst on TXD so far, 0 between bursts
+  int tx_index = 0;
+
   int frames_seen = 0;
   longint seen_start = 0, seen_end = 0;
   int seen_preamble = 0;
@@ -140,10 +157,12 @@ module rgmii_phy_model (
       end
       if (burst_length < BURST_MAX) burst[burst_length] = data;
       burst_length++;
+      tx_index = burst_length;
       burst_error |= error;
     end else begin
       if (in_frame) publish();
       in_frame = 1'b0;
+      tx_index = 0;
       idle_cycles++;
       if (data != 8'd0 || error) idle_data = 1'b1;
     end

@@ -55,77 +55,41 @@ void Tally::note(const std::string& what) {
   std::fflush(stdout);
 }
 
+namespace {
+
+// a frame is handled within this time of its end, lookup queue included (Specification, section Buffer reserve)
+constexpr double kHandled = 2.0e6;
+// a transmit FIFO of 512 words holds at most 2,048 bytes of copies, which leave in 21.5 us at line rate
+constexpr double kFifoDrain = 22.0e6;
+// complete copies that a transmit FIFO can lose in one reset, 2,048 bytes of 64-byte copies
+constexpr unsigned kFifoCopies = 32;
+
+bool overlaps(double first_start, double first_end, double second_start, double second_end) {
+  return first_start <= second_end && second_start <= first_end;
+}
+
+}  // namespace
+
 void Scoreboard::offer(unsigned port, uint32_t sequence, const Bytes& frame, const router::RxFlags& flags,
-                       bool planted) {
+                       bool planted, double now) {
   PacketKey key = key_of(port, sequence);
 
   // the loop-back image returns every frame unchanged on its own port
   if (loopback_) {
     loopback_expected_[key] = planted;
     loopback_frames_[key] = frame;
-    pending_[port][port].push_back(sequence);
+    loopback_pending_[port].push_back(sequence);
     return;
   }
 
-  // a disabled port discards the frame whole, and every port of these tests is enabled
-  uint16_t pvid = uint16_t(model_.port_control(port) >> 4);
-  router::ParseResult parse = router::parse_frame(frame, flags, pvid);
-  if (parse.mac_good) {
-    predicted_.add(router::CounterKind::rx_good, port);
-    predicted_.add(router::CounterKind::rx_bytes, port, frame.size());
-  }
-  if (!parse.accepted) {
-    predicted_.add(parse.reason, port);
-    return;
-  }
-
-  // lookup against the SRAM image and displacement table that the host installed
-  uint16_t bucket = router::bucket_of(parse.key, model_.displacement(router::hash_h2(parse.key)));
-  std::array<router::Word72, router::kEntryWords> words;
-  for (unsigned word = 0; word < router::kEntryWords; word++)
-    words[word] = model_.read_sram(router::sram_address(bucket, word));
-  router::LookupResult lookup = router::decode_entry(parse.key, words, uint8_t(port), parse.vlan);
-  predicted_.add(router::CounterKind::sram_corrected, 0, lookup.corrected_words);
-  switch (lookup.outcome) {
-    case router::LookupOutcome::miss: predicted_.add(router::CounterKind::lookup_miss, port); return;
-    case router::LookupOutcome::uncorrectable: predicted_.add(router::CounterKind::lookup_uncorrectable, port); return;
-    case router::LookupOutcome::rpf_fail: predicted_.add(router::CounterKind::rpf_fail, port); return;
-    case router::LookupOutcome::hit: break;
-  }
-
-  // legs against the active record set, each survivor one copy in slot order
-  router::PacketFacts facts;
-  facts.arrival_port = uint8_t(port);
-  facts.arrival_vlan = parse.vlan;
-  facts.ttl = parse.ttl;
-  facts.ip_length = parse.ip_length;
-  facts.scope_zone = lookup.control.scope_zone;
-  const router::RecordTable& records = model_.records().lanes();
-  std::vector<router::LegDecision> decisions = router::evaluate_legs(lookup.legs, records, facts);
-  Bytes stored(frame.begin(), frame.end() - router::kFcsBytes);
   Packet packet;
   packet.ingress = port;
   packet.sequence = sequence;
-  std::array<bool, kPorts> touched{};
-  for (const router::LegDecision& decision : decisions) {
-    offered_[decision.leg]++;
-    if (decision.rule != router::PruneRule::none) {
-      predicted_.add(router::prune_counter(decision.rule), decision.leg);
-      continue;
-    }
-    ExpectedCopy copy;
-    copy.port = decision.port & 7;
-    copy.leg = decision.leg;
-    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg]);
-    packet.copies.push_back(copy);
-    touched[copy.port] = true;
-  }
-  for (unsigned egress = 0; egress < kPorts; egress++) {
-    if (touched[egress])
-      pending_[egress][port].push_back(sequence);
-  }
-  if (!packet.copies.empty())
-    packets_[key] = packet;
+  packet.offered_at = now;
+  packet.frame = frame;
+  packet.planted = planted;
+  packet.parse = router::parse_frame(frame, flags, uint16_t(model_.port_control(port) >> 4));
+  packets_[key] = packet;
 }
 
 void Scoreboard::received(unsigned port, uint32_t sequence, double end_time) {
@@ -134,27 +98,219 @@ void Scoreboard::received(unsigned port, uint32_t sequence, double end_time) {
     packet->second.end_time = end_time;
 }
 
-void Scoreboard::close_copy(ExpectedCopy& copy) {
-  if (copy.closed)
-    return;
-  copy.closed = true;
-  if (!copy.seen)
-    unseen_[copy.leg]++;
+size_t Scoreboard::record_written(const router::RecordTable& table, double now) {
+  records_.push_back(RecordVersion{now, 1e300, table});
+  return records_.size() - 1;
 }
 
-// a copy of a later packet from the same ingress port closes every earlier one
-void Scoreboard::close_before(unsigned egress, unsigned ingress, uint32_t sequence) {
-  std::deque<uint32_t>& queue = pending_[egress][ingress];
-  while (!queue.empty() && queue.front() != sequence) {
-    auto packet = packets_.find(key_of(ingress, queue.front()));
-    if (packet != packets_.end()) {
-      for (ExpectedCopy& copy : packet->second.copies) {
-        if (copy.port == egress)
-          close_copy(copy);
-      }
-    }
-    queue.pop_front();
+size_t Scoreboard::bucket_written(uint16_t bucket, const std::array<router::Word72, router::kEntryWords>& words,
+                                  double now) {
+  BucketVersion version;
+  version.bucket = bucket;
+  version.written = now;
+  version.words = words;
+  buckets_.push_back(version);
+  return buckets_.size() - 1;
+}
+
+size_t Scoreboard::open_window(Disturbance kind, int port, double now) {
+  Window window;
+  window.kind = kind;
+  window.port = port;
+  window.start = now;
+  windows_.push_back(window);
+  return windows_.size() - 1;
+}
+
+void Scoreboard::abort_frame(unsigned port, uint32_t sequence, bool exact) {
+  auto packet = packets_.find(key_of(port, sequence));
+  if (!tally_.check(packet != packets_.end(), "aborted frame " + std::to_string(sequence) + " of port " +
+                                                  std::to_string(port) + " was never offered"))
+    return;
+  packet->second.aborted = exact ? 1 : 2;
+  tally_.note("port " + std::to_string(port) + " frame " + std::to_string(sequence) +
+              (exact ? " must be aborted" : " may be aborted or lost"));
+}
+
+// a core reset clears every counter, so only what is handled after it can be compared
+void Scoreboard::wipe(double now) {
+  wiped_at_ = now;
+  sent_.fill(0);
+  sent_bytes_.fill(0);
+  frames_out_.fill(0);
+  bytes_out_.fill(0);
+  cut_out_.fill(0);
+}
+
+unsigned Scoreboard::tx_resets() const {
+  unsigned count = 0;
+  for (const Window& window : windows_)
+    count += window.kind == Disturbance::tx_reset && window.start >= wiped_at_;
+  return count;
+}
+
+// one prediction of a frame against one bucket image and one record set
+Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
+                            const router::RecordTable& records, const std::string& label) const {
+  Outcome outcome;
+  outcome.label = label;
+  const router::ParseResult& parse = packet.parse;
+  unsigned port = packet.ingress;
+  auto add = [&outcome](router::CounterKind kind, unsigned index, uint64_t amount) {
+    if (amount)
+      outcome.counts[{unsigned(kind), index}] += amount;
+  };
+  if (parse.mac_good) {
+    add(router::CounterKind::rx_good, port, 1);
+    add(router::CounterKind::rx_bytes, port, packet.frame.size());
   }
+  if (!parse.accepted) {
+    add(parse.reason, port, 1);
+    return outcome;
+  }
+  router::LookupResult lookup = router::decode_entry(parse.key, words, uint8_t(port), parse.vlan);
+  add(router::CounterKind::sram_corrected, 0, lookup.corrected_words);
+  switch (lookup.outcome) {
+    case router::LookupOutcome::miss: add(router::CounterKind::lookup_miss, port, 1); return outcome;
+    case router::LookupOutcome::uncorrectable: add(router::CounterKind::lookup_uncorrectable, port, 1); return outcome;
+    case router::LookupOutcome::rpf_fail: add(router::CounterKind::rpf_fail, port, 1); return outcome;
+    case router::LookupOutcome::hit: break;
+  }
+
+  // legs against one record set, each survivor one copy in slot order
+  router::PacketFacts facts;
+  facts.arrival_port = uint8_t(port);
+  facts.arrival_vlan = parse.vlan;
+  facts.ttl = parse.ttl;
+  facts.ip_length = parse.ip_length;
+  facts.scope_zone = lookup.control.scope_zone;
+  std::vector<router::LegDecision> decisions = router::evaluate_legs(lookup.legs, records, facts);
+  Bytes stored(packet.frame.begin(), packet.frame.end() - router::kFcsBytes);
+  for (const router::LegDecision& decision : decisions) {
+    outcome.offered.push_back(decision.leg);
+    if (decision.rule != router::PruneRule::none) {
+      add(router::prune_counter(decision.rule), decision.leg, 1);
+      continue;
+    }
+    ExpectedCopy copy;
+    copy.port = decision.port & 7;
+    copy.leg = decision.leg;
+    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg]);
+    outcome.copies.push_back(copy);
+  }
+  return outcome;
+}
+
+// every way the design may have handled the frame, given the table changes and disturbances near its end
+void Scoreboard::resolve(Packet& packet) {
+  if (packet.resolved)
+    return;
+  packet.resolved = true;
+  double end = packet.end_time >= 0 ? packet.end_time : packet.offered_at;
+  double start = end - double(packet.frame.size() + 8) * 8000.0;
+  unsigned port = packet.ingress;
+
+  // a frame aborted by a receive reset counts there and nowhere else
+  if (packet.aborted) {
+    Outcome aborted;
+    aborted.label = "aborted";
+    aborted.counts[{unsigned(router::CounterKind::rx_aborted), port}] = 1;
+    packet.outcomes.push_back(aborted);
+    if (packet.aborted == 2)
+      packet.outcomes.push_back(Outcome{"lost uncounted", {}, {}, {}, {}, true});
+    return;
+  }
+
+  // record sets that may have been active while the frame was evaluated
+  std::vector<size_t> record_sets;
+  for (size_t version = 0; version < records_.size(); version++) {
+    double until = version + 1 < records_.size() ? records_[version + 1].done : 1e300;
+    if (overlaps(end, end + kHandled, records_[version].written, until))
+      record_sets.push_back(version);
+  }
+  if (record_sets.empty())
+    record_sets.push_back(records_.size() - 1);
+
+  // bucket images that the lookup may have read
+  std::vector<std::array<router::Word72, router::kEntryWords>> images;
+  std::vector<std::string> image_labels;
+  if (packet.parse.accepted) {
+    uint16_t bucket = router::bucket_of(packet.parse.key,
+                                        model_.displacement(router::hash_h2(packet.parse.key)));
+    std::array<router::Word72, router::kEntryWords> installed;
+    for (unsigned word = 0; word < router::kEntryWords; word++)
+      installed[word] = model_.read_sram(router::sram_address(bucket, word));
+    std::vector<size_t> changes;
+    for (size_t version = 0; version < buckets_.size(); version++) {
+      if (buckets_[version].bucket == bucket)
+        changes.push_back(version);
+    }
+    double valid_from = -1e300;
+    for (size_t change = 0; change <= changes.size(); change++) {
+      double until = change < changes.size() ? buckets_[changes[change]].done : 1e300;
+      if (overlaps(end, end + kHandled, valid_from, until)) {
+        images.push_back(change == 0 ? installed : buckets_[changes[change - 1]].words);
+        image_labels.push_back(change == 0 ? "installed entry" : "entry commit " + std::to_string(changes[change - 1]));
+      }
+      if (change < changes.size())
+        valid_from = buckets_[changes[change]].written;
+    }
+    if (images.empty()) {
+      images.push_back(changes.empty() ? installed : buckets_[changes.back()].words);
+      image_labels.push_back("latest entry");
+    }
+  } else {
+    images.resize(1);
+    image_labels.push_back("");
+  }
+
+  for (size_t image = 0; image < images.size(); image++) {
+    for (size_t set : record_sets)
+      packet.outcomes.push_back(predict(packet, images[image], records_[set].table,
+                                        image_labels[image] + ", record set " + std::to_string(set)));
+  }
+
+  // disturbances near the frame add ways of losing it
+  bool lost = false, missed = false;
+  for (const Window& window : windows_) {
+    switch (window.kind) {
+      case Disturbance::core_reset:
+        lost |= overlaps(end, end + kHandled, window.start, window.end + kHandled);
+        break;
+      case Disturbance::sram_reset:
+        missed |= overlaps(end, end + kHandled, window.start, window.end);
+        break;
+      case Disturbance::rx_reset:
+        lost |= int(port) == window.port && overlaps(start, end, window.start, window.end + 1.0e6);
+        break;
+      default:
+        break;
+    }
+  }
+  if (missed && packet.parse.accepted) {
+    Outcome miss;
+    miss.label = "missed in an SRAM reset";
+    if (packet.parse.mac_good) {
+      miss.counts[{unsigned(router::CounterKind::rx_good), port}] = 1;
+      miss.counts[{unsigned(router::CounterKind::rx_bytes), port}] = packet.frame.size();
+    }
+    miss.counts[{unsigned(router::CounterKind::lookup_miss), port}] = 1;
+    packet.outcomes.push_back(miss);
+  }
+  if (lost)
+    packet.outcomes.push_back(Outcome{"lost in a reset", {}, {}, {}, {}, true});
+}
+
+bool Scoreboard::cut_allowed(unsigned port, const TxFrame& frame) {
+  for (Window& window : windows_) {
+    if (window.kind != Disturbance::tx_reset && window.kind != Disturbance::core_reset)
+      continue;
+    if (frame.end < window.start || frame.end > window.start + 1.0e6 || window.cuts_seen[port] > 0)
+      continue;
+    window.cuts_seen[port]++;
+    return true;
+  }
+  return false;
 }
 
 void Scoreboard::check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs) {
@@ -170,71 +326,131 @@ void Scoreboard::check_wire(unsigned port, const TxFrame& frame, bool expect_goo
                where + ": length " + std::to_string(frame.bytes.size()));
 }
 
+void Scoreboard::loopback_frame(unsigned port, const TxFrame& frame, bool marked, unsigned ingress,
+                                uint32_t sequence) {
+  std::string where = "port " + std::to_string(port) + " frame at " + std::to_string(frame.start / 1000.0) + " ns";
+  auto planted = marked ? loopback_expected_.find(key_of(ingress, sequence)) : loopback_expected_.end();
+  if (!tally_.check(planted != loopback_expected_.end() && ingress == port,
+                    where + ": returned frame not offered on this port, " + hex(frame.bytes)))
+    return;
+  std::deque<uint32_t>& queue = loopback_pending_[port];
+  while (!queue.empty() && queue.front() != sequence)
+    queue.pop_front();
+  if (!queue.empty())
+    queue.pop_front();
+  const Bytes& sent = loopback_frames_[key_of(ingress, sequence)];
+  bool clean = frame.preamble_ok && frame.gap >= kLineGap && !frame.tx_error && !frame.idle_data &&
+               router::fcs_ok(frame.bytes) && frame.bytes == sent;
+  if (planted->second) {
+    tally_.check(!clean, where + ": planted fault was not flagged by the monitor");
+  } else {
+    check_wire(port, frame, true);
+    tally_.check(frame.bytes == sent, where + ": bytes differ from those sent");
+  }
+  loopback_expected_.erase(planted);
+}
+
 void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   std::string where = "port " + std::to_string(port) + " frame at " + std::to_string(frame.start / 1000.0) + " ns";
-  frames_out_[port]++;
-  bytes_out_[port] += frame.bytes.size();
+  unsigned ingress = 0;
+  uint32_t sequence = 0;
+  bool marked = find_marker(frame.bytes, ingress, sequence);
+  if (loopback_) {
+    frames_out_[port]++;
+    loopback_frame(port, frame, marked, ingress, sequence);
+    return;
+  }
+
+  // a frame cut by a transmit or core reset ends without a valid FCS, once per port and reset
+  bool whole = frame.preamble_ok && router::fcs_ok(frame.bytes);
+  if (!whole) {
+    if (!tally_.check(cut_allowed(port, frame), where + ": cut or bad frame outside a reset, " + hex(frame.bytes)))
+      return;
+    tally_.check(frame.gap >= kLineGap && !frame.tx_error && !frame.idle_data,
+                 where + ": cut frame breaks the gap or idle rules");
+    if (frame.start >= wiped_at_)
+      cut_out_[port]++;
+    tally_.note(where + ": frame cut after " + std::to_string(frame.bytes.size()) + " bytes");
+
+    // the bytes before the cut, less four for the inverted FCS that a core reset appends, are a predicted copy's
+    auto found = marked ? packets_.find(key_of(ingress, sequence)) : packets_.end();
+    if (found != packets_.end() && frame.bytes.size() > 4) {
+      resolve(found->second);
+      size_t prefix = frame.bytes.size() - 4;
+      bool matched = false;
+      for (Outcome& outcome : found->second.outcomes) {
+        for (ExpectedCopy& copy : outcome.copies) {
+          if (!copy.seen && copy.port == port && copy.frame.size() > prefix &&
+              std::equal(frame.bytes.begin(), frame.bytes.begin() + long(prefix), copy.frame.begin())) {
+            copy.seen = true;
+            matched = true;
+            break;
+          }
+        }
+      }
+      tally_.check(matched, where + ": cut frame is not the start of a predicted copy of port " +
+                                std::to_string(ingress) + " frame " + std::to_string(sequence));
+    }
+    return;
+  }
+
+  check_wire(port, frame, true);
+  if (frame.start >= wiped_at_) {
+    frames_out_[port]++;
+    bytes_out_[port] += frame.bytes.size();
+  }
   if (frames_out_[port] == 1)
     first_start_[port] = frame.start;
   else
     max_gap_[port] = std::max(max_gap_[port], frame.gap);
   last_start_[port] = frame.start;
 
-  unsigned ingress = 0;
-  uint32_t sequence = 0;
-  bool marked = find_marker(frame.bytes, ingress, sequence);
-
-  // loop-back image: a planted fault must show, every other frame must return unchanged
-  if (loopback_) {
-    auto planted = marked ? loopback_expected_.find(key_of(ingress, sequence)) : loopback_expected_.end();
-    if (!tally_.check(planted != loopback_expected_.end() && ingress == port,
-                      where + ": returned frame not offered on this port, " + hex(frame.bytes)))
-      return;
-    close_before(port, ingress, sequence);
-    std::deque<uint32_t>& queue = pending_[port][ingress];
-    if (!queue.empty() && queue.front() == sequence)
-      queue.pop_front();
-    const Bytes& sent = loopback_frames_[key_of(ingress, sequence)];
-    bool clean = frame.preamble_ok && frame.gap >= kLineGap && !frame.tx_error && !frame.idle_data &&
-                 router::fcs_ok(frame.bytes) && frame.bytes == sent;
-    if (planted->second) {
-      tally_.check(!clean, where + ": planted fault was not flagged by the monitor");
-    } else {
-      check_wire(port, frame, true);
-      tally_.check(frame.bytes == sent, where + ": bytes differ from those sent");
-    }
-    loopback_expected_.erase(planted);
-    return;
+  // no copy leaves a port whose link has been down for longer than its FIFO takes to empty
+  for (const Window& window : windows_) {
+    if (window.kind == Disturbance::link_down && int(port) == window.port)
+      tally_.check(!(frame.start > window.start + kFifoDrain && frame.start < window.end),
+                   where + ": copy left " + std::to_string((frame.start - window.start) / 1.0e6) +
+                       " us after the link went down");
   }
 
-  check_wire(port, frame, true);
   if (!tally_.check(marked, where + ": no testbench marker, " + hex(frame.bytes)))
     return;
   auto found = packets_.find(key_of(ingress, sequence));
-  std::deque<uint32_t>& queue = pending_[port][ingress];
-  bool expected = found != packets_.end() && std::find(queue.begin(), queue.end(), sequence) != queue.end();
-  if (!tally_.check(expected, where + ": copy of port " + std::to_string(ingress) + " frame " +
-                                  std::to_string(sequence) + " was not predicted here or came out of order"))
+  if (!tally_.check(found != packets_.end(), where + ": copy of port " + std::to_string(ingress) + " frame " +
+                                                  std::to_string(sequence) + " that was never offered"))
     return;
-  close_before(port, ingress, sequence);
-
-  // the first open copy with these bytes, in slot order, earlier open copies of the port were dropped
   Packet& packet = found->second;
-  size_t& cursor = packet.cursor[port];
-  size_t match = packet.copies.size();
+  resolve(packet);
+
+  // copies of one ingress port leave each port in frame order
+  int64_t& last = last_sequence_[port][ingress];
+  tally_.check(int64_t(sequence) + 1 >= last, where + ": copy of port " + std::to_string(ingress) + " frame " +
+                                                  std::to_string(sequence) + " after one of frame " +
+                                                  std::to_string(last - 1));
+  last = std::max(last, int64_t(sequence) + 1);
+
+  // within a frame, copies leave in slot order, and every outcome that cannot show this copy is ruled out
+  bool any = false;
   const ExpectedCopy* nearest = nullptr;
-  for (size_t index = cursor; index < packet.copies.size(); index++) {
-    ExpectedCopy& copy = packet.copies[index];
-    if (copy.port != port || copy.closed)
+  std::vector<size_t> matches(packet.outcomes.size(), SIZE_MAX);
+  for (size_t index = 0; index < packet.outcomes.size(); index++) {
+    Outcome& outcome = packet.outcomes[index];
+    if (!outcome.possible)
       continue;
-    if (!nearest)
-      nearest = &copy;
-    if (copy.frame == frame.bytes) {
-      match = index;
-      break;
+    for (size_t slot = outcome.cursor[port]; slot < outcome.copies.size(); slot++) {
+      ExpectedCopy& copy = outcome.copies[slot];
+      if (copy.port != port || copy.seen)
+        continue;
+      if (!nearest)
+        nearest = &copy;
+      if (copy.frame == frame.bytes) {
+        matches[index] = slot;
+        any = true;
+        break;
+      }
     }
   }
-  if (match == packet.copies.size()) {
+  if (!any) {
     std::string detail = nearest ? ", expected leg " + std::to_string(nearest->leg) + " differs at byte " +
                                        std::to_string(first_difference(nearest->frame, frame.bytes)) +
                                        "\n  got      " + hex(frame.bytes) + "\n  expected " + hex(nearest->frame)
@@ -243,16 +459,23 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
                             " matches no predicted copy" + detail);
     return;
   }
-  for (size_t index = cursor; index < match; index++) {
-    if (packet.copies[index].port == port)
-      close_copy(packet.copies[index]);
+  uint8_t leg = 0;
+  for (size_t index = 0; index < packet.outcomes.size(); index++) {
+    Outcome& outcome = packet.outcomes[index];
+    if (matches[index] == SIZE_MAX) {
+      outcome.possible = false;
+      continue;
+    }
+    ExpectedCopy& copy = outcome.copies[matches[index]];
+    copy.seen = true;
+    outcome.cursor[port] = matches[index] + 1;
+    leg = copy.leg;
   }
-  ExpectedCopy& copy = packet.copies[match];
-  copy.seen = true;
-  close_copy(copy);
-  cursor = match + 1;
-  sent_[copy.leg]++;
-  sent_bytes_[copy.leg] += frame.bytes.size();
+  packet.seen++;
+  if (frame.start >= wiped_at_) {
+    sent_[leg]++;
+    sent_bytes_[leg] += frame.bytes.size();
+  }
   tally_.check(true, where + ": matched");
 
   // latency from the last bit in to the first preamble bit out
@@ -264,14 +487,8 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
 }
 
 void Scoreboard::drain() {
-  for (auto& entry : packets_) {
-    for (ExpectedCopy& copy : entry.second.copies)
-      close_copy(copy);
-  }
-  for (unsigned egress = 0; egress < kPorts; egress++) {
-    for (unsigned ingress = 0; ingress < kPorts; ingress++)
-      pending_[egress][ingress].clear();
-  }
+  for (auto& entry : packets_)
+    resolve(entry.second);
   if (loopback_) {
     for (const auto& frame : loopback_expected_)
       tally_.check(false, "frame " + std::to_string(frame.first & 0xFFFFFFFF) + " of port " +
@@ -283,36 +500,119 @@ void Scoreboard::compare_counter(unsigned kind, unsigned index, uint32_t value) 
 
 void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   using router::CounterKind;
+  using Key = std::pair<unsigned, unsigned>;
+
+  // bounds of every count over the outcomes that the wire left possible
+  std::map<Key, std::pair<uint64_t, uint64_t>> bounds;
+  std::array<std::pair<uint64_t, uint64_t>, router::kInterfaces> offered{}, survivors{};
+  std::array<uint64_t, router::kInterfaces> seen_copies{};
+  unsigned uncertain = 0;
+  for (auto& entry : packets_) {
+    Packet& packet = entry.second;
+    double end = packet.end_time >= 0 ? packet.end_time : packet.offered_at;
+    if (end < wiped_at_)
+      continue;
+    std::vector<const Outcome*> possible;
+    for (const Outcome& outcome : packet.outcomes) {
+      if (outcome.possible)
+        possible.push_back(&outcome);
+    }
+    if (possible.empty())
+      continue;
+    uncertain += possible.size() > 1;
+    std::map<Key, bool> keys;
+    for (const Outcome* outcome : possible) {
+      for (const auto& count : outcome->counts)
+        keys[count.first] = true;
+    }
+    for (const auto& key : keys) {
+      uint64_t low = UINT64_MAX, high = 0;
+      for (const Outcome* outcome : possible) {
+        auto found = outcome->counts.find(key.first);
+        uint64_t value = found == outcome->counts.end() ? 0 : found->second;
+        low = std::min(low, value);
+        high = std::max(high, value);
+      }
+      bounds[key.first].first += low;
+      bounds[key.first].second += high;
+    }
+    std::map<unsigned, std::pair<uint64_t, uint64_t>> legs;
+    std::vector<std::map<unsigned, std::pair<uint64_t, uint64_t>>> per_outcome;
+    for (const Outcome* outcome : possible) {
+      std::map<unsigned, std::pair<uint64_t, uint64_t>> counted;
+      for (uint8_t leg : outcome->offered)
+        counted[leg].first++;
+      for (const ExpectedCopy& copy : outcome->copies)
+        counted[copy.leg].second++;
+      for (const auto& leg : counted)
+        legs[leg.first] = {0, 0};
+      per_outcome.push_back(counted);
+    }
+    for (const auto& leg : legs) {
+      uint64_t low_offered = UINT64_MAX, high_offered = 0, low_surviving = UINT64_MAX, high_surviving = 0;
+      for (const auto& counted : per_outcome) {
+        auto found = counted.find(leg.first);
+        std::pair<uint64_t, uint64_t> value = found == counted.end() ? std::pair<uint64_t, uint64_t>{0, 0}
+                                                                      : found->second;
+        low_offered = std::min(low_offered, value.first);
+        high_offered = std::max(high_offered, value.first);
+        low_surviving = std::min(low_surviving, value.second);
+        high_surviving = std::max(high_surviving, value.second);
+      }
+      offered[leg.first].first += low_offered;
+      offered[leg.first].second += high_offered;
+      survivors[leg.first].first += low_surviving;
+      survivors[leg.first].second += high_surviving;
+    }
+  }
+  for (unsigned leg = 0; leg < router::kInterfaces; leg++)
+    seen_copies[leg] = sent_[leg];
+  if (uncertain)
+    tally_.note(std::to_string(uncertain) + " frames with more than one possible outcome");
+
   auto device = [this](CounterKind kind, unsigned index, bool& present) -> uint64_t {
     auto found = read_.find({unsigned(kind), index});
     present = found != read_.end();
     return present ? found->second : 0;
   };
-  auto equal = [&](CounterKind kind, unsigned index, uint64_t expected) {
+  auto within = [&](CounterKind kind, unsigned index, uint64_t low, uint64_t high) {
     bool present = false;
     uint64_t value = device(kind, index, present);
     std::string label = counter_label(unsigned(kind), index);
     if (!tally_.check(present, label + " was not read"))
       return;
-    tally_.check(value == uint32_t(expected), label + " reads " + std::to_string(value) + ", expected " +
-                                                  std::to_string(uint32_t(expected)));
+    std::string range = low == high ? std::to_string(uint32_t(low))
+                                    : "between " + std::to_string(low) + " and " + std::to_string(high);
+    tally_.check(value >= low && value <= high, label + " reads " + std::to_string(value) + ", expected " + range);
+  };
+  auto predicted = [&](CounterKind kind, unsigned index) {
+    auto found = bounds.find({unsigned(kind), index});
+    return found == bounds.end() ? std::pair<uint64_t, uint64_t>{0, 0} : found->second;
   };
 
   // per port, against the model and against the frames seen on the wire
-  bool flushes = flushed || !test_case.actions.empty();
+  unsigned resets = tx_resets();
+  bool flushes = flushed || std::any_of(test_case.actions.begin(), test_case.actions.end(), [](const HostAction& a) {
+                   return a.kind == "port_control" || a.kind == "rx_stop" || a.kind == "link_drop";
+                 });
   for (unsigned port = 0; port < kPorts; port++) {
-    for (unsigned kind = unsigned(CounterKind::rx_good); kind <= unsigned(CounterKind::rpf_fail); kind++)
-      equal(CounterKind(kind), port, predicted_.total(CounterKind(kind), port));
-    equal(CounterKind::tx_frames, port, frames_out_[port]);
-    equal(CounterKind::tx_bytes, port, bytes_out_[port]);
-    equal(CounterKind::tx_aborted, port, 0);
-    equal(CounterKind::rx_aborted, port, 0);
-    equal(CounterKind::tx_corrupted, port, 0);
+    for (unsigned kind = unsigned(CounterKind::rx_good); kind <= unsigned(CounterKind::rpf_fail); kind++) {
+      auto range = predicted(CounterKind(kind), port);
+      within(CounterKind(kind), port, range.first, range.second);
+    }
+    uint64_t lost = uint64_t(kFifoCopies) * resets;
+    within(CounterKind::tx_frames, port, frames_out_[port] + cut_out_[port], frames_out_[port] + cut_out_[port] + lost);
+    within(CounterKind::tx_bytes, port, bytes_out_[port], resets ? UINT32_MAX : bytes_out_[port]);
+    within(CounterKind::tx_aborted, port, 0, resets);
+    auto aborted = predicted(CounterKind::rx_aborted, port);
+    within(CounterKind::rx_aborted, port, aborted.first, aborted.second);
+    within(CounterKind::tx_corrupted, port, 0, 0);
   }
-  equal(CounterKind::lookup_discarded, 0, 0);
-  equal(CounterKind::sram_corrected, 0, predicted_.total(CounterKind::sram_corrected, 0));
-  equal(CounterKind::buffer_corrected, 0, 0);
-  equal(CounterKind::buffer_uncorrectable, 0, 0);
+  within(CounterKind::lookup_discarded, 0, 0, 0);
+  auto corrected = predicted(CounterKind::sram_corrected, 0);
+  within(CounterKind::sram_corrected, 0, corrected.first, corrected.second);
+  within(CounterKind::buffer_corrected, 0, 0, 0);
+  within(CounterKind::buffer_uncorrectable, 0, 0, 0);
 
   // per interface, every offered leg sent, pruned by one rule, dropped at enqueue or flushed
   std::vector<unsigned> interfaces = test_case.sample_interfaces;
@@ -325,42 +625,58 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     bool present = false, all_present = true;
     uint64_t pruned = 0;
     for (unsigned kind = unsigned(CounterKind::pruned_disabled); kind <= unsigned(CounterKind::pruned_mtu); kind++) {
-      equal(CounterKind(kind), leg, predicted_.total(CounterKind(kind), leg));
+      auto range = predicted(CounterKind(kind), leg);
+      within(CounterKind(kind), leg, range.first, range.second);
       pruned += device(CounterKind(kind), leg, present);
       all_present &= present;
     }
-    equal(CounterKind::copies_sent, leg, sent_[leg]);
-    equal(CounterKind::bytes_sent, leg, sent_bytes_[leg]);
+    uint64_t seen = seen_copies[leg];
+    within(CounterKind::copies_sent, leg, seen, seen + (resets ? uint64_t(kFifoCopies) * resets : 0));
+    within(CounterKind::bytes_sent, leg, sent_bytes_[leg], resets ? UINT32_MAX : sent_bytes_[leg]);
     uint64_t sent = device(CounterKind::copies_sent, leg, present);
     all_present &= present;
     uint64_t dropped = device(CounterKind::enqueue_drops, leg, present);
     all_present &= present;
-    uint64_t flushed = device(CounterKind::copies_flushed, leg, present);
+    uint64_t flushed_copies = device(CounterKind::copies_flushed, leg, present);
     all_present &= present;
     std::string label = "interface " + std::to_string(leg);
     if (!tally_.check(all_present, label + ": accounting counters not all read"))
       continue;
-    tally_.check(dropped + flushed == unseen_[leg], label + ": " + std::to_string(dropped) + " dropped and " +
-                                                       std::to_string(flushed) + " flushed against " +
-                                                       std::to_string(unseen_[leg]) + " predicted copies never seen");
-    tally_.check(sent + pruned + dropped + flushed == offered_[leg],
+    uint64_t unseen = dropped + flushed_copies + (sent > seen ? sent - seen : 0);
+    uint64_t low = survivors[leg].first > seen ? survivors[leg].first - seen : 0;
+    uint64_t high = survivors[leg].second > seen ? survivors[leg].second - seen : 0;
+    tally_.check(unseen >= low && unseen <= high,
+                 label + ": " + std::to_string(dropped) + " dropped, " + std::to_string(flushed_copies) +
+                     " flushed and " + std::to_string(sent - std::min(sent, seen)) + " lost in a reset against " +
+                     std::to_string(low) + " to " + std::to_string(high) + " predicted copies never seen");
+    uint64_t total = sent + pruned + dropped + flushed_copies;
+    tally_.check(total >= offered[leg].first && total <= offered[leg].second,
                  label + ": sent " + std::to_string(sent) + " + pruned " + std::to_string(pruned) + " + dropped " +
-                     std::to_string(dropped) + " + flushed " + std::to_string(flushed) + " != offered " +
-                     std::to_string(offered_[leg]));
-    if (test_case.expect_no_drops)
-      tally_.check(dropped == 0 && unseen_[leg] == 0, label + ": copies dropped where none may be");
+                     std::to_string(dropped) + " + flushed " + std::to_string(flushed_copies) + " against " +
+                     std::to_string(offered[leg].first) + " to " + std::to_string(offered[leg].second) + " offered");
+    bool port_no_drops = false;
+    for (const auto& record : test_case.records) {
+      if (record.first == leg && (test_case.no_drop_ports >> record.second.port & 1))
+        port_no_drops = true;
+    }
+    if (test_case.expect_no_drops || port_no_drops)
+      tally_.check(dropped == 0 && high == 0, label + ": copies dropped where none may be");
     if (!flushes)
-      tally_.check(flushed == 0, label + ": copies flushed without a link change");
-    total_offered += offered_[leg];
+      tally_.check(flushed_copies == 0, label + ": copies flushed without a link change");
+    total_offered += offered[leg].second;
     total_sent += sent;
     total_pruned += pruned;
     total_dropped += dropped;
-    total_flushed += flushed;
+    total_flushed += flushed_copies;
   }
   std::ostringstream summary;
   summary << "legs offered " << total_offered << ", sent " << total_sent << ", pruned " << total_pruned
           << ", dropped " << total_dropped << ", flushed " << total_flushed;
   tally_.note(summary.str());
+
+  // bounds that the test itself sets
+  for (const CounterExpect& expect : test_case.counter_expects)
+    within(expect.kind, expect.index, expect.low, expect.high);
 
   // test expectations
   if (test_case.expect_no_copies) {

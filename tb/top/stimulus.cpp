@@ -1,5 +1,6 @@
 // Case files and frame building
 #include <fstream>
+#include <map>
 #include <set>
 #include <sstream>
 #include <stdexcept>
@@ -217,7 +218,7 @@ void parse_stream_fields(Tokens& tokens, const Case& test_case, StreamSpec& stre
 
 }  // namespace
 
-Case load_case(const std::string& path) {
+Case load_case(const std::string& path, bool full) {
   std::ifstream file(path);
   if (!file)
     throw std::runtime_error("cannot open case file " + path);
@@ -236,6 +237,12 @@ Case load_case(const std::string& path) {
       continue;
     try {
       std::string keyword = tokens.take();
+      // a line for the short or the full run only
+      if (keyword == "short" || keyword == "full") {
+        if ((keyword == "full") != full)
+          continue;
+        keyword = tokens.take();
+      }
       if (keyword == "test") {
         test_case.name = tokens.take();
       } else if (keyword == "frames") {
@@ -362,10 +369,32 @@ Case load_case(const std::string& path) {
       } else if (keyword == "action") {
         HostAction action;
         action.at_us = double(tokens.number());
-        if (tokens.take() != "port_control")
-          throw std::runtime_error("only port_control actions are known");
-        action.port = unsigned(tokens.number());
-        action.value = uint16_t(tokens.number());
+        action.kind = tokens.take();
+        static const std::map<std::string, std::pair<unsigned, unsigned>> arguments = {
+            {"port_control", {2, 2}}, {"link_drop", {2, 2}}, {"control", {1, 1}}, {"core_reset", {1, 2}},
+            {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
+            {"rx_stop", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}}, {"entry_cut", {1, 1}},
+            {"expect", {3, 3}}, {"poll", {4, 4}}};
+        auto known = arguments.find(action.kind);
+        if (known == arguments.end())
+          throw std::runtime_error("unknown action " + action.kind);
+        if (action.kind == "entry_cut") {
+          action.entry = entry_index(test_case, tokens.take());
+          action.other = entry_index(test_case, tokens.take());
+        }
+        while (action.values.size() < known->second.second && !tokens.done() &&
+               (std::isdigit(static_cast<unsigned char>(tokens.peek()[0])) || tokens.peek()[0] == '-'))
+          action.values.push_back(tokens.number());
+        if (action.values.size() < known->second.first)
+          throw std::runtime_error("action " + action.kind + " needs " + std::to_string(known->second.first) +
+                                   " numbers");
+        if (action.kind == "record" || action.kind == "record_queued")
+          parse_record(tokens, action.record);
+        if (action.kind == "sram_reset" && !tokens.done()) {
+          if (tokens.take() != "commit")
+            throw std::runtime_error("sram_reset takes commit ENTRY");
+          action.entry = entry_index(test_case, tokens.take());
+        }
         test_case.actions.push_back(action);
       } else if (keyword == "drain") {
         if (tokens.take() != "flush")
@@ -380,12 +409,30 @@ Case load_case(const std::string& path) {
         } else if (what == "line_rate") {
           for (unsigned port : port_list(tokens.take()))
             test_case.line_rate_ports |= 1u << port;
+        } else if (what == "no_drops_on") {
+          for (unsigned port : port_list(tokens.take()))
+            test_case.no_drop_ports |= 1u << port;
+        } else if (what == "counter") {
+          CounterExpect bound;
+          if (!router::counter_from_name(tokens.take(), bound.kind))
+            throw std::runtime_error("unknown counter");
+          bound.index = unsigned(tokens.number());
+          bound.low = uint64_t(tokens.number());
+          bound.high = tokens.done() ? bound.low : uint64_t(tokens.number());
+          test_case.counter_expects.push_back(bound);
         } else if (what == "latency") {
           test_case.latency_port = int(tokens.number());
           test_case.latency_limit_ns = double(tokens.number());
         } else {
           throw std::runtime_error("unknown expectation " + what);
         }
+      } else if (keyword == "host_mhz") {
+        test_case.host_mhz = double(tokens.number());
+        if (test_case.host_mhz < 10 || test_case.host_mhz > 50)
+          throw std::runtime_error("host clock outside 10 to 50 MHz");
+      } else if (keyword == "uninstalled") {
+        while (!tokens.done())
+          test_case.uninstalled.insert(entry_index(test_case, tokens.take()));
       } else if (keyword == "sample") {
         while (!tokens.done()) {
           std::vector<unsigned> list;

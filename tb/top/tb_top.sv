@@ -5,6 +5,7 @@ module tb_top;
   import "DPI-C" function int tb_setup(input string case_path, input int full);
   import "DPI-C" function real tb_port_ppm(input int port);
   import "DPI-C" function int tb_loopback();
+  import "DPI-C" function real tb_host_mhz();
   import "DPI-C" function void tb_plan_tables();
   import "DPI-C" function void tb_plan_drain();
   import "DPI-C" function void tb_plan_free_list();
@@ -18,7 +19,11 @@ module tb_top;
   import "DPI-C" function void tb_tx_byte(input int port, input int value);
   import "DPI-C" function void tb_tx_end(input int port, input real start, input real end_time, input int preamble,
                                          input int preamble_ok, input int gap, input int tx_error, input int idle_data);
-  import "DPI-C" function int tb_action(input real now_us, output int port, output int value);
+  import "DPI-C" function int tb_action(input real now_us);
+  import "DPI-C" function int tb_host_result(input int value, input int final_read);
+  import "DPI-C" function void tb_op_time(input real time_ps);
+  import "DPI-C" function void tb_op_value(input int value);
+  import "DPI-C" function void tb_op_word(input int word, input longint unsigned data, input byte unsigned check);
   import "DPI-C" function int tb_counter_next(output int kind, output int index);
   import "DPI-C" function void tb_counter_value(input int kind, input int index, input int value);
   import "DPI-C" function int tb_sram_next(output int address, output longint unsigned data,
@@ -121,29 +126,80 @@ module tb_top;
     host.read(address, data, wait_limit(address));
   endtask
 
-  // run the register accesses that the scoreboard planned
+  // run the register accesses and timed steps that the scoreboard planned
   task automatic run_host_ops();
-    int kind, address, data, mask, limit_us;
+    // the scoreboard applies the mask itself
+    /* verilator lint_off UNUSEDSIGNAL */
+    int mask;
+    /* verilator lint_on UNUSEDSIGNAL */
+    int kind, address, data, limit_us;
     logic [15:0] value;
+    logic [71:0] word;
     realtime deadline;
     while (tb_host_op(kind, address, data, mask, limit_us) != 0) begin
+      deadline = $realtime + (limit_us > 0 ? limit_us : 1000) * 1.0e6;
+      // a negative limit marks an access that must complete without wait
       case (kind)
-        1: host_write(16'(address), 16'(data));
+        1: if (limit_us < 0) host.write(16'(address), 16'(data), 0);
+           else host_write(16'(address), 16'(data));
         2: begin
-          deadline = $realtime + limit_us * 1.0e6;
           do host_read(16'(address), value);
-          while ((int'(value) & mask) != data && $realtime < deadline);
-          tb_check(int'((int'(value) & mask) == data),
-                   $sformatf("register %0h reads %h, mask %0h never showed %0h within %0d us", address, value, mask,
-                             data, limit_us));
+          while (tb_host_result(int'(value), 0) == 0 && $realtime < deadline);
+          void'(tb_host_result(int'(value), 1));
         end
-        default: begin
+        3: begin
+          if (limit_us < 0) host.read(16'(address), value, 0);
+          else host_read(16'(address), value);
+          void'(tb_host_result(int'(value), 1));
+        end
+        4: tb_op_time($realtime);
+        5: #(data * 1000.0);
+        6: begin
+          wait_receive(address, data, deadline);
+          tb_op_value(receive_number(address));
+          tb_op_time($realtime);
+        end
+        7: begin
+          wait_transmit(address, data, deadline);
+          tb_op_time($realtime);
+        end
+        8: set_receive_clock(address, data != 0);
+        9: begin
+          sram.checking = data != 0;
+          sram.run_length = 0;
+          sram.write_step = 0;
+        end
+        10: begin
           host_read(16'(address), value);
-          tb_check(int'((int'(value) & mask) == data),
-                   $sformatf("register %0h reads %h, expected %0h under mask %0h", address, value, data, mask));
+          tb_op_value(int'(value));
         end
+        11: tb_op_value(sram.writes);
+        12: for (int index = 0; index < 6; index++) begin
+          word = sram.peek(19'({address[15:0], 3'(index)}));
+          tb_op_word(index, word[63:0], word[71:64]);
+        end
+        default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
+  endtask
+
+  // wait until the PHY of a port shows burst byte INDEX on its pins, or for the gap just before a burst
+  task automatic wait_receive(input int port, input int index, input realtime deadline);
+    while ($realtime < deadline) begin
+      @(posedge rgmii_rxc[port]);
+      if (index < 0 ? receive_burst_next(port) : receive_burst_index(port) == index) return;
+    end
+    tb_check(0, $sformatf("port %0d never reached receive byte %0d", port, index));
+  endtask
+
+  // wait until the monitor of a port has taken INDEX bytes of a burst
+  task automatic wait_transmit(input int port, input int index, input realtime deadline);
+    while ($realtime < deadline) begin
+      @(negedge rgmii_txc[port]);
+      #3000;
+      if (transmit_index(port) >= index) return;
+    end
+    tb_check(0, $sformatf("port %0d never sent byte %0d of a burst", port, index));
   endtask
 
   // wait for the core after configuration and both PLL locks
@@ -191,7 +247,7 @@ module tb_top;
   // forwarding run on the router image
   task automatic run_router();
     realtime traffic_start, quiet_since;
-    int port, value, seen;
+    int seen;
 
     tb_note("waiting for core_ready");
     wait_core_ready();
@@ -207,10 +263,7 @@ module tb_top;
     feeding = 1'b1;
     while (port_done != 8'hFF || phy_queues() != 0) begin
       #1000000;
-      while (tb_action(($realtime - traffic_start) / 1.0e6, port, value) != 0) begin
-        tb_note($sformatf("PORT_CONTROL[%0d] <= %h", port, value));
-        host_write(16'h0008 + 16'(port), 16'(value));
-      end
+      while (tb_action(($realtime - traffic_start) / 1.0e6) != 0) run_host_ops();
     end
     tb_note($sformatf("traffic ended after %0.1f us", ($realtime - traffic_start) / 1.0e6));
 
@@ -249,6 +302,72 @@ module tb_top;
            phy_port[6].phy.frames_seen + phy_port[7].phy.frames_seen;
   endfunction
 
+  // per-port access to the PHY models
+  function automatic int receive_burst_index(input int port);
+    case (port)
+      0: return phy_port[0].phy.burst_index;
+      1: return phy_port[1].phy.burst_index;
+      2: return phy_port[2].phy.burst_index;
+      3: return phy_port[3].phy.burst_index;
+      4: return phy_port[4].phy.burst_index;
+      5: return phy_port[5].phy.burst_index;
+      6: return phy_port[6].phy.burst_index;
+      default: return phy_port[7].phy.burst_index;
+    endcase
+  endfunction
+
+  function automatic bit receive_burst_next(input int port);
+    case (port)
+      0: return phy_port[0].phy.burst_next();
+      1: return phy_port[1].phy.burst_next();
+      2: return phy_port[2].phy.burst_next();
+      3: return phy_port[3].phy.burst_next();
+      4: return phy_port[4].phy.burst_next();
+      5: return phy_port[5].phy.burst_next();
+      6: return phy_port[6].phy.burst_next();
+      default: return phy_port[7].phy.burst_next();
+    endcase
+  endfunction
+
+  function automatic int receive_number(input int port);
+    case (port)
+      0: return phy_port[0].phy.current_number();
+      1: return phy_port[1].phy.current_number();
+      2: return phy_port[2].phy.current_number();
+      3: return phy_port[3].phy.current_number();
+      4: return phy_port[4].phy.current_number();
+      5: return phy_port[5].phy.current_number();
+      6: return phy_port[6].phy.current_number();
+      default: return phy_port[7].phy.current_number();
+    endcase
+  endfunction
+
+  function automatic int transmit_index(input int port);
+    case (port)
+      0: return phy_port[0].phy.tx_index;
+      1: return phy_port[1].phy.tx_index;
+      2: return phy_port[2].phy.tx_index;
+      3: return phy_port[3].phy.tx_index;
+      4: return phy_port[4].phy.tx_index;
+      5: return phy_port[5].phy.tx_index;
+      6: return phy_port[6].phy.tx_index;
+      default: return phy_port[7].phy.tx_index;
+    endcase
+  endfunction
+
+  function automatic void set_receive_clock(input int port, input bit running);
+    case (port)
+      0: phy_port[0].phy.clock_running = running;
+      1: phy_port[1].phy.clock_running = running;
+      2: phy_port[2].phy.clock_running = running;
+      3: phy_port[3].phy.clock_running = running;
+      4: phy_port[4].phy.clock_running = running;
+      5: phy_port[5].phy.clock_running = running;
+      6: phy_port[6].phy.clock_running = running;
+      default: phy_port[7].phy.clock_running = running;
+    endcase
+  endfunction
+
   `include "tb_models.svh"
 
   // scenario selected by +test=NAME, cases in +cases=DIR
@@ -264,6 +383,7 @@ module tb_top;
       $display("0 passed, 1 failed");
       $fatal(1, "tb_top: case file not loaded");
     end
+    if (tb_host_mhz() > 0) host_half_period = 500000.0 / tb_host_mhz();
     set_drift();
 
     #200000 host_reset_n = 1'b1;

@@ -13,7 +13,10 @@ TB_TOP_VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-l
 
 # short runs for CI, the skeleton first, then the router image
 TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
-	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list
+	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list \
+	tb_reset_core tb_host_core_reset tb_reset_sram tb_reset_tx tb_reset_rx tb_rx_clock_loss tb_link_down_dispatch \
+	tb_record_update_queued tb_record_two_updates tb_sram_reset_commit tb_core_reset_lookup tb_tx_reset_mid_copy \
+	tb_copy_two_cells tb_oversubscribe_reserve
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
@@ -41,7 +44,9 @@ $(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $
 	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
 	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/router/build.log
 
-# run each test into its own log, and fail at the end if any of them failed or could not run
+# run the tests side by side, each into its own log, and fail at the end if any of them failed or could not run
+TB_TOP_PARALLEL ?= $(JOBS)
+
 define tb_top_run
 	@set -o pipefail; failed=""; \
 	$(TB_TOP_BUILD)/bench_check tests/cases/top > $(TB_TOP_BUILD)/bench_check.log \
@@ -50,11 +55,17 @@ define tb_top_run
 	  && grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/tb_models.log || failed="$$failed tb_models"; \
 	for name in $(1); do \
 	  if [ -n "$(TB_TOP_ON_SKELETON)" ]; then \
-	    echo "tb_top: $$name not run, rtl/router.f still builds the skeleton core" | tee $(TB_TOP_BUILD)/$$name.log; \
-	    failed="$$failed $$name"; continue; \
+	    echo "tb_top: $$name not run, rtl/router.f still builds the skeleton core" > $(TB_TOP_BUILD)/$$name.log; \
+	    continue; \
 	  fi; \
-	  timeout $(2) $(TB_TOP_BUILD)/router/tb_top +test=$$name $(3) | tee $(TB_TOP_BUILD)/$$name.log \
-	    && grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/$$name.log || failed="$$failed $$name"; \
+	  while [ "$$(jobs -rp | wc -l)" -ge $(TB_TOP_PARALLEL) ]; do sleep 1; done; \
+	  echo "tb_top: $$name started"; \
+	  timeout $(2) $(TB_TOP_BUILD)/router/tb_top +test=$$name $(3) > $(TB_TOP_BUILD)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for name in $(1); do \
+	  echo "$$name: $$(grep -E '^([0-9]+ passed|tb_top: .* not run)' $(TB_TOP_BUILD)/$$name.log | tail -n 1)"; \
+	  grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/$$name.log || failed="$$failed $$name"; \
 	done; \
 	python3 tests/known_misses.py tests/known_misses.txt $(1) bench_check tb_models --failed $$failed
 endef
