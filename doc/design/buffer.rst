@@ -1,0 +1,320 @@
+Cell buffer and refcount manager
+================================
+
+The cell buffer stores every received frame once, as a chain of 64-byte cells, and the refcount manager decides which cells are free, how they are chained and when a chain goes back to the free list. Both units run on ``core_clk`` with the synchronous reset ``core_reset``. Their sources are ``rtl/buffer/cell_buffer.sv`` and ``rtl/buffer/refcount_manager.sv``, with the round-robin arbiter ``rtl/buffer/buffer_arbiter.sv`` that both use and the register queue ``rtl/buffer/chain_queue.sv``.
+
+Cell buffer
+-----------
+
+The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs.
+
+One write port is shared by the eight ingress parsers and one read port by the eight egress readers. Both are served round-robin, one row per cycle each, and a read and a write of different rows proceed in the same cycle.
+
+Ports
+~~~~~
+
+=============================  =========  ==================================================================
+Port                           Direction  Meaning
+=============================  =========  ==================================================================
+``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
+``write_valid[p]``             in         parser ``p`` offers a row
+``write_ready[p]``             out        the holding register of port ``p`` is empty, an offered row is taken
+``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``)
+``write_half[p]``              in         0 for bytes 0 to 31 of the cell, 1 for bytes 32 to 63
+``write_data[p]``              in         256 data bits, byte ``k`` in bits ``8k+7:8k``
+``read_valid[p]``              in         reader ``p`` asks for a row
+``read_ready[p]``              out        the request of reader ``p`` is taken at this edge
+``read_cell[p]``               in         cell number (``cell_t``)
+``read_half[p]``               in         half of the cell
+``response_valid[p]``          out        the row for reader ``p`` is on the response bus, one cycle
+``response_reader``            out        the same reader as a number (``port_t``)
+``response_data``              out        the row after correction
+``response_corrected[q]``      out        quarter ``q`` had a single-bit error, corrected
+``response_uncorrectable[q]``  out        quarter ``q`` had an uncorrectable error, its data is not valid
+=============================  =========  ==================================================================
+
+The response bus has no ready. A reader must take its row in the cycle that ``response_valid`` shows it. At most one bit of ``response_valid`` is set in a cycle. The flags count quarters, as ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` do.
+
+Write path
+~~~~~~~~~~
+
+Each parser port has a one-row holding register, and ``write_ready[p]`` is high exactly while that register is empty. It depends on that register and on ``reset`` only, never on ``write_valid``. The arbiter grants one full holding register per cycle, and the register is free again one cycle after its grant, so each port can hand over a row every second cycle. A parser needs one row every eight cycles.
+
+=========  ==========================================================================
+Cycle      Write step
+=========  ==========================================================================
+``t``      the row is taken into the port's holding register
+``g``      the arbiter grants the register, ``t + 1 ≤ g ≤ t + 8``
+``g + 1``  the row is selected from the granted register, and the port is ready again
+``g + 2``  the selected row is registered
+``g + 3``  the row and its check bits are registered with one write enable per bank
+=========  ==========================================================================
+
+The bank stores the row at the edge that ends cycle ``g + 3``. A held row waits for at most seven other ports, which gives the bound on ``g``. The grant is registered before it selects the row, because it fans out to all 269 bits of the 8:1 row multiplexer. The row cannot change in cycle ``g + 1``, because its port is only then ready again and a new row arrives one edge later.
+
+Read path
+~~~~~~~~~
+
+``read_ready`` is the arbiter's grant among the ports that assert ``read_valid`` in the same cycle, so a request is never held inside the buffer. A reader that keeps ``read_valid`` high is granted within eight cycles. The read path is pipelined for a buffer whose 88 EBRs are placed across the whole die:
+
+=========  =====================================================================================
+Cycle      Read step
+=========  =====================================================================================
+``t``      the arbiter grants the request, ``read_ready`` is high
+``t + 1``  the request is registered with its reader
+``t + 2``  the row address is registered once per bank, next to that bank's EBRs
+``t + 3``  the EBRs of the addressed bank deliver the row
+``t + 4``  each bank's output register holds the row, or zero if the bank was not read
+``t + 5``  banks 0 to 3, 4 to 7 and 8 to 10 are ORed into three rows
+``t + 6``  the three rows are ORed into one
+``t + 7``  the four syndromes are registered with the row
+``t + 8``  ``response_valid``, the corrected row and the flags
+=========  =====================================================================================
+
+The read latency is exactly eight cycles from the cycle in which ``read_ready`` is high. Because the unread banks are cleared by the synchronous reset of their output registers, the 11:1 bank multiplexer is a plain OR in two registered levels. Each syndrome byte is classified by a 256-entry constant table, so the flags do not wait for the 64 column matches that correct the data.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+In this table ``g`` is the grant cycle of the write of a row and ``r`` the cycle in which a read of the same row is accepted.
+
+============================================  ===========================================================
+Case                                          Outcome
+============================================  ===========================================================
+several parsers hold rows                     one is granted per cycle, round-robin from the last grant
+several readers ask in one cycle              one is granted per cycle, round-robin from the last grant
+write and read of different rows              both proceed in the same cycle
+``r ≥ g + 2``                                 the read returns the new row
+``r ≤ g``                                     the read returns the old row
+``r = g + 1``                                 the data are undefined, and the simulation stops with an error
+two reads of one row                          both return the row, in the order granted
+============================================  ===========================================================
+
+A read accepted ten or more cycles after the write's row was taken therefore always returns the new row. The case ``r = g + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
+
+Reset
+~~~~~
+
+While ``reset`` is high both ports are not ready and ``response_valid`` is zero. A reset discards the rows in the holding registers, the rows granted in the two cycles before the reset and every read in flight, whose response never appears. The rows stored in the banks are kept. In the first cycle after the reset ends both ports accept again.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` into ``build/ooc/buffer/``. The out-of-context run places the 88 EBRs across the die, as the full design will, and times every register-to-register path at 120 MHz, a third above ``core_clk``.
+
+=========================  =============  ====================================================
+Figure                     Cell buffer    Source
+=========================  =============  ====================================================
+LUT4                       3,817          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+TRELLIS_FF                 7,756          yosys ``stat``
+DP16KD                     88             yosys ``stat`` and nextpnr utilisation
+Fmax, default seed         137.55 MHz     nextpnr, routed, target 120 MHz
+Fmax, seed 2               129.80 MHz     nextpnr ``--seed 2``, routed
+=========================  =============  ====================================================
+
+Most flip-flops are in the read path: 3,168 in the eleven bank output registers, 864 in the three group rows and 2,152 in the eight holding registers of the write port. Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. The slowest path in the default-seed run goes from the merged row through the syndrome XOR trees (7.27 ns, 5.43 ns of it routing).
+
+Refcount manager
+----------------
+
+The manager implements the Cell Lifetime Protocol. It owns three tables: the link table (the next cell of every cell), the refcount of every packet, kept at the packet's head cell, and the free list. It serves four kinds of request. ALLOC hands a free cell to a parser and links it after the parser's previous cell. ADMIT writes a packet's refcount with its number of admitted copies. RELEASE subtracts copies from it. ABORT hands a chain that was never admitted straight to the walker. A chain whose count reaches zero, an aborted chain and a chain admitted with zero copies are returned to the free list by the walker, one cell per cycle.
+
+Ports
+~~~~~
+
+=============================  =========  ===========================================================================
+Port                           Direction  Meaning
+=============================  =========  ===========================================================================
+``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
+``ready``                      out        the start-up sweep is done, every port may be used
+``free_cells``                 out        cells on the free list, 2,816 when idle (``FREE_CELLS``)
+``alloc_valid[p]``             in         parser ``p`` asks for a cell
+``alloc_first[p]``             in         the cell starts a chain, else it is linked after ``alloc_previous[p]``
+``alloc_previous[p]``          in         the parser's last cell
+``alloc_ready[p]``             out        the request of parser ``p`` is answered in this cycle
+``alloc_cell``                 out        the cell handed out, valid with ``alloc_ready`` and no ``alloc_empty``
+``alloc_empty``                out        the free list has no cell for this cycle, and every request is refused
+``admit_valid``                in         dispatch admits ``admit_head`` with ``admit_copies`` (0 to 32)
+``admit_head``                 in         head cell of the packet
+``admit_cells``                in         length of its chain, 1 to 24 cells
+``admit_copies``               in         admitted copies, 0 to 32
+``admit_ready``                out        the admission is taken
+``admit_retired``              out        the count of ``admit_retired_head`` is written, its words may be shown
+``admit_retired_head``         out        head cell of the retired admission
+``release_valid[p]``           in         port ``p`` releases copies of a packet
+``release_head[p]``            in         head cell of the packet
+``release_cells[p]``           in         length of its chain
+``release_copies[p]``          in         copies released, 1 to 8
+``release_ready[p]``           out        the release is taken
+``charge_return[p]``           out        cells of charge that port ``p`` may give back in this cycle, 0 to 384
+``abort_valid[p]``             in         parser ``p`` aborts its frame
+``abort_head[p]``              in         head cell of the frame
+``abort_cells[p]``             in         cells taken so far, 1 to 24
+``abort_ready[p]``             out        the abort is taken
+``miss_valid``                 in         the lookup drops a packet
+``miss_head``                  in         head cell of the packet
+``miss_cells``                 in         length of its chain
+``miss_ready``                 out        the drop is taken
+``link_valid[p]``              in         reader ``p`` asks for the link of a cell
+``link_cell[p]``               in         the cell
+``link_ready[p]``              out        the link read is taken
+``link_response_valid[p]``     out        the answer for reader ``p`` is on ``link_response_next``
+``link_response_next``         out        the next cell of the chain
+=============================  =========  ===========================================================================
+
+Every request port is a valid/ready handshake in which ``ready`` is the grant of that cycle. A requester must hold its request until it sees ``ready``, and must keep its payload on a flip-flop output, because the manager registers every payload in the grant cycle.
+
+Refcount pipeline
+~~~~~~~~~~~~~~~~~
+
+ADMIT, RELEASE and ABORT share one read-modify-write pipeline on the refcount table (2,816 x 6 bits in two EBRs). One request enters per cycle.
+
+=========  =======  ==================================================================================
+Cycle      Stage    Work
+=========  =======  ==================================================================================
+``t``      GRANT    an ADMIT first, else one of the 17 other requesters round-robin (releases of ports
+                    0 to 7, aborts of parsers 0 to 7, the lookup), subject to the credit below
+``t + 1``  READ     the granted request is selected and its head addresses the table
+``t + 2``  MOD      the new count is formed from the newest count of the head
+``t + 3``  WR       the count is written, ``admit_retired`` is high for an ADMIT, and a chain that ends
+                    enters its reclaim queue
+``t + 4``           ``charge_return`` for a release that left copies behind
+=========  =======  ==================================================================================
+
+In MOD the newest count of the head comes from the WR stage when that holds the same head, else from the value written in the previous cycle when that was the same head, else from the table. The second bypass is needed because a table read and a write of one head at the same edge return undefined data. The simulation model returns a random value there, so that a missing bypass fails the tests. An ABORT writes no count. Every head compare and every difference that does not need the table output is prepared in READ, because the EBR output alone takes about 4.3 ns of the cycle.
+
+A request is granted only while each of the two reclaim queues has room for it and for every request already in READ, MOD or WR, because each of them can end a chain. Each queue holds 16 chains in distributed RAM. An ADMIT with at least one copy cannot end a chain, so it is granted without that credit, and the walker never delays the words of a packet from becoming visible.
+
+Reclaim and the free list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free list is ``rtl/common/sync_fifo.sv``, 4,096 x 12 bits in three EBRs. After a reset the manager pushes cells 0 to 2,815 onto it and clears every count, one cell per cycle, and ``ready`` rises after 2,816 cycles. No request is granted before that.
+
+Chains wait in two queues. Aborted chains, lookup misses and packets admitted with zero copies go to the unadmitted queue, and chains whose count reached zero go to the released queue with the port and the charge of the release that freed them. The walker takes the next chain when it is idle or pushing the last cell of its chain, from the unadmitted queue whenever that holds one. In each cycle it pushes one cell onto the free list and reads that cell's link, which names the cell for the next cycle. A chain that waits in a queue is taken by the walker at the earliest in the cycle after it was written, so the first cell of a chain ended in WR cycle ``w`` is pushed in cycle ``w + 2`` at the earliest.
+
+The charge of a release is returned on ``charge_return`` of its port: one cycle after WR if copies of the packet remain, else in the cycle after the walker pushes the chain's last cell. A port therefore holds the charge of the copy that freed a chain until the chain is on the free list, which the buffer reserve of the specification relies on. Two returns for one port in the same cycle are added.
+
+ALLOC and link reads
+~~~~~~~~~~~~~~~~~~~~
+
+ALLOC is served round-robin among the parsers, one cell per cycle. The cell is the head of the free list and is valid in the cycle of ``alloc_ready``. While the list holds no cell that can be popped, ``alloc_empty`` is high and every parser that asks gets ``alloc_ready`` at once with no cell, so that it drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so ``alloc_empty`` can be high for one cycle while ``free_cells`` is 1. The link of ``alloc_previous`` is written one cycle after the grant.
+
+The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. The readers are served round-robin, one read per cycle, and the answer comes two cycles after ``link_ready``. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser asks for a linked cell and a cell can be popped. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+============================================================  =================================================================
+Case                                                          Outcome
+============================================================  =================================================================
+ADMIT and any other request in one cycle                      the ADMIT is granted, the others wait
+releases, aborts and the lookup in one cycle                  one is granted per cycle, round-robin from the last grant
+two releases of one head granted in adjacent cycles           the second takes its count from the WR stage
+two releases of one head granted two cycles apart             the second takes the count written in the previous cycle
+ALLOC by several parsers                                      one is served per cycle, round-robin from the last grant
+ALLOC by several parsers while the list is empty              every one is refused in the same cycle
+ALLOC while the walker pushes                                 both, the pushed cell can be handed out two cycles later
+link read and ALLOC link write in one cycle                   the write goes first, the reader waits
+walker read and ALLOC link write of one cell in one cycle     undefined, and the simulation stops with an error
+both reclaim queues hold chains                               the walker takes the unadmitted chain first
+reclaim queue without room for the requests in flight         only an ADMIT with copies is granted until the walker takes a chain
+============================================================  =================================================================
+
+A link is written only for a cell in reception, and the walker reads it only for a chain that has been handed over, so the collision in the table cannot arise while the requesters keep the protocol.
+
+Reset
+~~~~~
+
+A reset clears the pipeline, both reclaim queues, the walker and the free list, and starts the sweep. Chains, counts and charges in flight are lost, as the specification states for a core reset. While ``reset`` is high and during the sweep every ``ready`` output is low. In the first cycle with ``ready`` high every port is served.
+
+Departures from the Cell Lifetime Protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount Pipeline and Reclaim Walker, in these points:
+
+* The protocol's GRANT stage both grants and addresses the table. Here the grant and the payloads are registered first (GRANT and READ), because the 17-way arbiter, the 17:1 multiplexer and the route to the EBR do not fit one cycle at 120 MHz. An ADMIT therefore retires at the end of ``t + 3`` instead of ``t + 2``, the credit counts the extra stage, and the bypass distances are those of the protocol.
+* The ALLOC link write lands one cycle after the grant instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
+* The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
+* An ADMIT with copies is granted without reclaim credit, because it cannot end a chain. This removes a wait of the protocol and adds none.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the same ``ooc-buffer`` run as those of the cell buffer.
+
+=========================  ================  ====================================================
+Figure                     Refcount manager  Source
+=========================  ================  ====================================================
+LUT4                       1,011             yosys ``stat`` after ``synth_ecp5 -nowidelut``
+CCU2C                      115               yosys ``stat``
+TRELLIS_DPR16X4            14                yosys ``stat``
+TRELLIS_FF                 800               yosys ``stat``
+DP16KD                     8                 yosys ``stat`` and nextpnr utilisation
+Fmax, default seed         133.69 MHz        nextpnr, routed, target 120 MHz
+Fmax, seed 2               127.11 MHz        nextpnr ``--seed 2``, routed
+=========================  ================  ====================================================
+
+The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. The slowest path in the default-seed run is the charge product, from the MOD registers to ``write_charge`` (7.48 ns).
+
+Verification
+------------
+
+``make -f tb/unit/buffer/unit.mk unit-buffer`` builds both testbenches with Verilator into ``build/unit/buffer/``, runs them and fails unless each ends with ``N passed, 0 failed``. ``BUFFER_SEED`` selects the random seed (1 by default). ``lint-buffer`` lints every file with Verilator ``-Wall``, Icarus Verilog ``-g2012`` and yosys ``read_slang``, and ``ooc-buffer`` gives the out-of-context figures above.
+
+Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, with its reader and its exact latency. Both benches check that a port is only ready when asked, that at most one request is granted per cycle on each port and that no request waits longer than the round-robin bound. A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep and one write, read, ALLOC and ABORT.
+
+.. list-table:: Cell buffer cases
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ports held off during reset
+     - no port is ready and no response appears while every port offers
+   * - sweep of all 5,632 rows
+     - every row written through all eight ports and read back, and the stored check bits of every row against the code of the specification
+   * - read at the earliest cycle after the write grant
+     - eight rows taken in one cycle, each read in the second cycle after its grant (``r = g + 2``)
+   * - SECDED correction and detection
+     - 600 rows with a single data-bit error, a single check-bit error, a double error or no error in each quarter, with the data and both flags per quarter
+   * - all ports offering every cycle
+     - 4,000 cycles with every port offering, round-robin bound on every wait
+   * - random traffic
+     - 200,000 cycles of random offers, gaps and rows
+   * - reset in mid-traffic
+     - twenty resets of one to four cycles with reads and writes in flight, no stale response, offers taken in the first cycle after the reset
+
+.. list-table:: Refcount manager cases
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - start-up sweep
+     - no port ready during the sweep, ``ready`` and 2,816 free cells after it
+   * - every cell on the free list once after the sweep
+     - all 2,816 cells taken by ALLOC, each exactly once, then ``alloc_empty``, then all returned by one-cell aborts
+   * - two releases of one packet in adjacent cycles
+     - releases granted 1, 2, 3 and 4 cycles apart, which exercise both bypasses (protocol cases 3 and 4)
+   * - three releases of one packet in successive cycles
+     - the third takes the WR count (protocol case 5)
+   * - two releases of one packet in the same cycle
+     - two ports release one packet together (protocol case 3)
+   * - admit of zero copies
+     - the chain returns at once and no copy is left
+   * - ADMIT while the reclaim queue is full
+     - a 24-cell abort and 32 one-cell aborts on all eight parser ports exhaust the credit, and an ADMIT with one copy is still granted in the cycle it is offered
+   * - old head taken again while the walker returns its tail
+     - every cell but four held, a four-cell frame aborted, and a new frame that takes the old head and the next two cells while the walker pushes the rest, with its links read back (protocol cases 6 and 14)
+   * - aborts of every length and lookup misses in a row
+     - aborts of 1 to 24 cells on all eight parser ports and sixteen back-to-back misses (protocol case 12)
+   * - abort during allocation by other ports
+     - one parser aborts half-way while the other seven keep taking cells
+   * - random traffic
+     - 300,000 cycles of frames, aborts, lookup misses, admits of 0 to 32 copies over eight ports, reads, releases, link flaps and flushes
+   * - empty free list
+     - lookups held until the list runs dry, frames that meet ``alloc_empty`` abort
+   * - reset in mid-traffic
+     - a reset with traffic in flight, then ALLOC and ABORT in the first cycle of ``ready``
+   * - drain, every one of 2,816 cells back
+     - after all traffic, every cell handed out exactly once more, and every refcount entry zero (protocol case 15)
+
+Throughout every refcount case the bench runs a cycle model of the reclaim side, fed only by the grants it sees at the ports. It checks ``free_cells`` and ``charge_return`` in every cycle against that model, so the walker's order, its one cell per cycle and the timing of every charge return are checked exactly. It also checks that no request that needs reclaim credit is granted without room for it and for every request in flight (protocol case 13), that no cell is handed out while it is in use, every link that a reader reads, the order of ``admit_retired``, and at each drain that every port got back exactly the charge that it released. After the random traffic and at the end it reads the refcount table and requires every entry to be zero. The other cases of the Cell Lifetime Protocol, section Test Cases, need the dispatch and egress units and belong to the top-level testbench. The RTL assertions stop the simulation on a refcount underflow, a reclaim queue overflow, a link collision and a buffer read-write collision.

@@ -1,0 +1,284 @@
+// Shared cell buffer
+module cell_buffer
+  import router_pkg::*;
+(
+  input  logic clock,
+  input  logic reset,
+
+  input  logic [PORTS-1:0] write_valid,
+  output logic [PORTS-1:0] write_ready,
+  input  cell_t [PORTS-1:0] write_cell,
+  input  logic [PORTS-1:0] write_half,
+  input  logic [PORTS-1:0][ROW_BITS-1:0] write_data,
+
+  input  logic [PORTS-1:0] read_valid,
+  output logic [PORTS-1:0] read_ready,
+  input  cell_t [PORTS-1:0] read_cell,
+  input  logic [PORTS-1:0] read_half,
+
+  output logic [PORTS-1:0] response_valid,
+  output port_t response_reader,
+  output logic [ROW_BITS-1:0] response_data,
+  output logic [ROW_BITS/64-1:0] response_corrected,
+  output logic [ROW_BITS/64-1:0] response_uncorrectable
+);
+
+  localparam int QUARTERS = ROW_BITS / 64;
+  localparam int STORED_BITS = ROW_BITS + ROW_CHECK_BITS;
+  localparam int ROW_ADDRESS_BITS = $clog2(BANK_ROWS);
+  localparam int BANK_LOW = ROW_ADDRESS_BITS - 1;
+  localparam int BANK_BITS = CELL_BITS - BANK_LOW;
+  localparam int BANK_GROUPS = 3;
+  localparam int GROUP_BANKS = 4;
+
+  typedef logic [STORED_BITS-1:0] stored_row_t;
+  typedef logic [ROW_ADDRESS_BITS-1:0] row_address_t;
+
+  // append four SECDED check bytes
+  function automatic stored_row_t encode(input logic [ROW_BITS-1:0] data);
+    logic [ROW_CHECK_BITS-1:0] check;
+    for (int quarter = 0; quarter < QUARTERS; quarter++)
+      check[8*quarter +: 8] = secded_check(data[64*quarter +: 64]);
+    return {check, data};
+  endfunction
+
+  // syndrome column of each data bit
+  function automatic logic [7:0] column(input int data_bit);
+    logic [7:0] result;
+    for (int check_bit = 0; check_bit < 8; check_bit++)
+      result[check_bit] = router_hash_pkg::SECDED_MASK[64*check_bit + data_bit];
+    return result;
+  endfunction
+
+  // Classify all 256 syndromes up front, so that each flag is a table lookup on the
+  // syndrome and not a wide OR over the 64 column matches.
+  function automatic logic [255:0] uncorrectable_syndromes();
+    logic [255:0] table_bits;
+    table_bits = '1;
+    table_bits[0] = 1'b0;
+    for (int check_bit = 0; check_bit < 8; check_bit++) table_bits[1 << check_bit] = 1'b0;
+    for (int data_bit = 0; data_bit < 64; data_bit++) table_bits[column(data_bit)] = 1'b0;
+    return table_bits;
+  endfunction
+
+  localparam logic [255:0] UNCORRECTABLE = uncorrectable_syndromes();
+
+  // write path
+  logic [PORTS-1:0] held_valid;
+  cell_t [PORTS-1:0] held_cell;
+  logic [PORTS-1:0] held_half;
+  logic [PORTS-1:0][ROW_BITS-1:0] held_data;
+  logic [PORTS-1:0] write_grant;
+  logic [PORTS-1:0] selected_port;
+
+  // Hold one row per port, so that the row mux is fed from registers inside the buffer and
+  // write_ready is a register. A port can then hand over a row every second cycle.
+  assign write_ready = reset ? '0 : ~held_valid;
+
+  // Grant a held row one cycle before it is selected, because the grant fans out to every
+  // bit of the row mux. The row stays put in that cycle since its port is not ready yet.
+  buffer_arbiter #(.REQUESTERS(PORTS)) write_arbiter (
+    .clock, .reset, .request(held_valid), .enable(!reset), .grant(write_grant));
+
+  always_ff @(posedge clock) begin
+    for (int port = 0; port < PORTS; port++)
+      if (write_valid[port] && write_ready[port]) begin
+        held_valid[port] <= 1'b1;
+        held_cell[port] <= write_cell[port];
+        held_half[port] <= write_half[port];
+        held_data[port] <= write_data[port];
+      end else if (write_grant[port]) begin
+        held_valid[port] <= 1'b0;
+      end
+    selected_port <= write_grant;
+    if (reset) begin
+      held_valid <= '0;
+      selected_port <= '0;
+    end
+  end
+
+  // select the granted row
+  logic write_accept_valid;
+  cell_t write_accept_cell;
+  logic write_accept_half;
+  logic [ROW_BITS-1:0] write_accept_data;
+
+  always_ff @(posedge clock) begin
+    cell_t cell_number;
+    logic half;
+    logic [ROW_BITS-1:0] data;
+    cell_number = '0;
+    half = 1'b0;
+    data = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      cell_number = cell_number | (held_cell[port] & {CELL_BITS{selected_port[port]}});
+      half = half | (held_half[port] & selected_port[port]);
+      data = data | (held_data[port] & {ROW_BITS{selected_port[port]}});
+    end
+    write_accept_valid <= selected_port != '0;
+    write_accept_cell <= cell_number;
+    write_accept_half <= half;
+    write_accept_data <= data;
+    if (reset) write_accept_valid <= 1'b0;
+  end
+
+  // encode and steer to one bank
+  logic [BUFFER_BANKS-1:0] bank_write_enable;
+  row_address_t [BUFFER_BANKS-1:0] bank_write_address;
+  stored_row_t bank_write_data;
+
+  always_ff @(posedge clock) begin
+    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
+      bank_write_enable[bank] <= write_accept_valid && write_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+      bank_write_address[bank] <= {write_accept_cell[BANK_LOW-1:0], write_accept_half};
+    end
+    bank_write_data <= encode(write_accept_data);
+    if (reset) bank_write_enable <= '0;
+  end
+
+  // read path
+  logic [PORTS-1:0] read_grant;
+  logic read_accept_valid;
+  cell_t read_accept_cell;
+  logic read_accept_half;
+  logic [PORTS-1:0] read_accept_reader;
+
+  buffer_arbiter #(.REQUESTERS(PORTS)) read_arbiter (
+    .clock, .reset, .request(read_valid), .enable(!reset), .grant(read_grant));
+
+  assign read_ready = read_grant;
+
+  // latch the granted request
+  always_ff @(posedge clock) begin
+    read_accept_valid <= 1'b0;
+    for (int port = 0; port < PORTS; port++)
+      if (read_grant[port]) begin
+        read_accept_valid <= 1'b1;
+        read_accept_cell <= read_cell[port];
+        read_accept_half <= read_half[port];
+      end
+    read_accept_reader <= read_grant;
+    if (reset) begin
+      read_accept_valid <= 1'b0;
+      read_accept_reader <= '0;
+    end
+  end
+
+  // copy the address once per bank so that each copy is placed by its own EBRs
+  logic [BUFFER_BANKS-1:0] bank_read_enable;
+  row_address_t [BUFFER_BANKS-1:0] bank_read_address;
+
+  always_ff @(posedge clock) begin
+    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
+      bank_read_enable[bank] <= read_accept_valid && read_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+      bank_read_address[bank] <= {read_accept_cell[BANK_LOW-1:0], read_accept_half};
+    end
+    if (reset) bank_read_enable <= '0;
+  end
+
+  // bank storage and output registers
+  logic [BUFFER_BANKS-1:0] bank_read_pending;
+  stored_row_t [BUFFER_BANKS-1:0] bank_read_data;
+  stored_row_t [BUFFER_BANKS-1:0] bank_output;
+
+  for (genvar bank = 0; bank < BUFFER_BANKS; bank++) begin : banks
+    // Leave read-during-write of one row undefined to keep yosys from adding bypass logic to
+    // every EBR. A row is never written while it can be read, because a cell is read only
+    // after its packet has been admitted and is written again only after it has been freed.
+    (* no_rw_check *) stored_row_t memory [BANK_ROWS];
+
+    always_ff @(posedge clock)
+      if (bank_write_enable[bank]) memory[bank_write_address[bank]] <= bank_write_data;
+
+    always_ff @(posedge clock)
+      if (bank_read_enable[bank]) bank_read_data[bank] <= memory[bank_read_address[bank]];
+
+    // clear the banks that were not read, so that the mux below is a plain OR
+    always_ff @(posedge clock) begin
+      bank_read_pending[bank] <= bank_read_enable[bank];
+      if (bank_read_pending[bank]) bank_output[bank] <= bank_read_data[bank];
+      else bank_output[bank] <= '0;
+      if (reset) bank_read_pending[bank] <= 1'b0;
+    end
+  end
+
+  // merge the banks in two registered levels
+  stored_row_t [BANK_GROUPS-1:0] group_output;
+  stored_row_t merged_row;
+
+  always_ff @(posedge clock) begin
+    for (int group = 0; group < BANK_GROUPS; group++) begin
+      stored_row_t group_row;
+      group_row = '0;
+      for (int member = 0; member < GROUP_BANKS; member++)
+        if (GROUP_BANKS * group + member < BUFFER_BANKS)
+          group_row = group_row | bank_output[GROUP_BANKS * group + member];
+      group_output[group] <= group_row;
+    end
+    merged_row <= group_output[0] | group_output[1] | group_output[2];
+  end
+
+  // carry the requester beside the data
+  localparam int TAG_STAGES = 6;
+  logic [TAG_STAGES-1:0] tag_valid;
+  logic [TAG_STAGES-1:0][PORTS-1:0] tag_reader;
+
+  always_ff @(posedge clock) begin
+    tag_valid <= {tag_valid[TAG_STAGES-2:0], read_accept_valid};
+    tag_reader <= {tag_reader[TAG_STAGES-2:0], read_accept_reader};
+    if (reset) begin
+      tag_valid <= '0;
+      tag_reader <= '0;
+    end
+  end
+
+  // syndromes
+  logic [ROW_BITS-1:0] checked_data;
+  logic [QUARTERS-1:0][7:0] syndrome;
+
+  always_ff @(posedge clock) begin
+    checked_data <= merged_row[ROW_BITS-1:0];
+    for (int quarter = 0; quarter < QUARTERS; quarter++)
+      syndrome[quarter] <= merged_row[ROW_BITS + 8*quarter +: 8] ^ secded_check(merged_row[64*quarter +: 64]);
+  end
+
+  // correct and flag
+  logic [ROW_BITS-1:0] corrected_data;
+  logic [QUARTERS-1:0] single_error;
+  logic [QUARTERS-1:0] double_error;
+
+  always_comb
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      for (int data_bit = 0; data_bit < 64; data_bit++)
+        corrected_data[64*quarter + data_bit] = checked_data[64*quarter + data_bit]
+                                                ^ (syndrome[quarter] == column(data_bit));
+      double_error[quarter] = UNCORRECTABLE[syndrome[quarter]];
+      single_error[quarter] = syndrome[quarter] != '0 && !double_error[quarter];
+    end
+
+  always_ff @(posedge clock) begin
+    response_data <= corrected_data;
+    response_corrected <= single_error;
+    response_uncorrectable <= double_error;
+    response_valid <= tag_valid[TAG_STAGES-1] ? tag_reader[TAG_STAGES-1] : '0;
+    for (int port = 0; port < PORTS; port++)
+      if (tag_reader[TAG_STAGES-1][port]) response_reader <= port_t'(port);
+    if (reset) response_valid <= '0;
+  end
+
+`ifndef SYNTHESIS
+  // a cell number above the last bank is a requester fault
+  always @(posedge clock)
+    if (!reset) begin
+      if (write_accept_valid)
+        assert (write_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: write to cell %0d", write_accept_cell);
+      if (read_accept_valid)
+        assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
+      for (int bank = 0; bank < BUFFER_BANKS; bank++)
+        if (bank_write_enable[bank] && bank_read_enable[bank])
+          assert (bank_write_address[bank] != bank_read_address[bank])
+          else $error("cell_buffer: bank %0d row %0d read and written in one cycle", bank, bank_read_address[bank]);
+    end
+`endif
+
+endmodule

@@ -1,0 +1,518 @@
+// Cell refcount manager
+module refcount_manager
+  import router_pkg::*;
+#(
+  parameter int RECLAIM_DEPTH = 16
+) (
+  input  logic clock,
+  input  logic reset,
+  output logic ready,
+  output logic [CELL_BITS-1:0] free_cells,
+
+  input  logic [PORTS-1:0] alloc_valid,
+  output logic [PORTS-1:0] alloc_ready,
+  input  logic [PORTS-1:0] alloc_first,
+  input  cell_t [PORTS-1:0] alloc_previous,
+  output cell_t alloc_cell,
+  output logic alloc_empty,
+
+  input  logic admit_valid,
+  output logic admit_ready,
+  input  cell_t admit_head,
+  input  cell_count_t admit_cells,
+  input  logic [5:0] admit_copies,
+  output logic admit_retired,
+  output cell_t admit_retired_head,
+
+  input  logic [PORTS-1:0] release_valid,
+  output logic [PORTS-1:0] release_ready,
+  input  cell_t [PORTS-1:0] release_head,
+  input  cell_count_t [PORTS-1:0] release_cells,
+  input  logic [PORTS-1:0][3:0] release_copies,
+  output logic [PORTS-1:0][8:0] charge_return,
+
+  input  logic [PORTS-1:0] abort_valid,
+  output logic [PORTS-1:0] abort_ready,
+  input  cell_t [PORTS-1:0] abort_head,
+  input  cell_count_t [PORTS-1:0] abort_cells,
+
+  input  logic miss_valid,
+  output logic miss_ready,
+  input  cell_t miss_head,
+  input  cell_count_t miss_cells,
+
+  input  logic [PORTS-1:0] link_valid,
+  output logic [PORTS-1:0] link_ready,
+  input  cell_t [PORTS-1:0] link_cell,
+  output logic [PORTS-1:0] link_response_valid,
+  output cell_t link_response_next
+);
+
+  localparam int LEVEL_BITS = $clog2(RECLAIM_DEPTH + 1);
+
+  typedef logic [5:0] copies_t;
+  typedef logic [7:0] charge_t;
+  typedef enum logic [1:0] {
+    KIND_ADMIT,
+    KIND_RELEASE,
+    KIND_ABORT
+  } kind_t;
+
+  // chain waiting for the walker, with the charge that its end returns
+  typedef struct packed {
+    cell_t head;
+    cell_count_t cells;
+    port_t port;
+    charge_t charge;
+  } chain_t;
+
+  // start-up sweep
+  logic sweeping;
+  cell_t sweep_cell;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      sweeping <= 1'b1;
+      sweep_cell <= '0;
+    end else if (sweeping) begin
+      sweep_cell <= sweep_cell + 1'b1;
+      if (sweep_cell == cell_t'(CELLS - 1)) sweeping <= 1'b0;
+    end
+
+  assign ready = !sweeping;
+
+  // pipeline registers
+  logic select_valid;
+  kind_t select_kind;
+  cell_t select_head;
+  cell_count_t select_cells;
+  copies_t select_amount;
+  port_t select_port;
+
+  logic modify_valid;
+  kind_t modify_kind;
+  cell_t modify_head;
+  cell_count_t modify_cells;
+  copies_t modify_amount;
+  port_t modify_port;
+
+  logic write_valid;
+  kind_t write_kind;
+  cell_t write_head;
+  cell_count_t write_cells;
+  copies_t write_value;
+  logic write_zero;
+  port_t write_port;
+  charge_t write_charge;
+
+  copies_t retired_value;
+
+  // reclaim queues, chains that were never admitted ahead of released ones
+  logic unadmitted_push;
+  logic released_push;
+  logic unadmitted_pop;
+  logic released_pop;
+  chain_t write_chain;
+  chain_t unadmitted_head;
+  chain_t released_head;
+  logic [LEVEL_BITS-1:0] unadmitted_level;
+  logic [LEVEL_BITS-1:0] released_level;
+
+  assign write_chain = {write_head, write_cells, write_port, write_charge};
+  assign unadmitted_push = write_valid && write_zero && write_kind != KIND_RELEASE;
+  assign released_push = write_valid && write_zero && write_kind == KIND_RELEASE;
+
+  chain_queue #(.WIDTH($bits(chain_t)), .DEPTH(RECLAIM_DEPTH)) unadmitted_queue (
+    .clock, .reset, .push(unadmitted_push), .push_data(write_chain), .pop(unadmitted_pop),
+    .head(unadmitted_head), .level(unadmitted_level));
+
+  chain_queue #(.WIDTH($bits(chain_t)), .DEPTH(RECLAIM_DEPTH)) released_queue (
+    .clock, .reset, .push(released_push), .push_data(write_chain), .pop(released_pop),
+    .head(released_head), .level(released_level));
+
+  // Grant only while each reclaim queue has room for every request in flight. The compares
+  // are registered a cycle early, so that the grant waits on one LUT only, and the walker's
+  // pop enters only the last gate of each compare.
+  logic [LEVEL_BITS-1:0] unadmitted_in_flight;
+  logic [LEVEL_BITS-1:0] released_in_flight;
+  logic room_for_one;
+  logic room_for_two;
+  logic credit;
+
+  assign unadmitted_in_flight = unadmitted_level + LEVEL_BITS'(unadmitted_push) + LEVEL_BITS'(select_valid)
+                                + LEVEL_BITS'(modify_valid);
+  assign released_in_flight = released_level + LEVEL_BITS'(released_push) + LEVEL_BITS'(select_valid)
+                              + LEVEL_BITS'(modify_valid);
+
+  always_ff @(posedge clock) begin
+    room_for_one <= (unadmitted_in_flight < LEVEL_BITS'(RECLAIM_DEPTH)
+                     || (unadmitted_pop && unadmitted_in_flight == LEVEL_BITS'(RECLAIM_DEPTH)))
+                    && (released_in_flight < LEVEL_BITS'(RECLAIM_DEPTH)
+                        || (released_pop && released_in_flight == LEVEL_BITS'(RECLAIM_DEPTH)));
+    room_for_two <= (unadmitted_in_flight < LEVEL_BITS'(RECLAIM_DEPTH - 1)
+                     || (unadmitted_pop && unadmitted_in_flight == LEVEL_BITS'(RECLAIM_DEPTH - 1)))
+                    && (released_in_flight < LEVEL_BITS'(RECLAIM_DEPTH - 1)
+                        || (released_pop && released_in_flight == LEVEL_BITS'(RECLAIM_DEPTH - 1)));
+  end
+
+  assign credit = select_valid ? room_for_two : room_for_one;
+
+  // GRANT, ADMIT first, then round-robin over releases, parser aborts and the lookup
+  logic [2*PORTS:0] requests;
+  logic [2*PORTS:0] grants;
+  logic admit_granted;
+  logic grant_valid;
+
+  // An ADMIT with copies never ends a chain, so it goes ahead without credit. That keeps
+  // the walker out of the path from dispatch to the words becoming visible.
+  assign requests = {miss_valid, abort_valid, release_valid};
+  assign admit_granted = ready && admit_valid && (credit || admit_copies != '0);
+
+  buffer_arbiter #(.REQUESTERS(2 * PORTS + 1)) request_arbiter (
+    .clock, .reset, .request(requests), .enable(ready && credit && !admit_valid), .grant(grants));
+
+  assign admit_ready = admit_granted;
+  assign release_ready = grants[PORTS-1:0];
+  assign abort_ready = grants[PORTS +: PORTS];
+  assign miss_ready = grants[2*PORTS];
+  assign grant_valid = admit_granted || grants != '0;
+
+  // Register the grant together with every requester's payload, and mux in the next cycle.
+  // The arbiter alone fills the grant cycle, and the mux then feeds the table address.
+  logic selected_admit;
+  logic [PORTS-1:0] selected_release;
+  logic [PORTS-1:0] selected_abort;
+  logic selected_miss;
+
+  cell_t captured_admit_head;
+  cell_count_t captured_admit_cells;
+  copies_t captured_admit_copies;
+  cell_t [PORTS-1:0] captured_release_head;
+  cell_count_t [PORTS-1:0] captured_release_cells;
+  logic [PORTS-1:0][3:0] captured_release_copies;
+  cell_t [PORTS-1:0] captured_abort_head;
+  cell_count_t [PORTS-1:0] captured_abort_cells;
+  cell_t captured_miss_head;
+  cell_count_t captured_miss_cells;
+
+  always_ff @(posedge clock) begin
+    select_valid <= grant_valid;
+    selected_admit <= admit_granted;
+    selected_release <= release_ready;
+    selected_abort <= abort_ready;
+    selected_miss <= miss_ready;
+    captured_admit_head <= admit_head;
+    captured_admit_cells <= admit_cells;
+    captured_admit_copies <= admit_copies;
+    captured_release_head <= release_head;
+    captured_release_cells <= release_cells;
+    captured_release_copies <= release_copies;
+    captured_abort_head <= abort_head;
+    captured_abort_cells <= abort_cells;
+    captured_miss_head <= miss_head;
+    captured_miss_cells <= miss_cells;
+    if (reset) begin
+      select_valid <= 1'b0;
+      selected_admit <= 1'b0;
+      selected_release <= '0;
+      selected_abort <= '0;
+      selected_miss <= 1'b0;
+    end
+  end
+
+  // READ, select the granted request
+  always_comb begin
+    if (selected_admit) select_kind = KIND_ADMIT;
+    else if (selected_release != '0) select_kind = KIND_RELEASE;
+    else select_kind = KIND_ABORT;
+
+    select_head = captured_admit_head & {CELL_BITS{selected_admit}};
+    select_cells = captured_admit_cells & {$bits(cell_count_t){selected_admit}};
+    select_amount = captured_admit_copies & {$bits(copies_t){selected_admit}};
+    select_port = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      select_head = select_head | (captured_release_head[port] & {CELL_BITS{selected_release[port]}})
+                    | (captured_abort_head[port] & {CELL_BITS{selected_abort[port]}});
+      select_cells = select_cells
+                     | (captured_release_cells[port] & {$bits(cell_count_t){selected_release[port]}})
+                     | (captured_abort_cells[port] & {$bits(cell_count_t){selected_abort[port]}});
+      select_amount = select_amount
+                      | (copies_t'(captured_release_copies[port]) & {$bits(copies_t){selected_release[port]}});
+      select_port = select_port | (port_t'(port) & {$bits(port_t){selected_release[port]}});
+    end
+    select_head = select_head | (captured_miss_head & {CELL_BITS{selected_miss}});
+    select_cells = select_cells | (captured_miss_cells & {$bits(cell_count_t){selected_miss}});
+  end
+
+  // refcount table
+  (* no_rw_check *) copies_t count_memory [CELLS];
+  copies_t count_read;
+  logic count_write_enable;
+  cell_t count_write_address;
+  copies_t count_write_data;
+
+  always_ff @(posedge clock)
+    if (count_write_enable) count_memory[count_write_address] <= count_write_data;
+
+  // Leave a read and a write of one head at the same edge undefined. The retired
+  // bypass covers it, and simulation returns junk there to prove that.
+  always_ff @(posedge clock) begin
+    count_read <= count_memory[select_head];
+`ifndef SYNTHESIS
+    if (count_write_enable && count_write_address == select_head) count_read <= copies_t'($urandom);
+`endif
+  end
+
+  // Multiply by shifts and adds, because a 4 x 5 bit product is not worth a DSP block.
+  function automatic charge_t charge_of(input logic [3:0] copies, input cell_count_t cells);
+    charge_t product;
+    product = '0;
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      if (copies[bit_index]) product = product + (charge_t'(cells) << bit_index);
+    return product;
+  endfunction
+
+  // READ to MOD. Every compare, difference and select that does not need the table output
+  // is prepared a cycle early, because the EBR output alone takes half the cycle.
+  logic bypass_write;
+  logic bypass_retired;
+  logic use_write;
+  logic use_read;
+  copies_t settled_value;
+  logic settled_zero;
+
+  always_ff @(posedge clock) begin
+    logic write_match;
+    logic retired_match;
+    write_match = modify_valid && modify_kind != KIND_ABORT && modify_head == select_head;
+    retired_match = write_valid && write_kind != KIND_ABORT && write_head == select_head;
+
+    modify_valid <= select_valid;
+    modify_kind <= select_kind;
+    modify_head <= select_head;
+    modify_cells <= select_cells;
+    modify_amount <= select_amount;
+    modify_port <= select_port;
+    bypass_write <= write_match;
+    bypass_retired <= !write_match && retired_match;
+
+    // results that are known now: ADMIT, ABORT, and a release from the retired count
+    use_write <= select_kind == KIND_RELEASE && write_match;
+    use_read <= select_kind == KIND_RELEASE && !write_match && !retired_match;
+    if (select_kind == KIND_ADMIT) begin
+      settled_value <= select_amount;
+      settled_zero <= select_amount == '0;
+    end else begin
+      settled_value <= write_value - select_amount;
+      settled_zero <= select_kind == KIND_ABORT || write_value == select_amount;
+    end
+    if (reset) modify_valid <= 1'b0;
+  end
+
+  // MOD, from the newest count of the head
+  copies_t base;
+  copies_t value;
+  logic zero;
+
+  always_comb begin
+    if (bypass_write) base = write_value;
+    else if (bypass_retired) base = retired_value;
+    else base = count_read;
+
+    if (use_read) value = count_read - modify_amount;
+    else if (use_write) value = write_value - modify_amount;
+    else value = settled_value;
+
+    if (use_read) zero = ~|(count_read ^ modify_amount);
+    else if (use_write) zero = ~|(write_value ^ modify_amount);
+    else zero = settled_zero;
+  end
+
+  always_ff @(posedge clock) begin
+    write_valid <= modify_valid;
+    write_kind <= modify_kind;
+    write_head <= modify_head;
+    write_cells <= modify_cells;
+    write_value <= value;
+    write_zero <= zero;
+    write_port <= modify_port;
+    write_charge <= modify_kind == KIND_RELEASE ? charge_of(modify_amount[3:0], modify_cells) : '0;
+    if (reset) write_valid <= 1'b0;
+  end
+
+  // WR, the sweep clears every count before the first request
+  always_comb begin
+    count_write_enable = sweeping || (write_valid && write_kind != KIND_ABORT);
+    count_write_address = sweeping ? sweep_cell : write_head;
+    count_write_data = sweeping ? '0 : write_value;
+  end
+
+  always_ff @(posedge clock)
+    retired_value <= write_value;
+
+  assign admit_retired = write_valid && write_kind == KIND_ADMIT;
+  assign admit_retired_head = write_head;
+
+  // link table, port A for ALLOC writes and reader reads, port B for the walker
+  logic link_write_enable;
+  cell_t link_write_address;
+  cell_t link_write_data;
+  cell_t port_a_address;
+  cell_t walk_read_address;
+  cell_t walk_read_data;
+  cell_t reader_read_address;
+  cell_t reader_read_data;
+
+  (* no_rw_check *) cell_t link_memory [CELLS];
+
+  assign port_a_address = link_write_enable ? link_write_address : reader_read_address;
+
+  always_ff @(posedge clock) begin
+    if (link_write_enable) link_memory[port_a_address] <= link_write_data;
+    reader_read_data <= link_memory[port_a_address];
+  end
+
+  always_ff @(posedge clock)
+    walk_read_data <= link_memory[walk_read_address];
+
+  // free list
+  logic free_push;
+  cell_t free_push_cell;
+  logic free_poppable;
+  logic free_pop;
+  cell_t free_head;
+  logic [CELL_BITS:0] free_level;
+
+  sync_fifo #(.WIDTH(CELL_BITS), .DEPTH(1 << CELL_BITS)) free_list (
+    .clock, .reset, .write_valid(free_push), .write_ready(), .write_data(free_push_cell),
+    .read_valid(free_poppable), .read_ready(free_pop), .read_data(free_head), .level(free_level));
+
+  assign free_cells = free_level[CELL_BITS-1:0];
+
+  // walker, one cell per cycle, the next chain taken as the last cell goes back
+  logic walker_busy;
+  logic walker_first;
+  logic walker_last;
+  cell_t walker_head;
+  port_t walker_port;
+  charge_t walker_charge;
+  cell_count_t walker_left;
+  chain_t chosen;
+  cell_t walker_cell;
+  logic walker_take;
+
+  assign walker_last = walker_busy && walker_left == cell_count_t'(1);
+  assign walker_take = !walker_busy || walker_last;
+  assign unadmitted_pop = walker_take && unadmitted_level != '0;
+  assign released_pop = walker_take && unadmitted_level == '0 && released_level != '0;
+  assign chosen = unadmitted_pop ? unadmitted_head : released_head;
+  assign walker_cell = walker_first ? walker_head : walk_read_data;
+  assign walk_read_address = walker_cell;
+
+  always_ff @(posedge clock) begin
+    if (walker_busy) begin
+      walker_first <= 1'b0;
+      walker_left <= walker_left - 1'b1;
+      if (walker_last) walker_busy <= 1'b0;
+    end
+    if (unadmitted_pop || released_pop) begin
+      walker_busy <= 1'b1;
+      walker_first <= 1'b1;
+      walker_head <= chosen.head;
+      walker_port <= chosen.port;
+      walker_charge <= chosen.charge;
+      walker_left <= chosen.cells;
+    end
+    if (reset) walker_busy <= 1'b0;
+  end
+
+  assign free_push = sweeping || walker_busy;
+  assign free_push_cell = sweeping ? sweep_cell : walker_cell;
+
+  // return each release's charge, at WR unless it freed the chain, else after the walk
+  always_ff @(posedge clock)
+    for (int port = 0; port < PORTS; port++) begin
+      logic [8:0] returned;
+      returned = '0;
+      if (write_valid && write_kind == KIND_RELEASE && !write_zero && write_port == port_t'(port))
+        returned = returned + 9'(write_charge);
+      if (walker_last && walker_port == port_t'(port))
+        returned = returned + 9'(walker_charge);
+      charge_return[port] <= reset ? '0 : returned;
+    end
+
+  // ALLOC
+  logic [PORTS-1:0] alloc_grant;
+
+  buffer_arbiter #(.REQUESTERS(PORTS)) alloc_arbiter (
+    .clock, .reset, .request(alloc_valid), .enable(ready && free_poppable), .grant(alloc_grant));
+
+  // answer every request at once while the list is empty, so that the parser drops its frame
+  assign alloc_ready = alloc_grant | (alloc_valid & {PORTS{alloc_empty}});
+  assign alloc_cell = free_head;
+  assign alloc_empty = ready && !free_poppable;
+  assign free_pop = alloc_grant != '0;
+
+  // Write the link one cycle after the grant, to keep the arbiter off the EBR address.
+  // Nothing reads the link of a cell in reception that early.
+  always_ff @(posedge clock) begin
+    cell_t previous;
+    previous = '0;
+    for (int port = 0; port < PORTS; port++)
+      previous = previous | (alloc_previous[port] & {CELL_BITS{alloc_grant[port]}});
+    link_write_enable <= (alloc_grant & ~alloc_first) != '0;
+    link_write_address <= previous;
+    link_write_data <= free_head;
+    if (reset) link_write_enable <= 1'b0;
+  end
+
+  // link reads for the readers, grant and cell registered before the table read
+  logic [PORTS-1:0] link_grant;
+  logic [PORTS-1:0] link_selected;
+  cell_t [PORTS-1:0] link_captured;
+  logic link_write_coming;
+
+  // Give port A to the ALLOC link write. A reader is held back in every cycle in which a
+  // parser asks for a linked cell, because the write lands in the cycle of the read.
+  assign link_write_coming = free_poppable && (alloc_valid & ~alloc_first) != '0;
+
+  buffer_arbiter #(.REQUESTERS(PORTS)) link_arbiter (
+    .clock, .reset, .request(link_valid), .enable(ready && !link_write_coming), .grant(link_grant));
+
+  assign link_ready = link_grant;
+
+  always_ff @(posedge clock) begin
+    link_selected <= link_grant;
+    link_captured <= link_cell;
+    link_response_valid <= link_selected;
+    if (reset) begin
+      link_selected <= '0;
+      link_response_valid <= '0;
+    end
+  end
+
+  always_comb begin
+    reader_read_address = '0;
+    for (int port = 0; port < PORTS; port++)
+      reader_read_address = reader_read_address | (link_captured[port] & {CELL_BITS{link_selected[port]}});
+  end
+
+  assign link_response_next = reader_read_data;
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset && !sweeping) begin
+      if (modify_valid && modify_kind == KIND_RELEASE)
+        assert (base >= modify_amount)
+        else $error("refcount_manager: refcount of head %0d underflows", modify_head);
+      if (walker_busy && !walker_last && link_write_enable)
+        assert (link_write_address != walker_cell)
+        else $error("refcount_manager: link of cell %0d read by the walker as it is written", walker_cell);
+      assert (link_selected == '0 || !link_write_enable)
+      else $error("refcount_manager: a reader read and an ALLOC write meet on port A");
+      assert (free_level <= (CELL_BITS + 1)'(CELLS))
+      else $error("refcount_manager: %0d cells on the free list", free_level);
+    end
+`endif
+
+endmodule
