@@ -97,7 +97,7 @@ module async_fifo #(
   always_ff @(posedge read_clock)
     if (move) read_data <= ram_data;
 
-  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH), .NO_RW_CHECK(1'b1)) storage (
     .write_clock(write_clock), .write_enable(push), .write_address(write_pointer[ADDRESS_BITS-1:0]),
     .write_data(write_data),
     .read_clock(read_clock), .read_enable(fetch), .read_address(read_pointer[ADDRESS_BITS-1:0]),

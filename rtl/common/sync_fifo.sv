@@ -45,7 +45,7 @@ module sync_fifo #(
   always_ff @(posedge clock)
     if (move) read_data <= ram_data;
 
-  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+  sdp_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH), .NO_RW_CHECK(1'b1)) storage (
     .write_clock(clock), .write_enable(push), .write_address(write_pointer[ADDRESS_BITS-1:0]),
     .write_data(write_data),
     .read_clock(clock), .read_enable(fetch), .read_address(read_pointer[ADDRESS_BITS-1:0]),
