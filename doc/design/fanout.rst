@@ -1,0 +1,341 @@
+Fan-out unit
+============
+
+The fan-out unit (``rtl/fanout``, top module ``fanout``) takes one looked-up packet at a time from the lookup unit, evaluates its legs against the interface records, packs the survivors into dense copy slots and offers them to the eight egress queues. It also keeps the queue charges, the outstanding copies of each record epoch and the banked prune and drop counters, and it sends the ADMIT of every packet to the refcount manager. Everything runs on ``core_clock`` with the synchronous reset ``reset``.
+
+The unit works in frames of five cycles. A free-running phase counter (phase 0 to 4) gives every block RAM port, every counter bank and the record write port a fixed turn, so that nothing in the unit ever waits on another part of it. A packet is taken in phase 0, and the next one can be taken five cycles later. Pruned legs cost no cycle, because the frame is the same length for any mix of survivors. At 90 MHz the unit takes 18 M packets/s, against the 11.9 M packets/s of eight ports of 64-byte frames (7.56 cycles per packet).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 16 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clock``, ``reset``
+     - in
+     - 1, 1
+     - ``core_clock`` and the synchronous core reset
+   * - ``packet_valid``, ``packet_ready``
+     - in, out
+     - 1, 1
+     - handshake of a looked-up packet. ``packet_ready`` is high only in phase 0
+   * - ``packet_context``
+     - in
+     - ``packet_context_t``
+     - head, cells, length, arrival port and VLAN, tag flag, TTL and IP length. The key and sequence number are not used
+   * - ``packet_control``
+     - in
+     - ``entry_control_t``
+     - scope zone and leg count of the entry. A leg count above 32 is taken as 32
+   * - ``packet_legs``
+     - in
+     - 32 x ``leg_t``
+     - interface number of each leg
+   * - ``record_valid``, ``record_ready``
+     - in, out
+     - 1, 1
+     - handshake of a lane record write. ``record_ready`` is high only in phase 3
+   * - ``record_index``, ``record_data``
+     - in
+     - 8, ``interface_record_t``
+     - interface number and new record, written to all sixteen lane copies at once
+   * - ``record_switch_epoch``
+     - in
+     - 1
+     - with a record write, make the other epoch active from the next packet on
+   * - ``queue_flushing``
+     - in
+     - 8
+     - the port's link is down, so every copy offered to it is dropped
+   * - ``queue_write``, ``queue_word``
+     - out
+     - 8, 8 x ``bundle_t``
+     - one bundle word per port and cycle, never waiting
+   * - ``queue_mark``
+     - out
+     - 1
+     - high with the last group of every packet, including a packet that wrote no word
+   * - ``release_valid``
+     - in
+     - 8
+     - the refcount manager takes a RELEASE of the port in this cycle
+   * - ``release_copies``, ``release_epoch``
+     - in
+     - 8 x 4, 8
+     - copies released (1 to 8) and the epoch of their bundle word
+   * - ``charge_return``
+     - in
+     - 8 x 9
+     - cells of charge that the port gives back in this cycle (0 to 384), from the refcount manager
+   * - ``port_charge``
+     - out
+     - 8 x 9
+     - cells charged to each port, for ``PORT_CHARGE``
+   * - ``admit_valid``, ``admit_ready``
+     - out, in
+     - 1, 1
+     - handshake of an ADMIT to the refcount manager
+   * - ``admit_head``, ``admit_cells``, ``admit_copies``
+     - out
+     - 12, 5, 6
+     - head cell, cell count and admitted copies (0 to 32) of the packet
+   * - ``active_epoch``
+     - out
+     - 1
+     - epoch carried by the packets taken from now on
+   * - ``epoch_outstanding``
+     - out
+     - 2 x 12
+     - copies of each epoch admitted and not yet released
+   * - ``epoch_drained``
+     - out
+     - 2
+     - no copy of the epoch is outstanding and no packet of the epoch is inside the unit
+   * - ``counter_valid``, ``counter_ready``
+     - in, out
+     - 1, 1
+     - handshake of a counter fold
+   * - ``counter_kind``, ``counter_index``
+     - in
+     - 5, 8
+     - counter kind of ``router_regs_pkg`` and interface number
+   * - ``result_valid``, ``result_value``
+     - out
+     - 1, 32
+     - sum of the folded partial counts, one result per fold, in order
+
+Frame schedule
+--------------
+
+Each lane reads its block RAM through one read port and writes it through one write port. The table gives the owner of every port in each phase. Every read is chosen in the cycle before and presented from registers. A counter write comes three cycles after its read, also from a register.
+
+=====  ==========================  ==========================  =====================
+Phase  Lane read port              Lane write port             Drop bank read
+=====  ==========================  ==========================  =====================
+0      prune count, second pass    free                        count
+1      record, first pass          fold clear                  count
+2      record, second pass         prune count, first pass     fold
+3      prune fold                  prune count, second pass    count
+4      prune count, first pass     record write                count
+=====  ==========================  ==========================  =====================
+
+Pipeline
+--------
+
+Cycle ``a`` is the phase 0 cycle in which a packet is taken. The packet is carried through these steps, and the next packet follows five cycles behind it.
+
+=====================  ====================================================================
+Cycle                  Step
+=====================  ====================================================================
+a                      packet taken, each lane loads its two legs and the packet's facts, the header is registered with the active epoch
+a+1                    record of the first-pass leg read in every lane
+a+2                    record of the second-pass leg read, first record registered
+a+3                    first-pass leg evaluated, second record registered
+a+4                    second-pass leg evaluated, prune count read for the first pass
+a+5                    rank of each survivor within its block of eight legs, prune count read for the second pass
+a+6                    dense slot, group and slot position of each survivor
+a+7 to a+10            legs of groups 0 to 3 found, one group per cycle
+a+8 to a+11            groups 0 to 3 selected
+a+9 to a+12            slots of each group sorted by port and ranked within the port
+a+10 to a+13           legs of each port packed in slot order
+a+11 to a+14           admission against the charge
+a+12 to a+15           bundle words at ``queue_word``, ``queue_mark`` with the last group
+a+13 to a+16           dropped slots counted in their banks
+a+17                   packet total ready
+a+18                   ``admit_valid`` at the earliest
+=====================  ====================================================================
+
+The packet waits up to four cycles for phase 0 when it arrives in another phase. From the handshake, the last bundle word appears after 15 cycles and the ADMIT after 18. Specification, section Latency, gives steps 9 to 11 (second leg pass to the fourth group) eight cycles, so this unit takes 7 to 11 cycles (78 to 122 ns) more than that table allows. The total there, 1.35 µs, then becomes at most 1.48 µs against the 2 µs of the requirement.
+
+Leg evaluation
+--------------
+
+Each of the sixteen lanes owns a 512 x 72 block RAM (two EBRs). The lane registers its two legs and the packet's arrival port and VLAN, TTL, IP length and scope zone (as a one-hot mask) straight from the intake ports in phase 0. Rows 0 to 255 hold the interface records (``interface_record_t`` in bits 63:0). Rows 256 to 511 hold the lane's prune counts, row 256 + i for interface i, with the count of rule r (``prune_rule_t`` 1 to 5) in bits 14r−1 to 14r−14. Lane k evaluates leg k in the first pass and leg k + 16 in the second. A leg at or beyond the leg count is not evaluated and counts for nothing.
+
+A leg is pruned by the first of these rules that holds, and its count for that rule goes up by one:
+
+1. disabled: ``enable`` is 0
+2. arrival: the record's port and VLAN equal the packet's arrival port and VLAN
+3. boundary: the record's boundary bit of the entry's scope zone is set
+4. TTL: the packet's TTL is below ``ttl_threshold``
+5. MTU: the packet's IP length is above ``mtu``
+
+The arrival VLAN is taken from ``packet_context.vlan`` as given, so the port default VLAN must already be applied by the parser.
+
+Compaction
+----------
+
+The slot of a survivor is the number of survivors among the legs before it. It is computed in two steps, a rank within each block of eight legs and an offset per block, so no step adds more than three numbers. Slot n is position n mod 8 of group n / 8. One cycle ahead of each group, every leg of that group is marked at its slot position. Each cycle from a+8 one group is then selected, and each of its eight positions picks its survivor from the 32 legs as an AND-OR of those registered marks. All four group cycles run for every packet, and a group without survivors writes no word.
+
+Admission
+---------
+
+The group's slots are sorted by port. The word for a port holds the port's slots in slot order, and the copies admitted are the first ``n`` of the ``w`` offered, with ``n`` the largest number not above ``w`` for which ``charge + n·cells ≤ 320``. A port with ``queue_flushing`` set admits none. Each admitted copy adds ``cells`` to the charge, and a word with no admitted copy is not written. Legs from position ``copies`` upward are zero, as are the reserved bits.
+
+The charge comes back on ``charge_return``, which the refcount manager drives, because the charge of the copy that frees a chain is held until the walker has returned the chain's last cell (Specification, section Buffer reserve). A return presented in cycle r lowers ``port_charge`` from cycle r + 3. An admission decided in cycle r + 3, whose word appears in r + 4, is the first to see it. A return and an admission on one port in one cycle are both applied. The testbench checks these latencies exactly, with returns delayed at random after their releases.
+
+Every offered copy that is not admitted is counted in the drop bank of its slot position, at the interface of its leg. A group holds at most one copy at each position, so each bank takes at most one count per cycle.
+
+A bundle queue cannot overflow its 512 words, because every written word charges at least one cell and a port holds at most 320 charged cells.
+
+ADMIT and visibility
+--------------------
+
+After the last group, the unit totals the admitted copies of the packet and queues an ADMIT (head, cells, copies) for the refcount manager. A packet with no admitted copy gets an ADMIT of zero, which reclaims its chain. ADMITs leave in the order of the packets.
+
+The unit never holds back a bundle word, so the visibility rule is kept by the queues as Cell lifetime, section Egress, describes. Each queue keeps a mark at its write position for every ``queue_mark``, and when the refcount manager retires an ADMIT, every queue makes its words up to its oldest mark visible and drops that mark. ADMITs retire in the order of the marks, because the unit is the only ADMIT requester and its ADMITs leave in order.
+
+The ADMIT queue holds four packets, and its oldest entry drives ``admit_head``, ``admit_cells`` and ``admit_copies`` straight from flip-flops. A packet is taken only while fewer than four packets are between the intake and their ADMIT handshake. A packet is marked 15 cycles after the intake and its ADMIT retires three cycles after the handshake, so at most four packets are marked and not retired, which the four-entry mark FIFO of Cell lifetime covers. With ``admit_ready`` high, three packets are in that span when the next one arrives, so the intake runs at full rate. When the refcount manager is slow, the intake stalls, and nothing inside the unit waits.
+
+Record epochs
+-------------
+
+A record write is taken in phase 3 and written to all sixteen lanes in phase 4, after the two record reads of the packet taken in that frame and before those of the next one. Each packet is therefore evaluated in both passes with one set of records. A write with ``record_switch_epoch`` set also toggles ``active_epoch`` in phase 3. The packet taken in the next phase 0 is the first one evaluated with the new record, and it is also the first one that carries the new epoch. The epoch is taken at the intake and stamped into every bundle word of the packet.
+
+``epoch_outstanding`` counts admitted copies less released copies of each epoch. A word that appears in cycle w is counted from cycle w + 2, and a release taken in cycle r from cycle r + 3. ``epoch_drained`` is high when that count is zero and no packet of the epoch is between the intake and the end of its dispatch. A packet leaves that count three cycles after its mark. Your record commit logic must wait on ``epoch_drained`` of the inactive epoch, not on the count alone, because a packet that is still inside the unit will admit copies later.
+
+Counter folds
+-------------
+
+A fold reads the partial counts of one counter in every bank, sets them to zero and returns their sum. The kinds are those of ``router_regs_pkg``:
+
+=================================  =========================  ========================
+Kind                               Banks                      Partial count width
+=================================  =========================  ========================
+``ENQUEUE_DROPS`` (2)              eight slot-position banks  16 bits
+``PRUNED_DISABLED`` to ``_MTU``    sixteen lanes              14 bits
+any other kind                     none, returns zero         \-
+=================================  =========================  ========================
+
+A fold is taken when ``counter_ready`` is high, which is whenever no fold waits for its turn. Its turn is phase 2 for prune kinds and other kinds and phase 1 for drops, and the banks are read in the cycle after the turn. The result appears five cycles after that read. A fold therefore takes 7 to 11 cycles from the handshake to ``result_valid``, and results come back in the order of the folds. A new fold can be taken in the cycle after the previous one has been read, so a stream of prune folds runs at one per frame.
+
+A fold is one read-modify-write of the counter's row in each bank, in line with the counting, so a count that arrives while a fold is in progress lands either in this fold or in the partial count for the next one, and is never lost or counted twice. A fold taken two or more cycles after a packet was taken includes its prunes, and one taken eleven or more cycles after it includes its drops. The testbench checks both figures, and one cycle less fails it.
+
+A lane counter takes at most two counts per frame, so its 14 bits cannot wrap in less than 40,957 cycles. A drop counter takes at most four counts per frame, so its 16 bits cannot wrap in less than 81,918 cycles. The background sweep of Interface, section Counters, visits every counter once every 8,192 cycles, well inside both.
+
+Reset
+-----
+
+After ``reset`` falls, the unit clears all 512 rows of every lane RAM and all 256 rows of every drop bank, one row per cycle. During those 512 cycles ``packet_ready``, ``record_ready`` and ``counter_ready`` stay low. Afterwards every record reads as disabled and every partial count is zero, until the host writes the records again. The charges, epoch counts, the active epoch (0) and the ADMIT queue are cleared by the reset itself.
+
+Integration
+-----------
+
+When you connect the unit, note these points:
+
+* The egress queues keep the marks and make words visible when the refcount manager retires an ADMIT (section ADMIT and visibility). The unit gives no separate retire signal.
+* ``packet_context.vlan`` must hold the arrival VLAN with the port default already applied.
+* ``release_valid`` must be high only in the cycle in which the refcount manager takes the RELEASE, with the epoch of the released word. ``charge_return`` comes from the refcount manager.
+* The record commit logic replays and writes the egress sets itself and then issues one lane write with ``record_switch_epoch`` set, after ``epoch_drained`` of the inactive epoch has been seen high.
+* After a core reset the lane records are zero, as Interface, section Interface records, states for every copy, so the host must write every record again.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Both passes of one lane count the same interface
+     - The second count reads the row before the first count has written it back. The modify stage forwards the newest row from the three operations before it, so both counts land.
+   * - A fold and a count of one row
+     - Same forwarding. The count is in this fold if its read came first, otherwise in the next.
+   * - A read and a write of one RAM address in one cycle
+     - The RAM returns undefined data (``no_rw_check``, so yosys adds no bypass). The read result is never used without the forwarding above. In simulation such a read returns the inverted word, so a missing forward fails the test.
+   * - A record write and a packet
+     - The write lands between two packets (phase 4). Both passes of a packet see one set.
+   * - A record write and the counter writes
+     - The record write has its own phase, so they never meet.
+   * - A fold and a drop count in one bank
+     - The fold has its own phase (2), so they never meet.
+   * - Two groups of one packet to one port
+     - Admitted in consecutive cycles, the second against the charge that includes the first.
+   * - A charge return and an admission on one port
+     - Both change the charge in the same cycle.
+   * - Releases of both epochs in one cycle
+     - Each epoch count takes the sum of its own releases.
+   * - ``queue_flushing`` and an offered word
+     - The value in the cycle of the admission decision (cycle w − 1 for a word in cycle w) counts. Copies offered while it is set are dropped and counted.
+   * - ADMIT held back by the refcount manager
+     - The ADMIT waits in the queue of four, and the intake stops once four packets are waiting.
+
+Resources and timing
+--------------------
+
+The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1`` (``make -f tb/unit/fanout/unit.mk ooc-fanout``).
+
+========================  ==========  ====================================================
+Resource                  Used        Note
+========================  ==========  ====================================================
+LUT4                      15,770      yosys ``stat``, of which about 8,900 in the lanes
+CCU2C (carry pairs)       2,035       yosys ``stat``
+TRELLIS_COMB              21,438      nextpnr, LUT4 and carry halves together
+TRELLIS_FF                12,556
+DP16KD                    40          32 in the lanes, 8 in the drop banks
+MULT18X18D, LUT RAM       0, 0
+========================  ==========  ====================================================
+
+The lanes take 16 x 558 LUT4 (8,928, from a yosys run of ``leg_lane`` alone), about the 8,800 LUTs that the product requirements give them. Compaction (2,108 LUT4), admission (3,866 LUT4 and 1,019 carry pairs) and the drop banks, folds and ADMIT queue (about 800 LUT4) come to about 6,800 against the 2,500 given for compaction and the copy scheduler. Most of that is the packing of each port's legs into slot order, which ``bundle_t`` requires, and the nine candidate charges per port that keep the charge loop short.
+
+The same netlist was placed and routed with four seeds:
+
+=====  ============  =====================================================
+Seed   Fmax (MHz)    Critical path
+=====  ============  =====================================================
+1      126.39        packet facts to a lane's prune count request
+2      130.60        charge loop of one port
+3      128.30        packet facts to a lane's survivor flag
+4      130.09        charge limit to a bundle word
+=====  ============  =====================================================
+
+Every seed meets 120 MHz, and the slowest leaves 5 % above it. Routing takes 5.6 to 6.3 ns of each critical path. The copies of the packet facts in the sixteen lanes are identical, so yosys merges them into one set of registers.
+
+The unit reached this in eight runs of seed 1 (seeds 1 to 4 from run 6), each fixing the critical path of the run before:
+
+===  ==========================================================  ======================  ===================================================
+Run  Change                                                      Fmax (MHz)              Critical path found
+===  ==========================================================  ======================  ===================================================
+1    first complete RTL                                          65.9                    release copy sum as a chain of eight adds
+2    balanced adder trees, drops counted after the words         101.6                   phase decode into the 32-leg group select
+3    legs of each group found a cycle ahead                      105.7                   charge loop with compare, pick and add in series
+4    compare and add side by side in the charge loop             105.4                   release weight mapped to MULT18X18D (3.1 ns)
+5    products as shifts and adds                                 127.7                   group slots to the port sort (seed 3: 114.4)
+6    packet facts loaded into the lanes, zone as one-hot mask    128.0, 128.2, 122.0,    lane RAM read address mux
+                                                                 119.99
+7    lane RAM reads chosen a cycle ahead                         127.2, 127.5, 118.8,    counter update into the EBR write data
+                                                                 134.5
+8    counter writes from a register, ADMIT from flip-flops,      126.4, 130.6, 128.3,    none below 120 MHz
+     ``charge_return`` input                                     130.1
+===  ==========================================================  ======================  ===================================================
+
+Verification
+------------
+
+``make -f tb/unit/fanout/unit.mk unit-fanout`` builds the Verilator testbench ``tb/unit/fanout/fanout_tb.cpp`` into ``build/unit/fanout`` and runs it. The testbench keeps its own model of the records, rules, slots, charges, epochs and counters, and checks every bundle word, every mark, every ADMIT, ``port_charge``, ``epoch_outstanding``, ``epoch_drained``, ``active_epoch`` and every fold result against it, cycle by cycle. It plays the refcount manager and the egress readers and flushes, with random delays. Each test ends with a drain, after which every charge and epoch count must be zero and a fold of every counter must equal the model's count exactly.
+
+======================  ====================================================================
+Test                    Stimulus
+======================  ====================================================================
+rate                    a packet offered every cycle, the intake rate is measured
+prune_thresholds        every rule, TTL and length exactly at and one beside the threshold
+fanout_32_one_port      32 legs of 64-byte frames to one port until the charge is full
+two_cell_copies         65-byte frames charging two cells per copy
+five_survivors          five survivors in one group, mark and ADMIT latency
+counter_collisions      all legs on two interfaces, a fold offered every cycle
+flush_during_dispatch   links going down and up while packets are dispatched
+record_epochs           record writes and epoch switches with copies queued
+random                  random traffic with ADMIT back-pressure, folds, flushes and records
+admit_backpressure      ADMIT ready in one cycle of twenty
+reset_mid_traffic       reset during traffic, then every port used in its first ready cycle
+======================  ====================================================================
+
+The same target then runs ``tb/unit/fanout/fanout_xcheck.sv`` in Icarus with four-state values. It writes a record, sends twenty packets and two folds, and fails if any control output, ADMIT, bundle word or fold result is unknown in any cycle after reset.
+
+``make -f tb/unit/fanout/unit.mk lint-fanout`` lints the RTL with Verilator (``-Wall``), Icarus and slang. ``make -f tb/unit/fanout/unit.mk mutants-fanout`` plants each bug of the list in ``tb/unit/fanout/mutants.py`` in a copy of the RTL under ``build/unit/fanout/mutants`` and runs both tests on it. Every planted bug must make them fail.
