@@ -15,5 +15,35 @@ rtl/io/rgmii_tx_io.sv
 rtl/io/sram_io.sv
 rtl/io/host_io.sv
 rtl/io/mdio_io.sv
-rtl/skeleton/router_core.sv
+rtl/mac/mac_crc_pkg.sv
+rtl/mac/mac_rx.sv
+rtl/mac/mac_tx.sv
+rtl/ingress/ingress_parser.sv
+rtl/lookup/lookup_issue.sv
+rtl/lookup/lookup_result.sv
+rtl/lookup/lookup_sram.sv
+rtl/lookup/lookup_staging.sv
+rtl/lookup/lookup_unit.sv
+rtl/fanout/fanout_pkg.sv
+rtl/fanout/fanout_ram.sv
+rtl/fanout/counter_rmw.sv
+rtl/fanout/leg_lane.sv
+rtl/fanout/fanout_compaction.sv
+rtl/fanout/fanout_admission.sv
+rtl/fanout/fanout.sv
+rtl/buffer/buffer_arbiter.sv
+rtl/buffer/chain_queue.sv
+rtl/buffer/cell_buffer.sv
+rtl/buffer/refcount_manager.sv
+rtl/egress/egress_queue.sv
+rtl/egress/egress_reader.sv
+rtl/egress/egress.sv
+rtl/host/host_bus.sv
+rtl/host/host_counter_bank.sv
+rtl/host/host_counters.sv
+rtl/host/host_mdio.sv
+rtl/host/host_records.sv
+rtl/host/host_registers.sv
+rtl/host/host_port.sv
+rtl/core/router_core.sv
 rtl/top/router_top.sv

@@ -62,6 +62,7 @@ module egress
   output logic [PORTS-1:0][10:0] sent_bytes,
   output logic [PORTS-1:0] flushed_valid,
   output leg_t [PORTS-1:0] flushed_interface,
+  input  logic [PORTS-1:0] flushed_ready,
   output logic [PORTS-1:0] aborted,
   output logic [PORTS-1:0] corrupted
 );
@@ -204,6 +205,7 @@ module egress
       .tx_valid(tx_valid[port]), .tx_ready(tx_ready[port]), .tx_word(tx_word[port]), .tx_held(tx_held[port]),
       .sent_valid(sent_valid[port]), .sent_interface(sent_interface[port]), .sent_bytes(sent_bytes[port]),
       .flushed_valid(flushed_valid[port]), .flushed_interface(flushed_interface[port]),
+      .flushed_ready(flushed_ready[port]),
       .aborted(aborted[port]), .corrupted(corrupted[port]));
 
     assign port_flushing[port] = link_down[port] && (holds_words || reader_busy);

@@ -60,6 +60,7 @@ module egress_reader
   output logic [10:0] sent_bytes,
   output logic flushed_valid,
   output leg_t flushed_interface,
+  input  logic flushed_ready,
   output logic aborted,
   output logic corrupted
 );
@@ -267,13 +268,14 @@ module egress_reader
             end
           end
 
-        // count every copy of the released word from the current one on
-        FLUSH: begin
-          flushed_valid <= 1'b1;
-          flushed_interface <= legs[copy];
-          copy <= copy + 4'd1;
-          if (copy == copies - 4'd1) state <= IDLE;
-        end
+        // count every copy of the released word from the current one on, as the counters take them
+        FLUSH:
+          if (flushed_ready) begin
+            flushed_valid <= 1'b1;
+            flushed_interface <= legs[copy];
+            copy <= copy + 4'd1;
+            if (copy == copies - 4'd1) state <= IDLE;
+          end
 
         default:
           state <= IDLE;

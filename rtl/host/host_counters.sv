@@ -24,6 +24,7 @@ module host_counters
   input  logic [PORTS-1:0][10:0] sent_bytes,
   input  logic [PORTS-1:0] flushed_valid,
   input  leg_t [PORTS-1:0] flushed_interface,
+  output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
 
@@ -164,6 +165,12 @@ module host_counters
       .read_valid(head_valid[FLUSHED_FIRST + port]), .read_ready(pop[FLUSHED_FIRST + port]),
       .read_data(head_address[FLUSHED_FIRST + port]),
       .level(level[FLUSHED_FIRST + port]));
+
+    // Take a flush strobe only while two places are free, because the reader decides a cycle
+    // before its strobe arrives.
+    always_ff @(posedge clock)
+      if (reset) flushed_ready[port] <= 1'b0;
+      else flushed_ready[port] <= level[FLUSHED_FIRST + port] < LEVEL_BITS'(FLUSH_DEPTH - 2);
 
     assign head_amount[FLUSHED_FIRST + port] = 16'd1;
     assign head_high[FLUSHED_FIRST + port] = 1'b0;

@@ -104,6 +104,7 @@ module host_port
   input  logic [PORTS-1:0][10:0] sent_bytes,
   input  logic [PORTS-1:0] flushed_valid,
   input  leg_t [PORTS-1:0] flushed_interface,
+  output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
 
@@ -160,7 +161,7 @@ module host_port
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index),
     .event_amount(event_amount), .sent_valid(sent_valid), .sent_interface(sent_interface),
-    .sent_bytes(sent_bytes), .flushed_valid(flushed_valid), .flushed_interface(flushed_interface),
+    .sent_bytes(sent_bytes), .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready),
     .aborted(aborted), .corrupted(corrupted), .global_amount(global_amount), .mdc(mdc), .mdio_out(mdio_out),
     .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n), .phy_irq_n(phy_irq_n));
 

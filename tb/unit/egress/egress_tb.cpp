@@ -445,6 +445,12 @@ class Bench {
       if (!tx_held && percent() < settings.tx_ready_percent) tx_ready |= uint8_t(1u << port);
     top_->tx_ready = tx_ready;
 
+    // the counter queues take flush strobes most of the time
+    uint8_t flushed_ready = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (percent() < 70) flushed_ready |= uint8_t(1u << port);
+    top_->flushed_ready = flushed_ready;
+
     // a transmit reset empties every FIFO, so partial frames are lost
     if (tx_held)
       for (auto& partial : partial_) partial.clear();

@@ -104,6 +104,7 @@ module host_tb;
   logic [SOURCES-1:0][15:0] event_amount = '0;
   logic [3:0][2:0] global_amount = '0;
   logic [PORTS-1:0] sent_valid = '0, flushed_valid = '0, aborted = '0, corrupted = '0;
+  logic [PORTS-1:0] flushed_ready;
   leg_t [PORTS-1:0] sent_interface = '0, flushed_interface = '0;
   logic [PORTS-1:0][10:0] sent_bytes = '0;
 
@@ -137,7 +138,8 @@ module host_tb;
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
     .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
-    .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .aborted(aborted), .corrupted(corrupted),
+    .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready),
+    .aborted(aborted), .corrupted(corrupted),
     .global_amount(global_amount),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n),
     .phy_irq_n(phy_irq_n));
@@ -388,7 +390,7 @@ module host_tb;
   logic egress_on = 1'b0, egress_full = 1'b0, port_counts_full = 1'b0;
   int flush_port = -1, flush_left = 0, flush_word = 8, flush_word_left = 0;
   int sent_wait [PORTS];
-  longint sent_total = 0, flushed_total = 0, flush_idle_cycles = 0;
+  longint sent_total = 0, flushed_total = 0, flush_idle_cycles = 0, flush_stall_cycles = 0;
 
   initial
     for (int port = 0; port < PORTS; port++) sent_wait[port] = 0;
@@ -456,7 +458,9 @@ module host_tb;
         flush_word = 1 + $urandom % 8;
       end
       if (flush_port >= 0) begin
-        if (flush_word_left == 0) begin
+        if (!flushed_ready[flush_port]) begin
+          flush_stall_cycles++;
+        end else if (flush_word_left == 0) begin
           flush_word_left = flush_word;
           flush_idle_cycles++;
         end else begin
@@ -887,7 +891,8 @@ module host_tb;
     $display("  %0d copies sent and %0d flushed during the flush, %0d counter reads, %0d passed, %0d failed",
              sent_total - sent_before, flushed_total - flushed_before, reads, passed, failed);
     check(flushed_total - flushed_before == longint'(flushes), "every flush strobe was driven");
-    $display("  deepest sent queue %0d of 4, deepest flushed queue %0d of 16", sent_queue_worst, flushed_queue_worst);
+    $display("  deepest sent queue %0d of 4, deepest flushed queue %0d of 16, %0d flush cycles held back",
+             sent_queue_worst, flushed_queue_worst, flush_stall_cycles);
     repeat (100) @(posedge core_clock);
     for (int index = 0; index < 256; index++) begin
       check_counter(COUNT_COPIES_FLUSHED, 8'(index));
