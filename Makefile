@@ -63,6 +63,7 @@ mutants:
 synth:
 	flow/synth.sh rtl/router.f $(BUILD)/synth
 	python3 flow/io_check.py $(BUILD)/synth/router.json
+	python3 flow/units.py $(BUILD)/synth/router.json --check-rx-fifo
 
 pnr: synth
 	flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)

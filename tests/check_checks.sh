@@ -110,6 +110,20 @@ fi
 expect_failure misses_unlisted python3 tests/known_misses.py "$scratch/misses.txt" tb_a tb_b --failed tb_a tb_b
 expect_failure misses_stale python3 tests/known_misses.py "$scratch/misses.txt" tb_a tb_b --failed
 
+# unit table: a receive FIFO that takes two EBRs
+python3 - "$scratch" <<'PY'
+import json, sys
+cells = {f"core.port_path[{port}].receive.receive_fifo.ram": {"type": "DP16KD"} for port in range(8)}
+json.dump({"modules": {"router_top": {"cells": cells}}}, open(f"{sys.argv[1]}/units_good.json", "w"))
+cells["core.port_path[3].receive.receive_fifo.ram_high"] = {"type": "DP16KD"}
+json.dump({"modules": {"router_top": {"cells": cells}}}, open(f"{sys.argv[1]}/units_bad.json", "w"))
+PY
+if ! python3 flow/units.py "$scratch/units_good.json" --check-rx-fifo > "$scratch/units_good.log"; then
+  echo "check_checks: FAIL units rejects one EBR per receive FIFO"
+  failed=$((failed + 1))
+fi
+expect_failure units_rx_fifo python3 flow/units.py "$scratch/units_bad.json" --check-rx-fifo
+
 # four-state run: an unknown control output
 iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
   tb/skeleton/skeleton_tb.sv -s skeleton_tb
