@@ -27,7 +27,7 @@ module sdp_ram #(
       if (read_enable) read_data <= memory[read_address];
 
 `ifndef SYNTHESIS
-    always_ff @(posedge read_clock)
+    always @(posedge read_clock)
       if (read_enable && write_enable && read_address == write_address)
         $error("sdp_ram: read and write of address %0d in one cycle", read_address);
 `endif
