@@ -70,7 +70,7 @@ The status word is therefore written 3.5 receive cycles after the last FCS bit i
 Resets
 ~~~~~~
 
-The MAC logic is reset by ``rx_reset`` or by the FIFO's write-side hold, so a reset from either side of the FIFO (``rx_reset``, ``core_reset``) clears the MAC and empties the FIFO as a unit. After the reset the MAC waits for RX_DV low before it looks for a preamble, so a frame under way at the release is ignored to its end. The write-side hold ends three ``rx_clock`` edges after ``rx_reset`` falls (the FIFO's reset synchronizer), and a frame whose SFD arrives after that is received. The core side sees ``held`` high and no word while the FIFO is held, and the first word after the release is the first word of a frame.
+The MAC logic is reset by ``rx_reset`` or by the FIFO's write-side hold, so a reset from either side of the FIFO (``rx_reset``, ``core_reset``) clears the MAC and empties the FIFO as a unit. After the reset the MAC waits for RX_DV low before it looks for a preamble, so a frame under way at the release is ignored to its end. The write-side hold ends three ``rx_clock`` edges after ``rx_reset`` falls (the FIFO's reset synchronizer), and a frame whose preamble starts after that is received. A burst whose preamble has begun by then is ignored even if its SFD comes later, because a MAC that joins a burst cannot tell preamble bytes from frame data. The core side sees ``held`` high and no word while the FIFO is held, and the first word after the release is the first word of a frame.
 
 Transmit MAC
 ------------

@@ -282,6 +282,7 @@ int tb_next_frame(int port, int* preamble, int* bad_preamble_at, int* rx_error_a
 int tb_frame_byte(int port, int index);
 void tb_rx_end(int port, int number, double time);
 int tb_action(double now_us);
+int tb_actions_left();
 int tb_host_result(int value, int final_read);
 void tb_op_time(double time);
 void tb_op_value(int value);

@@ -316,7 +316,11 @@ void plan_entry_cut(int target, int source, int delay) {
   std::shared_ptr<std::array<size_t, 3>> versions = std::make_shared<std::array<size_t, 3>>();
   step(kSramChecking, 0, 0);
   stage_entry(bucket, source_words);
-  step(kSramWrites).with_value = [attempt](int writes) { run->cuts[attempt].writes_before = writes; };
+
+  // Write the command while the SRAM domain is held, so that its burst follows the release by a
+  // fixed time. A reset written after the command comes at the earliest 45 ns after the last write
+  // of a burst on an idle bus, so it can never cut one.
+  write_control(uint16_t(run->control | 2));
   mark([bucket, versions, target_image, source_image, invalid_image](double now) {
     auto current = run->bucket_current.find(bucket);
     if (current == run->bucket_current.end())
@@ -328,11 +332,16 @@ void plan_entry_cut(int target, int source, int delay) {
     run->scoreboard->bucket_done((*versions)[2], 1e300);
   });
   write(kEntryCommand, 1);
+  expect(kEntryStatus, 0x1, 0x1, "ENTRY_STATUS.busy for a command that waits for the SRAM domain");
+  step(kSramWrites).with_value = [attempt](int writes) { run->cuts[attempt].writes_before = writes; };
+
+  // release the domain and cut the burst that starts then
+  write_control(uint16_t(run->control & ~2));
   delay_ns(delay);
-  write(kControl, run->control | 2);
+  write_control(uint16_t(run->control | 2));
   step(kSramWrites).with_value = [attempt](int writes) { run->cuts[attempt].writes_at_reset = writes; };
   delay_ns(2000);
-  write(kControl, run->control);
+  write_control(uint16_t(run->control & ~2));
   poll(kStatus, 0x8, 0x8, 10, "STATUS.sram_ready after an SRAM reset");
   poll(kEntryStatus, 0x1, 0, 10, "ENTRY_STATUS.busy after an SRAM reset");
   read_value(kEntryStatus, [attempt](int status) {
@@ -525,6 +534,8 @@ int tb_action(double now_us) {
   return 1;
 }
 
+// actions not yet due, which keep the traffic phase open after the last frame
+int tb_actions_left() { return int(run->test_case.actions.size() - run->next_action); }
 
 int tb_setup(const char* case_path, int full) {
   run = std::make_unique<Run>();

@@ -34,33 +34,41 @@ module rgmii_phy_model (
   endfunction
 
   // Symbols, one per RXC cycle, in a ring: bit 10 marks the last byte of a frame, bit 9 is RX_DV
-  // and bit 8 RX_ER. The feeder keeps fewer than 200 symbols and one frame ahead, so the rings of
-  // 4,096 symbols and 64 frame numbers cannot overflow.
+  // and bit 8 RX_ER. The feeder tops the ring up below 200 symbols and queues a long gap in pieces,
+  // so it holds at most one frame and one piece ahead. A push into a full ring stops the run,
+  // because it would overwrite symbols that have not reached the pins.
   localparam int RING = 4096;
+  localparam int NUMBERS = 64;
   logic [10:0] symbols [RING];
   int symbol_head = 0, symbol_tail = 0;
-  int frame_numbers [64];
+  int frame_numbers [NUMBERS];
   int number_head = 0, number_tail = 0;
 
   function automatic int queued();
     return symbol_tail - symbol_head;
   endfunction
 
-  // idle with RX_DV low, carrying data only where a test plants it
-  function automatic void push_idle(input int cycles, input logic [7:0] data);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      symbols[symbol_tail % RING] = {3'b000, data};
-      symbol_tail++;
-    end
-  endfunction
-
-  function automatic void push_byte(input logic [7:0] data, input bit error, input bit last);
-    symbols[symbol_tail % RING] = {last, 1'b1, error, data};
+  function automatic void push_symbol(input logic [10:0] symbol);
+    if (symbol_tail - symbol_head >= RING)
+      $fatal(1, "rgmii_phy_model: %m: symbol ring of %0d overflows", RING);
+    symbols[symbol_tail % RING] = symbol;
     symbol_tail++;
   endfunction
 
+  // idle with RX_DV low, carrying data only where a test plants it
+  function automatic void push_idle(input int cycles, input logic [7:0] data);
+    for (int cycle = 0; cycle < cycles; cycle++)
+      push_symbol({3'b000, data});
+  endfunction
+
+  function automatic void push_byte(input logic [7:0] data, input bit error, input bit last);
+    push_symbol({last, 1'b1, error, data});
+  endfunction
+
   function automatic void push_number(input int frame_number);
-    frame_numbers[number_tail % 64] = frame_number;
+    if (number_tail - number_head >= NUMBERS)
+      $fatal(1, "rgmii_phy_model: %m: ring of %0d frame numbers overflows", NUMBERS);
+    frame_numbers[number_tail % NUMBERS] = frame_number;
     number_tail++;
   endfunction
 
@@ -77,7 +85,7 @@ module rgmii_phy_model (
   always @(negedge rxc) begin
     if (current[10]) begin
       ended_time = $time;
-      ended_number = number_head < number_tail ? frame_numbers[number_head % 64] : -1;
+      ended_number = number_head < number_tail ? frame_numbers[number_head % NUMBERS] : -1;
       number_head++;
       frames_ended++;
     end
@@ -94,7 +102,7 @@ module rgmii_phy_model (
 
   // number of the frame on the pins or next to come, -1 when none is queued
   function automatic int current_number();
-    return number_head < number_tail ? frame_numbers[number_head % 64] : -1;
+    return number_head < number_tail ? frame_numbers[number_head % NUMBERS] : -1;
   endfunction
 
   // the symbol after the one on the pins starts a burst

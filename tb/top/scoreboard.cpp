@@ -505,7 +505,7 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   // bounds of every count over the outcomes that the wire left possible
   std::map<Key, std::pair<uint64_t, uint64_t>> bounds;
   std::array<std::pair<uint64_t, uint64_t>, router::kInterfaces> offered{}, survivors{};
-  std::array<uint64_t, router::kInterfaces> seen_copies{};
+  std::array<uint64_t, router::kInterfaces> seen_copies{}, missing{};
   unsigned uncertain = 0;
   for (auto& entry : packets_) {
     Packet& packet = entry.second;
@@ -547,6 +547,20 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
       for (const auto& leg : counted)
         legs[leg.first] = {0, 0};
       per_outcome.push_back(counted);
+    }
+
+    // Copies that every outcome left possible sends and that were not seen. A frame that a reset
+    // may have lost whole has an outcome without copies, so its copy is not missing.
+    for (const auto& leg : legs) {
+      uint64_t fewest = UINT64_MAX;
+      for (const Outcome* outcome : possible) {
+        uint64_t unseen = uint64_t(std::count_if(outcome->copies.begin(), outcome->copies.end(),
+                                                 [&leg](const ExpectedCopy& copy) {
+                                                   return copy.leg == leg.first && !copy.seen;
+                                                 }));
+        fewest = std::min(fewest, unseen);
+      }
+      missing[leg.first] += fewest;
     }
     for (const auto& leg : legs) {
       uint64_t low_offered = UINT64_MAX, high_offered = 0, low_surviving = UINT64_MAX, high_surviving = 0;
@@ -660,7 +674,9 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
         port_no_drops = true;
     }
     if (test_case.expect_no_drops || port_no_drops)
-      tally_.check(dropped == 0 && high == 0, label + ": copies dropped where none may be");
+      tally_.check(dropped == 0 && missing[leg] <= sent - std::min(sent, seen),
+                   label + ": copies dropped where none may be, " + std::to_string(dropped) + " dropped and " +
+                       std::to_string(missing[leg]) + " predicted by every outcome never seen");
     if (!flushes)
       tally_.check(flushed_copies == 0, label + ": copies flushed without a link change");
     total_offered += offered[leg].second;

@@ -40,6 +40,19 @@ module sram_nbt_model #(
   int reads = 0, writes = 0, lookups = 0, commits = 0;
   bit checking = 1'b0;
 
+  // Checking switched on during traffic starts at the next deselect or lookup start, because a
+  // burst joined in its middle would count as out of order.
+  bit check_armed = 1'b0;
+
+  function automatic void start_checking();
+    check_armed = 1'b1;
+  endfunction
+
+  function automatic void stop_checking();
+    check_armed = 1'b0;
+    checking = 1'b0;
+  endfunction
+
   function automatic void violation(input string message);
     if (!checking) return;
     violations++;
@@ -113,6 +126,14 @@ module sram_nbt_model #(
     now.read = !ce_n && we_n;
     now.write = !ce_n && !we_n;
     now.address = address;
+
+    // join the bus between bursts
+    if (check_armed && (ce_n || (now.read && address[2:0] == 3'd0))) begin
+      check_armed = 1'b0;
+      checking = 1'b1;
+      run_length = 0;
+      write_step = 0;
+    end
 
     // store write data two edges after its command
     if (older.write) begin

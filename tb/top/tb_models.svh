@@ -187,10 +187,10 @@
     host_model_check();
 
     tb_note("SRAM model");
-    sram.checking = 1'b1;
+    sram.start_checking();
     #2000000;
     tb_check(int'(sram.violations > 0), "SRAM rule checker accepts the skeleton's alternating read and write");
-    sram.checking = 1'b0;
+    sram.stop_checking();
     sram.violations = 0;
     sram_sequence_check();
 

@@ -20,6 +20,7 @@ module tb_top;
   import "DPI-C" function void tb_tx_end(input int port, input real start, input real end_time, input int preamble,
                                          input int preamble_ok, input int gap, input int tx_error, input int idle_data);
   import "DPI-C" function int tb_action(input real now_us);
+  import "DPI-C" function int tb_actions_left();
   import "DPI-C" function int tb_host_result(input int value, input int final_read);
   import "DPI-C" function void tb_op_time(input real time_ps);
   import "DPI-C" function void tb_op_value(input int value);
@@ -78,22 +79,35 @@ module tb_top;
       .rxc(rgmii_rxc[port]), .rx_ctl(rgmii_rx_ctl[port]), .rxd(rgmii_rxd[4*port +: 4]),
       .txc(rgmii_txc[port]), .tx_ctl(rgmii_tx_ctl[port]), .txd(rgmii_txd[4*port +: 4]));
 
+    // frame fetched from the scoreboard and the idle cycles still to queue before it
+    int length, preamble, bad_preamble_at, rx_error_at, gap_left, frame_number;
+    byte unsigned idle_data;
+    bit frame_waiting = 1'b0;
+
     // keep a few frames of symbols queued so that a port at line rate never idles
     always @(posedge rgmii_rxc[port]) begin
-      int length, preamble, bad_preamble_at, rx_error_at, gap, frame_number;
-      byte unsigned idle_data;
       if (feeding && !port_done[port] && phy.queued() < 200) begin
-        length = tb_next_frame(port, preamble, bad_preamble_at, rx_error_at, gap, idle_data, frame_number);
-        if (length == 0) begin
-          port_done[port] = 1'b1;
-        end else begin
-          phy.push_idle(gap, idle_data);
+        if (!frame_waiting) begin
+          length = tb_next_frame(port, preamble, bad_preamble_at, rx_error_at, gap_left, idle_data, frame_number);
+          if (length == 0) port_done[port] = 1'b1;
+          else frame_waiting = 1'b1;
+        end
+
+        // Queue a long gap 1,024 cycles at a time. A gap of tens of microseconds pushed at once
+        // would overrun the symbol ring of the PHY model.
+        if (frame_waiting && gap_left > 0) begin
+          phy.push_idle(gap_left < 1024 ? gap_left : 1024, idle_data);
+          gap_left -= gap_left < 1024 ? gap_left : 1024;
+        end
+
+        if (frame_waiting && gap_left == 0) begin
           for (int index = 0; index < preamble; index++)
             phy.push_byte(index == bad_preamble_at ? 8'h57 : 8'h55, 1'b0, 1'b0);
           phy.push_byte(8'hD5, 1'b0, 1'b0);
           for (int index = 0; index < length; index++)
             phy.push_byte(8'(tb_frame_byte(port, index)), index == rx_error_at, index == length - 1);
           phy.push_number(frame_number);
+          frame_waiting = 1'b0;
         end
       end
     end
@@ -164,11 +178,8 @@ module tb_top;
           tb_op_time($realtime);
         end
         8: set_receive_clock(address, data != 0);
-        9: begin
-          sram.checking = data != 0;
-          sram.run_length = 0;
-          sram.write_step = 0;
-        end
+        9: if (data != 0) sram.start_checking();
+           else sram.stop_checking();
         10: begin
           host_read(16'(address), value);
           tb_op_value(int'(value));
@@ -261,7 +272,7 @@ module tb_top;
     tb_note("traffic");
     traffic_start = $realtime;
     feeding = 1'b1;
-    while (port_done != 8'hFF || phy_queues() != 0) begin
+    while (port_done != 8'hFF || phy_queues() != 0 || tb_actions_left() != 0) begin
       #1000000;
       while (tb_action(($realtime - traffic_start) / 1.0e6) != 0) run_host_ops();
     end
