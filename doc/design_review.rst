@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the product requirements before design work began. Every finding below was shown with a failing case worked through the plan, and the plan was changed to fix it. The fixes are part of Specification, and each row names the test or run of Test plan that covers the finding. A run that does not exist yet is marked "not yet run".
+The plan was reviewed against the product requirements before design work began. Every finding below was shown with a failing case worked through the plan, and the plan was changed to fix it. The fixes are part of Specification, and each row names the test or run of Test plan that covers the finding. Each test or run is marked with its result on the design as it stands, "not yet run" where it exists but has not run, and "not yet written" where it does not exist yet.
 
 First review
 ------------
@@ -21,55 +21,55 @@ First review
      - With 64-byte frames on all eight ports and all 32 legs on port 0, 379 M copies/s are dropped at enqueue, 4.2 counter updates per core cycle and 8 in one cycle, while a block RAM counter store does one read-modify-write per cycle.
      - high
      - Prunes are counted per lane in the spare half of its record RAM, drops in eight banks by slot position, and the host reads folded sums.
-     - ``tb_fanout_32_one_port``, ``tb_fanout_32_all_pruned`` (not yet run)
+     - ``tb_fanout_32_one_port`` (passes), ``tb_fanout_32_all_pruned`` (passes)
    * - 2
      - A copy can be released before its refcount is written
      - A 32-copy packet is admitted over four cycles. If port 3's link drops after the first group, its flush releases 8 copies before the count is written at the fourth cycle, so the count underflows or the chain is freed under 24 queued copies.
      - high
      - Bundle words become visible to the reader and to a flush only after the packet's refcount write has retired.
-     - ``model_cell_lifetime``, ``tb_link_down_dispatch`` (not yet run)
+     - ``model_cell_lifetime`` (not yet run), ``tb_link_down_dispatch`` (passes)
    * - 3
      - Asynchronous FIFOs reset on one side only
      - A core reset clears a transmit FIFO's write pointer while the transmit side reads on, so it sees 919 words that were never written and sends stale frames with a good FCS. An SRAM reset alone replays lookups whose head cells were reused.
      - high
      - Every asynchronous FIFO is reset as a unit from either side, a cut frame ends without a valid FCS, and the lookup context stays in the core.
-     - ``tb_reset_core``, ``tb_reset_sram``, ``tb_reset_tx``, ``tb_reset_rx`` (not yet run)
+     - ``tb_reset_core`` (passes), ``tb_reset_sram`` (passes), ``tb_reset_tx`` (passes), ``tb_reset_rx`` (passes)
    * - 4
      - The host port hangs or repeats a request across a core reset
      - With the core held in reset by an unlocked PLL, a host read waits for ever. After an odd number of accesses, a core reset clears one side of the toggle pair, so the last request runs again and a read returns stale data.
      - high
      - Core-ready and PLL lock are kept in the host domain, a core access while the core is not ready completes at once with a not-ready status, and the handshake is rebuilt when the reset ends.
-     - ``tb_host_core_reset`` (not yet run)
+     - ``tb_host_core_reset`` (passes)
    * - 5
      - No headroom for frames not yet admitted
      - The eight 320-cell limits added up to the whole 2,560-cell buffer. With seven queues at their limit, frames in reception and lookup (up to 8 × 24 cells) took what port 0's queue had left, and a jabbering PHY could take every cell with one endless frame.
      - high
      - An eleventh bank gives a 256-cell reserve that no queue can charge, frames are cut at 1,522 bytes, and the reserve is derived in Specification, section Buffer reserve.
-     - Specification, section Buffer reserve, and ``tb_oversubscribe_reserve``, ``tb_jabber`` (not yet run)
+     - Specification, section Buffer reserve, and ``tb_oversubscribe_reserve`` (passes), ``tb_jabber`` (not yet written)
    * - 6
      - Colliding keys cannot be installed
      - With one entry per bucket and 65,536 buckets, 2,000 groups give about 30 colliding pairs whatever hash is chosen, so some groups can never be installed.
      - high
      - The bucket is h1(key) xor a displacement that the host sets per h2 group in a 4,096-entry table, and a lookup still takes six reads.
-     - ``tb_lookup_collisions``, ``tb_lookup_group_move`` (not yet run)
+     - ``tb_lookup_collisions`` (passes), ``tb_lookup_group_move`` (not yet written)
    * - 7
      - Copies take the record of their departure, not of their admission
      - Copies for interface 40 are queued on port 3 when interface 40 moves to port 6 and VLAN 300, and the reader then sends them on port 3 tagged 300.
      - medium
      - The egress records have two sets, each bundle word carries the epoch that admitted it, and the reader uses that epoch.
-     - ``tb_record_update_queued`` (not yet run)
+     - ``tb_record_update_queued`` (passes)
    * - 8
      - 20 KB per port is less than 160 µs of short copies
      - A 65-byte copy of a tagged 69-byte frame charges two cells, so 320 cells hold 160 copies, 108.8 µs at line rate, against the requirement's "about 160 µs".
      - medium
      - None in hardware. The 20 KB figure is kept and the arithmetic by frame size is in Specification, section Queue time.
-     - Specification, section Queue time, and ``tb_copy_two_cells`` (not yet run)
+     - Specification, section Queue time, and ``tb_copy_two_cells`` (passes)
    * - 9
      - The receive FIFO mode does not exist
      - DP16KD ports are at most 18 bits wide and PDPW16KD writes 36 bits only, so a byte-wide write with 36-bit reads is not available, and 18-bit reads would halve the parser to 180 MB/s.
      - medium
      - The receive MAC gathers four bytes with their flags and writes 36-bit words into a 512 × 36 FIFO.
-     - ``syn_rx_fifo_ebr`` (not yet run)
+     - ``syn_rx_fifo_ebr`` (passes)
 
 Second reading
 --------------
@@ -89,31 +89,31 @@ Second reading
      - Interface 40 moves to VLAN 300 while port 3 holds 200 µs of epoch-0 copies for it. A second commit 5 µs later writes set 0, which with the replay of the first commit gives interface 40 VLAN 300 there, so the queued copies leave tagged 300.
      - high
      - Each epoch counts its outstanding packets and copies from lane evaluation to release. A commit waits, busy, until the inactive epoch's count is zero, and replays the previous commit before it writes.
-     - ``tb_record_two_updates`` (not yet run)
+     - ``tb_record_two_updates`` (passes)
    * - 11
      - An SRAM reset during a commit mixes two entries
      - Bucket 0x1234 is rewritten from group A to group B in word order. An SRAM-domain reset after words 0, 1 and 2 leaves a valid entry with B's key and B's first eight legs over A's other 24 legs, so B's frames go to A's interfaces.
      - high
      - Word 1 is written invalid first and valid last, and ``ENTRY_STATUS.interrupted`` tells the host to repeat the commit.
-     - ``tb_sram_reset_commit`` (not yet run)
+     - ``tb_sram_reset_commit`` (passes)
    * - 12
      - A core-only reset misaligns every later lookup
      - A core reset lands while the controller reads lookup 17. Its last three words reach the core after the reset and are paired with the first new frame, so every later lookup is three words off and misses.
      - high
      - The request and response FIFOs and the lookup engine are reset as a unit, each response word carries sequence bits that must match the head context, and at most eight lookups are outstanding.
-     - ``tb_core_reset_lookup`` (not yet run)
+     - ``tb_core_reset_lookup`` (passes)
    * - 13
      - Some key pairs share h1 and h2
      - Among 16,384 random keys, 0.50 pairs are expected to share h2 and h1 (2^-28 per pair), so 39 % of such tables hold a pair that no displacement can separate.
      - medium
      - Four h1 functions with a 2-bit select per h2 group. The masks give each pair (h2, h1_i) rank 28 and all 76 masks rank 64, so no two keys share all four, and the host picks another select.
-     - ``gen_hash_check`` (passes), ``refmodel_test``, ``tb_lookup_select_pair`` (not yet run)
+     - ``gen_hash_check`` (passes), ``refmodel_test`` (passes), ``tb_lookup_select_pair`` (not yet written)
    * - 14
      - The rest of a cut copy leaves as a new frame
      - A transmit-domain reset cuts port 2's copy at byte 700 of 1,500. The reader goes on writing bytes 701 to 1,500 into the emptied FIFO, and the MAC sends them as an 800-byte frame with a valid FCS of its own.
      - high
      - The reader drops the rest of the copy it was writing, releases it, and resumes at the start of its next copy. The cut frame ends without a valid FCS.
-     - ``tb_tx_reset_mid_copy``, ``tb_reset_tx`` (not yet run)
+     - ``tb_tx_reset_mid_copy`` (passes), ``tb_reset_tx`` (passes)
 
 Found while deriving the specification
 --------------------------------------
@@ -133,10 +133,10 @@ Found while deriving the specification
      - Port 3's receive clock stops for 1.2 µs with 320 cells of single-copy chains queued. The flush drops its charge to zero at once, the walker needs 3.6 µs to return the cells, and port 3 can charge 320 new cells as soon as its clock returns, so up to 320 cells are held outside every charge and the frames of the other ports find no free cell. Chains of missed frames wait behind that backlog as well.
      - high
      - The copy whose release frees a chain keeps its charge until the walker has returned the chain's last cell, and the walker takes chains that were never admitted before released chains.
-     - Specification, section Buffer reserve, and ``tb_flush_reclaim_reserve`` (not yet run)
+     - Specification, section Buffer reserve, and ``tb_flush_reclaim_reserve`` (not yet written)
    * - 16
      - Runts drain the free list
      - Three ports that receive 2-byte runts every 32 ns take 94 M cells/s, more than the 90 M/s that the walker returns, so the free list empties and the other five ports drop good frames.
      - medium
      - The receive MAC shows a frame's words to the core only after 60 bytes and withdraws the words of a runt, so a runt takes no cell.
-     - ``tb_runt_storm`` (not yet run)
+     - ``tb_runt_storm`` (not yet written)
