@@ -1,0 +1,453 @@
+Cell Lifetime Protocol
+======================
+
+A frame is stored once in the cell buffer as a chain of 64-byte cells, and
+every copy of it is a bundle word that points at that chain. The refcount
+manager owns the life of every chain. It hands free cells to the ingress
+parsers, links them, writes the number of admitted copies when dispatch ends,
+counts the copies down as egress releases them, and walks the chain back onto
+the free list when the count reaches zero or when the frame is never admitted.
+This section specifies that protocol to the cycle. You implement the refcount
+manager from it, and you test the top level against the cases at its end.
+
+The buffer holds 2,816 cells. A frame holds at most 24 cells, because it is
+cut at 1,522 bytes, and a packet has at most 32 admitted copies.
+
+Tables
+------
+
+The link table, the refcount table and the free list are block RAM with one
+cycle of read latency. A read and a write of one address at the same clock
+edge on the two ports of an EBR return unknown data, and the timing below
+never relies on either order.
+
+================  ===============  ==================  =========================  ==================
+Table             Entries x bits   Storage             Port A                     Port B
+================  ===============  ==================  =========================  ==================
+Link table        2,816 x 12       EBR                 ALLOC write, egress reads  walker read
+Refcount table    2,816 x 6        EBR                 read in GRANT              write in WR
+Free list         2,816 x 12 FIFO  EBR                 pop (ALLOC)                push (walker)
+Unadmitted queue  16 x 17 FIFO     distributed RAM     push (WR stage)            pop (walker)
+Released queue    16 x 20 FIFO     distributed RAM     push (WR stage)            pop (walker)
+================  ===============  ==================  =========================  ==================
+
+The link table holds the next cell of every cell. The refcount table is
+indexed by the head cell of a packet and holds its outstanding copies (0 to
+32). The free list is initialized with all 2,816 cells. The two reclaim queues
+hold chains waiting for the walker. An entry of the unadmitted queue is a head
+cell and a cell count, for chains ended by ABORT or by an ADMIT of zero. An
+entry of the released queue adds the egress port whose RELEASE ended the
+chain.
+
+An idle refcount entry holds zero. The table is zero after configuration,
+every admitted packet ends with a write of zero, and an ABORT never writes it.
+
+In 4,096 x 4 mode the link table and the free list take three EBRs each and
+the refcount table two, eight in all. The Block RAM plan of the Multicast Edge
+Router Architecture allows six for these tables, so the total becomes 192 of
+208.
+
+On port A of the link table an ALLOC write has priority over the link reads of
+the egress readers. A parser reads one 4-byte word per cycle, so it needs 16
+cycles to fill a cell, and a reader waits at most eight cycles behind the
+ALLOCs of the eight parsers.
+
+Messages
+--------
+
+==========  =================  ======================  ============================================
+Message     Sent by            Carries                 Effect
+==========  =================  ======================  ============================================
+ALLOC       parser             nothing                 takes the free-list head and links it after
+                                                       the frame's previous cell
+ABORT       parser, lookup     head, cells             returns the chain, which was never admitted
+ADMIT       dispatch           head, cells, total      writes the count, and a total of zero
+                                                       returns the chain
+RELEASE     egress port        head, cells, amount     subtracts the amount (1 to 8), and a count
+                                                       of zero returns the chain
+RECLAIM     walker             one cell                pushes the cell onto the free list
+==========  =================  ======================  ============================================
+
+A chain is in exactly one of the states below, and each state accepts only the
+messages listed. Any other message is a protocol error, which the RTL reports
+with an immediate assertion. The models report it as well.
+
+============  ==================================  ==========================================
+State         Entered by                          Accepts
+============  ==================================  ==========================================
+Free          RECLAIM of the cell, or reset        ALLOC
+Reception     ALLOC of the head                    ALLOC of the next cell, end of frame, ABORT
+Lookup        good end of frame                    lookup hit, ABORT on a miss
+Dispatch      lookup hit                           ADMIT
+Admitted      ADMIT with a total above zero        RELEASE until the count is zero
+Reclaiming    ABORT, ADMIT of zero, RELEASE to 0   RECLAIM of each cell
+============  ==================================  ==========================================
+
+The end of a chain is known by its cell count (1 to 24). Every request that
+can end a chain carries that count. The parser has it for an ABORT, the lookup
+context has it for a miss, and an egress port takes it from the frame length
+in the bundle word. The link entry of the last cell is stale, and nothing
+reads or writes it to mark the end.
+
+Ingress
+-------
+
+The parsers share one ALLOC per cycle in round-robin order. The free list
+shows its head cell in a register. The granted parser takes that cell at the
+end of the cycle and writes it into the link entry of its previous cell through
+port A in the same cycle. The head cell of a frame has no link write.
+
+A cell that the walker pushes in cycle *w* can be popped from cycle *w* + 2 on.
+The free list reloads its head register from the EBR, and a read at the edge
+of the push would return unknown data, so the count of poppable cells lags the
+push by one cycle.
+
+A parser that requests a cell when no cell can be popped drops the frame and
+raises ABORT for the cells that it already holds. A frame that passes 1,522
+bytes, fails its checks or loses its receive clock is aborted the same way.
+
+Refcount Pipeline
+-----------------
+
+One request is granted per cycle. Each requester holds its request in a
+register until the grant, and can load the next request in the cycle of the
+grant.
+
+================  =====  ========  ============  ===============================================
+Requester         Count  Request   Order         While it waits
+================  =====  ========  ============  ===============================================
+Dispatch          1      ADMIT     first         holds the last group of the next packet
+Egress port       8      RELEASE   round robin   the reader holds at the end of its next copy,
+                                                 and the flush pops no word
+Parser            8      ABORT     round robin   starts no new frame
+Lookup            1      ABORT     round robin   takes no further lookup result
+================  =====  ========  ============  ===============================================
+
+The round robin runs over the 17 requesters below ADMIT, so between raising a
+request and its grant every other round-robin requester is granted at most
+once.
+
+The only stall is the reclaim credit. A RELEASE can end a chain into the
+released queue, and an ADMIT or ABORT into the unadmitted queue. Every request
+in the pipeline can end a chain, so a request is eligible only while
+
+   occupancy of its reclaim queue + valid(MOD) + valid(WR) < 16.
+
+ADMIT is granted when it is eligible, and otherwise the round robin grants the
+next eligible requester. No stall is needed for two requests on one head. The
+bypasses below cover every distance between them.
+
+=====  =======  =================================================================
+Cycle  Stage    Action
+=====  =======  =================================================================
+t      GRANT    The arbiter picks a request. The head is registered as the read
+                address of the refcount table and the request into MOD.
+t + 1  MOD      The count of the head is taken from the bypass or the read data,
+                the new count is computed and the zero flag is set.
+t + 2  WR       At the end of the cycle the count is written, a zero pushes
+                the chain onto its reclaim queue, and an ADMIT retires.
+t + 3  RET      The retired register holds the head and count written at the end
+                of t + 2.
+=====  =======  =================================================================
+
+=========  =================  =============  ====================
+Request    New count          Writes table   Ends the chain when
+=========  =================  =============  ====================
+ADMIT      total              yes            total is zero
+RELEASE    count - amount     yes            new count is zero
+ABORT      none               no             always
+=========  =================  =============  ====================
+
+A RELEASE in MOD takes its count from the newest source that holds its head.
+
+=================================  ===================  =========================================
+Head found in                      Count taken from     Because
+=================================  ===================  =========================================
+WR (granted one cycle earlier)     WR new count         the write has not happened yet
+RET (granted two cycles earlier)   RET count            the write landed at the edge of this read
+neither                            refcount read data   the table is up to date
+=================================  ===================  =========================================
+
+WR takes precedence over RET when both hold the head. A count below the amount
+is a protocol error.
+
+Egress
+------
+
+A bundle word becomes visible to the reader and to a flush only after the
+ADMIT write of its packet has retired (Design Review of the Router
+Architecture, finding 2).
+
+Every egress queue keeps a visible limit and a four-entry mark FIFO. In the
+cycle of a packet's last group, every queue pushes its write pointer, after any
+word taken in that cycle, as that packet's mark. It does this whether or not it
+took a word. At the edge where an ADMIT write lands, every queue pops its
+oldest mark into its visible limit. An ADMIT of zero retires the same way. The
+dispatch holds the last group of a packet while the previous ADMIT waits for
+its grant, so ADMITs retire in dispatch order and each retirement pairs with
+the oldest mark. A mark is held for three cycles after the last group (GRANT,
+MOD and WR of its ADMIT), so at one packet per cycle three entries are in use
+and the fourth is margin.
+
+The reader takes the oldest visible word when it is idle and its port is not
+flushing. It reads the chain once per copy and raises RELEASE with an amount of
+one after the last row of each copy.
+
+The port's charge falls in WR by the cells of every released copy, except for
+a RELEASE that ends the chain. That RELEASE keeps the charge of one copy until
+the walker has pushed the last cell of the chain, which the buffer reserve
+needs (Specification, section Buffer reserve).
+
+When the link of a port goes down, the queue is flushing from the next cycle.
+
+* The queue takes no bundle word, and the copies offered to it are dropped and
+  counted at enqueue.
+* The reader finishes the copy in progress. Its RELEASE covers that copy and
+  the copies of the word not yet started.
+* The flush then pops one visible word per cycle while the release register of
+  the port is free, and raises one RELEASE for all copies of the word.
+* Words taken before the link went down stay pending until their ADMIT retires,
+  and are then flushed.
+
+Flushing ends when the link is up again, the queue is empty and the reader is
+idle.
+
+Reclaim Walker
+--------------
+
+The walker takes the oldest chain of the unadmitted queue, or when that queue
+is empty the oldest chain of the released queue. It finishes the chain that it
+is walking before it takes another. In every cycle it pushes its current cell
+onto the free list and, unless that cell is the last, reads the cell's link
+through port B. The read data is the next cell in the following cycle. A chain
+that ends while the walker is busy waits in its queue, and the walker takes
+the next chain in the cycle in which it pushes the last cell of the current
+one, so chains follow without a gap. After the last cell of a released chain
+it returns the charge of one copy to the port in the entry.
+
+Note that the head cell is back on the free list before the rest of its chain.
+A new frame can take it as its own head while the walker still returns the old
+tail. This is correct, because the walker no longer reads the head's link.
+
+Requests That Meet
+------------------
+
+===================================================  =========================================================
+Case                                                 Outcome
+===================================================  =========================================================
+Two RELEASEs of one packet raised in one cycle       granted in successive cycles, the second through the WR
+                                                     bypass
+RELEASEs of one head granted two cycles apart        the second reads through the RET bypass
+RELEASEs of one head granted in three successive     the third takes the WR count
+cycles
+ADMIT and RELEASE of one packet                      never in the pipeline together, because the first
+                                                     RELEASE is granted at least two cycles after the cycle
+                                                     of the ADMIT write
+Flush while the ADMIT of a queued packet is pending  the flush waits for the retirement, then releases
+Link down during a 32-copy dispatch                  words already taken count in the total and are flushed
+                                                     after the retirement, later groups are dropped
+ADMIT with a total of zero                           the chain is reclaimed in WR, and every queue pops a mark
+A chain ends while the walker is busy                it waits in its reclaim queue, and unadmitted chains
+                                                     are walked first
+A reclaim queue without room for the pipeline        the requests that end chains there are not granted,
+                                                     and the others are
+ALLOC pop and walker push in one cycle               both proceed, the pushed cell is poppable two cycles later
+Walker link read and ALLOC link write of one cell    cannot happen, the cells belong to different owners
+Two parsers request a cell in one cycle              round robin, the other waits a cycle
+No poppable cell                                     the frame is dropped and its cells are aborted
+Reader copy in progress when the link drops          the reader finishes it, then the flush takes over
+===================================================  =========================================================
+
+Verification
+------------
+
+Two Murphi models check the protocol at a reduced size where requests collide.
+You run them outside CI with ``make model``, which needs rumur (Debian package
+``rumur``) and gcc. It generates each verifier with rumur, compiles it with
+``gcc -O2 -mcx16`` and fails when a model reports an error or runs past five
+minutes. Every field that a state does not use is set
+to undefined, so that states differing only in stale fields are counted once.
+
+``model/cell_lifetime.m`` is the message model. The refcount manager handles
+each message in one atomic step, and every agent (two parsers, the lookup,
+the dispatch, two egress queues with their readers, the walker) moves in any
+interleaving. A message that the state of its chain does not accept is an
+assertion failure.
+
+``model/refcount_pipeline.m`` is the pipeline model. One rule is one clock
+cycle with the GRANT, MOD, WR and RET registers, all four tables, the mark
+FIFOs, the credit stall and both bypasses, and nothing else. Its inputs in each
+cycle are the parser action, the lookup result, the grant among waiting
+requesters, one link change and a read-port stall for each reader.
+
+====================  =================================  =================================
+Size                  Message model                      Pipeline model
+====================  =================================  =================================
+Cells                 3                                  3
+Parsers               2                                  1
+Egress ports          2                                  2
+Cells per frame       2                                  2
+Copies per packet     up to 3, groups of 2 (2 groups)    up to 3, groups of 2 (3 groups)
+Queue limit           2 cells                            2 cells
+Reclaim queues        1 + 1                              3 + 3
+Marks per queue       none (atomic retirement)           3
+====================  =================================  =================================
+
+Both models make these checks.
+
+* Ownership. A cell is free and on the free list exactly once, or it belongs to
+  one frame in reception, or to one stored packet. Every live chain is linked
+  through its own cells. ALLOC takes only free cells, and RECLAIM returns only
+  cells of the chain being reclaimed.
+* Data. A reader reads only cells of its own packet, and every queued, read or
+  released copy refers to a packet that still holds its chain. The message
+  model also checks that the count equals the copies still held.
+* Order. Visible words come before pending ones, and a retirement shows only
+  its own packet's words.
+* Deadlock. Once traffic stops, every cell returns to the free list. The
+  message model stops new frames and link changes. Rumur then reports any
+  drain state without a move as a deadlock, and checks that a state with all
+  cells free can be reached from every drain state. The pipeline model runs a
+  deterministic drain from every reachable state (frames end good, lookups
+  miss, the lowest eligible requester is granted, no stalls) and requires all
+  cells free within 24 cycles.
+
+Cover properties make sure that the colliding cases are reached. Among them
+are a link that goes down while a packet is being dispatched with a word
+already taken on that port, two releases of one packet in one cycle, both
+bypasses, a full reclaim queue and an ALLOC in the cycle of a walker push.
+
+===================  ========  =========  =====================================
+Model                States    Time       Run
+===================  ========  =========  =====================================
+cell_lifetime        725,962   44 s       ``make model``, 15 threads
+refcount_pipeline    478,543   57 s       ``make model``, 15 threads
+===================  ========  =========  =====================================
+
+The times come from the last run of ``make model``, on a machine shared with
+other jobs. Runs of the same verifiers outside make took 50 s and 61 s. The
+whole target, with the six verifiers generated and compiled, took 4 min 56 s,
+and ``make -j`` shortens it.
+
+The longest drain in the pipeline model is 16 cycles. With the drain limit set
+to 15 the run fails, and with 16 it passes.
+
+A separate run of the pipeline model, with assertions added that no RELEASE in
+MOD finds the ADMIT of its own packet in WR or RET, passed with 479,749 states.
+Those assertions are not kept in the model, because they would report the
+early variant below before its refcount underflow.
+
+``make model`` also builds wrong variants and passes only when each of them
+fails with its own error.
+
+====================================  ====================================  =========================================
+Variant                               Change                                Error
+====================================  ====================================  =========================================
+cell_lifetime_early                   words visible when taken              RELEASE before the packet's ADMIT has
+                                                                            retired
+refcount_pipeline_early               words visible when taken              refcount underflow
+refcount_pipeline_no_write_bypass     no WR bypass                          a cell is not back on the free list
+refcount_pipeline_no_retired_bypass   no RET bypass                         refcount read collided with a write
+====================================  ====================================  =========================================
+
+``make model-mutants`` runs ``model/mutants.py``. It plants one fault for every
+assertion, invariant, drain check and cover that the variants above do not
+already make fail, and requires that exactly that check reports it first.
+Where an earlier check would catch the fault first, the mutant makes that
+check vacuous. A cover is planted by making its case unreachable. The last
+run caught all 59 mutants (40 faults and 19 covers) in about 20 minutes.
+
+The models leave out the following.
+
+* Rates and sizes at full scale. Queue limits, the 16-entry reclaim queues and
+  the 24-cell chains are checked only by their rules, not by their numbers.
+* Reclaim queue overflow in the pipeline model. With three cells the walker
+  always frees an entry in time at any queue depth, so the model shows that
+  the credit stall causes no deadlock but cannot show that it is needed. The
+  message model, whose walker may wait, overflows its queue without the room
+  check (mutant lifetime_no_reclaim_room).
+* A walker link read that meets an ALLOC link write needs four cells, so at
+  this size only a mutant reaches that check.
+* In the pipeline model, ALLOC arbitration between parsers, and the link reads
+  of the egress readers on port A, which are taken as immediate.
+* The charge rule of a RELEASE that ends a chain. Both models return a copy's
+  charge when its RELEASE is raised. The rule changes only which copies are
+  dropped, and none of the checks depends on it.
+* The walker order is exercised only in the message model (cover "an
+  unadmitted chain passes a released one"). With three cells the pipeline model
+  never has chains waiting in both queues. No check depends on the order, which
+  serves the buffer reserve.
+* The round robin. The pipeline model grants any eligible requester, which
+  includes every round-robin order.
+* In the pipeline model, the second group of a three-group packet goes to
+  ports outside the model, which drop it.
+
+Test Cases
+----------
+
+Each counterexample that the models produced, planted or found, is a test for
+the top-level testbench. The names in parentheses are the variants of ``make
+model`` and the mutants of ``model/mutants.py`` whose counterexamples a test
+repeats. After every test the testbench drains the design and checks that all
+2,816 cells are on the free list, each exactly once.
+
+1. A single-copy packet on an idle port. Check that the reader starts only
+   after the ADMIT write of its packet (cell_lifetime_early).
+2. A 32-copy packet dispatched over four groups, with the link of a port that
+   took eight copies in the first group dropped in that cycle. Check that the
+   flush releases those copies only after the ADMIT write, that the later
+   groups for that port are counted as enqueue drops, and that no refcount
+   underflow is reported (refcount_pipeline_early). In the model, words made
+   visible early were still safe while a packet had two groups, because the
+   ADMIT is granted first. The hazard needs three or more groups.
+3. A two-cell packet with one copy on each of two idle ports, so that both
+   readers release in the same cycle (refcount_pipeline_no_write_bypass).
+4. The same packet with one reader delayed by read-port contention, so that
+   the releases are granted two cycles apart. Check that no refcount read
+   collision is reported (refcount_pipeline_no_retired_bypass).
+5. A one-cell packet with three copies on two ports, so that releases of one
+   head are granted in three successive cycles (pipeline_bypass_order).
+6. A two-cell frame aborted while the free list is nearly empty, so that the
+   next frame takes the old head while the walker returns the old tail. Check
+   the copies of the new frame against the reference model. The message model
+   reached this case while its own bookkeeping was being written.
+7. A multi-copy packet partly dropped at a full queue. Check that the ADMIT
+   total counts only the copies taken, and that sent plus dropped equals
+   offered (lifetime_drops_counted).
+8. A packet whose legs are all pruned, and one whose copies are all dropped.
+   Check that each chain returns at once and that the next packet still
+   becomes visible on every port (lifetime_hit_not_dispatched,
+   pipeline_hit_not_dispatched, pipeline_no_mark).
+9. Back-to-back one-group packets, and a packet with two groups for one port.
+   Check the copy order on each port (lifetime_first_word_hidden,
+   pipeline_mark_before_word, pipeline_one_mark).
+10. A packet with copies on two ports, with the link of one port dropped while
+    its reader is in the middle of a copy of a two-copy word. Check every copy
+    against the reference model and that each copy is released exactly once
+    (lifetime_release_kept, lifetime_reclaim_at_one,
+    lifetime_reader_after_reclaim, pipeline_zero_at_one,
+    pipeline_reader_after_reclaim).
+11. A flush of a word with several copies. Check that no refcount underflow is
+    reported (lifetime_admit_one).
+12. Good frames of one and two cells, frames aborted at every length from 1 to
+    24 cells (truncation, bad FCS, lost receive clock, empty free list), and
+    lookup misses in a row and next to hits (lifetime_abort_one_cell,
+    pipeline_abort_one_cell, lifetime_parser_kept, pipeline_parser_kept,
+    lifetime_miss_not_popped, pipeline_miss_not_popped,
+    lifetime_stored_frame_kept, pipeline_stored_frame_kept,
+    lifetime_link_not_written, pipeline_link_not_written).
+13. Many chains ending in successive cycles while the walker returns a 24-cell
+    chain. Check that no request is granted while the reclaim queue lacks room
+    (lifetime_no_reclaim_room, lifetime_never_reclaimed, lifetime_livelock,
+    pipeline_walker_stopped, pipeline_walker_stuck, lifetime_chain_not_marked,
+    pipeline_chain_not_marked).
+14. Frames received on one port while the walker returns a multi-cell chain.
+    Check that no link table read and write of one cell meet, and that the
+    free list never holds a cell twice (pipeline_link_write_to_walker,
+    lifetime_alloc_without_pop, pipeline_alloc_without_pop,
+    lifetime_free_not_pushed, pipeline_free_not_pushed, lifetime_pushed_twice).
+15. After the drain, read the refcount table from the testbench and check
+    that every entry is zero (pipeline_zero_not_written).
+16. Copies of multi-cell frames that fill a queue to exactly its 320-cell
+    limit, then one more. Check that the last copy is dropped and counted
+    (lifetime_no_charge_limit, pipeline_no_charge_limit).

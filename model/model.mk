@@ -1,0 +1,104 @@
+# Murphi models of the cell lifetime
+
+MODEL_BUILD := build/model
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS := -O2 -mcx16
+
+MODEL_RUNS := cell_lifetime refcount_pipeline
+MODEL_NEGATIVE := cell_lifetime_early refcount_pipeline_early \
+                  refcount_pipeline_no_write_bypass refcount_pipeline_no_retired_bypass
+
+.PHONY: model model-negative model-mutants model-force
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass) model-negative
+
+model-negative: $(MODEL_NEGATIVE:%=$(MODEL_BUILD)/%.fail)
+
+# Every check in the models must catch its own mutant. This takes about
+# twenty minutes, so the model target does not run it.
+model-mutants: | $(MODEL_BUILD)
+	python3 model/mutants.py $(MODEL_BUILD)/mutants
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+# Deadlock checks
+
+# The pipeline model checks deadlock with its own drain rule. Its link
+# inputs can always toggle, so a stuttering state never occurs there.
+$(MODEL_BUILD)/cell_lifetime%: RUMUR_FLAGS := --deadlock-detection stuttering
+$(MODEL_BUILD)/refcount_pipeline%: RUMUR_FLAGS := --deadlock-detection off
+
+# Wrong variants, each with the error that it must report
+
+$(MODEL_BUILD)/cell_lifetime_early.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/refcount_pipeline_early.m: model/refcount_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/refcount_pipeline_no_write_bypass.m: model/refcount_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  WRITE_BYPASS : true;/  WRITE_BYPASS : false;/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/refcount_pipeline_no_retired_bypass.m: model/refcount_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  RETIRED_BYPASS : true;/  RETIRED_BYPASS : false;/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/cell_lifetime_early.fail: \
+  MODEL_EXPECT := RELEASE before the packet's ADMIT has retired
+$(MODEL_BUILD)/refcount_pipeline_early.fail: \
+  MODEL_EXPECT := refcount underflow
+$(MODEL_BUILD)/refcount_pipeline_no_write_bypass.fail: \
+  MODEL_EXPECT := a cell is not back on the free list
+$(MODEL_BUILD)/refcount_pipeline_no_retired_bypass.fail: \
+  MODEL_EXPECT := refcount read collided with a write of the same head
+
+# Verifiers
+
+$(MODEL_BUILD)/%.c: model/%.m | $(MODEL_BUILD)
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	gcc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# A run passes only when the verifier finishes in time and finds no error.
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier model-force
+	@echo "model: checking $*"
+	@rm -f $@
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* did not finish in $(MODEL_TIMEOUT) s"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
+	  grep -m 1 -A 2 "error trace for\|not hit\|error(s) found" $(MODEL_BUILD)/$*.log; \
+	  echo "model: $* failed, see $(MODEL_BUILD)/$*.log"; exit 1; \
+	fi
+	@grep -A 2 "State Space Explored" $(MODEL_BUILD)/$*.log | tail -n 1 \
+	  | sed 's/^[[:space:]]*/model: $* passed, /'
+	@touch $@
+
+# A wrong variant passes only when it finishes with its own error.
+$(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier model-force
+	@echo "model: expecting $* to fail"
+	@rm -f $@
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* did not finish in $(MODEL_TIMEOUT) s"; exit 1; \
+	fi; \
+	if [ $$status -eq 0 ] || ! grep -q "$(MODEL_EXPECT)" $(MODEL_BUILD)/$*.log; then \
+	  echo "model: $* did not report \"$(MODEL_EXPECT)\", see $(MODEL_BUILD)/$*.log"; \
+	  exit 1; \
+	fi
+	@echo "model: $* failed as expected with \"$(MODEL_EXPECT)\""
+	@touch $@
+
+model-force:
