@@ -11,54 +11,111 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), skeleton core (`skeleton/`) |
+| `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), core (`core/`), units (`mac/`, `ingress/`, `lookup/`, `fanout/`, `buffer/`, `egress/`, `host/`), skeleton core (`skeleton/`) |
 | `constraints/` | frozen pin plan `pins.csv` and the generated `router.lpf` |
-| `doc/` | specification, interface, pinout, clocking, interface budgets, design review |
-| `flow/` | synthesis, place-and-route, report and placement picture scripts |
-| `scripts/` | generators of the pin plan and of the hash and SECDED tables |
-| `tb/` | testbenches and the simulation models of the ECP5 primitives |
-| `tests/` | checks of the project's own checks, and test inputs in `tests/cases/` |
+| `doc/` | specification, interface, pinout, clocking, interface budgets, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
+| `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
+| `refmodel/` | bit-exact C++ reference model |
+| `flow/` | synthesis, place and route, report, crossing, hold, I/O-setting, unit-utilization and placement-picture scripts |
+| `scripts/` | generators of the pin plan and of the hash and SECDED tables, and the planted-fault scripts |
+| `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`), skeleton testbench and the ECP5 primitive models (`sim/`) |
+| `tests/` | test inputs written by the project (`cases/`), the planted-fault table, the known-miss list and the checks of the project's own checks |
 | `runs/` | records of place-and-route runs |
 
 ## Build and test
 
 The tools are those of the machine: Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 with the Trellis
-database, ecppack, Verilator 5.046, Icarus Verilog 13 and g++. `build/` holds every output.
+database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`, rumur from Debian.
+`build/` holds every output.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: checks of the generated files and of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), and every unit test |
+| `make test` | the test command: checks of the generated files and of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), the reference model's cases, every unit test and the short top-level suite |
 | `make lint` | Verilator `-Wall` and slang on the whole design |
-| `make synth` | `synth_ecp5` of the whole design |
+| `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
-| `make pnr` | place, route and bitstream of the whole design, with the clock report |
-| `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, the routed delay of every clock-domain crossing against its bound, and the placement picture |
+| `make pnr` | place, route and bitstream of the whole design, with the clock report and the hold check |
+| `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
+| `make test-top-full` | the full-length top-level tests |
+| `make model` | the Murphi models (outside CI) |
+| `make mutants` | the planted faults of `tests/mutations/table.csv`, each of which the checks must catch |
 | `make release` | every result above from a clean checkout |
 
 `.ci/run` installs the distribution packages that it uses and runs `make lint`, `make test`,
-`make synth pack` and `make skeleton`.
+`make synth pack`, `make skeleton` and `make mutants`.
 
 ## Status
 
-Figures below come from commit `bf3976b` (run record `runs/skeleton/record.rst`).
+Figures below come from commit `HEAD_COMMIT` unless a line names another run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
-  database by `scripts/pinplan.py --check`.
+  database by `scripts/pinplan.py --check`; both PLLs, twelve primary clocks, the I/O cell settings of
+  `doc/io_settings.txt` checked in the netlist by `flow/io_check.py`.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
-  and packs on the frozen LPF with every clock constrained, on four seeds, every clock passing,
-  hold passing and every crossing within its bound.
+  and packs on the frozen LPF with every clock constrained, on four seeds, with every clock passing,
+  hold passing and every crossing within its bound (`runs/skeleton/record.rst`).
+- Every unit of the main path is in the top level at full size: eight MACs with 512 x 36 FIFOs,
+  eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
+  leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
+  with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
+- `make test` passes: 26 of 26 short top-level tests against the bit-exact reference model (forwarding,
+  32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
+  bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
+  dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
+  transmit reset in mid-copy, two-cell copies and the reserve), every unit test, 123 reference-model
+  cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
+- `make model` runs both Murphi models without error in under five minutes each and four wrong
+  variants that must fail.
+- Synthesis of the whole design: 54,996 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 48,167 flops
+  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
+- CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
 
 Open:
-- The datapath (MACs, parsers, lookup, lanes, compaction, cell buffer, egress, host port) is not yet in
-  the top level. The skeleton core stands in for it.
-- Hold is checked by `flow/hold.py` on nextpnr's SDF, whose model gives the primary clock network
-  zero delay. The skew that the design tolerates is the worst hold slack (0.359 ns on the skeleton).
-- The crossing check (`flow/crossings.py`) runs on the skeleton only, whose crossings are those of
-  its loop FIFOs and monitors.
-- The planted-fault check of CI (three faults drawn from a fixed table) is not yet written.
+- Timing closure of the whole design. The first full place and route (`runs/full-first/record.rst`)
+  placed the design but its placement estimates the core clock at 41.9 to 52.2 MHz against 90 MHz, and
+  router1 had not finished routing after an hour. See Known issues.
+- The full-length top-level runs (`make test-top-full`) and line coverage have not been run on the
+  integrated design. The gate-level smoke test of the synthesized netlist is not written.
 
 ## Known issues
 
-- Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on
-  3.3 V pins only. Those pins keep the device default.
+Each line gives the figure and, where it is known, the cause.
+
+- Full device timing (first run, placement estimates, not routed): core clock 41.9 MHz (static placer,
+  seed 1) and 52.2 MHz (seed 3), SRAM clock 96 to 103 MHz against 150, transmit clock 72 MHz against
+  125, receive clocks 65 to 133 MHz against 125. Out of context every unit but the host port reached
+  120 MHz, so the loss is in placement across the die: the 256-bit buffer read and write networks, the
+  eight per-port paths drawn towards the core, and reset nets spanning both side banks. router1 did
+  not converge within an hour (about 150,000 arcs left); a run with router2 was still routing.
+- Host port, out of context: 114.9 MHz on the core clock against the 120 MHz goal, about 5,700 LUTs
+  and 9 EBRs against the unit table's estimates of 2,200 and 4.
+- Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
+  seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
+- Prefix-sum compaction and dispatch take 9,773 LUTs against the unit table's 2,500, mostly packing
+  each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
+  refcount manager take 96 EBRs against 84 (88 data, 8 tables).
+- Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
+  table (fan-out 78 to 122 ns, cell buffer read 56 ns, lookup 17.8 ns more). The total is still
+  inside 2 us and `tb_latency_idle_port` passes, but the table has not been updated.
+- The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
+  which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
+- Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
+  not affected (5.0 cycles per packet), but the specification says fewer groups are used.
+- A receive reset released during a preamble drops that frame; the specification counts a frame from
+  its SFD. The test plan's case of an SFD just after the release is not exercised.
+- Several ports flushing at once hold their flushes back through the host's counter queues (a
+  back-pressure added at integration); the flush then takes longer than one copy per cycle.
+- The drain check reads `FREE_CELLS` and `PORT_CHARGE` only: there is no per-cell bitmap and the epoch
+  counts have no register.
+- The PLL-unlock reset, jabber, runt storm, reclaim under flush, the h2 group move and the select-pair
+  tests of the test plan are not written at top level (the lookup unit test moves an h2 group under
+  traffic and the reference model separates a pair that shares h1_0 and h2).
+- The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
+  says what they leave out.
+- Icarus cannot build the top-level testbench (DPI-C), so the four-state run covers the skeleton and
+  the units that have Icarus benches, not the integrated top level.
+- Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
+  that the design tolerates is its worst hold slack (0.359 ns on the skeleton).
+- Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on 3.3 V
+  pins only. Those pins keep the device default.
