@@ -355,7 +355,7 @@ assertion, invariant, drain check and cover that the variants above do not
 already make fail, and requires that exactly that check reports it first.
 Where an earlier check would catch the fault first, the mutant makes that
 check vacuous. A cover is planted by making its case unreachable. The last
-run caught all 59 mutants (40 faults and 19 covers) in about 20 minutes.
+run caught all 60 mutants (40 faults and 20 covers) in 24 minutes.
 
 The models leave out the following.
 
@@ -435,12 +435,12 @@ repeats. After every test the testbench drains the design and checks that all
     pipeline_abort_one_cell, lifetime_parser_kept, pipeline_parser_kept,
     lifetime_miss_not_popped, pipeline_miss_not_popped,
     lifetime_stored_frame_kept, pipeline_stored_frame_kept,
-    lifetime_link_not_written, pipeline_link_not_written).
+    lifetime_link_not_written, pipeline_link_not_written, lifetime_livelock).
 13. Many chains ending in successive cycles while the walker returns a 24-cell
-    chain. Check that no request is granted while the reclaim queue lacks room
-    (lifetime_no_reclaim_room, lifetime_never_reclaimed, lifetime_livelock,
-    pipeline_walker_stopped, pipeline_walker_stuck, lifetime_chain_not_marked,
-    pipeline_chain_not_marked).
+    chain. Check that no request is granted while its reclaim queue lacks
+    room, and that unadmitted chains are walked first (lifetime_no_reclaim_room,
+    lifetime_never_reclaimed, pipeline_walker_stopped, pipeline_walker_stuck,
+    lifetime_chain_not_marked, pipeline_chain_not_marked).
 14. Frames received on one port while the walker returns a multi-cell chain.
     Check that no link table read and write of one cell meet, and that the
     free list never holds a cell twice (pipeline_link_write_to_walker,

@@ -1,6 +1,6 @@
 # Murphi models of the cell lifetime
 
-MODEL_BUILD := build/model
+MODEL_BUILD := $(or $(BUILD),build)/model
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 
@@ -16,7 +16,7 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass) model-negative
 model-negative: $(MODEL_NEGATIVE:%=$(MODEL_BUILD)/%.fail)
 
 # Every check in the models must catch its own mutant. This takes about
-# twenty minutes, so the model target does not run it.
+# 25 minutes, so the model target does not run it.
 model-mutants: | $(MODEL_BUILD)
 	python3 model/mutants.py $(MODEL_BUILD)/mutants
 

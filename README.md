@@ -37,7 +37,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make pnr` | place, route and bitstream of the whole design, with the clock report and the hold check |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
 | `make mutants` | the planted faults of `tests/mutations/table.csv`, each of which the checks must catch |
 | `make release` | every result above from a clean checkout |
 
