@@ -65,8 +65,9 @@ synth:
 	python3 flow/io_check.py $(BUILD)/synth/router.json
 	python3 flow/units.py $(BUILD)/synth/router.json --check-rx-fifo
 
+# the heap placer cannot legalize the whole design, so it takes the static placer
 pnr: synth
-	flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
+	PLACER=static flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
 	python3 flow/hold.py $(BUILD)/pnr/router.sdf
 

@@ -46,7 +46,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `HEAD_COMMIT` unless a line names another run.
+Figures below come from commit `8a9bef1`, on which `.ci/run` passed in a clean clone, unless a line names another run; its RTL is that of `6c2606c`, which the synthesis figures come from.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -96,8 +96,9 @@ Each line gives the figure and, where it is known, the cause.
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
-  table (fan-out 78 to 122 ns, cell buffer read 56 ns, lookup 17.8 ns more). The total is still
-  inside 2 us and `tb_latency_idle_port` passes, but the table has not been updated.
+  table (fan-out 78 to 122 ns, cell buffer read 56 ns, lookup 17.8 ns more). `tb_latency_idle_port`
+  measures at most 1,408 ns to the idle port against 2,000 ns under load on the other seven, but the
+  table (1.35 us) has not been updated.
 - The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
   which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
