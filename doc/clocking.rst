@@ -221,11 +221,34 @@ it.
 Primary clock network
 ---------------------
 
-nextpnr-ecp5 inserts a DCCA on each clock and routes it onto one of 16
-primary clock channels, so the twelve clocks take 12 of them. Note that
-nextpnr lets only channels 0 to 7 drive ordinary logic inputs as well. A clock that
-feeds a LUT or a flip-flop data pin needs one of those eight, so keep every
-clock off data pins (MDC is generated as data for this reason).
+Each clock reaches the primary network through a DCCA and takes one of its 16
+channels, so the twelve clocks take 12 of them. nextpnr-ecp5 0.11.1 gives a
+clock whose loads include anything but a flip-flop clock, a LUT RAM write
+clock or an I/O register clock only one of channels 0 to 7, and that includes
+the clock pins of a block RAM. It visits the DCCAs one at a time, gives each
+the lowest free channel, and routes a clock that finds none of its channels
+free in general routing without a warning. It visits the DCCAs that it
+inserts itself first, in the order of their load counts from the smallest, and
+those of the netlist after them.
+
+The plan therefore keeps block RAM on two clocks only and fixes the order:
+
+* Only ``core_clk`` and ``tx_clk`` clock block RAM. The receive FIFO crosses
+  into the core through a 16-word FIFO in LUT RAM and lies in a block RAM on
+  ``core_clk`` (see the MAC design), so no ``rx_clk[i]`` reaches a block RAM.
+* ``rtl/io/clock_reset.sv`` instantiates the DCCAs of the eight receive
+  clocks, ``host_clk`` and ``sram_clk``. nextpnr inserts the two for
+  ``core_clk`` and ``tx_clk`` and visits them first, so they take channels 0
+  and 1.
+
+The global routing lines of the nextpnr log name every clock that reached the
+primary network, and ``flow/report.py`` fails a run in which any of the twelve
+is missing. The first place and route of the whole design, before this rule,
+left ``core_clk`` and ``tx_clk`` in general routing: ten clocks then drove
+block RAM, and the eight receive clocks took channels 0 to 7 first.
+
+Keep every clock off LUT and flip-flop data pins as well (MDC is generated as
+data for this reason).
 
 A probe design was placed and routed to check this plan. It held both PLLs with the settings above, the eight RXC pins, each
 feeding five DELAYG and IDDRX1F receive cells, eight transmit groups of
@@ -357,12 +380,12 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - Direction
      - Synchronizer
      - Bound (ns)
-   * - Receive FIFO write pointer, 10-bit gray
+   * - Receive crossing FIFO write pointer, 5-bit gray
      - 8
      - ``rx_clk[i]`` to core
      - 2 stages per bit
      - 6.9
-   * - Receive FIFO read pointer, 10-bit gray
+   * - Receive crossing FIFO read pointer, 5-bit gray
      - 8
      - core to ``rx_clk[i]``
      - 2 stages per bit

@@ -26,7 +26,9 @@ def clock_of(event):
     if not event or "async" in event:
         return "async"
     name = event.split()[-1].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return re.sub(r"\[\d+\]$", "", name)
+    # the receive and host clocks are named by their pins, not by their global buffers' outputs
+    name = {"host_clock": "host_clk"}.get(name, name)
+    return re.sub(r"\[\d+\]$", "", re.sub(r"^rx_clock\[", "rgmii_rxc[", name))
 
 
 def bound_for(launch, capture):

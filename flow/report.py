@@ -12,14 +12,19 @@ CLOCKS = {
     **{f"rgmii_rxc[{port}]": 125.0 for port in range(8)},
 }
 
+# The receive and host clocks pass through global buffers in the netlist, whose output nets
+# carry the names below; the report speaks of them by the pins that they come from.
+BUFFERED = {"host_clock": "host_clk", **{f"rx_clock[{port}]": f"rgmii_rxc[{port}]" for port in range(8)}}
+
 FMAX = re.compile(r"Max frequency for clock\s+'(?P<net>[^']+)':\s+(?P<mhz>[\d.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
 DELAY = re.compile(r"Max delay (?P<from>.+?)\s+->\s+(?P<to>.+?)\s*:\s+(?P<ns>[\d.]+) ns")
+GLOBAL = re.compile(r"routing clock net (?P<net>\S+) using global (?P<network>\d+)")
 USE = re.compile(r"Info:\s+(?P<cell>\w+):\s+(?P<used>\d+)/\s*(?P<total>\d+)\s+(?P<percent>\d+)%")
 
 
 def clock_name(net):
-    net = net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return net.strip()
+    net = net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").strip()
+    return BUFFERED.get(net, net)
 
 
 def main():
@@ -45,6 +50,12 @@ def main():
     for match in USE.finditer(text):
         usage[match["cell"]] = (int(match["used"]), int(match["total"]))
 
+    # nextpnr leaves a clock that it cannot put on a global network to the general router
+    # without a warning, so every clock must be named in a global routing line
+    networks = {}
+    for match in GLOBAL.finditer(text):
+        networks[clock_name(match["net"])] = int(match["network"])
+
     failures = []
     print("Clock                 Fmax (MHz)  Target (MHz)  Result")
     for clock in args.clocks.split(","):
@@ -58,6 +69,11 @@ def main():
             failures.append(f"{clock}: {mhz:.2f} MHz against {target:.2f} MHz")
         if clock in CLOCKS and abs(target - CLOCKS[clock]) > 0.005 * CLOCKS[clock]:
             failures.append(f"{clock}: constrained at {target:.2f} MHz, the clock plan says {CLOCKS[clock]:.2f} MHz")
+    for clock in args.clocks.split(","):
+        if clock not in networks:
+            failures.append(f"{clock}: not routed on a global network")
+    print()
+    print("Global networks: " + ", ".join(f"{clock} {network}" for clock, network in sorted(networks.items(), key=lambda item: item[1])))
     for clock in sorted(set(fmax) - set(args.clocks.split(","))):
         mhz, target, verdict = fmax[clock]
         print(f"{clock:<20}  {mhz:>10.2f}  {target:>12.2f}  {verdict} (not in the clock plan)")

@@ -37,23 +37,32 @@ sed '0,/64.h/s/64.h\(.\)/64'"'"'h0/' rtl/pkg/router_hash_pkg.sv > "$scratch/hash
 cp refmodel/include/hash_masks.h "$scratch/hash/refmodel/include/"
 expect_failure hash_stale python3 scripts/gen_hash.py --check --root "$scratch/hash"
 
-# place-and-route report: a failed clock, a missing clock, an unfinished run
+# place-and-route report: a failed clock, a missing clock, a clock off the global networks, an
+# unfinished run
 log="$scratch/pnr.log"
-for entry in core_clock:90 sram_clock:150 tx_clock:125 'host_clk$TRELLIS_IO_IN:50' \
-             'rgmii_rxc[0]$TRELLIS_IO_IN:125' 'rgmii_rxc[1]$TRELLIS_IO_IN:125' 'rgmii_rxc[2]$TRELLIS_IO_IN:125' \
-             'rgmii_rxc[3]$TRELLIS_IO_IN:125' 'rgmii_rxc[4]$TRELLIS_IO_IN:125' 'rgmii_rxc[5]$TRELLIS_IO_IN:125' \
-             'rgmii_rxc[6]$TRELLIS_IO_IN:125' 'rgmii_rxc[7]$TRELLIS_IO_IN:125'; do
-  echo "Info: Max frequency for clock '\$glbnet\$${entry%:*}': 200.00 MHz (PASS at ${entry##*:}.00 MHz)" >> "$log"
+network=0
+for entry in core_clock:90 sram_clock:150 tx_clock:125 host_clock:50 \
+             'rx_clock[0]:125' 'rx_clock[1]:125' 'rx_clock[2]:125' 'rx_clock[3]:125' \
+             'rx_clock[4]:125' 'rx_clock[5]:125' 'rx_clock[6]:125' 'rx_clock[7]:125'; do
+  echo "Info:     routing clock net ${entry%:*} using global $network" >> "$log"
+  network=$((network + 1))
+done
+for entry in core_clock:90 sram_clock:150 tx_clock:125 host_clock:50 \
+             'rx_clock[0]:125' 'rx_clock[1]:125' 'rx_clock[2]:125' 'rx_clock[3]:125' \
+             'rx_clock[4]:125' 'rx_clock[5]:125' 'rx_clock[6]:125' 'rx_clock[7]:125'; do
+  echo "Info: Max frequency for clock '${entry%:*}': 200.00 MHz (PASS at ${entry##*:}.00 MHz)" >> "$log"
 done
 echo "Info: Program finished normally." >> "$log"
 if ! python3 flow/report.py "$log" > "$scratch/report_good.log"; then
   echo "check_checks: FAIL report rejects a good log"
   failed=$((failed + 1))
 fi
-sed "s/'\$glbnet\$core_clock': 200.00 MHz (PASS/'\$glbnet\$core_clock': 80.00 MHz (FAIL/" "$log" > "$scratch/pnr_fail.log"
+sed "s/'core_clock': 200.00 MHz (PASS/'core_clock': 80.00 MHz (FAIL/" "$log" > "$scratch/pnr_fail.log"
 expect_failure report_failed_clock python3 flow/report.py "$scratch/pnr_fail.log"
-grep -v 'rgmii_rxc\[5\]' "$log" > "$scratch/pnr_missing.log"
+grep -v 'rx_clock\[5\]' "$log" > "$scratch/pnr_missing.log"
 expect_failure report_missing_clock python3 flow/report.py "$scratch/pnr_missing.log"
+grep -v 'routing clock net core_clock' "$log" > "$scratch/pnr_no_global.log"
+expect_failure report_clock_off_global python3 flow/report.py "$scratch/pnr_no_global.log"
 grep -v 'finished normally' "$log" > "$scratch/pnr_unfinished.log"
 sed "s/(PASS at 125.00 MHz)/(PASS at 100.00 MHz)/" "$log" > "$scratch/pnr_target.log"
 expect_failure report_wrong_target python3 flow/report.py "$scratch/pnr_target.log"

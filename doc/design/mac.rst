@@ -1,7 +1,7 @@
 Gigabit MACs
 ============
 
-Each port has one receive MAC (``rtl/mac/mac_rx.sv``) and one transmit MAC (``rtl/mac/mac_tx.sv``). Each contains its own 512 x 36 asynchronous FIFO (``rtl/common/async_fifo.sv``, one EBR), so the receive MAC hands 36-bit words to the core and the transmit MAC takes 36-bit words from the core. Both compute the IEEE 802.3 CRC-32 one byte per cycle with ``crc_byte`` of ``rtl/mac/mac_crc_pkg.sv``. You instantiate one of each per port in the core, next to the I/O ring cells ``rgmii_rx_io`` and ``rgmii_tx_io``.
+Each port has one receive MAC (``rtl/mac/mac_rx.sv``) and one transmit MAC (``rtl/mac/mac_tx.sv``). Each contains its own 512 x 36 FIFO in one EBR, so the receive MAC hands 36-bit words to the core and the transmit MAC takes 36-bit words from the core. The transmit FIFO is an asynchronous FIFO (``rtl/common/async_fifo.sv``) from ``core_clk`` to ``tx_clk``. The receive MAC crosses into the core through a 16 x 36 asynchronous FIFO in LUT RAM and keeps its 512 x 36 FIFO on ``core_clk`` (``rtl/common/sync_fifo.sv``), so that no receive clock drives a block RAM (see the primary clock network in the clock plan). Both compute the IEEE 802.3 CRC-32 one byte per cycle with ``crc_byte`` of ``rtl/mac/mac_crc_pkg.sv``. You instantiate one of each per port in the core, next to the I/O ring cells ``rgmii_rx_io`` and ``rgmii_tx_io``.
 
 Receive MAC
 -----------
@@ -49,7 +49,9 @@ Every frame writes its data words as they complete, including a runt. The runt r
 FIFO room
 ~~~~~~~~~
 
-A data word is written only if the FIFO, as seen on its write side, held fewer than 510 words in the cycle before. The level grows by at most one word per cycle, so at least one place is always left for the status word. The compare is made a cycle early to keep it off the FIFO write path. A data word that finds no room sets ``overflow`` and every later data word of that frame is dropped, so the core sees a prefix of the frame and then its status word. A status word is written whenever the FIFO is not full. If the core does not read while two frames end, the second status word can find the FIFO full and that frame is lost without a count. This needs the parser to stall for a whole frame, which no unit of the core does, because the parser empties the FIFO at 360 MB/s against 125 MB/s.
+The same rule holds at both FIFOs. A data word is written only if the FIFO, as seen on its write side, held fewer than its depth less two words in the cycle before (14 of 16 for the crossing FIFO, 510 of 512 for the receive FIFO). The level grows by at most one word per cycle, so at least one place is always left for the status word. The compare is made a cycle early to keep it off the FIFO write path. A data word that finds no room sets ``overflow`` and every later data word of that frame is dropped, so the core sees a prefix of the frame and then its status word. A status word is written whenever the FIFO is not full.
+
+The core side of the crossing FIFO takes a word in every cycle in which one is offered, and stores it in the receive FIFO or drops it under the rule above, ORing its own overflow flag into the status word. The crossing FIFO receives at most one word per receive cycle and is emptied at ``core_clk``, so it holds a few words at most and its own room rule is a guard only. If the core does not read the receive FIFO while two frames end, the second status word can find it full and that frame is lost without a count. This needs the parser to stall for a whole frame, which no unit of the core does, because the parser empties the FIFO at 360 MB/s against 125 MB/s.
 
 Pipeline
 ~~~~~~~~
@@ -70,7 +72,7 @@ The status word is therefore written 3.5 receive cycles after the last FCS bit i
 Resets
 ~~~~~~
 
-The MAC logic is reset by ``rx_reset`` or by the FIFO's write-side hold, so a reset from either side of the FIFO (``rx_reset``, ``core_reset``) clears the MAC and empties the FIFO as a unit. After the reset the MAC waits for RX_DV low before it looks for a preamble, so a frame under way at the release is ignored to its end. The write-side hold ends three ``rx_clock`` edges after ``rx_reset`` falls (the FIFO's reset synchronizer), and a frame whose preamble starts after that is received. A burst whose preamble has begun by then is ignored even if its SFD comes later, because a MAC that joins a burst cannot tell preamble bytes from frame data. The core side sees ``held`` high and no word while the FIFO is held, and the first word after the release is the first word of a frame.
+The MAC logic is reset by ``rx_reset`` or by the crossing FIFO's write-side hold, and the receive FIFO by its read-side hold (``held``), so a reset from either side (``rx_reset``, ``core_reset``) clears the MAC and empties both FIFOs as a unit. After the reset the MAC waits for RX_DV low before it looks for a preamble, so a frame under way at the release is ignored to its end. The write-side hold ends three ``rx_clock`` edges after ``rx_reset`` falls (the FIFO's reset synchronizer), and a frame whose preamble starts after that is received. A burst whose preamble has begun by then is ignored even if its SFD comes later, because a MAC that joins a burst cannot tell preamble bytes from frame data. The core side sees ``held`` high and no word while the FIFO is held, and the first word after the release is the first word of a frame.
 
 Transmit MAC
 ------------
@@ -144,8 +146,8 @@ Resources and timing
 =========  =====  ===========  =====  =============  ================  ================
 Unit       LUT4   Carry cells  FF     EBR (DP16KD)   Fmax, own clock   Fmax, core_clk
 =========  =====  ===========  =====  =============  ================  ================
-mac_rx     228    25           216    1              151.0 MHz         195.4 MHz
-mac_tx     329    27           169    1              142.2 MHz         141.2 MHz
+mac_rx     221    39           309    1              172.1 MHz         166.0 MHz
+mac_tx     326    27           206    1              147.7 MHz         149.1 MHz
 =========  =====  ===========  =====  =============  ================  ================
 
-``mac_tx`` also uses 9 ``TRELLIS_DPR16X4`` for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left is the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable.
+The figures are from the run of ``make ooc-mac`` on the commit that moved the receive FIFO onto ``core_clk``. ``mac_rx`` also uses 9 ``TRELLIS_DPR16X4`` for the crossing FIFO and ``mac_tx`` 9 for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left was the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable; the crossing FIFO now has 5-bit pointers.

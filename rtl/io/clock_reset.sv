@@ -14,6 +14,8 @@ module clock_reset (
   output logic core_clock,
   output logic sram_clock,
   output logic tx_clock,
+  output logic [7:0] rx_clock,
+  output logic host_clock,
   output logic core_pll_locked,
   output logic tx_pll_locked,
 
@@ -24,6 +26,20 @@ module clock_reset (
   output logic host_reset
 );
 
+  // Global clock buffers. nextpnr-ecp5 gives a clock that drives block RAM one of global
+  // networks 0 to 7 only, and visits the buffers that it inserts itself before those in the
+  // netlist, taking the lowest free network for each. The core and transmit clocks drive block
+  // RAM, so they are left for nextpnr to buffer and reach the first networks; the other ten
+  // clocks drive flops, LUT RAM and I/O registers only and are buffered here.
+  logic sram_pll_clock;
+
+  DCCA sram_buffer (.CLKI(sram_pll_clock), .CE(1'b1), .CLKO(sram_clock));
+  DCCA host_buffer (.CLKI(host_clk), .CE(1'b1), .CLKO(host_clock));
+
+  for (genvar port = 0; port < 8; port++) begin : rx_buffer
+    DCCA buffer (.CLKI(rx_clk[port]), .CE(1'b1), .CLKO(rx_clock[port]));
+  end
+
   // upper-left PLL: VCO 450 MHz from a 5 MHz PFD
   EHXPLLL #(
     .CLKI_DIV("5"), .CLKFB_DIV("18"), .FEEDBK_PATH("CLKOP"),
@@ -33,7 +49,7 @@ module clock_reset (
     .CLKI(ref_clk[0]), .CLKFB(core_clock), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(core_clock), .CLKOS(sram_clock), .CLKOS2(), .CLKOS3(),
+    .CLKOP(core_clock), .CLKOS(sram_pll_clock), .CLKOS2(), .CLKOS3(),
     .LOCK(core_pll_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
   // upper-right PLL: VCO 625 MHz from a 25 MHz PFD
@@ -58,12 +74,12 @@ module clock_reset (
     .clock(tx_clock), .async_reset(!tx_pll_locked || tx_reset_request), .reset(tx_reset));
 
   reset_sync host_reset_sync (
-    .clock(host_clk), .async_reset(!host_reset_n), .reset(host_reset));
+    .clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
 
   // hold a receive domain while its clock is missing
   for (genvar port = 0; port < 8; port++) begin : rx_domain
     reset_sync rx_reset_sync (
-      .clock(rx_clk[port]),
+      .clock(rx_clock[port]),
       .async_reset(!core_pll_locked || rx_reset_request[port] || rx_clock_lost[port]),
       .reset(rx_reset[port]));
   end

@@ -18,6 +18,8 @@ module mac_rx
 
   localparam int FIFO_DEPTH = 512;
   localparam int LEVEL_BITS = $clog2(FIFO_DEPTH) + 1;
+  localparam int CROSSING_DEPTH = 16;
+  localparam int CROSSING_LEVEL_BITS = $clog2(CROSSING_DEPTH) + 1;
   localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
   localparam logic [7:0] SFD_BYTE = 8'hD5;
   localparam length_t CUT_LENGTH = length_t'(FRAME_MAX + 1);
@@ -43,17 +45,21 @@ module mac_rx
   assign data_error = rise[4] ^ fall[4];
   assign data_byte = {fall[3:0], rise[3:0]};
 
-  // receive FIFO
+  // Crossing FIFO into the core domain, in distributed RAM, so that the receive clock drives
+  // flops and LUT RAM only and never a block RAM (see the clock plan). The core side takes a
+  // word every cycle, so the crossing FIFO holds a few words at most.
   logic push;
   rx_word_t push_word;
   logic write_ready, write_held;
-  logic [LEVEL_BITS-1:0] write_level;
+  logic [CROSSING_LEVEL_BITS-1:0] write_level;
+  logic crossed_valid;
+  rx_word_t crossed_word;
 
-  async_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH)) receive_fifo (
+  async_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(CROSSING_DEPTH)) crossing_fifo (
     .write_clock(rx_clock), .write_reset(rx_reset),
     .write_valid(push), .write_ready, .write_data(push_word), .write_level,
     .read_clock(core_clock), .read_reset(core_reset),
-    .read_valid(word_valid), .read_ready(word_ready), .read_data(word),
+    .read_valid(crossed_valid), .read_ready(1'b1), .read_data(crossed_word),
     .write_held, .read_held(held));
 
   // A data word needs one free place beyond its own, so the status word of its frame always
@@ -62,7 +68,43 @@ module mac_rx
   logic data_room;
 
   always_ff @(posedge rx_clock)
-    data_room <= write_level < LEVEL_BITS'(FIFO_DEPTH - 2);
+    data_room <= write_level < CROSSING_LEVEL_BITS'(CROSSING_DEPTH - 2);
+
+  // Receive FIFO in the core domain, one block RAM. The same room rule applies to it: a data
+  // word is stored only while the FIFO held fewer than FIFO_DEPTH - 2 words a cycle before, a
+  // data word that finds no room drops the rest of its frame's data and marks the status word,
+  // and a status word is stored whenever the FIFO is not full.
+  logic store, store_ready, store_room, store_overflow;
+  rx_word_t store_word;
+  rx_status_t stored_status;
+  logic [LEVEL_BITS-1:0] store_level;
+
+  sync_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH)) receive_fifo (
+    .clock(core_clock), .reset(held),
+    .write_valid(store), .write_ready(store_ready), .write_data(store_word),
+    .read_valid(word_valid), .read_ready(word_ready), .read_data(word), .level(store_level));
+
+  always_comb begin
+    stored_status = rx_status_t'(crossed_word.data);
+    if (store_overflow) stored_status.overflow = 1'b1;
+    store_word = crossed_word;
+    if (crossed_word.kind == RX_WORD_STATUS) begin
+      store_word.data = stored_status;
+      store = crossed_valid && store_ready;
+    end else begin
+      store = crossed_valid && store_room && !store_overflow;
+    end
+  end
+
+  always_ff @(posedge core_clock)
+    if (held) begin
+      store_room <= 1'b1;
+      store_overflow <= 1'b0;
+    end else begin
+      store_room <= store_level < LEVEL_BITS'(FIFO_DEPTH - 2);
+      if (crossed_valid && crossed_word.kind == RX_WORD_STATUS) store_overflow <= 1'b0;
+      else if (crossed_valid && !store_room) store_overflow <= 1'b1;
+    end
 
   // frame state
   state_t state;

@@ -36,7 +36,8 @@ module router_top #(
   input  logic host_reset_n
 );
 
-  logic core_clock, sram_clock, tx_clock;
+  logic core_clock, sram_clock, tx_clock, host_clock;
+  logic [7:0] rx_clock;
   logic core_pll_locked, tx_pll_locked;
   logic core_reset, sram_reset, tx_reset, host_reset;
   logic [7:0] rx_reset;
@@ -47,7 +48,7 @@ module router_top #(
   clock_reset clocks (
     .ref_clk, .host_clk, .rx_clk(rgmii_rxc), .host_reset_n,
     .core_reset_request, .sram_reset_request, .tx_reset_request, .rx_reset_request, .rx_clock_lost,
-    .core_clock, .sram_clock, .tx_clock, .core_pll_locked, .tx_pll_locked,
+    .core_clock, .sram_clock, .tx_clock, .rx_clock, .host_clock, .core_pll_locked, .tx_pll_locked,
     .core_reset, .sram_reset, .tx_reset, .rx_reset, .host_reset);
 
   // RGMII
@@ -55,7 +56,7 @@ module router_top #(
 
   for (genvar port = 0; port < 8; port++) begin : rgmii
     rgmii_rx_io #(.DELAY_VALUE(RX_DELAY_VALUE)) rx_pins (
-      .rx_clock(rgmii_rxc[port]), .rx_ctl_pin(rgmii_rx_ctl[port]), .rxd_pin(rgmii_rxd[4*port +: 4]),
+      .rx_clock(rx_clock[port]), .rx_ctl_pin(rgmii_rx_ctl[port]), .rxd_pin(rgmii_rxd[4*port +: 4]),
       .rise(rx_rise[port]), .fall(rx_fall[port]));
 
     rgmii_tx_io tx_pins (
@@ -80,7 +81,7 @@ module router_top #(
   logic host_ad_drive, host_ale_q, host_cs_n_q, host_wr_n_q, host_rd_n_q, host_wait_n_next, host_irq_n_next;
 
   host_io #(.INPUT_DELAY_VALUE(HOST_DELAY_VALUE)) host_pins (
-    .host_clock(host_clk),
+    .host_clock,
     .ad_in(host_ad_in), .ad_out(host_ad_out), .ad_drive(host_ad_drive), .ale(host_ale_q), .cs_n(host_cs_n_q),
     .wr_n(host_wr_n_q), .rd_n(host_rd_n_q), .wait_n(host_wait_n_next), .irq_n(host_irq_n_next),
     .host_ad_pin(host_ad), .host_ale_pin(host_ale), .host_cs_n_pin(host_cs_n), .host_wr_n_pin(host_wr_n),
@@ -98,7 +99,7 @@ module router_top #(
   // core
   router_core core (
     .core_clock, .core_reset, .sram_clock, .sram_reset, .tx_clock, .tx_reset,
-    .rx_clock(rgmii_rxc), .rx_reset, .host_clock(host_clk), .host_reset, .core_pll_locked, .tx_pll_locked,
+    .rx_clock, .rx_reset, .host_clock, .host_reset, .core_pll_locked, .tx_pll_locked,
     .core_reset_request, .sram_reset_request, .tx_reset_request, .rx_reset_request, .rx_clock_lost,
     .rx_rise, .rx_fall, .tx_rise, .tx_fall,
     .sram_address, .sram_ce_n(sram_ce_n_next), .sram_we_n(sram_we_n_next), .sram_adv_ld_n(sram_adv_ld_n_next),

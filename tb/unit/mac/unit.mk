@@ -13,6 +13,7 @@ MAC_RTL := \
 	$(MAC_ROOT)/rtl/common/bit_sync.sv \
 	$(MAC_ROOT)/rtl/common/sdp_ram.sv \
 	$(MAC_ROOT)/rtl/common/async_fifo.sv \
+	$(MAC_ROOT)/rtl/common/sync_fifo.sv \
 	$(MAC_ROOT)/rtl/mac/mac_crc_pkg.sv \
 	$(MAC_ROOT)/rtl/mac/mac_rx.sv \
 	$(MAC_ROOT)/rtl/mac/mac_tx.sv
