@@ -11,7 +11,7 @@ mkdir -p "$out"
 echo "pnr: $netlist, seed $seed, placer $placer"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
-  --seed "$seed" --placer "$placer" \
+  --seed "$seed" --placer "$placer" --pre-place flow/floorplan.py \
   --textcfg "$out/router.config" --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --sdf "$out/router.sdf" --log "$out/pnr.log" --quiet
 

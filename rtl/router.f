@@ -2,6 +2,7 @@ rtl/pkg/router_hash_pkg.sv
 rtl/pkg/router_pkg.sv
 rtl/pkg/router_regs_pkg.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_copy.sv
 rtl/common/bit_sync.sv
 rtl/common/sdp_ram.sv
 rtl/common/async_fifo.sv

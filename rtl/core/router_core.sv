@@ -7,7 +7,7 @@ module router_core
   input  logic sram_clock,
   input  logic sram_reset,
   input  logic tx_clock,
-  input  logic tx_reset,
+  input  logic [7:0] tx_reset,
   input  logic [7:0] rx_clock,
   input  logic [7:0] rx_reset,
   input  logic host_clock,
@@ -88,12 +88,29 @@ module router_core
   logic [PORTS-1:0] tx_valid, tx_ready, tx_held;
   tx_word_t [PORTS-1:0] tx_word;
 
+  // Give each unit its own copy of the core reset, two cycles behind it, so that no reset net
+  // spans the die and every unit leaves reset in the same cycle. The fan-out unit takes a
+  // one-stage copy and registers it once more for each of its parts. The MAC FIFOs take
+  // core_reset itself, because they must hold their other side without a core clock.
+  logic lookup_reset, dispatch_reset, buffer_reset, refcount_reset, egress_reset, host_unit_reset, glue_reset;
+
+  reset_copy lookup_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(lookup_reset));
+  reset_copy #(.STAGES(1)) dispatch_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(dispatch_reset));
+  reset_copy buffer_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(buffer_reset));
+  reset_copy refcount_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(refcount_reset));
+  reset_copy egress_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(egress_reset));
+  reset_copy host_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(host_unit_reset));
+  reset_copy glue_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(glue_reset));
+
   // receive and transmit per port
   for (genvar port = 0; port < PORTS; port++) begin : port_path
     length_t count_amount;
+    logic port_reset;
+
+    reset_copy port_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(port_reset));
 
     clock_monitor monitor (
-      .watched_clock(rx_clock[port]), .clock(core_clock), .reset(core_reset), .lost(rx_clock_lost[port]));
+      .watched_clock(rx_clock[port]), .clock(core_clock), .reset(port_reset), .lost(rx_clock_lost[port]));
 
     mac_rx receive (
       .rx_clock(rx_clock[port]), .rx_reset(rx_reset[port]), .rise(rx_rise[port]), .fall(rx_fall[port]),
@@ -101,7 +118,7 @@ module router_core
       .word(rx_word[port]), .held(rx_word_held[port]));
 
     ingress_parser #(.PORT(port)) parser (
-      .clock(core_clock), .reset(core_reset),
+      .clock(core_clock), .reset(port_reset),
       .port_enable(port_enable[port]), .pvid(port_pvid[port]), .port_lost(rx_clock_lost[port]),
       .word_valid(rx_word_valid[port]), .word_ready(rx_word_ready[port]), .word(rx_word[port]),
       .word_held(rx_word_held[port]),
@@ -120,7 +137,7 @@ module router_core
 
     mac_tx transmit (
       .core_clock, .core_reset, .word_valid(tx_valid[port]), .word_ready(tx_ready[port]), .word(tx_word[port]),
-      .held(tx_held[port]), .tx_clock, .tx_reset, .rise(tx_rise[port]), .fall(tx_fall[port]));
+      .held(tx_held[port]), .tx_clock, .tx_reset(tx_reset[port]), .rise(tx_rise[port]), .fall(tx_fall[port]));
   end
 
   // group lookup
@@ -143,7 +160,7 @@ module router_core
   logic entry_busy, entry_interrupted, entry_uncorrectable, entry_corrected, entry_done;
 
   lookup_unit lookup (
-    .clock(core_clock), .reset(core_reset), .sram_clock, .sram_reset,
+    .clock(core_clock), .reset(lookup_reset), .sram_clock, .sram_reset,
     .request_valid, .request_ready, .request_context,
     .hit_valid, .hit_ready, .hit_context, .hit_control, .hit_legs,
     .abort_valid(miss_valid), .abort_ready(miss_ready), .abort_head(miss_head), .abort_cells(miss_cells),
@@ -198,7 +215,7 @@ module router_core
   assign release_taken = release_valid & release_ready;
 
   fanout dispatch (
-    .clock(core_clock), .reset(core_reset),
+    .clock(core_clock), .reset(dispatch_reset),
     .packet_valid(hit_valid), .packet_ready(hit_ready), .packet_context(hit_context),
     .packet_control(hit_control), .packet_legs(hit_legs),
     .record_valid, .record_ready, .record_index, .record_data, .record_switch_epoch,
@@ -221,7 +238,7 @@ module router_core
   logic [CELL_BITS-1:0] free_cells;
 
   cell_buffer buffer (
-    .clock(core_clock), .reset(core_reset),
+    .clock(core_clock), .reset(buffer_reset),
     .write_valid(row_valid), .write_ready(row_ready), .write_cell(row_cell), .write_half(row_half),
     .write_data(row_data),
     .read_valid(buffer_read_valid), .read_ready(buffer_read_ready), .read_cell(buffer_read_cell),
@@ -231,7 +248,7 @@ module router_core
     .response_uncorrectable(buffer_response_uncorrectable));
 
   refcount_manager refcount (
-    .clock(core_clock), .reset(core_reset), .ready(buffer_ready), .free_cells,
+    .clock(core_clock), .reset(refcount_reset), .ready(buffer_ready), .free_cells,
     .alloc_valid, .alloc_ready, .alloc_first, .alloc_previous, .alloc_cell, .alloc_empty,
     .admit_valid, .admit_ready, .admit_head, .admit_cells, .admit_copies, .admit_retired, .admit_retired_head,
     .release_valid, .release_ready, .release_head, .release_cells, .release_copies, .charge_return,
@@ -253,7 +270,7 @@ module router_core
   assign link_up = port_link_up & ~rx_clock_lost;
 
   egress readers (
-    .clock(core_clock), .reset(core_reset),
+    .clock(core_clock), .reset(egress_reset),
     .queue_write, .queue_word, .queue_mark, .admit_retired,
     .link_up, .queue_flushing, .port_flushing,
     .record_write_valid(egress_record_valid), .record_write_ready(egress_record_ready),
@@ -273,7 +290,7 @@ module router_core
   logic [3:0][2:0] global_amount;
 
   always_ff @(posedge core_clock)
-    if (core_reset) global_amount <= '0;
+    if (glue_reset) global_amount <= '0;
     else begin
       global_amount[0] <= 3'(lookup_discard);
       global_amount[1] <= 3'(lookup_corrected);
@@ -286,7 +303,7 @@ module router_core
   assign units_ready = table_ready && buffer_ready;
 
   host_port host (
-    .clock(core_clock), .reset(core_reset), .host_clock, .host_reset, .core_pll_locked, .tx_pll_locked,
+    .clock(core_clock), .reset(host_unit_reset), .host_clock, .host_reset, .core_pll_locked, .tx_pll_locked,
     .sram_reset,
     .ad_in(host_ad_in), .ad_out(host_ad_out), .ad_drive(host_ad_drive), .ale(host_ale), .cs_n(host_cs_n),
     .wr_n(host_wr_n), .rd_n(host_rd_n), .wait_n(host_wait_n), .irq_n(host_irq_n),

@@ -56,11 +56,20 @@ module fanout
   output logic [31:0] result_value
 );
 
+  // Register the reset here and again for every lane, bank and block, to keep each reset net
+  // within its own part of the unit. Every copy has the same one-cycle delay, and the whole unit
+  // leaves reset in one cycle.
+  logic local_reset;
+
+  (* keep *)
+  always_ff @(posedge clock)
+    local_reset <= reset;
+
   // frame phase
   logic [FRAME_CYCLES-1:0] phase;
 
   always_ff @(posedge clock)
-    if (reset) phase <= FRAME_CYCLES'(1);
+    if (local_reset) phase <= FRAME_CYCLES'(1);
     else phase <= {phase[FRAME_CYCLES-2:0], phase[FRAME_CYCLES-1]};
 
   // Clear every record and partial count after reset. The records then read as disabled
@@ -69,7 +78,7 @@ module fanout
   logic [8:0] sweep_address;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (local_reset) begin
       sweeping <= 1'b1;
       sweep_address <= '0;
     end else if (sweeping) begin
@@ -91,7 +100,7 @@ module fanout
   assign leg_count = (packet_control.leg_count > 6'(LEGS)) ? 6'(LEGS) : packet_control.leg_count;
 
   always_ff @(posedge clock)
-    if (reset) packet_present <= 1'b0;
+    if (local_reset) packet_present <= 1'b0;
     else if (phase[0]) packet_present <= accept;
 
   always_ff @(posedge clock)
@@ -105,23 +114,18 @@ module fanout
 
   // A record write taken in phase 3 reaches the lanes in phase 4, between the record reads
   // of two packets, and the epoch switches for the packet taken next.
-  logic record_pending;
   leg_t pending_index;
   interface_record_t pending_record;
 
   assign record_ready = phase[3] && !sweeping;
 
   always_ff @(posedge clock)
-    if (reset) begin
-      record_pending <= 1'b0;
+    if (local_reset) begin
       active_epoch <= 1'b0;
-    end else begin
-      record_pending <= record_valid && record_ready;
-      if (record_valid && record_ready) begin
-        pending_index <= record_index;
-        pending_record <= record_data;
-        if (record_switch_epoch) active_epoch <= !active_epoch;
-      end
+    end else if (record_valid && record_ready) begin
+      pending_index <= record_index;
+      pending_record <= record_data;
+      if (record_switch_epoch) active_epoch <= !active_epoch;
     end
 
   // Counter folds. Each fold takes its turn a cycle ahead, so that the lanes and banks see
@@ -139,7 +143,7 @@ module fanout
   assign other_turn = fold_pending && fold_class == FOLD_NONE && phase[2];
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (local_reset) begin
       issue_prune <= 1'b0;
       issue_drop <= 1'b0;
       issue <= 1'b0;
@@ -150,7 +154,7 @@ module fanout
     end
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (local_reset) begin
       fold_pending <= 1'b0;
       fold_class <= FOLD_NONE;
     end else if (counter_valid && counter_ready) begin
@@ -170,10 +174,33 @@ module fanout
   leg_t [LEGS-1:0] legs;
   port_t [LEGS-1:0] survivor_port;
   logic [LANES-1:0][PRUNE_COUNT_BITS-1:0] lane_fold;
+  logic [LANES-1:0] lane_reset;
+  logic [LANES-1:0][FRAME_CYCLES-1:0] lane_phase;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    logic sweep, record_write;
+
+    // Give every lane its own copies of the reset, the frame phase and the sweep flag, which
+    // follow the shared registers exactly, and its own record write flag. (* keep *) stops yosys
+    // from merging them back into one flop that drives the whole lane array.
+    (* keep *)
+    always_ff @(posedge clock)
+      lane_reset[lane] <= reset;
+
+    (* keep *)
+    always_ff @(posedge clock)
+      if (lane_reset[lane]) begin
+        lane_phase[lane] <= FRAME_CYCLES'(1);
+        sweep <= 1'b1;
+        record_write <= 1'b0;
+      end else begin
+        lane_phase[lane] <= {lane_phase[lane][FRAME_CYCLES-2:0], lane_phase[lane][FRAME_CYCLES-1]};
+        if (sweep && sweep_address == 9'd511) sweep <= 1'b0;
+        record_write <= record_valid && record_ready;
+      end
+
     leg_lane #(.LANE(lane)) evaluator (
-      .clock(clock), .reset(reset), .phase(phase),
+      .clock(clock), .reset(lane_reset[lane]), .phase(lane_phase[lane]),
       .take(accept), .leg_count(leg_count),
       .packet_first_leg(packet_legs[lane]), .packet_second_leg(packet_legs[lane + LANES]),
       .packet_port(packet_context.port), .packet_vlan(packet_context.vlan), .packet_ttl(packet_context.ttl),
@@ -181,19 +208,40 @@ module fanout
       .first_leg(legs[lane]), .second_leg(legs[lane + LANES]),
       .first_survivor(survivor[lane]), .first_port(survivor_port[lane]),
       .second_survivor(survivor[lane + LANES]), .second_port(survivor_port[lane + LANES]),
-      .record_write(record_pending), .record_index(pending_index), .record_data(pending_record),
-      .sweep(sweeping), .sweep_address(sweep_address),
+      .record_write(record_write), .record_index(pending_index), .record_data(pending_record),
+      .sweep(sweep), .sweep_address(sweep_address),
       .fold_request(prune_turn), .fold_interface(fold_interface), .fold_field(fold_field),
       .fold_value(lane_fold[lane]));
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+      if (!reset)
+        assert (local_reset || (lane_phase[lane] == phase && sweep == sweeping))
+          else $error("fanout: control copies of lane %0d differ from the shared registers", lane);
+`endif
   end
 
   // dense slots and groups
   logic group_valid, group_last;
   packet_header_t group_header;
   slot_t [GROUP_SLOTS-1:0] group_slots;
+  logic compaction_reset;
+  logic [FRAME_CYCLES-1:0] compaction_phase;
 
+  // compaction copies
+  (* keep *)
+  always_ff @(posedge clock)
+    compaction_reset <= reset;
+
+  (* keep *)
+  always_ff @(posedge clock)
+    if (compaction_reset) compaction_phase <= FRAME_CYCLES'(1);
+    else compaction_phase <= {compaction_phase[FRAME_CYCLES-2:0], compaction_phase[FRAME_CYCLES-1]};
+
+  // The registers of legs n and n + 16 run on the copies of lane n, beside the lane outputs.
   fanout_compaction compaction (
-    .clock(clock), .reset(reset), .phase(phase),
+    .clock(clock), .reset(compaction_reset), .phase(compaction_phase),
+    .lane_reset(lane_reset), .lane_phase(lane_phase),
     .packet_valid(packet_present), .packet_header(packet_header),
     .survivor(survivor), .legs(legs), .ports(survivor_port),
     .group_valid(group_valid), .group_last(group_last), .group_header(group_header),
@@ -207,9 +255,14 @@ module fanout
   cell_count_t done_cells;
   logic done_epoch;
   logic [5:0] done_copies;
+  logic admission_reset;
+
+  (* keep *)
+  always_ff @(posedge clock)
+    admission_reset <= reset;
 
   fanout_admission admission (
-    .clock(clock), .reset(reset),
+    .clock(clock), .reset(admission_reset),
     .group_valid(group_valid), .group_last(group_last), .group_header(group_header),
     .group_slots(group_slots),
     .queue_flushing(queue_flushing), .queue_write(queue_write), .queue_word(queue_word),
@@ -228,12 +281,23 @@ module fanout
     logic op_valid, read_enable, write_enable;
     leg_t op_address, read_address, write_address;
     logic [DROP_COUNT_BITS-1:0] read_data, write_data;
+    logic bank_reset, sweep;
+
+    // bank copies of the reset and the sweep flag
+    (* keep *)
+    always_ff @(posedge clock)
+      bank_reset <= reset;
+
+    (* keep *)
+    always_ff @(posedge clock)
+      if (bank_reset) sweep <= 1'b1;
+      else if (sweep && sweep_address == 9'd511) sweep <= 1'b0;
 
     assign op_valid = drop_valid[bank] || issue_drop;
     assign op_address = issue_drop ? fold_interface : drop_interface[bank];
 
     counter_rmw #(.FIELDS(1), .FIELD_BITS(DROP_COUNT_BITS), .ADDRESS_BITS(8)) counter (
-      .clock(clock), .reset(reset),
+      .clock(clock), .reset(bank_reset),
       .op_valid(op_valid), .op_fold(issue_drop), .op_address(op_address), .op_field(1'b0),
       .read_enable(read_enable), .read_address(read_address), .read_data(read_data),
       .write_enable(write_enable), .write_address(write_address), .write_data(write_data),
@@ -241,15 +305,19 @@ module fanout
 
     fanout_ram #(.WIDTH(DROP_COUNT_BITS), .DEPTH(INTERFACES)) storage (
       .clock(clock),
-      .write_enable(write_enable || sweeping),
-      .write_address(sweeping ? sweep_address[7:0] : write_address),
-      .write_data(sweeping ? '0 : write_data),
+      .write_enable(write_enable || sweep),
+      .write_address(sweep ? sweep_address[7:0] : write_address),
+      .write_data(sweep ? '0 : write_data),
       .read_enable(read_enable), .read_address(read_address), .read_data(read_data));
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-      if (!reset) assert (!(drop_valid[bank] && issue_drop))
-        else $error("fanout: drop count meets a fold in bank %0d", bank);
+      if (!reset) begin
+        assert (!(drop_valid[bank] && issue_drop))
+          else $error("fanout: drop count meets a fold in bank %0d", bank);
+        assert (local_reset || sweep == sweeping)
+          else $error("fanout: sweep copy of bank %0d differs from the shared register", bank);
+      end
 `endif
   end
 
@@ -276,7 +344,7 @@ module fanout
   end
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (local_reset) begin
       issued_prune <= '0;
       issued_drop <= '0;
       issued <= '0;
@@ -338,7 +406,7 @@ module fanout
     end
 
     always_ff @(posedge clock)
-      if (reset) admit_full[entry] <= 1'b0;
+      if (local_reset) admit_full[entry] <= 1'b0;
       else admit_full[entry] <= shifted_full || (packet_done && previous_full);
 
     always_ff @(posedge clock)
@@ -347,14 +415,14 @@ module fanout
   end
 
   always_ff @(posedge clock)
-    if (reset) admit_pending <= '0;
+    if (local_reset) admit_pending <= '0;
     else admit_pending <= admit_pending + ($bits(admit_pending))'(accept) - ($bits(admit_pending))'(admit_taken);
 
   // count packets of each epoch inside
   logic [1:0][2:0] epoch_in_flight;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (local_reset) begin
       epoch_in_flight <= '0;
     end else begin
       for (int epoch = 0; epoch < 2; epoch++)
@@ -373,6 +441,8 @@ module fanout
         else $error("fanout: ADMIT queue overflow");
       assert (admit_level <= admit_pending)
         else $error("fanout: ADMIT queue holds a packet that was never taken");
+      assert (local_reset || compaction_phase == phase)
+        else $error("fanout: compaction phase copy differs from the shared register");
     end
 `endif
 

@@ -7,6 +7,12 @@ module fanout_compaction
   input  logic reset,
   input  logic [FRAME_CYCLES-1:0] phase,
 
+  // reset and phase of each lane, for the registers of its two legs
+  input  logic [LANES-1:0] lane_reset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][FRAME_CYCLES-1:0] lane_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // lane results, sampled in phase 0
   input  logic packet_valid,
   input  packet_header_t packet_header,
@@ -56,12 +62,19 @@ module fanout_compaction
     end else if (phase[0]) begin
       counted_valid <= packet_valid;
       counted_header <= packet_header;
-      counted_survivor <= survivor;
-      counted_legs <= legs;
-      counted_ports <= ports;
-      block_rank <= rank;
       block_total <= total;
     end
+
+  // legs on the reset and phase of their lane
+  for (genvar leg = 0; leg < LEGS; leg++) begin : counted
+    always_ff @(posedge clock)
+      if (!lane_reset[leg % LANES] && lane_phase[leg % LANES][0]) begin
+        counted_survivor[leg] <= survivor[leg];
+        counted_legs[leg] <= legs[leg];
+        counted_ports[leg] <= ports[leg];
+        block_rank[leg] <= rank[leg];
+      end
+  end
 
   // dense slot of every survivor
   logic placed_valid;
@@ -83,11 +96,7 @@ module fanout_compaction
     else if (phase[1]) placed_valid <= counted_valid;
 
   always_ff @(posedge clock)
-    if (phase[1]) begin
-      placed_header <= counted_header;
-      placed_legs <= counted_legs;
-      placed_ports <= counted_ports;
-    end
+    if (phase[1]) placed_header <= counted_header;
 
   for (genvar leg = 0; leg < LEGS; leg++) begin : slots_of_legs
     logic [4:0] slot;
@@ -95,7 +104,9 @@ module fanout_compaction
     assign slot = offset[leg / GROUP_SLOTS] + 5'(block_rank[leg]);
 
     always_ff @(posedge clock)
-      if (phase[1]) begin
+      if (lane_phase[leg % LANES][1]) begin
+        placed_legs[leg] <= counted_legs[leg];
+        placed_ports[leg] <= counted_ports[leg];
         placed_group[leg] <= slot[4:3];
         placed_position[leg] <= counted_survivor[leg] ? GROUP_SLOTS'(1) << slot[2:0] : '0;
       end

@@ -21,7 +21,7 @@ module clock_reset (
 
   output logic core_reset,
   output logic sram_reset,
-  output logic tx_reset,
+  output logic [7:0] tx_reset,
   output logic [7:0] rx_reset,
   output logic host_reset
 );
@@ -70,11 +70,16 @@ module clock_reset (
   reset_sync sram_reset_sync (
     .clock(sram_clock), .async_reset(!core_pll_locked || sram_reset_request), .reset(sram_reset));
 
-  reset_sync tx_reset_sync (
-    .clock(tx_clock), .async_reset(!tx_pll_locked || tx_reset_request), .reset(tx_reset));
 
   reset_sync host_reset_sync (
     .clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
+
+  // Synchronize the transmit reset once per port, next to its MAC, because one synchronizer
+  // would drive the MACs of both side banks.
+  for (genvar port = 0; port < 8; port++) begin : tx_domain
+    reset_sync tx_reset_sync (
+      .clock(tx_clock), .async_reset(!tx_pll_locked || tx_reset_request), .reset(tx_reset[port]));
+  end
 
   // hold a receive domain while its clock is missing
   for (genvar port = 0; port < 8; port++) begin : rx_domain

@@ -5,7 +5,7 @@ module router_core (
   input  logic sram_clock,
   input  logic sram_reset,
   input  logic tx_clock,
-  input  logic tx_reset,
+  input  logic [7:0] tx_reset,
   input  logic [7:0] rx_clock,
   input  logic [7:0] rx_reset,
   input  logic host_clock,
@@ -63,11 +63,11 @@ module router_core (
     async_fifo #(.WIDTH(10), .DEPTH(16)) crossing (
       .write_clock(rx_clock[port]), .write_reset(rx_reset[port]), .write_valid(1'b1), .write_ready(),
       .write_data(captured), .write_level(),
-      .read_clock(tx_clock), .read_reset(tx_reset), .read_valid(looped_valid), .read_ready(1'b1),
+      .read_clock(tx_clock), .read_reset(tx_reset[port]), .read_valid(looped_valid), .read_ready(1'b1),
       .read_data(looped), .write_held(), .read_held());
 
     always_ff @(posedge tx_clock)
-      if (tx_reset || !looped_valid) begin
+      if (tx_reset[port] || !looped_valid) begin
         tx_rise[port] <= '0;
         tx_fall[port] <= '0;
       end else begin

@@ -39,8 +39,8 @@ module router_top #(
   logic core_clock, sram_clock, tx_clock, host_clock;
   logic [7:0] rx_clock;
   logic core_pll_locked, tx_pll_locked;
-  logic core_reset, sram_reset, tx_reset, host_reset;
-  logic [7:0] rx_reset;
+  logic core_reset, sram_reset, host_reset;
+  logic [7:0] rx_reset, tx_reset;
   logic core_reset_request, sram_reset_request, tx_reset_request;
   logic [7:0] rx_reset_request, rx_clock_lost;
 
