@@ -312,6 +312,18 @@ configuration.
        or ``rx_clk[i]`` missing
      - released on the first activity toggle after the clock returns
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset reaches every unit through flops of the unit's own, two
+``core_clk`` cycles behind the synchronizer's output, so that no reset net
+spans the die and every unit leaves reset in the same cycle. The fan-out unit
+takes a one-stage copy and registers it once more for each lane, drop bank
+and block. The MAC FIFOs take the synchronizer's output itself, because they
+must hold their other side while the core clock is stopped. Each transmit MAC
+has its own ``tx_clk`` reset synchronizer. The copies carry the ``keep``
+attribute, because yosys otherwise merges identical flops back into one.
+
 Asynchronous FIFOs
 ~~~~~~~~~~~~~~~~~~
 

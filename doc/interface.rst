@@ -899,6 +899,8 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
      - Both are applied in either order. The packet's count reaches zero exactly once and its chain is reclaimed once (Specification, section Cell lifetime).
    * - Flush and an admission
      - A flush releases only bundle words that are visible, which they become after the packet's refcount write has retired. Words admitted before the queue saw the link go down are released by the flush once visible and counted in ``COPIES_FLUSHED``. Copies offered after that are dropped at enqueue and counted in ``ENQUEUE_DROPS``.
+   * - Admission to a queue and a charge return of the same port
+     - The admission compares the port's charge before that cycle's return, and the return counts from the next cycle. A copy that would fit only after the return is dropped at enqueue and counted in ``ENQUEUE_DROPS``.
    * - ``PORT_CONTROL.link_up`` written to 0 while a copy is read on that port
      - The copy being read is finished and sent with a valid FCS. Every copy of the port that the reader had not started when the write completed is flushed. Writing 1 stops the flush, and copies offered after the write completes are admitted again.
    * - ``PORT_CONTROL.enable`` or ``pvid`` written while frames arrive

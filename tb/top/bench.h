@@ -175,6 +175,14 @@ struct TxFrame {
 // a time span in which the design may lose, cut or miss frames, in picoseconds
 enum class Disturbance { core_reset, sram_reset, tx_reset, rx_reset, link_down };
 
+// the bytes of a cut frame before its last four, kept when they hold no whole marker
+struct CutCopy {
+  unsigned port = 0;
+  double start = 0;
+  Bytes prefix;
+  std::string where;
+};
+
 struct Window {
   Disturbance kind = Disturbance::core_reset;
   int port = -1;
@@ -236,6 +244,7 @@ class Scoreboard {
   Outcome predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
                   const router::RecordTable& records, const std::string& label) const;
   bool cut_allowed(unsigned port, const TxFrame& frame);
+  bool close_cut_copy(Packet& packet, unsigned port, const Bytes& prefix);
   void check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs);
   void loopback_frame(unsigned port, const TxFrame& frame, bool marked, unsigned ingress, uint32_t sequence);
 
@@ -246,6 +255,7 @@ class Scoreboard {
   std::vector<RecordVersion> records_;
   std::vector<BucketVersion> buckets_;
   std::vector<Window> windows_;
+  std::vector<CutCopy> unnamed_cuts_;
   double wiped_at_ = -1e300;
   std::array<std::array<int64_t, kPorts>, kPorts> last_sequence_{};  // [egress][ingress]
   std::array<std::deque<uint32_t>, kPorts> loopback_pending_;

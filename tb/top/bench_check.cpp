@@ -13,9 +13,9 @@ using namespace bench;
 
 // faults planted between the stand-in device and the scoreboard
 enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, prune_count, drop_count, tx_count,
-                   short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice,
-                   copy_after_link_down, abort_kept, abort_delivered, record_new_epoch, record_old_epoch_rewritten,
-                   counters_kept_over_reset };
+                   short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice, cut_changed,
+                   cut_misnamed, copy_after_link_down, abort_kept, abort_delivered, record_new_epoch,
+                   record_old_epoch_rewritten, counters_kept_over_reset };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -33,6 +33,8 @@ const char* fault_name(Fault fault) {
     case Fault::cut_rest_resent: return "the rest of a cut copy sent as a frame with a valid FCS";
     case Fault::cut_outside_reset: return "a cut copy without a transmit reset";
     case Fault::cut_twice: return "two cut copies on one port in one transmit reset";
+    case Fault::cut_changed: return "a byte changed before the cut of a cut copy";
+    case Fault::cut_misnamed: return "a cut copy whose marker names a frame never offered";
     case Fault::copy_after_link_down: return "copies sent 22 us after the link went down";
     case Fault::abort_kept: return "a frame aborted by a receive reset and counted (allowed)";
     case Fault::abort_delivered: return "a frame that must be aborted forwarded instead";
@@ -172,7 +174,9 @@ int run_case(const std::string& path, Fault fault) {
       case Fault::cut_in_reset:
       case Fault::cut_rest_resent:
       case Fault::cut_outside_reset:
-      case Fault::cut_twice: {
+      case Fault::cut_twice:
+      case Fault::cut_changed:
+      case Fault::cut_misnamed: {
         // the copy cut after 40 bytes, its tail never a valid frame
         Wire& cut = victim[2];
         if (fault != Fault::cut_outside_reset)
@@ -187,6 +191,18 @@ int run_case(const std::string& path, Fault fault) {
         }
         if (fault == Fault::cut_twice)
           victim[3].sent.frame.resize(50);
+        if (fault == Fault::cut_changed)
+          cut.sent.frame[20] ^= 0x04;
+
+        // cut just after the marker and four more bytes, and set the top bit of its frame number
+        if (fault == Fault::cut_misnamed) {
+          Bytes& bytes = cut.sent.frame;
+          bytes.insert(bytes.end(), rest.begin(), rest.end());
+          size_t ip = bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
+          size_t marker = ip + 4 * (bytes[ip] & 0xF);
+          bytes.resize(marker + 10);
+          bytes[marker + 2] ^= 0x80;
+        }
         break;
       }
       case Fault::copy_after_link_down:
@@ -296,7 +312,8 @@ int main(int argc, char** argv) {
       {"tb_fanout_32_all_pruned", {Fault::prune_count}},
       {"tb_fanout_32_one_port", {Fault::drop_count, Fault::lose_frame}},
       {"tb_latency_idle_port", {Fault::late_copy}},
-      {"tb_reset_tx", {Fault::cut_rest_resent, Fault::cut_outside_reset, Fault::cut_twice}},
+      {"tb_reset_tx", {Fault::cut_rest_resent, Fault::cut_outside_reset, Fault::cut_twice, Fault::cut_changed,
+                       Fault::cut_misnamed}},
       {"tb_link_down_dispatch", {Fault::copy_after_link_down}},
       {"tb_rx_clock_loss", {Fault::abort_delivered}},
       {"tb_record_update_queued", {Fault::record_old_epoch_rewritten}},

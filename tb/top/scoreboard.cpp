@@ -301,6 +301,22 @@ void Scoreboard::resolve(Packet& packet) {
     packet.outcomes.push_back(Outcome{"lost in a reset", {}, {}, {}, {}, true});
 }
 
+// mark the first open copy for the port that begins with the bytes of a cut frame, in every outcome
+bool Scoreboard::close_cut_copy(Packet& packet, unsigned port, const Bytes& prefix) {
+  bool matched = false;
+  for (Outcome& outcome : packet.outcomes) {
+    for (ExpectedCopy& copy : outcome.copies) {
+      if (!copy.seen && copy.port == port && copy.frame.size() > prefix.size() &&
+          std::equal(prefix.begin(), prefix.end(), copy.frame.begin())) {
+        copy.seen = true;
+        matched = true;
+        break;
+      }
+    }
+  }
+  return matched;
+}
+
 bool Scoreboard::cut_allowed(unsigned port, const TxFrame& frame) {
   for (Window& window : windows_) {
     if (window.kind != Disturbance::tx_reset && window.kind != Disturbance::core_reset)
@@ -372,25 +388,25 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
       cut_out_[port]++;
     tally_.note(where + ": frame cut after " + std::to_string(frame.bytes.size()) + " bytes");
 
-    // the bytes before the cut, less four for the inverted FCS that a core reset appends, are a predicted copy's
-    auto found = marked ? packets_.find(key_of(ingress, sequence)) : packets_.end();
-    if (found != packets_.end() && frame.bytes.size() > 4) {
-      resolve(found->second);
-      size_t prefix = frame.bytes.size() - 4;
-      bool matched = false;
-      for (Outcome& outcome : found->second.outcomes) {
-        for (ExpectedCopy& copy : outcome.copies) {
-          if (!copy.seen && copy.port == port && copy.frame.size() > prefix &&
-              std::equal(frame.bytes.begin(), frame.bytes.begin() + long(prefix), copy.frame.begin())) {
-            copy.seen = true;
-            matched = true;
-            break;
-          }
-        }
-      }
-      tally_.check(matched, where + ": cut frame is not the start of a predicted copy of port " +
-                                std::to_string(ingress) + " frame " + std::to_string(sequence));
+    // The bytes before the cut, less four for the inverted FCS that a core reset appends, are a predicted
+    // copy's. Look for the marker in those bytes only, because an FCS byte read as part of it names
+    // another frame.
+    if (frame.bytes.size() <= 4)
+      return;
+    Bytes prefix(frame.bytes.begin(), frame.bytes.end() - 4);
+    unsigned cut_ingress = 0;
+    uint32_t cut_sequence = 0;
+    if (!find_marker(prefix, cut_ingress, cut_sequence)) {
+      unnamed_cuts_.push_back(CutCopy{port, frame.start, prefix, where});
+      return;
     }
+    std::string named = "port " + std::to_string(cut_ingress) + " frame " + std::to_string(cut_sequence);
+    auto found = packets_.find(key_of(cut_ingress, cut_sequence));
+    if (!tally_.check(found != packets_.end(), where + ": cut frame names " + named + ", which was never offered"))
+      return;
+    resolve(found->second);
+    tally_.check(close_cut_copy(found->second, port, prefix),
+                 where + ": cut frame is not the start of a predicted copy of " + named);
     return;
   }
 
@@ -489,6 +505,21 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
 void Scoreboard::drain() {
   for (auto& entry : packets_)
     resolve(entry.second);
+
+  // match cut frames that lost their marker against every frame received before them
+  for (const CutCopy& cut : unnamed_cuts_) {
+    bool matched = false;
+    for (auto& entry : packets_) {
+      Packet& packet = entry.second;
+      double end = packet.end_time >= 0 ? packet.end_time : packet.offered_at;
+      if (end < cut.start && close_cut_copy(packet, cut.port, cut.prefix)) {
+        matched = true;
+        break;
+      }
+    }
+    tally_.check(matched, cut.where + ": cut frame without a whole marker is not the start of any predicted copy, " +
+                              hex(cut.prefix));
+  }
   if (loopback_) {
     for (const auto& frame : loopback_expected_)
       tally_.check(false, "frame " + std::to_string(frame.first & 0xFFFFFFFF) + " of port " +
