@@ -12,7 +12,23 @@ REGIONS = {
 }
 
 
+# Block RAMs stand in groups of four every nine columns along rows 22, 46, 70 and 82. Slice j
+# (bits 36j to 36j+35) of all eleven cell buffer banks is kept in three neighbouring groups,
+# slices 0 to 3 along row 46 and 4 to 7 along row 70, so that each write bit reaches eleven
+# block RAMs close together and each read bit is ORed over eleven banks in one place.
+EBR_GROUPS = [(4, 10), (13, 19), (22, 28), (31, 37), (40, 46), (49, 55), (58, 64), (69, 75),
+              (78, 84), (87, 93), (96, 102), (105, 111), (114, 120)]
+
+for slice_index in range(8):
+    row, first = (46, 1) if slice_index < 4 else (70, 0)
+    groups = EBR_GROUPS[first + 3 * (slice_index % 4):first + 3 * (slice_index % 4) + 3]
+    REGIONS[f"buffer_slice_{slice_index}"] = (groups[0][0], groups[-1][1], row, row)
+
+
 def region_of(name):
+    match = re.match(r"core\.buffer\.banks\[\d+\]\.slices\[(\d)\]\.memory\.0\.0$", name)
+    if match:
+        return f"buffer_slice_{match[1]}"
     match = re.match(r"core\.port_path\[(\d)\]\.(receive|transmit)\.", name)
     if match:
         return "left_ports" if int(match[1]) < 4 else "right_ports"
@@ -25,7 +41,9 @@ for region, (x0, x1, y0, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 placed = {region: 0 for region in REGIONS}
+names = []
 for name, cell in ctx.cells:
+    names.append(name)
     region = region_of(name)
     if region is not None:
         ctx.constrainCellToRegion(name, region)
@@ -33,3 +51,11 @@ for name, cell in ctx.cells:
 
 for region, count in placed.items():
     print(f"floorplan: {count} cells in {region} {REGIONS[region]}")
+
+# A renamed cell would leave its region empty without a word, so the whole design must fill each
+# region (the skeleton has none of these units and fills none).
+if any(name.startswith("core.buffer.") for name in names):
+    empty = [region for region, count in placed.items() if count == 0]
+    wrong = [region for region in placed if region.startswith("buffer_slice_") and placed[region] != 11]
+    if empty or wrong:
+        raise RuntimeError(f"floorplan: regions empty {empty}, buffer slices without eleven block RAMs {wrong}")

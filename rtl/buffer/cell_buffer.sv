@@ -30,6 +30,8 @@ module cell_buffer
   localparam int BANK_BITS = CELL_BITS - BANK_LOW;
   localparam int BANK_GROUPS = 3;
   localparam int GROUP_BANKS = 4;
+  localparam int SLICE_BITS = 36;
+  localparam int SLICES = STORED_BITS / SLICE_BITS;
 
   typedef logic [STORED_BITS-1:0] stored_row_t;
   typedef logic [ROW_ADDRESS_BITS-1:0] row_address_t;
@@ -69,7 +71,7 @@ module cell_buffer
   logic [PORTS-1:0] held_half;
   logic [PORTS-1:0][ROW_BITS-1:0] held_data;
   logic [PORTS-1:0] write_grant;
-  logic [PORTS-1:0] selected_port;
+  logic [SLICES:0][PORTS-1:0] selected_port;
 
   // Hold one row per port, so that the row mux is fed from registers inside the buffer and
   // write_ready is a register. A port can then hand over a row every second cycle.
@@ -90,10 +92,23 @@ module cell_buffer
       end else if (write_grant[port]) begin
         held_valid[port] <= 1'b0;
       end
-    selected_port <= write_grant;
-    if (reset) begin
-      held_valid <= '0;
-      selected_port <= '0;
+    if (reset) held_valid <= '0;
+  end
+
+  // Register the grant once per bit slice of the row mux and once for the cell number, and keep
+  // the copies apart, so that no select net spans the whole mux.
+  for (genvar copy = 0; copy <= SLICES; copy++) begin : select_copies
+    (* keep *) always_ff @(posedge clock)
+      if (reset) selected_port[copy] <= '0;
+      else selected_port[copy] <= write_grant;
+  end
+
+  // spread each slice's select copy over the data bits of that slice
+  logic [PORTS-1:0][ROW_BITS-1:0] data_select;
+
+  for (genvar port = 0; port < PORTS; port++) begin : select_ports
+    for (genvar data_bit = 0; data_bit < ROW_BITS; data_bit++) begin : select_bits
+      assign data_select[port][data_bit] = selected_port[data_bit / SLICE_BITS][port];
     end
   end
 
@@ -111,29 +126,35 @@ module cell_buffer
     half = 1'b0;
     data = '0;
     for (int port = 0; port < PORTS; port++) begin
-      cell_number = cell_number | (held_cell[port] & {CELL_BITS{selected_port[port]}});
-      half = half | (held_half[port] & selected_port[port]);
-      data = data | (held_data[port] & {ROW_BITS{selected_port[port]}});
+      cell_number = cell_number | (held_cell[port] & {CELL_BITS{selected_port[SLICES][port]}});
+      half = half | (held_half[port] & selected_port[SLICES][port]);
+      data = data | (held_data[port] & data_select[port]);
     end
-    write_accept_valid <= selected_port != '0;
+    write_accept_valid <= selected_port[SLICES] != '0;
     write_accept_cell <= cell_number;
     write_accept_half <= half;
     write_accept_data <= data;
     if (reset) write_accept_valid <= 1'b0;
   end
 
-  // encode and steer to one bank
-  logic [BUFFER_BANKS-1:0] bank_write_enable;
-  row_address_t [BUFFER_BANKS-1:0] bank_write_address;
+  // Encode, and steer to one bank with a copy of the enables and the row address for each bit
+  // slice. The block RAMs of one slice of all banks are placed together (see the floorplan), so
+  // each copy stays within its slice.
+  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_write_enable;
+  row_address_t [SLICES-1:0] bank_write_address;
   stored_row_t bank_write_data;
 
-  always_ff @(posedge clock) begin
-    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
-      bank_write_enable[bank] <= write_accept_valid && write_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
-      bank_write_address[bank] <= {write_accept_cell[BANK_LOW-1:0], write_accept_half};
-    end
+  always_ff @(posedge clock)
     bank_write_data <= encode(write_accept_data);
-    if (reset) bank_write_enable <= '0;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : write_copies
+    (* keep *) always_ff @(posedge clock) begin
+      for (int bank = 0; bank < BUFFER_BANKS; bank++)
+        bank_write_enable[slice][bank] <= write_accept_valid
+                                          && write_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+      bank_write_address[slice] <= {write_accept_cell[BANK_LOW-1:0], write_accept_half};
+      if (reset) bank_write_enable[slice] <= '0;
+    end
   end
 
   // read path
@@ -164,41 +185,51 @@ module cell_buffer
     end
   end
 
-  // copy the address once per bank so that each copy is placed by its own EBRs
-  logic [BUFFER_BANKS-1:0] bank_read_enable;
-  row_address_t [BUFFER_BANKS-1:0] bank_read_address;
+  // copy the enables and the row address once per bit slice, next to that slice's EBRs
+  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_read_enable;
+  row_address_t [SLICES-1:0] bank_read_address;
 
-  always_ff @(posedge clock) begin
-    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
-      bank_read_enable[bank] <= read_accept_valid && read_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
-      bank_read_address[bank] <= {read_accept_cell[BANK_LOW-1:0], read_accept_half};
+  for (genvar slice = 0; slice < SLICES; slice++) begin : read_copies
+    (* keep *) always_ff @(posedge clock) begin
+      for (int bank = 0; bank < BUFFER_BANKS; bank++)
+        bank_read_enable[slice][bank] <= read_accept_valid
+                                         && read_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+      bank_read_address[slice] <= {read_accept_cell[BANK_LOW-1:0], read_accept_half};
+      if (reset) bank_read_enable[slice] <= '0;
     end
-    if (reset) bank_read_enable <= '0;
   end
 
-  // bank storage and output registers
-  logic [BUFFER_BANKS-1:0] bank_read_pending;
+  // bank storage and output registers, one EBR per bank and slice
+  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_read_pending;
   stored_row_t [BUFFER_BANKS-1:0] bank_read_data;
   stored_row_t [BUFFER_BANKS-1:0] bank_output;
 
   for (genvar bank = 0; bank < BUFFER_BANKS; bank++) begin : banks
-    // Leave read-during-write of one row undefined to keep yosys from adding bypass logic to
-    // every EBR. A row is never written while it can be read, because a cell is read only
-    // after its packet has been admitted and is written again only after it has been freed.
-    (* no_rw_check *) stored_row_t memory [BANK_ROWS];
+    for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+      // Leave read-during-write of one row undefined to keep yosys from adding bypass logic to
+      // every EBR. A row is never written while it can be read, because a cell is read only
+      // after its packet has been admitted and is written again only after it has been freed.
+      (* no_rw_check *) logic [SLICE_BITS-1:0] memory [BANK_ROWS];
 
-    always_ff @(posedge clock)
-      if (bank_write_enable[bank]) memory[bank_write_address[bank]] <= bank_write_data;
+      always_ff @(posedge clock)
+        if (bank_write_enable[slice][bank])
+          memory[bank_write_address[slice]] <= bank_write_data[SLICE_BITS*slice +: SLICE_BITS];
 
-    always_ff @(posedge clock)
-      if (bank_read_enable[bank]) bank_read_data[bank] <= memory[bank_read_address[bank]];
+      always_ff @(posedge clock)
+        if (bank_read_enable[slice][bank])
+          bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS] <= memory[bank_read_address[slice]];
 
-    // clear the banks that were not read, so that the mux below is a plain OR
-    always_ff @(posedge clock) begin
-      bank_read_pending[bank] <= bank_read_enable[bank];
-      if (bank_read_pending[bank]) bank_output[bank] <= bank_read_data[bank];
-      else bank_output[bank] <= '0;
-      if (reset) bank_read_pending[bank] <= 1'b0;
+      // clear the banks that were not read, so that the mux below is a plain OR
+      (* keep *) always_ff @(posedge clock) begin
+        bank_read_pending[slice][bank] <= bank_read_enable[slice][bank];
+        if (reset) bank_read_pending[slice][bank] <= 1'b0;
+      end
+
+      always_ff @(posedge clock)
+        if (bank_read_pending[slice][bank])
+          bank_output[bank][SLICE_BITS*slice +: SLICE_BITS] <= bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS];
+        else
+          bank_output[bank][SLICE_BITS*slice +: SLICE_BITS] <= '0;
     end
   end
 
@@ -275,9 +306,14 @@ module cell_buffer
       if (read_accept_valid)
         assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
       for (int bank = 0; bank < BUFFER_BANKS; bank++)
-        if (bank_write_enable[bank] && bank_read_enable[bank])
-          assert (bank_write_address[bank] != bank_read_address[bank])
-          else $error("cell_buffer: bank %0d row %0d read and written in one cycle", bank, bank_read_address[bank]);
+        if (bank_write_enable[0][bank] && bank_read_enable[0][bank])
+          assert (bank_write_address[0] != bank_read_address[0])
+          else $error("cell_buffer: bank %0d row %0d read and written in one cycle", bank, bank_read_address[0]);
+      for (int slice = 1; slice < SLICES; slice++)
+        assert (bank_write_enable[slice] == bank_write_enable[0] && bank_read_enable[slice] == bank_read_enable[0]
+                && bank_write_address[slice] == bank_write_address[0] && bank_read_address[slice] == bank_read_address[0]
+                && bank_read_pending[slice] == bank_read_pending[0] && selected_port[slice] == selected_port[SLICES])
+          else $error("cell_buffer: control copies of slice %0d differ", slice);
     end
 `endif
 

@@ -51,19 +51,14 @@ struct Expected {
 class Bench {
  public:
   explicit Bench(uint64_t seed) : random_(seed), dut_(new Vcell_buffer) {
-    bank_memory_ = {
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__0__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__1__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__2__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__3__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__4__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__5__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__6__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__7__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__8__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__9__KET____DOT__memory,
-        &dut_->rootp->cell_buffer__DOT__banks__BRA__10__KET____DOT__memory,
-    };
+    // each bank keeps its rows in eight 36-bit slices, one EBR each
+#define SLICE(bank, slice) \
+  &dut_->rootp->cell_buffer__DOT__banks__BRA__##bank##__KET____DOT__slices__BRA__##slice##__KET____DOT__memory
+#define BANK(bank) \
+  { SLICE(bank, 0), SLICE(bank, 1), SLICE(bank, 2), SLICE(bank, 3), SLICE(bank, 4), SLICE(bank, 5), SLICE(bank, 6), SLICE(bank, 7) }
+    bank_memory_ = {{BANK(0), BANK(1), BANK(2), BANK(3), BANK(4), BANK(5), BANK(6), BANK(7), BANK(8), BANK(9), BANK(10)}};
+#undef BANK
+#undef SLICE
     model_.resize(kRows);
     written_.assign(kRows, false);
     write_locks_.assign(kRows, 0);
@@ -152,16 +147,27 @@ class Bench {
   uint64_t random() { return random_(); }
   long responses() const { return responses_; }
 
-  // storage word of a row, as laid out in the banks
-  VlWide<9>& stored(int row) {
+  // storage word of a row, gathered from the slices of its bank
+  VlWide<9> stored(int row) {
     int cell = row / 2;
     int bank_row = ((cell % 256) << 1) | (row % 2);
-    return (*bank_memory_[cell / 256])[bank_row];
+    VlWide<9> word;
+    for (int index = 0; index < 9; index++) word[index] = 0;
+    for (int slice = 0; slice < kSlices; slice++) {
+      uint64_t part = (*bank_memory_[cell / 256][slice])[bank_row];
+      for (int bit = 0; bit < kSliceBits; bit++)
+        if ((part >> bit) & 1) {
+          int position = kSliceBits * slice + bit;
+          word[position / 32] |= 1u << (position % 32);
+        }
+    }
+    return word;
   }
 
   void flip(int row, int bit) {
-    VlWide<9>& word = stored(row);
-    word[bit / 32] ^= 1u << (bit % 32);
+    int cell = row / 2;
+    int bank_row = ((cell % 256) << 1) | (row % 2);
+    (*bank_memory_[cell / 256][bit / kSliceBits])[bank_row] ^= uint64_t(1) << (bit % kSliceBits);
   }
 
   // planted errors of a row, one bit per quarter
@@ -174,7 +180,7 @@ class Bench {
     int checked = 0;
     for (int row = 0; row < kRows; row++) {
       if (!written_[row]) continue;
-      const VlWide<9>& word = stored(row);
+      const VlWide<9> word = stored(row);
       for (int quarter = 0; quarter < 4; quarter++) {
         uint64_t data = get_bits(word, 64 * quarter, 64);
         uint64_t check = get_bits(word, 256 + 8 * quarter, 8);
@@ -357,7 +363,9 @@ class Bench {
 
   std::mt19937_64 random_;
   std::unique_ptr<Vcell_buffer> dut_;
-  std::array<VlUnpacked<VlWide<9>, 512>*, kBanks> bank_memory_{};
+  static constexpr int kSlices = 8;
+  static constexpr int kSliceBits = 36;
+  std::array<std::array<VlUnpacked<QData, 512>*, kSlices>, kBanks> bank_memory_{};
   std::vector<Row> model_;
   std::vector<bool> written_;
   std::vector<int> write_locks_, read_locks_;
