@@ -65,9 +65,10 @@ synth:
 	python3 flow/io_check.py $(BUILD)/synth/router.json
 	python3 flow/units.py $(BUILD)/synth/router.json --check-rx-fifo
 
-# the heap placer cannot legalize the whole design, so it takes the static placer
+# the heap placer cannot legalize the whole design, so it takes the static placer, and router1
+# stalls on it, so it takes router2
 pnr: synth
-	PLACER=static flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
+	PLACER=static ROUTER=router2 flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
 	python3 flow/hold.py $(BUILD)/pnr/router.sdf
 

@@ -140,3 +140,29 @@ Found while deriving the specification
      - medium
      - The receive MAC shows a frame's words to the core only after 60 bytes and withdraws the words of a runt, so a runt takes no cell.
      - ``tb_runt_storm`` (not yet written)
+
+Found in place and route
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Clocks of block RAM outnumber the global channels that nextpnr gives them
+     - The first place and route of the whole design left ``core_clk`` (44,000 loads) and ``tx_clk`` in general routing without a warning. Ten clocks clocked block RAM (core, transmit and the eight receive FIFOs), nextpnr-ecp5 gives such a clock only channels 0 to 7, and the eight receive clocks took those first.
+     - high
+     - Only ``core_clk`` and ``tx_clk`` clock block RAM: the receive FIFO crosses through 16 words of LUT RAM and lies in block RAM on ``core_clk``. The other ten clocks are buffered by DCCAs in the netlist, so that nextpnr's own two come first (Clocks and resets, section Primary clock network).
+     - ``flow/report.py`` global check (passes on the skeleton and on every run of the whole design since), ``unit-mac`` (passes)
+   * - 18
+     - One flop drives the reset or a control bit of every copy of a unit
+     - yosys merges identical flops of replicated instances, and nextpnr does not replicate. ``core_reset`` drove 11,663 loads, the frame phase, sweep flag and counter stage of the sixteen lanes 500 to 1,250 each, and one hold synchronizer the transmit FIFOs of both side banks.
+     - medium
+     - Each unit takes the core reset through kept flops of its own, the lanes keep their own control copies, each transmit MAC has its own reset synchronizer, and reset synchronizers are never merged (Clocks and resets, section Reset distribution).
+     - ``unit-fanout`` (passes, with copies asserted equal to the shared registers), ``make test`` and ``make test-top-full`` (pass)

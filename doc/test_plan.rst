@@ -31,27 +31,27 @@ Forwarding
    * - ``tb_smoke``
      - a few good frames per port, tagged and untagged, with 1, 8 and 32 legs
      - every frame and counter against the model, drain check
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_mixed_traffic``
      - good frames of 64 to 1,522 bytes on all ports at line rate, tagged, priority-tagged and untagged, with IP options, 0 to 32 legs and every prune rule
      - every frame and counter against the model, leg accounting, no ``RX_NO_BUFFER``
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_fanout_32_one_port``
      - 64-byte frames at line rate on every port, each with 32 legs to 32 interfaces of port 0
      - port 0 sends at line rate, ``ENQUEUE_DROPS`` per interface equals the model's sum over the eight slot banks, no intake drop, every frame looked up
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_fanout_32_all_ports``
      - 64-byte frames at line rate on every port, each with 32 legs, four on each port
      - every port sends at line rate, leg accounting, bundle words of one to four copies per group
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_fanout_32_all_pruned``
      - 64-byte frames at line rate on every port, each with 32 legs that all five rules prune between them
      - no copy leaves, each prune counter equals the model's, no bundle word is written, every chain is reclaimed at once
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_threshold_edges``
      - frames with TTL 0, 1 and 2, TTL equal to a leg's threshold and one below, IP length equal to the MTU and one above, boundary and arrival legs
      - forwarded at equality, pruned one step beyond under the right rule, ``RX_TTL_EXPIRED`` for TTL 0 and 1
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_rewrite_tags``
      - copies with tag inserted, translated and stripped, from tagged, priority-tagged and untagged 64-byte and longer frames, with IP options
      - each copy byte for byte against the model, PCP and DEI kept, padding to 64 bytes after a strip, header checksum equal to a full recomputation, new FCS
@@ -67,7 +67,7 @@ Forwarding
    * - ``tb_lookup_collisions``
      - 64 keys of different h2 groups that share h1_0, installed by the host procedure of Specification, then traffic for every key
      - every key hits, every bucket holds one entry, no frame reaches another key's legs
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_lookup_select_pair``
      - two keys with equal h2 and equal h1_0, built from the masks by linear algebra over GF(2), installed by the host procedure
      - the group moves to another select, both keys hit
@@ -79,11 +79,11 @@ Forwarding
    * - ``tb_latency_idle_port``
      - 64-byte frames with 32 legs at line rate on ports 0 to 6 (legs on ports 0 to 6), and one frame on port 7 whose copy for idle port 7 is in its fourth group, its end swept cycle by cycle over the 672 ns period of the other ports
      - last bit in to first preamble bit out at most 2 µs, reported as the largest of the sweep against the 1.35 µs derived, end of frame to refcount retire at most 1,002 ns
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_drain_free_list``
      - all frame kinds, drops, prunes, flushes, lost clocks and resets of this plan interleaved, then a drain
      - the drain check, with the cell bitmap checked after every reset as well
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
 
 Receive checks and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,7 +103,7 @@ Receive checks and faults
    * - ``tb_rx_bad_frames``
      - frames truncated by RX_DV at every length class, bad FCS at 64, 65, 69 and 1,522 bytes, RX_ER at the first and last byte, 1,523-byte frames, mixed with good traffic
      - ``RX_RUNT``, ``RX_FCS_ERROR``, ``RX_ERROR`` and ``RX_TOO_LONG`` as the model counts them, no copy of a bad frame, good frames unaffected
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_runt_storm``
      - 2-byte runts every 32 ns on ports 1, 2 and 3, 64-byte frames at line rate on the others
      - ``RX_RUNT`` counts every runt, no runt takes a cell, no ``RX_NO_BUFFER``, every good frame forwarded
@@ -115,19 +115,19 @@ Receive checks and faults
    * - ``tb_oversubscribe_reserve``
      - a fill phase of two-leg frames that brings the queues of ports 1 to 7 to their 320-cell limit, then 1,518-byte single-leg frames at line rate on all eight ports with receive clocks at +100 ppm, port ``p`` sending to port ``p``, which keeps those seven queues at their limit
      - ``RX_NO_BUFFER`` stays 0 on every port, no copy for port 0 is dropped, unadmitted cells never exceed 226
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_copy_two_cells``
      - with ``CONTROL.tx_reset`` held, single-leg copies to port 5 of tagged 69-byte frames sent stripped as 65 bytes, then of untagged 65-byte and 64-byte frames
      - ``PORT_CHARGE`` steps by 2, exactly 160 copies admitted and the next dropped, then steps of 1 and exactly 320 admitted, the copy that would pass 320 dropped
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_rx_clock_loss``
      - port 5's RXC stopped in the middle of a frame at several byte offsets for 3 µs while every port carries traffic, and once stopped between frames
      - the partial frame is aborted 1 µs after the last edge (within the synchronizer delay), ``RX_ABORTED`` counts it, its cells return, ``PORT_STATUS.rx_clock`` and ``IRQ_STATUS.rx_clock_lost`` follow, port 5's queue is flushed, the other ports lose nothing, port 5 resumes at the next SFD after RXC returns
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_link_down_dispatch``
      - 32-copy packets with eight copies on port 3, and ``PORT_CONTROL.link_up`` of port 3 cleared at each cycle of a dispatch in turn
      - no refcount underflows (RTL assertion), no copy leaves after the flush except the one being sent, ``COPIES_FLUSHED`` closes the leg accounting, drain check
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_flush_reclaim_reserve``
      - port 3's queue full of single-copy chains, its RXC stopped for 1.2 µs and restored, then copies for port 3 from every other port at line rate, with ports 0 to 2 and 4 to 7 at their limit
      - port 3's charge falls only as the walker returns cells, no ``RX_NO_BUFFER`` on any port, chains of unadmitted frames are walked first
@@ -147,11 +147,11 @@ Records
    * - ``tb_record_update_queued``
      - port 3 oversubscribed so that copies queue, then a commit that moves interface 40 from port 3 to port 6 and VLAN 300
      - every copy admitted before the commit leaves on port 3 with the old tag, every later one on port 6 tagged 300
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_record_two_updates``
      - two commits within one drain of port 3's queue, staging writes while ``busy`` is set, and a commit written as soon as ``busy`` clears while a packet is between the lanes and the queues
      - the second commit waits with ``draining`` set until the old epoch's copies are gone, staging writes during ``busy`` are ignored, every copy matches the record of its own epoch
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
 
 Resets
 ~~~~~~
@@ -169,19 +169,19 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_reset_core``
      - ``CONTROL.core_reset`` for 10 µs in mid-traffic
      - frames on the wire end with an inverted FCS and no unpredicted frame leaves, host accesses are refused with 0xDEAD and ``STATUS.refused``, tables and counters read 0 after ``core_ready``, the first access after ``core_ready`` is executed once, traffic resumes after the tables are written again, drain check
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_sram``
      - ``CONTROL.sram_reset`` for 5 µs in mid-traffic, and an entry command written during it
      - outstanding and new lookups count ``LOOKUP_MISS`` and release their chains, the entry command runs after the release, the first lookup after the release reads normally, drain check
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_tx``
      - ``CONTROL.tx_reset`` for 5 µs in mid-traffic
      - every frame on the wire is cut without a valid FCS, no rest of a copy leaves as a frame, ``TX_ABORTED`` counts the copies being written, queues fill to their limit and no further, each port's first frame after the release is a whole copy
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_rx``
      - ``CONTROL.rx_reset`` of each port in turn in the middle of a frame
      - ``RX_ABORTED`` counts the partial frame, its cells return, the other ports are unaffected, a frame whose SFD comes in the first cycle after the release is received, a frame under way at the release is ignored
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_host``
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
@@ -189,19 +189,19 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_core_reset_lookup``
      - a core reset while a lookup is in flight, swept over every word of the lookup and over the crossings
      - no response word from before the reset reaches the core, ``LOOKUP_DISCARDED`` stays 0, the first frames after the reset hit
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_sram_reset_commit``
      - an SRAM-domain reset at each of the seven writes of an entry commit and at its turnaround edges, replacing group A by group B
      - a read of the bucket never shows a valid word 1 over words of two entries, ``ENTRY_STATUS.interrupted`` set, frames of A and B hit whole or miss, the repeated commit makes B hit
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_tx_reset_mid_copy``
      - a transmit reset at bytes 0, 1, 60 and 700 of a 1,500-byte copy
      - the wire shows one cut frame without a valid FCS and no frame made of the rest, the reader's next copy leaves whole
-     - passes (short run in ``make test``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_lifetime_cases``
      - each case listed in Cell lifetime that came from a model counterexample
      - the outcome stated there, drain check

@@ -6,7 +6,7 @@ The cell buffer stores every received frame once, as a chain of 64-byte cells, a
 Cell buffer
 -----------
 
-The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs.
+The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
 
 One write port is shared by the eight ingress parsers and one read port by the eight egress readers. Both are served round-robin, one row per cycle each, and a read and a write of different rows proceed in the same cycle.
 
@@ -47,10 +47,10 @@ Cycle      Write step
 ``g``      the arbiter grants the register, ``t + 1 ≤ g ≤ t + 8``
 ``g + 1``  the row is selected from the granted register, and the port is ready again
 ``g + 2``  the selected row is registered
-``g + 3``  the row and its check bits are registered with one write enable per bank
+``g + 3``  the row and its check bits are registered, with the bank enables and row address once per slice
 =========  ==========================================================================
 
-The bank stores the row at the edge that ends cycle ``g + 3``. A held row waits for at most seven other ports, which gives the bound on ``g``. The grant is registered before it selects the row, because it fans out to all 269 bits of the 8:1 row multiplexer. The row cannot change in cycle ``g + 1``, because its port is only then ready again and a new row arrives one edge later.
+The bank stores the row at the edge that ends cycle ``g + 3``. A held row waits for at most seven other ports, which gives the bound on ``g``. The grant is registered before it selects the row, once for each 36-bit slice of the row and once for the cell number, because it fans out to all 269 bits of the 8:1 row multiplexer. The row cannot change in cycle ``g + 1``, because its port is only then ready again and a new row arrives one edge later.
 
 Read path
 ~~~~~~~~~
@@ -62,7 +62,7 @@ Cycle      Read step
 =========  =====================================================================================
 ``t``      the arbiter grants the request, ``read_ready`` is high
 ``t + 1``  the request is registered with its reader
-``t + 2``  the row address is registered once per bank, next to that bank's EBRs
+``t + 2``  the row address and the bank enables are registered once per slice, next to that slice's EBRs
 ``t + 3``  the EBRs of the addressed bank deliver the row
 ``t + 4``  each bank's output register holds the row, or zero if the bank was not read
 ``t + 5``  banks 0 to 3, 4 to 7 and 8 to 10 are ORed into three rows

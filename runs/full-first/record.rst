@@ -118,3 +118,11 @@ the transmit and receive domains, the receive and transmit MACs kept near their 
 buffer's row networks registered once more between the ports and the banks, and the compaction's
 slot multiplexers narrowed. Routing was not finished, so no critical path, crossing or hold figure
 of the whole design exists yet.
+
+Follow-up
+---------
+
+The global routing lines of these logs name ten clocks, not twelve: ``core_clock`` and
+``tx_clock`` were left to the general router, which had to route their 44,000 and 1,600 loads
+through fabric wires. ``runs/full-second/record.rst`` gives the cause and the fix; the congestion
+outlasted it.
