@@ -107,11 +107,11 @@ Receive checks and faults
    * - ``tb_runt_storm``
      - 2-byte runts every 32 ns on ports 1, 2 and 3, 64-byte frames at line rate on the others
      - ``RX_RUNT`` counts every runt, no runt takes a cell, no ``RX_NO_BUFFER``, every good frame forwarded
-     - not yet run
+     - fails, listed as a known miss: ``RX_RUNT`` of port 3 loses about a fifth of the runts, because the counter bank of ports 0 to 3 takes one event per core cycle (Specification, section Counters)
    * - ``tb_jabber``
      - port 2's PHY holds RX_DV high for 100 µs, then sends good frames
      - ``RX_TOO_LONG`` counts 1, port 2 never holds more than 24 cells, the other ports are unaffected, port 2's next frame is forwarded
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_oversubscribe_reserve``
      - a fill phase of two-leg frames that brings the queues of ports 1 to 7 to their 320-cell limit, then 1,518-byte single-leg frames at line rate on all eight ports with receive clocks at +100 ppm, port ``p`` sending to port ``p``, which keeps those seven queues at their limit
      - ``RX_NO_BUFFER`` stays 0 on every port, no copy for port 0 is dropped, unadmitted cells never exceed 226
@@ -131,7 +131,7 @@ Receive checks and faults
    * - ``tb_flush_reclaim_reserve``
      - port 3's queue full of single-copy chains, its RXC stopped for 1.2 µs and restored, then copies for port 3 from every other port at line rate, with ports 0 to 2 and 4 to 7 at their limit
      - port 3's charge falls only as the walker returns cells, no ``RX_NO_BUFFER`` on any port, chains of unadmitted frames are walked first
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
 
 Records
 ~~~~~~~

@@ -70,7 +70,29 @@ struct HostAction {
   router::InterfaceRecord record;
   int entry = -1;
   int other = -1;
+  int fall_step = -1;       // a watch whose value may fall only as fast as the walker returns cells
+  int reach = -1;           // a watch that must read this value or less at least once
 };
+
+// one read of a watched register, with the times in picoseconds at which its access began and ended
+struct WatchSample {
+  unsigned value = 0;
+  double start = 0;
+  double end = 0;
+};
+
+struct Watch {
+  int address = 0;
+  unsigned mask = 0xFFFF;
+  unsigned low = 0;
+  unsigned high = 0xFFFF;
+  int fall_step = -1;
+  int reach = -1;
+};
+
+// the first read outside the bounds, the largest fall faster than the walker or a value never reached,
+// empty when there is none
+std::string watch_fault(const Watch& watch, const std::vector<WatchSample>& samples);
 
 // a counter bound that a test adds to the comparison with the model
 struct CounterExpect {
@@ -297,6 +319,7 @@ int tb_host_result(int value, int final_read);
 void tb_op_time(double time);
 void tb_op_value(int value);
 void tb_op_word(int word, uint64_t data, uint8_t check);
+void tb_op_sample(int value, double start, double end);
 void tb_tx_byte(int port, int value);
 void tb_tx_end(int port, double start, double end, int preamble, int preamble_ok, int gap, int tx_error,
                int idle_data);

@@ -272,6 +272,75 @@ int run_case(const std::string& path, Fault fault) {
   return tb_finish(1);
 }
 
+// how a stand-in answers the register watches of a case
+enum class Reading { steady, out_of_range, fast_fall, never_reached };
+
+const char* reading_name(Reading reading) {
+  switch (reading) {
+    case Reading::steady: return "watched registers steady within their bounds (allowed)";
+    case Reading::out_of_range: return "a watched register read one above its bounds";
+    case Reading::fast_fall: return "a watched charge falling from its top to its bottom bound within 250 ns";
+    case Reading::never_reached: return "a watched charge that stays at its top bound";
+  }
+  return "";
+}
+
+// Plan every host action of a case and answer its steps as the design would, every poll and expect
+// with its own value and every watch as READING says. Returns the failures, or -1 without a watch.
+int run_watches(const std::string& path, Reading reading) {
+  if (tb_setup(path.c_str(), 0) != 0)
+    return -1;
+  std::vector<HostAction> actions = loaded_case().actions;
+  if (std::none_of(actions.begin(), actions.end(), [](const HostAction& action) { return action.kind == "watch"; }))
+    return -1;
+  tb_plan_tables();
+  int kind, address, data, mask, limit;
+  while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+  }
+  unsigned watches = 0, falls = 0, reaches = 0;
+  double now = 0;
+  for (const HostAction& action : actions) {
+    tb_action(action.at_us);
+    while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+      now += 1.0e6;
+      switch (kind) {
+        case 2:
+        case 3: tb_host_result(data, 1); break;
+        case 4:
+        case 7: tb_op_time(now); break;
+        case 6: tb_op_value(-1); tb_op_time(now); break;
+        case 10:
+        case 11: tb_op_value(0); break;
+        case 13: {
+          unsigned low = unsigned(action.values.at(2)), high = unsigned(action.values.at(3));
+          watches++;
+          falls += action.fall_step >= 0;
+          reaches += action.reach >= 0;
+
+          // a value that must be reached is approached by twenty cells per read
+          for (unsigned index = 0; index < 20; index++) {
+            unsigned value = high;
+            if (action.reach >= 0 && reading != Reading::never_reached)
+              value = unsigned(std::max(long(action.reach), long(high) - 20L * long(index)));
+            if (reading == Reading::out_of_range && index == 10)
+              value = high + 1;
+            if (reading == Reading::fast_fall && action.fall_step >= 0 && index >= 10)
+              value = low;
+            tb_op_sample(int(value), now, now + 240.0e3);
+            now += 250.0e3;
+          }
+          break;
+        }
+        default: break;
+      }
+    }
+  }
+  if (watches == 0 || (reading == Reading::fast_fall && falls == 0) ||
+      (reading == Reading::never_reached && reaches == 0))
+    return -1;
+  return tb_finish(0);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -335,6 +404,19 @@ int main(int argc, char** argv) {
       int failures = run_case(directory + "/" + plant.first + ".txt", fault);
       result(failures > 0, plant.first + " with " + fault_name(fault) + " fails with " + std::to_string(failures) +
                                " failures");
+    }
+  }
+
+  // the register watches of every case that has them, answered steadily and with a planted fault
+  for (const std::string& path : cases) {
+    for (Reading reading : {Reading::steady, Reading::out_of_range, Reading::fast_fall, Reading::never_reached}) {
+      int failures = run_watches(path, reading);
+      if (failures < 0)
+        continue;
+      bool good = reading == Reading::steady ? failures == 0 : failures > 0;
+      result(good, path + " with " + reading_name(reading) +
+                       (reading == Reading::steady ? " closes with " : " fails with ") + std::to_string(failures) +
+                       " failures");
     }
   }
   if (cases.empty())

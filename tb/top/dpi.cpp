@@ -24,7 +24,7 @@ constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x00
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
-              kSramBucket = 12 };
+              kSramBucket = 12, kWatch = 13, kPauseClock = 14 };
 
 using Words = std::array<router::Word72, router::kEntryWords>;
 
@@ -38,6 +38,7 @@ struct HostOp {
   std::function<void(double)> at_time;
   std::function<void(int)> with_value;
   std::function<void(const Words&)> with_words;
+  std::function<void(const WatchSample&)> with_sample;
 };
 
 // one SRAM reset during an entry commit
@@ -473,6 +474,45 @@ void plan_action(const HostAction& action) {
       mark([link](double now) { run->scoreboard->close_window(*link, now); });
       write(kIrqStatus, 1 << port);
     }
+  } else if (action.kind == "rx_pause") {
+    // a stop shorter than the checks of rx_stop, run in the background and checked by later actions
+    unsigned port = unsigned(values.at(0));
+    long byte = values.at(1);
+    int nanoseconds = int(values.at(2));
+    step(kWaitReceive, int(port), byte < 0 ? -1 : int(8 + byte), 0xFFFF, 2000).with_value = [port, byte](int number) {
+      if (byte >= 0 && number >= 0)
+        run->scoreboard->abort_frame(port, uint32_t(number), byte >= 64);
+    };
+    step(kPauseClock, int(port), nanoseconds);
+    mark([port, nanoseconds](double now) {
+      double end = now + (nanoseconds + 1000) * 1000.0;
+      run->scoreboard->close_window(run->scoreboard->open_window(Disturbance::rx_reset, int(port), now), end);
+      run->scoreboard->close_window(run->scoreboard->open_window(Disturbance::link_down, int(port), now), end);
+    });
+  } else if (action.kind == "watch") {
+    Watch watch;
+    watch.address = int(values.at(0));
+    watch.mask = unsigned(values.at(1));
+    watch.low = unsigned(values.at(2));
+    watch.high = unsigned(values.at(3));
+    watch.fall_step = action.fall_step;
+    watch.reach = action.reach;
+    auto samples = std::make_shared<std::vector<WatchSample>>();
+    step(kWatch, watch.address, int(values.at(4) * 1000), int(watch.mask)).with_sample =
+        [samples](const WatchSample& sample) { samples->push_back(sample); };
+    mark([watch, samples](double) {
+      char text[160];
+      unsigned lowest = 0xFFFF, highest = 0;
+      for (const WatchSample& sample : *samples) {
+        lowest = std::min(lowest, sample.value & watch.mask);
+        highest = std::max(highest, sample.value & watch.mask);
+      }
+      std::snprintf(text, sizeof text, "register %04x watched: %zu reads from %u to %u", unsigned(watch.address),
+                    samples->size(), samples->empty() ? 0 : lowest, highest);
+      run->tally.note(text);
+      std::string fault = watch_fault(watch, *samples);
+      run->tally.check(fault.empty(), std::string(text) + ", " + fault);
+    });
   } else if (action.kind == "record" || action.kind == "record_queued") {
     unsigned index = unsigned(values.at(0));
     router::InterfaceRecord record = action.record;
@@ -647,6 +687,11 @@ void tb_op_word(int word, uint64_t data, uint8_t check) {
   run->words_seen.at(size_t(word)) = router::Word72{data, check};
   if (word == int(router::kEntryWords) - 1 && run->current.with_words)
     run->current.with_words(run->words_seen);
+}
+
+void tb_op_sample(int value, double start, double end) {
+  if (run->current.with_sample)
+    run->current.with_sample(WatchSample{unsigned(value), start, end});
 }
 
 double tb_host_mhz() { return run->test_case.host_mhz; }

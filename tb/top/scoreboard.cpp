@@ -63,12 +63,59 @@ constexpr double kHandled = 2.0e6;
 constexpr double kFifoDrain = 22.0e6;
 // complete copies that a transmit FIFO can lose in one reset, 2,048 bytes of 64-byte copies
 constexpr unsigned kFifoCopies = 32;
+// one core cycle, in which the walker returns at most one cell
+constexpr double kCoreCycle = 1.0e6 / 90.0;
 
 bool overlaps(double first_start, double first_end, double second_start, double second_end) {
   return first_start <= second_end && second_start <= first_end;
 }
 
 }  // namespace
+
+std::string watch_fault(const Watch& watch, const std::vector<WatchSample>& samples) {
+  char text[240];
+  if (samples.empty())
+    return "no read was made";
+  for (const WatchSample& sample : samples) {
+    unsigned value = sample.value & watch.mask;
+    if (value < watch.low || value > watch.high) {
+      std::snprintf(text, sizeof text, "reads %u at %.3f us, outside %u to %u", value, sample.start / 1.0e6,
+                    watch.low, watch.high);
+      return text;
+    }
+  }
+  if (watch.reach >= 0 && std::none_of(samples.begin(), samples.end(), [&watch](const WatchSample& sample) {
+        return int(sample.value & watch.mask) <= watch.reach;
+      })) {
+    std::snprintf(text, sizeof text, "never reads %d or less", watch.reach);
+    return text;
+  }
+  if (watch.fall_step < 0)
+    return "";
+
+  // The walker returns at most one cell per core cycle, and a chain's charge comes back after its last
+  // cell, so a fall may lead the walker by one chain. Each read is taken somewhere within its access.
+  double worst = 0;
+  size_t from = 0, to = 0;
+  for (size_t first = 0; first < samples.size(); first++) {
+    for (size_t later = first + 1; later < samples.size(); later++) {
+      double fall = double(samples[first].value & watch.mask) - double(samples[later].value & watch.mask);
+      double allowed = (samples[later].end - samples[first].start) / kCoreCycle + watch.fall_step;
+      if (fall - allowed > worst) {
+        worst = fall - allowed;
+        from = first;
+        to = later;
+      }
+    }
+  }
+  if (worst > 0) {
+    std::snprintf(text, sizeof text, "falls from %u at %.3f us to %u at %.3f us, %.0f cells faster than the walker",
+                  samples[from].value & watch.mask, samples[from].start / 1.0e6, samples[to].value & watch.mask,
+                  samples[to].end / 1.0e6, worst);
+    return text;
+  }
+  return "";
+}
 
 void Scoreboard::offer(unsigned port, uint32_t sequence, const Bytes& frame, const router::RxFlags& flags,
                        bool planted, double now) {
@@ -638,7 +685,8 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   // per port, against the model and against the frames seen on the wire
   unsigned resets = tx_resets();
   bool flushes = flushed || std::any_of(test_case.actions.begin(), test_case.actions.end(), [](const HostAction& a) {
-                   return a.kind == "port_control" || a.kind == "rx_stop" || a.kind == "link_drop";
+                   return a.kind == "port_control" || a.kind == "rx_stop" || a.kind == "rx_pause" ||
+                          a.kind == "link_drop";
                  });
   for (unsigned port = 0; port < kPorts; port++) {
     for (unsigned kind = unsigned(CounterKind::rx_good); kind <= unsigned(CounterKind::rpf_fail); kind++) {

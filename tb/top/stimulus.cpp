@@ -373,8 +373,8 @@ Case load_case(const std::string& path, bool full) {
         static const std::map<std::string, std::pair<unsigned, unsigned>> arguments = {
             {"port_control", {2, 2}}, {"link_drop", {2, 2}}, {"control", {1, 1}}, {"core_reset", {1, 2}},
             {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
-            {"rx_stop", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}}, {"entry_cut", {1, 1}},
-            {"expect", {3, 3}}, {"poll", {4, 4}}};
+            {"rx_stop", {3, 3}}, {"rx_pause", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}},
+            {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -390,6 +390,15 @@ Case load_case(const std::string& path, bool full) {
                                    " numbers");
         if (action.kind == "record" || action.kind == "record_queued")
           parse_record(tokens, action.record);
+        while (action.kind == "watch" && !tokens.done()) {
+          std::string option = tokens.take();
+          if (option == "fall")
+            action.fall_step = int(tokens.number());
+          else if (option == "reach")
+            action.reach = int(tokens.number());
+          else
+            throw std::runtime_error("watch takes fall STEP and reach VALUE");
+        }
         if (action.kind == "sram_reset" && !tokens.done()) {
           if (tokens.take() != "commit")
             throw std::runtime_error("sram_reset takes commit ENTRY");

@@ -24,6 +24,7 @@ module tb_top;
   import "DPI-C" function int tb_host_result(input int value, input int final_read);
   import "DPI-C" function void tb_op_time(input real time_ps);
   import "DPI-C" function void tb_op_value(input int value);
+  import "DPI-C" function void tb_op_sample(input int value, input real start, input real end_time);
   import "DPI-C" function void tb_op_word(input int word, input longint unsigned data, input byte unsigned check);
   import "DPI-C" function int tb_counter_next(output int kind, output int index);
   import "DPI-C" function void tb_counter_value(input int kind, input int index, input int value);
@@ -79,8 +80,8 @@ module tb_top;
       .rxc(rgmii_rxc[port]), .rx_ctl(rgmii_rx_ctl[port]), .rxd(rgmii_rxd[4*port +: 4]),
       .txc(rgmii_txc[port]), .tx_ctl(rgmii_tx_ctl[port]), .txd(rgmii_txd[4*port +: 4]));
 
-    // frame fetched from the scoreboard and the idle cycles still to queue before it
-    int length, preamble, bad_preamble_at, rx_error_at, gap_left, frame_number;
+    // frame fetched from the scoreboard, the idle cycles still to queue before it and its bytes queued so far
+    int length, preamble, bad_preamble_at, rx_error_at, gap_left, frame_number, bytes_queued;
     byte unsigned idle_data;
     bit frame_waiting = 1'b0;
 
@@ -100,14 +101,23 @@ module tb_top;
           gap_left -= gap_left < 1024 ? gap_left : 1024;
         end
 
-        if (frame_waiting && gap_left == 0) begin
+        if (frame_waiting && gap_left == 0 && bytes_queued == 0) begin
           for (int index = 0; index < preamble; index++)
             phy.push_byte(index == bad_preamble_at ? 8'h57 : 8'h55, 1'b0, 1'b0);
           phy.push_byte(8'hD5, 1'b0, 1'b0);
-          for (int index = 0; index < length; index++)
-            phy.push_byte(8'(tb_frame_byte(port, index)), index == rx_error_at, index == length - 1);
           phy.push_number(frame_number);
-          frame_waiting = 1'b0;
+        end
+
+        // Queue the bytes 1,024 at a time as well, so that a jabber burst far longer than the ring
+        // holds RX_DV high without a break.
+        if (frame_waiting && gap_left == 0) begin
+          for (int index = bytes_queued; index < length && index < bytes_queued + 1024; index++)
+            phy.push_byte(8'(tb_frame_byte(port, index)), index == rx_error_at, index == length - 1);
+          bytes_queued = length - bytes_queued < 1024 ? length : bytes_queued + 1024;
+          if (bytes_queued == length) begin
+            bytes_queued = 0;
+            frame_waiting = 1'b0;
+          end
         end
       end
     end
@@ -149,7 +159,7 @@ module tb_top;
     int kind, address, data, limit_us;
     logic [15:0] value;
     logic [71:0] word;
-    realtime deadline;
+    realtime deadline, watch_end, read_start;
     while (tb_host_op(kind, address, data, mask, limit_us) != 0) begin
       deadline = $realtime + (limit_us > 0 ? limit_us : 1000) * 1.0e6;
       // a negative limit marks an access that must complete without wait
@@ -189,6 +199,15 @@ module tb_top;
           word = sram.peek(19'({address[15:0], 3'(index)}));
           tb_op_word(index, word[63:0], word[71:64]);
         end
+        13: begin
+          watch_end = $realtime + data * 1000.0;
+          do begin
+            read_start = $realtime;
+            host_read(16'(address), value);
+            tb_op_sample(int'(value), read_start, $realtime);
+          end while ($realtime < watch_end);
+        end
+        14: pause_receive_clock(address, data);
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
@@ -365,6 +384,18 @@ module tb_top;
       default: return phy_port[7].phy.tx_index;
     endcase
   endfunction
+
+  // Stop a receive clock for NS nanoseconds in the background, so that the next host steps,
+  // such as a watch of PORT_CHARGE, run while it is stopped.
+  task automatic pause_receive_clock(input int port, input int nanoseconds);
+    fork
+      begin
+        set_receive_clock(port, 1'b0);
+        #(nanoseconds * 1000.0);
+        set_receive_clock(port, 1'b1);
+      end
+    join_none
+  endtask
 
   function automatic void set_receive_clock(input int port, input bit running);
     case (port)
