@@ -166,3 +166,23 @@ Found in place and route
      - medium
      - Each unit takes the core reset through kept flops of its own, the lanes keep their own control copies, each transmit MAC has its own reset synchronizer, and reset synchronizers are never merged (Clocks and resets, section Reset distribution).
      - ``unit-fanout`` (passes, with copies asserted equal to the shared registers), ``make test`` and ``make test-top-full`` (pass)
+
+Found by the top-level tests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Runts outrun the receive counters
+     - Three ports receive 2-byte runts every 32 ns, 94 M runts/s. The counter bank of ports 0 to 3 takes one event per core cycle (90 M/s), so ``RX_RUNT`` loses runts and an event queue of the host counters overflows. Finding 16 kept runts from taking cells but set no event rate for the counters.
+     - medium
+     - Not fixed yet. The counters need an event rate of their own in Specification, for example by gathering runts per port and adding them to ``RX_RUNT`` as one amount.
+     - ``tb_runt_storm`` (fails, listed as a known miss)
