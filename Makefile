@@ -9,7 +9,7 @@ SKELETON_FILES := $(shell grep -v '^\#' rtl/skeleton.f)
 ROUTER_FILES := $(shell grep -v '^\#' rtl/router.f)
 VERILATOR_TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt
 
-.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model full release clean check-generated
+.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model release clean check-generated
 
 all: lint test synth pack
 
@@ -88,7 +88,7 @@ skeleton:
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files
-release: lint test model full pnr skeleton
+release: lint test model test-top-full pnr skeleton
 
 clean:
 	rm -rf $(BUILD)/*

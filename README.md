@@ -13,7 +13,7 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 |---|---|
 | `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), core (`core/`), units (`mac/`, `ingress/`, `lookup/`, `fanout/`, `buffer/`, `egress/`, `host/`), skeleton core (`skeleton/`) |
 | `constraints/` | frozen pin plan `pins.csv` and the generated `router.lpf` |
-| `doc/` | specification, interface, pinout, clocking, interface budgets, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
+| `doc/` | specification, interface, pinout, clocking, interface budgets, floorplan, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
 | `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
 | `refmodel/` | bit-exact C++ reference model |
 | `flow/` | synthesis, place and route, report, crossing, hold, I/O-setting, unit-utilization and placement-picture scripts |
@@ -34,7 +34,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make lint` | Verilator `-Wall` and slang on the whole design |
 | `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
-| `make pnr` | place, route and bitstream of the whole design, with the clock report and the hold check |
+| `make pnr` | place (static placer, `flow/floorplan.py` regions), route (router2) and bitstream of the whole design, with the clock report and the hold check |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
@@ -46,59 +46,80 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `8a9bef1`, on which `.ci/run` passed in a clean clone, unless a line names another run; its RTL is that of `6c2606c`, which the synthesis figures come from.
+Figures below come from commit `a4c181f` (RTL of `d4a70b8`), on which `.ci/run` passed in a clean
+clone with an empty HOME in 1,835 s, unless a line names another commit or run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
   database by `scripts/pinplan.py --check`; both PLLs, twelve primary clocks, the I/O cell settings of
   `doc/io_settings.txt` checked in the netlist by `flow/io_check.py`.
+- Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
+  other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run in
+  which any clock is missing from nextpnr's global routing lines.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
-  and packs on the frozen LPF with every clock constrained, on four seeds, with every clock passing,
-  hold passing and every crossing within its bound (`runs/skeleton/record.rst`).
+  and packs on the frozen LPF with every clock constrained and passing, hold passing (0.359 ns worst)
+  and every crossing within its bound (`runs/skeleton/record.rst` for four seeds; `make skeleton`
+  on seed 1 passes on this commit).
 - Every unit of the main path is in the top level at full size: eight MACs with 512 x 36 FIFOs,
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: 26 of 26 short top-level tests against the bit-exact reference model (forwarding,
+- `make test` passes: 26 of 27 short top-level tests against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
   bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
-  transmit reset in mid-copy, two-cell copies and the reserve), every unit test, 123 reference-model
+  transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
+  flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
   cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
+- `make test-top-full` passes: the first 24 tests at full length (0.24 to 14 ms of simulated time
+  each), in 11.5 minutes with six tests side by side, on commit `d4a70b8`. The full runs of
+  `tb_jabber` and `tb_flush_reclaim_reserve` pass when run alone; `tb_runt_storm` fails as in the
+  short run.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
-- Synthesis of the whole design: 54,996 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 48,167 flops
+- Synthesis of the whole design: 55,850 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 50,250 flops
   and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
 
 Open:
-- Timing closure of the whole design. The first full place and route (`runs/full-first/record.rst`)
-  placed the design but its placement estimates the core clock at 41.9 to 52.2 MHz against 90 MHz, and
-  router1 had not finished routing after an hour. See Known issues.
-- The full-length top-level runs (`make test-top-full`) and line coverage have not been run on the
-  integrated design. The gate-level smoke test of the synthesized netlist is not written.
+- The whole design is placed but not routed. nextpnr's router2 leaves 44,000 or more overused wires
+  on every placement so far and router1 stalls (`runs/full-second/record.rst`), so there is no routed
+  Fmax, worst path, hold or crossing figure and no bitstream of the whole design. See Known issues.
+- Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- Full device timing (first run, placement estimates, not routed): core clock 41.9 MHz (static placer,
-  seed 1) and 52.2 MHz (seed 3), SRAM clock 96 to 103 MHz against 150, transmit clock 72 MHz against
-  125, receive clocks 65 to 133 MHz against 125. Out of context every unit but the host port reached
-  120 MHz, so the loss is in placement across the die: the 256-bit buffer read and write networks, the
-  eight per-port paths drawn towards the core, and reset nets spanning both side banks. router1 did
-  not converge within an hour (about 150,000 arcs left); a run with router2 was still routing.
+- Whole-design routing does not converge. With every clock on the global network, per-unit reset
+  and control flops, and regions for the MACs, the SRAM engine and the cell buffer slices, router2
+  leaves 44,000 to 66,000 overused wires at best (12 runs on three netlists), spread over the whole
+  die on the two- and six-tile wires, and router1 stalls with about 200,000 of 272,000 arcs left. The largest shares of the congestion belong
+  to the networks that meet at the cell buffer (the eight 256-bit parser rows into its write mux and
+  the 288-bit response bus to the readers), the parsers and readers themselves, and the fan-out unit.
+  The design is also 3,850 LUTs over the requirements' table, mostly in the compaction and admission
+  (9,807 against 2,500) and the host port (6,687 against 2,200).
+- `make pnr` therefore does not finish: router2 keeps iterating, and the runs of the record were
+  stopped after one to two hours of routing. `make release`, which calls it, does not finish either.
+- `.ci/run` takes about 31 minutes (1,835 s on `a4c181f`, beside other jobs on the machine) against
+  the 20 minutes aimed at, mostly the whole-design synthesis (8 minutes), the top-level tests and the
+  three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
+- Whole-design timing, placement estimates only (`runs/full-second/record.rst`): core clock 36 to
+  55 MHz against 90, SRAM clock 63 to 110 MHz against 150, transmit clock 74 to 85 MHz against 125
+  (netlists of `41717f3` and `d4a70b8`), receive clocks 94 to 166 MHz against 125 with the MAC
+  regions. Out of
+  context every unit but the host port reached 120 MHz.
 - Host port, out of context: 114.9 MHz on the core clock against the 120 MHz goal, about 5,700 LUTs
   and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,773 LUTs against the unit table's 2,500, mostly packing
+- Prefix-sum compaction and dispatch take 9,807 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
   table (fan-out 78 to 122 ns, cell buffer read 56 ns, lookup 17.8 ns more). `tb_latency_idle_port`
-  measures at most 1,408 ns to the idle port against 2,000 ns under load on the other seven, but the
-  table (1.35 us) has not been updated.
+  measures at most 1,432 ns to the idle port against 2,000 ns under load on the other seven (1,408 ns
+  before the receive FIFO moved onto the core clock), but the table (1.35 us) has not been updated.
 - The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
   which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
@@ -109,9 +130,17 @@ Each line gives the figure and, where it is known, the cause.
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
 - The drain check reads `FREE_CELLS` and `PORT_CHARGE` only: there is no per-cell bitmap and the epoch
   counts have no register.
-- The PLL-unlock reset, jabber, runt storm, reclaim under flush, the h2 group move and the select-pair
-  tests of the test plan are not written at top level (the lookup unit test moves an h2 group under
-  traffic and the reference model separates a pair that shares h1_0 and h2).
+- `tb_runt_storm` fails (listed known miss): with 2-byte runts every 32 ns on three ports, the
+  receive counter bank of ports 0 to 3 takes one event per core cycle against 94 M runts/s, so
+  `RX_RUNT` loses runts (978 of 1,200 on port 3 in the short run) and an event queue of
+  `host_counters` overflows. No runt takes a cell and every good frame is forwarded. The
+  specification gives no receive-counter event rate, and design review finding 16 covered cells only.
+- The PLL-unlock reset, the h2 group move and the select-pair tests of the test plan are not written
+  at top level (the lookup unit test moves an h2 group under traffic and the reference model
+  separates a pair that shares h1_0 and h2). `tb_flush_reclaim_reserve` cannot see the walker's order
+  from outside and checks only its consequence on `PORT_CHARGE`.
+- The short `tb_flush_reclaim_reserve` takes 52 s alone and about 70 s beside other tests, mostly
+  reading the counters of 226 interfaces.
 - The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
   says what they leave out.
 - Icarus cannot build the top-level testbench (DPI-C), so the four-state run covers the skeleton and
