@@ -16,7 +16,7 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 | `doc/` | specification, interface, pinout, clocking, interface budgets, floorplan, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
 | `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
 | `refmodel/` | bit-exact C++ reference model |
-| `flow/` | synthesis, place and route, report, crossing, hold, I/O-setting, unit-utilization and placement-picture scripts |
+| `flow/` | synthesis, floorplan, place and route, report, worst-path, crossing, hold, I/O-setting, unit-utilization and placement-picture scripts |
 | `scripts/` | generators of the pin plan and of the hash and SECDED tables, and the planted-fault scripts |
 | `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`), skeleton testbench and the ECP5 primitive models (`sim/`) |
 | `tests/` | test inputs written by the project (`cases/`), the planted-fault table, the known-miss list and the checks of the project's own checks |
