@@ -7,17 +7,20 @@ module reset_copy #(
   output logic reset
 );
 
-  logic [STAGES:0] chain;
-
-  assign chain[0] = reset_in;
+  logic [STAGES-1:0] chain;
 
   // Register the reset in flops that yosys must not merge with another copy's, so that each
   // unit keeps a reset net of its own.
-  for (genvar stage = 1; stage <= STAGES; stage++) begin : stages
-    (* keep *) always_ff @(posedge clock)
-      chain[stage] <= chain[stage-1];
+  for (genvar stage = 0; stage < STAGES; stage++) begin : stages
+    if (stage == 0) begin : first
+      (* keep *) always_ff @(posedge clock)
+        chain[stage] <= reset_in;
+    end else begin : later
+      (* keep *) always_ff @(posedge clock)
+        chain[stage] <= chain[stage-1];
+    end
   end
 
-  assign reset = chain[STAGES];
+  assign reset = chain[STAGES-1];
 
 endmodule

@@ -61,9 +61,7 @@ module fanout
   // leaves reset in one cycle.
   logic local_reset;
 
-  (* keep *)
-  always_ff @(posedge clock)
-    local_reset <= reset;
+  reset_copy #(.STAGES(1)) local_reset_copy (.clock(clock), .reset_in(reset), .reset(local_reset));
 
   // frame phase
   logic [FRAME_CYCLES-1:0] phase;
@@ -183,9 +181,7 @@ module fanout
     // Give every lane its own copies of the reset, the frame phase and the sweep flag, which
     // follow the shared registers exactly, and its own record write flag. (* keep *) stops yosys
     // from merging them back into one flop that drives the whole lane array.
-    (* keep *)
-    always_ff @(posedge clock)
-      lane_reset[lane] <= reset;
+    reset_copy #(.STAGES(1)) lane_reset_copy (.clock(clock), .reset_in(reset), .reset(lane_reset[lane]));
 
     (* keep *)
     always_ff @(posedge clock)
@@ -229,9 +225,7 @@ module fanout
   logic [FRAME_CYCLES-1:0] compaction_phase;
 
   // compaction copies
-  (* keep *)
-  always_ff @(posedge clock)
-    compaction_reset <= reset;
+  reset_copy #(.STAGES(1)) compaction_reset_copy (.clock(clock), .reset_in(reset), .reset(compaction_reset));
 
   (* keep *)
   always_ff @(posedge clock)
@@ -257,9 +251,7 @@ module fanout
   logic [5:0] done_copies;
   logic admission_reset;
 
-  (* keep *)
-  always_ff @(posedge clock)
-    admission_reset <= reset;
+  reset_copy #(.STAGES(1)) admission_reset_copy (.clock(clock), .reset_in(reset), .reset(admission_reset));
 
   fanout_admission admission (
     .clock(clock), .reset(admission_reset),
@@ -284,9 +276,7 @@ module fanout
     logic bank_reset, sweep;
 
     // bank copies of the reset and the sweep flag
-    (* keep *)
-    always_ff @(posedge clock)
-      bank_reset <= reset;
+    reset_copy #(.STAGES(1)) bank_reset_copy (.clock(clock), .reset_in(reset), .reset(bank_reset));
 
     (* keep *)
     always_ff @(posedge clock)

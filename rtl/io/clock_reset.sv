@@ -70,7 +70,6 @@ module clock_reset (
   reset_sync sram_reset_sync (
     .clock(sram_clock), .async_reset(!core_pll_locked || sram_reset_request), .reset(sram_reset));
 
-
   reset_sync host_reset_sync (
     .clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
 

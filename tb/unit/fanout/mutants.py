@@ -81,6 +81,7 @@ def run(name, file, original, planted):
         return False
     path.write_text(text.replace(original, planted))
     sources = [str(ROOT / "rtl" / "pkg" / f"{package}.sv") for package in PACKAGES]
+    sources += [str(ROOT / "rtl" / "common" / "reset_copy.sv")]
     sources += [str(folder / "rtl" / f"{unit}.sv") for unit in UNITS]
     command = ["make", "-s", "-f", str(ROOT / "tb" / "unit" / "fanout" / "unit.mk"), "unit-fanout",
                f"FANOUT_SOURCES={' '.join(sources)}", f"FANOUT_BUILD={folder}"]

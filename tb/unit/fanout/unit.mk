@@ -9,6 +9,7 @@ FANOUT_SOURCES := $(addprefix $(FANOUT_ROOT)/,\
   rtl/pkg/router_hash_pkg.sv \
   rtl/pkg/router_pkg.sv \
   rtl/pkg/router_regs_pkg.sv \
+  rtl/common/reset_copy.sv \
   rtl/fanout/fanout_pkg.sv \
   rtl/fanout/fanout_ram.sv \
   rtl/fanout/counter_rmw.sv \
