@@ -5,12 +5,7 @@ import json
 import re
 import sys
 
-BUFFERED = {"host_clock": "host_clk", **{f"rx_clock[{port}]": f"rgmii_rxc[{port}]" for port in range(8)}}
-
-
-def clock_name(event):
-    name = event.split()[-1].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return BUFFERED.get(name, name)
+from report import clock_name
 
 
 def short(cell, width):
@@ -45,7 +40,7 @@ def main():
 
     print(f"{len(rows)} worst paths, one per clock pair, longest first (delays in ns)")
     for total, path, steps, routing, logic_levels, longest in sorted(rows, key=lambda row: -row[0]):
-        source, sink = clock_name(path["from"]), clock_name(path["to"])
+        source, sink = clock_name(path["from"].split()[-1]), clock_name(path["to"].split()[-1])
         print()
         print(f"{source} -> {sink}: {total:.2f} ns, routing {routing:.2f} ns, {logic_levels} logic levels")
         print(f"  from {short(steps[0]['from']['cell'], args.width)} at {tuple(steps[0]['from']['loc'])}")
