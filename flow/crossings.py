@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+from report import clock_name
+
 # bounds in ns from the crossing table of the clock plan, by the pair of clocks
 BOUNDS = [
     (("rgmii_rxc", "core_clock"), 6.9),
@@ -25,10 +27,7 @@ BOUNDS = [
 def clock_of(event):
     if not event or "async" in event:
         return "async"
-    name = event.split()[-1].replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    # the receive and host clocks are named by their pins, not by their global buffers' outputs
-    name = {"host_clock": "host_clk"}.get(name, name)
-    return re.sub(r"\[\d+\]$", "", re.sub(r"^rx_clock\[", "rgmii_rxc[", name))
+    return re.sub(r"\[\d+\]$", "", clock_name(event.split()[-1]))
 
 
 def bound_for(launch, capture):
