@@ -63,15 +63,14 @@ Cycle      Read step
 ``t``      the arbiter grants the request, ``read_ready`` is high
 ``t + 1``  the request is registered with its reader
 ``t + 2``  the row address and the bank enables are registered once per slice, next to that slice's EBRs
-``t + 3``  the EBRs of the addressed bank deliver the row
-``t + 4``  each bank's output register holds the row, or zero if the bank was not read
-``t + 5``  banks 0 to 3, 4 to 7 and 8 to 10 are ORed into three rows
-``t + 6``  the three rows are ORed into one
-``t + 7``  the four syndromes are registered with the row
-``t + 8``  ``response_valid``, the corrected row and the flags
+``t + 3``  the EBRs of the addressed bank deliver the row, and those of every other bank deliver zero
+``t + 4``  banks 0 to 3, 4 to 7 and 8 to 10 are ORed into three rows
+``t + 5``  the three rows are ORed into one
+``t + 6``  the four syndromes are registered with the row
+``t + 7``  ``response_valid``, the corrected row and the flags
 =========  =====================================================================================
 
-The read latency is exactly eight cycles from the cycle in which ``read_ready`` is high. Because the unread banks are cleared by the synchronous reset of their output registers, the 11:1 bank multiplexer is a plain OR in two registered levels. Each syndrome byte is classified by a 256-entry constant table, so the flags do not wait for the 64 column matches that correct the data.
+The read latency is exactly seven cycles from the cycle in which ``read_ready`` is high. A bank that is not read holds the read port of its EBRs in synchronous reset (``RSTB``), so its output is zero and the 11:1 bank multiplexer is a plain OR of the EBR outputs in two registered levels. Each group of four banks occupies one group of four EBR sites in every slice (Floorplan), so the first OR level stays within seven columns. Each syndrome byte is classified by a 256-entry constant table, so the flags do not wait for the 64 column matches that correct the data.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -105,14 +104,14 @@ The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which 
 =========================  =============  ====================================================
 Figure                     Cell buffer    Source
 =========================  =============  ====================================================
-LUT4                       3,817          yosys ``stat`` after ``synth_ecp5 -nowidelut``
-TRELLIS_FF                 7,756          yosys ``stat``
+LUT4                       3,795          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+TRELLIS_FF                 4,912          yosys ``stat``
 DP16KD                     88             yosys ``stat`` and nextpnr utilisation
-Fmax, default seed         137.55 MHz     nextpnr, routed, target 120 MHz
-Fmax, seed 2               129.80 MHz     nextpnr ``--seed 2``, routed
+Fmax, default seed         128.02 MHz     nextpnr, routed, target 120 MHz
+Fmax, seed 2               138.60 MHz     nextpnr ``--seed 2``, routed
 =========================  =============  ====================================================
 
-Most flip-flops are in the read path: 3,168 in the eleven bank output registers, 864 in the three group rows and 2,152 in the eight holding registers of the write port. Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. The slowest path in the default-seed run goes from the merged row through the syndrome XOR trees (7.27 ns, 5.43 ns of it routing).
+Most flip-flops are in the write port (2,152 in the eight holding registers, and the selected and encoded rows) and in the read path (864 in the three group rows, the merged row and the syndromes). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
 
 Refcount manager
 ----------------

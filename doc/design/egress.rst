@@ -173,7 +173,7 @@ Fmax       Critical path                                                        
 Tests
 -----
 
-``make unit-egress`` builds a Verilator C++ testbench (``tb/unit/egress/egress_tb.cpp``) against the reference model library and runs it with seed 1. The testbench models the dispatch, the refcount manager's retirements and releases, the cell buffer with its fixed eight-cycle read latency and round-robin grants, the link table and the transmit FIFOs. Every copy that reaches the FIFO is padded, given its FCS and compared with ``rewrite_copy`` of the reference model. It also checks that each copy is sent, cut or flushed exactly once in queue order, that no row, RELEASE or flush touches a packet before its retirement, that no row or link read of a chain is in flight when its last RELEASE frees it, and that every cell and epoch count is back to zero after each drain. RTL assertion failures count as errors of the running test.
+``make unit-egress`` builds a Verilator C++ testbench (``tb/unit/egress/egress_tb.cpp``) against the reference model library and runs it with seed 1. The testbench models the dispatch, the refcount manager's retirements and releases, the cell buffer with its fixed seven-cycle read latency and round-robin grants, the link table and the transmit FIFOs. Every copy that reaches the FIFO is padded, given its FCS and compared with ``rewrite_copy`` of the reference model. It also checks that each copy is sent, cut or flushed exactly once in queue order, that no row, RELEASE or flush touches a packet before its retirement, that no row or link read of a chain is in flight when its last RELEASE frees it, and that every cell and epoch count is back to zero after each drain. RTL assertion failures count as errors of the running test.
 
 ======================  ======================================================================================================
 Test                    What it drives

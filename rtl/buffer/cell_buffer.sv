@@ -185,24 +185,24 @@ module cell_buffer
     end
   end
 
-  // copy the enables and the row address once per bit slice, next to that slice's EBRs
-  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_read_enable;
+  // Copy the bank selects and the row address once per bit slice, next to that slice's EBRs. A
+  // bank that is not read holds its read port in synchronous reset, so that its output is zero
+  // in the next cycle and the bank mux is a plain OR of the EBR outputs.
+  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_read_idle;
   row_address_t [SLICES-1:0] bank_read_address;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : read_copies
     (* keep *) always_ff @(posedge clock) begin
       for (int bank = 0; bank < BUFFER_BANKS; bank++)
-        bank_read_enable[slice][bank] <= read_accept_valid
-                                         && read_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+        bank_read_idle[slice][bank] <= !(read_accept_valid
+                                         && read_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank));
       bank_read_address[slice] <= {read_accept_cell[BANK_LOW-1:0], read_accept_half};
-      if (reset) bank_read_enable[slice] <= '0;
+      if (reset) bank_read_idle[slice] <= '1;
     end
   end
 
-  // bank storage and output registers, one EBR per bank and slice
-  logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_read_pending;
+  // bank storage, one EBR per bank and slice
   stored_row_t [BUFFER_BANKS-1:0] bank_read_data;
-  stored_row_t [BUFFER_BANKS-1:0] bank_output;
 
   for (genvar bank = 0; bank < BUFFER_BANKS; bank++) begin : banks
     for (genvar slice = 0; slice < SLICES; slice++) begin : slices
@@ -216,20 +216,8 @@ module cell_buffer
           memory[bank_write_address[slice]] <= bank_write_data[SLICE_BITS*slice +: SLICE_BITS];
 
       always_ff @(posedge clock)
-        if (bank_read_enable[slice][bank])
-          bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS] <= memory[bank_read_address[slice]];
-
-      // clear the banks that were not read, so that the mux below is a plain OR
-      (* keep *) always_ff @(posedge clock) begin
-        bank_read_pending[slice][bank] <= bank_read_enable[slice][bank];
-        if (reset) bank_read_pending[slice][bank] <= 1'b0;
-      end
-
-      always_ff @(posedge clock)
-        if (bank_read_pending[slice][bank])
-          bank_output[bank][SLICE_BITS*slice +: SLICE_BITS] <= bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS];
-        else
-          bank_output[bank][SLICE_BITS*slice +: SLICE_BITS] <= '0;
+        if (bank_read_idle[slice][bank]) bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS] <= '0;
+        else bank_read_data[bank][SLICE_BITS*slice +: SLICE_BITS] <= memory[bank_read_address[slice]];
     end
   end
 
@@ -243,14 +231,14 @@ module cell_buffer
       group_row = '0;
       for (int member = 0; member < GROUP_BANKS; member++)
         if (GROUP_BANKS * group + member < BUFFER_BANKS)
-          group_row = group_row | bank_output[GROUP_BANKS * group + member];
+          group_row = group_row | bank_read_data[GROUP_BANKS * group + member];
       group_output[group] <= group_row;
     end
     merged_row <= group_output[0] | group_output[1] | group_output[2];
   end
 
   // carry the requester beside the data
-  localparam int TAG_STAGES = 6;
+  localparam int TAG_STAGES = 5;
   logic [TAG_STAGES-1:0] tag_valid;
   logic [TAG_STAGES-1:0][PORTS-1:0] tag_reader;
 
@@ -306,13 +294,13 @@ module cell_buffer
       if (read_accept_valid)
         assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
       for (int bank = 0; bank < BUFFER_BANKS; bank++)
-        if (bank_write_enable[0][bank] && bank_read_enable[0][bank])
+        if (bank_write_enable[0][bank] && !bank_read_idle[0][bank])
           assert (bank_write_address[0] != bank_read_address[0])
           else $error("cell_buffer: bank %0d row %0d read and written in one cycle", bank, bank_read_address[0]);
       for (int slice = 1; slice < SLICES; slice++)
-        assert (bank_write_enable[slice] == bank_write_enable[0] && bank_read_enable[slice] == bank_read_enable[0]
-                && bank_write_address[slice] == bank_write_address[0] && bank_read_address[slice] == bank_read_address[0]
-                && bank_read_pending[slice] == bank_read_pending[0] && selected_port[slice] == selected_port[SLICES])
+        assert (bank_write_enable[slice] === bank_write_enable[0] && bank_read_idle[slice] === bank_read_idle[0]
+                && bank_write_address[slice] === bank_write_address[0]
+                && bank_read_address[slice] === bank_read_address[0] && selected_port[slice] === selected_port[SLICES])
           else $error("cell_buffer: control copies of slice %0d differ", slice);
     end
 `endif

@@ -1,4 +1,5 @@
 // Cell buffer unit testbench
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <cstdio>
@@ -21,7 +22,9 @@ constexpr int kPorts = 8;
 constexpr int kCells = 2816;
 constexpr int kRows = 2 * kCells;
 constexpr int kBanks = 11;
-constexpr int kReadLatency = 8;
+constexpr int kReadLatency = 7;
+// a held row waits for up to seven other ports and is stored three cycles after its grant
+constexpr int kWriteSettle = kPorts + 4;
 constexpr int kFairnessBound = kPorts;
 
 using Row = std::array<uint64_t, 4>;
@@ -115,7 +118,7 @@ class Bench {
     int guard = 0;
     while (busy() && guard++ < 100000) step();
     score.check(!busy(), "traffic did not drain");
-    idle(kReadLatency + 2);
+    idle(std::max(kReadLatency, kWriteSettle) + 2);
   }
 
   bool busy() const {

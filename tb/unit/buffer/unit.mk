@@ -34,6 +34,7 @@ unit-buffer: $(BUFFER_BUILD)/cell_buffer/Vcell_buffer $(BUFFER_BUILD)/refcount/V
 	@echo "unit-buffer: four-state reset check in Icarus"
 	@vvp -n $(BUFFER_BUILD)/four_state.vvp | tee $(BUFFER_BUILD)/four_state.log
 	@grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(BUFFER_BUILD)/four_state.log
+	@! grep -q '^ERROR' $(BUFFER_BUILD)/four_state.log
 
 $(BUFFER_BUILD)/four_state.vvp: $(BUFFER_FOUR_STATE)
 	@mkdir -p $(dir $@)

@@ -33,7 +33,7 @@ constexpr int kQueueWords = 512;
 constexpr int kTpid = 0x8100;
 
 // read latency of the cell buffer, from grant to response (cell buffer design note)
-constexpr int kRowLatency = 8;
+constexpr int kRowLatency = 7;
 
 // line rate of 64-byte copies: 84 bytes on the wire at 8 ns, in 90 MHz cycles
 constexpr double kCopyCycles64 = 84 * 8.0 / (1000.0 / 90.0);
