@@ -9,7 +9,7 @@ SKELETON_FILES := $(shell grep -v '^\#' rtl/skeleton.f)
 ROUTER_FILES := $(shell grep -v '^\#' rtl/router.f)
 VERILATOR_TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt
 
-.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model release clean check-generated
+.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model release clean check-generated ebr-sites
 
 all: lint test synth pack
 
@@ -71,6 +71,19 @@ pnr: synth
 	PLACER=static ROUTER=router2 flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
 	python3 flow/hold.py $(BUILD)/pnr/router.sdf
+
+# Remake the block RAM site table: place with free block RAMs, then fix each on the site nearest
+# its logic. Run it again on the resulting placement to refine the table.
+EBR_PLACEMENT ?= $(BUILD)/ebr_sites/placed.json
+
+$(BUILD)/ebr_sites/placed.json: synth
+	mkdir -p $(BUILD)/ebr_sites
+	EBR_SITES=none nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json \
+	  --lpf constraints/router.lpf --seed $(SEED) --placer static --pre-place flow/floorplan.py --no-route \
+	  --write $@ --log $(BUILD)/ebr_sites/place.log --quiet
+
+ebr-sites: $(EBR_PLACEMENT)
+	python3 flow/ebr_sites.py $(EBR_PLACEMENT) --out constraints/ebr_sites.csv
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json --lpf constraints/router.lpf --pack-only --log $(BUILD)/synth/pack.log --quiet

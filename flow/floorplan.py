@@ -1,4 +1,6 @@
-# Floorplan regions, run by nextpnr-ecp5 --pre-place
+# Floorplan regions and block RAM sites, run by nextpnr-ecp5 --pre-place
+import csv
+import os
 import re
 
 # Tile columns run from 0 (left pins) to 126 (right pins) and rows from 0 (top pins) to 95.
@@ -37,25 +39,50 @@ def region_of(name):
     return None
 
 
-for region, (x0, x1, y0, y1) in REGIONS.items():
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+# Fix every block RAM on its site from the generated table, so that the global placer spreads the
+# logic around block RAMs that will not move. Left to the placer, the block RAMs are snapped to
+# their four rows half way through and drag their nets with them. EBR_SITES=none places them
+# freely, to make a new table.
+def fixed_sites(names):
+    path = os.environ.get("EBR_SITES", "constraints/ebr_sites.csv")
+    block_rams = {name for name, type_name in names if type_name == "DP16KD"}
+    if path == "none" or not any(name.startswith("core.buffer.") for name in block_rams):
+        return {}
+    with open(path) as table:
+        sites = {row["cell"]: row["site"] for row in csv.DictReader(line for line in table if not line.startswith("#"))}
+    missing = sorted(block_rams - sites.keys())
+    unknown = sorted(sites.keys() - block_rams)
+    if missing or unknown:
+        raise RuntimeError(f"floorplan: block RAMs without a site {missing[:4]} ({len(missing)}), "
+                           f"sites of missing block RAMs {unknown[:4]} ({len(unknown)}), remake {path}")
+    return sites
 
-placed = {region: 0 for region in REGIONS}
-names = []
-for name, cell in ctx.cells:
-    names.append(name)
-    region = region_of(name)
-    if region is not None:
-        ctx.constrainCellToRegion(name, region)
-        placed[region] += 1
 
-for region, count in placed.items():
-    print(f"floorplan: {count} cells in {region} {REGIONS[region]}")
+if "ctx" in globals():
+    for region, (x0, x1, y0, y1) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-# A renamed cell would leave its region empty without a word, so the whole design must fill each
-# region (the skeleton has none of these units and fills none).
-if any(name.startswith("core.buffer.") for name in names):
-    empty = [region for region, count in placed.items() if count == 0]
-    wrong = [region for region in placed if region.startswith("buffer_slice_") and placed[region] != 11]
-    if empty or wrong:
-        raise RuntimeError(f"floorplan: regions empty {empty}, buffer slices without eleven block RAMs {wrong}")
+    placed = {region: 0 for region in REGIONS}
+    names = []
+    for name, cell in ctx.cells:
+        names.append((name, str(cell.type)))
+        region = region_of(name)
+        if region is not None:
+            ctx.constrainCellToRegion(name, region)
+            placed[region] += 1
+
+    for region, count in placed.items():
+        print(f"floorplan: {count} cells in {region} {REGIONS[region]}")
+
+    # A renamed cell would leave its region empty without a word, so the whole design must fill each
+    # region (the skeleton has none of these units and fills none).
+    if any(name.startswith("core.buffer.") for name, _ in names):
+        empty = [region for region, count in placed.items() if count == 0]
+        wrong = [region for region in placed if region.startswith("buffer_slice_") and placed[region] != 11]
+        if empty or wrong:
+            raise RuntimeError(f"floorplan: regions empty {empty}, buffer slices without eleven block RAMs {wrong}")
+
+    sites = fixed_sites(names)
+    for name, site in sites.items():
+        ctx.cells[name].setAttr("BEL", site)
+    print(f"floorplan: {len(sites)} block RAMs on fixed sites")
