@@ -14,13 +14,25 @@ if [ "$router" = router2 ]; then
   router_options=(--router2-alt-weights)
 fi
 
-# place and route with every clock constrained
-echo "pnr: $netlist, seed $seed, placer $placer, router $router"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+# Place and route with every clock constrained. router2 never gives up on a design that does not
+# converge, so the run is stopped after PNR_TIMEOUT seconds and fails with its last overuse count.
+limit=${PNR_TIMEOUT:-14400}
+echo "pnr: $netlist, seed $seed, placer $placer, router $router, limit $limit s"
+status=0
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --seed "$seed" --placer "$placer" --router "$router" "${router_options[@]}" --pre-place flow/floorplan.py \
   --textcfg "$out/router.config" --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
-  --sdf "$out/router.sdf" --log "$out/pnr.log" --quiet
+  --sdf "$out/router.sdf" --log "$out/pnr.log" --quiet || status=$?
+if [ "$status" -ne 0 ]; then
+  if [ "$status" -eq 124 ]; then
+    echo "pnr: error: stopped after $limit s, place and route not finished"
+    grep -E '^Info: +iter=' "$out/pnr.log" | tail -n 1 || true
+  else
+    echo "pnr: error: nextpnr exited with $status"
+  fi
+  exit 1
+fi
 
 # pack the bitstream
 ecppack --compress "$out/router.config" "$out/router.bit"
