@@ -265,7 +265,7 @@ class Scoreboard {
   void resolve(Packet& packet);
   Outcome predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
                   const router::RecordTable& records, const std::string& label) const;
-  bool cut_allowed(unsigned port, const TxFrame& frame);
+  bool cut_allowed(unsigned port, const TxFrame& frame, Disturbance& cause);
   bool close_cut_copy(Packet& packet, unsigned port, const Bytes& prefix);
   void check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs);
   void loopback_frame(unsigned port, const TxFrame& frame, bool marked, unsigned ingress, uint32_t sequence);

@@ -15,7 +15,7 @@ using namespace bench;
 enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, prune_count, drop_count, tx_count,
                    short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice, cut_changed,
                    cut_misnamed, copy_after_link_down, abort_kept, abort_delivered, record_new_epoch,
-                   record_old_epoch_rewritten, counters_kept_over_reset };
+                   record_old_epoch_rewritten, counters_kept_over_reset, core_cut_uncounted, core_cut_counted };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -41,6 +41,8 @@ const char* fault_name(Fault fault) {
     case Fault::record_new_epoch: return "a record commit between frames (allowed)";
     case Fault::record_old_epoch_rewritten: return "a queued copy rewritten with the record committed after it";
     case Fault::counters_kept_over_reset: return "counters not cleared by a core reset";
+    case Fault::core_cut_uncounted: return "a copy cut by a core reset, its counts cleared with the reset (allowed)";
+    case Fault::core_cut_counted: return "a copy cut by a core reset and still counted after it";
   }
   return "";
 }
@@ -165,6 +167,8 @@ int run_case(const std::string& path, Fault fault) {
   if (fault == Fault::late_copy && test_case.latency_port >= 0)
     busiest = unsigned(test_case.latency_port);
   std::vector<Wire>& victim = wire[busiest];
+  unsigned cut_leg = 0;
+  size_t cut_bytes = 0;
   if (victim.size() >= 4) {
     switch (fault) {
       case Fault::flip_byte: victim[2].sent.frame[20] ^= 0x04; break;
@@ -172,6 +176,8 @@ int run_case(const std::string& path, Fault fault) {
       case Fault::duplicate_frame: victim.insert(victim.begin() + 2, victim[2]); break;
       case Fault::late_copy: for (Wire& copy : victim) copy.start += 2.5e6; break;
       case Fault::cut_in_reset:
+      case Fault::core_cut_uncounted:
+      case Fault::core_cut_counted:
       case Fault::cut_rest_resent:
       case Fault::cut_outside_reset:
       case Fault::cut_twice:
@@ -179,8 +185,11 @@ int run_case(const std::string& path, Fault fault) {
       case Fault::cut_misnamed: {
         // the copy cut after 40 bytes, its tail never a valid frame
         Wire& cut = victim[2];
+        bool core = fault == Fault::core_cut_uncounted || fault == Fault::core_cut_counted;
         if (fault != Fault::cut_outside_reset)
-          board.open_window(Disturbance::tx_reset, -1, cut.start + 100.0e3);
+          board.open_window(core ? Disturbance::core_reset : Disturbance::tx_reset, -1, cut.start + 100.0e3);
+        cut_leg = cut.sent.leg;
+        cut_bytes = cut.sent.frame.size();
         Bytes rest(cut.sent.frame.begin() + 40, cut.sent.frame.end() - 4);
         cut.sent.frame.resize(40);
         if (fault == Fault::cut_rest_resent) {
@@ -266,6 +275,18 @@ int run_case(const std::string& path, Fault fault) {
       value += device.counters().total(router::CounterKind::copies_sent, unsigned(address)) > 0 ? 1 : 0;
     if (fault == Fault::tx_count && counter == router::CounterKind::tx_frames && address == int(busiest))
       value++;
+
+    // the counts of a copy cut by a core reset go with the counters that the reset clears
+    if (fault == Fault::core_cut_uncounted) {
+      if (counter == router::CounterKind::tx_frames && address == int(busiest))
+        value--;
+      if (counter == router::CounterKind::tx_bytes && address == int(busiest))
+        value -= uint32_t(cut_bytes);
+      if (counter == router::CounterKind::copies_sent && address == int(cut_leg))
+        value--;
+      if (counter == router::CounterKind::bytes_sent && address == int(cut_leg))
+        value -= uint32_t(cut_bytes);
+    }
     tb_counter_value(kind, address, int(value));
   }
   std::printf("bench_check: %s, %u host accesses planned\n", path.c_str(), ops);
@@ -387,10 +408,12 @@ int main(int argc, char** argv) {
       {"tb_rx_clock_loss", {Fault::abort_delivered}},
       {"tb_record_update_queued", {Fault::record_old_epoch_rewritten}},
       {"tb_reset_core", {Fault::counters_kept_over_reset}},
+      {"tb_reset_tx", {Fault::core_cut_counted}},
       {"tb_copy_two_cells", {Fault::drop_count}},
   };
   const std::vector<std::pair<std::string, Fault>> allowed = {
       {"tb_reset_tx", Fault::cut_in_reset},
+      {"tb_reset_tx", Fault::core_cut_uncounted},
       {"tb_rx_clock_loss", Fault::abort_kept},
       {"tb_record_update_queued", Fault::record_new_epoch},
   };

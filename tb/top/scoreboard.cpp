@@ -364,13 +364,14 @@ bool Scoreboard::close_cut_copy(Packet& packet, unsigned port, const Bytes& pref
   return matched;
 }
 
-bool Scoreboard::cut_allowed(unsigned port, const TxFrame& frame) {
+bool Scoreboard::cut_allowed(unsigned port, const TxFrame& frame, Disturbance& cause) {
   for (Window& window : windows_) {
     if (window.kind != Disturbance::tx_reset && window.kind != Disturbance::core_reset)
       continue;
     if (frame.end < window.start || frame.end > window.start + 1.0e6 || window.cuts_seen[port] > 0)
       continue;
     window.cuts_seen[port]++;
+    cause = window.kind;
     return true;
   }
   return false;
@@ -427,11 +428,15 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   // a frame cut by a transmit or core reset ends without a valid FCS, once per port and reset
   bool whole = frame.preamble_ok && router::fcs_ok(frame.bytes);
   if (!whole) {
-    if (!tally_.check(cut_allowed(port, frame), where + ": cut or bad frame outside a reset, " + hex(frame.bytes)))
+    Disturbance cause = Disturbance::tx_reset;
+    if (!tally_.check(cut_allowed(port, frame, cause), where + ": cut or bad frame outside a reset, " + hex(frame.bytes)))
       return;
     tally_.check(frame.gap >= kLineGap && !frame.tx_error && !frame.idle_data,
                  where + ": cut frame breaks the gap or idle rules");
-    if (frame.start >= wiped_at_)
+
+    // A copy cut by a core reset had its first word counted before the reset cleared the counters,
+    // even when its preamble left after the wipe mark, which precedes the reset by the host write.
+    if (frame.start >= wiped_at_ && cause == Disturbance::tx_reset)
       cut_out_[port]++;
     tally_.note(where + ": frame cut after " + std::to_string(frame.bytes.size()) + " bytes");
 
