@@ -12,11 +12,11 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 | Folder | Contents |
 |---|---|
 | `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), core (`core/`), units (`mac/`, `ingress/`, `lookup/`, `fanout/`, `buffer/`, `egress/`, `host/`), skeleton core (`skeleton/`) |
-| `constraints/` | frozen pin plan `pins.csv` and the generated `router.lpf` |
+| `constraints/` | frozen pin plan `pins.csv`, the generated `router.lpf` and the generated block RAM site table `ebr_sites.csv` |
 | `doc/` | specification, interface, pinout, clocking, interface budgets, floorplan, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
 | `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
 | `refmodel/` | bit-exact C++ reference model |
-| `flow/` | synthesis, floorplan, place and route, report, worst-path, crossing, hold, I/O-setting, unit-utilization and placement-picture scripts |
+| `flow/` | synthesis, floorplan, block RAM site, place and route, report, worst-path, crossing, hold, I/O-setting, unit-utilization, wire-estimate and placement-picture scripts |
 | `scripts/` | generators of the pin plan and of the hash and SECDED tables, and the planted-fault scripts |
 | `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`), skeleton testbench and the ECP5 primitive models (`sim/`) |
 | `tests/` | test inputs written by the project (`cases/`), the planted-fault table, the known-miss list and the checks of the project's own checks |
@@ -34,7 +34,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make lint` | Verilator `-Wall` and slang on the whole design |
 | `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
-| `make pnr` | place (static placer, `flow/floorplan.py` regions), route (router2) and bitstream of the whole design, with the clock report and the hold check |
+| `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router2) and bitstream of the whole design, with the clock report and the hold check |
+| `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`) |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
@@ -46,8 +47,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `a4c181f` (RTL of `d4a70b8`), on which `.ci/run` passed in a clean
-clone with an empty HOME in 1,835 s, unless a line names another commit or run.
+Figures below come from commit `0df5806` (RTL of `54755a4`), unless a line names another commit or
+run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -64,62 +65,70 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: 26 of 27 short top-level tests against the bit-exact reference model (forwarding,
+- `make test` passes: 28 of 29 short top-level tests against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
   bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
   transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
   flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
   cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
-- `make test-top-full` passes: the first 24 tests at full length (0.24 to 14 ms of simulated time
-  each), in 11.5 minutes with six tests side by side, on commit `d4a70b8`. The full runs of
-  `tb_jabber` and `tb_flush_reclaim_reserve` pass when run alone; `tb_runt_storm` fails as in the
-  short run.
+- `make test-top-full` passes 28 of the 29 tests at full length in 9 min 43 s with six side by side,
+  on the RTL of `54755a4`, with `tb_runt_storm` failing as in the short run. Its first run failed
+  `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was expected in
+  `TX_FRAMES`), which is fixed and planted in `bench_check`.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
-- Synthesis of the whole design: 55,850 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 50,250 flops
+- Synthesis of the whole design: 55,743 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 46,985 flops
   and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
 
 Open:
-- The whole design is placed but not routed. nextpnr's router2 leaves 44,000 or more overused wires
-  on every placement so far and router1 stalls (`runs/full-second/record.rst`), so there is no routed
-  Fmax, worst path, hold or crossing figure and no bitstream of the whole design. See Known issues.
+- The whole design is placed but not routed. With every block RAM on a fixed site and the cell
+  buffer's bank output flops removed, router2 comes down to 17,404 overused wires at best, against
+  44,178 in the second run record, and router1 stalls (`runs/full-third/record.rst`). There is no
+  routed Fmax, worst path, hold or crossing figure and no bitstream of the whole design. See Known
+  issues.
 - Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- Whole-design routing does not converge. With every clock on the global network, per-unit reset
-  and control flops, and regions for the MACs, the SRAM engine and the cell buffer slices, router2
-  leaves 44,000 to 66,000 overused wires at best (12 runs on three netlists), spread over the whole
-  die on the two- and six-tile wires, and router1 stalls with about 200,000 of 272,000 arcs left. The largest shares of the congestion belong
-  to the networks that meet at the cell buffer (the eight 256-bit parser rows into its write mux and
-  the 288-bit response bus to the readers), the parsers and readers themselves, and the fan-out unit.
-  The design is also 3,850 LUTs over the requirements' table, mostly in the compaction and admission
-  (9,807 against 2,500) and the host port (6,687 against 2,200).
-- `make pnr` therefore does not finish: router2 keeps iterating, and the runs of the record were
-  stopped after one to two hours of routing. `make release`, which calls it, does not finish either.
+- Whole-design routing does not converge. The static placer snapped the block RAMs to their rows
+  after global placement and never spread the logic around them again, and the cell buffer's bank
+  output flops spread far from their EBRs. With fixed block RAM sites (`flow/ebr_sites.py`) and the
+  unread banks cleared in the EBRs, the placed wirelength of seed 1 fell from 858,021 to 508,533 and
+  router2's lowest overuse from 44,178 to 17,404 wires (`runs/full-third/record.rst`), but it
+  stalls there on seeds 1 to 3, with timing weights or without, with a growing present-congestion
+  weight and with wide LUTs. What remains is spread over the die with hot areas at the prefix-sum
+  compaction crossbar (12 %), in the middle where the eight parsers meet the buffer's write port
+  (39 %) and at the admission next to the readers. The design fills 72 % of the logic cells against
+  the placer's 70 % target and is 3,743 LUTs over the requirements' table, mostly in the compaction
+  and admission (9,804 against 2,500) and the host port (6,305 against 2,200). A region for each
+  parser made the placer fail to legalize. The next steps are to bring those units to the table and to
+  assemble the 256-bit rows next to the buffer's write multiplexer instead of in each parser.
+- `make pnr` therefore fails: router2 keeps iterating, and `flow/pnr.sh` stops nextpnr after
+  `PNR_TIMEOUT` seconds (four hours by default) and fails with the last overuse line. `make release`,
+  which calls it, fails the same way.
 - `.ci/run` takes about 31 minutes (1,835 s on `a4c181f`, beside other jobs on the machine) against
-  the 20 minutes aimed at, mostly the whole-design synthesis (8 minutes), the top-level tests and the
+  the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
   three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
-- Whole-design timing, placement estimates only (`runs/full-second/record.rst`): core clock 36 to
-  55 MHz against 90, SRAM clock 63 to 110 MHz against 150, transmit clock 74 to 85 MHz against 125
-  (netlists of `41717f3` and `d4a70b8`), receive clocks 94 to 166 MHz against 125 with the MAC
-  regions. Out of
-  context every unit but the host port reached 120 MHz.
+- Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlist of `54755a4`,
+  seeds 1 to 3): core clock 49.9 to 50.8 MHz against 90, SRAM clock 97.0 to 105.9 MHz against 150,
+  transmit clock 104.8 to 108.3 MHz against 125, receive clocks 121.6 to 165.5 MHz against 125. Out
+  of context every unit but the host port reached 120 MHz.
 - Host port, out of context: 114.9 MHz on the core clock against the 120 MHz goal, about 5,700 LUTs
   and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,807 LUTs against the unit table's 2,500, mostly packing
+- Prefix-sum compaction and dispatch take 9,804 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
-  table (fan-out 78 to 122 ns, cell buffer read 56 ns, lookup 17.8 ns more). `tb_latency_idle_port`
-  measures at most 1,432 ns to the idle port against 2,000 ns under load on the other seven (1,408 ns
-  before the receive FIFO moved onto the core clock), but the table (1.35 us) has not been updated.
+  table (fan-out 78 to 122 ns, a cell buffer read of seven cycles against the table's five, lookup
+  17.8 ns more). `tb_latency_idle_port` measures at most 1,424 ns to the idle port against 2,000 ns
+  under load on the other seven (1,432 ns with the eight-cycle buffer read), but the table (1.35 us)
+  has not been updated.
 - The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
   which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
