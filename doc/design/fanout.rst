@@ -119,8 +119,8 @@ Phase  Lane read port              Lane write port             Drop bank read
 =====  ==========================  ==========================  =====================
 0      prune count, second pass    free                        count
 1      record, first pass          fold clear                  count
-2      record, second pass         prune count, first pass     fold
-3      prune fold                  prune count, second pass    count
+2      record, second pass         prune count, first pass     count
+3      prune fold                  prune count, second pass    fold
 4      prune count, first pass     record write                count
 =====  ==========================  ==========================  =====================
 
@@ -140,17 +140,18 @@ a+4                    second-pass leg evaluated, prune count read for the first
 a+5                    rank of each survivor within its block of eight legs, prune count read for the second pass
 a+6                    dense slot, group and slot position of each survivor
 a+7 to a+10            legs of groups 0 to 3 found, one group per cycle
-a+8 to a+11            groups 0 to 3 selected
-a+9 to a+12            slots of each group sorted by port and ranked within the port
-a+10 to a+13           legs of each port packed in slot order
-a+11 to a+14           admission against the charge
-a+12 to a+15           bundle words at ``queue_word``, ``queue_mark`` with the last group
-a+13 to a+16           dropped slots counted in their banks
-a+17                   packet total ready
-a+18                   ``admit_valid`` at the earliest
+a+8 to a+11            each block of eight legs selects its survivors for the group's slots
+a+9 to a+12            the four blocks ORed into groups 0 to 3
+a+10 to a+13           slots of each group sorted by port and ranked within the port
+a+11 to a+14           legs of each port packed in slot order
+a+12 to a+15           admission against the charge
+a+13 to a+16           bundle words at ``queue_word``, ``queue_mark`` with the last group
+a+14 to a+17           dropped slots counted in their banks
+a+18                   packet total ready
+a+19                   ``admit_valid`` at the earliest
 =====================  ====================================================================
 
-The packet waits up to four cycles for phase 0 when it arrives in another phase. From the handshake, the last bundle word appears after 15 cycles and the ADMIT after 18. Specification, section Latency, gives steps 9 to 11 (second leg pass to the fourth group) eight cycles, so this unit takes 7 to 11 cycles (78 to 122 ns) more than that table allows. The total there, 1.35 µs, then becomes at most 1.48 µs against the 2 µs of the requirement.
+The packet waits up to four cycles for phase 0 when it arrives in another phase. From the handshake, the last bundle word appears after 16 cycles and the ADMIT after 19. Specification, section Latency, gives steps 9 to 11 (second leg pass to the fourth group) eight cycles, so this unit takes 8 to 12 cycles (89 to 133 ns) more than that table allows. The total there, 1.35 µs, then becomes at most 1.49 µs against the 2 µs of the requirement.
 
 Leg evaluation
 --------------
@@ -170,7 +171,7 @@ The arrival VLAN is taken from ``packet_context.vlan`` as given, so the port def
 Compaction
 ----------
 
-The slot of a survivor is the number of survivors among the legs before it. It is computed in two steps, a rank within each block of eight legs and an offset per block, so no step adds more than three numbers. Slot n is position n mod 8 of group n / 8. One cycle ahead of each group, every leg of that group is marked at its slot position. Each cycle from a+8 one group is then selected, and each of its eight positions picks its survivor from the 32 legs as an AND-OR of those registered marks. All four group cycles run for every packet, and a group without survivors writes no word.
+The slot of a survivor is the number of survivors among the legs before it. It is computed in two steps, a rank within each block of eight legs and an offset per block, so no step adds more than three numbers. Slot n is position n mod 8 of group n / 8. One cycle ahead of each group, every leg of that group is marked at its slot position. Each cycle from a+8 one group is then selected in two registered levels. Each block of eight legs picks, for each of the eight positions, its survivor as an AND-OR of those registered marks, and in the next cycle the four blocks are ORed. The select of a block then stays next to the lanes that feed it. In one level, the 32-leg AND-OR of every position gathered in one place and was the most congested spot of the whole-design routing. All four group cycles run for every packet, and a group without survivors writes no word.
 
 Admission
 ---------
@@ -190,7 +191,7 @@ After the last group, the unit totals the admitted copies of the packet and queu
 
 The unit never holds back a bundle word, so the visibility rule is kept by the queues as Cell lifetime, section Egress, describes. Each queue keeps a mark at its write position for every ``queue_mark``, and when the refcount manager retires an ADMIT, every queue makes its words up to its oldest mark visible and drops that mark. ADMITs retire in the order of the marks, because the unit is the only ADMIT requester and its ADMITs leave in order.
 
-The ADMIT queue holds four packets, and its oldest entry drives ``admit_head``, ``admit_cells`` and ``admit_copies`` straight from flip-flops. A packet is taken only while fewer than four packets are between the intake and their ADMIT handshake. A packet is marked 15 cycles after the intake and its ADMIT retires three cycles after the handshake, so at most four packets are marked and not retired, which the four-entry mark FIFO of Cell lifetime covers. With ``admit_ready`` high, three packets are in that span when the next one arrives, so the intake runs at full rate. When the refcount manager is slow, the intake stalls, and nothing inside the unit waits.
+The ADMIT queue holds four packets, and its oldest entry drives ``admit_head``, ``admit_cells`` and ``admit_copies`` straight from flip-flops. A packet is taken only while fewer than four packets are between the intake and their ADMIT handshake. A packet is marked 16 cycles after the intake and its ADMIT retires three cycles after the handshake, so at most four packets are marked and not retired, which the four-entry mark FIFO of Cell lifetime covers. With ``admit_ready`` high, three packets are in that span when the next one arrives, so the intake runs at full rate. When the refcount manager is slow, the intake stalls, and nothing inside the unit waits.
 
 Record epochs
 -------------
@@ -212,9 +213,9 @@ Kind                               Banks                      Partial count widt
 any other kind                     none, returns zero         \-
 =================================  =========================  ========================
 
-A fold is taken when ``counter_ready`` is high, which is whenever no fold waits for its turn. Its turn is phase 2 for prune kinds and other kinds and phase 1 for drops, and the banks are read in the cycle after the turn. The result appears five cycles after that read. A fold therefore takes 7 to 11 cycles from the handshake to ``result_valid``, and results come back in the order of the folds. A new fold can be taken in the cycle after the previous one has been read, so a stream of prune folds runs at one per frame.
+A fold is taken when ``counter_ready`` is high, which is whenever no fold waits for its turn. Its turn is phase 2 for every kind, and the banks are read in the cycle after the turn, in phase 3, the one phase in which no group drops. The result appears five cycles after that read. A fold therefore takes 7 to 11 cycles from the handshake to ``result_valid``, and results come back in the order of the folds. A new fold can be taken in the cycle after the previous one has been read, so a stream of prune folds runs at one per frame.
 
-A fold is one read-modify-write of the counter's row in each bank, in line with the counting, so a count that arrives while a fold is in progress lands either in this fold or in the partial count for the next one, and is never lost or counted twice. A fold taken two or more cycles after a packet was taken includes its prunes, and one taken eleven or more cycles after it includes its drops. The testbench checks both figures, and one cycle less fails it.
+A fold is one read-modify-write of the counter's row in each bank, in line with the counting, so a count that arrives while a fold is in progress lands either in this fold or in the partial count for the next one, and is never lost or counted twice. A fold taken two or more cycles after a packet was taken includes its prunes, and one taken twelve or more cycles after it includes its drops. The testbench checks both figures, and one cycle less fails it.
 
 A lane counter takes at most two counts per frame, so its 14 bits cannot wrap in less than 40,957 cycles. A drop counter takes at most four counts per frame, so its 16 bits cannot wrap in less than 81,918 cycles. The background sweep of Interface, section Counters, visits every counter once every 8,192 cycles, well inside both.
 
@@ -254,7 +255,7 @@ Requests that meet
    * - A record write and the counter writes
      - The record write has its own phase, so they never meet.
    * - A fold and a drop count in one bank
-     - The fold has its own phase (2), so they never meet.
+     - The fold has its own phase (3), so they never meet.
    * - Two groups of one packet to one port
      - Admitted in consecutive cycles, the second against the charge that includes the first.
    * - A charge return and an admission on one port
@@ -274,17 +275,21 @@ The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and rou
 ========================  ==========  ====================================================
 Resource                  Used        Note
 ========================  ==========  ====================================================
-LUT4                      15,770      yosys ``stat``, of which about 8,900 in the lanes
+LUT4                      16,011      yosys ``stat``, of which about 8,900 in the lanes
 CCU2C (carry pairs)       2,035       yosys ``stat``
-TRELLIS_COMB              21,438      nextpnr, LUT4 and carry halves together
-TRELLIS_FF                12,556
+TRELLIS_COMB              21,679      nextpnr, LUT4 and carry halves together
+TRELLIS_FF                14,088
 DP16KD                    40          32 in the lanes, 8 in the drop banks
 MULT18X18D, LUT RAM       0, 0
 ========================  ==========  ====================================================
 
 The lanes take 16 x 558 LUT4 (8,928, from a yosys run of ``leg_lane`` alone), about the 8,800 LUTs that the product requirements give them. Compaction (2,108 LUT4), admission (3,866 LUT4 and 1,019 carry pairs) and the drop banks, folds and ADMIT queue (about 800 LUT4) come to about 6,800 against the 2,500 given for compaction and the copy scheduler. Most of that is the packing of each port's legs into slot order, which ``bundle_t`` requires, and the nine candidate charges per port that keep the charge loop short.
 
-The same netlist was placed and routed with four seeds:
+The resources above are those of the current RTL, with the group select in two levels, on seed 1,
+where the unit reaches 133.32 MHz with the charge loop of a port as its worst path (7.50 ns, 5.67 ns
+of it routing). The table below comes from an earlier netlist, before the lanes and banks had reset
+and phase copies of their own (12,556 flip-flops and 21,438 logic cells), placed and routed with
+four seeds. Seeds 2 to 4 have not been run on the current RTL.
 
 =====  ============  =====================================================
 Seed   Fmax (MHz)    Critical path

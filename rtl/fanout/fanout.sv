@@ -127,7 +127,8 @@ module fanout
     end
 
   // Counter folds. Each fold takes its turn a cycle ahead, so that the lanes and banks see
-  // a registered request: prunes are read in phase 3 and drops in phase 2.
+  // a registered request: prunes are read in phase 3, and drops in phase 3 as well, the one phase
+  // in which no group drops.
   logic fold_pending;
   fold_class_t fold_class;
   leg_t fold_interface;
@@ -137,7 +138,7 @@ module fanout
 
   assign counter_ready = !sweeping && !fold_pending;
   assign prune_turn = fold_pending && fold_class == FOLD_PRUNE && phase[2];
-  assign drop_turn = fold_pending && fold_class == FOLD_DROP && phase[1];
+  assign drop_turn = fold_pending && fold_class == FOLD_DROP && phase[2];
   assign other_turn = fold_pending && fold_class == FOLD_NONE && phase[2];
 
   always_ff @(posedge clock)

@@ -20,7 +20,7 @@ module fanout_compaction
   input  leg_t [LEGS-1:0] legs,
   input  port_t [LEGS-1:0] ports,
 
-  // groups 0 to 3 of a packet in phases 4, 0, 1 and 2
+  // groups 0 to 3 of a packet in phases 0, 1, 2 and 3
   output logic group_valid,
   output logic group_last,
   output packet_header_t group_header,
@@ -118,6 +118,8 @@ module fanout_compaction
   logic preparing;
   logic [GROUP_SLOTS-1:0] hit [LEGS];
   logic selecting, selecting_last;
+  logic gathered_valid, gathered_last;
+  packet_header_t gathered_header;
 
   always_comb begin
     preparing = 1'b1;
@@ -138,30 +140,48 @@ module fanout_compaction
     if (reset) begin
       selecting <= 1'b0;
       selecting_last <= 1'b0;
+      gathered_valid <= 1'b0;
+      gathered_last <= 1'b0;
       group_valid <= 1'b0;
       group_last <= 1'b0;
     end else begin
       selecting <= preparing && placed_valid;
       selecting_last <= preparing && placed_valid && next_group == 2'd3;
-      group_valid <= selecting;
-      group_last <= selecting_last;
+      gathered_valid <= selecting;
+      gathered_last <= selecting_last;
+      group_valid <= gathered_valid;
+      group_last <= gathered_last;
     end
 
-  always_ff @(posedge clock)
-    group_header <= placed_header;
+  always_ff @(posedge clock) begin
+    gathered_header <= placed_header;
+    group_header <= gathered_header;
+  end
 
-  // a leg can only fall into a slot at or below its own number
+  // Select in two registered levels: each block of eight legs picks for every slot, and the four
+  // blocks are then ORed. A block's select stays next to its own lanes, so the 32-leg select no
+  // longer gathers in one place. A leg can only fall into a slot at or below its own number.
+  slot_t [BLOCKS-1:0][GROUP_SLOTS-1:0] gathered;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : block_selects
+    for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slots
+      slot_t chosen;
+
+      always_comb begin
+        chosen = '0;
+        for (int index = 0; index < GROUP_SLOTS; index++)
+          if (block * GROUP_SLOTS + index >= slot && hit[block * GROUP_SLOTS + index][slot])
+            chosen = chosen | {1'b1, placed_legs[block * GROUP_SLOTS + index], placed_ports[block * GROUP_SLOTS + index]};
+      end
+
+      always_ff @(posedge clock)
+        gathered[block][slot] <= chosen;
+    end
+  end
+
   for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : slots
-    slot_t chosen;
-
-    always_comb begin
-      chosen = '0;
-      for (int leg = slot; leg < LEGS; leg++)
-        if (hit[leg][slot]) chosen = chosen | {1'b1, placed_legs[leg], placed_ports[leg]};
-    end
-
     always_ff @(posedge clock)
-      group_slots[slot] <= chosen;
+      group_slots[slot] <= gathered[0][slot] | gathered[1][slot] | gathered[2][slot] | gathered[3][slot];
   end
 
 endmodule

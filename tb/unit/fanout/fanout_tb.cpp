@@ -44,12 +44,12 @@ constexpr uint64_t kMarkToDone = 3;
 
 // The mark of a packet comes this many cycles after the packet was taken, and its ADMIT no
 // earlier than this.
-constexpr uint64_t kTakeToMark = 15;
-constexpr uint64_t kTakeToAdmit = 18;
+constexpr uint64_t kTakeToMark = 16;
+constexpr uint64_t kTakeToAdmit = 19;
 
 // A fold taken this many cycles after a packet was taken includes its prunes, or its drops.
 constexpr uint64_t kPruneCoverage = 2;
-constexpr uint64_t kDropCoverage = 11;
+constexpr uint64_t kDropCoverage = 12;
 
 // bit access to wide and narrow ports
 template <typename Words>
