@@ -1,13 +1,14 @@
 Third place and route of the whole design
 =========================================
 
-Two netlists were placed on the frozen pinout with every clock constrained from
+Three netlists were placed on the frozen pinout with every clock constrained from
 ``constraints/router.lpf``, by ``flow/synth.sh`` (yosys 0.69, ``synth_ecp5 -nowidelut``) and
 nextpnr-ecp5 0.11.1 with ``--placer static`` and the regions of ``flow/floorplan.py``, without
 ``--lpf-allow-unconstrained`` or ``--timing-allow-fail``. Netlist E is the RTL of ``e4731f4``, the
 last netlist of the second record. Netlist F is the RTL of ``54755a4``, in which the cell buffer
-clears its unread banks in the EBR read port. Both were placed with every block RAM fixed on a
-site from ``constraints/ebr_sites.csv`` (``885cbb4``). No run finished routing, so there is again
+clears its unread banks in the EBR read port. Netlist G is the RTL of ``e777c21``, in which the
+compaction selects each group in two registered levels. All three were placed with every block RAM
+fixed on a site from ``constraints/ebr_sites.csv`` (``885cbb4``), and netlist E also without. No run finished routing, so there is again
 no routed Fmax, worst path, hold or crossing figure and no bitstream of the whole design. The
 figures below are nextpnr's placement lines, its timing estimates after placement and router2's
 overuse counts.
@@ -70,6 +71,8 @@ F, seed 1, fixed                                           477,783            55
 F, seed 2, fixed                                           477,469            551,222     505,854
 F, seed 3, fixed                                           478,244            552,671     510,280
 F without ``-nowidelut``, seed 1, fixed                    479,235            580,290     528,963
+G, seed 1, fixed                                           476,361            560,058     514,288
+G, seed 2, fixed                                           476,600            561,081     514,626
 ==============================================  ==================  =================  ==========
 
 "Before legalizing" is the global placement before the block RAM snap (free block RAMs) or before
@@ -91,6 +94,8 @@ E, seed 1, fixed                  37.5    91.7    79.1  124.4-177.9    92.4
 F, seed 1, fixed                  50.8   105.9   106.9  121.6-156.4    90.0
 F, seed 2, fixed                  49.9    97.0   104.8  131.7-165.5    91.0
 F, seed 3, fixed                  50.3    97.0   108.3  126.3-165.5    93.1
+G, seed 1, fixed                  51.5   106.0   104.1  123.0-174.0    97.1
+G, seed 2, fixed                  52.7    97.6   100.2  114.0-176.3    96.9
 ==============================  ======  ======  ======  ===========  ======
 
 Utilization of netlist F after packing (seed 1), and by unit from ``flow/units.py``:
@@ -137,6 +142,8 @@ F, seed 1, fixed                                    56,937  39,344  31,897   17,
 F, seed 2, fixed                                    56,775  38,805  31,826   17,533 (72)   17,831 (74)
 F, seed 1, fixed, ``--no-tmdriv``                   57,796  38,191  31,966   20,412 (35)   20,733 (45)
 F without ``-nowidelut``, seed 1, fixed             59,839  42,331  34,860   29,205 (9)    29,205 (9)
+G, seed 1, fixed                                    55,990  38,397  30,814   16,867 (48)   16,867 (48)
+G, seed 2, fixed                                    56,464  38,558  30,836   17,481 (48)   17,481 (48)
 =================================================  =======  ======  ======  ============  ============
 
 router1 on netlist E (seed 1, fixed, ``--no-tmdriv``) went from 280,059 arcs to 131,000 left in
@@ -184,18 +191,31 @@ wires (``NONE``, 8,973 of 25,915 overused at iteration 9 on seed 1), which point
 full tiles as much as to long wires. The static placer aims at 70 % utilization, and the design
 fills 72.16 % of the logic cells, so the placer inserts no spacers among them.
 
+The compaction hot spot
+-----------------------
+
+Netlist G selects each group in two registered levels: each block of eight legs picks its survivor
+for every slot, and the four blocks are ORed a cycle later. In router2's heat map at iteration 17
+on seed 1 the congestion around the compaction (columns 12 to 54, rows 0 to 14) fell from 6,219 to
+3,327, while the total stayed at about 42,400, because the middle of the die took the rest. The
+overuse came down faster (18,957 against 19,677 at iteration 26 on seed 1, 18,813 against 19,524 on
+seed 2) and was still falling by about a hundred wires per iteration when the runs were stopped at
+iteration 48, at 16,867 and 17,481. The extra stage adds one cycle to the dispatch (1,432 ns
+to the idle port) and 416 flip-flops (47,401 in all).
+
 Findings
 --------
 
 Fixing the block RAMs and clearing the unread banks in the EBRs cut the placed wirelength on seed
-1 by 41 % (858,021 to 508,533) and the lowest overuse from 44,178 to 17,404 wires, but routing still
-does not converge. What remains is spread over the whole die with three hot areas: the compaction
-crossbar, the parsers around the buffer's write port, and the admission next to the readers. The
-next netlist should shrink those units towards the requirements' table (the compaction and
-admission are 7,300 LUTs over it) and give the parsers a narrow path into the buffer, so that the
-256-bit rows are assembled next to the write multiplexer rather than in each parser. Router and
-placer settings alone (timing weights, present-congestion growth, wide LUTs, seeds) all stalled
-between 17,000 and 30,000 overused wires.
+1 by 41 % (858,021 to 508,533) and the lowest overuse from 44,178 to 17,404 wires, and the two-level
+compaction select of netlist G brought it to 16,867, but routing still does not converge. What
+remains is spread over the whole die, with most of it in the middle, where the parsers meet the
+buffer's write port, and at the admission next to the readers. Router and placer settings alone
+(timing weights, present-congestion growth, wide LUTs, seeds) all stalled between 17,400 and 30,000
+overused wires. The next netlist should shrink the compaction and admission towards the
+requirements' table (they are about 7,200 LUTs over it) and give the parsers a narrow path into
+the buffer, so that the 256-bit rows are assembled next to the write multiplexer rather than in
+each parser.
 
 Placement picture
 -----------------

@@ -47,9 +47,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `0df5806` (RTL of `54755a4`), unless a line names another commit or
-run. `.ci/run` passed on `85d17a5`, which adds only the run record and this file, in a clean clone
-with an empty HOME in 1,506 s.
+Figures below come from commit `e777c21`, unless a line names another commit or run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -73,22 +71,22 @@ Met:
   transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
   flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
   cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
-- `make test-top-full` passes 28 of the 29 tests at full length in 9 min 43 s with six side by side,
-  on the RTL of `54755a4`, with `tb_runt_storm` failing as in the short run. Its first run failed
+- `make test-top-full` passes 28 of the 29 tests at full length in 8 min 38 s with six side by side,
+  with `tb_runt_storm` failing as in the short run. Its first run on the RTL of `54755a4` failed
   `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was expected in
   `TX_FRAMES`), which is fixed and planted in `bench_check`.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
-- Synthesis of the whole design: 55,743 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 46,985 flops
+- Synthesis of the whole design: 55,573 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 47,401 flops
   and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
 
 Open:
-- The whole design is placed but not routed. With every block RAM on a fixed site and the cell
-  buffer's bank output flops removed, router2 comes down to 17,404 overused wires at best, against
-  44,178 in the second run record, and router1 stalls (`runs/full-third/record.rst`). There is no
-  routed Fmax, worst path, hold or crossing figure and no bitstream of the whole design. See Known
-  issues.
+- The whole design is placed but not routed. With every block RAM on a fixed site, the cell
+  buffer's bank output flops removed and the compaction's group select in two levels, router2 comes
+  down to 16,867 overused wires at best, against 44,178 in the second run record, and router1 stalls
+  (`runs/full-third/record.rst`). There is no routed Fmax, worst path, hold or crossing figure and
+  no bitstream of the whole design. See Known issues.
 - Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
 ## Known issues
@@ -101,35 +99,37 @@ Each line gives the figure and, where it is known, the cause.
   unread banks cleared in the EBRs, the placed wirelength of seed 1 fell from 858,021 to 508,533 and
   router2's lowest overuse from 44,178 to 17,404 wires (`runs/full-third/record.rst`), but it
   stalls there on seeds 1 to 3, with timing weights or without, with a growing present-congestion
-  weight and with wide LUTs. What remains is spread over the die with hot areas at the prefix-sum
-  compaction crossbar (12 %), in the middle where the eight parsers meet the buffer's write port
-  (39 %) and at the admission next to the readers. The design fills 72 % of the logic cells against
-  the placer's 70 % target and is 3,743 LUTs over the requirements' table, mostly in the compaction
-  and admission (9,804 against 2,500) and the host port (6,305 against 2,200). A region for each
-  parser made the placer fail to legalize. The next steps are to bring those units to the table and to
-  assemble the 256-bit rows next to the buffer's write multiplexer instead of in each parser.
+  weight and with wide LUTs. What remains is spread over the die. Selecting each compaction group
+  in two levels (`e777c21`) halved the hot spot at the compaction crossbar (12 % of the overuse)
+  and brought the lowest count to 16,867, but most of the rest stays in the middle, where the eight
+  parsers meet the buffer's write port (39 %), and at the admission next to the readers. The design
+  fills 72 % of the logic cells against the placer's 70 % target and is 3,573 LUTs over the
+  requirements' table, mostly in the compaction and admission (9,725 against 2,500) and the host
+  port (5,648 against 2,200). A region for each parser made the placer fail to legalize. The next
+  steps are to bring those units to the table and to assemble the 256-bit rows next to the buffer's
+  write multiplexer instead of in each parser.
 - `make pnr` therefore fails: router2 keeps iterating, and `flow/pnr.sh` stops nextpnr after
   `PNR_TIMEOUT` seconds (four hours by default) and fails with the last overuse line. `make release`,
   which calls it, fails the same way.
 - `.ci/run` takes 25 to 31 minutes (1,506 s on `85d17a5` and 1,835 s on `a4c181f`, both beside
   other jobs on the machine) against the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
   three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
-- Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlist of `54755a4`,
-  seeds 1 to 3): core clock 49.9 to 50.8 MHz against 90, SRAM clock 97.0 to 105.9 MHz against 150,
-  transmit clock 104.8 to 108.3 MHz against 125, receive clocks 121.6 to 165.5 MHz against 125. Out
-  of context every unit but the host port reached 120 MHz.
+- Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlists of `54755a4`
+  on seeds 1 to 3 and of `e777c21` on seeds 1 and 2): core clock 49.9 to 52.7 MHz against 90, SRAM
+  clock 97.0 to 106.0 MHz against 150, transmit clock 100.2 to 108.3 MHz against 125, receive clocks
+  114.0 to 176.3 MHz against 125. Out of context every unit but the host port reached 120 MHz.
 - Host port, out of context: 114.9 MHz on the core clock against the 120 MHz goal, about 5,700 LUTs
   and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,804 LUTs against the unit table's 2,500, mostly packing
+- Prefix-sum compaction and dispatch take 9,725 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
-  table (fan-out 78 to 122 ns, a cell buffer read of seven cycles against the table's five, lookup
-  17.8 ns more). `tb_latency_idle_port` measures at most 1,424 ns to the idle port against 2,000 ns
-  under load on the other seven (1,432 ns with the eight-cycle buffer read), but the table (1.35 us)
-  has not been updated.
+  table (fan-out 89 to 133 ns, a cell buffer read of seven cycles against the table's five, lookup
+  17.8 ns more). `tb_latency_idle_port` measures at most 1,432 ns to the idle port against 2,000 ns
+  under load on the other seven (1,424 ns before the compaction's second select level), but the
+  table (1.35 us) has not been updated.
 - The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
   which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
