@@ -9,9 +9,6 @@ import re
 import sys
 
 ROWS = (22, 46, 70, 82)
-GROUP_COLUMNS = [first for first, _ in (
-    (4, 10), (13, 19), (22, 28), (31, 37), (40, 46), (49, 55), (58, 64), (69, 75), (78, 84), (87, 93),
-    (96, 102), (105, 111), (114, 120))]
 SKIPPED_PORTS = {"CLKA", "CLKB"}
 LARGEST_NET = 64
 
@@ -22,6 +19,10 @@ def load_floorplan():
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     return module
+
+
+FLOORPLAN = load_floorplan()
+GROUP_COLUMNS = [first for first, _ in FLOORPLAN.EBR_GROUPS]
 
 
 def all_sites():
@@ -50,7 +51,6 @@ def main():
     parser.add_argument("--out", default="constraints/ebr_sites.csv")
     args = parser.parse_args()
 
-    floorplan = load_floorplan()
     print(f"ebr_sites: reading {args.placed}")
     module = json.load(open(args.placed))["modules"]["top"]
     cells = module["cells"]
@@ -104,7 +104,7 @@ def main():
         if not match:
             continue
         bank, slice_index = int(match[1]), int(match[2])
-        x0, x1, row, _ = floorplan.REGIONS[f"buffer_slice_{slice_index}"]
+        x0, x1, row, _ = FLOORPLAN.REGIONS[f"buffer_slice_{slice_index}"]
         first = [column for column in GROUP_COLUMNS if x0 <= column <= x1][bank // 4]
         assigned[name] = (first + 2 * (bank % 4), row, bank % 4)
 
@@ -114,8 +114,8 @@ def main():
     rest = [name for name in block_rams if name not in assigned]
     allowed = {}
     for name in rest:
-        region = floorplan.region_of(name)
-        allowed[name] = [site for site in free if region is None or inside(site, floorplan.REGIONS[region])]
+        region = FLOORPLAN.region_of(name)
+        allowed[name] = [site for site in free if region is None or inside(site, FLOORPLAN.REGIONS[region])]
     for name in sorted(rest, key=lambda item: (len(allowed[item]), -len(neighbours[item]))):
         choices = [site for site in allowed[name] if site not in assigned.values()]
         if not choices:
