@@ -47,7 +47,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `e777c21`, unless a line names another commit or run.
+Figures below come from commit `e777c21`, unless a line names another commit or run. `.ci/run`
+passed on `7260134`, which adds only the run record and this file to it, in a clean clone with an
+empty HOME in 1,623 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -111,8 +113,8 @@ Each line gives the figure and, where it is known, the cause.
 - `make pnr` therefore fails: router2 keeps iterating, and `flow/pnr.sh` stops nextpnr after
   `PNR_TIMEOUT` seconds (four hours by default) and fails with the last overuse line. `make release`,
   which calls it, fails the same way.
-- `.ci/run` takes 25 to 31 minutes (1,506 s on `85d17a5` and 1,835 s on `a4c181f`, both beside
-  other jobs on the machine) against the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
+- `.ci/run` takes 25 to 31 minutes (1,623 s on `7260134` on an otherwise idle machine, 1,506 s on
+  `85d17a5` and 1,835 s on `a4c181f` beside other jobs) against the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
   three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
 - Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlists of `54755a4`
   on seeds 1 to 3 and of `e777c21` on seeds 1 and 2): core clock 49.9 to 52.7 MHz against 90, SRAM
