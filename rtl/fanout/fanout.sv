@@ -126,20 +126,19 @@ module fanout
       if (record_switch_epoch) active_epoch <= !active_epoch;
     end
 
-  // Counter folds. Each fold takes its turn a cycle ahead, so that the lanes and banks see
-  // a registered request: prunes are read in phase 3, and drops in phase 3 as well, the one phase
-  // in which no group drops.
+  // Counter folds. Each fold takes its turn in phase 2, a cycle ahead, so that the lanes and banks
+  // see a registered request in phase 3: the lanes' fold slot, and the one phase in which no group
+  // drops.
   logic fold_pending;
   fold_class_t fold_class;
   leg_t fold_interface;
   logic [2:0] fold_field;
-  logic prune_turn, drop_turn, other_turn;
+  logic fold_turn, prune_turn;
   logic issue_prune, issue_drop, issue;
 
   assign counter_ready = !sweeping && !fold_pending;
-  assign prune_turn = fold_pending && fold_class == FOLD_PRUNE && phase[2];
-  assign drop_turn = fold_pending && fold_class == FOLD_DROP && phase[2];
-  assign other_turn = fold_pending && fold_class == FOLD_NONE && phase[2];
+  assign fold_turn = fold_pending && phase[2];
+  assign prune_turn = fold_turn && fold_class == FOLD_PRUNE;
 
   always_ff @(posedge clock)
     if (local_reset) begin
@@ -148,8 +147,8 @@ module fanout
       issue <= 1'b0;
     end else begin
       issue_prune <= prune_turn;
-      issue_drop <= drop_turn;
-      issue <= prune_turn || drop_turn || other_turn;
+      issue_drop <= fold_turn && fold_class == FOLD_DROP;
+      issue <= fold_turn;
     end
 
   always_ff @(posedge clock)

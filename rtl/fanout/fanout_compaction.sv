@@ -169,9 +169,8 @@ module fanout_compaction
 
       always_comb begin
         chosen = '0;
-        for (int index = 0; index < GROUP_SLOTS; index++)
-          if (block * GROUP_SLOTS + index >= slot && hit[block * GROUP_SLOTS + index][slot])
-            chosen = chosen | {1'b1, placed_legs[block * GROUP_SLOTS + index], placed_ports[block * GROUP_SLOTS + index]};
+        for (int leg = block * GROUP_SLOTS; leg < (block + 1) * GROUP_SLOTS; leg++)
+          if (leg >= slot && hit[leg][slot]) chosen = chosen | {1'b1, placed_legs[leg], placed_ports[leg]};
       end
 
       always_ff @(posedge clock)
