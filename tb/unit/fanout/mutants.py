@@ -93,6 +93,11 @@ def run(name, file, original, planted):
     if result.returncode == 0:
         print(f"{name}: MISSED")
         return False
+
+    # A copy that does not build fails the make too, so only a failure that the bench reports counts.
+    if first == "no message":
+        print(f"{name}: did not build or run, see {folder / 'run.log'}")
+        return False
     print(f"{name}: caught, {first}")
     return True
 
