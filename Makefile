@@ -9,7 +9,7 @@ SKELETON_FILES := $(shell grep -v '^\#' rtl/skeleton.f)
 ROUTER_FILES := $(shell grep -v '^\#' rtl/router.f)
 VERILATOR_TB_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt
 
-.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton model release clean check-generated ebr-sites
+.PHONY: mutant-check mutants all lint test test-skeleton test-skeleton-icarus test-checks synth pnr pack skeleton skeleton-synth model release clean check-generated ebr-sites
 
 all: lint test synth pack
 
@@ -89,11 +89,13 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json --lpf constraints/router.lpf --pack-only --log $(BUILD)/synth/pack.log --quiet
 	@echo "pack: pass"
 
-skeleton:
+skeleton-synth:
 	flow/synth.sh rtl/skeleton.f $(BUILD)/skeleton/synth
 	python3 flow/io_check.py $(BUILD)/skeleton/synth/router.json
 	sed 's/^RGMII_RX_DEL_VALUE = [0-9]*/RGMII_RX_DEL_VALUE = 38/' doc/io_settings.txt > $(BUILD)/skeleton/io_settings_wrong.txt
 	! python3 flow/io_check.py $(BUILD)/skeleton/synth/router.json --settings $(BUILD)/skeleton/io_settings_wrong.txt > /dev/null
+
+skeleton: skeleton-synth
 	flow/pnr.sh $(BUILD)/skeleton/synth/router.json $(BUILD)/skeleton/pnr $(SEED)
 	python3 flow/report.py $(BUILD)/skeleton/pnr/pnr.log --routed $(BUILD)/skeleton/pnr/routed.json
 	python3 flow/crossings.py $(BUILD)/skeleton/pnr/report.json --minimum 92

@@ -8,7 +8,7 @@ import random
 import re
 
 TABLE = "tests/mutations/table.csv"
-FIELDS = ["id", "file", "original", "operator", "mutated", "check"]
+FIELDS = ["id", "file", "original", "operator", "mutated", "check", "report"]
 
 RTL_FILES = ["rtl/common/async_fifo.sv", "rtl/common/bit_sync.sv", "rtl/common/reset_sync.sv",
              "rtl/common/clock_monitor.sv", "rtl/io/rgmii_rx_io.sv", "rtl/io/rgmii_tx_io.sv",
@@ -53,9 +53,18 @@ def setting_operators(path, line):
     return options
 
 
+# A new RTL fault faces the whole test suite and the skeleton build until its check is narrowed to
+# the target that catches it. The report pattern matches the line by which a check states a failure.
+VERDICT = "^[0-9]+ passed, [1-9][0-9]* failed$"
+CHECK_ERRORS = "^(io_check|report|crossings|hold|pinplan|gen_hash): error: "
+
+
 def check_for(path):
-    # every fault faces the whole test suite and the skeleton build
-    return "make mutant-check"
+    if path.endswith("io_settings.txt"):
+        return "make skeleton-synth", "^io_check: error:"
+    if path == "scripts/pinplan.py":
+        return "make check-generated", "^pinplan: error:"
+    return "make mutant-check", f"{VERDICT}|{CHECK_ERRORS}"
 
 
 def main():
@@ -90,12 +99,13 @@ def main():
     new += draw(SETTING_FILES, setting_operators, args.settings)
     next_id = max((int(row["id"]) for row in rows), default=0) + 1
     for path, line, operator, mutated in new:
+        check, report = check_for(path)
         rows.append({"id": next_id, "file": path, "original": line, "operator": operator,
-                     "mutated": mutated, "check": check_for(path)})
+                     "mutated": mutated, "check": check, "report": report})
         print(f"draw_mutations: fault {next_id}: {operator} in {path}")
         next_id += 1
     with open(TABLE, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 

@@ -1,11 +1,37 @@
 #!/usr/bin/env python3
-# Plant each fault of the table in a copy of the tree and expect the checks to catch it
+# Planted faults and their checks
 import argparse
 import csv
 import os
+import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
+
+
+def make_targets():
+    # read the rule database of make without building anything
+    database = subprocess.run(["make", "--print-data-base", "--question", "--no-builtin-rules", "--no-print-directory",
+                               ".DEFAULT"], capture_output=True, text=True).stdout.split("\n")
+    targets = set()
+    for previous, line in zip([""] + database, database):
+        match = re.match(r"^([^\s#:=][^:=]*):(?!=)", line)
+        if match and previous != "# Not a target:":
+            targets.update(match.group(1).split())
+    return targets
+
+
+def source_files():
+    # A copy of the tree has no repository of its own, so take every file but the build folder there.
+    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], capture_output=True, text=True).stdout.strip()
+    if top and os.path.samefile(top, "."):
+        return subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    files = []
+    for folder, subfolders, names in os.walk("."):
+        subfolders[:] = [name for name in subfolders if not (folder == "." and name in ("build", ".git"))]
+        files += [os.path.relpath(os.path.join(folder, name)) for name in names]
+    return files
 
 
 def main():
@@ -19,7 +45,27 @@ def main():
     if len(rows) < 3:
         print(f"run_mutations: error: the table holds {len(rows)} faults, at least 3 are needed")
         sys.exit(1)
-    tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+
+    # check the table before planting anything
+    targets = make_targets()
+    problems = []
+    for row in rows:
+        words = row["check"].split()
+        if len(words) < 2 or words[0] != "make" or any(word.startswith("-") or "=" in word for word in words[1:]):
+            problems.append(f"fault {row['id']}: check '{row['check']}' is not 'make' and its targets")
+        problems += [f"fault {row['id']}: make has no target {word}" for word in words[1:] if word not in targets]
+        try:
+            re.compile(row["report"] or "", re.MULTILINE)
+        except re.error as error:
+            problems.append(f"fault {row['id']}: report pattern: {error}")
+        if not row["report"]:
+            problems.append(f"fault {row['id']}: no report pattern")
+    for problem in problems:
+        print(f"run_mutations: error: {problem}")
+    if problems:
+        sys.exit(1)
+
+    tracked = source_files()
 
     def plant_and_check(row):
         tree = os.path.join(args.work, f"fault{row['id']}")
@@ -44,22 +90,28 @@ def main():
             result = subprocess.run(row["check"], shell=True, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
                                     env={**os.environ, "BUILD": "build"})
         shutil.rmtree(tree, ignore_errors=True)
-        if result.returncode != 0:
-            print(f"run_mutations: fault {row['id']} caught", flush=True)
-            return "caught"
-        print(f"run_mutations: fault {row['id']} escaped, see {log}", flush=True)
-        return "escaped"
+        output = open(log, errors="replace").read()
+
+        # A failing exit alone is no catch: a copy that does not build, or a tool that stops on it,
+        # fails too. The check must also print its own failure report.
+        if result.returncode == 0:
+            print(f"run_mutations: fault {row['id']} escaped, see {log}", flush=True)
+            return "escaped"
+        report = re.search(row["report"], output, re.MULTILINE)
+        if report is None:
+            print(f"run_mutations: fault {row['id']} not caught: the check stopped without its failure report "
+                  f"(build or tool failure), see {log}", flush=True)
+            return "not run"
+        line = output[output.rfind("\n", 0, report.start()) + 1:].split("\n", 1)[0]
+        print(f"run_mutations: fault {row['id']} caught: {line.strip()}", flush=True)
+        return "caught"
 
     # run the faults side by side, each in its own tree
-    from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(plant_and_check, rows))
     caught = outcomes.count("caught")
-    escaped = outcomes.count("escaped")
-    broken = outcomes.count("broken")
-
-    print(f"{caught} passed, {escaped + broken} failed")
-    sys.exit(0 if escaped == 0 and broken == 0 else 1)
+    print(f"{caught} passed, {len(outcomes) - caught} failed")
+    sys.exit(0 if caught == len(outcomes) else 1)
 
 
 if __name__ == "__main__":

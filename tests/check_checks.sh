@@ -133,6 +133,39 @@ if ! python3 flow/units.py "$scratch/units_good.json" --check-rx-fifo > "$scratc
 fi
 expect_failure units_rx_fifo python3 flow/units.py "$scratch/units_bad.json" --check-rx-fifo
 
+# planted faults: a fault that stops the check's own tool, and a check that is not a make target
+python3 - "$scratch" <<'PY'
+import csv, sys
+verdict = "^pinplan: error: "
+rows = [
+    ("constraints/router.lpf", 'LOCATE COMP "rgmii_rxc[0]" SITE "N6";', 'LOCATE COMP "rgmii_rxc[0]" SITE "N7";'),
+    ("scripts/pinplan.py", '    print("pinplan: pass")', '    print("pinplan: pass"'),
+    ("constraints/pins.csv", "rgmii_rxc[3],R7,in,RGMII 3,LVCMOS25,,,NONE", "rgmii_rxc[3],T6,in,RGMII 3,LVCMOS25,,,NONE"),
+]
+fields = ["id", "file", "original", "operator", "mutated", "check", "report"]
+for name, check in (("faults", "make check-generated"), ("faults_no_target", "make check-generated-missing")):
+    with open(f"{sys.argv[1]}/{name}.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(fields)
+        for number, (path, original, mutated) in enumerate(rows, 1):
+            writer.writerow([number, path, original, "planted", mutated, check, verdict])
+PY
+expect_failure mutations_tool_failure python3 scripts/run_mutations.py --table "$scratch/faults.csv" \
+  --work "$scratch/faults"
+if ! grep -q '^run_mutations: fault 2 not caught' "$scratch/mutations_tool_failure.log" \
+   || ! grep -q '^run_mutations: fault 1 caught' "$scratch/mutations_tool_failure.log" \
+   || ! grep -q '^run_mutations: fault 3 caught' "$scratch/mutations_tool_failure.log" \
+   || ! grep -q '^2 passed, 1 failed$' "$scratch/mutations_tool_failure.log"; then
+  echo "check_checks: FAIL run_mutations counts a fault that breaks its tool as caught, or misses a real catch"
+  failed=$((failed + 1))
+fi
+expect_failure mutations_no_target python3 scripts/run_mutations.py --table "$scratch/faults_no_target.csv" \
+  --work "$scratch/faults_no_target"
+if ! grep -q 'make has no target check-generated-missing' "$scratch/mutations_no_target.log"; then
+  echo "check_checks: FAIL run_mutations does not name the missing make target"
+  failed=$((failed + 1))
+fi
+
 # four-state run: an unknown control output
 iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_models.sv $(grep -v '^#' rtl/skeleton.f) \
   tb/skeleton/skeleton_tb.sv -s skeleton_tb
