@@ -48,33 +48,34 @@ $(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $
 TB_TOP_PARALLEL ?= $(JOBS)
 
 define tb_top_run
-	@set -o pipefail; failed=""; \
-	$(TB_TOP_BUILD)/bench_check tests/cases/top > $(TB_TOP_BUILD)/bench_check.log \
-	  && tail -n 1 $(TB_TOP_BUILD)/bench_check.log || { tail -n 30 $(TB_TOP_BUILD)/bench_check.log; failed=" bench_check"; }; \
-	$(TB_TOP_BUILD)/skeleton/tb_top +test=tb_models | tee $(TB_TOP_BUILD)/tb_models.log \
-	  && grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/tb_models.log || failed="$$failed tb_models"; \
+	@set -o pipefail; failed=""; mkdir -p $(4); \
+	$(TB_TOP_BUILD)/bench_check tests/cases/top > $(4)/bench_check.log \
+	  && tail -n 1 $(4)/bench_check.log || { tail -n 30 $(4)/bench_check.log; failed=" bench_check"; }; \
+	$(TB_TOP_BUILD)/skeleton/tb_top +test=tb_models | tee $(4)/tb_models.log \
+	  && grep -q '^[0-9]* passed, 0 failed$$' $(4)/tb_models.log || failed="$$failed tb_models"; \
 	for name in $(1); do \
 	  if [ -n "$(TB_TOP_ON_SKELETON)" ]; then \
-	    echo "tb_top: $$name not run, rtl/router.f still builds the skeleton core" > $(TB_TOP_BUILD)/$$name.log; \
+	    echo "tb_top: $$name not run, rtl/router.f still builds the skeleton core" > $(4)/$$name.log; \
 	    continue; \
 	  fi; \
 	  while [ "$$(jobs -rp | wc -l)" -ge $(TB_TOP_PARALLEL) ]; do sleep 1; done; \
 	  echo "tb_top: $$name started"; \
-	  timeout $(2) $(TB_TOP_BUILD)/router/tb_top +test=$$name $(3) > $(TB_TOP_BUILD)/$$name.log 2>&1 & \
+	  timeout $(2) $(TB_TOP_BUILD)/router/tb_top +test=$$name $(3) > $(4)/$$name.log 2>&1 & \
 	done; \
 	wait; \
 	for name in $(1); do \
-	  echo "$$name: $$(grep -E '^([0-9]+ passed|tb_top: .* not run)' $(TB_TOP_BUILD)/$$name.log | tail -n 1)"; \
-	  grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/$$name.log || failed="$$failed $$name"; \
+	  echo "$$name: $$(grep -E '^([0-9]+ passed|tb_top: .* not run)' $(4)/$$name.log | tail -n 1)"; \
+	  grep -q '^[0-9]* passed, 0 failed$$' $(4)/$$name.log || failed="$$failed $$name"; \
 	done; \
 	python3 tests/known_misses.py tests/known_misses.txt $(1) bench_check tb_models --failed $$failed
 endef
 
 test-top: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_BUILD)/router/tb_top
-	$(call tb_top_run,$(TB_TOP_SHORT),600,)
+	$(call tb_top_run,$(TB_TOP_SHORT),600,,$(TB_TOP_BUILD))
 
+# The full runs log into a folder of their own, so that make -j can run them beside the short runs.
 test-top-full: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_BUILD)/router/tb_top
-	$(call tb_top_run,$(TB_TOP_FULL),36000,+full)
+	$(call tb_top_run,$(TB_TOP_FULL),36000,+full,$(TB_TOP_BUILD)/full)
 
 # lint the testbench with all three front ends, Icarus on the models only because it has no DPI
 tb-top-lint:
