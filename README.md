@@ -36,14 +36,15 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
 | `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router2) and bitstream of the whole design, with the clock report and the hold check |
 | `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`) |
+| `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
-| `make mutants` | the planted faults of `tests/mutations/table.csv`, each of which the checks must catch |
+| `make mutants` | the planted faults of `tests/mutations/table.csv`, each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
 | `make release` | every result above from a clean checkout |
 
-`.ci/run` installs the distribution packages that it uses and runs `make lint`, `make test`,
-`make synth pack`, `make skeleton` and `make mutants`.
+`.ci/run` installs the distribution packages that it uses, runs `make lint`, and then runs
+`make synth pack`, `make skeleton`, `make test` and `make mutants` side by side in one `make -j4`.
 
 ## Status
 
