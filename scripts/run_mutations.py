@@ -54,12 +54,13 @@ def main():
         if len(words) < 2 or words[0] != "make" or any(word.startswith("-") or "=" in word for word in words[1:]):
             problems.append(f"fault {row['id']}: check '{row['check']}' is not 'make' and its targets")
         problems += [f"fault {row['id']}: make has no target {word}" for word in words[1:] if word not in targets]
+        if not row.get("report"):
+            problems.append(f"fault {row['id']}: no report pattern")
+            continue
         try:
-            re.compile(row["report"] or "", re.MULTILINE)
+            re.compile(row["report"], re.MULTILINE)
         except re.error as error:
             problems.append(f"fault {row['id']}: report pattern: {error}")
-        if not row["report"]:
-            problems.append(f"fault {row['id']}: no report pattern")
     for problem in problems:
         print(f"run_mutations: error: {problem}")
     if problems:
