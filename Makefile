@@ -50,7 +50,8 @@ test-checks:
 
 UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 
-test: check-generated test-checks test-skeleton test-skeleton-icarus refmodel-test $(UNIT_TESTS) $(TEST_EXTRA)
+# list the top-level tests first, so that make -j starts their long testbench build early
+test: check-generated $(TEST_EXTRA) test-checks test-skeleton test-skeleton-icarus refmodel-test $(UNIT_TESTS)
 	@echo "test: pass"
 
 # the checks that every planted fault must trip
