@@ -6,7 +6,7 @@ The cell buffer stores every received frame once, as a chain of 64-byte cells, a
 Cell buffer
 -----------
 
-The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
+The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. The stored row keeps each quarter beside its check byte (quarter ``q`` and its check byte are bits ``72q`` to ``72q + 71``). Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), so quarter ``q`` lies in slices ``2q`` and ``2q + 1`` and is encoded and checked next to their EBRs, and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
 
 One write port is shared by the eight ingress parsers and one read port by the eight egress readers. Both are served round-robin, one row per cycle each, and a read and a write of different rows proceed in the same cycle.
 

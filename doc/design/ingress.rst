@@ -39,7 +39,7 @@ Every handshake transfers when valid and ready are high at the same edge. Valid 
 Operation
 ---------
 
-Words are first registered. A data word ``w`` (numbered from 0 within its frame) goes to position ``w mod 8`` of the row being gathered, and the eighth word moves the whole row into the outgoing row register, which drives ``row_data``. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain.
+Words are first registered. A data word ``w`` (numbered from 0 within its frame) goes to position ``w mod 8`` of the row being gathered, and the eighth word moves the whole row into the outgoing row register, which drives ``row_data``. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. The last row is handed over as it stands, so its words past the end of the frame keep older data. No reader takes them, because every read stops at the frame length.
 
 The first cell is requested when word 14 is taken (15 words, 60 bytes), because a frame of at least 64 bytes is then certain, so a runt never takes a cell. Row 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing row still needs the current cell, so only the latest cell is ever pending for a row. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 

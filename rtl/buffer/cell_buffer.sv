@@ -36,12 +36,13 @@ module cell_buffer
   typedef logic [STORED_BITS-1:0] stored_row_t;
   typedef logic [ROW_ADDRESS_BITS-1:0] row_address_t;
 
-  // append four SECDED check bytes
+  // Store each quarter beside its check byte, so that quarter q fills slices 2q and 2q + 1 and
+  // its code is formed and checked next to those EBRs.
   function automatic stored_row_t encode(input logic [ROW_BITS-1:0] data);
-    logic [ROW_CHECK_BITS-1:0] check;
+    stored_row_t stored;
     for (int quarter = 0; quarter < QUARTERS; quarter++)
-      check[8*quarter +: 8] = secded_check(data[64*quarter +: 64]);
-    return {check, data};
+      stored[72*quarter +: 72] = {secded_check(data[64*quarter +: 64]), data[64*quarter +: 64]};
+    return stored;
   endfunction
 
   // syndrome column of each data bit
@@ -108,7 +109,7 @@ module cell_buffer
 
   for (genvar port = 0; port < PORTS; port++) begin : select_ports
     for (genvar data_bit = 0; data_bit < ROW_BITS; data_bit++) begin : select_bits
-      assign data_select[port][data_bit] = selected_port[data_bit / SLICE_BITS][port];
+      assign data_select[port][data_bit] = selected_port[(72 * (data_bit / 64) + data_bit % 64) / SLICE_BITS][port];
     end
   end
 
@@ -255,11 +256,11 @@ module cell_buffer
   logic [ROW_BITS-1:0] checked_data;
   logic [QUARTERS-1:0][7:0] syndrome;
 
-  always_ff @(posedge clock) begin
-    checked_data <= merged_row[ROW_BITS-1:0];
-    for (int quarter = 0; quarter < QUARTERS; quarter++)
-      syndrome[quarter] <= merged_row[ROW_BITS + 8*quarter +: 8] ^ secded_check(merged_row[64*quarter +: 64]);
-  end
+  always_ff @(posedge clock)
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      checked_data[64*quarter +: 64] <= merged_row[72*quarter +: 64];
+      syndrome[quarter] <= merged_row[72*quarter + 64 +: 8] ^ secded_check(merged_row[72*quarter +: 64]);
+    end
 
   // correct and flag
   logic [ROW_BITS-1:0] corrected_data;

@@ -170,14 +170,6 @@ module ingress_parser
   assign row_cell = current_cell;
   assign row_half = out_half;
 
-  logic [ROW_BITS-1:0] tail_data;
-
-  always_comb begin
-    tail_data = '0;
-    for (int index = 0; index < ROW_WORDS - 1; index++)
-      if (3'(index) < position) tail_data[32*index +: 32] = assemble[index];
-  end
-
   // header fields
   logic frame_tagged, type_ok, version_ok, mac_prefix_ok, group_ok, checksum_ok;
   logic [11:0] vid;
@@ -405,13 +397,15 @@ module ingress_parser
       // end of frame
       if (state == FINISH) begin
         event_step <= event_next;
+        // Hand over the last row as it stands. Its words past the frame keep older data, which
+        // no reader takes because every read stops at the frame length.
         if (tail_pending && !out_full) begin
           tail_pending <= 1'b0;
           if (final_forward) begin
             out_full <= 1'b1;
             out_cells <= cell_count_t'(words >> 4) + 1'b1;
             out_half <= words[3];
-            row_data <= tail_data;
+            row_data <= {in_word.data, assemble};
           end
         end
         if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;

@@ -150,7 +150,8 @@ class Bench {
   uint64_t random() { return random_(); }
   long responses() const { return responses_; }
 
-  // storage word of a row, gathered from the slices of its bank
+  // storage word of a row, gathered from the slices of its bank, with quarter q and its check
+  // byte in bits 72q to 72q + 71
   VlWide<9> stored(int row) {
     int cell = row / 2;
     int bank_row = ((cell % 256) << 1) | (row % 2);
@@ -185,8 +186,8 @@ class Bench {
       if (!written_[row]) continue;
       const VlWide<9> word = stored(row);
       for (int quarter = 0; quarter < 4; quarter++) {
-        uint64_t data = get_bits(word, 64 * quarter, 64);
-        uint64_t check = get_bits(word, 256 + 8 * quarter, 8);
+        uint64_t data = get_bits(word, 72 * quarter, 64);
+        uint64_t check = get_bits(word, 72 * quarter + 64, 8);
         score.check(data == model_[row][quarter], "row %d quarter %d stored data differs", row, quarter);
         score.check(check == secded_check(data), "row %d quarter %d check bits %02llx, expected %02x", row,
                     quarter, (unsigned long long)check, secded_check(data));
@@ -438,15 +439,14 @@ void errors(Bench& bench) {
     for (int quarter = 0; quarter < 4; quarter++) {
       int kind = int((trial + quarter) % 4);
       if (kind == 0) {
-        bench.flip(row, 64 * quarter + int(bench.random() % 64));
+        bench.flip(row, 72 * quarter + int(bench.random() % 64));
         corrected |= 1u << quarter;
       } else if (kind == 1) {
-        bench.flip(row, 256 + 8 * quarter + int(bench.random() % 8));
+        bench.flip(row, 72 * quarter + 64 + int(bench.random() % 8));
         corrected |= 1u << quarter;
       } else if (kind == 2) {
         int first = int(bench.random() % 72), second = int((first + 1 + bench.random() % 71) % 72);
-        for (int bit : {first, second})
-          bench.flip(row, bit < 64 ? 64 * quarter + bit : 256 + 8 * quarter + bit - 64);
+        for (int bit : {first, second}) bench.flip(row, 72 * quarter + bit);
         uncorrectable |= 1u << quarter;
       }
       planted += kind < 3;
