@@ -101,6 +101,13 @@ module ingress_parser
 
   assign frame_enabled = in_frame ? enabled : port_enable;
 
+  // A status word with no data word before it (a frame of up to four bytes or a bad burst) is
+  // counted in the cycle in which it is taken and needs no FINISH, so the parser keeps up with
+  // one such frame per cycle, faster than the 16 ns that the shortest of them takes on the wire.
+  logic take_short;
+
+  assign take_short = take_status && !in_frame;
+
   // Count the cells that the words taken so far need, one more at the fifteenth word and at the
   // first word of every later cell.
   logic cell_due;
@@ -295,6 +302,10 @@ module ingress_parser
         end
         default: ;
       endcase
+    if (take_short && frame_enabled) begin
+      count_valid = 1'b1;
+      count_kind = mac_kind;
+    end
     if (abort_done && in_frame) begin
       count_valid = 1'b1;
       count_kind = COUNT_RX_ABORTED;
@@ -387,8 +398,8 @@ module ingress_parser
         end
       end
 
-      // status word
-      if (take_status) begin
+      // status word of a frame with data
+      if (take_status && !take_short) begin
         state <= FINISH;
         event_step <= '0;
         handed_over <= 1'b0;

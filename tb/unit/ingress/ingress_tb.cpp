@@ -661,6 +661,24 @@ int main(int argc, char** argv) {
         throughput_limit = 2.88;
         phase = 10;
       } else if (phase == 10) {
+        std::printf("ingress_tb: shortest events\n");
+        for (int index = 0; index < 400; index++) {
+          Frame frame = make_frame("short " + std::to_string(index), Recipe(), pvid);
+          frame.stored.clear();
+          frame.length = index % 5;
+          if (index % 3 == 1) frame.flags.rx_error = true;
+          if (index % 7 == 3) {
+            frame.flags.overflow = true;
+            frame.flags.truncate_words = 0;
+          }
+          feed(frame);
+        }
+        // An SFD or a bad byte with one idle cycle takes 16 ns, 1.44 core cycles.
+        throughput_start = cycle;
+        throughput_frames = 400;
+        throughput_limit = 1.44;
+        phase = 11;
+      } else if (phase == 11) {
         break;
       }
     }
@@ -709,7 +727,7 @@ int main(int argc, char** argv) {
 
   std::printf("ingress_tb: %zu frames, %u forwarded, %u aborted, %u refused, longest chain %u cells\n", frames.size(),
               forwarded, aborted, refused, max_chain);
-  check(phase == 10, "every phase finished within the cycle limit");
+  check(phase == 11, "every phase finished within the cycle limit");
   check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");
   check(refused > 0, "the empty free list was met");
   check(max_chain == 24, "a 1,522-byte frame takes 24 cells");
