@@ -139,7 +139,7 @@ Found while deriving the specification
      - Three ports that receive 2-byte runts every 32 ns take 94 M cells/s, more than the 90 M/s that the walker returns, so the free list empties and the other five ports drop good frames.
      - medium
      - The receive MAC shows a frame's words to the core only after 60 bytes and withdraws the words of a runt, so a runt takes no cell.
-     - ``tb_runt_storm`` (not yet written)
+     - ``tb_runt_storm`` (passes)
 
 Found in place and route
 ------------------------
@@ -184,5 +184,5 @@ Found by the top-level tests
      - Runts outrun the receive counters
      - Three ports receive 2-byte runts every 32 ns, 94 M runts/s. The counter bank of ports 0 to 3 takes one event per core cycle (90 M/s), so ``RX_RUNT`` loses runts and an event queue of the host counters overflows. Finding 16 kept runts from taking cells but set no event rate for the counters.
      - medium
-     - Not fixed yet. The counters need an event rate of their own in Specification, for example by gathering runts per port and adding them to ``RX_RUNT`` as one amount.
-     - ``tb_runt_storm`` (fails, listed as a known miss)
+     - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are gathered per port and added to their totals as one amount in the port's turn, once every nine cycles, so they stay exact at one event per cycle and port. The parser decides and counts a status word without data words in one cycle, because 16 ns bursts on every port (500 M/s) would otherwise fill its FIFO. Specification, section Event rates, derives both rates.
+     - Specification, section Event rates, ``tb_runt_storm`` (passes), ``unit-host`` shortest events on every port (passes), ``unit-ingress`` shortest events (passes)

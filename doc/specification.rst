@@ -52,7 +52,7 @@ Every frame gets exactly one outcome. Where several checks fail, the first row t
      - frame passed to the parser
      - ``RX_GOOD``, ``RX_BYTES``
 
-A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while the core runs, because the parser empties the FIFO at four bytes per core cycle (360 MB/s against 125 MB/s). It is counted so that a fault shows.
+A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while the core runs, because the parser empties the FIFO at one word per core cycle. That is 360 MB/s against 125 MB/s of data, and 90 M status words/s against at most 62.5 M/s of the shortest bursts (Counters, section Event rates). It is counted so that a fault shows.
 
 Receive FIFO words
 ~~~~~~~~~~~~~~~~~~
@@ -479,6 +479,42 @@ Per interface (index is the interface number):
 Global (index 0): ``LOOKUP_DISCARDED`` (response words dropped on a sequence mismatch), ``SRAM_CORRECTED`` (SRAM words corrected), ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` (64-bit quarters of cell rows).
 
 The counts add up. On a port whose receive domain and the core stay out of reset, every frame that starts with an SFD while the port is enabled is counted once in ``RX_GOOD``, ``RX_OVERFLOW``, ``RX_TOO_LONG``, ``RX_ERROR``, ``RX_RUNT``, ``RX_FCS_ERROR`` or ``RX_ABORTED``. Every ``RX_GOOD`` frame is dropped under one parser or lookup counter or has its legs evaluated. For every interface, every evaluated leg is counted once in ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` or one prune counter, once the queues are empty. ``TX_FRAMES`` of a port is the sum of ``COPIES_SENT`` over the copies sent on it. A copy cut by a transmit-domain reset, and a complete copy lost with the transmit FIFO, count as sent because their transmission began.
+
+Event rates
+~~~~~~~~~~~
+
+Receive events reach the counters without back-pressure, so the receive path and its counters must keep up with the fastest traffic that the ports can deliver. The worst case is every port receiving the shortest bursts that the receive MAC counts, back to back. Such a burst is an SFD, or one byte other than 0x55, in a single receive cycle with RX_DV high, followed by one cycle with RX_DV low. It takes 16 ns and counts in ``RX_RUNT`` (a frame of L = 0) or ``RX_ERROR``. Each port then gives 62.5 M events/s (62.51 M at +100 ppm), and the eight ports give 500 M/s, 5.6 per core cycle.
+
+Each burst is one status word in the receive FIFO. The stages that carry it must each take one word per burst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Takes
+     - Worst case
+   * - receive MAC, one status word per burst
+     - one word per two receive cycles
+     - 62.5 M/s per port
+   * - receive FIFO crossing, read every core cycle
+     - 90 M words/s per port
+     - 62.5 M/s per port
+   * - parser, a status word without data words decided and counted in one cycle
+     - 90 M/s per port
+     - 62.5 M/s per port
+   * - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``, gathered per port
+     - 90 M/s per port, 720 M/s in all
+     - 500 M/s in all
+   * - other receive kinds, through the receive bank of four ports
+     - one per core cycle
+     - 0.67 per core cycle
+
+``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are the outcomes that a status word without data can carry. They are not queued one by one. Each port gathers them in its own small counts, which are added to the stored totals as one amount per counter when the port's turn comes. Each of the eight ports and the device-wide counters has one turn in nine core cycles, so a gathered count holds at most nine events between two turns, and these counters stay exact at up to one event per core cycle and port.
+
+Every other receive kind needs a frame of at least 64 bytes, or a receive reset (``RX_ABORTED``, at most once per reset). Such a frame gives at most three events: ``RX_GOOD``, ``RX_BYTES`` and a drop reason, or ``RX_GOOD``, ``RX_BYTES`` and one lookup outcome. The parser spends at least 18 cycles on it (15 data words, the status word and two cycles at the end), even when it drains a backlog of its FIFO. Ports 0 to 3 share one receive bank and ports 4 to 7 the other, so each bank receives at most 4 × 3 / 18 = 0.67 events per cycle. At line rate it is far less: 64-byte frames with no preamble and one idle cycle arrive every 528 ns, which gives 22.7 M events/s per bank, 25 % of its cycles.
+
+The transmit counters of each port and the device-wide counters are gathered in the same way. The rates of the sent, prune and drop counters are in section Rates.
 
 Rates
 -----

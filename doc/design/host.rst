@@ -44,7 +44,7 @@ Port                                            Dir     Meaning
 ``phy_reset_n``                                 out     inverse of ``PHY_RESET``
 ==============================================  ======  ======================================================================
 
-The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
+The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. Sources 0 to 7 must be the parsers of ports 0 to 7, because ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are taken only from source ``p`` with index ``p``. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
 
 Bus access
 ----------
@@ -104,22 +104,24 @@ Counters
 
 Counters are kept in six block RAMs with one read-modify-write pipeline per bank, and in one small distributed RAM that is updated in turn:
 
-=================  ==============================================================  ==================================
-Bank               Counters                                                        Fed by
-=================  ==============================================================  ==================================
-receive, low       receive kinds of ports 0 to 3, address ``{port[1:0], kind}``     receive sources
-receive, high      receive kinds of ports 4 to 7                                   receive sources
-sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at     ``sent_*`` of every port
-                   the interface number
-flushed            ``COPIES_FLUSHED`` at the interface number                       ``flushed_*`` of every port
-rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED`` and ``TX_CORRUPTED``   ``sent_*``, ``aborted``,
-                   in row ``port``, the four device-wide kinds in row 8              ``corrupted``, ``global_amount``
-fold totals        32-bit totals of the six banked kinds, 1,536 words               fold results of the fan-out
-=================  ==============================================================  ==================================
+=================  =================================================================  ================================
+Bank               Counters                                                           Fed by
+=================  =================================================================  ================================
+receive, low       receive kinds of ports 0 to 3 except the three gathered kinds,     receive sources
+                   address ``{port[1:0], kind}``
+receive, high      the same for ports 4 to 7                                          receive sources
+sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at the  ``sent_*`` of every port
+                   interface number
+flushed            ``COPIES_FLUSHED`` at the interface number                         ``flushed_*`` of every port
+rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED``, ``TX_CORRUPTED`` and  ``sent_*``, ``aborted``,
+                   the gathered kinds ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``   ``corrupted``, the parsers,
+                   in row ``port``, the four device-wide kinds in row 8               ``global_amount``
+fold totals        32-bit totals of the six banked kinds, 1,536 words                 fold results of the fan-out
+=================  =================================================================  ================================
 
-Each receive source writes into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
+Each receive source writes every kind but the gathered ones into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
 
-A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and the rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate.
+A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and so do the parser's events of the gathered kinds. The rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate. A row holds seven 32-bit fields in a 16 x 224 distributed RAM, and the device-wide row uses four of them.
 
 The bank pipeline registers the operation in cycle s0, reads the RAM in s1, registers the word in s2, adds in s3 and writes in s4. An operation up to three places ahead may not have reached the RAM when the word was read, so s3 takes the newest of the three results in s4, s5 and s6 that has the same address instead of the RAM word. Two events for one counter in successive cycles therefore both land.
 
@@ -138,11 +140,12 @@ Strobe              Rule at the input                                          W
                                                                                in IDLE before the next word
 ``aborted``,        any cycle                                                  taken by the rows
 ``corrupted``
+gathered kinds      any cycle, from the parser of the port                     taken by the rows
 ==================  =========================================================  ======================================
 
 With every port sending every 15 cycles, the sent bank is busy 8 / 15 = 53% of its cycles. A port that flushes takes at most 8 / 9 of the flushed bank, and the rest leaves room for a host snapshot. In ``unit-host`` (all three clock periods) the deepest sent queue held 1 entry of 4 and the deepest flushed queue 3 of 16, with every port sending every 15 cycles, port 3 flushing 3,000 copies in words of eight, ``aborted`` and ``corrupted`` strobed on every port in every cycle for the first 60 counter reads, and counter reads running throughout. A queue that overflows stops the simulation with an error.
 
-A receive source sends at most three events per frame of at least 17 words, so four parsers and the lookup unit send at most 4 x 3 / 20 + 1 / 6 = 0.77 events per cycle into one receive bank even when their FIFOs drain a backlog.
+Apart from the gathered kinds, a parser sends at most three events per frame of at least 64 bytes, the lookup unit's outcome for the frame included, and spends at least 18 cycles on such a frame. The four ports of one receive bank therefore send at most 4 x 3 / 18 = 0.67 events per cycle into it, even when their FIFOs drain a backlog (Specification, section Event rates). A parser can send a gathered kind in every cycle, one per status word without data words, which is why those kinds never enter a queue. In ``unit-host`` every parser sends a gathered kind in every cycle that its other events leave free for 200 counter reads (97,967 to 362,597 gathered events per run), and the deepest receive queue held 3 of 4.
 
 Snapshots
 ~~~~~~~~~
@@ -151,7 +154,7 @@ A ``COUNTER_LOW`` read sends one snapshot request:
 
 * a kind that the store does not keep at that index returns 0 at once,
 * a banked kind (``ENQUEUE_DROPS`` and the five prune kinds) is folded in the fan-out, ahead of the background sweep. The fold result is added to the total with a capture, and the new total is the snapshot,
-* a per-port transmit kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
+* a per-port transmit kind, a gathered receive kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
 * any other kind first waits until every event that its queues held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
 
 The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.

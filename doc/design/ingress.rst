@@ -132,7 +132,7 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-With seed 1 the run checked 749 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,219 checks, 0 failed), and seeds 2 to 6 also passed. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
+With seed 1 the run checks 1,149 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,620 checks, 0 failed), and seeds 2 to 6 also pass. The shortest events take 1.0 cycle each. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
 
 Resources and timing
 --------------------

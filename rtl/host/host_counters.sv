@@ -59,6 +59,7 @@ module host_counters
   localparam int FLUSHED_FIRST = RECEIVE_SOURCES + PORTS;
   localparam int QUEUES = RECEIVE_SOURCES + 2 * PORTS;
   localparam int ROWS = PORTS + 1;
+  localparam int FIELDS = 7;
   localparam int FOLD_KINDS = 6;
   localparam int FOLD_DEPTH = FOLD_KINDS * 256;
 
@@ -80,17 +81,25 @@ module host_counters
     return kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU;
   endfunction
 
+  // MAC outcomes that a status word without data can carry, one per cycle from a parser
+  function automatic logic gathered_kind(input logic [4:0] kind);
+    return kind == COUNT_RX_RUNT || kind == COUNT_RX_ERROR || kind == COUNT_RX_OVERFLOW;
+  endfunction
+
   function automatic logic sent_kind(input logic [4:0] kind);
     return kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT;
   endfunction
 
-  // column of a per-port transmit kind in its row
-  function automatic logic [1:0] transmit_field(input logic [4:0] kind);
+  // column of a per-port kind in its row
+  function automatic logic [2:0] port_field(input logic [4:0] kind);
     case (kind)
-      COUNT_TX_FRAMES: return 2'd0;
-      COUNT_TX_BYTES: return 2'd1;
-      COUNT_TX_ABORTED: return 2'd2;
-      default: return 2'd3;
+      COUNT_TX_FRAMES: return 3'd0;
+      COUNT_TX_BYTES: return 3'd1;
+      COUNT_TX_ABORTED: return 3'd2;
+      COUNT_TX_CORRUPTED: return 3'd3;
+      COUNT_RX_RUNT: return 3'd4;
+      COUNT_RX_ERROR: return 3'd5;
+      default: return 3'd6;
     endcase
   endfunction
 
@@ -116,8 +125,9 @@ module host_counters
     logic allowed;
     logic [$clog2(QUEUE_DEPTH):0] queue_level;
 
-    assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8;
-    assign push[source] = event_valid[source] && allowed;
+    assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8 &&
+                     (!gathered_kind(event_kind[source]) || (source < PORTS && event_index[source] == 8'(source)));
+    assign push[source] = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
 
     sync_fifo #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
@@ -204,7 +214,7 @@ module host_counters
   bank_t host_bank;
   logic [8:0] host_address;
   logic [3:0] host_row;
-  logic [1:0] host_field;
+  logic [2:0] host_field;
   logic host_operate;
   logic [QUEUES-1:0][LEVEL_BITS-1:0] older;
   logic [QUEUES-1:0] host_group, popped;
@@ -216,16 +226,16 @@ module host_counters
   logic [31:0] fold_capture_value;
   logic host_fold_pending, host_fold_taken;
   logic [3:0] slot;
-  logic [3:0][31:0] row_sum;
+  logic [FIELDS-1:0][31:0] row_sum;
   logic request_kept, request_rowed;
   bank_t request_bank;
   logic [QUEUES-1:0] request_group;
 
   always_comb begin
-    request_rowed = (transmit_kind(snapshot_kind) && snapshot_index < 8'd8)
+    request_rowed = ((transmit_kind(snapshot_kind) || gathered_kind(snapshot_kind)) && snapshot_index < 8'd8)
                     || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
-    request_kept = (receive_kind(snapshot_kind) && snapshot_index < 8'd8) || sent_kind(snapshot_kind)
-                   || snapshot_kind == COUNT_COPIES_FLUSHED;
+    request_kept = (receive_kind(snapshot_kind) && !gathered_kind(snapshot_kind) && snapshot_index < 8'd8)
+                   || sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED;
     if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank = BANK_FLUSHED;
     else if (sent_kind(snapshot_kind)) request_bank = BANK_SENT;
     else if (snapshot_index[2]) request_bank = BANK_HIGH;
@@ -271,7 +281,7 @@ module host_counters
             host_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
                             ? {1'b0, snapshot_index} : {2'b00, snapshot_index[1:0], snapshot_kind};
             host_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
-            host_field <= global_kind(snapshot_kind) ? snapshot_kind[1:0] : transmit_field(snapshot_kind);
+            host_field <= global_kind(snapshot_kind) ? {1'b0, snapshot_kind[1:0]} : port_field(snapshot_kind);
             if (folded_kind(snapshot_kind)) begin
               snapshot_state <= SNAPSHOT_FOLD;
               host_fold_pending <= 1'b1;
@@ -446,15 +456,26 @@ module host_counters
     for (int bank = 0; bank < BANKS; bank++) pop = pop | grant[bank];
   end
 
-  // Per-port transmit counts and the device-wide counts wait in small accumulators, and one row
-  // (a port, or the device-wide row) is added into the row RAM per cycle in turn. Every row comes
-  // round every nine cycles, so no accumulator can pass nine strobes and none can overflow.
+  // Per-port transmit counts, the gathered receive counts and the device-wide counts wait in
+  // small accumulators, and one row (a port, or the device-wide row) is added into the row RAM
+  // per cycle in turn. Every row comes round every nine cycles, so no accumulator can pass nine
+  // strobes and none can overflow.
   logic [PORTS-1:0][3:0] frames_waiting, aborted_waiting, corrupted_waiting;
   logic [PORTS-1:0][14:0] bytes_waiting;
+  logic [PORTS-1:0][3:0] runt_waiting, error_waiting, overflow_waiting;
+  logic [PORTS-1:0] runt_event, error_event, overflow_event;
   logic [3:0][5:0] global_waiting;
   logic [3:0] slot_written;
-  logic [3:0][31:0] row_amount, row_value;
-  logic [127:0] row_memory [16];
+  logic [FIELDS-1:0][31:0] row_amount, row_value;
+  logic [FIELDS*32-1:0] row_memory [16];
+
+  // gathered events of each parser
+  always_comb
+    for (int port = 0; port < PORTS; port++) begin
+      runt_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_RUNT && event_index[port] == 8'(port);
+      error_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_ERROR && event_index[port] == 8'(port);
+      overflow_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_OVERFLOW && event_index[port] == 8'(port);
+    end
 
   always_ff @(posedge clock)
     if (reset) slot <= '0;
@@ -468,6 +489,9 @@ module host_counters
       bytes_waiting <= '0;
       aborted_waiting <= '0;
       corrupted_waiting <= '0;
+      runt_waiting <= '0;
+      error_waiting <= '0;
+      overflow_waiting <= '0;
       global_waiting <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
@@ -476,11 +500,17 @@ module host_counters
           bytes_waiting[port] <= sent_valid[port] ? 15'(sent_bytes[port]) : '0;
           aborted_waiting[port] <= 4'(aborted[port]);
           corrupted_waiting[port] <= 4'(corrupted[port]);
+          runt_waiting[port] <= 4'(runt_event[port]);
+          error_waiting[port] <= 4'(error_event[port]);
+          overflow_waiting[port] <= 4'(overflow_event[port]);
         end else begin
           frames_waiting[port] <= frames_waiting[port] + 4'(sent_valid[port]);
           bytes_waiting[port] <= bytes_waiting[port] + (sent_valid[port] ? 15'(sent_bytes[port]) : '0);
           aborted_waiting[port] <= aborted_waiting[port] + 4'(aborted[port]);
           corrupted_waiting[port] <= corrupted_waiting[port] + 4'(corrupted[port]);
+          runt_waiting[port] <= runt_waiting[port] + 4'(runt_event[port]);
+          error_waiting[port] <= error_waiting[port] + 4'(error_event[port]);
+          overflow_waiting[port] <= overflow_waiting[port] + 4'(overflow_event[port]);
         end
       for (int counter = 0; counter < 4; counter++)
         if (slot == 4'(PORTS)) global_waiting[counter] <= 6'(global_amount[counter]);
@@ -493,14 +523,15 @@ module host_counters
     row_amount <= '0;
     for (int port = 0; port < PORTS; port++)
       if (slot == 4'(port))
-        row_amount <= {32'(corrupted_waiting[port]), 32'(aborted_waiting[port]), 32'(bytes_waiting[port]),
+        row_amount <= {32'(overflow_waiting[port]), 32'(error_waiting[port]), 32'(runt_waiting[port]),
+                       32'(corrupted_waiting[port]), 32'(aborted_waiting[port]), 32'(bytes_waiting[port]),
                        32'(frames_waiting[port])};
     if (slot == 4'(PORTS))
       for (int counter = 0; counter < 4; counter++) row_amount[counter] <= 32'(global_waiting[counter]);
   end
 
   always_comb
-    for (int field = 0; field < 4; field++) row_sum[field] = row_value[field] + row_amount[field];
+    for (int field = 0; field < FIELDS; field++) row_sum[field] = row_value[field] + row_amount[field];
 
   always_ff @(posedge clock)
     if (clearing && clear_address < 11'd16) row_memory[clear_address[3:0]] <= '0;

@@ -319,7 +319,9 @@ module host_tb;
   endfunction
 
   // Receive sources send bursts of up to three strobes at least 17 cycles apart, as a parser
-  // does at the end of a frame.
+  // does at the end of a frame. With short_events set, each parser also sends a runt, a receive
+  // error or an overflow in every cycle that those leave free, as for frames without data words.
+  logic short_events = 1'b0;
   logic inject = 1'b0;
   logic [4:0] inject_kind;
   logic [7:0] inject_index;
@@ -337,11 +339,12 @@ module host_tb;
     end
     if (events_on && !core_reset) begin
       for (int source = 0; source < SOURCES; source++) begin
-        logic fire;
+        logic fire, short;
         logic [4:0] kind;
         logic [7:0] index;
         logic [15:0] amount;
         fire = 1'b0;
+        short = 1'b0;
         if (event_burst[source] > 0) begin
           fire = 1'b1;
           event_burst[source]--;
@@ -352,8 +355,19 @@ module host_tb;
           event_burst[source] = $urandom % 3;
           event_gap[source] = 17;
         end
+        if (!fire && short_events && source < 8) begin
+          fire = 1'b1;
+          short = 1'b1;
+        end
         if (fire) begin
-          if (source < 8) begin
+          if (short) begin
+            case ($urandom % 3)
+              0: kind = COUNT_RX_RUNT;
+              1: kind = COUNT_RX_ERROR;
+              default: kind = COUNT_RX_OVERFLOW;
+            endcase
+            index = 8'(source);
+          end else if (source < 8) begin
             kind = random_receive_kind();
             index = 8'(source);
           end else begin
@@ -395,8 +409,13 @@ module host_tb;
   initial
     for (int port = 0; port < PORTS; port++) sent_wait[port] = 0;
 
-  // deepest sent and flushed queues seen
-  int sent_queue_worst = 0, flushed_queue_worst = 0;
+  // deepest receive, sent and flushed queues seen
+  int receive_queue_worst = 0, sent_queue_worst = 0, flushed_queue_worst = 0;
+
+  always @(posedge core_clock)
+    for (int source = 0; source < RECEIVE_SOURCES; source++)
+      if (int'(dut.registers.counters.level[source]) > receive_queue_worst)
+        receive_queue_worst = int'(dut.registers.counters.level[source]);
 
   always @(posedge core_clock)
     for (int port = 0; port < PORTS; port++) begin
@@ -836,6 +855,46 @@ module host_tb;
     end
   endtask
 
+  // sum of the gathered kinds over every port
+  function automatic longint gathered_total();
+    longint total;
+    total = 0;
+    for (int port = 0; port < PORTS; port++)
+      total += model_count[COUNT_RX_RUNT][port] + model_count[COUNT_RX_ERROR][port]
+               + model_count[COUNT_RX_OVERFLOW][port];
+    return total;
+  endfunction
+
+  // every parser sends a gathered kind in each cycle that its frame events leave free
+  task automatic short_event_test(input int reads);
+    longint start_total;
+    $display("receive counters: shortest events on every port, %0d reads", reads);
+    start_total = gathered_total();
+    events_on = 1'b1;
+    short_events = 1'b1;
+    receive_queue_worst = 0;
+    for (int round = 0; round < reads; round++) begin
+      logic [4:0] kind;
+      case (round % 4)
+        0: kind = COUNT_RX_RUNT;
+        1: kind = COUNT_RX_ERROR;
+        2: kind = COUNT_RX_OVERFLOW;
+        default: kind = 5'(COUNT_RX_GOOD + $urandom % 14);
+      endcase
+      check_counter(kind, 8'($urandom % 8));
+    end
+    short_events = 1'b0;
+    events_on = 1'b0;
+    repeat (100) @(posedge core_clock);
+    $display("  %0d gathered events, deepest receive queue %0d of 4", gathered_total() - start_total,
+             receive_queue_worst);
+    check(gathered_total() - start_total > longint'(reads) * 8 * 10, "parsers sent gathered events in most cycles");
+    for (int port = 0; port < PORTS; port++)
+      for (int kind = COUNT_RX_GOOD; kind <= COUNT_RPF_FAIL; kind++) check_counter(5'(kind), 8'(port));
+    for (int port = 0; port < PORTS; port++) check_counter(COUNT_RX_ABORTED, 8'(port));
+    $display("  every receive counter read, %0d passed, %0d failed", passed, failed);
+  endtask
+
   // stop every event and read every counter once
   task automatic counter_sweep_test();
     $display("counters: full read after the traffic stops");
@@ -1199,6 +1258,7 @@ module host_tb;
     registers_test();
     irq_test();
     counter_test(400);
+    short_event_test(200);
     egress_rate_test(3000);
     record_test(24);
     mdio_test();

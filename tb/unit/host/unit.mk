@@ -74,13 +74,15 @@ ooc-host:
 # 4: a per-port row drops the sent strobe of the cycle in which it is drained
 # 5: the snapshot barrier forgets the pops made while it loads, and waits for pops that never come
 # 6: a flushed strobe is lost when its queue is popped in the same cycle, as in a long flush
+# 7: a port row drops the runt of the cycle in which it is drained
 HOST_MUTANTS := \
 	'host_counter_bank.sv|else if (add_match\[2\]) base = settled;|else if (1'"'"'b0) base = settled;' \
 	'host_registers.sv|        answer_toggle <= toggle_sync;|        answer_toggle <= answer_toggle;' \
 	'host_mdio.sv|assign sample = busy \&\& phase == '"'"'0;|assign sample = busy \&\& phase == 10;' \
 	'host_counters.sv|frames_waiting\[port\] <= 4'"'"'(sent_valid\[port\]);|frames_waiting[port] <= '"'"'0;' \
 	'host_counters.sv|older\[queue\] - LEVEL_BITS'"'"'(popped\[queue\]);|older[queue];' \
-	'host_counters.sv|.write_valid(flushed_valid\[port\]),|.write_valid(flushed_valid[port] \&\& !pop[FLUSHED_FIRST + port]),'
+	'host_counters.sv|.write_valid(flushed_valid\[port\]),|.write_valid(flushed_valid[port] \&\& !pop[FLUSHED_FIRST + port]),' \
+	'host_counters.sv|runt_waiting\[port\] <= 4'"'"'(runt_event\[port\]);|runt_waiting[port] <= '"'"'0;'
 
 .PHONY: unit-host-mutants
 
