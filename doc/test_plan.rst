@@ -107,7 +107,11 @@ Receive checks and faults
    * - ``tb_runt_storm``
      - 2-byte runts every 32 ns on ports 1, 2 and 3, 64-byte frames at line rate on the others
      - ``RX_RUNT`` counts every runt, no runt takes a cell, no ``RX_NO_BUFFER``, every good frame forwarded
-     - fails, listed as a known miss: ``RX_RUNT`` of port 3 loses about a fifth of the runts, because the counter bank of ports 0 to 3 takes one event per core cycle (Specification, section Counters)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_burst_storm``
+     - an SFD and one byte with one idle cycle, every 24 ns on all eight ports, then 64-byte frames at line rate on every port
+     - ``RX_RUNT`` counts every runt, no ``RX_OVERFLOW``, no runt takes a cell, no ``RX_NO_BUFFER``, every good frame forwarded
+     - passes (short run in ``make test``, full run alone with ``+full``). The bench cannot send a 0-byte frame, so the runts have one byte and take 24 ns, 333 M/s
    * - ``tb_jabber``
      - port 2's PHY holds RX_DV high for 100 µs, then sends good frames
      - ``RX_TOO_LONG`` counts 1, port 2 never holds more than 24 cells, the other ports are unaffected, port 2's next frame is forwarded

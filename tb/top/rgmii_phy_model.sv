@@ -38,7 +38,9 @@ module rgmii_phy_model (
   // so it holds at most one frame and one piece ahead. A push into a full ring stops the run,
   // because it would overwrite symbols that have not reached the pins.
   localparam int RING = 4096;
-  localparam int NUMBERS = 64;
+
+  // Keep the numbers of 128 frames, because 200 symbols hold 66 runts of three symbols each.
+  localparam int NUMBERS = 128;
   logic [10:0] symbols [RING];
   int symbol_head = 0, symbol_tail = 0;
   int frame_numbers [NUMBERS];
