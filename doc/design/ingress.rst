@@ -60,7 +60,7 @@ none                                              ``RX_GOOD`` and ``RX_BYTES``
 
 A good frame is then checked as in the specification, section Header checks, steps 1 to 6, and finally for an empty free list (step 7, ``RX_NO_BUFFER``). The arrival VLAN is the tag's VID, or ``pvid`` for an untagged frame or VID 0. The context holds the key (source above group), the head cell, the cell count, the stored length L − 4, ``PORT``, the arrival VLAN, the tag flag, the received TTL and the IP total length.
 
-Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame without data words gives its one event in the cycle in which its status word is taken. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
+Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame without data words gives its one event in the cycle after its status word is taken. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
 
 Pipeline
 --------
@@ -77,7 +77,7 @@ t + 3   ``RX_BYTES`` for a good frame
 t + 4   the drop reason, if any
 ======  ===========================================================================================
 
-The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a frame of up to four bytes, or a bad burst) is decided and counted in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame without a cell (a runt with data words, or an error before word 14) takes two cycles at its status word.
+The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a frame of up to four bytes, or a bad burst) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is given from a register in the next cycle, in which no other event can be due, because a FINISH needs a data word and a status word first. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame without a cell (a runt with data words, or an error before word 14) takes two cycles at its status word.
 
 Stalls
 ------

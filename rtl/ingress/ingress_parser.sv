@@ -101,10 +101,11 @@ module ingress_parser
 
   assign frame_enabled = in_frame ? enabled : port_enable;
 
-  // A status word with no data word before it (a frame of up to four bytes or a bad burst) is
-  // counted in the cycle in which it is taken and needs no FINISH, so the parser keeps up with
-  // one such frame per cycle, faster than the 16 ns that the shortest of them takes on the wire.
-  logic take_short;
+  // A status word with no data word before it (a frame of up to four bytes or a bad burst) needs
+  // no FINISH. Its event is given in the next cycle, in which no other event can be due, so the
+  // parser keeps up with one such frame per cycle, faster than the 16 ns of the shortest of them.
+  logic take_short, short_valid;
+  logic [4:0] short_kind;
 
   assign take_short = take_status && !in_frame;
 
@@ -302,9 +303,9 @@ module ingress_parser
         end
         default: ;
       endcase
-    if (take_short && frame_enabled) begin
+    if (short_valid) begin
       count_valid = 1'b1;
-      count_kind = mac_kind;
+      count_kind = short_kind;
     end
     if (abort_done && in_frame) begin
       count_valid = 1'b1;
@@ -358,6 +359,7 @@ module ingress_parser
       final_enabled <= 1'b0;
       final_good <= 1'b0;
       final_candidate <= 1'b0;
+      short_valid <= 1'b0;
     end else begin
       checksum_changed <= pair_valid;
 
@@ -397,6 +399,10 @@ module ingress_parser
           end
         end
       end
+
+      // event of a status word without data
+      short_valid <= take_short && frame_enabled;
+      short_kind <= mac_kind;
 
       // status word of a frame with data
       if (take_status && !take_short) begin
@@ -535,6 +541,8 @@ module ingress_parser
       assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: row behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
+      assert (!(short_valid && (state == FINISH || (state == ABORT && in_frame))))
+        else $error("ingress_parser: short frame event meets another event");
     end
 `endif
 
