@@ -184,5 +184,5 @@ Found by the top-level tests
      - Runts outrun the receive counters
      - Three ports receive 2-byte runts every 32 ns, 94 M runts/s. The counter bank of ports 0 to 3 takes one event per core cycle (90 M/s), so ``RX_RUNT`` loses runts and an event queue of the host counters overflows. Finding 16 kept runts from taking cells but set no event rate for the counters.
      - medium
-     - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are gathered per port and added to their totals as one amount in the port's turn, once every nine cycles, so they stay exact at one event per cycle and port. The parser decides and counts a status word without data words in one cycle, because 16 ns bursts on every port (500 M/s) would otherwise fill its FIFO. Specification, section Event rates, derives both rates.
-     - Specification, section Event rates, ``tb_runt_storm`` (passes), ``unit-host`` shortest events on every port (passes), ``unit-ingress`` shortest events (passes)
+     - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are gathered per port and added to their totals as one amount in the port's turn, once every nine cycles, so they stay exact at one event per cycle and port. The parser takes a status word without data words in one cycle, because 16 ns bursts on every port (500 M/s) would otherwise fill its FIFO. Specification, section Event rates, derives both rates.
+     - Specification, section Event rates, ``tb_runt_storm`` (passes), ``tb_burst_storm`` (passes, 24 ns runts on every port), ``unit-host`` shortest events on every port (passes), ``unit-ingress`` shortest events (passes)

@@ -500,7 +500,7 @@ Each burst is one status word in the receive FIFO. The stages that carry it must
    * - receive FIFO crossing, read every core cycle
      - 90 M words/s per port
      - 62.5 M/s per port
-   * - parser, a status word without data words decided and counted in one cycle
+   * - parser, one status word without data words per cycle
      - 90 M/s per port
      - 62.5 M/s per port
    * - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``, gathered per port

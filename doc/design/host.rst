@@ -8,41 +8,41 @@ Ports
 
 Bus pins arrive through ``rtl/io/host_io.sv`` and leave through its output registers, so every input is seen one ``host_clk`` cycle late and every output appears one cycle late. The same holds for the MDIO pins in ``rtl/io/mdio_io.sv`` on ``core_clk``.
 
-==============================================  ======  ======================================================================
-Port                                            Dir     Meaning
-==============================================  ======  ======================================================================
-``clock``, ``reset``                            in      ``core_clk`` and ``core_reset``
-``host_clock``, ``host_reset``                  in      ``host_clk`` and the host-domain reset
-``core_pll_locked``, ``tx_pll_locked``          in      PLL lock levels, synchronized in the host domain
-``sram_reset``                                  in      SRAM-domain reset level, shown as ``STATUS.sram_ready``
-``ad_in``, ``ad_out``, ``ad_drive``             in/out  ``host_io`` data pins
-``ale``, ``cs_n``, ``wr_n``, ``rd_n``           in      ``host_io`` strobes
-``wait_n``, ``irq_n``                           out     ``host_io`` outputs
-``*_reset_request``                             out     ``CONTROL`` holds for the core, SRAM, transmit and receive domains
-``units_ready``                                 in      every other unit has finished its start-up sweep
-``port_enable``, ``port_link_up``, ``port_pvid`` out     ``PORT_CONTROL`` fields per port
-``rx_clock_lost``, ``rx_in_reset``              in      per port, for ``PORT_STATUS`` and ``IRQ_STATUS.rx_clock_lost``
-``port_flushing``, ``port_charge``              in      per port, for ``PORT_STATUS.flushing`` and ``PORT_CHARGE``
-``free_cells``                                  in      ``FREE_CELLS``
-``table_write_*``, ``table_read_*``             out/in  displacement table port of the lookup unit
-``stage_*``, ``entry_command_*``, ``entry_*``   out/in  entry staging and command port of the lookup unit
-``record_*``, ``active_epoch``                  out/in  lane record port of the fan-out
-``epoch_drained``                               in      per epoch, from the fan-out
-``egress_record_*``                             out/in  egress record port: ``valid``, ``ready``, ``epoch``, ``index``, ``data``
-``counter_*``, ``result_*``                     out/in  fold port of the fan-out
-``event_valid``, ``event_kind``,                in      receive events, one per source and cycle: counter kind, port
-``event_index``, ``event_amount``                       index and amount, no ready
-``sent_valid``, ``sent_interface``,             in      per port, a copy started, with its leg and its bytes as sent,
-``sent_bytes``                                          no ready (the egress unit's ports of the same names)
-``flushed_valid``, ``flushed_interface``        in      per port, a copy released by a flush, with its leg, no ready
-``aborted``, ``corrupted``                      in      per port, a copy cut by a transmit reset or sent with an
-                                                        inverted FCS, no ready
-``global_amount``                               in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
-                                                        ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
-``mdc``, ``mdio_out``, ``mdio_drive``           out     ``mdio_io`` per side
-``mdio_in``, ``phy_irq_n``                      in      ``mdio_io`` per side
-``phy_reset_n``                                 out     inverse of ``PHY_RESET``
-==============================================  ======  ======================================================================
+================================================  ======  ======================================================================
+Port                                              Dir     Meaning
+================================================  ======  ======================================================================
+``clock``, ``reset``                              in      ``core_clk`` and ``core_reset``
+``host_clock``, ``host_reset``                    in      ``host_clk`` and the host-domain reset
+``core_pll_locked``, ``tx_pll_locked``            in      PLL lock levels, synchronized in the host domain
+``sram_reset``                                    in      SRAM-domain reset level, shown as ``STATUS.sram_ready``
+``ad_in``, ``ad_out``, ``ad_drive``               in/out  ``host_io`` data pins
+``ale``, ``cs_n``, ``wr_n``, ``rd_n``             in      ``host_io`` strobes
+``wait_n``, ``irq_n``                             out     ``host_io`` outputs
+``*_reset_request``                               out     ``CONTROL`` holds for the core, SRAM, transmit and receive domains
+``units_ready``                                   in      every other unit has finished its start-up sweep
+``port_enable``, ``port_link_up``, ``port_pvid``  out     ``PORT_CONTROL`` fields per port
+``rx_clock_lost``, ``rx_in_reset``                in      per port, for ``PORT_STATUS`` and ``IRQ_STATUS.rx_clock_lost``
+``port_flushing``, ``port_charge``                in      per port, for ``PORT_STATUS.flushing`` and ``PORT_CHARGE``
+``free_cells``                                    in      ``FREE_CELLS``
+``table_write_*``, ``table_read_*``               out/in  displacement table port of the lookup unit
+``stage_*``, ``entry_command_*``, ``entry_*``     out/in  entry staging and command port of the lookup unit
+``record_*``, ``active_epoch``                    out/in  lane record port of the fan-out
+``epoch_drained``                                 in      per epoch, from the fan-out
+``egress_record_*``                               out/in  egress record port: ``valid``, ``ready``, ``epoch``, ``index``, ``data``
+``counter_*``, ``result_*``                       out/in  fold port of the fan-out
+``event_valid``, ``event_kind``,                  in      receive events, one per source and cycle: counter kind, port
+``event_index``, ``event_amount``                         index and amount, no ready
+``sent_valid``, ``sent_interface``,               in      per port, a copy started, with its leg and its bytes as sent,
+``sent_bytes``                                            no ready (the egress unit's ports of the same names)
+``flushed_valid``, ``flushed_interface``          in      per port, a copy released by a flush, with its leg, no ready
+``aborted``, ``corrupted``                        in      per port, a copy cut by a transmit reset or sent with an
+                                                          inverted FCS, no ready
+``global_amount``                                 in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
+                                                          ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
+``mdc``, ``mdio_out``, ``mdio_drive``             out     ``mdio_io`` per side
+``mdio_in``, ``phy_irq_n``                        in      ``mdio_io`` per side
+``phy_reset_n``                                   out     inverse of ``PHY_RESET``
+================================================  ======  ======================================================================
 
 The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. Sources 0 to 7 must be the parsers of ports 0 to 7, because ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are taken only from source ``p`` with index ``p``. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
 
@@ -213,42 +213,51 @@ Requests that meet
 Resources and timing
 --------------------
 
-``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only.
+``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, and runs 4 and 5 ran the same commands by hand, three seeds at a time.
 
-==========  =================================================================  ===========================================  ========================
-Run         Change                                                             Critical path on ``clock``                   Fmax ``clock`` (MHz)
-==========  =================================================================  ===========================================  ========================
-committed   decode at push, registered bank operation, masked priority arbiter  device-wide accumulators through the        93.8 (seed 1)
-                                                                               transmit grant to the accumulator reset
-1           egress strobes as sent, flushed and row inputs, device-wide and     masked arbiter (two carry chains) to its     114.9 (seed 1)
-            per-port kinds in rows taken in turn, no accumulator flush          own pointer enable
-2           arbiter pointer moves every cycle, priority written as a loop       queue head through the arbiter and ``pop``  108.2, 108.1, 99.8, 114.2
-                                                                               into the barrier load ``level - pop``
-3           barrier counted a cycle after the request, pops of that cycle       queue head through the arbiter and ``pop``  102.6, 99.3, 107.6, 103.9
-            taken off a cycle later                                            into the barrier decrement
-==========  =================================================================  ===========================================  ========================
+==========  ====================================================================  ============================================  ==========================
+Run         Change                                                                Critical path on ``clock``                    Fmax ``clock`` (MHz)
+==========  ====================================================================  ============================================  ==========================
+committed   decode at push, registered bank operation, masked priority arbiter    device-wide accumulators through the          93.8 (seed 1)
+                                                                                  transmit grant to the accumulator reset
+1           egress strobes as sent, flushed and row inputs, device-wide and       masked arbiter (two carry chains) to its      114.9 (seed 1)
+            per-port kinds in rows taken in turn, no accumulator flush            own pointer enable
+2           arbiter pointer moves every cycle, priority written as a loop         queue head through the arbiter and ``pop``    108.2, 108.1, 99.8, 114.2
+                                                                                  into the barrier load ``level - pop``
+3           barrier counted a cycle after the request, pops of that cycle         queue head through the arbiter and ``pop``    102.6, 99.3, 107.6, 103.9
+            taken off a cycle later                                               into the barrier decrement
+4           every pop counted a cycle late (``271ca76``)                          register address decode to the MDIO frame     112.8, 115.4, 111.2, 110.2
+                                                                                  reset, or a receive queue head through the
+                                                                                  arbiter into the bank operation
+5           runts, receive errors and overflows gathered in the rows              a receive queue head through the arbiter      113.6, 114.2, 115.2, 107.7
+                                                                                  and ``pop`` into a queue's output enable,
+                                                                                  or into the bank operation
+==========  ====================================================================  ============================================  ==========================
 
-Each row lists the change of that run against the one before. Routing takes 6.5 to 7.8 ns of the 9.2 to 10.0 ns paths in runs 2 and 3, because the 25 barrier counts are spread over the queues. The RTL now also counts every pop a cycle late, so that no arbiter output reaches the barrier counts. That change passes ``unit-host`` but has no out-of-context result yet.
+Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 5, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
 
-=============================  ==============  ==============  ==============
-Figure (synthesis)             Committed       Run 1           Run 3
-=============================  ==============  ==============  ==============
-LUT4                           4,567           4,974           5,019
-CCU2C (two LUTs each)          261             561             578
-Flip-flops                     3,441           4,071           4,115
-Distributed RAM (DPR16X4)      122             145             145
-EBR (DP16KD)                   8               9               9
-=============================  ==============  ==============  ==============
+=============================  ==============  ==============  ==============  ==============  ==============
+Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5
+=============================  ==============  ==============  ==============  ==============  ==============
+LUT4                           4,567           4,974           5,019           5,134           5,611
+CCU2C (two LUTs each)          261             561             578             584             626
+Flip-flops                     3,441           4,071           4,115           4,593           4,798
+Distributed RAM (DPR16X4)      122             145             145             145             169
+EBR (DP16KD)                   8               9               9               9               9
+=============================  ==============  ==============  ==============  ==============  ==============
+
+Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
 
 The EBR count rises by one because the flushed strobes need a bank of their own. One port can flush at close to one strobe per cycle while the other ports send, and the sent bank then has no room for it. The old transmit bank is gone, because the per-port and device-wide kinds now live in a 16 x 128 distributed RAM.
 
 Known issues
 ------------
 
-* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 114.9 MHz (run 1, seed 1), and the four seeds of run 3 reach 99.3 to 107.6 MHz. The remaining path runs from a queue head through the arbiter and ``pop`` into the snapshot barrier counts.
-* The unit uses about 6,200 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
+* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 115.4 MHz (run 4, seed 2), and the four seeds of run 5 reach 107.7 to 115.2 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``, and from the register address decode.
+* The unit uses about 6,900 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
+* The depth of four of a receive queue rests on the average of at most 0.67 events per cycle into its bank and on the deepest queue seen (3 of 4), not on a worst-case bound for the round-robin arbiter.
 
 Testbench
 ---------

@@ -66,21 +66,25 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: 28 of 29 short top-level tests against the bit-exact reference model (forwarding,
+- `make test` passes: all 30 short top-level runs against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
   bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
-  transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
-  flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
-  cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
-- `make test-top-full` passes 28 of the 29 tests at full length in 8 min 38 s with six side by side,
-  with `tb_runt_storm` failing as in the short run. Its first run on the RTL of `54755a4` failed
-  `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was expected in
-  `TX_FRAMES`), which is fixed and planted in `bench_check`.
+  transmit reset in mid-copy, two-cell copies, the reserve, runts on three ports and on all eight, a
+  100 us jabber and reclaim under a flush), every unit test, 123 reference-model cases, the skeleton
+  in Verilator and four-state Icarus, and the checks of the project's checks (`6584383`, 5 min 48 s
+  with two jobs).
+- `make test-top-full` on the RTL of `1cedd12` passes all 29 runs then listed at full length in
+  19 min 53 s with three side by side, `tb_runt_storm` included (75,525 checks), and `tb_burst_storm`,
+  added after, passes at full length alone (120,570 checks). The first full run on the RTL of
+  `54755a4` failed `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was
+  expected in `TX_FRAMES`), which is fixed and planted in `bench_check`.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
 - Synthesis of the whole design: 55,573 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 47,401 flops
-  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
+  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`). On `fe1003f` it gives 56,333 LUTs
+  and 47,605 flops, the host port 6,559 LUTs and 4,499 flops against 6,382 and 4,295 on `271ca76`
+  (`runs/host-gathered-counters/record.rst`).
 - CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
 
 Open:
@@ -120,8 +124,9 @@ Each line gives the figure and, where it is known, the cause.
   on seeds 1 to 3 and of `e777c21` on seeds 1 and 2): core clock 49.9 to 52.7 MHz against 90, SRAM
   clock 97.0 to 106.0 MHz against 150, transmit clock 100.2 to 108.3 MHz against 125, receive clocks
   114.0 to 176.3 MHz against 125. Out of context every unit but the host port reached 120 MHz.
-- Host port, out of context: 114.9 MHz on the core clock against the 120 MHz goal, about 5,700 LUTs
-  and 9 EBRs against the unit table's estimates of 2,200 and 4.
+- Host port, out of context: 107.7 to 115.2 MHz on the core clock on seeds 1 to 4 against the
+  120 MHz goal (110.2 to 115.4 MHz on `271ca76`, before the receive counts were gathered), about
+  6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
 - Prefix-sum compaction and dispatch take 9,725 LUTs against the unit table's 2,500, mostly packing
@@ -142,11 +147,13 @@ Each line gives the figure and, where it is known, the cause.
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
 - The drain check reads `FREE_CELLS` and `PORT_CHARGE` only: there is no per-cell bitmap and the epoch
   counts have no register.
-- `tb_runt_storm` fails (listed known miss): with 2-byte runts every 32 ns on three ports, the
-  receive counter bank of ports 0 to 3 takes one event per core cycle against 94 M runts/s, so
-  `RX_RUNT` loses runts (978 of 1,200 on port 3 in the short run) and an event queue of
-  `host_counters` overflows. No runt takes a cell and every good frame is forwarded. The
-  specification gives no receive-counter event rate, and design review finding 16 covered cells only.
+- The shortest burst of the specification's receive event rate (an SFD alone, 16 ns, 500 M runts/s
+  on eight ports) is not sent at top level, because a frame of length 0 ends a port's traffic in the
+  bench. `tb_burst_storm` sends 1-byte runts every 24 ns on every port (333 M/s), and `unit-ingress`
+  and `unit-host` cover one such event per core cycle and port.
+- The receive event queues of the host port hold four events each. Their depth rests on the average
+  of at most 0.67 events per cycle into a receive bank (Specification, section Event rates) and on
+  the deepest queue seen (3 of 4 in `unit-host`), not on a worst-case bound.
 - The PLL-unlock reset, the h2 group move and the select-pair tests of the test plan are not written
   at top level (the lookup unit test moves an h2 group under traffic and the reference model
   separates a pair that shares h1_0 and h2). `tb_flush_reclaim_reserve` cannot see the walker's order
