@@ -111,7 +111,7 @@ Receive checks and faults
    * - ``tb_burst_storm``
      - an SFD and one byte with one idle cycle, every 24 ns on all eight ports, then 64-byte frames at line rate on every port
      - ``RX_RUNT`` counts every runt, no ``RX_OVERFLOW``, no runt takes a cell, no ``RX_NO_BUFFER``, every good frame forwarded
-     - passes (short run in ``make test``, full run alone with ``+full``). The bench cannot send a 0-byte frame, so the runts have one byte and take 24 ns, 333 M/s
+     - passes (short run in ``make test``, full run in ``make test-top-full``). The bench cannot send a 0-byte frame, so the runts have one byte and take 24 ns, 333 M/s
    * - ``tb_jabber``
      - port 2's PHY holds RX_DV high for 100 µs, then sends good frames
      - ``RX_TOO_LONG`` counts 1, port 2 never holds more than 24 cells, the other ports are unaffected, port 2's next frame is forwarded

@@ -74,9 +74,9 @@ Met:
   100 us jabber and reclaim under a flush), every unit test, 123 reference-model cases, the skeleton
   in Verilator and four-state Icarus, and the checks of the project's checks (`6584383`, 5 min 48 s
   with two jobs).
-- `make test-top-full` on the RTL of `1cedd12` passes all 29 runs then listed at full length in
-  19 min 53 s with three side by side, `tb_runt_storm` included (75,525 checks), and `tb_burst_storm`,
-  added after, passes at full length alone (120,570 checks). The first full run on the RTL of
+- `make test-top-full` passes all 30 runs at full length on `6584383` in 26 min 37 s with three side
+  by side on a busy machine, `tb_runt_storm` (75,525 checks) and `tb_burst_storm` (120,570) included.
+  The first full run on the RTL of
   `54755a4` failed `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was
   expected in `TX_FRAMES`), which is fixed and planted in `bench_check`.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
