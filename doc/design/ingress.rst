@@ -139,12 +139,13 @@ Resources and timing
 
 ``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser.
 
-==========  =====  ===========  =====  =====  ========
-Unit        LUT4   Carry cells  FF     EBR    Fmax
-==========  =====  ===========  =====  =====  ========
-parser      659    78           807    0      148.3 MHz
-==========  =====  ===========  =====  =====  ========
+===========  =====  ===========  =====  =====  ========
+RTL          LUT4   Carry cells  FF     EBR    Fmax
+===========  =====  ===========  =====  =====  ========
+``271ca76``  659    78           807    0      148.3 MHz
+``6584383``  705    78           811    0      133.9 MHz
+===========  =====  ===========  =====  =====  ========
 
-The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz.
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The refcount manager is not yet written, so the allocation handshake above is this unit's proposal and has been checked only against the testbench's free list.
