@@ -8,43 +8,43 @@ Ports
 
 Bus pins arrive through ``rtl/io/host_io.sv`` and leave through its output registers, so every input is seen one ``host_clk`` cycle late and every output appears one cycle late. The same holds for the MDIO pins in ``rtl/io/mdio_io.sv`` on ``core_clk``.
 
-==============================================  ======  ======================================================================
-Port                                            Dir     Meaning
-==============================================  ======  ======================================================================
-``clock``, ``reset``                            in      ``core_clk`` and ``core_reset``
-``host_clock``, ``host_reset``                  in      ``host_clk`` and the host-domain reset
-``core_pll_locked``, ``tx_pll_locked``          in      PLL lock levels, synchronized in the host domain
-``sram_reset``                                  in      SRAM-domain reset level, shown as ``STATUS.sram_ready``
-``ad_in``, ``ad_out``, ``ad_drive``             in/out  ``host_io`` data pins
-``ale``, ``cs_n``, ``wr_n``, ``rd_n``           in      ``host_io`` strobes
-``wait_n``, ``irq_n``                           out     ``host_io`` outputs
-``*_reset_request``                             out     ``CONTROL`` holds for the core, SRAM, transmit and receive domains
-``units_ready``                                 in      every other unit has finished its start-up sweep
-``port_enable``, ``port_link_up``, ``port_pvid`` out     ``PORT_CONTROL`` fields per port
-``rx_clock_lost``, ``rx_in_reset``              in      per port, for ``PORT_STATUS`` and ``IRQ_STATUS.rx_clock_lost``
-``port_flushing``, ``port_charge``              in      per port, for ``PORT_STATUS.flushing`` and ``PORT_CHARGE``
-``free_cells``                                  in      ``FREE_CELLS``
-``table_write_*``, ``table_read_*``             out/in  displacement table port of the lookup unit
-``stage_*``, ``entry_command_*``, ``entry_*``   out/in  entry staging and command port of the lookup unit
-``record_*``, ``active_epoch``                  out/in  lane record port of the fan-out
-``epoch_drained``                               in      per epoch, from the fan-out
-``egress_record_*``                             out/in  egress record port: ``valid``, ``ready``, ``epoch``, ``index``, ``data``
-``counter_*``, ``result_*``                     out/in  fold port of the fan-out
-``event_valid``, ``event_kind``,                in      receive events, one per source and cycle: counter kind, port
-``event_index``, ``event_amount``                       index and amount, no ready
-``sent_valid``, ``sent_interface``,             in      per port, a copy started, with its leg and its bytes as sent,
-``sent_bytes``                                          no ready (the egress unit's ports of the same names)
-``flushed_valid``, ``flushed_interface``        in      per port, a copy released by a flush, with its leg, no ready
-``aborted``, ``corrupted``                      in      per port, a copy cut by a transmit reset or sent with an
-                                                        inverted FCS, no ready
-``global_amount``                               in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
-                                                        ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
-``mdc``, ``mdio_out``, ``mdio_drive``           out     ``mdio_io`` per side
-``mdio_in``, ``phy_irq_n``                      in      ``mdio_io`` per side
-``phy_reset_n``                                 out     inverse of ``PHY_RESET``
-==============================================  ======  ======================================================================
+================================================  ======  ======================================================================
+Port                                              Dir     Meaning
+================================================  ======  ======================================================================
+``clock``, ``reset``                              in      ``core_clk`` and ``core_reset``
+``host_clock``, ``host_reset``                    in      ``host_clk`` and the host-domain reset
+``core_pll_locked``, ``tx_pll_locked``            in      PLL lock levels, synchronized in the host domain
+``sram_reset``                                    in      SRAM-domain reset level, shown as ``STATUS.sram_ready``
+``ad_in``, ``ad_out``, ``ad_drive``               in/out  ``host_io`` data pins
+``ale``, ``cs_n``, ``wr_n``, ``rd_n``             in      ``host_io`` strobes
+``wait_n``, ``irq_n``                             out     ``host_io`` outputs
+``*_reset_request``                               out     ``CONTROL`` holds for the core, SRAM, transmit and receive domains
+``units_ready``                                   in      every other unit has finished its start-up sweep
+``port_enable``, ``port_link_up``, ``port_pvid``  out     ``PORT_CONTROL`` fields per port
+``rx_clock_lost``, ``rx_in_reset``                in      per port, for ``PORT_STATUS`` and ``IRQ_STATUS.rx_clock_lost``
+``port_flushing``, ``port_charge``                in      per port, for ``PORT_STATUS.flushing`` and ``PORT_CHARGE``
+``free_cells``                                    in      ``FREE_CELLS``
+``table_write_*``, ``table_read_*``               out/in  displacement table port of the lookup unit
+``stage_*``, ``entry_command_*``, ``entry_*``     out/in  entry staging and command port of the lookup unit
+``record_*``, ``active_epoch``                    out/in  lane record port of the fan-out
+``epoch_drained``                                 in      per epoch, from the fan-out
+``egress_record_*``                               out/in  egress record port: ``valid``, ``ready``, ``epoch``, ``index``, ``data``
+``counter_*``, ``result_*``                       out/in  fold port of the fan-out
+``event_valid``, ``event_kind``,                  in      receive events, one per source and cycle: counter kind, port
+``event_index``, ``event_amount``                         index and amount, no ready
+``sent_valid``, ``sent_interface``,               in      per port, a copy started, with its leg and its bytes as sent,
+``sent_bytes``                                            no ready (the egress unit's ports of the same names)
+``flushed_valid``, ``flushed_interface``          in      per port, a copy released by a flush, with its leg, no ready
+``aborted``, ``corrupted``                        in      per port, a copy cut by a transmit reset or sent with an
+                                                          inverted FCS, no ready
+``global_amount``                                 in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
+                                                          ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
+``mdc``, ``mdio_out``, ``mdio_drive``             out     ``mdio_io`` per side
+``mdio_in``, ``phy_irq_n``                        in      ``mdio_io`` per side
+``phy_reset_n``                                   out     inverse of ``PHY_RESET``
+================================================  ======  ======================================================================
 
-The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
+The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. Sources 0 to 7 must be the parsers of ports 0 to 7, because ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are taken only from source ``p`` with index ``p``. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
 
 Bus access
 ----------
@@ -104,22 +104,24 @@ Counters
 
 Counters are kept in six block RAMs with one read-modify-write pipeline per bank, and in one small distributed RAM that is updated in turn:
 
-=================  ==============================================================  ==================================
-Bank               Counters                                                        Fed by
-=================  ==============================================================  ==================================
-receive, low       receive kinds of ports 0 to 3, address ``{port[1:0], kind}``     receive sources
-receive, high      receive kinds of ports 4 to 7                                   receive sources
-sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at     ``sent_*`` of every port
-                   the interface number
-flushed            ``COPIES_FLUSHED`` at the interface number                       ``flushed_*`` of every port
-rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED`` and ``TX_CORRUPTED``   ``sent_*``, ``aborted``,
-                   in row ``port``, the four device-wide kinds in row 8              ``corrupted``, ``global_amount``
-fold totals        32-bit totals of the six banked kinds, 1,536 words               fold results of the fan-out
-=================  ==============================================================  ==================================
+=================  =================================================================  ================================
+Bank               Counters                                                           Fed by
+=================  =================================================================  ================================
+receive, low       receive kinds of ports 0 to 3 except the three gathered kinds,     receive sources
+                   address ``{port[1:0], kind}``
+receive, high      the same for ports 4 to 7                                          receive sources
+sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at the  ``sent_*`` of every port
+                   interface number
+flushed            ``COPIES_FLUSHED`` at the interface number                         ``flushed_*`` of every port
+rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED``, ``TX_CORRUPTED`` and  ``sent_*``, ``aborted``,
+                   the gathered kinds ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``   ``corrupted``, the parsers,
+                   in row ``port``, the four device-wide kinds in row 8               ``global_amount``
+fold totals        32-bit totals of the six banked kinds, 1,536 words                 fold results of the fan-out
+=================  =================================================================  ================================
 
-Each receive source writes into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
+Each receive source writes every kind but the gathered ones into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
 
-A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and the rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate.
+A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and so do the parser's events of the gathered kinds. The rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate. A row holds seven 32-bit fields in a 16 x 224 distributed RAM, and the device-wide row uses four of them.
 
 The bank pipeline registers the operation in cycle s0, reads the RAM in s1, registers the word in s2, adds in s3 and writes in s4. An operation up to three places ahead may not have reached the RAM when the word was read, so s3 takes the newest of the three results in s4, s5 and s6 that has the same address instead of the RAM word. Two events for one counter in successive cycles therefore both land.
 
@@ -138,11 +140,12 @@ Strobe              Rule at the input                                          W
                                                                                in IDLE before the next word
 ``aborted``,        any cycle                                                  taken by the rows
 ``corrupted``
+gathered kinds      any cycle, from the parser of the port                     taken by the rows
 ==================  =========================================================  ======================================
 
 With every port sending every 15 cycles, the sent bank is busy 8 / 15 = 53% of its cycles. A port that flushes takes at most 8 / 9 of the flushed bank, and the rest leaves room for a host snapshot. In ``unit-host`` (all three clock periods) the deepest sent queue held 1 entry of 4 and the deepest flushed queue 3 of 16, with every port sending every 15 cycles, port 3 flushing 3,000 copies in words of eight, ``aborted`` and ``corrupted`` strobed on every port in every cycle for the first 60 counter reads, and counter reads running throughout. A queue that overflows stops the simulation with an error.
 
-A receive source sends at most three events per frame of at least 17 words, so four parsers and the lookup unit send at most 4 x 3 / 20 + 1 / 6 = 0.77 events per cycle into one receive bank even when their FIFOs drain a backlog.
+Apart from the gathered kinds, a parser sends at most three events per frame of at least 64 bytes, the lookup unit's outcome for the frame included, and spends at least 18 cycles on such a frame. The four ports of one receive bank therefore send at most 4 x 3 / 18 = 0.67 events per cycle into it, even when their FIFOs drain a backlog (Specification, section Event rates). A parser can send a gathered kind in every cycle, one per status word without data words, which is why those kinds never enter a queue. In ``unit-host`` every parser sends a gathered kind in every cycle that its other events leave free for 200 counter reads (97,967 to 362,597 gathered events per run), and the deepest receive queue held 3 of 4.
 
 Snapshots
 ~~~~~~~~~
@@ -151,7 +154,7 @@ A ``COUNTER_LOW`` read sends one snapshot request:
 
 * a kind that the store does not keep at that index returns 0 at once,
 * a banked kind (``ENQUEUE_DROPS`` and the five prune kinds) is folded in the fan-out, ahead of the background sweep. The fold result is added to the total with a capture, and the new total is the snapshot,
-* a per-port transmit kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
+* a per-port transmit kind, a gathered receive kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
 * any other kind first waits until every event that its queues held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
 
 The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
@@ -210,46 +213,55 @@ Requests that meet
 Resources and timing
 --------------------
 
-``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only.
+``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, and runs 4 and 5 ran the same commands by hand, three seeds at a time.
 
-==========  =================================================================  ===========================================  ========================
-Run         Change                                                             Critical path on ``clock``                   Fmax ``clock`` (MHz)
-==========  =================================================================  ===========================================  ========================
-committed   decode at push, registered bank operation, masked priority arbiter  device-wide accumulators through the        93.8 (seed 1)
-                                                                               transmit grant to the accumulator reset
-1           egress strobes as sent, flushed and row inputs, device-wide and     masked arbiter (two carry chains) to its     114.9 (seed 1)
-            per-port kinds in rows taken in turn, no accumulator flush          own pointer enable
-2           arbiter pointer moves every cycle, priority written as a loop       queue head through the arbiter and ``pop``  108.2, 108.1, 99.8, 114.2
-                                                                               into the barrier load ``level - pop``
-3           barrier counted a cycle after the request, pops of that cycle       queue head through the arbiter and ``pop``  102.6, 99.3, 107.6, 103.9
-            taken off a cycle later                                            into the barrier decrement
-==========  =================================================================  ===========================================  ========================
+==========  ====================================================================  ============================================  ==========================
+Run         Change                                                                Critical path on ``clock``                    Fmax ``clock`` (MHz)
+==========  ====================================================================  ============================================  ==========================
+committed   decode at push, registered bank operation, masked priority arbiter    device-wide accumulators through the          93.8 (seed 1)
+                                                                                  transmit grant to the accumulator reset
+1           egress strobes as sent, flushed and row inputs, device-wide and       masked arbiter (two carry chains) to its      114.9 (seed 1)
+            per-port kinds in rows taken in turn, no accumulator flush            own pointer enable
+2           arbiter pointer moves every cycle, priority written as a loop         queue head through the arbiter and ``pop``    108.2, 108.1, 99.8, 114.2
+                                                                                  into the barrier load ``level - pop``
+3           barrier counted a cycle after the request, pops of that cycle         queue head through the arbiter and ``pop``    102.6, 99.3, 107.6, 103.9
+            taken off a cycle later                                               into the barrier decrement
+4           every pop counted a cycle late (``271ca76``)                          register address decode to the MDIO frame     112.8, 115.4, 111.2, 110.2
+                                                                                  reset, or a receive queue head through the
+                                                                                  arbiter into the bank operation
+5           runts, receive errors and overflows gathered in the rows              a receive queue head through the arbiter      113.6, 114.2, 115.2, 107.7
+                                                                                  and ``pop`` into a queue's output enable,
+                                                                                  or into the bank operation
+==========  ====================================================================  ============================================  ==========================
 
-Each row lists the change of that run against the one before. Routing takes 6.5 to 7.8 ns of the 9.2 to 10.0 ns paths in runs 2 and 3, because the 25 barrier counts are spread over the queues. The RTL now also counts every pop a cycle late, so that no arbiter output reaches the barrier counts. That change passes ``unit-host`` but has no out-of-context result yet.
+Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 5, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
 
-=============================  ==============  ==============  ==============
-Figure (synthesis)             Committed       Run 1           Run 3
-=============================  ==============  ==============  ==============
-LUT4                           4,567           4,974           5,019
-CCU2C (two LUTs each)          261             561             578
-Flip-flops                     3,441           4,071           4,115
-Distributed RAM (DPR16X4)      122             145             145
-EBR (DP16KD)                   8               9               9
-=============================  ==============  ==============  ==============
+=============================  ==============  ==============  ==============  ==============  ==============
+Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5
+=============================  ==============  ==============  ==============  ==============  ==============
+LUT4                           4,567           4,974           5,019           5,134           5,611
+CCU2C (two LUTs each)          261             561             578             584             626
+Flip-flops                     3,441           4,071           4,115           4,593           4,798
+Distributed RAM (DPR16X4)      122             145             145             145             169
+EBR (DP16KD)                   8               9               9               9               9
+=============================  ==============  ==============  ==============  ==============  ==============
+
+Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
 
 The EBR count rises by one because the flushed strobes need a bank of their own. One port can flush at close to one strobe per cycle while the other ports send, and the sent bank then has no room for it. The old transmit bank is gone, because the per-port and device-wide kinds now live in a 16 x 128 distributed RAM.
 
 Known issues
 ------------
 
-* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 114.9 MHz (run 1, seed 1), and the four seeds of run 3 reach 99.3 to 107.6 MHz. The remaining path runs from a queue head through the arbiter and ``pop`` into the snapshot barrier counts.
-* The unit uses about 6,200 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
+* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 115.4 MHz (run 4, seed 2), and the four seeds of run 5 reach 107.7 to 115.2 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``, and from the register address decode.
+* The unit uses about 6,900 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
+* The depth of four of a receive queue rests on the average of at most 0.67 events per cycle into its bank and on the deepest queue seen (3 of 4), not on a worst-case bound for the round-robin arbiter.
 
 Testbench
 ---------
 
-``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, nine receive sources, the egress counter strobes of eight ports and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model, every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. Test ``egress_rate_test`` drives ``sent_valid`` on every port every 15 cycles in step, flushes 3,000 copies of port 3 in words of eight, strobes ``aborted`` and ``corrupted`` on every port in every cycle for a while, reads counters throughout and then reads every interface and transmit counter. It ends with ``N passed, N failed``.
+``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, nine receive sources, the egress counter strobes of eight ports and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model, every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. Test ``short_event_test`` makes every parser source send ``RX_RUNT``, ``RX_ERROR`` or ``RX_OVERFLOW`` in every cycle that its frame events leave free, reads those and the other receive counters during it, and then reads every receive counter. Test ``egress_rate_test`` drives ``sent_valid`` on every port every 15 cycles in step, flushes 3,000 copies of port 3 in words of eight, strobes ``aborted`` and ``corrupted`` on every port in every cycle for a while, reads counters throughout and then reads every interface and transmit counter. It ends with ``N passed, N failed``.
 
-``make -f tb/unit/host/unit.mk unit-host-mutants`` builds six copies of the RTL, each with one planted fault, and fails unless the bench fails on each. The faults are listed above the target in ``tb/unit/host/unit.mk``.
+``make -f tb/unit/host/unit.mk unit-host-mutants`` builds seven copies of the RTL, each with one planted fault, and fails unless the bench fails on each. The faults are listed above the target in ``tb/unit/host/unit.mk``.

@@ -60,7 +60,7 @@ none                                              ``RX_GOOD`` and ``RX_BYTES``
 
 A good frame is then checked as in the specification, section Header checks, steps 1 to 6, and finally for an empty free list (step 7, ``RX_NO_BUFFER``). The arrival VLAN is the tag's VID, or ``pvid`` for an untagged frame or VID 0. The context holds the key (source above group), the head cell, the cell count, the stored length L − 4, ``PORT``, the arrival VLAN, the tag flag, the received TTL and the IP total length.
 
-Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
+Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame without data words gives its one event in the cycle after its status word is taken. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
 
 Pipeline
 --------
@@ -77,7 +77,7 @@ t + 3   ``RX_BYTES`` for a good frame
 t + 4   the drop reason, if any
 ======  ===========================================================================================
 
-The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A frame with no cell (a runt, a frame with an error before word 14) takes two cycles at its status word, so 2-byte runts every 32 ns (2.88 cycles) are absorbed.
+The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a frame of up to four bytes, or a bad burst) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is given from a register in the next cycle, in which no other event can be due, because a FINISH needs a data word and a status word first. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame without a cell (a runt with data words, or an error before word 14) takes two cycles at its status word.
 
 Stalls
 ------
@@ -129,21 +129,23 @@ empty free list           twelve 600-byte frames against nine free cells
 port disabled             ten frames, no cell, event or request
 lost port, FIFO reset     a 1,000-byte and a 700-byte frame cut in the middle
 full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with every sink ready, against line rate
+shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-With seed 1 the run checked 749 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,219 checks, 0 failed), and seeds 2 to 6 also passed. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
+With seed 1 the run checks 1,149 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,620 checks, 0 failed), and seeds 2 to 6 also pass. The shortest events take 1.0 cycle each. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
 
 Resources and timing
 --------------------
 
 ``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser.
 
-==========  =====  ===========  =====  =====  ========
-Unit        LUT4   Carry cells  FF     EBR    Fmax
-==========  =====  ===========  =====  =====  ========
-parser      659    78           807    0      148.3 MHz
-==========  =====  ===========  =====  =====  ========
+===========  =====  ===========  =====  =====  ========
+RTL          LUT4   Carry cells  FF     EBR    Fmax
+===========  =====  ===========  =====  =====  ========
+``271ca76``  659    78           807    0      148.3 MHz
+``6584383``  705    78           811    0      133.9 MHz
+===========  =====  ===========  =====  =====  ========
 
-The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz.
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The refcount manager is not yet written, so the allocation handshake above is this unit's proposal and has been checked only against the testbench's free list.

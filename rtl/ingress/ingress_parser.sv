@@ -101,6 +101,14 @@ module ingress_parser
 
   assign frame_enabled = in_frame ? enabled : port_enable;
 
+  // A status word with no data word before it (a frame of up to four bytes or a bad burst) needs
+  // no FINISH. Its event is given in the next cycle, in which no other event can be due, so the
+  // parser keeps up with one such frame per cycle, faster than the 16 ns of the shortest of them.
+  logic take_short, short_valid;
+  logic [4:0] short_kind;
+
+  assign take_short = take_status && !in_frame;
+
   // Count the cells that the words taken so far need, one more at the fifteenth word and at the
   // first word of every later cell.
   logic cell_due;
@@ -287,6 +295,10 @@ module ingress_parser
         end
         default: ;
       endcase
+    if (short_valid) begin
+      count_valid = 1'b1;
+      count_kind = short_kind;
+    end
     if (abort_done && in_frame) begin
       count_valid = 1'b1;
       count_kind = COUNT_RX_ABORTED;
@@ -339,6 +351,7 @@ module ingress_parser
       final_enabled <= 1'b0;
       final_good <= 1'b0;
       final_candidate <= 1'b0;
+      short_valid <= 1'b0;
     end else begin
       checksum_changed <= pair_valid;
 
@@ -379,8 +392,12 @@ module ingress_parser
         end
       end
 
-      // status word
-      if (take_status) begin
+      // event of a status word without data
+      short_valid <= take_short && frame_enabled;
+      short_kind <= mac_kind;
+
+      // status word of a frame with data
+      if (take_status && !take_short) begin
         state <= FINISH;
         event_step <= '0;
         handed_over <= 1'b0;
@@ -518,6 +535,8 @@ module ingress_parser
       assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: row behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
+      assert (!(short_valid && (state == FINISH || (state == ABORT && in_frame))))
+        else $error("ingress_parser: short frame event meets another event");
     end
 `endif
 
