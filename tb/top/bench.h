@@ -102,6 +102,14 @@ struct CounterExpect {
   uint64_t high = 0;
 };
 
+// a bound on a count of the cell lifetime probes
+struct ProbeExpect {
+  std::string name;
+  unsigned index = 0;
+  uint64_t low = 0;
+  uint64_t high = 0;
+};
+
 struct Case {
   std::string name;
   std::string file;
@@ -125,6 +133,8 @@ struct Case {
   double host_mhz = 0;              // 0 keeps the plusarg or 50 MHz
   unsigned no_drop_ports = 0;       // interfaces of these ports must lose no copy
   std::vector<CounterExpect> counter_expects;
+  bool probe = false;               // the lifetime probes' faults and drain scan are checked
+  std::vector<ProbeExpect> probe_expects;
 };
 
 // parse tests/cases/top/NAME.txt, throws std::runtime_error with the line on any error
@@ -296,6 +306,13 @@ class Scoreboard {
   std::map<std::pair<unsigned, unsigned>, uint32_t> read_;
 };
 
+// cell lifetime probes of the router image
+const std::vector<std::string>& probe_names();
+void probe_begin();
+void probe_stand_in();
+void probe_plan_scan();
+void probe_finish(Tally& tally, const Case& test_case);
+
 // the model with the tables that the planned host accesses install
 const router::Router& installed_model();
 const Case& loaded_case();
@@ -326,4 +343,6 @@ void tb_tx_end(int port, double start, double end, int preamble, int preamble_ok
 int tb_counter_next(int* kind, int* index);
 void tb_counter_value(int kind, int index, int value);
 int tb_finish(int counters_read);
+void tb_probe_event(int kind, int first, int second, int third, int cycle, double time);
+int tb_probe_scan_due();
 }

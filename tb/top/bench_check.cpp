@@ -370,6 +370,7 @@ int main(int argc, char** argv) {
     return 2;
   }
   std::string directory = argv[1];
+  probe_stand_in();
   std::vector<std::string> cases;
   if (DIR* listing = opendir(directory.c_str())) {
     while (dirent* item = readdir(listing)) {

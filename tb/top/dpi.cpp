@@ -389,6 +389,18 @@ void plan_entry_cut(int target, int source, int delay) {
   step(kSramChecking, 0, 1);
 }
 
+// link_up cleared for that long, the charge checked at zero, then set again
+void plan_link_drop(unsigned port, int microseconds) {
+  uint16_t control = run->model.port_control(port);
+  write(kPortControl + int(port), control & ~2);
+  auto window = std::make_shared<size_t>();
+  mark([port, window](double now) { *window = run->scoreboard->open_window(Disturbance::link_down, int(port), now); });
+  delay_ns(microseconds * 1000);
+  expect(kPortCharge + int(port), 0x1FF, 0, "PORT_CHARGE of a port whose link is down");
+  write(kPortControl + int(port), control);
+  mark([window](double now) { run->scoreboard->close_window(*window, now); });
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -399,20 +411,41 @@ void plan_action(const HostAction& action) {
     run->model.write_port_control(port, control);
     write(kPortControl + int(port), control);
     if (was_up && !(control & 2))
-      mark([port](double now) { run->open_windows[port] = run->scoreboard->open_window(Disturbance::link_down,
-                                                                                          int(port), now); });
+      mark([port](double now) {
+        run->open_windows[port] = run->scoreboard->open_window(Disturbance::link_down, int(port), now);
+        run->window_open[port] = true;
+      });
+
+    // a port that the case starts with its link down has no window to close
     if (!was_up && (control & 2))
-      mark([port](double now) { run->scoreboard->close_window(run->open_windows[port], now); });
+      mark([port](double now) {
+        if (run->window_open[port])
+          run->scoreboard->close_window(run->open_windows[port], now);
+        run->window_open[port] = false;
+      });
   } else if (action.kind == "link_drop") {
-    unsigned port = unsigned(values.at(0));
-    uint16_t control = run->model.port_control(port);
-    write(kPortControl + int(port), control & ~2);
-    auto window = std::make_shared<size_t>();
-    mark([port, window](double now) { *window = run->scoreboard->open_window(Disturbance::link_down, int(port), now); });
-    delay_ns(int(values.at(1) * 1000));
-    expect(kPortCharge + int(port), 0x1FF, 0, "PORT_CHARGE of a port whose link is down");
-    write(kPortControl + int(port), control);
-    mark([window](double now) { run->scoreboard->close_window(*window, now); });
+    plan_link_drop(unsigned(values.at(0)), int(values.at(1)));
+  } else if (action.kind == "link_cut") {
+    // the drop written a set time after a frame of another port has ended, to sweep it over a dispatch
+    unsigned ingress = unsigned(values.at(1));
+    step(kWaitReceive, int(ingress), int(8 + values.at(2)), 0xFFFF, 2000);
+    delay_ns(int(values.at(3)));
+    plan_link_drop(unsigned(values.at(0)), int(values.at(4)));
+  } else if (action.kind == "counter") {
+    router::CounterKind kind = router::CounterKind(action.entry);
+    unsigned index = unsigned(values.at(0));
+    long low = values.at(1), high = value(2, low);
+    auto value_low = std::make_shared<int>();
+    write(kCounterSelect, int(unsigned(kind) | (index << 8)));
+    read_value(kCounterLow, [value_low](int low_part) { *value_low = low_part & 0xFFFF; });
+    read_value(kCounterHigh, [kind, index, low, high, value_low](int high_part) {
+      long total = long((unsigned(high_part & 0xFFFF) << 16) | unsigned(*value_low));
+      std::string label = router::counter_name(kind) + "[" + std::to_string(index) + "] in traffic reads " +
+                          std::to_string(total) + ", expected " + std::to_string(low) +
+                          (high != low ? " to " + std::to_string(high) : "");
+      run->tally.note(label);
+      run->tally.check(total >= low && total <= high, label);
+    });
   } else if (action.kind == "control") {
     write_control(uint16_t(values.at(0)));
   } else if (action.kind == "core_reset") {
@@ -587,6 +620,7 @@ int tb_setup(const char* case_path, int full) {
     return 1;
   }
   run->random.seed(run->test_case.seed);
+  probe_begin();
   run->scoreboard = std::make_unique<Scoreboard>(run->model, run->tally, run->test_case.loopback);
   run->tally.note("case " + run->test_case.name + " from " + run->test_case.file + (run->full ? ", full length" : ""));
   return 0;
@@ -643,7 +677,10 @@ void tb_plan_drain() {
     poll(kPortCharge + int(port), 0x1FF, 0, 3000);
 }
 
-void tb_plan_free_list() { expect(kFreeCells, 0xFFFF, int(router::kCells)); }
+void tb_plan_free_list() {
+  expect(kFreeCells, 0xFFFF, int(router::kCells));
+  probe_plan_scan();
+}
 
 int tb_host_op(int* kind, int* address, int* data, int* mask, int* limit_us) {
   if (run->ops.empty())
@@ -824,8 +861,10 @@ int tb_finish(int counters_read) {
     run->tally.check(inside > 0, "no SRAM reset of the sweep landed inside a commit burst");
   }
   run->scoreboard->drain();
-  if (counters_read)
+  if (counters_read) {
     run->scoreboard->final_checks(run->test_case, run->flushed);
+    probe_finish(run->tally, run->test_case);
+  }
   std::printf("%u passed, %u failed\n", run->tally.passed(), run->tally.failed());
   std::fflush(stdout);
   return int(run->tally.failed());

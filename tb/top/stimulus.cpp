@@ -1,4 +1,5 @@
 // Case files and frame building
+#include <algorithm>
 #include <fstream>
 #include <map>
 #include <set>
@@ -374,13 +375,20 @@ Case load_case(const std::string& path, bool full) {
             {"port_control", {2, 2}}, {"link_drop", {2, 2}}, {"control", {1, 1}}, {"core_reset", {1, 2}},
             {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
             {"rx_stop", {3, 3}}, {"rx_pause", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}},
-            {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}}};
+            {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}},
+            {"link_cut", {5, 5}}, {"counter", {2, 3}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
         if (action.kind == "entry_cut") {
           action.entry = entry_index(test_case, tokens.take());
           action.other = entry_index(test_case, tokens.take());
+        }
+        if (action.kind == "counter") {
+          router::CounterKind kind;
+          if (!router::counter_from_name(tokens.take(), kind))
+            throw std::runtime_error("unknown counter");
+          action.entry = int(kind);
         }
         while (action.values.size() < known->second.second && !tokens.done() &&
                (std::isdigit(static_cast<unsigned char>(tokens.peek()[0])) || tokens.peek()[0] == '-'))
@@ -429,12 +437,25 @@ Case load_case(const std::string& path, bool full) {
           bound.low = uint64_t(tokens.number());
           bound.high = tokens.done() ? bound.low : uint64_t(tokens.number());
           test_case.counter_expects.push_back(bound);
+        } else if (what == "probe") {
+          ProbeExpect bound;
+          bound.name = tokens.take();
+          const std::vector<std::string>& names = probe_names();
+          if (std::find(names.begin(), names.end(), bound.name) == names.end())
+            throw std::runtime_error("unknown probe count " + bound.name);
+          bound.index = unsigned(tokens.number());
+          bound.low = uint64_t(tokens.number());
+          bound.high = tokens.done() ? bound.low : uint64_t(tokens.number());
+          test_case.probe_expects.push_back(bound);
+          test_case.probe = true;
         } else if (what == "latency") {
           test_case.latency_port = int(tokens.number());
           test_case.latency_limit_ns = double(tokens.number());
         } else {
           throw std::runtime_error("unknown expectation " + what);
         }
+      } else if (keyword == "probe") {
+        test_case.probe = true;
       } else if (keyword == "host_mhz") {
         test_case.host_mhz = double(tokens.number());
         if (test_case.host_mhz < 10 || test_case.host_mhz > 50)

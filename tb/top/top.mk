@@ -3,7 +3,7 @@
 TB_TOP_BUILD := $(BUILD)/tb/top
 TB_TOP_MODELS := tb/top/rgmii_phy_model.sv tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv
 TB_TOP_SOURCES := $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/tb_models.svh
-TB_TOP_CPP := tb/top/stimulus.cpp tb/top/scoreboard.cpp tb/top/dpi.cpp
+TB_TOP_CPP := tb/top/stimulus.cpp tb/top/scoreboard.cpp tb/top/dpi.cpp tb/top/probe.cpp
 TB_TOP_CASES := $(wildcard tests/cases/top/*.txt)
 TB_TOP_HEADERS := tb/top/bench.h $(wildcard refmodel/include/*.h)
 TB_TOP_VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-BLKSEQ \
@@ -24,7 +24,7 @@ TB_TOP_ON_SKELETON := $(filter rtl/skeleton/router_core.sv,$(ROUTER_FILES))
 
 TEST_EXTRA += test-top
 
-.PHONY: test-top test-top-full tb-top-lint
+.PHONY: test-top test-top-full tb-top-lint test-top-probes
 
 # scoreboard and case files against the reference model standing in for the design
 $(TB_TOP_BUILD)/bench_check: tb/top/bench_check.cpp $(TB_TOP_CPP) $(TB_TOP_HEADERS) $(REFMODEL_LIBRARY)
@@ -38,11 +38,13 @@ $(TB_TOP_BUILD)/skeleton/tb_top: $(SKELETON_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CP
 	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/skeleton -o tb_top tb/sim/ecp5_models.sv $(SKELETON_FILES) \
 	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/skeleton/build.log
 
-$(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $(TB_TOP_HEADERS) \
-		tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
+# the router image carries the cell lifetime probes, bound into its refcount manager and egress
+$(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) tb/top/lifetime_probe.sv $(TB_TOP_CPP) \
+		$(TB_TOP_HEADERS) tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
 	mkdir -p $(TB_TOP_BUILD)/router
 	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
-	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/router/build.log
+	  $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/lifetime_probe.sv $(abspath $(TB_TOP_CPP)) \
+	  > $(TB_TOP_BUILD)/router/build.log
 
 # run the tests side by side, each into its own log, and fail at the end if any of them failed or could not run
 TB_TOP_PARALLEL ?= $(JOBS)
@@ -76,9 +78,14 @@ test-top: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_B
 test-top-full: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_TOP_BUILD)/router/tb_top
 	$(call tb_top_run,$(TB_TOP_FULL),36000,+full)
 
+# the lifetime probes must catch each RTL fault planted in a copy of the tree, outside CI
+test-top-probes: $(TB_TOP_BUILD)/router/tb_top
+	BUILD=$(BUILD) JOBS=$(JOBS) tb/top/probe_mutants.sh
+
 # lint the testbench with all three front ends, Icarus on the models only because it has no DPI
 tb-top-lint:
 	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt -Itb/top --top-module tb_top \
-	  tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv
+	  tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/lifetime_probe.sv
 	iverilog -g2012 -o /dev/null rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv $(TB_TOP_MODELS)
-	tb/top/slang_lint.sh -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv --top tb_top
+	tb/top/slang_lint.sh -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv \
+	  tb/top/lifetime_probe.sv --top tb_top
