@@ -11,12 +11,16 @@ TB_TOP_VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -Wno-fatal -Wno-l
 	-CFLAGS "-std=c++17 -O2 -I$(abspath refmodel/include) -I$(abspath tb/top)" \
 	-LDFLAGS "$(abspath $(REFMODEL_LIBRARY))"
 
+# the cases of Cell lifetime, section Test Cases, that came from the Murphi models
+TB_LIFETIME_CASES := $(foreach case,01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16,tb_lifetime_case_$(case))
+
 # short runs for CI, the skeleton first, then the router image
 TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
 	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list \
 	tb_reset_core tb_host_core_reset tb_reset_sram tb_reset_tx tb_reset_rx tb_rx_clock_loss tb_link_down_dispatch \
 	tb_record_update_queued tb_record_two_updates tb_sram_reset_commit tb_core_reset_lookup tb_tx_reset_mid_copy \
-	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_jabber tb_flush_reclaim_reserve
+	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_jabber tb_flush_reclaim_reserve \
+	$(TB_LIFETIME_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
