@@ -1,5 +1,6 @@
 // Cell lifetime probes
 `timescale 1ps/1fs
+/* verilator lint_off DECLFILENAME */
 
 // event kinds, as probe.cpp decodes them
 `define PROBE_RESET 1
@@ -50,7 +51,6 @@ module refcount_probe
   input cell_t write_head,
   input cell_count_t write_cells,
   input logic [5:0] write_value,
-  input logic write_zero,
   input logic count_write_enable,
   input cell_t count_write_address,
   input logic [5:0] count_memory [CELLS],
@@ -182,7 +182,6 @@ module egress_probe
   input logic [PORTS-1:0] queue_write,
   input bundle_t [PORTS-1:0] queue_word,
   input logic queue_mark,
-  input logic admit_retired,
   input logic [PORTS-1:0][2:0] retiring_words,
   input logic [PORTS-1:0] link_down
 );
@@ -255,7 +254,9 @@ module reader_probe
   input logic [2:0] state,
   input logic word_valid,
   input logic word_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input bundle_t word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input logic word_flush,
   input logic link_down,
   input logic [3:0] copy,
@@ -276,9 +277,10 @@ module reader_probe
 
   // take the port number from the instance name
   initial begin
-    string name = $sformatf("%m");
+    string name;
+    name = $sformatf("%m");
     for (int index = 0; index + 6 < name.len(); index++)
-      if (name.substr(index, index + 5) == "ports[") port = name.getc(index + 6) - "0";
+      if (name.substr(index, index + 5) == "ports[") port = name.substr(index + 6, index + 6).atoi();
   end
 
   always @(posedge clock) begin
@@ -307,9 +309,9 @@ endmodule
 bind refcount_manager refcount_probe #(.RECLAIM_DEPTH(RECLAIM_DEPTH)) lifetime_probe (
   .clock, .reset, .sweeping,
   .free_pop, .free_head, .free_push, .free_push_cell, .free_level,
-  .select_valid, .select_head, .modify_valid, .modify_kind, .modify_head, .modify_amount, .base,
-  .bypass_write, .bypass_retired, .write_valid, .write_kind, .write_head, .write_cells, .write_value,
-  .write_zero, .count_write_enable, .count_write_address, .count_memory,
+  .select_valid, .select_head, .modify_valid, .modify_kind(modify_kind), .modify_head, .modify_amount, .base,
+  .bypass_write, .bypass_retired, .write_valid, .write_kind(write_kind), .write_head, .write_cells, .write_value,
+  .count_write_enable, .count_write_address, .count_memory,
   .unadmitted_level, .released_level, .unadmitted_push, .released_push, .unadmitted_pop, .released_pop,
   .unadmitted_head_cell(unadmitted_head.head), .unadmitted_head_cells(unadmitted_head.cells),
   .released_head_cell(released_head.head), .released_head_cells(released_head.cells),
@@ -317,8 +319,8 @@ bind refcount_manager refcount_probe #(.RECLAIM_DEPTH(RECLAIM_DEPTH)) lifetime_p
   .requests, .admit_valid, .credit, .miss_valid, .miss_ready, .miss_cells);
 
 bind egress egress_probe lifetime_probe (
-  .clock, .reset, .queue_write, .queue_word, .queue_mark, .admit_retired, .retiring_words, .link_down);
+  .clock, .reset, .queue_write, .queue_word, .queue_mark, .retiring_words, .link_down);
 
 bind egress_reader reader_probe lifetime_probe (
-  .clock, .reset, .state, .word_valid, .word_ready, .word, .word_flush, .link_down, .copy, .started,
+  .clock, .reset, .state(state), .word_valid, .word_ready, .word, .word_flush, .link_down, .copy, .started,
   .release_valid, .release_ready, .release_head, .release_copies);

@@ -285,8 +285,22 @@ void tb_probe_event(int kind, int first, int second, int third, int cycle, doubl
       }
       break;
     case kFault:
-      std::snprintf(text, sizeof text, "%d %d", second, third);
-      fault(fault_name(first), std::string(fault_name(first)) + " " + text, time);
+      switch (first) {
+        case 1: std::snprintf(text, sizeof text, "a RELEASE of head %d used a count read that met a write of it",
+                              second); break;
+        case 2: std::snprintf(text, sizeof text, "the walker reads the link of cell %d as ALLOC writes it", second);
+                break;
+        case 3: std::snprintf(text, sizeof text, "a reader's link read meets the ALLOC write of cell %d", second);
+                break;
+        case 4: std::snprintf(text, sizeof text, "a chain pushed onto the %s queue at level %d",
+                              second ? "released" : "unadmitted", third); break;
+        case 5: std::snprintf(text, sizeof text, "the released chain of head %d taken while an unadmitted one waits",
+                              second); break;
+        case 6: std::snprintf(text, sizeof text, "port %d takes a word after the first cycle of its flush", second);
+                break;
+        default: std::snprintf(text, sizeof text, "fault %d (%d, %d)", first, second, third); break;
+      }
+      fault(fault_name(first), text, time);
       break;
     case kCount:
       switch (first) {
