@@ -389,7 +389,10 @@ Each counterexample that the models produced, planted or found, is a test for
 the top-level testbench. The names in parentheses are the variants of ``make
 model`` and the mutants of ``model/mutants.py`` whose counterexamples a test
 repeats. After every test the testbench drains the design and checks that all
-2,816 cells are on the free list, each exactly once.
+2,816 cells are on the free list, each exactly once. The top-level tests
+``tb_lifetime_case_01`` to ``tb_lifetime_case_16`` repeat the cases below, one
+test per case in the order of the list, and Test plan, section Cell lifetime
+cases, says how each one is checked.
 
 1. A single-copy packet on an idle port. Check that the reader starts only
    after the ADMIT write of its packet (cell_lifetime_early).

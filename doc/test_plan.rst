@@ -10,7 +10,7 @@ The testbench runs the whole design in Verilator. It drives eight PHY models, ea
 
 Unless its row says otherwise, every testbench test ends with the drain check. Traffic stops, every queue empties, and then:
 
-* ``FREE_CELLS`` reads 2,816 (a per-cell bitmap is not kept yet, so a cell listed twice and another lost would pass),
+* ``FREE_CELLS`` reads 2,816 (outside the cell lifetime tests no record of each cell is kept, so a cell listed twice and another lost would pass),
 * every ``PORT_CHARGE`` reads 0 (the epoch counts have no register and are not checked),
 * the leg accounting closes for every interface, and every counter equals the reference model's,
 * no frame left that the model did not predict, and every predicted frame left.
@@ -203,9 +203,128 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - the wire shows one cut frame without a valid FCS and no frame made of the rest, the reader's next copy leaves whole
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_lifetime_cases``
-     - each case listed in Cell lifetime that came from a model counterexample
-     - the outcome stated there, drain check
-     - not yet run
+     - each case of Cell lifetime, section Test Cases, as its own test, ``tb_lifetime_case_01`` to ``tb_lifetime_case_16`` in the order of that list (below)
+     - the outcome stated there through the cell lifetime probes, the registers and the wire, the drain check with the refcount table read and every cell on the free list exactly once
+     - passes, all sixteen (short runs in ``make test``, full runs one by one with ``+full``)
+
+Cell lifetime cases
+~~~~~~~~~~~~~~~~~~~
+
+Most events of the cell lifetime protocol cannot be seen at the pins or in the registers, so the router image of the testbench carries probes (``tb/top/lifetime_probe.sv``), bound into ``refcount_manager``, ``egress`` and each ``egress_reader``. They read RTL signals only and drive nothing. Every ALLOC pop, free list push, ADMIT retirement, RELEASE in MOD with the count that it read, chain end, walker take, word taken by a reader, RELEASE raised and granted, packet mark and link change is reported to the testbench. The testbench keeps its own record of every cell (free or taken) and of the copies that every head still holds. After the drain the probe reads all 2,816 entries of the refcount table and the free list level.
+
+In a test whose case file says ``probe``, each of these is a failure:
+
+==================  ============================================================================================
+Fault               Meaning
+==================  ============================================================================================
+underflow           a RELEASE in MOD finds a count below its amount
+count_mismatch      the count that a RELEASE reads differs from the copies that its head still holds, or a chain
+                    ends by RELEASE while copies are held
+release_unadmitted  a RELEASE of a head whose ADMIT has not retired
+early_take          a reader takes a word whose ADMIT has not retired, or whose copies are all released
+admit_total         the ADMIT total differs from the copies that the queues took for the packet
+admit_twice         an ADMIT of a head that still holds copies
+pop_not_free        ALLOC takes a cell that is not on the free list
+push_twice          the walker pushes a cell that is already on the free list
+read_collision      a refcount read that met a write of its head at the same edge is used
+link_meet           the walker's link read and an ALLOC link write address one cell in one cycle
+port_a_meet         a reader's link read and an ALLOC link write share port A in one cycle
+queue_overflow      a chain is pushed onto a full reclaim queue
+walk_order          the walker takes a released chain while an unadmitted chain waits
+write_while_down    a queue takes a word after the first cycle of its flush
+table_nonzero       a refcount entry is not zero after the drain
+cells_not_free      after the drain the free level or the record of cells is not all 2,816 cells
+==================  ============================================================================================
+
+A probe count that a case needs is bounded with ``expect probe`` (README of the top-level testbench), so a case whose event is not reached fails. ``make test-top-probes`` plants one RTL fault at a time in a copy of the tree and requires that the named case fails with the named fault. It runs outside CI, because every fault needs its own build of the image. Its last run caught all eight faults in 20 min 29 s with three build jobs:
+
+=====================  ==============================================================  ======  ====================
+Planted fault          Change                                                          Case    Probe fault
+=====================  ==============================================================  ======  ====================
+visible_when_taken     queue words visible when written                                1       early_take
+no_write_bypass        no WR bypass in MOD                                             3       count_mismatch
+no_retired_bypass      no RET bypass in MOD                                            4       read_collision
+admit_one_more         ADMIT writes one copy more than the total                       7       admit_total
+zero_not_written       a count that reaches zero is not written                        15      table_nonzero
+walker_one_more        the walker pushes one cell past the end of a chain              12      push_twice
+no_reclaim_credit      requests granted without reclaim queue room                     13      queue_overflow
+released_first         a released chain taken while an unadmitted one waits            13      walk_order
+=====================  ==============================================================  ======  ====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Case
+     - Drives
+     - Checks and limits
+   * - 1
+     - single-copy frames to idle port 5
+     - ``early_take``, every word taken
+   * - 2
+     - 64-byte frames with 32 legs, port 3 taking eight copies in the first group and one in each later group, port 3's link dropped 400 to 520 ns after each frame end in 4 ns steps (full run 380 to 560 ns in 2 ns steps)
+     - at least one drop in the cycle after port 3's first word and at least three while its words wait for their ADMIT, ``write_while_down``, ``early_take`` for every flushed word, ``underflow``, ``ENQUEUE_DROPS`` of interfaces 8 and 24 and ``COPIES_FLUSHED`` of interface 0 at least 1. The cycle of the drop is seen by the probes only
+   * - 3
+     - two-cell frames with a copy on ports 4 and 5, idle and then beside 1518-byte copies on six other ports
+     - RELEASEs through the WR bypass and two raised in one cycle, ``count_mismatch``. On idle ports the record slots start the two readers one cycle apart, so their RELEASEs come in successive cycles, and same-cycle RELEASEs need the load on the read port
+   * - 4
+     - the frames of case 3, 65 to 128 bytes, beside 1518-byte copies on six other ports
+     - a RELEASE through the RET bypass, ``read_collision``, ``count_mismatch``
+   * - 5
+     - one-cell frames with three copies on ports 4 and 5, then on ports 4, 5 and 6
+     - three RELEASEs of one head granted in successive cycles. A reader raises its next RELEASE only after reading its next copy, so this needs three readers
+   * - 6
+     - ``CONTROL.tx_reset`` held, every queue filled to 320 cells with single-copy chains, then 1518-byte frames on every port and two-cell frames with a bad FCS, then the release
+     - the free list reaches its floor of 64 cells (2,816 − 8 × 320 − 8 × 24), every copy against the model. The old head is never taken again while its tail is walked, because the 64 cells ahead of it in the free list outlast a 24-cell walk. The probes count such a reuse (``head_reuse``), and it stays 0
+   * - 7
+     - 312 cells queued for port 5, then a three-cell frame with four copies for port 5 and two for port 6
+     - ``admit_total``, ``PORT_CHARGE[5]`` 318, ``ENQUEUE_DROPS`` 0, 0, 1 and 1 for the four interfaces of port 5, leg accounting
+   * - 8
+     - frames whose legs the TTL rule prunes, frames whose copies all go to port 6 while its link is down, then frames with a copy on every port
+     - every ADMIT of zero ends its chain in WR, every reader then takes each word
+   * - 9
+     - back-to-back one-group frames on ports 0 and 1, and frames whose slots give port 4 two words
+     - copy order by the scoreboard, at least ten packets with two words for one port
+   * - 10
+     - 1500-byte frames with a two-copy word for port 4 and a copy for port 5, port 4's link dropped at six delays after the frame end
+     - the link drops at least once in each copy of the word, every copy against the model, ``count_mismatch``, ``COPIES_FLUSHED`` of interface 1 from 1 to 6
+   * - 11
+     - ``CONTROL.tx_reset`` held, six words of four copies for port 4, then port 4's link dropped
+     - six RELEASEs of four copies, ``underflow``, ``COPIES_FLUSHED`` 6 for interfaces 0 and 3
+   * - 12
+     - frames with a bad FCS of 1 to 24 cells, truncated frames, a frame cut by a stopped receive clock, seven lookup misses in a row and between hits, good frames of one and two cells
+     - an ABORT of every cell count from 1 to 24, seven misses. An ABORT for want of a free cell is not reached, for the reason of case 6
+   * - 13
+     - ``CONTROL.tx_reset`` held, queues of ports 4 to 7 filled with runs of one 24-cell and six one-cell chains, their links dropped together while ports 0 to 3 send frames with a bad FCS
+     - the released queue reaches 14 to 16 chains, requests held for want of room, unadmitted chains walked first while released ones wait, ``queue_overflow``, ``walk_order``, twenty 24-cell chains walked
+   * - 14
+     - 1518-byte frames on port 0 at line rate while 24-cell chains of copies and aborted frames are walked
+     - at least ten cycles with a walker link read beside an ALLOC link write, an ALLOC in a cycle of a walker push, ``link_meet``, ``push_twice``, ``pop_not_free``
+   * - 15
+     - mixed traffic with 1 to 32 legs, errors, unknown groups, drops and a link drop
+     - ``table_nonzero``, ``cells_not_free``
+   * - 16
+     - ``CONTROL.tx_reset`` held, 65 five-cell copies for port 5
+     - ``PORT_CHARGE[5]`` 320, ``ENQUEUE_DROPS`` 1
+
+The short runs of the sixteen tests pass in ``make test``, and each full run passes when run alone with ``+full`` (not yet through ``make test-top-full``). Some figures from the short runs:
+
+=====  ====================================================================================================
+Case   Probe counts
+=====  ====================================================================================================
+2      28 drops with port 3's words waiting for their ADMIT, 2 of them in the cycle after its first word
+       (full run 37 and 5)
+3      20 pairs of RELEASEs raised in one cycle, 136 RELEASEs through the WR bypass
+4      2 RELEASEs through the RET bypass
+5      6 runs of three RELEASEs of one head in successive cycles
+6      lowest free list level 64, no head taken again while its tail was walked
+13     released queue at 16 chains, 394 cycles of requests held for room, 40 walker takes of an unadmitted
+       chain while a released one waited
+14     21 cycles of a walker link read beside an ALLOC link write, 28 ALLOCs in a cycle of a walker push
+=====  ====================================================================================================
+
+Two behaviours of the RTL were seen that no case fails on. A word that the admission took in the last cycle before the flush began is written in the first flushing cycle and then flushed, which Cell lifetime counts as a word already taken, so ``write_while_down`` allows exactly that cycle. When the link drops while the reader sends the first copy of a two-copy word, the reader releases that copy with one RELEASE and the copy not yet started with another, while Cell lifetime, section Egress, gives one RELEASE for both. The counts and the flushed copies are the same either way, and case 10 checks only that each copy is released once.
+
 
 Models, synthesis and scripts
 -----------------------------

@@ -38,6 +38,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`) |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
+| `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
 | `make mutants` | the planted faults of `tests/mutations/table.csv`, each of which the checks must catch |
 | `make release` | every result above from a clean checkout |
@@ -66,12 +67,13 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: 28 of 29 short top-level tests against the bit-exact reference model (forwarding,
+- `make test` passes: 44 of 45 short top-level tests against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
   bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
-  transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
-  flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
+  transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber, reclaim under a
+  flush and the sixteen cell lifetime cases, checked through probes in the refcount manager and
+  egress), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
   cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
 - `make test-top-full` passes 28 of the 29 tests at full length in 8 min 38 s with six side by side,
   with `tb_runt_storm` failing as in the short run. Its first run on the RTL of `54755a4` failed
@@ -140,8 +142,9 @@ Each line gives the figure and, where it is known, the cause.
   its SFD. The test plan's case of an SFD just after the release is not exercised.
 - Several ports flushing at once hold their flushes back through the host's counter queues (a
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
-- The drain check reads `FREE_CELLS` and `PORT_CHARGE` only: there is no per-cell bitmap and the epoch
-  counts have no register.
+- The drain check reads `FREE_CELLS` and `PORT_CHARGE` only, and the epoch counts have no register.
+  Only the cell lifetime tests also keep a record of every cell and read the refcount table, through
+  the testbench's probes.
 - `tb_runt_storm` fails (listed known miss): with 2-byte runts every 32 ns on three ports, the
   receive counter bank of ports 0 to 3 takes one event per core cycle against 94 M runts/s, so
   `RX_RUNT` loses runts (978 of 1,200 on port 3 in the short run) and an event queue of
