@@ -236,7 +236,7 @@ table_nonzero       a refcount entry is not zero after the drain
 cells_not_free      after the drain the free level or the record of cells is not all 2,816 cells
 ==================  ============================================================================================
 
-A probe count that a case needs is bounded with ``expect probe`` (README of the top-level testbench), so a case whose event is not reached fails. ``make test-top-probes`` plants one RTL fault at a time in a copy of the tree and requires that the named case fails with the named fault. It runs outside CI, because every fault needs its own build of the image. Its last run caught all eight faults in 20 min 29 s with three build jobs:
+A probe count that a case needs is bounded with ``expect probe`` (README of the top-level testbench), so a case whose event is not reached fails. ``make test-top-probes`` plants one RTL fault at a time in a copy of the tree and requires that the named case fails with the named fault. It runs outside CI, because every fault needs its own build of the image. Its last run caught all eight faults in 25 min 31 s with three build jobs:
 
 =====================  ==============================================================  ======  ====================
 Planted fault          Change                                                          Case    Probe fault
@@ -307,7 +307,7 @@ released_first         a released chain taken while an unadmitted one waits     
      - ``CONTROL.tx_reset`` held, 65 five-cell copies for port 5
      - ``PORT_CHARGE[5]`` 320, ``ENQUEUE_DROPS`` 1
 
-The short runs of the sixteen tests pass in ``make test``, and each full run passes when run alone with ``+full`` (not yet through ``make test-top-full``). Some figures from the short runs:
+The short runs of the sixteen tests pass in ``make test``, and their full runs pass with ``+full``, three side by side in 300 s, the longest being case 15 (5 ms of traffic in 220 s). They have not yet been run through ``make test-top-full``. Some figures from the short runs:
 
 =====  ====================================================================================================
 Case   Probe counts
