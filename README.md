@@ -39,6 +39,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
+| `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
 | `make mutants` | the planted faults of `tests/mutations/table.csv`, each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
 | `make release` | every result above from a clean checkout |
@@ -67,19 +68,14 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: all 30 short top-level runs against the bit-exact reference model (forwarding,
+- `make test` passes: every short top-level test against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
   bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
   transmit reset in mid-copy, two-cell copies, the reserve, runts on three ports and on all eight, a
-  100 us jabber and reclaim under a flush), every unit test, 123 reference-model cases, the skeleton
-  in Verilator and four-state Icarus, and the checks of the project's checks (`6584383`, 5 min 48 s
-  with two jobs).
-- `make test-top-full` passes all 30 runs at full length on `6584383` in 26 min 37 s with three side
-  by side on a busy machine, `tb_runt_storm` (75,525 checks) and `tb_burst_storm` (120,570) included.
-  The first full run on the RTL of
-  `54755a4` failed `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was
-  expected in `TX_FRAMES`), which is fixed and planted in `bench_check`.
+  100 us jabber, reclaim under a flush and the sixteen cell lifetime cases, checked through probes in
+  the refcount manager and egress), every unit test, 123 reference-model cases, the skeleton in
+  Verilator and four-state Icarus, and the checks of the project's checks.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
 - Synthesis of the whole design: 55,573 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 47,401 flops
@@ -146,8 +142,9 @@ Each line gives the figure and, where it is known, the cause.
   its SFD. The test plan's case of an SFD just after the release is not exercised.
 - Several ports flushing at once hold their flushes back through the host's counter queues (a
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
-- The drain check reads `FREE_CELLS` and `PORT_CHARGE` only: there is no per-cell bitmap and the epoch
-  counts have no register.
+- The drain check reads `FREE_CELLS` and `PORT_CHARGE` only, and the epoch counts have no register.
+  Only the cell lifetime tests also keep a record of every cell and read the refcount table, through
+  the testbench's probes.
 - The shortest burst of the specification's receive event rate (an SFD alone, 16 ns, 500 M runts/s
   on eight ports) is not sent at top level, because a frame of length 0 ends a port's traffic in the
   bench. `tb_burst_storm` sends 1-byte runts every 24 ns on every port (333 M/s), and `unit-ingress`
