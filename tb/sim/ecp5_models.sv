@@ -25,8 +25,12 @@ module EHXPLLL #(
 
   // measure the reference, then run each output from the VCO period
   realtime last_edge = 0, input_period = 0, vco_period = 0;
-  int reference_edges = 0;
+  int reference_edges = 0, locked_edges = 0;
   logic running = 1'b0;
+
+  // A testbench sets lock_lost to take LOCK away at the next reference edge, and LOCK returns 16
+  // reference edges after it clears. The outputs keep running meanwhile.
+  bit lock_lost = 1'b0;
 
   initial begin
     {CLKOP, CLKOS, CLKOS2, CLKOS3, LOCK} = '0;
@@ -41,7 +45,13 @@ module EHXPLLL #(
       vco_period = input_period * CLKI_DIV.atoi() / (CLKFB_DIV.atoi() * CLKOP_DIV);
       running = 1'b1;
     end
-    if (reference_edges == 20) LOCK = 1'b1;
+    if (lock_lost) begin
+      LOCK = 1'b0;
+      locked_edges = 0;
+    end else if (reference_edges >= 20) begin
+      locked_edges = locked_edges + 1;
+      if (reference_edges == 20 || locked_edges == 16) LOCK = 1'b1;
+    end
   end
 
 

@@ -27,6 +27,7 @@ struct FrameSpec {
   int ip_length = -1;       // -1 fills the frame
   int vid = -1;             // -1 sends untagged
   unsigned pcp = 0;
+  bool dei = false;
   unsigned ttl = 64;
   unsigned ihl = 5;
   bool bad_fcs = false;
@@ -132,6 +133,9 @@ Case load_case(const std::string& path, bool full);
 
 // keys that share h1_0 and differ in h2
 std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random);
+
+// keys that share h2, and with share_h1_0 h1_0 as well, built from the masks over GF(2)
+std::vector<uint64_t> same_group_keys(unsigned count, bool share_h1_0, std::mt19937& random);
 
 // frame bytes with FCS, and the marker that names its port and sequence number
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence);

@@ -4,6 +4,8 @@
 #include <deque>
 #include <functional>
 #include <memory>
+#include <optional>
+#include <set>
 #include <stdexcept>
 
 #include "bench.h"
@@ -24,7 +26,7 @@ constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x00
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
-              kSramBucket = 12, kWatch = 13, kPauseClock = 14 };
+              kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15 };
 
 using Words = std::array<router::Word72, router::kEntryWords>;
 
@@ -255,14 +257,24 @@ void expect_counter(router::CounterKind kind, unsigned index, uint32_t value, co
   expect(kCounterHigh, 0xFFFF, int(value >> 16), what);
 }
 
-// a core reset in mid-traffic, with accesses before, during and just after it
-void plan_core_reset(double hold_us, unsigned accesses) {
+// A core reset in mid-traffic, with accesses before, during and just after it. With pll 0 or 1 the
+// reset comes from that PLL losing lock instead of CONTROL.core_reset.
+void plan_core_reset(double hold_us, unsigned accesses, int pll = -1) {
   for (unsigned access = 0; access < accesses; access++)
     write(kDispLow, int(0x1000 + access));
   step(kSramChecking, 0, 0);
   open_window(Disturbance::core_reset, -1);
   mark([](double now) { run->scoreboard->wipe(now); });
-  write(kControl, run->control | 1);
+  if (pll < 0) {
+    write(kControl, run->control | 1);
+  } else {
+    step(kPllLock, pll, 0);
+    delay_ns(200);
+    expect(kStatus, pll == 0 ? 0x2 : 0x4, 0, pll == 0 ? "STATUS.core_pll_locked while the upper-left PLL is unlocked"
+                                                       : "STATUS.tx_pll_locked while the upper-right PLL is unlocked");
+    if (pll == 0)
+      expect(kStatus, 0x8, 0, "STATUS.sram_ready while the upper-left PLL is unlocked");
+  }
   expect(kStatus, 0x1, 0, "STATUS.core_ready while the core is held");
   expect(kDispLow, 0xFFFF, 0xDEAD, "a core read while the core is held");
   run->ops.back().limit_us = -1;
@@ -270,8 +282,13 @@ void plan_core_reset(double hold_us, unsigned accesses) {
   run->ops.back().limit_us = -1;
   expect(kStatus, 0x10, 0x10, "STATUS.refused after refused accesses");
   delay_ns(int(hold_us * 1000.0));
-  write(kControl, run->control);
+  if (pll < 0)
+    write(kControl, run->control);
+  else
+    step(kPllLock, pll, 1);
   poll(kStatus, 0x1, 0x1, 100, "STATUS.core_ready after a core reset");
+  if (pll >= 0)
+    expect(kStatus, 0xE, 0xE, "STATUS.core_pll_locked, tx_pll_locked and sram_ready after the PLL locked again");
 
   // the first access after core_ready sees reset state, so nothing was replayed
   expect(kDispLow, 0xFFFF, 0, "DISP_LOW after a core reset, an access before it replayed");
@@ -387,6 +404,130 @@ void plan_entry_cut(int target, int source, int delay) {
   mark([versions](double now) { run->scoreboard->bucket_done((*versions)[2], now); });
   delay_ns(2000);
   step(kSramChecking, 0, 1);
+}
+
+// entries of the case in the h2 group of one entry
+std::vector<const router::Entry*> group_of(int entry) {
+  uint16_t group = router::hash_h2(run->test_case.entries.at(size_t(entry)).key);
+  std::vector<const router::Entry*> members;
+  for (size_t index = 0; index < run->test_case.entries.size(); index++) {
+    if (!run->test_case.uninstalled.count(int(index)) && router::hash_h2(run->test_case.entries[index].key) == group)
+      members.push_back(&run->test_case.entries[index]);
+  }
+  return members;
+}
+
+// the displacement entry of a group as the design holds it, and each key's entry in its own bucket
+void plan_group_check(int entry) {
+  std::vector<const router::Entry*> members = group_of(entry);
+  uint16_t group = router::hash_h2(members.front()->key);
+  router::Displacement placed = run->model.displacement(group);
+  std::string name = "group " + std::to_string(group);
+  std::set<uint16_t> hashes_0, buckets;
+  for (const router::Entry* member : members) {
+    hashes_0.insert(router::hash_h1(member->key, 0));
+    buckets.insert(router::bucket_of(member->key, placed));
+  }
+  char text[200];
+  std::snprintf(text, sizeof text, "%s: %zu keys with %zu values of h1_0, select %u, displacement %04x", name.c_str(),
+                members.size(), hashes_0.size(), unsigned(placed.select), unsigned(placed.displacement));
+  run->tally.note(text);
+  run->tally.check(buckets.size() == members.size(), name + ": select " + std::to_string(placed.select) +
+                                                         " leaves two keys in one bucket");
+
+  write(kDispIndex, group);
+  expect(kDispLow, 0xFFFF, placed.displacement, name + ": DISP_LOW");
+  expect(kDispHigh, 0x3, placed.select, name + ": DISP_HIGH.select");
+  for (const router::Entry* member : members) {
+    uint16_t bucket = router::bucket_of(member->key, placed);
+    std::array<uint64_t, router::kEntryWords> words = router::entry_words(*member);
+    uint64_t key = member->key;
+    step(kSramBucket, bucket).with_words = [bucket, words, key, name](const Words& seen) {
+      bool same = true;
+      for (unsigned word = 0; word < router::kEntryWords; word++)
+        same &= seen[word] == router::secded_encode(words[word]);
+      run->tally.check(same && seen[0].data == key && (seen[1].data >> 63 & 1),
+                       name + ": bucket " + std::to_string(bucket) + " does not hold its key's valid entry");
+    };
+  }
+}
+
+// Move an h2 group under traffic to another select and displacement by the host procedure of
+// Specification, section Installing groups: new buckets first, then the displacement, then the old
+// buckets cleared. The model takes the new state at once, because every lookup must hit the same
+// entry before, during and after the move.
+void plan_group_move(int entry) {
+  std::vector<const router::Entry*> members = group_of(entry);
+  uint16_t group = router::hash_h2(members.front()->key);
+  router::Displacement before = run->model.displacement(group);
+
+  // every bucket in use by an installed key
+  router::BucketSet used;
+  for (size_t index = 0; index < run->test_case.entries.size(); index++) {
+    std::optional<uint16_t> bucket = run->model.bucket_of_key(run->test_case.entries[index].key);
+    if (bucket && !run->test_case.uninstalled.count(int(index)))
+      used[*bucket] = true;
+  }
+  std::vector<uint64_t> keys;
+  std::vector<uint16_t> old_buckets;
+  for (const router::Entry* member : members) {
+    keys.push_back(member->key);
+    old_buckets.push_back(router::bucket_of(member->key, before));
+  }
+  std::optional<router::Placement> placement =
+      router::place_group(keys, used, (before.select + 1) & 3, uint16_t(run->random()));
+  if (!run->tally.check(placement && placement->entry.select != before.select,
+                        "group " + std::to_string(group) + " found no placement under another select"))
+    return;
+  router::Displacement after = placement->entry;
+  char text[200];
+  std::snprintf(text, sizeof text, "group %u of %zu keys moves from select %u displacement %04x to select %u "
+                "displacement %04x", unsigned(group), keys.size(), unsigned(before.select),
+                unsigned(before.displacement), unsigned(after.select), unsigned(after.displacement));
+  run->tally.note(text);
+
+  // new buckets, then the switch, then the old buckets cleared
+  for (size_t index = 0; index < members.size(); index++) {
+    std::array<uint64_t, router::kEntryWords> words = router::entry_words(*members[index]);
+    commit_entry(placement->buckets[index], words);
+    for (unsigned word = 0; word < router::kEntryWords; word++)
+      run->model.write_sram(router::sram_address(placement->buckets[index], word), router::secded_encode(words[word]));
+  }
+  write(kDispIndex, group);
+  write(kDispLow, after.displacement);
+  mark([group](double now) {
+    run->tally.note("group " + std::to_string(group) + " switched at " + std::to_string(now / 1.0e6) + " us");
+  });
+  write(kDispHigh, after.select);
+  run->model.write_displacement(group, after);
+  for (uint16_t bucket : old_buckets) {
+    commit_entry(bucket, std::array<uint64_t, router::kEntryWords>{});
+    for (unsigned word = 0; word < router::kEntryWords; word++)
+      run->model.write_sram(router::sram_address(bucket, word), router::secded_encode(0));
+  }
+
+  // every port with a stream must still have frames to send, or the move was not made under traffic
+  mark([group](double now) {
+    const Case& test_case = run->test_case;
+    for (unsigned port = 0; port < kPorts; port++) {
+      unsigned frames = run->full ? test_case.ports[port].frames_full : test_case.ports[port].frames_short;
+      if (test_case.streams[port].empty() || frames == 0)
+        continue;
+      run->tally.check(run->ports[port].generated < frames,
+                       "port " + std::to_string(port) + " sent its last frame before the move of group " +
+                           std::to_string(group) + " ended at " + std::to_string(now / 1.0e6) + " us");
+    }
+  });
+
+  // the old buckets read invalid and the group reads as moved
+  for (uint16_t bucket : old_buckets) {
+    step(kSramBucket, bucket).with_words = [bucket, group](const Words& seen) {
+      run->tally.check(!(seen[1].data >> 63 & 1) && seen[0].data == 0,
+                       "group " + std::to_string(group) + ": old bucket " + std::to_string(bucket) +
+                           " still holds an entry after the move");
+    };
+  }
+  plan_group_check(entry);
 }
 
 void plan_action(const HostAction& action) {
@@ -544,6 +685,12 @@ void plan_action(const HostAction& action) {
     run->records[index] = record;
   } else if (action.kind == "entry_cut") {
     plan_entry_cut(action.entry, action.other, int(values.at(0)));
+  } else if (action.kind == "group_check") {
+    plan_group_check(action.entry);
+  } else if (action.kind == "group_move") {
+    plan_group_move(action.entry);
+  } else if (action.kind == "pll_unlock") {
+    plan_core_reset(double(values.at(1)), 0, int(values.at(0)));
   } else if (action.kind == "expect") {
     expect(int(values.at(0)), int(values.at(1)), int(values.at(2)),
            "register " + std::to_string(values.at(0)) + " in traffic");

@@ -66,6 +66,18 @@ constexpr unsigned kFifoCopies = 32;
 // one core cycle, in which the walker returns at most one cell
 constexpr double kCoreCycle = 1.0e6 / 90.0;
 
+// a copy's IPv4 header checksum against a full recomputation, independent of the model's incremental update
+bool copy_checksum_ok(const Bytes& frame) {
+  size_t ip = frame.size() >= 14 && frame[12] == 0x81 && frame[13] == 0x00 ? 18 : 14;
+  if (frame.size() < ip + 20 || frame[ip] >> 4 != 4)
+    return false;
+  size_t header = 4u * (frame[ip] & 0xF);
+  if (header < 20 || frame.size() < ip + header)
+    return false;
+  uint16_t stored = uint16_t(frame[ip + 10] << 8 | frame[ip + 11]);
+  return router::ipv4_checksum(&frame[ip], header) == stored;
+}
+
 bool overlaps(double first_start, double first_end, double second_start, double second_end) {
   return first_start <= second_end && second_start <= first_end;
 }
@@ -463,6 +475,8 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   }
 
   check_wire(port, frame, true);
+  tally_.check(copy_checksum_ok(frame.bytes), where + ": IPv4 header checksum differs from a full recomputation, " +
+                                                  hex(frame.bytes));
   if (frame.start >= wiped_at_) {
     frames_out_[port]++;
     bytes_out_[port] += frame.bytes.size();

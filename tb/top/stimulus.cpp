@@ -1,4 +1,5 @@
 // Case files and frame building
+#include <algorithm>
 #include <fstream>
 #include <map>
 #include <set>
@@ -6,6 +7,7 @@
 #include <stdexcept>
 
 #include "bench.h"
+#include "hash_masks.h"
 
 namespace bench {
 
@@ -152,6 +154,8 @@ void parse_frame_fields(Tokens& tokens, const Case& test_case, FrameSpec& frame,
     } else if (field == "tag") {
       frame.vid = int(tokens.number());
       frame.pcp = unsigned(tokens.number());
+    } else if (field == "dei") {
+      frame.dei = true;
     } else if (field == "ttl") {
       frame.ttl = unsigned(tokens.number());
     } else if (field == "ihl") {
@@ -169,7 +173,12 @@ void parse_frame_fields(Tokens& tokens, const Case& test_case, FrameSpec& frame,
     } else if (field == "gap") {
       frame.gap = unsigned(tokens.number());
     } else if (field == "kind") {
+      static const std::set<std::string> kinds = {"ipv4", "unicast", "broadcast", "arp", "version6", "ihl4",
+                                                  "bad_checksum", "long_iplen", "mac_bit", "mac_group", "ipv6",
+                                                  "two_tags", "s_tag", "pause"};
       frame.kind = tokens.take();
+      if (!kinds.count(frame.kind))
+        throw std::runtime_error("unknown frame kind " + frame.kind);
     } else if (field == "idle_data") {
       frame.idle_data = unsigned(tokens.number() & 0xFF);
     } else if (field == "wire_flip") {
@@ -303,15 +312,15 @@ Case load_case(const std::string& path, bool full) {
             copy.port = uint8_t((record.port + step % spread) & 7);
           test_case.records.push_back({first + step, copy});
         }
-      } else if (keyword == "entry" || keyword == "collide") {
+      } else if (keyword == "entry" || keyword == "collide" || keyword == "group" || keyword == "pair") {
         std::string name = tokens.take();
-        unsigned count = 1;
+        unsigned count = keyword == "pair" ? 2 : 1;
         router::Entry entry;
         entry.control.valid = true;
         uint32_t source = 0, group = 0;
         unsigned stride = 0;
         std::vector<unsigned> legs;
-        if (keyword == "collide")
+        if (keyword == "collide" || keyword == "group")
           count = unsigned(tokens.number());
         while (!tokens.done()) {
           std::string field = tokens.take();
@@ -342,13 +351,15 @@ Case load_case(const std::string& path, bool full) {
         std::vector<uint64_t> keys;
         if (keyword == "collide")
           keys = colliding_keys(count, random);
+        else if (keyword == "group" || keyword == "pair")
+          keys = same_group_keys(count, keyword == "pair", random);
         else
           keys.push_back(router::make_key(source, group));
         for (size_t key = 0; key < keys.size(); key++) {
           entry.key = keys[key];
           for (size_t leg = 0; leg < legs.size(); leg++)
             entry.legs[leg] = uint8_t(legs[leg] + key * stride);
-          test_case.entry_names.push_back(keyword == "collide" ? name + std::to_string(key) : name);
+          test_case.entry_names.push_back(keyword == "entry" ? name : name + std::to_string(key));
           test_case.entries.push_back(entry);
         }
       } else if (keyword == "frame") {
@@ -374,7 +385,8 @@ Case load_case(const std::string& path, bool full) {
             {"port_control", {2, 2}}, {"link_drop", {2, 2}}, {"control", {1, 1}}, {"core_reset", {1, 2}},
             {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
             {"rx_stop", {3, 3}}, {"rx_pause", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}},
-            {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}}};
+            {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}},
+            {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -382,6 +394,8 @@ Case load_case(const std::string& path, bool full) {
           action.entry = entry_index(test_case, tokens.take());
           action.other = entry_index(test_case, tokens.take());
         }
+        if (action.kind == "group_check" || action.kind == "group_move")
+          action.entry = entry_index(test_case, tokens.take());
         while (action.values.size() < known->second.second && !tokens.done() &&
                (std::isdigit(static_cast<unsigned char>(tokens.peek()[0])) || tokens.peek()[0] == '-'))
           action.values.push_back(tokens.number());
@@ -486,6 +500,137 @@ std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random) {
   return keys;
 }
 
+namespace {
+
+// A basis of the keys x with parity(x & row) = 0 for every row, from the reduced row echelon form.
+// Each free column gives one vector with its own bit set and the pivot bits that cancel it.
+std::vector<uint64_t> null_space(std::vector<uint64_t> rows) {
+  std::vector<int> pivots;
+  size_t rank = 0;
+  for (int column = 63; column >= 0 && rank < rows.size(); column--) {
+    uint64_t bit = uint64_t(1) << column;
+    size_t found = rank;
+    while (found < rows.size() && !(rows[found] & bit))
+      found++;
+    if (found == rows.size())
+      continue;
+    std::swap(rows[rank], rows[found]);
+    for (size_t row = 0; row < rows.size(); row++) {
+      if (row != rank && (rows[row] & bit))
+        rows[row] ^= rows[rank];
+    }
+    pivots.push_back(column);
+    rank++;
+  }
+
+  std::vector<uint64_t> basis;
+  for (int column = 0; column < 64; column++) {
+    if (std::find(pivots.begin(), pivots.end(), column) != pivots.end())
+      continue;
+    uint64_t vector = uint64_t(1) << column;
+    for (size_t row = 0; row < rank; row++) {
+      if (rows[row] >> column & 1)
+        vector |= uint64_t(1) << pivots[row];
+    }
+    basis.push_back(vector);
+  }
+  return basis;
+}
+
+}  // namespace
+
+// Keys of one h2 group, and with share_h1_0 also of one h1_0 value, built over GF(2). Every key is
+// the first key plus a random vector of the null space of those masks, with the source's first
+// octet and the group's top four bits held, so each key stays a multicast group of a 10/8 source.
+// A random search would need 2^28 draws for one pair that shares h2 and h1_0.
+std::vector<uint64_t> same_group_keys(unsigned count, bool share_h1_0, std::mt19937& random) {
+  std::vector<uint64_t> rows(router::kH2Mask, router::kH2Mask + router::kH2Bits);
+  if (share_h1_0)
+    rows.insert(rows.end(), router::kH1Mask[0], router::kH1Mask[0] + router::kBucketBits);
+  for (unsigned bit = 56; bit < 64; bit++)
+    rows.push_back(uint64_t(1) << bit);
+  for (unsigned bit = 28; bit < 32; bit++)
+    rows.push_back(uint64_t(1) << bit);
+  std::vector<uint64_t> basis = null_space(rows);
+
+  uint32_t source = 0x0A000000u | (random() & 0x00FFFFFFu);
+  uint32_t group = 0xE0000000u | (random() & 0x0FFFFFFFu);
+  std::vector<uint64_t> keys = {router::make_key(source, group)};
+  while (keys.size() < count) {
+    uint64_t difference = 0;
+    for (uint64_t vector : basis) {
+      if (random() & 1)
+        difference ^= vector;
+    }
+    uint64_t key = keys.front() ^ difference;
+    if (std::find(keys.begin(), keys.end(), key) == keys.end())
+      keys.push_back(key);
+  }
+
+  // the construction is checked against the hashes themselves
+  for (uint64_t key : keys) {
+    if (router::hash_h2(key) != router::hash_h2(keys.front()))
+      throw std::runtime_error("built keys differ in h2");
+    if (share_h1_0 && router::hash_h1(key, 0) != router::hash_h1(keys.front(), 0))
+      throw std::runtime_error("built keys differ in h1_0");
+    if (router::key_source(key) >> 24 != 0x0A || router::key_group(key) >> 28 != 0xE)
+      throw std::runtime_error("built key is not a multicast group of a 10/8 source");
+  }
+  return keys;
+}
+
+namespace {
+
+void reseal_header(size_t ip, Bytes& frame) {
+  size_t length = std::max<size_t>(20, 4u * (frame[ip] & 0xF));
+  frame[ip + 10] = frame[ip + 11] = 0;
+  uint16_t checksum = router::ipv4_checksum(&frame[ip], length);
+  frame[ip + 10] = uint8_t(checksum >> 8);
+  frame[ip + 11] = uint8_t(checksum);
+}
+
+// Change a built frame into one of the kinds that the parser must drop, before its FCS. The kinds
+// of the addresses and of ARP are made while the frame is built.
+void plant_header_fault(const std::string& kind, size_t ip, Bytes& frame) {
+  if (kind == "version6") {
+    frame[ip] = uint8_t(0x60 | (frame[ip] & 0xF));
+    reseal_header(ip, frame);
+  } else if (kind == "ihl4") {
+    frame[ip] = uint8_t(0x44);
+    reseal_header(ip, frame);
+  } else if (kind == "bad_checksum") {
+    frame[ip + 11] ^= 0x01;
+  } else if (kind == "mac_bit") {
+    frame[3] |= 0x80;
+  } else if (kind == "mac_group") {
+    frame[5] ^= 0x01;
+  } else if (kind == "ipv6") {
+    Bytes address = {0x33, 0x33, 0x00, 0x00, 0x00, 0x01};
+    std::copy(address.begin(), address.end(), frame.begin());
+    frame[ip - 2] = 0x86;
+    frame[ip - 1] = 0xDD;
+  } else if (kind == "long_iplen") {
+    uint16_t total = uint16_t((frame[ip + 2] << 8 | frame[ip + 3]) + 1);
+    frame[ip + 2] = uint8_t(total >> 8);
+    frame[ip + 3] = uint8_t(total);
+    reseal_header(ip, frame);
+  } else if (kind == "two_tags") {
+    bool tagged = frame[12] == 0x81 && frame[13] == 0x00;
+    frame.insert(frame.begin() + 12, {0x81, 0x00, 0x00, 0x0A});
+    if (!tagged)
+      frame.insert(frame.begin() + 12, {0x81, 0x00, 0x00, 0x0A});
+  } else if (kind == "s_tag") {
+    frame.insert(frame.begin() + 12, {0x88, 0xA8, 0x00, 0x0A});
+  } else if (kind == "pause") {
+    Bytes pause = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01, 0x02, 0x00, 0x00, 0x00, 0x00, 0x01, 0x88, 0x08, 0x00, 0x01,
+                   0xFF, 0xFF};
+    std::copy(pause.begin(), pause.end(), frame.begin());
+    std::fill(frame.begin() + long(pause.size()), frame.end(), 0);
+  }
+}
+
+}  // namespace
+
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence) {
   uint32_t source = router::key_source(key);
   uint32_t group = router::key_group(key);
@@ -504,7 +649,7 @@ Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t s
 
   // optional tag, then EtherType
   if (spec.vid >= 0) {
-    uint16_t control = uint16_t((spec.pcp << 13) | (unsigned(spec.vid) & 0xFFF));
+    uint16_t control = uint16_t((spec.pcp << 13) | (spec.dei ? 0x1000 : 0) | (unsigned(spec.vid) & 0xFFF));
     frame.insert(frame.end(), {0x81, 0x00, uint8_t(control >> 8), uint8_t(control)});
   }
   if (spec.kind == "arp")
@@ -552,6 +697,7 @@ Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t s
   while (frame.size() + 4 < spec.length)
     frame.push_back(uint8_t(0xA0 + (frame.size() & 0xF)));
 
+  plant_header_fault(spec.kind, ip, frame);
   frame = router::with_fcs(frame);
   if (spec.bad_fcs)
     frame.back() ^= 0x01;

@@ -208,6 +208,7 @@ module tb_top;
           end while ($realtime < watch_end);
         end
         14: pause_receive_clock(address, data);
+        15: set_pll_lock(address, data != 0);
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
@@ -408,6 +409,12 @@ module tb_top;
       6: phy_port[6].phy.clock_running = running;
       default: phy_port[7].phy.clock_running = running;
     endcase
+  endfunction
+
+  // take LOCK of one PLL model away or give it back, 0 the upper-left and 1 the upper-right PLL
+  function automatic void set_pll_lock(input int pll, input bit locked);
+    if (pll == 0) dut.clocks.core_pll.lock_lost = !locked;
+    else dut.clocks.tx_pll.lock_lost = !locked;
   endfunction
 
   `include "tb_models.svh"
