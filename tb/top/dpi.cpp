@@ -26,7 +26,7 @@ constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x00
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
-              kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15 };
+              kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15, kHostReset = 16 };
 
 using Words = std::array<router::Word72, router::kEntryWords>;
 
@@ -530,6 +530,64 @@ void plan_group_move(int entry) {
   plan_group_check(entry);
 }
 
+// A host-domain reset in mid-traffic, after ACCESSES core writes and with HOLD written to CONTROL
+// first. With a delay of 0 or more the reset starts that many ns into a COUNTER_LOW read, which
+// waits for the core, and otherwise on an idle bus. The reset clears CONTROL, so every held domain
+// is released and its window closes when the reset ends.
+void plan_host_reset(uint16_t hold, int delay, unsigned accesses) {
+  constexpr int kPulse = 400;
+  if (!run->tally.check(accesses > 0, "host_reset needs at least one core write before it"))
+    return;
+  write(kStatus, 0x30);
+  expect(kStatus, 0x30, 0, "STATUS.refused and core_reset_seen cleared before a host reset");
+  for (unsigned access = 0; access < accesses; access++)
+    write(kDispLow, int(0x3000 + access));
+  write_control(hold);
+  delay_ns(2000);
+
+  // the pulse, on an idle bus or inside a core access
+  if (delay >= 0) {
+    write(kCounterSelect, int(unsigned(router::CounterKind::rx_good)));
+    step(kHostReset, delay, kPulse);
+    read_value(kCounterLow, [](int) {});
+  } else {
+    step(kHostReset, -1, kPulse);
+  }
+  delay_ns(kPulse + 200);
+  uint16_t held = run->control;
+  run->control = 0;
+  if (held & 2)
+    close_window(Disturbance::sram_reset, -1);
+  if (held & 4)
+    close_window(Disturbance::tx_reset, -1);
+  for (unsigned port = 0; port < kPorts; port++) {
+    if (held >> (8 + port) & 1)
+      close_window(Disturbance::rx_reset, int(port));
+  }
+
+  // the first core access after core_ready neither replays nor returns a stale answer
+  poll(kStatus, 0x1, 0x1, 10, "STATUS.core_ready after a host reset");
+  expect(kDispLow, 0xFFFF, int(0x3000 + accesses - 1), "DISP_LOW as the first access after a host reset");
+  write(kDispLow, 0x5A5A);
+  expect(kDispLow, 0xFFFF, 0x5A5A, "DISP_LOW written just after a host reset");
+
+  // CONTROL cleared and the held domain released
+  expect(kControl, 0xFFFF, 0, "CONTROL after a host reset");
+  expect(kStatus, 0x20, 0x20, "STATUS.core_reset_seen after a host reset");
+  if (held & 2)
+    poll(kStatus, 0x8, 0x8, 10, "STATUS.sram_ready after a host reset released the SRAM domain");
+  for (unsigned port = 0; port < kPorts; port++) {
+    if (held >> (8 + port) & 1)
+      poll(kPortStatus + int(port), 0x4, 0, 10, "PORT_STATUS.rx_in_reset after a host reset released the port");
+  }
+  write(kStatus, 0x30);
+  expect(kStatus, 0x30, 0, "STATUS.refused and core_reset_seen after clearing them");
+  if (held & 2) {
+    delay_ns(2000);
+    step(kSramChecking, 0, 1);
+  }
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -689,6 +747,8 @@ void plan_action(const HostAction& action) {
     plan_group_check(action.entry);
   } else if (action.kind == "group_move") {
     plan_group_move(action.entry);
+  } else if (action.kind == "host_reset") {
+    plan_host_reset(uint16_t(values.at(0)), int(values.at(1)), unsigned(values.at(2)));
   } else if (action.kind == "pll_unlock") {
     plan_core_reset(double(values.at(1)), 0, int(values.at(0)));
   } else if (action.kind == "expect") {

@@ -386,7 +386,7 @@ Case load_case(const std::string& path, bool full) {
             {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
             {"rx_stop", {3, 3}}, {"rx_pause", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}},
             {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}},
-            {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}};
+            {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);

@@ -209,6 +209,7 @@ module tb_top;
         end
         14: pause_receive_clock(address, data);
         15: set_pll_lock(address, data != 0);
+        16: pulse_host_reset(address, data);
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
@@ -410,6 +411,21 @@ module tb_top;
       default: phy_port[7].phy.clock_running = running;
     endcase
   endfunction
+
+  // Pull host_reset_n low for WIDTH ns, DELAY ns from now, in the background, so that the next host
+  // step can be an access that the reset cuts. A negative delay asks for an idle bus at once.
+  task automatic pulse_host_reset(input int delay, input int width);
+    fork
+      begin
+        #((delay < 0 ? 0 : delay) * 1000.0);
+        host_reset_n = 1'b0;
+        if (delay < 0) tb_check(int'(host_cs_n), "host reset meant for an idle bus came during an access");
+        else tb_check(int'(!host_cs_n), "host reset meant for an access came on an idle bus");
+        #(width * 1000.0);
+        host_reset_n = 1'b1;
+      end
+    join_none
+  endtask
 
   // take LOCK of one PLL model away or give it back, 0 the upper-left and 1 the upper-right PLL
   function automatic void set_pll_lock(input int pll, input bit locked);
