@@ -183,6 +183,9 @@ struct Packet {
   bool planted = false;
   int aborted = 0;          // 1: aborted by a receive reset, 2: aborted or lost uncounted
   bool resolved = false;
+  unsigned corrected_quarters = 0;      // cell row quarters with one bit flipped, corrected at every copy
+  unsigned uncorrectable_quarters = 0;  // quarters with two, which send every copy with its FCS inverted
+  Bytes damaged;                        // the stored bytes as the uncorrectable quarters leave them
   std::vector<Outcome> outcomes;
   unsigned seen = 0;
 };
@@ -250,6 +253,7 @@ class Scoreboard {
   size_t open_window(Disturbance kind, int port, double now);
   void close_window(size_t window, double now) { windows_.at(window).end = now; }
   void abort_frame(unsigned port, uint32_t sequence, bool exact);
+  bool damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits);
   void wipe(double now);
 
   // close the run, then compare the counters that the host read
@@ -292,6 +296,9 @@ class Scoreboard {
   std::array<uint64_t, kPorts> frames_out_{};
   std::array<uint64_t, kPorts> bytes_out_{};
   std::array<uint64_t, kPorts> cut_out_{};
+  std::array<uint64_t, kPorts> corrupted_out_{};
+  uint64_t buffer_corrected_ = 0;
+  uint64_t buffer_uncorrectable_ = 0;
   std::array<double, kPorts> first_start_{};
   std::array<double, kPorts> last_start_{};
   std::array<unsigned, kPorts> max_gap_{};

@@ -65,6 +65,15 @@ int run_case(const std::string& path, Fault fault) {
   const Case& test_case = loaded_case();
   if (test_case.loopback)
     return -2;
+
+  // SRAM errors that the case plants before its frames, so that the stand-in reads the same words
+  for (const HostAction& action : test_case.actions) {
+    if (action.kind != "sram_flip")
+      break;
+    tb_action(action.at_us);
+    while (tb_host_op(&kind, &address, &data, &mask, &limit))
+      ops++;
+  }
   router::Router device = installed_model();
 
   std::array<std::vector<Wire>, kPorts> wire;

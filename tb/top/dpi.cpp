@@ -26,7 +26,8 @@ constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x00
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
-              kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15, kHostReset = 16 };
+              kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15, kHostReset = 16,
+              kSramFlip = 17, kRowFlip = 18 };
 
 using Words = std::array<router::Word72, router::kEntryWords>;
 
@@ -588,6 +589,43 @@ void plan_host_reset(uint16_t hold, int delay, unsigned accesses) {
   }
 }
 
+// Flip bits of one word of an entry in the SRAM model and in the reference model's image, so that
+// every later lookup of the entry is predicted with the error. The case must keep the entry's frames
+// away until the flip has been made.
+void plan_sram_flip(int entry, unsigned word, const std::vector<long>& bits) {
+  std::optional<uint16_t> bucket = run->model.bucket_of_key(run->test_case.entries.at(size_t(entry)).key);
+  if (!run->tally.check(bucket && word < router::kEntryWords && !bits.empty(),
+                        "sram_flip of entry " + run->test_case.entry_names.at(size_t(entry)) + " has no word to flip"))
+    return;
+  uint32_t address = router::sram_address(*bucket, word);
+  router::Word72 stored = run->model.read_sram(address);
+  for (long bit : bits) {
+    stored = router::flip_bit(stored, unsigned(bit));
+    step(kSramFlip, int(address), int(bit));
+  }
+  run->model.write_sram(address, stored);
+  router::EccResult decoded = router::secded_decode(stored);
+  run->tally.note("entry " + run->test_case.entry_names[size_t(entry)] + " word " + std::to_string(word) + ": " +
+                  std::to_string(bits.size()) + " bits flipped, " +
+                  (decoded.status == router::EccStatus::clean       ? "clean"
+                   : decoded.status == router::EccStatus::corrected ? "correctable"
+                                                                     : "uncorrectable"));
+}
+
+// Flip bits of the cell row that holds a frame's marker while its copies are held, then give the
+// scoreboard the damage. The testbench must find exactly one row with the marker.
+void plan_buffer_flip(unsigned port, uint32_t number, const std::vector<unsigned>& bits) {
+  for (unsigned bit : bits) {
+    step(kRowFlip, int(port), int(number), int(bit)).with_value = [port, number, bit](int found) {
+      std::string name = "port " + std::to_string(port) + " frame " + std::to_string(number);
+      if (run->tally.check(found >= 0, "no single cell row holds the marker of " + name))
+        run->tally.note(name + ": bit " + std::to_string(bit) + " of bank " + std::to_string(found / 512) + " row " +
+                        std::to_string(found % 512) + " flipped");
+    };
+  }
+  mark([port, number, bits](double) { run->scoreboard->damage_row(port, number, bits); });
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -747,6 +785,13 @@ void plan_action(const HostAction& action) {
     plan_group_check(action.entry);
   } else if (action.kind == "group_move") {
     plan_group_move(action.entry);
+  } else if (action.kind == "buffer_flip") {
+    plan_buffer_flip(unsigned(values.at(0)), uint32_t(values.at(1)),
+                     std::vector<unsigned>(values.begin() + 2, values.end()));
+  } else if (action.kind == "write") {
+    write(int(values.at(0)), int(values.at(1)));
+  } else if (action.kind == "sram_flip") {
+    plan_sram_flip(action.entry, unsigned(values.at(0)), std::vector<long>(values.begin() + 1, values.end()));
   } else if (action.kind == "host_reset") {
     plan_host_reset(uint16_t(values.at(0)), int(values.at(1)), unsigned(values.at(2)));
   } else if (action.kind == "pll_unlock") {

@@ -191,6 +191,39 @@ void Scoreboard::abort_frame(unsigned port, uint32_t sequence, bool exact) {
               (exact ? " must be aborted" : " may be aborted or lost"));
 }
 
+// Bits flipped in the cell row that holds a frame's marker, numbered as in the row (data 0 to 255,
+// check byte of quarter q at 256 + 8q). The marker of an untagged frame with a 20-byte header sits
+// at byte 2 of the second row. Every copy reads the row once.
+bool Scoreboard::damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits) {
+  std::string name = "port " + std::to_string(port) + " frame " + std::to_string(sequence);
+  auto found = packets_.find(key_of(port, sequence));
+  if (!tally_.check(found != packets_.end() && !found->second.resolved,
+                    "row error planted in " + name + ", which was never offered or has already left"))
+    return false;
+  Packet& packet = found->second;
+  Bytes stored = packet.frame;
+  stored.resize(stored.size() - router::kFcsBytes);
+  size_t ip = stored[12] == 0x81 && stored[13] == 0x00 ? 18 : 14;
+  size_t row = ip + 4u * (stored[ip] & 0xF) - 2;
+  if (!tally_.check(row % 32 == 0, "marker of " + name + " is not at byte 2 of a row"))
+    return false;
+
+  std::array<unsigned, 4> flips{};
+  for (unsigned bit : bits)
+    flips.at(bit < 256 ? bit / 64 : (bit - 256) / 8)++;
+  packet.damaged = stored;
+  for (unsigned bit : bits) {
+    if (bit < 256 && flips[bit / 64] == 2 && row + bit / 8 < stored.size())
+      packet.damaged[row + bit / 8] ^= uint8_t(1u << (bit % 8));
+  }
+  for (unsigned count : flips) {
+    tally_.check(count <= 2, name + ": more than two flips in one quarter have no predicted outcome");
+    packet.corrected_quarters += count == 1;
+    packet.uncorrectable_quarters += count == 2;
+  }
+  return true;
+}
+
 // a core reset clears every counter, so only what is handled after it can be compared
 void Scoreboard::wipe(double now) {
   wiped_at_ = now;
@@ -199,6 +232,9 @@ void Scoreboard::wipe(double now) {
   frames_out_.fill(0);
   bytes_out_.fill(0);
   cut_out_.fill(0);
+  corrupted_out_.fill(0);
+  buffer_corrected_ = 0;
+  buffer_uncorrectable_ = 0;
 }
 
 unsigned Scoreboard::tx_resets() const {
@@ -245,6 +281,8 @@ Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word7
   facts.scope_zone = lookup.control.scope_zone;
   std::vector<router::LegDecision> decisions = router::evaluate_legs(lookup.legs, records, facts);
   Bytes stored(packet.frame.begin(), packet.frame.end() - router::kFcsBytes);
+  if (packet.uncorrectable_quarters)
+    stored = packet.damaged;
   for (const router::LegDecision& decision : decisions) {
     outcome.offered.push_back(decision.leg);
     if (decision.rule != router::PruneRule::none) {
@@ -254,7 +292,7 @@ Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word7
     ExpectedCopy copy;
     copy.port = decision.port & 7;
     copy.leg = decision.leg;
-    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg]);
+    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg], packet.uncorrectable_quarters > 0);
     outcome.copies.push_back(copy);
   }
   return outcome;
@@ -438,7 +476,17 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   }
 
   // a frame cut by a transmit or core reset ends without a valid FCS, once per port and reset
-  bool whole = frame.preamble_ok && router::fcs_ok(frame.bytes);
+  // a copy of a frame with an uncorrectable cell row leaves whole with its FCS inverted
+  bool corrupted = false;
+  if (marked && frame.preamble_ok && frame.bytes.size() > router::kFcsBytes) {
+    auto damaged = packets_.find(key_of(ingress, sequence));
+    Bytes inverted = frame.bytes;
+    for (size_t index = inverted.size() - router::kFcsBytes; index < inverted.size(); index++)
+      inverted[index] = uint8_t(~inverted[index]);
+    corrupted = damaged != packets_.end() && damaged->second.uncorrectable_quarters && router::fcs_ok(inverted);
+  }
+
+  bool whole = corrupted || (frame.preamble_ok && router::fcs_ok(frame.bytes));
   if (!whole) {
     Disturbance cause = Disturbance::tx_reset;
     if (!tally_.check(cut_allowed(port, frame, cause), where + ": cut or bad frame outside a reset, " + hex(frame.bytes)))
@@ -474,10 +522,12 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
     return;
   }
 
-  check_wire(port, frame, true);
-  tally_.check(copy_checksum_ok(frame.bytes), where + ": IPv4 header checksum differs from a full recomputation, " +
-                                                  hex(frame.bytes));
+  check_wire(port, frame, !corrupted);
+  if (!corrupted)
+    tally_.check(copy_checksum_ok(frame.bytes), where + ": IPv4 header checksum differs from a full recomputation, " +
+                                                    hex(frame.bytes));
   if (frame.start >= wiped_at_) {
+    corrupted_out_[port] += corrupted;
     frames_out_[port]++;
     bytes_out_[port] += frame.bytes.size();
   }
@@ -557,6 +607,8 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   if (frame.start >= wiped_at_) {
     sent_[leg]++;
     sent_bytes_[leg] += frame.bytes.size();
+    buffer_corrected_ += packet.corrected_quarters;
+    buffer_uncorrectable_ += packet.uncorrectable_quarters;
   }
   tally_.check(true, where + ": matched");
 
@@ -718,13 +770,13 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     within(CounterKind::tx_aborted, port, 0, resets);
     auto aborted = predicted(CounterKind::rx_aborted, port);
     within(CounterKind::rx_aborted, port, aborted.first, aborted.second);
-    within(CounterKind::tx_corrupted, port, 0, 0);
+    within(CounterKind::tx_corrupted, port, corrupted_out_[port], corrupted_out_[port]);
   }
   within(CounterKind::lookup_discarded, 0, 0, 0);
   auto corrected = predicted(CounterKind::sram_corrected, 0);
   within(CounterKind::sram_corrected, 0, corrected.first, corrected.second);
-  within(CounterKind::buffer_corrected, 0, 0, 0);
-  within(CounterKind::buffer_uncorrectable, 0, 0, 0);
+  within(CounterKind::buffer_corrected, 0, buffer_corrected_, buffer_corrected_);
+  within(CounterKind::buffer_uncorrectable, 0, buffer_uncorrectable_, buffer_uncorrectable_);
 
   // per interface, every offered leg sent, pruned by one rule, dropped at enqueue or flushed
   std::vector<unsigned> interfaces = test_case.sample_interfaces;

@@ -386,7 +386,8 @@ Case load_case(const std::string& path, bool full) {
             {"sram_reset", {1, 1}}, {"tx_reset", {1, 1}}, {"tx_cut", {3, 3}}, {"rx_reset", {3, 3}},
             {"rx_stop", {3, 3}}, {"rx_pause", {3, 3}}, {"record", {1, 1}}, {"record_queued", {1, 1}},
             {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}},
-            {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}}};
+            {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}},
+            {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -394,7 +395,7 @@ Case load_case(const std::string& path, bool full) {
           action.entry = entry_index(test_case, tokens.take());
           action.other = entry_index(test_case, tokens.take());
         }
-        if (action.kind == "group_check" || action.kind == "group_move")
+        if (action.kind == "group_check" || action.kind == "group_move" || action.kind == "sram_flip")
           action.entry = entry_index(test_case, tokens.take());
         while (action.values.size() < known->second.second && !tokens.done() &&
                (std::isdigit(static_cast<unsigned char>(tokens.peek()[0])) || tokens.peek()[0] == '-'))

@@ -150,6 +150,31 @@ module tb_top;
     host.read(address, data, wait_limit(address));
   endtask
 
+  // Cell buffer rows, searched for a frame's marker at bytes 2 to 7 and changed one bit at a time to
+  // plant SECDED errors. Each bank searches its own rows when row_search is triggered.
+  int row_port, row_number, row_bit, row_found, row_matches;
+  event row_search, row_flip;
+
+  for (genvar bank = 0; bank < 11; bank++) begin : buffer_bank
+    always @(row_search) begin
+      logic [71:0] low_bytes;
+      for (int row = 0; row < 512; row++) begin
+        low_bytes = {dut.core.buffer.banks[bank].slices[1].memory[row], dut.core.buffer.banks[bank].slices[0].memory[row]};
+        if (low_bytes[63:16] == {8'(row_number), 8'(row_number >> 8), 8'(row_number >> 16), 8'(row_number >> 24),
+                                 8'(row_port), 8'h7B}) begin
+          row_found = bank * 512 + row;
+          row_matches++;
+        end
+      end
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : buffer_slice
+      always @(row_flip)
+        if (row_found / 512 == bank && row_bit / 36 == slice)
+          dut.core.buffer.banks[bank].slices[slice].memory[row_found % 512] ^= 36'(1) << (row_bit % 36);
+    end
+  end
+
   // run the register accesses and timed steps that the scoreboard planned
   task automatic run_host_ops();
     // the scoreboard applies the mask itself
@@ -210,6 +235,18 @@ module tb_top;
         14: pause_receive_clock(address, data);
         15: set_pll_lock(address, data != 0);
         16: pulse_host_reset(address, data);
+        17: sram.poke(19'(address), sram.peek(19'(address)) ^ (72'(1) << data));
+        18: begin
+          row_port = address;
+          row_number = data;
+          row_bit = mask;
+          row_matches = 0;
+          -> row_search;
+          #1;
+          if (row_matches == 1) -> row_flip;
+          #1;
+          tb_op_value(row_matches == 1 ? row_found : -1);
+        end
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
