@@ -151,17 +151,21 @@ module tb_top;
   endtask
 
   // Cell buffer rows, searched for a frame's marker at bytes 2 to 7 and changed one bit at a time to
-  // plant SECDED errors. Each bank searches its own rows when row_search is triggered.
-  int row_port, row_number, row_bit, row_found, row_matches;
+  // plant SECDED errors. Each bank searches its own rows when row_search is triggered. The skeleton
+  // core has no cell buffer, so only the router build defines TB_ROUTER_CORE.
+  logic [7:0] row_port;
+  int row_number, row_bit, row_found, row_matches;
   event row_search, row_flip;
 
+`ifdef TB_ROUTER_CORE
   for (genvar bank = 0; bank < 11; bank++) begin : buffer_bank
     always @(row_search) begin
-      logic [71:0] low_bytes;
+      logic [47:0] marker_bytes;
       for (int row = 0; row < 512; row++) begin
-        low_bytes = {dut.core.buffer.banks[bank].slices[1].memory[row], dut.core.buffer.banks[bank].slices[0].memory[row]};
-        if (low_bytes[63:16] == {8'(row_number), 8'(row_number >> 8), 8'(row_number >> 16), 8'(row_number >> 24),
-                                 8'(row_port), 8'h7B}) begin
+        marker_bytes = {dut.core.buffer.banks[bank].slices[1].memory[row][27:0],
+                        dut.core.buffer.banks[bank].slices[0].memory[row][35:16]};
+        if (marker_bytes == {8'(row_number), 8'(row_number >> 8), 8'(row_number >> 16), 8'(row_number >> 24), row_port,
+                             8'h7B}) begin
           row_found = bank * 512 + row;
           row_matches++;
         end
@@ -174,14 +178,11 @@ module tb_top;
           dut.core.buffer.banks[bank].slices[slice].memory[row_found % 512] ^= 36'(1) << (row_bit % 36);
     end
   end
+`endif
 
   // run the register accesses and timed steps that the scoreboard planned
   task automatic run_host_ops();
-    // the scoreboard applies the mask itself
-    /* verilator lint_off UNUSEDSIGNAL */
-    int mask;
-    /* verilator lint_on UNUSEDSIGNAL */
-    int kind, address, data, limit_us;
+    int kind, address, data, mask, limit_us;
     logic [15:0] value;
     logic [71:0] word;
     realtime deadline, watch_end, read_start;
@@ -237,7 +238,7 @@ module tb_top;
         16: pulse_host_reset(address, data);
         17: sram.poke(19'(address), sram.peek(19'(address)) ^ (72'(1) << data));
         18: begin
-          row_port = address;
+          row_port = 8'(address);
           row_number = data;
           row_bit = mask;
           row_matches = 0;

@@ -43,7 +43,7 @@ $(TB_TOP_BUILD)/skeleton/tb_top: $(SKELETON_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CP
 $(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CPP) $(TB_TOP_HEADERS) \
 		tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
 	mkdir -p $(TB_TOP_BUILD)/router
-	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
+	$(TB_TOP_VERILATOR) +define+TB_ROUTER_CORE -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
 	  $(TB_TOP_MODELS) tb/top/tb_top.sv $(abspath $(TB_TOP_CPP)) > $(TB_TOP_BUILD)/router/build.log
 
 # run the tests side by side, each into its own log, and fail at the end if any of them failed or could not run
@@ -80,7 +80,7 @@ test-top-full: $(TB_TOP_BUILD)/bench_check $(TB_TOP_BUILD)/skeleton/tb_top $(TB_
 
 # lint the testbench with all three front ends, Icarus on the models only because it has no DPI
 tb-top-lint:
-	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt -Itb/top --top-module tb_top \
+	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY +define+TB_ROUTER_CORE lint/verilator.vlt -Itb/top --top-module tb_top \
 	  tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv
 	iverilog -g2012 -o /dev/null rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv $(TB_TOP_MODELS)
-	tb/top/slang_lint.sh -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv --top tb_top
+	tb/top/slang_lint.sh -DTB_ROUTER_CORE -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv --top tb_top
