@@ -39,19 +39,19 @@ First review
      - With the core held in reset by an unlocked PLL, a host read waits for ever. After an odd number of accesses, a core reset clears one side of the toggle pair, so the last request runs again and a read returns stale data.
      - high
      - Core-ready and PLL lock are kept in the host domain, a core access while the core is not ready completes at once with a not-ready status, and the handshake is rebuilt when the reset ends.
-     - ``tb_host_core_reset`` (passes)
+     - ``tb_host_core_reset`` (passes), ``tb_pll_unlock`` (passes), ``tb_reset_host`` (passes)
    * - 5
      - No headroom for frames not yet admitted
      - The eight 320-cell limits added up to the whole 2,560-cell buffer. With seven queues at their limit, frames in reception and lookup (up to 8 × 24 cells) took what port 0's queue had left, and a jabbering PHY could take every cell with one endless frame.
      - high
      - An eleventh bank gives a 256-cell reserve that no queue can charge, frames are cut at 1,522 bytes, and the reserve is derived in Specification, section Buffer reserve.
-     - Specification, section Buffer reserve, and ``tb_oversubscribe_reserve`` (passes), ``tb_jabber`` (not yet written)
+     - Specification, section Buffer reserve, and ``tb_oversubscribe_reserve`` (passes), ``tb_jabber`` (passes)
    * - 6
      - Colliding keys cannot be installed
      - With one entry per bucket and 65,536 buckets, 2,000 groups give about 30 colliding pairs whatever hash is chosen, so some groups can never be installed.
      - high
      - The bucket is h1(key) xor a displacement that the host sets per h2 group in a 4,096-entry table, and a lookup still takes six reads.
-     - ``tb_lookup_collisions`` (passes), ``tb_lookup_group_move`` (not yet written)
+     - ``tb_lookup_collisions`` (passes), ``tb_lookup_group_move`` (passes)
    * - 7
      - Copies take the record of their departure, not of their admission
      - Copies for interface 40 are queued on port 3 when interface 40 moves to port 6 and VLAN 300, and the reader then sends them on port 3 tagged 300.
@@ -107,7 +107,7 @@ Second reading
      - Among 16,384 random keys, 0.50 pairs are expected to share h2 and h1 (2^-28 per pair), so 39 % of such tables hold a pair that no displacement can separate.
      - medium
      - Four h1 functions with a 2-bit select per h2 group. The masks give each pair (h2, h1_i) rank 28 and all 76 masks rank 64, so no two keys share all four, and the host picks another select.
-     - ``gen_hash_check`` (passes), ``refmodel_test`` (passes), ``tb_lookup_select_pair`` (not yet written)
+     - ``gen_hash_check`` (passes), ``refmodel_test`` (passes), ``tb_lookup_select_pair`` (passes)
    * - 14
      - The rest of a cut copy leaves as a new frame
      - A transmit-domain reset cuts port 2's copy at byte 700 of 1,500. The reader goes on writing bytes 701 to 1,500 into the emptied FIFO, and the MAC sends them as an 800-byte frame with a valid FCS of its own.
@@ -133,13 +133,13 @@ Found while deriving the specification
      - Port 3's receive clock stops for 1.2 µs with 320 cells of single-copy chains queued. The flush drops its charge to zero at once, the walker needs 3.6 µs to return the cells, and port 3 can charge 320 new cells as soon as its clock returns, so up to 320 cells are held outside every charge and the frames of the other ports find no free cell. Chains of missed frames wait behind that backlog as well.
      - high
      - The copy whose release frees a chain keeps its charge until the walker has returned the chain's last cell, and the walker takes chains that were never admitted before released chains.
-     - Specification, section Buffer reserve, and ``tb_flush_reclaim_reserve`` (not yet written)
+     - Specification, section Buffer reserve, and ``tb_flush_reclaim_reserve`` (passes)
    * - 16
      - Runts drain the free list
      - Three ports that receive 2-byte runts every 32 ns take 94 M cells/s, more than the 90 M/s that the walker returns, so the free list empties and the other five ports drop good frames.
      - medium
      - The receive MAC shows a frame's words to the core only after 60 bytes and withdraws the words of a runt, so a runt takes no cell.
-     - ``tb_runt_storm`` (not yet written)
+     - ``tb_runt_storm`` (fails, a known miss of the receive counters, not of the cells)
 
 Found in place and route
 ------------------------

@@ -55,15 +55,15 @@ Forwarding
    * - ``tb_rewrite_tags``
      - copies with tag inserted, translated and stripped, from tagged, priority-tagged and untagged 64-byte and longer frames, with IP options
      - each copy byte for byte against the model, PCP and DEI kept, padding to 64 bytes after a strip, header checksum equal to a full recomputation, new FCS
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_rpf``
      - entries with ``rpf_check`` set, frames on the expected port and VLAN and on another of each
      - ``RPF_FAIL`` counts only the mismatches, matching frames forwarded
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_ecc_errors``
      - single-bit errors in each of the six entry words and in data and check bits, double errors, single and double errors in cell rows
      - corrected lookups hit and count ``SRAM_CORRECTED``, double errors count ``LOOKUP_UNCORRECTABLE``, a copy with an uncorrectable row leaves at full length with its FCS inverted and counts ``TX_CORRUPTED``, ``IRQ_STATUS.ecc`` set
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_lookup_collisions``
      - 64 keys of different h2 groups that share h1_0, installed by the host procedure of Specification, then traffic for every key
      - every key hits, every bucket holds one entry, no frame reaches another key's legs
@@ -71,11 +71,11 @@ Forwarding
    * - ``tb_lookup_select_pair``
      - two keys with equal h2 and equal h1_0, built from the masks by linear algebra over GF(2), installed by the host procedure
      - the group moves to another select, both keys hit
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_lookup_group_move``
      - an h2 group of six keys moved to a new displacement and select while frames of every key arrive at line rate
      - no frame of the group misses or is misforwarded during the move, the old buckets are invalid afterwards
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_latency_idle_port``
      - 64-byte frames with 32 legs at line rate on ports 0 to 6 (legs on ports 0 to 6), and one frame on port 7 whose copy for idle port 7 is in its fourth group, its end swept cycle by cycle over the 672 ns period of the other ports
      - last bit in to first preamble bit out at most 2 µs, reported as the largest of the sweep against the 1.35 µs derived, end of frame to refcount retire at most 1,002 ns
@@ -99,7 +99,7 @@ Receive checks and faults
    * - ``tb_header_checks``
      - one frame for each row of Frame acceptance: bad preamble bytes, no preamble, version, IHL 4 and 15, total length one above and below the limits, bad checksum, unicast and broadcast, wrong group MAC, ARP, IPv6, two tags, 0x88A8, PAUSE, 224.0.0.0/24, VID 0
      - each frame counted under its counter alone, in the stated order when two checks fail, no cell kept
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_rx_bad_frames``
      - frames truncated by RX_DV at every length class, bad FCS at 64, 65, 69 and 1,522 bytes, RX_ER at the first and last byte, 1,523-byte frames, mixed with good traffic
      - ``RX_RUNT``, ``RX_FCS_ERROR``, ``RX_ERROR`` and ``RX_TOO_LONG`` as the model counts them, no copy of a bad frame, good frames unaffected
@@ -185,10 +185,14 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_reset_host``
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
-     - not yet run
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_pll_unlock``
+     - LOCK of the upper-left PLL model taken away for 10 µs in mid-traffic, then LOCK of the upper-right one, each followed by host accesses from the first cycles after ``core_ready``
+     - ``STATUS.core_pll_locked`` or ``tx_pll_locked`` reads 0 and ``core_ready`` 0 while the lock is lost, and ``sram_ready`` 0 for the upper-left PLL, accesses refused with 0xDEAD and ``STATUS.refused``, no unpredicted frame leaves, tables and counters read 0 after ``core_ready``, the first access after it is executed once, traffic resumes after the tables are written again, drain check. The PLL model keeps its outputs running while LOCK is low
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_core_reset_lookup``
      - a core reset while a lookup is in flight, swept over every word of the lookup and over the crossings

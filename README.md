@@ -66,15 +66,19 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: 28 of 29 short top-level tests against the bit-exact reference model (forwarding,
-  32-leg fan-out on one port, on all ports and all pruned, lookup collisions, latency to an idle port,
-  bad frames, thresholds, drain, every domain reset alone, receive clock loss, link loss during
-  dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
-  transmit reset in mid-copy, two-cell copies, the reserve, a 100 us jabber and reclaim under a
-  flush), with `tb_runt_storm` failing as a listed known miss, every unit test, 123 reference-model
-  cases, the skeleton in Verilator and four-state Icarus, and the checks of the project's checks.
-- `make test-top-full` passes 28 of the 29 tests at full length in 8 min 38 s with six side by side,
-  with `tb_runt_storm` failing as in the short run. Its first run on the RTL of `54755a4` failed
+- `make test` passes (on `eda6a8a`, 7 min 57 s with three jobs): 36 of 37 short top-level tests
+  against the bit-exact reference model (forwarding, 32-leg fan-out on one port, on all ports and all
+  pruned, lookup collisions, a key pair that shares h2 and h1_0, an h2 group moved under line-rate
+  traffic, latency to an idle port, bad frames, header checks, thresholds, tag rewrite, RPF, SECDED
+  errors in SRAM words and in cell rows, drain, every domain reset alone, both PLLs losing lock, a
+  host-domain reset, receive clock loss, link loss during dispatch, record epochs, an SRAM reset
+  inside a commit, a core reset with lookups in flight, a transmit reset in mid-copy, two-cell
+  copies, the reserve, a 100 us jabber and reclaim under a flush), with `tb_runt_storm` failing as a
+  listed known miss, every unit test, 123 reference-model cases, the skeleton in Verilator and
+  four-state Icarus, and the checks of the project's checks.
+- `make test-top-full` passes 36 of the 37 tests at full length on `eda6a8a` in 27 min 55 s with
+  three side by side (28 of 29 in 8 min 38 s with six before the eight newest tests), with
+  `tb_runt_storm` failing as in the short run. Its first run on the RTL of `54755a4` failed
   `tb_core_reset_lookup` on a scoreboard fault (a copy cut by a core reset was expected in
   `TX_FRAMES`), which is fixed and planted in `bench_check`.
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
@@ -116,6 +120,8 @@ Each line gives the figure and, where it is known, the cause.
 - `.ci/run` takes 25 to 31 minutes (1,623 s on `7260134` on an otherwise idle machine, 1,506 s on
   `85d17a5` and 1,835 s on `a4c181f` beside other jobs) against the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
   three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
+  The eight top-level tests added on `eda6a8a` take 4 to 28 s each in their short runs, which adds
+  to every one of those `make test` runs. `.ci/run` has not been run on `eda6a8a`.
 - Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlists of `54755a4`
   on seeds 1 to 3 and of `e777c21` on seeds 1 and 2): core clock 49.9 to 52.7 MHz against 90, SRAM
   clock 97.0 to 106.0 MHz against 150, transmit clock 100.2 to 108.3 MHz against 125, receive clocks
@@ -147,10 +153,13 @@ Each line gives the figure and, where it is known, the cause.
   `RX_RUNT` loses runts (978 of 1,200 on port 3 in the short run) and an event queue of
   `host_counters` overflows. No runt takes a cell and every good frame is forwarded. The
   specification gives no receive-counter event rate, and design review finding 16 covered cells only.
-- The PLL-unlock reset, the h2 group move and the select-pair tests of the test plan are not written
-  at top level (the lookup unit test moves an h2 group under traffic and the reference model
-  separates a pair that shares h1_0 and h2). `tb_flush_reclaim_reserve` cannot see the walker's order
-  from outside and checks only its consequence on `PORT_CHARGE`.
+- The PLL model keeps its outputs running while its LOCK is low, so `tb_pll_unlock` shows the
+  resets that a lost lock causes but not the design on a stopped or unstable clock.
+- `tb_flush_reclaim_reserve` cannot see the walker's order from outside and checks only its
+  consequence on `PORT_CHARGE`.
+- `make tb-top-lint` fails on four VARHIDDEN warnings of Verilator `-Wall` (`encode` in
+  `rtl/buffer/cell_buffer.sv` and `wait_limit` in `tb/top/host_bus_model.sv`), which are there on
+  `271ca76` as well. Its Icarus and slang steps pass when run alone. It is not part of `.ci/run`.
 - The short `tb_flush_reclaim_reserve` takes 52 s alone and about 70 s beside other tests, mostly
   reading the counters of 226 interfaces.
 - The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
