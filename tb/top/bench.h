@@ -27,6 +27,7 @@ struct FrameSpec {
   int ip_length = -1;       // -1 fills the frame
   int vid = -1;             // -1 sends untagged
   unsigned pcp = 0;
+  bool dei = false;
   unsigned ttl = 64;
   unsigned ihl = 5;
   bool bad_fcs = false;
@@ -143,6 +144,9 @@ Case load_case(const std::string& path, bool full);
 // keys that share h1_0 and differ in h2
 std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random);
 
+// keys that share h2, and with share_h1_0 h1_0 as well, built from the masks over GF(2)
+std::vector<uint64_t> same_group_keys(unsigned count, bool share_h1_0, std::mt19937& random);
+
 // frame bytes with FCS, and the marker that names its port and sequence number
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence);
 bool find_marker(const Bytes& frame, unsigned& port, uint32_t& sequence);
@@ -189,6 +193,9 @@ struct Packet {
   bool planted = false;
   int aborted = 0;          // 1: aborted by a receive reset, 2: aborted or lost uncounted
   bool resolved = false;
+  unsigned corrected_quarters = 0;      // cell row quarters with one bit flipped, corrected at every copy
+  unsigned uncorrectable_quarters = 0;  // quarters with two, which send every copy with its FCS inverted
+  Bytes damaged;                        // the stored bytes as the uncorrectable quarters leave them
   std::vector<Outcome> outcomes;
   unsigned seen = 0;
 };
@@ -256,6 +263,7 @@ class Scoreboard {
   size_t open_window(Disturbance kind, int port, double now);
   void close_window(size_t window, double now) { windows_.at(window).end = now; }
   void abort_frame(unsigned port, uint32_t sequence, bool exact);
+  bool damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits);
   void wipe(double now);
 
   // close the run, then compare the counters that the host read
@@ -298,6 +306,9 @@ class Scoreboard {
   std::array<uint64_t, kPorts> frames_out_{};
   std::array<uint64_t, kPorts> bytes_out_{};
   std::array<uint64_t, kPorts> cut_out_{};
+  std::array<uint64_t, kPorts> corrupted_out_{};
+  uint64_t buffer_corrected_ = 0;
+  uint64_t buffer_uncorrectable_ = 0;
   std::array<double, kPorts> first_start_{};
   std::array<double, kPorts> last_start_{};
   std::array<unsigned, kPorts> max_gap_{};

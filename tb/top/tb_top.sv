@@ -150,13 +150,39 @@ module tb_top;
     host.read(address, data, wait_limit(address));
   endtask
 
+  // Cell buffer rows, searched for a frame's marker at bytes 2 to 7 and changed one bit at a time to
+  // plant SECDED errors. Each bank searches its own rows when row_search is triggered. The skeleton
+  // core has no cell buffer, so only the router build defines TB_ROUTER_CORE.
+  logic [7:0] row_port;
+  int row_number, row_bit, row_found, row_matches;
+  event row_search, row_flip;
+
+`ifdef TB_ROUTER_CORE
+  for (genvar bank = 0; bank < 11; bank++) begin : buffer_bank
+    always @(row_search) begin
+      logic [47:0] marker_bytes;
+      for (int row = 0; row < 512; row++) begin
+        marker_bytes = {dut.core.buffer.banks[bank].slices[1].memory[row][27:0],
+                        dut.core.buffer.banks[bank].slices[0].memory[row][35:16]};
+        if (marker_bytes == {8'(row_number), 8'(row_number >> 8), 8'(row_number >> 16), 8'(row_number >> 24), row_port,
+                             8'h7B}) begin
+          row_found = bank * 512 + row;
+          row_matches++;
+        end
+      end
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : buffer_slice
+      always @(row_flip)
+        if (row_found / 512 == bank && row_bit / 36 == slice)
+          dut.core.buffer.banks[bank].slices[slice].memory[row_found % 512] ^= 36'(1) << (row_bit % 36);
+    end
+  end
+`endif
+
   // run the register accesses and timed steps that the scoreboard planned
   task automatic run_host_ops();
-    // the scoreboard applies the mask itself
-    /* verilator lint_off UNUSEDSIGNAL */
-    int mask;
-    /* verilator lint_on UNUSEDSIGNAL */
-    int kind, address, data, limit_us;
+    int kind, address, data, mask, limit_us;
     logic [15:0] value;
     logic [71:0] word;
     realtime deadline, watch_end, read_start;
@@ -208,6 +234,20 @@ module tb_top;
           end while ($realtime < watch_end);
         end
         14: pause_receive_clock(address, data);
+        15: set_pll_lock(address, data != 0);
+        16: pulse_host_reset(address, data);
+        17: sram.poke(19'(address), sram.peek(19'(address)) ^ (72'(1) << data));
+        18: begin
+          row_port = 8'(address);
+          row_number = data;
+          row_bit = mask;
+          row_matches = 0;
+          -> row_search;
+          #1;
+          if (row_matches == 1) -> row_flip;
+          #1;
+          tb_op_value(row_matches == 1 ? row_found : -1);
+        end
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
@@ -408,6 +448,27 @@ module tb_top;
       6: phy_port[6].phy.clock_running = running;
       default: phy_port[7].phy.clock_running = running;
     endcase
+  endfunction
+
+  // Pull host_reset_n low for WIDTH ns, DELAY ns from now, in the background, so that the next host
+  // step can be an access that the reset cuts. A negative delay asks for an idle bus at once.
+  task automatic pulse_host_reset(input int delay, input int width);
+    fork
+      begin
+        #((delay < 0 ? 0 : delay) * 1000.0);
+        host_reset_n = 1'b0;
+        if (delay < 0) tb_check(int'(host_cs_n), "host reset meant for an idle bus came during an access");
+        else tb_check(int'(!host_cs_n), "host reset meant for an access came on an idle bus");
+        #(width * 1000.0);
+        host_reset_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // take LOCK of one PLL model away or give it back, 0 the upper-left and 1 the upper-right PLL
+  function automatic void set_pll_lock(input int pll, input bit locked);
+    if (pll == 0) dut.clocks.core_pll.lock_lost = !locked;
+    else dut.clocks.tx_pll.lock_lost = !locked;
   endfunction
 
   `include "tb_models.svh"

@@ -20,7 +20,8 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 	tb_reset_core tb_host_core_reset tb_reset_sram tb_reset_tx tb_reset_rx tb_rx_clock_loss tb_link_down_dispatch \
 	tb_record_update_queued tb_record_two_updates tb_sram_reset_commit tb_core_reset_lookup tb_tx_reset_mid_copy \
 	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_burst_storm tb_jabber tb_flush_reclaim_reserve \
-	$(TB_LIFETIME_CASES)
+	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
+	tb_ecc_errors $(TB_LIFETIME_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
@@ -46,7 +47,7 @@ $(TB_TOP_BUILD)/skeleton/tb_top: $(SKELETON_FILES) $(TB_TOP_SOURCES) $(TB_TOP_CP
 $(TB_TOP_BUILD)/router/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) tb/top/lifetime_probe.sv $(TB_TOP_CPP) \
 		$(TB_TOP_HEADERS) tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
 	mkdir -p $(TB_TOP_BUILD)/router
-	$(TB_TOP_VERILATOR) -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
+	$(TB_TOP_VERILATOR) +define+TB_ROUTER_CORE -Mdir $(TB_TOP_BUILD)/router -o tb_top tb/sim/ecp5_models.sv $(ROUTER_FILES) \
 	  $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/lifetime_probe.sv $(abspath $(TB_TOP_CPP)) \
 	  > $(TB_TOP_BUILD)/router/build.log
 
@@ -89,8 +90,8 @@ test-top-probes: $(TB_TOP_BUILD)/router/tb_top
 
 # lint the testbench with all three front ends, Icarus on the models only because it has no DPI
 tb-top-lint:
-	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY lint/verilator.vlt -Itb/top --top-module tb_top \
+	verilator --lint-only -Wall --timing -Wno-BLKSEQ -Wno-ZERODLY +define+TB_ROUTER_CORE lint/verilator.vlt -Itb/top --top-module tb_top \
 	  tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/lifetime_probe.sv
 	iverilog -g2012 -o /dev/null rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv $(TB_TOP_MODELS)
-	tb/top/slang_lint.sh -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv \
+	tb/top/slang_lint.sh -DTB_ROUTER_CORE -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv \
 	  tb/top/lifetime_probe.sv --top tb_top
