@@ -172,10 +172,15 @@ module tb_top;
       end
     end
 
+    // Bits are named as data bits 0 to 255 and check bits 256 to 287, and each quarter is stored
+    // beside its check byte, in bits 72q to 72q + 71 of the row.
     for (genvar slice = 0; slice < 8; slice++) begin : buffer_slice
-      always @(row_flip)
-        if (row_found / 512 == bank && row_bit / 36 == slice)
-          dut.core.buffer.banks[bank].slices[slice].memory[row_found % 512] ^= 36'(1) << (row_bit % 36);
+      always @(row_flip) begin
+        int stored_bit;
+        stored_bit = row_bit < 256 ? 72 * (row_bit / 64) + row_bit % 64 : 72 * ((row_bit - 256) / 8) + 64 + (row_bit - 256) % 8;
+        if (row_found / 512 == bank && stored_bit / 36 == slice)
+          dut.core.buffer.banks[bank].slices[slice].memory[row_found % 512] ^= 36'(1) << (stored_bit % 36);
+      end
     end
   end
 `endif
