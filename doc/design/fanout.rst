@@ -275,32 +275,30 @@ The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and rou
 ========================  ==========  ====================================================
 Resource                  Used        Note
 ========================  ==========  ====================================================
-LUT4                      16,011      yosys ``stat``, of which about 8,900 in the lanes
+LUT4                      15,982      yosys ``stat``, of which about 8,900 in the lanes
 CCU2C (carry pairs)       2,035       yosys ``stat``
-TRELLIS_COMB              21,679      nextpnr, LUT4 and carry halves together
-TRELLIS_FF                14,088
+TRELLIS_COMB              21,650      nextpnr, LUT4 and carry halves together
+TRELLIS_FF                14,087
 DP16KD                    40          32 in the lanes, 8 in the drop banks
 MULT18X18D, LUT RAM       0, 0
 ========================  ==========  ====================================================
 
 The lanes take 16 x 558 LUT4 (8,928, from a yosys run of ``leg_lane`` alone), about the 8,800 LUTs that the product requirements give them. Compaction (2,108 LUT4), admission (3,866 LUT4 and 1,019 carry pairs) and the drop banks, folds and ADMIT queue (about 800 LUT4) come to about 6,800 against the 2,500 given for compaction and the copy scheduler. Most of that is the packing of each port's legs into slot order, which ``bundle_t`` requires, and the nine candidate charges per port that keep the charge loop short.
 
-The resources above are those of the current RTL, with the group select in two levels, on seed 1,
-where the unit reaches 133.32 MHz with the charge loop of a port as its worst path (7.50 ns, 5.67 ns
-of it routing). The table below comes from an earlier netlist, before the lanes and banks had reset
-and phase copies of their own (12,556 flip-flops and 21,438 logic cells), placed and routed with
-four seeds. Seeds 2 to 4 have not been run on the current RTL.
+The resources above and the table below are those of the RTL of ``271ca76``, with the group select in
+two levels and one fold turn signal, placed and routed with four seeds.
 
 =====  ============  =====================================================
 Seed   Fmax (MHz)    Critical path
 =====  ============  =====================================================
-1      126.39        packet facts to a lane's prune count request
-2      130.60        charge loop of one port
-3      128.30        packet facts to a lane's survivor flag
-4      130.09        charge limit to a bundle word
+1      122.59        a port's charge to the clear of its bundle word
+2      121.48        a port's charge to its last admitted copy
+3      135.03        a port's room to its offered copies
+4      131.51        a port's charge to its fit for a copy count
 =====  ============  =====================================================
 
-Every seed meets 120 MHz, and the slowest leaves 5 % above it. Routing takes 5.6 to 6.3 ns of each critical path. The copies of the packet facts in the sixteen lanes are identical, so yosys merges them into one set of registers.
+Every seed meets 120 MHz, and the slowest leaves 1.2 % above it, all four through the charge loop of
+the admission. Routing takes 5.1 to 6.4 ns of each critical path. The copies of the packet facts in the sixteen lanes are identical, so yosys merges them into one set of registers.
 
 The unit reached this in eight runs of seed 1 (seeds 1 to 4 from run 6), each fixing the critical path of the run before:
 
