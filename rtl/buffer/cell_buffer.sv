@@ -67,37 +67,34 @@ module cell_buffer
   localparam logic [255:0] UNCORRECTABLE = uncorrectable_syndromes();
 
   // write path
-  logic [PORTS-1:0] held_valid;
-  cell_t [PORTS-1:0] held_cell;
-  logic [PORTS-1:0] held_half;
-  logic [PORTS-1:0][ROW_BITS-1:0] held_data;
   logic [PORTS-1:0] write_grant;
   logic [SLICES:0][PORTS-1:0] selected_port;
+  cell_t granted_cell;
+  logic granted_half;
 
-  // Hold one row per port, so that the row mux is fed from registers inside the buffer and
-  // write_ready is a register. A port can then hand over a row every second cycle.
-  assign write_ready = reset ? '0 : ~held_valid;
+  // Grant a row straight from its parser's outgoing register. The parser keeps the row through
+  // the cycle after the grant, in which the row mux reads it.
+  assign write_ready = write_grant;
 
-  // Grant a held row one cycle before it is selected, because the grant fans out to every
-  // bit of the row mux. The row stays put in that cycle since its port is not ready yet.
   buffer_arbiter #(.REQUESTERS(PORTS)) write_arbiter (
-    .clock, .reset, .request(held_valid), .enable(!reset), .grant(write_grant));
+    .clock, .reset, .request(write_valid), .enable(!reset), .grant(write_grant));
 
+  // take the cell and half of the granted row at the grant
   always_ff @(posedge clock) begin
-    for (int port = 0; port < PORTS; port++)
-      if (write_valid[port] && write_ready[port]) begin
-        held_valid[port] <= 1'b1;
-        held_cell[port] <= write_cell[port];
-        held_half[port] <= write_half[port];
-        held_data[port] <= write_data[port];
-      end else if (write_grant[port]) begin
-        held_valid[port] <= 1'b0;
-      end
-    if (reset) held_valid <= '0;
+    cell_t cell_number;
+    logic half;
+    cell_number = '0;
+    half = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      cell_number = cell_number | (write_cell[port] & {CELL_BITS{write_grant[port]}});
+      half = half | (write_half[port] & write_grant[port]);
+    end
+    granted_cell <= cell_number;
+    granted_half <= half;
   end
 
-  // Register the grant once per bit slice of the row mux and once for the cell number, and keep
-  // the copies apart, so that no select net spans the whole mux.
+  // Register the grant once per bit slice of the row mux and once for the valid, and keep the
+  // copies apart, so that no select net spans the whole mux.
   for (genvar copy = 0; copy <= SLICES; copy++) begin : select_copies
     (* keep *) always_ff @(posedge clock)
       if (reset) selected_port[copy] <= '0;
@@ -120,20 +117,13 @@ module cell_buffer
   logic [ROW_BITS-1:0] write_accept_data;
 
   always_ff @(posedge clock) begin
-    cell_t cell_number;
-    logic half;
     logic [ROW_BITS-1:0] data;
-    cell_number = '0;
-    half = 1'b0;
     data = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      cell_number = cell_number | (held_cell[port] & {CELL_BITS{selected_port[SLICES][port]}});
-      half = half | (held_half[port] & selected_port[SLICES][port]);
-      data = data | (held_data[port] & data_select[port]);
-    end
+    for (int port = 0; port < PORTS; port++)
+      data = data | (write_data[port] & data_select[port]);
     write_accept_valid <= selected_port[SLICES] != '0;
-    write_accept_cell <= cell_number;
-    write_accept_half <= half;
+    write_accept_cell <= granted_cell;
+    write_accept_half <= granted_half;
     write_accept_data <= data;
     if (reset) write_accept_valid <= 1'b0;
   end
