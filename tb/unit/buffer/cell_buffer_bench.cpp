@@ -23,8 +23,8 @@ constexpr int kCells = 2816;
 constexpr int kRows = 2 * kCells;
 constexpr int kBanks = 11;
 constexpr int kReadLatency = 7;
-// a held row waits for up to seven other ports and is stored three cycles after its grant
-constexpr int kWriteSettle = kPorts + 4;
+// a row is stored at the edge that ends the third cycle after its handshake
+constexpr int kWriteSettle = 4;
 constexpr int kFairnessBound = kPorts;
 
 using Row = std::array<uint64_t, 4>;
@@ -64,6 +64,7 @@ class Bench {
 #undef SLICE
     model_.resize(kRows);
     written_.assign(kRows, false);
+    write_cycle_.assign(kRows, 0);
     write_locks_.assign(kRows, 0);
     read_locks_.assign(kRows, 0);
   }
@@ -88,8 +89,9 @@ class Bench {
     dut_->read_valid = 0;
     for (auto& offer : writers_) offer = Offer{};
     for (auto& offer : readers_) offer = Offer{};
-    for (auto& offer : slots_) offer = Offer{};
-    granted_writes_.clear();
+    for (auto& offer : held_) offer = Offer{};
+    for (auto& offer : next_held_) offer = Offer{};
+    taken_writes_.clear();
     settling_writes_.clear();
     older_writes_.clear();
     for (auto& queue : expected_) queue.clear();
@@ -101,13 +103,14 @@ class Bench {
   void step() {
     drive();
     dut_->eval();
-    check_write_grant();
     check_grants();
     check_response();
     edge();
     for (int row : settling_writes_) write_locks_[row]--;
     older_writes_ = settling_writes_;
-    settling_writes_ = granted_writes_;
+    settling_writes_ = taken_writes_;
+    held_ = next_held_;
+    for (auto& offer : next_held_) offer = Offer{};
   }
 
   void idle(int cycles) {
@@ -129,14 +132,15 @@ class Bench {
 
   Row random_row() { return {random_(), random_(), random_(), random_()}; }
 
+  // a port keeps its row on write_data in the cycle after its handshake and offers nothing then
   bool offer_write(int port, int row, const Row& data) {
-    if (writers_[port].valid || read_locks_[row] || write_locks_[row]) return false;
+    if (!writer_free(port) || read_locks_[row] || write_locks_[row]) return false;
     writers_[port] = Offer{true, row, data, 0};
     write_locks_[row]++;
     return true;
   }
 
-  // a row may be read from the second cycle after its write was granted
+  // a row may be read from the second cycle after its write handshake
   bool offer_read(int port, int row) {
     if (readers_[port].valid || !written_[row] || write_locks_[row]) return false;
     readers_[port] = Offer{true, row, {}, 0};
@@ -144,11 +148,12 @@ class Bench {
     return true;
   }
 
-  bool writer_free(int port) const { return !writers_[port].valid; }
+  bool writer_free(int port) const { return !writers_[port].valid && !held_[port].valid; }
   bool reader_free(int port) const { return !readers_[port].valid; }
   int pick_row() { return int(random_() % kRows); }
   uint64_t random() { return random_(); }
   long responses() const { return responses_; }
+  long earliest_reads() const { return earliest_reads_; }
 
   // storage word of a row, gathered from the slices of its bank, with quarter q and its check
   // byte in bits 72q to 72q + 71
@@ -199,7 +204,7 @@ class Bench {
 
   // hold reset with traffic in flight, then offer in the first cycle after it
   void reset_in_flight(int cycles) {
-    // rows still held and the rows granted in the two cycles before the reset may be lost
+    // the rows taken in the two cycles before the reset may be lost
     for (int row : older_writes_) written_[row] = false;
     older_writes_.clear();
     for (int row : settling_writes_) {
@@ -207,19 +212,16 @@ class Bench {
       write_locks_[row]--;
     }
     settling_writes_.clear();
-    for (auto& slot : slots_) {
-      if (slot.valid) {
-        written_[slot.row] = false;
-        write_locks_[slot.row]--;
-      }
-      slot = Offer{};
-    }
+
+    // keep offering, and check that no offer is taken
     dut_->reset = 1;
     for (int cycle = 0; cycle < cycles; cycle++) {
+      drive();
       dut_->eval();
       score.check(dut_->write_ready == 0 && dut_->read_ready == 0, "a port was ready during reset");
       score.check(cycle == 0 || dut_->response_valid == 0, "a response during reset");
       edge();
+      for (auto& offer : held_) offer = Offer{};
     }
     dut_->reset = 0;
     for (auto& offer : writers_)
@@ -253,9 +255,14 @@ class Bench {
         for (int quarter = 0; quarter < 4; quarter++)
           set_bits(dut_->write_data, 256 * port + 64 * quarter, 64, write.data[quarter]);
       } else {
-        // idle ports carry junk so that a mux fault shows
+        // Drive junk on idle ports so that a mux fault shows. In the cycle after a handshake
+        // only the data of the row stay, because the buffer takes the cell and half at the
+        // handshake and reads the data one cycle later.
         set_bits(dut_->write_cell, 12 * port, 12, random_() % kCells);
-        set_bits(dut_->write_data, 256 * port, 64, random_());
+        set_bits(dut_->write_half, port, 1, random_());
+        const Offer& held = held_[port];
+        for (int quarter = 0; quarter < 4; quarter++)
+          set_bits(dut_->write_data, 256 * port + 64 * quarter, 64, held.valid ? held.data[quarter] : random_());
       }
       const Offer& read = readers_[port];
       if (read.valid) {
@@ -270,28 +277,12 @@ class Bench {
     dut_->read_valid = read_valid;
   }
 
-  // follow each held row to its grant, which the read rule depends on
-  void check_write_grant() {
-    granted_writes_.clear();
-    uint32_t grant = dut_->rootp->cell_buffer__DOT__write_grant;
-    score.check(__builtin_popcount(grant) <= 1, "two held rows granted in one cycle");
-    for (int port = 0; port < kPorts; port++) {
-      Offer& slot = slots_[port];
-      bool granted = grant & (1u << port);
-      score.check(!granted || slot.valid, "port %d granted with no row held", port);
-      if (!slot.valid) continue;
-      if (granted) {
-        granted_writes_.push_back(slot.row);
-        slot.valid = false;
-      } else {
-        slot.waited++;
-        score.check(slot.waited < kFairnessBound, "held row of port %d waited %d cycles", port, slot.waited);
-      }
-    }
-  }
-
   void check_grants() {
     uint32_t write_ready = dut_->write_ready, read_ready = dut_->read_ready;
+    taken_writes_.clear();
+    score.check((write_ready & ~dut_->write_valid & 0xFF) == 0, "write_ready without write_valid");
+    score.check(__builtin_popcount(write_ready) <= 1, "two writes granted in one cycle");
+    score.check(dut_->write_valid == 0 || write_ready != 0, "writes offered and none granted");
     score.check((read_ready & ~dut_->read_valid & 0xFF) == 0, "read_ready without read_valid");
     score.check(__builtin_popcount(read_ready) <= 1, "two reads granted in one cycle");
     score.check(dut_->read_valid == 0 || read_ready != 0, "reads offered and none granted");
@@ -302,13 +293,14 @@ class Bench {
         if (write_ready & (1u << port)) {
           model_[write.row] = write.data;
           written_[write.row] = true;
+          write_cycle_[write.row] = cycle_;
           flags_.erase(write.row);
-          slots_[port] = Offer{true, write.row, write.data, 0};
+          next_held_[port] = write;
+          taken_writes_.push_back(write.row);
           write.valid = false;
         } else {
-          // the slot waits for up to seven grants, then frees one cycle later
           write.waited++;
-          score.check(write.waited <= kFairnessBound, "writer %d waited %d cycles", port, write.waited);
+          score.check(write.waited < kFairnessBound, "writer %d waited %d cycles", port, write.waited);
         }
       }
       Offer& read = readers_[port];
@@ -321,6 +313,7 @@ class Bench {
             entry.uncorrectable = flags->second.second;
           }
           expected_[port].push_back(entry);
+          if (cycle_ == write_cycle_[read.row] + 2) earliest_reads_++;
           read.valid = false;
         } else {
           read.waited++;
@@ -372,17 +365,20 @@ class Bench {
   std::array<std::array<VlUnpacked<QData, 512>*, kSlices>, kBanks> bank_memory_{};
   std::vector<Row> model_;
   std::vector<bool> written_;
+  std::vector<uint64_t> write_cycle_;
   std::vector<int> write_locks_, read_locks_;
-  std::vector<int> granted_writes_;
+  std::vector<int> taken_writes_;
   std::vector<int> settling_writes_;
   std::vector<int> older_writes_;
-  std::array<Offer, kPorts> slots_{};
+  std::array<Offer, kPorts> held_{};
+  std::array<Offer, kPorts> next_held_{};
   std::map<int, std::pair<uint32_t, uint32_t>> flags_;
   std::array<Offer, kPorts> writers_{};
   std::array<Offer, kPorts> readers_{};
   std::array<std::deque<Expected>, kPorts> expected_{};
   uint64_t cycle_ = 0;
   long responses_ = 0;
+  long earliest_reads_ = 0;
 };
 
 // write every row through all ports, then read every row back
@@ -406,10 +402,12 @@ void sweep(Bench& bench) {
   bench.score.end(summary);
 }
 
-// every port writes at once, and each row is read as early as the read rule allows
+// every port offers at once, and each row is read as early as the read rule allows
 void write_then_read(Bench& bench) {
-  bench.score.begin("read at the earliest cycle after the write grant");
-  for (int trial = 0; trial < 32; trial++) {
+  bench.score.begin("read at the earliest cycle after the write handshake");
+  constexpr int kTrials = 32;
+  long before = bench.earliest_reads();
+  for (int trial = 0; trial < kTrials; trial++) {
     std::array<int, kPorts> rows{};
     for (int port = 0; port < kPorts; port++) {
       do rows[port] = bench.pick_row();
@@ -423,7 +421,14 @@ void write_then_read(Bench& bench) {
     }
     bench.drain();
   }
-  bench.score.end();
+
+  // check that every read was accepted exactly two cycles after its row's handshake
+  long earliest = bench.earliest_reads() - before;
+  bench.score.check(earliest == kTrials * kPorts, "%ld of %d reads accepted at r = h + 2", earliest,
+                    kTrials * kPorts);
+  char summary[64];
+  std::snprintf(summary, sizeof summary, "(%ld reads at r = h + 2)", earliest);
+  bench.score.end(summary);
 }
 
 // single and double errors planted in the stored rows, a kind per quarter
