@@ -265,6 +265,15 @@ int main(int argc, char** argv) {
   std::deque<size_t> free_cells;
   std::set<size_t> owned;
   std::map<size_t, std::vector<uint8_t>> memory;  // row 2 * cell + half
+
+  // The cell buffer takes a row's cell and half at the handshake and its data one cycle later.
+  struct TakenRow {
+    bool valid = false;
+    size_t cell = 0;
+    unsigned half = 0;
+    Bytes data;
+  };
+  TakenRow taken_row;
   for (size_t cell = 0; cell < 2816; cell += 7) free_cells.push_back(cell);
   size_t pool_size = free_cells.size();
   size_t hidden = 0;  // cells kept out of reach to empty the free list
@@ -381,7 +390,12 @@ int main(int argc, char** argv) {
       }
     }
 
-    // rows
+    // rows, stored with the data seen in the cycle after the handshake
+    if (taken_row.valid) {
+      check(row == taken_row.data, "row_data kept through the cycle after its handshake");
+      memory[2 * taken_row.cell + taken_row.half] = row;
+      taken_row.valid = false;
+    }
     if (row_taken && std::getenv("INGRESS_TRACE"))
       std::printf("trace %llu: row cell %zu half %u\n", (unsigned long long)cycle, row_cell, row_half);
     if (alloc_taken && std::getenv("INGRESS_TRACE"))
@@ -395,7 +409,7 @@ int main(int argc, char** argv) {
         known = known || std::find(release.chain.begin(), release.chain.end(), row_cell) != release.chain.end();
       check(known, "row written into a cell of its chain");
       check(owned.count(row_cell) == 1, "row written into an owned cell");
-      memory[2 * row_cell + row_half] = row;
+      taken_row = {true, row_cell, row_half, row};
     }
 
     // requests, checked against the model, content checked once the last row has landed
@@ -716,7 +730,7 @@ int main(int argc, char** argv) {
       uint64_t word = word_queue.front().second;
       dut->word = word;
     }
-    dut->row_ready = chance(row_probability);
+    dut->row_ready = dut->row_valid && chance(row_probability);
     dut->alloc_ready = chance(alloc_probability);
     dut->alloc_empty = free_cells.size() <= hidden;
     dut->alloc_cell = free_cells.size() <= hidden ? 0 : unsigned(free_cells.front());
