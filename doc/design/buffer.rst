@@ -18,10 +18,10 @@ Port                           Direction  Meaning
 =============================  =========  ==================================================================
 ``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
 ``write_valid[p]``             in         parser ``p`` offers a row
-``write_ready[p]``             out        the holding register of port ``p`` is empty, an offered row is taken
-``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``)
+``write_ready[p]``             out        the row of parser ``p`` is taken at this edge
+``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``), taken at the handshake
 ``write_half[p]``              in         0 for bytes 0 to 31 of the cell, 1 for bytes 32 to 63
-``write_data[p]``              in         256 data bits, byte ``k`` in bits ``8k+7:8k``
+``write_data[p]``              in         256 data bits, byte ``k`` in bits ``8k+7:8k``, read in the cycle after the handshake
 ``read_valid[p]``              in         reader ``p`` asks for a row
 ``read_ready[p]``              out        the request of reader ``p`` is taken at this edge
 ``read_cell[p]``               in         cell number (``cell_t``)
@@ -38,19 +38,20 @@ The response bus has no ready. A reader must take its row in the cycle that ``re
 Write path
 ~~~~~~~~~~
 
-Each parser port has a one-row holding register, and ``write_ready[p]`` is high exactly while that register is empty. It depends on that register and on ``reset`` only, never on ``write_valid``. The arbiter grants one full holding register per cycle, and the register is free again one cycle after its grant, so each port can hand over a row every second cycle. A parser needs one row every eight cycles.
+``write_ready`` is the write arbiter's grant among the ports that assert ``write_valid`` in the same cycle, so it is high for at most one port per cycle and never for a port that does not offer. The buffer holds no row of its own. It takes the cell number and half of the granted row at the edge that ends the handshake cycle ``h``, and it reads the 256 data bits from ``write_data`` of that port in cycle ``h + 1``. A writer must therefore keep ``write_valid``, ``write_cell``, ``write_half`` and ``write_data`` constant until ``write_ready`` is high, and keep ``write_data`` constant through cycle ``h + 1``. Because ``write_ready`` depends on ``write_valid`` in the same cycle, ``write_valid`` must not depend on ``write_ready``.
+
+The ingress parser drives the row from its outgoing row register and keeps it through cycle ``h + 1``, because a word that would load that register stalls while the register is full, and the register is freed only at the handshake (Ingress parser, section Stalls). A parser that keeps ``write_valid`` high waits for at most seven other ports, so a row offered in cycle ``o`` is taken in a cycle ``h`` with ``o ≤ h ≤ o + 7``. A parser needs one row every eight cycles.
 
 =========  ==========================================================================
 Cycle      Write step
 =========  ==========================================================================
-``t``      the row is taken into the port's holding register
-``g``      the arbiter grants the register, ``t + 1 ≤ g ≤ t + 8``
-``g + 1``  the row is selected from the granted register, and the port is ready again
-``g + 2``  the selected row is registered
-``g + 3``  the row and its check bits are registered, with the bank enables and row address once per slice
+``h``      the arbiter grants the row, ``write_ready`` is high, and the grant, cell and half are registered
+``h + 1``  the row is selected from ``write_data`` of the granted port and registered
+``h + 2``  the row and its check bits are registered, with the bank enables and row address once per slice
+``h + 3``  the addressed bank stores the row at the edge that ends this cycle
 =========  ==========================================================================
 
-The bank stores the row at the edge that ends cycle ``g + 3``. A held row waits for at most seven other ports, which gives the bound on ``g``. The grant is registered before it selects the row, once for each 36-bit slice of the row and once for the cell number, because it fans out to all 269 bits of the 8:1 row multiplexer. The row cannot change in cycle ``g + 1``, because its port is only then ready again and a new row arrives one edge later.
+The grant is registered before it selects the row, once for each 36-bit slice of the row and once for the valid, because it fans out to all 256 bits of the 8:1 row multiplexer. The cell number and half are selected by the grant itself in cycle ``h``, because they are only 13 bits wide and the writer may change them after the handshake.
 
 Read path
 ~~~~~~~~~
@@ -75,26 +76,26 @@ The read latency is exactly seven cycles from the cycle in which ``read_ready`` 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-In this table ``g`` is the grant cycle of the write of a row and ``r`` the cycle in which a read of the same row is accepted.
+In this table ``h`` is the handshake cycle of the write of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is accepted (``read_ready`` high). The bank stores the row at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
 
 ============================================  ===========================================================
 Case                                          Outcome
 ============================================  ===========================================================
-several parsers hold rows                     one is granted per cycle, round-robin from the last grant
+several parsers offer rows in one cycle      one is granted per cycle, round-robin from the last grant
 several readers ask in one cycle              one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
-``r ≥ g + 2``                                 the read returns the new row
-``r ≤ g``                                     the read returns the old row
-``r = g + 1``                                 the data are undefined, and the simulation stops with an error
+``r ≥ h + 2``                                 the read returns the new row
+``r ≤ h``                                     the read returns the old row
+``r = h + 1``                                 the data are undefined, and the simulation stops with an error
 two reads of one row                          both return the row, in the order granted
 ============================================  ===========================================================
 
-A read accepted ten or more cycles after the write's row was taken therefore always returns the new row. The case ``r = g + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
+A read accepted two or more cycles after the write's handshake, or nine or more cycles after the row was first offered, therefore always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
 
 Reset
 ~~~~~
 
-While ``reset`` is high both ports are not ready and ``response_valid`` is zero. A reset discards the rows in the holding registers, the rows granted in the two cycles before the reset and every read in flight, whose response never appears. The rows stored in the banks are kept. In the first cycle after the reset ends both ports accept again.
+While ``reset`` is high both ports are not ready and ``response_valid`` is zero, so a row offered during the reset stays with its writer. A reset discards every row whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``) and every read in flight, whose response never appears. A row taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends both ports accept again.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +261,7 @@ Verification
 
 ``make -f tb/unit/buffer/unit.mk unit-buffer`` builds both testbenches with Verilator into ``build/unit/buffer/``, runs them and fails unless each ends with ``N passed, 0 failed``. ``BUFFER_SEED`` selects the random seed (1 by default). ``lint-buffer`` lints every file with Verilator ``-Wall``, Icarus Verilog ``-g2012`` and yosys ``read_slang``, and ``ooc-buffer`` gives the out-of-context figures above.
 
-Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, with its reader and its exact latency. Both benches check that a port is only ready when asked, that at most one request is granted per cycle on each port and that no request waits longer than the round-robin bound. A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep and one write, read, ALLOC and ABORT.
+Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, with its reader and its exact latency. Each of its writers keeps its row until ``write_ready`` and the row's data through the next cycle, as the write path requires. A writer drives random values on ``write_cell``, ``write_half`` and ``write_data`` while it offers nothing, and a random cell and half beside the row's data in the cycle after its handshake, so a row selected from the wrong port, or a cell or data taken a cycle late, is stored wrong. Two faults planted in copies of the RTL were caught this way: a grant registered twice, which reads ``write_data`` in cycle ``h + 2``, and a cell and half selected in cycle ``h + 1``. Each failed the sweep on its stored data and later stopped at the read-write collision assertion. Both benches check that a port is only ready when asked, that at most one request is granted per cycle on each port and that no request waits longer than the round-robin bound. A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep and one write, read, ALLOC and ABORT.
 
 .. list-table:: Cell buffer cases
    :header-rows: 1
@@ -271,12 +272,12 @@ Each bench keeps its own behavioural model, drives random and directed traffic w
      - no port is ready and no response appears while every port offers
    * - sweep of all 5,632 rows
      - every row written through all eight ports and read back, and the stored check bits of every row against the code of the specification
-   * - read at the earliest cycle after the write grant
-     - eight rows taken in one cycle, each read in the second cycle after its grant (``r = g + 2``)
+   * - read at the earliest cycle after the write handshake
+     - 32 rounds of eight rows offered in one cycle and taken one per cycle, and every one of the 256 reads accepted exactly in the second cycle after its handshake (``r = h + 2``)
    * - SECDED correction and detection
      - 600 rows with a single data-bit error, a single check-bit error, a double error or no error in each quarter, with the data and both flags per quarter
    * - all ports offering every cycle
-     - 4,000 cycles with every port offering, round-robin bound on every wait
+     - 4,000 cycles with every port offering whenever the contract allows, ``write_ready`` and ``read_ready`` within eight cycles of every offer
    * - random traffic
      - 200,000 cycles of random offers, gaps and rows
    * - reset in mid-traffic

@@ -34,7 +34,7 @@ Port                             Direction  Meaning
 ``count_amount``                 out        amount to add, 1 or the frame length L for ``RX_BYTES``
 ===============================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid`` comes from registers only, as the buffer requires, because its ``row_ready`` is a grant among the rows offered in the same cycle. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
 
 Operation
 ---------
@@ -90,14 +90,14 @@ the status word, within two cycles of a checksum input     until the checksum re
 a request or abort not yet taken                           the next frame waits
 =========================================================  =================================================
 
-The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. A 64-byte frame (15 data words and a status word) takes 20.2 cycles on average with every sink ready, against 60.5 cycles between frames at line rate.
+The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. The outgoing row register is full until the edge of the row's handshake, so the eighth word of the next row is taken in the cycle after the handshake at the earliest and ``row_data`` keeps the old row through that cycle. A 64-byte frame (15 data words and a status word) takes 20.2 cycles on average with every sink ready, against 60.5 cycles between frames at line rate.
 
 Hazards
 -------
 
-The last, partial row of a good frame is handed to the cell buffer after the lookup request when both are due in one cycle. The buffer stores a row at most ten cycles after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
+The last, partial row of a good frame is handed to the cell buffer after the lookup request when both are due in one cycle. The buffer stores a row at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
 
-An abort is given only after every row of the chain has been handed to the cell buffer, so a row of an aborted frame never waits in the parser while its cell is reused. A row held in the buffer's port register is stored within ten cycles, before the walker can return the cell and another parser can fill it.
+An abort is given only after every row of the chain has been handed to the cell buffer, so a row of an aborted frame never waits in the parser while its cell is reused. A row that the buffer has taken is stored at the end of the third cycle after its handshake, before the walker can return the cell and another parser can fill it.
 
 Requests that meet
 ------------------
@@ -118,7 +118,7 @@ After a loss or a FIFO reset the parser drops every word until both ``port_lost`
 Verification
 ------------
 
-``make unit-ingress`` builds ``tb/unit/ingress/ingress_tb.cpp`` with the parser as port 5 and runs it in Verilator. The bench builds frames from recipes, computes every expected outcome, event and context with its own model of the specification's checks, and plays a free list, the cell buffer, the lookup unit and the abort path with random ready. It checks every counter event in order, every request context, the stored rows of every forwarded frame, the links of every chain, that no row goes to a cell outside its chain, at most 24 cells per frame, and that every cell is back in the pool at the end. It prints ``N passed, N failed``.
+``make unit-ingress`` builds ``tb/unit/ingress/ingress_tb.cpp`` with the parser as port 5 and runs it in Verilator. The bench builds frames from recipes, computes every expected outcome, event and context with its own model of the specification's checks, and plays a free list, the cell buffer, the lookup unit and the abort path with random ready. Its cell buffer is ready only while ``row_valid`` is high, takes the cell and half at the handshake and stores ``row_data`` as it stands in the next cycle, and the bench checks that ``row_data`` has not changed by then. It checks every counter event in order, every request context, the stored rows of every forwarded frame, the links of every chain, that no row goes to a cell outside its chain, at most 24 cells per frame, and that every cell is back in the pool at the end. It prints ``N passed, N failed``.
 
 ========================  ==================================================================================
 Phase                     Frames
@@ -132,7 +132,7 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-With seed 1 the run checks 1,149 frames (400 forwarded, 232 aborted, 12 refused a cell, 20,620 checks, 0 failed), and seeds 2 to 6 also pass. The shortest events take 1.0 cycle each. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, and an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion.
+With seed 1 the run checks 1,149 frames (393 forwarded, 242 aborted, 12 refused a cell, 27,265 checks, 0 failed), and seeds 2 to 6 also pass. The shortest events take 1.0 cycle each. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion, and a row-completing word taken at the edge of the previous row's handshake failed the check that ``row_data`` is kept through the next cycle (500 failed checks).
 
 Resources and timing
 --------------------
