@@ -417,6 +417,7 @@ void plan_link_drop(unsigned port, int microseconds) {
   expect(kPortCharge + int(port), 0x1FF, 0, "PORT_CHARGE of a port whose link is down");
   write(kPortControl + int(port), control);
   mark([window](double now) { run->scoreboard->close_window(*window, now); });
+}
 
 // entries of the case in the h2 group of one entry
 std::vector<const router::Entry*> group_of(int entry) {
