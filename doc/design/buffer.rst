@@ -105,14 +105,14 @@ The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which 
 =========================  =============  ====================================================
 Figure                     Cell buffer    Source
 =========================  =============  ====================================================
-LUT4                       3,795          yosys ``stat`` after ``synth_ecp5 -nowidelut``
-TRELLIS_FF                 4,912          yosys ``stat``
+LUT4                       3,823          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+TRELLIS_FF                 2,765          yosys ``stat``
 DP16KD                     88             yosys ``stat`` and nextpnr utilisation
-Fmax, default seed         128.02 MHz     nextpnr, routed, target 120 MHz
-Fmax, seed 2               138.60 MHz     nextpnr ``--seed 2``, routed
+Fmax, default seed         141.34 MHz     nextpnr, routed, target 120 MHz
+Fmax, seed 2               141.54 MHz     nextpnr ``--seed 2``, routed
 =========================  =============  ====================================================
 
-Most flip-flops are in the write port (2,152 in the eight holding registers, and the selected and encoded rows) and in the read path (864 in the three group rows, the merged row and the syndromes). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
+Most flip-flops are in the read path (864 in the three group rows, the merged row and the syndromes) and in the write port (544 in the selected and encoded rows). The slowest path in the default-seed run is in the read path, from ``merged_row`` to the ``double_error`` flag (7.07 ns, 5.24 ns of it routing). Note that ``write_data`` comes straight from the unit's ports in this run, so the path from each parser's outgoing row register to the row multiplexer is timed only in the full design. Each port had a one-row holding register before, and the unit then took 3,795 LUTs and 4,912 flip-flops (128.02 MHz on the default seed and 138.60 MHz on seed 2). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
 
 Refcount manager
 ----------------
