@@ -81,7 +81,7 @@ In this table ``h`` is the handshake cycle of the write of a row (``write_ready`
 ============================================  ===========================================================
 Case                                          Outcome
 ============================================  ===========================================================
-several parsers offer rows in one cycle      one is granted per cycle, round-robin from the last grant
+several parsers offer rows in one cycle       one is granted per cycle, round-robin from the last grant
 several readers ask in one cycle              one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
 ``r ≥ h + 2``                                 the read returns the new row

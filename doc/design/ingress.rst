@@ -6,33 +6,33 @@ Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_c
 Ports
 -----
 
-===============================  =========  ==================================================================
-Port                             Direction  Meaning
-===============================  =========  ==================================================================
-``clock``, ``reset``             in         ``core_clk`` and ``core_reset``
-``port_enable``                  in         ``PORT_CONTROL.enable``, sampled at the first word of each frame
-``pvid``                         in         ``PORT_CONTROL.pvid``, sampled at the status word
-``port_lost``                    in         the port's receive clock is lost (clock monitor)
-``word_valid``, ``word_ready``   in, out    receive FIFO handshake
-``word``                         in         ``rx_word_t``
-``word_held``                    in         the receive FIFO is held in reset (``held`` of ``mac_rx``)
-``row_valid``, ``row_ready``     out, in    row write handshake to the cell buffer
-``row_cell``, ``row_half``       out        cell and half of the row
-``row_data``                     out        256 bits, byte ``k`` of the row in bits ``8k+7:8k``
-``alloc_valid``, ``alloc_ready`` out, in    cell allocation handshake
-``alloc_first``                  out        the cell is the head of a new chain
-``alloc_previous``               out        the cell after which the new cell is linked, when not first
-``alloc_cell``                   in         the cell given, valid with ``alloc_ready``
-``alloc_empty``                  in         with ``alloc_ready``: the free list was empty and no cell is given
-``abort_valid``, ``abort_ready`` out, in    chain abort handshake
-``abort_head``, ``abort_cells``  out        head cell and number of cells of the chain
-``request_valid``                out        lookup request
-``request_ready``                in         the request is taken at this edge
-``request_context``              out        ``packet_context_t``, with ``sequence_number`` 0
-``count_valid``                  out        a counter event, one cycle
-``count_kind``                   out        counter kind of ``router_regs_pkg``
-``count_amount``                 out        amount to add, 1 or the frame length L for ``RX_BYTES``
-===============================  =========  ==================================================================
+=================================  =========  ==================================================================
+Port                               Direction  Meaning
+=================================  =========  ==================================================================
+``clock``, ``reset``               in         ``core_clk`` and ``core_reset``
+``port_enable``                    in         ``PORT_CONTROL.enable``, sampled at the first word of each frame
+``pvid``                           in         ``PORT_CONTROL.pvid``, sampled at the status word
+``port_lost``                      in         the port's receive clock is lost (clock monitor)
+``word_valid``, ``word_ready``     in, out    receive FIFO handshake
+``word``                           in         ``rx_word_t``
+``word_held``                      in         the receive FIFO is held in reset (``held`` of ``mac_rx``)
+``row_valid``, ``row_ready``       out, in    row write handshake to the cell buffer
+``row_cell``, ``row_half``         out        cell and half of the row
+``row_data``                       out        256 bits, byte ``k`` of the row in bits ``8k+7:8k``
+``alloc_valid``, ``alloc_ready``   out, in    cell allocation handshake
+``alloc_first``                    out        the cell is the head of a new chain
+``alloc_previous``                 out        the cell after which the new cell is linked, when not first
+``alloc_cell``                     in         the cell given, valid with ``alloc_ready``
+``alloc_empty``                    in         with ``alloc_ready``: the free list was empty and no cell is given
+``abort_valid``, ``abort_ready``   out, in    chain abort handshake
+``abort_head``, ``abort_cells``    out        head cell and number of cells of the chain
+``request_valid``                  out        lookup request
+``request_ready``                  in         the request is taken at this edge
+``request_context``                out        ``packet_context_t``, with ``sequence_number`` 0
+``count_valid``                    out        a counter event, one cycle
+``count_kind``                     out        counter kind of ``router_regs_pkg``
+``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
+=================================  =========  ==================================================================
 
 Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid`` comes from registers only, as the buffer requires, because its ``row_ready`` is a grant among the rows offered in the same cycle. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
 
