@@ -38,7 +38,7 @@ module cell_buffer
 
   // Store each quarter beside its check byte, so that quarter q fills slices 2q and 2q + 1 and
   // its code is formed and checked next to those EBRs.
-  function automatic stored_row_t encode(input logic [ROW_BITS-1:0] data);
+  function automatic stored_row_t encode_row(input logic [ROW_BITS-1:0] data);
     stored_row_t stored;
     for (int quarter = 0; quarter < QUARTERS; quarter++)
       stored[72*quarter +: 72] = {secded_check(data[64*quarter +: 64]), data[64*quarter +: 64]};
@@ -136,7 +136,7 @@ module cell_buffer
   stored_row_t bank_write_data;
 
   always_ff @(posedge clock)
-    bank_write_data <= encode(write_accept_data);
+    bank_write_data <= encode_row(write_accept_data);
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : write_copies
     (* keep *) always_ff @(posedge clock) begin

@@ -51,7 +51,7 @@ module host_bus_model (
 
   // one access, cycles A, D1, D2 and on, then one idle cycle
   task automatic access(input bit write, input logic [15:0] address, input logic [15:0] write_data,
-                        input int wait_limit, output logic [15:0] read_data);
+                        input int limit, output logic [15:0] read_data);
     logic wait_n;
     logic [15:0] data;
 
@@ -85,8 +85,8 @@ module host_bus_model (
       end
     end
     read_data = data;
-    if (last_waits > wait_limit)
-      violation($sformatf("access to %h waited %0d cycles, more than %0d", address, last_waits, wait_limit));
+    if (last_waits > limit)
+      violation($sformatf("access to %h waited %0d cycles, more than %0d", address, last_waits, limit));
     if (last_waits > longest_wait) longest_wait = last_waits;
 
     // idle cycle
@@ -100,12 +100,12 @@ module host_bus_model (
 
   logic [15:0] last_read = '0;
 
-  task automatic write(input logic [15:0] address, input logic [15:0] data, input int wait_limit);
-    access(1'b1, address, data, wait_limit, last_read);
+  task automatic write(input logic [15:0] address, input logic [15:0] data, input int limit);
+    access(1'b1, address, data, limit, last_read);
   endtask
 
-  task automatic read(input logic [15:0] address, output logic [15:0] data, input int wait_limit);
-    access(1'b0, address, 16'd0, wait_limit, last_read);
+  task automatic read(input logic [15:0] address, output logic [15:0] data, input int limit);
+    access(1'b0, address, 16'd0, limit, last_read);
     data = last_read;
   endtask
 
