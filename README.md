@@ -16,7 +16,7 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 | `doc/` | specification, interface, pinout, clocking, interface budgets, floorplan, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
 | `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
 | `refmodel/` | bit-exact C++ reference model |
-| `flow/` | synthesis, floorplan, block RAM site, place and route, report, worst-path, crossing, hold, I/O-setting, unit-utilization, wire-estimate and placement-picture scripts |
+| `flow/` | synthesis, floorplan, block RAM site, place and route, report, worst-path, crossing, hold, I/O-setting, unit-utilization, wire-estimate, congestion-by-unit and placement-picture scripts |
 | `scripts/` | generators of the pin plan and of the hash and SECDED tables, and the planted-fault scripts |
 | `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`), skeleton testbench and the ECP5 primitive models (`sim/`) |
 | `tests/` | test inputs written by the project (`cases/`), the planted-fault table, the known-miss list and the checks of the project's own checks |
@@ -49,9 +49,10 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `e777c21`, unless a line names another commit or run. `.ci/run`
-passed on `7260134`, which adds only the run record and this file to it, in a clean clone with an
-empty HOME in 1,623 s.
+Figures below come from commit `595bcec` (RTL, tests and place-and-route runs of
+`runs/full-fourth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
+`1341928`, which differs from `595bcec` in one renamed function and in documents, in a clean clone
+with an empty HOME in 560 s, beside two place-and-route runs.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -68,7 +69,7 @@ Met:
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: every short top-level test against the bit-exact reference model (forwarding,
+- `make test` passes: all 52 short top-level tests against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, a key pair that shares
   h2 and h1_0, an h2 group moved under line-rate traffic, latency to an idle port, bad frames, header
   checks, thresholds, tag rewrite, RPF, SECDED errors in SRAM words and in cell rows, drain, every
@@ -76,61 +77,65 @@ Met:
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
   transmit reset in mid-copy, two-cell copies, the reserve, runts on three ports and on all eight, a
   100 us jabber, reclaim under a flush and the sixteen cell lifetime cases, checked through probes in
-  the refcount manager and egress), every unit test, 123 reference-model cases, the skeleton in
-  Verilator and four-state Icarus, and the checks of the project's checks.
+  the refcount manager and egress), `bench_check` and `tb_models`, with no known miss, every unit
+  test, 123 reference-model cases, the skeleton in Verilator and four-state Icarus, and the checks of
+  the project's checks (`595bcec`, 6 min 39 s with six jobs).
+- `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
+  25 min 10 s with four jobs (`44b8085`, whose RTL is that of `595bcec` with one function renamed).
+- `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
   variants that must fail.
-- Synthesis of the whole design: 55,573 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 47,401 flops
-  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`). On `fe1003f` it gives 56,333 LUTs
-  and 47,605 flops, the host port 6,559 LUTs and 4,499 flops against 6,382 and 4,295 on `271ca76`
-  (`runs/host-gathered-counters/record.rst`).
-- CI plants three faults from `tests/mutations/table.csv` and its checks catch each.
+- Synthesis of the whole design: 56,038 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 45,490 flops
+  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
+- CI plants three faults from `tests/mutations/table.csv`, and the check named for each catches it
+  with its own failure report. A fault that only breaks the build counts as not caught.
 
 Open:
-- The whole design is placed but not routed. With every block RAM on a fixed site, the cell
-  buffer's bank output flops removed and the compaction's group select in two levels, router2 comes
-  down to 16,867 overused wires at best, against 44,178 in the second run record, and router1 stalls
-  (`runs/full-third/record.rst`). There is no routed Fmax, worst path, hold or crossing figure and
-  no bitstream of the whole design. See Known issues.
+- The whole design is placed but not routed. Storing each buffer quarter beside its check byte,
+  handing over the last row as it stands and dropping the buffer's holding registers brought
+  router2's lowest overuse on seed 1 from 15,579 wires (the RTL of `271ca76`) to 9,458, and to
+  9,302 on seed 2 (`runs/full-fourth/record.rst`), but it does not converge. There is no routed Fmax, worst path,
+  hold or crossing figure and no bitstream of the whole design. See Known issues.
 - Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- Whole-design routing does not converge. The static placer snapped the block RAMs to their rows
-  after global placement and never spread the logic around them again, and the cell buffer's bank
-  output flops spread far from their EBRs. With fixed block RAM sites (`flow/ebr_sites.py`) and the
-  unread banks cleared in the EBRs, the placed wirelength of seed 1 fell from 858,021 to 508,533 and
-  router2's lowest overuse from 44,178 to 17,404 wires (`runs/full-third/record.rst`), but it
-  stalls there on seeds 1 to 3, with timing weights or without, with a growing present-congestion
-  weight and with wide LUTs. What remains is spread over the die. Selecting each compaction group
-  in two levels (`e777c21`) halved the hot spot at the compaction crossbar (12 % of the overuse)
-  and brought the lowest count to 16,867, but most of the rest stays in the middle, where the eight
-  parsers meet the buffer's write port (39 %), and at the admission next to the readers. The design
-  fills 72 % of the logic cells against the placer's 70 % target and is 3,573 LUTs over the
-  requirements' table, mostly in the compaction and admission (9,725 against 2,500) and the host
-  port (5,648 against 2,200). A region for each parser made the placer fail to legalize. The next
-  steps are to bring those units to the table and to assemble the 256-bit rows next to the buffer's
-  write multiplexer instead of in each parser.
+- Whole-design routing does not converge. Fixed block RAM sites, the unread banks cleared in the
+  EBRs and the compaction's two-level select brought router2's lowest overuse from 44,178 to 16,867
+  wires (`runs/full-third/record.rst`). router2's congestion map then put a quarter of the heat on
+  the parsers and the buffer's write side in the middle of the die. At equal iterations a diagnostic
+  netlist without the 256-bit write data path had 2.4 to 6 times less overuse (384 wires at best,
+  still 400 to 900 after 700 iterations, the largest share at the compaction on the top edge), and
+  one without the counter store, with 16 % fewer LUTs outside the hot area, had 13 to 23 % less
+  (`runs/full-fourth/record.rst`). Storing each quarter beside its check byte, handing over the last
+  row as it stands and reading each row straight from its parser's register brought the lowest count
+  to 9,458 on seed 1 and 9,302 on seed 2. It falls only slowly, and what remains is in the parsers
+  (25 % of the heat), the egress readers, the leg lanes, the admission and the compaction. The write
+  path still holds two 256-bit registers per parser, because row 0 waits for the first cell, which
+  the parser takes only at word 15 (see the runt rule below). Moving that rule into the MAC, as the
+  specification says, would let one row register serve, and writing each 64-bit quarter to its own
+  pair of slices would keep the write data local. A floorplan that put the parsers beside their MACs
+  lengthened the wire by 17 % and routed worse. The design fills 72 % of the logic cells against the
+  static placer's fixed 70 % target, so no spacers are inserted anywhere.
+- The buffer's write grant is each parser's ready in the cycle of its offer (`595bcec`), a path from
+  the parsers to the write arbiter and back. The core clock's placement estimate did not change
+  (51.7 MHz on seed 1), but the path has not been timed after routing.
 - `make pnr` therefore fails: router2 keeps iterating, and `flow/pnr.sh` stops nextpnr after
   `PNR_TIMEOUT` seconds (four hours by default) and fails with the last overuse line. `make release`,
   which calls it, fails the same way.
-- `.ci/run` takes 25 to 31 minutes (1,623 s on `7260134` on an otherwise idle machine, 1,506 s on
-  `85d17a5` and 1,835 s on `a4c181f` beside other jobs) against the 20 minutes aimed at, mostly the whole-design synthesis (7 minutes), the top-level tests and the
-  three planted faults, each of which runs `make test` and `make skeleton` in a copy of the tree.
-  The eight top-level tests added on `eda6a8a` take 4 to 28 s each in their short runs, which adds
-  to every one of those `make test` runs. `.ci/run` has not been run on `eda6a8a`.
-- Whole-design timing, placement estimates only (`runs/full-third/record.rst`, netlists of `54755a4`
-  on seeds 1 to 3 and of `e777c21` on seeds 1 and 2): core clock 49.9 to 52.7 MHz against 90, SRAM
-  clock 97.0 to 106.0 MHz against 150, transmit clock 100.2 to 108.3 MHz against 125, receive clocks
-  114.0 to 176.3 MHz against 125. Out of context every unit but the host port reached 120 MHz.
+- Whole-design timing, placement estimates only (`runs/full-fourth/record.rst`, netlists of
+  `271ca76`, `cbe4ac4` and `595bcec`): core clock 49.4 to 51.7 MHz against 90, SRAM clock 97.6 to
+  104.5 MHz against 150, transmit clock 102.8 to 111.3 MHz against 125, receive clocks 115.1 to
+  174.0 MHz against 125 (netlist K, seeds 1 and 2, and J and H on seed 1). Out of context every unit
+  but the host port reached 120 MHz.
 - Host port, out of context: 107.7 to 115.2 MHz on the core clock on seeds 1 to 4 against the
   120 MHz goal (110.2 to 115.4 MHz on `271ca76`, before the receive counts were gathered), about
   6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,725 LUTs against the unit table's 2,500, mostly packing
+- Prefix-sum compaction and dispatch take 9,724 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
@@ -160,9 +165,6 @@ Each line gives the figure and, where it is known, the cause.
   resets that a lost lock causes but not the design on a stopped or unstable clock.
 - `tb_flush_reclaim_reserve` cannot see the walker's order from outside and checks only its
   consequence on `PORT_CHARGE`.
-- `make tb-top-lint` fails on four VARHIDDEN warnings of Verilator `-Wall` (`encode` in
-  `rtl/buffer/cell_buffer.sv` and `wait_limit` in `tb/top/host_bus_model.sv`), which are there on
-  `271ca76` as well. Its Icarus and slang steps pass when run alone. It is not part of `.ci/run`.
 - The short `tb_flush_reclaim_reserve` takes 52 s alone and about 70 s beside other tests, mostly
   reading the counters of 226 interfaces.
 - The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
