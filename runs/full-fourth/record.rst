@@ -86,8 +86,8 @@ The fixes
 
 Netlist J stores quarter ``q`` of a row and its SECDED byte in bits ``72q`` to ``72q + 71``, so that
 the quarter fills slices ``2q`` and ``2q + 1`` and is encoded and checked next to those EBRs. Before,
-all 32 check bits were in slice 7, so every data bit of the row went to that corner of the die to be
-encoded and came back to be checked. The parser hands over its last row as it stands instead of
+all 32 check bits were stored in slice 7, so each quarter's check byte was formed from data in two or
+three other slices and carried to slice 7, and read back from there for the syndrome. The parser hands over its last row as it stands instead of
 zeroing the words past the frame, which removes the tail multiplexer in front of each outgoing row
 register. The port paths synthesized 641 LUTs smaller on J than on H, although the parsers also
 gained the fast status-word path of the gathered receive counts.
@@ -162,7 +162,7 @@ same seed and thread count, which ended at the same wirelength as the routed run
 
 The next netlist should take the remaining write registers out of the middle and spread the rest
 of its load. The parser holds two 256-bit registers because row 0 must wait for the first cell,
-which it takes only at word 15 to keep runts out of the buffer. With the runt rule in the receive
+which it takes only at the frame's 15th word to keep runts out of the buffer. With the runt rule in the receive
 MAC, as Specification, section Receive MAC, states it, the first cell could be taken at word 0 and
 one row register would do. Writing each 64-bit quarter to its own pair of slices through four
 narrow write ports would keep the write data next to its EBRs. After that comes the compaction at
