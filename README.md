@@ -51,8 +51,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 Figures below come from commit `595bcec` (RTL, tests and place-and-route runs of
 `runs/full-fourth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
-`1341928`, which differs from `595bcec` in one renamed function and in documents, in a clean clone
-with an empty HOME in 560 s, beside two place-and-route runs.
+`cf9ff85`, which differs from `595bcec` in one renamed function and in documents, in a clean clone
+with an empty HOME in 661 s (560 s on `1341928`, beside two place-and-route runs).
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
