@@ -25,6 +25,7 @@ module cell_buffer
 
   localparam int QUARTERS = ROW_BITS / 64;
   localparam int STORED_BITS = ROW_BITS + ROW_CHECK_BITS;
+  localparam int STORED_QUARTER_BITS = STORED_BITS / QUARTERS;
   localparam int ROW_ADDRESS_BITS = $clog2(BANK_ROWS);
   localparam int BANK_LOW = ROW_ADDRESS_BITS - 1;
   localparam int BANK_BITS = CELL_BITS - BANK_LOW;
@@ -41,7 +42,8 @@ module cell_buffer
   function automatic stored_row_t encode_row(input logic [ROW_BITS-1:0] data);
     stored_row_t stored;
     for (int quarter = 0; quarter < QUARTERS; quarter++)
-      stored[72*quarter +: 72] = {secded_check(data[64*quarter +: 64]), data[64*quarter +: 64]};
+      stored[STORED_QUARTER_BITS*quarter +: STORED_QUARTER_BITS] =
+        {secded_check(data[64*quarter +: 64]), data[64*quarter +: 64]};
     return stored;
   endfunction
 
@@ -106,7 +108,8 @@ module cell_buffer
 
   for (genvar port = 0; port < PORTS; port++) begin : select_ports
     for (genvar data_bit = 0; data_bit < ROW_BITS; data_bit++) begin : select_bits
-      assign data_select[port][data_bit] = selected_port[(72 * (data_bit / 64) + data_bit % 64) / SLICE_BITS][port];
+      assign data_select[port][data_bit] =
+        selected_port[(STORED_QUARTER_BITS * (data_bit / 64) + data_bit % 64) / SLICE_BITS][port];
     end
   end
 
@@ -248,8 +251,9 @@ module cell_buffer
 
   always_ff @(posedge clock)
     for (int quarter = 0; quarter < QUARTERS; quarter++) begin
-      checked_data[64*quarter +: 64] <= merged_row[72*quarter +: 64];
-      syndrome[quarter] <= merged_row[72*quarter + 64 +: 8] ^ secded_check(merged_row[72*quarter +: 64]);
+      checked_data[64*quarter +: 64] <= merged_row[STORED_QUARTER_BITS*quarter +: 64];
+      syndrome[quarter] <= merged_row[STORED_QUARTER_BITS*quarter + 64 +: 8]
+                           ^ secded_check(merged_row[STORED_QUARTER_BITS*quarter +: 64]);
     end
 
   // correct and flag
