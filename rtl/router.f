@@ -17,6 +17,7 @@ rtl/io/sram_io.sv
 rtl/io/host_io.sv
 rtl/io/mdio_io.sv
 rtl/mac/mac_crc_pkg.sv
+rtl/mac/frame_fifo.sv
 rtl/mac/mac_rx.sv
 rtl/mac/mac_tx.sv
 rtl/ingress/ingress_parser.sv

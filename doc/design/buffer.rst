@@ -8,7 +8,7 @@ Cell buffer
 
 The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. The stored row keeps each quarter beside its check byte (quarter ``q`` and its check byte are bits ``72q`` to ``72q + 71``). Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), so quarter ``q`` lies in slices ``2q`` and ``2q + 1`` and is encoded and checked next to their EBRs, and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
 
-One write port is shared by the eight ingress parsers and one read port by the eight egress readers. Both are served round-robin, one row per cycle each, and a read and a write of different rows proceed in the same cycle.
+Rows are written a quarter at a time. Each quarter has a write port of its own, next to its two slices, which the eight ingress parsers share, so the buffer takes up to four quarters per cycle, one of each quarter position. One read port is shared by the eight egress readers and reads whole rows. Every port is served round-robin, and reads and writes of different rows proceed in the same cycle.
 
 Ports
 ~~~~~
@@ -17,11 +17,12 @@ Ports
 Port                           Direction  Meaning
 =============================  =========  ==================================================================
 ``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
-``write_valid[p]``             in         parser ``p`` offers a row
-``write_ready[p]``             out        the row of parser ``p`` is taken at this edge
+``write_valid[p]``             in         parser ``p`` offers a quarter row
+``write_ready[p]``             out        the quarter of parser ``p`` is taken at this edge
 ``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``), taken at the handshake
-``write_half[p]``              in         0 for bytes 0 to 31 of the cell, 1 for bytes 32 to 63
-``write_data[p]``              in         256 data bits, byte ``k`` in bits ``8k+7:8k``, read in the cycle after the handshake
+``write_half[p]``              in         0 for bytes 0 to 31 of the cell, 1 for bytes 32 to 63, taken at the handshake
+``write_quarter[p]``           in         quarter ``q`` of the row, bytes ``8q`` to ``8q + 7``, taken at the handshake
+``write_data[p]``              in         64 data bits, byte ``k`` of the quarter in bits ``8k+7:8k``, read in the cycle after the handshake
 ``read_valid[p]``              in         reader ``p`` asks for a row
 ``read_ready[p]``              out        the request of reader ``p`` is taken at this edge
 ``read_cell[p]``               in         cell number (``cell_t``)
@@ -38,20 +39,22 @@ The response bus has no ready. A reader must take its row in the cycle that ``re
 Write path
 ~~~~~~~~~~
 
-``write_ready`` is the write arbiter's grant among the ports that assert ``write_valid`` in the same cycle, so it is high for at most one port per cycle and never for a port that does not offer. The buffer holds no row of its own. It takes the cell number and half of the granted row at the edge that ends the handshake cycle ``h``, and it reads the 256 data bits from ``write_data`` of that port in cycle ``h + 1``. A writer must therefore keep ``write_valid``, ``write_cell``, ``write_half`` and ``write_data`` constant until ``write_ready`` is high, and keep ``write_data`` constant through cycle ``h + 1``. Because ``write_ready`` depends on ``write_valid`` in the same cycle, ``write_valid`` must not depend on ``write_ready``.
+Each quarter ``q`` has its own arbiter, which grants one of the ports that assert ``write_valid`` with ``write_quarter`` equal to ``q`` in the same cycle. ``write_ready[p]`` is the grant of the arbiter that port ``p`` addresses, so it is high for at most one port per quarter and cycle and never for a port that does not offer. The buffer holds no quarter of its own. It takes the cell number and half of the granted quarter at the edge that ends the handshake cycle ``h``, and it reads the 64 data bits from ``write_data`` of that port in cycle ``h + 1``. A writer must therefore keep ``write_valid``, ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` constant until ``write_ready`` is high, and keep ``write_data`` constant through cycle ``h + 1``. Because ``write_ready`` depends on ``write_valid`` in the same cycle, ``write_valid`` must not depend on ``write_ready``.
 
-The ingress parser drives the row from its outgoing row register and keeps it through cycle ``h + 1``, because a word that would load that register stalls while the register is full, and the register is freed only at the handshake (Ingress parser, section Stalls). A parser that keeps ``write_valid`` high waits for at most seven other ports, so a row offered in cycle ``o`` is taken in a cycle ``h`` with ``o ≤ h ≤ o + 7``. A parser needs one row every eight cycles.
+The ingress parser drives the quarter from its outgoing quarter register and keeps it through cycle ``h + 1``, because a word that would load that register stalls while the register is full, and the register is freed only at the handshake (Ingress parser, section Stalls). A parser that keeps ``write_valid`` high waits for at most seven other ports, so a quarter offered in cycle ``o`` is taken in a cycle ``h`` with ``o ≤ h ≤ o + 7``. A parser needs one quarter every two cycles at most, and one every eight cycles at line rate.
+
+A row is the four quarters written for it. The parser writes all four quarters of every row of a frame, the last row's quarters past the frame with whatever its registers hold, so that every quarter that a reader takes was encoded for the frame that owns the cell.
 
 =========  ==========================================================================
-Cycle      Write step
+Cycle      Write step of quarter ``q``
 =========  ==========================================================================
-``h``      the arbiter grants the row, ``write_ready`` is high, and the grant, cell and half are registered
-``h + 1``  the row is selected from ``write_data`` of the granted port and registered
-``h + 2``  the row and its check bits are registered, with the bank enables and row address once per slice
-``h + 3``  the addressed bank stores the row at the edge that ends this cycle
+``h``      the arbiter of quarter ``q`` grants, ``write_ready`` is high, and the grant, cell and half are registered
+``h + 1``  the quarter is selected from ``write_data`` of the granted port and registered
+``h + 2``  the quarter and its check byte are registered, with the bank enables and row address once for each of slices ``2q`` and ``2q + 1``
+``h + 3``  the addressed bank stores the quarter in slices ``2q`` and ``2q + 1`` at the edge that ends this cycle
 =========  ==========================================================================
 
-The grant is registered before it selects the row, once for each 36-bit slice of the row and once for the valid, because it fans out to all 256 bits of the 8:1 row multiplexer. The cell number and half are selected by the grant itself in cycle ``h``, because they are only 13 bits wide and the writer may change them after the handshake.
+The grant is registered before it selects the quarter, once for each of the quarter's two slices and once for the valid, because it fans out to all 64 bits of the quarter's 8:1 multiplexer. The cell number and half are selected by the grant itself in cycle ``h``, because they are only 13 bits wide and the writer may change them after the handshake. Each quarter's arbiter, multiplexer, encoder and controls serve only the two slices of that quarter, so its data never crosses to the other slices.
 
 Read path
 ~~~~~~~~~
@@ -95,7 +98,7 @@ A read accepted two or more cycles after the write's handshake, or nine or more 
 Reset
 ~~~~~
 
-While ``reset`` is high both ports are not ready and ``response_valid`` is zero, so a row offered during the reset stays with its writer. A reset discards every row whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``) and every read in flight, whose response never appears. A row taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends both ports accept again.
+While ``reset`` is high no port is ready and ``response_valid`` is zero, so a quarter offered during the reset stays with its writer. A reset discards every quarter whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``) and every read in flight, whose response never appears. A quarter taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends every port accepts again.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

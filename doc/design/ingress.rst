@@ -1,7 +1,7 @@
 Ingress parser
 ==============
 
-Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_clk``. It reads the port's receive FIFO one word per cycle, packs 32-byte rows for the cell buffer, takes a cell from the refcount manager every 64 bytes, checks the 802.1Q tag and the IPv4 header as the words pass, and decides each frame at its status word. A good frame becomes a lookup request carrying its packet context. Any other frame is counted by reason and its chain is aborted. The parameter ``PORT`` gives the port number written into the context.
+Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_clk``. It reads the port's receive FIFO one word per cycle, packs 8-byte quarters of 32-byte rows for the cell buffer, takes a cell from the refcount manager every 64 bytes, checks the 802.1Q tag and the IPv4 header as the words pass, and decides each frame at its status word. A good frame becomes a lookup request carrying its packet context. Any other frame is counted by reason and its chain is aborted. The parameter ``PORT`` gives the port number written into the context.
 
 Ports
 -----
@@ -16,9 +16,10 @@ Port                               Direction  Meaning
 ``word_valid``, ``word_ready``     in, out    receive FIFO handshake
 ``word``                           in         ``rx_word_t``
 ``word_held``                      in         the receive FIFO is held in reset (``held`` of ``mac_rx``)
-``row_valid``, ``row_ready``       out, in    row write handshake to the cell buffer
+``row_valid``, ``row_ready``       out, in    quarter write handshake to the cell buffer
 ``row_cell``, ``row_half``         out        cell and half of the row
-``row_data``                       out        256 bits, byte ``k`` of the row in bits ``8k+7:8k``
+``row_quarter``                    out        quarter ``q`` of the row, bytes ``8q`` to ``8q + 7``
+``row_data``                       out        64 bits, byte ``k`` of the quarter in bits ``8k+7:8k``
 ``alloc_valid``, ``alloc_ready``   out, in    cell allocation handshake
 ``alloc_first``                    out        the cell is the head of a new chain
 ``alloc_previous``                 out        the cell after which the new cell is linked, when not first
@@ -34,14 +35,14 @@ Port                               Direction  Meaning
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid`` comes from registers only, as the buffer requires, because its ``row_ready`` is a grant among the rows offered in the same cycle. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid`` comes from registers only, as the buffer requires, because its ``row_ready`` is a grant among the quarters offered in the same cycle. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
 
 Operation
 ---------
 
-Words are first registered. A data word ``w`` (numbered from 0 within its frame) goes to position ``w mod 8`` of the row being gathered, and the eighth word moves the whole row into the outgoing row register, which drives ``row_data``. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. The last row is handed over as it stands, so its words past the end of the frame keep older data. No reader takes them, because every read stops at the frame length.
+Words are first registered. A data word ``w`` (numbered from 0 within its frame) belongs to row ``w / 8`` and to quarter ``(w mod 8) / 2`` of that row. An even word waits in the half register, and the odd word after it moves both into the outgoing quarter register, which drives ``row_data``, the even word in bits 31:0. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. After the status word of a frame that is forwarded, the parser hands over every quarter of the last row that the frame did not complete, the half register and the status word as they stand, so that all four quarters of every row are written for the frame. Their words past the end of the frame are not the frame's. No reader takes them, because every read stops at the frame length.
 
-The first cell is requested when word 14 is taken (15 words, 60 bytes), because a frame of at least 64 bytes is then certain, so a runt never takes a cell. Row 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing row still needs the current cell, so only the latest cell is ever pending for a row. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
+The receive MAC shows a frame's words only once 15 data words (60 bytes) are stored, and withdraws the words of a runt (Specification, section Receive MAC), so the first cell is requested when word 0 is taken. Quarter 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing quarter still needs the current cell, so only the latest cell is ever pending for a quarter. A frame with data words and fewer than 15 of them, which the MAC never shows, is counted as ``RX_RUNT`` and its cells are aborted. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 
 The header fields are captured at fixed word positions. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The halfword sums are added into an 18-bit accumulator whose carries are folded back each cycle.
 
@@ -77,7 +78,7 @@ t + 3   ``RX_BYTES`` for a good frame
 t + 4   the drop reason, if any
 ======  ===========================================================================================
 
-The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a frame of up to four bytes, or a bad burst) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is given from a register in the next cycle, in which no other event can be due, because a FINISH needs a data word and a status word first. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame without a cell (a runt with data words, or an error before word 14) takes two cycles at its status word.
+The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, every quarter of the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a runt or a bad burst, whose data words the MAC withdraws, or a frame whose data words all found the FIFO full) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is given from a register in the next cycle, in which no other event can be due, because a FINISH needs a data word and a status word first. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame takes two cycles or more at its status word.
 
 Stalls
 ------
@@ -85,19 +86,19 @@ Stalls
 =========================================================  =================================================
 Condition                                                  Stall
 =========================================================  =================================================
-the eighth word of a row, while the outgoing row waits     until the row is taken by the cell buffer
+an odd word, while the outgoing quarter waits              until the quarter is taken by the cell buffer
 the status word, within two cycles of a checksum input     until the checksum result is registered
 a request or abort not yet taken                           the next frame waits
 =========================================================  =================================================
 
-The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. The outgoing row register is full until the edge of the row's handshake, so the eighth word of the next row is taken in the cycle after the handshake at the earliest and ``row_data`` keeps the old row through that cycle. A 64-byte frame (15 data words and a status word) takes 20.2 cycles on average with every sink ready, against 60.5 cycles between frames at line rate.
+The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. The outgoing quarter register is full until the edge of the quarter's handshake, so the odd word of the next quarter is taken in the cycle after the handshake at the earliest and ``row_data`` keeps the old quarter through that cycle.
 
 Hazards
 -------
 
-The last, partial row of a good frame is handed to the cell buffer after the lookup request when both are due in one cycle. The buffer stores a row at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
+The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
 
-An abort is given only after every row of the chain has been handed to the cell buffer, so a row of an aborted frame never waits in the parser while its cell is reused. A row that the buffer has taken is stored at the end of the third cycle after its handshake, before the walker can return the cell and another parser can fill it.
+An abort is given only after every quarter of the chain has been handed to the cell buffer, so a quarter of an aborted frame never waits in the parser while its cell is reused. A quarter that the buffer has taken is stored at the end of the third cycle after its handshake, before the walker can return the cell and another parser can fill it.
 
 Requests that meet
 ------------------
@@ -107,7 +108,7 @@ Case                                                       Outcome
 =========================================================  ==============================================================
 ``alloc_empty`` while a good frame is stored               the frame is counted ``RX_NO_BUFFER`` and its cells are aborted
 ``alloc_empty`` for a frame with an error                  the error is counted, the partial chain is aborted
-``port_lost`` or ``word_held`` in the middle of a frame    the chain is aborted after any pending allocation and offered row, and ``RX_ABORTED`` is counted once
+``port_lost`` or ``word_held`` in the middle of a frame    the chain is aborted after any pending allocation and offered quarter, and ``RX_ABORTED`` is counted once
 ``port_lost`` or ``word_held`` between frames              nothing is counted
 ``port_lost`` or ``word_held`` after the status word       the frame is finished normally
 ``pvid`` or ``port_enable`` written during a frame         the frame uses one value, ``enable`` from its first word and ``pvid`` from its status word

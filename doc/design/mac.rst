@@ -44,7 +44,7 @@ Status field              Set when
 
 A frame is cut when byte 1,523 arrives. The status word is written in that cycle, the bytes still in the shift register and the partial word are dropped, and the rest of the burst is ignored until RX_DV falls. A cut frame has therefore written at most 379 data words (1,516 bytes), which is 24 cells.
 
-Every frame writes its data words as they complete, including a runt. The runt rule of the specification (a runt never takes a cell) is kept by the ingress parser, which takes the first cell of a frame only at its fifteenth data word. Holding the words back in the MAC instead would publish fifteen words at once at the end of a 64-byte frame, and a gray-coded pointer can only step one word per ``rx_clock`` cycle, so the status word of every minimum frame would reach the core about fifteen receive cycles late.
+Every frame writes its data words as they complete, including a runt, but the receive FIFO (``rtl/mac/frame_fifo.sv``, on ``core_clk``) shows them to the core only once 15 data words with four bytes each (60 bytes) of the frame are stored, or its status word is. The FIFO keeps a shown pointer beside its write pointer. While a frame is not shown, the shown pointer stays at the frame's first data word, and the fifteenth full data word moves it to the write pointer, which it then follows. A status word of a frame that is shown is stored after its data. A status word of a frame that is not shown (a runt, or a frame whose data words ran out of room before the fifteenth) is stored in the place of the frame's first data word, which withdraws the data words, so the core sees the status word alone and a runt never takes a cell. A runt of 61 to 63 bytes stores 14 full data words and a partial fifteenth, which does not show the frame. Because the crossing FIFO lies before the receive FIFO, the shown pointer moves within one clock domain and can jump by fifteen words at once, and the status word of a minimum frame reaches the core as early as with no rule.
 
 FIFO room
 ~~~~~~~~~

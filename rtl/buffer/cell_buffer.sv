@@ -9,7 +9,8 @@ module cell_buffer
   output logic [PORTS-1:0] write_ready,
   input  cell_t [PORTS-1:0] write_cell,
   input  logic [PORTS-1:0] write_half,
-  input  logic [PORTS-1:0][ROW_BITS-1:0] write_data,
+  input  logic [PORTS-1:0][1:0] write_quarter,
+  input  logic [PORTS-1:0][QUARTER_BITS-1:0] write_data,
 
   input  logic [PORTS-1:0] read_valid,
   output logic [PORTS-1:0] read_ready,
@@ -37,15 +38,9 @@ module cell_buffer
   typedef logic [STORED_BITS-1:0] stored_row_t;
   typedef logic [ROW_ADDRESS_BITS-1:0] row_address_t;
 
-  // Store each quarter beside its check byte, so that quarter q fills slices 2q and 2q + 1 and
-  // its code is formed and checked next to those EBRs.
-  function automatic stored_row_t encode_row(input logic [ROW_BITS-1:0] data);
-    stored_row_t stored;
-    for (int quarter = 0; quarter < QUARTERS; quarter++)
-      stored[STORED_QUARTER_BITS*quarter +: STORED_QUARTER_BITS] =
-        {secded_check(data[64*quarter +: 64]), data[64*quarter +: 64]};
-    return stored;
-  endfunction
+  // Quarter q of a row is stored beside its check byte in bits 72q to 72q + 71, so that it fills
+  // slices 2q and 2q + 1 and is encoded and checked next to those EBRs.
+  localparam int QUARTER_SLICES = STORED_QUARTER_BITS / SLICE_BITS;
 
   // syndrome column of each data bit
   function automatic logic [7:0] column(input int data_bit);
@@ -68,86 +63,92 @@ module cell_buffer
 
   localparam logic [255:0] UNCORRECTABLE = uncorrectable_syndromes();
 
-  // write path
-  logic [PORTS-1:0] write_grant;
-  logic [SLICES:0][PORTS-1:0] selected_port;
-  cell_t granted_cell;
-  logic granted_half;
-
-  // Grant a row straight from its parser's outgoing register. The parser keeps the row through
-  // the cycle after the grant, in which the row mux reads it.
-  assign write_ready = write_grant;
-
-  buffer_arbiter #(.REQUESTERS(PORTS)) write_arbiter (
-    .clock, .reset, .request(write_valid), .enable(!reset), .grant(write_grant));
-
-  // take the cell and half of the granted row at the grant
-  always_ff @(posedge clock) begin
-    cell_t cell_number;
-    logic half;
-    cell_number = '0;
-    half = 1'b0;
-    for (int port = 0; port < PORTS; port++) begin
-      cell_number = cell_number | (write_cell[port] & {CELL_BITS{write_grant[port]}});
-      half = half | (write_half[port] & write_grant[port]);
-    end
-    granted_cell <= cell_number;
-    granted_half <= half;
-  end
-
-  // Register the grant once per bit slice of the row mux and once for the valid, and keep the
-  // copies apart, so that no select net spans the whole mux.
-  for (genvar copy = 0; copy <= SLICES; copy++) begin : select_copies
-    (* keep *) always_ff @(posedge clock)
-      if (reset) selected_port[copy] <= '0;
-      else selected_port[copy] <= write_grant;
-  end
-
-  // spread each slice's select copy over the data bits of that slice
-  logic [PORTS-1:0][ROW_BITS-1:0] data_select;
-
-  for (genvar port = 0; port < PORTS; port++) begin : select_ports
-    for (genvar data_bit = 0; data_bit < ROW_BITS; data_bit++) begin : select_bits
-      assign data_select[port][data_bit] =
-        selected_port[(STORED_QUARTER_BITS * (data_bit / 64) + data_bit % 64) / SLICE_BITS][port];
-    end
-  end
-
-  // select the granted row
-  logic write_accept_valid;
-  cell_t write_accept_cell;
-  logic write_accept_half;
-  logic [ROW_BITS-1:0] write_accept_data;
-
-  always_ff @(posedge clock) begin
-    logic [ROW_BITS-1:0] data;
-    data = '0;
-    for (int port = 0; port < PORTS; port++)
-      data = data | (write_data[port] & data_select[port]);
-    write_accept_valid <= selected_port[SLICES] != '0;
-    write_accept_cell <= granted_cell;
-    write_accept_half <= granted_half;
-    write_accept_data <= data;
-    if (reset) write_accept_valid <= 1'b0;
-  end
-
-  // Encode, and steer to one bank with a copy of the enables and the row address for each bit
-  // slice. The block RAMs of one slice of all banks are placed together (see the floorplan), so
-  // each copy stays within its slice.
+  // Write path, one write port for each quarter. Each port has its own arbiter, row mux,
+  // encoder and bank controls, next to the two slices that it writes, so that a quarter's data
+  // goes from its writer to those EBRs only.
+  logic [QUARTERS-1:0][PORTS-1:0] write_grant;
+  logic [QUARTERS-1:0][QUARTER_SLICES:0][PORTS-1:0] selected_port;
+  cell_t [QUARTERS-1:0] granted_cell;
+  logic [QUARTERS-1:0] granted_half;
+  logic [QUARTERS-1:0] write_accept_valid;
+  cell_t [QUARTERS-1:0] write_accept_cell;
+  logic [QUARTERS-1:0] write_accept_half;
+  logic [QUARTERS-1:0][QUARTER_BITS-1:0] write_accept_data;
   logic [SLICES-1:0][BUFFER_BANKS-1:0] bank_write_enable;
   row_address_t [SLICES-1:0] bank_write_address;
   stored_row_t bank_write_data;
 
-  always_ff @(posedge clock)
-    bank_write_data <= encode_row(write_accept_data);
+  // A writer offers one quarter at a time. It is granted by the arbiter of its quarter, and the
+  // grant is its ready. The writer keeps the quarter's data through the cycle after the grant,
+  // in which the quarter's mux reads it.
+  always_comb begin
+    write_ready = '0;
+    for (int quarter = 0; quarter < QUARTERS; quarter++) write_ready = write_ready | write_grant[quarter];
+  end
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : write_copies
-    (* keep *) always_ff @(posedge clock) begin
-      for (int bank = 0; bank < BUFFER_BANKS; bank++)
-        bank_write_enable[slice][bank] <= write_accept_valid
-                                          && write_accept_cell[CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
-      bank_write_address[slice] <= {write_accept_cell[BANK_LOW-1:0], write_accept_half};
-      if (reset) bank_write_enable[slice] <= '0;
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : write_ports
+    logic [PORTS-1:0] request;
+
+    for (genvar port = 0; port < PORTS; port++) begin : requests
+      assign request[port] = write_valid[port] && write_quarter[port] == 2'(quarter);
+    end
+
+    buffer_arbiter #(.REQUESTERS(PORTS)) write_arbiter (
+      .clock, .reset, .request, .enable(!reset), .grant(write_grant[quarter]));
+
+    // take the cell and half of the granted quarter at the grant
+    always_ff @(posedge clock) begin
+      cell_t cell_number;
+      logic half;
+      cell_number = '0;
+      half = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        cell_number = cell_number | (write_cell[port] & {CELL_BITS{write_grant[quarter][port]}});
+        half = half | (write_half[port] & write_grant[quarter][port]);
+      end
+      granted_cell[quarter] <= cell_number;
+      granted_half[quarter] <= half;
+    end
+
+    // Register the grant once for each of the quarter's two slices and once for the valid, so
+    // that no select net spans the whole mux.
+    for (genvar copy = 0; copy <= QUARTER_SLICES; copy++) begin : select_copies
+      (* keep *) always_ff @(posedge clock)
+        if (reset) selected_port[quarter][copy] <= '0;
+        else selected_port[quarter][copy] <= write_grant[quarter];
+    end
+
+    // select the granted quarter, each slice's data bits with that slice's select copy
+    always_ff @(posedge clock) begin
+      logic [QUARTER_BITS-1:0] data;
+      data = '0;
+      for (int port = 0; port < PORTS; port++)
+        for (int data_bit = 0; data_bit < QUARTER_BITS; data_bit++)
+          data[data_bit] = data[data_bit]
+                           | (write_data[port][data_bit] & selected_port[quarter][data_bit / SLICE_BITS][port]);
+      write_accept_valid[quarter] <= selected_port[quarter][QUARTER_SLICES] != '0;
+      write_accept_cell[quarter] <= granted_cell[quarter];
+      write_accept_half[quarter] <= granted_half[quarter];
+      write_accept_data[quarter] <= data;
+      if (reset) write_accept_valid[quarter] <= 1'b0;
+    end
+
+    // Encode, and steer to one bank with a copy of the enables and the row address for each of the
+    // quarter's slices. The block RAMs of one slice of all banks are placed together (see the
+    // floorplan), so each copy stays within its slice.
+    always_ff @(posedge clock)
+      bank_write_data[STORED_QUARTER_BITS*quarter +: STORED_QUARTER_BITS] <=
+        {secded_check(write_accept_data[quarter]), write_accept_data[quarter]};
+
+    for (genvar member = 0; member < QUARTER_SLICES; member++) begin : write_copies
+      localparam int SLICE = QUARTER_SLICES * quarter + member;
+      (* keep *) always_ff @(posedge clock) begin
+        for (int bank = 0; bank < BUFFER_BANKS; bank++)
+          bank_write_enable[SLICE][bank] <= write_accept_valid[quarter]
+                                            && write_accept_cell[quarter][CELL_BITS-1:BANK_LOW] == BANK_BITS'(bank);
+        bank_write_address[SLICE] <= {write_accept_cell[quarter][BANK_LOW-1:0], write_accept_half[quarter]};
+        if (reset) bank_write_enable[SLICE] <= '0;
+      end
     end
   end
 
@@ -284,19 +285,27 @@ module cell_buffer
   // a cell number above the last bank is a requester fault
   always @(posedge clock)
     if (!reset) begin
-      if (write_accept_valid)
-        assert (write_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: write to cell %0d", write_accept_cell);
+      for (int quarter = 0; quarter < QUARTERS; quarter++)
+        if (write_accept_valid[quarter])
+          assert (write_accept_cell[quarter] < cell_t'(CELLS))
+          else $error("cell_buffer: write to cell %0d", write_accept_cell[quarter]);
       if (read_accept_valid)
         assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
-      for (int bank = 0; bank < BUFFER_BANKS; bank++)
-        if (bank_write_enable[0][bank] && !bank_read_idle[0][bank])
-          assert (bank_write_address[0] != bank_read_address[0])
-          else $error("cell_buffer: bank %0d row %0d read and written in one cycle", bank, bank_read_address[0]);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int bank = 0; bank < BUFFER_BANKS; bank++)
+          if (bank_write_enable[slice][bank] && !bank_read_idle[slice][bank])
+            assert (bank_write_address[slice] != bank_read_address[slice])
+            else $error("cell_buffer: bank %0d row %0d slice %0d read and written in one cycle", bank,
+                        bank_read_address[slice], slice);
       for (int slice = 1; slice < SLICES; slice++)
-        assert (bank_write_enable[slice] === bank_write_enable[0] && bank_read_idle[slice] === bank_read_idle[0]
-                && bank_write_address[slice] === bank_write_address[0]
-                && bank_read_address[slice] === bank_read_address[0] && selected_port[slice] === selected_port[SLICES])
-          else $error("cell_buffer: control copies of slice %0d differ", slice);
+        assert (bank_read_idle[slice] === bank_read_idle[0] && bank_read_address[slice] === bank_read_address[0])
+          else $error("cell_buffer: read control copies of slice %0d differ", slice);
+      for (int quarter = 0; quarter < QUARTERS; quarter++)
+        assert (bank_write_enable[QUARTER_SLICES*quarter + 1] === bank_write_enable[QUARTER_SLICES*quarter]
+                && bank_write_address[QUARTER_SLICES*quarter + 1] === bank_write_address[QUARTER_SLICES*quarter]
+                && selected_port[quarter][0] === selected_port[quarter][QUARTER_SLICES]
+                && selected_port[quarter][1] === selected_port[quarter][QUARTER_SLICES])
+          else $error("cell_buffer: write control copies of quarter %0d differ", quarter);
     end
 `endif
 

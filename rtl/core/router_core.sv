@@ -67,7 +67,8 @@ module router_core
   // parser to cell buffer, refcount manager and lookup
   logic [PORTS-1:0] row_valid, row_ready, row_half;
   cell_t [PORTS-1:0] row_cell;
-  logic [PORTS-1:0][ROW_BITS-1:0] row_data;
+  logic [PORTS-1:0][1:0] row_quarter;
+  logic [PORTS-1:0][QUARTER_BITS-1:0] row_data;
   logic [PORTS-1:0] alloc_valid, alloc_ready, alloc_first;
   cell_t [PORTS-1:0] alloc_previous;
   cell_t alloc_cell;
@@ -123,7 +124,7 @@ module router_core
       .word_valid(rx_word_valid[port]), .word_ready(rx_word_ready[port]), .word(rx_word[port]),
       .word_held(rx_word_held[port]),
       .row_valid(row_valid[port]), .row_ready(row_ready[port]), .row_cell(row_cell[port]),
-      .row_half(row_half[port]), .row_data(row_data[port]),
+      .row_half(row_half[port]), .row_quarter(row_quarter[port]), .row_data(row_data[port]),
       .alloc_valid(alloc_valid[port]), .alloc_ready(alloc_ready[port]), .alloc_first(alloc_first[port]),
       .alloc_previous(alloc_previous[port]), .alloc_cell, .alloc_empty,
       .abort_valid(abort_valid[port]), .abort_ready(abort_ready[port]), .abort_head(abort_head[port]),
@@ -240,7 +241,7 @@ module router_core
   cell_buffer buffer (
     .clock(core_clock), .reset(buffer_reset),
     .write_valid(row_valid), .write_ready(row_ready), .write_cell(row_cell), .write_half(row_half),
-    .write_data(row_data),
+    .write_quarter(row_quarter), .write_data(row_data),
     .read_valid(buffer_read_valid), .read_ready(buffer_read_ready), .read_cell(buffer_read_cell),
     .read_half(buffer_read_half),
     .response_valid(buffer_response_valid), .response_reader(buffer_response_reader),

@@ -21,7 +21,8 @@ module ingress_parser
   input  logic row_ready,
   output cell_t row_cell,
   output logic row_half,
-  output logic [ROW_BITS-1:0] row_data,
+  output logic [1:0] row_quarter,
+  output logic [QUARTER_BITS-1:0] row_data,
 
   output logic alloc_valid,
   input  logic alloc_ready,
@@ -44,14 +45,14 @@ module ingress_parser
   output length_t count_amount
 );
 
-  localparam int ROW_WORDS = ROW_BYTES / 4;
   localparam int CELL_WORDS = CELL_BYTES / 4;
   localparam int WORD_COUNT_BITS = 10;
   localparam int MAX_WORDS = FRAME_CELLS_MAX * CELL_WORDS;
 
-  // A frame takes its first cell only after 15 data words (60 bytes), when it can no longer be
-  // a runt, so a runt never takes a cell.
-  localparam int FIRST_CELL_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
+  // The receive MAC shows a frame's words only once it has 15 data words (60 bytes) and withdraws
+  // the words of a runt, so a frame with data words and fewer than 15 of them is a fault that is
+  // counted as a runt after its cells are taken.
+  localparam int MINIMUM_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
 
   typedef logic [WORD_COUNT_BITS-1:0] word_count_t;
 
@@ -109,20 +110,22 @@ module ingress_parser
 
   assign take_short = take_status && !in_frame;
 
-  // Count the cells that the words taken so far need, one more at the fifteenth word and at the
-  // first word of every later cell.
+  // Count the cells that the words taken so far need, one more at the first word of every cell.
   logic cell_due;
 
   assign cell_due = take_data && frame_enabled && !oversize && words != word_count_t'(MAX_WORDS) &&
-                    (words == word_count_t'(FIRST_CELL_WORDS - 1) || (words[3:0] == '0 && words != '0));
+                    words[3:0] == '0;
 
-  // row assembly, seven words gathered and the eighth completes the outgoing row
-  logic [ROW_WORDS-2:0][31:0] assemble;
+  // Quarter assembly: an even word waits in the half register and the odd word after it
+  // completes the outgoing quarter. Quarter q of a row holds words 2q and 2q + 1.
+  logic [31:0] half_word;
   logic out_full;
   cell_count_t out_cells;
   logic out_half;
+  logic [1:0] out_quarter;
   logic [2:0] position;
   logic storing, row_offered, tail_pending;
+  logic [1:0] tail_quarter;
 
   assign position = words[2:0];
   assign storing = frame_enabled && !no_buffer;
@@ -139,18 +142,18 @@ module ingress_parser
   assign final_forward = final_candidate && !no_buffer;
   assign final_drop = !final_forward;
 
-  // Data word stalls: a completed row needs the outgoing register. A status word waits two
+  // Data word stalls: a completed quarter needs the outgoing register. A status word waits two
   // cycles after the last checksum input so that the registered checksum result is current.
   logic checksum_changed, pair_valid;
 
   always_comb begin
     stall = 1'b0;
-    if (in_data && position == 3'(ROW_WORDS - 1) && out_full && storing && !oversize)
+    if (in_data && position[0] && out_full && storing && !oversize)
       stall = 1'b1;
     if (in_status && (pair_valid || checksum_changed)) stall = 1'b1;
   end
 
-  // allocation, blocked while the outgoing row still needs the current cell
+  // allocation, blocked while the outgoing quarter still needs the current cell
   logic alloc_needed, alloc_blocked;
 
   assign alloc_blocked = out_full && allocated == out_cells;
@@ -173,10 +176,11 @@ module ingress_parser
       alloc_valid <= alloc_needed;
     end
 
-  // outgoing row
+  // outgoing quarter
   assign row_valid = row_offered;
   assign row_cell = current_cell;
   assign row_half = out_half;
+  assign row_quarter = out_quarter;
 
   // header fields
   logic frame_tagged, type_ok, version_ok, mac_prefix_ok, group_ok, checksum_ok;
@@ -241,7 +245,7 @@ module ingress_parser
     if (status_overflow) mac_kind = COUNT_RX_OVERFLOW;
     else if (status_too_long || oversize) mac_kind = COUNT_RX_TOO_LONG;
     else if (status_rx_error) mac_kind = COUNT_RX_ERROR;
-    else if (status_runt || words < word_count_t'(FIRST_CELL_WORDS)) mac_kind = COUNT_RX_RUNT;
+    else if (status_runt || words < word_count_t'(MINIMUM_WORDS)) mac_kind = COUNT_RX_RUNT;
     else if (status_fcs_error) mac_kind = COUNT_RX_FCS_ERROR;
     else begin
       mac_kind = COUNT_RX_GOOD;
@@ -366,7 +370,7 @@ module ingress_parser
         end
       end
 
-      // outgoing row written, or discarded when it can no longer be stored
+      // outgoing quarter written, or discarded when it can no longer be stored
       if (row_valid && row_ready) out_full <= 1'b0;
       else if (out_full && !row_offered && (!storing || state == ABORT || (state == FINISH && final_drop)))
         out_full <= 1'b0;
@@ -381,13 +385,14 @@ module ingress_parser
           oversize <= 1'b1;
         end else if (!oversize) begin
           words <= words + 1'b1;
-          if (position == 3'(ROW_WORDS - 1)) begin
+          if (position[0]) begin
             out_full <= 1'b1;
             out_cells <= cell_count_t'(words >> 4) + 1'b1;
             out_half <= words[3];
-            row_data <= {in_word.data, assemble};
+            out_quarter <= position[2:1];
+            row_data <= {in_word.data, half_word};
           end else begin
-            assemble[position] <= in_word.data;
+            half_word <= in_word.data;
           end
         end
       end
@@ -409,20 +414,24 @@ module ingress_parser
         final_length <= status_length;
         final_vlan <= frame_tagged && vid != '0 ? vid : pvid;
         tail_pending <= position != '0 && candidate;
+        tail_quarter <= position[2:1];
       end
 
       // end of frame
       if (state == FINISH) begin
         event_step <= event_next;
-        // Hand over the last row as it stands. Its words past the frame keep older data, which
-        // no reader takes because every read stops at the frame length.
+        // Fill the rest of the last row, one quarter at a time, with the half register and the
+        // status word as they stand, so that every quarter of the row is written for this frame.
+        // No reader takes the words past the frame, because every read stops at the frame length.
         if (tail_pending && !out_full) begin
-          tail_pending <= 1'b0;
+          tail_quarter <= tail_quarter + 1'b1;
+          if (tail_quarter == 2'd3 || !final_forward) tail_pending <= 1'b0;
           if (final_forward) begin
             out_full <= 1'b1;
             out_cells <= cell_count_t'(words >> 4) + 1'b1;
             out_half <= words[3];
-            row_data <= {in_word.data, assemble};
+            out_quarter <= tail_quarter;
+            row_data <= {in_word.data, half_word};
           end
         end
         if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;
@@ -533,7 +542,7 @@ module ingress_parser
   always @(posedge clock)
     if (!reset) begin
       assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
-      assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: row behind its cell");
+      assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: quarter behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
       assert (!(short_valid && (state == FINISH || (state == ABORT && in_frame))))
         else $error("ingress_parser: short frame event meets another event");

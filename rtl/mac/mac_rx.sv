@@ -70,18 +70,24 @@ module mac_rx
   always_ff @(posedge rx_clock)
     data_room <= write_level < CROSSING_LEVEL_BITS'(CROSSING_DEPTH - 2);
 
-  // Receive FIFO in the core domain, one block RAM. The same room rule applies to it: a data
-  // word is stored only while the FIFO held fewer than FIFO_DEPTH - 2 words a cycle before, a
-  // data word that finds no room drops the rest of its frame's data and marks the status word,
-  // and a status word is stored whenever the FIFO is not full.
+  // Receive FIFO in the core domain, one block RAM. It shows a frame's words to the core only once
+  // 15 data words (60 bytes) of it are stored or its status word is, and when a frame ends before
+  // that, a runt or a frame whose data ran out of room, it withdraws the frame's data words and
+  // stores the status word alone. The same room rule applies to it: a data word is stored only
+  // while the FIFO held fewer than FIFO_DEPTH - 2 words a cycle before, a data word that finds no
+  // room drops the rest of its frame's data and marks the status word, and a status word is
+  // stored whenever the FIFO is not full.
+  localparam int SHOW_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
+
   logic store, store_ready, store_room, store_overflow;
   rx_word_t store_word;
   rx_status_t stored_status;
   logic [LEVEL_BITS-1:0] store_level;
 
-  sync_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH)) receive_fifo (
+  frame_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH), .SHOW_WORDS(SHOW_WORDS)) receive_fifo (
     .clock(core_clock), .reset(held),
-    .write_valid(store), .write_ready(store_ready), .write_data(store_word),
+    .write_valid(store), .write_ready(store_ready), .write_end(crossed_word.kind == RX_WORD_STATUS),
+    .write_full(crossed_word.last_bytes == 2'd3), .write_data(store_word),
     .read_valid(word_valid), .read_ready(word_ready), .read_data(word), .level(store_level));
 
   always_comb begin

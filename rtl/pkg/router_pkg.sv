@@ -15,6 +15,8 @@ package router_pkg;
   localparam int ROW_BYTES = 32;
   localparam int ROW_BITS = 256;
   localparam int ROW_CHECK_BITS = 32;
+  localparam int QUARTER_BITS = 64;
+  localparam int ROW_QUARTERS = ROW_BITS / QUARTER_BITS;
   localparam int BUFFER_BANKS = 11;
   localparam int BANK_ROWS = 512;
   localparam int FRAME_CELLS_MAX = 24;

@@ -15,6 +15,7 @@ MAC_RTL := \
 	$(MAC_ROOT)/rtl/common/async_fifo.sv \
 	$(MAC_ROOT)/rtl/common/sync_fifo.sv \
 	$(MAC_ROOT)/rtl/mac/mac_crc_pkg.sv \
+	$(MAC_ROOT)/rtl/mac/frame_fifo.sv \
 	$(MAC_ROOT)/rtl/mac/mac_rx.sv \
 	$(MAC_ROOT)/rtl/mac/mac_tx.sv
 
