@@ -13,6 +13,8 @@ module mac_bench
   input  logic rx_word_ready,
   output logic [35:0] rx_word,
   output logic rx_held,
+  output logic rx_store,
+  output logic [35:0] rx_store_word,
   input  logic tx_word_valid,
   output logic tx_word_ready,
   input  logic [35:0] tx_word,
@@ -31,6 +33,10 @@ module mac_bench
     .rx_clock, .rx_reset, .rise(rx_rise), .fall(rx_fall),
     .core_clock, .core_reset, .word_valid(rx_word_valid), .word_ready(rx_word_ready), .word(received),
     .held(rx_held));
+
+  // probe the receive FIFO write port
+  assign rx_store = receiver.receive_fifo.push;
+  assign rx_store_word = receiver.receive_fifo.write_data;
 
   mac_tx transmitter (
     .core_clock, .core_reset, .word_valid(tx_word_valid), .word_ready(tx_word_ready), .word(tx_word_t'(tx_word)),

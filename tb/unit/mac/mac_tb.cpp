@@ -20,6 +20,7 @@ constexpr uint64_t CORE_PERIOD = 11111;
 constexpr uint64_t TX_PERIOD = 8000;
 constexpr uint32_t KIND_DATA = 1;
 constexpr uint32_t KIND_STATUS = 2;
+constexpr size_t SHOW_WORDS = 15;
 
 std::mt19937_64 rng;
 int passed = 0;
@@ -81,11 +82,14 @@ struct RxExpect {
 
 std::deque<PhyCycle> phy_queue;
 std::deque<RxExpect> rx_expected;
-uint64_t phy_time_ahead = 0;
+unsigned rx_overflow_expected = 0;
+unsigned rx_alone_expected = 0;
 
-// Queue one burst on the PHY and the words that the MAC must write for it.
-void send_burst(const std::string& name, const Bytes& wire, unsigned preamble, int error_at, uint64_t now,
-                bool expect_words, int bad_preamble_at = -1, unsigned gap = 12) {
+// Queue one burst on the PHY and the words that the core must see for it. room is the number of data
+// words that still find a place in the receive FIFO. The return value is the number of words that the
+// frame leaves in the FIFO.
+size_t send_burst(const std::string& name, const Bytes& wire, unsigned preamble, int error_at, uint64_t now,
+                  bool expect_words, int bad_preamble_at = -1, unsigned gap = 12, size_t room = SIZE_MAX) {
   RxExpect expect;
   expect.name = name;
   expect.start_time = now + phy_queue.size() * RX_PERIOD;
@@ -99,7 +103,8 @@ void send_burst(const std::string& name, const Bytes& wire, unsigned preamble, i
     for (unsigned index = 0; index < gap; index++) phy_queue.push_back({false, false, 0});
     expect.words.push_back(status_word(0, false, true, false, false, false));
     if (expect_words) rx_expected.push_back(expect);
-    return;
+    if (expect_words) rx_alone_expected++;
+    return 1;
   }
   phy_queue.push_back({true, false, 0xD5});
   size_t length = wire.size();
@@ -111,20 +116,37 @@ void send_burst(const std::string& name, const Bytes& wire, unsigned preamble, i
   }
   for (unsigned index = 0; index < gap; index++) phy_queue.push_back({false, false, 0});
 
+  // gather the data words that the MAC writes
+  std::vector<uint64_t> data;
+  size_t stored = length >= 1523 ? 1516 : length >= 4 ? length - 4 : 0;
+  for (size_t start = 0; start < stored; start += 4)
+    data.push_back(data_word(wire, start, std::min<size_t>(4, stored - start)));
+
+  // drop the words that find no room
+  bool overflow = data.size() > room;
+  if (overflow) data.resize(room);
+  if (overflow && expect_words) rx_overflow_expected++;
+
+  // A frame is shown from its fifteenth full data word, otherwise its status word is stored alone.
+  size_t full_words = 0;
+  for (uint64_t word : data) full_words += ((word >> 32) & 3) == 3;
+  if (full_words >= SHOW_WORDS) expect.words = data;
+  else if (expect_words) rx_alone_expected++;
+
   if (length >= 1523) {
-    // cut at byte 1,523, bytes 1 to 1,516 are written as whole words
-    for (size_t start = 0; start + 4 <= 1516; start += 4) expect.words.push_back(data_word(wire, start, 4));
-    expect.words.push_back(status_word(1523, false, rx_error, true, false, false));
+    expect.words.push_back(status_word(1523, false, rx_error, true, false, overflow));
   } else {
-    size_t stored = length >= 4 ? length - 4 : 0;
-    for (size_t start = 0; start < stored; start += 4)
-      expect.words.push_back(data_word(wire, start, std::min<size_t>(4, stored - start)));
     bool fcs_error = length < 4 ? crc_register(wire.data(), length) != 0xDEBB20E3u
                                 : with_fcs(Bytes(wire.begin(), wire.end() - 4)) != wire;
-    expect.words.push_back(status_word(unsigned(length), fcs_error, rx_error, false, length < 64, false));
+    expect.words.push_back(status_word(unsigned(length), fcs_error, rx_error, false, length < 64, overflow));
   }
   if (expect_words) rx_expected.push_back(expect);
+  return expect.words.size();
 }
+
+// Data words that one more frame can store while the reader is stalled and the FIFO holds held words.
+// A data word is stored only while fewer than 510 words are held.
+size_t room_after(size_t held) { return held < 510 ? 510 - held : 0; }
 
 Bytes random_frame(unsigned length) {
   Bytes frame(length);
@@ -136,7 +158,7 @@ Bytes random_frame(unsigned length) {
 std::vector<uint64_t> rx_collected;
 unsigned rx_frames_checked = 0;
 unsigned rx_overflow_frames = 0;
-bool rx_overflow_allowed = false;
+unsigned rx_alone_frames = 0;
 
 void rx_take_word(uint64_t word) {
   rx_collected.push_back(word);
@@ -150,24 +172,59 @@ void rx_take_word(uint64_t word) {
   rx_expected.pop_front();
   uint64_t status = rx_collected.back();
   uint64_t expect_status = expect.words.back();
-  bool overflow = (status >> 15) & 1;
-  if (overflow && rx_overflow_allowed) {
-    rx_overflow_frames++;
-    bool prefix = rx_collected.size() <= expect.words.size();
-    for (size_t index = 0; prefix && index + 1 < rx_collected.size(); index++)
-      prefix = rx_collected[index] == expect.words[index];
-    check(prefix, "receive: overflow frame " + expect.name + " is a prefix");
-    check((status & ~uint64_t(1 << 15)) == expect_status, "receive: overflow status of " + expect.name);
-  } else {
-    bool same = rx_collected == expect.words;
-    if (!same && failed < 20)
-      std::printf("receive: %s got %zu words, status %09llx, expected %zu words, status %09llx\n",
-                  expect.name.c_str(), rx_collected.size(), (unsigned long long)status, expect.words.size(),
-                  (unsigned long long)expect_status);
-    check(same, "receive: frame " + expect.name);
-  }
+  bool same = rx_collected == expect.words;
+  if (!same && failed < 20)
+    std::printf("receive: %s got %zu words, status %09llx, expected %zu words, status %09llx\n",
+                expect.name.c_str(), rx_collected.size(), (unsigned long long)status, expect.words.size(),
+                (unsigned long long)expect_status);
+  check(same, "receive: frame " + expect.name);
+  if ((status >> 15) & 1) rx_overflow_frames++;
+  if (rx_collected.size() == 1) rx_alone_frames++;
   rx_frames_checked++;
   rx_collected.clear();
+}
+
+// Show rule, seen at the receive FIFO write port. A data word may be offered to the core only when
+// the status word of its frame, or at least 15 full data words of it, have been written.
+unsigned rx_frames_written = 0;   // status words written since the FIFO reset
+unsigned rx_frames_read = 0;      // status words taken since the FIFO reset
+unsigned rx_full_written = 0;     // full data words of the frame being written
+bool rx_offer_seen = false;
+unsigned rx_offers_checked = 0;
+unsigned rx_early_offers = 0;
+
+void rx_check_offer(uint64_t word) {
+  if ((word >> 34) != KIND_DATA || rx_offer_seen) return;
+  rx_offer_seen = true;
+  rx_offers_checked++;
+  bool shown = rx_frames_written > rx_frames_read || rx_full_written >= SHOW_WORDS;
+  if (!shown) rx_early_offers++;
+  if (!shown && rx_early_offers <= 5)
+    std::printf("receive: data word offered with %u full words of its frame written\n", rx_full_written);
+  check(shown, "receive: data word offered before its frame was shown");
+}
+
+void rx_count_take(uint64_t word) {
+  rx_offer_seen = false;
+  if ((word >> 34) != KIND_STATUS) return;
+  check(rx_frames_written > rx_frames_read, "receive: status word taken after it was written");
+  rx_frames_read++;
+}
+
+void rx_count_write(uint64_t word) {
+  if ((word >> 34) == KIND_STATUS) {
+    rx_frames_written++;
+    rx_full_written = 0;
+  } else if (((word >> 32) & 3) == 3) {
+    rx_full_written++;
+  }
+}
+
+void rx_clear_counts() {
+  rx_frames_written = 0;
+  rx_frames_read = 0;
+  rx_full_written = 0;
+  rx_offer_seen = false;
 }
 
 // ---------------------------------------------------------------- transmit side
@@ -306,6 +363,21 @@ int main(int argc, char** argv) {
 
   auto queue_tx_frame = [&](const TxFrame& frame) { tx_pending.push_back(frame); };
 
+  // build a frame with a good FCS, or a burst too short to hold one
+  auto good_wire = [](unsigned length) {
+    return length >= 4 ? with_fcs(random_frame(length - 4)) : random_frame(length);
+  };
+
+  // Stall the reader and send frames whose stored words are counted up from an empty FIFO.
+  auto send_stalled = [&](const std::string& name, const std::vector<unsigned>& lengths) {
+    rx_reader_stalled = true;
+    size_t held = 0;
+    for (size_t index = 0; index < lengths.size(); index++)
+      held += send_burst(name + " " + std::to_string(index) + " (" + std::to_string(lengths[index]) + " bytes)",
+                         good_wire(lengths[index]), 7, -1, now, true, -1, 12, room_after(held));
+    rx_resume_at = now + (phy_queue.size() + 50) * RX_PERIOD;
+  };
+
   // random transmit traffic
   for (int index = 0; index < 160; index++) {
     unsigned length = chance(0.3) ? pick(1, 70) : pick(1, 1518);
@@ -353,6 +425,20 @@ int main(int argc, char** argv) {
             send_burst("3 bytes", random_frame(3), 7, -1, now, true, -1, 1);
             send_burst("0 bytes", Bytes(), 7, -1, now, true, -1, 1);
             send_burst("after runts", with_fcs(random_frame(65)), 1, -1, now, true);
+
+            // send lengths around the fifteenth full word
+            for (unsigned length : {60u, 61u, 62u, 63u, 64u, 65u, 66u, 67u, 68u})
+              send_burst(std::to_string(length) + " bytes", good_wire(length), 7, -1, now, true);
+            for (unsigned length : {1u, 4u, 5u, 8u})
+              send_burst(std::to_string(length) + " bytes", random_frame(length), 7, -1, now, true, -1, 1);
+            send_burst("runt with RX_ER", with_fcs(random_frame(40)), 7, 10, now, true);
+            Bytes bad_runt = with_fcs(random_frame(57));
+            bad_runt[20] ^= 0x80;
+            send_burst("61 bytes, bad FCS", bad_runt, 7, -1, now, true);
+
+            // alternate runts and full frames back to back, with no preamble and one idle cycle
+            for (unsigned length : {63u, 64u, 61u, 65u, 4u, 64u, 60u, 100u, 0u, 64u, 62u, 63u, 3u, 64u})
+              send_burst("back to back " + std::to_string(length), good_wire(length), 0, -1, now, true, -1, 1);
             Bytes bad = with_fcs(random_frame(61));
             bad[10] ^= 1;
             send_burst("bad FCS", bad, 7, -1, now, true);
@@ -383,14 +469,19 @@ int main(int argc, char** argv) {
           } else if (rx_phase == 2 && rx_expected.empty()) {
             std::printf("mac_tb: receive overflow with a stalled reader\n");
             rx_ready_probability = 0.7;
-            rx_overflow_allowed = true;
-            rx_reader_stalled = true;
-            for (int index = 0; index < 3; index++)
-              send_burst("overflow " + std::to_string(index), with_fcs(random_frame(1396)), 7, -1, now, true);
-            rx_resume_at = now + uint64_t(1400 * 2 + 700) * RX_PERIOD;
+            send_stalled("overflow", {1400, 1400, 1400});
             rx_phase = 3;
           } else if (rx_phase == 3 && rx_expected.empty()) {
-            rx_overflow_allowed = false;
+            // fill to 495 words, so the 100-byte frame stores 15 words and the 64-byte frame none
+            std::printf("mac_tb: receive overflow after the fifteenth word\n");
+            send_stalled("overflow after 15", {1504, 476, 100, 64});
+            rx_phase = 4;
+          } else if (rx_phase == 4 && rx_expected.empty()) {
+            // fill to 496 words, so the frames after the fill find room for 14, 13, 12, 11 and 10 words
+            std::printf("mac_tb: receive overflow before the fifteenth word\n");
+            send_stalled("overflow before 15", {1504, 480, 100, 64, 30, 64, 61});
+            rx_phase = 5;
+          } else if (rx_phase == 5 && rx_expected.empty()) {
             std::printf("mac_tb: receive reset in mid-frame\n");
             send_burst("before reset", with_fcs(random_frame(200)), 7, -1, now, true);
             send_burst("cut by reset", with_fcs(random_frame(800)), 7, -1, now, false);
@@ -398,16 +489,16 @@ int main(int argc, char** argv) {
             rx_reset_until_cycle = rx_reset_from_cycle + 20;
             for (int index = 0; index < 10; index++) phy_queue.push_back({false, false, 0});
             send_burst("after reset", with_fcs(random_frame(300)), 7, -1, now, true);
-            rx_phase = 4;
-          } else if (rx_phase == 4 && rx_expected.empty()) {
+            rx_phase = 6;
+          } else if (rx_phase == 6 && rx_expected.empty()) {
             std::printf("mac_tb: receive side reset from the core\n");
             send_burst("cut by core reset", with_fcs(random_frame(900)), 7, -1, now, false);
             core_reset_from = now + 240 * RX_PERIOD;
             core_reset_until = core_reset_from + 60 * CORE_PERIOD;
             for (int index = 0; index < 200; index++) phy_queue.push_back({false, false, 0});
             send_burst("after core reset", with_fcs(random_frame(120)), 7, -1, now, true);
-            rx_phase = 5;
-          } else if (rx_phase == 5 && rx_expected.empty()) {
+            rx_phase = 7;
+          } else if (rx_phase == 7 && rx_expected.empty()) {
             rx_done = true;
           }
         }
@@ -417,8 +508,11 @@ int main(int argc, char** argv) {
     if (core_next == now) {
       core_next += CORE_PERIOD / 2 + (dut->core_clock ? CORE_PERIOD % 2 : 0);
       bool rising = !dut->core_clock;
-      bool take = rising && dut->rx_word_valid && dut->rx_word_ready;
+      bool offered = rising && dut->rx_word_valid;
+      bool take = offered && dut->rx_word_ready;
       uint64_t taken = dut->rx_word;
+      bool written = rising && dut->rx_store;
+      uint64_t written_word = dut->rx_store_word;
       bool push = rising && dut->tx_word_valid && dut->tx_word_ready;
       bool held_before = dut->rx_held;
       dut->core_clock = !dut->core_clock;
@@ -434,7 +528,12 @@ int main(int argc, char** argv) {
           tx_cut_window_end = now + 1'000'000;
         }
         dut->core_reset = core_reset;
+
+        // check the offer against the writes before this edge, then count this edge's write
+        if (offered && !held_before) rx_check_offer(taken);
+        if (take) rx_count_take(taken);
         if (take) rx_take_word(taken);
+        if (written) rx_count_write(written_word);
 
         // a reset drops the partial frame and every frame that started before it
         if (dut->rx_held && !held_before && core_cycle > 20) {
@@ -442,6 +541,7 @@ int main(int argc, char** argv) {
           while (!rx_expected.empty() && rx_expected.front().start_time < now) rx_expected.pop_front();
         }
         if (dut->rx_held) rx_collected.clear();
+        if (dut->rx_held) rx_clear_counts();
 
         if (rx_reader_stalled && now >= rx_resume_at) rx_reader_stalled = false;
         dut->rx_word_ready = !rx_reader_stalled && chance(rx_ready_probability);
@@ -538,7 +638,8 @@ int main(int argc, char** argv) {
             tx_reset_from_cycle = tx_cycle + 400;
             tx_reset_until_cycle = tx_reset_from_cycle + 300;
             tx_phase = 2;
-          } else if (tx_phase == 2 && tx_cycle > tx_reset_until_cycle + 100) {
+          } else if (tx_phase == 2 && tx_cycle > tx_reset_until_cycle + 100 && rx_done) {
+            // Wait for the receive phases, because a core reset also empties the receive FIFO.
             std::printf("mac_tb: transmit side reset from the core in mid-frame\n");
             for (int index = 0; index < 4; index++) queue_tx_frame({random_frame(1000), false, -1});
             core_reset_from = now + 500 * TX_PERIOD;
@@ -548,7 +649,7 @@ int main(int argc, char** argv) {
             std::printf("mac_tb: transmit frames after the resets\n");
             for (int index = 0; index < 20; index++) queue_tx_frame({random_frame(pick(1, 200)), chance(0.2), -1});
             tx_phase = 4;
-          } else if (tx_phase == 4 && rx_phase >= 5) {
+          } else if (tx_phase == 4 && rx_phase >= 7) {
             tx_done = true;
           }
         }
@@ -556,12 +657,19 @@ int main(int argc, char** argv) {
     }
   }
 
-  std::printf("mac_tb: receive %u frames checked, %u with overflow\n", rx_frames_checked, rx_overflow_frames);
+  std::printf("mac_tb: receive %u frames checked, %u as a status word alone, %u with overflow\n", rx_frames_checked,
+              rx_alone_frames, rx_overflow_frames);
+  std::printf("mac_tb: receive %u data words offered, %u before their frame was shown\n", rx_offers_checked,
+              rx_early_offers);
   std::printf("mac_tb: transmit %u frames checked, %u cut, %u short gaps, writer abandoned %d\n", tx_frames_checked,
               tx_cut_frames, tx_short_gaps, int(writer_abandoned));
   check(rx_done && tx_done, "every phase finished before the time limit");
   check(rx_expected.empty(), "receive: every expected frame arrived");
-  check(rx_overflow_frames >= 2, "receive: the stalled reader caused overflow");
+  check(rx_overflow_frames == rx_overflow_expected && rx_overflow_expected >= 2,
+        "receive: the stalled reader caused every planned overflow");
+  check(rx_alone_frames == rx_alone_expected && rx_alone_expected > 0,
+        "receive: every frame without 15 stored words came as a status word alone");
+  check(rx_offers_checked > 0, "receive: the show rule was checked");
   check(tx_short_gaps == 0, "transmit: every gap is at least 12 bytes");
   std::printf("mac_tb: transmit cuts by underrun %u, transmit reset %u, core reset %u\n", tx_cuts_by_kind[0],
               tx_cuts_by_kind[1], tx_cuts_by_kind[2]);
