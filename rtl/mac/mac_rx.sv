@@ -84,9 +84,13 @@ module mac_rx
   rx_status_t stored_status;
   logic [LEVEL_BITS-1:0] store_level;
 
+  // Icarus 13 rejects an enum compare in a port connection, so the end flag is a signal of its own.
+  logic crossed_end;
+  assign crossed_end = crossed_word.kind == RX_WORD_STATUS;
+
   frame_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH), .SHOW_WORDS(SHOW_WORDS)) receive_fifo (
     .clock(core_clock), .reset(held),
-    .write_valid(store), .write_ready(store_ready), .write_end(crossed_word.kind == RX_WORD_STATUS),
+    .write_valid(store), .write_ready(store_ready), .write_end(crossed_end),
     .write_full(crossed_word.last_bytes == 2'd3), .write_data(store_word),
     .read_valid(word_valid), .read_ready(word_ready), .read_data(word), .level(store_level));
 
