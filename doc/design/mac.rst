@@ -123,20 +123,52 @@ From the edge at which the eighth word (or the last word) enters the staging buf
 Verification
 ------------
 
-``make unit-mac`` builds ``tb/unit/mac/mac_tb.cpp`` against ``tb/unit/mac/mac_bench.sv`` (one receive and one transmit MAC) in Verilator and runs it with receive, core and transmit clocks of 8.001, 11.111 and 8.000 ns. It checks every receive FIFO word and every transmitted byte against its own frame model and prints ``N passed, N failed``.
+``make unit-mac`` builds ``tb/unit/mac/mac_tb.cpp`` against ``tb/unit/mac/mac_bench.sv`` (one receive and one transmit MAC) in Verilator and runs it with receive, core and transmit clocks of 8.001, 11.111 and 8.000 ns. You set the seed with ``MAC_SEED`` (1 by default). The testbench checks every receive FIFO word and every transmitted byte against its own frame model and prints ``N passed, N failed``.
+
+The receive model applies the rule of the Operation section. A frame whose stored data words include 15 full words is expected with all of them and then its status word. Every other frame is expected as its status word alone, which includes the runts of 61 to 63 bytes. While the reader is stalled, the model counts the words held from an empty FIFO, so it knows which data word of each frame first finds no room and whether the frame keeps its prefix.
+
+The testbench also checks when a frame is shown. The bench top brings the receive FIFO write port out (``push`` and ``write_data`` of ``receive_fifo``, as ``rx_store`` and ``rx_store_word``), and the testbench counts the full data words and the status words written since the last reset. A data word offered on ``word`` is checked once, against the writes made before that edge, and its frame must already have 15 full data words or its status word in the FIFO. The check runs in every phase.
 
 ========================================  ============================================================================
 Phase                                     Checked
 ========================================  ============================================================================
-directed receive frames                   64, 63, 1,522, 1,523 and 3,000 bytes, no and long preamble, bad preamble, bad FCS, RX_ER at the first and last byte, 0, 2 and 3-byte runts with a one-cycle gap, false carrier, preamble-only bursts
+directed receive frames                   60 to 68, 1,522, 1,523 and 3,000 bytes, no and long preamble, bad preamble, bad FCS, RX_ER at the first and last byte and in a 40-byte runt, a 61-byte runt with a bad FCS, runts of 0 to 5 and 8 bytes with a one-cycle gap, 14 runts and full frames alternating with no preamble and a one-cycle gap, false carrier, preamble-only bursts
 random receive frames, slow reader        150 frames with random length, gap, preamble, RX_ER and FCS, reader ready 35 % of cycles
-stalled reader                            overflow truncates to a prefix and flags the status, later frames exact
+stalled reader                            three 1,400-byte frames: the first exact, the second a prefix of 160 words with ``overflow`` set, the third its status word alone
+overflow after the fifteenth word         a fill to 495 words, then a 100-byte frame that keeps a prefix of 15 words and a 64-byte frame that stores none
+overflow before the fifteenth word        a fill to 496 words, then frames of 100, 64, 30, 64 and 61 bytes with room for 14, 13, 12, 11 and 10 words, each expected as its status word alone
+show rule                                 no data word is offered before 15 full data words or the status word of its frame are written
 receive and core reset in mid-frame       the cut frame is lost whole, the next frame is exact
 random transmit frames                    160 frames of 1 to 1,518 bytes, padding, corrupt words, writer at the specified minimum rate, 12-byte gap, TXD zero when idle
 underrun, transmit and core reset         a prefix of the frame, with an inverted FCS where the specification requires one, and exact frames afterwards
 ========================================  ============================================================================
 
-With seed 1 the run checked 202 receive and 192 transmit frames (112,179 checks, 0 failed), and seeds 2 to 4 also passed. Two bugs planted in copies of the RTL were each caught: a runt flag set one byte late failed the 64-byte frame, and a gap of eleven bytes failed the gap check.
+The core reset of the transmit phases waits until the receive phases have finished, because it also empties the receive FIFO and would cut the stalled-reader frames.
+
+Every seed below passed. A frame counted as alone arrived as its status word only, and an offered data word is counted once.
+
+====  ==============  =====  ========  ===================  ===============  =======  ======
+Seed  Receive frames  Alone  Overflow  Data words offered   Transmit frames  Checks   Failed
+====  ==============  =====  ========  ===================  ===============  =======  ======
+1     242             99     8         23,449               192              157,798  0
+2     242             93     8         23,350               192              163,132  0
+3     242             112    8         19,992               190              133,052  0
+4     242             99     8         18,723               188              141,505  0
+====  ==============  =====  ========  ===================  ===============  =======  ======
+
+Each fault below was planted in a copy of the RTL and run with seed 1, and each made ``make unit-mac`` fail. The copies are not kept.
+
+===================================================================  ======  =============================================================
+Fault                                                                Failed  Caught by
+===================================================================  ======  =============================================================
+``SHOW_WORDS`` of 14 in ``mac_rx``                                   120     show rule (100 data words offered early), runts of 60 to 63 bytes
+status word of a frame that is not shown stored after its data       56      every runt with data words, in all phases
+partial fifteenth word shows the frame (``write_full`` ignored)      11      runts of 61 to 63 bytes
+read side follows ``write_pointer`` instead of ``shown_pointer``     6,804   show rule (6,267 data words offered early), runts with data words
+receive FIFO room compare at 509 words instead of 510                3       the 1,400-byte and 100-byte overflow frames, the alone count
+runt flag set one byte late                                          9       64-byte frames
+transmit gap of eleven bytes                                         1       gap check
+===================================================================  ======  =============================================================
 
 Resources and timing
 --------------------
@@ -146,8 +178,8 @@ Resources and timing
 =========  =====  ===========  =====  =============  ================  ================
 Unit       LUT4   Carry cells  FF     EBR (DP16KD)   Fmax, own clock   Fmax, core_clk
 =========  =====  ===========  =====  =============  ================  ================
-mac_rx     221    39           309    1              172.1 MHz         166.0 MHz
+mac_rx     253    44           324    1              178.6 MHz         180.8 MHz
 mac_tx     326    27           206    1              147.7 MHz         149.1 MHz
 =========  =====  ===========  =====  =============  ================  ================
 
-The figures are from the run of ``make ooc-mac`` on the commit that moved the receive FIFO onto ``core_clk``. ``mac_rx`` also uses 9 ``TRELLIS_DPR16X4`` for the crossing FIFO and ``mac_tx`` 9 for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left was the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable; the crossing FIFO now has 5-bit pointers.
+The figures are from the run of ``make ooc-mac`` on the commit that gave the receive FIFO end flag a signal of its own in ``mac_rx`` (``555a275``), with ``frame_fifo`` as the receive FIFO. Against the run on the commit that moved the receive FIFO onto ``core_clk`` (221 LUT4, 39 carry cells, 309 FF, 172.1 and 166.0 MHz), the show rule added 32 LUT4, 5 carry cells and 15 FF, and ``mac_tx`` did not change. ``mac_rx`` also uses 9 ``TRELLIS_DPR16X4`` for the crossing FIFO and ``mac_tx`` 9 for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left was the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable; the crossing FIFO now has 5-bit pointers.
