@@ -34,12 +34,15 @@ int failed = 0;
 unsigned pick(unsigned low, unsigned high) { return low + rng() % (high - low + 1); }
 bool chance(double probability) { return std::uniform_real_distribution<double>(0, 1)(rng) < probability; }
 
-void check(bool condition, const std::string& what) {
+std::map<std::string, int> failures;
+
+void check(bool condition, const std::string& what, const std::string& detail = "") {
   if (condition) {
     passed++;
   } else {
     failed++;
-    if (failed < 25) std::printf("FAIL: %s\n", what.c_str());
+    failures[what]++;
+    if (failed < 25) std::printf("FAIL: %s%s%s\n", what.c_str(), detail.empty() ? "" : ", ", detail.c_str());
   }
 }
 
@@ -55,6 +58,7 @@ struct Frame {
   Bytes stored;       // destination address up to the FCS
   unsigned length;    // L on the wire with the FCS, 1,523 for a cut frame
   MacFlags flags;
+  unsigned fault_words = 0;  // data words shown against the receive MAC's rule
   bool enabled = true;
   unsigned pvid = 1;
   // model results
@@ -66,7 +70,23 @@ struct Frame {
   uint64_t key = 0;
   unsigned vlan = 0, ttl = 0, ip_length = 0;
   bool tagged = false;
+  // seen at the ports
+  std::vector<uint64_t> accepted;  // edge at which each word left the FIFO, status last
+  unsigned cells_taken = 0, quarters_written = 0;
+  bool requested = false, aborted = false;
 };
+
+// Data words that the receive MAC shows. It shows a frame once 15 full words are stored and
+// otherwise withdraws the data, so the status word arrives alone.
+unsigned data_words(const Frame& frame) {
+  unsigned words = unsigned((frame.stored.size() + 3) / 4);
+  if (frame.flags.overflow) words = std::min(words, frame.flags.truncate_words);
+  if (frame.fault_words != 0) return std::min(words, frame.fault_words);
+  unsigned full = std::min(words, unsigned(frame.stored.size() / 4));
+  return full >= 15 ? words : 0;
+}
+
+unsigned rows_of(unsigned words) { return (words + 7) / 8; }
 
 uint16_t ones_sum(const uint8_t* data, size_t length) {
   uint32_t sum = 0;
@@ -79,16 +99,15 @@ uint16_t ones_sum(const uint8_t* data, size_t length) {
 void model(Frame& frame) {
   frame.events.clear();
   frame.forward = false;
-  unsigned words = unsigned((frame.stored.size() + 3) / 4);
-  if (frame.flags.overflow) words = frame.flags.truncate_words;
-  frame.takes_cells = frame.enabled && words >= 15;
+  unsigned words = data_words(frame);
+  frame.takes_cells = frame.enabled && words > 0;
   if (!frame.enabled) return;
 
   unsigned mac_kind = RX_GOOD;
   if (frame.flags.overflow) mac_kind = RX_OVERFLOW;
   else if (frame.length >= 1523) mac_kind = RX_TOO_LONG;
   else if (frame.flags.rx_error) mac_kind = RX_ERROR;
-  else if (frame.length < 64) mac_kind = RX_RUNT;
+  else if (frame.length < 64 || words < 15) mac_kind = RX_RUNT;
   else if (frame.flags.fcs_error) mac_kind = RX_FCS_ERROR;
   frame.events.push_back({mac_kind, 1});
   if (mac_kind != RX_GOOD) return;
@@ -240,7 +259,7 @@ std::vector<uint64_t> words_of(const Frame& frame) {
     for (size_t index = 0; index < count; index++) data |= uint32_t(b[start + index]) << (8 * index);
     words.push_back((1ull << 34) | (uint64_t(count - 1) << 32) | data);
   }
-  if (frame.flags.overflow) words.resize(frame.flags.truncate_words);
+  words.resize(data_words(frame));
   uint32_t status = std::min(frame.length, 1523u) | (frame.flags.fcs_error << 11) | (frame.flags.rx_error << 12) |
                     ((frame.length >= 1523) << 13) | ((frame.length < 64) << 14) | (frame.flags.overflow << 15);
   words.push_back((2ull << 34) | status);
@@ -256,24 +275,47 @@ int main(int argc, char** argv) {
     if (std::string(argv[index]).rfind("+seed=", 0) == 0) seed = std::stoull(std::string(argv[index]).substr(6));
   rng.seed(seed);
   std::printf("ingress_tb: seed %llu\n", (unsigned long long)seed);
+  const bool trace = std::getenv("INGRESS_TRACE") != nullptr;
 
   auto context = std::make_unique<VerilatedContext>();
   auto dut = std::make_unique<Vingress_parser>(context.get());
 
+  struct QueuedWord {
+    size_t frame;
+    uint64_t word;
+  };
   std::vector<Frame> frames;
-  std::deque<std::pair<size_t, uint64_t>> word_queue;  // frame index, word
+  std::deque<QueuedWord> word_queue;
   std::deque<size_t> free_cells;
   std::set<size_t> owned;
-  std::map<size_t, std::vector<uint8_t>> memory;  // row 2 * cell + half
 
-  // The cell buffer takes a row's cell and half at the handshake and its data one cycle later.
-  struct TakenRow {
+  // Each stored row keeps the frame that wrote each of its quarters.
+  struct StoredRow {
+    Bytes data = Bytes(32);
+    long owner[4] = {-1, -1, -1, -1};
+  };
+  std::map<size_t, StoredRow> memory;  // row 2 * cell + half
+
+  // The cell buffer takes a quarter's cell, half and quarter at the handshake and its data one cycle later.
+  struct TakenQuarter {
     bool valid = false;
     size_t cell = 0;
-    unsigned half = 0;
-    Bytes data;
+    unsigned half = 0, quarter = 0;
+    uint64_t data = 0;
+    size_t frame = 0;
   };
-  TakenRow taken_row;
+  TakenQuarter taken_quarter;
+
+  // quarter position of the frame whose quarters are being handed over
+  struct Writer {
+    bool active = false;
+    size_t frame = 0;
+    std::vector<size_t> cells;
+    unsigned next = 0;
+    bool aborted = false;
+  };
+  Writer writer;
+
   for (size_t cell = 0; cell < 2816; cell += 7) free_cells.push_back(cell);
   size_t pool_size = free_cells.size();
   size_t hidden = 0;  // cells kept out of reach to empty the free list
@@ -290,7 +332,7 @@ int main(int argc, char** argv) {
     size_t frame;
   };
   std::deque<Release> releases;
-  unsigned forwarded = 0, aborted = 0, refused = 0, max_chain = 0;
+  unsigned forwarded = 0, aborted = 0, refused = 0, max_chain = 0, quarters = 0;
   std::map<unsigned, unsigned> kind_totals;
 
   double word_probability = 0.8, row_probability = 0.8, alloc_probability = 0.7, request_probability = 0.7,
@@ -302,15 +344,24 @@ int main(int argc, char** argv) {
   uint64_t lost_from = 0, lost_until = 0, held_from = 0, held_until = 0;
   uint64_t throughput_start = 0, throughput_frames = 0;
   double throughput_limit = 0;
+  bool full_rate = false;
+  size_t full_rate_first = 0;
+
+  // offer and request seen in the previous cycle
+  bool offer_waiting = false;
+  size_t offer_cell = 0;
+  unsigned offer_half = 0, offer_quarter = 0;
+  uint64_t offer_data = 0;
+  bool request_waiting = false;
 
   auto feed = [&](Frame frame) {
     frame.enabled = enable;
     frame.pvid = pvid;
     model(frame);
     size_t index = frames.size();
-    if (std::getenv("INGRESS_TRACE")) {
-      std::printf("trace: frame %zu %s stored %zu forward %d events", index, frame.name.c_str(), frame.stored.size(),
-                  int(frame.forward));
+    if (trace) {
+      std::printf("trace: frame %zu %s stored %zu words %u forward %d events", index, frame.name.c_str(),
+                  frame.stored.size(), data_words(frame), int(frame.forward));
       for (auto& entry : frame.events) std::printf(" %u", entry.first);
       std::printf("\n");
     }
@@ -324,6 +375,15 @@ int main(int argc, char** argv) {
     return left - (event_frame < frames.size() ? event_index : 0);
   };
 
+  // frame that the next first cell goes to
+  auto next_chain_frame = [&]() {
+    size_t index = alloc_cursor;
+    while (index < frames.size() && !frames[index].takes_cells) index++;
+    return index;
+  };
+
+  // quarters that a frame may hand over, every quarter of its rows
+  auto quarter_limit = [&](size_t index) { return 4 * rows_of(data_words(frames[index])); };
 
   dut->reset = 1;
   dut->port_enable = 1;
@@ -342,16 +402,18 @@ int main(int argc, char** argv) {
 
     // sample the handshakes before the edge
     bool word_taken = dut->word_valid && dut->word_ready;
+    bool alloc_valid = dut->alloc_valid;
     bool alloc_taken = dut->alloc_valid && dut->alloc_ready;
     bool alloc_first = dut->alloc_first;
     size_t alloc_previous = dut->alloc_previous;
     bool alloc_empty = dut->alloc_empty;
     size_t alloc_cell = dut->alloc_cell;
+    bool row_valid = dut->row_valid;
     bool row_taken = dut->row_valid && dut->row_ready;
     size_t row_cell = dut->row_cell;
     unsigned row_half = dut->row_half;
-    Bytes row(32);
-    for (int index = 0; index < 32; index++) row[index] = uint8_t(dut->row_data[index / 4] >> (8 * (index % 4)));
+    unsigned row_quarter = dut->row_quarter;
+    uint64_t row_data = dut->row_data;
     bool abort_taken = dut->abort_valid && dut->abort_ready;
     size_t abort_head = dut->abort_head;
     unsigned abort_cells = dut->abort_cells;
@@ -365,15 +427,87 @@ int main(int argc, char** argv) {
     dut->clock = 1;
     dut->eval();
 
-    if (word_taken) word_queue.pop_front();
+    // record the edge at which each word left the FIFO
+    size_t word_frame = 0;
+    if (word_taken) {
+      word_frame = word_queue.front().frame;
+      frames[word_frame].accepted.push_back(cycle);
+      word_queue.pop_front();
+    }
+
+    // check that a waiting quarter keeps its offer
+    if (offer_waiting)
+      check(row_valid && row_cell == offer_cell && row_half == offer_half && row_quarter == offer_quarter &&
+                row_data == offer_data,
+            "quarter offer held until its handshake");
+
+    // check each new offer against the next quarter of the frame in word order
+    if (row_valid && !offer_waiting) {
+      unsigned position = writer.next;
+      size_t index = position / 8;
+      bool expected = writer.active && !writer.aborted && position < quarter_limit(writer.frame) &&
+                      index < writer.cells.size() && row_cell == writer.cells[index] &&
+                      row_half == (position / 4) % 2 && row_quarter == position % 4;
+      if (!expected && failed < 25)
+        std::printf("offer at cycle %llu: cell %zu half %u quarter %u, expected position %u of %u with %zu cells\n",
+                    (unsigned long long)cycle, row_cell, row_half, row_quarter, position,
+                    writer.active ? quarter_limit(writer.frame) : 0, writer.cells.size());
+      check(expected, "quarter offered in word order and only for a cell already given");
+    }
+    offer_waiting = row_valid && !row_taken;
+    offer_cell = row_cell;
+    offer_half = row_half;
+    offer_quarter = row_quarter;
+    offer_data = row_data;
+
+    // store the quarter taken in the last cycle with the data seen now
+    if (taken_quarter.valid) {
+      check(row_data == taken_quarter.data, "row_data kept through the cycle after its handshake");
+      StoredRow& stored = memory[2 * taken_quarter.cell + taken_quarter.half];
+      for (int index = 0; index < 8; index++)
+        stored.data[8 * taken_quarter.quarter + index] = uint8_t(row_data >> (8 * index));
+      stored.owner[taken_quarter.quarter] = long(taken_quarter.frame);
+      taken_quarter.valid = false;
+    }
+    if (row_taken) {
+      if (trace)
+        std::printf("trace %llu: quarter cell %zu half %u quarter %u\n", (unsigned long long)cycle, row_cell,
+                    row_half, row_quarter);
+      bool known = writer.active && std::find(writer.cells.begin(), writer.cells.end(), row_cell) != writer.cells.end();
+      check(known && owned.count(row_cell) == 1, "quarter written into an owned cell of its chain");
+      taken_quarter = {true, row_cell, row_half, row_quarter, row_data, writer.frame};
+      frames[writer.frame].quarters_written++;
+      writer.next++;
+      quarters++;
+    }
+
+    // check when each cell is requested
+    bool new_request = alloc_valid && !request_waiting;
+    request_waiting = alloc_valid && !alloc_taken;
+    if (new_request) {
+      size_t index = alloc_first ? next_chain_frame() : chain_frame;
+      size_t cell = alloc_first ? 0 : chain.size();
+      bool in_order = index < frames.size() && frames[index].accepted.size() > 16 * cell &&
+                      frames[index].accepted[16 * cell] + 2 <= cycle;
+      check(in_order, "cell requested only once its first word has reached the parser");
+    }
 
     // allocation
     if (alloc_taken) {
+      if (trace)
+        std::printf("trace %llu: alloc first %d empty %d cell %zu\n", (unsigned long long)cycle, alloc_first,
+                    alloc_empty, alloc_cell);
       if (alloc_first) {
         check(chain.empty(), "a new chain starts only after the last one ended");
-        while (alloc_cursor < frames.size() && !frames[alloc_cursor].takes_cells) alloc_cursor++;
-        chain_frame = alloc_cursor++;
+        if (writer.active && frames[writer.frame].forward)
+          check(writer.next == quarter_limit(writer.frame),
+                "every quarter of the last row handed over before the next frame starts");
+        chain_frame = next_chain_frame();
+        alloc_cursor = chain_frame + 1;
         chain.clear();
+        writer = Writer();
+        writer.active = true;
+        writer.frame = chain_frame;
       } else {
         check(!chain.empty() && alloc_previous == chain.back(), "allocation links after the last cell");
       }
@@ -382,38 +516,50 @@ int main(int argc, char** argv) {
         no_buffer(frames[chain_frame]);
         refused++;
       } else {
+        check(free_cells.size() > hidden && alloc_cell == free_cells.front(), "cell taken from the free list");
         chain.push_back(alloc_cell);
+        writer.cells.push_back(alloc_cell);
         owned.insert(alloc_cell);
         free_cells.pop_front();
+        memory.erase(2 * alloc_cell);
+        memory.erase(2 * alloc_cell + 1);
+        frames[chain_frame].cells_taken++;
         max_chain = std::max<unsigned>(max_chain, unsigned(chain.size()));
         check(chain.size() <= 24, "at most 24 cells per frame");
       }
     }
 
-    // rows, stored with the data seen in the cycle after the handshake
-    if (taken_row.valid) {
-      check(row == taken_row.data, "row_data kept through the cycle after its handshake");
-      memory[2 * taken_row.cell + taken_row.half] = row;
-      taken_row.valid = false;
-    }
-    if (row_taken && std::getenv("INGRESS_TRACE"))
-      std::printf("trace %llu: row cell %zu half %u\n", (unsigned long long)cycle, row_cell, row_half);
-    if (alloc_taken && std::getenv("INGRESS_TRACE"))
-      std::printf("trace %llu: alloc first %d empty %d cell %zu\n", (unsigned long long)cycle, alloc_first, alloc_empty, alloc_cell);
-    if (request_taken && std::getenv("INGRESS_TRACE")) std::printf("trace %llu: request\n", (unsigned long long)cycle);
-    if (abort_taken && std::getenv("INGRESS_TRACE"))
-      std::printf("trace %llu: abort head %zu cells %u\n", (unsigned long long)cycle, abort_head, abort_cells);
-    if (row_taken) {
-      bool known = std::find(chain.begin(), chain.end(), row_cell) != chain.end();
-      for (auto& release : releases)
-        known = known || std::find(release.chain.begin(), release.chain.end(), row_cell) != release.chain.end();
-      check(known, "row written into a cell of its chain");
-      check(owned.count(row_cell) == 1, "row written into an owned cell");
-      taken_row = {true, row_cell, row_half, row};
+    // A cell is due when word 16k is taken, but may wait for the quarter before it, which frees
+    // the register for word 16k + 1. The first cell never waits. Either way the FIFO handshake of
+    // the next word bounds the take, so check for the request then.
+    if (word_taken) {
+      Frame& frame = frames[word_frame];
+      size_t word = frame.accepted.size() - 1;
+      long cell = word == 1 ? 0 : (word >= 18 && (word - 2) % 16 == 0 ? long((word - 2) / 16) : -1);
+      if (cell >= 0 && frame.takes_cells && !frame.lost && !frame.refused) {
+        bool given = chain_frame == word_frame && frame.cells_taken > unsigned(cell);
+        bool asked = dut->alloc_valid && (cell == 0 ? dut->alloc_first && frame.cells_taken == 0
+                                                    : chain_frame == word_frame && frame.cells_taken == unsigned(cell));
+        if (!(given || asked) && failed < 25)
+          std::printf("cell %ld of %s not requested by word %zu at cycle %llu\n", cell, frame.name.c_str(), word,
+                      (unsigned long long)cycle);
+        check(given || asked, cell == 0 ? "first cell requested when word 0 is taken"
+                                         : "cell requested once the quarter before it is handed over");
+      }
+
+      // Check that a 64-byte frame at full rate is read one word per cycle. Word 0 may wait in the
+      // input register while the frame before it finishes, so the run starts at word 1.
+      if (full_rate && word_frame >= full_rate_first && word == data_words(frame)) {
+        bool streaming = true;
+        for (size_t index = 2; index < frame.accepted.size(); index++)
+          streaming = streaming && frame.accepted[index] == frame.accepted[index - 1] + 1;
+        check(streaming, "words 1 to 15 and the status taken one per cycle", frame.name);
+      }
     }
 
     // requests, checked against the model, content checked once the last row has landed
     if (request_taken) {
+      if (trace) std::printf("trace %llu: request\n", (unsigned long long)cycle);
       while (request_cursor < frames.size() && !frames[request_cursor].forward) request_cursor++;
       if (request_cursor >= frames.size()) {
         check(false, "lookup request without a forwarded frame");
@@ -446,7 +592,8 @@ int main(int argc, char** argv) {
                       frame.name.c_str(), (unsigned long long)key, (unsigned long long)frame.key, cells, expect_cells,
                       head, length, frame.stored.size(), port, vlan, frame.vlan, tagged, ttl, frame.ttl, ip_length,
                       frame.ip_length);
-        check(same, "request context of " + frame.name);
+        check(same, "request context", frame.name);
+        frame.requested = true;
         releases.push_back({cycle + 40, chain, request_cursor - 1});
         chain.clear();
         forwarded++;
@@ -455,18 +602,22 @@ int main(int argc, char** argv) {
 
     // aborts release the open chain
     if (abort_taken) {
+      if (trace)
+        std::printf("trace %llu: abort head %zu cells %u\n", (unsigned long long)cycle, abort_head, abort_cells);
       check(!chain.empty() && abort_head == chain.front() && abort_cells == chain.size(),
             "abort names the head and length of the open chain");
       check(!frames[chain_frame].forward, "abort of a frame that is not forwarded");
+      frames[chain_frame].aborted = true;
       for (size_t cell : chain) {
         owned.erase(cell);
         free_cells.push_back(cell);
       }
       chain.clear();
+      writer.aborted = true;
       aborted++;
     }
 
-    // stored rows must match the frame
+    // stored rows must match the frame, with every quarter of its rows written for it once
     while (!releases.empty() && releases.front().due <= cycle) {
       const Release& release = releases.front();
       const Frame& frame = frames[release.frame];
@@ -474,9 +625,19 @@ int main(int argc, char** argv) {
       for (size_t index = 0; index < frame.stored.size(); index++) {
         size_t cell = release.chain[index / 64];
         auto found = memory.find(2 * cell + (index / 32) % 2);
-        if (found == memory.end() || found->second[index % 32] != frame.stored[index]) same = false;
+        if (found == memory.end() || found->second.data[index % 32] != frame.stored[index]) same = false;
       }
-      check(same, "stored rows of " + frame.name);
+      check(same, "stored rows", frame.name);
+      unsigned rows = rows_of(data_words(frame));
+      bool complete = frame.quarters_written == 4 * rows;
+      for (unsigned row = 0; row < rows; row++) {
+        auto found = memory.find(2 * release.chain[row / 2] + row % 2);
+        for (int quarter = 0; quarter < 4; quarter++)
+          complete = complete && found != memory.end() && found->second.owner[quarter] == long(release.frame);
+      }
+      if (!complete && failed < 25)
+        std::printf("quarters of %s: %u written for %u rows\n", frame.name.c_str(), frame.quarters_written, rows);
+      check(complete, "every quarter of every row written once for its frame", frame.name);
       for (size_t cell : release.chain) {
         owned.erase(cell);
         memory.erase(2 * cell);
@@ -487,7 +648,7 @@ int main(int argc, char** argv) {
     }
 
     // counter events in frame order
-    if (event && std::getenv("INGRESS_TRACE"))
+    if (event && trace)
       std::printf("trace %llu: event kind %u amount %u\n", (unsigned long long)cycle, event_kind, event_amount);
     if (event) {
       kind_totals[event_kind] += event_kind == RX_BYTES ? 0 : 1;
@@ -503,7 +664,7 @@ int main(int argc, char** argv) {
         if (!same && failed < 25)
           std::printf("event of %s: kind %u amount %u, expected kind %u amount %u\n", frames[event_frame].name.c_str(),
                       event_kind, event_amount, expect.first, expect.second);
-        check(same, "counter event of " + frames[event_frame].name);
+        check(same, "counter event", frames[event_frame].name);
       }
     }
 
@@ -514,9 +675,21 @@ int main(int argc, char** argv) {
     if (drained) {
       if (throughput_start != 0) {
         double per_frame = double(cycle - throughput_start) / double(throughput_frames);
-        std::printf("ingress_tb: %.1f cycles per frame\n", per_frame);
+        std::printf("ingress_tb: %.2f cycles per frame\n", per_frame);
         check(per_frame < throughput_limit, "frames at line rate");
         throughput_start = 0;
+      }
+      if (full_rate) {
+        // report the steady spacing of the 64-byte frames from first word to first word
+        uint64_t shortest = ~0ull, longest = 0;
+        for (size_t index = full_rate_first + 2; index < frames.size(); index++) {
+          uint64_t spacing = frames[index].accepted.front() - frames[index - 1].accepted.front();
+          shortest = std::min(shortest, spacing);
+          longest = std::max(longest, spacing);
+        }
+        std::printf("ingress_tb: 64-byte frames start every %llu to %llu cycles\n", (unsigned long long)shortest,
+                    (unsigned long long)longest);
+        full_rate = false;
       }
       if (phase == 0) {
         std::printf("ingress_tb: directed frames\n");
@@ -577,10 +750,23 @@ int main(int argc, char** argv) {
         cut.stored.resize(1516);
         cut.length = 1523;
         feed(cut);
+
+        // frames of every length from 64 to 96 bytes end the last row at each word position
+        for (unsigned trailing = 1; trailing <= 32; trailing++) {
+          Recipe longer = good;
+          longer.trailing = trailing;
+          feed(make_frame(std::to_string(64 + trailing) + "-byte frame", longer, pvid));
+        }
+
+        // runts arrive as their status word alone
         Frame runt = make_frame("runt", good, pvid);
         runt.stored.resize(55);
         runt.length = 59;
         feed(runt);
+        Frame longest_runt = make_frame("63-byte runt", good, pvid);
+        longest_runt.stored.resize(59);
+        longest_runt.length = 63;
+        feed(longest_runt);
         Frame tiny = make_frame("2-byte runt", good, pvid);
         tiny.stored.clear();
         tiny.length = 2;
@@ -589,12 +775,36 @@ int main(int argc, char** argv) {
         overflow.flags.overflow = true;
         overflow.flags.truncate_words = 20;
         feed(overflow);
+        Frame overflow_shown = make_frame("overflow at word 15", exact, pvid);
+        overflow_shown.flags.overflow = true;
+        overflow_shown.flags.truncate_words = 15;
+        feed(overflow_shown);
+        Frame overflow_withdrawn = make_frame("overflow at word 14", exact, pvid);
+        overflow_withdrawn.flags.overflow = true;
+        overflow_withdrawn.flags.truncate_words = 14;
+        feed(overflow_withdrawn);
         Frame fcs = make_frame("bad FCS", good, pvid);
         fcs.flags.fcs_error = true;
         feed(fcs);
         Frame error = make_frame("receive error", exact, pvid);
         error.flags.rx_error = true;
         feed(error);
+
+        // data words that the MAC should have withdrawn count as a runt
+        for (unsigned words : {1u, 2u, 3u, 7u, 8u, 9u, 14u}) {
+          Frame fault = make_frame(std::to_string(words) + " data words shown", good, pvid);
+          fault.fault_words = words;
+          feed(fault);
+        }
+        Frame flagged = make_frame("runt with 10 data words", good, pvid);
+        flagged.stored.resize(40);
+        flagged.length = 44;
+        flagged.fault_words = 10;
+        feed(flagged);
+        Frame fcs_fault = make_frame("bad FCS with 5 data words", good, pvid);
+        fcs_fault.flags.fcs_error = true;
+        fcs_fault.fault_words = 5;
+        feed(fcs_fault);
         phase = 1;
       } else if (phase == 1) {
         std::printf("ingress_tb: random frames with back-pressure\n");
@@ -605,6 +815,8 @@ int main(int argc, char** argv) {
           if (chance(0.03)) {
             frame.flags.overflow = true;
             frame.flags.truncate_words = pick(0, unsigned(frame.stored.size() / 4));
+          } else if (chance(0.03)) {
+            frame.fault_words = pick(1, 14);
           }
           feed(frame);
         }
@@ -655,6 +867,8 @@ int main(int argc, char** argv) {
         row_probability = alloc_probability = request_probability = abort_probability = 1.0;
         Recipe small;
         small.payload = 26;
+        full_rate = true;
+        full_rate_first = frames.size();
         for (int index = 0; index < 200; index++) feed(make_frame("minimum " + std::to_string(index), small, pvid));
         // 672 ns per 64-byte frame on the wire is 60.5 core cycles
         throughput_start = cycle;
@@ -700,9 +914,9 @@ int main(int argc, char** argv) {
     // loss and FIFO reset in the middle of a frame: drop the rest of its words
     if ((phase == 5 || phase == 7) && lost_from == 0) {
       size_t target = frames.size() - 1;
-      bool started = !word_queue.empty() && word_queue.front().first == target;
+      bool started = !word_queue.empty() && word_queue.front().frame == target;
       size_t remaining = 0;
-      for (auto& entry : word_queue) remaining += entry.first == target;
+      for (auto& entry : word_queue) remaining += entry.frame == target;
       if (started && remaining < words_of(frames[target]).size() - 60) {
         if (phase == 5) {
           lost_from = cycle;
@@ -726,10 +940,7 @@ int main(int argc, char** argv) {
 
     // drive the next cycle
     dut->word_valid = !word_queue.empty() && !dut->word_held && chance(word_probability);
-    if (!word_queue.empty()) {
-      uint64_t word = word_queue.front().second;
-      dut->word = word;
-    }
+    if (!word_queue.empty()) dut->word = word_queue.front().word;
     dut->row_ready = dut->row_valid && chance(row_probability);
     dut->alloc_ready = chance(alloc_probability);
     dut->alloc_empty = free_cells.size() <= hidden;
@@ -739,9 +950,22 @@ int main(int argc, char** argv) {
     dut->eval();
   }
 
-  std::printf("ingress_tb: %zu frames, %u forwarded, %u aborted, %u refused, longest chain %u cells\n", frames.size(),
-              forwarded, aborted, refused, max_chain);
+  // every frame forwarded or, when it took cells, aborted
+  unsigned unfinished = 0, faults = 0, fault_aborts = 0;
+  for (const Frame& frame : frames) {
+    if (frame.forward ? !frame.requested : frame.cells_taken > 0 && !frame.aborted) unfinished++;
+    if (frame.fault_words != 0 && frame.enabled) {
+      faults++;
+      fault_aborts += frame.aborted && frame.cells_taken > 0;
+    }
+  }
+
+  std::printf("ingress_tb: %zu frames, %u forwarded, %u aborted, %u refused, longest chain %u cells, %u quarters\n",
+              frames.size(), forwarded, aborted, refused, max_chain, quarters);
+  std::printf("ingress_tb: %u frames with withdrawn words shown, %u of them aborted\n", faults, fault_aborts);
   check(phase == 11, "every phase finished within the cycle limit");
+  check(unfinished == 0, "every frame requested or its cells aborted");
+  check(faults >= 9 && fault_aborts == faults, "every frame with 1 to 14 data words aborted");
   check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");
   check(refused > 0, "the empty free list was met");
   check(max_chain == 24, "a 1,522-byte frame takes 24 cells");
@@ -750,6 +974,9 @@ int main(int argc, char** argv) {
                         RX_HEADER_ERROR, RX_TTL_EXPIRED, RX_NO_BUFFER, RX_ABORTED})
     check(kind_totals[kind] > 0, "counter kind " + std::to_string(kind) + " seen");
   dut->final();
+
+  // list the failed checks by kind
+  for (auto& entry : failures) std::printf("ingress_tb: %d failed: %s\n", entry.second, entry.first.c_str());
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }
