@@ -119,13 +119,32 @@ After a loss or a FIFO reset the parser drops every word until both ``port_lost`
 Verification
 ------------
 
-``make unit-ingress`` builds ``tb/unit/ingress/ingress_tb.cpp`` with the parser as port 5 and runs it in Verilator. The bench builds frames from recipes, computes every expected outcome, event and context with its own model of the specification's checks, and plays a free list, the cell buffer, the lookup unit and the abort path with random ready. Its cell buffer is ready only while ``row_valid`` is high, takes the cell and half at the handshake and stores ``row_data`` as it stands in the next cycle, and the bench checks that ``row_data`` has not changed by then. It checks every counter event in order, every request context, the stored rows of every forwarded frame, the links of every chain, that no row goes to a cell outside its chain, at most 24 cells per frame, and that every cell is back in the pool at the end. It prints ``N passed, N failed``.
+``make unit-ingress`` builds ``tb/unit/ingress/ingress_tb.cpp`` with the parser as port 5, runs it in Verilator and fails unless the run ends with ``N passed, 0 failed``. ``INGRESS_SEED`` selects the random seed (1 by default), and ``INGRESS_TRACE=1`` prints every frame, quarter, allocation, request, abort and event as it happens. At the end the run lists every check that failed with its count.
+
+The bench builds frames from recipes and computes every counter event and request context with its own model of the specification's checks. It feeds the words as the receive MAC shows them. A frame with fewer than 15 full data words (a runt, or a frame that overflowed before word 15) arrives as its status word alone, and every other frame arrives with at least 15 data words. As a fault case, some frames arrive with 1 to 14 data words before their status word, and each of them must give ``RX_RUNT``, or the MAC outcome that comes before it, and have its cells aborted.
+
+The bench also plays the free list, the cell buffer, the lookup unit and the abort path, each with random ready. Its cell buffer asserts ``row_ready`` only while ``row_valid`` is high, takes ``row_cell``, ``row_half`` and ``row_quarter`` at the handshake, and in the next cycle stores ``row_data`` into quarter ``row_quarter`` of row ``2 × row_cell + row_half``. The rows of a forwarded frame are compared 40 cycles after its request, and its cells then go back to the free list.
+
+==================  ==============================================================================================
+Check               Rule
+==================  ==============================================================================================
+events, requests    every counter event in order with its amount, and every request context
+quarter order       each new offer is the next quarter of its frame in word order, for a cell already given
+offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
+stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
+tail                a forwarded frame has handed over its last row before the next frame takes a cell
+chains              every quarter goes to an owned cell of its chain, every cell is linked after the last, a frame takes at most 24 cells and is either forwarded or has its cells aborted, and every cell is back in the pool at the end
+cell requests       a cell is requested two cycles or more after its first word leaves the FIFO, the first cell by the cycle after word 1 (or the status word) leaves it, and cell ``k`` ≥ 1 by the cycle after word ``16k + 2`` leaves it
+rate                at full rate, words 1 to 15 and the status word of every 64-byte frame leave the FIFO in consecutive cycles
+==================  ==============================================================================================
+
+The bounds on cell requests follow from the input register. The parser registers a word before it takes it, so word 0 has been taken by the edge at which word 1 leaves the FIFO, and the first cell must be requested by then. A later cell may wait for the quarter before it, but odd word ``16k + 1`` is taken only after that quarter has been handed over, so the request cannot wait past the handshake of word ``16k + 2``. Word 0 of a frame can wait in the input register while the frame before it finishes, so the rate check starts at word 1.
 
 ========================  ==================================================================================
 Phase                     Frames
 ========================  ==================================================================================
-directed                  untagged, tagged, VID 0, IHL 4 and 15, version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, runts, overflow, bad FCS, RX_ER
-random                    400 frames with one error drawn from the list above, 40 % tagged, IHL 5 to 15, trailing bytes, MAC errors and overflow
+directed                  untagged, tagged, VID 0, IHL 4 and 15, version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, every length from 65 to 96 bytes, runts of 2, 59 and 63 bytes, overflow at words 14, 15 and 20, bad FCS, RX_ER, and 1, 2, 3, 5, 7, 8, 9, 10 and 14 data words before a status word (one of them with the runt flag and one with a bad FCS)
+random                    400 frames with one error drawn from the list above, 40 % tagged, IHL 5 to 15, trailing bytes, MAC errors, 3 % overflow at a random word and 3 % with 1 to 14 data words
 empty free list           twelve 600-byte frames against nine free cells
 port disabled             ten frames, no cell, event or request
 lost port, FIFO reset     a 1,000-byte and a 700-byte frame cut in the middle
@@ -133,7 +152,36 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-With seed 1 the run checks 1,149 frames (393 forwarded, 242 aborted, 12 refused a cell, 27,265 checks, 0 failed), and seeds 2 to 6 also pass. The shortest events take 1.0 cycle each. Planted bugs in copies of the RTL were caught: a header checksum that leaves out the last halfword failed the counter events, an allocation that does not wait for the outgoing row stopped the run at the ``row behind its cell`` assertion, and a row-completing word taken at the edge of the previous row's handshake failed the check that ``row_data`` is kept through the next cycle (500 failed checks).
+Every seed from 1 to 6 passes on the RTL of ``881956c``.
+
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+1     1,193   431        244      12       22,009    13, all aborted       87,631  0
+2     1,193   431        243      12       23,399    19, all aborted       92,792  0
+3     1,193   433        239      12       22,561    23, all aborted       89,717  0
+4     1,193   431        245      12       22,716    18, all aborted       90,262  0
+5     1,193   444        230      12       23,168    25, all aborted       92,025  0
+6     1,193   434        240      12       23,987    18, all aborted       95,239  0
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+
+With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD``, then ``RX_BYTES``), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
+
+Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught.
+
+==========================================================  ==========================================================================
+Fault                                                       Result
+==========================================================  ==========================================================================
+even and odd word swapped in ``row_data``                   431 failed, all of them stored rows
+tail fill one quarter ahead (``tail_quarter + 1``)          1,398 failed in quarter order, stored rows and quarters written once
+tail fill stopped after quarter 2                           1,949 failed in quarter order, tail, stored rows and quarters written once
+quarter offered before its cell is given                    6,152 failed, 5,404 of them in quarter order
+first cell requested at word 1                              15,396 failed, among them 674 first cell requests and 200 in rate
+cell ``k`` ≥ 1 requested at word ``16k − 1``                9 failed as early requests, then the RTL assertion ``quarter behind its cell`` stopped the run
+odd word taken at the edge of the quarter handshake         4,300 failed, 3,840 of them ``row_data`` unchanged after the handshake
+one idle cycle after every quarter handshake                200 failed, all of them rate (25 cycles per 64-byte frame, still below line rate)
+runt decided by the status flag alone                       1,564 failed in events, requests, chains and stored rows
+==========================================================  ==========================================================================
 
 Resources and timing
 --------------------
@@ -145,8 +193,9 @@ RTL          LUT4   Carry cells  FF     EBR    Fmax
 ===========  =====  ===========  =====  =====  ========
 ``271ca76``  659    78           807    0      148.3 MHz
 ``6584383``  705    78           811    0      133.9 MHz
+``881956c``  434    78           431    0      148.4 MHz
 ===========  =====  ===========  =====  =====  ========
 
-The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns.
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The refcount manager is not yet written, so the allocation handshake above is this unit's proposal and has been checked only against the testbench's free list.
