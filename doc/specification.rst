@@ -15,7 +15,7 @@ Receive MAC
 
 The receive MAC of each port runs on its PHY's receive clock and looks at RXD only while RX_DV is high. A frame starts at the first 0xD5 byte after RX_DV rises. Any number of 0x55 bytes before it is accepted, including none. If another byte comes first, the MAC ignores the burst until RX_DV falls and counts it as a receive error. A frame ends when RX_DV falls.
 
-The frame length L counts the bytes from the destination address through the FCS. The MAC checks the FCS (the CRC-32 of IEEE 802.3) and holds back the last four bytes of the frame, so the FCS never enters the receive FIFO and a stored frame holds L − 4 bytes. The MAC writes four bytes per 36-bit word and closes every frame with one status word. It makes the words of a frame visible to the core only once 15 data words (60 bytes) have been written or the frame has ended. When a runt ends, the MAC withdraws its data words and writes the status word alone, so a runt never takes a cell.
+The frame length L counts the bytes from the destination address through the FCS. The MAC checks the FCS (the CRC-32 of IEEE 802.3) and holds back the last four bytes of the frame, so the FCS never enters the receive FIFO and a stored frame holds L − 4 bytes. The MAC writes four bytes per 36-bit word and closes every frame with one status word. It makes the words of a frame visible to the core only once 15 data words (60 bytes) have been written or the frame has ended. When a frame ends before its words are visible, a runt or a frame whose data words found the FIFO full before the fifteenth, the MAC withdraws its data words and writes the status word alone, so a runt never takes a cell.
 
 Every frame gets exactly one outcome. Where several checks fail, the first row that applies decides.
 
@@ -512,7 +512,7 @@ Each burst is one status word in the receive FIFO. The stages that carry it must
 
 ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are the outcomes that a status word without data can carry. They are not queued one by one. Each port gathers them in its own small counts, which are added to the stored totals as one amount per counter when the port's turn comes. Each of the eight ports and the device-wide counters has one turn in nine core cycles, so a gathered count holds at most nine events between two turns, and these counters stay exact at up to one event per core cycle and port.
 
-Every other receive kind needs a frame of at least 64 bytes, or a receive reset (``RX_ABORTED``, at most once per reset). Such a frame gives at most three events: ``RX_GOOD``, ``RX_BYTES`` and a drop reason, or ``RX_GOOD``, ``RX_BYTES`` and one lookup outcome. The parser spends at least 18 cycles on it (15 data words, the status word and two cycles at the end), even when it drains a backlog of its FIFO. Ports 0 to 3 share one receive bank and ports 4 to 7 the other, so each bank receives at most 4 × 3 / 18 = 0.67 events per cycle. At line rate it is far less: 64-byte frames with no preamble and one idle cycle arrive every 528 ns, which gives 22.7 M events/s per bank, 25 % of its cycles.
+Every other receive kind needs a frame of at least 64 bytes, or a receive reset (``RX_ABORTED``, at most once per reset). Such a frame gives at most three events: ``RX_GOOD``, ``RX_BYTES`` and a drop reason, or ``RX_GOOD``, ``RX_BYTES`` and one lookup outcome. The parser spends at least 18 cycles on it (15 data words, the status word and at least two cycles at the end), even when it drains a backlog of its FIFO. Ports 0 to 3 share one receive bank and ports 4 to 7 the other, so each bank receives at most 4 × 3 / 18 = 0.67 events per cycle. At line rate it is far less: 64-byte frames with no preamble and one idle cycle arrive every 528 ns, which gives 22.7 M events/s per bank, 25 % of its cycles.
 
 The transmit counters of each port and the device-wide counters are gathered in the same way. The rates of the sent, prune and drop counters are in section Rates.
 

@@ -40,7 +40,7 @@ Every handshake transfers when valid and ready are high at the same edge. Valid 
 Operation
 ---------
 
-Words are first registered. A data word ``w`` (numbered from 0 within its frame) belongs to row ``w / 8`` and to quarter ``(w mod 8) / 2`` of that row. An even word waits in the half register, and the odd word after it moves both into the outgoing quarter register, which drives ``row_data``, the even word in bits 31:0. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. After the status word of a frame that is forwarded, the parser hands over every quarter of the last row that the frame did not complete, the half register and the status word as they stand, so that all four quarters of every row are written for the frame. Their words past the end of the frame are not the frame's. No reader takes them, because every read stops at the frame length.
+Words are first registered. A data word ``w`` (numbered from 0 within its frame) belongs to row ``w / 8`` and to quarter ``(w mod 8) / 2`` of that row. An even word waits in the half register, and the odd word after it moves both into the outgoing quarter register, which drives ``row_data``, the even word in bits 31:0. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. After the status word of a frame that is forwarded, the parser hands over every quarter of the last row that the frame did not complete, with whatever the half and input registers hold, so that all four quarters of every row are written for the frame. Their words past the end of the frame are not the frame's. No reader takes them, because every read stops at the frame length.
 
 The receive MAC shows a frame's words only once 15 data words (60 bytes) are stored, and withdraws the words of a runt (Specification, section Receive MAC), so the first cell is requested when word 0 is taken. Quarter 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing quarter still needs the current cell, so only the latest cell is ever pending for a quarter. A frame with data words and fewer than 15 of them, which the MAC never shows, is counted as ``RX_RUNT`` and its cells are aborted. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 
@@ -198,4 +198,4 @@ RTL          LUT4   Carry cells  FF     EBR    Fmax
 
 The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns.
 
-The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The refcount manager is not yet written, so the allocation handshake above is this unit's proposal and has been checked only against the testbench's free list.
+The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.

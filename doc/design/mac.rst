@@ -1,7 +1,7 @@
 Gigabit MACs
 ============
 
-Each port has one receive MAC (``rtl/mac/mac_rx.sv``) and one transmit MAC (``rtl/mac/mac_tx.sv``). Each contains its own 512 x 36 FIFO in one EBR, so the receive MAC hands 36-bit words to the core and the transmit MAC takes 36-bit words from the core. The transmit FIFO is an asynchronous FIFO (``rtl/common/async_fifo.sv``) from ``core_clk`` to ``tx_clk``. The receive MAC crosses into the core through a 16 x 36 asynchronous FIFO in LUT RAM and keeps its 512 x 36 FIFO on ``core_clk`` (``rtl/common/sync_fifo.sv``), so that no receive clock drives a block RAM (see the primary clock network in the clock plan). Both compute the IEEE 802.3 CRC-32 one byte per cycle with ``crc_byte`` of ``rtl/mac/mac_crc_pkg.sv``. You instantiate one of each per port in the core, next to the I/O ring cells ``rgmii_rx_io`` and ``rgmii_tx_io``.
+Each port has one receive MAC (``rtl/mac/mac_rx.sv``) and one transmit MAC (``rtl/mac/mac_tx.sv``). Each contains its own 512 x 36 FIFO in one EBR, so the receive MAC hands 36-bit words to the core and the transmit MAC takes 36-bit words from the core. The transmit FIFO is an asynchronous FIFO (``rtl/common/async_fifo.sv``) from ``core_clk`` to ``tx_clk``. The receive MAC crosses into the core through a 16 x 36 asynchronous FIFO in LUT RAM and keeps its 512 x 36 FIFO on ``core_clk`` (``rtl/mac/frame_fifo.sv``), so that no receive clock drives a block RAM (see the primary clock network in the clock plan). Both compute the IEEE 802.3 CRC-32 one byte per cycle with ``crc_byte`` of ``rtl/mac/mac_crc_pkg.sv``. You instantiate one of each per port in the core, next to the I/O ring cells ``rgmii_rx_io`` and ``rgmii_tx_io``.
 
 Receive MAC
 -----------
