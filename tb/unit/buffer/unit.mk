@@ -64,8 +64,11 @@ lint-buffer:
 	iverilog -g2012 -o /dev/null $(BUFFER_REFCOUNT_RTL)
 	yosys -q -p "read_slang $(BUFFER_REFCOUNT_RTL) --top refcount_manager"
 
-# out-of-context timing at 120 MHz, run outside CI
-ooc-buffer: $(BUFFER_OOC)/cell_buffer.report.json $(BUFFER_OOC)/refcount_manager.report.json
+# out-of-context timing at 120 MHz, one core for each seed, run outside CI
+BUFFER_OOC_SEEDS ?= 1 2
+
+ooc-buffer: $(foreach seed,$(BUFFER_OOC_SEEDS),$(BUFFER_OOC)/seed$(seed)/cell_buffer.report.json \
+	$(BUFFER_OOC)/seed$(seed)/refcount_manager.report.json)
 
 $(BUFFER_OOC)/cell_buffer.json: $(BUFFER_CELL_RTL)
 $(BUFFER_OOC)/refcount_manager.json: $(BUFFER_REFCOUNT_RTL)
@@ -73,11 +76,17 @@ $(BUFFER_OOC)/refcount_manager.json: $(BUFFER_REFCOUNT_RTL)
 $(BUFFER_OOC)/%.json:
 	@mkdir -p $(dir $@)
 	@echo "ooc-buffer: $* synthesis"
-	yosys -q -l $(BUFFER_OOC)/$*.synth.log -p "read_slang -D SYNTHESIS $^ --top $*; \
+	TMPDIR=/tmp yosys -q -l $(BUFFER_OOC)/$*.synth.log -p "read_slang -D SYNTHESIS $^ --top $*; \
 		synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(BUFFER_OOC)/$*.stat.txt stat"
 
-$(BUFFER_OOC)/%.report.json: $(BUFFER_OOC)/%.json
-	@echo "ooc-buffer: $* place and route"
+# place and route each seed in its own folder, so that make -j2 runs the seeds side by side
+define BUFFER_OOC_SEED_RULE
+$(BUFFER_OOC)/seed$(1)/%.report.json: $(BUFFER_OOC)/%.json
+	@mkdir -p $$(dir $$@)
+	@echo "ooc-buffer: $$* place and route, seed $(1)"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 \
-		--json $< --report $@ --log $(BUFFER_OOC)/$*.pnr.log -q
-	@grep -E 'Max frequency' $(BUFFER_OOC)/$*.pnr.log | tail -n 1
+		--seed $(1) --threads 1 --json $$< --report $$@ --log $$(dir $$@)$$*.pnr.log -q
+	@grep -E 'Max frequency' $$(dir $$@)$$*.pnr.log | tail -n 1
+endef
+
+$(foreach seed,$(BUFFER_OOC_SEEDS),$(eval $(call BUFFER_OOC_SEED_RULE,$(seed))))
