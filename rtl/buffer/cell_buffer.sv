@@ -123,9 +123,8 @@ module cell_buffer
       logic [QUARTER_BITS-1:0] data;
       data = '0;
       for (int port = 0; port < PORTS; port++)
-        for (int data_bit = 0; data_bit < QUARTER_BITS; data_bit++)
-          data[data_bit] = data[data_bit]
-                           | (write_data[port][data_bit] & selected_port[quarter][data_bit / SLICE_BITS][port]);
+        data = data | (write_data[port] & {{QUARTER_BITS - SLICE_BITS{selected_port[quarter][1][port]}},
+                                           {SLICE_BITS{selected_port[quarter][0][port]}}});
       write_accept_valid[quarter] <= selected_port[quarter][QUARTER_SLICES] != '0;
       write_accept_cell[quarter] <= granted_cell[quarter];
       write_accept_half[quarter] <= granted_half[quarter];
@@ -292,20 +291,21 @@ module cell_buffer
       if (read_accept_valid)
         assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
       for (int slice = 0; slice < SLICES; slice++)
-        for (int bank = 0; bank < BUFFER_BANKS; bank++)
-          if (bank_write_enable[slice][bank] && !bank_read_idle[slice][bank])
-            assert (bank_write_address[slice] != bank_read_address[slice])
-            else $error("cell_buffer: bank %0d row %0d slice %0d read and written in one cycle", bank,
-                        bank_read_address[slice], slice);
+        if ((bank_write_enable[slice] & ~bank_read_idle[slice]) != '0)
+          assert (bank_write_address[slice] != bank_read_address[slice])
+          else $error("cell_buffer: banks %b row %0d slice %0d read and written in one cycle",
+                      bank_write_enable[slice] & ~bank_read_idle[slice], bank_read_address[slice], slice);
       for (int slice = 1; slice < SLICES; slice++)
         assert (bank_read_idle[slice] === bank_read_idle[0] && bank_read_address[slice] === bank_read_address[0])
           else $error("cell_buffer: read control copies of slice %0d differ", slice);
-      for (int quarter = 0; quarter < QUARTERS; quarter++)
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        logic [QUARTER_SLICES:0][PORTS-1:0] copies;
+        copies = selected_port[quarter];
         assert (bank_write_enable[QUARTER_SLICES*quarter + 1] === bank_write_enable[QUARTER_SLICES*quarter]
                 && bank_write_address[QUARTER_SLICES*quarter + 1] === bank_write_address[QUARTER_SLICES*quarter]
-                && selected_port[quarter][0] === selected_port[quarter][QUARTER_SLICES]
-                && selected_port[quarter][1] === selected_port[quarter][QUARTER_SLICES])
+                && copies[0] === copies[QUARTER_SLICES] && copies[1] === copies[QUARTER_SLICES])
           else $error("cell_buffer: write control copies of quarter %0d differ", quarter);
+      end
     end
 `endif
 
