@@ -6,20 +6,21 @@ module four_state_bench;
   logic reset = 1'b1;
   int errors = 0;
   int checked = 0;
-  bit row_seen = 1'b0;
+  int rows_seen = 0;
 
   always #5 clock = !clock;
 
   // cell buffer
   logic [PORTS-1:0] write_valid = '0;
   logic [PORTS-1:0] write_ready;
-  cell_t [PORTS-1:0] write_cell = '0;
-  logic [PORTS-1:0] write_half = '0;
-  logic [PORTS-1:0][ROW_BITS-1:0] write_data = '0;
+  cell_t [PORTS-1:0] write_cell = 'x;
+  logic [PORTS-1:0] write_half = 'x;
+  logic [PORTS-1:0][1:0] write_quarter = 'x;
+  logic [PORTS-1:0][QUARTER_BITS-1:0] write_data = 'x;
   logic [PORTS-1:0] read_valid = '0;
   logic [PORTS-1:0] read_ready;
-  cell_t [PORTS-1:0] read_cell = '0;
-  logic [PORTS-1:0] read_half = '0;
+  cell_t [PORTS-1:0] read_cell = 'x;
+  logic [PORTS-1:0] read_half = 'x;
   logic [PORTS-1:0] response_valid;
   port_t response_reader;
   logic [ROW_BITS-1:0] response_data;
@@ -66,11 +67,71 @@ module four_state_bench;
 
   refcount_manager manager (.*);
 
+  // The two rows of the run. Row 0 (first half) goes through ports 4 to 7 in one cycle, and row 1
+  // (second half) through port 2 a quarter at a time.
+  localparam logic [ROW_BITS-1:0] FIRST_ROW = 256'h0123_4567_89ab_cdef_fedc_ba98_7654_3210_0f1e_2d3c_4b5a_6978_8796_a5b4_c3d2_e1f0;
+  localparam logic [ROW_BITS-1:0] SECOND_ROW = {8{32'h1234_5678}} ^ {4{64'h8000_0000_0000_0001}};
+
+  // Offer quarters at a falling edge and wait for the rising edge that takes them. The data stay
+  // through the next cycle, and every payload is unknown while its port offers nothing, so that a
+  // payload taken in the wrong cycle shows as X.
+  task automatic write_quarters(input logic [PORTS-1:0] ports, input cell_t cell_number, input logic half,
+                                input logic [ROW_BITS-1:0] row, input int first_quarter);
+    logic [PORTS-1:0] waiting;
+    int quarter;
+    quarter = first_quarter;
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        write_valid[port] = 1'b1;
+        write_cell[port] = cell_number;
+        write_half[port] = half;
+        write_quarter[port] = 2'(quarter);
+        write_data[port] = row[64*quarter +: 64];
+        quarter++;
+      end
+    waiting = ports;
+    while (waiting != '0) begin
+      #1;
+      if ((write_ready & ~waiting) != '0) begin
+        errors++;
+        $display("  write_ready %b for ports %b that do not offer", write_ready, ~waiting);
+      end
+      waiting = waiting & ~write_ready;
+      @(negedge clock);
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port] && !waiting[port]) begin
+          write_valid[port] = 1'b0;
+          write_cell[port] = 'x;
+          write_half[port] = 1'bx;
+          write_quarter[port] = 2'bx;
+        end
+    end
+    @(negedge clock);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) write_data[port] = 'x;
+  endtask
+
+  task automatic read_row(input int port, input cell_t cell_number, input logic half);
+    read_valid[port] = 1'b1;
+    read_cell[port] = cell_number;
+    read_half[port] = half;
+    #1;
+    while (read_ready[port] !== 1'b1) begin
+      @(negedge clock);
+      #1;
+    end
+    @(negedge clock);
+    read_valid[port] = 1'b0;
+    read_cell[port] = 'x;
+    read_half[port] = 1'bx;
+  endtask
+
   // every control output must be known once reset has been seen
   always @(negedge clock)
     if (!reset) begin
       checked++;
-      if ((^{write_ready, read_ready, response_valid}) === 1'bx) begin
+      if ((^{write_ready, read_ready, response_valid}) === 1'bx
+          || (response_valid != '0 && (^{response_reader, response_corrected, response_uncorrectable}) === 1'bx)) begin
         errors++;
         if (errors < 10) $display("  unknown cell buffer control output at %0t", $time);
       end
@@ -100,22 +161,20 @@ module four_state_bench;
     @(negedge clock);
     abort_valid[3] = 1'b0;
 
-    // write one row and read it back
-    write_valid[2] = 1'b1;
-    write_cell[2] = cell_number;
-    write_data[2] = {8{32'h1234_5678}};
+    // write both halves of the cell, four ports in one cycle and one port four times
+    write_quarters(8'hF0, cell_number, 1'b0, FIRST_ROW, 0);
+    for (int quarter = 3; quarter >= 0; quarter--)
+      write_quarters(8'h04, cell_number, 1'b1, SECOND_ROW, quarter);
+
+    // read them back
     @(negedge clock);
-    write_valid[2] = 1'b0;
-    repeat (10) @(negedge clock);
-    read_valid[6] = 1'b1;
-    read_cell[6] = cell_number;
-    @(negedge clock);
-    read_valid[6] = 1'b0;
+    read_row(6, cell_number, 1'b0);
+    read_row(1, cell_number, 1'b1);
     repeat (12) @(negedge clock);
 
-    if (!row_seen) begin
+    if (rows_seen != 2) begin
       errors++;
-      $display("  no response to the read");
+      $display("  %0d of 2 rows read back", rows_seen);
     end
     if (free_cells !== 12'(CELLS)) begin
       errors++;
@@ -135,13 +194,16 @@ module four_state_bench;
     $finish;
   end
 
-  // read back the row
+  // check the rows read back
   always @(negedge clock)
-    if (response_valid[6] === 1'b1) begin
-      row_seen = 1'b1;
-      if (response_data !== {8{32'h1234_5678}}) begin
+    if (response_valid[6] === 1'b1 || response_valid[1] === 1'b1) begin
+      logic [ROW_BITS-1:0] expected;
+      expected = response_valid[6] ? FIRST_ROW : SECOND_ROW;
+      rows_seen++;
+      if (response_data !== expected || response_corrected !== '0 || response_uncorrectable !== '0) begin
         errors++;
-        $display("  row read back as %h", response_data);
+        $display("  row read back as %h, flags %b %b, expected %h", response_data, response_corrected,
+                 response_uncorrectable, expected);
       end
     end
 
