@@ -812,25 +812,32 @@ void errors(Bench& bench) {
     if (!bench.offer_row(row, bench.random_row(), random_ports(bench))) continue;
     bench.drain();
     uint32_t corrected = 0, uncorrectable = 0;
+    std::vector<int> flipped;
     for (int quarter = 0; quarter < kQuarters; quarter++) {
       int kind = int((trial + quarter) % 4);
       if (kind == 0) {
-        bench.flip(row, 72 * quarter + int(bench.random() % 64));
+        flipped.push_back(72 * quarter + int(bench.random() % 64));
         corrected |= 1u << quarter;
       } else if (kind == 1) {
-        bench.flip(row, 72 * quarter + 64 + int(bench.random() % 8));
+        flipped.push_back(72 * quarter + 64 + int(bench.random() % 8));
         corrected |= 1u << quarter;
       } else if (kind == 2) {
         int first = int(bench.random() % 72), second = int((first + 1 + bench.random() % 71) % 72);
-        for (int bit : {first, second}) bench.flip(row, 72 * quarter + bit);
+        for (int bit : {first, second}) flipped.push_back(72 * quarter + bit);
         uncorrectable |= 1u << quarter;
       }
       planted += kind < 3;
     }
+    for (int bit : flipped) bench.flip(row, bit);
     bench.expect_flags(row, corrected, uncorrectable);
     bench.offer_read(port, row);
     bench.drain();
+
+    // repair the row, so that the stored code is exact for the later cases
+    for (int bit : flipped) bench.flip(row, bit);
+    bench.expect_flags(row, 0, 0);
   }
+  bench.check_stored_code();
   char summary[64];
   std::snprintf(summary, sizeof summary, "(%d quarters with planted errors)", planted);
   bench.score.end(summary);
