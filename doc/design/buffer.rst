@@ -79,21 +79,23 @@ The read latency is exactly seven cycles from the cycle in which ``read_ready`` 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-In this table ``h`` is the handshake cycle of the write of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is accepted (``read_ready`` high). The bank stores the row at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
+In this table ``h`` is the handshake cycle of the write of a quarter of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is accepted (``read_ready`` high). The bank stores the quarter at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
 
-============================================  ===========================================================
+============================================  ====================================================================================
 Case                                          Outcome
-============================================  ===========================================================
-several parsers offer rows in one cycle       one is granted per cycle, round-robin from the last grant
+============================================  ====================================================================================
+several parsers offer one quarter position    one is granted per position and cycle, round-robin from that position's last grant
+parsers offer different positions             all of them are granted in the same cycle
+two writes of one quarter of a row            stored in the order granted, so the later one stays
 several readers ask in one cycle              one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
-``r ≥ h + 2``                                 the read returns the new row
-``r ≤ h``                                     the read returns the old row
+``r ≥ h + 2``                                 the read returns the new quarter
+``r ≤ h``                                     the read returns the old quarter
 ``r = h + 1``                                 the data are undefined, and the simulation stops with an error
 two reads of one row                          both return the row, in the order granted
-============================================  ===========================================================
+============================================  ====================================================================================
 
-A read accepted two or more cycles after the write's handshake, or nine or more cycles after the row was first offered, therefore always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
+A read accepted two or more cycles after the handshake of a row's last quarter, or nine or more cycles after that quarter was first offered, therefore always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
 
 Reset
 ~~~~~
@@ -103,19 +105,21 @@ While ``reset`` is high no port is ready and ``response_valid`` is zero, so a qu
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` into ``build/ooc/buffer/``. The out-of-context run places the 88 EBRs across the die, as the full design will, and times every register-to-register path at 120 MHz, a third above ``core_clk``.
+The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --threads 1`` on seeds 1 and 2 (``BUFFER_OOC_SEEDS``), each into its own folder ``build/ooc/buffer/seedN/``, so that ``make -j2`` runs them side by side. The out-of-context run places the 88 EBRs across the die, as the full design will, and times every register-to-register path at 120 MHz, a third above ``core_clk``. The figures below come from the run of commit f31a369.
 
 =========================  =============  ====================================================
 Figure                     Cell buffer    Source
 =========================  =============  ====================================================
-LUT4                       3,823          yosys ``stat`` after ``synth_ecp5 -nowidelut``
-TRELLIS_FF                 2,765          yosys ``stat``
+LUT4                       4,325          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+TRELLIS_FF                 2,894          yosys ``stat``
 DP16KD                     88             yosys ``stat`` and nextpnr utilisation
-Fmax, default seed         141.34 MHz     nextpnr, routed, target 120 MHz
-Fmax, seed 2               141.54 MHz     nextpnr ``--seed 2``, routed
+Fmax, seed 1               140.02 MHz     nextpnr ``--seed 1``, routed, target 120 MHz
+Fmax, seed 2               142.07 MHz     nextpnr ``--seed 2``, routed
 =========================  =============  ====================================================
 
-Most flip-flops are in the read path (864 in the three group rows, the merged row and the syndromes) and in the write port (544 in the selected and encoded rows). The slowest path in the default-seed run is in the read path, from ``merged_row`` to the ``double_error`` flag (7.07 ns, 5.24 ns of it routing). Note that ``write_data`` comes straight from the unit's ports in this run, so the path from each parser's outgoing row register to the row multiplexer is timed only in the full design. Each port had a one-row holding register before, and the unit then took 3,795 LUTs and 4,912 flip-flops (128.02 MHz on the default seed and 138.60 MHz on seed 2). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
+Most flip-flops are in the read path (864 in the three group rows, the merged row and the syndromes) and in the write ports (544 in the selected and encoded quarters). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. The four quarter write ports take 502 LUTs and 129 flip-flops more than the single row write port did. The slowest path on both seeds is in the read path, from ``merged_row`` to the ``double_error`` flag (7.14 ns on seed 1, 5.31 ns of it routing). Note that ``write_data`` comes straight from the unit's ports in this run, so the path from each parser's outgoing quarter register to the quarter multiplexer is timed only in the full design.
+
+With the single row write port the unit took 3,823 LUTs and 2,765 flip-flops (141.34 MHz on nextpnr's default seed and 141.54 MHz on seed 2), and with a one-row holding register per port before that, 3,795 LUTs and 4,912 flip-flops (128.02 MHz and 138.60 MHz). The quarter write path as first written, with a per-bit multiplexer that Icarus does not elaborate, took 4,334 LUTs and 2,894 flip-flops (141.96 MHz on seed 1 and 144.89 MHz on seed 2, commit f723b5f). Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
 
 Refcount manager
 ----------------
@@ -243,7 +247,7 @@ The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the same ``ooc-buffer`` run as those of the cell buffer.
+The figures come from the ``ooc-buffer`` run of commit f723b5f, and the manager has not changed since. An earlier run on nextpnr's default seed gave 133.69 MHz.
 
 =========================  ================  ====================================================
 Figure                     Refcount manager  Source
@@ -253,18 +257,65 @@ CCU2C                      115               yosys ``stat``
 TRELLIS_DPR16X4            14                yosys ``stat``
 TRELLIS_FF                 800               yosys ``stat``
 DP16KD                     8                 yosys ``stat`` and nextpnr utilisation
-Fmax, default seed         133.69 MHz        nextpnr, routed, target 120 MHz
+Fmax, seed 1               126.61 MHz        nextpnr ``--seed 1``, routed, target 120 MHz
 Fmax, seed 2               127.11 MHz        nextpnr ``--seed 2``, routed
 =========================  ================  ====================================================
 
-The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. The slowest path in the default-seed run is the charge product, from the MOD registers to ``write_charge`` (7.48 ns).
+The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. The slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing).
 
 Verification
 ------------
 
-``make -f tb/unit/buffer/unit.mk unit-buffer`` builds both testbenches with Verilator into ``build/unit/buffer/``, runs them and fails unless each ends with ``N passed, 0 failed``. ``BUFFER_SEED`` selects the random seed (1 by default). ``lint-buffer`` lints every file with Verilator ``-Wall``, Icarus Verilog ``-g2012`` and yosys ``read_slang``, and ``ooc-buffer`` gives the out-of-context figures above.
+``make -f tb/unit/buffer/unit.mk unit-buffer`` builds both testbenches with Verilator into ``build/unit/buffer/``, runs them and the four-state run below, and fails unless each ends with ``N passed, 0 failed``. ``BUFFER_SEED`` selects the random seed (1 by default). ``lint-buffer`` lints every file with Verilator ``-Wall``, Icarus Verilog ``-g2012`` and yosys ``read_slang``, and ``ooc-buffer`` gives the out-of-context figures above.
 
-Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, with its reader and its exact latency. Each of its writers keeps its row until ``write_ready`` and the row's data through the next cycle, as the write path requires. A writer drives random values on ``write_cell``, ``write_half`` and ``write_data`` while it offers nothing, and a random cell and half beside the row's data in the cycle after its handshake, so a row selected from the wrong port, or a cell or data taken a cycle late, is stored wrong. Two faults planted in copies of the RTL were caught this way: a grant registered twice, which reads ``write_data`` in cycle ``h + 2``, and a cell and half selected in cycle ``h + 1``. Each failed the sweep on its stored data and later stopped at the read-write collision assertion. Both benches check that a port is only ready when asked, that at most one request is granted per cycle on each port and that no request waits longer than the round-robin bound. A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep and one write, read, ALLOC and ABORT.
+Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
+
+Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench makes the same handshake checks on its ports.
+
+A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
+
+With commit f31a369 all 12 cell buffer cases and all 14 refcount cases passed on each of seeds 1 to 4 (about 4 s and 1.5 s a run), and the four-state run passed. Seed 1 gave these counts: 256 reads at ``r = h + 2``, 781 writes of a quarter in the cycle after a write of the same quarter of the same row, 1,800 quarters with planted errors, 864 cycles with four quarters taken under contention and 200,004 reads in the random traffic.
+
+These faults, each planted in a copy of the RTL at commit f31a369, were run through both benches on seed 1 and caught:
+
+.. list-table:: Planted faults in the cell buffer
+   :header-rows: 1
+
+   * - Fault
+     - Verilator bench
+     - Four-state run
+   * - each port's quarter ``q`` requested at the arbiter of quarter ``q xor 1``
+     - 8 of 12 cases fail, from the sweep on
+     - row read back wrong
+   * - the check byte of quarter ``q xor 1`` stored beside quarter ``q``
+     - 8 of 12 fail, wrong check bytes and uncorrectable flags
+     - uncorrectable flags
+   * - arbiter grants the first request above the last grant and the first of all, so two ports at once
+     - sweep reports two grants on one position, then the cell range assertion stops the run
+     - passes, as no two of its requests meet
+   * - arbiter priority never moves past the winner
+     - 9 of 12 fail, grants per port differ by 499 with eight ports on one position
+     - passes
+   * - a quarter's arbiter idle in the cycle after each of its grants
+     - 9 of 12 fail, waits of eight cycles and no adjacent writes of one quarter
+     - passes
+   * - quarter 3 withheld in every cycle in which quarter 0 grants
+     - 9 of 12 fail, no cycle of four quarters under contention
+     - passes
+   * - the reset does not clear the accepted quarter
+     - only the reset case fails, with 35 errors on quarters stored after their reset
+     - passes
+   * - the bank row half taken from the next grant instead of the accepted quarter
+     - 5 cases fail, then the read-write collision assertion stops the run
+     - wrong row and an unknown control output
+   * - the quarter selected with the unregistered grant, so ``write_data`` is read in cycle ``h``
+     - 8 of 12 fail
+     - row read back wrong
+   * - the corrected flag also set for an uncorrectable quarter
+     - 3 of 12 fail on the flags
+     - passes
+
+The checks that count where the bench placed its own requests (reads at ``r = h + 2``, writes 0 to 3 cycles after a read) were seen to fail with the bench changed to expect one cycle later.
 
 .. list-table:: Cell buffer cases
    :header-rows: 1
@@ -274,17 +325,27 @@ Each bench keeps its own behavioural model, drives random and directed traffic w
    * - ports held off during reset
      - no port is ready and no response appears while every port offers
    * - sweep of all 5,632 rows
-     - every row written through all eight ports and read back, and the stored check bits of every row against the code of the specification
-   * - read at the earliest cycle after the write handshake
-     - 32 rounds of eight rows offered in one cycle and taken one per cycle, and every one of the 256 reads accepted exactly in the second cycle after its handshake (``r = h + 2``)
+     - every row written as four quarters through one port in random order, the ports taking rows in turn, the stored quarters and check bytes against the model and the code, then every row read back
+   * - read at the earliest cycle after the last quarter's handshake
+     - 256 rows with their quarters on random ports in random order beside other writers, and every read accepted exactly in the second cycle after the row's last handshake (``r = h + 2``)
+   * - read in or before the handshake cycle of a quarter
+     - 128 reads accepted 0 to 3 cycles before a write of one of the row's quarters return the old row, and the next read the new one
+   * - successive writes of one quarter of a row
+     - 300 rows with one quarter written by two to four ports, one of them twice, beside the other three quarters, the last grant read back and stored
+   * - eight ports on one quarter position
+     - 1,000 cycles on each position with all eight ports offering whenever they may, a quarter taken in every cycle, the grants per port within one of each other
+   * - four quarters taken in one cycle
+     - 200 trials of four ports on the four positions, taken in one cycle, or eight ports, taken in two
+   * - ports on one quarter position served round-robin
+     - 300 trials of two or three ports on one position granted in turn from the last grant, with another port on another position taken beside the first
    * - SECDED correction and detection
-     - 600 rows with a single data-bit error, a single check-bit error, a double error or no error in each quarter, with the data and both flags per quarter
+     - 600 rows with a single data-bit error, a single check-bit error, a double error or no error in each quarter, with the data and both flags per quarter, then the row repaired
    * - all ports offering every cycle
-     - 4,000 cycles with every port offering whenever the contract allows, ``write_ready`` and ``read_ready`` within eight cycles of every offer
+     - 4,000 cycles with every port offering rows and reads whenever it may, and at least one cycle with four quarters taken
    * - random traffic
-     - 200,000 cycles of random offers, gaps and rows
+     - 200,000 cycles of random offers, pauses, whole rows and single quarters, a third of them on the first 64 rows, so that reads and writes of one row meet and writes of one quarter overlap
    * - reset in mid-traffic
-     - twenty resets of one to four cycles with reads and writes in flight, no stale response, offers taken in the first cycle after the reset
+     - twenty resets of one to four cycles with reads and writes in flight, the quarters taken in the two cycles before each reset discarded and the older ones kept, no stale response, offers taken in the first cycle after the reset, then every row read back
 
 .. list-table:: Refcount manager cases
    :header-rows: 1
