@@ -645,6 +645,11 @@ class Bench {
     // the link was up in the cycle that the reader looked at it
     if (!((link_history_[size_t(port)] >> 1) & 1)) error("port %d starts a copy after its link went down", port);
 
+    // and it has not gone down since the copy was queued, however briefly
+    uint64_t down_seen = down_cycles_[size_t(port)] - ((link_history_[size_t(port)] & 1) ? 0 : 1);
+    if (down_seen != copy.down_cycles_at_write)
+      error("port %d starts a copy of packet %d that was queued before its link went down", port, copy.packet);
+
     Started started;
     started.copy = copy;
     const Record& record = records_[packet.epoch][size_t(copy.leg)];
@@ -1019,6 +1024,40 @@ void test_flush(Bench& bench) {
   finish(bench, "link_flush");
 }
 
+void test_link_pulse(Bench& bench) {
+  std::printf("link_pulse: a link goes down for a few cycles while its reader is inside a word\n");
+  std::array<uint64_t, kPorts> flushed = bench.copies_flushed;
+  bench.settings.tx_ready_percent = 10;
+  int port = 2;
+
+  // queue words of several copies each, then pulse the link between copies and inside them
+  for (int pulse = 0; pulse < 8; pulse++) {
+    for (int index = 0; index < 6; index++) {
+      int id = bench.store(bench.random_frame(false, 64), false);
+      if (id < 0) {
+        bench.error("link_pulse ran out of cells");
+        break;
+      }
+      std::array<std::array<std::vector<int>, kPorts>, 4> words;
+      for (int copy = 0; copy < 4 + index % 5; copy++) words[0][size_t(port)].push_back(int(bench.random()() % 256));
+      bench.dispatch(id, words, 3);
+    }
+    bench.run(200 + bench.random()() % 400);
+    bench.link_up_[size_t(port)] = false;
+    bench.run(1 + bench.random()() % 4);
+    bench.link_up_[size_t(port)] = true;
+    bench.run(50);
+  }
+  bench.settings.tx_ready_percent = 100;
+  if (!bench.drain(200000)) bench.error("link_pulse did not drain");
+  uint64_t count = bench.copies_flushed[size_t(port)] - flushed[size_t(port)];
+  std::printf("  port %d flushed %llu copies\n", port, (unsigned long long)count);
+  if (count == 0) bench.error("port %d flushed nothing", port);
+  bench.check_drained();
+  bench.settings = Settings();
+  finish(bench, "link_pulse");
+}
+
 void test_transmit_reset(Bench& bench) {
   std::printf("transmit_reset: FIFOs held in reset in the middle of long copies\n");
   std::array<uint64_t, kPorts> aborted = bench.copies_aborted;
@@ -1167,6 +1206,7 @@ int main(int argc, char** argv) {
   test_rate(bench, false);
   test_rate(bench, true);
   test_flush(bench);
+  test_link_pulse(bench);
   test_transmit_reset(bench);
   test_corrupt(bench);
   test_random(bench, packets);
