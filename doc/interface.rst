@@ -902,7 +902,7 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
    * - Admission to a queue and a charge return of the same port
      - The admission compares the port's charge before that cycle's return, and the return counts from the next cycle. A copy that would fit only after the return is dropped at enqueue and counted in ``ENQUEUE_DROPS``.
    * - ``PORT_CONTROL.link_up`` written to 0 while a copy is read on that port
-     - The copy being read is finished and sent with a valid FCS. Every copy of the port that the reader had not started when the write completed is flushed. After a write of 1 the flush goes on until the queue is empty and the reader is idle (Cell lifetime, section Egress), and copies offered after the flush has ended are admitted again.
+     - The copy being read is finished and sent with a valid FCS. Every copy of the port that the reader had not started when the write completed is flushed, even if ``link_up`` is written back to 1 before the reader reaches it. Copies offered while the port is down are dropped at enqueue, and copies offered once it is up again are admitted and sent after the older copies have been flushed.
    * - ``PORT_CONTROL.enable`` or ``pvid`` written while frames arrive
      - Each frame is handled whole with one value. Frames that start on the wire after the write completed use the new value, and frames in reception or in the receive FIFO at that time use either.
    * - Counter read and an increment

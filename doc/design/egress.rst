@@ -109,9 +109,17 @@ A copy is released after its last row has arrived and its last word is in the FI
 Link down and transmit reset
 ----------------------------
 
-``link_up`` is registered once. While a port's link is down, ``queue_flushing`` asks dispatch to drop its copies, and every word fetched from its queue is flushed: the reader releases the whole word and strobes ``flushed_valid`` for each of its copies, one per cycle. The queue also counts the words that were queued when the link went down, and those are flushed even if the link comes back before the reader reaches them. Words written after the link came back are sent.
+``link_up`` is registered once. While a port's link is down, ``queue_flushing`` asks dispatch to drop its copies, and every word fetched from its queue is flushed. The reader releases the whole word and strobes ``flushed_valid`` for each of its copies, one per cycle.
 
-A copy whose first word is not yet written is not being sent. If the link is down when the reader is about to write that word, the reader drops the rows it holds, waits for its reads in flight, and flushes the copy together with the rest of its word. A copy whose first word was written is finished with a valid FCS.
+A drop flushes every copy that was queued and not yet started, even if the link comes back before the reader reaches it (Interface, section Requests that meet). Such copies can wait in three places, and each keeps the drop until they are gone:
+
+* the queue counts the words written but not yet fetched when the link went down (``flush_words``) and flushes them as they are fetched,
+* the word in the RAM output register keeps ``word_flush`` set once the link has gone down while it waits there,
+* the reader keeps ``down_in_word`` set until it is idle again, so the copies of its word after the one being sent are flushed.
+
+Words written after the link came back are sent.
+
+A copy whose first word is not yet written is not being sent. If the link is down, or has gone down since the reader took the word, when the reader is about to write that first word, the reader drops the rows it holds, waits for its reads in flight, and flushes the copy together with the rest of its word. A copy whose first word was written is finished with a valid FCS.
 
 The first word of a copy goes into the output buffer only when the buffer is empty, the FIFO was ready in the previous cycle and ``tx_held`` is low. The copy counts as started from then. If ``tx_held`` rises before the copy's last word is in the FIFO, the reader drops the buffered words and the rows it holds, ignores the rows still in flight, strobes ``aborted`` and releases the copy once those rows have landed. The next copy waits while ``tx_held`` is high and starts with its first word, so the MAC sees only whole copies after the reset.
 
@@ -125,6 +133,8 @@ Case                                               Outcome
 ``admit_retired`` and a fetch in one cycle         the fetch uses the old visible count, the new words follow a cycle later
 link goes down while the first word waits          the copy and the rest of its word are flushed
 link goes down after the first word was written    the copy is sent whole, the rest of its word is flushed
+link goes down and up again during a copy          the copy is sent whole, the rest of its word is flushed
+link goes down and up again while a word is held   the word is flushed
 link comes back while old words are queued         the words queued before are flushed, later words are sent
 ``tx_held`` and the last word in one cycle         the copy is cut, because its last word did not enter the FIFO
 ``tx_held`` and a link down at a copy's start      the copy is flushed, a flush does not wait for the FIFO

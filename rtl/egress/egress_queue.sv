@@ -52,11 +52,15 @@ module egress_queue
       if (link_down) flush_words <= unfetched_next;
       else if (fetch && flush_words != '0) flush_words <= flush_words - 1'b1;
 
+      // The word held for the reader was visible when the link went down, so it is flushed even
+      // if the link comes back before the reader takes it.
       if (fetch) begin
         word_valid <= 1'b1;
         word_flush <= link_down || flush_words != '0;
       end else if (word_ready) begin
         word_valid <= 1'b0;
+      end else if (link_down) begin
+        word_flush <= 1'b1;
       end
     end
 

@@ -159,9 +159,19 @@ module egress_reader
   assign strip_now = at_strip;
   assign take_word = streaming && shift_valid;
 
+  // Keep a link drop until the word is done. The copies after the one being sent were visible
+  // when the link went down, so they are flushed even if the link comes back before they start.
+  logic down_in_word, flushing;
+
+  always_ff @(posedge clock)
+    if (reset) down_in_word <= 1'b0;
+    else down_in_word <= state != IDLE && (down_in_word || link_down);
+
+  assign flushing = link_down || down_in_word;
+
   // Start a copy only into an empty output buffer and while the FIFO took words in the last
   // cycle, so that a copy does not count as started while it waits behind a full FIFO.
-  assign first_ready = !link_down && !tx_held && out_count == '0 && ready_seen;
+  assign first_ready = !flushing && !tx_held && out_count == '0 && ready_seen;
   assign emit_first = take_word && !started && first_ready;
   assign emit = take_word && ((!started && first_ready) || (started && output_free && !strip_now));
   assign consume = take_word && ((!started && first_ready) || (started && output_free && !insert_now));
@@ -478,8 +488,8 @@ module egress_reader
         sent_bytes <= copy_bytes;
       end
 
-      // a link that is down before the first word flushes the copy and the rest of its word
-      if (take_word && !started && link_down) begin
+      // a link drop before the first word flushes the copy and the rest of its word
+      if (take_word && !started && flushing) begin
         discarding <= 1'b1;
         streaming <= 1'b0;
         flush_rest <= 1'b1;
