@@ -270,7 +270,7 @@ released_first         a released chain taken while an unadmitted one waits     
      - single-copy frames to idle port 5
      - ``early_take``, every word taken
    * - 2
-     - 64-byte frames with 32 legs, port 3 taking eight copies in the first group and one in each later group, port 3's link dropped 400 to 520 ns after each frame end in 4 ns steps (full run 380 to 560 ns in 2 ns steps)
+     - 64-byte frames with 32 legs, port 3 taking eight copies in the first group and one in each later group, port 3's link dropped 520 to 640 ns after each frame end in 4 ns steps (full run 500 to 680 ns in 2 ns steps)
      - at least one drop in the cycle after port 3's first word and at least three while its words wait for their ADMIT, ``write_while_down``, ``early_take`` for every flushed word, ``underflow``, ``ENQUEUE_DROPS`` of interfaces 8 and 24 and ``COPIES_FLUSHED`` of interface 0 at least 1. The cycle of the drop is seen by the probes only
    * - 3
      - two-cell frames with a copy on ports 4 and 5, idle and then beside 1518-byte copies on six other ports
