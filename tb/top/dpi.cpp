@@ -23,6 +23,13 @@ constexpr int kDispIndex = 0x0040, kDispLow = 0x0041, kDispHigh = 0x0042;
 constexpr int kEntryWord = 0x0050, kEntryBucket = 0x0068, kEntryCommand = 0x0069, kEntryStatus = 0x006A;
 constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x0075, kRecordStatus = 0x0076;
 
+// First frame byte at which a receive reset or a stopped clock must find the frame stored. The
+// fifteenth data word shows the frame, and the MAC writes it at most four receive cycles after byte
+// 63 (Specification, section Latency, step 1). A reset can act at once, so the word must also have
+// crossed (41.3 ns, step 2) and been read (two core cycles) by then, 11.9 byte times in all. A
+// stopped clock needs only the four cycles, because the crossing goes on in the core domain.
+constexpr long kResetAbortByte = 76, kStopAbortByte = 68;
+
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
@@ -716,10 +723,12 @@ void plan_action(const HostAction& action) {
   } else if (action.kind == "rx_reset" || action.kind == "rx_stop") {
     unsigned port = unsigned(values.at(0));
     long byte = values.at(1);
-    step(kWaitReceive, int(port), byte < 0 ? -1 : int(8 + byte), 0xFFFF, 2000).with_value = [port, byte](int number) {
-      if (byte >= 0 && number >= 0)
-        run->scoreboard->abort_frame(port, uint32_t(number), byte >= 64);
-    };
+    long abort_from = action.kind == "rx_reset" ? kResetAbortByte : kStopAbortByte;
+    step(kWaitReceive, int(port), byte < 0 ? -1 : int(8 + byte), 0xFFFF, 2000).with_value =
+        [port, byte, abort_from](int number) {
+          if (byte >= 0 && number >= 0)
+            run->scoreboard->abort_frame(port, uint32_t(number), byte >= abort_from);
+        };
     if (action.kind == "rx_reset") {
       write_control(uint16_t(run->control | (0x100 << port)));
       expect(kPortStatus + int(port), 0x4, 0x4, "PORT_STATUS.rx_in_reset while CONTROL.rx_reset is set");
@@ -751,7 +760,7 @@ void plan_action(const HostAction& action) {
     int nanoseconds = int(values.at(2));
     step(kWaitReceive, int(port), byte < 0 ? -1 : int(8 + byte), 0xFFFF, 2000).with_value = [port, byte](int number) {
       if (byte >= 0 && number >= 0)
-        run->scoreboard->abort_frame(port, uint32_t(number), byte >= 64);
+        run->scoreboard->abort_frame(port, uint32_t(number), byte >= kStopAbortByte);
     };
     step(kPauseClock, int(port), nanoseconds);
     mark([port, nanoseconds](double now) {
