@@ -467,6 +467,11 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - PLL to host
      - 2 stages
      - 19.0
+   * - SRAM domain reset, read as ``STATUS.sram_ready``
+     - 1
+     - ``sram_clk`` to host
+     - 2 stages
+     - 19.0
    * - PLL lock, each PLL
      - 2
      - PLL to core, SRAM and transmit resets

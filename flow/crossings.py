@@ -20,6 +20,7 @@ BOUNDS = [
     (("host_clk", "core_clock"), 10.1),
     (("core_clock", "host_clk"), 10.1),
     (("async", "host_clk"), 19.0),
+    (("sram_clock", "host_clk"), 19.0),
     (("async", "core_clock"), 10.1),
 ]
 
