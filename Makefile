@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 SEED ?= 1
+TIMING_ALLOW_FAIL ?= 0
 JOBS ?= $(shell nproc)
 
 PACKAGES := rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv rtl/pkg/router_regs_pkg.sv
@@ -66,12 +67,16 @@ synth:
 	python3 flow/io_check.py $(BUILD)/synth/router.json
 	python3 flow/units.py $(BUILD)/synth/router.json --check-rx-fifo
 
-# the heap placer cannot legalize the whole design, so it takes the static placer, and router1
-# stalls on it, so it takes router2
+# The whole design routes with router1 on the static placer, while router2 stalls near 1 % of its
+# wires overused. TIMING_ALLOW_FAIL=1 writes the route and bitstream of a run that fails timing,
+# which then cannot sign off.
 pnr: synth
-	PLACER=static ROUTER=router2 flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
-	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
+	TIMING_ALLOW_FAIL=$(TIMING_ALLOW_FAIL) PLACER=static ROUTER=router1 flow/pnr.sh $(BUILD)/synth/router.json $(BUILD)/pnr $(SEED)
+	python3 flow/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png
+	python3 flow/paths.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/paths.txt
 	python3 flow/hold.py $(BUILD)/pnr/router.sdf
+	python3 flow/crossings.py $(BUILD)/pnr/report.json --minimum 274
+	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
 
 # Remake the block RAM site table: place with free block RAMs, then fix each on the site nearest
 # its logic. Run it again on the resulting placement to refine the table.

@@ -18,10 +18,18 @@ fi
 # converge, so the run is stopped after PNR_TIMEOUT seconds and fails with its last overuse count.
 limit=${PNR_TIMEOUT:-14400}
 echo "pnr: $netlist, seed $seed, placer $placer, router $router, limit $limit s"
+
+# A run that is allowed to fail timing still writes its route and bitstream, but it cannot sign
+# anything off.
+timing_options=()
+if [ "${TIMING_ALLOW_FAIL:-0}" = 1 ]; then
+  timing_options=(--timing-allow-fail)
+  echo "pnr: timing allowed to fail, not a sign-off run"
+fi
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
-  --seed "$seed" --placer "$placer" --router "$router" "${router_options[@]}" --pre-place flow/floorplan.py \
+  --seed "$seed" --placer "$placer" --router "$router" "${router_options[@]}" "${timing_options[@]}" --pre-place flow/floorplan.py \
   --textcfg "$out/router.config" --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --sdf "$out/router.sdf" --log "$out/pnr.log" --quiet || status=$?
 if [ "$status" -ne 0 ]; then

@@ -34,7 +34,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make lint` | Verilator `-Wall` and slang on the whole design |
 | `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
-| `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router2) and bitstream of the whole design, with the clock report and the hold check |
+| `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router1) and bitstream of the whole design, with the placement picture, worst paths, hold check and clock report; `TIMING_ALLOW_FAIL=1` keeps a run that fails timing |
 | `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`) |
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
@@ -49,10 +49,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `595bcec` (RTL, tests and place-and-route runs of
-`runs/full-fourth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
-`cf9ff85`, which differs from `595bcec` in one renamed function and in documents, in a clean clone
-with an empty HOME in 661 s (560 s on `1341928`, beside two place-and-route runs).
+Figures below come from commit `250cd30` (RTL and tests of `89b51de`, place-and-route runs of
+`runs/full-fifth/record.rst`), unless a line names another commit or run. CI_LINE
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -61,6 +59,10 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run in
   which any clock is missing from nextpnr's global routing lines.
+- The whole design places, routes and packs on the frozen pinout with every clock constrained
+  (`runs/full-fifth/record.rst`, router1 and the static placer, seeds 1 to 4). Hold passes (worst slack 0.317 ns) and every clock-domain crossing is within
+  its bound on every static run. The transmit, receive and host clocks meet their targets, the core
+  and SRAM clocks do not (see Open).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
   and packs on the frozen LPF with every clock constrained and passing, hold passing (0.359 ns worst)
   and every crossing within its bound (`runs/skeleton/record.rst` for four seeds; `make skeleton`
@@ -79,57 +81,45 @@ Met:
   100 us jabber, reclaim under a flush and the sixteen cell lifetime cases, checked through probes in
   the refcount manager and egress), `bench_check` and `tb_models`, with no known miss, every unit
   test, 123 reference-model cases, the skeleton in Verilator and four-state Icarus, and the checks of
-  the project's checks (`595bcec`, 6 min 39 s with six jobs).
+  the project's checks (4 min 28 s with six jobs).
 - `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
-  25 min 10 s with four jobs (`44b8085`, whose RTL is that of `595bcec` with one function renamed).
+  10 min 19 s with four jobs.
 - `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
 - `make model` runs both Murphi models without error in under five minutes each and four wrong
-  variants that must fail.
-- Synthesis of the whole design: 56,038 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 45,490 flops
+  variants that must fail (2 min 38 s for all six runs, rumur 2025.02.02 from Debian).
+- Synthesis of the whole design: 55,422 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 42,707 flops
   and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv`, and the check named for each catches it
   with its own failure report. A fault that only breaks the build counts as not caught.
 
 Open:
-- The whole design is placed but not routed. Storing each buffer quarter beside its check byte,
-  handing over the last row as it stands and dropping the buffer's holding registers brought
-  router2's lowest overuse on seed 1 from 15,579 wires (the RTL of `271ca76`) to 9,458, and to
-  9,302 on seed 2 (`runs/full-fourth/record.rst`), but it does not converge. There is no routed Fmax, worst path,
-  hold or crossing figure and no bitstream of the whole design. See Known issues.
+- Timing of the whole design is not closed: after routing the core clock reaches 64.3 to 66.9 MHz
+  against 90 and the SRAM clock 103.0 to 114.8 MHz against 150 (static placer, seeds 1 to 4). The
+  heap placer gave 72.4 and 115.9 MHz on seed 1 of the RTL of `451d04e`. See Known issues.
 - Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- Whole-design routing does not converge. Fixed block RAM sites, the unread banks cleared in the
-  EBRs and the compaction's two-level select brought router2's lowest overuse from 44,178 to 16,867
-  wires (`runs/full-third/record.rst`). router2's congestion map then put a quarter of the heat on
-  the parsers and the buffer's write side in the middle of the die. At equal iterations a diagnostic
-  netlist without the 256-bit write data path had 2.4 to 6 times less overuse (384 wires at best,
-  still 400 to 900 after 700 iterations, the largest share at the compaction on the top edge), and
-  one without the counter store, with 16 % fewer LUTs outside the hot area, had 13 to 23 % less
-  (`runs/full-fourth/record.rst`). Storing each quarter beside its check byte, handing over the last
-  row as it stands and reading each row straight from its parser's register brought the lowest count
-  to 9,458 on seed 1 and 9,302 on seed 2. It falls only slowly, and what remains is in the parsers
-  (25 % of the heat), the egress readers, the leg lanes, the admission and the compaction. The write
-  path still holds two 256-bit registers per parser, because row 0 waits for the first cell, which
-  the parser takes only at word 15 (see the runt rule below). Moving that rule into the MAC, as the
-  specification says, would let one row register serve, and writing each 64-bit quarter to its own
-  pair of slices would keep the write data local. A floorplan that put the parsers beside their MACs
-  lengthened the wire by 17 % and routed worse. The design fills 72 % of the logic cells against the
-  static placer's fixed 70 % target, so no spacers are inserted anywhere.
-- The buffer's write grant is each parser's ready in the cycle of its offer (`595bcec`), a path from
-  the parsers to the write arbiter and back. The core clock's placement estimate did not change
-  (51.7 MHz on seed 1), but the path has not been timed after routing.
-- `make pnr` therefore fails: router2 keeps iterating, and `flow/pnr.sh` stops nextpnr after
-  `PNR_TIMEOUT` seconds (four hours by default) and fails with the last overuse line. `make release`,
-  which calls it, fails the same way.
-- Whole-design timing, placement estimates only (`runs/full-fourth/record.rst`, netlists of
-  `271ca76`, `cbe4ac4` and `595bcec`): core clock 49.4 to 51.7 MHz against 90, SRAM clock 97.6 to
-  104.5 MHz against 150, transmit clock 102.8 to 111.3 MHz against 125, receive clocks 115.1 to
-  174.0 MHz against 125 (netlist K, seeds 1 and 2, and J and H on seed 1). Out of context every unit
-  but the host port reached 120 MHz.
+- The core clock fails after routing, 64.3 to 66.9 MHz against 90 (`runs/full-fifth/record.rst`).
+  On every seed the worst path runs from an egress reader's release request through the refcount
+  manager's request arbiter and a parser's or the lookup's abort ready back to the arbiter's
+  round-robin state, 11 to 12 logic levels with more than four fifths of the delay in routing
+  between the readers (row 78), the arbiter and the parsers (row 35). The arbiter takes every
+  release and abort in the cycle of its offer.
+- The SRAM clock fails after routing, 103.0 to 114.8 MHz against 150. The worst path is the read
+  data check, from the I/O cells along the top edge through the SECDED decode to
+  `decoded_corrected` in one cycle, with a 3.1 ns hop from a pin at the left end to the decoder.
+  Out of context the lookup unit reached 182.0 to 207.5 MHz, without the pins.
+- router2 does not converge on the whole design: its lowest overuse on the RTL of `451d04e` was
+  6,011 to 7,937 wires on seeds 1 to 3, against 9,458 on `595bcec`, with the heat along block RAM
+  rows 46 and 70 and at the top edge. router1 routes it, so `make pnr` uses router1.
+- `make pnr` fails, because nextpnr stops on the failing core and SRAM clocks without
+  `--timing-allow-fail`. `make pnr TIMING_ALLOW_FAIL=1` writes the route and bitstream, as in the
+  record, but such a run cannot sign off. `make release`, which calls `make pnr`, fails the same way.
+- The design fills 72 % of the logic cells against the static placer's fixed 70 % target, so no
+  spacers are inserted.
 - Host port, out of context: 107.7 to 115.2 MHz on the core clock on seeds 1 to 4 against the
   120 MHz goal (110.2 to 115.4 MHz on `271ca76`, before the receive counts were gathered), about
   6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
@@ -140,11 +130,10 @@ Each line gives the figure and, where it is known, the cause.
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
   table (fan-out 89 to 133 ns, a cell buffer read of seven cycles against the table's five, lookup
-  17.8 ns more). `tb_latency_idle_port` measures at most 1,432 ns to the idle port against 2,000 ns
-  under load on the other seven (1,424 ns before the compaction's second select level), but the
-  table (1.35 us) has not been updated.
-- The specification's rule that the receive MAC withdraws a runt's words sits in the parser instead,
-  which takes a frame's first cell only at its 15th data word. The visible behaviour is the same.
+  17.8 ns more). `tb_latency_idle_port` measures at most 1,576 ns to the idle port against 2,000 ns
+  under load on the other seven. That is 144 ns more than on `595bcec`, because the receive FIFO now
+  shows a frame to the parser only at its 15th data word, so a minimum frame reaches the parser in
+  a burst at its end. The table (1.35 us) has not been updated.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
   not affected (5.0 cycles per packet), but the specification says fewer groups are used.
 - A receive reset released during a preamble drops that frame; the specification counts a frame from
@@ -163,6 +152,16 @@ Each line gives the figure and, where it is known, the cause.
   the deepest queue seen (3 of 4 in `unit-host`), not on a worst-case bound.
 - The PLL model keeps its outputs running while its LOCK is low, so `tb_pll_unlock` shows the
   resets that a lost lock causes but not the design on a stopped or unstable clock.
+- The cell lifetime document and the Murphi models keep a queue flushing after its link returns and
+  refuse new copies until it is empty. The RTL, the specification and the interface admit new
+  copies as soon as the link is up. The models have not been changed to match.
+- The scoreboard credits identical copies on one port to the legs in slot order. That is right only
+  while the copies sent on a port are a leading run of its slots. A packet whose earlier group loses
+  its tail at a full charge while a later group is admitted after a charge return, which the
+  interface allows, would show as false per-leg miscounts. No test makes that case.
+- `scripts/draw_mutations.py` draws lines only from the I/O ring, the common primitives and the
+  I/O settings, so CI plants no fault in a main-path unit. The unit benches' own planted faults (ten
+  in the cell buffer, `doc/design/buffer.rst`) run outside CI.
 - `tb_flush_reclaim_reserve` cannot see the walker's order from outside and checks only its
   consequence on `PORT_CHARGE`.
 - The short `tb_flush_reclaim_reserve` takes 52 s alone and about 70 s beside other tests, mostly
