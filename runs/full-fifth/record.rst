@@ -1,10 +1,11 @@
 Fifth place and route of the whole design
 =========================================
 
-The whole design now places, routes and packs on the frozen pinout. router1 finished every static-placer
-run of this record in 24 to 28 minutes, and ``ecppack`` wrote each bitstream. Timing is not closed: the core clock reaches 64.3 to 66.9 MHz
-against 90 and the SRAM clock 103.0 to 114.8 MHz against 150. Every other clock meets its target,
-hold passes and every clock-domain crossing is within its bound.
+The whole design now places, routes and packs on the frozen pinout. router1 finished every
+static-placer run of this record in 24 to 28 minutes, and ``ecppack`` wrote each bitstream. Timing
+is not closed. On the final netlist (M below) the core clock reaches 64.3 to 66.9 MHz against 90
+and the SRAM clock 103.0 to 114.8 MHz against 150 on seeds 1 to 4, while every other clock meets
+its target, hold passes and every clock-domain crossing is within its bound.
 
 Every run used ``flow/synth.sh`` (yosys 0.69, ``synth_ecp5 -nowidelut``), nextpnr-ecp5 0.11.1 with
 every clock constrained from ``constraints/router.lpf``, the regions and fixed block RAM sites of
@@ -34,8 +35,12 @@ routed the same placement in 17.6 minutes (a routing-only run from the placed ne
 derived clock constraints were lost, so its timing is not used here). The whole flow was then run
 again with router1 in one nextpnr call, where it finished on every seed.
 
-router2 overused wires by iteration on netlist L (alternate weights), against netlist K of the
-fourth record, with the iteration of the lowest and of the last count in brackets:
+The router2 runs of netlist L started from placement-only runs (static placer, two threads) and
+were routed from the placed netlist, so their timing weights came from the same lost constraints.
+The heap placement had ``--placer-heap-beta 0.7``, which gave the same placement as 0.8. Every
+router2 run was stopped at its last iteration. Overused wires by iteration (alternate weights),
+against netlist K of the fourth record, with the iteration of the lowest and of the last count in
+brackets:
 
 ===================================  ======  ======  ======  =======  =======  =======  ========  ===========  ===========
 Run                                  iter 1  iter 3  iter 5  iter 10  iter 20  iter 50  iter 100       lowest         last
@@ -85,7 +90,8 @@ this record was written, with 22,510 to 36,962 arcs left after 29 to 38 minutes 
 ``make pnr`` keeps the static placer, which routed every seed of both netlists.
 
 Netlist L with the static placer gave core 58.7 to 66.0 MHz, SRAM 104.8 to 108.1 MHz and transmit
-122.5 to 129.6 MHz on seeds 1 to 4.
+122.5 to 129.6 MHz on seeds 1 to 4, so the transmit clock failed on seed 2. Hold and crossings were
+checked on seed 1 of L only (passing).
 
 ``flow/hold.py`` passed on all four static runs of M, worst slack 0.317 ns (a buffer EBR address
 pin and FIFO address pins). ``flow/crossings.py`` found 274 synchronizer inputs and passed on all

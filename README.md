@@ -50,7 +50,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 ## Status
 
 Figures below come from commit `250cd30` (RTL and tests of `89b51de`, place-and-route runs of
-`runs/full-fifth/record.rst`), unless a line names another commit or run. CI_LINE
+`runs/full-fifth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
+`77c94bd`, which differs from `250cd30` in the place-and-route flow and in documents, in a clean
+clone with an empty HOME in 313 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
