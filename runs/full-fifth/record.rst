@@ -102,8 +102,8 @@ rgmii_rxc[6]     125.0   147.2   154.4   159.6
 rgmii_rxc[7]     125.0   157.8   154.6   139.0
 ==============  ======  ======  ======  ======
 
-The heap placer, which could not legalize the netlist of the first record, placed M on every
-seed. It gains about 6 MHz on the core clock and 6 MHz on the SRAM clock, but router1 takes
+The heap placer, which stopped on the first record's netlist unless its cell placement time-out
+was lifted, placed M with its default settings on every seed. It gains about 6 MHz on the core clock and 6 MHz on the SRAM clock, but router1 takes
 about twice as long on its placements: the runs took 51 to 61 minutes in all against 25 to 28 for
 the static placer. Seed 3 still had 20,764 arcs left after 47 minutes of routing when this record
 was written. Hold (0.317 ns) and crossings passed on seeds 1, 2 and 4. ``make pnr`` keeps the
