@@ -83,30 +83,29 @@ rgmii_rxc[6]     125.0   157.4   151.9   149.3   160.2
 rgmii_rxc[7]     125.0   159.0   153.4   154.4   158.8
 ==============  ======  ======  ======  ======  ======
 
-Fmax of netlist M (MHz), heap placer (``PLACER=heap``), seeds 1, 2 and 4:
+Fmax of netlist M (MHz), heap placer (``PLACER=heap``), seeds 1 to 4:
 
-==============  ======  ======  ======  ======
-Clock           Target  Seed 1  Seed 2  Seed 4
-==============  ======  ======  ======  ======
-core_clock        90.0    72.0    72.2    73.0
-sram_clock       150.0   118.6   114.7   115.0
-tx_clock         125.0   132.8   129.1   136.2
-host_clk          50.0   137.4   133.8   126.8
-rgmii_rxc[0]     125.0   148.3   159.4   153.7
-rgmii_rxc[1]     125.0   149.5   145.8   148.4
-rgmii_rxc[2]     125.0   127.1   127.8   131.1
-rgmii_rxc[3]     125.0   138.1   143.3   136.6
-rgmii_rxc[4]     125.0   153.9   153.6   150.3
-rgmii_rxc[5]     125.0   153.9   162.5   142.3
-rgmii_rxc[6]     125.0   147.2   154.4   159.6
-rgmii_rxc[7]     125.0   157.8   154.6   139.0
-==============  ======  ======  ======  ======
+==============  ======  ======  ======  ======  ======
+Clock           Target  Seed 1  Seed 2  Seed 3  Seed 4
+==============  ======  ======  ======  ======  ======
+core_clock        90.0    72.0    72.2    71.2    73.0
+sram_clock       150.0   118.6   114.7   118.0   115.0
+tx_clock         125.0   132.8   129.1   133.1   136.2
+host_clk          50.0   137.4   133.8   134.4   126.8
+rgmii_rxc[0]     125.0   148.3   159.4   140.3   153.7
+rgmii_rxc[1]     125.0   149.5   145.8   139.8   148.4
+rgmii_rxc[2]     125.0   127.1   127.8   135.9   131.1
+rgmii_rxc[3]     125.0   138.1   143.3   133.4   136.6
+rgmii_rxc[4]     125.0   153.9   153.6   151.4   150.3
+rgmii_rxc[5]     125.0   153.9   162.5   164.8   142.3
+rgmii_rxc[6]     125.0   147.2   154.4   158.3   159.6
+rgmii_rxc[7]     125.0   157.8   154.6   147.2   139.0
+==============  ======  ======  ======  ======  ======
 
 The heap placer, which stopped on the first record's netlist unless its cell placement time-out
-was lifted, placed M with its default settings on every seed. It gains about 6 MHz on the core clock and 6 MHz on the SRAM clock, but router1 takes
-about twice as long on its placements: the runs took 51 to 61 minutes in all against 25 to 28 for
-the static placer. Seed 3 still had 20,764 arcs left after 47 minutes of routing when this record
-was written. Hold (0.317 ns) and crossings passed on seeds 1, 2 and 4. ``make pnr`` keeps the
+was lifted, placed M with its default settings on every seed. It gains about 6 MHz on the core
+clock and 6 MHz on the SRAM clock, but router1 takes about twice as long on its placements: the
+runs took 51 to 66 minutes in all against 25 to 28 for the static placer. Hold (0.317 ns) and crossings passed on all four. ``make pnr`` keeps the
 static placer for its shorter run. On netlist L the heap placer gave core 72.4 MHz and SRAM
 115.9 MHz on seed 1.
 
@@ -152,9 +151,10 @@ arbiter's ``above_last`` (11 logic levels, 12.6 to 13.2 ns of routing in 15.0 to
 header registers (12 logic levels). The readers sit near row 78, the parsers near row 35 and the
 arbiter between them, so routing is more than four fifths of the delay. A registered request in
 front of the arbiter would cut the path at the cost of one cycle per release and abort. On the heap
-placements of M the worst core paths are 13.7 to 13.9 ns elsewhere: from one egress reader's
+placements of M the worst core paths are 13.7 to 14.1 ns: from one egress reader's
 ``row_valid`` to another reader's ``link_cell`` through the buffer's read requests (seeds 1 and 4,
-13 logic levels), and from one parser's ``port_enable`` to another parser's ``source`` (seed 2).
+13 logic levels), from one parser's ``port_enable`` to another parser's ``source`` (seed 2), and
+from a parser through its ``abort_ready`` back into its own header registers (seed 3, 14.1 ns).
 
 The SRAM clock fails on the read data check: the word is captured in the I/O cells along the top
 edge (columns 6 to 116) and goes through the SECDED decode to ``decoded_corrected`` in the same

@@ -97,7 +97,7 @@ Met:
 Open:
 - Timing of the whole design is not closed: after routing the core clock reaches 64.3 to 66.9 MHz
   against 90 and the SRAM clock 103.0 to 114.8 MHz against 150 (static placer, seeds 1 to 4). The
-  heap placer gave 72.0 to 73.0 and 114.7 to 118.6 MHz on seeds 1, 2 and 4, with router1 taking twice
+  heap placer gave 71.2 to 73.0 and 114.7 to 118.6 MHz on seeds 1 to 4, with router1 taking twice
   as long. See Known issues.
 - Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
 
