@@ -12,7 +12,9 @@ every clock constrained from ``constraints/router.lpf``, the regions and fixed b
 ``flow/floorplan.py``, no ``--lpf-allow-unconstrained``, and ``--timing-allow-fail`` so that the
 route and bitstream are written although the core and SRAM clocks fail. That option makes these runs
 unfit for sign-off. The runs of the tables below are ``flow/pnr.sh`` with ``TIMING_ALLOW_FAIL=1``,
-which is what ``make pnr TIMING_ALLOW_FAIL=1 SEED=n`` runs.
+which is what ``make pnr TIMING_ALLOW_FAIL=1 SEED=n`` runs. That target, run on ``b8ce0a5``,
+repeated seed 1 of the static placer from synthesis to bitstream with the same figures in 37 min
+54 s beside four other runs, and then failed as it must on the core and SRAM clocks.
 
 =======  ==========================================================================================
 Netlist  RTL
