@@ -128,7 +128,7 @@ Each line gives the figure and, where it is known, the cause.
   6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
   seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,724 LUTs against the unit table's 2,500, mostly packing
+- Prefix-sum compaction and dispatch take 9,672 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
