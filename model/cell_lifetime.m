@@ -10,8 +10,10 @@ const
   RECLAIM_DEPTH : 1;
   LOOKUP_DEPTH : 2;
 
-  -- The negative check in model.mk turns this on to show the model can fail.
+  -- The negative checks in model.mk flip these to show the model can fail.
   EARLY_VISIBLE : false;
+  KEEP_QUEUE_DROP : true;
+  KEEP_READER_DROP : true;
 
 type
   cell_t : scalarset(CELL_COUNT);
@@ -44,11 +46,13 @@ type
     amount : copies_t;
   end;
 
+  -- doomed is ghost state: the word was queued when its link went down
   word_t : record
     head : cell_t;
     cells : length_t;
     copies : word_copies_t;
     visible : boolean;
+    doomed : boolean;
   end;
 
   parser_t : record
@@ -72,7 +76,7 @@ type
     words : array [0..QUEUE_LIMIT-1] of word_t;
     size : 0..QUEUE_LIMIT;
     link_up : boolean;
-    flushing : boolean;
+    flush_words : 0..QUEUE_LIMIT;
   end;
 
   reader_t : record
@@ -82,6 +86,8 @@ type
     copies : word_copies_t;
     cell : cell_t;
     index : length_t;
+    drop : boolean;
+    doomed : boolean;
   end;
 
   walker_t : record
@@ -156,6 +162,8 @@ begin
   undefine r.copies;
   undefine r.cell;
   undefine r.index;
+  r.drop := false;
+  undefine r.doomed;
 end;
 
 procedure clear_dispatch();
@@ -342,7 +350,7 @@ begin
     undefine queue[p].words;
     queue[p].size := 0;
     queue[p].link_up := true;
-    queue[p].flushing := false;
+    queue[p].flush_words := 0;
     clear_reader(reader[p]);
   end;
   undefine lookup;
@@ -470,19 +478,25 @@ begin
   for q : port_t do
     wanted := dispatch.legs[dispatch.group][q];
     cover "a link is down while a packet is dispatched over two groups"
-      queue[q].flushing & dispatch.group > 0
+      !queue[q].link_up & dispatch.group > 0
       & exists i : 0..QUEUE_LIMIT-1 do
           i < queue[q].size & !queue[q].words[i].visible
         endexists;
-    if wanted > 0 & !queue[q].flushing then
+    if wanted > 0 & queue[q].link_up then
       fit := (QUEUE_LIMIT - charge(q)) / dispatch.cells;
       taken := (fit < wanted) ? fit : wanted;
       if taken > 0 then
+        cover "a packet's word is admitted behind its own word queued before a drop"
+          exists i : 0..QUEUE_LIMIT-1 do
+            i < queue[q].size & queue[q].words[i].head = dispatch.head
+            & queue[q].words[i].doomed
+          endexists;
         assert queue[q].size < QUEUE_LIMIT "queue word overflow";
         queue[q].words[queue[q].size].head := dispatch.head;
         queue[q].words[queue[q].size].cells := dispatch.cells;
         queue[q].words[queue[q].size].copies := taken;
         queue[q].words[queue[q].size].visible := EARLY_VISIBLE;
+        queue[q].words[queue[q].size].doomed := false;
         queue[q].size := queue[q].size + 1;
         dispatch.total := dispatch.total + taken;
       endif;
@@ -626,13 +640,24 @@ end;
 
 ruleset p : port_t do
 
+  -- Mark every copy queued or not yet started, which the flush must release
+  -- even if the link comes back first. Copies admitted later are sent.
   rule "link down"
     !draining & queue[p].link_up
   ==>
   begin
     cover "a copy is being read when its link drops" reader[p].busy;
     queue[p].link_up := false;
-    queue[p].flushing := true;
+    queue[p].flush_words := queue[p].size;
+    for i : 0..QUEUE_LIMIT-1 do
+      if i < queue[p].size then
+        queue[p].words[i].doomed := true;
+      endif;
+    end;
+    reader[p].drop := reader[p].busy;
+    if reader[p].busy then
+      reader[p].doomed := true;
+    endif;
   end;
 
   rule "link up"
@@ -640,18 +665,17 @@ ruleset p : port_t do
   ==>
   begin
     queue[p].link_up := true;
-  end;
-
-  rule "flush done"
-    queue[p].flushing & queue[p].link_up & queue[p].size = 0 & !reader[p].busy
-  ==>
-  begin
-    queue[p].flushing := false;
+    if !KEEP_QUEUE_DROP then
+      queue[p].flush_words := 0;
+    endif;
+    if !KEEP_READER_DROP & reader[p].busy then
+      reader[p].drop := false;
+    endif;
   end;
 
   rule "reader takes word"
-    !queue[p].flushing & !reader[p].busy & queue[p].size > 0
-    & queue[p].words[0].visible
+    queue[p].link_up & queue[p].flush_words = 0
+    & !reader[p].busy & queue[p].size > 0 & queue[p].words[0].visible
   ==>
   var w : word_t;
   begin
@@ -662,25 +686,25 @@ ruleset p : port_t do
     reader[p].copies := w.copies;
     reader[p].cell := w.head;
     reader[p].index := 1;
+    reader[p].doomed := w.doomed;
   end;
 
-  -- A copy that has started is read to its end even when the link drops,
-  -- and its release then covers the copies of the word not yet started.
+  -- A copy that has started is read to its end even when the link drops.
   rule "reader reads cell"
-    reader[p].busy
+    reader[p].busy & !(reader[p].index = 1 & reader[p].drop)
     & (reader[p].index < reader[p].cells | !release_request[p].valid)
   ==>
   var c : cell_t;
   begin
     c := reader[p].cell;
     assert owner[c] = PACKET & home[c] = reader[p].head "reader sees another packet's cell";
+    if reader[p].index = 1 then
+      assert !reader[p].doomed "a copy queued before a link drop is sent";
+    endif;
 
     if reader[p].index < reader[p].cells then
       reader[p].cell := link[c];
       reader[p].index := reader[p].index + 1;
-    elsif queue[p].flushing then
-      set_request(release_request[p], reader[p].head, reader[p].cells, reader[p].copies);
-      clear_reader(reader[p]);
     else
       set_request(release_request[p], reader[p].head, reader[p].cells, 1);
       if reader[p].copies = 1 then
@@ -693,13 +717,31 @@ ruleset p : port_t do
     endif;
   end;
 
+  -- The link dropped since the reader took its word, so the copy due to
+  -- start and the rest of the word are flushed.
+  rule "reader flushes word"
+    reader[p].busy & reader[p].index = 1 & reader[p].drop & !release_request[p].valid
+  ==>
+  begin
+    cover "the link is back when a copy of a dropped word is due" queue[p].link_up;
+    assert reader[p].doomed "the reader flushes a copy admitted while the link is up";
+    set_request(release_request[p], reader[p].head, reader[p].cells, reader[p].copies);
+    clear_reader(reader[p]);
+  end;
+
   rule "flush pops word"
-    queue[p].flushing & !reader[p].busy & !release_request[p].valid
+    (!queue[p].link_up | queue[p].flush_words > 0)
+    & !reader[p].busy & !release_request[p].valid
     & queue[p].size > 0 & queue[p].words[0].visible
   ==>
   var w : word_t;
   begin
+    cover "a word queued before a drop is flushed after the link returns" queue[p].link_up;
     queue_pop(p, w);
+    assert w.doomed "the flush releases a word admitted while the link is up";
+    if queue[p].flush_words > 0 then
+      queue[p].flush_words := queue[p].flush_words - 1;
+    endif;
     set_request(release_request[p], w.head, w.cells, w.copies);
   end;
 

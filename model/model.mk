@@ -5,7 +5,8 @@ MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 
 MODEL_RUNS := cell_lifetime refcount_pipeline
-MODEL_NEGATIVE := cell_lifetime_early refcount_pipeline_early \
+MODEL_NEGATIVE := cell_lifetime_early cell_lifetime_queue_forgets_drop \
+                  cell_lifetime_reader_forgets_drop refcount_pipeline_early \
                   refcount_pipeline_no_write_bypass refcount_pipeline_no_retired_bypass
 
 .PHONY: model model-negative model-mutants model-force
@@ -36,6 +37,14 @@ $(MODEL_BUILD)/cell_lifetime_early.m: model/cell_lifetime.m | $(MODEL_BUILD)
 	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
 	! cmp -s $< $@
 
+$(MODEL_BUILD)/cell_lifetime_queue_forgets_drop.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	sed 's/^  KEEP_QUEUE_DROP : true;/  KEEP_QUEUE_DROP : false;/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/cell_lifetime_reader_forgets_drop.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	sed 's/^  KEEP_READER_DROP : true;/  KEEP_READER_DROP : false;/' $< > $@
+	! cmp -s $< $@
+
 $(MODEL_BUILD)/refcount_pipeline_early.m: model/refcount_pipeline.m | $(MODEL_BUILD)
 	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
 	! cmp -s $< $@
@@ -50,6 +59,10 @@ $(MODEL_BUILD)/refcount_pipeline_no_retired_bypass.m: model/refcount_pipeline.m 
 
 $(MODEL_BUILD)/cell_lifetime_early.fail: \
   MODEL_EXPECT := RELEASE before the packet's ADMIT has retired
+$(MODEL_BUILD)/cell_lifetime_queue_forgets_drop.fail: \
+  MODEL_EXPECT := a copy queued before a link drop is sent
+$(MODEL_BUILD)/cell_lifetime_reader_forgets_drop.fail: \
+  MODEL_EXPECT := a copy queued before a link drop is sent
 $(MODEL_BUILD)/refcount_pipeline_early.fail: \
   MODEL_EXPECT := refcount underflow
 $(MODEL_BUILD)/refcount_pipeline_no_write_bypass.fail: \

@@ -107,6 +107,13 @@ mutant("lifetime_chain_not_marked", LIFETIME,
        [("  set_chain_owner(head, RECLAIM);\n", ""),
         without("a frame in reception owns its cells and a stored packet owns its own")],
        "RECLAIM of a cell outside the chain being reclaimed")
+mutant("lifetime_flush_count_one_more", LIFETIME,
+       [("    queue[p].flush_words := queue[p].size;",
+         "    queue[p].flush_words := (queue[p].size < QUEUE_LIMIT) ? queue[p].size + 1 : QUEUE_LIMIT;")],
+       "the flush releases a word admitted while the link is up")
+mutant("lifetime_idle_reader_drop", LIFETIME,
+       [("    reader[p].drop := reader[p].busy;", "    reader[p].drop := true;")],
+       "the reader flushes a copy admitted while the link is up")
 mutant("lifetime_reader_after_reclaim", LIFETIME,
        [("    if count[head] = 0 then", "    if count[head] <= 1 then"),
         without("a queued or read copy refers to a packet in dispatch or admitted")],
