@@ -112,7 +112,7 @@ type
     marks : array [0..MARK_DEPTH-1] of queue_index_t;
     mark_count : 0..MARK_DEPTH;
     link_up : boolean;
-    flushing : boolean;
+    flush_words : queue_index_t;
   end;
 
   reader_t : record
@@ -122,6 +122,7 @@ type
     copies : word_copies_t;
     cell : cell_t;
     index : length_t;
+    drop : boolean;
   end;
 
   parser_t : record
@@ -221,6 +222,7 @@ begin
   undefine r.copies;
   undefine r.cell;
   undefine r.index;
+  r.drop := false;
 end;
 
 procedure clear_dispatch(var d : dispatch_t);
@@ -415,6 +417,7 @@ var taken : array [port_t] of slot_count_t;
 var total : copies_t;
 
 var pop : array [port_t] of boolean;
+var dropped : boolean;
 var release_set : array [port_t] of boolean;
 var new_word : word_t;
 var size : queue_index_t;
@@ -600,13 +603,15 @@ begin
     total := hw.dispatch.total;
     for q : port_t do
       wanted := hw.dispatch.legs[hw.dispatch.group][q];
-      if wanted > 0 & !hw.queue[q].flushing then
+      if wanted > 0 & hw.queue[q].link_up then
         fit := (QUEUE_LIMIT - charge(q)) / hw.dispatch.cells;
         taken[q] := (fit < wanted) ? fit : wanted;
         total := total + taken[q];
+        cover "a word is admitted behind words queued before a drop"
+          taken[q] > 0 & hw.queue[q].flush_words > 0;
       endif;
       cover "a link is down while a packet is dispatched over two groups"
-        hw.queue[q].flushing & hw.dispatch.group > 0
+        !hw.queue[q].link_up & hw.dispatch.group > 0
         & hw.queue[q].size > hw.queue[q].visible;
     end;
 
@@ -630,8 +635,21 @@ begin
     pop[q] := false;
     release_set[q] := false;
 
+    -- Flush a copy due to start, with the rest of its word, when the link
+    -- has dropped since the word was taken.
+    dropped := !hw.queue[q].link_up | hw.reader[q].drop;
+    if hw.reader[q].busy & !stall[q] & hw.reader[q].index = 1 & dropped then
+      if !hw.release[q].valid | release_granted[q] then
+        cover "the link is back when a copy of a dropped word is due"
+          hw.queue[q].link_up;
+        release_set[q] := true;
+        set_request(next.release[q], hw.reader[q].head, hw.reader[q].cells,
+                    hw.reader[q].copies);
+        clear_reader(next.reader[q]);
+      endif;
+
     -- read one cell, and release the copy after its last cell
-    if hw.reader[q].busy & !stall[q]
+    elsif hw.reader[q].busy & !stall[q]
        & (hw.reader[q].index < hw.reader[q].cells
           | !hw.release[q].valid | release_granted[q]) then
       c := hw.reader[q].cell;
@@ -641,11 +659,6 @@ begin
       if hw.reader[q].index < hw.reader[q].cells then
         next.reader[q].cell := hw.link[c];
         next.reader[q].index := hw.reader[q].index + 1;
-      elsif hw.queue[q].flushing then
-        release_set[q] := true;
-        set_request(next.release[q], hw.reader[q].head, hw.reader[q].cells,
-                    hw.reader[q].copies);
-        clear_reader(next.reader[q]);
       else
         release_set[q] := true;
         set_request(next.release[q], hw.reader[q].head, hw.reader[q].cells, 1);
@@ -659,9 +672,14 @@ begin
       endif;
     endif;
 
+    -- keep a drop until the reader is idle again
+    if hw.reader[q].busy & next.reader[q].busy then
+      next.reader[q].drop := dropped;
+    endif;
+
     -- take the oldest visible word, into the reader or into a flush release
     if !hw.reader[q].busy & hw.queue[q].visible > 0 then
-      if !hw.queue[q].flushing then
+      if hw.queue[q].link_up & hw.queue[q].flush_words = 0 then
         pop[q] := true;
         next.reader[q].busy := true;
         next.reader[q].head := hw.queue[q].words[0].head;
@@ -669,6 +687,7 @@ begin
         next.reader[q].copies := hw.queue[q].words[0].copies;
         next.reader[q].cell := hw.queue[q].words[0].head;
         next.reader[q].index := 1;
+        next.reader[q].drop := false;
       elsif !hw.release[q].valid | release_granted[q] then
         pop[q] := true;
         release_set[q] := true;
@@ -676,6 +695,8 @@ begin
                     hw.queue[q].words[0].cells, hw.queue[q].words[0].copies);
         cover "a flush takes a word right after its count was written"
           hw.retired.valid & hw.retired.head = hw.queue[q].words[0].head;
+        cover "a word queued before a drop is flushed after the link returns"
+          hw.queue[q].link_up;
       endif;
     endif;
 
@@ -743,18 +764,19 @@ begin
     endif;
     cover "a queue holds marks of two packets" next.queue[q].mark_count = 2;
 
-    -- follow the link status
-    if hw.queue[q].flushing & hw.queue[q].link_up & hw.queue[q].size = 0
-       & !hw.reader[q].busy then
-      next.queue[q].flushing := false;
+    -- Count the words to flush. While the link is down that is every word,
+    -- and after it comes up the count only falls, so later words are sent.
+    if !hw.queue[q].link_up then
+      next.queue[q].flush_words := size;
+    elsif pop[q] & hw.queue[q].flush_words > 0 then
+      next.queue[q].flush_words := hw.queue[q].flush_words - 1;
     endif;
+
+    -- follow the link status
     if toggle = q then
       cover "a copy is being read when its link drops"
         hw.queue[q].link_up & hw.reader[q].busy;
       next.queue[q].link_up := !hw.queue[q].link_up;
-      if hw.queue[q].link_up then
-        next.queue[q].flushing := true;
-      endif;
     endif;
   end;
 
@@ -993,7 +1015,7 @@ begin
     undefine hw.queue[q].marks;
     hw.queue[q].mark_count := 0;
     hw.queue[q].link_up := true;
-    hw.queue[q].flushing := false;
+    hw.queue[q].flush_words := 0;
     clear_reader(hw.reader[q]);
   end;
 end;
