@@ -189,28 +189,45 @@ the oldest mark. A mark is held for three cycles after the last group (GRANT,
 MOD and WR of its ADMIT), so at one packet per cycle three entries are in use
 and the fourth is margin.
 
-The reader takes the oldest visible word when it is idle and its port is not
-flushing. It reads the chain once per copy and raises RELEASE with an amount of
-one after the last row of each copy.
+The reader takes the oldest visible word when it is idle and the word is not
+to be flushed. It reads the chain once per copy and raises RELEASE with an
+amount of one after the last row of each copy.
 
 The port's charge falls in WR by the cells of every released copy, except for
 a RELEASE that ends the chain. That RELEASE keeps the charge of one copy until
 the walker has pushed the last cell of the chain, which the buffer reserve
 needs (Specification, section Buffer reserve).
 
-When the link of a port goes down, the queue is flushing from the next cycle.
+A link drop flushes every copy that was queued or not yet started when the
+link went down, and nothing else. The port is down while its registered
+``link_up`` is low (Specification, section Link down).
 
-* The queue takes no bundle word, and the copies offered to it are dropped and
-  counted at enqueue.
-* The reader finishes the copy in progress. Its RELEASE covers that copy and
-  the copies of the word not yet started.
-* The flush then pops one visible word per cycle while the release register of
-  the port is free, and raises one RELEASE for all copies of the word.
-* Words taken before the link went down stay pending until their ADMIT retires,
-  and are then flushed.
+* While the port is down, dispatch drops the copies offered to it and counts
+  them at enqueue. From the first cycle in which the port is up again, its
+  copies are admitted by the charge rule alone, even while older words are
+  still being flushed.
+* The queue counts the words written and not yet taken when the link goes
+  down, including a word written in that cycle, and flushes that many words
+  from its head. Once the link is up the count only falls, so words written
+  later are sent. The word held in the queue's RAM output register keeps its
+  flush flag in the same way.
+* The reader finishes a copy whose first word has been written. A copy that
+  has not started when the link is down, or has gone down since the reader
+  took its word, is flushed together with the rest of its word. The reader
+  keeps the drop until the word is done, so a link that is back before the
+  next copy starts does not save it.
+* A flush takes a word only when it is visible, so a word taken before the
+  drop is released after its ADMIT retires. The reader takes a flushed word
+  when its release register is free and raises one RELEASE for all copies of
+  the word.
 
-Flushing ends when the link is up again, the queue is empty and the reader is
-idle.
+A drop of a few cycles during a 32-copy dispatch therefore splits the copies
+of a port in three. Words written before the drop are flushed after the
+retirement, groups offered while the port is down are enqueue drops, and
+groups offered after it is up again are admitted and sent. The ADMIT total
+counts the first and the last. A one-cycle drop while the reader sends copy 2
+of a five-copy word sends copy 2 whole and flushes copies 3 to 5 in one
+RELEASE.
 
 Reclaim Walker
 --------------
@@ -245,7 +262,10 @@ ADMIT and RELEASE of one packet                      never in the pipeline toget
                                                      of the ADMIT write
 Flush while the ADMIT of a queued packet is pending  the flush waits for the retirement, then releases
 Link down during a 32-copy dispatch                  words already taken count in the total and are flushed
-                                                     after the retirement, later groups are dropped
+                                                     after the retirement, groups offered while the link is
+                                                     down are dropped, and later groups are admitted
+Link up while words queued before the drop wait      those words are flushed, and words admitted after the
+                                                     link came back follow them and are sent
 ADMIT with a total of zero                           the chain is reclaimed in WR, and every queue pops a mark
 A chain ends while the walker is busy                it waits in its reclaim queue, and unadmitted chains
                                                      are walked first
@@ -255,7 +275,8 @@ ALLOC pop and walker push in one cycle               both proceed, the pushed ce
 Walker link read and ALLOC link write of one cell    cannot happen, the cells belong to different owners
 Two parsers request a cell in one cycle              round robin, the other waits a cycle
 No poppable cell                                     the frame is dropped and its cells are aborted
-Reader copy in progress when the link drops          the reader finishes it, then the flush takes over
+Reader copy in progress when the link drops          the reader finishes it and flushes the rest of its word,
+                                                     even if the link is back before the next copy
 ===================================================  =========================================================
 
 Verification
@@ -272,7 +293,8 @@ to undefined, so that states differing only in stale fields are counted once.
 each message in one atomic step, and every agent (two parsers, the lookup,
 the dispatch, two egress queues with their readers, the walker) moves in any
 interleaving. A message that the state of its chain does not accept is an
-assertion failure.
+assertion failure. A link change is one step, and the queue's flush count
+covers the word held in its RAM output register as well.
 
 ``model/refcount_pipeline.m`` is the pipeline model. One rule is one clock
 cycle with the GRANT, MOD, WR and RET registers, all four tables, the mark
@@ -303,7 +325,9 @@ Both models make these checks.
   released copy refers to a packet that still holds its chain. The message
   model also checks that the count equals the copies still held.
 * Order. Visible words come before pending ones, and a retirement shows only
-  its own packet's words.
+  its own packet's words. In the message model, every queued word and every
+  copy of the reader's word gets a ghost mark when its link goes down. A
+  marked copy must never start, and an unmarked one must never be flushed.
 * Deadlock. Once traffic stops, every cell returns to the free list. The
   message model stops new frames and link changes. Rumur then reports any
   drain state without a move as a deadlock, and checks that a state with all
@@ -314,28 +338,33 @@ Both models make these checks.
 
 Cover properties make sure that the colliding cases are reached. Among them
 are a link that goes down while a packet is being dispatched with a word
-already taken on that port, two releases of one packet in one cycle, both
-bypasses, a full reclaim queue and an ALLOC in the cycle of a walker push.
+already taken on that port, a word of a packet admitted after the link is
+back behind a word of the same packet that is to be flushed, a flush and a
+reader's drop that happen after the link is back, two releases of one packet
+in one cycle, both bypasses, a full reclaim queue and an ALLOC in the cycle
+of a walker push.
 
 ===================  ========  =========  =====================================
 Model                States    Time       Run
 ===================  ========  =========  =====================================
-cell_lifetime        725,962   44 s       ``make model``, 15 threads
-refcount_pipeline    478,543   57 s       ``make model``, 15 threads
+cell_lifetime        731,726   31 s       ``make model`` at da06132, 15 threads
+refcount_pipeline    527,856   35 s       ``make model`` at da06132, 15 threads
 ===================  ========  =========  =====================================
 
-The times come from the last run of ``make model``, on a machine shared with
-other jobs. Runs of the same verifiers outside make took 50 s and 61 s. The
-whole target, with the six verifiers generated and compiled, took 4 min 56 s,
-and ``make -j`` shortens it.
+The whole target, with the eight verifiers generated and compiled, took
+3 min 6 s, and ``make -j`` shortens it. Before the models followed the link
+rule above, the same machine gave 725,962 states in 33 s and 478,543 states in
+46 s at b8ce0a5, while other runs shared it. The link rule adds 1 % to the
+message model and 10 % to the pipeline model.
 
 The longest drain in the pipeline model is 16 cycles. With the drain limit set
-to 15 the run fails, and with 16 it passes.
+to 15 the run fails, and with 16 it passes (at da06132).
 
-A separate run of the pipeline model, with assertions added that no RELEASE in
-MOD finds the ADMIT of its own packet in WR or RET, passed with 479,749 states.
-Those assertions are not kept in the model, because they would report the
-early variant below before its refcount underflow.
+A separate run of the pipeline model at da06132, with assertions added that no
+RELEASE in MOD finds the ADMIT of its own packet in WR or RET, passed with
+529,341 states, and its early variant failed on the RET assertion. Those
+assertions are not kept in the model, because they would report the early
+variant below before its refcount underflow.
 
 ``make model`` also builds wrong variants and passes only when each of them
 fails with its own error.
@@ -345,6 +374,10 @@ Variant                               Change                                Erro
 ====================================  ====================================  =========================================
 cell_lifetime_early                   words visible when taken              RELEASE before the packet's ADMIT has
                                                                             retired
+cell_lifetime_queue_forgets_drop      the queue's flush count is cleared    a copy queued before a link drop is sent
+                                      when the link comes back
+cell_lifetime_reader_forgets_drop     the reader's drop is cleared when     a copy queued before a link drop is sent
+                                      the link comes back
 refcount_pipeline_early               words visible when taken              refcount underflow
 refcount_pipeline_no_write_bypass     no WR bypass                          a cell is not back on the free list
 refcount_pipeline_no_retired_bypass   no RET bypass                         refcount read collided with a write
@@ -354,8 +387,11 @@ refcount_pipeline_no_retired_bypass   no RET bypass                         refc
 assertion, invariant, drain check and cover that the variants above do not
 already make fail, and requires that exactly that check reports it first.
 Where an earlier check would catch the fault first, the mutant makes that
-check vacuous. A cover is planted by making its case unreachable. The last
-run caught all 60 mutants (40 faults and 20 covers) in 24 minutes.
+check vacuous. A cover is planted by making its case unreachable. At 83cfbdb
+the 32 mutants of the message model (22 faults and 10 covers) were all caught
+in 2 min 18 s, and at da06132 the 36 of the pipeline model (20 faults and 16
+covers) in 18 min 37 s, each run as its own ``model/mutants.py`` call with the
+mutant names.
 
 The models leave out the following.
 
@@ -381,6 +417,13 @@ The models leave out the following.
   includes every round-robin order.
 * In the pipeline model, the second group of a three-group packet goes to
   ports outside the model, which drop it.
+* The start of a copy. Both models start a copy when the reader reads its
+  first cell, where the RTL decides when it writes the first word. The chain
+  stays held until the copy's RELEASE either way.
+* The link order in the pipeline model. It follows the same link rule but
+  keeps no ghost marks, so only the message model checks which copies are
+  sent and which are flushed.
+* The counters. Neither model counts enqueue drops or flushed copies.
 
 Test Cases
 ----------
@@ -399,7 +442,8 @@ cases, says how each one is checked.
 2. A 32-copy packet dispatched over four groups, with the link of a port that
    took eight copies in the first group dropped in that cycle. Check that the
    flush releases those copies only after the ADMIT write, that the later
-   groups for that port are counted as enqueue drops, and that no refcount
+   groups for that port are counted as enqueue drops while the link stays
+   down, and that no refcount
    underflow is reported (refcount_pipeline_early). In the model, words made
    visible early were still safe while a packet had two groups, because the
    ADMIT is granted first. The hazard needs three or more groups.
@@ -454,3 +498,16 @@ cases, says how each one is checked.
 16. Copies of multi-cell frames that fill a queue to exactly its 320-cell
     limit, then one more. Check that the last copy is dropped and counted
     (lifetime_no_charge_limit, pipeline_no_charge_limit).
+
+A link that comes back before the reader reaches the copies queued before the
+drop (cell_lifetime_queue_forgets_drop, cell_lifetime_reader_forgets_drop,
+lifetime_flush_count_one_more, lifetime_idle_reader_drop) is repeated by the
+egress unit bench rather than by a top-level case. Its test ``link_pulse``
+drops a link for one to four cycles inside multi-copy words, ``random`` drops
+links at random, and the bench checks that no copy queued before a drop
+starts and that every copy is sent, cut or flushed exactly once (Egress
+queues, readers and rewrite, section Tests).
+The admission side of a short drop is checked by the fan-out unit bench, which
+toggles ``queue_flushing`` at random. No top-level test brings a link back
+during a dispatch, because ``link_drop`` holds the link down until the port's
+charge reads zero.

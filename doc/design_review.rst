@@ -27,7 +27,7 @@ First review
      - A 32-copy packet is admitted over four cycles. If port 3's link drops after the first group, its flush releases 8 copies before the count is written at the fourth cycle, so the count underflows or the chain is freed under 24 queued copies.
      - high
      - Bundle words become visible to the reader and to a flush only after the packet's refcount write has retired.
-     - ``model_cell_lifetime`` (not yet run), ``tb_link_down_dispatch`` (passes)
+     - ``model_cell_lifetime`` (passes), ``tb_link_down_dispatch`` (passes)
    * - 3
      - Asynchronous FIFOs reset on one side only
      - A core reset clears a transmit FIFO's write pointer while the transmit side reads on, so it sees 919 words that were never written and sends stale frames with a good FCS. An SRAM reset alone replays lookups whose head cells were reused.

@@ -346,17 +346,17 @@ Models, synthesis and scripts
      - Checks
      - Status
    * - ``model_cell_lifetime``
-     - the Murphi model of the cell lifetime messages (``make model``), with a flush during a dispatch over more than one cycle
-     - ownership, data, order and deadlock, no unexpected message, finishes within five minutes
-     - not yet run
+     - the Murphi model of the cell lifetime messages (``make model``), with a flush during a dispatch over more than one cycle and links that come back before the flush is done
+     - ownership, data, order and deadlock, no unexpected message, no copy queued before a link drop sent and none admitted after it flushed, finishes within five minutes
+     - passes (``make model``)
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
-     - not yet run
+     - passes (``make model``)
    * - ``model_negative``
-     - the deliberately wrong model variant kept in ``make model``
-     - the model fails with a counterexample
-     - not yet run
+     - the six deliberately wrong model variants kept in ``make model``
+     - each variant fails with its own error
+     - passes (``make model``)
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all

@@ -87,8 +87,9 @@ Met:
 - `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
   10 min 19 s with four jobs.
 - `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
-- `make model` runs both Murphi models without error in under five minutes each and four wrong
-  variants that must fail (2 min 38 s for all six runs, rumur 2025.02.02 from Debian).
+- `make model` runs both Murphi models without error in under five minutes each (731,726 states in
+  31 s and 527,856 states in 35 s at da06132) and six wrong variants that must fail (3 min 6 s for
+  all eight runs, rumur 2025.02.02 from Debian).
 - Synthesis of the whole design: 55,422 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 42,707 flops
   and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv`, and the check named for each catches it
@@ -154,9 +155,6 @@ Each line gives the figure and, where it is known, the cause.
   the deepest queue seen (3 of 4 in `unit-host`), not on a worst-case bound.
 - The PLL model keeps its outputs running while its LOCK is low, so `tb_pll_unlock` shows the
   resets that a lost lock causes but not the design on a stopped or unstable clock.
-- The cell lifetime document and the Murphi models keep a queue flushing after its link returns and
-  refuse new copies until it is empty. The RTL, the specification and the interface admit new
-  copies as soon as the link is up. The models have not been changed to match.
 - The scoreboard credits identical copies on one port to the legs in slot order. That is right only
   while the copies sent on a port are a leading run of its slots. A packet whose earlier group loses
   its tail at a full charge while a later group is admitted after a charge return, which the
