@@ -656,4 +656,4 @@ The core watches an activity toggle from each receive domain. When it has not ch
 Link down
 ~~~~~~~~~
 
-A port is down while ``PORT_CONTROL.link_up`` is 0 or its receive clock is lost. The copy that its reader is sending is finished with a valid FCS. Every other visible copy of its queue is released and counted in ``COPIES_FLUSHED``, and copies offered to the port are dropped at enqueue. A flush never sees a bundle word whose packet's refcount write has not retired, so a link that drops during a 32-copy dispatch cannot release a copy before it is counted. When the port is up again, its queue admits copies offered after that.
+A port is down while ``PORT_CONTROL.link_up`` is 0 or its receive clock is lost. The copy that its reader is sending is finished with a valid FCS. Every other copy queued before the port went down is released and counted in ``COPIES_FLUSHED``, even if the port comes up again before the reader reaches it, and copies offered while it is down are dropped at enqueue. A flush never sees a bundle word whose packet's refcount write has not retired, so a link that drops during a 32-copy dispatch cannot release a copy before it is counted. Such a word is flushed once its write has retired. When the port is up again, its queue admits copies offered after that, and sends them after the older copies have been flushed.
