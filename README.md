@@ -51,8 +51,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 Figures below come from commit `250cd30` (RTL and tests of `89b51de`, place-and-route runs of
 `runs/full-fifth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
-`77c94bd`, which differs from `250cd30` in the place-and-route flow and in documents, in a clean
-clone with an empty HOME in 313 s.
+`e1a4ac9`, which differs from `250cd30` in the place-and-route flow, the Murphi models and
+documents, in a clean clone with an empty HOME in 313 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
