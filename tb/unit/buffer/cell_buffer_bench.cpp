@@ -229,6 +229,13 @@ class Bench {
   size_t queued(int port) const { return queued_[port].size(); }
   bool row_idle(int row) const { return !read_locks_[row] && !write_locks_[row]; }
   int pick_row() { return int(random_() % kRows); }
+
+  int idle_row() {
+    int row;
+    do row = pick_row();
+    while (!row_idle(row));
+    return row;
+  }
   uint64_t random() { return random_(); }
   long responses() const { return responses_; }
   long earliest_reads() const { return earliest_reads_; }
@@ -557,6 +564,13 @@ std::array<int, kQuarters> random_ports(Bench& bench) {
   return ports;
 }
 
+// the eight ports in a random order
+std::array<int, kPorts> shuffled_ports(Bench& bench) {
+  std::array<int, kPorts> ports{0, 1, 2, 3, 4, 5, 6, 7};
+  std::shuffle(ports.begin(), ports.end(), std::mt19937_64(bench.random()));
+  return ports;
+}
+
 // write every row through all ports, then read every row back
 void sweep(Bench& bench) {
   bench.score.begin("sweep of all 5,632 rows");
@@ -653,13 +667,10 @@ void quarter_order(Bench& bench) {
   constexpr int kTrials = 300;
   long before = bench.back_to_back();
   for (int trial = 0; trial < kTrials; trial++) {
-    int row;
-    do row = bench.pick_row();
-    while (!bench.row_idle(row));
+    int row = bench.idle_row();
 
     // two to four ports on one position, one of them twice, and the other positions beside them
-    std::array<int, kPorts> ports{0, 1, 2, 3, 4, 5, 6, 7};
-    std::shuffle(ports.begin(), ports.end(), std::mt19937_64(bench.random()));
+    std::array<int, kPorts> ports = shuffled_ports(bench);
     int quarter = int(bench.random() % kQuarters);
     int writers = 2 + trial % 3;
     for (int index = 0; index < writers; index++) bench.offer_quarter(ports[index], row, quarter, bench.random());
@@ -692,9 +703,7 @@ void saturated_quarters(Bench& bench) {
     for (int cycle = 0; cycle < kCycles; cycle++) {
       for (int port = 0; port < kPorts; port++)
         if (bench.writer_free(port)) {
-          int row;
-          do row = bench.pick_row();
-          while (!bench.row_idle(row));
+          int row = bench.idle_row();
           bench.offer_quarter(port, row, quarter, bench.random());
         }
       bench.step();
@@ -726,8 +735,7 @@ void four_quarters(Bench& bench) {
   constexpr int kTrials = 200;
   int cycles = 0;
   for (int trial = 0; trial < kTrials; trial++) {
-    std::array<int, kPorts> ports{0, 1, 2, 3, 4, 5, 6, 7};
-    std::shuffle(ports.begin(), ports.end(), std::mt19937_64(bench.random()));
+    std::array<int, kPorts> ports = shuffled_ports(bench);
     int rows = trial % 2 == 0 ? 1 : 2;
     for (int index = 0; index < rows; index++) {
       int row;
@@ -756,14 +764,11 @@ void round_robin(Bench& bench) {
   for (int trial = 0; trial < kTrials; trial++) {
     int quarter = int(bench.random() % kQuarters);
     int count = 2 + trial % 2;
-    std::array<int, kPorts> ports{0, 1, 2, 3, 4, 5, 6, 7};
-    std::shuffle(ports.begin(), ports.end(), std::mt19937_64(bench.random()));
+    std::array<int, kPorts> ports = shuffled_ports(bench);
     int first = ports[int(bench.random() % count)];
 
     // set the priority with one port alone
-    int row;
-    do row = bench.pick_row();
-    while (!bench.row_idle(row));
+    int row = bench.idle_row();
     bench.offer_quarter(first, row, quarter, bench.random());
     bench.step();
     bench.score.check(bench.quarter_grants()[quarter] == first, "trial %d lone port %d not taken", trial, first);
@@ -772,14 +777,12 @@ void round_robin(Bench& bench) {
     // then offer on all of them at once, and a different position on another port
     uint32_t members = 0;
     for (int index = 0; index < count; index++) {
-      do row = bench.pick_row();
-      while (!bench.row_idle(row));
+      row = bench.idle_row();
       bench.offer_quarter(ports[index], row, quarter, bench.random());
       members |= 1u << ports[index];
     }
     int other_quarter = (quarter + 1 + int(bench.random() % 3)) % kQuarters;
-    do row = bench.pick_row();
-    while (!bench.row_idle(row));
+    row = bench.idle_row();
     bench.offer_quarter(ports[count], row, other_quarter, bench.random());
 
     int expected = first;
