@@ -33,29 +33,29 @@ $(MODEL_BUILD)/refcount_pipeline%: RUMUR_FLAGS := --deadlock-detection off
 
 # Wrong variants, each with the error that it must report
 
-$(MODEL_BUILD)/cell_lifetime_early.m: model/cell_lifetime.m | $(MODEL_BUILD)
-	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
+# set one constant of the model the other way, and fail if the line was not found
+define flip_constant
+	sed 's/^  $(1) : $(2);/  $(1) : $(3);/' $< > $@
 	! cmp -s $< $@
+endef
+
+$(MODEL_BUILD)/cell_lifetime_early.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	$(call flip_constant,EARLY_VISIBLE,false,true)
 
 $(MODEL_BUILD)/cell_lifetime_queue_forgets_drop.m: model/cell_lifetime.m | $(MODEL_BUILD)
-	sed 's/^  KEEP_QUEUE_DROP : true;/  KEEP_QUEUE_DROP : false;/' $< > $@
-	! cmp -s $< $@
+	$(call flip_constant,KEEP_QUEUE_DROP,true,false)
 
 $(MODEL_BUILD)/cell_lifetime_reader_forgets_drop.m: model/cell_lifetime.m | $(MODEL_BUILD)
-	sed 's/^  KEEP_READER_DROP : true;/  KEEP_READER_DROP : false;/' $< > $@
-	! cmp -s $< $@
+	$(call flip_constant,KEEP_READER_DROP,true,false)
 
 $(MODEL_BUILD)/refcount_pipeline_early.m: model/refcount_pipeline.m | $(MODEL_BUILD)
-	sed 's/^  EARLY_VISIBLE : false;/  EARLY_VISIBLE : true;/' $< > $@
-	! cmp -s $< $@
+	$(call flip_constant,EARLY_VISIBLE,false,true)
 
 $(MODEL_BUILD)/refcount_pipeline_no_write_bypass.m: model/refcount_pipeline.m | $(MODEL_BUILD)
-	sed 's/^  WRITE_BYPASS : true;/  WRITE_BYPASS : false;/' $< > $@
-	! cmp -s $< $@
+	$(call flip_constant,WRITE_BYPASS,true,false)
 
 $(MODEL_BUILD)/refcount_pipeline_no_retired_bypass.m: model/refcount_pipeline.m | $(MODEL_BUILD)
-	sed 's/^  RETIRED_BYPASS : true;/  RETIRED_BYPASS : false;/' $< > $@
-	! cmp -s $< $@
+	$(call flip_constant,RETIRED_BYPASS,true,false)
 
 $(MODEL_BUILD)/cell_lifetime_early.fail: \
   MODEL_EXPECT := RELEASE before the packet's ADMIT has retired
