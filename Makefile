@@ -48,6 +48,7 @@ test-checks:
 -include refmodel/refmodel.mk
 -include $(wildcard tb/unit/*/unit.mk)
 -include tb/top/top.mk
+-include tb/top/coverage.mk
 
 UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 

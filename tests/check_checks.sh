@@ -171,5 +171,56 @@ iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_mod
   tb/skeleton/skeleton_tb.sv -s skeleton_tb
 expect_failure four_state_unknown vvp -n "$scratch/planted.vvp"
 
+# line coverage: a test without data, a failing test, a low figure, an unparsed line, no record,
+# and a file with procedural code but no line points
+mkdir -p "$scratch/coverage"
+echo "rtl/common/reset_sync.sv" > "$scratch/coverage/one.f"
+printf 'rtl/common/reset_sync.sv\nrtl/common/bit_sync.sv\n' > "$scratch/coverage/two.f"
+{
+  echo "# SystemC::Coverage-3"
+  for entry in 10:line:block 14:line:block 15:branch:if 16:branch:else; do
+    IFS=: read -r line kind name <<< "$entry"
+    printf "C '\001f\002rtl/common/reset_sync.sv\001l\002%s\001n\0025\001t\002%s\001page\002v_%s/reset_sync\001o\002%s\001S\002%s\001h\002tb_top.dut.sync' 3\n" \
+      "$line" "$kind" "$kind" "$name" "$line"
+  done
+} > "$scratch/coverage/fake.dat"
+cat > "$scratch/coverage/fake_tb" <<'FAKE'
+#!/usr/bin/env bash
+for argument in "$@"; do
+  case $argument in
+    +test=*) name=${argument#+test=} ;;
+    +verilator+coverage+file+*) data=${argument#+verilator+coverage+file+} ;;
+  esac
+done
+case $name in
+  tb_bad) echo "0 passed, 1 failed"; exit 1 ;;
+  tb_silent) echo "1 passed, 0 failed" ;;
+  *) cp "$(dirname "$0")/fake.dat" "$data"; echo "1 passed, 0 failed" ;;
+esac
+FAKE
+chmod +x "$scratch/coverage/fake_tb"
+if ! tb/top/coverage.sh "$scratch/coverage/fake_tb" "$scratch/coverage/good" 60 "" tb_one tb_two \
+     > "$scratch/coverage_good.log" 2>&1 \
+   || ! python3 tb/top/coverage.py "$scratch/coverage/good/merged.info" --files "$scratch/coverage/one.f" \
+     --minimum 90 >> "$scratch/coverage_good.log" 2>&1; then
+  echo "check_checks: FAIL coverage rejects good runs"
+  failed=$((failed + 1))
+fi
+expect_failure coverage_no_data tb/top/coverage.sh "$scratch/coverage/fake_tb" "$scratch/coverage/silent" 60 "" \
+  tb_one tb_silent
+expect_failure coverage_failed_test tb/top/coverage.sh "$scratch/coverage/fake_tb" "$scratch/coverage/bad" 60 "" \
+  tb_one tb_bad
+printf 'TN:verilator_coverage\nSF:rtl/common/reset_sync.sv\nDA:10,1\nDA:14,0\nDA:15,0\nDA:16,0\nend_of_record\n' \
+  > "$scratch/coverage/low.info"
+expect_failure coverage_low python3 tb/top/coverage.py "$scratch/coverage/low.info" --files "$scratch/coverage/one.f" \
+  --minimum 90
+sed 's/^DA:14,/DX:14,/' "$scratch/coverage/good/merged.info" > "$scratch/coverage/unparsed.info"
+expect_failure coverage_unparsed python3 tb/top/coverage.py "$scratch/coverage/unparsed.info" \
+  --files "$scratch/coverage/one.f" --minimum 90
+expect_failure coverage_no_record python3 tb/top/coverage.py "$scratch/coverage/missing.info" \
+  --files "$scratch/coverage/one.f" --minimum 90
+expect_failure coverage_file_without_points python3 tb/top/coverage.py "$scratch/coverage/good/merged.info" \
+  --files "$scratch/coverage/two.f" --minimum 90
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
