@@ -171,6 +171,22 @@ iverilog -g2012 -DPLANT_UNKNOWN_OUTPUT -o "$scratch/planted.vvp" tb/sim/ecp5_mod
   tb/skeleton/skeleton_tb.sv -s skeleton_tb
 expect_failure four_state_unknown vvp -n "$scratch/planted.vvp"
 
+# four-state run of the router image: a transmit MAC whose state register has lost its reset
+mkdir -p "$scratch/four_state"
+sed '0,/^      state <= IDLE;$/{//d}' rtl/mac/mac_tx.sv > "$scratch/four_state/mac_tx.sv"
+if cmp -s rtl/mac/mac_tx.sv "$scratch/four_state/mac_tx.sv"; then
+  echo "check_checks: FAIL the reset of the transmit MAC state was not found to remove"
+  failed=$((failed + 1))
+fi
+iverilog -g2012 -o "$scratch/four_state/planted.vvp" -s tb_four_state tb/sim/ecp5_models.sv \
+  $(grep -v '^#' rtl/router.f | sed "s|^rtl/mac/mac_tx.sv\$|$scratch/four_state/mac_tx.sv|") \
+  tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv tb/top/tb_four_state.sv > "$scratch/four_state/build.log" 2>&1
+expect_failure four_state_router_unknown vvp -n "$scratch/four_state/planted.vvp"
+if ! grep -q 'FAIL: unknown output port 0 txc 1 tx_ctl x' "$scratch/four_state_router_unknown.log"; then
+  echo "check_checks: FAIL the router four-state run did not name the unknown TX_CTL"
+  failed=$((failed + 1))
+fi
+
 # line coverage: a test without data, a failing test, a low figure, an unparsed line, no record,
 # and a file with procedural code but no line points
 mkdir -p "$scratch/coverage"

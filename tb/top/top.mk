@@ -27,9 +27,9 @@ TB_TOP_FULL := $(TB_TOP_SHORT)
 # the router image still holds the skeleton core until the datapath is integrated
 TB_TOP_ON_SKELETON := $(filter rtl/skeleton/router_core.sv,$(ROUTER_FILES))
 
-TEST_EXTRA += test-top
+TEST_EXTRA += test-top test-top-icarus
 
-.PHONY: test-top test-top-full tb-top-lint test-top-probes
+.PHONY: test-top test-top-full tb-top-lint test-top-probes test-top-icarus
 
 # scoreboard and case files against the reference model standing in for the design
 $(TB_TOP_BUILD)/bench_check: tb/top/bench_check.cpp $(TB_TOP_CPP) $(TB_TOP_HEADERS) $(REFMODEL_LIBRARY)
@@ -95,3 +95,16 @@ tb-top-lint:
 	iverilog -g2012 -o /dev/null rtl/pkg/router_hash_pkg.sv rtl/pkg/router_pkg.sv $(TB_TOP_MODELS)
 	tb/top/slang_lint.sh -DTB_ROUTER_CORE -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv \
 	  tb/top/lifetime_probe.sv --top tb_top
+
+# four-state run of the router image in Icarus, with the host bus and SRAM models and no DPI
+TB_FOUR_STATE_SOURCES := tb/sim/ecp5_models.sv $(ROUTER_FILES) tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv \
+	tb/top/tb_four_state.sv
+
+$(TB_TOP_BUILD)/four_state.vvp: $(TB_FOUR_STATE_SOURCES)
+	mkdir -p $(TB_TOP_BUILD)
+	iverilog -g2012 -o $@ -s tb_four_state $(TB_FOUR_STATE_SOURCES) > $(TB_TOP_BUILD)/four_state_build.log 2>&1 \
+	  || { cat $(TB_TOP_BUILD)/four_state_build.log; exit 1; }
+
+test-top-icarus: $(TB_TOP_BUILD)/four_state.vvp
+	set -o pipefail; vvp -n $< | tee $(TB_TOP_BUILD)/four_state.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/four_state.log
