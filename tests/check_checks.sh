@@ -180,7 +180,8 @@ if cmp -s rtl/mac/mac_tx.sv "$scratch/four_state/mac_tx.sv"; then
 fi
 iverilog -g2012 -o "$scratch/four_state/planted.vvp" -s tb_four_state tb/sim/ecp5_models.sv \
   $(grep -v '^#' rtl/router.f | sed "s|^rtl/mac/mac_tx.sv\$|$scratch/four_state/mac_tx.sv|") \
-  tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv tb/top/tb_four_state.sv > "$scratch/four_state/build.log" 2>&1
+  tb/top/rgmii_phy_model.sv tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv tb/top/tb_four_state.sv \
+  > "$scratch/four_state/build.log" 2>&1
 expect_failure four_state_router_unknown vvp -n "$scratch/four_state/planted.vvp"
 if ! grep -q 'FAIL: unknown output port 0 txc 1 tx_ctl x' "$scratch/four_state_router_unknown.log"; then
   echo "check_checks: FAIL the router four-state run did not name the unknown TX_CTL"

@@ -6,9 +6,8 @@ module tb_four_state;
 
   logic [1:0] ref_clk = '0;
   logic host_clk = 1'b0;
-  logic [7:0] rgmii_rxc = '0;
-  logic [7:0] rgmii_rx_ctl = '0;
-  logic [31:0] rgmii_rxd = '0;
+  wire  [7:0] rgmii_rxc, rgmii_rx_ctl;
+  wire  [31:0] rgmii_rxd;
   wire  [7:0] rgmii_txc, rgmii_tx_ctl;
   wire  [31:0] rgmii_txd;
   wire  [7:0] phy_reset_n;
@@ -46,12 +45,66 @@ module tb_four_state;
     end
   endtask
 
-  // reference 25 MHz, host 50 MHz, receive 125 MHz with port 0 at -100 ppm and port 1 at +100 ppm
+  // One group, 10.0.0.1 to 239.1.2.3, with eight legs to interfaces 1 to 8 on ports 0 to 7. The
+  // displacement table is clear after a core reset, so the bucket is h1 with select 0.
+  localparam logic [31:0] SOURCE = 32'h0A00_0001;
+  localparam logic [31:0] GROUP = 32'hEF01_0203;
+  localparam int LEGS = 8;
+  localparam int FRAMES_PER_PORT = 2;
+  localparam int FRAME_BYTES = 64;
+
+  // 64-byte UDP frame with its FCS, byte i in bits 8i+7:8i, with the port and number in the IP
+  // identification
+  function automatic logic [8*FRAME_BYTES-1:0] make_frame(input int port, input int number);
+    logic [8*FRAME_BYTES-1:0] frame;
+    logic [31:0] crc, sum;
+    logic [8*34-1:0] header;
+    header = {48'h0100_5E01_0203, 48'h0200_0000_0010 + 48'(port), 16'h0800,
+              32'h4500_002E, 16'(256 * port + number), 16'h0000, 16'h4011, 16'h0000, SOURCE, GROUP};
+    frame = '0;
+    for (int index = 0; index < 34; index++) frame[8*index +: 8] = header[8*(33 - index) +: 8];
+
+    // header checksum
+    sum = 0;
+    for (int index = 14; index < 34; index += 2) sum += {frame[8*index +: 8], frame[8*(index + 1) +: 8]};
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    {frame[8*24 +: 8], frame[8*25 +: 8]} = ~sum[15:0];
+
+    // frame check sequence, low byte first
+    crc = mac_crc_pkg::CRC_INITIAL;
+    for (int index = 0; index < FRAME_BYTES - 4; index++) crc = mac_crc_pkg::crc_byte(crc, frame[8*index +: 8]);
+    frame[8*(FRAME_BYTES - 4) +: 32] = ~crc;
+    return frame;
+  endfunction
+
+  bit traffic = 1'b0;
+
+  // reference 25 MHz and host 50 MHz
   always #20000 ref_clk = ~ref_clk;
   always #10000 host_clk = ~host_clk;
-  for (genvar port = 0; port < 8; port++) begin : rx_clock
-    localparam real HALF = port == 0 ? 4000.4 : port == 1 ? 3999.6 : 4000.0;
-    always #(HALF) rgmii_rxc[port] = ~rgmii_rxc[port];
+
+  // PHYs on 125 MHz receive clocks, port 0 at -100 ppm and port 1 at +100 ppm
+  for (genvar port = 0; port < 8; port++) begin : phy_port
+    rgmii_phy_model phy (
+      .rxc(rgmii_rxc[port]), .rx_ctl(rgmii_rx_ctl[port]), .rxd(rgmii_rxd[4*port +: 4]),
+      .txc(rgmii_txc[port]), .tx_ctl(rgmii_tx_ctl[port]), .txd(rgmii_txd[4*port +: 4]));
+
+    // preamble, frame and a 12-byte gap for each frame, once traffic starts
+    initial begin
+      logic [8*FRAME_BYTES-1:0] frame;
+      if (port == 0) phy.set_drift(-100000);
+      if (port == 1) phy.set_drift(100000);
+      wait (traffic);
+      for (int number = 0; number < FRAMES_PER_PORT; number++) begin
+        frame = make_frame(port, number);
+        for (int index = 0; index < 7; index++) phy.push_byte(8'h55, 1'b0, 1'b0);
+        phy.push_byte(8'hD5, 1'b0, 1'b0);
+        for (int index = 0; index < FRAME_BYTES; index++)
+          phy.push_byte(frame[8*index +: 8], 1'b0, index == FRAME_BYTES - 1);
+        phy.push_idle(12, 8'h00);
+      end
+    end
   end
 
   // Arm each domain's check when its reset first ends. The run stops at the first pin that is
@@ -167,6 +220,40 @@ module tb_four_state;
   realtime released;
   int polls;
 
+  logic [63:0] record;
+  logic [63:0] entry [6];
+
+  // poll a command's busy bit, at most 100 times
+  task automatic wait_idle(input logic [15:0] address, input int busy_bit, input string what);
+    polls = 0;
+    value = 16'(1 << busy_bit);
+    while (value[busy_bit] && polls < 100) begin
+      host.read(address, value, 1000);
+      polls++;
+    end
+    check(value[busy_bit] === 1'b0, $sformatf("%s done, status %h", what, value));
+  endtask
+
+  // copies seen by the PHY monitors
+  int frames_seen [8], last_length [8];
+  bit last_clean [8];
+  int copies = 0;
+  initial
+    for (int port = 0; port < 8; port++) begin
+      frames_seen[port] = 0;
+      last_length[port] = 0;
+      last_clean[port] = 1'b0;
+    end
+
+  for (genvar port = 0; port < 8; port++) begin : copy_count
+    always @(phy_port[port].phy.frames_seen) begin
+      copies++;
+      frames_seen[port] = phy_port[port].phy.frames_seen;
+      last_length[port] = phy_port[port].phy.frame_length;
+      last_clean[port] = phy_port[port].phy.seen_preamble_ok && !phy_port[port].phy.seen_error;
+    end
+  end
+
   task automatic wait_core_ready();
     polls = 0;
     value = '0;
@@ -207,17 +294,61 @@ module tb_four_state;
     host.read(REG_FREE_CELLS, value, 1000);
     check(value === 16'd2816, $sformatf("FREE_CELLS reads %0d", value));
 
-    $display("tb_four_state: PHY resets released, an MDIO read on each side");
+    $display("tb_four_state: PHY resets released, an MDIO read started on each side");
     host.write(REG_PHY_RESET, 16'h0000, 1000);
     for (int side = 0; side < 2; side++)
       host.write(REG_MDIO_COMMAND + 16'(side),
                  16'(1 << MDIO_COMMAND_START | 1 << MDIO_COMMAND_READ | 1 << MDIO_COMMAND_PHY), 1000);
+
+    $display("tb_four_state: records, one entry and the ports");
+    sram.start_checking();
+    for (int leg = 0; leg < LEGS; leg++) begin
+      record = {1'b1, 3'(leg), 1'b0, 12'd10, 8'd0, 14'd1500, 16'd0, 9'd0};
+      host.write(REG_RECORD_INDEX, 16'(leg + 1), 1000);
+      for (int part = 0; part < 4; part++) host.write(REG_RECORD_DATA + 16'(part), record[16*part +: 16], 1000);
+      host.write(REG_RECORD_COMMAND, 16'(RECORD_COMMAND_COMMIT), 1000);
+      wait_idle(REG_RECORD_STATUS, RECORD_STATUS_BUSY, "record commit");
+    end
+    for (int word = 0; word < 6; word++) entry[word] = '0;
+    entry[0] = {SOURCE, GROUP};
+    entry[1] = {1'b1, 1'b0, 2'b00, 3'd0, 12'd0, 4'd0, 35'd0, 6'(LEGS)};
+    for (int leg = 0; leg < LEGS; leg++) entry[2][8*leg +: 8] = 8'(leg + 1);
+    for (int word = 0; word < 6; word++)
+      for (int part = 0; part < 4; part++)
+        host.write(REG_ENTRY_WORD + 16'(4 * word + part), entry[word][16*part +: 16], 1000);
+    host.write(REG_ENTRY_BUCKET, router_pkg::hash_h1({SOURCE, GROUP}, 2'd0), 1000);
+    host.write(REG_ENTRY_COMMAND, 16'(ENTRY_COMMAND_COMMIT), 1000);
+    wait_idle(REG_ENTRY_STATUS, ENTRY_STATUS_BUSY, "entry commit");
+    for (int port = 0; port < 8; port++)
+      host.write(REG_PORT_CONTROL + 16'(port),
+                 16'(1 << PORT_CONTROL_PVID | 1 << PORT_CONTROL_LINK_UP | 1 << PORT_CONTROL_ENABLE), 1000);
+
+    $display("tb_four_state: %0d frames on every port, each copied to all eight", FRAMES_PER_PORT);
+    traffic = 1'b1;
+    fork
+      wait (copies == 8 * 8 * FRAMES_PER_PORT);
+      #100000000;
+    join_any
+    disable fork;
+    for (int port = 0; port < 8; port++) begin
+      check(frames_seen[port] == 8 * FRAMES_PER_PORT && last_length[port] == FRAME_BYTES && last_clean[port],
+            $sformatf("port %0d sent %0d copies, the last %0d bytes with a clean preamble %b", port,
+                      frames_seen[port], last_length[port], last_clean[port]));
+    end
+    #2000000;
+    host.read(REG_FREE_CELLS, value, 1000);
+    check(value === 16'd2816, $sformatf("FREE_CELLS reads %0d after the copies", value));
+    check(sram.commits == 1 && sram.lookups == 8 * FRAMES_PER_PORT && sram.violations == 0,
+          $sformatf("SRAM commits %0d, lookups %0d, bus violations %0d", sram.commits, sram.lookups, sram.violations));
+    sram.stop_checking();
+
+    $display("tb_four_state: MDIO reads");
     for (int side = 0; side < 2; side++) begin
       polls = 0;
       value = 16'(1 << MDIO_COMMAND_BUSY);
       while (value[MDIO_COMMAND_BUSY] && polls < 20) begin
-        #2000000;
         host.read(REG_MDIO_COMMAND + 16'(side), value, 1000);
+        if (value[MDIO_COMMAND_BUSY]) #2000000;
         polls++;
       end
       check(value[MDIO_COMMAND_BUSY] === 1'b0 && value[MDIO_COMMAND_NO_RESPONSE] === 1'b1,

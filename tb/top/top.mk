@@ -96,9 +96,8 @@ tb-top-lint:
 	tb/top/slang_lint.sh -DTB_ROUTER_CORE -Itb/top tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv \
 	  tb/top/lifetime_probe.sv --top tb_top
 
-# four-state run of the router image in Icarus, with the host bus and SRAM models and no DPI
-TB_FOUR_STATE_SOURCES := tb/sim/ecp5_models.sv $(ROUTER_FILES) tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv \
-	tb/top/tb_four_state.sv
+# four-state run of the router image in Icarus, with the PHY, host bus and SRAM models and no DPI
+TB_FOUR_STATE_SOURCES := tb/sim/ecp5_models.sv $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_four_state.sv
 
 $(TB_TOP_BUILD)/four_state.vvp: $(TB_FOUR_STATE_SOURCES)
 	mkdir -p $(TB_TOP_BUILD)
