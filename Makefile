@@ -110,7 +110,7 @@ skeleton: skeleton-synth
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files
-release: lint test model test-top-full pnr skeleton
+release: lint test model test-top-full coverage-full pnr skeleton
 
 clean:
 	rm -rf $(BUILD)/*

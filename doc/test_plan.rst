@@ -402,10 +402,93 @@ Release runs
      - the same checks as ``tb_smoke``
      - not yet run
    * - ``tb_four_state``
-     - a short reset and traffic run in Icarus Verilog
-     - no unknown value on any control output after reset
-     - not yet run
+     - a short reset run of the router image in Icarus Verilog (see Four-state run)
+     - no unknown value on any control output after its domain's reset ends
+     - passes (``make test-top-icarus``, part of ``make test``)
    * - ``tb_coverage``
-     - every testbench test with line coverage
+     - every testbench test with line coverage (see Coverage)
      - at least 90 % of the RTL's lines
-     - not yet run
+     - passes (``make coverage`` and ``make coverage-full``)
+
+Four-state run
+--------------
+
+``tb/top/tb_four_state.sv`` runs the router image of ``rtl/router.f`` in Icarus Verilog with four-state values. It uses the ECP5 primitive models and the PHY, SRAM and host bus models of the top-level testbench, but no DPI and no scoreboard, and both MDIO lines have a pull-up. ``make test-top-icarus`` builds and runs it, and ``make test`` includes it. The run goes through these steps:
+
+1. ``host_reset_n`` is held low for 200 ns. The PLLs lock at the 20th reference edge, and every domain has left reset by 884 ns.
+2. ``STATUS`` is polled every microsecond until ``core_ready`` reads 1, and ``ID`` and ``FREE_CELLS`` (2,816) are read.
+3. ``PHY_RESET`` is cleared and an MDIO read is started on each side.
+4. Interfaces 1 to 8 are committed (port 0 to 7, VLAN 10, untagged, MTU 1,500), one entry for (10.0.0.1, 239.1.2.3) with legs to those interfaces is committed to bucket ``h1_0`` of the cleared displacement table, and every port is enabled with its link up.
+5. Each PHY sends two 64-byte frames of that group. Every port must send 16 copies of 64 bytes with a clean preamble, ``FREE_CELLS`` must read 2,816 again, and the SRAM model must see one commit and 16 lookups with no bus violation.
+6. Both MDIO reads must end with ``no_response`` set and read 0xFFFF from the pull-up.
+7. ``CONTROL`` holds the SRAM, transmit and all eight receive domains in reset for 2 µs, and ``sram_ready`` must read 1 again 5 µs after the release.
+8. ``host_reset_n`` is held low for 1 µs, and ``core_ready`` must return with no core reset.
+
+Each output pin is checked from the moment its own domain's reset first ends, and the check stays on through the later resets:
+
+============================================================================  ========  =========================================
+Pins                                                                          Domain    Rule
+============================================================================  ========  =========================================
+``rgmii_txc``, ``rgmii_tx_ctl``                                               transmit  never X or Z
+``rgmii_txd``                                                                 transmit  never X or Z while TX_CTL is high
+``sram_clk``, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld_n``, ``sram_oe_n``  SRAM      never X or Z
+``sram_addr``                                                                 SRAM      never X or Z while CE_N is low
+``sram_dq``                                                                   SRAM      no bit X, Z while neither end drives
+``host_wait_n``, ``host_irq_n``                                               host      never X or Z
+``host_ad``                                                                   host      no bit X, Z while neither end drives
+``phy_reset_n``, ``mdc``, ``mdio``                                            core      never X or Z (MDIO reads 1 when released)
+============================================================================  ========  =========================================
+
+A pin is sampled 1 fs after each change, because the ODDR model and the tristate flop beside it update in the same time step. Sampled at once, MDIO showed a zero-width X at the first driven bit of a frame, since the MDIO frame register has no reset and its output is unknown while the line is released. The run stops at the first unknown pin. At the end it also requires more than 1,000 TXC and SRAM clock edges, at least 128 MDC edges, no host bus violation and more than 10,000 checked pin changes. Note that ``$isunknown`` of a concatenation is true for known values in Icarus 13, so the bench tests with a reduction instead.
+
+``tests/check_checks.sh`` removes the reset of the transmit MAC's state register in a copy of ``mac_tx.sv``, and the run must then stop with an unknown TX_CTL on port 0 at 816 ns, where that domain leaves reset.
+
+The router image compiles and runs in Icarus 13 without a change to the RTL. At commit ``02833c3`` the run passed its 48 checks, 94.9 µs of simulated time in 94 s, on a machine shared with other jobs. Icarus notes that ``always_comb`` blocks with constant selects are sensitive to the whole vector, and those notes are kept in ``build/tb/top/four_state_build.log``.
+
+Coverage
+--------
+
+``make coverage`` builds the router image of the top-level testbench once more with Verilator's ``--coverage-line`` into ``build/coverage/``, runs every test of the short list (``TB_TOP_SHORT``), ``JOBS`` at a time, merges their data with ``verilator_coverage`` and reports the line coverage of the files of ``rtl/router.f``, per file and in total, with ``tb/top/coverage.py``. ``make coverage-full`` does the same with the full-length runs. Both run outside CI. The target fails if the total is below 90 %, if a test does not pass or leaves no data file, if a line of the merged record cannot be parsed, or if a file of ``rtl/router.f`` with procedural code has no line point. ``tests/check_checks.sh`` plants each of these once on a hand-made record and a stand-in testbench. Add ``--missed`` to the ``coverage.py`` command to list the lines that no test reached.
+
+Lines are counted as follows:
+
+* Verilator places line points in procedural code only: ``always`` and ``initial`` blocks, each branch of an ``if`` or ``case``, and the bodies of module functions and tasks. Continuous assignments, declarations, instances and package functions have none, so the five packages and the structural files (``router_top``, ``host_port`` and every file of ``rtl/io`` except ``bidir_register`` and ``host_io``) have no line to count.
+* ``tb/top/coverage.vlt`` turns the points off in ``tb/`` (the testbench, the probes bound into the RTL and the ECP5 primitive models), and files outside ``rtl/router.f`` are left out of the figure.
+* ``verilator_coverage --write-info`` gives each line the counts of the points that include it, and instances of one module share their points. A line is covered when any point that includes it has a count above zero.
+* A branch that only reaches ``$error`` or a failing assertion gets no point. The lines between ```ifndef SYNTHESIS`` and ```endif`` are simulation checks that synthesis drops, so they are left out (61 lines, all of them covered).
+* A generate branch that no instance elaborates has no point.
+
+No other RTL line is left out. Two Verilator behaviours count as misses although the code runs. A function that only sets a ``localparam`` runs at elaboration and keeps a count of zero (``correctable_syndromes`` in ``lookup_sram`` and ``uncorrectable_syndromes`` in ``cell_buffer``, 12 lines). A ``case`` item whose only statement is ``return`` is never counted (the seven items of ``port_field`` in ``host_counters``, whose function is entered 449 times in ``tb_smoke`` alone).
+
+Both lists were run at commit ``5d803af`` with ``JOBS=4``, each test with the seed of its case file. The short list took 3 min 5 s and the full-length list 15 min 51 s, on a machine shared with other jobs. All 52 tests passed in both, and both gave the same lines, so one table serves:
+
+==========  ======  =======  ========
+Unit        Lines   Covered  Figure
+==========  ======  =======  ========
+common      87      87       100.0 %
+io          4       4        100.0 %
+mac         221     216      97.7 %
+ingress     240     237      98.8 %
+lookup      311     295      94.9 %
+fanout      453     452      99.8 %
+buffer      295     288      97.6 %
+egress      300     298      99.3 %
+host        646     608      94.1 %
+core        7       7        100.0 %
+Total       2,564   2,492    97.19 %
+==========  ======  =======  ========
+
+The figure meets the 90 % target. These files have the lowest coverage:
+
+=======================  ======================  ==================================================================
+File                     Covered                 Lines not reached
+=======================  ======================  ==================================================================
+``host_mdio.sv``         13 of 29, 44.8 %        the whole MDIO frame, because no top-level test starts an MDIO command
+``lookup_staging.sv``    41 of 47, 87.2 %        the entry read command (``ENTRY_COMMAND`` 2), whose end copies the read words and flags to the staging registers and which an SRAM reset holds back
+``lookup_sram.sv``       129 of 139, 92.8 %      the read-back flags of the entry read command, and ``correctable_syndromes``
+``cell_buffer.sv``       102 of 109, 93.6 %      ``uncorrectable_syndromes`` only
+``host_registers.sv``    175 of 186, 94.1 %      the MDIO command fields and their read value, and host reads of the staging registers
+``host_counters.sv``     239 of 250, 95.6 %      the items of ``port_field``, the count-down of events queued ahead of a counter read, and a read of a kind and index that has no counter, which returns 0
+=======================  ======================  ==================================================================
+
+Every other file is at 97 % or more. Its misses are the ``default`` arms of the state machines of ``mac_rx``, ``mac_tx`` and ``egress_reader``, which no state reaches, a preamble that ends without an SFD (``mac_rx``), an allocation that finds the free list empty (``ingress_parser``, counted in ``RX_NO_BUFFER``), the parser's own limit of 24 cells, which the receive MAC's cut at 1,522 bytes always reaches first, and a counter request of a kind that is neither a drop nor a prune at the fan-out fold (``fanout``). The four-state run sends an MDIO read on each side, but it is not part of the figure.

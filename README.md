@@ -30,7 +30,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: checks of the generated files and of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), the reference model's cases, every unit test and the short top-level suite |
+| `make test` | the test command: checks of the generated files and of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), the four-state run of the router image in Icarus, the reference model's cases, every unit test and the short top-level suite |
 | `make lint` | Verilator `-Wall` and slang on the whole design |
 | `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
@@ -39,6 +39,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
+| `make test-top-icarus` | the four-state run of the router image in Icarus (part of `make test`) |
+| `make coverage` | line coverage of the RTL of `rtl/router.f` over the short top-level tests, per file, against 90 %, outside CI |
+| `make coverage-full` | the same over the full-length tests |
 | `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
 | `make mutants` | the planted faults of `tests/mutations/table.csv`, each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
@@ -87,6 +90,12 @@ Met:
 - `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
   10 min 19 s with four jobs.
 - `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
+- `make coverage` and `make coverage-full` pass at 5d803af: the top-level tests cover 97.19 % of the
+  RTL's lines (2,492 of 2,564) in both the short and the full-length runs, against 90 % (Test plan,
+  section Coverage). The lowest file is the MDIO master at 44.8 %.
+- `make test-top-icarus` passes at 02833c3: the four-state run of the router image in Icarus, with
+  traffic through every port, an MDIO read and resets of every domain, shows no unknown control
+  output after reset (48 checks, 94 s).
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
   31 s and 527,856 states in 35 s at da06132) and six wrong variants that must fail (3 min 6 s for
   all eight runs, rumur 2025.02.02 from Debian).
@@ -100,7 +109,7 @@ Open:
   against 90 and the SRAM clock 103.0 to 114.8 MHz against 150 (static placer, seeds 1 to 4). The
   heap placer gave 71.2 to 73.0 and 114.7 to 118.6 MHz on seeds 1 to 4, with router1 taking twice
   as long. See Known issues.
-- Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
+- The gate-level smoke test of the synthesized netlist has not been run.
 
 ## Known issues
 
@@ -169,8 +178,10 @@ Each line gives the figure and, where it is known, the cause.
   reading the counters of 226 interfaces.
 - The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
   says what they leave out.
-- Icarus cannot build the top-level testbench (DPI-C), so the four-state run covers the skeleton and
-  the units that have Icarus benches, not the integrated top level.
+- Icarus cannot build the top-level testbench (DPI-C). The four-state run of the router image is a
+  bench of its own with one group, two frames per port and no scoreboard.
+- No top-level test runs an MDIO frame or the entry read command, so line coverage leaves the MDIO
+  master at 44.8 % and the entry staging at 87.2 %.
 - Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
   that the design tolerates is its worst hold slack (0.359 ns on the skeleton).
 - Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on 3.3 V
