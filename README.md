@@ -95,7 +95,8 @@ Met:
   section Coverage). The lowest file is the MDIO master at 44.8 %.
 - `make test-top-icarus` passes at 02833c3: the four-state run of the router image in Icarus, with
   traffic through every port, an MDIO read and resets of every domain, shows no unknown control
-  output after reset (48 checks, 94 s).
+  output after reset (48 checks, 94 s). `make test`, which now runs it, passed at 7dcea8e in
+  5 min 51 s (`make -j4 JOBS=4`, on a machine shared with other jobs).
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
   31 s and 527,856 states in 35 s at da06132) and six wrong variants that must fail (3 min 6 s for
   all eight runs, rumur 2025.02.02 from Debian).
