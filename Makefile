@@ -48,6 +48,7 @@ test-checks:
 -include refmodel/refmodel.mk
 -include $(wildcard tb/unit/*/unit.mk)
 -include tb/top/top.mk
+-include tb/top/gate.mk
 
 UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 
@@ -109,7 +110,7 @@ skeleton: skeleton-synth
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files
-release: lint test model test-top-full pnr skeleton
+release: lint test model test-top-full pnr skeleton gate-smoke
 
 clean:
 	rm -rf $(BUILD)/*

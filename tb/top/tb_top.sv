@@ -64,10 +64,18 @@ module tb_top;
   always #20000 ref_clk = ~ref_clk;
   always #(host_half_period) host_clk = ~host_clk;
 
-  // SRAM and host bus
+  // SRAM and host bus, with the data pins' release register taken from the design. The netlist
+  // keeps that register's net under its flattened, escaped name.
+  wire sram_release;
+`ifdef TB_NETLIST
+  assign sram_release = dut.\sram_pins.data_pins.release_pad [0];
+`else
+  assign sram_release = dut.sram_pins.data_pins.release_pad[0];
+`endif
+
   sram_nbt_model sram (
     .clock(sram_clk), .address(sram_addr), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n),
-    .oe_n(sram_oe_n), .dq(sram_dq), .device_driving(!dut.sram_pins.data_pins.release_pad[0]));
+    .oe_n(sram_oe_n), .dq(sram_dq), .device_driving(!sram_release));
 
   host_bus_model host (.*);
 
@@ -472,8 +480,13 @@ module tb_top;
 
   // take LOCK of one PLL model away or give it back, 0 the upper-left and 1 the upper-right PLL
   function automatic void set_pll_lock(input int pll, input bit locked);
+`ifdef TB_NETLIST
+    if (pll == 0) dut.\clocks.core_pll .lock_lost = !locked;
+    else dut.\clocks.tx_pll .lock_lost = !locked;
+`else
     if (pll == 0) dut.clocks.core_pll.lock_lost = !locked;
     else dut.clocks.tx_pll.lock_lost = !locked;
+`endif
   endfunction
 
   `include "tb_models.svh"
