@@ -33,7 +33,7 @@ $(GATE_BUILD)/%/tb_top: $(GATE_BUILD)/%/router_netlist.v $(GATE_MODELS) $(TB_TOP
 		$(TB_TOP_HEADERS) $(REFMODEL_LIBRARY)
 	@echo "gate-smoke: building the testbench on $<"
 	$(GATE_VERILATOR) -Mdir $(@D) -o tb_top $(PACKAGES) $(GATE_MODELS) $< $(TB_TOP_MODELS) tb/top/tb_top.sv \
-	  $(abspath $(TB_TOP_CPP)) > $(@D)/build.log || { grep -E '%Error' $(@D)/build.log | head -n 20; exit 1; }
+	  $(abspath $(TB_TOP_CPP)) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 # run the tests on the netlist and tb_smoke on the faulty one side by side, which must fail on a copy
 gate-smoke: $(GATE_BUILD)/netlist/tb_top $(GATE_BUILD)/fault/tb_top
