@@ -382,6 +382,40 @@ Models, synthesis and scripts
      - every pin against the device database
      - not yet run
 
+Gate-level smoke test
+---------------------
+
+``make gate-smoke`` runs the top-level testbench on the synthesized netlist instead of the RTL. It belongs to ``make release`` and does not run in CI. The target runs ``make synth``, has yosys write the mapped design of ``build/synth/router.json`` as Verilog (``build/gate/netlist/router_netlist.v``) and builds ``tb_top`` on it with ``TB_NETLIST`` defined. ``flow/synth.sh`` is not changed, so ``make synth`` and ``make pnr`` produce what they did before. The scoreboard and the reference model are those of the RTL runs, so every frame is compared bit for bit and every counter is read. It runs the short ``tb_smoke`` and ``tb_mixed_traffic``, and you can find their logs in ``build/gate/``.
+
+Each cell type of the netlist has one model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - yosys, read in place from ``common_sim.vh`` and ``ccu2c_sim.vh`` in ``$(yosys-config --datdir)/ecp5``
+   * - ``EHXPLLL``, ``DCCA``, ``IDDRX1F``, ``ODDRX1F``, ``DELAYG``
+     - ``tb/sim/ecp5_models.sv``, as in the RTL runs, because yosys ships only blackboxes of them
+   * - ``DP16KD``, ``TRELLIS_IO``
+     - ``tb/sim/ecp5_gate_models.sv``
+
+Yosys declares ``DP16KD`` as a blackbox. The project's model covers the widths 1, 2, 4, 9, 18 and 36 in the packing that yosys assumes when it fills ``INITVAL``, the three write modes and both reset modes. A cell with an output register or with a chip select other than ``0b000`` stops the run. Yosys's ``TRELLIS_IO`` tests ``T`` against z, which Verilator rejects as a tristate on the top-level pins, so a plain pad takes its place. The yosys files are read as Verilator libraries (``-v``), and a module defined outside a library is preferred, so the project's ``TRELLIS_IO`` is used and the build log notes the duplicate as ``MODDUP``. ``NO_INCLUDES`` keeps out yosys's wrappers of ``BB`` and ``FD1S3BX``. The netlist has no cell of either, because ``synth_ecp5`` maps them to ``TRELLIS_IO`` and ``TRELLIS_FF``.
+
+Every flip-flop starts at the value of its ``REGSET`` and every block RAM and LUT RAM at its ``INITVAL``, as after configuration. The design has no ``GSR`` cell, so the ``GSR`` setting of a cell changes nothing. Yosys leaves the unused data inputs of some block RAMs and the ``INITVAL`` of uninitialized LUT RAM at x, and ``--x-assign 0`` ties them to 0. The cell models have no delays, as in the RTL runs, so the testbench drives and samples the pins at the same times.
+
+The netlist has no RTL hierarchy. With ``TB_NETLIST`` the testbench reaches the release register of the SRAM data pins and the ``lock_lost`` flag of the PLL models under their flattened, escaped names (``\sram_pins.data_pins.release_pad [0]`` and ``\clocks.core_pll``). The build has neither ``TB_ROUTER_CORE`` nor ``lifetime_probe.sv``, so two groups of tests cannot run on the netlist:
+
+* ``tb_lifetime_case_01`` to ``tb_lifetime_case_16``, whose probes are bound into RTL modules,
+* ``tb_ecc_errors``, which flips bits in the RTL memory arrays of the cell buffer. On the netlist its row search finds no row, and the test fails.
+
+The target also builds a copy of the netlist in which ``tb/top/gate_fault.py`` inverts the ``INIT`` of the LUT4 in front of bit 3 of port 0's rewritten header checksum (``new_checksum`` in ``egress_reader``). ``tb_smoke`` must fail on that copy with a copy that matches no predicted copy, or the target fails. The script stops unless exactly one LUT4 drives the named net, so a renamed net cannot hide the fault.
+
+Verilator builds each netlist with ``-O2``, ``--x-assign 0`` and ``--x-initial unique``, and g++ compiles it with ``-O1``. The build takes about ten times as long as that of the RTL, and the tests run about five times slower. ``runs/gate-smoke/record.rst`` gives the figures.
+
+
 Release runs
 ------------
 
@@ -398,9 +432,9 @@ Release runs
      - the rates of Specification, section Rates, with no intake drop
      - not yet run
    * - ``tb_netlist_smoke``
-     - ``tb_smoke`` on the synthesized netlist
-     - the same checks as ``tb_smoke``
-     - not yet run
+     - ``tb_smoke`` and ``tb_mixed_traffic`` on the synthesized netlist, and ``tb_smoke`` on a copy with one LUT inverted (``make gate-smoke``)
+     - the same checks as on the RTL, and the inverted LUT caught
+     - passes (``runs/gate-smoke/record.rst``)
    * - ``tb_four_state``
      - a short reset and traffic run in Icarus Verilog
      - no unknown value on any control output after reset

@@ -20,7 +20,7 @@ header checksum rewritten on the way out. The source is SystemVerilog.
 | `scripts/` | generators of the pin plan and of the hash and SECDED tables, and the planted-fault scripts |
 | `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`), skeleton testbench and the ECP5 primitive models (`sim/`) |
 | `tests/` | test inputs written by the project (`cases/`), the planted-fault table, the known-miss list and the checks of the project's own checks |
-| `runs/` | records of place-and-route runs |
+| `runs/` | records of place-and-route runs and of the gate-level smoke test |
 
 ## Build and test
 
@@ -40,6 +40,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
 | `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
+| `make gate-smoke` | `tb_smoke` and `tb_mixed_traffic` on the synthesized netlist, and `tb_smoke` on a copy with one LUT inverted, which must fail, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
 | `make mutants` | the planted faults of `tests/mutations/table.csv`, each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
 | `make release` | every result above from a clean checkout |
@@ -87,6 +88,9 @@ Met:
 - `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
   10 min 19 s with four jobs.
 - `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
+- `make gate-smoke` passes on `1afd61e`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
+  netlist with the same checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on
+  a copy with one checksum LUT inverted, in 25 min with four jobs (`runs/gate-smoke/record.rst`).
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
   31 s and 527,856 states in 35 s at da06132) and six wrong variants that must fail (3 min 6 s for
   all eight runs, rumur 2025.02.02 from Debian).
@@ -100,7 +104,7 @@ Open:
   against 90 and the SRAM clock 103.0 to 114.8 MHz against 150 (static placer, seeds 1 to 4). The
   heap placer gave 71.2 to 73.0 and 114.7 to 118.6 MHz on seeds 1 to 4, with router1 taking twice
   as long. See Known issues.
-- Line coverage and the gate-level smoke test of the synthesized netlist have not been run.
+- Line coverage has not been run.
 
 ## Known issues
 
@@ -169,6 +173,9 @@ Each line gives the figure and, where it is known, the cause.
   reading the counters of 226 interfaces.
 - The Murphi models are kept at the smallest size at which requests collide; `doc/cell_lifetime.rst`
   says what they leave out.
+- The cell lifetime cases cannot run on the synthesized netlist, because their probes are bound
+  into RTL modules, and `tb_ecc_errors` fails there, because it flips bits in the RTL memory arrays
+  of the cell buffer. The other short tests pass on the netlist (`runs/gate-smoke/record.rst`).
 - Icarus cannot build the top-level testbench (DPI-C), so the four-state run covers the skeleton and
   the units that have Icarus benches, not the integrated top level.
 - Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
