@@ -123,8 +123,11 @@ The cell lifetime cases cannot run on the netlist, and ``tb_ecc_errors`` fails t
 the RTL arrays. The models have no delays, so nothing here checks timing. The design leaves the
 DP16KD widths 1 and 2, mixed port widths and ``WRITETHROUGH`` unexercised. The model's stops on an
 output register, a chip select other than ``0b000`` and a 36-bit read without the 36-bit write were
-each seen to fire in a one-cell Verilator build by hand. Only one setting of the
-compilers was built (Verilator ``-O2``, g++ ``-O1``), so no other setting is compared.
+each seen to fire in a one-cell Verilator build by hand.
+
+One other compiler setting was tried by hand on the same netlist. With g++ ``-O2`` the build took 26 min 53 s with four jobs
+(load average 16 to 20) and ``tb_smoke`` 58 s, against 9 min 28 s and 64 s with ``-O1``, so the
+target keeps ``-O1``. The two builds did not run under the same load.
 
 With random initial values of every variable that has none (``+verilator+rand+reset+2
 +verilator+seed+7``), ``tb_smoke`` fails on both builds. The netlist sees a frame at 0 ns on seven
