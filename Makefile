@@ -49,6 +49,7 @@ test-checks:
 -include $(wildcard tb/unit/*/unit.mk)
 -include tb/top/top.mk
 -include tb/top/coverage.mk
+-include tb/top/gate.mk
 
 UNIT_TESTS := $(patsubst tb/unit/%/unit.mk,unit-%,$(wildcard tb/unit/*/unit.mk))
 
@@ -110,7 +111,7 @@ skeleton: skeleton-synth
 	python3 flow/placement_png.py $(BUILD)/skeleton/pnr/routed.json $(BUILD)/skeleton/pnr/placement.png
 
 # every result from committed files
-release: lint test model test-top-full coverage-full pnr skeleton
+release: lint test model test-top-full coverage-full pnr skeleton gate-smoke
 
 clean:
 	rm -rf $(BUILD)/*
