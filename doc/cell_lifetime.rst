@@ -110,11 +110,14 @@ Refcount Pipeline
 -----------------
 
 One request is granted per cycle. Each requester holds its request in a
-register until the grant, and can load the next request in the cycle of the
-grant.
+register until the manager takes it into a holding register of its own, which
+happens in every cycle in which that holding register is empty. The requester
+can load its next request in the cycle of that handshake. The arbiter sees
+only the holding registers, so a request is granted one cycle after it is
+taken at the earliest.
 
 ================  =====  ========  ============  ===============================================
-Requester         Count  Request   Order         While it waits
+Requester         Count  Request   Order         While its request is not taken
 ================  =====  ========  ============  ===============================================
 Dispatch          1      ADMIT     first         holds the last group of the next packet
 Egress port       8      RELEASE   round robin   the reader holds at the end of its next copy,
@@ -123,9 +126,12 @@ Parser            8      ABORT     round robin   starts no new frame
 Lookup            1      ABORT     round robin   takes no further lookup result
 ================  =====  ========  ============  ===============================================
 
-The round robin runs over the 17 requesters below ADMIT, so between raising a
-request and its grant every other round-robin requester is granted at most
-once.
+ADMIT has no holding register, because the egress queues keep a mark only for
+the GRANT, MOD and WR cycles of its ADMIT (section Egress). The round robin runs over the holding registers of
+the 17 requesters below ADMIT, so between taking a request and its grant every
+other round-robin requester is granted at most once. A requester's next
+request waits in its own register until the held one is granted, so the
+requests of one requester are granted in the order raised.
 
 The only stall is the reclaim credit. A RELEASE can end a chain into the
 released queue, and an ADMIT or ABORT into the unadmitted queue. Every request
@@ -297,8 +303,9 @@ assertion failure. A link change is one step, and the queue's flush count
 covers the word held in its RAM output register as well.
 
 ``model/refcount_pipeline.m`` is the pipeline model. One rule is one clock
-cycle with the GRANT, MOD, WR and RET registers, all four tables, the mark
-FIFOs, the credit stall and both bypasses, and nothing else. Its inputs in each
+cycle with the holding registers, the GRANT, MOD, WR and RET registers, all
+four tables, the mark FIFOs, the credit stall and both bypasses, and nothing
+else. Its inputs in each
 cycle are the parser action, the lookup result, the grant among waiting
 requesters, one link change and a read-port stall for each reader.
 

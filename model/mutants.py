@@ -170,7 +170,8 @@ mutant("pipeline_hit_not_dispatched", PIPELINE,
         without("a queued, read or released copy refers to a packet that is still held")],
        "ADMIT of a packet that is not in dispatch")
 mutant("pipeline_abort_one_cell", PIPELINE,
-       [("      grant_cells := hw.parser.cells;", "      grant_cells := 1;")],
+       [("        set_request(next.held[r], hw.parser.head, hw.parser.cells, 0);",
+         "        set_request(next.held[r], hw.parser.head, 1, 0);")],
        "reclaim with a wrong cell count")
 mutant("pipeline_reader_after_reclaim", PIPELINE,
        [("      next.write.zero := value = 0;", "      next.write.zero := value <= 1;"),

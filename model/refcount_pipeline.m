@@ -164,10 +164,11 @@ type
     write : write_t;
     retired : retired_t;
 
-    -- request registers
+    -- request registers, and the manager's holding register of each requester
     admit : request_t;
     release : array [port_t] of request_t;
     miss : request_t;
+    held : array [requester_t] of request_t;
 
     -- datapath around the manager
     parser : parser_t;
@@ -332,7 +333,7 @@ end;
 
 -- Arbiter inputs
 
-function requesting(r : requester_t) : boolean;
+function offering(r : requester_t) : boolean;
 begin
   if r < PARSER_REQUESTER then
     return hw.release[r].valid;
@@ -341,6 +342,12 @@ begin
   else
     return hw.miss.valid;
   endif;
+end;
+
+-- The arbiter sees only the holding registers.
+function requesting(r : requester_t) : boolean;
+begin
+  return hw.held[r].valid;
 end;
 
 -- Grant a request only while its reclaim queue has room for it and for
@@ -396,9 +403,7 @@ var grant_head : cell_t;
 var grant_cells : length_t;
 var grant_amount : copies_t;
 var admit_granted : boolean;
-var release_granted : array [port_t] of boolean;
-var abort_granted : boolean;
-var miss_granted : boolean;
+var handed : array [requester_t] of boolean;
 
 var base : copies_t;
 var value : copies_t;
@@ -448,11 +453,6 @@ begin
 
   granted := false;
   admit_granted := false;
-  abort_granted := false;
-  miss_granted := false;
-  for q : port_t do
-    release_granted[q] := false;
-  end;
 
   if hw.admit.valid & credit_ok(UNADMITTED) then
     granted := true;
@@ -463,30 +463,40 @@ begin
     grant_amount := hw.admit.amount;
   elsif eligible(pick) then
     granted := true;
+    grant_head := hw.held[pick].head;
+    grant_cells := hw.held[pick].cells;
+    grant_amount := hw.held[pick].amount;
     if pick < PARSER_REQUESTER then
-      release_granted[pick] := true;
       grant_kind := RELEASE;
-      grant_head := hw.release[pick].head;
-      grant_cells := hw.release[pick].cells;
-      grant_amount := hw.release[pick].amount;
     elsif pick = PARSER_REQUESTER then
-      abort_granted := true;
       grant_kind := ABORT;
-      grant_head := hw.parser.head;
-      grant_cells := hw.parser.cells;
-      grant_amount := 0;
       assert !isundefined(phase[grant_head]) & phase[grant_head] = RECEIVING
         "ABORT of a frame not in reception";
     else
-      miss_granted := true;
       grant_kind := ABORT;
-      grant_head := hw.miss.head;
-      grant_cells := hw.miss.cells;
-      grant_amount := 0;
       assert !isundefined(phase[grant_head]) & phase[grant_head] = LOOKUP
         "ABORT of a packet not in lookup";
     endif;
   endif;
+
+  -- HOLD stage. A request moves into its holding register while that is
+  -- empty, and the requester is free from then on.
+  for r : requester_t do
+    handed[r] := offering(r) & !hw.held[r].valid;
+    if handed[r] then
+      if r < PARSER_REQUESTER then
+        next.held[r] := hw.release[r];
+      elsif r = PARSER_REQUESTER then
+        set_request(next.held[r], hw.parser.head, hw.parser.cells, 0);
+      else
+        next.held[r] := hw.miss;
+      endif;
+    elsif granted & pick = r & !admit_granted then
+      clear_request(next.held[r]);
+    endif;
+  end;
+  cover "a requester raises a request while its previous one is held"
+    exists r : requester_t do offering(r) & hw.held[r].valid endexists;
 
   -- start the refcount read
   if granted then
@@ -639,7 +649,7 @@ begin
     -- has dropped since the word was taken.
     dropped := !hw.queue[q].link_up | hw.reader[q].drop;
     if hw.reader[q].busy & !stall[q] & hw.reader[q].index = 1 & dropped then
-      if !hw.release[q].valid | release_granted[q] then
+      if !hw.release[q].valid | handed[q] then
         cover "the link is back when a copy of a dropped word is due"
           hw.queue[q].link_up;
         release_set[q] := true;
@@ -651,7 +661,7 @@ begin
     -- read one cell, and release the copy after its last cell
     elsif hw.reader[q].busy & !stall[q]
        & (hw.reader[q].index < hw.reader[q].cells
-          | !hw.release[q].valid | release_granted[q]) then
+          | !hw.release[q].valid | handed[q]) then
       c := hw.reader[q].cell;
       assert owner[c] = PACKET & home[c] = hw.reader[q].head
         "reader sees another packet's cell";
@@ -688,7 +698,7 @@ begin
         next.reader[q].cell := hw.queue[q].words[0].head;
         next.reader[q].index := 1;
         next.reader[q].drop := false;
-      elsif !hw.release[q].valid | release_granted[q] then
+      elsif !hw.release[q].valid | handed[q] then
         pop[q] := true;
         release_set[q] := true;
         set_request(next.release[q], hw.queue[q].words[0].head,
@@ -700,7 +710,7 @@ begin
       endif;
     endif;
 
-    if release_granted[q] & !release_set[q] then
+    if handed[q] & !release_set[q] then
       clear_request(next.release[q]);
     endif;
 
@@ -888,7 +898,7 @@ begin
   next.free_young := free_push;
 
   -- resolve the oldest lookup
-  if miss_granted then
+  if handed[LOOKUP_REQUESTER] then
     clear_request(next.miss);
   endif;
   lookup_count := hw.lookup_size;
@@ -925,7 +935,7 @@ begin
   elsif action = BREAK then
     next.parser.state := PARSER_ABORTING;
   endif;
-  if abort_granted then
+  if handed[PARSER_REQUESTER] then
     clear_parser(next.parser);
   endif;
   next.lookup_size := lookup_count;
@@ -1002,6 +1012,9 @@ begin
   clear_retired(hw.retired);
   clear_request(hw.admit);
   clear_request(hw.miss);
+  for r : requester_t do
+    clear_request(hw.held[r]);
+  end;
 
   clear_parser(hw.parser);
   undefine hw.lookup;
@@ -1144,6 +1157,7 @@ invariant "a queued, read or released copy refers to a packet that is still held
      endforall)
     & (!hw.reader[q].busy | held(hw.reader[q].head))
     & (!hw.release[q].valid | held(hw.release[q].head))
+    & (!hw.held[q].valid | held(hw.held[q].head))
   endforall;
 
 invariant "an idle refcount entry holds zero"

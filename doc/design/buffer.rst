@@ -169,7 +169,7 @@ Port                           Direction  Meaning
 ``link_response_next``         out        the next cell of the chain
 =============================  =========  ===========================================================================
 
-Every request port is a valid/ready handshake in which ``ready`` is the grant of that cycle. A requester must hold its request until it sees ``ready``, and must keep its payload on a flip-flop output, because the manager registers every payload in the grant cycle.
+Every request port is a valid/ready handshake, and a requester must hold its request and payload until it sees ``ready``. For ``admit``, ``alloc`` and ``link`` the ready is the grant of that cycle, so the requester must keep its payload on a flip-flop output. For ``release``, ``abort`` and ``miss`` the ready comes from a flip-flop that is high while the requester's holding register is empty, and the payload is taken into that register at the handshake. Such a requester is free after the handshake, before its request is granted.
 
 Refcount pipeline
 ~~~~~~~~~~~~~~~~~
@@ -179,7 +179,9 @@ ADMIT, RELEASE and ABORT share one read-modify-write pipeline on the refcount ta
 =========  =======  ==================================================================================
 Cycle      Stage    Work
 =========  =======  ==================================================================================
-``t``      GRANT    an ADMIT first, else one of the 17 other requesters round-robin (releases of ports
+``h``      HOLD     a release, abort or miss is taken into its requester's holding register
+                    (``release_ready``, ``abort_ready`` or ``miss_ready`` high), ``h < t``
+``t``      GRANT    an ADMIT first, else one of the 17 holding registers round-robin (releases of ports
                     0 to 7, aborts of parsers 0 to 7, the lookup), subject to the credit below
 ``t + 1``  READ     the granted request is selected and its head addresses the table
 ``t + 2``  MOD      the new count is formed from the newest count of the head
@@ -188,9 +190,11 @@ Cycle      Stage    Work
 ``t + 4``           ``charge_return`` for a release that left copies behind
 =========  =======  ==================================================================================
 
+Each of the 17 requesters below ADMIT has one holding register. Its ready is registered and is high in the cycle after its grant, because the register is empty from then on. The arbiter therefore sees only flip-flops of the manager and the ADMIT request, and no release, abort or miss waits on the arbiter in the cycle of its offer. The held payload is selected in READ, before a new request can overwrite it. A requester takes at least two cycles between two requests, so a single register costs no rate. An ADMIT has no holding register, because the egress queues keep a mark only for its GRANT, MOD and WR cycles (Cell Lifetime Protocol, section Egress).
+
 In MOD the newest count of the head comes from the WR stage when that holds the same head, else from the value written in the previous cycle when that was the same head, else from the table. The second bypass is needed because a table read and a write of one head at the same edge return undefined data. The simulation model returns a random value there, so that a missing bypass fails the tests. An ABORT writes no count. Every head compare and every difference that does not need the table output is prepared in READ, because the EBR output alone takes about 4.3 ns of the cycle.
 
-A request is granted only while each of the two reclaim queues has room for it and for every request already in READ, MOD or WR, because each of them can end a chain. Each queue holds 16 chains in distributed RAM. An ADMIT with at least one copy cannot end a chain, so it is granted without that credit, and the walker never delays the words of a packet from becoming visible.
+A request is granted only while each of the two reclaim queues has room for it and for every request already in READ, MOD or WR, because each of them can end a chain. A request in a holding register is not counted, because it waits there until the credit allows its grant. Each queue holds 16 chains in distributed RAM. An ADMIT with at least one copy cannot end a chain, so it is granted without that credit, and the walker never delays the words of a packet from becoming visible.
 
 Reclaim and the free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,7 +219,7 @@ Requests that meet
 Case                                                          Outcome
 ============================================================  =================================================================
 ADMIT and any other request in one cycle                      the ADMIT is granted, the others wait
-releases, aborts and the lookup in one cycle                  one is granted per cycle, round-robin from the last grant
+releases, aborts and the lookup in one cycle                  each is taken into its holding register, and one is granted per cycle, round-robin from the last grant
 two releases of one head granted in adjacent cycles           the second takes its count from the WR stage
 two releases of one head granted two cycles apart             the second takes the count written in the previous cycle
 ALLOC by several parsers                                      one is served per cycle, round-robin from the last grant
@@ -240,6 +244,7 @@ Departures from the Cell Lifetime Protocol
 The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount Pipeline and Reclaim Walker, in these points:
 
 * The protocol's GRANT stage both grants and addresses the table. Here the grant and the payloads are registered first (GRANT and READ), because the 17-way arbiter, the 17:1 multiplexer and the route to the EBR do not fit one cycle at 120 MHz. An ADMIT therefore retires at the end of ``t + 3`` instead of ``t + 2``, the credit counts the extra stage, and the bypass distances are those of the protocol.
+* A release, abort or miss is taken into a holding register and granted from there, at least one cycle after the handshake, instead of being granted in the cycle of its offer. The requester is free from the handshake on. This cuts the loop from a reader's or parser's request through the arbiter and back to the parsers and the lookup, which was the slowest path of the whole design.
 * The ALLOC link write lands one cycle after the grant instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
 * The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
 * An ADMIT with copies is granted without reclaim credit, because it cannot end a chain. This removes a wait of the protocol and adds none.
@@ -270,7 +275,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
+Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty, that the arbiter grants only held requests and at most one refcount request in a cycle, that ALLOC hands out at most one cell in a cycle, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 

@@ -157,91 +157,110 @@ module refcount_manager
 
   assign credit = select_valid ? room_for_two : room_for_one;
 
-  // GRANT, ADMIT first, then round-robin over releases, parser aborts and the lookup
-  logic [2*PORTS:0] requests;
-  logic [2*PORTS:0] grants;
+  // HOLD, one entry per release, parser abort and lookup requester
+  localparam int REQUESTERS = 2 * PORTS + 1;
+
+  logic [REQUESTERS-1:0] offered;
+  logic [REQUESTERS-1:0] taken;
+  logic [REQUESTERS-1:0] held;
+  logic [REQUESTERS-1:0] open;
+  logic [REQUESTERS-1:0] held_next;
+  cell_t [REQUESTERS-1:0] offered_head;
+  cell_count_t [REQUESTERS-1:0] offered_cells;
+  cell_t [REQUESTERS-1:0] held_head;
+  cell_count_t [REQUESTERS-1:0] held_cells;
+  logic [PORTS-1:0][3:0] held_copies;
+  logic ready_next;
+
+  assign offered = {miss_valid, abort_valid, release_valid};
+  assign offered_head = {miss_head, abort_head, release_head};
+  assign offered_cells = {miss_cells, abort_cells, release_cells};
+  assign taken = offered & open;
+
+  // The ready of every requester is a flop, so no requester waits on the arbiter in the
+  // cycle of its offer. An entry is free again in the cycle after its grant, which is the
+  // READ cycle, so the payload still holds the granted request while READ selects it.
+  assign release_ready = open[PORTS-1:0];
+  assign abort_ready = open[PORTS +: PORTS];
+  assign miss_ready = open[2*PORTS];
+
+  assign ready_next = !reset && (!sweeping || sweep_cell == cell_t'(CELLS - 1));
+
+  // GRANT, ADMIT first, then round-robin over the held releases, parser aborts and the lookup
+  logic [REQUESTERS-1:0] requests;
+  logic [REQUESTERS-1:0] grants;
   logic admit_granted;
   logic grant_valid;
 
   // An ADMIT with copies never ends a chain, so it goes ahead without credit. That keeps
   // the walker out of the path from dispatch to the words becoming visible.
-  assign requests = {miss_valid, abort_valid, release_valid};
+  assign requests = held;
   assign admit_granted = ready && admit_valid && (credit || admit_copies != '0);
 
-  buffer_arbiter #(.REQUESTERS(2 * PORTS + 1)) request_arbiter (
+  buffer_arbiter #(.REQUESTERS(REQUESTERS)) request_arbiter (
     .clock, .reset, .request(requests), .enable(ready && credit && !admit_valid), .grant(grants));
 
   assign admit_ready = admit_granted;
-  assign release_ready = grants[PORTS-1:0];
-  assign abort_ready = grants[PORTS +: PORTS];
-  assign miss_ready = grants[2*PORTS];
   assign grant_valid = admit_granted || grants != '0;
+  assign held_next = (held & ~grants) | taken;
 
-  // Register the grant together with every requester's payload, and mux in the next cycle.
-  // The arbiter alone fills the grant cycle, and the mux then feeds the table address.
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < REQUESTERS; index++)
+      if (taken[index]) begin
+        held_head[index] <= offered_head[index];
+        held_cells[index] <= offered_cells[index];
+      end
+    for (int port = 0; port < PORTS; port++)
+      if (taken[port]) held_copies[port] <= release_copies[port];
+    held <= held_next;
+    open <= ~held_next & {REQUESTERS{ready_next}};
+    if (reset) begin
+      held <= '0;
+      open <= '0;
+    end
+  end
+
+  // Register the grant, and mux the held payload in the next cycle. The arbiter alone
+  // fills the grant cycle, and the mux then feeds the table address.
   logic selected_admit;
-  logic [PORTS-1:0] selected_release;
-  logic [PORTS-1:0] selected_abort;
-  logic selected_miss;
+  logic [REQUESTERS-1:0] selected;
 
   cell_t captured_admit_head;
   cell_count_t captured_admit_cells;
   copies_t captured_admit_copies;
-  cell_t [PORTS-1:0] captured_release_head;
-  cell_count_t [PORTS-1:0] captured_release_cells;
-  logic [PORTS-1:0][3:0] captured_release_copies;
-  cell_t [PORTS-1:0] captured_abort_head;
-  cell_count_t [PORTS-1:0] captured_abort_cells;
-  cell_t captured_miss_head;
-  cell_count_t captured_miss_cells;
 
   always_ff @(posedge clock) begin
     select_valid <= grant_valid;
     selected_admit <= admit_granted;
-    selected_release <= release_ready;
-    selected_abort <= abort_ready;
-    selected_miss <= miss_ready;
+    selected <= grants;
     captured_admit_head <= admit_head;
     captured_admit_cells <= admit_cells;
     captured_admit_copies <= admit_copies;
-    captured_release_head <= release_head;
-    captured_release_cells <= release_cells;
-    captured_release_copies <= release_copies;
-    captured_abort_head <= abort_head;
-    captured_abort_cells <= abort_cells;
-    captured_miss_head <= miss_head;
-    captured_miss_cells <= miss_cells;
     if (reset) begin
       select_valid <= 1'b0;
       selected_admit <= 1'b0;
-      selected_release <= '0;
-      selected_abort <= '0;
-      selected_miss <= 1'b0;
+      selected <= '0;
     end
   end
 
   // READ, select the granted request
   always_comb begin
     if (selected_admit) select_kind = KIND_ADMIT;
-    else if (selected_release != '0) select_kind = KIND_RELEASE;
+    else if (selected[PORTS-1:0] != '0) select_kind = KIND_RELEASE;
     else select_kind = KIND_ABORT;
 
     select_head = captured_admit_head & {CELL_BITS{selected_admit}};
     select_cells = captured_admit_cells & {$bits(cell_count_t){selected_admit}};
     select_amount = captured_admit_copies & {$bits(copies_t){selected_admit}};
     select_port = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      select_head = select_head | (captured_release_head[port] & {CELL_BITS{selected_release[port]}})
-                    | (captured_abort_head[port] & {CELL_BITS{selected_abort[port]}});
-      select_cells = select_cells
-                     | (captured_release_cells[port] & {$bits(cell_count_t){selected_release[port]}})
-                     | (captured_abort_cells[port] & {$bits(cell_count_t){selected_abort[port]}});
-      select_amount = select_amount
-                      | (copies_t'(captured_release_copies[port]) & {$bits(copies_t){selected_release[port]}});
-      select_port = select_port | (port_t'(port) & {$bits(port_t){selected_release[port]}});
+    for (int index = 0; index < REQUESTERS; index++) begin
+      select_head = select_head | (held_head[index] & {CELL_BITS{selected[index]}});
+      select_cells = select_cells | (held_cells[index] & {$bits(cell_count_t){selected[index]}});
     end
-    select_head = select_head | (captured_miss_head & {CELL_BITS{selected_miss}});
-    select_cells = select_cells | (captured_miss_cells & {$bits(cell_count_t){selected_miss}});
+    for (int port = 0; port < PORTS; port++) begin
+      select_amount = select_amount | (copies_t'(held_copies[port]) & {$bits(copies_t){selected[port]}});
+      select_port = select_port | (port_t'(port) & {$bits(port_t){selected[port]}});
+    end
   end
 
   // refcount table

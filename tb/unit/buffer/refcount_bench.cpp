@@ -27,6 +27,7 @@ constexpr int kLegsMax = 32;
 constexpr int kNoCell = -1;
 constexpr int kLinkLatency = 2;
 constexpr int kReclaimChains = 16;
+constexpr int kRequesters = 2 * kPorts + 1;
 
 // cell states kept by the bench
 enum class Owner { kFree, kFrame, kPacket, kReclaim };
@@ -247,7 +248,7 @@ class Bench {
       dut_->abort_valid = valid;
       dut_->eval();
       for (int port = 0; port < kPorts; port++)
-        if (dut_->abort_ready & (1u << port)) offered[port] = kNoCell;
+        if (dut_->abort_ready & valid & (1u << port)) offered[port] = kNoCell;
       edge();
     }
     clear_inputs();
@@ -265,6 +266,16 @@ class Bench {
   long link_reads() const { return link_reads_; }
   const Reference& reference() const { return reference_; }
   long credit_edges() const { return credit_edges_; }
+  int longest_hold() const { return longest_hold_; }
+
+  // held requests and no grant in this cycle, which only the credit or an ADMIT may cause
+  bool grant_stalled() {
+    dut_->eval();
+    bool holding = false;
+    for (const Request& request : held_)
+      holding = holding || request.valid;
+    return holding && dut_->rootp->refcount_manager__DOT__grants == 0 && !dut_->admit_ready;
+  }
 
   // directed release of one packet by two ports, gap cycles apart
   void release_pair(int gap) {
@@ -285,7 +296,7 @@ class Bench {
         }
       dut_->release_valid = valid;
       dut_->eval();
-      score.check((dut_->release_ready & valid) == valid, "release of head %d not granted at once", head);
+      score.check((dut_->release_ready & valid) == valid, "release of head %d not taken at once", head);
       edge();
     }
     outstanding_[head] -= 2;
@@ -306,7 +317,7 @@ class Bench {
         set_bits(dut_->release_copies, 4 * cycle, 4, 1);
       }
       dut_->eval();
-      if (cycle < 3) score.check(dut_->release_ready == (1u << cycle), "release %d of head %d not granted at once", cycle, head);
+      if (cycle < 3) score.check(dut_->release_ready & (1u << cycle), "release %d of head %d not taken at once", cycle, head);
       edge();
     }
     clear_inputs();
@@ -447,7 +458,7 @@ class Bench {
       }
       dut_->eval();
       for (int port = 0; port < kPorts; port++)
-        if (dut_->abort_ready & (1u << port)) {
+        if (dut_->abort_ready & valid & (1u << port)) {
           for (int cell : chains[offered[port]]) owner_[cell] = Owner::kReclaim;
           offered[port] = -1;
         }
@@ -621,11 +632,11 @@ class Bench {
         admitted = true;
         outstanding_[head] = 1;
         admit_order_.push_back(head);
-      } else if (valid && dut_->abort_ready == 0) {
+      } else if (grant_stalled()) {
         blocked = true;
       }
       for (int port = 0; port < kPorts; port++)
-        if (dut_->abort_ready & (1u << port)) {
+        if (dut_->abort_ready & valid & (1u << port)) {
           for (int cell : aborts[offered[port]]) owner_[cell] = Owner::kReclaim;
           offered[port] = -1;
         }
@@ -680,7 +691,7 @@ class Bench {
       set_bits(dut_->abort_head, 12 * port, 12, cell);
       set_bits(dut_->abort_cells, 5 * port, 5, 1);
       dut_->eval();
-      score.check(dut_->abort_ready == (1u << port), "abort not granted at once after the reset");
+      score.check(dut_->abort_ready & (1u << port), "abort not taken at once after the reset");
       edge();
     }
     clear_inputs();
@@ -713,23 +724,58 @@ class Bench {
       reference_.returned_total[port] += returned;
     }
 
+    // Requests offered at the ports wait in one holding register per requester, so the
+    // grants are taken from the arbiter and the payloads from the bench's copy of those registers.
+    uint32_t grants = dut_->rootp->refcount_manager__DOT__grants;
+    std::array<int, kRequesters> offered_head{}, offered_cells{};
+    uint32_t offered = dut_->release_valid | uint32_t(dut_->abort_valid) << kPorts |
+                       uint32_t(dut_->miss_valid) << (2 * kPorts);
+    uint32_t open = dut_->release_ready | uint32_t(dut_->abort_ready) << kPorts |
+                    uint32_t(dut_->miss_ready) << (2 * kPorts);
+    for (int port = 0; port < kPorts; port++) {
+      offered_head[port] = int(get_bits(dut_->release_head, 12 * port, 12));
+      offered_cells[port] = int(get_bits(dut_->release_cells, 5 * port, 5));
+      offered_head[kPorts + port] = int(get_bits(dut_->abort_head, 12 * port, 12));
+      offered_cells[kPorts + port] = int(get_bits(dut_->abort_cells, 5 * port, 5));
+    }
+    offered_head[2 * kPorts] = dut_->miss_head;
+    offered_cells[2 * kPorts] = dut_->miss_cells;
+
+    // check each ready against its holding register, and each grant against a held request
+    uint32_t holding = 0;
+    for (int index = 0; index < kRequesters; index++)
+      if (held_[index].valid) holding |= 1u << index;
+    score.check(open == (~holding & ((1u << kRequesters) - 1)), "ready %05x with requests %05x held at cycle %llu",
+                open, holding, (unsigned long long)cycle_);
+    score.check((grants & ~holding) == 0, "grant %05x with requests %05x held", grants, holding);
+    score.check(__builtin_popcount(grants) + dut_->admit_ready <= 1, "%d refcount requests granted in one cycle",
+                __builtin_popcount(grants) + dut_->admit_ready);
+    for (int index = 0; index < kRequesters; index++) {
+      if (held_[index].valid) held_wait_[index]++;
+      if (grants & (1u << index)) {
+        longest_hold_ = std::max(longest_hold_, held_wait_[index]);
+        held_wait_[index] = 0;
+      }
+    }
+
     // every grant but an ADMIT with copies needs room for it and for all requests in flight
     int in_flight = int(reference_.operations.size());
     int fullest = int(std::max(reference_.unadmitted.size(), reference_.released.size()));
-    bool needs_credit = dut_->release_ready || dut_->abort_ready || dut_->miss_ready ||
-                        (dut_->admit_ready && dut_->admit_copies == 0);
+    bool needs_credit = grants != 0 || (dut_->admit_ready && dut_->admit_copies == 0);
     if (needs_credit) {
       score.check(fullest + in_flight < kReclaimChains, "a request granted with %d chains queued and %d in flight",
                   fullest, in_flight);
       if (fullest + in_flight == kReclaimChains - 1) credit_edges_++;
     }
 
-    // and a waiting request is held back only by the credit
-    bool waiting = dut_->release_valid || dut_->abort_valid || dut_->miss_valid || dut_->admit_valid;
-    bool granted = dut_->release_ready || dut_->abort_ready || dut_->miss_ready || dut_->admit_ready;
-    if (waiting && !granted) {
-      score.check(!(dut_->admit_valid && dut_->admit_copies != 0), "an ADMIT with copies was held back");
+    // and a held request is held back only by an ADMIT or the credit
+    stalled_ = holding != 0 && grants == 0 && !dut_->admit_ready;
+    if (stalled_)
       score.check(fullest + in_flight >= kReclaimChains, "a request held back with %d chains queued and %d in flight",
+                  fullest, in_flight);
+    if (dut_->admit_valid && !dut_->admit_ready) {
+      score.check(dut_->admit_copies == 0, "an ADMIT with copies was held back");
+      score.check(fullest + in_flight >= kReclaimChains, "an ADMIT held back with %d chains queued and %d in flight",
                   fullest, in_flight);
     }
 
@@ -743,23 +789,29 @@ class Bench {
       reference_.counts[head] = copies;
       start(head, dut_->admit_cells, false, 0, 0, copies == 0);
     }
-    for (int port = 0; port < kPorts; port++) {
-      if (dut_->release_ready & (1u << port)) {
-        int head = int(get_bits(dut_->release_head, 12 * port, 12));
-        int cells = int(get_bits(dut_->release_cells, 5 * port, 5));
-        int amount = int(get_bits(dut_->release_copies, 4 * port, 4));
-        int& count = reference_.counts[head];
-        score.check(count >= amount, "release of %d copies of head %d with %d left", amount, head, count);
-        count -= amount;
-        reference_.released_total[port] += amount * cells;
-        start(head, cells, true, port, amount * cells, count == 0);
-        if (count == 0) reference_.counts.erase(head);
+    for (int index = 0; index < kRequesters; index++) {
+      if (!(grants & (1u << index)) || !held_[index].valid) continue;
+      Request request = held_[index];
+      held_[index] = Request{};
+      if (index < kPorts) {
+        int& count = reference_.counts[request.head];
+        score.check(count >= request.amount, "release of %d copies of head %d with %d left", request.amount,
+                    request.head, count);
+        count -= request.amount;
+        reference_.released_total[index] += request.amount * request.cells;
+        start(request.head, request.cells, true, index, request.amount * request.cells, count == 0);
+        if (count == 0) reference_.counts.erase(request.head);
+      } else {
+        start(request.head, request.cells, false, 0, 0, true);
       }
-      if (dut_->abort_ready & (1u << port))
-        start(int(get_bits(dut_->abort_head, 12 * port, 12)), int(get_bits(dut_->abort_cells, 5 * port, 5)),
-              false, 0, 0, true);
     }
-    if (dut_->miss_ready) start(dut_->miss_head, dut_->miss_cells, false, 0, 0, true);
+
+    // requests taken at this edge
+    for (int index = 0; index < kRequesters; index++)
+      if (offered & open & (1u << index)) {
+        int amount = index < kPorts ? int(get_bits(dut_->release_copies, 4 * index, 4)) : 0;
+        held_[index] = Request{true, offered_head[index], offered_cells[index], amount};
+      }
 
     // walker step on the state of this cycle
     std::array<int, kPorts> charge{};
@@ -799,6 +851,10 @@ class Bench {
   }
 
   Reference reference_;
+  std::array<Request, kRequesters> held_{};
+  std::array<int, kRequesters> held_wait_{};
+  int longest_hold_ = 0;
+  bool stalled_ = false;
   long observed_ = 0;
   long credit_edges_ = 0;
 
@@ -810,6 +866,8 @@ class Bench {
 
   bool quiet() const {
     if (!lookup_.empty() || admit_.valid || miss_.valid || !admit_order_.empty()) return false;
+    for (const Request& request : held_)
+      if (request.valid) return false;
     for (const Parser& parser : parsers_)
       if (parser.state != Parser::State::kIdle) return false;
     for (const Port& port : ports_)
@@ -837,6 +895,9 @@ class Bench {
     admit_order_.clear();
     admit_ = Request{};
     miss_ = Request{};
+    held_.fill(Request{});
+    held_wait_.fill(0);
+    stalled_ = false;
   }
 
   void edge() {
@@ -1094,21 +1155,16 @@ class Bench {
       }
     }
 
-    // refcount requests
-    uint32_t granted = __builtin_popcount(dut_->release_ready) + __builtin_popcount(dut_->abort_ready) +
-                       dut_->miss_ready + dut_->admit_ready;
-    score.check(granted <= 1, "%u refcount requests granted in one cycle", granted);
-    score.check((dut_->release_ready & ~dut_->release_valid & 0xFF) == 0, "release_ready without release_valid");
-    score.check((dut_->abort_ready & ~dut_->abort_valid & 0xFF) == 0, "abort_ready without abort_valid");
+    // refcount requests taken into their holding registers
     for (int index = 0; index < kPorts; index++) {
       Parser& parser = parsers_[index];
-      if (parser.state == Parser::State::kAborting && (dut_->abort_ready & (1u << index))) {
+      if ((dut_->abort_valid & dut_->abort_ready) & (1u << index)) {
         for (int cell : parser.chain) owner_[cell] = Owner::kReclaim;
         aborted_++;
         parser = Parser{};
       }
       Port& port = ports_[index];
-      if (port.release.valid && (dut_->release_ready & (1u << index))) {
+      if ((dut_->release_valid & dut_->release_ready) & (1u << index)) {
         int head = port.release.head;
         outstanding_[head] -= port.release.amount;
         released_copies_ += port.release.amount;
@@ -1122,7 +1178,7 @@ class Bench {
         reader.link_due = cycle_ + kLinkLatency;
       }
     }
-    if (miss_.valid && dut_->miss_ready) {
+    if (dut_->miss_valid && dut_->miss_ready) {
       free_packet(miss_.head);
       miss_ = Request{};
     }
@@ -1235,9 +1291,9 @@ int main(int argc, char** argv) {
   bench.score.check(drained, "random traffic did not drain");
   bench.check_counts_zero();
   bench.score.check(bench.reference().priority_cases > 0, "the walker never chose between both queues");
-  std::snprintf(summary, sizeof summary, "(%ld unadmitted and %ld released chains walked, %ld choices)",
+  std::snprintf(summary, sizeof summary, "(%ld unadmitted and %ld released chains walked, %ld choices, %d cycles held)",
                 bench.reference().walked_unadmitted, bench.reference().walked_released,
-                bench.reference().priority_cases);
+                bench.reference().priority_cases, bench.longest_hold());
   bench.score.end(summary);
 
   bench.score.begin("empty free list");
