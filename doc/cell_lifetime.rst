@@ -95,7 +95,11 @@ Ingress
 The parsers share one ALLOC per cycle in round-robin order. The free list
 shows its head cell in a register. The granted parser takes that cell at the
 end of the cycle and writes it into the link entry of its previous cell through
-port A in the same cycle. The head cell of a frame has no link write.
+port A in the same cycle. The head cell of a frame has no link write. The
+RTL registers the request before the grant and the answer after it, and writes
+the link in the cycle of the answer (Cell buffer and refcount manager, section
+Departures from the Cell Lifetime Protocol). The order of ALLOCs and their
+links is the same.
 
 A cell that the walker pushes in cycle *w* can be popped from cycle *w* + 2 on.
 The free list reloads its head register from the EBR, and a read at the edge
@@ -355,17 +359,22 @@ of a walker push.
 Model                States    Time       Run
 ===================  ========  =========  =====================================
 cell_lifetime        731,726   31 s       ``make model`` at da06132, 15 threads
-refcount_pipeline    527,856   35 s       ``make model`` at da06132, 15 threads
+refcount_pipeline    990,349   214 s      ``make model`` at 1730572, load about 18
 ===================  ========  =========  =====================================
 
 The whole target, with the eight verifiers generated and compiled, took
-3 min 6 s, and ``make -j`` shortens it. Before the models followed the link
+3 min 6 s at da06132, and ``make -j`` shortens it. At 1730572 it took
+6 min 49 s on a machine with a load of about 18 on its 15 cores, where the
+message model took 39 s. The holding registers of the refcount requests
+nearly double the states of the pipeline model (527,856 at da06132), so its
+run is the closest to the five-minute limit. Before the models followed the link
 rule above, the same machine gave 725,962 states in 33 s and 478,543 states in
 46 s at b8ce0a5, while other runs shared it. The link rule adds 1 % to the
 message model and 10 % to the pipeline model.
 
-The longest drain in the pipeline model is 16 cycles. With the drain limit set
-to 15 the run fails, and with 16 it passes (at da06132).
+The longest drain in the pipeline model is 17 cycles, one more than before the
+holding registers. With the drain limit set to 16 the run fails, and with 17 it
+passes (at 1730572).
 
 A separate run of the pipeline model at da06132, with assertions added that no
 RELEASE in MOD finds the ADMIT of its own packet in WR or RET, passed with

@@ -140,7 +140,7 @@ Port                           Direction  Meaning
 ``alloc_previous[p]``          in         the parser's last cell
 ``alloc_ready[p]``             out        the request of parser ``p`` is answered in this cycle
 ``alloc_cell``                 out        the cell handed out, valid with ``alloc_ready`` and no ``alloc_empty``
-``alloc_empty``                out        the free list has no cell for this cycle, and every request is refused
+``alloc_empty``                out        the answer of this cycle is a refusal, because the free list had no cell
 ``admit_valid``                in         dispatch admits ``admit_head`` with ``admit_copies`` (0 to 32)
 ``admit_head``                 in         head cell of the packet
 ``admit_cells``                in         length of its chain, 1 to 24 cells
@@ -169,7 +169,7 @@ Port                           Direction  Meaning
 ``link_response_next``         out        the next cell of the chain
 =============================  =========  ===========================================================================
 
-Every request port is a valid/ready handshake, and a requester must hold its request and payload until it sees ``ready``. For ``admit``, ``alloc`` and ``link`` the ready is the grant of that cycle, so the requester must keep its payload on a flip-flop output. For ``release``, ``abort`` and ``miss`` the ready comes from a flip-flop that is high while the requester's holding register is empty, and the payload is taken into that register at the handshake. Such a requester is free after the handshake, before its request is granted.
+Every request port is a valid/ready handshake, and a requester must hold its request and payload until it sees ``ready``. Every ready but ``admit_ready`` comes from a flip-flop, so no requester outside the manager waits on an arbiter in the cycle of its offer. For ``release``, ``abort``, ``miss`` and ``link`` the ready is high while the requester's holding register is empty, and the payload is taken into that register at the handshake. Such a requester is free after the handshake, before its request is granted. ``alloc_ready`` is the answer to a request that the manager registered and granted earlier, so a parser must keep ``alloc_first`` and ``alloc_previous`` until then. ``admit_ready`` is the grant of that cycle, and dispatch must keep its payload on a flip-flop output.
 
 Refcount pipeline
 ~~~~~~~~~~~~~~~~~
@@ -208,9 +208,9 @@ The charge of a release is returned on ``charge_return`` of its port: one cycle 
 ALLOC and link reads
 ~~~~~~~~~~~~~~~~~~~~
 
-ALLOC is served round-robin among the parsers, one cell per cycle. The cell is the head of the free list and is valid in the cycle of ``alloc_ready``. While the list holds no cell that can be popped, ``alloc_empty`` is high and every parser that asks gets ``alloc_ready`` at once with no cell, so that it drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so ``alloc_empty`` can be high for one cycle while ``free_cells`` is 1. The link of ``alloc_previous`` is written one cycle after the grant.
+ALLOC is served round-robin among the parsers, one cell per cycle. The manager registers ``alloc_valid`` and ``alloc_first`` every cycle, and the arbiter grants from those registers. The granted cell is popped from the free list at the grant, and ``alloc_ready``, ``alloc_cell`` and ``alloc_empty`` are registered, so a request raised in cycle ``a`` is answered in cycle ``a + 2`` at the earliest. The request that is answered in a cycle is masked from the arbiter and from the register in that cycle, because the parser drops it at that edge. A parser that keeps asking waits for one registration, at most seven grants of other parsers and the answer, so it is answered by cycle ``a + 9``. While the list holds no cell that can be popped, every registered request is refused in the same cycle and answered with ``alloc_empty`` high and no cell, so that the parser drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so a refusal can be answered while ``free_cells`` is 1. The link of ``alloc_previous`` is written in the cycle of the answer, one cycle after the grant.
 
-The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. The readers are served round-robin, one read per cycle, and the answer comes two cycles after ``link_ready``. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser asks for a linked cell and a cell can be popped. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
+The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. Each reader has one holding register, as the refcount requests have, and ``link_ready`` is high while it is empty. The held reads are served round-robin, one per cycle, and the answer comes two cycles after the grant, so three cycles after the handshake at the earliest. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser is granted a linked cell. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -223,7 +223,7 @@ releases, aborts and the lookup in one cycle                  each is taken into
 two releases of one head granted in adjacent cycles           the second takes its count from the WR stage
 two releases of one head granted two cycles apart             the second takes the count written in the previous cycle
 ALLOC by several parsers                                      one is served per cycle, round-robin from the last grant
-ALLOC by several parsers while the list is empty              every one is refused in the same cycle
+ALLOC by several parsers while the list is empty              every registered request is refused in the same cycle
 ALLOC while the walker pushes                                 both, the pushed cell can be handed out two cycles later
 link read and ALLOC link write in one cycle                   the write goes first, the reader waits
 walker read and ALLOC link write of one cell in one cycle     undefined, and the simulation stops with an error
@@ -245,7 +245,8 @@ The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount 
 
 * The protocol's GRANT stage both grants and addresses the table. Here the grant and the payloads are registered first (GRANT and READ), because the 17-way arbiter, the 17:1 multiplexer and the route to the EBR do not fit one cycle at 120 MHz. An ADMIT therefore retires at the end of ``t + 3`` instead of ``t + 2``, the credit counts the extra stage, and the bypass distances are those of the protocol.
 * A release, abort or miss is taken into a holding register and granted from there, at least one cycle after the handshake, instead of being granted in the cycle of its offer. The requester is free from the handshake on. This cuts the loop from a reader's or parser's request through the arbiter and back to the parsers and the lookup, which was the slowest path of the whole design.
-* The ALLOC link write lands one cycle after the grant instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
+* ALLOC requests are registered before the arbiter, and the answer is registered after it, so a parser gets its cell two cycles after its request at the earliest instead of in the cycle of the request. The link read of a reader waits in a holding register in the same way. This cuts the paths from one parser's request through the ALLOC arbiter to another parser, and from a parser's request through the link arbiter to the readers.
+* The ALLOC link write lands one cycle after the grant, in the cycle of the answer, instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
 * The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
 * An ADMIT with copies is granted without reclaim credit, because it cannot end a chain. This removes a wait of the protocol and adds none.
 
@@ -275,7 +276,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty, that the arbiter grants only held requests and at most one refcount request in a cycle, that ALLOC hands out at most one cell in a cycle, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
+Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty, that the arbiter grants only held requests and at most one refcount request in a cycle, that the link reads are held and answered in the same way, that ALLOC hands out at most one cell in a cycle and answers every request in its third to ninth cycle, and every registered request at once while the list is empty, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 

@@ -460,49 +460,81 @@ module refcount_manager
       charge_return[port] <= reset ? '0 : returned;
     end
 
-  // ALLOC
+  // ALLOC, requests registered, one grant per cycle, answers from flops two cycles on
+  logic [PORTS-1:0] alloc_asking;
+  logic [PORTS-1:0] alloc_asking_first;
+  logic [PORTS-1:0] alloc_answer;
   logic [PORTS-1:0] alloc_grant;
+  logic [PORTS-1:0] alloc_refused;
+  logic alloc_linked;
+
+  // Mask the parser that is answered in this cycle, because its request ends at this edge.
+  always_ff @(posedge clock) begin
+    alloc_asking <= alloc_valid & ~alloc_answer;
+    alloc_asking_first <= alloc_first;
+    if (reset) alloc_asking <= '0;
+  end
 
   buffer_arbiter #(.REQUESTERS(PORTS)) alloc_arbiter (
-    .clock, .reset, .request(alloc_valid), .enable(ready && free_poppable), .grant(alloc_grant));
+    .clock, .reset, .request(alloc_asking & ~alloc_answer), .enable(ready && free_poppable),
+    .grant(alloc_grant));
 
-  // answer every request at once while the list is empty, so that the parser drops its frame
-  assign alloc_ready = alloc_grant | (alloc_valid & {PORTS{alloc_empty}});
-  assign alloc_cell = free_head;
-  assign alloc_empty = ready && !free_poppable;
+  // refuse every request at once while the list is empty, so that the parser drops its frame
+  assign alloc_refused = alloc_asking & ~alloc_answer & {PORTS{ready && !free_poppable}};
   assign free_pop = alloc_grant != '0;
+  assign alloc_linked = (alloc_grant & ~alloc_asking_first) != '0;
 
-  // Write the link one cycle after the grant, to keep the arbiter off the EBR address.
-  // Nothing reads the link of a cell in reception that early.
+  always_ff @(posedge clock) begin
+    alloc_answer <= alloc_grant | alloc_refused;
+    alloc_empty <= alloc_refused != '0;
+    alloc_cell <= free_head;
+    if (reset) alloc_answer <= '0;
+  end
+
+  assign alloc_ready = alloc_answer;
+
+  // Write the link in the cycle of the answer, one cycle after the grant. Nothing reads the
+  // link of a cell in reception that early.
   always_ff @(posedge clock) begin
     cell_t previous;
     previous = '0;
     for (int port = 0; port < PORTS; port++)
       previous = previous | (alloc_previous[port] & {CELL_BITS{alloc_grant[port]}});
-    link_write_enable <= (alloc_grant & ~alloc_first) != '0;
+    link_write_enable <= alloc_linked;
     link_write_address <= previous;
     link_write_data <= free_head;
     if (reset) link_write_enable <= 1'b0;
   end
 
-  // link reads for the readers, grant and cell registered before the table read
+  // link reads for the readers, one held request per reader
+  logic [PORTS-1:0] link_held;
+  logic [PORTS-1:0] link_open;
+  logic [PORTS-1:0] link_held_next;
   logic [PORTS-1:0] link_grant;
   logic [PORTS-1:0] link_selected;
-  cell_t [PORTS-1:0] link_captured;
-  logic link_write_coming;
+  cell_t [PORTS-1:0] link_held_cell;
 
-  // Give port A to the ALLOC link write. A reader is held back in every cycle in which a
-  // parser asks for a linked cell, because the write lands in the cycle of the read.
-  assign link_write_coming = free_poppable && (alloc_valid & ~alloc_first) != '0;
+  assign link_ready = link_open;
+  assign link_held_next = (link_held & ~link_grant) | (link_valid & link_open);
 
+  always_ff @(posedge clock) begin
+    for (int port = 0; port < PORTS; port++)
+      if (link_valid[port] && link_open[port]) link_held_cell[port] <= link_cell[port];
+    link_held <= link_held_next;
+    link_open <= ~link_held_next & {PORTS{ready_next}};
+    if (reset) begin
+      link_held <= '0;
+      link_open <= '0;
+    end
+  end
+
+  // Give port A to the ALLOC link write. No reader is granted together with an ALLOC of a
+  // linked cell, because both land on port A in the next cycle.
   buffer_arbiter #(.REQUESTERS(PORTS)) link_arbiter (
-    .clock, .reset, .request(link_valid), .enable(ready && !link_write_coming), .grant(link_grant));
-
-  assign link_ready = link_grant;
+    .clock, .reset, .request(link_held), .enable(ready && !alloc_linked), .grant(link_grant));
 
   always_ff @(posedge clock) begin
     link_selected <= link_grant;
-    link_captured <= link_cell;
     link_response_valid <= link_selected;
     if (reset) begin
       link_selected <= '0;
@@ -513,7 +545,7 @@ module refcount_manager
   always_comb begin
     reader_read_address = '0;
     for (int port = 0; port < PORTS; port++)
-      reader_read_address = reader_read_address | (link_captured[port] & {CELL_BITS{link_selected[port]}});
+      reader_read_address = reader_read_address | (link_held_cell[port] & {CELL_BITS{link_selected[port]}});
   end
 
   assign link_response_next = reader_read_data;

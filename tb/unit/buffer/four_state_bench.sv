@@ -152,12 +152,14 @@ module four_state_bench;
     wait (ready === 1'b1);
     @(negedge clock);
     alloc_valid[3] = 1'b1;
-    @(negedge clock);
+    while (alloc_ready[3] !== 1'b1) @(negedge clock);
     cell_number = alloc_cell;
+    @(negedge clock);
     alloc_valid[3] = 1'b0;
     abort_valid[3] = 1'b1;
     abort_head[3] = cell_number;
     abort_cells[3] = 5'd1;
+    while (abort_ready[3] !== 1'b1) @(negedge clock);
     @(negedge clock);
     abort_valid[3] = 1'b0;
 

@@ -26,6 +26,8 @@ constexpr int kGroupSlots = 8;
 constexpr int kLegsMax = 32;
 constexpr int kNoCell = -1;
 constexpr int kLinkLatency = 2;
+// one cycle to register the request, seven grants ahead of it and one to answer
+constexpr int kAllocWaitLimit = 9;
 constexpr int kReclaimChains = 16;
 constexpr int kRequesters = 2 * kPorts + 1;
 
@@ -44,6 +46,8 @@ struct Parser {
   std::vector<int> chain;
   int target = 0;
   bool want = false;
+  bool asking = false;
+  int waited = 0;
 };
 
 struct Packet {
@@ -208,7 +212,7 @@ class Bench {
   // take every cell once through one parser, then abort them all as one-cell chains
   void count_free_list() {
     std::set<int> seen;
-    for (int cycle = 0; cycle < 3 * kCells && int(seen.size()) < kCells; cycle++) {
+    for (int cycle = 0; cycle < 4 * kCells && int(seen.size()) < kCells; cycle++) {
       clear_inputs();
       dut_->alloc_valid = 1;
       dut_->eval();
@@ -219,13 +223,20 @@ class Bench {
       }
       edge();
     }
-    clear_inputs();
-    dut_->alloc_valid = 1;
-    dut_->eval();
     score.check(int(seen.size()) == kCells, "only %zu distinct cells on the free list", seen.size());
-    score.check(dut_->alloc_empty && dut_->alloc_ready == 1, "free list not empty after taking every cell");
+    bool refused = false;
+    for (int cycle = 0; cycle < kAllocWaitLimit && !refused; cycle++) {
+      clear_inputs();
+      dut_->alloc_valid = 1;
+      dut_->eval();
+      if (dut_->alloc_ready & 1) {
+        score.check(dut_->alloc_empty, "cell %d handed out after every cell was taken", dut_->alloc_cell);
+        refused = true;
+      }
+      edge();
+    }
+    score.check(refused, "free list not empty after taking every cell");
     score.check(dut_->free_cells == 0, "free_cells %d with every cell taken", dut_->free_cells);
-    edge();
 
     // return them all through the abort ports
     std::deque<int> pending(seen.begin(), seen.end());
@@ -267,6 +278,7 @@ class Bench {
   const Reference& reference() const { return reference_; }
   long credit_edges() const { return credit_edges_; }
   int longest_hold() const { return longest_hold_; }
+  int longest_alloc() const { return longest_alloc_; }
 
   // held requests and no grant in this cycle, which only the credit or an ADMIT may cause
   bool grant_stalled() {
@@ -328,11 +340,11 @@ class Bench {
   // read a chain through the link port and compare it
   void check_links(const std::vector<int>& chain) {
     for (size_t index = 0; index + 1 < chain.size(); index++) {
-      bool granted = false;
+      bool taken = false, granted = false;
       uint64_t due = 0;
       for (int cycle = 0; cycle < 40; cycle++) {
         clear_inputs();
-        if (!granted) {
+        if (!taken) {
           dut_->link_valid = 1;
           set_bits(dut_->link_cell, 0, 12, chain[index]);
         }
@@ -344,10 +356,11 @@ class Bench {
           edge();
           break;
         }
-        if (!granted && (dut_->link_ready & 1)) {
+        if (taken && !granted && (dut_->rootp->refcount_manager__DOT__link_grant & 1)) {
           granted = true;
           due = cycle_ + kLinkLatency;
         }
+        if (!taken && (dut_->link_ready & 1)) taken = true;
         edge();
       }
       score.check(granted, "link read of cell %d never granted", chain[index]);
@@ -372,25 +385,22 @@ class Bench {
     for (int cell : chain) owner_[cell] = Owner::kReclaim;
   }
 
-  // take a free cell through parser 1 once one can be popped
+  // take a free cell through parser 1, asking again after each refusal
   int take_when_free(int previous) {
     for (int cycle = 0; cycle < 100; cycle++) {
       clear_inputs();
+      dut_->alloc_valid = 2;
+      set_bits(dut_->alloc_first, 1, 1, previous < 0);
+      set_bits(dut_->alloc_previous, 12, 12, previous < 0 ? 0 : previous);
       dut_->eval();
-      if (!dut_->alloc_empty) {
-        dut_->alloc_valid = 2;
-        set_bits(dut_->alloc_first, 1, 1, previous < 0);
-        set_bits(dut_->alloc_previous, 12, 12, previous < 0 ? 0 : previous);
-        dut_->eval();
-        if (dut_->alloc_ready & 2) {
-          int cell = dut_->alloc_cell;
-          score.check(owner_[cell] == Owner::kReclaim || owner_[cell] == Owner::kFree,
-                      "cell %d allocated while in use", cell);
-          owner_[cell] = Owner::kPacket;
-          edge();
-          clear_inputs();
-          return cell;
-        }
+      if ((dut_->alloc_ready & 2) && !dut_->alloc_empty) {
+        int cell = dut_->alloc_cell;
+        score.check(owner_[cell] == Owner::kReclaim || owner_[cell] == Owner::kFree,
+                    "cell %d allocated while in use", cell);
+        owner_[cell] = Owner::kPacket;
+        edge();
+        clear_inputs();
+        return cell;
       }
       edge();
     }
@@ -532,21 +542,21 @@ class Bench {
       int victim = int(random_() % kPorts);
       std::vector<std::vector<int>> chains(kPorts);
       std::array<int, kPorts> target;
+      std::array<bool, kPorts> asking{};
       for (int port = 0; port < kPorts; port++) target[port] = 1 + int(random_() % kFrameCellsMax);
-      target[victim] = std::max(target[victim], 2);
-      bool abort_offered = false, abort_done = false;
-      for (int cycle = 0; cycle < 400 && !abort_done; cycle++) {
+      target[victim] = std::max(target[victim], 2) / 2 + 1;
+      bool abort_done = false;
+      for (int cycle = 0; cycle < 400 && (!abort_done || busy_asking(asking)); cycle++) {
         clear_inputs();
         uint32_t valid = 0;
         for (int port = 0; port < kPorts; port++) {
-          if (port == victim && abort_offered) continue;
-          if (int(chains[port].size()) < target[port]) {
+          if (asking[port] || (!abort_done && int(chains[port].size()) < target[port])) {
             valid |= 1u << port;
             set_bits(dut_->alloc_first, port, 1, chains[port].empty());
             set_bits(dut_->alloc_previous, 12 * port, 12, chains[port].empty() ? 0 : chains[port].back());
           }
         }
-        if (!abort_offered && int(chains[victim].size()) == target[victim] / 2 + 1) abort_offered = true;
+        bool abort_offered = !abort_done && int(chains[victim].size()) == target[victim] && !asking[victim];
         if (abort_offered) {
           dut_->abort_valid = 1u << victim;
           set_bits(dut_->abort_head, 12 * victim, 12, chains[victim].front());
@@ -554,14 +564,16 @@ class Bench {
         }
         dut_->alloc_valid = valid;
         dut_->eval();
-        for (int port = 0; port < kPorts; port++)
-          if ((dut_->alloc_ready & (1u << port)) && !dut_->alloc_empty) {
+        for (int port = 0; port < kPorts; port++) {
+          asking[port] = (valid & ~dut_->alloc_ready) & (1u << port);
+          if ((valid & dut_->alloc_ready & (1u << port)) && !dut_->alloc_empty) {
             int cell = dut_->alloc_cell;
             score.check(owner_[cell] == Owner::kFree || owner_[cell] == Owner::kReclaim,
                         "cell %d allocated while in use", cell);
             owner_[cell] = Owner::kFrame;
             chains[port].push_back(cell);
           }
+        }
         if (abort_offered && (dut_->abort_ready & (1u << victim))) abort_done = true;
         edge();
       }
@@ -677,26 +689,43 @@ class Bench {
   void reset_mid_traffic() {
     run(3000 + int(random_() % 2000));
     reset();
-    clear_inputs();
-    dut_->alloc_valid = 0xFF;
-    dut_->eval();
-    score.check(dut_->ready && !dut_->alloc_empty && __builtin_popcount(dut_->alloc_ready) == 1,
-                "no cell handed out in the first ready cycle");
-    int cell = dut_->alloc_cell;
-    int port = __builtin_ctz(dut_->alloc_ready | 0x100);
-    edge();
-    clear_inputs();
-    if (port < kPorts) {
-      dut_->abort_valid = 1u << port;
-      set_bits(dut_->abort_head, 12 * port, 12, cell);
-      set_bits(dut_->abort_cells, 5 * port, 5, 1);
+
+    // every parser asks from the first ready cycle and keeps asking until it has a cell
+    std::array<int, kPorts> cells;
+    cells.fill(kNoCell);
+    uint32_t asking = 0xFF;
+    for (int cycle = 0; cycle < 2 + kAllocWaitLimit && asking; cycle++) {
+      clear_inputs();
+      dut_->alloc_valid = asking;
       dut_->eval();
-      score.check(dut_->abort_ready & (1u << port), "abort not taken at once after the reset");
+      uint32_t answered = dut_->alloc_ready & asking;
+      if (cycle < 2)
+        score.check(dut_->ready && answered == 0, "ALLOC answered %d cycles after the first ready cycle", cycle);
+      if (cycle == 2)
+        score.check(!dut_->alloc_empty && __builtin_popcount(answered) == 1,
+                    "no cell handed out two cycles after the first ready cycle");
+      if (answered && !dut_->alloc_empty) cells[__builtin_ctz(answered)] = dut_->alloc_cell;
+      asking &= ~answered;
       edge();
     }
+    score.check(asking == 0, "requests %02x not answered after the reset", asking);
+
+    // give the cells back through the parsers' abort ports
     clear_inputs();
-    for (int cycle = 0; cycle < 20; cycle++) edge();
-    score.check(dut_->free_cells == kCells, "free_cells %d after the abort", dut_->free_cells);
+    uint32_t aborting = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (cells[port] != kNoCell) {
+        aborting |= 1u << port;
+        set_bits(dut_->abort_head, 12 * port, 12, cells[port]);
+        set_bits(dut_->abort_cells, 5 * port, 5, 1);
+      }
+    dut_->abort_valid = aborting;
+    dut_->eval();
+    score.check((dut_->abort_ready & aborting) == aborting, "aborts not taken at once after the reset");
+    edge();
+    clear_inputs();
+    for (int cycle = 0; cycle < 40; cycle++) edge();
+    score.check(dut_->free_cells == kCells, "free_cells %d after the aborts", dut_->free_cells);
   }
 
   // a frame that asks while the free list is empty sees alloc_empty
@@ -845,7 +874,7 @@ class Bench {
         charge[operation.chain.port] += operation.chain.charge;
     }
 
-    int pops = dut_->alloc_empty ? 0 : __builtin_popcount(dut_->alloc_ready);
+    int pops = __builtin_popcount(dut_->rootp->refcount_manager__DOT__alloc_grant);
     reference_.free_count += (push ? 1 : 0) - pops;
     reference_.charge = charge;
   }
@@ -854,9 +883,16 @@ class Bench {
   std::array<Request, kRequesters> held_{};
   std::array<int, kRequesters> held_wait_{};
   int longest_hold_ = 0;
+  int longest_alloc_ = 0;
   bool stalled_ = false;
   long observed_ = 0;
   long credit_edges_ = 0;
+
+  bool busy_asking(const std::array<bool, kPorts>& asking) const {
+    for (bool waiting : asking)
+      if (waiting) return true;
+    return false;
+  }
 
   bool busy_offers(const std::array<int, kPorts>& offered) const {
     for (int cell : offered)
@@ -971,7 +1007,8 @@ class Bench {
   void plan() {
     for (int index = 0; index < kPorts; index++) {
       Parser& parser = parsers_[index];
-      parser.want = false;
+      parser.want = parser.asking;
+      if (parser.asking) continue;
       if (parser.state == Parser::State::kIdle && traffic && random_percent(mix.start_percent)) {
         parser.target = 1 + int(random_() % kFrameCellsMax);
         parser.want = true;
@@ -1088,6 +1125,8 @@ class Bench {
       if (reader.busy && reader.link_pending && !reader.link_asked) {
         link |= 1u << index;
         set_bits(dut_->link_cell, 12 * index, 12, packets_[reader.head].chain[reader.index]);
+      } else {
+        set_bits(dut_->link_cell, 12 * index, 12, random_() % kCells);
       }
     }
     dut_->alloc_valid = alloc;
@@ -1105,6 +1144,8 @@ class Bench {
       dut_->miss_valid = 1;
       dut_->miss_head = miss_.head;
       dut_->miss_cells = miss_.cells;
+    } else {
+      dut_->miss_head = random_() % kCells;
     }
   }
 
@@ -1128,19 +1169,33 @@ class Bench {
       }
     }
 
-    // ALLOC
+    // ALLOC, answered from the third cycle of a request on, and all at once while the list is empty
     uint32_t alloc_ready = dut_->alloc_ready;
+    uint32_t long_waiting = 0;
+    for (int index = 0; index < kPorts; index++)
+      if (parsers_[index].want && parsers_[index].waited >= 2) long_waiting |= 1u << index;
     score.check((alloc_ready & ~dut_->alloc_valid & 0xFF) == 0, "alloc_ready without alloc_valid");
+    score.check((alloc_ready & ~long_waiting) == 0, "ALLOC answered %02x before its third cycle (waiting %02x)",
+                alloc_ready, long_waiting);
     if (dut_->alloc_empty) {
-      score.check(alloc_ready == (dut_->alloc_valid & 0xFFu), "a request not answered while the list is empty");
+      score.check(alloc_ready == long_waiting, "requests %02x not all refused while the list is empty, answered %02x",
+                  long_waiting, alloc_ready);
     } else {
       score.check(__builtin_popcount(alloc_ready) <= 1, "two cells handed out in one cycle");
-      score.check(dut_->alloc_valid == 0 || alloc_ready != 0, "cells asked for and none handed out");
     }
     for (int index = 0; index < kPorts; index++) {
       Parser& parser = parsers_[index];
       if (!parser.want) continue;
-      if ((alloc_ready & (1u << index)) && !dut_->alloc_empty) {
+      if (!(alloc_ready & (1u << index))) {
+        parser.asking = true;
+        parser.waited++;
+        score.check(parser.waited <= kAllocWaitLimit, "parser %d waits %d cycles for ALLOC", index, parser.waited);
+        longest_alloc_ = std::max(longest_alloc_, parser.waited);
+        continue;
+      }
+      parser.asking = false;
+      parser.waited = 0;
+      if (!dut_->alloc_empty) {
         int cell = dut_->alloc_cell;
         score.check(cell < kCells, "cell %d out of range", cell);
         if (cell >= kCells) continue;
@@ -1149,11 +1204,24 @@ class Bench {
         owner_[cell] = Owner::kFrame;
         parser.chain.push_back(cell);
         parser.state = Parser::State::kReceiving;
-      } else if (alloc_ready & (1u << index)) {
+      } else {
         empty_aborts_++;
         if (parser.state == Parser::State::kReceiving) parser.state = Parser::State::kAborting;
       }
     }
+
+    // link reads, granted from one held request per reader
+    uint32_t link_grants = dut_->rootp->refcount_manager__DOT__link_grant;
+    uint32_t link_held = 0;
+    for (int index = 0; index < kPorts; index++) {
+      const Reader& reader = ports_[index].reader;
+      if (reader.busy && reader.link_asked && reader.link_due == 0) link_held |= 1u << index;
+    }
+    score.check((dut_->link_ready & 0xFF) == (~link_held & 0xFF), "link_ready %02x with reads %02x held",
+                dut_->link_ready, link_held);
+    score.check((link_grants & ~link_held) == 0, "link grant %02x with reads %02x held", link_grants, link_held);
+    for (int index = 0; index < kPorts; index++)
+      if (link_grants & (1u << index)) ports_[index].reader.link_due = cycle_ + kLinkLatency;
 
     // refcount requests taken into their holding registers
     for (int index = 0; index < kPorts; index++) {
@@ -1175,7 +1243,7 @@ class Bench {
       Reader& reader = port.reader;
       if (reader.busy && reader.link_pending && !reader.link_asked && (dut_->link_ready & (1u << index))) {
         reader.link_asked = true;
-        reader.link_due = cycle_ + kLinkLatency;
+        reader.link_due = 0;
       }
     }
     if (dut_->miss_valid && dut_->miss_ready) {
@@ -1232,7 +1300,7 @@ int main(int argc, char** argv) {
 
   bench.score.begin("start-up sweep");
   bench.reset();
-  char summary[96];
+  char summary[160];
   std::snprintf(summary, sizeof summary, "(ready after %d cycles)", bench.sweep_cycles());
   bench.score.end(summary);
 
@@ -1291,9 +1359,10 @@ int main(int argc, char** argv) {
   bench.score.check(drained, "random traffic did not drain");
   bench.check_counts_zero();
   bench.score.check(bench.reference().priority_cases > 0, "the walker never chose between both queues");
-  std::snprintf(summary, sizeof summary, "(%ld unadmitted and %ld released chains walked, %ld choices, %d cycles held)",
+  std::snprintf(summary, sizeof summary,
+                "(%ld unadmitted and %ld released chains walked, %ld choices, %d cycles held, ALLOC waits up to %d)",
                 bench.reference().walked_unadmitted, bench.reference().walked_released,
-                bench.reference().priority_cases, bench.longest_hold());
+                bench.reference().priority_cases, bench.longest_hold(), bench.longest_alloc());
   bench.score.end(summary);
 
   bench.score.begin("empty free list");
