@@ -253,21 +253,21 @@ The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the ``ooc-buffer`` run of commit f723b5f, and the manager has not changed since. An earlier run on nextpnr's default seed gave 133.69 MHz.
+The figures come from the ``ooc-buffer`` runs of commit f723b5f, before the holding registers and the registered ALLOC, and of commit 14059d8, with them. An earlier run of f723b5f on nextpnr's default seed gave 133.69 MHz.
 
-=========================  ================  ====================================================
-Figure                     Refcount manager  Source
-=========================  ================  ====================================================
-LUT4                       1,011             yosys ``stat`` after ``synth_ecp5 -nowidelut``
-CCU2C                      115               yosys ``stat``
-TRELLIS_DPR16X4            14                yosys ``stat``
-TRELLIS_FF                 800               yosys ``stat``
-DP16KD                     8                 yosys ``stat`` and nextpnr utilisation
-Fmax, seed 1               126.61 MHz        nextpnr ``--seed 1``, routed, target 120 MHz
-Fmax, seed 2               127.11 MHz        nextpnr ``--seed 2``, routed
-=========================  ================  ====================================================
+=========================  =============  =============  ====================================================
+Figure                     f723b5f        14059d8        Source
+=========================  =============  =============  ====================================================
+LUT4                       1,011          1,108          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+CCU2C                      115            115            yosys ``stat``
+TRELLIS_DPR16X4            14             14             yosys ``stat``
+TRELLIS_FF                 800            875            yosys ``stat``
+DP16KD                     8              8              yosys ``stat`` and nextpnr utilisation
+Fmax, seed 1               126.61 MHz     129.38 MHz     nextpnr ``--seed 1``, routed, target 120 MHz
+Fmax, seed 2               127.11 MHz     124.83 MHz     nextpnr ``--seed 2``, routed
+=========================  =============  =============  ====================================================
 
-The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. The slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing).
+The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. At f723b5f the slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing). At 14059d8 the slowest path on seed 1 runs from the refcount table output through MOD to ``write_zero`` (7.73 ns, 2.75 ns of it routing), and on seed 2 it is the charge product again (8.01 ns, 4.79 ns of it routing). Out of context the requesters are outside the unit, so these runs do not show the paths that the holding registers cut.
 
 Verification
 ------------
