@@ -323,6 +323,40 @@ These faults, each planted in a copy of the RTL at commit f31a369, were run thro
 
 The checks that count where the bench placed its own requests (reads at ``r = h + 2``, writes 0 to 3 cycles after a read) were seen to fail with the bench changed to expect one cycle later.
 
+With commit 14059d8 all 14 refcount cases passed on each of seeds 1 to 3 and the four-state run passed. On seed 1 a request waited at most 183 cycles in its holding register, behind the reclaim credit, and an ALLOC was answered at most in its ninth cycle. These faults, each planted in a copy of the manager at 1730572 (holding registers) or 14059d8 (ALLOC and link reads), were run through the refcount bench on seed 1 and caught:
+
+.. list-table:: Planted faults in the refcount manager
+   :header-rows: 1
+
+   * - Fault
+     - Refcount bench
+   * - held payload loaded in every cycle in which its requester offers
+     - grants without credit in the bench's model from the ADMIT case on, then the refcount underflow assertion stops the run
+   * - ready registered without the grant of its own holding register
+     - 11 of 14 fail, ready high one cycle late
+   * - arbiter also sees the unregistered offers
+     - grants to empty holding registers and ``free_cells`` off the model, then the refcount underflow assertion
+   * - ALLOC request register not masked by the answer
+     - cells lost, the drains fail, then the walker's link assertion stops the run
+   * - ALLOC arbiter not masked by the answer
+     - cells lost, the drains fail, then the walker's link assertion stops the run
+   * - every ALLOC refused at once while the list is empty, as before
+     - a cell handed out after every cell was taken, and the old head not taken first
+   * - ALLOC granted only while no answer is out
+     - ALLOC waits of 10 and 11 cycles
+   * - only the lowest registered ALLOC refused while the list is empty
+     - requests not all refused, and a wait of 10 cycles
+   * - ALLOC granted from the unregistered requests
+     - cells allocated while in use, and with only the random case run, answers before the third cycle
+   * - link reads granted beside an ALLOC of a linked cell
+     - the port A assertion stops the run
+   * - link ready registered without the grant
+     - ``link_ready`` high one cycle late
+   * - link read addressed from ``link_cell`` instead of the held cell
+     - wrong links, once the bench drives junk on idle payloads
+   * - link arbiter also sees the unregistered reads
+     - grants to empty holding registers, with only the random case run
+
 .. list-table:: Cell buffer cases
    :header-rows: 1
 
