@@ -140,7 +140,7 @@ Port                           Direction  Meaning
 ``alloc_previous[p]``          in         the parser's last cell
 ``alloc_ready[p]``             out        the request of parser ``p`` is answered in this cycle
 ``alloc_cell``                 out        the cell handed out, valid with ``alloc_ready`` and no ``alloc_empty``
-``alloc_empty``                out        the free list has no cell for this cycle, and every request is refused
+``alloc_empty``                out        the answer of this cycle is a refusal, because the free list had no cell
 ``admit_valid``                in         dispatch admits ``admit_head`` with ``admit_copies`` (0 to 32)
 ``admit_head``                 in         head cell of the packet
 ``admit_cells``                in         length of its chain, 1 to 24 cells
@@ -169,7 +169,7 @@ Port                           Direction  Meaning
 ``link_response_next``         out        the next cell of the chain
 =============================  =========  ===========================================================================
 
-Every request port is a valid/ready handshake in which ``ready`` is the grant of that cycle. A requester must hold its request until it sees ``ready``, and must keep its payload on a flip-flop output, because the manager registers every payload in the grant cycle.
+Every request port is a valid/ready handshake, and a requester must hold its request and payload until it sees ``ready``. Every ready but ``admit_ready`` comes from a flip-flop, so no requester outside the manager waits on an arbiter in the cycle of its offer. For ``release``, ``abort``, ``miss`` and ``link`` the ready is high while the requester's holding register is empty, and the payload is taken into that register at the handshake. Such a requester is free after the handshake, before its request is granted. ``alloc_ready`` is the answer to a request that the manager registered and granted earlier, so a parser must keep ``alloc_first`` and ``alloc_previous`` until then. ``admit_ready`` is the grant of that cycle, and dispatch must keep its payload on a flip-flop output.
 
 Refcount pipeline
 ~~~~~~~~~~~~~~~~~
@@ -179,7 +179,9 @@ ADMIT, RELEASE and ABORT share one read-modify-write pipeline on the refcount ta
 =========  =======  ==================================================================================
 Cycle      Stage    Work
 =========  =======  ==================================================================================
-``t``      GRANT    an ADMIT first, else one of the 17 other requesters round-robin (releases of ports
+``h``      HOLD     a release, abort or miss is taken into its requester's holding register
+                    (``release_ready``, ``abort_ready`` or ``miss_ready`` high), ``h < t``
+``t``      GRANT    an ADMIT first, else one of the 17 holding registers round-robin (releases of ports
                     0 to 7, aborts of parsers 0 to 7, the lookup), subject to the credit below
 ``t + 1``  READ     the granted request is selected and its head addresses the table
 ``t + 2``  MOD      the new count is formed from the newest count of the head
@@ -188,9 +190,11 @@ Cycle      Stage    Work
 ``t + 4``           ``charge_return`` for a release that left copies behind
 =========  =======  ==================================================================================
 
+Each of the 17 requesters below ADMIT has one holding register. Its ready is registered and is high in the cycle after its grant, because the register is empty from then on. The arbiter therefore sees only flip-flops of the manager and the ADMIT request, and no release, abort or miss waits on the arbiter in the cycle of its offer. The held payload is selected in READ, before a new request can overwrite it. A requester takes at least two cycles between two requests, so a single register costs no rate. An ADMIT has no holding register, because the egress queues keep a mark only for its GRANT, MOD and WR cycles (Cell Lifetime Protocol, section Egress).
+
 In MOD the newest count of the head comes from the WR stage when that holds the same head, else from the value written in the previous cycle when that was the same head, else from the table. The second bypass is needed because a table read and a write of one head at the same edge return undefined data. The simulation model returns a random value there, so that a missing bypass fails the tests. An ABORT writes no count. Every head compare and every difference that does not need the table output is prepared in READ, because the EBR output alone takes about 4.3 ns of the cycle.
 
-A request is granted only while each of the two reclaim queues has room for it and for every request already in READ, MOD or WR, because each of them can end a chain. Each queue holds 16 chains in distributed RAM. An ADMIT with at least one copy cannot end a chain, so it is granted without that credit, and the walker never delays the words of a packet from becoming visible.
+A request is granted only while each of the two reclaim queues has room for it and for every request already in READ, MOD or WR, because each of them can end a chain. A request in a holding register is not counted, because it waits there until the credit allows its grant. Each queue holds 16 chains in distributed RAM. An ADMIT with at least one copy cannot end a chain, so it is granted without that credit, and the walker never delays the words of a packet from becoming visible.
 
 Reclaim and the free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,9 +208,9 @@ The charge of a release is returned on ``charge_return`` of its port: one cycle 
 ALLOC and link reads
 ~~~~~~~~~~~~~~~~~~~~
 
-ALLOC is served round-robin among the parsers, one cell per cycle. The cell is the head of the free list and is valid in the cycle of ``alloc_ready``. While the list holds no cell that can be popped, ``alloc_empty`` is high and every parser that asks gets ``alloc_ready`` at once with no cell, so that it drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so ``alloc_empty`` can be high for one cycle while ``free_cells`` is 1. The link of ``alloc_previous`` is written one cycle after the grant.
+ALLOC is served round-robin among the parsers, one cell per cycle. The manager registers ``alloc_valid`` and ``alloc_first`` every cycle, and the arbiter grants from those registers. The granted cell is popped from the free list at the grant, and ``alloc_ready``, ``alloc_cell`` and ``alloc_empty`` are registered, so a request raised in cycle ``a`` is answered in cycle ``a + 2`` at the earliest. The request that is answered in a cycle is masked from the arbiter and from the register in that cycle, because the parser drops it at that edge. A parser that keeps asking waits for one registration, at most seven grants of other parsers and the answer, so it is answered by cycle ``a + 9``. While the list holds no cell that can be popped, every registered request is refused in the same cycle and answered with ``alloc_empty`` high and no cell, so that the parser drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so a refusal can be answered while ``free_cells`` is 1. The link of ``alloc_previous`` is written in the cycle of the answer, one cycle after the grant.
 
-The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. The readers are served round-robin, one read per cycle, and the answer comes two cycles after ``link_ready``. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser asks for a linked cell and a cell can be popped. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
+The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. Each reader has one holding register, as the refcount requests have, and ``link_ready`` is high while it is empty. The held reads are served round-robin, one per cycle, and the answer comes two cycles after the grant, so three cycles after the handshake at the earliest. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser is granted a linked cell. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -215,11 +219,11 @@ Requests that meet
 Case                                                          Outcome
 ============================================================  =================================================================
 ADMIT and any other request in one cycle                      the ADMIT is granted, the others wait
-releases, aborts and the lookup in one cycle                  one is granted per cycle, round-robin from the last grant
+releases, aborts and the lookup in one cycle                  each is taken into its holding register, and one is granted per cycle, round-robin from the last grant
 two releases of one head granted in adjacent cycles           the second takes its count from the WR stage
 two releases of one head granted two cycles apart             the second takes the count written in the previous cycle
 ALLOC by several parsers                                      one is served per cycle, round-robin from the last grant
-ALLOC by several parsers while the list is empty              every one is refused in the same cycle
+ALLOC by several parsers while the list is empty              every registered request is refused in the same cycle
 ALLOC while the walker pushes                                 both, the pushed cell can be handed out two cycles later
 link read and ALLOC link write in one cycle                   the write goes first, the reader waits
 walker read and ALLOC link write of one cell in one cycle     undefined, and the simulation stops with an error
@@ -240,28 +244,30 @@ Departures from the Cell Lifetime Protocol
 The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount Pipeline and Reclaim Walker, in these points:
 
 * The protocol's GRANT stage both grants and addresses the table. Here the grant and the payloads are registered first (GRANT and READ), because the 17-way arbiter, the 17:1 multiplexer and the route to the EBR do not fit one cycle at 120 MHz. An ADMIT therefore retires at the end of ``t + 3`` instead of ``t + 2``, the credit counts the extra stage, and the bypass distances are those of the protocol.
-* The ALLOC link write lands one cycle after the grant instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
+* A release, abort or miss is taken into a holding register and granted from there, at least one cycle after the handshake, instead of being granted in the cycle of its offer. The requester is free from the handshake on. This cuts the loop from a reader's or parser's request through the arbiter and back to the parsers and the lookup, which was the slowest path of the whole design.
+* ALLOC requests are registered before the arbiter, and the answer is registered after it, so a parser gets its cell two cycles after its request at the earliest instead of in the cycle of the request. The link read of a reader waits in a holding register in the same way. This cuts the paths from one parser's request through the ALLOC arbiter to another parser, and from a parser's request through the link arbiter to the readers.
+* The ALLOC link write lands one cycle after the grant, in the cycle of the answer, instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
 * The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
 * An ADMIT with copies is granted without reclaim credit, because it cannot end a chain. This removes a wait of the protocol and adds none.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the ``ooc-buffer`` run of commit f723b5f, and the manager has not changed since. An earlier run on nextpnr's default seed gave 133.69 MHz.
+The figures come from the ``ooc-buffer`` runs of commit f723b5f, before the holding registers and the registered ALLOC, and of commit 14059d8, with them. An earlier run of f723b5f on nextpnr's default seed gave 133.69 MHz.
 
-=========================  ================  ====================================================
-Figure                     Refcount manager  Source
-=========================  ================  ====================================================
-LUT4                       1,011             yosys ``stat`` after ``synth_ecp5 -nowidelut``
-CCU2C                      115               yosys ``stat``
-TRELLIS_DPR16X4            14                yosys ``stat``
-TRELLIS_FF                 800               yosys ``stat``
-DP16KD                     8                 yosys ``stat`` and nextpnr utilisation
-Fmax, seed 1               126.61 MHz        nextpnr ``--seed 1``, routed, target 120 MHz
-Fmax, seed 2               127.11 MHz        nextpnr ``--seed 2``, routed
-=========================  ================  ====================================================
+=========================  =============  =============  ====================================================
+Figure                     f723b5f        14059d8        Source
+=========================  =============  =============  ====================================================
+LUT4                       1,011          1,108          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+CCU2C                      115            115            yosys ``stat``
+TRELLIS_DPR16X4            14             14             yosys ``stat``
+TRELLIS_FF                 800            875            yosys ``stat``
+DP16KD                     8              8              yosys ``stat`` and nextpnr utilisation
+Fmax, seed 1               126.61 MHz     129.38 MHz     nextpnr ``--seed 1``, routed, target 120 MHz
+Fmax, seed 2               127.11 MHz     124.83 MHz     nextpnr ``--seed 2``, routed
+=========================  =============  =============  ====================================================
 
-The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. The slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing).
+The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. At f723b5f the slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing). At 14059d8 the slowest path on seed 1 runs from the refcount table output through MOD to ``write_zero`` (7.73 ns, 2.75 ns of it routing), and on seed 2 it is the charge product again (8.01 ns, 4.79 ns of it routing). Out of context the requesters are outside the unit, so these runs do not show the paths that the holding registers cut.
 
 Verification
 ------------
@@ -270,7 +276,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
+Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty, that the arbiter grants only held requests and at most one refcount request in a cycle, that the link reads are held and answered in the same way, that ALLOC hands out at most one cell in a cycle and answers every request in its third to ninth cycle, and every registered request at once while the list is empty, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 
@@ -316,6 +322,40 @@ These faults, each planted in a copy of the RTL at commit f31a369, were run thro
      - passes
 
 The checks that count where the bench placed its own requests (reads at ``r = h + 2``, writes 0 to 3 cycles after a read) were seen to fail with the bench changed to expect one cycle later.
+
+With commit 14059d8 all 14 refcount cases passed on each of seeds 1 to 3 and the four-state run passed. On seed 1 a request waited at most 183 cycles in its holding register, behind the reclaim credit, and an ALLOC was answered at most in its ninth cycle. These faults, each planted in a copy of the manager at 1730572 (holding registers) or 14059d8 (ALLOC and link reads), were run through the refcount bench on seed 1 and caught:
+
+.. list-table:: Planted faults in the refcount manager
+   :header-rows: 1
+
+   * - Fault
+     - Refcount bench
+   * - held payload loaded in every cycle in which its requester offers
+     - grants without credit in the bench's model from the ADMIT case on, then the refcount underflow assertion stops the run
+   * - ready registered without the grant of its own holding register
+     - 11 of 14 fail, ready high one cycle late
+   * - arbiter also sees the unregistered offers
+     - grants to empty holding registers and ``free_cells`` off the model, then the refcount underflow assertion
+   * - ALLOC request register not masked by the answer
+     - cells lost, the drains fail, then the walker's link assertion stops the run
+   * - ALLOC arbiter not masked by the answer
+     - cells lost, the drains fail, then the walker's link assertion stops the run
+   * - every ALLOC refused at once while the list is empty, as before
+     - a cell handed out after every cell was taken, and the old head not taken first
+   * - ALLOC granted only while no answer is out
+     - ALLOC waits of 10 and 11 cycles
+   * - only the lowest registered ALLOC refused while the list is empty
+     - requests not all refused, and a wait of 10 cycles
+   * - ALLOC granted from the unregistered requests
+     - cells allocated while in use, and with only the random case run, answers before the third cycle
+   * - link reads granted beside an ALLOC of a linked cell
+     - the port A assertion stops the run
+   * - link ready registered without the grant
+     - ``link_ready`` high one cycle late
+   * - link read addressed from ``link_cell`` instead of the held cell
+     - wrong links, once the bench drives junk on idle payloads
+   * - link arbiter also sees the unregistered reads
+     - grants to empty holding registers, with only the random case run
 
 .. list-table:: Cell buffer cases
    :header-rows: 1
