@@ -415,6 +415,9 @@ Each slack also subtracts t_skew, t_jit and the input register setup or hold.
 Only the third edge works, so the read latency seen by the controller is
 exactly 3 ``sram_clk`` cycles, from the edge that loads a command into the
 output registers to the edge that loads its data into the input registers.
+The controller registers the captured word once more in the fabric before
+its SECDED check, which adds an edge inside the device and changes nothing
+at the pins.
 The window is 2.94 ns wide, and once the unequal setup and hold of the input
 register are allowed for, the capture edge sits 0.1 ns ahead of its center,
 so no capture clock and no input delay are needed. If the board moves

@@ -124,10 +124,20 @@ follow each other with no gap. The boundary is a register of its own. A lookup s
 the registered response level plus the reserved entries leaves room for three pairs. The reserve
 grows by three when a lookup starts and shrinks by one per pair written, both a cycle late, which
 is exactly the lag of the level register. Each read carries a tag of the sequence bits and the
-word index for ``PIN_READ_LATENCY + 1`` edges, the edge that reaches the output registers plus the
-pin latency. The syndrome is registered at the next edge, the corrected word and its flags one edge
-later. An even word waits in a register for its odd partner, and the pair is written to the
-response FIFO.
+word index for ``PIN_READ_LATENCY + 2`` edges: the edge that reaches the output registers, the
+pin latency and a fabric register (``read_word``) that takes the word from the input registers of
+``sram_io``. The syndrome is registered at the next edge, the corrected word one edge later. An
+even word waits in a register for its odd partner, and the pair is written to the response FIFO.
+The first pair of a lookup is written at the tenth ``sram_clock`` edge after its request is read.
+
+The input registers sit along the whole top edge, so the fabric register gives the hop from a pin
+at either end to the decoder a cycle of its own. The check for a correctable syndrome is split at
+the decode register. Before it, one term per high nibble of the syndrome is formed, and after it
+the OR of the 16 terms gives the corrected and uncorrectable flags on their way into the pair
+register and the FIFO. The correctable syndromes must not be written as a table indexed by the
+syndrome. yosys turns such a table into a ROM, folds the syndrome register into the ROM's address
+and moves that register behind the ROM, which puts the syndrome and the table lookup into the
+cycle after the input registers.
 
 The core takes one response entry at a time into a pair register and uses the low word, then the
 high word, one per cycle. A word whose sequence bits differ from the head context (or that arrives
@@ -145,9 +155,8 @@ Word 5 is taken only while the result register is empty, which keeps ``hit_ready
 lookup per 6 core cycles against the 7.56 that the aggregate packet rate needs. The SRAM half needs
 6 of its cycles (3.6 core cycles) and the issue slot 3 core cycles per lookup.
 
-Two steps are one cycle longer than in the specification's latency table. The registered choice
-adds a core cycle between a request and its grant (step 4), and word 0 is written one SRAM cycle
-later, together with word 1 (step 6). Together they add 17.8 ns to the 1,350 ns of the worst case.
+Step 4 is one cycle longer than in the specification's latency table, because the registered
+choice adds a core cycle between a request and its grant (11.1 ns).
 
 Stalls
 ~~~~~~
@@ -293,8 +302,8 @@ The run of the code in this revision gave the following figures.
 =====================================  ==========================================
 Item                                   Result
 =====================================  ==========================================
-Checks                                 21,904 passed, 0 failed
-Lookups accepted and completed         8,046 accepted, 8,038 completed (8 dropped by the core reset)
+Checks                                 27,298 passed, 0 failed
+Lookups accepted and completed         8,044 accepted, 8,036 completed (8 dropped by the core reset)
 Rate, every port always requesting     6.000 core cycles per lookup (limit 7.56)
 Grants per port in the rate test       250 to 250
 Most lookups outstanding               8 (limit 8)
@@ -313,6 +322,9 @@ reserve of one entry per lookup instead of three                run stalls, 9 fa
 pair halves swapped                                             10,515 failed checks
 boundary register one read early                                assertion stops the run, no closing line
 response FIFO of 8 single words                                 13.0 cycles per lookup, 1 failed check
+read tags one edge short of the fabric register                 8,079 failed checks
+check-bit syndromes left out of the correctable table           386 failed checks
+correctable term formed without its high nibble                 117 failed checks
 ==============================================================  ==========================================
 
 Not covered by a test: a single response word lost to a sequence mismatch (the whole-lookup
@@ -359,6 +371,9 @@ Four runs followed, each on seeds 1 to 4.
    boundary through the state decode.
 #. The boundary register is now set from the counters alone, or cleared by a start. Seed 1
    meets both clocks.
+#. The read word is registered in the fabric before the check, the correctable check is split
+   at the decode register, and the FIFO's write side registers its ready flag from a gray-code
+   compare. Every seed meets both clocks.
 
 =========  ===================  ===================  ===================  ===================
 Run        Seed 1 (MHz)         Seed 2 (MHz)         Seed 3 (MHz)         Seed 4 (MHz)
@@ -369,23 +384,31 @@ before     93.65 / 122.77       not run              not run              not ru
 2          144.22 / 170.62      137.19 / 163.83      140.61 / 156.13      141.10 / 167.14
 3          137.29 / 184.06      128.02 / 198.10      130.77 / 182.35      136.44 / 190.62
 4          139.78 / 207.47      126.65 / 182.02      132.15 / 191.68      121.55 / 191.57
+5          127.89 / 200.08      144.11 / 201.65      131.01 / 213.58      134.32 / 211.19
 =========  ===================  ===================  ===================  ===================
 
-======================  ===================  ====================
-Resource (nextpnr)      Before               Run 4
-======================  ===================  ====================
-LUT4 (total)            3,707                3,643
-TRELLIS_FF              3,223                3,262
-DP16KD                  7                    4
-TRELLIS_RAMW            35                   77
-======================  ===================  ====================
+======================  ===================  ====================  ====================
+Resource (nextpnr)      Before               Run 4                 Run 5
+======================  ===================  ====================  ====================
+LUT4 (total)            3,707                3,643                 3,663
+TRELLIS_FF              3,223                3,262                 3,374
+DP16KD                  7                    4                     4
+TRELLIS_RAMW            35                   77                    77
+======================  ===================  ====================  ====================
 
-The core clock meets 120 MHz on all four seeds (121.55 MHz at worst). Its critical path on seeds
-2 to 4 runs from the slot key through the h2 hash and the table's read address into the
-address compare that yosys adds for a read during a write, 7.6 ns to 8.2 ns. The SRAM clock meets
-200 MHz on seed 1 only, so ``make ooc-lookup`` fails. On seeds 2 to 4 its critical path (5.2 ns to
-5.5 ns, 3.7 ns to 3.9 ns of it routing) lies wholly inside ``rtl/common/async_fifo.sv``, from the
-synchronized read pointer through the gray decode and the full check to the write enable of the
-distributed RAM. It does not depend on this unit's logic. A registered, conservative full flag in
-the FIFO's write side would remove it. The SRAM domain runs at 150 MHz in the device. The worst seed
-leaves 21% out of context, short of the third that a full device is expected to take back.
+In run 4 the SRAM clock met 200 MHz on seed 1 only, and on seeds 2 to 4 its critical path lay
+wholly inside ``rtl/common/async_fifo.sv``, from the synchronized read pointer through the gray
+decode and the full check to the write enable of the distributed RAM. Run 5 removed it with the
+registered ready flag. Two intermediate forms of run 5 were also placed. With the
+correctable check written as one OR of 72 column matches after the syndrome register, that check
+took 6 LUT levels and the SRAM clock reached 165.13 and 187.48 MHz on seeds 1 and 2. With a ready
+flag that still decoded and subtracted the pointers, seed 4 reached 195.35 MHz on that path.
+
+In run 5 the SRAM clock's critical paths are 4.7 ns to 5.0 ns, 2.8 ns to 3.9 ns of it routing:
+the request FIFO's read pointer into the enable of its output register (seed 1), the correctable
+terms into the readback flags (seed 2), the decode tag into the enable of the readback words
+(seed 3) and the reserve count into the room check (seed 4). The core clock's critical path runs
+from the result stage (``contexts_empty`` or ``upper``) into the enable of a FIFO's output
+register, 6.9 ns to 7.8 ns with 5.5 ns to 6.2 ns of routing. Note that out of context the path
+from ``sram_read_data`` to ``read_word`` starts at a port and is not timed. The SRAM domain runs
+at 150 MHz in the device, and the worst seed leaves 33% out of context.

@@ -51,16 +51,31 @@ module async_fifo #(
 
   assign read_pointer_at_write = from_gray(read_gray_at_write);
   assign write_level = write_pointer - read_pointer_at_write;
-  assign write_ready = !write_held && (write_level != DEPTH[ADDRESS_BITS:0]);
+
+  // Register the room for the next word, so that the gray decode and the subtraction stay off
+  // the push. The flag compares gray codes against the read pointer of a cycle before, which
+  // only makes it conservative. The FIFO is full when the write pointer equals the read pointer
+  // with its two top gray bits inverted.
+  logic [ADDRESS_BITS:0] write_gray_next, full_gray;
+  logic write_room;
+
+  assign full_gray = read_gray_at_write ^ ((ADDRESS_BITS + 1)'(3) << (ADDRESS_BITS - 1));
+  assign write_ready = !write_held && write_room;
   assign push = write_valid && write_ready;
 
   always_ff @(posedge write_clock or posedge write_held)
     if (write_held) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (push) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray <= to_gray(write_pointer + 1'b1);
+      write_gray_next <= (ADDRESS_BITS + 1)'(1);
+      write_room <= 1'b1;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray <= write_gray_next;
+        write_gray_next <= to_gray(write_pointer + (ADDRESS_BITS + 1)'(2));
+      end
+      write_room <= push ? write_gray_next != full_gray : write_gray != full_gray;
     end
 
   // read side: the block RAM output, then a fabric register

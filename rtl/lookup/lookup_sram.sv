@@ -38,9 +38,9 @@ module lookup_sram
   input  logic [SRAM_WORD_BITS-1:0] sram_read_data
 );
 
-  // Read data reaches sram_read_data one edge later than the pin latency, because the command
-  // passes the output register in the I/O cell first.
-  localparam int READ_DELAY = PIN_READ_LATENCY + 1;
+  // Read data reaches read_word two edges later than the pin latency, because the command
+  // passes the output register in the I/O cell first and the word a fabric register last.
+  localparam int READ_DELAY = PIN_READ_LATENCY + 2;
   localparam int WRITES = ENTRY_WORDS + 1;
 
   typedef enum logic [2:0] {
@@ -282,6 +282,13 @@ module lookup_sram
 
   localparam logic [255:0] CORRECTABLE = correctable_syndromes();
 
+  // Register the captured word in the fabric before the check. The input registers span the
+  // whole top edge, so the hop from a pin at either end to the decoder gets a cycle of its own.
+  logic [SRAM_WORD_BITS-1:0] read_word;
+
+  always_ff @(posedge clock)
+    read_word <= sram_read_data;
+
   read_tag_t syndrome_tag;
   logic [7:0] syndrome;
   logic [63:0] syndrome_data;
@@ -291,25 +298,45 @@ module lookup_sram
     else syndrome_tag <= tags[READ_DELAY];
 
   always_ff @(posedge clock) begin
-    syndrome <= sram_read_data[71:64] ^ secded_check(sram_read_data[63:0]);
-    syndrome_data <= sram_read_data[63:0];
+    syndrome <= read_word[71:64] ^ secded_check(read_word[63:0]);
+    syndrome_data <= read_word[63:0];
+  end
+
+  // Split the correctable check at the decode register, one term per high nibble before it and
+  // the OR of the terms after it. The table is never indexed by the syndrome, because yosys
+  // would turn the index into a ROM, fold the syndrome register into its address and move that
+  // register behind the ROM, which puts the syndrome and the table into one cycle.
+  logic [63:0] data_match;
+  logic [15:0] correctable_term;
+
+  always_comb begin
+    for (int data_bit = 0; data_bit < 64; data_bit++) data_match[data_bit] = syndrome == column(data_bit);
+    for (int high = 0; high < 16; high++) begin
+      correctable_term[high] = 1'b0;
+      for (int low = 0; low < 16; low++)
+        if (CORRECTABLE[16 * high + low]) correctable_term[high] |= syndrome[3:0] == 4'(low);
+      correctable_term[high] &= syndrome[7:4] == 4'(high);
+    end
   end
 
   // correct one bit
   read_tag_t decoded_tag;
   logic [63:0] decoded_data;
-  logic decoded_uncorrectable, decoded_corrected;
+  logic [15:0] decoded_terms;
+  logic decoded_nonzero, decoded_uncorrectable, decoded_corrected;
 
   always_ff @(posedge clock)
     if (reset) decoded_tag <= '0;
     else decoded_tag <= syndrome_tag;
 
   always_ff @(posedge clock) begin
-    for (int data_bit = 0; data_bit < 64; data_bit++)
-      decoded_data[data_bit] <= syndrome_data[data_bit] ^ (syndrome == column(data_bit));
-    decoded_uncorrectable <= syndrome != 8'd0 && !CORRECTABLE[syndrome];
-    decoded_corrected <= syndrome != 8'd0 && CORRECTABLE[syndrome];
+    decoded_data <= syndrome_data ^ data_match;
+    decoded_terms <= correctable_term;
+    decoded_nonzero <= syndrome != 8'd0;
   end
+
+  assign decoded_corrected = |decoded_terms;
+  assign decoded_uncorrectable = decoded_nonzero && !decoded_corrected;
 
   // Send lookup words to the core in pairs, even word low. A pair per FIFO entry halves the
   // pointer width, which shortens the FIFO's full check that gates every write.
