@@ -334,11 +334,12 @@ ready, until each side has seen the other leave reset. A reset on either side
 therefore empties the FIFO on both sides, and neither side can read or write
 a stale pointer.
 
-The write side registers its ready flag. It compares the write pointer of
-the next cycle with the synchronized read pointer in gray code, so a place
-freed by the reader is offered one write cycle after its pointer arrives.
-The flag can only be late to rise, never late to fall, and no word is
-written into a full FIFO.
+The write side takes its ready flag from registers. It compares the write
+pointer, and the write pointer one word on, with the synchronized read
+pointer in gray code, and the push of each cycle picks one of the two
+results for the next. A place freed by the reader is therefore offered one
+write cycle after its pointer arrives. The flag can only be late to rise,
+never late to fall, and no word is written into a full FIFO.
 
 Missing receive clock
 ~~~~~~~~~~~~~~~~~~~~~

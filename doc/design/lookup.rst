@@ -126,16 +126,16 @@ grows by three when a lookup starts and shrinks by one per pair written, both a 
 is exactly the lag of the level register. Each read carries a tag of the sequence bits and the
 word index for ``PIN_READ_LATENCY + 2`` edges: the edge that reaches the output registers, the
 pin latency and a fabric register (``read_word``) that takes the word from the input registers of
-``sram_io``. The syndrome is registered at the next edge, the corrected word one edge later. An
-even word waits in a register for its odd partner, and the pair is written to the response FIFO.
+``sram_io``. The syndrome is registered at the next edge as two half parities per check bit,
+each over at most 15 bits, and the corrected word follows one edge later. An even word waits in a register for its odd partner, and the pair is written to the response FIFO.
 The first pair of a lookup is written at the tenth ``sram_clock`` edge after its request is read.
 
 The input registers sit along the whole top edge, so the fabric register gives the hop from a pin
 at either end to the decoder a cycle of its own. The check for a correctable syndrome is split at
 the decode register. Before it, one term per high nibble of the syndrome is formed, and after it
 the OR of the 16 terms gives the corrected and uncorrectable flags on their way into the pair
-register and the FIFO. The correctable syndromes must not be written as a table indexed by the
-syndrome. yosys turns such a table into a ROM, folds the syndrome register into the ROM's address
+register and the FIFO. The enables of the six readback words are decoded from the tag a cycle
+early. The correctable syndromes must not be written as a table indexed by the syndrome. yosys turns such a table into a ROM, folds the syndrome register into the ROM's address
 and moves that register behind the ROM, which puts the syndrome and the table lookup into the
 cycle after the input registers.
 
@@ -191,7 +191,8 @@ every lookup already pushed. The SRAM half runs it when it reaches the head, bet
 
 A commit issues seven writes to the bucket in this order: word 1 with the valid bit clear, words
 0, 2, 3, 4 and 5, then word 1 as staged. The SRAM half reads the staged words from the core
-registers, which stay still while the command is busy, and computes the check bits on the way.
+registers, which stay still while the command is busy, and computes the check bits on the way,
+as two half parities at one edge and their XOR at the next.
 Write data reaches ``sram_write_data`` two edges after its command, and ``sram_drive`` turns on
 one edge earlier than the first data. The command sequencer keeps these rules:
 
@@ -374,6 +375,11 @@ Four runs followed, each on seeds 1 to 4.
 #. The read word is registered in the fabric before the check, the correctable check is split
    at the decode register, and the FIFO's write side registers its ready flag from a gray-code
    compare. Every seed meets both clocks.
+#. In the whole device the SRAM clock then failed on ``sram_reset``, which reached the engine's
+   reset logic from the clock block across the die. The engine now takes its reset from the FIFO
+   holds alone. The syndrome and the write check bits are registered as two half parities, the
+   readback enables come from registers, and the registered push picks the FIFO's ready flag
+   from two registered compares. Seeds 1, 2 and 4 meet both clocks.
 
 =========  ===================  ===================  ===================  ===================
 Run        Seed 1 (MHz)         Seed 2 (MHz)         Seed 3 (MHz)         Seed 4 (MHz)
@@ -385,16 +391,17 @@ before     93.65 / 122.77       not run              not run              not ru
 3          137.29 / 184.06      128.02 / 198.10      130.77 / 182.35      136.44 / 190.62
 4          139.78 / 207.47      126.65 / 182.02      132.15 / 191.68      121.55 / 191.57
 5          127.89 / 200.08      144.11 / 201.65      131.01 / 213.58      134.32 / 211.19
+6          138.01 / 208.33      134.68 / 204.96      131.72 / 194.06      132.75 / 204.83
 =========  ===================  ===================  ===================  ===================
 
-======================  ===================  ====================  ====================
-Resource (nextpnr)      Before               Run 4                 Run 5
-======================  ===================  ====================  ====================
-LUT4 (total)            3,707                3,643                 3,663
-TRELLIS_FF              3,223                3,262                 3,374
-DP16KD                  7                    4                     4
-TRELLIS_RAMW            35                   77                    77
-======================  ===================  ====================  ====================
+======================  ===================  ====================  ====================  ====================
+Resource (nextpnr)      Before               Run 4                 Run 5                 Run 6
+======================  ===================  ====================  ====================  ====================
+LUT4 (total)            3,707                3,643                 3,663                 3,666
+TRELLIS_FF              3,223                3,262                 3,374                 3,399
+DP16KD                  7                    4                     4                     4
+TRELLIS_RAMW            35                   77                    77                    77
+======================  ===================  ====================  ====================  ====================
 
 In run 4 the SRAM clock met 200 MHz on seed 1 only, and on seeds 2 to 4 its critical path lay
 wholly inside ``rtl/common/async_fifo.sv``, from the synchronized read pointer through the gray
@@ -404,11 +411,11 @@ correctable check written as one OR of 72 column matches after the syndrome regi
 took 6 LUT levels and the SRAM clock reached 165.13 and 187.48 MHz on seeds 1 and 2. With a ready
 flag that still decoded and subtracted the pointers, seed 4 reached 195.35 MHz on that path.
 
-In run 5 the SRAM clock's critical paths are 4.7 ns to 5.0 ns, 2.8 ns to 3.9 ns of it routing:
-the request FIFO's read pointer into the enable of its output register (seed 1), the correctable
-terms into the readback flags (seed 2), the decode tag into the enable of the readback words
-(seed 3) and the reserve count into the room check (seed 4). The core clock's critical path runs
-from the result stage (``contexts_empty`` or ``upper``) into the enable of a FIFO's output
-register, 6.9 ns to 7.8 ns with 5.5 ns to 6.2 ns of routing. Note that out of context the path
-from ``sram_read_data`` to ``read_word`` starts at a port and is not timed. The SRAM domain runs
-at 150 MHz in the device, and the worst seed leaves 33% out of context.
+In run 6 the SRAM clock's critical paths run from the half parities of the syndrome into the
+corrected word or the correctable terms, 4.8 ns to 5.2 ns through 6 LUT levels where 3 would
+do. Seed 3 misses 200 MHz on that path at
+194.06 MHz. The core clock's critical paths (7.2 ns to 7.6 ns) run from the result stage into the
+enable of a FIFO's output register or into the key compare, and on seed 1 from the displacement
+table's block RAM output into ``table_read_data``. Note that out of context the path from
+``sram_read_data`` to ``read_word`` starts at a port and is not timed. The SRAM domain runs at
+150 MHz in the device, and the worst seed leaves 29% out of context, short of the third.

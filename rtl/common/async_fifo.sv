@@ -52,15 +52,16 @@ module async_fifo #(
   assign read_pointer_at_write = from_gray(read_gray_at_write);
   assign write_level = write_pointer - read_pointer_at_write;
 
-  // Register the room for the next word, so that the gray decode and the subtraction stay off
-  // the push. The flag compares gray codes against the read pointer of a cycle before, which
-  // only makes it conservative. The FIFO is full when the write pointer equals the read pointer
-  // with its two top gray bits inverted.
+  // Register the room for the next word both with and without a push in this cycle, so that
+  // the gray decode and the subtraction stay off the push and the push only picks a flag for the
+  // cycle after. The flags compare gray codes against the read pointer of a cycle before, which
+  // only makes them conservative. The FIFO is full when the write pointer equals the read
+  // pointer with its two top gray bits inverted.
   logic [ADDRESS_BITS:0] write_gray_next, full_gray;
-  logic write_room;
+  logic room_now, room_after_push, pushed;
 
   assign full_gray = read_gray_at_write ^ ((ADDRESS_BITS + 1)'(3) << (ADDRESS_BITS - 1));
-  assign write_ready = !write_held && write_room;
+  assign write_ready = !write_held && (pushed ? room_after_push : room_now);
   assign push = write_valid && write_ready;
 
   always_ff @(posedge write_clock or posedge write_held)
@@ -68,14 +69,18 @@ module async_fifo #(
       write_pointer <= '0;
       write_gray <= '0;
       write_gray_next <= (ADDRESS_BITS + 1)'(1);
-      write_room <= 1'b1;
+      room_now <= 1'b1;
+      room_after_push <= 1'b1;
+      pushed <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
         write_gray <= write_gray_next;
         write_gray_next <= to_gray(write_pointer + (ADDRESS_BITS + 1)'(2));
       end
-      write_room <= push ? write_gray_next != full_gray : write_gray != full_gray;
+      room_now <= write_gray != full_gray;
+      room_after_push <= write_gray_next != full_gray;
+      pushed <= push;
     end
 
   // read side: the block RAM output, then a fabric register

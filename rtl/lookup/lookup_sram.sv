@@ -224,18 +224,36 @@ module lookup_sram
         - (LEVEL_BITS + 1)'(pair_written);
     end
 
+  // Split the data bits of each check bit into two halves of equal count
+  function automatic logic [511:0] half_masks(input bit upper);
+    logic [511:0] masks = '0;
+    for (int check_bit = 0; check_bit < 8; check_bit++) begin
+      int total = 0, seen = 0;
+      for (int data_bit = 0; data_bit < 64; data_bit++)
+        total += int'(router_hash_pkg::SECDED_MASK[64 * check_bit + data_bit]);
+      for (int data_bit = 0; data_bit < 64; data_bit++)
+        if (router_hash_pkg::SECDED_MASK[64 * check_bit + data_bit]) begin
+          if ((seen >= (total + 1) / 2) == upper) masks[64 * check_bit + data_bit] = 1'b1;
+          seen++;
+        end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [511:0] LOWER_MASK = half_masks(1'b0);
+  localparam logic [511:0] UPPER_MASK = half_masks(1'b1);
+
   // Write data follows its command by two edges, and the drivers turn on one edge earlier to
   // give the first word its full setup. These registers take no reset, so a write that reached
   // the pins before a reset still gets its data and no entry mixes two groups.
-  logic [63:0] write_stage_data;
-  logic [SRAM_WORD_BITS-1:0] write_encoded;
-  logic write_first = 1'b0;
+  logic [63:0] write_stage_data, write_encoded;
+  logic [7:0] write_check_lower, write_check_upper;
   logic write_issued = 1'b0;
   logic write_driven = 1'b0;
 
   always_ff @(posedge clock) begin
-    write_first <= issue_write && write_step == 3'd0;
     write_stage_data <= staged_words[write_word];
+    if (issue_write && write_step == 3'd0) write_stage_data[63] <= 1'b0;
   end
 
   always_ff @(posedge clock) begin
@@ -243,16 +261,14 @@ module lookup_sram
     write_driven <= write_issued;
   end
 
-  logic [63:0] write_stage_word;
-
-  always_comb begin
-    write_stage_word = write_stage_data;
-    if (write_first) write_stage_word[63] = 1'b0;
-  end
-
+  // encode over two edges, half of each check bit's parity at a time
   always_ff @(posedge clock) begin
-    write_encoded <= {secded_check(write_stage_word), write_stage_word};
-    sram_write_data <= write_encoded;
+    for (int check_bit = 0; check_bit < 8; check_bit++) begin
+      write_check_lower[check_bit] <= ^(write_stage_data & LOWER_MASK[64 * check_bit +: 64]);
+      write_check_upper[check_bit] <= ^(write_stage_data & UPPER_MASK[64 * check_bit +: 64]);
+    end
+    write_encoded <= write_stage_data;
+    sram_write_data <= {write_check_lower ^ write_check_upper, write_encoded};
   end
 
   assign sram_drive = write_issued || write_driven;
@@ -289,8 +305,10 @@ module lookup_sram
   always_ff @(posedge clock)
     read_word <= sram_read_data;
 
+  // Register each syndrome bit as two half parities, each of at most 15 bits and so two LUT
+  // levels deep, and XOR the halves on the way into the decode.
   read_tag_t syndrome_tag;
-  logic [7:0] syndrome;
+  logic [7:0] syndrome, syndrome_lower, syndrome_upper;
   logic [63:0] syndrome_data;
 
   always_ff @(posedge clock)
@@ -298,9 +316,14 @@ module lookup_sram
     else syndrome_tag <= tags[READ_DELAY];
 
   always_ff @(posedge clock) begin
-    syndrome <= read_word[71:64] ^ secded_check(read_word[63:0]);
+    for (int check_bit = 0; check_bit < 8; check_bit++) begin
+      syndrome_lower[check_bit] <= ^(read_word[63:0] & LOWER_MASK[64 * check_bit +: 64]);
+      syndrome_upper[check_bit] <= ^(read_word[63:0] & UPPER_MASK[64 * check_bit +: 64]) ^ read_word[64 + check_bit];
+    end
     syndrome_data <= read_word[63:0];
   end
+
+  assign syndrome = syndrome_lower ^ syndrome_upper;
 
   // Split the correctable check at the decode register, one term per high nibble before it and
   // the OR of the terms after it. The table is never indexed by the syndrome, because yosys
@@ -365,8 +388,17 @@ module lookup_sram
 
   // A readback starts only after the previous one has completed, so its words never meet
   // the clear of the flags.
+  // Decode the word enables from the syndrome tag a cycle early, so each enable fans out from
+  // a register of its own.
+  logic [ENTRY_WORDS-1:0] readback_load;
+
   always_ff @(posedge clock)
-    if (decoded_tag.valid && decoded_tag.readback) readback_words[decoded_tag.word_index] <= decoded_data;
+    for (int word = 0; word < ENTRY_WORDS; word++)
+      readback_load[word] <= !reset && syndrome_tag.valid && syndrome_tag.readback && syndrome_tag.word_index == 3'(word);
+
+  always_ff @(posedge clock)
+    for (int word = 0; word < ENTRY_WORDS; word++)
+      if (readback_load[word]) readback_words[word] <= decoded_data;
 
   always_ff @(posedge clock)
     if (start_readback) begin

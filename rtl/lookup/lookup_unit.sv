@@ -77,7 +77,11 @@ module lookup_unit
   logic held, engine_reset;
 
   assign held = request_write_held || response_read_held;
-  assign engine_reset = sram_reset || request_read_held || response_write_held;
+
+  // Reset the engine from the FIFO holds alone. Both assert at once with sram_reset and release
+  // after it, and they sit next to the engine, whereas sram_reset comes across the die from the
+  // clock block.
+  assign engine_reset = request_read_held || response_write_held;
 
   // core side
   logic command_valid, command_taken, command_pushed;
