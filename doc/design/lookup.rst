@@ -394,6 +394,8 @@ before     93.65 / 122.77       not run              not run              not ru
 6          138.01 / 208.33      134.68 / 204.96      131.72 / 194.06      132.75 / 204.83
 =========  ===================  ===================  ===================  ===================
 
+Run 5 is the RTL of ``429adb7`` and run 6 that of ``066f64b``.
+
 ======================  ===================  ====================  ====================  ====================
 Resource (nextpnr)      Before               Run 4                 Run 5                 Run 6
 ======================  ===================  ====================  ====================  ====================
@@ -419,3 +421,10 @@ enable of a FIFO's output register or into the key compare, and on seed 1 from t
 table's block RAM output into ``table_read_data``. Note that out of context the path from
 ``sram_read_data`` to ``read_word`` starts at a port and is not timed. The SRAM domain runs at
 150 MHz in the device, and the worst seed leaves 29% out of context, short of the third.
+
+In the whole device (``make pnr TIMING_ALLOW_FAIL=1``, static placer and router1) the RTL of
+``066f64b`` reaches 187.20 and 192.72 MHz on the SRAM clock on seeds 1 and 2, against 114.8 and
+103.0 MHz before this unit's read path was changed. On both seeds the worst SRAM path is the same
+decode stage, 5.34 and 5.19 ns through 6 LUT levels, with no hop longer than 0.93 ns. The RTL of
+``429adb7`` had reached 143.49 and 147.65 MHz on the same seeds, failing on ``sram_reset``, which
+then reached the engine's reset logic from the clock block with 4.3 ns of routing.
