@@ -74,7 +74,10 @@ host port can pass ``address - ENTRY_WORD`` through. The host port loads ``DISP_
 ``DISP_HIGH`` write.
 
 A requester must hold ``request_valid`` and its context until it sees ``request_ready``, because
-the arbiter picks the port one cycle before it grants it.
+the arbiter picks the port one cycle before it grants it and grants on that registered choice
+alone. ``request_ready`` therefore depends on no requester's valid in its own cycle. A request
+withdrawn before its grant still meets the grant, which the slot gives back with its credit a cycle
+later, and no lookup is issued for it (unit test case ``withdrawn``).
 
 FIFOs and sizes
 ---------------

@@ -85,7 +85,7 @@ module lookup_issue
   // pop is taken a cycle late, so the count is never below the FIFO's use and both FIFOs are
   // pushed without looking at their ready.
   logic [CREDIT_BITS-1:0] outstanding;
-  logic popped, credit_available;
+  logic popped, credit_available, grant_lost;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -93,7 +93,7 @@ module lookup_issue
       outstanding <= '0;
     end else begin
       popped <= context_popped;
-      outstanding <= outstanding + CREDIT_BITS'(grant_taken) - CREDIT_BITS'(popped);
+      outstanding <= outstanding + CREDIT_BITS'(grant_taken) - CREDIT_BITS'(popped) - CREDIT_BITS'(grant_lost);
     end
 
   assign credit_available = outstanding != CREDIT_BITS'(CONTEXT_DEPTH);
@@ -105,15 +105,18 @@ module lookup_issue
   assign slot_open = !reset && !sweeping && !held && slot_free;
 
   // Choose the port a cycle ahead, so the grant and the context multiplexer start from a
-  // register. A requester holds its valid until it is granted, and the choice is taken only
-  // while its valid is still up. The slot is busy for three cycles after a grant, which is
-  // time enough for the choice to move past the granted port.
+  // register. The slot is busy for three cycles after a grant, which is time enough for the
+  // choice to move past the granted port.
   logic [2:0] priority_port, chosen_port;
+  logic chosen_valid;
 
   always_ff @(posedge clock)
-    if (reset) chosen_port <= '0;
-    else begin
+    if (reset) begin
+      chosen_port <= '0;
+      chosen_valid <= 1'b0;
+    end else begin
       chosen_port <= priority_port;
+      chosen_valid <= request_valid != '0;
       for (int offset = PORTS - 1; offset >= 0; offset--)
         if (request_valid[priority_port + 3'(offset)]) chosen_port <= priority_port + 3'(offset);
     end
@@ -121,7 +124,15 @@ module lookup_issue
   // Host table reads and entry commands go ahead of the ports.
   assign command_taken = slot_open && !table_read_valid && command_valid;
   assign arbitrate = slot_open && !table_read_valid && !command_valid && credit_available;
-  assign grant_taken = arbitrate && request_valid[chosen_port];
+
+  // Grant on the registered choice alone, so that no parser's ready waits on another parser's
+  // valid. A requester holds its valid until it is granted. Should a valid fall anyway, the
+  // grant is found lost a cycle later and the slot and its credit are given back.
+  assign grant_taken = arbitrate && chosen_valid;
+
+  always_ff @(posedge clock)
+    if (reset) grant_lost <= 1'b0;
+    else grant_lost <= grant_taken && !request_valid[chosen_port];
 
   always_comb begin
     request_ready = '0;
@@ -137,7 +148,9 @@ module lookup_issue
     if (reset) slot_state <= SLOT_EMPTY;
     else
       case (slot_state)
-        SLOT_HASH: slot_state <= SLOT_TABLE;
+        SLOT_HASH:
+          if (grant_lost) slot_state <= SLOT_EMPTY;
+          else slot_state <= SLOT_TABLE;
         SLOT_TABLE: slot_state <= SLOT_READY;
         default:
           if (grant_taken || command_taken) slot_state <= SLOT_HASH;

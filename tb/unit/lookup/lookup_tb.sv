@@ -695,6 +695,38 @@ module lookup_tb;
     end
   endtask
 
+  // Offer a request for one cycle only, against the interface rule, on every port three times.
+  // The grant that follows must be taken back with its credit, so 24 withdrawals would stall the
+  // issue side if a credit leaked.
+  task automatic test_withdrawn();
+    packet_context_t frame;
+    int accepted_before, reads_before, lost_grants;
+    $display("[%0t] withdrawn: requests dropped before their grant take no lookup", $time);
+    accepted_before = accepted;
+    reads_before = sram.reads;
+    lost_grants = 0;
+    for (int round = 0; round < 3; round++)
+      for (int port = 0; port < PORTS; port++) begin
+        @(negedge core_clock);
+        request_context[port] = make_context(port);
+        request_valid[port] = 1'b1;
+        @(negedge core_clock);
+        request_valid[port] = 1'b0;
+        #1;
+        if (request_ready[port]) lost_grants++;
+        core_cycles(8);
+      end
+    check(lost_grants == 3 * PORTS, $sformatf("%0d of %0d withdrawn requests met a grant", lost_grants, 3 * PORTS));
+    check(accepted == accepted_before, $sformatf("%0d withdrawn requests accepted", accepted - accepted_before));
+    check(sram.reads == reads_before, "withdrawn requests read the SRAM");
+    for (int port = 0; port < PORTS; port++) begin
+      frame = make_context(port);
+      frame.key = keys[port];
+      send_request(port, frame);
+    end
+    drain("lookups after the withdrawn requests");
+  endtask
+
   task automatic test_random();
     $display("[%0t] random: %0d lookups with back-pressure", $time, RANDOM_LOOKUPS);
     corrected_expected = 0;
@@ -1006,6 +1038,7 @@ module lookup_tb;
     install();
     test_readback();
     test_directed();
+    test_withdrawn();
     test_random();
     test_rate();
     test_commit_under_traffic();
