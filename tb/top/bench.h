@@ -266,6 +266,9 @@ class Scoreboard {
   bool damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits);
   void wipe(double now);
 
+  // counts of host commands that no frame predicts, such as the words that an entry read corrects
+  void add_count(router::CounterKind kind, unsigned index, uint64_t amount) { extra_[{unsigned(kind), index}] += amount; }
+
   // close the run, then compare the counters that the host read
   void drain();
   void compare_counter(unsigned kind, unsigned index, uint32_t value);
@@ -315,6 +318,7 @@ class Scoreboard {
   std::array<double, kPorts> latency_max_{};
   std::array<unsigned, kPorts> latency_samples_{};
   std::map<std::pair<unsigned, unsigned>, uint32_t> read_;
+  std::map<std::pair<unsigned, unsigned>, uint64_t> extra_;
 };
 
 // cell lifetime probes of the router image

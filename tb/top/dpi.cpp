@@ -22,6 +22,7 @@ constexpr int kCounterSelect = 0x0080, kCounterLow = 0x0081, kCounterHigh = 0x00
 constexpr int kDispIndex = 0x0040, kDispLow = 0x0041, kDispHigh = 0x0042;
 constexpr int kEntryWord = 0x0050, kEntryBucket = 0x0068, kEntryCommand = 0x0069, kEntryStatus = 0x006A;
 constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x0075, kRecordStatus = 0x0076;
+constexpr int kMdioCommand = 0x0020, kMdioData = 0x0022;
 
 // First frame byte at which a receive reset or a stopped clock must find the frame stored. The
 // fifteenth data word shows the frame, and the MAC writes it at most four receive cycles after byte
@@ -34,7 +35,10 @@ constexpr long kResetAbortByte = 76, kStopAbortByte = 68;
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
               kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15, kHostReset = 16,
-              kSramFlip = 17, kRowFlip = 18 };
+              kSramFlip = 17, kRowFlip = 18, kMdioModel = 19, kSramReads = 20 };
+
+// what mdio_phy_model reports
+enum MdioReport { kMdioFrames = 0, kMdioViolations = 1, kMdioLast = 2, kMdioRegister = 3, kMdioHighMin = 4 };
 
 using Words = std::array<router::Word72, router::kEntryWords>;
 
@@ -93,6 +97,9 @@ struct Run {
   std::map<uint16_t, size_t> bucket_current;
   std::vector<CutAttempt> cuts;
   std::array<unsigned, 8> cut_landed{};
+  std::array<unsigned, 2> mdio_frames{};
+  unsigned read_cuts = 0;
+  std::array<unsigned, 8> read_cut_landed{};
 };
 
 std::unique_ptr<Run> run;
@@ -645,6 +652,283 @@ void plan_buffer_flip(unsigned port, uint32_t number, const std::vector<unsigned
   mark([port, number, bits](double) { run->scoreboard->damage_row(port, number, bits); });
 }
 
+// one report of a side's management slave
+void mdio_report(unsigned side, int what, int argument, std::function<void(int)> action) {
+  step(kMdioModel, int(side), what, argument).with_value = std::move(action);
+}
+
+// MDIO frames started on one side, or on both at once with SIDE 2. Each is checked at the slave,
+// which decodes every bit, and through MDIO_COMMAND, MDIO_DATA and IRQ_STATUS.mdio_done.
+void plan_mdio(unsigned sides, bool read, unsigned phy, unsigned reg, uint16_t value) {
+  std::vector<unsigned> list;
+  for (unsigned side = 0; side < 2; side++) {
+    if (sides == 2 || sides == side)
+      list.push_back(side);
+  }
+  if (!run->tally.check(!list.empty() && phy < 32 && reg < 32, "MDIO frame on side " + std::to_string(sides) +
+                                                                     " to PHY " + std::to_string(phy)))
+    return;
+  int fields = (read ? 0x4000 : 0) | int(phy << 5) | int(reg);
+  auto present = std::make_shared<std::array<int, 2>>();
+  auto started = std::make_shared<std::array<double, 2>>();
+  for (unsigned side : list) {
+    mdio_report(side, kMdioRegister, int(phy << 5 | reg), [present, side](int stored) { (*present)[side] = stored; });
+    write(kIrqStatus, 1 << (11 + side));
+    if (!read)
+      write(kMdioData + int(side), value);
+  }
+
+  // start, then check busy and that writes while busy are ignored
+  for (unsigned side : list) {
+    write(kMdioCommand + int(side), 0x8000 | fields);
+    mark([started, side](double now) { (*started)[side] = now; });
+  }
+  for (unsigned side : list) {
+    std::string name = "MDIO side " + std::to_string(side);
+    expect(kMdioCommand + int(side), 0x63FF, 0x2000 | fields, name + ": busy and fields after the start");
+    write(kMdioData + int(side), ~value & 0xFFFF);
+    write(kMdioCommand + int(side), 0x8000 | (fields ^ 0x43FF));
+    expect(kMdioCommand + int(side), 0x63FF, 0x2000 | fields, name + ": fields after a command written while busy");
+    if (!read)
+      expect(kMdioData + int(side), 0xFFFF, value, name + ": MDIO_DATA after a write while busy");
+  }
+
+  // busy clears 20 + 64 x 40 core cycles (28.7 us) after the start
+  for (unsigned side : list) {
+    std::string name = "MDIO side " + std::to_string(side);
+    poll(kMdioCommand + int(side), 0x2000, 0, 40, name + ": busy at the end of a frame");
+    mark([started, side, name](double now) {
+      double length = (now - (*started)[side]) / 1.0e6;
+      char text[160];
+      std::snprintf(text, sizeof text, "%s: busy cleared %.2f us after the start, frame 28.67 us", name.c_str(), length);
+      run->tally.note(text);
+      run->tally.check(length >= 28.4 && length <= 29.4, text);
+    });
+    expect(kIrqStatus, 1 << (11 + side), 1 << (11 + side), name + ": IRQ_STATUS.mdio_done after a frame");
+    write(kIrqStatus, 1 << (11 + side));
+    expect(kIrqStatus, 1 << (11 + side), 0, name + ": IRQ_STATUS.mdio_done after clearing it");
+  }
+
+  // the frame as the slave took it, and the read data and no_response in the registers
+  for (unsigned side : list) {
+    std::string name = "MDIO side " + std::to_string(side) + (read ? " read" : " write") + " of PHY " +
+                       std::to_string(phy) + " register " + std::to_string(reg);
+    unsigned count = ++run->mdio_frames[side];
+    mdio_report(side, kMdioFrames, 0, [count, name](int frames) {
+      run->tally.check(frames == int(count), name + ": slave took " + std::to_string(frames) + " frames, " +
+                                                  std::to_string(count) + " started");
+    });
+    mdio_report(side, kMdioLast, 0, [present, side, read, phy, reg, value, name](int last) {
+      int stored = (*present)[side];
+      unsigned data = !read ? value : stored < 0 ? 0xFFFFu : unsigned(stored);
+      int expected = int((stored >= 0 ? 1u << 27 : 0u) | (read ? 1u << 26 : 0u) | phy << 21 | reg << 16 | data);
+      char text[200];
+      std::snprintf(text, sizeof text, "%s: slave took %07x as {answered, read, PHY, register, data}, expected %07x",
+                    name.c_str(), unsigned(last), unsigned(expected));
+      run->tally.check(last == expected, text);
+    });
+    if (!read)
+      continue;
+    read_value(kMdioCommand + int(side), [present, side, name](int command) {
+      bool answered = (*present)[side] >= 0;
+      run->tally.check((command >> 12 & 1) == (answered ? 0 : 1),
+                       name + ": no_response reads " + std::to_string(command >> 12 & 1));
+    });
+    read_value(kMdioData + int(side), [present, side, name](int data) {
+      int stored = (*present)[side];
+      int expected = stored < 0 ? 0xFFFF : stored;
+      char text[200];
+      std::snprintf(text, sizeof text, "%s: MDIO_DATA reads %04x, expected %04x", name.c_str(), unsigned(data),
+                    unsigned(expected));
+      run->tally.note(text);
+      run->tally.check(data == expected, text);
+    });
+  }
+}
+
+// the slaves' own checks of every frame, and MDC against 20 core cycles high and 20 low (2.25 MHz)
+void plan_mdio_check() {
+  constexpr double kHalfPeriod = 20 * 1.0e6 / 90.0;
+  constexpr double kTolerance = 500;
+  for (unsigned side = 0; side < 2; side++) {
+    std::string name = "MDIO side " + std::to_string(side);
+    unsigned count = run->mdio_frames[side];
+    mdio_report(side, kMdioViolations, 0, [name](int violations) {
+      run->tally.check(violations == 0, name + ": " + std::to_string(violations) + " frame rule violations at the slave");
+    });
+    mdio_report(side, kMdioFrames, 0, [name, count](int frames) {
+      run->tally.check(count > 0 && frames == int(count), name + ": slave took " + std::to_string(frames) +
+                                                              " frames, " + std::to_string(count) + " started");
+    });
+    auto figures = std::make_shared<std::array<int, 6>>();
+    for (int what = 0; what < 6; what++) {
+      mdio_report(side, kMdioHighMin + what, 0, [figures, what, name, kHalfPeriod](int figure) {
+        (*figures)[size_t(what)] = figure;
+        if (what < 5)
+          return;
+        const char* parts[3] = {"MDC high", "MDC low", "first bit before MDC rises"};
+        for (unsigned part = 0; part < 3; part++) {
+          double shortest = (*figures)[2 * part], longest = (*figures)[2 * part + 1];
+          char text[200];
+          std::snprintf(text, sizeof text, "%s: %s %.1f to %.1f ns, %.1f ns required", name.c_str(), parts[part],
+                        shortest / 1000.0, longest / 1000.0, kHalfPeriod / 1000.0);
+          run->tally.note(text);
+          run->tally.check(shortest >= kHalfPeriod - kTolerance && longest <= kHalfPeriod + kTolerance, text);
+        }
+        char text[120];
+        std::snprintf(text, sizeof text, "%s: MDC at %.3f to %.3f MHz", name.c_str(),
+                      1.0e6 / double((*figures)[1] + (*figures)[3]), 1.0e6 / double((*figures)[0] + (*figures)[2]));
+        run->tally.note(text);
+      });
+    }
+  }
+}
+
+// what an entry read of a bucket must stage: corrected words, an uncorrectable word as read
+struct ReadBack {
+  std::array<uint64_t, router::kEntryWords> words{};
+  bool corrected = false;
+  bool uncorrectable = false;
+  unsigned corrected_words = 0;
+};
+
+ReadBack read_back(uint16_t bucket) {
+  ReadBack back;
+  for (unsigned word = 0; word < router::kEntryWords; word++) {
+    router::Word72 stored = run->model.read_sram(router::sram_address(bucket, word));
+    router::EccResult decoded = router::secded_decode(stored);
+    back.words[word] = decoded.status == router::EccStatus::uncorrectable ? stored.data : decoded.data;
+    back.corrected |= decoded.status == router::EccStatus::corrected;
+    back.uncorrectable |= decoded.status == router::EccStatus::uncorrectable;
+    back.corrected_words += decoded.status == router::EccStatus::corrected;
+  }
+  return back;
+}
+
+// Fill the staging with the complement of what the read must bring, so that a word that the read
+// leaves alone shows, then stage the bucket.
+void stage_complement(uint16_t bucket, const ReadBack& back) {
+  std::array<uint64_t, router::kEntryWords> words{};
+  for (unsigned word = 0; word < router::kEntryWords; word++)
+    words[word] = ~back.words[word];
+  stage_entry(bucket, words);
+}
+
+// the flags, the six staged words and the bucket after a read, and the corrected words counted
+void expect_read_back(uint16_t bucket, const ReadBack& back, const std::string& name) {
+  expect(kEntryStatus, 0xF, (back.uncorrectable ? 4 : 0) | (back.corrected ? 8 : 0),
+         name + ": ENTRY_STATUS after the read");
+  for (unsigned word = 0; word < router::kEntryWords; word++) {
+    for (unsigned part = 0; part < 4; part++) {
+      uint16_t value = uint16_t(back.words[word] >> (16 * part));
+      run->staging[4 * word + part] = value;
+      expect(kEntryWord + int(4 * word + part), 0xFFFF, value,
+             name + ": ENTRY_WORD[" + std::to_string(word) + "][" + std::to_string(part) + "]");
+    }
+  }
+  expect(kEntryBucket, 0xFFFF, bucket, name + ": ENTRY_BUCKET after the read");
+  run->scoreboard->add_count(router::CounterKind::sram_corrected, 0, back.corrected_words);
+}
+
+std::optional<uint16_t> installed_bucket(int entry, const std::string& name) {
+  std::optional<uint16_t> bucket = run->model.bucket_of_key(run->test_case.entries.at(size_t(entry)).key);
+  run->tally.check(bucket.has_value(), name + " is not installed");
+  return bucket;
+}
+
+// An entry read of an installed entry, compared word by word with the model's SRAM image, with
+// IRQ_STATUS.entry_done set and IRQ_STATUS.ecc set only for an uncorrectable word.
+void plan_entry_read(int entry) {
+  std::string name = "entry read of " + run->test_case.entry_names.at(size_t(entry));
+  std::optional<uint16_t> bucket = installed_bucket(entry, name);
+  if (!bucket)
+    return;
+  ReadBack back = read_back(*bucket);
+  stage_complement(*bucket, back);
+  write(kIrqStatus, 0x300);
+  write(kEntryCommand, 2);
+  poll(kEntryStatus, 0x1, 0, 1, name + ": busy 1 us after the command");
+  expect(kIrqStatus, 0x300, 0x200 | (back.uncorrectable ? 0x100 : 0), name + ": IRQ_STATUS.entry_done and ecc");
+  write(kIrqStatus, 0x300);
+  expect_read_back(*bucket, back, name);
+}
+
+// An entry read written while the SRAM domain is held waits with busy set. A staging write and a
+// commit written meanwhile must be ignored, and the read runs after the release.
+void plan_entry_read_held(int entry) {
+  std::string name = "held entry read of " + run->test_case.entry_names.at(size_t(entry));
+  std::optional<uint16_t> bucket = installed_bucket(entry, name);
+  if (!bucket)
+    return;
+  ReadBack back = read_back(*bucket);
+  auto writes = std::make_shared<int>();
+  step(kSramChecking, 0, 0);
+  stage_complement(*bucket, back);
+  write_control(uint16_t(run->control | 2));
+  write(kEntryCommand, 2);
+  delay_ns(1000);
+  expect(kEntryStatus, 0x1, 0x1, name + ": busy while the SRAM domain is held");
+  write(kEntryBucket, *bucket ^ 1);
+  write(kEntryCommand, 1);
+  step(kSramWrites).with_value = [writes](int count) { *writes = count; };
+  write_control(uint16_t(run->control & ~2));
+  poll(kStatus, 0x8, 0x8, 10, name + ": STATUS.sram_ready after the release");
+  poll(kEntryStatus, 0x1, 0, 1, name + ": busy 1 us after the release");
+  expect_read_back(*bucket, back, name);
+  step(kSramWrites).with_value = [writes, name](int count) {
+    run->tally.check(count == *writes, name + ": " + std::to_string(count - *writes) +
+                                           " SRAM writes from a commit written while busy");
+  };
+  delay_ns(2000);
+  step(kSramChecking, 0, 1);
+}
+
+// An entry read cut by an SRAM reset DELAY ns after the release that starts it. The read must start
+// again from word 0 at the next release and stage all six words.
+void plan_entry_read_cut(int entry, int delay) {
+  std::string name = "entry read of " + run->test_case.entry_names.at(size_t(entry)) + " cut " +
+                     std::to_string(delay) + " ns after the release";
+  std::optional<uint16_t> bucket = installed_bucket(entry, name);
+  if (!bucket)
+    return;
+  ReadBack back = read_back(*bucket);
+  auto reads = std::make_shared<std::array<int, 3>>();
+  run->read_cuts++;
+  step(kSramChecking, 0, 0);
+  stage_complement(*bucket, back);
+  write_control(uint16_t(run->control | 2));
+  write(kEntryCommand, 2);
+  step(kSramReads).with_value = [reads](int count) { (*reads)[0] = count; };
+
+  // release, cut, and look at busy while the domain is held again
+  write_control(uint16_t(run->control & ~2));
+  delay_ns(delay);
+  write_control(uint16_t(run->control | 2));
+  step(kSramReads).with_value = [reads](int count) { (*reads)[1] = count; };
+  delay_ns(2000);
+  read_value(kEntryStatus, [reads, name](int status) {
+    int words = (*reads)[1] - (*reads)[0];
+    run->read_cut_landed[size_t(std::min(std::max(words, 0), 7))]++;
+    run->tally.note(name + ": " + std::to_string(words) + " words read before the reset");
+    run->tally.check(words >= 0 && words <= 6, name + ": " + std::to_string(words) + " reads of one entry read");
+    run->tally.check((status & 1) == (words < 6 ? 1 : 0), name + ": busy reads " + std::to_string(status & 1) +
+                                                              " after " + std::to_string(words) + " words");
+  });
+
+  // the read runs again whole, or not at all when it had ended
+  write_control(uint16_t(run->control & ~2));
+  poll(kStatus, 0x8, 0x8, 10, name + ": STATUS.sram_ready after the release");
+  poll(kEntryStatus, 0x1, 0, 1, name + ": busy 1 us after the release");
+  step(kSramReads).with_value = [reads, name](int count) {
+    int before = (*reads)[1] - (*reads)[0], after = count - (*reads)[1];
+    run->tally.check(after == (before < 6 ? 6 : 0), name + ": " + std::to_string(after) + " words read after the release, " +
+                                                        std::to_string(before) + " before it");
+  };
+  expect_read_back(*bucket, back, name);
+  delay_ns(2000);
+  step(kSramChecking, 0, 1);
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -838,6 +1122,17 @@ void plan_action(const HostAction& action) {
     plan_host_reset(uint16_t(values.at(0)), int(values.at(1)), unsigned(values.at(2)));
   } else if (action.kind == "pll_unlock") {
     plan_core_reset(double(values.at(1)), 0, int(values.at(0)));
+  } else if (action.kind == "mdio_read" || action.kind == "mdio_write") {
+    plan_mdio(unsigned(values.at(0)), action.kind == "mdio_read", unsigned(values.at(1)), unsigned(values.at(2)),
+              uint16_t(value(3, 0)));
+  } else if (action.kind == "mdio_check") {
+    plan_mdio_check();
+  } else if (action.kind == "entry_read") {
+    plan_entry_read(action.entry);
+  } else if (action.kind == "entry_read_held") {
+    plan_entry_read_held(action.entry);
+  } else if (action.kind == "entry_read_cut") {
+    plan_entry_read_cut(action.entry, int(values.at(0)));
   } else if (action.kind == "expect") {
     expect(int(values.at(0)), int(values.at(1)), int(values.at(2)),
            "register " + std::to_string(values.at(0)) + " in traffic");
@@ -1120,6 +1415,16 @@ int tb_finish(int counters_read) {
     for (unsigned writes = 1; writes < 7; writes++)
       inside += run->cut_landed[writes];
     run->tally.check(inside > 0, "no SRAM reset of the sweep landed inside a commit burst");
+  }
+  if (run->read_cuts > 0) {
+    std::string landed;
+    for (unsigned words = 0; words < run->read_cut_landed.size(); words++)
+      landed += " " + std::to_string(run->read_cut_landed[words]);
+    run->tally.note("entry reads cut after 0 to 7 words:" + landed);
+    unsigned inside = 0;
+    for (unsigned words = 1; words < 6; words++)
+      inside += run->read_cut_landed[words];
+    run->tally.check(inside > 0, "no SRAM reset of the sweep landed inside an entry read");
   }
   run->scoreboard->drain();
   if (counters_read) {

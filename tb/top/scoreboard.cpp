@@ -728,6 +728,10 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
       survivors[leg.first].second += high_surviving;
     }
   }
+  for (const auto& extra : extra_) {
+    bounds[extra.first].first += extra.second;
+    bounds[extra.first].second += extra.second;
+  }
   for (unsigned leg = 0; leg < router::kInterfaces; leg++)
     seen_copies[leg] = sent_[leg];
   if (uncertain)

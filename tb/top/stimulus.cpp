@@ -388,7 +388,9 @@ Case load_case(const std::string& path, bool full) {
             {"entry_cut", {1, 1}}, {"expect", {3, 3}}, {"poll", {4, 4}}, {"watch", {5, 5}},
             {"link_cut", {5, 5}}, {"counter", {2, 3}},
             {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}},
-            {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}};
+            {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}, {"mdio_read", {3, 3}},
+            {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
+            {"entry_read_cut", {1, 1}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -402,7 +404,8 @@ Case load_case(const std::string& path, bool full) {
             throw std::runtime_error("unknown counter");
           action.entry = int(kind);
         }
-        if (action.kind == "group_check" || action.kind == "group_move" || action.kind == "sram_flip")
+        if (action.kind == "group_check" || action.kind == "group_move" || action.kind == "sram_flip" ||
+            action.kind.rfind("entry_read", 0) == 0)
           action.entry = entry_index(test_case, tokens.take());
         while (action.values.size() < known->second.second && !tokens.done() &&
                (std::isdigit(static_cast<unsigned char>(tokens.peek()[0])) || tokens.peek()[0] == '-'))

@@ -41,11 +41,10 @@ module tb_top;
   wire  [31:0] rgmii_rxd;
   wire  [7:0] rgmii_txc, rgmii_tx_ctl;
   wire  [31:0] rgmii_txd;
-  // PHY management is not exercised by these tests
   /* verilator lint_off UNUSEDSIGNAL */
   wire  [7:0] phy_reset_n;
-  wire  [1:0] mdc;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire  [1:0] mdc;
   wire  [1:0] mdio;
   logic [1:0] phy_irq_n = 2'b11;
   wire  sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n;
@@ -55,9 +54,19 @@ module tb_top;
   wire  host_ale, host_cs_n, host_wr_n, host_rd_n, host_wait_n, host_irq_n;
   logic host_reset_n = 1'b0;
 
-  assign mdio = 2'bzz;
+  pullup (mdio[0]);
+  pullup (mdio[1]);
 
   router_top dut (.*);
+
+`ifdef TB_ROUTER_CORE
+  // four management slaves on each side, the left ones answering slowly and the right ones at once
+  for (genvar side = 0; side < 2; side++) begin : management
+    mdio_phy_model #(.SIDE(side), .ADDRESSES(side == 0 ? {5'd30, 5'd17, 5'd6, 5'd1} : {5'd21, 5'd10, 5'd3, 5'd0}),
+                     .RESPONSE_DELAY(side == 0 ? 300000 : 2000)) phy (
+      .mdc(mdc[side]), .mdio(mdio[side]), .master_driving(!dut.management_pins.side_pins[side].data_pin.release_pad[0]));
+  end
+`endif
 
   // reference at 25 MHz and host clock at 50 MHz unless the run asks for a slower one
   realtime host_half_period = 10000;
@@ -253,6 +262,10 @@ module tb_top;
           #1;
           tb_op_value(row_matches == 1 ? row_found : -1);
         end
+`ifdef TB_ROUTER_CORE
+        19: tb_op_value(address == 0 ? management[0].phy.report(data, mask) : management[1].phy.report(data, mask));
+`endif
+        20: tb_op_value(sram.reads);
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
