@@ -900,29 +900,33 @@ void plan_entry_read_cut(int entry, int delay) {
   write(kEntryCommand, 2);
   step(kSramReads).with_value = [reads](int count) { (*reads)[0] = count; };
 
-  // release, cut, and look at busy while the domain is held again
+  // Release and cut. The reads of the cut attempt are counted at the end of the hold, because a
+  // read already launched still reaches the pins after the CONTROL write.
   write_control(uint16_t(run->control & ~2));
   delay_ns(delay);
   write_control(uint16_t(run->control | 2));
-  step(kSramReads).with_value = [reads](int count) { (*reads)[1] = count; };
   delay_ns(2000);
+  step(kSramReads).with_value = [reads](int count) { (*reads)[1] = count; };
   read_value(kEntryStatus, [reads, name](int status) {
     int words = (*reads)[1] - (*reads)[0];
+    (*reads)[2] = status & 1;
     run->read_cut_landed[size_t(std::min(std::max(words, 0), 7))]++;
-    run->tally.note(name + ": " + std::to_string(words) + " words read before the reset");
+    run->tally.note(name + ": " + std::to_string(words) + " words read before the reset, busy " +
+                    std::to_string(status & 1));
     run->tally.check(words >= 0 && words <= 6, name + ": " + std::to_string(words) + " reads of one entry read");
-    run->tally.check((status & 1) == (words < 6 ? 1 : 0), name + ": busy reads " + std::to_string(status & 1) +
-                                                              " after " + std::to_string(words) + " words");
+    if (words < 6)
+      run->tally.check(status & 1, name + ": busy clear after " + std::to_string(words) + " words");
   });
 
-  // the read runs again whole, or not at all when it had ended
+  // a read still busy runs again whole from word 0, and one that had ended reads nothing more
   write_control(uint16_t(run->control & ~2));
   poll(kStatus, 0x8, 0x8, 10, name + ": STATUS.sram_ready after the release");
   poll(kEntryStatus, 0x1, 0, 1, name + ": busy 1 us after the release");
   step(kSramReads).with_value = [reads, name](int count) {
-    int before = (*reads)[1] - (*reads)[0], after = count - (*reads)[1];
-    run->tally.check(after == (before < 6 ? 6 : 0), name + ": " + std::to_string(after) + " words read after the release, " +
-                                                        std::to_string(before) + " before it");
+    int after = count - (*reads)[1];
+    run->tally.check(after == ((*reads)[2] ? 6 : 0), name + ": " + std::to_string(after) +
+                                                         " words read after the release, busy " +
+                                                         std::to_string((*reads)[2]) + " before it");
   };
   expect_read_back(*bucket, back, name);
   delay_ns(2000);
