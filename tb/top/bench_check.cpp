@@ -315,8 +315,8 @@ const char* reading_name(Reading reading) {
   return "";
 }
 
-// Plan every host action of a case and answer its steps as the design would, every poll and expect
-// with its own value and every watch as READING says. Returns the failures, or -1 without a watch.
+// Plan every host action of a case and answer its steps as the design would, every poll, expect and
+// counter read with its own value and every watch as READING says. Returns the failures, or -1 without a watch.
 int run_watches(const std::string& path, Reading reading) {
   if (tb_setup(path.c_str(), 0) != 0)
     return -1;
@@ -340,6 +340,12 @@ int run_watches(const std::string& path, Reading reading) {
         case 7: tb_op_time(now); break;
         case 6: tb_op_value(-1); tb_op_time(now); break;
         case 10:
+          // a counter read in traffic answers its own lower bound, every other read 0
+          if (action.kind == "counter" && (address == 0x0081 || address == 0x0082))
+            tb_op_value(int(address == 0x0081 ? action.values.at(1) & 0xFFFF : action.values.at(1) >> 16));
+          else
+            tb_op_value(0);
+          break;
         case 11: tb_op_value(0); break;
         case 13: {
           unsigned low = unsigned(action.values.at(2)), high = unsigned(action.values.at(3));
