@@ -120,6 +120,10 @@ Receive checks and faults
      - a fill phase of two-leg frames that brings the queues of ports 1 to 7 to their 320-cell limit, then 1,518-byte single-leg frames at line rate on all eight ports with receive clocks at +100 ppm, port ``p`` sending to port ``p``, which keeps those seven queues at their limit
      - ``RX_NO_BUFFER`` stays 0 on every port, no copy for port 0 is dropped, unadmitted cells never exceed 226
      - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_no_buffer``
+     - with ``CONTROL.tx_reset`` held, every queue filled to exactly 320 cells of single-copy chains, then 1518-byte frames and two-cell frames with a bad FCS on every port against the full queues, then the release and frames to other interfaces of the same ports
+     - ``FREE_CELLS`` reads exactly 256 with the queues full, dips to 100 or less and never below 30 (the 226-cell bound of Specification, section Buffer reserve) during the burst and reads 256 after it, ``RX_NO_BUFFER`` 0 on every port, ``ENQUEUE_DROPS`` exact, every frame after the release forwarded. The reserve leaves no legal traffic that empties the free list, so the drop of a frame that meets an empty free list is not reached
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_copy_two_cells``
      - with ``CONTROL.tx_reset`` held, single-leg copies to port 5 of tagged 69-byte frames sent stripped as 65 bytes, then of untagged 65-byte and 64-byte frames
      - ``PORT_CHARGE`` steps by 2, exactly 160 copies admitted and the next dropped, then steps of 1 and exactly 320 admitted, the copy that would pass 320 dropped
@@ -156,6 +160,26 @@ Records
      - two commits within one drain of port 3's queue, staging writes while ``busy`` is set, and a commit written as soon as ``busy`` clears while a packet is between the lanes and the queues
      - the second commit waits with ``draining`` set until the old epoch's copies are gone, staging writes during ``busy`` are ignored, every copy matches the record of its own epoch
      - passes (short run in ``make test``, full run in ``make test-top-full``)
+
+Host port and PHY management
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 33 12
+
+   * - Name
+     - Drives
+     - Checks
+     - Status
+   * - ``tb_mdio``
+     - clause 22 reads and writes through ``MDIO_COMMAND`` and ``MDIO_DATA`` on both sides, to PHYs that answer 300 ns or 2 ns after MDC rises and to addresses where none answers, one read on both sides at once, a command field write without ``start``
+     - the slave model checks every bit of each frame (preamble, start, operation, addresses, turnaround, data) and who drives it, each read returns the slave's register, ``no_response`` and 0xFFFF for an absent PHY, ``busy`` for 28.7 µs, writes while busy ignored, ``IRQ_STATUS.mdio_done``, MDC 222.2 ns high and low (2.25 MHz)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_entry_read``
+     - entries installed by the commit path and read back with ``ENTRY_COMMAND`` 2, among them entries with one and two SECDED errors, reads held and cut by SRAM-domain resets
+     - all six staged words, ``corrected``, ``uncorrectable``, ``ENTRY_BUCKET``, ``IRQ_STATUS.entry_done`` and ``ecc`` against the SRAM image, a command and a staging write ignored while busy, a cut read started again from word 0, ``SRAM_CORRECTED``
+     - fails: ``SRAM_CORRECTED`` does not count the words that entry reads correct (26 against 30 in the short run), a known miss. Every other check passes
 
 Resets
 ~~~~~~

@@ -154,6 +154,12 @@ Each line gives the figure and, where it is known, the cause.
   its SFD. The test plan's case of an SFD just after the release is not exercised.
 - Several ports flushing at once hold their flushes back through the host's counter queues (a
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
+- `SRAM_CORRECTED` does not count the words that an entry read corrects, although Interface, section
+  Counters, counts corrected words of lookups and entry reads. `ENTRY_STATUS.corrected` and the
+  staged words are right. `tb_entry_read` fails on it and is listed in `tests/known_misses.txt`.
+- No top-level test makes a frame meet an empty free list, so the `RX_NO_BUFFER` drop is not
+  reached. The buffer reserve leaves no legal traffic that empties the free list, and
+  `tb_no_buffer` shows the lowest level that full queues allow (64 free cells).
 - The drain check reads `FREE_CELLS` and `PORT_CHARGE` only, and the epoch counts have no register.
   Only the cell lifetime tests also keep a record of every cell and read the refcount table, through
   the testbench's probes.
