@@ -157,6 +157,8 @@ Each line gives the figure and, where it is known, the cause.
 - `SRAM_CORRECTED` does not count the words that an entry read corrects, although Interface, section
   Counters, counts corrected words of lookups and entry reads. `ENTRY_STATUS.corrected` and the
   staged words are right. `tb_entry_read` fails on it and is listed in `tests/known_misses.txt`.
+  `make coverage` and `make coverage-full` fail while it does, because they require every test to
+  pass.
 - No top-level test makes a frame meet an empty free list, so the `RX_NO_BUFFER` drop is not
   reached. The buffer reserve leaves no legal traffic that empties the free list, and
   `tb_no_buffer` shows the lowest level that full queues allow (64 free cells).
