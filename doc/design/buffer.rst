@@ -8,7 +8,7 @@ Cell buffer
 
 The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. The stored row keeps each quarter beside its check byte (quarter ``q`` and its check byte are bits ``72q`` to ``72q + 71``). Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), so quarter ``q`` lies in slices ``2q`` and ``2q + 1`` and is encoded and checked next to their EBRs, and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
 
-Rows are written a quarter at a time. Each quarter has a write port of its own, next to its two slices, which the eight ingress parsers share, so the buffer takes up to four quarters per cycle, one of each quarter position. One read port is shared by the eight egress readers and reads whole rows. Every port is served round-robin, and reads and writes of different rows proceed in the same cycle.
+Rows are written a quarter at a time. Each quarter has a write port of its own, next to its two slices, which the eight ingress parsers share, so the buffer takes up to four quarters per cycle, one of each quarter position. One read port is shared by the eight egress readers and reads whole rows. Each reader's request waits in a register of its own until the read port grants it. Every port is served round-robin, and reads and writes of different rows proceed in the same cycle.
 
 Ports
 ~~~~~
@@ -24,7 +24,7 @@ Port                           Direction  Meaning
 ``write_quarter[p]``           in         quarter ``q`` of the row, bytes ``8q`` to ``8q + 7``, taken at the handshake
 ``write_data[p]``              in         64 data bits, byte ``k`` of the quarter in bits ``8k+7:8k``, read in the cycle after the handshake
 ``read_valid[p]``              in         reader ``p`` asks for a row
-``read_ready[p]``              out        the request of reader ``p`` is taken at this edge
+``read_ready[p]``              out        the request register of port ``p`` is empty, so a request is taken at this edge
 ``read_cell[p]``               in         cell number (``cell_t``)
 ``read_half[p]``               in         half of the cell
 ``response_valid[p]``          out        the row for reader ``p`` is on the response bus, one cycle
@@ -59,12 +59,13 @@ The grant is registered before it selects the quarter, once for each of the quar
 Read path
 ~~~~~~~~~
 
-``read_ready`` is the arbiter's grant among the ports that assert ``read_valid`` in the same cycle, so a request is never held inside the buffer. A reader that keeps ``read_valid`` high is granted within eight cycles. The read path is pipelined for a buffer whose 88 EBRs are placed across the whole die:
+Each reader has a request register in the buffer. ``read_ready[p]`` is high while that register is empty and ``reset`` is low, so it never depends on ``read_valid`` and no grant has to reach a reader and come back within one cycle. The register takes ``read_cell`` and ``read_half`` at the handshake, and the arbiter grants among the full registers from the next cycle on. A port can therefore hand over one request every two cycles, and a reader needs one row every eight cycles at line rate. A held request is granted within eight cycles. The read path is pipelined for a buffer whose 88 EBRs are placed across the whole die:
 
 =========  =====================================================================================
 Cycle      Read step
 =========  =====================================================================================
-``t``      the arbiter grants the request, ``read_ready`` is high
+``a``      the request is taken into its port's register, ``read_ready`` is high
+``t``      the arbiter grants the held request, ``a + 1 ≤ t ≤ a + 8``
 ``t + 1``  the request is registered with its reader
 ``t + 2``  the row address and the bank enables are registered once per slice, next to that slice's EBRs
 ``t + 3``  the EBRs of the addressed bank deliver the row, and those of every other bank deliver zero
@@ -74,12 +75,12 @@ Cycle      Read step
 ``t + 7``  ``response_valid``, the corrected row and the flags
 =========  =====================================================================================
 
-The read latency is exactly seven cycles from the cycle in which ``read_ready`` is high. A bank that is not read holds the read port of its EBRs in synchronous reset (``RSTB``), so its output is zero and the 11:1 bank multiplexer is a plain OR of the EBR outputs in two registered levels. Each group of four banks occupies one group of four EBR sites in every slice (Floorplan), so the first OR level stays within seven columns. Each syndrome byte is classified by a 256-entry constant table, so the flags do not wait for the 64 column matches that correct the data.
+The read latency is exactly seven cycles from the grant, and eight cycles from the handshake when no other request waits. A bank that is not read holds the read port of its EBRs in synchronous reset (``RSTB``), so its output is zero and the 11:1 bank multiplexer is a plain OR of the EBR outputs in two registered levels. Each group of four banks occupies one group of four EBR sites in every slice (Floorplan), so the first OR level stays within seven columns. Each syndrome byte is classified by a 256-entry constant table, so the flags do not wait for the 64 column matches that correct the data.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-In this table ``h`` is the handshake cycle of the write of a quarter of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is accepted (``read_ready`` high). The bank stores the quarter at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
+In this table ``h`` is the handshake cycle of the write of a quarter of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is granted (cycle ``t`` of the read path). The bank stores the quarter at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
 
 ============================================  ====================================================================================
 Case                                          Outcome
@@ -87,7 +88,7 @@ Case                                          Outcome
 several parsers offer one quarter position    one is granted per position and cycle, round-robin from that position's last grant
 parsers offer different positions             all of them are granted in the same cycle
 two writes of one quarter of a row            stored in the order granted, so the later one stays
-several readers ask in one cycle              one is granted per cycle, round-robin from the last grant
+several requests held in one cycle           one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
 ``r ≥ h + 2``                                 the read returns the new quarter
 ``r ≤ h``                                     the read returns the old quarter
@@ -95,12 +96,12 @@ write and read of different rows              both proceed in the same cycle
 two reads of one row                          both return the row, in the order granted
 ============================================  ====================================================================================
 
-A read accepted two or more cycles after the handshake of a row's last quarter, or nine or more cycles after that quarter was first offered, therefore always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
+Because a read is granted at least one cycle after its handshake, a read taken one or more cycles after the handshake of a row's last quarter, or eight or more cycles after that quarter was first offered, always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
 
 Reset
 ~~~~~
 
-While ``reset`` is high no port is ready and ``response_valid`` is zero, so a quarter offered during the reset stays with its writer. A reset discards every quarter whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``) and every read in flight, whose response never appears. A quarter taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends every port accepts again.
+While ``reset`` is high no port is ready and ``response_valid`` is zero, so a quarter or read offered during the reset stays with its owner. A reset discards every quarter whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``), every read held for its grant and every read in flight, whose response never appears. A quarter taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends every port accepts again.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +271,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a port is ready only when it offers, that each quarter position grants at most one port and at least one when any port offers it, that the grant follows a round-robin model of that position from its last grant, and that no quarter or read waits more than seven cycles. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
+Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a write port is ready only when it offers, that a read port is ready exactly while the bench's model of its request register is empty, that each quarter position and the read port grant at most one port and at least one when any port offers or holds a request, that the grant follows a round-robin model from its last grant, and that no quarter or held read waits more than seven cycles. The read grant is internal, so the bench takes it from the arbiter's output and expects each response exactly seven cycles later. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 
@@ -327,9 +328,9 @@ The checks that count where the bench placed its own requests (reads at ``r = h 
    * - sweep of all 5,632 rows
      - every row written as four quarters through one port in random order, the ports taking rows in turn, the stored quarters and check bytes against the model and the code, then every row read back
    * - read at the earliest cycle after the last quarter's handshake
-     - 256 rows with their quarters on random ports in random order beside other writers, and every read accepted exactly in the second cycle after the row's last handshake (``r = h + 2``)
+     - 256 rows with their quarters on random ports in random order beside other writers, and every read taken in the cycle after the row's last handshake and granted exactly in the second (``r = h + 2``)
    * - read in or before the handshake cycle of a quarter
-     - 128 reads accepted 0 to 3 cycles before a write of one of the row's quarters return the old row, and the next read the new one
+     - 128 reads granted 0 to 3 cycles before a write of one of the row's quarters return the old row, and the next read the new one
    * - successive writes of one quarter of a row
      - 300 rows with one quarter written by two to four ports, one of them twice, beside the other three quarters, the last grant read back and stored
    * - eight ports on one quarter position

@@ -49,7 +49,7 @@ A reader handles one bundle word at a time and one copy at a time. A copy reads 
 
 Rows land in two 256-bit buffers. The catch buffer takes the response bus, and the shift buffer hands one 32-bit word per cycle to the rewrite. A row is requested only while the requests in flight and the rows held add up to less than two, so a response always finds the catch buffer free. The words of a row past the end of the frame are dropped.
 
-The cycles below start when an ``admit_retired`` pulse makes a word visible to an idle reader. Cycle ``g`` is the cycle in which the cell buffer grants the first row, ``g = 5`` without contention.
+The cycles below start when an ``admit_retired`` pulse makes a word visible to an idle reader. The cell buffer takes the first row request into its request register for the reader in cycle 5, and cycle ``g`` is the cycle in which it grants that request, ``g = 6`` without contention.
 
 ==========  ==============================================================================
 Cycle       Step
@@ -59,8 +59,8 @@ Cycle       Step
 2           the reader takes the word from the RAM output register
 3           the reader works out the word's sizes (state LOAD) and asks for the record
 4           the record store serves the reader's slot at the earliest, at 11 at the latest
-5           the first row request is on ``row_read_valid``
-``g``       the cell buffer grants the first row, ``5 ≤ g ≤ 12``
+5           the first row request is on ``row_read_valid`` and taken by the cell buffer
+``g``       the cell buffer grants the first row, ``6 ≤ g ≤ 13``
 ``g + 8``   the row is on the response bus and is caught
 ``g + 9``   the row moves to the shift buffer, and the new checksum is computed from it
 ``g + 10``  the first word enters the output buffer, ``sent_valid`` follows a cycle later
@@ -70,7 +70,7 @@ Cycle       Step
 
 The reader takes the word from the RAM without any logic and works out its sizes a cycle later, because the EBR's clock-to-output delay (4.3 ns in the routed design) leaves no time for an adder. The testbench measured the first word 15 to 22 cycles after the retirement with eight readers starting at once (``unit-egress`` seed 1 at commit 370aa24, test ``visibility``).
 
-Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 8 (Cell buffer and refcount manager, section Read path). From the grant in cycle ``g`` to the eighth word written at the end of cycle ``g + 18`` the step takes 19 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 5 cycles (56 ns) to the latency of 1,350 ns in that table, which stays within the 2 µs of the requirement.
+Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 9 from the request (Cell buffer and refcount manager, section Read path). From the request in cycle ``g − 1`` to the eighth word written at the end of cycle ``g + 18`` the step takes 20 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 6 cycles (67 ns) to the latency of 1,350 ns in that table, which stays within the 2 µs of the requirement.
 
 Between copies the reader ends one copy only when its last word is in the FIFO and nothing it asked for is in flight, releases it, and starts the next copy in the following cycle. A copy of 60 stored bytes (a 64-byte frame) therefore takes 30.9 cycles when eight readers share the read port, against 60.5 cycles at line rate, and 31.9 cycles with a tag inserted, against 63.4 (``unit-egress`` seed 1 at commit 370aa24, tests ``rate_64`` and ``rate_64_tag_insert``). In the same tests no reader waited more than 5 cycles for a row after its copy had started, within the 16 cycles that the transmit MAC's start rule assumes.
 
@@ -183,7 +183,7 @@ Fmax       Critical path                                                        
 Tests
 -----
 
-``make unit-egress`` builds a Verilator C++ testbench (``tb/unit/egress/egress_tb.cpp``) against the reference model library and runs it with seed 1. The testbench models the dispatch, the refcount manager's retirements and releases, the cell buffer with its fixed seven-cycle read latency and round-robin grants, the link table and the transmit FIFOs. Every copy that reaches the FIFO is padded, given its FCS and compared with ``rewrite_copy`` of the reference model. It also checks that each copy is sent, cut or flushed exactly once in queue order, that no row, RELEASE or flush touches a packet before its retirement, that no row or link read of a chain is in flight when its last RELEASE frees it, and that every cell and epoch count is back to zero after each drain. RTL assertion failures count as errors of the running test.
+``make unit-egress`` builds a Verilator C++ testbench (``tb/unit/egress/egress_tb.cpp``) against the reference model library and runs it with seed 1. The testbench models the dispatch, the refcount manager's retirements and releases, the cell buffer with a request register per reader, round-robin grants among the held requests and a read latency of seven cycles from the grant, the link table and the transmit FIFOs. Every copy that reaches the FIFO is padded, given its FCS and compared with ``rewrite_copy`` of the reference model. It also checks that each copy is sent, cut or flushed exactly once in queue order, that no row, RELEASE or flush touches a packet before its retirement, that no row or link read of a chain is in flight when its last RELEASE frees it, and that every cell and epoch count is back to zero after each drain. RTL assertion failures count as errors of the running test.
 
 ======================  ======================================================================================================
 Test                    What it drives

@@ -151,27 +151,47 @@ module cell_buffer
     end
   end
 
-  // read path
+  // Read path. Each reader's request is taken into a register of its own, and the arbiter
+  // grants among those registers, so that no grant travels to a reader and back in one cycle.
+  // A port is ready whenever its register is empty, so read_ready does not depend on read_valid.
+  logic [PORTS-1:0] request_held;
+  cell_t [PORTS-1:0] request_cell;
+  logic [PORTS-1:0] request_half;
   logic [PORTS-1:0] read_grant;
   logic read_accept_valid;
   cell_t read_accept_cell;
   logic read_accept_half;
   logic [PORTS-1:0] read_accept_reader;
 
-  buffer_arbiter #(.REQUESTERS(PORTS)) read_arbiter (
-    .clock, .reset, .request(read_valid), .enable(!reset), .grant(read_grant));
+  assign read_ready = reset ? '0 : ~request_held;
 
-  assign read_ready = read_grant;
+  // hold each request until its grant
+  always_ff @(posedge clock) begin
+    for (int port = 0; port < PORTS; port++)
+      if (read_valid[port] && read_ready[port]) begin
+        request_cell[port] <= read_cell[port];
+        request_half[port] <= read_half[port];
+      end
+    request_held <= (request_held & ~read_grant) | (read_valid & read_ready);
+    if (reset) request_held <= '0;
+  end
+
+  buffer_arbiter #(.REQUESTERS(PORTS)) read_arbiter (
+    .clock, .reset, .request(request_held), .enable(!reset), .grant(read_grant));
 
   // latch the granted request
   always_ff @(posedge clock) begin
-    read_accept_valid <= 1'b0;
-    for (int port = 0; port < PORTS; port++)
-      if (read_grant[port]) begin
-        read_accept_valid <= 1'b1;
-        read_accept_cell <= read_cell[port];
-        read_accept_half <= read_half[port];
-      end
+    cell_t cell_number;
+    logic half;
+    cell_number = '0;
+    half = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      cell_number = cell_number | (request_cell[port] & {CELL_BITS{read_grant[port]}});
+      half = half | (request_half[port] & read_grant[port]);
+    end
+    read_accept_valid <= read_grant != '0;
+    read_accept_cell <= cell_number;
+    read_accept_half <= half;
     read_accept_reader <= read_grant;
     if (reset) begin
       read_accept_valid <= 1'b0;

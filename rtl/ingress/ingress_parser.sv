@@ -102,6 +102,10 @@ module ingress_parser
 
   assign frame_enabled = in_frame ? enabled : port_enable;
 
+  // An outgoing quarter and a frame end belong to a frame already started, so the offers to the
+  // cell buffer and the lookup use the registered enable and never the port_enable input.
+  logic frame_storing;
+
   // A status word with no data word before it (a frame of up to four bytes or a bad burst) needs
   // no FINISH. Its event is given in the next cycle, in which no other event can be due, so the
   // parser keeps up with one such frame per cycle, faster than the 16 ns of the shortest of them.
@@ -129,7 +133,8 @@ module ingress_parser
 
   assign position = words[2:0];
   assign storing = frame_enabled && !no_buffer;
-  assign row_offered = out_full && storing && allocated == out_cells;
+  assign frame_storing = enabled && !no_buffer;
+  assign row_offered = out_full && frame_storing && allocated == out_cells;
 
   // frame end decision, held through FINISH
   logic final_good, final_candidate, final_resolved, final_forward, final_drop;
@@ -138,7 +143,7 @@ module ingress_parser
   logic final_enabled;
   vlan_t final_vlan;
 
-  assign final_resolved = !alloc_valid && (no_buffer || !storing || !final_candidate || allocated == cells_wanted);
+  assign final_resolved = !alloc_valid && (no_buffer || !frame_storing || !final_candidate || allocated == cells_wanted);
   assign final_forward = final_candidate && !no_buffer;
   assign final_drop = !final_forward;
 
@@ -148,7 +153,7 @@ module ingress_parser
 
   always_comb begin
     stall = 1'b0;
-    if (in_data && position[0] && out_full && storing && !oversize)
+    if (in_data && position[0] && out_full && frame_storing && !oversize)
       stall = 1'b1;
     if (in_status && (pair_valid || checksum_changed)) stall = 1'b1;
   end
@@ -207,8 +212,8 @@ module ingress_parser
 
   assign low_half = {in_bytes[0], in_bytes[1]};
   assign high_half = {in_bytes[2], in_bytes[3]};
-  assign include_high = take_data && (ip_start || (header_open && header_left != '0));
-  assign include_low = take_data && !ip_start && header_open;
+  assign include_high = take_data && in_frame && (ip_start || (header_open && header_left != '0));
+  assign include_low = take_data && in_frame && !ip_start && header_open;
 
   // add the included halves, then accumulate a cycle later
   logic [16:0] pair_sum;
@@ -372,7 +377,7 @@ module ingress_parser
 
       // outgoing quarter written, or discarded when it can no longer be stored
       if (row_valid && row_ready) out_full <= 1'b0;
-      else if (out_full && !row_offered && (!storing || state == ABORT || (state == FINISH && final_drop)))
+      else if (out_full && !row_offered && (!frame_storing || state == ABORT || (state == FINISH && final_drop)))
         out_full <= 1'b0;
 
       if (cell_due) cells_wanted <= cells_wanted + 1'b1;
@@ -463,9 +468,11 @@ module ingress_parser
       if (state == HOLD && !port_lost && !word_held) state <= RECEIVE;
     end
 
-  // header fields from the data words
+  // Header fields from the data words. They are cleared at the first word of the next frame
+  // rather than at the end of this one, so that the lookup and abort readies, which end a frame,
+  // reach none of these registers.
   always_ff @(posedge clock)
-    if (reset || state == HOLD || (state == FINISH && finish_done)) begin
+    if (reset || state == HOLD) begin
       frame_tagged <= 1'b0;
       type_ok <= 1'b0;
       version_ok <= 1'b0;
@@ -525,11 +532,25 @@ module ingress_parser
           default: ;
         endcase
       end
+
+      // clear what the last frame left, word 0 having set its own fields above
+      if (!in_frame) begin
+        frame_tagged <= 1'b0;
+        type_ok <= 1'b0;
+        version_ok <= 1'b0;
+        ihl <= '0;
+        total_length <= '0;
+        total_bound <= '0;
+        ttl <= '0;
+        header_open <= 1'b0;
+        header_left <= '0;
+        ip_position <= '0;
+      end
     end
 
   // accumulate the header checksum, folding the carries back in
   always_ff @(posedge clock)
-    if (reset || state == HOLD || (state == FINISH && finish_done)) checksum_sum <= '0;
+    if (reset || state == HOLD || (take_data && !in_frame)) checksum_sum <= '0;
     else if (pair_valid) checksum_sum <= {2'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[17:16]} + {1'b0, pair_sum};
 
   // results of the field checks, a cycle after their last input
@@ -544,6 +565,7 @@ module ingress_parser
       assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: quarter behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
+      assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
       assert (!(short_valid && (state == FINISH || (state == ABORT && in_frame))))
         else $error("ingress_parser: short frame event meets another event");
     end

@@ -22,10 +22,11 @@ constexpr int kQuarters = 4;
 constexpr int kCells = 2816;
 constexpr int kRows = 2 * kCells;
 constexpr int kBanks = 11;
+// a read is answered seven cycles after its grant, which comes a cycle or more after its handshake
 constexpr int kReadLatency = 7;
 // a quarter is stored at the edge that ends the third cycle after its handshake
 constexpr int kWriteSettle = 4;
-// a read accepted two cycles after the last quarter's handshake returns the new row
+// a read granted two cycles after the last quarter's handshake returns the new row
 constexpr int kEarliestRead = 2;
 constexpr int kFairnessBound = kPorts;
 constexpr uint32_t kAllQuarters = (1u << kQuarters) - 1;
@@ -52,6 +53,13 @@ struct Offer {
 };
 
 struct Read {
+  bool valid = false;
+  int row = 0;
+  int waited = 0;
+};
+
+// a read taken by the buffer and waiting in its port's request register for a grant
+struct Held {
   bool valid = false;
   int row = 0;
   int waited = 0;
@@ -111,6 +119,7 @@ class Bench {
     corrected_.assign(kRows, 0);
     uncorrectable_.assign(kRows, 0);
     last_handshake_.assign(kRows, 0);
+    last_read_grant_.assign(kRows, 0);
     quarter_handshake_.assign(kRows, {-kPorts, -kPorts, -kPorts, -kPorts});
     write_locks_.assign(kRows, 0);
     read_locks_.assign(kRows, 0);
@@ -137,6 +146,7 @@ class Bench {
     dut_->read_valid = 0;
     for (auto& offer : writers_) offer = Offer{};
     for (auto& offer : readers_) offer = Read{};
+    for (auto& request : requests_) request = Held{};
     for (auto& offer : held_) offer = Offer{};
     for (auto& offer : next_held_) offer = Offer{};
     for (auto& queue : queued_) queue.clear();
@@ -177,7 +187,8 @@ class Bench {
 
   bool busy() const {
     for (int port = 0; port < kPorts; port++)
-      if (writers_[port].valid || !queued_[port].empty() || readers_[port].valid || !expected_[port].empty())
+      if (writers_[port].valid || !queued_[port].empty() || readers_[port].valid || requests_[port].valid ||
+          !expected_[port].empty())
         return true;
     return false;
   }
@@ -202,16 +213,19 @@ class Bench {
     write_locks_[row]++;
   }
 
-  // a row may be read once all its quarters are written, from the second cycle after the last handshake
+  // A row may be read once all its quarters are written. The read may be taken in the cycle after
+  // the last handshake, because its grant comes a cycle later still.
   bool offer_read(int port, int row) {
-    if (readers_[port].valid || written_[row] != kAllQuarters || write_locks_[row]) return false;
+    int settling = 0;
+    for (const Taken& taken : settling_writes_) settling += taken.job.row == row;
+    if (readers_[port].valid || written_[row] != kAllQuarters || write_locks_[row] != settling) return false;
     readers_[port] = Read{true, row, 0};
     read_locks_[row]++;
     return true;
   }
 
   // Read a row while a write of one of its quarters is queued. The caller places the write
-  // handshake no earlier than the read, as the read rule allows.
+  // handshake no earlier than the read's grant, as the read rule allows.
   void offer_read_before_write(int port, int row) {
     readers_[port] = Read{true, row, 0};
     read_locks_[row]++;
@@ -240,6 +254,7 @@ class Bench {
   long responses() const { return responses_; }
   long earliest_reads() const { return earliest_reads_; }
   uint64_t last_handshake(int row) const { return last_handshake_[row]; }
+  uint64_t last_read_grant(int row) const { return last_read_grant_[row]; }
   long back_to_back() const { return back_to_back_; }
   long port_grants(int quarter, int port) const { return port_grants_[quarter][port]; }
   long four_grant_cycles() const { return four_grant_cycles_; }
@@ -327,10 +342,14 @@ class Bench {
       if (offer.valid) offer.waited = 0;
     forget_priorities();
 
-    // reads in flight are lost, their rows are free again
+    // reads in flight or waiting for their grant are lost, their rows are free again
     for (auto& queue : expected_) {
       for (auto& entry : queue) read_locks_[entry.row]--;
       queue.clear();
+    }
+    for (auto& request : requests_) {
+      if (request.valid) read_locks_[request.row]--;
+      request = Held{};
     }
   }
 
@@ -424,27 +443,45 @@ class Bench {
 
   void check_grants() {
     uint32_t write_ready = dut_->write_ready & 0xFF, read_ready = dut_->read_ready & 0xFF;
-    uint32_t write_valid = dut_->write_valid, read_valid = dut_->read_valid;
+    uint32_t write_valid = dut_->write_valid;
     taken_writes_.clear();
     score.check((write_ready & ~write_valid) == 0, "write_ready %02x without write_valid %02x", write_ready,
                 write_valid);
-    score.check((read_ready & ~read_valid) == 0, "read_ready %02x without read_valid %02x", read_ready,
-                read_valid);
 
-    // reads first, so that a read accepted in a quarter's handshake cycle takes the old quarter
-    check_arbiter(read_arbiter_, read_valid, read_ready, "read port");
+    // a read port is ready exactly while its request register is empty
+    uint32_t held = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (requests_[port].valid) held |= 1u << port;
+    score.check(read_ready == (~held & 0xFF), "read_ready %02x with requests held at %02x", read_ready, held);
+
+    // Reads first, so that a read granted in a quarter's handshake cycle takes the old quarter. The
+    // grant among the held requests is internal, so it is taken from the arbiter's output.
+    uint32_t read_grant = dut_->rootp->cell_buffer__DOT__read_grant & 0xFF;
+    check_arbiter(read_arbiter_, held, read_grant, "read port");
     int read_row = -1;
+    for (int port = 0; port < kPorts; port++) {
+      Held& request = requests_[port];
+      if (!request.valid) continue;
+      if (read_grant & (1u << port)) {
+        expected_[port].push_back(Expected{cycle_ + kReadLatency, request.row, model_[request.row],
+                                           corrected_[request.row], uncorrectable_[request.row]});
+        read_row = request.row;
+        last_read_grant_[request.row] = cycle_;
+        request.valid = false;
+      } else {
+        request.waited++;
+        score.check(request.waited < kFairnessBound, "read of reader %d held %d cycles", port, request.waited);
+      }
+    }
     for (int port = 0; port < kPorts; port++) {
       Read& read = readers_[port];
       if (!read.valid) continue;
       if (read_ready & (1u << port)) {
-        expected_[port].push_back(
-            Expected{cycle_ + kReadLatency, read.row, model_[read.row], corrected_[read.row], uncorrectable_[read.row]});
-        read_row = read.row;
+        requests_[port] = Held{true, read.row, 0};
         read.valid = false;
       } else {
         read.waited++;
-        score.check(read.waited < kFairnessBound, "reader %d waited %d cycles", port, read.waited);
+        score.check(read.waited <= kFairnessBound, "reader %d waited %d cycles for its port", port, read.waited);
       }
     }
 
@@ -486,7 +523,7 @@ class Bench {
       }
     }
 
-    // place the accepted read against the last handshake of its row
+    // place the granted read against the last handshake of its row
     if (read_row >= 0) {
       if (cycle_ == last_handshake_[read_row] + kEarliestRead) earliest_reads_++;
     }
@@ -534,7 +571,7 @@ class Bench {
   std::array<std::array<VlUnpacked<QData, 512>*, kSlices>, kBanks> bank_memory_{};
   std::vector<Row> model_;
   std::vector<uint32_t> written_, corrected_, uncorrectable_;
-  std::vector<uint64_t> last_handshake_;
+  std::vector<uint64_t> last_handshake_, last_read_grant_;
   std::vector<std::array<int64_t, kQuarters>> quarter_handshake_;
   std::array<std::array<long, kPorts>, kQuarters> port_grants_{};
   long back_to_back_ = 0;
@@ -545,6 +582,7 @@ class Bench {
   std::array<Offer, kPorts> held_{};
   std::array<Offer, kPorts> next_held_{};
   std::array<Read, kPorts> readers_{};
+  std::array<Held, kPorts> requests_{};
   std::array<std::deque<Expected>, kPorts> expected_{};
   std::array<RoundRobin, kQuarters> write_arbiters_{};
   RoundRobin read_arbiter_;
@@ -582,11 +620,14 @@ void sweep(Bench& bench) {
   bench.drain();
   int stored = bench.check_stored_code();
   bench.score.check(stored == kRows, "%d of %d rows written", stored, kRows);
-  for (int row = 0; row < kRows;) {
+  // a read port that never frees again ends the sweep with an error instead of a hang
+  int cycles = 0;
+  for (int row = 0; row < kRows && cycles < 8 * kRows; cycles++) {
     for (int port = 0; port < kPorts && row < kRows; port++)
       if (bench.reader_free(port) && bench.offer_read(port, row)) row++;
     bench.step();
   }
+  bench.score.check(cycles < 8 * kRows, "the reads of the sweep took %d cycles", cycles);
   bench.drain();
   char summary[80];
   std::snprintf(summary, sizeof summary, "(%d rows coded, %ld responses)", stored, bench.responses());
@@ -594,7 +635,8 @@ void sweep(Bench& bench) {
 }
 
 // Write one row at a time, its quarters spread over random ports in a random order beside
-// other writers' traffic, and read it in the second cycle after its last quarter's handshake.
+// other writers' traffic, and read it as early as the read rule allows, so that the read is
+// granted in the second cycle after its last quarter's handshake.
 void write_then_read(Bench& bench) {
   bench.score.begin("read at the earliest cycle after the last quarter's handshake");
   constexpr int kTrials = 256;
@@ -621,15 +663,15 @@ void write_then_read(Bench& bench) {
     bench.drain();
   }
 
-  // check that every read was accepted exactly in cycle h + 2 of the row's last handshake
+  // check that every read was granted exactly in cycle h + 2 of the row's last handshake
   long earliest = bench.earliest_reads() - before;
-  bench.score.check(earliest == kTrials, "%ld of %d reads accepted at r = h + 2", earliest, kTrials);
+  bench.score.check(earliest == kTrials, "%ld of %d reads granted at r = h + 2", earliest, kTrials);
   char summary[64];
   std::snprintf(summary, sizeof summary, "(%d reads, %ld at r = h + 2)", reads, earliest);
   bench.score.end(summary);
 }
 
-// a read accepted in a quarter's handshake cycle, or up to three cycles before it, returns the old row
+// a read granted in a quarter's handshake cycle, or up to three cycles before it, returns the old row
 void read_before_write(Bench& bench) {
   bench.score.begin("read in or before the handshake cycle of a quarter");
   constexpr int kTrials = 128;
@@ -641,14 +683,13 @@ void read_before_write(Bench& bench) {
     while (!bench.offer_row(int(bench.random() % kPorts), row, bench.random_row()));
     bench.drain();
 
-    // offer the read, then the quarter lead cycles later
+    // offer the read, then the quarter lead cycles after its grant
     int reader = int(bench.random() % kPorts), writer = int(bench.random() % kPorts);
-    uint64_t read_cycle = bench.cycle();
     bench.offer_read_before_write(reader, row);
-    bench.idle(lead);
+    bench.idle(1 + lead);
     bench.offer_quarter(writer, row, int(bench.random() % kQuarters), bench.random());
     bench.step();
-    placed += bench.last_handshake(row) == read_cycle + lead;
+    placed += bench.last_handshake(row) == bench.last_read_grant(row) + lead;
     bench.drain();
 
     // the next read returns the new quarter

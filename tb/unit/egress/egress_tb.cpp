@@ -32,7 +32,9 @@ constexpr int kSweepCycles = 512;
 constexpr int kQueueWords = 512;
 constexpr int kTpid = 0x8100;
 
-// read latency of the cell buffer, from grant to response (cell buffer design note)
+// Read latency of the cell buffer from its internal grant to the response. The buffer holds
+// each reader's request in a register of its own and grants among those registers, so a port is
+// ready while its register is empty (cell buffer design note).
 constexpr int kRowLatency = 7;
 
 // line rate of 64-byte copies: 84 bytes on the wire at 8 ns, in 90 MHz cycles
@@ -118,6 +120,12 @@ struct Started {
 struct RowRead {
   uint64_t due = 0;
   int port = 0;
+  int cell = 0;
+  int half = 0;
+};
+
+struct HeldRow {
+  bool valid = false;
   int cell = 0;
   int half = 0;
 };
@@ -344,11 +352,18 @@ class Bench {
   bool idle() const {
     for (int port = 0; port < kPorts; port++)
       if (!expected_[size_t(port)].empty() || !started_[size_t(port)].empty()) return false;
-    return retire_queue_.empty() && row_reads_.empty() && link_reads_.empty();
+    return retire_queue_.empty() && row_reads_.empty() && link_reads_.empty() && !rows_held();
+  }
+
+  bool rows_held() const {
+    for (const auto& held : row_held_)
+      if (held.valid) return true;
+    return false;
   }
 
   bool quiet() const {
-    return row_reads_.empty() && link_reads_.empty() && top_->release_valid == 0 && top_->tx_valid == 0;
+    return row_reads_.empty() && link_reads_.empty() && !rows_held() && top_->release_valid == 0 &&
+           top_->tx_valid == 0;
   }
 
   void run(uint64_t cycles) {
@@ -455,20 +470,23 @@ class Bench {
     if (tx_held)
       for (auto& partial : partial_) partial.clear();
 
-    // cell buffer grant, round-robin from the last grant
-    uint8_t requests = top_->row_read_valid;
-    uint8_t grant = 0;
-    if (requests != 0 && percent() < settings.row_enable_percent) {
+    // cell buffer grant among the held requests, round-robin from the last grant
+    uint8_t held = 0;
+    for (int port = 0; port < kPorts; port++)
+      if (row_held_[size_t(port)].valid) held |= uint8_t(1u << port);
+    top_->row_read_ready = uint8_t(~held);
+    if (held != 0 && percent() < settings.row_enable_percent) {
       for (int step = 1; step <= kPorts; step++) {
         int port = (row_last_ + step) % kPorts;
-        if ((requests >> port) & 1) {
-          grant = uint8_t(1u << port);
+        if ((held >> port) & 1) {
+          HeldRow& request = row_held_[size_t(port)];
+          row_reads_.push_back({cycle_ + kRowLatency, port, request.cell, request.half});
+          request.valid = false;
           row_last_ = port;
           break;
         }
       }
     }
-    top_->row_read_ready = grant;
 
     // row response due in this cycle
     top_->row_response_valid = 0;
@@ -554,7 +572,7 @@ class Bench {
         int owner = cell >= kCells ? -1 : cell_owner_[size_t(cell)];
         if (owner < 0) error("port %d reads free cell %d", port, cell);
         else if (!retired(owner)) error("port %d reads cell %d of packet %d before its ADMIT retired", port, cell, owner);
-        row_reads_.push_back({cycle_ + kRowLatency, port, cell < kCells ? cell : 0, half});
+        row_held_[size_t(port)] = HeldRow{true, cell < kCells ? cell : 0, half};
       }
 
       // link requests
@@ -610,6 +628,9 @@ class Bench {
     // the last release frees the chain, so no read of it may still be in flight
     for (const auto& read : row_reads_)
       if (cell_owner_[size_t(read.cell)] == owner) error("packet %d freed with a row read of cell %d in flight", owner, read.cell);
+    for (const auto& held : row_held_)
+      if (held.valid && cell_owner_[size_t(held.cell)] == owner)
+        error("packet %d freed with a row read of cell %d held for its grant", owner, held.cell);
     for (const auto& read : link_reads_)
       if (cell_owner_[size_t(read.cell)] == owner) error("packet %d freed with a link read of cell %d in flight", owner, read.cell);
     free_packet(packet);
@@ -746,6 +767,7 @@ class Bench {
   std::deque<std::pair<uint64_t, int>> retire_queue_;
   int retire_pending_ = -1;
   std::deque<RowRead> row_reads_;
+  std::array<HeldRow, kPorts> row_held_{};
   std::deque<LinkRead> link_reads_;
   int row_last_ = kPorts - 1;
   std::array<uint64_t, kPorts> last_row_{};
