@@ -4,6 +4,7 @@ import argparse
 import json
 import re
 import sys
+from collections import defaultdict
 
 from report import clock_name
 
@@ -14,10 +15,139 @@ def short(cell, width):
     return cell if len(cell) <= width else "..." + cell[-(width - 3):]
 
 
+SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*)\)")
+SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \(([-\d.]*):([-\d.]*):([-\d.]*)\)")
+SDF_IOPATH = re.compile(r"^\s*\(IOPATH (\S+) (\S+) \(([-\d.]*):([-\d.]*):([-\d.]*)\)")
+SDF_SETUP = re.compile(r"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((?:posedge|negedge) (\S+)\) "
+                       r"\(([-\d.]*):([-\d.]*):([-\d.]*)\) \(([-\d.]*):([-\d.]*):([-\d.]*)\)")
+
+
+def pin(text):
+    # an SDF pin such as cell\[2\].name/Q becomes (cell, pin)
+    return tuple(text.replace("\\", "").rsplit("/", 1))
+
+
+def read_sdf(path):
+    # Collect the routing and cell arcs with their slowest delay in ns, the launch arcs of every
+    # clocked cell, the setup checks and the clock buffer that drives every clock pin.
+    edges = defaultdict(list)
+    launches, checks, clock_source = [], [], {}
+    instance, paths, setups = "", [], []
+
+    def close_cell():
+        clocks = {clock for _, clock, _ in setups}
+        for source, sink, delay in paths:
+            if source in clocks:
+                launches.append(((instance, sink), (instance, source), delay))
+            else:
+                edges[(instance, source)].append(((instance, sink), delay, "logic"))
+        for data, clock, setup in setups:
+            checks.append(((instance, data), (instance, clock), setup))
+
+    for line in open(path):
+        if "(CELL" in line:
+            close_cell()
+            instance, paths, setups = "", [], []
+        elif match := SDF_INSTANCE.match(line):
+            instance = match[1].replace("\\", "")
+        elif match := SDF_INTERCONNECT.match(line):
+            source, sink = pin(match[1]), pin(match[2])
+            delay = float(match[5] or 0) / 1000.0
+            if source[1] == "CLKO":
+                clock_source[sink] = source[0].replace("$gbuf$", "")
+            else:
+                edges[source].append((sink, delay, "routing"))
+        elif match := SDF_IOPATH.match(line):
+            paths.append((match[1], match[2], float(match[5] or 0) / 1000.0))
+        elif match := SDF_SETUP.match(line):
+            # take the larger of the two check values, whichever way round they were written
+            setups.append((match[1], match[2], max(float(match[5] or 0), float(match[8] or 0)) / 1000.0))
+    close_cell()
+    return edges, launches, checks, clock_source
+
+
+def topological(edges, starts):
+    # order every node reachable from the launches, sources first
+    order, state = [], {}
+    for start in starts:
+        if start in state:
+            continue
+        stack = [(start, iter(edges.get(start, ())))]
+        state[start] = 1
+        while stack:
+            node, children = stack[-1]
+            for child, _, _ in children:
+                if child not in state:
+                    state[child] = 1
+                    stack.append((child, iter(edges.get(child, ()))))
+                    break
+            else:
+                stack.pop()
+                order.append(node)
+    order.reverse()
+    return order
+
+
+def worst_endpoints(sdf, count, width):
+    edges, launches, checks, clock_source = read_sdf(sdf)
+    if not launches or not checks:
+        print("paths: error: the SDF holds no register launches or setup checks")
+        sys.exit(1)
+    order = topological(edges, [node for node, _, _ in launches])
+
+    checks_by_clock = defaultdict(list)
+    for data, clock, setup in checks:
+        if clock in clock_source:
+            checks_by_clock[clock_source[clock]].append((data, setup))
+
+    for clock in sorted(checks_by_clock):
+        # longest arrival at every pin from the launches of this clock alone
+        arrival, previous = {}, {}
+        for node, clock_pin, delay in launches:
+            if clock_source.get(clock_pin) == clock and delay > arrival.get(node, -1.0):
+                arrival[node] = delay
+                previous[node] = None
+        for node in order:
+            if node not in arrival:
+                continue
+            for sink, delay, kind in edges.get(node, ()):
+                if arrival[node] + delay > arrival.get(sink, -1.0):
+                    arrival[sink] = arrival[node] + delay
+                    previous[sink] = (node, delay, kind)
+
+        # keep the worst bit of every register, named without its mapping suffix
+        worst = {}
+        for data, setup in checks_by_clock[clock]:
+            if data in arrival:
+                name = re.sub(r"\$DPRAM_COMB\d+$", "", short(data[0], 10**6))
+                total = arrival[data] + setup
+                if name not in worst or total > worst[name][0]:
+                    worst[name] = (total, data)
+        if not worst:
+            continue
+
+        print()
+        print(f"{clock}: {min(count, len(worst))} worst of {len(worst)} endpoints, one per register (delays in ns)")
+        for name, (total, data) in sorted(worst.items(), key=lambda item: -item[1][0])[:count]:
+            routing, logic_levels, longest, node = 0.0, 0, None, data
+            while previous[node] is not None:
+                node, delay, kind = previous[node]
+                if kind == "routing":
+                    routing += delay
+                    if longest is None or delay > longest[0]:
+                        longest = (delay, node)
+                else:
+                    logic_levels += 1
+            print(f"  {total:6.2f}  routing {routing:5.2f}  {logic_levels:2d} levels  "
+                  f"{short(node[0], width)} -> {short(name, width)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("--width", type=int, default=70, help="characters kept of each cell name")
+    parser.add_argument("--sdf", help="routed SDF, to list the worst distinct endpoints of every clock")
+    parser.add_argument("--endpoints", type=int, default=10, help="endpoints listed per clock with --sdf")
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -48,6 +178,9 @@ def main():
         if longest is not None:
             print(f"  longest hop {longest['delay']:.2f} ns, {tuple(longest['from']['loc'])} to {tuple(longest['to']['loc'])}, "
                   f"net {short(longest.get('net', '?'), args.width)}")
+
+    if args.sdf:
+        worst_endpoints(args.sdf, args.endpoints, args.width)
 
 
 if __name__ == "__main__":
