@@ -212,15 +212,16 @@ module ingress_parser
 
   assign low_half = {in_bytes[0], in_bytes[1]};
   assign high_half = {in_bytes[2], in_bytes[3]};
-  assign include_high = take_data && in_frame && (ip_start || (header_open && header_left != '0));
-  assign include_low = take_data && in_frame && !ip_start && header_open;
+  assign include_high = in_frame && (ip_start || (header_open && header_left != '0));
+  assign include_low = in_frame && !ip_start && header_open;
 
-  // add the included halves, then accumulate a cycle later
+  // Add the included halves, then accumulate a cycle later. The halves are chosen by the header
+  // position alone and only the valid waits for the take, so that the stall does not feed the adder.
   logic [16:0] pair_sum;
 
   always_ff @(posedge clock) begin
     pair_sum <= (include_low ? {1'b0, low_half} : 17'd0) + (include_high ? {1'b0, high_half} : 17'd0);
-    pair_valid <= include_low || include_high;
+    pair_valid <= take_data && (include_low || include_high);
     if (reset) pair_valid <= 1'b0;
   end
 
