@@ -8,7 +8,7 @@ Cell buffer
 
 The buffer holds 2,816 cells of two 256-bit rows in eleven banks of 512 rows. Cell ``n`` is rows ``2(n mod 256)`` (first half) and ``2(n mod 256) + 1`` (second half) of bank ``n / 256``. Each row is stored with 32 check bits, one SECDED(72,64) byte per 64-bit quarter (``router_pkg::secded_check``), so a bank is 512 x 288 bits in eight EBRs and the buffer takes 88 EBRs. The stored row keeps each quarter beside its check byte (quarter ``q`` and its check byte are bits ``72q`` to ``72q + 71``). Each EBR holds one 36-bit slice of the stored row (slice ``j`` is bits ``36j`` to ``36j + 35``), so quarter ``q`` lies in slices ``2q`` and ``2q + 1`` and is encoded and checked next to their EBRs, and the EBRs of one slice of all eleven banks are placed side by side (Floorplan), so every control that reaches the EBRs is registered once per slice, and the copies are kept apart in synthesis.
 
-Rows are written a quarter at a time. Each quarter has a write port of its own, next to its two slices, which the eight ingress parsers share, so the buffer takes up to four quarters per cycle, one of each quarter position. One read port is shared by the eight egress readers and reads whole rows. Each reader's request waits in a register of its own until the read port grants it. Every port is served round-robin, and reads and writes of different rows proceed in the same cycle.
+Rows are written a quarter at a time. Each quarter has a write port of its own, next to its two slices, which the eight ingress parsers share, so the buffer stores up to four quarters per cycle, one of each quarter position. One read port is shared by the eight egress readers and reads whole rows. Each parser's quarter and each reader's request wait in a register of their own until their port grants them. Every port is served round-robin, and reads and writes of different rows proceed in the same cycle.
 
 Ports
 ~~~~~
@@ -18,11 +18,11 @@ Port                           Direction  Meaning
 =============================  =========  ==================================================================
 ``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
 ``write_valid[p]``             in         parser ``p`` offers a quarter row
-``write_ready[p]``             out        the quarter of parser ``p`` is taken at this edge
+``write_ready[p]``             out        the holding register of port ``p`` is empty, so a quarter is taken at this edge
 ``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``), taken at the handshake
 ``write_half[p]``              in         0 for bytes 0 to 31 of the cell, 1 for bytes 32 to 63, taken at the handshake
 ``write_quarter[p]``           in         quarter ``q`` of the row, bytes ``8q`` to ``8q + 7``, taken at the handshake
-``write_data[p]``              in         64 data bits, byte ``k`` of the quarter in bits ``8k+7:8k``, read in the cycle after the handshake
+``write_data[p]``              in         64 data bits, byte ``k`` of the quarter in bits ``8k+7:8k``, taken at the handshake
 ``read_valid[p]``              in         reader ``p`` asks for a row
 ``read_ready[p]``              out        the request register of port ``p`` is empty, so a request is taken at this edge
 ``read_cell[p]``               in         cell number (``cell_t``)
@@ -39,22 +39,23 @@ The response bus has no ready. A reader must take its row in the cycle that ``re
 Write path
 ~~~~~~~~~~
 
-Each quarter ``q`` has its own arbiter, which grants one of the ports that assert ``write_valid`` with ``write_quarter`` equal to ``q`` in the same cycle. ``write_ready[p]`` is the grant of the arbiter that port ``p`` addresses, so it is high for at most one port per quarter and cycle and never for a port that does not offer. The buffer holds no quarter of its own. It takes the cell number and half of the granted quarter at the edge that ends the handshake cycle ``h``, and it reads the 64 data bits from ``write_data`` of that port in cycle ``h + 1``. A writer must therefore keep ``write_valid``, ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` constant until ``write_ready`` is high, and keep ``write_data`` constant through cycle ``h + 1``. Because ``write_ready`` depends on ``write_valid`` in the same cycle, ``write_valid`` must not depend on ``write_ready``.
+Each parser has a holding register in the buffer. ``write_ready[p]`` is high while that register is empty and ``reset`` is low, so it never depends on ``write_valid`` and no grant has to reach a parser and come back within one cycle. The register takes ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` at the handshake, in cycle ``a``. A writer must keep them constant until ``write_ready`` is high, and may change them after the handshake. Each quarter ``q`` has its own arbiter, which grants one of the held quarters whose position is ``q``, from cycle ``a + 1`` on. The register is free again in the cycle after the grant, so a port can hand over one quarter every two cycles. A parser needs one quarter every two cycles at most, and one every eight cycles at line rate.
 
-The ingress parser drives the quarter from its outgoing quarter register and keeps it through cycle ``h + 1``, because a word that would load that register stalls while the register is full, and the register is freed only at the handshake (Ingress parser, section Stalls). A parser that keeps ``write_valid`` high waits for at most seven other ports, so a quarter offered in cycle ``o`` is taken in a cycle ``h`` with ``o ≤ h ≤ o + 7``. A parser needs one quarter every two cycles at most, and one every eight cycles at line rate.
+A held quarter waits for at most seven other ports, so it is granted in a cycle ``h`` with ``a + 1 ≤ h ≤ a + 8``. The ingress parser drives the quarter from its outgoing quarter register, which is freed at the handshake (Ingress parser, section Stalls). It sees the grant as ``write_ready`` high again, and it aborts a chain only after that, so every quarter of an aborted chain is stored before its cells can be handed out again.
 
 A row is the four quarters written for it. The parser writes all four quarters of every row of a frame, the last row's quarters past the frame with whatever its registers hold, so that every quarter that a reader takes was encoded for the frame that owns the cell.
 
 =========  ==========================================================================
 Cycle      Write step of quarter ``q``
 =========  ==========================================================================
-``h``      the arbiter of quarter ``q`` grants, ``write_ready`` is high, and the grant, cell and half are registered
-``h + 1``  the quarter is selected from ``write_data`` of the granted port and registered
+``a``      the quarter is taken into its port's holding register, ``write_ready`` is high
+``h``      the arbiter of quarter ``q`` grants the held quarter, and the grant, cell and half are registered
+``h + 1``  the quarter is selected from the granted holding register and registered, and the holding register is free again
 ``h + 2``  the quarter and its check byte are registered, with the bank enables and row address once for each of slices ``2q`` and ``2q + 1``
 ``h + 3``  the addressed bank stores the quarter in slices ``2q`` and ``2q + 1`` at the edge that ends this cycle
 =========  ==========================================================================
 
-The grant is registered before it selects the quarter, once for each of the quarter's two slices and once for the valid, because it fans out to all 64 bits of the quarter's 8:1 multiplexer. The cell number and half are selected by the grant itself in cycle ``h``, because they are only 13 bits wide and the writer may change them after the handshake. Each quarter's arbiter, multiplexer, encoder and controls serve only the two slices of that quarter, so its data never crosses to the other slices.
+The grant is registered before it selects the quarter, once for each of the quarter's two slices and once for the valid, because it fans out to all 64 bits of the quarter's 8:1 multiplexer. The cell number and half are selected by the grant itself in cycle ``h``, because they are only 13 bits wide. A new quarter can enter the holding register only at the edge that ends cycle ``h + 1``, after the data have been selected. Each quarter's arbiter, multiplexer, encoder and controls serve only the two slices of that quarter, so its data never crosses to the other slices.
 
 Read path
 ~~~~~~~~~
@@ -80,13 +81,13 @@ The read latency is exactly seven cycles from the grant, and eight cycles from t
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-In this table ``h`` is the handshake cycle of the write of a quarter of a row (``write_ready`` high) and ``r`` the cycle in which a read of the same row is granted (cycle ``t`` of the read path). The bank stores the quarter at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
+In this table ``h`` is the cycle in which the write of a quarter of a row is granted (cycle ``h`` of the write path) and ``r`` the cycle in which a read of the same row is granted (cycle ``t`` of the read path). The bank stores the quarter at the edge that ends cycle ``h + 3``, and the read addresses the EBRs at the edge that ends cycle ``r + 2``.
 
 ============================================  ====================================================================================
 Case                                          Outcome
 ============================================  ====================================================================================
-several parsers offer one quarter position    one is granted per position and cycle, round-robin from that position's last grant
-parsers offer different positions             all of them are granted in the same cycle
+several quarters of one position held         one is granted per position and cycle, round-robin from that position's last grant
+quarters of different positions held          all of them are granted in the same cycle
 two writes of one quarter of a row            stored in the order granted, so the later one stays
 several requests held in one cycle           one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
@@ -96,12 +97,12 @@ write and read of different rows              both proceed in the same cycle
 two reads of one row                          both return the row, in the order granted
 ============================================  ====================================================================================
 
-Because a read is granted at least one cycle after its handshake, a read taken one or more cycles after the handshake of a row's last quarter, or eight or more cycles after that quarter was first offered, always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
+Because a read is granted at least one cycle after its handshake, a read taken in or after the cycle in which the writer's port is ready again after the row's last quarter, or nine or more cycles after the handshake of that quarter, always returns the new row. The case ``r = h + 1`` cannot arise in the router, because a cell is read only after its packet has been admitted, long after its last row was written, and it is written again only after the walker has returned it to the free list, which is after its last read. The banks are therefore inferred with the ``no_rw_check`` attribute, so that yosys adds no bypass logic for a read and a write of one row at the same edge. Without the attribute, a single 512 x 36 ``rtl/common/sdp_ram.sv`` maps through ``synth_ecp5 -nowidelut`` to one DP16KD with 45 LUTs and 83 flip-flops of bypass logic, and the same memory with the attribute to the DP16KD alone.
 
 Reset
 ~~~~~
 
-While ``reset`` is high no port is ready and ``response_valid`` is zero, so a quarter or read offered during the reset stays with its owner. A reset discards every quarter whose handshake was in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``), every read held for its grant and every read in flight, whose response never appears. A quarter taken in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends every port accepts again.
+While ``reset`` is high no port is ready and ``response_valid`` is zero, so a quarter or read offered during the reset stays with its owner. A reset discards every quarter and read held for its grant, every quarter granted in one of the two cycles before the reset (``reset`` high in cycle ``h + 1`` or ``h + 2``) and every read in flight, whose response never appears. A quarter granted in cycle ``h`` is stored when the reset begins in cycle ``h + 3`` or later. The rows stored in the banks are kept. In the first cycle after the reset ends every port accepts again.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +272,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue, keeps it until ``write_ready`` and its data through the next cycle, and offers nothing in that cycle, as the write path requires. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` while it offers nothing, and a random cell, half and quarter beside the quarter's data in the cycle after its handshake, so a quarter selected from the wrong port or position, or a cell or data taken a cycle late, is stored wrong. In every cycle the bench checks that a write port is ready only when it offers, that a read port is ready exactly while the bench's model of its request register is empty, that each quarter position and the read port grant at most one port and at least one when any port offers or holds a request, that the grant follows a round-robin model from its last grant, and that no quarter or held read waits more than seven cycles. The read grant is internal, so the bench takes it from the arbiter's output and expects each response exactly seven cycles later. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
+Each writer offers one quarter at a time from its own queue and keeps it until ``write_ready``. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` from the cycle after its handshake until its next offer, so a quarter selected from the wrong port or position, or a payload taken a cycle late, is stored wrong. In every cycle the bench checks that each port is ready exactly while the bench's model of its holding or request register is empty, that each quarter position and the read port grant at most one port and at least one when any port holds a quarter or request, that the grant follows a round-robin model from its last grant, and that no held quarter or read waits more than seven cycles. The grants are internal, so the bench takes them from the arbiters' outputs, updates its model of the rows at each write grant and expects each response exactly seven cycles after its read grant. A run is stopped with a failed case once it is a million cycles past the length of its random traffic. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench checks on its ports that a port is ready only when it asks and that at most one cell and one refcount request are granted in a cycle.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 
@@ -327,16 +328,16 @@ The checks that count where the bench placed its own requests (reads at ``r = h 
      - no port is ready and no response appears while every port offers
    * - sweep of all 5,632 rows
      - every row written as four quarters through one port in random order, the ports taking rows in turn, the stored quarters and check bytes against the model and the code, then every row read back
-   * - read at the earliest cycle after the last quarter's handshake
-     - 256 rows with their quarters on random ports in random order beside other writers, and every read taken in the cycle after the row's last handshake and granted exactly in the second (``r = h + 2``)
-   * - read in or before the handshake cycle of a quarter
+   * - read at the earliest cycle after the last quarter's grant
+     - 256 rows with their quarters on random ports in random order beside other writers, and every read taken in the cycle after the row's last write grant and granted exactly in the second (``r = h + 2``)
+   * - read in or before the grant cycle of a quarter
      - 128 reads granted 0 to 3 cycles before a write of one of the row's quarters return the old row, and the next read the new one
    * - successive writes of one quarter of a row
      - 300 rows with one quarter written by two to four ports, one of them twice, beside the other three quarters, the last grant read back and stored
    * - eight ports on one quarter position
-     - 1,000 cycles on each position with all eight ports offering whenever they may, a quarter taken in every cycle, the grants per port within one of each other
+     - 1,000 cycles on each position with all eight ports offering whenever they may, a quarter granted in every cycle after the first, the grants per port within one of each other
    * - four quarters taken in one cycle
-     - 200 trials of four ports on the four positions, taken in one cycle, or eight ports, taken in two
+     - 200 trials of four ports on the four positions, handed over in one cycle and granted in the next, or eight ports, granted in the two cycles after their handshakes
    * - ports on one quarter position served round-robin
      - 300 trials of two or three ports on one position granted in turn from the last grant, with another port on another position taken beside the first
    * - SECDED correction and detection
@@ -346,7 +347,7 @@ The checks that count where the bench placed its own requests (reads at ``r = h 
    * - random traffic
      - 200,000 cycles of random offers, pauses, whole rows and single quarters, a third of them on the first 64 rows, so that reads and writes of one row meet and writes of one quarter overlap
    * - reset in mid-traffic
-     - twenty resets of one to four cycles with reads and writes in flight, the quarters taken in the two cycles before each reset discarded and the older ones kept, no stale response, offers taken in the first cycle after the reset, then every row read back
+     - twenty resets of one to four cycles with reads and writes in flight, the held quarters and those granted in the two cycles before each reset discarded and the older ones kept, no stale response, offers taken in the first cycle after the reset, then every row read back
 
 .. list-table:: Refcount manager cases
    :header-rows: 1

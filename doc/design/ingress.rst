@@ -35,7 +35,7 @@ Port                               Direction  Meaning
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
 
 Operation
 ---------
@@ -98,7 +98,7 @@ Hazards
 
 The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
 
-An abort is given only after every quarter of the chain has been handed to the cell buffer, so a quarter of an aborted frame never waits in the parser while its cell is reused. A quarter that the buffer has taken is stored at the end of the third cycle after its handshake, before the walker can return the cell and another parser can fill it.
+An abort is given only after every quarter of the chain has been handed to the cell buffer and granted there, so a quarter of an aborted frame never waits while its cell is reused. The buffer holds a quarter that it has taken until its grant and is ready again in the cycle after, so the parser keeps a flag from each handshake until it sees ``row_ready`` high again, and the abort waits for the flag to clear. A granted quarter is stored at the end of the third cycle after its grant, before the walker can return the cell and another parser can fill it.
 
 Requests that meet
 ------------------
@@ -123,7 +123,7 @@ Verification
 
 The bench builds frames from recipes and computes every counter event and request context with its own model of the specification's checks. It feeds the words as the receive MAC shows them. A frame with fewer than 15 full data words (a runt, or a frame that overflowed before word 15) arrives as its status word alone, and every other frame arrives with at least 15 data words. As a fault case, some frames arrive with 1 to 14 data words before their status word, and each of them must give ``RX_RUNT``, or the MAC outcome that comes before it, and have its cells aborted.
 
-The bench also plays the free list, the cell buffer, the lookup unit and the abort path, each with random ready. Its cell buffer asserts ``row_ready`` only while ``row_valid`` is high, takes ``row_cell``, ``row_half`` and ``row_quarter`` at the handshake, and in the next cycle stores ``row_data`` into quarter ``row_quarter`` of row ``2 × row_cell + row_half``. The rows of a forwarded frame are compared 40 cycles after its request, and its cells then go back to the free list.
+The bench also plays the free list, the cell buffer, the lookup unit and the abort path, each with random ready. Its cell buffer holds each quarter that it takes for one to eight cycles, one when every sink is ready, and asserts ``row_ready`` whenever it holds none. It takes ``row_cell``, ``row_half`` and ``row_quarter`` at the handshake, and in the next cycle stores ``row_data`` into quarter ``row_quarter`` of row ``2 × row_cell + row_half``. The rows of a forwarded frame are compared 40 cycles after its request, and its cells then go back to the free list.
 
 ==================  ==============================================================================================
 Check               Rule
@@ -133,6 +133,7 @@ quarter order       each new offer is the next quarter of its frame in word orde
 offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
 stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
 tail                a forwarded frame has handed over its last row before the next frame takes a cell
+abort               an abort is taken only while the cell buffer holds no quarter of the port
 chains              every quarter goes to an owned cell of its chain, every cell is linked after the last, a frame takes at most 24 cells and is either forwarded or has its cells aborted, and every cell is back in the pool at the end
 cell requests       a cell is requested two cycles or more after its first word leaves the FIFO, the first cell by the cycle after word 1 (or the status word) leaves it, and cell ``k`` ≥ 1 by the cycle after word ``16k + 2`` leaves it
 rate                at full rate, words 1 to 15 and the status word of every 64-byte frame leave the FIFO in consecutive cycles

@@ -63,9 +63,17 @@ module cell_buffer
 
   localparam logic [255:0] UNCORRECTABLE = uncorrectable_syndromes();
 
-  // Write path, one write port for each quarter. Each port has its own arbiter, row mux,
-  // encoder and bank controls, next to the two slices that it writes, so that a quarter's data
-  // goes from its writer to those EBRs only.
+  // Write path, one write port for each quarter. Each parser's quarter is first taken into a
+  // holding register of its own, and each quarter's arbiter grants among the held quarters, so
+  // that write_ready does not depend on write_valid and no grant travels to a parser and back in
+  // one cycle. Each quarter port has its own arbiter, row mux, encoder and bank controls, next to
+  // the two slices that it writes, so that a quarter's data goes to those EBRs only.
+  logic [PORTS-1:0] quarter_held;
+  cell_t [PORTS-1:0] held_cell;
+  logic [PORTS-1:0] held_half;
+  logic [PORTS-1:0][1:0] held_quarter;
+  logic [PORTS-1:0][QUARTER_BITS-1:0] held_data;
+  logic [PORTS-1:0] held_granted;
   logic [QUARTERS-1:0][PORTS-1:0] write_grant;
   logic [QUARTERS-1:0][QUARTER_SLICES:0][PORTS-1:0] selected_port;
   cell_t [QUARTERS-1:0] granted_cell;
@@ -78,19 +86,32 @@ module cell_buffer
   row_address_t [SLICES-1:0] bank_write_address;
   stored_row_t bank_write_data;
 
-  // A writer offers one quarter at a time. It is granted by the arbiter of its quarter, and the
-  // grant is its ready. The writer keeps the quarter's data through the cycle after the grant,
-  // in which the quarter's mux reads it.
+  assign write_ready = reset ? '0 : ~quarter_held;
+
   always_comb begin
-    write_ready = '0;
-    for (int quarter = 0; quarter < QUARTERS; quarter++) write_ready = write_ready | write_grant[quarter];
+    held_granted = '0;
+    for (int quarter = 0; quarter < QUARTERS; quarter++) held_granted = held_granted | write_grant[quarter];
+  end
+
+  // Hold each quarter until its grant. Its data are read from the holding register in the cycle
+  // after the grant, before a new quarter can be taken into it at the end of that cycle.
+  always_ff @(posedge clock) begin
+    for (int port = 0; port < PORTS; port++)
+      if (write_valid[port] && write_ready[port]) begin
+        held_cell[port] <= write_cell[port];
+        held_half[port] <= write_half[port];
+        held_quarter[port] <= write_quarter[port];
+        held_data[port] <= write_data[port];
+      end
+    quarter_held <= (quarter_held & ~held_granted) | (write_valid & write_ready);
+    if (reset) quarter_held <= '0;
   end
 
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : write_ports
     logic [PORTS-1:0] request;
 
     for (genvar port = 0; port < PORTS; port++) begin : requests
-      assign request[port] = write_valid[port] && write_quarter[port] == 2'(quarter);
+      assign request[port] = quarter_held[port] && held_quarter[port] == 2'(quarter);
     end
 
     buffer_arbiter #(.REQUESTERS(PORTS)) write_arbiter (
@@ -103,8 +124,8 @@ module cell_buffer
       cell_number = '0;
       half = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        cell_number = cell_number | (write_cell[port] & {CELL_BITS{write_grant[quarter][port]}});
-        half = half | (write_half[port] & write_grant[quarter][port]);
+        cell_number = cell_number | (held_cell[port] & {CELL_BITS{write_grant[quarter][port]}});
+        half = half | (held_half[port] & write_grant[quarter][port]);
       end
       granted_cell[quarter] <= cell_number;
       granted_half[quarter] <= half;
@@ -123,7 +144,7 @@ module cell_buffer
       logic [QUARTER_BITS-1:0] data;
       data = '0;
       for (int port = 0; port < PORTS; port++)
-        data = data | (write_data[port] & {{QUARTER_BITS - SLICE_BITS{selected_port[quarter][1][port]}},
+        data = data | (held_data[port] & {{QUARTER_BITS - SLICE_BITS{selected_port[quarter][1][port]}},
                                            {SLICE_BITS{selected_port[quarter][0][port]}}});
       write_accept_valid[quarter] <= selected_port[quarter][QUARTER_SLICES] != '0;
       write_accept_cell[quarter] <= granted_cell[quarter];

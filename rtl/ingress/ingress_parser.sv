@@ -183,6 +183,16 @@ module ingress_parser
 
   // outgoing quarter
   assign row_valid = row_offered;
+
+  // The cell buffer holds a quarter that it has taken until its grant, and is ready again in the
+  // cycle after. An abort waits until then, so that no quarter of the chain is still to be stored
+  // when its cells can be handed out again.
+  logic quarter_pending;
+
+  always_ff @(posedge clock)
+    if (reset) quarter_pending <= 1'b0;
+    else if (row_valid && row_ready) quarter_pending <= 1'b1;
+    else if (row_ready) quarter_pending <= 1'b0;
   assign row_cell = current_cell;
   assign row_half = out_half;
   assign row_quarter = out_quarter;
@@ -319,7 +329,7 @@ module ingress_parser
   assign request_valid = state == FINISH && final_forward && final_resolved && !handed_over;
 
   assign abort_valid = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
-                       !alloc_valid && !out_full && allocated != '0 && !handed_over;
+                       !alloc_valid && !out_full && !quarter_pending && allocated != '0 && !handed_over;
   assign abort_head = head;
   assign abort_cells = allocated;
 

@@ -24,11 +24,14 @@ constexpr int kRows = 2 * kCells;
 constexpr int kBanks = 11;
 // a read is answered seven cycles after its grant, which comes a cycle or more after its handshake
 constexpr int kReadLatency = 7;
-// a quarter is stored at the edge that ends the third cycle after its handshake
+// a quarter is stored at the edge that ends the third cycle after its grant
 constexpr int kWriteSettle = 4;
-// a read granted two cycles after the last quarter's handshake returns the new row
+// a read granted two cycles after the last quarter's grant returns the new row
 constexpr int kEarliestRead = 2;
 constexpr int kFairnessBound = kPorts;
+// Stop a run that is this margin past the length of its random traffic. The default run of seed 1
+// takes 78,026 cycles more than its random traffic.
+constexpr uint64_t kCycleMargin = 1'000'000;
 constexpr uint32_t kAllQuarters = (1u << kQuarters) - 1;
 
 using Row = std::array<uint64_t, kQuarters>;
@@ -73,7 +76,7 @@ struct Expected {
   uint32_t uncorrectable;
 };
 
-// what a handshake replaced, so that a reset can put it back
+// what a write grant replaced, so that a reset can put it back
 struct Taken {
   Job job;
   uint64_t old_data;
@@ -118,9 +121,9 @@ class Bench {
     written_.assign(kRows, 0);
     corrected_.assign(kRows, 0);
     uncorrectable_.assign(kRows, 0);
-    last_handshake_.assign(kRows, 0);
+    last_write_grant_.assign(kRows, 0);
     last_read_grant_.assign(kRows, 0);
-    quarter_handshake_.assign(kRows, {-kPorts, -kPorts, -kPorts, -kPorts});
+    quarter_grant_.assign(kRows, {-kPorts, -kPorts, -kPorts, -kPorts});
     write_locks_.assign(kRows, 0);
     read_locks_.assign(kRows, 0);
   }
@@ -147,8 +150,7 @@ class Bench {
     for (auto& offer : writers_) offer = Offer{};
     for (auto& offer : readers_) offer = Read{};
     for (auto& request : requests_) request = Held{};
-    for (auto& offer : held_) offer = Offer{};
-    for (auto& offer : next_held_) offer = Offer{};
+    for (auto& slot : slots_) slot = Offer{};
     for (auto& queue : queued_) queue.clear();
     taken_writes_.clear();
     settling_writes_.clear();
@@ -161,6 +163,12 @@ class Bench {
 
   // one clock cycle: start offers, drive them, check the outputs, take the edge
   void step() {
+    // end a run whose ports never free again with a failed case instead of a hang
+    if (cycle_ >= cycle_limit_) {
+      score.error("the run passed %llu cycles", (unsigned long long)cycle_limit_);
+      score.end("(stopped)");
+      std::exit(score.finish());
+    }
     start_offers();
     drive();
     dut_->eval();
@@ -170,8 +178,6 @@ class Bench {
     for (const Taken& taken : settling_writes_) write_locks_[taken.job.row]--;
     older_writes_ = settling_writes_;
     settling_writes_ = taken_writes_;
-    held_ = next_held_;
-    for (auto& offer : next_held_) offer = Offer{};
   }
 
   void idle(int cycles) {
@@ -187,8 +193,8 @@ class Bench {
 
   bool busy() const {
     for (int port = 0; port < kPorts; port++)
-      if (writers_[port].valid || !queued_[port].empty() || readers_[port].valid || requests_[port].valid ||
-          !expected_[port].empty())
+      if (writers_[port].valid || !queued_[port].empty() || slots_[port].valid || readers_[port].valid ||
+          requests_[port].valid || !expected_[port].empty())
         return true;
     return false;
   }
@@ -214,7 +220,7 @@ class Bench {
   }
 
   // A row may be read once all its quarters are written. The read may be taken in the cycle after
-  // the last handshake, because its grant comes a cycle later still.
+  // the last write grant, because its own grant comes a cycle later still.
   bool offer_read(int port, int row) {
     int settling = 0;
     for (const Taken& taken : settling_writes_) settling += taken.job.row == row;
@@ -225,7 +231,7 @@ class Bench {
   }
 
   // Read a row while a write of one of its quarters is queued. The caller places the write
-  // handshake no earlier than the read's grant, as the read rule allows.
+  // grant no earlier than the read's grant, as the read rule allows.
   void offer_read_before_write(int port, int row) {
     readers_[port] = Read{true, row, 0};
     read_locks_[row]++;
@@ -238,7 +244,7 @@ class Bench {
     return true;
   }
 
-  bool writer_free(int port) const { return queued_[port].empty() && !writers_[port].valid && !held_[port].valid; }
+  bool writer_free(int port) const { return queued_[port].empty() && !writers_[port].valid; }
   bool reader_free(int port) const { return !readers_[port].valid; }
   size_t queued(int port) const { return queued_[port].size(); }
   bool row_idle(int row) const { return !read_locks_[row] && !write_locks_[row]; }
@@ -253,7 +259,7 @@ class Bench {
   uint64_t random() { return random_(); }
   long responses() const { return responses_; }
   long earliest_reads() const { return earliest_reads_; }
-  uint64_t last_handshake(int row) const { return last_handshake_[row]; }
+  uint64_t last_write_grant(int row) const { return last_write_grant_[row]; }
   uint64_t last_read_grant(int row) const { return last_read_grant_[row]; }
   long back_to_back() const { return back_to_back_; }
   long port_grants(int quarter, int port) const { return port_grants_[quarter][port]; }
@@ -262,6 +268,7 @@ class Bench {
   const std::array<int, kQuarters>& quarter_grants() const { return quarter_grants_; }
   uint64_t cycle() const { return cycle_; }
   void set_pause(int percent) { pause_percent_ = percent; }
+  void set_cycle_limit(uint64_t cycles) { cycle_limit_ = cycles; }
 
   // storage word of a row, gathered from the slices of its bank, with quarter q and its check
   // byte in bits 72q to 72q + 71
@@ -314,7 +321,7 @@ class Bench {
 
   // hold reset with traffic in flight, then offer in the first cycle after it
   void reset_in_flight(int cycles) {
-    // undo the quarters taken in the two cycles before the reset, newest first
+    // undo the quarters granted in the two cycles before the reset, newest first
     for (auto taken = settling_writes_.rbegin(); taken != settling_writes_.rend(); ++taken) {
       undo(*taken);
       write_locks_[taken->job.row]--;
@@ -333,11 +340,16 @@ class Bench {
       score.check(dut_->write_ready == 0 && dut_->read_ready == 0, "a port was ready during reset");
       score.check(cycle == 0 || dut_->response_valid == 0, "a response during reset");
       edge();
-      for (auto& offer : held_) offer = Offer{};
     }
     dut_->reset = 0;
     for (auto& offer : writers_)
       if (offer.valid) offer.waited = 0;
+
+    // quarters held for their grant are lost, their rows are free again
+    for (auto& slot : slots_) {
+      if (slot.valid) write_locks_[slot.job.row]--;
+      slot = Offer{};
+    }
     for (auto& offer : readers_)
       if (offer.valid) offer.waited = 0;
     forget_priorities();
@@ -381,22 +393,20 @@ class Bench {
   // a free port takes its next queued quarter, unless it pauses this cycle
   void start_offers() {
     for (int port = 0; port < kPorts; port++) {
-      if (writers_[port].valid || held_[port].valid || queued_[port].empty()) continue;
+      if (writers_[port].valid || queued_[port].empty()) continue;
       if (pause_percent_ && int(random_() % 100) < pause_percent_) continue;
       writers_[port] = Offer{true, queued_[port].front(), 0};
       queued_[port].pop_front();
     }
   }
 
-  // Drive junk on a port that offers nothing, so that a mux fault shows. In the cycle after a
-  // handshake only the quarter's data stay, because the buffer takes the cell, half and quarter
-  // at the handshake and reads the data one cycle later.
+  // Drive junk on a port that offers nothing, from the cycle after its handshake on, so that a
+  // mux fault or a payload taken late shows.
   void drive_junk(int port) {
     set_bits(dut_->write_cell, 12 * port, 12, random_() % kCells);
     set_bits(dut_->write_half, port, 1, random_());
     set_bits(dut_->write_quarter, 2 * port, 2, random_());
-    const Offer& held = held_[port];
-    set_bits(dut_->write_data, 64 * port, 64, held.valid ? held.job.data : random_());
+    set_bits(dut_->write_data, 64 * port, 64, random_());
   }
 
   void drive() {
@@ -443,21 +453,23 @@ class Bench {
 
   void check_grants() {
     uint32_t write_ready = dut_->write_ready & 0xFF, read_ready = dut_->read_ready & 0xFF;
-    uint32_t write_valid = dut_->write_valid;
     taken_writes_.clear();
-    score.check((write_ready & ~write_valid) == 0, "write_ready %02x without write_valid %02x", write_ready,
-                write_valid);
 
-    // a read port is ready exactly while its request register is empty
-    uint32_t held = 0;
-    for (int port = 0; port < kPorts; port++)
-      if (requests_[port].valid) held |= 1u << port;
-    score.check(read_ready == (~held & 0xFF), "read_ready %02x with requests held at %02x", read_ready, held);
+    // a port is ready exactly while its holding or request register is empty
+    uint32_t quarters_held = 0, reads_held = 0;
+    for (int port = 0; port < kPorts; port++) {
+      if (slots_[port].valid) quarters_held |= 1u << port;
+      if (requests_[port].valid) reads_held |= 1u << port;
+    }
+    score.check(write_ready == (~quarters_held & 0xFF), "write_ready %02x with quarters held at %02x", write_ready,
+                quarters_held);
+    score.check(read_ready == (~reads_held & 0xFF), "read_ready %02x with requests held at %02x", read_ready,
+                reads_held);
 
-    // Reads first, so that a read granted in a quarter's handshake cycle takes the old quarter. The
-    // grant among the held requests is internal, so it is taken from the arbiter's output.
+    // Reads first, so that a read granted in a quarter's grant cycle takes the old quarter. The
+    // grants among the held requests are internal, so they are taken from the arbiters' outputs.
     uint32_t read_grant = dut_->rootp->cell_buffer__DOT__read_grant & 0xFF;
-    check_arbiter(read_arbiter_, held, read_grant, "read port");
+    check_arbiter(read_arbiter_, reads_held, read_grant, "read port");
     int read_row = -1;
     for (int port = 0; port < kPorts; port++) {
       Held& request = requests_[port];
@@ -473,59 +485,72 @@ class Bench {
         score.check(request.waited < kFairnessBound, "read of reader %d held %d cycles", port, request.waited);
       }
     }
-    for (int port = 0; port < kPorts; port++) {
-      Read& read = readers_[port];
-      if (!read.valid) continue;
-      if (read_ready & (1u << port)) {
-        requests_[port] = Held{true, read.row, 0};
-        read.valid = false;
-      } else {
-        read.waited++;
-        score.check(read.waited <= kFairnessBound, "reader %d waited %d cycles for its port", port, read.waited);
-      }
-    }
 
-    // then each quarter position's own arbiter
+    // then each quarter position's own arbiter among the held quarters
+    uint32_t write_grant = dut_->rootp->cell_buffer__DOT__write_grant;
     write_grants_ = 0;
     for (int quarter = 0; quarter < kQuarters; quarter++) {
       uint32_t requests = 0;
       for (int port = 0; port < kPorts; port++)
-        if (writers_[port].valid && writers_[port].job.quarter == quarter) requests |= 1u << port;
+        if (slots_[port].valid && slots_[port].job.quarter == quarter) requests |= 1u << port;
       char what[32];
       std::snprintf(what, sizeof what, "quarter %d write port", quarter);
-      quarter_grants_[quarter] = check_arbiter(write_arbiters_[quarter], requests, write_ready & requests, what);
+      uint32_t grants = (write_grant >> (kPorts * quarter)) & 0xFF;
+      quarter_grants_[quarter] = check_arbiter(write_arbiters_[quarter], requests, grants, what);
       write_grants_ += quarter_grants_[quarter] >= 0;
+      for (int port = 0; port < kPorts; port++) {
+        Offer& slot = slots_[port];
+        if (!slot.valid || slot.job.quarter != quarter) continue;
+        if (grants & (1u << port)) {
+          const Job& job = slot.job;
+          uint32_t bit = 1u << job.quarter;
+          taken_writes_.push_back(Taken{job, model_[job.row][job.quarter], bool(written_[job.row] & bit),
+                                        bool(corrected_[job.row] & bit), bool(uncorrectable_[job.row] & bit)});
+          model_[job.row][job.quarter] = job.data;
+          written_[job.row] |= bit;
+          corrected_[job.row] &= ~bit;
+          uncorrectable_[job.row] &= ~bit;
+          last_write_grant_[job.row] = cycle_;
+          if (quarter_grant_[job.row][job.quarter] + 1 == int64_t(cycle_)) back_to_back_++;
+          quarter_grant_[job.row][job.quarter] = int64_t(cycle_);
+          port_grants_[job.quarter][port]++;
+          slot.valid = false;
+        } else {
+          slot.waited++;
+          score.check(slot.waited < kFairnessBound, "quarter %d of writer %d held %d cycles", quarter, port,
+                      slot.waited);
+        }
+      }
     }
     four_grant_cycles_ += write_grants_ == kQuarters;
 
+    // handshakes into the empty holding and request registers
     for (int port = 0; port < kPorts; port++) {
       Offer& write = writers_[port];
-      if (!write.valid) continue;
-      if (write_ready & (1u << port)) {
-        const Job& job = write.job;
-        uint32_t bit = 1u << job.quarter;
-        taken_writes_.push_back(Taken{job, model_[job.row][job.quarter], bool(written_[job.row] & bit),
-                                      bool(corrected_[job.row] & bit), bool(uncorrectable_[job.row] & bit)});
-        model_[job.row][job.quarter] = job.data;
-        written_[job.row] |= bit;
-        corrected_[job.row] &= ~bit;
-        uncorrectable_[job.row] &= ~bit;
-        last_handshake_[job.row] = cycle_;
-        if (quarter_handshake_[job.row][job.quarter] + 1 == int64_t(cycle_)) back_to_back_++;
-        quarter_handshake_[job.row][job.quarter] = int64_t(cycle_);
-        port_grants_[job.quarter][port]++;
-        next_held_[port] = write;
-        write.valid = false;
-      } else {
-        write.waited++;
-        score.check(write.waited < kFairnessBound, "writer %d waited %d cycles for quarter %d", port, write.waited,
-                    write.job.quarter);
+      if (write.valid) {
+        if (write_ready & (1u << port)) {
+          slots_[port] = Offer{true, write.job, 0};
+          write.valid = false;
+        } else {
+          write.waited++;
+          score.check(write.waited <= kFairnessBound, "writer %d waited %d cycles for its port", port, write.waited);
+        }
+      }
+      Read& read = readers_[port];
+      if (read.valid) {
+        if (read_ready & (1u << port)) {
+          requests_[port] = Held{true, read.row, 0};
+          read.valid = false;
+        } else {
+          read.waited++;
+          score.check(read.waited <= kFairnessBound, "reader %d waited %d cycles for its port", port, read.waited);
+        }
       }
     }
 
-    // place the granted read against the last handshake of its row
+    // place the granted read against the last write grant of its row
     if (read_row >= 0) {
-      if (cycle_ == last_handshake_[read_row] + kEarliestRead) earliest_reads_++;
+      if (cycle_ == last_write_grant_[read_row] + kEarliestRead) earliest_reads_++;
     }
   }
 
@@ -571,16 +596,15 @@ class Bench {
   std::array<std::array<VlUnpacked<QData, 512>*, kSlices>, kBanks> bank_memory_{};
   std::vector<Row> model_;
   std::vector<uint32_t> written_, corrected_, uncorrectable_;
-  std::vector<uint64_t> last_handshake_, last_read_grant_;
-  std::vector<std::array<int64_t, kQuarters>> quarter_handshake_;
+  std::vector<uint64_t> last_write_grant_, last_read_grant_;
+  std::vector<std::array<int64_t, kQuarters>> quarter_grant_;
   std::array<std::array<long, kPorts>, kQuarters> port_grants_{};
   long back_to_back_ = 0;
   std::vector<int> write_locks_, read_locks_;
   std::vector<Taken> taken_writes_, settling_writes_, older_writes_;
   std::array<std::deque<Job>, kPorts> queued_{};
   std::array<Offer, kPorts> writers_{};
-  std::array<Offer, kPorts> held_{};
-  std::array<Offer, kPorts> next_held_{};
+  std::array<Offer, kPorts> slots_{};
   std::array<Read, kPorts> readers_{};
   std::array<Held, kPorts> requests_{};
   std::array<std::deque<Expected>, kPorts> expected_{};
@@ -590,6 +614,7 @@ class Bench {
   int write_grants_ = 0;
   int pause_percent_ = 0;
   uint64_t cycle_ = 0;
+  uint64_t cycle_limit_ = kCycleMargin;
   long responses_ = 0;
   long earliest_reads_ = 0;
   long four_grant_cycles_ = 0;
@@ -612,16 +637,20 @@ std::array<int, kPorts> shuffled_ports(Bench& bench) {
 // write every row through all ports, then read every row back
 void sweep(Bench& bench) {
   bench.score.begin("sweep of all 5,632 rows");
-  for (int row = 0; row < kRows;) {
+
+  // a port that never frees again ends the sweep with an error instead of a hang
+  int cycles = 0;
+  for (int row = 0; row < kRows && cycles < 8 * kRows; cycles++) {
     for (int port = 0; port < kPorts && row < kRows; port++)
       if (bench.queued(port) == 0 && bench.offer_row(port, row, bench.random_row())) row++;
     bench.step();
   }
+  bench.score.check(cycles < 8 * kRows, "the writes of the sweep took %d cycles", cycles);
   bench.drain();
   int stored = bench.check_stored_code();
   bench.score.check(stored == kRows, "%d of %d rows written", stored, kRows);
-  // a read port that never frees again ends the sweep with an error instead of a hang
-  int cycles = 0;
+
+  cycles = 0;
   for (int row = 0; row < kRows && cycles < 8 * kRows; cycles++) {
     for (int port = 0; port < kPorts && row < kRows; port++)
       if (bench.reader_free(port) && bench.offer_read(port, row)) row++;
@@ -636,9 +665,9 @@ void sweep(Bench& bench) {
 
 // Write one row at a time, its quarters spread over random ports in a random order beside
 // other writers' traffic, and read it as early as the read rule allows, so that the read is
-// granted in the second cycle after its last quarter's handshake.
+// granted in the second cycle after its last quarter's grant.
 void write_then_read(Bench& bench) {
-  bench.score.begin("read at the earliest cycle after the last quarter's handshake");
+  bench.score.begin("read at the earliest cycle after the last quarter's grant");
   constexpr int kTrials = 256;
   long before = bench.earliest_reads();
   int reads = 0;
@@ -663,7 +692,7 @@ void write_then_read(Bench& bench) {
     bench.drain();
   }
 
-  // check that every read was granted exactly in cycle h + 2 of the row's last handshake
+  // check that every read was granted exactly in cycle h + 2 of the row's last write grant
   long earliest = bench.earliest_reads() - before;
   bench.score.check(earliest == kTrials, "%ld of %d reads granted at r = h + 2", earliest, kTrials);
   char summary[64];
@@ -671,9 +700,9 @@ void write_then_read(Bench& bench) {
   bench.score.end(summary);
 }
 
-// a read granted in a quarter's handshake cycle, or up to three cycles before it, returns the old row
+// a read granted in a quarter's grant cycle, or up to three cycles before it, returns the old row
 void read_before_write(Bench& bench) {
-  bench.score.begin("read in or before the handshake cycle of a quarter");
+  bench.score.begin("read in or before the grant cycle of a quarter");
   constexpr int kTrials = 128;
   int placed = 0;
   for (int trial = 0; trial < kTrials; trial++) {
@@ -683,13 +712,14 @@ void read_before_write(Bench& bench) {
     while (!bench.offer_row(int(bench.random() % kPorts), row, bench.random_row()));
     bench.drain();
 
-    // offer the read, then the quarter lead cycles after its grant
+    // offer the read, then the quarter lead cycles later, so that each is granted a cycle after
+    // its handshake
     int reader = int(bench.random() % kPorts), writer = int(bench.random() % kPorts);
     bench.offer_read_before_write(reader, row);
-    bench.idle(1 + lead);
+    bench.idle(lead);
     bench.offer_quarter(writer, row, int(bench.random() % kQuarters), bench.random());
-    bench.step();
-    placed += bench.last_handshake(row) == bench.last_read_grant(row) + lead;
+    bench.idle(2);
+    placed += bench.last_write_grant(row) == bench.last_read_grant(row) + lead;
     bench.drain();
 
     // the next read returns the new quarter
@@ -748,19 +778,20 @@ void saturated_quarters(Bench& bench) {
           bench.offer_quarter(port, row, quarter, bench.random());
         }
       bench.step();
-      busy_cycles += bench.quarter_grants()[quarter] >= 0;
+      if (cycle > 0) busy_cycles += bench.quarter_grants()[quarter] >= 0;
     }
     bench.drain();
 
-    // check that the position took a quarter in every cycle and shared the grants evenly
+    // Check that the position took a quarter in every cycle after the first, in which the
+    // quarters were only handed over, and shared the grants evenly.
     long fewest = kCycles, most = 0;
     for (int port = 0; port < kPorts; port++) {
       long grants = bench.port_grants(quarter, port) - before[port];
       fewest = std::min(fewest, grants);
       most = std::max(most, grants);
     }
-    bench.score.check(busy_cycles == kCycles, "quarter %d took a quarter in %d of %d cycles", quarter,
-                      busy_cycles, kCycles);
+    bench.score.check(busy_cycles == kCycles - 1, "quarter %d took a quarter in %d of %d cycles", quarter,
+                      busy_cycles, kCycles - 1);
     bench.score.check(most - fewest <= 1, "quarter %d grants per port from %ld to %ld", quarter, fewest, most);
     spread = std::max(spread, int(most - fewest));
   }
@@ -770,7 +801,7 @@ void saturated_quarters(Bench& bench) {
   bench.score.end(summary);
 }
 
-// four ports offering the four positions are all taken in one cycle, eight in two cycles
+// four ports offering the four positions are all granted in one cycle, eight in two cycles
 void four_quarters(Bench& bench) {
   bench.score.begin("four quarters taken in one cycle");
   constexpr int kTrials = 200;
@@ -784,6 +815,8 @@ void four_quarters(Bench& bench) {
       while (!bench.offer_row(row, bench.random_row(),
                               {ports[4 * index], ports[4 * index + 1], ports[4 * index + 2], ports[4 * index + 3]}));
     }
+    // hand the quarters over, then take them from the holding registers
+    bench.step();
     for (int cycle = 0; cycle < rows; cycle++) {
       bench.step();
       bench.score.check(bench.write_grants() == kQuarters, "trial %d cycle %d took %d quarters, expected 4", trial,
@@ -808,10 +841,10 @@ void round_robin(Bench& bench) {
     std::array<int, kPorts> ports = shuffled_ports(bench);
     int first = ports[int(bench.random() % count)];
 
-    // set the priority with one port alone
+    // set the priority with one port alone, granted in the cycle after its handshake
     int row = bench.idle_row();
     bench.offer_quarter(first, row, quarter, bench.random());
-    bench.step();
+    bench.idle(2);
     bench.score.check(bench.quarter_grants()[quarter] == first, "trial %d lone port %d not taken", trial, first);
     bench.drain();
 
@@ -825,6 +858,7 @@ void round_robin(Bench& bench) {
     int other_quarter = (quarter + 1 + int(bench.random() % 3)) % kQuarters;
     row = bench.idle_row();
     bench.offer_quarter(ports[count], row, other_quarter, bench.random());
+    bench.step();
 
     int expected = first;
     for (int turn = 0; turn < count; turn++) {
@@ -986,6 +1020,7 @@ int main(int argc, char** argv) {
   std::printf("cell_buffer bench, seed %llu\n", (unsigned long long)seed);
 
   Bench bench(seed);
+  bench.set_cycle_limit(uint64_t(cycles) + kCycleMargin);
   bench.score.begin("ports held off during reset");
   bench.reset(8);
   bench.score.end();

@@ -72,12 +72,12 @@ module four_state_bench;
   localparam logic [ROW_BITS-1:0] FIRST_ROW = 256'h0123_4567_89ab_cdef_fedc_ba98_7654_3210_0f1e_2d3c_4b5a_6978_8796_a5b4_c3d2_e1f0;
   localparam logic [ROW_BITS-1:0] SECOND_ROW = {8{32'h1234_5678}} ^ {4{64'h8000_0000_0000_0001}};
 
-  // Offer quarters at a falling edge and wait for the rising edge that takes them. The data stay
-  // through the next cycle, and every payload is unknown while its port offers nothing, so that a
-  // payload taken in the wrong cycle shows as X.
+  // Offer quarters at a falling edge and wait for the rising edge that takes them. Every payload
+  // is unknown while its port offers nothing, so that a payload taken in the wrong cycle shows as
+  // X. A port that has handed over a quarter holds it, so it must not be ready in the next cycle.
   task automatic write_quarters(input logic [PORTS-1:0] ports, input cell_t cell_number, input logic half,
                                 input logic [ROW_BITS-1:0] row, input int first_quarter);
-    logic [PORTS-1:0] waiting;
+    logic [PORTS-1:0] waiting, taken;
     int quarter;
     quarter = first_quarter;
     for (int port = 0; port < PORTS; port++)
@@ -92,23 +92,23 @@ module four_state_bench;
     waiting = ports;
     while (waiting != '0) begin
       #1;
-      if ((write_ready & ~waiting) != '0) begin
-        errors++;
-        $display("  write_ready %b for ports %b that do not offer", write_ready, ~waiting);
-      end
+      taken = waiting & write_ready;
       waiting = waiting & ~write_ready;
       @(negedge clock);
+      #1;
+      if ((write_ready & taken) != '0) begin
+        errors++;
+        $display("  write_ready %b in the cycle after ports %b handed over a quarter", write_ready, taken);
+      end
       for (int port = 0; port < PORTS; port++)
-        if (ports[port] && !waiting[port]) begin
+        if (taken[port]) begin
           write_valid[port] = 1'b0;
           write_cell[port] = 'x;
           write_half[port] = 1'bx;
           write_quarter[port] = 2'bx;
+          write_data[port] = 'x;
         end
     end
-    @(negedge clock);
-    for (int port = 0; port < PORTS; port++)
-      if (ports[port]) write_data[port] = 'x;
   endtask
 
   task automatic read_row(input int port, input cell_t cell_number, input logic half);

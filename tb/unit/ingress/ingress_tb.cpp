@@ -345,6 +345,7 @@ int main(int argc, char** argv) {
   uint64_t throughput_start = 0, throughput_frames = 0;
   double throughput_limit = 0;
   bool full_rate = false;
+  int buffer_hold = 0;
   size_t full_rate_first = 0;
 
   // keep the offer and request of the previous cycle
@@ -395,6 +396,7 @@ int main(int argc, char** argv) {
     dut->eval();
   }
   dut->reset = 0;
+  dut->row_ready = 1;
 
   const uint64_t cycle_limit = 3'000'000;
   while (cycle < cycle_limit) {
@@ -410,6 +412,7 @@ int main(int argc, char** argv) {
     size_t alloc_cell = dut->alloc_cell;
     bool row_valid = dut->row_valid;
     bool row_taken = dut->row_valid && dut->row_ready;
+    bool quarter_granted = dut->row_ready;
     size_t row_cell = dut->row_cell;
     unsigned row_half = dut->row_half;
     unsigned row_quarter = dut->row_quarter;
@@ -605,6 +608,7 @@ int main(int argc, char** argv) {
       check(!chain.empty() && abort_head == chain.front() && abort_cells == chain.size(),
             "abort names the head and length of the open chain");
       check(!frames[chain_frame].forward, "abort of a frame that is not forwarded");
+      check(quarter_granted, "abort only after the cell buffer has granted the chain's last quarter");
       frames[chain_frame].aborted = true;
       for (size_t cell : chain) {
         owned.erase(cell);
@@ -939,7 +943,14 @@ int main(int argc, char** argv) {
     // drive the next cycle
     dut->word_valid = !word_queue.empty() && !dut->word_held && chance(word_probability);
     if (!word_queue.empty()) dut->word = word_queue.front().word;
-    dut->row_ready = dut->row_valid && chance(row_probability);
+    // The cell buffer holds a taken quarter until its grant, one to eight cycles later, and is
+    // ready again in the cycle after the grant.
+    if (row_taken) {
+      buffer_hold = 1;
+      while (buffer_hold < 8 && !chance(row_probability)) buffer_hold++;
+    }
+    dut->row_ready = buffer_hold == 0;
+    if (buffer_hold > 0) buffer_hold--;
     dut->alloc_ready = chance(alloc_probability);
     dut->alloc_empty = free_cells.size() <= hidden;
     dut->alloc_cell = free_cells.size() <= hidden ? 0 : unsigned(free_cells.front());
