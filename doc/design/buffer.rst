@@ -317,7 +317,33 @@ These faults, each planted in a copy of the RTL at commit f31a369, were run thro
      - 3 of 12 fail on the flags
      - passes
 
-The checks that count where the bench placed its own requests (reads at ``r = h + 2``, writes 0 to 3 cycles after a read) were seen to fail with the bench changed to expect one cycle later.
+With commit ad87189, which holds every quarter and read request in a register of the buffer until its grant, all 12 cell buffer cases passed on each of seeds 1 to 4 and the four-state run passed. Seed 1 gave 256 reads at ``r = h + 2``, 788 writes of a quarter in the cycle after a write of the same quarter of the same row, 1,800 quarters with planted errors, 831 cycles with four quarters granted under contention and 200,011 reads in the random traffic. Eight more faults in the holding and request registers, each planted in a copy of the RTL of ad87189, were run through the Verilator bench on seed 1 and caught:
+
+.. list-table:: Planted faults in the holding and request registers
+   :header-rows: 1
+
+   * - Fault
+     - Verilator bench
+   * - ``read_ready`` high only while the reader offers
+     - 11 of 12 cases fail on the ready check
+   * - a read request never leaves its register
+     - the ready check fails from the sweep on, and the run is stopped at its cycle limit
+   * - the granted read's cell taken from the reader's port instead of its register
+     - wrong rows from the sweep on, then an RTL assertion stops the run
+   * - a read request register loaded whenever its reader offers
+     - 4 of 12 cases fail with wrong rows
+   * - ``write_ready`` high only while the parser offers
+     - 11 of 12 cases fail on the ready check
+   * - the quarter's data selected from the parser's port instead of its holding register
+     - 8 of 12 cases fail with wrong stored data
+   * - a held quarter never leaves its register
+     - the ready check fails from the sweep on, and the run is stopped at its cycle limit
+   * - the granted quarter's cell taken from the parser's port instead of its holding register
+     - wrong stored data from the sweep on, then an RTL assertion stops the run
+
+The four-state run was seen to fail with the holding register never set, on the check that a port is not ready in the cycle after it has handed over a quarter.
+
+The checks that count where the bench placed its own requests (reads at ``r = h + 2``, writes 0 to 3 cycles after a read) were seen to fail with the bench changed to expect one cycle later, at f31a369 and again at ad87189, where both count grants.
 
 .. list-table:: Cell buffer cases
    :header-rows: 1

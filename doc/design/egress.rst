@@ -68,11 +68,11 @@ Cycle       Step
 ``g + 18``  the eighth word is written
 ==========  ==============================================================================
 
-The reader takes the word from the RAM without any logic and works out its sizes a cycle later, because the EBR's clock-to-output delay (4.3 ns in the routed design) leaves no time for an adder. The testbench measured the first word 15 to 22 cycles after the retirement with eight readers starting at once (``unit-egress`` seed 1 at commit 370aa24, test ``visibility``).
+The reader takes the word from the RAM without any logic and works out its sizes a cycle later, because the EBR's clock-to-output delay (4.3 ns in the routed design) leaves no time for an adder. The testbench measured the first word 16 to 23 cycles after the retirement with eight readers starting at once (``unit-egress`` seed 1 at commit eabe0f4, test ``visibility``).
 
 Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 9 from the request (Cell buffer and refcount manager, section Read path). From the request in cycle ``g − 1`` to the eighth word written at the end of cycle ``g + 18`` the step takes 20 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 6 cycles (67 ns) to the latency of 1,350 ns in that table, which stays within the 2 µs of the requirement.
 
-Between copies the reader ends one copy only when its last word is in the FIFO and nothing it asked for is in flight, releases it, and starts the next copy in the following cycle. A copy of 60 stored bytes (a 64-byte frame) therefore takes 30.9 cycles when eight readers share the read port, against 60.5 cycles at line rate, and 31.9 cycles with a tag inserted, against 63.4 (``unit-egress`` seed 1 at commit 370aa24, tests ``rate_64`` and ``rate_64_tag_insert``). In the same tests no reader waited more than 5 cycles for a row after its copy had started, within the 16 cycles that the transmit MAC's start rule assumes.
+Between copies the reader ends one copy only when its last word is in the FIFO and nothing it asked for is in flight, releases it, and starts the next copy in the following cycle. A copy of 60 stored bytes (a 64-byte frame) therefore takes 31.9 cycles when eight readers share the read port, against 60.5 cycles at line rate, and 32.9 cycles with a tag inserted, against 63.4 (``unit-egress`` seed 1 at commit eabe0f4, tests ``rate_64`` and ``rate_64_tag_insert``). In the same tests no reader waited more than 5 cycles for a row after its copy had started, within the 16 cycles that the transmit MAC's start rule assumes.
 
 Rewrite
 ~~~~~~~
@@ -200,20 +200,20 @@ Test                    What it drives
 ``random``              6,000 packets with back-pressure on every handshake, link drops, transmit resets and commits
 ======================  ======================================================================================================
 
-The run with seed 1 at commit 370aa24 (``make -f tb/unit/egress/unit.mk unit-egress``) passed all ten tests. Seeds 2 to 4 passed too. At the commit before, which lacked the drop kept by the held word and the reader, ``link_pulse`` and ``random`` failed with 13 and 10 copies started that had been queued before a drop.
+The run with seed 1 at commit eabe0f4 (``make -f tb/unit/egress/unit.mk unit-egress``), whose cell buffer model holds each request in a register until its grant, passed all ten tests. Seeds 2 to 4 passed too, there and at ad87189. At the commit before, which lacked the drop kept by the held word and the reader, ``link_pulse`` and ``random`` failed with 13 and 10 copies started that had been queued before a drop.
 
 ======================  ========================================================================
 Test                    Figures of the seed 1 run
 ======================  ========================================================================
 ``rewrite_cases``       9 cases, 64 to 1,518 bytes, equal to the worked frames
-``visibility``          nothing left before the retirement, first words 15 to 22 cycles after it
-``rate_64``             30.9 cycles per copy for the slowest reader, longest row wait 5 cycles
-``rate_64_tag_insert``  31.9 cycles per copy, longest row wait 5 cycles
-``link_flush``          177 copies flushed on port 3, none elsewhere
-``link_pulse``          257 copies flushed on port 2, none started that was queued before a drop
+``visibility``          nothing left before the retirement, first words 16 to 23 cycles after it
+``rate_64``             31.9 cycles per copy for the slowest reader, longest row wait 5 cycles
+``rate_64_tag_insert``  32.9 cycles per copy, longest row wait 5 cycles
+``link_flush``          179 copies flushed on port 3, none elsewhere
+``link_pulse``          251 copies flushed on port 2, none started that was queued before a drop
 ``transmit_reset``      24 copies cut, every other copy whole
 ``corrupt_rows``        16 copies with an inverted FCS, 16 ``corrupted`` strobes
-``random``              28,934 copies compared, 27,474 flushed, 167 cut, 4 record commits
+``random``              29,470 copies compared, 26,323 flushed, 226 cut, 4 record commits
 ======================  ========================================================================
 
 ``make -f tb/unit/egress/unit.mk unit-egress-planted`` plants three faults in copies of the RTL under ``build/unit/egress/planted`` and fails unless the testbench fails on each: words made visible when written instead of when retired, a wrong checksum constant, and a first word written while the link is down or after a drop during its word.

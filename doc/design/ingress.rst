@@ -96,7 +96,7 @@ The stall conditions use registers only, so ``word_ready`` does not depend on an
 Hazards
 -------
 
-The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
+The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after its grant, at most eleven cycles after it takes the quarter (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
 
 An abort is given only after every quarter of the chain has been handed to the cell buffer and granted there, so a quarter of an aborted frame never waits while its cell is reused. The buffer holds a quarter that it has taken until its grant and is ready again in the cycle after, so the parser keeps a flag from each handshake until it sees ``row_ready`` high again, and the abort waits for the flag to clear. A granted quarter is stored at the end of the third cycle after its grant, before the walker can return the cell and another parser can fill it.
 
@@ -153,17 +153,17 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL of ``881956c``.
+Every seed from 1 to 6 passes on the RTL of ``ad87189``, whose bench holds each quarter in its cell buffer model until a grant.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
-1     1,193   431        244      12       22,009    13, all aborted       87,631  0
-2     1,193   431        243      12       23,399    19, all aborted       92,792  0
-3     1,193   433        239      12       22,561    23, all aborted       89,717  0
-4     1,193   431        245      12       22,716    18, all aborted       90,262  0
-5     1,193   444        230      12       23,168    25, all aborted       92,025  0
-6     1,193   434        240      12       23,987    18, all aborted       95,239  0
+1     1,193   434        240      12       21,872    21, all aborted       85,852  0
+2     1,193   433        237      12       23,692    22, all aborted       92,529  0
+3     1,193   424        248      12       21,443    23, all aborted       84,052  0
+4     1,193   431        245      12       22,696    17, all aborted       88,842  0
+5     1,193   413        263      12       22,726    19, all aborted       88,940  0
+6     1,193   428        244      12       22,333    25, all aborted       87,511  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD``, then ``RX_BYTES``), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
@@ -182,6 +182,10 @@ cell ``k`` ≥ 1 requested at word ``16k − 1``                9 failed as earl
 odd word taken at the edge of the quarter handshake         4,300 failed, 3,840 of them ``row_data`` unchanged after the handshake
 one idle cycle after every quarter handshake                200 failed, all of them rate (25 cycles per 64-byte frame, still below line rate)
 runt decided by the status flag alone                       1,564 failed in events, requests, chains and stored rows
+header fields left from the last frame at a first word      2,424 failed, 384 of them requests and 384 stored rows (``eabe0f4``)
+checksum pair valid without a take                          232 failed (``0a814c2``)
+frame finished with its outgoing quarter still full         the RTL assertion ``quarter held outside a frame`` stopped the run (``eabe0f4``)
+abort taken before the buffer granted the last quarter      90 failed, all of them abort (``ad87189``)
 ==========================================================  ==========================================================================
 
 Resources and timing
