@@ -107,19 +107,21 @@ While ``reset`` is high no port is ready and ``response_valid`` is zero, so a qu
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --threads 1`` on seeds 1 and 2 (``BUFFER_OOC_SEEDS``), each into its own folder ``build/ooc/buffer/seedN/``, so that ``make -j2`` runs them side by side. The out-of-context run places the 88 EBRs across the die, as the full design will, and times every register-to-register path at 120 MHz, a third above ``core_clk``. The figures below come from the run of commit f31a369.
+The unit is timed alone by ``make -f tb/unit/buffer/unit.mk ooc-buffer``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --threads 1`` on seeds 1 and 2 (``BUFFER_OOC_SEEDS``), each into its own folder ``build/ooc/buffer/seedN/``, so that ``make -j2`` runs them side by side. The out-of-context run places the 88 EBRs across the die, as the full design will, and times every register-to-register path at 120 MHz, a third above ``core_clk``. The figures below come from the run of commit ad87189.
 
 =========================  =============  ====================================================
 Figure                     Cell buffer    Source
 =========================  =============  ====================================================
-LUT4                       4,325          yosys ``stat`` after ``synth_ecp5 -nowidelut``
-TRELLIS_FF                 2,894          yosys ``stat``
+LUT4                       4,274          yosys ``stat`` after ``synth_ecp5 -nowidelut``
+TRELLIS_FF                 3,646          yosys ``stat``
 DP16KD                     88             yosys ``stat`` and nextpnr utilisation
-Fmax, seed 1               140.02 MHz     nextpnr ``--seed 1``, routed, target 120 MHz
-Fmax, seed 2               142.07 MHz     nextpnr ``--seed 2``, routed
+Fmax, seed 1               137.53 MHz     nextpnr ``--seed 1``, routed, target 120 MHz
+Fmax, seed 2               135.30 MHz     nextpnr ``--seed 2``, routed
 =========================  =============  ====================================================
 
-Most flip-flops are in the read path (864 in the three group rows, the merged row and the syndromes) and in the write ports (544 in the selected and encoded quarters). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. The four quarter write ports take 502 LUTs and 129 flip-flops more than the single row write port did. The slowest path on both seeds is in the read path, from ``merged_row`` to the ``double_error`` flag (7.14 ns on seed 1, 5.31 ns of it routing). Note that ``write_data`` comes straight from the unit's ports in this run, so the path from each parser's outgoing quarter register to the quarter multiplexer is timed only in the full design.
+The holding and request registers add 752 flip-flops against the run of f31a369 (4,325 LUTs, 2,894 flip-flops, 140.02 MHz on seed 1 and 142.07 MHz on seed 2). The slowest path of ad87189 on seed 1 runs from a held quarter's position through its quarter's arbiter into ``granted_cell`` (7.27 ns, 5.26 ns of it routing). In the whole design the same path took 12.07 ns on seed 2 of the static placer, because the holding registers lie between the parsers and the four quarter ports. With the request register alone (eabe0f4), seed 1 reached 140.41 MHz.
+
+Most flip-flops are in the read path (864 in the three group rows, the merged row and the syndromes), in the write ports (544 in the selected and encoded quarters) and in the holding and request registers (640 and 112). Most LUTs are the two OR levels of the bank multiplexer (four LUTs for each of 288 bits, 1,152) and the SECDED encode and decode. The four quarter write ports take 502 LUTs and 129 flip-flops more than the single row write port did. At f31a369 the slowest path on both seeds was in the read path, from ``merged_row`` to the ``double_error`` flag (7.14 ns on seed 1, 5.31 ns of it routing).
 
 With the single row write port the unit took 3,823 LUTs and 2,765 flip-flops (141.34 MHz on nextpnr's default seed and 141.54 MHz on seed 2), and with a one-row holding register per port before that, 3,795 LUTs and 4,912 flip-flops (128.02 MHz and 138.60 MHz). The quarter write path as first written, with a per-bit multiplexer that Icarus does not elaborate, took 4,334 LUTs and 2,894 flip-flops (141.96 MHz on seed 1 and 144.89 MHz on seed 2, commit f723b5f). Before the unread banks were cleared in the EBRs, the read path also had 3,168 flip-flops of bank output registers, and the unit took 3,817 LUTs and 7,756 flip-flops (137.55 MHz on the default seed and 129.80 MHz on seed 2).
 

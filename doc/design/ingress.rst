@@ -199,8 +199,9 @@ RTL          LUT4   Carry cells  FF     EBR    Fmax
 ``271ca76``  659    78           807    0      148.3 MHz
 ``6584383``  705    78           811    0      133.9 MHz
 ``881956c``  434    78           431    0      148.4 MHz
+``ad87189``  477    78           432    0      165.2 MHz
 ===========  =====  ===========  =====  =====  ========
 
-The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns.
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns. At ``ad87189`` the header fields are cleared at the next frame's first word and the checksum adder no longer waits for the take, and the worst path runs from the word count through the IPv4 start into the checksum halfword adder (6.05 ns, 3.97 ns of routing). The run of ``eabe0f4``, with the clear moved but not the adder, reached 151.6 MHz.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.
