@@ -35,7 +35,7 @@ Port                               Direction  Meaning
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer, because the cell buffer reads the data in that cycle (Cell buffer and refcount manager, section Write path). ``row_valid`` comes from registers only, as the buffer requires, because its ``row_ready`` is a grant among the quarters offered in the same cycle. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
 
 Operation
 ---------
@@ -44,7 +44,7 @@ Words are first registered. A data word ``w`` (numbered from 0 within its frame)
 
 The receive MAC shows a frame's words only once 15 data words (60 bytes) are stored, and withdraws the words of a runt (Specification, section Receive MAC), so the first cell is requested when word 0 is taken. Quarter 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing quarter still needs the current cell, so only the latest cell is ever pending for a quarter. A frame with data words and fewer than 15 of them, which the MAC never shows, is counted as ``RX_RUNT`` and its cells are aborted. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 
-The header fields are captured at fixed word positions. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The halfword sums are added into an 18-bit accumulator whose carries are folded back each cycle.
+The header fields are captured at fixed word positions, and those of the last frame are cleared at the first word of the next, so that the readies which end a frame reach none of them. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The halfword sums are added into an 18-bit accumulator whose carries are folded back each cycle.
 
 At the status word the frame is decided in the order of the specification. The MAC outcome comes first:
 
@@ -96,9 +96,9 @@ The stall conditions use registers only, so ``word_ready`` does not depend on an
 Hazards
 -------
 
-The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after it takes it (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
+The quarters of the last row of a good frame may be handed to the cell buffer after the lookup request, up to four of them. The buffer stores a quarter at the edge that ends the third cycle after its grant, at most eleven cycles after it takes the quarter (Cell buffer and refcount manager, section Write path), and a cell is read only after its packet has been admitted, which takes several SRAM round trips, so the row is always in place first.
 
-An abort is given only after every quarter of the chain has been handed to the cell buffer, so a quarter of an aborted frame never waits in the parser while its cell is reused. A quarter that the buffer has taken is stored at the end of the third cycle after its handshake, before the walker can return the cell and another parser can fill it.
+An abort is given only after every quarter of the chain has been handed to the cell buffer and granted there, so a quarter of an aborted frame never waits while its cell is reused. The buffer holds a quarter that it has taken until its grant and is ready again in the cycle after, so the parser keeps a flag from each handshake until it sees ``row_ready`` high again, and the abort waits for the flag to clear. A granted quarter is stored at the end of the third cycle after its grant, before the walker can return the cell and another parser can fill it.
 
 Requests that meet
 ------------------
@@ -123,7 +123,7 @@ Verification
 
 The bench builds frames from recipes and computes every counter event and request context with its own model of the specification's checks. It feeds the words as the receive MAC shows them. A frame with fewer than 15 full data words (a runt, or a frame that overflowed before word 15) arrives as its status word alone, and every other frame arrives with at least 15 data words. As a fault case, some frames arrive with 1 to 14 data words before their status word, and each of them must give ``RX_RUNT``, or the MAC outcome that comes before it, and have its cells aborted.
 
-The bench also plays the free list, the cell buffer, the lookup unit and the abort path, each with random ready. Its cell buffer asserts ``row_ready`` only while ``row_valid`` is high, takes ``row_cell``, ``row_half`` and ``row_quarter`` at the handshake, and in the next cycle stores ``row_data`` into quarter ``row_quarter`` of row ``2 × row_cell + row_half``. The rows of a forwarded frame are compared 40 cycles after its request, and its cells then go back to the free list.
+The bench also plays the free list, the cell buffer, the lookup unit and the abort path, each with random ready. Its cell buffer holds each quarter that it takes for one to eight cycles, one when every sink is ready, and asserts ``row_ready`` whenever it holds none. It takes ``row_cell``, ``row_half`` and ``row_quarter`` at the handshake, and in the next cycle stores ``row_data`` into quarter ``row_quarter`` of row ``2 × row_cell + row_half``. The rows of a forwarded frame are compared 40 cycles after its request, and its cells then go back to the free list.
 
 ==================  ==============================================================================================
 Check               Rule
@@ -133,6 +133,7 @@ quarter order       each new offer is the next quarter of its frame in word orde
 offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
 stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
 tail                a forwarded frame has handed over its last row before the next frame takes a cell
+abort               an abort is taken only while the cell buffer holds no quarter of the port
 chains              every quarter goes to an owned cell of its chain, every cell is linked after the last, a frame takes at most 24 cells and is either forwarded or has its cells aborted, and every cell is back in the pool at the end
 cell requests       a cell is requested two cycles or more after its first word leaves the FIFO, the first cell by the cycle after word 1 (or the status word) leaves it, and cell ``k`` ≥ 1 by the cycle after word ``16k + 2`` leaves it
 rate                at full rate, words 1 to 15 and the status word of every 64-byte frame leave the FIFO in consecutive cycles
@@ -152,17 +153,17 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL of ``881956c``.
+Every seed from 1 to 6 passes on the RTL of ``ad87189``, whose bench holds each quarter in its cell buffer model until a grant.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
-1     1,193   431        244      12       22,009    13, all aborted       87,631  0
-2     1,193   431        243      12       23,399    19, all aborted       92,792  0
-3     1,193   433        239      12       22,561    23, all aborted       89,717  0
-4     1,193   431        245      12       22,716    18, all aborted       90,262  0
-5     1,193   444        230      12       23,168    25, all aborted       92,025  0
-6     1,193   434        240      12       23,987    18, all aborted       95,239  0
+1     1,193   434        240      12       21,872    21, all aborted       85,852  0
+2     1,193   433        237      12       23,692    22, all aborted       92,529  0
+3     1,193   424        248      12       21,443    23, all aborted       84,052  0
+4     1,193   431        245      12       22,696    17, all aborted       88,842  0
+5     1,193   413        263      12       22,726    19, all aborted       88,940  0
+6     1,193   428        244      12       22,333    25, all aborted       87,511  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD``, then ``RX_BYTES``), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
@@ -181,6 +182,10 @@ cell ``k`` ≥ 1 requested at word ``16k − 1``                9 failed as earl
 odd word taken at the edge of the quarter handshake         4,300 failed, 3,840 of them ``row_data`` unchanged after the handshake
 one idle cycle after every quarter handshake                200 failed, all of them rate (25 cycles per 64-byte frame, still below line rate)
 runt decided by the status flag alone                       1,564 failed in events, requests, chains and stored rows
+header fields left from the last frame at a first word      2,424 failed, 384 of them requests and 384 stored rows (``eabe0f4``)
+checksum pair valid without a take                          232 failed (``0a814c2``)
+frame finished with its outgoing quarter still full         the RTL assertion ``quarter held outside a frame`` stopped the run (``eabe0f4``)
+abort taken before the buffer granted the last quarter      90 failed, all of them abort (``ad87189``)
 ==========================================================  ==========================================================================
 
 Resources and timing
@@ -194,8 +199,9 @@ RTL          LUT4   Carry cells  FF     EBR    Fmax
 ``271ca76``  659    78           807    0      148.3 MHz
 ``6584383``  705    78           811    0      133.9 MHz
 ``881956c``  434    78           431    0      148.4 MHz
+``ad87189``  477    78           432    0      165.2 MHz
 ===========  =====  ===========  =====  =====  ========
 
-The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns.
+The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns. At ``ad87189`` the header fields are cleared at the next frame's first word and the checksum adder no longer waits for the take, and the worst path runs from the word count through the IPv4 start into the checksum halfword adder (6.05 ns, 3.97 ns of routing). The run of ``eabe0f4``, with the clear moved but not the adder, reached 151.6 MHz.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.
