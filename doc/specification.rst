@@ -599,18 +599,18 @@ Step  Stage                                                        Cycles at mos
 13    bundle pop and record read to first row request              4 core                44.4 ns
 14    row grant, read pipeline (5), rewrite, eight words written   15 core               166.7 ns
 15    transmit FIFO crossing                                       1 core + 3 transmit   35.1 ns
-16    transmit MAC to first preamble bit at the pin                3 transmit            24.0 ns
-\     pipeline total                                                                     825.8 ns
+16    transmit MAC to first preamble bit at the pin                4 transmit            32.0 ns
+\     pipeline total                                                                     833.8 ns
 \     lookup queue, 7 lookups of 6 response words                  42 core               466.7 ns
 \     read round-robin, 7 readers ahead of the first row           7 core                77.8 ns
-\     latency                                                                            1,370 ns
+\     latency                                                                            1,378 ns
 ====  ===========================================================  ====================  =======
 
 Step 6 covers the address register, the output register, the SRAM read latency of three ``sram_clk`` edges from launch to capture (Interface timing budgets), a fabric register of the captured word, the syndrome and decode registers, the wait of word 0 for word 1 and the FIFO write. Step 12 includes waiting behind up to eight releases at the refcount manager.
 
 Only two stages queue. The SRAM reads a lookup in 40 ns, but the core takes one response word per cycle, so each lookup ahead costs 66.7 ns at step 8. Dispatch (at most 4 cycles) and the SRAM are faster than that and add no wait. The read port serves eight readers round-robin, so the first row waits for at most seven others. Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core.
 
-The latency is 1.37 µs, 0.63 µs inside the requirement. The plan's first estimate was 1.1 µs. It took 300 ns for the SRAM and dispatch, where the response words cost 467 ns, and 180 ns for the round-robin, where 78 ns suffice because the MAC starts after one row.
+The latency is 1.38 µs, 0.62 µs inside the requirement. The plan's first estimate was 1.1 µs. It took 300 ns for the SRAM and dispatch, where the response words cost 467 ns, and 180 ns for the round-robin, where 78 ns suffice because the MAC starts after one row.
 
 The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, and grant the read port round-robin. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
 

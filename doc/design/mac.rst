@@ -100,7 +100,7 @@ Operation
 
 The MAC moves words from the FIFO into a 16-word staging buffer in distributed RAM, because the FIFO shows only its head word and the start rule needs a count. A frame starts when the staging buffer holds eight words (one row) or a word marked ``last``, and at least twelve idle cycles have passed since the previous FCS. The MAC then sends seven bytes 0x55 and 0xD5, the data bytes (``last_bytes`` + 1 of the last word), zero bytes up to 60 bytes, and the four FCS bytes, first byte in bits 7:0. If any word of the frame has ``corrupt`` set, the FCS is sent inverted bit for bit. ``rise`` and ``fall`` are registered in the MAC, and TXD is zero while TX_EN is low.
 
-The start rule cannot underrun at line rate. The specification has the egress reader deliver a row (eight words) at least every 16 core cycles (178 ns) after a frame has started, while the wire takes 256 ns per row. At the start eight words are staged, which last 64 ns of preamble plus 256 ns of data. The next row is written within 178 ns and staged about 45 ns later (one core and three transmit cycles of crossing, one cycle into the stage), well before the 320 ns at which it is needed, and each further row gains 78 ns.
+The start rule cannot underrun at line rate. The specification has the egress reader deliver a row (eight words) at least every 16 core cycles (178 ns) after a frame has started, while the wire takes 256 ns per row. At the start eight words are staged, which last 64 ns of preamble plus 256 ns of data. The next row is written within 178 ns and reaches the head register about 53 ns later (one core and three transmit cycles of crossing, one cycle into the stage and one into the head register), well before the 320 ns at which it is needed, and each further row gains 78 ns.
 
 Cut frames
 ~~~~~~~~~~
@@ -118,7 +118,9 @@ A frame that has reached its padding or its FCS when the core resets the FIFO is
 Pipeline
 ~~~~~~~~
 
-From the edge at which the eighth word (or the last word) enters the staging buffer, the start is decided in the next cycle, the first preamble byte is registered on ``rise`` and ``fall`` at the edge after that, and the ODDRX1F drives it at the pin in the following cycle, three ``tx_clock`` cycles in all.
+From the edge at which the eighth word (or the last word) enters the staging buffer, the start is decided in the next cycle. The first preamble byte is registered as the line byte at the edge after that and on ``rise`` and ``fall`` one edge later, and the ODDRX1F drives it at the pin in the following cycle, four ``tx_clock`` cycles in all.
+
+The staging buffer is read a cycle ahead into a head register, and the byte of each cycle is registered with its kind (data or pad, FCS byte, restart) before it enters the CRC. The CRC and the FCS byte select therefore start from flip-flops, and the LUT RAM output and the state decode are kept off them. Every byte leaves the pins one cycle later than it would without the line register, so preamble, gap, padding and FCS keep their timing. A cut frame still sends its first inverted FCS byte in the cycle after the cut, because ``corrupt`` is set at the edge that registers the cut.
 
 Verification
 ------------

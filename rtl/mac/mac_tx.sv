@@ -44,20 +44,27 @@ module mac_tx
     .write_held(held), .read_held);
 
   // Stage up to 16 words in distributed RAM. The FIFO shows its reader only the head word, so
-  // the start threshold is counted here.
+  // the start threshold is counted here. The count and the last-word count include the word
+  // held in the head register.
   tx_word_t stage [STAGE_DEPTH];
-  logic [STAGE_BITS-1:0] stage_write, stage_read;
+  logic [STAGE_BITS:0] stage_write, stage_read;
   logic [STAGE_BITS:0] stage_count;
   logic [STAGE_BITS:0] stage_lasts;
-  logic stage_push, stage_pop;
+  logic stage_push, stage_pop, stage_empty, head_load, head_valid;
   tx_word_t head;
 
   assign fifo_ready = !read_held && stage_count != (STAGE_BITS+1)'(STAGE_DEPTH);
   assign stage_push = fifo_valid && fifo_ready;
-  assign head = stage[stage_read];
+  assign stage_empty = stage_write == stage_read;
+  assign head_load = !stage_empty && (!head_valid || stage_pop);
 
   always_ff @(posedge tx_clock)
-    if (stage_push) stage[stage_write] <= fifo_word;
+    if (stage_push) stage[stage_write[STAGE_BITS-1:0]] <= fifo_word;
+
+  // Read the stage RAM into a head register ahead of use, because the LUT RAM output was the
+  // start of the longest transmit path.
+  always_ff @(posedge tx_clock)
+    if (head_load) head <= stage[stage_read[STAGE_BITS-1:0]];
 
   // frame state
   state_t state;
@@ -65,7 +72,6 @@ module mac_tx
   logic [1:0] byte_index;
   logic [5:0] sent;
   logic [3:0] gap;
-  logic [31:0] crc;
   logic corrupt, skipping, flushed;
 
   // head word and start rule
@@ -76,7 +82,7 @@ module mac_tx
   assign head_bytes = head.data;
   assign head_byte = head_bytes[byte_index];
   assign head_end = byte_index == 2'd3 || (head.last && byte_index == head.last_bytes);
-  assign underrun = state == DATA && stage_count == '0;
+  assign underrun = state == DATA && !head_valid;
   assign cut = state == DATA && (underrun || read_held);
   assign start = state == IDLE && !skipping && gap == 4'(GAP_BYTES - 1) &&
                  (stage_count >= (STAGE_BITS+1)'(START_WORDS) || stage_lasts != '0);
@@ -84,7 +90,7 @@ module mac_tx
   // After an underrun, drop the rest of the frame up to its last word, so that the next start
   // is a frame start. A FIFO reset already removed those words.
   logic skip_pop;
-  assign skip_pop = skipping && stage_count != '0;
+  assign skip_pop = skipping && head_valid;
   assign stage_pop = (state == DATA && !cut && head_end) || skip_pop;
 
   always_ff @(posedge tx_clock)
@@ -93,13 +99,21 @@ module mac_tx
       stage_read <= '0;
       stage_count <= '0;
       stage_lasts <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (stage_push) stage_write <= stage_write + 1'b1;
-      if (stage_pop) stage_read <= stage_read + 1'b1;
+      if (head_load) stage_read <= stage_read + 1'b1;
+      if (head_load) head_valid <= 1'b1;
+      else if (stage_pop) head_valid <= 1'b0;
       stage_count <= stage_count + (STAGE_BITS+1)'(stage_push) - (STAGE_BITS+1)'(stage_pop);
       stage_lasts <= stage_lasts + (STAGE_BITS+1)'(stage_push && fifo_word.last)
                                  - (STAGE_BITS+1)'(stage_pop && head.last);
     end
+
+  // line byte of the next cycle, which enters the CRC and the pins a cycle later
+  logic line_enable, line_data, line_check, line_restart;
+  logic [7:0] line_byte;
+  logic [1:0] line_index;
 
   // step through preamble, data, pad and FCS
   always_ff @(posedge tx_clock)
@@ -109,7 +123,6 @@ module mac_tx
       byte_index <= '0;
       sent <= '0;
       gap <= 4'(GAP_BYTES - 1);
-      crc <= CRC_INITIAL;
       corrupt <= 1'b0;
       skipping <= 1'b0;
       flushed <= 1'b0;
@@ -125,7 +138,6 @@ module mac_tx
             step <= '0;
             byte_index <= '0;
             sent <= '0;
-            crc <= CRC_INITIAL;
             corrupt <= 1'b0;
             flushed <= 1'b0;
           end
@@ -143,7 +155,6 @@ module mac_tx
             corrupt <= 1'b1;
             if (!read_held && !flushed) skipping <= 1'b1;
           end else begin
-            crc <= crc_byte(crc, head_byte);
             if (sent != 6'(PADDED_BYTES)) sent <= sent + 1'b1;
             byte_index <= head_end ? 2'd0 : byte_index + 1'b1;
             if (head.corrupt) corrupt <= 1'b1;
@@ -155,7 +166,6 @@ module mac_tx
           end
 
         PAD: begin
-          crc <= crc_byte(crc, 8'd0);
           sent <= sent + 1'b1;
           if (sent == 6'(PADDED_BYTES - 1)) begin
             state <= CHECK;
@@ -176,28 +186,46 @@ module mac_tx
       endcase
     end
 
-  // byte on the wire, a cut frame sends the first byte of its inverted FCS at once
-  logic [31:0] fcs;
-  logic wire_enable;
-  logic [7:0] wire_byte;
+  // Register the byte and its kind before the CRC, so that the head word and the state decode
+  // stay off the CRC. The frame leaves the pins a cycle later with its timing unchanged. A cut
+  // frame sends the first byte of its FCS at once, and corrupt is already set when that byte is
+  // formed, so it goes out inverted.
+  always_ff @(posedge tx_clock)
+    if (tx_reset) begin
+      line_enable <= 1'b0;
+      line_data <= 1'b0;
+      line_check <= 1'b0;
+      line_restart <= 1'b0;
+      line_byte <= '0;
+      line_index <= '0;
+    end else begin
+      line_enable <= state != IDLE;
+      line_data <= (state == DATA && !cut) || state == PAD;
+      line_check <= state == CHECK || cut;
+      line_restart <= state == PREAMBLE;
+      line_index <= step[1:0];
+      case (state)
+        PREAMBLE: line_byte <= step == 3'(PREAMBLE_BYTES) ? 8'hD5 : 8'h55;
+        DATA:     line_byte <= cut ? 8'd0 : head_byte;
+        default:  line_byte <= 8'd0;
+      endcase
+    end
 
+  // run the CRC over the registered bytes
+  logic [31:0] crc;
+
+  always_ff @(posedge tx_clock)
+    if (tx_reset || line_restart) crc <= CRC_INITIAL;
+    else if (line_data) crc <= crc_byte(crc, line_byte);
+
+  // byte on the wire
+  logic [31:0] fcs;
   logic [3:0][7:0] fcs_bytes;
-  logic [7:0] cut_byte;
-  logic [1:0] fcs_index;
+  logic [7:0] wire_byte;
 
   assign fcs = ~crc ^ {32{corrupt}};
   assign fcs_bytes = fcs;
-  assign cut_byte = crc[7:0];
-  assign fcs_index = step[1:0];
-  assign wire_enable = state != IDLE;
-
-  always_comb
-    case (state)
-      PREAMBLE: wire_byte = step == 3'(PREAMBLE_BYTES) ? 8'hD5 : 8'h55;
-      DATA:     wire_byte = cut ? cut_byte : head_byte;
-      CHECK:    wire_byte = fcs_bytes[fcs_index];
-      default:  wire_byte = 8'd0;
-    endcase
+  assign wire_byte = line_check ? fcs_bytes[line_index] : line_byte;
 
   // register the pins' inputs, TX_ER is never asserted
   always_ff @(posedge tx_clock)
@@ -205,8 +233,8 @@ module mac_tx
       rise <= '0;
       fall <= '0;
     end else begin
-      rise <= {wire_enable, wire_byte[3:0]};
-      fall <= {wire_enable, wire_byte[7:4]};
+      rise <= {line_enable, wire_byte[3:0]};
+      fall <= {line_enable, wire_byte[7:4]};
     end
 
 endmodule
