@@ -25,7 +25,7 @@ Port                                Direction  Meaning
 ``link_response_*``                 in         ``valid[p]`` and the shared next cell ``next``, no ready
 ``release_*``                       out/in     RELEASE: ``valid``, ``ready``, ``head``, ``cells``, ``copies`` (1 to 8), ``epoch``
 ``charge_valid[p]``                 out        the RELEASE of port ``p`` is taken in this cycle. Its ``cells``, ``copies`` and ``epoch`` feed the fanout's charge and epoch counts
-``tx_valid``, ``tx_ready``          out/in     transmit FIFO write side of each port (``mac_tx`` ``word_*``)
+``tx_valid``, ``tx_ready``          out/in     transmit FIFO write side of each port (``mac_tx`` ``word_*``), ``tx_ready`` from a flip-flop
 ``tx_word[p]``                      out        ``tx_word_t``
 ``tx_held[p]``                      in         the FIFO is held in reset (``mac_tx`` ``held``)
 ``sent_valid``, ``sent_interface``  out        a copy started, with its leg and its bytes as sent in ``sent_bytes``

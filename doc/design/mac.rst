@@ -98,6 +98,8 @@ Port             Direction  Clock        Meaning
 Operation
 ~~~~~~~~~
 
+The transmit FIFO's ``word_ready`` is a flip-flop (``READY_REGISTER`` of ``async_fifo``), set only while the FIFO has room for two more words, so the egress reader's word logic starts from a register. The FIFO therefore holds at most 511 words, which is more than the 381 words of the longest frame.
+
 The MAC moves words from the FIFO into a 16-word staging buffer in distributed RAM, because the FIFO shows only its head word and the start rule needs a count. A frame starts when the staging buffer holds eight words (one row) or a word marked ``last``, and at least twelve idle cycles have passed since the previous FCS. The MAC then sends seven bytes 0x55 and 0xD5, the data bytes (``last_bytes`` + 1 of the last word), zero bytes up to 60 bytes, and the four FCS bytes, first byte in bits 7:0. If any word of the frame has ``corrupt`` set, the FCS is sent inverted bit for bit. ``rise`` and ``fall`` are registered in the MAC, and TXD is zero while TX_EN is low.
 
 The start rule cannot underrun at line rate. The specification has the egress reader deliver a row (eight words) at least every 16 core cycles (178 ns) after a frame has started, while the wire takes 256 ns per row. At the start eight words are staged, which last 64 ns of preamble plus 256 ns of data. The next row is written within 178 ns and reaches the head register about 53 ns later (one core and three transmit cycles of crossing, one cycle into the stage and one into the head register), well before the 320 ns at which it is needed, and each further row gains 78 ns.

@@ -2,6 +2,7 @@
 module async_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter bit READY_REGISTER = 1'b0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic write_clock,
@@ -58,29 +59,47 @@ module async_fifo #(
   // only makes them conservative. The FIFO is full when the write pointer equals the read
   // pointer with its two top gray bits inverted.
   logic [ADDRESS_BITS:0] write_gray_next, full_gray;
-  logic room_now, room_after_push, pushed;
 
   assign full_gray = read_gray_at_write ^ ((ADDRESS_BITS + 1)'(3) << (ADDRESS_BITS - 1));
-  assign write_ready = !write_held && (pushed ? room_after_push : room_now);
   assign push = write_valid && write_ready;
+
+  // With READY_REGISTER, write_ready is a flip-flop that needs room for two words, the word of
+  // this cycle and one more. The writer's ready logic then starts from a register, and the FIFO
+  // holds at most DEPTH - 1 words.
+  if (READY_REGISTER) begin : ready_flop
+    logic room_for_two;
+
+    always_ff @(posedge write_clock or posedge write_held)
+      if (write_held) room_for_two <= 1'b0;
+      else room_for_two <= write_gray != full_gray && write_gray_next != full_gray;
+
+    assign write_ready = room_for_two;
+  end else begin : ready_pick
+    logic room_now, room_after_push, pushed;
+
+    always_ff @(posedge write_clock or posedge write_held)
+      if (write_held) begin
+        room_now <= 1'b1;
+        room_after_push <= 1'b1;
+        pushed <= 1'b0;
+      end else begin
+        room_now <= write_gray != full_gray;
+        room_after_push <= write_gray_next != full_gray;
+        pushed <= push;
+      end
+
+    assign write_ready = !write_held && (pushed ? room_after_push : room_now);
+  end
 
   always_ff @(posedge write_clock or posedge write_held)
     if (write_held) begin
       write_pointer <= '0;
       write_gray <= '0;
       write_gray_next <= (ADDRESS_BITS + 1)'(1);
-      room_now <= 1'b1;
-      room_after_push <= 1'b1;
-      pushed <= 1'b0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-        write_gray <= write_gray_next;
-        write_gray_next <= to_gray(write_pointer + (ADDRESS_BITS + 1)'(2));
-      end
-      room_now <= write_gray != full_gray;
-      room_after_push <= write_gray_next != full_gray;
-      pushed <= push;
+    end else if (push) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray <= write_gray_next;
+      write_gray_next <= to_gray(write_pointer + (ADDRESS_BITS + 1)'(2));
     end
 
   // read side: the block RAM output, then a fabric register

@@ -36,7 +36,7 @@ module mac_tx
   logic fifo_valid, fifo_ready, read_held;
   tx_word_t fifo_word;
 
-  async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(FIFO_DEPTH)) transmit_fifo (
+  async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(FIFO_DEPTH), .READY_REGISTER(1'b1)) transmit_fifo (
     .write_clock(core_clock), .write_reset(core_reset),
     .write_valid(word_valid), .write_ready(word_ready), .write_data(word), .write_level(),
     .read_clock(tx_clock), .read_reset(tx_reset),
