@@ -149,15 +149,15 @@ underrun, transmit and core reset         a prefix of the frame, with an inverte
 
 The core reset of the transmit phases waits until the receive phases have finished, because it also empties the receive FIFO and would cut the stalled-reader frames.
 
-Every seed below passed. A frame counted as alone arrived as its status word only, and an offered data word is counted once.
+Every seed below passed on ``c8c0e04``. A frame counted as alone arrived as its status word only, and an offered data word is counted once.
 
 ====  ==============  =====  ========  ===================  ===============  =======  ======
 Seed  Receive frames  Alone  Overflow  Data words offered   Transmit frames  Checks   Failed
 ====  ==============  =====  ========  ===================  ===============  =======  ======
-1     242             99     8         23,449               192              157,798  0
-2     242             93     8         23,350               192              163,132  0
-3     242             112    8         19,992               190              133,052  0
-4     242             99     8         18,723               188              141,505  0
+1     242             99     8         23,449               192              157,831  0
+2     242             99     8         22,532               192              156,003  0
+3     242             110    8         21,631               192              151,364  0
+4     242             99     8         18,741               188              142,354  0
 ====  ==============  =====  ========  ===================  ===============  =======  ======
 
 Each fault below was planted in a copy of the RTL and run with seed 1, and each made ``make unit-mac`` fail. The copies are not kept.
@@ -172,6 +172,9 @@ read side follows ``write_pointer`` instead of ``shown_pointer``     6,804   sho
 receive FIFO room compare at 509 words instead of 510                3       the 1,400-byte and 100-byte overflow frames, the alone count
 runt flag set one byte late                                          9       64-byte frames
 transmit gap of eleven bytes                                         1       gap check
+head register reloaded only when empty, not on a pop                 189     transmit frames (underruns and wrong bytes)
+pad bytes left out of the CRC in the line register                   53      transmit frames shorter than 60 bytes
+transmit FIFO ready from the next-pointer compare alone              1       transmit frame 4 (1,053 bytes for 893), then the ``sdp_ram`` assertion of a read and write of one address stopped the run
 ===================================================================  ======  =============================================================
 
 Resources and timing
@@ -183,7 +186,9 @@ Resources and timing
 Unit       LUT4   Carry cells  FF     EBR (DP16KD)   Fmax, own clock   Fmax, core_clk
 =========  =====  ===========  =====  =============  ================  ================
 mac_rx     253    44           324    1              178.6 MHz         180.8 MHz
-mac_tx     326    27           206    1              147.7 MHz         149.1 MHz
+mac_tx     252    33           267    1              191.98 MHz        260.28 MHz
 =========  =====  ===========  =====  =============  ================  ================
 
-The figures are from the run of ``make ooc-mac`` on the commit that gave the receive FIFO end flag a signal of its own in ``mac_rx`` (``555a275``), with ``frame_fifo`` as the receive FIFO. Against the run on the commit that moved the receive FIFO onto ``core_clk`` (221 LUT4, 39 carry cells, 309 FF, 172.1 and 166.0 MHz), the show rule added 32 LUT4, 5 carry cells and 15 FF, and ``mac_tx`` did not change. ``mac_rx`` also uses 9 ``TRELLIS_DPR16X4`` for the crossing FIFO and ``mac_tx`` 9 for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left was the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable; the crossing FIFO now has 5-bit pointers.
+The ``mac_tx`` figures are from the commands of ``make ooc-mac`` with ``--seed 1`` on ``c8c0e04``. Seed 2 gave 191.86 MHz on ``tx_clock`` and 269.32 MHz on ``core_clock``. Before the head and line registers (``2704200``, 347 LUT4, 27 carry cells, 220 FF) ``mac_tx`` reached 161.76 and 160.36 MHz on seeds 1 and 2, on the path from ``stage_read`` through the LUT RAM output, the byte select and ``crc_byte`` to ``crc`` (9 logic levels, 6.18 ns, 4.71 ns of it routing). With the head register alone (``f203001``) it reached 193.95 and 189.11 MHz. The registered ready costs ``core_clock`` margin only, because its two gray compares now sit in front of the flip-flop (300.48 and 315.06 MHz before).
+
+The ``mac_rx`` figures are from the run of ``make ooc-mac`` on the commit that gave the receive FIFO end flag a signal of its own in ``mac_rx`` (``555a275``), with ``frame_fifo`` as the receive FIFO. Against the run on the commit that moved the receive FIFO onto ``core_clk`` (221 LUT4, 39 carry cells, 309 FF, 172.1 and 166.0 MHz), the show rule added 32 LUT4, 5 carry cells and 15 FF. ``mac_rx`` also uses 9 ``TRELLIS_DPR16X4`` for the crossing FIFO and ``mac_tx`` 9 for the staging buffer. Note that the receive and transmit domains run at 125 MHz, so the 120 MHz target leaves them less margin than the core. The first run of the receive MAC reached 124.0 MHz, below 125 MHz, on the length compare of the cut and on the FIFO room compare in front of the FIFO write. Both compares were moved a cycle earlier (flags for byte 64 and byte 1,522, and the registered room check above), which gave 151.0 MHz. The receive path left was the synchronized read pointer through the level subtraction of ``async_fifo`` to its write enable; the crossing FIFO now has 5-bit pointers.
