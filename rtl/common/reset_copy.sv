@@ -7,7 +7,9 @@ module reset_copy #(
   output logic reset
 );
 
-  logic [STAGES-1:0] chain;
+  // Start in reset, because a unit that leaves a clock's first edges to its power-up state
+  // would run on whatever its unreset registers hold.
+  logic [STAGES-1:0] chain = '1;
 
   // Register the reset in flops that yosys must not merge with another copy's, so that each
   // unit keeps a reset net of its own.

@@ -95,7 +95,7 @@ module IDDRX1F (input logic D, input logic SCLK, input logic RST, output logic Q
 endmodule
 
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
-  logic rise_data, fall_data;
+  logic rise_data = 1'b0, fall_data = 1'b0;
   always @(posedge SCLK) begin
     rise_data <= D0;
     fall_data <= D1;

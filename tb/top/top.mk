@@ -107,3 +107,41 @@ $(TB_TOP_BUILD)/four_state.vvp: $(TB_FOUR_STATE_SOURCES)
 test-top-icarus: $(TB_TOP_BUILD)/four_state.vvp
 	set -o pipefail; vvp -n $< | tee $(TB_TOP_BUILD)/four_state.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(TB_TOP_BUILD)/four_state.log
+
+# Random initial values, outside CI. The router image is built again with --x-initial unique, and
+# every test runs under each seed with +verilator+rand+reset+2, so that a register whose power-up
+# value matters shows up as it would after a reset of its own domain alone.
+TB_XINIT_BUILD := $(TB_TOP_BUILD)/xinit
+TB_XINIT_TESTS ?= tb_smoke tb_mixed_traffic tb_reset_core tb_drain_free_list
+TB_XINIT_SEEDS ?= 1 2 3 7
+
+.PHONY: test-top-xinit
+
+$(TB_XINIT_BUILD)/tb_top: $(ROUTER_FILES) $(TB_TOP_SOURCES) tb/top/lifetime_probe.sv $(TB_TOP_CPP) \
+		$(TB_TOP_HEADERS) tb/sim/ecp5_models.sv $(REFMODEL_LIBRARY)
+	mkdir -p $(@D)
+	$(TB_TOP_VERILATOR) --x-initial unique +define+TB_ROUTER_CORE -Mdir $(@D) -o tb_top tb/sim/ecp5_models.sv \
+	  $(ROUTER_FILES) $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/lifetime_probe.sv $(abspath $(TB_TOP_CPP)) \
+	  > $(@D)/build.log
+
+# run every test under every seed, side by side, and fail at the end if any run failed
+test-top-xinit: $(TB_XINIT_BUILD)/tb_top
+	@failed=""; \
+	for seed in $(TB_XINIT_SEEDS); do \
+	  for name in $(TB_XINIT_TESTS); do \
+	    while [ "$$(jobs -rp | wc -l)" -ge $(TB_TOP_PARALLEL) ]; do sleep 1; done; \
+	    echo "test-top-xinit: $$name seed $$seed started"; \
+	    timeout 600 $< +test=$$name +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      > $(TB_XINIT_BUILD)/$$name.$$seed.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	for seed in $(TB_XINIT_SEEDS); do \
+	  for name in $(TB_XINIT_TESTS); do \
+	    log=$(TB_XINIT_BUILD)/$$name.$$seed.log; \
+	    echo "$$name seed $$seed: $$(grep -E '^[0-9]+ passed' $$log | tail -n 1)"; \
+	    grep -q '^[0-9]* passed, 0 failed$$' $$log || { failed="$$failed $$name.$$seed"; grep -m 3 -E 'FAIL|Assertion|%Error' $$log; }; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-top-xinit: failed:$$failed"; exit 1; fi; \
+	echo "test-top-xinit: pass"
