@@ -323,6 +323,9 @@ and block. The MAC FIFOs take the synchronizer's output itself, because they
 must hold their other side while the core clock is stopped. Each transmit MAC
 has its own ``tx_clk`` reset synchronizer. The copies carry the ``keep``
 attribute, because yosys otherwise merges identical flops back into one.
+Every copy starts asserted at the end of configuration (``REGSET`` ``SET``).
+A copy that started at 0 would let its unit run for one or two ``core_clk``
+edges on its power-up state before the core reset arrives.
 
 Asynchronous FIFOs
 ~~~~~~~~~~~~~~~~~~

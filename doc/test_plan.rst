@@ -503,6 +503,34 @@ A pin is sampled 1 fs after each change, because the ODDR model and the tristate
 
 The router image compiles and runs in Icarus 13 without a change to the RTL. At commit ``02833c3`` the run passed its 48 checks, 94.9 µs of simulated time in 94 s, on a machine shared with other jobs. Icarus notes that ``always_comb`` blocks with constant selects are sensitive to the whole vector, and those notes are kept in ``build/tb/top/four_state_build.log``.
 
+Random initial values
+---------------------
+
+A reset of one clock domain alone leaves every register that the reset does not set at whatever it held, so the design must never read such a register before writing it. ``make test-top-xinit`` checks this outside CI. It builds the router image once more with ``--x-initial unique`` into ``build/tb/top/xinit`` and runs each test of ``TB_XINIT_TESTS`` under each seed of ``TB_XINIT_SEEDS`` with ``+verilator+rand+reset+2``, so that every variable without an initial value starts at a random value. A register whose start value matters then shows up on some seed. The target fails if any run does not end with 0 failed, and the normal build is not changed.
+
+On the RTL of ``2704200``, the four tests ``tb_smoke``, ``tb_mixed_traffic``, ``tb_reset_core`` and ``tb_drain_free_list`` stopped on all of seeds 1, 2, 3 and 7 at 145.556 µs, the first core clock edge after the PLL model locks:
+
+::
+
+  [145556000] %Error: fanout_admission.sv:365: Assertion failed in tb_top.dut.core.dispatch.admission.charge_checks[0]: fanout_admission: port 0 releases more cells than it holds
+  [145556000] %Error: leg_lane.sv:211: Assertion failed in tb_top.dut.core.dispatch.lanes[1].evaluator: leg_lane: counter read meets a record read
+
+The flops of ``reset_copy`` had no start value, so each unit's local reset could read 0 for its first one or two edges while the synchronizer upstream already asserted the core reset. The fan-out then ran on random charges and phases. On the device these flops start at 0 and the units start from all-zero state, and every test passes with zero initial values in simulation. The reset copies now start asserted, like the synchronizers. A reset of one domain alone is not affected, because it reaches the units through copies that are already running.
+
+The ODDRX1F model had no start value either, so the transmit pins showed random frames at 0 ns. The model now starts at 0, as the device does after configuration.
+
+Results of ``make test-top-xinit`` on seeds 1, 2, 3 and 7 follow. The four tests are those above, and the ten tests, the default of the target, add ``tb_host_core_reset``, ``tb_reset_tx``, ``tb_tx_reset_mid_copy``, ``tb_reset_sram``, ``tb_reset_rx`` and ``tb_reset_host``.
+
+=====================================================  ===========  ==================================================
+RTL                                                    Runs passed  Failures
+=====================================================  ===========  ==================================================
+``2704200``, four tests                                0 of 16      stop at the first core edge in the fan-out
+``2a35c4a``, ten tests                                 0 of 40      pin activity at 144 ns and its consequences only
+``2a35c4a`` with ``mac_tx`` outputs at 0, four tests   16 of 16     none
+=====================================================  ===========  ==================================================
+
+The last row was run on a local copy in which ``rise`` and ``fall`` of ``mac_tx`` start at 0. Every one of the 287 failures on ``2a35c4a`` is one of three kinds, all from the first ``tx_clk`` edge: a cut or bad frame at 144 ns (150), TXD not zero while TX_EN low before the next frame (136), and one cut frame that breaks the idle rules for the same reason. At that edge the ODDR samples ``rise`` and ``fall`` of ``mac_tx``, which the transmit reset clears only on the same edge. The device starts them at 0, and a transmit reset alone finds them holding a frame, which the testbench already counts as cut by the reset, so this is a power-up effect and not a fault of a domain reset. It stays open, and the target fails until ``rise`` and ``fall`` get a start value of 0. The core, SRAM, receive and host resets in mid-traffic showed no register read before it was written on any seed. The other tests and the full-length runs were not run with random initial values.
+
 Coverage
 --------
 

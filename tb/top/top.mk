@@ -112,7 +112,8 @@ test-top-icarus: $(TB_TOP_BUILD)/four_state.vvp
 # every test runs under each seed with +verilator+rand+reset+2, so that a register whose power-up
 # value matters shows up as it would after a reset of its own domain alone.
 TB_XINIT_BUILD := $(TB_TOP_BUILD)/xinit
-TB_XINIT_TESTS ?= tb_smoke tb_mixed_traffic tb_reset_core tb_drain_free_list
+TB_XINIT_TESTS ?= tb_smoke tb_mixed_traffic tb_reset_core tb_drain_free_list tb_host_core_reset tb_reset_tx \
+	tb_tx_reset_mid_copy tb_reset_sram tb_reset_rx tb_reset_host
 TB_XINIT_SEEDS ?= 1 2 3 7
 
 .PHONY: test-top-xinit

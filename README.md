@@ -39,6 +39,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
+| `make test-top-xinit` | top-level tests under random initial values of every register, four seeds, outside CI |
 | `make test-top-icarus` | the four-state run of the router image in Icarus (part of `make test`) |
 | `make coverage` | line coverage of the RTL of `rtl/router.f` over the short top-level tests, per file, against 90 %, outside CI |
 | `make coverage-full` | the same over the full-length tests |
@@ -157,6 +158,10 @@ Each line gives the figure and, where it is known, the cause.
   its SFD. The test plan's case of an SFD just after the release is not exercised.
 - Several ports flushing at once hold their flushes back through the host's counter queues (a
   back-pressure added at integration); the flush then takes longer than one copy per cycle.
+- `make test-top-xinit` fails on every run. At the first `tx_clk` edge the ODDRs sample `rise` and
+  `fall` of `mac_tx`, which have no start value, so random pin activity shows at 144 ns. The device
+  starts them at 0, so this is a power-up effect of simulation only (Test plan, section Random
+  initial values).
 - `SRAM_CORRECTED` does not count the words that an entry read corrects, although Interface, section
   Counters, counts corrected words of lookups and entry reads. `ENTRY_STATUS.corrected` and the
   staged words are right. `tb_entry_read` fails on it and is listed in `tests/known_misses.txt`.
