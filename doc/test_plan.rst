@@ -179,7 +179,7 @@ Host port and PHY management
    * - ``tb_entry_read``
      - entries installed by the commit path and read back with ``ENTRY_COMMAND`` 2, among them entries with one and two SECDED errors, reads held and cut by SRAM-domain resets
      - all six staged words, ``corrected``, ``uncorrectable``, ``ENTRY_BUCKET``, ``IRQ_STATUS.entry_done`` and ``ecc`` against the SRAM image, a command and a staging write ignored while busy, a cut read started again from word 0, ``SRAM_CORRECTED``
-     - fails: ``SRAM_CORRECTED`` does not count the words that entry reads correct (26 against 30 in the short run, 551 against 555 in the full run), a known miss. Every other check passes (short run in ``make test``, full run in ``make test-top-full``)
+     - passes (short run in ``make test``, full run in ``make test-top-full``)
 
 Resets
 ~~~~~~

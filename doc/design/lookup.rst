@@ -50,7 +50,7 @@ Port                         Dir    Bits   Meaning
 ``count_kind``               out    5      ``COUNT_LOOKUP_MISS``, ``_UNCORRECTABLE`` or ``COUNT_RPF_FAIL``
 ``count_port``               out    3      arrival port of the aborted packet
 ``discard_event``            out    1      a response word was discarded (``COUNT_LOOKUP_DISCARDED``)
-``corrected_event``          out    1      a lookup word was corrected (``COUNT_SRAM_CORRECTED``)
+``corrected_event``          out    1      a lookup or entry read word was corrected (``COUNT_SRAM_CORRECTED``)
 ``table_write_*``            in     12+18  displacement table write, valid/ready
 ``table_read_valid/ready``   in/out 1      displacement table read request, index in ``table_read_index``
 ``table_read_done``          out    1      pulse, ``table_read_data`` is valid from then on
@@ -204,8 +204,11 @@ one edge earlier than the first data. The command sequencer keeps these rules:
 * ``sram_oe_n`` is high in reset and low otherwise, ``sram_adv_ld_n`` is always low.
 
 A readback issues six reads of the bucket. The decoded words go to readback registers in the SRAM
-domain with the uncorrectable and corrected flags. The completion crosses back as a toggle through
-``bit_sync``, and the core then copies the six words into the staging registers in one cycle.
+domain with the uncorrectable and corrected flags and the number of corrected words. The completion
+crosses back as a toggle through ``bit_sync``, and the core then copies the six words into the
+staging registers in one cycle. A completed read adds its corrected words to a pending count in the
+core, which ``corrected_event`` hands on one per cycle in cycles without a corrected lookup word. A
+read cut by a reset and started again counts only the words of the run that completes.
 
 Requests that meet
 ------------------
@@ -273,7 +276,7 @@ Crossings
 
 Besides the two FIFOs, three signals cross between the domains. The staged words are read by the
 SRAM half only while a command marker is in flight, when the host cannot change them. The readback
-words and flags are written by the SRAM half before it flips the completion toggle and stay
+words, flags and corrected count are written by the SRAM half before it flips the completion toggle and stay
 still until the next readback. The completion toggle passes a two-stage ``bit_sync``, and both
 ends of the toggle are cleared by the FIFO hold.
 
@@ -285,7 +288,7 @@ Verification
 the unit, the real ``sram_io`` with the ECP5 cell models and the SRAM model
 ``tb/unit/lookup/sram_model.sv``, and checks every result in request order against its own decode
 of the SRAM contents. It covers table clear and host access, staging registers, 48 entries
-placed with shared-h2 and shared-h1 keys, readback of clean, corrected and uncorrectable entries,
+placed with shared-h2 and shared-h1 keys, readback of clean, corrected and uncorrectable entries (with the corrected words counted),
 random traffic with 30% back-pressure, the rate and the round-robin share with every port
 requesting, commits, an h2 group move and host table reads under traffic, SRAM resets in
 mid-traffic and during every step of a commit, a readback cut by a reset, a core reset in

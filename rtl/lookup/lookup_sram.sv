@@ -27,6 +27,7 @@ module lookup_sram
   output logic [ENTRY_WORDS-1:0][63:0] readback_words,
   output logic readback_uncorrectable,
   output logic readback_corrected,
+  output logic [2:0] readback_corrected_words,
 
   output logic [SRAM_ADDR_BITS-1:0] sram_address,
   output logic sram_ce_n,
@@ -404,9 +405,11 @@ module lookup_sram
     if (start_readback) begin
       readback_uncorrectable <= 1'b0;
       readback_corrected <= 1'b0;
+      readback_corrected_words <= '0;
     end else if (decoded_tag.valid && decoded_tag.readback) begin
       readback_uncorrectable <= readback_uncorrectable || decoded_uncorrectable;
       readback_corrected <= readback_corrected || decoded_corrected;
+      readback_corrected_words <= readback_corrected_words + 3'(decoded_corrected);
     end
 
 `ifndef SYNTHESIS

@@ -20,6 +20,7 @@ module lookup_staging
   output logic uncorrectable,
   output logic corrected,
   output logic done,
+  output logic [2:0] corrected_words,
 
   output logic command_valid,
   output logic [1:0] command_kind,
@@ -31,7 +32,8 @@ module lookup_staging
   input  logic done_toggle,
   input  logic [ENTRY_WORDS-1:0][63:0] readback_words,
   input  logic readback_uncorrectable,
-  input  logic readback_corrected
+  input  logic readback_corrected,
+  input  logic [2:0] readback_corrected_words
 );
 
   localparam int BUCKET_ADDRESS = 4 * ENTRY_WORDS;
@@ -70,8 +72,10 @@ module lookup_staging
       uncorrectable <= 1'b0;
       corrected <= 1'b0;
       done <= 1'b0;
+      corrected_words <= '0;
     end else begin
       done <= finished || cut;
+      corrected_words <= finished && command_kind == ENTRY_COMMAND_READ ? readback_corrected_words : 3'd0;
       case (state)
         COMMAND_IDLE:
           if (command_write && (command_data == ENTRY_COMMAND_COMMIT || command_data == ENTRY_COMMAND_READ)) begin

@@ -142,26 +142,41 @@ module lookup_unit
     .read_valid(response_valid), .read_ready(response_ready), .read_data(response),
     .write_held(response_write_held), .read_held(response_read_held));
 
+  logic lookup_corrected;
+
   lookup_result result (
     .clock, .reset, .held,
     .response_valid, .response_ready, .response,
     .head_valid, .head_ready, .head_context, .contexts_empty, .flushing,
     .hit_valid, .hit_ready, .hit_context, .hit_control, .hit_legs,
     .abort_valid, .abort_ready, .abort_head, .abort_cells,
-    .count_valid, .count_kind, .count_port, .discard_event, .corrected_event);
+    .count_valid, .count_kind, .count_port, .discard_event, .corrected_event(lookup_corrected));
 
   // host staging, read by the SRAM side only while a command is in flight
   logic [ENTRY_WORDS-1:0][63:0] staged_words, readback_words;
   logic done_toggle, readback_uncorrectable, readback_corrected;
+  logic [2:0] readback_corrected_words, entry_corrected_words;
 
   lookup_staging staging (
     .clock, .reset, .held,
     .stage_write, .stage_address, .stage_write_data, .stage_read_address, .stage_read_data,
     .command_write, .command_data,
     .busy(entry_busy), .interrupted(entry_interrupted), .uncorrectable(entry_uncorrectable),
-    .corrected(entry_corrected), .done(entry_done),
+    .corrected(entry_corrected), .done(entry_done), .corrected_words(entry_corrected_words),
     .command_valid, .command_kind, .command_bucket, .command_taken, .command_pushed,
-    .staged_words, .done_toggle, .readback_words, .readback_uncorrectable, .readback_corrected);
+    .staged_words, .done_toggle, .readback_words, .readback_uncorrectable, .readback_corrected,
+    .readback_corrected_words);
+
+  // Words corrected by an entry read are handed on one a cycle, in the cycles in which no lookup
+  // word is corrected, because the global counter takes at most one SRAM correction a cycle.
+  logic [3:0] corrected_pending;
+
+  always_ff @(posedge clock)
+    if (reset) corrected_pending <= '0;
+    else corrected_pending <= corrected_pending + 4'(entry_corrected_words)
+                              - 4'(!lookup_corrected && corrected_pending != '0);
+
+  assign corrected_event = lookup_corrected || corrected_pending != '0;
 
   // SRAM side
   lookup_sram #(.PIN_READ_LATENCY(PIN_READ_LATENCY), .RESPONSE_DEPTH(RESPONSE_DEPTH)) engine (
@@ -170,7 +185,7 @@ module lookup_unit
     .response_valid(engine_response_valid), .response_ready(engine_response_ready),
     .response(engine_response), .response_level,
     .staged_words, .done_toggle, .readback_words, .readback_uncorrectable, .readback_corrected,
-    .sram_address, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_write_data, .sram_drive,
+    .readback_corrected_words, .sram_address, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_write_data, .sram_drive,
     .sram_read_data);
 
 endmodule

@@ -669,6 +669,7 @@ module lookup_tb;
   task automatic test_readback();
     logic [5:0][63:0] words;
     $display("[%0t] readback: clean, corrected and uncorrectable entries", $time);
+    corrected_seen = 0;
     read_entry(buckets[10], words);
     check(words == entries[10], "clean entry reads back");
     check(!entry_uncorrectable && !entry_corrected, "clean entry flags");
@@ -677,6 +678,10 @@ module lookup_tb;
     check(!entry_uncorrectable && entry_corrected, "corrected entry flags");
     read_entry(buckets[8], words);
     check(entry_uncorrectable, "double bit error flagged");
+    read_entry(buckets[9], words);
+    check(words == entries[9], "entry with a data and a check bit flipped reads back corrected");
+    core_cycles(8);
+    check(corrected_seen == 3, $sformatf("entry reads counted %0d corrected words, expected 3", corrected_seen));
   endtask
 
   task automatic test_directed();
