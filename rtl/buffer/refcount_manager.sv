@@ -528,10 +528,16 @@ module refcount_manager
     end
   end
 
-  // Give port A to the ALLOC link write. No reader is granted together with an ALLOC of a
-  // linked cell, because both land on port A in the next cycle.
+  // Give port A to the ALLOC link write. No reader is granted while a linked ALLOC can be
+  // granted, because both would land on port A in the next cycle. The test looks at the
+  // registered requests and not at the ALLOC grant, to keep the two arbiters in series off
+  // the path to the readers' ready.
+  logic link_enable;
+
+  assign link_enable = ready && !(free_poppable && (alloc_asking & ~alloc_answer & ~alloc_asking_first) != '0);
+
   buffer_arbiter #(.REQUESTERS(PORTS)) link_arbiter (
-    .clock, .reset, .request(link_held), .enable(ready && !alloc_linked), .grant(link_grant));
+    .clock, .reset, .request(link_held), .enable(link_enable), .grant(link_grant));
 
   always_ff @(posedge clock) begin
     link_selected <= link_grant;
