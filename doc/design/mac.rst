@@ -98,7 +98,7 @@ Port             Direction  Clock        Meaning
 Operation
 ~~~~~~~~~
 
-The transmit FIFO's ``word_ready`` is a flip-flop (``READY_REGISTER`` of ``async_fifo``), set only while the FIFO has room for two more words, so the egress reader's word logic starts from a register. The FIFO therefore holds at most 511 words, which is more than the 381 words of the longest frame.
+The transmit FIFO's ``word_ready`` is a flip-flop (``READY_REGISTER`` of ``async_fifo``), set at an edge only while the FIFO has room for two more words, the word that may be written in the cycle before that edge and one more, so the egress reader's word logic starts from a register. The FIFO fills all 512 words under back-to-back writes and stops at 511 after an idle write cycle, more than the 381 words of the longest frame either way. The unit test of ``async_fifo`` runs both forms of the ready.
 
 The MAC moves words from the FIFO into a 16-word staging buffer in distributed RAM, because the FIFO shows only its head word and the start rule needs a count. A frame starts when the staging buffer holds eight words (one row) or a word marked ``last``, and at least twelve idle cycles have passed since the previous FCS. The MAC then sends seven bytes 0x55 and 0xD5, the data bytes (``last_bytes`` + 1 of the last word), zero bytes up to 60 bytes, and the four FCS bytes, first byte in bits 7:0. If any word of the frame has ``corrupt`` set, the FCS is sent inverted bit for bit. ``rise`` and ``fall`` are registered in the MAC, and TXD is zero while TX_EN is low.
 

@@ -63,9 +63,10 @@ module async_fifo #(
   assign full_gray = read_gray_at_write ^ ((ADDRESS_BITS + 1)'(3) << (ADDRESS_BITS - 1));
   assign push = write_valid && write_ready;
 
-  // With READY_REGISTER, write_ready is a flip-flop that needs room for two words, the word of
-  // this cycle and one more. The writer's ready logic then starts from a register, and the FIFO
-  // holds at most DEPTH - 1 words.
+  // With READY_REGISTER, write_ready is a flip-flop, set at an edge only while the FIFO has room
+  // for two words, the word that may be pushed in the cycle before that edge and one more. The
+  // writer's ready logic then starts from a register. Back-to-back writes still fill all DEPTH
+  // words, and a write after an idle cycle stops at DEPTH - 1.
   if (READY_REGISTER) begin : ready_flop
     logic room_for_two;
 

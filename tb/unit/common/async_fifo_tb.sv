@@ -1,6 +1,9 @@
 // Asynchronous FIFO testbench
 `timescale 1ps/1fs
-module async_fifo_tb;
+module async_fifo_tb #(
+  // 1 tests the registered write ready
+  parameter bit READY_REGISTER = 1'b0
+);
 
   localparam int WIDTH = 36;
   localparam int DEPTH = 512;
@@ -13,7 +16,7 @@ module async_fifo_tb;
   logic [WIDTH-1:0] read_data;
   logic [$clog2(DEPTH):0] write_level;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .READY_REGISTER(READY_REGISTER)) dut (.*);
 
   always #4000 write_clock = !write_clock;
   always #5555 read_clock = !read_clock;
@@ -66,7 +69,7 @@ module async_fifo_tb;
     if (random_read) read_ready = $urandom_range(0, 2) != 0;
 
   initial begin
-    $display("async_fifo_tb: reset");
+    $display("async_fifo_tb: READY_REGISTER %0d, reset", READY_REGISTER);
     repeat (4) @(posedge write_clock);
     write_reset = 1'b0;
     read_reset = 1'b0;
@@ -82,6 +85,7 @@ module async_fifo_tb;
     end
     @(negedge write_clock) write_valid = 1'b0;
     repeat (8) @(posedge write_clock);
+    // back-to-back writes fill every word with either form of the ready
     check(written == DEPTH + 2, $sformatf("accepted %0d words with two in the output stages, expected %0d", written, DEPTH + 2));
     check(!write_ready, "not ready when full");
 
