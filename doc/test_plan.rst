@@ -78,7 +78,7 @@ Forwarding
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_latency_idle_port``
      - 64-byte frames with 32 legs at line rate on ports 0 to 6 (legs on ports 0 to 6), and one frame on port 7 whose copy for idle port 7 is in its fourth group, its end swept cycle by cycle over the 672 ns period of the other ports
-     - last bit in to first preamble bit out at most 2 µs, reported as the largest of the sweep against the 1.37 µs derived, end of frame to refcount retire at most 1,002 ns
+     - last bit in to first preamble bit out at most 2 µs, reported as the largest of the sweep against the 1.38 µs derived, end of frame to refcount retire at most 1,002 ns
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_drain_free_list``
      - all frame kinds, drops, prunes, flushes, lost clocks and resets of this plan interleaved, then a drain

@@ -70,7 +70,7 @@ Cycle       Step
 
 The reader takes the word from the RAM without any logic and works out its sizes a cycle later, because the EBR's clock-to-output delay (4.3 ns in the routed design) leaves no time for an adder. The testbench measured the first word 16 to 23 cycles after the retirement with eight readers starting at once (``unit-egress`` seed 1 at commit eabe0f4, test ``visibility``).
 
-Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 9 from the request (Cell buffer and refcount manager, section Read path). From the request in cycle ``g − 1`` to the eighth word written at the end of cycle ``g + 18`` the step takes 20 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 6 cycles (67 ns) to the latency of 1,350 ns in that table, which stays within the 2 µs of the requirement.
+Note that Specification, section Latency, allows 15 cycles for its step 14 and counts a read pipeline of 5 cycles in them, where the cell buffer takes 9 from the request (Cell buffer and refcount manager, section Read path). From the request in cycle ``g − 1`` to the eighth word written at the end of cycle ``g + 18`` the step takes 20 cycles here, and step 13 takes 5 cycles instead of 4 because of the LOAD cycle. The two add 6 cycles (67 ns) to the latency of 1,378 ns in that table, which stays within the 2 µs of the requirement.
 
 Between copies the reader ends one copy only when its last word is in the FIFO and nothing it asked for is in flight, releases it, and starts the next copy in the following cycle. A copy of 60 stored bytes (a 64-byte frame) therefore takes 31.9 cycles when eight readers share the read port, against 60.5 cycles at line rate, and 32.9 cycles with a tag inserted, against 63.4 (``unit-egress`` seed 1 at commit eabe0f4, tests ``rate_64`` and ``rate_64_tag_insert``). In the same tests no reader waited more than 5 cycles for a row after its copy had started, within the 16 cycles that the transmit MAC's start rule assumes.
 

@@ -151,7 +151,7 @@ a+18                   packet total ready
 a+19                   ``admit_valid`` at the earliest
 =====================  ====================================================================
 
-The packet waits up to four cycles for phase 0 when it arrives in another phase. From the handshake, the last bundle word appears after 16 cycles and the ADMIT after 19. Specification, section Latency, gives steps 9 to 11 (second leg pass to the fourth group) eight cycles, so this unit takes 8 to 12 cycles (89 to 133 ns) more than that table allows. The total there, 1.35 µs, then becomes at most 1.49 µs against the 2 µs of the requirement.
+The packet waits up to four cycles for phase 0 when it arrives in another phase. From the handshake, the last bundle word appears after 16 cycles and the ADMIT after 19. Specification, section Latency, gives steps 9 to 11 (second leg pass to the fourth group) eight cycles, so this unit takes 8 to 12 cycles (89 to 133 ns) more than that table allows. The total there, 1.38 µs, then becomes at most 1.51 µs against the 2 µs of the requirement.
 
 Leg evaluation
 --------------
