@@ -55,13 +55,11 @@ The slave decodes an access in the cycle in which it sees the address cycle (cyc
 Cycle  Core side of a register access (``core_clk``)
 =====  ====================================================================================
 c0     the synchronized request toggle differs from ``request_seen``, the bus is captured
-c1     decode, the write takes effect, a read registers its one-hot select and samples the
-       inputs from other units (``SERVE_DECODE``)
-c2     a read loads the read value into the response bus (``SERVE_READ``)
-c3     the response toggle flips (``SERVE_ANSWER``)
+c1     decode, the write takes effect, the read value is loaded into the response bus
+c2     the response toggle flips (``SERVE_ANSWER``)
 =====  ====================================================================================
 
-A write skips c2. The read value is an OR of the sources gated by the registered select, so no path runs from the address through the decode and a far input into the response bus. The far inputs (``FREE_CELLS``, the port status and charge of the addressed port, ``ENTRY_STATUS`` and the active epoch) are sampled in c1, as they were read before, and the host's own registers are read in c2. An ``ENTRY_WORD`` or ``ENTRY_BUCKET`` read spends c2 on the staging RAM of the lookup unit instead, and a ``COUNTER_LOW`` read waits for its snapshot there. The core service is therefore 2 cycles for a write and 3 for any read but ``COUNTER_LOW``, against the 4 of Interface, section Wait bounds. A counter read takes about 10 cycles plus the wait for queued events or for the fold, against the 40 of that section.
+An ``ENTRY_WORD`` or ``ENTRY_BUCKET`` read takes one more cycle for the staging RAM of the lookup unit, and a ``COUNTER_LOW`` read waits for its snapshot. The core service is therefore 2 cycles for most registers and 3 for the staging, against the 4 of Interface, section Wait bounds. A counter read takes about 10 cycles plus the wait for queued events or for the fold, against the 40 of that section.
 
 A ``DISP_INDEX`` or ``DISP_HIGH`` write answers at once. Its table read or write finishes in the background, and the core takes no further request until it has, so the next access sees the loaded ``DISP_LOW`` and ``DISP_HIGH`` or the stored entry. The lookup unit's table port can hold off a read while lookups pass, and that wait then adds to the next access, not to the write.
 
@@ -121,7 +119,7 @@ rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED``, ``TX_CORRUPTED``
 fold totals        32-bit totals of the six banked kinds, 1,536 words                 fold results of the fan-out
 =================  =================================================================  ================================
 
-Each receive source writes every kind but the gathered ones into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. A receive event is registered once in front of its queue, because a parser's event carries its abort arbitration unregistered and would otherwise reach the queue's write pointer in its own cycle. The register delays every event of a source by the same cycle, so the rates and queue depths below are unchanged. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
+Each receive source writes every kind but the gathered ones into its own four-entry queue (``sync_fifo``), and so do the ``sent`` strobes of each port. The ``flushed`` strobes of each port go into a sixteen-entry queue. Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The pointer of each arbiter moves on every cycle, not after a grant, so the grant never feeds back into the arbiter in the same cycle, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles).
 
 A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and so do the parser's events of the gathered kinds. The rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate. A row holds seven 32-bit fields in a 16 x 224 distributed RAM, and the device-wide row uses four of them.
 
@@ -157,9 +155,9 @@ A ``COUNTER_LOW`` read sends one snapshot request:
 * a kind that the store does not keep at that index returns 0 at once,
 * a banked kind (``ENQUEUE_DROPS`` and the five prune kinds) is folded in the fan-out, ahead of the background sweep. The fold result is added to the total with a capture, and the new total is the snapshot,
 * a per-port transmit kind, a gathered receive kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
-* any other kind first waits until every event that its queues or their input registers held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
+* any other kind first waits until every event that its queues held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
 
-The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), an event in the input register of a receive queue counting as queued, and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
+The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
 
 The background sweep folds the six banked kinds of interface 0, then of interface 1 and so on, with the drop fold first so that it fits between the prune folds. A prune fold takes one fan-out frame of five cycles, so a sweep takes 256 x 5 x 5 = 6,400 cycles plus any host folds, inside the 8,192 cycles of Interface, section Counters.
 
@@ -234,30 +232,28 @@ committed   decode at push, registered bank operation, masked priority arbiter  
 5           runts, receive errors and overflows gathered in the rows              a receive queue head through the arbiter      113.6, 114.2, 115.2, 107.7
                                                                                   and ``pop`` into a queue's output enable,
                                                                                   or into the bank operation
-6           read value from a registered one-hot select and sampled far inputs,   a receive queue head through the arbiter      118.1, 113.4 (seeds 1, 2)
-            receive events registered in front of their queues                    and ``pop`` into a queue's read side
 ==========  ====================================================================  ============================================  ==========================
 
-Each row lists the change of that run against the one before. Run 6 ran seeds 1 and 2 only, on the commit that carries this row's change, and the same two seeds on its parent gave 113.6 and 114.2 MHz, as in run 5. Its critical paths stay in the counter queues, and no path of the register read or of a receive queue's write pointer is among them. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 5, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
+Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 5, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
 
 =============================  ==============  ==============  ==============  ==============  ==============
-Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5           Run 6
-=============================  ==============  ==============  ==============  ==============  ==============  ==============
-LUT4                           4,567           4,974           5,019           5,134           5,611           5,599
-CCU2C (two LUTs each)          261             561             578             584             626             624
-Flip-flops                     3,441           4,071           4,115           4,593           4,798           5,071
-Distributed RAM (DPR16X4)      122             145             145             145             169             169
-EBR (DP16KD)                   8               9               9               9               9               9
-=============================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5
+=============================  ==============  ==============  ==============  ==============  ==============
+LUT4                           4,567           4,974           5,019           5,134           5,611
+CCU2C (two LUTs each)          261             561             578             584             626
+Flip-flops                     3,441           4,071           4,115           4,593           4,798
+Distributed RAM (DPR16X4)      122             145             145             145             169
+EBR (DP16KD)                   8               9               9               9               9
+=============================  ==============  ==============  ==============  ==============  ==============
 
-Run 6 adds 273 flops to run 5, the nine receive input registers (26 bits each) and the read select and samples, and saves 12 LUT4 because the read value is no longer a priority chain. Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
+Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
 
 The EBR count rises by one because the flushed strobes need a bank of their own. One port can flush at close to one strobe per cycle while the other ports send, and the sent bank then has no room for it. The old transmit bank is gone, because the per-port and device-wide kinds now live in a 16 x 128 distributed RAM.
 
 Known issues
 ------------
 
-* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 118.1 MHz (run 6, seed 1), and seed 2 of run 6 reaches 113.4 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``. Seeds 3 and 4 of run 6 were not run.
+* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 115.4 MHz (run 4, seed 2), and the four seeds of run 5 reach 107.7 to 115.2 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``, and from the register address decode.
 * The unit uses about 6,900 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.

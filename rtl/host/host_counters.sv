@@ -120,32 +120,19 @@ module host_counters
   logic [QUEUES-1:0][7:0] head_address;
   logic [QUEUES-1:0][15:0] head_amount;
   logic [QUEUES-1:0][LEVEL_BITS-1:0] level;
-  logic [RECEIVE_SOURCES-1:0] receive_push;
 
   for (genvar source = 0; source < RECEIVE_SOURCES; source++) begin : receive_queues
     logic allowed;
     logic [$clog2(QUEUE_DEPTH):0] queue_level;
 
-    logic [24:0] push_data;
-
     assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8 &&
                      (!gathered_kind(event_kind[source]) || (source < PORTS && event_index[source] == 8'(source)));
-
-    // Register the event before its queue, because a parser's event leaves its own arbitration
-    // logic unregistered and would otherwise reach the write pointer in the same cycle.
-    always_ff @(posedge clock)
-      if (reset) receive_push[source] <= 1'b0;
-      else receive_push[source] <= event_valid[source] && allowed && !gathered_kind(event_kind[source]);
-
-    assign push[source] = receive_push[source];
-
-    always_ff @(posedge clock)
-      push_data <= {event_index[source][2], 1'b0, event_index[source][1:0], event_kind[source], event_amount[source]};
+    assign push[source] = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
 
     sync_fifo #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
       .write_valid(push[source]), .write_ready(write_ready[source]),
-      .write_data(push_data),
+      .write_data({event_index[source][2], 1'b0, event_index[source][1:0], event_kind[source], event_amount[source]}),
       .read_valid(head_valid[source]), .read_ready(pop[source]),
       .read_data({head_high[source], head_address[source], head_amount[source]}),
       .level(queue_level));
@@ -310,11 +297,8 @@ module host_counters
           end
         // Count the events queued a cycle after the request and count every pop a cycle late, so
         // that no arbiter output reaches the barrier counts. The barrier then clears a cycle late.
-        // An event in the input register of a receive queue counts as queued.
         SNAPSHOT_ARM: begin
-          for (int queue = 0; queue < QUEUES; queue++)
-            older[queue] <= host_group[queue]
-                            ? level[queue] + LEVEL_BITS'(queue < RECEIVE_SOURCES && push[queue]) : '0;
+          for (int queue = 0; queue < QUEUES; queue++) older[queue] <= host_group[queue] ? level[queue] : '0;
           snapshot_state <= SNAPSHOT_SETTLE;
         end
         SNAPSHOT_SETTLE:

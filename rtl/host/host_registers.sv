@@ -127,7 +127,6 @@ module host_registers
   typedef enum logic [2:0] {
     SERVE_IDLE,
     SERVE_DECODE,
-    SERVE_READ,
     SERVE_STAGE_READ,
     SERVE_COUNTER,
     SERVE_ANSWER
@@ -400,108 +399,52 @@ module host_registers
       core_irq <= (irq_status & irq_enable) != '0;
     end
 
-  // Reads take a second cycle. The decode cycle registers the selects and samples the inputs from
-  // other units, so no path runs from the address through a far source into the read value.
-  typedef enum int {
-    READ_IRQ_STATUS,
-    READ_IRQ_ENABLE,
-    READ_PHY_RESET,
-    READ_FREE_CELLS,
-    READ_PORT_CONTROL,
-    READ_PORT_STATUS,
-    READ_PORT_CHARGE,
-    READ_MDIO_COMMAND,
-    READ_MDIO_DATA,
-    READ_DISP_INDEX,
-    READ_DISP_LOW,
-    READ_DISP_HIGH,
-    READ_ENTRY_STATUS,
-    READ_RECORD_STAGE,
-    READ_RECORD_STATUS,
-    READ_COUNTER_SELECT,
-    READ_COUNTER_HIGH,
-    READ_SOURCES
-  } read_source_t;
-
-  logic [READ_SOURCES-1:0] read_select;
-  logic [CELL_BITS-1:0] free_cells_sample;
-  logic [8:0] charge_sample;
-  logic [3:0] port_status_sample, entry_status_sample;
-  logic epoch_sample;
-
-  always_ff @(posedge clock)
-    if (decode) begin
-      read_select[READ_IRQ_STATUS] <= select_irq_status;
-      read_select[READ_IRQ_ENABLE] <= select_irq_enable;
-      read_select[READ_PHY_RESET] <= select_phy_reset;
-      read_select[READ_FREE_CELLS] <= select_free_cells;
-      read_select[READ_PORT_CONTROL] <= select_port_control;
-      read_select[READ_PORT_STATUS] <= select_port_status;
-      read_select[READ_PORT_CHARGE] <= select_port_charge;
-      read_select[READ_MDIO_COMMAND] <= select_mdio_command;
-      read_select[READ_MDIO_DATA] <= select_mdio_data;
-      read_select[READ_DISP_INDEX] <= select_disp_index;
-      read_select[READ_DISP_LOW] <= select_disp_low;
-      read_select[READ_DISP_HIGH] <= select_disp_high;
-      read_select[READ_ENTRY_STATUS] <= select_entry_status;
-      read_select[READ_RECORD_STAGE] <= select_record_stage;
-      read_select[READ_RECORD_STATUS] <= select_record_status;
-      read_select[READ_COUNTER_SELECT] <= select_counter_select;
-      read_select[READ_COUNTER_HIGH] <= select_counter_high;
-
-      // sample the inputs from other units
-      free_cells_sample <= free_cells;
-      charge_sample <= port_charge[port];
-      port_status_sample[PORT_STATUS_RX_CLOCK] <= !rx_clock_lost[port];
-      port_status_sample[PORT_STATUS_LINK_UP] <= port_link_up[port] && !rx_clock_lost[port];
-      port_status_sample[PORT_STATUS_RX_IN_RESET] <= rx_in_reset[port];
-      port_status_sample[PORT_STATUS_FLUSHING] <= port_flushing[port];
-      entry_status_sample <= {entry_corrected, entry_uncorrectable, entry_interrupted, entry_busy};
-      epoch_sample <= active_epoch;
-    end
-
-  // The selects are one-hot, so the sources are ORed rather than chained by priority.
+  // read data
   logic [15:0] register_value;
-  logic [15:0] mdio_command_value, record_stage_value, record_status_value;
 
   always_comb begin
-    mdio_command_value = '0;
-    mdio_command_value[MDIO_COMMAND_READ] = mdio_read[side];
-    mdio_command_value[MDIO_COMMAND_BUSY] = mdio_busy[side];
-    mdio_command_value[MDIO_COMMAND_NO_RESPONSE] = mdio_no_response[side];
-    mdio_command_value[MDIO_COMMAND_PHY +: 5] = mdio_phy[side];
-    mdio_command_value[MDIO_COMMAND_REGISTER +: 5] = mdio_register[side];
-
-    case (address[2:0])
-      3'd0: record_stage_value = 16'(staged_index);
-      3'd1: record_stage_value = staged_record[15:0];
-      3'd2: record_stage_value = staged_record[31:16];
-      3'd3: record_stage_value = staged_record[47:32];
-      default: record_stage_value = staged_record[63:48];
-    endcase
-
-    record_status_value = '0;
-    record_status_value[RECORD_STATUS_BUSY] = record_busy;
-    record_status_value[RECORD_STATUS_EPOCH] = epoch_sample;
-    record_status_value[RECORD_STATUS_DRAINING] = record_draining;
-
-    register_value = {16{read_select[READ_IRQ_STATUS]}} & {1'b0, irq_status}
-      | {16{read_select[READ_IRQ_ENABLE]}} & {1'b0, irq_enable}
-      | {16{read_select[READ_PHY_RESET]}} & 16'(phy_reset)
-      | {16{read_select[READ_FREE_CELLS]}} & 16'(free_cells_sample)
-      | {16{read_select[READ_PORT_CONTROL]}} & {port_pvid[port], 2'b00, port_link_up[port], port_enable[port]}
-      | {16{read_select[READ_PORT_STATUS]}} & 16'(port_status_sample)
-      | {16{read_select[READ_PORT_CHARGE]}} & 16'(charge_sample)
-      | {16{read_select[READ_MDIO_COMMAND]}} & mdio_command_value
-      | {16{read_select[READ_MDIO_DATA]}} & mdio_data[side]
-      | {16{read_select[READ_DISP_INDEX]}} & 16'(disp_index)
-      | {16{read_select[READ_DISP_LOW]}} & disp_low
-      | {16{read_select[READ_DISP_HIGH]}} & 16'(disp_high)
-      | {16{read_select[READ_ENTRY_STATUS]}} & 16'(entry_status_sample)
-      | {16{read_select[READ_RECORD_STAGE]}} & record_stage_value
-      | {16{read_select[READ_RECORD_STATUS]}} & record_status_value
-      | {16{read_select[READ_COUNTER_SELECT]}} & {select_index, 3'b000, select_kind}
-      | {16{read_select[READ_COUNTER_HIGH]}} & snapshot_high;
+    register_value = '0;
+    if (select_irq_status) register_value = {1'b0, irq_status};
+    if (select_irq_enable) register_value = {1'b0, irq_enable};
+    if (select_phy_reset) register_value = 16'(phy_reset);
+    if (select_free_cells) register_value = 16'(free_cells);
+    if (select_port_control)
+      register_value = {port_pvid[port], 2'b00, port_link_up[port], port_enable[port]};
+    if (select_port_status) begin
+      register_value[PORT_STATUS_RX_CLOCK] = !rx_clock_lost[port];
+      register_value[PORT_STATUS_LINK_UP] = port_link_up[port] && !rx_clock_lost[port];
+      register_value[PORT_STATUS_RX_IN_RESET] = rx_in_reset[port];
+      register_value[PORT_STATUS_FLUSHING] = port_flushing[port];
+    end
+    if (select_port_charge) register_value = 16'(port_charge[port]);
+    if (select_mdio_command) begin
+      register_value[MDIO_COMMAND_READ] = mdio_read[side];
+      register_value[MDIO_COMMAND_BUSY] = mdio_busy[side];
+      register_value[MDIO_COMMAND_NO_RESPONSE] = mdio_no_response[side];
+      register_value[MDIO_COMMAND_PHY +: 5] = mdio_phy[side];
+      register_value[MDIO_COMMAND_REGISTER +: 5] = mdio_register[side];
+    end
+    if (select_mdio_data) register_value = mdio_data[side];
+    if (select_disp_index) register_value = 16'(disp_index);
+    if (select_disp_low) register_value = disp_low;
+    if (select_disp_high) register_value = 16'(disp_high);
+    if (select_entry_status)
+      register_value = {12'd0, entry_corrected, entry_uncorrectable, entry_interrupted, entry_busy};
+    if (select_record_stage)
+      case (address[2:0])
+        3'd0: register_value = 16'(staged_index);
+        3'd1: register_value = staged_record[15:0];
+        3'd2: register_value = staged_record[31:16];
+        3'd3: register_value = staged_record[47:32];
+        default: register_value = staged_record[63:48];
+      endcase
+    if (select_record_status) begin
+      register_value[RECORD_STATUS_BUSY] = record_busy;
+      register_value[RECORD_STATUS_EPOCH] = active_epoch;
+      register_value[RECORD_STATUS_DRAINING] = record_draining;
+    end
+    if (select_counter_select) register_value = {select_index, 3'b000, select_kind};
+    if (select_counter_high) register_value = snapshot_high;
   end
 
   // service sequence
@@ -514,15 +457,10 @@ module host_registers
         SERVE_IDLE:
           if (detect) serve_state <= SERVE_DECODE;
         SERVE_DECODE: begin
-          read_value <= '0;
+          read_value <= writing ? '0 : register_value;
           serve_state <= SERVE_ANSWER;
-          if (!writing) serve_state <= SERVE_READ;
           if (!writing && select_entry_stage) serve_state <= SERVE_STAGE_READ;
           if (!writing && select_counter_low) serve_state <= SERVE_COUNTER;
-        end
-        SERVE_READ: begin
-          read_value <= register_value;
-          serve_state <= SERVE_ANSWER;
         end
         SERVE_STAGE_READ: begin
           read_value <= stage_read_data;
