@@ -214,7 +214,7 @@ ALLOC and link reads
 
 ALLOC is served round-robin among the parsers, one cell per cycle. The manager registers ``alloc_valid`` and ``alloc_first`` every cycle, and the arbiter grants from those registers. The granted cell is popped from the free list at the grant, and ``alloc_ready``, ``alloc_cell`` and ``alloc_empty`` are registered, so a request raised in cycle ``a`` is answered in cycle ``a + 2`` at the earliest. The request that is answered in a cycle is masked from the arbiter and from the register in that cycle, because the parser drops it at that edge. A parser that keeps asking waits for one registration, at most seven grants of other parsers and the answer, so it is answered by cycle ``a + 9``. While the list holds no cell that can be popped, every registered request is refused in the same cycle and answered with ``alloc_empty`` high and no cell, so that the parser drops its frame instead of waiting. A cell pushed by the walker can be popped from the second cycle after its push, so a refusal can be answered while ``free_cells`` is 1. The link of ``alloc_previous`` is written in the cycle of the answer, one cycle after the grant.
 
-The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. Each reader has one holding register, as the refcount requests have, and ``link_ready`` is high while it is empty. The held reads are served round-robin, one per cycle, and the answer comes two cycles after the grant, so three cycles after the handshake at the earliest. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a parser is granted a linked cell. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
+The link table (2,816 x 12 bits in three EBRs) has the ALLOC write and the reader reads on port A and the walker on port B, because the walker's loop from EBR output through one multiplexer back to the EBR address must fit one cycle. Each reader has one holding register, as the refcount requests have, and ``link_ready`` is high while it is empty. The held reads are served round-robin, one per cycle, and the answer comes two cycles after the grant, so three cycles after the handshake at the earliest. The ALLOC write has priority on port A, so no reader is granted in a cycle in which a registered ALLOC of a linked cell waits and the free list can give a cell. The rule reads the registered requests and not the ALLOC grant, so the two arbiters do not run in series into the readers' ``link_ready``. A reader may then wait a cycle in which that ALLOC is not granted after all. At line rate a parser asks for one cell in 16 cycles, so a reader waits a few cycles at most.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
