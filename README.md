@@ -54,10 +54,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `250cd30` (RTL and tests of `89b51de`, place-and-route runs of
-`runs/full-fifth/record.rst`), unless a line names another commit or run. `.ci/run` passed on
-`e1a4ac9`, which differs from `250cd30` in the place-and-route flow, the Murphi models and
-documents, in a clean clone with an empty HOME in 313 s.
+Figures below come from commit `b9f29a1` (RTL, tests and place-and-route runs of
+`runs/full-sixth/record.rst`), unless a line names another commit or run. The commits after it
+change documents, the asynchronous FIFO's unit test and the planted-fault table only.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -67,91 +66,97 @@ Met:
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run in
   which any clock is missing from nextpnr's global routing lines.
 - The whole design places, routes and packs on the frozen pinout with every clock constrained
-  (`runs/full-fifth/record.rst`, router1 and the static placer, seeds 1 to 4). Hold passes (worst slack 0.317 ns) and every clock-domain crossing is within
-  its bound on every static run. The transmit, receive and host clocks meet their targets, the core
-  and SRAM clocks do not (see Open).
+  (`runs/full-sixth/record.rst`, router1 and the static placer, seeds 1 to 4). The SRAM clock
+  reaches 187.8 to 194.4 MHz against 150 and the transmit clock 145.4 to 157.0 MHz against 125.
+  The host clock and the receive clocks meet their targets but for port 2 on seed 4 (see Open).
+  Hold passes (worst slack 0.317 ns) and every clock-domain crossing is within its bound on every
+  seed.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
   and packs on the frozen LPF with every clock constrained and passing, hold passing (0.359 ns worst)
-  and every crossing within its bound (`runs/skeleton/record.rst` for four seeds; `make skeleton`
-  on seed 1 passes on this commit).
+  and every crossing within its bound (`runs/skeleton/record.rst` for four seeds).
 - Every unit of the main path is in the top level at full size: eight MACs with 512 x 36 FIFOs,
   eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host port.
-- `make test` passes: all 52 short top-level tests against the bit-exact reference model (forwarding,
+- `make test` passes: all 55 short top-level tests against the bit-exact reference model (forwarding,
   32-leg fan-out on one port, on all ports and all pruned, lookup collisions, a key pair that shares
   h2 and h1_0, an h2 group moved under line-rate traffic, latency to an idle port, bad frames, header
   checks, thresholds, tag rewrite, RPF, SECDED errors in SRAM words and in cell rows, drain, every
   domain reset alone, both PLLs losing lock, a host-domain reset, receive clock loss, link loss during
   dispatch, record epochs, an SRAM reset inside a commit, a core reset with lookups in flight, a
   transmit reset in mid-copy, two-cell copies, the reserve, runts on three ports and on all eight, a
-  100 us jabber, reclaim under a flush and the sixteen cell lifetime cases, checked through probes in
+  100 us jabber, reclaim under a flush, MDIO reads and writes, the entry read command, the lowest
+  free level that full queues allow, and the sixteen cell lifetime cases, checked through probes in
   the refcount manager and egress), `bench_check` and `tb_models`, with no known miss, every unit
-  test, 123 reference-model cases, the skeleton in Verilator and four-state Icarus, and the checks of
-  the project's checks (4 min 28 s with six jobs).
-- `make test-top-full` passes all 52 tests at full length, with `bench_check` and `tb_models`, in
-  10 min 19 s with four jobs.
-- `make tb-top-lint` passes (Verilator `-Wall`, Icarus on the models, slang).
-- `make coverage` and `make coverage-full` pass at 5d803af: the top-level tests cover 97.19 % of the
-  RTL's lines (2,492 of 2,564) in both the short and the full-length runs, against 90 % (Test plan,
-  section Coverage). The lowest file is the MDIO master at 44.8 %.
-- `make test-top-icarus` passes at 02833c3: the four-state run of the router image in Icarus, with
-  traffic through every port, an MDIO read and resets of every domain, shows no unknown control
-  output after reset (48 checks, 94 s). `make test`, which now runs it, passed at 7dcea8e in
-  5 min 51 s (`make -j4 JOBS=4`, on a machine shared with other jobs).
+  test, 123 reference-model cases, the skeleton in Verilator and four-state Icarus, the four-state
+  run of the router image in Icarus, and the checks of the project's checks.
+- `make test-top-full` passes all 55 tests at full length, with `bench_check` and `tb_models`, in
+  18 min with four jobs beside other runs.
+- `make coverage` passes: the short top-level tests cover 98.32 % of the RTL's lines (2,641 of
+  2,686) against 90 % (Test plan, section Coverage). The lowest file is the SRAM engine at 90.3 %.
+  `make coverage-full` was last run at 5d803af (97.19 %), before the MDIO and entry read tests.
+- `make test-top-icarus` passes: the four-state run of the router image in Icarus, with traffic
+  through every port, an MDIO read and resets of every domain, shows no unknown control output after
+  reset (48 checks).
 - `make gate-smoke` passes on `1afd61e`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
   netlist with the same checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on
-  a copy with one checksum LUT inverted, in 25 min with four jobs (`runs/gate-smoke/record.rst`).
+  a copy with one checksum LUT inverted (`runs/gate-smoke/record.rst`). It was not run again on
+  `b9f29a1`.
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
-  31 s and 527,856 states in 35 s at da06132) and six wrong variants that must fail (3 min 6 s for
-  all eight runs, rumur 2025.02.02 from Debian).
-- Synthesis of the whole design: 55,422 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 42,707 flops
-  and 190 of 208 EBRs, one EBR per receive FIFO (`flow/units.py`).
+  36 s and 990,349 states in 98 s) and six wrong variants that must fail (rumur 2025.02.02 from
+  Debian).
+- Latency from the last bit in to the first preamble bit out to an idle port under load on the other
+  seven: at most 1,624 ns in `tb_latency_idle_port`, short and full, against 2 us.
+- Synthesis of the whole design: 55,341 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 44,277 flops
+  and 190 of 208 EBRs (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv`, and the check named for each catches it
   with its own failure report. A fault that only breaks the build counts as not caught.
 
 Open:
-- Timing of the whole design is not closed: after routing the core clock reaches 64.3 to 66.9 MHz
-  against 90 and the SRAM clock 103.0 to 114.8 MHz against 150 (static placer, seeds 1 to 4). The
-  heap placer gave 71.2 to 73.0 and 114.7 to 118.6 MHz on seeds 1 to 4, with router1 taking twice
-  as long. See Known issues.
+- Timing of the whole design is not closed: after routing the core clock reaches 75.2 to 79.7 MHz
+  against 90 (static placer, seeds 1 to 4), and the receive clock of port 2 reaches 121.8 MHz
+  against 125 on seed 4. See Known issues.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The core clock fails after routing, 64.3 to 66.9 MHz against 90 (`runs/full-fifth/record.rst`).
-  On every seed the worst path runs from an egress reader's release request through the refcount
-  manager's request arbiter and a parser's or the lookup's abort ready back to the arbiter's
-  round-robin state, 11 to 12 logic levels with more than four fifths of the delay in routing
-  between the readers (row 78), the arbiter and the parsers (row 35). The arbiter takes every
-  release and abort in the cycle of its offer.
-- The SRAM clock fails after routing, 103.0 to 114.8 MHz against 150. The worst path is the read
-  data check, from the I/O cells along the top edge through the SECDED decode to
-  `decoded_corrected` in one cycle, with a 3.1 ns hop from a pin at the left end to the decoder.
-  Out of context the lookup unit reached 182.0 to 207.5 MHz, without the pins.
+- The core clock fails after routing, 75.2 to 79.7 MHz against 90 (`runs/full-sixth/record.rst`).
+  The worst endpoints fall into four families of 11.5 to 13.5 ns, each with four fifths of the delay
+  in routing: the host register read from the registered address to `read_value`, the lookup
+  staging and the counter block; a parser's counter events from `allocated` into the host counter
+  queues; a parser's checksum adder (20 and 21 logic levels); and the receive clock monitor's `lost`
+  flag into the parser's decision. A two-cycle register read removed the first family and gave
+  77.4 to 83.7 MHz, but it was taken back because two top-level tests failed with it (below).
+- The receive clock of port 2 fails on seed 4, 121.8 MHz against 125 (`runs/full-sixth/record.rst`).
+  The path runs from `rgmii_rx_ctl[2]` at row 50 into the write side of the crossing FIFO at rows 24
+  to 31, which the block RAM FIFO on row 22 pulls away from the pins. The block RAM FIFOs of ports 0
+  to 3 all stand on row 22 in `constraints/ebr_sites.csv`.
+- With register reads in two core cycles (commit `3ca8e6a`, taken back in `b9f29a1`),
+  `tb_lifetime_case_02` reached its pending link-drop window twice against the three times that it
+  requires, and `tb_burst_storm` saw one 56-cycle gap in port 1's transmit stream (713 ns mean frame
+  spacing against 704 ns). A longer register access should not slow forwarding, so the second may
+  point at a fault that depends on timing. The cause was not found.
 - router2 does not converge on the whole design: its lowest overuse on the RTL of `451d04e` was
   6,011 to 7,937 wires on seeds 1 to 3, against 9,458 on `595bcec`, with the heat along block RAM
   rows 46 and 70 and at the top edge. router1 routes it, so `make pnr` uses router1.
-- `make pnr` fails, because nextpnr stops on the failing core and SRAM clocks without
+- `make pnr` fails, because nextpnr stops on the failing core clock without
   `--timing-allow-fail`. `make pnr TIMING_ALLOW_FAIL=1` writes the route and bitstream, as in the
   record, but such a run cannot sign off. `make release`, which calls `make pnr`, fails the same way.
-- The design fills 72 % of the logic cells against the static placer's fixed 70 % target, so no
+- The design fills 71 % of the logic cells against the static placer's fixed 70 % target, so no
   spacers are inserted.
 - Host port, out of context: 107.7 to 115.2 MHz on the core clock on seeds 1 to 4 against the
   120 MHz goal (110.2 to 115.4 MHz on `271ca76`, before the receive counts were gathered), about
   6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
-- Lookup unit, out of context: the SRAM clock meets 200 MHz on seed 1 only (182.0 to 207.5 MHz on
-  seeds 1 to 4); the path runs through the full flag of `rtl/common/async_fifo.sv`.
-- Prefix-sum compaction and dispatch take 9,672 LUTs against the unit table's 2,500, mostly packing
+- Lookup unit, out of context: the SRAM clock reaches 204.8 to 208.3 MHz on seeds 1, 2 and 4 and
+  194.1 MHz on seed 3, against the 200 MHz goal (Group lookup and SRAM controller, the design note).
+- Prefix-sum compaction and dispatch take 9,709 LUTs against the unit table's 2,500, mostly packing
   each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
-  table (fan-out 89 to 133 ns, a cell buffer read of seven cycles against the table's five, lookup
-  17.8 ns more). `tb_latency_idle_port` measures at most 1,576 ns to the idle port against 2,000 ns
-  under load on the other seven. That is 144 ns more than on `595bcec`, because the receive FIFO now
-  shows a frame to the parser only at its 15th data word, so a minimum frame reaches the parser in
-  a burst at its end. The table (1.35 us) has not been updated.
+  table (fan-out 89 to 133 ns, a cell buffer read of nine cycles from the request against the
+  table's five, egress 67 ns more). `tb_latency_idle_port` measures at most 1,624 ns to the idle
+  port under load on the other seven, against 2,000 ns and against the table's 1,378 ns.
 - Every packet takes four group cycles in the dispatch; empty groups write nothing, so the rate is
   not affected (5.0 cycles per packet), but the specification says fewer groups are used.
 - A receive reset released during a preamble drops that frame; the specification counts a frame from
@@ -162,11 +167,6 @@ Each line gives the figure and, where it is known, the cause.
   `fall` of `mac_tx`, which have no start value, so random pin activity shows at 144 ns. The device
   starts them at 0, so this is a power-up effect of simulation only (Test plan, section Random
   initial values).
-- `SRAM_CORRECTED` does not count the words that an entry read corrects, although Interface, section
-  Counters, counts corrected words of lookups and entry reads. `ENTRY_STATUS.corrected` and the
-  staged words are right. `tb_entry_read` fails on it and is listed in `tests/known_misses.txt`.
-  `make coverage` and `make coverage-full` fail while it does, because they require every test to
-  pass.
 - No top-level test makes a frame meet an empty free list, so the `RX_NO_BUFFER` drop is not
   reached. The buffer reserve leaves no legal traffic that empties the free list, and
   `tb_no_buffer` shows the lowest level that full queues allow (64 free cells).
@@ -197,8 +197,6 @@ Each line gives the figure and, where it is known, the cause.
   says what they leave out.
 - Icarus cannot build the top-level testbench (DPI-C). The four-state run of the router image is a
   bench of its own with one group, two frames per port and no scoreboard.
-- No top-level test runs an MDIO frame or the entry read command, so line coverage leaves the MDIO
-  master at 44.8 % and the entry staging at 87.2 %.
 - The cell lifetime cases cannot run on the synthesized netlist, because their probes are bound
   into RTL modules, and `tb_ecc_errors` fails there, because it flips bits in the RTL memory arrays
   of the cell buffer. The other short tests pass on the netlist (`runs/gate-smoke/record.rst`).
