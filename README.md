@@ -56,7 +56,8 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 Figures below come from commit `b9f29a1` (RTL, tests and place-and-route runs of
 `runs/full-sixth/record.rst`), unless a line names another commit or run. The commits after it
-change documents, the asynchronous FIFO's unit test and the planted-fault table only.
+change documents, the asynchronous FIFO's unit test and the planted-fault table only. `.ci/run`
+passed on `e480f1b` in a clean clone with an empty HOME in 573 s, beside other runs.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
