@@ -93,9 +93,9 @@ Met:
   run of the router image in Icarus, and the checks of the project's checks.
 - `make test-top-full` passes all 55 tests at full length, with `bench_check` and `tb_models`, in
   18 min with four jobs beside other runs.
-- `make coverage` passes: the short top-level tests cover 98.32 % of the RTL's lines (2,641 of
-  2,686) against 90 % (Test plan, section Coverage). The lowest file is the SRAM engine at 90.3 %.
-  `make coverage-full` was last run at 5d803af (97.19 %), before the MDIO and entry read tests.
+- `make coverage` and `make coverage-full` pass: the short and the full-length top-level tests each
+  cover 98.32 % of the RTL's lines (2,641 of 2,686) against 90 % (Test plan, section Coverage). The
+  lowest file is the SRAM engine at 90.3 %. The full-length run took 24 min with three jobs.
 - `make test-top-icarus` passes: the four-state run of the router image in Icarus, with traffic
   through every port, an MDIO read and resets of every domain, shows no unknown control output after
   reset (48 checks).
