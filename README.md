@@ -99,10 +99,10 @@ Met:
 - `make test-top-icarus` passes: the four-state run of the router image in Icarus, with traffic
   through every port, an MDIO read and resets of every domain, shows no unknown control output after
   reset (48 checks).
-- `make gate-smoke` passes on `1afd61e`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
-  netlist with the same checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on
-  a copy with one checksum LUT inverted (`runs/gate-smoke/record.rst`). It was not run again on
-  `b9f29a1`.
+- `make gate-smoke` passes: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized netlist with
+  the same checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on a copy with one
+  checksum LUT inverted, in 22 min with three jobs (`runs/gate-smoke/record.rst` has the first run,
+  on `1afd61e`).
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
   36 s and 990,349 states in 98 s) and six wrong variants that must fail (rumur 2025.02.02 from
   Debian).
