@@ -109,7 +109,7 @@ A copy is released after its last row has arrived and its last word is in the FI
 Link down and transmit reset
 ----------------------------
 
-``link_up`` is registered once. While a port's link is down, ``queue_flushing`` asks dispatch to drop its copies, and every word fetched from its queue is flushed. The reader releases the whole word and strobes ``flushed_valid`` for each of its copies, one per cycle.
+``link_up`` is registered twice from the same input, once for the queues and ``queue_flushing`` and once beside each reader, so the queue and the reader see a drop in the same cycle. The reader's copy holds the link up and the other the link down, because synthesis would otherwise merge the two flip-flops, and the merged one was placed by the fan-out, far from the reader. While a port's link is down, ``queue_flushing`` asks dispatch to drop its copies, and every word fetched from its queue is flushed. The reader releases the whole word and strobes ``flushed_valid`` for each of its copies, one per cycle.
 
 A drop flushes every copy that was queued and not yet started, even if the link comes back before the reader reaches it (Interface, section Requests that meet). Such copies can wait in three places, and each keeps the drop until they are gone:
 
@@ -121,7 +121,9 @@ Words written after the link came back are sent.
 
 A copy whose first word is not yet written is not being sent. If the link is down, or has gone down since the reader took the word, when the reader is about to write that first word, the reader drops the rows it holds, waits for its reads in flight, and flushes the copy together with the rest of its word. A copy whose first word was written is finished with a valid FCS.
 
-The first word of a copy goes into the output buffer only when the buffer is empty, the FIFO was ready in the previous cycle and ``tx_held`` is low. The copy counts as started from then. If ``tx_held`` rises before the copy's last word is in the FIFO, the reader drops the buffered words and the rows it holds, ignores the rows still in flight, strobes ``aborted`` and releases the copy once those rows have landed. The next copy waits while ``tx_held`` is high and starts with its first word, so the MAC sees only whole copies after the reset.
+The reader registers ``tx_held`` before it uses it, because the hold comes from the transmit MAC at the edge of the die, so it sees the hold one cycle late. The first word of a copy goes into the output buffer only when the buffer is empty, the FIFO was ready in the previous cycle and ``tx_held`` was low in the previous cycle. The copy counts as started from then. If the registered hold is high before the copy's last word is in the FIFO, the reader drops the buffered words and the rows it holds, ignores the rows still in flight, strobes ``aborted`` and releases the copy once those rows have landed. The next copy waits while the registered hold is high and starts with its first word, so the MAC sees only whole copies after the reset.
+
+The late view is safe because the FIFO's ``tx_ready`` is a flip-flop that is cleared together with the hold and set again at the earliest one edge after the hold ends (Gigabit MACs, section Transmit MAC). No word therefore enters the FIFO in the first cycle of a hold, which the reader has not yet seen, nor in the first cycle after it, in which the reader still sees it. A copy whose first word enters the output buffer in the first cycle of a hold is started and then cut in the next cycle, so it is counted as sent and aborted, and none of its words reaches the MAC. Two RTL assertions check both conditions: ``tx_ready`` is never high while ``tx_held`` is, and no word is written while the registered hold is high.
 
 Requests that meet
 ------------------
@@ -136,7 +138,8 @@ link goes down after the first word was written    the copy is sent whole, the r
 link goes down and up again during a copy          the copy is sent whole, the rest of its word is flushed
 link goes down and up again while a word is held   the word is flushed
 link comes back while old words are queued         the words queued before are flushed, later words are sent
-``tx_held`` and the last word in one cycle         the copy is cut, because its last word did not enter the FIFO
+``tx_held`` and the last word in one cycle         the copy is cut a cycle later, because its last word did not enter the FIFO
+``tx_held`` and a copy's first word in one cycle    the copy is started and cut a cycle later, none of its words reaches the FIFO
 ``tx_held`` and a link down at a copy's start      the copy is flushed, a flush does not wait for the FIFO
 record commit to the epoch a copy uses             does not happen, the commit logic waits for the epoch to drain
 two readers ask for records in one cycle           each is served in its own slot
@@ -154,7 +157,7 @@ The counter events are strobes, one per port and kind, while the host's counter 
 Resources and timing
 --------------------
 
-The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --seed 1`` (``make -f tb/unit/egress/unit.mk ooc-egress``).
+The unit is synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --threads 1`` on seeds 1 and 2, each in its own folder ``build/ooc/egress/seedN/`` (``make -f tb/unit/egress/unit.mk -j2 ooc-egress``, seeds in ``EGRESS_OOC_SEEDS``). The table below gives the first run, on seed 1 alone.
 
 ============================  =========================================
 Item                          Figure
@@ -179,6 +182,19 @@ Fmax       Critical path                                                        
 111.2 MHz  state through the word decision to the 256 shift register enables     word position, insert and strip kept as registered flags
 124.0 MHz  word decision to the insert flag                                      none needed
 =========  ====================================================================  ========================================================
+
+In the whole design at b9f29a1 (four seeds of the static placer) the slowest core paths ended in the readers. The transmit MAC's ``held`` reached ``tx_word`` and ``shift_data`` through the start decision (13.04 ns on seed 1, 11.45 ns of it routing, 6 logic levels), and the link register, which was placed by the fan-out, reached ``shift_data`` (11.95 ns on seed 2, 10.18 ns of it routing, 6 logic levels). Each reader now registers ``tx_held`` and keeps its own copy of the link state (section Link down and transmit reset), so both far nets end at a flip-flop. Out of context both sources are inputs of the unit, so the runs below show only that the unit keeps its margin.
+
+=========================  =============  ============================  =====================================================
+Figure                     b9f29a1        registered reader inputs      Slowest path after the change
+=========================  =============  ============================  =====================================================
+LUT4                       6,972          6,970
+TRELLIS_FF                 9,587          9,603
+Fmax, seed 1               124.77 MHz     138.10 MHz                    queue ``visible_words`` loop through ``fetch`` (7.24 ns)
+Fmax, seed 2               135.83 MHz     136.30 MHz                    ``copies`` to ``at_row_end`` (7.34 ns)
+=========================  =============  ============================  =====================================================
+
+At b9f29a1 the slowest path on seed 1 ran from ``shift_valid`` to ``shift_data`` (8.02 ns, 6.07 ns of it routing) and on seed 2 from ``arrived_tagged`` to ``new_checksum`` (7.36 ns).
 
 Tests
 -----
@@ -215,5 +231,7 @@ Test                    Figures of the seed 1 run
 ``corrupt_rows``        16 copies with an inverted FCS, 16 ``corrupted`` strobes
 ``random``              29,470 copies compared, 26,323 flushed, 226 cut, 4 record commits
 ======================  ========================================================================
+
+With the registered reader inputs all ten tests passed on seeds 1 to 7. The random test of seed 1 compared 33,209 copies, flushed 18,150 and cut 213, against 29,470, 26,323 and 226 at b9f29a1, because seeing the hold a cycle later changes the course of the run. Two faults were planted by hand in copies of that RTL. A reader whose registered hold never rises fails ``transmit_reset`` and ``random`` with copies that differ from the reference model. A reader that takes its link state from the queue's register, and so sees a drop a cycle after its queue, passes seeds 1, 2, 4, 5 and 7 and fails seeds 3 and 6 with a copy started after its link went down, because the bench finds it only when a drop meets the start of a copy.
 
 ``make -f tb/unit/egress/unit.mk unit-egress-planted`` plants three faults in copies of the RTL under ``build/unit/egress/planted`` and fails unless the testbench fails on each: words made visible when written instead of when retired, a wrong checksum constant, and a first word written while the link is down or after a drop during its word.

@@ -188,7 +188,7 @@ module egress
       .word_valid, .word_ready, .word, .word_flush, .holds_words);
 
     egress_reader reader (
-      .clock, .reset, .link_down(link_down[port]),
+      .clock, .reset, .link_up(link_up[port]),
       .word_valid, .word_ready, .word, .word_flush, .busy(reader_busy),
       .record_request(record_request[port]), .record_epoch(record_epoch[port]),
       .record_index(record_index[port]), .record_grant(record_grant[port]),

@@ -4,7 +4,7 @@ module egress_reader
 (
   input  logic clock,
   input  logic reset,
-  input  logic link_down,
+  input  logic link_up,
 
   // bundle queue
   input  logic word_valid,
@@ -110,6 +110,26 @@ module egress_reader
   cell_t current_cell, next_cell;
   logic next_valid, link_pending;
 
+  // register the link and the FIFO hold
+  // Keep a copy of the link state here, registered from the same input as the queue's copy,
+  // because that one sits by the fan-out. The reader and the queue then see a drop in the same
+  // cycle. This copy holds the link up and not the link down, so that synthesis does not merge
+  // the two flip-flops into one.
+  logic link_seen, link_down, fifo_held;
+
+  always_ff @(posedge clock)
+    if (reset) link_seen <= 1'b0;
+    else link_seen <= link_up;
+
+  assign link_down = !link_seen;
+
+  // The reader sees tx_held a cycle late. The FIFO's ready falls with the hold and stays low in
+  // the cycle after it ends, so no word enters the FIFO meanwhile. A copy whose first word is
+  // buffered in the first cycle of a hold is cut in the next cycle, before any word leaves.
+  always_ff @(posedge clock)
+    if (reset) fifo_held <= 1'b1;
+    else fifo_held <= tx_held;
+
   assign word_ready = state == IDLE && !release_valid;
   assign busy = state != IDLE || tx_valid;
 
@@ -171,13 +191,13 @@ module egress_reader
 
   // Start a copy only into an empty output buffer and while the FIFO took words in the last
   // cycle, so that a copy does not count as started while it waits behind a full FIFO.
-  assign first_ready = !flushing && !tx_held && out_count == '0 && ready_seen;
+  assign first_ready = !flushing && !fifo_held && out_count == '0 && ready_seen;
   assign emit_first = take_word && !started && first_ready;
   assign emit = take_word && ((!started && first_ready) || (started && output_free && !strip_now));
   assign consume = take_word && ((!started && first_ready) || (started && output_free && !insert_now));
 
   // a transmit reset cuts a copy whose last word is not yet in the FIFO
-  assign cut = state == COPY && started && !discarding && tx_held && (!finished || tx_valid);
+  assign cut = state == COPY && started && !discarding && fifo_held && (!finished || tx_valid);
 
   always_comb begin
     rewritten = shift_data[31:0];
@@ -525,6 +545,12 @@ module egress_reader
       if (state == COPY && shift_valid)
         assert (at_last == (word_index == last_index) && at_tag == (word_index == 9'd3))
           else $error("egress_reader: word position flags out of step");
+
+      // the late view of tx_held needs a FIFO that takes no word while held
+      assert (!(tx_held && tx_ready))
+        else $error("egress_reader: transmit FIFO ready while held");
+      assert (!(fifo_held && tx_valid && tx_ready))
+        else $error("egress_reader: word written into the transmit FIFO while its hold is seen");
     end
 `endif
 

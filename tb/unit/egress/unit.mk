@@ -46,15 +46,22 @@ lint-egress:
 	iverilog -g2012 -o /dev/null $(EGRESS_SOURCES)
 	yosys -q -p "read_slang $(EGRESS_SOURCES) --top egress; hierarchy -check -top egress"
 
-# out-of-context timing, run outside CI
-ooc-egress:
+# out-of-context timing, run outside CI, one core for each seed so that make -j2 runs them side by side
+EGRESS_OOC_SEEDS ?= 1 2
+
+ooc-egress: $(foreach seed,$(EGRESS_OOC_SEEDS),$(EGRESS_OOC)/seed$(seed)/report.json)
+
+$(EGRESS_OOC)/egress.json: $(EGRESS_SOURCES)
 	@mkdir -p $(EGRESS_OOC)
 	yosys -q -l $(EGRESS_OOC)/synth.log -p "read_slang -D SYNTHESIS $(EGRESS_SOURCES) --top egress; \
 	  synth_ecp5 -nowidelut -top egress -json $(EGRESS_OOC)/egress.json; tee -o $(EGRESS_OOC)/stat.txt stat"
+
+$(EGRESS_OOC)/seed%/report.json: $(EGRESS_OOC)/egress.json
+	@mkdir -p $(dir $@)
+	@echo "ooc-egress: place and route, seed $*"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 \
-	  --seed 1 --json $(EGRESS_OOC)/egress.json --report $(EGRESS_OOC)/report.json \
-	  --log $(EGRESS_OOC)/pnr.log -q
-	@grep -E "Max frequency|Device utilisation" -A0 $(EGRESS_OOC)/pnr.log | tail -3
+	  --seed $* --threads 1 --json $< --report $@ --log $(dir $@)pnr.log -q
+	@grep -E "Max frequency" $(dir $@)pnr.log | tail -1
 
 # Plant three faults in copies of the RTL and require the testbench to fail on each. The
 # copies and their builds stay under the build folder.
@@ -79,4 +86,4 @@ endef
 unit-egress-planted:
 	$(call egress_plant,visibility,+ pointer_t'(retired_words),+ pointer_t'(write_valid),egress_queue.sv)
 	$(call egress_plant,checksum,17'h0FEFF,17'h0FF00,egress_reader.sv)
-	$(call egress_plant,flush,!flushing && !tx_held,!tx_held,egress_reader.sv)
+	$(call egress_plant,flush,!flushing && !fifo_held,!fifo_held,egress_reader.sv)
