@@ -89,7 +89,7 @@ Case                                          Outcome
 several quarters of one position held         one is granted per position and cycle, round-robin from that position's last grant
 quarters of different positions held          all of them are granted in the same cycle
 two writes of one quarter of a row            stored in the order granted, so the later one stays
-several requests held in one cycle           one is granted per cycle, round-robin from the last grant
+several requests held in one cycle            one is granted per cycle, round-robin from the last grant
 write and read of different rows              both proceed in the same cycle
 ``r ≥ h + 2``                                 the read returns the new quarter
 ``r ≤ h``                                     the read returns the old quarter
@@ -187,14 +187,15 @@ Cycle      Stage    Work
                     (``release_ready``, ``abort_ready`` or ``miss_ready`` high), ``h < t``
 ``t``      GRANT    an ADMIT first, else one of the 17 holding registers round-robin (releases of ports
                     0 to 7, aborts of parsers 0 to 7, the lookup), subject to the credit below
-``t + 1``  READ     the granted request is selected and its head addresses the table
+``t + 1``  READ     the granted request is selected and its head addresses the table, and its holding
+                    register is masked from the arbiter and emptied at the end of the cycle
 ``t + 2``  MOD      the new count is formed from the newest count of the head
 ``t + 3``  WR       the count is written, ``admit_retired`` is high for an ADMIT, and a chain that ends
                     enters its reclaim queue
 ``t + 4``           ``charge_return`` for a release that left copies behind
 =========  =======  ==================================================================================
 
-Each of the 17 requesters below ADMIT has one holding register. Its ready is registered and is high in the cycle after its grant, because the register is empty from then on. The arbiter therefore sees only flip-flops of the manager and the ADMIT request, and no release, abort or miss waits on the arbiter in the cycle of its offer. The held payload is selected in READ, before a new request can overwrite it. A requester takes at least two cycles between two requests, so a single register costs no rate. An ADMIT has no holding register, because the egress queues keep a mark only for its GRANT, MOD and WR cycles (Cell Lifetime Protocol, section Egress).
+Each of the 17 requesters below ADMIT has one holding register. The granted register is masked from the arbiter in READ and emptied at the end of READ, so its ready is high from cycle ``t + 2``. The ready and the holding register are therefore formed from flip-flops of the manager and the offers alone, and no grant has to reach them in the cycle in which it is made. The arbiter sees only flip-flops of the manager and the ADMIT request, and no release, abort or miss waits on the arbiter in the cycle of its offer. The held payload is selected in READ, before a new request can overwrite it. A requester can hand over one request every three cycles. A reader releases once per copy, or once per bundle word when it flushes, a parser aborts once per frame and the lookup drops at most one packet per lookup, so the single register costs no rate that the traffic needs. Only a reader that flushes words of one copy slows down, from two cycles per word to three. An ADMIT has no holding register, because the egress queues keep a mark only for its GRANT, MOD and WR cycles (Cell Lifetime Protocol, section Egress).
 
 In MOD the newest count of the head comes from the WR stage when that holds the same head, else from the value written in the previous cycle when that was the same head, else from the table. The second bypass is needed because a table read and a write of one head at the same edge return undefined data. The simulation model returns a random value there, so that a missing bypass fails the tests. An ABORT writes no count. Every head compare and every difference that does not need the table output is prepared in READ, because the EBR output alone takes about 4.3 ns of the cycle.
 
@@ -248,7 +249,7 @@ Departures from the Cell Lifetime Protocol
 The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount Pipeline and Reclaim Walker, in these points:
 
 * The protocol's GRANT stage both grants and addresses the table. Here the grant and the payloads are registered first (GRANT and READ), because the 17-way arbiter, the 17:1 multiplexer and the route to the EBR do not fit one cycle at 120 MHz. An ADMIT therefore retires at the end of ``t + 3`` instead of ``t + 2``, the credit counts the extra stage, and the bypass distances are those of the protocol.
-* A release, abort or miss is taken into a holding register and granted from there, at least one cycle after the handshake, instead of being granted in the cycle of its offer. The requester is free from the handshake on. This cuts the loop from a reader's or parser's request through the arbiter and back to the parsers and the lookup, which was the slowest path of the whole design.
+* A release, abort or miss is taken into a holding register and granted from there, at least one cycle after the handshake, instead of being granted in the cycle of its offer. The requester is free from the handshake on. This cuts the loop from a reader's or parser's request through the arbiter and back to the parsers and the lookup, which was the slowest path of the whole design. The register is emptied one cycle after its grant, so the ready that goes back to the requester comes from flip-flops alone.
 * ALLOC requests are registered before the arbiter, and the answer is registered after it, so a parser gets its cell two cycles after its request at the earliest instead of in the cycle of the request. The link read of a reader waits in a holding register in the same way. This cuts the paths from one parser's request through the ALLOC arbiter to another parser, and from a parser's request through the link arbiter to the readers.
 * The ALLOC link write lands one cycle after the grant, in the cycle of the answer, instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
 * The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
@@ -273,6 +274,19 @@ Fmax, seed 2               127.11 MHz     124.83 MHz     nextpnr ``--seed 2``, r
 
 The eight EBRs are two for the refcount table, three for the link table and three for the free list, as the Cell Lifetime Protocol plans. The two reclaim queues take the 14 distributed RAM blocks. At f723b5f the slowest path on seed 1 is the charge product, from the MOD registers to ``write_charge`` (7.90 ns, 4.75 ns of it routing). At 14059d8 the slowest path on seed 1 runs from the refcount table output through MOD to ``write_zero`` (7.73 ns, 2.75 ns of it routing), and on seed 2 it is the charge product again (8.01 ns, 4.79 ns of it routing). Out of context the requesters are outside the unit, so these runs do not show the paths that the holding registers cut.
 
+In the whole design at b9f29a1 a release that was granted still reached its reader's ``release_ready`` in the same cycle, because the ready was formed from the grant (``held`` to ``release_ready`` of reader 0, 12.03 ns on seed 1, 9.60 ns of it routing, 10 logic levels). The granted register is now emptied a cycle later (section Refcount pipeline), so the ready and the holding registers no longer wait on the arbiter. With that change alone the unit fell to 113.25 and 112.37 MHz on seeds 1 and 2, because synthesis formed the priority update of the 17-way arbiter from its grant, which put a second prefix chain behind the first (``selected`` through ``grants`` to ``above_last``, 10 logic levels). The refcount manager therefore sets ``KEEP_PREFIXES`` of ``buffer_arbiter``, which keeps the prefixes as nets of their own. The cell buffer's arbiters keep the default, and the cell buffer maps to the same cells as before (4,274 LUT4 and 3,646 TRELLIS_FF, 136.11 and 137.16 MHz on seeds 1 and 2 against 137.53 and 135.30 MHz).
+
+=========================  =============  ================  =====================================================
+Figure                     b9f29a1        registered ready  Slowest path after the change
+=========================  =============  ================  =====================================================
+LUT4                       1,134          1,146
+TRELLIS_FF                 875            875
+Fmax, seed 1               120.38 MHz     130.24 MHz        link table output to the free list write (7.68 ns)
+Fmax, seed 2               118.48 MHz     125.11 MHz        charge product to ``write_charge`` (7.99 ns)
+=========================  =============  ================  =====================================================
+
+At b9f29a1 the slowest path on seed 1 was the charge product (8.31 ns) and on seed 2 it ran from ``held`` through the grant to ``above_last`` (8.44 ns, 6.25 ns of it routing, 10 logic levels).
+
 Verification
 ------------
 
@@ -280,7 +294,7 @@ Verification
 
 Each bench keeps its own behavioural model, drives random and directed traffic with back-pressure, prints each case as it runs and closes with ``N passed, N failed``. The cell buffer bench checks every response against its model of all 5,632 rows, quarter by quarter, with its reader, both flags and its exact latency, and it compares the stored data and check byte of every written quarter with its model and the code of the specification after the sweep, the SECDED case, the successive writes, the random traffic and the resets. The model takes each quarter at its handshake, so the order in which a quarter's writes are granted decides which one a later read must return.
 
-Each writer offers one quarter at a time from its own queue and keeps it until ``write_ready``. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` from the cycle after its handshake until its next offer, so a quarter selected from the wrong port or position, or a payload taken a cycle late, is stored wrong. In every cycle the bench checks that each port is ready exactly while the bench's model of its holding or request register is empty, that each quarter position and the read port grant at most one port and at least one when any port holds a quarter or request, that the grant follows a round-robin model from its last grant, and that no held quarter or read waits more than seven cycles. The grants are internal, so the bench takes them from the arbiters' outputs, updates its model of the rows at each write grant and expects each response exactly seven cycles after its read grant. A run is stopped with a failed case once it is a million cycles past the length of its random traffic. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty, that the arbiter grants only held requests and at most one refcount request in a cycle, that the link reads are held and answered in the same way, that ALLOC hands out at most one cell in a cycle and answers every request in its third to ninth cycle, and every registered request at once while the list is empty, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
+Each writer offers one quarter at a time from its own queue and keeps it until ``write_ready``. A row goes either to one port with its quarters in random order or to four random ports. A writer drives random values on ``write_cell``, ``write_half``, ``write_quarter`` and ``write_data`` from the cycle after its handshake until its next offer, so a quarter selected from the wrong port or position, or a payload taken a cycle late, is stored wrong. In every cycle the bench checks that each port is ready exactly while the bench's model of its holding or request register is empty, that each quarter position and the read port grant at most one port and at least one when any port holds a quarter or request, that the grant follows a round-robin model from its last grant, and that no held quarter or read waits more than seven cycles. The grants are internal, so the bench takes them from the arbiters' outputs, updates its model of the rows at each write grant and expects each response exactly seven cycles after its read grant. A run is stopped with a failed case once it is a million cycles past the length of its random traffic. The first grant after a reset is only required to go to a requester, because the priority after a reset is not specified. The refcount bench keeps its own copy of the 17 holding registers. It checks that each ready is high exactly while its holding register is empty and was not granted in the cycle before, that the arbiter grants only held requests and at most one refcount request in a cycle, that the link reads are held and answered in the same way, that ALLOC hands out at most one cell in a cycle and answers every request in its third to ninth cycle, and every registered request at once while the list is empty, and it feeds its reclaim model with the held payloads, so that a payload taken from the wrong port or cycle fails the run.
 
 A third run, ``four_state_bench.sv`` in Icarus Verilog, resets both units in four-state simulation and checks in every cycle after the reset that no control output is unknown, through the sweep, one ALLOC and ABORT, and the writes and reads of both rows of that cell. One row is written through ports 4 to 7 in one cycle and the other through port 2 a quarter at a time. Every payload is unknown (X) while its port offers nothing, and ``write_data`` from the cycle after its use, so a payload taken in the wrong cycle shows as an unknown or wrong row. Both rows must read back bit for bit with both flags zero.
 
@@ -386,6 +400,8 @@ With commit 14059d8 all 14 refcount cases passed on each of seeds 1 to 3 and the
      - wrong links, once the bench drives junk on idle payloads
    * - link arbiter also sees the unregistered reads
      - grants to empty holding registers, with only the random case run
+
+With the ready from flip-flops alone, all 14 refcount cases and the four-state run passed on seed 1. Two faults planted by hand in copies of that RTL were caught. With the granted register not masked from the arbiter in READ, the register is granted twice, the ready check fails and the free list assertion stops the run at 2,817 cells. With the register emptied by the grant itself, as before the change, 11 of the 14 cases fail on the ready check.
 
 .. list-table:: Cell buffer cases
    :header-rows: 1

@@ -1,6 +1,7 @@
 // Round-robin arbiter
 module buffer_arbiter #(
-  parameter int REQUESTERS = 8
+  parameter int REQUESTERS = 8,
+  parameter bit KEEP_PREFIXES = 1'b0
 ) (
   input  logic clock,
   input  logic reset,
@@ -35,8 +36,24 @@ module buffer_arbiter #(
 
   // Move the priority past the winner. The requests below the winner are the same
   // prefix that picked it, so the update does not wait for the grant.
-  always_ff @(posedge clock)
-    if (reset) above_last <= '1;
-    else if (enable && plain_seen) above_last <= masked_seen ? masked_below : plain_below;
+  if (KEEP_PREFIXES) begin : kept
+    // Keep the prefixes as nets of their own. With many requesters synthesis otherwise forms
+    // the update from the grant, which puts a second prefix chain behind the first.
+    (* keep *) logic [REQUESTERS-1:0] masked_kept, plain_kept;
+    (* keep *) logic masked_seen_kept, plain_seen_kept;
+
+    assign masked_kept = masked_below;
+    assign plain_kept = plain_below;
+    assign masked_seen_kept = masked_seen;
+    assign plain_seen_kept = plain_seen;
+
+    always_ff @(posedge clock)
+      if (reset) above_last <= '1;
+      else if (enable && plain_seen_kept) above_last <= masked_seen_kept ? masked_kept : plain_kept;
+  end else begin : shared
+    always_ff @(posedge clock)
+      if (reset) above_last <= '1;
+      else if (enable && plain_seen) above_last <= masked_seen ? masked_below : plain_below;
+  end
 
 endmodule

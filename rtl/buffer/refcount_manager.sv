@@ -177,9 +177,9 @@ module refcount_manager
   assign offered_cells = {miss_cells, abort_cells, release_cells};
   assign taken = offered & open;
 
-  // The ready of every requester is a flop, so no requester waits on the arbiter in the
-  // cycle of its offer. An entry is free again in the cycle after its grant, which is the
-  // READ cycle, so the payload still holds the granted request while READ selects it.
+  // The ready of every requester is a flop that waits on no grant of the same cycle. The
+  // granted entry is masked from the arbiter in READ, while READ selects its payload, and
+  // emptied at the end of READ, so its ready rises two cycles after the grant.
   assign release_ready = open[PORTS-1:0];
   assign abort_ready = open[PORTS +: PORTS];
   assign miss_ready = open[2*PORTS];
@@ -189,20 +189,21 @@ module refcount_manager
   // GRANT, ADMIT first, then round-robin over the held releases, parser aborts and the lookup
   logic [REQUESTERS-1:0] requests;
   logic [REQUESTERS-1:0] grants;
+  logic [REQUESTERS-1:0] selected;
   logic admit_granted;
   logic grant_valid;
 
   // An ADMIT with copies never ends a chain, so it goes ahead without credit. That keeps
   // the walker out of the path from dispatch to the words becoming visible.
-  assign requests = held;
+  assign requests = held & ~selected;
   assign admit_granted = ready && admit_valid && (credit || admit_copies != '0);
 
-  buffer_arbiter #(.REQUESTERS(REQUESTERS)) request_arbiter (
+  buffer_arbiter #(.REQUESTERS(REQUESTERS), .KEEP_PREFIXES(1'b1)) request_arbiter (
     .clock, .reset, .request(requests), .enable(ready && credit && !admit_valid), .grant(grants));
 
   assign admit_ready = admit_granted;
   assign grant_valid = admit_granted || grants != '0;
-  assign held_next = (held & ~grants) | taken;
+  assign held_next = (held & ~selected) | taken;
 
   always_ff @(posedge clock) begin
     for (int index = 0; index < REQUESTERS; index++)
@@ -223,7 +224,6 @@ module refcount_manager
   // Register the grant, and mux the held payload in the next cycle. The arbiter alone
   // fills the grant cycle, and the mux then feeds the table address.
   logic selected_admit;
-  logic [REQUESTERS-1:0] selected;
 
   cell_t captured_admit_head;
   cell_count_t captured_admit_cells;

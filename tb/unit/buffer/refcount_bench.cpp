@@ -740,7 +740,10 @@ class Bench {
   // follow the grants of this cycle and check the reclaim side against the model
   void observe() {
     dut_->eval();
-    if (!dut_->ready || dut_->reset) return;
+    if (!dut_->ready || dut_->reset) {
+      emptying_ = 0;
+      return;
+    }
     observed_++;
 
     // outputs that the model predicted at the last edge
@@ -774,8 +777,11 @@ class Bench {
     uint32_t holding = 0;
     for (int index = 0; index < kRequesters; index++)
       if (held_[index].valid) holding |= 1u << index;
-    score.check(open == (~holding & ((1u << kRequesters) - 1)), "ready %05x with requests %05x held at cycle %llu",
-                open, holding, (unsigned long long)cycle_);
+    // a granted register is emptied at the end of the next cycle, so its ready rises a cycle later
+    score.check(open == (~(holding | emptying_) & ((1u << kRequesters) - 1)),
+                "ready %05x with requests %05x held and %05x emptying at cycle %llu", open, holding, emptying_,
+                (unsigned long long)cycle_);
+    emptying_ = grants;
     score.check((grants & ~holding) == 0, "grant %05x with requests %05x held", grants, holding);
     score.check(__builtin_popcount(grants) + dut_->admit_ready <= 1, "%d refcount requests granted in one cycle",
                 __builtin_popcount(grants) + dut_->admit_ready);
@@ -882,6 +888,7 @@ class Bench {
   Reference reference_;
   std::array<Request, kRequesters> held_{};
   std::array<int, kRequesters> held_wait_{};
+  uint32_t emptying_ = 0;
   int longest_hold_ = 0;
   int longest_alloc_ = 0;
   bool stalled_ = false;
@@ -933,6 +940,7 @@ class Bench {
     miss_ = Request{};
     held_.fill(Request{});
     held_wait_.fill(0);
+    emptying_ = 0;
     stalled_ = false;
   }
 
