@@ -115,7 +115,7 @@ A drop flushes every copy that was queued and not yet started, even if the link 
 
 * the queue counts the words written but not yet fetched when the link went down (``flush_words``) and flushes them as they are fetched,
 * the word in the RAM output register keeps ``word_flush`` set once the link has gone down while it waits there,
-* the reader keeps ``down_in_word`` set until it is idle again, so the copies of its word after the one being sent are flushed.
+* the reader keeps its ``flushing`` flag set until it is idle again, so the copies of its word after the one being sent are flushed.
 
 Words written after the link came back are sent.
 
@@ -183,7 +183,7 @@ Fmax       Critical path                                                        
 124.0 MHz  word decision to the insert flag                                      none needed
 =========  ====================================================================  ========================================================
 
-In the whole design at b9f29a1 (four seeds of the static placer) the slowest core paths ended in the readers. The transmit MAC's ``held`` reached ``tx_word`` and ``shift_data`` through the start decision (13.04 ns on seed 1, 11.45 ns of it routing, 6 logic levels), and the link register, which was placed by the fan-out, reached ``shift_data`` (11.95 ns on seed 2, 10.18 ns of it routing, 6 logic levels). Each reader now registers ``tx_held`` and keeps its own copy of the link state (section Link down and transmit reset), so both far nets end at a flip-flop. Out of context both sources are inputs of the unit, so the runs below show only that the unit keeps its margin.
+In the whole design at b9f29a1 (four seeds of the static placer) the slowest core paths ended in the readers. The transmit MAC's ``held`` reached ``tx_word`` and ``shift_data`` through the start decision (13.04 ns on seed 1, 11.45 ns of it routing, 6 logic levels), and the link register, which was placed by the fan-out, reached ``shift_data`` (11.95 ns on seed 2, 10.18 ns of it routing, 6 logic levels). Each reader now registers ``tx_held`` and keeps its own copy of the link state (section Link down and transmit reset), so both far nets end at a flip-flop. The reader also forms ``flushing`` and the flag that stops a copy's start (the link down, a drop kept during the word, or the hold) a cycle ahead from ``link_up`` and ``tx_held``, so that each is one flip-flop in front of the start decision. An RTL assertion checks in every cycle that both flags equal what the reader kept before. Out of context both sources are inputs of the unit, so the runs below show only that the unit keeps its margin.
 
 =========================  =============  ============================  =====================================================
 Figure                     b9f29a1        registered reader inputs      Slowest path after the change

@@ -181,17 +181,24 @@ module egress_reader
 
   // Keep a link drop until the word is done. The copies after the one being sent were visible
   // when the link went down, so they are flushed even if the link comes back before they start.
-  logic down_in_word, flushing;
+  // The flag is formed from link_up a cycle ahead, so that it equals the registered link down or
+  // a drop kept since, and no gate sits between these flops and the start of a copy.
+  logic flushing, flushing_next, start_blocked;
+
+  assign flushing_next = !link_up || (state != IDLE && flushing);
 
   always_ff @(posedge clock)
-    if (reset) down_in_word <= 1'b0;
-    else down_in_word <= state != IDLE && (down_in_word || link_down);
-
-  assign flushing = link_down || down_in_word;
+    if (reset) begin
+      flushing <= 1'b1;
+      start_blocked <= 1'b1;
+    end else begin
+      flushing <= flushing_next;
+      start_blocked <= flushing_next || tx_held;
+    end
 
   // Start a copy only into an empty output buffer and while the FIFO took words in the last
   // cycle, so that a copy does not count as started while it waits behind a full FIFO.
-  assign first_ready = !flushing && !fifo_held && out_count == '0 && ready_seen;
+  assign first_ready = !start_blocked && out_count == '0 && ready_seen;
   assign emit_first = take_word && !started && first_ready;
   assign emit = take_word && ((!started && first_ready) || (started && output_free && !strip_now));
   assign consume = take_word && ((!started && first_ready) || (started && output_free && !insert_now));
@@ -528,6 +535,13 @@ module egress_reader
     end
 
 `ifndef SYNTHESIS
+  // the drop as the reader kept it before the flag was formed a cycle ahead
+  logic down_kept;
+
+  always @(posedge clock)
+    if (reset) down_kept <= 1'b0;
+    else down_kept <= state != IDLE && (down_kept || link_down);
+
   // the credit count must keep the two row buffers from overflowing
   always @(posedge clock)
     if (!reset) begin
@@ -545,6 +559,10 @@ module egress_reader
       if (state == COPY && shift_valid)
         assert (at_last == (word_index == last_index) && at_tag == (word_index == 9'd3))
           else $error("egress_reader: word position flags out of step");
+
+      // the flags formed ahead must equal the link drop, the drop kept and the hold seen
+      assert (flushing == (link_down || down_kept) && start_blocked == (flushing || fifo_held))
+        else $error("egress_reader: flush or start flag out of step with the link and the hold");
 
       // the late view of tx_held needs a FIFO that takes no word while held
       assert (!(tx_held && tx_ready))

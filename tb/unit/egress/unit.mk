@@ -86,4 +86,4 @@ endef
 unit-egress-planted:
 	$(call egress_plant,visibility,+ pointer_t'(retired_words),+ pointer_t'(write_valid),egress_queue.sv)
 	$(call egress_plant,checksum,17'h0FEFF,17'h0FF00,egress_reader.sv)
-	$(call egress_plant,flush,!flushing && !fifo_held,!fifo_held,egress_reader.sv)
+	$(call egress_plant,flush,start_blocked <= flushing_next || tx_held,start_blocked <= tx_held,egress_reader.sv)
