@@ -185,14 +185,16 @@ Fmax       Critical path                                                        
 
 In the whole design at b9f29a1 (four seeds of the static placer) the slowest core paths ended in the readers. The transmit MAC's ``held`` reached ``tx_word`` and ``shift_data`` through the start decision (13.04 ns on seed 1, 11.45 ns of it routing, 6 logic levels), and the link register, which was placed by the fan-out, reached ``shift_data`` (11.95 ns on seed 2, 10.18 ns of it routing, 6 logic levels). Each reader now registers ``tx_held`` and keeps its own copy of the link state (section Link down and transmit reset), so both far nets end at a flip-flop. The reader also forms ``flushing`` and the flag that stops a copy's start (the link down, a drop kept during the word, or the hold) a cycle ahead from ``link_up`` and ``tx_held``, so that each is one flip-flop in front of the start decision. An RTL assertion checks in every cycle that both flags equal what the reader kept before. Out of context both sources are inputs of the unit, so the runs below show only that the unit keeps its margin.
 
-=========================  =============  ============================  =====================================================
-Figure                     b9f29a1        registered reader inputs      Slowest path after the change
-=========================  =============  ============================  =====================================================
-LUT4                       6,972          6,970
-TRELLIS_FF                 9,587          9,603
-Fmax, seed 1               124.77 MHz     138.10 MHz                    queue ``visible_words`` loop through ``fetch`` (7.24 ns)
-Fmax, seed 2               135.83 MHz     136.30 MHz                    ``copies`` to ``at_row_end`` (7.34 ns)
-=========================  =============  ============================  =====================================================
+=========================  =============  ===============  ===============  =====================================================
+Figure                     b9f29a1        inputs           flags ahead      Slowest path with the flags ahead
+=========================  =============  ===============  ===============  =====================================================
+LUT4                       6,972          6,970            6,972
+TRELLIS_FF                 9,587          9,603            9,611
+Fmax, seed 1               124.77 MHz     138.10 MHz       134.17 MHz       queue ``visible_words`` loop through ``fetch`` (7.45 ns)
+Fmax, seed 2               135.83 MHz     136.30 MHz       137.72 MHz       ``streaming`` to ``shift_data`` (7.26 ns)
+=========================  =============  ===============  ===============  =====================================================
+
+The column ``inputs`` has the registered hold and link copy alone, and ``flags ahead`` adds the flags formed a cycle ahead. In the whole design with the registered inputs alone (seeds 1 and 2 of the static placer), the hold reached its register in 5.00 ns at most, but the link copy still reached ``shift_data`` in 11.12 and 10.63 ns (9.36 and 8.87 ns of it routing, 6 logic levels) through the OR of the link, the kept drop and the hold, which the flags ahead remove.
 
 At b9f29a1 the slowest path on seed 1 ran from ``shift_valid`` to ``shift_data`` (8.02 ns, 6.07 ns of it routing) and on seed 2 from ``arrived_tagged`` to ``new_checksum`` (7.36 ns).
 
