@@ -30,12 +30,12 @@ Port                               Direction  Meaning
 ``request_valid``                  out        lookup request
 ``request_ready``                  in         the request is taken at this edge
 ``request_context``                out        ``packet_context_t``, with ``sequence_number`` 0
-``count_valid``                    out        a counter event, one cycle
+``count_valid``                    out        a counter event, one cycle, from a register
 ``count_kind``                     out        counter kind of ``router_regs_pkg``
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle. ``count_valid``, ``count_kind`` and ``count_amount`` are driven straight from flip-flops, because the counter block is placed far from the parsers and takes each event in the cycle that it is shown.
 
 Operation
 ---------
@@ -44,7 +44,9 @@ Words are first registered. A data word ``w`` (numbered from 0 within its frame)
 
 The receive MAC shows a frame's words only once 15 data words (60 bytes) are stored, and withdraws the words of a runt (Specification, section Receive MAC), so the first cell is requested when word 0 is taken. Quarter 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing quarter still needs the current cell, so only the latest cell is ever pending for a quarter. A frame with data words and fewer than 15 of them, which the MAC never shows, is counted as ``RX_RUNT`` and its cells are aborted. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 
-The header fields are captured at fixed word positions, and those of the last frame are cleared at the first word of the next, so that the readies which end a frame reach none of them. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The halfword sums are added into an 18-bit accumulator whose carries are folded back each cycle.
+The header fields are captured at fixed word positions, and those of the last frame are cleared at the first word of the next, so that the readies which end a frame reach none of them. The destination MAC is in words 0 and 1, the EtherType or TPID in word 3. The IPv4 header starts in the upper half of word 3, or of word 4 behind a tag, and a down-counter loaded from IHL marks its halfwords for the header checksum. The marked halfwords of a word are registered, added to each other in the next cycle, and the pair is added in the cycle after into an 18-bit accumulator whose carries are folded back each cycle.
+
+Two comparisons are made as a word is loaded into the input register, so that the decisions on it start from registers. One compares the first two bytes with the TPID (0x8100). The other compares the status word's length with ``total_bound`` (the IP total length plus the Ethernet header and FCS, 18 or 22 bytes). ``total_bound`` is written at the word after the IPv4 start, word 4 or 5, and it cannot change after the load until the status word is taken. A frame whose status word follows its data word 5 at once has fewer than 15 data words and is counted as ``RX_RUNT`` before the length is looked at. The RTL asserts that the loaded result equals the direct comparison at every status word after 15 data words or more.
 
 At the status word the frame is decided in the order of the specification. The MAC outcome comes first:
 
@@ -61,7 +63,7 @@ none                                              ``RX_GOOD`` and ``RX_BYTES``
 
 A good frame is then checked as in the specification, section Header checks, steps 1 to 6, and finally for an empty free list (step 7, ``RX_NO_BUFFER``). The arrival VLAN is the tag's VID, or ``pvid`` for an untagged frame or VID 0. The context holds the key (source above group), the head cell, the cell count, the stored length L − 4, ``PORT``, the arrival VLAN, the tag flag, the received TTL and the IP total length.
 
-Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. A frame without data words gives its one event in the cycle after its status word is taken. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
+Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. The events are decided in FINISH or ABORT and shown from the event register in the next cycle. A frame without data words is decided in RECEIVE, and its one event goes into the same register when its status word is taken, so it is shown in the next cycle. The two never meet, because they are decided in different states. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
 
 Pipeline
 --------
@@ -73,12 +75,19 @@ Cycle   Step
 ======  ===========================================================================================
 t       the status word is taken into the input register
 t + 1   the frame is decided, and the decision registered
-t + 2   ``request_valid`` or ``abort_valid`` rises, and the first counter event is given
-t + 3   ``RX_BYTES`` for a good frame
-t + 4   the drop reason, if any
+t + 2   ``request_valid`` or ``abort_valid`` rises, and the first counter event is decided
+t + 3   the first counter event is shown, and ``RX_BYTES`` of a good frame decided
+t + 4   ``RX_BYTES`` is shown
+t + 5   the drop reason, if any, is shown
 ======  ===========================================================================================
 
-The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The parser reads the next frame once the request or abort has been taken, every quarter of the last row has been handed to the cell buffer and the events are out. A status word with no data word before it (a runt or a bad burst, whose data words the MAC withdraws, or a frame whose data words all found the FIFO full) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is given from a register in the next cycle, in which no other event can be due, because a FINISH needs a data word and a status word first. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame takes two cycles or more at its status word.
+The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The decision registers are loaded in every RECEIVE cycle and kept through FINISH, so that the take, and the ``port_lost`` and ``word_held`` inputs behind it, only move the state.
+
+The parser reads the next frame in the cycle after the request or abort has been taken, once every quarter of the last row has been handed to the cell buffer and the events are decided. The frame ends from the registered ``handed_over`` flag, so that ``request_ready`` and ``abort_ready`` reach no other register. A good frame loses no cycle by this, because its ``RX_BYTES`` is decided at t + 3 at the earliest. A frame with a MAC error and cells of its own takes one cycle more when its abort is taken at once, and a chain aborted after a lost port or a FIFO reset gives ``RX_ABORTED`` one cycle later.
+
+The counter events reach the counters one cycle later than the decisions. This is safe because the counters have no effect on any frame, a host read of a counter takes many more cycles than one, and the order of the events and the rule of one per cycle are kept.
+
+A status word with no data word before it (a runt or a bad burst, whose data words the MAC withdraws, or a frame whose data words all found the FIFO full) is decided in the cycle in which it is taken and the parser stays in RECEIVE, so it takes one such frame per cycle. Its event is shown from the event register in the next cycle. The shortest of them take 16 ns (1.44 cycles) on the wire, and without this the FIFO of a port that receives them back to back would fill. Any other frame takes two cycles or more at its status word.
 
 Stalls
 ------
@@ -87,7 +96,7 @@ Stalls
 Condition                                                  Stall
 =========================================================  =================================================
 an odd word, while the outgoing quarter waits              until the quarter is taken by the cell buffer
-the status word, within two cycles of a checksum input     until the checksum result is registered
+the status word, within three cycles of a checksum input   until the checksum result is registered
 a request or abort not yet taken                           the next frame waits
 =========================================================  =================================================
 
@@ -129,6 +138,7 @@ The bench also plays the free list, the cell buffer, the lookup unit and the abo
 Check               Rule
 ==================  ==============================================================================================
 events, requests    every counter event in order with its amount, and every request context
+event register      with every input flipped after the edge, the counter event outputs do not change
 quarter order       each new offer is the next quarter of its frame in word order, for a cell already given
 offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
 stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
@@ -144,7 +154,7 @@ The bounds on cell requests follow from the input register. The parser registers
 ========================  ==================================================================================
 Phase                     Frames
 ========================  ==================================================================================
-directed                  untagged, tagged, VID 0, IHL 4 and 15, version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, every length from 65 to 96 bytes, runts of 2, 59 and 63 bytes, overflow at words 14, 15 and 20, bad FCS, RX_ER, and 1, 2, 3, 5, 7, 8, 9, 10 and 14 data words before a status word (one of them with the runt flag and one with a bad FCS)
+directed                  untagged, tagged, VID 0, IHL 4 and 15, IHL 15 behind a tag without payload (good and with a bad checksum), version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, every length from 65 to 96 bytes, runts of 2, 59 and 63 bytes, overflow at words 14, 15 and 20, bad FCS, RX_ER, and 1, 2, 3, 5, 7, 8, 9, 10 and 14 data words before a status word (one of them with the runt flag and one with a bad FCS)
 random                    400 frames with one error drawn from the list above, 40 % tagged, IHL 5 to 15, trailing bytes, MAC errors, 3 % overflow at a random word and 3 % with 1 to 14 data words
 empty free list           twelve 600-byte frames against nine free cells
 port disabled             ten frames, no cell, event or request
@@ -153,20 +163,20 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL of ``ad87189``, whose bench holds each quarter in its cell buffer model until a grant.
+Every seed from 1 to 6 passes on the RTL with the registered counter events, whose bench also flips every input after the edge and checks the event outputs.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
-1     1,193   434        240      12       21,872    21, all aborted       85,852  0
-2     1,193   433        237      12       23,692    22, all aborted       92,529  0
-3     1,193   424        248      12       21,443    23, all aborted       84,052  0
-4     1,193   431        245      12       22,696    17, all aborted       88,842  0
-5     1,193   413        263      12       22,726    19, all aborted       88,940  0
-6     1,193   428        244      12       22,333    25, all aborted       87,511  0
+1     1,234   485        227      12       24,316    18, all aborted       95,039  0
+2     1,234   468        246      12       23,643    20, all aborted       92,572  0
+3     1,234   468        247      12       24,083    22, all aborted       94,311  0
+4     1,234   474        244      12       24,003    18, all aborted       93,891  0
+5     1,234   476        236      12       23,230    21, all aborted       90,990  0
+6     1,234   459        256      12       22,447    22, all aborted       88,327  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 
-With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD``, then ``RX_BYTES``), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
+With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
 
 Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught.
 
@@ -186,12 +196,18 @@ header fields left from the last frame at a first word      2,424 failed, 384 of
 checksum pair valid without a take                          232 failed (``0a814c2``)
 frame finished with its outgoing quarter still full         the RTL assertion ``quarter held outside a frame`` stopped the run (``eabe0f4``)
 abort taken before the buffer granted the last quarter      90 failed, all of them abort (``ad87189``)
+status word not held for the registered checksum terms      2,920 failed, 465 of them requests and stored rows, from the tagged IHL 15 frames without payload
+counter event outputs taken before the event register       1 failed, the event register check
+``handed_over`` set in FINISH only                           2,054,769 failed, the aborted chain of the lost port taken again every cycle until the cycle limit
+length comparison made with ``>=``                           the RTL assertion ``length compared before total_bound was written`` stopped the run
+loaded length comparison left out of the decision            249 failed, 35 of them requests, then the run stopped at the cycle limit
+TPID compared with its bytes swapped                         2,713 failed in events, requests, aborts and stored rows
 ==========================================================  ==========================================================================
 
 Resources and timing
 --------------------
 
-``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser.
+``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser, for seeds 1 and 2 side by side with one core each (``INGRESS_OOC_SEEDS``). The runs of the first table used one seed.
 
 ===========  =====  ===========  =====  =====  ========
 RTL          LUT4   Carry cells  FF     EBR    Fmax
@@ -203,5 +219,16 @@ RTL          LUT4   Carry cells  FF     EBR    Fmax
 ===========  =====  ===========  =====  =====  ========
 
 The first run of this flow reached 74.6 MHz, with the next-cell count computed from the word count through an adder and a divider in the allocation path. Counting cells at fixed word positions and tracking the IPv4 header with small counters brought it to 99.9 MHz and then to 148.3 MHz. Taking a status word without data in one cycle adds 46 LUT4, and the worst path of ``6584383`` runs from ``enabled`` through the take decision into ``row_data``, with 5.45 ns of routing in 7.47 ns. The quarter write interface of ``881956c`` brings the parser down to 434 LUT4 and 431 FF, because the outgoing register and the word assembly shrink from 256 and 224 bits to 64 and 32. Its worst path runs from ``allocated`` through ``alloc_first`` and the request and abort handshakes into the clear of the header fields, with 4.80 ns of routing in 6.74 ns. At ``ad87189`` the header fields are cleared at the next frame's first word and the checksum adder no longer waits for the take, and the worst path runs from the word count through the IPv4 start into the checksum halfword adder (6.05 ns, 3.97 ns of routing). The run of ``eabe0f4``, with the clear moved but not the adder, reached 151.6 MHz.
+
+In the whole design the parsers are placed far from the receive FIFOs, the lookup unit and the counter block, and four fifths of their worst paths is routing. Three changes make the long nets start or end at a register. The checksum halves are registered before the halfword adder, so that the word decode and the IPv4 position no longer feed the adder in the same cycle. The counter events leave from a register, and the frame ends from ``handed_over`` instead of from the lookup and refcount readies. The tag and length comparisons are made as a word is loaded, and the decision registers are loaded in every RECEIVE cycle, so that ``port_lost`` and ``word_held`` no longer reach them through the take.
+
+===================  =====  ===========  =====  =====  ============  ============
+RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 2
+===================  =====  ===========  =====  =====  ============  ============
+``ad87189``          477    78           432    0      162.8 MHz     155.2 MHz
+registered events    457    78           480    0      182.5 MHz     178.8 MHz
+===================  =====  ===========  =====  =====  ============  ============
+
+Before the change, the worst path of seed 1 runs from ``words`` through the IPv4 start into the halfword adder (6.14 ns, 3.95 ns of routing, 21 levels with the carry cells), and that of seed 2 from ``pair_valid`` through the status stall and the take into ``row_data`` (6.45 ns, 4.79 ns of routing). After it, the worst path of seed 1 runs from ``out_full`` through the take into the enable of ``group`` (5.48 ns, 4.18 ns of routing), and that of seed 2 through the 18-bit checksum fold into ``checksum_ok`` (5.59 ns, 3.11 ns of routing). The 48 more flip-flops are mostly the checksum terms and the event register.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.

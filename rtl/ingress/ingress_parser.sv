@@ -93,6 +93,23 @@ module ingress_parser
   always_ff @(posedge clock)
     if (word_ready) in_word <= word;
 
+  // Compare the tag and the frame length as the word is loaded, so that the decisions at the
+  // status word start from registers. The length result is only used for a status word after 15
+  // data words, long after total_bound was last written.
+  logic in_tag, length_over;
+  logic [16:0] total_bound;
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_status_t word_status;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word_status = word.data;
+
+  always_ff @(posedge clock)
+    if (word_ready) begin
+      in_tag <= word.data[15:0] == 16'h0081;
+      length_over <= total_bound > {6'd0, word_status.length};
+    end
+
   // frame progress
   word_count_t words;
   logic in_frame, enabled, frame_enabled, oversize;
@@ -107,10 +124,10 @@ module ingress_parser
   logic frame_storing;
 
   // A status word with no data word before it (a frame of up to four bytes or a bad burst) needs
-  // no FINISH. Its event is given in the next cycle, in which no other event can be due, so the
-  // parser keeps up with one such frame per cycle, faster than the 16 ns of the shortest of them.
-  logic take_short, short_valid;
-  logic [4:0] short_kind;
+  // no FINISH. Its event goes straight into the event register, which no other event can claim
+  // in that cycle, so the parser keeps up with one such frame per cycle, faster than the 16 ns of
+  // the shortest of them.
+  logic take_short;
 
   assign take_short = take_status && !in_frame;
 
@@ -147,15 +164,15 @@ module ingress_parser
   assign final_forward = final_candidate && !no_buffer;
   assign final_drop = !final_forward;
 
-  // Data word stalls: a completed quarter needs the outgoing register. A status word waits two
+  // Data word stalls: a completed quarter needs the outgoing register. A status word waits three
   // cycles after the last checksum input so that the registered checksum result is current.
-  logic checksum_changed, pair_valid;
+  logic checksum_changed, pair_valid, terms_valid;
 
   always_comb begin
     stall = 1'b0;
     if (in_data && position[0] && out_full && frame_storing && !oversize)
       stall = 1'b1;
-    if (in_status && (pair_valid || checksum_changed)) stall = 1'b1;
+    if (in_status && (terms_valid || pair_valid || checksum_changed)) stall = 1'b1;
   end
 
   // allocation, blocked while the outgoing quarter still needs the current cell
@@ -202,7 +219,6 @@ module ingress_parser
   logic [11:0] vid;
   logic [3:0] ihl;
   logic [15:0] total_length;
-  logic [16:0] total_bound;
   logic [7:0] ttl;
   logic [31:0] source, group;
   logic [22:0] mac_low;
@@ -214,7 +230,7 @@ module ingress_parser
   logic [2:0] ip_position;
   logic [3:0] header_left;
 
-  assign tag_here = {in_bytes[0], in_bytes[1]} == 16'h8100;
+  assign tag_here = in_tag;
   assign ip_start = (words == word_count_t'(3) && !tag_here) || (words == word_count_t'(4) && frame_tagged);
 
   logic include_low, include_high;
@@ -225,14 +241,22 @@ module ingress_parser
   assign include_high = in_frame && (ip_start || (header_open && header_left != '0));
   assign include_low = in_frame && !ip_start && header_open;
 
-  // Add the included halves, then accumulate a cycle later. The halves are chosen by the header
-  // position alone and only the valid waits for the take, so that the stall does not feed the adder.
+  // Register the included halves, add them a cycle later and accumulate a cycle after that. The
+  // halves are chosen by the header position alone and only the valid waits for the take, so that
+  // the stall does not feed the adder.
+  logic [15:0] low_term, high_term;
   logic [16:0] pair_sum;
 
   always_ff @(posedge clock) begin
-    pair_sum <= (include_low ? {1'b0, low_half} : 17'd0) + (include_high ? {1'b0, high_half} : 17'd0);
-    pair_valid <= take_data && (include_low || include_high);
-    if (reset) pair_valid <= 1'b0;
+    low_term <= include_low ? low_half : 16'd0;
+    high_term <= include_high ? high_half : 16'd0;
+    terms_valid <= take_data && (include_low || include_high);
+    pair_sum <= {1'b0, low_term} + {1'b0, high_term};
+    pair_valid <= terms_valid;
+    if (reset) begin
+      terms_valid <= 1'b0;
+      pair_valid <= 1'b0;
+    end
   end
 
   logic [16:0] checksum_fold;
@@ -271,13 +295,13 @@ module ingress_parser
     candidate = 1'b0;
     if (!type_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
     else if (!version_ok || ihl < 4'd5) parser_kind = COUNT_RX_HEADER_ERROR;
-    else if (total_length < {10'd0, ihl, 2'd0} || total_bound > {6'd0, status_length}) parser_kind = COUNT_RX_HEADER_ERROR;
+    else if (total_length < {10'd0, ihl, 2'd0} || length_over) parser_kind = COUNT_RX_HEADER_ERROR;
     else if (!checksum_ok) parser_kind = COUNT_RX_HEADER_ERROR;
     else if (!group_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
     else if (ttl < 8'd2) parser_kind = COUNT_RX_TTL_EXPIRED;
     else begin
       parser_kind = COUNT_RX_NO_BUFFER;
-      candidate = mac_good && frame_enabled;
+      candidate = mac_good && enabled;
     end
   end
 
@@ -286,43 +310,52 @@ module ingress_parser
   logic events_done, finish_done, abort_done, handed_over;
 
   logic [1:0] event_next;
+  logic event_valid;
+  logic [4:0] event_kind;
+  length_t event_amount;
 
   always_comb begin
-    count_valid = 1'b0;
-    count_kind = final_mac_kind;
-    count_amount = length_t'(1);
+    event_valid = 1'b0;
+    event_kind = final_mac_kind;
+    event_amount = length_t'(1);
     events_done = 1'b1;
     event_next = event_step;
     if (state == FINISH && final_enabled)
       case (event_step)
         2'd0: begin
-          count_valid = 1'b1;
+          event_valid = 1'b1;
           events_done = !final_good;
           event_next = final_good ? 2'd1 : 2'd3;
         end
         2'd1: begin
-          count_valid = 1'b1;
-          count_kind = COUNT_RX_BYTES;
-          count_amount = final_length;
+          event_valid = 1'b1;
+          event_kind = COUNT_RX_BYTES;
+          event_amount = final_length;
           events_done = final_forward && final_resolved;
           event_next = 2'd2;
         end
         2'd2: begin
-          count_valid = final_resolved && final_drop;
-          count_kind = final_candidate ? COUNT_RX_NO_BUFFER : final_parser_kind;
+          event_valid = final_resolved && final_drop;
+          event_kind = final_candidate ? COUNT_RX_NO_BUFFER : final_parser_kind;
           events_done = final_resolved;
           if (final_resolved) event_next = 2'd3;
         end
         default: ;
       endcase
-    if (short_valid) begin
-      count_valid = 1'b1;
-      count_kind = short_kind;
-    end
     if (abort_done && in_frame) begin
-      count_valid = 1'b1;
-      count_kind = COUNT_RX_ABORTED;
+      event_valid = 1'b1;
+      event_kind = COUNT_RX_ABORTED;
     end
+  end
+
+  // The counter block sits far from the parser, so every event leaves from a register, a cycle
+  // after it is decided. A short frame event needs RECEIVE and every other event FINISH or ABORT,
+  // so the two never meet.
+  always_ff @(posedge clock) begin
+    count_valid <= event_valid || (take_short && frame_enabled);
+    count_kind <= take_short ? mac_kind : event_kind;
+    count_amount <= take_short ? length_t'(1) : event_amount;
+    if (reset) count_valid <= 1'b0;
   end
 
   // lookup request and chain abort
@@ -346,11 +379,11 @@ module ingress_parser
     request_context.ip_length = total_length;
   end
 
+  // A frame ends only from handed_over, never in the cycle of the handshake, so that the lookup
+  // and refcount readies reach no register but handed_over.
   assign finish_done = state == FINISH && events_done && !out_full && !tail_pending &&
-                       (handed_over || (request_valid && request_ready) || (abort_valid && abort_ready) ||
-                        (final_drop && final_resolved && allocated == '0));
-  assign abort_done = state == ABORT && !alloc_valid && !out_full &&
-                      (allocated == '0 || handed_over || (abort_valid && abort_ready));
+                       (handed_over || (final_drop && final_resolved && allocated == '0));
+  assign abort_done = state == ABORT && !alloc_valid && !out_full && (allocated == '0 || handed_over);
 
   // main sequence
   always_ff @(posedge clock)
@@ -371,7 +404,6 @@ module ingress_parser
       final_enabled <= 1'b0;
       final_good <= 1'b0;
       final_candidate <= 1'b0;
-      short_valid <= 1'b0;
     end else begin
       checksum_changed <= pair_valid;
 
@@ -413,16 +445,11 @@ module ingress_parser
         end
       end
 
-      // event of a status word without data
-      short_valid <= take_short && frame_enabled;
-      short_kind <= mac_kind;
-
-      // status word of a frame with data
-      if (take_status && !take_short) begin
-        state <= FINISH;
+      // Load the decision in every RECEIVE cycle and keep it through FINISH, so that the take,
+      // and the port_lost and word_held inputs behind it, only move the state.
+      if (state == RECEIVE) begin
         event_step <= '0;
-        handed_over <= 1'b0;
-        final_enabled <= frame_enabled;
+        final_enabled <= enabled;
         final_good <= mac_good;
         final_candidate <= candidate;
         final_mac_kind <= mac_kind;
@@ -432,6 +459,12 @@ module ingress_parser
         tail_pending <= position != '0 && candidate;
         tail_quarter <= position[2:1];
       end
+
+      // status word of a frame with data
+      if (take_status && !take_short) state <= FINISH;
+
+      // request or abort taken
+      if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;
 
       // end of frame
       if (state == FINISH) begin
@@ -450,7 +483,6 @@ module ingress_parser
             row_data <= {in_word.data, half_word};
           end
         end
-        if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;
         if (finish_done) begin
           handed_over <= 1'b0;
           if (port_lost || word_held) state <= ABORT;
@@ -577,8 +609,10 @@ module ingress_parser
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: quarter behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
       assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
-      assert (!(short_valid && (state == FINISH || (state == ABORT && in_frame))))
-        else $error("ingress_parser: short frame event meets another event");
+      assert (!(take_short && event_valid)) else $error("ingress_parser: short frame event meets another event");
+      assert (!(take_status && in_frame && words >= word_count_t'(MINIMUM_WORDS) &&
+                length_over != (total_bound > {6'd0, status_length})))
+        else $error("ingress_parser: length compared before total_bound was written");
     end
 `endif
 

@@ -399,6 +399,7 @@ int main(int argc, char** argv) {
   dut->row_ready = 1;
 
   const uint64_t cycle_limit = 3'000'000;
+  uint64_t event_input_paths = 0;
   while (cycle < cycle_limit) {
     cycle++;
 
@@ -706,6 +707,17 @@ int main(int argc, char** argv) {
         options.ihl = 15;
         options.payload = 200;
         feed(make_frame("IHL 15", options, pvid));
+        // The last header halfword is in the last data word, so the status word can follow the
+        // last checksum input at once. It does so when the odd word 19 waits for its quarter and
+        // word 18 has left the checksum pipeline, which the random back-pressure gives now and then.
+        Recipe header_only = good;
+        header_only.tagged = true;
+        header_only.ihl = 15;
+        header_only.payload = 0;
+        for (int copy = 0; copy < 40; copy++)
+          feed(make_frame("tagged IHL 15 without payload", header_only, pvid));
+        header_only.bad_checksum = true;
+        feed(make_frame("tagged IHL 15 without payload, bad checksum", header_only, pvid));
         Recipe ihl4 = good;
         ihl4.ihl = 4;
         feed(make_frame("IHL 4", ihl4, pvid));
@@ -957,6 +969,32 @@ int main(int argc, char** argv) {
     dut->request_ready = chance(request_probability);
     dut->abort_ready = chance(abort_probability);
     dut->eval();
+
+    // Flip every input and check that the counter event does not move within the cycle.
+    {
+      bool valid = dut->count_valid;
+      unsigned kind = dut->count_kind, amount = dut->count_amount;
+      auto flip = [&] {
+        dut->port_enable ^= 1;
+        dut->pvid ^= 0xFFF;
+        dut->port_lost ^= 1;
+        dut->word_valid ^= 1;
+        dut->word ^= 0xFFFFFFFFFull;
+        dut->word_held ^= 1;
+        dut->row_ready ^= 1;
+        dut->alloc_ready ^= 1;
+        dut->alloc_cell ^= 0xFFF;
+        dut->alloc_empty ^= 1;
+        dut->request_ready ^= 1;
+        dut->abort_ready ^= 1;
+      };
+      flip();
+      dut->eval();
+      if (dut->count_valid != valid || (valid && (dut->count_kind != kind || dut->count_amount != amount)))
+        event_input_paths++;
+      flip();
+      dut->eval();
+    }
   }
 
   // check that every frame was forwarded or, when it took cells, aborted
@@ -973,6 +1011,10 @@ int main(int argc, char** argv) {
               frames.size(), forwarded, aborted, refused, max_chain, quarters);
   std::printf("ingress_tb: %u frames with 1 to 14 data words, %u aborted\n", faults, fault_aborts);
   check(phase == 11, "every phase finished within the cycle limit");
+  if (event_input_paths != 0)
+    std::printf("ingress_tb: counter event moved with an input in %llu cycles\n",
+                (unsigned long long)event_input_paths);
+  check(event_input_paths == 0, "counter events given from a register");
   check(unfinished == 0, "every frame requested or its cells aborted");
   check(faults >= 9 && fault_aborts == faults, "every frame with 1 to 14 data words aborted");
   check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");

@@ -32,15 +32,26 @@ lint-ingress:
 	iverilog -g2012 -o /dev/null $(INGRESS_RTL)
 	yosys -q -p "read_slang $(INGRESS_RTL) --top ingress_parser"
 
-# out-of-context timing, run outside CI
-ooc-ingress:
+# out-of-context timing at 120 MHz, one core for each seed, run outside CI
+INGRESS_OOC_SEEDS ?= 1 2
+
+ooc-ingress: $(foreach seed,$(INGRESS_OOC_SEEDS),$(INGRESS_OOC)/seed$(seed)/ingress_parser.report.json)
+
+$(INGRESS_OOC)/ingress_parser.json: $(INGRESS_RTL)
 	@mkdir -p $(INGRESS_OOC)
 	@echo "ooc-ingress: synthesis"
 	yosys -q -l $(INGRESS_OOC)/ingress_parser.synth.log -p "read_slang -D SYNTHESIS $(INGRESS_RTL) --top ingress_parser; \
-	  synth_ecp5 -nowidelut -top ingress_parser -json $(INGRESS_OOC)/ingress_parser.json; \
+	  synth_ecp5 -nowidelut -top ingress_parser -json $@; \
 	  tee -o $(INGRESS_OOC)/ingress_parser.stat.txt stat"
-	@echo "ooc-ingress: place and route"
+
+# place and route each seed in its own folder, so that make -j2 runs the seeds side by side
+define INGRESS_OOC_SEED_RULE
+$(INGRESS_OOC)/seed$(1)/ingress_parser.report.json: $(INGRESS_OOC)/ingress_parser.json
+	@mkdir -p $$(dir $$@)
+	@echo "ooc-ingress: place and route, seed $(1)"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 \
-	  --json $(INGRESS_OOC)/ingress_parser.json --report $(INGRESS_OOC)/ingress_parser.report.json \
-	  --log $(INGRESS_OOC)/ingress_parser.pnr.log -q
-	@grep -E "Max frequency" $(INGRESS_OOC)/ingress_parser.pnr.log | tail -2
+	  --seed $(1) --threads 1 --json $$< --report $$@ --log $$(dir $$@)ingress_parser.pnr.log -q
+	@grep -E 'Max frequency' $$(dir $$@)ingress_parser.pnr.log | tail -n 1
+endef
+
+$(foreach seed,$(INGRESS_OOC_SEEDS),$(eval $(call INGRESS_OOC_SEED_RULE,$(seed))))
