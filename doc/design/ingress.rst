@@ -163,7 +163,7 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL with the registered counter events, whose bench also flips every input after the edge and checks the event outputs.
+Every seed from 1 to 6 passes on the RTL of ``d644a09``, whose bench also flips every input after the edge and checks the event outputs.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
@@ -226,7 +226,7 @@ In the whole design the parsers are placed far from the receive FIFOs, the looku
 RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 2
 ===================  =====  ===========  =====  =====  ============  ============
 ``ad87189``          477    78           432    0      162.8 MHz     155.2 MHz
-registered events    457    78           480    0      182.5 MHz     178.8 MHz
+``d644a09``          457    78           480    0      182.5 MHz     178.8 MHz
 ===================  =====  ===========  =====  =====  ============  ============
 
 Before the change, the worst path of seed 1 runs from ``words`` through the IPv4 start into the halfword adder (6.14 ns, 3.95 ns of routing, 21 levels with the carry cells), and that of seed 2 from ``pair_valid`` through the status stall and the take into ``row_data`` (6.45 ns, 4.79 ns of routing). After it, the worst path of seed 1 runs from ``out_full`` through the take into the enable of ``group`` (5.48 ns, 4.18 ns of routing), and that of seed 2 through the 18-bit checksum fold into ``checksum_ok`` (5.59 ns, 3.11 ns of routing). The 48 more flip-flops are mostly the checksum terms and the event register.
