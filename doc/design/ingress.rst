@@ -35,7 +35,7 @@ Port                               Direction  Meaning
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle. ``count_valid``, ``count_kind`` and ``count_amount`` are driven straight from flip-flops, because the counter block is placed far from the parsers and takes each event in the cycle that it is shown.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle. ``count_valid``, ``count_kind`` and ``count_amount`` are driven straight from flip-flops, because the counter block is placed far from the parsers and takes each event in the cycle that it is shown. ``abort_valid`` is a flip-flop too, because ``abort_ready`` comes back from the arbiter of the refcount manager in the same cycle.
 
 Operation
 ---------
@@ -75,15 +75,15 @@ Cycle   Step
 ======  ===========================================================================================
 t       the status word is taken into the input register
 t + 1   the frame is decided, and the decision registered
-t + 2   ``request_valid`` or ``abort_valid`` rises, and the first counter event is decided
-t + 3   the first counter event is shown, and ``RX_BYTES`` of a good frame decided
+t + 2   ``request_valid`` rises, or the abort of a dropped frame is decided, and the first counter event is decided
+t + 3   ``abort_valid`` rises, the first counter event is shown, and ``RX_BYTES`` of a good frame decided
 t + 4   ``RX_BYTES`` is shown
 t + 5   the drop reason, if any, is shown
 ======  ===========================================================================================
 
 The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The decision registers are loaded in every RECEIVE cycle and kept through FINISH, so that the take, and the ``port_lost`` and ``word_held`` inputs behind it, only move the state.
 
-The parser reads the next frame in the cycle after the request or abort has been taken, once every quarter of the last row has been handed to the cell buffer and the events are decided. The frame ends from the registered ``handed_over`` flag, so that ``request_ready`` and ``abort_ready`` reach no other register. A good frame loses no cycle by this, because its ``RX_BYTES`` is decided at t + 3 at the earliest. A frame with a MAC error and cells of its own takes one cycle more when its abort is taken at once, and a chain aborted after a lost port or a FIFO reset gives ``RX_ABORTED`` one cycle later.
+The parser reads the next frame in the cycle after the request or abort has been taken, once every quarter of the last row has been handed to the cell buffer and the events are decided. The frame ends from the registered ``handed_over`` flag, so that ``request_ready`` and ``abort_ready`` reach no other register. A forwarded frame loses no cycle by this, because its ``RX_BYTES`` is decided at t + 3 at the earliest, and neither does a good frame that the parser drops, whose drop reason is decided at t + 4. A frame with a MAC error and cells of its own ends at t + 4 at the earliest, two cycles later than if the abort were offered and ended in the cycle of its decision. A chain aborted after a lost port or a FIFO reset gives ``RX_ABORTED`` two cycles later for the same reason. Aborts are not on the latency path, and a dropped frame is still handed to the walker well within the bound of the specification (section Buffer reserve). The abort condition stays true until its handshake, because no cell, quarter or state change can come first in FINISH or ABORT, and the RTL asserts that ``abort_valid`` is never high without it.
 
 The counter events reach the counters one cycle later than the decisions. This is safe because the counters have no effect on any frame, a host read of a counter takes many more cycles than one, and the order of the events and the rule of one per cycle are kept.
 
@@ -138,7 +138,7 @@ The bench also plays the free list, the cell buffer, the lookup unit and the abo
 Check               Rule
 ==================  ==============================================================================================
 events, requests    every counter event in order with its amount, and every request context
-event register      with every input flipped after the edge, the counter event outputs do not change
+input paths         with every input flipped after the edge, the counter event outputs and ``row_valid``, ``request_valid`` and ``abort_valid`` do not change
 quarter order       each new offer is the next quarter of its frame in word order, for a cell already given
 offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
 stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
@@ -163,17 +163,17 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL of ``d644a09``, whose bench also flips every input after the edge and checks the event outputs.
+Every seed from 1 to 6 passes on the RTL with the registered abort, whose bench also flips every input after the edge and checks the event outputs and the offers.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
-1     1,234   485        227      12       24,316    18, all aborted       95,039  0
-2     1,234   468        246      12       23,643    20, all aborted       92,572  0
-3     1,234   468        247      12       24,083    22, all aborted       94,311  0
-4     1,234   474        244      12       24,003    18, all aborted       93,891  0
-5     1,234   476        236      12       23,230    21, all aborted       90,990  0
-6     1,234   459        256      12       22,447    22, all aborted       88,327  0
+1     1,234   475        241      12       24,969    21, all aborted       97,354  0
+2     1,234   464        250      12       24,002    23, all aborted       93,908  0
+3     1,234   470        245      12       22,707    20, all aborted       89,106  0
+4     1,234   469        246      12       23,674    19, all aborted       92,697  0
+5     1,234   474        239      12       23,074    24, all aborted       90,573  0
+6     1,234   463        250      12       22,087    22, all aborted       86,900  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
@@ -196,6 +196,7 @@ header fields left from the last frame at a first word      2,424 failed, 384 of
 checksum pair valid without a take                          232 failed (``0a814c2``)
 frame finished with its outgoing quarter still full         the RTL assertion ``quarter held outside a frame`` stopped the run (``eabe0f4``)
 abort taken before the buffer granted the last quarter      90 failed, all of them abort (``ad87189``)
+abort offer kept for one cycle after its handshake           the RTL assertion ``abort offered after its condition fell`` stopped the run
 status word not held for the registered checksum terms      2,920 failed, 465 of them requests and stored rows, from the tagged IHL 15 frames without payload
 counter event outputs taken before the event register       1 failed, the event register check
 ``handed_over`` set in FINISH only                           2,054,769 failed, the aborted chain of the lost port taken again every cycle until the cycle limit
@@ -227,8 +228,11 @@ RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 
 ===================  =====  ===========  =====  =====  ============  ============
 ``ad87189``          477    78           432    0      162.8 MHz     155.2 MHz
 ``d644a09``          457    78           480    0      182.5 MHz     178.8 MHz
+registered abort     465    78           481    0      182.0 MHz     181.0 MHz
 ===================  =====  ===========  =====  =====  ============  ============
 
 Before the change, the worst path of seed 1 runs from ``words`` through the IPv4 start into the halfword adder (6.14 ns, 3.95 ns of routing, 21 levels with the carry cells), and that of seed 2 from ``pair_valid`` through the status stall and the take into ``row_data`` (6.45 ns, 4.79 ns of routing). After it, the worst path of seed 1 runs from ``out_full`` through the take into the enable of ``group`` (5.48 ns, 4.18 ns of routing), and that of seed 2 through the 18-bit checksum fold into ``checksum_ok`` (5.59 ns, 3.11 ns of routing). The 48 more flip-flops are mostly the checksum terms and the event register.
+
+In the whole design, seed 1 of ``d644a09`` no longer shows any of those parser paths among its 40 worst core endpoints, although ``core_clk`` reaches only 73.1 MHz there, limited by the host register read (13.91 ns). Its worst parser path is instead the abort round trip, from ``allocated`` through the abort condition to the refcount manager and back through ``abort_ready`` into ``handed_over`` (13.85 ns, 12.15 ns of routing, 6 levels). Seed 2 reaches 77.3 MHz, and the same round trip gives its worst parser endpoints (12.53 ns into ``abort_ready``, 12.30 ns into ``handed_over``). Offering the abort from a register takes the parser's condition out of that path. Out of context, the worst path of both seeds then runs from ``allocated`` through the end of the frame into ``state`` (5.50 and 5.53 ns).
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.

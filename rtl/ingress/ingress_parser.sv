@@ -361,8 +361,17 @@ module ingress_parser
   // lookup request and chain abort
   assign request_valid = state == FINISH && final_forward && final_resolved && !handed_over;
 
-  assign abort_valid = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
+  logic abort_offer;
+
+  assign abort_offer = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
                        !alloc_valid && !out_full && !quarter_pending && allocated != '0 && !handed_over;
+
+  // Offer the abort from a register, a cycle after its condition holds, so that the round trip
+  // through the refcount manager's arbiter starts at a flip-flop. The condition stays true until
+  // the handshake, because no cell, quarter or state change can come in FINISH or ABORT first.
+  always_ff @(posedge clock)
+    if (reset) abort_valid <= 1'b0;
+    else abort_valid <= abort_offer && !(abort_valid && abort_ready);
   assign abort_head = head;
   assign abort_cells = allocated;
 
@@ -609,6 +618,7 @@ module ingress_parser
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: quarter behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
       assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
+      assert (!abort_valid || abort_offer) else $error("ingress_parser: abort offered after its condition fell");
       assert (!(take_short && event_valid)) else $error("ingress_parser: short frame event meets another event");
       assert (!(take_status && in_frame && words >= word_count_t'(MINIMUM_WORDS) &&
                 length_over != (total_bound > {6'd0, status_length})))

@@ -399,7 +399,7 @@ int main(int argc, char** argv) {
   dut->row_ready = 1;
 
   const uint64_t cycle_limit = 3'000'000;
-  uint64_t event_input_paths = 0;
+  uint64_t event_input_paths = 0, offer_input_paths = 0;
   while (cycle < cycle_limit) {
     cycle++;
 
@@ -970,8 +970,10 @@ int main(int argc, char** argv) {
     dut->abort_ready = chance(abort_probability);
     dut->eval();
 
-    // Flip every input and check that the counter event does not move within the cycle.
+    // Flip every input and check that the offers and the counter event do not move within the
+    // cycle.
     {
+      unsigned offers = dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2;
       bool valid = dut->count_valid;
       unsigned kind = dut->count_kind, amount = dut->count_amount;
       auto flip = [&] {
@@ -992,6 +994,7 @@ int main(int argc, char** argv) {
       dut->eval();
       if (dut->count_valid != valid || (valid && (dut->count_kind != kind || dut->count_amount != amount)))
         event_input_paths++;
+      if ((dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2) != offers) offer_input_paths++;
       flip();
       dut->eval();
     }
@@ -1015,6 +1018,9 @@ int main(int argc, char** argv) {
     std::printf("ingress_tb: counter event moved with an input in %llu cycles\n",
                 (unsigned long long)event_input_paths);
   check(event_input_paths == 0, "counter events given from a register");
+  if (offer_input_paths != 0)
+    std::printf("ingress_tb: an offer moved with an input in %llu cycles\n", (unsigned long long)offer_input_paths);
+  check(offer_input_paths == 0, "row, request and abort offers given from registers");
   check(unfinished == 0, "every frame requested or its cells aborted");
   check(faults >= 9 && fault_aborts == faults, "every frame with 1 to 14 data words aborted");
   check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");
