@@ -163,7 +163,7 @@ full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with e
 shortest events           400 status words without data (runts of 0 to 4 bytes, receive errors, overflows) at no more than 1.44 cycles each
 ========================  ==================================================================================
 
-Every seed from 1 to 6 passes on the RTL with the registered abort, whose bench also flips every input after the edge and checks the event outputs and the offers.
+Every seed from 1 to 6 passes on the RTL of ``21907f0``, whose bench also flips every input after the edge and checks the event outputs and the offers.
 
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
@@ -178,7 +178,7 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
 
-Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught.
+Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught. The last seven were planted in ``21907f0``.
 
 ==========================================================  ==========================================================================
 Fault                                                       Result
@@ -197,12 +197,12 @@ checksum pair valid without a take                          232 failed (``0a814c
 frame finished with its outgoing quarter still full         the RTL assertion ``quarter held outside a frame`` stopped the run (``eabe0f4``)
 abort taken before the buffer granted the last quarter      90 failed, all of them abort (``ad87189``)
 abort offer kept for one cycle after its handshake           the RTL assertion ``abort offered after its condition fell`` stopped the run
-status word not held for the registered checksum terms      2,920 failed, 465 of them requests and stored rows, from the tagged IHL 15 frames without payload
+status word not held for the registered checksum terms      1,975 failed, 453 of them requests and stored rows, from the tagged IHL 15 frames without payload
 counter event outputs taken before the event register       1 failed, the event register check
-``handed_over`` set in FINISH only                           2,054,769 failed, the aborted chain of the lost port taken again every cycle until the cycle limit
+``handed_over`` set in FINISH only                           1,208,265 failed, the aborted chain of the lost port offered again after every handshake until the cycle limit
 length comparison made with ``>=``                           the RTL assertion ``length compared before total_bound was written`` stopped the run
 loaded length comparison left out of the decision            249 failed, 35 of them requests, then the run stopped at the cycle limit
-TPID compared with its bytes swapped                         2,713 failed in events, requests, aborts and stored rows
+TPID compared with its bytes swapped                         2,692 failed in events, requests, aborts and stored rows
 ==========================================================  ==========================================================================
 
 Resources and timing
@@ -228,7 +228,7 @@ RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 
 ===================  =====  ===========  =====  =====  ============  ============
 ``ad87189``          477    78           432    0      162.8 MHz     155.2 MHz
 ``d644a09``          457    78           480    0      182.5 MHz     178.8 MHz
-registered abort     465    78           481    0      182.0 MHz     181.0 MHz
+``21907f0``          465    78           481    0      182.0 MHz     181.0 MHz
 ===================  =====  ===========  =====  =====  ============  ============
 
 Before the change, the worst path of seed 1 runs from ``words`` through the IPv4 start into the halfword adder (6.14 ns, 3.95 ns of routing, 21 levels with the carry cells), and that of seed 2 from ``pair_valid`` through the status stall and the take into ``row_data`` (6.45 ns, 4.79 ns of routing). After it, the worst path of seed 1 runs from ``out_full`` through the take into the enable of ``group`` (5.48 ns, 4.18 ns of routing), and that of seed 2 through the 18-bit checksum fold into ``checksum_ok`` (5.59 ns, 3.11 ns of routing). The 48 more flip-flops are mostly the checksum terms and the event register.
