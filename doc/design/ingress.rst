@@ -83,7 +83,7 @@ t + 5   the drop reason, if any, is shown
 
 The request leaves two cycles after the status word, as the specification's latency table requires, when the last cell was granted in the cycle after it was requested. The decision registers are loaded in every RECEIVE cycle and kept through FINISH, so that the take, and the ``port_lost`` and ``word_held`` inputs behind it, only move the state.
 
-The parser reads the next frame in the cycle after the request or abort has been taken, once every quarter of the last row has been handed to the cell buffer and the events are decided. The frame ends from the registered ``handed_over`` flag, so that ``request_ready`` and ``abort_ready`` reach no other register. A forwarded frame loses no cycle by this, because its ``RX_BYTES`` is decided at t + 3 at the earliest, and neither does a good frame that the parser drops, whose drop reason is decided at t + 4. A frame with a MAC error and cells of its own ends at t + 4 at the earliest, two cycles later than if the abort were offered and ended in the cycle of its decision. A chain aborted after a lost port or a FIFO reset gives ``RX_ABORTED`` two cycles later for the same reason. Aborts are not on the latency path, and a dropped frame is still handed to the walker well within the bound of the specification (section Buffer reserve). The abort condition stays true until its handshake, because no cell, quarter or state change can come first in FINISH or ABORT, and the RTL asserts that ``abort_valid`` is never high without it.
+The parser reads the next frame in the cycle after the request or abort has been taken, once every quarter of the last row has been handed to the cell buffer and the events are decided. The frame ends from the registered ``handed_over`` flag, so that ``request_ready`` and ``abort_ready`` reach no register but ``handed_over`` and ``abort_valid``. A forwarded frame loses no cycle by this, because its ``RX_BYTES`` is decided at t + 3 at the earliest, and neither does a good frame that the parser drops, whose drop reason is decided at t + 4. A frame with a MAC error and cells of its own ends at t + 4 at the earliest, two cycles later than if the abort were offered and ended in the cycle of its decision. A chain aborted after a lost port or a FIFO reset gives ``RX_ABORTED`` two cycles later for the same reason. Aborts are not on the latency path, and a dropped frame is still handed to the walker well within the bound of the specification (section Buffer reserve). The abort condition stays true until its handshake, because no cell, quarter or state change can come first in FINISH or ABORT, and the RTL asserts that ``abort_valid`` is never high without it.
 
 The counter events reach the counters one cycle later than the decisions. This is safe because the counters have no effect on any frame, a host read of a counter takes many more cycles than one, and the order of the events and the rule of one per cycle are kept.
 

@@ -389,7 +389,7 @@ module ingress_parser
   end
 
   // A frame ends only from handed_over, never in the cycle of the handshake, so that the lookup
-  // and refcount readies reach no register but handed_over.
+  // and refcount readies reach no register but handed_over and abort_valid.
   assign finish_done = state == FINISH && events_done && !out_full && !tail_pending &&
                        (handed_over || (final_drop && final_resolved && allocated == '0));
   assign abort_done = state == ABORT && !alloc_valid && !out_full && (allocated == '0 || handed_over);
