@@ -143,7 +143,7 @@ a+7 to a+10            legs of groups 0 to 3 found, one group per cycle
 a+8 to a+11            each block of eight legs selects its survivors for the group's slots
 a+9 to a+12            the four blocks ORed into groups 0 to 3
 a+10 to a+13           slots of each group sorted by port and ranked within the port
-a+11 to a+14           legs of each port packed in slot order
+a+11 to a+14           legs of each port packed in slot order, each port's fit of the group prepared
 a+12 to a+15           admission against the charge
 a+13 to a+16           bundle words at ``queue_word``, ``queue_mark`` with the last group
 a+14 to a+17           dropped slots counted in their banks
@@ -177,6 +177,14 @@ Admission
 ---------
 
 The group's slots are sorted by port. The word for a port holds the port's slots in slot order, and the copies admitted are the first ``n`` of the ``w`` offered, with ``n`` the largest number not above ``w`` for which ``charge + n·cells ≤ 320``. A port with ``queue_flushing`` set admits none. Each admitted copy adds ``cells`` to the charge, and a word with no admitted copy is not written. Legs from position ``copies`` upward are zero, as are the reserved bits.
+
+The fit of a group is decided in the cycle before its admission, so the loop through the charge holds one compare or one add and a pick, and no compare follows an add. In that cycle the previous group is being admitted. The unit knows the charge and the return that lands in that cycle, but not yet how many copies the previous group admits. Each port therefore compares its charge with sixteen bounds, one for each total ``s`` of 1 to 16 copies of the two groups together:
+
+``charge < 320 + 1 + return − s·cells``
+
+The return is added to the bound a cycle earlier, and the bound is clamped to 0 to 511, which changes no outcome because the charge never exceeds 320. When the previous group admits ``n`` copies, the next group's fit for ``k`` copies is the result for ``s = n + k``. The results fall as ``s`` rises, so this shift is an AND over the admitted counts, and together with the offered count it gives a registered fit for each count of the next group. The admission itself then only finds the largest count that is offered and fits.
+
+The two groups must belong to one packet, because ``s·cells`` stands for both. The groups of a packet come in consecutive cycles and a free cycle comes before the next packet, so this holds. The bounds also use the cells of the header one cycle before its first group, which the compaction presents that early. Assertions in ``fanout_admission`` check both conditions, check every registered fit against the plain compare with the charge, and check that no admission takes the charge over 320. The admission cycle and every latency in this section are the same as with the plain compare.
 
 The charge comes back on ``charge_return``, which the refcount manager drives, because the charge of the copy that frees a chain is held until the walker has returned the chain's last cell (Specification, section Buffer reserve). A return presented in cycle r lowers ``port_charge`` from cycle r + 3. An admission decided in cycle r + 3, whose word appears in r + 4, is the first to see it. A return and an admission on one port in one cycle are both applied. The testbench checks these latencies exactly, with returns delayed at random after their releases.
 
@@ -275,18 +283,17 @@ The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and rou
 ========================  ==========  ====================================================
 Resource                  Used        Note
 ========================  ==========  ====================================================
-LUT4                      15,982      yosys ``stat``, of which about 8,900 in the lanes
-CCU2C (carry pairs)       2,035       yosys ``stat``
-TRELLIS_COMB              21,650      nextpnr, LUT4 and carry halves together
-TRELLIS_FF                14,087
+LUT4                      16,438      yosys ``stat``, of which about 8,900 in the lanes
+CCU2C (carry pairs)       3,059       yosys ``stat``
+TRELLIS_COMB              24,970      nextpnr, LUT4 and carry halves together
+TRELLIS_FF                15,338
 DP16KD                    40          32 in the lanes, 8 in the drop banks
 MULT18X18D, LUT RAM       0, 0
 ========================  ==========  ====================================================
 
-The lanes take 16 x 558 LUT4 (8,928, from a yosys run of ``leg_lane`` alone), about the 8,800 LUTs that the product requirements give them. Compaction (2,108 LUT4), admission (3,866 LUT4 and 1,019 carry pairs) and the drop banks, folds and ADMIT queue (about 800 LUT4) come to about 6,800 against the 2,500 given for compaction and the copy scheduler. Most of that is the packing of each port's legs into slot order, which ``bundle_t`` requires, and the nine candidate charges per port that keep the charge loop short.
+The lanes take 16 x 558 LUT4 (8,928, from a yosys run of ``leg_lane`` alone), about the 8,800 LUTs that the product requirements give them. Compaction (2,108 LUT4), admission (4,306 LUT4, 2,043 carry pairs and 3,995 flip-flops) and the drop banks, folds and ADMIT queue (about 800 LUT4) come to about 7,200 against the 2,500 given for compaction and the copy scheduler. Most of that is the packing of each port's legs into slot order, which ``bundle_t`` requires, and the nine candidate charges and sixteen bounds per port that keep the charge loop short. The bounds added 1,024 carry pairs, 440 LUT4 and 1,251 flip-flops to the admission.
 
-The resources above and the table below are those of the RTL of ``271ca76``, with the group select in
-two levels and one fold turn signal, placed and routed with four seeds.
+The resources above are those of the current RTL, in which the fit of each group is decided a cycle early (section Admission). The table below is that of the RTL of ``271ca76``, with the group select in two levels and one fold turn signal, placed and routed with four seeds.
 
 =====  ============  =====================================================
 Seed   Fmax (MHz)    Critical path
@@ -300,7 +307,18 @@ Seed   Fmax (MHz)    Critical path
 Every seed meets 120 MHz, and the slowest leaves 1.2 % above it, all four through the charge loop of
 the admission. Routing takes 5.1 to 6.4 ns of each critical path. The copies of the packet facts in the sixteen lanes are identical, so yosys merges them into one set of registers.
 
-The unit reached this in eight runs of seed 1 (seeds 1 to 4 from run 6), each fixing the critical path of the run before:
+In the whole device the same loop took 11.5 to 12.3 ns with 9 to 17 logic levels, against the 11.11 ns of ``core_clock``. Runs 9 to 11 below moved the limit compare out of it. With the current RTL, seeds 1 and 2 give these results:
+
+=====  ============  =====================================================
+Seed   Fmax (MHz)    Critical path
+=====  ============  =====================================================
+1      137.32        a lane's record to its counter field
+2      131.94        the group slots to a port's offered counts
+=====  ============  =====================================================
+
+Neither critical path passes through the charge. Seeds 3 and 4 were not run for this RTL.
+
+The unit reached this in eleven runs of seed 1 (seeds 1 to 4 from run 6, seeds 1 and 2 from run 9), each fixing the critical path of the run before:
 
 ===  ==========================================================  ======================  ===================================================
 Run  Change                                                      Fmax (MHz)              Critical path found
@@ -316,12 +334,18 @@ Run  Change                                                      Fmax (MHz)     
                                                                  134.5
 8    counter writes from a register, ADMIT from flip-flops,      126.4, 130.6, 128.3,    none below 120 MHz
      ``charge_return`` input                                     130.1
+9    RTL of ``271ca76``, the charge loop that misses             122.59, 121.48          a port's charge through its limit compare, pick and
+     ``core_clock`` in the whole device                                                  add
+10   fit decided a cycle early against sixteen signed bounds     124.27, 127.10          a port's charge through the signed compare and a
+                                                                                         six-level pick into the next fit
+11   bounds clamped for an unsigned compare, fit shifted by an   137.32, 131.94          a lane's record to its counter field (seed 1), the
+     AND over the admitted counts                                                        group slots to the offered counts (seed 2)
 ===  ==========================================================  ======================  ===================================================
 
 Verification
 ------------
 
-``make -f tb/unit/fanout/unit.mk unit-fanout`` builds the Verilator testbench ``tb/unit/fanout/fanout_tb.cpp`` into ``build/unit/fanout`` and runs it. The testbench keeps its own model of the records, rules, slots, charges, epochs and counters, and checks every bundle word, every mark, every ADMIT, ``port_charge``, ``epoch_outstanding``, ``epoch_drained``, ``active_epoch`` and every fold result against it, cycle by cycle. It plays the refcount manager and the egress readers and flushes, with random delays. Each test ends with a drain, after which every charge and epoch count must be zero and a fold of every counter must equal the model's count exactly.
+``make -f tb/unit/fanout/unit.mk unit-fanout`` builds the Verilator testbench ``tb/unit/fanout/fanout_tb.cpp`` into ``build/unit/fanout`` and runs it. The testbench keeps its own model of the records, rules, slots, charges, epochs and counters, and checks every bundle word, every mark, every ADMIT, ``port_charge``, ``epoch_outstanding``, ``epoch_drained``, ``active_epoch`` and every fold result against it, cycle by cycle. It plays the refcount manager and the egress readers and flushes, with random delays. Each test ends with a drain, after which every charge and epoch count must be zero and a fold of every counter must equal the model's count exactly. Apart from the exact count, every written word is also checked on its own against the limit, so a copy admitted over 320 cells is reported as such.
 
 ======================  ====================================================================
 Test                    Stimulus

@@ -64,7 +64,7 @@ module fanout_admission
   slot_t [GROUP_SLOTS-1:0] classified_slots;
   logic [GROUP_SLOTS-1:0][2:0] classified_rank;
   logic [PORTS-1:0][GROUP_SLOTS-1:0] classified_member;
-  logic [PORTS-1:0][3:0] classified_wanted;
+  logic [PORTS-1:0][GROUP_SLOTS:1] classified_offered;
   logic [GROUP_SLOTS:1][8:0] classified_multiple;
 
   always_ff @(posedge clock)
@@ -89,15 +89,42 @@ module fanout_admission
 
   for (genvar port = 0; port < PORTS; port++) begin : classify
     logic [GROUP_SLOTS-1:0] member;
+    logic [3:0] wanted;
 
     for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : members
       assign member[slot] = group_slots[slot].valid && group_slots[slot].port == port_t'(port);
     end
 
-    always_ff @(posedge clock) begin
+    assign wanted = count_ones(member);
+
+    always_ff @(posedge clock)
       classified_member[port] <= member;
-      classified_wanted[port] <= count_ones(member);
+
+    for (genvar copies = 1; copies <= GROUP_SLOTS; copies++) begin : offers
+      always_ff @(posedge clock)
+        if (reset) classified_offered[port][copies] <= 1'b0;
+        else classified_offered[port][copies] <= group_valid && wanted >= 4'(copies);
     end
+  end
+
+  // Room for the charge before 1 to 16 copies of the packet, one above the highest charge that
+  // fits. It is taken from the header of the cycle before, which is in place one cycle ahead of
+  // the first group.
+  localparam int PAIR_COPIES = 2 * GROUP_SLOTS;
+
+  logic [PAIR_COPIES:1][10:0] room;
+
+  for (genvar copies = 1; copies <= PAIR_COPIES; copies++) begin : rooms
+    logic [8:0] product;
+
+    if (copies == PAIR_COPIES) begin : sixteen
+      assign product = 9'(group_header.cells) << 4;
+    end else begin : fewer
+      assign product = times(group_header.cells, 4'(copies));
+    end
+
+    always_ff @(posedge clock)
+      room[copies] <= 11'(LIMIT) + 11'd1 - 11'(product);
   end
 
   // pack the legs of each port in slot order
@@ -171,19 +198,21 @@ module fanout_admission
   end
 
   // Admit while the charge stays within the limit. The next group may go to the same port, so
-  // the loop through the charge holds only a compare and an add side by side, a one-hot pick
-  // and an AND-OR. Every other term is prepared a cycle ahead.
+  // its fit is decided a cycle early for every count that this group can admit, and the loop
+  // through the charge holds only one compare or add and a one-hot pick.
   logic [PORTS-1:0][GROUP_SLOTS:1] taken;
   logic [PORTS-1:0][3:0] admitted;
 
   for (genvar port = 0; port < PORTS; port++) begin : admit
-    logic [GROUP_SLOTS:1][8:0] room;
     logic [GROUP_SLOTS:0][9:0] change;
-    logic [GROUP_SLOTS:1] offered;
+    logic [PAIR_COPIES:1][8:0] bound;
+    logic [PAIR_COPIES:1] below;
+    logic [GROUP_SLOTS:1] eligible;
     logic [GROUP_SLOTS+1:1] allowed;
     logic [GROUP_SLOTS:0] last;
     logic [GROUP_SLOTS:0][9:0] candidate;
     logic [9:0] selected_charge;
+    logic [GROUP_SLOTS:1] selected_fit;
     logic [3:0] selected_count;
 
     // net change of the charge for each number of copies of the next group
@@ -191,16 +220,31 @@ module fanout_admission
       change[0] <= -10'(held_cells[port]);
 
     for (genvar copies = 1; copies <= GROUP_SLOTS; copies++) begin : prepared
-      always_ff @(posedge clock) begin
+      always_ff @(posedge clock)
         change[copies] <= 10'(classified_multiple[copies]) - 10'(held_cells[port]);
-        room[copies] <= LIMIT - classified_multiple[copies];
-        offered[copies] <= classified_valid && classified_wanted[port] >= 4'(copies);
-      end
     end
 
-    // fit and new charge for every number of copies
+    // Bound the charge for copies of this group and the next one together. The return that
+    // lands with this group is added here, so the compare below needs no subtract. The two
+    // groups always belong to one packet, because a packet's groups are consecutive and a
+    // free cycle comes before the next packet. The bound is clamped to 9 bits, which keeps the
+    // compare unsigned and changes no outcome, because the charge never exceeds the limit.
+    for (genvar copies = 1; copies <= PAIR_COPIES; copies++) begin : bounds
+      logic [10:0] sum;
+
+      assign sum = room[copies] + 11'(held_cells[port]);
+
+      always_ff @(posedge clock)
+        if (sum[10]) bound[copies] <= '0;
+        else if (sum[9]) bound[copies] <= '1;
+        else bound[copies] <= sum[8:0];
+
+      assign below[copies] = port_charge[port] < bound[copies];
+    end
+
+    // fit of this group from the cycle before
     for (genvar copies = 1; copies <= GROUP_SLOTS; copies++) begin : fits
-      assign allowed[copies] = offered[copies] && !queue_flushing[port] && port_charge[port] <= room[copies];
+      assign allowed[copies] = eligible[copies] && !queue_flushing[port];
     end
     assign allowed[GROUP_SLOTS+1] = 1'b0;
 
@@ -213,6 +257,7 @@ module fanout_admission
       assign candidate[copies] = 10'(port_charge[port]) + change[copies];
     end
 
+    // pick the new charge by the admitted count
     always_comb begin
       selected_charge = '0;
       selected_count = '0;
@@ -223,6 +268,16 @@ module fanout_admission
         end
     end
 
+    // Take the next group's fit of each count from the bound shifted by the admitted count. The
+    // bounds fall as the copies rise, so the shift is an AND over the counts that are allowed
+    // and needs no one-hot pick.
+    always_comb
+      for (int copies = 1; copies <= GROUP_SLOTS; copies++) begin
+        selected_fit[copies] = below[copies];
+        for (int earlier = 1; earlier <= GROUP_SLOTS; earlier++)
+          if (allowed[earlier] && !below[earlier+copies]) selected_fit[copies] = 1'b0;
+      end
+
     assign taken[port] = allowed[GROUP_SLOTS:1];
     assign admitted[port] = selected_count;
 
@@ -230,9 +285,11 @@ module fanout_admission
       if (reset) begin
         port_charge[port] <= '0;
         queue_write[port] <= 1'b0;
+        eligible <= '0;
       end else begin
         port_charge[port] <= selected_charge[8:0];
         queue_write[port] <= allowed[1];
+        eligible <= classified_offered[port] & selected_fit;
       end
 
     // unused leg positions are zero
@@ -358,15 +415,48 @@ module fanout_admission
   end
 
 `ifndef SYNTHESIS
+  // The fit taken from the cycle before must equal the plain compare, and no admitted copy may
+  // take the charge over the limit.
   for (genvar port = 0; port < PORTS; port++) begin : charge_checks
+    logic [3:0] wanted;
+
+    always_comb begin
+      wanted = '0;
+      for (int slot = 0; slot < GROUP_SLOTS; slot++)
+        if (sorted_slots[slot].valid && sorted_slots[slot].port == port_t'(port)) wanted = wanted + 4'd1;
+    end
+
     always @(posedge clock)
       if (!reset) begin
         assert (!admit[port].selected_charge[9])
           else $error("fanout_admission: port %0d releases more cells than it holds", port);
         assert (port_charge[port] <= LIMIT)
           else $error("fanout_admission: port %0d charge %0d above the limit", port, port_charge[port]);
+        assert (!sorted_valid || 10'(port_charge[port]) + 10'(admitted[port]) * 10'(sorted_header.cells) <= 10'(LIMIT))
+          else $error("fanout_admission: port %0d admits %0d copies of %0d cells over charge %0d",
+                      port, admitted[port], sorted_header.cells, port_charge[port]);
+        for (int count = 1; count <= GROUP_SLOTS; count++)
+          assert (admit[port].eligible[count] == (sorted_valid && wanted >= 4'(count)
+                  && 10'(port_charge[port]) + 10'(count) * 10'(sorted_header.cells) <= 10'(LIMIT)))
+            else $error("fanout_admission: port %0d fit of %0d copies differs from the charge %0d",
+                        port, count, port_charge[port]);
       end
   end
+
+  // The room and the bounds assume that a group's header is in place a cycle early and that
+  // consecutive groups share their packet.
+  cell_count_t previous_cells;
+
+  always @(posedge clock)
+    previous_cells <= group_header.cells;
+
+  always @(posedge clock)
+    if (!reset) begin
+      assert (!group_valid || group_header.cells == previous_cells)
+        else $error("fanout_admission: group header not in place a cycle ahead");
+      assert (!(sorted_valid && classified_valid) || (!sorted_last && sorted_header.cells == classified_header.cells))
+        else $error("fanout_admission: consecutive groups of different packets");
+    end
 
   always @(posedge clock)
     if (!reset)

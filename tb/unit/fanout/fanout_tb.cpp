@@ -715,6 +715,9 @@ class Bench {
         if (word.write && word.copies == 0) error("packet %llu group %d port %d wrote a word without copies",
                                                   (unsigned long long)expected.id, group, port);
         charge_change[port] += seen * packet.cells;
+        if (seen > 0 && charge + seen * packet.cells > kLimit)
+          error("packet %llu group %d port %d admitted %d copies of %d cells over the limit (charge %d)",
+                (unsigned long long)expected.id, group, port, seen, packet.cells, charge);
         if (seen != admitted) {
           error("packet %llu group %d port %d admitted %d copies, expected %d of %d (charge %d, cells %d%s)",
                 (unsigned long long)expected.id, group, port, seen, admitted, wanted, charge, packet.cells,
