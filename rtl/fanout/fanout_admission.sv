@@ -64,7 +64,6 @@ module fanout_admission
   slot_t [GROUP_SLOTS-1:0] classified_slots;
   logic [GROUP_SLOTS-1:0][2:0] classified_rank;
   logic [PORTS-1:0][GROUP_SLOTS-1:0] classified_member;
-  logic [PORTS-1:0][GROUP_SLOTS:1] classified_offered;
   logic [GROUP_SLOTS:1][8:0] classified_multiple;
 
   always_ff @(posedge clock)
@@ -89,22 +88,13 @@ module fanout_admission
 
   for (genvar port = 0; port < PORTS; port++) begin : classify
     logic [GROUP_SLOTS-1:0] member;
-    logic [3:0] wanted;
 
     for (genvar slot = 0; slot < GROUP_SLOTS; slot++) begin : members
       assign member[slot] = group_slots[slot].valid && group_slots[slot].port == port_t'(port);
     end
 
-    assign wanted = count_ones(member);
-
     always_ff @(posedge clock)
       classified_member[port] <= member;
-
-    for (genvar copies = 1; copies <= GROUP_SLOTS; copies++) begin : offers
-      always_ff @(posedge clock)
-        if (reset) classified_offered[port][copies] <= 1'b0;
-        else classified_offered[port][copies] <= group_valid && wanted >= 4'(copies);
-    end
   end
 
   // Room for the charge before 1 to 16 copies of the packet, one above the highest charge that
@@ -207,6 +197,8 @@ module fanout_admission
     logic [GROUP_SLOTS:0][9:0] change;
     logic [PAIR_COPIES:1][8:0] bound;
     logic [PAIR_COPIES:1] below;
+    logic [3:0] wanted;
+    logic [GROUP_SLOTS:1] offered;
     logic [GROUP_SLOTS:1] eligible;
     logic [GROUP_SLOTS+1:1] allowed;
     logic [GROUP_SLOTS:0] last;
@@ -240,6 +232,14 @@ module fanout_admission
         else bound[copies] <= sum[8:0];
 
       assign below[copies] = port_charge[port] < bound[copies];
+    end
+
+    // Count the next group's copies here rather than where the slots arrive, because the slots
+    // come a long way from the compaction.
+    assign wanted = count_ones(classified_member[port]);
+
+    for (genvar copies = 1; copies <= GROUP_SLOTS; copies++) begin : offers
+      assign offered[copies] = classified_valid && wanted >= 4'(copies);
     end
 
     // fit of this group from the cycle before
@@ -289,7 +289,7 @@ module fanout_admission
       end else begin
         port_charge[port] <= selected_charge[8:0];
         queue_write[port] <= allowed[1];
-        eligible <= classified_offered[port] & selected_fit;
+        eligible <= offered & selected_fit;
       end
 
     // unused leg positions are zero
