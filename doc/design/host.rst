@@ -54,10 +54,14 @@ The slave decodes an access in the cycle in which it sees the address cycle (cyc
 =====  ====================================================================================
 Cycle  Core side of a register access (``core_clk``)
 =====  ====================================================================================
-c0     the synchronized request toggle differs from ``request_seen``, the bus is captured
-c1     decode, the write takes effect, the read value is loaded into the response bus
+c-1    the request bus is sampled, as in every cycle
+c0     the synchronized request toggle differs from ``request_seen``. The sample is decoded
+       into registered read selects and one-cycle write commands, and is captured
+c1     the write takes effect, the read value is loaded into the response bus
 c2     the response toggle flips (``SERVE_ANSWER``)
 =====  ====================================================================================
+
+Every unit that a register write drives (the MDIO masters, the counter snapshot, the entry staging of the lookup unit, the record commit, the port outputs) is loaded from a command register, and the read multiplexer runs from registered one-hot selects. No path runs from the address decode into another unit. The request bus is sampled in every ``core_clk`` cycle without a synchronizer, and only the sample taken in the cycle before c0 is used. The host loads the address and data one ``host_clk`` cycle before it flips the toggle, and the toggle takes two synchronizer stages, so that sample is taken at least one host cycle plus one core cycle after the bus changed. An assertion in ``host_registers`` checks in simulation that the bus still equals the sample at c0.
 
 An ``ENTRY_WORD`` or ``ENTRY_BUCKET`` read takes one more cycle for the staging RAM of the lookup unit, and a ``COUNTER_LOW`` read waits for its snapshot. The core service is therefore 2 cycles for most registers and 3 for the staging, against the 4 of Interface, section Wait bounds. A counter read takes about 10 cycles plus the wait for queued events or for the fold, against the 40 of that section.
 
@@ -213,7 +217,7 @@ Requests that meet
 Resources and timing
 --------------------
 
-``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, and runs 4 and 5 ran the same commands by hand, three seeds at a time.
+``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, runs 4 and 5 ran the same commands by hand, three seeds at a time, and run 6 ran seeds 1 and 2 through the target and seeds 3 and 4 by hand.
 
 ==========  ====================================================================  ============================================  ==========================
 Run         Change                                                                Critical path on ``clock``                    Fmax ``clock`` (MHz)
@@ -232,19 +236,36 @@ committed   decode at push, registered bank operation, masked priority arbiter  
 5           runts, receive errors and overflows gathered in the rows              a receive queue head through the arbiter      113.6, 114.2, 115.2, 107.7
                                                                                   and ``pop`` into a queue's output enable,
                                                                                   or into the bank operation
+6           request bus sampled a cycle ahead, decoded into registered read       a receive queue head through the arbiter      110.7, 116.8, 114.7, 116.2
+            selects and one-cycle write commands                                  into another queue's output or the bank
+                                                                                  operation
 ==========  ====================================================================  ============================================  ==========================
 
-Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 5, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
+Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 6, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
 
-=============================  ==============  ==============  ==============  ==============  ==============
-Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5
-=============================  ==============  ==============  ==============  ==============  ==============
-LUT4                           4,567           4,974           5,019           5,134           5,611
-CCU2C (two LUTs each)          261             561             578             584             626
-Flip-flops                     3,441           4,071           4,115           4,593           4,798
-Distributed RAM (DPR16X4)      122             145             145             145             169
-EBR (DP16KD)                   8               9               9               9               9
-=============================  ==============  ==============  ==============  ==============  ==============
+In run 6 the register paths leave the top of the list. The table gives the worst arrival at each of these registers on seeds 1 and 2, taken from the routed SDF of each run with every register on ``clock``:
+
+=========================================  ============================  ============================
+Endpoint                                   Run 5 (seed 1, seed 2), ns    Run 6 (seed 1, seed 2), ns
+=========================================  ============================  ============================
+``read_value``                             8.60, 8.23                    7.50, 7.54
+``mdio_sides[*].master.frame``             7.96, 7.86                    5.38, 5.48
+``mdio_sides[*].master.mdio_out``          7.74, 7.66                    5.00, 5.30
+``counters.host_group``                    7.46, 7.29                    5.65, 5.16
+``counters.host_address``                  7.62, 7.05                    4.41, 4.17
+=========================================  ============================  ============================
+
+In run 5 each of these paths starts at ``address`` or ``side``. In run 6 the MDIO frame is loaded behind the master's own ``busy``, and the snapshot registers behind ``select_kind``, while ``read_value`` still runs from the port index through the multiplexer of the per-port inputs. The decode itself now ends in the command registers, and its longest path (``sampled_address`` to ``write_port_control``) is 6.6 and 7.1 ns.
+
+=============================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure (synthesis)             Committed       Run 1           Run 3           Run 4           Run 5           Run 6
+=============================  ==============  ==============  ==============  ==============  ==============  ==============
+LUT4                           4,567           4,974           5,019           5,134           5,611           5,556
+CCU2C (two LUTs each)          261             561             578             584             626             626
+Flip-flops                     3,441           4,071           4,115           4,593           4,798           4,863
+Distributed RAM (DPR16X4)      122             145             145             145             169             169
+EBR (DP16KD)                   8               9               9               9               9               9
+=============================  ==============  ==============  ==============  ==============  ==============  ==============
 
 Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
 
@@ -253,7 +274,7 @@ The EBR count rises by one because the flushed strobes need a bank of their own.
 Known issues
 ------------
 
-* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 115.4 MHz (run 4, seed 2), and the four seeds of run 5 reach 107.7 to 115.2 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``, and from the register address decode.
+* The core clock does not reach the 120 MHz out-of-context target. The best run so far is 116.8 MHz (run 6, seed 2), and the four seeds of run 6 reach 110.7 to 116.8 MHz. The remaining paths run from a receive queue head through its arbiter and ``pop``.
 * The unit uses about 6,900 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, more than before, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
@@ -262,6 +283,6 @@ Known issues
 Testbench
 ---------
 
-``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, nine receive sources, the egress counter strobes of eight ports and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model, every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. Test ``short_event_test`` makes every parser source send ``RX_RUNT``, ``RX_ERROR`` or ``RX_OVERFLOW`` in every cycle that its frame events leave free, reads those and the other receive counters during it, and then reads every receive counter. Test ``egress_rate_test`` drives ``sent_valid`` on every port every 15 cycles in step, flushes 3,000 copies of port 3 in words of eight, strobes ``aborted`` and ``corrupted`` on every port in every cycle for a while, reads counters throughout and then reads every interface and transmit counter. It ends with ``N passed, N failed``.
+``make unit-host`` builds ``tb/unit/host/host_tb.sv`` with Verilator and runs it at three ``host_clk`` periods (20, 27.3 and 100 ns). The bench drives the pins through ``host_io`` and ``mdio_io`` and models the lookup unit's table and staging ports, the fan-out's record, epoch and fold ports (with its five-cycle frame), the egress record port with random back-pressure, nine receive sources, the egress counter strobes of eight ports and two PHYs. It checks every bus access against the cycle rules (``WAIT_N`` in D1, AD drive, the wait bound of Interface, section Wait bounds, for the run's clock period), every register against its model (``PORT_CONTROL`` of every port is read again after all eight writes, so a write that reaches another port shows), every counter read against the reference counts at the start of the address cycle and at the end of the access, the record sets after every commit, MDIO frames and MDC half periods at the PHY, interrupts at the pin, and accesses across core resets (by ``CONTROL`` and by a lock loss with a stopped clock, after odd and even access counts), a core reset during a waiting access and a host reset during a waiting access. Test ``short_event_test`` makes every parser source send ``RX_RUNT``, ``RX_ERROR`` or ``RX_OVERFLOW`` in every cycle that its frame events leave free, reads those and the other receive counters during it, and then reads every receive counter. Test ``egress_rate_test`` drives ``sent_valid`` on every port every 15 cycles in step, flushes 3,000 copies of port 3 in words of eight, strobes ``aborted`` and ``corrupted`` on every port in every cycle for a while, reads counters throughout and then reads every interface and transmit counter. It ends with ``N passed, N failed``.
 
 ``make -f tb/unit/host/unit.mk unit-host-mutants`` builds seven copies of the RTL, each with one planted fault, and fails unless the bench fails on each. The faults are listed above the target in ``tb/unit/host/unit.mk``.

@@ -133,13 +133,13 @@ module host_registers
   } serve_state_t;
 
   serve_state_t serve_state;
-  logic [15:0] address, write_data, read_value;
-  logic writing, detect, decode;
+  logic [15:0] write_data, read_value;
+  logic [2:0] address;
+  logic writing, detect;
 
   logic table_busy;
 
   assign detect = core_ready && serve_state == SERVE_IDLE && !table_busy && toggle_sync != request_seen;
-  assign decode = serve_state == SERVE_DECODE;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -156,20 +156,73 @@ module host_registers
       if (serve_state == SERVE_ANSWER) answer_toggle <= request_seen;
     end
 
+  // The request bus is sampled in every cycle and used only when the synchronized toggle has
+  // turned. The host loads the bus a host cycle before it flips the toggle, so the sample taken
+  // in the cycle before detect has settled, and the decode below runs entirely on core_clk.
+  logic [15:0] sampled_address, sampled_data;
+  logic sampled_write;
+
+  always_ff @(posedge clock) begin
+    sampled_address <= request_address;
+    sampled_write <= request_write;
+    sampled_data <= request_data;
+  end
+
   always_ff @(posedge clock)
     if (detect) begin
-      address <= request_address;
-      writing <= request_write;
-      write_data <= request_data;
+      address <= sampled_address[2:0];
+      writing <= sampled_write;
+      write_data <= sampled_data;
     end
 
+`ifndef SYNTHESIS
+  // check that the host held the bus
+  always @(posedge clock)
+    if (detect)
+      assert (request_address == sampled_address && request_write == sampled_write && request_data == sampled_data)
+        else $error("host_registers: request bus changed in the cycle before its toggle was seen");
+`endif
+
   // address decode
+  logic match_irq_status, match_irq_enable, match_phy_reset, match_free_cells;
+  logic match_port_control, match_port_status, match_port_charge;
+  logic match_mdio_command, match_mdio_data;
+  logic match_disp_index, match_disp_low, match_disp_high;
+  logic match_entry_stage, match_entry_command, match_entry_status;
+  logic match_record_stage, match_record_command, match_record_status;
+  logic match_counter_select, match_counter_low, match_counter_high;
+
+  always_comb begin
+    match_irq_status = sampled_address == REG_IRQ_STATUS;
+    match_irq_enable = sampled_address == REG_IRQ_ENABLE;
+    match_phy_reset = sampled_address == REG_PHY_RESET;
+    match_free_cells = sampled_address == REG_FREE_CELLS;
+    match_port_control = sampled_address[15:3] == REG_PORT_CONTROL[15:3];
+    match_port_status = sampled_address[15:3] == REG_PORT_STATUS[15:3];
+    match_port_charge = sampled_address[15:3] == REG_PORT_CHARGE[15:3];
+    match_mdio_command = sampled_address[15:1] == REG_MDIO_COMMAND[15:1];
+    match_mdio_data = sampled_address[15:1] == REG_MDIO_DATA[15:1];
+    match_disp_index = sampled_address == REG_DISP_INDEX;
+    match_disp_low = sampled_address == REG_DISP_LOW;
+    match_disp_high = sampled_address == REG_DISP_HIGH;
+    match_entry_stage = sampled_address >= REG_ENTRY_WORD && sampled_address <= REG_ENTRY_BUCKET;
+    match_entry_command = sampled_address == REG_ENTRY_COMMAND;
+    match_entry_status = sampled_address == REG_ENTRY_STATUS;
+    match_record_stage = sampled_address >= REG_RECORD_INDEX && sampled_address < REG_RECORD_COMMAND;
+    match_record_command = sampled_address == REG_RECORD_COMMAND;
+    match_record_status = sampled_address == REG_RECORD_STATUS;
+    match_counter_select = sampled_address == REG_COUNTER_SELECT;
+    match_counter_low = sampled_address == REG_COUNTER_LOW;
+    match_counter_high = sampled_address == REG_COUNTER_HIGH;
+  end
+
+  // register the read selects for the access
   logic select_irq_status, select_irq_enable, select_phy_reset, select_free_cells;
   logic select_port_control, select_port_status, select_port_charge;
   logic select_mdio_command, select_mdio_data;
   logic select_disp_index, select_disp_low, select_disp_high;
-  logic select_entry_stage, select_entry_command, select_entry_status;
-  logic select_record_stage, select_record_command, select_record_status;
+  logic select_entry_stage, select_entry_status;
+  logic select_record_stage, select_record_status;
   logic select_counter_select, select_counter_low, select_counter_high;
   port_t port;
   logic side;
@@ -177,33 +230,77 @@ module host_registers
   assign port = address[2:0];
   assign side = address[0];
 
-  always_comb begin
-    select_irq_status = address == REG_IRQ_STATUS;
-    select_irq_enable = address == REG_IRQ_ENABLE;
-    select_phy_reset = address == REG_PHY_RESET;
-    select_free_cells = address == REG_FREE_CELLS;
-    select_port_control = address[15:3] == REG_PORT_CONTROL[15:3];
-    select_port_status = address[15:3] == REG_PORT_STATUS[15:3];
-    select_port_charge = address[15:3] == REG_PORT_CHARGE[15:3];
-    select_mdio_command = address[15:1] == REG_MDIO_COMMAND[15:1];
-    select_mdio_data = address[15:1] == REG_MDIO_DATA[15:1];
-    select_disp_index = address == REG_DISP_INDEX;
-    select_disp_low = address == REG_DISP_LOW;
-    select_disp_high = address == REG_DISP_HIGH;
-    select_entry_stage = address >= REG_ENTRY_WORD && address <= REG_ENTRY_BUCKET;
-    select_entry_command = address == REG_ENTRY_COMMAND;
-    select_entry_status = address == REG_ENTRY_STATUS;
-    select_record_stage = address >= REG_RECORD_INDEX && address < REG_RECORD_COMMAND;
-    select_record_command = address == REG_RECORD_COMMAND;
-    select_record_status = address == REG_RECORD_STATUS;
-    select_counter_select = address == REG_COUNTER_SELECT;
-    select_counter_low = address == REG_COUNTER_LOW;
-    select_counter_high = address == REG_COUNTER_HIGH;
-  end
+  always_ff @(posedge clock)
+    if (detect) begin
+      select_irq_status <= match_irq_status;
+      select_irq_enable <= match_irq_enable;
+      select_phy_reset <= match_phy_reset;
+      select_free_cells <= match_free_cells;
+      select_port_control <= match_port_control;
+      select_port_status <= match_port_status;
+      select_port_charge <= match_port_charge;
+      select_mdio_command <= match_mdio_command;
+      select_mdio_data <= match_mdio_data;
+      select_disp_index <= match_disp_index;
+      select_disp_low <= match_disp_low;
+      select_disp_high <= match_disp_high;
+      select_entry_stage <= match_entry_stage;
+      select_entry_status <= match_entry_status;
+      select_record_stage <= match_record_stage;
+      select_record_status <= match_record_status;
+      select_counter_select <= match_counter_select;
+      select_counter_low <= match_counter_low;
+      select_counter_high <= match_counter_high;
+    end
 
-  logic register_write;
+  // register the write commands, each high in the decode cycle only
+  logic write_irq_status, write_irq_enable, write_phy_reset;
+  logic [PORTS-1:0] write_port_control;
+  logic [1:0] write_mdio_command, write_mdio_data;
+  logic write_disp_index, write_disp_low, write_disp_high;
+  logic write_record_stage, write_record_command, write_counter_select;
+  logic snapshot_command;
+  logic detect_write;
 
-  assign register_write = decode && writing;
+  assign detect_write = detect && sampled_write;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      write_irq_status <= 1'b0;
+      write_irq_enable <= 1'b0;
+      write_phy_reset <= 1'b0;
+      write_port_control <= '0;
+      write_mdio_command <= '0;
+      write_mdio_data <= '0;
+      write_disp_index <= 1'b0;
+      write_disp_low <= 1'b0;
+      write_disp_high <= 1'b0;
+      stage_write <= 1'b0;
+      entry_command_write <= 1'b0;
+      write_record_stage <= 1'b0;
+      write_record_command <= 1'b0;
+      write_counter_select <= 1'b0;
+      snapshot_command <= 1'b0;
+    end else begin
+      write_irq_status <= detect_write && match_irq_status;
+      write_irq_enable <= detect_write && match_irq_enable;
+      write_phy_reset <= detect_write && match_phy_reset;
+      for (int index = 0; index < PORTS; index++)
+        write_port_control[index] <= detect_write && match_port_control && sampled_address[2:0] == index[2:0];
+      for (int index = 0; index < 2; index++) begin
+        write_mdio_command[index] <= detect_write && match_mdio_command && sampled_address[0] == index[0];
+        write_mdio_data[index] <= detect_write && match_mdio_data && sampled_address[0] == index[0];
+      end
+      write_disp_index <= detect_write && match_disp_index;
+      write_disp_low <= detect_write && match_disp_low;
+      write_disp_high <= detect_write && match_disp_high;
+      stage_write <= detect_write && match_entry_stage;
+      entry_command_write <= detect_write && match_entry_command;
+      write_record_stage <= detect_write && match_record_stage;
+      write_record_command <= detect_write && match_record_command;
+      write_counter_select <= detect_write && match_counter_select;
+      snapshot_command <= detect && !sampled_write && match_counter_low;
+    end
 
   // global and port registers
   logic [14:0] irq_status, irq_enable, irq_events;
@@ -217,14 +314,15 @@ module host_registers
       port_enable <= '0;
       port_link_up <= '0;
       for (int index = 0; index < PORTS; index++) port_pvid[index] <= vlan_t'(1);
-    end else if (register_write) begin
-      if (select_irq_enable) irq_enable <= write_data[14:0];
-      if (select_phy_reset) phy_reset <= write_data[PORTS-1:0];
-      if (select_port_control) begin
-        port_enable[port] <= write_data[PORT_CONTROL_ENABLE];
-        port_link_up[port] <= write_data[PORT_CONTROL_LINK_UP];
-        port_pvid[port] <= write_data[PORT_CONTROL_PVID +: 12];
-      end
+    end else begin
+      if (write_irq_enable) irq_enable <= write_data[14:0];
+      if (write_phy_reset) phy_reset <= write_data[PORTS-1:0];
+      for (int index = 0; index < PORTS; index++)
+        if (write_port_control[index]) begin
+          port_enable[index] <= write_data[PORT_CONTROL_ENABLE];
+          port_link_up[index] <= write_data[PORT_CONTROL_LINK_UP];
+          port_pvid[index] <= write_data[PORT_CONTROL_PVID +: 12];
+        end
     end
 
   assign phy_reset_n = ~phy_reset;
@@ -243,20 +341,17 @@ module host_registers
     end else begin
       for (int index = 0; index < 2; index++) begin
         if (mdio_done[index] && mdio_read[index]) mdio_data[index] <= mdio_read_data[index];
-        if (register_write && !mdio_busy[index] && side == index[0]) begin
-          if (select_mdio_command) begin
-            mdio_read[index] <= write_data[MDIO_COMMAND_READ];
-            mdio_phy[index] <= write_data[MDIO_COMMAND_PHY +: 5];
-            mdio_register[index] <= write_data[MDIO_COMMAND_REGISTER +: 5];
-          end
-          if (select_mdio_data) mdio_data[index] <= write_data;
+        if (write_mdio_command[index] && !mdio_busy[index]) begin
+          mdio_read[index] <= write_data[MDIO_COMMAND_READ];
+          mdio_phy[index] <= write_data[MDIO_COMMAND_PHY +: 5];
+          mdio_register[index] <= write_data[MDIO_COMMAND_REGISTER +: 5];
         end
+        if (write_mdio_data[index] && !mdio_busy[index]) mdio_data[index] <= write_data;
       end
     end
 
   for (genvar index = 0; index < 2; index++) begin : mdio_sides
-    assign mdio_start[index] = register_write && select_mdio_command && side == index
-                               && write_data[MDIO_COMMAND_START] && !mdio_busy[index];
+    assign mdio_start[index] = write_mdio_command[index] && write_data[MDIO_COMMAND_START] && !mdio_busy[index];
 
     host_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) master (
       .clock(clock), .reset(reset),
@@ -275,9 +370,9 @@ module host_registers
 
   host_records records (
     .clock(clock), .reset(reset), .clearing(records_clearing),
-    .stage_write(register_write && select_record_stage), .stage_offset(address[2:0] - REG_RECORD_INDEX[2:0]),
+    .stage_write(write_record_stage), .stage_offset(address[2:0] - REG_RECORD_INDEX[2:0]),
     .stage_data(write_data), .staged_index(staged_index), .staged_record(staged_record),
-    .command_write(register_write && select_record_command), .command_data(write_data[1:0]),
+    .command_write(write_record_command), .command_data(write_data[1:0]),
     .busy(record_busy), .draining(record_draining), .done(record_done),
     .record_valid(record_valid), .record_ready(record_ready), .record_index(record_index),
     .record_data(record_data), .record_switch_epoch(record_switch_epoch), .active_epoch(active_epoch),
@@ -293,7 +388,7 @@ module host_registers
   logic [31:0] snapshot_value;
   logic [15:0] snapshot_high;
 
-  assign snapshot_request = decode && !writing && select_counter_low;
+  assign snapshot_request = snapshot_command;
 
   host_counters #(.RECEIVE_SOURCES(RECEIVE_SOURCES)) counters (
     .clock(clock), .reset(reset), .clearing(counters_clearing),
@@ -312,7 +407,7 @@ module host_registers
       select_index <= '0;
       snapshot_high <= '0;
     end else begin
-      if (register_write && select_counter_select) begin
+      if (write_counter_select) begin
         select_kind <= write_data[COUNTER_SELECT_KIND +: 5];
         select_index <= write_data[COUNTER_SELECT_INDEX +: 8];
       end
@@ -341,12 +436,12 @@ module host_registers
       table_loading <= 1'b0;
       table_write_valid <= 1'b0;
     end else begin
-      if (register_write && select_disp_index) begin
+      if (write_disp_index) begin
         disp_index <= write_data[H2_BITS-1:0];
         table_reading <= 1'b1;
       end
-      if (register_write && select_disp_low) disp_low <= write_data;
-      if (register_write && select_disp_high) begin
+      if (write_disp_low) disp_low <= write_data;
+      if (write_disp_high) begin
         disp_high <= write_data[1:0];
         table_write_valid <= 1'b1;
       end
@@ -363,11 +458,11 @@ module host_registers
     end
 
   // entry staging
-  assign stage_address = 5'(address - REG_ENTRY_WORD);
+  always_ff @(posedge clock)
+    if (detect) stage_address <= 5'(sampled_address - REG_ENTRY_WORD);
+
   assign stage_read_address = stage_address;
-  assign stage_write = register_write && select_entry_stage;
   assign stage_write_data = write_data;
-  assign entry_command_write = register_write && select_entry_command;
   assign entry_command_data = write_data[1:0];
 
   // interrupts, a new event wins over a clear in the same cycle
@@ -395,56 +490,63 @@ module host_registers
       irq_status[IRQ_PHY +: 2] <= ~phy_irq_n;
       for (int bit_index = 0; bit_index < IRQ_PHY; bit_index++)
         if (irq_events[bit_index]) irq_status[bit_index] <= 1'b1;
-        else if (register_write && select_irq_status && write_data[bit_index]) irq_status[bit_index] <= 1'b0;
+        else if (write_irq_status && write_data[bit_index]) irq_status[bit_index] <= 1'b0;
       core_irq <= (irq_status & irq_enable) != '0;
     end
 
-  // read data
+  // read data, an OR of the sources because the selects are one-hot
   logic [15:0] register_value;
+  logic [15:0] port_control_value, port_status_value, mdio_command_value, entry_status_value;
+  logic [15:0] record_stage_value, record_status_value;
 
   always_comb begin
-    register_value = '0;
-    if (select_irq_status) register_value = {1'b0, irq_status};
-    if (select_irq_enable) register_value = {1'b0, irq_enable};
-    if (select_phy_reset) register_value = 16'(phy_reset);
-    if (select_free_cells) register_value = 16'(free_cells);
-    if (select_port_control)
-      register_value = {port_pvid[port], 2'b00, port_link_up[port], port_enable[port]};
-    if (select_port_status) begin
-      register_value[PORT_STATUS_RX_CLOCK] = !rx_clock_lost[port];
-      register_value[PORT_STATUS_LINK_UP] = port_link_up[port] && !rx_clock_lost[port];
-      register_value[PORT_STATUS_RX_IN_RESET] = rx_in_reset[port];
-      register_value[PORT_STATUS_FLUSHING] = port_flushing[port];
-    end
-    if (select_port_charge) register_value = 16'(port_charge[port]);
-    if (select_mdio_command) begin
-      register_value[MDIO_COMMAND_READ] = mdio_read[side];
-      register_value[MDIO_COMMAND_BUSY] = mdio_busy[side];
-      register_value[MDIO_COMMAND_NO_RESPONSE] = mdio_no_response[side];
-      register_value[MDIO_COMMAND_PHY +: 5] = mdio_phy[side];
-      register_value[MDIO_COMMAND_REGISTER +: 5] = mdio_register[side];
-    end
-    if (select_mdio_data) register_value = mdio_data[side];
-    if (select_disp_index) register_value = 16'(disp_index);
-    if (select_disp_low) register_value = disp_low;
-    if (select_disp_high) register_value = 16'(disp_high);
-    if (select_entry_status)
-      register_value = {12'd0, entry_corrected, entry_uncorrectable, entry_interrupted, entry_busy};
-    if (select_record_stage)
-      case (address[2:0])
-        3'd0: register_value = 16'(staged_index);
-        3'd1: register_value = staged_record[15:0];
-        3'd2: register_value = staged_record[31:16];
-        3'd3: register_value = staged_record[47:32];
-        default: register_value = staged_record[63:48];
-      endcase
-    if (select_record_status) begin
-      register_value[RECORD_STATUS_BUSY] = record_busy;
-      register_value[RECORD_STATUS_EPOCH] = active_epoch;
-      register_value[RECORD_STATUS_DRAINING] = record_draining;
-    end
-    if (select_counter_select) register_value = {select_index, 3'b000, select_kind};
-    if (select_counter_high) register_value = snapshot_high;
+    port_control_value = {port_pvid[port], 2'b00, port_link_up[port], port_enable[port]};
+
+    port_status_value = '0;
+    port_status_value[PORT_STATUS_RX_CLOCK] = !rx_clock_lost[port];
+    port_status_value[PORT_STATUS_LINK_UP] = port_link_up[port] && !rx_clock_lost[port];
+    port_status_value[PORT_STATUS_RX_IN_RESET] = rx_in_reset[port];
+    port_status_value[PORT_STATUS_FLUSHING] = port_flushing[port];
+
+    mdio_command_value = '0;
+    mdio_command_value[MDIO_COMMAND_READ] = mdio_read[side];
+    mdio_command_value[MDIO_COMMAND_BUSY] = mdio_busy[side];
+    mdio_command_value[MDIO_COMMAND_NO_RESPONSE] = mdio_no_response[side];
+    mdio_command_value[MDIO_COMMAND_PHY +: 5] = mdio_phy[side];
+    mdio_command_value[MDIO_COMMAND_REGISTER +: 5] = mdio_register[side];
+
+    entry_status_value = {12'd0, entry_corrected, entry_uncorrectable, entry_interrupted, entry_busy};
+
+    case (address[2:0])
+      3'd0: record_stage_value = 16'(staged_index);
+      3'd1: record_stage_value = staged_record[15:0];
+      3'd2: record_stage_value = staged_record[31:16];
+      3'd3: record_stage_value = staged_record[47:32];
+      default: record_stage_value = staged_record[63:48];
+    endcase
+
+    record_status_value = '0;
+    record_status_value[RECORD_STATUS_BUSY] = record_busy;
+    record_status_value[RECORD_STATUS_EPOCH] = active_epoch;
+    record_status_value[RECORD_STATUS_DRAINING] = record_draining;
+
+    register_value = {16{select_irq_status}} & {1'b0, irq_status}
+      | {16{select_irq_enable}} & {1'b0, irq_enable}
+      | {16{select_phy_reset}} & 16'(phy_reset)
+      | {16{select_free_cells}} & 16'(free_cells)
+      | {16{select_port_control}} & port_control_value
+      | {16{select_port_status}} & port_status_value
+      | {16{select_port_charge}} & 16'(port_charge[port])
+      | {16{select_mdio_command}} & mdio_command_value
+      | {16{select_mdio_data}} & mdio_data[side]
+      | {16{select_disp_index}} & 16'(disp_index)
+      | {16{select_disp_low}} & disp_low
+      | {16{select_disp_high}} & 16'(disp_high)
+      | {16{select_entry_status}} & entry_status_value
+      | {16{select_record_stage}} & record_stage_value
+      | {16{select_record_status}} & record_status_value
+      | {16{select_counter_select}} & {select_index, 3'b000, select_kind}
+      | {16{select_counter_high}} & snapshot_high;
   end
 
   // service sequence

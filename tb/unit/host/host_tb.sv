@@ -760,13 +760,22 @@ module host_tb;
     repeat (4) @(posedge core_clock);
     check(phy_reset_n_pin == 8'h5A, "phy_reset_n follows PHY_RESET");
 
-    for (int port = 0; port < PORTS; port++) begin
-      logic [15:0] control;
-      control = {12'($urandom), 2'b00, 2'($urandom)};
-      write_register(REG_PORT_CONTROL + 16'(port), control | 16'h000C);
-      expect_register(REG_PORT_CONTROL + 16'(port), control, "PORT_CONTROL");
-      check(port_enable[port] == control[0] && port_link_up[port] == control[1] && port_pvid[port] == control[15:4],
-            "port outputs follow PORT_CONTROL");
+    begin
+      logic [PORTS-1:0][15:0] controls;
+      for (int port = 0; port < PORTS; port++) begin
+        controls[port] = {12'($urandom), 2'b00, 2'($urandom)};
+        write_register(REG_PORT_CONTROL + 16'(port), controls[port] | 16'h000C);
+        expect_register(REG_PORT_CONTROL + 16'(port), controls[port], "PORT_CONTROL");
+        check(port_enable[port] == controls[port][0] && port_link_up[port] == controls[port][1]
+              && port_pvid[port] == controls[port][15:4], "port outputs follow PORT_CONTROL");
+      end
+
+      // read every port again, so that a write that reaches another port shows
+      for (int port = 0; port < PORTS; port++) begin
+        expect_register(REG_PORT_CONTROL + 16'(port), controls[port], "PORT_CONTROL after the other ports' writes");
+        check(port_enable[port] == controls[port][0] && port_link_up[port] == controls[port][1]
+              && port_pvid[port] == controls[port][15:4], "port outputs keep PORT_CONTROL of their own port");
+      end
     end
 
     rx_clock_lost = 8'b0000_0101;
