@@ -455,7 +455,7 @@ two primary clocks, which nextpnr does not model. It is rounded down to
    * - Host request bus (address, write data, direction)
      - 1
      - host to core
-     - loaded on the synchronized toggle
+     - sampled every cycle, used from the edge at which the synchronized toggle changes
      - 10.1
    * - Host response toggle
      - 1
@@ -516,7 +516,11 @@ two primary clocks, which nextpnr does not model. It is rounded down to
 The launching side of a request bus loads the bus one cycle before it flips
 the toggle, and the far side loads the bus only after its synchronized toggle
 has changed. The bus then has at least one capturing period plus the
-synchronizer delay to settle, and the 10.1 ns bound keeps it inside that.
+synchronizer delay to settle, and the 10.1 ns bound keeps it inside that. The
+core side of the host request bus samples it in every cycle and uses the
+sample taken at the edge at which the second synchronizer stage changes. That
+sample comes at least one host cycle plus one core cycle after the bus was
+loaded, so the same bound holds.
 
 MDIO input is not a crossing. The PHY drives it in response to MDC, which is
 itself a ``core_clk`` register, and it is sampled by a ``core_clk`` input
