@@ -54,10 +54,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Figures below come from commit `b9f29a1` (RTL, tests and place-and-route runs of
-`runs/full-sixth/record.rst`), unless a line names another commit or run. The commits after it
-change documents, the asynchronous FIFO's unit test and the planted-fault table only. `.ci/run`
-passed on `e480f1b` in a clean clone with an empty HOME in 573 s, beside other runs.
+Figures below come from commit `e36a5e0` (RTL, tests and place-and-route runs of
+`runs/full-seventh/record.rst`), unless a line names another commit or run. The commits after it
+change documents only.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -67,11 +66,10 @@ Met:
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run in
   which any clock is missing from nextpnr's global routing lines.
 - The whole design places, routes and packs on the frozen pinout with every clock constrained
-  (`runs/full-sixth/record.rst`, router1 and the static placer, seeds 1 to 4). The SRAM clock
-  reaches 187.8 to 194.4 MHz against 150 and the transmit clock 145.4 to 157.0 MHz against 125.
-  The host clock and the receive clocks meet their targets but for port 2 on seed 4 (see Open).
-  Hold passes (worst slack 0.317 ns) and every clock-domain crossing is within its bound on every
-  seed.
+  (`runs/full-seventh/record.rst`, router1 and the static placer, seeds 1 to 4). The SRAM clock
+  reaches 186.2 to 197.0 MHz against 150 and the transmit clock 143.4 to 150.8 MHz against 125, and
+  the host clock and the eight receive clocks meet their targets on every seed. Hold passes (worst
+  slack 0.317 ns) and every clock-domain crossing is within its bound on every seed.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface) routes
   and packs on the frozen LPF with every clock constrained and passing, hold passing (0.359 ns worst)
   and every crossing within its bound (`runs/skeleton/record.rst` for four seeds).
@@ -92,67 +90,74 @@ Met:
   test, 123 reference-model cases, the skeleton in Verilator and four-state Icarus, the four-state
   run of the router image in Icarus, and the checks of the project's checks.
 - `make test-top-full` passes all 55 tests at full length, with `bench_check` and `tb_models`, in
-  18 min with four jobs beside other runs.
-- `make coverage` and `make coverage-full` pass: the short and the full-length top-level tests each
-  cover 98.32 % of the RTL's lines (2,641 of 2,686) against 90 % (Test plan, section Coverage). The
-  lowest file is the SRAM engine at 90.3 %. The full-length run took 24 min with three jobs.
+  11 min with five jobs beside other runs.
+- `make coverage` passes: the short top-level tests cover 98.38 % of the RTL's lines (2,725 of
+  2,770) against 90 % (Test plan, section Coverage). The lowest file is the SRAM engine at
+  90.3 %. `make coverage-full` passed on `b9f29a1` at 98.32 %, in 24 min with three jobs, and was
+  not run on `e36a5e0`.
 - `make test-top-icarus` passes: the four-state run of the router image in Icarus, with traffic
   through every port, an MDIO read and resets of every domain, shows no unknown control output after
   reset (48 checks).
-- `make gate-smoke` passes: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized netlist with
-  the same checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on a copy with one
-  checksum LUT inverted, in 22 min with three jobs (`runs/gate-smoke/record.rst` has the first run,
-  on `1afd61e`).
+- `make gate-smoke` passes on `b9f29a1`, before the changes of the seventh record, and was not run
+  on `e36a5e0`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized netlist with the same
+  checks as on the RTL (8,214 and 3,388), and `tb_smoke` fails 168 checks on a copy with one checksum
+  LUT inverted, in 22 min with three jobs (`runs/gate-smoke/record.rst` has the first run, on
+  `1afd61e`).
 - `make model` runs both Murphi models without error in under five minutes each (731,726 states in
-  36 s and 990,349 states in 98 s) and six wrong variants that must fail (rumur 2025.02.02 from
+  32 s and 990,349 states in 87 s) and six wrong variants that must fail (rumur 2025.02.02 from
   Debian).
 - Latency from the last bit in to the first preamble bit out to an idle port under load on the other
   seven: at most 1,624 ns in `tb_latency_idle_port`, short and full, against 2 us.
-- Synthesis of the whole design: 55,341 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 44,277 flops
+- Synthesis of the whole design: 57,949 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 45,945 flops
   and 190 of 208 EBRs (`flow/units.py`).
 - CI plants three faults from `tests/mutations/table.csv`, and the check named for each catches it
   with its own failure report. A fault that only breaks the build counts as not caught.
 
 Open:
-- Timing of the whole design is not closed: after routing the core clock reaches 75.2 to 79.7 MHz
-  against 90 (static placer, seeds 1 to 4), and the receive clock of port 2 reaches 121.8 MHz
-  against 125 on seed 4. See Known issues.
+- Timing of the whole design is not closed: after routing the core clock reaches 81.8 to 86.6 MHz
+  against 90 (static placer, seeds 1 to 4). See Known issues.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The core clock fails after routing, 75.2 to 79.7 MHz against 90 (`runs/full-sixth/record.rst`).
-  The worst endpoints fall into four families of 11.5 to 13.5 ns, each with four fifths of the delay
-  in routing: the host register read from the registered address to `read_value`, the lookup
-  staging and the counter block; a parser's counter events from `allocated` into the host counter
-  queues; a parser's checksum adder (20 and 21 logic levels); and the receive clock monitor's `lost`
-  flag into the parser's decision. A two-cycle register read removed the first family and gave
-  77.4 to 83.7 MHz, but it was taken back because two top-level tests failed with it (below).
-- The receive clock of port 2 fails on seed 4, 121.8 MHz against 125 (`runs/full-sixth/record.rst`).
-  The path runs from `rgmii_rx_ctl[2]` at row 50 into the write side of the crossing FIFO at rows 24
-  to 31, which the block RAM FIFO on row 22 pulls away from the pins. The block RAM FIFOs of ports 0
-  to 3 all stand on row 22 in `constraints/ebr_sites.csv`.
-- With register reads in two core cycles (commit `3ca8e6a`, taken back in `b9f29a1`),
-  `tb_lifetime_case_02` reached its pending link-drop window twice against the three times that it
-  requires, and `tb_burst_storm` saw one 56-cycle gap in port 1's transmit stream (713 ns mean frame
-  spacing against 704 ns). A longer register access should not slow forwarding, so the second may
-  point at a fault that depends on timing. The cause was not found.
+- The core clock fails after routing, 81.8 to 86.6 MHz against 90 (`runs/full-seventh/record.rst`).
+  The worst endpoints are 10.8 to 12.5 ns, four fifths of it routing, in five families: the host
+  register read into `read_value`, whose address bits 1 and 2 yosys merged with the staging
+  address that also drives the lookup unit across the die; the receive clock monitor's `lost` flag
+  into the receive FIFO's read side and the parser; the refcount manager's registered ALLOC requests
+  into the free list's read; the lookup result into the context RAM's read; and the admission's
+  registered port members into a port's fit.
+- The receive clocks of ports 2 and 3 have the least margin of the receive clocks (130.8 MHz at
+  worst against 125). Their crossing FIFOs' write side is pulled from the pins at rows 47 to 53
+  toward the block RAM FIFOs, which all stand on row 22 in `constraints/ebr_sites.csv`. On the
+  sixth record's netlist port 2 failed on seed 4 (121.8 MHz).
+- `tb_burst_storm` and `tb_lifetime_case_02` depend on clock phase. Register reads in two core
+  cycles (commit `3ca8e6a`, taken back in `b9f29a1`) start the traffic 176 ns later against the
+  core, host and SRAM clocks, and both then fail, while their full-length runs pass. The design as
+  it stands fails them too with the host clock at 49 MHz (`tb_burst_storm`) or at 45 and 48 MHz
+  (`tb_lifetime_case_02`). In `tb_burst_storm` the round-robin lookup grant can put a port's second
+  frame seventh, which leaves one 56-cycle gap, and the line-rate check over 40 frames allows only
+  about 27 ns of lateness in all. In `tb_lifetime_case_02` the 4 ns sweep steps fall on a few core
+  cycles, because port 7 runs at 0 ppm, and the pending window covers only the last 11 steps of
+  the short sweep. The study of both found no fault of the design, and neither check has been made
+  robust.
 - router2 does not converge on the whole design: its lowest overuse on the RTL of `451d04e` was
   6,011 to 7,937 wires on seeds 1 to 3, against 9,458 on `595bcec`, with the heat along block RAM
   rows 46 and 70 and at the top edge. router1 routes it, so `make pnr` uses router1.
 - `make pnr` fails, because nextpnr stops on the failing core clock without
   `--timing-allow-fail`. `make pnr TIMING_ALLOW_FAIL=1` writes the route and bitstream, as in the
   record, but such a run cannot sign off. `make release`, which calls `make pnr`, fails the same way.
-- The design fills 71 % of the logic cells against the static placer's fixed 70 % target, so no
+- The design fills 75 % of the logic cells against the static placer's fixed 70 % target, so no
   spacers are inserted.
-- Host port, out of context: 107.7 to 115.2 MHz on the core clock on seeds 1 to 4 against the
-  120 MHz goal (110.2 to 115.4 MHz on `271ca76`, before the receive counts were gathered), about
-  6,900 LUTs and 9 EBRs against the unit table's estimates of 2,200 and 4.
+- Host port, out of context: 110.7, 116.8, 114.7 and 116.2 MHz on the core clock on seeds 1 to 4
+  against the 120 MHz goal, limited by the receive counter queue heads and their arbiter, and about
+  6,800 LUTs (LUT4 plus two per CCU2C) and 9 EBRs against the unit table's estimates of 2,200 and 4.
 - Lookup unit, out of context: the SRAM clock reaches 204.8 to 208.3 MHz on seeds 1, 2 and 4 and
   194.1 MHz on seed 3, against the 200 MHz goal (Group lookup and SRAM controller, the design note).
-- Prefix-sum compaction and dispatch take 9,709 LUTs against the unit table's 2,500, mostly packing
-  each port's legs in slot order for the bundle format and a short charge loop. The cell buffer and
+- Prefix-sum compaction and dispatch take 12,379 LUTs against the unit table's 2,500, mostly packing
+  each port's legs in slot order for the bundle format and the admission's 16 precomputed charge
+  bounds per port, which cut its charge loop (about 2,500 LUTs). The cell buffer and
   refcount manager take 96 EBRs against 84 (88 data, 8 tables).
 - Latency to an idle port: the RTL is slower than the cycle counts of the specification's latency
   table (fan-out 89 to 133 ns, a cell buffer read of nine cycles from the request against the
@@ -190,6 +195,17 @@ Each line gives the figure and, where it is known, the cause.
 - `scripts/draw_mutations.py` draws lines only from the I/O ring, the common primitives and the
   I/O settings, so CI plants no fault in a main-path unit. The unit benches' own planted faults (ten
   in the cell buffer, `doc/design/buffer.rst`) run outside CI.
+- The egress unit bench catches a reader that takes its link state a cycle late from the queue's
+  register only on some seeds (3 and 6 of 1 to 7), because it sees the fault only when a drop
+  lands on the start of a copy, and CI runs seed 1.
+- The host unit bench never writes `COUNTER_LOW`, so a planted fault in which such a write starts
+  a snapshot is not caught.
+- `tb_fanout_32_one_port` cannot expose an admission fit that is not shifted by the admitted count,
+  because the charge limit of 320 is a multiple of 8. Only the random cases of `unit-fanout` catch
+  it.
+- A refcount requester's ready rises two cycles after its grant, so one requester hands over at most
+  one request every three cycles. A reader that flushes words of one copy each slows from two to
+  three cycles per word.
 - `tb_flush_reclaim_reserve` cannot see the walker's order from outside and checks only its
   consequence on `PORT_CHARGE`.
 - The short `tb_flush_reclaim_reserve` takes 52 s alone and about 70 s beside other tests, mostly
