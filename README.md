@@ -56,7 +56,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 Figures below come from commit `e36a5e0` (RTL, tests and place-and-route runs of
 `runs/full-seventh/record.rst`), unless a line names another commit or run. The commits after it
-change documents only.
+change documents only. `.ci/run` passed on `9bf7551` in a clean clone with an empty HOME in 328 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
