@@ -417,7 +417,7 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x0100
+     - 0x0101
      - major (15:8) and minor (7:0) version
    * - 0x0002
      - ``STATUS``
@@ -529,6 +529,16 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
      - RO
      - 0x0000
      - record command state and active epoch
+   * - 0x0077
+     - ``RECORD_OUTER``
+     - RW
+     - 0x0000
+     - outer part of the staged record
+   * - 0x0078
+     - ``OUTER_TPID``
+     - RW
+     - 0x88A8
+     - outer TPID of the next record commit
    * - 0x0080
      - ``COUNTER_SELECT``
      - RW
@@ -706,7 +716,21 @@ Interface records
 
 ``RECORD_INDEX`` (0x0070, bits 7:0) is the interface number. ``RECORD_DATA[k]`` (0x0071 + k) holds bits ``16k+15`` to ``16k`` of the 64-bit record, whose format is in Specification, section Interface records. After a core reset every record in every copy is zero, so every leg is pruned as disabled.
 
-``RECORD_COMMAND`` (0x0075, WO): bits 1:0 are 1 for a commit and 2 for a read, and other values are ignored. A commit writes the staged record to all sixteen lane copies and to the egress copy, as described under Requests that meet. A read copies the record of the active epoch into ``RECORD_DATA``.
+``RECORD_OUTER`` (0x0077) holds the outer part of the staged record, which the egress copy uses for the outer-tag push (Specification, section Interface records):
+
+=====  ===============  ======  ==========================================================
+Bits   Field            Reset   Meaning
+=====  ===============  ======  ==========================================================
+15:13  ``outer_pcp``    0       PCP of the outer tag
+12     ``push``         0       1: the copy gets an outer tag in front of the inner part
+11:0   ``outer_vid``    0       VID of the outer tag
+=====  ===============  ======  ==========================================================
+
+``OUTER_TPID`` (0x0078) is the TPID that the outer tags of the next epoch carry. It resets to 0x88A8, and 0x9100 or 0x8100 suit older provider equipment. A write changes no copy and no record by itself. The value is taken by the next record commit, with the record, into the set that the commit makes active, so each epoch keeps its own outer TPID and every copy is tagged with the TPID of the epoch that admitted it. To change only the TPID, read any record and commit it again.
+
+``RECORD_COMMAND`` (0x0075, WO): bits 1:0 are 1 for a commit and 2 for a read, and other values are ignored. A commit writes the 64-bit staged record to all sixteen lane copies, and the record with its outer part to the egress copy, as described under Requests that meet. A read copies the record of the active epoch into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER``. A read returns the reserved bits 8:0 of the record as 0 and leaves ``OUTER_TPID`` as it is. Because a read fills both parts, a read, a change of one field and a commit leave the other fields of that interface, its outer part among them, as they were.
+
+While ``RECORD_STATUS.busy`` is set, writes of ``RECORD_INDEX``, ``RECORD_DATA``, ``RECORD_OUTER`` and ``OUTER_TPID`` are ignored. A core reset clears every record and outer part in every copy, sets ``OUTER_TPID`` and the outer TPID of both epochs to 0x88A8, and clears ``RECORD_OUTER``.
 
 ``RECORD_STATUS`` (0x0076), all RO:
 
@@ -718,7 +742,7 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. A full queue leaves in at most 235.5 µs at line rate (Specification, section Queue time), so while every port either transmits or has its link down, ``busy`` clears within 237 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. A full queue leaves in at most 245.8 µs at line rate (Specification, section Queue time), so while every port either transmits or has its link down, ``busy`` clears within 247 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~
@@ -893,6 +917,10 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
      - The lanes change records only between packets. Each packet is evaluated in both passes with one set of lane records and carries the epoch that matches it. Packets evaluated after ``RECORD_STATUS.busy`` cleared use the new record. Packets evaluated while it was set use the old or the new set, whole.
    * - Record commit and queued copies
      - Each copy is rewritten with the record of its own epoch. The commit waits, with ``draining`` set, until no copy of the inactive epoch is outstanding, so it never changes a record that a queued copy will use. The commit first replays the previous commit's record into the inactive set, then writes the new record there and in the lanes, then makes that set active.
+   * - Record commit with pushed copies queued
+     - A queued copy keeps the outer part and the outer TPID of its own epoch, whether the commit turns the push of its interface on or off or changes its outer VID or PCP. Copies of packets evaluated after ``busy`` cleared are rewritten with the new record, outer part and TPID.
+   * - ``OUTER_TPID`` write with pushed copies queued
+     - The write changes no queued copy. The next commit takes the value into the set that it makes active, so pushed copies of packets evaluated after that commit's ``busy`` cleared carry the new TPID, and every copy of the older epoch keeps the old one.
    * - Two record commits
      - The second command is ignored while ``busy`` is set. A commit written after ``busy`` cleared may wait for the copies that the first commit moved to the old epoch.
    * - Two releases of one packet

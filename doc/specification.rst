@@ -246,7 +246,7 @@ The table is sized for a load of one bucket in four, for example 16,384 entries.
 Interface records
 -----------------
 
-Each of the 256 logical interfaces has a 64-bit record (``interface_record_t``). Each of the sixteen lanes holds its own copy of all 256 records, and the egress holds a copy in two sets (epochs).
+Each of the 256 logical interfaces has a 64-bit record (``interface_record_t``) and a 16-bit outer part (``outer_tag_t``). Each of the sixteen lanes holds its own copy of all 256 records, which it prunes by. The egress holds a copy in two sets (epochs) of the fields that it rewrites by, which are ``tag_out``, ``vlan`` and the outer part, 29 bits per interface.
 
 ==============  ======  ======================================================================
 Field           Bits    Meaning
@@ -260,6 +260,18 @@ mtu             38:25   largest IP total length, in bytes, that is forwarded
 boundary        24:9    bit ``z`` set: the interface is a boundary of scope zone ``z``
 reserved        8:0     write 0
 ==============  ======  ======================================================================
+
+The outer part is staged and read back through ``RECORD_OUTER`` (Interface, section Interface records):
+
+==============  ======  ======================================================================
+Field           Bits    Meaning
+==============  ======  ======================================================================
+outer_pcp       15:13   PCP of the outer tag
+push            12      1: push an outer tag in front of the inner part of every copy
+outer_vid       11:0    VID of the outer tag
+==============  ======  ======================================================================
+
+Each epoch also has its own outer TPID, taken from ``OUTER_TPID`` by the commit that made the epoch active. The lanes never see the outer part, so pruning does not depend on it.
 
 Prune rules
 ~~~~~~~~~~~
@@ -278,7 +290,7 @@ Rule  Name        The leg is pruned when                                      Co
 
 A frame whose TTL equals the threshold is forwarded, and so is one whose IP length equals the MTU. A threshold of 2 or less never prunes, because frames with a TTL below 2 are dropped at ingress. Note that the common convention of multicast routing daemons forwards when the TTL exceeds the threshold, so add one to a threshold taken from such a configuration.
 
-The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes. Set ``mtu`` to 1,500 or less on tagged interfaces to keep copies within 1,522 bytes.
+The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes, and 1,530 bytes with an outer tag pushed as well. Set ``mtu`` to 1,500 or less on tagged interfaces, and to 1,496 or less on interfaces with both tags, to keep copies within 1,522 bytes.
 
 Record update
 ~~~~~~~~~~~~~
@@ -418,8 +430,10 @@ The rewrite of a copy, with the record ``r`` of its epoch:
      - Rule
    * - Addresses
      - destination and source unchanged
+   * - Outer tag
+     - ``r.push = 1``: one tag is placed right after the source address, with the outer TPID of the copy's epoch, PCP ``r.outer_pcp``, DEI 0 and VID ``r.outer_vid``. ``r.push = 0``: none
    * - Tag
-     - ``r.tag_out = 1``: tag 0x8100 with VID ``r.vlan``, inserted if the frame arrived untagged, translated if it arrived tagged. PCP and DEI are kept from the arriving tag, or 0 for an untagged frame. ``r.tag_out = 0``: the tag is stripped, or none is added
+     - ``r.tag_out = 1``: tag 0x8100 with VID ``r.vlan``, inserted if the frame arrived untagged, translated if it arrived tagged. PCP and DEI are kept from the arriving tag, or 0 for an untagged frame. ``r.tag_out = 0``: the tag is stripped, or none is added. This inner tag follows the outer tag when both are present
    * - TTL
      - received TTL − 1
    * - Header checksum
@@ -431,7 +445,22 @@ The rewrite of a copy, with the record ``r`` of its epoch:
    * - FCS
      - computed over the new frame, inverted bit for bit if any row of the copy was uncorrectable
 
-A copy therefore has ``max(L − 4 + 4·tag_out − 4·ingress_tagged, 60) + 4`` bytes.
+Both tags are whole 32-bit words, so the rewrite moves the rest of the frame by −4, 0, +4 or +8 bytes:
+
+===============  =========  ====  =====================================================  =====
+Arrival          tag_out    push  Bytes 12 to 19 of the copy                             Shift
+===============  =========  ====  =====================================================  =====
+untagged         0          0     EtherType and payload                                  0
+untagged         1          0     inner tag, EtherType                                   +4
+untagged         0          1     outer tag, EtherType                                   +4
+untagged         1          1     outer tag, inner tag                                   +8
+tagged           0          0     EtherType and payload (tag stripped)                   −4
+tagged           1          0     translated inner tag, EtherType                        0
+tagged           0          1     outer tag in place of the arriving tag, EtherType      0
+tagged           1          1     outer tag, translated inner tag                        +4
+===============  =========  ====  =====================================================  =====
+
+A copy therefore has ``max(L − 4 + 4·tag_out + 4·push − 4·ingress_tagged, 60) + 4`` bytes, at most 1,530 bytes for an untagged arrival of 1,522 bytes with both tags. Only a strip can need padding, because a stored frame has at least 60 bytes. The TTL and header checksum rules do not depend on the push, and ``BYTES_SENT`` counts the copy as sent on the wire, FCS included.
 
 Counters
 --------

@@ -79,6 +79,13 @@ package router_pkg;
     logic [8:0] reserved;
   } interface_record_t;
 
+  // outer part of an interface record, laid out as RECORD_OUTER
+  typedef struct packed {
+    logic [2:0] outer_pcp;
+    logic push;
+    vlan_t outer_vid;
+  } outer_tag_t;
+
   // prune rules in priority order
   typedef enum logic [2:0] {
     PRUNE_NONE = 3'd0,

@@ -16,7 +16,7 @@ package router_regs_pkg;
   localparam logic [15:0] REG_FREE_CELLS = 16'h0007;
 
   localparam logic [15:0] ID_VALUE = 16'h4D52;
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = 16'h0101;
   localparam logic [15:0] PHY_RESET_VALUE = 16'h00FF;
 
   // STATUS bits
@@ -86,6 +86,9 @@ package router_regs_pkg;
   localparam logic [15:0] REG_RECORD_DATA = 16'h0071;
   localparam logic [15:0] REG_RECORD_COMMAND = 16'h0075;
   localparam logic [15:0] REG_RECORD_STATUS = 16'h0076;
+  localparam logic [15:0] REG_RECORD_OUTER = 16'h0077;
+  localparam logic [15:0] REG_OUTER_TPID = 16'h0078;
+  localparam logic [15:0] OUTER_TPID_VALUE = 16'h88A8;
   localparam logic [1:0] RECORD_COMMAND_COMMIT = 2'd1;
   localparam logic [1:0] RECORD_COMMAND_READ = 2'd2;
   localparam int RECORD_STATUS_BUSY = 0;

@@ -1352,7 +1352,7 @@ int start_delay_ns() {
 // identification, records, entries and ports, in the order the host must send them
 void tb_plan_tables() {
   expect(kId, 0xFFFF, 0x4D52, "ID");
-  expect(kVersion, 0xFFFF, 0x0100, "VERSION");
+  expect(kVersion, 0xFFFF, 0x0101, "VERSION");
   expect(kFreeCells, 0xFFFF, int(router::kCells), "FREE_CELLS after start-up");
   write(kPhyReset, 0);
   for (const auto& record : run->test_case.records)
