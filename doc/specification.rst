@@ -290,6 +290,8 @@ Rule  Name        The leg is pruned when                                      Co
 
 A frame whose TTL equals the threshold is forwarded, and so is one whose IP length equals the MTU. A threshold of 2 or less never prunes, because frames with a TTL below 2 are dropped at ingress. Note that the common convention of multicast routing daemons forwards when the TTL exceeds the threshold, so add one to a threshold taken from such a configuration.
 
+Rule 2 compares the port and the inner VLAN only, and ignores the outer part. An interface that pushes a service VLAN on the port and VLAN of the frame's arrival interface is therefore pruned as arrival, like every other interface with that port and VLAN. To send a frame back out of its arrival port inside a service VLAN, give the pushing interface another inner VLAN.
+
 The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes, and 1,530 bytes with an outer tag pushed as well. Set ``mtu`` to 1,500 or less on tagged interfaces, and to 1,496 or less on interfaces with both tags, to keep copies within 1,522 bytes.
 
 Record update
@@ -303,7 +305,7 @@ You stage a record and commit it (Interface, section Interface records). The six
 
 The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
 
-A queue of 320 cells drains in at most 235.5 µs at line rate (see Queue time), so a commit waits at most that long while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+A queue of 320 cells drains in at most 245.8 µs at line rate (see Queue time), so a commit waits at most that long while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
 
 Compaction and dispatch
 -----------------------
@@ -385,18 +387,20 @@ Queue time
 
 A queue holds 320 cells (20 KB). Counted as bytes at line rate that is 163.8 µs, which is the requirement's "about 160 µs". Counted as copies, the time to send a full queue at line rate is ``floor(320 / cells) × (copy bytes + 20) × 8 ns``:
 
-=================================  ======================  =====  ======  ===========
-Frame received                     Copy sent               Cells  Copies  Queue time
-=================================  ======================  =====  ======  ===========
-64 bytes                           64 bytes                1      320     215.0 µs
-65 bytes, untagged                 65 bytes                1      320     217.6 µs
-69 bytes, untagged                 69 bytes                2      160     113.9 µs
-69 bytes, tagged                   65 bytes, tag stripped  2      160     108.8 µs
-1,522 bytes                        1,522 bytes             24     13      160.4 µs
-68 bytes, untagged                 72 bytes, tag inserted  1      320     235.5 µs
-=================================  ======================  =====  ======  ===========
+=================================  =================================  =====  ======  ===========
+Frame received                     Copy sent                          Cells  Copies  Queue time
+=================================  =================================  =====  ======  ===========
+64 bytes                           64 bytes                           1      320     215.0 µs
+65 bytes, untagged                 65 bytes                           1      320     217.6 µs
+69 bytes, untagged                 69 bytes                           2      160     113.9 µs
+69 bytes, tagged                   65 bytes, tag stripped             2      160     108.8 µs
+1,522 bytes                        1,522 bytes                        24     13      160.4 µs
+68 bytes, untagged                 72 bytes, tag inserted             1      320     235.5 µs
+68 bytes, untagged                 76 bytes, tag inserted and pushed  1      320     245.8 µs
+1,522 bytes, untagged              1,530 bytes, both tags             24     13      161.2 µs
+=================================  =================================  =====  ======  ===========
 
-The shortest time is 108.8 µs, for 65-byte copies of tagged 69-byte frames: the copy charges two cells because its frame stored 65 bytes. Because the FCS is not stored, an untagged 65-byte frame takes one cell. The 20 KB per port is kept. The longest time, 235.5 µs, bounds the wait of a record commit.
+The shortest time is 108.8 µs, for 65-byte copies of tagged 69-byte frames: the copy charges two cells because its frame stored 65 bytes. Because the FCS is not stored, an untagged 65-byte frame takes one cell. The 20 KB per port is kept. A one-cell frame stores at most 64 bytes, and both tags add 8, so the longest time is that of 76-byte copies, 320 × 96 bytes × 8 ns = 245.8 µs. It bounds the wait of a record commit.
 
 Cell lifetime
 -------------
@@ -720,6 +724,9 @@ The worst case is every port receiving 64-byte frames at line rate, each with 32
    * - Sent counter increments
      - 11.9 M/s of 90 M
      - one per copy at line rate
+   * - Copies sent per port, 64-byte arrivals
+     - 1.488, 1.420 or 1.359 M/s
+     - copies of 64, 68 or 72 bytes take 672, 704 or 736 ns on the wire. A pushed copy has 64 bytes when it arrived tagged with ``tag_out = 0``, 68 bytes when it arrived tagged with ``tag_out = 1`` or untagged with ``tag_out = 0``, and 72 bytes when it arrived untagged with ``tag_out = 1``
 
 Latency
 -------
@@ -758,6 +765,8 @@ Step  Stage                                                               Cycles
 Step 6 covers the request FIFO crossing, the address and output registers of the SRAM controller, the read latency of three ``sram_clk`` edges from launch to capture (Interface timing budgets), the fabric register of the captured word, the syndrome and decode registers, the wait of word 0 for word 1, the response FIFO crossing and the input register of the result stage. The queueing rows give the most waiting that the RTL allows in each place. The measured latency is the largest that the scoreboard saw from the last bit at the receive pins to the first preamble bit at the transmit pins, in the short and in the full run alike. Its frame waited 14 cycles for the lookup grant and 21 behind earlier response words (the lookup queue), 4 for phase 0 and 4 at cell allocation, and the rest is the counted pipeline within a cycle of the receive and transmit clocks.
 
 Only the five places in the table queue. A lookup ahead costs six cycles, because the core takes one response word per cycle, and it shows partly as a late grant (step 4), while eight lookups are outstanding, and partly as a late first response word (step 6). Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core. The ALLOC arbiter grants one parser per cycle and answers two cycles later, and those two cycles are part of step 3. The record store and the read port each serve the eight readers round-robin. ADMIT goes ahead of every other request at the refcount manager, so step 9 does not wait behind releases.
+
+An outer tag does not change the table. The reader emits the outer word in the cycle in which it would otherwise emit the fourth word of the copy, without taking a word from its shift register, so the eighth word of a pushed copy enters the transmit FIFO in the same cycle as that of a copy without the push, and the transmit MAC starts at the same edge. Only the end of the copy moves, by one word, or two with an inserted inner tag, and the FIFO absorbs that.
 
 The latency is at most 1.92 µs, 85 ns inside the requirement. The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, and grant the ALLOC, record and read ports round-robin. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
 
