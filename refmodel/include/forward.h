@@ -47,17 +47,23 @@ class Admission {
   std::array<unsigned, kPorts> charge_{};
 };
 
+using OuterTable = std::array<OuterTag, kInterfaces>;
+
 // lane and egress copies of the interface records with their two epochs
 class RecordEpochs {
  public:
+  RecordEpochs() { outer_tpid_.fill(kOuterTpidReset); }
+
   const RecordTable& lanes() const { return sets_[active_]; }
   const InterfaceRecord& egress(unsigned epoch, unsigned index) const { return sets_[epoch & 1][index]; }
+  const OuterTag& egress_outer(unsigned epoch, unsigned index) const { return outer_sets_[epoch & 1][index]; }
+  uint16_t outer_tpid(unsigned epoch) const { return outer_tpid_[epoch & 1]; }
   unsigned active_epoch() const { return active_; }
   unsigned outstanding(unsigned epoch) const { return outstanding_[epoch & 1]; }
   bool busy() const { return pending_; }
 
   // returns false when the commit is ignored because another one still waits
-  bool commit(unsigned index, const InterfaceRecord& record);
+  bool commit(unsigned index, const InterfaceRecord& record, const OuterTag& outer, uint16_t outer_tpid);
   void copy_admitted(unsigned epoch);
   void copy_released(unsigned epoch);
 
@@ -65,14 +71,19 @@ class RecordEpochs {
   void try_complete();
 
   std::array<RecordTable, 2> sets_{};
+  std::array<OuterTable, 2> outer_sets_{};
+  std::array<uint16_t, 2> outer_tpid_{};
   std::array<unsigned, 2> outstanding_{};
   unsigned active_ = 0;
   bool pending_ = false;
   unsigned pending_index_ = 0;
   InterfaceRecord pending_record_;
+  OuterTag pending_outer_;
+  uint16_t pending_tpid_ = kOuterTpidReset;
   bool has_previous_ = false;
   unsigned previous_index_ = 0;
   InterfaceRecord previous_record_;
+  OuterTag previous_outer_;
 };
 
 }  // namespace router

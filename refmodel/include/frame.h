@@ -46,6 +46,13 @@ unsigned cells_for(unsigned stored_length);
 ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid);
 
 // egress rewrite of one copy, stored frame without FCS in, wire frame with FCS out
+Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, const OuterTag& outer,
+                   uint16_t outer_tpid, bool corrupt = false);
+
+// the same without an outer tag
 Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, bool corrupt = false);
+
+// bytes on the wire, FCS included, of the copy of a stored frame
+unsigned copy_length(unsigned stored_length, bool ingress_tagged, bool tag_out, bool push);
 
 }  // namespace router

@@ -26,6 +26,7 @@ constexpr unsigned kBucketBits = 16;
 constexpr unsigned kBuckets = 1u << kBucketBits;
 constexpr unsigned kH2Bits = 12;
 constexpr unsigned kH1Functions = 4;
+constexpr uint16_t kOuterTpidReset = 0x88A8;
 
 // one SRAM word or cell quarter, check bits in 71:64
 struct Word72 {
@@ -97,6 +98,17 @@ struct InterfaceRecord {
   uint64_t pack() const;
   static InterfaceRecord unpack(uint64_t value);
   bool operator==(const InterfaceRecord& other) const { return pack() == other.pack(); }
+};
+
+// outer_tag_t, laid out as RECORD_OUTER: outer_pcp 15:13, push 12, outer_vid 11:0
+struct OuterTag {
+  bool push = false;
+  uint8_t pcp = 0;
+  uint16_t vid = 0;
+
+  uint16_t pack() const;
+  static OuterTag unpack(uint16_t value);
+  bool operator==(const OuterTag& other) const { return pack() == other.pack(); }
 };
 
 // entry_control_t, SRAM entry word 1

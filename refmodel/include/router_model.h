@@ -57,6 +57,12 @@ struct HostWrite {
   Displacement entry;
 };
 
+// RECORD_DATA and RECORD_OUTER after a record read
+struct RecordReadback {
+  InterfaceRecord record;
+  OuterTag outer;
+};
+
 struct Transmission {
   uint32_t packet = 0;
   uint8_t port = 0;
@@ -80,8 +86,20 @@ class Router {
   const Displacement& displacement(unsigned index) const { return displacement_.at(index); }
   void write_sram(uint32_t address, const Word72& word);
   Word72 read_sram(uint32_t address) const;
-  bool commit_record(unsigned index, const InterfaceRecord& record) { return records_.commit(index, record); }
   const RecordEpochs& records() const { return records_; }
+
+  // record commit with the staged OUTER_TPID, returns false when ignored
+  bool commit_record(unsigned index, const InterfaceRecord& record, const OuterTag& outer) {
+    return records_.commit(index, record, outer, outer_tpid_);
+  }
+  bool commit_record(unsigned index, const InterfaceRecord& record) { return commit_record(index, record, OuterTag()); }
+
+  // OUTER_TPID write, ignored while a commit is busy
+  bool write_outer_tpid(uint16_t value);
+  uint16_t outer_tpid() const { return outer_tpid_; }
+
+  // record read from the active epoch, none while busy because the device ignores the command
+  std::optional<RecordReadback> read_record(unsigned index) const;
 
   // host install and removal of one entry, moving its h2 group when needed
   bool install(const Entry& entry, std::vector<HostWrite>* writes = nullptr, uint16_t start = 0);
@@ -134,6 +152,7 @@ class Router {
   uint32_t next_packet_ = 0;
   Counters counters_;
   bool sram_in_reset_ = false;
+  uint16_t outer_tpid_ = kOuterTpidReset;
 };
 
 }  // namespace router

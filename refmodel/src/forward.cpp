@@ -81,12 +81,14 @@ void Admission::release(unsigned port, unsigned cells) {
   charge_[port] -= cells;
 }
 
-bool RecordEpochs::commit(unsigned index, const InterfaceRecord& record) {
+bool RecordEpochs::commit(unsigned index, const InterfaceRecord& record, const OuterTag& outer, uint16_t outer_tpid) {
   if (pending_)
     return false;
   pending_ = true;
   pending_index_ = index;
   pending_record_ = record;
+  pending_outer_ = outer;
+  pending_tpid_ = outer_tpid;
   try_complete();
   return true;
 }
@@ -106,14 +108,19 @@ void RecordEpochs::try_complete() {
     return;
 
   // replay the previous commit so that both sets differ only by the newest record
-  if (has_previous_)
+  if (has_previous_) {
     sets_[inactive][previous_index_] = previous_record_;
+    outer_sets_[inactive][previous_index_] = previous_outer_;
+  }
   sets_[inactive][pending_index_] = pending_record_;
+  outer_sets_[inactive][pending_index_] = pending_outer_;
+  outer_tpid_[inactive] = pending_tpid_;
   active_ = inactive;
 
   has_previous_ = true;
   previous_index_ = pending_index_;
   previous_record_ = pending_record_;
+  previous_outer_ = pending_outer_;
   pending_ = false;
 }
 

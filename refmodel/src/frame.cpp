@@ -1,6 +1,7 @@
 // Frame parse and rewrite model
 #include "frame.h"
 
+#include <algorithm>
 #include <stdexcept>
 
 namespace router {
@@ -159,11 +160,21 @@ ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid)
   return result;
 }
 
-Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, bool corrupt) {
+Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, const OuterTag& outer,
+                   uint16_t outer_tpid, bool corrupt) {
   unsigned payload = ingress_tagged ? 16 : 12;
   if (stored.size() < payload + 2 + 20)
     throw std::invalid_argument("rewrite_copy: stored frame shorter than its headers");
   Bytes out(stored.begin(), stored.begin() + 12);
+
+  // push the outer tag with DEI 0
+  if (outer.push) {
+    uint16_t control = uint16_t(((outer.pcp & 7) << 13) | (outer.vid & 0xFFF));
+    out.push_back(uint8_t(outer_tpid >> 8));
+    out.push_back(uint8_t(outer_tpid));
+    out.push_back(uint8_t(control >> 8));
+    out.push_back(uint8_t(control));
+  }
 
   // tag translate, insert or strip, keeping PCP and DEI of an arriving tag
   if (record.tag_out) {
@@ -177,7 +188,7 @@ Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceReco
   out.insert(out.end(), stored.begin() + payload, stored.end());
 
   // TTL and incremental checksum
-  unsigned ip = record.tag_out ? kTaggedHeader : kUntaggedHeader;
+  unsigned ip = kUntaggedHeader + (record.tag_out ? 4 : 0) + (outer.push ? 4 : 0);
   uint16_t old_word = read16(out, ip + 8);
   out[ip + 8] = uint8_t(out[ip + 8] - 1);
   uint16_t new_word = read16(out, ip + 8);
@@ -194,6 +205,15 @@ Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceReco
       out[index] = uint8_t(~out[index]);
   }
   return out;
+}
+
+Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, bool corrupt) {
+  return rewrite_copy(stored, ingress_tagged, record, OuterTag(), kOuterTpidReset, corrupt);
+}
+
+unsigned copy_length(unsigned stored_length, bool ingress_tagged, bool tag_out, bool push) {
+  int length = int(stored_length) + 4 * int(tag_out) + 4 * int(push) - 4 * int(ingress_tagged);
+  return unsigned(std::max(length, int(kPaddedLength))) + kFcsBytes;
 }
 
 }  // namespace router

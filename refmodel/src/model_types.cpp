@@ -91,6 +91,16 @@ InterfaceRecord InterfaceRecord::unpack(uint64_t value) {
   return record;
 }
 
+uint16_t OuterTag::pack() const { return uint16_t(place(pcp, 13, 3) | place(push, 12, 1) | place(vid, 0, 12)); }
+
+OuterTag OuterTag::unpack(uint16_t value) {
+  OuterTag outer;
+  outer.pcp = uint8_t(field(value, 13, 3));
+  outer.push = field(value, 12, 1);
+  outer.vid = uint16_t(field(value, 0, 12));
+  return outer;
+}
+
 // entry_control_t: valid 63, rpf_check 62, arrival_port 59:57, arrival_vlan 56:45,
 // scope_zone 44:41, leg_count 5:0
 uint64_t EntryControl::pack() const {

@@ -14,6 +14,22 @@ unsigned Router::write_port_control(unsigned port, uint16_t value) {
   return link_up(port) ? 0 : flush(port);
 }
 
+bool Router::write_outer_tpid(uint16_t value) {
+  if (records_.busy())
+    return false;
+  outer_tpid_ = value;
+  return true;
+}
+
+std::optional<RecordReadback> Router::read_record(unsigned index) const {
+  if (records_.busy())
+    return std::nullopt;
+  unsigned epoch = records_.active_epoch();
+  RecordReadback read{records_.egress(epoch, index), records_.egress_outer(epoch, index)};
+  read.record.reserved = 0;
+  return read;
+}
+
 void Router::write_sram(uint32_t address, const Word72& word) { sram_[address] = word; }
 
 // an unwritten word reads as zero with matching check bits, so as an invalid entry
@@ -254,8 +270,9 @@ std::optional<Transmission> Router::transmit(unsigned port, bool corrupt) {
   sent.leg = copy.leg;
   sent.epoch = copy.bundle.epoch;
   const Packet& packet = packets_.at(copy.packet);
-  sent.frame = rewrite_copy(*packet.stored, copy.bundle.ingress_tagged, records_.egress(copy.bundle.epoch, copy.leg),
-                            corrupt);
+  unsigned epoch = copy.bundle.epoch;
+  sent.frame = rewrite_copy(*packet.stored, copy.bundle.ingress_tagged, records_.egress(epoch, copy.leg),
+                            records_.egress_outer(epoch, copy.leg), records_.outer_tpid(epoch), corrupt);
   sent.corrupted = corrupt;
   if (corrupt)
     counters_.add(CounterKind::tx_corrupted, port);
