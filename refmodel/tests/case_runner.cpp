@@ -75,11 +75,28 @@ uint32_t address(const std::string& token) {
   return (parts[0] << 24) | (parts[1] << 16) | (parts[2] << 8) | parts[3];
 }
 
+// hex bytes with any spacing, and {N} for N bytes counting up from 00
 Bytes hex_bytes(const std::string& text) {
   std::string digits;
-  for (char c : text) {
+  for (size_t position = 0; position < text.size(); position++) {
+    char c = text[position];
     if (std::isspace(uint8_t(c)))
       continue;
+    if (c == '{') {
+      size_t close = text.find('}', position);
+      if (close == std::string::npos)
+        throw std::invalid_argument("'{' without '}'");
+      if (digits.size() % 2)
+        throw std::invalid_argument("odd number of hex digits before '{'");
+      uint64_t count = bounded(text.substr(position + 1, close - position - 1), 16384);
+      char pair[3];
+      for (uint64_t index = 0; index < count; index++) {
+        std::snprintf(pair, sizeof pair, "%02x", unsigned(index & 0xFF));
+        digits += pair;
+      }
+      position = close;
+      continue;
+    }
     if (!std::isxdigit(uint8_t(c)))
       throw std::invalid_argument(std::string("not a hex digit: '") + c + "'");
     digits += c;
@@ -140,8 +157,58 @@ uint64_t field_or(const std::map<std::string, std::string>& values, const std::s
   return found == values.end() ? fallback : bounded(found->second, limit);
 }
 
+const std::set<std::string> kRecordFields = {"raw", "enable", "port", "tag_out", "vlan",
+                                              "ttl", "mtu", "boundary", "reserved"};
+const std::set<std::string> kOuterFields = {"outer", "push", "outer_pcp", "outer_vid"};
+
+InterfaceRecord record_fields(const std::map<std::string, std::string>& values, const InterfaceRecord& start) {
+  bool raw = values.count("raw");
+  for (const auto& value : values) {
+    if (raw && value.first != "raw" && kRecordFields.count(value.first))
+      throw std::invalid_argument("raw record takes no other record field");
+  }
+  if (raw)
+    return InterfaceRecord::unpack(number(values.at("raw")));
+  InterfaceRecord record = start;
+  record.enable = field_or(values, "enable", record.enable, 1);
+  record.port = uint8_t(field_or(values, "port", record.port, 7));
+  record.tag_out = field_or(values, "tag_out", record.tag_out, 1);
+  record.vlan = uint16_t(field_or(values, "vlan", record.vlan, 0xFFF));
+  record.ttl_threshold = uint8_t(field_or(values, "ttl", record.ttl_threshold, 0xFF));
+  record.mtu = uint16_t(field_or(values, "mtu", record.mtu, 0x3FFF));
+  record.boundary = uint16_t(field_or(values, "boundary", record.boundary, 0xFFFF));
+  record.reserved = uint16_t(field_or(values, "reserved", record.reserved, 0x1FF));
+  return record;
+}
+
+OuterTag outer_fields(const std::map<std::string, std::string>& values, const OuterTag& start) {
+  if (values.count("outer")) {
+    if (values.count("push") || values.count("outer_pcp") || values.count("outer_vid"))
+      throw std::invalid_argument("raw outer part takes no other outer field");
+    return OuterTag::unpack(uint16_t(bounded(values.at("outer"), 0xFFFF)));
+  }
+  OuterTag outer = start;
+  outer.push = field_or(values, "push", outer.push, 1);
+  outer.pcp = uint8_t(field_or(values, "outer_pcp", outer.pcp, 7));
+  outer.vid = uint16_t(field_or(values, "outer_vid", outer.vid, 0xFFF));
+  return outer;
+}
+
+std::set<std::string> record_and_outer_fields() {
+  std::set<std::string> known = kRecordFields;
+  known.insert(kOuterFields.begin(), kOuterFields.end());
+  return known;
+}
+
+// a record with its outer part, for the egress and the host
+RecordReadback full_record_from(const std::vector<std::string>& tokens) {
+  auto values = fields(tokens, record_and_outer_fields());
+  return RecordReadback{record_fields(values, InterfaceRecord()), outer_fields(values, OuterTag())};
+}
+
+// a lane record, which has no outer part
 InterfaceRecord record_from(const std::vector<std::string>& tokens) {
-  auto values = fields(tokens, {"raw", "enable", "port", "tag_out", "vlan", "ttl", "mtu", "boundary", "reserved"});
+  auto values = fields(tokens, kRecordFields);
   if (values.count("raw")) {
     if (values.size() != 1)
       throw std::invalid_argument("raw record takes no other field");
@@ -539,13 +606,16 @@ Results op_rewrite(Inputs& inputs) {
     stored = hex_bytes(inputs.required("stored").value);
   }
   bool tagged = inputs.value("tagged", 1);
-  InterfaceRecord record = record_from(split(inputs.required("record").value));
-  Bytes out = rewrite_copy(stored, tagged, record);
+  RecordReadback record = full_record_from(split(inputs.required("record").value));
+  uint16_t tpid = uint16_t(inputs.value_or("outer_tpid", kOuterTpidReset, 0xFFFF));
+  Bytes out = rewrite_copy(stored, tagged, record.record, record.outer, tpid);
 
-  unsigned ip = out.size() > 13 && out[12] == 0x81 && out[13] == 0x00 ? 18 : 14;
+  unsigned ip = 14 + (record.record.tag_out ? 4 : 0) + (record.outer.push ? 4 : 0);
   Results results;
   results["frame"] = {hex_text(out), true};
   results["length"] = {decimal(out.size())};
+  results["copy_length"] = {decimal(copy_length(unsigned(stored.size()), tagged, record.record.tag_out,
+                                                record.outer.push))};
   results["ttl"] = {decimal(out[ip + 8])};
   results["checksum"] = {hex((out[ip + 10] << 8) | out[ip + 11], 4)};
   results["checksum_full"] = {hex(ipv4_checksum(&out[ip], 4u * (out[ip] & 0xF)), 4)};
@@ -621,8 +691,25 @@ Results op_router(Inputs& inputs) {
       results["flushed." + name] = {decimal(flushed)};
     } else if (line.key == "record" && tokens.size() >= 1) {
       unsigned index = unsigned(bounded(tokens[0], kInterfaces - 1));
-      bool taken = model.commit_record(index, record_from(std::vector<std::string>(tokens.begin() + 1, tokens.end())));
+      RecordReadback staged = full_record_from(std::vector<std::string>(tokens.begin() + 1, tokens.end()));
+      bool taken = model.commit_record(index, staged.record, staged.outer);
       results["commit." + name] = {taken ? (model.records().busy() ? "waiting" : "done") : "ignored"};
+    } else if (line.key == "outer_tpid" && tokens.size() == 1) {
+      bool written = model.write_outer_tpid(uint16_t(bounded(tokens[0], 0xFFFF)));
+      results["tpid." + name] = {written ? "written" : "ignored"};
+    } else if ((line.key == "read" && tokens.size() == 1) || (line.key == "update" && tokens.size() >= 2)) {
+      // a read fills RECORD_DATA and RECORD_OUTER, and an update commits them with some fields changed
+      unsigned index = unsigned(bounded(tokens[0], kInterfaces - 1));
+      std::optional<RecordReadback> read = model.read_record(index);
+      results["read." + name] = {read ? hex(read->record.pack(), 16) : "ignored"};
+      results["read_outer." + name] = {read ? hex(read->outer.pack(), 4) : "ignored"};
+      if (line.key == "update") {
+        if (!read)
+          throw error_at(line, "update while a commit is busy");
+        auto values = fields(std::vector<std::string>(tokens.begin() + 1, tokens.end()), record_and_outer_fields());
+        bool taken = model.commit_record(index, record_fields(values, read->record), outer_fields(values, read->outer));
+        results["commit." + name] = {taken ? (model.records().busy() ? "waiting" : "done") : "ignored"};
+      }
     } else if (line.key == "install") {
       auto values = fields(tokens, {"source", "group", "valid", "rpf_check", "port", "vlan", "zone", "legs"});
       Entry entry;
@@ -687,6 +774,7 @@ Results op_router(Inputs& inputs) {
       results["tx." + name] = {sent ? hex_text(sent->frame) : "none", bool(sent)};
       results["tx_leg." + name] = {sent ? decimal(sent->leg) : "none"};
       results["tx_epoch." + name] = {sent ? decimal(sent->epoch) : "none"};
+      results["tx_length." + name] = {sent ? decimal(sent->frame.size()) : "none"};
     } else if (line.key == "sram_reset" && tokens.size() == 1) {
       model.set_sram_in_reset(bounded(tokens[0], 1));
     } else if (line.key == "flush" && tokens.size() == 1) {
@@ -710,6 +798,9 @@ Results op_router(Inputs& inputs) {
   results["cells_in_use"] = {decimal(model.cells_in_use())};
   results["epoch"] = {decimal(model.records().active_epoch())};
   results["busy"] = {model.records().busy() ? "yes" : "no"};
+  results["outer_tpid"] = {hex(model.outer_tpid(), 4)};
+  for (unsigned epoch = 0; epoch < 2; epoch++)
+    results["epoch_tpid." + decimal(epoch)] = {hex(model.records().outer_tpid(epoch), 4)};
   for (unsigned port = 0; port < kPorts; port++) {
     results["charge." + decimal(port)] = {decimal(model.charge(port))};
     results["queued." + decimal(port)] = {decimal(model.queued(port))};
@@ -849,7 +940,10 @@ std::vector<std::string> check_case(const Case& item, const Results& results) {
     const Result& actual = found->second;
     bool match;
     if (actual.bytes) {
-      match = without_space(actual.value) == without_space(expect.value);
+      if (expect.value.find('{') != std::string::npos)
+        match = without_space(actual.value) == hex_text(hex_bytes(expect.value));
+      else
+        match = without_space(actual.value) == without_space(expect.value);
     } else {
       std::vector<std::string> left = split(actual.value), right = split(expect.value);
       match = left.size() == right.size();
@@ -870,6 +964,10 @@ Line mutate(const Line& expect, const Results& results) {
   if (found != results.end() && found->second.bytes) {
     size_t last = wrong.value.find_last_not_of(" \t");
     char digit = wrong.value[last];
+    if (!std::isxdigit(uint8_t(digit))) {
+      wrong.value += " 00";
+      return wrong;
+    }
     int nibble = std::isdigit(uint8_t(digit)) ? digit - '0' : std::tolower(uint8_t(digit)) - 'a' + 10;
     wrong.value[last] = "0123456789abcdef"[(nibble ^ 1) & 0xF];
     return wrong;

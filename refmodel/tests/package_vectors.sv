@@ -7,6 +7,7 @@ module package_vectors;
   logic [63:0] word;
   flow_key_t key;
   interface_record_t record;
+  outer_tag_t outer;
   entry_control_t control;
   bundle_t bundle;
 
@@ -101,6 +102,14 @@ module package_vectors;
                record.tag_out, record.vlan, record.ttl_threshold, record.mtu, record.boundary,
                record.reserved);
     end
+
+    // outer part layout from random bits
+    for (int index = 0; index < 200; index++) begin
+      state = next_state(state);
+      outer = state[15:0];
+      $display("outer %04h %0d %0d %0d", outer, outer.outer_pcp, outer.push, outer.outer_vid);
+    end
+    $display("value OUTER_TPID %04h", OUTER_TPID_VALUE);
 
     // entry control layout, reserved fields cleared
     for (int index = 0; index < 200; index++) begin

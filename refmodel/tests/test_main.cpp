@@ -98,6 +98,23 @@ void check_package_vectors(const std::string& path) {
       expect_equal(unsigned(record.boundary), boundary, where + ": boundary");
       expect_equal(unsigned(record.reserved), reserved, where + ": reserved");
       expect_equal(record.pack(), hex_value(raw), where + ": record pack");
+    } else if (kind == "outer") {
+      std::string raw;
+      unsigned pcp, push, vid;
+      line >> raw >> pcp >> push >> vid;
+      if (!line)
+        throw Failure(where + ": unparsed outer line");
+      OuterTag outer = OuterTag::unpack(uint16_t(hex_value(raw)));
+      expect_equal(unsigned(outer.pcp), pcp, where + ": outer_pcp");
+      expect_equal(unsigned(outer.push), push, where + ": push");
+      expect_equal(unsigned(outer.vid), vid, where + ": outer_vid");
+      expect_equal(unsigned(outer.pack()), unsigned(hex_value(raw)), where + ": outer pack");
+    } else if (kind == "value") {
+      std::string name, value;
+      line >> name >> value;
+      if (!line || name != "OUTER_TPID")
+        throw Failure(where + ": unparsed value line");
+      expect_equal(unsigned(kOuterTpidReset), unsigned(hex_value(value)), where + ": OUTER_TPID reset");
     } else if (kind == "control") {
       std::string raw;
       unsigned valid, rpf_check, port, vlan, zone, count;
@@ -147,10 +164,11 @@ void check_package_vectors(const std::string& path) {
   expect_equal(seen["prune"], 6u, "prune lines");
   expect_equal(seen["counter"], kCounterKinds, "counter lines");
   expect_true(seen["hash"] >= 1000 && seen["secded"] >= 1000, "fewer than 1000 hash or secded lines");
-  expect_true(seen["record"] >= 100 && seen["control"] >= 100 && seen["bundle"] >= 100,
-              "fewer than 100 record, control or bundle lines");
-  std::printf("      %u hash, %u secded, %u record, %u control, %u bundle lines agree\n", seen["hash"],
-              seen["secded"], seen["record"], seen["control"], seen["bundle"]);
+  expect_true(seen["record"] >= 100 && seen["outer"] >= 100 && seen["control"] >= 100 && seen["bundle"] >= 100,
+              "fewer than 100 record, outer, control or bundle lines");
+  expect_equal(seen["value"], 1u, "value lines");
+  std::printf("      %u hash, %u secded, %u record, %u outer, %u control, %u bundle lines agree\n", seen["hash"],
+              seen["secded"], seen["record"], seen["outer"], seen["control"], seen["bundle"]);
 }
 
 // CRC-32 check value of the ASCII digits 1 to 9
@@ -255,10 +273,11 @@ Bytes random_frame(std::mt19937_64& random, bool tagged, uint16_t vid, unsigned 
   return with_fcs(frame);
 }
 
-// every rewritten copy parses again with TTL one lower and the same key
+// every rewritten copy parses again with TTL one lower and the same key, once its outer tag is taken off
 void check_rewrite_round_trip() {
   std::mt19937_64 random(13);
-  unsigned padded = 0;
+  const uint16_t tpids[] = {0x88A8, 0x9100, 0x8100};
+  unsigned padded = 0, pushed = 0;
   for (int index = 0; index < 20000; index++) {
     bool tagged = random() & 1;
     uint16_t vid = uint16_t(random() % 4096);
@@ -270,10 +289,36 @@ void check_rewrite_round_trip() {
     record.enable = true;
     record.tag_out = random() & 1;
     record.vlan = uint16_t(1 + random() % 4094);
+    OuterTag outer;
+    outer.push = random() & 1;
+    outer.pcp = uint8_t(random() % 8);
+    outer.vid = uint16_t(random() % 4096);
+    uint16_t tpid = tpids[random() % 3];
     Bytes stored(frame.begin(), frame.end() - kFcsBytes);
-    Bytes out = rewrite_copy(stored, tagged, record);
-    ParseResult again = parse_frame(out, RxFlags(), 9);
+    Bytes out = rewrite_copy(stored, tagged, record, outer, tpid);
     std::string where = "copy " + std::to_string(index);
+
+    // length by the rule, and the outer tag word with DEI 0
+    unsigned expected = unsigned(stored.size()) + (record.tag_out ? 4 : 0) + (outer.push ? 4 : 0) - (tagged ? 4 : 0);
+    if (expected < kFrameMin - kFcsBytes) {
+      expected = kFrameMin - kFcsBytes;
+      padded++;
+    }
+    expect_equal(unsigned(out.size()), expected + kFcsBytes, where + ": length");
+    expect_equal(copy_length(unsigned(stored.size()), tagged, record.tag_out, outer.push), expected + kFcsBytes,
+                 where + ": copy_length");
+    expect_true(fcs_ok(out), where + ": FCS");
+    Bytes inner(out.begin(), out.end() - kFcsBytes);
+    if (outer.push) {
+      pushed++;
+      uint32_t word = (uint32_t(inner[12]) << 24) | (uint32_t(inner[13]) << 16) | (uint32_t(inner[14]) << 8) | inner[15];
+      expect_equal(word, (uint32_t(tpid) << 16) | (uint32_t(outer.pcp) << 13) | outer.vid, where + ": outer tag");
+      inner.erase(inner.begin() + 12, inner.begin() + 16);
+      if (inner.size() < kFrameMin - kFcsBytes)
+        inner.resize(kFrameMin - kFcsBytes, 0);
+    }
+
+    ParseResult again = parse_frame(with_fcs(inner), RxFlags(), 9);
     if (in.ttl == 2) {
       expect_true(again.reason == CounterKind::rx_ttl_expired, where + ": TTL 1 not expired on the second hop");
       continue;
@@ -283,14 +328,8 @@ void check_rewrite_round_trip() {
     expect_equal(again.ttl, uint8_t(in.ttl - 1), where + ": ttl");
     expect_equal(again.tagged, bool(record.tag_out), where + ": tagged");
     expect_equal(again.vlan, record.tag_out ? record.vlan : uint16_t(9), where + ": vlan");
-    unsigned expected = unsigned(stored.size()) + (record.tag_out ? 4 : 0) - (tagged ? 4 : 0);
-    if (expected < kFrameMin - kFcsBytes) {
-      expected = kFrameMin - kFcsBytes;
-      padded++;
-    }
-    expect_equal(unsigned(out.size()), expected + kFcsBytes, where + ": length");
   }
-  std::printf("      20000 copies, %u padded\n", padded);
+  std::printf("      20000 copies, %u pushed, %u padded\n", pushed, padded);
 }
 
 // every offered leg is sent, pruned or dropped, and every cell comes back
@@ -308,7 +347,8 @@ void check_router_accounting() {
     record.ttl_threshold = uint8_t(random() % 40);
     record.mtu = uint16_t(200 + random() % 1400);
     record.boundary = uint16_t(random() % 4 == 0 ? random() : 0);
-    model.commit_record(index, record);
+    OuterTag outer = OuterTag::unpack(uint16_t(random()));
+    model.commit_record(index, record, outer);
   }
   std::vector<uint64_t> keys;
   for (unsigned index = 0; index < 300; index++) {
@@ -323,7 +363,7 @@ void check_router_accounting() {
     keys.push_back(entry.key);
   }
 
-  uint64_t offered = 0, flushed = 0;
+  uint64_t offered = 0, flushed = 0, wire_bytes = 0, pushed = 0;
   unsigned frames = 0;
   for (int index = 0; index < 5000; index++) {
     unsigned port = unsigned(random() % kPorts);
@@ -351,19 +391,34 @@ void check_router_accounting() {
     // drain slower than the copies arrive, and flush a port now and then
     unsigned queue = unsigned(random() % kPorts);
     unsigned count = unsigned(random() % 4);
-    while (count-- && model.transmit(queue))
-      ;
+    while (count--) {
+      std::optional<Transmission> sent = model.transmit(queue);
+      if (!sent)
+        break;
+      wire_bytes += sent->frame.size();
+      pushed += model.records().egress_outer(sent->epoch, sent->leg).push;
+    }
+    if (index % 100 == 99 && !model.records().busy()) {
+      model.write_outer_tpid(uint16_t(random()));
+      unsigned interface = unsigned(random() % kInterfaces);
+      std::optional<RecordReadback> read = model.read_record(interface);
+      read->outer = OuterTag::unpack(uint16_t(random()));
+      model.commit_record(interface, read->record, read->outer);
+    }
     if (index % 500 == 499)
       flushed += model.flush(unsigned(random() % kPorts));
   }
   for (unsigned queue = 0; queue < kPorts; queue++) {
-    while (model.transmit(queue))
-      ;
+    while (std::optional<Transmission> sent = model.transmit(queue)) {
+      wire_bytes += sent->frame.size();
+      pushed += model.records().egress_outer(sent->epoch, sent->leg).push;
+    }
   }
 
-  uint64_t sent = 0, pruned = 0, dropped = 0, counted_flushes = 0;
+  uint64_t sent = 0, pruned = 0, dropped = 0, counted_flushes = 0, counted_bytes = 0;
   for (unsigned index = 0; index < kInterfaces; index++) {
     sent += model.counters().total(CounterKind::copies_sent, index);
+    counted_bytes += model.counters().total(CounterKind::bytes_sent, index);
     counted_flushes += model.counters().total(CounterKind::copies_flushed, index);
     dropped += model.counters().total(CounterKind::enqueue_drops, index);
     for (unsigned kind = 3; kind <= 7; kind++)
@@ -371,13 +426,15 @@ void check_router_accounting() {
   }
   expect_equal(counted_flushes, flushed, "flushed copies counted");
   expect_equal(sent + pruned + dropped + flushed, offered, "sent, pruned, dropped and flushed against offered legs");
+  expect_equal(counted_bytes, wire_bytes, "bytes sent against the copies on the wire");
   expect_equal(model.cells_in_use(), 0u, "cells in use after the drain");
   for (unsigned port = 0; port < kPorts; port++)
     expect_equal(model.charge(port), 0u, "charge of port " + std::to_string(port) + " after the drain");
-  std::printf("      %u frames, %llu legs: %llu sent, %llu pruned, %llu dropped, %llu flushed\n", frames,
-              (unsigned long long)offered, (unsigned long long)sent, (unsigned long long)pruned,
-              (unsigned long long)dropped, (unsigned long long)flushed);
-  expect_true(dropped > 0 && pruned > 0 && sent > 0 && flushed > 0, "traffic did not reach every outcome");
+  std::printf("      %u frames, %llu legs: %llu sent (%llu pushed), %llu pruned, %llu dropped, %llu flushed\n", frames,
+              (unsigned long long)offered, (unsigned long long)sent, (unsigned long long)pushed,
+              (unsigned long long)pruned, (unsigned long long)dropped, (unsigned long long)flushed);
+  expect_true(dropped > 0 && pruned > 0 && sent > pushed && pushed > 0 && flushed > 0,
+              "traffic did not reach every outcome");
 }
 
 int usage() {

@@ -61,7 +61,7 @@ void usage() {
       "  secded DATA [CHECK]                       check bits, or decode a stored word\n"
       "  entry SOURCE GROUP CONTROL LEG...         the six SRAM words of an entry\n"
       "  parse PVID RX_ERROR FRAME                 ingress parse of a frame with FCS\n"
-      "  rewrite TAGGED RECORD STORED              egress copy of a stored frame\n"
+      "  rewrite TAGGED RECORD STORED [OUTER TPID] egress copy of a stored frame\n"
       "  crc BYTES                                 IEEE 802.3 CRC-32\n",
       stderr);
 }
@@ -126,9 +126,11 @@ int run(const std::vector<std::string>& args) {
   }
 
   // rewrite
-  if (command == "rewrite" && args.size() == 4) {
+  if (command == "rewrite" && (args.size() == 4 || args.size() == 6)) {
     InterfaceRecord record = InterfaceRecord::unpack(number(args[2]));
-    Bytes out = rewrite_copy(hex_bytes(args[3]), number(args[1]) != 0, record);
+    OuterTag outer = args.size() == 6 ? OuterTag::unpack(uint16_t(number(args[4]))) : OuterTag();
+    uint16_t tpid = args.size() == 6 ? uint16_t(number(args[5])) : kOuterTpidReset;
+    Bytes out = rewrite_copy(hex_bytes(args[3]), number(args[1]) != 0, record, outer, tpid);
     std::printf("frame %s\nlength %zu\n", hex(out).c_str(), out.size());
     return 0;
   }
