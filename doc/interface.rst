@@ -726,9 +726,9 @@ Bits   Field            Reset   Meaning
 11:0   ``outer_vid``    0       VID of the outer tag
 =====  ===============  ======  ==========================================================
 
-``OUTER_TPID`` (0x0078) is the TPID that the outer tags of the next epoch carry. It resets to 0x88A8, and 0x9100 or 0x8100 suit older provider equipment. A write changes no copy and no record by itself. The value is taken by the next record commit, with the record, into the set that the commit makes active, so each epoch keeps its own outer TPID and every copy is tagged with the TPID of the epoch that admitted it. To change only the TPID, read any record and commit it again.
+``OUTER_TPID`` (0x0078) is the TPID that the outer tags of the next epoch carry. It resets to 0x88A8, and 0x9100 or 0x8100 suit older provider equipment. A write changes no copy and no record by itself. The value is taken by the next record commit, with the record, into the set that the commit makes active, so each epoch keeps its own outer TPID and every copy is tagged with the TPID of the epoch that admitted it. To change only the TPID, read any record and commit it again. ``OUTER_TPID`` reads the staged value, and no register shows the TPID of the active epoch. A value written and not yet committed is therefore not in effect, and the next commit of any interface applies it to every pushing interface, so write ``OUTER_TPID`` with the value that you want in effect before every commit, for example after a restart of the host program.
 
-``RECORD_COMMAND`` (0x0075, WO): bits 1:0 are 1 for a commit and 2 for a read, and other values are ignored. A commit writes the 64-bit staged record to all sixteen lane copies, and the record with its outer part to the egress copy, as described under Requests that meet. A read copies the record of the active epoch into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER``. A read returns the reserved bits 8:0 of the record as 0 and leaves ``OUTER_TPID`` as it is. Because a read fills both parts, a read, a change of one field and a commit leave the other fields of that interface, its outer part among them, as they were.
+``RECORD_COMMAND`` (0x0075, WO): bits 1:0 are 1 for a commit and 2 for a read, and other values are ignored. A commit writes the 64-bit staged record to all sixteen lane copies, and the record with its outer part to the egress copy, as described under Requests that meet. A read copies the record of the active epoch into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER``. A read returns the reserved bits 8:0 of the record as 0 and leaves ``OUTER_TPID`` as it is. Because a read fills both parts, a read, a change of one field and a commit leave the other fields of that interface, its outer part among them, as they were. The staging registers keep their values after a commit, and each commit takes ``RECORD_DATA`` and ``RECORD_OUTER`` as they stand. When you stage a record whole, write ``RECORD_OUTER`` too, with 0 for no push, or the interface takes the outer part of the record staged before it.
 
 While ``RECORD_STATUS.busy`` is set, writes of ``RECORD_INDEX``, ``RECORD_DATA``, ``RECORD_OUTER`` and ``OUTER_TPID`` are ignored. A core reset clears every record and outer part in every copy, sets ``OUTER_TPID`` and the outer TPID of both epochs to 0x88A8, and clears ``RECORD_OUTER``.
 
@@ -742,7 +742,7 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. A full queue leaves in at most 245.8 µs at line rate (Specification, section Queue time), so while every port either transmits or has its link down, ``busy`` clears within 247 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 248.7 µs at line rate (Specification, section Record update), so while every port either transmits or has its link down, ``busy`` clears within 250 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~

@@ -290,9 +290,9 @@ Rule  Name        The leg is pruned when                                      Co
 
 A frame whose TTL equals the threshold is forwarded, and so is one whose IP length equals the MTU. A threshold of 2 or less never prunes, because frames with a TTL below 2 are dropped at ingress. Note that the common convention of multicast routing daemons forwards when the TTL exceeds the threshold, so add one to a threshold taken from such a configuration.
 
-Rule 2 compares the port and the inner VLAN only, and ignores the outer part. An interface that pushes a service VLAN on the port and VLAN of the frame's arrival interface is therefore pruned as arrival, like every other interface with that port and VLAN. To send a frame back out of its arrival port inside a service VLAN, give the pushing interface another inner VLAN.
+Rule 2 compares the port and the inner VLAN only, and ignores the outer part. An interface that pushes a service VLAN on the port and VLAN of the frame's arrival interface is therefore pruned as arrival, like every other interface with that port and VLAN. A copy can therefore never leave on its arrival port and arrival VLAN inside a service VLAN. Another inner VLAN on the pushing interface avoids the prune, but with ``tag_out = 1`` the copy then carries that VLAN as its customer VLAN, so the workaround suits only an interface that sends no inner tag.
 
-The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes, and 1,530 bytes with an outer tag pushed as well. Set ``mtu`` to 1,500 or less on tagged interfaces, and to 1,496 or less on interfaces with both tags, to keep copies within 1,522 bytes.
+The MTU applies to the IP packet. The frame on the wire is 18 bytes longer untagged and 22 bytes longer tagged, plus any trailing bytes that it arrived with. A copy that gets a tag inserted can therefore reach 1,526 bytes if the frame arrived untagged at 1,522 bytes, and 1,530 bytes with an outer tag pushed as well. To keep copies within 1,522 bytes, set ``mtu`` to 1,500 or less on an interface that sends one tag (``tag_out = 1`` or ``push = 1``), and to 1,496 or less on one that sends both.
 
 Record update
 ~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ You stage a record and commit it (Interface, section Interface records). The six
 
 The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
 
-A queue of 320 cells drains in at most 245.8 µs at line rate (see Queue time), so a commit waits at most that long while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the FIFO's 512 words of earlier copies and the 320 cells of the inactive epoch. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 512 of them strips: 512 / 14 × 672 ns + 5,248 / 18 × 768 ns = 24.6 µs + 223.9 µs = 248.5 µs, or 248.7 µs counted in whole copies. A commit therefore waits at most 248.7 µs while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
 
 Compaction and dispatch
 -----------------------
@@ -400,7 +400,7 @@ Frame received                     Copy sent                          Cells  Cop
 1,522 bytes, untagged              1,530 bytes, both tags             24     13      161.2 µs
 =================================  =================================  =====  ======  ===========
 
-The shortest time is 108.8 µs, for 65-byte copies of tagged 69-byte frames: the copy charges two cells because its frame stored 65 bytes. Because the FCS is not stored, an untagged 65-byte frame takes one cell. The 20 KB per port is kept. A one-cell frame stores at most 64 bytes, and both tags add 8, so the longest time is that of 76-byte copies, 320 × 96 bytes × 8 ns = 245.8 µs. It bounds the wait of a record commit.
+The shortest time is 108.8 µs, for 65-byte copies of tagged 69-byte frames: the copy charges two cells because its frame stored 65 bytes. Because the FCS is not stored, an untagged 65-byte frame takes one cell. The 20 KB per port is kept. A one-cell frame stores at most 64 bytes, and both tags add 8, so the longest time is that of 76-byte copies, 320 × 96 bytes × 8 ns = 245.8 µs. With the transmit FIFO ahead of it, it gives the wait of a record commit (see Record update).
 
 Cell lifetime
 -------------
@@ -452,7 +452,7 @@ The rewrite of a copy, with the record ``r`` of its epoch:
 Both tags are whole 32-bit words, so the rewrite moves the rest of the frame by −4, 0, +4 or +8 bytes:
 
 ===============  =========  ====  =====================================================  =====
-Arrival          tag_out    push  Bytes 12 to 19 of the copy                             Shift
+Arrival          tag_out    push  After the source address                               Shift
 ===============  =========  ====  =====================================================  =====
 untagged         0          0     EtherType and payload                                  0
 untagged         1          0     inner tag, EtherType                                   +4
