@@ -143,6 +143,7 @@ struct Case {
   bool probe = false;               // the lifetime probes' faults and drain scan are checked
   std::vector<ProbeExpect> probe_expects;
   bool measure_rates = false;       // the rates of Specification, section Rates, are measured
+  bool expect_exact = false;        // every frame keeps exactly one possible outcome
 };
 
 // parse tests/cases/top/NAME.txt, throws std::runtime_error with the line on any error
@@ -220,7 +221,7 @@ struct TxFrame {
 };
 
 // a time span in which the design may lose, cut or miss frames, in picoseconds
-enum class Disturbance { core_reset, sram_reset, tx_reset, rx_reset, link_down };
+enum class Disturbance { core_reset, sram_reset, tx_reset, rx_reset, link_down, rx_overflow };
 
 // the bytes of a cut frame before its last four, kept when they hold no whole marker
 struct CutCopy {
@@ -277,6 +278,7 @@ class Scoreboard {
   void close_window(size_t window, double now) { windows_.at(window).end = now; }
   void abort_frame(unsigned port, uint32_t sequence, bool exact);
   void place_frame(unsigned port, uint32_t sequence, bool received);
+  size_t frame_length(unsigned port, uint32_t sequence) const;
   bool damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits);
   void wipe(double now);
 
@@ -302,6 +304,8 @@ class Scoreboard {
                   const router::RecordTable& records, const std::string& label) const;
   bool cut_allowed(unsigned port, const TxFrame& frame, Disturbance& cause);
   bool close_cut_copy(Packet& packet, unsigned port, const Bytes& prefix);
+  void settle_copyless();
+  void note_overflows();
   void check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs);
   void loopback_frame(unsigned port, const TxFrame& frame, bool marked, unsigned ingress, uint32_t sequence);
 

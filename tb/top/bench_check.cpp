@@ -16,7 +16,9 @@ enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, pr
                    short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice, cut_changed,
                    cut_misnamed, copy_after_link_down, abort_kept, abort_delivered, record_new_epoch,
                    record_old_epoch_rewritten, counters_kept_over_reset, core_cut_uncounted, core_cut_counted,
-                   lookup_late, beyond_lookup_late, throttled, wrong_leg };
+                   lookup_late, beyond_lookup_late, throttled, wrong_leg,
+                   abort_uncounted, abort_counted_twice, overflow_kept, overflow_uncounted, overflow_forwarded,
+                   outcome_left_open };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -48,6 +50,12 @@ const char* fault_name(Fault fault) {
     case Fault::beyond_lookup_late: return "every copy after the first 10 ns later than the line-rate check allows";
     case Fault::throttled: return "a port one byte time slower per copy";
     case Fault::wrong_leg: return "a reader's word naming another interface with the same copy than the counters";
+    case Fault::abort_uncounted: return "a frame cut by a receive reset dropped without RX_ABORTED";
+    case Fault::abort_counted_twice: return "a frame cut by a receive reset counted twice in RX_ABORTED";
+    case Fault::overflow_kept: return "a frame dropped by a full receive FIFO and counted (allowed)";
+    case Fault::overflow_uncounted: return "a frame dropped by a full receive FIFO without RX_OVERFLOW";
+    case Fault::overflow_forwarded: return "a frame counted in RX_OVERFLOW and still forwarded";
+    case Fault::outcome_left_open: return "a frame that left no copy in an SRAM and a receive reset, counted nowhere";
   }
   return "";
 }
@@ -128,14 +136,42 @@ int run_case(const std::string& path, Fault fault) {
       now += (length + 20) * 1000.0;
       received++;
 
-      // a receive reset aborts this frame, which the stand-in then counts or wrongly forwards
-      if ((fault == Fault::abort_kept || fault == Fault::abort_delivered) && received == 10) {
+      // a receive reset aborts this frame, which the stand-in then counts, drops uncounted, counts twice
+      // or wrongly forwards
+      bool abort = fault == Fault::abort_kept || fault == Fault::abort_delivered || fault == Fault::abort_uncounted ||
+                   fault == Fault::abort_counted_twice;
+      if (abort && received == 10) {
         board.abort_frame(port, uint32_t(number), true);
-        if (fault == Fault::abort_kept) {
+        if (fault == Fault::abort_kept || fault == Fault::abort_counted_twice)
           device.counters().add(router::CounterKind::rx_aborted, port);
+        if (fault == Fault::abort_counted_twice)
+          device.counters().add(router::CounterKind::rx_aborted, port);
+        if (fault != Fault::abort_delivered) {
           tb_rx_end(int(port), number, now);
           continue;
         }
+      }
+
+      // a full receive FIFO may drop this frame, which the stand-in then counts, drops uncounted, or
+      // counts and forwards
+      bool overflow = fault == Fault::overflow_kept || fault == Fault::overflow_uncounted ||
+                      fault == Fault::overflow_forwarded;
+      if (overflow && received == 10) {
+        board.close_window(board.open_window(Disturbance::rx_overflow, -1, now - 1.0e6), now);
+        if (fault != Fault::overflow_uncounted)
+          device.counters().add(router::CounterKind::rx_overflow, port);
+        if (fault != Fault::overflow_forwarded) {
+          tb_rx_end(int(port), number, now);
+          continue;
+        }
+      }
+
+      // both an SRAM reset and a receive reset may have lost this frame, and the stand-in counts it nowhere
+      if (fault == Fault::outcome_left_open && received == 10) {
+        board.close_window(board.open_window(Disturbance::sram_reset, -1, now - 1.0e6), now);
+        board.close_window(board.open_window(Disturbance::rx_reset, int(port), now - 1.0e6), now);
+        tb_rx_end(int(port), number, now);
+        continue;
       }
 
       // interface 40 moves to port 6 between two frames, a new record set for the scoreboard
@@ -458,6 +494,10 @@ int main(int argc, char** argv) {
       {"tb_copy_two_cells", {Fault::drop_count}},
       {"tb_burst_storm", {Fault::beyond_lookup_late, Fault::throttled}},
       {"tb_admission_split", {Fault::wrong_leg}},
+      {"tb_reset_rx_cut", {Fault::abort_delivered, Fault::abort_uncounted, Fault::abort_counted_twice,
+                           Fault::outcome_left_open}},
+      {"tb_rx_clock_cut", {Fault::abort_delivered, Fault::abort_uncounted, Fault::abort_counted_twice}},
+      {"tb_reset_sram_overflow", {Fault::overflow_uncounted, Fault::overflow_forwarded, Fault::outcome_left_open}},
   };
   const std::vector<std::pair<std::string, Fault>> allowed = {
       {"tb_reset_tx", Fault::cut_in_reset},
@@ -465,6 +505,9 @@ int main(int argc, char** argv) {
       {"tb_rx_clock_loss", Fault::abort_kept},
       {"tb_record_update_queued", Fault::record_new_epoch},
       {"tb_burst_storm", Fault::lookup_late},
+      {"tb_reset_rx_cut", Fault::abort_kept},
+      {"tb_rx_clock_cut", Fault::abort_kept},
+      {"tb_reset_sram_overflow", Fault::overflow_kept},
   };
   for (const auto& plant : allowed) {
     int failures = run_case(directory + "/" + plant.first + ".txt", plant.second);

@@ -1080,6 +1080,208 @@ void plan_rx_place(unsigned port, int offset, bool bare, int hold_ns, int attemp
   };
 }
 
+// steps on the receive side of the PHY models for the cut and hold cases
+enum ReceiveStep { kMarkFrame = 40, kWaitMarkedEnd = 41, kFramesEnded = 42 };
+
+// A CONTROL write and the reset synchronizer take at most 400 ns at a 10 MHz host clock, so a receive
+// reset written this many bytes before the end of a frame still finds the frame under way.
+constexpr long kCutMargin = 100;
+
+// The cut ports of a case have gaps of 300 bytes (2.4 us). A release within 1 us of the end of the cut
+// frame, and 100 ns of host write, then ends the receive window more than 1 us before the next frame
+// begins, so the scoreboard gives that frame no way of being lost.
+constexpr int kReleaseLateNs = 1000;
+
+// Mark the frame on a port's pins where a receive reset is about to cut it, and give it to the
+// scoreboard as aborted. It must be at least FIRST bytes in, so that the parser holds it, and MARGIN
+// bytes short of its end, so that the reset lands before the frame ends.
+void plan_cut_frame(unsigned port, long first, long margin, const std::string& route) {
+  step(kMarkFrame, int(port)).with_value = [port, first, margin, route](int position) {
+    std::string name = "port " + std::to_string(port);
+    if (!run->tally.check(position >= 0 && position % 4096 > 8, name + ": " + route + " found no frame under way"))
+      return;
+    uint32_t number = uint32_t(position / 4096);
+    long byte = long(position % 4096) - 9;
+    long length = long(run->scoreboard->frame_length(port, number));
+    std::string label = name + " frame " + std::to_string(number) + " cut by " + route + " at byte " +
+                        std::to_string(byte) + " of " + std::to_string(length);
+    run->tally.note(label);
+    if (run->tally.check(byte >= first && byte + margin <= length,
+                         label + ", outside bytes " + std::to_string(first) + " to " + std::to_string(length - margin)))
+      run->scoreboard->abort_frame(port, number, true);
+  };
+}
+
+// the ports of an rx_cut or rx_clock_cut, each pair PORT BYTE, the first byte at 0 or more
+bool cut_ports(const std::vector<long>& pairs, std::vector<unsigned>& ports, const std::string& kind) {
+  unsigned seen = 0;
+  bool good = pairs.size() % 2 == 0 && !pairs.empty() && pairs[1] >= 0;
+  for (size_t pair = 0; good && pair < pairs.size(); pair += 2) {
+    good = pairs[pair] >= 0 && pairs[pair] < long(kPorts) && !(seen >> pairs[pair] & 1);
+    seen |= 1u << (pairs[pair] & 7);
+    ports.push_back(unsigned(pairs[pair] & 7));
+  }
+  return run->tally.check(good, kind + " takes pairs of port and byte, each port once, the first byte 0 or more");
+}
+
+// CONTROL.rx_reset set in mid-frame on several ports. Each pair PORT BYTE waits until its port shows
+// frame byte BYTE, and a pair with BYTE -1 joins the CONTROL write of the pair before it wherever its
+// frame stands. The holds overlap, and each port is released in the gap just after the frame that was
+// cut, in the order of the pairs, so that its next frame is received whole.
+void plan_rx_cut(const std::vector<long>& pairs) {
+  std::vector<unsigned> ports;
+  if (!cut_ports(pairs, ports, "rx_cut"))
+    return;
+  uint16_t bits = 0;
+  for (size_t pair = 0; pair < ports.size(); pair++) {
+    if (pairs[2 * pair + 1] >= 0)
+      step(kWaitReceive, int(ports[pair]), int(8 + pairs[2 * pair + 1]), 0xFFFF, 2000);
+    bits |= uint16_t(0x100 << ports[pair]);
+    if (pair + 1 < ports.size() && pairs[2 * pair + 3] < 0)
+      continue;
+
+    // every port of this write where the write finds it, then the write
+    for (unsigned port = 0; port < kPorts; port++) {
+      if (bits >> (8 + port) & 1 && !(run->control >> (8 + port) & 1))
+        plan_cut_frame(port, kResetAbortByte, kCutMargin, "CONTROL.rx_reset");
+    }
+    write_control(uint16_t(run->control | bits));
+  }
+  for (unsigned port : ports)
+    expect(kPortStatus + int(port), 0x4, 0x4, "PORT_STATUS.rx_in_reset while CONTROL.rx_reset is set");
+
+  // release each port when its cut frame has ended
+  for (unsigned port : ports) {
+    step(kWaitMarkedEnd, int(port), 0, 0xFFFF, 2000).with_value = [port](int late) {
+      std::string label = "port " + std::to_string(port) + ": released " + std::to_string(late) +
+                          " ns after its cut frame ended";
+      run->tally.note(label);
+      run->tally.check(late >= 0 && late <= kReleaseLateNs, label + ", not in the gap just after it");
+    };
+    write_control(uint16_t(run->control & ~(0x100 << port)));
+  }
+  for (unsigned port : ports)
+    poll(kPortStatus + int(port), 0x4, 0, 10, "PORT_STATUS.rx_in_reset after CONTROL.rx_reset is cleared");
+}
+
+// The receive clocks of several ports stopped in mid-frame, each for the same time. Each pair PORT BYTE
+// waits until its port shows frame byte BYTE, and a pair with BYTE -1 stops with the pair before it. Each
+// lost clock resets its receive domain and takes the port down, and the clock returns in the background.
+void plan_rx_clock_cut(int hold_ns, const std::vector<long>& pairs) {
+  std::vector<unsigned> ports;
+  if (!cut_ports(pairs, ports, "rx_clock_cut"))
+    return;
+  auto first_stop = std::make_shared<double>(-1);
+  for (size_t pair = 0; pair < ports.size(); pair++) {
+    unsigned port = ports[pair];
+    if (pairs[2 * pair + 1] >= 0)
+      step(kWaitReceive, int(port), int(8 + pairs[2 * pair + 1]), 0xFFFF, 2000);
+    plan_cut_frame(port, kStopAbortByte, 1, "a lost receive clock");
+    step(kPauseClock, int(port), hold_ns);
+    mark([port, hold_ns, first_stop](double now) {
+      double end = now + (hold_ns + 1000) * 1000.0;
+      run->scoreboard->close_window(run->scoreboard->open_window(Disturbance::rx_reset, int(port), now), end);
+      run->scoreboard->close_window(run->scoreboard->open_window(Disturbance::link_down, int(port), now), end);
+      if (*first_stop < 0)
+        *first_stop = now;
+    });
+  }
+
+  // every clock counts as lost 1.3 us after the last stop, while the first is still stopped
+  step(kBenchTime, 0);
+  delay_ns(1300);
+  for (unsigned port : ports) {
+    expect(kPortStatus + int(port), 0x5, 0x4, "PORT_STATUS.rx_clock and rx_in_reset 1.3 us after RXC stopped");
+    expect(kIrqStatus, 1 << port, 1 << port, "IRQ_STATUS.rx_clock_lost after RXC stopped");
+  }
+  mark([first_stop, hold_ns](double now) {
+    double spread = now - *first_stop;
+    run->tally.check(spread < hold_ns * 1000.0, "the lost clocks were read until " +
+                                                    std::to_string(int(spread / 1000.0)) +
+                                                    " ns after the first stop, when its clock had returned");
+  });
+
+  // every clock back and its domain released 1 us after the last one returned
+  step(kBenchTime, 1, hold_ns + 1000);
+  unsigned lost = 0;
+  for (unsigned port : ports) {
+    expect(kPortStatus + int(port), 0x5, 0x1, "PORT_STATUS.rx_clock and rx_in_reset 1 us after RXC returned");
+    lost |= 1u << port;
+  }
+  write(kIrqStatus, int(lost));
+  expect(kIrqStatus, int(lost), 0, "IRQ_STATUS.rx_clock_lost after clearing it");
+}
+
+// Frames that a receive FIFO stores while lookups wait: the parser holds one frame, and the FIFO 31 or
+// 32 frames of 16 words, 31 with the RTL's room rule (two places kept) and 32 with one place kept for the
+// status word. One frame may end just after the reset with its lookup already granted, and one may end
+// just after the release with the FIFO still full.
+constexpr int kHeldFewest = 32, kHeldMost = 33;
+
+// The frames held in the eight ports leave at one lookup per 7.6 core cycles after the release, 8 x 33
+// in 22.3 us, and each parser counts a drop when it reaches the status word, so RX_OVERFLOW is read
+// this long after the release.
+constexpr int kHeldDrainNs = 40000;
+
+// CONTROL.sram_reset held for a set time under traffic, long enough for the receive FIFOs to fill.
+// Lookups outstanding at the reset may miss and new ones wait, so a frame that ends within 1 us of the
+// reset may miss, and one that ends from then to shortly after the release may meet a full FIFO and be
+// dropped in RX_OVERFLOW. Once the held frames have drained, RX_OVERFLOW of every port must lie within
+// what the frames that ended during the hold leave for it.
+void plan_sram_hold(int hold_ns) {
+  auto ended = std::make_shared<std::array<std::array<int, 2>, kPorts>>();
+  auto windows = std::make_shared<std::array<size_t, 2>>();
+  auto started = std::make_shared<double>();
+  step(kSramChecking, 0, 0);
+  mark([windows, started](double now) {
+    *started = now;
+    (*windows)[0] = run->scoreboard->open_window(Disturbance::sram_reset, -1, now);
+    (*windows)[1] = run->scoreboard->open_window(Disturbance::rx_overflow, -1, now + 1.0e6);
+  });
+  run->control = uint16_t(run->control | 2);
+  write(kControl, run->control);
+  step(kBenchTime, 0);
+  for (unsigned port = 0; port < kPorts; port++)
+    step(kFramesEnded, int(port)).with_value = [ended, port](int count) { (*ended)[port][0] = count; };
+  delay_ns(500);
+  expect(kStatus, 0x8, 0, "STATUS.sram_ready while the SRAM domain is held");
+  mark([windows, started](double) { run->scoreboard->close_window((*windows)[0], *started + 1.0e6); });
+
+  // release, then the held lookups are made and the FIFOs drain
+  step(kBenchTime, 1, hold_ns);
+  for (unsigned port = 0; port < kPorts; port++)
+    step(kFramesEnded, int(port)).with_value = [ended, port](int count) { (*ended)[port][1] = count; };
+  run->control = uint16_t(run->control & ~2);
+  write(kControl, run->control);
+  mark([windows, started](double now) {
+    run->scoreboard->close_window((*windows)[1], now);
+    char text[120];
+    std::snprintf(text, sizeof text, "SRAM domain held from %.3f to %.3f us", *started / 1.0e6, now / 1.0e6);
+    run->tally.note(text);
+  });
+  poll(kStatus, 0x8, 0x8, 10, "STATUS.sram_ready after the SRAM hold");
+  delay_ns(2000);
+  step(kSramChecking, 0, 1);
+
+  // RX_OVERFLOW of every port against the frames that ended during the hold
+  step(kBenchTime, 1, hold_ns + kHeldDrainNs);
+  for (unsigned port = 0; port < kPorts; port++) {
+    auto low_part = std::make_shared<int>();
+    write(kCounterSelect, int(unsigned(router::CounterKind::rx_overflow) | (port << 8)));
+    read_value(kCounterLow, [low_part](int value) { *low_part = value & 0xFFFF; });
+    read_value(kCounterHigh, [low_part, ended, port](int value) {
+      long count = long(unsigned(value & 0xFFFF) << 16 | unsigned(*low_part));
+      int frames = (*ended)[port][1] - (*ended)[port][0];
+      long low = std::max(0, frames - kHeldMost - 1), high = std::max(0, frames - kHeldFewest + 1);
+      char text[200];
+      std::snprintf(text, sizeof text, "port %u: RX_OVERFLOW %ld after a hold in which %d frames ended, %ld to %ld "
+                                       "allowed", port, count, frames, low, high);
+      run->tally.note(text);
+      run->tally.check(count >= low && count <= high && high > 0, text);
+    });
+  }
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -1271,6 +1473,12 @@ void plan_action(const HostAction& action) {
     plan_sram_flip(action.entry, unsigned(values.at(0)), std::vector<long>(values.begin() + 1, values.end()));
   } else if (action.kind == "host_reset") {
     plan_host_reset(uint16_t(values.at(0)), int(values.at(1)), unsigned(values.at(2)));
+  } else if (action.kind == "rx_cut") {
+    plan_rx_cut(values);
+  } else if (action.kind == "rx_clock_cut") {
+    plan_rx_clock_cut(int(values.at(0)), std::vector<long>(values.begin() + 1, values.end()));
+  } else if (action.kind == "sram_hold") {
+    plan_sram_hold(int(values.at(0) * 1000));
   } else if (action.kind == "rx_place") {
     plan_rx_place(unsigned(values.at(0)), int(values.at(1)), values.at(2) != 0, int(values.at(3)));
   } else if (action.kind == "pll_unlock") {

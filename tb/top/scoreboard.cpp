@@ -65,6 +65,10 @@ constexpr double kFifoDrain = 22.0e6;
 constexpr unsigned kFifoCopies = 32;
 // one core cycle, in which the walker returns at most one cell
 constexpr double kCoreCycle = 1.0e6 / 90.0;
+// A receive FIFO that an SRAM hold left full has room for a frame again within this time of the
+// release: the parser's waiting lookup is granted behind at most seven others (7 x 7.6 core cycles)
+// and the parser then reads the next frame's 16 words, 0.8 us in all, here with a wide margin.
+constexpr double kFifoRecovery = 5.0e6;
 
 // a copy's IPv4 header checksum against a full recomputation, independent of the model's incremental update
 bool copy_checksum_ok(const Bytes& frame) {
@@ -226,6 +230,11 @@ void Scoreboard::place_frame(unsigned port, uint32_t sequence, bool received) {
     return;
   packet->second.placed = received ? 1 : 2;
   tally_.note(name + (received ? " must be received" : " must be ignored"));
+}
+
+size_t Scoreboard::frame_length(unsigned port, uint32_t sequence) const {
+  auto packet = packets_.find(key_of(port, sequence));
+  return packet == packets_.end() ? 0 : packet->second.frame.size();
 }
 
 // Bits flipped in the cell row that holds a frame's marker, numbered as in the row (data 0 to 255,
@@ -411,7 +420,7 @@ void Scoreboard::resolve(Packet& packet) {
   }
 
   // disturbances near the frame add ways of losing it
-  bool lost = false, missed = false;
+  bool lost = false, missed = false, overflowed = false;
   for (const Window& window : windows_) {
     switch (window.kind) {
       case Disturbance::core_reset:
@@ -423,6 +432,10 @@ void Scoreboard::resolve(Packet& packet) {
       case Disturbance::rx_reset:
         lost |= packet.placed == 0 && int(port) == window.port &&
                 overlaps(start, end, window.start, window.end + 1.0e6);
+        break;
+      case Disturbance::rx_overflow:
+        overflowed |= (window.port < 0 || int(port) == window.port) &&
+                      overlaps(end, end, window.start, window.end + kFifoRecovery);
         break;
       default:
         break;
@@ -440,6 +453,14 @@ void Scoreboard::resolve(Packet& packet) {
   }
   if (lost)
     packet.outcomes.push_back(Outcome{"lost in a reset", {}, {}, {}, {}, true});
+
+  // a frame that met a full receive FIFO counts there and nowhere else
+  if (overflowed) {
+    Outcome overflow;
+    overflow.label = "dropped by a full receive FIFO";
+    overflow.counts[{unsigned(router::CounterKind::rx_overflow), port}] = 1;
+    packet.outcomes.push_back(overflow);
+  }
 }
 
 // mark the first open copy for the port that begins with the bytes of a cut frame, in every outcome
@@ -718,15 +739,82 @@ void Scoreboard::drain() {
 
 void Scoreboard::compare_counter(unsigned kind, unsigned index, uint32_t value) { read_[{kind, index}] = value; }
 
+// Rule out every outcome with copies for a frame of which no copy left, where an outcome without copies
+// remains. Only a run in which no copy can be dropped, flushed or lost in a reset may do this.
+void Scoreboard::settle_copyless() {
+  for (auto& entry : packets_) {
+    Packet& packet = entry.second;
+    bool seen = false, copyless = false;
+    for (const Outcome& outcome : packet.outcomes) {
+      if (!outcome.possible)
+        continue;
+      copyless |= outcome.copies.empty();
+      for (const ExpectedCopy& copy : outcome.copies)
+        seen |= copy.seen;
+    }
+    if (seen || !copyless)
+      continue;
+    for (Outcome& outcome : packet.outcomes) {
+      if (!outcome.copies.empty())
+        outcome.possible = false;
+    }
+  }
+}
+
+// the frames of each port that a full receive FIFO may have dropped, and those that no other outcome explains
+void Scoreboard::note_overflows() {
+  std::array<unsigned, kPorts> candidates{}, dropped{};
+  std::array<double, kPorts> first{}, last{};
+  for (const auto& entry : packets_) {
+    const Packet& packet = entry.second;
+    unsigned possible = 0;
+    bool overflow = false;
+    for (const Outcome& outcome : packet.outcomes) {
+      bool full = outcome.label == "dropped by a full receive FIFO";
+      candidates[packet.ingress] += full;
+      overflow |= full && outcome.possible;
+      possible += outcome.possible;
+    }
+    if (!overflow || possible != 1)
+      continue;
+    unsigned port = packet.ingress;
+    if (dropped[port]++ == 0)
+      first[port] = packet.end_time;
+    last[port] = std::max(last[port], packet.end_time);
+  }
+  for (unsigned port = 0; port < kPorts; port++) {
+    if (candidates[port] == 0)
+      continue;
+    char text[200];
+    std::snprintf(text, sizeof text, "port %u: %u frames ended while a receive FIFO could be full, %u of them dropped "
+                                     "there (ends %.3f to %.3f us)", port, candidates[port], dropped[port],
+                  first[port] / 1.0e6, last[port] / 1.0e6);
+    tally_.note(text);
+  }
+}
+
 void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   using router::CounterKind;
   using Key = std::pair<unsigned, unsigned>;
+
+  // With exact outcomes asked for and no copy that may be lost on the way out, a frame of which no copy
+  // left took an outcome without copies.
+  bool copies_kept = test_case.expect_no_drops && tx_resets() == 0 && !flushed &&
+                     std::none_of(test_case.actions.begin(), test_case.actions.end(), [](const HostAction& action) {
+                       return action.kind == "port_control" || action.kind == "rx_stop" ||
+                              action.kind == "rx_pause" || action.kind == "rx_clock_cut" ||
+                              action.kind.rfind("link_", 0) == 0;
+                     });
+  if (test_case.expect_exact && copies_kept)
+    settle_copyless();
+  note_overflows();
 
   // bounds of every count over the outcomes that the wire left possible
   std::map<Key, std::pair<uint64_t, uint64_t>> bounds;
   std::array<std::pair<uint64_t, uint64_t>, router::kInterfaces> offered{}, survivors{};
   std::array<uint64_t, router::kInterfaces> seen_copies{}, missing{};
   unsigned uncertain = 0;
+  std::string open_frames;
   for (auto& entry : packets_) {
     Packet& packet = entry.second;
     double end = packet.end_time >= 0 ? packet.end_time : packet.offered_at;
@@ -740,6 +828,12 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     if (possible.empty())
       continue;
     uncertain += possible.size() > 1;
+    if (possible.size() > 1 && uncertain <= 3) {
+      open_frames += " port " + std::to_string(packet.ingress) + " frame " + std::to_string(packet.sequence) + " (";
+      for (size_t index = 0; index < possible.size(); index++)
+        open_frames += (index ? ", " : "") + possible[index]->label;
+      open_frames += ")";
+    }
     std::map<Key, bool> keys;
     for (const Outcome* outcome : possible) {
       for (const auto& count : outcome->counts)
@@ -807,6 +901,9 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     seen_copies[leg] = sent_[leg];
   if (uncertain)
     tally_.note(std::to_string(uncertain) + " frames with more than one possible outcome");
+  if (test_case.expect_exact)
+    tally_.check(uncertain == 0, std::to_string(uncertain) + " frames keep more than one possible outcome where each "
+                                 "must have one, among them" + open_frames);
 
   auto device = [this](CounterKind kind, unsigned index, bool& present) -> uint64_t {
     auto found = read_.find({unsigned(kind), index});
@@ -832,7 +929,7 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   unsigned resets = tx_resets();
   bool flushes = flushed || std::any_of(test_case.actions.begin(), test_case.actions.end(), [](const HostAction& a) {
                    return a.kind == "port_control" || a.kind == "rx_stop" || a.kind == "rx_pause" ||
-                          a.kind == "link_drop" || a.kind == "link_cut";
+                          a.kind == "rx_clock_cut" || a.kind == "link_drop" || a.kind == "link_cut";
                  });
   for (unsigned port = 0; port < kPorts; port++) {
     for (unsigned kind = unsigned(CounterKind::rx_good); kind <= unsigned(CounterKind::rpf_fail); kind++) {

@@ -390,6 +390,7 @@ Case load_case(const std::string& path, bool full) {
             {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}},
             {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}, {"mdio_read", {3, 3}},
             {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
+            {"rx_cut", {2, 16}}, {"rx_clock_cut", {3, 17}}, {"sram_hold", {1, 1}},
             {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
@@ -467,6 +468,8 @@ Case load_case(const std::string& path, bool full) {
           bound.high = tokens.done() ? bound.low : uint64_t(tokens.number());
           test_case.probe_expects.push_back(bound);
           test_case.probe = true;
+        } else if (what == "exact") {
+          test_case.expect_exact = true;
         } else if (what == "latency") {
           test_case.latency_port = int(tokens.number());
           test_case.latency_limit_ns = double(tokens.number());

@@ -104,6 +104,9 @@ module tb_top;
   int place_measured [8];
   int place_number [8];
 
+  // frame of each port whose end a receive reset release waits for
+  int marked_frame [8] = '{default: -1};
+
   // rate figures of a case with expect rates
   bit measuring = 1'b0;
   int offered [8] = '{default: 0};
@@ -542,6 +545,9 @@ module tb_top;
 `endif
         30: if (address == 0) bench_mark = $realtime;
             else if (bench_mark + data * 1000.0 > $realtime) #(bench_mark + data * 1000.0 - $realtime);
+        40: tb_op_value(mark_receive_frame(address));
+        41: wait_marked_end(address, deadline);
+        42: tb_op_value(receive_ended(address));
         default: tb_check(0, $sformatf("unknown host step %0d", kind));
       endcase
     end
@@ -554,6 +560,23 @@ module tb_top;
       if (index < 0 ? receive_burst_next(port) : receive_burst_index(port) == index) return;
     end
     tb_check(0, $sformatf("port %0d never reached receive byte %0d", port, index));
+  endtask
+
+  // Wait until the frame marked on a port has ended, and answer the ns since its end, or -1 when a later
+  // frame has ended or begun since, because a release then no longer falls in the gap after it.
+  task automatic wait_marked_end(input int port, input realtime deadline);
+    longint ended_at;
+    int ended_number;
+    while (receive_number(port) == marked_frame[port] && $realtime < deadline) @(posedge rgmii_rxc[port]);
+    receive_last_end(port, ended_at, ended_number);
+    if (receive_number(port) == marked_frame[port]) begin
+      tb_check(0, $sformatf("port %0d: frame %0d never ended", port, marked_frame[port]));
+      tb_op_value(-1);
+    end else if (ended_number != marked_frame[port] || receive_burst_index(port) >= 0) begin
+      tb_op_value(-1);
+    end else begin
+      tb_op_value(int'(($realtime - real'(ended_at) / 1000.0) / 1000.0));
+    end
   endtask
 
   // wait until the monitor of a port has taken INDEX bytes of a burst
@@ -756,6 +779,40 @@ module tb_top;
       5: return phy_port[5].phy.current_number();
       6: return phy_port[6].phy.current_number();
       default: return phy_port[7].phy.current_number();
+    endcase
+  endfunction
+
+  // Mark the frame on a port's receive pins, or the next one between bursts, and answer its number
+  // times 4,096 plus its burst position (0 between bursts, 1 for the first preamble byte), or -1.
+  function automatic int mark_receive_frame(input int port);
+    int number = receive_number(port);
+    marked_frame[port] = number;
+    return number < 0 ? -1 : number * 4096 + receive_burst_index(port) + 1;
+  endfunction
+
+  function automatic int receive_ended(input int port);
+    case (port)
+      0: return phy_port[0].phy.frames_ended;
+      1: return phy_port[1].phy.frames_ended;
+      2: return phy_port[2].phy.frames_ended;
+      3: return phy_port[3].phy.frames_ended;
+      4: return phy_port[4].phy.frames_ended;
+      5: return phy_port[5].phy.frames_ended;
+      6: return phy_port[6].phy.frames_ended;
+      default: return phy_port[7].phy.frames_ended;
+    endcase
+  endfunction
+
+  function automatic void receive_last_end(input int port, output longint time_fs, output int number);
+    case (port)
+      0: begin time_fs = phy_port[0].phy.ended_time; number = phy_port[0].phy.ended_number; end
+      1: begin time_fs = phy_port[1].phy.ended_time; number = phy_port[1].phy.ended_number; end
+      2: begin time_fs = phy_port[2].phy.ended_time; number = phy_port[2].phy.ended_number; end
+      3: begin time_fs = phy_port[3].phy.ended_time; number = phy_port[3].phy.ended_number; end
+      4: begin time_fs = phy_port[4].phy.ended_time; number = phy_port[4].phy.ended_number; end
+      5: begin time_fs = phy_port[5].phy.ended_time; number = phy_port[5].phy.ended_number; end
+      6: begin time_fs = phy_port[6].phy.ended_time; number = phy_port[6].phy.ended_number; end
+      default: begin time_fs = phy_port[7].phy.ended_time; number = phy_port[7].phy.ended_number; end
     endcase
   endfunction
 

@@ -23,6 +23,9 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
 	tb_ecc_errors tb_mdio tb_entry_read tb_no_buffer tb_admission_split tb_reset_rx_sfd tb_line_rate_full \
 	$(TB_LIFETIME_CASES)
+
+# receive resets that cut frames on several ports, and an SRAM hold that overflows the receive FIFOs
+TB_TOP_SHORT += tb_reset_rx_cut tb_rx_clock_cut tb_reset_sram_overflow
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
