@@ -204,7 +204,7 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_sram``
      - ``CONTROL.sram_reset`` for 5 µs in mid-traffic, and an entry command written during it
-     - lookups outstanding at the reset count ``LOOKUP_MISS`` and release their chains, a frame that ends during the hold is taken either as such a miss or as forwarded after the release (new lookups wait for the release, and the scoreboard accepts both outcomes near the hold), the entry command runs after the release, lookups after the release read normally, drain check. The hold is too short to fill a receive FIFO, so the ``RX_OVERFLOW`` drops of a long hold are not reached
+     - lookups outstanding at the reset count ``LOOKUP_MISS`` and release their chains, a frame that ends during the hold is taken either as such a miss or as forwarded after the release (new lookups wait for the release, and the scoreboard accepts both outcomes near the hold), the entry command runs after the release, lookups after the release read normally, drain check. The hold is too short to fill a receive FIFO, so the ``RX_OVERFLOW`` drops of a long hold are left to ``tb_reset_sram_overflow``
      - passes (short run in ``make test``, full run in ``make test-top-full``)
    * - ``tb_reset_tx``
      - ``CONTROL.tx_reset`` for 5 µs in mid-traffic
@@ -218,6 +218,18 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - ``CONTROL.rx_reset`` of one port at a time, held in the gap before a frame whose SFD the testbench holds back and places on a chosen receive cycle, counted from the release edge of Specification, section Resets (the first ``rx_clk`` edge at which the receive MAC is out of reset, three edges after ``rx_reset`` falls, because the receive FIFO holds its write side until then): at the release edge with RX_DV low before it, the same with the preamble running across the release, one to three cycles later, and the last cycle before the release edge
      - the SFD reaches the MAC on the cycle asked for, a frame whose SFD is at the release edge or later is received, counted and forwarded, a frame whose SFD came before the release edge is ignored uncounted, no drop, drain check
      - passes (short run in ``make test``, 1,917 checks). It failed on ``4728ccf``, where the MAC waited for RX_DV low after a reset, and it fails on a copy with the MAC's receive reset removed and on a copy of the testbench that cannot place an SFD before the release
+   * - ``tb_reset_rx_cut``
+     - ``CONTROL.rx_reset`` set in mid-frame on ports 2 and 5 in one write, on ports 1 and 6 staggered (bytes 200 and 900 of one frame time), and on ports 1, 2, 5 and 6 in one write at byte 76, the first byte at which a cut frame must be counted. These ports send 1,500-byte frames with 300-byte gaps on one drift, so their frames stay in step, while ports 0, 3, 4 and 7 send 64 to 1,500 bytes. Each port is released when its cut frame has ended. The full run adds cuts at byte 1,380, four staggered cuts from byte 76 to 1,300 and two more writes of two and four ports
+     - the testbench reads the frame and byte on the pins of every port just before each write, and each cut frame counts once in ``RX_ABORTED``, leaves no copy and returns its cells, every other frame is forwarded, every frame has exactly one outcome (``expect exact``), ``PORT_STATUS.rx_in_reset`` follows the hold, each release comes at most 1 µs after its cut frame ended and before the next burst, no lifetime probe fault, drain check with the probes' scan of every cell
+     - passes (short run in ``make test``, 1,536 checks, full run by hand with ``+full``, 10,970 checks). The first full run cut port 2 at byte 1,200 and then waited for byte 100 of port 6, which came in the next frame, so port 2 was released after its next burst had begun and the release check failed. Cuts at byte 40 fail the byte check on both ports, and an ``rx_reset`` at byte 40 added to the case leaves its frame aborted or lost and fails ``expect exact``. The scoreboard's outcome fails the ``bench_check`` plants of a cut frame forwarded, dropped without ``RX_ABORTED`` and counted there twice
+   * - ``tb_rx_clock_cut``
+     - the same traffic with the receive clocks of ports 2 and 5 stopped together at byte 400, of ports 1 and 6 staggered at bytes 300 and 500, and of all four at byte 68, the first byte at which a frame cut by a lost clock must be counted. The ports of one stop keep their clocks stopped for the same time (3 or 5 µs), so they stay in step. The full run adds stops at byte 1,490, four staggered stops and two more stops of four ports
+     - each cut frame counts once in ``RX_ABORTED``, leaves no copy and returns its cells, ``PORT_STATUS.rx_clock`` reads 0 and ``rx_in_reset`` 1 for every stopped port 1.3 µs after the last stop and before the first clock returns, ``IRQ_STATUS.rx_clock_lost`` is set, both read back 1 µs after the last clock returned, copies for a port whose clock is lost may be flushed or dropped, the other ports lose none, every frame has exactly one outcome, no lifetime probe fault, drain check
+     - passes (short run in ``make test``, 1,583 checks, full run by hand with ``+full``, 12,979 checks). Its first short run held the staggered stop for 3 µs, less than the 1.6 µs spread, 1.3 µs and the status reads, and the check that every loss is read before the first clock returns failed. Stops of 1 µs fail the ``PORT_STATUS`` reads at 1.3 µs on both ports and that check. It fails the same three ``bench_check`` plants as ``tb_reset_rx_cut``
+   * - ``tb_reset_sram_overflow``
+     - ``CONTROL.sram_reset`` held for 30 µs from 1 µs into 64-byte traffic at line rate on every port, the burst ending just before the release, then frames with 300-byte gaps on every port. The full run adds a second burst with a 60 µs hold. The hold is derived below
+     - a frame that ends within 1 µs of the reset may miss, and only a frame that ends from then to 5 µs after the release may be dropped by a full receive FIFO. Such a frame must count in ``RX_OVERFLOW`` alone, so ``RX_OVERFLOW`` equals the frames of the port that left no copy, every frame has exactly one outcome, ``RX_OVERFLOW`` read 40 µs after the release lies between N − 34 and N − 31 for the N frames that ended on the port during the hold, no damaged or second copy leaves, every frame after the release is forwarded, no lifetime probe fault, drain check
+     - fails, a known miss. In the short run every port drops 10 or 11 frames of the 43 that end in the hold, and ``RX_OVERFLOW`` reads 3 on every port (4,746 checks pass and 16 fail). The full run drops 64 to 66 frames a port over both holds, 54 or 55 of the 87 of the second hold, and ``RX_OVERFLOW`` reads 6 (15,231 pass and 24 fail). The receive FIFO takes a status word only while it is not full, and the status words of the first three overflowed frames fill its last places, so every later frame is lost uncounted. Every other check passes. The full-FIFO outcome fails the ``bench_check`` plants of a dropped frame without ``RX_OVERFLOW`` and of one counted there and forwarded
    * - ``tb_reset_host``
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``. A receive domain's hold starts in a gap between frames, so that no frame is cut
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
@@ -246,6 +258,8 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - each case of Cell lifetime, section Test Cases, as its own test, ``tb_lifetime_case_01`` to ``tb_lifetime_case_16`` in the order of that list (below)
      - the outcome stated there through the cell lifetime probes, the registers and the wire, the drain check with the refcount table read and every cell on the free list exactly once
      - passes, all sixteen (short runs in ``make test``, full runs one by one with ``+full``)
+
+The hold of ``tb_reset_sram_overflow`` is derived from the receive FIFO and the line rate. A 64-byte frame takes 84 byte times on the wire with its preamble, SFD and 12 bytes of gap, 672 ns at 125 MHz. The FIFO stores it as 15 data words (the FCS is held back) and one status word, 16 of its 512 words. While lookups wait, each parser holds one frame, and the FIFO holds 31 more under the RTL's room rule, which keeps two places free, or 32 with the one place for the status word that Specification, section Receive MAC, keeps. A port therefore holds 32 or 33 frames, and its FIFO is full 21.5 to 22.2 µs into the hold. A hold of 30 µs from 1 µs, with the burst of 44 frames ending at 29.6 µs, has 43 frames end during the hold, so every port must drop 10 or 11 frames. The bound on ``RX_OVERFLOW`` adds one frame at each edge to the 32 or 33 held: a frame that ends just after the reset may have had its lookup granted and miss instead, and one that ends just after the release may still find its FIFO full, which gives N − 34 to N − 31. The held frames of the eight ports, 8 × 33, leave at one lookup per 7.6 core cycles, 22.3 µs, and each parser counts a drop only when it reaches the status word, so the counter is read 40 µs after the release. In the short run the first frame is dropped 21.9 µs into the hold.
 
 Cell lifetime cases
 ~~~~~~~~~~~~~~~~~~~

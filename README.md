@@ -151,9 +151,14 @@ Each line gives the figure and, where it is known, the cause.
   three cycles per word.
 - Several ports flushing at once hold their flushes back through the host's counter queues, so the
   flush then takes longer than one copy per cycle.
-- While the SRAM domain is held in reset, new lookups wait for the release, and frames back up into
-  the receive FIFOs (Specification, the reset table). `tb_reset_sram` holds the domain for 5 us,
-  which fills no FIFO, so the `RX_OVERFLOW` drops of a long hold are not reached at top level.
+- `RX_OVERFLOW` misses most frames that a full receive FIFO drops, so `tb_reset_sram_overflow` fails
+  and is listed in `tests/known_misses.txt`. While the SRAM domain is held, lookups wait and frames
+  back up into the receive FIFOs (Specification, the reset table). In the test's 30 us hold under
+  64-byte line rate every port drops 10 or 11 frames and `RX_OVERFLOW` reads 3. The FIFO takes a
+  status word only while it is not full, and its input always takes the word from the crossing FIFO,
+  so once the status words of the first overflowed frames fill its last places, every further frame
+  is lost uncounted (seen with a display added to `mac_rx` in a copy of the tree). The RTL is not
+  changed yet.
 - An `RX_ABORTED` of a ninth frame of one port cut during the counter clearing after a core reset
   would find its queue full and be lost (Specification, section Event rates). It needs frames at the
   pins of a PHY that is held in reset.
