@@ -221,15 +221,15 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_reset_rx_cut``
      - ``CONTROL.rx_reset`` set in mid-frame on ports 2 and 5 in one write, on ports 1 and 6 staggered (bytes 200 and 900 of one frame time), and on ports 1, 2, 5 and 6 in one write at byte 76, the first byte at which a cut frame must be counted. These ports send 1,500-byte frames with 300-byte gaps on one drift, so their frames stay in step, while ports 0, 3, 4 and 7 send 64 to 1,500 bytes. Each port is released when its cut frame has ended. The full run adds cuts at byte 1,380, four staggered cuts from byte 76 to 1,300 and two more writes of two and four ports
      - the testbench reads the frame and byte on the pins of every port just before each write, and each cut frame counts once in ``RX_ABORTED``, leaves no copy and returns its cells, every other frame is forwarded, every frame has exactly one outcome (``expect exact``), ``PORT_STATUS.rx_in_reset`` follows the hold, each release comes at most 1 µs after its cut frame ended and before the next burst, no lifetime probe fault, drain check with the probes' scan of every cell
-     - passes (short run in ``make test``, 1,536 checks, full run by hand with ``+full``, 10,970 checks). The first full run cut port 2 at byte 1,200 and then waited for byte 100 of port 6, which came in the next frame, so port 2 was released after its next burst had begun and the release check failed. Cuts at byte 40 fail the byte check on both ports, and an ``rx_reset`` at byte 40 added to the case leaves its frame aborted or lost and fails ``expect exact``. The scoreboard's outcome fails the ``bench_check`` plants of a cut frame forwarded, dropped without ``RX_ABORTED`` and counted there twice
+     - passes (short run in ``make test-top`` on ``f8c44a3``, 1,536 checks, full run by hand with ``+full``, 10,970 checks). The first full run cut port 2 at byte 1,200 and then waited for byte 100 of port 6, which came in the next frame, so port 2 was released after its next burst had begun and the release check failed. Cuts at byte 40 fail the byte check on both ports, and an ``rx_reset`` at byte 40 added to the case leaves its frame aborted or lost and fails ``expect exact``. The scoreboard's outcome fails the ``bench_check`` plants of a cut frame forwarded, dropped without ``RX_ABORTED`` and counted there twice
    * - ``tb_rx_clock_cut``
      - the same traffic with the receive clocks of ports 2 and 5 stopped together at byte 400, of ports 1 and 6 staggered at bytes 300 and 500, and of all four at byte 68, the first byte at which a frame cut by a lost clock must be counted. The ports of one stop keep their clocks stopped for the same time (3 or 5 µs), so they stay in step. The full run adds stops at byte 1,490, four staggered stops and two more stops of four ports
      - each cut frame counts once in ``RX_ABORTED``, leaves no copy and returns its cells, ``PORT_STATUS.rx_clock`` reads 0 and ``rx_in_reset`` 1 for every stopped port 1.3 µs after the last stop and before the first clock returns, ``IRQ_STATUS.rx_clock_lost`` is set, both read back 1 µs after the last clock returned, copies for a port whose clock is lost may be flushed or dropped, the other ports lose none, every frame has exactly one outcome, no lifetime probe fault, drain check
-     - passes (short run in ``make test``, 1,583 checks, full run by hand with ``+full``, 12,979 checks). Its first short run held the staggered stop for 3 µs, less than the 1.6 µs spread, 1.3 µs and the status reads, and the check that every loss is read before the first clock returns failed. Stops of 1 µs fail the ``PORT_STATUS`` reads at 1.3 µs on both ports and that check. It fails the same three ``bench_check`` plants as ``tb_reset_rx_cut``
+     - passes (short run in ``make test-top`` on ``f8c44a3``, 1,583 checks, full run by hand with ``+full``, 12,979 checks). Its first short run held the staggered stop for 3 µs, less than the 1.6 µs spread, 1.3 µs and the status reads, and the check that every loss is read before the first clock returns failed. Stops of 1 µs fail the ``PORT_STATUS`` reads at 1.3 µs on both ports and that check. It fails the same three ``bench_check`` plants as ``tb_reset_rx_cut``
    * - ``tb_reset_sram_overflow``
      - ``CONTROL.sram_reset`` held for 30 µs from 1 µs into 64-byte traffic at line rate on every port, the burst ending just before the release, then frames with 300-byte gaps on every port. The full run adds a second burst with a 60 µs hold. The hold is derived below
      - a frame that ends within 1 µs of the reset may miss, and only a frame that ends from then to 5 µs after the release may be dropped by a full receive FIFO. Such a frame must count in ``RX_OVERFLOW`` alone, so ``RX_OVERFLOW`` equals the frames of the port that left no copy, every frame has exactly one outcome, ``RX_OVERFLOW`` read 40 µs after the release lies between N − 34 and N − 31 for the N frames that ended on the port during the hold, no damaged or second copy leaves, every frame after the release is forwarded, no lifetime probe fault, drain check
-     - fails, a known miss. In the short run every port drops 10 or 11 frames of the 43 that end in the hold, and ``RX_OVERFLOW`` reads 3 on every port (4,746 checks pass and 16 fail). The full run drops 64 to 66 frames a port over both holds, 54 or 55 of the 87 of the second hold, and ``RX_OVERFLOW`` reads 6 (15,231 pass and 24 fail). The receive FIFO takes a status word only while it is not full, and the status words of the first three overflowed frames fill its last places, so every later frame is lost uncounted. Every other check passes. The full-FIFO outcome fails the ``bench_check`` plants of a dropped frame without ``RX_OVERFLOW`` and of one counted there and forwarded
+     - fails, a known miss (short run in ``make test-top`` on ``f8c44a3``, full run by hand with ``+full``). In the short run every port drops 10 or 11 frames of the 43 that end in the hold, and ``RX_OVERFLOW`` reads 3 on every port (4,746 checks pass and 16 fail). The full run drops 64 to 66 frames a port over both holds, 54 or 55 of the 87 of the second hold, and ``RX_OVERFLOW`` reads 6 (15,231 pass and 24 fail). The receive FIFO takes a status word only while it is not full, and the status words of the first three overflowed frames fill its last places, so every later frame is lost uncounted. Every other check passes. The full-FIFO outcome fails the ``bench_check`` plants of a dropped frame without ``RX_OVERFLOW`` and of one counted there and forwarded
    * - ``tb_reset_host``
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``. A receive domain's hold starts in a gap between frames, so that no frame is cut
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
