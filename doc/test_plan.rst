@@ -178,8 +178,8 @@ Host port and PHY management
      - Status
    * - ``tb_mdio``
      - clause 22 reads and writes through ``MDIO_COMMAND`` and ``MDIO_DATA`` on both sides, to PHYs that answer 300 ns or 2 ns after MDC rises and to addresses where none answers, one read on both sides at once, a command field write without ``start``
-     - the slave model checks every bit of each frame (preamble, start, operation, addresses, turnaround, data) and who drives it, each read returns the slave's register, ``no_response`` and 0xFFFF for an absent PHY, ``busy`` for 28.7 µs, writes while busy ignored, ``IRQ_STATUS.mdio_done``, MDC 222.2 ns high and low (2.25 MHz)
-     - passes (short run in ``make test``, full run in ``make test-top-full``)
+     - the slave model checks every bit of each frame (preamble, start, operation, addresses, turnaround, data) and who drives it, each read returns the slave's register, ``no_response`` and 0xFFFF for an absent PHY, ``busy`` set in a read that ends within 2,580 core cycles (28.667 µs) of the beginning of the start command's write and clear in one that begins 2,580 cycles after that write ended, writes while busy ignored, ``IRQ_STATUS.mdio_done``, MDC 222.2 ns high and low (2.25 MHz)
+     - passes (short run, 3,469 checks, and full run with ``+full``, 15,853 checks). With a single frame on a side, busy reads 1 in a read that ends 28.560 µs after the write began and 0 in one that begins 28.747 µs after it ended. The check fails on every frame when its frame length is one MDC period shorter (2,540 cycles), on the 7 frames started on one side when it is one MDC period longer, and on every frame of a copy of ``host_mdio`` whose ``busy`` clears one MDC period late
    * - ``tb_entry_read``
      - entries installed by the commit path and read back with ``ENTRY_COMMAND`` 2, among them entries with one and two SECDED errors, reads held and cut by SRAM-domain resets
      - all six staged words, ``corrected``, ``uncorrectable``, ``ENTRY_BUCKET``, ``IRQ_STATUS.entry_done`` and ``ecc`` against the SRAM image, a command and a staging write ignored while busy, a cut read started again from word 0, ``SRAM_CORRECTED``

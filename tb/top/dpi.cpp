@@ -1,5 +1,6 @@
 // DPI entry points of the top-level testbench
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -769,6 +770,28 @@ void mdio_report(unsigned side, int what, int argument, std::function<void(int)>
   step(kMdioModel, int(side), what, argument).with_value = std::move(action);
 }
 
+// MDIO frame, 20 + 64 x 40 core cycles at 90 MHz (Interface, section PHY management), in ps
+constexpr double kMdioFrame = 2580 * 1.0e6 / 90.0;
+
+// times in ps of one side's command write and of the busy reads around the end of its frame
+struct MdioTiming {
+  double write_begin = 0, write_end = 0;
+  double set_end = 0, clear_begin = 0;
+  int set_value = 0, clear_value = 0;
+};
+
+// read MDIO_COMMAND of a side and keep the value with the time at which the read ended, or for
+// the read after the frame the time at which it began
+void timed_busy_read(std::shared_ptr<std::array<MdioTiming, 2>> timing, unsigned side, bool after) {
+  if (after)
+    mark([timing, side](double now) { (*timing)[side].clear_begin = now; });
+  read_value(kMdioCommand + int(side), [timing, side, after](int value) {
+    (after ? (*timing)[side].clear_value : (*timing)[side].set_value) = value;
+  });
+  if (!after)
+    mark([timing, side](double now) { (*timing)[side].set_end = now; });
+}
+
 // MDIO frames started on one side, or on both at once with SIDE 2. Each is checked at the slave,
 // which decodes every bit, and through MDIO_COMMAND, MDIO_DATA and IRQ_STATUS.mdio_done.
 void plan_mdio(unsigned sides, bool read, unsigned phy, unsigned reg, uint16_t value) {
@@ -782,7 +805,7 @@ void plan_mdio(unsigned sides, bool read, unsigned phy, unsigned reg, uint16_t v
     return;
   int fields = (read ? 0x4000 : 0) | int(phy << 5) | int(reg);
   auto present = std::make_shared<std::array<int, 2>>();
-  auto started = std::make_shared<std::array<double, 2>>();
+  auto timing = std::make_shared<std::array<MdioTiming, 2>>();
   for (unsigned side : list) {
     mdio_report(side, kMdioRegister, int(phy << 5 | reg), [present, side](int stored) { (*present)[side] = stored; });
     write(kIrqStatus, 1 << (11 + side));
@@ -791,9 +814,11 @@ void plan_mdio(unsigned sides, bool read, unsigned phy, unsigned reg, uint16_t v
   }
 
   // start, then check busy and that writes while busy are ignored
+  step(kBenchTime, 0);
   for (unsigned side : list) {
+    mark([timing, side](double now) { (*timing)[side].write_begin = now; });
     write(kMdioCommand + int(side), 0x8000 | fields);
-    mark([started, side](double now) { (*started)[side] = now; });
+    mark([timing, side](double now) { (*timing)[side].write_end = now; });
   }
   for (unsigned side : list) {
     std::string name = "MDIO side " + std::to_string(side);
@@ -805,17 +830,41 @@ void plan_mdio(unsigned sides, bool read, unsigned phy, unsigned reg, uint16_t v
       expect(kMdioData + int(side), 0xFFFF, value, name + ": MDIO_DATA after a write while busy");
   }
 
-  // busy clears 20 + 64 x 40 core cycles (28.7 us) after the start
+  // Read busy just before the earliest and just after the latest end of each frame. A frame starts
+  // inside its command write, so a read that ends within a frame of the write's beginning must see
+  // busy set, and one that begins a frame after the write ended must see it clear. The reads are
+  // placed with the longest core access (the wait bound, then A, D1, D2, idle and the wait for an
+  // edge), but their own times decide the check, so a misplaced read fails.
+  double host_period = 1.0e6 / (run->test_case.host_mhz > 0 ? run->test_case.host_mhz : 50.0);
+  double access = (std::ceil(8 * 11.1e3 / host_period) + 5 + 5) * host_period;
+  step(kBenchTime, 1, int(std::floor((kMdioFrame - double(list.size()) * access) / 1000.0)));
+  for (unsigned side : list)
+    timed_busy_read(timing, side, false);
+  for (size_t index = 0; index < list.size(); index++) {
+    step(kBenchTime, 1, int(std::ceil((kMdioFrame + double(index + 1) * access) / 1000.0)));
+    timed_busy_read(timing, list[index], true);
+  }
+  for (unsigned side : list) {
+    std::string name = "MDIO side " + std::to_string(side);
+    mark([timing, side, name](double) {
+      const MdioTiming& seen = (*timing)[side];
+      double set_at = (seen.set_end - seen.write_begin) / 1.0e6, clear_at = (seen.clear_begin - seen.write_end) / 1.0e6;
+      char text[240];
+      std::snprintf(text, sizeof text, "%s: busy %d in a read ending %.3f us after the command write began, "
+                    "frame %.3f us", name.c_str(), (seen.set_value >> 13) & 1, set_at, kMdioFrame / 1.0e6);
+      run->tally.note(text);
+      run->tally.check(set_at <= kMdioFrame / 1.0e6 && (seen.set_value & 0x2000) != 0, text);
+      std::snprintf(text, sizeof text, "%s: busy %d in a read beginning %.3f us after the command write ended, "
+                    "frame %.3f us", name.c_str(), (seen.clear_value >> 13) & 1, clear_at, kMdioFrame / 1.0e6);
+      run->tally.note(text);
+      run->tally.check(clear_at >= kMdioFrame / 1.0e6 && (seen.clear_value & 0x2000) == 0, text);
+    });
+  }
+
+  // end each frame and its interrupt
   for (unsigned side : list) {
     std::string name = "MDIO side " + std::to_string(side);
     poll(kMdioCommand + int(side), 0x2000, 0, 40, name + ": busy at the end of a frame");
-    mark([started, side, name](double now) {
-      double length = (now - (*started)[side]) / 1.0e6;
-      char text[160];
-      std::snprintf(text, sizeof text, "%s: busy cleared %.2f us after the start, frame 28.67 us", name.c_str(), length);
-      run->tally.note(text);
-      run->tally.check(length >= 28.4 && length <= 29.4, text);
-    });
     expect(kIrqStatus, 1 << (11 + side), 1 << (11 + side), name + ": IRQ_STATUS.mdio_done after a frame");
     write(kIrqStatus, 1 << (11 + side));
     expect(kIrqStatus, 1 << (11 + side), 0, name + ": IRQ_STATUS.mdio_done after clearing it");
