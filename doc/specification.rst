@@ -560,7 +560,7 @@ Nothing else takes a slot.
 
 A reset of the SRAM domain gives at most nine misses in a row 3 cycles apart (two answered misses and seven contexts, or one and eight), or two answered misses, a gap of 6 cycles and eight contexts. The worst case for a queue is such a flush with all its misses for ports 4 to 7, while parsers 4 to 7 end a dropped frame every 19 cycles and host reads take slots of that bank during the flush.
 
-The bound is derived by the cycle model ``tb/unit/host/event_bound.cpp``. It steps both receive bank arbiters, the nine queues and the snapshot sequence of ``host_counters`` cycle by cycle, the barrier and the host slot included, and it loses a push that meets a full queue as the RTL does. The flush starts in cycle 50. The model sweeps every start phase of the four parsers (19 each) and every phase of the pointer in cycle 0 (9). A host read of a counter of ports 4 to 7 is requested first in every cycle from 20 cycles before the flush to 10 cycles into it for the nine misses, or 20 cycles into it for the split flush, and again every 20 core cycles after each request, but no sooner than 8 cycles after the previous slot. That is closer than the 27 cycles that the bus allows at 50 MHz. ``make event-bound-full`` runs the whole sweep, and runs outside the test command because it takes about 6 minutes on 15 threads. With the model of commit 32805e6 it gives:
+The bound is derived by the cycle model ``tb/unit/host/event_bound.cpp``. It steps both receive bank arbiters, the nine queues and the snapshot sequence of ``host_counters`` cycle by cycle, the barrier and the host slot included, and it loses a push that meets a full queue as the RTL does. The flush starts in cycle 50. The model sweeps every start phase of the four parsers (19 each) and every phase of the pointer in cycle 0 (9). A host read of a counter of ports 4 to 7 is requested first in every cycle from 20 cycles before the flush to 10 cycles into it for the nine misses, or 20 cycles into it for the split flush, and again every 20 core cycles after each request, but no sooner than 8 cycles after the previous slot. That is closer than the 27 cycles that the bus allows at 50 MHz. ``make event-bound-full`` runs the whole sweep, and runs outside the test command because it takes about 6 minutes on 15 threads and 9 minutes on 4. With the model of commit 32805e6 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +599,7 @@ The bound is derived by the cycle model ``tb/unit/host/event_bound.cpp``. It ste
      - 5
      - 4
 
-No event is lost with 8 entries. The deepest queues and the cases that ``make event-bound`` replays for them are:
+No event is lost with 8 entries. The model as it stands gives the same figures, and no case fills a queue. The deepest queues and the cases that ``make event-bound`` replays for them are:
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +628,9 @@ A receive reset, from ``CONTROL`` or from a lost receive clock, can cut a frame 
 
 Reads repeated every 20 cycles go no deeper than one read, because each snapshot waits for every event queued when it arrives, the flush backlog included. Without the barrier the same model gives 7 entries for the cut frames with one read. An earlier random search over irregular schedules (frames further apart, shorter bursts and misses in both banks) found no deeper queue, and the parser queues stayed at 4 even with a slot taken every 14 cycles. It also found that a flush into the bank of ports 0 to 3 is served first for pointers 4 to 8 and leaves at most 2 entries without a host read. Neither result was repeated with ``event_bound.cpp``.
 
-The queues are therefore 8 entries deep (``QUEUE_DEPTH`` of ``host_counters``). A queue takes a push only while its level is below its depth, even in a cycle in which it is popped, so it needs one entry more than its deepest level. With 6 entries the quick sweep loses one event in the nine-miss case with cut frames and reads, and with 7 the whole sweep loses none. The queue takes a power of two because its pointers wrap. The same depth serves the eight queues of the sent counters. The deeper queues take no more distributed RAM, because a 16 × 4 RAM holds eight entries as well as four. Out of context the host port grows by 87 LUT4, 6 carry cells and 68 flip-flops (5,392 LUT4 and 4,249 flip-flops against 5,305 and 4,181), and the core clock reaches 140.3 and 135.0 MHz on seeds 1 and 2 against 139.8 and 136.7 MHz before. ``unit-host`` drives the case above through the host bus and checks that the lookup queue reaches exactly 5 entries without a read and 6 with the host slot in cycle 56 (at the two faster host clocks of the bench, because at the slowest the slot never falls on that cycle), and that every count of the case is exact. It drives the case of the cut frames in the same way and checks that the lookup queue reaches exactly 6 entries without a read and no more with one.
+The queues are therefore 8 entries deep (``QUEUE_DEPTH`` of ``host_counters``). A queue takes a push only while its level is below its depth, even in a cycle in which it is popped, so it needs one entry more than its deepest level, and a sweep fails in any case that fills a queue to its depth, whether or not a push meets it there. With 6 entries the quick sweep fills a queue in 692 cases and loses one event, in the nine-miss case with cut frames and reads. With 7 the whole sweep loses none. The queue takes a power of two because its pointers wrap. The same depth serves the eight queues of the sent counters. The deeper queues take no more distributed RAM, because a 16 × 4 RAM holds eight entries as well as four. Out of context the host port grows by 87 LUT4, 6 carry cells and 68 flip-flops (5,392 LUT4 and 4,249 flip-flops against 5,305 and 4,181), and the core clock reaches 140.3 and 135.0 MHz on seeds 1 and 2 against 139.8 and 136.7 MHz before. ``unit-host`` drives the case above through the host bus and checks that the lookup queue reaches exactly 5 entries without a read and 6 with the host slot in cycle 56 (at the two faster host clocks of the bench, because at the slowest the slot never falls on that cycle), and that every count of the case is exact. It drives the case of the cut frames in the same way and checks that the lookup queue reaches exactly 6 entries without a read and no more with one.
 
-``unit-host`` depends on ``make event-bound``, which replays the three lookup cases of the table in the model, and the 18 runs of the event burst bench (``tb/unit/host/event_burst_tb.sv``), and fails unless the model gives the levels that the benches check and, with four entries, loses events in the same runs as the bench (burst 0 at shifts 1, 7 and 8, and burst 1 at shift 8). It then runs the quick sweep, which takes every third parser phase and every third cycle of ``RX_ABORTED`` and runs in under 20 seconds. It finds the deepest queues of the whole sweep except for the split flush with cut frames and no read, where it gives 5 entries against 6.
+``unit-host`` depends on ``make event-bound``, which replays the three lookup cases of the table in the model, and the 18 runs of the event burst bench (``tb/unit/host/event_burst_tb.sv``), and fails unless the model gives the levels that the benches check and, with four entries, loses events in the same runs as the bench (burst 0 at shifts 1, 7 and 8, and burst 1 at shift 8). It then runs the quick sweep, which takes every third parser phase and every third cycle of ``RX_ABORTED``. That grid alone misses the deepest lookup queue of the split flush with cut frames and no read (parsers 4 to 7 from cycle 2, pointer 3, ``RX_ABORTED`` in cycle 66), where it gives 5 entries against 6. The quick sweep therefore also runs, for each row of the sweep table, the case in which the whole sweep first finds that row's deepest lookup queue, 3,500,802 cases in all. Both sweeps fail unless the deepest lookup and parser queues of every row equal the table's, so a quick sweep that misses a worst case fails too. ``make event-bound`` runs the model at the ``QUEUE_DEPTH`` of ``host_counters``, so a shallower queue in the RTL fails ``unit-host``, and ``EVENT_QUEUE_DEPTH`` sweeps another depth. At 6 entries (``make unit-host EVENT_QUEUE_DEPTH=6``) the quick sweep fails with 692 cases that fill a queue, the added case of the split flush among them, and at 7 and 8 it passes. On 4 threads of a loaded machine it took 6 to 11 seconds, the same as without the added cases.
 
 During the clearing no queue is served at all. No receive event is expected then, because every port is disabled after a core reset and cannot be enabled before ``STATUS.core_ready``, which waits for the clearing. The parser counts nothing at the end of a frame of a disabled port. It does count ``RX_ABORTED`` for a frame cut by a receive reset or a lost receive clock, even on a disabled port. If a ninth such frame of one port were cut during the clearing, its event would find the queue full and would be lost, and simulation reports the overflow as an error. This needs frames at the pins of a PHY that ``PHY_RESET`` still holds in reset, so it is not expected in service, but nothing in the core prevents it.
 

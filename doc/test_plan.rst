@@ -420,6 +420,10 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow
      - passes, 18 of 18 runs, in a run of ``run_event_burst.sh`` on this design. The ``make test`` log of ``4aa7bb0`` has no output of it. With the queues at the former depth of 4, four runs lose a ``LOOKUP_MISS``
+   * - ``event-bound``
+     - the cycle model of the receive event queues (``tb/unit/host/event_bound.cpp``), run by ``unit-host`` at the ``QUEUE_DEPTH`` of ``host_counters``: a replay of the lookup cases of ``unit-host`` and of the 18 runs of the event burst bench, then the quick sweep of Specification, section Event rates. It takes every third parser phase and every third cycle of ``RX_ABORTED`` in the eight flush cases of the sweep table, and for each case the phases and ``RX_ABORTED`` cycle at which the whole sweep first finds its deepest lookup queue. ``make event-bound-full`` runs the whole sweep with the same checks, outside CI
+     - the replayed levels, the four overflowing runs of the event burst bench with four entries, and in the sweep no lost event, no queue filled to its depth, and the deepest lookup and parser queues of each flush case equal to the whole sweep's (5 or 6, and 3 or 4)
+     - passes at 8 entries, 3,500,802 cases with the deepest queue at 6, and ``make event-bound-full`` passes with the figures of the sweep table in 559 s on 4 threads. Fails at 6 entries (``make unit-host EVENT_QUEUE_DEPTH=6``), where 692 cases fill a queue and one event is lost, and passes at 7. With the added case of the split flush with cut frames taken out, the quick sweep fails at 8 entries with 5 against 6
    * - ``test-skeleton``, ``test-skeleton-icarus``
      - the pin, clock and I/O skeleton in Verilator and in Icarus with four-state values
      - reset, the host bus, no unknown control output after reset, clocks and PHY resets, receive to transmit loops, a lost receive clock holding its domain

@@ -265,12 +265,16 @@ struct Scenario {
   std::vector<int> reads;   // request cycles of the first read, NO_READ for none
   std::vector<int> aborts;  // cycles of RX_ABORTED, cut frames only
   int phase_step;
+  int lookup_bound;         // deepest lookup and parser queues of the whole sweep
+  int parser_bound;
+  std::vector<Case> known;  // base cases swept besides the phase grid
 };
 
 struct Tally {
   Best best[SOURCES];
   long cases = 0;
   long lost = 0;
+  long full = 0;  // cases in which a queue reached its depth
   Best window;  // deepest lookup queue with the first host slot in cycles 53 to 62
   long window_cases = 0;
 };
@@ -284,11 +288,15 @@ long phase_count(const Scenario &scenario) {
 }
 
 // a base case is a choice of parser phases, pointer phase and abort cycle, without the read
-long base_count(const Scenario &scenario) {
+long grid_count(const Scenario &scenario) {
   return phase_count(scenario) * SOURCES * long(std::max<size_t>(1, scenario.aborts.size()));
 }
 
+long base_count(const Scenario &scenario) { return grid_count(scenario) + long(scenario.known.size()); }
+
 Case base_of(const Scenario &scenario, long index) {
+  long grid = grid_count(scenario);
+  if (index >= grid) return scenario.known[size_t(index - grid)];
   Case result{};
   long per_phase = (FRAME_CYCLES + scenario.phase_step - 1) / scenario.phase_step;
   for (int parser = 3; parser >= 0; parser--) {
@@ -327,10 +335,13 @@ void merge(Best &into, const Best &from) {
 
 void record(Tally &tally, const Outcome &outcome, long index, const Case &which) {
   tally.cases++;
+  bool full = false;
   for (int source = 0; source < SOURCES; source++) {
     keep(tally.best[source], outcome.peak[source], index, which, outcome.first_slot);
     tally.lost += outcome.lost[source];
+    full = full || outcome.peak[source] >= queue_depth;
   }
+  tally.full += full;
   if (outcome.first_slot >= WINDOW_FIRST && outcome.first_slot <= WINDOW_LAST) {
     tally.window_cases++;
     keep(tally.window, outcome.peak[LOOKUP], index, which, outcome.first_slot);
@@ -387,6 +398,7 @@ Tally sweep(const Scenario &scenario, int threads) {
   for (const Tally &tally : tallies) {
     result.cases += tally.cases;
     result.lost += tally.lost;
+    result.full += tally.full;
     result.window_cases += tally.window_cases;
     for (int source = 0; source < SOURCES; source++) merge(result.best[source], tally.best[source]);
     merge(result.window, tally.window);
@@ -429,40 +441,64 @@ void report(const Scenario &scenario, const Tally &tally) {
                   tally.window.peak, WINDOW_FIRST, WINDOW_LAST, tally.window_cases,
                   describe(scenario, tally.window).c_str());
   }
-  std::printf("  %ld events lost at a full queue of %d entries\n", tally.lost, queue_depth);
+  std::printf("  %ld events lost at a full queue of %d entries, %ld cases fill a queue\n", tally.lost, queue_depth,
+              tally.full);
   std::fflush(stdout);
 }
 
 int run_sweep(bool quick, int threads) {
-  // The quick sweep takes every third parser phase and every third cycle of RX_ABORTED.
+  // The quick sweep takes every third parser phase and every third cycle of RX_ABORTED, and the
+  // case in which the whole sweep finds the deepest lookup queue of each flush, because the grid
+  // misses that of the split flush with cut frames (phases 2, cycle 66).
   int step = quick ? 3 : 1;
   std::vector<int> none = {NO_READ};
   std::vector<int> reads_nine = range(FLUSH_START - 20, FLUSH_START + 10);
   std::vector<int> reads_split = range(FLUSH_START - 20, FLUSH_START + 20);
   std::vector<int> aborts = range(FLUSH_START, FLUSH_START + 30, quick ? 3 : 1);
+  auto worst = [quick](Case which) { return quick ? std::vector<Case>{which} : std::vector<Case>{}; };
   std::vector<Scenario> scenarios = {
-      {"nine misses, no read", Flush::nine, false, none, {}, step},
-      {"nine misses, reads every 20 cycles", Flush::nine, false, reads_nine, {}, step},
-      {"split flush, no read", Flush::split, false, none, {}, step},
-      {"split flush, reads every 20 cycles", Flush::split, false, reads_split, {}, step},
-      {"nine misses, cut frames, no read", Flush::nine, true, none, aborts, step},
-      {"nine misses, cut frames, reads every 20 cycles", Flush::nine, true, reads_nine, {58}, step},
-      {"split flush, cut frames, no read", Flush::split, true, none, aborts, step},
-      {"split flush, cut frames, reads every 20 cycles", Flush::split, true, reads_split, {58}, step},
+      {"nine misses, no read", Flush::nine, false, none, {}, step, 5, 3, worst({{4, 4, 15, 15}, 1, NO_READ, -1})},
+      {"nine misses, reads every 20 cycles", Flush::nine, false, reads_nine, {}, step, 6, 3,
+       worst({{12, 4, 4, 12}, 2, NO_READ, -1})},
+      {"split flush, no read", Flush::split, false, none, {}, step, 5, 3, worst({{0, 0, 15, 15}, 0, NO_READ, -1})},
+      {"split flush, reads every 20 cycles", Flush::split, false, reads_split, {}, step, 6, 3,
+       worst({{0, 0, 15, 15}, 0, NO_READ, -1})},
+      {"nine misses, cut frames, no read", Flush::nine, true, none, aborts, step, 6, 4,
+       worst({{12, 12, 12, 12}, 3, NO_READ, 57})},
+      {"nine misses, cut frames, reads every 20 cycles", Flush::nine, true, reads_nine, {58}, step, 6, 4,
+       worst({{10, 12, 13, 12}, 0, NO_READ, 58})},
+      {"split flush, cut frames, no read", Flush::split, true, none, aborts, step, 6, 4,
+       worst({{2, 2, 2, 2}, 3, NO_READ, 66})},
+      {"split flush, cut frames, reads every 20 cycles", Flush::split, true, reads_split, {58}, step, 5, 4,
+       worst({{10, 12, 13, 12}, 0, NO_READ, 58})},
   };
 
-  int deepest = 0;
-  long lost = 0;
+  // A queue refuses a push at its depth even in a cycle in which it is popped, so a case that
+  // fills a queue fails as well as one that loses an event.
+  int deepest = 0, off_bound = 0;
+  long lost = 0, full = 0;
   for (const Scenario &scenario : scenarios) {
     std::printf("event_bound: sweeping %s\n", scenario.name.c_str());
     std::fflush(stdout);
     Tally tally = sweep(scenario, threads);
     report(scenario, tally);
-    for (int source = 0; source < SOURCES; source++) deepest = std::max(deepest, tally.best[source].peak);
+    int parsers = 0;
+    for (int source = 0; source < LOOKUP; source++) parsers = std::max(parsers, tally.best[source].peak);
+    if (tally.best[LOOKUP].peak != scenario.lookup_bound || parsers != scenario.parser_bound) {
+      std::printf("event_bound: FAIL: %s, lookup queue %d and parser queues %d entries, derived %d and %d\n",
+                  scenario.name.c_str(), tally.best[LOOKUP].peak, parsers, scenario.lookup_bound,
+                  scenario.parser_bound);
+      off_bound++;
+    }
+    deepest = std::max({deepest, parsers, tally.best[LOOKUP].peak});
     lost += tally.lost;
+    full += tally.full;
   }
-  std::printf("event_bound: deepest receive queue %d of %d entries, %ld events lost\n", deepest, queue_depth, lost);
-  return lost == 0 ? 0 : 1;
+  bool good = lost == 0 && full == 0 && off_bound == 0;
+  std::printf("event_bound: sweep %s, deepest receive queue %d of %d entries, %ld events lost, %ld cases fill a "
+              "queue, %d sweeps off their derived depth\n",
+              good ? "passed" : "FAILED", deepest, queue_depth, lost, full, off_bound);
+  return good ? 0 : 1;
 }
 
 // ------------------------------------------------------------------------------------------------

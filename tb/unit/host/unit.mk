@@ -51,12 +51,21 @@ $(HOST_BUILD)/event_bound: $(HOST_ROOT)/tb/unit/host/event_bound.cpp
 	@mkdir -p $(HOST_BUILD)
 	g++ -O2 -std=c++17 -Wall -Wextra -pthread -o $@ $<
 
+# The model takes the queue depth of the RTL, so a shallower QUEUE_DEPTH fails here. Set
+# EVENT_QUEUE_DEPTH to sweep another depth.
+EVENT_QUEUE_DEPTH ?= $(shell sed -n 's/^ *parameter int QUEUE_DEPTH = \([0-9]*\),.*/\1/p' $(HOST_ROOT)/rtl/host/host_counters.sv)
+EVENT_THREADS := $(if $(filter-out 0,$(HOST_JOBS)),--threads $(HOST_JOBS))
+
 event-bound: $(HOST_BUILD)/event_bound
-	$(HOST_BUILD)/event_bound --check
-	set -o pipefail; $(HOST_BUILD)/event_bound --quick | tee $(HOST_BUILD)/event_bound_quick.log
+	@test -n "$(EVENT_QUEUE_DEPTH)" || { echo "event-bound: no QUEUE_DEPTH in host_counters.sv"; exit 1; }
+	$(HOST_BUILD)/event_bound --check --depth $(EVENT_QUEUE_DEPTH)
+	set -o pipefail; $(HOST_BUILD)/event_bound --quick --depth $(EVENT_QUEUE_DEPTH) $(EVENT_THREADS) \
+		| tee $(HOST_BUILD)/event_bound_quick.log
 
 event-bound-full: $(HOST_BUILD)/event_bound
-	set -o pipefail; $(HOST_BUILD)/event_bound | tee $(HOST_BUILD)/event_bound_full.log
+	@test -n "$(EVENT_QUEUE_DEPTH)" || { echo "event-bound-full: no QUEUE_DEPTH in host_counters.sv"; exit 1; }
+	set -o pipefail; $(HOST_BUILD)/event_bound --depth $(EVENT_QUEUE_DEPTH) $(EVENT_THREADS) \
+		| tee $(HOST_BUILD)/event_bound_full.log
 
 # out-of-context synthesis and place and route of the host port alone, at 120 MHz, one seed per
 # nextpnr process side by side because the placer and router use one core each, after a check

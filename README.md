@@ -157,9 +157,10 @@ Each line gives the figure and, where it is known, the cause.
 - An `RX_ABORTED` of a ninth frame of one port cut during the counter clearing after a core reset
   would find its queue full and be lost (Specification, section Event rates). It needs frames at the
   pins of a PHY that is held in reset.
-- The event queue model sweeps host reads with cut frames only for an `RX_ABORTED` in cycle 58, and
-  its quick sweep in `make test` misses one worst case (5 against 6 entries); the full sweep runs
-  outside CI.
+- The event queue model sweeps host reads with cut frames only for an `RX_ABORTED` in cycle 58. The
+  full sweep runs outside CI. The quick sweep of `make test` reaches the deepest lookup queue of the
+  split flush with cut frames only through the case that it runs besides its grid, and fails when it
+  no longer reaches a depth of the derivation.
 - The PLL model stops its outputs while LOCK is low, but an unstable output before LOCK falls is not
   modelled. The depth of the device's ODDRX1F pipeline after a TXC stop is not known from the model.
 - No top-level test makes a frame meet an empty free list, so the `RX_NO_BUFFER` drop is not
