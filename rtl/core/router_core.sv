@@ -288,6 +288,8 @@ module router_core
   logic egress_record_valid, egress_record_ready, egress_record_epoch;
   leg_t egress_record_index;
   interface_record_t egress_record_data;
+  outer_tag_t egress_record_outer;
+  logic [15:0] egress_record_tpid;
   logic [PORTS-1:0] sent_valid, flushed_valid, flushed_ready, tx_aborted, tx_corrupted;
   leg_t [PORTS-1:0] sent_interface, flushed_interface;
   logic [PORTS-1:0][10:0] sent_bytes;
@@ -302,7 +304,8 @@ module router_core
     .link_up, .queue_flushing, .port_flushing,
     .record_write_valid(egress_record_valid), .record_write_ready(egress_record_ready),
     .record_write_epoch(egress_record_epoch), .record_write_index(egress_record_index),
-    .record_write_data(egress_record_data),
+    .record_write_data(egress_record_data), .record_write_outer(egress_record_outer),
+    .record_write_tpid(egress_record_tpid),
     .row_read_valid(buffer_read_valid), .row_read_ready(buffer_read_ready), .row_read_cell(buffer_read_cell),
     .row_read_half(buffer_read_half), .row_response_valid(buffer_response_valid),
     .row_response_data(buffer_response_data), .row_response_uncorrectable(buffer_response_uncorrectable),
@@ -346,7 +349,7 @@ module router_core
     .record_valid, .record_ready, .record_index, .record_data, .record_switch_epoch, .active_epoch,
     .epoch_drained,
     .egress_record_valid, .egress_record_ready, .egress_record_epoch, .egress_record_index,
-    .egress_record_data,
+    .egress_record_data, .egress_record_outer, .egress_record_tpid,
     .counter_valid, .counter_ready, .counter_kind, .counter_index, .result_valid, .result_value,
     .event_valid, .event_kind, .event_index, .event_amount,
     .sent_valid, .sent_interface, .sent_bytes, .flushed_valid, .flushed_interface, .flushed_ready,

@@ -23,6 +23,8 @@ module egress
   input  leg_t record_write_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  interface_record_t record_write_data,
+  input  outer_tag_t record_write_outer,
+  input  logic [15:0] record_write_tpid,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // cell buffer read port
@@ -193,7 +195,7 @@ module egress
       .record_request(record_request[port]), .record_epoch(record_epoch[port]),
       .record_index(record_index[port]), .record_grant(record_grant[port]),
       .record_response(record_response[port]), .record_tag_out(record_data.tag_out),
-      .record_vlan(record_data.vlan),
+      .record_vlan(record_data.vlan), .record_outer('0), .record_tpid(16'h88A8),
       .row_valid(row_read_valid[port]), .row_ready(row_read_ready[port]), .row_cell(row_read_cell[port]),
       .row_half(row_read_half[port]), .row_response(row_response_valid[port]), .row_data(row_response_data),
       .row_uncorrectable(row_response_uncorrectable),

@@ -23,6 +23,10 @@ module egress_reader
   input  logic record_response,
   input  logic record_tag_out,
   input  vlan_t record_vlan,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  outer_tag_t record_outer,
+  input  logic [15:0] record_tpid,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // cell buffer read port
   output logic row_valid,

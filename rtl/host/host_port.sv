@@ -83,6 +83,8 @@ module host_port
   output logic egress_record_epoch,
   output leg_t egress_record_index,
   output interface_record_t egress_record_data,
+  output outer_tag_t egress_record_outer,
+  output logic [15:0] egress_record_tpid,
 
   // banked counter folds
   output logic counter_valid,
@@ -157,6 +159,7 @@ module host_port
     .epoch_drained(epoch_drained), .egress_record_valid(egress_record_valid),
     .egress_record_ready(egress_record_ready), .egress_record_epoch(egress_record_epoch),
     .egress_record_index(egress_record_index), .egress_record_data(egress_record_data),
+    .egress_record_outer(egress_record_outer), .egress_record_tpid(egress_record_tpid),
     .counter_valid(counter_valid), .counter_ready(counter_ready), .counter_kind(counter_kind),
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index),

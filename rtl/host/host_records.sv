@@ -34,7 +34,9 @@ module host_records
   input  logic egress_record_ready,
   output logic egress_record_epoch,
   output leg_t egress_record_index,
-  output interface_record_t egress_record_data
+  output interface_record_t egress_record_data,
+  output outer_tag_t egress_record_outer,
+  output logic [15:0] egress_record_tpid
 );
 
   typedef enum logic [3:0] {
@@ -96,6 +98,8 @@ module host_records
   assign egress_record_epoch = !active_epoch;
   assign egress_record_index = state == RECORD_REPLAY ? previous_index : staged_index;
   assign egress_record_data = state == RECORD_REPLAY ? previous_record : interface_record_t'(staged_record);
+  assign egress_record_outer = '0;
+  assign egress_record_tpid = OUTER_TPID_VALUE;
 
   always_ff @(posedge clock)
     if (reset) begin

@@ -72,6 +72,8 @@ module host_registers
   output logic egress_record_epoch,
   output leg_t egress_record_index,
   output interface_record_t egress_record_data,
+  output outer_tag_t egress_record_outer,
+  output logic [15:0] egress_record_tpid,
 
   // banked counter folds
   output logic counter_valid,
@@ -390,7 +392,8 @@ module host_registers
     .epoch_drained(epoch_drained),
     .egress_record_valid(egress_record_valid), .egress_record_ready(egress_record_ready),
     .egress_record_epoch(egress_record_epoch), .egress_record_index(egress_record_index),
-    .egress_record_data(egress_record_data));
+    .egress_record_data(egress_record_data),
+    .egress_record_outer(egress_record_outer), .egress_record_tpid(egress_record_tpid));
 
   // counters
   logic [4:0] select_kind;

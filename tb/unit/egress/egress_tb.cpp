@@ -215,6 +215,8 @@ class Bench {
     top_->record_write_epoch = uint8_t(epoch);
     top_->record_write_index = uint8_t(index);
     top_->record_write_data = full.pack();
+    top_->record_write_outer = 0;
+    top_->record_write_tpid = 0x88A8;
     while (true) {
       top_->eval();
       bool taken = top_->record_write_ready;
