@@ -23,9 +23,9 @@ module egress
   input  leg_t record_write_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  interface_record_t record_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  outer_tag_t record_write_outer,
   input  logic [15:0] record_write_tpid,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // cell buffer read port
   output logic [PORTS-1:0] row_read_valid,
@@ -71,6 +71,7 @@ module egress
 
   localparam int MARK_DEPTH = 16;
   localparam int MARK_BITS = $clog2(MARK_DEPTH);
+  localparam logic [15:0] RESET_TPID = 16'h88A8;
 
   // link state
   logic [PORTS-1:0] link_down;
@@ -112,10 +113,11 @@ module egress
       mark_count <= mark_count + (MARK_BITS+1)'(queue_mark) - (MARK_BITS+1)'(admit_retired);
     end
 
-  // record store, tag_out and VLAN of two epochs of 256 interfaces
+  // record store, tag_out, VLAN and outer part of two epochs of 256 interfaces
   typedef struct packed {
     logic tag_out;
     vlan_t vlan;
+    outer_tag_t outer;
   } egress_record_t;
 
   logic sweeping;
@@ -139,6 +141,7 @@ module egress
   always_comb begin
     stored_record.tag_out = record_write_data.tag_out;
     stored_record.vlan = record_write_data.vlan;
+    stored_record.outer = record_write_outer;
   end
 
   sdp_ram #(.WIDTH($bits(egress_record_t)), .DEPTH(2 * INTERFACES)) records (
@@ -178,6 +181,21 @@ module egress
   always_ff @(posedge clock)
     record_data <= record_read_data;
 
+  // outer TPID of each epoch, taken with every record written to that epoch
+  logic [1:0][15:0] outer_tpid;
+  logic tpid_epoch;
+  logic [15:0] record_tpid;
+
+  always_ff @(posedge clock)
+    if (reset) outer_tpid <= {2{RESET_TPID}};
+    else if (record_write_valid && record_write_ready) outer_tpid[record_write_epoch] <= record_write_tpid;
+
+  // read the TPID of the slot's epoch in step with the record
+  always_ff @(posedge clock) begin
+    tpid_epoch <= record_epoch[record_slot];
+    record_tpid <= outer_tpid[tpid_epoch];
+  end
+
   // one queue and one reader per port
   for (genvar port = 0; port < PORTS; port++) begin : ports
     logic word_valid, word_ready, word_flush, holds_words, reader_busy;
@@ -195,7 +213,7 @@ module egress
       .record_request(record_request[port]), .record_epoch(record_epoch[port]),
       .record_index(record_index[port]), .record_grant(record_grant[port]),
       .record_response(record_response[port]), .record_tag_out(record_data.tag_out),
-      .record_vlan(record_data.vlan), .record_outer('0), .record_tpid(16'h88A8),
+      .record_vlan(record_data.vlan), .record_outer(record_data.outer), .record_tpid(record_tpid),
       .row_valid(row_read_valid[port]), .row_ready(row_read_ready[port]), .row_cell(row_read_cell[port]),
       .row_half(row_read_half[port]), .row_response(row_response_valid[port]), .row_data(row_response_data),
       .row_uncorrectable(row_response_uncorrectable),

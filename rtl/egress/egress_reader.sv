@@ -23,10 +23,8 @@ module egress_reader
   input  logic record_response,
   input  logic record_tag_out,
   input  vlan_t record_vlan,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  outer_tag_t record_outer,
   input  logic [15:0] record_tpid,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // cell buffer read port
   output logic row_valid,
@@ -97,8 +95,9 @@ module egress_reader
   // per-copy state
   logic [5:0] requested, received;
   logic started, finished, streaming, discarding, flush_rest, copy_corrupt;
-  logic tag_out;
+  logic tag_out, push;
   vlan_t vlan;
+  logic [31:0] outer_word;
   logic [15:0] new_checksum;
   logic first_row;
 
@@ -108,7 +107,9 @@ module egress_reader
   logic [8:0] word_index;
 
   // position of the word at the bottom of the shift register
-  logic at_last, at_row_end, at_tag, at_insert, at_strip, at_ttl, at_checksum;
+  // at_insert holds that word while an added tag goes out, and at_outer makes the added tag the
+  // outer one. A tagged arrival without tag_out gets the outer tag in place of its own tag.
+  logic at_last, at_row_end, at_tag, at_outer, at_insert, at_strip, at_ttl, at_checksum;
 
   // link walk
   cell_t current_cell, next_cell;
@@ -173,13 +174,14 @@ module egress_reader
   // word side
   logic output_free, take_word, first_ready, consume, emit, emit_first, insert_now, strip_now;
   logic [31:0] rewritten;
-  logic cut, ready_seen;
+  logic cut, ready_seen, inner_insert;
   logic [1:0] out_count;
   tx_word_t out_second, out_new;
 
   assign tx_valid = out_count != '0;
   assign output_free = out_count != 2'd2;
   assign insert_now = at_insert;
+  assign inner_insert = tag_out && !arrived_tagged;
   assign strip_now = at_strip;
   assign take_word = streaming && shift_valid;
 
@@ -220,20 +222,25 @@ module egress_reader
       rewritten[15:0] = {new_checksum[7:0], new_checksum[15:8]};
     if (insert_now)
       rewritten = {vlan[7:0], 4'd0, vlan[11:8], TPID[7:0], TPID[15:8]};
+    if (at_outer)
+      rewritten = outer_word;
   end
 
   // bytes on the wire, FCS included
-  // Work out the three possible sizes once per bundle word, off the path of the first word.
+  // Work out the four possible sizes once per bundle word, off the path of the first word.
   // A stored frame has at least 60 bytes, so only a strip can need padding.
-  logic [10:0] bytes_kept, bytes_inserted, bytes_stripped, copy_bytes;
+  logic [10:0] bytes_kept, bytes_inserted, bytes_pushed, bytes_stripped, copy_bytes;
 
   always_ff @(posedge clock) begin
     bytes_kept <= length + 11'(FCS_BYTES);
     bytes_inserted <= length + 11'(FCS_BYTES + 4);
+    bytes_pushed <= length + 11'(FCS_BYTES + 8);
     bytes_stripped <= (length < 11'(PADDED_BYTES + 4) ? 11'(PADDED_BYTES) : length - 11'd4) + 11'(FCS_BYTES);
   end
 
-  assign copy_bytes = tag_out == arrived_tagged ? bytes_kept : tag_out ? bytes_inserted : bytes_stripped;
+  always_comb
+    if (push) copy_bytes = tag_out == arrived_tagged ? bytes_inserted : tag_out ? bytes_pushed : bytes_kept;
+    else copy_bytes = tag_out == arrived_tagged ? bytes_kept : tag_out ? bytes_inserted : bytes_stripped;
 
   // copy end
   logic copy_done;
@@ -343,6 +350,9 @@ module egress_reader
         record_in_flight <= 1'b0;
         tag_out <= record_tag_out;
         vlan <= record_vlan;
+        push <= record_outer.push;
+        outer_word <= {record_outer.outer_vid[7:0], record_outer.outer_pcp, 1'b0, record_outer.outer_vid[11:8],
+                       record_tpid[7:0], record_tpid[15:8]};
       end
     end
 
@@ -465,18 +475,21 @@ module egress_reader
         at_last <= 1'b0;
         at_row_end <= 1'b0;
         at_tag <= 1'b0;
+        at_outer <= 1'b0;
         at_insert <= 1'b0;
         at_strip <= 1'b0;
         at_ttl <= 1'b0;
         at_checksum <= 1'b0;
       end else if (emit && insert_now) begin
-        at_insert <= 1'b0;
+        at_outer <= 1'b0;
+        at_insert <= at_outer && inner_insert;
       end else if (consume) begin
         at_last <= word_index + 9'd1 == last_index;
         at_row_end <= word_index[2:0] + 3'd1 == 3'(ROW_WORDS - 1);
         at_tag <= word_index + 9'd1 == 9'd3;
-        at_insert <= word_index + 9'd1 == 9'd3 && tag_out && !arrived_tagged;
-        at_strip <= word_index + 9'd1 == 9'd3 && !tag_out && arrived_tagged;
+        at_outer <= word_index + 9'd1 == 9'd3 && push;
+        at_insert <= word_index + 9'd1 == 9'd3 && (push ? tag_out || !arrived_tagged : inner_insert);
+        at_strip <= word_index + 9'd1 == 9'd3 && !push && !tag_out && arrived_tagged;
         at_ttl <= word_index + 9'd1 == (arrived_tagged ? 9'd6 : 9'd5);
         at_checksum <= word_index + 9'd1 == (arrived_tagged ? 9'd7 : 9'd6);
       end
@@ -546,6 +559,13 @@ module egress_reader
     if (reset) down_kept <= 1'b0;
     else down_kept <= state != IDLE && (down_kept || link_down);
 
+  // words of the copy sent so far
+  logic [9:0] words_sent;
+
+  always @(posedge clock)
+    if (reset || start_copy) words_sent <= '0;
+    else if (emit) words_sent <= words_sent + 10'd1;
+
   // the credit count must keep the two row buffers from overflowing
   always @(posedge clock)
     if (!reset) begin
@@ -563,6 +583,22 @@ module egress_reader
       if (state == COPY && shift_valid)
         assert (at_last == (word_index == last_index) && at_tag == (word_index == 9'd3))
           else $error("egress_reader: word position flags out of step");
+
+      // added tags and the strip only at the word after the source address
+      if (state == COPY && shift_valid) begin
+        assert (!at_outer || (word_index == 9'd3 && push))
+          else $error("egress_reader: outer tag flagged away from word 3 or without push");
+        assert (!at_insert || (word_index == 9'd3 && (push || inner_insert)))
+          else $error("egress_reader: insertion flagged away from word 3 or with nothing to add");
+        assert (at_strip == (word_index == 9'd3 && !push && !tag_out && arrived_tagged))
+          else $error("egress_reader: strip flag out of step");
+      end
+
+      // the last word leaves after exactly the words of the copy's shift
+      if (emit && out_new.last)
+        assert (words_sent == 10'(last_index) + 10'(tag_out) + 10'(push) - 10'(arrived_tagged))
+          else $error("egress_reader: copy of %0d words sent as %0d", 10'(last_index) + 10'd1
+                      + 10'(tag_out) + 10'(push) - 10'(arrived_tagged), words_sent + 10'd1);
 
       // the flags formed ahead must equal the link drop, the drop kept and the hold seen
       assert (flushing == (link_down || down_kept) && start_blocked == (flushing || fifo_held))

@@ -7,12 +7,15 @@ module host_records
   input  logic reset,
   output logic clearing,
 
-  // staging registers, offset 0 is RECORD_INDEX and 1 to 4 are RECORD_DATA
+  // staging registers, offset 0 is RECORD_INDEX, 1 to 4 are RECORD_DATA and 7 is RECORD_OUTER
   input  logic stage_write,
   input  logic [2:0] stage_offset,
   input  logic [15:0] stage_data,
+  input  logic tpid_write,
   output leg_t staged_index,
   output logic [63:0] staged_record,
+  output outer_tag_t staged_outer,
+  output logic [15:0] staged_tpid,
 
   input  logic command_write,
   input  logic [1:0] command_data,
@@ -55,16 +58,20 @@ module host_records
   record_state_t state;
   leg_t previous_index;
   interface_record_t previous_record;
+  outer_tag_t previous_outer;
+  logic [15:0] previous_tpid;
   logic drain_settled;
 
   assign busy = state != RECORD_IDLE;
   assign draining = state == RECORD_DRAIN;
 
-  // shadow of the active set for RECORD_COMMAND reads, two words per record
+  // Shadow of the active set for RECORD_COMMAND reads, two 36-bit words per record. The
+  // reserved bits 8:0 are left out, so the outer part fits beside the record in one EBR.
   logic [8:0] clear_address;
   logic shadow_write;
   logic [8:0] shadow_write_address, shadow_read_address;
-  logic [31:0] shadow_write_data, shadow_read_data;
+  logic [71:0] shadow_entry;
+  logic [35:0] shadow_write_data, shadow_read_data;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -78,12 +85,13 @@ module host_records
   always_comb begin
     shadow_write = clearing || state == RECORD_SHADOW_LOW || state == RECORD_SHADOW_HIGH;
     shadow_write_address = clearing ? clear_address : {staged_index, state == RECORD_SHADOW_HIGH};
+    shadow_entry = {1'b0, staged_outer, staged_record[63:9]};
     shadow_write_data = '0;
-    if (!clearing) shadow_write_data = (state == RECORD_SHADOW_HIGH) ? staged_record[63:32] : staged_record[31:0];
+    if (!clearing) shadow_write_data = (state == RECORD_SHADOW_HIGH) ? shadow_entry[71:36] : shadow_entry[35:0];
     shadow_read_address = {staged_index, state == RECORD_READ_HIGH};
   end
 
-  sdp_ram #(.WIDTH(32), .DEPTH(512)) shadow (
+  sdp_ram #(.WIDTH(36), .DEPTH(512)) shadow (
     .write_clock(clock), .write_enable(shadow_write), .write_address(shadow_write_address),
     .write_data(shadow_write_data),
     .read_clock(clock), .read_enable(1'b1), .read_address(shadow_read_address), .read_data(shadow_read_data));
@@ -98,8 +106,8 @@ module host_records
   assign egress_record_epoch = !active_epoch;
   assign egress_record_index = state == RECORD_REPLAY ? previous_index : staged_index;
   assign egress_record_data = state == RECORD_REPLAY ? previous_record : interface_record_t'(staged_record);
-  assign egress_record_outer = '0;
-  assign egress_record_tpid = OUTER_TPID_VALUE;
+  assign egress_record_outer = state == RECORD_REPLAY ? previous_outer : staged_outer;
+  assign egress_record_tpid = state == RECORD_REPLAY ? previous_tpid : staged_tpid;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -108,8 +116,12 @@ module host_records
       drain_settled <= 1'b0;
       staged_index <= '0;
       staged_record <= '0;
+      staged_outer <= '0;
+      staged_tpid <= OUTER_TPID_VALUE;
       previous_index <= '0;
       previous_record <= '0;
+      previous_outer <= '0;
+      previous_tpid <= OUTER_TPID_VALUE;
     end else begin
       done <= 1'b0;
       case (state)
@@ -121,8 +133,10 @@ module host_records
               3'd2: staged_record[31:16] <= stage_data;
               3'd3: staged_record[47:32] <= stage_data;
               3'd4: staged_record[63:48] <= stage_data;
+              3'd7: staged_outer <= stage_data;
               default: ;
             endcase
+          if (tpid_write) staged_tpid <= stage_data;
           if (command_write && command_data == RECORD_COMMAND_COMMIT && !clearing) begin
             state <= RECORD_DRAIN;
             drain_settled <= 1'b0;
@@ -146,6 +160,8 @@ module host_records
           if (record_ready) begin
             previous_index <= staged_index;
             previous_record <= staged_record;
+            previous_outer <= staged_outer;
+            previous_tpid <= staged_tpid;
             state <= RECORD_SHADOW_LOW;
           end
         RECORD_SHADOW_LOW:
@@ -159,11 +175,11 @@ module host_records
         RECORD_READ_LOW:
           state <= RECORD_READ_HIGH;
         RECORD_READ_HIGH: begin
-          staged_record[31:0] <= shadow_read_data;
+          staged_record[44:0] <= {shadow_read_data, 9'd0};
           state <= RECORD_READ_DATA;
         end
         default: begin
-          staged_record[63:32] <= shadow_read_data;
+          {staged_outer, staged_record[63:45]} <= shadow_read_data[34:0];
           state <= RECORD_IDLE;
           done <= 1'b1;
         end

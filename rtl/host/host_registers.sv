@@ -202,7 +202,7 @@ module host_registers
   logic match_mdio_command, match_mdio_data;
   logic match_disp_index, match_disp_low, match_disp_high;
   logic match_entry_stage, match_entry_command, match_entry_status;
-  logic match_record_stage, match_record_command, match_record_status;
+  logic match_record_stage, match_record_command, match_record_status, match_outer_tpid;
   logic match_counter_select, match_counter_low, match_counter_high;
 
   always_comb begin
@@ -221,9 +221,11 @@ module host_registers
     match_entry_stage = sampled_address >= REG_ENTRY_WORD && sampled_address <= REG_ENTRY_BUCKET;
     match_entry_command = sampled_address == REG_ENTRY_COMMAND;
     match_entry_status = sampled_address == REG_ENTRY_STATUS;
-    match_record_stage = sampled_address >= REG_RECORD_INDEX && sampled_address < REG_RECORD_COMMAND;
+    match_record_stage = (sampled_address >= REG_RECORD_INDEX && sampled_address < REG_RECORD_COMMAND)
+                         || sampled_address == REG_RECORD_OUTER;
     match_record_command = sampled_address == REG_RECORD_COMMAND;
     match_record_status = sampled_address == REG_RECORD_STATUS;
+    match_outer_tpid = sampled_address == REG_OUTER_TPID;
     match_counter_select = sampled_address == REG_COUNTER_SELECT;
     match_counter_low = sampled_address == REG_COUNTER_LOW;
     match_counter_high = sampled_address == REG_COUNTER_HIGH;
@@ -235,7 +237,7 @@ module host_registers
   logic select_mdio_command, select_mdio_data;
   logic select_disp_index, select_disp_low, select_disp_high;
   logic select_entry_stage, select_entry_status;
-  logic select_record_stage, select_record_status;
+  logic select_record_stage, select_record_status, select_outer_tpid;
   logic select_counter_select, select_counter_low, select_counter_high;
   port_t port;
   logic side;
@@ -261,6 +263,7 @@ module host_registers
       select_entry_status <= match_entry_status;
       select_record_stage <= match_record_stage;
       select_record_status <= match_record_status;
+      select_outer_tpid <= match_outer_tpid;
       select_counter_select <= match_counter_select;
       select_counter_low <= match_counter_low;
       select_counter_high <= match_counter_high;
@@ -271,7 +274,7 @@ module host_registers
   logic [PORTS-1:0] write_port_control;
   logic [1:0] write_mdio_command, write_mdio_data;
   logic write_disp_index, write_disp_low, write_disp_high;
-  logic write_record_stage, write_record_command, write_counter_select;
+  logic write_record_stage, write_record_command, write_outer_tpid, write_counter_select;
   logic snapshot_command;
   logic detect_write;
 
@@ -292,6 +295,7 @@ module host_registers
       entry_command_write <= 1'b0;
       write_record_stage <= 1'b0;
       write_record_command <= 1'b0;
+      write_outer_tpid <= 1'b0;
       write_counter_select <= 1'b0;
       snapshot_command <= 1'b0;
     end else begin
@@ -311,6 +315,7 @@ module host_registers
       entry_command_write <= detect_write && match_entry_command;
       write_record_stage <= detect_write && match_record_stage;
       write_record_command <= detect_write && match_record_command;
+      write_outer_tpid <= detect_write && match_outer_tpid;
       write_counter_select <= detect_write && match_counter_select;
       snapshot_command <= detect && !sampled_write && match_counter_low;
     end
@@ -380,11 +385,14 @@ module host_registers
   logic record_busy, record_draining, record_done;
   leg_t staged_index;
   logic [63:0] staged_record;
+  outer_tag_t staged_outer;
+  logic [15:0] staged_tpid;
 
   host_records records (
     .clock(clock), .reset(reset), .clearing(records_clearing),
     .stage_write(write_record_stage), .stage_offset(address[2:0] - REG_RECORD_INDEX[2:0]),
-    .stage_data(write_data), .staged_index(staged_index), .staged_record(staged_record),
+    .stage_data(write_data), .tpid_write(write_outer_tpid), .staged_index(staged_index),
+    .staged_record(staged_record), .staged_outer(staged_outer), .staged_tpid(staged_tpid),
     .command_write(write_record_command), .command_data(write_data[1:0]),
     .busy(record_busy), .draining(record_draining), .done(record_done),
     .record_valid(record_valid), .record_ready(record_ready), .record_index(record_index),
@@ -586,7 +594,8 @@ module host_registers
       3'd1: record_stage_value = staged_record[15:0];
       3'd2: record_stage_value = staged_record[31:16];
       3'd3: record_stage_value = staged_record[47:32];
-      default: record_stage_value = staged_record[63:48];
+      3'd4: record_stage_value = staged_record[63:48];
+      default: record_stage_value = staged_outer;
     endcase
 
     record_status_value = '0;
@@ -604,6 +613,7 @@ module host_registers
       | {16{select_disp_high}} & 16'(disp_high)
       | {16{select_record_stage}} & record_stage_value
       | {16{select_record_status}} & record_status_value
+      | {16{select_outer_tpid}} & staged_tpid
       | {16{select_counter_select}} & {select_index, 3'b000, select_kind}
       | {16{select_counter_high}} & snapshot_high;
   end

@@ -1326,8 +1326,10 @@ module host_tb;
       write_register(REG_RECORD_INDEX, 16'(index));
       write_register(REG_RECORD_COMMAND, 16'h0002);
       do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
+      // the reserved bits 8:0 read back as 0
       for (int part = 0; part < 4; part++)
-        expect_register(REG_RECORD_DATA + 16'(part), committed[index][16 * part +: 16], "record read");
+        expect_register(REG_RECORD_DATA + 16'(part), committed[index][16 * part +: 16] & (part == 0 ? 16'hFE00 : 16'hFFFF),
+                        "record read");
     end
   endtask
 
