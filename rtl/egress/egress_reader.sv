@@ -227,20 +227,18 @@ module egress_reader
   end
 
   // bytes on the wire, FCS included
-  // Work out the four possible sizes once per bundle word, off the path of the first word.
-  // A stored frame has at least 60 bytes, so only a strip can need padding.
-  logic [10:0] bytes_kept, bytes_inserted, bytes_pushed, bytes_stripped, copy_bytes;
+  // Work out the size of a strip once per bundle word and the size of the copy when its record
+  // arrives, off the path of the first word. A stored frame has at least 60 bytes, so only a
+  // strip can need padding. Every other copy adds whole words, its FCS among them.
+  logic [10:0] bytes_stripped, copy_bytes;
+  logic [1:0] words_added;
+  logic record_strips;
 
-  always_ff @(posedge clock) begin
-    bytes_kept <= length + 11'(FCS_BYTES);
-    bytes_inserted <= length + 11'(FCS_BYTES + 4);
-    bytes_pushed <= length + 11'(FCS_BYTES + 8);
+  always_ff @(posedge clock)
     bytes_stripped <= (length < 11'(PADDED_BYTES + 4) ? 11'(PADDED_BYTES) : length - 11'd4) + 11'(FCS_BYTES);
-  end
 
-  always_comb
-    if (push) copy_bytes = tag_out == arrived_tagged ? bytes_inserted : tag_out ? bytes_pushed : bytes_kept;
-    else copy_bytes = tag_out == arrived_tagged ? bytes_kept : tag_out ? bytes_inserted : bytes_stripped;
+  assign words_added = 2'(record_tag_out) + 2'(record_outer.push) + 2'(!arrived_tagged);
+  assign record_strips = arrived_tagged && !record_tag_out && !record_outer.push;
 
   // copy end
   logic copy_done;
@@ -351,6 +349,7 @@ module egress_reader
         tag_out <= record_tag_out;
         vlan <= record_vlan;
         push <= record_outer.push;
+        copy_bytes <= record_strips ? bytes_stripped : {length[10:2] + 9'(words_added), length[1:0]};
         outer_word <= {record_outer.outer_vid[7:0], record_outer.outer_pcp, 1'b0, record_outer.outer_vid[11:8],
                        record_tpid[7:0], record_tpid[15:8]};
       end
