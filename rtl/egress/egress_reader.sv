@@ -505,7 +505,9 @@ module egress_reader
       end else if (row_end) begin
         shift_valid <= 1'b0;
       end else if (consume) begin
-        shift_data <= {32'd0, shift_data[ROW_BITS-1:32]};
+        // Leave the top word in place, since no word above the row end is sent. Its flops then
+        // load only with a new row, and the consume path reaches no reset on them.
+        shift_data <= {shift_data[ROW_BITS-1:ROW_BITS-32], shift_data[ROW_BITS-1:32]};
       end
 
       if (row_response && !discarding) begin
