@@ -87,10 +87,74 @@ constexpr int kHeadLsb = 86;
 // transmit word fields (router_pkg::tx_word_t)
 constexpr int kTxWordBits = 36;
 
+// rewrite fields of an interface record and its outer part
 struct Record {
   bool tag_out = false;
   int vlan = 0;
+  bool push = false;
+  int outer_pcp = 0;
+  int outer_vid = 0;
 };
+
+constexpr int kOuterTpidReset = 0x88A8;
+
+// outer part as RECORD_OUTER lays it out (router_pkg::outer_tag_t)
+uint16_t outer_word(const Record& record) {
+  return uint16_t((record.outer_pcp & 7) << 13 | (record.push ? 1 : 0) << 12 | (record.outer_vid & 0xFFF));
+}
+
+uint32_t crc32(const Bytes& data) {
+  uint32_t crc = 0xFFFFFFFFu;
+  for (uint8_t byte : data) {
+    crc ^= byte;
+    for (int step = 0; step < 8; step++) crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1)));
+  }
+  return ~crc;
+}
+
+// Build the copy on the wire from the rewrite table of the specification, with the header
+// checksum summed in full rather than updated, so that the RTL's incremental update is checked
+// against another method.
+Bytes expected_copy(const Bytes& stored, bool tagged, const Record& record, int outer_tpid, bool corrupt) {
+  Bytes out(stored.begin(), stored.begin() + 12);
+
+  // place the outer tag, DEI 0
+  if (record.push) {
+    int control = (record.outer_pcp & 7) << 13 | (record.outer_vid & 0xFFF);
+    out.insert(out.end(), {uint8_t(outer_tpid >> 8), uint8_t(outer_tpid), uint8_t(control >> 8), uint8_t(control)});
+  }
+
+  // insert or translate the inner tag, keeping an arriving PCP and DEI
+  if (record.tag_out) {
+    int control = (tagged ? (stored[14] & 0xF0) << 8 : 0) | (record.vlan & 0xFFF);
+    out.insert(out.end(), {kTpid >> 8, kTpid & 0xFF, uint8_t(control >> 8), uint8_t(control)});
+  }
+  out.insert(out.end(), stored.begin() + (tagged ? 16 : 12), stored.end());
+
+  // decrement the TTL and sum the header again
+  size_t ip = 14 + (record.push ? 4 : 0) + (record.tag_out ? 4 : 0);
+  size_t header = size_t(out[ip] & 0x0F) * 4;
+  out[ip + 8] = uint8_t(out[ip + 8] - 1);
+  out[ip + 10] = 0;
+  out[ip + 11] = 0;
+  uint32_t sum = 0;
+  for (size_t index = 0; index < header; index += 2) sum += uint32_t(out[ip + index]) << 8 | out[ip + index + 1];
+  while (sum > 0xFFFF) sum = (sum & 0xFFFF) + (sum >> 16);
+  out[ip + 10] = uint8_t(~sum >> 8);
+  out[ip + 11] = uint8_t(~sum);
+
+  // pad, then append the FCS least significant byte first
+  if (out.size() < 60) out.resize(60, 0);
+  uint32_t fcs = crc32(out);
+  for (int byte = 0; byte < 4; byte++) out.push_back(uint8_t((fcs >> (8 * byte)) ^ (corrupt ? 0xFF : 0)));
+  return out;
+}
+
+// copy length by the formula of the specification
+int copy_bytes(int stored_length, bool tagged, const Record& record) {
+  int body = stored_length + 4 * int(record.tag_out) + 4 * int(record.push) - 4 * int(tagged);
+  return std::max(body, 60) + 4;
+}
 
 struct Packet {
   int id = 0;
@@ -188,6 +252,7 @@ class Bench {
       copies_corrupted{}, corrupt_frames{};
 
   std::array<Record, 256> records_[2];
+  std::array<int, 2> outer_tpid_{kOuterTpidReset, kOuterTpidReset};
   int dispatch_epoch = 0;
 
   uint64_t cycle() const { return cycle_; }
@@ -201,8 +266,10 @@ class Bench {
     for (int index = 0; index < kSweepCycles + 4; index++) tick();
   }
 
-  // write one record into one epoch through the record port
-  void write_record(int epoch, int index, const Record& record) {
+  // Write one record into one epoch through the record port. The outer TPID goes with every
+  // write, and the epoch keeps the TPID of its latest write, as after a commit's replay and write.
+  void write_record(int epoch, int index, const Record& record, int outer_tpid = -1) {
+    if (outer_tpid < 0) outer_tpid = outer_tpid_[size_t(epoch)];
     router::InterfaceRecord full;
     full.enable = true;
     full.port = uint8_t(random_() % 8);
@@ -215,6 +282,8 @@ class Bench {
     top_->record_write_epoch = uint8_t(epoch);
     top_->record_write_index = uint8_t(index);
     top_->record_write_data = full.pack();
+    top_->record_write_outer = outer_word(record);
+    top_->record_write_tpid = uint16_t(outer_tpid);
     while (true) {
       top_->eval();
       bool taken = top_->record_write_ready;
@@ -223,13 +292,22 @@ class Bench {
     }
     top_->record_write_valid = 0;
     records_[epoch][index] = record;
+    outer_tpid_[size_t(epoch)] = outer_tpid;
   }
 
   Record random_record() {
     Record record;
     record.tag_out = random_() % 2;
     record.vlan = int(random_() % 4095) + 1;
+    record.push = random_() % 2;
+    record.outer_pcp = int(random_() % 8);
+    record.outer_vid = int(random_() % 4096);
     return record;
+  }
+
+  int random_tpid() {
+    static const int common[] = {0x88A8, 0x9100, 0x8100};
+    return random_() % 4 != 0 ? common[random_() % 3] : int(random_() % 0x10000);
   }
 
   // a stored IPv4 multicast frame without FCS
@@ -407,11 +485,15 @@ class Bench {
   }
 
   int outstanding(int epoch) const { return outstanding_epoch_[epoch]; }
+  size_t partial_bytes(int port) const { return partial_[size_t(port)].size(); }
   bool dispatch_idle() const { return retire_queue_.empty(); }
   int words_queued(int port) const { return words_queued_[size_t(port)]; }
   uint64_t frames_compared() const { return frames_compared_; }
   std::mt19937& random() { return random_; }
   Vegress& top() { return *top_; }
+
+  // bytes counted by the sent strobes
+  uint64_t sent_bytes_total = 0;
 
   // cycle of the latest retirement and of each port's latest first word
   uint64_t last_retire_cycle = 0;
@@ -674,12 +756,22 @@ class Bench {
     Started started;
     started.copy = copy;
     const Record& record = records_[packet.epoch][size_t(copy.leg)];
-    router::InterfaceRecord full;
-    full.tag_out = record.tag_out;
-    full.vlan = uint16_t(record.vlan);
     started.corrupt = packet.corrupt_row >= 0 && packet.corrupt_row < int((packet.stored.size() + kRowBytes - 1) / kRowBytes);
-    started.expected = router::rewrite_copy(packet.stored, packet.tagged, full, started.corrupt);
-    if (bytes != int(started.expected.size())) error("port %d counts %d bytes, expected %zu", port, bytes, started.expected.size());
+    started.expected = expected_copy(packet.stored, packet.tagged, record, outer_tpid_[size_t(packet.epoch)], started.corrupt);
+    int length = copy_bytes(int(packet.stored.size()), packet.tagged, record);
+    if (length != int(started.expected.size()))
+      error("bench: copy of %zu bytes built, the length formula gives %d", started.expected.size(), length);
+    if (bytes != length) error("port %d counts %d bytes, expected %d", port, bytes, length);
+    sent_bytes_total += uint64_t(bytes);
+
+    // the reference model has no outer tag, so it stands beside the bench's copy without a push
+    if (!record.push) {
+      router::InterfaceRecord full;
+      full.tag_out = record.tag_out;
+      full.vlan = uint16_t(record.vlan);
+      if (router::rewrite_copy(packet.stored, packet.tagged, full, started.corrupt) != started.expected)
+        error("bench: copy of packet %d leg %d differs from the reference model's", copy.packet, copy.leg);
+    }
     started_[size_t(port)].push_back(started);
     frames_sent[size_t(port)]++;
     copy_running_[size_t(port)] = true;
@@ -830,6 +922,7 @@ struct RewriteCase {
   std::string name;
   bool tagged = false;
   Record record;
+  int outer_tpid = kOuterTpidReset;
   Bytes frame, expected;
 };
 
@@ -881,6 +974,10 @@ std::vector<RewriteCase> read_cases(const std::string& path, std::string& proble
         int value = int(std::stol(field.substr(equals + 1), nullptr, 0));
         if (name == "tag_out") current.record.tag_out = value != 0;
         if (name == "vlan") current.record.vlan = value;
+        if (name == "push") current.record.push = value != 0;
+        if (name == "outer_pcp") current.record.outer_pcp = value;
+        if (name == "outer_vid") current.record.outer_vid = value;
+        if (name == "outer_tpid") current.outer_tpid = value;
       }
     } else if (key == "frame") {
       std::string rest;
@@ -913,7 +1010,7 @@ void test_cases(Bench& bench, const std::string& path) {
   for (const auto& item : cases) {
     Record record = item.record;
     int leg = 17 + port;
-    bench.write_record(bench.dispatch_epoch, leg, record);
+    bench.write_record(bench.dispatch_epoch, leg, record, item.outer_tpid);
     Bytes stored(item.frame.begin(), item.frame.end() - 4);
     uint64_t before = bench.frames_complete[size_t(port)];
     int id = bench.store(stored, item.tagged);
@@ -924,12 +1021,15 @@ void test_cases(Bench& bench, const std::string& path) {
     port = (port + 1) % kPorts;
   }
 
-  // The bench compares with the model's rewrite_copy, so compare the model with the cases too.
+  // compare the bench's own copy and the model's with the cases too
   for (const auto& item : cases) {
+    Bytes stored(item.frame.begin(), item.frame.end() - 4);
+    if (expected_copy(stored, item.tagged, item.record, item.outer_tpid, false) != item.expected)
+      bench.error("case %s: the bench's copy differs from the worked copy", item.name.c_str());
+    if (item.record.push) continue;
     router::InterfaceRecord full;
     full.tag_out = item.record.tag_out;
     full.vlan = uint16_t(item.record.vlan);
-    Bytes stored(item.frame.begin(), item.frame.end() - 4);
     if (router::rewrite_copy(stored, item.tagged, full) != item.expected)
       bench.error("case %s: the reference model differs from the worked copy", item.name.c_str());
   }
@@ -965,18 +1065,20 @@ void test_visibility(Bench& bench) {
   finish(bench, "visibility");
 }
 
-// every reader busy with 64-byte copies, everything else ready
-void test_rate(Bench& bench, bool insert) {
-  const char* name = insert ? "rate_64_tag_insert" : "rate_64";
+// every reader busy with copies of 64-byte frames, everything else ready
+void test_rate(Bench& bench, const char* name, bool tagged, bool tag_out, bool push) {
   std::printf("%s: eight readers, one copy per word, cell buffer shared\n", name);
   Settings saved = bench.settings;
   bench.settings = Settings();
   int per_port = 120;
 
+  Record record;
+  record.tag_out = tag_out;
+  record.push = push;
   for (int index = 0; index < 256; index++) {
-    Record record;
-    record.tag_out = insert;
     record.vlan = 100 + index;
+    record.outer_pcp = index % 8;
+    record.outer_vid = 4095 - index;
     bench.write_record(bench.dispatch_epoch, index, record);
   }
   bench.first_start.fill(0);
@@ -989,7 +1091,7 @@ void test_rate(Bench& bench, bool insert) {
   bench.settings.tx_ready_percent = 0;
   for (int round = 0; round < per_port; round++)
     for (int port = 0; port < kPorts; port++) {
-      int id = bench.store(bench.random_frame(false, 60), false);
+      int id = bench.store(bench.random_frame(tagged, 60), tagged);
       bench.dispatch(id, single(port, (round * kPorts + port) % 256), 0);
     }
   bench.run(100);
@@ -1004,9 +1106,11 @@ void test_rate(Bench& bench, bool insert) {
     double cycles = double(bench.last_complete[size_t(port)] - opened) / double(per_port);
     worst = std::max(worst, cycles);
   }
-  double limit = insert ? kCopyCycles64 * 88.0 / 84.0 : kCopyCycles64;
-  std::printf("  slowest reader %.1f cycles per copy, line rate %.1f, longest row interval %d cycles\n", worst, limit,
-              bench.longest_row_interval);
+  // line rate of the copy's own length, with preamble and gap
+  int bytes = copy_bytes(60, tagged, record);
+  double limit = kCopyCycles64 * double(bytes + 20) / 84.0;
+  std::printf("  %d-byte copies: slowest reader %.1f cycles per copy, line rate %.1f, longest row interval %d cycles\n",
+              bytes, worst, limit, bench.longest_row_interval);
   if (worst > limit) bench.error("reader below line rate: %.1f cycles per copy", worst);
   if (bench.longest_row_interval > 16) bench.error("a reader waited %d cycles for a row", bench.longest_row_interval);
   bench.settings = saved;
@@ -1111,9 +1215,21 @@ void test_drop_at_start(Bench& bench) {
   finish(bench, "drop_at_start");
 }
 
-void test_transmit_reset(Bench& bench) {
-  std::printf("transmit_reset: FIFOs held in reset in the middle of long copies\n");
+// give legs first to last - 1 the push, with tag_out alternating
+void write_pushing(Bench& bench, int first, int last) {
+  for (int leg = first; leg < last; leg++) {
+    Record record = bench.random_record();
+    record.push = true;
+    record.tag_out = leg % 2;
+    bench.write_record(bench.dispatch_epoch, leg, record);
+  }
+}
+
+void test_transmit_reset(Bench& bench, bool push) {
+  const char* name = push ? "transmit_reset_push" : "transmit_reset";
+  std::printf("%s: FIFOs held in reset in the middle of long %scopies\n", name, push ? "pushed " : "");
   std::array<uint64_t, kPorts> aborted = bench.copies_aborted;
+  if (push) write_pushing(bench, 0, 24);
   for (int index = 0; index < 24; index++) {
     int port = index % kPorts;
     int id = bench.store(bench.random_frame(false, 1000 + int(bench.random()() % 500)), false);
@@ -1127,19 +1243,21 @@ void test_transmit_reset(Bench& bench) {
     bench.tx_held = false;
   }
   bench.settings.tx_ready_percent = 100;
-  if (!bench.drain(100000)) bench.error("transmit_reset did not drain");
+  if (!bench.drain(100000)) bench.error("%s did not drain", name);
   uint64_t count = 0;
   for (int port = 0; port < kPorts; port++) count += bench.copies_aborted[size_t(port)] - aborted[size_t(port)];
   std::printf("  %llu copies cut, every other copy whole\n", (unsigned long long)count);
   if (count == 0) bench.error("no copy was cut");
   bench.check_drained();
-  finish(bench, "transmit_reset");
+  finish(bench, name);
 }
 
-void test_corrupt(Bench& bench) {
-  std::printf("corrupt_rows: an uncorrectable row inverts the FCS\n");
+void test_corrupt(Bench& bench, bool push) {
+  const char* name = push ? "corrupt_rows_push" : "corrupt_rows";
+  std::printf("%s: an uncorrectable row inverts the FCS of a%s copy\n", name, push ? " pushed" : "");
   std::array<uint64_t, kPorts> before = bench.corrupt_frames;
   std::array<uint64_t, kPorts> strobes = bench.copies_corrupted;
+  if (push) write_pushing(bench, 0, 17);
   for (int index = 0; index < 16; index++) {
     int length = 60 + int(bench.random()() % 300);
     int rows = (length + kRowBytes - 1) / kRowBytes;
@@ -1148,7 +1266,7 @@ void test_corrupt(Bench& bench) {
     words[0][size_t(index % kPorts)] = {index, index + 1};
     bench.dispatch(id, words, 6);
   }
-  if (!bench.drain(50000)) bench.error("corrupt_rows did not drain");
+  if (!bench.drain(50000)) bench.error("%s did not drain", name);
   uint64_t frames = 0, counted = 0;
   for (int port = 0; port < kPorts; port++) {
     frames += bench.corrupt_frames[size_t(port)] - before[size_t(port)];
@@ -1158,7 +1276,252 @@ void test_corrupt(Bench& bench) {
   if (frames != 16) bench.error("%llu corrupted copies, expected 16", (unsigned long long)frames);
   if (counted != frames) bench.error("corrupted strobes %llu for %llu copies", (unsigned long long)counted, (unsigned long long)frames);
   bench.check_drained();
-  finish(bench, "corrupt_rows");
+  finish(bench, name);
+}
+
+// Copies of every combination of arrival tag, tag_out and push from one frame each, four
+// outer TPIDs in turn, with outer and inner fields that set a bit at each edge of the field.
+void test_push_cases(Bench& bench) {
+  std::printf("push_cases: eight combinations of arrival tag, tag_out and push, 64 to 71 and 1,522 bytes\n");
+  static const int kStored[] = {60, 61, 62, 63, 64, 65, 66, 67, 1518};
+  static const int kPcp[] = {4, 1, 7, 0};
+  static const int kVid[] = {0x800, 0x001, 0xFFF, 0x000};
+  static const int kPriority[] = {0x10, 0xE0, 0xF0, 0x80};
+  static const int kTpids[] = {0x88A8, 0x9100, 0x8001, 0x7FFE};
+  constexpr int kCombinations = 8;
+  constexpr int kLengths = int(sizeof(kStored) / sizeof(kStored[0]));
+
+  // check the length formula against the figures that the specification states
+  Record both;
+  both.tag_out = true;
+  both.push = true;
+  if (copy_bytes(1518, false, both) != 1530) bench.error("bench: an untagged 1,522-byte arrival with both tags is not 1,530 bytes");
+  if (copy_bytes(60, true, Record()) != 64) bench.error("bench: a stripped 64-byte arrival is not padded to 64 bytes");
+
+  std::array<std::array<int, kLengths>, kCombinations> lengths{};
+  uint64_t before = 0, sent_bytes = bench.sent_bytes_total, expected_bytes = 0;
+  for (auto count : bench.frames_complete) before += count;
+  for (int round = 0; round < 4; round++) {
+    int outer_tpid = kTpids[round];
+    for (int index = 0; index < kLengths; index++)
+      for (int combination = 0; combination < kCombinations; combination++) {
+        Record record;
+        record.tag_out = (combination >> 1) & 1;
+        record.push = combination & 1;
+        record.vlan = kVid[size_t((index + round) % 4)];
+        record.outer_pcp = kPcp[size_t((index + combination + round) % 4)];
+        record.outer_vid = kVid[size_t((index + combination + round + 1) % 4)];
+        bench.write_record(bench.dispatch_epoch, kCombinations * index + combination, record, outer_tpid);
+      }
+
+    // One word per frame holds the four copies of its arrival tag, so that the shifts of -4 to
+    // +8 bytes follow each other within a word.
+    for (int index = 0; index < kLengths; index++)
+      for (int tagged = 0; tagged < 2; tagged++) {
+        Bytes frame = bench.random_frame(tagged, kStored[index]);
+        if (tagged) frame[14] = uint8_t((frame[14] & 0x0F) | kPriority[size_t((index + round) % 4)]);
+        int id = bench.store(frame, tagged);
+        std::array<std::array<std::vector<int>, kPorts>, 4> words;
+        int port = (2 * index + tagged + round) % kPorts;
+        for (int combination = 4 * tagged; combination < 4 * tagged + 4; combination++) {
+          int leg = kCombinations * index + combination;
+          words[0][size_t(port)].push_back(leg);
+          int bytes = copy_bytes(kStored[index], tagged, bench.records_[bench.dispatch_epoch][size_t(leg)]);
+          lengths[size_t(combination)][size_t(index)] = bytes;
+          expected_bytes += uint64_t(bytes);
+        }
+        bench.dispatch(id, words, 4);
+      }
+    if (!bench.drain(100000)) bench.error("push_cases did not drain with outer TPID 0x%04x", outer_tpid);
+  }
+
+  uint64_t after = 0;
+  for (auto count : bench.frames_complete) after += count;
+  for (int combination = 0; combination < kCombinations; combination++)
+    std::printf("  %-8s tag_out %d push %d: copies of %d to %d bytes from 64 to 71, %d from 1,522\n",
+                (combination >> 2) ? "tagged" : "untagged", (combination >> 1) & 1, combination & 1,
+                lengths[size_t(combination)][0], lengths[size_t(combination)][kLengths - 2],
+                lengths[size_t(combination)][kLengths - 1]);
+  std::printf("  %llu copies compared, %llu bytes counted by sent_bytes\n", (unsigned long long)(after - before),
+              (unsigned long long)(bench.sent_bytes_total - sent_bytes));
+  if (after - before != uint64_t(4 * kLengths * kCombinations))
+    bench.error("%llu copies left, %d dispatched", (unsigned long long)(after - before), 4 * kLengths * kCombinations);
+  if (bench.sent_bytes_total - sent_bytes != expected_bytes)
+    bench.error("sent_bytes adds up to %llu, expected %llu", (unsigned long long)(bench.sent_bytes_total - sent_bytes),
+                (unsigned long long)expected_bytes);
+  bench.check_drained();
+  finish(bench, "push_cases");
+}
+
+// Copies of two epochs with different outer TPIDs and outer parts wait together, and each
+// leaves with its own epoch's. Each epoch is written as a commit writes it: the replay of the
+// previous commit with that commit's TPID, then the new records with the new TPID.
+void test_push_epochs(Bench& bench) {
+  std::printf("push_epochs: pushed copies of both epochs queued together, each epoch with its own outer TPID\n");
+  static const int kTpids[] = {0x9100, 0x88A8, 0x8100};
+  constexpr int kFirstLeg = 200;
+  Settings saved = bench.settings;
+  bench.settings = Settings();
+  int older = bench.dispatch_epoch;
+  int previous_leg = kFirstLeg + kPorts - 1;
+
+  // records of the first commit: every leg pushes
+  for (int port = 0; port < kPorts; port++) {
+    Record record;
+    record.tag_out = port % 2;
+    record.vlan = 10 + port;
+    record.push = true;
+    record.outer_pcp = port;
+    record.outer_vid = 0x100 + port;
+    bench.write_record(older, kFirstLeg + port, record, kTpids[0]);
+  }
+
+  auto queue = [&](int copies_per_port) {
+    for (int round = 0; round < copies_per_port; round++)
+      for (int port = 0; port < kPorts; port++) {
+        bool tagged = (round + port) % 2;
+        int id = bench.store(bench.random_frame(tagged, 60 + int(bench.random()() % 200)), tagged);
+        bench.dispatch(id, single(port, kFirstLeg + port), 3);
+      }
+  };
+
+  for (int step = 1; step < 3; step++) {
+    int newer = 1 - bench.dispatch_epoch;
+    bench.settings.tx_ready_percent = 0;
+    queue(3);
+
+    // replay the previous commit's record into the newer set, then write the new records, with
+    // the push turned off on half the legs and the outer VID and PCP changed on the others
+    bench.write_record(newer, previous_leg, bench.records_[bench.dispatch_epoch][size_t(previous_leg)], kTpids[step - 1]);
+    for (int port = 0; port < kPorts; port++) {
+      Record record = bench.records_[bench.dispatch_epoch][size_t(kFirstLeg + port)];
+      record.push = (port + step) % 2 == 0;
+      record.outer_pcp = 7 - record.outer_pcp;
+      record.outer_vid = 0xFFF - record.outer_vid;
+      bench.write_record(newer, kFirstLeg + port, record, kTpids[step]);
+    }
+    bench.dispatch_epoch = newer;
+    queue(3);
+    bench.run(200);
+    std::printf("  step %d: %d copies of epoch %d (TPID 0x%04x) and %d of epoch %d (TPID 0x%04x) queued\n", step,
+                bench.outstanding(1 - newer), 1 - newer, bench.outer_tpid_[size_t(1 - newer)], bench.outstanding(newer),
+                newer, bench.outer_tpid_[size_t(newer)]);
+    if (bench.outstanding(0) != 3 * kPorts || bench.outstanding(1) != 3 * kPorts)
+      bench.error("step %d: the copies of both epochs were not queued together", step);
+    if (bench.outer_tpid_[0] == bench.outer_tpid_[1]) bench.error("bench: both epochs have one outer TPID");
+    bench.settings.tx_ready_percent = 100;
+    if (!bench.drain(100000)) bench.error("push_epochs did not drain in step %d", step);
+  }
+  if (older == bench.dispatch_epoch) bench.error("bench: the epoch did not change");
+  bench.settings = saved;
+  bench.check_drained();
+  finish(bench, "push_epochs");
+}
+
+// One reader alone, so that no other reader shares the cell buffer. A pushed copy may take one
+// cycle more than the same copy without the push, for its one added word, and no more.
+void test_push_bubble(Bench& bench) {
+  std::printf("push_bubble: one reader, cycles per copy with and without the push\n");
+  Settings saved = bench.settings;
+  bench.settings = Settings();
+  bench.settings.link_latency_max = 1;
+  constexpr int kWords = 8;
+  constexpr int kCopies = 4;
+  int port = 4;
+
+  for (int stored : {60, 1518})
+    for (int tagged = 0; tagged < 2; tagged++)
+      for (int tag_out = 0; tag_out < 2; tag_out++) {
+        double cycles[2] = {0, 0};
+        for (int push = 0; push < 2; push++) {
+          Record record;
+          record.tag_out = tag_out;
+          record.push = push;
+          record.vlan = 0xABC;
+          record.outer_pcp = 5;
+          record.outer_vid = 0x5A5;
+          for (int leg = 0; leg < kCopies; leg++) bench.write_record(bench.dispatch_epoch, 64 + leg, record);
+
+          bench.settings.tx_ready_percent = 0;
+          uint64_t before = bench.frames_complete[size_t(port)];
+          for (int word = 0; word < kWords; word++) {
+            int id = bench.store(bench.random_frame(tagged, stored), tagged);
+            std::array<std::array<std::vector<int>, kPorts>, 4> words;
+            for (int leg = 0; leg < kCopies; leg++) words[0][size_t(port)].push_back(64 + leg);
+            bench.dispatch(id, words, 0);
+          }
+          bench.run(100);
+          bench.settings.tx_ready_percent = 100;
+          uint64_t opened = bench.cycle();
+          if (!bench.drain(400000)) bench.error("push_bubble did not drain");
+          if (bench.frames_complete[size_t(port)] - before != uint64_t(kWords * kCopies))
+            bench.error("push_bubble: %llu of %d copies sent",
+                        (unsigned long long)(bench.frames_complete[size_t(port)] - before), kWords * kCopies);
+          cycles[push] = double(bench.last_complete[size_t(port)] - opened) / double(kWords * kCopies);
+        }
+        std::printf("  %4d bytes %-8s tag_out %d: %.2f cycles per copy, %.2f with the push\n", stored + 4,
+                    tagged ? "tagged" : "untagged", tag_out, cycles[0], cycles[1]);
+        if (cycles[1] > cycles[0] + 1.0)
+          bench.error("a pushed copy of %d bytes takes %.2f cycles more than without the push", stored + 4,
+                      cycles[1] - cycles[0]);
+      }
+  bench.settings = saved;
+  bench.check_drained();
+  finish(bench, "push_bubble");
+}
+
+// A link that goes down in the middle of a pushed copy: that copy is finished with a valid FCS
+// and the copies queued behind it are flushed. Pushed copies queued after the link is back leave.
+void test_push_link_drop(Bench& bench) {
+  std::printf("link_drop_push: a link goes down in the middle of long pushed copies\n");
+  Settings saved = bench.settings;
+  bench.settings = Settings();
+  int port = 6;
+  int flushed_total = 0, finished_total = 0;
+  write_pushing(bench, 120, 128);
+
+  for (int episode = 0; episode < 4; episode++) {
+    uint64_t flushed = bench.copies_flushed[size_t(port)], complete = bench.frames_complete[size_t(port)];
+    bench.settings.tx_ready_percent = 30;
+    for (int index = 0; index < 4; index++) {
+      bool tagged = (index + episode) % 2;
+      int id = bench.store(bench.random_frame(tagged, 1200 + int(bench.random()() % 319)), tagged);
+      std::array<std::array<std::vector<int>, kPorts>, 4> words;
+      for (int copy = 0; copy < 3; copy++) words[0][size_t(port)].push_back(120 + (index + 3 * copy + episode) % 8);
+      bench.dispatch(id, words, 3);
+    }
+
+    // wait until a copy is inside its payload, well past the outer tag, then drop the link
+    uint64_t limit = bench.cycle() + 20000;
+    size_t inside = 40 + 300 * size_t(episode);
+    while (bench.partial_bytes(port) < inside && bench.cycle() < limit) bench.run(1);
+    if (bench.partial_bytes(port) < inside) bench.error("link_drop_push: no copy reached byte %zu", inside);
+    uint64_t sent = bench.frames_sent[size_t(port)];
+    bench.link_up_[size_t(port)] = false;
+    bench.run(100);
+    bench.link_up_[size_t(port)] = true;
+    if (!bench.drain(200000)) bench.error("link_drop_push did not drain");
+    int flush_count = int(bench.copies_flushed[size_t(port)] - flushed);
+    int finished = int(bench.frames_complete[size_t(port)] - complete);
+    if (bench.frames_sent[size_t(port)] != sent) bench.error("port %d started a copy after its link went down", port);
+    if (flush_count == 0) bench.error("port %d flushed nothing after the drop", port);
+    if (finished + flush_count != 12) bench.error("%d copies sent and %d flushed of 12", finished, flush_count);
+    flushed_total += flush_count;
+    finished_total += finished;
+
+    // pushed copies queued after the link came back
+    for (int index = 0; index < 2; index++) {
+      int id = bench.store(bench.random_frame(index, 64 + int(bench.random()() % 100)), index);
+      bench.dispatch(id, single(port, 120 + index + episode), 3);
+    }
+    complete = bench.frames_complete[size_t(port)];
+    if (!bench.drain(20000)) bench.error("link_drop_push did not drain after the link came back");
+    if (bench.frames_complete[size_t(port)] - complete != 2) bench.error("the copies after the drop did not leave");
+  }
+  std::printf("  4 drops: %d copies finished across or before a drop, %d flushed\n", finished_total, flushed_total);
+  bench.settings = saved;
+  bench.check_drained();
+  finish(bench, "link_drop_push");
 }
 
 // everything at once, with back-pressure everywhere and record commits between epochs
@@ -1193,8 +1556,9 @@ void test_random(Bench& bench, int packets) {
     // commit records into the inactive epoch once its copies are gone
     int inactive = 1 - bench.dispatch_epoch;
     if (random() % 10 == 0 && bench.outstanding(inactive) == 0) {
+      int outer_tpid = bench.random_tpid();
       for (int index = 0; index < 1 + int(random() % 4); index++)
-        bench.write_record(inactive, int(random() % 256), bench.random_record());
+        bench.write_record(inactive, int(random() % 256), bench.random_record(), outer_tpid);
       bench.dispatch_epoch = inactive;
       commits++;
     }
@@ -1255,14 +1619,24 @@ int main(int argc, char** argv) {
   finish(bench, "reset_and_records");
 
   test_cases(bench, cases);
+  test_push_cases(bench);
+  test_push_epochs(bench);
   test_visibility(bench);
-  test_rate(bench, false);
-  test_rate(bench, true);
+  test_rate(bench, "rate_64", false, false, false);
+  test_rate(bench, "rate_64_tag_insert", false, true, false);
   test_flush(bench);
   test_link_pulse(bench);
   test_drop_at_start(bench);
-  test_transmit_reset(bench);
-  test_corrupt(bench);
+  test_transmit_reset(bench, false);
+  test_corrupt(bench, false);
+  test_rate(bench, "rate_64_push", false, false, true);
+  test_rate(bench, "rate_64_push_insert", false, true, true);
+  test_rate(bench, "rate_64_push_tagged", true, false, true);
+  test_rate(bench, "rate_64_push_translate", true, true, true);
+  test_push_bubble(bench);
+  test_transmit_reset(bench, true);
+  test_push_link_drop(bench);
+  test_corrupt(bench, true);
   test_random(bench, packets);
 
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -27,7 +27,7 @@ endif
 $(EGRESS_BUILD)/Vegress: $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp $(EGRESS_MODEL)
 	@mkdir -p $(EGRESS_BUILD)
 	@echo "unit-egress: building the testbench"
-	@verilator --cc --exe --build -j 0 --assert --x-assign unique --x-initial unique \
+	@verilator --cc --exe --build -j $(or $(JOBS),0) --assert --x-assign unique --x-initial unique \
 	  $(EGRESS_ROOT)/lint/verilator.vlt -Mdir $(EGRESS_BUILD)/obj -o $(EGRESS_BUILD)/Vegress --top-module egress \
 	  -CFLAGS "-O2 -std=c++17 -I$(EGRESS_ROOT)/refmodel/include" -LDFLAGS "$(EGRESS_MODEL)" \
 	  $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp \
