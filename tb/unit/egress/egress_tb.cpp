@@ -150,6 +150,15 @@ Bytes expected_copy(const Bytes& stored, bool tagged, const Record& record, int 
   return out;
 }
 
+// the same copy from the reference model
+Bytes model_copy(const Bytes& stored, bool tagged, const Record& record, int outer_tpid, bool corrupt) {
+  router::InterfaceRecord full;
+  full.tag_out = record.tag_out;
+  full.vlan = uint16_t(record.vlan);
+  return router::rewrite_copy(stored, tagged, full, router::OuterTag::unpack(outer_word(record)), uint16_t(outer_tpid),
+                              corrupt);
+}
+
 // copy length by the formula of the specification
 int copy_bytes(int stored_length, bool tagged, const Record& record) {
   int body = stored_length + 4 * int(record.tag_out) + 4 * int(record.push) - 4 * int(tagged);
@@ -759,19 +768,15 @@ class Bench {
     started.corrupt = packet.corrupt_row >= 0 && packet.corrupt_row < int((packet.stored.size() + kRowBytes - 1) / kRowBytes);
     started.expected = expected_copy(packet.stored, packet.tagged, record, outer_tpid_[size_t(packet.epoch)], started.corrupt);
     int length = copy_bytes(int(packet.stored.size()), packet.tagged, record);
-    if (length != int(started.expected.size()))
+    if (length != int(started.expected.size()) ||
+        length != int(router::copy_length(unsigned(packet.stored.size()), packet.tagged, record.tag_out, record.push)))
       error("bench: copy of %zu bytes built, the length formula gives %d", started.expected.size(), length);
     if (bytes != length) error("port %d counts %d bytes, expected %d", port, bytes, length);
     sent_bytes_total += uint64_t(bytes);
 
-    // the reference model has no outer tag, so it stands beside the bench's copy without a push
-    if (!record.push) {
-      router::InterfaceRecord full;
-      full.tag_out = record.tag_out;
-      full.vlan = uint16_t(record.vlan);
-      if (router::rewrite_copy(packet.stored, packet.tagged, full, started.corrupt) != started.expected)
-        error("bench: copy of packet %d leg %d differs from the reference model's", copy.packet, copy.leg);
-    }
+    // the reference model must build the same copy
+    if (model_copy(packet.stored, packet.tagged, record, outer_tpid_[size_t(packet.epoch)], started.corrupt) != started.expected)
+      error("bench: copy of packet %d leg %d differs from the reference model's", copy.packet, copy.leg);
     started_[size_t(port)].push_back(started);
     frames_sent[size_t(port)]++;
     copy_running_[size_t(port)] = true;
@@ -1026,11 +1031,7 @@ void test_cases(Bench& bench, const std::string& path) {
     Bytes stored(item.frame.begin(), item.frame.end() - 4);
     if (expected_copy(stored, item.tagged, item.record, item.outer_tpid, false) != item.expected)
       bench.error("case %s: the bench's copy differs from the worked copy", item.name.c_str());
-    if (item.record.push) continue;
-    router::InterfaceRecord full;
-    full.tag_out = item.record.tag_out;
-    full.vlan = uint16_t(item.record.vlan);
-    if (router::rewrite_copy(stored, item.tagged, full) != item.expected)
+    if (model_copy(stored, item.tagged, item.record, item.outer_tpid, false) != item.expected)
       bench.error("case %s: the reference model differs from the worked copy", item.name.c_str());
   }
   bench.check_drained();
@@ -1482,6 +1483,7 @@ void test_push_link_drop(Bench& bench) {
 
   for (int episode = 0; episode < 4; episode++) {
     uint64_t flushed = bench.copies_flushed[size_t(port)], complete = bench.frames_complete[size_t(port)];
+    uint64_t started = bench.frames_sent[size_t(port)], aborted = bench.copies_aborted[size_t(port)];
     bench.settings.tx_ready_percent = 30;
     for (int index = 0; index < 4; index++) {
       bool tagged = (index + episode) % 2;
@@ -1497,6 +1499,9 @@ void test_push_link_drop(Bench& bench) {
     while (bench.partial_bytes(port) < inside && bench.cycle() < limit) bench.run(1);
     if (bench.partial_bytes(port) < inside) bench.error("link_drop_push: no copy reached byte %zu", inside);
     uint64_t sent = bench.frames_sent[size_t(port)];
+    if (sent - started != bench.frames_complete[size_t(port)] - complete + 1)
+      bench.error("link_drop_push: %llu copies started and %llu finished at the drop", (unsigned long long)(sent - started),
+                  (unsigned long long)(bench.frames_complete[size_t(port)] - complete));
     bench.link_up_[size_t(port)] = false;
     bench.run(100);
     bench.link_up_[size_t(port)] = true;
@@ -1504,6 +1509,8 @@ void test_push_link_drop(Bench& bench) {
     int flush_count = int(bench.copies_flushed[size_t(port)] - flushed);
     int finished = int(bench.frames_complete[size_t(port)] - complete);
     if (bench.frames_sent[size_t(port)] != sent) bench.error("port %d started a copy after its link went down", port);
+    if (bench.copies_aborted[size_t(port)] != aborted || uint64_t(finished) != sent - started)
+      bench.error("the copy in progress at the drop was not finished");
     if (flush_count == 0) bench.error("port %d flushed nothing after the drop", port);
     if (finished + flush_count != 12) bench.error("%d copies sent and %d flushed of 12", finished, flush_count);
     flushed_total += flush_count;

@@ -92,6 +92,8 @@ module host_tb;
   logic egress_record_valid, egress_record_ready = 1'b1, egress_record_epoch;
   leg_t egress_record_index;
   interface_record_t egress_record_data;
+  outer_tag_t egress_record_outer;
+  logic [15:0] egress_record_tpid;
 
   logic counter_valid, counter_ready, result_valid = 1'b0;
   logic [4:0] counter_kind;
@@ -133,7 +135,8 @@ module host_tb;
     .epoch_drained(epoch_drained),
     .egress_record_valid(egress_record_valid), .egress_record_ready(egress_record_ready),
     .egress_record_epoch(egress_record_epoch), .egress_record_index(egress_record_index),
-    .egress_record_data(egress_record_data),
+    .egress_record_data(egress_record_data), .egress_record_outer(egress_record_outer),
+    .egress_record_tpid(egress_record_tpid),
     .counter_valid(counter_valid), .counter_ready(counter_ready), .counter_kind(counter_kind),
     .counter_index(counter_index), .result_valid(result_valid), .result_value(result_value),
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
@@ -217,13 +220,39 @@ module host_tb;
   logic [4:0] phase = 5'b00001;
   logic hold_records = 1'b0;
 
-  initial
+  // egress outer parts and outer TPIDs, and every egress write in order
+  typedef struct {
+    logic epoch;
+    leg_t index;
+    interface_record_t record;
+    outer_tag_t outer;
+    logic [15:0] tpid;
+  } egress_write_t;
+
+  outer_tag_t egress_outer_model [2][256];
+  logic [15:0] egress_tpid_model [2];
+  outer_tag_t committed_outer [256];
+  egress_write_t egress_log [$];
+
+  // the latest commit, which the next commit replays
+  egress_write_t last_commit;
+
+  function automatic void clear_record_models();
     for (int index = 0; index < 256; index++) begin
       lane_model[index] = '0;
       egress_model[0][index] = '0;
       egress_model[1][index] = '0;
       committed[index] = '0;
+      egress_outer_model[0][index] = '0;
+      egress_outer_model[1][index] = '0;
+      committed_outer[index] = '0;
     end
+    egress_tpid_model[0] = OUTER_TPID_VALUE;
+    egress_tpid_model[1] = OUTER_TPID_VALUE;
+    last_commit = '{epoch: 1'b0, index: '0, record: '0, outer: '0, tpid: OUTER_TPID_VALUE};
+  endfunction
+
+  initial clear_record_models();
 
   assign epoch_drained[0] = outstanding[0] == 0;
   assign epoch_drained[1] = outstanding[1] == 0;
@@ -238,6 +267,10 @@ module host_tb;
     end
     if (egress_record_valid && egress_record_ready) begin
       egress_model[egress_record_epoch][egress_record_index] = egress_record_data;
+      egress_outer_model[egress_record_epoch][egress_record_index] = egress_record_outer;
+      egress_tpid_model[egress_record_epoch] = egress_record_tpid;
+      egress_log.push_back('{epoch: egress_record_epoch, index: egress_record_index, record: egress_record_data,
+                             outer: egress_record_outer, tpid: egress_record_tpid});
       egress_writes++;
       if (outstanding[egress_record_epoch] != 0) egress_write_while_busy++;
       if (egress_record_epoch == active_epoch) egress_write_while_busy++;
@@ -763,12 +796,7 @@ module host_tb;
         folded_total[kind][index] = 0;
         last_fold[kind][index] = 0;
       end
-    for (int index = 0; index < 256; index++) begin
-      lane_model[index] = '0;
-      egress_model[0][index] = '0;
-      egress_model[1][index] = '0;
-      committed[index] = '0;
-    end
+    clear_record_models();
     outstanding[0] = 0;
     outstanding[1] = 0;
   end
@@ -1267,19 +1295,110 @@ module host_tb;
     $display("  every transmit and interface counter read, %0d passed, %0d failed", passed, failed);
   endtask
 
+  // A record compares without its reserved bits 8:0, which a read returns as 0 and a commit may
+  // carry as staged.
+  localparam logic [63:0] RECORD_FIELDS = {{55{1'b1}}, 9'd0};
+  logic [15:0] staged_tpid = OUTER_TPID_VALUE;
+
+  task automatic stage_record(input int index, input interface_record_t record, input outer_tag_t outer);
+    write_register(REG_RECORD_INDEX, 16'(index));
+    for (int part = 0; part < 4; part++) write_register(REG_RECORD_DATA + 16'(part), record[16 * part +: 16]);
+    write_register(REG_RECORD_OUTER, outer);
+  endtask
+
+  task automatic wait_record_idle();
+    logic [15:0] status;
+    do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
+  endtask
+
+  // After a commit of the staged record: its replay and its own write reached the egress with
+  // their outer parts and TPIDs, the active set and the lanes hold every commit, and the inactive
+  // set differs only by the newest record and keeps the TPID of the commit before.
+  task automatic check_commit(input int index, input interface_record_t record, input outer_tag_t outer,
+                              input logic [15:0] tpid, input string what);
+    egress_write_t replay, write;
+    logic [15:0] previous_tpid;
+    check(egress_log.size() == 2, $sformatf("%s: commit replays and writes one record each (%0d writes)", what,
+                                            egress_log.size()));
+    if (egress_log.size() == 2) begin
+      replay = egress_log[0];
+      write = egress_log[1];
+      check(replay.epoch == active_epoch && write.epoch == active_epoch, $sformatf("%s: both writes into the new set", what));
+      check(replay.index == last_commit.index && (replay.record & RECORD_FIELDS) == (last_commit.record & RECORD_FIELDS),
+            $sformatf("%s: replay of interface %0d", what, last_commit.index));
+      check(replay.outer == last_commit.outer,
+            $sformatf("%s: replay outer part 0x%04h, previous commit 0x%04h", what, replay.outer, last_commit.outer));
+      check(replay.tpid == last_commit.tpid,
+            $sformatf("%s: replay TPID 0x%04h, previous commit 0x%04h", what, replay.tpid, last_commit.tpid));
+      check(write.index == leg_t'(index) && (write.record & RECORD_FIELDS) == (record & RECORD_FIELDS),
+            $sformatf("%s: write of interface %0d", what, index));
+      check(write.outer == outer, $sformatf("%s: outer part 0x%04h, staged 0x%04h", what, write.outer, outer));
+      check(write.tpid == tpid, $sformatf("%s: outer TPID 0x%04h, staged 0x%04h", what, write.tpid, tpid));
+    end
+    egress_log.delete();
+    previous_tpid = last_commit.tpid;
+    committed[index] = record;
+    committed_outer[index] = outer;
+    last_commit = '{epoch: active_epoch, index: leg_t'(index), record: record, outer: outer, tpid: tpid};
+
+    for (int leg = 0; leg < 256; leg++) begin
+      if ((egress_model[active_epoch][leg] & RECORD_FIELDS) != (committed[leg] & RECORD_FIELDS)
+          || (lane_model[leg] & RECORD_FIELDS) != (committed[leg] & RECORD_FIELDS)
+          || egress_outer_model[active_epoch][leg] != committed_outer[leg]) begin
+        check(1'b0, $sformatf("%s: active set or lanes differ from the commits at interface %0d", what, leg));
+        break;
+      end
+      if (leg != index && ((egress_model[!active_epoch][leg] & RECORD_FIELDS) != (committed[leg] & RECORD_FIELDS)
+                           || egress_outer_model[!active_epoch][leg] != committed_outer[leg])) begin
+        check(1'b0, $sformatf("%s: inactive set differs at interface %0d besides the newest record", what, leg));
+        break;
+      end
+    end
+    check(egress_tpid_model[active_epoch] == tpid && egress_tpid_model[!active_epoch] == previous_tpid,
+          $sformatf("%s: outer TPIDs 0x%04h active and 0x%04h inactive, expected 0x%04h and 0x%04h", what,
+                    egress_tpid_model[active_epoch], egress_tpid_model[!active_epoch], tpid, previous_tpid));
+  endtask
+
+  // a record read fills RECORD_DATA and RECORD_OUTER from the active set and leaves OUTER_TPID
+  task automatic check_record_read(input int index, input string what);
+    int writes_before;
+    writes_before = egress_writes;
+    write_register(REG_RECORD_INDEX, 16'(index));
+    write_register(REG_RECORD_COMMAND, 16'h0002);
+    wait_record_idle();
+    for (int part = 0; part < 4; part++)
+      expect_register(REG_RECORD_DATA + 16'(part), 16'((committed[index] & RECORD_FIELDS) >> (16 * part)),
+                      $sformatf("%s: RECORD_DATA[%0d] of interface %0d", what, part, index));
+    expect_register(REG_RECORD_OUTER, committed_outer[index], $sformatf("%s: RECORD_OUTER of interface %0d", what, index));
+    expect_register(REG_OUTER_TPID, staged_tpid, $sformatf("%s: OUTER_TPID after a read", what));
+    check(egress_writes == writes_before, $sformatf("%s: a read writes no record", what));
+  endtask
+
   task automatic record_test(input int commits);
-    $display("records: %0d commits with copies outstanding", commits);
+    $display("records: %0d commits with copies outstanding, outer parts and outer TPIDs", commits);
+    expect_register(REG_RECORD_OUTER, 16'h0000, "RECORD_OUTER after reset");
+    expect_register(REG_OUTER_TPID, OUTER_TPID_VALUE, "OUTER_TPID after reset");
+    egress_log.delete();
     for (int round = 0; round < commits; round++) begin
       int index;
       interface_record_t record;
+      outer_tag_t outer;
       logic [15:0] status;
       int writes_before;
       bit was_draining;
       index = $urandom % 256;
       if (round % 5 == 0) index = 7;
       record = {$urandom, $urandom};
-      write_register(REG_RECORD_INDEX, 16'(index));
-      for (int part = 0; part < 4; part++) write_register(REG_RECORD_DATA + 16'(part), record[16 * part +: 16]);
+      outer = outer_tag_t'($urandom);
+      stage_record(index, record, outer);
+      expect_register(REG_RECORD_OUTER, outer, "RECORD_OUTER as written");
+
+      // change the staged TPID now and then
+      if (round % 4 == 1) begin
+        staged_tpid = 16'($urandom);
+        write_register(REG_OUTER_TPID, staged_tpid);
+        expect_register(REG_OUTER_TPID, staged_tpid, "OUTER_TPID as written");
+      end
 
       // leave copies on the inactive epoch for some commits
       if (round % 3 == 0) outstanding[!active_epoch] = 1 + $urandom % 3;
@@ -1294,41 +1413,109 @@ module host_tb;
         expect_register(REG_RECORD_DATA, record[15:0], "RECORD_DATA ignores writes while busy");
         write_register(REG_RECORD_INDEX, 16'h00FF);
         expect_register(REG_RECORD_INDEX, 16'(index), "RECORD_INDEX ignores writes while busy");
+        write_register(REG_RECORD_OUTER, ~outer);
+        expect_register(REG_RECORD_OUTER, outer, "RECORD_OUTER ignores writes while busy");
+        write_register(REG_OUTER_TPID, ~staged_tpid);
+        expect_register(REG_OUTER_TPID, staged_tpid, "OUTER_TPID ignores writes while busy");
         check(egress_writes == writes_before, "no egress write while the inactive epoch drains");
         while (outstanding[!active_epoch] != 0) begin
           repeat (50) @(posedge core_clock);
           outstanding[!active_epoch]--;
         end
       end
-      do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
-      committed[index] = record;
+      wait_record_idle();
+      read_register(REG_RECORD_STATUS, status);
       check(status[RECORD_STATUS_EPOCH] == active_epoch, "RECORD_STATUS epoch");
-      check(egress_writes == writes_before + 2, "commit replays and writes one record each");
-      for (int leg = 0; leg < 256; leg++) begin
-        if (egress_model[active_epoch][leg] != committed[leg] || lane_model[leg] != committed[leg]) begin
-          check(1'b0, $sformatf("active set or lanes differ from the commits at interface %0d", leg));
-          break;
-        end
-        if (leg != index && egress_model[!active_epoch][leg] != committed[leg]) begin
-          check(1'b0, $sformatf("inactive set differs at interface %0d besides the newest record", leg));
-          break;
-        end
-      end
+      check_commit(index, record, outer, staged_tpid, $sformatf("commit %0d", round));
       passed++;
     end
     check(egress_write_while_busy == 0, "every egress write went to a drained inactive set");
 
-    // read back through RECORD_COMMAND
-    for (int round = 0; round < 20; round++) begin
-      int index;
-      logic [15:0] status;
-      index = (round == 0) ? 7 : $urandom % 256;
-      write_register(REG_RECORD_INDEX, 16'(index));
-      write_register(REG_RECORD_COMMAND, 16'h0002);
-      do read_register(REG_RECORD_STATUS, status); while (status[RECORD_STATUS_BUSY]);
-      for (int part = 0; part < 4; part++)
-        expect_register(REG_RECORD_DATA + 16'(part), committed[index][16 * part +: 16], "record read");
+    // read back through RECORD_COMMAND, with a TPID staged that no epoch holds
+    staged_tpid = 16'h0001;
+    write_register(REG_OUTER_TPID, staged_tpid);
+    for (int round = 0; round < 20; round++) check_record_read(round == 0 ? 7 : $urandom % 256, "record read");
+  endtask
+
+  // Interface 9 pushes S-VLAN 300. A read of interface 5, a change of its MTU and a commit must
+  // leave interface 5 with its own outer part. Then a TPID change alone, which takes effect
+  // only through a commit.
+  task automatic record_outer_test();
+    interface_record_t record;
+    outer_tag_t outer_five;
+    logic [15:0] tpids [2];
+    int writes_before;
+    $display("record outer parts: read, one-field change and commit after another interface's push");
+    egress_log.delete();
+    staged_tpid = 16'h88A8;
+    write_register(REG_OUTER_TPID, staged_tpid);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      // interface 5 without the push, then with a push of its own
+      outer_five = variant == 0 ? outer_tag_t'(16'h0000) : outer_tag_t'({3'd6, 1'b1, 12'h0AB});
+      record = {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0};
+      stage_record(5, record, outer_five);
+      write_register(REG_RECORD_COMMAND, 16'h0001);
+      wait_record_idle();
+      check_commit(5, record, outer_five, staged_tpid, "interface 5 committed");
+      stage_record(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, {3'd5, 1'b1, 12'd300});
+      write_register(REG_RECORD_COMMAND, 16'h0001);
+      wait_record_idle();
+      check_commit(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, {3'd5, 1'b1, 12'd300},
+                   staged_tpid, "interface 9 pushes S-VLAN 300");
+
+      // read interface 5 and change its MTU, which sits in RECORD_DATA[1] and [2]
+      check_record_read(5, "read of interface 5");
+      record.mtu = 14'd1496;
+      write_register(REG_RECORD_DATA + 16'd1, record[31:16]);
+      write_register(REG_RECORD_DATA + 16'd2, record[47:32]);
+      write_register(REG_RECORD_COMMAND, 16'h0001);
+      wait_record_idle();
+      check_commit(5, record, outer_five, staged_tpid, "interface 5 after a change of its MTU");
     end
+
+    // a TPID write alone writes nothing toward the egress
+    writes_before = egress_writes;
+    tpids = egress_tpid_model;
+    staged_tpid = 16'h9100;
+    write_register(REG_OUTER_TPID, staged_tpid);
+    repeat (100) @(posedge core_clock);
+    check(egress_writes == writes_before && egress_tpid_model == tpids, "an OUTER_TPID write alone changes no epoch");
+
+    // a read and commit of one record takes the TPID into the new set
+    check_record_read(9, "read of interface 9 for a TPID change");
+    write_register(REG_RECORD_COMMAND, 16'h0001);
+    wait_record_idle();
+    check_commit(9, committed[9] & RECORD_FIELDS, committed_outer[9], 16'h9100, "TPID change by a commit");
+
+    // a read after that leaves a newer staged TPID in place
+    staged_tpid = 16'h8100;
+    write_register(REG_OUTER_TPID, staged_tpid);
+    check_record_read(5, "read with a TPID staged");
+  endtask
+
+  // A core reset clears every record and outer part and sets OUTER_TPID and both epochs' TPIDs
+  // to 0x88A8. The first commit after it replays a zero record with that TPID.
+  task automatic record_reset_test();
+    $display("record reset: RECORD_OUTER, OUTER_TPID and the epochs after a core reset");
+    stage_record(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, 16'hFFFF);
+    write_register(REG_OUTER_TPID, 16'h1234);
+    write_register(REG_RECORD_COMMAND, 16'h0001);
+    wait_record_idle();
+    write_register(REG_CONTROL, 16'h0001);
+    write_register(REG_CONTROL, 16'h0000);
+    wait_ready(1000);
+    write_register(REG_STATUS, 16'h0030);
+    staged_tpid = OUTER_TPID_VALUE;
+    expect_register(REG_RECORD_OUTER, 16'h0000, "RECORD_OUTER after a core reset");
+    expect_register(REG_OUTER_TPID, OUTER_TPID_VALUE, "OUTER_TPID after a core reset");
+    check_record_read(9, "read after a core reset");
+    egress_log.delete();
+    stage_record(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, {3'd7, 1'b1, 12'hFFF});
+    write_register(REG_RECORD_COMMAND, 16'h0001);
+    wait_record_idle();
+    check_commit(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, {3'd7, 1'b1, 12'hFFF},
+                 OUTER_TPID_VALUE, "first commit after a core reset");
   endtask
 
   task automatic mdio_test();
@@ -1566,6 +1753,8 @@ module host_tb;
     receive_abort_test(64);
     egress_rate_test(3000);
     record_test(24);
+    record_outer_test();
+    record_reset_test();
     mdio_test();
     counter_sweep_test();
     counter_low_write_test();
