@@ -6,6 +6,7 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 
 TABLE = "tests/mutations/table.csv"
 FIELDS = ["id", "file", "original", "operator", "mutated", "check", "report", "draw"]
@@ -113,12 +114,21 @@ def design_lines(path):
     return kept
 
 
+def changed_lines(path, since):
+    """Lines of a file that were added or rewritten after the commit since."""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], capture_output=True, text=True, check=True).stdout
+    return {line[1:] for line in diff.splitlines() if line.startswith("+") and not line.startswith("+++")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=int, default=2)
     parser.add_argument("--settings", type=int, default=1)
     parser.add_argument("--main-path", type=int, default=0,
                         help="faults in the main-path units, each from a different unit")
+    parser.add_argument("--unit", action="append", choices=sorted(MAIN_PATH_UNITS),
+                        help="draw the main-path faults from these units only")
+    parser.add_argument("--since", help="draw the main-path faults from lines changed after this commit only")
     parser.add_argument("--seed-name", required=True, help="readable name of this draw")
     args = parser.parse_args()
 
@@ -147,13 +157,16 @@ def main():
     new += draw(SETTING_FILES, setting_operators, args.settings)
 
     # pick the units first, then one line and operator within each
-    units = sorted(MAIN_PATH_UNITS)
+    units = sorted(args.unit or MAIN_PATH_UNITS)
     random_source.shuffle(units)
     for unit in units[:args.main_path]:
         candidates = []
         for path in MAIN_PATH_UNITS[unit][0]:
+            changed = changed_lines(path, args.since) if args.since else None
             for line in design_lines(path):
                 if (path, line) in taken or not line.strip() or line.strip().startswith(("//", "`")):
+                    continue
+                if changed is not None and line not in changed:
                     continue
                 candidates += [(path, line, operator, mutated) for operator, mutated in rtl_operators(line)
                                if mutated != line]

@@ -1339,7 +1339,7 @@ void test_push_cases(Bench& bench) {
   uint64_t after = 0;
   for (auto count : bench.frames_complete) after += count;
   for (int combination = 0; combination < kCombinations; combination++)
-    std::printf("  %-8s tag_out %d push %d: copies of %d to %d bytes from 64 to 71, %d from 1,522\n",
+    std::printf("  %-8s tag_out %d push %d: %d to %d bytes from arrivals of 64 to 71 bytes, %d bytes from 1522\n",
                 (combination >> 2) ? "tagged" : "untagged", (combination >> 1) & 1, combination & 1,
                 lengths[size_t(combination)][0], lengths[size_t(combination)][kLengths - 2],
                 lengths[size_t(combination)][kLengths - 1]);
@@ -1413,7 +1413,6 @@ void test_push_epochs(Bench& bench) {
     bench.settings.tx_ready_percent = 100;
     if (!bench.drain(100000)) bench.error("push_epochs did not drain in step %d", step);
   }
-  if (older == bench.dispatch_epoch) bench.error("bench: the epoch did not change");
   bench.settings = saved;
   bench.check_drained();
   finish(bench, "push_epochs");

@@ -63,7 +63,7 @@ $(EGRESS_OOC)/seed%/report.json: $(EGRESS_OOC)/egress.json
 	  --seed $* --threads 1 --json $< --report $@ --log $(dir $@)pnr.log -q
 	@grep -E "Max frequency" $(dir $@)pnr.log | tail -1
 
-# Plant four faults in copies of the RTL and require the testbench to fail on each. The
+# Plant ten faults in copies of the RTL and require the testbench to fail on each. The
 # copies and their builds stay under the build folder.
 EGRESS_PLANTED := $(EGRESS_BUILD)/planted
 
@@ -87,9 +87,24 @@ endef
 EGRESS_LINK_FROM := .link_up(link_up
 EGRESS_LINK_TO := .link_up(~link_down
 
+# Faults of the outer-tag push: DEI set in the outer tag, PCP bit 13 lost, the TPID of the other
+# epoch, the TPID of the latest record write whatever the copy's epoch, an idle cycle before the
+# outer word, and the byte count of a copy without its push.
+EGRESS_DEI_FROM := outer_pcp, 1'b0,
+EGRESS_DEI_TO := outer_pcp, 1'b1,
+EGRESS_PCP_FROM := record_outer.outer_pcp, 1'b0,
+EGRESS_PCP_TO := record_outer.outer_pcp[2:1], 2'b0,
+EGRESS_BUBBLE_TO := assign output_free = out_count != 2'd2 \&\& !(at_outer \&\& out_count == 2'd1);
+
 .PHONY: unit-egress-planted
 unit-egress-planted:
 	$(call egress_plant,visibility,+ pointer_t'(retired_words),+ pointer_t'(write_valid),egress_queue.sv)
 	$(call egress_plant,checksum,17'h0FEFF,17'h0FF00,egress_reader.sv)
 	$(call egress_plant,flush,start_blocked <= flushing_next || tx_held,start_blocked <= tx_held,egress_reader.sv)
 	$(call egress_plant,link_late,$(EGRESS_LINK_FROM),$(EGRESS_LINK_TO),egress.sv)
+	$(call egress_plant,outer_dei,$(EGRESS_DEI_FROM),$(EGRESS_DEI_TO),egress_reader.sv)
+	$(call egress_plant,outer_pcp,$(EGRESS_PCP_FROM),$(EGRESS_PCP_TO),egress_reader.sv)
+	$(call egress_plant,tpid_other_epoch,tpid_epoch <= record_epoch,tpid_epoch <= !record_epoch,egress.sv)
+	$(call egress_plant,tpid_latest,record_tpid <= outer_tpid,record_tpid <= outer_tpid[record_write_epoch] + 16'd0 * outer_tpid,egress.sv)
+	$(call egress_plant,outer_bubble,assign output_free = out_count != 2'd2;,$(EGRESS_BUBBLE_TO),egress_reader.sv)
+	$(call egress_plant,push_bytes,if (push) copy_bytes,if (1'b0) copy_bytes,egress_reader.sv)

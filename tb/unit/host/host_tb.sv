@@ -1435,6 +1435,7 @@ module host_tb;
     staged_tpid = 16'h0001;
     write_register(REG_OUTER_TPID, staged_tpid);
     for (int round = 0; round < 20; round++) check_record_read(round == 0 ? 7 : $urandom % 256, "record read");
+    $display("  %0d commits and 20 reads, %0d passed, %0d failed", commits, passed, failed);
   endtask
 
   // Interface 9 pushes S-VLAN 300. A read of interface 5, a change of its MTU and a commit must
@@ -1492,6 +1493,8 @@ module host_tb;
     staged_tpid = 16'h8100;
     write_register(REG_OUTER_TPID, staged_tpid);
     check_record_read(5, "read with a TPID staged");
+    $display("  interface 5 read, changed and committed twice, TPID 0x9100 taken by a commit, %0d passed, %0d failed",
+             passed, failed);
   endtask
 
   // A core reset clears every record and outer part and sets OUTER_TPID and both epochs' TPIDs
@@ -1516,6 +1519,7 @@ module host_tb;
     wait_record_idle();
     check_commit(9, {1'b1, 3'd2, 1'b1, 12'd100, 8'd4, 14'd1500, 16'h0000, 9'd0}, {3'd7, 1'b1, 12'hFFF},
                  OUTER_TPID_VALUE, "first commit after a core reset");
+    $display("  %0d passed, %0d failed", passed, failed);
   endtask
 
   task automatic mdio_test();
@@ -1754,10 +1758,10 @@ module host_tb;
     egress_rate_test(3000);
     record_test(24);
     record_outer_test();
-    record_reset_test();
     mdio_test();
     counter_sweep_test();
     counter_low_write_test();
+    record_reset_test();
     core_reset_test(3, 1'b0);
     core_reset_test(4, 1'b0);
     core_reset_test(5, 1'b1);

@@ -97,6 +97,14 @@ ooc-host:
 # 9: a read is collected a cycle before the unit stages hold its value
 # 10: a port queue is granted again after a grant with no entry behind its head
 # 11: a receive queue is granted again in the cycle after a grant
+# 12: the replay writes the staged outer part instead of the previous commit's
+# 13: the replay writes the staged outer TPID instead of the previous commit's
+# 14: an OUTER_TPID write is taken while a commit drains
+# 15: a RECORD_OUTER write is taken while a commit drains
+# 16: a record read leaves RECORD_OUTER as staged
+# 17: a record read returns the reserved bits 8:0 as ones
+# 18: OUTER_TPID resets to 0
+# 19: a record read sets OUTER_TPID to its reset value
 HOST_MUTANTS := \
 	'host_counter_bank.sv|else if (add_match\[2\]) base = settled;|else if (1'"'"'b0) base = settled;' \
 	'host_registers.sv|        answer_toggle <= toggle_sync;|        answer_toggle <= answer_toggle;' \
@@ -108,7 +116,15 @@ HOST_MUTANTS := \
 	'host_registers.sv|snapshot_command <= detect \&\& !sampled_write \&\& match_counter_low;|snapshot_command <= detect \&\& match_counter_low;' \
 	'host_registers.sv|serve_state <= SERVE_GATHER;|serve_state <= SERVE_COLLECT;' \
 	'host_counters.sv|(!granted\[FIRST + offset\] |(1'"'"'b1 ' \
-	'host_counters.sv| \&\& !granted\[FIRST + offset\];|;'
+	'host_counters.sv| \&\& !granted\[FIRST + offset\];|;' \
+	'host_records.sv|= state == RECORD_REPLAY ? previous_outer : staged_outer;|= staged_outer;' \
+	'host_records.sv|= state == RECORD_REPLAY ? previous_tpid : staged_tpid;|= staged_tpid;' \
+	'host_records.sv|RECORD_DRAIN: begin|RECORD_DRAIN: begin if (tpid_write) staged_tpid <= stage_data;' \
+	'host_records.sv|RECORD_DRAIN: begin|RECORD_DRAIN: begin if (stage_write \&\& stage_offset == 3'"'"'d7) staged_outer <= stage_data;' \
+	'host_records.sv|{staged_outer, staged_record\[63:45\]} <= shadow_read_data\[34:0\];|staged_record[63:45] <= shadow_read_data[18:0];' \
+	'host_records.sv|{shadow_read_data, 9'"'"'d0}|{shadow_read_data, 9'"'"'h1FF}' \
+	'host_records.sv|staged_tpid <= OUTER_TPID_VALUE;|staged_tpid <= '"'"'0;' \
+	'host_records.sv|<= shadow_read_data\[34:0\];|<= shadow_read_data[34:0]; staged_tpid <= OUTER_TPID_VALUE;'
 
 .PHONY: unit-host-mutants
 
