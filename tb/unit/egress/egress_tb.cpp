@@ -910,11 +910,26 @@ std::array<std::array<std::vector<int>, kPorts>, 4> single(int port, int leg) {
   return words;
 }
 
+// hex bytes with any spacing, and {N} for N bytes counting up from 00
 Bytes parse_hex(const std::string& text) {
   Bytes bytes;
   std::string digits;
-  for (char character : text)
-    if (std::isxdigit(static_cast<unsigned char>(character))) digits.push_back(character);
+  for (size_t position = 0; position < text.size(); position++) {
+    char character = text[position];
+    if (character == '{') {
+      size_t close = text.find('}', position);
+      if (close == std::string::npos || digits.size() % 2 != 0) return Bytes();
+      int count = std::stoi(text.substr(position + 1, close - position - 1));
+      char pair[3];
+      for (int index = 0; index < count; index++) {
+        std::snprintf(pair, sizeof pair, "%02x", unsigned(index & 0xFF));
+        digits += pair;
+      }
+      position = close;
+    } else if (std::isxdigit(static_cast<unsigned char>(character))) {
+      digits.push_back(character);
+    }
+  }
   for (size_t index = 0; index + 1 < digits.size(); index += 2)
     bytes.push_back(uint8_t(std::stoul(digits.substr(index, 2), nullptr, 16)));
   if (digits.size() % 2 != 0) bytes.clear();
@@ -984,6 +999,10 @@ std::vector<RewriteCase> read_cases(const std::string& path, std::string& proble
         if (name == "outer_vid") current.record.outer_vid = value;
         if (name == "outer_tpid") current.outer_tpid = value;
       }
+    } else if (key == "outer_tpid") {
+      std::string value;
+      words >> value;
+      current.outer_tpid = int(std::stol(value, nullptr, 0));
     } else if (key == "frame") {
       std::string rest;
       std::getline(words, rest);
@@ -1003,12 +1022,14 @@ std::vector<RewriteCase> read_cases(const std::string& path, std::string& proble
 }
 
 void test_cases(Bench& bench, const std::string& path) {
-  std::printf("rewrite_cases: hand-worked copies from %s\n", path.c_str());
+  std::string base = path.substr(path.find_last_of('/') + 1);
+  std::string name = base.substr(0, base.find('.')) + "_cases";
+  std::printf("%s: hand-worked copies from %s\n", name.c_str(), path.c_str());
   std::string problem;
   auto cases = read_cases(path, problem);
   if (!problem.empty()) {
     bench.error("%s", problem.c_str());
-    finish(bench, "rewrite_cases");
+    finish(bench, name.c_str());
     return;
   }
   int port = 0;
@@ -1035,7 +1056,7 @@ void test_cases(Bench& bench, const std::string& path) {
       bench.error("case %s: the reference model differs from the worked copy", item.name.c_str());
   }
   bench.check_drained();
-  finish(bench, "rewrite_cases");
+  finish(bench, name.c_str());
 }
 
 void test_visibility(Bench& bench) {
@@ -1608,7 +1629,7 @@ int main(int argc, char** argv) {
   Verilated::threadContextp()->errorLimit(1000000);
   uint32_t seed = 1;
   int packets = 6000;
-  std::string cases = "tests/cases/refmodel/rewrite.txt";
+  std::string cases = "tests/cases/refmodel/rewrite.txt,tests/cases/refmodel/rewrite_push.txt";
   for (int index = 1; index < argc; index++) {
     std::string argument = argv[index];
     if (argument.rfind("+seed=", 0) == 0) seed = uint32_t(std::stoul(argument.substr(6)));
@@ -1624,7 +1645,11 @@ int main(int argc, char** argv) {
   std::printf("records: 512 written\n");
   finish(bench, "reset_and_records");
 
-  test_cases(bench, cases);
+  for (size_t start = 0; start < cases.size();) {
+    size_t comma = std::min(cases.find(',', start), cases.size());
+    test_cases(bench, cases.substr(start, comma - start));
+    start = comma + 1;
+  }
   test_push_cases(bench);
   test_push_epochs(bench);
   test_visibility(bench);

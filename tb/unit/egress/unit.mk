@@ -107,4 +107,4 @@ unit-egress-planted:
 	$(call egress_plant,tpid_other_epoch,tpid_epoch <= record_epoch,tpid_epoch <= !record_epoch,egress.sv)
 	$(call egress_plant,tpid_latest,record_tpid <= outer_tpid,record_tpid <= outer_tpid[record_write_epoch] + 16'd0 * outer_tpid,egress.sv)
 	$(call egress_plant,outer_bubble,assign output_free = out_count != 2'd2;,$(EGRESS_BUBBLE_TO),egress_reader.sv)
-	$(call egress_plant,push_bytes,if (push) copy_bytes,if (1'b0) copy_bytes,egress_reader.sv)
+	$(call egress_plant,push_bytes,+ 2'(record_outer.push) +,+,egress_reader.sv)
