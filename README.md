@@ -47,7 +47,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
 | `make gate-smoke` | `tb_smoke` and `tb_mixed_traffic` on the synthesized netlist, and `tb_smoke` on a copy with one LUT inverted, which must fail, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
-| `make mutants` | the planted faults of `tests/mutations/table.csv` (six, three of them drawn from the main-path units by `scripts/draw_mutations.py`), each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
+| `make mutants` | the planted faults of `tests/mutations/table.csv` (seven, four of them drawn from the main-path units by `scripts/draw_mutations.py`, the fourth from the lines of the outer-tag push), each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
 | `make event-bound-full` | the full sweep of the cycle model of the host's receive event queues (Specification, section Event rates), outside CI; `make test` runs its replay and quick sweep |
 | `make release` | from a clean checkout: lint, synthesis and `make test`, packing, `make model`, then `pnr-seeds`, `test-top-full`, `test-top-xinit`, `mutants`, `skeleton`, `coverage`, `coverage-full` and `gate-smoke` in three streams, with a summary in `build/release/summary.txt` |
 
