@@ -1426,6 +1426,7 @@ module host_tb;
       wait_record_idle();
       read_register(REG_RECORD_STATUS, status);
       check(status[RECORD_STATUS_EPOCH] == active_epoch, "RECORD_STATUS epoch");
+      expect_register(REG_RECORD_OUTER, outer, "RECORD_OUTER keeps its value after a commit");
       check_commit(index, record, outer, staged_tpid, $sformatf("commit %0d", round));
       passed++;
     end
