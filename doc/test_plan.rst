@@ -425,7 +425,7 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
    * - ``unit-egress``
      - the egress unit with records, the hand-worked rewrite cases with and without the push, the eight combinations of arrival tag, ``tag_out`` and ``push`` from frames of 64 to 71 and 1,522 bytes under four outer TPIDs (0x88A8, 0x9100, 0x8001 and 0x7FFE) with PCP and VID values that set the edge bits of each field, pushed copies of both epochs queued together with their own TPIDs, each epoch written as a commit writes it (the replay with the previous TPID, then the new records), eight readers at full rate with and without a tag insert and with each pushed copy of a 64-byte frame, one reader alone with and without the push, link drops and pulses, transmit resets, a link drop in the middle of pushed copies, uncorrectable rows in plain and pushed copies, and 6,000 random packets with pushes and a new TPID at each commit
      - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row
-     - passes on the RTL of ``229d0ad``, 22 tests, 31 hand-worked cases among them. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13
+     - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13
    * - ``unit-host``
      - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
      - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone
