@@ -26,6 +26,13 @@ constexpr unsigned kPreamble = 7;
 // 42 core cycles (466.7 ns, in ps here) later against the first copy than the wire time alone allows.
 constexpr double kLookupLateness = (kPorts - 1) * 6 * (1.0e6 / 90.0);
 
+using router::kOuterTpidReset;
+using router::OuterTable;
+
+// An untagged arrival of 1,522 bytes with both tags added leaves as 1,530 bytes (Specification,
+// section Egress and rewrite).
+constexpr unsigned kCopyMax = router::kFrameMax + 8;
+
 // one frame on the receive pins
 struct FrameSpec {
   int entry = 0;            // index into the case's entries, -1 for a group that is not installed
@@ -59,6 +66,8 @@ struct StreamSpec {
   bool options = false;
   bool errors = false;
   bool unknown = false;     // some frames of groups that are not installed
+  int vid = -1;             // every frame tagged with this VID
+  unsigned pcp = 0;
 };
 
 struct PortSetup {
@@ -75,6 +84,9 @@ struct HostAction {
   std::string kind;
   std::vector<long> values;
   router::InterfaceRecord record;
+  router::OuterTag outer;
+  std::string edit_field;   // the one record field that a record_edit changes, empty for none
+  long edit_value = 0;
   int entry = -1;
   int other = -1;
   int fall_step = -1;       // a watch whose value may fall only as fast as the walker returns cells
@@ -124,6 +136,9 @@ struct Case {
   bool loopback = false;
   std::array<PortSetup, kPorts> ports;
   std::vector<std::pair<unsigned, router::InterfaceRecord>> records;
+  std::vector<router::OuterTag> record_outer;  // the outer part of each line of records
+  uint16_t outer_tpid = kOuterTpidReset;       // written before the first record commit
+  std::map<unsigned, unsigned> copy_lengths;   // ports whose every copy must have these bytes
   std::vector<std::string> entry_names;
   std::vector<router::Entry> entries;
   std::array<std::vector<FrameSpec>, kPorts> frames;
@@ -157,6 +172,9 @@ std::vector<uint64_t> same_group_keys(unsigned count, bool share_h1_0, std::mt19
 // frame bytes with FCS, and the marker that names its port and sequence number
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence);
 bool find_marker(const Bytes& frame, unsigned& port, uint32_t& sequence);
+
+// first byte of the IPv4 header of a frame or copy, after up to two tags of any TPID
+size_t ip_offset(const Bytes& frame);
 
 // pass and fail tally shared by every check of a run
 class Tally {
@@ -243,6 +261,8 @@ struct RecordVersion {
   double written = 0;
   double done = 1e300;
   router::RecordTable table;
+  OuterTable outer{};
+  uint16_t outer_tpid = kOuterTpidReset;
 };
 
 struct BucketVersion {
@@ -270,6 +290,12 @@ class Scoreboard {
   // the tables as installed, then changes and disturbances during traffic
   void set_records(const router::RecordTable& table) { records_.assign(1, RecordVersion{-1e300, -1e300, table}); }
   size_t record_written(const router::RecordTable& table, double now);
+
+  // the outer parts and the outer TPID that a record commit takes into the set that it makes active
+  void set_records(const router::RecordTable& table, const OuterTable& outer, uint16_t outer_tpid) {
+    records_.assign(1, RecordVersion{-1e300, -1e300, table, outer, outer_tpid});
+  }
+  size_t record_written(const router::RecordTable& table, const OuterTable& outer, uint16_t outer_tpid, double now);
   void record_done(size_t version, double now) { records_.at(version).done = now; }
   size_t bucket_written(uint16_t bucket, const std::array<router::Word72, router::kEntryWords>& words, double now);
   void bucket_done(size_t version, double now) { buckets_.at(version).done = now; }
@@ -299,7 +325,8 @@ class Scoreboard {
 
   void resolve(Packet& packet);
   Outcome predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
-                  const router::RecordTable& records, const std::string& label) const;
+                  const RecordVersion& records, const std::string& label) const;
+  void check_copy_lengths(const Case& test_case);
   bool cut_allowed(unsigned port, const TxFrame& frame, Disturbance& cause);
   bool close_cut_copy(Packet& packet, unsigned port, const Bytes& prefix);
   void check_wire(unsigned port, const TxFrame& frame, bool expect_good_fcs);
@@ -331,6 +358,8 @@ class Scoreboard {
   std::array<uint64_t, kPorts> bytes_out_{};
   std::array<uint64_t, kPorts> cut_out_{};
   std::array<uint64_t, kPorts> corrupted_out_{};
+  std::array<size_t, kPorts> shortest_copy_{};
+  std::array<size_t, kPorts> longest_copy_{};
   uint64_t buffer_corrected_ = 0;
   uint64_t buffer_uncorrectable_ = 0;
   std::array<double, kPorts> first_start_{};

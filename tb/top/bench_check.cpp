@@ -240,7 +240,7 @@ int run_case(const std::string& path, Fault fault) {
         if (fault == Fault::cut_misnamed) {
           Bytes& bytes = cut.sent.frame;
           bytes.insert(bytes.end(), rest.begin(), rest.end());
-          size_t ip = bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
+          size_t ip = ip_offset(bytes);
           size_t marker = ip + 4 * (bytes[ip] & 0xF);
           bytes.resize(marker + 10);
           bytes[marker + 2] ^= 0x80;

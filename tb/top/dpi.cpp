@@ -27,6 +27,7 @@ constexpr int kCounterSelect = 0x0080, kCounterLow = 0x0081, kCounterHigh = 0x00
 constexpr int kDispIndex = 0x0040, kDispLow = 0x0041, kDispHigh = 0x0042;
 constexpr int kEntryWord = 0x0050, kEntryBucket = 0x0068, kEntryCommand = 0x0069, kEntryStatus = 0x006A;
 constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x0075, kRecordStatus = 0x0076;
+constexpr int kRecordOuter = 0x0077, kOuterTpid = 0x0078;
 constexpr int kMdioCommand = 0x0020, kMdioData = 0x0022;
 
 // First frame byte at which a receive reset or a stopped clock must find the frame stored. The
@@ -104,6 +105,9 @@ struct Run {
   std::array<size_t, kPorts + 3> open_windows{};
   std::array<bool, kPorts + 3> window_open{};
   router::RecordTable records{};
+  OuterTable outer{};
+  uint16_t tpid_staged = kOuterTpidReset;  // OUTER_TPID as the host last wrote it
+  uint16_t tpid_active = kOuterTpidReset;  // the outer TPID of the active record set
   std::map<uint16_t, size_t> bucket_current;
   std::vector<CutAttempt> cuts;
   std::array<unsigned, 8> cut_landed{};
@@ -157,19 +161,34 @@ void commit_entry(uint16_t bucket, const std::array<uint64_t, router::kEntryWord
   expect(kEntryStatus, 0x2, 0, "ENTRY_STATUS.interrupted after a commit");
 }
 
-void stage_record(unsigned index, const router::InterfaceRecord& record) {
+void stage_record(unsigned index, const router::InterfaceRecord& record, const router::OuterTag& outer) {
   uint64_t packed = record.pack();
   write(kRecordIndex, int(index));
   for (unsigned part = 0; part < 4; part++)
     write(kRecordData + int(part), int(uint16_t(packed >> (16 * part))));
+  write(kRecordOuter, outer.pack());
 }
 
-void commit_record(unsigned index, const router::InterfaceRecord& record) {
-  stage_record(index, record);
+// the model and the bench's own view of the tables after a commit has been written
+void take_commit(unsigned index, const router::InterfaceRecord& record, const router::OuterTag& outer) {
+  run->model.commit_record(index, record, outer);
+  run->records[index] = record;
+  run->outer[index] = outer;
+  run->tpid_active = run->tpid_staged;
+}
+
+void commit_record(unsigned index, const router::InterfaceRecord& record, const router::OuterTag& outer) {
+  stage_record(index, record, outer);
   write(kRecordCommand, 1);
   poll(kRecordStatus, 0x1, 0, 50, "RECORD_STATUS.busy after a commit");
-  run->model.commit_record(index, record);
-  run->records[index] = record;
+  take_commit(index, record, outer);
+}
+
+// OUTER_TPID is only staged by a write, and the next record commit takes it
+void write_outer_tpid(uint16_t value) {
+  write(kOuterTpid, value);
+  run->model.write_outer_tpid(value);
+  run->tpid_staged = value;
 }
 
 uint16_t port_control_value(unsigned port) {
@@ -190,6 +209,10 @@ FrameSpec draw_frame(const StreamSpec& stream, std::mt19937& random) {
   frame.ttl = stream.ttl >= 0 ? unsigned(stream.ttl) : 2 + unsigned(random() % 69);
   if (stream.unknown && random() % 10 == 0)
     frame.entry = -1;
+  if (stream.vid >= 0) {
+    frame.vid = stream.vid;
+    frame.pcp = stream.pcp;
+  }
   if (stream.tags) {
     unsigned draw = random() % 6;
     if (draw >= 2) {
@@ -255,10 +278,20 @@ void write_control(uint16_t value) {
 // every table again after a core reset, records first so that no frame meets a disabled leg
 void reinstall_tables() {
   write(kPhyReset, 0);
+
+  // The reset set OUTER_TPID to 0x88A8, so write the active set's TPID before the commits and the
+  // staged one after them.
+  uint16_t staged = run->tpid_staged;
+  run->tpid_staged = kOuterTpidReset;
+  run->model.write_outer_tpid(kOuterTpidReset);
+  if (run->tpid_active != kOuterTpidReset)
+    write_outer_tpid(run->tpid_active);
   for (unsigned index = 0; index < router::kInterfaces; index++) {
-    if (run->records[index].pack() != 0)
-      commit_record(index, run->records[index]);
+    if (run->records[index].pack() != 0 || run->outer[index].pack() != 0)
+      commit_record(index, run->records[index], run->outer[index]);
   }
+  if (staged != run->tpid_staged)
+    write_outer_tpid(staged);
   std::vector<uint16_t> groups;
   for (const router::Entry& entry : run->test_case.entries)
     groups.push_back(router::hash_h2(entry.key));
@@ -427,8 +460,10 @@ void plan_core_reset(double hold_us, unsigned accesses, int pll = -1) {
     write(kRecordCommand, 2);
     poll(kRecordStatus, 0x1, 0, 50, "RECORD_STATUS.busy after a record read");
     expect(kRecordData + 3, 0xFFFF, 0, "record " + std::to_string(index) + " after a core reset");
+    expect(kRecordOuter, 0xFFFF, 0, "RECORD_OUTER of record " + std::to_string(index) + " after a core reset");
     break;
   }
+  expect(kOuterTpid, 0xFFFF, kOuterTpidReset, "OUTER_TPID after a core reset");
   reinstall_tables();
   close_window(Disturbance::core_reset, -1);
   delay_ns(2000);
@@ -1080,6 +1115,61 @@ void plan_rx_place(unsigned port, int offset, bool bare, int hold_ns, int attemp
   };
 }
 
+// A record read, a change of at most one field and a commit, as a host changes one setting. The read
+// must fill RECORD_DATA with the active record, its reserved bits 8:0 zero, and RECORD_OUTER with the
+// interface's own outer part, and leave OUTER_TPID as it was. Only the data words that the change
+// alters are written before the commit, so the commit takes the outer part that the read brought.
+void plan_record_edit(unsigned index, const std::string& field, long value) {
+  std::string name = "record " + std::to_string(index);
+  router::InterfaceRecord record = run->records[index];
+  record.reserved = 0;
+  router::OuterTag outer = run->outer[index];
+  uint64_t before = record.pack();
+  write(kRecordIndex, int(index));
+  write(kRecordCommand, 2);
+  poll(kRecordStatus, 0x1, 0, 50, name + ": RECORD_STATUS.busy after a read");
+  for (unsigned part = 0; part < 4; part++)
+    expect(kRecordData + int(part), 0xFFFF, int(uint16_t(before >> (16 * part))),
+           name + ": RECORD_DATA[" + std::to_string(part) + "] after a read");
+  expect(kRecordOuter, 0xFFFF, outer.pack(), name + ": RECORD_OUTER after a read");
+  expect(kOuterTpid, 0xFFFF, run->tpid_staged, name + ": OUTER_TPID after a record read");
+
+  // change one field
+  if (field == "port")
+    record.port = uint8_t(value & 7);
+  else if (field == "vlan")
+    record.vlan = uint16_t(value & 0xFFF);
+  else if (field == "tag")
+    record.tag_out = value != 0;
+  else if (field == "ttl")
+    record.ttl_threshold = uint8_t(value);
+  else if (field == "mtu")
+    record.mtu = uint16_t(value & 0x3FFF);
+  else if (field == "boundary")
+    record.boundary = uint16_t(value);
+  uint64_t after = record.pack();
+  for (unsigned part = 0; part < 4; part++) {
+    if (uint16_t(after >> (16 * part)) != uint16_t(before >> (16 * part)))
+      write(kRecordData + int(part), int(uint16_t(after >> (16 * part))));
+  }
+
+  // commit with the outer part as read
+  router::RecordTable table = run->records;
+  table[index] = record;
+  OuterTable outers = run->outer;
+  uint16_t tpid = run->tpid_staged;
+  auto version = std::make_shared<size_t>();
+  mark([table, outers, tpid, version](double now) {
+    *version = run->scoreboard->record_written(table, outers, tpid, now);
+  });
+  write(kRecordCommand, 1);
+  poll(kRecordStatus, 0x1, 0, 300, name + ": RECORD_STATUS.busy after a commit of a changed record");
+  mark([version](double now) { run->scoreboard->record_done(*version, now); });
+  take_commit(index, record, outer);
+  run->tally.note(name + (field.empty() ? " read and committed again" : " read and committed with " + field + " " +
+                                                                            std::to_string(value)));
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -1232,15 +1322,22 @@ void plan_action(const HostAction& action) {
     router::InterfaceRecord record = action.record;
     router::RecordTable table = run->records;
     table[index] = record;
+    OuterTable outer = run->outer;
+    outer[index] = action.outer;
+    uint16_t tpid = run->tpid_staged;
     auto version = std::make_shared<size_t>();
-    stage_record(index, record);
-    mark([table, version](double now) { *version = run->scoreboard->record_written(table, now); });
+    stage_record(index, record, action.outer);
+    mark([table, outer, tpid, version](double now) {
+      *version = run->scoreboard->record_written(table, outer, tpid, now);
+    });
     write(kRecordCommand, 1);
     if (action.kind == "record_queued") {
       expect(kRecordStatus, 0x5, 0x5, "RECORD_STATUS.busy and draining for a commit behind queued copies");
       uint64_t packed = record.pack();
       write(kRecordIndex, int(index ^ 1));
       write(kRecordData, int(uint16_t(~packed)));
+      write(kRecordOuter, ~action.outer.pack() & 0xFFFF);
+      write(kOuterTpid, tpid ^ 0x1111);
       write(kRecordCommand, 1);
       poll(kRecordStatus, 0x1, 0, 300, "RECORD_STATUS.busy of a commit behind queued copies");
       mark([version](double now) { run->scoreboard->record_done(*version, now); });
@@ -1250,12 +1347,24 @@ void plan_action(const HostAction& action) {
       for (unsigned part = 0; part < 4; part++)
         expect(kRecordData + int(part), 0xFFFF, int(uint16_t(packed >> (16 * part))),
                "record " + std::to_string(index) + " after a commit while staging writes were ignored");
+      expect(kRecordOuter, 0xFFFF, action.outer.pack(),
+             "RECORD_OUTER of record " + std::to_string(index) + " after a commit while staging writes were ignored");
+      expect(kOuterTpid, 0xFFFF, tpid, "OUTER_TPID written while busy was set");
     } else {
       poll(kRecordStatus, 0x1, 0, 300, "RECORD_STATUS.busy after a record commit in traffic");
       mark([version](double now) { run->scoreboard->record_done(*version, now); });
     }
-    run->model.commit_record(index, record);
-    run->records[index] = record;
+    take_commit(index, record, action.outer);
+  } else if (action.kind == "outer_tpid") {
+    write_outer_tpid(uint16_t(values.at(0)));
+    expect(kOuterTpid, 0xFFFF, run->tpid_staged, "OUTER_TPID after a write");
+  } else if (action.kind == "record_edit") {
+    plan_record_edit(unsigned(values.at(0)), action.edit_field, action.edit_value);
+  } else if (action.kind == "link_tx") {
+    // the link dropped while the port's transmit burst shows a byte of its copy, so the reader is in mid-copy
+    unsigned port = unsigned(values.at(0));
+    step(kWaitTransmit, int(port), int(8 + values.at(1)), 0xFFFF, 2000);
+    plan_link_drop(port, int(values.at(2)));
   } else if (action.kind == "entry_cut") {
     plan_entry_cut(action.entry, action.other, int(values.at(0)));
   } else if (action.kind == "group_check") {
@@ -1355,9 +1464,12 @@ void tb_plan_tables() {
   expect(kVersion, 0xFFFF, 0x0101, "VERSION");
   expect(kFreeCells, 0xFFFF, int(router::kCells), "FREE_CELLS after start-up");
   write(kPhyReset, 0);
-  for (const auto& record : run->test_case.records)
-    commit_record(record.first, record.second);
-  run->scoreboard->set_records(run->records);
+  if (run->test_case.outer_tpid != kOuterTpidReset)
+    write_outer_tpid(run->test_case.outer_tpid);
+  for (size_t line = 0; line < run->test_case.records.size(); line++)
+    commit_record(run->test_case.records[line].first, run->test_case.records[line].second,
+                  run->test_case.record_outer.at(line));
+  run->scoreboard->set_records(run->records, run->outer, run->tpid_active);
   for (size_t index = 0; index < run->test_case.entries.size(); index++) {
     if (run->test_case.uninstalled.count(int(index)))
       continue;

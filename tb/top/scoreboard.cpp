@@ -68,7 +68,7 @@ constexpr double kCoreCycle = 1.0e6 / 90.0;
 
 // a copy's IPv4 header checksum against a full recomputation, independent of the model's incremental update
 bool copy_checksum_ok(const Bytes& frame) {
-  size_t ip = frame.size() >= 14 && frame[12] == 0x81 && frame[13] == 0x00 ? 18 : 14;
+  size_t ip = ip_offset(frame);
   if (frame.size() < ip + 20 || frame[ip] >> 4 != 4)
     return false;
   size_t header = 4u * (frame[ip] & 0xF);
@@ -183,7 +183,13 @@ void Scoreboard::copy_flushed(unsigned port, uint8_t interface) {
 }
 
 size_t Scoreboard::record_written(const router::RecordTable& table, double now) {
-  records_.push_back(RecordVersion{now, 1e300, table});
+  records_.push_back(RecordVersion{now, 1e300, table, records_.back().outer, records_.back().outer_tpid});
+  return records_.size() - 1;
+}
+
+size_t Scoreboard::record_written(const router::RecordTable& table, const OuterTable& outer, uint16_t outer_tpid,
+                                  double now) {
+  records_.push_back(RecordVersion{now, 1e300, table, outer, outer_tpid});
   return records_.size() - 1;
 }
 
@@ -285,7 +291,8 @@ unsigned Scoreboard::tx_resets() const {
 
 // one prediction of a frame against one bucket image and one record set
 Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
-                            const router::RecordTable& records, const std::string& label) const {
+                            const RecordVersion& version, const std::string& label) const {
+  const router::RecordTable& records = version.table;
   Outcome outcome;
   outcome.label = label;
   const router::ParseResult& parse = packet.parse;
@@ -331,7 +338,8 @@ Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word7
     ExpectedCopy copy;
     copy.port = decision.port & 7;
     copy.leg = decision.leg;
-    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg], packet.uncorrectable_quarters > 0);
+    copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg], version.outer[decision.leg],
+                                      version.outer_tpid, packet.uncorrectable_quarters > 0);
     outcome.copies.push_back(copy);
   }
   return outcome;
@@ -406,7 +414,7 @@ void Scoreboard::resolve(Packet& packet) {
 
   for (size_t image = 0; image < images.size(); image++) {
     for (size_t set : record_sets)
-      packet.outcomes.push_back(predict(packet, images[image], records_[set].table,
+      packet.outcomes.push_back(predict(packet, images[image], records_[set],
                                         image_labels[image] + ", record set " + std::to_string(set)));
   }
 
@@ -480,7 +488,7 @@ void Scoreboard::check_wire(unsigned port, const TxFrame& frame, bool expect_goo
   tally_.check(!frame.idle_data, where + ": TXD not zero while TX_EN low before it");
   if (expect_good_fcs)
     tally_.check(router::fcs_ok(frame.bytes), where + ": bad FCS, " + hex(frame.bytes));
-  tally_.check(frame.bytes.size() >= router::kFrameMin && frame.bytes.size() <= router::kFrameMax + 4,
+  tally_.check(frame.bytes.size() >= router::kFrameMin && frame.bytes.size() <= kCopyMax,
                where + ": length " + std::to_string(frame.bytes.size()));
 }
 
@@ -577,6 +585,9 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
     frames_out_[port]++;
     bytes_out_[port] += frame.bytes.size();
   }
+  if (shortest_copy_[port] == 0 || frame.bytes.size() < shortest_copy_[port])
+    shortest_copy_[port] = frame.bytes.size();
+  longest_copy_[port] = std::max(longest_copy_[port], frame.bytes.size());
   if (frames_out_[port] == 1)
     first_start_[port] = frame.start;
   else
@@ -717,6 +728,20 @@ void Scoreboard::drain() {
 }
 
 void Scoreboard::compare_counter(unsigned kind, unsigned index, uint32_t value) { read_[{kind, index}] = value; }
+
+// every whole copy of the port with the length that the case gives, so its line rate is that length's
+void Scoreboard::check_copy_lengths(const Case& test_case) {
+  for (const auto& length : test_case.copy_lengths) {
+    unsigned port = length.first;
+    char text[160];
+    std::snprintf(text, sizeof text, "port %u: %llu copies of %zu to %zu bytes, %u required", port,
+                  static_cast<unsigned long long>(frames_out_[port]), shortest_copy_[port], longest_copy_[port],
+                  length.second);
+    tally_.note(text);
+    tally_.check(frames_out_[port] > 0 && shortest_copy_[port] == length.second &&
+                     longest_copy_[port] == length.second, text);
+  }
+}
 
 void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   using router::CounterKind;
@@ -952,6 +977,8 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   }
   tally_.note(std::to_string(split) + " frames with a group admitted after an earlier group lost its tail");
   probe_add("split_admissions", 0, split);
+
+  check_copy_lengths(test_case);
 
   // bounds that the test itself sets
   for (const CounterExpect& expect : test_case.counter_expects)

@@ -116,11 +116,15 @@ std::vector<int> entry_list(const Case& test_case, const std::string& name) {
   return list;
 }
 
-void parse_record(Tokens& tokens, router::InterfaceRecord& record) {
+void parse_record(Tokens& tokens, router::InterfaceRecord& record, router::OuterTag& outer) {
   record.enable = true;
   while (!tokens.done()) {
     std::string field = tokens.take();
-    if (field == "disabled")
+    if (field == "push" || field == "outer") {
+      outer.push = field == "push";
+      outer.vid = uint16_t(tokens.number() & 0xFFF);
+      outer.pcp = uint8_t(tokens.number() & 7);
+    } else if (field == "disabled")
       record.enable = false;
     else if (field == "port")
       record.port = uint8_t(tokens.number() & 7);
@@ -217,6 +221,9 @@ void parse_stream_fields(Tokens& tokens, const Case& test_case, StreamSpec& stre
       stream.errors = true;
     } else if (field == "unknown") {
       stream.unknown = true;
+    } else if (field == "vlan") {
+      stream.vid = int(tokens.number() & 0xFFF);
+      stream.pcp = unsigned(tokens.number() & 7);
     } else {
       throw std::runtime_error("unknown stream field " + field);
     }
@@ -294,24 +301,33 @@ Case load_case(const std::string& path, bool full) {
       } else if (keyword == "record") {
         unsigned index = unsigned(tokens.number());
         router::InterfaceRecord record;
-        parse_record(tokens, record);
+        router::OuterTag outer;
+        parse_record(tokens, record, outer);
         test_case.records.push_back({index, record});
+        test_case.record_outer.push_back(outer);
       } else if (keyword == "records") {
-        // interfaces FIRST to FIRST+COUNT-1, VLAN counting up from the given one, and with
-        // spread N the port counting up from the given one modulo N
+        // interfaces FIRST to FIRST+COUNT-1, VLAN and outer VID counting up from the given ones, and
+        // with spread N the port counting up from the given one modulo N
         unsigned first = unsigned(tokens.number());
         unsigned count = unsigned(tokens.number());
         router::InterfaceRecord record;
-        parse_record(tokens, record);
+        router::OuterTag outer;
+        parse_record(tokens, record, outer);
         unsigned spread = record.reserved;
         record.reserved = 0;
         for (unsigned step = 0; step < count; step++) {
           router::InterfaceRecord copy = record;
+          router::OuterTag outer_copy = outer;
           copy.vlan = uint16_t((record.vlan + step) & 0xFFF);
+          if (outer.push)
+            outer_copy.vid = uint16_t((outer.vid + step) & 0xFFF);
           if (spread)
             copy.port = uint8_t((record.port + step % spread) & 7);
           test_case.records.push_back({first + step, copy});
+          test_case.record_outer.push_back(outer_copy);
         }
+      } else if (keyword == "outer_tpid") {
+        test_case.outer_tpid = uint16_t(tokens.number());
       } else if (keyword == "entry" || keyword == "collide" || keyword == "group" || keyword == "pair") {
         std::string name = tokens.take();
         unsigned count = keyword == "pair" ? 2 : 1;
@@ -390,7 +406,8 @@ Case load_case(const std::string& path, bool full) {
             {"group_check", {0, 0}}, {"group_move", {0, 0}}, {"pll_unlock", {2, 2}}, {"host_reset", {3, 3}},
             {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}, {"mdio_read", {3, 3}},
             {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
-            {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}};
+            {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}, {"outer_tpid", {1, 1}}, {"record_edit", {1, 1}},
+            {"link_tx", {3, 3}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -414,7 +431,16 @@ Case load_case(const std::string& path, bool full) {
           throw std::runtime_error("action " + action.kind + " needs " + std::to_string(known->second.first) +
                                    " numbers");
         if (action.kind == "record" || action.kind == "record_queued")
-          parse_record(tokens, action.record);
+          parse_record(tokens, action.record, action.outer);
+
+        // the one field that a read, change and commit alters, or none to commit the record as read
+        if (action.kind == "record_edit" && !tokens.done()) {
+          static const std::set<std::string> fields = {"port", "vlan", "tag", "ttl", "mtu", "boundary"};
+          action.edit_field = tokens.take();
+          if (!fields.count(action.edit_field))
+            throw std::runtime_error("record_edit changes one of port, vlan, tag, ttl, mtu and boundary");
+          action.edit_value = tokens.number();
+        }
         while (action.kind == "watch" && !tokens.done()) {
           std::string option = tokens.take();
           if (option == "fall")
@@ -456,6 +482,11 @@ Case load_case(const std::string& path, bool full) {
           test_case.counter_expects.push_back(bound);
         } else if (what == "rates") {
           test_case.measure_rates = true;
+        } else if (what == "copy_length") {
+          std::vector<unsigned> ports = port_list(tokens.take());
+          unsigned bytes = unsigned(tokens.number());
+          for (unsigned port : ports)
+            test_case.copy_lengths[port] = bytes;
         } else if (what == "probe") {
           ProbeExpect bound;
           bound.name = tokens.take();
@@ -732,12 +763,23 @@ Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t s
   return frame;
 }
 
+// A copy can carry an outer tag with any of the TPIDs that the cases choose, 0x8100 among them,
+// in front of an inner 0x8100 tag.
+size_t ip_offset(const Bytes& frame) {
+  size_t ip = 14;
+  for (unsigned tags = 0; tags < 2 && frame.size() >= ip; tags++) {
+    unsigned type = unsigned(frame[ip - 2]) << 8 | frame[ip - 1];
+    if (type != 0x8100 && type != 0x88A8 && type != 0x9100)
+      break;
+    ip += 4;
+  }
+  return ip;
+}
+
 bool find_marker(const Bytes& frame, unsigned& port, uint32_t& sequence) {
   if (frame.size() < 14)
     return false;
-  size_t ip = 14;
-  if (frame[12] == 0x81 && frame[13] == 0x00)
-    ip = 18;
+  size_t ip = ip_offset(frame);
   if (frame.size() < ip + 1)
     return false;
   size_t marker = ip + 4 * (frame[ip] & 0xF);
