@@ -16,7 +16,8 @@ enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, pr
                    short_gap, late_copy, cut_in_reset, cut_rest_resent, cut_outside_reset, cut_twice, cut_changed,
                    cut_misnamed, copy_after_link_down, abort_kept, abort_delivered, record_new_epoch,
                    record_old_epoch_rewritten, counters_kept_over_reset, core_cut_uncounted, core_cut_counted,
-                   lookup_late, beyond_lookup_late, throttled, wrong_leg };
+                   lookup_late, beyond_lookup_late, throttled, wrong_leg, tpid_new_epoch, tpid_old_epoch,
+                   outer_dropped, outer_dei };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -48,6 +49,10 @@ const char* fault_name(Fault fault) {
     case Fault::beyond_lookup_late: return "every copy after the first 10 ns later than the line-rate check allows";
     case Fault::throttled: return "a port one byte time slower per copy";
     case Fault::wrong_leg: return "a reader's word naming another interface with the same copy than the counters";
+    case Fault::tpid_new_epoch: return "OUTER_TPID 0x9100 taken by a commit between frames (allowed)";
+    case Fault::tpid_old_epoch: return "a copy admitted before that commit sent with 0x9100";
+    case Fault::outer_dropped: return "a pushed copy sent without its outer tag";
+    case Fault::outer_dei: return "a pushed copy with DEI set in its outer tag";
   }
   return "";
 }
@@ -107,6 +112,7 @@ int run_case(const std::string& path, Fault fault) {
   moved.vlan = 300;
   moved.ttl_threshold = 2;
   moved.mtu = 1500;
+  unsigned epoch_before = 0;
   while (active > 0) {
     active = 0;
     for (unsigned port = 0; port < kPorts; port++) {
@@ -146,6 +152,18 @@ int run_case(const std::string& path, Fault fault) {
         size_t version = board.record_written(table, now);
         board.record_done(version, now);
       }
+      // OUTER_TPID 0x9100 staged and taken by a commit of interface 45 as it stands, a new record set
+      if ((fault == Fault::tpid_new_epoch || fault == Fault::tpid_old_epoch) && received == 40) {
+        const router::RecordEpochs& epochs = device.records();
+        epoch_before = epochs.active_epoch();
+        device.write_outer_tpid(0x9100);
+        device.commit_record(45, epochs.egress(epoch_before, 45), epochs.egress_outer(epoch_before, 45));
+        OuterTable outer;
+        for (unsigned index = 0; index < router::kInterfaces; index++)
+          outer[index] = epochs.egress_outer(epochs.active_epoch(), index);
+        size_t version = board.record_written(epochs.lanes(), outer, 0x9100, now);
+        board.record_done(version, now);
+      }
       device.receive(port, frame, flags);
       tb_rx_end(int(port), number, now);
       for (unsigned egress = 0; egress < kPorts; egress++) {
@@ -176,8 +194,10 @@ int run_case(const std::string& path, Fault fault) {
     if (wire[port].size() > wire[busiest].size())
       busiest = port;
   }
-  if (fault == Fault::record_old_epoch_rewritten)
+  if (fault == Fault::record_old_epoch_rewritten || fault == Fault::tpid_old_epoch)
     busiest = 3;
+  if (fault == Fault::outer_dropped || fault == Fault::outer_dei)
+    busiest = 6;
   if (fault == Fault::late_copy && test_case.latency_port >= 0)
     busiest = unsigned(test_case.latency_port);
   std::vector<Wire>& victim = wire[busiest];
@@ -262,6 +282,30 @@ int run_case(const std::string& path, Fault fault) {
           }
         }
         break;
+      // The first copy of the older epoch, long before the commit, so that only the old TPID is
+      // possible for it.
+      case Fault::tpid_old_epoch:
+        for (Wire& copy : victim) {
+          if (copy.sent.epoch == epoch_before) {
+            Bytes frame(copy.sent.frame.begin(), copy.sent.frame.end() - 4);
+            frame[12] = 0x91;
+            frame[13] = 0x00;
+            copy.sent.frame = router::with_fcs(frame);
+            break;
+          }
+        }
+        break;
+      case Fault::outer_dropped:
+      case Fault::outer_dei: {
+        Bytes frame(victim[2].sent.frame.begin(), victim[2].sent.frame.end() - 4);
+        if (fault == Fault::outer_dei)
+          frame[14] |= 0x10;
+        else
+          frame.erase(frame.begin() + 12, frame.begin() + 16);
+        frame.resize(std::max<size_t>(frame.size(), 60), 0);
+        victim[2].sent.frame = router::with_fcs(frame);
+        break;
+      }
       case Fault::swap_frames:
         // two copies of different frames from one ingress port
         for (size_t later = 1; later < victim.size(); later++) {
@@ -458,6 +502,8 @@ int main(int argc, char** argv) {
       {"tb_copy_two_cells", {Fault::drop_count}},
       {"tb_burst_storm", {Fault::beyond_lookup_late, Fault::throttled}},
       {"tb_admission_split", {Fault::wrong_leg}},
+      {"tb_push_tpid_queued", {Fault::tpid_old_epoch}},
+      {"tb_push_rewrite", {Fault::outer_dropped, Fault::outer_dei}},
   };
   const std::vector<std::pair<std::string, Fault>> allowed = {
       {"tb_reset_tx", Fault::cut_in_reset},
@@ -465,6 +511,7 @@ int main(int argc, char** argv) {
       {"tb_rx_clock_loss", Fault::abort_kept},
       {"tb_record_update_queued", Fault::record_new_epoch},
       {"tb_burst_storm", Fault::lookup_late},
+      {"tb_push_tpid_queued", Fault::tpid_new_epoch},
   };
   for (const auto& plant : allowed) {
     int failures = run_case(directory + "/" + plant.first + ".txt", plant.second);

@@ -857,7 +857,7 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
   unsigned resets = tx_resets();
   bool flushes = flushed || std::any_of(test_case.actions.begin(), test_case.actions.end(), [](const HostAction& a) {
                    return a.kind == "port_control" || a.kind == "rx_stop" || a.kind == "rx_pause" ||
-                          a.kind == "link_drop" || a.kind == "link_cut";
+                          a.kind == "link_drop" || a.kind == "link_cut" || a.kind == "link_tx";
                  });
   for (unsigned port = 0; port < kPorts; port++) {
     for (unsigned kind = unsigned(CounterKind::rx_good); kind <= unsigned(CounterKind::rpf_fail); kind++) {

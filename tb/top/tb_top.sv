@@ -112,6 +112,11 @@ module tb_top;
   bit [7:0] queue_emptied = '1;
   int busy_pairs [8] = '{default: 0};
   realtime busy_time [8] = '{default: 0}, busy_wire [8] = '{default: 0}, busy_excess [8] = '{default: 0};
+  int busy_shortest [8] = '{default: 0}, busy_longest [8] = '{default: 0};
+
+  // Margin of the egress check over the wire time. +egress_margin=-0.01 asks for 1 % more than line
+  // rate, which no port can give, to show that the check fails.
+  real egress_margin = 0.001;
 
   for (genvar port = 0; port < 8; port++) begin : phy_port
     rgmii_phy_model phy (
@@ -196,6 +201,8 @@ module tb_top;
         busy_pairs[port]++;
         busy_time[port] += start - previous_start;
         busy_wire[port] += wire_bytes[port] * 8000.0;
+        if (busy_shortest[port] == 0 || wire_bytes[port] - 20 < busy_shortest[port]) busy_shortest[port] = wire_bytes[port] - 20;
+        if (wire_bytes[port] - 20 > busy_longest[port]) busy_longest[port] = wire_bytes[port] - 20;
         if (excess > busy_excess[port]) busy_excess[port] = excess;
       end
       started = 1'b1;
@@ -695,15 +702,19 @@ module tb_top;
              $sformatf("%0d packets dispatched of %0d at %.3f core cycles per packet, above 7.6", admits, frames,
                        cycles_per_packet));
 
-    // the busy intervals of every egress port
+    // the busy intervals of every egress port, as copies per second against the line rate of their lengths
     for (int port = 0; port < 8; port++) begin
-      string figure = $sformatf("port %0d: %0d frame pairs with its queue non-empty, %.1f us, mean spacing %.2f ns against %.2f ns, largest excess %.1f ns",
-                                port, busy_pairs[port], busy_time[port] / 1.0e6,
+      real rate = busy_time[port] > 0 ? busy_pairs[port] / (busy_time[port] / 1.0e12) : 0.0;
+      real bound = busy_wire[port] > 0 ? busy_pairs[port] / (busy_wire[port] * (1.0 + egress_margin) / 1.0e12) : 0.0;
+      string figure = $sformatf("port %0d: %0d copy pairs of %0d to %0d bytes with its queue non-empty, %.1f us, mean spacing %.2f ns against %.2f ns, %.4f M copies/s against %.4f M/s at line rate, at least %.4f M/s, largest excess %.1f ns",
+                                port, busy_pairs[port], busy_shortest[port], busy_longest[port], busy_time[port] / 1.0e6,
                                 busy_pairs[port] > 0 ? busy_time[port] / busy_pairs[port] / 1000.0 : 0.0,
                                 busy_pairs[port] > 0 ? busy_wire[port] / busy_pairs[port] / 1000.0 : 0.0,
-                                busy_excess[port] / 1000.0);
+                                rate / 1.0e6, busy_wire[port] > 0 ? busy_pairs[port] / (busy_wire[port] / 1.0e12) / 1.0e6 : 0.0,
+                                bound / 1.0e6, busy_excess[port] / 1000.0);
       tb_note(figure);
-      tb_check(int'(busy_pairs[port] >= 3 && busy_time[port] <= busy_wire[port] * 1.001), {figure, ", below line rate"});
+      tb_check(int'(busy_pairs[port] >= 3 && busy_time[port] <= busy_wire[port] * (1.0 + egress_margin)),
+               {figure, ", below line rate"});
     end
   endtask
 
@@ -850,6 +861,7 @@ module tb_top;
       $fatal(1, "tb_top: case file not loaded");
     end
     if (tb_host_mhz() > 0) host_half_period = 500000.0 / tb_host_mhz();
+    if ($value$plusargs("egress_margin=%f", egress_margin)) tb_note($sformatf("egress margin %.4f", egress_margin));
     set_drift();
 
     #200000 host_reset_n = 1'b1;

@@ -14,6 +14,10 @@ TB_TOP_VERILATOR := verilator --binary --timing --assert -j $(JOBS) -O2 -Wno-fat
 # the cases of Cell lifetime, section Test Cases, that came from the Murphi models
 TB_LIFETIME_CASES := $(foreach case,01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16,tb_lifetime_case_$(case))
 
+# the outer-tag push
+TB_PUSH_CASES := tb_push_rewrite tb_push_mtu_edges tb_push_fanout_32 tb_push_record_queued tb_push_tpid_queued \
+	tb_push_record_read tb_push_ecc tb_push_tx_link_cut
+
 # short runs for CI, the skeleton first, then the router image
 TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
 	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list \
@@ -22,7 +26,7 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_burst_storm tb_jabber tb_flush_reclaim_reserve \
 	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
 	tb_ecc_errors tb_mdio tb_entry_read tb_no_buffer tb_admission_split tb_reset_rx_sfd tb_line_rate_full \
-	$(TB_LIFETIME_CASES)
+	$(TB_LIFETIME_CASES) $(TB_PUSH_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
