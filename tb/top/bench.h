@@ -196,6 +196,7 @@ struct ExpectedCopy {
   uint8_t leg = 0;
   Bytes frame;
   bool seen = false;
+  uint16_t outer_tpid = 0;  // 0 for a copy without an outer tag
 };
 
 // one way in which the design may handle a frame, with the counts that it adds
@@ -317,6 +318,11 @@ class Scoreboard {
   double latency_max(unsigned port) const { return latency_max_[port]; }
   unsigned latency_samples(unsigned port) const { return latency_samples_[port]; }
   unsigned frames_out(unsigned port) const { return unsigned(frames_out_[port]); }
+  // whole copies of an interface seen so far with this outer TPID, 0 for none
+  uint64_t seen_with(unsigned leg, uint16_t outer_tpid) const {
+    auto found = seen_tpid_.find({leg, outer_tpid});
+    return found == seen_tpid_.end() ? 0 : found->second;
+  }
   unsigned tx_resets() const;
 
  private:
@@ -358,6 +364,7 @@ class Scoreboard {
   std::array<uint64_t, kPorts> bytes_out_{};
   std::array<uint64_t, kPorts> cut_out_{};
   std::array<uint64_t, kPorts> corrupted_out_{};
+  std::map<std::pair<unsigned, unsigned>, uint64_t> seen_tpid_;
   std::array<size_t, kPorts> shortest_copy_{};
   std::array<size_t, kPorts> longest_copy_{};
   uint64_t buffer_corrected_ = 0;

@@ -1358,6 +1358,18 @@ void plan_action(const HostAction& action) {
   } else if (action.kind == "outer_tpid") {
     write_outer_tpid(uint16_t(values.at(0)));
     expect(kOuterTpid, 0xFFFF, run->tpid_staged, "OUTER_TPID after a write");
+  } else if (action.kind == "seen") {
+    // a copy of the interface with that outer TPID has left by now, 0 for one without an outer tag
+    unsigned leg = unsigned(values.at(0));
+    uint16_t tpid = uint16_t(values.at(1));
+    mark([leg, tpid](double now) {
+      char text[160];
+      uint64_t count = run->scoreboard->seen_with(leg, tpid);
+      std::snprintf(text, sizeof text, "interface %u: %llu copies with outer TPID %04x seen by %.1f us", leg,
+                    static_cast<unsigned long long>(count), unsigned(tpid), now / 1.0e6);
+      run->tally.note(text);
+      run->tally.check(count > 0, text);
+    });
   } else if (action.kind == "record_edit") {
     plan_record_edit(unsigned(values.at(0)), action.edit_field, action.edit_value);
   } else if (action.kind == "link_tx") {

@@ -20,6 +20,9 @@ mutants=(
   "released_first@rtl/buffer/refcount_manager.sv@  assign released_pop = walker_take && unadmitted_level == '0 && released_level != '0;@  assign released_pop = walker_take && released_level != '0;@tb_lifetime_case_13@probe: walk_order"
   "early_flush@rtl/egress/egress_queue.sv@      visible_words <= visible_words + pointer_t'(retired_words) - pointer_t'(fetch);@      visible_words <= visible_words + pointer_t'(write_valid) - pointer_t'(fetch);@tb_lifetime_case_02@underflow="
   "transmit_gap_13@rtl/mac/mac_tx.sv@  localparam int GAP_BYTES = 12;@  localparam int GAP_BYTES = 13;@tb_burst_storm@: below line rate"
+  "transmit_gap_13_pushed@rtl/mac/mac_tx.sv@  localparam int GAP_BYTES = 12;@  localparam int GAP_BYTES = 13;@tb_line_rate_full@, below line rate"
+  "tpid_other_epoch@rtl/egress/egress.sv@    record_tpid <= outer_tpid[tpid_epoch];@    record_tpid <= outer_tpid[!tpid_epoch];@tb_push_tpid_queued@matches no predicted copy"
+  "readback_outer_kept@rtl/host/host_records.sv@          {staged_outer, staged_record[63:45]} <= shadow_read_data[34:0];@          staged_record[63:45] <= shadow_read_data[18:0];@tb_push_record_read@RECORD_OUTER after a read"
 )
 
 # run only the named faults when names are given

@@ -340,6 +340,7 @@ Outcome Scoreboard::predict(const Packet& packet, const std::array<router::Word7
     copy.leg = decision.leg;
     copy.frame = router::rewrite_copy(stored, parse.tagged, records[decision.leg], version.outer[decision.leg],
                                       version.outer_tpid, packet.uncorrectable_quarters > 0);
+    copy.outer_tpid = version.outer[decision.leg].push ? version.outer_tpid : 0;
     outcome.copies.push_back(copy);
   }
   return outcome;
@@ -674,6 +675,7 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
     return;
   }
   uint8_t leg = 0;
+  uint16_t outer_tpid = 0;
   for (size_t index = 0; index < packet.outcomes.size(); index++) {
     Outcome& outcome = packet.outcomes[index];
     if (matches[index] == SIZE_MAX) {
@@ -684,7 +686,9 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
     copy.seen = true;
     outcome.cursor[port] = matches[index] + 1;
     leg = copy.leg;
+    outer_tpid = copy.outer_tpid;
   }
+  seen_tpid_[{leg, outer_tpid}]++;
   packet.seen++;
   if (frame.start >= wiped_at_) {
     sent_[leg]++;

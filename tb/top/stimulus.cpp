@@ -407,7 +407,7 @@ Case load_case(const std::string& path, bool full) {
             {"sram_flip", {2, 3}}, {"buffer_flip", {3, 4}}, {"write", {2, 2}}, {"mdio_read", {3, 3}},
             {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
             {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}, {"outer_tpid", {1, 1}}, {"record_edit", {1, 1}},
-            {"link_tx", {3, 3}}};
+            {"link_tx", {3, 3}}, {"seen", {2, 2}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
