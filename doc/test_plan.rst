@@ -165,6 +165,54 @@ Records
      - the second commit waits with ``draining`` set until the old epoch's copies are gone, staging writes during ``busy`` are ignored, every copy matches the record of its own epoch
      - passes (short run in ``make test``, full run in ``make test-top-full``)
 
+Outer-tag push
+~~~~~~~~~~~~~~
+
+These tests cover the outer-tag push of Specification, section Egress and rewrite, and the outer part and outer TPID of Interface, section Interface records. Every copy is compared with the reference model byte for byte, so the outer TPID, the outer PCP, DEI 0, the outer VID, the inner tag, the TTL, the header checksum, the padding and the FCS of every copy are checked, and ``BYTES_SENT`` and ``TX_BYTES`` must equal the bytes of the copies seen. The scoreboard keeps, for every record commit, the records, the outer parts and the outer TPID that the commit makes active, and a copy must match one of the sets that could have been active while its frame was evaluated. The host writes ``RECORD_OUTER`` with every record and ``OUTER_TPID`` before the commit that is to take it. Every core reset in the other tests also reads ``RECORD_OUTER`` as 0 after a record read and ``OUTER_TPID`` as 0x88A8, and every ``record_queued`` action writes ``RECORD_OUTER`` and ``OUTER_TPID`` while ``busy`` is set and reads both back unchanged.
+
+The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` and ``tb_push_tx_link_cut``, on ``d53d45a``, with the push RTL of ``40204cf``. The short runs passed in ``make test-top``, and the full runs were made one by one with ``+full``, three side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 33 12
+
+   * - Name
+     - Drives
+     - Checks
+     - Status
+   * - ``tb_push_rewrite``
+     - four interfaces on ports 4 to 7 with ``tag_out`` and ``push`` of 1 and 0, 0 and 0, 1 and 1, and 0 and 1 (outer VID 1000 and 4095, PCP 5 and 7, and an outer VID and PCP staged with push 0), and untagged, tagged and priority-tagged frames of 64, 65, 66, 68, 90, 100, 1,518 and 1,522 bytes with DEI, PCP and IP options, so every combination of arrival tag, ``tag_out`` and ``push`` at 64 and at 1,522 bytes
+     - each copy byte for byte, among them the 1,530-byte copy of an untagged 1,522-byte frame with both tags and the strips padded to 64 bytes, no drop
+     - passes, 1,116 checks short and 22,236 full (120 generated frames more on ports 0 to 3)
+   * - ``tb_push_mtu_edges``
+     - pushing interfaces with MTUs of 1,500, 100 and 1,496, with and without the inner tag, one with an MTU of 100 and no push, and untagged and tagged frames with IP lengths at and one above each MTU. Two pushing interfaces share the port and the inner VLAN of the arrivals of ports 0 and 1
+     - an IP length equal to the MTU forwarded and one above pruned and counted in ``PRUNED_MTU``, whatever the push adds to the copy, and both interfaces that share the arrival port and VLAN pruned as arrival (Design review, finding 13)
+     - passes, 1,350 checks short and 19,500 full
+   * - ``tb_push_fanout_32``
+     - 64-byte frames at line rate on every port, 32 pushing legs, four on each port, two with the inner tag and two without, outer TPID 0x9100, tagged frames on ports 0 to 3 and untagged ones on ports 4 to 7, so copies of 64, 68 and 72 bytes
+     - every copy against the model, leg accounting, every port at the line rate of the copies it sent (the time from the first to the last copy start within 0.1 % of their wire time, plus the lookup lateness once)
+     - passes, 7,450 checks short and 1,304,580 full, each port 14,800 to 14,826 copies in the full run at 696.4 to 697.7 ns mean spacing against the same wire time
+   * - ``tb_push_record_queued``
+     - port 3 oversubscribed eightfold, then commits that turn the push of interface 40 on and of 41 off at 12 µs, and 40 off and 42 on at 200 µs, the last one written at once behind the other (full run two more at 1,000 µs). Three entries start their legs at interfaces 40, 41 and 42, because a full queue admits the leading copies of a frame
+     - every copy carries the outer part of the epoch that admitted it, the commit behind queued copies reads ``busy`` and ``draining``, staging writes during ``busy`` (``RECORD_OUTER`` and ``OUTER_TPID`` among them) are ignored, and a ``seen`` action at 800 µs requires copies of each of the three interfaces both with and without the outer tag
+     - passes, 10,522 checks short and 24,403 full. Interface 42, for example, sent 43 pushed and 197 plain copies in the short run. With the legs in one order and traffic to 280 µs, an earlier form of the case sent no pushed copy of interface 42 and the ``seen`` check failed
+   * - ``tb_push_tpid_queued``
+     - port 3 oversubscribed with pushed copies, ``OUTER_TPID`` written 0x8100 at 10 µs and taken by a read and an unchanged commit of interface 45 at 40 µs, then 0x9100 written and taken by a commit of interface 46 at 200 µs (full run 0x88A8 again at 600 and 700 µs)
+     - a write alone changes no copy, every queued copy keeps the TPID of its epoch and later ones carry the new one, an outer tag of 0x8100 in front of an inner 0x8100 tag included, and by 500 µs copies with each of the three TPIDs have left
+     - passes, 7,072 checks short and 18,661 full (interface 40 sent 43, 79 and 39 copies with 0x88A8, 0x8100 and 0x9100 in the short run). ``bench_check`` plants a copy admitted before a TPID commit and sent with the new TPID, which fails, and the same commit between frames without a plant, which closes
+   * - ``tb_push_record_read``
+     - interface 9 committed with a push at 5 µs, ``OUTER_TPID`` staged 0x9100, then ``record_edit`` of interfaces 5 (MTU, then ``tag_out``), 7 (VLAN) and 9 (threshold): a read, one field changed by writing only its data word, and a commit (full run three more)
+     - each read returns the interface's own record with bits 8:0 zero and its own outer part in ``RECORD_OUTER``, leaves ``OUTER_TPID`` as written, and the commit keeps the outer part, so interface 5 never pushes outer VID 300 (Design review, finding 10). Every copy against the model, no drop
+     - passes, 4,386 checks short and 40,043 full
+   * - ``tb_push_ecc``
+     - the cell row errors of ``tb_ecc_errors`` (one data bit, two data bits of a quarter, a data and a check bit of two quarters, two check bits) in frames whose copies push with and without the inner tag, held by ``CONTROL.tx_reset``, with pushed traffic on ports 0 to 3
+     - corrected copies unchanged, each copy with an uncorrectable row at full length with its FCS inverted, ``TX_CORRUPTED`` of ports 6 and 7 read as 2 in traffic, ``IRQ_STATUS.ecc`` set, no drop
+     - passes, 5,584 checks short and 93,056 full. Its first full run failed 8 checks on drops, because the case offered ports 0 to 3 about 160 % of line rate; the traffic now keeps them near 60 %
+   * - ``tb_push_tx_link_cut``
+     - transmit resets at bytes 0, 14 and 700 of 1,508-byte copies on port 2 with both tags (full run also 1, 13, 60 and 700 again), and port 3's link dropped for 25 µs at bytes 14 and 800 of a 1,504-byte copy with the outer tag alone (full run also 0, 60 and 1,200), with port 3 fed by five ports
+     - one cut frame without a valid FCS per port and reset, never a frame made of the rest, the reader probe sees each drop in mid-copy, the queued copies are flushed and counted (9 and 19 in the short and full runs), ``PORT_CHARGE`` 0 at the end of each drop, and the drain check with ``FREE_CELLS`` at 2,816, every charge zero and the refcount table clear
+     - passes, 765 checks short and 2,010 full. Its first full run held each drop 5 µs and failed ``PORT_CHARGE`` at 24 cells, because the reader may still finish the copy after the one on the wire as room opens in the transmit FIFO, which empties in 21.5 µs at line rate
+
 Host port and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -291,6 +339,16 @@ no_reclaim_credit      requests granted without reclaim queue room              
 released_first         a released chain taken while an unadmitted one waits            13      walk_order
 early_flush            queue words visible when written                                2       underflow
 =====================  ==============================================================  ======  ====================
+
+Three rows of the same script plant faults of the outer-tag push, each caught by its push test, and were run alone with ``tb/top/probe_mutants.sh transmit_gap_13_pushed tpid_other_epoch readback_outer_kept`` on ``d53d45a``:
+
+==========================  ==================================================================  ==========================  ===========================================================
+Planted fault               Change                                                              Test                        Failure
+==========================  ==================================================================  ==========================  ===========================================================
+``transmit_gap_13_pushed``  a transmit MAC that waits 13 bytes between frames                   ``tb_line_rate_full``       port 0 at 1.4706 M copies/s against at least 1.4866 M/s
+``tpid_other_epoch``        the reader takes the outer TPID of the other epoch                  ``tb_push_tpid_queued``     a copy on port 3 that matches no predicted copy at byte 12
+``readback_outer_kept``     a record read leaves ``RECORD_OUTER`` as staged                     ``tb_push_record_read``     ``RECORD_OUTER`` of interface 5 reads 0x912C, interface 9's
+==========================  ==================================================================  ==========================  ===========================================================
 
 The same script plants ``transmit_gap_13``, a transmit MAC that waits 13 bytes between frames instead of 12, which ``tb_burst_storm`` must fail as below line rate. ``early_flush`` is the fault of the Murphi counterexample of case 2 (refcount_pipeline_early). Case 1 sees it as ``early_take`` on every frame, and case 2 must also see the flush of a word that became visible before its ADMIT, as ``underflow``. The two new rows were run alone with ``tb/top/probe_mutants.sh early_flush transmit_gap_13``, and both were caught: case 2 reported 10 ``underflow`` and 10 ``release_unadmitted`` faults besides 599 ``early_take``, and ``tb_burst_storm`` a mean start spacing of 712.0 ns on port 0 against the 708.6 ns allowed. The other eight rows were not run again.
 
@@ -523,9 +581,9 @@ Release runs
      - Checks
      - Status
    * - ``tb_line_rate_full``
-     - 64-byte frames at line rate on every port with 32 legs each, four on each port, 10 ms of traffic with ``+full`` (15,000 frames a port)
-     - the rates of Specification, section Rates, measured in the run: at least 11.9 Mpps offered, a lookup for every frame, six SRAM reads per packet at no more than 105 M/s, at most 7.6 core cycles per dispatched packet, and every port at line rate while its queue holds a word (README of the top-level testbench, section Rate figures)
-     - passes, short run in ``make test`` and full run with ``+full`` in 278 s: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, every port 704.00 ns between frame starts against 704.00 ns over 14,321 pairs. Each check fails on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s
+     - 64-byte frames at line rate on every port with 32 legs each, every leg pushing, 10 ms of traffic with ``+full`` (15,000 frames a port). Ports 0 to 3 send tagged frames to legs on ports 0 to 5, ports 4 to 7 untagged ones to legs on ports 2 to 7, and the records give ports 0 and 1 copies of 64 bytes (inner tag stripped), ports 2 to 5 copies of 68 bytes and ports 6 and 7 copies of 72 bytes
+     - the rates of Specification, section Rates, measured in the run: at least 11.9 Mpps offered, a lookup for every frame, six SRAM reads per packet at no more than 105 M/s, at most 7.6 core cycles per dispatched packet, every copy of a port of the length above, and every port at the line rate of its copies while its queue holds a word (README of the top-level testbench, section Rate figures). The egress rate is measured over pairs of successive copy starts on a port for which the port's bundle queue held a word from the first start to the second, sampled every core cycle. That leaves out the first copy after an empty queue and the copies that the reader sends from its last word. The rate is the pairs over the sum of their intervals, and the bound is the pairs over the sum of the wire times of the first copy of each pair (its bytes, 8 bytes of preamble and SFD and 12 of gap), less 0.1 %: 1.4866, 1.4190 and 1.3573 M copies/s for 64, 68 and 72 bytes
+     - passes, short run in ``make test`` on ``a36461c`` and full run with ``+full`` in 625 s beside two other runs: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, and 1.4881 M copies/s on ports 0 and 1 (15,003 pairs each), 1.4205 M/s on ports 2 to 5 (14,321 pairs) and 1.3587 M/s on ports 6 and 7 (13,698 pairs), each exactly its line rate with no pair longer than its wire time. The short run with ``+egress_margin=-0.01``, a bound 1 % above line rate, fails all eight ports (for example 1.4881 against at least 1.5031 M/s on port 0). Before the push, each check failed on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s
    * - ``tb_netlist_smoke``
      - ``tb_smoke`` and ``tb_mixed_traffic`` on the synthesized netlist, and ``tb_smoke`` on a copy with one LUT inverted (``make gate-smoke``)
      - the same checks as on the RTL, and the inverted LUT caught
