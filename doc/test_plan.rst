@@ -170,7 +170,7 @@ Outer-tag push
 
 These tests cover the outer-tag push of Specification, section Egress and rewrite, and the outer part and outer TPID of Interface, section Interface records. Every copy is compared with the reference model byte for byte, so the outer TPID, the outer PCP, DEI 0, the outer VID, the inner tag, the TTL, the header checksum, the padding and the FCS of every copy are checked, and ``BYTES_SENT`` and ``TX_BYTES`` must equal the bytes of the copies seen. The scoreboard keeps, for every record commit, the records, the outer parts and the outer TPID that the commit makes active, and a copy must match one of the sets that could have been active while its frame was evaluated. The host writes ``RECORD_OUTER`` with every record and ``OUTER_TPID`` before the commit that is to take it. Every core reset in the other tests also reads ``RECORD_OUTER`` as 0 after a record read and ``OUTER_TPID`` as 0x88A8, and every ``record_queued`` action writes ``RECORD_OUTER`` and ``OUTER_TPID`` while ``busy`` is set and reads both back unchanged.
 
-The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` and ``tb_push_tx_link_cut``, on ``d53d45a``, with the push RTL of ``40204cf``. The short runs passed in ``make test-top``, and the full runs were made one by one with ``+full``, three side by side.
+The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` and ``tb_push_tx_link_cut``, on ``d53d45a``, with the push RTL of ``40204cf``. The short runs passed in ``make test-top``, and the full runs were made one by one with ``+full``, three side by side. On ``d3bf17e``, with the reader changes of ``229d0ad``, ``make JOBS=3 test-top`` passed again (68 tests) and every full run below and that of ``tb_line_rate_full`` passed again with the same number of checks.
 
 .. list-table::
    :header-rows: 1
