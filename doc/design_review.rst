@@ -271,3 +271,87 @@ Two changes were reviewed against Clocks and resets, sections Reset distribution
 The cases below were worked through the RTL, the netlists and the derivation without a fault. Every reset copy takes ``core_reset`` or the one-stage dispatch copy, both flops of ``core_clk``, so no copy input can glitch or come from another clock. Each copy still releases two cycles behind ``core_reset``, as before, and the SDF of the skeleton carries setup and hold checks on ``LSR`` for slice flops and I/O registers, so the release is timed (``tb_reset_core``, ``tb_host_core_reset`` and ``tb_pll_unlock`` pass). In the packed MDIO cells of the skeleton the ODDRX1F, the enable register (``TSREG.REGSET`` ``SET``) and the input flop (``FF.REGSET`` ``RESET``) share the one ``LSR`` of the cell, ``core_reset``, in ``SRMODE`` ``ASYNC``, which the Trellis database gives as the default. The SRAM and host cells keep their ``LSR`` low (``make skeleton`` routes and packs on seed 1, and ``make pack`` of the whole design passes). While the upper-left PLL is unlocked the PHY resets read low in ``tb_pll_unlock``, which passes and fails on a copy of the design whose output registers have ``RST`` tied low. MDC and MDIO take the same ``LSR``, and ``tb_pll_unlock`` checks both pins over every lost lock, with MDC running and MDIO driven when the lock falls. It fails on a copy with the output registers' ``RST`` tied low (MDC high) and on one with the release registers' ``PD`` tied low (MDIO driven). The transmit MAC's pin registers are cleared by ``tx_reset``, which its synchronizer releases on ``tx_clk`` (``tb_reset_tx``, ``tb_tx_reset_mid_copy`` and ``tb_pll_unlock`` pass). In the ODDRX1F model the first TXC edge after a stop sends idle, and the pipeline depth of the device's ODDRX1F was not checked. ``make synth`` builds, and yosys gives the same messages as for the design before both changes (c998ce0), with no warning other than the ABC note that both give. The copies map to flops with ``REGSET`` ``SET`` and ``SRMODE`` ``ASYNC``, 12 of the 174 ODDRX1F cells take ``core_reset``, and the design has 43,958 LUT4 and 43,867 flip-flops against 43,844 and 43,799. The 68 added flip-flops match the 68 that the deeper queues add to the host port out of context.
 
 The figures of the derivation were recomputed: 4 × 3 / 19 = 0.63 events per cycle, 12 events per 528 ns is 22.7 M/s or 25 % of the bank's cycles, the clearing takes 6 × 256 = 1,536 cycles, and 19⁴ × 9 × 30 and × 40 read starts give the 35.2 and 46.9 million cases. ``unit-ingress`` reads 64-byte frames at full rate every 19 cycles, ``unit-host`` measures host slots 27 core cycles apart at 50 MHz, and out-of-context synthesis of the host port gives the stated 5,392 LUT4 and 4,249 flip-flops. The clock figures of that paragraph were not run again. The cycle model above, over all 1,172,889 parser and pointer phases of each form of the flush, gives 5 entries without a host read and 6 with host slots every 20 cycles from 20 cycles before the flush to 20 into it, as the derivation states.
+
+Outer-tag push
+--------------
+
+The outer-tag push was reviewed twice. The plan's review gave findings 22 to 26 before any design work, and the plan carried their fixes. The changed Specification and Interface were then reviewed against the product requirements by a reviewer who had not written them, who worked cases through the text and the RTL with small benches and scripts that are not kept. That gave findings 27 to 32, and the documents now carry their fixes. The results are those of ``make test`` on the merged design, with the full-length runs named where they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The outer part does not fit the 64-bit record, and a read, change and commit takes another interface's outer part
+     - The outer part is 16 bits against 9 reserved bits. Widening the record overruns the lanes' 72-bit row and the host's read-back store. With the outer part staged apart and not read back, commit interface 9 with push and outer VID 300, then read interface 5, change its ``mtu`` and commit: interface 5 now pushes S-VLAN 300.
+     - medium
+     - The lane record stays 64 bits. The outer part has its own staging register, ``RECORD_OUTER``, and a commit carries it to the egress copy, the replay register and the read-back store, which a record read fills.
+     - ``tb_push_record_read`` (passes), ``unit-host`` read, change and commit (passes), utilization by unit in the run record
+   * - 23
+     - The outer TPID had no epoch
+     - A pushed copy admitted at t with 0x88A8 is still queued when 0x9100 is written at t + 10 µs, and leaves at t + 200 µs with 0x9100.
+     - low
+     - ``OUTER_TPID`` takes effect through a record commit and is kept per epoch.
+     - ``tb_push_tpid_queued`` (passes), ``unit-egress`` two epochs queued with their own TPIDs (passes)
+   * - 24
+     - The minimum pushed copy was given as 68 bytes
+     - A pushed copy of a 64-byte arrival has 64, 68 or 72 bytes, so a rate check at 1.42 M/s fails on 72-byte copies or passes a slow design on 64-byte ones.
+     - low
+     - The rates per copy length are in Specification, section Rates, and the egress check uses the line rate of each port's copy length.
+     - ``tb_line_rate_full`` with every leg pushing (passes at full length: 1.4881, 1.4205 and 1.3587 M copies/s)
+   * - 25
+     - The arrival rule ignores the push
+     - Interface 10 (port 2, VLAN 100) and interface 20 (port 2, VLAN 100, push, outer VID 300) are both pruned as arrival for a frame from port 2 VLAN 100.
+     - low
+     - None in hardware. Specification, section Prune rules, states it.
+     - reference model case ``router_push.txt`` (passes), ``tb_push_mtu_edges`` (passes)
+   * - 26
+     - The growth baseline came from an earlier netlist than release 1.0
+     - The unit figures quoted were those of an earlier place-and-route record's netlist.
+     - low
+     - The baseline is ``flow/units.py`` on the release 1.0 netlist, recorded before the change.
+     - before-and-after table of the push's run record
+   * - 27
+     - A record staged whole takes the outer part of the record staged before it
+     - Commit interface 9 with ``RECORD_OUTER`` 0x112C, then stage interface 5 with ``RECORD_INDEX`` and the four ``RECORD_DATA`` words only and commit. ``RECORD_OUTER`` still holds 0x112C, so interface 5's copies leave inside S-VLAN 300.
+     - medium
+     - Interface, section Interface records, states that the staging registers keep their values and that a record staged whole must write ``RECORD_OUTER`` too, 0 for no push. The device is unchanged.
+     - ``unit-host`` checks that ``RECORD_OUTER`` keeps its value after a commit (passes). The top-level bench writes ``RECORD_OUTER`` with every record
+   * - 28
+     - The commit's wait bound left out the transmit FIFO
+     - A copy is released once its last word is in the transmit FIFO. With 512 words of stripped 64-byte copies in the FIFO ahead of 320 one-cell 76-byte copies, the last copy is released after 248.7 µs, against the 245.8 µs and 247 µs given.
+     - low
+     - Specification, section Record update, derives 248.7 µs, and ``busy`` clears within 250 µs (Interface, section Interface records). The same gap was in release 1.0 (238.1 µs against 235.5 µs).
+     - the derivation only. No test measures ``busy`` in this case
+   * - 29
+     - The outer TPID in effect cannot be read, and any commit applies a staged one
+     - ``OUTER_TPID`` is written 0x9100 and the host program restarts before the commit. It reads 0x9100 while copies carry 0x88A8, and the next commit of any interface moves every pushing interface to 0x9100.
+     - low
+     - Interface states that ``OUTER_TPID`` reads the staged value, that no register shows the active TPID, and that you write it before every commit. No register was added.
+     - ``unit-host`` checks that a TPID write alone writes nothing to the egress and takes effect at the next commit (passes)
+   * - 30
+     - The MTU advice missed an interface that pushes without an inner tag
+     - An interface with ``tag_out = 0``, ``push = 1`` and ``mtu`` 1,504 sends a 1,526-byte copy of an untagged 1,522-byte arrival.
+     - low
+     - Specification, section Prune rules, advises 1,500 for one tag of either kind and 1,496 for both.
+     - ``tb_push_rewrite`` sends the 1,526 and 1,530-byte copies (passes)
+   * - 31
+     - The suggested workaround for the arrival rule changes the customer VLAN
+     - With ``tag_out = 1`` another inner VLAN is what the copy carries, so no record sends a copy out of its arrival port and VLAN inside a service VLAN with the customer VLAN kept.
+     - low
+     - None in hardware. Specification, section Prune rules, states the limit.
+     - reference model case ``router_push.txt`` (passes)
+   * - 32
+     - The rewrite table named only part of the bytes that follow the source address
+     - Six rows of the column "Bytes 12 to 19" named fields that fill bytes 12 to 17 only, so a checker written from it would check six of eight bytes.
+     - low
+     - The column is now "After the source address".
+     - ``tb_push_rewrite`` and ``unit-egress`` compare whole copies (pass)
+
+The reviewer also recomputed, without a fault, the queue times (245.8 µs for 76-byte copies and 161.2 µs for 1,530-byte copies, one-cell copies being the worst), the rates of 1.488, 1.420 and 1.359 M copies/s, the copy length against the reader's arithmetic for every length from 64 to 1,522 bytes in all eight cases, the 29-bit egress record and the 71 of 72 bits of the read-back store, the commit, replay and epoch sequence with each epoch's own TPID, resets during a commit, the latency argument (the eighth word enters the transmit FIFO in the same cycle with the push), the transmit start rule with the +8 shift (row 0 gives 10 words within 16 cycles) and the width of ``BYTES_SENT`` events.

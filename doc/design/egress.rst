@@ -90,12 +90,14 @@ untagged in, no tag        no tag change
 
 The TTL is byte 2 of word 5 (untagged) or word 6 (tagged) and is decremented. The header checksum is bytes 0 and 1 of the following word and becomes ``~(~HC + 0xFEFF)`` in ones-complement arithmetic, which is RFC 1624 equation 3 for the TTL word (Specification, section Egress and rewrite). The reader computes it from the first row when that row enters the shift buffer, so no adder sits on the word path. The last word carries ``last``, ``last_bytes = (length − 1) mod 4``, and ``corrupt`` when any row of the copy came back with an uncorrectable quarter. The transmit MAC pads a frame shorter than 60 bytes and appends the FCS, inverted when ``corrupt`` is set.
 
-``sent_bytes`` is ``max(length + 4·tag_out − 4·ingress_tagged, 60) + 4``. The three possible values are computed once per bundle word.
+``sent_bytes`` is ``max(length + 4·tag_out + 4·push − 4·ingress_tagged, 60) + 4``, where ``length`` is the stored length. Only a strip can need the padding, so the reader keeps the stripped size, computed once per bundle word, and takes the others when the record arrives as ``length`` plus the number of words that the copy adds, ``tag_out + push + 1 − ingress_tagged``, put above the two low bits.
+
+With ``push`` set the reader emits the outer word, the TPID of the copy's epoch with ``outer_pcp``, DEI 0 and ``outer_vid``, in the place of word 3 without taking a word from the shift buffer. ``at_outer`` marks that cycle and ``at_insert`` holds word 3 back while an added tag goes out. After the outer word an untagged arrival with ``tag_out`` gets the inner tag the same way, a tagged arrival with ``tag_out`` gets its tag translated, and a tagged arrival without ``tag_out`` has its tag consumed in the outer word's cycle, so the outer tag takes its place.
 
 Record store
 ------------
 
-The egress copy of the records keeps only ``tag_out`` and ``vlan`` of each record, because the rewrite uses no other field. Two epochs of 256 records at ``{epoch, index}`` make 512 x 13 bits in one EBR. A record commit writes through ``record_write_*`` at any time. The commit logic may only write the epoch whose outstanding count is zero (Specification, section Record update), so no reader reads a record while it changes. After reset the store is cleared in 512 cycles, during which ``record_write_ready`` is low.
+The egress copy of the records keeps only ``tag_out``, ``vlan`` and the outer part of each record, because the rewrite uses no other field. Two epochs of 256 records at ``{epoch, index}`` make 512 x 29 bits in one EBR. Beside the store, one outer TPID register per epoch takes ``record_write_tpid`` with every record write to its epoch, so the replay and then the new record leave it at the TPID of the commit, and the reader gets the TPID of its copy's epoch with the record. A record commit writes through ``record_write_*`` at any time. The commit logic may only write the epoch whose outstanding count is zero (Specification, section Record update), so no reader reads a record while it changes. After reset the store is cleared in 512 cycles, during which ``record_write_ready`` is low.
 
 The eight readers read records in fixed slots. A counter steps through the readers, and in slot ``s`` the store reads for reader ``s`` if it asks. The answer comes back two cycles later, so a reader waits at most ten cycles for its record, which is well before its first row.
 

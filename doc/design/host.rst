@@ -123,10 +123,10 @@ REPLAY  write the previous commit's record into the inactive egress set (``egres
 EGRESS  write the new record into the inactive egress set
 LANES   offer the new record to the fan-out with ``record_switch_epoch``. The fan-out takes it in
         phase 2, writes all sixteen lanes and makes the other epoch active
-SHADOW  write the record into the shadow RAM, two 32-bit words, and clear ``busy``
+SHADOW  write the record and its outer part into the shadow RAM, two 36-bit words, and clear ``busy``
 ======  =========================================================================================
 
-The shadow RAM (512 x 32, one EBR) holds the active set, because the active set always equals the latest commit of every interface. A ``RECORD_COMMAND`` read copies the shadow record of ``RECORD_INDEX`` into ``RECORD_DATA`` in three cycles. After reset the previous record is interface 0 with an all-zero record, which both egress sets already hold, so the first replay is harmless.
+The shadow RAM (512 x 36, one EBR) holds the active set, because the active set always equals the latest commit of every interface. Each interface takes two words, ``{0, outer part, record[63:9]}``, so the reserved bits 8:0 are not kept and read back as 0. A ``RECORD_COMMAND`` read copies the shadow record of ``RECORD_INDEX`` into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER`` in three cycles, and leaves ``OUTER_TPID`` as it is. The replay register keeps the outer part and TPID of the previous commit beside its record. After reset the previous record is interface 0 with an all-zero record, which both egress sets already hold, so the first replay is harmless.
 
 Counters
 --------
