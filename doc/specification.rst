@@ -28,7 +28,7 @@ Every frame gets exactly one outcome. Where several checks fail, the first row t
      - Action
      - Counter
    * - Overflow
-     - a data word finds the receive FIFO full except for the place kept for the status word
+     - a data word finds the receive FIFO full except for the place kept for the status word, or the status word finds it full (Receive FIFO words)
      - rest of the frame dropped
      - ``RX_OVERFLOW``
    * - Length
@@ -52,7 +52,7 @@ Every frame gets exactly one outcome. Where several checks fail, the first row t
      - frame passed to the parser
      - ``RX_GOOD``, ``RX_BYTES``
 
-A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while the core runs, because the parser empties the FIFO at one word per core cycle. That is 360 MB/s against 125 MB/s of data, and 90 M status words/s against at most 62.5 M/s of the shortest bursts (Counters, section Event rates). It is counted so that a fault shows.
+A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while frames flow, because the parser empties the FIFO at one word per core cycle. That is 360 MB/s against 125 MB/s of data, and 90 M status words/s against at most 62.5 M/s of the shortest bursts (Counters, section Event rates). It happens when the parser waits, as it does for every lookup while the SRAM domain is held (Resets), and then every frame that the full FIFO drops is counted once, however long the wait.
 
 Receive FIFO words
 ~~~~~~~~~~~~~~~~~~
@@ -79,6 +79,10 @@ rx_error    12      RX_ER during the frame or a bad byte before the SFD
 fcs_error   11      FCS mismatch
 length      10:0    L, or 1,523 for a cut frame
 ==========  ======  =======================================================================
+
+A data word is stored only while the FIFO has more than two free places, so a frame whose data fill the FIFO still finds a place for its status word. Once the FIFO is full, a status word finds none, and its frame is owed. The MAC counts the owed frames and writes an owed status word for each as soon as a place is free, at most one per core cycle. An owed status word has ``overflow`` set, length 0 and every other field 0, and the core sees it as a frame without data. While any frame is owed, every newer frame is owed as well. Its data words are dropped and its status word adds to the count, even when a place is free, so the owed words stay ahead of newer frames and the core sees every frame in arrival order.
+
+The count of owed frames is 32 bits wide and wraps, like the ``RX_OVERFLOW`` counter that it feeds, so the counter still reads the number of dropped frames modulo 2^32. A hold of the shortest bursts (62.51 M/s at +100 ppm) would wrap it after 68.7 s, and a hold of 64-byte frames at line rate after 48 minutes. A reset of the receive FIFO, from either side, clears the count together with the frames stored in the FIFO, and those frames are not counted.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -537,15 +541,17 @@ Each burst is one status word in the receive FIFO. The stages that carry it must
      - 62.5 M/s per port
    * - parser, one status word without data words per cycle
      - 90 M/s per port
-     - 62.5 M/s per port
+     - 62.5 M/s per port, 90 M/s while a backlog or owed words drain
    * - ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``, gathered per port
      - 90 M/s per port, 720 M/s in all
-     - 500 M/s in all
+     - 500 M/s in all, 720 M/s while backlogs drain
    * - other receive kinds, through the receive bank of four ports
      - one per core cycle
      - 0.63 per core cycle on average, queued as below
 
 ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are the outcomes that a status word without data can carry. They are not queued one by one. Each port gathers them in its own small counts, which are added to the stored totals as one amount per counter when the port's turn comes. Each of the eight ports and the device-wide counters has one turn in nine core cycles, so a gathered count holds at most nine events between two turns, and these counters stay exact at up to one event per core cycle and port.
+
+After the parser has waited, for example through an SRAM hold, its FIFO drains at one word per core cycle, so status words without data can reach it in every cycle. The owed status words of a full FIFO (Frame acceptance, section Receive FIFO words) need no spacing of their own for the same reason. The MAC writes at most one per core cycle, and only into a place that a read of the parser has freed, so the parser takes them at most one per cycle, each with one ``RX_OVERFLOW`` event. That is within the gathered count's one event per core cycle and port. None of them enters a receive queue, and they only move the frames with data further apart, so the queue bound below holds unchanged.
 
 The transmit counters of each port and the device-wide counters are gathered in the same way. The rates of the sent, prune and drop counters are in section Rates.
 
@@ -789,7 +795,7 @@ Each clock domain can be reset alone. The sources, synchronizers and FIFO reset 
      - The core clears the displacement table, every record copy and every counter, puts all 2,816 cells on the free list and then sets ``STATUS.core_ready``. SRAM entries are kept. You must write the displacement table and the records again, release the PHYs and enable the ports. The first host access after ``core_ready`` is executed once
    * - SRAM
      - upper-left PLL unlocked, ``CONTROL.sram_reset``
-     - Outstanding lookups are misses (``LOOKUP_MISS``) and their chains are released. New lookups wait for the release, so frames back up into the receive FIFOs and are dropped in ``RX_OVERFLOW`` when one is full. A commit in progress leaves the entry invalid or as it was, with ``ENTRY_STATUS.interrupted`` set. New entry commands wait. The SRAM pins are idle and ``STATUS.sram_ready`` is 0
+     - Outstanding lookups are misses (``LOOKUP_MISS``) and their chains are released. New lookups wait for the release, so frames back up into the receive FIFOs, and once one is full every further frame of its port is dropped and counted once in ``RX_OVERFLOW``, however long the hold. A commit in progress leaves the entry invalid or as it was, with ``ENTRY_STATUS.interrupted`` set. New entry commands wait. The SRAM pins are idle and ``STATUS.sram_ready`` is 0
      - The waiting lookups are read normally after the release. A waiting entry command runs
    * - Transmit
      - upper-right PLL unlocked, ``CONTROL.tx_reset``
@@ -797,7 +803,7 @@ Each clock domain can be reset alone. The sources, synchronizers and FIFO reset 
      - Each reader starts with its next copy, so the first word that a MAC takes after the release is the first word of a copy
    * - Receive, port p
      - ``CONTROL.rx_reset`` bit p, lost receive clock, core reset
-     - The port's receive FIFO is reset as a unit. A frame that the parser was storing is aborted, counted in ``RX_ABORTED``, and its cells are released. Frames on the wire are lost uncounted. The port's egress is not affected
+     - The port's receive FIFO is reset as a unit. A frame that the parser was storing is aborted, counted in ``RX_ABORTED``, and its cells are released. Frames on the wire, frames stored in the FIFO and frames owed an overflow status word are lost uncounted. The port's egress is not affected
      - A frame is counted from its SFD. Every frame whose SFD comes at the release edge or later is received normally, also when RX_DV was already high and its preamble began while the domain was held. A frame whose SFD came before the release edge is ignored until RX_DV falls, uncounted. The release edge is the first ``rx_clk`` edge at which the receive MAC is out of reset, the fourth ``rx_clk`` edge after the domain's reset synchronizer releases it while the core is out of reset
    * - Host
      - ``host_reset_n``

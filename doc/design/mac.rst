@@ -51,7 +51,14 @@ FIFO room
 
 The same rule holds at both FIFOs. A data word is written only if the FIFO, as seen on its write side, held fewer than its depth less two words in the cycle before (14 of 16 for the crossing FIFO, 510 of 512 for the receive FIFO). The level grows by at most one word per cycle, so at least one place is always left for the status word. The compare is made a cycle early to keep it off the FIFO write path. A data word that finds no room sets ``overflow`` and every later data word of that frame is dropped, so the core sees a prefix of the frame and then its status word. A status word is written whenever the FIFO is not full.
 
-The core side of the crossing FIFO takes a word in every cycle in which one is offered, and stores it in the receive FIFO or drops it under the rule above, ORing its own overflow flag into the status word. The crossing FIFO receives at most one word per receive cycle and is emptied at ``core_clk``, so it holds a few words at most and its own room rule is a guard only. If the core does not read the receive FIFO while two frames end, the second status word can find it full and that frame is lost without a count. This needs the parser to stall for a whole frame, which no unit of the core does, because the parser empties the FIFO at 360 MB/s against 125 MB/s.
+The core side of the crossing FIFO takes a word in every cycle in which one is offered, and stores it in the receive FIFO or drops it under the rule above, ORing its own overflow flag into the status word. The crossing FIFO receives at most one word per receive cycle and is emptied at ``core_clk``, so it holds a few words at most and its own room rule is a guard only.
+
+Owed frames
+~~~~~~~~~~~
+
+The parser stops reading while it waits for a lookup, and while the SRAM domain is held it waits for the whole hold, so the receive FIFO fills. A status word that then finds the FIFO full cannot be written, and its frame is owed. The core side counts owed frames in ``owed`` (32 bits, with the flag ``owing``) and, in every cycle in which ``owing`` is set and the FIFO has a free place, writes an owed status word with ``overflow`` set, length 0 and no data. The write port is free for it, because while ``owing`` is set every data word from the crossing FIFO is dropped and every status word adds to the count instead of being written. A newer frame therefore never passes an owed one, even where a place is free, and the core sees the frames in arrival order. The parser counts each owed word in ``RX_OVERFLOW`` as a frame without data, at most one per core cycle (Specification, section Event rates).
+
+The count steps by one up or down through a single adder. It wraps modulo 2^32 like the counter it feeds, and a wrap to zero leaves ``owing`` set, so that state stands for 2^32 owed frames. ``held`` clears the count together with the FIFO, so a reset of the receive FIFO from either side loses the owed frames with the stored ones.
 
 Pipeline
 ~~~~~~~~
@@ -147,6 +154,8 @@ random receive frames, slow reader        150 frames with random length, gap, pr
 stalled reader                            three 1,400-byte frames: the first exact, the second a prefix of 160 words with ``overflow`` set, the third its status word alone
 overflow after the fifteenth word         a fill to 495 words, then a 100-byte frame that keeps a prefix of 15 words and a 64-byte frame that stores none
 overflow before the fifteenth word        a fill to 496 words, then frames of 100, 64, 30, 64 and 61 bytes with room for 14, 13, 12, 11 and 10 words, each expected as its status word alone
+long hold                                 a fill to 511 words, then 323 bursts of 64, 2, 0, 1, 61, 1,522 and 1,600 bytes and bad preambles in turn. Three status words alone fill the FIFO (514 words with its two output registers), and each of the other 320 frames must come as one owed status word, in order, once the reader resumes
+frames while owed words drain             a fill and 100 owed frames, then 60 runts of 2 bytes and 40 frames of 64 bytes from 50 receive cycles before the reader resumes. Each of these may come whole, as its status word alone with ``overflow`` set, or owed, but only in its place behind the owed words, and at least one must come owed and one whole
 show rule                                 no data word is offered before 15 full data words or the status word of its frame are written
 receive and core reset in mid-frame       the cut frame is lost whole, the next frame is exact
 receive reset release                     with RX_DV low an SFD at the release edge, with a preamble across the release an SFD at the release edge and 5 cycles after it, each frame exact. A frame whose SFD came before the release, continued by 0x55 0x55 0x55 0xD5 after it, is ignored and the next frame is exact
@@ -156,16 +165,18 @@ underrun, transmit and core reset         a prefix of the frame, with an inverte
 
 The core reset of the transmit phases waits until the receive phases have finished, because it also empties the receive FIFO and would cut the stalled-reader frames.
 
-Every seed below passed with the receive reset release phase. A frame counted as alone arrived as its status word only, and an offered data word is counted once.
+Every seed below passed with the two hold phases. A frame counted as alone arrived as its status word only, owed frames are among the overflow frames, and an offered data word is counted once.
 
-====  ==============  =====  ========  ===================  ===============  =======  ======
-Seed  Receive frames  Alone  Overflow  Data words offered   Transmit frames  Checks   Failed
-====  ==============  =====  ========  ===================  ===============  =======  ======
-1     246             99     8         23,537               192              159,528  0
-2     246             99     8         22,620               192              157,549  0
-3     246             110    8         21,719               192              152,529  0
-4     246             99     8         18,829               188              141,551  0
-====  ==============  =====  ========  ===================  ===============  =======  ======
+====  ==============  =====  ========  =====  ===================  ===============  =======  ======
+Seed  Receive frames  Alone  Overflow  Owed   Data words offered   Transmit frames  Checks   Failed
+====  ==============  =====  ========  =====  ===================  ===============  =======  ======
+1     776             587    494       481    25,125               192              545,137  0
+2     776             586    493       480    24,224               192              543,550  0
+3     776             597    493       480    23,322               192              538,185  0
+4     776             586    493       480    20,432               192              490,785  0
+====  ==============  =====  ========  =====  ===================  ===============  =======  ======
+
+Of the 100 frames sent as the owed words drain, 60 or 61 came owed and 38 or 39 whole on these seeds.
 
 Each fault below was planted in a copy of the RTL and run with seed 1, and each made ``make unit-mac`` fail. The copies are not kept.
 
@@ -185,23 +196,31 @@ MAC that waits for RX_DV low after every reset (the former rule)     3       the
 ``preamble_so_far`` ignored, every burst joined after a reset        7       the frames after the resets in mid-frame, the frame after a frame whose SFD came before the release
 no SFD looked for at the release edge                                3       SFD at the release edge, with RX_DV low and in a preamble
 transmit FIFO ready from the next-pointer compare alone              1       transmit frame 4 (1,053 bytes for 893), then the ``sdp_ram`` assertion of a read and write of one address stopped the run
+no owed count, a status word that finds the FIFO full is dropped     97      the 320 frames of the long hold, which never arrive, the frames of the drain phase, the owed, overflow and alone counts
+a newer status word written ahead of the owed words at a free place  33      frames of the drain phase out of order
+``owing`` cleared with two frames still owed                         4       the last frame of the long hold, the owed, overflow and alone counts
+owed count of 8 bits                                                 4       the long hold, whose 320 frames give 64 owed words, and the same counts
 ===================================================================  ======  =============================================================
+
+The model's own count of owed frames is checked as well. With the second fill of the long hold shortened to 300 bytes in a copy of the testbench, the model owes 314 frames and the run fails that check alone.
 
 Resources and timing
 --------------------
 
 ``make ooc-mac`` synthesizes each MAC alone with ``synth_ecp5 -nowidelut`` and places and routes it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 and 2 (``MAC_OOC_SEEDS``), each in its own folder under ``build/ooc/mac``. The I/O cells are not part of these runs.
 
-The table gives the run with the receive reset release rule and the transmit pin registers that start at zero. Fmax is given for seeds 1 and 2.
+The table gives ``mac_rx`` with the owed count and ``mac_tx`` with the transmit pin registers that start at zero. Fmax is given for seeds 1 and 2. The receive clock needs 166.7 MHz and the core clock 120 MHz to keep a third in hand over 125 and 90 MHz.
 
 =========  =====  ===========  =====  =============  =====================  =====================
 Unit       LUT4   Carry cells  FF     EBR (DP16KD)   Fmax, own clock        Fmax, core_clk
 =========  =====  ===========  =====  =============  =====================  =====================
-mac_rx     261    44           334    1              186.32, 209.25 MHz     166.22, 161.16 MHz
+mac_rx     316    60           367    1              204.42, 177.09 MHz     177.75, 163.29 MHz
 mac_tx     250    33           267    1              196.97, 196.85 MHz     299.40, 291.63 MHz
 =========  =====  ===========  =====  =============  =====================  =====================
 
-On ``4728ccf``, before them, the same runs gave 258 LUT4 and 333 FF for ``mac_rx`` (202.59 and 179.82 MHz on ``rx_clock``, 168.46 and 169.23 MHz on ``core_clock``) and 252 LUT4 for ``mac_tx`` (191.98 and 191.86 MHz on ``tx_clock``, 260.28 and 269.32 MHz on ``core_clock``). The release rule adds the preamble flag and 3 LUT4, and the spread on ``rx_clock`` between seeds is larger than the change.
+Before the owed count the same runs gave 261 LUT4, 44 carry cells and 334 FF for ``mac_rx``, with 186.32 and 209.25 MHz on ``rx_clock`` and 166.22 and 161.16 MHz on ``core_clock``. The count adds 55 LUT4, 16 carry cells and 33 FF, and in the whole design the eight MACs grow from 6,028 to 6,716 LUTs (``flow/units.py``). The receive side did not change, so its spread between the runs is placement. A first form of the count chose its step from the full compare of the receive FIFO, which put that compare in front of the 32-bit carry chain and gave 132.33 and 143.35 MHz on ``core_clock``. The step now comes from registers alone, and the compare reaches only the enable of the count.
+
+On ``4728ccf``, before the receive reset release rule, the same runs gave 258 LUT4 and 333 FF for ``mac_rx`` (202.59 and 179.82 MHz on ``rx_clock``, 168.46 and 169.23 MHz on ``core_clock``) and 252 LUT4 for ``mac_tx`` (191.98 and 191.86 MHz on ``tx_clock``, 260.28 and 269.32 MHz on ``core_clock``). The release rule adds the preamble flag and 3 LUT4, and the spread on ``rx_clock`` between seeds is larger than the change.
 
 Before that, the ``mac_tx`` figures were from the commands of ``make ooc-mac`` with ``--seed 1`` on ``c8c0e04``. Seed 2 gave 191.86 MHz on ``tx_clock`` and 269.32 MHz on ``core_clock``. Before the head and line registers (``2704200``, 347 LUT4, 27 carry cells, 220 FF) ``mac_tx`` reached 161.76 and 160.36 MHz on seeds 1 and 2, on the path from ``stage_read`` through the LUT RAM output, the byte select and ``crc_byte`` to ``crc`` (9 logic levels, 6.18 ns, 4.71 ns of it routing). With the head register alone (``f203001``) it reached 193.95 and 189.11 MHz. The registered ready costs ``core_clock`` margin only, because its two gray compares now sit in front of the flip-flop (300.48 and 315.06 MHz before).
 

@@ -76,10 +76,10 @@ module mac_rx
   // stores the status word alone. The same room rule applies to it: a data word is stored only
   // while the FIFO held fewer than FIFO_DEPTH - 2 words a cycle before, a data word that finds no
   // room drops the rest of its frame's data and marks the status word, and a status word is
-  // stored whenever the FIFO is not full.
+  // stored whenever the FIFO is not full and no frame is owed (below).
   localparam int SHOW_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
 
-  logic store, store_ready, store_room, store_overflow;
+  logic store, store_ready, store_room, store_overflow, store_end;
   rx_word_t store_word;
   rx_status_t stored_status;
   logic [LEVEL_BITS-1:0] store_level;
@@ -90,17 +90,53 @@ module mac_rx
 
   frame_fifo #(.WIDTH($bits(rx_word_t)), .DEPTH(FIFO_DEPTH), .SHOW_WORDS(SHOW_WORDS)) receive_fifo (
     .clock(core_clock), .reset(held),
-    .write_valid(store), .write_ready(store_ready), .write_end(crossed_end),
+    .write_valid(store), .write_ready(store_ready), .write_end(store_end),
     .write_full(crossed_word.last_bytes == 2'd3), .write_data(store_word),
     .read_valid(word_valid), .read_ready(word_ready), .read_data(word), .level(store_level));
+
+  // A status word that finds the FIFO full is owed, and its frame gets an overflow status word of
+  // its own as soon as a place frees. Frames that arrive while any are owed are owed as well, so
+  // the owed words keep their place ahead of newer frames. The count wraps with the 32-bit
+  // RX_OVERFLOW counter that it feeds, so the counter stays right modulo 2^32.
+  localparam int OWED_BITS = 32;
+
+  logic [OWED_BITS-1:0] owed, owed_step;
+  logic owing, owe, owed_write;
+
+  // Pick the step from registers alone, so that the FIFO's full compare reaches only the enable
+  // of the count. The count goes down only while owing and no status word arrives.
+  assign owed_step = owing && !(crossed_valid && crossed_end) ? '1 : OWED_BITS'(1);
+
+  function automatic rx_word_t owed_status_word();
+    rx_status_t status;
+    rx_word_t status_word;
+    status = '0;
+    status.overflow = 1'b1;
+    status_word = '0;
+    status_word.kind = RX_WORD_STATUS;
+    status_word.data = status;
+    return status_word;
+  endfunction
+
+  localparam rx_word_t OWED_WORD = owed_status_word();
 
   always_comb begin
     stored_status = rx_status_t'(crossed_word.data);
     if (store_overflow) stored_status.overflow = 1'b1;
     store_word = crossed_word;
-    if (crossed_word.kind == RX_WORD_STATUS) begin
+    store_end = crossed_end;
+    owe = 1'b0;
+    owed_write = 1'b0;
+    if (owing) begin
+      owed_write = store_ready;
+      store = owed_write;
+      store_word = OWED_WORD;
+      store_end = 1'b1;
+      owe = crossed_valid && crossed_end;
+    end else if (crossed_end) begin
       store_word.data = stored_status;
       store = crossed_valid && store_ready;
+      owe = crossed_valid && !store_ready;
     end else begin
       store = crossed_valid && store_room && !store_overflow;
     end
@@ -110,10 +146,18 @@ module mac_rx
     if (held) begin
       store_room <= 1'b1;
       store_overflow <= 1'b0;
+      owed <= '0;
+      owing <= 1'b0;
     end else begin
       store_room <= store_level < LEVEL_BITS'(FIFO_DEPTH - 2);
-      if (crossed_valid && crossed_word.kind == RX_WORD_STATUS) store_overflow <= 1'b0;
-      else if (crossed_valid && !store_room) store_overflow <= 1'b1;
+      if (crossed_valid && crossed_end) store_overflow <= 1'b0;
+      else if (crossed_valid && (!store_room || owing)) store_overflow <= 1'b1;
+
+      // Step the count by one up or down through a single adder. After a wrap to zero, owing
+      // stays set and stands for 2^32 owed frames.
+      if (owe != owed_write) owed <= owed + owed_step;
+      if (owe) owing <= 1'b1;
+      else if (owed_write && owed == OWED_BITS'(1)) owing <= 1'b0;
     end
 
   // frame state

@@ -78,21 +78,37 @@ struct RxExpect {
   std::vector<uint64_t> words;
   uint64_t start_time;
   std::string name;
+  bool may_overflow = false;  // may also come as its status word alone, with overflow set or owed
 };
 
 std::deque<PhyCycle> phy_queue;
 std::deque<RxExpect> rx_expected;
 unsigned rx_overflow_expected = 0;
 unsigned rx_alone_expected = 0;
+unsigned rx_owed_expected = 0;
+
+// status word of a frame whose own status word found the receive FIFO full
+const uint64_t OWED_WORD = status_word(0, false, false, false, false, true);
 
 // Queue one burst on the PHY and the words that the core must see for it. room is the number of data
-// words that still find a place in the receive FIFO. The return value is the number of words that the
-// frame leaves in the FIFO.
+// words that still find a place in the receive FIFO, and an owed frame comes as OWED_WORD alone. The
+// return value is the number of words that the frame leaves in the FIFO.
 size_t send_burst(const std::string& name, const Bytes& wire, unsigned preamble, int error_at, uint64_t now,
-                  bool expect_words, int bad_preamble_at = -1, unsigned gap = 12, size_t room = SIZE_MAX) {
+                  bool expect_words, int bad_preamble_at = -1, unsigned gap = 12, size_t room = SIZE_MAX,
+                  bool owed = false) {
   RxExpect expect;
   expect.name = name;
   expect.start_time = now + phy_queue.size() * RX_PERIOD;
+  auto expect_owed = [&]() {
+    expect.words = {OWED_WORD};
+    if (expect_words) {
+      rx_expected.push_back(expect);
+      rx_overflow_expected++;
+      rx_alone_expected++;
+      rx_owed_expected++;
+    }
+    return size_t(0);
+  };
   for (unsigned index = 0; index < preamble; index++) {
     bool bad = int(index) == bad_preamble_at;
     phy_queue.push_back({true, false, uint8_t(bad ? 0x57 : 0x55)});
@@ -101,6 +117,7 @@ size_t send_burst(const std::string& name, const Bytes& wire, unsigned preamble,
     // the MAC ignores the rest of the burst and writes one error status
     for (uint8_t byte : wire) phy_queue.push_back({true, false, byte});
     for (unsigned index = 0; index < gap; index++) phy_queue.push_back({false, false, 0});
+    if (owed) return expect_owed();
     expect.words.push_back(status_word(0, false, true, false, false, false));
     if (expect_words) rx_expected.push_back(expect);
     if (expect_words) rx_alone_expected++;
@@ -115,6 +132,7 @@ size_t send_burst(const std::string& name, const Bytes& wire, unsigned preamble,
     phy_queue.push_back({true, error, wire[index]});
   }
   for (unsigned index = 0; index < gap; index++) phy_queue.push_back({false, false, 0});
+  if (owed) return expect_owed();
 
   // gather the data words that the MAC writes
   std::vector<uint64_t> data;
@@ -148,6 +166,10 @@ size_t send_burst(const std::string& name, const Bytes& wire, unsigned preamble,
 // A data word is stored only while fewer than 510 words are held.
 size_t room_after(size_t held) { return held < 510 ? 510 - held : 0; }
 
+// Words that a stalled FIFO holds when it is full, 512 in the block RAM and two in its output registers.
+// A status word that arrives then is owed, and so is every frame after it until the reader resumes.
+constexpr size_t STALLED_FULL = 514;
+
 Bytes random_frame(unsigned length) {
   Bytes frame(length);
   for (auto& byte : frame) byte = uint8_t(rng());
@@ -159,6 +181,9 @@ std::vector<uint64_t> rx_collected;
 unsigned rx_frames_checked = 0;
 unsigned rx_overflow_frames = 0;
 unsigned rx_alone_frames = 0;
+unsigned rx_owed_frames = 0;
+unsigned rx_may_owed = 0;      // frames that could be owed and were
+unsigned rx_may_whole = 0;     // frames that could be owed and came whole
 
 void rx_take_word(uint64_t word) {
   rx_collected.push_back(word);
@@ -173,6 +198,19 @@ void rx_take_word(uint64_t word) {
   uint64_t status = rx_collected.back();
   uint64_t expect_status = expect.words.back();
   bool same = rx_collected == expect.words;
+
+  // A frame that arrives while the FIFO is filling or owes words may be dropped there. It then comes
+  // as its status word alone, with overflow set or owed, and the expected counts follow it.
+  if (expect.may_overflow && !same && rx_collected.size() == 1 &&
+      (status == OWED_WORD || status == (expect_status | (1ull << 15)))) {
+    same = true;
+    rx_overflow_expected++;
+    if (expect.words.size() > 1) rx_alone_expected++;
+    if (status == OWED_WORD) rx_owed_expected++;
+    if (status == OWED_WORD) rx_may_owed++;
+  } else if (expect.may_overflow && same) {
+    rx_may_whole++;
+  }
   if (!same && failed < 20)
     std::printf("receive: %s got %zu words, status %09llx, expected %zu words, status %09llx\n",
                 expect.name.c_str(), rx_collected.size(), (unsigned long long)status, expect.words.size(),
@@ -180,6 +218,7 @@ void rx_take_word(uint64_t word) {
   check(same, "receive: frame " + expect.name);
   if ((status >> 15) & 1) rx_overflow_frames++;
   if (rx_collected.size() == 1) rx_alone_frames++;
+  if (status == OWED_WORD) rx_owed_frames++;
   rx_frames_checked++;
   rx_collected.clear();
 }
@@ -374,13 +413,47 @@ int main(int argc, char** argv) {
   };
 
   // Stall the reader and send frames whose stored words are counted up from an empty FIFO.
-  auto send_stalled = [&](const std::string& name, const std::vector<unsigned>& lengths) {
+  size_t stalled_held = 0;
+  bool stalled_owing = false;
+  uint64_t hold_deadline = 0;
+
+  auto send_held = [&](const std::string& name, const Bytes& wire, int bad_preamble_at, unsigned gap) {
+    if (stalled_held >= STALLED_FULL) stalled_owing = true;
+    stalled_held += send_burst(name, wire, 7, -1, now, true, bad_preamble_at, gap, room_after(stalled_held),
+                               stalled_owing);
+  };
+
+  auto start_stall = [&]() {
     rx_reader_stalled = true;
-    size_t held = 0;
-    for (size_t index = 0; index < lengths.size(); index++)
-      held += send_burst(name + " " + std::to_string(index) + " (" + std::to_string(lengths[index]) + " bytes)",
-                         good_wire(lengths[index]), 7, -1, now, true, -1, 12, room_after(held));
+    stalled_held = 0;
+    stalled_owing = false;
+  };
+
+  auto resume_after_queue = [&]() {
     rx_resume_at = now + (phy_queue.size() + 50) * RX_PERIOD;
+    hold_deadline = rx_resume_at + 500'000'000;
+  };
+
+  auto send_stalled = [&](const std::string& name, const std::vector<unsigned>& lengths) {
+    start_stall();
+    for (size_t index = 0; index < lengths.size(); index++)
+      send_held(name + " " + std::to_string(index) + " (" + std::to_string(lengths[index]) + " bytes)",
+                good_wire(lengths[index]), -1, 12);
+    resume_after_queue();
+  };
+
+  // One burst of a long hold, cycling through the kinds of frame that the MAC can end.
+  auto hold_burst = [&](const std::string& name, unsigned index) {
+    switch (index % 8) {
+      case 0: send_held(name + " 64 bytes", good_wire(64), -1, 12); break;
+      case 1: send_held(name + " 2 bytes", random_frame(2), -1, 1); break;
+      case 2: send_held(name + " bad preamble", good_wire(70), 2, 1); break;
+      case 3: send_held(name + " 0 bytes", Bytes(), -1, 1); break;
+      case 4: send_held(name + " 61 bytes", good_wire(61), -1, 1); break;
+      case 5: send_held(name + " 1522 bytes", good_wire(1522), -1, 12); break;
+      case 6: send_held(name + " 1 byte", random_frame(1), -1, 1); break;
+      default: send_held(name + " jabber", random_frame(1600), -1, 12); break;
+    }
   };
 
   // queue the PHY cycles from the first edge after the release
@@ -530,6 +603,41 @@ int main(int argc, char** argv) {
             send_stalled("overflow before 15", {1504, 480, 100, 64, 30, 64, 61});
             rx_phase = 5;
           } else if (rx_phase == 5 && rx_expected.empty()) {
+            // Fill to 511 words, so that three status words alone fill the FIFO and 320 frames are owed.
+            std::printf("mac_tb: receive long hold, FIFO full for 320 frames\n");
+            unsigned owed_before = rx_owed_expected;
+            start_stall();
+            send_held("long hold fill 0", good_wire(1504), -1, 12);
+            send_held("long hold fill 1", good_wire(1504), -1, 12);
+            for (unsigned index = 0; index < 323; index++) hold_burst("long hold " + std::to_string(index), index);
+            resume_after_queue();
+            std::printf("mac_tb: %u frames owed in the long hold\n", rx_owed_expected - owed_before);
+            check(rx_owed_expected - owed_before == 320, "receive: the long hold owes 320 frames");
+            rx_phase = 6;
+          } else if (rx_phase == 6 && rx_expected.empty()) {
+            // Owe 100 frames, then send runts and 64-byte frames from shortly before the reader resumes,
+            // so that some arrive while owed words remain and must come after them.
+            std::printf("mac_tb: receive frames while the owed words of a hold drain\n");
+            start_stall();
+            send_held("drain fill 0", good_wire(1504), -1, 12);
+            send_held("drain fill 1", good_wire(1504), -1, 12);
+            for (unsigned index = 0; index < 103; index++) hold_burst("drain hold " + std::to_string(index), index);
+            resume_after_queue();
+            for (unsigned index = 0; index < 60; index++) {
+              send_burst("drain runt " + std::to_string(index), random_frame(2), 1, -1, now, true, -1, 1);
+              rx_expected.back().may_overflow = true;
+            }
+            for (unsigned index = 0; index < 40; index++) {
+              send_burst("drain 64 bytes " + std::to_string(index), good_wire(64), 7, -1, now, true);
+              rx_expected.back().may_overflow = true;
+            }
+            rx_phase = 7;
+          } else if ((rx_phase == 6 || rx_phase == 7) && !rx_expected.empty() && now > hold_deadline) {
+            check(false, "receive: frame '" + rx_expected.front().name + "' not received after the hold");
+            std::printf("receive: %zu frames not received after the hold\n", rx_expected.size());
+            rx_expected.clear();
+            rx_collected.clear();
+          } else if (rx_phase == 7 && rx_expected.empty()) {
             std::printf("mac_tb: receive reset in mid-frame\n");
             send_burst("before reset", with_fcs(random_frame(200)), 7, -1, now, true);
             send_burst("cut by reset", with_fcs(random_frame(800)), 7, -1, now, false);
@@ -537,31 +645,31 @@ int main(int argc, char** argv) {
             rx_reset_until_cycle = rx_reset_from_cycle + 20;
             for (int index = 0; index < 10; index++) phy_queue.push_back({false, false, 0});
             send_burst("after reset", with_fcs(random_frame(300)), 7, -1, now, true);
-            rx_phase = 6;
-          } else if (rx_phase == 6 && rx_expected.empty()) {
+            rx_phase = 8;
+          } else if (rx_phase == 8 && rx_expected.empty()) {
             std::printf("mac_tb: receive side reset from the core\n");
             send_burst("cut by core reset", with_fcs(random_frame(900)), 7, -1, now, false);
             core_reset_from = now + 240 * RX_PERIOD;
             core_reset_until = core_reset_from + 60 * CORE_PERIOD;
             for (int index = 0; index < 200; index++) phy_queue.push_back({false, false, 0});
             send_burst("after core reset", with_fcs(random_frame(120)), 7, -1, now, true);
-            rx_phase = 7;
-          } else if (rx_phase >= 8 && release_case == 0 && !rx_expected.empty() && now > release_deadline) {
+            rx_phase = 9;
+          } else if (rx_phase >= 10 && release_case == 0 && !rx_expected.empty() && now > release_deadline) {
             check(false, "receive: frame '" + rx_expected.front().name + "' not received");
             rx_expected.clear();
-          } else if (rx_phase == 7 && rx_expected.empty()) {
+          } else if (rx_phase == 9 && rx_expected.empty()) {
             start_release_case(1, "with RX_DV low, SFD in the first cycle after it");
-            rx_phase = 8;
-          } else if (rx_phase == 8 && release_case == 0 && rx_expected.empty()) {
-            start_release_case(2, "in a preamble, SFD in the first cycle after it");
-            rx_phase = 9;
-          } else if (rx_phase == 9 && release_case == 0 && rx_expected.empty()) {
-            start_release_case(3, "in a preamble, SFD 5 cycles after it");
             rx_phase = 10;
           } else if (rx_phase == 10 && release_case == 0 && rx_expected.empty()) {
-            start_release_case(4, "after the SFD of a frame");
+            start_release_case(2, "in a preamble, SFD in the first cycle after it");
             rx_phase = 11;
           } else if (rx_phase == 11 && release_case == 0 && rx_expected.empty()) {
+            start_release_case(3, "in a preamble, SFD 5 cycles after it");
+            rx_phase = 12;
+          } else if (rx_phase == 12 && release_case == 0 && rx_expected.empty()) {
+            start_release_case(4, "after the SFD of a frame");
+            rx_phase = 13;
+          } else if (rx_phase == 13 && release_case == 0 && rx_expected.empty()) {
             rx_done = true;
           }
         }
@@ -712,7 +820,7 @@ int main(int argc, char** argv) {
             std::printf("mac_tb: transmit frames after the resets\n");
             for (int index = 0; index < 20; index++) queue_tx_frame({random_frame(pick(1, 200)), chance(0.2), -1});
             tx_phase = 4;
-          } else if (tx_phase == 4 && rx_phase >= 7) {
+          } else if (tx_phase == 4 && rx_phase >= 9) {
             tx_done = true;
           }
         }
@@ -733,6 +841,11 @@ int main(int argc, char** argv) {
   check(rx_alone_frames == rx_alone_expected && rx_alone_expected > 0,
         "receive: every frame without 15 stored words came as a status word alone");
   check(rx_offers_checked > 0, "receive: the show rule was checked");
+  std::printf("mac_tb: receive %u owed overflow words, %u expected; frames near a drain %u owed, %u whole\n",
+              rx_owed_frames, rx_owed_expected, rx_may_owed, rx_may_whole);
+  check(rx_owed_frames == rx_owed_expected && rx_owed_expected >= 420,
+        "receive: every frame owed in a hold came as one overflow status word");
+  check(rx_may_owed > 0 && rx_may_whole > 0, "receive: frames arrived both while words were owed and after");
   check(tx_short_gaps == 0, "transmit: every gap is at least 12 bytes");
   std::printf("mac_tb: transmit cuts by underrun %u, transmit reset %u, core reset %u\n", tx_cuts_by_kind[0],
               tx_cuts_by_kind[1], tx_cuts_by_kind[2]);
