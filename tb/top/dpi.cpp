@@ -110,6 +110,7 @@ struct Run {
   std::array<unsigned, 2> mdio_frames{};
   unsigned read_cuts = 0;
   std::array<unsigned, 8> read_cut_landed{};
+  std::array<long, kPorts> overflow_read{};  // RX_OVERFLOW as read after the last SRAM hold
 };
 
 std::unique_ptr<Run> run;
@@ -1226,8 +1227,8 @@ constexpr int kHeldDrainNs = 40000;
 // CONTROL.sram_reset held for a set time under traffic, long enough for the receive FIFOs to fill.
 // Lookups outstanding at the reset may miss and new ones wait, so a frame that ends within 1 us of the
 // reset may miss, and one that ends from then to shortly after the release may meet a full FIFO and be
-// dropped in RX_OVERFLOW. Once the held frames have drained, RX_OVERFLOW of every port must lie within
-// what the frames that ended during the hold leave for it.
+// dropped in RX_OVERFLOW. Once the held frames have drained, the rise of RX_OVERFLOW since the read
+// after the previous hold must lie within what the frames that ended during this hold leave for it.
 void plan_sram_hold(int hold_ns) {
   auto ended = std::make_shared<std::array<std::array<int, 2>, kPorts>>();
   auto windows = std::make_shared<std::array<size_t, 2>>();
@@ -1263,19 +1264,21 @@ void plan_sram_hold(int hold_ns) {
   delay_ns(2000);
   step(kSramChecking, 0, 1);
 
-  // RX_OVERFLOW of every port against the frames that ended during the hold
+  // rise of RX_OVERFLOW of every port against the frames that ended during the hold
   step(kBenchTime, 1, hold_ns + kHeldDrainNs);
   for (unsigned port = 0; port < kPorts; port++) {
     auto low_part = std::make_shared<int>();
     write(kCounterSelect, int(unsigned(router::CounterKind::rx_overflow) | (port << 8)));
     read_value(kCounterLow, [low_part](int value) { *low_part = value & 0xFFFF; });
     read_value(kCounterHigh, [low_part, ended, port](int value) {
-      long count = long(unsigned(value & 0xFFFF) << 16 | unsigned(*low_part));
+      long total = long(unsigned(value & 0xFFFF) << 16 | unsigned(*low_part));
+      long count = total - run->overflow_read[port];
+      run->overflow_read[port] = total;
       int frames = (*ended)[port][1] - (*ended)[port][0];
       long low = std::max(0, frames - kHeldMost - 1), high = std::max(0, frames - kHeldFewest + 1);
       char text[200];
-      std::snprintf(text, sizeof text, "port %u: RX_OVERFLOW %ld after a hold in which %d frames ended, %ld to %ld "
-                                       "allowed", port, count, frames, low, high);
+      std::snprintf(text, sizeof text, "port %u: RX_OVERFLOW up %ld to %ld after a hold in which %d frames ended, %ld "
+                                       "to %ld allowed", port, count, total, frames, low, high);
       run->tally.note(text);
       run->tally.check(count >= low && count <= high && high > 0, text);
     });
