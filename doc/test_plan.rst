@@ -228,8 +228,8 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - passes (short run in ``make test-top`` on ``f8c44a3``, 1,583 checks, full run by hand with ``+full``, 12,979 checks). Its first short run held the staggered stop for 3 µs, less than the 1.6 µs spread, 1.3 µs and the status reads, and the check that every loss is read before the first clock returns failed. Stops of 1 µs fail the ``PORT_STATUS`` reads at 1.3 µs on both ports and that check. It fails the same three ``bench_check`` plants as ``tb_reset_rx_cut``
    * - ``tb_reset_sram_overflow``
      - ``CONTROL.sram_reset`` held for 30 µs from 1 µs into 64-byte traffic at line rate on every port, the burst ending just before the release, then frames with 300-byte gaps on every port. The full run adds a second burst with a 60 µs hold. The hold is derived below
-     - a frame that ends within 1 µs of the reset may miss, and only a frame that ends from then to 5 µs after the release may be dropped by a full receive FIFO. Such a frame must count in ``RX_OVERFLOW`` alone, so ``RX_OVERFLOW`` equals the frames of the port that left no copy, every frame has exactly one outcome, ``RX_OVERFLOW`` read 40 µs after the release lies between N − 34 and N − 31 for the N frames that ended on the port during the hold, no damaged or second copy leaves, every frame after the release is forwarded, no lifetime probe fault, drain check
-     - fails, a known miss (short run in ``make test-top`` on ``f8c44a3``, full run by hand with ``+full``). In the short run every port drops 10 or 11 frames of the 43 that end in the hold, and ``RX_OVERFLOW`` reads 3 on every port (4,746 checks pass and 16 fail). The full run drops 64 to 66 frames a port over both holds, 54 or 55 of the 87 of the second hold, and ``RX_OVERFLOW`` reads 6 (15,231 pass and 24 fail). The receive FIFO takes a status word only while it is not full, and the status words of the first three overflowed frames fill its last places, so every later frame is lost uncounted. Every other check passes. The full-FIFO outcome fails the ``bench_check`` plants of a dropped frame without ``RX_OVERFLOW`` and of one counted there and forwarded
+     - a frame that ends within 1 µs of the reset may miss, and only a frame that ends from then to 5 µs after the release may be dropped by a full receive FIFO. Such a frame must count in ``RX_OVERFLOW`` alone, so ``RX_OVERFLOW`` equals the frames of the port that left no copy, every frame has exactly one outcome, the rise of ``RX_OVERFLOW`` since the read after the previous hold, read 40 µs after the release, lies between N − 34 and N − 31 for the N frames that ended on the port during the hold, no damaged or second copy leaves, every frame after the release is forwarded, no lifetime probe fault, drain check
+     - passes (short run in ``make test-top`` on ``0303751``, 4,762 checks, full run by hand with ``+full``, 15,167 checks). In the short run every port drops 10 or 11 frames of the 43 that end in the hold, and ``RX_OVERFLOW`` rises by the same number. The full run drops 65 to 67 frames a port over both holds, 55 or 56 of the 87 of the second hold, and ``RX_OVERFLOW`` counts every one. Before the receive MAC owed a status word to each frame that found its FIFO full (Specification, section Receive FIFO words), the FIFO took a status word only while it was not full, so every frame after the first three overflowed ones was lost uncounted. ``RX_OVERFLOW`` then read 3 in the short run (4,746 checks pass and 16 fail, on ``f8c44a3`` and again with the check of ``0303751`` on a copy with the old ``mac_rx``) and 6 in the full run (15,231 pass and 24 fail). With the fix the first full run failed the bound of the second hold on every port (15,159 pass and 8 fail), because the check compared the counter, which still held the 10 or 11 of the first hold, with the frames of the second hold alone. It now takes the rise since the read after the previous hold. The full-FIFO outcome fails the ``bench_check`` plants of a dropped frame without ``RX_OVERFLOW`` and of one counted there and forwarded
    * - ``tb_reset_host``
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``. A receive domain's hold starts in a gap between frames, so that no frame is cut
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
@@ -403,9 +403,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - fill to the depth with the reader stopped, drain in order, random traffic with back-pressure, a reset of one side empties both
      - passes, 11 checks for each form
    * - ``unit-mac``
-     - both MACs with directed and random frames, underruns, overflows, resets of either side in mid-frame, and the receive reset released with the SFD before, at and after the release edge
-     - every received word and status against the frame sent, every transmitted frame and gap at the pins, cut frames end without a valid FCS, no word shown before its frame
-     - passes, 159,529 checks
+     - both MACs with directed and random frames, underruns, overflows, a receive FIFO held full for 320 frames and frames that arrive while its owed words drain, resets of either side in mid-frame, and the receive reset released with the SFD before, at and after the release edge
+     - every received word and status against the frame sent, every transmitted frame and gap at the pins, cut frames end without a valid FCS, no word shown before its frame, every frame dropped by the full FIFO comes as exactly one owed overflow word in its place
+     - passes, 545,137 checks on seed 1
    * - ``unit-ingress``
      - one parser with directed and random frames, back-pressure, an empty free list, a disabled port, a lost port and a FIFO reset in mid-frame, 64-byte frames at full rate, a runt storm and the shortest events
      - every request, abort, counter event and stored row against the bench's model, 19 cycles per 64-byte frame, one cycle per status word without data

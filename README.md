@@ -151,14 +151,12 @@ Each line gives the figure and, where it is known, the cause.
   three cycles per word.
 - Several ports flushing at once hold their flushes back through the host's counter queues, so the
   flush then takes longer than one copy per cycle.
-- `RX_OVERFLOW` misses most frames that a full receive FIFO drops, so `tb_reset_sram_overflow` fails
-  and is listed in `tests/known_misses.txt`. While the SRAM domain is held, lookups wait and frames
-  back up into the receive FIFOs (Specification, the reset table). In the test's 30 us hold under
-  64-byte line rate every port drops 10 or 11 frames and `RX_OVERFLOW` reads 3. The FIFO takes a
-  status word only while it is not full, and its input always takes the word from the crossing FIFO,
-  so once the status words of the first overflowed frames fill its last places, every further frame
-  is lost uncounted (seen with a display added to `mac_rx` in a copy of the tree). The RTL is not
-  changed yet.
+- A frame whose status word finds its receive FIFO full reaches `RX_OVERFLOW` later, through the
+  receive MAC's 32-bit count of owed frames (Specification, section Receive FIFO words). The count
+  wraps modulo 2^32 like the counter, after 68.7 s of an SRAM hold under the shortest bursts, and a
+  reset of the receive FIFO clears it, so those frames are then lost uncounted with the stored ones.
+  The wrap is not simulated, and `unit-mac` shows with an 8-bit count in a copy of the RTL that the
+  words then follow the count modulo its width.
 - An `RX_ABORTED` of a ninth frame of one port cut during the counter clearing after a core reset
   would find its queue full and be lost (Specification, section Event rates). It needs frames at the
   pins of a PHY that is held in reset.
