@@ -405,9 +405,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every bundle word, count and charge against the bench's model, no unknown output after reset
      - passes, 12 tests and the four-state run
    * - ``unit-buffer``
-     - the cell buffer (twelve cases, among them a sweep of all 5,632 rows, SECDED correction and every port offering every cycle) and the refcount manager (fourteen cases, among them releases of one packet in adjacent and in the same cycle, aborts of every length, an empty free list and a drain), and a four-state reset check in Icarus
+     - the cell buffer (twelve cases, among them a sweep of all 5,632 rows, SECDED correction and every port offering every cycle) and the refcount manager (fifteen cases, among them releases of one packet in adjacent and in the same cycle, a cell granted exactly three cycles after the walker pushed it, aborts of every length, an empty free list and a drain), and a four-state reset check in Icarus
      - every row and count against the bench's model, every one of the 2,816 cells back after the drain, no unknown output in 2,844 cycles after reset
-     - passes, 12 and 14 cases and the four-state check
+     - passes, 12 and 15 cases and the four-state check
    * - ``unit-egress``
      - the egress unit with records, hand-worked rewrite cases, eight readers at full rate with and without a tag insert, link drops and pulses, transmit resets, uncorrectable rows and 6,000 random packets
      - every copy against the hand-worked rewrite cases and the bench's model, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row

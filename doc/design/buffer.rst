@@ -498,8 +498,22 @@ With the ready from flip-flops alone, all 14 refcount cases and the four-state r
    * - ALLOC arbiter not masked by the answer
      - refcount
      - the assertion that ``free_pop`` matches the ALLOC grant stops the run
+   * - a cell granted while it arrives from the RAM, a cycle before it is in a read-ahead register
+     - refcount
+     - a grant with no cell pushed three cycles before, then a grant in ``w + 2`` of a stale cell that is still in use, then the walker's link assertion stops the run
 
 With 9849d84 and again with f319851 all 12 cell buffer cases, all 14 refcount cases and the four-state run passed on seed 1, every case with the same counts as at 4728ccf (among them 32,736 requests that met an empty list and ALLOC waits of up to 9 cycles), and all 10 planted faults above were caught. The two ALLOC checks against the push time passed on the RTL of 4728ccf as well. With the bench changed to require a cell pushed four or more cycles before, 2 of the 14 refcount cases failed on grants of cells pushed exactly three cycles before.
+
+The case of a cell granted three cycles after its push came later. With it all 15 refcount cases passed on each of seeds 1 to 4 and ``make unit-buffer`` passed. Seed 1 printed the cycles below, where ``registers`` counts the read-ahead registers in use and ``asking`` the registered requests. With the fault of a grant from the arriving cell planted, the case failed with the grant in ``w + 2`` of cell 565, which was still in use, where cell 567 had been pushed.
+
+::
+
+    cycle  push  fetch  arriving  registers  asking  grant  refused  answer  free_cells
+    w + 0     1      0         0          0       1      -      yes   empty           0
+    w + 1     0      1         0          0       1      -      yes   empty           1
+    w + 2     0      0         1          0       1      -      yes   empty           1
+    w + 3     0      0         0          1       1    yes        -   empty           1
+    w + 4     0      0         0          0       1      -      yes    cell           0
 
 .. list-table:: Cell buffer cases
    :header-rows: 1
@@ -552,6 +566,8 @@ With 9849d84 and again with f319851 all 12 cell buffer cases, all 14 refcount ca
      - a 24-cell abort and 32 one-cell aborts on all eight parser ports exhaust the credit, and an ADMIT with one copy is still granted in the cycle it is offered
    * - old head taken again while the walker returns its tail
      - every cell but four held, a four-cell frame aborted, and a new frame that takes the old head and the next two cells while the walker pushes the rest, with its links read back (protocol cases 6 and 14)
+   * - cell pushed in cycle w granted in cycle w + 3
+     - every cell held, then a one-cell frame aborted while parsers 1 to 3 ask in turn, so that a registered request meets every cycle. The cell must be refused in ``w + 1`` and ``w + 2``, granted in ``w + 3`` and handed out in ``w + 4``, and the bench prints the free list in each of these cycles
    * - aborts of every length and lookup misses in a row
      - aborts of 1 to 24 cells on all eight parser ports and sixteen back-to-back misses (protocol case 12)
    * - abort during allocation by other ports

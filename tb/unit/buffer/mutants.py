@@ -60,6 +60,10 @@ MUTANTS = [
      "    .clock, .reset, .request(alloc_asking & ~alloc_answer), .enable(ready && free_poppable),",
      "    .clock, .reset, .request(alloc_asking), .enable(ready && free_poppable),",
      "refcount_manager"),
+    ("grant_from_arriving", "buffer/refcount_manager.sv",
+     "  assign free_poppable = ahead_count != '0;",
+     "  assign free_poppable = ahead_count != '0 || free_arriving;",
+     "refcount_manager"),
 ]
 
 

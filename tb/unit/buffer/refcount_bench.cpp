@@ -442,6 +442,78 @@ class Bench {
     score.check(dut_->free_cells == kCells, "free_cells %d after the hogs were returned", dut_->free_cells);
   }
 
+  // Return one cell to an empty list and find the cycle of its grant. Parsers 1 to 3 keep
+  // asking, one cycle apart, so that a registered request meets every cycle: a parser asks
+  // again in the third cycle after its answer.
+  void grant_after_push() {
+    std::vector<std::vector<int>> hogs;
+    while (dut_->free_cells > 1) {
+      int cells = std::min(kFrameCellsMax, int(dut_->free_cells) - 1);
+      hogs.push_back(take_chain(cells, Owner::kFrame));
+    }
+    std::vector<int> single = take_chain(1, Owner::kFrame);
+    dut_->eval();
+    score.check(dut_->free_cells == 0, "free_cells %d before the abort", dut_->free_cells);
+
+    // run the requests, and offer the abort once every parser has been refused
+    auto* root = dut_->rootp;
+    constexpr uint32_t kAskers = 0xE;
+    constexpr int kUnknown = -1;
+    uint32_t asking = 0;
+    int abort_at = 8, push_cycle = kUnknown, grant_cycle = kUnknown, cell = kNoCell;
+    bool abort_taken = false;
+    std::printf("  cycle  push  fetch  arriving  registers  asking  grant  refused  answer  free_cells\n");
+    for (int cycle = 0; cycle < 60 && (grant_cycle == kUnknown || cycle <= grant_cycle + 4); cycle++) {
+      clear_inputs();
+      if (cycle < 3) asking |= 2u << cycle;
+      dut_->alloc_valid = grant_cycle == kUnknown ? asking : 0;
+      dut_->alloc_first = 0xFF;
+      if (cycle >= abort_at && !abort_taken) {
+        dut_->abort_valid = 1;
+        set_bits(dut_->abort_head, 0, 12, single.front());
+        set_bits(dut_->abort_cells, 0, 5, 1);
+      }
+      dut_->eval();
+      if (dut_->abort_valid && (dut_->abort_ready & 1)) abort_taken = true;
+
+      if (root->refcount_manager__DOT__free_push && push_cycle == kUnknown) {
+        push_cycle = cycle;
+        score.check(int(root->refcount_manager__DOT__free_push_cell) == single.front(), "walker pushed cell %d, not %d",
+                    root->refcount_manager__DOT__free_push_cell, single.front());
+      }
+      int registered = __builtin_popcount(root->refcount_manager__DOT__alloc_asking &
+                                          ~root->refcount_manager__DOT__alloc_answer & 0xFF);
+      if (root->refcount_manager__DOT__alloc_grant && grant_cycle == kUnknown) grant_cycle = cycle;
+      if (push_cycle != kUnknown && cycle > push_cycle && cycle < push_cycle + 3)
+        score.check(registered == 1 && root->refcount_manager__DOT__alloc_refused != 0,
+                    "no request refused in cycle w + %d", cycle - push_cycle);
+      uint32_t answered = dut_->alloc_ready & 0xFF;
+      if (answered && !dut_->alloc_empty) {
+        cell = dut_->alloc_cell;
+        owner_[cell] = Owner::kFrame;
+      }
+      if (push_cycle != kUnknown && cycle <= push_cycle + 4)
+        std::printf("  w + %d  %4d  %5d  %8d  %9d  %6d  %5s  %7s  %6s  %10d\n", cycle - push_cycle,
+                    root->refcount_manager__DOT__free_push, root->refcount_manager__DOT__free_list__DOT__fetch,
+                    root->refcount_manager__DOT__free_arriving, root->refcount_manager__DOT__ahead_count, registered,
+                    root->refcount_manager__DOT__alloc_grant ? "yes" : "-",
+                    root->refcount_manager__DOT__alloc_refused ? "yes" : "-",
+                    !answered ? "-" : dut_->alloc_empty ? "empty" : "cell", dut_->free_cells);
+      edge();
+    }
+    clear_inputs();
+    score.check(push_cycle != kUnknown, "the walker never pushed the aborted cell");
+    score.check(grant_cycle != kUnknown && grant_cycle == push_cycle + 3,
+                "cell pushed in cycle w granted in cycle w + %d, expected w + 3", grant_cycle - push_cycle);
+    score.check(cell == single.front(), "cell %d handed out, expected %d", cell, single.front());
+
+    // give everything back
+    if (cell != kNoCell) abort_chain({cell});
+    for (const std::vector<int>& hog : hogs) abort_chain(hog);
+    for (int cycle = 0; cycle < 3000 && dut_->free_cells != kCells; cycle++) edge();
+    score.check(dut_->free_cells == kCells, "free_cells %d after the hogs were returned", dut_->free_cells);
+  }
+
   // aborts of every length from 1 to 24 cells and lookup misses in a row
   void abort_lengths() {
     std::vector<std::vector<int>> chains;
@@ -1358,6 +1430,11 @@ int main(int argc, char** argv) {
 
   bench.score.begin("old head taken again while the walker returns its tail");
   bench.reuse_head();
+  bench.drain();
+  bench.score.end();
+
+  bench.score.begin("cell pushed in cycle w granted in cycle w + 3");
+  bench.grant_after_push();
   bench.drain();
   bench.score.end();
 
