@@ -151,11 +151,15 @@ mutant("pipeline_bypass_order", PIPELINE,
          "      elsif WRITE_BYPASS & hw.write.valid & hw.write.kind != ABORT\n"
          "         & hw.write.head = hw.modify.head then\n        base := hw.write.value;")],
        "a cell is not back on the free list")
+# The kept parser can end its frame twice, and the second lookup miss would
+# report the lookup's ABORT first, so that check is made vacuous.
 mutant("pipeline_parser_kept", PIPELINE,
        [("    phase[hw.parser.head] := LOOKUP;\n    clear_parser(next.parser);",
          "    phase[hw.parser.head] := LOOKUP;"),
         without("a frame in reception owns its cells and a stored packet owns its own"),
-        without("a queued, read or released copy refers to a packet that is still held"), NO_DRAIN],
+        without("a queued, read or released copy refers to a packet that is still held"), NO_DRAIN,
+        ("      assert !isundefined(phase[grant_head]) & phase[grant_head] = LOOKUP\n",
+         "      assert true |\n        !isundefined(phase[grant_head]) & phase[grant_head] = LOOKUP\n")],
        "ABORT of a frame not in reception")
 mutant("pipeline_miss_not_popped", PIPELINE,
        [("      set_legs(next.dispatch, outcome);\n    endif;\n    for i : 0..LOOKUP_DEPTH-1 do",
