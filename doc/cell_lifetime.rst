@@ -101,12 +101,29 @@ the link in the cycle of the answer (Cell buffer and refcount manager, section
 Departures from the Cell Lifetime Protocol). The order of ALLOCs and their
 links is the same.
 
-A cell that the walker pushes in cycle *w* can be popped from cycle *w* + 2 on.
-The free list reloads its head register from the EBR, and a read at the edge
-of the push would return unknown data, so the count of poppable cells lags the
-push by one cycle.
+A cell that the walker pushes in cycle *w* can be granted from cycle *w* + 3
+on. The free list is a FIFO in block RAM followed by three read-ahead
+registers, and ALLOC takes only a cell that is in a register. The RAM is read
+in the cycle after the push, because a read at the edge of the write would
+return unknown data, and the read data is loaded into a register at the end of
+the next cycle.
 
-A parser that requests a cell when no cell can be popped drops the frame and
+=========  ===================================================================
+Cycle      Free list
+=========  ===================================================================
+*w*        The walker pushes the cell, which is written at the end of the
+           cycle.
+*w* + 1    The RAM read starts. ``free_cells`` counts the cell from this cycle.
+*w* + 2    The read data arrives and is loaded into a register at the end of
+           the cycle. A request registered in this cycle is refused.
+*w* + 3    The cell is granted to a registered request.
+*w* + 4    The parser receives the cell with ``alloc_ready``.
+=========  ===================================================================
+
+Cells are granted in the order of their pushes. Because ``free_cells`` counts
+a cell from *w* + 1, a request can be refused while it reads 1 or 2.
+
+A parser that requests a cell when no cell can be granted drops the frame and
 raises ABORT for the cells that it already holds. A frame that passes 1,522
 bytes, fails its checks or loses its receive clock is aborted the same way.
 
@@ -281,7 +298,8 @@ A chain ends while the walker is busy                it waits in its reclaim que
                                                      are walked first
 A reclaim queue without room for the pipeline        the requests that end chains there are not granted,
                                                      and the others are
-ALLOC pop and walker push in one cycle               both proceed, the pushed cell is poppable two cycles later
+ALLOC pop and walker push in one cycle               both proceed, the pushed cell can be granted three cycles
+                                                     later
 Walker link read and ALLOC link write of one cell    cannot happen, the cells belong to different owners
 Two parsers request a cell in one cycle              round robin, the other waits a cycle
 No poppable cell                                     the frame is dropped and its cells are aborted
@@ -312,6 +330,27 @@ four tables, the mark FIFOs, the credit stall and both bypasses, and nothing
 else. Its inputs in each
 cycle are the parser action, the lookup result, the grant among waiting
 requesters, one link change and a read-port stall for each reader.
+
+The pipeline model grants a free cell from the third cycle after its push, as
+in section Ingress. It keeps whether the walker pushed a cell in each of the
+last two cycles. Those cells are the last ones on the free list, because the
+walker pushes at most one cell a cycle, and ALLOC is refused while the list
+holds no other. The message model has no cycles, so a pushed cell can be taken
+at any later step, which includes every delay.
+
+The delay is the constant ``GRANT_DELAY`` of the pipeline model. With it set to
+2, the earlier timing of this protocol, or to 1, the model reports no error,
+and only the cover of a frame that meets an empty list holding a cell pushed
+two cycles before is not hit. No check depends on the delay, because the
+walker reads the link of a cell only in the cycle of its push, and a new owner
+writes that link only with a later ALLOC. A grant in *w* + 2 is wrong only in
+the RTL, where the cell is then still on its way from the RAM and the read-ahead
+register at the head holds a stale cell. The model takes the free list as a
+FIFO and cannot show that, so the refcount unit bench covers it with a planted
+grant from the RAM read data (Cell buffer and refcount manager, section
+Verification). ``model/mutants.py`` keeps the setting of 2 as the mutant
+``pipeline_grant_at_two``, which must fail on that cover, so that the model
+cannot fall back to the earlier timing unseen.
 
 ====================  =================================  =================================
 Size                  Message model                      Pipeline model
@@ -352,15 +391,16 @@ are a link that goes down while a packet is being dispatched with a word
 already taken on that port, a word of a packet admitted after the link is
 back behind a word of the same packet that is to be flushed, a flush and a
 reader's drop that happen after the link is back, two releases of one packet
-in one cycle, both bypasses, a full reclaim queue and an ALLOC in the cycle
-of a walker push.
+in one cycle, both bypasses, a full reclaim queue, an ALLOC in the cycle
+of a walker push and an ALLOC refused two cycles after a push.
 
-===================  ========  =========  =====================================
-Model                States    Time       Run
-===================  ========  =========  =====================================
-cell_lifetime        731,726   31 s       ``make model`` at da06132, 15 threads
-refcount_pipeline    990,349   214 s      ``make model`` at 1730572, load about 18
-===================  ========  =========  =====================================
+===================  =========  =========  =====================================
+Model                States     Time       Run
+===================  =========  =========  =====================================
+cell_lifetime        731,726    31 s       ``make model`` at da06132, 15 threads
+refcount_pipeline    1,042,174  291 s      ``make model`` with the grant timing,
+                                           load 22 to 28
+===================  =========  =========  =====================================
 
 The whole target, with the eight verifiers generated and compiled, took
 3 min 6 s at da06132, and ``make -j`` shortens it. At 1730572 it took
@@ -372,9 +412,29 @@ rule above, the same machine gave 725,962 states in 33 s and 478,543 states in
 46 s at b8ce0a5, while other runs shared it. The link rule adds 1 % to the
 message model and 10 % to the pipeline model.
 
+The grant timing of section Ingress adds 5 % to the states of the pipeline
+model. With it the whole target took 10 min 39 s, the message model 59 s of
+that, on a machine shared with place-and-route and simulation runs. Two
+earlier runs at a load of about 30 stopped the pipeline model at its 300 s
+limit. Run back to back outside ``make`` at a load of 25 to 40, the two
+versions of the verifier gave the times below, so the load and not the change
+takes the run past the limit. Whenever the model shares the machine, it is
+close to the limit.
+
+=============================  =========  ==============
+Pipeline model                 States     Time
+=============================  =========  ==============
+grant from *w* + 2 (before)    990,349    327 s, 309 s
+grant from *w* + 3             1,042,174  246 s, 270 s
+=============================  =========  ==============
+
+The verifier generated with ``--pack-state off`` took 245 s in the same
+series, so packing the states costs nothing measurable.
+
 The longest drain in the pipeline model is 17 cycles, one more than before the
 holding registers. With the drain limit set to 16 the run fails, and with 17 it
-passes (at 1730572).
+passes (at 1730572, and again with the grant timing, where 16 failed after 701
+states).
 
 A separate run of the pipeline model at da06132, with assertions added that no
 RELEASE in MOD finds the ADMIT of its own packet in WR or RET, passed with
@@ -407,7 +467,13 @@ check vacuous. A cover is planted by making its case unreachable. At 83cfbdb
 the 32 mutants of the message model (22 faults and 10 covers) were all caught
 in 2 min 18 s, and at da06132 the 36 of the pipeline model (20 faults and 16
 covers) in 18 min 37 s, each run as its own ``model/mutants.py`` call with the
-mutant names.
+mutant names. With the grant timing, all 71 mutants (the 32 of the message
+model and 39 of the pipeline model, 21 faults and 18 covers) were run in one
+call in 79 min 42 s at a load of about 20 to 30, and 70 were caught.
+pipeline_parser_kept reported the lookup's ABORT first, because the kept
+parser can end its frame twice, and it did the same on the model before the
+grant timing. That check is now vacuous in the mutant, which was then caught
+alone with ABORT of a frame not in reception.
 
 The models leave out the following.
 
@@ -422,6 +488,14 @@ The models leave out the following.
   this size only a mutant reaches that check.
 * In the pipeline model, ALLOC arbitration between parsers, and the link reads
   of the egress readers on port A, which are taken as immediate.
+* The read-ahead registers of the free list. The pipeline model takes the free
+  list as one FIFO whose cells can be granted from the third cycle after their
+  push, and the refcount unit bench checks that the RTL grants exactly so.
+* The other timing departures of the RTL (Cell buffer and refcount manager,
+  section Departures from the Cell Lifetime Protocol): the READ stage after
+  GRANT, the registered ALLOC request and answer, and the link write in the
+  cycle after the grant. The pipeline model keeps the GRANT, MOD and WR stages
+  of this protocol and writes the link in the cycle of the grant.
 * The charge rule of a RELEASE that ends a chain. Both models return a copy's
   charge when its RELEASE is raised. The rule changes only which copies are
   dropped, and none of the checks depends on it.

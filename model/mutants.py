@@ -215,6 +215,11 @@ mutant("pipeline_link_write_to_walker", PIPELINE,
          "        home[c] := c;\n"
          "        if hw.walker.busy then link_written := true; link_cell := hw.walker.cell; endif;\n")],
        "link table read and write collide")
+# A grant two cycles after the push breaks no check, so only the cover of the
+# refusal that the RTL makes in that cycle can tell the timing apart.
+mutant("pipeline_grant_at_two", PIPELINE,
+       [("  GRANT_DELAY : 3;", "  GRANT_DELAY : 2;")],
+       'cover "a frame meets an empty free list holding a cell pushed two cycles ago" not hit')
 
 # A cover fails the run when its case is never reached.
 for model in (LIFETIME, PIPELINE):

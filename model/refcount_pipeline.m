@@ -36,6 +36,9 @@ const
   RETIRED_BYPASS : true;
   EARLY_VISIBLE : false;
 
+  -- A cell pushed in cycle w is granted from cycle w + GRANT_DELAY on, 1 to 3.
+  GRANT_DELAY : 3;
+
 type
   cell_t : scalarset(CELL_COUNT);
   port_t : 0..PORT_COUNT-1;
@@ -155,7 +158,7 @@ type
     link : array [cell_t] of cell_t;
     free_list : array [0..CELL_COUNT-1] of cell_t;
     free_size : 0..CELL_COUNT;
-    free_young : boolean;
+    pushed_ago : array [1..2] of boolean;
     reclaim : array [reclaim_kind_t] of chain_queue_t;
     walker : walker_t;
 
@@ -304,6 +307,20 @@ begin
       if hw.free_list[i] = c then
         n := n + 1;
       endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- Count the cells at the tail of the free list that are too young to grant.
+-- The walker pushes at most one cell a cycle, so the ages fit in two flags.
+function recent_pushes() : 0..2;
+var n : 0..2;
+begin
+  n := 0;
+  for k : 1..2 do
+    if k < GRANT_DELAY & hw.pushed_ago[k] then
+      n := n + 1;
     endif;
   end;
   return n;
@@ -839,11 +856,11 @@ begin
 
   -- Ingress
 
-  -- take a free cell that was pushed two or more cycles ago
+  -- take a free cell that was pushed GRANT_DELAY or more cycles ago
   free_pop := false;
   link_written := false;
   if action = GROW then
-    if hw.free_size > (hw.free_young ? 1 : 0) then
+    if hw.free_size > recent_pushes() then
       free_pop := true;
       c := hw.free_list[0];
       assert owner[c] = FREE "ALLOC of a cell that is not free";
@@ -870,6 +887,8 @@ begin
     elsif hw.parser.state = PARSER_RECEIVING then
       cover "a frame meets an empty free list while a cell is in flight"
         hw.free_size > 0;
+      cover "a frame meets an empty free list holding a cell pushed two cycles ago"
+        hw.pushed_ago[2] & hw.free_size > (hw.pushed_ago[1] ? 1 : 0);
       next.parser.state := PARSER_ABORTING;
     endif;
   endif;
@@ -895,7 +914,8 @@ begin
     free_count := free_count + 1;
   endif;
   next.free_size := free_count;
-  next.free_young := free_push;
+  next.pushed_ago[2] := hw.pushed_ago[1];
+  next.pushed_ago[1] := free_push;
 
   -- resolve the oldest lookup
   if handed[LOOKUP_REQUESTER] then
@@ -1000,7 +1020,8 @@ begin
     hw.free_list[hw.free_size] := c;
     hw.free_size := hw.free_size + 1;
   end;
-  hw.free_young := false;
+  hw.pushed_ago[1] := false;
+  hw.pushed_ago[2] := false;
   for k : reclaim_kind_t do
     undefine hw.reclaim[k].entries;
     hw.reclaim[k].size := 0;

@@ -286,7 +286,6 @@ The manager differs from the Cell Lifetime Protocol, sections Ingress, Refcount 
 * The ALLOC link write lands one cycle after the grant, in the cycle of the answer, instead of in the grant cycle. Nothing reads the link of a cell in reception that early.
 * The walker takes chains that were never admitted before released chains, and the charge of the release that frees a chain is returned only after the walker has returned its last cell. Both rules are required by the buffer reserve of the specification. The protocol instead returns chains in the order of their grants from one queue of 16 and leaves the charge to the egress side. Here two queues of 16 each carry the chains, and a released chain also carries its port and charge.
 * An ADMIT with copies is granted without reclaim credit, because it cannot end a chain. This removes a wait of the protocol and adds none.
-* A cell that the walker pushes in cycle ``w`` can be granted from cycle ``w + 3`` on, where the protocol allows ``w + 2``, because the free-list RAM is read in the cycle after the push and the cell reaches a read-ahead register two cycles later. A parser can therefore meet an empty list in one more cycle after a push. The Murphi models keep the protocol's timing. The free list had the same timing when it was a ``sync_fifo`` with its output register.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~

@@ -100,8 +100,9 @@ Met:
 - `make gate-smoke` passes: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized netlist with
   the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on a copy with
   one checksum LUT inverted.
-- `make model` runs both Murphi models without error (731,726 states in 42 s and 990,349 states in
-  116 s) and six wrong variants that must fail (rumur 2025.02.02 from Debian).
+- `make model` runs both Murphi models without error (731,726 states in 59 s and 1,042,174 states in
+  291 s, at a load of 22 to 28) and six wrong variants that must fail (rumur 2025.02.02 from
+  Debian). The pipeline model grants a free cell three cycles after its push, as the RTL does.
 - Latency from the last bit in to the first preamble bit out to an idle port under load on the other
   seven: at most 1,632 ns in `tb_latency_idle_port` at full length, against 2 us and the
   specification's bound of 1,915.2 ns (Specification, section Latency).
@@ -143,9 +144,13 @@ Each line gives the figure and, where it is known, the cause.
   note). In the whole design the SRAM clock passes on every seed.
 - The receive FIFOs of ports 0, 1 and 5 keep their block RAM sites on row 22, about 20 rows from
   their pins (Floorplan). Their receive clocks pass on every seed.
-- A cell that the free-list walker pushes in cycle `w` can be granted from cycle `w + 3`, where Cell
-  lifetime and the Murphi models allow `w + 2` (Cell buffer, the design note). A parser can meet an
-  empty free list one cycle longer after a push.
+- The refcount pipeline model is close to its 300 s limit whenever the machine is shared. Two
+  `make model` runs at a load of about 30 stopped it at the limit, and it took 246 to 291 s at loads
+  of 22 to 40, against 309 to 327 s for the model before the grant timing at the same loads.
+- The refcount pipeline model has the RTL's free-list grant timing, but it keeps the protocol's GRANT,
+  MOD and WR stages, ALLOC answered in its own cycle and the link written in the grant cycle, where
+  the RTL adds a READ stage, registers the ALLOC request and answer, and writes the link a cycle
+  later (Cell lifetime, section Verification).
 - A refcount requester's ready rises two cycles after its grant, so one requester hands over at most
   one request every three cycles. A reader that flushes words of one copy each slows from two to
   three cycles per word.
