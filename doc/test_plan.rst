@@ -477,9 +477,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every bundle word, count and charge against the bench's model, no unknown output after reset
      - passes, 12 tests and the four-state run
    * - ``unit-buffer``
-     - the cell buffer (twelve cases, among them a sweep of all 5,632 rows, SECDED correction and every port offering every cycle) and the refcount manager (fourteen cases, among them releases of one packet in adjacent and in the same cycle, aborts of every length, an empty free list and a drain), and a four-state reset check in Icarus
+     - the cell buffer (twelve cases, among them a sweep of all 5,632 rows, SECDED correction and every port offering every cycle) and the refcount manager (fifteen cases, among them releases of one packet in adjacent and in the same cycle, a cell granted exactly three cycles after the walker pushed it, aborts of every length, an empty free list and a drain), and a four-state reset check in Icarus
      - every row and count against the bench's model, every one of the 2,816 cells back after the drain, no unknown output in 2,844 cycles after reset
-     - passes, 12 and 14 cases and the four-state check
+     - passes, 12 and 15 cases and the four-state check
    * - ``unit-egress``
      - the egress unit with records, the hand-worked rewrite cases with and without the push, the eight combinations of arrival tag, ``tag_out`` and ``push`` from frames of 64 to 71 and 1,522 bytes under four outer TPIDs (0x88A8, 0x9100, 0x8001 and 0x7FFE) with PCP and VID values that set the edge bits of each field, pushed copies of both epochs queued together with their own TPIDs, each epoch written as a commit writes it (the replay with the previous TPID, then the new records), eight readers at full rate with and without a tag insert and with each pushed copy of a 64-byte frame, one reader alone with and without the push, link drops and pulses, transmit resets, a link drop in the middle of pushed copies, uncorrectable rows in plain and pushed copies, and 6,000 random packets with pushes and a new TPID at each commit
      - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row
