@@ -582,7 +582,7 @@ The netlist has no RTL hierarchy. With ``TB_NETLIST`` the testbench reaches the 
 * ``tb_lifetime_case_01`` to ``tb_lifetime_case_16``, whose probes are bound into RTL modules,
 * ``tb_ecc_errors``, which flips bits in the RTL memory arrays of the cell buffer. On the netlist its row search finds no row, and the test fails.
 
-The target also builds a copy of the netlist in which ``tb/top/gate_fault.py`` inverts the ``INIT`` of the LUT4 in front of bit 3 of port 0's rewritten header checksum (``new_checksum`` in ``egress_reader``). ``tb_smoke`` must fail on that copy with a copy that matches no predicted copy, or the target fails. The script stops unless exactly one LUT4 drives the named net, so a renamed net cannot hide the fault.
+The target also builds a copy of the netlist in which ``tb/top/gate_fault.py`` inverts the ``INIT`` of the LUT4 in front of bit 3 of port 0's rewritten header checksum (``new_checksum`` in ``egress_reader``). ``tb_smoke`` must fail on that copy with a copy that matches no predicted copy, or the target fails. The LUT is found through the register that it loads, ``new_checksum [3]``, because yosys names the nets in front of a register anew in every synthesis (the release run of ``127a8dd`` failed ``gate-smoke`` on the older net name). The script stops unless exactly one flip-flop drives the named output and exactly one LUT4 drives its data input, so a renamed register cannot hide the fault.
 
 Verilator builds each netlist with ``-O2``, ``--x-assign 0`` and ``--x-initial unique``, and g++ compiles it with ``-O1``. The build takes about ten times as long as that of the RTL, and the tests run about five times slower. ``runs/gate-smoke/record.rst`` gives the figures.
 

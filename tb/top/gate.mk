@@ -5,8 +5,9 @@ GATE_TESTS := tb_smoke tb_mixed_traffic
 GATE_YOSYS_MODELS := $(shell yosys-config --datdir)/ecp5
 GATE_MODELS := tb/sim/ecp5_models.sv tb/sim/ecp5_gate_models.sv
 
-# The planted fault inverts the LUT in front of bit 3 of port 0's rewritten header checksum.
-GATE_FAULT_NET := \core.readers.ports[0].reader.new_checksum_TRELLIS_FF_Q_DI [3]
+# The planted fault inverts the LUT in front of bit 3 of port 0's rewritten header checksum, found
+# through the register, whose name stays when synthesis renames the nets in front of it.
+GATE_FAULT_FLOP := \core.readers.ports[0].reader.new_checksum [3]
 
 # Yosys's cell models are read as libraries, so that the project's TRELLIS_IO takes the place of
 # theirs. The netlist leaves some unused RAM inputs at x, which --x-assign 0 ties low.
@@ -26,7 +27,7 @@ $(GATE_BUILD)/netlist/router_netlist.v: $(SYNTH_STEP) $(BUILD)/synth/router.json
 
 $(GATE_BUILD)/fault/router_netlist.v: $(GATE_BUILD)/netlist/router_netlist.v tb/top/gate_fault.py
 	mkdir -p $(@D)
-	python3 tb/top/gate_fault.py $< $@ --net '$(GATE_FAULT_NET)'
+	python3 tb/top/gate_fault.py $< $@ --flop-q '$(GATE_FAULT_FLOP)'
 
 # testbench on a netlist, without the lifetime probes
 $(GATE_BUILD)/%/tb_top: $(GATE_BUILD)/%/router_netlist.v $(GATE_MODELS) $(TB_TOP_SOURCES) $(TB_TOP_CPP) \
