@@ -56,10 +56,22 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.0. The figures below come from `make release` on commit `51c8c80` in a clean clone
-(`runs/release-1.0/record.rst`), unless a line names another commit or run. The commits after it
-add the run record and this file only. `.ci/run` passed on `51c8c80` in a clean clone with an empty
-HOME in 588 s.
+Release 1.0 is commit `51c8c80` (`runs/release-1.0/record.rst`). The outer-tag push of VLAN
+translation is in the design from commit `127a8dd` on: the outer part of each interface record
+(`RECORD_OUTER`), the outer TPID per epoch (`OUTER_TPID`), the egress record store of 29 bits, the
+reader's outer word and the host's read-back of the outer part (Specification, sections Interface
+records and Egress and rewrite). `make release` ran on `127a8dd` in a clean clone
+(`runs/release-1.1/record.rst`) and did not pass, so release 1.1 is not made. Its `coverage` and
+`coverage-full` steps failed because `tb_reset_sram_overflow`, a listed known miss on that commit,
+failed; the `RX_OVERFLOW` fault that it found is fixed after it (`798d36a`). Its `gate-smoke` step
+stopped at the planted fault's net name, which the synthesis had changed; the fault is now found
+through its register (`6fe8b1c`), and `make gate-smoke` passes on that commit. Its `pnr-seeds` step passed:
+every clock, hold and crossing bound met on all four seeds with no allow-fail option.
+
+The figures below come from that run on `127a8dd` unless a line names another commit or run. The
+commits after it fix the `RX_OVERFLOW` count in the receive MAC, bring the refcount pipeline model
+to the free-list grant timing of the RTL, and change the gate-level fault's lookup, the documents
+and this file.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -68,12 +80,14 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- Timing is closed on the frozen pinout: `make pnr-seeds`, with no allow-fail option, passes on all
-  four seeds, 1 to 4 (router1 and the static placer). The core clock reaches 92.2 to 99.2 MHz
-  against 90, the SRAM clock 189.7 to 194.2 MHz against 150, the transmit clock 129.5 to 137.8 MHz
-  against 125, the host clock 138.9 to 145.3 MHz against 50 and the eight receive clocks 135.8 to
-  197.8 MHz against 125. Hold passes (worst slack 0.317 ns on nextpnr's SDF) and every clock-domain
-  crossing is within its bound on every seed (`flow/crossings.py`, 274 synchronizer inputs).
+- Timing with the push, from the `pnr-seeds` step of the run on `127a8dd` (router1 and the static
+  placer, no allow-fail option): all four seeds meet every clock, hold and crossing bound. The core
+  clock reaches 92.69, 94.43, 100.02 and 96.73 MHz on seeds 1 to 4 against 90, the SRAM clock 176.3 to 193.2 MHz against
+  150, the transmit clock 138.0 to 143.4 MHz against 125, the host clock 143.2 to 157.3 MHz against
+  50 and the receive clocks 140.3 to 178.9 MHz against 125. Hold passes with a worst slack of
+  0.317 ns on nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274
+  synchronizer inputs). `make release` took 8,632 s. Release 1.0 met on all four
+  seeds, with the core clock at 92.2 to 99.2 MHz.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
@@ -82,24 +96,34 @@ Met:
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host
   port.
-- `make test` passes: all 60 short top-level tests against the bit-exact reference model, with the
-  RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no known miss (each
-  test is in Test plan); every unit test, among them the receive event burst bench and the replay of
-  the event queue model; 123 reference-model cases; the skeleton in Verilator and four-state Icarus;
-  the four-state run of the router image in Icarus; and the checks of the project's checks.
-- `make test-top-full` passes all 60 tests at full length. `tb_line_rate_full` offers 11.905 Mpps on
-  eight ports with no intake drop (120,000 lookups of 120,000 frames), reads the SRAM 6.000 times
-  per packet at 71.43 M reads/s against 105 M/s, dispatches at 7.560 core cycles per packet against
-  7.6, and keeps every port at 704.00 ns between frame starts, line rate, while its queue is not
-  empty.
-- `make test-top-xinit` passes: ten reset tests under random initial values of every register on
-  four seeds (40 runs).
-- `make coverage` passes: the short top-level tests cover 98.43 % of the RTL's lines against 90 %
-  (Test plan, section Coverage), and `make coverage-full` passes at 98.43 % over the full-length
-  tests.
-- `make gate-smoke` passes: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized netlist with
-  the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on a copy with
-  one checksum LUT inverted.
+- `make test` passes on `19a180d`: all 71 short top-level tests against the bit-exact reference
+  model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
+  known miss (each test is in Test plan); every unit test, among them the receive event burst bench
+  and the replay and quick sweep of the event queue model; the reference-model cases, 26 of them for
+  the push; the skeleton in Verilator and four-state Icarus; the four-state run of the router image
+  in Icarus; and the checks of the project's checks. On `127a8dd` it passed with
+  `tb_reset_sram_overflow` as a listed known miss.
+- The push's top-level tests pass short and at full length: the eight combinations of arrival tag,
+  `tag_out` and push at 64 and 1,522 bytes (the 1,530-byte copy among them), the MTU threshold of a
+  pushing interface, 32 pushing legs at minimum size on every port, commits that turn the push on
+  and off and change `OUTER_TPID` with copies queued, a read, one-field change and commit after
+  another interface's push, an uncorrectable row, and a transmit reset and a lost link in mid-copy
+  (Test plan, section Outer-tag push).
+- `make test-top-full` on `127a8dd` passes 70 of 71 tests at full length, and the 71st,
+  `tb_reset_sram_overflow`, was the listed known miss that `798d36a` fixed (it passes at full length
+  after the fix). `tb_line_rate_full`, with every leg pushing, offers 11.905 Mpps on eight ports with
+  no intake drop (120,000 lookups of 120,000 frames), reads the SRAM 6.000 times per packet at
+  71.43 M reads/s against 105 M/s, dispatches at 7.560 core cycles per packet against 7.6, and sends
+  at line rate on every port while its queue is not empty: 1.4881 M copies/s of 64 bytes on ports 0
+  and 1, 1.4205 M/s of 68 bytes on ports 2 to 5 and 1.3587 M/s of 72 bytes on ports 6 and 7.
+- `make test-top-xinit` passes on `127a8dd`: ten reset tests under random initial values of every
+  register on four seeds (40 runs).
+- `make coverage` and `make coverage-full` pass on `19a180d`: the short and the full-length
+  top-level tests each cover 98.15 % of the RTL's lines against 90 % (Test plan, section Coverage).
+  On `127a8dd` both failed, because a failing test gives no coverage.
+- `make gate-smoke` passes on `6fe8b1c`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
+  netlist with the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on
+  a copy with one checksum LUT inverted.
 - `make model` runs both Murphi models without error (731,726 states in 59 s and 1,042,174 states in
   291 s, at a load of 22 to 28) and six wrong variants that must fail (rumur 2025.02.02 from
   Debian). The pipeline model grants a free cell three cycles after its push, as the RTL does.
@@ -108,14 +132,31 @@ Met:
   specification's bound of 1,915.2 ns (Specification, section Latency).
 - The host's receive event queues are 8 entries deep against a derived worst case of 6
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
-- CI plants six faults from `tests/mutations/table.csv`, three of them in main-path units (fan-out,
-  parser, transmit MAC), and the check named for each catches it with its own failure report.
-- Synthesis of the whole design: 54,412 LUTs (LUT4, carry and RAM LUTs counted as LUTs), 43,867
-  flops and 190 of 208 EBRs (`flow/units.py`).
+- CI plants seven faults from `tests/mutations/table.csv`, four of them in main-path units (fan-out,
+  parser, transmit MAC, and the per-epoch outer TPID of the egress), and the check named for each
+  catches it with its own failure report (`make mutants` passes on `127a8dd`).
+- Synthesis of the whole design on `127a8dd`: 54,710 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 44,230 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
+  a tenth of release 1.0: the leg lanes take 10,161 LUTs and 32 EBRs against a limit of 11,181 and
+  35, and the egress queues and rewrite 8,608 LUTs and 25 EBRs against 9,249 and 27
+  (`runs/release-1.1/record.rst`). The `RX_OVERFLOW` fix adds about 690 LUTs to the MACs (55,043 in
+  all, from a synthesis of that branch).
+- `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` is empty: no pin moved.
 
 Open:
-- Nothing that the release requires. The known issues below are limits and gaps of the design and of
-  its benches as they stand.
+- Release 1.1: `make release` has not passed on a commit with the push. The run on `127a8dd` failed
+  `coverage`, `coverage-full` and `gate-smoke` for the causes above, each fixed after it. The release
+  must be run again from a clean checkout of main.
+- The two worst core paths of release 1.0 are not cut on main, and they are still the worst core
+  paths with the push: a parser's `allocated` into its `state` (10.34 to 10.79 ns on seeds 1, 2
+  and 4 of the run on `127a8dd`, and on seed 3 the lookup pair into the result register at 10.00 ns, longest hop on `abort_cells` or `alloc_first` to mid-die and back)
+  and the lookup context into the result register. A change that keeps the parser's cell count in
+  registers of its own, forms its ready from a spare word register, and loads the lookup result in
+  every free cycle is in progress on a branch and was not merged. On the RTL before the push its
+  whole design gave the core clock 87.2 to 93.2 MHz in a first form and 95.1 to 100.1 MHz on all
+  four seeds in a second, against 92.2 to 99.2 MHz for release 1.0. It was not timed with the push.
+- The parser's ready into the receive FIFO's read side is formed from its take on main. The change
+  above registers it. Its figure in the whole design was not taken apart from the path table.
 
 ## Known issues
 
