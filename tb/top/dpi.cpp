@@ -311,6 +311,16 @@ void reinstall_tables() {
     write(kPortControl + int(port), run->model.port_control(port));
 }
 
+// Read a counter's 32-bit snapshot, low half first, and hand its value to ACTION
+void read_counter(router::CounterKind kind, unsigned index, std::function<void(long)> action) {
+  auto low_part = std::make_shared<int>();
+  write(kCounterSelect, int(unsigned(kind) | (index << 8)));
+  read_value(kCounterLow, [low_part](int value) { *low_part = value & 0xFFFF; });
+  read_value(kCounterHigh, [low_part, action](int value) {
+    action(long((unsigned(value & 0xFFFF) << 16) | unsigned(*low_part)));
+  });
+}
+
 void expect_counter(router::CounterKind kind, unsigned index, uint32_t value, const std::string& what) {
   write(kCounterSelect, int(unsigned(kind) | (index << 8)));
   expect(kCounterLow, 0xFFFF, int(value & 0xFFFF), what);
@@ -1351,11 +1361,7 @@ void plan_sram_hold(int hold_ns) {
   // rise of RX_OVERFLOW of every port against the frames that ended during the hold
   step(kBenchTime, 1, hold_ns + kHeldDrainNs);
   for (unsigned port = 0; port < kPorts; port++) {
-    auto low_part = std::make_shared<int>();
-    write(kCounterSelect, int(unsigned(router::CounterKind::rx_overflow) | (port << 8)));
-    read_value(kCounterLow, [low_part](int value) { *low_part = value & 0xFFFF; });
-    read_value(kCounterHigh, [low_part, ended, port](int value) {
-      long total = long(unsigned(value & 0xFFFF) << 16 | unsigned(*low_part));
+    read_counter(router::CounterKind::rx_overflow, port, [ended, port](long total) {
       long count = total - run->overflow_read[port];
       run->overflow_read[port] = total;
       int frames = (*ended)[port][1] - (*ended)[port][0];
@@ -1458,11 +1464,7 @@ void plan_action(const HostAction& action) {
     router::CounterKind kind = router::CounterKind(action.entry);
     unsigned index = unsigned(values.at(0));
     long low = values.at(1), high = value(2, low);
-    auto value_low = std::make_shared<int>();
-    write(kCounterSelect, int(unsigned(kind) | (index << 8)));
-    read_value(kCounterLow, [value_low](int low_part) { *value_low = low_part & 0xFFFF; });
-    read_value(kCounterHigh, [kind, index, low, high, value_low](int high_part) {
-      long total = long((unsigned(high_part & 0xFFFF) << 16) | unsigned(*value_low));
+    read_counter(kind, index, [kind, index, low, high](long total) {
       std::string label = router::counter_name(kind) + "[" + std::to_string(index) + "] in traffic reads " +
                           std::to_string(total) + ", expected " + std::to_string(low) +
                           (high != low ? " to " + std::to_string(high) : "");
