@@ -157,6 +157,13 @@ into the result register, and the context is popped:
 #. RPF failure, if ``rpf_check`` is set and the arrival port or VLAN differs,
 #. hit.
 
+The result register is loaded in every cycle in which it is empty and a context is at the head,
+and word 5 sets ``result_valid``, so the last load is the one that word 5 or a flush pop would
+have made. The outputs are read only while ``result_valid`` is high, and they hold from that load
+until the handshake. The load enable of its 462 flip-flops therefore comes from two registers, and
+the word-5 decision reaches only ``result_valid``. In simulation a copy loaded at word 5 alone is
+compared with the result register in every cycle in which ``result_valid`` is high.
+
 Word 5 is taken only while the result register is empty, which keeps ``hit_ready`` and
 ``abort_ready`` off the FIFO read logic. The core reads six words in six cycles, so it sustains one
 lookup per 6 core cycles against the 7.56 that the aggregate packet rate needs. The SRAM half needs
@@ -352,6 +359,7 @@ lost grant never found                                          11,522 failed ch
 head select not moved by a pop                                  wrong aborts, lookups left, time-out,
                                                                 5 failed checks
 lost grant checked against the live request line                13,516 failed checks
+result register loaded while full (``head_valid`` alone)        assertion stops the run, no closing line
 ==============================================================  ==========================================
 
 Not covered by a test: a single response word lost to a sequence mismatch (the whole-lookup
@@ -510,3 +518,30 @@ a parser's ``handed_over`` (``slot_state``)     9.56            10.18
 
 The load of the result register (about 470 flip-flops behind the word-5 decision) is now the
 unit's own worst path, and the next one to cut if the core clock needs it.
+
+Result register load
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 needed that cut. On seed 3 its worst core path was ``context_fetched`` into
+``result.hit_context`` (10.17 ns, 8 logic levels), and the longest hop, 4.26 ns, ran on
+``context_pop`` from the context registers near the top of the die to the result register,
+which is placed towards dispatch (run record "Release 1.0 of the whole design"). The result
+register is now loaded in every cycle in which it is empty and a context waits (section Lookup
+pipeline), so the path into it is one LUT and the hop. In the whole design the worst path into
+``hit_context`` fell from 9.99 and 10.29 ns on seeds 1 and 3 to 6.43 to 7.01 ns on seeds 1 to 4
+(run record "Core clock paths after release 1.0").
+
+``make ooc-lookup`` before and after the change (MHz):
+
+=======  ===================  ===================  ===================  ===================
+RTL      Seed 1               Seed 2               Seed 3               Seed 4
+         core / SRAM          core / SRAM          core / SRAM          core / SRAM
+=======  ===================  ===================  ===================  ===================
+before   140.92 / 192.34      137.42 / 206.19      135.46 / 210.17      131.32 / 209.42
+after    143.00 / 194.82      142.73 / 198.57      129.50 / 200.16      137.06 / 203.79
+=======  ===================  ===================  ===================  ===================
+
+The core clock's worst path out of context is in the issue stage on every seed after the change
+(``slot_context`` into the displacement table on seeds 1, 2 and 4, the request FIFO's hold into
+the staging registers on seed 3). The SRAM half did not change, but it was placed anew, and seed 2
+now misses the 200 MHz goal as seed 1 did before, so the target still fails its own rule.

@@ -134,13 +134,43 @@ module lookup_result
     else if (result_free) result_valid <= complete || flush_pop;
     else if (hit_valid ? hit_ready : abort_ready) result_valid <= 1'b0;
 
+  // Load the result in every cycle in which it is empty and a context waits, so that the enable
+  // of its 462 flip-flops comes from two registers and not from the word-5 decision, which is
+  // made beside the context registers across the die. The outputs are read only while
+  // result_valid is high, and they hold from the load that set it.
+  logic result_load;
+
+  assign result_load = result_free && head_valid;
+
   always_ff @(posedge clock)
-    if (result_free && (complete || flush_pop)) begin
+    if (result_load) begin
       result_outcome <= flush_pop ? OUTCOME_MISS : outcome;
       hit_context <= head_context;
       hit_control <= control;
       hit_legs <= {word.data, leg_words[2], leg_words[1], leg_words[0]};
     end
+
+`ifndef SYNTHESIS
+  // check the result against a copy loaded at word 5 only
+  logic [1:0] loaded_outcome;
+  packet_context_t loaded_context;
+  entry_control_t loaded_control;
+  leg_t [LEGS-1:0] loaded_legs;
+
+  always_ff @(posedge clock)
+    if (result_free && (complete || flush_pop)) begin
+      loaded_outcome <= flush_pop ? OUTCOME_MISS : outcome;
+      loaded_context <= head_context;
+      loaded_control <= control;
+      loaded_legs <= {word.data, leg_words[2], leg_words[1], leg_words[0]};
+    end
+
+  always @(posedge clock)
+    if (!reset && result_valid)
+      assert (result_outcome == loaded_outcome && hit_context == loaded_context && hit_control == loaded_control
+              && hit_legs == loaded_legs)
+      else $error("lookup_result: result differs from the one loaded at word 5");
+`endif
 
   assign hit_valid = result_valid && result_outcome == OUTCOME_HIT;
   assign abort_valid = result_valid && result_outcome != OUTCOME_HIT;
