@@ -393,12 +393,12 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every received word and status against the frame sent, every transmitted frame and gap at the pins, cut frames end without a valid FCS, no word shown before its frame
      - passes, 159,529 checks
    * - ``unit-ingress``
-     - one parser with directed and random frames, back-pressure, an empty free list, a disabled port, a lost port and a FIFO reset in mid-frame, 64-byte frames at full rate, a runt storm and the shortest events
-     - every request, abort, counter event and stored row against the bench's model, 19 cycles per 64-byte frame, one cycle per status word without data
-     - passes, 97,354 checks
+     - one parser with directed and random frames, back-pressure, an empty free list in mid-frame and at a frame's first cell, a disabled port, a lost port and a FIFO reset in mid-frame, 64-byte frames at full rate, a runt storm and the shortest events
+     - every request, abort, counter event and stored row against the bench's model, 19 cycles per 64-byte frame, one cycle per status word without data, ``word_ready`` from a register
+     - passes, 95,158 checks
    * - ``unit-lookup``
      - the lookup unit and a cycle-accurate SRAM model: table writes and reads, colliding keys, entry read-back with SECDED errors, 4,000 random lookups with back-pressure, every port requesting at once, commits under traffic, SRAM and core resets in mid-traffic
-     - every outcome against the bench's model, 6.000 core cycles per lookup, round-robin grants, a lookup in the first cycle after an SRAM reset, responses with the wrong sequence discarded, at most 8 lookups outstanding
+     - every outcome against the bench's model, 6.000 core cycles per lookup, round-robin grants, a lookup in the first cycle after an SRAM reset, responses with the wrong sequence discarded, at most 8 lookups outstanding, the result register equal in every full cycle to a copy loaded at word 5 (RTL assertion)
      - passes, 27,362 checks
    * - ``unit-fanout``
      - the lanes, compaction and admission with twelve tests (among them 32 legs to one port, five survivors, counter collisions, a flush during dispatch, record epochs, admission back-pressure, a reset in mid-traffic and uneven charges), and a four-state run in Icarus

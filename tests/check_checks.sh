@@ -158,6 +158,39 @@ if ! python3 flow/units.py "$scratch/units_good.json" --check-rx-fifo > "$scratc
 fi
 expect_failure units_rx_fifo python3 flow/units.py "$scratch/units_bad.json" --check-rx-fifo
 
+# parser outputs: word_ready from a LUT, and the alloc_first compare shared with the frame end
+python3 - "$scratch" <<'PY'
+import json, sys
+def netlist(path, ready_type="TRELLIS_FF", shared=False):
+    cells, names = {}, {}
+    def flop(name, bit, kind="TRELLIS_FF"):
+        cells[name] = {"type": kind, "port_directions": {"A": "input", "Q": "output"},
+                       "connections": {"A": [1], "Q": [bit]}}
+    flop("word_ready_reg", 10, ready_type)
+    names["word_ready"] = {"bits": [10]}
+    for index in range(5):
+        flop(f"allocated_reg_{index}", 11 + index)
+    names["abort_cells"] = {"bits": list(range(11, 16))}
+    flop("allocated_none_reg", 16)
+    names["allocated_none"] = {"bits": [16]}
+    cells["alloc_first_lut"] = {"type": "LUT4", "port_directions": {"A": "input", "B": "input", "Z": "output"},
+                                "connections": {"A": [11], "B": [12], "Z": [20]}}
+    names["alloc_first"] = {"bits": [20]}
+    if shared:
+        cells["finish_lut"] = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+                               "connections": {"A": [20], "Z": [21]}}
+    json.dump({"modules": {"ingress_parser": {"cells": cells, "netnames": names}}}, open(path, "w"))
+netlist(f"{sys.argv[1]}/parser_good.json")
+netlist(f"{sys.argv[1]}/parser_ready_lut.json", ready_type="LUT4")
+netlist(f"{sys.argv[1]}/parser_shared.json", shared=True)
+PY
+if ! python3 tb/unit/ingress/check_registered.py "$scratch/parser_good.json" > "$scratch/parser_good.log"; then
+  echo "check_checks: FAIL check_registered rejects registered parser outputs"
+  failed=$((failed + 1))
+fi
+expect_failure parser_ready_lut python3 tb/unit/ingress/check_registered.py "$scratch/parser_ready_lut.json"
+expect_failure parser_compare_shared python3 tb/unit/ingress/check_registered.py "$scratch/parser_shared.json"
+
 # planted faults: a fault that stops the check's own tool, and a check that is not a make target
 python3 - "$scratch" <<'PY'
 import csv, sys

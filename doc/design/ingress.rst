@@ -13,7 +13,7 @@ Port                               Direction  Meaning
 ``port_enable``                    in         ``PORT_CONTROL.enable``, sampled at the first word of each frame
 ``pvid``                           in         ``PORT_CONTROL.pvid``, sampled at the status word
 ``port_lost``                      in         the receive clock is lost (parser copy of the clock monitor's flag)
-``word_valid``, ``word_ready``     in, out    receive FIFO handshake
+``word_valid``, ``word_ready``     in, out    receive FIFO handshake, ``word_ready`` from a register
 ``word``                           in         ``rx_word_t``
 ``word_held``                      in         the receive FIFO is held in reset (``held`` of ``mac_rx``)
 ``row_valid``, ``row_ready``       out, in    quarter write handshake to the cell buffer
@@ -40,7 +40,7 @@ Every handshake transfers when valid and ready are high at the same edge. Valid 
 Operation
 ---------
 
-Words are first registered. A data word ``w`` (numbered from 0 within its frame) belongs to row ``w / 8`` and to quarter ``(w mod 8) / 2`` of that row. An even word waits in the half register, and the odd word after it moves both into the outgoing quarter register, which drives ``row_data``, the even word in bits 31:0. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. After the status word of a frame that is forwarded, the parser hands over every quarter of the last row that the frame did not complete, with whatever the half and input registers hold, so that all four quarters of every row are written for the frame. Their words past the end of the frame are not the frame's. No reader takes them, because every read stops at the frame length.
+Words are first registered. The input register takes a word in every cycle in which it is empty or its word is taken. ``word_ready`` is the empty flag of a spare register behind it, so the FIFO's read side waits on no logic of the parser. A word that the FIFO hands over in a cycle in which the input register keeps its word waits in the spare register, and the input register takes it before any word from the FIFO. Every word therefore reaches the input register in the same cycle as it would with a ready formed from the take, and a word can leave the FIFO up to one word ahead of that. A data word ``w`` (numbered from 0 within its frame) belongs to row ``w / 8`` and to quarter ``(w mod 8) / 2`` of that row. An even word waits in the half register, and the odd word after it moves both into the outgoing quarter register, which drives ``row_data``, the even word in bits 31:0. Row ``r`` of a frame is half ``r mod 2`` of cell ``r / 2`` of its chain. After the status word of a frame that is forwarded, the parser hands over every quarter of the last row that the frame did not complete, with whatever the half and input registers hold, so that all four quarters of every row are written for the frame. Their words past the end of the frame are not the frame's. No reader takes them, because every read stops at the frame length.
 
 The receive MAC shows a frame's words only once 15 data words (60 bytes) are stored, and withdraws the words of a runt (Specification, section Receive MAC), so the first cell is requested when word 0 is taken. Quarter 0 waits in the outgoing register until that cell arrives. Every later cell is requested when the first word of that cell is taken (words 16, 32 and so on). A request for a new cell waits while the outgoing quarter still needs the current cell, so only the latest cell is ever pending for a quarter. A frame with data words and fewer than 15 of them, which the MAC never shows, is counted as ``RX_RUNT`` and its cells are aborted. A frame never asks for a 25th cell, and words beyond 384 are dropped and the frame is counted as ``RX_TOO_LONG``. The MAC cuts every frame before that point.
 
@@ -100,7 +100,7 @@ the status word, within three cycles of a checksum input   until the checksum re
 a request or abort not yet taken                           the next frame waits
 =========================================================  =================================================
 
-The stall conditions use registers only, so ``word_ready`` does not depend on any ready input. The outgoing quarter register is full until the edge of the quarter's handshake, so the odd word of the next quarter is taken in the cycle after the handshake at the earliest and ``row_data`` keeps the old quarter through that cycle.
+The stall conditions use registers only, so the load of the input register does not depend on any ready input. The outgoing quarter register is full until the edge of the quarter's handshake, so the odd word of the next quarter is taken in the cycle after the handshake at the earliest and ``row_data`` keeps the old quarter through that cycle.
 
 Hazards
 -------
@@ -138,25 +138,25 @@ The bench also plays the free list, the cell buffer, the lookup unit and the abo
 Check               Rule
 ==================  ==============================================================================================
 events, requests    every counter event in order with its amount, and every request context
-input paths         with every input flipped after the edge, the counter event outputs and ``row_valid``, ``request_valid`` and ``abort_valid`` do not change
+input paths         with every input flipped after the edge, the counter event outputs, ``row_valid``, ``request_valid``, ``abort_valid`` and ``word_ready`` do not change
 quarter order       each new offer is the next quarter of its frame in word order, for a cell already given
 offer held          an offer keeps its cell, half, quarter and data until its handshake, and ``row_data`` is unchanged in the cycle after it
 stored rows         every forwarded frame matches its rows byte for byte, and every quarter of every row that it occupies was written exactly once for it after its cells were taken
 tail                a forwarded frame has handed over its last row before the next frame takes a cell
 abort               an abort is taken only while the cell buffer holds no quarter of the port
 chains              every quarter goes to an owned cell of its chain, every cell is linked after the last, a frame takes at most 24 cells and is either forwarded or has its cells aborted, and every cell is back in the pool at the end
-cell requests       a cell is requested two cycles or more after its first word leaves the FIFO, the first cell by the cycle after word 1 (or the status word) leaves it, and cell ``k`` ≥ 1 by the cycle after word ``16k + 2`` leaves it
-rate                at full rate, words 1 to 15 and the status word of every 64-byte frame leave the FIFO in consecutive cycles
+cell requests       a cell is requested two cycles or more after its first word reaches the input register, the first cell by the cycle after word 1 (or the status word) reaches it, and cell ``k`` ≥ 1 by the cycle after word ``16k + 2`` reaches it
+rate                at full rate, words 1 to 15 and the status word of every 64-byte frame reach the input register in consecutive cycles
 ==================  ==============================================================================================
 
-The bounds on cell requests follow from the input register. The parser registers a word before it takes it, so word 0 has been taken by the edge at which word 1 leaves the FIFO, and the first cell must be requested by then. A later cell may wait for the quarter before it, but odd word ``16k + 1`` is taken only after that quarter has been handed over, so the request cannot wait past the handshake of word ``16k + 2``. Word 0 of a frame can wait in the input register while the frame before it finishes, so the rate check starts at word 1.
+The bounds on cell requests follow from the input register. The parser registers a word before it takes it, so word 0 has been taken by the edge at which word 1 reaches the input register, and the first cell must be requested by then. A later cell may wait for the quarter before it, but odd word ``16k + 1`` is taken only after that quarter has been handed over, so the request cannot wait past the load of word ``16k + 2``. Word 0 of a frame can wait in the input register while the frame before it finishes, so the rate check starts at word 1. The bench sees the load of the input register at its ports: a word taken from the FIFO is loaded at that edge if ``word_ready`` stays high after it, and otherwise at the edge after which ``word_ready`` rises again.
 
 ========================  ==================================================================================
 Phase                     Frames
 ========================  ==================================================================================
 directed                  untagged, tagged, VID 0, IHL 4 and 15, IHL 15 behind a tag without payload (good and with a bad checksum), version 6, total length one above, exact and below the header, bad checksum, unicast group, group MAC mismatch, TTL 0, 1 and 2, IPv6, two tags, 1,522 bytes (24 cells), cut at 1,523, every length from 65 to 96 bytes, runts of 2, 59 and 63 bytes, overflow at words 14, 15 and 20, bad FCS, RX_ER, and 1, 2, 3, 5, 7, 8, 9, 10 and 14 data words before a status word (one of them with the runt flag and one with a bad FCS)
 random                    400 frames with one error drawn from the list above, 40 % tagged, IHL 5 to 15, trailing bytes, MAC errors, 3 % overflow at a random word and 3 % with 1 to 14 data words
-empty free list           twelve 600-byte frames against nine free cells
+empty free list           twelve 600-byte frames against nine free cells, then four 64-byte frames with every free cell hidden, each refused its first cell
 port disabled             ten frames, no cell, event or request
 lost port, FIFO reset     a 1,000-byte and a 700-byte frame cut in the middle
 full rate                 200 frames of 64 bytes and 100 runts of 2 bytes with every sink ready, against line rate
@@ -176,9 +176,22 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 6     1,234   463        250      12       22,087    22, all aborted       86,900  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 
+With the spare register the FIFO hands words over at other cycles, and the bench's random sources then draw another mix, so the counts change. The bench also gained four frames that meet the empty free list at their first cell. Every seed from 1 to 6 passes, and the full rate phase gives the same figures as before.
+
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+1     1,238   465        253      16       24,298    21, all aborted       95,158  0
+2     1,238   473        241      16       23,422    20, all aborted       91,988  0
+3     1,238   482        233      16       22,586    23, all aborted       88,855  0
+4     1,238   478        239      16       24,270    20, all aborted       95,070  0
+5     1,238   488        228      16       23,901    25, all aborted       93,652  0
+6     1,238   466        248      16       22,885    20, all aborted       89,768  0
+====  ======  =========  =======  =======  ========  ====================  ======  ======
+
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
 
-Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught. The last seven were planted in ``21907f0``.
+Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught. The seven after ``abort taken before the buffer granted the last quarter`` were planted in ``21907f0``, and the last six in the RTL with the spare register and ``allocated_none``.
 
 ==========================================================  ==========================================================================
 Fault                                                       Result
@@ -203,12 +216,18 @@ counter event outputs taken before the event register       1 failed, the event 
 length comparison made with ``>=``                           the RTL assertion ``length compared before total_bound was written`` stopped the run
 loaded length comparison left out of the decision            249 failed, 35 of them requests, then the run stopped at the cycle limit
 TPID compared with its bytes swapped                         2,692 failed in events, requests, aborts and stored rows
+``allocated_none`` set again only at the end of a frame     the RTL assertion ``empty-chain flag differs from allocated`` stopped the run
+``allocated_none`` cleared at an ``alloc_empty`` answer     the same assertion stopped the run once the bench refused a first cell, and was missed before
+spare register kept through ``word_held``                   the RTL assertion ``spare word waits behind an empty input register`` stopped the run
+input register loaded from the FIFO ahead of the spare      19,895 failed, 12,953 of them in quarter order
+every word passed through the spare register                the RTL assertion ``spare word waits behind an empty input register`` stopped the run
+the parser of release 1.0, ``word_ready`` from the take     1 failed, ``word_ready`` moved with an input in 63,659 cycles
 ==========================================================  ==========================================================================
 
 Resources and timing
 --------------------
 
-``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser, for seeds 1 and 2 side by side with one core each (``INGRESS_OOC_SEEDS``). The runs of the first table used one seed.
+``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser, for seeds 1 and 2 side by side with one core each (``INGRESS_OOC_SEEDS``). The runs of the first table used one seed. Before placing, it runs ``tb/unit/ingress/check_registered.py`` on the netlist. The check fails unless ``word_ready``, ``abort_cells`` and ``allocated_none`` are driven by flip-flops of their own and every LUT behind ``alloc_first`` feeds nothing else in the parser. Given ``--top router_top`` and a ``--prefix`` per port, it checks the whole design's netlist in the same way. It does not see logic that a far register shares through its enable or reset, which is how the first form of this change failed (run record "Core clock paths after release 1.0").
 
 ===========  =====  ===========  =====  =====  ========
 RTL          LUT4   Carry cells  FF     EBR    Fmax
@@ -236,5 +255,18 @@ Before the change, the worst path of seed 1 runs from ``words`` through the IPv4
 In the whole design, seed 1 of ``d644a09`` no longer shows any of those parser paths among its 40 worst core endpoints, although ``core_clk`` reaches only 73.1 MHz there, limited by the host register read (13.91 ns). Its worst parser path is instead the abort round trip, from ``allocated`` through the abort condition to the refcount manager and back through ``abort_ready`` into ``handed_over`` (13.85 ns, 12.15 ns of routing, 6 levels). Seed 2 reaches 77.3 MHz, and the same round trip gives its worst parser endpoints (12.53 ns into ``abort_ready``, 12.30 ns into ``handed_over``). Offering the abort from a register takes the parser's condition out of that path. Out of context, the worst path of both seeds then runs from ``allocated`` through the end of the frame into ``state`` (5.50 and 5.53 ns). In the whole design, seed 1 of ``21907f0`` reaches 86.4 MHz, still short of 90 MHz, and its worst path is the host register read (11.80 ns). Its worst parser endpoint is 10.63 ns, from ``cells_wanted`` through ``request_valid`` into the port choice of the lookup unit, and every parser path meets 11.11 ns. Seed 2 reaches 73.8 MHz, limited by the same host read (13.78 ns), and its worst parser endpoint is 10.73 ns, from ``allocated`` into ``state``.
 
 Two later changes take the receive side out of the parser's input register. The word kind is decoded as the word is loaded, so that the take and the FIFO read behind ``word_ready`` start from two flip-flops of their own rather than from a compare on ``in_word``. ``port_lost`` is a registered copy of the clock monitor's flag that only the parser uses, and the link flag, the host status and the receive reset each have their own copy, so the flag no longer crosses the die into the receive FIFO's read side and the parser in the same cycle. The monitor times out one cycle early to pay for the register, so every consumer still sees a loss 90 cycles after the last toggle. The receive MAC work ran ``make ooc-mac`` after these changes, on seeds 1 and 2 with the RTL of ``2c6ad24``, and ``mac_rx`` reached 166.22 and 161.16 MHz on ``core_clk`` (168.46 and 169.23 MHz on ``4728ccf``, before them). That target places ``mac_rx`` and ``mac_tx`` alone, so the parser itself has no out-of-context figure after these changes, and no run of ``make ooc-ingress`` on them is recorded. In the eighth whole-design run (run record "Eighth place and route of the whole design", RTL ``fee0456``), the core clock reached 95.4 to 100.1 MHz on seeds 1 to 4, the worst parser endpoints were 10.42 ns (seed 2) and 10.12 ns (seed 4) from ``allocated`` into ``state``, and the monitor's flag was no longer among the twelve worst endpoints of any seed.
+
+In release 1.0 (run record "Release 1.0 of the whole design") the worst core path on seeds 1, 2 and 4 ran from ``allocated`` of port 5's parser into its ``state`` (10.08 to 10.84 ns, 8 logic levels), with its longest hop to the middle of the die and back. The compare ``allocated == 0`` drove both ``alloc_first`` and the parser's own end of frame. The refcount manager registers ``alloc_first`` as it arrives, so nextpnr packed the compare's last LUT into the slice of that register, in the middle of the die, and the parser's path to ``state`` went there and back. The parser now decides on a flag of its own, ``allocated_none``, which is set when a chain ends and cleared when a cell is given, so the compare behind ``alloc_first`` feeds the refcount manager alone and no parser path passes through it. The RTL asserts in every cycle that the flag equals ``allocated == 0``.
+
+The same runs showed ``word_ready`` as a combinational path from the receive MAC through the parser back into the receive FIFO's read side: from the FIFO hold (``word_held``) of port 0 through the take and ``word_ready`` into the FIFO's ``ram_valid``, 8.66 ns on seed 1 (6.89 ns of routing, 7 logic levels), and from ``in_data`` of port 1 into the same register, 8.35 ns on seed 3. ``word_ready`` is now the spare register's empty flag (section Operation), and the bench checks that it never moves with an input. After both changes the worst path into a parser's ``state`` is 8.91 to 9.92 ns on seeds 1 to 4, with no hop longer than 1.63 ns, and every path from a parser into a receive FIFO starts at ``word_ready`` (at most 4.90 to 5.73 ns). A first form of the change kept ``alloc_first`` and ``abort_cells`` in registers of their own beside ``allocated_none``. The three registers shared the LUT of their synchronous reset, which was placed by the far copies in the middle of the die, and the core clock fell to 87.2 to 93.2 MHz. Run record "Core clock paths after release 1.0" gives both runs.
+
+===================  =====  ===========  =====  =====  ============  ============
+RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 2
+===================  =====  ===========  =====  =====  ============  ============
+release 1.0          462    78           481    0      169.2 MHz     172.9 MHz
+spare register       488    78           517    0      181.6 MHz     183.7 MHz
+===================  =====  ===========  =====  =====  ============  ============
+
+Out of context the worst path of release 1.0 is the same ``allocated`` into ``state`` through ``alloc_first`` (5.91 and 5.78 ns, 8 logic levels), and after the change it runs from ``words`` into ``high_term`` on seed 1 (5.51 ns, 5 logic levels) and through the checksum fold into ``checksum_ok`` on seed 2 (5.45 ns). The 36 more flip-flops are the spare word (34 bits, as synthesis drops the unused ``last_bytes``), ``word_ready`` and ``allocated_none``. Out of context the unit has no far register, so these figures show only that it keeps its margin.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.

@@ -82,21 +82,40 @@ module ingress_parser
   assign take = in_valid && state == RECEIVE && !port_lost && !word_held && !stall;
   assign take_data = take && in_data;
   assign take_status = take && in_status;
-  assign word_ready = !word_held && (state == HOLD || !in_valid || take);
+
+  // The FIFO's ready is the empty flag of a spare register, so that the FIFO read waits on no
+  // parser logic. A word handed over while the input register stays full waits there, and the
+  // input register takes it ahead of the FIFO, so every word reaches the input register in the
+  // same cycle as with a ready formed from the take.
+  logic in_load, spare_valid, source_valid;
+  rx_word_t spare_word, source_word;
+
+  assign in_load = !word_held && (state == HOLD || !in_valid || take);
+  assign spare_valid = !word_ready;
+  assign source_valid = spare_valid || word_valid;
+  assign source_word = spare_valid ? spare_word : word;
+
+  always_ff @(posedge clock)
+    if (reset || word_held) word_ready <= 1'b1;
+    else if (spare_valid) word_ready <= in_load;
+    else word_ready <= !word_valid || in_load;
+
+  always_ff @(posedge clock)
+    if (!spare_valid) spare_word <= word;
 
   always_ff @(posedge clock)
     if (reset || word_held || state == HOLD) in_valid <= 1'b0;
-    else if (word_ready) in_valid <= word_valid;
+    else if (in_load) in_valid <= source_valid;
 
   always_ff @(posedge clock)
-    if (word_ready) in_word <= word;
+    if (in_load) in_word <= source_word;
 
-  // Decode the word kind as the word is loaded, so that the take, and the FIFO read behind the
-  // ready, start from two flops of their own rather than from the compare on in_word.
+  // Decode the word kind as the word is loaded, so that the take starts from two flops of its
+  // own rather than from the compare on in_word.
   always_ff @(posedge clock)
-    if (word_ready) begin
-      in_data <= word.kind == RX_WORD_DATA;
-      in_status <= word.kind == RX_WORD_STATUS;
+    if (in_load) begin
+      in_data <= source_word.kind == RX_WORD_DATA;
+      in_status <= source_word.kind == RX_WORD_STATUS;
     end
 
   // Compare the tag and the frame length as the word is loaded, so that the decisions at the
@@ -108,11 +127,11 @@ module ingress_parser
   rx_status_t word_status;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign word_status = word.data;
+  assign word_status = source_word.data;
 
   always_ff @(posedge clock)
-    if (word_ready) begin
-      in_tag <= word.data[15:0] == 16'h0081;
+    if (in_load) begin
+      in_tag <= source_word.data[15:0] == 16'h0081;
       length_over <= total_bound > {6'd0, word_status.length};
     end
 
@@ -120,6 +139,7 @@ module ingress_parser
   word_count_t words;
   logic in_frame, enabled, frame_enabled, oversize;
   cell_count_t allocated, cells_wanted;
+  logic allocated_none;
   cell_t head, current_cell;
   logic no_buffer;
 
@@ -370,7 +390,7 @@ module ingress_parser
   logic abort_offer;
 
   assign abort_offer = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
-                       !alloc_valid && !out_full && !quarter_pending && allocated != '0 && !handed_over;
+                       !alloc_valid && !out_full && !quarter_pending && !allocated_none && !handed_over;
 
   // Offer the abort from a register, a cycle after its condition holds, so that the round trip
   // through the refcount manager's arbiter starts at a flip-flop. The condition stays true until
@@ -397,8 +417,22 @@ module ingress_parser
   // A frame ends only from handed_over, never in the cycle of the handshake, so that the lookup
   // and refcount readies reach no register but handed_over and abort_valid.
   assign finish_done = state == FINISH && events_done && !out_full && !tail_pending &&
-                       (handed_over || (final_drop && final_resolved && allocated == '0));
-  assign abort_done = state == ABORT && !alloc_valid && !out_full && (allocated == '0 || handed_over);
+                       (handed_over || (final_drop && final_resolved && allocated_none));
+  assign abort_done = state == ABORT && !alloc_valid && !out_full && (allocated_none || handed_over);
+
+  // A cell given and a chain ended, the only two moves of the cell count
+  logic cell_given, chain_cleared;
+
+  assign cell_given = alloc_valid && alloc_ready && !alloc_empty;
+  assign chain_cleared = finish_done || abort_done;
+
+  // Keep the empty-chain flag in a register of its own, so that the compare behind alloc_first
+  // feeds the refcount manager alone. That compare is packed beside the register that takes
+  // alloc_first in the middle of the die, and while the frame end also used it, every path
+  // from allocated into state went there and back.
+  always_ff @(posedge clock)
+    if (reset || chain_cleared) allocated_none <= 1'b1;
+    else if (cell_given) allocated_none <= 1'b0;
 
   // main sequence
   always_ff @(posedge clock)
@@ -429,7 +463,7 @@ module ingress_parser
         end else begin
           current_cell <= alloc_cell;
           allocated <= allocated + 1'b1;
-          if (allocated == '0) head <= alloc_cell;
+          if (allocated_none) head <= alloc_cell;
         end
       end
 
@@ -623,6 +657,10 @@ module ingress_parser
       assert (allocated <= cell_count_t'(FRAME_CELLS_MAX)) else $error("ingress_parser: more than 24 cells");
       assert (!(out_full && allocated > out_cells)) else $error("ingress_parser: quarter behind its cell");
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
+      assert (allocated_none == (allocated == '0))
+        else $error("ingress_parser: empty-chain flag differs from allocated");
+      assert (!spare_valid || in_valid)
+        else $error("ingress_parser: spare word waits behind an empty input register");
       assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
       assert (!abort_valid || abort_offer) else $error("ingress_parser: abort offered after its condition fell");
       assert (!(take_short && event_valid)) else $error("ingress_parser: short frame event meets another event");

@@ -71,7 +71,7 @@ struct Frame {
   unsigned vlan = 0, ttl = 0, ip_length = 0;
   bool tagged = false;
   // seen at the ports
-  std::vector<uint64_t> accepted;  // edge at which each word left the FIFO, status last
+  std::vector<uint64_t> accepted;  // edge at which each word reached the input register, status last
   unsigned cells_taken = 0, quarters_written = 0;
   bool requested = false, aborted = false;
 };
@@ -332,7 +332,8 @@ int main(int argc, char** argv) {
     size_t frame;
   };
   std::deque<Release> releases;
-  unsigned forwarded = 0, aborted = 0, refused = 0, max_chain = 0, quarters = 0;
+  unsigned forwarded = 0, aborted = 0, refused = 0, refused_first = 0, max_chain = 0, quarters = 0;
+  bool first_refusals_fed = false;
   std::map<unsigned, unsigned> kind_totals;
 
   double word_probability = 0.8, row_probability = 0.8, alloc_probability = 0.7, request_probability = 0.7,
@@ -354,6 +355,10 @@ int main(int argc, char** argv) {
   unsigned offer_half = 0, offer_quarter = 0;
   uint64_t offer_data = 0;
   bool request_waiting = false;
+
+  // a word taken from the FIFO that waits in the parser's spare register
+  bool spare_waiting = false;
+  size_t spare_frame = 0;
 
   auto feed = [&](Frame frame) {
     frame.enabled = enable;
@@ -399,7 +404,7 @@ int main(int argc, char** argv) {
   dut->row_ready = 1;
 
   const uint64_t cycle_limit = 3'000'000;
-  uint64_t event_input_paths = 0, offer_input_paths = 0;
+  uint64_t event_input_paths = 0, offer_input_paths = 0, ready_input_paths = 0;
   while (cycle < cycle_limit) {
     cycle++;
 
@@ -431,13 +436,24 @@ int main(int argc, char** argv) {
     dut->clock = 1;
     dut->eval();
 
-    // record the edge at which each word left the FIFO
+    // Record the edge at which each word reaches the input register. word_ready is the empty flag
+    // of the spare register, so a word taken while it falls waits there until it rises again.
+    bool word_entered = false;
     size_t word_frame = 0;
     if (word_taken) {
       word_frame = word_queue.front().frame;
-      frames[word_frame].accepted.push_back(cycle);
       word_queue.pop_front();
+      word_entered = dut->word_ready;
+      if (!word_entered) {
+        spare_waiting = true;
+        spare_frame = word_frame;
+      }
+    } else if (spare_waiting && dut->word_ready) {
+      spare_waiting = false;
+      word_entered = true;
+      word_frame = spare_frame;
     }
+    if (word_entered) frames[word_frame].accepted.push_back(cycle);
 
     // check that a waiting quarter keeps its offer
     if (offer_waiting)
@@ -518,6 +534,7 @@ int main(int argc, char** argv) {
       if (alloc_empty) {
         no_buffer(frames[chain_frame]);
         refused++;
+        refused_first += alloc_first;
       } else {
         chain.push_back(alloc_cell);
         writer.cells.push_back(alloc_cell);
@@ -532,9 +549,9 @@ int main(int argc, char** argv) {
     }
 
     // A cell is due when word 16k is taken, but may wait for the quarter before it, which frees
-    // the register for word 16k + 1. The first cell never waits. Either way the FIFO handshake of
-    // the next word bounds the take, so check for the request then.
-    if (word_taken) {
+    // the register for word 16k + 1. The first cell never waits. Either way the load of the next
+    // word into the input register bounds the take, so check for the request then.
+    if (word_entered) {
       Frame& frame = frames[word_frame];
       size_t word = frame.accepted.size() - 1;
       long cell = word == 1 ? 0 : (word >= 18 && (word - 2) % 16 == 0 ? long((word - 2) / 16) : -1);
@@ -844,6 +861,13 @@ int main(int argc, char** argv) {
         word_probability = 1.0;
         alloc_probability = 1.0;
         phase = 3;
+      } else if (phase == 3 && !first_refusals_fed) {
+        // hide every free cell, so that each frame is refused its first cell
+        std::printf("ingress_tb: empty free list at the first cell\n");
+        hidden = free_cells.size();
+        for (int index = 0; index < 4; index++)
+          feed(make_frame("no first cell " + std::to_string(index), Recipe(), pvid));
+        first_refusals_fed = true;
       } else if (phase == 3) {
         hidden = 0;
         std::printf("ingress_tb: port disabled\n");
@@ -970,10 +994,11 @@ int main(int argc, char** argv) {
     dut->abort_ready = chance(abort_probability);
     dut->eval();
 
-    // Flip every input and check that the offers and the counter event do not move within the
-    // cycle.
+    // Flip every input and check that the offers, the counter event and word_ready do not move
+    // within the cycle.
     {
       unsigned offers = dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2;
+      bool ready = dut->word_ready;
       bool valid = dut->count_valid;
       unsigned kind = dut->count_kind, amount = dut->count_amount;
       auto flip = [&] {
@@ -995,6 +1020,7 @@ int main(int argc, char** argv) {
       if (dut->count_valid != valid || (valid && (dut->count_kind != kind || dut->count_amount != amount)))
         event_input_paths++;
       if ((dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2) != offers) offer_input_paths++;
+      if (dut->word_ready != ready) ready_input_paths++;
       flip();
       dut->eval();
     }
@@ -1021,10 +1047,14 @@ int main(int argc, char** argv) {
   if (offer_input_paths != 0)
     std::printf("ingress_tb: an offer moved with an input in %llu cycles\n", (unsigned long long)offer_input_paths);
   check(offer_input_paths == 0, "row, request and abort offers given from registers");
+  if (ready_input_paths != 0)
+    std::printf("ingress_tb: word_ready moved with an input in %llu cycles\n", (unsigned long long)ready_input_paths);
+  check(ready_input_paths == 0, "word_ready given from a register");
   check(unfinished == 0, "every frame requested or its cells aborted");
   check(faults >= 9 && fault_aborts == faults, "every frame with 1 to 14 data words aborted");
   check(free_cells.size() == pool_size && owned.empty(), "every cell back in the pool");
   check(refused > 0, "the empty free list was met");
+  check(refused_first >= 4, "the empty free list met at the first cell of a frame");
   check(max_chain == 24, "a 1,522-byte frame takes 24 cells");
   check(forwarded > 100 && aborted > 100, "enough frames forwarded and aborted");
   for (unsigned kind : {RX_GOOD, RX_FCS_ERROR, RX_ERROR, RX_RUNT, RX_TOO_LONG, RX_OVERFLOW, RX_NOT_MULTICAST,

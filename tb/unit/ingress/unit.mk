@@ -43,6 +43,7 @@ $(INGRESS_OOC)/ingress_parser.json: $(INGRESS_RTL)
 	yosys -q -l $(INGRESS_OOC)/ingress_parser.synth.log -p "read_slang -D SYNTHESIS $(INGRESS_RTL) --top ingress_parser; \
 	  synth_ecp5 -nowidelut -top ingress_parser -json $@; \
 	  tee -o $(INGRESS_OOC)/ingress_parser.stat.txt stat"
+	python3 $(INGRESS_TB)/check_registered.py $@ || { rm -f $@; exit 1; }
 
 # place and route each seed in its own folder, so that make -j2 runs the seeds side by side
 define INGRESS_OOC_SEED_RULE
