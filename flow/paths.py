@@ -88,12 +88,13 @@ def topological(edges, starts):
     return order
 
 
-def worst_endpoints(sdf, count, width):
+def worst_endpoints(sdf, count, width, match=None, start=None):
     edges, launches, checks, clock_source = read_sdf(sdf)
     if not launches or not checks:
         print("paths: error: the SDF holds no register launches or setup checks")
         sys.exit(1)
     order = topological(edges, [node for node, _, _ in launches])
+    matched_any = False
 
     checks_by_clock = defaultdict(list)
     for data, clock, setup in checks:
@@ -104,6 +105,8 @@ def worst_endpoints(sdf, count, width):
         # longest arrival at every pin from the launches of this clock alone
         arrival, previous = {}, {}
         for node, clock_pin, delay in launches:
+            if start and not re.search(start, short(node[0], 10**6)):
+                continue
             if clock_source.get(clock_pin) == clock and delay > arrival.get(node, -1.0):
                 arrival[node] = delay
                 previous[node] = None
@@ -120,11 +123,14 @@ def worst_endpoints(sdf, count, width):
         for data, setup in checks_by_clock[clock]:
             if data in arrival:
                 name = re.sub(r"\$DPRAM_COMB\d+$", "", short(data[0], 10**6))
+                if match and not re.search(match, name):
+                    continue
                 total = arrival[data] + setup
                 if name not in worst or total > worst[name][0]:
                     worst[name] = (total, data)
         if not worst:
             continue
+        matched_any = True
 
         print()
         print(f"{clock}: {min(count, len(worst))} worst of {len(worst)} endpoints, one per register (delays in ns)")
@@ -138,8 +144,13 @@ def worst_endpoints(sdf, count, width):
                         longest = (delay, node)
                 else:
                     logic_levels += 1
+            hop = f"  longest hop {longest[0]:.2f}" if longest else ""
             print(f"  {total:6.2f}  routing {routing:5.2f}  {logic_levels:2d} levels  "
-                  f"{short(node[0], width)} -> {short(name, width)}")
+                  f"{short(node[0], width)} -> {short(name, width)}{hop}")
+
+    if (match or start) and not matched_any:
+        print(f"paths: error: no path from {start or 'any register'} to {match or 'any register'}")
+        sys.exit(1)
 
 
 def main():
@@ -148,6 +159,8 @@ def main():
     parser.add_argument("--width", type=int, default=70, help="characters kept of each cell name")
     parser.add_argument("--sdf", help="routed SDF, to list the worst distinct endpoints of every clock")
     parser.add_argument("--endpoints", type=int, default=10, help="endpoints listed per clock with --sdf")
+    parser.add_argument("--match", help="list only the endpoints whose name matches this regular expression")
+    parser.add_argument("--start", help="time only the paths from registers whose name matches this regular expression")
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -180,7 +193,7 @@ def main():
                   f"net {short(longest.get('net', '?'), args.width)}")
 
     if args.sdf:
-        worst_endpoints(args.sdf, args.endpoints, args.width)
+        worst_endpoints(args.sdf, args.endpoints, args.width, args.match, args.start)
 
 
 if __name__ == "__main__":
