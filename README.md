@@ -58,7 +58,9 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 Release 1.0. The figures below come from `make release` on commit `51c8c80` in a clean clone
 (`runs/release-1.0/record.rst`), unless a line names another commit or run. The commits after it
-add the run record and this file only. `.ci/run` passed on `51c8c80` in a clean clone with an empty
+add the run record, this file, a shared step of the host bench, and the parser and lookup changes
+of `runs/core-paths/record.rst`, whose figures the known issues give where they differ. No
+`make release` has been run on those changes. `.ci/run` passed on `51c8c80` in a clean clone with an empty
 HOME in 588 s.
 
 Met:
@@ -120,7 +122,7 @@ Open:
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 54,412 LUTs against the product's estimate of about 52,000. The compaction and
+- The design takes 54,683 LUTs (54,412 at release 1.0) against the product's estimate of about 52,000. The compaction and
   dispatch take 9,129 LUTs against the unit table's 2,500, mostly packing each port's legs in slot
   order for the bundle format, and the host port 6,927 LUTs and 9 EBRs against 2,200 and 4. The cell
   buffer and refcount manager take 96 EBRs against 84 (88 data, 8 tables).
@@ -128,19 +130,21 @@ Each line gives the figure and, where it is known, the cause.
   on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 3,036 to
   5,200 s per seed in the release run, against 1,813 to 1,901 s for the eighth record; the cause was
   not studied. `make release` took 123 minutes.
-- The core clock has 0.27 ns of slack on seed 1, the committed seed (92.2 MHz). The worst core path
-  on three seeds is a parser's `allocated` into its `state` (10.08 to 10.84 ns), whose longest hop
-  runs to the middle of the die and back, and on seed 3 the lookup context into the result register
-  (10.17 ns).
+- The core clock has 0.73 ns of slack on seed 1, the committed seed (96.3 MHz, and 95.1 to
+  100.1 MHz on seeds 2 to 4, `runs/core-paths/record.rst`), against 0.27 ns at release 1.0. The
+  worst core paths are now the request arbiters of the refcount manager and the cell buffer (10.1
+  to 10.6 ns, 10 logic levels) and, on seeds 2 to 4, the lookup unit's FIFO hold through the
+  request handshake into a parser's `handed_over` (10.2 to 10.6 ns). These figures come from
+  `make pnr-seeds` on a copy of the work tree, not from `make release` in a clean clone.
 - The reset copies set without a clock edge and the management and transmit pin registers cleared
   from their domain resets were not timed out of context; the whole design meets with them.
-- The logic cells are 70.5 % (58,932 of 83,640) full against the static placer's fixed 70 % target,
+- The logic cells are 70.8 % (59,203 of 83,640) full against the static placer's fixed 70 % target,
   so few or no spacers are inserted.
-- Lookup unit, out of context: after the registered request lines the SRAM clock reaches 192.3 MHz
-  on seed 1 and 206.2 to 210.2 MHz on seeds 2 to 4 against the 200 MHz goal of `make ooc-lookup`, so
-  that target fails its own rule on seed 1. The SRAM half did not change, and seed 4 missed before
-  the change, so the figure varies with the seed (Group lookup and SRAM controller, the design
-  note). In the whole design the SRAM clock passes on every seed.
+- Lookup unit, out of context: after the result register change the SRAM clock reaches 194.8 and
+  198.6 MHz on seeds 1 and 2 and 200.2 and 203.8 MHz on seeds 3 and 4 against the 200 MHz goal of
+  `make ooc-lookup`, so that target fails its own rule on seed 1 as it did at release 1.0 (192.3 MHz).
+  The SRAM half did not change, so the figure varies with the placement (Group lookup and SRAM
+  controller, the design note). In the whole design the SRAM clock passes on every seed.
 - The receive FIFOs of ports 0, 1 and 5 keep their block RAM sites on row 22, about 20 rows from
   their pins (Floorplan). Their receive clocks pass on every seed.
 - A cell that the free-list walker pushes in cycle `w` can be granted from cycle `w + 3`, where Cell
