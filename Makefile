@@ -72,6 +72,8 @@ synth:
 	flow/synth.sh rtl/router.f $(BUILD)/synth
 	python3 flow/io_check.py $(BUILD)/synth/router.json
 	python3 flow/units.py $(BUILD)/synth/router.json --check-rx-fifo
+	python3 tb/unit/ingress/check_registered.py $(BUILD)/synth/router.json --top router_top \
+	  $(foreach port,0 1 2 3 4 5 6 7,--prefix 'core.port_path[$(port)].parser.')
 
 # The whole design routes with router1 on the static placer, while router2 stalls near 1 % of its
 # wires overused. TIMING_ALLOW_FAIL=1 writes the route and bitstream of a run that fails timing,

@@ -772,7 +772,7 @@ Step 6 covers the request FIFO crossing, the address and output registers of the
 
 Only the five places in the table queue. A lookup ahead costs six cycles, because the core takes one response word per cycle, and it shows partly as a late grant (step 4), while eight lookups are outstanding, and partly as a late first response word (step 6). Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core. The ALLOC arbiter grants one parser per cycle and answers two cycles later, and those two cycles are part of step 3. The record store and the read port each serve the eight readers round-robin. ADMIT goes ahead of every other request at the refcount manager, so step 9 does not wait behind releases.
 
-An outer tag does not change the table. The reader emits the outer word in the cycle in which it would otherwise emit the fourth word of the copy, without taking a word from its shift register, so the eighth word of a pushed copy enters the transmit FIFO in the same cycle as that of a copy without the push, and the transmit MAC starts at the same edge. Only the end of the copy moves, by one word, or two with an inserted inner tag, and the FIFO absorbs that.
+An outer tag does not change the table. The reader emits the outer word in the cycle in which it would otherwise emit the fourth word of the copy, without taking a word from its shift register, so the eighth word of a pushed copy enters the transmit FIFO in the same cycle as that of a copy without the push, and the transmit MAC starts at the same edge. Only the end of the copy moves, by one word, or two with an inserted inner tag, and the FIFO absorbs that. ``tb_latency_idle_push`` sends the probe's copy to the idle port with both tags inserted and measures the same largest latency as without the push.
 
 The latency is at most 1.92 µs, 85 ns inside the requirement. The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, and grant the ALLOC, record and read ports round-robin. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
 

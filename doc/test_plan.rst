@@ -212,6 +212,10 @@ The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` 
      - transmit resets at bytes 0, 14 and 700 of 1,508-byte copies on port 2 with both tags (full run also 1, 13, 60 and 700 again), and port 3's link dropped for 25 µs at bytes 14 and 800 of a 1,504-byte copy with the outer tag alone (full run also 0, 60 and 1,200), with port 3 fed by five ports
      - one cut frame without a valid FCS per port and reset, never a frame made of the rest, the reader probe sees each drop in mid-copy, the queued copies are flushed and counted (9 and 19 in the short and full runs), ``PORT_CHARGE`` 0 at the end of each drop, and the drain check with ``FREE_CELLS`` at 2,816, every charge zero and the refcount table clear
      - passes, 765 checks short and 2,010 full. Its first full run held each drop 5 µs and failed ``PORT_CHARGE`` at 24 cells, because the reader may still finish the copy after the one on the wire as room opens in the transmit FIFO, which empties in 21.5 µs at line rate
+   * - ``tb_latency_idle_push``
+     - the traffic of ``tb_latency_idle_port``, with the probe's copy for idle port 7 sent through an interface with ``tag_out`` and ``push`` set, so that the reader inserts the outer and the inner tag into a 72-byte copy
+     - last bit in to first preamble bit out at most 2 µs, every copy against the model, and the probe's copies seen with the outer TPID 0x88A8 (a ``seen`` action, which fails when given 0x9100)
+     - passes on ``99a3bc8``, 7,509 checks short and 55,403 full, largest latency 1,632.0 ns over 10 and 84 copies, the same as without the push (Specification, section Latency)
 
 Host port and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,6 +536,10 @@ Models, synthesis and scripts
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all
      - passes (``make synth``)
+   * - ``syn_parser_registered``
+     - ``tb/unit/ingress/check_registered.py`` on the whole design's netlist, for each of the eight parsers
+     - ``word_ready``, ``abort_cells`` and ``allocated_none`` driven by flip-flops of their own, and the LUTs behind ``alloc_first`` feeding nothing else in the parser, so that the receive FIFO's read side waits on no parser logic (design note Ingress parser, section Operation)
+     - passes (``make synth``), on the netlist of ``99a3bc8`` with 4 outputs in each of 8 parsers. ``make test-checks`` shows it failing on a ready from a LUT and on a shared compare, and a parser name that is not in the netlist fails it
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported

@@ -214,6 +214,8 @@ Fmax, seed 1               134.17 MHz       138.10 MHz       ``shift_valid`` to 
 Fmax, seed 2               137.72 MHz       133.23 MHz       queue ``visible_words`` loop through ``fetch`` (7.51 ns)
 =========================  ===============  ===============  ==========================================================
 
+With the outer-tag push (29-bit record store, one outer TPID per epoch, the reader's outer word and the copy size taken when the record arrives), ``make -f tb/unit/egress/unit.mk -j2 ooc-egress`` on the RTL of ``99a3bc8`` gives 7,085 LUT4, 709 CCU2C, 9,908 flip-flops and 25 DP16KD, and 135.39 MHz on seed 1 and 144.30 MHz on seed 2 against 120 MHz. The slowest path on both seeds runs from ``arrived_tagged`` of one reader into its ``new_checksum`` (7.39 ns on seed 1, 4.63 ns of it routing, and 6.93 ns on seed 2). The push adds 279 LUT4 and 289 flip-flops to the flush mark column, most of them the outer part and TPID per epoch beside the store and the outer word in each reader.
+
 Tests
 -----
 

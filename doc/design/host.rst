@@ -276,6 +276,10 @@ committed   decode at push, registered bank operation, masked priority arbiter  
 9           own registers read into ``read_value`` in the cycle after the         a receive queue's read pointer through the    139.8, 136.7, 137.9, 135.8
             decode, a stage for ``active_epoch``                                  head read and the arbiter into the grant,
                                                                                   or the fold totals' block RAM
+10          event queues 8 deep, and the outer-tag push: ``RECORD_OUTER`` and     the snapshot select into the enable of        140.0, 131.0, 144.6, 140.9
+            ``OUTER_TPID`` staging, the outer part in the read-back store and     ``snapshot_value``, a flushed queue's level
+            the replay register (RTL of ``99a3bc8``)                              into the grant, or the fold totals' block
+                                                                                  RAM
 ==========  ====================================================================  ============================================  ==========================
 
 Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 6, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
@@ -296,19 +300,19 @@ In run 5 each of these paths starts at ``address`` or ``side``. In run 6 the MDI
 
 Run 7 takes the per-port and unit values out of the path to ``read_value``, which matters in the whole design, where they come from across the die. Out of context it changes little, because the receive queues still limit the unit. Run 8 removes that limit. Its worst paths are 6.98 to 7.23 ns: a queue's ``level`` through the head read, the request and the priority into ``grant`` (seeds 1 and 4), the 32-bit row sum into ``snapshot_value`` (seed 2) and the fold totals' block RAM into its word register (seed 3). Run 9 reads the own registers in the cycle after the decode again, because they need no stage, and only reads of other units' values take 4 cycles. Its worst paths are 7.15 to 7.36 ns, a receive queue's read pointer through the head read, the request and the priority into ``grant`` on seeds 2 to 4, and the fold totals' block RAM into its word register on seed 1.
 
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
-Figure (synthesis)             Committed  Run 1      Run 3      Run 4      Run 5      Run 6      Run 7      Run 8      Run 9
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
-LUT4                           4,567      4,974      5,019      5,134      5,611      5,556      5,584      5,274      5,305
-CCU2C (two LUTs each)          261        561        578        584        626        626        632        576        570
-Flip-flops                     3,441      4,071      4,115      4,593      4,798      4,863      4,934      4,195      4,181
-Distributed RAM (DPR16X4)      122        145        145        145        169        169        169        169        169
-EBR (DP16KD)                   8          9          9          9          9          9          9          9          9
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Figure (synthesis)             Committed  Run 1      Run 3      Run 4      Run 5      Run 6      Run 7      Run 8      Run 9      Run 10
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
+LUT4                           4,567      4,974      5,019      5,134      5,611      5,556      5,584      5,274      5,305      5,458
+CCU2C (two LUTs each)          261        561        578        584        626        626        632        576        570        570
+Flip-flops                     3,441      4,071      4,115      4,593      4,798      4,863      4,934      4,195      4,181      4,323
+Distributed RAM (DPR16X4)      122        145        145        145        169        169        169        169        169        169
+EBR (DP16KD)                   8          9          9          9          9          9          9          9          9          9
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
 
 Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
 
-Run 7 adds 71 flops for the stages and the kept copies, and run 9 takes off the register of the own-register stage. Run 8 removes 739 flops, 310 LUT4 and 56 CCU2C, because the 25 event queues no longer keep two output registers each.
+Run 10 adds 153 LUT4 and 142 flops to run 9, most of them the outer part's staging, ``OUTER_TPID`` and the wider replay register, and the read-back store takes the wider words in the same block RAM. The deeper event queues stay in the same distributed RAMs. Run 7 adds 71 flops for the stages and the kept copies, and run 9 takes off the register of the own-register stage. Run 8 removes 739 flops, 310 LUT4 and 56 CCU2C, because the 25 event queues no longer keep two output registers each.
 
 The EBR count rises by one in run 1 because the flushed strobes need a bank of their own. One port can flush at close to one strobe per cycle while the other ports send, and the sent bank then has no room for it. The old transmit bank is gone, because the per-port and device-wide kinds now live in a 16 x 128 distributed RAM.
 

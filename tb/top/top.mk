@@ -16,7 +16,7 @@ TB_LIFETIME_CASES := $(foreach case,01 02 03 04 05 06 07 08 09 10 11 12 13 14 15
 
 # the outer-tag push
 TB_PUSH_CASES := tb_push_rewrite tb_push_mtu_edges tb_push_fanout_32 tb_push_record_queued tb_push_tpid_queued \
-	tb_push_record_read tb_push_ecc tb_push_tx_link_cut
+	tb_push_record_read tb_push_ecc tb_push_tx_link_cut tb_latency_idle_push
 
 # short runs for CI, the skeleton first, then the router image
 TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
