@@ -422,4 +422,5 @@ void tb_counter_value(int kind, int index, int value);
 int tb_finish(int counters_read);
 void tb_probe_event(int kind, int first, int second, int third, int cycle, double time);
 int tb_probe_scan_due();
+int tb_words_naming(int port, int leg);
 }

@@ -487,6 +487,66 @@ int run_watches(const std::string& path, Reading reading) {
   return tb_finish(0);
 }
 
+// how a stand-in answers the timed commits of a case
+enum class Commit { bound, late, short_charge, short_fifo, not_draining };
+
+const char* commit_name(Commit commit) {
+  switch (commit) {
+    case Commit::bound: return "busy clear after the derived 248.7 us, full queue and FIFO (allowed)";
+    case Commit::late: return "busy clear 0.5 us after the limit";
+    case Commit::short_charge: return "one cell less charged than the case asks at the commit";
+    case Commit::short_fifo: return "one transmit FIFO word less than the case asks at the commit";
+    case Commit::not_draining: return "RECORD_STATUS.draining clear behind a full queue";
+  }
+  return "";
+}
+
+// Plan every host action of a case with a record_wait and answer its steps as COMMIT says. Returns the
+// failures, or -1 for a case without a record_wait.
+int run_commit_waits(const std::string& path, Commit commit) {
+  if (tb_setup(path.c_str(), 0) != 0)
+    return -1;
+  std::vector<HostAction> actions = loaded_case().actions;
+  if (std::none_of(actions.begin(), actions.end(),
+                   [](const HostAction& action) { return action.kind == "record_wait"; }))
+    return -1;
+  tb_plan_tables();
+  int kind, address, data, mask, limit;
+  while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+  }
+  double now = 0, marked = 0;
+  for (const HostAction& action : actions) {
+    tb_action(action.at_us);
+    bool timed = action.kind == "record_wait";
+    double limit_us = timed ? double(action.values.at(2)) : 0;
+    int cells = timed ? int(action.values.at(3)) : 0;
+    int words = timed ? int(action.values.at(4)) : 0;
+    while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+      now += 0.3e6;
+      switch (kind) {
+        case 2:
+          // The poll of the timed commit is the one with a limit beyond the first commit's 50 us. Its
+          // answer ends one step before the mark that closes the wait, which began at the last mark.
+          if (timed && limit > 50)
+            now = marked + (commit == Commit::late ? limit_us + 0.5 : 248.7) * 1.0e6 - 0.3e6;
+          tb_host_result(data, 1);
+          break;
+        case 3:
+          tb_host_result(commit == Commit::not_draining && address == 0x0076 && mask == 0x5 ? 0x1 : data, 1);
+          break;
+        case 4: marked = now; tb_op_time(now); break;
+        case 7:
+        case 31: tb_op_time(now); break;
+        case 6: tb_op_value(-1); tb_op_time(now); break;
+        case 10: tb_op_value(cells - (commit == Commit::short_charge ? 1 : 0)); break;
+        case 32: tb_op_value(data == 0 ? words - (commit == Commit::short_fifo ? 1 : 0) : 16); break;
+        default: break;
+      }
+    }
+  }
+  return tb_finish(0);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -581,6 +641,24 @@ int main(int argc, char** argv) {
                        " failures");
     }
   }
+
+  // the timed commits of every case that has them, answered within the bounds and with a planted fault
+  unsigned timed_cases = 0;
+  for (const std::string& path : cases) {
+    for (Commit commit : {Commit::bound, Commit::late, Commit::short_charge, Commit::short_fifo,
+                          Commit::not_draining}) {
+      int failures = run_commit_waits(path, commit);
+      if (failures < 0)
+        continue;
+      timed_cases += commit == Commit::bound;
+      bool good = commit == Commit::bound ? failures == 0 : failures > 0;
+      result(good, path + " with " + commit_name(commit) +
+                       (commit == Commit::bound ? " closes with " : " fails with ") + std::to_string(failures) +
+                       " failures");
+    }
+  }
+  if (timed_cases == 0)
+    result(false, "no case in " + directory + " times a record commit");
   if (cases.empty())
     result(false, "no case files in " + directory);
   std::printf("%u passed, %u failed\n", passed, failed);

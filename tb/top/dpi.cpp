@@ -38,13 +38,17 @@ constexpr int kMdioCommand = 0x0020, kMdioData = 0x0022;
 // stopped clock needs only the four cycles, because the crossing goes on in the core domain.
 constexpr long kResetAbortByte = 76, kStopAbortByte = 68;
 
+// longest wait of a record commit at line rate (Specification, section Record update)
+constexpr double kCommitWaitUs = 248.7;
+
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
               kWaitTransmit = 7, kReceiveClock = 8, kSramChecking = 9, kReadValue = 10, kSramWrites = 11,
               kSramBucket = 12, kWatch = 13, kPauseClock = 14, kPllLock = 15, kHostReset = 16,
               kSramFlip = 17, kRowFlip = 18, kMdioModel = 19, kSramReads = 20, kPlaceSfd = 21,
               kPlacedFrame = 22, kPlacedOffset = 23, kClockEdges = 24, kPhyResetPins = 25, kLockLossIn = 26,
-              kManagementWatch = 27, kManagementReport = 28, kMdcRise = 29, kBenchTime = 30 };
+              kManagementWatch = 27, kManagementReport = 28, kMdcRise = 29, kBenchTime = 30, kWordTaken = 31,
+              kTransmitWords = 32 };
 
 // clocks whose edges tb_top.sv counts
 enum ClockName { kCoreClock = 0, kSramClockPin = 1, kTxcPin = 2 };
@@ -1430,6 +1434,75 @@ void plan_record_edit(unsigned index, const std::string& field, long value) {
                                                                             std::to_string(value)));
 }
 
+// Two commits of one record behind a full queue, the second one timed. The first is written as soon as
+// the port's reader takes its first word for interface LEG, because the transmit FIFO then holds only
+// the copies queued ahead of that word. It makes the epoch of every queued copy inactive, so the second
+// commit must wait until they have all been released.
+void plan_record_wait(const HostAction& action) {
+  unsigned port = unsigned(action.values.at(0));
+  unsigned leg = unsigned(action.values.at(1));
+  double limit_us = double(action.values.at(2));
+  long least_cells = action.values.at(3);
+  long least_words = action.values.at(4);
+  unsigned index = unsigned(action.values.at(5));
+  std::string name = "port " + std::to_string(port);
+  router::RecordTable table = run->records;
+  table[index] = action.record;
+  OuterTable outer = run->outer;
+  outer[index] = action.outer;
+  uint16_t tpid = run->tpid_staged;
+
+  // stage the record before the wait
+  stage_record(index, action.record, action.outer);
+  auto taken = std::make_shared<double>(0);
+  step(kWordTaken, int(port), int(leg), 0xFFFF, 2000).at_time = [taken](double now) { *taken = now; };
+
+  // read the charge, all of it in the epoch that the first commit makes inactive
+  auto fill = std::make_shared<std::array<int, 3>>();
+  read_value(kPortCharge + int(port), [fill](int value) { (*fill)[0] = value & 0x1FF; });
+
+  // commit once, with no copy of the inactive epoch left
+  auto first = std::make_shared<size_t>();
+  mark([table, outer, tpid, first](double now) { *first = run->scoreboard->record_written(table, outer, tpid, now); });
+  write(kRecordCommand, 1);
+  poll(kRecordStatus, 0x1, 0, 50, name + ": RECORD_STATUS.busy of a commit whose inactive epoch is empty");
+  mark([first](double now) { run->scoreboard->record_done(*first, now); });
+  take_commit(index, action.record, action.outer);
+
+  // read the transmit FIFO and stage levels
+  step(kTransmitWords, int(port), 0).with_value = [fill](int value) { (*fill)[1] = value; };
+  step(kTransmitWords, int(port), 1).with_value = [fill](int value) { (*fill)[2] = value; };
+
+  // commit again and time it from the command write to the end of the read that shows busy clear
+  auto second = std::make_shared<size_t>();
+  auto written = std::make_shared<double>(0);
+  mark([table, outer, tpid, second, written](double now) {
+    *second = run->scoreboard->record_written(table, outer, tpid, now);
+    *written = now;
+  });
+  write(kRecordCommand, 1);
+  expect(kRecordStatus, 0x5, 0x5, name + ": RECORD_STATUS.busy and draining for a commit behind a full queue");
+  poll(kRecordStatus, 0x1, 0, int(limit_us) + 250, name + ": RECORD_STATUS.busy of a commit behind a full queue");
+  mark([=](double now) {
+    run->scoreboard->record_done(*second, now);
+    double wait_us = (now - *written) / 1.0e6;
+    char text[240];
+    std::snprintf(text, sizeof text, "%s: %d cells charged at the reader's first word of interface %u, second "
+                  "commit %.2f us later behind %d transmit FIFO words (%d staged)", name.c_str(), (*fill)[0], leg,
+                  (*written - *taken) / 1.0e6, (*fill)[1], (*fill)[2]);
+    run->tally.note(text);
+    run->tally.check((*fill)[0] >= least_cells, std::string(text) + ", at least " + std::to_string(least_cells) +
+                                                    " cells expected");
+    run->tally.check((*fill)[1] >= least_words, std::string(text) + ", at least " + std::to_string(least_words) +
+                                                    " words expected");
+    std::snprintf(text, sizeof text, "%s: busy cleared %.2f us after the commit, derived %.1f us, limit %.1f us",
+                  name.c_str(), wait_us, kCommitWaitUs, limit_us);
+    run->tally.note(text);
+    run->tally.check(wait_us <= limit_us, text);
+  });
+  take_commit(index, action.record, action.outer);
+}
+
 void plan_action(const HostAction& action) {
   const std::vector<long>& values = action.values;
   auto value = [&values](size_t index, long fallback) { return index < values.size() ? values[index] : fallback; };
@@ -1628,6 +1701,8 @@ void plan_action(const HostAction& action) {
     });
   } else if (action.kind == "record_edit") {
     plan_record_edit(unsigned(values.at(0)), action.edit_field, action.edit_value);
+  } else if (action.kind == "record_wait") {
+    plan_record_wait(action);
   } else if (action.kind == "link_tx") {
     // the link dropped while the port's transmit burst shows a byte of its copy, so the reader is in mid-copy
     unsigned port = unsigned(values.at(0));

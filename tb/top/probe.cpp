@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <deque>
 #include <map>
+#include <set>
 
 #include "bench.h"
 
@@ -30,6 +31,7 @@ struct ProbeRun {
   long walk_end = -1;
   std::map<int, std::vector<std::pair<int, long>>> grants;  // head: port and cycle of recent grants
   std::map<std::pair<int, long>, int> raised;               // head and cycle: ports that raised
+  std::map<std::pair<unsigned, unsigned>, unsigned> named;   // port and interface: words taken to send
 };
 
 ProbeRun probe;
@@ -147,6 +149,12 @@ void probe_finish(Tally& tally, const Case& test_case) {
 }  // namespace bench
 
 extern "C" {
+
+// words that a reader has taken to send with a copy for the interface, so a host step can wait for the next
+int tb_words_naming(int port, int leg) {
+  auto found = bench::probe.named.find({unsigned(port), unsigned(leg)});
+  return found == bench::probe.named.end() ? 0 : int(found->second);
+}
 
 int tb_probe_scan_due() {
   if (!bench::probe.scan_due)
@@ -297,6 +305,10 @@ void tb_probe_event(int kind, int first, int second, int third, int cycle, doubl
       for (int copy = 0; copy < ((first >> 4) & 15) && copy < 8; copy++)
         interfaces.push_back(uint8_t(unsigned(copy < 4 ? second : third) >> (8 * (copy % 4))));
       running_scoreboard().word_taken(unsigned(first & 15), interfaces, (first >> 8) & 1);
+      if (!((first >> 8) & 1)) {
+        for (uint8_t leg : std::set<uint8_t>(interfaces.begin(), interfaces.end()))
+          probe.named[{unsigned(first & 15), leg}]++;
+      }
       break;
     }
     case kFlushed:

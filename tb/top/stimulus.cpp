@@ -408,7 +408,7 @@ Case load_case(const std::string& path, bool full) {
             {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
             {"rx_cut", {2, 16}}, {"rx_clock_cut", {3, 17}}, {"sram_hold", {1, 1}},
             {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}, {"outer_tpid", {1, 1}}, {"record_edit", {1, 1}},
-            {"link_tx", {3, 3}}, {"seen", {2, 2}}};
+            {"link_tx", {3, 3}}, {"seen", {2, 2}}, {"record_wait", {6, 6}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -431,7 +431,7 @@ Case load_case(const std::string& path, bool full) {
         if (action.values.size() < known->second.first)
           throw std::runtime_error("action " + action.kind + " needs " + std::to_string(known->second.first) +
                                    " numbers");
-        if (action.kind == "record" || action.kind == "record_queued")
+        if (action.kind == "record" || action.kind == "record_queued" || action.kind == "record_wait")
           parse_record(tokens, action.record, action.outer);
 
         // the one field that a read, change and commit alters, or none to commit the record as read

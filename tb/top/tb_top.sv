@@ -34,6 +34,7 @@ module tb_top;
   import "DPI-C" function void tb_note(input string what);
   import "DPI-C" function int tb_finish(input int counters_read);
   import "DPI-C" function int tb_measure_rates();
+  import "DPI-C" function int tb_words_naming(input int port, input int leg);
 
   // pins
   logic [1:0] ref_clk = '0;
@@ -195,6 +196,10 @@ module tb_top;
 
     always @(negedge dut.clocks.core_clock)
       if (!dut.core.readers.ports[port].holds_words) queue_emptied[port] = 1'b1;
+
+    // words in the transmit FIFO as its write side counts them, and in the MAC's stage behind it
+    wire [9:0] transmit_level = dut.core.port_path[port].transmit.transmit_fifo.write_level;
+    wire [4:0] transmit_staged = dut.core.port_path[port].transmit.stage_count;
 
     always @(phy.bursts_started) if (measuring && phy.bursts_started > 0) begin
       realtime start, excess;
@@ -453,7 +458,7 @@ module tb_top;
 
   // run the register accesses and timed steps that the scoreboard planned
   task automatic run_host_ops();
-    int kind, address, data, mask, limit_us;
+    int kind, address, data, mask, limit_us, taken;
     logic [15:0] value;
     logic [71:0] word;
     realtime deadline, watch_end, read_start;
@@ -549,6 +554,14 @@ module tb_top;
         27: arm_management_watch(address);
         28: tb_op_value(management_report(address));
         29: wait_mdc_rise(address, data, deadline);
+        31: begin
+          taken = tb_words_naming(address, data);
+          while (tb_words_naming(address, data) == taken && $realtime < deadline) #10000;
+          if (tb_words_naming(address, data) == taken)
+            tb_check(0, $sformatf("port %0d: the reader took no word of interface %0d", address, data));
+          tb_op_time($realtime);
+        end
+        32: tb_op_value(transmit_words(address, data != 0));
 `endif
         30: if (address == 0) bench_mark = $realtime;
             else if (bench_mark + data * 1000.0 > $realtime) #(bench_mark + data * 1000.0 - $realtime);
@@ -839,6 +852,22 @@ module tb_top;
       default: return phy_port[7].phy.tx_index;
     endcase
   endfunction
+
+`ifdef TB_ROUTER_CORE
+  // transmit FIFO or stage level of a port
+  function automatic int transmit_words(input int port, input bit staged);
+    case (port)
+      0: return staged ? int'(phy_port[0].transmit_staged) : int'(phy_port[0].transmit_level);
+      1: return staged ? int'(phy_port[1].transmit_staged) : int'(phy_port[1].transmit_level);
+      2: return staged ? int'(phy_port[2].transmit_staged) : int'(phy_port[2].transmit_level);
+      3: return staged ? int'(phy_port[3].transmit_staged) : int'(phy_port[3].transmit_level);
+      4: return staged ? int'(phy_port[4].transmit_staged) : int'(phy_port[4].transmit_level);
+      5: return staged ? int'(phy_port[5].transmit_staged) : int'(phy_port[5].transmit_level);
+      6: return staged ? int'(phy_port[6].transmit_staged) : int'(phy_port[6].transmit_level);
+      default: return staged ? int'(phy_port[7].transmit_staged) : int'(phy_port[7].transmit_level);
+    endcase
+  endfunction
+`endif
 
   // Stop a receive clock for NS nanoseconds in the background, so that the next host steps,
   // such as a watch of PORT_CHARGE, run while it is stopped.

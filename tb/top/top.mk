@@ -22,7 +22,8 @@ TB_PUSH_CASES := tb_push_rewrite tb_push_mtu_edges tb_push_fanout_32 tb_push_rec
 TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all_ports tb_fanout_32_all_pruned \
 	tb_lookup_collisions tb_latency_idle_port tb_rx_bad_frames tb_threshold_edges tb_drain_free_list \
 	tb_reset_core tb_host_core_reset tb_reset_sram tb_reset_tx tb_reset_rx tb_rx_clock_loss tb_link_down_dispatch \
-	tb_record_update_queued tb_record_two_updates tb_sram_reset_commit tb_core_reset_lookup tb_tx_reset_mid_copy \
+	tb_record_update_queued tb_record_two_updates tb_record_commit_wait tb_sram_reset_commit tb_core_reset_lookup \
+	tb_tx_reset_mid_copy \
 	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_burst_storm tb_jabber tb_flush_reclaim_reserve \
 	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
 	tb_ecc_errors tb_mdio tb_entry_read tb_no_buffer tb_admission_split tb_reset_rx_sfd tb_line_rate_full \
