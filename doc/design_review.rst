@@ -328,7 +328,7 @@ The outer-tag push was reviewed twice. The plan's review gave findings 22 to 26 
      - A copy is released once its last word is in the transmit FIFO. With 512 words of stripped 64-byte copies in the FIFO ahead of 320 one-cell 76-byte copies, the last copy is released after 248.7 µs, against the 245.8 µs and 247 µs given.
      - low
      - Specification, section Record update, derives 248.7 µs, and ``busy`` clears within 250 µs (Interface, section Interface records). The same gap was in release 1.0 (238.1 µs against 235.5 µs).
-     - the derivation only. No test measures ``busy`` in this case
+     - ``tb_record_commit_wait`` (passes on ``ff2076c``): with 511 FIFO words behind the strips and the queue at its limit, ``busy`` clears 247.88 to 248.16 µs after the commit, within 250 µs (Test plan, section Records)
    * - 29
      - The outer TPID in effect cannot be read, and any commit applies a staged one
      - ``OUTER_TPID`` is written 0x9100 and the host program restarts before the commit. It reads 0x9100 while copies carry 0x88A8, and the next commit of any interface moves every pushing interface to 0x9100.

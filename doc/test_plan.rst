@@ -164,6 +164,26 @@ Records
      - two commits within one drain of port 3's queue, staging writes while ``busy`` is set, and a commit written as soon as ``busy`` clears while a packet is between the lanes and the queues
      - the second commit waits with ``draining`` set until the old epoch's copies are gone, staging writes during ``busy`` are ignored, every copy matches the record of its own epoch
      - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_record_commit_wait``
+     - ports 0 to 2 send port 3 three tagged 64-byte frames each, whose eight legs strip the tag (72 copies of 14 FIFO words), and then 60 untagged 68-byte frames each, whose eight legs insert the inner tag and push an outer one (76-byte copies of one cell). The strips fill the transmit FIFO, and the 76-byte copies hold the queue at its limit. When the reader takes its first word of 76-byte copies, ``PORT_CHARGE[3]`` is read and interface 48 is committed, which makes the epoch of every queued copy inactive, and then committed again at once. The full run repeats this from ports 4 to 6 to port 7 after 320 µs, with the receive clocks at −100, +35 and +100 ppm
+     - the second commit reads ``busy`` and ``draining``, and ``busy`` reads 0 within 250 µs of the start of its command write (Interface, section Interface records). The charge must read at least 316 cells at the word and the FIFO hold at least 504 words before the second commit, so a case that no longer fills the port fails. Every copy is compared with the model
+     - passes on ``ff2076c``, 5,210 checks short and 10,091 full. See below
+
+The wait of ``tb_record_commit_wait`` is timed from the start of the second command write to the end of the status read that shows ``busy`` clear, so it includes that write and up to one read, which takes at most 14 host cycles (0.28 µs at 50 MHz) by the wait bound of Interface. Specification, section Record update, derives the longest wait for a commit written when the FIFO holds 512 words of strips and the queue 320 cells of 76-byte copies. The bench comes closest at the reader's first word of 76-byte copies, when the last strip has just entered the FIFO. The host must then read the charge, write the first commit and see its ``busy`` clear before the second command, so the timed commit comes 0.65 to 0.89 µs later, in which the wire takes about one strip. ``PORT_CHARGE`` reads 318 of the 320 cells at the word in every run, and copies admitted between that read and the first commit still belong to the old epoch.
+
+==============================  ==================  =====================  ==========  ======
+Run on ``ff2076c``              Commit after word   FIFO and stage words   Wait        Checks
+==============================  ==================  =====================  ==========  ======
+short, port 3                   0.65 µs             511 and 16             247.94 µs   5,210
+short, ``+start_ns=88``         0.65 µs             511 and 16             247.94 µs   5,210
+short, ``+start_ns=176``        0.66 µs             510 and 15             247.94 µs   5,210
+short, ``+host_mhz=47``         0.69 µs             509 and 16             248.09 µs   5,210
+short, ``+host_mhz=33``         0.89 µs             512 and 16             247.88 µs   5,210
+full, port 3                    0.65 µs             511 and 16             248.16 µs   10,091
+full, port 7                    0.66 µs             510 and 16             247.94 µs   10,091
+==============================  ==================  =====================  ==========  ======
+
+The wait and the delay after the word add up to 248.6 to 248.8 µs, which is what a commit written at the word would have measured, give or take one status read. That is within 250 µs, and close to the derived 248.7 µs. Note that the MAC's 16-word stage and the FIFO's two read registers hold 18 words beyond the 512 that the derivation counts. As strips, they add about 0.1 µs to its 248.5 µs, which 248.7 µs still covers. With the limit set to 240 µs in a copy of the case, the short run fails on the wait (247.94 µs), and with 321 cells asked for it fails on the charge.
 
 Outer-tag push
 ~~~~~~~~~~~~~~
