@@ -327,7 +327,7 @@ The outer-tag push was reviewed twice. The plan's review gave findings 22 to 26 
      - The commit's wait bound left out the transmit FIFO
      - A copy is released once its last word is in the transmit FIFO. With 512 words of stripped 64-byte copies in the FIFO ahead of 320 one-cell 76-byte copies, the last copy is released after 248.7 µs, against the 245.8 µs and 247 µs given.
      - low
-     - Specification, section Record update, derives 248.7 µs, and ``busy`` clears within 250 µs (Interface, section Interface records). The same gap was in release 1.0 (238.1 µs against 235.5 µs).
+     - Specification, section Record update, derives the wait, and ``busy`` clears within 250 µs (Interface, section Interface records). The first derivation gave 248.7 µs and left out the 18 words that the FIFO's read registers and the transmit MAC's stage hold beyond the 512. With them it is 248.6 µs, or 249.0 µs in whole copies. The same gap was in release 1.0 (238.1 µs against 235.5 µs).
      - ``tb_record_commit_wait`` (passes on ``ff2076c``): with 511 FIFO words behind the strips and the queue at its limit, ``busy`` clears 247.88 to 248.16 µs after the commit, within 250 µs (Test plan, section Records)
    * - 29
      - The outer TPID in effect cannot be read, and any commit applies a staged one

@@ -742,7 +742,7 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 248.7 µs at line rate (Specification, section Record update), so while every port either transmits or has its link down, ``busy`` clears within 250 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate (Specification, section Record update), so while every port either transmits or has its link down, ``busy`` clears within 250 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~

@@ -309,7 +309,7 @@ You stage a record and commit it (Interface, section Interface records). The six
 
 The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
 
-A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the FIFO's 512 words of earlier copies and the 320 cells of the inactive epoch. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 512 of them strips: 512 / 14 × 672 ns + 5,248 / 18 × 768 ns = 24.6 µs + 223.9 µs = 248.5 µs, or 248.7 µs counted in whole copies. A commit therefore waits at most 248.7 µs while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the words held ahead of the wire and the 320 cells of the inactive epoch. Up to 530 words are held ahead of the wire, the FIFO's 512, its two read registers and the transmit MAC's 16-word stage. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes, 18 words in 768 ns (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 530 of them strips: 530 / 14 × 672 ns + 5,230 / 18 × 768 ns = 25.4 µs + 223.1 µs = 248.6 µs, or 249.0 µs counted in whole copies (38 strips and 291 copies). A commit therefore waits at most 249.0 µs while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
 
 Compaction and dispatch
 -----------------------

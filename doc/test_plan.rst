@@ -183,7 +183,7 @@ full, port 3                    0.65 µs             511 and 16             248.
 full, port 7                    0.66 µs             510 and 16             247.94 µs   10,091
 ==============================  ==================  =====================  ==========  ======
 
-The wait and the delay after the word add up to 248.6 to 248.8 µs, which is what a commit written at the word would have measured, give or take one status read. That is within 250 µs, and close to the derived 248.7 µs. Note that the MAC's 16-word stage and the FIFO's two read registers hold 18 words beyond the 512 that the derivation counts. As strips, they add about 0.1 µs to its 248.5 µs, which 248.7 µs still covers. With the limit set to 240 µs in a copy of the case, the short run fails on the wait (247.94 µs), and with 321 cells asked for it fails on the charge.
+The wait and the delay after the word add up to 248.6 to 248.8 µs, which is what a commit written at the word would have measured, give or take one status read. That is within 250 µs, and close to the 248.6 µs that Specification, section Record update, derives with the 530 words held ahead of the wire (249.0 µs in whole copies). The runs above were made when the derivation counted the FIFO's 512 words alone and gave 248.7 µs. With the limit set to 240 µs in a copy of the case, the short run fails on the wait (247.94 µs), and with 321 cells asked for it fails on the charge.
 
 Outer-tag push
 ~~~~~~~~~~~~~~

@@ -492,7 +492,7 @@ enum class Commit { bound, late, short_charge, short_fifo, not_draining };
 
 const char* commit_name(Commit commit) {
   switch (commit) {
-    case Commit::bound: return "busy clear after the derived 248.7 us, full queue and FIFO (allowed)";
+    case Commit::bound: return "busy clear after the derived 249.0 us, full queue and FIFO (allowed)";
     case Commit::late: return "busy clear 0.5 us after the limit";
     case Commit::short_charge: return "one cell less charged than the case asks at the commit";
     case Commit::short_fifo: return "one transmit FIFO word less than the case asks at the commit";
@@ -528,7 +528,7 @@ int run_commit_waits(const std::string& path, Commit commit) {
           // The poll of the timed commit is the one with a limit beyond the first commit's 50 us. Its
           // answer ends one step before the mark that closes the wait, which began at the last mark.
           if (timed && limit > 50)
-            now = marked + (commit == Commit::late ? limit_us + 0.5 : 248.7) * 1.0e6 - 0.3e6;
+            now = marked + (commit == Commit::late ? limit_us + 0.5 : 249.0) * 1.0e6 - 0.3e6;
           tb_host_result(data, 1);
           break;
         case 3:

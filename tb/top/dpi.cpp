@@ -39,7 +39,7 @@ constexpr int kMdioCommand = 0x0020, kMdioData = 0x0022;
 constexpr long kResetAbortByte = 76, kStopAbortByte = 68;
 
 // longest wait of a record commit at line rate (Specification, section Record update)
-constexpr double kCommitWaitUs = 248.7;
+constexpr double kCommitWaitUs = 249.0;
 
 // steps that tb_top.sv runs in order, bus accesses and timed waits on the models
 enum OpKind { kNone = 0, kWrite = 1, kPoll = 2, kExpect = 3, kMark = 4, kDelay = 5, kWaitReceive = 6,
