@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` run of ``4aa7bb0`` (60 top-level tests passed, none failed), and the unit tests below passed in the same run. The full runs of ``make test-top-full`` were last recorded on ``e36a5e0`` (README) and were not repeated on ``4aa7bb0``.
+The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of release 1.1 (``99a3bc8``, 71 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
 
 Top-level testbench
 -------------------
@@ -470,7 +470,7 @@ Two behaviours of the RTL were seen that no case fails on. A word that the admis
 Unit tests
 ----------
 
-Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>`` and by ``make test``. A bench prints its progress and ends with ``N passed, N failed``, and its target fails unless it ends with 0 failed. The figures are those of the ``make test`` run of ``4aa7bb0``.
+Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>`` and by ``make test``. A bench prints its progress and ends with ``N passed, N failed``, and its target fails unless it ends with 0 failed. Every bench passed in the ``make test`` step of release 1.1. The check counts are those of the ``make test`` run of ``4aa7bb0`` where a row names no other run.
 
 .. list-table::
    :header-rows: 1
@@ -563,11 +563,11 @@ Models, synthesis and scripts
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - passes on ``fee0456``, seeds 1 to 4 (run record "Eighth place and route of the whole design"), core clock 95.4 to 100.1 MHz against 90. Not run on ``4aa7bb0``
+     - passes in release 1.1 (``99a3bc8``, run record "Release 1.1 of the whole design"): seeds 1, 2 and 4 meet every clock with the core clock at 94.5, 92.8 and 92.9 MHz against 90, and seed 3 misses the core clock at 89.1 MHz
    * - ``cdc_bounds``
      - the routed design's crossing nets
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings
-     - passes on ``fee0456``, seeds 1 to 4 (``flow/crossings.py``, same run record). Not run on ``4aa7bb0``
+     - passes in release 1.1 on seeds 1 to 4 (``flow/crossings.py``, 274 synchronizer inputs, same run record)
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0

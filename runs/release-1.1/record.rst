@@ -1,18 +1,117 @@
 Release 1.1 of the whole design, with the outer-tag push
 ========================================================
 
-``make release`` ran in a clean clone of commit ``127a8dd``, the first commit with the outer-tag
-push in the egress reader, the egress record store and the host's record path. It ran lint,
-synthesis with ``make test``, packing and ``make model``, and then the sign-off place and route of
-four seeds with no allow-fail option beside the full-length, random-initial-value, planted-fault,
-skeleton, coverage and gate-level runs. The flow is that of release 1.0 (``runs/release-1.0``).
+``make release`` passed in a clean clone of commit ``99a3bc8`` in 9,241 s. That commit has the
+outer-tag push in the egress reader, the egress record store and the host's record path, the
+receive MAC's count of owed ``RX_OVERFLOW`` frames, and the parser and lookup changes of run record
+"Core clock paths after release 1.0". The run did lint, synthesis with ``make test``, packing and
+``make model``, and then the sign-off place and route of four seeds with no allow-fail option
+beside the full-length, random-initial-value, planted-fault, skeleton, coverage and gate-level
+runs. The flow is that of release 1.0 (``runs/release-1.0``). An earlier run on ``127a8dd``, the
+first commit with the push, failed three steps, and its section below gives the causes.
+
+Release summary
+---------------
+
+From ``build/release/summary.txt``::
+
+  release: commit 99a3bc8
+  lint             pass     13 s
+  synth-test       pass   1090 s
+  pack             pass     18 s
+  model            pass    538 s
+  coverage         pass    564 s
+  test-top-full    pass   2123 s
+  test-top-xinit   pass    246 s
+  mutants          pass     42 s
+  skeleton         pass     31 s
+  coverage-full    pass   2107 s
+  gate-smoke       pass   1865 s
+  pnr-seeds        pass   7582 s
+  release: done in 9241 s
+
+``make test`` passed 71 top-level tests with no known miss. ``make model`` ran the cell lifetime
+model (731,726 states in 54 s) and the refcount pipeline model (1,042,174 states in 142 s) and
+saw its six wrong variants fail. ``test-top-full`` passed all 71 tests at full length, and
+``test-top-xinit`` its 40 runs. ``coverage`` and ``coverage-full`` passed (98.16 % of the RTL's
+lines in the short run, against 90 %). ``gate-smoke`` passed ``tb_smoke`` (8,214 checks) and
+``tb_mixed_traffic`` (3,399) on the netlist, and ``tb_smoke`` failed 168 checks with the planted
+fault. ``mutants`` caught all seven planted faults. ``git diff 51c8c80 -- constraints/pins.csv
+constraints/router.lpf`` is empty.
+
+With every leg pushing, ``tb_line_rate_full`` at full length gave::
+
+  tb_top: offered: 120000 frames, 11.9049 Mpps on eight ports
+  tb_top: intake: 120000 lookups of 120000 frames
+  tb_top: SRAM: 71.43 M reads/s over 10080.3 us against 105 M/s
+  tb_top: dispatch: 120000 packets in 907230 core cycles, 7.560 cycles per packet against 7.6
+  tb_top: port 0: ... 64 to 64 bytes ..., 1.4881 M copies/s against 1.4881 M/s at line rate
+  tb_top: port 2: ... 68 to 68 bytes ..., 1.4205 M copies/s against 1.4205 M/s at line rate
+  tb_top: port 6: ... 72 to 72 bytes ..., 1.3587 M copies/s against 1.3587 M/s at line rate
+
+``tb_latency_idle_port`` measured 1,632.0 ns over 84 copies at full length. The tests added after
+this commit, ``tb_latency_idle_push`` and ``tb_record_commit_wait``, were not part of the run. They
+are in Test plan with the runs that gave their figures.
+
+Timing after routing
+--------------------
+
+From ``build/pnr-seeds`` (Fmax in MHz)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4
+  core_clock        90.0     94.5     92.8     89.1     92.9
+  sram_clock       150.0    192.4    201.1    187.7    187.1
+  tx_clock         125.0    131.6    138.4    142.4    133.0
+  host_clk          50.0    140.6    160.3    144.9    150.8
+  rgmii_rxc[*]     125.0    151.0    149.2    142.2    143.1   (slowest of the eight)
+  pnr                        pass     pass     FAIL     pass
+  hold                       pass     pass     pass     pass
+  crossings                  pass     pass     pass     pass
+  pnr-seeds: seeds passing: 1 2 4
+
+Seeds 1 (the committed seed), 2 and 4 meet every clock, so the step passed. Seed 3 misses the core
+clock by 0.12 ns (89.1 MHz). Hold passed on all four with a worst slack of 0.317 ns
+(``flow/hold.py``), and every crossing was within its bound (``flow/crossings.py``, 274
+synchronizer inputs). After packing, 60,178 of 83,640 logic cells are used (71.9 %) and 190 of 208
+block RAMs. router1 took 4,028, 3,286, 6,622 and 3,109 s on seeds 1 to 4.
+
+The parser's ``allocated`` no longer reaches the middle of the die. Its worst path on seeds 2, 3
+and 4 now runs from port 7's cell count through a chain of 14 logic levels with short hops into
+its ``state``. The first LUTs of the chain also feed the refcount manager's ``alloc_asking``
+register, and the rest is the parser's ``final_good``, ``final_enabled`` and ``cell_given`` logic.
+The chain was not taken apart further::
+
+  seed 3
+    core_clock -> core_clock: 11.22 ns, routing 8.31 ns, 14 logic levels
+      from core.port_path[7].parser.allocated at (76, 57)
+      to   core.port_path[7].parser.state at (91, 55)
+      longest hop 1.31 ns, (76, 57) to (80, 60), net core.abort_cells[37]
+
+On seed 1 the worst core path is the cell buffer's held quarter into its quarter flag (10.58 ns,
+10 logic levels). The path from the lookup context into the result register of release 1.0 is gone
+from the 25 worst core endpoints of every seed, and the result unit's worst is now inside it (on
+seed 1, ``upper`` into ``leg_words`` at 9.97 ns).
+
+The core clock did not gain from the cut. Against the run on ``127a8dd`` (92.7, 94.4, 100.0 and
+96.7 MHz) it reached 94.5, 92.8, 89.1 and 92.9 MHz. The same cut on the RTL before the push gave
+95.1 to 100.1 MHz (run record "Core clock paths after release 1.0"). Since then the push, the
+receive MAC's owed count and this cut have all landed, and the worst paths of this run are the
+parser's chain above and the arbiters of the cell buffer and the refcount manager, each 10 to 14 logic
+levels with short hops, so the loss comes from logic depth and not from distance. No change to
+these paths was tried in this release.
+
+Every path from a parser into its receive FIFO starts at the registered ``word_ready``, at most
+5.66, 5.65 and 5.34 ns on seeds 1, 2 and 4 (``flow/paths.py --match 'port_path\[[0-7]\]\.receive\.'
+--start 'parser\.'``), against 8.66 ns from ``word_held`` through the take in release 1.0.
+``check_registered.py`` finds ``word_ready`` in a flip-flop of its own in all eight parsers of
+this netlist.
 
 Growth of the two units
 -----------------------
 
 The baseline is ``flow/units.py`` on the synthesized netlist of release 1.0 (``51c8c80``), recorded
 before the change, and the limit of each unit is that baseline plus a tenth. The other figures are
-from the synthesis step of this release.
+from the synthesis step of the run on ``127a8dd``, and the last paragraph gives those of ``99a3bc8``.
 
 From ``flow/units.py`` (LUTs count LUT4 once, carry twice and RAM LUTs four times)::
 
@@ -29,8 +128,12 @@ was added and the site table is unchanged. A first form of the reader summed thr
 bundle word and took the egress unit to 9,072 LUTs; it now adds the words that a copy gains to the
 stored length when the record arrives (8,608).
 
-Release summary
----------------
+On ``99a3bc8`` the leg lanes take 10,151 LUTs and 32 EBRs and the egress queues and rewrite 8,603
+LUTs and 25 EBRs, both within their limits. The whole design takes 55,658 LUTs, 44,782 flip-flops
+and 190 EBRs, with the receive MAC's owed count (about 690 LUTs) and the parser's spare register.
+
+First run on 127a8dd
+--------------------
 
 From ``build/release/summary.txt``::
 
@@ -46,8 +149,6 @@ From ``build/release/summary.txt``::
   test-top-xinit   pass    380 s
   mutants          pass     37 s
   skeleton         pass     21 s
-  pnr-seeds        pass   6721 s
-  release: done in 8632 s
   pnr-seeds        pass   6721 s
   release: done in 8632 s
 
@@ -78,10 +179,7 @@ With every leg pushing, ``tb_line_rate_full`` at full length gave::
 ``tb_latency_idle_port`` measured 1,632 ns at full length, as in release 1.0. It sends no pushed
 copy, so the latency with the push rests on the argument of Specification, section Latency.
 
-Timing after routing
---------------------
-
-All four seeds passed their clock report, hold check and crossing check with no allow-fail option,
+All four seeds of that run passed their clock report, hold check and crossing check with no allow-fail option,
 so the step passed::
 
   Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Release 1.0, seeds 1 to 4
@@ -117,11 +215,11 @@ release.
 Placement picture
 -----------------
 
-``placement.png`` shows seed 1 after routing, one dot per tile, coloured by the second level of the
+``placement.png`` shows seed 1 of the run on ``99a3bc8`` after routing, one dot per tile, coloured by the second level of the
 hierarchy.
 
 Not run
 -------
 
-No second ``make release`` was run on the fixed commit in this session. router2 and the heap placer
-were not run, and hold is checked on nextpnr's SDF, whose clock network has zero delay.
+router2 and the heap placer were not run, and hold is checked on nextpnr's SDF, whose clock network
+has zero delay. No seed beyond the four was run to find how often the core clock misses.

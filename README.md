@@ -56,39 +56,38 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.0 is commit `51c8c80` (`runs/release-1.0/record.rst`). The outer-tag push of VLAN
-translation is in the design from commit `127a8dd` on: the outer part of each interface record
+Release 1.1 is commit `99a3bc8` (`runs/release-1.1/record.rst`): `make release` passed in a clean
+clone of it in 9,241 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
+release 1.0 (`51c8c80`, `runs/release-1.0/record.rst`): the outer part of each interface record
 (`RECORD_OUTER`), the outer TPID per epoch (`OUTER_TPID`), the egress record store of 29 bits, the
 reader's outer word and the host's read-back of the outer part (Specification, sections Interface
-records and Egress and rewrite). `make release` ran on `127a8dd` in a clean clone
-(`runs/release-1.1/record.rst`) and did not pass, so release 1.1 is not made. Its `coverage` and
-`coverage-full` steps failed because `tb_reset_sram_overflow`, a listed known miss on that commit,
-failed; the `RX_OVERFLOW` fault that it found is fixed after it (`798d36a`). Its `gate-smoke` step
-stopped at the planted fault's net name, which the synthesis had changed; the fault is now found
-through its register (`6fe8b1c`), and `make gate-smoke` passes on that commit. Its `pnr-seeds` step passed:
-every clock, hold and crossing bound met on all four seeds with no allow-fail option.
+records and Egress and rewrite). It also counts every frame that a full receive FIFO drops in
+`RX_OVERFLOW`, and cuts the parser and lookup paths of `runs/core-paths/record.rst`. An earlier
+`make release` on `127a8dd` failed `coverage`, `coverage-full` and `gate-smoke`, and its record gives
+the causes.
 
-The figures below come from that run on `127a8dd` unless a line names another commit or run. The
-commits after it fix the `RX_OVERFLOW` count in the receive MAC, bring the refcount pipeline model
-to the free-list grant timing of the RTL, change the gate-level fault's lookup, the documents
-and this file, and cut the parser and lookup paths of `runs/core-paths/record.rst`, whose figures
-the known issues give where they differ; no `make release` has been run on those changes yet.
+The figures below come from the release run on `99a3bc8` unless a line names another commit or run.
+The commits after it add `tb_latency_idle_push`, `tb_record_commit_wait`, the check of the parsers'
+registered outputs in `make synth`, the out-of-context runs of the egress and host units with the
+push, a corrected derivation of the record commit's wait (Specification, section Record update),
+the run record and this file. `make test` passed on `a3cd64d` with 73 top-level tests.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
   database by `scripts/pinplan.py --check`; both PLLs, twelve primary clocks, the I/O cell settings
   of `doc/io_settings.txt` checked in the netlist by `flow/io_check.py`.
+  `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` is empty: no pin moved.
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- Timing with the push, from the `pnr-seeds` step of the run on `127a8dd` (router1 and the static
-  placer, no allow-fail option): all four seeds meet every clock, hold and crossing bound. The core
-  clock reaches 92.69, 94.43, 100.02 and 96.73 MHz on seeds 1 to 4 against 90, the SRAM clock 176.3 to 193.2 MHz against
-  150, the transmit clock 138.0 to 143.4 MHz against 125, the host clock 143.2 to 157.3 MHz against
-  50 and the receive clocks 140.3 to 178.9 MHz against 125. Hold passes with a worst slack of
-  0.317 ns on nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274
-  synchronizer inputs). `make release` took 8,632 s. Release 1.0 met on all four
-  seeds, with the core clock at 92.2 to 99.2 MHz.
+- Timing, from the `pnr-seeds` step of the release (router1 and the static placer, no allow-fail
+  option): seed 1, the committed seed, and seeds 2 and 4 meet every clock, hold and crossing bound.
+  The core clock reaches 94.5, 92.8 and 92.9 MHz on them against 90, the SRAM clock 187.1 to
+  201.1 MHz against 150, the transmit clock 131.6 to 138.4 MHz against 125, the host clock 140.6 to
+  160.3 MHz against 50 and the receive clocks 143.1 to 188.0 MHz against 125. Seed 3 misses the core
+  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.317 ns on
+  nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274 synchronizer
+  inputs).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
@@ -97,89 +96,92 @@ Met:
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host
   port.
-- `make test` passes on `19a180d`: all 71 short top-level tests against the bit-exact reference
+- `make test` passes in the release: all 71 short top-level tests against the bit-exact reference
   model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
   known miss (each test is in Test plan); every unit test, among them the receive event burst bench
   and the replay and quick sweep of the event queue model; the reference-model cases, 26 of them for
   the push; the skeleton in Verilator and four-state Icarus; the four-state run of the router image
-  in Icarus; and the checks of the project's checks. On `127a8dd` it passed with
-  `tb_reset_sram_overflow` as a listed known miss.
+  in Icarus; and the checks of the project's checks. On `a3cd64d` it passes with 73 top-level tests.
 - The push's top-level tests pass short and at full length: the eight combinations of arrival tag,
   `tag_out` and push at 64 and 1,522 bytes (the 1,530-byte copy among them), the MTU threshold of a
   pushing interface, 32 pushing legs at minimum size on every port, commits that turn the push on
   and off and change `OUTER_TPID` with copies queued, a read, one-field change and commit after
   another interface's push, an uncorrectable row, and a transmit reset and a lost link in mid-copy
   (Test plan, section Outer-tag push).
-- `make test-top-full` on `127a8dd` passes 70 of 71 tests at full length, and the 71st,
-  `tb_reset_sram_overflow`, was the listed known miss that `798d36a` fixed (it passes at full length
-  after the fix). `tb_line_rate_full`, with every leg pushing, offers 11.905 Mpps on eight ports with
-  no intake drop (120,000 lookups of 120,000 frames), reads the SRAM 6.000 times per packet at
-  71.43 M reads/s against 105 M/s, dispatches at 7.560 core cycles per packet against 7.6, and sends
-  at line rate on every port while its queue is not empty: 1.4881 M copies/s of 64 bytes on ports 0
-  and 1, 1.4205 M/s of 68 bytes on ports 2 to 5 and 1.3587 M/s of 72 bytes on ports 6 and 7.
-- `make test-top-xinit` passes on `127a8dd`: ten reset tests under random initial values of every
+- `make test-top-full` passes all 71 tests at full length in the release. `tb_line_rate_full`, with
+  every leg pushing, offers 11.905 Mpps on eight ports with no intake drop (120,000 lookups of
+  120,000 frames), reads the SRAM 6.000 times per packet at 71.43 M reads/s against 105 M/s,
+  dispatches at 7.560 core cycles per packet against 7.6, and sends at line rate on every port while
+  its queue is not empty: 1.4881 M copies/s of 64 bytes on ports 0 and 1, 1.4205 M/s of 68 bytes on
+  ports 2 to 5 and 1.3587 M/s of 72 bytes on ports 6 and 7.
+- `make test-top-xinit` passes in the release: ten reset tests under random initial values of every
   register on four seeds (40 runs).
-- `make coverage` and `make coverage-full` pass on `19a180d`: the short and the full-length
-  top-level tests each cover 98.15 % of the RTL's lines against 90 % (Test plan, section Coverage).
-  On `127a8dd` both failed, because a failing test gives no coverage.
-- `make gate-smoke` passes on `6fe8b1c`: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
+- `make coverage` and `make coverage-full` pass in the release: the short top-level tests cover
+  98.16 % of the RTL's lines against 90 % (Test plan, section Coverage).
+- `make gate-smoke` passes in the release: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
   netlist with the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
-- `make model` runs both Murphi models without error (731,726 states in 59 s and 1,042,174 states in
-  291 s, at a load of 22 to 28) and six wrong variants that must fail (rumur 2025.02.02 from
-  Debian). The pipeline model grants a free cell three cycles after its push, as the RTL does.
+- `make model` runs both Murphi models without error (731,726 states in 54 s and 1,042,174 states in
+  142 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
+  pipeline model grants a free cell three cycles after its push, as the RTL does.
 - Latency from the last bit in to the first preamble bit out to an idle port under load on the other
   seven: at most 1,632 ns in `tb_latency_idle_port` at full length, against 2 us and the
-  specification's bound of 1,915.2 ns (Specification, section Latency).
+  specification's bound of 1,915.2 ns (Specification, section Latency). `tb_latency_idle_push`
+  measures the same 1,632.0 ns with the idle port's copy pushed and tagged (run by hand on the
+  testbench of `99a3bc8`, short and full).
+- A record commit behind a full queue and a transmit FIFO of strips clears `busy` 247.88 to
+  248.16 us after its command write in `tb_record_commit_wait`, against the 250 us of Interface,
+  section Interface records, and the 249.0 us derived (runs of `ff2076c` in Test plan).
 - The host's receive event queues are 8 entries deep against a derived worst case of 6
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
 - CI plants seven faults from `tests/mutations/table.csv`, four of them in main-path units (fan-out,
   parser, transmit MAC, and the per-epoch outer TPID of the egress), and the check named for each
-  catches it with its own failure report (`make mutants` passes on `127a8dd`).
-- Synthesis of the whole design on `127a8dd`: 54,710 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 44,230 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
-  a tenth of release 1.0: the leg lanes take 10,161 LUTs and 32 EBRs against a limit of 11,181 and
-  35, and the egress queues and rewrite 8,608 LUTs and 25 EBRs against 9,249 and 27
-  (`runs/release-1.1/record.rst`). The `RX_OVERFLOW` fix adds about 690 LUTs to the MACs (55,043 in
-  all, from a synthesis of that branch).
-- `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` is empty: no pin moved.
+  catches it with its own failure report (`make mutants` passes in the release).
+- Synthesis of the whole design in the release: 55,658 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 44,782 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
+  a tenth of release 1.0: the leg lanes take 10,151 LUTs and 32 EBRs against a limit of 11,181 and
+  35, and the egress queues and rewrite 8,603 LUTs and 25 EBRs against 9,249 and 27
+  (`runs/release-1.1/record.rst`).
+- Out of context with the push (`make ooc-egress`, `make ooc-host`, RTL of `99a3bc8`): the egress
+  unit reaches 135.39 and 144.30 MHz on seeds 1 and 2, and the host port 140.0, 131.0, 144.6 and
+  140.9 MHz on seeds 1 to 4, against the 120 MHz of those targets. The parser reached 181.6 and
+  183.7 MHz after the core-path cut (`runs/core-paths/record.rst`).
+- The parser's ready into its receive FIFO comes from a register of its own in all eight parsers
+  (`check_registered.py` in `make synth`). Every path from a parser into its receive FIFO starts at
+  that register, at most 5.66, 5.65 and 5.34 ns on seeds 1, 2 and 4 of the release, against 8.66 ns
+  through the take in release 1.0.
 
 Open:
-- Release 1.1: `make release` has not passed on a commit with the push. The run on `127a8dd` failed
-  `coverage`, `coverage-full` and `gate-smoke` for the causes above, each fixed after it. The release
-  must be run again from a clean checkout of main.
-- The two worst core paths of release 1.0 are not cut on main, and they are still the worst core
-  paths with the push: a parser's `allocated` into its `state` (10.34 to 10.79 ns on seeds 1, 2
-  and 4 of the run on `127a8dd`, and on seed 3 the lookup pair into the result register at 10.00 ns, longest hop on `abort_cells` or `alloc_first` to mid-die and back)
-  and the lookup context into the result register. A change that keeps the parser's cell count in
-  registers of its own, forms its ready from a spare word register, and loads the lookup result in
-  every free cycle is in progress on a branch and was not merged. On the RTL before the push its
-  whole design gave the core clock 87.2 to 93.2 MHz in a first form and 95.1 to 100.1 MHz on all
-  four seeds in a second, against 92.2 to 99.2 MHz for release 1.0. It was not timed with the push.
-- The parser's ready into the receive FIFO's read side is formed from its take on main. The change
-  above registers it. Its figure in the whole design was not taken apart from the path table.
+- The core clock misses on seed 3 of the release (89.1 MHz against 90, 0.12 ns), and the core-path
+  cut did not raise the core clock with the push in (see Known issues).
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 54,683 LUTs (54,412 at release 1.0) against the product's estimate of about 52,000. The compaction and
-  dispatch take 9,129 LUTs against the unit table's 2,500, mostly packing each port's legs in slot
-  order for the bundle format, and the host port 6,927 LUTs and 9 EBRs against 2,200 and 4. The cell
-  buffer and refcount manager take 96 EBRs against 84 (88 data, 8 tables).
+- The design takes 55,658 LUTs (54,412 at release 1.0) against the product's estimate of about
+  52,000. The compaction and dispatch take 9,135 LUTs against the unit table's 2,500, mostly packing
+  each port's legs in slot order for the bundle format, and the host port 7,004 LUTs and 9 EBRs
+  against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8
+  tables).
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
-  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 3,036 to
-  5,200 s per seed in the release run, against 1,813 to 1,901 s for the eighth record; the cause was
-  not studied. `make release` took 123 minutes.
-- The core clock has 0.73 ns of slack on seed 1, the committed seed (96.3 MHz, and 95.1 to
-  100.1 MHz on seeds 2 to 4, `runs/core-paths/record.rst`), against 0.27 ns at release 1.0. The
-  worst core paths are now the request arbiters of the refcount manager and the cell buffer (10.1
-  to 10.6 ns, 10 logic levels) and, on seeds 2 to 4, the lookup unit's FIFO hold through the
-  request handshake into a parser's `handed_over` (10.2 to 10.6 ns). These figures come from
-  `make pnr-seeds` on a copy of the work tree, not from `make release` in a clean clone.
+  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 3,109 to
+  6,622 s per seed in the release, against 1,813 to 1,901 s for the eighth record; the cause was
+  not studied. `make release` took 154 minutes.
+- The core clock has 0.53 ns of slack on seed 1, the committed seed (94.5 MHz), and reaches 92.8
+  and 92.9 MHz on seeds 2 and 4, but seed 3 misses by 0.12 ns (89.1 MHz). The worst core path on
+  seeds 2 to 4 runs from port 7's parser's cell count (`allocated`) through a chain of 14 logic
+  levels into its `state`, with no hop over 1.4 ns (10.8 to 11.2 ns). Its first LUTs also feed the
+  refcount manager's `alloc_asking` register, and it then runs through the parser's `final_good`,
+  `final_enabled` and `cell_given` logic. The chain was not taken apart further. On seed 1 the worst
+  core path is the cell buffer's held quarter into its quarter flag (10.58 ns, 10 logic levels). The
+  cut of `runs/core-paths/record.rst` took the parser's path off its hop to the middle of the die
+  and the lookup context out of the worst endpoints, but with the push and the receive MAC's owed
+  count in, the core clock reached 89.1 to 94.5 MHz against 92.7 to 100.0 MHz in the run on
+  `127a8dd`, which had neither, so the gain is lost to logic depth.
 - The reset copies set without a clock edge and the management and transmit pin registers cleared
   from their domain resets were not timed out of context; the whole design meets with them.
-- The logic cells are 70.8 % (59,203 of 83,640) full against the static placer's fixed 70 % target,
+- The logic cells are 71.9 % (60,178 of 83,640) full against the static placer's fixed 70 % target,
   so few or no spacers are inserted.
 - Lookup unit, out of context: after the result register change the SRAM clock reaches 194.8 and
   198.6 MHz on seeds 1 and 2 and 200.2 and 203.8 MHz on seeds 3 and 4 against the 200 MHz goal of
