@@ -70,7 +70,8 @@ The figures below come from the release run on `99a3bc8` unless a line names ano
 The commits after it add `tb_latency_idle_push`, `tb_record_commit_wait`, the check of the parsers'
 registered outputs in `make synth`, the out-of-context runs of the egress and host units with the
 push, a corrected derivation of the record commit's wait (Specification, section Record update),
-the run record and this file. `make test` passed on `a3cd64d` with 73 top-level tests.
+the run record and this file. `make test` passed on `a3cd64d` with 73 top-level tests, and
+`.ci/run` passed on `3f8f319` in a clean clone with an empty HOME in 593 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
