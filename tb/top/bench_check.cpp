@@ -412,6 +412,21 @@ int run_case(const std::string& path, Fault fault) {
   return tb_finish(1);
 }
 
+// Load a case with an action of KIND and run the steps that install its tables, so that the
+// caller answers its actions alone. False for a case that fails to load or has no such action.
+bool plan_case_with(const std::string& path, const std::string& kind, std::vector<HostAction>& actions) {
+  if (tb_setup(path.c_str(), 0) != 0)
+    return false;
+  actions = loaded_case().actions;
+  if (std::none_of(actions.begin(), actions.end(), [&kind](const HostAction& action) { return action.kind == kind; }))
+    return false;
+  tb_plan_tables();
+  int op, address, data, mask, limit;
+  while (tb_host_op(&op, &address, &data, &mask, &limit)) {
+  }
+  return true;
+}
+
 // how a stand-in answers the register watches of a case
 enum class Reading { steady, out_of_range, fast_fall, never_reached };
 
@@ -428,15 +443,10 @@ const char* reading_name(Reading reading) {
 // Plan every host action of a case and answer its steps as the design would, every poll, expect and
 // counter read with its own value and every watch as READING says. Returns the failures, or -1 without a watch.
 int run_watches(const std::string& path, Reading reading) {
-  if (tb_setup(path.c_str(), 0) != 0)
+  std::vector<HostAction> actions;
+  if (!plan_case_with(path, "watch", actions))
     return -1;
-  std::vector<HostAction> actions = loaded_case().actions;
-  if (std::none_of(actions.begin(), actions.end(), [](const HostAction& action) { return action.kind == "watch"; }))
-    return -1;
-  tb_plan_tables();
   int kind, address, data, mask, limit;
-  while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
-  }
   unsigned watches = 0, falls = 0, reaches = 0;
   double now = 0;
   for (const HostAction& action : actions) {
@@ -504,16 +514,10 @@ const char* commit_name(Commit commit) {
 // Plan every host action of a case with a record_wait and answer its steps as COMMIT says. Returns the
 // failures, or -1 for a case without a record_wait.
 int run_commit_waits(const std::string& path, Commit commit) {
-  if (tb_setup(path.c_str(), 0) != 0)
+  std::vector<HostAction> actions;
+  if (!plan_case_with(path, "record_wait", actions))
     return -1;
-  std::vector<HostAction> actions = loaded_case().actions;
-  if (std::none_of(actions.begin(), actions.end(),
-                   [](const HostAction& action) { return action.kind == "record_wait"; }))
-    return -1;
-  tb_plan_tables();
   int kind, address, data, mask, limit;
-  while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
-  }
   double now = 0, marked = 0;
   for (const HostAction& action : actions) {
     tb_action(action.at_us);
