@@ -139,7 +139,7 @@ module ingress_parser
   word_count_t words;
   logic in_frame, enabled, frame_enabled, oversize;
   cell_count_t allocated, cells_wanted;
-  logic allocated_none;
+  logic allocated_none, cells_met;
   cell_t head, current_cell;
   logic no_buffer;
 
@@ -186,7 +186,7 @@ module ingress_parser
   logic final_enabled;
   vlan_t final_vlan;
 
-  assign final_resolved = !alloc_valid && (no_buffer || !frame_storing || !final_candidate || allocated == cells_wanted);
+  assign final_resolved = !alloc_valid && (no_buffer || !frame_storing || !final_candidate || cells_met);
   assign final_forward = final_candidate && !no_buffer;
   assign final_drop = !final_forward;
 
@@ -207,7 +207,7 @@ module ingress_parser
   assign alloc_blocked = out_full && allocated == out_cells;
 
   always_comb begin
-    alloc_needed = storing && !alloc_blocked && (allocated != cells_wanted || cell_due);
+    alloc_needed = storing && !alloc_blocked && (!cells_met || cell_due);
     if (state == FINISH && !final_candidate) alloc_needed = 1'b0;
     if (state == ABORT || state == HOLD) alloc_needed = 1'b0;
   end
@@ -434,6 +434,13 @@ module ingress_parser
     if (reset || chain_cleared) allocated_none <= 1'b1;
     else if (cell_given) allocated_none <= 1'b0;
 
+  // Keep allocated == cells_wanted in a register as well. The compare sat at the head of the frame
+  // end, which clears most of the parser's registers, and made it the deepest logic of the core.
+  always_ff @(posedge clock)
+    if (reset || chain_cleared) cells_met <= 1'b1;
+    else if (cell_due && !cell_given) cells_met <= 1'b0;
+    else if (cell_given && !cell_due) cells_met <= cells_wanted == allocated + 1'b1;
+
   // main sequence
   always_ff @(posedge clock)
     if (reset) begin
@@ -659,6 +666,8 @@ module ingress_parser
       assert (allocated <= cells_wanted) else $error("ingress_parser: more cells than words");
       assert (allocated_none == (allocated == '0))
         else $error("ingress_parser: empty-chain flag differs from allocated");
+      assert (cells_met == (allocated == cells_wanted))
+        else $error("ingress_parser: cell count flag differs from the counts");
       assert (!spare_valid || in_valid)
         else $error("ingress_parser: spare word waits behind an empty input register");
       assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
