@@ -3,6 +3,10 @@
 import argparse
 import json
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
+from netlist_flops import check_own_flops, drivers_and_readers  # noqa: E402
 
 # registers that must keep flip-flops of their own, relative to host_port
 KEPT = [
@@ -36,36 +40,8 @@ def main():
     with open(arguments.netlist) as file:
         module = json.load(file)["modules"][arguments.top]
 
-    # map every driven bit to its cell
-    drivers = {}
-    for name, cell in module["cells"].items():
-        for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "output":
-                for bit in bits:
-                    drivers[bit] = (name, cell["type"])
-
-    failures = 0
-    owner = {}
-    for register in KEPT:
-        name = arguments.prefix + register
-        net = module["netnames"].get(name)
-        if net is None:
-            print(f"check_kept: FAIL {name} is not in the netlist")
-            failures += 1
-            continue
-        cells = [drivers.get(bit) for bit in net["bits"]]
-        if any(cell is None or cell[1] != "TRELLIS_FF" for cell in cells):
-            print(f"check_kept: FAIL {name} is not driven by flip-flops only: {cells}")
-            failures += 1
-            continue
-        shared = sorted({owner[cell[0]] for cell in cells if cell[0] in owner})
-        if shared:
-            print(f"check_kept: FAIL {name} shares flip-flops with {', '.join(shared)}")
-            failures += 1
-        else:
-            print(f"check_kept: {name}, {len(cells)} flip-flops of its own")
-        for cell in cells:
-            owner.setdefault(cell[0], name)
+    drivers, _ = drivers_and_readers(module)
+    failures = check_own_flops(module, drivers, [arguments.prefix + register for register in KEPT], "check_kept")
 
     if failures:
         print(f"check_kept: FAIL, {failures} of {len(KEPT)} registers merged or missing")

@@ -3,6 +3,10 @@
 import argparse
 import json
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
+from netlist_flops import check_own_flops, drivers_and_readers  # noqa: E402
 
 # Outputs that leave straight from flip-flops, each with flip-flops of its own
 REGISTERED = ["word_ready", "abort_cells", "allocated_none"]
@@ -24,41 +28,13 @@ def main():
     with open(arguments.netlist) as file:
         module = json.load(file)["modules"][arguments.top]
 
-    # map every bit to its driving cell and to the cells that read it
-    drivers, readers = {}, {}
-    for name, cell in module["cells"].items():
-        for port, bits in cell["connections"].items():
-            for bit in bits:
-                if cell["port_directions"].get(port) == "output":
-                    drivers[bit] = (name, cell["type"])
-                else:
-                    readers.setdefault(bit, set()).add(name)
+    drivers, readers = drivers_and_readers(module)
     cells = module["cells"]
 
     failures = 0
     for prefix in prefixes:
-        owner = {}
-        for register in REGISTERED:
-            name = prefix + register
-            net = module["netnames"].get(name)
-            if net is None:
-                print(f"check_registered: FAIL {name} is not in the netlist")
-                failures += 1
-                continue
-            sources = [drivers.get(bit) for bit in net["bits"]]
-            if any(source is None or source[1] != "TRELLIS_FF" for source in sources):
-                kinds = sorted({source[1] if source else "none" for source in sources})
-                print(f"check_registered: FAIL {name} is not driven by flip-flops only ({', '.join(kinds)})")
-                failures += 1
-                continue
-            shared = sorted({owner[source[0]] for source in sources if source[0] in owner})
-            if shared:
-                print(f"check_registered: FAIL {name} shares flip-flops with {', '.join(shared)}")
-                failures += 1
-                continue
-            print(f"check_registered: {name}, {len(sources)} bits from flip-flops of its own")
-            for source in sources:
-                owner[source[0]] = name
+        failures += check_own_flops(module, drivers, [prefix + register for register in REGISTERED],
+                                    "check_registered")
 
         for output in PRIVATE:
             name = prefix + output
