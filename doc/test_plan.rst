@@ -169,7 +169,7 @@ Records
      - the second commit reads ``busy`` and ``draining``, and ``busy`` reads 0 within 250 µs of the start of its command write (Interface, section Interface records). The charge must read at least 316 cells at the word and the FIFO hold at least 504 words before the second commit, so a case that no longer fills the port fails. Every copy is compared with the model
      - passes on ``ff2076c``, 5,210 checks short and 10,091 full. See below
 
-The wait of ``tb_record_commit_wait`` is timed from the start of the second command write to the end of the status read that shows ``busy`` clear, so it includes that write and up to one read, which takes at most 14 host cycles (0.28 µs at 50 MHz) by the wait bound of Interface. Specification, section Record update, derives the longest wait for a commit written when the FIFO holds 512 words of strips and the queue 320 cells of 76-byte copies. The bench comes closest at the reader's first word of 76-byte copies, when the last strip has just entered the FIFO. The host must then read the charge, write the first commit and see its ``busy`` clear before the second command, so the timed commit comes 0.65 to 0.89 µs later, in which the wire takes about one strip. ``PORT_CHARGE`` reads 318 of the 320 cells at the word in every run, and copies admitted between that read and the first commit still belong to the old epoch.
+The wait of ``tb_record_commit_wait`` is timed from the start of the second command write to the end of the status read that shows ``busy`` clear, so it includes that write and up to one read, which takes at most 14 host cycles (0.28 µs at 50 MHz) by the wait bound of Interface. Specification, section Record update, derives the longest wait for a commit written when the FIFO holds 512 words of strips and the queue 320 cells of 76-byte copies. The bench comes closest at the reader's first word of 76-byte copies, when the last strip has just entered the FIFO. The host must then read the charge, write the first commit and see its ``busy`` clear before the second command, so the timed commit comes 0.65 to 0.89 µs later, in which the wire takes about one strip. ``PORT_CHARGE`` reads 318 of the 320 cells at the word in every run, and copies admitted between that read and the first commit still belong to the old epoch. A trace of port 3's admission, printed from a copy of ``fanout_admission`` for the short run, shows the cause. The three sending ports run in step, so their frames reach the queue in bursts of three every 704 ns. Until the transmit FIFO is full the reader takes two cycles per word and releases a strip every 322 ns, so the charge falls to 318 before each burst and the burst brings it back to 320. The reader's first word of 76-byte copies comes as the FIFO fills, at the end of those releases. From then on the reader releases a copy each time the wire frees 18 words, every 778 to 1,044 ns, and the charge stays at 320 until the senders stop.
 
 ==============================  ==================  =====================  ==========  ======
 Run on ``ff2076c``              Commit after word   FIFO and stage words   Wait        Checks
