@@ -191,7 +191,7 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
 
-Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught. The seven after ``abort taken before the buffer granted the last quarter`` were planted in ``21907f0``, and the last six in the RTL with the spare register and ``allocated_none``.
+Faults were planted one at a time in copies of the RTL and run with seed 1. Each was caught. The seven after ``abort taken before the buffer granted the last quarter`` were planted in ``21907f0``, the six after ``TPID compared with its bytes swapped`` in the RTL with the spare register and ``allocated_none``, and the last two in the RTL with ``cells_met`` (``7b677d2``).
 
 ==========================================================  ==========================================================================
 Fault                                                       Result
@@ -222,7 +222,11 @@ spare register kept through ``word_held``                   the RTL assertion ``
 input register loaded from the FIFO ahead of the spare      19,895 failed, 12,953 of them in quarter order
 every word passed through the spare register                the RTL assertion ``spare word waits behind an empty input register`` stopped the run
 the parser of release 1.0, ``word_ready`` from the take     1 failed, ``word_ready`` moved with an input in 63,659 cycles
+``cells_met`` loaded with ``cells_wanted == allocated``     the RTL assertion ``cell count flag differs from the counts`` stopped the run
+``cells_met`` set again only at reset                       the same assertion stopped the run
 ==========================================================  ==========================================================================
+
+Clearing ``cells_met`` at every cell due, also in a cycle in which a cell is given, passes the bench. It is not a fault, because a cell is given only while one is owed, so the flag is already clear in that cycle.
 
 Resources and timing
 --------------------
@@ -265,8 +269,11 @@ RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 
 ===================  =====  ===========  =====  =====  ============  ============
 release 1.0          462    78           481    0      169.2 MHz     172.9 MHz
 spare register       488    78           517    0      181.6 MHz     183.7 MHz
+``cells_met``        470    78           518    0      169.6 MHz     159.3 MHz
 ===================  =====  ===========  =====  =====  ============  ============
 
 Out of context the worst path of release 1.0 is the same ``allocated`` into ``state`` through ``alloc_first`` (5.91 and 5.78 ns, 8 logic levels), and after the change it runs from ``words`` into ``high_term`` on seed 1 (5.51 ns, 5 logic levels) and through the checksum fold into ``checksum_ok`` on seed 2 (5.45 ns). The 36 more flip-flops are the spare word (34 bits, as synthesis drops the unused ``last_bytes``), ``word_ready`` and ``allocated_none``. Out of context the unit has no far register, so these figures show only that it keeps its margin.
+
+In release 1.1 on ``99a3bc8`` (run record "Release 1.1 of the whole design") the worst core path on seeds 2 to 4 ran from port 7's ``allocated`` into its ``state`` through 14 logic levels with short hops (10.8 to 11.2 ns), and seed 3 missed the core clock by 0.12 ns. In the synthesized netlist the compare ``allocated == cells_wanted`` behind ``final_resolved`` took the first six of those levels, built as one chain with the logic behind ``alloc_first``, and the frame end that follows it clears most of the parser's registers. The parser now keeps the compare in a register of its own, ``cells_met``. It is set when a chain ends, cleared when a cell is due and none is given, and loaded with ``cells_wanted == allocated + 1`` when a cell is given and none is due. The RTL asserts in every cycle that the flag equals the compare. The deepest parser logic in the whole design's netlist falls from 14 to 10 LUT levels, and the deepest logic of the design is then 11 levels, in the arbiters of the refcount manager and of the cell buffer's read side and in the host's counter banks. Out of context (``make ooc-ingress``, RTL ``7b677d2``) the worst path runs from ``no_buffer`` through the take into ``out_cells`` (6.28 ns on seed 1, 4.62 ns of routing), a path that the change did not touch.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.
