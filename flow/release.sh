@@ -12,6 +12,16 @@ if [ -n "$(git status --porcelain --untracked-files=normal)" ]; then
   git status --short | head -n 20
   exit 1
 fi
+# refuse a machine that lacks a tool of the release, because a step would fail only when it starts
+missing=""
+for tool in yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog rumur g++ python3; do
+  command -v "$tool" > /dev/null || missing="$missing $tool"
+done
+if [ -n "$missing" ]; then
+  echo "release: error: not installed:$missing (rumur comes from Debian's rumur package)"
+  exit 1
+fi
+
 commit=$(git rev-parse --short HEAD)
 echo "release: commit $commit" | tee "$summary"
 start=$(date +%s)
