@@ -1,17 +1,137 @@
 Release 1.1 of the whole design, with the outer-tag push
 ========================================================
 
-``make release`` passed in a clean clone of commit ``99a3bc8`` in 9,241 s. That commit has the
-outer-tag push in the egress reader, the egress record store and the host's record path, the
-receive MAC's count of owed ``RX_OVERFLOW`` frames, and the parser and lookup changes of run record
-"Core clock paths after release 1.0". The run did lint, synthesis with ``make test``, packing and
-``make model``, and then the sign-off place and route of four seeds with no allow-fail option
-beside the full-length, random-initial-value, planted-fault, skeleton, coverage and gate-level
-runs. The flow is that of release 1.0 (``runs/release-1.0``). An earlier run on ``127a8dd``, the
-first commit with the push, failed three steps, and its section below gives the causes.
+``make release`` passed in a clean clone of commit ``f3bf518`` in 3,312 s, with every clock met on
+seeds 1, 2 and 3 and seed 4 missing the core clock. That commit is ``99a3bc8``, on which an earlier
+``make release`` passed, with the parser's ``cells_met`` register (``7b677d2``), one flip-flop
+ownership check shared by two scripts, and documents. The run did lint, synthesis with ``make
+test``, packing and ``make model``, and then the sign-off place and route of four seeds with no
+allow-fail option beside the full-length, random-initial-value, planted-fault, skeleton, coverage
+and gate-level runs. The flow is that of release 1.0 (``runs/release-1.0``). The sections after the
+placement picture keep the run on ``99a3bc8`` and a first run on ``127a8dd``, the first commit with
+the push, which failed three steps.
 
 Release summary
 ---------------
+
+From ``build/release/summary.txt``::
+
+  release: commit f3bf518
+  lint             pass      7 s
+  synth-test       pass    515 s
+  pack             pass      7 s
+  model            pass    192 s
+  coverage         pass    229 s
+  test-top-full    pass    989 s
+  test-top-xinit   pass    170 s
+  mutants          pass     22 s
+  skeleton         pass     15 s
+  coverage-full    pass   1107 s
+  gate-smoke       pass   1010 s
+  pnr-seeds        pass   2590 s
+  release: done in 3312 s
+
+``make test`` passed 73 top-level tests with no known miss. ``make model`` ran the cell lifetime
+model (731,726 states in 25 s) and the refcount pipeline model (1,042,174 states in 63 s) and saw
+its six wrong variants fail. ``test-top-full`` passed all 73 tests at full length, and
+``test-top-xinit`` its 40 runs. ``coverage`` and ``coverage-full`` passed (98.16 % of the RTL's
+lines, against 90 %). ``gate-smoke`` passed ``tb_smoke`` (8,214 checks) and ``tb_mixed_traffic``
+(3,399) on the netlist, and ``tb_smoke`` failed 168 checks with the planted fault. ``mutants``
+caught all seven planted faults. ``git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf``
+is empty.
+
+With every leg pushing, ``tb_line_rate_full`` at full length gave::
+
+  tb_top: offered: 120000 frames, 11.9049 Mpps on eight ports
+  tb_top: intake: 120000 lookups of 120000 frames
+  tb_top: SRAM: 71.43 M reads/s over 10080.3 us against 105 M/s
+  tb_top: dispatch: 120000 packets in 907230 core cycles, 7.560 cycles per packet against 7.6
+  tb_top: port 0: ... 64 to 64 bytes ..., 1.4881 M copies/s against 1.4881 M/s at line rate
+  tb_top: port 2: ... 68 to 68 bytes ..., 1.4205 M copies/s against 1.4205 M/s at line rate
+  tb_top: port 6: ... 72 to 72 bytes ..., 1.3587 M copies/s against 1.3587 M/s at line rate
+
+``tb_latency_idle_port`` measured 1,632.0 ns over 84 copies at full length, and
+``tb_record_commit_wait`` and ``tb_latency_idle_push`` were part of the run.
+
+Timing after routing
+--------------------
+
+From ``build/pnr-seeds`` (Fmax in MHz)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4
+  core_clock        90.0     94.5     91.2     94.1     89.1
+  sram_clock       150.0    189.6    190.0    180.4    189.5
+  tx_clock         125.0    130.0    140.2    132.4    141.9
+  host_clk          50.0    136.7    134.2    161.4    139.9
+  rgmii_rxc[*]     125.0    151.7    142.9    148.4    150.2   (slowest of the eight)
+  pnr                        pass     pass     pass     FAIL
+  hold                       pass     pass     pass     pass
+  crossings                  pass     pass     pass     pass
+  pnr-seeds: seeds passing: 1 2 3
+
+Seeds 1 (the committed seed), 2 and 3 meet every clock, so the step passed. Seed 4 misses the core
+clock by 0.12 ns (89.1 MHz). Hold passed on all four with a worst slack of 0.359 ns
+(``flow/hold.py``), and every crossing was within its bound (``flow/crossings.py``, 274
+synchronizer inputs). After packing, 60,158 of 83,640 logic cells are used (71.9 %) and 190 of 208
+block RAMs. router1 took 2,107, 2,129, 1,932 and 1,934 s on seeds 1 to 4.
+
+The parser's chain from ``allocated`` into ``state`` is gone from the 25 worst core endpoints of
+every seed. The worst path into a parser's ``state`` is now 7.19 to 7.95 ns (8 or 9 logic levels,
+no hop over 1.22 ns), against 10.8 to 11.2 ns on ``99a3bc8``. The worst core paths are now
+elsewhere::
+
+  seed 1  10.82 ns  9 levels  core.host.registers.side -> core.host.registers.read_value
+  seed 2  11.08 ns  7 levels  core.buffer.read_arbiter.reset -> core.readers.ports[1].reader.link_cell
+                              (longest hop 5.00 ns on net core.buffer_reset)
+  seed 3  10.83 ns  9 levels  core.host.registers.read_index -> core.host.registers.read_value
+  seed 4  11.34 ns  7 levels  core.buffer.read_arbiter.reset -> core.readers.ports[1].reader.link_cell
+                              (longest hop 4.78 ns on net core.buffer_reset)
+
+On seeds 2 and 4 the cell buffer's reset, a net with one register for the whole buffer in the
+middle of the die, holds every reader's ``read_ready`` low, and the ready feeds the reader's row
+request into ``link_cell``, ``current_cell`` and ``row_cell``. The five worst endpoints of seed 4
+after the first are 10.55 ns through the same net and 10.46 ns into the host's ``read_value``.
+
+Every path from a parser into its receive FIFO starts at the registered ``word_ready``, at most
+5.21, 5.83, 5.15 and 5.31 ns on seeds 1 to 4 (``flow/paths.py --match
+'port_path\[[0-7]\]\.receive\.' --start 'parser\.'``).
+
+Growth of the two units
+-----------------------
+
+The baseline is ``flow/units.py`` on the synthesized netlist of release 1.0 (``51c8c80``), recorded
+before the change, and the limit of each unit is that baseline plus a tenth. The other figures are
+from the synthesis step of the run on ``127a8dd``, and the last paragraph gives those of ``99a3bc8``.
+
+From ``flow/units.py`` (LUTs count LUT4 once, carry twice and RAM LUTs four times)::
+
+  Unit                                   51c8c80                 127a8dd                 Limit
+                                         LUTs    FFs    EBR      LUTs    FFs    EBR      LUTs    EBR
+  Leg evaluator lane with banked state   10,165  7,968  32       10,161  7,968  32       11,181  35
+  Egress queue and rewrite                8,409  9,359  25        8,608  9,648  25        9,249  27
+  Host port, statistics, PHY management   6,927  4,106   9        7,001  4,180   9        -       -
+  Whole design                           54,412 43,867 190       54,710 44,230 190
+
+The lanes did not change. The egress copy of the records grew from 13 to 29 bits in its one block
+RAM, and the host's read-back store from 32 to 36 bits a word in its one block RAM, so no block RAM
+was added and the site table is unchanged. A first form of the reader summed three copy sizes per
+bundle word and took the egress unit to 9,072 LUTs; it now adds the words that a copy gains to the
+stored length when the record arrives (8,608).
+
+On ``99a3bc8`` the leg lanes take 10,151 LUTs and 32 EBRs and the egress queues and rewrite 8,603
+LUTs and 25 EBRs, both within their limits. The whole design takes 55,658 LUTs, 44,782 flip-flops
+and 190 EBRs, with the receive MAC's owed count (about 690 LUTs) and the parser's spare register.
+On ``f3bf518`` the two units take 10,147 LUTs and 32 EBRs and 8,603 LUTs and 25 EBRs, and the whole
+design 55,638 LUTs, 44,790 flip-flops and 190 EBRs.
+
+Placement picture
+-----------------
+
+``placement.png`` shows seed 1 of the run on ``f3bf518`` after routing, one dot per tile, coloured by the second level of the
+hierarchy.
+
+Run on 99a3bc8
+--------------
 
 From ``build/release/summary.txt``::
 
@@ -50,11 +170,7 @@ With every leg pushing, ``tb_line_rate_full`` at full length gave::
   tb_top: port 6: ... 72 to 72 bytes ..., 1.3587 M copies/s against 1.3587 M/s at line rate
 
 ``tb_latency_idle_port`` measured 1,632.0 ns over 84 copies at full length. The tests added after
-this commit, ``tb_latency_idle_push`` and ``tb_record_commit_wait``, were not part of the run. They
-are in Test plan with the runs that gave their figures.
-
-Timing after routing
---------------------
+this commit, ``tb_latency_idle_push`` and ``tb_record_commit_wait``, were not part of the run.
 
 From ``build/pnr-seeds`` (Fmax in MHz)::
 
@@ -97,40 +213,14 @@ The core clock did not gain from the cut. Against the run on ``127a8dd`` (92.7, 
 95.1 to 100.1 MHz (run record "Core clock paths after release 1.0"). Since then the push, the
 receive MAC's owed count and this cut have all landed, and the worst paths of this run are the
 parser's chain above and the arbiters of the cell buffer and the refcount manager, each 10 to 14 logic
-levels with short hops, so the loss comes from logic depth and not from distance. No change to
-these paths was tried in this release.
+levels with short hops, so the loss comes from logic depth and not from distance. The run on
+``f3bf518`` above has the parser's change that followed.
 
 Every path from a parser into its receive FIFO starts at the registered ``word_ready``, at most
 5.66, 5.65 and 5.34 ns on seeds 1, 2 and 4 (``flow/paths.py --match 'port_path\[[0-7]\]\.receive\.'
 --start 'parser\.'``), against 8.66 ns from ``word_held`` through the take in release 1.0.
 ``check_registered.py`` finds ``word_ready`` in a flip-flop of its own in all eight parsers of
 this netlist.
-
-Growth of the two units
------------------------
-
-The baseline is ``flow/units.py`` on the synthesized netlist of release 1.0 (``51c8c80``), recorded
-before the change, and the limit of each unit is that baseline plus a tenth. The other figures are
-from the synthesis step of the run on ``127a8dd``, and the last paragraph gives those of ``99a3bc8``.
-
-From ``flow/units.py`` (LUTs count LUT4 once, carry twice and RAM LUTs four times)::
-
-  Unit                                   51c8c80                 127a8dd                 Limit
-                                         LUTs    FFs    EBR      LUTs    FFs    EBR      LUTs    EBR
-  Leg evaluator lane with banked state   10,165  7,968  32       10,161  7,968  32       11,181  35
-  Egress queue and rewrite                8,409  9,359  25        8,608  9,648  25        9,249  27
-  Host port, statistics, PHY management   6,927  4,106   9        7,001  4,180   9        -       -
-  Whole design                           54,412 43,867 190       54,710 44,230 190
-
-The lanes did not change. The egress copy of the records grew from 13 to 29 bits in its one block
-RAM, and the host's read-back store from 32 to 36 bits a word in its one block RAM, so no block RAM
-was added and the site table is unchanged. A first form of the reader summed three copy sizes per
-bundle word and took the egress unit to 9,072 LUTs; it now adds the words that a copy gains to the
-stored length when the record arrives (8,608).
-
-On ``99a3bc8`` the leg lanes take 10,151 LUTs and 32 EBRs and the egress queues and rewrite 8,603
-LUTs and 25 EBRs, both within their limits. The whole design takes 55,658 LUTs, 44,782 flip-flops
-and 190 EBRs, with the receive MAC's owed count (about 690 LUTs) and the parser's spare register.
 
 First run on 127a8dd
 --------------------
@@ -211,12 +301,6 @@ on ``core.lookup.context_pop``)::
 The push added no path of its own to the top of the core clock's list. The cut of this parser path
 was not in this run. router1 took about 3,700 s on seeds 1, 2 and 4 and about 5,400 s on seed 3, beside the simulations of the
 release.
-
-Placement picture
------------------
-
-``placement.png`` shows seed 1 of the run on ``99a3bc8`` after routing, one dot per tile, coloured by the second level of the
-hierarchy.
 
 Not run
 -------

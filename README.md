@@ -56,22 +56,20 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.1 is commit `99a3bc8` (`runs/release-1.1/record.rst`): `make release` passed in a clean
-clone of it in 9,241 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
+Release 1.1 is commit `f3bf518` (`runs/release-1.1/record.rst`): `make release` passed in a clean
+clone of it in 3,312 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
 release 1.0 (`51c8c80`, `runs/release-1.0/record.rst`): the outer part of each interface record
 (`RECORD_OUTER`), the outer TPID per epoch (`OUTER_TPID`), the egress record store of 29 bits, the
 reader's outer word and the host's read-back of the outer part (Specification, sections Interface
 records and Egress and rewrite). It also counts every frame that a full receive FIFO drops in
-`RX_OVERFLOW`, and cuts the parser and lookup paths of `runs/core-paths/record.rst`. An earlier
-`make release` on `127a8dd` failed `coverage`, `coverage-full` and `gate-smoke`, and its record gives
-the causes.
+`RX_OVERFLOW`, cuts the parser and lookup paths of `runs/core-paths/record.rst`, and keeps the
+parser's compare of its two cell counts in a register (`cells_met`, design note Ingress parser).
+An earlier `make release` passed on `99a3bc8`, without that register, with seed 3 missing the core
+clock, and a first one on `127a8dd` failed `coverage`, `coverage-full` and `gate-smoke`. The record
+gives both.
 
-The figures below come from the release run on `99a3bc8` unless a line names another commit or run.
-The commits after it add `tb_latency_idle_push`, `tb_record_commit_wait`, the check of the parsers'
-registered outputs in `make synth`, the out-of-context runs of the egress and host units with the
-push, a corrected derivation of the record commit's wait (Specification, section Record update),
-the run record and this file. `make test` passed on `a3cd64d` with 73 top-level tests, and
-`.ci/run` passed on `3f8f319` in a clean clone with an empty HOME in 593 s.
+The figures below come from the release run on `f3bf518` unless a line names another commit or run.
+The commits after it add a check of the release's tools at its start, the run record and this file.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -82,11 +80,11 @@ Met:
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
 - Timing, from the `pnr-seeds` step of the release (router1 and the static placer, no allow-fail
-  option): seed 1, the committed seed, and seeds 2 and 4 meet every clock, hold and crossing bound.
-  The core clock reaches 94.5, 92.8 and 92.9 MHz on them against 90, the SRAM clock 187.1 to
-  201.1 MHz against 150, the transmit clock 131.6 to 138.4 MHz against 125, the host clock 140.6 to
-  160.3 MHz against 50 and the receive clocks 143.1 to 188.0 MHz against 125. Seed 3 misses the core
-  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.317 ns on
+  option): seed 1, the committed seed, and seeds 2 and 3 meet every clock, hold and crossing bound.
+  The core clock reaches 94.5, 91.2 and 94.1 MHz on them against 90, the SRAM clock 180.4 to
+  190.0 MHz against 150, the transmit clock 130.0 to 140.2 MHz against 125, the host clock 134.2 to
+  161.4 MHz against 50 and the receive clocks 142.9 to 183.0 MHz against 125. Seed 4 misses the core
+  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.359 ns on
   nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274 synchronizer
   inputs).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
@@ -97,19 +95,19 @@ Met:
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host
   port.
-- `make test` passes in the release: all 71 short top-level tests against the bit-exact reference
+- `make test` passes in the release: all 73 short top-level tests against the bit-exact reference
   model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
   known miss (each test is in Test plan); every unit test, among them the receive event burst bench
   and the replay and quick sweep of the event queue model; the reference-model cases, 26 of them for
   the push; the skeleton in Verilator and four-state Icarus; the four-state run of the router image
-  in Icarus; and the checks of the project's checks. On `a3cd64d` it passes with 73 top-level tests.
+  in Icarus; and the checks of the project's checks.
 - The push's top-level tests pass short and at full length: the eight combinations of arrival tag,
   `tag_out` and push at 64 and 1,522 bytes (the 1,530-byte copy among them), the MTU threshold of a
   pushing interface, 32 pushing legs at minimum size on every port, commits that turn the push on
   and off and change `OUTER_TPID` with copies queued, a read, one-field change and commit after
   another interface's push, an uncorrectable row, and a transmit reset and a lost link in mid-copy
   (Test plan, section Outer-tag push).
-- `make test-top-full` passes all 71 tests at full length in the release. `tb_line_rate_full`, with
+- `make test-top-full` passes all 73 tests at full length in the release. `tb_line_rate_full`, with
   every leg pushing, offers 11.905 Mpps on eight ports with no intake drop (120,000 lookups of
   120,000 frames), reads the SRAM 6.000 times per packet at 71.43 M reads/s against 105 M/s,
   dispatches at 7.560 core cycles per packet against 7.6, and sends at line rate on every port while
@@ -122,39 +120,39 @@ Met:
 - `make gate-smoke` passes in the release: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
   netlist with the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
-- `make model` runs both Murphi models without error (731,726 states in 54 s and 1,042,174 states in
-  142 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
+- `make model` runs both Murphi models without error (731,726 states in 25 s and 1,042,174 states in
+  63 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
   pipeline model grants a free cell three cycles after its push, as the RTL does.
 - Latency from the last bit in to the first preamble bit out to an idle port under load on the other
   seven: at most 1,632 ns in `tb_latency_idle_port` at full length, against 2 us and the
   specification's bound of 1,915.2 ns (Specification, section Latency). `tb_latency_idle_push`
-  measures the same 1,632.0 ns with the idle port's copy pushed and tagged (run by hand on the
-  testbench of `99a3bc8`, short and full).
-- A record commit behind a full queue and a transmit FIFO of strips clears `busy` 247.88 to
-  248.16 us after its command write in `tb_record_commit_wait`, against the 250 us of Interface,
-  section Interface records, and the 249.0 us derived (runs of `ff2076c` in Test plan).
+  measures the same 1,632.0 ns with the idle port's copy pushed and tagged, short and at full length.
+- A record commit behind a full queue and a transmit FIFO of strips clears `busy` 247.94 to
+  248.16 us after its command write in `tb_record_commit_wait` in the release (short and full runs),
+  against the 250 us of Interface, section Interface records, and the 249.0 us derived.
 - The host's receive event queues are 8 entries deep against a derived worst case of 6
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
 - CI plants seven faults from `tests/mutations/table.csv`, four of them in main-path units (fan-out,
   parser, transmit MAC, and the per-epoch outer TPID of the egress), and the check named for each
   catches it with its own failure report (`make mutants` passes in the release).
-- Synthesis of the whole design in the release: 55,658 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 44,782 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
-  a tenth of release 1.0: the leg lanes take 10,151 LUTs and 32 EBRs against a limit of 11,181 and
+- Synthesis of the whole design in the release: 55,638 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 44,790 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
+  a tenth of release 1.0: the leg lanes take 10,147 LUTs and 32 EBRs against a limit of 11,181 and
   35, and the egress queues and rewrite 8,603 LUTs and 25 EBRs against 9,249 and 27
   (`runs/release-1.1/record.rst`).
 - Out of context with the push (`make ooc-egress`, `make ooc-host`, RTL of `99a3bc8`): the egress
   unit reaches 135.39 and 144.30 MHz on seeds 1 and 2, and the host port 140.0, 131.0, 144.6 and
   140.9 MHz on seeds 1 to 4, against the 120 MHz of those targets. The parser reached 181.6 and
-  183.7 MHz after the core-path cut (`runs/core-paths/record.rst`).
+  183.7 MHz after the core-path cut (`runs/core-paths/record.rst`), and 169.6 and 159.3 MHz with
+  `cells_met` (`make ooc-ingress`, RTL of `7b677d2`).
 - The parser's ready into its receive FIFO comes from a register of its own in all eight parsers
   (`check_registered.py` in `make synth`). Every path from a parser into its receive FIFO starts at
-  that register, at most 5.66, 5.65 and 5.34 ns on seeds 1, 2 and 4 of the release, against 8.66 ns
-  through the take in release 1.0.
+  that register, at most 5.21, 5.83, 5.15 and 5.31 ns on seeds 1 to 4 of the release, against
+  8.66 ns through the take in release 1.0.
 
 Open:
-- The core clock misses on seed 3 of the release (89.1 MHz against 90, 0.12 ns), and the core-path
-  cut did not raise the core clock with the push in (see Known issues).
+- The core clock misses on seed 4 of the release (89.1 MHz against 90, 0.12 ns), through the cell
+  buffer's reset into the readers' ready (see Known issues).
 
 ## Known issues
 
@@ -166,29 +164,31 @@ Each line gives the figure and, where it is known, the cause.
   against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8
   tables).
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
-  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 3,109 to
-  6,622 s per seed in the release, against 1,813 to 1,901 s for the eighth record; the cause was
-  not studied. `make release` took 154 minutes.
-- The core clock has 0.53 ns of slack on seed 1, the committed seed (94.5 MHz), and reaches 92.8
-  and 92.9 MHz on seeds 2 and 4, but seed 3 misses by 0.12 ns (89.1 MHz). The worst core path on
-  seeds 2 to 4 runs from port 7's parser's cell count (`allocated`) through a chain of 14 logic
-  levels into its `state`, with no hop over 1.4 ns (10.8 to 11.2 ns). Its first LUTs also feed the
-  refcount manager's `alloc_asking` register, and it then runs through the parser's `final_good`,
-  `final_enabled` and `cell_given` logic. The chain was not taken apart further. On seed 1 the worst
-  core path is the cell buffer's held quarter into its quarter flag (10.58 ns, 10 logic levels). The
-  cut of `runs/core-paths/record.rst` took the parser's path off its hop to the middle of the die
-  and the lookup context out of the worst endpoints, but with the push and the receive MAC's owed
-  count in, the core clock reached 89.1 to 94.5 MHz against 92.7 to 100.0 MHz in the run on
-  `127a8dd`, which had neither, so the gain is lost to logic depth.
+  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,932 to
+  2,129 s per seed in the release and `make release` 55 minutes, against 3,109 to 6,622 s and 154
+  minutes for the run on `99a3bc8`, which ran on another machine; the cause of the spread was not
+  studied.
+- The core clock has 0.53 ns of slack on seed 1, the committed seed (94.5 MHz), and reaches 91.2
+  and 94.1 MHz on seeds 2 and 3, but seed 4 misses by 0.12 ns (89.1 MHz). The worst core path of
+  seeds 2 and 4 runs from the cell buffer's reset register into reader 1's row request
+  (`link_cell`), 11.08 and 11.34 ns, with a hop of 4.8 to 5.0 ns on the buffer's reset net, because
+  that one net holds every reader's `read_ready` low and the ready feeds the reader's row request.
+  On seeds 1 and 3 the worst is the host's `read_value` (10.82 and 10.83 ns). The parser's chain
+  from `allocated` into `state`, the worst path of seeds 2 to 4 on `99a3bc8` (10.8 to 11.2 ns, 14
+  logic levels), is out of the 25 worst core endpoints of every seed since `cells_met`, and the
+  worst path into a parser's `state` is 7.19 to 7.95 ns.
 - The reset copies set without a clock edge and the management and transmit pin registers cleared
   from their domain resets were not timed out of context; the whole design meets with them.
-- The logic cells are 71.9 % (60,178 of 83,640) full against the static placer's fixed 70 % target,
+- The logic cells are 71.9 % (60,158 of 83,640) full against the static placer's fixed 70 % target,
   so few or no spacers are inserted.
 - Lookup unit, out of context: after the result register change the SRAM clock reaches 194.8 and
   198.6 MHz on seeds 1 and 2 and 200.2 and 203.8 MHz on seeds 3 and 4 against the 200 MHz goal of
   `make ooc-lookup`, so that target fails its own rule on seed 1 as it did at release 1.0 (192.3 MHz).
-  The SRAM half did not change, so the figure varies with the placement (Group lookup and SRAM
-  controller, the design note). In the whole design the SRAM clock passes on every seed.
+  On the RTL of `f3bf518` it gives 194.8 and 198.6 MHz on seeds 1 and 2 again. Both worst paths run
+  from the registered syndrome through the six LUT levels of the single-bit decode into the
+  corrected word (5.13 ns on seed 1, 3.66 ns of it routing). Splitting that decode at a register
+  would add an SRAM clock cycle to every read, and it was not tried. In the whole design the SRAM
+  clock passes on every seed.
 - The receive FIFOs of ports 0, 1 and 5 keep their block RAM sites on row 22, about 20 rows from
   their pins (Floorplan). Their receive clocks pass on every seed.
 - The refcount pipeline model is close to its 300 s limit whenever the machine is shared. Two
