@@ -17,6 +17,7 @@ Ports
 Port                           Direction  Meaning
 =============================  =========  ==================================================================
 ``clock``, ``reset``           in         ``core_clk`` and ``core_reset``
+``read_reset[p]``              in         a copy of ``reset`` for the ready of read port ``p``, high in the same cycles
 ``write_valid[p]``             in         parser ``p`` offers a quarter row
 ``write_ready[p]``             out        the holding register of port ``p`` is empty, so a quarter is taken at this edge
 ``write_cell[p]``              in         cell number, 0 to 2,815 (``cell_t``), taken at the handshake
@@ -60,7 +61,7 @@ The grant is registered before it selects the quarter, once for each of the quar
 Read path
 ~~~~~~~~~
 
-Each reader has a request register in the buffer. ``read_ready[p]`` is high while that register is empty and ``reset`` is low, so it never depends on ``read_valid`` and no grant has to reach a reader and come back within one cycle. The register takes ``read_cell`` and ``read_half`` at the handshake, and the arbiter grants among the full registers from the next cycle on. A port can therefore hand over one request every two cycles, and a reader needs one row every eight cycles at line rate. A held request is granted within eight cycles. The read path is pipelined for a buffer whose 88 EBRs are placed across the whole die:
+Each reader has a request register in the buffer. ``read_ready[p]`` is high while that register is empty and ``read_reset[p]`` is low, so it never depends on ``read_valid`` and no grant has to reach a reader and come back within one cycle. ``read_reset[p]`` is a reset copy of its own, which the core places by reader ``p``, because the ready feeds the reader's whole row request and the buffer's shared reset net took up to 5 ns to reach the far readers. The buffer asserts in every cycle that each copy equals ``reset``. The register takes ``read_cell`` and ``read_half`` at the handshake, and the arbiter grants among the full registers from the next cycle on. A port can therefore hand over one request every two cycles, and a reader needs one row every eight cycles at line rate. A held request is granted within eight cycles. The read path is pipelined for a buffer whose 88 EBRs are placed across the whole die:
 
 =========  =====================================================================================
 Cycle      Read step

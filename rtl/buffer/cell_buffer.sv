@@ -4,6 +4,7 @@ module cell_buffer
 (
   input  logic clock,
   input  logic reset,
+  input  logic [PORTS-1:0] read_reset,
 
   input  logic [PORTS-1:0] write_valid,
   output logic [PORTS-1:0] write_ready,
@@ -177,7 +178,10 @@ module cell_buffer
   logic read_accept_half;
   logic [PORTS-1:0] read_accept_reader;
 
-  assign read_ready = reset ? '0 : ~request_held;
+  // Hold each ready low with a reset copy of its own, asserted in the same cycles as reset. The
+  // ready feeds a reader's whole row request, and the shared reset net reached the far readers
+  // across the die in the same cycle.
+  assign read_ready = ~read_reset & ~request_held;
 
   // hold each request until its grant
   always_ff @(posedge clock) begin
@@ -318,6 +322,10 @@ module cell_buffer
   end
 
 `ifndef SYNTHESIS
+  always @(posedge clock)
+    assert (read_reset == {PORTS{reset}})
+      else $error("cell_buffer: read port reset copies %b differ from reset %b", read_reset, reset);
+
   // a cell number above the last bank is a requester fault
   always @(posedge clock)
     if (!reset) begin

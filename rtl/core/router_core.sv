@@ -98,6 +98,13 @@ module router_core
   reset_copy lookup_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(lookup_reset));
   reset_copy #(.STAGES(1)) dispatch_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(dispatch_reset));
   reset_copy buffer_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(buffer_reset));
+
+  // one copy more for each read port of the cell buffer, placed by its reader
+  logic [PORTS-1:0] buffer_read_reset;
+
+  for (genvar port = 0; port < PORTS; port++) begin : buffer_read_resets
+    reset_copy buffer_read_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(buffer_read_reset[port]));
+  end
   reset_copy refcount_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(refcount_reset));
   reset_copy egress_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(egress_reset));
   reset_copy host_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(host_unit_reset));
@@ -265,7 +272,7 @@ module router_core
   logic [CELL_BITS-1:0] free_cells;
 
   cell_buffer buffer (
-    .clock(core_clock), .reset(buffer_reset),
+    .clock(core_clock), .reset(buffer_reset), .read_reset(buffer_read_reset),
     .write_valid(row_valid), .write_ready(row_ready), .write_cell(row_cell), .write_half(row_half),
     .write_quarter(row_quarter), .write_data(row_data),
     .read_valid(buffer_read_valid), .read_ready(buffer_read_ready), .read_cell(buffer_read_cell),

@@ -135,6 +135,7 @@ class Bench {
   // reset with every port offering, and check that nothing is taken
   void reset(int cycles) {
     dut_->reset = 1;
+    dut_->read_reset = 0xFF;
     for (int cycle = 0; cycle < cycles; cycle++) {
       for (int port = 0; port < kPorts; port++) drive_junk(port);
       dut_->write_valid = 0xFF;
@@ -145,6 +146,7 @@ class Bench {
       edge();
     }
     dut_->reset = 0;
+    dut_->read_reset = 0;
     dut_->write_valid = 0;
     dut_->read_valid = 0;
     for (auto& offer : writers_) offer = Offer{};
@@ -333,6 +335,7 @@ class Bench {
 
     // keep offering, and check that no offer is taken
     dut_->reset = 1;
+    dut_->read_reset = 0xFF;
     for (int cycle = 0; cycle < cycles; cycle++) {
       start_offers();
       drive();
@@ -342,6 +345,7 @@ class Bench {
       edge();
     }
     dut_->reset = 0;
+    dut_->read_reset = 0;
     for (auto& offer : writers_)
       if (offer.valid) offer.waited = 0;
 

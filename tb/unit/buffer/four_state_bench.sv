@@ -4,6 +4,9 @@ module four_state_bench;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
+  logic [PORTS-1:0] read_reset;
+
+  assign read_reset = {PORTS{reset}};
   int errors = 0;
   int checked = 0;
   int rows_seen = 0;
