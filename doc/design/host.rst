@@ -118,16 +118,13 @@ Interface records
 Step    Action
 ======  =========================================================================================
 DRAIN   ``draining`` is set. After at least one cycle, wait for ``epoch_drained`` of the inactive
-        epoch (the fan-out counts packets inside it as well as outstanding copies), taken
-        through a register of the host, so the commit acts on it one cycle later
+        epoch (the fan-out counts packets inside it as well as outstanding copies)
 REPLAY  write the previous commit's record into the inactive egress set (``egress_record_*``)
 EGRESS  write the new record into the inactive egress set
 LANES   offer the new record to the fan-out with ``record_switch_epoch``. The fan-out takes it in
         phase 2, writes all sixteen lanes and makes the other epoch active
 SHADOW  write the record and its outer part into the shadow RAM, two 36-bit words, and clear ``busy``
 ======  =========================================================================================
-
-The drained flag is registered because it and the active epoch come from the fan-out unit across the die, and in release 1.1 the path from ``active_epoch`` through the flag into the commit's state was the worst core path on five of eight seeds (run record "Release 1.1 of the whole design"). The register takes the flag only once the drain has settled, so a flag left from the previous commit is never used. The RTL asserts that the inactive epoch is still drained in the cycle in which the commit acts on the registered flag, because the inactive epoch takes no new packet and its counts only fall.
 
 The shadow RAM (512 x 36, one EBR) holds the active set, because the active set always equals the latest commit of every interface. Each interface takes two words, ``{0, outer part, record[63:9]}``, so the reserved bits 8:0 are not kept and read back as 0. A ``RECORD_COMMAND`` read copies the shadow record of ``RECORD_INDEX`` into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER`` in three cycles, and leaves ``OUTER_TPID`` as it is. The replay register keeps the outer part and TPID of the previous commit beside its record. After reset the previous record is interface 0 with an all-zero record, which both egress sets already hold, so the first replay is harmless.
 
