@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of release 1.1 (``f3bf518``, 73 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
+The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of release 1.1 (``75e4965``, 73 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
 
 Top-level testbench
 -------------------
@@ -167,7 +167,7 @@ Records
    * - ``tb_record_commit_wait``
      - ports 0 to 2 send port 3 three tagged 64-byte frames each, whose eight legs strip the tag (72 copies of 14 FIFO words), and then 60 untagged 68-byte frames each, whose eight legs insert the inner tag and push an outer one (76-byte copies of one cell). The strips fill the transmit FIFO, and the 76-byte copies hold the queue at its limit. When the reader takes its first word of 76-byte copies, ``PORT_CHARGE[3]`` is read and interface 48 is committed, which makes the epoch of every queued copy inactive, and then committed again at once. The full run repeats this from ports 4 to 6 to port 7 after 320 µs, with the receive clocks at −100, +35 and +100 ppm
      - the second commit reads ``busy`` and ``draining``, and ``busy`` reads 0 within 250 µs of the start of its command write (Interface, section Interface records). The charge must read at least 316 cells at the word and the FIFO hold at least 504 words before the second commit, so a case that no longer fills the port fails. Every copy is compared with the model
-     - passes in release 1.1 (``f3bf518``), 5,210 checks short and 10,091 full, busy clear after 247.94 and 248.16 µs. The table below is of earlier runs on ``ff2076c``. See below
+     - passes in release 1.1 (``75e4965``), 5,210 checks short and 10,091 full, busy clear after 247.94 and 248.16 µs. The table below is of earlier runs on ``ff2076c``. See below
 
 The wait of ``tb_record_commit_wait`` is timed from the start of the second command write to the end of the status read that shows ``busy`` clear, so it includes that write and up to one read, which takes at most 14 host cycles (0.28 µs at 50 MHz) by the wait bound of Interface. Specification, section Record update, derives the longest wait for a commit written when the FIFO holds 512 words of strips and the queue 320 cells of 76-byte copies. The bench comes closest at the reader's first word of 76-byte copies, when the last strip has just entered the FIFO. The host must then read the charge, write the first commit and see its ``busy`` clear before the second command, so the timed commit comes 0.65 to 0.89 µs later, in which the wire takes about one strip. ``PORT_CHARGE`` reads 318 of the 320 cells at the word in every run, and copies admitted between that read and the first commit still belong to the old epoch. A trace of port 3's admission, printed from a copy of ``fanout_admission`` for the short run, shows the cause. The three sending ports run in step, so their frames reach the queue in bursts of three every 704 ns. Until the transmit FIFO is full the reader takes two cycles per word and releases a strip every 322 ns, so the charge falls to 318 before each burst and the burst brings it back to 320. The reader's first word of 76-byte copies comes as the FIFO fills, at the end of those releases. From then on the reader releases a copy each time the wire frees 18 words, every 778 to 1,044 ns, and the charge stays at 320 until the senders stop.
 
@@ -235,7 +235,7 @@ The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` 
    * - ``tb_latency_idle_push``
      - the traffic of ``tb_latency_idle_port``, with the probe's copy for idle port 7 sent through an interface with ``tag_out`` and ``push`` set, so that the reader inserts the outer and the inner tag into a 72-byte copy
      - last bit in to first preamble bit out at most 2 µs, every copy against the model, and the probe's copies seen with the outer TPID 0x88A8 (a ``seen`` action, which fails when given 0x9100)
-     - passes in release 1.1 (``f3bf518``), 7,509 checks short and 55,403 full, largest latency 1,632.0 ns over 10 and 84 copies, the same as without the push (Specification, section Latency)
+     - passes in release 1.1 (``75e4965``), 7,509 checks short and 55,403 full, largest latency 1,632.0 ns over 10 and 84 copies, the same as without the push (Specification, section Latency)
 
 Host port and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,11 +559,11 @@ Models, synthesis and scripts
    * - ``syn_parser_registered``
      - ``tb/unit/ingress/check_registered.py`` on the whole design's netlist, for each of the eight parsers
      - ``word_ready``, ``abort_cells`` and ``allocated_none`` driven by flip-flops of their own, and the LUTs behind ``alloc_first`` feeding nothing else in the parser, so that the receive FIFO's read side waits on no parser logic (design note Ingress parser, section Operation)
-     - passes (``make synth``), on the netlist of ``f3bf518`` with 4 outputs in each of 8 parsers. ``make test-checks`` shows it failing on a ready from a LUT and on a shared compare, and a parser name that is not in the netlist fails it
+     - passes (``make synth``), on the netlist of ``75e4965`` with 4 outputs in each of 8 parsers. ``make test-checks`` shows it failing on a ready from a LUT and on a shared compare, and a parser name that is not in the netlist fails it
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - passes in release 1.1 (``f3bf518``, run record "Release 1.1 of the whole design"): seeds 1, 2 and 3 meet every clock with the core clock at 94.5, 91.2 and 94.1 MHz against 90, and seed 4 misses the core clock at 89.1 MHz. On ``99a3bc8`` seeds 1, 2 and 4 met every clock and seed 3 missed at 89.1 MHz
+     - passes in release 1.1 (``75e4965``, run record "Release 1.1 of the whole design"): seeds 1, 3 and 4 meet every clock with the core clock at 95.4, 93.7 and 93.7 MHz against 90, and seed 2 misses the core clock at 89.9 MHz. Seeds 5 to 8 of the same netlist give 90.6, 89.5, 90.9 and 88.7 MHz. The run record gives the runs on ``2ead322`` (committed seed missed at 89.8 MHz, change taken back), ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
      - the routed design's crossing nets
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings

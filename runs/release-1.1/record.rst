@@ -1,38 +1,41 @@
 Release 1.1 of the whole design, with the outer-tag push
 ========================================================
 
-``make release`` passed in a clean clone of commit ``f3bf518`` in 3,312 s, with every clock met on
-seeds 1, 2 and 3 and seed 4 missing the core clock. That commit is ``99a3bc8``, on which an earlier
-``make release`` passed, with the parser's ``cells_met`` register (``7b677d2``), one flip-flop
-ownership check shared by two scripts, and documents. The run did lint, synthesis with ``make
-test``, packing and ``make model``, and then the sign-off place and route of four seeds with no
-allow-fail option beside the full-length, random-initial-value, planted-fault, skeleton, coverage
-and gate-level runs. The flow is that of release 1.0 (``runs/release-1.0``). The sections after the
-placement picture keep the run on ``99a3bc8`` and a first run on ``127a8dd``, the first commit with
-the push, which failed three steps.
+``make release`` passed in a clean clone of commit ``75e4965`` in 3,496 s, with every clock met on
+seeds 1, 3 and 4 and seed 2 missing the core clock. That commit has the outer-tag push in the egress
+reader, the egress record store and the host's record path, the receive MAC's count of owed
+``RX_OVERFLOW`` frames, the parser and lookup changes of run record "Core clock paths after release
+1.0", the parser's ``cells_met`` register (``7b677d2``) and a reset copy of its own for each read
+ready of the cell buffer. The run did lint, synthesis with ``make test``, packing and ``make
+model``, and then the sign-off place and route of four seeds with no allow-fail option beside the
+full-length, random-initial-value, planted-fault, skeleton, coverage and gate-level runs. Seeds 5
+to 8 were placed and routed afterwards from the same netlist. The flow is that of release 1.0
+(``runs/release-1.0``). The sections after the placement picture keep the four other release runs:
+``2ead322``, one change later, failed on the committed seed, and ``f3bf518``, ``99a3bc8`` and
+``127a8dd`` came before.
 
 Release summary
 ---------------
 
 From ``build/release/summary.txt``::
 
-  release: commit f3bf518
-  lint             pass      7 s
-  synth-test       pass    515 s
+  release: commit 75e4965
+  lint             pass      8 s
+  synth-test       pass    548 s
   pack             pass      7 s
-  model            pass    192 s
-  coverage         pass    229 s
-  test-top-full    pass    989 s
-  test-top-xinit   pass    170 s
-  mutants          pass     22 s
-  skeleton         pass     15 s
-  coverage-full    pass   1107 s
-  gate-smoke       pass   1010 s
-  pnr-seeds        pass   2590 s
-  release: done in 3312 s
+  model            pass    221 s
+  coverage         pass    307 s
+  test-top-full    pass   1047 s
+  test-top-xinit   pass    182 s
+  mutants          pass     20 s
+  skeleton         pass     14 s
+  coverage-full    pass   1110 s
+  gate-smoke       pass    953 s
+  pnr-seeds        pass   2712 s
+  release: done in 3496 s
 
 ``make test`` passed 73 top-level tests with no known miss. ``make model`` ran the cell lifetime
-model (731,726 states in 25 s) and the refcount pipeline model (1,042,174 states in 63 s) and saw
+model (731,726 states in 24 s) and the refcount pipeline model (1,042,174 states in 60 s) and saw
 its six wrong variants fail. ``test-top-full`` passed all 73 tests at full length, and
 ``test-top-xinit`` its 40 runs. ``coverage`` and ``coverage-full`` passed (98.16 % of the RTL's
 lines, against 90 %). ``gate-smoke`` passed ``tb_smoke`` (8,214 checks) and ``tb_mixed_traffic``
@@ -50,11 +53,129 @@ With every leg pushing, ``tb_line_rate_full`` at full length gave::
   tb_top: port 2: ... 68 to 68 bytes ..., 1.4205 M copies/s against 1.4205 M/s at line rate
   tb_top: port 6: ... 72 to 72 bytes ..., 1.3587 M copies/s against 1.3587 M/s at line rate
 
-``tb_latency_idle_port`` measured 1,632.0 ns over 84 copies at full length, and
-``tb_record_commit_wait`` and ``tb_latency_idle_push`` were part of the run.
+``tb_latency_idle_port`` and ``tb_latency_idle_push`` measured 1,632.0 ns at full length, and
+``tb_record_commit_wait`` saw ``busy`` clear 247.94 and 248.16 us after the commit.
 
 Timing after routing
 --------------------
+
+From ``build/pnr-seeds``, and for seeds 5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist
+(Fmax in MHz)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     95.4     89.9     93.7     93.7     90.6     89.5     90.9     88.7
+  sram_clock       150.0    189.1    192.1    193.8    187.5    184.5    189.4    184.4    178.5
+  tx_clock         125.0    148.8    147.7    143.3    137.5    145.0    141.3    150.3    139.9
+  host_clk          50.0    161.2    148.8    136.2    149.6    147.3    139.5    148.6    137.7
+  rgmii_rxc[*]     125.0    140.0    137.9    137.6    130.0    144.2    142.7    145.7    153.7   (slowest)
+  pnr                        pass     FAIL     pass     pass     pass     FAIL     pass     FAIL
+  hold                       pass     pass     pass     pass     pass     pass     pass     pass
+  crossings                  pass     pass     pass     pass     pass     pass     pass     pass
+  pnr-seeds: seeds passing: 1 3 4
+
+Seeds 1 (the committed seed), 3 and 4 meet every clock, so the step passed. Seed 2 misses the core
+clock by 0.01 ns (89.9 MHz). Of the eight seeds five meet the core clock, at 90.6 to 95.4 MHz, and
+three miss it, at 88.7 to 89.9 MHz. Hold passed on all eight with a worst slack of 0.317 ns
+(``flow/hold.py``), and every crossing was within its bound (``flow/crossings.py``, 274
+synchronizer inputs). After packing, 60,233 of 83,640 logic cells are used (72.0 %) and 190 of 208
+block RAMs. router1 took 1,686 to 2,173 s on seeds 1 to 4 and 1,608 to 1,781 s on seeds 5 to 8.
+
+The cell buffer's reset no longer reaches the readers. Every path from the buffer into a reader
+now starts at the request register (``request_held``), 8.10 to 8.52 ns on seeds 1 to 4. The worst
+core path on five of the eight seeds runs from the fan-out's ``active_epoch`` through the inactive
+epoch's drained flag into the state of the host's record commit, 6 logic levels with a hop of 3.7
+to 4.1 ns across the die::
+
+  seed 1  10.60 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+  seed 2  11.35 ns   core.dispatch.lanes[12].evaluator.arrival_vlan -> ...evaluator.ram_read_enable
+  seed 3  10.79 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+  seed 4  10.91 ns   core.dispatch.lanes[12].evaluator.arrival_port -> ...evaluator.ram_read_enable
+  seed 5  11.15 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+  seed 6  11.28 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+  seed 7  11.11 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+  seed 8  11.39 ns   core.dispatch.active_epoch -> core.host.registers.records.state
+
+The worst path into a parser's ``state`` is 7.38 to 7.87 ns on seeds 1 to 4, and every path from a
+parser into its receive FIFO starts at the registered ``word_ready``, at most 5.04 to 5.43 ns.
+
+Core clock by run
+-----------------
+
+Each release run of this change, with the RTL change that it added (MHz on seeds 1 to 4, target
+90)::
+
+  Commit    Added                                            Seed 1   Seed 2   Seed 3   Seed 4
+  127a8dd   the push, before the core-path cut                92.7     94.4    100.0     96.7
+  99a3bc8   the core-path cut                                 94.5     92.8     89.1     92.9
+  f3bf518   cells_met in the parser                           94.5     91.2     94.1     89.1
+  75e4965   a reset copy for each read ready of the buffer    95.4     89.9     93.7     93.7
+  2ead322   the record commit's drained flag registered       89.8     95.3     95.2     96.3
+
+Each change took its path out of the worst endpoints of every seed, and the next family took its
+place at a similar delay. On ``75e4965`` seeds 5 to 8 gave 90.6, 89.5, 90.9 and 88.7 MHz, and on
+``2ead322`` 89.2, 91.5, 87.0 and 93.0 MHz, so five of eight seeds meet the core clock on each. The
+core clock is limited by about a dozen families of paths between 10.5 and 11.4 ns, and by the seed
+on which one of them draws a long hop.
+
+Growth of the two units
+-----------------------
+
+The baseline is ``flow/units.py`` on the synthesized netlist of release 1.0 (``51c8c80``), recorded
+before the change, and the limit of each unit is that baseline plus a tenth. The other figures are
+from the synthesis step of the run on ``127a8dd``, and the last paragraph gives those of ``99a3bc8``.
+
+From ``flow/units.py`` (LUTs count LUT4 once, carry twice and RAM LUTs four times)::
+
+  Unit                                   51c8c80                 127a8dd                 Limit
+                                         LUTs    FFs    EBR      LUTs    FFs    EBR      LUTs    EBR
+  Leg evaluator lane with banked state   10,165  7,968  32       10,161  7,968  32       11,181  35
+  Egress queue and rewrite                8,409  9,359  25        8,608  9,648  25        9,249  27
+  Host port, statistics, PHY management   6,927  4,106   9        7,001  4,180   9        -       -
+  Whole design                           54,412 43,867 190       54,710 44,230 190
+
+The lanes did not change. The egress copy of the records grew from 13 to 29 bits in its one block
+RAM, and the host's read-back store from 32 to 36 bits a word in its one block RAM, so no block RAM
+was added and the site table is unchanged. A first form of the reader summed three copy sizes per
+bundle word and took the egress unit to 9,072 LUTs; it now adds the words that a copy gains to the
+stored length when the record arrives (8,608).
+
+On ``99a3bc8`` the leg lanes take 10,151 LUTs and 32 EBRs and the egress queues and rewrite 8,603
+LUTs and 25 EBRs, both within their limits. The whole design takes 55,658 LUTs, 44,782 flip-flops
+and 190 EBRs, with the receive MAC's owed count (about 690 LUTs) and the parser's spare register.
+On ``f3bf518`` the two units take 10,147 LUTs and 32 EBRs and 8,603 LUTs and 25 EBRs, and the whole
+design 55,638 LUTs, 44,790 flip-flops and 190 EBRs. On ``75e4965``, the release commit, they take
+10,168 LUTs and 32 EBRs and 8,609 LUTs and 25 EBRs, and the whole design 55,713 LUTs, 44,806
+flip-flops and 190 EBRs.
+
+Placement picture
+-----------------
+
+``placement.png`` shows seed 1 of the run on ``75e4965`` after routing, one dot per tile, coloured by
+the second level of the hierarchy.
+
+Run on 2ead322
+--------------
+
+``2ead322`` registers the inactive epoch's drained flag in the host before the record commit's
+state takes it. ``make release`` on it passed every step but ``pnr-seeds`` (2,897 s), which failed
+because the committed seed missed the core clock::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     89.8     95.3     95.2     96.3     89.2     91.5     87.0     93.0
+  pnr-seeds: seeds passing: 2 3 4
+  pnr-seeds: error: committed seed 1 fails
+
+The path from ``active_epoch`` into the commit's state left the reports of all eight seeds. The
+worst core path of seeds 1 and 5 is now the dispatch's sweep address into its drop banks (11.25 and
+11.33 ns, 4 logic levels, 10.0 ns of routing), and that of seed 7 a reader's copy count into its
+record index (11.61 ns). Hold and crossings passed on all eight. The change was taken back on main,
+so the RTL of main is that of ``75e4965``.
+
+Run on f3bf518
+--------------
+
+``f3bf518`` adds ``cells_met`` to ``99a3bc8``. ``make release`` on it passed in 3,312 s with every
+step passing and the test figures of the release run above.
 
 From ``build/pnr-seeds`` (Fmax in MHz)::
 
@@ -95,40 +216,6 @@ after the first are 10.55 ns through the same net and 10.46 ns into the host's `
 Every path from a parser into its receive FIFO starts at the registered ``word_ready``, at most
 5.21, 5.83, 5.15 and 5.31 ns on seeds 1 to 4 (``flow/paths.py --match
 'port_path\[[0-7]\]\.receive\.' --start 'parser\.'``).
-
-Growth of the two units
------------------------
-
-The baseline is ``flow/units.py`` on the synthesized netlist of release 1.0 (``51c8c80``), recorded
-before the change, and the limit of each unit is that baseline plus a tenth. The other figures are
-from the synthesis step of the run on ``127a8dd``, and the last paragraph gives those of ``99a3bc8``.
-
-From ``flow/units.py`` (LUTs count LUT4 once, carry twice and RAM LUTs four times)::
-
-  Unit                                   51c8c80                 127a8dd                 Limit
-                                         LUTs    FFs    EBR      LUTs    FFs    EBR      LUTs    EBR
-  Leg evaluator lane with banked state   10,165  7,968  32       10,161  7,968  32       11,181  35
-  Egress queue and rewrite                8,409  9,359  25        8,608  9,648  25        9,249  27
-  Host port, statistics, PHY management   6,927  4,106   9        7,001  4,180   9        -       -
-  Whole design                           54,412 43,867 190       54,710 44,230 190
-
-The lanes did not change. The egress copy of the records grew from 13 to 29 bits in its one block
-RAM, and the host's read-back store from 32 to 36 bits a word in its one block RAM, so no block RAM
-was added and the site table is unchanged. A first form of the reader summed three copy sizes per
-bundle word and took the egress unit to 9,072 LUTs; it now adds the words that a copy gains to the
-stored length when the record arrives (8,608).
-
-On ``99a3bc8`` the leg lanes take 10,151 LUTs and 32 EBRs and the egress queues and rewrite 8,603
-LUTs and 25 EBRs, both within their limits. The whole design takes 55,658 LUTs, 44,782 flip-flops
-and 190 EBRs, with the receive MAC's owed count (about 690 LUTs) and the parser's spare register.
-On ``f3bf518`` the two units take 10,147 LUTs and 32 EBRs and 8,603 LUTs and 25 EBRs, and the whole
-design 55,638 LUTs, 44,790 flip-flops and 190 EBRs.
-
-Placement picture
------------------
-
-``placement.png`` shows seed 1 of the run on ``f3bf518`` after routing, one dot per tile, coloured by the second level of the
-hierarchy.
 
 Run on 99a3bc8
 --------------
@@ -306,4 +393,4 @@ Not run
 -------
 
 router2 and the heap placer were not run, and hold is checked on nextpnr's SDF, whose clock network
-has zero delay. No seed beyond the four was run to find how often the core clock misses.
+has zero delay. Seeds 5 to 8 were run on ``75e4965`` and ``2ead322`` only.

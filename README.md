@@ -56,20 +56,23 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.1 is commit `f3bf518` (`runs/release-1.1/record.rst`): `make release` passed in a clean
-clone of it in 3,312 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
+Release 1.1 is commit `75e4965` (`runs/release-1.1/record.rst`): `make release` passed in a clean
+clone of it in 3,496 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
 release 1.0 (`51c8c80`, `runs/release-1.0/record.rst`): the outer part of each interface record
 (`RECORD_OUTER`), the outer TPID per epoch (`OUTER_TPID`), the egress record store of 29 bits, the
 reader's outer word and the host's read-back of the outer part (Specification, sections Interface
 records and Egress and rewrite). It also counts every frame that a full receive FIFO drops in
-`RX_OVERFLOW`, cuts the parser and lookup paths of `runs/core-paths/record.rst`, and keeps the
-parser's compare of its two cell counts in a register (`cells_met`, design note Ingress parser).
-An earlier `make release` passed on `99a3bc8`, without that register, with seed 3 missing the core
-clock, and a first one on `127a8dd` failed `coverage`, `coverage-full` and `gate-smoke`. The record
-gives both.
+`RX_OVERFLOW`, cuts the parser and lookup paths of `runs/core-paths/record.rst`, keeps the
+parser's compare of its two cell counts in a register (`cells_met`, design note Ingress parser) and
+gives each read ready of the cell buffer a reset copy of its own (design note Cell buffer and
+refcount manager). Earlier `make release` runs passed on `f3bf518` and `99a3bc8`, each with one seed
+missing the core clock, and a first one on `127a8dd` failed `coverage`, `coverage-full` and
+`gate-smoke`. A later one on `2ead322`, which registered the record commit's drained flag, failed
+because the committed seed missed the core clock, and that change was taken back. The record gives
+all of them.
 
-The figures below come from the release run on `f3bf518` unless a line names another commit or run.
-The commits after it add a check of the release's tools at its start, the run record and this file.
+The figures below come from the release run on `75e4965` unless a line names another commit or run.
+The commits after it add the change of `2ead322` and take it back, the run record and this file.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -80,11 +83,11 @@ Met:
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
 - Timing, from the `pnr-seeds` step of the release (router1 and the static placer, no allow-fail
-  option): seed 1, the committed seed, and seeds 2 and 3 meet every clock, hold and crossing bound.
-  The core clock reaches 94.5, 91.2 and 94.1 MHz on them against 90, the SRAM clock 180.4 to
-  190.0 MHz against 150, the transmit clock 130.0 to 140.2 MHz against 125, the host clock 134.2 to
-  161.4 MHz against 50 and the receive clocks 142.9 to 183.0 MHz against 125. Seed 4 misses the core
-  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.359 ns on
+  option): seed 1, the committed seed, and seeds 3 and 4 meet every clock, hold and crossing bound.
+  The core clock reaches 95.4, 93.7 and 93.7 MHz on them against 90, the SRAM clock 187.5 to
+  193.8 MHz against 150, the transmit clock 137.5 to 148.8 MHz against 125, the host clock 136.2 to
+  161.2 MHz against 50 and the receive clocks 130.0 to 190.4 MHz against 125. Seed 2 misses the core
+  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.317 ns on
   nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274 synchronizer
   inputs).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
@@ -120,8 +123,8 @@ Met:
 - `make gate-smoke` passes in the release: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
   netlist with the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
-- `make model` runs both Murphi models without error (731,726 states in 25 s and 1,042,174 states in
-  63 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
+- `make model` runs both Murphi models without error (731,726 states in 24 s and 1,042,174 states in
+  60 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
   pipeline model grants a free cell three cycles after its push, as the RTL does.
 - Latency from the last bit in to the first preamble bit out to an idle port under load on the other
   seven: at most 1,632 ns in `tb_latency_idle_port` at full length, against 2 us and the
@@ -135,10 +138,10 @@ Met:
 - CI plants seven faults from `tests/mutations/table.csv`, four of them in main-path units (fan-out,
   parser, transmit MAC, and the per-epoch outer TPID of the egress), and the check named for each
   catches it with its own failure report (`make mutants` passes in the release).
-- Synthesis of the whole design in the release: 55,638 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 44,790 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
-  a tenth of release 1.0: the leg lanes take 10,147 LUTs and 32 EBRs against a limit of 11,181 and
-  35, and the egress queues and rewrite 8,603 LUTs and 25 EBRs against 9,249 and 27
+- Synthesis of the whole design in the release: 55,713 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 44,806 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
+  a tenth of release 1.0: the leg lanes take 10,168 LUTs and 32 EBRs against a limit of 11,181 and
+  35, and the egress queues and rewrite 8,609 LUTs and 25 EBRs against 9,249 and 27
   (`runs/release-1.1/record.rst`).
 - Out of context with the push (`make ooc-egress`, `make ooc-host`, RTL of `99a3bc8`): the egress
   unit reaches 135.39 and 144.30 MHz on seeds 1 and 2, and the host port 140.0, 131.0, 144.6 and
@@ -147,12 +150,12 @@ Met:
   `cells_met` (`make ooc-ingress`, RTL of `7b677d2`).
 - The parser's ready into its receive FIFO comes from a register of its own in all eight parsers
   (`check_registered.py` in `make synth`). Every path from a parser into its receive FIFO starts at
-  that register, at most 5.21, 5.83, 5.15 and 5.31 ns on seeds 1 to 4 of the release, against
-  8.66 ns through the take in release 1.0.
+  that register, at most 5.04 to 5.43 ns on seeds 1 to 4 of the release, against 8.66 ns through
+  the take in release 1.0.
 
 Open:
-- The core clock misses on seed 4 of the release (89.1 MHz against 90, 0.12 ns), through the cell
-  buffer's reset into the readers' ready (see Known issues).
+- The core clock misses on seed 2 of the release (89.9 MHz against 90), and on three of eight
+  seeds of the release netlist (see Known issues).
 
 ## Known issues
 
@@ -164,22 +167,29 @@ Each line gives the figure and, where it is known, the cause.
   against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8
   tables).
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
-  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,932 to
-  2,129 s per seed in the release and `make release` 55 minutes, against 3,109 to 6,622 s and 154
+  on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,686 to
+  2,173 s per seed in the release and `make release` 58 minutes, against 3,109 to 6,622 s and 154
   minutes for the run on `99a3bc8`, which ran on another machine; the cause of the spread was not
   studied.
-- The core clock has 0.53 ns of slack on seed 1, the committed seed (94.5 MHz), and reaches 91.2
-  and 94.1 MHz on seeds 2 and 3, but seed 4 misses by 0.12 ns (89.1 MHz). The worst core path of
-  seeds 2 and 4 runs from the cell buffer's reset register into reader 1's row request
-  (`link_cell`), 11.08 and 11.34 ns, with a hop of 4.8 to 5.0 ns on the buffer's reset net, because
-  that one net holds every reader's `read_ready` low and the ready feeds the reader's row request.
-  On seeds 1 and 3 the worst is the host's `read_value` (10.82 and 10.83 ns). The parser's chain
-  from `allocated` into `state`, the worst path of seeds 2 to 4 on `99a3bc8` (10.8 to 11.2 ns, 14
-  logic levels), is out of the 25 worst core endpoints of every seed since `cells_met`, and the
-  worst path into a parser's `state` is 7.19 to 7.95 ns.
-- The reset copies set without a clock edge and the management and transmit pin registers cleared
-  from their domain resets were not timed out of context; the whole design meets with them.
-- The logic cells are 71.9 % (60,158 of 83,640) full against the static placer's fixed 70 % target,
+- The core clock has 0.63 ns of slack on seed 1, the committed seed (95.4 MHz), and reaches 93.7
+  MHz on seeds 3 and 4, but seed 2 misses by 0.01 ns (89.9 MHz). Seeds 5 to 8 of the same netlist,
+  run after the release, give 90.6, 89.5, 90.9 and 88.7 MHz, so five of eight seeds meet the core
+  clock. The worst core path on five of the eight runs from the fan-out's `active_epoch` through
+  the inactive epoch's drained flag into the state of the host's record commit (10.60 to 11.39 ns,
+  6 logic levels, a hop of 3.7 to 4.1 ns across the die), and on seeds 2 and 4 from a leg lane's
+  arrival port or VLAN into its RAM read enable (10.91 and 11.35 ns, 10 levels). Three changes
+  after `99a3bc8` each took their path out of the worst endpoints of every seed (the parser's
+  `allocated` into `state`, the cell buffer's reset into the readers' ready, and the drained flag),
+  and each time the next family took its place at a similar delay. The third, on `2ead322`, gave
+  89.8, 95.3, 95.2 and 96.3 MHz on seeds 1 to 4 and 89.2, 91.5, 87.0 and 93.0 MHz on seeds 5 to
+  8, limited by the dispatch's sweep address into its drop banks (11.25 to 11.33 ns), and failed
+  the release on the committed seed, so it was taken back. About a dozen families of paths lie
+  between 10.5 and 11.4 ns, and which one limits a seed depends on where it draws a long hop
+  (`runs/release-1.1/record.rst`, section Core clock by run).
+- The reset copies set without a clock edge, the cell buffer's read ready copies and the management
+  and transmit pin registers cleared from their domain resets were not timed out of context; the
+  whole design meets with them.
+- The logic cells are 72.0 % (60,233 of 83,640) full against the static placer's fixed 70 % target,
   so few or no spacers are inserted.
 - Lookup unit, out of context: after the result register change the SRAM clock reaches 194.8 and
   198.6 MHz on seeds 1 and 2 and 200.2 and 203.8 MHz on seeds 3 and 4 against the 200 MHz goal of
