@@ -72,7 +72,9 @@ because the committed seed missed the core clock, and that change was taken back
 all of them.
 
 The figures below come from the release run on `75e4965` unless a line names another commit or run.
-The commits after it add the change of `2ead322` and take it back, the run record and this file.
+The commits after it add the change of `2ead322` and take it back, the run record and this file,
+so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `53d4dc9` in a clean
+clone with an empty HOME in 271 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
