@@ -12,6 +12,7 @@ if [ -n "$(git status --porcelain --untracked-files=normal)" ]; then
   git status --short | head -n 20
   exit 1
 fi
+
 # refuse a machine that lacks a tool of the release, because a step would fail only when it starts
 missing=""
 for tool in yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog rumur g++ python3; do

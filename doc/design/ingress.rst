@@ -274,6 +274,6 @@ spare register       488    78           517    0      181.6 MHz     183.7 MHz
 
 Out of context the worst path of release 1.0 is the same ``allocated`` into ``state`` through ``alloc_first`` (5.91 and 5.78 ns, 8 logic levels), and after the change it runs from ``words`` into ``high_term`` on seed 1 (5.51 ns, 5 logic levels) and through the checksum fold into ``checksum_ok`` on seed 2 (5.45 ns). The 36 more flip-flops are the spare word (34 bits, as synthesis drops the unused ``last_bytes``), ``word_ready`` and ``allocated_none``. Out of context the unit has no far register, so these figures show only that it keeps its margin.
 
-In release 1.1 on ``99a3bc8`` (run record "Release 1.1 of the whole design") the worst core path on seeds 2 to 4 ran from port 7's ``allocated`` into its ``state`` through 14 logic levels with short hops (10.8 to 11.2 ns), and seed 3 missed the core clock by 0.12 ns. In the synthesized netlist the compare ``allocated == cells_wanted`` behind ``final_resolved`` took the first six of those levels, built as one chain with the logic behind ``alloc_first``, and the frame end that follows it clears most of the parser's registers. The parser now keeps the compare in a register of its own, ``cells_met``. It is set when a chain ends, cleared when a cell is due and none is given, and loaded with ``cells_wanted == allocated + 1`` when a cell is given and none is due. The RTL asserts in every cycle that the flag equals the compare. The deepest parser logic in the whole design's netlist falls from 14 to 10 LUT levels, and the deepest logic of the design is then 11 levels, in the arbiters of the refcount manager and of the cell buffer's read side and in the host's counter banks. Out of context (``make ooc-ingress``, RTL ``7b677d2``) the worst path runs from ``no_buffer`` through the take into ``out_cells`` (6.28 ns on seed 1, 4.62 ns of routing), a path that the change did not touch.
+In the release run on ``99a3bc8`` (run record "Release 1.1 of the whole design") the worst core path on seeds 2 to 4 ran from port 7's ``allocated`` into its ``state`` through 14 logic levels with short hops (10.8 to 11.2 ns), and seed 3 missed the core clock by 0.12 ns. In the synthesized netlist the compare ``allocated == cells_wanted`` behind ``final_resolved`` took the first six of those levels, built as one chain with the logic behind ``alloc_first``, and the frame end that follows it clears most of the parser's registers. The parser now keeps the compare in a register of its own, ``cells_met``. It is set when a chain ends, cleared when a cell is due and none is given, and loaded with ``cells_wanted == allocated + 1`` when a cell is given and none is due. The RTL asserts in every cycle that the flag equals the compare. The deepest parser logic in the whole design's netlist falls from 14 to 10 LUT levels, and the deepest logic of the design is then 11 levels, in the arbiters of the refcount manager and of the cell buffer's read side and in the host's counter banks. Out of context (``make ooc-ingress``, RTL ``7b677d2``) the worst path runs from ``no_buffer`` through the take into ``out_cells`` (6.28 ns on seed 1, 4.62 ns of routing), a path that the change did not touch.
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.
