@@ -73,8 +73,8 @@ all of them.
 
 The figures below come from the release run on `75e4965` unless a line names another commit or run.
 The commits after it add the change of `2ead322` and take it back, the run record and this file,
-so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `53d4dc9` in a clean
-clone with an empty HOME in 271 s.
+so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `6c011b0` in a clean
+clone with an empty HOME in 280 s.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -163,11 +163,11 @@ Open:
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 55,658 LUTs (54,412 at release 1.0) against the product's estimate of about
-  52,000. The compaction and dispatch take 9,135 LUTs against the unit table's 2,500, mostly packing
-  each port's legs in slot order for the bundle format, and the host port 7,004 LUTs and 9 EBRs
-  against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8
-  tables).
+- The design takes 55,713 LUTs in the release (54,412 at release 1.0) against the product's
+  estimate of about 52,000. The compaction and dispatch take 9,150 LUTs against the unit table's
+  2,500, mostly packing each port's legs in slot order for the bundle format, and the host port
+  6,984 LUTs and 9 EBRs against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs
+  against 84 (88 data, 8 tables).
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
   on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,686 to
   2,173 s per seed in the release and `make release` 58 minutes, against 3,109 to 6,622 s and 154
@@ -251,6 +251,9 @@ Each line gives the figure and, where it is known, the cause.
   the cell buffer. `tb_pll_unlock` uses host steps that exist only in the RTL build. `make
   gate-smoke` runs `tb_smoke` and `tb_mixed_traffic`; `runs/gate-smoke/record.rst` has the other
   short tests on an earlier netlist. No gate-level simulation of the routed netlist is run.
+- One run of `make test-checks`, on the tree just before `6c011b0`, failed, and its log was not
+  kept. Nine later runs passed all 32 checks, two of them at once in one build folder, so the cause
+  is not known.
 - Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
   that the design tolerates is its worst hold slack.
 - Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on 3.3 V
