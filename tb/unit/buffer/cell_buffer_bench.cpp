@@ -132,10 +132,15 @@ class Bench {
 
   Scoreboard score;
 
+  // drive reset and the read ports' reset copies together, as the core's copies follow its reset
+  void hold_reset(bool on) {
+    dut_->reset = on;
+    dut_->read_reset = on ? (1u << kPorts) - 1 : 0;
+  }
+
   // reset with every port offering, and check that nothing is taken
   void reset(int cycles) {
-    dut_->reset = 1;
-    dut_->read_reset = 0xFF;
+    hold_reset(true);
     for (int cycle = 0; cycle < cycles; cycle++) {
       for (int port = 0; port < kPorts; port++) drive_junk(port);
       dut_->write_valid = 0xFF;
@@ -145,8 +150,7 @@ class Bench {
       score.check(dut_->response_valid == 0 || cycle == 0, "a response during reset");
       edge();
     }
-    dut_->reset = 0;
-    dut_->read_reset = 0;
+    hold_reset(false);
     dut_->write_valid = 0;
     dut_->read_valid = 0;
     for (auto& offer : writers_) offer = Offer{};
@@ -334,8 +338,7 @@ class Bench {
     older_writes_.clear();
 
     // keep offering, and check that no offer is taken
-    dut_->reset = 1;
-    dut_->read_reset = 0xFF;
+    hold_reset(true);
     for (int cycle = 0; cycle < cycles; cycle++) {
       start_offers();
       drive();
@@ -344,8 +347,7 @@ class Bench {
       score.check(cycle == 0 || dut_->response_valid == 0, "a response during reset");
       edge();
     }
-    dut_->reset = 0;
-    dut_->read_reset = 0;
+    hold_reset(false);
     for (auto& offer : writers_)
       if (offer.valid) offer.waited = 0;
 
