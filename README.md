@@ -72,8 +72,9 @@ because the committed seed missed the core clock, and that change was taken back
 all of them.
 
 The figures below come from the release run on `75e4965` unless a line names another commit or run.
-The commits after it add the change of `2ead322` and take it back, the run record and this file,
-so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `6c011b0` in a clean
+The commits after it add the change of `2ead322` and take it back, the run record, this file, a
+blank line in the release script, wording of the test plan and the ingress design note, and a reset
+helper in the cell buffer bench, so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `6c011b0` in a clean
 clone with an empty HOME in 280 s.
 
 Met:
