@@ -23,6 +23,15 @@ package router_pkg;
   localparam int PORT_LIMIT_CELLS = 320;
   localparam int RESERVE_CELLS = 256;
 
+  // control-plane path
+  localparam int PUNT_STORE_WORDS = 2048;
+  localparam int PUNT_CHARGE_CELLS = 24;
+  localparam int PUNT_SLOT_CYCLES = 16;
+  localparam int PUNT_TICK_CYCLES = 5625;
+  localparam int PUNT_TOKEN_FRACTION_BITS = 4;
+  localparam int INJECT_BYTES_MAX = 1526;
+  localparam int INJECT_WORDS = 512;
+
   // frame lengths count destination address through FCS
   localparam int FRAME_MIN = 64;
   localparam int FRAME_MAX = 1522;
@@ -174,6 +183,42 @@ package router_pkg;
     logic [3:0] copies;
     leg_t [GROUP_SLOTS-1:0] legs;
   } bundle_t;
+
+  // control frame classes, in priority order
+  typedef enum logic [1:0] {
+    PUNT_CLASS_IGMP = 2'd0,
+    PUNT_CLASS_PIM = 2'd1,
+    PUNT_CLASS_LINK_LOCAL = 2'd2
+  } punt_class_t;
+
+  // answer of the hand-off to a parser
+  typedef enum logic [1:0] {
+    PUNT_TAKEN = 2'd0,
+    PUNT_REFUSED_POLICED = 2'd1,
+    PUNT_REFUSED_DROPPED = 2'd2
+  } punt_outcome_t;
+
+  // hand-off request of a parser, length without the FCS
+  typedef struct packed {
+    cell_t head;
+    cell_count_t cells;
+    length_t length;
+    vlan_t vlan;
+    logic tagged;
+    punt_class_t punt_class;
+  } punt_request_t;
+
+  // punt store descriptor word, ahead of each frame
+  typedef struct packed {
+    logic uncorrectable;
+    logic tagged;
+    punt_class_t punt_class;
+    vlan_t vlan;
+    logic reserved_high;
+    port_t port;
+    logic reserved_low;
+    length_t length;
+  } punt_descriptor_t;
 
   // SECDED(72,64) check bits
   function automatic logic [7:0] secded_check(input logic [63:0] data);

@@ -16,7 +16,7 @@ package router_regs_pkg;
   localparam logic [15:0] REG_FREE_CELLS = 16'h0007;
 
   localparam logic [15:0] ID_VALUE = 16'h4D52;
-  localparam logic [15:0] VERSION_VALUE = 16'h0101;
+  localparam logic [15:0] VERSION_VALUE = 16'h0102;
   localparam logic [15:0] PHY_RESET_VALUE = 16'h00FF;
 
   // STATUS bits
@@ -26,6 +26,7 @@ package router_regs_pkg;
   localparam int STATUS_SRAM_READY = 3;
   localparam int STATUS_REFUSED = 4;
   localparam int STATUS_CORE_RESET_SEEN = 5;
+  localparam int STATUS_INJECT_ABORTED = 6;
 
   // CONTROL bits, each holds its domain in reset while set, receive port p at CONTROL_RX_RESET + p
   localparam int CONTROL_CORE_RESET = 0;
@@ -40,6 +41,7 @@ package router_regs_pkg;
   localparam int IRQ_RECORD_DONE = 10;
   localparam int IRQ_MDIO_DONE = 11;
   localparam int IRQ_PHY = 13;
+  localparam int IRQ_PUNT_READY = 15;
 
   // per-port control and status, base plus port
   localparam logic [15:0] REG_PORT_CONTROL = 16'h0008;
@@ -95,50 +97,85 @@ package router_regs_pkg;
   localparam int RECORD_STATUS_EPOCH = 1;
   localparam int RECORD_STATUS_DRAINING = 2;
 
+  // control-plane path, per-port registers at base plus port
+  localparam logic [15:0] REG_PUNT_CONTROL = 16'h0090;
+  localparam logic [15:0] REG_PUNT_RATE = 16'h0098;
+  localparam logic [15:0] REG_PUNT_BURST = 16'h00A0;
+  localparam logic [15:0] REG_PUNT_STATUS = 16'h00A8;
+  localparam logic [15:0] REG_PUNT_DATA = 16'h00A9;
+  localparam logic [15:0] REG_PUNT_COMMAND = 16'h00AA;
+  localparam logic [15:0] REG_INJECT_LENGTH = 16'h00B0;
+  localparam logic [15:0] REG_INJECT_DATA = 16'h00B1;
+  localparam logic [15:0] REG_INJECT_PORTS = 16'h00B2;
+  localparam logic [15:0] REG_INJECT_COMMAND = 16'h00B3;
+  localparam logic [15:0] REG_INJECT_STATUS = 16'h00B4;
+  localparam int PUNT_CONTROL_IGMP = 0;
+  localparam int PUNT_CONTROL_PIM = 1;
+  localparam int PUNT_CONTROL_LINK_LOCAL = 2;
+  localparam logic [15:0] PUNT_RATE_VALUE = 16'h0008;
+  localparam logic [15:0] PUNT_BURST_VALUE = 16'h0030;
+  localparam int PUNT_RATE_BITS = 4;
+  localparam int PUNT_BURST_BITS = 8;
+  localparam int PUNT_STATUS_LEVEL = 0;
+  localparam int PUNT_STATUS_READY = 15;
+  localparam int PUNT_COMMAND_DISCARD = 0;
+  localparam int INJECT_COMMAND_SEND = 0;
+  localparam int INJECT_STATUS_BUSY = 0;
+  localparam int INJECT_STATUS_ABORTED = 1;
+  localparam int INJECT_STATUS_DROPPED = 8;
+
   // counters, reading LOW takes a snapshot whose upper half HIGH returns
   localparam logic [15:0] REG_COUNTER_SELECT = 16'h0080;
   localparam logic [15:0] REG_COUNTER_LOW = 16'h0081;
   localparam logic [15:0] REG_COUNTER_HIGH = 16'h0082;
   localparam int COUNTER_SELECT_KIND = 0;
+  localparam int COUNTER_KIND_BITS = 6;
   localparam int COUNTER_SELECT_INDEX = 8;
 
   // per-interface counter kinds
-  localparam logic [4:0] COUNT_COPIES_SENT = 5'd0;
-  localparam logic [4:0] COUNT_BYTES_SENT = 5'd1;
-  localparam logic [4:0] COUNT_ENQUEUE_DROPS = 5'd2;
-  localparam logic [4:0] COUNT_PRUNED_DISABLED = 5'd3;
-  localparam logic [4:0] COUNT_PRUNED_ARRIVAL = 5'd4;
-  localparam logic [4:0] COUNT_PRUNED_BOUNDARY = 5'd5;
-  localparam logic [4:0] COUNT_PRUNED_TTL = 5'd6;
-  localparam logic [4:0] COUNT_PRUNED_MTU = 5'd7;
+  localparam logic [5:0] COUNT_COPIES_SENT = 6'd0;
+  localparam logic [5:0] COUNT_BYTES_SENT = 6'd1;
+  localparam logic [5:0] COUNT_ENQUEUE_DROPS = 6'd2;
+  localparam logic [5:0] COUNT_PRUNED_DISABLED = 6'd3;
+  localparam logic [5:0] COUNT_PRUNED_ARRIVAL = 6'd4;
+  localparam logic [5:0] COUNT_PRUNED_BOUNDARY = 6'd5;
+  localparam logic [5:0] COUNT_PRUNED_TTL = 6'd6;
+  localparam logic [5:0] COUNT_PRUNED_MTU = 6'd7;
 
   // per-port counter kinds
-  localparam logic [4:0] COUNT_RX_GOOD = 5'd8;
-  localparam logic [4:0] COUNT_RX_BYTES = 5'd9;
-  localparam logic [4:0] COUNT_RX_FCS_ERROR = 5'd10;
-  localparam logic [4:0] COUNT_RX_ERROR = 5'd11;
-  localparam logic [4:0] COUNT_RX_RUNT = 5'd12;
-  localparam logic [4:0] COUNT_RX_TOO_LONG = 5'd13;
-  localparam logic [4:0] COUNT_RX_OVERFLOW = 5'd14;
-  localparam logic [4:0] COUNT_RX_NOT_MULTICAST = 5'd15;
-  localparam logic [4:0] COUNT_RX_HEADER_ERROR = 5'd16;
-  localparam logic [4:0] COUNT_RX_TTL_EXPIRED = 5'd17;
-  localparam logic [4:0] COUNT_RX_NO_BUFFER = 5'd18;
-  localparam logic [4:0] COUNT_LOOKUP_MISS = 5'd19;
-  localparam logic [4:0] COUNT_LOOKUP_UNCORRECTABLE = 5'd20;
-  localparam logic [4:0] COUNT_RPF_FAIL = 5'd21;
-  localparam logic [4:0] COUNT_TX_FRAMES = 5'd22;
-  localparam logic [4:0] COUNT_TX_BYTES = 5'd23;
-  localparam logic [4:0] COUNT_TX_ABORTED = 5'd24;
-  localparam logic [4:0] COUNT_RX_ABORTED = 5'd25;
+  localparam logic [5:0] COUNT_RX_GOOD = 6'd8;
+  localparam logic [5:0] COUNT_RX_BYTES = 6'd9;
+  localparam logic [5:0] COUNT_RX_FCS_ERROR = 6'd10;
+  localparam logic [5:0] COUNT_RX_ERROR = 6'd11;
+  localparam logic [5:0] COUNT_RX_RUNT = 6'd12;
+  localparam logic [5:0] COUNT_RX_TOO_LONG = 6'd13;
+  localparam logic [5:0] COUNT_RX_OVERFLOW = 6'd14;
+  localparam logic [5:0] COUNT_RX_NOT_MULTICAST = 6'd15;
+  localparam logic [5:0] COUNT_RX_HEADER_ERROR = 6'd16;
+  localparam logic [5:0] COUNT_RX_TTL_EXPIRED = 6'd17;
+  localparam logic [5:0] COUNT_RX_NO_BUFFER = 6'd18;
+  localparam logic [5:0] COUNT_LOOKUP_MISS = 6'd19;
+  localparam logic [5:0] COUNT_LOOKUP_UNCORRECTABLE = 6'd20;
+  localparam logic [5:0] COUNT_RPF_FAIL = 6'd21;
+  localparam logic [5:0] COUNT_TX_FRAMES = 6'd22;
+  localparam logic [5:0] COUNT_TX_BYTES = 6'd23;
+  localparam logic [5:0] COUNT_TX_ABORTED = 6'd24;
+  localparam logic [5:0] COUNT_RX_ABORTED = 6'd25;
 
   // further kinds, per interface, per port and device-wide (index 0)
-  localparam logic [4:0] COUNT_COPIES_FLUSHED = 5'd26;
-  localparam logic [4:0] COUNT_TX_CORRUPTED = 5'd27;
-  localparam logic [4:0] COUNT_LOOKUP_DISCARDED = 5'd28;
-  localparam logic [4:0] COUNT_SRAM_CORRECTED = 5'd29;
-  localparam logic [4:0] COUNT_BUFFER_CORRECTED = 5'd30;
-  localparam logic [4:0] COUNT_BUFFER_UNCORRECTABLE = 5'd31;
+  localparam logic [5:0] COUNT_COPIES_FLUSHED = 6'd26;
+  localparam logic [5:0] COUNT_TX_CORRUPTED = 6'd27;
+  localparam logic [5:0] COUNT_LOOKUP_DISCARDED = 6'd28;
+  localparam logic [5:0] COUNT_SRAM_CORRECTED = 6'd29;
+  localparam logic [5:0] COUNT_BUFFER_CORRECTED = 6'd30;
+  localparam logic [5:0] COUNT_BUFFER_UNCORRECTABLE = 6'd31;
+
+  // per-port kinds of the control-plane path
+  localparam logic [5:0] COUNT_PUNT_FRAMES = 6'd32;
+  localparam logic [5:0] COUNT_PUNT_POLICED = 6'd33;
+  localparam logic [5:0] COUNT_PUNT_DROPS = 6'd34;
+  localparam logic [5:0] COUNT_INJECT_FRAMES = 6'd35;
+  localparam logic [5:0] COUNT_INJECT_DROPS = 6'd36;
 
   // banked kinds are folded from partial counts on a low-half read
   localparam int FOLD_INTERVAL_CYCLES = 8192;
