@@ -37,6 +37,10 @@ rtl/buffer/buffer_arbiter.sv
 rtl/buffer/chain_queue.sv
 rtl/buffer/cell_buffer.sv
 rtl/buffer/refcount_manager.sv
+rtl/punt/punt_handoff.sv
+rtl/punt/punt_engine.sv
+rtl/punt/punt_store.sv
+rtl/punt/inject_engine.sv
 rtl/egress/egress_queue.sv
 rtl/egress/egress_reader.sv
 rtl/egress/egress.sv

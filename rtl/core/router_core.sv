@@ -79,15 +79,22 @@ module router_core
   logic [PORTS-1:0] request_valid, request_ready;
   packet_context_t [PORTS-1:0] request_context;
 
+  // parser to punt hand-off
+  logic [PORTS-1:0][2:0] punt_enable;
+  logic [PORTS-1:0] punt_valid, punt_ready;
+  punt_request_t [PORTS-1:0] punt_request;
+  punt_outcome_t punt_outcome;
+
   // counter events of the receive side
   logic [RECEIVE_SOURCES-1:0] event_valid;
-  logic [RECEIVE_SOURCES-1:0][4:0] event_kind;
+  logic [RECEIVE_SOURCES-1:0][5:0] event_kind;
   logic [RECEIVE_SOURCES-1:0][7:0] event_index;
   logic [RECEIVE_SOURCES-1:0][15:0] event_amount;
 
   // egress to transmit MAC
   logic [PORTS-1:0] tx_valid, tx_ready, tx_held;
   tx_word_t [PORTS-1:0] tx_word;
+  logic [PORTS-1:0][9:0] tx_level;
 
   // Give each unit its own copy of the core reset, two cycles behind it, so that no reset net
   // spans the die and every unit leaves reset in the same cycle. The fan-out unit takes a
@@ -109,6 +116,11 @@ module router_core
   reset_copy egress_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(egress_reset));
   reset_copy host_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(host_unit_reset));
   reset_copy glue_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(glue_reset));
+
+  logic punt_reset, inject_reset;
+
+  reset_copy punt_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(punt_reset));
+  reset_copy inject_reset_copy (.clock(core_clock), .reset_in(core_reset), .reset(inject_reset));
 
   // receive and transmit per port
   localparam int LOST_TIMEOUT_CYCLES = 90;
@@ -164,6 +176,8 @@ module router_core
       .abort_cells(abort_cells[port]),
       .request_valid(request_valid[port]), .request_ready(request_ready[port]),
       .request_context(request_context[port]),
+      .punt_enable(punt_enable[port]), .punt_valid(punt_valid[port]), .punt_ready(punt_ready[port]),
+      .punt_outcome, .punt_request(punt_request[port]),
       .count_valid(event_valid[port]), .count_kind(event_kind[port]), .count_amount);
 
     assign event_index[port] = 8'(port);
@@ -171,7 +185,8 @@ module router_core
 
     mac_tx transmit (
       .core_clock, .core_reset, .word_valid(tx_valid[port]), .word_ready(tx_ready[port]), .word(tx_word[port]),
-      .held(tx_held[port]), .tx_clock, .tx_reset(tx_reset[port]), .rise(tx_rise[port]), .fall(tx_fall[port]));
+      .held(tx_held[port]), .write_level(tx_level[port]), .tx_clock, .tx_reset(tx_reset[port]),
+      .rise(tx_rise[port]), .fall(tx_fall[port]));
   end
 
   // group lookup
@@ -268,6 +283,13 @@ module router_core
   logic [PORTS-1:0] link_read_valid, link_read_ready, link_response_valid;
   cell_t [PORTS-1:0] link_read_cell;
   cell_t link_response_next;
+  logic punt_read_valid, punt_read_ready, punt_read_half, punt_response_valid;
+  cell_t punt_read_cell;
+  logic punt_link_valid, punt_link_ready, punt_link_response_valid;
+  cell_t punt_link_cell;
+  logic punt_release_valid, punt_release_ready;
+  cell_t punt_release_head;
+  cell_count_t punt_release_cells;
   logic buffer_ready;
   logic [CELL_BITS-1:0] free_cells;
 
@@ -279,7 +301,8 @@ module router_core
     .read_half(buffer_read_half),
     .response_valid(buffer_response_valid), .response_reader(buffer_response_reader),
     .response_data(buffer_response_data), .response_corrected(buffer_response_corrected),
-    .response_uncorrectable(buffer_response_uncorrectable));
+    .response_uncorrectable(buffer_response_uncorrectable),
+    .punt_read_valid, .punt_read_ready, .punt_read_cell, .punt_read_half, .punt_response_valid);
 
   refcount_manager refcount (
     .clock(core_clock), .reset(refcount_reset), .ready(buffer_ready), .free_cells,
@@ -289,7 +312,53 @@ module router_core
     .abort_valid, .abort_ready, .abort_head, .abort_cells,
     .miss_valid, .miss_ready, .miss_head, .miss_cells,
     .link_valid(link_read_valid), .link_ready(link_read_ready), .link_cell(link_read_cell),
-    .link_response_valid, .link_response_next);
+    .link_response_valid, .link_response_next,
+    .punt_link_valid, .punt_link_ready, .punt_link_cell, .punt_link_response_valid,
+    .punt_release_valid, .punt_release_ready, .punt_release_head, .punt_release_cells);
+
+  // punt hand-off, engine and store
+  logic punt_frame_valid, punt_frame_ready;
+  punt_request_t punt_frame;
+  port_t punt_frame_port;
+  logic punt_charge_valid, punt_free_valid, punt_store_write, punt_frame_done;
+  cell_count_t punt_charge_cells;
+  logic [8:0] punt_free_words;
+  logic [11:0] punt_level;
+  logic [10:0] punt_store_address;
+  logic [31:0] punt_store_data;
+  logic punt_data_ready, punt_data_pop, punt_discard;
+  logic [15:0] punt_data;
+  logic [PORTS-1:0][PUNT_RATE_BITS-1:0] punt_rate;
+  logic [PORTS-1:0][PUNT_BURST_BITS-1:0] punt_burst;
+
+  punt_handoff handoff (
+    .clock(core_clock), .reset(punt_reset),
+    .request_valid(punt_valid), .request(punt_request), .answer_valid(punt_ready), .answer_outcome(punt_outcome),
+    .rate(punt_rate), .burst(punt_burst),
+    .frame_valid(punt_frame_valid), .frame_ready(punt_frame_ready), .frame(punt_frame), .frame_port(punt_frame_port),
+    .charge_return_valid(punt_charge_valid), .charge_return_cells(punt_charge_cells),
+    .free_valid(punt_free_valid), .free_words(punt_free_words), .store_level(punt_level));
+
+  punt_engine engine (
+    .clock(core_clock), .reset(punt_reset),
+    .frame_valid(punt_frame_valid), .frame_ready(punt_frame_ready), .frame(punt_frame), .frame_port(punt_frame_port),
+    .read_valid(punt_read_valid), .read_ready(punt_read_ready), .read_cell(punt_read_cell), .read_half(punt_read_half),
+    .read_response_valid(punt_response_valid), .read_response_data(buffer_response_data),
+    .read_response_uncorrectable(buffer_response_uncorrectable),
+    .link_valid(punt_link_valid), .link_ready(punt_link_ready), .link_cell(punt_link_cell),
+    .link_response_valid(punt_link_response_valid), .link_response_next,
+    .release_valid(punt_release_valid), .release_ready(punt_release_ready), .release_head(punt_release_head),
+    .release_cells(punt_release_cells),
+    .charge_return_valid(punt_charge_valid), .charge_return_cells(punt_charge_cells),
+    .store_write(punt_store_write), .store_address(punt_store_address), .store_data(punt_store_data),
+    .store_frame_done(punt_frame_done));
+
+  punt_store store (
+    .clock(core_clock), .reset(punt_reset),
+    .store_write(punt_store_write), .store_address(punt_store_address), .store_data(punt_store_data),
+    .store_frame_done(punt_frame_done),
+    .ready(punt_data_ready), .data(punt_data), .data_pop(punt_data_pop), .discard(punt_discard),
+    .free_valid(punt_free_valid), .free_words(punt_free_words));
 
   // egress queues, readers and rewrite
   logic egress_record_valid, egress_record_ready, egress_record_epoch;
@@ -300,6 +369,18 @@ module router_core
   logic [PORTS-1:0] sent_valid, flushed_valid, flushed_ready, tx_aborted, tx_corrupted;
   leg_t [PORTS-1:0] sent_interface, flushed_interface;
   logic [PORTS-1:0][10:0] sent_bytes;
+
+  // inject path
+  logic inject_length_write, inject_data_write, inject_ports_write, inject_command_write;
+  logic [15:0] inject_write_data;
+  logic [10:0] inject_length, inject_grant_length;
+  logic [7:0] inject_ports, inject_dropped;
+  logic inject_busy, inject_aborted, record_draining;
+  logic [PORTS-1:0] inject_grant, inject_done_valid, inject_done_dropped, inject_done_cut, inject_read;
+  logic [PORTS-1:0][8:0] inject_address;
+  logic [31:0] inject_data;
+  logic [PORTS-1:0] inject_sent_valid, inject_dropped_valid;
+  logic [PORTS-1:0][10:0] inject_sent_bytes;
 
   // a port whose receive clock is lost counts as down
   logic [PORTS-1:0] link_up;
@@ -321,7 +402,22 @@ module router_core
     .charge_valid,
     .tx_valid, .tx_ready, .tx_word, .tx_held,
     .sent_valid, .sent_interface, .sent_bytes, .flushed_valid, .flushed_interface, .flushed_ready,
-    .aborted(tx_aborted), .corrupted(tx_corrupted));
+    .aborted(tx_aborted), .corrupted(tx_corrupted),
+    .tx_level,
+    .inject_grant, .inject_length(inject_grant_length), .inject_done_valid, .inject_done_dropped,
+    .inject_done_cut, .inject_read, .inject_address, .inject_data,
+    .inject_sent_valid, .inject_sent_bytes, .inject_dropped_valid);
+
+  // inject buffer and engine
+  inject_engine injector (
+    .clock(core_clock), .reset(inject_reset),
+    .length_write(inject_length_write), .data_write(inject_data_write), .ports_write(inject_ports_write),
+    .command_write(inject_command_write), .write_data(inject_write_data),
+    .length(inject_length), .ports(inject_ports), .busy(inject_busy), .aborted(inject_aborted),
+    .dropped(inject_dropped), .draining(record_draining),
+    .grant(inject_grant), .grant_length(inject_grant_length),
+    .done_valid(inject_done_valid), .done_dropped(inject_done_dropped), .done_cut(inject_done_cut),
+    .buffer_read(inject_read), .buffer_address(inject_address), .buffer_data(inject_data));
 
   // device-wide counts of corrected and uncorrectable words
   logic [3:0][2:0] global_amount;
@@ -331,8 +427,10 @@ module router_core
     else begin
       global_amount[0] <= 3'(lookup_discard);
       global_amount[1] <= 3'(lookup_corrected);
-      global_amount[2] <= buffer_response_valid != '0 ? 3'($countones(buffer_response_corrected)) : 3'd0;
-      global_amount[3] <= buffer_response_valid != '0 ? 3'($countones(buffer_response_uncorrectable)) : 3'd0;
+      global_amount[2] <= buffer_response_valid != '0 || punt_response_valid ?
+                          3'($countones(buffer_response_corrected)) : 3'd0;
+      global_amount[3] <= buffer_response_valid != '0 || punt_response_valid ?
+                          3'($countones(buffer_response_uncorrectable)) : 3'd0;
     end
 
   // host port
@@ -362,6 +460,11 @@ module router_core
     .sent_valid, .sent_interface, .sent_bytes, .flushed_valid, .flushed_interface, .flushed_ready,
     .aborted(tx_aborted), .corrupted(tx_corrupted),
     .global_amount,
+    .punt_enable, .punt_rate, .punt_burst, .punt_ready(punt_data_ready), .punt_level, .punt_data, .punt_data_pop,
+    .punt_discard,
+    .inject_length_write, .inject_data_write, .inject_ports_write, .inject_command_write, .inject_write_data,
+    .inject_length, .inject_ports, .inject_busy, .inject_aborted, .inject_dropped,
+    .inject_sent_valid, .inject_sent_bytes, .inject_dropped_valid, .record_draining,
     .mdc, .mdio_out, .mdio_drive, .mdio_in, .phy_reset_n, .phy_irq_n);
 
 endmodule
