@@ -417,7 +417,7 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x0101
+     - 0x0102
      - major (15:8) and minor (7:0) version
    * - 0x0002
      - ``STATUS``
@@ -554,6 +554,61 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
      - RO
      - 0x0000
      - bits 31:16 of the snapshot
+   * - 0x0090 + p
+     - ``PUNT_CONTROL[p]``
+     - RW
+     - 0x0000
+     - control frame classes sent to the host
+   * - 0x0098 + p
+     - ``PUNT_RATE[p]``
+     - RW
+     - 0x0008
+     - policer rate, cells per millisecond
+   * - 0x00A0 + p
+     - ``PUNT_BURST[p]``
+     - RW
+     - 0x0030
+     - policer burst, cells
+   * - 0x00A8
+     - ``PUNT_STATUS``
+     - RO
+     - 0x0000
+     - frame ready and store level
+   * - 0x00A9
+     - ``PUNT_DATA``
+     - RO
+     - 0x0000
+     - next 16 bits of the head frame, a read advances
+   * - 0x00AA
+     - ``PUNT_COMMAND``
+     - WO
+     - 0x0000
+     - discard the head frame
+   * - 0x00B0
+     - ``INJECT_LENGTH``
+     - RW
+     - 0x0000
+     - inject frame length, a write rewinds the data pointer
+   * - 0x00B1
+     - ``INJECT_DATA``
+     - WO
+     - 0x0000
+     - next two bytes of the inject frame
+   * - 0x00B2
+     - ``INJECT_PORTS``
+     - RW
+     - 0x0000
+     - ports to send the inject frame on
+   * - 0x00B3
+     - ``INJECT_COMMAND``
+     - WO
+     - 0x0000
+     - send
+   * - 0x00B4
+     - ``INJECT_STATUS``
+     - RO
+     - 0x0000
+     - inject state and result
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -599,8 +654,15 @@ Global registers
      - W1C
      - 1
      - ``core_ready`` has been 0 since the bit was cleared
+   * - 6
+     - ``inject_aborted``
+     - W1C
+     - 0
+     - a core reset began while an inject was in progress (``INJECT_STATUS.busy`` as last seen by the host domain)
 
 ``core_reset_seen`` is set at every host-domain reset as well, because the handshake is rebuilt then. When you find it set, every core register, table and counter may have been reset, and every entry commit that had not completed may have been cut.
+
+``inject_aborted`` is kept in the host domain, because a core reset clears ``INJECT_STATUS``. The host domain holds a synchronized copy of ``INJECT_STATUS.busy``, and the bit is set when a core reset begins while that copy is 1. The copy lags the core by a few ``host_clk`` cycles, so for a core reset within that time of the end of an inject the bit may or may not be set. Only a host-domain reset or a write of 1 clears it.
 
 ``CONTROL`` (0x0003, host domain). A set bit holds its domain in reset, and Specification, section Resets gives the effect of each:
 
@@ -624,7 +686,10 @@ Bits        Field              Access  Reset  Set when
 10          ``record_done``    W1C     0      a record command completed
 12:11       ``mdio_done``      W1C     0      bit ``11+s``: the MDIO frame of side ``s`` ended
 14:13       ``phy``            RO      live   bit ``13+s``: ``phy_irq_n[s]`` is low
+15          ``punt_ready``     RO      live   ``PUNT_STATUS.ready`` is 1
 ==========  =================  ======  =====  ==========================================================
+
+``punt_ready`` follows ``PUNT_STATUS.ready`` and cannot be cleared by a write. It falls when you have read or discarded the last frame in the store.
 
 ``host_irq_n`` follows the pending level within 3 ``core_clk`` and 4 ``host_clk`` cycles. After the write that clears the last pending bit completes, it is high within 4 ``host_clk`` cycles. While the core is in reset it is high.
 
@@ -747,7 +812,7 @@ A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the ti
 Counters
 ~~~~~~~~
 
-``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 4:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind whose index is out of range returns a snapshot of 0.
+``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 5:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind whose index is out of range returns a snapshot of 0.
 
 .. list-table::
    :header-rows: 1
@@ -848,15 +913,15 @@ Counters
    * - 22
      - ``TX_FRAMES``
      - port
-     - copies whose first word entered the transmit FIFO
+     - copies and inject frames whose first word entered the transmit FIFO
    * - 23
      - ``TX_BYTES``
      - port
-     - bytes of those copies as sent, destination address through FCS
+     - bytes of those frames as sent, destination address through FCS
    * - 24
      - ``TX_ABORTED``
      - port
-     - copies whose writing into the transmit FIFO was cut by a transmit-domain reset
+     - copies and inject frames whose writing into the transmit FIFO was cut by a transmit-domain reset
    * - 25
      - ``RX_ABORTED``
      - port
@@ -885,6 +950,26 @@ Counters
      - ``BUFFER_UNCORRECTABLE``
      - 0
      - 64-bit quarters of cell rows found uncorrectable
+   * - 32
+     - ``PUNT_FRAMES``
+     - port
+     - control frames handed to the punt engine
+   * - 33
+     - ``PUNT_POLICED``
+     - port
+     - control frames dropped for too few policer tokens
+   * - 34
+     - ``PUNT_DROPS``
+     - port
+     - control frames dropped for lack of punt store room or punt charge
+   * - 35
+     - ``INJECT_FRAMES``
+     - port
+     - inject frames whose first word entered the transmit FIFO
+   * - 36
+     - ``INJECT_DROPS``
+     - port
+     - inject frames of the port's share dropped (link down, flushing or transmit reset)
 
 The exact event behind each count is in Specification, section Counters. For every interface, each leg that reaches evaluation is counted in exactly one of ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` and the five prune kinds, so once traffic stops and the queues are empty their sum equals the legs offered.
 
@@ -893,6 +978,92 @@ Every counter is 32 bits wide and wraps modulo 2^32. It never saturates and is c
 A banked kind is kept as partial counts, one per bank: sixteen lane banks for the prune kinds and eight slot-position banks for ``ENQUEUE_DROPS``. Its value is the 32-bit total plus every partial count, modulo 2^32. A fold of one counter reads each partial count and sets it to zero in one read-modify-write of its bank, merging any increment of that cycle, and adds the sum to the total. A read of ``COUNTER_LOW`` folds the selected counter and then takes the total as the snapshot. A background sweep folds every banked counter at least once every 8,192 ``core_clk`` cycles, and every partial count is at least 14 bits wide, so no partial count can wrap between two folds at one increment per cycle.
 
 A snapshot includes every event that retired before the request reached the core, and none that retired after the access completed. An event that retires while the read is in progress, in any bank, is counted in this snapshot or in the next, never lost and never counted twice. A checker can therefore require, for each read, that the value lies between the reference count at the start of the address cycle and the reference count at the end of the access.
+
+Control frames
+~~~~~~~~~~~~~~
+
+Control frames are the IGMP, PIM and link-local frames that the parser sends to the host instead of looking them up (Specification, section Control-plane path). ``PUNT_CONTROL[p]`` (0x0090 + p) chooses the classes of port ``p``. A frame is a control frame of the first enabled class that it matches, in the order of the table:
+
+=====  ==================  ======  =====  ==================================================================
+Bits   Field               Access  Reset  A frame of port ``p`` is a control frame when
+=====  ==================  ======  =====  ==================================================================
+0      ``igmp``            RW      0      its IP protocol is 2
+1      ``pim``             RW      0      its IP protocol is 103
+2      ``link_local``      RW      0      its destination address is in 224.0.0.0/24, whatever its protocol
+=====  ==================  ======  =====  ==================================================================
+
+The class recorded for the frame is that of the first enabled bit that matches, so an IGMPv3 report to 224.0.0.22 is of class IGMP when bit 0 is set and of class link-local when only bit 2 is set. With every bit clear, the port behaves as in release 1.1.
+
+``PUNT_RATE[p]`` (0x0098 + p) and ``PUNT_BURST[p]`` (0x00A0 + p) set the port's policer, a token bucket that counts cells:
+
+===============  =====  ===========  ======  =====  =========================================================
+Register         Bits   Field        Access  Reset  Meaning
+===============  =====  ===========  ======  =====  =========================================================
+``PUNT_RATE``    3:0    ``rate``     RW      8      cells added per millisecond, 0 to 15
+``PUNT_BURST``   7:0    ``burst``    RW      48     most cells that the bucket holds, 0 to 255
+===============  =====  ===========  ======  =====  =========================================================
+
+The bucket holds tokens in sixteenths of a cell. Every 62.5 µs (5,625 ``core_clk`` cycles, one counter for all ports) it becomes ``min(tokens + rate, 16 × burst)``, so ``rate`` sixteenths per tick make ``rate`` cells per millisecond. A core reset fills every bucket with 16 × 48 tokens. A write changes the bucket at the next tick and not before, and a ``burst`` written below the tokens held cuts them at that tick. With ``burst`` 0 every control frame of the port is policed, and with ``rate`` 0 the port lives on the tokens it holds. The reset values are sized in Specification, section Policer.
+
+``PUNT_STATUS`` (0x00A8), all RO:
+
+=====  ===========  ============================================================================
+Bits   Field        Meaning
+=====  ===========  ============================================================================
+15     ``ready``    a whole frame is at the head of the punt store
+11:0   ``level``    store words reserved, 0 to 2,048: frames handed off and not yet read or discarded
+=====  ===========  ============================================================================
+
+``PUNT_DATA`` (0x00A9, RO) returns the next 16 bits of the head frame at each read. The first two reads return the frame's descriptor, bits 31:16 and then 15:0. The reads after them return the stored frame, destination address first, two bytes at a time with the earlier byte in bits 15:8. The stored frame is the frame as received, with its tag if it had one and without its FCS. If its length is odd, the last read returns the last byte in bits 15:8 and 0 in bits 7:0. A frame of ``n`` bytes therefore takes ``2 + ceil(n / 2)`` reads, and the read that returns its last byte frees its words and brings the next frame to the head. A read while ``ready`` is 0 returns 0 and changes nothing. Because 0 is also a valid descriptor half, read ``PUNT_DATA`` only after ``ready`` has read 1.
+
+Descriptor (``punt_descriptor_t``):
+
+=================  ======  ==========================================================================
+Field              Bits    Meaning
+=================  ======  ==========================================================================
+uncorrectable      31      a quarter of a cell row read for the frame was uncorrectable. The frame is
+                           still delivered whole, with every correctable quarter corrected
+tagged             30      the frame arrived with an 802.1Q tag
+class              29:28   0 IGMP, 1 PIM, 2 link-local
+vlan               27:16   arrival VLAN, the VID of the tag or the port's ``pvid``
+reserved           15      0
+port               14:12   arrival port
+reserved           11      0
+length             10:0    stored bytes, L − 4, 60 to 1,518
+=================  ======  ==========================================================================
+
+``PUNT_COMMAND`` (0x00AA, WO): writing 1 to bit 0 (``discard``) frees the rest of the head frame, whether or not you have read part of it, and brings the next frame to the head. It is ignored while ``ready`` is 0.
+
+Inject
+~~~~~~
+
+The inject buffer holds one frame of up to 1,526 bytes, without its FCS, which the device sends on a set of ports. The frame is sent as written. The transmit MAC pads it to 60 bytes with zeros and appends the FCS, and nothing else is changed, so a frame for a tagged port must carry its tag.
+
+=====================  =====  ================  ======  =====  =====================================================================
+Register               Bits   Field             Access  Reset  Meaning
+=====================  =====  ================  ======  =====  =====================================================================
+``INJECT_LENGTH``      10:0   ``length``        RW      0      frame length in bytes without the FCS, 1 to 1,526. A write also sets the data pointer to byte 0
+``INJECT_DATA``        15:0   ``data``          WO      0      two frame bytes at the data pointer, the earlier byte in bits 15:8. The pointer then advances by 2
+``INJECT_PORTS``       7:0    ``ports``         RW      0      bit ``p``: send on port ``p``
+``INJECT_COMMAND``     0      ``send``          WO      0      send the frame in the buffer
+=====================  =====  ================  ======  =====  =====================================================================
+
+Writes of ``INJECT_DATA`` past byte 2,047 are ignored. The frame is bytes 0 to ``length`` − 1 of the buffer, and a byte written beyond it is not sent. The buffer keeps the frame after a send, so writing ``INJECT_COMMAND`` again sends the same frame again, and ``INJECT_PORTS`` can be changed in between. A core reset leaves the buffer contents undefined and sets ``INJECT_LENGTH`` and ``INJECT_PORTS`` to 0.
+
+A send is accepted while ``busy`` is 0, ``length`` is 1 to 1,526 and ``ports`` is not 0. It clears ``aborted`` and ``dropped`` and sets ``busy``. A send that is not accepted changes nothing. While ``busy`` is 1, writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored, so the frame and the mask cannot change under a send.
+
+``INJECT_STATUS`` (0x00B4), all RO:
+
+=====  ===============  ==========================================================================
+Bits   Field            Meaning
+=====  ===============  ==========================================================================
+0      ``busy``         a send is in progress. It clears when every port of the mask has sent or
+                        dropped the frame
+1      ``aborted``      a transmit-domain reset cut the frame on at least one port of the last send
+15:8   ``dropped``      bit ``8+p``: port ``p`` dropped its share of the last send
+=====  ===============  ==========================================================================
+
+The ports of the mask are served one at a time in ascending order. A port drops its share, counts it in ``INJECT_DROPS`` and sets its ``dropped`` bit when its link is down (``PORT_STATUS.link_up`` is 0), its queue is flushing, or its transmit domain is in reset, either when its turn comes or when its reader is about to start the frame. Otherwise its reader moves the frame into the transmit FIFO at its next copy boundary, ahead of the next queued copy, once the FIFO has room for the whole frame. ``INJECT_FRAMES``, ``TX_FRAMES`` and ``TX_BYTES`` count the frame then, with ``max(length, 60) + 4`` bytes, and ``COPIES_SENT`` does not. No port is served while ``RECORD_STATUS.draining`` is 1, so ``busy`` can stay set for as long as a record commit waits (section Interface records).
 
 Requests that meet
 ------------------
