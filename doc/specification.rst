@@ -1,7 +1,7 @@
 Specification
 =============
 
-The router forwards IPv4 multicast between eight gigabit Ethernet ports. A frame that passes the receive and header checks is stored once, as a chain of 64-byte cells in the on-chip buffer, and is looked up by its source and group address in the external SRAM. The entry lists up to 32 legs, and each leg names one of 256 logical interfaces (a port and a VLAN). Each leg is checked against its interface record, the legs that survive are packed into dense copy slots, and each port's queue admits a descriptor of the stored frame for every copy that fits. On the way out each copy gets its VLAN tag, a TTL one lower, an updated header checksum and a new FCS. The stored chain goes back to the free list when its last copy has been read.
+The router forwards IPv4 multicast between eight gigabit Ethernet ports. A frame that passes the receive and header checks is stored once, as a chain of 64-byte cells in the on-chip buffer, and is looked up by its source and group address in the external SRAM. The entry lists up to 32 legs, and each leg names one of 256 logical interfaces (a port and a VLAN). Each leg is checked against its interface record, the legs that survive are packed into dense copy slots, and each port's queue admits a descriptor of the stored frame for every copy that fits. On the way out each copy gets its VLAN tag, a TTL one lower, an updated header checksum and a new FCS. The stored chain goes back to the free list when its last copy has been read. Control frames (IGMP, PIM and link-local) can instead be sent to the management processor, which can also send frames of its own on any set of ports.
 
 Pins and registers are in Interface. Clocks, reset synchronizers and crossings are in Clocks and resets, and the protocol that allocates, shares and returns cells is in Cell lifetime.
 
@@ -91,7 +91,7 @@ Each port has its own parser in the core. It reads one FIFO word per cycle, pack
 
 If bytes 12 and 13 are 0x8100, the frame carries an 802.1Q tag. Its tag control field is at bytes 14 and 15, its EtherType at bytes 16 and 17 and its IPv4 header at byte 18. Otherwise the EtherType is at bytes 12 and 13 and the IPv4 header at byte 14. The header length H is 18 or 14 accordingly. The arrival VLAN is the VID of the tag, or ``PORT_CONTROL.pvid`` of the port when the frame is untagged or its VID is 0. The priority and DEI bits stay in the stored frame for the rewrite.
 
-The checks below apply to frames that passed the MAC, in this order. The first that fails decides.
+The checks below apply to frames that passed the MAC, in the order of the rows. The free-list check 7 comes before the TTL check 6, and between them a frame of a class that ``PUNT_CONTROL`` enables on its port leaves the checks as a control frame (Control-plane path). The first row that applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +115,21 @@ The checks below apply to frames that passed the MAC, in this order. The first t
    * - 5
      - the destination address is outside 224.0.0.0/4, or the destination MAC is not 01:00:5E followed by a zero bit and the low 23 bits of the group
      - ``RX_NOT_MULTICAST``
-   * - 6
-     - the TTL is 0 or 1
-     - ``RX_TTL_EXPIRED``
    * - 7
      - the parser met an empty free list while it stored the frame
      - ``RX_NO_BUFFER``
+   * - control
+     - not dropped: the frame is of an enabled class, IGMP (protocol 2), PIM (protocol 103) or link-local (224.0.0.0/24), and is offered to the punt hand-off instead of the lookup
+     - ``PUNT_FRAMES``, ``PUNT_POLICED`` or ``PUNT_DROPS``
+   * - 6
+     - the TTL is 0 or 1
+     - ``RX_TTL_EXPIRED``
 
 IP options are allowed. A header with IHL from 6 to 15 is checked over its full length and its options are forwarded unchanged. Bytes after the IP packet (Ethernet padding of a short frame, or trailing bytes of a long one) are stored and forwarded as received. Fragments are forwarded like any other packet, because the key holds no port numbers. The source address is not checked.
 
-Every other frame is dropped and counted in ``RX_NOT_MULTICAST``: broadcast and unicast frames, ARP, IPv6, frames with two tags or an 802.1ad tag (0x88A8), and MAC control frames. The router never sends PAUSE and ignores it. Link-local groups (224.0.0.0/24) are looked up like any other group, so do not install them if they must stay on their link.
+Every other frame is dropped and counted in ``RX_NOT_MULTICAST``: broadcast and unicast frames, ARP, IPv6, frames with two tags or an 802.1ad tag (0x88A8), and MAC control frames. The router never sends PAUSE and ignores it. Link-local groups (224.0.0.0/24) are looked up like any other group unless ``PUNT_CONTROL.link_local`` of the port sends them to the host, so do not install them if they must stay on their link. A control frame still passes checks 1 to 5, so one with a bad header checksum is counted in ``RX_HEADER_ERROR``, and one that met an empty free list is counted in ``RX_NO_BUFFER`` whatever its class.
 
-A frame that passes every step gives a lookup request. Its context (key, head cell, cell count, stored length, arrival port and VLAN, tag flag, TTL and IP total length, ``packet_context_t``) waits in order in the core. A frame that fails any step is counted and its chain is released at once.
+A frame that passes every step and is not a control frame gives a lookup request. Its context (key, head cell, cell count, stored length, arrival port and VLAN, tag flag, TTL and IP total length, ``packet_context_t``) waits in order in the core. A frame that fails any step is counted and its chain is released at once.
 
 Bucket hashing
 --------------
@@ -309,7 +312,13 @@ You stage a record and commit it (Interface, section Interface records). The six
 
 The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
 
-A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the words held ahead of the wire and the 320 cells of the inactive epoch. Up to 530 words are held ahead of the wire, the FIFO's 512, its two read registers and the transmit MAC's 16-word stage. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes, 18 words in 768 ns (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 530 of them strips: 530 / 14 × 672 ns + 5,230 / 18 × 768 ns = 25.4 µs + 223.1 µs = 248.6 µs, or 249.0 µs counted in whole copies (38 strips and 291 copies). A commit therefore waits at most 249.0 µs while every port transmits or has its link down. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the words held ahead of the wire and the 320 cells of the inactive epoch. Up to 530 words are held ahead of the wire, the FIFO's 512, its two read registers and the transmit MAC's 16-word stage. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes, 18 words in 768 ns (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 530 of them strips: 530 / 14 × 672 ns + 5,230 / 18 × 768 ns = 25.4 µs + 223.1 µs = 248.6 µs, or 249.0 µs counted in whole copies (38 strips and 291 copies). A commit therefore waits at most 249.0 µs while every port transmits or has its link down, and no inject frame is in progress. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+
+An inject frame goes ahead of the next queued copy, so it lengthens the wait unless it is already in the transmit FIFO when the commit starts. The inject engine grants no port while ``draining`` is set, so no frame sent during the drain passes a copy of the inactive epoch. A grant made before the commit stays, however, and the reader moves its frame only at its next copy boundary. At the grant the FIFO had room for the frame, but the copy that the reader was writing comes in between. If that copy ends before the commit, it is released and its charge can be taken again by copies admitted before the commit, so the frame, still waiting for room, adds its words to those the derivation counts. The worst case is a 1,530-byte copy (382 words, 12.4 µs on the wire) in progress at the grant of a 1,526-byte inject frame (382 words, 12.4 µs), with 148 words of strips in the FIFO. At the commit the FIFO holds the strips and that copy, 530 words, the inject frame waits for room, and 320 copies of 76 bytes are queued. The last of them enters the FIFO when the wire has taken the strips, the copy, the inject frame and 5,230 words of the queue: 148 / 14 × 672 ns + 12.4 µs + 12.4 µs + 223.1 µs = 255.1 µs, or 255.7 µs counted in whole frames (11 strips, the copy, the frame and 291 copies). Over all lengths the added time is at most the wire time of the copy and the frame less 48 ns for each word of the longer of the two, so shorter copies and frames add less. A 60-byte query granted during a 76-byte copy adds 0.6 µs (249.6 µs).
+
+The wait with inject is therefore 255.7 µs, which is 6.7 µs above the 249.0 µs without it and 5.7 µs above the 250 µs that Interface gave for release 1.1. A commit started while ``INJECT_STATUS.busy`` is 0 has no grant outstanding and keeps the 249.0 µs. Interface, section Interface records, gives both figures.
+
+The derivation counts the words held ahead of the wire at the rate of strips, 14 words per 672 ns. An inject frame of 53 bytes or more takes no longer per word, because the MAC pads to 60 bytes. A shorter frame takes a whole minimum frame time for fewer words, down to one word in 672 ns for a frame of 1 to 4 bytes, and a host that sends such frames one after another to a port with an empty queue can fill its FIFO with them: 530 one-word frames take 356 µs on the wire. Both figures above hold only for inject frames of at least 53 bytes. Pad a shorter frame with zeros to 60 bytes before you send it, as the procedure in Interface does.
 
 Compaction and dispatch
 -----------------------
@@ -366,13 +375,15 @@ The derivation assumes frames on the wire with the standard 20 bytes of preamble
 
 * A runt never takes a cell (see Receive MAC).
 * The walker takes chains that were never admitted before released chains. It finishes the chain it is walking first, which takes at most 23 more cycles (256 ns).
-* A frame is admitted, or handed to the walker, within Δ = 1,002 ns of its end. That is stages 1 to 12 of the latency table plus the 42-cycle lookup queue (see Latency). Frames dropped by a check are handed over sooner.
+* A frame is admitted, handed to the walker or handed to the punt engine within Δ = 1,002 ns of its end. That is stages 1 to 12 of the latency table plus the 42-cycle lookup queue (see Latency). Frames dropped by a check are handed over sooner. A control frame is answered at the hand-off within 306.7 ns (steps 1 to 3) plus 16 cycles for its last quarter's grant and 24 for the answer, 751 ns in all, and a refused one then raises its ABORT like a dropped frame, at most 18 round-robin cycles later (951 ns).
 
-Pick any instant t, and let t0 be the last instant before t at which the walker held no chain of an unadmitted frame. Every unadmitted cell held at t belongs to a frame that is still in reception or that ended after t0 − Δ. A frame that ended earlier was admitted or handed over before t0, and in the latter case it had been walked by t0. On one port such frames are the first of them, which can hold 24 cells, and the frames received after it. The frame size with the most cells per byte on the wire has 65 stored bytes (69 bytes, two cells), so a port takes at most two cells per 712 ns. Since t0 the walker has returned at least one cell per cycle after its first 256 ns. With T = t − t0, the cells held outside every charge are at most
+A chain that the punt engine holds was never admitted and can be held much longer than Δ, while the host reads the store, so it is counted apart. From its hand-off until the refcount manager takes the engine's release, its cells are in the punt charge, which never exceeds 24 cells.
 
-``U(T) = 8 × (24 + 2 × ceil((T + 1,002 ns) / 712 ns)) − max(0, floor((T − 256 ns) / 11.1 ns))``
+Pick any instant t, and let t0 be the last instant before t at which the walker held no chain of an unadmitted frame. Every unadmitted cell held at t belongs to a frame that is still in reception or that ended after t0 − Δ. A frame that ended earlier was admitted or handed over before t0, and if it was handed to the walker it had been walked by t0. A control frame that ended earlier and was taken by the punt engine is walked by t0 if the engine released it before t0, and otherwise its cells are in the punt charge at t0, at most 24 cells. A control frame that ended after t0 − Δ is already counted among the frames of its port, wherever it is held. On one port such frames are the first of them, which can hold 24 cells, and the frames received after it. The frame size with the most cells per byte on the wire has 65 stored bytes (69 bytes, two cells), so a port takes at most two cells per 712 ns. Since t0 the walker has returned at least one cell per cycle after its first 256 ns. With T = t − t0, the cells held outside every charge are at most
 
-U is largest just after the step at T = 422 ns:
+``U(T) = 8 × (24 + 2 × ceil((T + 1,002 ns) / 712 ns)) − max(0, floor((T − 256 ns) / 11.1 ns)) + 24``
+
+The last term is the punt charge at t0. U is largest just after the step at T = 422 ns:
 
 ====================================================================  =====
 Part                                                                  Cells
@@ -380,11 +391,12 @@ Part                                                                  Cells
 one frame per port, in lookup, dispatch or waiting for reclaim        192
 frames received since, in reception, lookup or reclaim (8 × 2 × 3)    48
 returned by the walker between 256 and 422 ns                         −14
-held at most                                                          226
+chains of the punt engine at t0, at most the punt charge              24
+held at most                                                          250
 reserve                                                               256
 ====================================================================  =====
 
-The reserve therefore holds with 30 cells to spare, and with all 2,560 charged cells in use at the same time 2,786 of 2,816 cells are taken. The bound stays within 256 cells for any Δ up to 2.4 µs.
+The reserve therefore holds with 6 cells to spare, against 30 without the punt engine, and with all 2,560 charged cells in use at the same time 2,810 of 2,816 cells are taken. The punt charge of 24 cells is taken from those 30, and a larger charge would not fit. The bound stays within 256 cells for any Δ up to 1,079 ns, against 2.4 µs without the punt charge, so Δ = 1,002 ns has 77 ns to spare. A change that lengthens admission or the hand-off past that must derive the reserve again.
 
 Queue time
 ~~~~~~~~~~
@@ -415,7 +427,7 @@ A frame's cells pass through five steps, specified with their arbitration, pipel
 Step     What happens
 =======  ==================================================================================
 ALLOC    a parser takes a free cell at byte 1, 65, 129 and so on, and links it after the last
-ABORT    a frame dropped before admission (check failed, miss, lost clock) releases its chain
+ABORT    a frame dropped before admission (check failed, miss, lost clock, refused at the punt hand-off) releases its chain, and so does the punt engine after its copy
 ADMIT    dispatch writes the refcount with the number of admitted copies
 RELEASE  a reader releases a copy after its last row, and a flush releases every visible copy
 RECLAIM  the walker returns a chain to the free list, one cell per cycle
@@ -426,7 +438,7 @@ The refcount of a packet is kept by its head cell. A chain whose count reaches z
 Egress and rewrite
 ------------------
 
-Each port's reader pops a bundle word once its refcount write has retired, reads the record of the word's epoch for each copy, and reads the chain once per copy, in the order of the legs. It rewrites the copy on a 32-bit path and writes it into the port's transmit FIFO (512 words of 36 bits, ``tx_word_t``: last in bit 35, corrupt in 34, valid bytes minus one in 33:32 of the last word, data in 31:0 with the first byte in 7:0). It releases the copy after reading its last row. The transmit MAC starts a frame when the FIFO holds its first eight words or its last word. After that start the reader delivers a row at least every 16 cycles (178 ns) while the wire takes 256 ns per row, so the FIFO cannot run empty during a frame.
+Each port's reader pops a bundle word once its refcount write has retired, reads the record of the word's epoch for each copy, and reads the chain once per copy, in the order of the legs. It rewrites the copy on a 32-bit path and writes it into the port's transmit FIFO (512 words of 36 bits, ``tx_word_t``: last in bit 35, corrupt in 34, valid bytes minus one in 33:32 of the last word, data in 31:0 with the first byte in 7:0). It releases the copy after reading its last row. The transmit MAC starts a frame when the FIFO holds its first eight words or its last word. After that start the reader delivers a row at least every 17 cycles (189 ns), one of them the punt engine's slot on the read port, while the wire takes 256 ns per row, so the FIFO cannot run empty during a frame.
 
 The rewrite of a copy, with the record ``r`` of its epoch:
 
@@ -470,6 +482,84 @@ tagged           1          1     outer tag, translated inner tag               
 
 A copy therefore has ``max(L − 4 + 4·tag_out + 4·push − 4·ingress_tagged, 60) + 4`` bytes, at most 1,530 bytes for an untagged arrival of 1,522 bytes with both tags. Only a strip can need padding, because a stored frame has at least 60 bytes. The TTL and header checksum rules do not depend on the push, and ``BYTES_SENT`` counts the copy as sent on the wire, FCS included.
 
+Control-plane path
+------------------
+
+IGMP reports, PIM messages and other link-local frames carry TTL 1 and are meant for the router itself. A port can send such control frames to the management processor instead of looking them up, and the processor can send frames of its own on any set of ports. Nothing of this path is active after a core reset, because every port's ``PUNT_CONTROL`` is 0, and the router then behaves exactly as release 1.1. The registers are in Interface, sections Control frames and Inject.
+
+Classes
+~~~~~~~
+
+The parser classifies a frame at its status word, after checks 1 to 5 and the free-list check 7 and before the TTL check 6 (see Header checks). A frame is a control frame when its port's ``PUNT_CONTROL`` enables one of the classes that it matches, and its class is the first such class in this order: IGMP (IP protocol 2), PIM (protocol 103), link-local (destination address in 224.0.0.0/24, any protocol). The protocol is byte 9 of the IPv4 header. A control frame is never looked up and never forwarded, whatever its TTL, and it gives no lookup request. Because check 7 comes first, every control frame holds at least one cell.
+
+Policer
+~~~~~~~
+
+Each port has a token bucket that counts cells, in sixteenths of a cell (12 bits). One counter for all ports gives a tick every 5,625 ``core_clk`` cycles (62.5 µs, 16 ticks per millisecond), and at each tick the bucket becomes ``min(tokens + PUNT_RATE, 16 × PUNT_BURST)``. ``PUNT_RATE`` (0 to 15, reset 8) is therefore in cells per millisecond, and ``PUNT_BURST`` (0 to 255, reset 48) in cells. The largest bucket, 16 × 255 = 4,080, fits the 12 bits. A core reset sets every bucket to 16 × 48. Tokens are taken only for a frame that is handed off (see Hand-off).
+
+The reset values pass normal IGMP traffic and keep eight ports together within what the host can read. The host reads the store 16 bits at a time, about 260 ns per core-domain read at 50 MHz (13 ``host_clk`` cycles with 9 of wait, within the 10 of Interface, section Wait bounds), which is 2 bytes per 260 ns or 7.69 MB/s. A frame of ``n`` stored bytes takes ``2 + ceil(n / 2)`` reads, and a frame of ``c`` cells stores at most 64·c bytes, so the most reads per cell is 34, for a one-cell frame of 64 stored bytes (L = 68). That is 68 bytes or 8.84 µs of reads per cell.
+
+======================================  ===============  ============  =============================
+Case                                    Cells per ms     Host bytes/s  Share of the host's reads
+======================================  ===============  ============  =============================
+eight ports at the reset rate (8)       64               4.35 MB/s     57 %
+eight ports at rate 14                  112              7.62 MB/s     99 %
+eight ports at the maximum rate (15)    120              8.16 MB/s     106 %
+======================================  ===============  ============  =============================
+
+At the reset rate the eight ports use 57 % of the host's read rate in the worst case, 64 cells/ms × 8.84 µs. At the maximum rate they do not fit: 120 one-cell frames of 64 stored bytes per millisecond need 1.06 ms of reads. The store then fills and the excess is counted in ``PUNT_DROPS``, which costs no cell and no forwarding, but reports can be lost. Keep the sum of ``PUNT_RATE`` over the eight ports at 112 or less (14 per port on average). At a read time of 280 ns, the most that Interface, section Wait bounds allows, the reset rate takes 61 % and the sum should stay at 104 or less. A typical IGMPv2 report is a 64-byte frame of 60 stored bytes and one cell, 32 reads, so the reset rate passes 8 reports per millisecond per port with a burst of 48.
+
+Hand-off
+~~~~~~~~
+
+The parser offers a control frame to the hand-off only when the conditions of an abort hold: no ALLOC in flight, no quarter waiting in its output register, and every quarter of the chain granted by the cell buffer. The punt engine therefore never reads a row before its last quarter is stored. The offer stays up until it is answered. The hand-off takes one of the eight offers round-robin, decides it in the next cycle, and answers from a register. With all eight parsers offering, every offer must be answered within 24 cycles of its first cycle.
+
+For an offer of ``c`` cells and ``n = L − 4`` stored bytes, which needs ``w = 1 + ceil(n / 4)`` store words (at most 381), the first row that applies decides:
+
+====  ========================================================  =========================  ==================
+Row   Condition                                                 Outcome                    Counter
+====  ========================================================  =========================  ==================
+1     tokens < 16·c                                             policed, chain aborted     ``PUNT_POLICED``
+2     store level + w > 2,048, or punt charge + c > 24          dropped, chain aborted     ``PUNT_DROPS``
+3     otherwise                                                 taken                      ``PUNT_FRAMES``
+====  ========================================================  =========================  ==================
+
+Only a taken frame changes state: its tokens fall by 16·c, the store level rises by ``w`` and the punt charge by ``c``, and the frame with its chain and port joins the hand-off queue in order. The chain then belongs to the punt engine. A refused frame leaves tokens, level and charge as they were, and its parser aborts the chain as it does for a dropped frame. A frame is therefore never kept waiting for the host while it holds cells. The decision compares the tokens, level and charge of the cycle before. A tick in the decision cycle gives ``min(tokens − 16·c + PUNT_RATE, 16 × PUNT_BURST)`` for a taken frame, and a frame freed by the host or a charge returned in that cycle counts from the next cycle. The hand-off queue has 32 entries and never fills, because every taken frame holds at least one cell of the 24 that the punt charge allows.
+
+The punt charge is the cells of the chains that the punt engine holds, from the hand-off until the refcount manager takes the engine's release. The store level is the words reserved for frames taken and not yet freed by the host, whether copied or not.
+
+Punt engine
+~~~~~~~~~~~
+
+One punt engine copies the frames of the hand-off queue into the punt store, one frame at a time and in order. A frame of ``n`` stored bytes has ``ceil(n / 32)`` rows, and row ``r`` is row ``r mod 2`` of cell ``r / 2`` of the chain. For each cell the engine reads the link table to find the next cell, except for the last, and reads the cell's rows, writing each row's 32 bytes into the store as 8 words, one per cycle. After the last row it writes the descriptor, then raises the release of the chain, and then takes the next frame.
+
+The engine takes no input of the round-robin arbiters of the buffer's read port, the link table's read port or the refcount manager's request stage, whose priority logic lies on near-critical core paths. A free-running counter of 16 ``core_clk`` cycles gives it instead one fixed slot cycle in 16 on each of the three. In a slot cycle in which the engine has a request pending, the slot's flag, computed from registers, disables that resource's arbiter and the engine's request is served. With nothing pending the slot cycle is an ordinary cycle. The three slots may fall at different counts. A reader or other requester therefore waits at most one cycle more for a slot, because no round-robin wait at these resources reaches 16 cycles. At the refcount manager the slot keeps the reclaim credit rule and the priority of ADMIT, so an ADMIT is never delayed by it, and at the link table an ALLOC write keeps its priority over every read.
+
+One row per 16 cycles is 5.6 M rows/s (180 MB/s), against the 120 cells/ms (0.24 M rows/s) that eight ports at the maximum rate let through. A reader needs at most one row in 20 core cycles at line rate, so the egress rates hold with the added cycle.
+
+The engine's reads share the response bus of the read port and count in ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` like a reader's. A frame with an uncorrectable quarter is still copied whole, corrected where it can be, with ``uncorrectable`` set in its descriptor.
+
+The release enters the refcount pipeline exactly as a parser's ABORT does. The chain was never admitted, its count is not read, and it is pushed onto the unadmitted reclaim queue. The refcount pipeline model therefore does not change. The cell lifetime message model gains the engine as a new owner of unadmitted chains, with the hand-off, the release and a core reset while the engine holds a chain (Cell lifetime, section Messages).
+
+Punt store
+~~~~~~~~~~
+
+The store is 2,048 words of 32 bits in four block RAMs, written by the engine and read toward the host registers. It is a ring of frames. Each frame starts with its descriptor word, and data word ``k`` that follows holds stored bytes ``4k`` to ``4k + 3``, byte ``4k`` in bits 7:0. The engine writes the descriptor after the data, because the uncorrectable flag is known only at the end, and a frame becomes ready to the host when its descriptor is written. Frames are ready in hand-off order, so the frames of one port reach the host in arrival order. The descriptor fields and the order of the host's reads are in Interface, section Control frames. The read that returns a frame's last byte, or a discard, frees its ``w`` words, and the store level falls by ``w``.
+
+Inject
+~~~~~~
+
+The inject buffer is one 512 × 36 block RAM, 512 words of 32 bits or 2,048 bytes, with word ``k`` holding bytes ``4k`` to ``4k + 3`` and byte ``4k`` in bits 7:0, as in the receive and transmit FIFOs. After a send the inject engine serves the ports of the mask one at a time, in ascending order:
+
+1. If the port's link is down, its queue is flushing or its transmit domain is held in reset, the port drops its share. ``INJECT_DROPS`` of the port counts it and its ``dropped`` bit is set.
+2. Otherwise the engine waits while a record commit waits for its drain (``RECORD_STATUS.draining``), and then grants the port's reader.
+3. The reader takes the grant at its next copy boundary, at once when it is idle. It checks the link, the flush and the transmit reset again and drops the share as in step 1 if any applies. Otherwise it waits until its transmit FIFO has room for the whole frame (``ceil(length / 4)`` words), and moves the frame into the FIFO at one word per cycle, with the last flag and the valid bytes on the final word.
+4. When the last word is in the FIFO, or the share was dropped, the engine goes on with the next port of the mask. ``busy`` clears after the last.
+
+The inject frame is not rewritten. The transmit MAC pads it to 60 bytes and appends the FCS. It goes ahead of the next queued copy and is not charged to the queue. A link lost or a flush begun after the move has started does not stop it, as for a copy. A transmit-domain reset cuts it as it cuts a copy, counted in ``TX_ABORTED`` and in ``INJECT_STATUS.aborted``. The reader counts ``TX_FRAMES``, ``TX_BYTES`` (``max(length, 60) + 4``) and ``INJECT_FRAMES`` when the first word enters the FIFO, so a cut inject frame counts as sent, like a cut copy.
+
+An inject frame adds up to 1,550 bytes on the wire (12.4 µs) to the queue time of its port. Because the engine grants no port while a record commit waits for its drain, a host that sends one frame after another cannot stretch that wait without bound. The wait is derived again with inject in section Record update.
+
 Counters
 --------
 
@@ -492,9 +582,19 @@ Every counter is 32 bits and lives in the core, so no count crosses a clock. Rea
    * - ``LOOKUP_MISS``, ``LOOKUP_UNCORRECTABLE``, ``RPF_FAIL``
      - frames dropped by the lookup, including misses caused by an SRAM-domain reset
    * - ``TX_FRAMES``, ``TX_BYTES``
-     - copies whose first word the reader wrote into the port's transmit FIFO, and their bytes as sent (destination address through FCS)
+     - copies and inject frames whose first word the reader wrote into the port's transmit FIFO, and their bytes as sent (destination address through FCS)
    * - ``TX_ABORTED``
-     - copies whose writing into the transmit FIFO was cut by a transmit-domain reset
+     - copies and inject frames whose writing into the transmit FIFO was cut by a transmit-domain reset
+   * - ``PUNT_FRAMES``
+     - control frames taken at the punt hand-off
+   * - ``PUNT_POLICED``
+     - control frames refused at the hand-off for too few tokens
+   * - ``PUNT_DROPS``
+     - control frames refused at the hand-off for store room or punt charge
+   * - ``INJECT_FRAMES``
+     - inject frames whose first word the reader wrote into the port's transmit FIFO
+   * - ``INJECT_DROPS``
+     - shares of an inject dropped by the port (link down, flushing or transmit reset)
    * - ``TX_CORRUPTED``
      - copies sent with an inverted FCS after an uncorrectable row
 
@@ -517,7 +617,7 @@ Per interface (index is the interface number):
 
 Global (index 0): ``LOOKUP_DISCARDED`` (response words dropped on a sequence mismatch), ``SRAM_CORRECTED`` (SRAM words corrected), ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` (64-bit quarters of cell rows).
 
-The counts add up. On a port whose receive domain and the core stay out of reset, every frame that starts with an SFD while the port is enabled is counted once in ``RX_GOOD``, ``RX_OVERFLOW``, ``RX_TOO_LONG``, ``RX_ERROR``, ``RX_RUNT``, ``RX_FCS_ERROR`` or ``RX_ABORTED``. Every ``RX_GOOD`` frame is dropped under one parser or lookup counter or has its legs evaluated. For every interface, every evaluated leg is counted once in ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` or one prune counter, once the queues are empty. ``TX_FRAMES`` of a port is the sum of ``COPIES_SENT`` over the copies sent on it. A copy cut by a transmit-domain reset, and a complete copy lost with the transmit FIFO, count as sent because their transmission began.
+The counts add up. On a port whose receive domain and the core stay out of reset, every frame that starts with an SFD while the port is enabled is counted once in ``RX_GOOD``, ``RX_OVERFLOW``, ``RX_TOO_LONG``, ``RX_ERROR``, ``RX_RUNT``, ``RX_FCS_ERROR`` or ``RX_ABORTED``. Every ``RX_GOOD`` frame is dropped under one parser or lookup counter, is counted in ``PUNT_FRAMES``, ``PUNT_POLICED`` or ``PUNT_DROPS``, or has its legs evaluated. For every interface, every evaluated leg is counted once in ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` or one prune counter, once the queues are empty. ``TX_FRAMES`` of a port is the sum of ``COPIES_SENT`` over the copies sent on it plus the port's ``INJECT_FRAMES``, and ``TX_BYTES`` likewise adds ``max(length, 60) + 4`` for each inject frame. A copy or inject frame cut by a transmit-domain reset, and a complete one lost with the transmit FIFO, count as sent because their transmission began. For every inject accepted while the core stays out of reset, each port of the mask counts the frame once, in ``INJECT_FRAMES`` or in ``INJECT_DROPS``.
 
 Event rates
 ~~~~~~~~~~~
@@ -555,7 +655,7 @@ After the parser has waited, for example through an SRAM hold, its FIFO drains a
 
 The transmit counters of each port and the device-wide counters are gathered in the same way. The rates of the sent, prune and drop counters are in section Rates.
 
-Every other receive kind needs a frame of at least 64 bytes, or a receive reset (``RX_ABORTED``, at most once per reset). Such a frame gives at most three events: ``RX_GOOD``, ``RX_BYTES`` and a drop reason, or ``RX_GOOD``, ``RX_BYTES`` and one lookup outcome. A frame with three events takes the parser at least 19 cycles (15 data words, the status word and three cycles at the end), even when it drains a backlog of its FIFO. Ports 0 to 3 share one receive bank and ports 4 to 7 the other, so on average each bank receives at most 4 × 3 / 19 = 0.63 events per cycle. At line rate it is far less: 64-byte frames with no preamble and one idle cycle arrive every 528 ns, which gives 22.7 M events/s per bank, 25 % of its cycles.
+Every other receive kind needs a frame of at least 64 bytes, or a receive reset (``RX_ABORTED``, at most once per reset). Such a frame gives at most three events: ``RX_GOOD``, ``RX_BYTES`` and a drop reason, ``RX_GOOD``, ``RX_BYTES`` and one lookup outcome, or ``RX_GOOD``, ``RX_BYTES`` and one punt outcome. A control frame's outcome replaces the lookup outcome and comes from its own parser, like a drop reason, and the parser starts no new frame before the hand-off has answered, so the row of a dropped frame in the table of Receive queues covers it and the bound below holds unchanged. A frame with three events takes the parser at least 19 cycles (15 data words, the status word and three cycles at the end), even when it drains a backlog of its FIFO. Ports 0 to 3 share one receive bank and ports 4 to 7 the other, so on average each bank receives at most 4 × 3 / 19 = 0.63 events per cycle. At line rate it is far less: 64-byte frames with no preamble and one idle cycle arrive every 528 ns, which gives 22.7 M events/s per bank, 25 % of its cycles.
 
 Receive queues
 ^^^^^^^^^^^^^^
@@ -721,6 +821,9 @@ The worst case is every port receiving 64-byte frames at line rate, each with 32
    * - Refcount operations
      - 23.8 M/s of 90 M
      - one admission and one release per copy sent
+   * - Punt engine slots
+     - 5.6 M/s on each of the read port, link table and refcount request stage
+     - one cycle in 16. Eight ports at the maximum policer rate need at most 0.24 M rows/s
    * - Prune counter increments
      - at most 1 per lane bank per cycle, 26 % on average
      - a lane sees at most two legs per packet
@@ -765,16 +868,19 @@ Step  Stage                                                               Cycles
 \     fan-out frame, the packet waits for phase 0                         4 core                  44.4 ns     44.4 ns
 \     record store, 7 readers ahead                                       7 core                  77.8 ns     0
 \     read round-robin, 7 readers ahead of the first row                  7 core                  77.8 ns     55.6 ns
-\     latency                                                                                     1,915.2 ns  1,632 ns
+\     punt engine's slot on the read port, ahead of the first row         1 core                  11.1 ns
+\     latency                                                                                     1,926.3 ns  1,632 ns
 ====  ==================================================================  ======================  ==========  ==========
 
 Step 6 covers the request FIFO crossing, the address and output registers of the SRAM controller, the read latency of three ``sram_clk`` edges from launch to capture (Interface timing budgets), the fabric register of the captured word, the syndrome and decode registers, the wait of word 0 for word 1, the response FIFO crossing and the input register of the result stage. The queueing rows give the most waiting that the RTL allows in each place. The measured latency is the largest that the scoreboard saw from the last bit at the receive pins to the first preamble bit at the transmit pins, in the short and in the full run alike. Its frame waited 14 cycles for the lookup grant and 21 behind earlier response words (the lookup queue), 4 for phase 0 and 4 at cell allocation, and the rest is the counted pipeline within a cycle of the receive and transmit clocks.
 
-Only the five places in the table queue. A lookup ahead costs six cycles, because the core takes one response word per cycle, and it shows partly as a late grant (step 4), while eight lookups are outstanding, and partly as a late first response word (step 6). Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core. The ALLOC arbiter grants one parser per cycle and answers two cycles later, and those two cycles are part of step 3. The record store and the read port each serve the eight readers round-robin. ADMIT goes ahead of every other request at the refcount manager, so step 9 does not wait behind releases.
+Only the six places in the table queue. A lookup ahead costs six cycles, because the core takes one response word per cycle, and it shows partly as a late grant (step 4), while eight lookups are outstanding, and partly as a late first response word (step 6). Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core. The ALLOC arbiter grants one parser per cycle and answers two cycles later, and those two cycles are part of step 3. The record store and the read port each serve the eight readers round-robin. ADMIT goes ahead of every other request at the refcount manager, so step 9 does not wait behind releases.
+
+The punt engine's fixed slots (Control-plane path, section Punt engine) add one cycle, on the read port. The seven readers ahead of the first row take at most 8 cycles with the row's own grant, so at most one slot cycle of 16 falls among them, and the row waits 11.1 ns more. The copy's path does not wait for the other two slots. Its first eight words come from row 0 of the head cell, whose number is in the bundle word, so no link read comes before the transmit MAC starts. At the refcount manager the copy's path has only the ADMIT of step 9, which goes ahead of the slot, and the ALLOC of step 3 has its own arbiter and keeps its priority at the link table. The lookup and dispatch do not use the three resources. The Measured column is that of ``tb_latency_idle_port``, and ``tb_latency_idle_punt`` measures the same case while the punt engine copies frames without a pause.
 
 An outer tag does not change the table. The reader emits the outer word in the cycle in which it would otherwise emit the fourth word of the copy, without taking a word from its shift register, so the eighth word of a pushed copy enters the transmit FIFO in the same cycle as that of a copy without the push, and the transmit MAC starts at the same edge. Only the end of the copy moves, by one word, or two with an inserted inner tag, and the FIFO absorbs that. ``tb_latency_idle_push`` sends the probe's copy to the idle port with both tags inserted and measures the same largest latency as without the push.
 
-The latency is at most 1.92 µs, 85 ns inside the requirement. The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, and grant the ALLOC, record and read ports round-robin. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
+The latency is at most 1.93 µs (1,926.3 ns), 74 ns inside the requirement, against 1,915.2 ns without the punt engine. The RTL must meet each cycle count of the table, keep at most eight lookups outstanding, start a frame at eight words, grant the ALLOC, record and read ports round-robin, and give the punt engine no more than one cycle in 16 on the read port. The testbench measures the latency (``tb_latency_idle_port`` in Test plan).
 
 Resets
 ------
@@ -809,6 +915,30 @@ Each clock domain can be reset alone. The sources, synchronizers and FIFO reset 
      - ``host_reset_n``
      - The bus logic and ``CONTROL`` are reset, so every domain that ``CONTROL`` held is released. Forwarding goes on. An access cut by the reset may or may not take effect
      - The handshake is rebuilt from the core side, and the first core access after ``core_ready`` reads 1 is executed once
+
+Control-plane path in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The punt and inject state lives in the core domain, and each reset acts on it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Domain
+     - Effect on the control-plane path
+   * - Core
+     - The hand-off queue, the punt engine and the punt charge are emptied, the store is empty (level 0, nothing ready), and every policer bucket is set to 16 × 48 tokens. The chains that the engine or the queue held are rebuilt by the free-list sweep like every other cell. The inject engine stops with ``busy``, ``aborted`` and ``dropped`` at 0, and the inject buffer's contents are undefined. An inject frame in the transmit FIFO is lost with the FIFO, and one on the wire ends with an inverted FCS. ``STATUS.inject_aborted`` is set when the host domain saw ``busy`` at 1. ``PUNT_CONTROL``, ``PUNT_RATE``, ``PUNT_BURST``, ``INJECT_LENGTH`` and ``INJECT_PORTS`` take their reset values, so no frame is punted until you enable the classes again
+   * - SRAM
+     - None. Control frames are never looked up. A control frame behind a frame that waits for its lookup waits in the same receive FIFO, and can be dropped there with ``RX_OVERFLOW`` like any frame
+   * - Transmit
+     - A port held in reset drops its inject share, when its turn comes or when its reader checks, and counts it in ``INJECT_DROPS``. A frame being moved is cut like a copy (``TX_ABORTED``, ``INJECT_STATUS.aborted``), and the engine goes on with the next port. The punt path is not affected
+   * - Receive, port p
+     - A control frame in reception is cut and counted in ``RX_ABORTED``. Frames already handed off stay whole in the store
+   * - Host
+     - None on the core-domain state. Punting and inject go on. A cut ``PUNT_DATA`` read may or may not have advanced the head frame, so discard that frame. A cut ``INJECT_DATA`` write may or may not have stored its bytes, so write ``INJECT_LENGTH`` and the whole frame again. ``STATUS.inject_aborted`` is cleared
+
+No port of the path accepts a transfer while the logic behind it is in reset. Host accesses to every punt and inject register are refused during a core reset as for any core register, and the first access after ``core_ready`` is executed once. The hand-off, the engine, the store and the inject engine share the core reset with the parsers, the cell buffer and the refcount manager, so none of them hands a request across a reset boundary. A reader takes no inject grant while its transmit domain is held, and drops the share instead.
 
 Lost receive clock
 ~~~~~~~~~~~~~~~~~~
