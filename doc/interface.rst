@@ -807,7 +807,7 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate (Specification, section Record update), so while every port either transmits or has its link down, ``busy`` clears within 250 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate when ``INJECT_STATUS.busy`` is 0 at the commit, and in at most 255.7 µs when an inject is in progress then (Specification, section Record update). While every port either transmits or has its link down, ``busy`` therefore clears within 250 µs of a commit written while no inject is in progress, and within 256 µs otherwise. Both figures assume inject frames of at least 53 bytes. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~
@@ -1065,6 +1065,65 @@ Bits   Field            Meaning
 
 The ports of the mask are served one at a time in ascending order. A port drops its share, counts it in ``INJECT_DROPS`` and sets its ``dropped`` bit when its link is down (``PORT_STATUS.link_up`` is 0), its queue is flushing, or its transmit domain is in reset, either when its turn comes or when its reader is about to start the frame. Otherwise its reader moves the frame into the transmit FIFO at its next copy boundary, ahead of the next queued copy, once the FIFO has room for the whole frame. ``INJECT_FRAMES``, ``TX_FRAMES`` and ``TX_BYTES`` count the frame then, with ``max(length, 60) + 4`` bytes, and ``COPIES_SENT`` does not. No port is served while ``RECORD_STATUS.draining`` is 1, so ``busy`` can stay set for as long as a record commit waits (section Interface records).
 
+Control-plane procedures
+------------------------
+
+These procedures let the management processor act as the IGMP querier and learn the groups that hosts join. They use the registers of sections Control frames and Inject, and the entry commit of Specification, sections Entry commit and Installing groups.
+
+Reading reports
+~~~~~~~~~~~~~~~
+
+1. For each port that faces receivers, set ``PUNT_CONTROL`` bit 0 (IGMP), and bit 1 (PIM) if the router takes part in PIM. Set bit 2 only if every link-local group of the port is meant for the host, because it also takes frames such as OSPF and VRRP to 224.0.0.5 or 224.0.0.18 off the link's other routers.
+2. Keep ``PUNT_RATE`` and ``PUNT_BURST`` at their reset values unless the port has many receivers. Keep the sum of ``PUNT_RATE`` over the ports at 112 or less (Specification, section Policer).
+3. Set ``IRQ_ENABLE`` bit 15, or poll ``PUNT_STATUS``.
+4. While ``PUNT_STATUS.ready`` reads 1, read ``PUNT_DATA`` twice for the descriptor, then ``ceil(length / 2)`` times for the frame. The IP header starts at byte 14 of the frame, or 18 when ``tagged`` is set. A frame with ``uncorrectable`` set may hold a wrong byte, so drop it, or let its checksum decide. To skip the rest of a frame that you do not need, write 1 to ``PUNT_COMMAND``.
+5. Read ``PUNT_POLICED`` and ``PUNT_DROPS`` of each port from time to time. A rising count means lost reports, which the next general query brings back.
+
+Installing and removing groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A report names a group (IGMPv2) or a group with its sources (IGMPv3). The lookup key is the pair of source and group, so each (S,G) needs its own entry. For a group joined without sources, install an entry for each source that you know sends to it, for example from PIM or from your configuration. The leg that serves the report's port and VLAN is the interface of that port and ``vlan`` of the descriptor, whose record you set as in section Interface records.
+
+1. To add a leg, build the entry with the new leg added and ``leg_count`` raised. If the key has no entry yet, install it by the procedure of Specification, section Installing groups. If it has one, commit the new entry into the same bucket.
+2. To remove a leg after a leave or a timeout of the group's membership, commit the entry without that leg into the same bucket, or an invalid entry when no leg remains.
+3. Wait for ``ENTRY_STATUS.busy`` to clear after each commit, and repeat a commit whose ``interrupted`` bit is set.
+
+Before you remove the last receiver of a group on a port after an IGMPv2 leave, send a group-specific query on that port by the procedure below, with the group in bytes 42 to 45 and as the destination, and remove the leg only if no report answers it.
+
+Sending general queries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A general query goes to 224.0.0.1 with TTL 1 and the Router Alert option. The frame below is an IGMPv2 general query with a maximum response time of 10 s, untagged, from the example addresses 02:00:00:00:00:01 and 192.0.2.1. Put your own source addresses in bytes 6 to 11 and 26 to 29 and recompute the IP header checksum. The frame is padded to 60 bytes with zeros, because inject frames shorter than 53 bytes lengthen the wait of a record commit (Specification, section Record update). For a tagged port, insert the tag at bytes 12 to 15 and set ``INJECT_LENGTH`` to 64.
+
+========  ============================  ============================================
+Bytes     Value                         Field
+========  ============================  ============================================
+0-5       01 00 5E 00 00 01             destination MAC of 224.0.0.1
+6-11      02 00 00 00 00 01             source MAC
+12-13     08 00                         EtherType IPv4
+14        46                            version 4, IHL 6
+15        C0                            type of service, internetwork control
+16-17     00 20                         total length 32
+18-21     00 00 00 00                   identification, flags and fragment offset
+22        01                            TTL 1
+23        02                            protocol IGMP
+24-25     82 15                         header checksum for the addresses shown
+26-29     C0 00 02 01                   source address 192.0.2.1
+30-33     E0 00 00 01                   destination address 224.0.0.1
+34-37     94 04 00 00                   Router Alert option
+38        11                            IGMP type, membership query
+39        64                            maximum response time, 100 × 0.1 s
+40-41     EE 9B                         IGMP checksum
+42-45     00 00 00 00                   group address, 0 for a general query
+46-59     00                            padding
+========  ============================  ============================================
+
+1. Wait until ``INJECT_STATUS.busy`` reads 0.
+2. Write ``INJECT_LENGTH`` = 60, then 30 writes of ``INJECT_DATA`` with the bytes of the table in pairs, the earlier byte in bits 15:8 (0x0100, 0x5E00, 0x0001, 0x0200, 0x0000, 0x0001, 0x0800, 0x46C0, 0x0020, 0x0000, 0x0000, 0x0102, 0x8215, 0xC000, 0x0201, 0xE000, 0x0001, 0x9404, 0x0000, 0x1164, 0xEE9B, 0x0000, 0x0000 and seven times 0x0000).
+3. Write ``INJECT_PORTS`` = 0xFF to send on every port, or one bit per port when each port has its own source address, and write 1 to ``INJECT_COMMAND``.
+4. Wait until ``busy`` reads 0, and read ``INJECT_STATUS``. A port whose ``dropped`` bit is set had its link down or its queue flushing. Send to it again when it is up. If ``aborted`` is set, a transmit reset cut the frame, so send it again.
+5. Repeat every query interval (125 s by default) with ``INJECT_COMMAND`` alone, because the buffer keeps the frame. Check ``STATUS.inject_aborted`` and ``core_reset_seen`` first. After a core reset, write the frame again.
+
 Requests that meet
 ------------------
 
@@ -1116,5 +1175,43 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
      - The first access whose D1 ends after ``STATUS.core_ready`` became 1 is executed exactly once, and so is every later one, whether the accesses before the reset were odd or even in number.
    * - Host access and ``host_reset_n``
      - An access cut by the host reset may or may not take effect (order free). After the reset the first core access is executed exactly once, as soon as ``core_ready`` reads 1.
+   * - ``PUNT_CONTROL`` written while frames arrive
+     - Each frame is classified whole with one value. Frames that start on the wire after the write completed use the new value, and frames in reception or in the receive FIFO at that time use either.
+   * - Control frames of several ports offered in one cycle
+     - The hand-off takes them round-robin, so frames of different ports that end close together reach the store in either order (order free). Frames of one port reach it in arrival order.
+   * - Hand-off decision and a store free, a charge return or a policer tick in the same cycle
+     - The decision uses the level, charge and tokens of the cycle before, and the free or return counts from the next cycle. A frame that would fit only after it is counted in ``PUNT_DROPS``. A tick and a take in one cycle both apply. For a frame decided within a few cycles of a free, a return or a tick, a checker must accept either of the two outcomes that the old and new values give, and nothing else.
+   * - ``PUNT_RATE`` or ``PUNT_BURST`` write and a tick
+     - The value takes effect at the first tick that the core sees after the write. A tick during the access may use either value (order free).
+   * - ``PUNT_DATA`` read and a frame becoming ready
+     - If the head frame was ready when the read reached the core, the read returns its next 16 bits and advances. Otherwise it returns 0 and changes nothing. For a frame that becomes ready during the access either happens (order free), so read ``PUNT_STATUS.ready`` first.
+   * - ``PUNT_DATA`` read and the descriptor of the next frame being written
+     - The read that frees a frame brings the next frame to the head. ``PUNT_STATUS.ready`` reads 0 until that frame's descriptor is written, and a read of ``PUNT_DATA`` issued after ``ready`` read 1 always returns the next 16 bits of the head frame.
+   * - ``PUNT_COMMAND.discard`` and a ``PUNT_DATA`` read
+     - Host accesses run one at a time in bus order. A read after a discard returns the first descriptor half of the next frame if it is ready, and 0 otherwise. A discard of a frame that becomes ready during the access either discards it or is ignored (order free).
+   * - Punt engine slot and a reader, link or refcount request in the same cycle
+     - The engine's request is served in its slot and the other request is granted at the next cycle of its arbiter, at most one cycle later. An ADMIT and an ALLOC link write go ahead of the slot.
+   * - Inject send and a link going down
+     - A port that is down when its turn comes, or when its reader is about to start the frame, drops its share (``INJECT_DROPS``, ``dropped`` bit). A frame whose move has started is sent whole with a valid FCS. For a link that goes down within a few cycles of the reader's check a checker must accept either: the whole frame on the wire with ``INJECT_FRAMES`` counted, or no frame with ``INJECT_DROPS`` counted, never a part of the frame and never both counts.
+   * - Inject send and a flush
+     - A port whose queue is flushing when its turn comes or at its reader's check drops its share. A flush that starts after the move does not stop it, and the flushed copies are counted in ``COPIES_FLUSHED`` as without inject.
+   * - Inject and queued copies of the same port
+     - The copy being written is finished first, and the inject frame goes ahead of the next queued copy. On the wire the frame appears whole between two copies, or alone on an idle port.
+   * - Inject and a record commit
+     - No port is granted while ``RECORD_STATUS.draining`` is 1, so the ports of the mask that were not yet granted wait for the drain and ``INJECT_STATUS.busy`` stays set. A grant made before ``draining`` rose is moved at the reader's next copy boundary, ahead of the next copy. For a port granted in the cycle in which ``draining`` rises either happens (order free). The commit's wait is as given under Interface records.
+   * - Inject register writes while ``INJECT_STATUS.busy`` is 1
+     - Writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored. A write during the access in which ``busy`` clears is executed or ignored (order free), so wait for ``busy`` to read 0.
+   * - Two sends
+     - The second is ignored while ``busy`` is 1, and accepted once ``busy`` has read 0.
+   * - Inject and a transmit-domain reset
+     - A port held in reset drops its share. A frame being moved is cut, counted in ``TX_ABORTED`` and in ``INJECT_FRAMES``, and sets ``INJECT_STATUS.aborted``. The engine goes on with the next port.
+   * - Core reset during a punt
+     - Frames in the hand-off queue, the engine and the store are lost. ``PUNT_STATUS`` reads 0 after the reset, every counter is cleared and ``PUNT_CONTROL`` is 0 again. A ``PUNT_DATA`` read during the reset is refused like any core access.
+   * - Core reset during an inject
+     - ``INJECT_STATUS`` reads 0 after the reset and ``STATUS.inject_aborted`` is set. A frame on the wire ends with an inverted FCS, and the ports of the mask not yet served send nothing. For a reset within a few ``host_clk`` cycles of the end of the inject, ``inject_aborted`` may or may not be set (order free).
+   * - Host reset during an ``INJECT_DATA`` write
+     - The write may or may not have stored its two bytes and advanced the pointer (order free). Write ``INJECT_LENGTH``, which rewinds the pointer, and the whole frame again before the next send. An inject already in progress goes on.
+   * - Host reset during a ``PUNT_DATA`` read
+     - The read may or may not have advanced the head frame (order free). Discard the head frame and go on with the next.
    * - Two MDIO commands to one side
      - The second command, and any write to that side's ``MDIO_DATA``, is ignored while ``busy`` is set. The two sides are independent and can run frames at the same time.
