@@ -355,3 +355,49 @@ The outer-tag push was reviewed twice. The plan's review gave findings 22 to 26 
      - ``tb_push_rewrite`` and ``unit-egress`` compare whole copies (pass)
 
 The reviewer also recomputed, without a fault, the queue times (245.8 µs for 76-byte copies and 161.2 µs for 1,530-byte copies, one-cell copies being the worst), the rates of 1.488, 1.420 and 1.359 M copies/s, the copy length against the reader's arithmetic for every length from 64 to 1,522 bytes in all eight cases, the 29-bit egress record and the 71 of 72 bits of the read-back store, the commit, replay and epoch sequence with each epoch's own TPID, resets during a commit, the latency argument (the eighth word enters the transmit FIFO in the same cycle with the push), the transmit start rule with the +8 shift (row 0 gives 10 words within 16 cycles) and the width of ``BYTES_SENT`` events.
+
+Control-plane path
+------------------
+
+The plan of the control-plane path was reviewed before any design work by a reviewer who had no part in it and got the requirements, the rest of the plan and the design as built. The review gave findings 33 to 37, and the plan and the documents carry their fixes. The RTL of the path had not landed when the table was written, so no test below has a result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 34 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The punt engine can read a control frame's last row before the parser has stored it
+     - A 60-byte IGMPv3 report has its last word alone in quarter 3 of row 1, which seven other parsers can keep from its grant until 16 cycles after the status word, while an idle engine handed the chain 2 cycles after it reads row 1 at 6 cycles and returns a stale group or source.
+     - high
+     - The parser offers a control frame to the hand-off only when every quarter of its chain has been granted, as it does before an abort (Specification, section Hand-off).
+     - ``tb_punt_all_ports``, the parser's unit test of a hand-off at the earliest cycle
+   * - 34
+     - Injects repeated during a record commit's drain stretch its wait past 250 µs
+     - Port 3 holds 320 copies of 76 bytes, so a commit waits up to 249.0 µs, and an 84-byte query sent on port 3 every 7.0 µs goes ahead of the next copy each time, takes 9.6 % of the wire and stretches the wait to 275 µs.
+     - medium
+     - The inject engine grants no port while a record commit waits for its drain, and a reader moves an inject frame only when its transmit FIFO can take the whole frame. The derivation in Specification, section Record update, shows that this leaves a gap: a grant made before the commit is moved after the copy in progress, which gives 255.7 µs, so Interface gives 250 µs for a commit written while no inject is in progress and 256 µs otherwise. Inject frames shorter than 53 bytes are outside the bound, and the procedure pads every frame to 60 bytes.
+     - ``tb_record_commit_inject``, Specification, section Record update
+   * - 35
+     - Policing by frame count and a shared budget let one port block the others
+     - A 1,522-byte link-local frame takes 24 cells and 381 store words, five fill the store, and port 0 sending six per millisecond keeps a frame waiting for store room with 24 cells held, so about 94 % of the other ports' one-cell reports are dropped.
+     - medium
+     - Each port's policer counts cells, a frame is handed off only when the store and the 24-cell punt charge can take it at once, and otherwise it is dropped without holding a cell. At the reset rate eight ports use 57 % of the host's read rate. At the maximum rate they would need 106 %, so Interface advises a sum of ``PUNT_RATE`` of at most 112 (Specification, section Policer).
+     - ``tb_punt_flood``, the hand-off's unit test of policer, store room and charge
+   * - 36
+     - The timing goal named distance as the only cause, and a ninth arbiter input deepens the depth-limited families
+     - Release 1.1's seeds 2 and 4 are limited inside one lane at 10 logic levels (11.35 and 10.91 ns), the buffer's read arbiter and the refcount request arbiter sit at 10 levels with 0.5 to 1.0 ns of slack, and work on distance alone leaves seed 2 at 88.1 MHz.
+     - medium
+     - The punt engine takes a fixed slot of one cycle in 16 on the read port, the link table and the refcount request stage instead of an arbiter input, and each path family is treated by its kind. The slot adds 11.1 ns to the latency bound, 1,926.3 ns (Specification, section Latency).
+     - place and route of the release on eight seeds, with the worst path of each family before and after, ``tb_latency_idle_punt``
+   * - 37
+     - A control frame that met an empty free list was classified before the free-list check
+     - A 64-byte IGMP report refused its first cell passes checks 1 to 5, is classified and handed off with no head cell, and the engine copies and releases whatever cell its head field names, a cell in use.
+     - low
+     - The free-list check 7 is decided before the classification, so such a frame is counted in ``RX_NO_BUFFER`` and aborted whatever its class (Specification, section Header checks).
+     - the parser's unit test of a control frame refused a cell
