@@ -876,7 +876,7 @@ Step 6 covers the request FIFO crossing, the address and output registers of the
 
 Only the six places in the table queue. A lookup ahead costs six cycles, because the core takes one response word per cycle, and it shows partly as a late grant (step 4), while eight lookups are outstanding, and partly as a late first response word (step 6). Seven frames is the most that can be ahead, because a batch of eight lookups clears in 533 ns and each port ends at most one frame per 672 ns. An entry commit of about ten SRAM cycles between lookups is absorbed, because the SRAM finishes its eight lookups ahead of the core. The ALLOC arbiter grants one parser per cycle and answers two cycles later, and those two cycles are part of step 3. The record store and the read port each serve the eight readers round-robin. ADMIT goes ahead of every other request at the refcount manager, so step 9 does not wait behind releases.
 
-The punt engine's fixed slots (Control-plane path, section Punt engine) add one cycle, on the read port. The seven readers ahead of the first row take at most 8 cycles with the row's own grant, so at most one slot cycle of 16 falls among them, and the row waits 11.1 ns more. The copy's path does not wait for the other two slots. Its first eight words come from row 0 of the head cell, whose number is in the bundle word, so no link read comes before the transmit MAC starts. At the refcount manager the copy's path has only the ADMIT of step 9, which goes ahead of the slot, and the ALLOC of step 3 has its own arbiter and keeps its priority at the link table. The lookup and dispatch do not use the three resources. The Measured column is that of ``tb_latency_idle_port``, and ``tb_latency_idle_punt`` measures the same case while the punt engine copies frames without a pause.
+The punt engine's fixed slots (section Punt engine) add one cycle, on the read port. The seven readers ahead of the first row take at most 8 cycles with the row's own grant, so at most one slot cycle of 16 falls among them, and the row waits 11.1 ns more. The copy's path does not wait for the other two slots. Its first eight words come from row 0 of the head cell, whose number is in the bundle word, so no link read comes before the transmit MAC starts. At the refcount manager the copy's path has only the ADMIT of step 9, which goes ahead of the slot, and the ALLOC of step 3 has its own arbiter and keeps its priority at the link table. The lookup and dispatch do not use the three resources. The Measured column is that of ``tb_latency_idle_port``, and ``tb_latency_idle_punt`` measures the same case while the punt engine copies frames without a pause.
 
 An outer tag does not change the table. The reader emits the outer word in the cycle in which it would otherwise emit the fourth word of the copy, without taking a word from its shift register, so the eighth word of a pushed copy enters the transmit FIFO in the same cycle as that of a copy without the push, and the transmit MAC starts at the same edge. Only the end of the copy moves, by one word, or two with an inserted inner tag, and the FIFO absorbs that. ``tb_latency_idle_push`` sends the probe's copy to the idle port with both tags inserted and measures the same largest latency as without the push.
 
