@@ -417,7 +417,7 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x0101
+     - 0x0102
      - major (15:8) and minor (7:0) version
    * - 0x0002
      - ``STATUS``
@@ -554,6 +554,61 @@ Registers are 16 bits wide at word addresses. The access types are RO (writes ig
      - RO
      - 0x0000
      - bits 31:16 of the snapshot
+   * - 0x0090 + p
+     - ``PUNT_CONTROL[p]``
+     - RW
+     - 0x0000
+     - control frame classes sent to the host
+   * - 0x0098 + p
+     - ``PUNT_RATE[p]``
+     - RW
+     - 0x0008
+     - policer rate, cells per millisecond
+   * - 0x00A0 + p
+     - ``PUNT_BURST[p]``
+     - RW
+     - 0x0030
+     - policer burst, cells
+   * - 0x00A8
+     - ``PUNT_STATUS``
+     - RO
+     - 0x0000
+     - frame ready and store level
+   * - 0x00A9
+     - ``PUNT_DATA``
+     - RO
+     - 0x0000
+     - next 16 bits of the head frame, a read advances
+   * - 0x00AA
+     - ``PUNT_COMMAND``
+     - WO
+     - 0x0000
+     - discard the head frame
+   * - 0x00B0
+     - ``INJECT_LENGTH``
+     - RW
+     - 0x0000
+     - inject frame length, a write rewinds the data pointer
+   * - 0x00B1
+     - ``INJECT_DATA``
+     - WO
+     - 0x0000
+     - next two bytes of the inject frame
+   * - 0x00B2
+     - ``INJECT_PORTS``
+     - RW
+     - 0x0000
+     - ports to send the inject frame on
+   * - 0x00B3
+     - ``INJECT_COMMAND``
+     - WO
+     - 0x0000
+     - send
+   * - 0x00B4
+     - ``INJECT_STATUS``
+     - RO
+     - 0x0000
+     - inject state and result
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -599,8 +654,15 @@ Global registers
      - W1C
      - 1
      - ``core_ready`` has been 0 since the bit was cleared
+   * - 6
+     - ``inject_aborted``
+     - W1C
+     - 0
+     - a core reset began while an inject was in progress (``INJECT_STATUS.busy`` as last seen by the host domain)
 
 ``core_reset_seen`` is set at every host-domain reset as well, because the handshake is rebuilt then. When you find it set, every core register, table and counter may have been reset, and every entry commit that had not completed may have been cut.
+
+``inject_aborted`` is kept in the host domain, because a core reset clears ``INJECT_STATUS``. The host domain holds a synchronized copy of ``INJECT_STATUS.busy``, and the bit is set when a core reset begins while that copy is 1. The copy lags the core by a few ``host_clk`` cycles, so for a core reset within that time of the end of an inject the bit may or may not be set. Only a host-domain reset or a write of 1 clears it.
 
 ``CONTROL`` (0x0003, host domain). A set bit holds its domain in reset, and Specification, section Resets gives the effect of each:
 
@@ -624,7 +686,10 @@ Bits        Field              Access  Reset  Set when
 10          ``record_done``    W1C     0      a record command completed
 12:11       ``mdio_done``      W1C     0      bit ``11+s``: the MDIO frame of side ``s`` ended
 14:13       ``phy``            RO      live   bit ``13+s``: ``phy_irq_n[s]`` is low
+15          ``punt_ready``     RO      live   ``PUNT_STATUS.ready`` is 1
 ==========  =================  ======  =====  ==========================================================
+
+``punt_ready`` follows ``PUNT_STATUS.ready`` and cannot be cleared by a write. It falls when you have read or discarded the last frame in the store.
 
 ``host_irq_n`` follows the pending level within 3 ``core_clk`` and 4 ``host_clk`` cycles. After the write that clears the last pending bit completes, it is high within 4 ``host_clk`` cycles. While the core is in reset it is high.
 
@@ -742,12 +807,12 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate (Specification, section Record update), so while every port either transmits or has its link down, ``busy`` clears within 250 µs. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate when ``INJECT_STATUS.busy`` is 0 at the commit, and in at most 255.7 µs when an inject is in progress then (Specification, section Record update). While every port either transmits or has its link down, ``busy`` therefore clears within 250 µs of a commit written while no inject is in progress, and within 256 µs otherwise. Both figures assume inject frames of at least 53 bytes. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~
 
-``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 4:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind whose index is out of range returns a snapshot of 0.
+``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 5:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind whose index is out of range returns a snapshot of 0.
 
 .. list-table::
    :header-rows: 1
@@ -848,15 +913,15 @@ Counters
    * - 22
      - ``TX_FRAMES``
      - port
-     - copies whose first word entered the transmit FIFO
+     - copies and inject frames whose first word entered the transmit FIFO
    * - 23
      - ``TX_BYTES``
      - port
-     - bytes of those copies as sent, destination address through FCS
+     - bytes of those frames as sent, destination address through FCS
    * - 24
      - ``TX_ABORTED``
      - port
-     - copies whose writing into the transmit FIFO was cut by a transmit-domain reset
+     - copies and inject frames whose writing into the transmit FIFO was cut by a transmit-domain reset
    * - 25
      - ``RX_ABORTED``
      - port
@@ -885,6 +950,26 @@ Counters
      - ``BUFFER_UNCORRECTABLE``
      - 0
      - 64-bit quarters of cell rows found uncorrectable
+   * - 32
+     - ``PUNT_FRAMES``
+     - port
+     - control frames handed to the punt engine
+   * - 33
+     - ``PUNT_POLICED``
+     - port
+     - control frames dropped for too few policer tokens
+   * - 34
+     - ``PUNT_DROPS``
+     - port
+     - control frames dropped for lack of punt store room or punt charge
+   * - 35
+     - ``INJECT_FRAMES``
+     - port
+     - inject frames whose first word entered the transmit FIFO
+   * - 36
+     - ``INJECT_DROPS``
+     - port
+     - inject frames of the port's share dropped (link down, flushing or transmit reset)
 
 The exact event behind each count is in Specification, section Counters. For every interface, each leg that reaches evaluation is counted in exactly one of ``COPIES_SENT``, ``ENQUEUE_DROPS``, ``COPIES_FLUSHED`` and the five prune kinds, so once traffic stops and the queues are empty their sum equals the legs offered.
 
@@ -893,6 +978,151 @@ Every counter is 32 bits wide and wraps modulo 2^32. It never saturates and is c
 A banked kind is kept as partial counts, one per bank: sixteen lane banks for the prune kinds and eight slot-position banks for ``ENQUEUE_DROPS``. Its value is the 32-bit total plus every partial count, modulo 2^32. A fold of one counter reads each partial count and sets it to zero in one read-modify-write of its bank, merging any increment of that cycle, and adds the sum to the total. A read of ``COUNTER_LOW`` folds the selected counter and then takes the total as the snapshot. A background sweep folds every banked counter at least once every 8,192 ``core_clk`` cycles, and every partial count is at least 14 bits wide, so no partial count can wrap between two folds at one increment per cycle.
 
 A snapshot includes every event that retired before the request reached the core, and none that retired after the access completed. An event that retires while the read is in progress, in any bank, is counted in this snapshot or in the next, never lost and never counted twice. A checker can therefore require, for each read, that the value lies between the reference count at the start of the address cycle and the reference count at the end of the access.
+
+Control frames
+~~~~~~~~~~~~~~
+
+Control frames are the IGMP, PIM and link-local frames that the parser sends to the host instead of looking them up (Specification, section Control-plane path). ``PUNT_CONTROL[p]`` (0x0090 + p) chooses the classes of port ``p``. A frame is a control frame of the first enabled class that it matches, in the order of the table:
+
+=====  ==================  ======  =====  ==================================================================
+Bits   Field               Access  Reset  A frame of port ``p`` is a control frame when
+=====  ==================  ======  =====  ==================================================================
+0      ``igmp``            RW      0      its IP protocol is 2
+1      ``pim``             RW      0      its IP protocol is 103
+2      ``link_local``      RW      0      its destination address is in 224.0.0.0/24, whatever its protocol
+=====  ==================  ======  =====  ==================================================================
+
+The class recorded for the frame is that of the first enabled bit that matches, so an IGMPv3 report to 224.0.0.22 is of class IGMP when bit 0 is set and of class link-local when only bit 2 is set. With every bit clear, the port behaves as in release 1.1.
+
+``PUNT_RATE[p]`` (0x0098 + p) and ``PUNT_BURST[p]`` (0x00A0 + p) set the port's policer, a token bucket that counts cells:
+
+===============  =====  ===========  ======  =====  =========================================================
+Register         Bits   Field        Access  Reset  Meaning
+===============  =====  ===========  ======  =====  =========================================================
+``PUNT_RATE``    3:0    ``rate``     RW      8      cells added per millisecond, 0 to 15
+``PUNT_BURST``   7:0    ``burst``    RW      48     most cells that the bucket holds, 0 to 255
+===============  =====  ===========  ======  =====  =========================================================
+
+The bucket holds tokens in sixteenths of a cell. Every 62.5 µs (5,625 ``core_clk`` cycles, one counter for all ports) it becomes ``min(tokens + rate, 16 × burst)``, so ``rate`` sixteenths per tick make ``rate`` cells per millisecond. A core reset fills every bucket with 16 × 48 tokens. A write changes the bucket at the next tick and not before, and a ``burst`` written below the tokens held cuts them at that tick. With ``burst`` 0 every control frame of the port is policed, and with ``rate`` 0 the port lives on the tokens it holds. The reset values are sized in Specification, section Policer.
+
+``PUNT_STATUS`` (0x00A8), all RO:
+
+=====  ===========  ============================================================================
+Bits   Field        Meaning
+=====  ===========  ============================================================================
+15     ``ready``    a whole frame is at the head of the punt store
+11:0   ``level``    store words reserved, 0 to 2,048: frames handed off and not yet read or discarded
+=====  ===========  ============================================================================
+
+``PUNT_DATA`` (0x00A9, RO) returns the next 16 bits of the head frame at each read. The first two reads return the frame's descriptor, bits 31:16 and then 15:0. The reads after them return the stored frame, destination address first, two bytes at a time with the earlier byte in bits 15:8. The stored frame is the frame as received, with its tag if it had one and without its FCS. If its length is odd, the last read returns the last byte in bits 15:8 and 0 in bits 7:0. A frame of ``n`` bytes therefore takes ``2 + ceil(n / 2)`` reads, and the read that returns its last byte frees its words and brings the next frame to the head. A read while ``ready`` is 0 returns 0 and changes nothing. Because 0 is also a valid descriptor half, read ``PUNT_DATA`` only after ``ready`` has read 1.
+
+Descriptor (``punt_descriptor_t``):
+
+=================  ======  ==========================================================================
+Field              Bits    Meaning
+=================  ======  ==========================================================================
+uncorrectable      31      a quarter of a cell row read for the frame was uncorrectable. The frame is
+                           still delivered whole, with every correctable quarter corrected
+tagged             30      the frame arrived with an 802.1Q tag
+class              29:28   0 IGMP, 1 PIM, 2 link-local
+vlan               27:16   arrival VLAN, the VID of the tag or the port's ``pvid``
+reserved           15      0
+port               14:12   arrival port
+reserved           11      0
+length             10:0    stored bytes, L − 4, 60 to 1,518
+=================  ======  ==========================================================================
+
+``PUNT_COMMAND`` (0x00AA, WO): writing 1 to bit 0 (``discard``) frees the rest of the head frame, whether or not you have read part of it, and brings the next frame to the head. It is ignored while ``ready`` is 0.
+
+Inject
+~~~~~~
+
+The inject buffer holds one frame of up to 1,526 bytes, without its FCS, which the device sends on a set of ports. The frame is sent as written. The transmit MAC pads it to 60 bytes with zeros and appends the FCS, and nothing else is changed, so a frame for a tagged port must carry its tag.
+
+=====================  =====  ================  ======  =====  =====================================================================
+Register               Bits   Field             Access  Reset  Meaning
+=====================  =====  ================  ======  =====  =====================================================================
+``INJECT_LENGTH``      10:0   ``length``        RW      0      frame length in bytes without the FCS, 1 to 1,526. A write also sets the data pointer to byte 0
+``INJECT_DATA``        15:0   ``data``          WO      0      two frame bytes at the data pointer, the earlier byte in bits 15:8. The pointer then advances by 2
+``INJECT_PORTS``       7:0    ``ports``         RW      0      bit ``p``: send on port ``p``
+``INJECT_COMMAND``     0      ``send``          WO      0      send the frame in the buffer
+=====================  =====  ================  ======  =====  =====================================================================
+
+Writes of ``INJECT_DATA`` past byte 2,047 are ignored. The frame is bytes 0 to ``length`` − 1 of the buffer, and a byte written beyond it is not sent. The buffer keeps the frame after a send, so writing ``INJECT_COMMAND`` again sends the same frame again, and ``INJECT_PORTS`` can be changed in between. A core reset leaves the buffer contents undefined and sets ``INJECT_LENGTH`` and ``INJECT_PORTS`` to 0.
+
+A send is accepted while ``busy`` is 0, ``length`` is 1 to 1,526 and ``ports`` is not 0. It clears ``aborted`` and ``dropped`` and sets ``busy``. A send that is not accepted changes nothing. While ``busy`` is 1, writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored, so the frame and the mask cannot change under a send.
+
+``INJECT_STATUS`` (0x00B4), all RO:
+
+=====  ===============  ==========================================================================
+Bits   Field            Meaning
+=====  ===============  ==========================================================================
+0      ``busy``         a send is in progress. It clears when every port of the mask has sent or
+                        dropped the frame
+1      ``aborted``      a transmit-domain reset cut the frame on at least one port of the last send
+15:8   ``dropped``      bit ``8+p``: port ``p`` dropped its share of the last send
+=====  ===============  ==========================================================================
+
+The ports of the mask are served one at a time in ascending order. A port drops its share, counts it in ``INJECT_DROPS`` and sets its ``dropped`` bit when its link is down (``PORT_STATUS.link_up`` is 0), its queue is flushing, or its transmit domain is in reset, either when its turn comes or when its reader is about to start the frame. Otherwise its reader moves the frame into the transmit FIFO at its next copy boundary, ahead of the next queued copy, once the FIFO has room for the whole frame. ``INJECT_FRAMES``, ``TX_FRAMES`` and ``TX_BYTES`` count the frame then, with ``max(length, 60) + 4`` bytes, and ``COPIES_SENT`` does not. No port is served while ``RECORD_STATUS.draining`` is 1, so ``busy`` can stay set for as long as a record commit waits (section Interface records).
+
+Control-plane procedures
+------------------------
+
+These procedures let the management processor act as the IGMP querier and learn the groups that hosts join. They use the registers of sections Control frames and Inject, and the entry commit of Specification, sections Entry commit and Installing groups.
+
+Reading reports
+~~~~~~~~~~~~~~~
+
+1. For each port that faces receivers, set ``PUNT_CONTROL`` bit 0 (IGMP), and bit 1 (PIM) if the router takes part in PIM. Set bit 2 only if every link-local group of the port is meant for the host, because it also takes frames such as OSPF and VRRP to 224.0.0.5 or 224.0.0.18 off the link's other routers.
+2. Keep ``PUNT_RATE`` and ``PUNT_BURST`` at their reset values unless the port has many receivers. Keep the sum of ``PUNT_RATE`` over the ports at 112 or less (Specification, section Policer).
+3. Set ``IRQ_ENABLE`` bit 15, or poll ``PUNT_STATUS``.
+4. While ``PUNT_STATUS.ready`` reads 1, read ``PUNT_DATA`` twice for the descriptor, then ``ceil(length / 2)`` times for the frame. The IP header starts at byte 14 of the frame, or 18 when ``tagged`` is set. A frame with ``uncorrectable`` set may hold a wrong byte, so drop it, or let its checksum decide. To skip the rest of a frame that you do not need, write 1 to ``PUNT_COMMAND``.
+5. Read ``PUNT_POLICED`` and ``PUNT_DROPS`` of each port from time to time. A rising count means lost reports, which the next general query brings back.
+
+Installing and removing groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A report names a group (IGMPv2) or a group with its sources (IGMPv3). The lookup key is the pair of source and group, so each (S,G) needs its own entry. For a group joined without sources, install an entry for each source that you know sends to it, for example from PIM or from your configuration. The leg that serves the report's port and VLAN is the interface of that port and ``vlan`` of the descriptor, whose record you set as in section Interface records.
+
+1. To add a leg, build the entry with the new leg added and ``leg_count`` raised. If the key has no entry yet, install it by the procedure of Specification, section Installing groups. If it has one, commit the new entry into the same bucket.
+2. To remove a leg after a leave or a timeout of the group's membership, commit the entry without that leg into the same bucket, or an invalid entry when no leg remains.
+3. Wait for ``ENTRY_STATUS.busy`` to clear after each commit, and repeat a commit whose ``interrupted`` bit is set.
+
+Before you remove the last receiver of a group on a port after an IGMPv2 leave, send a group-specific query on that port by the procedure below, with the group in bytes 42 to 45 and as the destination, and remove the leg only if no report answers it.
+
+Sending general queries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A general query goes to 224.0.0.1 with TTL 1 and the Router Alert option. The frame below is an IGMPv2 general query with a maximum response time of 10 s, untagged, from the example addresses 02:00:00:00:00:01 and 192.0.2.1. Put your own source addresses in bytes 6 to 11 and 26 to 29 and recompute the IP header checksum. The frame is padded to 60 bytes with zeros, because inject frames shorter than 53 bytes lengthen the wait of a record commit (Specification, section Record update). For a tagged port, insert the tag at bytes 12 to 15 and set ``INJECT_LENGTH`` to 64.
+
+========  ============================  ============================================
+Bytes     Value                         Field
+========  ============================  ============================================
+0-5       01 00 5E 00 00 01             destination MAC of 224.0.0.1
+6-11      02 00 00 00 00 01             source MAC
+12-13     08 00                         EtherType IPv4
+14        46                            version 4, IHL 6
+15        C0                            type of service, internetwork control
+16-17     00 20                         total length 32
+18-21     00 00 00 00                   identification, flags and fragment offset
+22        01                            TTL 1
+23        02                            protocol IGMP
+24-25     82 15                         header checksum for the addresses shown
+26-29     C0 00 02 01                   source address 192.0.2.1
+30-33     E0 00 00 01                   destination address 224.0.0.1
+34-37     94 04 00 00                   Router Alert option
+38        11                            IGMP type, membership query
+39        64                            maximum response time, 100 × 0.1 s
+40-41     EE 9B                         IGMP checksum
+42-45     00 00 00 00                   group address, 0 for a general query
+46-59     00                            padding
+========  ============================  ============================================
+
+1. Wait until ``INJECT_STATUS.busy`` reads 0.
+2. Write ``INJECT_LENGTH`` = 60, then 30 writes of ``INJECT_DATA`` with the bytes of the table in pairs, the earlier byte in bits 15:8 (0x0100, 0x5E00, 0x0001, 0x0200, 0x0000, 0x0001, 0x0800, 0x46C0, 0x0020, 0x0000, 0x0000, 0x0102, 0x8215, 0xC000, 0x0201, 0xE000, 0x0001, 0x9404, 0x0000, 0x1164, 0xEE9B, 0x0000, 0x0000 and seven times 0x0000).
+3. Write ``INJECT_PORTS`` = 0xFF to send on every port, or one bit per port when each port has its own source address, and write 1 to ``INJECT_COMMAND``.
+4. Wait until ``busy`` reads 0, and read ``INJECT_STATUS``. A port whose ``dropped`` bit is set had its link down or its queue flushing. Send to it again when it is up. If ``aborted`` is set, a transmit reset cut the frame, so send it again.
+5. Repeat every query interval (125 s by default) with ``INJECT_COMMAND`` alone, because the buffer keeps the frame. Check ``STATUS.inject_aborted`` and ``core_reset_seen`` first. After a core reset, write the frame again.
 
 Requests that meet
 ------------------
@@ -945,5 +1175,43 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
      - The first access whose D1 ends after ``STATUS.core_ready`` became 1 is executed exactly once, and so is every later one, whether the accesses before the reset were odd or even in number.
    * - Host access and ``host_reset_n``
      - An access cut by the host reset may or may not take effect (order free). After the reset the first core access is executed exactly once, as soon as ``core_ready`` reads 1.
+   * - ``PUNT_CONTROL`` written while frames arrive
+     - Each frame is classified whole with one value. Frames that start on the wire after the write completed use the new value, and frames in reception or in the receive FIFO at that time use either.
+   * - Control frames of several ports offered in one cycle
+     - The hand-off takes them round-robin, so frames of different ports that end close together reach the store in either order (order free). Frames of one port reach it in arrival order.
+   * - Hand-off decision and a store free, a charge return or a policer tick in the same cycle
+     - The decision uses the level, charge and tokens of the cycle before, and the free or return counts from the next cycle. A frame that would fit only after it is counted in ``PUNT_DROPS``. A tick and a take in one cycle both apply. For a frame decided within a few cycles of a free, a return or a tick, a checker must accept either of the two outcomes that the old and new values give, and nothing else.
+   * - ``PUNT_RATE`` or ``PUNT_BURST`` write and a tick
+     - The value takes effect at the first tick that the core sees after the write. A tick during the access may use either value (order free).
+   * - ``PUNT_DATA`` read and a frame becoming ready
+     - If the head frame was ready when the read reached the core, the read returns its next 16 bits and advances. Otherwise it returns 0 and changes nothing. For a frame that becomes ready during the access either happens (order free), so read ``PUNT_STATUS.ready`` first.
+   * - ``PUNT_DATA`` read and the descriptor of the next frame being written
+     - The read that frees a frame brings the next frame to the head. ``PUNT_STATUS.ready`` reads 0 until that frame's descriptor is written, and a read of ``PUNT_DATA`` issued after ``ready`` read 1 always returns the next 16 bits of the head frame.
+   * - ``PUNT_COMMAND.discard`` and a ``PUNT_DATA`` read
+     - Host accesses run one at a time in bus order. A read after a discard returns the first descriptor half of the next frame if it is ready, and 0 otherwise. A discard of a frame that becomes ready during the access either discards it or is ignored (order free).
+   * - Punt engine slot and a reader, link or refcount request in the same cycle
+     - The engine's request is served in its slot and the other request is granted at the next cycle of its arbiter, at most one cycle later. An ADMIT and an ALLOC link write go ahead of the slot.
+   * - Inject send and a link going down
+     - A port that is down when its turn comes, or when its reader is about to start the frame, drops its share (``INJECT_DROPS``, ``dropped`` bit). A frame whose move has started is sent whole with a valid FCS. For a link that goes down within a few cycles of the reader's check a checker must accept either: the whole frame on the wire with ``INJECT_FRAMES`` counted, or no frame with ``INJECT_DROPS`` counted, never a part of the frame and never both counts.
+   * - Inject send and a flush
+     - A port whose queue is flushing when its turn comes or at its reader's check drops its share. A flush that starts after the move does not stop it, and the flushed copies are counted in ``COPIES_FLUSHED`` as without inject.
+   * - Inject and queued copies of the same port
+     - The copy being written is finished first, and the inject frame goes ahead of the next queued copy. On the wire the frame appears whole between two copies, or alone on an idle port.
+   * - Inject and a record commit
+     - No port is granted while ``RECORD_STATUS.draining`` is 1, so the ports of the mask that were not yet granted wait for the drain and ``INJECT_STATUS.busy`` stays set. A grant made before ``draining`` rose is moved at the reader's next copy boundary, ahead of the next copy. For a port granted in the cycle in which ``draining`` rises either happens (order free). The commit's wait is as given under Interface records.
+   * - Inject register writes while ``INJECT_STATUS.busy`` is 1
+     - Writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored. A write during the access in which ``busy`` clears is executed or ignored (order free), so wait for ``busy`` to read 0.
+   * - Two sends
+     - The second is ignored while ``busy`` is 1, and accepted once ``busy`` has read 0.
+   * - Inject and a transmit-domain reset
+     - A port held in reset drops its share. A frame being moved is cut, counted in ``TX_ABORTED`` and in ``INJECT_FRAMES``, and sets ``INJECT_STATUS.aborted``. The engine goes on with the next port.
+   * - Core reset during a punt
+     - Frames in the hand-off queue, the engine and the store are lost. ``PUNT_STATUS`` reads 0 after the reset, every counter is cleared and ``PUNT_CONTROL`` is 0 again. A ``PUNT_DATA`` read during the reset is refused like any core access.
+   * - Core reset during an inject
+     - ``INJECT_STATUS`` reads 0 after the reset and ``STATUS.inject_aborted`` is set. A frame on the wire ends with an inverted FCS, and the ports of the mask not yet served send nothing. For a reset within a few ``host_clk`` cycles of the end of the inject, ``inject_aborted`` may or may not be set (order free).
+   * - Host reset during an ``INJECT_DATA`` write
+     - The write may or may not have stored its two bytes and advanced the pointer (order free). Write ``INJECT_LENGTH``, which rewinds the pointer, and the whole frame again before the next send. An inject already in progress goes on.
+   * - Host reset during a ``PUNT_DATA`` read
+     - The read may or may not have advanced the head frame (order free). Discard the head frame and go on with the next.
    * - Two MDIO commands to one side
      - The second command, and any write to that side's ``MDIO_DATA``, is ignored while ``busy`` is set. The two sides are independent and can run frames at the same time.
