@@ -40,8 +40,14 @@ module ingress_parser
   input  logic request_ready,
   output packet_context_t request_context,
 
+  input  logic [2:0] punt_enable,
+  output logic punt_valid,
+  input  logic punt_ready,
+  input  punt_outcome_t punt_outcome,
+  output punt_request_t punt_request,
+
   output logic count_valid,
-  output logic [4:0] count_kind,
+  output logic [COUNTER_KIND_BITS-1:0] count_kind,
   output length_t count_amount
 );
 
@@ -55,6 +61,7 @@ module ingress_parser
   localparam int MINIMUM_WORDS = (FRAME_MIN - FCS_BYTES) / 4;
 
   typedef logic [WORD_COUNT_BITS-1:0] word_count_t;
+  typedef logic [COUNTER_KIND_BITS-1:0] count_kind_t;
 
   typedef enum logic [1:0] {
     RECEIVE,
@@ -179,12 +186,14 @@ module ingress_parser
   assign frame_storing = enabled && !no_buffer;
   assign row_offered = out_full && frame_storing && allocated == out_cells;
 
-  // frame end decision, held through FINISH
-  logic final_good, final_candidate, final_resolved, final_forward, final_drop;
-  logic [4:0] final_mac_kind, final_parser_kind;
-  length_t final_length;
+  // Frame end decision, held through FINISH. A candidate is stored whole, either for the lookup or
+  // for the punt hand-off, and is kept unless it met an empty free list.
+  logic final_good, final_candidate, final_lookup, final_control, final_resolved, final_forward, final_drop;
+  count_kind_t final_mac_kind, final_parser_kind;
+  length_t final_length, final_stored_length;
   logic final_enabled;
   vlan_t final_vlan;
+  punt_class_t final_class;
 
   assign final_resolved = !alloc_valid && (no_buffer || !frame_storing || !final_candidate || cells_met);
   assign final_forward = final_candidate && !no_buffer;
@@ -245,7 +254,7 @@ module ingress_parser
   logic [11:0] vid;
   logic [3:0] ihl;
   logic [15:0] total_length;
-  logic [7:0] ttl;
+  logic [7:0] ttl, protocol;
   logic [31:0] source, group;
   logic [22:0] mac_low;
   logic [17:0] checksum_sum;
@@ -291,9 +300,25 @@ module ingress_parser
   assign checksum_fold = {1'b0, checksum_sum[15:0]} + {15'd0, checksum_sum[17:16]};
   assign checksum_final = checksum_fold[15:0] + {15'd0, checksum_fold[16]};
 
+  // Match the enabled control classes ahead of the status word, the first class winning, so that
+  // the decision there takes one flag. The group is in place five words or more before the status
+  // word, and the flag follows it two cycles later.
+  logic link_local, control_hit;
+  logic [2:0] class_hits;
+  punt_class_t control_class;
+
+  assign class_hits = punt_enable & {link_local, protocol == 8'd103, protocol == 8'd2};
+
+  always_ff @(posedge clock) begin
+    control_hit <= class_hits != '0;
+    if (class_hits[PUNT_CONTROL_IGMP]) control_class <= PUNT_CLASS_IGMP;
+    else if (class_hits[PUNT_CONTROL_PIM]) control_class <= PUNT_CLASS_PIM;
+    else control_class <= PUNT_CLASS_LINK_LOCAL;
+  end
+
   // status word checks, in the order of the specification
-  logic [4:0] mac_kind, parser_kind;
-  logic mac_good, candidate;
+  count_kind_t mac_kind, parser_kind;
+  logic mac_good, candidate, control;
 
   logic status_overflow, status_too_long, status_rx_error, status_runt, status_fcs_error;
   length_t status_length;
@@ -319,12 +344,16 @@ module ingress_parser
     end
 
     candidate = 1'b0;
+    control = 1'b0;
     if (!type_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
     else if (!version_ok || ihl < 4'd5) parser_kind = COUNT_RX_HEADER_ERROR;
     else if (total_length < {10'd0, ihl, 2'd0} || length_over) parser_kind = COUNT_RX_HEADER_ERROR;
     else if (!checksum_ok) parser_kind = COUNT_RX_HEADER_ERROR;
     else if (!group_ok) parser_kind = COUNT_RX_NOT_MULTICAST;
-    else if (ttl < 8'd2) parser_kind = COUNT_RX_TTL_EXPIRED;
+    else if (control_hit) begin
+      parser_kind = COUNT_RX_NO_BUFFER;
+      control = mac_good && enabled;
+    end else if (ttl < 8'd2) parser_kind = COUNT_RX_TTL_EXPIRED;
     else begin
       parser_kind = COUNT_RX_NO_BUFFER;
       candidate = mac_good && enabled;
@@ -337,8 +366,19 @@ module ingress_parser
 
   logic [1:0] event_next;
   logic event_valid;
-  logic [4:0] event_kind;
+  count_kind_t event_kind, punt_kind;
   length_t event_amount;
+
+  // punt answer, its outcome kept from the cycle of the handshake
+  logic punt_answered, punt_refused;
+  punt_outcome_t punt_answer;
+
+  always_comb
+    case (punt_answer)
+      PUNT_TAKEN: punt_kind = COUNT_PUNT_FRAMES;
+      PUNT_REFUSED_POLICED: punt_kind = COUNT_PUNT_POLICED;
+      default: punt_kind = COUNT_PUNT_DROPS;
+    endcase
 
   always_comb begin
     event_valid = 1'b0;
@@ -357,14 +397,16 @@ module ingress_parser
           event_valid = 1'b1;
           event_kind = COUNT_RX_BYTES;
           event_amount = final_length;
+          // Let a kept control frame through as well. Its answer sets handed_over no earlier than
+          // step 2, so the frame still ends after its punt event.
           events_done = final_forward && final_resolved;
           event_next = 2'd2;
         end
         2'd2: begin
-          event_valid = final_resolved && final_drop;
-          event_kind = final_candidate ? COUNT_RX_NO_BUFFER : final_parser_kind;
+          event_valid = final_resolved && (final_drop || punt_answered);
+          event_kind = punt_answered ? punt_kind : final_candidate ? COUNT_RX_NO_BUFFER : final_parser_kind;
           events_done = final_resolved;
-          if (final_resolved) event_next = 2'd3;
+          if (final_resolved && (final_drop || !final_control || punt_answered)) event_next = 2'd3;
         end
         default: ;
       endcase
@@ -384,13 +426,27 @@ module ingress_parser
     if (reset) count_valid <= 1'b0;
   end
 
-  // lookup request and chain abort
-  assign request_valid = state == FINISH && final_forward && final_resolved && !handed_over;
+  // lookup request, punt offer and chain abort
+  assign request_valid = state == FINISH && final_lookup && !no_buffer && final_resolved && !handed_over;
 
-  logic abort_offer;
+  logic abort_offer, punt_offer;
 
-  assign abort_offer = ((state == FINISH && final_drop && final_resolved) || state == ABORT) &&
+  assign abort_offer = ((state == FINISH && ((final_drop && final_resolved) || punt_refused)) || state == ABORT) &&
                        !alloc_valid && !out_full && !quarter_pending && !allocated_none && !handed_over;
+
+  // A control frame waits like an abort until every quarter of its chain has been granted, tail
+  // included, because the punt engine can read its last row a few cycles after the hand-off.
+  assign punt_offer = state == FINISH && final_control && !no_buffer && final_resolved && !tail_pending &&
+                      !alloc_valid && !out_full && !quarter_pending && !allocated_none && !handed_over &&
+                      !punt_answered;
+
+  // offer the punt from a register, as the abort
+  always_ff @(posedge clock)
+    if (reset) punt_valid <= 1'b0;
+    else punt_valid <= punt_offer && !(punt_valid && punt_ready);
+
+  always_ff @(posedge clock)
+    if (punt_valid) punt_answer <= punt_outcome;
 
   // Offer the abort from a register, a cycle after its condition holds, so that the round trip
   // through the refcount manager's arbiter starts at a flip-flop. The condition stays true until
@@ -406,7 +462,7 @@ module ingress_parser
     request_context.key = {source, group};
     request_context.head = head;
     request_context.cells = allocated;
-    request_context.length = final_length - length_t'(FCS_BYTES);
+    request_context.length = final_stored_length;
     request_context.port = port_t'(PORT);
     request_context.vlan = final_vlan;
     request_context.vlan_tagged = frame_tagged;
@@ -414,8 +470,17 @@ module ingress_parser
     request_context.ip_length = total_length;
   end
 
-  // A frame ends only from handed_over, never in the cycle of the handshake, so that the lookup
-  // and refcount readies reach no register but handed_over and abort_valid.
+  always_comb begin
+    punt_request.head = head;
+    punt_request.cells = allocated;
+    punt_request.length = final_stored_length;
+    punt_request.vlan = final_vlan;
+    punt_request.vlan_tagged = frame_tagged;
+    punt_request.punt_class = final_class;
+  end
+
+  // A frame ends only from handed_over, never in the cycle of the handshake, so that the lookup,
+  // refcount and punt readies reach no register but handed_over, punt_answered and the valids.
   assign finish_done = state == FINISH && events_done && !out_full && !tail_pending &&
                        (handed_over || (final_drop && final_resolved && allocated_none));
   assign abort_done = state == ABORT && !alloc_valid && !out_full && (allocated_none || handed_over);
@@ -456,10 +521,14 @@ module ingress_parser
       tail_pending <= 1'b0;
       event_step <= '0;
       handed_over <= 1'b0;
+      punt_answered <= 1'b0;
+      punt_refused <= 1'b0;
       checksum_changed <= 1'b0;
       final_enabled <= 1'b0;
       final_good <= 1'b0;
       final_candidate <= 1'b0;
+      final_lookup <= 1'b0;
+      final_control <= 1'b0;
     end else begin
       checksum_changed <= pair_valid;
 
@@ -507,20 +576,30 @@ module ingress_parser
         event_step <= '0;
         final_enabled <= enabled;
         final_good <= mac_good;
-        final_candidate <= candidate;
+        final_candidate <= candidate || control;
+        final_lookup <= candidate;
+        final_control <= control;
+        final_class <= control_class;
         final_mac_kind <= mac_kind;
         final_parser_kind <= parser_kind;
         final_length <= status_length;
+        final_stored_length <= status_length - length_t'(FCS_BYTES);
         final_vlan <= frame_tagged && vid != '0 ? vid : pvid;
-        tail_pending <= position != '0 && candidate;
+        tail_pending <= position != '0 && (candidate || control);
         tail_quarter <= position[2:1];
       end
 
       // status word of a frame with data
       if (take_status && !take_short) state <= FINISH;
 
-      // request or abort taken
-      if ((request_valid && request_ready) || (abort_valid && abort_ready)) handed_over <= 1'b1;
+      // request, abort or punt taken
+      if ((request_valid && request_ready) || (abort_valid && abort_ready) ||
+          (punt_valid && punt_ready && punt_outcome == PUNT_TAKEN))
+        handed_over <= 1'b1;
+      if (punt_valid && punt_ready) begin
+        punt_answered <= 1'b1;
+        punt_refused <= punt_outcome != PUNT_TAKEN;
+      end
 
       // end of frame
       if (state == FINISH) begin
@@ -541,6 +620,8 @@ module ingress_parser
         end
         if (finish_done) begin
           handed_over <= 1'b0;
+          punt_answered <= 1'b0;
+          punt_refused <= 1'b0;
           if (port_lost || word_held) state <= ABORT;
           else state <= RECEIVE;
           words <= '0;
@@ -563,6 +644,8 @@ module ingress_parser
         cells_wanted <= '0;
         no_buffer <= 1'b0;
         handed_over <= 1'b0;
+        punt_answered <= 1'b0;
+        punt_refused <= 1'b0;
       end
       if (state == HOLD && !port_lost && !word_held) state <= RECEIVE;
     end
@@ -580,6 +663,7 @@ module ingress_parser
       total_length <= '0;
       total_bound <= '0;
       ttl <= '0;
+      protocol <= '0;
       header_open <= 1'b0;
       header_left <= '0;
       ip_position <= '0;
@@ -618,8 +702,10 @@ module ingress_parser
             total_length <= low_half;
             total_bound <= {1'b0, low_half} + (frame_tagged ? 17'd22 : 17'd18);
           end
-          3'd2:
+          3'd2: begin
             ttl <= in_bytes[2];
+            protocol <= in_bytes[3];
+          end
           3'd3:
             source[31:16] <= high_half;
           3'd4: begin
@@ -641,6 +727,7 @@ module ingress_parser
         total_length <= '0;
         total_bound <= '0;
         ttl <= '0;
+        protocol <= '0;
         header_open <= 1'b0;
         header_left <= '0;
         ip_position <= '0;
@@ -656,6 +743,7 @@ module ingress_parser
   always_ff @(posedge clock) begin
     checksum_ok <= checksum_final == 16'hFFFF;
     group_ok <= mac_prefix_ok && group[31:28] == 4'hE && group[22:0] == mac_low;
+    link_local <= group[31:8] == 24'hE00000;
   end
 
 `ifndef SYNTHESIS
@@ -673,6 +761,17 @@ module ingress_parser
       assert (!out_full || in_frame) else $error("ingress_parser: quarter held outside a frame");
       assert (!abort_valid || abort_offer) else $error("ingress_parser: abort offered after its condition fell");
       assert (!(take_short && event_valid)) else $error("ingress_parser: short frame event meets another event");
+      assert (!punt_valid || punt_offer) else $error("ingress_parser: punt offered after its condition fell");
+      assert (!punt_ready || punt_valid) else $error("ingress_parser: punt answered without an offer");
+      assert (!(abort_valid && punt_valid)) else $error("ingress_parser: abort and punt offered together");
+      assert (!(finish_done && final_control && !no_buffer && !punt_answered))
+        else $error("ingress_parser: control frame ended before its punt answer");
+      assert (!punt_ready || punt_outcome == PUNT_TAKEN || punt_outcome == PUNT_REFUSED_POLICED ||
+              punt_outcome == PUNT_REFUSED_DROPPED)
+        else $error("ingress_parser: punt answer with an unknown outcome");
+      assert (!(take_status && in_frame && words >= word_count_t'(MINIMUM_WORDS) &&
+                link_local != (group[31:8] == 24'hE00000)))
+        else $error("ingress_parser: link-local group compared before the group was written");
       assert (!(take_status && in_frame && words >= word_count_t'(MINIMUM_WORDS) &&
                 length_over != (total_bound > {6'd0, status_length})))
         else $error("ingress_parser: length compared before total_bound was written");

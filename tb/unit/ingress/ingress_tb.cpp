@@ -394,6 +394,10 @@ int main(int argc, char** argv) {
   dut->reset = 1;
   dut->port_enable = 1;
   dut->pvid = pvid;
+  // keep every control class off, so that no frame is offered to the punt hand-off
+  dut->punt_enable = 0;
+  dut->punt_ready = 0;
+  dut->punt_outcome = 0;
   for (int index = 0; index < 4; index++) {
     dut->clock = 0;
     dut->eval();
