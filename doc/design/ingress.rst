@@ -1,7 +1,7 @@
 Ingress parser
 ==============
 
-Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_clk``. It reads the port's receive FIFO one word per cycle, packs 8-byte quarters of 32-byte rows for the cell buffer, takes a cell from the refcount manager every 64 bytes, checks the 802.1Q tag and the IPv4 header as the words pass, and decides each frame at its status word. A good frame becomes a lookup request carrying its packet context. Any other frame is counted by reason and its chain is aborted. The parameter ``PORT`` gives the port number written into the context.
+Each port has one ingress parser (``rtl/ingress/ingress_parser.sv``) on ``core_clk``. It reads the port's receive FIFO one word per cycle, packs 8-byte quarters of 32-byte rows for the cell buffer, takes a cell from the refcount manager every 64 bytes, checks the 802.1Q tag and the IPv4 header as the words pass, and decides each frame at its status word. A good frame becomes a lookup request carrying its packet context, and a control frame is offered with its chain to the punt hand-off. Any other frame is counted by reason and its chain is aborted. The parameter ``PORT`` gives the port number written into the context.
 
 Ports
 -----
@@ -30,12 +30,17 @@ Port                               Direction  Meaning
 ``request_valid``                  out        lookup request
 ``request_ready``                  in         the request is taken at this edge
 ``request_context``                out        ``packet_context_t``, with ``sequence_number`` 0
+``punt_enable``                    in         ``PUNT_CONTROL`` bits 2:0 of the port (IGMP, PIM, link-local)
+``punt_valid``                     out        control frame offered to the punt hand-off, from a register
+``punt_ready``                     in         the answer, one cycle, only while ``punt_valid`` is high
+``punt_outcome``                   in         ``punt_outcome_t``, valid with ``punt_ready``
+``punt_request``                   out        ``punt_request_t`` (head, cells, length L − 4, arrival VLAN, tag flag, class)
 ``count_valid``                    out        a counter event, one cycle, from a register
-``count_kind``                     out        counter kind of ``router_regs_pkg``
+``count_kind``                     out        six-bit counter kind of ``router_regs_pkg``
 ``count_amount``                   out        amount to add, 1 or the frame length L for ``RX_BYTES``
 =================================  =========  ==================================================================
 
-Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid`` and ``abort_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle. ``count_valid``, ``count_kind`` and ``count_amount`` are driven straight from flip-flops, because the counter block is placed far from the parsers and takes each event in the cycle that it is shown. ``abort_valid`` is a flip-flop too, because ``abort_ready`` comes back from the arbiter of the refcount manager in the same cycle.
+Every handshake transfers when valid and ready are high at the same edge. Valid never falls before its transfer, and the outputs that go with it stay constant while it waits. ``row_data`` also stays constant through the cycle after its transfer. ``row_valid``, ``request_valid``, ``abort_valid`` and ``punt_valid`` come from the parser's own registers only. ``row_valid`` must, because the buffer's ``row_ready`` is a grant among the quarters offered in the same cycle, and none of the three uses the ``port_enable`` input, because a quarter or a frame end always belongs to a frame whose enable was registered at its first word. ``alloc_ready`` must answer every request, with a cell or with ``alloc_empty``, because the parser drops the frame at an empty free list instead of waiting. The counter events have no ready, and the counter block must take one per cycle. ``count_valid``, ``count_kind`` and ``count_amount`` are driven straight from flip-flops, because the counter block is placed far from the parsers and takes each event in the cycle that it is shown. ``abort_valid`` is a flip-flop too, because ``abort_ready`` comes back from the arbiter of the refcount manager in the same cycle.
 
 Operation
 ---------
@@ -63,6 +68,23 @@ none                                              ``RX_GOOD`` and ``RX_BYTES``
 
 A good frame is then checked as in the specification, section Header checks, steps 1 to 6, and finally for an empty free list (step 7, ``RX_NO_BUFFER``). The arrival VLAN is the tag's VID, or ``pvid`` for an untagged frame or VID 0. The context holds the key (source above group), the head cell, the cell count, the stored length L − 4, ``PORT``, the arrival VLAN, the tag flag, the received TTL and the IP total length.
 
+Control frames
+--------------
+
+A frame that passes steps 1 to 5 is a control frame when ``punt_enable`` enables its class, and the first class that matches gives ``punt_class``:
+
+===  =========================  ==========================================
+Bit  Class                      Match
+===  =========================  ==========================================
+0    ``PUNT_CLASS_IGMP``        IP protocol 2
+1    ``PUNT_CLASS_PIM``         IP protocol 103
+2    ``PUNT_CLASS_LINK_LOCAL``  destination in 224.0.0.0/24, any protocol
+===  =========================  ==========================================
+
+The protocol (IP header byte 9) is captured with the TTL, and the 224.0.0.0/24 test is registered beside ``group_ok``. The class match is registered again from these flags and ``punt_enable``, so the decision at the status word takes one flag, and a write of ``PUNT_CONTROL`` applies to frames whose status word is taken two cycles or more after it. A control frame skips the TTL check and is never looked up. It is stored whole like a forwarded frame, tail quarters included, so a control frame that meets an empty free list is counted in ``RX_NO_BUFFER`` and aborted before it is ever offered. With ``punt_enable`` at 0 the parser runs cycle for cycle as in release 1.1.
+
+The offer waits for the same conditions as an abort: no allocation in flight, the outgoing quarter and the tail handed over, and ``quarter_pending`` clear, so every quarter of the chain has been granted by the cell buffer before the punt engine can read it. ``punt_valid`` rises from a register in the cycle after, and ``punt_request`` stays constant until the answer. The answer is taken into ``handed_over``, ``punt_answered`` and ``punt_refused`` only. ``PUNT_TAKEN`` hands the chain over and ends the frame like a lookup request. ``PUNT_REFUSED_POLICED`` and ``PUNT_REFUSED_DROPPED`` make the parser abort the chain through its abort port. The third event of a control frame is ``PUNT_FRAMES``, ``PUNT_POLICED`` or ``PUNT_DROPS`` in place of a drop reason, so it still gives three events at most. The RTL asserts that ``punt_valid`` is high only while its condition holds, that ``punt_ready`` comes only with ``punt_valid``, that ``abort_valid`` and ``punt_valid`` are never high together, and that a kept control frame never ends without its answer.
+
 Each frame gives its counter events on consecutive cycles: the MAC outcome, then ``RX_BYTES`` with L for a good frame, then the drop reason when a good frame is dropped. The events are decided in FINISH or ABORT and shown from the event register in the next cycle. A frame without data words is decided in RECEIVE, and its one event goes into the same register when its status word is taken, so it is shown in the next cycle. The two never meet, because they are decided in different states. A frame that arrived while ``port_enable`` was low is read and discarded with no cell, no event and no request.
 
 Pipeline
@@ -75,8 +97,8 @@ Cycle   Step
 ======  ===========================================================================================
 t       the status word is taken into the input register
 t + 1   the frame is decided, and the decision registered
-t + 2   ``request_valid`` rises, or the abort of a dropped frame is decided, and the first counter event is decided
-t + 3   ``abort_valid`` rises, the first counter event is shown, and ``RX_BYTES`` of a good frame decided
+t + 2   ``request_valid`` rises, or the abort or punt offer is decided, and the first counter event is decided
+t + 3   ``abort_valid`` or ``punt_valid`` rises, the first counter event is shown, and ``RX_BYTES`` of a good frame decided
 t + 4   ``RX_BYTES`` is shown
 t + 5   the drop reason, if any, is shown
 ======  ===========================================================================================
@@ -178,6 +200,8 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 
 With the spare register the FIFO hands words over at other cycles, and the bench's random sources then draw another mix, so the counts change. The bench also gained four frames that meet the empty free list at their first cell. Every seed from 1 to 6 passes, and the full rate phase gives the same figures as before.
 
+The bench holds ``punt_enable``, ``punt_ready`` and ``punt_outcome`` at 0. With control frames added to the RTL (``485f964``) every seed from 1 to 6 gives the figures of the table above exactly, frame for frame and check for check, which shows that the parser with every class disabled behaves as before. The bench does not yet cover control frames, a refused cell for a control frame or a hand-off at its earliest cycle.
+
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
@@ -275,5 +299,14 @@ spare register       488    78           517    0      181.6 MHz     183.7 MHz
 Out of context the worst path of release 1.0 is the same ``allocated`` into ``state`` through ``alloc_first`` (5.91 and 5.78 ns, 8 logic levels), and after the change it runs from ``words`` into ``high_term`` on seed 1 (5.51 ns, 5 logic levels) and through the checksum fold into ``checksum_ok`` on seed 2 (5.45 ns). The 36 more flip-flops are the spare word (34 bits, as synthesis drops the unused ``last_bytes``), ``word_ready`` and ``allocated_none``. Out of context the unit has no far register, so these figures show only that it keeps its margin.
 
 In the release run on ``99a3bc8`` (run record "Release 1.1 of the whole design") the worst core path on seeds 2 to 4 ran from port 7's ``allocated`` into its ``state`` through 14 logic levels with short hops (10.8 to 11.2 ns), and seed 3 missed the core clock by 0.12 ns. In the synthesized netlist the compare ``allocated == cells_wanted`` behind ``final_resolved`` took the first six of those levels, built as one chain with the logic behind ``alloc_first``, and the frame end that follows it clears most of the parser's registers. The parser now keeps the compare in a register of its own, ``cells_met``. It is set when a chain ends, cleared when a cell is due and none is given, and loaded with ``cells_wanted == allocated + 1`` when a cell is given and none is due. The RTL asserts in every cycle that the flag equals the compare. The deepest parser logic in the whole design's netlist falls from 14 to 10 LUT levels, and the deepest logic of the design is then 11 levels, in the arbiters of the refcount manager and of the cell buffer's read side and in the host's counter banks. Out of context (``make ooc-ingress``, RTL ``7b677d2``) the worst path runs from ``no_buffer`` through the take into ``out_cells`` (6.28 ns on seed 1, 4.62 ns of routing), a path that the change did not touch.
+
+The control-frame change adds 52 LUT4 and 31 flip-flops out of context (RTL ``485f964`` against release 1.1, ``75e4965``). Its first form let the frame end wait for the punt answer at event step 1 as well. That gave ``events_done`` a twelfth input and deepened the frame end from 7 to 9 LUT levels into ``state``, and the worst path of both seeds ran from ``final_enabled`` through ``events_done`` into ``state`` (152.3 and 155.6 MHz). Step 1 now ends a kept control frame as it ends a forwarded one, because the answer sets ``handed_over`` no earlier than step 2, and the frame end is back to 5 levels. The worst path is then the checksum fold into ``checksum_ok`` on both seeds (5.41 and 5.53 ns), logic that the change did not touch. The gain over release 1.1 is placement, because its worst paths (``no_buffer`` through the take into ``out_cells`` and ``row_data``) are unchanged in the RTL.
+
+===================  =====  ===========  =====  =====  ============  ============
+RTL                  LUT4   Carry cells  FF     EBR    Fmax, seed 1  Fmax, seed 2
+===================  =====  ===========  =====  =====  ============  ============
+release 1.1          470    78           518    0      159.3 MHz     169.6 MHz
+control frames       522    78           549    0      184.7 MHz     180.8 MHz
+===================  =====  ===========  =====  =====  ============  ============
 
 The allocation, abort and context interfaces follow the cell lifetime model of the project (``model/refcount_pipeline.m``). The unit bench checks the allocation handshake against its own free list, and the top-level testbench against the refcount manager.
