@@ -27,6 +27,7 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_burst_storm tb_jabber tb_flush_reclaim_reserve \
 	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
 	tb_ecc_errors tb_mdio tb_entry_read tb_no_buffer tb_admission_split tb_reset_rx_sfd tb_line_rate_full \
+	tb_line_rate_spread \
 	$(TB_LIFETIME_CASES) $(TB_PUSH_CASES)
 
 # receive resets that cut frames on several ports, and an SRAM hold that overflows the receive FIFOs
