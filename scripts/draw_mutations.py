@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--unit", action="append", choices=sorted(MAIN_PATH_UNITS),
                         help="draw the main-path faults from these units only")
     parser.add_argument("--since", help="draw the main-path faults from lines changed after this commit only")
+    parser.add_argument("--match", help="draw the main-path faults from lines that match this regular expression only")
     parser.add_argument("--seed-name", required=True, help="readable name of this draw")
     args = parser.parse_args()
 
@@ -167,6 +168,8 @@ def main():
                 if (path, line) in taken or not line.strip() or line.strip().startswith(("//", "`")):
                     continue
                 if changed is not None and line not in changed:
+                    continue
+                if args.match and not re.search(args.match, line.split("//", 1)[0]):
                     continue
                 candidates += [(path, line, operator, mutated) for operator, mutated in rtl_operators(line)
                                if mutated != line]
