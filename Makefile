@@ -102,7 +102,7 @@ $(BUILD)/ebr_sites/placed.json: synth
 	  --write $@ --log $(BUILD)/ebr_sites/place.log --quiet
 
 ebr-sites: $(EBR_PLACEMENT)
-	python3 flow/ebr_sites.py $(EBR_PLACEMENT) --out constraints/ebr_sites.csv
+	python3 flow/ebr_sites.py $(EBR_PLACEMENT) --out constraints/ebr_sites.csv $(if $(EBR_KEEP),--keep $(EBR_KEEP))
 
 pack: $(SYNTH_STEP)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/router.json --lpf constraints/router.lpf --pack-only --log $(BUILD)/synth/pack.log --quiet

@@ -49,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description="block RAM sites from a placed netlist")
     parser.add_argument("placed", help="netlist written by nextpnr after placement")
     parser.add_argument("--out", default="constraints/ebr_sites.csv")
+    parser.add_argument("--keep", help="table whose sites are kept for the block RAMs that it names")
     args = parser.parse_args()
 
     print(f"ebr_sites: reading {args.placed}")
@@ -123,6 +124,26 @@ def main():
         x0, x1, row, _ = FLOORPLAN.REGIONS[f"buffer_slice_{slice_index}"]
         first = [column for column in GROUP_COLUMNS if x0 <= column <= x1][bank // 4]
         assigned[name] = (first + 2 * (bank % 4), row, bank % 4)
+
+    # keep the sites of an earlier table, so that a new block RAM moves no other
+    if args.keep:
+        by_name = {}
+        site_pattern = re.compile(r"X(\d+)/Y(\d+)/EBR(\d)$")
+        for line in open(args.keep):
+            if line.startswith("#") or line.startswith("cell,"):
+                continue
+            name, site = line.strip().split(",")
+            match = site_pattern.match(site)
+            if not match:
+                sys.exit(f"ebr_sites: bad site {site} in {args.keep}")
+            by_name[name] = (int(match[1]), int(match[2]), int(match[3]))
+        kept = 0
+        for name in block_rams:
+            if name in assigned or name not in by_name:
+                continue
+            assigned[name] = by_name[name]
+            kept += 1
+        print(f"ebr_sites: kept {kept} sites of {args.keep}")
 
     # Put the others greedily, most constrained first, each on the free site nearest to the logic
     # that it connects to, and keep them within their floorplan regions.

@@ -36,7 +36,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
 | `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router1) and bitstream of the whole design, with the placement picture, worst paths, hold check and clock report; `TIMING_ALLOW_FAIL=1` keeps a run that fails timing |
 | `make pnr-seeds` | the sign-off place and route: seeds 1 to 4 side by side from one synthesis (`PNR_SEEDS`), each with its clock report, hold and crossing checks and worst paths, and a table that passes only if the committed seed and at least one other pass every check |
-| `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`) |
+| `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`); `EBR_KEEP=constraints/ebr_sites.csv` keeps every site that the table already gives and places only new block RAMs |
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
 | `make test-top-full` | the full-length top-level tests |
