@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -24,8 +25,21 @@ constexpr unsigned PORT = 5;
 enum Kind : unsigned {
   RX_GOOD = 8, RX_BYTES = 9, RX_FCS_ERROR = 10, RX_ERROR = 11, RX_RUNT = 12, RX_TOO_LONG = 13,
   RX_OVERFLOW = 14, RX_NOT_MULTICAST = 15, RX_HEADER_ERROR = 16, RX_TTL_EXPIRED = 17, RX_NO_BUFFER = 18,
-  RX_ABORTED = 25
+  RX_ABORTED = 25, PUNT_FRAMES = 32, PUNT_POLICED = 33, PUNT_DROPS = 34
 };
+
+// punt classes and answers of the router package
+enum PuntClass : unsigned { CLASS_IGMP = 0, CLASS_PIM = 1, CLASS_LINK_LOCAL = 2 };
+enum PuntOutcome : unsigned { PUNT_TAKEN = 0, PUNT_REFUSED_POLICED = 1, PUNT_REFUSED_DROPPED = 2 };
+constexpr unsigned PUNT_IGMP = 1, PUNT_PIM = 2, PUNT_LINK_LOCAL = 4;
+
+// groups of the control frames
+constexpr uint32_t all_routers = 0xE0000016, pim_routers = 0xE000000D, ospf = 0xE0000005, mdns = 0xE00000FB;
+constexpr uint32_t channel = 0xEF010203;
+
+unsigned punt_kind(unsigned outcome) {
+  return outcome == PUNT_TAKEN ? PUNT_FRAMES : outcome == PUNT_REFUSED_POLICED ? PUNT_POLICED : PUNT_DROPS;
+}
 
 std::mt19937_64 rng;
 int passed = 0;
@@ -61,12 +75,19 @@ struct Frame {
   unsigned fault_words = 0;  // data words shown against the receive MAC's rule
   bool enabled = true;
   unsigned pvid = 1;
+  unsigned punt_enable = 0;
+  unsigned answer = PUNT_TAKEN;  // given by the bench's hand-off
+  unsigned answer_delay = 0;     // cycles of the offer before its answer
+  int last_hold = -1;            // buffer hold of the frame's last quarter, random when negative
+  unsigned expect_class = ~0u;   // class that a directed case must give, or any
   // model results
   std::vector<std::pair<unsigned, unsigned>> events;  // kind, amount
   bool forward = false;
   bool takes_cells = false;
   bool refused = false;
   bool lost = false;
+  bool control = false, control_refused = false;
+  unsigned punt_class = 0, ihl = 0;
   uint64_t key = 0;
   unsigned vlan = 0, ttl = 0, ip_length = 0;
   bool tagged = false;
@@ -74,6 +95,10 @@ struct Frame {
   std::vector<uint64_t> accepted;  // edge at which each word reached the input register, status last
   unsigned cells_taken = 0, quarters_written = 0;
   bool requested = false, aborted = false;
+  std::vector<unsigned> kinds_seen;
+  uint64_t last_quarter_edge = 0, grant_edge = 0, offer_edge = 0;
+  unsigned offers = 0;
+  bool answered = false, punted = false;
 };
 
 // Data words that the receive MAC shows. It shows a frame once 15 full words are stored and
@@ -125,6 +150,8 @@ void model(Frame& frame) {
   unsigned total = (ip[2] << 8) | ip[3];
   frame.ip_length = total;
   frame.ttl = ip[8];
+  frame.ihl = ihl;
+  unsigned protocol = ip[9];
   uint32_t source = (ip[12] << 24) | (ip[13] << 16) | (ip[14] << 8) | ip[15];
   uint32_t group = (ip[16] << 24) | (ip[17] << 16) | (ip[18] << 8) | ip[19];
   frame.key = (uint64_t(source) << 32) | group;
@@ -137,16 +164,33 @@ void model(Frame& frame) {
   else if (total < 4 * ihl || int(total) > int(frame.length) - 4 - int(header)) parser_kind = RX_HEADER_ERROR;
   else if (ones_sum(ip, 4 * ihl) != 0xFFFF) parser_kind = RX_HEADER_ERROR;
   else if ((group >> 28) != 0xE || !mac_ok) parser_kind = RX_NOT_MULTICAST;
-  else if (frame.ttl < 2) parser_kind = RX_TTL_EXPIRED;
+  if (parser_kind == 0) {
+    // take the first enabled class that matches
+    unsigned hits = frame.punt_enable & ((protocol == 2 ? PUNT_IGMP : 0) | (protocol == 103 ? PUNT_PIM : 0) |
+                                         ((group >> 8) == 0xE00000 ? PUNT_LINK_LOCAL : 0));
+    if (hits != 0) {
+      frame.control = true;
+      frame.punt_class = hits & PUNT_IGMP ? CLASS_IGMP : hits & PUNT_PIM ? CLASS_PIM : CLASS_LINK_LOCAL;
+      frame.events.push_back({punt_kind(frame.answer), 1});
+      return;
+    }
+  }
+  if (parser_kind == 0 && frame.ttl < 2) parser_kind = RX_TTL_EXPIRED;
   if (parser_kind != 0) frame.events.push_back({parser_kind, 1});
   else frame.forward = true;
 }
 
+// The free-list check comes before the class, so a refused control frame is never offered.
 void no_buffer(Frame& frame) {
   frame.refused = true;
   if (frame.forward) {
     frame.forward = false;
     frame.events.push_back({RX_NO_BUFFER, 1});
+  }
+  if (frame.control) {
+    frame.control = false;
+    frame.control_refused = true;
+    frame.events.back() = {RX_NO_BUFFER, 1};
   }
 }
 
@@ -163,6 +207,8 @@ struct Recipe {
   unsigned ttl = 64;
   unsigned payload = 46;
   unsigned trailing = 0;
+  int protocol = -1;  // random when negative
+  bool router_alert = false;
 };
 
 Bytes build(const Recipe& recipe) {
@@ -193,6 +239,13 @@ Bytes build(const Recipe& recipe) {
   b[ip + 2] = written_total >> 8;
   b[ip + 3] = written_total & 0xFF;
   b[ip + 8] = uint8_t(recipe.ttl);
+  if (recipe.protocol >= 0) b[ip + 9] = uint8_t(recipe.protocol);
+  if (recipe.router_alert && recipe.ihl >= 6) {
+    b[ip + 20] = 0x94;
+    b[ip + 21] = 0x04;
+    b[ip + 22] = 0;
+    b[ip + 23] = 0;
+  }
   b[ip + 10] = 0;
   b[ip + 11] = 0;
   uint32_t source = uint32_t(rng());
@@ -220,7 +273,7 @@ Frame make_frame(const std::string& name, const Recipe& recipe, unsigned pvid) {
   return frame;
 }
 
-Frame random_frame(const std::string& name, unsigned pvid) {
+Frame random_frame(const std::string& name, unsigned pvid, bool control_mix = false) {
   Recipe recipe;
   recipe.tagged = chance(0.4);
   recipe.vid = chance(0.2) ? 0 : pick(1, 4094);
@@ -238,6 +291,17 @@ Frame random_frame(const std::string& name, unsigned pvid) {
     case 5: recipe.group = uint32_t(rng()) & 0xDFFFFFFF; break;
     case 6: recipe.mac_mismatch = true; break;
     default: break;
+  }
+  // draw control frames, several of them with TTL 1 and the Router Alert option
+  if (control_mix) {
+    const int protocols[] = {2, 2, 103, 17, 89, -1};
+    recipe.protocol = protocols[pick(0, 5)];
+    if (chance(0.4)) recipe.group = 0xE0000000u | pick(0, 255);
+    if (chance(0.4)) recipe.ttl = pick(0, 1);
+    if (chance(0.2) && recipe.ihl >= 5) {
+      recipe.ihl = 6;
+      recipe.router_alert = true;
+    }
   }
   // keep the frame within 1,518 stored bytes
   unsigned header = recipe.tagged ? 18 : 14;
@@ -340,6 +404,8 @@ int main(int argc, char** argv) {
          abort_probability = 0.7;
   unsigned pvid = 1;
   bool enable = true;
+  unsigned punt_mask = 0;
+  bool random_answers = false;
   uint64_t cycle = 0;
   int phase = 0;
   uint64_t lost_from = 0, lost_until = 0, held_from = 0, held_until = 0;
@@ -363,6 +429,11 @@ int main(int argc, char** argv) {
   auto feed = [&](Frame frame) {
     frame.enabled = enable;
     frame.pvid = pvid;
+    frame.punt_enable = punt_mask;
+    if (random_answers) {
+      frame.answer = pick(0, 2);
+      frame.answer_delay = pick(0, 29);
+    }
     model(frame);
     size_t index = frames.size();
     if (trace) {
@@ -394,7 +465,7 @@ int main(int argc, char** argv) {
   dut->reset = 1;
   dut->port_enable = 1;
   dut->pvid = pvid;
-  // keep every control class off, so that no frame is offered to the punt hand-off
+  // start with every control class off, as after a core reset
   dut->punt_enable = 0;
   dut->punt_ready = 0;
   dut->punt_outcome = 0;
@@ -407,7 +478,15 @@ int main(int argc, char** argv) {
   dut->reset = 0;
   dut->row_ready = 1;
 
-  const uint64_t cycle_limit = 3'000'000;
+  // the bench's punt hand-off
+  bool punt_up = false;
+  size_t punt_frame = 0;
+  uint64_t punt_rise = 0, punt_held = 0;
+  int last_quarter_hold = -1;
+  unsigned punt_exact = 0, punt_late_grant = 0, punt_answers[3] = {0, 0, 0}, punt_classes[3] = {0, 0, 0};
+  std::deque<std::function<void()>> control_steps;
+
+  const uint64_t cycle_limit = 4'000'000;
   uint64_t event_input_paths = 0, offer_input_paths = 0, ready_input_paths = 0;
   while (cycle < cycle_limit) {
     cycle++;
@@ -432,6 +511,8 @@ int main(int argc, char** argv) {
     unsigned abort_cells = dut->abort_cells;
     bool request_taken = dut->request_valid && dut->request_ready;
     VlWide<5> request = dut->request_context;
+    bool punt_taken = dut->punt_valid && dut->punt_ready;
+    unsigned punt_outcome = dut->punt_outcome;
     bool event = dut->count_valid;
     unsigned event_kind = dut->count_kind, event_amount = dut->count_amount;
 
@@ -503,6 +584,18 @@ int main(int argc, char** argv) {
       frames[writer.frame].quarters_written++;
       writer.next++;
       quarters++;
+      last_quarter_hold = -1;
+      if (writer.next == quarter_limit(writer.frame)) {
+        frames[writer.frame].last_quarter_edge = cycle;
+        last_quarter_hold = frames[writer.frame].last_hold;
+      }
+    }
+
+    // The buffer has granted the last quarter once row_ready is high again after its handshake.
+    if (writer.active) {
+      Frame& frame = frames[writer.frame];
+      if (frame.last_quarter_edge != 0 && frame.grant_edge == 0 && quarter_granted && cycle > frame.last_quarter_edge)
+        frame.grant_edge = cycle;
     }
 
     // check when each cell is requested
@@ -523,7 +616,7 @@ int main(int argc, char** argv) {
                     alloc_empty, alloc_cell);
       if (alloc_first) {
         check(chain.empty(), "a new chain starts only after the last one ended");
-        if (writer.active && frames[writer.frame].forward)
+        if (writer.active && (frames[writer.frame].forward || frames[writer.frame].punted))
           check(writer.next == quarter_limit(writer.frame),
                 "every quarter of the last row handed over before the next frame starts");
         chain_frame = next_chain_frame();
@@ -623,6 +716,77 @@ int main(int argc, char** argv) {
       }
     }
 
+    // punt answers, a taken chain going to the punt engine
+    if (punt_taken) {
+      Frame& frame = frames[punt_frame];
+      if (trace) std::printf("trace %llu: punt answer %u\n", (unsigned long long)cycle, punt_outcome);
+      check(chain_frame == punt_frame && !frame.answered, "punt answered for the frame of the open chain");
+      frame.answered = true;
+      punt_answers[punt_outcome]++;
+      if (punt_outcome == PUNT_TAKEN) {
+        frame.punted = true;
+        releases.push_back({cycle + 40, chain, punt_frame});
+        chain.clear();
+      }
+    }
+
+    // punt offers, each checked at its first cycle against the frame and the cell buffer's grants
+    bool punt_now = dut->punt_valid;
+    uint64_t punt_fields = dut->punt_request;
+    if (punt_now && !punt_up) {
+      punt_frame = chain_frame;
+      punt_rise = cycle;
+      punt_held = punt_fields;
+      Frame& frame = frames[punt_frame];
+      if (trace) std::printf("trace %llu: punt offer\n", (unsigned long long)cycle);
+      check(writer.active && writer.frame == punt_frame && frame.control && frame.offers == 0 && !frame.answered,
+            "punt offered once, only for a control frame that holds its cells", frame.name);
+      frame.offers++;
+      frame.offer_edge = cycle;
+      punt_classes[frame.punt_class % 3]++;
+
+      unsigned head = unsigned(punt_fields >> 31) & 0xFFF, cells = unsigned(punt_fields >> 26) & 0x1F;
+      unsigned length = unsigned(punt_fields >> 15) & 0x7FF, vlan = unsigned(punt_fields >> 3) & 0xFFF;
+      unsigned tagged = unsigned(punt_fields >> 2) & 1, punt_class = unsigned(punt_fields) & 3;
+      unsigned expect_cells = unsigned((frame.stored.size() + 63) / 64);
+      bool same = !chain.empty() && head == chain.front() && cells == chain.size() && cells == expect_cells &&
+                  length == frame.length - 4 && vlan == frame.vlan && tagged == frame.tagged &&
+                  punt_class == frame.punt_class && (frame.expect_class == ~0u || punt_class == frame.expect_class);
+      if (!same && failed < 25)
+        std::printf("punt request %s: head %u/%zu cells %u/%u length %u/%u vlan %u/%u tag %u/%d class %u/%u\n",
+                    frame.name.c_str(), head, chain.empty() ? 0 : chain.front(), cells, expect_cells, length,
+                    frame.length - 4, vlan, frame.vlan, tagged, int(frame.tagged), punt_class, frame.punt_class);
+      check(same, "punt request", frame.name);
+
+      // The offer needs the decision, registered one edge after the status word reaches the input
+      // register, and the grant of the last quarter, and rises one edge after both. A status word
+      // within three cycles of a checksum input may stall, so the exact cycle is checked only for
+      // frames that end well after their header.
+      uint64_t status_edge = frame.accepted.back();
+      uint64_t earliest = std::max(status_edge + 1, frame.grant_edge) + 1;
+      bool granted = frame.grant_edge != 0 && writer.next == quarter_limit(punt_frame);
+      if ((!granted || cycle < earliest) && failed < 25)
+        std::printf("punt offer of %s at %llu: status %llu, last quarter %llu, granted %llu, earliest %llu\n",
+                    frame.name.c_str(), (unsigned long long)cycle, (unsigned long long)status_edge,
+                    (unsigned long long)frame.last_quarter_edge, (unsigned long long)frame.grant_edge,
+                    (unsigned long long)earliest);
+      check(granted, "punt offered only after every quarter of the chain was granted", frame.name);
+      check(cycle >= earliest, "punt offered no earlier than the rules allow", frame.name);
+      unsigned header_end = ((frame.tagged ? 18 : 14) + 4 * frame.ihl - 1) / 4;
+      if (data_words(frame) >= header_end + 5) {
+        if (cycle != earliest && failed < 25)
+          std::printf("punt offer of %s at %llu, earliest %llu\n", frame.name.c_str(), (unsigned long long)cycle,
+                      (unsigned long long)earliest);
+        check(cycle == earliest, "punt offered at the earliest cycle", frame.name);
+        punt_exact++;
+        punt_late_grant += frame.grant_edge > status_edge + 1;
+      }
+      check(!dut->abort_valid && !dut->request_valid, "punt offered alone");
+    } else if (punt_now) {
+      check(punt_fields == punt_held, "punt request held until its answer");
+    }
+    punt_up = punt_now;
+
     // aborts release the open chain
     if (abort_taken) {
       if (trace)
@@ -631,6 +795,9 @@ int main(int argc, char** argv) {
             "abort names the head and length of the open chain");
       check(!frames[chain_frame].forward, "abort of a frame that is not forwarded");
       check(quarter_granted, "abort only after the cell buffer has granted the chain's last quarter");
+      const Frame& frame = frames[chain_frame];
+      if (frame.control)
+        check(frame.answered && frame.answer != PUNT_TAKEN, "control frame aborted only after its refusal", frame.name);
       frames[chain_frame].aborted = true;
       for (size_t cell : chain) {
         owned.erase(cell);
@@ -683,6 +850,7 @@ int main(int argc, char** argv) {
       if (event_frame >= frames.size()) {
         check(false, "counter event without a frame");
       } else {
+        frames[event_frame].kinds_seen.push_back(event_kind);
         auto expect = frames[event_frame].events[event_index++];
         bool same = expect.first == event_kind && expect.second == event_amount;
         if (!same && failed < 25)
@@ -694,7 +862,7 @@ int main(int argc, char** argv) {
 
     // phases
     bool drained = word_queue.empty() && events_left() == 0 && chain.empty() && releases.empty() &&
-                   !dut->alloc_valid && !dut->row_valid && !dut->request_valid && !dut->abort_valid &&
+                   !dut->alloc_valid && !dut->row_valid && !dut->request_valid && !dut->abort_valid && !dut->punt_valid &&
                    cycle > lost_until + 20;
     if (drained) {
       if (throughput_start != 0) {
@@ -948,7 +1116,224 @@ int main(int argc, char** argv) {
         throughput_frames = 400;
         throughput_limit = 1.44;
         phase = 11;
+      } else if (phase == 11 && control_steps.empty()) {
+        std::printf("ingress_tb: control frames\n");
+        word_probability = row_probability = 0.8;
+        alloc_probability = request_probability = abort_probability = 0.7;
+
+        // control frame recipes
+        auto control = [&](int protocol, uint32_t group, unsigned ttl, bool tagged) {
+          Recipe recipe;
+          recipe.protocol = protocol;
+          recipe.group = group;
+          recipe.ttl = ttl;
+          recipe.tagged = tagged;
+          recipe.vid = pick(1, 4094);
+          recipe.ihl = 6;
+          recipe.router_alert = true;
+          recipe.payload = 8;
+          return recipe;
+        };
+        auto answered = [&](const std::string& name, const Recipe& recipe, unsigned answer, unsigned delay) {
+          Frame frame = make_frame(name, recipe, pvid);
+          frame.answer = answer;
+          frame.answer_delay = delay;
+          return frame;
+        };
+
+        // classes, TTL and header errors with every class on
+        control_steps.push_back([&, control, answered] {
+          std::printf("ingress_tb: control classes with every class enabled\n");
+          punt_mask = PUNT_IGMP | PUNT_PIM | PUNT_LINK_LOCAL;
+          dut->punt_enable = punt_mask;
+          unsigned count = 0;
+          for (unsigned ttl : {0u, 1u, 255u})
+            for (bool tagged : {false, true}) {
+              std::string suffix = ", TTL " + std::to_string(ttl) + (tagged ? ", tagged" : "");
+              Frame igmp = answered("IGMP report" + suffix, control(2, channel, ttl, tagged), count % 3, count % 30);
+              igmp.expect_class = CLASS_IGMP;
+              feed(igmp);
+              count++;
+              Frame pim = answered("PIM hello" + suffix, control(103, pim_routers, ttl, tagged), count % 3, count % 30);
+              pim.expect_class = CLASS_PIM;
+              feed(pim);
+              count++;
+              Frame ospf_hello = answered("OSPF hello" + suffix, control(89, ospf, ttl, tagged), count % 3, count % 30);
+              ospf_hello.expect_class = CLASS_LINK_LOCAL;
+              feed(ospf_hello);
+              count++;
+            }
+          Recipe report = control(2, all_routers, 1, false);
+          Frame igmp_v3 = answered("IGMPv3 report to 224.0.0.22", report, PUNT_TAKEN, 0);
+          igmp_v3.expect_class = CLASS_IGMP;
+          feed(igmp_v3);
+          report.ihl = 5;
+          report.router_alert = false;
+          feed(answered("IGMP report without options", report, PUNT_TAKEN, 2));
+          Recipe udp = control(17, mdns, 255, true);
+          udp.payload = 200;
+          feed(answered("mDNS, four rows", udp, PUNT_REFUSED_DROPPED, 5));
+          Recipe longest = control(17, mdns, 1, true);
+          longest.payload = 1500 - 24;
+          feed(answered("1,522-byte link-local, taken", longest, PUNT_TAKEN, 3));
+          feed(answered("1,522-byte link-local, policed", longest, PUNT_REFUSED_POLICED, 7));
+
+          // header errors and other frames keep their release 1.1 outcome
+          for (int protocol : {2, 103, 17}) {
+            Recipe bad = control(protocol, protocol == 17 ? ospf : channel, 1, protocol == 103);
+            bad.bad_checksum = true;
+            feed(answered("bad checksum, protocol " + std::to_string(protocol), bad, PUNT_TAKEN, 0));
+          }
+          Recipe mismatch = control(2, all_routers, 1, false);
+          mismatch.mac_mismatch = true;
+          feed(answered("IGMP with a group MAC mismatch", mismatch, PUNT_TAKEN, 0));
+          Recipe unicast = control(2, 0x0A000001, 1, false);
+          feed(answered("IGMP to a unicast address", unicast, PUNT_TAKEN, 0));
+          Recipe short_header = control(103, pim_routers, 1, true);
+          short_header.ihl = 4;
+          feed(answered("PIM with IHL 4", short_header, PUNT_TAKEN, 0));
+          Recipe above = control(2, all_routers, 1, false);
+          above.total_delta = 1;
+          feed(answered("IGMP with total length one above", above, PUNT_TAKEN, 0));
+          Recipe version = control(2, all_routers, 1, false);
+          version.version = 6;
+          feed(answered("IGMP with version 6", version, PUNT_TAKEN, 0));
+          Recipe data = control(17, channel, 64, false);
+          data.payload = 300;
+          feed(answered("UDP to a channel", data, PUNT_TAKEN, 0));
+          data.ttl = 1;
+          feed(answered("UDP to a channel, TTL 1", data, PUNT_TAKEN, 0));
+
+          // MAC errors of control frames
+          Recipe big = control(2, all_routers, 1, false);
+          big.payload = 100;
+          Frame fcs = answered("IGMP with a bad FCS", big, PUNT_TAKEN, 0);
+          fcs.flags.fcs_error = true;
+          feed(fcs);
+          Frame error = answered("PIM with a receive error", control(103, pim_routers, 1, true), PUNT_TAKEN, 0);
+          error.flags.rx_error = true;
+          feed(error);
+          Frame overflow = answered("IGMP overflow at word 20", big, PUNT_TAKEN, 0);
+          overflow.flags.overflow = true;
+          overflow.flags.truncate_words = 20;
+          feed(overflow);
+          Frame runt = answered("IGMP runt", control(2, all_routers, 1, false), PUNT_TAKEN, 0);
+          runt.stored.resize(52);
+          runt.length = 56;
+          feed(runt);
+          Frame shown = answered("IGMP with 9 data words shown", control(2, all_routers, 1, false), PUNT_TAKEN, 0);
+          shown.fault_words = 9;
+          feed(shown);
+          Frame cut = answered("link-local cut at 1,523", longest, PUNT_TAKEN, 0);
+          cut.stored.resize(1516);
+          cut.length = 1523;
+          feed(cut);
+        });
+
+        // each class alone and in pairs, a disabled class falling back to the TTL check or the lookup
+        for (unsigned mask : {0u, 1u, 2u, 4u, 3u, 5u, 6u}) {
+          control_steps.push_back([&, control, answered, mask] {
+            std::printf("ingress_tb: control classes with PUNT_CONTROL %u\n", mask);
+            punt_mask = mask;
+            dut->punt_enable = punt_mask;
+            unsigned count = 0;
+            for (bool tagged : {false, true}) {
+              for (unsigned ttl : {1u, 64u}) {
+                const std::pair<int, uint32_t> cases[] = {{2, all_routers}, {2, channel},      {103, pim_routers},
+                                                          {103, channel},   {17, mdns},        {89, ospf},
+                                                          {17, channel}};
+                for (auto& entry : cases) {
+                  Frame frame = answered("protocol " + std::to_string(entry.first) + " to " +
+                                             std::to_string(entry.second & 0xFF) + ", TTL " + std::to_string(ttl),
+                                         control(entry.first, entry.second, ttl, tagged), count % 3, count % 7);
+                  count++;
+                  // first match among the enabled classes
+                  if (mask == PUNT_LINK_LOCAL && entry.first == 2 && entry.second == all_routers)
+                    frame.expect_class = CLASS_LINK_LOCAL;
+                  feed(frame);
+                }
+              }
+            }
+          });
+        }
+
+        // answers after 1 to 30 cycles with a frame queued behind each offer
+        control_steps.push_back([&, control, answered] {
+          std::printf("ingress_tb: punt answers after 1 to 30 cycles, frames back to back\n");
+          punt_mask = PUNT_IGMP | PUNT_PIM | PUNT_LINK_LOCAL;
+          dut->punt_enable = punt_mask;
+          word_probability = 1.0;
+          for (unsigned delay = 0; delay < 30; delay++)
+            for (unsigned answer : {PUNT_TAKEN, PUNT_REFUSED_POLICED, PUNT_REFUSED_DROPPED}) {
+              int protocol = delay % 3 == 0 ? 2 : delay % 3 == 1 ? 103 : 17;
+              Recipe recipe = control(protocol, delay % 2 ? all_routers : mdns, 1, answer == PUNT_TAKEN);
+              feed(answered("answer " + std::to_string(answer) + " after " + std::to_string(delay + 1), recipe,
+                            answer, delay));
+              Recipe behind;
+              behind.payload = 30 + delay;
+              feed(make_frame("behind the answer", behind, pvid));
+            }
+        });
+
+        // empty free list at the first cell and at the third, for each class
+        for (unsigned free_left : {0u, 2u}) {
+          control_steps.push_back([&, control, answered, free_left] {
+            std::printf("ingress_tb: control frames against an empty free list, %u cells left\n", free_left);
+            punt_mask = PUNT_IGMP | PUNT_PIM | PUNT_LINK_LOCAL;
+            dut->punt_enable = punt_mask;
+            word_probability = 0.8;
+            hidden = free_cells.size() - free_left;
+            for (bool tagged : {false, true})
+              for (int protocol : {2, 103, 17}) {
+                Recipe recipe = control(protocol, protocol == 17 ? mdns : channel, 1, tagged);
+                if (free_left != 0) recipe.payload = 600;
+                feed(answered("refused a cell, protocol " + std::to_string(protocol), recipe, PUNT_TAKEN, 0));
+              }
+          });
+        }
+
+        // the last quarter granted 1 to 17 cycles after its handshake
+        control_steps.push_back([&, control, answered] {
+          std::printf("ingress_tb: punt offer against the grant of the last quarter\n");
+          hidden = 0;
+          punt_mask = PUNT_IGMP | PUNT_PIM | PUNT_LINK_LOCAL;
+          dut->punt_enable = punt_mask;
+          word_probability = row_probability = alloc_probability = request_probability = abort_probability = 1.0;
+          for (unsigned delay = 0; delay <= 16; delay++)
+            for (unsigned trailing : {0u, 32u, 64u, 68u}) {
+              int protocol = delay % 3 == 0 ? 2 : delay % 3 == 1 ? 103 : 89;
+              Recipe recipe = control(protocol, delay % 3 == 2 ? ospf : all_routers, 1, trailing == 32);
+              recipe.trailing = trailing;
+              Frame frame = answered("last quarter granted after " + std::to_string(delay + 1), recipe,
+                                     delay % 2 ? PUNT_TAKEN : PUNT_REFUSED_DROPPED, delay % 4);
+              frame.last_hold = int(delay + 1);
+              feed(frame);
+            }
+        });
+
+        // random traffic with every class on and random answers
+        control_steps.push_back([&] {
+          std::printf("ingress_tb: random frames with control frames\n");
+          punt_mask = PUNT_IGMP | PUNT_PIM | PUNT_LINK_LOCAL;
+          dut->punt_enable = punt_mask;
+          word_probability = row_probability = 0.8;
+          alloc_probability = request_probability = abort_probability = 0.7;
+          random_answers = true;
+          for (int index = 0; index < 400; index++) {
+            Frame frame = random_frame("random control " + std::to_string(index), pvid, true);
+            if (chance(0.03)) frame.fault_words = pick(1, 14);
+            feed(frame);
+          }
+        });
+        control_steps.push_back([&] {
+          random_answers = false;
+          phase = 12;
+        });
       } else if (phase == 11) {
+        auto step = control_steps.front();
+        control_steps.pop_front();
+        step();
+      } else if (phase == 12) {
         break;
       }
     }
@@ -985,7 +1370,9 @@ int main(int argc, char** argv) {
     if (!word_queue.empty()) dut->word = word_queue.front().word;
     // The cell buffer holds a taken quarter until its grant, one to eight cycles later, and is
     // ready again in the cycle after the grant.
-    if (row_taken) {
+    if (row_taken && last_quarter_hold >= 0) {
+      buffer_hold = last_quarter_hold;
+    } else if (row_taken) {
       buffer_hold = 1;
       while (buffer_hold < 8 && !chance(row_probability)) buffer_hold++;
     }
@@ -996,12 +1383,18 @@ int main(int argc, char** argv) {
     dut->alloc_cell = free_cells.size() <= hidden ? 0 : unsigned(free_cells.front());
     dut->request_ready = chance(request_probability);
     dut->abort_ready = chance(abort_probability);
+
+    // answer each offer after the delay that its frame asks for, the outcome meaningless before
+    bool answer_now = punt_now && cycle == punt_rise + frames[punt_frame].answer_delay;
+    dut->punt_ready = answer_now;
+    dut->punt_outcome = answer_now ? frames[punt_frame].answer : unsigned(cycle % 3);
     dut->eval();
 
     // Flip every input and check that the offers, the counter event and word_ready do not move
     // within the cycle.
     {
-      unsigned offers = dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2;
+      unsigned offers = dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2 | dut->punt_valid << 3;
+      uint64_t punt_request = dut->punt_request;
       bool ready = dut->word_ready;
       bool valid = dut->count_valid;
       unsigned kind = dut->count_kind, amount = dut->count_amount;
@@ -1018,12 +1411,17 @@ int main(int argc, char** argv) {
         dut->alloc_empty ^= 1;
         dut->request_ready ^= 1;
         dut->abort_ready ^= 1;
+        dut->punt_enable ^= 7;
+        dut->punt_ready ^= 1;
+        dut->punt_outcome ^= 1;
       };
       flip();
       dut->eval();
       if (dut->count_valid != valid || (valid && (dut->count_kind != kind || dut->count_amount != amount)))
         event_input_paths++;
-      if ((dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2) != offers) offer_input_paths++;
+      if ((dut->row_valid | dut->request_valid << 1 | dut->abort_valid << 2 | dut->punt_valid << 3) != offers ||
+          (dut->punt_valid && dut->punt_request != punt_request))
+        offer_input_paths++;
       if (dut->word_ready != ready) ready_input_paths++;
       flip();
       dut->eval();
@@ -1033,7 +1431,7 @@ int main(int argc, char** argv) {
   // check that every frame was forwarded or, when it took cells, aborted
   unsigned unfinished = 0, faults = 0, fault_aborts = 0;
   for (const Frame& frame : frames) {
-    if (frame.forward ? !frame.requested : frame.cells_taken > 0 && !frame.aborted) unfinished++;
+    if (frame.forward ? !frame.requested : frame.cells_taken > 0 && !frame.aborted && !frame.punted) unfinished++;
     if (frame.fault_words != 0 && frame.enabled) {
       faults++;
       fault_aborts += frame.aborted && frame.cells_taken > 0;
@@ -1043,14 +1441,52 @@ int main(int argc, char** argv) {
   std::printf("ingress_tb: %zu frames, %u forwarded, %u aborted, %u refused, longest chain %u cells, %u quarters\n",
               frames.size(), forwarded, aborted, refused, max_chain, quarters);
   std::printf("ingress_tb: %u frames with 1 to 14 data words, %u aborted\n", faults, fault_aborts);
-  check(phase == 11, "every phase finished within the cycle limit");
+
+  // account for every control frame and every good frame's outcome
+  unsigned control_frames = 0, control_first = 0, control_later = 0, outcome_faults = 0;
+  for (const Frame& frame : frames) {
+    unsigned no_buffer_events = unsigned(std::count(frame.kinds_seen.begin(), frame.kinds_seen.end(), RX_NO_BUFFER));
+    if (frame.control) {
+      control_frames++;
+      check(frame.offers == 1 && frame.answered, "control frame offered once and answered", frame.name);
+      if (frame.answer == PUNT_TAKEN)
+        check(frame.punted && !frame.aborted, "taken control frame handed over and never aborted", frame.name);
+      else
+        check(!frame.punted && frame.aborted, "refused control frame aborted", frame.name);
+    } else {
+      check(frame.offers == 0, "punt offered only for a control frame", frame.name);
+    }
+    if (frame.control_refused) {
+      control_first += frame.cells_taken == 0;
+      control_later += frame.cells_taken > 0;
+      check(frame.offers == 0 && no_buffer_events == 1 && frame.aborted == (frame.cells_taken > 0),
+            "control frame refused a cell counted once, aborted and never offered", frame.name);
+    }
+    if (frame.enabled && !frame.kinds_seen.empty() && frame.kinds_seen.front() == RX_GOOD) {
+      bool single = frame.kinds_seen.size() == (frame.forward ? 2u : 3u);
+      outcome_faults += !single;
+      check(single, "one outcome event for every good frame that is not looked up", frame.name);
+    }
+    check(frame.kinds_seen.size() <= 3, "at most three events per frame", frame.name);
+  }
+  std::printf("ingress_tb: %u control frames, %u taken, %u policed, %u dropped, %u refused a cell (%u at the first)\n",
+              control_frames, punt_answers[PUNT_TAKEN], punt_answers[PUNT_REFUSED_POLICED],
+              punt_answers[PUNT_REFUSED_DROPPED], control_first + control_later, control_first);
+  std::printf("ingress_tb: offers by class %u IGMP, %u PIM, %u link-local, %u timed exactly, %u behind the last grant\n",
+              punt_classes[CLASS_IGMP], punt_classes[CLASS_PIM], punt_classes[CLASS_LINK_LOCAL], punt_exact,
+              punt_late_grant);
+  check(control_first >= 6 && control_later >= 6, "control frames refused their first and a later cell");
+  check(punt_classes[CLASS_IGMP] > 0 && punt_classes[CLASS_PIM] > 0 && punt_classes[CLASS_LINK_LOCAL] > 0,
+        "every class offered");
+  check(punt_exact >= 68 && punt_late_grant >= 34, "punt offers timed against the last grant");
+  check(phase == 12, "every phase finished within the cycle limit");
   if (event_input_paths != 0)
     std::printf("ingress_tb: counter event moved with an input in %llu cycles\n",
                 (unsigned long long)event_input_paths);
   check(event_input_paths == 0, "counter events given from a register");
   if (offer_input_paths != 0)
     std::printf("ingress_tb: an offer moved with an input in %llu cycles\n", (unsigned long long)offer_input_paths);
-  check(offer_input_paths == 0, "row, request and abort offers given from registers");
+  check(offer_input_paths == 0, "row, request, abort and punt offers given from registers");
   if (ready_input_paths != 0)
     std::printf("ingress_tb: word_ready moved with an input in %llu cycles\n", (unsigned long long)ready_input_paths);
   check(ready_input_paths == 0, "word_ready given from a register");
@@ -1062,7 +1498,8 @@ int main(int argc, char** argv) {
   check(max_chain == 24, "a 1,522-byte frame takes 24 cells");
   check(forwarded > 100 && aborted > 100, "enough frames forwarded and aborted");
   for (unsigned kind : {RX_GOOD, RX_FCS_ERROR, RX_ERROR, RX_RUNT, RX_TOO_LONG, RX_OVERFLOW, RX_NOT_MULTICAST,
-                        RX_HEADER_ERROR, RX_TTL_EXPIRED, RX_NO_BUFFER, RX_ABORTED})
+                        RX_HEADER_ERROR, RX_TTL_EXPIRED, RX_NO_BUFFER, RX_ABORTED, PUNT_FRAMES, PUNT_POLICED,
+                        PUNT_DROPS})
     check(kind_totals[kind] > 0, "counter kind " + std::to_string(kind) + " seen");
   dut->final();
 

@@ -5,6 +5,7 @@ INGRESS_TB := $(INGRESS_ROOT)/tb/unit/ingress
 INGRESS_BUILD := $(INGRESS_ROOT)/build/unit/ingress
 INGRESS_OOC := $(INGRESS_ROOT)/build/ooc/ingress
 INGRESS_SEED ?= 1
+INGRESS_JOBS ?= 4
 
 INGRESS_RTL := \
 	$(INGRESS_ROOT)/rtl/pkg/router_hash_pkg.sv \
@@ -17,7 +18,7 @@ INGRESS_RTL := \
 # the bench checks the context of port 5
 $(INGRESS_BUILD)/Vingress_parser: $(INGRESS_RTL) $(INGRESS_TB)/ingress_tb.cpp
 	@mkdir -p $(INGRESS_BUILD)
-	verilator --cc --exe --build -j 4 -Wall -Wno-fatal --assert --x-assign unique --x-initial unique -GPORT=5 \
+	verilator --cc --exe --build -j $(INGRESS_JOBS) -Wall -Wno-fatal --assert --x-assign unique --x-initial unique -GPORT=5 \
 		$(INGRESS_ROOT)/lint/verilator.vlt -CFLAGS "-O2" --top-module ingress_parser -Mdir $(INGRESS_BUILD) \
 		$(INGRESS_RTL) $(INGRESS_TB)/ingress_tb.cpp > $(INGRESS_BUILD)/build.log
 
