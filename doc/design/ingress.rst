@@ -200,8 +200,6 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 
 With the spare register the FIFO hands words over at other cycles, and the bench's random sources then draw another mix, so the counts change. The bench also gained four frames that meet the empty free list at their first cell. Every seed from 1 to 6 passes, and the full rate phase gives the same figures as before.
 
-The bench holds ``punt_enable``, ``punt_ready`` and ``punt_outcome`` at 0. With control frames added to the RTL (``485f964``) every seed from 1 to 6 gives the figures of the table above exactly, frame for frame and check for check, which shows that the parser with every class disabled behaves as before. The bench does not yet cover control frames, a refused cell for a control frame or a hand-off at its earliest cycle.
-
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
 Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passed  Failed
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
@@ -212,6 +210,68 @@ Seed  Frames  Forwarded  Aborted  Refused  Quarters  1 to 14 data words    Passe
 5     1,238   488        228      16       23,901    25, all aborted       93,652  0
 6     1,238   466        248      16       22,885    20, all aborted       89,768  0
 ====  ======  =========  =======  =======  ========  ====================  ======  ======
+
+Until the control phases, the bench holds ``punt_enable`` at 0. With control frames added to the RTL (``485f964``) every seed from 1 to 6 gives the figures of the table above exactly, frame for frame and check for check, which shows that the parser with every class disabled behaves as before.
+
+The bench then plays the punt hand-off as well. Each frame carries the answer that the hand-off gives (``PUNT_TAKEN``, ``PUNT_REFUSED_POLICED`` or ``PUNT_REFUSED_DROPPED``) and the number of cycles that the offer waits for it, 0 to 29, so the model knows the third event of every control frame when the frame is fed. ``punt_outcome`` carries a changing value while ``punt_ready`` is low. A taken chain is compared byte for byte 40 cycles after the answer and then returned to the free list, as for a lookup request.
+
+=====================  ===================================================================================
+Check                  Rule
+=====================  ===================================================================================
+class                  a frame that passes steps 1 to 5 is offered exactly when ``punt_enable`` enables one of its classes, with the first enabled class, and otherwise keeps its release 1.1 outcome
+offer                  ``head``, ``cells``, ``length`` (L − 4), ``vlan``, ``vlan_tagged`` and the class match the frame and its chain at the first cycle, and stay constant until the answer
+offer timing           the offer rises one edge after the later of the decision (one edge after the status word reaches the input register) and the first edge at which ``row_ready`` is high again after the last quarter's handshake, exactly for every frame whose status word comes five words or more after its last header word, and never earlier for any
+answer                 a taken frame is never aborted, and a refused frame is aborted with its head and cell count only after its answer
+refused cell           a control frame that meets an empty free list gives ``RX_NO_BUFFER`` once, is aborted when it holds cells and is never offered
+events                 every good frame that is not looked up gives exactly one outcome event, and no frame gives more than three
+input paths            ``punt_valid`` and ``punt_request`` do not change when every input is flipped after the edge
+=====================  ===================================================================================
+
+The decision takes one edge rather than the two of the pipeline table because the table counts from the status word leaving the FIFO. The offer and the first counter event rise together.
+
+=============================  =========================================================================================
+Phase                          Frames
+=============================  =========================================================================================
+every class enabled            IGMP, PIM and OSPF frames with IHL 6 and the Router Alert option, TTL 0, 1 and 255, tagged and untagged, IGMP to 224.0.0.22, a 200-byte mDNS frame, 1,522-byte link-local frames taken and policed, each header error, a group MAC mismatch, a unicast destination, UDP to a channel with TTL 64 and 1, and each MAC outcome of a control frame
+one or two classes             ``PUNT_CONTROL`` 0, 1, 2, 4, 3, 5 and 6, each with IGMP, PIM and link-local frames inside and outside 224.0.0.0/24 at TTL 1 and 64
+answers                        each answer after 1 to 30 cycles, each control frame followed at once by a frame to forward
+empty free list                each class tagged and untagged with no free cell, then 600-byte frames with two free cells
+last quarter's grant           the buffer grants the last quarter 1 to 17 cycles after its handshake, for frames of 64 to 118 bytes
+random with control frames     400 frames drawn as in the random phase with protocols 2, 103, 17 and 89, 224.0.0.0/24 groups, TTL 0 and 1, the Router Alert option and random answers
+=============================  =========================================================================================
+
+Every seed from 1 to 6 passes on the RTL of ``c2300ac``. Six control frames of each seed meet the empty free list at their first cell and six at their third. "Grant last" counts the offers whose last quarter was granted after the decision, so nearly every offer is timed against the grant.
+
+====  ======  =======  =====  =======  =======  ==============  =============  ==========  =======  ======
+Seed  Frames  Offered  Taken  Policed  Dropped  Refused a cell  Timed exactly  Grant last  Passed   Failed
+====  ======  =======  =====  =======  =======  ==============  =============  ==========  =======  ======
+1     2,133   409      144    117      148      12              407            407         213,489  0
+2     2,133   423      145    111      167      12              420            420         207,339  0
+3     2,133   428      148    118      162      12              422            421         203,407  0
+4     2,133   402      156    106      140      12              398            397         207,932  0
+5     2,133   435      154    117      164      12              431            431         211,887  0
+6     2,133   434      163    121      150      12              429            429         203,114  0
+====  ======  =======  =====  =======  =======  ==============  =============  ==========  =======  ======
+
+Faults were planted one at a time in copies of the RTL of ``c2300ac`` and run with seed 1.
+
+=========================================================================  ==========================================================================
+Fault                                                                      Result
+=========================================================================  ==========================================================================
+offer without waiting for the last quarter's grant                         837 failed, 427 of them offered before every quarter was granted and 408 timing
+control frame kept and offered after an empty free list                    14 failed in refused cells, offers and events, then the run stopped at the cycle limit
+offer of a refused control frame without the first change                  the RTL assertion ``abort and punt offered together`` stopped the run
+IGMP and PIM classes swapped                                               264 failed, all of them punt requests
+link-local matched before IGMP                                             160 failed, all of them punt requests
+PIM matched with its ``punt_enable`` bit clear                             1,912 failed in events, offers, requests and stored rows
+``PUNT_POLICED`` and ``PUNT_DROPS`` swapped                                265 failed, all of them counter events
+TTL checked before the class                                               1,003 failed in events, offers, answers and refused cells
+``PUNT_REFUSED_DROPPED`` taken as a hand-over                              208 failed, among them 103 refused frames not aborted, and the run stopped at the cycle limit
+request length L instead of L − 4                                          409 failed, all of them punt requests
+``punt_refused`` set by a taken answer as well                             passes, because ``handed_over`` already holds back the abort of a taken chain
+=========================================================================  ==========================================================================
+
+``make ooc-ingress`` also checks ``punt_valid`` for a flip-flop of its own and ``punt_request`` for flip-flops only, which it may share with ``abort_cells`` and the lookup context. The bench does not cut a control frame with ``port_lost`` or ``word_held``, and it does not write ``punt_enable`` within two cycles of a status word.
 
 With every sink ready, a 64-byte frame takes 19 cycles (211 ns) from its first word to the next frame's first word, against 60.5 cycles at line rate, and the 200 frames of the phase take 19.20 cycles each with the drain. The 19 cycles are 15 data words, the status word and three cycles at the end (the decision, the request with ``RX_GOOD`` decided, then ``RX_BYTES`` decided), which is more than the 18 cycles per frame that the event rates assume (Specification, section Event rates). The 2-byte runts take 1.02 cycles each and the shortest events 1.00 cycle.
 
@@ -255,7 +315,7 @@ Clearing ``cells_met`` at every cell due, also in a cycle in which a cell is giv
 Resources and timing
 --------------------
 
-``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser, for seeds 1 and 2 side by side with one core each (``INGRESS_OOC_SEEDS``). The runs of the first table used one seed. Before placing, it runs ``tb/unit/ingress/check_registered.py`` on the netlist. The check fails unless ``word_ready``, ``abort_cells`` and ``allocated_none`` are driven by flip-flops of their own and every LUT behind ``alloc_first`` feeds nothing else in the parser. Given ``--top router_top`` and a ``--prefix`` per port, it checks the whole design's netlist in the same way. It does not see logic that a far register shares through its enable or reset, which is how the first form of this change failed (run record "Core clock paths after release 1.0").
+``make ooc-ingress`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on one parser, for seeds 1 and 2 side by side with one core each (``INGRESS_OOC_SEEDS``). The runs of the first table used one seed. Before placing, it runs ``tb/unit/ingress/check_registered.py`` on the netlist. The check fails unless ``word_ready``, ``abort_cells``, ``allocated_none`` and ``punt_valid`` are driven by flip-flops of their own, ``punt_request`` by flip-flops only, and every LUT behind ``alloc_first`` feeds nothing else in the parser. Given ``--top router_top`` and a ``--prefix`` per port, it checks the whole design's netlist in the same way. It does not see logic that a far register shares through its enable or reset, which is how the first form of this change failed (run record "Core clock paths after release 1.0").
 
 ===========  =====  ===========  =====  =====  ========
 RTL          LUT4   Carry cells  FF     EBR    Fmax

@@ -9,7 +9,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
 from netlist_flops import check_own_flops, drivers_and_readers  # noqa: E402
 
 # Outputs that leave straight from flip-flops, each with flip-flops of its own
-REGISTERED = ["word_ready", "abort_cells", "allocated_none"]
+REGISTERED = ["word_ready", "abort_cells", "allocated_none", "punt_valid"]
+
+# Outputs that leave straight from flip-flops, which they may share with other outputs
+FROM_FLOPS = ["punt_request"]
 
 # Outputs whose logic must feed nothing else in the parser. nextpnr packs such logic beside the
 # far register that takes it, and any parser path through it would cross the die twice.
@@ -35,6 +38,20 @@ def main():
     for prefix in prefixes:
         failures += check_own_flops(module, drivers, [prefix + register for register in REGISTERED],
                                     "check_registered")
+
+        for output in FROM_FLOPS:
+            name = prefix + output
+            net = module["netnames"].get(name)
+            if net is None:
+                print(f"check_registered: FAIL {name} is not in the netlist")
+                failures += 1
+                continue
+            kinds = sorted({drivers[bit][1] if bit in drivers else "none" for bit in net["bits"]})
+            if kinds != ["TRELLIS_FF"]:
+                print(f"check_registered: FAIL {name} is not driven by flip-flops only ({', '.join(kinds)})")
+                failures += 1
+                continue
+            print(f"check_registered: {name}, {len(net['bits'])} bits from flip-flops")
 
         for output in PRIVATE:
             name = prefix + output
@@ -75,7 +92,7 @@ def main():
     if failures:
         print(f"check_registered: FAIL, {failures} outputs merged, missing, not registered or shared")
         sys.exit(1)
-    print(f"check_registered: pass, {len(REGISTERED) + len(PRIVATE)} outputs in each of {len(prefixes)} parsers")
+    print(f"check_registered: pass, {len(REGISTERED) + len(FROM_FLOPS) + len(PRIVATE)} outputs in each of {len(prefixes)} parsers")
 
 
 if __name__ == "__main__":
