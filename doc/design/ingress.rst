@@ -227,7 +227,7 @@ events                 every good frame that is not looked up gives exactly one 
 input paths            ``punt_valid`` and ``punt_request`` do not change when every input is flipped after the edge
 =====================  ===================================================================================
 
-The decision takes one edge rather than the two of the pipeline table because the table counts from the status word leaving the FIFO. The offer and the first counter event rise together.
+When the last quarter was granted early, the offer rises two edges after the status word reaches the input register, together with the first counter event.
 
 =============================  =========================================================================================
 Phase                          Frames
