@@ -2,6 +2,7 @@
 #pragma once
 #include <cstddef>
 #include <cstdint>
+#include <string>
 #include <vector>
 
 #include "model_types.h"
@@ -28,6 +29,16 @@ struct RxFlags {
   bool no_buffer = false;
 };
 
+// control frame classes, values of punt_class_t, in priority order
+enum class PuntClass : uint8_t { igmp = 0, pim = 1, link_local = 2 };
+
+// PUNT_CONTROL bits of a port
+constexpr uint8_t kPuntIgmp = 1;
+constexpr uint8_t kPuntPim = 2;
+constexpr uint8_t kPuntLinkLocal = 4;
+
+std::string punt_class_name(PuntClass punt_class);
+
 // ingress parse of one received frame, destination address through FCS
 struct ParseResult {
   bool mac_good = false;
@@ -40,10 +51,16 @@ struct ParseResult {
   uint16_t ip_length = 0;
   unsigned stored_length = 0;
   unsigned cells = 0;
+  uint8_t protocol = 0;
+  bool control = false;
+  PuntClass punt_class = PuntClass::igmp;
 };
 
 unsigned cells_for(unsigned stored_length);
-ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid);
+
+// A control frame has control set, accepted clear and reason rx_good, because the policer and
+// not the parser gives its counter. With punt_enable 0 the result is that of release 1.1.
+ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid, uint8_t punt_enable = 0);
 
 // egress rewrite of one copy, stored frame without FCS in, wire frame with FCS out
 Bytes rewrite_copy(const Bytes& stored, bool ingress_tagged, const InterfaceRecord& record, const OuterTag& outer,

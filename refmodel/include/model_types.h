@@ -69,8 +69,13 @@ enum class CounterKind : uint8_t {
   sram_corrected = 29,
   buffer_corrected = 30,
   buffer_uncorrectable = 31,
+  punt_frames = 32,
+  punt_policed = 33,
+  punt_drops = 34,
+  inject_frames = 35,
+  inject_drops = 36,
 };
-constexpr unsigned kCounterKinds = 32;
+constexpr unsigned kCounterKinds = 37;
 
 // number of counters of a kind: per interface, per port or one
 unsigned counter_indices(CounterKind kind);

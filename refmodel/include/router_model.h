@@ -14,6 +14,7 @@
 #include "frame.h"
 #include "lookup.h"
 #include "model_types.h"
+#include "punt.h"
 
 namespace router {
 
@@ -45,6 +46,15 @@ struct PacketResult {
   std::vector<CopyOutcome> copies;
   std::vector<QueueWord> words;
   unsigned admitted = 0;
+  bool punted = false;
+  PuntOutcome punt = PuntOutcome::policed;
+};
+
+// one port's share of an inject
+struct InjectSend {
+  uint8_t port = 0;
+  bool sent = false;
+  Bytes frame;
 };
 
 // one host step of an install, in the order in which the host must send them
@@ -106,6 +116,25 @@ class Router {
   bool remove(uint64_t key, std::vector<HostWrite>* writes = nullptr);
   std::optional<uint16_t> bucket_of_key(uint64_t key) const;
 
+  // control-plane registers, PUNT_RATE and PUNT_BURST take effect at the next tick
+  void write_punt_control(unsigned port, uint8_t value) { punt_control_.at(port) = uint8_t(value & 7); }
+  uint8_t punt_control(unsigned port) const { return punt_control_.at(port); }
+  void write_punt_rate(unsigned port, unsigned value) { handoff_.policer(port).write_rate(value); }
+  void write_punt_burst(unsigned port, unsigned value) { handoff_.policer(port).write_burst(value); }
+  const PuntHandoff& handoff() const { return handoff_; }
+
+  // control-plane events
+  void punt_tick() { handoff_.tick(); }
+  std::optional<PuntDescriptor> punt_copied(bool uncorrectable = false);
+  uint16_t read_punt_data();
+  bool discard_punt();
+  std::vector<InjectSend> inject(uint8_t ports, const Bytes& bytes);
+
+  // control-plane state
+  bool punt_ready() const { return !store_.empty(); }
+  unsigned punt_level() const { return handoff_.store_level(); }
+  unsigned punt_waiting() const { return unsigned(engine_.size()); }
+
   // events
   PacketResult receive(unsigned port, const Bytes& frame, const RxFlags& flags = RxFlags(), uint16_t head = 0);
   void set_sram_in_reset(bool held) { sram_in_reset_ = held; }
@@ -124,6 +153,14 @@ class Router {
     std::shared_ptr<const Bytes> stored;
     unsigned cells = 0;
     unsigned references = 0;
+  };
+
+  struct PuntFrame {
+    std::vector<uint16_t> halfwords;
+    unsigned cells = 0;
+    unsigned words = 0;
+    PuntDescriptor descriptor;
+    Bytes stored;
   };
 
   struct QueuedCopy {
@@ -153,6 +190,11 @@ class Router {
   Counters counters_;
   bool sram_in_reset_ = false;
   uint16_t outer_tpid_ = kOuterTpidReset;
+  std::array<uint8_t, kPorts> punt_control_{};
+  PuntHandoff handoff_;
+  std::deque<PuntFrame> engine_;
+  std::deque<PuntFrame> store_;
+  size_t store_read_ = 0;
 };
 
 }  // namespace router

@@ -13,6 +13,8 @@ constexpr uint16_t kEtherTypeIpv4 = 0x0800;
 constexpr unsigned kUntaggedHeader = 14;
 constexpr unsigned kTaggedHeader = 18;
 constexpr unsigned kPaddedLength = kFrameMin - kFcsBytes;
+constexpr uint8_t kProtocolIgmp = 2;
+constexpr uint8_t kProtocolPim = 103;
 
 uint16_t read16(const Bytes& bytes, size_t offset) {
   return uint16_t((bytes[offset] << 8) | bytes[offset + 1]);
@@ -91,9 +93,18 @@ uint16_t checksum_update(uint16_t checksum, uint16_t old_word, uint16_t new_word
   return uint16_t(~sum);
 }
 
+std::string punt_class_name(PuntClass punt_class) {
+  switch (punt_class) {
+    case PuntClass::igmp: return "igmp";
+    case PuntClass::pim: return "pim";
+    case PuntClass::link_local: return "link_local";
+  }
+  return "unknown";
+}
+
 unsigned cells_for(unsigned stored_length) { return (stored_length + kCellBytes - 1) / kCellBytes; }
 
-ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid) {
+ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid, uint8_t punt_enable) {
   ParseResult result;
   unsigned length = unsigned(frame.size());
   result.stored_length = length >= kFcsBytes ? length - kFcsBytes : 0;
@@ -132,6 +143,7 @@ ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid)
   unsigned header_bytes = 4u * (frame[ip] & 0xF);
   result.ip_length = read16(frame, ip + 2);
   result.ttl = frame[ip + 8];
+  result.protocol = frame[ip + 9];
   if (version != 4 || header_bytes < 20)
     return drop(result, CounterKind::rx_header_error);
   if (result.ip_length < header_bytes || ip + result.ip_length > result.stored_length)
@@ -148,6 +160,23 @@ ParseResult parse_frame(const Bytes& frame, const RxFlags& flags, uint16_t pvid)
                    ((uint32_t(frame[3]) << 16) | read16(frame, 4)) == (group & 0x7FFFFF);
   if (!group_address || !group_mac)
     return drop(result, CounterKind::rx_not_multicast);
+
+  // classify, first enabled class that matches wins
+  bool igmp = (punt_enable & kPuntIgmp) && result.protocol == kProtocolIgmp;
+  bool pim = (punt_enable & kPuntPim) && result.protocol == kProtocolPim;
+  bool link_local = (punt_enable & kPuntLinkLocal) && (group >> 8) == 0xE00000;
+  if (igmp || pim || link_local) {
+    result.punt_class = igmp ? PuntClass::igmp : pim ? PuntClass::pim : PuntClass::link_local;
+
+    // A control frame is refused when it met an empty free list, because it would be handed
+    // off without a head cell. A forwarded frame keeps the release 1.1 order below.
+    if (flags.no_buffer)
+      return drop(result, CounterKind::rx_no_buffer);
+    result.control = true;
+    result.accepted = false;
+    result.reason = CounterKind::rx_good;
+    return result;
+  }
 
   // TTL 0 and 1 cannot be forwarded
   if (result.ttl <= 1)

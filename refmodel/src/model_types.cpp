@@ -13,7 +13,9 @@ const char* const kCounterNames[kCounterKinds] = {
     "rx_header_error", "rx_ttl_expired",   "rx_no_buffer",  "lookup_miss",
     "lookup_uncorrectable", "rpf_fail",    "tx_frames",     "tx_bytes",
     "tx_aborted",      "rx_aborted",       "copies_flushed", "tx_corrupted",
-    "lookup_discarded", "sram_corrected",  "buffer_corrected", "buffer_uncorrectable"};
+    "lookup_discarded", "sram_corrected",  "buffer_corrected", "buffer_uncorrectable",
+    "punt_frames",     "punt_policed",     "punt_drops",    "inject_frames",
+    "inject_drops"};
 
 uint64_t field(uint64_t value, unsigned low, unsigned width) {
   return (value >> low) & ((uint64_t(1) << width) - 1);
@@ -34,6 +36,8 @@ unsigned counter_indices(CounterKind kind) {
   unsigned index = static_cast<unsigned>(kind);
   if (index < 8 || kind == CounterKind::copies_flushed)
     return kInterfaces;
+  if (index >= static_cast<unsigned>(CounterKind::punt_frames))
+    return kPorts;
   if (index >= static_cast<unsigned>(CounterKind::lookup_discarded))
     return 1;
   return kPorts;

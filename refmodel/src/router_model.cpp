@@ -145,10 +145,26 @@ PacketResult Router::receive(unsigned port, const Bytes& frame, const RxFlags& f
   }
 
   // receive MAC and parser, each frame counted once by the MAC and at most once by the parser
-  result.parse = parse_frame(frame, flags, pvid(port));
+  result.parse = parse_frame(frame, flags, pvid(port), punt_control_[port]);
   if (result.parse.mac_good) {
     counters_.add(CounterKind::rx_good, port);
     counters_.add(CounterKind::rx_bytes, port, frame.size());
+  }
+
+  // a control frame goes to the hand-off in place of a lookup
+  if (result.parse.control) {
+    result.punted = true;
+    result.punt = handoff_.request(port, result.parse.cells, result.parse.stored_length);
+    counters_.add(punt_counter(result.punt), port);
+    if (result.punt == PuntOutcome::taken) {
+      PuntFrame punt;
+      punt.cells = result.parse.cells;
+      punt.words = punt_words(result.parse.stored_length);
+      punt.descriptor = punt_descriptor(port, result.parse);
+      punt.stored.assign(frame.begin(), frame.end() - kFcsBytes);
+      engine_.push_back(punt);
+    }
+    return result;
   }
   if (!result.parse.accepted) {
     counters_.add(result.parse.reason, port);
@@ -296,10 +312,73 @@ unsigned Router::flush(unsigned port) {
   return flushed;
 }
 
+// the engine copied the oldest handed-off frame, wrote its descriptor and released its chain
+std::optional<PuntDescriptor> Router::punt_copied(bool uncorrectable) {
+  if (engine_.empty())
+    return std::nullopt;
+  PuntFrame punt = engine_.front();
+  engine_.pop_front();
+  punt.descriptor.uncorrectable = uncorrectable;
+  punt.halfwords = punt_halfwords(punt.descriptor, punt.stored);
+  handoff_.release_charge(punt.cells);
+  store_.push_back(punt);
+  return punt.descriptor;
+}
+
+uint16_t Router::read_punt_data() {
+  if (store_.empty())
+    return 0;
+  uint16_t value = store_.front().halfwords.at(store_read_++);
+
+  // the read of the last byte frees the frame
+  if (store_read_ == store_.front().halfwords.size()) {
+    handoff_.free_words(store_.front().words);
+    store_.pop_front();
+    store_read_ = 0;
+  }
+  return value;
+}
+
+bool Router::discard_punt() {
+  if (store_.empty())
+    return false;
+  handoff_.free_words(store_.front().words);
+  store_.pop_front();
+  store_read_ = 0;
+  return true;
+}
+
+// Ports are served in ascending order. A port with its link down drops its share, and the
+// testbench adds the drops of a flush or a transmit reset, which the model does not see.
+std::vector<InjectSend> Router::inject(uint8_t ports, const Bytes& bytes) {
+  std::vector<InjectSend> sends;
+  Bytes frame = inject_frame(bytes);
+  for (unsigned port = 0; port < kPorts; port++) {
+    if (!((ports >> port) & 1))
+      continue;
+    InjectSend send;
+    send.port = uint8_t(port);
+    send.sent = link_up(port);
+    if (!send.sent) {
+      counters_.add(CounterKind::inject_drops, port);
+      sends.push_back(send);
+      continue;
+    }
+    send.frame = frame;
+    counters_.add(CounterKind::tx_frames, port);
+    counters_.add(CounterKind::tx_bytes, port, frame.size());
+    counters_.add(CounterKind::inject_frames, port);
+    sends.push_back(send);
+  }
+  return sends;
+}
+
 unsigned Router::cells_in_use() const {
   unsigned cells = 0;
   for (const auto& packet : packets_)
     cells += packet.second.cells;
+  for (const PuntFrame& punt : engine_)
+    cells += punt.cells;
   return cells;
 }
 

@@ -10,6 +10,7 @@ module package_vectors;
   outer_tag_t outer;
   entry_control_t control;
   bundle_t bundle;
+  punt_descriptor_t descriptor;
 
   // step a 64-bit xorshift
   function automatic logic [63:0] next_state(input logic [63:0] value);
@@ -42,6 +43,11 @@ module package_vectors;
     $display("size BUCKET_BITS %0d", BUCKET_BITS);
     $display("size H2_BITS %0d", H2_BITS);
     $display("size H1_FUNCTIONS %0d", H1_FUNCTIONS);
+    $display("size PUNT_STORE_WORDS %0d", PUNT_STORE_WORDS);
+    $display("size PUNT_CHARGE_CELLS %0d", PUNT_CHARGE_CELLS);
+    $display("size PUNT_TICK_CYCLES %0d", PUNT_TICK_CYCLES);
+    $display("size PUNT_TOKEN_FRACTION_BITS %0d", PUNT_TOKEN_FRACTION_BITS);
+    $display("size INJECT_BYTES_MAX %0d", INJECT_BYTES_MAX);
 
     // prune rule values
     $display("prune none %0d", PRUNE_NONE);
@@ -84,6 +90,11 @@ module package_vectors;
     $display("counter sram_corrected %0d", COUNT_SRAM_CORRECTED);
     $display("counter buffer_corrected %0d", COUNT_BUFFER_CORRECTED);
     $display("counter buffer_uncorrectable %0d", COUNT_BUFFER_UNCORRECTABLE);
+    $display("counter punt_frames %0d", COUNT_PUNT_FRAMES);
+    $display("counter punt_policed %0d", COUNT_PUNT_POLICED);
+    $display("counter punt_drops %0d", COUNT_PUNT_DROPS);
+    $display("counter inject_frames %0d", COUNT_INJECT_FRAMES);
+    $display("counter inject_drops %0d", COUNT_INJECT_DROPS);
 
     // hashes and check bits of pseudo-random keys
     for (int index = 0; index < 2000; index++) begin
@@ -110,6 +121,8 @@ module package_vectors;
       $display("outer %04h %0d %0d %0d", outer, outer.outer_pcp, outer.push, outer.outer_vid);
     end
     $display("value OUTER_TPID %04h", OUTER_TPID_VALUE);
+    $display("value PUNT_RATE %04h", PUNT_RATE_VALUE);
+    $display("value PUNT_BURST %04h", PUNT_BURST_VALUE);
 
     // entry control layout, reserved fields cleared
     for (int index = 0; index < 200; index++) begin
@@ -132,6 +145,17 @@ module package_vectors;
                bundle[63:0], bundle.head, bundle.cells, bundle.length, bundle.epoch, bundle.ingress_tagged,
                bundle.copies, bundle.legs[0], bundle.legs[1], bundle.legs[2], bundle.legs[3],
                bundle.legs[4], bundle.legs[5], bundle.legs[6], bundle.legs[7]);
+    end
+
+    // punt descriptor layout, reserved bits cleared and class within its three values
+    for (int index = 0; index < 200; index++) begin
+      state = next_state(state);
+      descriptor = state[31:0];
+      descriptor.reserved_high = 1'b0;
+      descriptor.reserved_low = 1'b0;
+      if (descriptor.punt_class == 2'd3) descriptor.punt_class = PUNT_CLASS_LINK_LOCAL;
+      $display("descriptor %08h %0d %0d %0d %0d %0d %0d", descriptor, descriptor.length, descriptor.port,
+               descriptor.vlan, descriptor.punt_class, descriptor.vlan_tagged, descriptor.uncorrectable);
     end
 
     $display("end");

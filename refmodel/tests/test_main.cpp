@@ -32,7 +32,11 @@ void check_package_vectors(const std::string& path) {
       {"FRAME_CELLS_MAX", kFrameCellsMax}, {"PORT_LIMIT_CELLS", kPortLimitCells},
       {"RESERVE_CELLS", kReserveCells}, {"FRAME_MIN", kFrameMin}, {"FRAME_MAX", kFrameMax},
       {"FCS_BYTES", kFcsBytes}, {"ENTRY_WORDS", kEntryWords}, {"BUCKET_BITS", kBucketBits},
-      {"H2_BITS", kH2Bits}, {"H1_FUNCTIONS", kH1Functions}};
+      {"H2_BITS", kH2Bits}, {"H1_FUNCTIONS", kH1Functions}, {"PUNT_STORE_WORDS", kPuntStoreWords},
+      {"PUNT_CHARGE_CELLS", kPuntChargeCells}, {"PUNT_TICK_CYCLES", kPuntTickCycles},
+      {"PUNT_TOKEN_FRACTION_BITS", kPuntTokenFractionBits}, {"INJECT_BYTES_MAX", kInjectBytesMax}};
+  const std::map<std::string, unsigned> values = {
+      {"OUTER_TPID", kOuterTpidReset}, {"PUNT_RATE", kPuntRateReset}, {"PUNT_BURST", kPuntBurstReset}};
   std::map<std::string, unsigned> seen;
   std::string text;
   int number = 0;
@@ -112,9 +116,9 @@ void check_package_vectors(const std::string& path) {
     } else if (kind == "value") {
       std::string name, value;
       line >> name >> value;
-      if (!line || name != "OUTER_TPID")
+      if (!line || !values.count(name))
         throw Failure(where + ": unparsed value line");
-      expect_equal(unsigned(kOuterTpidReset), unsigned(hex_value(value)), where + ": OUTER_TPID reset");
+      expect_equal(values.at(name), unsigned(hex_value(value)), where + ": " + name + " reset");
     } else if (kind == "control") {
       std::string raw;
       unsigned valid, rpf_check, port, vlan, zone, count;
@@ -149,6 +153,20 @@ void check_package_vectors(const std::string& path) {
         expect_equal(unsigned(bundle.legs[slot]), legs[slot], where + ": legs[" + std::to_string(slot) + "]");
       expect_equal(bundle.pack().low, packed.low, where + ": bundle pack low");
       expect_equal(bundle.pack().high, packed.high, where + ": bundle pack high");
+    } else if (kind == "descriptor") {
+      std::string raw;
+      unsigned length, port, vlan, punt_class, tagged, uncorrectable;
+      line >> raw >> length >> port >> vlan >> punt_class >> tagged >> uncorrectable;
+      if (!line)
+        throw Failure(where + ": unparsed descriptor line");
+      PuntDescriptor descriptor = PuntDescriptor::unpack(uint32_t(hex_value(raw)));
+      expect_equal(unsigned(descriptor.length), length, where + ": length");
+      expect_equal(unsigned(descriptor.port), port, where + ": port");
+      expect_equal(unsigned(descriptor.vlan), vlan, where + ": vlan");
+      expect_equal(unsigned(descriptor.punt_class), punt_class, where + ": punt_class");
+      expect_equal(unsigned(descriptor.tagged), tagged, where + ": tagged");
+      expect_equal(unsigned(descriptor.uncorrectable), uncorrectable, where + ": uncorrectable");
+      expect_equal(descriptor.pack(), uint32_t(hex_value(raw)), where + ": descriptor pack");
     } else if (kind == "end") {
       ended = true;
       continue;
@@ -166,9 +184,11 @@ void check_package_vectors(const std::string& path) {
   expect_true(seen["hash"] >= 1000 && seen["secded"] >= 1000, "fewer than 1000 hash or secded lines");
   expect_true(seen["record"] >= 100 && seen["outer"] >= 100 && seen["control"] >= 100 && seen["bundle"] >= 100,
               "fewer than 100 record, outer, control or bundle lines");
-  expect_equal(seen["value"], 1u, "value lines");
-  std::printf("      %u hash, %u secded, %u record, %u outer, %u control, %u bundle lines agree\n", seen["hash"],
-              seen["secded"], seen["record"], seen["outer"], seen["control"], seen["bundle"]);
+  expect_equal(seen["value"], unsigned(values.size()), "value lines");
+  expect_true(seen["descriptor"] >= 100, "fewer than 100 descriptor lines");
+  std::printf("      %u hash, %u secded, %u record, %u outer, %u control, %u bundle, %u descriptor lines agree\n",
+              seen["hash"], seen["secded"], seen["record"], seen["outer"], seen["control"], seen["bundle"],
+              seen["descriptor"]);
 }
 
 // CRC-32 check value of the ASCII digits 1 to 9
