@@ -475,7 +475,8 @@ Results op_parse(Inputs& inputs) {
   flags.rx_error = inputs.value_or("rx_error", 0, 1);
   flags.overflow = inputs.value_or("overflow", 0, 1);
   flags.no_buffer = inputs.value_or("no_buffer", 0, 1);
-  ParseResult parse = parse_frame(frame, flags, pvid);
+  uint8_t punt_enable = uint8_t(inputs.value_or("punt_control", 0, 7));
+  ParseResult parse = parse_frame(frame, flags, pvid, punt_enable);
 
   Results results;
   results["mac"] = {parse.mac_good ? "good" : counter_name(parse.reason)};
@@ -488,6 +489,86 @@ Results op_parse(Inputs& inputs) {
   results["ip_length"] = {decimal(parse.ip_length)};
   results["stored_length"] = {decimal(parse.stored_length)};
   results["cells"] = {decimal(parse.cells)};
+  results["protocol"] = {decimal(parse.protocol)};
+  results["control"] = {parse.control ? "yes" : "no"};
+  results["class"] = {parse.control ? punt_class_name(parse.punt_class) : "none"};
+  return results;
+}
+
+std::string halfword_list(const std::vector<uint16_t>& halfwords) {
+  std::vector<std::string> tokens;
+  for (uint16_t value : halfwords)
+    tokens.push_back(hex(value, 4));
+  return join(tokens);
+}
+
+// one policer decision
+Results op_police(Inputs& inputs) {
+  unsigned tokens = unsigned(inputs.value("tokens", 0xFFF));
+  unsigned rate = unsigned(inputs.value_or("rate", kPuntRateReset, kPuntRateMax));
+  unsigned burst = unsigned(inputs.value_or("burst", kPuntBurstReset, kPuntBurstMax));
+  unsigned level = unsigned(inputs.value_or("level", 0, kPuntStoreWords));
+  unsigned charge = unsigned(inputs.value_or("charge", 0, kPuntChargeCells));
+  unsigned cells = unsigned(inputs.value("cells", kFrameCellsMax));
+  unsigned length = unsigned(inputs.value("length", kFrameMax - kFcsBytes));
+  bool tick = inputs.value_or("tick", 0, 1);
+  PuntStep step = punt_decide(tokens, rate, burst, level, charge, cells, length, tick);
+
+  Results results;
+  results["outcome"] = {punt_outcome_name(step.outcome)};
+  results["counter"] = {counter_name(punt_counter(step.outcome))};
+  results["tokens"] = {decimal(step.tokens)};
+  results["level"] = {decimal(step.store_level)};
+  results["charge"] = {decimal(step.charge)};
+  results["words"] = {decimal(punt_words(length))};
+  return results;
+}
+
+// descriptor and host reads of one punted frame
+Results op_punt(Inputs& inputs) {
+  Bytes frame = hex_bytes(inputs.required("frame").value);
+  uint16_t pvid = uint16_t(inputs.value("pvid", 0xFFF));
+  unsigned port = unsigned(inputs.value("port", kPorts - 1));
+  uint8_t punt_enable = uint8_t(inputs.value("punt_control", 7));
+  bool uncorrectable = inputs.value_or("uncorrectable", 0, 1);
+  ParseResult parse = parse_frame(frame, RxFlags(), pvid, punt_enable);
+  if (!parse.control)
+    throw std::runtime_error("frame is not a control frame but " + counter_name(parse.reason));
+  PuntDescriptor descriptor = punt_descriptor(port, parse, uncorrectable);
+  Bytes stored(frame.begin(), frame.end() - kFcsBytes);
+  std::vector<uint16_t> halfwords = punt_halfwords(descriptor, stored);
+
+  Results results;
+  results["class"] = {punt_class_name(parse.punt_class)};
+  results["descriptor"] = {hex(descriptor.pack(), 8)};
+  results["reads"] = {decimal(halfwords.size())};
+  results["words"] = {decimal(punt_words(parse.stored_length))};
+  results["cells"] = {decimal(parse.cells)};
+  results["halfwords"] = {halfword_list(halfwords)};
+  results["last"] = {hex(halfwords.back(), 4)};
+  return results;
+}
+
+// inject frame from INJECT_DATA writes
+Results op_inject(Inputs& inputs) {
+  unsigned length = unsigned(inputs.value("length", 0x7FF));
+  std::vector<uint16_t> writes;
+  const Line* data = inputs.optional("writes");
+  if (data) {
+    for (const std::string& token : split(data->value))
+      writes.push_back(uint16_t(bounded(token, 0xFFFF)));
+  } else {
+    Bytes bytes = hex_bytes(inputs.required("bytes").value);
+    for (size_t index = 0; index < bytes.size(); index += 2)
+      writes.push_back(uint16_t((bytes[index] << 8) | (index + 1 < bytes.size() ? bytes[index + 1] : 0)));
+  }
+  Bytes frame = inject_frame(inject_bytes(writes, length));
+
+  Results results;
+  results["frame"] = {hex_text(frame), true};
+  results["fcs"] = {hex_text(Bytes(frame.end() - kFcsBytes, frame.end())), true};
+  results["length"] = {decimal(frame.size())};
+  results["tx_bytes"] = {decimal(inject_wire_length(length))};
   return results;
 }
 
@@ -757,6 +838,7 @@ Results op_router(Inputs& inputs) {
         frame += tokens[index];
       PacketResult packet = model.receive(port, hex_bytes(frame), flags);
       std::string verdict = packet.discarded         ? "discarded"
+                            : packet.punted         ? "punt_" + punt_outcome_name(packet.punt)
                             : packet.parse.accepted ? outcome_name(packet.lookup.outcome)
                                                     : counter_name(packet.parse.reason);
       results["rx." + name] = {verdict};
@@ -775,6 +857,41 @@ Results op_router(Inputs& inputs) {
       results["tx_leg." + name] = {sent ? decimal(sent->leg) : "none"};
       results["tx_epoch." + name] = {sent ? decimal(sent->epoch) : "none"};
       results["tx_length." + name] = {sent ? decimal(sent->frame.size()) : "none"};
+    } else if ((line.key == "punt_control" || line.key == "punt_rate" || line.key == "punt_burst") &&
+               tokens.size() == 2) {
+      unsigned port = unsigned(bounded(tokens[0], kPorts - 1));
+      if (line.key == "punt_control")
+        model.write_punt_control(port, uint8_t(bounded(tokens[1], 7)));
+      else if (line.key == "punt_rate")
+        model.write_punt_rate(port, unsigned(bounded(tokens[1], kPuntRateMax)));
+      else
+        model.write_punt_burst(port, unsigned(bounded(tokens[1], kPuntBurstMax)));
+    } else if (line.key == "tick" && tokens.size() <= 1) {
+      uint64_t count = tokens.empty() ? 1 : bounded(tokens[0], 100000);
+      while (count--)
+        model.punt_tick();
+    } else if (line.key == "punt_copy" && (tokens.empty() || (tokens.size() == 1 && tokens[0] == "uncorrectable"))) {
+      std::optional<PuntDescriptor> copied = model.punt_copied(!tokens.empty());
+      results["copied." + name] = {copied ? hex(copied->pack(), 8) : "none"};
+    } else if (line.key == "punt_read" && tokens.size() == 1) {
+      std::vector<uint16_t> reads;
+      for (uint64_t count = bounded(tokens[0], 1024); count > 0; count--)
+        reads.push_back(model.read_punt_data());
+      results["read." + name] = {halfword_list(reads)};
+    } else if (line.key == "punt_discard" && tokens.empty()) {
+      results["discard." + name] = {model.discard_punt() ? "yes" : "ignored"};
+    } else if (line.key == "inject" && tokens.size() >= 2) {
+      unsigned ports = unsigned(bounded(tokens[0], 0xFF));
+      std::string bytes;
+      for (size_t index = 1; index < tokens.size(); index++)
+        bytes += tokens[index];
+      std::vector<std::string> sent;
+      for (const InjectSend& send : model.inject(uint8_t(ports), hex_bytes(bytes))) {
+        sent.push_back(decimal(send.port) + (send.sent ? "=sent" : "=dropped"));
+        if (send.sent)
+          results["inject." + name + "." + decimal(send.port)] = {hex_text(send.frame), true};
+      }
+      results["inject." + name] = {join(sent)};
     } else if (line.key == "sram_reset" && tokens.size() == 1) {
       model.set_sram_in_reset(bounded(tokens[0], 1));
     } else if (line.key == "flush" && tokens.size() == 1) {
@@ -804,7 +921,12 @@ Results op_router(Inputs& inputs) {
   for (unsigned port = 0; port < kPorts; port++) {
     results["charge." + decimal(port)] = {decimal(model.charge(port))};
     results["queued." + decimal(port)] = {decimal(model.queued(port))};
+    results["tokens." + decimal(port)] = {decimal(model.handoff().policer(port).tokens())};
   }
+  results["punt_level"] = {decimal(model.punt_level())};
+  results["punt_charge"] = {decimal(model.handoff().charge())};
+  results["punt_ready"] = {model.punt_ready() ? "yes" : "no"};
+  results["punt_waiting"] = {decimal(model.punt_waiting())};
   return results;
 }
 
@@ -812,7 +934,8 @@ const std::map<std::string, std::function<Results(Inputs&)>>& operations() {
   static const std::map<std::string, std::function<Results(Inputs&)>> table = {
       {"secded", op_secded}, {"hash", op_hash},       {"place", op_place},       {"entry", op_entry},
       {"parse", op_parse},   {"forward", op_forward}, {"admit", op_admit},       {"rewrite", op_rewrite},
-      {"checksum", op_checksum}, {"crc", op_crc},     {"router", op_router}};
+      {"checksum", op_checksum}, {"crc", op_crc},     {"router", op_router},
+      {"police", op_police}, {"punt", op_punt},       {"inject", op_inject}};
   return table;
 }
 
