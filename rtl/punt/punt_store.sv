@@ -1,0 +1,161 @@
+// Punt store
+module punt_store
+  import router_pkg::*;
+(
+  input  logic clock,
+  input  logic reset,
+
+  input  logic store_write,
+  input  logic [10:0] store_address,
+  input  logic [31:0] store_data,
+  input  logic store_frame_done,
+
+  output logic ready,
+  output logic [15:0] data,
+  input  logic data_pop,
+  input  logic discard,
+
+  output logic free_valid,
+  output logic [8:0] free_words
+);
+
+  localparam int ADDRESS_BITS = $clog2(PUNT_STORE_WORDS);
+
+  typedef logic [ADDRESS_BITS-1:0] address_t;
+
+  // storage, four EBRs
+  logic read_enable;
+  address_t read_address;
+  logic [31:0] read_data;
+
+  sdp_ram #(.WIDTH(32), .DEPTH(PUNT_STORE_WORDS), .NO_RW_CHECK(1'b1)) storage (
+    .write_clock(clock), .write_enable(store_write), .write_address(store_address),
+    .write_data(store_data),
+    .read_clock(clock), .read_enable(read_enable), .read_address(read_address),
+    .read_data(read_data));
+
+  // Count the frames whose descriptor is written. Frames are stored and read in the order of
+  // their reservations, so the head frame always starts at head_base.
+  logic [ADDRESS_BITS-1:0] frames;
+  address_t head_base;
+  logic frame_freed;
+
+  always_ff @(posedge clock) begin
+    frames <= frames + ADDRESS_BITS'(store_frame_done) - ADDRESS_BITS'(frame_freed);
+    ready <= frames + ADDRESS_BITS'(store_frame_done) - ADDRESS_BITS'(frame_freed) != '0;
+    if (reset) begin
+      frames <= '0;
+      ready <= 1'b0;
+    end
+  end
+
+  // Walk the head frame 16 bits at a time. Position 0 and 1 are the descriptor halves, and
+  // position 2 + j holds frame bytes 2j and 2j + 1.
+  logic [10:0] position;
+  logic [10:0] last_position;
+  length_t head_length;
+  logic length_known;
+  logic loaded;
+  logic fetching;
+  logic fetched;
+  logic [10:0] fetched_position;
+  logic discard_pending;
+  logic [8:0] head_words;
+
+  assign head_words = 9'((head_length + 11'd3) >> 2) + 9'd1;
+  assign last_position = ((head_length + 11'd1) >> 1) + 11'd1;
+
+  // read the word that holds the next 16 bits
+  assign read_enable = ready && !loaded && !fetching && !fetched && !frame_freed;
+  assign read_address = head_base + (position < 11'd2 ? '0 : address_t'((position - 11'd2) >> 1) + address_t'(1));
+
+  always_ff @(posedge clock) begin
+    fetching <= read_enable;
+    fetched <= fetching && !frame_freed;
+    if (read_enable) fetched_position <= position;
+    if (reset) begin
+      fetching <= 1'b0;
+      fetched <= 1'b0;
+    end
+  end
+
+  // Register the read word one cycle after the EBR, so that the RAM output only reaches a
+  // register, and pick the 16 bits from it in the cycle after.
+  logic [31:0] word;
+
+  always_ff @(posedge clock)
+    if (fetching) word <= read_data;
+
+  // pick the 16 bits, the earlier byte high
+  logic [15:0] picked;
+  logic last_odd;
+
+  assign last_odd = head_length[0] && fetched_position == last_position;
+
+  always_comb
+    if (fetched_position == 11'd0) picked = word[31:16];
+    else if (fetched_position == 11'd1) picked = word[15:0];
+    else if (!fetched_position[0]) picked = {word[7:0], last_odd ? 8'h00 : word[15:8]};
+    else picked = {word[23:16], last_odd ? 8'h00 : word[31:24]};
+
+  // step through the frame and free it after its last byte or a discard
+  logic pop_last;
+
+  assign pop_last = data_pop && ready && loaded && length_known && position == last_position;
+  assign frame_freed = pop_last || (discard_pending && length_known);
+
+  always_ff @(posedge clock) begin
+    free_valid <= frame_freed;
+    free_words <= head_words;
+
+    if (fetched && !frame_freed) begin
+      data <= picked;
+      loaded <= 1'b1;
+      if (fetched_position == 11'd0) begin
+        head_length <= length_t'(word[10:0]);
+        length_known <= 1'b1;
+      end
+    end
+
+    if (data_pop && ready && loaded && !frame_freed) begin
+      position <= position + 1'b1;
+      loaded <= 1'b0;
+      data <= '0;
+    end
+
+    if (discard && ready) discard_pending <= 1'b1;
+
+    if (frame_freed) begin
+      head_base <= head_base + address_t'(head_words);
+      position <= '0;
+      loaded <= 1'b0;
+      length_known <= 1'b0;
+      discard_pending <= 1'b0;
+      data <= '0;
+    end
+
+    if (reset) begin
+      head_base <= '0;
+      position <= '0;
+      loaded <= 1'b0;
+      length_known <= 1'b0;
+      discard_pending <= 1'b0;
+      free_valid <= 1'b0;
+      data <= '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset) begin
+      assert (!(data_pop && ready && !loaded))
+      else $error("punt_store: PUNT_DATA read %0d before its data were loaded", position);
+      assert (frames <= ADDRESS_BITS'(PUNT_STORE_WORDS / 2))
+      else $error("punt_store: %0d frames stored", frames);
+      if (length_known)
+        assert (head_length != '0 && head_length <= length_t'(FRAME_MAX - FCS_BYTES))
+        else $error("punt_store: head frame length %0d", head_length);
+    end
+`endif
+
+endmodule
