@@ -224,7 +224,7 @@ module punt_handoff
         assert (charge_return_cells <= charge)
         else $error("punt_handoff: %0d cells returned at charge %0d", charge_return_cells, charge);
       assert ((answer_valid & ~request_valid) == '0)
-      else $error("punt_handoff: answer %b without a request", answer_valid);
+      else $error("punt_handoff: answer %b with requests %b", answer_valid, request_valid);
       assert (write_pointer - read_pointer <= (QUEUE_BITS + 1)'(QUEUE_DEPTH))
       else $error("punt_handoff: hand-off queue overflows");
       if (taken_valid)

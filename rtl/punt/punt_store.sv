@@ -42,7 +42,7 @@ module punt_store
 
   always_ff @(posedge clock) begin
     frames <= frames + ADDRESS_BITS'(store_frame_done) - ADDRESS_BITS'(frame_freed);
-    ready <= frames + ADDRESS_BITS'(store_frame_done) - ADDRESS_BITS'(frame_freed) != '0;
+    ready <= store_frame_done || frames > ADDRESS_BITS'(1) || (frames == ADDRESS_BITS'(1) && !frame_freed);
     if (reset) begin
       frames <= '0;
       ready <= 1'b0;
@@ -53,21 +53,19 @@ module punt_store
   // position 2 + j holds frame bytes 2j and 2j + 1.
   logic [10:0] position;
   logic [10:0] last_position;
-  length_t head_length;
+  logic [8:0] head_words;
+  logic odd_length;
   logic length_known;
   logic loaded;
   logic fetching;
   logic fetched;
   logic [10:0] fetched_position;
   logic discard_pending;
-  logic [8:0] head_words;
-
-  assign head_words = 9'((head_length + 11'd3) >> 2) + 9'd1;
-  assign last_position = ((head_length + 11'd1) >> 1) + 11'd1;
+  address_t word_address;
 
   // read the word that holds the next 16 bits
   assign read_enable = ready && !loaded && !fetching && !fetched && !frame_freed;
-  assign read_address = head_base + (position < 11'd2 ? '0 : address_t'((position - 11'd2) >> 1) + address_t'(1));
+  assign read_address = word_address;
 
   always_ff @(posedge clock) begin
     fetching <= read_enable;
@@ -82,15 +80,18 @@ module punt_store
   // Register the read word one cycle after the EBR, so that the RAM output only reaches a
   // register, and pick the 16 bits from it in the cycle after.
   logic [31:0] word;
+  length_t word_length;
 
   always_ff @(posedge clock)
     if (fetching) word <= read_data;
+
+  assign word_length = length_t'(word[10:0]);
 
   // pick the 16 bits, the earlier byte high
   logic [15:0] picked;
   logic last_odd;
 
-  assign last_odd = head_length[0] && fetched_position == last_position;
+  assign last_odd = odd_length && fetched_position == last_position;
 
   always_comb
     if (fetched_position == 11'd0) picked = word[31:16];
@@ -99,26 +100,34 @@ module punt_store
     else picked = {word[23:16], last_odd ? 8'h00 : word[31:24]};
 
   // step through the frame and free it after its last byte or a discard
+  logic pop;
   logic pop_last;
 
-  assign pop_last = data_pop && ready && loaded && length_known && position == last_position;
+  assign pop = data_pop && ready && loaded;
+  assign pop_last = pop && length_known && position == last_position;
   assign frame_freed = pop_last || (discard_pending && length_known);
 
   always_ff @(posedge clock) begin
     free_valid <= frame_freed;
     free_words <= head_words;
 
+    // size the frame from its descriptor
     if (fetched && !frame_freed) begin
       data <= picked;
       loaded <= 1'b1;
       if (fetched_position == 11'd0) begin
-        head_length <= length_t'(word[10:0]);
+        last_position <= ((word_length + 11'd1) >> 1) + 11'd1;
+        head_words <= 9'((word_length + 11'd3) >> 2) + 9'd1;
+        odd_length <= word_length[0];
         length_known <= 1'b1;
       end
     end
 
-    if (data_pop && ready && loaded && !frame_freed) begin
+    // The descriptor and each pair of halves after it share a word, so the address moves on
+    // after every odd position.
+    if (pop && !frame_freed) begin
       position <= position + 1'b1;
+      if (position[0]) word_address <= word_address + 1'b1;
       loaded <= 1'b0;
       data <= '0;
     end
@@ -127,6 +136,7 @@ module punt_store
 
     if (frame_freed) begin
       head_base <= head_base + address_t'(head_words);
+      word_address <= head_base + address_t'(head_words);
       position <= '0;
       loaded <= 1'b0;
       length_known <= 1'b0;
@@ -136,6 +146,7 @@ module punt_store
 
     if (reset) begin
       head_base <= '0;
+      word_address <= '0;
       position <= '0;
       loaded <= 1'b0;
       length_known <= 1'b0;
@@ -152,9 +163,9 @@ module punt_store
       else $error("punt_store: PUNT_DATA read %0d before its data were loaded", position);
       assert (frames <= ADDRESS_BITS'(PUNT_STORE_WORDS / 2))
       else $error("punt_store: %0d frames stored", frames);
-      if (length_known)
-        assert (head_length != '0 && head_length <= length_t'(FRAME_MAX - FCS_BYTES))
-        else $error("punt_store: head frame length %0d", head_length);
+      if (fetched && fetched_position == 11'd0)
+        assert (word_length != '0 && word_length <= length_t'(FRAME_MAX - FCS_BYTES))
+        else $error("punt_store: head frame length %0d", word_length);
     end
 `endif
 
