@@ -18,7 +18,13 @@ module cell_buffer
   input  cell_t [PORTS-1:0] read_cell,
   input  logic [PORTS-1:0] read_half,
 
+  input  logic punt_read_valid,
+  output logic punt_read_ready,
+  input  cell_t punt_read_cell,
+  input  logic punt_read_half,
+
   output logic [PORTS-1:0] response_valid,
+  output logic punt_response_valid,
   output port_t response_reader,
   output logic [ROW_BITS-1:0] response_data,
   output logic [ROW_BITS/64-1:0] response_corrected,
@@ -177,6 +183,7 @@ module cell_buffer
   cell_t read_accept_cell;
   logic read_accept_half;
   logic [PORTS-1:0] read_accept_reader;
+  logic read_accept_punt;
 
   // Hold each ready low with a reset copy of its own, asserted in the same cycles as reset. The
   // ready feeds a reader's whole row request, and the shared reset net reached the far readers
@@ -194,26 +201,59 @@ module cell_buffer
     if (reset) request_held <= '0;
   end
 
-  buffer_arbiter #(.REQUESTERS(PORTS)) read_arbiter (
-    .clock, .reset, .request(request_held), .enable(!reset), .grant(read_grant));
+  // Give the punt engine one fixed slot in PUNT_SLOT_CYCLES. Its request waits in a register of
+  // its own, and punt_slot_taken is registered in the cycle before the slot, so the readers'
+  // arbiter sees one more flop on its enable and no ninth requester.
+  localparam int SLOT_BITS = $clog2(PUNT_SLOT_CYCLES);
+  localparam int READ_SLOT_PHASE = 0;
 
-  // latch the granted request
+  logic [SLOT_BITS-1:0] slot_count;
+  logic punt_held;
+  logic punt_held_next;
+  cell_t punt_cell;
+  logic punt_half;
+  logic punt_slot_taken;
+
+  assign punt_read_ready = !reset && !punt_held;
+  assign punt_held_next = (punt_held && !punt_slot_taken) || (punt_read_valid && punt_read_ready);
+
+  always_ff @(posedge clock) begin
+    slot_count <= slot_count + 1'b1;
+    if (punt_read_valid && punt_read_ready) begin
+      punt_cell <= punt_read_cell;
+      punt_half <= punt_read_half;
+    end
+    punt_held <= punt_held_next;
+    punt_slot_taken <= slot_count == SLOT_BITS'(READ_SLOT_PHASE - 1) && punt_held_next;
+    if (reset) begin
+      slot_count <= '0;
+      punt_held <= 1'b0;
+      punt_slot_taken <= 1'b0;
+    end
+  end
+
+  buffer_arbiter #(.REQUESTERS(PORTS)) read_arbiter (
+    .clock, .reset, .request(request_held), .enable(!reset && !punt_slot_taken), .grant(read_grant));
+
+  // latch the granted request, or the engine's in its slot
   always_ff @(posedge clock) begin
     cell_t cell_number;
     logic half;
-    cell_number = '0;
-    half = 1'b0;
+    cell_number = punt_cell & {CELL_BITS{punt_slot_taken}};
+    half = punt_half & punt_slot_taken;
     for (int port = 0; port < PORTS; port++) begin
       cell_number = cell_number | (request_cell[port] & {CELL_BITS{read_grant[port]}});
       half = half | (request_half[port] & read_grant[port]);
     end
-    read_accept_valid <= read_grant != '0;
+    read_accept_valid <= read_grant != '0 || punt_slot_taken;
     read_accept_cell <= cell_number;
     read_accept_half <= half;
     read_accept_reader <= read_grant;
+    read_accept_punt <= punt_slot_taken;
     if (reset) begin
       read_accept_valid <= 1'b0;
       read_accept_reader <= '0;
+      read_accept_punt <= 1'b0;
     end
   end
 
@@ -273,13 +313,16 @@ module cell_buffer
   localparam int TAG_STAGES = 5;
   logic [TAG_STAGES-1:0] tag_valid;
   logic [TAG_STAGES-1:0][PORTS-1:0] tag_reader;
+  logic [TAG_STAGES-1:0] tag_punt;
 
   always_ff @(posedge clock) begin
     tag_valid <= {tag_valid[TAG_STAGES-2:0], read_accept_valid};
     tag_reader <= {tag_reader[TAG_STAGES-2:0], read_accept_reader};
+    tag_punt <= {tag_punt[TAG_STAGES-2:0], read_accept_punt};
     if (reset) begin
       tag_valid <= '0;
       tag_reader <= '0;
+      tag_punt <= '0;
     end
   end
 
@@ -316,9 +359,13 @@ module cell_buffer
     response_corrected <= single_error;
     response_uncorrectable <= double_error;
     response_valid <= tag_valid[TAG_STAGES-1] ? tag_reader[TAG_STAGES-1] : '0;
+    punt_response_valid <= tag_valid[TAG_STAGES-1] && tag_punt[TAG_STAGES-1];
     for (int port = 0; port < PORTS; port++)
       if (tag_reader[TAG_STAGES-1][port]) response_reader <= port_t'(port);
-    if (reset) response_valid <= '0;
+    if (reset) begin
+      response_valid <= '0;
+      punt_response_valid <= 1'b0;
+    end
   end
 
 `ifndef SYNTHESIS
@@ -335,6 +382,9 @@ module cell_buffer
           else $error("cell_buffer: write to cell %0d", write_accept_cell[quarter]);
       if (read_accept_valid)
         assert (read_accept_cell < cell_t'(CELLS)) else $error("cell_buffer: read of cell %0d", read_accept_cell);
+      if (punt_slot_taken)
+        assert (slot_count == SLOT_BITS'(READ_SLOT_PHASE) && read_grant == '0 && punt_held)
+        else $error("cell_buffer: punt read granted at slot count %0d with reader grant %b", slot_count, read_grant);
       for (int slice = 0; slice < SLICES; slice++)
         if ((bank_write_enable[slice] & ~bank_read_idle[slice]) != '0)
           assert (bank_write_address[slice] != bank_read_address[slice])

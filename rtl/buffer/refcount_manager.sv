@@ -45,7 +45,17 @@ module refcount_manager
   output logic [PORTS-1:0] link_ready,
   input  cell_t [PORTS-1:0] link_cell,
   output logic [PORTS-1:0] link_response_valid,
-  output cell_t link_response_next
+  output cell_t link_response_next,
+
+  input  logic punt_link_valid,
+  output logic punt_link_ready,
+  input  cell_t punt_link_cell,
+  output logic punt_link_response_valid,
+
+  input  logic punt_release_valid,
+  output logic punt_release_ready,
+  input  cell_t punt_release_head,
+  input  cell_count_t punt_release_cells
 );
 
   localparam int LEVEL_BITS = $clog2(RECLAIM_DEPTH + 1);
@@ -80,6 +90,19 @@ module refcount_manager
     end
 
   assign ready = !sweeping;
+
+  // Give the punt engine one fixed slot in PUNT_SLOT_CYCLES on the link read port and one on the
+  // request stage, half a period apart. Each slot flag is registered in the cycle before its slot
+  // from the engine's held request, so each arbiter's enable gains one flop and no requester.
+  localparam int SLOT_BITS = $clog2(PUNT_SLOT_CYCLES);
+  localparam int LINK_SLOT_PHASE = 0;
+  localparam int REQUEST_SLOT_PHASE = PUNT_SLOT_CYCLES / 2;
+
+  logic [SLOT_BITS-1:0] slot_count;
+
+  always_ff @(posedge clock)
+    if (reset) slot_count <= '0;
+    else slot_count <= slot_count + 1'b1;
 
   // pipeline registers
   logic select_valid;
@@ -198,11 +221,43 @@ module refcount_manager
   assign requests = held & ~selected;
   assign admit_granted = ready && admit_valid && (credit || admit_copies != '0);
 
+  // The engine's release is served in its slot under the same credit rule and behind ADMIT, and
+  // otherwise waits for the next slot.
+  logic punt_release_held;
+  logic punt_release_held_next;
+  logic punt_release_open;
+  logic punt_release_slot;
+  logic punt_release_granted;
+  logic punt_release_selected;
+  cell_t punt_release_held_head;
+  cell_count_t punt_release_held_cells;
+
+  assign punt_release_ready = punt_release_open;
+  assign punt_release_held_next = (punt_release_held && !punt_release_selected)
+                                  || (punt_release_valid && punt_release_open);
+  assign punt_release_granted = punt_release_slot && ready && credit && !admit_valid;
+
+  always_ff @(posedge clock) begin
+    if (punt_release_valid && punt_release_open) begin
+      punt_release_held_head <= punt_release_head;
+      punt_release_held_cells <= punt_release_cells;
+    end
+    punt_release_held <= punt_release_held_next;
+    punt_release_open <= !punt_release_held_next && ready_next;
+    punt_release_slot <= slot_count == SLOT_BITS'(REQUEST_SLOT_PHASE - 1) && punt_release_held_next;
+    if (reset) begin
+      punt_release_held <= 1'b0;
+      punt_release_open <= 1'b0;
+      punt_release_slot <= 1'b0;
+    end
+  end
+
   buffer_arbiter #(.REQUESTERS(REQUESTERS), .KEEP_PREFIXES(1'b1)) request_arbiter (
-    .clock, .reset, .request(requests), .enable(ready && credit && !admit_valid), .grant(grants));
+    .clock, .reset, .request(requests), .enable(ready && credit && !admit_valid && !punt_release_slot),
+    .grant(grants));
 
   assign admit_ready = admit_granted;
-  assign grant_valid = admit_granted || grants != '0;
+  assign grant_valid = admit_granted || grants != '0 || punt_release_granted;
   assign held_next = (held & ~selected) | taken;
 
   always_ff @(posedge clock) begin
@@ -233,6 +288,7 @@ module refcount_manager
     select_valid <= grant_valid;
     selected_admit <= admit_granted;
     selected <= grants;
+    punt_release_selected <= punt_release_granted;
     captured_admit_head <= admit_head;
     captured_admit_cells <= admit_cells;
     captured_admit_copies <= admit_copies;
@@ -240,6 +296,7 @@ module refcount_manager
       select_valid <= 1'b0;
       selected_admit <= 1'b0;
       selected <= '0;
+      punt_release_selected <= 1'b0;
     end
   end
 
@@ -249,8 +306,10 @@ module refcount_manager
     else if (selected[PORTS-1:0] != '0) select_kind = KIND_RELEASE;
     else select_kind = KIND_ABORT;
 
-    select_head = captured_admit_head & {CELL_BITS{selected_admit}};
-    select_cells = captured_admit_cells & {$bits(cell_count_t){selected_admit}};
+    select_head = (captured_admit_head & {CELL_BITS{selected_admit}})
+                  | (punt_release_held_head & {CELL_BITS{punt_release_selected}});
+    select_cells = (captured_admit_cells & {$bits(cell_count_t){selected_admit}})
+                   | (punt_release_held_cells & {$bits(cell_count_t){punt_release_selected}});
     select_amount = captured_admit_copies & {$bits(copies_t){selected_admit}};
     select_port = '0;
     for (int index = 0; index < REQUESTERS; index++) begin
@@ -513,6 +572,32 @@ module refcount_manager
       charge_return[port] <= reset ? '0 : returned;
     end
 
+  // The engine's link read takes port A in its slot. ALLOC grants wait for that one cycle, so
+  // that no ALLOC link write lands on port A beside it and the slot is never lost.
+  logic punt_link_held;
+  logic punt_link_held_next;
+  logic punt_link_open;
+  logic punt_link_slot;
+  logic punt_link_granted;
+  logic punt_link_selected;
+  cell_t punt_link_held_cell;
+
+  assign punt_link_ready = punt_link_open;
+  assign punt_link_held_next = (punt_link_held && !punt_link_granted) || (punt_link_valid && punt_link_open);
+  assign punt_link_granted = punt_link_slot && ready;
+
+  always_ff @(posedge clock) begin
+    if (punt_link_valid && punt_link_open) punt_link_held_cell <= punt_link_cell;
+    punt_link_held <= punt_link_held_next;
+    punt_link_open <= !punt_link_held_next && ready_next;
+    punt_link_slot <= slot_count == SLOT_BITS'(LINK_SLOT_PHASE - 1) && punt_link_held_next;
+    if (reset) begin
+      punt_link_held <= 1'b0;
+      punt_link_open <= 1'b0;
+      punt_link_slot <= 1'b0;
+    end
+  end
+
   // ALLOC, requests registered, one grant per cycle, answers from flops two cycles on
   logic [PORTS-1:0] alloc_asking;
   logic [PORTS-1:0] alloc_asking_first;
@@ -529,14 +614,14 @@ module refcount_manager
   end
 
   buffer_arbiter #(.REQUESTERS(PORTS)) alloc_arbiter (
-    .clock, .reset, .request(alloc_asking & ~alloc_answer), .enable(ready && free_poppable),
+    .clock, .reset, .request(alloc_asking & ~alloc_answer), .enable(ready && free_poppable && !punt_link_slot),
     .grant(alloc_grant));
 
   // refuse every request at once while the list is empty, so that the parser drops its frame
   assign alloc_refused = alloc_asking & ~alloc_answer & {PORTS{ready && !free_poppable}};
   // Take from the read-ahead registers whenever the arbiter has a request to grant, so that the
   // count and the take index do not wait for the arbiter's priority.
-  assign free_pop = ready && free_poppable && (alloc_asking & ~alloc_answer) != '0;
+  assign free_pop = ready && free_poppable && !punt_link_slot && (alloc_asking & ~alloc_answer) != '0;
   assign alloc_linked = (alloc_grant & ~alloc_asking_first) != '0;
 
   always_ff @(posedge clock) begin
@@ -589,7 +674,8 @@ module refcount_manager
   // the path to the readers' ready.
   logic link_enable;
 
-  assign link_enable = ready && !(free_poppable && (alloc_asking & ~alloc_answer & ~alloc_asking_first) != '0);
+  assign link_enable = ready && !punt_link_slot
+                       && !(free_poppable && (alloc_asking & ~alloc_answer & ~alloc_asking_first) != '0);
 
   buffer_arbiter #(.REQUESTERS(PORTS)) link_arbiter (
     .clock, .reset, .request(link_held), .enable(link_enable), .grant(link_grant));
@@ -597,14 +683,18 @@ module refcount_manager
   always_ff @(posedge clock) begin
     link_selected <= link_grant;
     link_response_valid <= link_selected;
+    punt_link_selected <= punt_link_granted;
+    punt_link_response_valid <= punt_link_selected;
     if (reset) begin
       link_selected <= '0;
       link_response_valid <= '0;
+      punt_link_selected <= 1'b0;
+      punt_link_response_valid <= 1'b0;
     end
   end
 
   always_comb begin
-    reader_read_address = '0;
+    reader_read_address = punt_link_held_cell & {CELL_BITS{punt_link_selected}};
     for (int port = 0; port < PORTS; port++)
       reader_read_address = reader_read_address | (link_held_cell[port] & {CELL_BITS{link_selected[port]}});
   end
@@ -622,8 +712,15 @@ module refcount_manager
         else $error("refcount_manager: link of cell %0d read by the walker as it is written", walker_cell);
       assert (free_pop == (alloc_grant != '0))
       else $error("refcount_manager: free list taken %0d with ALLOC grant %b", free_pop, alloc_grant);
-      assert (link_selected == '0 || !link_write_enable)
-      else $error("refcount_manager: a reader read and an ALLOC write meet on port A");
+      assert ((link_selected == '0 && !punt_link_selected) || !link_write_enable)
+      else $error("refcount_manager: a link read and an ALLOC write meet on port A");
+      if (punt_link_slot)
+        assert (slot_count == SLOT_BITS'(LINK_SLOT_PHASE) && link_grant == '0 && alloc_grant == '0)
+        else $error("refcount_manager: punt link slot at count %0d with grants %b %b", slot_count, link_grant,
+                    alloc_grant);
+      if (punt_release_granted)
+        assert (slot_count == SLOT_BITS'(REQUEST_SLOT_PHASE) && grants == '0 && !admit_granted)
+        else $error("refcount_manager: punt release granted at count %0d beside grant %b", slot_count, grants);
       assert (free_level <= (CELL_BITS + 1)'(CELLS))
       else $error("refcount_manager: %0d cells on the free list", free_level);
     end

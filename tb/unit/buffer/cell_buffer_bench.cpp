@@ -117,6 +117,10 @@ class Bench {
     bank_memory_ = {{BANK(0), BANK(1), BANK(2), BANK(3), BANK(4), BANK(5), BANK(6), BANK(7), BANK(8), BANK(9), BANK(10)}};
 #undef BANK
 #undef SLICE
+    // the punt engine's read port stays idle in this bench
+    dut_->punt_read_valid = 0;
+    dut_->punt_read_cell = 0;
+    dut_->punt_read_half = 0;
     model_.resize(kRows);
     written_.assign(kRows, 0);
     corrected_.assign(kRows, 0);

@@ -24,7 +24,12 @@ module four_state_bench;
   logic [PORTS-1:0] read_ready;
   cell_t [PORTS-1:0] read_cell = 'x;
   logic [PORTS-1:0] read_half = 'x;
+  logic punt_read_valid = 1'b0;
+  logic punt_read_ready;
+  cell_t punt_read_cell = '0;
+  logic punt_read_half = 1'b0;
   logic [PORTS-1:0] response_valid;
+  logic punt_response_valid;
   port_t response_reader;
   logic [ROW_BITS-1:0] response_data;
   logic [3:0] response_corrected;
@@ -67,6 +72,14 @@ module four_state_bench;
   cell_t [PORTS-1:0] link_cell = '0;
   logic [PORTS-1:0] link_response_valid;
   cell_t link_response_next;
+  logic punt_link_valid = 1'b0;
+  logic punt_link_ready;
+  cell_t punt_link_cell = '0;
+  logic punt_link_response_valid;
+  logic punt_release_valid = 1'b0;
+  logic punt_release_ready;
+  cell_t punt_release_head = '0;
+  cell_count_t punt_release_cells = '0;
 
   refcount_manager manager (.*);
 

@@ -143,7 +143,14 @@ class Reference {
 
 class Bench {
  public:
-  explicit Bench(uint64_t seed) : random_(seed), dut_(new Vrefcount_manager) {}
+  explicit Bench(uint64_t seed) : random_(seed), dut_(new Vrefcount_manager) {
+    // the punt engine's link and release ports stay idle in this bench
+    dut_->punt_link_valid = 0;
+    dut_->punt_link_cell = 0;
+    dut_->punt_release_valid = 0;
+    dut_->punt_release_head = 0;
+    dut_->punt_release_cells = 0;
+  }
   ~Bench() { dut_->final(); }
 
   Scoreboard score;
