@@ -60,6 +60,66 @@ Queue
 
 Taken frames wait in a queue of 32 entries in LUT RAM, each the request and the arrival port. Every queued or copied frame holds at least one cell of the punt charge, so at most 24 frames are ever queued, and the queue has no full check. The head entry is read into the output registers ``frame`` and ``frame_port``, so the engine sees no LUT RAM output.
 
+Punt engine
+-----------
+
+The engine takes one frame at a time from the hand-off queue (``frame_ready`` is high while it is idle) and copies it into the store at the next ring address. A frame of stored length ``L`` has ``ceil(L / 32)`` rows, and row ``r`` is half ``r mod 2`` of the ``r / 2``-th cell of the chain. The engine asks for one row, waits for it on the shared response bus (``punt_response_valid`` of the buffer), and writes its eight words into the store, one per cycle, stopping at the frame's last word. It asks for the next row in the cycle after a row arrives. That row comes at least nine cycles later, when the eight writes are done, so one row register is enough. The engine reads the link of a cell while it reads that cell's rows, and only when the frame has a row in the next cell, so a cell that holds only the FCS is never followed. After the last data word it writes the descriptor, with the uncorrectable flag of every quarter of every row it read, raises ``store_frame_done`` and then offers the release of the whole chain. When the refcount manager takes the release, the engine returns the frame's cells to the punt charge through ``charge_return_valid`` and becomes idle. Every output of the engine comes from a register except ``frame_ready``, which is a decode of its state.
+
+Ports
+~~~~~
+
+==================================================  =========  =====================================================
+Port                                                Direction  Meaning
+==================================================  =========  =====================================================
+``clock``, ``reset``                                in         ``core_clk`` and ``core_reset``
+``frame_valid``, ``frame_ready``                    in, out    the head of the hand-off queue, taken at the handshake
+``frame``, ``frame_port``                           in         its request and arrival port
+``read_valid``, ``read_ready``                      out, in    a row request to the cell buffer (``punt_read_*``)
+``read_cell``, ``read_half``                        out        the row's cell and half
+``read_response_valid``                             in         the buffer's ``punt_response_valid``
+``read_response_data``                              in         the shared ``response_data``
+``read_response_uncorrectable``                     in         the shared ``response_uncorrectable``
+``link_valid``, ``link_ready``, ``link_cell``       out, in    a link read (``punt_link_*`` of the refcount manager)
+``link_response_valid``, ``link_response_next``     in         ``punt_link_response_valid`` and the shared ``link_response_next``
+``release_valid``, ``release_ready``                out, in    the release of the chain (``punt_release_*``)
+``release_head``, ``release_cells``                 out        its head cell and cells
+``charge_return_valid``, ``charge_return_cells``    out        the release was taken, for the hand-off's punt charge
+``store_write``, ``store_address``, ``store_data``  out        one store word
+``store_frame_done``                                out        the word is the frame's descriptor
+==================================================  =========  =====================================================
+
+The release enters the refcount pipeline as a parser abort does (``KIND_ABORT``), so the chain's count is never read and it goes to the queue of chains that were never admitted. A row with an uncorrectable quarter is copied as the buffer returns it. The descriptor flag is the only sign of it, and the data of that quarter must not be trusted.
+
+Slots
+-----
+
+The engine gets no input on the round-robin arbiters of the buffer's read port, the link table's port A or the refcount manager's request stage, because those arbiters already lie on near-critical core paths. Each resource instead keeps a free-running counter of 16 cycles and gives the engine one fixed cycle of the 16. The engine's request waits in a register of its own in the resource, and a slot flag is registered in the cycle before the slot when that register is full. In the slot cycle the flag turns the arbiter's enable off and the engine's request is served in place of a grant. When the engine has no request waiting, the slot is an ordinary cycle.
+
+=========================  ==========================  ===========================================================
+Resource                   Slot (counter value)        Engine served
+=========================  ==========================  ===========================================================
+cell buffer read port      0                           always, with the read latency of a reader (seven cycles from the slot)
+link table port A          0                           always. ALLOC grants also wait in that cycle, so that no ALLOC link write lands on port A beside the read
+refcount request stage     8                           under the credit rule and behind ADMIT, otherwise in the next slot
+=========================  ==========================  ===========================================================
+
+A reader, a linked ALLOC or a held request therefore waits at most one more cycle. The engine waits at most 15 cycles for a read slot, and one row takes 16 cycles while the engine is busy, about 5.6 M rows/s. Each resource asserts that its slot flag is set only in its slot cycle, with no arbiter grant beside it.
+
+The flag is one more input on each arbiter's enable, and the logic depth of the changed paths was checked on the ``synth_ecp5 -nowidelut`` netlists of ``ooc-buffer`` by counting LUT levels (a carry chain counts as one) into every flip-flop. The deepest path into each arbiter did not grow.
+
+==========================================  =======  =====
+Path end                                    Before   After
+==========================================  =======  =====
+``read_accept_cell`` (read arbiter, worst)  7        7
+``read_arbiter.above_last``                 5        6
+``read_accept_valid``                       4        6
+``select_valid``, ``selected`` (request)    9        9
+``request_arbiter.above_last``, ``held``    9        8
+``link_open`` (link arbiter, worst)         9        9
+``link_selected``                           7        8
+``alloc_ready``                             7        8
+==========================================  =======  =====
+
 Punt store
 ----------
 
@@ -94,23 +154,34 @@ After ``data_pop``, ``data`` is loaded with the next 16 bits within four cycles:
 Reset
 -----
 
-A core reset empties the hand-off queue and the store, sets the level and the punt charge to 0 and every port's tokens to 768, and restarts the tick counter. An answer or a taken frame in flight is lost with the chain, which the refcount manager's free-list sweep recovers with every other cell. While ``reset`` is high no parser is answered, ``frame_valid``, ``ready`` and ``free_valid`` are low and ``data`` is 0. In the first cycle after the reset the hand-off grants again. The store keeps its contents, but no frame is ready until the engine writes a new descriptor.
+A core reset empties the hand-off queue and the store, sets the level and the punt charge to 0 and every port's tokens to 768, and restarts the tick counter. The engine becomes idle with no request outstanding. An answer, a queued frame or a frame in the engine is lost with its chain, which the refcount manager's free-list sweep recovers with every other cell. The slot counters restart at 0. While ``reset`` is high no parser is answered, ``frame_valid``, ``ready`` and ``free_valid`` are low and ``data`` is 0. In the first cycle after the reset the hand-off grants again. The store keeps its contents, but no frame is ready until the engine writes a new descriptor.
 
 Resources and timing
 --------------------
 
 Each unit is timed alone by ``make -f tb/unit/punt/ooc.mk ooc-punt``, which runs ``synth_ecp5 -nowidelut`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120 --threads 1`` on seeds 1 and 2, each into its own folder ``build/ooc/punt/seedN/``, so that ``make -j2`` runs two at once.
 
-=======================  ============  ============
-Figure                   Hand-off      Store
-=======================  ============  ============
-LUT4                     699           128
-CCU2C                    166           52
-TRELLIS_FF               364           140
-TRELLIS_DPR16X4          24            0
-DP16KD                   0             4
-Fmax, seed 1             170.04 MHz    166.58 MHz
-Fmax, seed 2             156.27 MHz    152.21 MHz
-=======================  ============  ============
+=======================  ============  ============  ============
+Figure                   Hand-off      Engine        Store
+=======================  ============  ============  ============
+LUT4                     699           401           128
+CCU2C                    166           49            52
+TRELLIS_FF               364           484           140
+TRELLIS_DPR16X4          24            0             0
+DP16KD                   0             0             4
+Fmax, seed 1             170.04 MHz    198.89 MHz    166.58 MHz
+Fmax, seed 2             156.27 MHz    192.98 MHz    152.21 MHz
+=======================  ============  ============  ============
+
+The slots were timed with ``make -f tb/unit/buffer/unit.mk ooc-buffer`` before and after the change, with the same settings. Both units stay above 120 MHz.
+
+=================================  ============  ============
+Unit and seed                      Before        After
+=================================  ============  ============
+cell buffer, seed 1                167.25 MHz    153.44 MHz
+cell buffer, seed 2                156.81 MHz    152.93 MHz
+refcount manager, seed 1           130.45 MHz    127.63 MHz
+refcount manager, seed 2           126.60 MHz    129.35 MHz
+=================================  ============  ============
 
 The first store build reached 99.9 MHz, because the frame's size was added up from the descriptor length in the cycle that freed the frame. The size, the last read position and the word address are now registers, loaded when the descriptor is read.
