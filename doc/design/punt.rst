@@ -6,15 +6,14 @@ The punt path carries control frames from the ingress parsers to the management 
 Hand-off
 --------
 
-The hand-off serves the eight parsers' ``punt_valid`` round-robin with its own ``buffer_arbiter``. It decides one request at a time in four cycles, so a parser is answered three cycles after its grant and the next grant follows one cycle later. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
+The hand-off serves the eight parsers' ``punt_valid`` round-robin with its own ``buffer_arbiter``. It decides one request at a time in three cycles, so a parser is answered two cycles after its grant and the next grant follows one cycle later. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
 
 ==========  ========================================================================================
 Cycle       Step
 ==========  ========================================================================================
-``g``       the arbiter grants one ``request_valid``, and the request and its port are registered
-``g + 1``   the store words ``1 + ceil(length / 4)`` and the tokens ``16 c`` of a ``c``-cell frame are registered
-``g + 2``   the outcome is decided and registered with ``answer_valid`` of the port
-``g + 3``   ``answer_valid`` is high, a taken frame is written into the queue, and the tokens, level and charge change
+``g``       the arbiter grants one ``request_valid``, and the request, its port, its store words ``1 + ceil(length / 4)`` and its tokens ``16 c`` are registered
+``g + 1``   the outcome is decided and registered with ``answer_valid`` of the port
+``g + 2``   ``answer_valid`` is high, a taken frame is written into the queue, and the tokens, level and charge change
 ==========  ========================================================================================
 
 The parser must hold ``request_valid`` and ``request`` until it sees ``answer_valid``, and drop ``request_valid`` at that edge. ``answer_valid`` rises only for a port whose ``request_valid`` is high, and ``answer_outcome`` is valid in the same cycle.
@@ -164,13 +163,13 @@ Each unit is timed alone by ``make -f tb/unit/punt/ooc.mk ooc-punt``, which runs
 =======================  ============  ============  ============
 Figure                   Hand-off      Engine        Store
 =======================  ============  ============  ============
-LUT4                     699           401           128
-CCU2C                    166           49            52
-TRELLIS_FF               364           484           140
+LUT4                     742           401           128
+CCU2C                    243           49            52
+TRELLIS_FF               317           484           140
 TRELLIS_DPR16X4          24            0             0
 DP16KD                   0             0             4
-Fmax, seed 1             170.04 MHz    198.89 MHz    166.58 MHz
-Fmax, seed 2             156.27 MHz    192.98 MHz    152.21 MHz
+Fmax, seed 1             170.94 MHz    198.89 MHz    166.58 MHz
+Fmax, seed 2             153.19 MHz    192.98 MHz    152.21 MHz
 =======================  ============  ============  ============
 
 The slots were timed with ``make -f tb/unit/buffer/unit.mk ooc-buffer`` before and after the change, with the same settings. Both units stay above 120 MHz.

@@ -43,18 +43,14 @@ module punt_handoff
     port_t port;
   } queued_t;
 
-  // One request is decided at a time, in four cycles: grant, prepare, decide, update. A parser
-  // offers a frame at most once in eight cycles per port, so this keeps up with eight ports and
-  // lets the tokens, the level and the charge change only in the update cycle.
+  // One request is decided at a time, in three cycles: grant, decide, update. A parser offers a
+  // frame at most once in eight cycles per port, so this keeps up with eight ports and lets the
+  // tokens, the level and the charge change only in the update cycle.
   logic taken_valid;
   punt_request_t taken_request;
   port_t taken_port;
-
-  logic prepared_valid;
-  punt_request_t prepared_request;
-  port_t prepared_port;
-  words_t prepared_words;
-  logic [8:0] prepared_need;
+  words_t taken_words;
+  logic [8:0] taken_need;
 
   logic update_valid;
   logic update_take;
@@ -65,36 +61,38 @@ module punt_handoff
 
   logic busy;
   logic [PORTS-1:0] grant;
+  words_t [PORTS-1:0] offered_words;
 
-  assign busy = taken_valid || prepared_valid || update_valid;
+  assign busy = taken_valid || update_valid;
 
   // grant one waiting parser
   buffer_arbiter #(.REQUESTERS(PORTS)) arbiter (
     .clock, .reset, .request(request_valid), .enable(!reset && !busy), .grant);
 
+  // Size every offered request in store words before the grant, so that the decision does not
+  // wait for an adder behind the request multiplexer.
+  always_comb
+    for (int port = 0; port < PORTS; port++)
+      offered_words[port] = words_t'((request[port].length + 11'd3) >> 2) + words_t'(1);
+
   always_ff @(posedge clock) begin
     punt_request_t chosen;
     port_t chosen_port;
+    words_t chosen_words;
     chosen = '0;
     chosen_port = '0;
+    chosen_words = '0;
     for (int port = 0; port < PORTS; port++) begin
       chosen = chosen | (request[port] & {$bits(punt_request_t){grant[port]}});
       chosen_port = chosen_port | (port_t'(port) & {$bits(port_t){grant[port]}});
+      chosen_words = chosen_words | (offered_words[port] & {$bits(words_t){grant[port]}});
     end
     taken_valid <= grant != '0;
     taken_request <= chosen;
     taken_port <= chosen_port;
+    taken_words <= chosen_words;
+    taken_need <= {chosen.cells, FRACTION'(0)};
     if (reset) taken_valid <= 1'b0;
-  end
-
-  // size the request in store words and tokens
-  always_ff @(posedge clock) begin
-    prepared_valid <= taken_valid;
-    prepared_request <= taken_request;
-    prepared_port <= taken_port;
-    prepared_words <= words_t'((taken_request.length + 11'd3) >> 2) + words_t'(1);
-    prepared_need <= {taken_request.cells, FRACTION'(0)};
-    if (reset) prepared_valid <= 1'b0;
   end
 
   // decide from the tokens, store room and charge
@@ -106,9 +104,9 @@ module punt_handoff
   logic charge_room;
   punt_outcome_t outcome;
 
-  assign enough_tokens = tokens[prepared_port] >= token_t'(prepared_need);
-  assign store_room = 13'(level) + 13'(prepared_words) <= 13'(PUNT_STORE_WORDS);
-  assign charge_room = 6'(charge) + 6'(prepared_request.cells) <= 6'(PUNT_CHARGE_CELLS);
+  assign enough_tokens = tokens[taken_port] >= token_t'(taken_need);
+  assign store_room = 13'(level) + 13'(taken_words) <= 13'(PUNT_STORE_WORDS);
+  assign charge_room = 6'(charge) + 6'(taken_request.cells) <= 6'(PUNT_CHARGE_CELLS);
 
   always_comb
     if (!enough_tokens) outcome = PUNT_REFUSED_POLICED;
@@ -116,15 +114,15 @@ module punt_handoff
     else outcome = PUNT_TAKEN;
 
   always_ff @(posedge clock) begin
-    update_valid <= prepared_valid;
-    update_take <= prepared_valid && outcome == PUNT_TAKEN;
-    update_request <= prepared_request;
-    update_port <= prepared_port;
-    update_words <= prepared_words;
-    update_need <= prepared_need;
+    update_valid <= taken_valid;
+    update_take <= taken_valid && outcome == PUNT_TAKEN;
+    update_request <= taken_request;
+    update_port <= taken_port;
+    update_words <= taken_words;
+    update_need <= taken_need;
     answer_valid <= '0;
-    if (prepared_valid) begin
-      answer_valid[prepared_port] <= 1'b1;
+    if (taken_valid) begin
+      answer_valid[taken_port] <= 1'b1;
       answer_outcome <= outcome;
     end
     if (reset) begin
@@ -140,7 +138,7 @@ module punt_handoff
   logic tick_due;
   logic tick_apply;
 
-  assign tick_apply = tick_due && !prepared_valid && !update_valid;
+  assign tick_apply = tick_due && !taken_valid && !update_valid;
 
   always_ff @(posedge clock) begin
     if (tick_count == TICK_BITS'(PUNT_TICK_CYCLES - 1)) begin
