@@ -57,6 +57,17 @@ module egress
   input  logic [PORTS-1:0] tx_ready,
   output tx_word_t [PORTS-1:0] tx_word,
   input  logic [PORTS-1:0] tx_held,
+  input  logic [PORTS-1:0][9:0] tx_level,
+
+  // inject engine
+  input  logic [PORTS-1:0] inject_grant,
+  input  length_t inject_length,
+  output logic [PORTS-1:0] inject_done_valid,
+  output logic [PORTS-1:0] inject_done_dropped,
+  output logic [PORTS-1:0] inject_done_cut,
+  output logic [PORTS-1:0] inject_read,
+  output logic [PORTS-1:0][8:0] inject_address,
+  input  logic [31:0] inject_data,
 
   // counter events
   output logic [PORTS-1:0] sent_valid,
@@ -66,7 +77,10 @@ module egress
   output leg_t [PORTS-1:0] flushed_interface,
   input  logic [PORTS-1:0] flushed_ready,
   output logic [PORTS-1:0] aborted,
-  output logic [PORTS-1:0] corrupted
+  output logic [PORTS-1:0] corrupted,
+  output logic [PORTS-1:0] inject_sent_valid,
+  output logic [PORTS-1:0][10:0] inject_sent_bytes,
+  output logic [PORTS-1:0] inject_dropped_valid
 );
 
   localparam int MARK_DEPTH = 16;
@@ -223,10 +237,17 @@ module egress
       .release_head(release_head[port]), .release_cells(release_cells[port]),
       .release_copies(release_copies[port]), .release_epoch(release_epoch[port]),
       .tx_valid(tx_valid[port]), .tx_ready(tx_ready[port]), .tx_word(tx_word[port]), .tx_held(tx_held[port]),
+      .tx_level(tx_level[port]),
+      .inject_grant(inject_grant[port]), .inject_length, .inject_read(inject_read[port]),
+      .inject_address(inject_address[port]), .inject_data,
+      .inject_done_valid(inject_done_valid[port]), .inject_done_dropped(inject_done_dropped[port]),
+      .inject_done_cut(inject_done_cut[port]),
       .sent_valid(sent_valid[port]), .sent_interface(sent_interface[port]), .sent_bytes(sent_bytes[port]),
       .flushed_valid(flushed_valid[port]), .flushed_interface(flushed_interface[port]),
       .flushed_ready(flushed_ready[port]),
-      .aborted(aborted[port]), .corrupted(corrupted[port]));
+      .aborted(aborted[port]), .corrupted(corrupted[port]),
+      .inject_sent_valid(inject_sent_valid[port]), .inject_sent_bytes(inject_sent_bytes[port]),
+      .inject_dropped_valid(inject_dropped_valid[port]));
 
     assign port_flushing[port] = link_down[port] && (holds_words || reader_busy);
     assign charge_valid[port] = release_valid[port] && release_ready[port];

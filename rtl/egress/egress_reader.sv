@@ -55,6 +55,17 @@ module egress_reader
   input  logic tx_ready,
   output tx_word_t tx_word,
   input  logic tx_held,
+  input  logic [9:0] tx_level,
+
+  // inject buffer, while granted
+  input  logic inject_grant,
+  input  length_t inject_length,
+  output logic inject_read,
+  output logic [8:0] inject_address,
+  input  logic [31:0] inject_data,
+  output logic inject_done_valid,
+  output logic inject_done_dropped,
+  output logic inject_done_cut,
 
   // counter events
   output logic sent_valid,
@@ -64,19 +75,24 @@ module egress_reader
   output leg_t flushed_interface,
   input  logic flushed_ready,
   output logic aborted,
-  output logic corrupted
+  output logic corrupted,
+  output logic inject_sent_valid,
+  output logic [10:0] inject_sent_bytes,
+  output logic inject_dropped_valid
 );
 
   localparam int ROW_WORDS = ROW_BITS / 32;
   localparam logic [15:0] TPID = 16'h8100;
   localparam int PADDED_BYTES = FRAME_MIN - FCS_BYTES;
+  localparam int TX_FIFO_WORDS = 512;
 
   typedef enum logic [2:0] {
     IDLE,
     LOAD,
     COPY,
     FINISH,
-    FLUSH
+    FLUSH,
+    INJECT
   } state_t;
 
   state_t state;
@@ -245,6 +261,111 @@ module egress_reader
   assign copy_done = state == COPY && requested == received && !row_valid && !link_valid && !link_pending
                      && (discarding || (finished && !tx_valid));
 
+  // inject grant, taken once at a copy boundary
+  // The engine drops the grant a few cycles after the answer, so the reader takes it on its rise
+  // and not again while it stays high.
+  logic grant_seen, grant_open, inject_resume;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      grant_seen <= 1'b0;
+      grant_open <= 1'b0;
+    end else begin
+      grant_seen <= inject_grant;
+      grant_open <= (inject_grant && !grant_seen) || (grant_open && state != INJECT);
+    end
+
+  always_ff @(posedge clock)
+    if (state != INJECT) inject_resume <= state != IDLE;
+
+  // inject sizes, from the shared length, which is steady while the grant is held
+  length_t inject_bytes;
+  logic [8:0] inject_words, inject_last_index;
+  logic [1:0] inject_last_bytes;
+  logic [9:0] level_seen;
+  logic room;
+
+  always_ff @(posedge clock) begin
+    if (state != INJECT) inject_bytes <= inject_length;
+    inject_words <= 9'((inject_bytes + 11'd3) >> 2);
+    inject_last_index <= 9'((inject_bytes + 11'd3) >> 2) - 9'd1;
+    inject_last_bytes <= 2'(inject_bytes - 11'd1);
+    inject_sent_bytes <= (inject_bytes < 11'(PADDED_BYTES) ? 11'(PADDED_BYTES) : inject_bytes) + 11'(FCS_BYTES);
+    level_seen <= tx_level;
+    room <= 11'(level_seen) + 11'(inject_words) < 11'(TX_FIFO_WORDS);
+  end
+
+  // inject move, reads then a captured word then the output register, one word per cycle
+  // The FIFO level comes from the MAC two registers late. Wait three cycles in INJECT before
+  // trusting it, so that it counts the last word of the copy before, and ask for one word less
+  // than the FIFO holds, because its registered ready needs two free words after an idle cycle.
+  logic [1:0] settle;
+  logic inject_moving, inject_started, read_last, data_valid, data_last;
+  logic inject_word_valid, inject_word_first;
+  tx_word_t inject_word;
+  logic inject_start, inject_drop, inject_cut, inject_last_pop, inject_done, inject_clear;
+
+  assign inject_start = state == INJECT && !inject_moving && settle == 2'd3 && room && !start_blocked && ready_seen;
+  assign inject_drop = state == INJECT && !inject_started && start_blocked;
+  assign inject_last_pop = state == INJECT && tx_valid && tx_ready && tx_word.last;
+  assign inject_cut = state == INJECT && inject_started && fifo_held && !inject_last_pop;
+  assign inject_done = inject_drop || inject_cut || inject_last_pop;
+  assign inject_clear = state != INJECT || inject_done;
+
+  always_ff @(posedge clock)
+    if (reset || inject_clear) begin
+      settle <= '0;
+      inject_moving <= 1'b0;
+      inject_started <= 1'b0;
+      inject_read <= 1'b0;
+      data_valid <= 1'b0;
+      inject_word_valid <= 1'b0;
+      inject_word_first <= 1'b0;
+    end else begin
+      if (settle != 2'd3) settle <= settle + 1'b1;
+
+      // read from word 0 up, one address per cycle
+      if (inject_start) begin
+        inject_moving <= 1'b1;
+        inject_read <= 1'b1;
+        inject_address <= '0;
+        read_last <= inject_last_index == '0;
+      end else if (inject_read) begin
+        inject_address <= inject_address + 1'b1;
+        read_last <= inject_address + 9'd1 == inject_last_index;
+        if (read_last) inject_read <= 1'b0;
+      end
+
+      data_valid <= inject_read;
+      data_last <= read_last;
+
+      // Capture the buffer word with no logic in front, because it comes from the engine's EBR.
+      // The first word decides the start, as for a copy.
+      inject_word_valid <= data_valid;
+      inject_word_first <= data_valid && !inject_started;
+      if (data_valid) inject_started <= 1'b1;
+      inject_word.data <= inject_data;
+      inject_word.last <= data_last;
+      inject_word.last_bytes <= data_last ? inject_last_bytes : 2'd3;
+      inject_word.corrupt <= 1'b0;
+    end
+
+  // answer the engine and strobe the counters
+  always_ff @(posedge clock)
+    if (reset) begin
+      inject_done_valid <= 1'b0;
+      inject_done_dropped <= 1'b0;
+      inject_done_cut <= 1'b0;
+      inject_dropped_valid <= 1'b0;
+      inject_sent_valid <= 1'b0;
+    end else begin
+      inject_done_valid <= inject_done;
+      inject_done_dropped <= inject_drop;
+      inject_done_cut <= inject_cut;
+      inject_dropped_valid <= inject_drop;
+      inject_sent_valid <= inject_word_valid && inject_word_first;
+    end
+
   // bundle word and copy sequence
   assign start_copy = state == LOAD || (state == FINISH && !release_valid && !flush_rest && copy != copies - 4'd1);
   assign start_index = state == LOAD ? 4'd0 : copy + 4'd1;
@@ -290,10 +411,14 @@ module egress_reader
             end else begin
               state <= LOAD;
             end
+          end else if (grant_open) begin
+            state <= INJECT;
           end
 
+        // an inject goes ahead of the copy, which waits with its record read under way
         LOAD:
-          state <= COPY;
+          if (grant_open) state <= INJECT;
+          else state <= COPY;
 
         COPY:
           if (copy_done) state <= FINISH;
@@ -309,7 +434,8 @@ module egress_reader
             if (flush_rest) state <= FLUSH;
             else if (copy == copies - 4'd1) state <= IDLE;
             else begin
-              state <= COPY;
+              if (grant_open) state <= INJECT;
+              else state <= COPY;
               copy <= copy + 4'd1;
             end
           end
@@ -321,6 +447,12 @@ module egress_reader
             flushed_interface <= legs[copy];
             copy <= copy + 4'd1;
             if (copy == copies - 4'd1) state <= IDLE;
+          end
+
+        INJECT:
+          if (inject_done) begin
+            if (inject_resume) state <= COPY;
+            else state <= IDLE;
           end
 
         default:
@@ -423,16 +555,18 @@ module egress_reader
       ready_seen <= tx_ready;
       corrupted <= pop_out && tx_word.last && tx_word.corrupt;
 
-      if (emit && (out_count == '0 || (out_count == 2'd1 && pop_out)))
+      if (inject_word_valid)
+        tx_word <= inject_word;
+      else if (emit && (out_count == '0 || (out_count == 2'd1 && pop_out)))
         tx_word <= out_new;
       else if (pop_out)
         tx_word <= out_second;
       if (emit && out_count != '0 && !(out_count == 2'd1 && pop_out))
         out_second <= out_new;
-      out_count <= out_count + 2'(emit) - 2'(pop_out);
+      out_count <= out_count + 2'(emit) + 2'(inject_word_valid) - 2'(pop_out);
 
       // the FIFO is reset with the transmit domain, so the buffered words go with it
-      if (cut) out_count <= '0;
+      if (cut || inject_cut) out_count <= '0;
     end
 
   // catch rows, move them to the shift register, and send words
@@ -542,6 +676,8 @@ module egress_reader
         shift_valid <= 1'b0;
       end
 
+      if (inject_cut) aborted <= 1'b1;
+
       // a transmit reset drops the rest of the copy, whose rows still in flight are ignored
       if (cut) begin
         discarding <= 1'b1;
@@ -562,6 +698,18 @@ module egress_reader
 
   // words of the copy sent so far
   logic [9:0] words_sent;
+
+  // cycles since the last word entered the FIFO, and inject words written
+  logic [2:0] since_push;
+  logic [8:0] inject_written;
+
+  always @(posedge clock)
+    if (reset || (tx_valid && tx_ready)) since_push <= '0;
+    else if (since_push != 3'd7) since_push <= since_push + 3'd1;
+
+  always @(posedge clock)
+    if (reset || state != INJECT) inject_written <= '0;
+    else if (tx_valid && tx_ready) inject_written <= inject_written + 9'd1;
 
   always @(posedge clock)
     if (reset || start_copy) words_sent <= '0;
@@ -604,6 +752,29 @@ module egress_reader
       // the flags formed ahead must equal the link drop, the drop kept and the hold seen
       assert (flushing == (link_down || down_kept) && start_blocked == (flushing || fifo_held))
         else $error("egress_reader: flush or start flag out of step with the link and the hold");
+
+      // an inject starts only on a level that counts every word written before it
+      if (inject_start)
+        assert (since_push >= 3'd3 && 11'(level_seen) + 11'(inject_words) <= 11'(TX_FIFO_WORDS - 1))
+          else $error("egress_reader: inject started %0d cycles after a write with level %0d and %0d words",
+                      since_push, level_seen, inject_words);
+
+      // an inject owns the output path and the FIFO takes its words without a stall
+      if (state == INJECT)
+        assert (requested == received && !row_valid && !catch_valid && !shift_valid && !take_word)
+          else $error("egress_reader: copy rows in flight during an inject");
+      if (state == INJECT && !inject_started)
+        assert (out_count == '0) else $error("egress_reader: copy words buffered at an inject's start");
+      assert (!(state == INJECT && tx_valid && !tx_ready && !tx_held && !fifo_held))
+        else $error("egress_reader: transmit FIFO full during an inject move");
+      if (inject_last_pop)
+        assert (inject_written + 9'd1 == inject_words)
+          else $error("egress_reader: inject of %0d words written as %0d", inject_words, inject_written + 9'd1);
+
+      // the engine hears one answer per grant, and the buffer is read only under the grant
+      assert (!(inject_done_valid && !grant_seen)) else $error("egress_reader: inject answer without a grant");
+      assert (!(inject_read && !grant_seen)) else $error("egress_reader: inject buffer read without a grant");
+      assert (!(inject_sent_valid && sent_valid)) else $error("egress_reader: inject and copy sent together");
 
       // the late view of tx_held needs a FIFO that takes no word while held
       assert (!(tx_held && tx_ready))

@@ -9,6 +9,7 @@ module mac_tx
   output logic word_ready,
   input  tx_word_t word,
   output logic held,
+  output logic [9:0] write_level,
 
   input  logic tx_clock,
   input  logic tx_reset,
@@ -34,14 +35,21 @@ module mac_tx
 
   // transmit FIFO
   logic fifo_valid, fifo_ready, read_held;
+  logic [9:0] fifo_level;
   tx_word_t fifo_word;
 
   async_fifo #(.WIDTH($bits(tx_word_t)), .DEPTH(FIFO_DEPTH), .READY_REGISTER(1'b1)) transmit_fifo (
     .write_clock(core_clock), .write_reset(core_reset),
-    .write_valid(word_valid), .write_ready(word_ready), .write_data(word), .write_level(),
+    .write_valid(word_valid), .write_ready(word_ready), .write_data(word), .write_level(fifo_level),
     .read_clock(tx_clock), .read_reset(tx_reset),
     .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_word),
     .write_held(held), .read_held);
+
+  // Register the level for the egress reader, which sits far from the MAC. It counts the words
+  // not yet read against a read pointer that lags, so it can only be too high.
+  always_ff @(posedge core_clock)
+    if (held) write_level <= '0;
+    else write_level <= fifo_level;
 
   // Stage up to 16 words in distributed RAM. The FIFO shows its reader only the head word, so
   // the start threshold is counted here. The count and the last-word count include the word

@@ -269,6 +269,12 @@ class Bench {
   void reset() {
     top_->reset = 1;
     top_->clock = 0;
+
+    // hold the inject path idle
+    top_->inject_grant = 0;
+    top_->inject_length = 0;
+    top_->inject_data = 0;
+    for (int word = 0; word < 3; word++) top_->tx_level[word] = 0;
     top_->eval();
     for (int index = 0; index < 4; index++) tick();
     top_->reset = 0;

@@ -20,6 +20,7 @@ module mac_bench
   output logic tx_word_ready,
   input  logic [35:0] tx_word,
   output logic tx_held,
+  output logic [9:0] tx_level,
 
   input  logic tx_clock,
   input  logic tx_reset,
@@ -44,7 +45,7 @@ module mac_bench
 
   mac_tx transmitter (
     .core_clock, .core_reset, .word_valid(tx_word_valid), .word_ready(tx_word_ready), .word(tx_word_t'(tx_word)),
-    .held(tx_held),
+    .held(tx_held), .write_level(tx_level),
     .tx_clock, .tx_reset, .rise(tx_rise), .fall(tx_fall));
 
 endmodule
