@@ -210,6 +210,25 @@ module egress
     record_tpid <= outer_tpid[tpid_epoch];
   end
 
+  // Work out the inject sizes once for all readers. The length is steady from before a send until
+  // busy clears, and a reader takes its grant two cycles after it rises at the earliest.
+  localparam int PADDED_BYTES = FRAME_MIN - FCS_BYTES;
+
+  logic [8:0] inject_words, inject_penultimate;
+  logic inject_single;
+  logic [1:0] inject_last_bytes;
+  logic [10:0] inject_bytes;
+
+  always_ff @(posedge clock) begin
+    inject_words <= 9'((inject_length + 11'd3) >> 2);
+    inject_penultimate <= 9'((inject_length + 11'd3) >> 2) - 9'd2;
+    inject_single <= inject_length <= 11'd4;
+    inject_last_bytes <= 2'(inject_length - 11'd1);
+    inject_bytes <= (inject_length < 11'(PADDED_BYTES) ? 11'(PADDED_BYTES) : inject_length) + 11'(FCS_BYTES);
+  end
+
+  assign inject_sent_bytes = {PORTS{inject_bytes}};
+
   // one queue and one reader per port
   for (genvar port = 0; port < PORTS; port++) begin : ports
     logic word_valid, word_ready, word_flush, holds_words, reader_busy;
@@ -238,7 +257,8 @@ module egress
       .release_copies(release_copies[port]), .release_epoch(release_epoch[port]),
       .tx_valid(tx_valid[port]), .tx_ready(tx_ready[port]), .tx_word(tx_word[port]), .tx_held(tx_held[port]),
       .tx_level(tx_level[port]),
-      .inject_grant(inject_grant[port]), .inject_length, .inject_read(inject_read[port]),
+      .inject_grant(inject_grant[port]), .inject_words, .inject_penultimate, .inject_single,
+      .inject_last_bytes, .inject_read(inject_read[port]),
       .inject_address(inject_address[port]), .inject_data,
       .inject_done_valid(inject_done_valid[port]), .inject_done_dropped(inject_done_dropped[port]),
       .inject_done_cut(inject_done_cut[port]),
@@ -246,8 +266,7 @@ module egress
       .flushed_valid(flushed_valid[port]), .flushed_interface(flushed_interface[port]),
       .flushed_ready(flushed_ready[port]),
       .aborted(aborted[port]), .corrupted(corrupted[port]),
-      .inject_sent_valid(inject_sent_valid[port]), .inject_sent_bytes(inject_sent_bytes[port]),
-      .inject_dropped_valid(inject_dropped_valid[port]));
+      .inject_sent_valid(inject_sent_valid[port]), .inject_dropped_valid(inject_dropped_valid[port]));
 
     assign port_flushing[port] = link_down[port] && (holds_words || reader_busy);
     assign charge_valid[port] = release_valid[port] && release_ready[port];

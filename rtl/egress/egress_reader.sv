@@ -59,7 +59,10 @@ module egress_reader
 
   // inject buffer, while granted
   input  logic inject_grant,
-  input  length_t inject_length,
+  input  logic [8:0] inject_words,
+  input  logic [8:0] inject_penultimate,
+  input  logic inject_single,
+  input  logic [1:0] inject_last_bytes,
   output logic inject_read,
   output logic [8:0] inject_address,
   input  logic [31:0] inject_data,
@@ -77,7 +80,6 @@ module egress_reader
   output logic aborted,
   output logic corrupted,
   output logic inject_sent_valid,
-  output logic [10:0] inject_sent_bytes,
   output logic inject_dropped_valid
 );
 
@@ -278,21 +280,16 @@ module egress_reader
   always_ff @(posedge clock)
     if (state != INJECT) inject_resume <= state != IDLE;
 
-  // inject sizes, from the shared length, which is steady while the grant is held
-  length_t inject_bytes;
-  logic [8:0] inject_words, inject_last_index;
-  logic [1:0] inject_last_bytes;
+  // room in the FIFO for the whole inject frame
   logic [9:0] level_seen;
+  logic [10:0] level_after;
   logic room;
 
+  assign level_after = 11'(level_seen) + 11'(inject_words);
+
   always_ff @(posedge clock) begin
-    if (state != INJECT) inject_bytes <= inject_length;
-    inject_words <= 9'((inject_bytes + 11'd3) >> 2);
-    inject_last_index <= 9'((inject_bytes + 11'd3) >> 2) - 9'd1;
-    inject_last_bytes <= 2'(inject_bytes - 11'd1);
-    inject_sent_bytes <= (inject_bytes < 11'(PADDED_BYTES) ? 11'(PADDED_BYTES) : inject_bytes) + 11'(FCS_BYTES);
     level_seen <= tx_level;
-    room <= 11'(level_seen) + 11'(inject_words) < 11'(TX_FIFO_WORDS);
+    room <= level_after < 11'(TX_FIFO_WORDS);
   end
 
   // inject move, reads then a captured word then the output register, one word per cycle
@@ -329,10 +326,10 @@ module egress_reader
         inject_moving <= 1'b1;
         inject_read <= 1'b1;
         inject_address <= '0;
-        read_last <= inject_last_index == '0;
+        read_last <= inject_single;
       end else if (inject_read) begin
         inject_address <= inject_address + 1'b1;
-        read_last <= inject_address + 9'd1 == inject_last_index;
+        read_last <= inject_address == inject_penultimate;
         if (read_last) inject_read <= 1'b0;
       end
 
@@ -755,7 +752,7 @@ module egress_reader
 
       // an inject starts only on a level that counts every word written before it
       if (inject_start)
-        assert (since_push >= 3'd3 && 11'(level_seen) + 11'(inject_words) <= 11'(TX_FIFO_WORDS - 1))
+        assert (since_push >= 3'd3 && level_after <= 11'(TX_FIFO_WORDS - 1))
           else $error("egress_reader: inject started %0d cycles after a write with level %0d and %0d words",
                       since_push, level_seen, inject_words);
 
