@@ -1,7 +1,7 @@
 Egress queues, readers and rewrite
 ==================================
 
-The egress unit holds one bundle queue and one reader per port. Dispatch writes bundle words into the queues, and each word becomes visible once its packet's ADMIT has retired at the refcount manager. A reader pops a visible word and sends its copies one after the other. For each copy it reads the record of the word's epoch, reads the packet's chain row by row through the shared cell buffer read port, rewrites the frame on a 32-bit path and writes ``tx_word_t`` words into its port's transmit FIFO. When the copy is done it releases its refcount and returns its charge. The unit runs on ``core_clk`` with the synchronous reset ``core_reset``. Its sources are ``rtl/egress/egress.sv`` (queues, visibility marks, record store), ``rtl/egress/egress_queue.sv`` and ``rtl/egress/egress_reader.sv``.
+The egress unit holds one bundle queue and one reader per port. Dispatch writes bundle words into the queues, and each word becomes visible once its packet's ADMIT has retired at the refcount manager. A reader pops a visible word and sends its copies one after the other. For each copy it reads the record of the word's epoch, reads the packet's chain row by row through the shared cell buffer read port, rewrites the frame on a 32-bit path and writes ``tx_word_t`` words into its port's transmit FIFO. When the copy is done it releases its refcount and returns its charge. Between copies a reader can also send a frame that the host wrote into the inject buffer (section Inject). The unit runs on ``core_clk`` with the synchronous reset ``core_reset``. Its sources are ``rtl/egress/egress.sv`` (queues, visibility marks, record store, inject sizes), ``rtl/egress/egress_queue.sv`` and ``rtl/egress/egress_reader.sv``.
 
 Ports
 -----
@@ -28,12 +28,20 @@ Port                                Direction  Meaning
 ``tx_valid``, ``tx_ready``          out/in     transmit FIFO write side of each port (``mac_tx`` ``word_*``), ``tx_ready`` from a flip-flop
 ``tx_word[p]``                      out        ``tx_word_t``
 ``tx_held[p]``                      in         the FIFO is held in reset (``mac_tx`` ``held``)
+``tx_level[p]``                     in         words in the FIFO, 0 to 512 (``mac_tx`` ``write_level``, a flip-flop)
+``inject_grant[p]``                 in         the inject engine lends its buffer to reader ``p`` until the reader answers
+``inject_length``                   in         the inject frame's bytes without FCS, shared, steady while a grant is held
+``inject_read[p]``                  out        buffer read of word ``inject_address[p]`` (9 bits), both from flip-flops
+``inject_data``                     in         shared, the buffer word read in the cycle before
+``inject_done_valid[p]``            out        the answer to a grant, a one-cycle strobe, with ``inject_done_dropped[p]`` or ``inject_done_cut[p]``
 ``sent_valid``, ``sent_interface``  out        a copy started, with its leg and its bytes as sent in ``sent_bytes``
 ``flushed_valid``                   out        a copy released by a flush, with its leg in ``flushed_interface``
-``aborted[p]``, ``corrupted[p]``    out        a copy cut by a transmit reset, a copy sent with its FCS to be inverted
+``aborted[p]``, ``corrupted[p]``    out        a copy or inject cut by a transmit reset, a copy sent with its FCS to be inverted
+``inject_sent_valid[p]``            out        an inject started, with its bytes as sent in ``inject_sent_bytes[p]``
+``inject_dropped_valid[p]``         out        port ``p`` dropped its share of an inject
 ==================================  =========  ===================================================================================================================================
 
-Counter events are one-cycle strobes per port. ``sent_*`` feeds ``COPIES_SENT`` and ``BYTES_SENT`` by interface and ``TX_FRAMES`` and ``TX_BYTES`` by port. ``flushed_*`` feeds ``COPIES_FLUSHED``, ``aborted`` feeds ``TX_ABORTED`` and ``corrupted`` feeds ``TX_CORRUPTED``. Up to eight ports can strobe in one cycle, so the counter store must take one event per port per cycle.
+Counter events are one-cycle strobes per port. ``sent_*`` feeds ``COPIES_SENT`` and ``BYTES_SENT`` by interface and ``TX_FRAMES`` and ``TX_BYTES`` by port. ``flushed_*`` feeds ``COPIES_FLUSHED``, ``aborted`` feeds ``TX_ABORTED`` and ``corrupted`` feeds ``TX_CORRUPTED``. ``inject_sent_*`` feeds ``TX_FRAMES``, ``TX_BYTES`` and ``INJECT_FRAMES`` of the port, and ``inject_dropped_valid`` feeds ``INJECT_DROPS``. An inject never strobes ``sent_valid``. Up to eight ports can strobe in one cycle, so the counter store must take one event per port per cycle.
 
 Bundle queues
 -------------
@@ -127,6 +135,79 @@ The reader registers ``tx_held`` before it uses it, because the hold comes from 
 
 The late view is safe because the FIFO's ``tx_ready`` is a flip-flop that is cleared together with the hold and set again at the earliest one edge after the hold ends (Gigabit MACs, section Transmit MAC). No word therefore enters the FIFO in the first cycle of a hold, which the reader has not yet seen, nor in the first cycle after it, in which the reader still sees it. A copy whose first word enters the output buffer in the first cycle of a hold is started and then cut in the next cycle, so it is counted as sent and aborted, and none of its words reaches the MAC. Two RTL assertions check both conditions: ``tx_ready`` is never high while ``tx_held`` is, and no word is written while the registered hold is high.
 
+Inject
+------
+
+The inject engine (``rtl/punt/inject_engine.sv``) holds one frame written by the host and lends its buffer to one reader at a time. The reader copies the frame into its transmit FIFO unchanged, and the transmit MAC pads it to 60 bytes and appends the FCS. The engine sits beside the host registers on ``core_clk``. Its outputs are the register contents that the host port reads back, and its grant and buffer ports meet the egress ports of the same names.
+
+===================================================  =========  ==============================================================================
+Engine port                                          Direction  Meaning
+===================================================  =========  ==============================================================================
+``length_write``, ``data_write``                     in         a core-domain write of ``INJECT_LENGTH`` or ``INJECT_DATA``, data in ``write_data``
+``ports_write``, ``command_write``                   in         a write of ``INJECT_PORTS`` or ``INJECT_COMMAND``
+``write_data``                                       in         the 16 bits written
+``length``, ``ports``                                out        ``INJECT_LENGTH`` bits 10:0 and ``INJECT_PORTS`` bits 7:0
+``busy``, ``aborted``, ``dropped``                   out        ``INJECT_STATUS`` bit 0, bit 1 and bits 15:8
+``draining``                                         in         ``RECORD_STATUS.draining`` of the record commit
+``grant[p]``, ``grant_length``                       out        the buffer is lent to reader ``p``, with the length of the frame
+``done_valid[p]``                                    in         the reader's answer to its grant, a one-cycle strobe
+``done_dropped[p]``, ``done_cut[p]``                 in         with ``done_valid``, the share was dropped or cut
+``buffer_read[p]``, ``buffer_address[p]``            in         a read by reader ``p``, used only while it holds the grant
+``buffer_data``                                      out        the word at the granted reader's address of the cycle before
+===================================================  =========  ==============================================================================
+
+Buffer
+~~~~~~
+
+The buffer is a 512 x 32 simple dual-port RAM in one EBR, 2,048 bytes. Word ``k`` holds bytes ``4k`` to ``4k + 3`` with byte ``4k`` in bits 7:0, as a transmit FIFO word does. A write of ``INJECT_LENGTH`` sets the data pointer to 0, and each ``INJECT_DATA`` write stores two bytes at the pointer, the earlier one from bits 15:8, and advances it by two. Writes past 2,048 bytes are ignored.
+
+``sdp_ram`` has no byte enables, so every ``INJECT_DATA`` write stores the whole word and takes the word's first two bytes from a register when the pointer is in the second half. A frame that ends in the first half of a word needs no further write, and the upper half of that word reads as zero.
+
+Sending
+~~~~~~~
+
+A write of ``INJECT_COMMAND`` with bit 0 set is a send. It is taken only while ``busy`` is clear, with a length of 1 to 1,526 bytes and a mask other than zero, and is otherwise ignored. A send sets ``busy``, clears ``aborted`` and ``dropped``, and the engine then serves the ports of the mask one at a time in ascending order. In every cycle with no grant held, a port left and ``draining`` low, it grants the lowest port left, and it keeps the grant until that reader answers. A drop sets the port's bit of ``dropped``, a cut sets ``aborted``, and ``busy`` clears with the last answer. While ``busy`` is set, writes of the length, data, ports and command registers are ignored.
+
+The engine does not look at links or transmit resets. The reader decides at the grant whether its port drops its share, so a record commit's drain also holds back a port that will drop. A grant given before ``draining`` rose stays, and its frame fits the FIFO whole, within the 530 words that Specification, section Record update, counts ahead of the wire.
+
+Reader
+~~~~~~
+
+A reader takes a grant at its next copy boundary and enters state INJECT. The boundary is reached at once when the reader is idle, in LOAD before the first copy of a bundle word, and in FINISH once the RELEASE of a copy with a successor in its word is loaded. The copy after the boundary has its record read under way, requests no row and starts when the inject is done, so the inject goes ahead of it. The inject takes no bundle word and charges nothing to the queue, and it leaves the RELEASE register, the charge returns and the epoch counts alone. The reader registers the grant and takes it only when it rises, because the engine removes it two cycles after the answer.
+
+In INJECT the reader works through these steps:
+
+1. It drops the share in any cycle before the first word is captured in which a copy could not start, that is while the link is down, a drop was kept during the bundle word or the FIFO's hold is seen (``start_blocked``). It strobes ``inject_dropped_valid`` and answers with ``inject_done_dropped``.
+2. It waits for at least three cycles and until the FIFO level plus the frame's ``ceil(length / 4)`` words is at most 511.
+3. It reads the buffer from word 0 at one address per cycle, captures each word in a plain register and moves it into the output register, with ``last`` and ``last_bytes = (length − 1) mod 4`` on the final word. ``corrupt`` is never set.
+4. It answers with ``inject_done_valid`` when the last word has entered the FIFO and returns to IDLE or to the waiting copy.
+
+The cycles below count from the first read, at least four cycles after the reader entered INJECT. ``W`` is the frame's number of words.
+
+==========  ==========================================================================
+Cycle       Step
+==========  ==========================================================================
+0           ``inject_read`` for word 0
+1           word 0 on ``inject_data``
+2           word 0 in the capture register, the start is decided
+3           word 0 in ``tx_word`` and written into the FIFO, ``inject_sent_valid``
+``W + 2``   the last word is written
+``W + 3``   ``inject_done_valid``, the reader leaves INJECT
+``W + 4``   the engine removes the grant
+``W + 5``   the engine grants the next port of the mask at the earliest
+==========  ==========================================================================
+
+``inject_sent_bytes`` is ``max(length, 60) + 4``. The sizes are worked out once in the egress top from ``inject_length``, which does not change while the engine is busy.
+
+The level comes from ``mac_tx`` as a flip-flop and is registered again in the reader, so it counts a word written three cycles after the write. Its read pointer passes a two-flop synchronizer from the transmit clock, so the level can only be too high otherwise. The reader enters INJECT at least three cycles after the last word of a copy was written and waits three more before it starts, so the level it compares counts every word that it wrote. The limit is 511 words and not 512 because ``async_fifo`` with a registered ready stops at 511 words when a write follows an idle cycle. With that room ``tx_ready`` stays high through the move, which then takes one word per cycle, and the wire never waits on the buffer.
+
+Cut and drop
+~~~~~~~~~~~~
+
+Once its first word is captured the inject is sent. A link drop or a flush after that does not stop it, as for a copy. A hold seen after the capture cuts the inject unless its last word enters the FIFO in that cycle. The reader drops the words that it holds, ignores the read in flight, strobes ``aborted`` and answers with ``inject_done_cut``. A cut inject has strobed ``inject_sent_valid``, so it counts as sent, as a cut copy does. A copy waiting behind a dropped or cut inject is flushed or waits for the hold to end, as it would after a copy.
+
+RTL assertions check that the engine grants at most one reader at a time, hears answers and buffer reads only from the granted reader and clears ``busy`` only when every port of the mask has answered. In the reader they check that a move starts only on a level that counts every word written before it and with room for the frame, that no copy row or word is in flight during an inject, that no inject word waits on a low ``tx_ready`` outside a hold, and that the inject has exactly ``W`` words.
+
 Requests that meet
 ------------------
 
@@ -145,6 +226,12 @@ link comes back while old words are queued         the words queued before are f
 ``tx_held`` and a link down at a copy's start      the copy is flushed, a flush does not wait for the FIFO
 record commit to the epoch a copy uses             does not happen, the commit logic waits for the epoch to drain
 two readers ask for records in one cycle           each is served in its own slot
+inject grant and a word at an idle reader          the reader takes the word, and the inject goes ahead of its first copy
+inject grant during a copy                         the inject follows that copy and goes ahead of the next copy of the word
+link down or a hold while an inject waits          the port drops its share
+link down after an inject's first word             the inject is sent whole
+hold after an inject's first word                  the inject is cut, counted as sent and in ``TX_ABORTED``, and ``aborted`` is set
+``draining`` rises while a port holds a grant      that port sends or drops its share, and the next port waits until ``draining`` falls
 =================================================  ========================================================================
 
 Integration
@@ -216,6 +303,21 @@ Fmax, seed 2               137.72 MHz       133.23 MHz       queue ``visible_wor
 
 With the outer-tag push (29-bit record store, one outer TPID per epoch, the reader's outer word and the copy size taken when the record arrives), ``make -f tb/unit/egress/unit.mk -j2 ooc-egress`` on the RTL of ``99a3bc8`` gives 7,085 LUT4, 709 CCU2C, 9,908 flip-flops and 25 DP16KD, and 135.39 MHz on seed 1 and 144.30 MHz on seed 2 against 120 MHz. The slowest path on both seeds runs from ``arrived_tagged`` of one reader into its ``new_checksum`` (7.39 ns on seed 1, 4.63 ns of it routing, and 6.93 ns on seed 2). The push adds 279 LUT4 and 289 flip-flops to the flush mark column, most of them the outer part and TPID per epoch beside the store and the outer word in each reader.
 
+The inject path adds to each reader a capture register, the inject word as a third source of ``tx_word`` selected by a flip-flop, and one more term of the output count. Every new output toward the engine and the counters is a flip-flop, and ``inject_data`` and ``tx_level`` enter registers with no logic in front. The sizes of the frame are worked out once in the egress top. A first version that worked them out in each reader had 949 CCU2C and 10,820 flip-flops and reached 123.87 and 137.87 MHz. The table compares the RTL before the inject path with the RTL as it stands (``make -f tb/unit/egress/unit.mk -j2 ooc-egress``).
+
+=========================  ===============  ===============  ====================================================================
+Figure                     before inject    with inject      Slowest path with inject
+=========================  ===============  ===============  ====================================================================
+LUT4                       7,085            7,689
+CCU2C                      709              812
+TRELLIS_FF                 9,908            10,515
+DP16KD                     25               25
+Fmax, seed 1               135.39 MHz       125.02 MHz       ``shift_valid`` to ``new_checksum`` (8.00 ns, 6.34 ns of it routing)
+Fmax, seed 2               144.30 MHz       139.51 MHz       ``arrived_tagged`` to ``new_checksum`` (7.17 ns)
+=========================  ===============  ===============  ====================================================================
+
+Both seeds keep the 120 MHz target. The slowest paths are those of the copy's first row as before, and no inject register lies on them. The loss on seed 1 is in routing, since the unit grew by 604 LUT4 and 607 flip-flops. The inject engine alone (``synth_ecp5 -nowidelut`` and the same ``nextpnr-ecp5`` command on seed 1) takes 179 LUT4, 15 CCU2C, 72 flip-flops and one DP16KD and reaches 231.91 MHz, limited by the send's length check into the ports left to serve.
+
 Tests
 -----
 
@@ -261,3 +363,5 @@ With the flush mark the ten tests pass on seed 1 with the figures of the registe
 Because the random test meets that fault only by chance, ``drop_at_start`` sweeps a one-cycle drop across the start of a copy. Every dispatch begins on a fixed phase of the record slots, so the copy starts at the same cycle after it in each pass of the sweep, and one drop per phase lands on the start. The reader must flush a copy whose drop came one cycle before its first word and send whole a copy whose drop came later. The test fails unless both outcomes occur. With the reader wired to the queue's register, seed 1 fails ``drop_at_start`` with eight copies started after a drop, one per phase, and passes the other ten tests. With the RTL as it stands all eleven tests pass on seed 1, and the random test then compares 30,080 copies, flushes 23,308 and cuts 253, because the added test draws from the same random sequence.
 
 ``make -f tb/unit/egress/unit.mk unit-egress-planted`` plants four faults in copies of the RTL under ``build/unit/egress/planted`` and fails unless the testbench fails on each: words made visible when written instead of when retired, a wrong checksum constant, a first word written while the link is down or after a drop during its word, and a reader that takes its link state from the queue's register. The run on seed 1 failed 10, 9, 6 and 1 of the 11 tests.
+
+The testbench holds ``inject_grant``, ``inject_length``, ``inject_data`` and ``tx_level`` at zero, so ``unit-egress`` does not yet drive the inject path. With the inject path in the RTL all 22 tests pass on seed 1 (the random test compares 33,063 copies, flushes 17,614 and cuts 238), and ``unit-egress-planted`` still catches each of its ten faults.
