@@ -375,7 +375,7 @@ module router_core
   logic [15:0] inject_write_data;
   logic [10:0] inject_length, inject_grant_length;
   logic [7:0] inject_ports, inject_dropped;
-  logic inject_busy, inject_aborted, record_draining;
+  logic inject_busy, inject_aborted, inject_refused, record_draining;
   logic [PORTS-1:0] inject_grant, inject_done_valid, inject_done_dropped, inject_done_cut, inject_read;
   logic [PORTS-1:0][8:0] inject_address;
   logic [31:0] inject_data;
@@ -404,7 +404,7 @@ module router_core
     .sent_valid, .sent_interface, .sent_bytes, .flushed_valid, .flushed_interface, .flushed_ready,
     .aborted(tx_aborted), .corrupted(tx_corrupted),
     .tx_level,
-    .inject_grant, .inject_length(inject_grant_length), .inject_done_valid, .inject_done_dropped,
+    .inject_grant, .inject_hold(record_draining), .inject_length(inject_grant_length), .inject_done_valid, .inject_done_dropped,
     .inject_done_cut, .inject_read, .inject_address, .inject_data,
     .inject_sent_valid, .inject_sent_bytes, .inject_dropped_valid);
 
@@ -414,6 +414,7 @@ module router_core
     .length_write(inject_length_write), .data_write(inject_data_write), .ports_write(inject_ports_write),
     .command_write(inject_command_write), .write_data(inject_write_data),
     .length(inject_length), .ports(inject_ports), .busy(inject_busy), .aborted(inject_aborted),
+    .refused(inject_refused),
     .dropped(inject_dropped), .draining(record_draining),
     .grant(inject_grant), .grant_length(inject_grant_length),
     .done_valid(inject_done_valid), .done_dropped(inject_done_dropped), .done_cut(inject_done_cut),
@@ -463,7 +464,7 @@ module router_core
     .punt_enable, .punt_rate, .punt_burst, .punt_ready(punt_data_ready), .punt_level, .punt_data, .punt_data_pop,
     .punt_discard,
     .inject_length_write, .inject_data_write, .inject_ports_write, .inject_command_write, .inject_write_data,
-    .inject_length, .inject_ports, .inject_busy, .inject_aborted, .inject_dropped,
+    .inject_length, .inject_ports, .inject_busy, .inject_aborted, .inject_refused, .inject_dropped,
     .inject_sent_valid, .inject_sent_bytes, .inject_dropped_valid, .record_draining,
     .mdc, .mdio_out, .mdio_drive, .mdio_in, .phy_reset_n, .phy_irq_n);
 

@@ -61,6 +61,7 @@ module egress
 
   // inject engine
   input  logic [PORTS-1:0] inject_grant,
+  input  logic inject_hold,
   input  length_t inject_length,
   output logic [PORTS-1:0] inject_done_valid,
   output logic [PORTS-1:0] inject_done_dropped,
@@ -229,6 +230,13 @@ module egress
 
   assign inject_sent_bytes = {PORTS{inject_bytes}};
 
+  // hold every reader's inject while a record commit drains
+  logic inject_hold_seen;
+
+  always_ff @(posedge clock)
+    if (reset) inject_hold_seen <= 1'b0;
+    else inject_hold_seen <= inject_hold;
+
   // one queue and one reader per port
   for (genvar port = 0; port < PORTS; port++) begin : ports
     logic word_valid, word_ready, word_flush, holds_words, reader_busy;
@@ -257,7 +265,7 @@ module egress
       .release_copies(release_copies[port]), .release_epoch(release_epoch[port]),
       .tx_valid(tx_valid[port]), .tx_ready(tx_ready[port]), .tx_word(tx_word[port]), .tx_held(tx_held[port]),
       .tx_level(tx_level[port]),
-      .inject_grant(inject_grant[port]), .inject_words, .inject_penultimate, .inject_single,
+      .inject_grant(inject_grant[port]), .inject_hold(inject_hold_seen), .inject_words, .inject_penultimate, .inject_single,
       .inject_last_bytes, .inject_read(inject_read[port]),
       .inject_address(inject_address[port]), .inject_data,
       .inject_done_valid(inject_done_valid[port]), .inject_done_dropped(inject_done_dropped[port]),

@@ -59,6 +59,7 @@ module egress_reader
 
   // inject buffer, while granted
   input  logic inject_grant,
+  input  logic inject_hold,
   input  logic [8:0] inject_words,
   input  logic [8:0] inject_penultimate,
   input  logic inject_single,
@@ -266,15 +267,21 @@ module egress_reader
   // inject grant, taken once at a copy boundary
   // The engine drops the grant a few cycles after the answer, so the reader takes it on its rise
   // and not again while it stays high.
-  logic grant_seen, grant_open, inject_resume;
+  logic grant_seen, grant_open, grant_parked, inject_resume, inject_withdraw;
+
+  // A record commit that starts to drain before the move puts the grant aside until the drain
+  // ends, so that no inject frame enters the FIFO during the commit's wait.
+  assign inject_withdraw = state == INJECT && !inject_moving && inject_hold && !start_blocked;
 
   always_ff @(posedge clock)
     if (reset) begin
       grant_seen <= 1'b0;
       grant_open <= 1'b0;
+      grant_parked <= 1'b0;
     end else begin
       grant_seen <= inject_grant;
-      grant_open <= (inject_grant && !grant_seen) || (grant_open && state != INJECT);
+      grant_open <= (inject_grant && !grant_seen) || (grant_open && state != INJECT) || (grant_parked && !inject_hold);
+      grant_parked <= inject_withdraw || (grant_parked && inject_hold);
     end
 
   always_ff @(posedge clock)
@@ -302,12 +309,13 @@ module egress_reader
   tx_word_t inject_word;
   logic inject_start, inject_drop, inject_cut, inject_last_pop, inject_done, inject_clear;
 
-  assign inject_start = state == INJECT && !inject_moving && settle == 2'd3 && room && !start_blocked && ready_seen;
+  assign inject_start = state == INJECT && !inject_moving && settle == 2'd3 && room && !start_blocked && ready_seen
+                        && !inject_hold;
   assign inject_drop = state == INJECT && !inject_started && start_blocked;
   assign inject_last_pop = state == INJECT && tx_valid && tx_ready && tx_word.last;
   assign inject_cut = state == INJECT && inject_started && fifo_held && !inject_last_pop;
   assign inject_done = inject_drop || inject_cut || inject_last_pop;
-  assign inject_clear = state != INJECT || inject_done;
+  assign inject_clear = state != INJECT || inject_done || inject_withdraw;
 
   always_ff @(posedge clock)
     if (reset || inject_clear) begin
@@ -447,7 +455,7 @@ module egress_reader
           end
 
         INJECT:
-          if (inject_done) begin
+          if (inject_done || inject_withdraw) begin
             if (inject_resume) state <= COPY;
             else state <= IDLE;
           end

@@ -122,6 +122,7 @@ package router_regs_pkg;
   localparam int INJECT_COMMAND_SEND = 0;
   localparam int INJECT_STATUS_BUSY = 0;
   localparam int INJECT_STATUS_ABORTED = 1;
+  localparam int INJECT_STATUS_REFUSED = 2;
   localparam int INJECT_STATUS_DROPPED = 8;
 
   // counters, reading LOW takes a snapshot whose upper half HIGH returns

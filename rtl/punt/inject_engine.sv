@@ -1,6 +1,7 @@
 // Host inject buffer and engine
 module inject_engine
   import router_pkg::*;
+  import router_regs_pkg::*;
 (
   input  logic clock,
   input  logic reset,
@@ -17,6 +18,7 @@ module inject_engine
   output logic [PORTS-1:0] ports,
   output logic busy,
   output logic aborted,
+  output logic refused,
   output logic [PORTS-1:0] dropped,
 
   // record commit waiting for its drain
@@ -47,8 +49,20 @@ module inject_engine
   assign idle_write_length = length_write && !busy;
   assign idle_write_data = data_write && !busy && !buffer_full;
   assign idle_write_ports = ports_write && !busy;
-  assign send = command_write && !busy && write_data[0] && length != '0
-                && length <= 11'(INJECT_BYTES_MAX) && ports != '0;
+  // Take a send only when exactly the frame's halfwords were written since INJECT_LENGTH, so that
+  // a frame cut by a reset on either side of the bus is never sent with a good FCS.
+  logic send_asked, frame_whole;
+
+  assign frame_whole = data_pointer == (HALF_BITS + 1)'((length + 11'd1) >> 1);
+  assign send_asked = command_write && write_data[INJECT_COMMAND_SEND];
+  assign send = send_asked && !busy && length != '0 && length <= 11'(INJECT_BYTES_MAX) && ports != '0
+                && frame_whole;
+
+  // note an ignored write or send until the next send is taken
+  always_ff @(posedge clock)
+    if (reset || send) refused <= 1'b0;
+    else if (busy && (length_write || data_write || ports_write || command_write)) refused <= 1'b1;
+    else if (send_asked && !send) refused <= 1'b1;
 
   always_ff @(posedge clock)
     if (reset) begin
