@@ -9,11 +9,15 @@ const
   QUEUE_LIMIT : 2;
   RECLAIM_DEPTH : 1;
   LOOKUP_DEPTH : 2;
+  HANDOFF_DEPTH : 2;
+  PUNT_CHARGE_LIMIT : 2;
 
   -- The negative checks in model.mk flip these to show the model can fail.
   EARLY_VISIBLE : false;
   KEEP_QUEUE_DROP : true;
   KEEP_READER_DROP : true;
+  PUNT_WAITS_FOR_GRANT : true;
+  RESET_CLEARS_PUNT : true;
 
 type
   cell_t : scalarset(CELL_COUNT);
@@ -24,9 +28,9 @@ type
   slot_count_t : 0..GROUP_SLOTS;
   group_t : 0..1;
 
-  owner_t : enum { FREE, FRAME, PACKET, RECLAIM };
-  phase_t : enum { RECEIVING, LOOKUP, DISPATCH, ADMITTED };
-  parser_state_t : enum { PARSER_IDLE, PARSER_RECEIVING, PARSER_ABORTING };
+  owner_t : enum { FREE, FRAME, PACKET, PUNT, RECLAIM };
+  phase_t : enum { RECEIVING, LOOKUP, DISPATCH, ADMITTED, PUNTED };
+  parser_state_t : enum { PARSER_IDLE, PARSER_RECEIVING, PARSER_PUNTING, PARSER_ABORTING };
   reclaim_kind_t : enum { UNADMITTED, RELEASED };
 
   chain_t : record
@@ -55,11 +59,28 @@ type
     doomed : boolean;
   end;
 
+  -- filled: the quarter of the last cell has gone to the cell buffer
   parser_t : record
     state : parser_state_t;
     head : cell_t;
     last : cell_t;
     cells : length_t;
+    filled : boolean;
+  end;
+
+  -- a quarter that the cell buffer has taken and not yet granted
+  quarter_t : record
+    valid : boolean;
+    cell : cell_t;
+  end;
+
+  engine_t : record
+    busy : boolean;
+    releasing : boolean;
+    head : cell_t;
+    cells : length_t;
+    cell : cell_t;
+    index : length_t;
   end;
 
   dispatch_t : record
@@ -121,11 +142,18 @@ var
   reader : array [port_t] of reader_t;
   draining : boolean;
 
+  -- control-plane path
+  quarter : array [port_t] of quarter_t;
+  handoff : array [0..HANDOFF_DEPTH-1] of chain_t;
+  handoff_size : 0..HANDOFF_DEPTH;
+  engine : engine_t;
+
   -- ghost state for the checks
   owner : array [cell_t] of owner_t;
   home : array [cell_t] of cell_t;
   phase : array [cell_t] of phase_t;
   length : array [cell_t] of length_t;
+  written : array [cell_t] of boolean;
 
 -- Idle records
 
@@ -152,6 +180,23 @@ begin
   undefine p.head;
   undefine p.last;
   undefine p.cells;
+  undefine p.filled;
+end;
+
+procedure clear_quarter(var q : quarter_t);
+begin
+  q.valid := false;
+  undefine q.cell;
+end;
+
+procedure clear_engine();
+begin
+  engine.busy := false;
+  engine.releasing := false;
+  undefine engine.head;
+  undefine engine.cells;
+  undefine engine.cell;
+  undefine engine.index;
 end;
 
 procedure clear_reader(var r : reader_t);
@@ -226,14 +271,17 @@ end;
 procedure take_cell(c : cell_t; head : cell_t);
 begin
   assert owner[c] = FREE "ALLOC of a cell that is not free";
+  assert forall p : port_t do !quarter[p].valid | quarter[p].cell != c endforall
+    "ALLOC of a cell with a quarter still to be stored";
   owner[c] := FRAME;
   home[c] := head;
+  written[c] := false;
 end;
 
 procedure set_chain_owner(head : cell_t; o : owner_t);
 begin
   for c : cell_t do
-    if owner[c] = FRAME | owner[c] = PACKET then
+    if owner[c] = FRAME | owner[c] = PACKET | owner[c] = PUNT then
       if home[c] = head then
         owner[c] := o;
       endif;
@@ -318,7 +366,10 @@ begin
   return n;
 end;
 
-startstate
+-- Reset state
+
+-- Clear every core register and rebuild the free list by the sweep.
+procedure reset_core();
 begin
   for c : cell_t do
     undefine link[c];
@@ -327,6 +378,7 @@ begin
     undefine home[c];
     undefine phase[c];
     undefine length[c];
+    undefine written[c];
   end;
   free_size := 0;
   for i : 0..CELL_COUNT-1 do
@@ -352,6 +404,7 @@ begin
     queue[p].link_up := true;
     queue[p].flush_words := 0;
     clear_reader(reader[p]);
+    clear_quarter(quarter[p]);
   end;
   undefine lookup;
   lookup_size := 0;
@@ -359,7 +412,26 @@ begin
   draining := false;
 end;
 
+procedure reset_punt();
+begin
+  undefine handoff;
+  handoff_size := 0;
+  clear_engine();
+end;
+
+startstate
+begin
+  reset_core();
+  reset_punt();
+end;
+
 -- Ingress parsers
+
+procedure start_abort(p : port_t);
+begin
+  set_request(abort_request[p], parser[p].head, parser[p].cells, 0);
+  parser[p].state := PARSER_ABORTING;
+end;
 
 ruleset p : port_t do
 
@@ -376,10 +448,11 @@ ruleset p : port_t do
     parser[p].head := c;
     parser[p].last := c;
     parser[p].cells := 1;
+    parser[p].filled := false;
   end;
 
   rule "ALLOC next"
-    !draining & parser[p].state = PARSER_RECEIVING
+    !draining & parser[p].state = PARSER_RECEIVING & parser[p].filled
     & parser[p].cells < FRAME_CELLS & free_size > 0
   ==>
   var c : cell_t;
@@ -390,20 +463,44 @@ ruleset p : port_t do
     link[parser[p].last] := c;
     parser[p].last := c;
     parser[p].cells := parser[p].cells + 1;
+    parser[p].filled := false;
     length[parser[p].head] := parser[p].cells;
+  end;
+
+  -- One quarter stands for every quarter of a cell.
+  rule "quarter taken"
+    parser[p].state = PARSER_RECEIVING & !parser[p].filled & !quarter[p].valid
+  ==>
+  begin
+    quarter[p].valid := true;
+    quarter[p].cell := parser[p].last;
+    parser[p].filled := true;
+  end;
+
+  rule "quarter granted"
+    quarter[p].valid
+  ==>
+  var c : cell_t;
+  begin
+    c := quarter[p].cell;
+    cover "a frame at its status word waits for its last quarter"
+      parser[p].state = PARSER_RECEIVING & parser[p].last = c;
+    assert owner[c] = FRAME | owner[c] = PACKET | owner[c] = PUNT
+      "quarter stored into a cell that its frame no longer holds";
+    written[c] := true;
+    clear_quarter(quarter[p]);
   end;
 
   -- Covers a bad or cut frame, a lost receive clock and an empty free list.
   rule "frame aborted"
-    parser[p].state = PARSER_RECEIVING
+    parser[p].state = PARSER_RECEIVING & !quarter[p].valid
   ==>
   begin
-    set_request(abort_request[p], parser[p].head, parser[p].cells, 0);
-    parser[p].state := PARSER_ABORTING;
+    start_abort(p);
   end;
 
   rule "frame stored"
-    parser[p].state = PARSER_RECEIVING & lookup_size < LOOKUP_DEPTH
+    parser[p].state = PARSER_RECEIVING & parser[p].filled & lookup_size < LOOKUP_DEPTH
   ==>
   begin
     lookup[lookup_size].head := parser[p].head;
@@ -414,9 +511,27 @@ ruleset p : port_t do
     clear_parser(parser[p]);
   end;
 
+  -- A control frame is offered once its last quarter has been granted.
+  rule "frame punted"
+    parser[p].state = PARSER_RECEIVING & parser[p].filled
+    & (!PUNT_WAITS_FOR_GRANT | !quarter[p].valid)
+  ==>
+  begin
+    parser[p].state := PARSER_PUNTING;
+  end;
+
 end;
 
 -- Lookup
+
+-- The lookup answers no sooner than 45 cycles after the status word, and the
+-- last quarter is granted within 19, so no result overtakes the write.
+function quarter_pending(head : cell_t) : boolean;
+begin
+  return exists p : port_t do
+    quarter[p].valid & owner[quarter[p].cell] != FREE & home[quarter[p].cell] = head
+  endexists;
+end;
 
 procedure lookup_pop();
 begin
@@ -431,7 +546,7 @@ begin
 end;
 
 rule "lookup miss"
-  lookup_size > 0 & !miss_request.valid
+  lookup_size > 0 & !miss_request.valid & !quarter_pending(lookup[0].head)
 ==>
 begin
   set_request(miss_request, lookup[0].head, lookup[0].cells, 0);
@@ -441,7 +556,7 @@ end;
 -- Survivors are packed densely, so the first two legs form group 0.
 ruleset survivors : 0..LEG_COUNT; leg0 : port_t; leg1 : port_t; leg2 : port_t do
   rule "lookup hit"
-    lookup_size > 0 & !dispatch.busy
+    lookup_size > 0 & !dispatch.busy & !quarter_pending(lookup[0].head)
   ==>
   begin
     phase[lookup[0].head] := DISPATCH;
@@ -508,6 +623,97 @@ begin
     clear_dispatch();
   else
     dispatch.group := dispatch.group + 1;
+  endif;
+end;
+
+-- Punt hand-off
+
+function punt_charge() : 0..CELL_COUNT;
+var n : 0..CELL_COUNT;
+begin
+  n := 0;
+  for i : 0..HANDOFF_DEPTH-1 do
+    if i < handoff_size then
+      n := n + handoff[i].cells;
+    endif;
+  end;
+  if engine.busy then
+    n := n + engine.cells;
+  endif;
+  return n;
+end;
+
+ruleset p : port_t do
+
+  rule "hand-off takes frame"
+    parser[p].state = PARSER_PUNTING
+    & punt_charge() + parser[p].cells <= PUNT_CHARGE_LIMIT
+  ==>
+  var head : cell_t;
+  begin
+    head := parser[p].head;
+    cover "a frame is handed off while the engine holds another" engine.busy;
+    assert !isundefined(phase[head]) & phase[head] = RECEIVING
+      "hand-off of a frame not in reception";
+    assert handoff_size < HANDOFF_DEPTH "hand-off queue overflow";
+    handoff[handoff_size].head := head;
+    handoff[handoff_size].cells := parser[p].cells;
+    handoff_size := handoff_size + 1;
+    set_chain_owner(head, PUNT);
+    phase[head] := PUNTED;
+    clear_parser(parser[p]);
+  end;
+
+  -- Policed or dropped for store room or charge, the parser aborts the chain.
+  rule "hand-off refuses frame"
+    parser[p].state = PARSER_PUNTING
+  ==>
+  begin
+    cover "a frame is refused for the punt charge"
+      punt_charge() + parser[p].cells > PUNT_CHARGE_LIMIT;
+    start_abort(p);
+  end;
+
+end;
+
+-- Punt engine
+
+rule "engine takes frame"
+  !engine.busy & handoff_size > 0
+==>
+begin
+  engine.busy := true;
+  engine.releasing := false;
+  engine.head := handoff[0].head;
+  engine.cells := handoff[0].cells;
+  engine.cell := handoff[0].head;
+  engine.index := 1;
+  for i : 0..HANDOFF_DEPTH-1 do
+    if i + 1 < handoff_size then
+      handoff[i] := handoff[i + 1];
+    else
+      undefine handoff[i];
+    endif;
+  end;
+  handoff_size := handoff_size - 1;
+end;
+
+-- Read the rows of one cell, then its link unless it is the last.
+rule "engine reads cell"
+  engine.busy & !engine.releasing
+==>
+var c : cell_t;
+begin
+  c := engine.cell;
+  assert owner[c] = PUNT & home[c] = engine.head "punt engine reads a cell outside its frame";
+  assert written[c] "punt engine reads a row that is not written";
+  if engine.index < engine.cells then
+    engine.cell := link[c];
+    engine.index := engine.index + 1;
+  else
+    engine.releasing := true;
+    undefine engine.cell;
+    undefine engine.index;
   endif;
 end;
 
@@ -579,6 +785,17 @@ ruleset p : port_t do
 
 end;
 
+rule "ABORT from punt engine"
+  engine.releasing & room(UNADMITTED)
+==>
+begin
+  cover "the engine releases while a frame waits for it" handoff_size > 0;
+  assert !isundefined(phase[engine.head]) & phase[engine.head] = PUNTED
+    "punt engine releases a chain that it does not hold";
+  start_reclaim(engine.head, engine.cells, UNADMITTED);
+  clear_engine();
+end;
+
 rule "ABORT from lookup"
   miss_request.valid & room(UNADMITTED)
 ==>
@@ -627,6 +844,7 @@ begin
   free_push(c);
   owner[c] := FREE;
   undefine home[c];
+  undefine written[c];
   if walker.left > 1 then
     walker.cell := link[c];
     walker.left := walker.left - 1;
@@ -698,6 +916,7 @@ ruleset p : port_t do
   begin
     c := reader[p].cell;
     assert owner[c] = PACKET & home[c] = reader[p].head "reader sees another packet's cell";
+    assert written[c] "reader reads a row that is not written";
     if reader[p].index = 1 then
       assert !reader[p].doomed "a copy queued before a link drop is sent";
     endif;
@@ -747,6 +966,23 @@ ruleset p : port_t do
 
 end;
 
+-- Core reset
+
+-- Only a reset with a chain in the punt path is taken, and never while
+-- traffic stops, so that the drain check keeps its meaning.
+rule "core reset"
+  !draining & (engine.busy | handoff_size > 0)
+==>
+begin
+  cover "a core reset meets the engine's release" engine.releasing;
+  reset_core();
+  if RESET_CLEARS_PUNT then
+    reset_punt();
+  endif;
+  assert forall c : cell_t do owner[c] = FREE & on_free_list(c) = 1 endforall
+    "a cell is not free exactly once after a core reset";
+end;
+
 -- Traffic stop
 
 rule "traffic stops"
@@ -789,7 +1025,7 @@ begin
   end;
   members := 0;
   for d : cell_t do
-    if owner[d] = FRAME | owner[d] = PACKET then
+    if owner[d] = FRAME | owner[d] = PACKET | owner[d] = PUNT then
       if home[d] = head then
         members := members + 1;
       endif;
@@ -806,8 +1042,36 @@ invariant "every live chain is linked exactly through its own cells"
 invariant "a frame in reception owns its cells and a stored packet owns its own"
   forall c : cell_t do
     (owner[c] = FRAME -> phase[home[c]] = RECEIVING)
-    & (owner[c] = PACKET -> (!isundefined(phase[home[c]]) & phase[home[c]] != RECEIVING))
+    & (owner[c] = PACKET -> (!isundefined(phase[home[c]]) & phase[home[c]] != RECEIVING
+                             & phase[home[c]] != PUNTED))
   endforall;
+
+function punt_holders(head : cell_t) : 0..HANDOFF_DEPTH + 1;
+var n : 0..HANDOFF_DEPTH + 1;
+begin
+  n := 0;
+  for i : 0..HANDOFF_DEPTH-1 do
+    if i < handoff_size then
+      if handoff[i].head = head then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  if engine.busy then
+    if engine.head = head then
+      n := n + 1;
+    endif;
+  endif;
+  return n;
+end;
+
+invariant "every punted chain is held once by the hand-off queue or the engine, and nothing else"
+  forall h : cell_t do
+    punt_holders(h) = ((!isundefined(phase[h]) & phase[h] = PUNTED) ? 1 : 0)
+  endforall
+  & forall c : cell_t do
+      owner[c] = PUNT -> (!isundefined(phase[home[c]]) & phase[home[c]] = PUNTED)
+    endforall;
 
 invariant "a queued or read copy refers to a packet in dispatch or admitted"
   forall p : port_t do

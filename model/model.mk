@@ -6,7 +6,8 @@ MODEL_CFLAGS := -O2 -mcx16
 
 MODEL_RUNS := cell_lifetime refcount_pipeline
 MODEL_NEGATIVE := cell_lifetime_early cell_lifetime_queue_forgets_drop \
-                  cell_lifetime_reader_forgets_drop refcount_pipeline_early \
+                  cell_lifetime_reader_forgets_drop cell_lifetime_early_punt \
+                  cell_lifetime_reset_keeps_punt refcount_pipeline_early \
                   refcount_pipeline_no_write_bypass refcount_pipeline_no_retired_bypass
 
 .PHONY: model model-negative model-mutants model-force
@@ -48,6 +49,12 @@ $(MODEL_BUILD)/cell_lifetime_queue_forgets_drop.m: model/cell_lifetime.m | $(MOD
 $(MODEL_BUILD)/cell_lifetime_reader_forgets_drop.m: model/cell_lifetime.m | $(MODEL_BUILD)
 	$(call flip_constant,KEEP_READER_DROP,true,false)
 
+$(MODEL_BUILD)/cell_lifetime_early_punt.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	$(call flip_constant,PUNT_WAITS_FOR_GRANT,true,false)
+
+$(MODEL_BUILD)/cell_lifetime_reset_keeps_punt.m: model/cell_lifetime.m | $(MODEL_BUILD)
+	$(call flip_constant,RESET_CLEARS_PUNT,true,false)
+
 $(MODEL_BUILD)/refcount_pipeline_early.m: model/refcount_pipeline.m | $(MODEL_BUILD)
 	$(call flip_constant,EARLY_VISIBLE,false,true)
 
@@ -63,6 +70,10 @@ $(MODEL_BUILD)/cell_lifetime_queue_forgets_drop.fail: \
   MODEL_EXPECT := a copy queued before a link drop is sent
 $(MODEL_BUILD)/cell_lifetime_reader_forgets_drop.fail: \
   MODEL_EXPECT := a copy queued before a link drop is sent
+$(MODEL_BUILD)/cell_lifetime_early_punt.fail: \
+  MODEL_EXPECT := punt engine reads a row that is not written
+$(MODEL_BUILD)/cell_lifetime_reset_keeps_punt.fail: \
+  MODEL_EXPECT := every punted chain is held once by the hand-off queue or the engine
 $(MODEL_BUILD)/refcount_pipeline_early.fail: \
   MODEL_EXPECT := refcount underflow
 $(MODEL_BUILD)/refcount_pipeline_no_write_bypass.fail: \
