@@ -7,6 +7,9 @@ manager owns the life of every chain. It hands free cells to the ingress
 parsers, links them, writes the number of admitted copies when dispatch ends,
 counts the copies down as egress releases them, and walks the chain back onto
 the free list when the count reaches zero or when the frame is never admitted.
+The chain of a control frame goes from its parser to the punt engine, which
+copies the frame for the host and returns the chain as one that was never
+admitted.
 This section specifies that protocol to the cycle. You implement the refcount
 manager from it, and you test the top level against the cases at its end.
 
@@ -60,7 +63,8 @@ Message     Sent by            Carries                 Effect
 ==========  =================  ======================  ============================================
 ALLOC       parser             nothing                 takes the free-list head and links it after
                                                        the frame's previous cell
-ABORT       parser, lookup     head, cells             returns the chain, which was never admitted
+ABORT       parser, lookup,    head, cells             returns the chain, which was never admitted
+            punt engine
 ADMIT       dispatch           head, cells, total      writes the count, and a total of zero
                                                        returns the chain
 RELEASE     egress port        head, cells, amount     subtracts the amount (1 to 8), and a count
@@ -76,10 +80,12 @@ with an immediate assertion. The models report it as well.
 State         Entered by                          Accepts
 ============  ==================================  ==========================================
 Free          RECLAIM of the cell, or reset        ALLOC
-Reception     ALLOC of the head                    ALLOC of the next cell, end of frame, ABORT
+Reception     ALLOC of the head                    ALLOC of the next cell, end of frame, hand-off,
+                                                   ABORT
 Lookup        good end of frame                    lookup hit, ABORT on a miss
 Dispatch      lookup hit                           ADMIT
 Admitted      ADMIT with a total above zero        RELEASE until the count is zero
+Punted        hand-off taken                       reads of the punt engine, ABORT from the engine
 Reclaiming    ABORT, ADMIT of zero, RELEASE to 0   RECLAIM of each cell
 ============  ==================================  ==========================================
 
@@ -273,6 +279,40 @@ Note that the head cell is back on the free list before the rest of its chain.
 A new frame can take it as its own head while the walker still returns the old
 tail. This is correct, because the walker no longer reads the head's link.
 
+Punt Engine
+-----------
+
+A control frame leaves its parser at the status word for the punt engine
+instead of the lookup. The parser offers the hand-off under the conditions of
+an ABORT: no ALLOC in flight, no quarter in its output register, and every
+quarter of the chain granted by the cell buffer. A quarter that the buffer has
+taken can wait for its grant behind the quarters of the other parsers, and
+without that condition an idle engine would read the frame's last row before
+it is stored and copy a stale group or source to the host.
+
+The hand-off unit answers with one of three outcomes.
+
+* Taken. The chain belongs to the engine, and its cells count in the punt
+  charge.
+* Policed, or dropped for store room or charge. The chain is still the
+  parser's, and the parser ends it with an ordinary ABORT.
+
+The hand-off queue holds 32 chains and the punt charge at most 24 cells.
+Every chain has at least one cell, so the charge keeps the queue from
+overflowing.
+
+The engine takes chains from the queue in order. For each cell it reads the
+rows that the frame needs and, unless the cell is the last, its link. After
+the frame's descriptor it sends the chain's release to the refcount manager.
+That release is an ABORT with the chain's head and cell count: its count is
+not read, nothing is written, and the chain goes to the unadmitted queue like
+any chain that was never admitted. The punt charge falls by the chain's cells
+when the manager takes the release. A punted chain is never admitted, so no
+bundle word or reader refers to it.
+
+A core reset empties the hand-off queue and the engine, and the free-list
+sweep returns every cell, those of a punted chain included, exactly once.
+
 Requests That Meet
 ------------------
 
@@ -305,6 +345,17 @@ Two parsers request a cell in one cycle              round robin, the other wait
 No poppable cell                                     the frame is dropped and its cells are aborted
 Reader copy in progress when the link drops          the reader finishes it and flushes the rest of its word,
                                                      even if the link is back before the next copy
+Control frame at its status word with its last       the parser offers the hand-off only after the grant
+quarter still waiting for the buffer's grant
+Frame aborted with its last quarter still waiting    the ABORT is offered only after the grant, so no quarter
+                                                     is stored into a cell that is free or reused
+Hand-off refused, policed or dropped                 the parser aborts the chain, and the engine never sees it
+Hand-off whose cells would take the punt charge      dropped, so the hand-off queue cannot overflow
+past 24
+Engine release and ABORTs of parsers or lookup       all enter the unadmitted queue through the same pipeline
+                                                     path, in the order of their grants
+Core reset with a chain in the engine or the         both are emptied, and the sweep frees every cell once
+hand-off queue
 ===================================================  =========================================================
 
 Verification
@@ -318,11 +369,56 @@ minutes. Every field that a state does not use is set
 to undefined, so that states differing only in stale fields are counted once.
 
 ``model/cell_lifetime.m`` is the message model. The refcount manager handles
-each message in one atomic step, and every agent (two parsers, the lookup,
-the dispatch, two egress queues with their readers, the walker) moves in any
+each message in one atomic step, and every agent (two parsers, the cell
+buffer's quarter grants, the lookup, the dispatch, two egress queues with
+their readers, the hand-off unit, the punt engine, the walker) moves in any
 interleaving. A message that the state of its chain does not accept is an
 assertion failure. A link change is one step, and the queue's flush count
 covers the word held in its RAM output register as well.
+
+The punt engine made the writer of the message model decide the following.
+
+* One quarter stands for every quarter of a cell. The parser hands it to the
+  buffer after the cell's ALLOC and before the next ALLOC, and the buffer
+  grants it at any later step. Only the last quarter of a chain can still be
+  waiting at the status word, and one quarter per cell is enough to reach
+  that case.
+* A frame that goes to the lookup does not wait for its last grant, and the
+  model has no cycles to show why that is safe. The lookup answers no sooner
+  than 45 cycles after the status word, while the last quarter is granted
+  within 19. The model therefore lets a lookup result through only once its
+  chain has no quarter waiting, and the readers' check that they read only
+  stored rows holds under that rule. The timing itself is left to the RTL
+  benches.
+* An ABORT waits for the grant, as the parser's abort offer does. Without
+  that wait the model stores a quarter into a chain that is being reclaimed
+  (mutant ``lifetime_abort_before_grant``).
+* A refusal is a free choice at every hand-off, because a policed and a
+  dropped frame are the same to the cells. The punt charge is kept, with a
+  limit of 2 cells and a hand-off queue of 2 chains, so that the charge bounds
+  the queue as 24 cells bound 32 entries. The tokens and the store room are
+  not kept.
+* A core reset is taken only while a chain is in the hand-off queue or the
+  engine, and never while traffic stops, because a reset from a drain state
+  would reach an all-free state and hide a drain that hangs. It returns the
+  whole core to its start state, rebuilds the free list by the sweep and
+  checks that every cell is free and on the list exactly once. The wrong
+  variant ``cell_lifetime_reset_keeps_punt`` keeps the queue and the engine
+  through the reset.
+
+``model/refcount_pipeline.m`` is the pipeline model. One rule is one clock
+cycle with the holding registers, the GRANT, MOD, WR and RET registers, all
+four tables, the mark FIFOs, the credit stall and both bypasses, and nothing
+else. Its inputs in each
+cycle are the parser action, the lookup result, the grant among waiting
+requesters, one link change and a read-port stall for each reader.
+
+The punt engine does not change the pipeline model. The specification has the
+engine's release enter the refcount pipeline exactly as a parser's ABORT does:
+its count is not read, nothing is written, and it ends the chain into the
+unadmitted queue under the same credit rule. The model already grants its
+ABORTs in any order among the other requests, which includes the engine's
+fixed slot.
 
 ``model/refcount_pipeline.m`` is the pipeline model. One rule is one clock
 cycle with the holding registers, the GRANT, MOD, WR and RET registers, all
@@ -363,6 +459,9 @@ Copies per packet     up to 3, groups of 2 (2 groups)    up to 3, groups of 2 (3
 Queue limit           2 cells                            2 cells
 Reclaim queues        1 + 1                              3 + 3
 Marks per queue       none (atomic retirement)           3
+Quarters per cell     1                                  none
+Hand-off queue        2 chains                           none
+Punt charge           2 cells                            none
 ====================  =================================  =================================
 
 Both models make these checks.
@@ -386,13 +485,51 @@ Both models make these checks.
   miss, the lowest eligible requester is granted, no stalls) and requires all
   cells free within 24 cycles.
 
+The message model adds these checks for the punt path.
+
+* Ownership. A punted chain is held once, by the hand-off queue or by the
+  engine, and its cells belong to nothing else. A hand-off is taken only from
+  a frame in reception, the engine releases only a chain that it holds, and
+  the hand-off queue never overflows.
+* Data. The engine reads only cells of its own frame, and only rows that have
+  been stored. The readers read only stored rows as well. A quarter is stored
+  only into a cell that its frame still holds, and ALLOC never hands out a
+  cell with a quarter still to be stored, so a cell that was freed and
+  reused is never read or written for its old frame.
+* Reset. After a core reset every cell is free and on the free list exactly
+  once.
+* Order and deadlock. The engine takes chains in hand-off order and releases
+  a chain only after reading its last cell. Both follow from the way the
+  model is written and are not checked apart. The drain check covers the
+  engine, so a punted chain that is never released is a deadlock.
+
 Cover properties make sure that the colliding cases are reached. Among them
 are a link that goes down while a packet is being dispatched with a word
 already taken on that port, a word of a packet admitted after the link is
 back behind a word of the same packet that is to be flushed, a flush and a
 reader's drop that happen after the link is back, two releases of one packet
 in one cycle, both bypasses, a full reclaim queue, an ALLOC in the cycle
-of a walker push and an ALLOC refused two cycles after a push.
+of a walker push and an ALLOC refused two cycles after a push. For the punt
+path they are a frame at its status word that waits for its last quarter, a
+hand-off while the engine holds another chain, a refusal for the punt charge,
+a release while another chain waits in the hand-off queue and a core reset
+that meets the engine's release.
+
+===================  =========  =========  =====================================
+Model                States     Time       Run
+===================  =========  =========  =====================================
+cell_lifetime        1,492,078  61 s       ``make model`` at 2857b58, 15 threads
+refcount_pipeline    1,042,174  72 s       ``make model`` at 2857b58, 15 threads
+===================  =========  =========  =====================================
+
+The punt engine, with the quarter grants and the core reset, doubles the states
+of the message model. Without it the verifier gave 731,726 states in 28 s at
+f563f55, run alone outside ``make`` on an idle machine. At 2857b58 the whole
+target, with the ten verifiers generated and compiled, took 4 min 16 s. In the
+run before it, on the same model with one comment changed, it took 5 min 7 s,
+and the two models 72 s and 81 s, while the load rose from 6 to 11. The message
+model stays well below the limit, and the pipeline model, unchanged, remains
+the one closest to it. The figures below are those of earlier versions.
 
 ===================  =========  =========  =====================================
 Model                States     Time       Run
@@ -454,6 +591,10 @@ cell_lifetime_queue_forgets_drop      the queue's flush count is cleared    a co
                                       when the link comes back
 cell_lifetime_reader_forgets_drop     the reader's drop is cleared when     a copy queued before a link drop is sent
                                       the link comes back
+cell_lifetime_early_punt              the hand-off is offered before the    punt engine reads a row that is not
+                                      last quarter is granted               written
+cell_lifetime_reset_keeps_punt        a core reset keeps the hand-off       every punted chain is held once by the
+                                      queue and the engine                  hand-off queue or the engine
 refcount_pipeline_early               words visible when taken              refcount underflow
 refcount_pipeline_no_write_bypass     no WR bypass                          a cell is not back on the free list
 refcount_pipeline_no_retired_bypass   no RET bypass                         refcount read collided with a write
@@ -474,6 +615,20 @@ pipeline_parser_kept reported the lookup's ABORT first, because the kept
 parser can end its frame twice, and it did the same on the model before the
 grant timing. That check is now vacuous in the mutant, which was then caught
 alone with ABORT of a frame not in reception.
+
+The punt path adds nine fault mutants and five covers to the message model,
+which now has 31 faults and 15 covers. Because other work shared the machine,
+the new faults were run one at a time at 2857b58 (with ``run`` of
+``model/mutants.py`` called for each name), and each was caught by its own
+check within 12 s. A lookup hit that overtakes the last quarter
+(lifetime_hit_before_grant) ends first in a quarter stored into a chain that
+an ADMIT of zero has reclaimed, so that check and the ALLOC check are vacuous
+in the mutant, which is then caught by the readers' check. The fault
+lifetime_abort_one_cell was changed to match the abort request, which now
+has a procedure shared by the parser's own abort and a refused hand-off.
+The cover mutants have not been run on this model. Each of the 15 covers
+was hit in the ``make model`` run at 2857b58, and each mutant only makes one
+of them unreachable.
 
 The models leave out the following.
 
@@ -514,6 +669,23 @@ The models leave out the following.
   keeps no ghost marks, so only the message model checks which copies are
   sent and which are flushed.
 * The counters. Neither model counts enqueue drops or flushed copies.
+* The timing of the punt path. The fixed slots of the engine on the buffer's
+  read port, the link table and the refcount request stage, the wait of the
+  last quarter for its grant and the 45 cycles of the lookup are not modelled.
+  The message model takes any interleaving instead, and the lookup rule above
+  stands for the timing.
+* The punt store, the descriptor, the uncorrectable flag, the host read and
+  the inject engine, none of which holds a cell.
+* The policer tokens, the store room and the hand-off round robin. A refusal
+  is a free choice, and the hand-off unit takes the parsers in any order.
+* Other resets. A core reset is modelled only with a chain in the punt path.
+  A receive reset that cuts a frame is an ABORT as before, and a frame that
+  has been handed off is whole. The reset does not model the core's own
+  reset sequence, only its result.
+* Frame contents. Data is checked through the owner of each cell and the head
+  of its chain. A cell that is freed and taken again as the head of another
+  punted frame would pass the engine's read check, and only the check that a
+  punted chain is held once tells the two apart.
 
 Test Cases
 ----------
@@ -601,3 +773,32 @@ The admission side of a short drop is checked by the fan-out unit bench, which
 toggles ``queue_flushing`` at random. No top-level test brings a link back
 during a dispatch, because ``link_drop`` holds the link down until the port's
 charge reads zero.
+
+The punt path's counterexamples are repeated by the tests of the control-plane
+path, each of which ends with every cell on the free list.
+
+* A one-cell control frame whose last quarter the buffer has taken but not
+  granted at the status word, handed off at once to an idle engine, which
+  reads the row (cell_lifetime_early_punt). ``tb_punt_all_ports`` sends short
+  control frames on all eight ports at once with the engine idle, so that
+  last quarters wait for their grants, and compares every byte with the
+  reference model. The parser's unit test checks that the hand-off comes no
+  earlier than the cycle after the last grant.
+* A one-cell control frame handed off, then a core reset before the engine
+  takes it or while its release waits (cell_lifetime_reset_keeps_punt,
+  lifetime_reset_keeps_punt_cells). ``tb_reset_core_punt`` resets the core in
+  mid-punt and checks the free list after the sweep.
+* A frame aborted at its status word while its last quarter waits, whose cell
+  is then reclaimed and taken again (lifetime_abort_before_grant,
+  lifetime_alloc_before_grant). Case 12 above and the parser's unit test of
+  an abort with a quarter held cover it.
+* Three one-cell control frames handed off before the engine takes the first
+  (lifetime_no_punt_charge), and refused hand-offs
+  (lifetime_punt_parser_kept). ``tb_punt_flood`` checks that every flood frame
+  is counted in exactly one of ``PUNT_FRAMES``, ``PUNT_POLICED`` and
+  ``PUNT_DROPS``, and the hand-off unit test checks the charge limit of 24
+  cells.
+* A lookup result that overtakes the last quarter (lifetime_hit_before_grant)
+  cannot happen in the RTL by the timing above. ``tb_line_rate_full``, with
+  control frames mixed in on every port, compares every copy with the
+  reference model.

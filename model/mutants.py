@@ -72,8 +72,8 @@ mutant("lifetime_no_reclaim_room", LIFETIME,
          "    release_request[p].valid\n")],
        "reclaim queue overflow")
 mutant("lifetime_abort_one_cell", LIFETIME,
-       [("    set_request(abort_request[p], parser[p].head, parser[p].cells, 0);",
-         "    set_request(abort_request[p], parser[p].head, 1, 0);")],
+       [("  set_request(abort_request[p], parser[p].head, parser[p].cells, 0);",
+         "  set_request(abort_request[p], parser[p].head, 1, 0);")],
        "reclaim with a wrong cell count")
 mutant("lifetime_no_charge_limit", LIFETIME,
        [("      fit := (QUEUE_LIMIT - charge(q)) / dispatch.cells;", "      fit := QUEUE_LIMIT;")],
@@ -118,6 +118,47 @@ mutant("lifetime_reader_after_reclaim", LIFETIME,
        [("    if count[head] = 0 then", "    if count[head] <= 1 then"),
         without("a queued or read copy refers to a packet in dispatch or admitted")],
        "reader sees another packet's cell")
+mutant("lifetime_abort_before_grant", LIFETIME,
+       [("    parser[p].state = PARSER_RECEIVING & !quarter[p].valid\n",
+         "    parser[p].state = PARSER_RECEIVING\n")],
+       "quarter stored into a cell that its frame no longer holds")
+mutant("lifetime_alloc_before_grant", LIFETIME,
+       [("    parser[p].state = PARSER_RECEIVING & !quarter[p].valid\n",
+         "    parser[p].state = PARSER_RECEIVING\n"),
+        ("    assert owner[c] = FRAME | owner[c] = PACKET | owner[c] = PUNT\n",
+         "    assert true\n")],
+       "ALLOC of a cell with a quarter still to be stored")
+# An ADMIT of zero reclaims the chain under the pending quarter in fewer
+# steps than a copy takes to reach its reader, so those checks are vacuous.
+mutant("lifetime_hit_before_grant", LIFETIME,
+       [("    lookup_size > 0 & !dispatch.busy & !quarter_pending(lookup[0].head)\n",
+         "    lookup_size > 0 & !dispatch.busy\n"),
+        ("    assert owner[c] = FRAME | owner[c] = PACKET | owner[c] = PUNT\n",
+         "    assert true\n"),
+        ("  assert forall p : port_t do !quarter[p].valid | quarter[p].cell != c endforall\n",
+         "  assert true\n")],
+       "reader reads a row that is not written")
+mutant("lifetime_punt_not_owned", LIFETIME,
+       [("    set_chain_owner(head, PUNT);\n", ""),
+        without("a frame in reception owns its cells and a stored packet owns its own"),
+        without("every punted chain is held once by the hand-off queue or the engine, and nothing else")],
+       "punt engine reads a cell outside its frame")
+mutant("lifetime_punt_release_kept", LIFETIME,
+       [("  start_reclaim(engine.head, engine.cells, UNADMITTED);\n  clear_engine();",
+         "  start_reclaim(engine.head, engine.cells, UNADMITTED);"),
+        without("every punted chain is held once by the hand-off queue or the engine, and nothing else")],
+       "punt engine releases a chain that it does not hold")
+mutant("lifetime_punt_parser_kept", LIFETIME,
+       [("    phase[head] := PUNTED;\n    clear_parser(parser[p]);", "    phase[head] := PUNTED;")],
+       "hand-off of a frame not in reception")
+mutant("lifetime_no_punt_charge", LIFETIME,
+       [("    & punt_charge() + parser[p].cells <= PUNT_CHARGE_LIMIT\n", "\n")],
+       "hand-off queue overflow")
+mutant("lifetime_reset_keeps_punt_cells", LIFETIME,
+       [("    owner[c] := FREE;\n    undefine home[c];\n    undefine phase[c];",
+         "    if isundefined(owner[c]) | owner[c] != PUNT then owner[c] := FREE; endif;\n"
+         "    undefine home[c];\n    undefine phase[c];")],
+       "a cell is not free exactly once after a core reset")
 
 # Refcount pipeline model
 
