@@ -617,10 +617,11 @@ grant timing. That check is now vacuous in the mutant, which was then caught
 alone with ABORT of a frame not in reception.
 
 The punt path adds nine fault mutants and five covers to the message model,
-which now has 31 faults and 15 covers. Because other work shared the machine,
-the new faults were run one at a time at 2857b58 (with ``run`` of
+which now has 30 faults and 15 covers. Because other work shared the machine,
+the 30 faults were run one at a time on the model of 2857b58 (with ``run`` of
 ``model/mutants.py`` called for each name), and each was caught by its own
-check within 12 s. A lookup hit that overtakes the last quarter
+check, in 9 min 21 s in all. lifetime_livelock took 227 s of that and no
+other took more than 33 s. A lookup hit that overtakes the last quarter
 (lifetime_hit_before_grant) ends first in a quarter stored into a chain that
 an ADMIT of zero has reclaimed, so that check and the ALLOC check are vacuous
 in the mutant, which is then caught by the readers' check. The fault
