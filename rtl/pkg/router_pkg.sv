@@ -204,14 +204,14 @@ package router_pkg;
     cell_count_t cells;
     length_t length;
     vlan_t vlan;
-    logic tagged;
+    logic vlan_tagged;
     punt_class_t punt_class;
   } punt_request_t;
 
   // punt store descriptor word, ahead of each frame
   typedef struct packed {
     logic uncorrectable;
-    logic tagged;
+    logic vlan_tagged;
     punt_class_t punt_class;
     vlan_t vlan;
     logic reserved_high;
