@@ -35,7 +35,8 @@ module host_bus
   input  logic response_toggle,
   input  logic [15:0] response_data,
   input  logic core_ready,
-  input  logic core_irq
+  input  logic core_irq,
+  input  logic inject_busy
 );
 
   typedef enum logic [2:0] {
@@ -62,9 +63,13 @@ module host_bus
     .data_in({core_pll_locked, tx_pll_locked, sram_reset}),
     .data_out({core_locked_sync, tx_locked_sync, sram_reset_sync}));
 
+  logic inject_busy_sync;
+
+  bit_sync inject_sync (.clock(host_clock), .reset(host_reset), .data_in(inject_busy), .data_out(inject_busy_sync));
+
   // host-domain registers
   logic [15:0] control;
-  logic refused, core_reset_seen;
+  logic refused, core_reset_seen, inject_aborted;
 
   assign core_reset_request = control[CONTROL_CORE_RESET];
   assign sram_reset_request = control[CONTROL_SRAM_RESET];
@@ -103,6 +108,7 @@ module host_bus
     status[STATUS_SRAM_READY] = !sram_reset_sync;
     status[STATUS_REFUSED] = refused;
     status[STATUS_CORE_RESET_SEEN] = core_reset_seen;
+    status[STATUS_INJECT_ABORTED] = inject_aborted;
     case (ad_in[1:0])
       REG_ID[1:0]: host_read_data = ID_VALUE;
       REG_VERSION[1:0]: host_read_data = VERSION_VALUE;
@@ -200,6 +206,24 @@ module host_bus
   assign request_write = write_held;
   assign request_data = data_held;
 
+  // A core reset begins when the core's ready flag falls or the host starts to hold the core.
+  // The busy copy is kept a cycle longer, because its synchronizer may settle a cycle before
+  // that of the ready flag when both fall together.
+  logic ready_before, held_before, busy_before, core_reset_begins;
+
+  always_ff @(posedge host_clock)
+    if (host_reset) begin
+      ready_before <= 1'b0;
+      held_before <= 1'b1;
+      busy_before <= 1'b0;
+    end else begin
+      ready_before <= core_ready_sync;
+      held_before <= core_held;
+      busy_before <= inject_busy_sync;
+    end
+
+  assign core_reset_begins = settle[1] && ((ready_before && !core_ready_sync) || (!held_before && core_held));
+
   // CONTROL and the sticky STATUS bits
   logic host_write, refusal;
 
@@ -211,6 +235,7 @@ module host_bus
       control <= '0;
       refused <= 1'b0;
       core_reset_seen <= 1'b1;
+      inject_aborted <= 1'b0;
     end else begin
       if (host_write && host_register == REG_CONTROL[1:0]) control <= ad_in & 16'hFF07;
       if (refusal) refused <= 1'b1;
@@ -218,6 +243,9 @@ module host_bus
       if (!core_live || (state == BUS_IDLE && !handshake_idle)) core_reset_seen <= 1'b1;
       else if (host_write && host_register == REG_STATUS[1:0] && ad_in[STATUS_CORE_RESET_SEEN])
         core_reset_seen <= 1'b0;
+      if (core_reset_begins && (inject_busy_sync || busy_before)) inject_aborted <= 1'b1;
+      else if (host_write && host_register == REG_STATUS[1:0] && ad_in[STATUS_INJECT_ABORTED])
+        inject_aborted <= 1'b0;
     end
 
 endmodule

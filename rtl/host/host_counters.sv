@@ -14,7 +14,7 @@ module host_counters
 
   // receive events, one per source and cycle
   input  logic [RECEIVE_SOURCES-1:0] event_valid,
-  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][5:0] event_kind,
   input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
   input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
 
@@ -27,6 +27,9 @@ module host_counters
   output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
+  input  logic [PORTS-1:0] inject_sent_valid,
+  input  logic [PORTS-1:0][10:0] inject_sent_bytes,
+  input  logic [PORTS-1:0] inject_dropped_valid,
 
   // device-wide counts of this cycle, LOOKUP_DISCARDED to BUFFER_UNCORRECTABLE
   input  logic [3:0][2:0] global_amount,
@@ -41,7 +44,7 @@ module host_counters
 
   // host snapshot
   input  logic snapshot_request,
-  input  logic [4:0] snapshot_kind,
+  input  logic [5:0] snapshot_kind,
   input  logic [7:0] snapshot_index,
   output logic snapshot_done,
   output logic [31:0] snapshot_value
@@ -59,47 +62,50 @@ module host_counters
   localparam int FLUSHED_FIRST = RECEIVE_SOURCES + PORTS;
   localparam int QUEUES = RECEIVE_SOURCES + 2 * PORTS;
   localparam int ROWS = PORTS + 1;
-  localparam int FIELDS = 7;
+  localparam int FIELDS = 9;
   localparam int FOLD_KINDS = 6;
   localparam int FOLD_DEPTH = FOLD_KINDS * 256;
 
   // kind classes
-  function automatic logic receive_kind(input logic [4:0] kind);
-    return (kind >= COUNT_RX_GOOD && kind <= COUNT_RPF_FAIL) || kind == COUNT_RX_ABORTED;
+  function automatic logic receive_kind(input logic [5:0] kind);
+    return (kind >= COUNT_RX_GOOD && kind <= COUNT_RPF_FAIL) || kind == COUNT_RX_ABORTED
+        || (kind >= COUNT_PUNT_FRAMES && kind <= COUNT_PUNT_DROPS);
   endfunction
 
-  function automatic logic transmit_kind(input logic [4:0] kind);
+  function automatic logic transmit_kind(input logic [5:0] kind);
     return kind == COUNT_TX_FRAMES || kind == COUNT_TX_BYTES || kind == COUNT_TX_ABORTED
-        || kind == COUNT_TX_CORRUPTED;
+        || kind == COUNT_TX_CORRUPTED || kind == COUNT_INJECT_FRAMES || kind == COUNT_INJECT_DROPS;
   endfunction
 
-  function automatic logic global_kind(input logic [4:0] kind);
-    return kind >= COUNT_LOOKUP_DISCARDED;
+  function automatic logic global_kind(input logic [5:0] kind);
+    return kind >= COUNT_LOOKUP_DISCARDED && kind <= COUNT_BUFFER_UNCORRECTABLE;
   endfunction
 
-  function automatic logic folded_kind(input logic [4:0] kind);
+  function automatic logic folded_kind(input logic [5:0] kind);
     return kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU;
   endfunction
 
   // MAC outcomes that a status word without data can carry, one per cycle from a parser
-  function automatic logic gathered_kind(input logic [4:0] kind);
+  function automatic logic gathered_kind(input logic [5:0] kind);
     return kind == COUNT_RX_RUNT || kind == COUNT_RX_ERROR || kind == COUNT_RX_OVERFLOW;
   endfunction
 
-  function automatic logic sent_kind(input logic [4:0] kind);
+  function automatic logic sent_kind(input logic [5:0] kind);
     return kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT;
   endfunction
 
   // column of a per-port kind in its row
-  function automatic logic [2:0] port_field(input logic [4:0] kind);
+  function automatic logic [3:0] port_field(input logic [5:0] kind);
     case (kind)
-      COUNT_TX_FRAMES: return 3'd0;
-      COUNT_TX_BYTES: return 3'd1;
-      COUNT_TX_ABORTED: return 3'd2;
-      COUNT_TX_CORRUPTED: return 3'd3;
-      COUNT_RX_RUNT: return 3'd4;
-      COUNT_RX_ERROR: return 3'd5;
-      default: return 3'd6;
+      COUNT_TX_FRAMES: return 4'd0;
+      COUNT_TX_BYTES: return 4'd1;
+      COUNT_TX_ABORTED: return 4'd2;
+      COUNT_TX_CORRUPTED: return 4'd3;
+      COUNT_RX_RUNT: return 4'd4;
+      COUNT_RX_ERROR: return 4'd5;
+      COUNT_RX_OVERFLOW: return 4'd6;
+      COUNT_INJECT_FRAMES: return 4'd7;
+      default: return 4'd8;
     endcase
   endfunction
 
@@ -132,7 +138,7 @@ module host_counters
     host_event_queue #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
       .write_valid(push[source]), .write_ready(write_ready[source]),
-      .write_data({event_index[source][2], 1'b0, event_index[source][1:0], event_kind[source], event_amount[source]}),
+      .write_data({event_index[source][2], event_index[source][1:0], event_kind[source], event_amount[source]}),
       .head_valid(head_valid[source]), .head_second(head_second[source]),
       .head_data({head_high[source], head_address[source], head_amount[source]}), .pop(pop[source]),
       .level(queue_level));
@@ -209,12 +215,12 @@ module host_counters
   } snapshot_state_t;
 
   snapshot_state_t snapshot_state;
-  logic [4:0] host_kind;
+  logic [5:0] host_kind;
   logic [7:0] host_index;
   bank_t host_bank;
   logic [8:0] host_address;
   logic [3:0] host_row;
-  logic [2:0] host_field;
+  logic [3:0] host_field;
   logic host_operate;
   logic [QUEUES-1:0][LEVEL_BITS-1:0] older;
   logic [QUEUES-1:0] host_group, popped;
@@ -279,9 +285,9 @@ module host_counters
             host_index <= snapshot_index;
             host_bank <= request_bank;
             host_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
-                            ? {1'b0, snapshot_index} : {2'b00, snapshot_index[1:0], snapshot_kind};
+                            ? {1'b0, snapshot_index} : {1'b0, snapshot_index[1:0], snapshot_kind};
             host_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
-            host_field <= global_kind(snapshot_kind) ? {1'b0, snapshot_kind[1:0]} : port_field(snapshot_kind);
+            host_field <= global_kind(snapshot_kind) ? {2'b00, snapshot_kind[1:0]} : port_field(snapshot_kind);
             if (folded_kind(snapshot_kind)) begin
               snapshot_state <= SNAPSHOT_FOLD;
               host_fold_pending <= 1'b1;
@@ -485,10 +491,15 @@ module host_counters
   // Per-port transmit counts, the gathered receive counts and the device-wide counts wait in
   // small accumulators, and one row (a port, or the device-wide row) is added into the row RAM
   // per cycle in turn. Every row comes round every nine cycles, so no accumulator can pass nine
-  // strobes and none can overflow.
-  logic [PORTS-1:0][3:0] frames_waiting, aborted_waiting, corrupted_waiting;
-  logic [PORTS-1:0][14:0] bytes_waiting;
+  // strobes of each source and none can overflow. A frame count and a byte count take a copy
+  // and an inject in one cycle, so they hold up to eighteen.
+  logic [PORTS-1:0][4:0] frames_waiting;
+  logic [PORTS-1:0][3:0] aborted_waiting, corrupted_waiting;
+  logic [PORTS-1:0][15:0] bytes_waiting;
   logic [PORTS-1:0][3:0] runt_waiting, error_waiting, overflow_waiting;
+  logic [PORTS-1:0][3:0] injected_waiting, inject_dropped_waiting;
+  logic [PORTS-1:0][4:0] frames_now;
+  logic [PORTS-1:0][15:0] bytes_now;
   logic [PORTS-1:0] runt_event, error_event, overflow_event;
   logic [3:0][5:0] global_waiting;
   logic [3:0] slot_written;
@@ -501,6 +512,14 @@ module host_counters
       runt_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_RUNT && event_index[port] == 8'(port);
       error_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_ERROR && event_index[port] == 8'(port);
       overflow_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_OVERFLOW && event_index[port] == 8'(port);
+    end
+
+  // add the copies and injects sent in this cycle
+  always_comb
+    for (int port = 0; port < PORTS; port++) begin
+      frames_now[port] = 5'(sent_valid[port]) + 5'(inject_sent_valid[port]);
+      bytes_now[port] = (sent_valid[port] ? 16'(sent_bytes[port]) : '0)
+                      + (inject_sent_valid[port] ? 16'(inject_sent_bytes[port]) : '0);
     end
 
   always_ff @(posedge clock)
@@ -518,25 +537,31 @@ module host_counters
       runt_waiting <= '0;
       error_waiting <= '0;
       overflow_waiting <= '0;
+      injected_waiting <= '0;
+      inject_dropped_waiting <= '0;
       global_waiting <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (slot == 4'(port)) begin
-          frames_waiting[port] <= 4'(sent_valid[port]);
-          bytes_waiting[port] <= sent_valid[port] ? 15'(sent_bytes[port]) : '0;
+          frames_waiting[port] <= frames_now[port];
+          bytes_waiting[port] <= bytes_now[port];
           aborted_waiting[port] <= 4'(aborted[port]);
           corrupted_waiting[port] <= 4'(corrupted[port]);
           runt_waiting[port] <= 4'(runt_event[port]);
           error_waiting[port] <= 4'(error_event[port]);
           overflow_waiting[port] <= 4'(overflow_event[port]);
+          injected_waiting[port] <= 4'(inject_sent_valid[port]);
+          inject_dropped_waiting[port] <= 4'(inject_dropped_valid[port]);
         end else begin
-          frames_waiting[port] <= frames_waiting[port] + 4'(sent_valid[port]);
-          bytes_waiting[port] <= bytes_waiting[port] + (sent_valid[port] ? 15'(sent_bytes[port]) : '0);
+          frames_waiting[port] <= frames_waiting[port] + frames_now[port];
+          bytes_waiting[port] <= bytes_waiting[port] + bytes_now[port];
           aborted_waiting[port] <= aborted_waiting[port] + 4'(aborted[port]);
           corrupted_waiting[port] <= corrupted_waiting[port] + 4'(corrupted[port]);
           runt_waiting[port] <= runt_waiting[port] + 4'(runt_event[port]);
           error_waiting[port] <= error_waiting[port] + 4'(error_event[port]);
           overflow_waiting[port] <= overflow_waiting[port] + 4'(overflow_event[port]);
+          injected_waiting[port] <= injected_waiting[port] + 4'(inject_sent_valid[port]);
+          inject_dropped_waiting[port] <= inject_dropped_waiting[port] + 4'(inject_dropped_valid[port]);
         end
       for (int counter = 0; counter < 4; counter++)
         if (slot == 4'(PORTS)) global_waiting[counter] <= 6'(global_amount[counter]);
@@ -549,7 +574,8 @@ module host_counters
     row_amount <= '0;
     for (int port = 0; port < PORTS; port++)
       if (slot == 4'(port))
-        row_amount <= {32'(overflow_waiting[port]), 32'(error_waiting[port]), 32'(runt_waiting[port]),
+        row_amount <= {32'(inject_dropped_waiting[port]), 32'(injected_waiting[port]),
+                       32'(overflow_waiting[port]), 32'(error_waiting[port]), 32'(runt_waiting[port]),
                        32'(corrupted_waiting[port]), 32'(aborted_waiting[port]), 32'(bytes_waiting[port]),
                        32'(frames_waiting[port])};
     if (slot == 4'(PORTS))
@@ -572,7 +598,7 @@ module host_counters
   logic [11:0] outstanding;
 
   assign fold_valid = !clearing && outstanding_level < 4'd6;
-  assign fold_kind = host_fold_pending ? host_kind : COUNT_ENQUEUE_DROPS + 5'(sweep_kind);
+  assign fold_kind = host_fold_pending ? 5'(host_kind) : 5'(COUNT_ENQUEUE_DROPS) + 5'(sweep_kind);
   assign fold_index = host_fold_pending ? host_index : sweep_index;
   assign fold_taken = fold_valid && fold_ready;
   assign host_fold_taken = fold_taken && host_fold_pending;
@@ -595,7 +621,7 @@ module host_counters
   // folds in flight, answered in order
   logic [2:0] fold_offset;
 
-  assign fold_offset = 3'(fold_kind - COUNT_ENQUEUE_DROPS);
+  assign fold_offset = 3'(fold_kind - 5'(COUNT_ENQUEUE_DROPS));
 
   sync_fifo #(.WIDTH(12), .DEPTH(8)) fold_order (
     .clock(clock), .reset(reset),

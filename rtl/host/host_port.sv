@@ -1,6 +1,7 @@
 // Host port
 module host_port
   import router_pkg::*;
+  import router_regs_pkg::*;
 #(
   parameter int RECEIVE_SOURCES = 9,
   parameter int MDC_HALF_PERIOD = 20
@@ -96,7 +97,7 @@ module host_port
 
   // receive counter events
   input  logic [RECEIVE_SOURCES-1:0] event_valid,
-  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][5:0] event_kind,
   input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
   input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
 
@@ -109,9 +110,35 @@ module host_port
   output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
+  input  logic [PORTS-1:0] inject_sent_valid,
+  input  logic [PORTS-1:0][10:0] inject_sent_bytes,
+  input  logic [PORTS-1:0] inject_dropped_valid,
 
   // device-wide counts
   input  logic [3:0][2:0] global_amount,
+
+  // punt policers and store
+  output logic [PORTS-1:0][2:0] punt_enable,
+  output logic [PORTS-1:0][PUNT_RATE_BITS-1:0] punt_rate,
+  output logic [PORTS-1:0][PUNT_BURST_BITS-1:0] punt_burst,
+  input  logic punt_ready,
+  input  logic [11:0] punt_level,
+  input  logic [15:0] punt_data,
+  output logic punt_data_pop,
+  output logic punt_discard,
+
+  // inject engine
+  output logic inject_length_write,
+  output logic inject_data_write,
+  output logic inject_ports_write,
+  output logic inject_command_write,
+  output logic [15:0] inject_write_data,
+  input  logic [10:0] inject_length,
+  input  logic [7:0] inject_ports,
+  input  logic inject_busy,
+  input  logic inject_aborted,
+  input  logic [7:0] inject_dropped,
+  output logic record_draining,
 
   // PHY management
   output logic [1:0] mdc,
@@ -136,7 +163,7 @@ module host_port
     .tx_reset_request(tx_reset_request), .rx_reset_request(rx_reset_request),
     .request_toggle(request_toggle), .request_address(request_address), .request_write(request_write),
     .request_data(request_data), .response_toggle(response_toggle), .response_data(response_data),
-    .core_ready(core_ready), .core_irq(core_irq));
+    .core_ready(core_ready), .core_irq(core_irq), .inject_busy(inject_busy));
 
   host_registers #(.RECEIVE_SOURCES(RECEIVE_SOURCES), .MDC_HALF_PERIOD(MDC_HALF_PERIOD)) registers (
     .request_toggle(request_toggle), .request_address(request_address), .request_write(request_write),
@@ -165,7 +192,17 @@ module host_port
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index),
     .event_amount(event_amount), .sent_valid(sent_valid), .sent_interface(sent_interface),
     .sent_bytes(sent_bytes), .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready),
-    .aborted(aborted), .corrupted(corrupted), .global_amount(global_amount), .mdc(mdc), .mdio_out(mdio_out),
+    .aborted(aborted), .corrupted(corrupted), .inject_sent_valid(inject_sent_valid),
+    .inject_sent_bytes(inject_sent_bytes), .inject_dropped_valid(inject_dropped_valid),
+    .global_amount(global_amount),
+    .punt_enable(punt_enable), .punt_rate(punt_rate), .punt_burst(punt_burst), .punt_ready(punt_ready),
+    .punt_level(punt_level), .punt_data(punt_data), .punt_data_pop(punt_data_pop), .punt_discard(punt_discard),
+    .inject_length_write(inject_length_write), .inject_data_write(inject_data_write),
+    .inject_ports_write(inject_ports_write), .inject_command_write(inject_command_write),
+    .inject_write_data(inject_write_data), .inject_length(inject_length), .inject_ports(inject_ports),
+    .inject_busy(inject_busy), .inject_aborted(inject_aborted), .inject_dropped(inject_dropped),
+    .record_draining(record_draining),
+    .mdc(mdc), .mdio_out(mdio_out),
     .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n), .phy_irq_n(phy_irq_n));
 
 endmodule

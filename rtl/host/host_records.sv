@@ -62,8 +62,9 @@ module host_records
   logic [15:0] previous_tpid;
   logic drain_settled;
 
+  // Draining is a flip-flop set and cleared with the state, because the inject engine reads it
+  // from across the die.
   assign busy = state != RECORD_IDLE;
-  assign draining = state == RECORD_DRAIN;
 
   // Shadow of the active set for RECORD_COMMAND reads, two 36-bit words per record. The
   // reserved bits 8:0 are left out, so the outer part fits beside the record in one EBR.
@@ -113,6 +114,7 @@ module host_records
     if (reset) begin
       state <= RECORD_IDLE;
       done <= 1'b0;
+      draining <= 1'b0;
       drain_settled <= 1'b0;
       staged_index <= '0;
       staged_record <= '0;
@@ -139,6 +141,7 @@ module host_records
           if (tpid_write) staged_tpid <= stage_data;
           if (command_write && command_data == RECORD_COMMAND_COMMIT && !clearing) begin
             state <= RECORD_DRAIN;
+            draining <= 1'b1;
             drain_settled <= 1'b0;
           end
           if (command_write && command_data == RECORD_COMMAND_READ && !clearing) state <= RECORD_READ_LOW;
@@ -147,7 +150,10 @@ module host_records
         // wait until nothing of the inactive epoch is outstanding
         RECORD_DRAIN: begin
           drain_settled <= 1'b1;
-          if (drain_settled && epoch_drained[!active_epoch]) state <= RECORD_REPLAY;
+          if (drain_settled && epoch_drained[!active_epoch]) begin
+            state <= RECORD_REPLAY;
+            draining <= 1'b0;
+          end
         end
 
         RECORD_REPLAY:
@@ -185,5 +191,11 @@ module host_records
         end
       endcase
     end
+
+  // check the draining flag against the state
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset) assert (draining == (state == RECORD_DRAIN)) else $error("host_records: draining left its state");
+`endif
 
 endmodule

@@ -85,7 +85,7 @@ module host_registers
 
   // counter events
   input  logic [RECEIVE_SOURCES-1:0] event_valid,
-  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][5:0] event_kind,
   input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
   input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
   input  logic [PORTS-1:0] sent_valid,
@@ -96,7 +96,33 @@ module host_registers
   output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
+  input  logic [PORTS-1:0] inject_sent_valid,
+  input  logic [PORTS-1:0][10:0] inject_sent_bytes,
+  input  logic [PORTS-1:0] inject_dropped_valid,
   input  logic [3:0][2:0] global_amount,
+
+  // punt policers and store
+  output logic [PORTS-1:0][2:0] punt_enable,
+  output logic [PORTS-1:0][PUNT_RATE_BITS-1:0] punt_rate,
+  output logic [PORTS-1:0][PUNT_BURST_BITS-1:0] punt_burst,
+  input  logic punt_ready,
+  input  logic [11:0] punt_level,
+  input  logic [15:0] punt_data,
+  output logic punt_data_pop,
+  output logic punt_discard,
+
+  // inject engine
+  output logic inject_length_write,
+  output logic inject_data_write,
+  output logic inject_ports_write,
+  output logic inject_command_write,
+  output logic [15:0] inject_write_data,
+  input  logic [10:0] inject_length,
+  input  logic [7:0] inject_ports,
+  input  logic inject_busy,
+  input  logic inject_aborted,
+  input  logic [7:0] inject_dropped,
+  output logic record_draining,
 
   // PHY management
   output logic [1:0] mdc,
@@ -177,6 +203,12 @@ module host_registers
       write_data <= sampled_data;
     end
 
+  // Load the inject engine's write data into a register of its own, because it sits far from the
+  // other users of write_data and yosys would merge the two equal registers.
+  (* keep *)
+  always_ff @(posedge clock)
+    if (detect) inject_write_data <= sampled_data;
+
   // Load the write offset, the read index and the staging address each into a register of its
   // own. Their low bits are equal, and yosys would otherwise merge them into one register that
   // drives the lookup unit across the die as well as the read multiplexers.
@@ -204,6 +236,8 @@ module host_registers
   logic match_entry_stage, match_entry_command, match_entry_status;
   logic match_record_stage, match_record_command, match_record_status, match_outer_tpid;
   logic match_counter_select, match_counter_low, match_counter_high;
+  logic match_punt_control, match_punt_rate, match_punt_burst, match_punt_store, match_punt_command;
+  logic match_inject, match_inject_length, match_inject_data, match_inject_ports, match_inject_command;
 
   always_comb begin
     match_irq_status = sampled_address == REG_IRQ_STATUS;
@@ -229,6 +263,16 @@ module host_registers
     match_counter_select = sampled_address == REG_COUNTER_SELECT;
     match_counter_low = sampled_address == REG_COUNTER_LOW;
     match_counter_high = sampled_address == REG_COUNTER_HIGH;
+    match_punt_control = sampled_address[15:3] == REG_PUNT_CONTROL[15:3];
+    match_punt_rate = sampled_address[15:3] == REG_PUNT_RATE[15:3];
+    match_punt_burst = sampled_address[15:3] == REG_PUNT_BURST[15:3];
+    match_punt_store = sampled_address[15:1] == REG_PUNT_STATUS[15:1];
+    match_punt_command = sampled_address == REG_PUNT_COMMAND;
+    match_inject = sampled_address[15:3] == REG_INJECT_LENGTH[15:3];
+    match_inject_length = sampled_address == REG_INJECT_LENGTH;
+    match_inject_data = sampled_address == REG_INJECT_DATA;
+    match_inject_ports = sampled_address == REG_INJECT_PORTS;
+    match_inject_command = sampled_address == REG_INJECT_COMMAND;
   end
 
   // register the read selects for the access
@@ -239,6 +283,7 @@ module host_registers
   logic select_entry_stage, select_entry_status;
   logic select_record_stage, select_record_status, select_outer_tpid;
   logic select_counter_select, select_counter_low, select_counter_high;
+  logic select_punt_control, select_punt_rate, select_punt_burst, select_punt_store, select_inject;
   port_t port;
   logic side;
 
@@ -267,6 +312,11 @@ module host_registers
       select_counter_select <= match_counter_select;
       select_counter_low <= match_counter_low;
       select_counter_high <= match_counter_high;
+      select_punt_control <= match_punt_control;
+      select_punt_rate <= match_punt_rate;
+      select_punt_burst <= match_punt_burst;
+      select_punt_store <= match_punt_store;
+      select_inject <= match_inject;
     end
 
   // register the write commands, each high in the decode cycle only
@@ -275,6 +325,7 @@ module host_registers
   logic [1:0] write_mdio_command, write_mdio_data;
   logic write_disp_index, write_disp_low, write_disp_high;
   logic write_record_stage, write_record_command, write_outer_tpid, write_counter_select;
+  logic [PORTS-1:0] write_punt_control, write_punt_rate, write_punt_burst;
   logic snapshot_command;
   logic detect_write;
 
@@ -297,6 +348,14 @@ module host_registers
       write_record_command <= 1'b0;
       write_outer_tpid <= 1'b0;
       write_counter_select <= 1'b0;
+      write_punt_control <= '0;
+      write_punt_rate <= '0;
+      write_punt_burst <= '0;
+      punt_discard <= 1'b0;
+      inject_length_write <= 1'b0;
+      inject_data_write <= 1'b0;
+      inject_ports_write <= 1'b0;
+      inject_command_write <= 1'b0;
       snapshot_command <= 1'b0;
     end else begin
       write_irq_status <= detect_write && match_irq_status;
@@ -317,11 +376,22 @@ module host_registers
       write_record_command <= detect_write && match_record_command;
       write_outer_tpid <= detect_write && match_outer_tpid;
       write_counter_select <= detect_write && match_counter_select;
+      for (int index = 0; index < PORTS; index++) begin
+        write_punt_control[index] <= detect_write && match_punt_control && sampled_address[2:0] == index[2:0];
+        write_punt_rate[index] <= detect_write && match_punt_rate && sampled_address[2:0] == index[2:0];
+        write_punt_burst[index] <= detect_write && match_punt_burst && sampled_address[2:0] == index[2:0];
+      end
+      punt_discard <= detect_write && match_punt_command && sampled_data[PUNT_COMMAND_DISCARD];
+      inject_length_write <= detect_write && match_inject_length;
+      inject_data_write <= detect_write && match_inject_data;
+      inject_ports_write <= detect_write && match_inject_ports;
+      inject_command_write <= detect_write && match_inject_command;
       snapshot_command <= detect && !sampled_write && match_counter_low;
     end
 
   // global and port registers
-  logic [14:0] irq_status, irq_enable, irq_events;
+  logic [15:0] irq_status, irq_enable;
+  logic [IRQ_PHY-1:0] irq_events;
   logic [PORTS-1:0] phy_reset;
   logic [PORTS-1:0] clock_lost_before;
 
@@ -333,7 +403,7 @@ module host_registers
       port_link_up <= '0;
       for (int index = 0; index < PORTS; index++) port_pvid[index] <= vlan_t'(1);
     end else begin
-      if (write_irq_enable) irq_enable <= write_data[14:0];
+      if (write_irq_enable) irq_enable <= write_data;
       if (write_phy_reset) phy_reset <= write_data[PORTS-1:0];
       for (int index = 0; index < PORTS; index++)
         if (write_port_control[index]) begin
@@ -344,6 +414,21 @@ module host_registers
     end
 
   assign phy_reset_n = ~phy_reset;
+
+  // punt class enables and policers
+  always_ff @(posedge clock)
+    if (reset) begin
+      punt_enable <= '0;
+      for (int index = 0; index < PORTS; index++) begin
+        punt_rate[index] <= PUNT_RATE_VALUE[PUNT_RATE_BITS-1:0];
+        punt_burst[index] <= PUNT_BURST_VALUE[PUNT_BURST_BITS-1:0];
+      end
+    end else
+      for (int index = 0; index < PORTS; index++) begin
+        if (write_punt_control[index]) punt_enable[index] <= write_data[2:0];
+        if (write_punt_rate[index]) punt_rate[index] <= write_data[PUNT_RATE_BITS-1:0];
+        if (write_punt_burst[index]) punt_burst[index] <= write_data[PUNT_BURST_BITS-1:0];
+      end
 
   // MDIO masters
   logic [1:0] mdio_busy, mdio_done, mdio_no_response, mdio_read, mdio_start;
@@ -382,7 +467,7 @@ module host_registers
   end
 
   // records
-  logic record_busy, record_draining, record_done;
+  logic record_busy, record_done;
   leg_t staged_index;
   logic [63:0] staged_record;
   outer_tag_t staged_outer;
@@ -404,7 +489,7 @@ module host_registers
     .egress_record_outer(egress_record_outer), .egress_record_tpid(egress_record_tpid));
 
   // counters
-  logic [4:0] select_kind;
+  logic [5:0] select_kind;
   leg_t select_index;
   logic snapshot_request, snapshot_done;
   logic [31:0] snapshot_value;
@@ -417,7 +502,8 @@ module host_registers
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
     .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
     .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready), .aborted(aborted),
-    .corrupted(corrupted), .global_amount(global_amount),
+    .corrupted(corrupted), .inject_sent_valid(inject_sent_valid), .inject_sent_bytes(inject_sent_bytes),
+    .inject_dropped_valid(inject_dropped_valid), .global_amount(global_amount),
     .fold_valid(counter_valid), .fold_ready(counter_ready), .fold_kind(counter_kind), .fold_index(counter_index),
     .fold_result_valid(result_valid), .fold_result_value(result_value),
     .snapshot_request(snapshot_request), .snapshot_kind(select_kind), .snapshot_index(select_index),
@@ -430,7 +516,7 @@ module host_registers
       snapshot_high <= '0;
     end else begin
       if (write_counter_select) begin
-        select_kind <= write_data[COUNTER_SELECT_KIND +: 5];
+        select_kind <= write_data[COUNTER_SELECT_KIND +: COUNTER_KIND_BITS];
         select_index <= write_data[COUNTER_SELECT_INDEX +: 8];
       end
       if (snapshot_done) snapshot_high <= snapshot_value[31:16];
@@ -512,6 +598,8 @@ module host_registers
     end else begin
       clock_lost_before <= rx_clock_lost;
       irq_status[IRQ_PHY +: 2] <= ~phy_irq_n;
+      // follow the punt store, a write never clears it
+      irq_status[IRQ_PUNT_READY] <= punt_ready;
       for (int bit_index = 0; bit_index < IRQ_PHY; bit_index++)
         if (irq_events[bit_index]) irq_status[bit_index] <= 1'b1;
         else if (write_irq_status && write_data[bit_index]) irq_status[bit_index] <= 1'b0;
@@ -575,6 +663,44 @@ module host_registers
     .clock(clock), .select(select_entry_status), .index(1'b0), .values(entry_status_value),
     .value(lookup_read));
 
+  // Stage the punt store's values beside the store. Its ready flag is staged with the data, so
+  // that a read which returned no frame pops nothing.
+  logic [15:0] punt_read, inject_read;
+  logic [1:0][15:0] punt_values;
+  logic [PORTS-1:0][15:0] inject_values;
+  logic punt_select_copy, punt_index_copy, punt_data_staged;
+
+  always_comb begin
+    punt_values[0] = '0;
+    punt_values[0][PUNT_STATUS_READY] = punt_ready;
+    punt_values[0][PUNT_STATUS_LEVEL +: 12] = punt_level;
+    punt_values[1] = punt_ready ? punt_data : '0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    punt_select_copy <= select_punt_store;
+    punt_index_copy <= read_index[0];
+  end
+
+  always_ff @(posedge clock) begin
+    punt_read <= punt_select_copy ? punt_values[punt_index_copy] : '0;
+    punt_data_staged <= punt_select_copy && punt_index_copy && punt_ready;
+  end
+
+  // stage the inject engine's values, by the low address bits
+  always_comb begin
+    inject_values = '0;
+    inject_values[REG_INJECT_LENGTH[2:0]] = 16'(inject_length);
+    inject_values[REG_INJECT_PORTS[2:0]] = 16'(inject_ports);
+    inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_BUSY] = inject_busy;
+    inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_ABORTED] = inject_aborted;
+    inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_DROPPED +: 8] = inject_dropped;
+  end
+
+  host_read_stage #(.SOURCES(PORTS)) read_inject (
+    .clock(clock), .select(select_inject), .index(read_index), .values(inject_values), .value(inject_read));
+
   // select among the own registers
   logic [15:0] register_value;
   logic [15:0] port_control_value, mdio_command_value, record_stage_value, record_status_value;
@@ -602,8 +728,8 @@ module host_registers
     record_status_value[RECORD_STATUS_BUSY] = record_busy;
     record_status_value[RECORD_STATUS_DRAINING] = record_draining;
 
-    register_value = {16{select_irq_status}} & {1'b0, irq_status}
-      | {16{select_irq_enable}} & {1'b0, irq_enable}
+    register_value = {16{select_irq_status}} & irq_status
+      | {16{select_irq_enable}} & irq_enable
       | {16{select_phy_reset}} & 16'(phy_reset)
       | {16{select_port_control}} & port_control_value
       | {16{select_mdio_command}} & mdio_command_value
@@ -614,17 +740,20 @@ module host_registers
       | {16{select_record_stage}} & record_stage_value
       | {16{select_record_status}} & record_status_value
       | {16{select_outer_tpid}} & staged_tpid
-      | {16{select_counter_select}} & {select_index, 3'b000, select_kind}
-      | {16{select_counter_high}} & snapshot_high;
+      | {16{select_counter_select}} & {select_index, 2'b00, select_kind}
+      | {16{select_counter_high}} & snapshot_high
+      | {16{select_punt_control}} & 16'(punt_enable[port])
+      | {16{select_punt_rate}} & 16'(punt_rate[port])
+      | {16{select_punt_burst}} & 16'(punt_burst[port]);
   end
 
   // The staging registers of the lookup unit are read through their own output register, which
   // holds the word from the third cycle after the decode.
   assign gathered = register_value | port_read | egress_read | fanout_read | epoch_read | buffer_read
-                  | lookup_read | {16{select_entry_stage}} & stage_read_data;
+                  | lookup_read | punt_read | inject_read | {16{select_entry_stage}} & stage_read_data;
 
   assign gathering = select_port_status || select_port_charge || select_record_status || select_free_cells
-                     || select_entry_status || select_entry_stage;
+                     || select_entry_status || select_entry_stage || select_punt_store || select_inject;
 
   // Answer a write and a read of the own registers after the decode, and a read of another
   // unit's values once its stage is full.
@@ -665,5 +794,22 @@ module host_registers
     end
 
   assign response_data = read_value;
+
+  // Pop the punt store once its word has gone into the response, and only if a frame was ready.
+  always_ff @(posedge clock)
+    if (reset) punt_data_pop <= 1'b0;
+    else punt_data_pop <= serve_state == SERVE_COLLECT && punt_data_staged;
+
+`ifndef SYNTHESIS
+  // check that the store has had its 4 cycles after a pop before the next word is staged
+  int since_pop = 4;
+
+  always @(posedge clock) begin
+    if (reset || punt_data_pop) since_pop <= 0;
+    else if (since_pop < 4) since_pop <= since_pop + 1;
+    if (!reset && serve_state == SERVE_GATHER && punt_select_copy && punt_index_copy)
+      assert (since_pop >= 4) else $error("host_registers: PUNT_DATA staged %0d cycles after a pop", since_pop);
+  end
+`endif
 
 endmodule

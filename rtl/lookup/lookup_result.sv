@@ -29,7 +29,7 @@ module lookup_result
   output cell_count_t abort_cells,
 
   output logic count_valid,
-  output logic [4:0] count_kind,
+  output logic [5:0] count_kind,
   output port_t count_port,
   output logic discard_event,
   output logic corrected_event

@@ -15,7 +15,7 @@ module event_burst_tb;
 
   // event sources, everything else idle
   logic [RECEIVE_SOURCES-1:0] event_valid = '0;
-  logic [RECEIVE_SOURCES-1:0][4:0] event_kind = '0;
+  logic [RECEIVE_SOURCES-1:0][5:0] event_kind = '0;
   logic [RECEIVE_SOURCES-1:0][7:0] event_index = '0;
   logic [RECEIVE_SOURCES-1:0][15:0] event_amount = '0;
   logic clearing, fold_valid, snapshot_done;
@@ -29,7 +29,8 @@ module event_burst_tb;
     .event_valid(event_valid), .event_kind(event_kind), .event_index(event_index), .event_amount(event_amount),
     .sent_valid('0), .sent_interface('0), .sent_bytes('0),
     .flushed_valid('0), .flushed_interface('0), .flushed_ready(flushed_ready),
-    .aborted('0), .corrupted('0), .global_amount('0),
+    .aborted('0), .corrupted('0), .inject_sent_valid('0), .inject_sent_bytes('0), .inject_dropped_valid('0),
+    .global_amount('0),
     .fold_valid(fold_valid), .fold_ready(1'b0), .fold_kind(fold_kind), .fold_index(fold_index),
     .fold_result_valid(1'b0), .fold_result_value('0),
     .snapshot_request(1'b0), .snapshot_kind('0), .snapshot_index('0),

@@ -101,7 +101,7 @@ module host_tb;
   logic [31:0] result_value = '0;
 
   logic [SOURCES-1:0] event_valid = '0;
-  logic [SOURCES-1:0][4:0] event_kind = '0;
+  logic [SOURCES-1:0][5:0] event_kind = '0;
   logic [SOURCES-1:0][7:0] event_index = '0;
   logic [SOURCES-1:0][15:0] event_amount = '0;
   logic [3:0][2:0] global_amount = '0;
@@ -109,6 +109,12 @@ module host_tb;
   logic [PORTS-1:0] flushed_ready;
   leg_t [PORTS-1:0] sent_interface = '0, flushed_interface = '0;
   logic [PORTS-1:0][10:0] sent_bytes = '0;
+  logic [PORTS-1:0][2:0] punt_enable;
+  logic [PORTS-1:0][3:0] punt_rate;
+  logic [PORTS-1:0][7:0] punt_burst;
+  logic punt_data_pop, punt_discard, record_draining;
+  logic inject_length_write, inject_data_write, inject_ports_write, inject_command_write;
+  logic [15:0] inject_write_data;
 
   host_port #(.RECEIVE_SOURCES(RECEIVE_SOURCES)) dut (
     .clock(core_clock), .reset(core_reset), .host_clock(host_clock), .host_reset(host_reset),
@@ -143,7 +149,14 @@ module host_tb;
     .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
     .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready),
     .aborted(aborted), .corrupted(corrupted),
+    .inject_sent_valid('0), .inject_sent_bytes('0), .inject_dropped_valid('0),
     .global_amount(global_amount),
+    .punt_enable(punt_enable), .punt_rate(punt_rate), .punt_burst(punt_burst), .punt_ready(1'b0),
+    .punt_level('0), .punt_data('0), .punt_data_pop(punt_data_pop), .punt_discard(punt_discard),
+    .inject_length_write(inject_length_write), .inject_data_write(inject_data_write),
+    .inject_ports_write(inject_ports_write), .inject_command_write(inject_command_write),
+    .inject_write_data(inject_write_data), .inject_length('0), .inject_ports('0), .inject_busy(1'b0),
+    .inject_aborted(1'b0), .inject_dropped('0), .record_draining(record_draining),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n),
     .phy_irq_n(phy_irq_n));
 

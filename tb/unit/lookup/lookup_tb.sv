@@ -39,7 +39,7 @@ module lookup_tb;
   cell_t abort_head;
   cell_count_t abort_cells;
   logic count_valid, discard_event, corrected_event;
-  logic [4:0] count_kind;
+  logic [5:0] count_kind;
   port_t count_port;
   logic table_write_valid = 1'b0, table_write_ready, table_read_valid = 1'b0, table_read_ready;
   logic [H2_BITS-1:0] table_write_index = '0, table_read_index = '0;
