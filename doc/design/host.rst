@@ -1,7 +1,7 @@
 Host port
 =========
 
-The host port connects the management processor's bus to the core. Its bus slave (``rtl/host/host_bus.sv``) runs on ``host_clk`` and holds the registers at 0x0000 to 0x0003. Every other access crosses to the core by a toggle handshake and is served by ``rtl/host/host_registers.sv`` on ``core_clk``, which holds the core registers, the record commit (``host_records.sv``), the counter store (``host_counters.sv`` with ``host_counter_bank.sv``) and the two MDIO masters (``host_mdio.sv``). The top module is ``host_port``. The register map, the bus cycles and the counter rules are those of Interface, and this note describes how the RTL meets them.
+The host port connects the management processor's bus to the core. Its bus slave (``rtl/host/host_bus.sv``) runs on ``host_clk`` and holds the registers at 0x0000 to 0x0003. Every other access crosses to the core by a toggle handshake and is served by ``rtl/host/host_registers.sv`` on ``core_clk``, which holds the core registers, the record commit (``host_records.sv``), the counter store (``host_counters.sv`` with ``host_counter_bank.sv``) and the two MDIO masters (``host_mdio.sv``). The punt store and the inject engine of the control-plane path keep their own state in their units, and the host port holds their register decode, the per-port punt settings and the read stages of their values. The top module is ``host_port``. The register map, the bus cycles and the counter rules are those of Interface, and this note describes how the RTL meets them.
 
 Ports
 -----
@@ -39,12 +39,26 @@ Port                                              Dir     Meaning
                                                           inverted FCS, no ready
 ``global_amount``                                 in      per cycle, 0 to 7 counts each of ``LOOKUP_DISCARDED``,
                                                           ``SRAM_CORRECTED``, ``BUFFER_CORRECTED``, ``BUFFER_UNCORRECTABLE``
+``inject_sent_valid``, ``inject_sent_bytes``      in      per port, an inject frame's first word entered the transmit FIFO,
+                                                          with its bytes as sent, no ready
+``inject_dropped_valid``                          in      per port, the port dropped its share of an inject, no ready
+``punt_enable``, ``punt_rate``, ``punt_burst``    out     ``PUNT_CONTROL`` bits 2:0, ``PUNT_RATE`` and ``PUNT_BURST`` per port
+``punt_ready``, ``punt_level``, ``punt_data``     in      punt store: a frame is ready, the words reserved, the next 16 bits
+``punt_data_pop``, ``punt_discard``               out     one-cycle pulses: a ``PUNT_DATA`` read took a word, a
+                                                          ``PUNT_COMMAND`` write discards the head frame
+``inject_length_write``,                          out     one-cycle write strobes of the four inject registers, with
+``inject_data_write``, ``inject_ports_write``,            ``inject_write_data``
+``inject_command_write``, ``inject_write_data``
+``inject_length``, ``inject_ports``,              in      inject engine: the stored ``INJECT_LENGTH`` and ``INJECT_PORTS``
+``inject_busy``, ``inject_aborted``,                      and the fields of ``INJECT_STATUS``
+``inject_dropped``
+``record_draining``                               out     a record commit waits for its drain (``RECORD_STATUS.draining``)
 ``mdc``, ``mdio_out``, ``mdio_drive``             out     ``mdio_io`` per side
 ``mdio_in``, ``phy_irq_n``                        in      ``mdio_io`` per side
 ``phy_reset_n``                                   out     inverse of ``PHY_RESET``
 ================================================  ======  ======================================================================
 
-The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL`` and ``RX_ABORTED``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. Sources 0 to 7 must be the parsers of ports 0 to 7, because ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are taken only from source ``p`` with index ``p``. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
+Every output toward another unit leaves from a flip-flop. The parameter ``RECEIVE_SOURCES`` (9) sets the receive event sources, which fits the eight parsers and the lookup unit. Event kinds are 6 bits wide. A receive source may carry only the per-port receive kinds (``RX_GOOD`` to ``RPF_FAIL``, ``RX_ABORTED`` and ``PUNT_FRAMES`` to ``PUNT_DROPS``). An event of any other kind, or with a port index above 7, is dropped and stops the simulation with an error. Sources 0 to 7 must be the parsers of ports 0 to 7, because ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW`` are taken only from source ``p`` with index ``p``. The egress strobes connect straight to the egress unit (Egress queues, readers and rewrite, section Ports), and each of them counts every kind that it feeds, as given under Counters.
 
 Bus access
 ----------
@@ -84,11 +98,15 @@ Stage              Values                                                     Re
 ``read_epoch``     ``active_epoch``                                           ``RECORD_STATUS`` bit 1
 ``read_buffer``    ``free_cells``                                             ``FREE_CELLS``
 ``read_lookup``    the entry command status                                   ``ENTRY_STATUS``
+``read_inject``    the inject engine's length, port mask and status           ``INJECT_LENGTH``,
+                                                                              ``INJECT_PORTS``,
+                                                                              ``INJECT_STATUS``
+punt stage         the punt store's ready flag, level and next 16 bits        ``PUNT_STATUS``, ``PUNT_DATA``
 =================  =========================================================  ==========================
 
 The staging words and bucket of the lookup unit are read through its own output register, whose address (``stage_read_address``) is a copy of ``stage_address`` loaded a cycle later, so that it can stand beside the staging multiplexer. The word is then ready in c3 as well. The write offset of the record staging, the read index and the staging address are loaded from the same address bits, and ``read_ports`` and ``read_egress`` copy the same select. Each of these registers is marked ``(* keep *)``, because yosys merges equal registers across the design, and the one register left would drive the lookup unit and every read multiplexer at once. ``tb/unit/host/check_kept.py`` checks in the netlist of ``ooc-host`` that each of them has flip-flops of its own.
 
-A ``COUNTER_LOW`` read waits for its snapshot instead of the stages. The core service is therefore 2 cycles for a write and for a read of an own register, and 4 for a read of ``PORT_STATUS``, ``PORT_CHARGE``, ``FREE_CELLS``, the entry staging, ``ENTRY_STATUS`` or ``RECORD_STATUS``, against the 4 of Interface, section Wait bounds. A counter read takes about 10 cycles plus the wait for queued events or for the fold, against the 40 of that section.
+A ``COUNTER_LOW`` read waits for its snapshot instead of the stages. The core service is therefore 2 cycles for a write and for a read of an own register, and 4 for a read of ``PORT_STATUS``, ``PORT_CHARGE``, ``FREE_CELLS``, the entry staging, ``ENTRY_STATUS``, ``RECORD_STATUS``, the punt store or the inject engine, against the 4 of Interface, section Wait bounds. A counter read takes about 10 cycles plus the wait for queued events or for the fold, against the 40 of that section.
 
 A ``DISP_INDEX`` or ``DISP_HIGH`` write answers at once. Its table read or write finishes in the background, and the core takes no further request until it has, so the next access sees the loaded ``DISP_LOW`` and ``DISP_HIGH`` or the stored entry. The lookup unit's table port can hold off a read while lookups pass, and that wait then adds to the next access, not to the write.
 
@@ -107,7 +125,13 @@ Registers
 
 Host-domain registers are decoded in ``host_bus``. ``STATUS.core_reset_seen`` is set whenever the core is not trusted or the toggles differ with no access running, and a set wins over a W1C clear in the same cycle. ``STATUS.refused`` is set by every refusal. ``CONTROL`` keeps bits 15:8 and 2:0.
 
-Core registers live in ``host_registers``. A new interrupt event wins over a W1C clear of its bit. ``IRQ_STATUS.phy`` follows ``phy_irq_n`` with one cycle of delay, ``rx_clock_lost`` is set on the rising edge of a port's lost flag, and ``ecc`` is set by a ``LOOKUP_UNCORRECTABLE`` event, a nonzero ``BUFFER_UNCORRECTABLE`` amount or an entry read that ends uncorrectable. The interrupt level is registered once in the core and synchronized in the host domain, and ``irq_n`` is high while the core is not trusted. ``MDIO_COMMAND`` bit 12 is ``no_response`` (``MDIO_COMMAND_NO_RESPONSE`` in ``router_regs_pkg``).
+``STATUS.inject_aborted`` is kept in ``host_bus`` from a synchronized copy of ``inject_busy``. It is set when a core reset begins, that is when the synchronized ready flag falls or the host starts to hold the core (``CONTROL.core_reset`` or a lock loss), while the busy copy is 1 or was 1 in the cycle before. The extra cycle covers the busy synchronizer settling one cycle ahead of the ready flag's when both fall at the reset. A set wins over a W1C clear, and only ``host_reset`` clears it otherwise. An inject that ends within about three ``host_clk`` cycles of the reset may or may not set it.
+
+Core registers live in ``host_registers``. A new interrupt event wins over a W1C clear of its bit. ``IRQ_STATUS.phy`` follows ``phy_irq_n`` with one cycle of delay, ``rx_clock_lost`` is set on the rising edge of a port's lost flag, and ``ecc`` is set by a ``LOOKUP_UNCORRECTABLE`` event, a nonzero ``BUFFER_UNCORRECTABLE`` amount or an entry read that ends uncorrectable. The interrupt level is registered once in the core and synchronized in the host domain, and ``irq_n`` is high while the core is not trusted. ``MDIO_COMMAND`` bit 12 is ``no_response`` (``MDIO_COMMAND_NO_RESPONSE`` in ``router_regs_pkg``). ``IRQ_STATUS.punt_ready`` (bit 15) follows ``punt_ready`` with one cycle of delay and ignores writes.
+
+``PUNT_CONTROL``, ``PUNT_RATE`` and ``PUNT_BURST`` of each port are own registers, reset by ``core_reset`` to 0, 8 and 48, and their outputs leave straight from them. The punt and inject units are served through one-cycle strobes loaded at the decode, like the other write commands, so a write reaches them in c1 with its data. ``inject_write_data`` is a kept copy of the write data, because the inject engine sits away from the other users of ``write_data``. The host port does not check the inject writes against ``busy``, which the engine does.
+
+A ``PUNT_DATA`` read stages the store's 16 bits and its ready flag in the same cycle (c2). The word is returned as 0 if no frame was ready. ``punt_data_pop`` is a one-cycle pulse in c4, after the word has gone into the response bus, and only if the staged flag was 1, so a read with no frame ready pops nothing. The store then has until the next access's c2 to present the next word, which is always more than the 4 cycles it needs. An assertion checks that spacing. ``punt_discard`` is loaded at the decode of a ``PUNT_COMMAND`` write with bit 0 set.
 
 Interface records
 -----------------
@@ -128,6 +152,8 @@ SHADOW  write the record and its outer part into the shadow RAM, two 36-bit word
 
 The shadow RAM (512 x 36, one EBR) holds the active set, because the active set always equals the latest commit of every interface. Each interface takes two words, ``{0, outer part, record[63:9]}``, so the reserved bits 8:0 are not kept and read back as 0. A ``RECORD_COMMAND`` read copies the shadow record of ``RECORD_INDEX`` into ``RECORD_DATA`` and its outer part into ``RECORD_OUTER`` in three cycles, and leaves ``OUTER_TPID`` as it is. The replay register keeps the outer part and TPID of the previous commit beside its record. After reset the previous record is interface 0 with an all-zero record, which both egress sets already hold, so the first replay is harmless.
 
+``draining`` is a flip-flop that is set and cleared with the state, and it leaves the host port as ``record_draining`` for the inject engine, which grants no port while it is 1. An assertion checks that it equals the DRAIN state.
+
 Counters
 --------
 
@@ -137,14 +163,16 @@ Counters are kept in six block RAMs with one read-modify-write pipeline per bank
 Bank               Counters                                                           Fed by
 =================  =================================================================  ================================
 receive, low       receive kinds of ports 0 to 3 except the three gathered kinds,     receive sources
-                   address ``{port[1:0], kind}``
+                   ``PUNT_FRAMES``, ``PUNT_POLICED`` and ``PUNT_DROPS`` included,
+                   address ``{port[1:0], kind}`` with the 6-bit kind
 receive, high      the same for ports 4 to 7                                          receive sources
 sent (two RAMs)    ``COPIES_SENT`` and ``BYTES_SENT`` of each interface, both at the  ``sent_*`` of every port
                    interface number
 flushed            ``COPIES_FLUSHED`` at the interface number                         ``flushed_*`` of every port
-rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED``, ``TX_CORRUPTED`` and  ``sent_*``, ``aborted``,
-                   the gathered kinds ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``   ``corrupted``, the parsers,
-                   in row ``port``, the four device-wide kinds in row 8               ``global_amount``
+rows               ``TX_FRAMES``, ``TX_BYTES``, ``TX_ABORTED``, ``TX_CORRUPTED``,     ``sent_*``, ``inject_*``,
+                   the gathered kinds ``RX_RUNT``, ``RX_ERROR`` and ``RX_OVERFLOW``,  ``aborted``, ``corrupted``, the
+                   ``INJECT_FRAMES`` and ``INJECT_DROPS`` in row ``port``, the four   parsers, ``global_amount``
+                   device-wide kinds in row 8
 fold totals        32-bit totals of the six banked kinds, 1,536 words                 fold results of the fan-out
 =================  =================================================================  ================================
 
@@ -152,7 +180,7 @@ Each receive source writes every kind but the gathered ones into its own eight-e
 
 Every event bank has a round-robin arbiter over the heads that point to it and takes one event per cycle. The arbiter chooses the queue for the next cycle, and its registered grant pops that queue, so no path runs from a queue head through the arbiter into the queues. A queue that is granted in this cycle may be chosen again for the next cycle only if the entry behind its head is there. A receive queue is not chosen again at all in that case, because the next event may belong to the other receive bank, so a receive queue gives at most one event every two cycles. A grant that meets a host capture or the clearing is not taken, and its queue keeps the head. The pointer of each arbiter moves on every cycle, not after a grant, and a waiting queue is still served within one turn of the pointer (9 or 8 cycles). Each bank takes ``clearing`` from a kept copy of its own, loaded a cycle later, because the one register reached the four bank operations through their arbiters.
 
-A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and so do the parser's events of the gathered kinds. The rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate. A row holds seven 32-bit fields in a 16 x 224 distributed RAM, and the device-wide row uses four of them.
+A ``sent`` strobe is one operation of the sent bank, which adds 1 to ``COPIES_SENT`` and ``sent_bytes`` to ``BYTES_SENT`` of the same interface in its two RAMs. The per-port kinds of the same strobe do not pass through a queue. They wait in small accumulators per port, and so do the parser's events of the gathered kinds. The rows take one row per cycle in turn (ports 0 to 7, then the device-wide row). A row is read in the cycle of its turn, its accumulators are cleared in the same cycle and their amounts are added in the next one. An inject strobe adds to ``TX_FRAMES`` and ``TX_BYTES`` of its port in place of a copy, and to ``INJECT_FRAMES``, and a drop strobe adds to ``INJECT_DROPS``. Every row comes round every nine cycles, so an accumulator holds at most nine strobes (4 bits for a count, 15 bits for ``TX_BYTES``, 6 bits for a device-wide count at 7 per cycle), and no accumulator can overflow at any strobe rate. A row holds nine 32-bit fields in a 16 x 288 distributed RAM, and the device-wide row uses four of them.
 
 The bank pipeline registers the operation in cycle s0, reads the RAM in s1, registers the word in s2, adds in s3 and writes in s4. An operation up to three places ahead may not have reached the RAM when the word was read, so s3 takes the newest of the three results in s4, s5 and s6 that has the same address instead of the RAM word. Two events for one counter in successive cycles therefore both land.
 
@@ -161,22 +189,25 @@ Input rates
 
 The egress strobes have no ready, so the store must keep up with their worst rate. You can rely on these rules, which the egress unit meets:
 
-==================  =========================================================  ======================================
-Strobe              Rule at the input                                          Why the egress unit meets it
-==================  =========================================================  ======================================
-``sent_valid``      at most one per port in 15 cycles                          a copy writes at least 15 words, one
-                                                                               per cycle, before the next copy starts
-``flushed_valid``   one port at a time, at most eight strobes in nine cycles   a reader strobes the copies of a word
-                                                                               in a row and spends at least one cycle
-                                                                               in IDLE before the next word
-``aborted``,        any cycle                                                  taken by the rows
-``corrupted``
-gathered kinds      any cycle, from the parser of the port                     taken by the rows
-==================  =========================================================  ======================================
+==========================  ======================================================  ======================================
+Strobe                      Rule at the input                                       Why the egress unit meets it
+==========================  ======================================================  ======================================
+``sent_valid``              at most one per port in 15 cycles                       a copy writes at least 15 words, one
+                                                                                    per cycle, before the next copy starts
+``flushed_valid``           one port at a time, at most eight strobes in nine       a reader strobes the copies of a word
+                            cycles                                                  in a row and spends at least one cycle
+                                                                                    in IDLE before the next word
+``inject_sent_valid``       never in the same cycle as ``sent_valid`` of the port   both mark a first word entering the
+                                                                                    transmit FIFO, one word per cycle
+``aborted``,                any cycle                                               taken by the rows
+``corrupted``,
+``inject_dropped_valid``
+gathered kinds              any cycle, from the parser of the port                  taken by the rows
+==========================  ======================================================  ======================================
 
 With every port sending every 15 cycles, the sent bank is busy 8 / 15 = 53% of its cycles. A port that flushes takes at most 8 / 9 of the flushed bank, and the rest leaves room for a host snapshot. In ``unit-host`` (all three clock periods, with the former four-entry queues) the deepest sent queue held 1 entry and the deepest flushed queue 3 of 16, with every port sending every 15 cycles, port 3 flushing 3,000 copies in words of eight, ``aborted`` and ``corrupted`` strobed on every port in every cycle for the first 60 counter reads, and counter reads running throughout. A queue that overflows stops the simulation with an error.
 
-Apart from the gathered kinds, a parser sends at most three events per frame of at least 64 bytes, the lookup unit's outcome for the frame included, and spends at least 19 cycles on such a frame. The four ports of one receive bank therefore send at most 4 x 3 / 19 = 0.63 events per cycle into it, even when their FIFOs drain a backlog (Specification, section Event rates). A parser can send a gathered kind in every cycle, one per status word without data words, which is why those kinds never enter a queue. In ``unit-host`` every parser sends a gathered kind in every cycle that its other events leave free for 200 counter reads (101,027 to 362,560 gathered events per run), and the deepest receive queue held 3 entries when the queues had four. One event every two cycles from each receive queue is well above the 3 events in 19 cycles of a parser.
+Apart from the gathered kinds, a parser sends at most three events per frame of at least 64 bytes, the lookup unit's outcome for the frame included, and spends at least 19 cycles on such a frame. A control frame gives ``RX_GOOD``, ``RX_BYTES`` and one of ``PUNT_FRAMES``, ``PUNT_POLICED`` and ``PUNT_DROPS`` in place of the drop or lookup outcome, through the same queue. Its third event waits for the hand-off's answer as a drop event waits for its frame to be resolved, and the parser does not end the frame before it, so the three events and the 19 cycles between frame ends still hold and the cycle model needs no change. Only the kind numbers are new, and the model does not look at them. The four ports of one receive bank therefore send at most 4 x 3 / 19 = 0.63 events per cycle into it, even when their FIFOs drain a backlog (Specification, section Event rates). A parser can send a gathered kind in every cycle, one per status word without data words, which is why those kinds never enter a queue. In ``unit-host`` every parser sends a gathered kind in every cycle that its other events leave free for 200 counter reads (101,027 to 362,560 gathered events per run), and the deepest receive queue held 3 entries when the queues had four. One event every two cycles from each receive queue is well above the 3 events in 19 cycles of a parser.
 
 The lookup unit's queue is the deepest, because it carries the outcomes of all eight ports and a reset of the SRAM domain flushes its outstanding lookups as misses one every 3 cycles. Specification, section Event rates, bounds it at 5 entries without a host read, 6 with one and 6 with frames cut by receive resets, as derived by the cycle model ``tb/unit/host/event_bound.cpp``, and the queues are 8 deep. ``unit-host`` drives that case through the host bus (receive queues, lookup flush against parsers 4 to 7) and checks 5 and 6 exactly. In ``make test`` it saw 5 and 6 at host clock periods of 20 and 27.3 ns and 5 at 100 ns, where no host slot falls on the worst cycle, and the deepest parser queue held 3. With four entries the same case loses 65 misses. The receive event burst bench (``tb/unit/host/event_burst_tb.sv``, run by ``unit-host``) replays eight misses one every 3 or 4 cycles against three events per 18 cycles on every port over all nine arbiter phases. It passes all 18 runs with eight entries, and with four entries four runs lose a ``LOOKUP_MISS``.
 
@@ -187,10 +218,10 @@ A ``COUNTER_LOW`` read sends one snapshot request:
 
 * a kind that the store does not keep at that index returns 0 at once,
 * a banked kind (``ENQUEUE_DROPS`` and the five prune kinds) is folded in the fan-out, ahead of the background sweep. The fold result is added to the total with a capture, and the new total is the snapshot,
-* a per-port transmit kind, a gathered receive kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
+* a per-port transmit kind (``INJECT_FRAMES`` and ``INJECT_DROPS`` included), a gathered receive kind or a device-wide kind waits for the next turn of its row after the request and takes the sum of the row word and its accumulator in that turn,
 * any other kind first waits until every event that its queues held one cycle after the request has been popped, then runs one captured operation ahead of the events in its bank. The pipeline forwarding puts every earlier event into the snapshot.
 
-The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
+The selected kind and index are decoded into registers in every cycle, so that the kind decode stays out of the paths of the request. ``COUNTER_SELECT`` is written by an earlier access, and an assertion checks that the selection held still in the cycle before each request. The queues are counted one cycle after the request (state ``SNAPSHOT_ARM``), and the pops of that cycle and the next are taken off in ``SNAPSHOT_SETTLE``, so that no arbiter output sits in front of the level subtraction. An event strobed before the request reached the core is therefore in the snapshot, and one strobed while it waits may be in it or in the next. ``COUNTER_HIGH`` returns the upper half of the latest snapshot.
 
 The background sweep folds the six banked kinds of interface 0, then of interface 1 and so on, with the drop fold first so that it fits between the prune folds. A prune fold takes one fan-out frame of five cycles, so a sweep takes 256 x 5 x 5 = 6,400 cycles plus any host folds, inside the 8,192 cycles of Interface, section Counters.
 
@@ -242,6 +273,12 @@ Requests that meet
      - Refused at D1, or refused while waiting within 3 cycles. Never served twice.
    * - Host access and ``host_reset``
      - The cut access may or may not take effect. The next one is served once.
+   * - ``PUNT_DATA`` read with no frame ready
+     - The read returns 0 and pops nothing, even if a frame becomes ready before the answer.
+   * - Core reset and an inject that ends
+     - ``STATUS.inject_aborted`` is set if the host domain still saw ``inject_busy`` within a cycle of the reset's start. Within about three ``host_clk`` cycles of the end, either outcome.
+   * - Record commit and an inject grant
+     - ``record_draining`` rises in the cycle in which the commit enters DRAIN. A grant that the engine gave before stays.
 
 Resources and timing
 --------------------

@@ -133,7 +133,14 @@ module host_counters
 
     assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8 &&
                      (!gathered_kind(event_kind[source]) || (source < PORTS && event_index[source] == 8'(source)));
-    assign push[source] = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
+
+    // Keep the decoded event apart from the queue's level, because abc otherwise folds the level
+    // into the deeper six-bit kind decode and lengthens the path from the level back to itself.
+    (* keep *)
+    logic queued;
+
+    assign queued = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
+    assign push[source] = queued;
 
     host_event_queue #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
@@ -233,27 +240,47 @@ module host_counters
   logic host_fold_pending, host_fold_taken;
   logic [3:0] slot;
   logic [FIELDS-1:0][31:0] row_sum;
-  logic request_kept, request_rowed;
+  logic request_kept, request_rowed, request_folded;
   bank_t request_bank;
   logic [QUEUES-1:0] request_group;
+  logic [8:0] request_address;
+  logic [3:0] request_row, request_field;
 
-  always_comb begin
-    request_rowed = ((transmit_kind(snapshot_kind) || gathered_kind(snapshot_kind)) && snapshot_index < 8'd8)
-                    || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
-    request_kept = (receive_kind(snapshot_kind) && !gathered_kind(snapshot_kind) && snapshot_index < 8'd8)
-                   || sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED;
-    if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank = BANK_FLUSHED;
-    else if (sent_kind(snapshot_kind)) request_bank = BANK_SENT;
-    else if (snapshot_index[2]) request_bank = BANK_HIGH;
-    else request_bank = BANK_LOW;
-    request_group = '0;
+  // Decode the selected counter in every cycle, a cycle ahead of its use. COUNTER_SELECT is
+  // written by an earlier bus access, so the decode has long settled when a request comes.
+  always_ff @(posedge clock) begin
+    request_rowed <= ((transmit_kind(snapshot_kind) || gathered_kind(snapshot_kind)) && snapshot_index < 8'd8)
+                     || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
+    request_kept <= (receive_kind(snapshot_kind) && !gathered_kind(snapshot_kind) && snapshot_index < 8'd8)
+                    || sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED;
+    request_folded <= folded_kind(snapshot_kind);
+    if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank <= BANK_FLUSHED;
+    else if (sent_kind(snapshot_kind)) request_bank <= BANK_SENT;
+    else if (snapshot_index[2]) request_bank <= BANK_HIGH;
+    else request_bank <= BANK_LOW;
     for (int queue = 0; queue < QUEUES; queue++)
-      case (request_bank)
-        BANK_SENT: request_group[queue] = queue >= SENT_FIRST && queue < FLUSHED_FIRST;
-        BANK_FLUSHED: request_group[queue] = queue >= FLUSHED_FIRST;
-        default: request_group[queue] = queue < SENT_FIRST;
-      endcase
+      if (snapshot_kind == COUNT_COPIES_FLUSHED) request_group[queue] <= queue >= FLUSHED_FIRST;
+      else if (sent_kind(snapshot_kind)) request_group[queue] <= queue >= SENT_FIRST && queue < FLUSHED_FIRST;
+      else request_group[queue] <= queue < SENT_FIRST;
+    request_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
+                       ? {1'b0, snapshot_index} : {1'b0, snapshot_index[1:0], snapshot_kind};
+    request_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
+    request_field <= global_kind(snapshot_kind) ? {2'b00, snapshot_kind[1:0]} : port_field(snapshot_kind);
   end
+
+`ifndef SYNTHESIS
+  // check that the selection held still in the cycle before a request
+  logic [5:0] kind_before;
+  logic [7:0] index_before;
+
+  always @(posedge clock) begin
+    kind_before <= snapshot_kind;
+    index_before <= snapshot_index;
+    if (!reset && snapshot_request)
+      assert (snapshot_kind == kind_before && snapshot_index == index_before)
+        else $error("host_counters: counter selection changed in the cycle before a snapshot request");
+  end
+`endif
 
   assign host_operate = snapshot_state == SNAPSHOT_OPERATE;
 
@@ -284,11 +311,10 @@ module host_counters
             host_kind <= snapshot_kind;
             host_index <= snapshot_index;
             host_bank <= request_bank;
-            host_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
-                            ? {1'b0, snapshot_index} : {1'b0, snapshot_index[1:0], snapshot_kind};
-            host_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
-            host_field <= global_kind(snapshot_kind) ? {2'b00, snapshot_kind[1:0]} : port_field(snapshot_kind);
-            if (folded_kind(snapshot_kind)) begin
+            host_address <= request_address;
+            host_row <= request_row;
+            host_field <= request_field;
+            if (request_folded) begin
               snapshot_state <= SNAPSHOT_FOLD;
               host_fold_pending <= 1'b1;
             end else if (request_rowed) begin
@@ -491,15 +517,13 @@ module host_counters
   // Per-port transmit counts, the gathered receive counts and the device-wide counts wait in
   // small accumulators, and one row (a port, or the device-wide row) is added into the row RAM
   // per cycle in turn. Every row comes round every nine cycles, so no accumulator can pass nine
-  // strobes of each source and none can overflow. A frame count and a byte count take a copy
-  // and an inject in one cycle, so they hold up to eighteen.
-  logic [PORTS-1:0][4:0] frames_waiting;
-  logic [PORTS-1:0][3:0] aborted_waiting, corrupted_waiting;
-  logic [PORTS-1:0][15:0] bytes_waiting;
+  // strobes and none can overflow.
+  logic [PORTS-1:0][3:0] frames_waiting, aborted_waiting, corrupted_waiting;
+  logic [PORTS-1:0][14:0] bytes_waiting;
   logic [PORTS-1:0][3:0] runt_waiting, error_waiting, overflow_waiting;
   logic [PORTS-1:0][3:0] injected_waiting, inject_dropped_waiting;
-  logic [PORTS-1:0][4:0] frames_now;
-  logic [PORTS-1:0][15:0] bytes_now;
+  logic [PORTS-1:0][14:0] bytes_now;
+  logic [PORTS-1:0] started;
   logic [PORTS-1:0] runt_event, error_event, overflow_event;
   logic [3:0][5:0] global_waiting;
   logic [3:0] slot_written;
@@ -514,13 +538,22 @@ module host_counters
       overflow_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_OVERFLOW && event_index[port] == 8'(port);
     end
 
-  // add the copies and injects sent in this cycle
+  // take a copy or an inject, which never start in one cycle
+  assign started = sent_valid | inject_sent_valid;
+
   always_comb
-    for (int port = 0; port < PORTS; port++) begin
-      frames_now[port] = 5'(sent_valid[port]) + 5'(inject_sent_valid[port]);
-      bytes_now[port] = (sent_valid[port] ? 16'(sent_bytes[port]) : '0)
-                      + (inject_sent_valid[port] ? 16'(inject_sent_bytes[port]) : '0);
-    end
+    for (int port = 0; port < PORTS; port++)
+      if (sent_valid[port]) bytes_now[port] = 15'(sent_bytes[port]);
+      else if (inject_sent_valid[port]) bytes_now[port] = 15'(inject_sent_bytes[port]);
+      else bytes_now[port] = '0;
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset)
+      for (int port = 0; port < PORTS; port++)
+        assert (!(sent_valid[port] && inject_sent_valid[port]))
+          else $error("host_counters: port %0d strobed a copy and an inject in one cycle", port);
+`endif
 
   always_ff @(posedge clock)
     if (reset) slot <= '0;
@@ -543,7 +576,7 @@ module host_counters
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (slot == 4'(port)) begin
-          frames_waiting[port] <= frames_now[port];
+          frames_waiting[port] <= 4'(started[port]);
           bytes_waiting[port] <= bytes_now[port];
           aborted_waiting[port] <= 4'(aborted[port]);
           corrupted_waiting[port] <= 4'(corrupted[port]);
@@ -553,7 +586,7 @@ module host_counters
           injected_waiting[port] <= 4'(inject_sent_valid[port]);
           inject_dropped_waiting[port] <= 4'(inject_dropped_valid[port]);
         end else begin
-          frames_waiting[port] <= frames_waiting[port] + frames_now[port];
+          frames_waiting[port] <= frames_waiting[port] + 4'(started[port]);
           bytes_waiting[port] <= bytes_waiting[port] + bytes_now[port];
           aborted_waiting[port] <= aborted_waiting[port] + 4'(aborted[port]);
           corrupted_waiting[port] <= corrupted_waiting[port] + 4'(corrupted[port]);

@@ -118,7 +118,7 @@ HOST_MUTANTS := \
 	'host_counter_bank.sv|else if (add_match\[2\]) base = settled;|else if (1'"'"'b0) base = settled;' \
 	'host_registers.sv|        answer_toggle <= toggle_sync;|        answer_toggle <= answer_toggle;' \
 	'host_mdio.sv|assign sample = busy \&\& phase == '"'"'0;|assign sample = busy \&\& phase == 10;' \
-	'host_counters.sv|frames_waiting\[port\] <= 4'"'"'(sent_valid\[port\]);|frames_waiting[port] <= '"'"'0;' \
+	'host_counters.sv|frames_waiting\[port\] <= 4'"'"'(started\[port\]);|frames_waiting[port] <= '"'"'0;' \
 	'host_counters.sv|older\[queue\] - LEVEL_BITS'"'"'(popped\[queue\]);|older[queue];' \
 	'host_counters.sv|.write_valid(flushed_valid\[port\]),|.write_valid(flushed_valid[port] \&\& !pop[FLUSHED_FIRST + port]),' \
 	'host_counters.sv|runt_waiting\[port\] <= 4'"'"'(runt_event\[port\]);|runt_waiting[port] <= '"'"'0;' \
