@@ -283,7 +283,7 @@ Requests that meet
 Resources and timing
 --------------------
 
-``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, runs 4 and 5 ran the same commands by hand, three seeds at a time, run 6 ran seeds 1 and 2 through the target and seeds 3 and 4 by hand, and runs 7 and 8 ran the target with ``HOST_SEEDS`` set to two seeds at a time.
+``make -f tb/unit/host/unit.mk ooc-host`` synthesizes ``host_port`` alone with ``synth_ecp5 -nowidelut`` and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`` on seeds 1 to 4 side by side (``HOST_SEEDS``), because each nextpnr process uses one core. It fails unless every seed meets 120 MHz on ``clock``. The figures below are from those runs (yosys 0.69, nextpnr-ecp5 0.11.1). The earlier runs used seed 1 only, runs 4 and 5 ran the same commands by hand, three seeds at a time, run 6 ran seeds 1 and 2 through the target and seeds 3 and 4 by hand, and runs 7, 8, 11 and 12 ran the target with ``HOST_SEEDS`` set to two seeds at a time.
 
 ==========  ====================================================================  ============================================  ==========================
 Run         Change                                                                Critical path on ``clock``                    Fmax ``clock`` (MHz)
@@ -317,6 +317,13 @@ committed   decode at push, registered bank operation, masked priority arbiter  
             ``OUTER_TPID`` staging, the outer part in the read-back store and     ``snapshot_value``, a flushed queue's level
             the replay register (RTL of ``99a3bc8``)                              into the grant, or the fold totals' block
                                                                                   RAM
+11          the control-plane registers, stages and strobes, six-bit kinds,       the selected kind's decode into the enable    138.3, 133.1, 127.7, 130.3
+            ``PUNT_*`` through the receive queues, ``INJECT_*`` and the inject    of ``snapshot_value``, a row sum into
+            strobes in two more row fields, registered ``record_draining``        ``snapshot_value``, or a receive queue's
+                                                                                  level through the kind decode into its push
+12          the selected counter decoded into registers a cycle ahead, each       a receive queue's level into the grant, the   136.3, 131.5, 136.6, 139.1
+            receive source's decoded push kept apart from its queue level, an     read index into ``read_value``, or a row
+            inject counted in place of a copy                                     sum into ``snapshot_value``
 ==========  ====================================================================  ============================================  ==========================
 
 Each row lists the change of that run against the one before. Routing takes 6.2 to 7.8 ns of the 8.7 to 10.0 ns paths in runs 2 to 6, because the queues and their arbiters are spread out. No critical path of run 5 passes through the rows or the gathered counts, and its four seeds span the same range as those of run 4.
@@ -337,17 +344,19 @@ In run 5 each of these paths starts at ``address`` or ``side``. In run 6 the MDI
 
 Run 7 takes the per-port and unit values out of the path to ``read_value``, which matters in the whole design, where they come from across the die. Out of context it changes little, because the receive queues still limit the unit. Run 8 removes that limit. Its worst paths are 6.98 to 7.23 ns: a queue's ``level`` through the head read, the request and the priority into ``grant`` (seeds 1 and 4), the 32-bit row sum into ``snapshot_value`` (seed 2) and the fold totals' block RAM into its word register (seed 3). Run 9 reads the own registers in the cycle after the decode again, because they need no stage, and only reads of other units' values take 4 cycles. Its worst paths are 7.15 to 7.36 ns, a receive queue's read pointer through the head read, the request and the priority into ``grant`` on seeds 2 to 4, and the fold totals' block RAM into its word register on seed 1.
 
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
-Figure (synthesis)             Committed  Run 1      Run 3      Run 4      Run 5      Run 6      Run 7      Run 8      Run 9      Run 10
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
-LUT4                           4,567      4,974      5,019      5,134      5,611      5,556      5,584      5,274      5,305      5,458
-CCU2C (two LUTs each)          261        561        578        584        626        626        632        576        570        570
-Flip-flops                     3,441      4,071      4,115      4,593      4,798      4,863      4,934      4,195      4,181      4,323
-Distributed RAM (DPR16X4)      122        145        145        145        169        169        169        169        169        169
-EBR (DP16KD)                   8          9          9          9          9          9          9          9          9          9
-=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Figure (synthesis)             Committed  Run 1      Run 3      Run 4      Run 5      Run 6      Run 7      Run 8      Run 9      Run 10     Run 12
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
+LUT4                           4,567      4,974      5,019      5,134      5,611      5,556      5,584      5,274      5,305      5,458      5,988
+CCU2C (two LUTs each)          261        561        578        584        626        626        632        576        570        570        634
+Flip-flops                     3,441      4,071      4,115      4,593      4,798      4,863      4,934      4,195      4,181      4,323      4,689
+Distributed RAM (DPR16X4)      122        145        145        145        169        169        169        169        169        169        194
+EBR (DP16KD)                   8          9          9          9          9          9          9          9          9          9          9
+=============================  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========  =========
 
 Run 5 adds 477 LUT4, 42 CCU2C, 205 flops and 24 DPR16X4 to run 4. The three gathered fields each take a 32-bit column of the row RAM, 32 bits of the registered row word and a 32-bit adder, and the 24 accumulators of 4 bits with their kind decode and the wider snapshot select take most of the rest.
+
+Runs 11 and 12 took the package with six-bit kinds. The RTL of run 10 with that package gives 5,497 LUT4 and 137.1, 131.9, 142.5 and 139.8 MHz, and run 12 adds 491 LUT4, 64 CCU2C, 366 flops and 25 DPR16X4 to it, with no block RAM. The two row fields take a 16 x 64 slice of distributed RAM and two 32-bit adders, and the per-port punt registers (15 bits a port), the write commands and the two new stages take most of the flops. The receive banks keep their one block RAM each, because ``{port[1:0], kind}`` with the six-bit kind still addresses 256 of their 512 words. Run 11 put the six-bit kind decode into two paths that each came back to a register of the counter store, and run 12 takes it out of both. Run 11 also added the copy and inject bytes of a port in one cycle, which run 12 replaces by a choice, because the two never start in one cycle.
 
 Run 10 adds 153 LUT4 and 142 flops to run 9, most of them the outer part's staging, ``OUTER_TPID`` and the wider replay register, and the read-back store takes the wider words in the same block RAM. The deeper event queues stay in the same distributed RAMs. Run 7 adds 71 flops for the stages and the kept copies, and run 9 takes off the register of the own-register stage. Run 8 removes 739 flops, 310 LUT4 and 56 CCU2C, because the 25 event queues no longer keep two output registers each.
 
@@ -356,9 +365,10 @@ The EBR count rises by one in run 1 because the flushed strobes need a bank of t
 Known issues
 ------------
 
-* The unit uses about 6,400 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, because the per-port accumulators and the 25 queues each bring adders and pointers. It uses 9 EBRs against the 4 of the plan. The map needs 2,460 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
+* The unit uses about 7,300 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, because the per-port accumulators and the 25 queues each bring adders and pointers. The control-plane registers and counters add about 620 of them. It uses 9 EBRs against the 4 of the plan. The map needs 2,500 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
+* The testbench ties the punt store and inject engine inputs to zero and reads none of the control-plane registers or counter kinds 32 to 36, so that part of the unit has no unit test yet.
 
 Testbench
 ---------
