@@ -14,7 +14,7 @@ module host_counters
 
   // receive events, one per source and cycle
   input  logic [RECEIVE_SOURCES-1:0] event_valid,
-  input  logic [RECEIVE_SOURCES-1:0][4:0] event_kind,
+  input  logic [RECEIVE_SOURCES-1:0][5:0] event_kind,
   input  logic [RECEIVE_SOURCES-1:0][7:0] event_index,
   input  logic [RECEIVE_SOURCES-1:0][15:0] event_amount,
 
@@ -27,6 +27,9 @@ module host_counters
   output logic [PORTS-1:0] flushed_ready,
   input  logic [PORTS-1:0] aborted,
   input  logic [PORTS-1:0] corrupted,
+  input  logic [PORTS-1:0] inject_sent_valid,
+  input  logic [PORTS-1:0][10:0] inject_sent_bytes,
+  input  logic [PORTS-1:0] inject_dropped_valid,
 
   // device-wide counts of this cycle, LOOKUP_DISCARDED to BUFFER_UNCORRECTABLE
   input  logic [3:0][2:0] global_amount,
@@ -41,7 +44,7 @@ module host_counters
 
   // host snapshot
   input  logic snapshot_request,
-  input  logic [4:0] snapshot_kind,
+  input  logic [5:0] snapshot_kind,
   input  logic [7:0] snapshot_index,
   output logic snapshot_done,
   output logic [31:0] snapshot_value
@@ -59,47 +62,50 @@ module host_counters
   localparam int FLUSHED_FIRST = RECEIVE_SOURCES + PORTS;
   localparam int QUEUES = RECEIVE_SOURCES + 2 * PORTS;
   localparam int ROWS = PORTS + 1;
-  localparam int FIELDS = 7;
+  localparam int FIELDS = 9;
   localparam int FOLD_KINDS = 6;
   localparam int FOLD_DEPTH = FOLD_KINDS * 256;
 
   // kind classes
-  function automatic logic receive_kind(input logic [4:0] kind);
-    return (kind >= COUNT_RX_GOOD && kind <= COUNT_RPF_FAIL) || kind == COUNT_RX_ABORTED;
+  function automatic logic receive_kind(input logic [5:0] kind);
+    return (kind >= COUNT_RX_GOOD && kind <= COUNT_RPF_FAIL) || kind == COUNT_RX_ABORTED
+        || (kind >= COUNT_PUNT_FRAMES && kind <= COUNT_PUNT_DROPS);
   endfunction
 
-  function automatic logic transmit_kind(input logic [4:0] kind);
+  function automatic logic transmit_kind(input logic [5:0] kind);
     return kind == COUNT_TX_FRAMES || kind == COUNT_TX_BYTES || kind == COUNT_TX_ABORTED
-        || kind == COUNT_TX_CORRUPTED;
+        || kind == COUNT_TX_CORRUPTED || kind == COUNT_INJECT_FRAMES || kind == COUNT_INJECT_DROPS;
   endfunction
 
-  function automatic logic global_kind(input logic [4:0] kind);
-    return kind >= COUNT_LOOKUP_DISCARDED;
+  function automatic logic global_kind(input logic [5:0] kind);
+    return kind >= COUNT_LOOKUP_DISCARDED && kind <= COUNT_BUFFER_UNCORRECTABLE;
   endfunction
 
-  function automatic logic folded_kind(input logic [4:0] kind);
+  function automatic logic folded_kind(input logic [5:0] kind);
     return kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU;
   endfunction
 
   // MAC outcomes that a status word without data can carry, one per cycle from a parser
-  function automatic logic gathered_kind(input logic [4:0] kind);
+  function automatic logic gathered_kind(input logic [5:0] kind);
     return kind == COUNT_RX_RUNT || kind == COUNT_RX_ERROR || kind == COUNT_RX_OVERFLOW;
   endfunction
 
-  function automatic logic sent_kind(input logic [4:0] kind);
+  function automatic logic sent_kind(input logic [5:0] kind);
     return kind == COUNT_COPIES_SENT || kind == COUNT_BYTES_SENT;
   endfunction
 
   // column of a per-port kind in its row
-  function automatic logic [2:0] port_field(input logic [4:0] kind);
+  function automatic logic [3:0] port_field(input logic [5:0] kind);
     case (kind)
-      COUNT_TX_FRAMES: return 3'd0;
-      COUNT_TX_BYTES: return 3'd1;
-      COUNT_TX_ABORTED: return 3'd2;
-      COUNT_TX_CORRUPTED: return 3'd3;
-      COUNT_RX_RUNT: return 3'd4;
-      COUNT_RX_ERROR: return 3'd5;
-      default: return 3'd6;
+      COUNT_TX_FRAMES: return 4'd0;
+      COUNT_TX_BYTES: return 4'd1;
+      COUNT_TX_ABORTED: return 4'd2;
+      COUNT_TX_CORRUPTED: return 4'd3;
+      COUNT_RX_RUNT: return 4'd4;
+      COUNT_RX_ERROR: return 4'd5;
+      COUNT_RX_OVERFLOW: return 4'd6;
+      COUNT_INJECT_FRAMES: return 4'd7;
+      default: return 4'd8;
     endcase
   endfunction
 
@@ -127,12 +133,19 @@ module host_counters
 
     assign allowed = receive_kind(event_kind[source]) && event_index[source] < 8'd8 &&
                      (!gathered_kind(event_kind[source]) || (source < PORTS && event_index[source] == 8'(source)));
-    assign push[source] = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
+
+    // Keep the decoded event apart from the queue's level, because abc otherwise folds the level
+    // into the deeper six-bit kind decode and lengthens the path from the level back to itself.
+    (* keep *)
+    logic queued;
+
+    assign queued = event_valid[source] && allowed && !gathered_kind(event_kind[source]);
+    assign push[source] = queued;
 
     host_event_queue #(.WIDTH(25), .DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
       .write_valid(push[source]), .write_ready(write_ready[source]),
-      .write_data({event_index[source][2], 1'b0, event_index[source][1:0], event_kind[source], event_amount[source]}),
+      .write_data({event_index[source][2], event_index[source][1:0], event_kind[source], event_amount[source]}),
       .head_valid(head_valid[source]), .head_second(head_second[source]),
       .head_data({head_high[source], head_address[source], head_amount[source]}), .pop(pop[source]),
       .level(queue_level));
@@ -209,12 +222,12 @@ module host_counters
   } snapshot_state_t;
 
   snapshot_state_t snapshot_state;
-  logic [4:0] host_kind;
+  logic [5:0] host_kind;
   logic [7:0] host_index;
   bank_t host_bank;
   logic [8:0] host_address;
   logic [3:0] host_row;
-  logic [2:0] host_field;
+  logic [3:0] host_field;
   logic host_operate;
   logic [QUEUES-1:0][LEVEL_BITS-1:0] older;
   logic [QUEUES-1:0] host_group, popped;
@@ -227,27 +240,47 @@ module host_counters
   logic host_fold_pending, host_fold_taken;
   logic [3:0] slot;
   logic [FIELDS-1:0][31:0] row_sum;
-  logic request_kept, request_rowed;
+  logic request_kept, request_rowed, request_folded;
   bank_t request_bank;
   logic [QUEUES-1:0] request_group;
+  logic [8:0] request_address;
+  logic [3:0] request_row, request_field;
 
-  always_comb begin
-    request_rowed = ((transmit_kind(snapshot_kind) || gathered_kind(snapshot_kind)) && snapshot_index < 8'd8)
-                    || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
-    request_kept = (receive_kind(snapshot_kind) && !gathered_kind(snapshot_kind) && snapshot_index < 8'd8)
-                   || sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED;
-    if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank = BANK_FLUSHED;
-    else if (sent_kind(snapshot_kind)) request_bank = BANK_SENT;
-    else if (snapshot_index[2]) request_bank = BANK_HIGH;
-    else request_bank = BANK_LOW;
-    request_group = '0;
+  // Decode the selected counter in every cycle, a cycle ahead of its use. COUNTER_SELECT is
+  // written by an earlier bus access, so the decode has long settled when a request comes.
+  always_ff @(posedge clock) begin
+    request_rowed <= ((transmit_kind(snapshot_kind) || gathered_kind(snapshot_kind)) && snapshot_index < 8'd8)
+                     || (global_kind(snapshot_kind) && snapshot_index == 8'd0);
+    request_kept <= (receive_kind(snapshot_kind) && !gathered_kind(snapshot_kind) && snapshot_index < 8'd8)
+                    || sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED;
+    request_folded <= folded_kind(snapshot_kind);
+    if (snapshot_kind == COUNT_COPIES_FLUSHED) request_bank <= BANK_FLUSHED;
+    else if (sent_kind(snapshot_kind)) request_bank <= BANK_SENT;
+    else if (snapshot_index[2]) request_bank <= BANK_HIGH;
+    else request_bank <= BANK_LOW;
     for (int queue = 0; queue < QUEUES; queue++)
-      case (request_bank)
-        BANK_SENT: request_group[queue] = queue >= SENT_FIRST && queue < FLUSHED_FIRST;
-        BANK_FLUSHED: request_group[queue] = queue >= FLUSHED_FIRST;
-        default: request_group[queue] = queue < SENT_FIRST;
-      endcase
+      if (snapshot_kind == COUNT_COPIES_FLUSHED) request_group[queue] <= queue >= FLUSHED_FIRST;
+      else if (sent_kind(snapshot_kind)) request_group[queue] <= queue >= SENT_FIRST && queue < FLUSHED_FIRST;
+      else request_group[queue] <= queue < SENT_FIRST;
+    request_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
+                       ? {1'b0, snapshot_index} : {1'b0, snapshot_index[1:0], snapshot_kind};
+    request_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
+    request_field <= global_kind(snapshot_kind) ? {2'b00, snapshot_kind[1:0]} : port_field(snapshot_kind);
   end
+
+`ifndef SYNTHESIS
+  // check that the selection held still in the cycle before a request
+  logic [5:0] kind_before;
+  logic [7:0] index_before;
+
+  always @(posedge clock) begin
+    kind_before <= snapshot_kind;
+    index_before <= snapshot_index;
+    if (!reset && snapshot_request)
+      assert (snapshot_kind == kind_before && snapshot_index == index_before)
+        else $error("host_counters: counter selection changed in the cycle before a snapshot request");
+  end
+`endif
 
   assign host_operate = snapshot_state == SNAPSHOT_OPERATE;
 
@@ -278,11 +311,10 @@ module host_counters
             host_kind <= snapshot_kind;
             host_index <= snapshot_index;
             host_bank <= request_bank;
-            host_address <= sent_kind(snapshot_kind) || snapshot_kind == COUNT_COPIES_FLUSHED
-                            ? {1'b0, snapshot_index} : {2'b00, snapshot_index[1:0], snapshot_kind};
-            host_row <= global_kind(snapshot_kind) ? 4'(PORTS) : {1'b0, snapshot_index[2:0]};
-            host_field <= global_kind(snapshot_kind) ? {1'b0, snapshot_kind[1:0]} : port_field(snapshot_kind);
-            if (folded_kind(snapshot_kind)) begin
+            host_address <= request_address;
+            host_row <= request_row;
+            host_field <= request_field;
+            if (request_folded) begin
               snapshot_state <= SNAPSHOT_FOLD;
               host_fold_pending <= 1'b1;
             end else if (request_rowed) begin
@@ -489,6 +521,9 @@ module host_counters
   logic [PORTS-1:0][3:0] frames_waiting, aborted_waiting, corrupted_waiting;
   logic [PORTS-1:0][14:0] bytes_waiting;
   logic [PORTS-1:0][3:0] runt_waiting, error_waiting, overflow_waiting;
+  logic [PORTS-1:0][3:0] injected_waiting, inject_dropped_waiting;
+  logic [PORTS-1:0][14:0] bytes_now;
+  logic [PORTS-1:0] started;
   logic [PORTS-1:0] runt_event, error_event, overflow_event;
   logic [3:0][5:0] global_waiting;
   logic [3:0] slot_written;
@@ -502,6 +537,23 @@ module host_counters
       error_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_ERROR && event_index[port] == 8'(port);
       overflow_event[port] = event_valid[port] && event_kind[port] == COUNT_RX_OVERFLOW && event_index[port] == 8'(port);
     end
+
+  // take a copy or an inject, which never start in one cycle
+  assign started = sent_valid | inject_sent_valid;
+
+  always_comb
+    for (int port = 0; port < PORTS; port++)
+      if (sent_valid[port]) bytes_now[port] = 15'(sent_bytes[port]);
+      else if (inject_sent_valid[port]) bytes_now[port] = 15'(inject_sent_bytes[port]);
+      else bytes_now[port] = '0;
+
+`ifndef SYNTHESIS
+  always @(posedge clock)
+    if (!reset)
+      for (int port = 0; port < PORTS; port++)
+        assert (!(sent_valid[port] && inject_sent_valid[port]))
+          else $error("host_counters: port %0d strobed a copy and an inject in one cycle", port);
+`endif
 
   always_ff @(posedge clock)
     if (reset) slot <= '0;
@@ -518,25 +570,31 @@ module host_counters
       runt_waiting <= '0;
       error_waiting <= '0;
       overflow_waiting <= '0;
+      injected_waiting <= '0;
+      inject_dropped_waiting <= '0;
       global_waiting <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (slot == 4'(port)) begin
-          frames_waiting[port] <= 4'(sent_valid[port]);
-          bytes_waiting[port] <= sent_valid[port] ? 15'(sent_bytes[port]) : '0;
+          frames_waiting[port] <= 4'(started[port]);
+          bytes_waiting[port] <= bytes_now[port];
           aborted_waiting[port] <= 4'(aborted[port]);
           corrupted_waiting[port] <= 4'(corrupted[port]);
           runt_waiting[port] <= 4'(runt_event[port]);
           error_waiting[port] <= 4'(error_event[port]);
           overflow_waiting[port] <= 4'(overflow_event[port]);
+          injected_waiting[port] <= 4'(inject_sent_valid[port]);
+          inject_dropped_waiting[port] <= 4'(inject_dropped_valid[port]);
         end else begin
-          frames_waiting[port] <= frames_waiting[port] + 4'(sent_valid[port]);
-          bytes_waiting[port] <= bytes_waiting[port] + (sent_valid[port] ? 15'(sent_bytes[port]) : '0);
+          frames_waiting[port] <= frames_waiting[port] + 4'(started[port]);
+          bytes_waiting[port] <= bytes_waiting[port] + bytes_now[port];
           aborted_waiting[port] <= aborted_waiting[port] + 4'(aborted[port]);
           corrupted_waiting[port] <= corrupted_waiting[port] + 4'(corrupted[port]);
           runt_waiting[port] <= runt_waiting[port] + 4'(runt_event[port]);
           error_waiting[port] <= error_waiting[port] + 4'(error_event[port]);
           overflow_waiting[port] <= overflow_waiting[port] + 4'(overflow_event[port]);
+          injected_waiting[port] <= injected_waiting[port] + 4'(inject_sent_valid[port]);
+          inject_dropped_waiting[port] <= inject_dropped_waiting[port] + 4'(inject_dropped_valid[port]);
         end
       for (int counter = 0; counter < 4; counter++)
         if (slot == 4'(PORTS)) global_waiting[counter] <= 6'(global_amount[counter]);
@@ -549,7 +607,8 @@ module host_counters
     row_amount <= '0;
     for (int port = 0; port < PORTS; port++)
       if (slot == 4'(port))
-        row_amount <= {32'(overflow_waiting[port]), 32'(error_waiting[port]), 32'(runt_waiting[port]),
+        row_amount <= {32'(inject_dropped_waiting[port]), 32'(injected_waiting[port]),
+                       32'(overflow_waiting[port]), 32'(error_waiting[port]), 32'(runt_waiting[port]),
                        32'(corrupted_waiting[port]), 32'(aborted_waiting[port]), 32'(bytes_waiting[port]),
                        32'(frames_waiting[port])};
     if (slot == 4'(PORTS))
@@ -572,7 +631,7 @@ module host_counters
   logic [11:0] outstanding;
 
   assign fold_valid = !clearing && outstanding_level < 4'd6;
-  assign fold_kind = host_fold_pending ? host_kind : COUNT_ENQUEUE_DROPS + 5'(sweep_kind);
+  assign fold_kind = host_fold_pending ? 5'(host_kind) : 5'(COUNT_ENQUEUE_DROPS) + 5'(sweep_kind);
   assign fold_index = host_fold_pending ? host_index : sweep_index;
   assign fold_taken = fold_valid && fold_ready;
   assign host_fold_taken = fold_taken && host_fold_pending;
@@ -595,7 +654,7 @@ module host_counters
   // folds in flight, answered in order
   logic [2:0] fold_offset;
 
-  assign fold_offset = 3'(fold_kind - COUNT_ENQUEUE_DROPS);
+  assign fold_offset = 3'(fold_kind - 5'(COUNT_ENQUEUE_DROPS));
 
   sync_fifo #(.WIDTH(12), .DEPTH(8)) fold_order (
     .clock(clock), .reset(reset),
