@@ -328,8 +328,8 @@ module router_core
   logic [31:0] punt_store_data;
   logic punt_data_ready, punt_data_pop, punt_discard;
   logic [15:0] punt_data;
-  logic [PORTS-1:0][PUNT_RATE_BITS-1:0] punt_rate;
-  logic [PORTS-1:0][PUNT_BURST_BITS-1:0] punt_burst;
+  logic [PORTS-1:0][router_regs_pkg::PUNT_RATE_BITS-1:0] punt_rate;
+  logic [PORTS-1:0][router_regs_pkg::PUNT_BURST_BITS-1:0] punt_burst;
 
   punt_handoff handoff (
     .clock(core_clock), .reset(punt_reset),

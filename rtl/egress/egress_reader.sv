@@ -269,10 +269,6 @@ module egress_reader
   // and not again while it stays high.
   logic grant_seen, grant_open, grant_parked, inject_resume, inject_withdraw;
 
-  // A record commit that starts to drain before the move puts the grant aside until the drain
-  // ends, so that no inject frame enters the FIFO during the commit's wait.
-  assign inject_withdraw = state == INJECT && !inject_moving && inject_hold && !start_blocked;
-
   always_ff @(posedge clock)
     if (reset) begin
       grant_seen <= 1'b0;
@@ -315,6 +311,10 @@ module egress_reader
   assign inject_last_pop = state == INJECT && tx_valid && tx_ready && tx_word.last;
   assign inject_cut = state == INJECT && inject_started && fifo_held && !inject_last_pop;
   assign inject_done = inject_drop || inject_cut || inject_last_pop;
+
+  // A record commit that starts to drain before the move puts the grant aside until the drain
+  // ends, so that no inject frame enters the FIFO during the commit's wait.
+  assign inject_withdraw = state == INJECT && !inject_moving && inject_hold && !start_blocked;
   assign inject_clear = state != INJECT || inject_done || inject_withdraw;
 
   always_ff @(posedge clock)

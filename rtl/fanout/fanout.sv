@@ -159,9 +159,9 @@ module fanout
       fold_pending <= 1'b1;
       fold_interface <= counter_index;
       fold_field <= 3'(counter_kind - router_regs_pkg::COUNT_PRUNED_DISABLED);
-      if (counter_kind == router_regs_pkg::COUNT_ENQUEUE_DROPS) fold_class <= FOLD_DROP;
-      else if (counter_kind >= router_regs_pkg::COUNT_PRUNED_DISABLED
-               && counter_kind <= router_regs_pkg::COUNT_PRUNED_MTU) fold_class <= FOLD_PRUNE;
+      if (counter_kind == 5'(router_regs_pkg::COUNT_ENQUEUE_DROPS)) fold_class <= FOLD_DROP;
+      else if (counter_kind >= 5'(router_regs_pkg::COUNT_PRUNED_DISABLED)
+               && counter_kind <= 5'(router_regs_pkg::COUNT_PRUNED_MTU)) fold_class <= FOLD_PRUNE;
       else fold_class <= FOLD_NONE;
     end else if (issue) begin
       fold_pending <= 1'b0;

@@ -137,6 +137,7 @@ module host_port
   input  logic [7:0] inject_ports,
   input  logic inject_busy,
   input  logic inject_aborted,
+  input  logic inject_refused,
   input  logic [7:0] inject_dropped,
   output logic record_draining,
 
@@ -200,7 +201,7 @@ module host_port
     .inject_length_write(inject_length_write), .inject_data_write(inject_data_write),
     .inject_ports_write(inject_ports_write), .inject_command_write(inject_command_write),
     .inject_write_data(inject_write_data), .inject_length(inject_length), .inject_ports(inject_ports),
-    .inject_busy(inject_busy), .inject_aborted(inject_aborted), .inject_dropped(inject_dropped),
+    .inject_busy(inject_busy), .inject_aborted(inject_aborted), .inject_refused(inject_refused), .inject_dropped(inject_dropped),
     .record_draining(record_draining),
     .mdc(mdc), .mdio_out(mdio_out),
     .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n), .phy_irq_n(phy_irq_n));

@@ -121,6 +121,7 @@ module host_registers
   input  logic [7:0] inject_ports,
   input  logic inject_busy,
   input  logic inject_aborted,
+  input  logic inject_refused,
   input  logic [7:0] inject_dropped,
   output logic record_draining,
 
@@ -695,6 +696,7 @@ module host_registers
     inject_values[REG_INJECT_PORTS[2:0]] = 16'(inject_ports);
     inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_BUSY] = inject_busy;
     inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_ABORTED] = inject_aborted;
+    inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_REFUSED] = inject_refused;
     inject_values[REG_INJECT_STATUS[2:0]][INJECT_STATUS_DROPPED +: 8] = inject_dropped;
   end
 
