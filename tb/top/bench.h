@@ -53,6 +53,9 @@ struct FrameSpec {
   unsigned idle_data = 0;   // data on RXD in the gap, RX_DV low
   int wire_flip = -1;       // byte changed on the wire only, so the scoreboard sees the original
   bool planted = false;     // the checks must flag this frame
+  std::string control;      // igmp_v2, igmp_v3, pim or link_local, empty for a data frame
+  bool ttl_given = false;
+  bool ihl_given = false;
 };
 
 // generated traffic of one port
@@ -68,6 +71,7 @@ struct StreamSpec {
   bool unknown = false;     // some frames of groups that are not installed
   int vid = -1;             // every frame tagged with this VID
   unsigned pcp = 0;
+  std::vector<std::string> control;  // control kinds drawn in turn, empty for data frames
 };
 
 struct PortSetup {
@@ -76,6 +80,9 @@ struct PortSetup {
   uint16_t pvid = 1;
   bool link_up = true;
   double ppm = 0;
+  uint8_t punt_control = 0;
+  unsigned punt_rate = router::kPuntRateReset;
+  unsigned punt_burst = router::kPuntBurstReset;
 };
 
 // one timed step of the host during traffic, expanded into bus operations when it falls due
@@ -91,6 +98,9 @@ struct HostAction {
   int other = -1;
   int fall_step = -1;       // a watch whose value may fall only as fast as the walker returns cells
   int reach = -1;           // a watch that must read this value or less at least once
+  int discard_every = 0;    // a punt_read that discards every Nth frame after its first halfwords
+  int dropped_mask = 0;     // ports whose inject share must drop
+  int maybe_mask = 0;       // ports whose inject share may drop
 };
 
 // one read of a watched register, with the times in picoseconds at which its access began and ended
@@ -159,6 +169,7 @@ struct Case {
   std::vector<ProbeExpect> probe_expects;
   bool measure_rates = false;       // the rates of Specification, section Rates, are measured
   bool expect_exact = false;        // every frame keeps exactly one possible outcome
+  bool punt_used = false;           // some port sends control frames to the host
 };
 
 // parse tests/cases/top/NAME.txt, throws std::runtime_error with the line on any error
@@ -169,6 +180,9 @@ std::vector<uint64_t> colliding_keys(unsigned count, std::mt19937& random);
 
 // keys that share h2, and with share_h1_0 h1_0 as well, built from the masks over GF(2)
 std::vector<uint64_t> same_group_keys(unsigned count, bool share_h1_0, std::mt19937& random);
+
+// IP destination of a control frame of that kind for a report of the group
+uint32_t control_destination(const std::string& kind, uint32_t group);
 
 // frame bytes with FCS, and the marker that names its port and sequence number
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence);
@@ -309,6 +323,15 @@ class Scoreboard {
   bool damage_row(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits);
   void wipe(double now);
 
+  // control-plane path: policer settings, host reads of the punt store and inject sends
+  void punt_config(unsigned port, unsigned rate, unsigned burst, double now);
+  void punt_read(const std::vector<uint16_t>& halfwords, bool whole, double start, double end);
+  void punt_damage(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits) { damage_row(port, sequence, bits); }
+  size_t inject_sent(unsigned port, const Bytes& frame, double written, bool may_drop);
+  void inject_settled(size_t send, bool dropped, double now);
+  void inject_window(size_t send, double earliest) { injects_.at(send).earliest = earliest; }
+  unsigned punt_frames_read(unsigned port) const { return punt_reads_[port]; }
+
   // counts of host commands that no frame predicts, such as the words that an entry read corrects
   void add_count(router::CounterKind kind, unsigned index, uint64_t amount) { extra_[{unsigned(kind), index}] += amount; }
 
@@ -332,6 +355,8 @@ class Scoreboard {
   static PacketKey key_of(unsigned port, uint32_t sequence) { return (uint64_t(port) << 32) | sequence; }
 
   void resolve(Packet& packet);
+  void police(const Case& test_case);
+  bool inject_match(unsigned port, const TxFrame& frame, bool whole);
   Outcome predict(const Packet& packet, const std::array<router::Word72, router::kEntryWords>& words,
                   const RecordVersion& records, const std::string& label) const;
   void check_copy_lengths(const Case& test_case);
@@ -379,6 +404,35 @@ class Scoreboard {
   std::array<double, kPorts> latency_max_{};
   std::array<unsigned, kPorts> latency_samples_{};
   std::map<std::pair<unsigned, unsigned>, uint32_t> read_;
+
+  // control-plane path
+  struct PuntSetting {
+    double time = 0;
+    unsigned rate = router::kPuntRateReset;
+    unsigned burst = router::kPuntBurstReset;
+  };
+  struct PuntHostRead {
+    double first = 0;  // start of the descriptor read
+    double freed = 0;  // end of the read of the last byte, or of the discard
+  };
+  struct InjectExpect {
+    unsigned port = 0;
+    Bytes frame;
+    double written = 0;
+    double earliest = 0;
+    bool may_drop = false;
+    bool must_drop = false;
+    bool settled = false;
+    bool seen = false;
+    bool cut = false;
+  };
+  std::array<std::vector<PuntSetting>, kPorts> punt_settings_;
+  std::map<PacketKey, PuntHostRead> punt_host_;
+  std::array<int64_t, kPorts> punt_last_{};
+  std::array<unsigned, kPorts> punt_reads_{};
+  std::vector<InjectExpect> injects_;
+  std::array<uint64_t, kPorts> inject_out_{};
+  std::array<uint64_t, kPorts> inject_cut_{};
   std::map<std::pair<unsigned, unsigned>, uint64_t> extra_;
 };
 

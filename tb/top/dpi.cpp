@@ -30,6 +30,13 @@ constexpr int kEntryWord = 0x0050, kEntryBucket = 0x0068, kEntryCommand = 0x0069
 constexpr int kRecordIndex = 0x0070, kRecordData = 0x0071, kRecordCommand = 0x0075, kRecordStatus = 0x0076;
 constexpr int kRecordOuter = 0x0077, kOuterTpid = 0x0078;
 constexpr int kMdioCommand = 0x0020, kMdioData = 0x0022;
+constexpr int kPuntControl = 0x0090, kPuntRate = 0x0098, kPuntBurst = 0x00A0, kPuntStatus = 0x00A8;
+constexpr int kPuntData = 0x00A9, kPuntCommand = 0x00AA;
+constexpr int kInjectLength = 0x00B0, kInjectData = 0x00B1, kInjectPorts = 0x00B2, kInjectCommand = 0x00B3;
+constexpr int kInjectStatus = 0x00B4;
+
+// PUNT_DATA reads before a discard, enough to name the frame by the IP identification of a tagged frame
+constexpr unsigned kPuntPrefix = 14;
 
 // First frame byte at which a receive reset or a stopped clock must find the frame stored. The
 // fifteenth data word shows the frame, and the MAC writes it at most four receive cycles after byte
@@ -120,6 +127,10 @@ struct Run {
   unsigned read_cuts = 0;
   std::array<unsigned, 8> read_cut_landed{};
   std::array<long, kPorts> overflow_read{};  // RX_OVERFLOW as read after the last SRAM hold
+  unsigned inject_length = 0;                 // INJECT_LENGTH and INJECT_PORTS as last written
+  unsigned inject_ports = 0;
+  unsigned injects = 0;
+  std::vector<std::pair<unsigned, size_t>> inject_shares;  // port and scoreboard entry of the last send
 };
 
 std::unique_ptr<Run> run;
@@ -228,6 +239,15 @@ FrameSpec draw_frame(const StreamSpec& stream, std::mt19937& random) {
     }
   }
   unsigned header = frame.vid >= 0 ? 18 : 14;
+
+  // a control frame with its message and marker, TTL 1 and the Router Alert option on IGMP
+  if (!stream.control.empty()) {
+    frame.control = stream.control[random() % stream.control.size()];
+    unsigned message = frame.control == "igmp_v2" ? 8 : frame.control == "igmp_v3" ? 16 : frame.control == "pim" ? 12 : 0;
+    unsigned options = frame.control.rfind("igmp", 0) == 0 ? 4 : 0;
+    frame.length = std::max(frame.length, header + 20 + options + message + 6 + 4);
+    return frame;
+  }
   unsigned ip_room = frame.length - 4 - header;
   if (stream.options && random() % 4 == 0)
     frame.ihl = std::min(15u, 5 + unsigned(random() % 11));
@@ -281,6 +301,22 @@ void write_control(uint16_t value) {
   windows(falling, false);
 }
 
+// PUNT_RATE, PUNT_BURST and PUNT_CONTROL of a port as the model holds them, the classes last
+void write_punt_settings(unsigned port, bool always = false) {
+  uint8_t control = run->model.punt_control(port);
+  unsigned rate = run->model.handoff().policer(port).rate();
+  unsigned burst = run->model.handoff().policer(port).burst();
+  if (!always && control == 0 && rate == router::kPuntRateReset && burst == router::kPuntBurstReset)
+    return;
+  write(kPuntRate + int(port), int(rate));
+  write(kPuntBurst + int(port), int(burst));
+  write(kPuntControl + int(port), control);
+  run->scoreboard->punt_config(port, rate, burst, run->now);
+  mark([port, rate, burst](double now) { run->scoreboard->punt_config(port, rate, burst, now); });
+}
+
+void plan_punt_registers(bool after_core_reset);
+
 // every table again after a core reset, records first so that no frame meets a disabled leg
 void reinstall_tables() {
   write(kPhyReset, 0);
@@ -311,6 +347,8 @@ void reinstall_tables() {
     write(kDispLow, entry.displacement);
     write(kDispHigh, entry.select);
   }
+  for (unsigned port = 0; port < kPorts; port++)
+    write_punt_settings(port);
   for (unsigned port = 0; port < kPorts; port++)
     write(kPortControl + int(port), run->model.port_control(port));
 }
@@ -480,6 +518,8 @@ void plan_core_reset(double hold_us, unsigned accesses, int pll = -1) {
     break;
   }
   expect(kOuterTpid, 0xFFFF, kOuterTpidReset, "OUTER_TPID after a core reset");
+  if (run->test_case.punt_used)
+    plan_punt_registers(true);
   reinstall_tables();
   close_window(Disturbance::core_reset, -1);
   delay_ns(2000);
@@ -1434,11 +1474,162 @@ void plan_record_edit(unsigned index, const std::string& field, long value) {
                                                                             std::to_string(value)));
 }
 
+// A host that reads the punt store: PUNT_STATUS polled, each ready frame read whole or, every
+// discard_every frames, its first halfwords read and the rest discarded. A drain reads until the
+// level is 0.
+struct PuntReader {
+  double deadline = 0;
+  int gap_ns = 500;
+  int discard_every = 0;
+  bool drain = false;
+  unsigned frames = 0;
+  double start = 0;
+  std::vector<uint16_t> halfwords;
+};
+
+void punt_poll(std::shared_ptr<PuntReader> reader);
+
+void punt_take(std::shared_ptr<PuntReader> reader) {
+  reader->halfwords.clear();
+  for (int half = 0; half < 2; half++)
+    read_value(kPuntData, [reader](int value) { reader->halfwords.push_back(uint16_t(value)); });
+  mark([reader](double) {
+    uint32_t descriptor = uint32_t(reader->halfwords.at(0)) << 16 | reader->halfwords.at(1);
+    unsigned reads = 2 + ((descriptor & 0x7FF) + 1) / 2;
+    reader->frames++;
+    bool discard = reader->discard_every > 0 && reader->frames % unsigned(reader->discard_every) == 0;
+    unsigned planned = discard ? std::min(reads, kPuntPrefix) : reads;
+    for (unsigned half = 2; half < planned; half++)
+      read_value(kPuntData, [reader](int value) { reader->halfwords.push_back(uint16_t(value)); });
+    if (discard)
+      write(kPuntCommand, 1);
+    mark([reader, discard, reads](double now) {
+      run->scoreboard->punt_read(reader->halfwords, !discard || reader->halfwords.size() == reads, reader->start, now);
+      punt_poll(reader);
+    });
+  });
+}
+
+void punt_poll(std::shared_ptr<PuntReader> reader) {
+  mark([reader](double now) { reader->start = now; });
+  read_value(kPuntStatus, [reader](int status) {
+    if (status & 0x8000) {
+      punt_take(reader);
+      return;
+    }
+    if (reader->drain && (status & 0xFFF) == 0) {
+      run->tally.note("punt store empty after " + std::to_string(reader->frames) + " frames read in the drain");
+      return;
+    }
+    if (run->now >= reader->deadline) {
+      if (reader->drain)
+        run->tally.check(false, "punt store level " + std::to_string(status & 0xFFF) + " never fell to 0 in the drain");
+      else
+        run->tally.note("punt reader stops after " + std::to_string(reader->frames) + " frames");
+      return;
+    }
+    delay_ns(reader->gap_ns);
+    punt_poll(reader);
+  });
+}
+
+void plan_punt_read(double duration_us, int gap_ns, int discard_every, bool drain) {
+  auto reader = std::make_shared<PuntReader>();
+  reader->gap_ns = gap_ns;
+  reader->discard_every = discard_every;
+  reader->drain = drain;
+  mark([reader, duration_us](double now) { reader->deadline = now + duration_us * 1.0e6; });
+  punt_poll(reader);
+}
+
+// The bytes of an inject frame: an IGMPv2 general query with the Router Alert option, the inject's
+// number in its identification, and a pattern from byte 60 that never holds the marker byte.
+Bytes inject_bytes(unsigned length, unsigned number) {
+  Bytes bytes = {0x01, 0x00, 0x5E, 0x00, 0x00, 0x01, 0x02, 0x00, 0x00, 0x00, 0x00, 0x01, 0x08, 0x00,
+                 0x46, 0xC0, 0x00, 0x20, uint8_t(number >> 8), uint8_t(number), 0x00, 0x00, 0x01, 0x02,
+                 0x00, 0x00, 0xC0, 0x00, 0x02, 0x01, 0xE0, 0x00, 0x00, 0x01, 0x94, 0x04, 0x00, 0x00,
+                 0x11, 0x64, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00};
+  uint16_t header = router::ipv4_checksum(&bytes[14], 24);
+  bytes[24] = uint8_t(header >> 8);
+  bytes[25] = uint8_t(header);
+  uint16_t message = router::ipv4_checksum(&bytes[38], 8);
+  bytes[40] = uint8_t(message >> 8);
+  bytes[41] = uint8_t(message);
+  while (bytes.size() < 60)
+    bytes.push_back(0);
+  while (bytes.size() < length)
+    bytes.push_back(uint8_t((bytes.size() * 3 + number) % 0x70));
+  bytes.resize(length);
+  return bytes;
+}
+
+// Write an inject frame and send it to the ports of the mask, each share given to the scoreboard.
+void plan_inject_send(unsigned ports, unsigned length, unsigned dropped, unsigned maybe) {
+  Bytes bytes = inject_bytes(length, run->injects++);
+  write(kInjectLength, int(length));
+  for (size_t byte = 0; byte < bytes.size(); byte += 2)
+    write(kInjectData, int(bytes[byte]) << 8 | (byte + 1 < bytes.size() ? bytes[byte + 1] : 0));
+  write(kInjectPorts, int(ports));
+  run->inject_length = length;
+  run->inject_ports = ports;
+  Bytes frame = router::inject_frame(bytes);
+  mark([ports, frame, dropped, maybe](double now) {
+    run->inject_shares.clear();
+    for (unsigned port = 0; port < kPorts; port++) {
+      if (ports >> port & 1)
+        run->inject_shares.push_back({port, run->scoreboard->inject_sent(port, frame, now, (dropped | maybe) >> port & 1)});
+    }
+  });
+  write(kInjectCommand, 1);
+}
+
+// Wait for the last send to end and check its dropped ports and aborted flag (-1 for either).
+void plan_inject_check(unsigned dropped, unsigned maybe, int aborted, int limit_us) {
+  poll(kInjectStatus, 0x1, 0, limit_us, "INJECT_STATUS.busy after a send");
+  read_value(kInjectStatus, [dropped, maybe, aborted](int status) {
+    unsigned seen = unsigned(status) >> 8 & 0xFF;
+    char text[160];
+    std::snprintf(text, sizeof text, "INJECT_STATUS %04x after a send, dropped ports %02x required, %02x allowed",
+                  unsigned(status) & 0xFFFF, dropped, dropped | maybe);
+    run->tally.note(text);
+    run->tally.check((seen & dropped) == dropped && (seen & ~(dropped | maybe)) == 0, text);
+    if (aborted >= 0)
+      run->tally.check((status >> 1 & 1) == aborted, std::string(text) + ", aborted must read " + std::to_string(aborted));
+    for (const auto& share : run->inject_shares)
+      run->scoreboard->inject_settled(share.second, seen >> share.first & 1, run->now);
+  });
+}
+
+// every register of the control-plane path against what the host last wrote, or the reset values
+void plan_punt_registers(bool after_core_reset) {
+  for (unsigned port = 0; port < kPorts; port++) {
+    std::string name = "[" + std::to_string(port) + "]";
+    expect(kPuntControl + int(port), 0x7, after_core_reset ? 0 : run->model.punt_control(port), "PUNT_CONTROL" + name);
+    expect(kPuntRate + int(port), 0xF,
+           after_core_reset ? int(router::kPuntRateReset) : int(run->model.handoff().policer(port).rate()),
+           "PUNT_RATE" + name);
+    expect(kPuntBurst + int(port), 0xFF,
+           after_core_reset ? int(router::kPuntBurstReset) : int(run->model.handoff().policer(port).burst()),
+           "PUNT_BURST" + name);
+  }
+  if (after_core_reset) {
+    expect(kPuntStatus, 0xFFFF, 0, "PUNT_STATUS after a core reset");
+    expect(kPuntData, 0xFFFF, 0, "PUNT_DATA with no frame ready after a core reset");
+    expect(kInjectStatus, 0xFFFF, 0, "INJECT_STATUS after a core reset");
+    run->inject_length = 0;
+    run->inject_ports = 0;
+  } else {
+    expect(kInjectStatus, 0x1, 0, "INJECT_STATUS.busy");
+  }
+  expect(kInjectLength, 0x7FF, int(run->inject_length), "INJECT_LENGTH");
+  expect(kInjectPorts, 0xFF, int(run->inject_ports), "INJECT_PORTS");
+}
+
 // Two commits of one record behind a full queue, the second one timed. The first is written as soon as
 // the port's reader takes its first word for interface LEG, because the transmit FIFO then holds only
 // the copies queued ahead of that word. It makes the epoch of every queued copy inactive, so the second
 // commit must wait until they have all been released.
-void plan_record_wait(const HostAction& action) {
+void plan_record_wait(const HostAction& action, unsigned inject_length = 0) {
   unsigned port = unsigned(action.values.at(0));
   unsigned leg = unsigned(action.values.at(1));
   double limit_us = double(action.values.at(2));
@@ -1461,6 +1652,13 @@ void plan_record_wait(const HostAction& action) {
   auto fill = std::make_shared<std::array<int, 3>>();
   read_value(kPortCharge + int(port), [fill](int value) { (*fill)[0] = value & 0x1FF; });
 
+  // With inject, a query goes to the port before the first commit and is waited for, so that the
+  // timed commit is written with no inject in progress.
+  if (inject_length) {
+    plan_inject_send(1u << port, inject_length, 0, 0);
+    plan_inject_check(0, 0, 0, 50);
+  }
+
   // commit once, with no copy of the inactive epoch left
   auto first = std::make_shared<size_t>();
   mark([table, outer, tpid, first](double now) { *first = run->scoreboard->record_written(table, outer, tpid, now); });
@@ -1482,7 +1680,18 @@ void plan_record_wait(const HostAction& action) {
   });
   write(kRecordCommand, 1);
   expect(kRecordStatus, 0x5, 0x5, name + ": RECORD_STATUS.busy and draining for a commit behind a full queue");
+
+  // A query sent during the drain must not be moved before the drain ends.
+  if (inject_length)
+    plan_inject_send(1u << port, inject_length, 0, 0);
   poll(kRecordStatus, 0x1, 0, int(limit_us) + 250, name + ": RECORD_STATUS.busy of a commit behind a full queue");
+  if (inject_length) {
+    mark([](double now) {
+      for (const auto& share : run->inject_shares)
+        run->scoreboard->inject_window(share.second, now - 2.0e6);
+    });
+    plan_inject_check(0, 0, 0, 50);
+  }
   mark([=](double now) {
     run->scoreboard->record_done(*second, now);
     double wait_us = (now - *written) / 1.0e6;
@@ -1703,6 +1912,30 @@ void plan_action(const HostAction& action) {
     plan_record_edit(unsigned(values.at(0)), action.edit_field, action.edit_value);
   } else if (action.kind == "record_wait") {
     plan_record_wait(action);
+  } else if (action.kind == "record_wait_inject") {
+    plan_record_wait(action, unsigned(values.at(6)));
+  } else if (action.kind == "punt_read") {
+    plan_punt_read(double(values.at(0)), int(value(1, 500)), action.discard_every, false);
+  } else if (action.kind == "inject") {
+    plan_inject_send(unsigned(values.at(0)), unsigned(values.at(1)), unsigned(action.dropped_mask),
+                     unsigned(action.maybe_mask));
+    plan_inject_check(unsigned(action.dropped_mask), unsigned(action.maybe_mask), -1, 300);
+  } else if (action.kind == "punt") {
+    unsigned port = unsigned(values.at(0));
+    run->model.write_punt_control(port, uint8_t(values.at(1)));
+    run->model.write_punt_rate(port, unsigned(values.at(2)));
+    run->model.write_punt_burst(port, unsigned(values.at(3)));
+    write_punt_settings(port, true);
+  } else if (action.kind == "punt_flip") {
+    // the row with the marker of the frame in reception when the port shows that byte
+    unsigned port = unsigned(values.at(0));
+    std::vector<unsigned> bits(values.begin() + 2, values.end());
+    step(kWaitReceive, int(port), int(8 + values.at(1)), 0xFFFF, 2000).with_value = [port, bits](int number) {
+      if (run->tally.check(number >= 0, "port " + std::to_string(port) + ": no frame in reception for a row flip"))
+        plan_buffer_flip(port, uint32_t(number), bits);
+    };
+  } else if (action.kind == "punt_registers") {
+    plan_punt_registers(false);
   } else if (action.kind == "link_tx") {
     // the link dropped while the port's transmit burst shows a byte of its copy, so the reader is in mid-copy
     unsigned port = unsigned(values.at(0));
@@ -1810,7 +2043,7 @@ int start_delay_ns() {
 // identification, records, entries and ports, in the order the host must send them
 void tb_plan_tables() {
   expect(kId, 0xFFFF, 0x4D52, "ID");
-  expect(kVersion, 0xFFFF, 0x0101, "VERSION");
+  expect(kVersion, 0xFFFF, 0x0102, "VERSION");
   expect(kFreeCells, 0xFFFF, int(router::kCells), "FREE_CELLS after start-up");
   write(kPhyReset, 0);
   if (run->test_case.outer_tpid != kOuterTpidReset)
@@ -1839,6 +2072,13 @@ void tb_plan_tables() {
     }
   }
   for (unsigned port = 0; port < kPorts; port++) {
+    const PortSetup& setup = run->test_case.ports[port];
+    run->model.write_punt_control(port, setup.punt_control);
+    run->model.write_punt_rate(port, setup.punt_rate);
+    run->model.write_punt_burst(port, setup.punt_burst);
+    write_punt_settings(port);
+  }
+  for (unsigned port = 0; port < kPorts; port++) {
     write(kPortControl + int(port), port_control_value(port));
     run->model.write_port_control(port, port_control_value(port));
   }
@@ -1852,6 +2092,8 @@ void tb_plan_tables() {
 
 // every queue empty and every cell back on the free list, a short run flushing the queues first
 void tb_plan_drain() {
+  if (run->test_case.punt_used)
+    plan_punt_read(5000, 500, 0, true);
   if (run->test_case.flush_drain && !run->full) {
     run->flushed = true;
     for (unsigned port = 0; port < kPorts; port++) {
@@ -1866,6 +2108,8 @@ void tb_plan_drain() {
 
 void tb_plan_free_list() {
   expect(kFreeCells, 0xFFFF, int(router::kCells));
+  if (run->test_case.punt_used)
+    expect(kPuntStatus, 0xFFFF, 0, "PUNT_STATUS after the drain");
   probe_plan_scan();
 }
 
@@ -2008,6 +2252,8 @@ int tb_counter_next(int* kind, int* index) {
         if (counter != 26)
           run->counters.push_back({counter, port});
       }
+      for (int counter = 32; counter <= 36; counter++)
+        run->counters.push_back({counter, port});
     }
     for (int counter = 28; counter <= 31; counter++)
       run->counters.push_back({counter, 0});

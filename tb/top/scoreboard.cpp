@@ -59,6 +59,12 @@ namespace {
 
 // a frame is handled within this time of its end, lookup queue included (Specification, section Buffer reserve)
 constexpr double kHandled = 2.0e6;
+// The hand-off answers a control frame within 751 ns of its end (Specification, section Buffer reserve).
+constexpr double kDecide = 1.0e6;
+// one policer tick, 5,625 core cycles
+constexpr double kTick = 62.5e6;
+// Settings take effect at the next tick, and the mark that names them follows their three writes.
+constexpr double kSettingLead = 5.0e6;
 // a transmit FIFO of 512 words holds at most 2,048 bytes of copies, which leave in 21.5 us at line rate
 constexpr double kFifoDrain = 22.0e6;
 // complete copies that a transmit FIFO can lose in one reset, 2,048 bytes of 64-byte copies
@@ -151,7 +157,7 @@ void Scoreboard::offer(unsigned port, uint32_t sequence, const Bytes& frame, con
   packet.offered_at = now;
   packet.frame = frame;
   packet.planted = planted;
-  packet.parse = router::parse_frame(frame, flags, uint16_t(model_.port_control(port) >> 4));
+  packet.parse = router::parse_frame(frame, flags, uint16_t(model_.port_control(port) >> 4), model_.punt_control(port));
   packets_[key] = packet;
 }
 
@@ -289,6 +295,12 @@ void Scoreboard::wipe(double now) {
   corrupted_out_.fill(0);
   buffer_corrected_ = 0;
   buffer_uncorrectable_ = 0;
+  inject_out_.fill(0);
+  inject_cut_.fill(0);
+
+  // the reset puts every policer back to its reset setting until the host writes it again
+  for (auto& settings : punt_settings_)
+    settings.push_back(PuntSetting{now, router::kPuntRateReset, router::kPuntBurstReset});
 }
 
 unsigned Scoreboard::tx_resets() const {
@@ -379,6 +391,19 @@ void Scoreboard::resolve(Packet& packet) {
     return;
   }
 
+  // a control frame is taken, policed or dropped at the hand-off, never looked up
+  if (packet.parse.control) {
+    for (router::PuntOutcome punt : {router::PuntOutcome::taken, router::PuntOutcome::policed,
+                                     router::PuntOutcome::dropped}) {
+      Outcome outcome;
+      outcome.label = "punt " + router::punt_outcome_name(punt);
+      outcome.counts[{unsigned(router::CounterKind::rx_good), port}] = 1;
+      outcome.counts[{unsigned(router::CounterKind::rx_bytes), port}] = packet.frame.size();
+      outcome.counts[{unsigned(router::punt_counter(punt)), port}] = 1;
+      packet.outcomes.push_back(outcome);
+    }
+  }
+
   // record sets that may have been active while the frame was evaluated
   std::vector<size_t> record_sets;
   for (size_t version = 0; version < records_.size(); version++) {
@@ -422,7 +447,7 @@ void Scoreboard::resolve(Packet& packet) {
     image_labels.push_back("");
   }
 
-  for (size_t image = 0; image < images.size(); image++) {
+  for (size_t image = 0; image < images.size() && !packet.parse.control; image++) {
     for (size_t set : record_sets)
       packet.outcomes.push_back(predict(packet, images[image], records_[set],
                                         image_labels[image] + ", record set " + std::to_string(set)));
@@ -561,6 +586,11 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
   }
 
   bool whole = corrupted || (frame.preamble_ok && router::fcs_ok(frame.bytes));
+  if (whole && !marked && inject_match(port, frame, true)) {
+    check_wire(port, frame, true);
+    last_start_[port] = frame.start;
+    return;
+  }
   if (!whole) {
     Disturbance cause = Disturbance::tx_reset;
     if (!tally_.check(cut_allowed(port, frame, cause), where + ": cut or bad frame outside a reset, " + hex(frame.bytes)))
@@ -580,6 +610,8 @@ void Scoreboard::transmitted(unsigned port, const TxFrame& frame) {
     // copy's. Look for the marker in those bytes only, because an FCS byte read as part of it names
     // another frame.
     if (frame.bytes.size() <= 4)
+      return;
+    if (inject_match(port, frame, false))
       return;
     Bytes prefix(frame.bytes.begin(), frame.bytes.end() - 4);
     unsigned cut_ingress = 0;
@@ -752,6 +784,363 @@ void Scoreboard::drain() {
   }
 }
 
+void Scoreboard::punt_config(unsigned port, unsigned rate, unsigned burst, double now) {
+  std::vector<PuntSetting>& settings = punt_settings_.at(port);
+  if (!settings.empty() && settings.back().rate == rate && settings.back().burst == burst &&
+      settings.back().time <= now)
+    settings.back().time = now;
+  else
+    settings.push_back(PuntSetting{now, rate, burst});
+}
+
+// One frame that the host read from the punt store, whole or up to a discard. It is named by its
+// descriptor's port and the IP identification, which holds the frame's number, and every halfword
+// read must equal the model's.
+void Scoreboard::punt_read(const std::vector<uint16_t>& halfwords, bool whole, double start, double end) {
+  char where[96];
+  std::snprintf(where, sizeof where, "punt store read at %.3f us", start / 1.0e6);
+  if (!tally_.check(halfwords.size() >= 2, std::string(where) + ": no descriptor"))
+    return;
+  router::PuntDescriptor descriptor = router::PuntDescriptor::unpack(uint32_t(halfwords[0]) << 16 | halfwords[1]);
+  Bytes bytes;
+  for (size_t half = 2; half < halfwords.size(); half++) {
+    bytes.push_back(uint8_t(halfwords[half] >> 8));
+    bytes.push_back(uint8_t(halfwords[half]));
+  }
+  size_t ip = bytes.size() >= 14 && bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
+  if (!tally_.check(bytes.size() >= ip + 6, std::string(where) + ": too few bytes read to name the frame"))
+    return;
+  unsigned port = descriptor.port;
+  uint32_t sequence = uint32_t(bytes[ip + 4]) << 8 | bytes[ip + 5];
+  std::string name = std::string(where) + ": port " + std::to_string(port) + " frame " + std::to_string(sequence);
+  auto found = packets_.find(key_of(port, sequence));
+  if (!tally_.check(found != packets_.end(), name + " was never offered"))
+    return;
+  Packet& packet = found->second;
+  resolve(packet);
+  if (!tally_.check(packet.parse.control, name + " is not a control frame of its port"))
+    return;
+
+  // descriptor and bytes against the model, the bytes as stored with any uncorrectable quarter
+  router::PuntDescriptor expected = router::punt_descriptor(port, packet.parse, packet.uncorrectable_quarters > 0);
+  Bytes stored(packet.frame.begin(), packet.frame.end() - router::kFcsBytes);
+  if (packet.uncorrectable_quarters)
+    stored = packet.damaged;
+  std::vector<uint16_t> model = router::punt_halfwords(expected, stored);
+  char text[160];
+  std::snprintf(text, sizeof text, ": descriptor %08x, expected %08x", descriptor.pack(), expected.pack());
+  tally_.check(descriptor.pack() == expected.pack(), name + text);
+  size_t differs = 0;
+  while (differs < halfwords.size() && differs < model.size() && halfwords[differs] == model[differs])
+    differs++;
+  bool match = differs == halfwords.size() && (!whole || halfwords.size() == model.size());
+  std::snprintf(text, sizeof text, ": %zu of %zu halfwords read, first difference at halfword %zu (%04x, expected %04x)",
+                halfwords.size(), model.size(), differs, differs < halfwords.size() ? halfwords[differs] : 0,
+                differs < model.size() ? model[differs] : 0);
+  tally_.check(match, name + text);
+
+  // frames of one port leave the hand-off in arrival order, and each is read once
+  tally_.check(int64_t(sequence) >= punt_last_[port],
+               name + " read after frame " + std::to_string(punt_last_[port] - 1) + " of its port");
+  punt_last_[port] = std::max<int64_t>(punt_last_[port], int64_t(sequence) + 1);
+  punt_reads_[port]++;
+  punt_host_[key_of(port, sequence)] = PuntHostRead{start, end};
+
+  // the frame was taken, so every other outcome is ruled out
+  bool taken = false;
+  for (Outcome& outcome : packet.outcomes) {
+    outcome.possible &= outcome.label == "punt taken";
+    taken |= outcome.possible;
+  }
+  tally_.check(taken, name + " was read, but no outcome left for it takes it");
+  if (end >= wiped_at_) {
+    buffer_corrected_ += packet.corrected_quarters;
+    buffer_uncorrectable_ += packet.uncorrectable_quarters;
+  }
+}
+
+size_t Scoreboard::inject_sent(unsigned port, const Bytes& frame, double written, bool may_drop) {
+  InjectExpect expect;
+  expect.port = port;
+  expect.frame = frame;
+  expect.written = written;
+  expect.earliest = written;
+  expect.may_drop = may_drop;
+  injects_.push_back(expect);
+  return injects_.size() - 1;
+}
+
+void Scoreboard::inject_settled(size_t send, bool dropped, double now) {
+  InjectExpect& expect = injects_.at(send);
+  std::string name = "inject " + std::to_string(send) + " on port " + std::to_string(expect.port);
+  expect.settled = true;
+  expect.must_drop = dropped;
+  tally_.check(!dropped || expect.may_drop, name + ": share dropped where it must be sent");
+  tally_.check(!dropped || !expect.seen, name + ": share dropped but seen on the wire");
+  (void)now;
+}
+
+// An inject frame is the next open send of the port, whole or cut by a transmit reset, never before
+// its command or before the drain that holds it back.
+bool Scoreboard::inject_match(unsigned port, const TxFrame& frame, bool whole) {
+  for (InjectExpect& expect : injects_) {
+    if (expect.port != port || expect.seen || (expect.settled && expect.must_drop))
+      continue;
+    Bytes prefix = frame.bytes;
+    if (!whole) {
+      if (prefix.size() <= 4)
+        return false;
+      prefix.resize(prefix.size() - 4);
+    }
+    bool equal = whole ? prefix == expect.frame
+                       : prefix.size() < expect.frame.size() && std::equal(prefix.begin(), prefix.end(), expect.frame.begin());
+    if (!equal)
+      continue;
+    std::string where = "port " + std::to_string(port) + " inject frame at " + std::to_string(frame.start / 1000.0) + " ns";
+    tally_.check(frame.start >= expect.earliest, where + " left " + std::to_string((expect.earliest - frame.start) / 1.0e6) +
+                                                     " us before it could be moved");
+    expect.seen = true;
+    expect.cut = !whole;
+    if (frame.start >= wiped_at_ && expect.written >= wiped_at_) {
+      if (whole) {
+        inject_out_[port]++;
+        frames_out_[port]++;
+        bytes_out_[port] += frame.bytes.size();
+      } else {
+        inject_cut_[port]++;
+      }
+    }
+    tally_.check(true, where + ": matched");
+    return true;
+  }
+  return false;
+}
+
+// Replay each port's control frames through its policer for every tick phase, in 0.25 us steps, with
+// the outcome that the host saw: a frame read was taken, and a frame never read was policed or
+// dropped, unless a reset may have lost it. A phase survives while every frame's outcome is allowed
+// by the token bounds of that phase. The frames that no surviving phase may police lose that outcome,
+// and so do the frames that no store level or punt charge could have refused, so that the counters
+// are held to what remains.
+void Scoreboard::police(const Case& test_case) {
+  struct Control {
+    Packet* packet = nullptr;
+    double end = 0;
+    unsigned cells = 0;
+    unsigned words = 0;
+    int status = 0;  // 1 taken, 0 not taken, -1 not known
+    double first = 0, freed = 0;
+    bool drop_ok = false;
+  };
+  std::array<std::vector<Control>, kPorts> ports;
+  std::vector<Control*> taken;
+  for (auto& entry : packets_) {
+    Packet& packet = entry.second;
+    if (!packet.parse.control || packet.end_time < 0)
+      continue;
+    Control control;
+    control.packet = &packet;
+    control.end = packet.end_time;
+    control.cells = packet.parse.cells;
+    control.words = router::punt_words(packet.parse.stored_length);
+    auto read = punt_host_.find(entry.first);
+    bool lost = false, taken_possible = false;
+    for (const Outcome& outcome : packet.outcomes) {
+      lost |= outcome.possible && outcome.label == "lost in a reset";
+      taken_possible |= outcome.possible && outcome.label == "punt taken";
+    }
+    if (!taken_possible && !lost)
+      continue;
+    if (read != punt_host_.end()) {
+      control.status = 1;
+      control.first = read->second.first;
+      control.freed = read->second.freed;
+    } else {
+      control.status = lost ? -1 : 0;
+    }
+    ports[packet.ingress].push_back(control);
+  }
+  for (auto& list : ports) {
+    std::sort(list.begin(), list.end(), [](const Control& left, const Control& right) {
+      return left.packet->sequence < right.packet->sequence;
+    });
+    for (Control& control : list) {
+      if (control.status != 0)
+        taken.push_back(&control);
+    }
+  }
+
+  // store level and punt charge that another frame may still have held at a frame's decision
+  for (auto& list : ports) {
+    for (Control& control : list) {
+      unsigned level = 0, charge = 0;
+      for (const Control* other : taken) {
+        if (other == &control || other->end > control.end + kDecide)
+          continue;
+        bool held = other->status < 0;
+        if (held || other->freed >= control.end)
+          level += other->words;
+        if (held || other->first >= control.end)
+          charge += other->cells;
+      }
+      control.drop_ok = level + control.words > router::kPuntStoreWords ||
+                        charge + control.cells > router::kPuntChargeCells;
+    }
+  }
+
+  for (unsigned port = 0; port < kPorts; port++) {
+    std::vector<Control>& list = ports[port];
+    if (list.empty())
+      continue;
+    std::vector<PuntSetting> settings = punt_settings_[port];
+    double epoch = wiped_at_ > -1e299 ? wiped_at_ : settings.empty() ? list.front().end - kTick : settings.front().time;
+    auto setting_at = [&settings](double time, bool early) {
+      PuntSetting chosen;
+      for (const PuntSetting& setting : settings) {
+        if (setting.time - (early ? kSettingLead : 0) <= time)
+          chosen = setting;
+      }
+      return chosen;
+    };
+
+    // one tick on a bound pair, taking both settings where a write lies just before the tick
+    auto tick = [&](double time, unsigned& low, unsigned& high) {
+      PuntSetting early = setting_at(time, true), late = setting_at(time, false);
+      unsigned low_early = router::punt_tick(low, early.rate, early.burst);
+      unsigned low_late = router::punt_tick(low, late.rate, late.burst);
+      unsigned high_early = router::punt_tick(high, early.rate, early.burst);
+      unsigned high_late = router::punt_tick(high, late.rate, late.burst);
+      low = std::min(low_early, low_late);
+      high = std::max(high_early, high_late);
+    };
+
+    // the bounds that an outcome leaves, or false where it is not allowed
+    auto decide = [](const Control& control, unsigned low, unsigned high, int status, unsigned& out_low,
+                     unsigned& out_high, bool& policed) {
+      unsigned need = control.cells << router::kPuntTokenFractionBits;
+      bool any = false;
+      out_low = UINT32_MAX;
+      out_high = 0;
+      auto join = [&](unsigned next_low, unsigned next_high) {
+        out_low = std::min(out_low, next_low);
+        out_high = std::max(out_high, next_high);
+        any = true;
+      };
+      if (status != 0 && high >= need)
+        join(std::max(low, need) - need, high - need);
+      if (status != 1 && low < need) {
+        join(low, std::min(high, need - 1));
+        policed = true;
+      }
+      if (status != 1 && control.drop_ok)
+        join(low, high);
+      return any;
+    };
+
+    std::vector<bool> policed_any(list.size(), false);
+    unsigned survivors = 0;
+    size_t deepest = 0;
+    for (double phase = 0; phase < kTick; phase += 0.25e6) {
+      unsigned low = router::kPuntBurstReset << router::kPuntTokenFractionBits, high = low;
+      if (wiped_at_ <= -1e299 && !settings.empty()) {
+        PuntSetting first = settings.front();
+        unsigned cap = router::punt_token_cap(first.burst);
+        low = std::min(low, cap);
+        high = std::max(high, std::min(high + first.rate, cap));
+      }
+      double next_tick = epoch + phase;
+      std::vector<bool> policed(list.size(), false);
+      bool alive = true;
+      size_t index = 0;
+      for (; index < list.size() && alive; index++) {
+        const Control& control = list[index];
+        if (control.end < epoch)
+          continue;
+        while (next_tick < control.end) {
+          tick(next_tick, low, high);
+          next_tick += kTick;
+        }
+        unsigned out_low, out_high;
+        bool flag = false;
+        if (next_tick <= control.end + kDecide) {
+          // a tick inside the decision window may come before or after the decision
+          unsigned before_low = low, before_high = high;
+          tick(next_tick, before_low, before_high);
+          unsigned a_low, a_high, b_low, b_high;
+          bool a = decide(control, before_low, before_high, control.status, a_low, a_high, flag);
+          bool b = decide(control, low, high, control.status, b_low, b_high, flag);
+          if (b)
+            tick(next_tick, b_low, b_high);
+          next_tick += kTick;
+          alive = a || b;
+          out_low = std::min(a ? a_low : UINT32_MAX, b ? b_low : UINT32_MAX);
+          out_high = std::max(a ? a_high : 0, b ? b_high : 0);
+        } else {
+          alive = decide(control, low, high, control.status, out_low, out_high, flag);
+        }
+        policed[index] = flag;
+        low = out_low;
+        high = out_high;
+      }
+      deepest = std::max(deepest, alive ? list.size() : index - 1);
+      if (!alive)
+        continue;
+      survivors++;
+      for (size_t item = 0; item < list.size(); item++)
+        policed_any[item] = policed_any[item] || policed[item];
+    }
+    char text[240];
+    if (survivors == 0) {
+      const Control& control = list.at(std::min(deepest, list.size() - 1));
+      std::snprintf(text, sizeof text, "port %u: control frame %u ending at %.3f us %s, which its policer allows at "
+                    "no tick phase", port, control.packet->sequence, control.end / 1.0e6,
+                    control.status == 1 ? "was taken" : "was refused");
+      tally_.check(false, text);
+    } else {
+      std::snprintf(text, sizeof text, "port %u: %zu control frames fit its policer at %u of 250 tick phases", port,
+                    list.size(), survivors);
+      tally_.note(text);
+    }
+
+    // what the replay rules out, for the counters
+    for (size_t item = 0; item < list.size(); item++) {
+      const Control& control = list[item];
+      if (control.status != 0)
+        continue;
+      for (Outcome& outcome : control.packet->outcomes) {
+        if (outcome.label == "punt taken")
+          outcome.possible = false;
+        if (outcome.label == "punt policed" && survivors > 0 && !policed_any[item])
+          outcome.possible = false;
+        if (outcome.label == "punt dropped" && !control.drop_ok)
+          outcome.possible = false;
+      }
+    }
+
+    // the bucket bound over the whole run: no more cells than a full bucket and the rate since
+    uint64_t cells = 0;
+    double last = epoch;
+    unsigned rate = router::kPuntRateReset, burst = router::kPuntBurstReset;
+    for (const PuntSetting& setting : settings) {
+      rate = std::max(rate, setting.rate);
+      burst = std::max(burst, setting.burst);
+    }
+    for (const Control& control : list) {
+      if (control.end < epoch)
+        continue;
+      if (control.status == 1)
+        cells += control.cells;
+      last = std::max(last, control.end + kDecide);
+    }
+    double allowed = double(burst) + double(rate) * ((last - epoch) / 1.0e9 + 1.0 / 16);
+    std::snprintf(text, sizeof text, "port %u: %llu cells punted in %.1f us, at most %.1f by burst %u and rate %u", port,
+                  static_cast<unsigned long long>(cells), (last - epoch) / 1.0e6, allowed, burst, rate);
+    tally_.note(text);
+    tally_.check(double(cells) <= allowed, text);
+  }
+  (void)test_case;
+}
+
 void Scoreboard::compare_counter(unsigned kind, unsigned index, uint32_t value) { read_[{kind, index}] = value; }
 
 // Rule out every outcome with copies for a frame of which no copy left, where an outcome without copies
@@ -834,6 +1223,7 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
                               action.kind == "rx_pause" || action.kind == "rx_clock_cut" ||
                               action.kind.rfind("link_", 0) == 0;
                      });
+  police(test_case);
   if (test_case.expect_exact && copies_kept)
     settle_copyless();
   note_overflows();
@@ -972,6 +1362,27 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     auto aborted = predicted(CounterKind::rx_aborted, port);
     within(CounterKind::rx_aborted, port, aborted.first, aborted.second);
     within(CounterKind::tx_corrupted, port, corrupted_out_[port], corrupted_out_[port]);
+    for (CounterKind kind : {CounterKind::punt_frames, CounterKind::punt_policed, CounterKind::punt_drops}) {
+      auto range = predicted(kind, port);
+      within(kind, port, range.first, range.second);
+    }
+
+    // inject shares, each sent whole, cut, lost with the transmit FIFO or dropped
+    uint64_t dropped_low = 0, dropped_high = 0, unsettled = 0;
+    for (const InjectExpect& expect : injects_) {
+      if (expect.port != port || expect.written < wiped_at_)
+        continue;
+      std::string name = "port " + std::to_string(port) + " inject written at " + std::to_string(expect.written / 1.0e6) + " us";
+      bool dropped = expect.settled ? expect.must_drop : false;
+      dropped_low += dropped;
+      dropped_high += dropped || (!expect.settled && expect.may_drop);
+      unsettled += !expect.settled && !expect.seen;
+      tally_.check(expect.seen || dropped || (!expect.settled && expect.may_drop) || resets > 0,
+                   name + ": never seen on the wire and not dropped");
+    }
+    within(CounterKind::inject_frames, port, inject_out_[port] + inject_cut_[port],
+           inject_out_[port] + inject_cut_[port] + lost + unsettled);
+    within(CounterKind::inject_drops, port, dropped_low, dropped_high);
   }
   within(CounterKind::lookup_discarded, 0, 0, 0);
   auto corrected = predicted(CounterKind::sram_corrected, 0);
@@ -1036,6 +1447,85 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     total_dropped += dropped;
     total_flushed += flushed_copies;
   }
+  // Every RX_GOOD frame is dropped under a parser or lookup counter, punted, policed or dropped at
+  // the hand-off, or has its legs evaluated, which no counter shows, so those frames are predicted.
+  std::array<uint64_t, kPorts> hits_low{}, hits_high{};
+  for (const auto& entry : packets_) {
+    const Packet& packet = entry.second;
+    double end = packet.end_time >= 0 ? packet.end_time : packet.offered_at;
+    if (end < wiped_at_)
+      continue;
+    unsigned possible = 0, hits = 0;
+    for (const Outcome& outcome : packet.outcomes) {
+      if (!outcome.possible)
+        continue;
+      possible++;
+      bool good = outcome.counts.count({unsigned(CounterKind::rx_good), packet.ingress}) > 0;
+      for (unsigned kind : {15u, 16u, 17u, 18u, 19u, 20u, 21u, 32u, 33u, 34u})
+        good &= outcome.counts.count({kind, packet.ingress}) == 0;
+      hits += good;
+    }
+    hits_low[packet.ingress] += possible > 0 && hits == possible;
+    hits_high[packet.ingress] += hits > 0;
+  }
+  for (unsigned port = 0; port < kPorts; port++) {
+    bool present = false, all_present = true;
+    int64_t evaluated = int64_t(device(CounterKind::rx_good, port, present));
+    all_present &= present;
+    for (unsigned kind : {15u, 16u, 17u, 18u, 19u, 20u, 21u, 32u, 33u, 34u}) {
+      evaluated -= int64_t(device(CounterKind(kind), port, present));
+      all_present &= present;
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "port %u: %lld RX_GOOD frames neither dropped nor punted, %llu to %llu looked up "
+                  "with a hit", port, static_cast<long long>(evaluated), static_cast<unsigned long long>(hits_low[port]),
+                  static_cast<unsigned long long>(hits_high[port]));
+    tally_.check(all_present && evaluated >= int64_t(hits_low[port]) && evaluated <= int64_t(hits_high[port]), text);
+  }
+
+  // TX_FRAMES and TX_BYTES of a port are its copies and its inject frames, where each interface
+  // kept its port through every record set
+  std::array<bool, kPorts> summable;
+  summable.fill(true);
+  std::array<uint64_t, kPorts> copies{}, copy_bytes{};
+  for (unsigned leg : interfaces) {
+    unsigned port = records_.front().table[leg].port & 7;
+    bool steady = true;
+    for (const RecordVersion& version : records_)
+      steady &= (version.table[leg].port & 7) == port;
+    bool present = false;
+    copies[port] += device(CounterKind::copies_sent, leg, present);
+    copy_bytes[port] += device(CounterKind::bytes_sent, leg, present);
+    if (!steady) {
+      for (const RecordVersion& version : records_)
+        summable[version.table[leg].port & 7] = false;
+    }
+  }
+  for (unsigned port = 0; port < kPorts; port++) {
+    if (!summable[port])
+      continue;
+    bool present = false;
+    uint64_t frames = device(CounterKind::tx_frames, port, present);
+    uint64_t bytes = device(CounterKind::tx_bytes, port, present);
+    uint64_t injected = device(CounterKind::inject_frames, port, present);
+    uint64_t inject_bytes = 0;
+    for (const InjectExpect& expect : injects_) {
+      if (expect.port == port && expect.written >= wiped_at_ && (expect.seen || !expect.must_drop))
+        inject_bytes += expect.frame.size();
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "port %u: TX_FRAMES %llu against %llu copies sent and %llu inject frames", port,
+                  static_cast<unsigned long long>(frames), static_cast<unsigned long long>(copies[port]),
+                  static_cast<unsigned long long>(injected));
+    tally_.check(frames == copies[port] + injected, text);
+    if (injected == inject_out_[port] + inject_cut_[port] && resets == 0) {
+      std::snprintf(text, sizeof text, "port %u: TX_BYTES %llu against %llu copy bytes and %llu inject bytes", port,
+                    static_cast<unsigned long long>(bytes), static_cast<unsigned long long>(copy_bytes[port]),
+                    static_cast<unsigned long long>(inject_bytes));
+      tally_.check(uint32_t(bytes) == uint32_t(copy_bytes[port] + inject_bytes), text);
+    }
+  }
+
   std::ostringstream summary;
   summary << "legs offered " << total_offered << ", sent " << total_sent << ", pruned " << total_pruned
           << ", dropped " << total_dropped << ", flushed " << total_flushed;

@@ -145,6 +145,11 @@ void parse_record(Tokens& tokens, router::InterfaceRecord& record, router::Outer
   }
 }
 
+const std::set<std::string>& control_kinds() {
+  static const std::set<std::string> kinds = {"igmp_v2", "igmp_v3", "pim", "link_local"};
+  return kinds;
+}
+
 void parse_frame_fields(Tokens& tokens, const Case& test_case, FrameSpec& frame, unsigned& repeat) {
   while (!tokens.done()) {
     std::string field = tokens.take();
@@ -162,8 +167,14 @@ void parse_frame_fields(Tokens& tokens, const Case& test_case, FrameSpec& frame,
       frame.dei = true;
     } else if (field == "ttl") {
       frame.ttl = unsigned(tokens.number());
+      frame.ttl_given = true;
     } else if (field == "ihl") {
       frame.ihl = unsigned(tokens.number());
+      frame.ihl_given = true;
+    } else if (field == "control") {
+      frame.control = tokens.take();
+      if (!control_kinds().count(frame.control))
+        throw std::runtime_error("unknown control kind " + frame.control);
     } else if (field == "bad_fcs") {
       frame.bad_fcs = true;
     } else if (field == "truncate") {
@@ -224,6 +235,14 @@ void parse_stream_fields(Tokens& tokens, const Case& test_case, StreamSpec& stre
     } else if (field == "vlan") {
       stream.vid = int(tokens.number() & 0xFFF);
       stream.pcp = unsigned(tokens.number() & 7);
+    } else if (field == "control") {
+      std::istringstream kinds(tokens.take());
+      std::string kind;
+      while (std::getline(kinds, kind, ',')) {
+        if (!control_kinds().count(kind))
+          throw std::runtime_error("unknown control kind " + kind);
+        stream.control.push_back(kind);
+      }
     } else {
       throw std::runtime_error("unknown stream field " + field);
     }
@@ -298,6 +317,25 @@ Case load_case(const std::string& path, bool full) {
               test_case.ports[port].link_up = false;
           }
         }
+      } else if (keyword == "punt") {
+        // classes, rate and burst of the ports' policers, written with the tables
+        std::vector<unsigned> ports = port_list(tokens.take());
+        while (!tokens.done()) {
+          std::string field = tokens.take();
+          long value = tokens.number();
+          for (unsigned port : ports) {
+            PortSetup& setup = test_case.ports[port];
+            if (field == "control")
+              setup.punt_control = uint8_t(value & 7);
+            else if (field == "rate")
+              setup.punt_rate = unsigned(value & 0xF);
+            else if (field == "burst")
+              setup.punt_burst = unsigned(value & 0xFF);
+            else
+              throw std::runtime_error("unknown punt field " + field);
+          }
+        }
+        test_case.punt_used = true;
       } else if (keyword == "record") {
         unsigned index = unsigned(tokens.number());
         router::InterfaceRecord record;
@@ -408,7 +446,9 @@ Case load_case(const std::string& path, bool full) {
             {"mdio_write", {4, 4}}, {"mdio_check", {0, 0}}, {"entry_read", {0, 0}}, {"entry_read_held", {0, 0}},
             {"rx_cut", {2, 16}}, {"rx_clock_cut", {3, 17}}, {"sram_hold", {1, 1}},
             {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}, {"outer_tpid", {1, 1}}, {"record_edit", {1, 1}},
-            {"link_tx", {3, 3}}, {"seen", {2, 2}}, {"record_wait", {6, 6}}};
+            {"link_tx", {3, 3}}, {"seen", {2, 2}}, {"record_wait", {6, 6}}, {"punt_read", {1, 2}},
+            {"inject", {2, 2}}, {"punt", {4, 4}}, {"punt_flip", {3, 4}}, {"punt_registers", {0, 0}},
+            {"record_wait_inject", {7, 7}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -431,8 +471,21 @@ Case load_case(const std::string& path, bool full) {
         if (action.values.size() < known->second.first)
           throw std::runtime_error("action " + action.kind + " needs " + std::to_string(known->second.first) +
                                    " numbers");
-        if (action.kind == "record" || action.kind == "record_queued" || action.kind == "record_wait")
+        if (action.kind == "record" || action.kind == "record_queued" || action.kind.rfind("record_wait", 0) == 0)
           parse_record(tokens, action.record, action.outer);
+        while ((action.kind == "punt_read" || action.kind == "inject") && !tokens.done()) {
+          std::string option = tokens.take();
+          if (option == "discard" && action.kind == "punt_read")
+            action.discard_every = int(tokens.number());
+          else if (option == "dropped" && action.kind == "inject")
+            action.dropped_mask = int(tokens.number() & 0xFF);
+          else if (option == "maybe" && action.kind == "inject")
+            action.maybe_mask = int(tokens.number() & 0xFF);
+          else
+            throw std::runtime_error("unknown option " + option + " of " + action.kind);
+        }
+        if (action.kind == "punt")
+          test_case.punt_used = true;
 
         // the one field that a read, change and commit alters, or none to commit the record as read
         if (action.kind == "record_edit" && !tokens.done()) {
@@ -691,9 +744,67 @@ void plant_header_fault(const std::string& kind, size_t ip, Bytes& frame) {
 
 }  // namespace
 
+namespace {
+
+void put_address(Bytes& bytes, size_t at, uint32_t address) {
+  for (unsigned byte = 0; byte < 4; byte++)
+    bytes[at + byte] = uint8_t(address >> (24 - 8 * byte));
+}
+
+void seal(Bytes& message, size_t at) {
+  uint16_t checksum = router::ipv4_checksum(message.data(), message.size());
+  message[at] = uint8_t(checksum >> 8);
+  message[at + 1] = uint8_t(checksum);
+}
+
+// The message of a control frame, placed after the IP header and ahead of the marker: an IGMPv2
+// membership report for the group, an IGMPv3 report with one record that joins it, a PIM hello with
+// a holdtime option and two bytes of padding, or nothing for a link-local frame.
+Bytes control_message(const std::string& kind, uint32_t group) {
+  Bytes message;
+  if (kind == "igmp_v2") {
+    message = {0x16, 0x00, 0x00, 0x00, 0, 0, 0, 0};
+    put_address(message, 4, group);
+    seal(message, 2);
+  } else if (kind == "igmp_v3") {
+    message = {0x22, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x01, 0x04, 0x00, 0x00, 0x00, 0, 0, 0, 0};
+    put_address(message, 12, group);
+    seal(message, 2);
+  } else if (kind == "pim") {
+    message = {0x20, 0x00, 0x00, 0x00, 0x00, 0x01, 0x00, 0x02, 0x00, 0x69, 0x00, 0x00};
+    seal(message, 2);
+  }
+  return message;
+}
+
+}  // namespace
+
+uint32_t control_destination(const std::string& kind, uint32_t group) {
+  if (kind == "igmp_v3")
+    return 0xE0000016u;
+  if (kind == "pim")
+    return 0xE000000Du;
+  if (kind == "link_local")
+    return 0xE0000005u;
+  return group;
+}
+
 Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t sequence) {
   uint32_t source = router::key_source(key);
   uint32_t group = router::key_group(key);
+  Bytes message;
+  unsigned protocol = 17;
+  FrameSpec adjusted = spec;
+  if (!spec.control.empty()) {
+    message = control_message(spec.control, group);
+    protocol = spec.control == "pim" ? 103 : spec.control == "link_local" ? 89 : 2;
+    group = control_destination(spec.control, group);
+    if (!spec.ttl_given)
+      adjusted.ttl = 1;
+    if (!spec.ihl_given && spec.control.rfind("igmp", 0) == 0)
+      adjusted.ihl = 6;
+  }
+  const FrameSpec& shape = adjusted;
   Bytes frame;
 
   // addresses
@@ -718,31 +829,38 @@ Bytes build_frame(const FrameSpec& spec, uint64_t key, unsigned port, uint32_t s
     frame.insert(frame.end(), {0x08, 0x00});
   size_t ip = frame.size();
 
-  // IPv4 header with NOP options
-  unsigned header_bytes = 4 * spec.ihl;
+  // IPv4 header with NOP options, or the Router Alert option of a control frame
+  unsigned header_bytes = 4 * shape.ihl;
+  unsigned least = header_bytes + unsigned(message.size()) + 6;
   unsigned total = spec.ip_length >= 0 ? unsigned(spec.ip_length)
-                                       : unsigned(std::max<long>(long(spec.length) - 4 - long(ip), header_bytes + 6));
+                                       : unsigned(std::max<long>(long(spec.length) - 4 - long(ip), least));
   Bytes header(header_bytes, 0x01);
-  header[0] = uint8_t(0x40 | (spec.ihl & 0xF));
+  if (!spec.control.empty() && header_bytes == 24) {
+    header[20] = 0x94;
+    header[21] = 0x04;
+    header[22] = header[23] = 0x00;
+  }
+  header[0] = uint8_t(0x40 | (shape.ihl & 0xF));
   header[1] = 0;
   header[2] = uint8_t(total >> 8);
   header[3] = uint8_t(total);
   header[4] = uint8_t(sequence >> 8);
   header[5] = uint8_t(sequence);
   header[6] = header[7] = 0;
-  header[8] = uint8_t(spec.ttl);
-  header[9] = 17;
+  header[8] = uint8_t(shape.ttl);
+  header[9] = uint8_t(protocol);
   header[10] = header[11] = 0;
   for (unsigned byte = 0; byte < 4; byte++) {
     header[12 + byte] = uint8_t(source >> (24 - 8 * byte));
     header[16 + byte] = uint8_t(group >> (24 - 8 * byte));
   }
-  if (header_bytes > 20)
+  if (header_bytes > 20 && spec.control.empty())
     header[header_bytes - 1] = 0;
   uint16_t checksum = router::ipv4_checksum(header.data(), header.size());
   header[10] = uint8_t(checksum >> 8);
   header[11] = uint8_t(checksum);
   frame.insert(frame.end(), header.begin(), header.end());
+  frame.insert(frame.end(), message.begin(), message.end());
 
   // marker, then a pattern that changes with the sequence number
   Bytes marker = {uint8_t(kMarker), uint8_t(port), uint8_t(sequence >> 24), uint8_t(sequence >> 16),
@@ -785,7 +903,16 @@ bool find_marker(const Bytes& frame, unsigned& port, uint32_t& sequence) {
   size_t ip = ip_offset(frame);
   if (frame.size() < ip + 1)
     return false;
-  size_t marker = ip + 4 * (frame[ip] & 0xF);
+  // A control frame's message comes between the header and the marker.
+  size_t header_end = ip + 4 * (frame[ip] & 0xF);
+  size_t marker = header_end;
+  bool message = frame.size() > ip + 9 && (frame[ip + 9] == 2 || frame[ip + 9] == 103);
+  for (size_t skip : {0, 8, 12, 16}) {
+    if ((skip == 0 || message) && frame.size() > header_end + skip && frame[header_end + skip] == kMarker) {
+      marker = header_end + skip;
+      break;
+    }
+  }
   if (frame.size() < marker + 6 || frame[marker] != kMarker)
     return false;
   port = frame[marker + 1];
