@@ -101,6 +101,8 @@ struct HostAction {
   int discard_every = 0;    // a punt_read that discards every Nth frame after its first halfwords
   int dropped_mask = 0;     // ports whose inject share must drop
   int maybe_mask = 0;       // ports whose inject share may drop
+  bool no_wait = false;     // an inject that a later inject_check waits for
+  bool again = false;       // an inject of the frame already in the buffer, to other ports
 };
 
 // one read of a watched register, with the times in picoseconds at which its access began and ended
@@ -331,6 +333,7 @@ class Scoreboard {
   void inject_settled(size_t send, bool dropped, double now);
   void inject_window(size_t send, double earliest) { injects_.at(send).earliest = earliest; }
   unsigned punt_frames_read(unsigned port) const { return punt_reads_[port]; }
+  unsigned control_ended() const;
 
   // counts of host commands that no frame predicts, such as the words that an entry read corrects
   void add_count(router::CounterKind kind, unsigned index, uint64_t amount) { extra_[{unsigned(kind), index}] += amount; }

@@ -19,7 +19,8 @@ enum class Fault { none, flip_byte, lose_frame, swap_frames, duplicate_frame, pr
                    lookup_late, beyond_lookup_late, throttled, wrong_leg,
                    abort_uncounted, abort_counted_twice, overflow_kept, overflow_uncounted, overflow_forwarded,
                    outcome_left_open, tpid_new_epoch, tpid_old_epoch,
-                   outer_dropped, outer_dei };
+                   outer_dropped, outer_dei, punt_byte, punt_descriptor, punt_order, punt_report_lost,
+                   punt_over_bucket, punt_count, inject_in_copy, inject_lost, inject_count, inject_drop_count };
 
 const char* fault_name(Fault fault) {
   switch (fault) {
@@ -61,6 +62,16 @@ const char* fault_name(Fault fault) {
     case Fault::tpid_old_epoch: return "a copy admitted before that commit sent with 0x9100";
     case Fault::outer_dropped: return "a pushed copy sent without its outer tag";
     case Fault::outer_dei: return "a pushed copy with DEI set in its outer tag";
+    case Fault::punt_byte: return "a byte of a punted frame changed in PUNT_DATA";
+    case Fault::punt_descriptor: return "a punt descriptor with the wrong class";
+    case Fault::punt_order: return "two punted frames of one port read out of hand-off order";
+    case Fault::punt_report_lost: return "a report within its port's profile never reaching the host";
+    case Fault::punt_over_bucket: return "the flooding port policed at rate 15 and burst 255 instead of its own";
+    case Fault::punt_count: return "PUNT_FRAMES one high";
+    case Fault::inject_in_copy: return "an inject frame placed inside a copy";
+    case Fault::inject_lost: return "an inject frame lost on the wire";
+    case Fault::inject_count: return "INJECT_FRAMES one high";
+    case Fault::inject_drop_count: return "INJECT_DROPS one low on a port whose share dropped";
   }
   return "";
 }
@@ -68,7 +79,30 @@ const char* fault_name(Fault fault) {
 struct Wire {
   double start = 0;
   router::Transmission sent;
+  bool inject = false;
 };
+
+// The bytes of a frame as the punt store holds them after a row flip: bits in a quarter with two
+// flips stay flipped, because the engine cannot correct them.
+Bytes damaged_bytes(Bytes stored, const std::vector<unsigned>& bits) {
+  size_t ip = stored[12] == 0x81 && stored[13] == 0x00 ? 18 : 14;
+  size_t row = ip + 4u * (stored[ip] & 0xF) - 2;
+  std::array<unsigned, 4> flips{};
+  for (unsigned bit : bits)
+    flips.at(bit < 256 ? bit / 64 : (bit - 256) / 8)++;
+  for (unsigned bit : bits) {
+    if (bit < 256 && flips[bit / 64] == 2 && row + bit / 8 < stored.size())
+      stored[row + bit / 8] ^= uint8_t(1u << (bit % 8));
+  }
+  return stored;
+}
+
+bool uncorrectable(const std::vector<unsigned>& bits) {
+  std::array<unsigned, 4> flips{};
+  for (unsigned bit : bits)
+    flips.at(bit < 256 ? bit / 64 : (bit - 256) / 8)++;
+  return std::any_of(flips.begin(), flips.end(), [](unsigned count) { return count == 2; });
+}
 
 // Run one case with the reference model standing in for the design. Copies leave one per port for
 // each received frame unless the case forbids drops, so oversubscribed queues fill and drop.
@@ -78,8 +112,11 @@ int run_case(const std::string& path, Fault fault) {
   tb_plan_tables();
   int kind, address, data, mask, limit;
   unsigned ops = 0;
-  while (tb_host_op(&kind, &address, &data, &mask, &limit))
+  while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+    if (kind == 4)
+      tb_op_time(0);
     ops++;
+  }
   const Case& test_case = loaded_case();
   if (test_case.loopback)
     return -2;
@@ -121,6 +158,136 @@ int run_case(const std::string& path, Fault fault) {
   moved.ttl_threshold = 2;
   moved.mtu = 1500;
   unsigned epoch_before = 0;
+
+  // The stand-in's host reads the punt store only while a punt_read action of the case runs, or all
+  // the time where the case has none.
+  std::vector<std::pair<double, double>> reading;
+  std::vector<const HostAction*> flips, injects;
+  for (const HostAction& action : test_case.actions) {
+    if (action.kind == "punt_read")
+      reading.push_back({action.at_us * 1.0e6, (action.at_us + action.values.at(0)) * 1.0e6});
+    if (action.kind == "punt_flip")
+      flips.push_back(&action);
+    if (action.kind == "inject")
+      injects.push_back(&action);
+  }
+  if (fault == Fault::punt_over_bucket) {
+    device.write_punt_rate(0, 15);
+    device.write_punt_burst(0, 255);
+  }
+  double next_tick = 62.5e6;
+  unsigned punted = 0;
+  std::array<std::vector<std::vector<uint16_t>>, kPorts> held;
+  bool planted_punt = false;
+  std::vector<unsigned> flipped_bits;
+  int flipped_port = -1;
+  uint32_t flipped_number = 0;
+  auto host_reads = [&](bool always) {
+    bool active = always || reading.empty() ||
+                  std::any_of(reading.begin(), reading.end(), [&now](const std::pair<double, double>& span) {
+                    return now >= span.first && now <= span.second;
+                  });
+    while (active && device.punt_ready()) {
+      std::vector<uint16_t> halfwords = {device.read_punt_data(), device.read_punt_data()};
+      unsigned reads = 2 + (unsigned(halfwords[1] & 0x7FF) + 1) / 2;
+      while (halfwords.size() < reads)
+        halfwords.push_back(device.read_punt_data());
+      unsigned port = halfwords[1] >> 12 & 7;
+      Bytes bytes;
+      for (size_t half = 2; half < halfwords.size(); half++) {
+        bytes.push_back(uint8_t(halfwords[half] >> 8));
+        bytes.push_back(uint8_t(halfwords[half]));
+      }
+      size_t ip = bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
+      uint32_t number = uint32_t(bytes[ip + 4]) << 8 | bytes[ip + 5];
+      if (int(port) == flipped_port && number == flipped_number) {
+        bytes.resize(bytes.size() - (bytes.size() > (unsigned(halfwords[1] & 0x7FF))));
+        Bytes damaged = damaged_bytes(bytes, flipped_bits);
+        for (size_t half = 2; half < halfwords.size(); half++)
+          halfwords[half] = uint16_t(damaged[2 * (half - 2)] << 8 | (2 * (half - 2) + 1 < damaged.size() ? damaged[2 * (half - 2) + 1] : 0));
+      }
+      punted++;
+      if (!planted_punt && punted == 3) {
+        if (fault == Fault::punt_byte) {
+          halfwords[10] ^= 0x0100;
+          planted_punt = true;
+        }
+        if (fault == Fault::punt_descriptor) {
+          halfwords[0] ^= 0x1000;
+          planted_punt = true;
+        }
+      }
+
+      // a report of a port other than 0 dropped by the host, or two frames of one port swapped
+      if (fault == Fault::punt_report_lost && !planted_punt && port != 0 && punted > 10) {
+        planted_punt = true;
+        continue;
+      }
+      if (fault == Fault::punt_order && !planted_punt) {
+        held[port].push_back(halfwords);
+        if (held[port].size() < 2)
+          continue;
+        std::swap(held[port][0], held[port][1]);
+        for (const auto& frame : held[port])
+          board.punt_read(frame, true, now, now + double(frame.size()) * 0.26e6);
+        held[port].clear();
+        planted_punt = true;
+        continue;
+      }
+      board.punt_read(halfwords, true, now, now + double(halfwords.size()) * 0.26e6);
+    }
+  };
+
+  // the inject sends of the case, planned and answered as the design would
+  size_t next_inject = 0;
+  std::vector<uint16_t> writes;
+  unsigned length = 0;
+  auto run_injects = [&](bool all) {
+    while (next_inject < injects.size() && (all || now >= injects[next_inject]->at_us * 1.0e6)) {
+      const HostAction& action = *injects[next_inject++];
+      while (loaded_case().actions.size() > 0 && tb_actions_left() > 0) {
+        const HostAction& due = loaded_case().actions.at(loaded_case().actions.size() - unsigned(tb_actions_left()));
+        if (&due == &action)
+          break;
+        tb_action(due.at_us);
+        while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+        }
+      }
+      tb_action(action.at_us);
+      unsigned ports = 0, dropped = 0;
+      while (tb_host_op(&kind, &address, &data, &mask, &limit)) {
+        if (kind == 1 && address == 0x00B0) {
+          length = unsigned(data);
+          writes.clear();
+        }
+        if (kind == 1 && address == 0x00B1)
+          writes.push_back(uint16_t(data));
+        if (kind == 1 && address == 0x00B2)
+          ports = unsigned(data);
+        if (kind == 1 && address == 0x00B3) {
+          for (const router::InjectSend& share : device.inject(uint8_t(ports), router::inject_bytes(writes, length))) {
+            if (!share.sent) {
+              dropped |= 1u << share.port;
+              continue;
+            }
+            Wire frame;
+            frame.start = std::max(port_free[share.port], now + 1.0e6);
+            port_free[share.port] = frame.start + (double(share.frame.size()) + 20) * 8000.0;
+            frame.sent.frame = share.frame;
+            frame.inject = true;
+            wire[share.port].push_back(frame);
+          }
+        }
+        if (kind == 2 || kind == 3)
+          tb_host_result(data, 1);
+        if (kind == 4)
+          tb_op_time(now);
+        if (kind == 10)
+          tb_op_value(int(dropped << 8));
+      }
+    }
+  };
+
   while (active > 0) {
     active = 0;
     for (unsigned port = 0; port < kPorts; port++) {
@@ -200,8 +367,37 @@ int run_case(const std::string& path, Fault fault) {
         size_t version = board.record_written(epochs.lanes(), outer, 0x9100, now);
         board.record_done(version, now);
       }
-      device.receive(port, frame, flags);
+      // policer ticks, a planted row flip, injects due, then the frame and the host's reads
+      while (now >= next_tick) {
+        device.punt_tick();
+        next_tick += 62.5e6;
+      }
+      run_injects(false);
+      bool damaged = false;
+      for (const HostAction* flip : flips) {
+        if (flipped_port < 0 && unsigned(flip->values.at(0)) == port && now >= flip->at_us * 1.0e6) {
+          flipped_bits.assign(flip->values.begin() + 2, flip->values.end());
+          flipped_port = int(port);
+          flipped_number = uint32_t(number);
+          board.punt_damage(port, uint32_t(number), flipped_bits);
+          damaged = true;
+        }
+      }
+      router::PacketResult result = device.receive(port, frame, flags);
       tb_rx_end(int(port), number, now);
+      if (result.punted && result.punt == router::PuntOutcome::taken) {
+        device.punt_copied(damaged && uncorrectable(flipped_bits));
+        std::array<unsigned, 4> flips{};
+        for (unsigned bit : damaged ? flipped_bits : std::vector<unsigned>())
+          flips.at(bit < 256 ? bit / 64 : (bit - 256) / 8)++;
+        for (unsigned count : flips) {
+          if (count == 1)
+            device.counters().add(router::CounterKind::buffer_corrected, 0);
+          if (count == 2)
+            device.counters().add(router::CounterKind::buffer_uncorrectable, 0);
+        }
+      }
+      host_reads(false);
       for (unsigned egress = 0; egress < kPorts; egress++) {
         while (send(egress) && fast) {
         }
@@ -223,6 +419,8 @@ int run_case(const std::string& path, Fault fault) {
     while (send(egress)) {
     }
   }
+  run_injects(true);
+  host_reads(true);
 
   // plant the fault on the busiest port, or on port 3 for the record faults
   unsigned busiest = 0;
@@ -359,6 +557,19 @@ int run_case(const std::string& path, Fault fault) {
     }
   }
 
+  // an inject frame lost, or placed inside the copy after it
+  for (unsigned port = 0; port < kPorts && (fault == Fault::inject_lost || fault == Fault::inject_in_copy); port++) {
+    auto inject = std::find_if(wire[port].begin(), wire[port].end(), [](const Wire& copy) { return copy.inject; });
+    if (inject == wire[port].end())
+      continue;
+    if (fault == Fault::inject_in_copy && inject + 1 != wire[port].end()) {
+      Bytes& next = (inject + 1)->sent.frame;
+      next.insert(next.begin() + long(next.size() / 2), inject->sent.frame.begin(), inject->sent.frame.end());
+    }
+    wire[port].erase(inject);
+    break;
+  }
+
   for (unsigned port = 0; port < kPorts; port++) {
     for (size_t index = 0; index < wire[port].size(); index++) {
       const Wire& copy = wire[port][index];
@@ -367,7 +578,8 @@ int run_case(const std::string& path, Fault fault) {
       uint8_t named = uint8_t(copy.sent.leg);
       if (fault == Fault::wrong_leg && port == busiest && index == wire[port].size() / 2)
         named ^= 1;
-      board.word_taken(port, {named}, false);
+      if (!copy.inject)
+        board.word_taken(port, {named}, false);
       for (uint8_t value : copy.sent.frame)
         tb_tx_byte(int(port), value);
       bool short_gap = fault == Fault::short_gap && port == busiest && index == 1;
@@ -394,6 +606,14 @@ int run_case(const std::string& path, Fault fault) {
       value += device.counters().total(router::CounterKind::copies_sent, unsigned(address)) > 0 ? 1 : 0;
     if (fault == Fault::tx_count && counter == router::CounterKind::tx_frames && address == int(busiest))
       value++;
+    if (fault == Fault::punt_count && counter == router::CounterKind::punt_frames && address == 1)
+      value++;
+    if (fault == Fault::inject_count && counter == router::CounterKind::inject_frames && address == 2)
+      value++;
+    if (fault == Fault::inject_drop_count && counter == router::CounterKind::inject_drops && value > 0 && !planted_punt) {
+      value--;
+      planted_punt = true;
+    }
 
     // the counts of a copy cut by a core reset go with the counters that the reset clears
     if (fault == Fault::core_cut_uncounted) {

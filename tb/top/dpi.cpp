@@ -130,6 +130,7 @@ struct Run {
   unsigned inject_length = 0;                 // INJECT_LENGTH and INJECT_PORTS as last written
   unsigned inject_ports = 0;
   unsigned injects = 0;
+  Bytes inject_buffer;                        // the frame last written into the inject buffer
   std::vector<std::pair<unsigned, size_t>> inject_shares;  // port and scoreboard entry of the last send
 };
 
@@ -311,7 +312,6 @@ void write_punt_settings(unsigned port, bool always = false) {
   write(kPuntRate + int(port), int(rate));
   write(kPuntBurst + int(port), int(burst));
   write(kPuntControl + int(port), control);
-  run->scoreboard->punt_config(port, rate, burst, run->now);
   mark([port, rate, burst](double now) { run->scoreboard->punt_config(port, rate, burst, now); });
 }
 
@@ -1564,11 +1564,17 @@ Bytes inject_bytes(unsigned length, unsigned number) {
 }
 
 // Write an inject frame and send it to the ports of the mask, each share given to the scoreboard.
-void plan_inject_send(unsigned ports, unsigned length, unsigned dropped, unsigned maybe) {
-  Bytes bytes = inject_bytes(length, run->injects++);
-  write(kInjectLength, int(length));
-  for (size_t byte = 0; byte < bytes.size(); byte += 2)
-    write(kInjectData, int(bytes[byte]) << 8 | (byte + 1 < bytes.size() ? bytes[byte + 1] : 0));
+void plan_inject_send(unsigned ports, unsigned length, unsigned dropped, unsigned maybe, bool again = false) {
+  // the buffer keeps its frame, so a send again writes only the mask and the command
+  if (!again || run->inject_buffer.empty()) {
+    run->inject_buffer = inject_bytes(length, run->injects++);
+    write(kInjectLength, int(length));
+    for (size_t byte = 0; byte < run->inject_buffer.size(); byte += 2)
+      write(kInjectData, int(run->inject_buffer[byte]) << 8 |
+                             (byte + 1 < run->inject_buffer.size() ? run->inject_buffer[byte + 1] : 0));
+  }
+  Bytes bytes = run->inject_buffer;
+  length = unsigned(bytes.size());
   write(kInjectPorts, int(ports));
   run->inject_length = length;
   run->inject_ports = ports;
@@ -1618,6 +1624,7 @@ void plan_punt_registers(bool after_core_reset) {
     expect(kInjectStatus, 0xFFFF, 0, "INJECT_STATUS after a core reset");
     run->inject_length = 0;
     run->inject_ports = 0;
+    run->inject_buffer.clear();
   } else {
     expect(kInjectStatus, 0x1, 0, "INJECT_STATUS.busy");
   }
@@ -1918,8 +1925,11 @@ void plan_action(const HostAction& action) {
     plan_punt_read(double(values.at(0)), int(value(1, 500)), action.discard_every, false);
   } else if (action.kind == "inject") {
     plan_inject_send(unsigned(values.at(0)), unsigned(values.at(1)), unsigned(action.dropped_mask),
-                     unsigned(action.maybe_mask));
-    plan_inject_check(unsigned(action.dropped_mask), unsigned(action.maybe_mask), -1, 300);
+                     unsigned(action.maybe_mask), action.again);
+    if (!action.no_wait)
+      plan_inject_check(unsigned(action.dropped_mask), unsigned(action.maybe_mask), -1, 300);
+  } else if (action.kind == "inject_check") {
+    plan_inject_check(unsigned(values.at(0)), unsigned(values.at(1)), int(values.at(2)), 300);
   } else if (action.kind == "punt") {
     unsigned port = unsigned(values.at(0));
     run->model.write_punt_control(port, uint8_t(values.at(1)));
@@ -2165,6 +2175,9 @@ void tb_op_sample(int value, double start, double end) {
 double tb_host_mhz() { return run->test_case.host_mhz; }
 
 int tb_measure_rates() { return run->test_case.measure_rates ? 1 : 0; }
+
+// control frames among the frames that have ended, which are punted instead of looked up
+int tb_control_ended() { return int(run->scoreboard->control_ended()); }
 
 // next frame for a PHY model, 0 once the port has sent all of its frames
 int tb_next_frame(int port, int* preamble, int* bad_preamble_at, int* rx_error_at, int* gap, uint8_t* idle_data,

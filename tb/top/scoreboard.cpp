@@ -784,12 +784,16 @@ void Scoreboard::drain() {
   }
 }
 
+unsigned Scoreboard::control_ended() const {
+  unsigned count = 0;
+  for (const auto& entry : packets_)
+    count += entry.second.parse.control && entry.second.end_time >= 0;
+  return count;
+}
+
 void Scoreboard::punt_config(unsigned port, unsigned rate, unsigned burst, double now) {
   std::vector<PuntSetting>& settings = punt_settings_.at(port);
-  if (!settings.empty() && settings.back().rate == rate && settings.back().burst == burst &&
-      settings.back().time <= now)
-    settings.back().time = now;
-  else
+  if (settings.empty() || settings.back().rate != rate || settings.back().burst != burst)
     settings.push_back(PuntSetting{now, rate, burst});
 }
 
@@ -1056,7 +1060,8 @@ void Scoreboard::police(const Case& test_case) {
         const Control& control = list[index];
         if (control.end < epoch)
           continue;
-        while (next_tick < control.end) {
+        // The phases are 0.25 us apart, so a tick within 0.5 us before the end is also taken as ambiguous.
+        while (next_tick < control.end - 0.5e6) {
           tick(next_tick, low, high);
           next_tick += kTick;
         }

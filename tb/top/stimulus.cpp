@@ -448,7 +448,7 @@ Case load_case(const std::string& path, bool full) {
             {"entry_read_cut", {1, 1}}, {"rx_place", {4, 4}}, {"outer_tpid", {1, 1}}, {"record_edit", {1, 1}},
             {"link_tx", {3, 3}}, {"seen", {2, 2}}, {"record_wait", {6, 6}}, {"punt_read", {1, 2}},
             {"inject", {2, 2}}, {"punt", {4, 4}}, {"punt_flip", {3, 4}}, {"punt_registers", {0, 0}},
-            {"record_wait_inject", {7, 7}}};
+            {"record_wait_inject", {7, 7}}, {"inject_check", {3, 3}}};
         auto known = arguments.find(action.kind);
         if (known == arguments.end())
           throw std::runtime_error("unknown action " + action.kind);
@@ -481,6 +481,10 @@ Case load_case(const std::string& path, bool full) {
             action.dropped_mask = int(tokens.number() & 0xFF);
           else if (option == "maybe" && action.kind == "inject")
             action.maybe_mask = int(tokens.number() & 0xFF);
+          else if (option == "nowait" && action.kind == "inject")
+            action.no_wait = true;
+          else if (option == "again" && action.kind == "inject")
+            action.again = true;
           else
             throw std::runtime_error("unknown option " + option + " of " + action.kind);
         }

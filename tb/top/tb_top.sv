@@ -34,6 +34,7 @@ module tb_top;
   import "DPI-C" function void tb_note(input string what);
   import "DPI-C" function int tb_finish(input int counters_read);
   import "DPI-C" function int tb_measure_rates();
+  import "DPI-C" function int tb_control_ended();
   import "DPI-C" function int tb_words_naming(input int port, input int leg);
 
   // pins
@@ -711,7 +712,7 @@ module tb_top;
   // frames by under a microsecond in either count.
   task automatic check_rates(input int reads, input int lookups);
     real packet_rate = 0, read_rate, cycles_per_packet, span_start = 1.0e300, span_end = 0;
-    int frames = 0;
+    int frames = 0, looked_up;
     for (int port = 0; port < 8; port++) begin
       frames += offered[port];
       if (offered[port] > 1) packet_rate += (offered[port] - 1) / ((last_end[port] - first_end[port]) / 1.0e12);
@@ -719,23 +720,29 @@ module tb_top;
       if (offered[port] > 0 && last_end[port] > span_end) span_end = last_end[port];
     end
 
-    tb_note($sformatf("offered: %0d frames, %.4f Mpps on eight ports", frames, packet_rate / 1.0e6));
+    // control frames are punted, never looked up or dispatched
+    looked_up = frames - tb_control_ended();
+    tb_note($sformatf("offered: %0d frames, %0d of them control frames, %.4f Mpps on eight ports", frames,
+                      frames - looked_up, packet_rate / 1.0e6));
     tb_check(int'(packet_rate >= 11.9e6), $sformatf("offered %.4f Mpps, below 11.9 Mpps", packet_rate / 1.0e6));
-    tb_note($sformatf("intake: %0d lookups of %0d frames", lookups, frames));
-    tb_check(int'(frames > 8 && lookups == frames), $sformatf("%0d lookups of %0d frames, an intake drop", lookups, frames));
+    tb_note($sformatf("intake: %0d lookups of %0d frames", lookups, looked_up));
+    tb_check(int'(looked_up > 8 && lookups == looked_up), $sformatf("%0d lookups of %0d frames, an intake drop", lookups,
+                                                                    looked_up));
 
-    tb_note($sformatf("SRAM: %0d reads, %.3f per packet", reads, frames > 0 ? real'(reads) / frames : 0.0));
-    tb_check(int'(frames > 0 && reads == 6 * frames), $sformatf("%0d SRAM reads for %0d packets, not six each", reads, frames));
+    tb_note($sformatf("SRAM: %0d reads, %.3f per packet", reads, looked_up > 0 ? real'(reads) / looked_up : 0.0));
+    tb_check(int'(looked_up > 0 && reads == 6 * looked_up), $sformatf("%0d SRAM reads for %0d packets, not six each",
+                                                                      reads, looked_up));
     read_rate = span_end > span_start ? reads / ((span_end - span_start) / 1.0e12) : 0;
     tb_note($sformatf("SRAM: %.2f M reads/s over %.1f us against 105 M/s", read_rate / 1.0e6,
                       (span_end - span_start) / 1.0e6));
     tb_check(int'(read_rate > 0 && read_rate <= 105.0e6), $sformatf("SRAM read rate %.2f M/s above 105 M/s", read_rate / 1.0e6));
 
-    cycles_per_packet = admits > 1 ? real'(last_admit - first_admit) / (admits - 1) : 0;
+    // Control frames take arrival slots without an ADMIT, so the dispatch rate is counted per frame offered.
+    cycles_per_packet = admits > 1 ? real'(last_admit - first_admit) / (admits - 1 + frames - looked_up) : 0;
     tb_note($sformatf("dispatch: %0d packets in %0d core cycles, %.3f cycles per packet against 7.6", admits,
                       last_admit - first_admit, cycles_per_packet));
-    tb_check(int'(admits == frames && cycles_per_packet > 0 && cycles_per_packet <= 7.6),
-             $sformatf("%0d packets dispatched of %0d at %.3f core cycles per packet, above 7.6", admits, frames,
+    tb_check(int'(admits == looked_up && cycles_per_packet > 0 && cycles_per_packet <= 7.6),
+             $sformatf("%0d packets dispatched of %0d at %.3f core cycles per packet, above 7.6", admits, looked_up,
                        cycles_per_packet));
 
     // the busy intervals of every egress port, as copies per second against the line rate of their lengths
