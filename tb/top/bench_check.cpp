@@ -174,14 +174,16 @@ int run_case(const std::string& path, Fault fault) {
   if (fault == Fault::punt_over_bucket) {
     device.write_punt_rate(0, 15);
     device.write_punt_burst(0, 255);
+    for (unsigned tick = 0; tick < 40; tick++)
+      device.punt_tick();
   }
   double next_tick = 62.5e6;
   unsigned punted = 0;
   std::array<std::vector<std::vector<uint16_t>>, kPorts> held;
   bool planted_punt = false;
-  std::vector<unsigned> flipped_bits;
-  int flipped_port = -1;
-  uint32_t flipped_number = 0;
+  std::map<std::pair<unsigned, uint32_t>, std::vector<unsigned>> damage;
+  std::vector<const HostAction*> flipped;
+  std::array<double, kPorts> port_clock{};
   auto host_reads = [&](bool always) {
     bool active = always || reading.empty() ||
                   std::any_of(reading.begin(), reading.end(), [&now](const std::pair<double, double>& span) {
@@ -200,9 +202,10 @@ int run_case(const std::string& path, Fault fault) {
       }
       size_t ip = bytes[12] == 0x81 && bytes[13] == 0x00 ? 18 : 14;
       uint32_t number = uint32_t(bytes[ip + 4]) << 8 | bytes[ip + 5];
-      if (int(port) == flipped_port && number == flipped_number) {
+      auto flip = damage.find({port, number});
+      if (flip != damage.end()) {
         bytes.resize(bytes.size() - (bytes.size() > (unsigned(halfwords[1] & 0x7FF))));
-        Bytes damaged = damaged_bytes(bytes, flipped_bits);
+        Bytes damaged = damaged_bytes(bytes, flip->second);
         for (size_t half = 2; half < halfwords.size(); half++)
           halfwords[half] = uint16_t(damaged[2 * (half - 2)] << 8 | (2 * (half - 2) + 1 < damaged.size() ? damaged[2 * (half - 2) + 1] : 0));
       }
@@ -373,22 +376,26 @@ int run_case(const std::string& path, Fault fault) {
         next_tick += 62.5e6;
       }
       run_injects(false);
-      bool damaged = false;
+      std::vector<unsigned> bits;
+      // the frame whose byte of the flip shows on the pins after the flip's time, as the wire times it
+      double wire_start = port_clock[port] + double(gap) * 8000.0;
+      port_clock[port] = wire_start + double(length + 8) * 8000.0;
       for (const HostAction* flip : flips) {
-        if (flipped_port < 0 && unsigned(flip->values.at(0)) == port && now >= flip->at_us * 1.0e6) {
-          flipped_bits.assign(flip->values.begin() + 2, flip->values.end());
-          flipped_port = int(port);
-          flipped_number = uint32_t(number);
-          board.punt_damage(port, uint32_t(number), flipped_bits);
-          damaged = true;
+        double shows = wire_start + double(8 + flip->values.at(1)) * 8000.0;
+        if (bits.empty() && unsigned(flip->values.at(0)) == port && shows >= flip->at_us * 1.0e6 &&
+            std::find(flipped.begin(), flipped.end(), flip) == flipped.end()) {
+          flipped.push_back(flip);
+          bits.assign(flip->values.begin() + 2, flip->values.end());
+          damage[{port, uint32_t(number)}] = bits;
+          board.punt_damage(port, uint32_t(number), bits);
         }
       }
       router::PacketResult result = device.receive(port, frame, flags);
       tb_rx_end(int(port), number, now);
       if (result.punted && result.punt == router::PuntOutcome::taken) {
-        device.punt_copied(damaged && uncorrectable(flipped_bits));
+        device.punt_copied(!bits.empty() && uncorrectable(bits));
         std::array<unsigned, 4> flips{};
-        for (unsigned bit : damaged ? flipped_bits : std::vector<unsigned>())
+        for (unsigned bit : bits)
           flips.at(bit < 256 ? bit / 64 : (bit - 256) / 8)++;
         for (unsigned count : flips) {
           if (count == 1)
@@ -828,6 +835,11 @@ int main(int argc, char** argv) {
       {"tb_reset_sram_overflow", {Fault::overflow_uncounted, Fault::overflow_forwarded, Fault::outcome_left_open}},
       {"tb_push_tpid_queued", {Fault::tpid_old_epoch}},
       {"tb_push_rewrite", {Fault::outer_dropped, Fault::outer_dei}},
+      {"tb_punt_reports", {Fault::punt_byte, Fault::punt_descriptor, Fault::punt_order, Fault::punt_count}},
+      {"tb_punt_flood", {Fault::punt_report_lost, Fault::punt_over_bucket}},
+      {"tb_punt_ecc", {Fault::punt_byte}},
+      {"tb_inject_ports", {Fault::inject_in_copy, Fault::inject_lost, Fault::inject_count}},
+      {"tb_inject_drops", {Fault::inject_drop_count}},
   };
   const std::vector<std::pair<std::string, Fault>> allowed = {
       {"tb_reset_tx", Fault::cut_in_reset},

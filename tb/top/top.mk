@@ -31,6 +31,12 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 
 # receive resets that cut frames on several ports, and an SRAM hold that overflows the receive FIFOs
 TB_TOP_SHORT += tb_reset_rx_cut tb_rx_clock_cut tb_reset_sram_overflow
+
+# the control-plane path: punt, inject, and each domain's reset in the middle of both
+TB_PUNT_RESETS := tb_reset_core_punt tb_reset_host_punt tb_reset_sram_punt tb_reset_rx_punt tb_reset_tx_inject
+TB_PUNT_CASES := tb_punt_reports tb_punt_classes_off tb_punt_all_ports tb_punt_flood tb_punt_ecc tb_inject_ports \
+	tb_inject_drops tb_inject_cut tb_record_commit_inject tb_latency_idle_punt $(TB_PUNT_RESETS)
+TB_TOP_SHORT += $(TB_PUNT_CASES) tb_line_rate_spread
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
@@ -122,7 +128,7 @@ test-top-icarus: $(TB_TOP_BUILD)/four_state.vvp
 # value matters shows up as it would after a reset of its own domain alone.
 TB_XINIT_BUILD := $(TB_TOP_BUILD)/xinit
 TB_XINIT_TESTS ?= tb_smoke tb_mixed_traffic tb_reset_core tb_drain_free_list tb_host_core_reset tb_reset_tx \
-	tb_tx_reset_mid_copy tb_reset_sram tb_reset_rx tb_reset_host
+	tb_tx_reset_mid_copy tb_reset_sram tb_reset_rx tb_reset_host $(TB_PUNT_RESETS)
 TB_XINIT_SEEDS ?= 1 2 3 7
 
 .PHONY: test-top-xinit
