@@ -334,6 +334,9 @@ class Scoreboard {
   void inject_window(size_t send, double earliest) { injects_.at(send).earliest = earliest; }
   unsigned punt_frames_read(unsigned port) const { return punt_reads_[port]; }
   unsigned control_ended() const;
+  size_t injects() const { return injects_.size(); }
+  const Bytes& inject_frame(size_t send) const { return injects_.at(send).frame; }
+  double inject_earliest(size_t send) const { return injects_.at(send).earliest; }
 
   // counts of host commands that no frame predicts, such as the words that an entry read corrects
   void add_count(router::CounterKind kind, unsigned index, uint64_t amount) { extra_[{unsigned(kind), index}] += amount; }

@@ -725,7 +725,7 @@ int run_watches(const std::string& path, Reading reading) {
 }
 
 // how a stand-in answers the timed commits of a case
-enum class Commit { bound, late, short_charge, short_fifo, not_draining };
+enum class Commit { bound, late, short_charge, short_fifo, not_draining, inject_early };
 
 const char* commit_name(Commit commit) {
   switch (commit) {
@@ -734,6 +734,7 @@ const char* commit_name(Commit commit) {
     case Commit::short_charge: return "one cell less charged than the case asks at the commit";
     case Commit::short_fifo: return "one transmit FIFO word less than the case asks at the commit";
     case Commit::not_draining: return "RECORD_STATUS.draining clear behind a full queue";
+    case Commit::inject_early: return "a query sent during the drain leaving 3 us before busy was seen clear";
   }
   return "";
 }
@@ -742,13 +743,19 @@ const char* commit_name(Commit commit) {
 // failures, or -1 for a case without a record_wait.
 int run_commit_waits(const std::string& path, Commit commit) {
   std::vector<HostAction> actions;
-  if (!plan_case_with(path, "record_wait", actions))
+  if (!plan_case_with(path, "record_wait", actions) && !plan_case_with(path, "record_wait_inject", actions))
+    return -1;
+  bool with_inject = std::any_of(actions.begin(), actions.end(), [](const HostAction& action) {
+    return action.kind == "record_wait_inject";
+  });
+  if (commit == Commit::inject_early && !with_inject)
     return -1;
   int kind, address, data, mask, limit;
   double now = 0, marked = 0;
+  bool sending = false;  // between an inject's first write and its busy poll, which leaves the timing mark alone
   for (const HostAction& action : actions) {
     tb_action(action.at_us);
-    bool timed = action.kind == "record_wait";
+    bool timed = action.kind.rfind("record_wait", 0) == 0;
     double limit_us = timed ? double(action.values.at(2)) : 0;
     int cells = timed ? int(action.values.at(3)) : 0;
     int words = timed ? int(action.values.at(4)) : 0;
@@ -760,20 +767,39 @@ int run_commit_waits(const std::string& path, Commit commit) {
           // answer ends one step before the mark that closes the wait, which began at the last mark.
           if (timed && limit > 50)
             now = marked + (commit == Commit::late ? limit_us + 0.5 : 249.0) * 1.0e6 - 0.3e6;
+          sending &= address != 0x00B4;
           tb_host_result(data, 1);
           break;
         case 3:
           tb_host_result(commit == Commit::not_draining && address == 0x0076 && mask == 0x5 ? 0x1 : data, 1);
           break;
-        case 4: marked = now; tb_op_time(now); break;
+        case 4:
+          if (!sending)
+            marked = now;
+          tb_op_time(now);
+          break;
+        case 1: sending |= address == 0x00B0; break;
         case 7:
         case 31: tb_op_time(now); break;
         case 6: tb_op_value(-1); tb_op_time(now); break;
-        case 10: tb_op_value(cells - (commit == Commit::short_charge ? 1 : 0)); break;
+        case 10:
+          tb_op_value(address == 0x00B4 ? 0 : cells - (commit == Commit::short_charge ? 1 : 0));
+          break;
         case 32: tb_op_value(data == 0 ? words - (commit == Commit::short_fifo ? 1 : 0) : 16); break;
         default: break;
       }
     }
+  }
+
+  // each query on the wire, the one sent during the drain after busy cleared, or before in the plant
+  Scoreboard& board = running_scoreboard();
+  for (size_t send = 0; send < board.injects(); send++) {
+    double start = std::max(board.inject_earliest(send), 0.0) + 1.0e6;
+    if (commit == Commit::inject_early && board.inject_earliest(send) > 0)
+      start -= 4.0e6;
+    for (uint8_t value : board.inject_frame(send))
+      tb_tx_byte(3, value);
+    tb_tx_end(3, start, start + double(board.inject_frame(send).size()) * 8000.0, 7, 1, 12, 0, 0);
   }
   return tb_finish(0);
 }
@@ -882,7 +908,7 @@ int main(int argc, char** argv) {
   unsigned timed_cases = 0;
   for (const std::string& path : cases) {
     for (Commit commit : {Commit::bound, Commit::late, Commit::short_charge, Commit::short_fifo,
-                          Commit::not_draining}) {
+                          Commit::not_draining, Commit::inject_early}) {
       int failures = run_commit_waits(path, commit);
       if (failures < 0)
         continue;

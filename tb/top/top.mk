@@ -27,6 +27,7 @@ TB_TOP_SHORT := tb_smoke tb_mixed_traffic tb_fanout_32_one_port tb_fanout_32_all
 	tb_copy_two_cells tb_oversubscribe_reserve tb_runt_storm tb_burst_storm tb_jabber tb_flush_reclaim_reserve \
 	tb_lookup_select_pair tb_lookup_group_move tb_pll_unlock tb_rewrite_tags tb_header_checks tb_rpf tb_reset_host \
 	tb_ecc_errors tb_mdio tb_entry_read tb_no_buffer tb_admission_split tb_reset_rx_sfd tb_line_rate_full \
+	tb_line_rate_spread \
 	$(TB_LIFETIME_CASES) $(TB_PUSH_CASES)
 
 # receive resets that cut frames on several ports, and an SRAM hold that overflows the receive FIFOs
@@ -36,7 +37,7 @@ TB_TOP_SHORT += tb_reset_rx_cut tb_rx_clock_cut tb_reset_sram_overflow
 TB_PUNT_RESETS := tb_reset_core_punt tb_reset_host_punt tb_reset_sram_punt tb_reset_rx_punt tb_reset_tx_inject
 TB_PUNT_CASES := tb_punt_reports tb_punt_classes_off tb_punt_all_ports tb_punt_flood tb_punt_ecc tb_inject_ports \
 	tb_inject_drops tb_inject_cut tb_record_commit_inject tb_latency_idle_punt $(TB_PUNT_RESETS)
-TB_TOP_SHORT += $(TB_PUNT_CASES) tb_line_rate_spread
+TB_TOP_SHORT += $(TB_PUNT_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
