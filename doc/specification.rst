@@ -125,7 +125,7 @@ The checks below apply to frames that passed the MAC, in the order of the rows. 
      - the TTL is 0 or 1
      - ``RX_TTL_EXPIRED``
 
-IP options are allowed. A header with IHL from 6 to 15 is checked over its full length and its options are forwarded unchanged. Bytes after the IP packet (Ethernet padding of a short frame, or trailing bytes of a long one) are stored and forwarded as received. Fragments are forwarded like any other packet, because the key holds no port numbers. The source address is not checked.
+IP options are allowed, so check 2 passes every IHL from 5 to 15. A header with options is checked over its full length and its options are forwarded unchanged. IGMPv2 and IGMPv3 reports carry the Router Alert option (IHL 6), and they reach the classification like any other frame. Bytes after the IP packet (Ethernet padding of a short frame, or trailing bytes of a long one) are stored and forwarded as received. Fragments are forwarded like any other packet, because the key holds no port numbers. The source address is not checked.
 
 Every other frame is dropped and counted in ``RX_NOT_MULTICAST``: broadcast and unicast frames, ARP, IPv6, frames with two tags or an 802.1ad tag (0x88A8), and MAC control frames. The router never sends PAUSE and ignores it. Link-local groups (224.0.0.0/24) are looked up like any other group unless ``PUNT_CONTROL.link_local`` of the port sends them to the host, so do not install them if they must stay on their link. A control frame still passes checks 1 to 5, so one with a bad header checksum is counted in ``RX_HEADER_ERROR``, and one that met an empty free list is counted in ``RX_NO_BUFFER`` whatever its class.
 
@@ -312,13 +312,13 @@ You stage a record and commit it (Interface, section Interface records). The six
 
 The count of an epoch covers the packets evaluated with it that have not finished dispatch, and every copy admitted with it and not yet released, the copy being read among them. A packet between the lanes and the queues is thus counted before its copies are admitted, so a second commit cannot overwrite the set that such a packet will use.
 
-A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the words held ahead of the wire and the 320 cells of the inactive epoch. Up to 530 words are held ahead of the wire, the FIFO's 512, its two read registers and the transmit MAC's 16-word stage. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes, 18 words in 768 ns (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 530 of them strips: 530 / 14 × 672 ns + 5,230 / 18 × 768 ns = 25.4 µs + 223.1 µs = 248.6 µs, or 249.0 µs counted in whole copies (38 strips and 291 copies). A commit therefore waits at most 249.0 µs while every port transmits or has its link down, and no inject frame is in progress. While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
+A copy is released once its last word is in the transmit FIFO, so the wait covers the words that the wire must take first: the words held ahead of the wire and the 320 cells of the inactive epoch. Up to 530 words are held ahead of the wire, the FIFO's 512, its two read registers and the transmit MAC's 16-word stage. The slowest earlier copies are strips of 64-byte frames, 14 words in 672 ns, and the slowest queue is 320 copies of 76 bytes, 18 words in 768 ns (see Queue time). The last of those copies enters the FIFO when the wire has taken 320 × 18 = 5,760 words, 530 of them strips: 530 / 14 × 672 ns + 5,230 / 18 × 768 ns = 25.4 µs + 223.1 µs = 248.6 µs, or 249.0 µs counted in whole copies (38 strips and 291 copies). A commit therefore waits at most 249.0 µs while every port transmits or has its link down, inject frames included (below). While the transmit domain is held in reset, queued copies do not leave and a commit waits until the reset ends.
 
-An inject frame goes ahead of the next queued copy, so it lengthens the wait unless it is already in the transmit FIFO when the commit starts. The inject engine grants no port while ``draining`` is set, so no frame sent during the drain passes a copy of the inactive epoch. A grant made before the commit stays, however, and the reader moves its frame only at its next copy boundary. At the grant the FIFO had room for the frame, but the copy that the reader was writing comes in between. If that copy ends before the commit, it is released and its charge can be taken again by copies admitted before the commit, so the frame, still waiting for room, adds its words to those the derivation counts. The worst case is a 1,530-byte copy (382 words, 12.4 µs on the wire) in progress at the grant of a 1,526-byte inject frame (382 words, 12.4 µs), with 148 words of strips in the FIFO. At the commit the FIFO holds the strips and that copy, 530 words, the inject frame waits for room, and 320 copies of 76 bytes are queued. The last of them enters the FIFO when the wire has taken the strips, the copy, the inject frame and 5,230 words of the queue: 148 / 14 × 672 ns + 12.4 µs + 12.4 µs + 223.1 µs = 255.1 µs, or 255.7 µs counted in whole frames (11 strips, the copy, the frame and 291 copies). Over all lengths the added time is at most the wire time of the copy and the frame less 48 ns for each word of the longer of the two, so shorter copies and frames add less. A 60-byte query granted during a 76-byte copy adds 0.6 µs (249.6 µs).
+An inject frame goes ahead of the next queued copy, so a frame that enters the transmit FIFO during the drain would lengthen the wait. The inject engine grants no port while ``draining`` is set. A reader that holds a grant and has not yet started its move puts the grant aside while it sees ``draining`` at 1, goes on with its copies, and takes the grant again at its first copy boundary after the drain. The readers see ``draining`` one cycle after the engine, through a register in the egress, so a move can still start in the cycle in which ``draining`` rises. A move starts only when the FIFO has room for the whole frame, and the reader then writes one word per cycle without a stall. A frame whose move started before the readers saw ``draining`` therefore lies whole in the FIFO, among the 530 words that the derivation counts, and no inject frame enters the FIFO after it until the drain ends. A grant made before the commit whose reader is still writing a copy is put aside in the same way, so the case of an earlier derivation, in which that frame was moved after the copy in progress and the wait grew to 255.7 µs, cannot happen.
 
-The wait with inject is therefore 255.7 µs, which is 6.7 µs above the 249.0 µs without it and 5.7 µs above the 250 µs that Interface gave for release 1.1. A commit started while ``INJECT_STATUS.busy`` is 0 has no grant outstanding and keeps the 249.0 µs. Interface, section Interface records, gives both figures.
+The derivation counts the words ahead of the wire at the rate of strips, 14 words per 672 ns. An inject frame of 53 bytes or more takes no longer per word, because the MAC pads it to 60 bytes and a frame of 53 to 56 bytes fills 14 words. A frame of 1 to 52 bytes takes the same 672 ns for fewer words, down to one word for 1 to 4 bytes. The host bus does not limit how many such frames a FIFO can hold. Each send is one frame, and a send of the frame already in the buffer takes one ``INJECT_COMMAND`` write, or two accesses (about 0.5 µs) with the status read that shows ``busy`` clear, less than the 672 ns that the frame takes on the wire. A host that sends short frames without a pause can therefore fill the FIFO of an idle port with 512 one-word frames, which take 344 µs to leave. On a port with a full queue the reader sends an inject frame at each copy boundary, so the 530 words can be 35 pairs of a one-word frame and a strip (15 words in 1,344 ns), 47.5 µs instead of 25.4 µs, and the wait grows to about 271 µs. The bound therefore rests on a rule: every inject frame must have at least 53 bytes. Pad a shorter frame with zeros to 60 bytes, as the procedure in Interface does. The device sends frames of 1 to 52 bytes as written, but while such frames wait in a FIFO a record commit can take longer than 249.0 µs.
 
-The derivation counts the words held ahead of the wire at the rate of strips, 14 words per 672 ns. An inject frame of 53 bytes or more takes no longer per word, because the MAC pads to 60 bytes. A shorter frame takes a whole minimum frame time for fewer words, down to one word in 672 ns for a frame of 1 to 4 bytes, and a host that sends such frames one after another to a port with an empty queue can fill its FIFO with them: 530 one-word frames take 356 µs on the wire. Both figures above hold only for inject frames of at least 53 bytes. Pad a shorter frame with zeros to 60 bytes before you send it, as the procedure in Interface does.
+With that rule the wait is 249.0 µs whether or not an inject is in progress at the commit, and Interface, section Interface records, gives 250 µs.
 
 Compaction and dispatch
 -----------------------
@@ -497,17 +497,20 @@ Policer
 
 Each port has a token bucket that counts cells, in sixteenths of a cell (12 bits). One counter for all ports gives a tick every 5,625 ``core_clk`` cycles (62.5 µs, 16 ticks per millisecond), and at each tick the bucket becomes ``min(tokens + PUNT_RATE, 16 × PUNT_BURST)``. ``PUNT_RATE`` (0 to 15, reset 8) is therefore in cells per millisecond, and ``PUNT_BURST`` (0 to 255, reset 48) in cells. The largest bucket, 16 × 255 = 4,080, fits the 12 bits. A core reset sets every bucket to 16 × 48. Tokens are taken only for a frame that is handed off (see Hand-off).
 
-The reset values pass normal IGMP traffic and keep eight ports together within what the host can read. The host reads the store 16 bits at a time, about 260 ns per core-domain read at 50 MHz (13 ``host_clk`` cycles with 9 of wait, within the 10 of Interface, section Wait bounds), which is 2 bytes per 260 ns or 7.69 MB/s. A frame of ``n`` stored bytes takes ``2 + ceil(n / 2)`` reads, and a frame of ``c`` cells stores at most 64·c bytes, so the most reads per cell is 34, for a one-cell frame of 64 stored bytes (L = 68). That is 68 bytes or 8.84 µs of reads per cell.
+A frame of ``c`` cells passes only when the bucket holds ``16·c`` tokens, and the bucket never holds more than ``16 × PUNT_BURST``. A frame of more cells than ``PUNT_BURST`` is therefore always policed, even on an idle port. The reset burst of 48 passes every frame size. Keep ``PUNT_BURST`` at 24 or more on a port whose control frames can be long, for example PIM join and prune messages of up to 1,500 bytes.
 
-======================================  ===============  ============  =============================
-Case                                    Cells per ms     Host bytes/s  Share of the host's reads
-======================================  ===============  ============  =============================
-eight ports at the reset rate (8)       64               4.35 MB/s     57 %
-eight ports at rate 14                  112              7.62 MB/s     99 %
-eight ports at the maximum rate (15)    120              8.16 MB/s     106 %
-======================================  ===============  ============  =============================
+The reset values pass normal IGMP traffic and keep eight ports together within what the host can read. Each host access to the store takes about 260 ns at 50 MHz (13 ``host_clk`` cycles with 9 of wait, within the 10 of Interface, section Wait bounds). A frame of ``n`` stored bytes takes one read of ``PUNT_STATUS`` and ``2 + ceil(n / 2)`` reads of ``PUNT_DATA``, and a frame of ``c`` cells stores at most 64·c bytes. The most accesses per cell is therefore 35, for a one-cell frame of 64 stored bytes (L = 68), which takes 9.1 µs. The host can read about 110 such cells per millisecond in all, with no bus time left for counters, commits or inject.
 
-At the reset rate the eight ports use 57 % of the host's read rate in the worst case, 64 cells/ms × 8.84 µs. At the maximum rate they do not fit: 120 one-cell frames of 64 stored bytes per millisecond need 1.06 ms of reads. The store then fills and the excess is counted in ``PUNT_DROPS``, which costs no cell and no forwarding, but reports can be lost. Keep the sum of ``PUNT_RATE`` over the eight ports at 112 or less (14 per port on average). At a read time of 280 ns, the most that Interface, section Wait bounds allows, the reset rate takes 61 % and the sum should stay at 104 or less. A typical IGMPv2 report is a 64-byte frame of 60 stored bytes and one cell, 32 reads, so the reset rate passes 8 reports per millisecond per port with a burst of 48.
+======================================  ============  ======================  ======================
+Case                                    Cells per ms  Host read time per ms   Share of the host bus
+======================================  ============  ======================  ======================
+eight ports at the reset rate (8)       64            582 µs                  58 %
+eight ports at rate 13                  104           946 µs                  95 %
+eight ports at rate 14                  112           1,019 µs                102 %
+eight ports at the maximum rate (15)    120           1,092 µs                109 %
+======================================  ============  ======================  ======================
+
+At the reset rate the eight ports use 58 % of the host bus in the worst case, and 42 % stays free for other work. A larger sum does not fit. At 15 cells per millisecond on every port the store gains about 10 one-cell frames per millisecond more than the host reads, and its 2,048 words hold 120 such frames of 17 words, so it is full after about 12 ms. From then on the excess is counted in ``PUNT_DROPS`` in arrival order, whatever each port's policer allows. That costs no cell and no forwarding, but reports are lost. Keep the sum of ``PUNT_RATE`` over the eight ports at 109 or less, and lower if the host needs the bus for other work. At 280 ns per access, the most that Interface, section Wait bounds allows, a one-cell frame takes 9.8 µs, the reset rate takes 63 % and the sum should stay at 102 or less. A typical IGMPv2 report is a 64-byte frame of 60 stored bytes and one cell, 33 accesses, so the reset rate passes 8 reports per millisecond per port with a burst of 48.
 
 Hand-off
 ~~~~~~~~
@@ -537,6 +540,8 @@ The engine takes no input of the round-robin arbiters of the buffer's read port,
 
 One row per 16 cycles is 5.6 M rows/s (180 MB/s), against the 120 cells/ms (0.24 M rows/s) that eight ports at the maximum rate let through. A reader needs at most one row in 20 core cycles at line rate, so the egress rates hold with the added cycle.
 
+The engine asks for a row in the cycle after the previous row arrives, which is seven cycles after its slot, so each row takes one slot period of 16 cycles. After the last row the descriptor, the release and the first request of the next frame take one period more. While frames wait, a frame of ``r`` rows therefore takes ``16(r + 1)`` cycles: 48 cycles (533 ns) for a one-cell frame of two rows, and 784 cycles (8.7 µs) for a 24-cell frame of 1,518 stored bytes (48 rows). The charge of a frame returns when the refcount manager takes its release, about 35 cycles after the first slot of a one-cell frame.
+
 The engine's reads share the response bus of the read port and count in ``BUFFER_CORRECTED`` and ``BUFFER_UNCORRECTABLE`` like a reader's. A frame with an uncorrectable quarter is still copied whole, corrected where it can be, with ``uncorrectable`` set in its descriptor.
 
 The release enters the refcount pipeline exactly as a parser's ABORT does. The chain was never admitted, its count is not read, and it is pushed onto the unadmitted reclaim queue. The refcount pipeline model therefore does not change. The cell lifetime message model gains the engine as a new owner of unadmitted chains, with the hand-off, the release and a core reset while the engine holds a chain (Cell lifetime, section Messages).
@@ -546,19 +551,33 @@ Punt store
 
 The store is 2,048 words of 32 bits in four block RAMs, written by the engine and read toward the host registers. It is a ring of frames. Each frame starts with its descriptor word, and data word ``k`` that follows holds stored bytes ``4k`` to ``4k + 3``, byte ``4k`` in bits 7:0. The engine writes the descriptor after the data, because the uncorrectable flag is known only at the end, and a frame becomes ready to the host when its descriptor is written. Frames are ready in hand-off order, so the frames of one port reach the host in arrival order. The descriptor fields and the order of the host's reads are in Interface, section Control frames. The read that returns a frame's last byte, or a discard, frees its ``w`` words, and the store level falls by ``w``.
 
+Bursts on several ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The policers bound the mean rate of each port, not the moment at which its frames arrive, and every port shares the 24-cell punt charge and the store. A control frame that meets a full punt charge or a full store is counted in ``PUNT_DROPS`` whatever its tokens. The engine clears one-cell frames at one per 533 ns (1.9 M/s):
+
+* One port that sends one-cell control frames at line rate (1.49 M/s) never fills the charge, and loses none.
+* Two ports at line rate at once gain 1.1 M frames/s on the engine, so the charge fills after about 22 µs, some 32 frames of each port.
+* Eight ports at once send a frame every 84 ns, and the charge fills after about 2.4 µs. From then on one frame is taken each time the engine clears one, and every other frame is dropped.
+
+Of the one-cell frames of a burst on all eight ports that lasts ``D``, about ``24 + D / 533 ns`` are taken, within two frames, and the rest are counted in ``PUNT_DROPS``. Bursts of 48 frames on every port, which the reset burst lets through, last 32.3 µs, so about 85 of their 384 frames are taken and about 300 dropped. With bursts of 24 frames (16.1 µs) about 54 of 192 are taken. A long frame has the same effect. A 24-cell frame is taken only while the charge is 0 and holds all 24 cells for about 8.7 µs, so every control frame that any port offers in that time is dropped. A store that the host has not read has the same effect once it is full. The frames of one port are therefore not protected from a burst of another, and which frames survive depends on the order of arrival. A lost report is sent again by its receiver at the next query.
+
 Inject
 ~~~~~~
 
-The inject buffer is one 512 × 36 block RAM, 512 words of 32 bits or 2,048 bytes, with word ``k`` holding bytes ``4k`` to ``4k + 3`` and byte ``4k`` in bits 7:0, as in the receive and transmit FIFOs. After a send the inject engine serves the ports of the mask one at a time, in ascending order:
+The inject buffer is one 512 × 36 block RAM, 512 words of 32 bits or 2,048 bytes, with word ``k`` holding bytes ``4k`` to ``4k + 3`` and byte ``4k`` in bits 7:0, as in the receive and transmit FIFOs. The host writes the frame two bytes at a time after ``INJECT_LENGTH``, which rewinds the write pointer. A send is taken only when exactly ``ceil(length / 2)`` writes of ``INJECT_DATA`` were made since the last write of ``INJECT_LENGTH``, so a frame whose writes were cut by a reset of either side of the bus is never sent with a good FCS. A core reset sets ``INJECT_LENGTH`` to 0, and a send of length 0 is never taken. The buffer and the count are kept after a send, so a send repeated without new data sends the same frame. Writes and sends while an inject is in progress are ignored, and Interface, section Inject, gives the ``refused`` flag that shows them.
+
+After a send the inject engine serves the ports of the mask one at a time, in ascending order:
 
 1. If the port's link is down, its queue is flushing or its transmit domain is held in reset, the port drops its share. ``INJECT_DROPS`` of the port counts it and its ``dropped`` bit is set.
 2. Otherwise the engine waits while a record commit waits for its drain (``RECORD_STATUS.draining``), and then grants the port's reader.
-3. The reader takes the grant at its next copy boundary, at once when it is idle. It checks the link, the flush and the transmit reset again and drops the share as in step 1 if any applies. Otherwise it waits until its transmit FIFO has room for the whole frame (``ceil(length / 4)`` words), and moves the frame into the FIFO at one word per cycle, with the last flag and the valid bytes on the final word.
-4. When the last word is in the FIFO, or the share was dropped, the engine goes on with the next port of the mask. ``busy`` clears after the last.
+3. The reader takes the grant at its next copy boundary, at once when it is idle. It checks the link, the flush and the transmit reset again and drops the share as in step 1 if any applies. Otherwise it holds at the boundary until its transmit FIFO has room for the whole frame (``ceil(length / 4)`` words), and moves the frame into the FIFO at one word per cycle, with the last flag and the valid bytes on the final word. A reader whose queue never empties therefore still sends the frame, because the FIFO drains while the reader holds.
+4. If ``draining`` rises before the move has started, the reader puts the grant aside and goes on with its copies. It takes the grant again at its first copy boundary after ``draining`` falls (section Record update).
+5. When the last word is in the FIFO, or the share was dropped, the engine goes on with the next port of the mask. ``busy`` clears after the last.
 
-The inject frame is not rewritten. The transmit MAC pads it to 60 bytes and appends the FCS. It goes ahead of the next queued copy and is not charged to the queue. A link lost or a flush begun after the move has started does not stop it, as for a copy. A transmit-domain reset cuts it as it cuts a copy, counted in ``TX_ABORTED`` and in ``INJECT_STATUS.aborted``. The reader counts ``TX_FRAMES``, ``TX_BYTES`` (``max(length, 60) + 4``) and ``INJECT_FRAMES`` when the first word enters the FIFO, so a cut inject frame counts as sent, like a cut copy.
+The inject frame is not rewritten. The transmit MAC pads it to 60 bytes and appends the FCS. It goes ahead of the next queued copy and is not charged to the queue. A link lost or a flush begun after the move has started does not stop it, as for a copy. A transmit-domain reset cuts it as it cuts a copy, counted in ``TX_ABORTED`` and in ``INJECT_STATUS.aborted``. The reader counts ``TX_FRAMES``, ``TX_BYTES`` (``max(length, 60) + 4``) and ``INJECT_FRAMES`` when the first word enters the FIFO, so a cut inject frame counts as sent, like a cut copy. A frame that is whole in the FIFO when a later transmit reset empties it also stays counted in ``INJECT_FRAMES``, as a copy stays counted in ``COPIES_SENT``, although it never leaves.
 
-An inject frame adds up to 1,550 bytes on the wire (12.4 µs) to the queue time of its port. Because the engine grants no port while a record commit waits for its drain, a host that sends one frame after another cannot stretch that wait without bound. The wait is derived again with inject in section Record update.
+An inject frame adds up to 1,550 bytes on the wire (12.4 µs) to the queue time of its port. On a port with a full queue a share takes at most about 29 µs: the rest of the copy being written (up to 12.4 µs), the wait for room (up to 12.3 µs for a frame of 382 words) and the move (4.2 µs). A send to all eight ports then clears ``busy`` within about 235 µs, plus the wait of any record commit that starts before the last port has begun its move. No inject frame enters a FIFO while a record commit drains, so a host that sends one frame after another cannot stretch that wait (section Record update).
 
 Counters
 --------
@@ -928,15 +947,15 @@ The punt and inject state lives in the core domain, and each reset acts on it as
    * - Domain
      - Effect on the control-plane path
    * - Core
-     - The hand-off queue, the punt engine and the punt charge are emptied, the store is empty (level 0, nothing ready), and every policer bucket is set to 16 × 48 tokens. The chains that the engine or the queue held are rebuilt by the free-list sweep like every other cell. The inject engine stops with ``busy``, ``aborted`` and ``dropped`` at 0, and the inject buffer's contents are undefined. An inject frame in the transmit FIFO is lost with the FIFO, and one on the wire ends with an inverted FCS. ``STATUS.inject_aborted`` is set when the host domain saw ``busy`` at 1. ``PUNT_CONTROL``, ``PUNT_RATE``, ``PUNT_BURST``, ``INJECT_LENGTH`` and ``INJECT_PORTS`` take their reset values, so no frame is punted until you enable the classes again
+     - The hand-off queue, the punt engine and the punt charge are emptied, the store is empty (level 0, nothing ready), and every policer bucket is set to 16 × 48 tokens. The chains that the engine or the queue held are rebuilt by the free-list sweep like every other cell. The inject engine stops with ``busy``, ``aborted`` and ``dropped`` at 0, and the inject buffer's contents are undefined. An inject frame in the transmit FIFO is lost with the FIFO, and one on the wire ends with an inverted FCS. ``STATUS.inject_aborted`` is set when the host domain saw ``busy`` at 1. ``PUNT_CONTROL``, ``PUNT_RATE``, ``PUNT_BURST``, ``INJECT_LENGTH`` and ``INJECT_PORTS`` take their reset values, so no frame is punted until you enable the classes again. With ``INJECT_LENGTH`` at 0 no send is taken until the frame is written again from ``INJECT_LENGTH``, so a frame whose writes the reset cut is never sent
    * - SRAM
      - None. Control frames are never looked up. A control frame behind a frame that waits for its lookup waits in the same receive FIFO, and can be dropped there with ``RX_OVERFLOW`` like any frame
    * - Transmit
-     - A port held in reset drops its inject share, when its turn comes or when its reader checks, and counts it in ``INJECT_DROPS``. A frame being moved is cut like a copy (``TX_ABORTED``, ``INJECT_STATUS.aborted``), and the engine goes on with the next port. The punt path is not affected
+     - A port held in reset drops its inject share, when its turn comes or when its reader checks, and counts it in ``INJECT_DROPS``. A frame being moved is cut like a copy (``TX_ABORTED``, ``INJECT_STATUS.aborted``), and the engine goes on with the next port. A frame already whole in the FIFO is lost with it and stays counted in ``INJECT_FRAMES``, and ``aborted`` is not set for it. The punt path is not affected
    * - Receive, port p
      - A control frame in reception is cut and counted in ``RX_ABORTED``. Frames already handed off stay whole in the store
    * - Host
-     - None on the core-domain state. Punting and inject go on. A cut ``PUNT_DATA`` read may or may not have advanced the head frame, so discard that frame. A cut ``INJECT_DATA`` write may or may not have stored its bytes, so write ``INJECT_LENGTH`` and the whole frame again. ``STATUS.inject_aborted`` is cleared
+     - None on the core-domain state. Punting and inject go on. The core keeps its read position in the head frame and its count of ``INJECT_DATA`` writes, which a host program restarted by the reset does not know. Write ``PUNT_COMMAND.discard`` first, so that your next reads start at the descriptor of the next frame, and write the inject frame again from ``INJECT_LENGTH``. A send written before that is refused unless the writes happen to match the length. ``STATUS.inject_aborted`` is cleared
 
 No port of the path accepts a transfer while the logic behind it is in reset. Host accesses to every punt and inject register are refused during a core reset as for any core register, and the first access after ``core_ready`` is executed once. The hand-off, the engine, the store and the inject engine share the core reset with the parsers, the cell buffer and the refcount manager, so none of them hands a request across a reset boundary. A reader takes no inject grant while its transmit domain is held, and drops the share instead.
 
