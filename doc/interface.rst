@@ -807,7 +807,7 @@ Bits   Field            Meaning
 2      ``draining``     a commit waits for the copies of the inactive epoch to be released
 =====  ===============  ==========================================================================
 
-A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave. The copies of the inactive epoch are released in at most 249.0 µs at line rate when ``INJECT_STATUS.busy`` is 0 at the commit, and in at most 255.7 µs when an inject is in progress then (Specification, section Record update). While every port either transmits or has its link down, ``busy`` therefore clears within 250 µs of a commit written while no inject is in progress, and within 256 µs otherwise. Both figures assume inject frames of at least 53 bytes. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
+A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the time that the copies of the inactive epoch take to leave, at most 249.0 µs at line rate whether or not an inject is in progress (Specification, section Record update). While every port either transmits or has its link down, ``busy`` therefore clears within 250 µs of the commit. The bound holds for inject frames of 53 bytes or more, and every inject frame must be at least that long. A port whose transmit domain is held in reset with its link up keeps its copies, and ``busy`` then stays set until you release the reset or clear ``link_up``. ``IRQ_STATUS.record_done`` is set when ``busy`` clears.
 
 Counters
 ~~~~~~~~
@@ -1003,7 +1003,7 @@ Register         Bits   Field        Access  Reset  Meaning
 ``PUNT_BURST``   7:0    ``burst``    RW      48     most cells that the bucket holds, 0 to 255
 ===============  =====  ===========  ======  =====  =========================================================
 
-The bucket holds tokens in sixteenths of a cell. Every 62.5 µs (5,625 ``core_clk`` cycles, one counter for all ports) it becomes ``min(tokens + rate, 16 × burst)``, so ``rate`` sixteenths per tick make ``rate`` cells per millisecond. A core reset fills every bucket with 16 × 48 tokens. A write changes the bucket at the next tick and not before, and a ``burst`` written below the tokens held cuts them at that tick. With ``burst`` 0 every control frame of the port is policed, and with ``rate`` 0 the port lives on the tokens it holds. The reset values are sized in Specification, section Policer.
+The bucket holds tokens in sixteenths of a cell. Every 62.5 µs (5,625 ``core_clk`` cycles, one counter for all ports) it becomes ``min(tokens + rate, 16 × burst)``, so ``rate`` sixteenths per tick make ``rate`` cells per millisecond. A core reset fills every bucket with 16 × 48 tokens. A write changes the bucket at the next tick and not before, and a ``burst`` written below the tokens held cuts them at that tick. A frame of more cells than ``burst`` is always policed, so with ``burst`` 0 every control frame of the port is, and with ``rate`` 0 the port lives on the tokens it holds. The reset values are sized in Specification, section Policer.
 
 ``PUNT_STATUS`` (0x00A8), all RO:
 
@@ -1050,7 +1050,15 @@ Register               Bits   Field             Access  Reset  Meaning
 
 Writes of ``INJECT_DATA`` past byte 2,047 are ignored. The frame is bytes 0 to ``length`` − 1 of the buffer, and a byte written beyond it is not sent. The buffer keeps the frame after a send, so writing ``INJECT_COMMAND`` again sends the same frame again, and ``INJECT_PORTS`` can be changed in between. A core reset leaves the buffer contents undefined and sets ``INJECT_LENGTH`` and ``INJECT_PORTS`` to 0.
 
-A send is accepted while ``busy`` is 0, ``length`` is 1 to 1,526 and ``ports`` is not 0. It clears ``aborted`` and ``dropped`` and sets ``busy``. A send that is not accepted changes nothing. While ``busy`` is 1, writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored, so the frame and the mask cannot change under a send.
+A send is taken when all of these hold:
+
+* ``busy`` is 0,
+* ``length`` is 1 to 1,526 and ``ports`` is not 0,
+* exactly ``ceil(length / 2)`` writes of ``INJECT_DATA`` were made since the last write of ``INJECT_LENGTH``.
+
+A send that is taken clears ``aborted``, ``dropped`` and ``refused`` and sets ``busy``. A send that is not taken changes nothing but ``refused``. The count rule keeps a frame whose writes were cut by a core or host reset from going out with a good FCS, and a core reset sets ``length`` to 0. The count is kept after a send, so a send repeated without new data sends the same frame. Every inject frame must have 53 bytes or more, because shorter frames lengthen the wait of a record commit (section Interface records). Pad a shorter frame with zeros to 60 bytes.
+
+While ``busy`` is 1, writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored and set ``refused``, so the frame and the mask cannot change under a send.
 
 ``INJECT_STATUS`` (0x00B4), all RO:
 
@@ -1060,10 +1068,12 @@ Bits   Field            Meaning
 0      ``busy``         a send is in progress. It clears when every port of the mask has sent or
                         dropped the frame
 1      ``aborted``      a transmit-domain reset cut the frame on at least one port of the last send
+2      ``refused``      since the last send that was taken, a write or a send was ignored: a write of
+                        an inject register while ``busy`` was 1, or a send that broke a rule above
 15:8   ``dropped``      bit ``8+p``: port ``p`` dropped its share of the last send
 =====  ===============  ==========================================================================
 
-The ports of the mask are served one at a time in ascending order. A port drops its share, counts it in ``INJECT_DROPS`` and sets its ``dropped`` bit when its link is down (``PORT_STATUS.link_up`` is 0), its queue is flushing, or its transmit domain is in reset, either when its turn comes or when its reader is about to start the frame. Otherwise its reader moves the frame into the transmit FIFO at its next copy boundary, ahead of the next queued copy, once the FIFO has room for the whole frame. ``INJECT_FRAMES``, ``TX_FRAMES`` and ``TX_BYTES`` count the frame then, with ``max(length, 60) + 4`` bytes, and ``COPIES_SENT`` does not. No port is served while ``RECORD_STATUS.draining`` is 1, so ``busy`` can stay set for as long as a record commit waits (section Interface records).
+The ports of the mask are served one at a time in ascending order. A port drops its share, counts it in ``INJECT_DROPS`` and sets its ``dropped`` bit when its link is down (``PORT_STATUS.link_up`` is 0), its queue is flushing, or its transmit domain is in reset, either when its turn comes or when its reader is about to start the frame. Otherwise its reader stops at its next copy boundary, waits until the transmit FIFO has room for the whole frame, and moves the frame ahead of the next queued copy. ``INJECT_FRAMES``, ``TX_FRAMES`` and ``TX_BYTES`` count the frame when its first word enters the FIFO, with ``max(length, 60) + 4`` bytes, and ``COPIES_SENT`` does not. A frame that is in the FIFO counts as sent even if a later transmit-domain reset loses it. No port is granted while ``RECORD_STATUS.draining`` is 1, and a reader whose move has not started puts its grant aside until ``draining`` falls, so no inject frame enters a FIFO during a commit's wait. ``busy`` can therefore stay set for as long as a record commit waits, besides the time of the sends (at most about 29 µs per port with a full queue, Specification, section Inject).
 
 Control-plane procedures
 ------------------------
@@ -1074,10 +1084,12 @@ Reading reports
 ~~~~~~~~~~~~~~~
 
 1. For each port that faces receivers, set ``PUNT_CONTROL`` bit 0 (IGMP), and bit 1 (PIM) if the router takes part in PIM. Set bit 2 only if every link-local group of the port is meant for the host, because it also takes frames such as OSPF and VRRP to 224.0.0.5 or 224.0.0.18 off the link's other routers.
-2. Keep ``PUNT_RATE`` and ``PUNT_BURST`` at their reset values unless the port has many receivers. Keep the sum of ``PUNT_RATE`` over the ports at 112 or less (Specification, section Policer).
+2. Keep ``PUNT_RATE`` and ``PUNT_BURST`` at their reset values unless the port has many receivers. Keep the sum of ``PUNT_RATE`` over the ports at 109 or less, less if you need the bus for other work, and ``PUNT_BURST`` at 24 or more where long PIM messages must pass (Specification, section Policer).
 3. Set ``IRQ_ENABLE`` bit 15, or poll ``PUNT_STATUS``.
 4. While ``PUNT_STATUS.ready`` reads 1, read ``PUNT_DATA`` twice for the descriptor, then ``ceil(length / 2)`` times for the frame. The IP header starts at byte 14 of the frame, or 18 when ``tagged`` is set. A frame with ``uncorrectable`` set may hold a wrong byte, so drop it, or let its checksum decide. To skip the rest of a frame that you do not need, write 1 to ``PUNT_COMMAND``.
-5. Read ``PUNT_POLICED`` and ``PUNT_DROPS`` of each port from time to time. A rising count means lost reports, which the next general query brings back.
+5. Read ``PUNT_POLICED`` and ``PUNT_DROPS`` of each port from time to time. A rising count means lost reports, which the next general query brings back. Bursts on several ports at once are dropped in ``PUNT_DROPS`` even within each port's policer (Specification, section Bursts on several ports).
+
+When your program starts, and again after a reset of the host domain alone, write 1 to ``PUNT_COMMAND`` before the first read of ``PUNT_DATA``. The core keeps its position in the head frame across a host reset, and the discard makes your reads start at the descriptor of the next frame. After a core reset the store is empty, and ``STATUS.core_reset_seen`` tells you so.
 
 Installing and removing groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1093,7 +1105,7 @@ Before you remove the last receiver of a group on a port after an IGMPv2 leave, 
 Sending general queries
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A general query goes to 224.0.0.1 with TTL 1 and the Router Alert option. The frame below is an IGMPv2 general query with a maximum response time of 10 s, untagged, from the example addresses 02:00:00:00:00:01 and 192.0.2.1. Put your own source addresses in bytes 6 to 11 and 26 to 29 and recompute the IP header checksum. The frame is padded to 60 bytes with zeros, because inject frames shorter than 53 bytes lengthen the wait of a record commit (Specification, section Record update). For a tagged port, insert the tag at bytes 12 to 15 and set ``INJECT_LENGTH`` to 64.
+A general query goes to 224.0.0.1 with TTL 1 and the Router Alert option. The frame below is an IGMPv2 general query with a maximum response time of 10 s, untagged, from the example addresses 02:00:00:00:00:01 and 192.0.2.1. Put your own source addresses in bytes 6 to 11 and 26 to 29 and recompute the IP header checksum. The frame is padded to 60 bytes with zeros, because every inject frame must have 53 bytes or more (section Inject). For a tagged port, insert the tag at bytes 12 to 15 and set ``INJECT_LENGTH`` to 64.
 
 ========  ============================  ============================================
 Bytes     Value                         Field
@@ -1121,8 +1133,8 @@ Bytes     Value                         Field
 1. Wait until ``INJECT_STATUS.busy`` reads 0.
 2. Write ``INJECT_LENGTH`` = 60, then 30 writes of ``INJECT_DATA`` with the bytes of the table in pairs, the earlier byte in bits 15:8 (0x0100, 0x5E00, 0x0001, 0x0200, 0x0000, 0x0001, 0x0800, 0x46C0, 0x0020, 0x0000, 0x0000, 0x0102, 0x8215, 0xC000, 0x0201, 0xE000, 0x0001, 0x9404, 0x0000, 0x1164, 0xEE9B, 0x0000, 0x0000 and seven times 0x0000).
 3. Write ``INJECT_PORTS`` = 0xFF to send on every port, or one bit per port when each port has its own source address, and write 1 to ``INJECT_COMMAND``.
-4. Wait until ``busy`` reads 0, and read ``INJECT_STATUS``. A port whose ``dropped`` bit is set had its link down or its queue flushing. Send to it again when it is up. If ``aborted`` is set, a transmit reset cut the frame, so send it again.
-5. Repeat every query interval (125 s by default) with ``INJECT_COMMAND`` alone, because the buffer keeps the frame. Check ``STATUS.inject_aborted`` and ``core_reset_seen`` first. After a core reset, write the frame again.
+4. Wait until ``busy`` reads 0, and read ``INJECT_STATUS``. If ``refused`` is set, the send was not taken (its count of ``INJECT_DATA`` writes did not match the length, for example after a reset), so write the frame again from step 2. A port whose ``dropped`` bit is set had its link down or its queue flushing. Send to it again when it is up. If ``aborted`` is set, a transmit reset cut the frame, so send it again.
+5. Repeat every query interval (125 s by default) with ``INJECT_COMMAND`` alone, because the buffer keeps the frame and the count of its writes. Check ``STATUS.inject_aborted`` and ``core_reset_seen`` first. After a core reset, and after a reset of the host domain alone, write the frame again from step 2.
 
 Requests that meet
 ------------------
@@ -1179,6 +1191,8 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
      - Each frame is classified whole with one value. Frames that start on the wire after the write completed use the new value, and frames in reception or in the receive FIFO at that time use either.
    * - Control frames of several ports offered in one cycle
      - The hand-off takes them round-robin, so frames of different ports that end close together reach the store in either order (order free). Frames of one port reach it in arrival order.
+   * - Control frames of several ports and a full punt charge or store
+     - A frame that finds the punt charge plus its cells above 24, or too little store room, is counted in ``PUNT_DROPS`` of its port whatever its tokens, and its tokens are kept. Which frames of a burst on several ports are taken depends on their order at the hand-off. A checker must accept any outcome within the bound of Specification, section Bursts on several ports, and each frame must be counted once.
    * - Hand-off decision and a store free, a charge return or a policer tick in the same cycle
      - The decision uses the level, charge and tokens of the cycle before, and the free or return counts from the next cycle. A frame that would fit only after it is counted in ``PUNT_DROPS``. A tick and a take in one cycle both apply. For a frame decided within a few cycles of a free, a return or a tick, a checker must accept either of the two outcomes that the old and new values give, and nothing else.
    * - ``PUNT_RATE`` or ``PUNT_BURST`` write and a tick
@@ -1198,20 +1212,24 @@ Where the outcome is free, a checker must accept each outcome listed and nothing
    * - Inject and queued copies of the same port
      - The copy being written is finished first, and the inject frame goes ahead of the next queued copy. On the wire the frame appears whole between two copies, or alone on an idle port.
    * - Inject and a record commit
-     - No port is granted while ``RECORD_STATUS.draining`` is 1, so the ports of the mask that were not yet granted wait for the drain and ``INJECT_STATUS.busy`` stays set. A grant made before ``draining`` rose is moved at the reader's next copy boundary, ahead of the next copy. For a port granted in the cycle in which ``draining`` rises either happens (order free). The commit's wait is as given under Interface records.
+     - No port is granted while ``RECORD_STATUS.draining`` is 1, so the ports of the mask that were not yet granted wait for the drain and ``INJECT_STATUS.busy`` stays set. A reader that holds a grant and has not started its move puts the grant aside while ``draining`` is 1, sends its copies, and moves the frame at its first copy boundary after the drain. A move that has started finishes. The readers see ``draining`` one cycle after it rises, so a move may start in that cycle (order free), and it lies whole in the transmit FIFO within the bound of the commit's wait. No inject frame enters a FIFO later during the drain, and the wait is the 249.0 µs given under Interface records.
    * - Inject register writes while ``INJECT_STATUS.busy`` is 1
-     - Writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored. A write during the access in which ``busy`` clears is executed or ignored (order free), so wait for ``busy`` to read 0.
+     - Writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` are ignored and set ``INJECT_STATUS.refused``. A write during the access in which ``busy`` clears is executed, or ignored with ``refused`` set (order free), so wait for ``busy`` to read 0.
    * - Two sends
-     - The second is ignored while ``busy`` is 1, and accepted once ``busy`` has read 0.
+     - The second is ignored while ``busy`` is 1 and sets ``refused``. Once ``busy`` has read 0 it is taken, and sends the same frame if no data was written in between.
+   * - Send and the writes of the frame
+     - A send is taken only when exactly ``ceil(length / 2)`` writes of ``INJECT_DATA`` were made since the last write of ``INJECT_LENGTH``. Otherwise nothing is sent and ``refused`` is set. A write of ``INJECT_LENGTH`` after the data rewinds the pointer, so write the length first.
    * - Inject and a transmit-domain reset
-     - A port held in reset drops its share. A frame being moved is cut, counted in ``TX_ABORTED`` and in ``INJECT_FRAMES``, and sets ``INJECT_STATUS.aborted``. The engine goes on with the next port.
+     - A port held in reset drops its share. A frame being moved is cut, counted in ``TX_ABORTED`` and in ``INJECT_FRAMES``, and sets ``INJECT_STATUS.aborted``. The engine goes on with the next port. A frame already whole in the transmit FIFO is lost with it and stays counted in ``INJECT_FRAMES``, as a copy stays counted in ``COPIES_SENT``, and sets no flag.
    * - Core reset during a punt
      - Frames in the hand-off queue, the engine and the store are lost. ``PUNT_STATUS`` reads 0 after the reset, every counter is cleared and ``PUNT_CONTROL`` is 0 again. A ``PUNT_DATA`` read during the reset is refused like any core access.
    * - Core reset during an inject
      - ``INJECT_STATUS`` reads 0 after the reset and ``STATUS.inject_aborted`` is set. A frame on the wire ends with an inverted FCS, and the ports of the mask not yet served send nothing. For a reset within a few ``host_clk`` cycles of the end of the inject, ``inject_aborted`` may or may not be set (order free).
-   * - Host reset during an ``INJECT_DATA`` write
-     - The write may or may not have stored its two bytes and advanced the pointer (order free). Write ``INJECT_LENGTH``, which rewinds the pointer, and the whole frame again before the next send. An inject already in progress goes on.
-   * - Host reset during a ``PUNT_DATA`` read
-     - The read may or may not have advanced the head frame (order free). Discard the head frame and go on with the next.
+   * - Core reset during the writes of an inject frame
+     - ``INJECT_LENGTH`` and the count of writes are 0 after the reset, and the writes made after it land from byte 0. A send before the frame is written again from ``INJECT_LENGTH`` is refused, because its length is 0 or its count does not match.
+   * - Host reset during the writes of an inject frame
+     - A write cut by the reset may or may not have stored its two bytes and advanced the pointer (order free), and the core keeps the pointer and the count. Write ``INJECT_LENGTH``, which rewinds the pointer, and the whole frame again before the next send. A send without that is refused unless the count happens to match the length. An inject already in progress goes on.
+   * - Host reset during the reads of a punt frame
+     - A read cut by the reset may or may not have advanced the head frame (order free), and the core keeps its position in it. Write ``PUNT_COMMAND.discard`` and go on with the next frame, whose first read returns its descriptor.
    * - Two MDIO commands to one side
      - The second command, and any write to that side's ``MDIO_DATA``, is ignored while ``busy`` is set. The two sides are independent and can run frames at the same time.
