@@ -359,7 +359,7 @@ The reviewer also recomputed, without a fault, the queue times (245.8 µs for 76
 Control-plane path
 ------------------
 
-The plan of the control-plane path was reviewed before any design work by a reviewer who had no part in it and got the requirements, the rest of the plan and the design as built. The review gave findings 33 to 37, and the plan and the documents carry their fixes. The RTL of the path had not landed when the table was written, so no test below has a result yet.
+The control-plane path was reviewed by a reviewer who had no part in it and was given the requirements and the plan only. The plan's own review gave findings 33 to 37, and this review gave findings 38 to 45, each with a failing case worked through the plan. Both sets are in the table. Where a finding changed the design, the RTL carries the fix, and Specification and Interface state it. The tests below have not yet run on the integrated design, so no row has a result yet.
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +381,13 @@ The plan of the control-plane path was reviewed before any design work by a revi
      - Injects repeated during a record commit's drain stretch its wait past 250 µs
      - Port 3 holds 320 copies of 76 bytes, so a commit waits up to 249.0 µs, and an 84-byte query sent on port 3 every 7.0 µs goes ahead of the next copy each time, takes 9.6 % of the wire and stretches the wait to 275 µs.
      - medium
-     - The inject engine grants no port while a record commit waits for its drain, and a reader moves an inject frame only when its transmit FIFO can take the whole frame. The derivation in Specification, section Record update, shows that this leaves a gap: a grant made before the commit is moved after the copy in progress, which gives 255.7 µs, so Interface gives 250 µs for a commit written while no inject is in progress and 256 µs otherwise. Inject frames shorter than 53 bytes are outside the bound, and the procedure pads every frame to 60 bytes.
+     - The inject engine grants no port while a record commit waits for its drain, and a reader moves an inject frame only when its transmit FIFO can take the whole frame. A grant made before the commit left a gap (255.7 µs), which finding 38 closes, so the wait is 249.0 µs and ``busy`` clears within 250 µs (Specification, section Record update). Every inject frame must have 53 bytes or more, and the procedure pads every frame to 60 bytes.
      - ``tb_record_commit_inject``, Specification, section Record update
    * - 35
      - Policing by frame count and a shared budget let one port block the others
      - A 1,522-byte link-local frame takes 24 cells and 381 store words, five fill the store, and port 0 sending six per millisecond keeps a frame waiting for store room with 24 cells held, so about 94 % of the other ports' one-cell reports are dropped.
      - medium
-     - Each port's policer counts cells, a frame is handed off only when the store and the 24-cell punt charge can take it at once, and otherwise it is dropped without holding a cell. At the reset rate eight ports use 57 % of the host's read rate. At the maximum rate they would need 106 %, so Interface advises a sum of ``PUNT_RATE`` of at most 112 (Specification, section Policer).
+     - Each port's policer counts cells, a frame is handed off only when the store and the 24-cell punt charge can take it at once, and otherwise it is dropped without holding a cell. At the reset rate eight ports use 58 % of the host bus. At the maximum rate they would need 109 %, so Interface advises a sum of ``PUNT_RATE`` of at most 109 (finding 42).
      - ``tb_punt_flood``, the hand-off's unit test of policer, store room and charge
    * - 36
      - The timing goal named distance as the only cause, and a ninth arbiter input deepens the depth-limited families
@@ -401,3 +401,51 @@ The plan of the control-plane path was reviewed before any design work by a revi
      - low
      - The free-list check 7 is decided before the classification, so such a frame is counted in ``RX_NO_BUFFER`` and aborted whatever its class (Specification, section Header checks).
      - the parser's unit test of a control frame refused a cell
+   * - 38
+     - An inject is never granted on a port whose queue stays full, so ``busy`` never clears
+     - A 1,526-byte inject needs the transmit FIFO at 129 words or fewer, but a reader whose queue never empties refills the FIFO about 2.3 times faster than the wire drains it, so its free space peaks near 13 words. With 32 legs on every port at 64 bytes every queue stays at its limit, and no query leaves any port.
+     - high
+     - The granted reader holds at its next copy boundary until the FIFO has room for the whole frame, then moves it. A reader that has not started its move puts the grant aside while ``RECORD_STATUS.draining`` is 1 and takes it again after the drain, so no inject frame enters a FIFO during a commit's wait, and the wait stays at 249.0 µs (Specification, sections Inject and Record update).
+     - ``tb_inject_ports`` (every queue full), ``tb_record_commit_inject``, ``unit-egress`` inject path
+   * - 39
+     - A reset in the middle of the host's writes or reads of a frame sends a malformed frame with a good FCS
+     - A core reset between halfwords 9 and 10 of a 46-byte query rewinds the data pointer, the later halfwords land at bytes 0 to 25, and every port sends a frame to the unicast address 00:00:01:02:xx:xx. After a host reset alone the core keeps the pointer at 10, so the restarted host's frame lands at byte 20, and its punt reads go on in the middle of a frame.
+     - high
+     - A send is taken only when exactly ``ceil(length / 2)`` writes of ``INJECT_DATA`` were made since the last write of ``INJECT_LENGTH``, a core reset sets the length to 0, and a refused send sets ``INJECT_STATUS.refused``. After a host reset alone the host writes ``PUNT_COMMAND.discard`` and the inject frame again from ``INJECT_LENGTH`` (Interface, sections Inject and Control-plane procedures).
+     - ``tb_reset_core_punt``, ``tb_reset_host_punt``, ``unit-host`` control-plane registers
+   * - 40
+     - The 24-cell punt charge lets one long frame, or bursts within profile on several ports, drop other ports' frames
+     - A 1,522-byte control frame holds the whole charge for about 8.7 µs while the engine copies its 48 rows, so an in-profile report that ends on port 1 meanwhile is counted in ``PUNT_DROPS``. Bursts of 24 one-cell frames on all eight ports at once arrive every 84 ns against one cleared per 533 ns, and about 138 of the 192 are dropped.
+     - medium
+     - None in hardware. Specification, section Bursts on several ports, states that a frame meeting a full charge or a full store is counted in ``PUNT_DROPS`` whatever its tokens, and gives the bound: of a burst on all ports that lasts ``D``, about ``24 + D / 533 ns`` frames are taken.
+     - ``tb_punt_flood``, ``tb_punt_all_ports``, ``unit-punt`` hand-off at the charge limit
+   * - 41
+     - The release bar of six of eight seeds is weaker than the requirement's
+     - A sweep in which the committed seed misses ``core_clk`` by 0.2 ns and seeds 2 to 7 pass closes the release under the plan's bar, but fails the requirement, which also asks for ``sram_clk``, ``tx_clk``, ``host_clk`` and hold.
+     - medium
+     - The release applies the requirement's bar, every clock met with hold on the committed seed and on at least one of three others, all four reported, and in addition the core clock met on at least six of eight seeds.
+     - ``pnr_seeds`` and the eight-seed sweep of the release run
+   * - 42
+     - The policer settings are not bounded
+     - With ``PUNT_BURST`` 16 a 1,100-byte PIM message of 18 cells is policed for ever. At 15 cells/ms on every port the host needs 1.09 ms of reads per millisecond, at 35 accesses per one-cell frame, so the store fills after about 12 ms and the excess is dropped whatever each port's policer allows.
+     - medium
+     - None in hardware. Specification, section Policer, gives the arithmetic per one-cell frame (9.1 µs, about 110 cells/ms for the host in all, the reset rate at 58 %), and states that a frame of more cells than ``PUNT_BURST`` is always policed. The procedure keeps the sum of ``PUNT_RATE`` at 109 or less and ``PUNT_BURST`` at 24 or more where long frames must pass.
+     - ``tb_punt_flood``, ``tb_punt_reports`` full run (buckets of 255 fill the store), ``unit-punt`` policer
+   * - 43
+     - Writes to the inject registers while a send is in progress corrupt the frame that is still going out
+     - With ``INJECT_PORTS`` 0x0F, port 1 waits for room while the host writes the first 10 halfwords of its next query, and ports 1 to 3 send the new header on the old tail with a good FCS. A write of ``INJECT_LENGTH`` or ``INJECT_PORTS`` instead changes the length or the ports in the middle of the mask.
+     - medium
+     - Writes of ``INJECT_LENGTH``, ``INJECT_DATA``, ``INJECT_PORTS`` and ``INJECT_COMMAND`` while ``busy`` is 1 are ignored and set ``INJECT_STATUS.refused``, and the procedures wait for ``busy`` to read 0 (Interface, section Inject).
+     - ``tb_inject_ports`` (sends again from the buffer), ``unit-host`` control-plane registers
+   * - 44
+     - A transmit reset after the move counts inject frames that never go out whole
+     - An inject to all eight ports has been moved into the FIFOs of ports 0 to 5 when a transmit reset empties every FIFO, so ``INJECT_FRAMES`` reads 1 on ports 0 to 5 for frames that were lost.
+     - low
+     - None in hardware. An inject frame that entered a FIFO counts as sent even if a later transmit reset loses it, the rule that already holds for copies (Specification, section Counters).
+     - ``tb_reset_tx_inject``
+   * - 45
+     - The plan never said that check 2 accepts the Router Alert option of IGMP reports
+     - IGMPv2 and IGMPv3 reports carry the Router Alert option (IHL 6). A check 2 that passed IHL 5 alone would count every report as a header error, and none would reach the host.
+     - low
+     - None in hardware. Check 2 accepts IHL 5 to 15 and checks the header over 4 × IHL bytes, as in release 1.1, and Specification, section Header checks, names the reports.
+     - ``tb_punt_reports`` (IHL 6 with Router Alert), ``tb_header_checks`` (IHL 4 and 15), ``unit-ingress`` control frames
