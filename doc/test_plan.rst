@@ -237,6 +237,80 @@ The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` 
      - last bit in to first preamble bit out at most 2 µs, every copy against the model, and the probe's copies seen with the outer TPID 0x88A8 (a ``seen`` action, which fails when given 0x9100)
      - passes in release 1.1 (``75e4965``), 7,509 checks short and 55,403 full, largest latency 1,632.0 ns over 10 and 84 copies, the same as without the push (Specification, section Latency)
 
+Control-plane path
+~~~~~~~~~~~~~~~~~~
+
+These tests cover the punt and inject paths of Specification, section Control-plane path, and the registers of Interface, sections Control frames and Inject. The scoreboard reads every punted frame through ``PUNT_DATA`` and compares its descriptor and every halfword with the reference model, and it matches every inject frame on the wire as the next open share of its port, whole or cut. The policer depends on the phase of its tick, which the testbench cannot see, so each port's control frames are replayed through its bucket for every phase, and a frame must end in exactly one of ``PUNT_FRAMES``, ``PUNT_POLICED`` and ``PUNT_DROPS`` with an outcome that some phase allows. ``TX_FRAMES`` of a port must equal its interfaces' ``COPIES_SENT`` plus its ``INJECT_FRAMES``. Every test ends with the drain check. The cases closed on the reference model in ``bench_check``, but none has run on the router image yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 33 12
+
+   * - Name
+     - Drives
+     - Checks
+     - Status
+   * - ``tb_punt_reports``
+     - IGMPv2 and IGMPv3 reports with the Router Alert option (IHL 6) and TTL 1 on every port, tagged on ports 0 to 3 and untagged on ports 4 to 7, PIM hellos and OSPF frames to 224.0.0.5 on ports 4 to 7, every class punted on every port, a data stream to one leg per port beside them. The full run raises every bucket to burst 255 and rate 15 and fills the store
+     - every frame read by polling ``PUNT_STATUS`` and compared byte for byte with its descriptor, frames of one port in arrival order, and in the short run every control frame reaches the host. The full run also sees frames policed and dropped for store room, each counted once
+     - not yet run
+   * - ``tb_punt_classes_off``
+     - one class disabled on each of ports 1 to 3, none enabled on port 0 and link-local alone on port 4, every control kind with TTL 1 on every port, reports to an installed group with TTL 64, and control frames with a bad header checksum
+     - each disabled class gives its release 1.1 outcome and a report with TTL 64 is forwarded where IGMP is off, an IGMPv3 report to 224.0.0.22 on port 4 is punted with class link-local, and a bad header checksum counts ``RX_HEADER_ERROR`` on every port
+     - not yet run
+   * - ``tb_punt_all_ports``
+     - a 64-byte IGMPv3 report ending in the same receive cycle on all eight ports, its last word alone in quarter 3 of row 1, with the engine idle, then 16 µs for the engine and the host (Design review, finding 33)
+     - every byte read equals the byte received, so no row is read before its last quarter is stored
+     - not yet run
+   * - ``tb_punt_flood``
+     - port 0 floods 64 to 1,518-byte link-local and IGMP frames at line rate while ports 1 to 7 send one-cell reports every 20 µs within their buckets, then bursts on ports 1 to 7 while the host reads nothing from 220 to 420 µs, then a drain of the store (findings 35 and 40)
+     - every report of ports 1 to 7 reaches the host during the flood, every flood frame counts once in ``PUNT_FRAMES``, ``PUNT_POLICED`` or ``PUNT_DROPS``, the cells taken from port 0 stay within its burst plus its rate times the time, the full store drops frames in ``PUNT_DROPS``, and the drain reads every frame in hand-off order per port
+     - not yet run
+   * - ``tb_punt_ecc``
+     - 700-byte link-local frames on port 3, two data bits flipped in quarter 0 of row 1 of the second frame and one bit in quarter 1 of the fourth, while they are received
+     - the second frame reaches the host whole with its two bits changed and ``uncorrectable`` set, the fourth corrected, ``BUFFER_UNCORRECTABLE`` and ``BUFFER_CORRECTED`` one each
+     - not yet run
+   * - ``tb_inject_ports``
+     - inject frames of 60 and 1,526 bytes to port 3 alone and to all eight ports, each sent again from the buffer to the other mask, while 64-byte frames with a leg to every port keep every queue full (finding 38)
+     - every inject frame leaves whole between two copies, every copy around it against the model, ``busy`` clears although no queue empties, ``TX_FRAMES`` equals copies plus inject frames on each port
+     - not yet run
+   * - ``tb_inject_drops``
+     - port 5 with its link down in every mask, and port 6's link dropped and raised again with a full queue just before a send
+     - port 5 drops every share with ``INJECT_DROPS`` and its ``dropped`` bit, port 6 sends or drops, never both, and the other ports send the frame
+     - not yet run
+   * - ``tb_inject_cut``
+     - on port 2, which carries no copies, a transmit reset when the wire shows byte 100 of a 1,526-byte inject frame, and a link drop at byte 100 of the next, while the other ports forward traffic
+     - the first frame leaves cut without a valid FCS, counts in ``INJECT_FRAMES`` and ``TX_ABORTED`` and sets ``aborted``, and the second leaves whole
+     - not yet run
+   * - ``tb_record_commit_inject``
+     - the timed commit of ``tb_record_commit_wait`` with an 80-byte query injected on port 3 before the first commit and a second one while the timed commit drains. The full run repeats it from ports 4 to 6 to port 7 with drift (findings 34 and 38)
+     - ``busy`` of the timed commit clears within 250 µs of its command write, and the second query leaves no earlier than 2 µs before ``busy`` was seen clear, so it entered no FIFO during the drain
+     - not yet run
+   * - ``tb_latency_idle_punt``
+     - the case of ``tb_latency_idle_port`` while ports 5 and 6 send 1,518-byte link-local frames between their load frames, every one punted, and the host discards each after its first halfwords, so the engine copies without a pause
+     - last bit in to first preamble bit out at idle port 7 within the 1,926.3 ns of Specification, section Latency (1,927 ns in the case file)
+     - not yet run
+   * - ``tb_reset_core_punt``
+     - a core reset of 10 µs while control frames are punted and read on every port and an inject of 300 bytes to all eight ports is in progress, then the tables and punt settings written again, then reports and an inject
+     - every control-plane register at its reset value after ``core_ready``, ``PUNT_STATUS`` and ``INJECT_STATUS`` 0, ``STATUS.inject_aborted`` set, an access to each new register in the first cycle after ``core_ready`` executed once, reports and inject work again, the chains of the engine back on the free list
+     - not yet run
+   * - ``tb_reset_host_punt``
+     - a host reset with the bus idle while control frames are punted, frames wait in the store and an inject to all eight ports is in progress
+     - the inject ends with no port dropped, every control-plane register keeps what the host wrote, and every frame that waited in the store is read after the reset
+     - not yet run
+   * - ``tb_reset_sram_punt``
+     - an SRAM reset of 5 µs while control frames are punted on every port and an inject is in progress
+     - every control frame is punted or policed as without the reset while data frames in the hold may miss, and the inject drops no port
+     - not yet run
+   * - ``tb_reset_rx_punt``
+     - receive resets of port 2 at byte 400 of 1,518-byte link-local frames while the other ports punt reports and an inject is in progress
+     - each cut frame counts once in ``RX_ABORTED`` and never reaches the host, every frame handed off before it is read whole, the inject drops no port
+     - not yet run
+   * - ``tb_reset_tx_inject``
+     - a transmit reset of 5 µs during an inject of 1,000 bytes to all eight ports while copies leave every port and control frames are punted, then a second inject (finding 44)
+     - each share dropped or cut, never whole after a cut and never counted twice, an inject frame lost whole with a FIFO counted in ``INJECT_FRAMES``, the punt path unaffected, the second inject drops no port
+     - not yet run
+
 Host port and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -512,6 +586,22 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
      - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone
      - passes on the RTL of ``229d0ad``, 125,400, 108,540 and 74,286 checks. The worst waits were 7 host cycles for a register and 19 for ``COUNTER_LOW`` at 20 ns (bounds 10 and 30). ``make unit-host-mutants`` caught all 19 faults on the bench and RTL of ``68e88d3``, among them eight in the record commit: the replay of the staged outer part or TPID, ``OUTER_TPID`` or ``RECORD_OUTER`` taken while a commit drains, a read that keeps the staged ``RECORD_OUTER`` (interface 5 then takes the push of interface 9), returns the reserved bits as ones or resets ``OUTER_TPID``, and ``OUTER_TPID`` reset to 0
+   * - ``unit-ingress``, control frames
+     - the control phases of the parser's bench (design note Ingress parser): every class enabled, with IGMP, PIM and OSPF frames with the Router Alert option, TTL 0, 1 and 255, 1,522-byte link-local frames and each header and MAC error, one or two classes for every value of ``PUNT_CONTROL``, answers after 1 to 30 cycles, each class meeting an empty free list at its first and at a later cell, the last quarter granted 1 to 17 cycles after its handshake, and 400 random frames with control frames
+     - the class and the first enabled match, the offer's fields held until the answer, the offer one edge after the later of the decision and the last quarter's grant and never earlier (finding 33), a refused frame aborted only after its answer, a control frame that meets an empty free list counted once in ``RX_NO_BUFFER`` and never offered (finding 37), at most three events per frame, and ``punt_valid`` and ``punt_request`` from flip-flops
+     - not yet run in ``make test``
+   * - ``unit-punt``
+     - three benches: the hand-off alone (the bucket after reset, the policer at its threshold, the bucket cap, a tick and a take in one cycle, store room and punt charge at their limits, round-robin order and random traffic), the engine on the real cell buffer and refcount manager (every frame size from 1 to 24 cells, a hand-off at the earliest cycle, the three slot phases with eight readers reading without a pause, uncorrectable rows, a core reset in mid-copy and random traffic), and the store (the host's halfword order, reads with nothing ready, a discard at every read position and before the descriptor is loaded, the ring wrapping with writes between a frame's reads, and a reset in mid-frame)
+     - every answer against the reference model's hand-off in the cycle of its decision, every stored byte and descriptor field, the engine served only in its slot cycles with no other grant beside it, readers still served every eight cycles, the free list back at 2,816 cells after each case, every host read against the model
+     - not yet run in ``make test``
+   * - ``unit-egress``, inject path
+     - the reader's inject path and the inject engine. The egress bench holds the inject inputs idle, so the path has no unit case yet, and the top-level tests of section Control-plane path cover it
+     - the grant taken at a copy boundary, the hold until the FIFO has room, the grant put aside while ``draining`` is 1, the move of one word per cycle, drops and cuts, and the send rules of ``INJECT_STATUS``
+     - no case yet
+   * - ``unit-host``, control-plane registers
+     - the registers of Interface, sections Control frames and Inject, and the counter kinds 32 to 36. The host bench ties the punt and inject inputs to constants, so these registers have no unit case yet, and the top-level tests cover them
+     - every new register's reset value, access type and field, ``refused``, the ``punt_ready`` interrupt, ``STATUS.inject_aborted`` and the five new counter kinds against the bench's model
+     - no case yet
    * - ``event_burst``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow
@@ -544,14 +634,18 @@ Models, synthesis and scripts
      - the Murphi model of the cell lifetime messages (``make model``), with a flush during a dispatch over more than one cycle and links that come back before the flush is done
      - ownership, data, order and deadlock, no unexpected message, no copy queued before a link drop sent and none admitted after it flushed, finishes within five minutes
      - passes (``make model``)
+   * - ``model_cell_lifetime``, punt engine
+     - the same model with the punt engine as an owner of unadmitted chains (Cell lifetime, section Punt Engine): the hand-off after the last quarter's grant, hand-offs refused for the punt charge, the engine's reads and its release as an ABORT, and a core reset while the hand-off queue or the engine holds a chain
+     - a punted chain held once, by the hand-off queue or the engine, no row read before it is written, the charge within its limit, every cell back once after the sweep, and the nine fault mutants of the punt path each caught by its own check (``make model-mutants``)
+     - not yet run in a release. Cell lifetime gives the runs made so far
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
      - passes (``make model``)
    * - ``model_negative``
-     - the six deliberately wrong model variants kept in ``make model``
+     - the eight deliberately wrong model variants kept in ``make model``, among them ``cell_lifetime_early_punt`` and ``cell_lifetime_reset_keeps_punt``
      - each variant fails with its own error
-     - passes (``make model``)
+     - passes (``make model``) for the six variants of release 1.1. The two punt variants have not yet run in a release
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all
@@ -627,9 +721,13 @@ Release runs
      - Checks
      - Status
    * - ``tb_line_rate_full``
-     - 64-byte frames at line rate on every port with 32 legs each, every leg pushing, 10 ms of traffic with ``+full`` (15,000 frames a port). Ports 0 to 3 send tagged frames to legs on ports 0 to 5, ports 4 to 7 untagged ones to legs on ports 2 to 7, and the records give ports 0 and 1 copies of 64 bytes (inner tag stripped), ports 2 to 5 copies of 68 bytes and ports 6 and 7 copies of 72 bytes
+     - 64-byte frames at line rate on every port with 32 legs each, every leg pushing, 10 ms of traffic with ``+full`` (15,000 frames a port). Ports 0 to 3 send tagged frames to legs on ports 0 to 5, ports 4 to 7 untagged ones to legs on ports 2 to 7, and the records give ports 0 and 1 copies of 64 bytes (inner tag stripped), ports 2 to 5 copies of 68 bytes and ports 6 and 7 copies of 72 bytes. Every eighth frame of each port is a 64-byte control frame (IGMPv2 report, PIM hello or link-local), which every port punts and a host reads, so the lookup, SRAM and dispatch figures are taken over the other frames and the cycles per packet over every frame
      - the rates of Specification, section Rates, measured in the run: at least 11.9 Mpps offered, a lookup for every frame, six SRAM reads per packet at no more than 105 M/s, at most 7.6 core cycles per dispatched packet, every copy of a port of the length above, and every port at the line rate of its copies while its queue holds a word (README of the top-level testbench, section Rate figures). The egress rate is measured over pairs of successive copy starts on a port for which the port's bundle queue held a word from the first start to the second, sampled every core cycle. That leaves out the first copy after an empty queue and the copies that the reader sends from its last word. The rate is the pairs over the sum of their intervals, and the bound is the pairs over the sum of the wire times of the first copy of each pair (its bytes, 8 bytes of preamble and SFD and 12 of gap), less 0.1 %: 1.4866, 1.4190 and 1.3573 M copies/s for 64, 68 and 72 bytes
-     - passes, short run in ``make test`` on ``a36461c`` and full run with ``+full`` in 625 s beside two other runs: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, and 1.4881 M copies/s on ports 0 and 1 (15,003 pairs each), 1.4205 M/s on ports 2 to 5 (14,321 pairs) and 1.3587 M/s on ports 6 and 7 (13,698 pairs), each exactly its line rate with no pair longer than its wire time. The short run with ``+egress_margin=-0.01``, a bound 1 % above line rate, fails all eight ports (for example 1.4881 against at least 1.5031 M/s on port 0). Before the push, each check failed on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s
+     - passes, short run in ``make test`` on ``a36461c`` and full run with ``+full`` in 625 s beside two other runs: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, and 1.4881 M copies/s on ports 0 and 1 (15,003 pairs each), 1.4205 M/s on ports 2 to 5 (14,321 pairs) and 1.3587 M/s on ports 6 and 7 (13,698 pairs), each exactly its line rate with no pair longer than its wire time. The short run with ``+egress_margin=-0.01``, a bound 1 % above line rate, fails all eight ports (for example 1.4881 against at least 1.5031 M/s on port 0). Before the push, each check failed on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s. These runs were made before the control frames were mixed in, and the case with them has not yet run
+   * - ``tb_line_rate_spread``
+     - the line-rate case of release 1.0: 64-byte frames at line rate on every port with 32 legs each, four on each port, none pushing, every copy with its inner tag inserted (68 bytes)
+     - the same rate figures as ``tb_line_rate_full``: at least 11.9 Mpps offered, six SRAM reads per packet at no more than 105 M/s, no intake drop, at most 7.6 core cycles per dispatched packet, and every port at the line rate of a 68-byte copy (at least 1.4190 M copies/s) while its queue holds a word
+     - not yet run
    * - ``tb_netlist_smoke``
      - ``tb_smoke`` and ``tb_mixed_traffic`` on the synthesized netlist, and ``tb_smoke`` on a copy with one LUT inverted (``make gate-smoke``)
      - the same checks as on the RTL, and the inverted LUT caught
