@@ -6,7 +6,8 @@ import json
 import re
 import sys
 
-# unit, estimated LUTs and EBRs of the product requirements, and the cell-name patterns of the unit
+# unit, estimated LUTs and EBRs of the product requirements (of the plan for the control-plane
+# engines), and the cell-name patterns of the unit
 UNITS = [
     ("Gigabit MAC with FIFOs and counters", 16000, 16, [r"core\.port_path\[\d\]\.(receive|transmit|monitor)\."]),
     ("Ingress parser and key builder", 7200, 0, [r"core\.port_path\[\d\]\.parser\."]),
@@ -16,6 +17,7 @@ UNITS = [
     ("Cell buffer, 256-bit with SECDED, and refcount manager", 3000, 84, [r"core\.(buffer|refcount)\."]),
     ("Egress queue and rewrite", 8800, 8, [r"core\.readers\."]),
     ("Host port, per-leg statistics, PHY management", 2200, 4, [r"core\.host\."]),
+    ("Punt hand-off, engine and store, inject engine", 3000, 5, [r"core\.(handoff|engine|store|injector)\."]),
 ]
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 
