@@ -525,6 +525,11 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - PLL to host
      - 2 stages
      - 19.0
+   * - Inject busy, read as ``STATUS.inject_aborted`` when a core reset begins
+     - 1
+     - core to host
+     - 2 stages
+     - 10.1
    * - SRAM domain reset, read as ``STATUS.sram_ready``
      - 1
      - ``sram_clk`` to host
