@@ -17,7 +17,7 @@
 
 #include <verilated.h>
 
-#include "Vegress.h"
+#include "Vegress_bench.h"
 #include "router_model.h"
 
 namespace {
@@ -188,6 +188,34 @@ struct Started {
   Copy copy;
   Bytes expected;
   bool corrupt = false;
+
+  // an inject frame, with the bytes that its words must carry before padding
+  bool inject = false;
+  Bytes raw;
+  uint64_t first_cycle = 0;
+  int words = 0;
+};
+
+// the host registers of the inject engine
+enum class InjectRegister { length, data, ports, command };
+
+// one accepted send and the answer of each port of its mask
+enum class Share { idle, pending, moving, sent, dropped, cut };
+
+struct InjectRun {
+  bool active = false;
+  uint8_t mask = 0;
+  int length = 0;
+  Bytes bytes;
+  Bytes wire;
+  std::array<Share, kPorts> share{};
+  uint64_t last_answer = 0;
+};
+
+// a word in a transmit FIFO of the bench, with its valid bytes
+struct WireWord {
+  int bytes = 4;
+  bool last = false;
 };
 
 struct RowRead {
@@ -215,12 +243,15 @@ struct Settings {
   int link_latency_max = 2;
   int release_ready_percent = 100;
   int tx_ready_percent = 100;
+
+  // transmit FIFOs of 512 words that the wire empties at line rate, in place of a random ready
+  bool fifo_model = false;
 };
 
 class Bench {
  public:
   explicit Bench(uint32_t seed) : random_(seed) {
-    top_ = std::make_unique<Vegress>();
+    top_ = std::make_unique<Vegress_bench>();
     for (int cell = 0; cell < kCells; cell++) free_cells_.push_back(cell);
     std::shuffle(free_cells_.begin(), free_cells_.end(), random_);
     cell_owner_.assign(kCells, -1);
@@ -256,6 +287,36 @@ class Bench {
   bool tx_held = false;
   std::function<void()> on_cycle;
 
+  // per-port transmit reset, the record commit's drain and the wire
+  std::array<bool, kPorts> tx_held_port{};
+  bool draining = false;
+  std::array<bool, kPorts> wire_stalled{};
+  std::array<bool, kPorts> watch_wire{};
+  std::array<uint64_t, kPorts> wire_idle{};
+
+  // inject events per port
+  std::array<uint64_t, kPorts> injects_sent{}, injects_complete{}, injects_dropped{}, injects_cut{};
+  std::array<int, kPorts> copies_during_drain{};
+  std::array<int, kPorts> most_copies_after_grant{};
+  uint64_t words_written = 0;
+
+  // count a check, and report it when it fails
+  void check(bool condition, const char* format, ...) {
+    checks_++;
+    if (condition) return;
+    char text[400];
+    va_list arguments;
+    va_start(arguments, format);
+    std::vsnprintf(text, sizeof text, format, arguments);
+    va_end(arguments);
+    error("%s", text);
+  }
+  int take_checks() {
+    int count = checks_;
+    checks_ = 0;
+    return count;
+  }
+
   // per-port event totals
   std::array<uint64_t, kPorts> frames_sent{}, frames_complete{}, copies_flushed{}, copies_aborted{},
       copies_corrupted{}, corrupt_frames{};
@@ -270,10 +331,13 @@ class Bench {
     top_->reset = 1;
     top_->clock = 0;
 
-    // hold the inject path idle
-    top_->inject_grant = 0;
-    top_->inject_length = 0;
-    top_->inject_data = 0;
+    // no host write and no drain
+    top_->inject_length_write = 0;
+    top_->inject_data_write = 0;
+    top_->inject_ports_write = 0;
+    top_->inject_command_write = 0;
+    top_->inject_write_data = 0;
+    top_->draining = 0;
     for (int word = 0; word < 3; word++) top_->tx_level[word] = 0;
     top_->eval();
     for (int index = 0; index < 4; index++) tick();
@@ -505,7 +569,7 @@ class Bench {
   int words_queued(int port) const { return words_queued_[size_t(port)]; }
   uint64_t frames_compared() const { return frames_compared_; }
   std::mt19937& random() { return random_; }
-  Vegress& top() { return *top_; }
+  Vegress_bench& top() { return *top_; }
 
   // bytes counted by the sent strobes
   uint64_t sent_bytes_total = 0;
@@ -521,7 +585,239 @@ class Bench {
   // queue length in words as the testbench counts them
   std::array<int, kPorts> words_queued_{};
 
+  // Write one inject register for one cycle and check the registers against the bench's own
+  // copy. A write while busy is ignored and noted in refused, and so is a send that the length,
+  // the mask or the number of halfwords written since INJECT_LENGTH does not allow.
+  void inject_write(InjectRegister target, uint16_t value) {
+    bool busy = top_->inject_busy;
+    bool accepted = false;
+    top_->inject_length_write = target == InjectRegister::length;
+    top_->inject_data_write = target == InjectRegister::data;
+    top_->inject_ports_write = target == InjectRegister::ports;
+    top_->inject_command_write = target == InjectRegister::command;
+    top_->inject_write_data = value;
+
+    if (busy) {
+      inject_refused_ = true;
+    } else if (target == InjectRegister::length) {
+      inject_length_ = value & 0x7FF;
+      inject_writes_.clear();
+    } else if (target == InjectRegister::data) {
+      if (inject_writes_.size() < 1024) inject_writes_.push_back(value);
+    } else if (target == InjectRegister::ports) {
+      inject_ports_ = uint8_t(value);
+    } else if (value & 1) {
+      accepted = inject_length_ >= 1 && inject_length_ <= 1526 && inject_ports_ != 0 &&
+                 inject_writes_.size() == size_t((inject_length_ + 1) / 2);
+      inject_refused_ = !accepted;
+    }
+    if (accepted) start_run();
+
+    tick();
+    top_->inject_length_write = 0;
+    top_->inject_data_write = 0;
+    top_->inject_ports_write = 0;
+    top_->inject_command_write = 0;
+
+    if (accepted) {
+      check(top_->inject_busy, "a send of %d bytes to ports %02x was not taken", inject_length_, inject_ports_);
+      check(!top_->inject_aborted && top_->inject_dropped == 0, "a send left aborted %d and dropped %02x",
+            top_->inject_aborted, top_->inject_dropped);
+    } else if (!busy) {
+      check(!top_->inject_busy, "busy set by a write that is not a send the engine may take");
+    }
+    check(top_->inject_refused == inject_refused_, "refused %d, expected %d", top_->inject_refused, inject_refused_);
+    check(top_->inject_length == inject_length_, "INJECT_LENGTH reads %d, expected %d", top_->inject_length, inject_length_);
+    check(top_->inject_ports == inject_ports_, "INJECT_PORTS reads %02x, expected %02x", top_->inject_ports, inject_ports_);
+  }
+
+  // run until the send is answered on every port and its last word is in the FIFO
+  bool wait_inject(uint64_t limit) {
+    uint64_t end = cycle_ + limit;
+    while (cycle_ < end) {
+      bool moving = false;
+      for (int port = 0; port < kPorts; port++)
+        for (const auto& started : started_[size_t(port)]) moving = moving || started.inject;
+      if (!top_->inject_busy && !run_.active && !moving) {
+        run(10);
+        return true;
+      }
+      tick();
+    }
+    return false;
+  }
+
+  const InjectRun& inject_run() const { return run_; }
+
+  // words in a transmit FIFO of the bench, and words put in or taken out as the wire would
+  int fifo_words(int port) const { return int(fifo_[size_t(port)].size()); }
+  void fill_fifo(int port, int words) {
+    for (int index = 0; index < words; index++) {
+      fifo_[size_t(port)].push_back(WireWord{4, index + 1 == words});
+      fifo_pushes_[size_t(port)]++;
+    }
+  }
+  void empty_fifo(int port, int words) {
+    for (int index = 0; index < words && !fifo_[size_t(port)].empty(); index++) {
+      fifo_[size_t(port)].pop_front();
+      fifo_pops_[size_t(port)]++;
+    }
+  }
+
+  // Hold the unit and the engine in reset, as a core reset does, and lose what the FIFOs held.
+  // The record store is swept, so the records must be written again afterwards.
+  void core_reset(int cycles) {
+    in_reset_ = true;
+    top_->reset = 1;
+    run_ = InjectRun();
+    for (int index = 0; index < cycles; index++) tick();
+    for (int port = 0; port < kPorts; port++) {
+      for (const auto& started : started_[size_t(port)])
+        if (!started.inject) error("port %d had a copy in progress at the core reset", port);
+      started_[size_t(port)].clear();
+      partial_[size_t(port)].clear();
+      fifo_[size_t(port)].clear();
+      fifo_pushes_[size_t(port)] = fifo_pops_[size_t(port)] = 0;
+      pop_history_[size_t(port)].clear();
+      level_register_[size_t(port)] = 0;
+    }
+    inject_length_ = 0;
+    inject_ports_ = 0;
+    inject_refused_ = false;
+    inject_writes_.clear();
+    granted_.fill(false);
+    top_->reset = 0;
+    in_reset_ = false;
+    run(kSweepCycles + 4);
+  }
+
  private:
+  void start_run() {
+    run_ = InjectRun();
+    run_.active = true;
+    run_.mask = inject_ports_;
+    run_.length = inject_length_;
+    run_.bytes = router::inject_bytes(inject_writes_, unsigned(inject_length_));
+    run_.wire = router::inject_frame(run_.bytes);
+    for (int port = 0; port < kPorts; port++)
+      run_.share[size_t(port)] = (inject_ports_ >> port) & 1 ? Share::pending : Share::idle;
+
+    // the bench pads and appends the FCS by itself as well
+    Bytes padded = run_.bytes;
+    if (padded.size() < 60) padded.resize(60, 0);
+    uint32_t fcs = crc32(padded);
+    for (int byte = 0; byte < 4; byte++) padded.push_back(uint8_t(fcs >> (8 * byte)));
+    check(padded == run_.wire, "bench: the reference model's inject frame of %d bytes differs from the bench's",
+          inject_length_);
+  }
+
+  bool answered(Share share) const { return share == Share::idle || share == Share::sent || share == Share::dropped || share == Share::cut; }
+
+  // a port may take its share only when every lower port of the mask has answered and no port moves
+  void check_turn(int port, const char* event) {
+    check(run_.active && run_.share[size_t(port)] == Share::pending, "port %d shows %s outside its share of a send",
+          port, event);
+    for (int other = 0; other < kPorts; other++) {
+      if (other < port)
+        check(answered(run_.share[size_t(other)]), "port %d shows %s before port %d answered", port, event, other);
+      check(run_.share[size_t(other)] != Share::moving, "port %d shows %s while port %d moves its frame", port, event,
+            other);
+    }
+  }
+
+  void answer(int port, Share share) {
+    run_.share[size_t(port)] = share;
+    run_.last_answer = cycle_;
+    granted_[size_t(port)] = false;
+  }
+
+  // engine outputs seen once per cycle
+  void observe_inject() {
+    uint8_t grant = top_->inject_grant;
+    bool busy = top_->inject_busy;
+    if (in_reset_) {
+      previous_grant_ = grant;
+      previous_busy_ = busy;
+      return;
+    }
+    if (grant != previous_grant_) check((grant & (grant - 1)) == 0, "ports %02x granted at once", grant);
+    if (grant != 0 && previous_grant_ == 0) {
+      int port = __builtin_ctz(grant);
+      check(!draining_before_, "port %d granted while a record commit drains", port);
+      check_turn(port, "a grant");
+      granted_[size_t(port)] = true;
+      drained_since_grant_[size_t(port)] = false;
+      copies_after_grant_[size_t(port)] = 0;
+    }
+    if (previous_busy_ && !busy) {
+      uint8_t dropped = 0;
+      bool cut = false;
+      for (int port = 0; port < kPorts; port++) {
+        Share share = run_.share[size_t(port)];
+        check(run_.active && answered(share), "busy cleared before port %d answered", port);
+        if (share == Share::dropped) dropped |= uint8_t(1u << port);
+        if (share == Share::cut) cut = true;
+      }
+      check(top_->inject_dropped == dropped, "dropped %02x after the send, expected %02x", top_->inject_dropped, dropped);
+      check(top_->inject_aborted == cut, "aborted %d after the send, expected %d", top_->inject_aborted, cut);
+      check(cycle_ - run_.last_answer <= 8, "busy cleared %llu cycles after the last answer",
+            (unsigned long long)(cycle_ - run_.last_answer));
+      run_.active = false;
+    }
+    if (busy && run_.active) {
+      bool open = false;
+      for (Share share : run_.share) open = open || !answered(share);
+      if (!open && cycle_ - run_.last_answer == 9) check(false, "busy still set 9 cycles after every port answered");
+    }
+    previous_grant_ = grant;
+    previous_busy_ = busy;
+  }
+
+  void handle_inject_sent(int port) {
+    check(!bit(top_->sent_valid, port), "port %d strobes sent_valid with an inject", port);
+    check_turn(port, "an inject start");
+    check(started_[size_t(port)].empty(), "port %d starts an inject inside a copy", port);
+    if (granted_[size_t(port)] && !drained_since_grant_[size_t(port)])
+      check(copies_after_grant_[size_t(port)] <= 1, "port %d started %d copies between its grant and its inject", port,
+            copies_after_grant_[size_t(port)]);
+    most_copies_after_grant[size_t(port)] = std::max(most_copies_after_grant[size_t(port)], copies_after_grant_[size_t(port)]);
+    int bytes = int(get_bits(top_->inject_sent_bytes, 11 * port, 11));
+    int expected = std::max(run_.length, 60) + 4;
+    check(expected == int(router::inject_wire_length(unsigned(run_.length))), "bench: inject length formula");
+    check(bytes == expected, "port %d counts an inject of %d bytes as %d, expected %d", port, run_.length, bytes, expected);
+    run_.share[size_t(port)] = Share::moving;
+    injects_sent[size_t(port)]++;
+
+    Started started;
+    started.inject = true;
+    started.raw = run_.bytes;
+    started.expected = run_.wire;
+    started.first_cycle = cycle_;
+    started_[size_t(port)].push_back(started);
+  }
+
+  void handle_inject_dropped(int port) {
+    check_turn(port, "a dropped share");
+    injects_dropped[size_t(port)]++;
+    answer(port, Share::dropped);
+  }
+
+  // per-word checks of an inject move: one word per cycle, room for the frame, no start in a drain
+  void inject_word(int port, Started& started, bool last) {
+    int words = int((started.raw.size() + 3) / 4);
+    if (started.words == 0) {
+      if (settings.fifo_model)
+        check(fifo_words(port) + words <= 512, "port %d moves an inject of %d words into a FIFO holding %d", port, words,
+              fifo_words(port));
+      check(!(draining && cycle_ >= draining_rise_ + 4), "port %d starts an inject %llu cycles into a drain", port,
+            (unsigned long long)(cycle_ - draining_rise_));
+    }
+    check(cycle_ == started.first_cycle + uint64_t(started.words), "port %d writes inject word %d at cycle %llu, not %llu",
+          port, started.words, (unsigned long long)cycle_, (unsigned long long)(started.first_cycle + started.words));
+    started.words++;
+    check(last == (started.words == words), "port %d marks inject word %d of %d last %d", port, started.words, words, last);
+  }
+
   void tick() {
     // inputs that depend on this cycle's registered outputs
     drive_ready();
@@ -533,6 +829,7 @@ class Bench {
     top_->clock = 0;
     top_->eval();
     cycle_++;
+    advance_fifos();
     for (int port = 0; port < kPorts; port++) {
       link_history_[size_t(port)] = uint8_t((link_history_[size_t(port)] << 1) | (link_up_[size_t(port)] ? 1 : 0));
       if (!link_up_[size_t(port)]) down_cycles_[size_t(port)]++;
@@ -551,11 +848,25 @@ class Bench {
     for (int port = 0; port < kPorts; port++)
       if (link_up_[size_t(port)]) link |= uint8_t(1u << port);
     top_->link_up = link;
-    top_->tx_held = tx_held ? 0xFF : 0x00;
-    uint8_t tx_ready = 0;
+    uint8_t fifo_held = 0;
     for (int port = 0; port < kPorts; port++)
-      if (!tx_held && percent() < settings.tx_ready_percent) tx_ready |= uint8_t(1u << port);
+      if (tx_held || tx_held_port[size_t(port)]) fifo_held |= uint8_t(1u << port);
+    top_->tx_held = fifo_held;
+    uint8_t tx_ready = 0;
+    for (int port = 0; port < kPorts; port++) {
+      bool ready = settings.fifo_model ? fifo_ready_[size_t(port)] : percent() < settings.tx_ready_percent;
+      if (!((fifo_held >> port) & 1) && ready) tx_ready |= uint8_t(1u << port);
+      put_bits(top_->tx_level, 10 * port, 10, settings.fifo_model ? uint64_t(level_register_[size_t(port)]) : 0);
+    }
     top_->tx_ready = tx_ready;
+
+    // the record commit's drain
+    if (draining && !draining_applied_) draining_rise_ = cycle_;
+    draining_before_ = draining_applied_;
+    draining_applied_ = draining;
+    top_->draining = draining;
+    for (int port = 0; port < kPorts; port++)
+      if (draining && granted_[size_t(port)]) drained_since_grant_[size_t(port)] = true;
 
     // the counter queues take flush strobes most of the time
     uint8_t flushed_ready = 0;
@@ -564,8 +875,8 @@ class Bench {
     top_->flushed_ready = flushed_ready;
 
     // a transmit reset empties every FIFO, so partial frames are lost
-    if (tx_held)
-      for (auto& partial : partial_) partial.clear();
+    for (int port = 0; port < kPorts; port++)
+      if ((fifo_held >> port) & 1) partial_[size_t(port)].clear();
 
     // cell buffer grant among the held requests, round-robin from the last grant
     uint8_t held = 0;
@@ -652,6 +963,7 @@ class Bench {
 
   void observe() {
     top_->eval();
+    observe_inject();
 
     // the retirement pulse of this cycle makes the packet visible from the next edge
     if (retire_pending_ >= 0) {
@@ -688,6 +1000,8 @@ class Bench {
       if (release) handle_release(port);
 
       // counter events, in the order in which they arise
+      if (bit(top_->inject_sent_valid, port)) handle_inject_sent(port);
+      if (bit(top_->inject_dropped_valid, port)) handle_inject_dropped(port);
       if (bit(top_->sent_valid, port)) handle_sent(port);
       if (bit(top_->flushed_valid, port)) handle_flushed(port);
       if (bit(top_->aborted, port)) handle_aborted(port);
@@ -785,6 +1099,8 @@ class Bench {
       error("bench: copy of packet %d leg %d differs from the reference model's", copy.packet, copy.leg);
     started_[size_t(port)].push_back(started);
     frames_sent[size_t(port)]++;
+    if (granted_[size_t(port)]) copies_after_grant_[size_t(port)]++;
+    if (draining) copies_during_drain[size_t(port)]++;
     copy_running_[size_t(port)] = true;
     last_row_[size_t(port)] = cycle_;
     if (first_start[size_t(port)] == 0) first_start[size_t(port)] = cycle_;
@@ -806,6 +1122,10 @@ class Bench {
       error("port %d aborts with no copy started", port);
       return;
     }
+    if (started.front().inject) {
+      injects_cut[size_t(port)]++;
+      answer(port, Share::cut);
+    }
     started.pop_front();
     partial_[size_t(port)].clear();
     copies_aborted[size_t(port)]++;
@@ -821,6 +1141,13 @@ class Bench {
     auto& partial = partial_[size_t(port)];
     if (partial.empty() && first_word_cycle[size_t(port)] == 0) first_word_cycle[size_t(port)] = cycle_;
     for (int byte = 0; byte < valid; byte++) partial.push_back(uint8_t(word >> (8 * byte)));
+    words_written++;
+    if (settings.fifo_model) {
+      push_pending_[size_t(port)] = true;
+      push_word_[size_t(port)] = WireWord{valid, last};
+    }
+    if (!started_[size_t(port)].empty() && started_[size_t(port)].front().inject)
+      inject_word(port, started_[size_t(port)].front(), last);
     if (!last) return;
 
     auto& started = started_[size_t(port)];
@@ -833,20 +1160,28 @@ class Bench {
     started.pop_front();
     Bytes frame = partial;
     partial.clear();
+    if (copy.inject) {
+      check(frame == copy.raw, "port %d inject of %zu bytes written as %zu bytes%s", port, copy.raw.size(), frame.size(),
+            frame.size() == copy.raw.size() ? " that differ" : "");
+      check(!corrupt, "port %d inject written with corrupt set", port);
+      injects_complete[size_t(port)]++;
+      answer(port, Share::sent);
+    }
     if (frame.size() < 60) frame.resize(60, 0);
     frame = router::with_fcs(frame);
     if (corrupt)
       for (size_t index = frame.size() - 4; index < frame.size(); index++) frame[index] = uint8_t(~frame[index]);
     if (corrupt != copy.corrupt) error("port %d corrupt flag %d, expected %d", port, corrupt, copy.corrupt);
     if (frame != copy.expected) {
-      error("port %d copy of packet %d leg %d differs from the reference model (%zu bytes, expected %zu)", port,
-            copy.copy.packet, copy.copy.leg, frame.size(), copy.expected.size());
+      error("port %d %s of packet %d leg %d differs from the reference model (%zu bytes, expected %zu)", port,
+            copy.inject ? "inject" : "copy", copy.copy.packet, copy.copy.leg, frame.size(), copy.expected.size());
       for (size_t index = 0; index < std::min(frame.size(), copy.expected.size()); index++)
         if (frame[index] != copy.expected[index]) {
           std::printf("    first difference at byte %zu: %02x, expected %02x\n", index, frame[index], copy.expected[index]);
           break;
         }
     }
+    if (copy.inject) return;
     frames_compared_++;
     frames_complete[size_t(port)]++;
     if (corrupt) corrupt_frames[size_t(port)]++;
@@ -854,8 +1189,94 @@ class Bench {
     last_complete[size_t(port)] = cycle_;
   }
 
+  // Move each FIFO of the bench on by one cycle: the registered ready of a FIFO with room for
+  // two words, the word written, the wire taking bytes at 125 MB/s with padding to 60 bytes,
+  // FCS, preamble and gap per frame, and the level as the MAC shows it, three cycles late.
+  void advance_fifos() {
+    constexpr double kBytesPerCycle = 1000.0 / 90.0 / 8.0;
+    for (int port = 0; port < kPorts; port++) {
+      size_t index = size_t(port);
+      auto& fifo = fifo_[index];
+      bool pushed = push_pending_[index];
+      push_pending_[index] = false;
+      if (!settings.fifo_model) continue;
+      if (tx_held || tx_held_port[index]) {
+        fifo.clear();
+        fifo_ready_[index] = false;
+        fifo_pushes_[index] = fifo_pops_[index] = 0;
+        pop_history_[index].clear();
+        level_register_[index] = 0;
+        wire_credit_[index] = wire_debt_[index] = 0;
+        wire_frame_bytes_[index] = 0;
+        continue;
+      }
+      fifo_ready_[index] = fifo.size() <= 510;
+      if (pushed) {
+        fifo.push_back(push_word_[index]);
+        fifo_pushes_[index]++;
+      }
+      if (fifo.size() > 512) error("port %d FIFO holds %zu words", port, fifo.size());
+
+      if (!wire_stalled[index]) {
+        double& credit = wire_credit_[index];
+        double& debt = wire_debt_[index];
+        credit += kBytesPerCycle;
+        while (true) {
+          if (debt > 0) {
+            double pay = std::min(credit, debt);
+            debt -= pay;
+            credit -= pay;
+            if (debt > 0) break;
+            continue;
+          }
+          if (fifo.empty() || credit < fifo.front().bytes) break;
+          WireWord word = fifo.front();
+          fifo.pop_front();
+          fifo_pops_[index]++;
+          credit -= word.bytes;
+          wire_frame_bytes_[index] += word.bytes;
+          if (word.last) {
+            debt = std::max(60 - wire_frame_bytes_[index], 0) + 4 + 20;
+            wire_frame_bytes_[index] = 0;
+          }
+        }
+        if (fifo.empty() && debt == 0) {
+          credit = std::min(credit, kBytesPerCycle);
+          if (watch_wire[index] && !expected_[index].empty()) wire_idle[index]++;
+        }
+      }
+      pop_history_[index].push_back(fifo_pops_[index]);
+      if (pop_history_[index].size() > 3) pop_history_[index].pop_front();
+      level_register_[index] = int(fifo_pushes_[index] - pop_history_[index].front());
+    }
+  }
+
   std::mt19937 random_;
-  std::unique_ptr<Vegress> top_;
+  std::unique_ptr<Vegress_bench> top_;
+  int checks_ = 0;
+  bool in_reset_ = false;
+
+  // host registers as the bench expects them
+  int inject_length_ = 0;
+  uint8_t inject_ports_ = 0;
+  bool inject_refused_ = false;
+  std::vector<uint16_t> inject_writes_;
+  InjectRun run_;
+  uint8_t previous_grant_ = 0;
+  bool previous_busy_ = false;
+  bool draining_applied_ = false, draining_before_ = false;
+  uint64_t draining_rise_ = 0;
+  std::array<bool, kPorts> granted_{}, drained_since_grant_{};
+  std::array<int, kPorts> copies_after_grant_{};
+
+  // transmit FIFOs of the bench
+  std::array<std::deque<WireWord>, kPorts> fifo_;
+  std::array<bool, kPorts> fifo_ready_{}, push_pending_{};
+  std::array<WireWord, kPorts> push_word_{};
+  std::array<uint64_t, kPorts> fifo_pushes_{}, fifo_pops_{};
+  std::array<std::deque<uint64_t>, kPorts> pop_history_;
+  std::array<int, kPorts> level_register_{}, wire_frame_bytes_{};
+  std::array<double, kPorts> wire_credit_{}, wire_debt_{};
   uint64_t cycle_ = 0;
   int errors_ = 0;
   int rtl_error_base_ = 0;
@@ -890,12 +1311,15 @@ int passed = 0;
 int failed = 0;
 
 void finish(Bench& bench, const char* name) {
+  int checks = bench.take_checks();
+  std::string counted = checks > 0 ? ", " + std::to_string(checks) + " checks" : "";
   if (bench.errors() == 0) {
     passed++;
-    std::printf("%s: pass\n", name);
+    std::printf("%s: pass%s\n", name, counted.c_str());
   } else {
     failed++;
-    std::printf("%s: FAIL, %d errors, %d of them RTL assertions\n", name, bench.errors(), bench.rtl_errors());
+    std::printf("%s: FAIL, %d errors, %d of them RTL assertions%s\n", name, bench.errors(), bench.rtl_errors(),
+                counted.c_str());
   }
   bench.clear_errors();
 }
@@ -1557,6 +1981,479 @@ void test_push_link_drop(Bench& bench) {
   finish(bench, "link_drop_push");
 }
 
+// random bytes of an inject frame
+Bytes random_bytes(Bench& bench, int length) {
+  Bytes bytes(size_t(length), 0);
+  for (auto& byte : bytes) byte = uint8_t(bench.random()());
+  return bytes;
+}
+
+// write a frame and its mask
+void load_inject(Bench& bench, const Bytes& frame, uint8_t mask) {
+  bench.inject_write(InjectRegister::length, uint16_t(frame.size()));
+  for (size_t index = 0; index < frame.size(); index += 2) {
+    uint8_t low = index + 1 < frame.size() ? frame[index + 1] : 0;
+    bench.inject_write(InjectRegister::data, uint16_t(frame[index] << 8 | low));
+  }
+  bench.inject_write(InjectRegister::ports, mask);
+}
+
+// write a frame, its mask and the send, and return whether the engine took it
+bool send_inject(Bench& bench, const Bytes& frame, uint8_t mask) {
+  load_inject(bench, frame, mask);
+  bench.inject_write(InjectRegister::command, 1);
+  return bench.top().inject_busy;
+}
+
+// start a test on the FIFOs of the bench, empty and with the wire running
+void use_fifos(Bench& bench) {
+  bench.settings = Settings();
+  bench.settings.fifo_model = true;
+  for (int port = 0; port < kPorts; port++) bench.empty_fifo(port, 512);
+  bench.wire_stalled.fill(false);
+  bench.run(8);
+}
+
+void end_fifos(Bench& bench) {
+  bench.wire_stalled.fill(false);
+  bench.watch_wire.fill(false);
+  if (!bench.drain(400000)) bench.error("the queues did not drain");
+  bench.run(4000);
+  bench.settings = Settings();
+}
+
+uint64_t total(const std::array<uint64_t, kPorts>& counts) {
+  uint64_t sum = 0;
+  for (auto count : counts) sum += count;
+  return sum;
+}
+
+// run until a condition holds, and report a time-out
+bool run_until(Bench& bench, uint64_t limit, const std::function<bool()>& condition) {
+  uint64_t end = bench.cycle() + limit;
+  while (!condition() && bench.cycle() < end) bench.run(1);
+  return condition();
+}
+
+void test_inject_lengths(Bench& bench) {
+  std::printf("inject_lengths: frames of 1, 59, 60, 61 and 1,526 bytes to one port and to all eight\n");
+  use_fifos(bench);
+  int port = 0;
+  for (int length : {1, 59, 60, 61, 1526}) {
+    for (int mask : {1 << port, 0xFF}) {
+      std::array<uint64_t, kPorts> before = bench.injects_complete, dropped = bench.injects_dropped;
+      uint64_t start = bench.cycle();
+      if (!send_inject(bench, random_bytes(bench, length), uint8_t(mask)))
+        bench.error("a send of %d bytes to ports %02x was not taken", length, mask);
+      if (!bench.wait_inject(40000)) bench.error("the send of %d bytes to ports %02x did not finish", length, mask);
+      for (int other = 0; other < kPorts; other++) {
+        uint64_t count = bench.injects_complete[size_t(other)] - before[size_t(other)];
+        bench.check(count == uint64_t((mask >> other) & 1), "port %d sent %llu frames of a send to ports %02x", other,
+                    (unsigned long long)count, mask);
+      }
+      bench.check(total(bench.injects_dropped) == total(dropped), "a port dropped its share with every link up");
+      std::printf("  %4d bytes to ports %02x: %d frames compared, busy for %llu cycles\n", length, mask,
+                  __builtin_popcount(unsigned(mask)), (unsigned long long)(bench.cycle() - start));
+    }
+    port = (port + 3) % kPorts;
+  }
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_lengths");
+}
+
+// The wire is stopped, so that the level stays where the test puts it.
+void test_inject_room(Bench& bench) {
+  std::printf("inject_room: a move waits until the FIFO can take the whole frame\n");
+  use_fifos(bench);
+  int port = 6;
+  bench.wire_stalled[size_t(port)] = true;
+  for (int length : {60, 1526}) {
+    int words = (length + 3) / 4;
+    bench.fill_fifo(port, 513 - words);
+    uint64_t started = bench.injects_sent[size_t(port)];
+    send_inject(bench, random_bytes(bench, length), uint8_t(1u << port));
+    bench.run(3000);
+    bench.check(bench.injects_sent[size_t(port)] == started, "port %d started %d words with %d words in its FIFO", port,
+                words, bench.fifo_words(port));
+    bench.check(bench.top().inject_busy, "busy cleared while port %d waited for room", port);
+
+    // take two words away, which leaves room for the frame and one word more
+    bench.empty_fifo(port, 2);
+    uint64_t opened = bench.cycle();
+    run_until(bench, 200, [&]() { return bench.injects_sent[size_t(port)] != started; });
+    bench.check(bench.injects_sent[size_t(port)] == started + 1, "port %d did not start within 200 cycles of room", port);
+    std::printf("  %3d words: held 3,000 cycles at %d words in the FIFO, started %llu cycles after two left\n", words,
+                513 - words, (unsigned long long)(bench.cycle() - opened));
+    if (!bench.wait_inject(5000)) bench.error("the inject of %d bytes did not finish", length);
+    bench.check(bench.fifo_words(port) == 511, "port %d FIFO holds %d words after the move", port, bench.fifo_words(port));
+    bench.empty_fifo(port, 512);
+  }
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_room");
+}
+
+// every port with a full queue of copies and a FIFO that the wire empties at line rate
+void test_inject_copies(Bench& bench) {
+  std::printf("inject_copies: injects between copies on eight ports with full queues\n");
+  use_fifos(bench);
+  uint64_t sent_before = total(bench.frames_sent), complete_before = total(bench.frames_complete);
+  uint64_t injects_before = total(bench.injects_complete);
+  bench.wire_idle.fill(0);
+  bench.most_copies_after_grant.fill(0);
+  int copies = 0;
+
+  // queue copies of short frames with a long one now and then
+  for (int round = 0; round < 100; round++)
+    for (int port = 0; port < kPorts; port++) {
+      int length = round % 25 == 7 ? 1518 : 60 + int(bench.random()() % 120);
+      bool tagged = bench.random()() % 2;
+      int id = bench.store(bench.random_frame(tagged, length), tagged);
+      while (id < 0) {
+        bench.run(50);
+        id = bench.store(bench.random_frame(tagged, length), tagged);
+      }
+      std::array<std::array<std::vector<int>, kPorts>, 4> words;
+      int legs = 1 + int(bench.random()() % 3);
+      for (int leg = 0; leg < legs; leg++) words[0][size_t(port)].push_back(int(bench.random()() % 256));
+      bench.dispatch(id, words, 3);
+      copies += legs;
+      if (round == 8) bench.watch_wire[size_t(port)] = true;
+    }
+
+  static const std::pair<int, int> kSends[] = {{60, 0xFF}, {1526, 0x08}, {61, 0x81}, {1526, 0xFF}, {1, 0x24}, {59, 0x5A}};
+  int frames = 0;
+  for (const auto& [length, mask] : kSends) {
+    frames += __builtin_popcount(unsigned(mask));
+    int queued = 0;
+    for (int port = 0; port < kPorts; port++) queued = std::max(queued, bench.words_queued(port));
+    send_inject(bench, random_bytes(bench, length), uint8_t(mask));
+    if (!bench.wait_inject(100000)) bench.error("the send of %d bytes to ports %02x did not finish", length, mask);
+    std::printf("  %4d bytes to ports %02x sent with up to %d words queued on a port\n", length, mask, queued);
+  }
+  end_fifos(bench);
+
+  uint64_t idle = 0;
+  int most = 0;
+  for (int port = 0; port < kPorts; port++) {
+    bench.check(bench.wire_idle[size_t(port)] == 0, "port %d wire idle for %llu cycles with copies queued", port,
+                (unsigned long long)bench.wire_idle[size_t(port)]);
+    idle += bench.wire_idle[size_t(port)];
+    most = std::max(most, bench.most_copies_after_grant[size_t(port)]);
+  }
+  bench.check(total(bench.frames_sent) - sent_before == uint64_t(copies), "%llu copies started of %d",
+              (unsigned long long)(total(bench.frames_sent) - sent_before), copies);
+  bench.check(total(bench.frames_complete) - complete_before == uint64_t(copies), "%llu copies compared of %d",
+              (unsigned long long)(total(bench.frames_complete) - complete_before), copies);
+  bench.check(total(bench.injects_complete) - injects_before == uint64_t(frames), "%llu inject frames of %d",
+              (unsigned long long)(total(bench.injects_complete) - injects_before), frames);
+  std::printf("  %d copies and %llu inject frames compared, wire idle %llu cycles, at most %d copy started after a grant\n",
+              copies, (unsigned long long)(total(bench.injects_complete) - injects_before), (unsigned long long)idle, most);
+  bench.check_drained();
+  finish(bench, "inject_copies");
+}
+
+// Port 1 has its link down, port 3 had its link down and up during a word whose rest it then
+// flushes, and port 5 is held in transmit reset. Ports 0 and 6 send.
+void test_inject_drops(Bench& bench) {
+  std::printf("inject_drops: a link down, a word being flushed and a transmit reset drop their share\n");
+  use_fifos(bench);
+  bench.fill_fifo(3, 400);
+  int id = bench.store(bench.random_frame(false, 1400), false);
+  std::array<std::array<std::vector<int>, kPorts>, 4> words;
+  words[0][3] = {30, 31, 32, 33};
+  uint64_t started = bench.frames_sent[3], complete = bench.frames_complete[3], flushed = bench.copies_flushed[3];
+  bench.dispatch(id, words, 3);
+  if (!run_until(bench, 5000, [&]() { return bench.frames_sent[3] != started && bench.partial_bytes(3) >= 200; }))
+    bench.error("port 3 did not start its copy");
+  bench.link_up_[3] = false;
+  bench.run(3);
+  bench.link_up_[3] = true;
+  bench.link_up_[1] = false;
+  bench.tx_held_port[5] = true;
+  bench.run(10);
+
+  std::array<uint64_t, kPorts> dropped = bench.injects_dropped, sent = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 60), 0x6B);
+  if (!bench.wait_inject(20000)) bench.error("the send to ports 6b did not finish");
+  for (int port : {0, 1, 3, 5, 6}) {
+    bool drop = port == 1 || port == 3 || port == 5;
+    bench.check(bench.injects_dropped[size_t(port)] - dropped[size_t(port)] == uint64_t(drop), "port %d dropped %llu shares",
+                port, (unsigned long long)(bench.injects_dropped[size_t(port)] - dropped[size_t(port)]));
+    bench.check(bench.injects_complete[size_t(port)] - sent[size_t(port)] == uint64_t(!drop), "port %d sent %llu frames",
+                port, (unsigned long long)(bench.injects_complete[size_t(port)] - sent[size_t(port)]));
+  }
+  bench.check(bench.top().inject_dropped == 0x2A, "dropped reads %02x, expected 2a", bench.top().inject_dropped);
+
+  bench.link_up_[1] = true;
+  bench.tx_held_port[5] = false;
+  if (!bench.drain(100000)) bench.error("port 3 did not drain");
+  bench.check(bench.frames_complete[3] - complete == 1 && bench.copies_flushed[3] - flushed == 3,
+              "port 3 sent %llu and flushed %llu copies of 4, expected 1 and 3",
+              (unsigned long long)(bench.frames_complete[3] - complete),
+              (unsigned long long)(bench.copies_flushed[3] - flushed));
+  std::printf("  ports 1, 3 and 5 dropped their share, ports 0 and 6 sent, port 3 finished its copy and flushed 3\n");
+
+  // the same ports send once they are up again
+  sent = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 61), 0x2A);
+  if (!bench.wait_inject(20000)) bench.error("the send to ports 2a did not finish");
+  for (int port : {1, 3, 5})
+    bench.check(bench.injects_complete[size_t(port)] - sent[size_t(port)] == 1, "port %d did not send once up", port);
+  bench.check(bench.top().inject_dropped == 0, "dropped reads %02x after a send on ports that are up",
+              bench.top().inject_dropped);
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_drops");
+}
+
+void test_inject_cut(Bench& bench) {
+  std::printf("inject_cut: a link lost after the move started, and a transmit reset in the middle of a move\n");
+  use_fifos(bench);
+
+  // the link goes down in the move, and the word queued behind the frame is flushed
+  int port = 2;
+  uint64_t started = bench.injects_sent[size_t(port)], complete = bench.injects_complete[size_t(port)];
+  uint64_t dropped = bench.injects_dropped[size_t(port)], flushed = bench.copies_flushed[size_t(port)];
+  send_inject(bench, random_bytes(bench, 1526), uint8_t(1u << port));
+  if (!run_until(bench, 2000, [&]() { return bench.injects_sent[size_t(port)] != started; }))
+    bench.error("port %d did not start", port);
+  int id = bench.store(bench.random_frame(false, 200), false);
+  std::array<std::array<std::vector<int>, kPorts>, 4> words;
+  words[0][size_t(port)] = {40, 41};
+  bench.dispatch(id, words, 3);
+  bench.run(5);
+  bench.link_up_[size_t(port)] = false;
+  if (!bench.wait_inject(10000)) bench.error("the inject on port %d did not finish", port);
+  bench.check(bench.injects_complete[size_t(port)] == complete + 1 && bench.injects_dropped[size_t(port)] == dropped,
+              "port %d did not send its frame whole after its link went down", port);
+  bench.run(200);
+  bench.link_up_[size_t(port)] = true;
+  if (!bench.drain(20000)) bench.error("port %d did not drain", port);
+  bench.check(bench.copies_flushed[size_t(port)] - flushed == 2, "port %d flushed %llu copies of 2", port,
+              (unsigned long long)(bench.copies_flushed[size_t(port)] - flushed));
+  std::printf("  port %d sent its frame whole with the link down from word %d, and flushed the 2 copies behind it\n",
+              port, 4);
+
+  // port 4 is held in reset in its move, port 6 sends after it
+  std::array<uint64_t, kPorts> cut = bench.injects_cut, aborted = bench.copies_aborted, sent = bench.injects_sent;
+  std::array<uint64_t, kPorts> whole = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 1526), 0x50);
+  if (!run_until(bench, 3000, [&]() { return bench.injects_sent[4] != sent[4] && bench.partial_bytes(4) >= 400; }))
+    bench.error("port 4 did not reach byte 400");
+  bench.tx_held_port[4] = true;
+  bench.run(10);
+  bench.tx_held_port[4] = false;
+  if (!bench.wait_inject(10000)) bench.error("the send to ports 50 did not finish");
+  bench.check(bench.injects_cut[4] == cut[4] + 1 && bench.copies_aborted[4] == aborted[4] + 1,
+              "port 4 strobed aborted %llu times for one cut", (unsigned long long)(bench.copies_aborted[4] - aborted[4]));
+  bench.check(bench.injects_sent[4] == sent[4] + 1 && bench.injects_complete[4] == whole[4],
+              "port 4 did not count its cut frame as sent");
+  bench.check(bench.injects_complete[6] == whole[6] + 1, "port 6 did not send after the cut on port 4");
+  bench.check(bench.top().inject_aborted && bench.top().inject_dropped == 0, "aborted %d dropped %02x after the cut",
+              bench.top().inject_aborted, bench.top().inject_dropped);
+
+  // the next send clears aborted
+  send_inject(bench, random_bytes(bench, 60), 0x10);
+  if (!bench.wait_inject(10000)) bench.error("the send after the cut did not finish");
+  bench.check(!bench.top().inject_aborted, "aborted still set after a send that was not cut");
+  std::printf("  port 4 cut after byte 400 and counted as sent, port 6 sent, aborted cleared by the next send\n");
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_cut");
+}
+
+void test_inject_drain(Bench& bench) {
+  std::printf("inject_drain: no grant during a record commit's drain, and a grant not yet moved put aside\n");
+  use_fifos(bench);
+
+  // a send during a drain waits for its end
+  std::array<uint64_t, kPorts> sent = bench.injects_sent, whole = bench.injects_complete;
+  bench.draining = true;
+  bench.run(5);
+  send_inject(bench, random_bytes(bench, 60), 0x81);
+  bench.run(1500);
+  bench.check(total(bench.injects_sent) == total(sent) && bench.top().inject_busy, "a send moved during a drain");
+  bench.draining = false;
+  if (!bench.wait_inject(10000)) bench.error("the send to ports 81 did not finish after the drain");
+  bench.check(bench.injects_complete[0] == whole[0] + 1 && bench.injects_complete[7] == whole[7] + 1,
+              "ports 0 and 7 did not send after the drain");
+  std::printf("  a send during a drain waited 1,500 cycles and went after it\n");
+
+  // the drain rises in port 1's move, so port 1 finishes and port 6 waits
+  sent = bench.injects_sent;
+  whole = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 1526), 0x42);
+  if (!run_until(bench, 2000, [&]() { return bench.injects_sent[1] != sent[1]; })) bench.error("port 1 did not start");
+  bench.run(20);
+  bench.draining = true;
+  bench.run(1500);
+  bench.check(bench.injects_complete[1] == whole[1] + 1, "port 1 did not finish the move it started before the drain");
+  bench.check(bench.injects_sent[6] == sent[6], "port 6 started during the drain");
+  bench.draining = false;
+  if (!bench.wait_inject(10000)) bench.error("the send to ports 42 did not finish");
+  bench.check(bench.injects_complete[6] == whole[6] + 1, "port 6 did not send after the drain");
+  std::printf("  a move started before the drain finished, the next port waited for its end\n");
+
+  // Port 4 is granted but waits for room, once from idle with copies queued after the grant
+  // and once behind a copy of a word. The drain must put the grant aside and let copies go.
+  int port = 4;
+  for (int behind = 0; behind < 2; behind++) {
+    bench.wire_stalled[size_t(port)] = true;
+    bench.empty_fifo(port, 512);
+    bench.fill_fifo(port, 300);
+    int during = bench.copies_during_drain[size_t(port)];
+    uint64_t started = bench.injects_sent[size_t(port)], complete = bench.injects_complete[size_t(port)];
+    uint64_t copies = bench.frames_sent[size_t(port)];
+    std::array<std::array<std::vector<int>, kPorts>, 4> words;
+    load_inject(bench, random_bytes(bench, 1526), uint8_t(1u << port));
+    if (behind) {
+      int id = bench.store(bench.random_frame(false, 60), false);
+      words[0][size_t(port)] = {50, 51, 52, 53, 54, 55};
+      bench.dispatch(id, words, 3);
+      if (!run_until(bench, 2000, [&]() { return bench.frames_sent[size_t(port)] != copies; }))
+        bench.error("port %d started no copy", port);
+    }
+    bench.inject_write(InjectRegister::command, 1);
+    bench.run(300);
+    bench.check(bench.injects_sent[size_t(port)] == started, "port %d moved without room", port);
+    if (!behind) {
+      for (int index = 0; index < 6; index++) {
+        int id = bench.store(bench.random_frame(false, 60), false);
+        bench.dispatch(id, single(port, 60 + index), 3);
+      }
+      bench.run(100);
+      bench.check(bench.frames_sent[size_t(port)] == copies, "port %d started a copy ahead of the inject it was granted",
+                  port);
+    }
+    uint64_t before_drain = bench.frames_sent[size_t(port)];
+    bench.draining = true;
+    bench.run(600);
+    bench.check(bench.copies_during_drain[size_t(port)] > during,
+                "port %d sent no copy in a drain while its grant waited for room", port);
+    bench.wire_stalled[size_t(port)] = false;
+    bench.run(3000);
+    bench.check(bench.injects_sent[size_t(port)] == started, "port %d moved its frame during the drain", port);
+    int in_drain = int(bench.frames_sent[size_t(port)] - before_drain);
+    bench.draining = false;
+    if (!bench.wait_inject(20000)) bench.error("the inject on port %d did not finish after the drain", port);
+    bench.check(bench.injects_complete[size_t(port)] == complete + 1, "port %d did not send after the drain", port);
+    if (!bench.drain(20000)) bench.error("port %d did not drain", port);
+    std::printf("  port %d granted %s: %d copies sent in the drain, the frame after it\n", port,
+                behind ? "behind a copy" : "while idle", in_drain);
+  }
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_drain");
+}
+
+void test_inject_registers(Bench& bench) {
+  std::printf("inject_registers: writes while busy, sends that are refused, and a send repeated from the buffer\n");
+  use_fifos(bench);
+  int port = 7;
+  bench.wire_stalled[size_t(port)] = true;
+
+  // each register written while the engine waits for room
+  static const std::pair<InjectRegister, const char*> kTargets[] = {{InjectRegister::length, "INJECT_LENGTH"},
+                                                                    {InjectRegister::data, "INJECT_DATA"},
+                                                                    {InjectRegister::ports, "INJECT_PORTS"},
+                                                                    {InjectRegister::command, "INJECT_COMMAND"}};
+  for (const auto& [target, name] : kTargets) {
+    bench.fill_fifo(port, 400);
+    uint64_t complete = bench.injects_complete[size_t(port)];
+    uint64_t others = total(bench.injects_complete) - complete;
+    send_inject(bench, random_bytes(bench, 1526), uint8_t(1u << port));
+    bench.run(50);
+    bench.inject_write(target, target == InjectRegister::command ? 1 : 0x0123);
+    bench.check(bench.top().inject_refused, "a write of %s while busy did not set refused", name);
+    bench.empty_fifo(port, 512);
+    if (!bench.wait_inject(5000)) bench.error("the send behind a write of %s did not finish", name);
+    bench.check(bench.injects_complete[size_t(port)] == complete + 1 &&
+                total(bench.injects_complete) - bench.injects_complete[size_t(port)] == others,
+                "the send behind a write of %s did not go to port %d alone", name, port);
+    bench.empty_fifo(port, 512);
+  }
+  std::printf("  writes of the four registers while busy were refused, each frame sent as written\n");
+
+  // sends that the engine must refuse, each followed by one that it takes
+  struct Refusal {
+    const char* name;
+    int length;
+    int halfwords;
+    int mask;
+  };
+  static const Refusal kRefusals[] = {{"length 0", 0, 0, 0x01},           {"length 1,527", 1527, 764, 0x01},
+                                      {"mask 0", 60, 30, 0x00},           {"one halfword short", 60, 29, 0x01},
+                                      {"one halfword over", 60, 31, 0x01}, {"odd length, one halfword short", 61, 30, 0x01},
+                                      {"no halfword", 60, 0, 0x01}};
+  for (const auto& refusal : kRefusals) {
+    uint64_t sent = total(bench.injects_sent);
+    bench.inject_write(InjectRegister::length, uint16_t(refusal.length));
+    for (int index = 0; index < refusal.halfwords; index++)
+      bench.inject_write(InjectRegister::data, uint16_t(bench.random()()));
+    bench.inject_write(InjectRegister::ports, uint16_t(refusal.mask));
+    bench.inject_write(InjectRegister::command, 1);
+    bench.check(bench.top().inject_refused && !bench.top().inject_busy, "a send with %s was taken", refusal.name);
+    bench.run(200);
+    bench.check(total(bench.injects_sent) == sent, "a send with %s moved a frame", refusal.name);
+    send_inject(bench, random_bytes(bench, 61), 0x01);
+    bench.check(!bench.top().inject_refused, "a send taken after one with %s left refused set", refusal.name);
+    if (!bench.wait_inject(5000)) bench.error("the send after one with %s did not finish", refusal.name);
+  }
+  std::printf("  %zu sends refused, refused cleared by each send taken after them\n", sizeof kRefusals / sizeof kRefusals[0]);
+
+  // the buffer keeps the frame, so INJECT_COMMAND alone sends it again, also on other ports
+  std::array<uint64_t, kPorts> whole = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 100), 0x01);
+  if (!bench.wait_inject(5000)) bench.error("the first send of the repeated frame did not finish");
+  bench.inject_write(InjectRegister::ports, 0x30);
+  for (int repeat = 0; repeat < 2; repeat++) {
+    bench.inject_write(InjectRegister::command, 1);
+    bench.check(bench.top().inject_busy, "a repeated send was not taken");
+    if (!bench.wait_inject(5000)) bench.error("a repeated send did not finish");
+  }
+  bench.check(bench.injects_complete[0] == whole[0] + 1 && bench.injects_complete[4] == whole[4] + 2 &&
+              bench.injects_complete[5] == whole[5] + 2, "the repeated frame did not go to ports 0, then 4 and 5 twice");
+  std::printf("  one frame written and sent three times, on port 0 and then twice on ports 4 and 5\n");
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_registers");
+}
+
+void test_inject_core_reset(Bench& bench) {
+  std::printf("inject_core_reset: a core reset in the middle of an inject to every port\n");
+  use_fifos(bench);
+  uint64_t started = bench.injects_sent[2];
+  send_inject(bench, random_bytes(bench, 1526), 0xFF);
+  if (!run_until(bench, 10000, [&]() { return bench.injects_sent[2] != started && bench.partial_bytes(2) >= 400; }))
+    bench.error("port 2 did not reach byte 400");
+  bench.core_reset(4);
+  auto& top = bench.top();
+  bench.check(!top.inject_busy && !top.inject_aborted && !top.inject_refused && top.inject_dropped == 0 &&
+              top.inject_grant == 0, "INJECT_STATUS busy %d aborted %d refused %d dropped %02x grant %02x after the reset",
+              top.inject_busy, top.inject_aborted, top.inject_refused, top.inject_dropped, top.inject_grant);
+  bench.check(top.inject_length == 0 && top.inject_ports == 0, "INJECT_LENGTH %d and INJECT_PORTS %02x after the reset",
+              top.inject_length, top.inject_ports);
+  uint64_t words = bench.words_written, sent = total(bench.injects_sent), dropped = total(bench.injects_dropped);
+  bench.run(5000);
+  bench.check(bench.words_written == words && total(bench.injects_sent) == sent &&
+              total(bench.injects_dropped) == dropped, "%llu words and %llu frames sent after the reset",
+              (unsigned long long)(bench.words_written - words), (unsigned long long)(total(bench.injects_sent) - sent));
+  std::printf("  reset in port 2's move: nothing sent in the 5,000 cycles after it\n");
+
+  // the records are swept with the reset, and the engine takes a new frame
+  load_records(bench, true);
+  std::array<uint64_t, kPorts> whole = bench.injects_complete;
+  send_inject(bench, random_bytes(bench, 60), 0xFF);
+  if (!bench.wait_inject(10000)) bench.error("the send after the reset did not finish");
+  bench.check(total(bench.injects_complete) == total(whole) + 8, "the send after the reset reached %llu ports of 8",
+              (unsigned long long)(total(bench.injects_complete) - total(whole)));
+  end_fifos(bench);
+  bench.check_drained();
+  finish(bench, "inject_core_reset");
+}
+
 // everything at once, with back-pressure everywhere and record commits between epochs
 void test_random(Bench& bench, int packets) {
   std::printf("random: %d packets with back-pressure, link drops, transmit resets and commits\n", packets);
@@ -1674,6 +2571,14 @@ int main(int argc, char** argv) {
   test_transmit_reset(bench, true);
   test_push_link_drop(bench);
   test_corrupt(bench, true);
+  test_inject_lengths(bench);
+  test_inject_room(bench);
+  test_inject_copies(bench);
+  test_inject_drops(bench);
+  test_inject_cut(bench);
+  test_inject_drain(bench);
+  test_inject_registers(bench);
+  test_inject_core_reset(bench);
   test_random(bench, packets);
 
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -14,6 +14,11 @@ EGRESS_SOURCES := $(addprefix $(EGRESS_ROOT)/,\
   rtl/common/sdp_ram.sv) \
   $(addprefix $(EGRESS_RTL_DIR)/,egress_queue.sv egress_reader.sv egress.sv)
 
+# the testbench also holds the inject engine, which INJECT_RTL_DIR can point at a copy of
+INJECT_RTL_DIR ?= $(EGRESS_ROOT)/rtl/punt
+EGRESS_BENCH_SOURCES := $(EGRESS_SOURCES) $(EGRESS_ROOT)/rtl/pkg/router_regs_pkg.sv \
+  $(INJECT_RTL_DIR)/inject_engine.sv $(EGRESS_ROOT)/tb/unit/egress/egress_bench.sv
+
 EGRESS_MODEL := $(EGRESS_ROOT)/build/refmodel/librouter_model.a
 
 .PHONY: unit-egress lint-egress ooc-egress
@@ -24,13 +29,13 @@ $(EGRESS_MODEL):
 	$(MAKE) -f $(EGRESS_ROOT)/refmodel/refmodel.mk -C $(EGRESS_ROOT) refmodel
 endif
 
-$(EGRESS_BUILD)/Vegress: $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp $(EGRESS_MODEL)
+$(EGRESS_BUILD)/Vegress: $(EGRESS_BENCH_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp $(EGRESS_MODEL)
 	@mkdir -p $(EGRESS_BUILD)
 	@echo "unit-egress: building the testbench"
 	@verilator --cc --exe --build -j $(or $(JOBS),0) --assert --x-assign unique --x-initial unique \
-	  $(EGRESS_ROOT)/lint/verilator.vlt -Mdir $(EGRESS_BUILD)/obj -o $(EGRESS_BUILD)/Vegress --top-module egress \
+	  $(EGRESS_ROOT)/lint/verilator.vlt -Mdir $(EGRESS_BUILD)/obj -o $(EGRESS_BUILD)/Vegress --top-module egress_bench \
 	  -CFLAGS "-O2 -std=c++17 -I$(EGRESS_ROOT)/refmodel/include" -LDFLAGS "$(EGRESS_MODEL)" \
-	  $(EGRESS_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp \
+	  $(EGRESS_BENCH_SOURCES) $(EGRESS_ROOT)/tb/unit/egress/egress_tb.cpp \
 	  > $(EGRESS_BUILD)/build.log 2>&1 || { cat $(EGRESS_BUILD)/build.log; exit 1; }
 
 unit-egress: $(EGRESS_BUILD)/Vegress
