@@ -1240,11 +1240,11 @@ class Bench {
             wire_frame_bytes_[index] = 0;
           }
         }
-        if (fifo.empty() && debt == 0) {
-          credit = std::min(credit, kBytesPerCycle);
-          if (watch_wire[index] && !expected_[index].empty()) wire_idle[index]++;
-        }
+        if (fifo.empty() && debt == 0) credit = std::min(credit, kBytesPerCycle);
       }
+
+      // a FIFO that runs dry with copies queued will starve the MAC's 16-word stage soon after
+      if (watch_wire[index] && fifo.empty() && !expected_[index].empty()) wire_idle[index]++;
       pop_history_[index].push_back(fifo_pops_[index]);
       if (pop_history_[index].size() > 3) pop_history_[index].pop_front();
       level_register_[index] = int(fifo_pushes_[index] - pop_history_[index].front());
@@ -2137,7 +2137,7 @@ void test_inject_copies(Bench& bench) {
   uint64_t idle = 0;
   int most = 0;
   for (int port = 0; port < kPorts; port++) {
-    bench.check(bench.wire_idle[size_t(port)] == 0, "port %d wire idle for %llu cycles with copies queued", port,
+    bench.check(bench.wire_idle[size_t(port)] == 0, "port %d FIFO empty for %llu cycles with copies queued", port,
                 (unsigned long long)bench.wire_idle[size_t(port)]);
     idle += bench.wire_idle[size_t(port)];
     most = std::max(most, bench.most_copies_after_grant[size_t(port)]);
@@ -2148,7 +2148,7 @@ void test_inject_copies(Bench& bench) {
               (unsigned long long)(total(bench.frames_complete) - complete_before), copies);
   bench.check(total(bench.injects_complete) - injects_before == uint64_t(frames), "%llu inject frames of %d",
               (unsigned long long)(total(bench.injects_complete) - injects_before), frames);
-  std::printf("  %d copies and %llu inject frames compared, wire idle %llu cycles, at most %d copy started after a grant\n",
+  std::printf("  %d copies and %llu inject frames compared, FIFOs empty %llu cycles, at most %d copy started after a grant\n",
               copies, (unsigned long long)(total(bench.injects_complete) - injects_before), (unsigned long long)idle, most);
   bench.check_drained();
   finish(bench, "inject_copies");
