@@ -505,9 +505,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every row and count against the bench's model, every one of the 2,816 cells back after the drain, no unknown output in 2,844 cycles after reset
      - passes, 12 and 15 cases and the four-state check
    * - ``unit-egress``
-     - the egress unit with records, the hand-worked rewrite cases with and without the push, the eight combinations of arrival tag, ``tag_out`` and ``push`` from frames of 64 to 71 and 1,522 bytes under four outer TPIDs (0x88A8, 0x9100, 0x8001 and 0x7FFE) with PCP and VID values that set the edge bits of each field, pushed copies of both epochs queued together with their own TPIDs, each epoch written as a commit writes it (the replay with the previous TPID, then the new records), eight readers at full rate with and without a tag insert and with each pushed copy of a 64-byte frame, one reader alone with and without the push, link drops and pulses, transmit resets, a link drop in the middle of pushed copies, uncorrectable rows in plain and pushed copies, and 6,000 random packets with pushes and a new TPID at each commit
-     - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row
-     - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13
+     - the egress unit with records, the hand-worked rewrite cases with and without the push, the eight combinations of arrival tag, ``tag_out`` and ``push`` from frames of 64 to 71 and 1,522 bytes under four outer TPIDs (0x88A8, 0x9100, 0x8001 and 0x7FFE) with PCP and VID values that set the edge bits of each field, pushed copies of both epochs queued together with their own TPIDs, each epoch written as a commit writes it (the replay with the previous TPID, then the new records), eight readers at full rate with and without a tag insert and with each pushed copy of a 64-byte frame, one reader alone with and without the push, link drops and pulses, transmit resets, a link drop in the middle of pushed copies, uncorrectable rows in plain and pushed copies, and 6,000 random packets with pushes and a new TPID at each commit. The inject engine sits beside the unit in ``tb/unit/egress/egress_bench.sv``, wired as in the core, and the inject tests run on transmit FIFO models of 512 words that the wire empties at line rate and whose level the bench drives. ``inject_lengths`` sends 1, 59, 60, 61 and 1,526 bytes to one port and to all eight, ``inject_room`` holds the level one word too high for the frame and then frees two, ``inject_copies`` sends six frames while every port sends copies of full queues, ``inject_drops`` has one port with its link down, one flushing the rest of a word after a link pulse and one in transmit reset, ``inject_cut`` loses a link and holds a transmit reset in mid-move, ``inject_drain`` raises ``draining`` before a send, during a move and while a grant waits for room (from idle and behind a copy), ``inject_registers`` writes every register while busy, sends with length 0 and 1,527, mask 0 and a halfword count one off, and repeats a send from the buffer, and ``inject_core_reset`` resets the unit and the engine in the middle of a send to every port
+     - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row. Every inject frame is compared with ``inject_frame`` of the reference model and its raw bytes with the frame written, so ``last`` and ``last_bytes`` are exact. The ports of a mask answer in ascending order, one at a time, each exactly once by a move or a drop, and ``busy`` clears within 8 cycles of the last answer and never before it, with ``dropped`` and ``aborted`` equal to the answers. A move writes one word per cycle, starts only with room for the whole frame in the FIFO, never starts inside a copy, and follows at most one copy after its grant. ``inject_sent_valid`` carries ``max(n, 60) + 4`` bytes and never comes with ``sent_valid``, and the release, charge and epoch books of the copies close as without inject. No port is granted while ``draining`` is set and no move starts more than 3 cycles into a drain, a grant that waits for room lets copies go during the drain and moves after it, and no FIFO runs dry while its port has copies queued. Every register write is checked against the bench's copy of ``length``, ``ports`` and ``refused``
+     - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13. On the inject path of ``bfdb5d2`` the bench passes 30 tests in 4 s, and its eight inject tests make 16,560, 4,108, 14,861, 727, 8,214, 12,728, 21,380 and 5,574 checks. Of 22 faults planted by hand in copies of the reader, the egress top and the engine and built without the RTL assertions, the bench's own checks caught 21. The one missed, a move that may start during a drain, cannot show while the grant is put aside, because the put-aside clears the start in the same cycle, and with the put-aside removed as well it fails ``inject_drain``. The 21 are a move without room (``inject_room`` and six more tests), a grant during a drain, a reader that moves during a drain without putting its grant aside, ``last_bytes`` one too high, a drop not strobed, the put-aside removed (``inject_drain`` only), ``busy`` cleared at the first answer or never, every port granted at once, bytes counted without padding, the halfword rule, ``refused`` or ``busy`` ignored for writes, an inject after the whole word (``inject_copies``, ``inject_drops`` and ``inject_drain``), a cut not strobed or not shown in ``aborted``, a link check missing or applied after the start, a move that waits for an empty FIFO, ``sent_valid`` with an inject and ``corrupt`` on its last word
    * - ``unit-host``
      - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
      - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone
