@@ -31,6 +31,7 @@ Port                                Direction  Meaning
 ``tx_level[p]``                     in         words in the FIFO, 0 to 512 (``mac_tx`` ``write_level``, a flip-flop)
 ``inject_grant[p]``                 in         the inject engine lends its buffer to reader ``p`` until the reader answers
 ``inject_length``                   in         the inject frame's bytes without FCS, shared, steady while a grant is held
+``inject_hold``                     in         ``RECORD_STATUS.draining``, no inject move may begin while it is set
 ``inject_read[p]``                  out        buffer read of word ``inject_address[p]`` (9 bits), both from flip-flops
 ``inject_data``                     in         shared, the buffer word read in the cycle before
 ``inject_done_valid[p]``            out        the answer to a grant, a one-cycle strobe, with ``inject_done_dropped[p]`` or ``inject_done_cut[p]``
@@ -168,7 +169,7 @@ Sending
 
 A write of ``INJECT_COMMAND`` with bit 0 set is a send. It is taken only while ``busy`` is clear, with a length of 1 to 1,526 bytes and a mask other than zero, and is otherwise ignored. A send sets ``busy``, clears ``aborted`` and ``dropped``, and the engine then serves the ports of the mask one at a time in ascending order. In every cycle with no grant held, a port left and ``draining`` low, it grants the lowest port left, and it keeps the grant until that reader answers. A drop sets the port's bit of ``dropped``, a cut sets ``aborted``, and ``busy`` clears with the last answer. While ``busy`` is set, writes of the length, data, ports and command registers are ignored.
 
-The engine does not look at links or transmit resets. The reader decides at the grant whether its port drops its share, so a record commit's drain also holds back a port that will drop. A grant given before ``draining`` rose stays, and its frame fits the FIFO whole, within the 530 words that Specification, section Record update, counts ahead of the wire.
+The engine does not look at links or transmit resets. The reader decides at the grant whether its port drops its share, so a record commit's drain also holds back a port that will drop. A grant given before ``draining`` rose stays with the reader. A reader that has not begun its move when ``inject_hold`` (``draining`` through a register of the host and one of the egress top) rises leaves state INJECT without an answer, resumes its copies and takes the grant again at a copy boundary once ``inject_hold`` falls. No move therefore starts during a drain, and a move that began before lies whole in the FIFO, within the 530 words that Specification, section Record update, counts ahead of the wire.
 
 Reader
 ~~~~~~
@@ -231,7 +232,7 @@ inject grant during a copy                         the inject follows that copy 
 link down or a hold while an inject waits          the port drops its share
 link down after an inject's first word             the inject is sent whole
 hold after an inject's first word                  the inject is cut, counted as sent and in ``TX_ABORTED``, and ``aborted`` is set
-``draining`` rises while a port holds a grant      that port sends or drops its share, and the next port waits until ``draining`` falls
+``draining`` rises while a port holds a grant      a move under way finishes, a reader that has not begun puts the grant aside until ``draining`` falls, and the next port waits
 =================================================  ========================================================================
 
 Integration
@@ -364,4 +365,4 @@ Because the random test meets that fault only by chance, ``drop_at_start`` sweep
 
 ``make -f tb/unit/egress/unit.mk unit-egress-planted`` plants four faults in copies of the RTL under ``build/unit/egress/planted`` and fails unless the testbench fails on each: words made visible when written instead of when retired, a wrong checksum constant, a first word written while the link is down or after a drop during its word, and a reader that takes its link state from the queue's register. The run on seed 1 failed 10, 9, 6 and 1 of the 11 tests.
 
-The testbench holds ``inject_grant``, ``inject_length``, ``inject_data`` and ``tx_level`` at zero, so ``unit-egress`` does not yet drive the inject path. With the inject path in the RTL all 22 tests pass on seed 1 (the random test compares 33,063 copies, flushes 17,614 and cuts 238), and ``unit-egress-planted`` still catches each of its ten faults.
+The testbench (``tb/unit/egress/egress_bench.sv``) places the inject engine beside the egress unit, wired as in the core, and its eight inject tests drive the inject path (Test plan, section Unit tests). All 30 tests pass on seed 1, and ``unit-egress-planted`` still catches each of its ten faults.
