@@ -116,6 +116,16 @@ module host_tb;
   logic inject_length_write, inject_data_write, inject_ports_write, inject_command_write;
   logic [15:0] inject_write_data;
 
+  // punt store and inject engine as the host port sees them
+  logic punt_ready = 1'b0;
+  logic [11:0] punt_level = '0;
+  logic [15:0] punt_data = '0;
+  logic [10:0] inject_length = '0;
+  logic [7:0] inject_ports = '0, inject_dropped = '0;
+  logic inject_busy = 1'b0, inject_aborted = 1'b0, inject_refused = 1'b0;
+  logic [PORTS-1:0] inject_sent_valid = '0, inject_dropped_valid = '0;
+  logic [PORTS-1:0][10:0] inject_sent_bytes = '0;
+
   host_port #(.RECEIVE_SOURCES(RECEIVE_SOURCES)) dut (
     .clock(core_clock), .reset(core_reset), .host_clock(host_clock), .host_reset(host_reset),
     .core_pll_locked(core_pll_locked), .tx_pll_locked(tx_pll_locked), .sram_reset(sram_reset_request),
@@ -149,14 +159,16 @@ module host_tb;
     .sent_valid(sent_valid), .sent_interface(sent_interface), .sent_bytes(sent_bytes),
     .flushed_valid(flushed_valid), .flushed_interface(flushed_interface), .flushed_ready(flushed_ready),
     .aborted(aborted), .corrupted(corrupted),
-    .inject_sent_valid('0), .inject_sent_bytes('0), .inject_dropped_valid('0),
+    .inject_sent_valid(inject_sent_valid), .inject_sent_bytes(inject_sent_bytes),
+    .inject_dropped_valid(inject_dropped_valid),
     .global_amount(global_amount),
-    .punt_enable(punt_enable), .punt_rate(punt_rate), .punt_burst(punt_burst), .punt_ready(1'b0),
-    .punt_level('0), .punt_data('0), .punt_data_pop(punt_data_pop), .punt_discard(punt_discard),
+    .punt_enable(punt_enable), .punt_rate(punt_rate), .punt_burst(punt_burst), .punt_ready(punt_ready),
+    .punt_level(punt_level), .punt_data(punt_data), .punt_data_pop(punt_data_pop), .punt_discard(punt_discard),
     .inject_length_write(inject_length_write), .inject_data_write(inject_data_write),
     .inject_ports_write(inject_ports_write), .inject_command_write(inject_command_write),
-    .inject_write_data(inject_write_data), .inject_length('0), .inject_ports('0), .inject_busy(1'b0),
-    .inject_aborted(1'b0), .inject_dropped('0), .record_draining(record_draining),
+    .inject_write_data(inject_write_data), .inject_length(inject_length), .inject_ports(inject_ports),
+    .inject_busy(inject_busy), .inject_aborted(inject_aborted), .inject_refused(inject_refused),
+    .inject_dropped(inject_dropped), .record_draining(record_draining),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_drive(mdio_drive), .mdio_in(mdio_in), .phy_reset_n(phy_reset_n),
     .phy_irq_n(phy_irq_n));
 
@@ -348,20 +360,21 @@ module host_tb;
 
   // --------------------------------------------------------------------------------------------
   // counter events and the reference counts
-  longint model_count [32][256];
+  longint model_count [64][256];
   logic events_on = 1'b0;
   int event_gap [SOURCES];
   int event_burst [SOURCES];
   logic [SOURCES-1:0][1:0] queued_kind_phase;
 
   initial
-    for (int kind = 0; kind < 32; kind++)
+    for (int kind = 0; kind < 64; kind++)
       for (int index = 0; index < 256; index++) model_count[kind][index] = 0;
 
-  function automatic logic [4:0] random_receive_kind();
+  function automatic logic [5:0] random_receive_kind();
     int pick;
-    pick = $urandom % 15;
-    return pick == 14 ? COUNT_RX_ABORTED : 5'(COUNT_RX_GOOD + pick);
+    pick = $urandom % 18;
+    if (pick >= 15) return 6'(COUNT_PUNT_FRAMES + pick - 15);
+    return pick == 14 ? COUNT_RX_ABORTED : 6'(COUNT_RX_GOOD + pick);
   endfunction
 
   // Receive sources send bursts of up to three strobes at least 17 cycles apart, as a parser
@@ -377,9 +390,9 @@ module host_tb;
   int script_pointer = 0, script_cycle = 0;
   longint script_start = 0;
   bit script_fire [SOURCES][SCRIPT_CYCLES];
-  logic [4:0] script_kind [SOURCES][SCRIPT_CYCLES];
+  logic [5:0] script_kind [SOURCES][SCRIPT_CYCLES];
   logic [7:0] script_index [SOURCES][SCRIPT_CYCLES];
-  logic [4:0] inject_kind;
+  logic [5:0] inject_kind;
   logic [7:0] inject_index;
 
   always @(negedge core_clock) begin
@@ -415,7 +428,7 @@ module host_tb;
     if (events_on && !core_reset) begin
       for (int source = 0; source < SOURCES; source++) begin
         logic fire, short;
-        logic [4:0] kind;
+        logic [5:0] kind;
         logic [7:0] index;
         logic [15:0] amount;
         fire = 1'b0;
@@ -430,12 +443,20 @@ module host_tb;
           event_burst[source] = $urandom % 3;
           event_gap[source] = 17;
         end
-        if (!fire && short_events && source < 8) begin
+        if (control_burst && source < 8) begin
+          fire = 1'b1;
+          short = control_phase > 2;
+        end else if (!fire && short_events && source < 8) begin
           fire = 1'b1;
           short = 1'b1;
         end
         if (fire) begin
-          if (short) begin
+          if (control_burst && source < 8 && !short) begin
+            kind = control_phase == 0 ? COUNT_RX_GOOD : control_phase == 1 ? COUNT_RX_BYTES
+                 : 6'(COUNT_PUNT_FRAMES + $urandom % 3);
+            index = 8'(source);
+            if (control_phase == 2) punt_event_total++;
+          end else if (short) begin
             case ($urandom % 3)
               0: kind = COUNT_RX_RUNT;
               1: kind = COUNT_RX_ERROR;
@@ -446,7 +467,7 @@ module host_tb;
             kind = random_receive_kind();
             index = 8'(source);
           end else begin
-            kind = 5'(COUNT_LOOKUP_MISS + $urandom % 3);
+            kind = 6'(COUNT_LOOKUP_MISS + $urandom % 3);
             index = 8'($urandom % 8);
           end
           amount = kind == COUNT_RX_BYTES ? 16'(64 + $urandom % 1463) : 16'd1;
@@ -500,26 +521,67 @@ module host_tb;
         flushed_queue_worst = int'(dut.registers.counters.level[RECEIVE_SOURCES + PORTS + port]);
     end
 
+  // Control frames in step on every port. Each parser ends a frame every 19 cycles with its
+  // three events in phases 0 to 2, and in phases 2 and 10 half the ports inject while the other
+  // half send a copy, with a drop, an abort and a corruption on every port.
+  localparam int CONTROL_FRAME_CYCLES = 19;
+  logic control_burst = 1'b0, inject_on = 1'b0;
+  int control_phase = 0;
+  longint inject_sent_total = 0, inject_dropped_total = 0, punt_event_total = 0;
+
+  always @(posedge core_clock)
+    control_phase <= control_phase == CONTROL_FRAME_CYCLES - 1 ? 0 : control_phase + 1;
+
   // build each cycle's strobes in blocking copies and drive them whole
   logic [PORTS-1:0] sent_next, flushed_next, aborted_next, corrupted_next;
+  logic [PORTS-1:0] inject_sent_next, inject_dropped_next;
   leg_t [PORTS-1:0] sent_interface_next, flushed_interface_next;
-  logic [PORTS-1:0][10:0] sent_bytes_next;
+  logic [PORTS-1:0][10:0] sent_bytes_next, inject_bytes_next;
 
   always @(negedge core_clock) begin
     sent_next = '0;
     flushed_next = '0;
     aborted_next = '0;
     corrupted_next = '0;
+    inject_sent_next = '0;
+    inject_dropped_next = '0;
     sent_interface_next = sent_interface;
     sent_bytes_next = sent_bytes;
+    inject_bytes_next = inject_sent_bytes;
     flushed_interface_next = flushed_interface;
     if (!core_reset) begin
       for (int port = 0; port < PORTS; port++) begin
-        bit send, abort, corrupt;
-        abort = port_counts_full || (egress_on && $urandom % 64 == 0);
-        corrupt = port_counts_full || (egress_on && $urandom % 64 == 0);
+        bit send, abort, corrupt, inject_send, inject_drop, burst_slot;
+        burst_slot = control_burst && (control_phase == 2 || control_phase == 10);
+        abort = port_counts_full || (egress_on && $urandom % 64 == 0) || burst_slot;
+        corrupt = port_counts_full || (egress_on && $urandom % 64 == 0) || burst_slot;
         if (sent_wait[port] > 0) sent_wait[port]--;
-        send = sent_wait[port] == 0 && (egress_full || (egress_on && $urandom % 24 == 0));
+        if (control_burst) begin
+          send = burst_slot && (port % 2 == (control_phase == 2 ? 1 : 0));
+          inject_send = burst_slot && !send;
+          inject_drop = burst_slot;
+        end else begin
+          send = sent_wait[port] == 0 && (egress_full || (egress_on && $urandom % 24 == 0));
+          inject_send = !send && inject_on && $urandom % 48 == 0;
+          inject_drop = inject_on && $urandom % 48 == 0;
+        end
+
+        // an inject counts in TX_FRAMES and TX_BYTES of its port and never in COPIES_SENT
+        if (inject_send) begin
+          logic [10:0] bytes;
+          bytes = 11'(64 + $urandom % 1467);
+          inject_sent_next[port] = 1'b1;
+          inject_bytes_next[port] = bytes;
+          model_count[COUNT_INJECT_FRAMES][port] += 1;
+          model_count[COUNT_TX_FRAMES][port] += 1;
+          model_count[COUNT_TX_BYTES][port] += longint'(bytes);
+          inject_sent_total++;
+        end
+        if (inject_drop) begin
+          inject_dropped_next[port] = 1'b1;
+          model_count[COUNT_INJECT_DROPS][port] += 1;
+          inject_dropped_total++;
+        end
         if (send) begin
           leg_t leg;
           logic [10:0] bytes;
@@ -584,13 +646,75 @@ module host_tb;
     flushed_interface <= flushed_interface_next;
     aborted <= aborted_next;
     corrupted <= corrupted_next;
+    inject_sent_valid <= inject_sent_next;
+    inject_sent_bytes <= inject_bytes_next;
+    inject_dropped_valid <= inject_dropped_next;
   end
 
-  function automatic longint reference_count(input logic [4:0] kind, input logic [7:0] index);
+  // kinds indexed by port and by nothing
+  function automatic bit port_kind(input logic [5:0] kind);
+    return (kind >= COUNT_RX_GOOD && kind <= COUNT_RX_ABORTED) || kind == COUNT_TX_CORRUPTED
+        || (kind >= COUNT_PUNT_FRAMES && kind <= COUNT_INJECT_DROPS);
+  endfunction
+
+  function automatic bit global_kind(input logic [5:0] kind);
+    return kind >= COUNT_LOOKUP_DISCARDED && kind <= COUNT_BUFFER_UNCORRECTABLE;
+  endfunction
+
+  function automatic longint reference_count(input logic [5:0] kind, input logic [7:0] index);
     if (kind >= COUNT_ENQUEUE_DROPS && kind <= COUNT_PRUNED_MTU)
       return folded_total[kind - COUNT_ENQUEUE_DROPS][index] + partial[kind - COUNT_ENQUEUE_DROPS][index];
     return model_count[kind][index];
   endfunction
+
+  // --------------------------------------------------------------------------------------------
+  // punt store: the halfwords at the head, one taken by each pop
+  logic [15:0] punt_words [$];
+  int punt_pops = 0, punt_discards = 0;
+
+  always @(posedge core_clock) begin
+    if (punt_data_pop) begin
+      punt_pops++;
+      if (punt_words.size() > 0) void'(punt_words.pop_front());
+    end
+    if (punt_discard) punt_discards++;
+  end
+
+  always @(negedge core_clock) punt_data <= punt_words.size() > 0 ? punt_words[0] : 16'hB00F;
+
+  // every strobe toward the inject engine and the store, in order
+  typedef enum int {STROBE_LENGTH, STROBE_DATA, STROBE_PORTS, STROBE_COMMAND, STROBE_DISCARD} strobe_kind_t;
+
+  typedef struct {
+    strobe_kind_t kind;
+    logic [15:0] data;
+  } strobe_t;
+
+  strobe_t strobe_log [$];
+  int strobe_collisions = 0;
+
+  always @(posedge core_clock) begin
+    int count;
+    count = int'(inject_length_write) + int'(inject_data_write) + int'(inject_ports_write)
+          + int'(inject_command_write) + int'(punt_discard);
+    if (count > 1) strobe_collisions++;
+    if (inject_length_write) strobe_log.push_back('{kind: STROBE_LENGTH, data: inject_write_data});
+    if (inject_data_write) strobe_log.push_back('{kind: STROBE_DATA, data: inject_write_data});
+    if (inject_ports_write) strobe_log.push_back('{kind: STROBE_PORTS, data: inject_write_data});
+    if (inject_command_write) strobe_log.push_back('{kind: STROBE_COMMAND, data: inject_write_data});
+    if (punt_discard) strobe_log.push_back('{kind: STROBE_DISCARD, data: 16'h0000});
+  end
+
+  // the inject engine clears busy in a core reset
+  always @(posedge core_reset) inject_busy = 1'b0;
+
+  // no egress record is written while the commit waits for its drain
+  int draining_writes = 0, draining_cycles = 0;
+
+  always @(posedge core_clock) begin
+    if (record_draining) draining_cycles++;
+    if (record_draining && egress_record_valid && egress_record_ready) draining_writes++;
+  end
 
   // --------------------------------------------------------------------------------------------
   // PHY models on both MDIO lines
@@ -761,13 +885,13 @@ module host_tb;
   endtask
 
   // read a counter and check it against the reference counts at both ends of the low read
-  task automatic check_counter(input logic [4:0] kind, input logic [7:0] index);
+  task automatic check_counter(input logic [5:0] kind, input logic [7:0] index);
     logic [15:0] low, high;
     longint earliest, latest;
     int waits;
     logic [31:0] value;
     bit in_range;
-    write_register(REG_COUNTER_SELECT, {index, 3'b000, kind});
+    write_register(REG_COUNTER_SELECT, {index, 2'b00, kind});
     @(negedge host_clock);
     earliest = reference_count(kind, index);
     low = '0;
@@ -775,9 +899,9 @@ module host_tb;
     latest = reference_count(kind, index);
     read_register(REG_COUNTER_HIGH, high);
     value = {high, low};
-    in_range = 1'b1;
-    if ((kind >= COUNT_RX_GOOD && kind <= COUNT_RX_ABORTED) || kind == COUNT_TX_CORRUPTED) in_range = index < 8;
-    if (kind >= COUNT_LOOKUP_DISCARDED) in_range = index == 0;
+    in_range = kind <= COUNT_INJECT_DROPS;
+    if (port_kind(kind)) in_range = index < 8;
+    if (global_kind(kind)) in_range = index == 0;
     if (!in_range)
       check(value == 0, $sformatf("counter %0d[%0d] out of range reads %0d", kind, index, value));
     else
@@ -801,7 +925,7 @@ module host_tb;
 
   // a core reset clears every count, record and epoch
   always @(posedge core_reset) begin
-    for (int kind = 0; kind < 32; kind++)
+    for (int kind = 0; kind < 64; kind++)
       for (int index = 0; index < 256; index++) model_count[kind][index] = 0;
     for (int kind = 0; kind < 6; kind++)
       for (int index = 0; index < 256; index++) begin
@@ -924,9 +1048,9 @@ module host_tb;
     fold_measure = 1'b1;
     repeat (2000) @(posedge core_clock);
     for (int round = 0; round < reads; round++) begin
-      logic [4:0] kind;
+      logic [5:0] kind;
       logic [7:0] index;
-      kind = 5'($urandom % 32);
+      kind = 6'($urandom % 40);
       index = ($urandom % 4 == 0) ? 8'($urandom) : 8'($urandom % 8);
       if (round % 8 == 7) index = 8'($urandom);
       check_counter(kind, index);
@@ -953,12 +1077,12 @@ module host_tb;
     short_events = 1'b1;
     receive_queue_worst = 0;
     for (int round = 0; round < reads; round++) begin
-      logic [4:0] kind;
+      logic [5:0] kind;
       case (round % 4)
         0: kind = COUNT_RX_RUNT;
         1: kind = COUNT_RX_ERROR;
         2: kind = COUNT_RX_OVERFLOW;
-        default: kind = 5'(COUNT_RX_GOOD + $urandom % 14);
+        default: kind = 6'(COUNT_RX_GOOD + $urandom % 14);
       endcase
       check_counter(kind, 8'($urandom % 8));
     end
@@ -969,7 +1093,7 @@ module host_tb;
              receive_queue_worst, dut.registers.counters.QUEUE_DEPTH);
     check(gathered_total() - start_total > longint'(reads) * 8 * 10, "parsers sent gathered events in most cycles");
     for (int port = 0; port < PORTS; port++)
-      for (int kind = COUNT_RX_GOOD; kind <= COUNT_RPF_FAIL; kind++) check_counter(5'(kind), 8'(port));
+      for (int kind = COUNT_RX_GOOD; kind <= COUNT_RPF_FAIL; kind++) check_counter(6'(kind), 8'(port));
     for (int port = 0; port < PORTS; port++) check_counter(COUNT_RX_ABORTED, 8'(port));
     $display("  every receive counter read, %0d passed, %0d failed", passed, failed);
   endtask
@@ -1018,7 +1142,7 @@ module host_tb;
   endtask
 
   // one scripted event
-  task automatic script_event(input int source, input int cycle, input logic [4:0] kind, input int index);
+  task automatic script_event(input int source, input int cycle, input logic [5:0] kind, input int index);
     script_fire[source][cycle] = 1'b1;
     script_kind[source][cycle] = kind;
     script_index[source][cycle] = 8'(index);
@@ -1186,17 +1310,16 @@ module host_tb;
     fold_measure = 1'b0;
     fold_bumps = 1'b0;
     repeat (100) @(posedge core_clock);
-    for (int kind = 0; kind < 32; kind++) begin
+    for (int kind = 0; kind < 38; kind++) begin
       int last;
-      last = (kind >= COUNT_RX_GOOD && kind <= COUNT_RX_ABORTED) || kind == COUNT_TX_CORRUPTED ? 8 :
-             kind >= COUNT_LOOKUP_DISCARDED ? 1 : 256;
-      for (int index = 0; index < last; index += (last == 256 ? 17 : 1)) check_counter(5'(kind), 8'(index));
+      last = port_kind(6'(kind)) ? 8 : global_kind(6'(kind)) ? 1 : 256;
+      for (int index = 0; index < last; index += (last == 256 ? 17 : 1)) check_counter(6'(kind), 8'(index));
     end
   endtask
 
   // COUNTER_LOW is read-only, so a write there must take no snapshot and change no counter
   task automatic counter_low_write_test();
-    logic [4:0] kind;
+    logic [5:0] kind;
     logic [7:0] index;
     logic [31:0] counted;
     logic [15:0] low, high;
@@ -1211,11 +1334,11 @@ module host_tb;
 
     // find a quiet counter whose upper half is not zero
     found = 1'b0;
-    for (int candidate = 0; candidate < 32 && !found; candidate++)
+    for (int candidate = 0; candidate < 37 && !found; candidate++)
       for (int port = 0; port < PORTS && !found; port++)
-        if (reference_count(5'(candidate), 8'(port)) >= 64'h10000
-            && reference_count(5'(candidate), 8'(port)) < 64'h100000000) begin
-          kind = 5'(candidate);
+        if (reference_count(6'(candidate), 8'(port)) >= 64'h10000
+            && reference_count(6'(candidate), 8'(port)) < 64'h100000000) begin
+          kind = 6'(candidate);
           index = 8'(port);
           counted = 32'(reference_count(kind, index));
           found = 1'b1;
@@ -1226,7 +1349,7 @@ module host_tb;
     zero_select = {8'd200, 3'b000, COUNT_RX_GOOD};
 
     // keep the snapshot across a write while the out-of-range counter is selected
-    write_register(REG_COUNTER_SELECT, {index, 3'b000, kind});
+    write_register(REG_COUNTER_SELECT, {index, 2'b00, kind});
     expect_register(REG_COUNTER_LOW, counted[15:0], "snapshot, bits 15:0");
     expect_register(REG_COUNTER_HIGH, counted[31:16], "snapshot, bits 31:16");
     write_register(REG_COUNTER_SELECT, zero_select);
@@ -1238,7 +1361,7 @@ module host_tb;
 
     // keep the zero snapshot across a write while the first counter is selected
     expect_register(REG_COUNTER_LOW, 16'h0000, "snapshot of an out-of-range counter, bits 15:0");
-    write_register(REG_COUNTER_SELECT, {index, 3'b000, kind});
+    write_register(REG_COUNTER_SELECT, {index, 2'b00, kind});
     low = 16'hFFFF;
     access(1'b1, REG_COUNTER_LOW, low, waits);
     check(waits <= wait_bound(4), $sformatf("COUNTER_LOW write waited %0d cycles, bound %0d", waits, wait_bound(4)));
@@ -1252,7 +1375,7 @@ module host_tb;
     read_register(REG_COUNTER_HIGH, high);
     check({high, low} == counted, $sformatf("counter %0d[%0d] reads %0d after COUNTER_LOW writes, expected %0d",
                                           kind, index, {high, low}, counted));
-    expect_register(REG_COUNTER_SELECT, {index, 3'b000, kind}, "COUNTER_SELECT after COUNTER_LOW writes");
+    expect_register(REG_COUNTER_SELECT, {index, 2'b00, kind}, "COUNTER_SELECT after COUNTER_LOW writes");
     $display("  %0d passed, %0d failed", passed, failed);
   endtask
 
@@ -1274,13 +1397,13 @@ module host_tb;
     flush_port = 3;
     reads = 0;
     while (flush_port >= 0) begin
-      logic [4:0] kind;
+      logic [5:0] kind;
       logic [7:0] index;
       case (reads % 4)
         0: kind = COUNT_COPIES_FLUSHED;
         1: kind = COUNT_COPIES_SENT;
         2: kind = COUNT_BYTES_SENT;
-        default: kind = 5'(COUNT_TX_FRAMES + $urandom % 3);
+        default: kind = 6'(COUNT_TX_FRAMES + $urandom % 3);
       endcase
       if (reads % 9 == 8) kind = COUNT_TX_CORRUPTED;
       index = kind >= COUNT_TX_FRAMES ? 8'($urandom % 8) : 8'($urandom);
@@ -1303,7 +1426,7 @@ module host_tb;
       check_counter(COUNT_BYTES_SENT, 8'(index));
     end
     for (int port = 0; port < PORTS; port++)
-      for (int kind = COUNT_TX_FRAMES; kind <= COUNT_TX_ABORTED; kind++) check_counter(5'(kind), 8'(port));
+      for (int kind = COUNT_TX_FRAMES; kind <= COUNT_TX_ABORTED; kind++) check_counter(6'(kind), 8'(port));
     for (int port = 0; port < PORTS; port++) check_counter(COUNT_TX_CORRUPTED, 8'(port));
     $display("  every transmit and interface counter read, %0d passed, %0d failed", passed, failed);
   endtask
@@ -1431,12 +1554,14 @@ module host_tb;
         write_register(REG_OUTER_TPID, ~staged_tpid);
         expect_register(REG_OUTER_TPID, staged_tpid, "OUTER_TPID ignores writes while busy");
         check(egress_writes == writes_before, "no egress write while the inactive epoch drains");
+        check(record_draining == 1'b1, "record_draining while the commit waits for its drain");
         while (outstanding[!active_epoch] != 0) begin
           repeat (50) @(posedge core_clock);
           outstanding[!active_epoch]--;
         end
       end
       wait_record_idle();
+      check(record_draining == 1'b0, "record_draining low once the commit is done");
       read_register(REG_RECORD_STATUS, status);
       check(status[RECORD_STATUS_EPOCH] == active_epoch, "RECORD_STATUS epoch");
       expect_register(REG_RECORD_OUTER, outer, "RECORD_OUTER keeps its value after a commit");
@@ -1444,6 +1569,8 @@ module host_tb;
       passed++;
     end
     check(egress_write_while_busy == 0, "every egress write went to a drained inactive set");
+    check(draining_cycles > 0 && draining_writes == 0,
+          $sformatf("record_draining high for %0d cycles with %0d egress writes", draining_cycles, draining_writes));
 
     // read back through RECORD_COMMAND, with a TPID staged that no epoch holds
     staged_tpid = 16'h0001;
@@ -1749,6 +1876,497 @@ module host_tb;
   endtask
 
   // --------------------------------------------------------------------------------------------
+  // control-plane registers
+
+  // PUNT_CONTROL, PUNT_RATE and PUNT_BURST of every port as read and as exported
+  logic [PORTS-1:0][2:0] punt_control_model;
+  logic [PORTS-1:0][3:0] punt_rate_model;
+  logic [PORTS-1:0][7:0] punt_burst_model;
+
+  task automatic punt_reset_models();
+    for (int port = 0; port < PORTS; port++) begin
+      punt_control_model[port] = 3'd0;
+      punt_rate_model[port] = 4'd8;
+      punt_burst_model[port] = 8'd48;
+    end
+  endtask
+
+  task automatic check_punt_settings(input string what);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_register(REG_PUNT_CONTROL + 16'(port), 16'(punt_control_model[port]),
+                      $sformatf("%s: PUNT_CONTROL[%0d]", what, port));
+      expect_register(REG_PUNT_RATE + 16'(port), 16'(punt_rate_model[port]), $sformatf("%s: PUNT_RATE[%0d]", what, port));
+      expect_register(REG_PUNT_BURST + 16'(port), 16'(punt_burst_model[port]),
+                      $sformatf("%s: PUNT_BURST[%0d]", what, port));
+    end
+    check(punt_enable == punt_control_model && punt_rate == punt_rate_model && punt_burst == punt_burst_model,
+          $sformatf("%s: punt_enable, punt_rate and punt_burst follow the registers", what));
+  endtask
+
+  task automatic punt_settings_test();
+    $display("control plane: PUNT_CONTROL, PUNT_RATE and PUNT_BURST of every port");
+    expect_register(REG_VERSION, 16'h0102, "VERSION of release 1.2");
+    punt_reset_models();
+    check_punt_settings("after reset");
+
+    // write every port with its unused bits set, then read them all again
+    for (int round = 0; round < 3; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        logic [15:0] control, rate, burst;
+        control = round == 0 ? 16'hFFFF : 16'($urandom);
+        rate = round == 0 ? 16'hFFF0 | 16'(port) : 16'($urandom);
+        burst = round == 0 ? 16'hFF00 | 16'(8 * port + 1) : 16'($urandom);
+        write_register(REG_PUNT_CONTROL + 16'(port), control);
+        write_register(REG_PUNT_RATE + 16'(port), rate);
+        write_register(REG_PUNT_BURST + 16'(port), burst);
+        punt_control_model[port] = control[2:0];
+        punt_rate_model[port] = rate[3:0];
+        punt_burst_model[port] = burst[7:0];
+        check(punt_enable[port] == control[2:0] && punt_rate[port] == rate[3:0] && punt_burst[port] == burst[7:0],
+              $sformatf("port %0d exports its punt settings at once", port));
+      end
+      check_punt_settings($sformatf("round %0d", round));
+    end
+
+    // COUNTER_SELECT keeps a six-bit kind
+    write_register(REG_COUNTER_SELECT, 16'hFFFF);
+    expect_register(REG_COUNTER_SELECT, 16'hFF3F, "COUNTER_SELECT kind in bits 5:0");
+    write_register(REG_COUNTER_SELECT, {8'd3, 2'b00, COUNT_INJECT_DROPS});
+    expect_register(REG_COUNTER_SELECT, {8'd3, 2'b00, COUNT_INJECT_DROPS}, "COUNTER_SELECT of INJECT_DROPS");
+    $display("  %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // PUNT_STATUS and PUNT_DATA from the store, PUNT_COMMAND to it
+  task automatic punt_store_test();
+    int pops, discards;
+    $display("control plane: PUNT_STATUS, PUNT_DATA and PUNT_COMMAND");
+    strobe_log.delete();
+
+    // status from the inputs, including the full store
+    for (int round = 0; round < 12; round++) begin
+      punt_ready = round % 2 == 1;
+      punt_level = round == 0 ? 12'd2048 : round == 1 ? 12'hFFF : round == 2 ? 12'd0 : 12'(1 << (round - 2));
+      punt_words.delete();
+      punt_words.push_back(16'($urandom));
+      repeat (2) @(posedge core_clock);
+      expect_register(REG_PUNT_STATUS, {punt_ready, 3'b000, punt_level}, "PUNT_STATUS");
+    end
+    check(punt_pops == 0, "PUNT_STATUS reads pop nothing");
+
+    // every read with a frame ready returns the next halfword and pops once
+    punt_ready = 1'b1;
+    punt_level = 12'd17;
+    punt_words.delete();
+    for (int word = 0; word < 48; word++) punt_words.push_back(word == 5 ? 16'h0000 : word == 6 ? 16'hFFFF : 16'($urandom));
+    for (int word = 0; word < 48; word++) begin
+      logic [15:0] expected;
+      expected = punt_words[0];
+      pops = punt_pops;
+      expect_register(REG_PUNT_DATA, expected, $sformatf("PUNT_DATA halfword %0d", word));
+      repeat (2) @(posedge core_clock);
+      check(punt_pops == pops + 1, $sformatf("PUNT_DATA read %0d pops once (%0d pops)", word, punt_pops - pops));
+      if (word % 8 == 3) expect_register(REG_PUNT_STATUS, 16'h8011, "PUNT_STATUS between PUNT_DATA reads");
+      if (word % 8 == 5) expect_register(REG_INJECT_STATUS, 16'h0000, "another read between PUNT_DATA reads");
+    end
+    check(punt_pops == 48, $sformatf("48 PUNT_DATA reads, %0d pops", punt_pops));
+
+    // no frame ready: 0 and no pop
+    punt_ready = 1'b0;
+    punt_words.delete();
+    punt_words.push_back(16'hA5A5);
+    pops = punt_pops;
+    for (int round = 0; round < 4; round++) expect_register(REG_PUNT_DATA, 16'h0000, "PUNT_DATA with no frame ready");
+    repeat (4) @(posedge core_clock);
+    check(punt_pops == pops, "PUNT_DATA with no frame ready pops nothing");
+
+    // discard on bit 0 only, and writes of the read-only registers do nothing
+    discards = punt_discards;
+    punt_ready = 1'b1;
+    write_register(REG_PUNT_COMMAND, 16'h0001);
+    check(punt_discards == discards + 1, "PUNT_COMMAND bit 0 discards once");
+    write_register(REG_PUNT_COMMAND, 16'hFFFE);
+    check(punt_discards == discards + 1, "PUNT_COMMAND without bit 0 discards nothing");
+    write_register(REG_PUNT_COMMAND, 16'hFFFF);
+    check(punt_discards == discards + 2, "PUNT_COMMAND 0xFFFF discards once");
+    write_register(REG_PUNT_DATA, 16'hFFFF);
+    write_register(REG_PUNT_STATUS, 16'hFFFF);
+    repeat (4) @(posedge core_clock);
+    check(punt_pops == pops && punt_discards == discards + 2, "writes of PUNT_DATA and PUNT_STATUS do nothing");
+    expect_register(REG_PUNT_COMMAND, 16'h0000, "PUNT_COMMAND reads 0");
+    check(strobe_log.size() == 2 && strobe_log[0].kind == STROBE_DISCARD && strobe_log[1].kind == STROBE_DISCARD,
+          $sformatf("two discard strobes and nothing else (%0d strobes)", strobe_log.size()));
+    punt_ready = 1'b0;
+    punt_level = '0;
+    strobe_log.delete();
+    $display("  %0d pops, %0d discards, %0d passed, %0d failed", punt_pops, punt_discards, passed, failed);
+  endtask
+
+  // INJECT_LENGTH, INJECT_PORTS and INJECT_STATUS from the engine, and one strobe per write
+  task automatic inject_register_test(input int writes);
+    strobe_t expected [$];
+    $display("control plane: inject registers and %0d writes", writes);
+
+    // each field alone, then random values
+    for (int round = 0; round < 24; round++) begin
+      logic [15:0] status;
+      if (round < 11) begin
+        inject_length = 11'(1 << round);
+        inject_ports = round < 8 ? 8'(1 << round) : 8'h00;
+        status = round < 8 ? 16'(1 << (8 + round)) : 16'(1 << (round - 8));
+      end else begin
+        inject_length = 11'($urandom);
+        inject_ports = 8'($urandom);
+        status = 16'($urandom) & 16'hFF07;
+      end
+      inject_busy = status[INJECT_STATUS_BUSY];
+      inject_aborted = status[INJECT_STATUS_ABORTED];
+      inject_refused = status[INJECT_STATUS_REFUSED];
+      inject_dropped = status[15:8];
+      repeat (2) @(posedge core_clock);
+      expect_register(REG_INJECT_LENGTH, 16'(inject_length), "INJECT_LENGTH");
+      expect_register(REG_INJECT_PORTS, 16'(inject_ports), "INJECT_PORTS");
+      expect_register(REG_INJECT_STATUS, status, "INJECT_STATUS");
+      expect_register(REG_INJECT_DATA, 16'h0000, "INJECT_DATA reads 0");
+      expect_register(REG_INJECT_COMMAND, 16'h0000, "INJECT_COMMAND reads 0");
+    end
+    inject_busy = 1'b0;
+    inject_aborted = 1'b0;
+    inject_refused = 1'b0;
+    inject_dropped = '0;
+    inject_length = '0;
+    inject_ports = '0;
+    repeat (4) @(posedge core_clock);
+    check(strobe_log.size() == 0, $sformatf("reads give no strobe (%0d)", strobe_log.size()));
+
+    // writes of the four registers and discards, each one strobe with its data in bus order
+    strobe_log.delete();
+    for (int round = 0; round < writes; round++) begin
+      strobe_kind_t kind;
+      logic [15:0] data;
+      int size;
+      kind = strobe_kind_t'($urandom % 5);
+      if (round < 5) kind = strobe_kind_t'(round);
+      data = 16'($urandom);
+      size = strobe_log.size();
+      case (kind)
+        STROBE_LENGTH: write_register(REG_INJECT_LENGTH, data);
+        STROBE_DATA: write_register(REG_INJECT_DATA, data);
+        STROBE_PORTS: write_register(REG_INJECT_PORTS, data);
+        STROBE_COMMAND: write_register(REG_INJECT_COMMAND, data);
+        default: begin
+          data = data | 16'h0001;
+          write_register(REG_PUNT_COMMAND, data);
+        end
+      endcase
+      expected.push_back('{kind: kind, data: kind == STROBE_DISCARD ? 16'h0000 : data});
+      check(strobe_log.size() == size + 1, $sformatf("write %0d gives one strobe (%0d)", round, strobe_log.size() - size));
+    end
+    repeat (4) @(posedge core_clock);
+    check(strobe_log.size() == expected.size(), $sformatf("%0d strobes for %0d writes", strobe_log.size(), expected.size()));
+    for (int index = 0; index < expected.size() && index < strobe_log.size(); index++)
+      check(strobe_log[index].kind == expected[index].kind && strobe_log[index].data == expected[index].data,
+            $sformatf("strobe %0d is %s 0x%04h, written %s 0x%04h", index, strobe_log[index].kind.name(),
+                      strobe_log[index].data, expected[index].kind.name(), expected[index].data));
+    check(strobe_collisions == 0, "one strobe per cycle");
+    strobe_log.delete();
+    $display("  %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // IRQ_STATUS.punt_ready follows the store and only IRQ_ENABLE bit 15 lets it reach IRQ_N
+  task automatic irq_punt_test();
+    $display("control plane: punt_ready interrupt");
+    write_register(REG_IRQ_STATUS, 16'h7FFF);
+    write_register(REG_IRQ_ENABLE, 16'h7FFF);
+    punt_ready = 1'b1;
+    repeat (3) @(posedge core_clock);
+    repeat (6) @(posedge host_clock);
+    expect_register(REG_IRQ_STATUS, 16'h8000, "punt_ready bit while a frame is ready");
+    repeat (6) @(posedge host_clock);
+    check(host_irq_n == 1'b1, "IRQ_N high with punt_ready disabled");
+
+    write_register(REG_IRQ_ENABLE, 16'h8000);
+    expect_register(REG_IRQ_ENABLE, 16'h8000, "IRQ_ENABLE bit 15");
+    repeat (4) @(negedge host_clock);
+    check(host_irq_n == 1'b0, "IRQ_N low with punt_ready enabled");
+
+    // a write of 1 leaves the live bit
+    write_register(REG_IRQ_STATUS, 16'hFFFF);
+    expect_register(REG_IRQ_STATUS, 16'h8000, "punt_ready bit after a W1C write");
+    repeat (4) @(negedge host_clock);
+    check(host_irq_n == 1'b0, "IRQ_N still low after a W1C write of bit 15");
+
+    // the bit falls with the store's flag
+    punt_ready = 1'b0;
+    repeat (3) @(posedge core_clock);
+    repeat (4) @(posedge host_clock);
+    #1;
+    check(host_irq_n == 1'b1, "IRQ_N high within 3 core and 4 host cycles of punt_ready falling");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "punt_ready bit clear with no frame ready");
+    punt_ready = 1'b1;
+    repeat (3) @(posedge core_clock);
+    repeat (4) @(posedge host_clock);
+    #1;
+    check(host_irq_n == 1'b0, "IRQ_N low within 3 core and 4 host cycles of punt_ready rising");
+    punt_ready = 1'b0;
+    write_register(REG_IRQ_ENABLE, 16'h0000);
+    repeat (10) @(posedge host_clock);
+    check(host_irq_n == 1'b1, "IRQ_N high after the test");
+    $display("  %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // hold the core in reset by CONTROL or by a lock loss, and release it
+  task automatic hold_core(input bit by_lock);
+    if (by_lock) begin
+      core_pll_locked = 1'b0;
+      #(3 * CORE_PERIOD);
+      core_clock_run = 1'b0;
+      #(20 * CORE_PERIOD);
+    end else begin
+      write_register(REG_CONTROL, 16'h0001);
+      repeat (20) @(posedge core_clock);
+    end
+  endtask
+
+  task automatic release_core(input bit by_lock);
+    if (by_lock) begin
+      core_clock_run = 1'b1;
+      #(5 * CORE_PERIOD);
+      core_pll_locked = 1'b1;
+    end else begin
+      write_register(REG_CONTROL, 16'h0000);
+    end
+    wait_ready(1000);
+  endtask
+
+  task automatic expect_inject_aborted(input bit expected, input string what);
+    logic [15:0] status;
+    read_register(REG_STATUS, status);
+    check(status[STATUS_INJECT_ABORTED] == expected,
+          $sformatf("%s: STATUS.inject_aborted %0d, expected %0d", what, status[STATUS_INJECT_ABORTED], expected));
+  endtask
+
+  // STATUS.inject_aborted is set by a core reset that begins while busy is 1 and kept until a
+  // W1C write or a host reset
+  task automatic inject_aborted_test();
+    $display("control plane: STATUS.inject_aborted across core and host resets");
+    expect_inject_aborted(1'b0, "after start-up");
+
+    // no inject in progress
+    inject_busy = 1'b0;
+    hold_core(1'b0);
+    expect_inject_aborted(1'b0, "core reset by CONTROL while idle");
+    release_core(1'b0);
+    hold_core(1'b1);
+    expect_inject_aborted(1'b0, "core reset by a lock loss while idle");
+    release_core(1'b1);
+    expect_inject_aborted(1'b0, "after resets while idle");
+
+    // an inject that ended before the reset
+    inject_busy = 1'b1;
+    repeat (20) @(posedge host_clock);
+    inject_busy = 1'b0;
+    repeat (20) @(posedge host_clock);
+    hold_core(1'b0);
+    expect_inject_aborted(1'b0, "core reset 20 host cycles after busy fell");
+    release_core(1'b0);
+
+    // a reset in mid-inject, which clears busy
+    inject_busy = 1'b1;
+    repeat (10) @(posedge host_clock);
+    hold_core(1'b0);
+    check(inject_busy == 1'b0, "the core reset clears busy");
+    expect_inject_aborted(1'b1, "core reset by CONTROL while busy");
+    release_core(1'b0);
+    expect_inject_aborted(1'b1, "after the core reset");
+    write_register(REG_STATUS, 16'hFFBF);
+    expect_inject_aborted(1'b1, "after a write with bit 6 clear");
+    hold_core(1'b0);
+    release_core(1'b0);
+    expect_inject_aborted(1'b1, "after a core reset while idle");
+    write_register(REG_STATUS, 16'h0040);
+    expect_inject_aborted(1'b0, "after a W1C write");
+
+    // a lock loss in mid-inject, then a host reset
+    inject_busy = 1'b1;
+    repeat (10) @(posedge host_clock);
+    hold_core(1'b1);
+    expect_inject_aborted(1'b1, "core reset by a lock loss while busy");
+    release_core(1'b1);
+    expect_inject_aborted(1'b1, "after the lock loss");
+    host_reset_n = 1'b0;
+    repeat (3) @(posedge host_clock);
+    host_reset_n = 1'b1;
+    wait (!host_reset);
+    wait_ready(1000);
+    expect_inject_aborted(1'b0, "after a host reset");
+    write_register(REG_STATUS, 16'h0030);
+    expect_register(REG_STATUS, 16'h000F, "STATUS after the inject_aborted test");
+    $display("  %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // An access to each control-plane register while the core is held in reset is refused without
+  // effect, and the first access after core_ready rises is executed once.
+  typedef struct {
+    logic [15:0] address;
+    bit write;
+    string name;
+  } probe_t;
+
+  task automatic first_access_test();
+    probe_t probes [$];
+    int port;
+    port = $urandom % PORTS;
+    probes = '{'{REG_PUNT_CONTROL + 16'(port), 1'b1, "PUNT_CONTROL"}, '{REG_PUNT_RATE + 16'(port), 1'b1, "PUNT_RATE"},
+               '{REG_PUNT_BURST + 16'(port), 1'b1, "PUNT_BURST"}, '{REG_PUNT_STATUS, 1'b0, "PUNT_STATUS"},
+               '{REG_PUNT_DATA, 1'b0, "PUNT_DATA"}, '{REG_PUNT_COMMAND, 1'b1, "PUNT_COMMAND"},
+               '{REG_INJECT_LENGTH, 1'b1, "INJECT_LENGTH"}, '{REG_INJECT_DATA, 1'b1, "INJECT_DATA"},
+               '{REG_INJECT_PORTS, 1'b1, "INJECT_PORTS"}, '{REG_INJECT_COMMAND, 1'b1, "INJECT_COMMAND"},
+               '{REG_INJECT_STATUS, 1'b0, "INJECT_STATUS"}};
+    $display("control plane: each register during a core reset and first after it, port %0d", port);
+
+    foreach (probes[number]) begin
+      logic [15:0] data, expected;
+      int pops, discards;
+
+      // a frame is ready on both sides of the reset, so only the refusal keeps the store still
+      punt_ready = 1'b1;
+      punt_level = 12'h123;
+      punt_words.delete();
+      for (int word = 0; word < 4; word++) punt_words.push_back(16'h1111 * 16'(word + 1));
+      inject_length = 11'h5A5;
+      inject_ports = 8'hC3;
+      inject_dropped = 8'h81;
+      inject_refused = 1'b1;
+      hold_core(1'b0);
+      strobe_log.delete();
+      pops = punt_pops;
+      discards = punt_discards;
+
+      // refused both ways while held
+      expect_refusal = 1'b1;
+      data = '0;
+      access(1'b0, probes[number].address, data, waits);
+      check(data == NOT_READY_DATA && waits == 0,
+            $sformatf("%s read during a core reset returns 0x%04h after %0d waits", probes[number].name, data, waits));
+      data = 16'hFFFF;
+      access(1'b1, probes[number].address, data, waits);
+      check(waits == 0, $sformatf("%s write during a core reset refused without wait", probes[number].name));
+      expect_refusal = 1'b0;
+      read_register(REG_STATUS, value);
+      check(value[STATUS_REFUSED], $sformatf("%s: STATUS.refused", probes[number].name));
+      release_core(1'b0);
+      write_register(REG_STATUS, 16'h0030);
+      repeat (4) @(posedge core_clock);
+      check(strobe_log.size() == 0 && punt_pops == pops && punt_discards == discards,
+            $sformatf("%s: refused accesses give no strobe (%0d), pop (%0d) or discard (%0d)", probes[number].name,
+                      strobe_log.size(), punt_pops - pops, punt_discards - discards));
+      punt_reset_models();
+      check(punt_enable == punt_control_model && punt_rate == punt_rate_model && punt_burst == punt_burst_model,
+            $sformatf("%s: punt settings at their reset values after the refused write", probes[number].name));
+
+      // first access of the core once it is ready
+      @(posedge host_clock iff dut.bus.ready);
+      data = probes[number].write ? 16'h0F0F ^ 16'(number << 4) : 16'h0000;
+      access(probes[number].write, probes[number].address, data, waits);
+      repeat (4) @(posedge core_clock);
+      if (!probes[number].write) begin
+        case (probes[number].address)
+          REG_PUNT_STATUS: expected = 16'h8123;
+          REG_PUNT_DATA: expected = 16'h1111;
+          default: expected = 16'h8104;
+        endcase
+        check(data == expected, $sformatf("first %s read returns 0x%04h, expected 0x%04h", probes[number].name, data,
+                                          expected));
+        check(punt_pops == pops + (probes[number].address == REG_PUNT_DATA ? 1 : 0),
+              $sformatf("first %s read pops %0d", probes[number].name, punt_pops - pops));
+        check(strobe_log.size() == 0, $sformatf("first %s read gives no strobe", probes[number].name));
+      end else if (probes[number].address >= REG_PUNT_CONTROL && probes[number].address < REG_PUNT_STATUS) begin
+        if (probes[number].address == REG_PUNT_CONTROL + 16'(port)) punt_control_model[port] = data[2:0];
+        if (probes[number].address == REG_PUNT_RATE + 16'(port)) punt_rate_model[port] = data[3:0];
+        if (probes[number].address == REG_PUNT_BURST + 16'(port)) punt_burst_model[port] = data[7:0];
+        check(punt_enable == punt_control_model && punt_rate == punt_rate_model && punt_burst == punt_burst_model,
+              $sformatf("first %s write takes effect on its port only", probes[number].name));
+        expect_register(probes[number].address, data & (probes[number].address < REG_PUNT_RATE ? 16'h0007 :
+                        probes[number].address < REG_PUNT_BURST ? 16'h000F : 16'h00FF),
+                        $sformatf("%s after its first write", probes[number].name));
+      end else begin
+        strobe_kind_t kind;
+        kind = probes[number].address == REG_PUNT_COMMAND ? STROBE_DISCARD :
+               strobe_kind_t'(probes[number].address - REG_INJECT_LENGTH);
+        check(strobe_log.size() == 1, $sformatf("first %s write gives %0d strobes", probes[number].name,
+                                                strobe_log.size()));
+        if (strobe_log.size() > 0)
+          check(strobe_log[0].kind == kind && (kind == STROBE_DISCARD || strobe_log[0].data == data),
+                $sformatf("first %s write strobes %s 0x%04h", probes[number].name, strobe_log[0].kind.name(),
+                          strobe_log[0].data));
+        check(punt_pops == pops, $sformatf("first %s write pops nothing", probes[number].name));
+      end
+      strobe_log.delete();
+    end
+    punt_ready = 1'b0;
+    punt_level = '0;
+    inject_length = '0;
+    inject_ports = '0;
+    inject_dropped = '0;
+    inject_refused = 1'b0;
+    check_punt_settings("after the reset probes");
+    $display("  %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // per-port counters of the new kinds against the model
+  task automatic control_counter_test(input int reads, input int burst_reads);
+    longint inject_before, dropped_before, punt_before;
+    $display("control plane: counters 32 to 36, %0d reads under random traffic, %0d under bursts on every port", reads,
+             burst_reads);
+    inject_before = inject_sent_total;
+    dropped_before = inject_dropped_total;
+    events_on = 1'b1;
+    egress_on = 1'b1;
+    inject_on = 1'b1;
+    for (int round = 0; round < reads + burst_reads; round++) begin
+      logic [5:0] kind;
+      logic [7:0] index;
+      if (round == reads) begin
+        egress_on = 1'b0;
+        inject_on = 1'b0;
+        wait (flush_port < 0);
+        punt_before = punt_event_total;
+        control_burst = 1'b1;
+      end
+      case (round % 8)
+        0, 1, 2, 3, 4: kind = 6'(COUNT_PUNT_FRAMES + round % 8);
+        5: kind = COUNT_TX_FRAMES;
+        6: kind = COUNT_TX_BYTES;
+        default: kind = 6'(COUNT_RX_GOOD + $urandom % 14);
+      endcase
+      index = round % 16 == 15 ? 8'(8 + $urandom % 248) : 8'($urandom % 8);
+      check_counter(kind, index);
+    end
+    control_burst = 1'b0;
+    events_on = 1'b0;
+    repeat (100) @(posedge core_clock);
+    $display("  %0d inject frames and %0d inject drops strobed, %0d punt outcomes in step on every port",
+             inject_sent_total - inject_before, inject_dropped_total - dropped_before, punt_event_total - punt_before);
+    check(punt_event_total - punt_before >= 8 * 20, "bursts of punt outcomes ran");
+
+    // every count exact now that the traffic has stopped
+    for (int port = 0; port < PORTS; port++) begin
+      for (int kind = COUNT_PUNT_FRAMES; kind <= COUNT_INJECT_DROPS; kind++) begin
+        check(model_count[kind][port] > 0, $sformatf("counter %0d[%0d] has events", kind, port));
+        check_counter(6'(kind), 8'(port));
+      end
+      for (int kind = COUNT_RX_GOOD; kind <= COUNT_TX_ABORTED; kind++) check_counter(6'(kind), 8'(port));
+      check_counter(COUNT_TX_CORRUPTED, 8'(port));
+    end
+    for (int index = 0; index < 256; index++) begin
+      check_counter(COUNT_COPIES_SENT, 8'(index));
+      check_counter(COUNT_BYTES_SENT, 8'(index));
+    end
+    for (int kind = COUNT_INJECT_DROPS + 1; kind < 64; kind += 9) check_counter(6'(kind), 8'($urandom % 8));
+    $display("  every port counter and every copy counter read, %0d passed, %0d failed", passed, failed);
+  endtask
+
+  // --------------------------------------------------------------------------------------------
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1772,6 +2390,11 @@ module host_tb;
     egress_rate_test(3000);
     record_test(24);
     record_outer_test();
+    punt_settings_test();
+    punt_store_test();
+    inject_register_test(60);
+    irq_punt_test();
+    control_counter_test(120, 160);
     mdio_test();
     counter_sweep_test();
     counter_low_write_test();
@@ -1781,6 +2404,8 @@ module host_tb;
     core_reset_test(5, 1'b1);
     core_reset_test(6, 1'b1);
     reset_during_wait_test();
+    inject_aborted_test();
+    first_access_test();
     host_reset_test();
     counter_test(150);
     counter_sweep_test();
