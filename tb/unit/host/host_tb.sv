@@ -2242,15 +2242,21 @@ module host_tb;
       pops = punt_pops;
       discards = punt_discards;
 
-      // refused both ways while held
+      // Refuse three accesses while held, the probe's own direction last, so that a refused
+      // request that was sent anyway would leave the toggles apart and be replayed.
       expect_refusal = 1'b1;
-      data = '0;
-      access(1'b0, probes[number].address, data, waits);
-      check(data == NOT_READY_DATA && waits == 0,
-            $sformatf("%s read during a core reset returns 0x%04h after %0d waits", probes[number].name, data, waits));
-      data = 16'hFFFF;
-      access(1'b1, probes[number].address, data, waits);
-      check(waits == 0, $sformatf("%s write during a core reset refused without wait", probes[number].name));
+      for (int round = 0; round < 3; round++) begin
+        bit write;
+        write = round == 1 ? !probes[number].write : probes[number].write;
+        data = write ? 16'hFFFF : 16'h0000;
+        access(write, probes[number].address, data, waits);
+        if (write)
+          check(waits == 0, $sformatf("%s write during a core reset refused without wait", probes[number].name));
+        else
+          check(data == NOT_READY_DATA && waits == 0,
+                $sformatf("%s read during a core reset returns 0x%04h after %0d waits", probes[number].name, data,
+                          waits));
+      end
       expect_refusal = 1'b0;
       read_register(REG_STATUS, value);
       check(value[STATUS_REFUSED], $sformatf("%s: STATUS.refused", probes[number].name));
