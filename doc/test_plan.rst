@@ -509,9 +509,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row
      - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13
    * - ``unit-host``
-     - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
-     - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone
-     - passes on the RTL of ``229d0ad``, 125,400, 108,540 and 74,286 checks. The worst waits were 7 host cycles for a register and 19 for ``COUNTER_LOW`` at 20 ns (bounds 10 and 30). ``make unit-host-mutants`` caught all 19 faults on the bench and RTL of ``68e88d3``, among them eight in the record commit: the replay of the staged outer part or TPID, ``OUTER_TPID`` or ``RECORD_OUTER`` taken while a commit drains, a read that keeps the staged ``RECORD_OUTER`` (interface 5 then takes the push of interface 9), returns the reserved bits as ones or resets ``OUTER_TPID``, and ``OUTER_TPID`` reset to 0
+     - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts. For the control-plane path it writes the punt settings of every port with their unused bits set, reads ``PUNT_STATUS``, ``PUNT_DATA`` and the inject registers from driven store and engine values, writes the four inject registers and ``PUNT_COMMAND`` 60 times in random order, raises ``punt_ready`` with bit 15 of ``IRQ_ENABLE`` clear and set, resets the core with ``INJECT_STATUS.busy`` at 0, at 1 and 20 host cycles after it fell, by ``CONTROL`` and by a lock loss, accesses each new register three times during a core reset and once in the first cycle after ``core_ready`` rises, and sends the punt outcomes and inject strobes under random traffic and then in step on every port (every parser ends a control frame every 19 cycles with the shortest events in the cycles between, and half the ports inject while the other half send a copy in the same cycles as drops, aborts and corruptions)
+     - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone. The control-plane checks are ``PUNT_CONTROL``, ``PUNT_RATE`` and ``PUNT_BURST`` at 0, 8 and 48 after every core reset and at their widths of 3, 4 and 8 bits, each port's ``punt_enable``, ``punt_rate`` and ``punt_burst`` equal to its own registers, exactly one ``punt_data_pop`` for each ``PUNT_DATA`` read that returned a halfword and none for a read with no frame ready, a read of any other register or a refused read, one ``punt_discard`` for each ``PUNT_COMMAND`` write with bit 0 set, exactly one inject strobe with its data for each write and all of them in bus order, ``INJECT_STATUS`` bits 0, 1, 2 and 15:8 from the engine, ``IRQ_STATUS`` bit 15 following ``punt_ready`` through a W1C write and reaching ``IRQ_N`` only when enabled, ``STATUS.inject_aborted`` set only by a core reset that began while busy was 1, kept through later core resets and writes with bit 6 clear and cleared by a W1C write or a host reset, ``VERSION`` 0x0102, the kind in bits 5:0 of ``COUNTER_SELECT``, ``record_draining`` high while a commit waits for its drain and never with an egress record write, and kinds 32 to 36 of every port exact once the traffic stops, with inject frames in ``TX_FRAMES`` and ``TX_BYTES`` and in no ``COPIES_SENT`` or ``BYTES_SENT`` of any interface
+     - passes on the RTL of ``bfdb5d2`` with the control-plane tests, 182,675, 158,358 and 108,692 checks in 2.1, 2.1 and 4.5 s. Copies of that RTL with one planted fault each fail it: a pop for a ``PUNT_STATUS`` read or for a read with no frame ready, a refused request sent anyway and replayed after the core reset, ``INJECT_FRAMES`` read from the drop field, ``PUNT_DROPS`` counted as ``PUNT_POLICED``, an inject missing from ``TX_FRAMES`` or counted in ``COPIES_SENT``, bit 15 reaching ``IRQ_N`` without its enable or kept after ``punt_ready`` falls, and ``STATUS.inject_aborted`` set by a core reset with busy at 0. On the RTL of ``229d0ad`` it passed with 125,400, 108,540 and 74,286 checks. The worst waits were 7 host cycles for a register and 19 for ``COUNTER_LOW`` at 20 ns (bounds 10 and 30). ``make unit-host-mutants`` caught all 19 faults on the bench and RTL of ``68e88d3``, among them eight in the record commit: the replay of the staged outer part or TPID, ``OUTER_TPID`` or ``RECORD_OUTER`` taken while a commit drains, a read that keeps the staged ``RECORD_OUTER`` (interface 5 then takes the push of interface 9), returns the reserved bits as ones or resets ``OUTER_TPID``, and ``OUTER_TPID`` reset to 0
    * - ``event_burst``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow
