@@ -583,9 +583,9 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row. Every inject frame is compared with ``inject_frame`` of the reference model and its raw bytes with the frame written, so ``last`` and ``last_bytes`` are exact. The ports of a mask answer in ascending order, one at a time, each exactly once by a move or a drop, and ``busy`` clears within 8 cycles of the last answer and never before it, with ``dropped`` and ``aborted`` equal to the answers. A move writes one word per cycle, starts only with room for the whole frame in the FIFO, never starts inside a copy, and follows at most one copy after its grant. ``inject_sent_valid`` carries ``max(n, 60) + 4`` bytes and never comes with ``sent_valid``, and the release, charge and epoch books of the copies close as without inject. No port is granted while ``draining`` is set and no move starts more than 3 cycles into a drain, a grant that waits for room lets copies go during the drain and moves after it, and no FIFO runs dry while its port has copies queued. Every register write is checked against the bench's copy of ``length``, ``ports`` and ``refused``
      - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13. On the inject path of ``bfdb5d2`` the bench passes 30 tests in 4 s, and its eight inject tests make 16,560, 4,108, 14,861, 727, 8,214, 12,728, 21,380 and 5,574 checks. Of 22 faults planted by hand in copies of the reader, the egress top and the engine and built without the RTL assertions, the bench's own checks caught 21. The one missed, a move that may start during a drain, cannot show while the grant is put aside, because the put-aside clears the start in the same cycle, and with the put-aside removed as well it fails ``inject_drain``. The 21 are a move without room (``inject_room`` and six more tests), a grant during a drain, a reader that moves during a drain without putting its grant aside, ``last_bytes`` one too high, a drop not strobed, the put-aside removed (``inject_drain`` only), ``busy`` cleared at the first answer or never, every port granted at once, bytes counted without padding, the halfword rule, ``refused`` or ``busy`` ignored for writes, an inject after the whole word (``inject_copies``, ``inject_drops`` and ``inject_drain``), a cut not strobed or not shown in ``aborted``, a link check missing or applied after the start, a move that waits for an empty FIFO, ``sent_valid`` with an inject and ``corrupt`` on its last word
    * - ``unit-host``
-     - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
-     - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone
-     - passes on the RTL of ``229d0ad``, 125,400, 108,540 and 74,286 checks. The worst waits were 7 host cycles for a register and 19 for ``COUNTER_LOW`` at 20 ns (bounds 10 and 30). ``make unit-host-mutants`` caught all 19 faults on the bench and RTL of ``68e88d3``, among them eight in the record commit: the replay of the staged outer part or TPID, ``OUTER_TPID`` or ``RECORD_OUTER`` taken while a commit drains, a read that keeps the staged ``RECORD_OUTER`` (interface 5 then takes the push of interface 9), returns the reserved bits as ones or resets ``OUTER_TPID``, and ``OUTER_TPID`` reset to 0
+     - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts. For the control-plane path it writes the punt settings of every port with their unused bits set, reads ``PUNT_STATUS``, ``PUNT_DATA`` and the inject registers from driven store and engine values, writes the four inject registers and ``PUNT_COMMAND`` 60 times in random order, raises ``punt_ready`` with bit 15 of ``IRQ_ENABLE`` clear and set, resets the core with ``INJECT_STATUS.busy`` at 0, at 1 and 20 host cycles after it fell, by ``CONTROL`` and by a lock loss, accesses each new register three times during a core reset and once in the first cycle after ``core_ready`` rises, and sends the punt outcomes and inject strobes under random traffic and then in step on every port (every parser ends a control frame every 19 cycles with the shortest events in the cycles between, and half the ports inject while the other half send a copy in the same cycles as drops, aborts and corruptions)
+     - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone. The control-plane checks are ``PUNT_CONTROL``, ``PUNT_RATE`` and ``PUNT_BURST`` at 0, 8 and 48 after every core reset and at their widths of 3, 4 and 8 bits, each port's ``punt_enable``, ``punt_rate`` and ``punt_burst`` equal to its own registers, exactly one ``punt_data_pop`` for each ``PUNT_DATA`` read that returned a halfword and none for a read with no frame ready, a read of any other register or a refused read, one ``punt_discard`` for each ``PUNT_COMMAND`` write with bit 0 set, exactly one inject strobe with its data for each write and all of them in bus order, ``INJECT_STATUS`` bits 0, 1, 2 and 15:8 from the engine, ``IRQ_STATUS`` bit 15 following ``punt_ready`` through a W1C write and reaching ``IRQ_N`` only when enabled, ``STATUS.inject_aborted`` set only by a core reset that began while busy was 1, kept through later core resets and writes with bit 6 clear and cleared by a W1C write or a host reset, ``VERSION`` 0x0102, the kind in bits 5:0 of ``COUNTER_SELECT``, ``record_draining`` high while a commit waits for its drain and never with an egress record write, and kinds 32 to 36 of every port exact once the traffic stops, with inject frames in ``TX_FRAMES`` and ``TX_BYTES`` and in no ``COPIES_SENT`` or ``BYTES_SENT`` of any interface
+     - passes on the RTL of ``bfdb5d2`` with the control-plane tests, 182,675, 158,358 and 108,692 checks in 2.1, 2.1 and 4.5 s. Copies of that RTL with one planted fault each fail it: a pop for a ``PUNT_STATUS`` read or for a read with no frame ready, a refused request sent anyway and replayed after the core reset, ``INJECT_FRAMES`` read from the drop field, ``PUNT_DROPS`` counted as ``PUNT_POLICED``, an inject missing from ``TX_FRAMES`` or counted in ``COPIES_SENT``, bit 15 reaching ``IRQ_N`` without its enable or kept after ``punt_ready`` falls, and ``STATUS.inject_aborted`` set by a core reset with busy at 0. On the RTL of ``229d0ad`` it passed with 125,400, 108,540 and 74,286 checks. The worst waits were 7 host cycles for a register and 19 for ``COUNTER_LOW`` at 20 ns (bounds 10 and 30). ``make unit-host-mutants`` caught all 19 faults on the bench and RTL of ``68e88d3``, among them eight in the record commit: the replay of the staged outer part or TPID, ``OUTER_TPID`` or ``RECORD_OUTER`` taken while a commit drains, a read that keeps the staged ``RECORD_OUTER`` (interface 5 then takes the push of interface 9), returns the reserved bits as ones or resets ``OUTER_TPID``, and ``OUTER_TPID`` reset to 0
    * - ``unit-ingress``, control frames
      - the control phases of the parser's bench (design note Ingress parser): every class enabled, with IGMP, PIM and OSPF frames with the Router Alert option, TTL 0, 1 and 255, 1,522-byte link-local frames and each header and MAC error, one or two classes for every value of ``PUNT_CONTROL``, answers after 1 to 30 cycles, each class meeting an empty free list at its first and at a later cell, the last quarter granted 1 to 17 cycles after its handshake, and 400 random frames with control frames
      - the class and the first enabled match, the offer's fields held until the answer, the offer one edge after the later of the decision and the last quarter's grant and never earlier (finding 33), a refused frame aborted only after its answer, a control frame that meets an empty free list counted once in ``RX_NO_BUFFER`` and never offered (finding 37), at most three events per frame, and ``punt_valid`` and ``punt_request`` from flip-flops
@@ -594,14 +594,6 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - three benches: the hand-off alone (the bucket after reset, the policer at its threshold, the bucket cap, a tick and a take in one cycle, store room and punt charge at their limits, round-robin order and random traffic), the engine on the real cell buffer and refcount manager (every frame size from 1 to 24 cells, a hand-off at the earliest cycle, the three slot phases with eight readers reading without a pause, uncorrectable rows, a core reset in mid-copy and random traffic), and the store (the host's halfword order, reads with nothing ready, a discard at every read position and before the descriptor is loaded, the ring wrapping with writes between a frame's reads, and a reset in mid-frame)
      - every answer against the reference model's hand-off in the cycle of its decision, every stored byte and descriptor field, the engine served only in its slot cycles with no other grant beside it, readers still served every eight cycles, the free list back at 2,816 cells after each case, every host read against the model
      - not yet run in ``make test``
-   * - ``unit-egress``, inject path
-     - the reader's inject path and the inject engine. The egress bench holds the inject inputs idle, so the path has no unit case yet, and the top-level tests of section Control-plane path cover it
-     - the grant taken at a copy boundary, the hold until the FIFO has room, the grant put aside while ``draining`` is 1, the move of one word per cycle, drops and cuts, and the send rules of ``INJECT_STATUS``
-     - no case yet
-   * - ``unit-host``, control-plane registers
-     - the registers of Interface, sections Control frames and Inject, and the counter kinds 32 to 36. The host bench ties the punt and inject inputs to constants, so these registers have no unit case yet, and the top-level tests cover them
-     - every new register's reset value, access type and field, ``refused``, the ``punt_ready`` interrupt, ``STATUS.inject_aborted`` and the five new counter kinds against the bench's model
-     - no case yet
    * - ``event_burst``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow
