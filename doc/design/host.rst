@@ -368,7 +368,7 @@ Known issues
 * The unit uses about 7,300 LUTs (LUT4 plus two per CCU2C) against the 2,200 of the plan, because the per-port accumulators and the 25 queues each bring adders and pointers. The control-plane registers and counters add about 620 of them. It uses 9 EBRs against the 4 of the plan. The map needs 2,500 counters of 32 bits, more than four EBRs hold (73,728 bits), and the shadow RAM of the active record set takes one more.
 * Several ports that flush at once share the one flushed bank. Each flushed queue holds 16 strobes, so two ports that both flush at eight strobes in nine cycles overflow after about 70 cycles, and a count would be lost (the simulation stops with an error). A ready on ``flushed_valid`` in the egress unit, or a flush that strobes one port at a time, would remove this.
 * The counter wrap at 2^32 is not exercised by the testbench.
-* The testbench ties the punt store and inject engine inputs to zero and reads none of the control-plane registers or counter kinds 32 to 36, so that part of the unit has no unit test yet.
+* The testbench drives the punt store and inject engine ports from models of its own, so the registers meet the real store and engine only in the top-level tests.
 
 Testbench
 ---------
