@@ -491,6 +491,15 @@ Case load_case(const std::string& path, bool full) {
         if (action.kind == "punt")
           test_case.punt_used = true;
 
+        // reject a second flip in the marker, because the row is found again by its marker for each bit
+        if (action.kind == "buffer_flip" || action.kind == "punt_flip") {
+          for (size_t bit = 2; bit + 1 < action.values.size(); bit++) {
+            if (action.values[bit] >= 16 && action.values[bit] < 64)
+              throw std::runtime_error(action.kind + " bit " + std::to_string(action.values[bit]) +
+                                       " changes the marker before the next bit is flipped");
+          }
+        }
+
         // the one field that a read, change and commit alters, or none to commit the record as read
         if (action.kind == "record_edit" && !tokens.done()) {
           static const std::set<std::string> fields = {"port", "vlan", "tag", "ttl", "mtu", "boundary"};
