@@ -1513,7 +1513,9 @@ void punt_take(std::shared_ptr<PuntReader> reader) {
 void punt_poll(std::shared_ptr<PuntReader> reader) {
   mark([reader](double now) { reader->start = now; });
   read_value(kPuntStatus, [reader](int status) {
-    if (status & 0x8000) {
+    // Take no new frame after the deadline, because the actions after this one wait for the reader
+    // and a store that keeps filling would hold them back until the traffic has ended.
+    if (status & 0x8000 && (reader->drain || run->now < reader->deadline)) {
       punt_take(reader);
       return;
     }
