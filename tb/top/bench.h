@@ -330,7 +330,7 @@ class Scoreboard {
   void punt_read(const std::vector<uint16_t>& halfwords, bool whole, double start, double end);
   void punt_damage(unsigned port, uint32_t sequence, const std::vector<unsigned>& bits) { damage_row(port, sequence, bits); }
   size_t inject_sent(unsigned port, const Bytes& frame, double written, bool may_drop);
-  void inject_settled(size_t send, bool dropped, double now);
+  void inject_settled(size_t send, bool dropped, bool may_drop, double now);
   void inject_window(size_t send, double earliest) { injects_.at(send).earliest = earliest; }
   unsigned punt_frames_read(unsigned port) const { return punt_reads_[port]; }
   unsigned control_ended() const;

@@ -1603,8 +1603,10 @@ void plan_inject_check(unsigned dropped, unsigned maybe, int aborted, int limit_
     run->tally.check((seen & dropped) == dropped && (seen & ~(dropped | maybe)) == 0, text);
     if (aborted >= 0)
       run->tally.check((status >> 1 & 1) == aborted, std::string(text) + ", aborted must read " + std::to_string(aborted));
+    // judge each share by the masks of this check, which a send without a wait leaves to it
     for (const auto& share : run->inject_shares)
-      run->scoreboard->inject_settled(share.second, seen >> share.first & 1, run->now);
+      run->scoreboard->inject_settled(share.second, seen >> share.first & 1, (dropped | maybe) >> share.first & 1,
+                                      run->now);
   });
 }
 

@@ -874,10 +874,11 @@ size_t Scoreboard::inject_sent(unsigned port, const Bytes& frame, double written
   return injects_.size() - 1;
 }
 
-void Scoreboard::inject_settled(size_t send, bool dropped, double now) {
+void Scoreboard::inject_settled(size_t send, bool dropped, bool may_drop, double now) {
   InjectExpect& expect = injects_.at(send);
   std::string name = "inject " + std::to_string(send) + " on port " + std::to_string(expect.port);
   expect.settled = true;
+  expect.may_drop = may_drop;
   expect.must_drop = dropped;
   tally_.check(!dropped || expect.may_drop, name + ": share dropped where it must be sent");
   tally_.check(!dropped || !expect.seen, name + ": share dropped but seen on the wire");
