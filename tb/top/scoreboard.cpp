@@ -458,7 +458,8 @@ void Scoreboard::resolve(Packet& packet) {
   for (const Window& window : windows_) {
     switch (window.kind) {
       case Disturbance::core_reset:
-        lost |= overlaps(end, end + kHandled, window.start, window.end + kHandled);
+        // a frame that began before its port was enabled again may be ignored whole, however long
+        lost |= overlaps(start, end + kHandled, window.start, window.end + kHandled);
         break;
       case Disturbance::sram_reset:
         missed |= overlaps(end, end + kHandled, window.start, window.end);
