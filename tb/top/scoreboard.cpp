@@ -1373,6 +1373,12 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
       auto range = predicted(kind, port);
       within(kind, port, range.first, range.second);
     }
+    if (test_case.punt_used) {
+      bool present = false;
+      tally_.note("port " + std::to_string(port) + ": " + std::to_string(device(CounterKind::punt_frames, port, present)) +
+                  " control frames punted, " + std::to_string(device(CounterKind::punt_policed, port, present)) +
+                  " policed and " + std::to_string(device(CounterKind::punt_drops, port, present)) + " dropped");
+    }
 
     // inject shares, each sent whole, cut, lost with the transmit FIFO or dropped
     uint64_t dropped_low = 0, dropped_high = 0, unsettled = 0;
