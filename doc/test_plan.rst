@@ -240,7 +240,7 @@ The figures below are those of the runs on ``a36461c`` and, for ``tb_push_ecc`` 
 Control-plane path
 ~~~~~~~~~~~~~~~~~~
 
-These tests cover the punt and inject paths of Specification, section Control-plane path, and the registers of Interface, sections Control frames and Inject. The scoreboard reads every punted frame through ``PUNT_DATA`` and compares its descriptor and every halfword with the reference model, and it matches every inject frame on the wire as the next open share of its port, whole or cut. The policer depends on the phase of its tick, which the testbench cannot see, so each port's control frames are replayed through its bucket for every phase, and a frame must end in exactly one of ``PUNT_FRAMES``, ``PUNT_POLICED`` and ``PUNT_DROPS`` with an outcome that some phase allows. ``TX_FRAMES`` of a port must equal its interfaces' ``COPIES_SENT`` plus its ``INJECT_FRAMES``. Every test ends with the drain check. The cases closed on the reference model in ``bench_check``, but none has run on the router image yet.
+These tests cover the punt and inject paths of Specification, section Control-plane path, and the registers of Interface, sections Control frames and Inject. The scoreboard reads every punted frame through ``PUNT_DATA`` and compares its descriptor and every halfword with the reference model, and it matches every inject frame on the wire as the next open share of its port, whole or cut. The policer depends on the phase of its tick, which the testbench cannot see, so each port's control frames are replayed through its bucket for every phase, and a frame must end in exactly one of ``PUNT_FRAMES``, ``PUNT_POLICED`` and ``PUNT_DROPS`` with an outcome that some phase allows. ``TX_FRAMES`` of a port must equal its interfaces' ``COPIES_SENT`` plus its ``INJECT_FRAMES``. Every test ends with the drain check. The cases close on the reference model in ``bench_check``, and each test passes on the router image in its short and its full run. Before those runs a ``punt_read`` went on reading while frames were ready, so the resets and injects of the reset cases came after their traffic had ended, and the short runs of four cases failed. The causes were in the testbench and the cases, and no RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -253,63 +253,63 @@ These tests cover the punt and inject paths of Specification, section Control-pl
    * - ``tb_punt_reports``
      - IGMPv2 and IGMPv3 reports with the Router Alert option (IHL 6) and TTL 1 on every port, tagged on ports 0 to 3 and untagged on ports 4 to 7, PIM hellos and OSPF frames to 224.0.0.5 on ports 4 to 7, every class punted on every port, a data stream to one leg per port beside them. The full run raises every bucket to burst 255 and rate 15 and fills the store
      - every frame read by polling ``PUNT_STATUS`` and compared byte for byte with its descriptor, frames of one port in arrival order, and in the short run every control frame reaches the host. The full run also sees frames policed and dropped for store room, each counted once
-     - not yet run
+     - passes (short run in ``make test-top``, 9,824 checks, full run with ``+full``, 215,328 checks). The full run failed at first with 632 to 648 copies an interface dropped at enqueue, because every port took a copy of every 64 to 300-byte data frame (about 150 % of its line rate). With 64 to 96-byte data frames it punts 30 to 85 frames a port, polices 0 to 110 and drops 138 to 270 for store room
    * - ``tb_punt_classes_off``
      - one class disabled on each of ports 1 to 3, none enabled on port 0 and link-local alone on port 4, every control kind with TTL 1 on every port, reports to an installed group with TTL 64, and control frames with a bad header checksum
      - each disabled class gives its release 1.1 outcome and a report with TTL 64 is forwarded where IGMP is off, an IGMPv3 report to 224.0.0.22 on port 4 is punted with class link-local, and a bad header checksum counts ``RX_HEADER_ERROR`` on every port
-     - not yet run
+     - passes (short run in ``make test-top``, 1,794 checks, full run with ``+full``, 4,794 checks)
    * - ``tb_punt_all_ports``
      - a 64-byte IGMPv3 report ending in the same receive cycle on all eight ports, its last word alone in quarter 3 of row 1, with the engine idle, then 16 µs for the engine and the host (Design review, finding 33)
      - every byte read equals the byte received, so no row is read before its last quarter is stored
-     - not yet run
+     - passes (short run in ``make test-top``, 1,104 checks, full run with ``+full``, 3,608 checks)
    * - ``tb_punt_flood``
      - port 0 floods 64 to 1,518-byte link-local and IGMP frames at line rate while ports 1 to 7 send one-cell reports every 20 µs within their buckets, then bursts on ports 1 to 7 while the host reads nothing from 220 to 420 µs, then a drain of the store (findings 35 and 40)
      - every report of ports 1 to 7 reaches the host during the flood, every flood frame counts once in ``PUNT_FRAMES``, ``PUNT_POLICED`` or ``PUNT_DROPS``, the cells taken from port 0 stay within its burst plus its rate times the time, the full store drops frames in ``PUNT_DROPS``, and the drain reads every frame in hand-off order per port
-     - not yet run
+     - passes (short run in ``make test-top``, 1,408 checks, full run with ``+full``, 2,184 checks). Its pause without reads first ran as reads, because the reader of 200 µs went on while frames were ready and stopped at 1,135 µs
    * - ``tb_punt_ecc``
      - 700-byte link-local frames on port 3, two data bits flipped in quarter 0 of row 1 of the second frame and one bit in quarter 1 of the fourth, while they are received
      - the second frame reaches the host whole with its two bits changed and ``uncorrectable`` set, the fourth corrected, ``BUFFER_UNCORRECTABLE`` and ``BUFFER_CORRECTED`` one each
-     - not yet run
+     - passes (short run in ``make test-top``, 510 checks, full run with ``+full``, 510 checks). It failed at first with the two flips in the marker bytes, so the second bit found no row, and with the flips on the first and third frames
    * - ``tb_inject_ports``
      - inject frames of 60 and 1,526 bytes to port 3 alone and to all eight ports, each sent again from the buffer to the other mask, while 64-byte frames with a leg to every port keep every queue full (finding 38)
      - every inject frame leaves whole between two copies, every copy around it against the model, ``busy`` clears although no queue empties, ``TX_FRAMES`` equals copies plus inject frames on each port
-     - not yet run
+     - passes (short run in ``make test-top``, 49,527 checks, full run with ``+full``, 281,927 checks)
    * - ``tb_inject_drops``
      - port 5 with its link down in every mask, and port 6's link dropped and raised again with a full queue just before a send
      - port 5 drops every share with ``INJECT_DROPS`` and its ``dropped`` bit, port 6 sends or drops, never both, and the other ports send the frame
-     - not yet run
+     - passes (short run in ``make test-top``, 11,470 checks, full run with ``+full``, 65,233 checks)
    * - ``tb_inject_cut``
      - on port 2, which carries no copies, a transmit reset when the wire shows byte 100 of a 1,526-byte inject frame, and a link drop at byte 100 of the next, while the other ports forward traffic
      - the first frame leaves cut without a valid FCS, counts in ``INJECT_FRAMES`` and ``TX_ABORTED`` and sets ``aborted``, and the second leaves whole
-     - not yet run
+     - passes (short run in ``make test-top``, 18,876 checks, full run with ``+full``, 183,763 checks). It failed at first with 83 to 85 copies an interface dropped at enqueue against ``expect no_drops``, with or without the injects, because every port took copies of all eight streams at gaps of 100 bytes
    * - ``tb_record_commit_inject``
      - the timed commit of ``tb_record_commit_wait`` with an 80-byte query injected on port 3 before the first commit and a second one while the timed commit drains. The full run repeats it from ports 4 to 6 to port 7 with drift (findings 34 and 38)
      - ``busy`` of the timed commit clears within 250 µs of its command write, and the second query leaves no earlier than 2 µs before ``busy`` was seen clear, so it entered no FIFO during the drain
-     - not yet run
+     - passes (short run in ``make test-top``, 5,331 checks, full run with ``+full``, 10,229 checks)
    * - ``tb_latency_idle_punt``
      - the case of ``tb_latency_idle_port`` while ports 5 and 6 send 1,518-byte link-local frames between their load frames, every one punted, and the host discards each after its first halfwords, so the engine copies without a pause
      - last bit in to first preamble bit out at idle port 7 within the 1,926.3 ns of Specification, section Latency (1,927 ns in the case file)
-     - not yet run
+     - passes (short run in ``make test-top``, 47,305 checks, full run with ``+full``, 168,739 checks)
    * - ``tb_reset_core_punt``
      - a core reset of 10 µs while control frames are punted and read on every port and an inject of 300 bytes to all eight ports is in progress, then the tables and punt settings written again, then reports and an inject
      - every control-plane register at its reset value after ``core_ready``, ``PUNT_STATUS`` and ``INJECT_STATUS`` 0, ``STATUS.inject_aborted`` set, an access to each new register in the first cycle after ``core_ready`` executed once, reports and inject work again, the chains of the engine back on the free list
-     - not yet run
+     - passes (short run in ``make test-top``, 21,456 checks, full run with ``+full``, 123,233 checks). With its reset in traffic it failed at first on ``RX_GOOD[3]`` one low, a 566-byte frame that began 1.1 µs before port 3 was enabled again and that the scoreboard required
    * - ``tb_reset_host_punt``
      - a host reset with the bus idle while control frames are punted, frames wait in the store and an inject to all eight ports is in progress
      - the inject ends with no port dropped, every control-plane register keeps what the host wrote, and every frame that waited in the store is read after the reset
-     - not yet run
+     - passes (short run in ``make test-top``, 22,311 checks, full run with ``+full``, 120,495 checks). With its reset in traffic it failed at first on ``INJECT_STATUS.busy`` read before the inject had ended
    * - ``tb_reset_sram_punt``
      - an SRAM reset of 5 µs while control frames are punted on every port and an inject is in progress
      - every control frame is punted or policed as without the reset while data frames in the hold may miss, and the inject drops no port
-     - not yet run
+     - passes (short run in ``make test-top``, 22,344 checks, full run with ``+full``, 121,205 checks)
    * - ``tb_reset_rx_punt``
      - receive resets of port 2 at byte 400 of 1,518-byte link-local frames while the other ports punt reports and an inject is in progress
      - each cut frame counts once in ``RX_ABORTED`` and never reaches the host, every frame handed off before it is read whole, the inject drops no port
-     - not yet run
+     - passes (short run in ``make test-top``, 10,605 checks, full run with ``+full``, 84,519 checks). It failed at first because its first punt read ran until 934 µs, after port 2 had sent its last frame
    * - ``tb_reset_tx_inject``
      - a transmit reset of 5 µs during an inject of 1,000 bytes to all eight ports while copies leave every port and control frames are punted, then a second inject (finding 44)
      - each share dropped or cut, never whole after a cut and never counted twice, an inject frame lost whole with a FIFO counted in ``INJECT_FRAMES``, the punt path unaffected, the second inject drops no port
-     - not yet run
+     - passes (short run in ``make test-top``, 28,778 checks, full run with ``+full``, 108,277 checks). The reset cuts the move of port 0 (``INJECT_STATUS`` 0x0202). It failed at first on ports 1 to 7 dropped during the reset, because the scoreboard took the allowed drops from the send instead of its ``inject_check``
 
 Host port and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,11 +723,11 @@ Release runs
    * - ``tb_line_rate_full``
      - 64-byte frames at line rate on every port with 32 legs each, every leg pushing, 10 ms of traffic with ``+full`` (15,000 frames a port). Ports 0 to 3 send tagged frames to legs on ports 0 to 5, ports 4 to 7 untagged ones to legs on ports 2 to 7, and the records give ports 0 and 1 copies of 64 bytes (inner tag stripped), ports 2 to 5 copies of 68 bytes and ports 6 and 7 copies of 72 bytes. Every eighth frame of each port is a 64-byte control frame (IGMPv2 report, PIM hello or link-local), which every port punts and a host reads, so the lookup, SRAM and dispatch figures are taken over the other frames and the cycles per packet over every frame
      - the rates of Specification, section Rates, measured in the run: at least 11.9 Mpps offered, a lookup for every frame, six SRAM reads per packet at no more than 105 M/s, at most 7.6 core cycles per dispatched packet, every copy of a port of the length above, and every port at the line rate of its copies while its queue holds a word (README of the top-level testbench, section Rate figures). The egress rate is measured over pairs of successive copy starts on a port for which the port's bundle queue held a word from the first start to the second, sampled every core cycle. That leaves out the first copy after an empty queue and the copies that the reader sends from its last word. The rate is the pairs over the sum of their intervals, and the bound is the pairs over the sum of the wire times of the first copy of each pair (its bytes, 8 bytes of preamble and SFD and 12 of gap), less 0.1 %: 1.4866, 1.4190 and 1.3573 M copies/s for 64, 68 and 72 bytes
-     - passes, short run in ``make test`` on ``a36461c`` and full run with ``+full`` in 625 s beside two other runs: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, and 1.4881 M copies/s on ports 0 and 1 (15,003 pairs each), 1.4205 M/s on ports 2 to 5 (14,321 pairs) and 1.3587 M/s on ports 6 and 7 (13,698 pairs), each exactly its line rate with no pair longer than its wire time. The short run with ``+egress_margin=-0.01``, a bound 1 % above line rate, fails all eight ports (for example 1.4881 against at least 1.5031 M/s on port 0). Before the push, each check failed on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s. These runs were made before the control frames were mixed in, and the case with them has not yet run
+     - passes, short run in ``make test`` on ``a36461c`` and full run with ``+full`` in 625 s beside two other runs: 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 720,000 SRAM reads (6.000 per packet) at 71.43 M/s, 7.560 core cycles per packet, and 1.4881 M copies/s on ports 0 and 1 (15,003 pairs each), 1.4205 M/s on ports 2 to 5 (14,321 pairs) and 1.3587 M/s on ports 6 and 7 (13,698 pairs), each exactly its line rate with no pair longer than its wire time. The short run with ``+egress_margin=-0.01``, a bound 1 % above line rate, fails all eight ports (for example 1.4881 against at least 1.5031 M/s on port 0). Before the push, each check failed on a bad input: a 13-byte gap (11.765 Mpps, 7.635 cycles per packet), frames with errors (700 lookups of 800 frames, 5.25 reads per packet), a 2 µs ``tx_reset`` (mean spacing 722 ns against 698 ns) and a read bound cut to 60 M/s. These runs were made before the control frames were mixed in. With them the short run passes in ``make test-top`` (41,747 checks) and the full run with ``+full`` (1,298,238 checks): 11.905 Mpps offered with 15,000 control frames among 120,000, 105,000 lookups of the 105,000 other frames at 6.000 reads per packet (62.50 M/s), 7.560 core cycles per dispatched packet, and every port at the line rate of its copies as before
    * - ``tb_line_rate_spread``
      - the line-rate case of release 1.0: 64-byte frames at line rate on every port with 32 legs each, four on each port, none pushing, every copy with its inner tag inserted (68 bytes)
      - the same rate figures as ``tb_line_rate_full``: at least 11.9 Mpps offered, six SRAM reads per packet at no more than 105 M/s, no intake drop, at most 7.6 core cycles per dispatched packet, and every port at the line rate of a 68-byte copy (at least 1.4190 M copies/s) while its queue holds a word
-     - not yet run
+     - passes (short run in ``make test-top``, 12,957 checks, full run with ``+full``, 1,292,113 checks): 11.905 Mpps offered, 120,000 lookups of 120,000 frames, 6.000 SRAM reads per packet at 71.43 M/s, 7.560 core cycles per packet, and 1.4205 M copies/s on every port (14,321 pairs each), exactly the line rate of a 68-byte copy
    * - ``tb_netlist_smoke``
      - ``tb_smoke`` and ``tb_mixed_traffic`` on the synthesized netlist, and ``tb_smoke`` on a copy with one LUT inverted (``make gate-smoke``)
      - the same checks as on the RTL, and the inverted LUT caught
