@@ -1513,7 +1513,9 @@ void punt_take(std::shared_ptr<PuntReader> reader) {
 void punt_poll(std::shared_ptr<PuntReader> reader) {
   mark([reader](double now) { reader->start = now; });
   read_value(kPuntStatus, [reader](int status) {
-    if (status & 0x8000) {
+    // Take no new frame after the deadline, because the actions after this one wait for the reader
+    // and a store that keeps filling would hold them back until the traffic has ended.
+    if (status & 0x8000 && (reader->drain || run->now < reader->deadline)) {
       punt_take(reader);
       return;
     }
@@ -1601,8 +1603,10 @@ void plan_inject_check(unsigned dropped, unsigned maybe, int aborted, int limit_
     run->tally.check((seen & dropped) == dropped && (seen & ~(dropped | maybe)) == 0, text);
     if (aborted >= 0)
       run->tally.check((status >> 1 & 1) == aborted, std::string(text) + ", aborted must read " + std::to_string(aborted));
+    // judge each share by the masks of this check, which a send without a wait leaves to it
     for (const auto& share : run->inject_shares)
-      run->scoreboard->inject_settled(share.second, seen >> share.first & 1, run->now);
+      run->scoreboard->inject_settled(share.second, seen >> share.first & 1, (dropped | maybe) >> share.first & 1,
+                                      run->now);
   });
 }
 

@@ -458,7 +458,8 @@ void Scoreboard::resolve(Packet& packet) {
   for (const Window& window : windows_) {
     switch (window.kind) {
       case Disturbance::core_reset:
-        lost |= overlaps(end, end + kHandled, window.start, window.end + kHandled);
+        // a frame that began before its port was enabled again may be ignored whole, however long
+        lost |= overlaps(start, end + kHandled, window.start, window.end + kHandled);
         break;
       case Disturbance::sram_reset:
         missed |= overlaps(end, end + kHandled, window.start, window.end);
@@ -874,10 +875,11 @@ size_t Scoreboard::inject_sent(unsigned port, const Bytes& frame, double written
   return injects_.size() - 1;
 }
 
-void Scoreboard::inject_settled(size_t send, bool dropped, double now) {
+void Scoreboard::inject_settled(size_t send, bool dropped, bool may_drop, double now) {
   InjectExpect& expect = injects_.at(send);
   std::string name = "inject " + std::to_string(send) + " on port " + std::to_string(expect.port);
   expect.settled = true;
+  expect.may_drop = may_drop;
   expect.must_drop = dropped;
   tally_.check(!dropped || expect.may_drop, name + ": share dropped where it must be sent");
   tally_.check(!dropped || !expect.seen, name + ": share dropped but seen on the wire");
@@ -1370,6 +1372,12 @@ void Scoreboard::final_checks(const Case& test_case, bool flushed) {
     for (CounterKind kind : {CounterKind::punt_frames, CounterKind::punt_policed, CounterKind::punt_drops}) {
       auto range = predicted(kind, port);
       within(kind, port, range.first, range.second);
+    }
+    if (test_case.punt_used) {
+      bool present = false;
+      tally_.note("port " + std::to_string(port) + ": " + std::to_string(device(CounterKind::punt_frames, port, present)) +
+                  " control frames punted, " + std::to_string(device(CounterKind::punt_policed, port, present)) +
+                  " policed and " + std::to_string(device(CounterKind::punt_drops, port, present)) + " dropped");
     }
 
     // inject shares, each sent whole, cut, lost with the transmit FIFO or dropped
