@@ -161,7 +161,7 @@ expect_failure units_rx_fifo python3 flow/units.py "$scratch/units_bad.json" --c
 # parser outputs: word_ready from a LUT, and the alloc_first compare shared with the frame end
 python3 - "$scratch" <<'PY'
 import json, sys
-def netlist(path, ready_type="TRELLIS_FF", shared=False):
+def netlist(path, ready_type="TRELLIS_FF", shared=False, punt_type="TRELLIS_FF"):
     cells, names = {}, {}
     def flop(name, bit, kind="TRELLIS_FF"):
         cells[name] = {"type": kind, "port_directions": {"A": "input", "Q": "output"},
@@ -176,6 +176,10 @@ def netlist(path, ready_type="TRELLIS_FF", shared=False):
     cells["alloc_first_lut"] = {"type": "LUT4", "port_directions": {"A": "input", "B": "input", "Z": "output"},
                                 "connections": {"A": [11], "B": [12], "Z": [20]}}
     names["alloc_first"] = {"bits": [20]}
+    flop("punt_valid_reg", 30, punt_type)
+    names["punt_valid"] = {"bits": [30]}
+    flop("punt_class_reg", 31)
+    names["punt_request"] = {"bits": list(range(11, 16)) + [31]}
     if shared:
         cells["finish_lut"] = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
                                "connections": {"A": [20], "Z": [21]}}
@@ -183,6 +187,7 @@ def netlist(path, ready_type="TRELLIS_FF", shared=False):
 netlist(f"{sys.argv[1]}/parser_good.json")
 netlist(f"{sys.argv[1]}/parser_ready_lut.json", ready_type="LUT4")
 netlist(f"{sys.argv[1]}/parser_shared.json", shared=True)
+netlist(f"{sys.argv[1]}/parser_punt_lut.json", punt_type="LUT4")
 PY
 if ! python3 tb/unit/ingress/check_registered.py "$scratch/parser_good.json" > "$scratch/parser_good.log"; then
   echo "check_checks: FAIL check_registered rejects registered parser outputs"
@@ -190,6 +195,7 @@ if ! python3 tb/unit/ingress/check_registered.py "$scratch/parser_good.json" > "
 fi
 expect_failure parser_ready_lut python3 tb/unit/ingress/check_registered.py "$scratch/parser_ready_lut.json"
 expect_failure parser_compare_shared python3 tb/unit/ingress/check_registered.py "$scratch/parser_shared.json"
+expect_failure parser_punt_lut python3 tb/unit/ingress/check_registered.py "$scratch/parser_punt_lut.json"
 
 # planted faults: a fault that stops the check's own tool, and a check that is not a make target
 python3 - "$scratch" <<'PY'
