@@ -110,6 +110,9 @@ class Bench {
     expected_.clear();
     in_engine_.clear();
     read_position_ = 0;
+    freed_words_ = -1;
+    visible_level_ = 0;
+    level_change_ = 0;
     host_wait_ = 8;
     store_base_ = 0;
     store_next_ = 1;
@@ -219,9 +222,11 @@ class Bench {
         case Step::kWrite: {
           int row = parser.quarter / 4, quarter = parser.quarter % 4;
           uint64_t data = 0;
+          // the last quarter carries other bytes past the frame's end, as the FCS would be
           for (int byte = 0; byte < 8; byte++) {
             size_t index = size_t(32 * row + 8 * quarter + byte);
-            if (index < frame.bytes.size()) data |= uint64_t(frame.bytes[index]) << (8 * byte);
+            uint64_t value = index < frame.bytes.size() ? frame.bytes[index] : 0xA5 ^ index;
+            data |= (value & 0xFF) << (8 * byte);
           }
           write_valid |= 1u << port;
           set_bits(dut_->write_cell, 12 * port, 12, frame.cells[size_t(row / 2)]);
@@ -310,6 +315,7 @@ class Bench {
           if (dut_->punt_ready & bit) {
             if (dut_->punt_outcome == 0) {
               taken_++;
+              level_change_ += int(router::punt_words(uint32_t(frame.bytes.size())));
               expected_.push_back(frame);
               in_engine_.push_back(frame);
               parser.step = Step::kIdle;
@@ -326,6 +332,12 @@ class Bench {
           break;
       }
     }
+
+    // the store level shows the takes and frees of the cycle before
+    if (dut_->free_valid) level_change_ -= dut_->free_words;
+    score.check(dut_->store_level == visible_level_, "store level %d, expected %d", dut_->store_level, visible_level_);
+    visible_level_ += level_change_;
+    level_change_ = 0;
   }
 
   // the engine is served only in its own slot cycles, and nobody else is served beside it
@@ -417,6 +429,13 @@ class Bench {
 
   // PUNT_DATA reads of every frame, compared byte by byte
   void host() {
+    if (dut_->free_valid) {
+      score.check(freed_words_ == int(dut_->free_words), "store freed %d words, the frame read holds %d",
+                  dut_->free_words, freed_words_);
+      freed_words_ = -1;
+    } else {
+      score.check(freed_words_ < 0, "no free in the cycle after a frame's last read");
+    }
     if (host_wait_ > 0) host_wait_--;
     if (!dut_->host_ready) host_wait_ = std::max(host_wait_, 5);
     if (!dut_->data_pop) return;
@@ -445,6 +464,7 @@ class Bench {
                 frame.bytes.size(), read_position_, value, wanted);
     read_position_++;
     if (read_position_ == int(reads.size())) {
+      freed_words_ = int(router::punt_words(uint32_t(frame.bytes.size())));
       expected_.pop_front();
       read_position_ = 0;
       frames_read_++;
@@ -470,6 +490,9 @@ class Bench {
   bool host_ = true;
   int host_wait_ = 8;
   int read_position_ = 0;
+  int freed_words_ = -1;
+  int visible_level_ = 0;
+  int level_change_ = 0;
   int store_base_ = 0;
   int store_next_ = 1;
   int returned_wait_ = -1;

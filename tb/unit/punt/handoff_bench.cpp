@@ -653,6 +653,30 @@ void punt_charge(Bench& bench) {
   bench.score.end();
 }
 
+// the engine stops while 24 one-cell frames queue up, then takes them in hand-off order
+void queue_order(Bench& bench) {
+  bench.score.begin("24 frames queued with the engine stopped");
+  bench.reset();
+  bench.set_engine_ready(0);
+  for (int round = 0; round < 3; round++) {
+    for (int port = 0; port < 8; port++) {
+      Request request;
+      request.cells = 1;
+      request.length = 60 + bench.random(0, 4);
+      request.head = bench.random(0, 2815);
+      request.vlan = bench.random(0, 4095);
+      bench.offer(port, request);
+    }
+    for (int port = 0; port < 8; port++) bench.answer(port);
+  }
+  int taken_before = bench.answers();
+  bench.score.check(bench.level() > 0 && bench.last_outcome() == PuntOutcome::taken, "queued frames not taken");
+  bench.set_engine_ready(100);
+  bench.settle();
+  bench.score.check(bench.answers() == taken_before, "answers while the queue drained");
+  bench.score.end();
+}
+
 void round_robin(Bench& bench) {
   bench.score.begin("eight parsers offering at once");
   bench.reset();
@@ -751,6 +775,7 @@ int main(int argc, char** argv) {
   tick_and_take(bench);
   store_room(bench);
   punt_charge(bench);
+  queue_order(bench);
   round_robin(bench);
   random_traffic(bench, cycles);
   std::printf("%ld comparisons with the model\n", bench.compared());

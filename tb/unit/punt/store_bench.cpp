@@ -83,7 +83,9 @@ class Bench {
       uint32_t value = 0;
       for (int byte = 0; byte < 4; byte++) {
         size_t index = size_t(4 * (word - 1) + byte);
-        if (index < frame.bytes.size()) value |= uint32_t(frame.bytes[index]) << (8 * byte);
+        // fill past the frame's end with other bytes, as the engine copies the whole row
+        uint32_t byte_value = index < frame.bytes.size() ? frame.bytes[index] : uint32_t(random(1, 255));
+        value |= byte_value << (8 * byte);
       }
       write((frame.base + word) % kStoreWords, value, false);
       if (check_ready && !was_ready)
@@ -201,6 +203,7 @@ class Bench {
     dut_->clock = 1;
     dut_->eval();
     cycle_++;
+    score.check(dut_->ready || dut_->data == 0, "data %04x with no frame ready", dut_->data);
   }
 
   std::mt19937_64 random_;
@@ -289,6 +292,7 @@ void reset_in_frame(Bench& bench) {
   bench.write_frame(bench.make_frame(90));
   bench.read_head(-1);
   for (int index = 0; index < 7; index++) bench.host_read();
+  bench.run(10);
   bench.reset();
   bench.run(5);
   bench.host_read();
