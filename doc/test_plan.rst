@@ -508,6 +508,10 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - the egress unit with records, the hand-worked rewrite cases with and without the push, the eight combinations of arrival tag, ``tag_out`` and ``push`` from frames of 64 to 71 and 1,522 bytes under four outer TPIDs (0x88A8, 0x9100, 0x8001 and 0x7FFE) with PCP and VID values that set the edge bits of each field, pushed copies of both epochs queued together with their own TPIDs, each epoch written as a commit writes it (the replay with the previous TPID, then the new records), eight readers at full rate with and without a tag insert and with each pushed copy of a 64-byte frame, one reader alone with and without the push, link drops and pulses, transmit resets, a link drop in the middle of pushed copies, uncorrectable rows in plain and pushed copies, and 6,000 random packets with pushes and a new TPID at each commit
      - every copy against the bench's own rewrite, built from the rewrite table of Specification with the header checksum summed in full, and against the reference model, the hand-worked rewrite cases, ``sent_bytes`` of every copy against the copy length formula, eight readers at the line rate of their copy length, a pushed copy at most one cycle slower than the same copy without the push, the copy in progress at a link drop finished with a valid FCS and the rest flushed, words taken only after their ADMIT retired, an inverted FCS after an uncorrectable row
      - passes on the RTL of ``229d0ad``, 22 tests, two of which send the 31 hand-worked cases. One reader takes 29.25 cycles per copy of a 64-byte frame and 30.25 with the push, and eight readers take at most 33.9 cycles per 72-byte copy against 66.2 at line rate, so only ``push_bubble`` can see a lost cycle. ``make unit-egress-planted`` plants ten faults, and the bench fails on each. Of the six in the push, DEI set in the outer tag fails 13 tests, PCP bit 13 lost 12, the TPID of the other epoch 13, the newest TPID for both epochs only ``push_epochs`` and ``random``, an idle cycle before the outer word only ``push_bubble`` (2 cycles more per pushed copy) and the byte count of a copy without its push 13
+   * - ``unit-punt``
+     - three benches. The hand-off bench drives ``punt_handoff`` alone and plays the engine and the store: offers at the policer, store-room and punt-charge limits, a tick in the cycle before, of and after a decision, a bucket capped by ``PUNT_BURST``, eight parsers offering at once, 24 frames queued behind a stopped engine, and random offers with random ``PUNT_RATE`` and ``PUNT_BURST`` and a core reset. The engine bench (``tb/unit/punt/punt_system.sv``) joins the hand-off, engine and store to the cell buffer and refcount manager, stores each chain through the parsers' ALLOC and write ports and offers it as soon as its last quarter is granted: frames of 60 to 1,518 bytes and 1 to 24 cells, short frames from eight parsers at once, eight readers asking for a row and a link in every cycle beside the engine, one- and two-bit errors planted in stored quarters, a core reset with a chain in the engine, and random traffic whose refused frames are aborted. The store bench writes frames as the engine does and reads them as the host does, with a discard at every read position and the ring wrapping
+     - every answer against the reference model's hand-off in the cycle of its decision, the tokens against the model in quiet cycles, round-robin order, an answer within 24 cycles of the offer, the queue in hand-off order and the store level in every cycle. Every stored byte and descriptor field read through ``data`` against the model's ``PUNT_DATA`` halfwords, the engine's row response, link response and release seen only in their slot cycles (counts 7, 2 and 9 of the 16) with no other grant beside them, each reader answered every 8 cycles alone and at most every 9 beside the engine, in round-robin order, the charge returned with the chain's cells, the descriptor written last at the frame's base, ``free_cells`` back at 2,816 after every case. The free one cycle after a frame's last byte with its words, and ``data`` at 0 while no frame is ready
+     - passes, 9, 6 and 5 cases on seed 1, with 25,071 answers and queue heads compared with the model, 40,386 frame bytes and 75,642 store reads checked, in about 12 s after a build of about 25 s. Faults planted by hand in copies of the RTL (``PUNT_UNIT_RTL_DIR`` and ``PUNT_UNIT_BUFFER_DIR``) were each caught: the policer at ``>`` and at one token short, store room and charge at ``<``, the charge never returned, drops decided before policing, tokens taken on a drop, an uncapped tick, a tick not deferred past an update, a reset bucket of 47 cells, an unfair grant, a LIFO queue, the level never freed, each slot at another count, the engine's row or link served beside a grant (also caught by the buffer's and refcount manager's own assertions), a release one cell short, bytes swapped in the engine or in the store, the uncorrectable flag or arrival port lost, the engine base kept over a reset, the store's odd last byte not cleared, the free one read early, a discard before the first read ignored, a discard taken with nothing ready, stale ``data`` after a free or a reset, the ring address skipping a word, free words without the descriptor and ready raised before the descriptor. Two plants are equivalent: a row of the next cell issued while its link is outstanding (the link always returns first at one slot in 16) and a read taken without ``ready`` (``loaded`` implies it)
    * - ``unit-host``
      - the host port at ``host_clk`` periods of 20, 27.3 and 100 ns: registers, interrupts, counters under traffic, the shortest receive events on every port, the lookup flush against parsers 4 to 7 with a ``COUNTER_LOW`` read at every offset, egress strobes and flushes, record commits with outer parts and ``OUTER_TPID`` changes, record reads, a read, MTU change and commit of interface 5 after interface 9 was committed with a push of S-VLAN 300, a TPID change by a read and commit, the record registers after a core reset, MDIO on both sides, and core and host resets after odd and even access counts
      - every access against the cycle rules and the wait bounds of Interface, section Wait bounds, every register and counter against the bench's model, the lookup queue at exactly 5 entries without a read and 6 with the host slot in cycle 56 (Specification, section Event rates), each commit's replay and record write toward the egress with the previous and the staged outer part and TPID, the outer TPID of both epochs after each commit, ``RECORD_OUTER`` and ``OUTER_TPID`` at reset and ignored while busy, a read that fills ``RECORD_DATA`` with the reserved bits as 0 and ``RECORD_OUTER`` from the active set and leaves ``OUTER_TPID``, no egress write for an ``OUTER_TPID`` write alone

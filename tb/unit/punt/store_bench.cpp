@@ -107,8 +107,8 @@ class Bench {
     reads_++;
     if (!ready || frames_.empty()) {
       score.check(value == 0, "read with no frame ready returned %04x", value);
-      score.check(frames_.empty(), "a frame was stored but ready was low");
       expect_no_free(3);
+      if (!frames_.empty()) give_up_head("read");
       return;
     }
     Frame& head = frames_.front();
@@ -128,6 +128,7 @@ class Bench {
     dut_->discard = 0;
     if (!ready || frames_.empty()) {
       expect_no_free(8);
+      if (!frames_.empty()) give_up_head("discard");
       return;
     }
     // a discard before the descriptor is loaded waits for it, at most four cycles
@@ -171,6 +172,14 @@ class Bench {
     dut_->store_write = 0;
     dut_->store_frame_done = 0;
     score.check(dut_->free_valid == 0, "free_valid during a store write");
+  }
+
+  // drop a stored frame that the store no longer shows, so that the case still ends
+  void give_up_head(const char* access) {
+    score.error("%s with the frame at %d stored but ready low", access, frames_.front().base);
+    level_ -= frames_.front().words();
+    frames_.pop_front();
+    position_ = 0;
   }
 
   void expect_free(const Frame& frame, int within = 2) {

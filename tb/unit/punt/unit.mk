@@ -27,7 +27,7 @@ endif
 
 # the memories and a few registers are public so that the benches can plant bit errors and
 # watch the tokens and the slot grants
-# PUNT_UNIT_ASSERT= builds without the RTL's own assertions, to see the benches catch a fault alone
+# PUNT_UNIT_ASSERT=--no-assert drops the RTL's own assertions, to see the benches catch a fault alone
 PUNT_UNIT_ASSERT ?= --assert
 PUNT_UNIT_VERILATOR := verilator --cc --exe --build -j 2 -Wall $(PUNT_UNIT_ASSERT) --x-assign unique --x-initial unique \
 	--public-flat-rw $(PUNT_UNIT_ROOT)/lint/verilator.vlt \
