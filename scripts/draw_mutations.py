@@ -9,7 +9,7 @@ import re
 import subprocess
 
 TABLE = "tests/mutations/table.csv"
-FIELDS = ["id", "file", "original", "operator", "mutated", "check", "report", "draw"]
+FIELDS = ["id", "file", "original", "operator", "mutated", "check", "report", "draw", "equivalent"]
 
 RTL_FILES = ["rtl/common/async_fifo.sv", "rtl/common/bit_sync.sv", "rtl/common/reset_sync.sv",
              "rtl/common/clock_monitor.sv", "rtl/io/rgmii_rx_io.sv", "rtl/io/rgmii_tx_io.sv",
@@ -31,6 +31,8 @@ MAIN_PATH_UNITS = {
     "buffer": (["rtl/buffer/buffer_arbiter.sv", "rtl/buffer/chain_queue.sv", "rtl/buffer/cell_buffer.sv",
                 "rtl/buffer/refcount_manager.sv"], "unit-buffer"),
     "egress": (["rtl/egress/egress_queue.sv", "rtl/egress/egress_reader.sv", "rtl/egress/egress.sv"], "unit-egress"),
+    "punt": (["rtl/punt/punt_handoff.sv", "rtl/punt/punt_engine.sv", "rtl/punt/punt_store.sv"], "unit-punt"),
+    "inject": (["rtl/punt/inject_engine.sv"], "unit-egress"),
 }
 
 
@@ -187,7 +189,7 @@ def main():
     with open(TABLE, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
-        writer.writerows(rows)
+        writer.writerows({field: row.get(field) or "" for field in FIELDS} for row in rows)
 
 
 if __name__ == "__main__":

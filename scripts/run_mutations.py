@@ -48,6 +48,15 @@ def main():
         print(f"run_mutations: error: the table holds {len(rows)} faults, at least 3 are needed")
         sys.exit(1)
 
+    # A fault shown to be equivalent to the design stays in the table with its reason and is not run.
+    equivalent = [row for row in rows if row.get("equivalent")]
+    for row in equivalent:
+        print(f"run_mutations: fault {row['id']} not run, equivalent: {row['equivalent']}")
+    rows = [row for row in rows if not row.get("equivalent")]
+    if len(rows) < 3:
+        print(f"run_mutations: error: the table holds {len(rows)} faults to run, at least 3 are needed")
+        sys.exit(1)
+
     # check the table before planting anything
     targets = make_targets()
     problems = []
