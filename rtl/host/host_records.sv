@@ -60,7 +60,7 @@ module host_records
   interface_record_t previous_record;
   outer_tag_t previous_outer;
   logic [15:0] previous_tpid;
-  logic drain_settled;
+  logic drain_settled, drain_seen;
 
   assign busy = state != RECORD_IDLE;
   assign draining = state == RECORD_DRAIN;
@@ -109,6 +109,13 @@ module host_records
   assign egress_record_outer = state == RECORD_REPLAY ? previous_outer : staged_outer;
   assign egress_record_tpid = state == RECORD_REPLAY ? previous_tpid : staged_tpid;
 
+  // Register the inactive epoch's drained flag before the state takes it, because the flag and the
+  // epoch come from the fan-out unit across the die. The register reads the flag a cycle after the
+  // drain has settled, so the commit sees the value that it saw without the register, a cycle later.
+  always_ff @(posedge clock)
+    if (reset) drain_seen <= 1'b0;
+    else drain_seen <= drain_settled && epoch_drained[!active_epoch];
+
   always_ff @(posedge clock)
     if (reset) begin
       state <= RECORD_IDLE;
@@ -147,7 +154,7 @@ module host_records
         // wait until nothing of the inactive epoch is outstanding
         RECORD_DRAIN: begin
           drain_settled <= 1'b1;
-          if (drain_settled && epoch_drained[!active_epoch]) state <= RECORD_REPLAY;
+          if (drain_settled && drain_seen) state <= RECORD_REPLAY;
         end
 
         RECORD_REPLAY:
@@ -185,5 +192,13 @@ module host_records
         end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // the drained flag that the commit acts on must still be set
+  always @(posedge clock)
+    if (!reset && state == RECORD_DRAIN && drain_settled && drain_seen)
+      assert (epoch_drained[!active_epoch])
+        else $error("host_records: epoch %0d drained a cycle ago and not now", !active_epoch);
+`endif
 
 endmodule
