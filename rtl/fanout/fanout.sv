@@ -177,10 +177,11 @@ module fanout
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic sweep, record_write;
+    (* keep *) logic [8:0] lane_sweep_address;
 
-    // Give every lane its own copies of the reset, the frame phase and the sweep flag, which
-    // follow the shared registers exactly, and its own record write flag. (* keep *) stops yosys
-    // from merging them back into one flop that drives the whole lane array.
+    // Give every lane its own copies of the reset, the frame phase, the sweep flag and the sweep
+    // address, which follow the shared registers exactly, and its own record write flag. (* keep *)
+    // stops yosys from merging them back into one flop that drives the whole lane array.
     reset_copy #(.STAGES(1)) lane_reset_copy (.clock(clock), .reset_in(reset), .reset(lane_reset[lane]));
 
     (* keep *)
@@ -188,10 +189,14 @@ module fanout
       if (lane_reset[lane]) begin
         lane_phase[lane] <= FRAME_CYCLES'(1);
         sweep <= 1'b1;
+        lane_sweep_address <= '0;
         record_write <= 1'b0;
       end else begin
         lane_phase[lane] <= {lane_phase[lane][FRAME_CYCLES-2:0], lane_phase[lane][FRAME_CYCLES-1]};
-        if (sweep && sweep_address == 9'd511) sweep <= 1'b0;
+        if (sweep) begin
+          lane_sweep_address <= lane_sweep_address + 9'd1;
+          if (lane_sweep_address == 9'd511) sweep <= 1'b0;
+        end
         record_write <= record_valid && record_ready;
       end
 
@@ -205,14 +210,15 @@ module fanout
       .first_survivor(survivor[lane]), .first_port(survivor_port[lane]),
       .second_survivor(survivor[lane + LANES]), .second_port(survivor_port[lane + LANES]),
       .record_write(record_write), .record_index(pending_index), .record_data(pending_record),
-      .sweep(sweep), .sweep_address(sweep_address),
+      .sweep(sweep), .sweep_address(lane_sweep_address),
       .fold_request(prune_turn), .fold_interface(fold_interface), .fold_field(fold_field),
       .fold_value(lane_fold[lane]));
 
 `ifndef SYNTHESIS
     always @(posedge clock)
       if (!reset)
-        assert (local_reset || (lane_phase[lane] == phase && sweep == sweeping))
+        assert (local_reset || (lane_phase[lane] == phase && sweep == sweeping
+                                && (!sweep || lane_sweep_address == sweep_address)))
           else $error("fanout: control copies of lane %0d differ from the shared registers", lane);
 `endif
   end
@@ -274,14 +280,21 @@ module fanout
     leg_t op_address, read_address, write_address;
     logic [DROP_COUNT_BITS-1:0] read_data, write_data;
     logic bank_reset, sweep;
+    (* keep *) logic [8:0] bank_sweep_address;
 
-    // bank copies of the reset and the sweep flag
+    // Give the bank its own copies of the reset, the sweep flag and the sweep address. The shared
+    // address reached the far banks through hops of 3.5 to 3.7 ns.
     reset_copy #(.STAGES(1)) bank_reset_copy (.clock(clock), .reset_in(reset), .reset(bank_reset));
 
     (* keep *)
     always_ff @(posedge clock)
-      if (bank_reset) sweep <= 1'b1;
-      else if (sweep && sweep_address == 9'd511) sweep <= 1'b0;
+      if (bank_reset) begin
+        sweep <= 1'b1;
+        bank_sweep_address <= '0;
+      end else if (sweep) begin
+        bank_sweep_address <= bank_sweep_address + 9'd1;
+        if (bank_sweep_address == 9'd511) sweep <= 1'b0;
+      end
 
     assign op_valid = drop_valid[bank] || issue_drop;
     assign op_address = issue_drop ? fold_interface : drop_interface[bank];
@@ -296,7 +309,7 @@ module fanout
     fanout_ram #(.WIDTH(DROP_COUNT_BITS), .DEPTH(INTERFACES)) storage (
       .clock(clock),
       .write_enable(write_enable || sweep),
-      .write_address(sweep ? sweep_address[7:0] : write_address),
+      .write_address(sweep ? bank_sweep_address[7:0] : write_address),
       .write_data(sweep ? '0 : write_data),
       .read_enable(read_enable), .read_address(read_address), .read_data(read_data));
 
@@ -305,8 +318,8 @@ module fanout
       if (!reset) begin
         assert (!(drop_valid[bank] && issue_drop))
           else $error("fanout: drop count meets a fold in bank %0d", bank);
-        assert (local_reset || sweep == sweeping)
-          else $error("fanout: sweep copy of bank %0d differs from the shared register", bank);
+        assert (local_reset || (sweep == sweeping && (!sweep || bank_sweep_address == sweep_address)))
+          else $error("fanout: sweep copies of bank %0d differ from the shared registers", bank);
       end
 `endif
   end

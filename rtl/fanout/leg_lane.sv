@@ -91,6 +91,7 @@ module leg_lane
   logic [COUNTER_BITS-1:0] counter_write_data;
 
   logic [2:0] rule;
+  logic hit_disabled, hit_arrival, hit_boundary, hit_ttl, hit_mtu, hit_any;
 
   // records in rows 0 to 255, prune counters in rows 256 to 511
   fanout_ram #(.WIDTH(RAM_BITS), .DEPTH(512)) storage (
@@ -121,12 +122,12 @@ module leg_lane
       next_count = fold_request;
       next_fold = 1'b1;
     end else if (phase[3]) begin
-      next_read = first_present && rule != PRUNE_NONE;
+      next_read = first_present && hit_any;
       next_count = next_read;
       next_address = {1'b1, first_leg};
       next_field = rule - 3'd1;
     end else if (phase[4]) begin
-      next_read = second_present && rule != PRUNE_NONE;
+      next_read = second_present && hit_any;
       next_count = next_read;
       next_address = {1'b1, second_leg};
       next_field = rule - 3'd1;
@@ -166,25 +167,39 @@ module leg_lane
     end
   end
 
-  // register the record read
+  // Test the prune rules on the record as it is read and register each result with the record.
+  // Tested on the registered record, the compares and the rule's priority lay ten logic levels
+  // deep on the path into the RAM's read enable.
+  interface_record_t read_record;
+
+  assign read_record = interface_record_t'(ram_read_data[$bits(interface_record_t)-1:0]);
+
   always_ff @(posedge clock)
-    if (phase[2] || phase[3]) record <= interface_record_t'(ram_read_data[$bits(interface_record_t)-1:0]);
+    if (phase[2] || phase[3]) begin
+      record <= read_record;
+      hit_disabled <= !read_record.enable;
+      hit_arrival <= read_record.port == arrival_port && read_record.vlan == arrival_vlan;
+      hit_boundary <= |(read_record.boundary & zone_mask);
+      hit_ttl <= ttl < read_record.ttl_threshold;
+      hit_mtu <= ip_length > {2'b00, read_record.mtu};
+    end
 
   // apply the prune rules in priority order
-  assign rule = !record.enable ? PRUNE_DISABLED
-              : (record.port == arrival_port && record.vlan == arrival_vlan) ? PRUNE_ARRIVAL
-              : (|(record.boundary & zone_mask)) ? PRUNE_BOUNDARY
-              : (ttl < record.ttl_threshold) ? PRUNE_TTL
-              : (ip_length > {2'b00, record.mtu}) ? PRUNE_MTU
+  assign rule = hit_disabled ? PRUNE_DISABLED
+              : hit_arrival ? PRUNE_ARRIVAL
+              : hit_boundary ? PRUNE_BOUNDARY
+              : hit_ttl ? PRUNE_TTL
+              : hit_mtu ? PRUNE_MTU
               : PRUNE_NONE;
+  assign hit_any = hit_disabled || hit_arrival || hit_boundary || hit_ttl || hit_mtu;
 
   always_ff @(posedge clock)
     if (reset) begin
       first_survivor <= 1'b0;
       second_survivor <= 1'b0;
     end else begin
-      if (phase[3]) first_survivor <= first_present && rule == PRUNE_NONE;
-      if (phase[4]) second_survivor <= second_present && rule == PRUNE_NONE;
+      if (phase[3]) first_survivor <= first_present && !hit_any;
+      if (phase[4]) second_survivor <= second_present && !hit_any;
     end
 
   always_ff @(posedge clock) begin
