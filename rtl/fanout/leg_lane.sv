@@ -224,6 +224,12 @@ module leg_lane
         else $error("leg_lane: counter write meets a record write");
       assert (!(counter_op_valid && (phase[1] || phase[2])))
         else $error("leg_lane: counter read meets a record read");
+      if (phase[3] || phase[4])
+        assert ({hit_disabled, hit_arrival, hit_boundary, hit_ttl, hit_mtu}
+                == {!record.enable, record.port == arrival_port && record.vlan == arrival_vlan,
+                    |(record.boundary & zone_mask), ttl < record.ttl_threshold,
+                    ip_length > {2'b00, record.mtu}})
+          else $error("leg_lane: registered prune tests differ from the record");
     end
 `endif
 
