@@ -33,6 +33,9 @@ freely.
    * - ``buffer_slice_4`` to ``_7``
      - three EBR groups each, row 70, columns 4 to 111
      - EBR ``j`` of all eleven banks
+   * - ``port_0_reader``
+     - 21 to 44, 46 to 66
+     - the egress reader of port 0, without its queue
 
 The MAC regions keep each receive domain within reach of its IDDRX1F cells and each transmit
 FIFO next to its ODDRX1F cells. Without them the placer drew the receive MACs towards the core,
@@ -43,6 +46,16 @@ one EBR in every bank, and each read bit is ORed over the eleven banks, so with 
 a slice side by side both networks stay within three EBR groups. Placed by bank, or freely, each
 bit spans the whole die. Each 64-bit quarter is stored beside its check byte in slices ``2q`` and
 ``2q + 1``, so it is encoded and checked within its own pair of slices.
+
+The reader of port 0 has a region because its queue's three block RAMs stand on rows 22, 46
+and 82 (``constraints/ebr_sites.csv``). Left to the placer, the reader split into a cluster of
+about 1,100 cells on rows 48 to 63 and one of about 500 on rows 80 to 95, and its copy sequencing
+crossed between them four times. The path from ``copies`` into ``record_index`` then had 9.0 to
+9.7 ns of routing in 9 logic levels and missed the core clock on four of eight seeds (run record
+"Core clock across seeds"). The region keeps the reader around its larger cluster and right of
+``left_ports``. Its 24 by 21 tiles hold the reader's 864 logic cells and 958 flip-flops at about a
+quarter of their capacity. The queues of ports 3, 4 and 6 are split as well, but no path of their
+readers limited a seed.
 
 The parsers are left to the placer. A region beside the MACs for the parsers' logic (their row
 registers excluded) lengthened the placed wire by 17 % and gave more overuse, because the parsers'

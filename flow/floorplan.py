@@ -6,11 +6,14 @@ import re
 # Tile columns run from 0 (left pins) to 126 (right pins) and rows from 0 (top pins) to 95.
 # The MACs of ports 0 to 3 sit by the left bank and those of ports 4 to 7 by the right bank,
 # across block RAM rows 22, 46 and 70, and the SRAM engine sits along the SRAM pins on the top
-# edge, which span columns 6 to 116.
+# edge, which span columns 6 to 116. The reader of port 0 is held between rows 46 and 66, right
+# of the left MAC region, because its queue's block RAMs on rows 22, 46 and 82 pulled its copy
+# sequencing apart into two clusters 30 rows apart.
 REGIONS = {
     "left_ports": (1, 20, 18, 74),
     "right_ports": (106, 125, 18, 74),
     "sram_engine": (16, 110, 1, 16),
+    "port_0_reader": (21, 44, 46, 66),
 }
 
 
@@ -36,6 +39,8 @@ def region_of(name):
         return "left_ports" if int(match[1]) < 4 else "right_ports"
     if name.startswith("core.lookup.engine."):
         return "sram_engine"
+    if name.startswith("core.readers.ports[0].reader."):
+        return "port_0_reader"
     return None
 
 
