@@ -159,7 +159,10 @@ Its own logic is not counted, because that logic is placed wherever the FIFO sta
 EBR goes to the free site that is nearest, in Manhattan distance weighted by net size, to the cells
 that it connects to, inside its region where it has one. ``make ebr-sites`` places the design with free
 block RAMs (``EBR_SITES=none``) and writes a new table. Run with ``EBR_PLACEMENT`` set to a placement
-made with the table, it refines the table instead.
+made with the table, it refines the table instead. With ``EBR_KEEP=constraints/ebr_sites.csv`` it
+keeps every site that the table already gives and places only the block RAMs that the table does
+not name. The four EBRs of the punt store and the one of the inject buffer were placed that way, on row 82
+beside the host's block RAMs, and no other EBR moved.
 
 ``flow/floorplan.py`` stops nextpnr if a block RAM of the design has no site in the table or the
 table names a block RAM that the design does not have, so a table that no longer matches the
