@@ -589,7 +589,7 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
    * - ``unit-ingress``, control frames
      - the control phases of the parser's bench (design note Ingress parser): every class enabled, with IGMP, PIM and OSPF frames with the Router Alert option, TTL 0, 1 and 255, 1,522-byte link-local frames and each header and MAC error, one or two classes for every value of ``PUNT_CONTROL``, answers after 1 to 30 cycles, each class meeting an empty free list at its first and at a later cell, the last quarter granted 1 to 17 cycles after its handshake, and 400 random frames with control frames
      - the class and the first enabled match, the offer's fields held until the answer, the offer one edge after the later of the decision and the last quarter's grant and never earlier (finding 33), a refused frame aborted only after its answer, a control frame that meets an empty free list counted once in ``RX_NO_BUFFER`` and never offered (finding 37), at most three events per frame, and ``punt_valid`` and ``punt_request`` from flip-flops
-     - not yet run in ``make test``
+     - passes in the release run on ``5a88d76`` (``make test``) on seeds 1 to 6
    * - ``unit-punt``
      - three benches. The hand-off bench drives ``punt_handoff`` alone and plays the engine and the store: offers at the policer, store-room and punt-charge limits, a tick in the cycle before, of and after a decision, a bucket capped by ``PUNT_BURST``, eight parsers offering at once, 24 frames queued behind a stopped engine, and random offers with random ``PUNT_RATE`` and ``PUNT_BURST`` and a core reset. The engine bench (``tb/unit/punt/punt_system.sv``) joins the hand-off, engine and store to the cell buffer and refcount manager, stores each chain through the parsers' ALLOC and write ports and offers it as soon as its last quarter is granted: frames of 60 to 1,518 bytes and 1 to 24 cells, short frames from eight parsers at once, eight readers asking for a row and a link in every cycle beside the engine, one- and two-bit errors planted in stored quarters, a core reset with a chain in the engine, and random traffic whose refused frames are aborted. The store bench writes frames as the engine does and reads them as the host does, with a discard at every read position and the ring wrapping
      - every answer against the reference model's hand-off in the cycle of its decision, the tokens against the model in quiet cycles, round-robin order, an answer within 24 cycles of the offer, the queue in hand-off order and the store level in every cycle. Every stored byte and descriptor field read through ``data`` against the model's ``PUNT_DATA`` halfwords, the engine's row response, link response and release seen only in their slot cycles (counts 7, 2 and 9 of the 16) with no other grant beside them, each reader answered every 8 cycles alone and at most every 9 beside the engine, in round-robin order, the charge returned with the chain's cells, the descriptor written last at the frame's base, ``free_cells`` back at 2,816 after every case. The free one cycle after a frame's last byte with its words, and ``data`` at 0 while no frame is ready
@@ -629,7 +629,7 @@ Models, synthesis and scripts
    * - ``model_cell_lifetime``, punt engine
      - the same model with the punt engine as an owner of unadmitted chains (Cell lifetime, section Punt Engine): the hand-off after the last quarter's grant, hand-offs refused for the punt charge, the engine's reads and its release as an ABORT, and a core reset while the hand-off queue or the engine holds a chain
      - a punted chain held once, by the hand-off queue or the engine, no row read before it is written, the charge within its limit, every cell back once after the sweep, and the nine fault mutants of the punt path each caught by its own check (``make model-mutants``)
-     - not yet run in a release. Cell lifetime gives the runs made so far
+     - passes in the release run on ``5a88d76``, 1,492,078 states in 71 s
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
@@ -637,7 +637,7 @@ Models, synthesis and scripts
    * - ``model_negative``
      - the eight deliberately wrong model variants kept in ``make model``, among them ``cell_lifetime_early_punt`` and ``cell_lifetime_reset_keeps_punt``
      - each variant fails with its own error
-     - passes (``make model``) for the six variants of release 1.1. The two punt variants have not yet run in a release
+     - passes in the release run on ``5a88d76``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all

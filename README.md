@@ -5,13 +5,15 @@ CABGA756). Each port runs IPv4 and 802.1Q over RGMII to a copper PHY. A multicas
 its checks is looked up by (source, group) in an external 512K x 72 pipelined SRAM, fanned out to up
 to 32 legs drawn from 256 logical interfaces, pruned per leg, compacted into dense copy slots and sent
 as descriptors onto one refcounted cell chain in a 160 KB on-chip buffer, with the VLAN tag, TTL and
-header checksum rewritten on the way out. The source is SystemVerilog.
+header checksum rewritten on the way out. Control frames (IGMP, PIM and link-local groups) can be
+policed per port and copied into a punt store that the management processor reads, and the
+processor can inject a frame of its own on any set of ports. The source is SystemVerilog.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), core (`core/`), units (`mac/`, `ingress/`, `lookup/`, `fanout/`, `buffer/`, `egress/`, `host/`), skeleton core (`skeleton/`) |
+| `rtl/` | packages (`pkg/`), shared primitives (`common/`), I/O ring (`io/`), top level (`top/`), core (`core/`), units (`mac/`, `ingress/`, `lookup/`, `fanout/`, `buffer/`, `punt/`, `egress/`, `host/`), skeleton core (`skeleton/`) |
 | `constraints/` | frozen pin plan `pins.csv`, the generated `router.lpf` and the generated block RAM site table `ebr_sites.csv` |
 | `doc/` | specification, interface, pinout, clocking, interface budgets, floorplan, cell lifetime, design review, test plan, and a design note per unit in `doc/design/` |
 | `model/` | Murphi models of the cell lifetime protocol and the refcount pipeline |
@@ -47,7 +49,7 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 | `make test-top-probes` | RTL faults planted one at a time, each of which a cell lifetime test must catch, outside CI |
 | `make gate-smoke` | `tb_smoke` and `tb_mixed_traffic` on the synthesized netlist, and `tb_smoke` on a copy with one LUT inverted, which must fail, outside CI |
 | `make model` | the Murphi models, outside CI (install rumur first with `apt-get install rumur`) |
-| `make mutants` | the planted faults of `tests/mutations/table.csv` (seven, four of them drawn from the main-path units by `scripts/draw_mutations.py`, the fourth from the lines of the outer-tag push), each in a copy of the tree, where the make target named in its row must fail with that check's own failure report |
+| `make mutants` | the planted faults of `tests/mutations/table.csv` (ten, seven of them drawn from the main-path units by `scripts/draw_mutations.py`: the fourth from the lines of the outer-tag push, the fifth from the reader's outer word and the sixth and seventh from the punt store and the inject engine), each in a copy of the tree, where the make target named in its row must fail with that check's own failure report; an eleventh, shown equivalent to the design, is listed with its reason and not run |
 | `make event-bound-full` | the full sweep of the cycle model of the host's receive event queues (Specification, section Event rates), outside CI; `make test` runs its replay and quick sweep |
 | `make release` | from a clean checkout: lint, synthesis and `make test`, packing, `make model`, then `pnr-seeds`, `test-top-full`, `test-top-xinit`, `mutants`, `skeleton`, `coverage`, `coverage-full` and `gate-smoke` in three streams, with a summary in `build/release/summary.txt` |
 
@@ -56,26 +58,27 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.1 is commit `75e4965` (`runs/release-1.1/record.rst`): `make release` passed in a clean
-clone of it in 3,496 s, with no allow-fail option. It adds the outer-tag push of VLAN translation to
-release 1.0 (`51c8c80`, `runs/release-1.0/record.rst`): the outer part of each interface record
-(`RECORD_OUTER`), the outer TPID per epoch (`OUTER_TPID`), the egress record store of 29 bits, the
-reader's outer word and the host's read-back of the outer part (Specification, sections Interface
-records and Egress and rewrite). It also counts every frame that a full receive FIFO drops in
-`RX_OVERFLOW`, cuts the parser and lookup paths of `runs/core-paths/record.rst`, keeps the
-parser's compare of its two cell counts in a register (`cells_met`, design note Ingress parser) and
-gives each read ready of the cell buffer a reset copy of its own (design note Cell buffer and
-refcount manager). Earlier `make release` runs passed on `f3bf518` and `99a3bc8`, each with one seed
-missing the core clock, and a first one on `127a8dd` failed `coverage`, `coverage-full` and
-`gate-smoke`. A later one on `2ead322`, which registered the record commit's drained flag, failed
-because the committed seed missed the core clock, and that change was taken back. The record gives
-all of them.
+The control-plane path is on main and was run through `make release` in a clean clone of commit
+`5a88d76` (`runs/release-1.2/record.rst`). Every step of that run passed but `pnr-seeds`, and
+release 1.2 is not made: the core clock misses on every seed that finished routing, limited by the
+parsers' offers into the punt hand-off (see Open). The path adds to release 1.1 (`75e4965`,
+`runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token
+bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and
+24-cell punt charge, the punt engine on fixed slots of the cell buffer's read port, the link table
+and the refcount manager's request stage, the punt store that the host reads (`PUNT_STATUS`,
+`PUNT_DATA`, `PUNT_COMMAND`, interrupt bit 15), the inject buffer and engine and the readers' inject
+path (`INJECT_LENGTH`, `INJECT_DATA`, `INJECT_PORTS`, `INJECT_COMMAND`, `INJECT_STATUS`,
+`STATUS.inject_aborted`) and counter kinds 32 to 36 (Specification, section Control-plane path;
+Interface, sections Control frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also
+has the core clock changes of `runs/core-clock/record.rst`: the record commit's registered drained
+flag, a sweep address for every lane and drop bank, the lanes' registered prune tests and a
+placement region for the reader of port 0.
 
-The figures below come from the release run on `75e4965` unless a line names another commit or run.
-The commits after it add the change of `2ead322` and take it back, the run record, this file, a
-blank line in the release script, wording of the test plan and the ingress design note, and a reset
-helper in the cell buffer bench, so the RTL of every later commit is that of `75e4965`. `.ci/run` passed on `6c011b0` in a clean
-clone with an empty HOME in 280 s.
+The figures below come from the release run on `5a88d76` unless a line names another commit or
+run. Release 1.1 stays commit `75e4965`, the last release. The commits after `5a88d76` add the run
+record, this file and result lines of the test plan, so the RTL of every later commit is that of
+`5a88d76`. `.ci/run` passed on `5a88d76` in a clean clone with an empty HOME in 654 s, on a machine
+loaded by eight place-and-route runs.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -85,115 +88,128 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- Timing, from the `pnr-seeds` step of the release (router1 and the static placer, no allow-fail
-  option): seed 1, the committed seed, and seeds 3 and 4 meet every clock, hold and crossing bound.
-  The core clock reaches 95.4, 93.7 and 93.7 MHz on them against 90, the SRAM clock 187.5 to
-  193.8 MHz against 150, the transmit clock 137.5 to 148.8 MHz against 125, the host clock 136.2 to
-  161.2 MHz against 50 and the receive clocks 130.0 to 190.4 MHz against 125. Seed 2 misses the core
-  clock (see Known issues). Hold passes on all four seeds with a worst slack of 0.317 ns on
-  nextpnr's SDF, and every crossing is within its bound (`flow/crossings.py`, 274 synchronizer
-  inputs).
+- On the RTL of release 1.1 with the core clock changes alone (`runs/core-clock/record.rst`, work
+  tree, not a release), the core clock met on all eight seeds (93.4 to 101.2 MHz), with every
+  other clock, hold and the crossings. The four families that limited release 1.1 (the record
+  commit's drained flag, the sweep address, the lanes' read enable and the reader of port 0) stay
+  at or below 9.5 ns on every seed of the release netlist that finished (table in
+  `runs/release-1.2/record.rst`).
+- On the seeds of the release netlist that finished routing, every clock but the core clock
+  passes (SRAM 183.6 to 193.2 MHz, transmit 130.9 to 135.6, host 135.3 to 172.6, slowest receive
+  141.2 to 150.7), hold passes (worst slack 0.359 ns) and every crossing is within its bound (275
+  synchronizer inputs, one more than release 1.1 for the inject engine's busy flag).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
-- Every unit of the main path is in the top level at full size: eight MACs with 512 x 36 FIFOs,
-  eight parsers, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
+- Every unit is in the top level at full size: eight MACs with 512 x 36 FIFOs, eight parsers with
+  their classes, the lookup unit with its 150 MHz SRAM controller and 4K displacement table, sixteen
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
-  with SECDED and the refcount manager, eight egress queues and readers with rewrite, and the host
-  port.
-- `make test` passes in the release: all 73 short top-level tests against the bit-exact reference
+  with SECDED and the refcount manager, the punt hand-off, engine and store, the inject engine,
+  eight egress queues and readers with rewrite and inject path, and the host port.
+- `make test` passes in the release: all 89 short top-level tests against the bit-exact reference
   model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
-  known miss (each test is in Test plan); every unit test, among them the receive event burst bench
-  and the replay and quick sweep of the event queue model; the reference-model cases, 26 of them for
-  the push; the skeleton in Verilator and four-state Icarus; the four-state run of the router image
-  in Icarus; and the checks of the project's checks.
-- The push's top-level tests pass short and at full length: the eight combinations of arrival tag,
-  `tag_out` and push at 64 and 1,522 bytes (the 1,530-byte copy among them), the MTU threshold of a
-  pushing interface, 32 pushing legs at minimum size on every port, commits that turn the push on
-  and off and change `OUTER_TPID` with copies queued, a read, one-field change and commit after
-  another interface's push, an uncorrectable row, and a transmit reset and a lost link in mid-copy
-  (Test plan, section Outer-tag push).
-- `make test-top-full` passes all 73 tests at full length in the release. `tb_line_rate_full`, with
-  every leg pushing, offers 11.905 Mpps on eight ports with no intake drop (120,000 lookups of
-  120,000 frames), reads the SRAM 6.000 times per packet at 71.43 M reads/s against 105 M/s,
-  dispatches at 7.560 core cycles per packet against 7.6, and sends at line rate on every port while
-  its queue is not empty: 1.4881 M copies/s of 64 bytes on ports 0 and 1, 1.4205 M/s of 68 bytes on
-  ports 2 to 5 and 1.3587 M/s of 72 bytes on ports 6 and 7.
-- `make test-top-xinit` passes in the release: ten reset tests under random initial values of every
-  register on four seeds (40 runs).
-- `make coverage` and `make coverage-full` pass in the release: the short top-level tests cover
-  98.16 % of the RTL's lines against 90 % (Test plan, section Coverage).
+  known miss (each test is in Test plan); every unit test, among them the parser's control phases,
+  the three punt benches (`unit-punt`), the egress bench's eight inject tests and the host bench's
+  control-plane registers; the reference-model cases, 55 of them for the control-plane path; the
+  skeleton in Verilator and four-state Icarus; the four-state run of the router image in Icarus;
+  and the checks of the project's checks.
+- The control-plane tests pass short and at full length (Test plan, section Control-plane path):
+  IGMPv2 and IGMPv3 reports with Router Alert, PIM and a link-local group punted and read back byte
+  for byte with their descriptors, each class disabled, a bad header checksum, short control frames
+  on all eight ports at once, a flooding port beside seven policed ones with the punted cells within
+  the bucket's bound, a store filled by a host that does not read, an uncorrectable row, injects of
+  60 and 1,526 bytes to one port and to all eight between copies at line rate, drops for a link
+  down and a flush, a transmit reset and a lost link in mid-inject, the timed record commit with
+  queries injected, the latency to an idle port beside a busy punt engine, and each clock domain's
+  reset alone in mid-punt and mid-inject with an access to each new register after it.
+- `make test-top-full` passes all 89 tests at full length in the release. `tb_line_rate_full`, with
+  every leg pushing and control frames mixed into every port, offers 11.905 Mpps with no intake
+  drop (105,000 lookups of the 105,000 frames that are not control frames), reads the SRAM 6.000
+  times per packet, dispatches at 7.560 core cycles per frame against 7.6, and sends at line rate
+  on every port while its queue is not empty: 1.4881 M copies/s of 64 bytes on ports 0 and 1,
+  1.4205 M/s of 68 bytes on ports 2 to 5 and 1.3587 M/s of 72 bytes on ports 6 and 7.
+  `tb_line_rate_spread`, the case of release 1.0 (32 legs four to a port, no push), gives 11.905
+  Mpps, 6.000 reads per packet at 71.43 M reads/s against 105 M/s, 7.560 cycles per packet and
+  1.4205 M copies/s of 68 bytes on every port.
+- `make test-top-xinit` passes in the release: fifteen reset tests under random initial values of
+  every register on four seeds (60 runs).
+- `make coverage` and `make coverage-full` pass in the release: the top-level tests cover 98.37 %
+  of the RTL's lines against 90 % (Test plan, section Coverage).
 - `make gate-smoke` passes in the release: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
-  netlist with the same checks as on the RTL (8,214 and 3,399), and `tb_smoke` fails 168 checks on
+  netlist with the same checks as on the RTL (8,318 and 3,503), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
-- `make model` runs both Murphi models without error (731,726 states in 24 s and 1,042,174 states in
-  60 s in the release) and six wrong variants that must fail (rumur 2025.02.02 from Debian). The
-  pipeline model grants a free cell three cycles after its push, as the RTL does.
-- Latency from the last bit in to the first preamble bit out to an idle port under load on the other
-  seven: at most 1,632 ns in `tb_latency_idle_port` at full length, against 2 us and the
-  specification's bound of 1,915.2 ns (Specification, section Latency). `tb_latency_idle_push`
-  measures the same 1,632.0 ns with the idle port's copy pushed and tagged, short and at full length.
-- A record commit behind a full queue and a transmit FIFO of strips clears `busy` 247.94 to
-  248.16 us after its command write in `tb_record_commit_wait` in the release (short and full runs),
-  against the 250 us of Interface, section Interface records, and the 249.0 us derived.
+- `make model` runs both Murphi models without error (the cell lifetime model with the punt engine
+  in 1,492,078 states in 71 s, and the refcount pipeline model in 1,042,174 states in 83 s) and
+  eight wrong variants that must fail, two of them for the punt engine (rumur 2025.02.02 from
+  Debian). The engine's release enters the refcount pipeline as a parser's abort does, so the
+  pipeline model is unchanged.
+- Latency from the last bit in to the first preamble bit out to an idle port under load on the
+  other seven: at most 1,632 ns in `tb_latency_idle_port` and `tb_latency_idle_push` at full
+  length, and 1,496 ns in `tb_latency_idle_punt` with the punt engine copying, against 2 us and the
+  specification's bound of 1,926.3 ns with the engine's slots (Specification, section Latency).
+- A record commit behind a full queue clears `busy` 247.94 to 248.16 us after its command write in
+  `tb_record_commit_wait`, and 249.26 us in `tb_record_commit_inject` with queries injected on its
+  port before and during the drain, against the 250 us of Interface, section Interface records.
 - The host's receive event queues are 8 entries deep against a derived worst case of 6
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
-- CI plants seven faults from `tests/mutations/table.csv`, four of them in main-path units (fan-out,
-  parser, transmit MAC, and the per-epoch outer TPID of the egress), and the check named for each
-  catches it with its own failure report (`make mutants` passes in the release).
-- Synthesis of the whole design in the release: 55,713 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 44,806 flops and 190 of 208 EBRs (`flow/units.py`). The push keeps both of its units within
-  a tenth of release 1.0: the leg lanes take 10,168 LUTs and 32 EBRs against a limit of 11,181 and
-  35, and the egress queues and rewrite 8,609 LUTs and 25 EBRs against 9,249 and 27
-  (`runs/release-1.1/record.rst`).
-- Out of context with the push (`make ooc-egress`, `make ooc-host`, RTL of `99a3bc8`): the egress
-  unit reaches 135.39 and 144.30 MHz on seeds 1 and 2, and the host port 140.0, 131.0, 144.6 and
-  140.9 MHz on seeds 1 to 4, against the 120 MHz of those targets. The parser reached 181.6 and
-  183.7 MHz after the core-path cut (`runs/core-paths/record.rst`), and 169.6 and 159.3 MHz with
-  `cells_met` (`make ooc-ingress`, RTL of `7b677d2`).
-- The parser's ready into its receive FIFO comes from a register of its own in all eight parsers
-  (`check_registered.py` in `make synth`). Every path from a parser into its receive FIFO starts at
-  that register, at most 5.04 to 5.43 ns on seeds 1 to 4 of the release, against 8.66 ns through
-  the take in release 1.0.
+- CI plants ten faults from `tests/mutations/table.csv`, seven of them in main-path units (fan-out,
+  parser, transmit MAC, the egress's per-epoch outer TPID and the reader's outer word, the punt
+  store and the inject engine), and the check named for each catches it with its own failure report
+  (`make mutants` passes in the release). An eleventh, drawn from the inject engine, is equivalent
+  to the design and is listed with its reason.
+- Synthesis of the whole design in the release: 60,417 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 46,683 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
+  the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
+- Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit):
+  the parser reaches 184.7 and 180.8 MHz on seeds 1 and 2 (`make ooc-ingress`), the punt hand-off
+  170.9 and 153.2 MHz, the punt engine 198.9 and 193.0 MHz and the punt store 166.6 and 152.2 MHz
+  (`make -f tb/unit/punt/ooc.mk ooc-punt`), the egress unit with the inject path 125.0 and 139.5 MHz
+  (`make ooc-egress`), the host port 136.3, 131.5, 136.6 and 139.1 MHz (`make ooc-host`), the cell
+  buffer 153.4 and 152.9 MHz and the refcount manager 127.6 and 129.4 MHz with the punt slots
+  (`make ooc-buffer`), and the fan-out 122.9 MHz (`make ooc-fanout`). Those figures come from the
+  work of each unit before integration (design notes and `runs/core-clock/record.rst`).
+- The parser's ready into its receive FIFO, its hand-off offer and its hand-off request come from
+  registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- The core clock misses on seed 2 of the release (89.9 MHz against 90), and on three of eight
-  seeds of the release netlist (see Known issues).
+- Release 1.2 is not made. In the release run on `5a88d76` seed 3 finished at 87.7 MHz for the core
+  clock, and seeds 6, 7 and 8 of the same netlist, routed beside it, at 81.1, 87.9 and 86.9 MHz.
+  Seeds 1, 2, 4 and 5 were still routing when this file was written (router1 stalled for up to 80
+  minutes on seeds 1, 4, 5 and 7). On every finished seed the worst core path runs from a parser's
+  `punt_valid` through the hand-off's round-robin and request multiplexer into `taken_request`
+  (11.6 to 12.6 ns, 10 to 11 logic levels, 9.0 to 10.1 ns of routing): the hand-off grants straight
+  from the eight parsers at the die's edges. The fix is to hold each parser's offer in a register at
+  the hand-off, as the cell buffer holds its quarters, and grant among the held offers. It was not
+  made in this work. The bar of six of eight seeds on the release netlist is therefore not shown.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 55,713 LUTs in the release (54,412 at release 1.0) against the product's
-  estimate of about 52,000. The compaction and dispatch take 9,150 LUTs against the unit table's
-  2,500, mostly packing each port's legs in slot order for the bundle format, and the host port
-  6,984 LUTs and 9 EBRs against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs
-  against 84 (88 data, 8 tables).
+- The design takes 60,417 LUTs in the release (55,713 at release 1.1, 54,412 at release 1.0)
+  against the product's estimate of about 52,000 and the plan's 2,000 to 3,000 more for the
+  control-plane path, which added about 4,400 (the punt and inject units 1,937, the parsers 586, the
+  readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79). The compaction
+  and dispatch take 9,242 LUTs against the unit table's 2,500, mostly packing each port's legs in
+  slot order for the bundle format, and the host port 7,687 LUTs and 9 EBRs against 2,200 and 4. The
+  cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8 tables). After packing 78 %
+  of the logic cells are used (65,585 of 83,640), against 72 % at release 1.1 and the static
+  placer's fixed 70 % target.
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
   on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,686 to
-  2,173 s per seed in the release and `make release` 58 minutes, against 3,109 to 6,622 s and 154
+  2,173 s per seed in the release run of release 1.1 and `make release` 58 minutes, against 3,109 to 6,622 s and 154
   minutes for the run on `99a3bc8`, which ran on another machine; the cause of the spread was not
   studied.
-- The core clock has 0.63 ns of slack on seed 1, the committed seed (95.4 MHz), and reaches 93.7
-  MHz on seeds 3 and 4, but seed 2 misses by 0.01 ns (89.9 MHz). Seeds 5 to 8 of the same netlist,
-  run after the release, give 90.6, 89.5, 90.9 and 88.7 MHz, so five of eight seeds meet the core
-  clock. The worst core path on five of the eight runs from the fan-out's `active_epoch` through
-  the inactive epoch's drained flag into the state of the host's record commit (10.60 to 11.39 ns,
-  6 logic levels, a hop of 3.7 to 4.1 ns across the die), and on seeds 2 and 4 from a leg lane's
-  arrival port or VLAN into its RAM read enable (10.91 and 11.35 ns, 10 levels). Three changes
-  after `99a3bc8` each took their path out of the worst endpoints of every seed (the parser's
-  `allocated` into `state`, the cell buffer's reset into the readers' ready, and the drained flag),
-  and each time the next family took its place at a similar delay. The third, on `2ead322`, gave
-  89.8, 95.3, 95.2 and 96.3 MHz on seeds 1 to 4 and 89.2, 91.5, 87.0 and 93.0 MHz on seeds 5 to
-  8, limited by the dispatch's sweep address into its drop banks (11.25 to 11.33 ns), and failed
-  the release on the committed seed, so it was taken back. About a dozen families of paths lie
-  between 10.5 and 11.4 ns, and which one limits a seed depends on where it draws a long hop
-  (`runs/release-1.1/record.rst`, section Core clock by run).
+- router1 stalled on four of eight seeds of the control-plane netlist (seeds 1, 4, 5 and 7 of
+  `5a88d76`), with 500 to 600 of each 1,000 arcs ripped up and tens of seconds per batch for up to
+  80 minutes, and took 5,200 s or more per seed against 1,600 to 2,200 s at release 1.1. The
+  netlist fills 78 % of the logic cells against 72 %, and has 7 % more arcs and 9 % more placed wire.
+  router2's congestion map of seed 1's placement (nine iterations) puts 24 % of the overuse in the
+  fan-out, 21 % in the cell buffer, 20 % in the readers and 16 % in the port paths, in the middle
+  of the die, and 3 % in the punt and inject units (`runs/release-1.2/record.rst`).
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
   whole design meets with them.
-- The logic cells are 72.0 % (60,233 of 83,640) full against the static placer's fixed 70 % target,
-  so few or no spacers are inserted.
 - Lookup unit, out of context: after the result register change the SRAM clock reaches 194.8 and
   198.6 MHz on seeds 1 and 2 and 200.2 and 203.8 MHz on seeds 3 and 4 against the 200 MHz goal of
   `make ooc-lookup`, so that target fails its own rule on seed 1 as it did at release 1.0 (192.3 MHz).
@@ -255,6 +271,36 @@ Each line gives the figure and, where it is known, the cause.
 - One run of `make test-checks`, on the tree just before `6c011b0`, failed, and its log was not
   kept. Nine later runs passed all 32 checks, two of them at once in one build folder, so the cause
   is not known.
+- `tb_record_commit_inject` measures 249.26 us from the commit to `busy` clearing, within the 250 us
+  of Interface but 0.26 us above the 249.0 us that Specification, section Record update, derives
+  with inject. The derivation misses a term when a query lies in the transmit FIFO as the drain
+  starts. The cause was not studied.
+- The record commit's bound needs inject frames of at least 53 bytes (Interface, section Inject).
+  The inject engine accepts 1 to 1,526 bytes, so a host that sends many shorter frames back to back
+  can fill a transmit FIFO with one-word frames and stretch a commit's wait past 250 us.
+- A burst of control frames on several ports at once is dropped at the punt charge (24 cells) or the
+  store and counted in `PUNT_DROPS` whatever its tokens, because the punt engine takes 48 core cycles
+  for a one-cell frame on its slot of one cycle in 16 (Specification, section Bursts on several
+  ports). With eight ports at once about 24 + D / 533 ns frames of a burst of length D are taken.
+- The egress reader of port 0 is 9 logic levels from `copies` to `record_index`, 5 to 7 at release
+  1.1, and is held in a placement region against its distance (Floorplan). A registered last-copy
+  flag and a registered next leg would take off the depth; they were not made.
+- The read arbiter of the cell buffer and the request arbiter of the refcount manager are 10 to 11
+  LUT levels in the whole design (5 alone), and the refcount manager's `alloc_asking` into
+  `link_write_address` reaches 10.9 ns on some seeds (`runs/core-clock/record.rst`). An arbiter form
+  proved equal with `equiv_induct` took one level off but slowed both units out of context, so it
+  was not kept.
+- The unit benches of the control-plane path use models where the top level uses the real blocks:
+  the egress bench's transmit FIFOs and per-port transmit resets, the host bench's punt store and
+  inject engine. The punt engine bench ties ADMIT off, so ADMIT's priority over the engine's release
+  slot is checked only at top level, and it reads the refcount slot from internal signals. Three
+  planted faults of the host bench (a discard on any `PUNT_COMMAND` write, the `INJECT_PORTS`
+  strobe on a command write, `refused` not passed through) were not run.
+- The event queue model assumes that a frame's three receive events come in consecutive cycles. A
+  control frame's third event waits for the hand-off's answer, up to 24 cycles with eight parsers
+  offering, which spreads the events out; that shape is not in the model's sweep.
+- Fault 11 of `tests/mutations/table.csv` is equivalent to the design (its wider cast differs only
+  for a length that the inject engine refuses anyway) and is listed, not run.
 - Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
   that the design tolerates is its worst hold slack.
 - Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on 3.3 V
