@@ -14,8 +14,8 @@ whose netlist is byte for byte that of the release: same MD5).
 
 Every step passed but ``pnr-seeds``, which fails: the core clock misses on every seed that finished
 routing, so release 1.2 is not made. The worst core path of each of them runs from a parser's
-offer into the punt hand-off. When this record was written, seeds 1, 2 and 4 of the release and
-seed 5 beside it were still routing, so the summary has no line for ``pnr-seeds`` and the
+offer into the punt hand-off. When this record was written, seeds 1, 2 and 4 of the release were
+still routing, so the summary has no line for ``pnr-seeds`` and the
 run has no total.
 
 Release summary
@@ -111,20 +111,21 @@ Routing
 -------
 
 Fmax in MHz from ``flow/report.py`` of the seeds that finished (seed 3 from ``build/pnr-seeds`` of
-the release, seeds 6, 7 and 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
+the release, seeds 5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
 
-  Clock           Target  Seed 3   Seed 6   Seed 7   Seed 8
-  core_clock        90.0     87.7     81.1     87.9     86.9
-  sram_clock       150.0    183.6    186.9    185.5    193.2
-  tx_clock         125.0    130.9    135.6    134.6    131.9
-  host_clk          50.0    139.5    172.6    146.6    135.3
-  rgmii_rxc[*]     125.0    141.2    146.7    147.8    150.7   (slowest)
-  hold                       pass     pass     pass     pass   (worst slack 0.359 ns)
-  crossings                  pass     pass     pass     pass   (275 synchronizer inputs)
+  Clock           Target  Seed 3   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     87.7     85.3     81.1     87.9     86.9
+  sram_clock       150.0    183.6    196.5    186.9    185.5    193.2
+  tx_clock         125.0    130.9    136.8    135.6    134.6    131.9
+  host_clk          50.0    139.5    141.0    172.6    146.6    135.3
+  rgmii_rxc[*]     125.0    141.2    142.3    146.7    147.8    150.7   (slowest)
+  hold                       pass     pass     pass     pass     pass   (worst slack 0.359 ns)
+  crossings                  pass     pass     pass     pass     pass   (275 synchronizer inputs)
 
 The worst core path of every finished seed, from ``flow/paths.py --sdf``::
 
   seed 3  11.64 ns  11 levels  core.port_path[0].parser.punt_valid -> core.handoff.taken_request
+  seed 5  11.95 ns  10 levels  core.port_path[1].parser.punt_valid -> core.handoff.taken_request
   seed 6  12.57 ns  10 levels  core.port_path[1].parser.punt_valid -> core.handoff.taken_request
   seed 7  11.61 ns  11 levels  core.port_path[1].parser.punt_valid -> core.handoff.taken_request
   seed 8  11.74 ns  10 levels  core.port_path[1].parser.punt_valid -> core.handoff.taken_request
@@ -140,18 +141,18 @@ Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --
 first column gives the range over the eight seeds of the second run on the RTL of
 release 1.1 with the core clock changes (``runs/core-clock/record.rst``)::
 
-  Family                           core-clock run 2  Seed 3   Seed 6   Seed 7   Seed 8
-  record commit, drained flag      6.0-7.4            8.62     8.86     8.59     8.75
-  sweep address                    3.7-4.0            4.33     4.44     4.07     4.12
-  lane read enable                 7.2-9.2            8.22     8.12     8.21     7.86
-  reader record index              8.2-9.0            8.86     9.34     9.00     9.45
-  buffer read arbiter              <=10.1             9.76     9.23     9.33     9.22
-  refcount request arbiter         <=10.2            10.07    10.87    10.12    10.47
-  refcount link write              <=10.9             9.85     9.87     9.23     8.90
-  host read value                  <=10.4            10.52    10.38    10.70    10.19
-  parser offer into the hand-off   -                 11.64    12.57    11.61    11.74
+  Family                           core-clock run 2  Seed 3   Seed 5   Seed 6   Seed 7   Seed 8
+  record commit, drained flag      6.0-7.4            8.62     8.49     8.86     8.59     8.75
+  sweep address                    3.7-4.0            4.33     4.08     4.44     4.07     4.12
+  lane read enable                 7.2-9.2            8.22     7.91     8.12     8.21     7.86
+  reader record index              8.2-9.0            8.86     9.50     9.34     9.00     9.45
+  buffer read arbiter              <=10.1             9.76     8.74     9.23     9.33     9.22
+  refcount request arbiter         <=10.2            10.07    10.20    10.87    10.12    10.47
+  refcount link write              <=10.9             9.85     9.02     9.87     9.23     8.90
+  host read value                  <=10.4            10.52    10.51    10.38    10.70    10.19
+  parser offer into the hand-off   -                 11.64    11.95    12.57    11.61    11.74
 
-The four families that limited release 1.1 stay below 9.5 ns. After the hand-off, the request
+The four families that limited release 1.1 stay at or below 9.5 ns. After the hand-off, the request
 arbiter of the refcount manager (10.1 to 10.9 ns) and the host's ``read_value`` (10.2 to 10.7 ns)
 come next, within 1.0 ns of the 11.1 ns period.
 

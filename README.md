@@ -77,8 +77,8 @@ placement region for the reader of port 0.
 The figures below come from the release run on `5a88d76` unless a line names another commit or
 run. Release 1.1 stays commit `75e4965`, the last release. The commits after `5a88d76` add the run
 record, this file and result lines of the test plan, so the RTL of every later commit is that of
-`5a88d76`. `.ci/run` passed on `5a88d76` in a clean clone with an empty HOME in 654 s, on a machine
-loaded by eight place-and-route runs.
+`5a88d76`. `.ci/run` passed in clean clones with an empty HOME on `5a88d76` in 654 s and on `1afb921` in
+610 s, on a machine loaded by the place-and-route runs.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -95,7 +95,7 @@ Met:
   at or below 9.5 ns on every seed of the release netlist that finished (table in
   `runs/release-1.2/record.rst`).
 - On the seeds of the release netlist that finished routing, every clock but the core clock
-  passes (SRAM 183.6 to 193.2 MHz, transmit 130.9 to 135.6, host 135.3 to 172.6, slowest receive
+  passes (SRAM 183.6 to 196.5 MHz, transmit 130.9 to 136.8, host 135.3 to 172.6, slowest receive
   141.2 to 150.7), hold passes (worst slack 0.359 ns) and every crossing is within its bound (275
   synchronizer inputs, one more than release 1.1 for the inject engine's busy flag).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
@@ -173,8 +173,8 @@ Met:
 
 Open:
 - Release 1.2 is not made. In the release run on `5a88d76` seed 3 finished at 87.7 MHz for the core
-  clock, and seeds 6, 7 and 8 of the same netlist, routed beside it, at 81.1, 87.9 and 86.9 MHz.
-  Seeds 1, 2, 4 and 5 were still routing when this file was written (router1 stalled for up to 80
+  clock, and seeds 5 to 8 of the same netlist, routed beside it, at 85.3, 81.1, 87.9 and 86.9 MHz.
+  Seeds 1, 2 and 4 were still routing when this file was written (router1 stalled for up to 80
   minutes on seeds 1, 4, 5 and 7). On every finished seed the worst core path runs from a parser's
   `punt_valid` through the hand-off's round-robin and request multiplexer into `taken_request`
   (11.6 to 12.6 ns, 10 to 11 logic levels, 9.0 to 10.1 ns of routing): the hand-off grants straight
