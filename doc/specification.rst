@@ -515,7 +515,7 @@ At the reset rate the eight ports use 58 % of the host bus in the worst case, an
 Hand-off
 ~~~~~~~~
 
-The parser offers a control frame to the hand-off only when the conditions of an abort hold: no ALLOC in flight, no quarter waiting in its output register, and every quarter of the chain granted by the cell buffer. The punt engine therefore never reads a row before its last quarter is stored. The offer stays up until it is answered. The hand-off takes one of the eight offers round-robin, decides it in the next cycle, and answers from a register. With all eight parsers offering, every offer must be answered within 24 cycles of its first cycle.
+The parser offers a control frame to the hand-off only when the conditions of an abort hold: no ALLOC in flight, no quarter waiting in its output register, and every quarter of the chain granted by the cell buffer. The punt engine therefore never reads a row before its last quarter is stored. The offer stays up until it is answered. The hand-off registers the eight offers, takes one of the held offers round-robin, decides it in the next cycle, and answers from a register. With all eight parsers offering, every offer must be answered within 24 cycles of its first cycle.
 
 For an offer of ``c`` cells and ``n = L − 4`` stored bytes, which needs ``w = 1 + ceil(n / 4)`` store words (at most 381), the first row that applies decides:
 

@@ -6,17 +6,19 @@ The punt path carries control frames from the ingress parsers to the management 
 Hand-off
 --------
 
-The hand-off serves the eight parsers' ``punt_valid`` round-robin with its own ``buffer_arbiter``. It decides one request at a time in three cycles, so a parser is answered two cycles after its grant and the next grant follows one cycle later. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
+The hand-off registers every parser's ``punt_valid`` and request beside its own ``buffer_arbiter`` and serves the held offers round-robin, because the parsers lie across the die and a grant formed from their wires did not fit the core clock. It decides one request at a time in three cycles, so a parser is answered three cycles after its first offer at the earliest, two cycles after its grant, and the next grant follows one cycle later. With all eight parsers offering, an offer is answered at most 24 cycles after its first cycle. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
 
 ==========  ========================================================================================
 Cycle       Step
 ==========  ========================================================================================
-``g``       the arbiter grants one ``request_valid``, and the request, its port, its store words ``1 + ceil(length / 4)`` and its tokens ``16 c`` are registered
+``o``       a parser raises ``request_valid``
+``o + 1``   the offer and its request are held in the hand-off's registers, where the arbiter can grant it from ``g = o + 1`` on
+``g``       the arbiter grants one held offer, and the request, its port, its store words ``1 + ceil(length / 4)`` and its tokens ``16 c`` are registered
 ``g + 1``   the outcome is decided and registered with ``answer_valid`` of the port
 ``g + 2``   ``answer_valid`` is high, a taken frame is written into the queue, and the tokens, level and charge change
 ==========  ========================================================================================
 
-The parser must hold ``request_valid`` and ``request`` until it sees ``answer_valid``, and drop ``request_valid`` at that edge. ``answer_valid`` rises only for a port whose ``request_valid`` is high, and ``answer_outcome`` is valid in the same cycle.
+The parser must hold ``request_valid`` and ``request`` until it sees ``answer_valid``, and drop ``request_valid`` at that edge. The held copy is masked in the answer cycle, so the offer is not granted twice. ``answer_valid`` rises only for a port whose ``request_valid`` is high, and ``answer_outcome`` is valid in the same cycle. Assertions check that a granted port still offers the request that was held.
 
 Ports
 ~~~~~

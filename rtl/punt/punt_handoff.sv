@@ -63,17 +63,30 @@ module punt_handoff
   logic [PORTS-1:0] grant;
   words_t [PORTS-1:0] offered_words;
 
+  logic [PORTS-1:0] held_valid;
+  punt_request_t [PORTS-1:0] held_request;
+
   assign busy = taken_valid || update_valid;
 
-  // grant one waiting parser
-  buffer_arbiter #(.REQUESTERS(PORTS)) arbiter (
-    .clock, .reset, .request(request_valid), .enable(!reset && !busy), .grant);
+  // Hold every offer in a register beside the arbiter, so that the grant and the request
+  // multiplexer see no wire from the parsers across the die. A parser drops its offer one edge
+  // after its answer, so the held copy is masked in the answer cycle. Grants wait while the
+  // answer is pending, so the stale copy of the cycle before is never granted.
+  always_ff @(posedge clock) begin
+    held_valid <= request_valid & ~answer_valid;
+    held_request <= request;
+    if (reset) held_valid <= '0;
+  end
 
-  // Size every offered request in store words before the grant, so that the decision does not
+  // grant one held offer
+  buffer_arbiter #(.REQUESTERS(PORTS)) arbiter (
+    .clock, .reset, .request(held_valid), .enable(!reset && !busy), .grant);
+
+  // Size every held request in store words before the grant, so that the decision does not
   // wait for an adder behind the request multiplexer.
   always_comb
     for (int port = 0; port < PORTS; port++)
-      offered_words[port] = words_t'((request[port].length + 11'd3) >> 2) + words_t'(1);
+      offered_words[port] = words_t'((held_request[port].length + 11'd3) >> 2) + words_t'(1);
 
   always_ff @(posedge clock) begin
     punt_request_t chosen;
@@ -83,7 +96,7 @@ module punt_handoff
     chosen_port = '0;
     chosen_words = '0;
     for (int port = 0; port < PORTS; port++) begin
-      chosen = chosen | (request[port] & {$bits(punt_request_t){grant[port]}});
+      chosen = chosen | (held_request[port] & {$bits(punt_request_t){grant[port]}});
       chosen_port = chosen_port | (port_t'(port) & {$bits(port_t){grant[port]}});
       chosen_words = chosen_words | (offered_words[port] & {$bits(words_t){grant[port]}});
     end
@@ -221,6 +234,12 @@ module punt_handoff
       if (charge_return_valid)
         assert (charge_return_cells <= charge)
         else $error("punt_handoff: %0d cells returned at charge %0d", charge_return_cells, charge);
+      assert ((grant & ~request_valid) == '0)
+      else $error("punt_handoff: grant %b with requests %b", grant, request_valid);
+      for (int port = 0; port < PORTS; port++)
+        if (grant[port])
+          assert (held_request[port] == request[port])
+          else $error("punt_handoff: port %0d changed its request while offering it", port);
       assert ((answer_valid & ~request_valid) == '0)
       else $error("punt_handoff: answer %b with requests %b", answer_valid, request_valid);
       assert (write_pointer - read_pointer <= (QUEUE_BITS + 1)'(QUEUE_DEPTH))
