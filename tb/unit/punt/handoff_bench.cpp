@@ -23,9 +23,11 @@ using router::PuntOutcome;
 
 constexpr int kPorts = 8;
 constexpr int kTick = 5625;
+constexpr int kAnswerFirst = 3;
 constexpr int kAnswerLimit = 24;
 constexpr int kRequestBits = 43;
 constexpr int kCellsMax = 24;
+constexpr int kHistory = 4;
 
 struct Request {
   int head = 0;
@@ -85,6 +87,9 @@ class Bench {
       rates_[port] = router::kPuntRateReset;
       bursts_[port] = router::kPuntBurstReset;
     }
+    held_offers_.fill(0);
+    answered_.fill(0);
+    next_held_ = 0;
     expected_queue_.clear();
     returns_.clear();
     frees_.clear();
@@ -241,9 +246,14 @@ class Bench {
     score.check((answer & (answer - 1)) == 0, "answers %02x in one cycle", answer);
     score.check((answer & ~uint32_t(dut_->request_valid)) == 0, "answer %02x to a port not offering (%02x)", answer,
                 dut_->request_valid);
-    requests_[cycle_ % 4] = dut_->request_valid;
+
+    // hold the offers of the cycle before, less the one answered in it
+    held_offers_[cycle_ % kHistory] = next_held_;
+    next_held_ = uint32_t(dut_->request_valid) & ~answer;
+    answered_[cycle_ % kHistory] = answer;
 
     if (answer != 0) check_answer(__builtin_ctz(answer));
+    check_no_idle_grant();
     PuntHandoff start = model_;
 
     // pass the queue head to the engine, in order
@@ -331,8 +341,10 @@ class Bench {
     }
     model_ = decided;
 
-    // round-robin among the offers seen at the grant, two cycles before the answer
-    uint32_t at_grant = requests_[(cycle_ - 2) % 4];
+    // round-robin among the offers held at the grant, two cycles before the answer
+    uint32_t at_grant = cycle_ >= 2 ? held_offers_[(cycle_ - 2) % kHistory] : 0;
+    score.check((at_grant >> port) & 1, "answered port %d, not among the offers %02x held at its grant", port,
+                at_grant);
     if (round_robin_last_ >= 0 && at_grant != 0) {
       int expected_port = -1;
       for (int step = 1; step <= kPorts && expected_port < 0; step++) {
@@ -344,15 +356,29 @@ class Bench {
     }
     round_robin_last_ = port;
 
-    score.check(cycle_ - offered_at_[port] <= uint64_t(kAnswerLimit), "port %d answered %llu cycles after its offer",
-                port, (unsigned long long)(cycle_ - offered_at_[port]));
-    worst_wait_ = std::max(worst_wait_, cycle_ - offered_at_[port]);
+    uint64_t wait = cycle_ - offered_at_[port];
+    score.check(wait >= uint64_t(kAnswerFirst) && wait <= uint64_t(kAnswerLimit),
+                "port %d answered %llu cycles after its offer, outside %d to %d", port, (unsigned long long)wait,
+                kAnswerFirst, kAnswerLimit);
+    worst_wait_ = std::max(worst_wait_, wait);
 
     last_outcome_ = outcome;
     last_answer_ = cycle_;
     answers_++;
     offering_[port] = false;
     if (reoffer_) next_offer_[port] = true;
+  }
+
+  // Check that the hand-off never sat free with an offer held. A grant shows only in its answer two
+  // cycles later, so the check looks back at the cycle two before this one.
+  void check_no_idle_grant() {
+    if (cycle_ < 2) return;
+    uint64_t grant = cycle_ - 2;
+    bool granted = answered_[cycle_ % kHistory] != 0;
+    bool free = answered_[(cycle_ - 1) % kHistory] == 0 && answered_[grant % kHistory] == 0;
+    uint32_t held = held_offers_[grant % kHistory];
+    score.check(granted || !free || held == 0, "offers %02x held in cycle %llu with the hand-off free, and no grant",
+                held, (unsigned long long)grant);
   }
 
   void edge() {
@@ -392,7 +418,9 @@ class Bench {
   std::array<uint64_t, kPorts> offered_at_{};
   std::array<int, kPorts> rates_{};
   std::array<int, kPorts> bursts_{};
-  std::array<uint32_t, 4> requests_{};
+  std::array<uint32_t, kHistory> held_offers_{};
+  std::array<uint32_t, kHistory> answered_{};
+  uint32_t next_held_ = 0;
   std::deque<Queued> expected_queue_;
   std::deque<Pending> returns_;
   std::deque<Pending> frees_;
@@ -539,15 +567,18 @@ void bucket_cap(Bench& bench) {
   bench.score.end();
 }
 
-// offer so that the hand-off decides in the given cycle, two after the offer's grant
+// Offer two cycles before the given decision cycle. The idle hand-off holds the offer in the next
+// cycle, grants it there and decides one cycle later.
 PuntOutcome decide_at(Bench& bench, int port, int cells, uint64_t decision) {
-  bench.run_to(decision - 1);
+  bench.run_to(decision - 2);
   Request request;
   request.cells = cells;
   request.length = 64 * cells - 4;
   bench.offer(port, request);
-  for (int cycle = 0; cycle < 3; cycle++) bench.step();
-  bench.score.check(!bench.offering(port), "offer of port %d not answered two cycles after its grant", port);
+  bench.run(3);
+  bench.score.check(bench.offering(port), "offer of port %d answered before the third cycle after it", port);
+  bench.step();
+  bench.score.check(!bench.offering(port), "offer of port %d not answered three cycles after it", port);
   PuntOutcome outcome = bench.answer(port);
   bench.settle();
   return outcome;
@@ -739,8 +770,10 @@ void random_traffic(Bench& bench, int cycles) {
       request.cells = 2;
       request.length = 100;
       bench.offer(3, request);
-      for (int cycle = 0; cycle < 3; cycle++) bench.step();
-      bench.score.check(!bench.offering(3), "no answer two cycles after the reset ended");
+      bench.run(3);
+      bench.score.check(bench.offering(3), "answer within two cycles after the reset ended");
+      bench.step();
+      bench.score.check(!bench.offering(3), "no answer three cycles after the reset ended");
       end = bench.cycle() + uint64_t(cycles / 2);
     }
   }
