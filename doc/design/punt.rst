@@ -155,7 +155,7 @@ After ``data_pop``, ``data`` is loaded with the next 16 bits within four cycles:
 Reset
 -----
 
-A core reset empties the hand-off queue and the store, sets the level and the punt charge to 0 and every port's tokens to 768, and restarts the tick counter. The engine becomes idle with no request outstanding. An answer, a queued frame or a frame in the engine is lost with its chain, which the refcount manager's free-list sweep recovers with every other cell. The slot counters restart at 0. While ``reset`` is high no parser is answered, ``frame_valid``, ``ready`` and ``free_valid`` are low and ``data`` is 0. In the first cycle after the reset the hand-off grants again. The store keeps its contents, but no frame is ready until the engine writes a new descriptor.
+A core reset empties the hand-off queue and the store, sets the level and the punt charge to 0 and every port's tokens to 768, and restarts the tick counter. The engine becomes idle with no request outstanding. An answer, a queued frame or a frame in the engine is lost with its chain, which the refcount manager's free-list sweep recovers with every other cell. The slot counters restart at 0. While ``reset`` is high no parser is answered, ``frame_valid``, ``ready`` and ``free_valid`` are low and ``data`` is 0. An offer in the first cycle after the reset is held in that cycle and can be granted in the next. The store keeps its contents, but no frame is ready until the engine writes a new descriptor.
 
 Resources and timing
 --------------------
@@ -165,13 +165,13 @@ Each unit is timed alone by ``make -f tb/unit/punt/ooc.mk ooc-punt``, which runs
 =======================  ============  ============  ============
 Figure                   Hand-off      Engine        Store
 =======================  ============  ============  ============
-LUT4                     742           401           128
+LUT4                     746           401           128
 CCU2C                    243           49            52
-TRELLIS_FF               317           484           140
+TRELLIS_FF               669           484           140
 TRELLIS_DPR16X4          24            0             0
 DP16KD                   0             0             4
-Fmax, seed 1             170.94 MHz    198.89 MHz    166.58 MHz
-Fmax, seed 2             153.19 MHz    192.98 MHz    152.21 MHz
+Fmax, seed 1             155.67 MHz    198.89 MHz    166.58 MHz
+Fmax, seed 2             147.51 MHz    192.98 MHz    152.21 MHz
 =======================  ============  ============  ============
 
 The slots were timed with ``make -f tb/unit/buffer/unit.mk ooc-buffer`` before and after the change, with the same settings. Both units stay above 120 MHz.
