@@ -13,7 +13,7 @@ Frame acceptance
 Receive MAC
 ~~~~~~~~~~~
 
-The receive MAC of each port runs on its PHY's receive clock and looks at RXD only while RX_DV is high. A frame starts at the first 0xD5 byte after RX_DV rises. Any number of 0x55 bytes before it is accepted, including none. If another byte comes first, the MAC ignores the burst until RX_DV falls and counts it as a receive error. A frame ends when RX_DV falls.
+The receive MAC of each port runs on its PHY's receive clock and looks at RXD only while RX_DV is high. A frame starts at the first 0xD5 byte after RX_DV rises. Any number of 0x55 bytes before it is accepted, including none. If another byte comes first, the MAC ignores the burst until RX_DV falls and counts it as a receive error. A burst already under way at the release edge of a receive reset is handled as in section Resets instead. A frame ends when RX_DV falls.
 
 The frame length L counts the bytes from the destination address through the FCS. The MAC checks the FCS (the CRC-32 of IEEE 802.3) and holds back the last four bytes of the frame, so the FCS never enters the receive FIFO and a stored frame holds L − 4 bytes. The MAC writes four bytes per 36-bit word and closes every frame with one status word. It makes the words of a frame visible to the core only once 15 data words (60 bytes) have been written or the frame has ended. When a frame ends before its words are visible, a runt or a frame whose data words found the FIFO full before the fifteenth, the MAC withdraws its data words and writes the status word alone, so a runt never takes a cell.
 
@@ -36,7 +36,7 @@ Every frame gets exactly one outcome. Where several checks fail, the first row t
      - frame cut, rest ignored until RX_DV falls
      - ``RX_TOO_LONG``
    * - Receive error
-     - RX_ER is asserted during the frame, or a byte other than 0x55 precedes the SFD
+     - RX_ER is asserted in any byte while RX_DV is high, preamble and SFD included, or a byte other than 0x55 precedes the SFD
      - frame dropped
      - ``RX_ERROR``
    * - Runt
@@ -52,7 +52,7 @@ Every frame gets exactly one outcome. Where several checks fail, the first row t
      - frame passed to the parser
      - ``RX_GOOD``, ``RX_BYTES``
 
-A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while frames flow, because the parser empties the FIFO at one word per core cycle. That is 360 MB/s against 125 MB/s of data, and 90 M status words/s against at most 62.5 M/s of the shortest bursts (Counters, section Event rates). It happens when the parser waits, as it does for every lookup while the SRAM domain is held (Resets), and then every frame that the full FIFO drops is counted once, however long the wait.
+A frame of 1,522 bytes is accepted whether or not it carries a tag. A jabbering PHY that holds RX_DV high is cut at byte 1,523 and counted once, and the port receives again after RX_DV falls. Overflow cannot happen while frames flow at up to the product's rate of 11.9 Mpps, with the standard 20 bytes of preamble and gap (section Rates), because the parser empties the FIFO at one word per core cycle and the lookups keep up. That is 360 MB/s against 125 MB/s of data, and 90 M status words/s against at most 62.5 M/s of the shortest bursts (Counters, section Event rates). Above that rate frames can outrun the lookups, which reach at most 15 M/s because the core takes one response word per cycle and six per lookup. 64-byte frames with no preamble and one idle cycle do so on eight ports (15.15 M/s), and the frames that the full FIFOs then drop are counted in ``RX_OVERFLOW``. Overflow also happens when the parser waits, as it does for every lookup while the SRAM domain is held (Resets), and then every frame that the full FIFO drops is counted once, however long the wait.
 
 Receive FIFO words
 ~~~~~~~~~~~~~~~~~~
@@ -75,7 +75,7 @@ Field       Bits    Meaning
 overflow    15      receive FIFO overflow
 runt        14      L < 64
 too_long    13      cut at byte 1,523
-rx_error    12      RX_ER during the frame or a bad byte before the SFD
+rx_error    12      RX_ER while RX_DV is high, or a bad byte before the SFD
 fcs_error   11      FCS mismatch
 length      10:0    L, or 1,523 for a cut frame
 ==========  ======  =======================================================================
@@ -929,7 +929,7 @@ Each clock domain can be reset alone. The sources, synchronizers and FIFO reset 
    * - Receive, port p
      - ``CONTROL.rx_reset`` bit p, lost receive clock, core reset
      - The port's receive FIFO is reset as a unit. A frame that the parser was storing is aborted, counted in ``RX_ABORTED``, and its cells are released. Frames on the wire, frames stored in the FIFO and frames owed an overflow status word are lost uncounted. The port's egress is not affected
-     - A frame is counted from its SFD. Every frame whose SFD comes at the release edge or later is received normally, also when RX_DV was already high and its preamble began while the domain was held. A frame whose SFD came before the release edge is ignored until RX_DV falls, uncounted. The release edge is the first ``rx_clk`` edge at which the receive MAC is out of reset, the fourth ``rx_clk`` edge after the domain's reset synchronizer releases it while the core is out of reset
+     - A frame is counted from its SFD. Every frame whose SFD comes at the release edge or later is received normally, also when RX_DV was already high and its preamble began while the domain was held. A burst in which the SFD, a byte other than 0x55 or a byte with RX_ER came before the release edge is ignored until RX_DV falls, uncounted. The release edge is the first ``rx_clk`` edge at which the receive MAC is out of reset, the fourth ``rx_clk`` edge after the domain's reset synchronizer releases it while the core is out of reset
    * - Host
      - ``host_reset_n``
      - The bus logic and ``CONTROL`` are reset, so every domain that ``CONTROL`` held is released. Forwarding goes on. An access cut by the reset may or may not take effect
@@ -962,7 +962,7 @@ No port of the path accepts a transfer while the logic behind it is in reset. Ho
 Lost receive clock
 ~~~~~~~~~~~~~~~~~~
 
-The core watches an activity toggle from each receive domain. When it has not changed for 1 µs, the port's receive domain is held in reset as in the table above, ``PORT_STATUS.rx_clock`` reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The port counts as down while its clock is lost, so its egress queue is flushed as below. When the toggle changes again, the domain is released and the port receives from the next SFD, with no device reset. The other ports are not affected at any point.
+The core watches an activity toggle from each receive domain. When it has not changed for 1 µs, the port's receive domain is held in reset as in the table above, ``PORT_STATUS.rx_clock`` reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port if its clock ran since the last core reset. The port counts as down while its clock is lost, so its egress queue is flushed as below. When the toggle changes again, the domain is released as in the table above, with no device reset. The other ports are not affected at any point.
 
 Link down
 ~~~~~~~~~
