@@ -174,9 +174,11 @@ The PHYs are strapped for RGMII internal delay in both directions. On receive th
 Receive
 ~~~~~~~
 
-RXC must be 125 MHz within 100 ppm. The receive MAC looks at RXD only while RX_DV is high. In-band status (RXD while RX_DV is low) is ignored, and so are false carrier and carrier extension codes, which are signalled with RX_DV low. The link state reaches the router only through ``PORT_CONTROL.link_up``, which you set from the PHY status that you read over MDIO, and through the receive clock monitor. RX_ER during a frame (RX_DV high, falling-edge flag low) makes the frame an error frame. Frame acceptance after the start frame delimiter is given in Specification, section Frame acceptance.
+RXC must be 125 MHz within 100 ppm. The receive MAC looks at RXD only while RX_DV is high. In-band status (RXD while RX_DV is low) is ignored, and so are false carrier and carrier extension codes, which are signalled with RX_DV low. The link state reaches the router only through ``PORT_CONTROL.link_up``, which you set from the PHY status that you read over MDIO, and through the receive clock monitor. RX_ER in any byte while RX_DV is high (falling-edge flag low), preamble and SFD included, makes the burst an error frame (``RX_ERROR``). Frame acceptance after the start frame delimiter is given in Specification, section Frame acceptance.
 
-A port whose RXC stops is declared to have lost its receive clock between 0.9 and 1.1 µs after its last RXC edge (Clocks and resets, section Missing receive clock). ``PORT_STATUS.rx_clock`` then reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The port resumes at the next start of frame after RXC returns, without a device reset.
+A port whose RXC stops is declared to have lost its receive clock between 0.9 and 1.1 µs after its last RXC edge (Clocks and resets, section Missing receive clock). ``PORT_STATUS.rx_clock`` then reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The bit is set only for a receive clock that ran since the last core reset, so a port whose RXC has not run since then, or stopped during the reset, shows ``rx_clock`` at 0 with the bit clear. A frame is complete once RXC has run four cycles after RX_DV falls, and a frame whose RXC stops sooner is cut by the receive reset that the loss asserts (Specification, section Resets).
+
+When RXC returns, the port receives again without a device reset. It receives every frame whose SFD comes at least 156.4 ns after the first rising RXC edge back, and may ignore an earlier one, uncounted. The bound adds 8 RXC cycles for the first activity toggle to reach the core, 4 ``core_clk`` cycles to synchronize it and clear the lost flag, and 8 RXC cycles for the flag to reach the reset synchronizer, its three edges and the release edge four edges later (Specification, section Resets), less the 2 RXC cycles by which the MAC sees a byte after the pins.
 
 Transmit
 ~~~~~~~~
@@ -228,7 +230,7 @@ A checker of the SRAM pins should enforce these rules:
 * One deselect edge separates the last write command from the next read command, and its data edge is free.
 * DQ is never driven by both ends. Outside a commit the device does not drive DQ.
 * ``sram_oe_n`` is low whenever the SRAM domain is out of reset, because the SRAM turns its own outputs on and off by cycle type.
-* Lookups follow each other with no gap. An entry command runs only between two lookups.
+* The six reads of a lookup come at six consecutive edges. Deselect edges may come between two lookups, and an entry command runs only between two lookups.
 
 Lookup read
 ~~~~~~~~~~~
@@ -677,17 +679,17 @@ Bits        Field           Access  Reset  Meaning
 
 ``IRQ_STATUS`` (0x0004) and ``IRQ_ENABLE`` (0x0005) have the same layout. ``IRQ_ENABLE`` bits are RW with reset 0. ``host_irq_n`` is low while any bit is set in both. A new event sets its bit even in the cycle in which you clear it.
 
-==========  =================  ======  =====  ==========================================================
+==========  =================  ======  =====  ==============================================================================
 Bits        Field              Access  Reset  Set when
-==========  =================  ======  =====  ==========================================================
-7:0         ``rx_clock_lost``  W1C     0      bit ``p``: port ``p`` lost its receive clock
+==========  =================  ======  =====  ==============================================================================
+7:0         ``rx_clock_lost``  W1C     0      bit ``p``: port ``p`` lost a receive clock that ran since the last core reset
 8           ``ecc``            W1C     0      an uncorrectable word was read from the SRAM or the cell buffer
 9           ``entry_done``     W1C     0      an entry command completed or was cut
 10          ``record_done``    W1C     0      a record command completed
 12:11       ``mdio_done``      W1C     0      bit ``11+s``: the MDIO frame of side ``s`` ended
 14:13       ``phy``            RO      live   bit ``13+s``: ``phy_irq_n[s]`` is low
 15          ``punt_ready``     RO      live   ``PUNT_STATUS.ready`` is 1
-==========  =================  ======  =====  ==========================================================
+==========  =================  ======  =====  ==============================================================================
 
 ``punt_ready`` follows ``PUNT_STATUS.ready`` and cannot be cleared by a write. It falls when you have read or discarded the last frame in the store.
 
@@ -812,7 +814,7 @@ A read clears ``busy`` within 1 µs. A commit clears it within 1 µs plus the ti
 Counters
 ~~~~~~~~
 
-``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 5:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind whose index is out of range returns a snapshot of 0.
+``COUNTER_SELECT`` (0x0080) names a counter by its kind (bits 5:0) and its index (bits 15:8). Reading ``COUNTER_LOW`` (0x0081) takes a snapshot of the selected counter and returns its bits 15:0. Reading ``COUNTER_HIGH`` (0x0082) returns bits 31:16 of the latest snapshot and takes none. Writing ``COUNTER_SELECT`` does not change the snapshot. A kind that the table does not list, or an index out of range for its kind, returns a snapshot of 0.
 
 .. list-table::
    :header-rows: 1
