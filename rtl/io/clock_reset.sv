@@ -40,7 +40,13 @@ module clock_reset (
     DCCA buffer (.CLKI(rx_clk[port]), .CE(1'b1), .CLKO(rx_clock[port]));
   end
 
+  // Give both PLLs the loop filter attributes that ecppll writes. nextpnr-ecp5 sets the filter
+  // words of the PLL tile from them and writes 0 where one is missing, and a PLL with no charge
+  // pump current never locks.
+
   // upper-left PLL: VCO 450 MHz from a 5 MHz PFD
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90", FREQUENCY_PIN_CLKOS = "150" *)
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV("5"), .CLKFB_DIV("18"), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
@@ -53,6 +59,8 @@ module clock_reset (
     .LOCK(core_pll_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
   // upper-right PLL: VCO 625 MHz from a 25 MHz PFD
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125" *)
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV("1"), .CLKFB_DIV("5"), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
