@@ -1,7 +1,8 @@
 // Bidirectional pins with every register in the I/O cell
 module bidir_register #(
   parameter int WIDTH = 1,
-  parameter int DELAY_VALUE = 0
+  parameter int DELAY_VALUE = 0,
+  parameter string OUTPUT_CELL = "ODDRX1F"
 ) (
   input  logic clock,
   input  logic reset,
@@ -17,8 +18,13 @@ module bidir_register #(
   // Instantiate the enable flop and the buffer per pin, because yosys merges inferred enable
   // flops that share an input and nextpnr can then place none of them in an I/O cell.
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : pin_cell
-    ODDRX1F out_register (
-      .SCLK(clock), .RST(reset), .D0(out_data[bit_index]), .D1(out_data[bit_index]), .Q(to_pad[bit_index]));
+    if (OUTPUT_CELL == "OREG") begin : output_flop
+      (* keep = 1, syn_useioff = 1 *)
+      FD1S3DX out_register (.CK(clock), .CD(reset), .D(out_data[bit_index]), .Q(to_pad[bit_index]));
+    end else begin : output_ddr
+      ODDRX1F out_register (
+        .SCLK(clock), .RST(reset), .D0(out_data[bit_index]), .D1(out_data[bit_index]), .Q(to_pad[bit_index]));
+    end
 
     (* keep = 1, syn_useioff = 1 *)
     FD1S3BX release_register (.CK(clock), .PD(reset), .D(!drive), .Q(release_pad[bit_index]));

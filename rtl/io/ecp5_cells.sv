@@ -43,3 +43,7 @@ endmodule
 (* blackbox *)
 module FD1S3BX #(parameter string GSR = "ENABLED") (input logic D, input logic CK, input logic PD, output logic Q);
 endmodule
+
+(* blackbox *)
+module FD1S3DX #(parameter string GSR = "ENABLED") (input logic D, input logic CK, input logic CD, output logic Q);
+endmodule

@@ -3,6 +3,7 @@ module host_io #(
   parameter int INPUT_DELAY_VALUE = 127
 ) (
   input  logic host_clock,
+  input  logic host_reset,
 
   output logic [15:0] ad_in,
   input  logic [15:0] ad_out,
@@ -38,11 +39,20 @@ module host_io #(
 
   assign {ale, cs_n, wr_n, rd_n} = strobe_q;
 
-  // register outputs in the I/O cells
-  output_register #(.WIDTH(2)) status_out (
-    .clock(host_clock), .reset(1'b0), .data({wait_n, irq_n}), .pin({host_wait_n_pin, host_irq_n_pin}));
+  // Register WAIT_N and IRQ_N in output flops of the I/O cells preset by the host reset, so both
+  // pins go high while host_clk is stopped. The ODDRX1F of output_register clears to 0 instead.
+  logic [1:0] status_next, status_pins;
+  assign status_next = {wait_n, irq_n};
 
-  bidir_register #(.WIDTH(16), .DELAY_VALUE(INPUT_DELAY_VALUE)) data_pins (
-    .clock(host_clock), .reset(1'b0), .out_data(ad_out), .drive(ad_drive), .in_data(ad_in), .pin(host_ad_pin));
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : status_out
+    (* keep = 1, syn_useioff = 1 *)
+    FD1S3BX register (.CK(host_clock), .PD(host_reset), .D(status_next[bit_index]), .Q(status_pins[bit_index]));
+  end
+
+  assign {host_wait_n_pin, host_irq_n_pin} = status_pins;
+
+  // drive AD from output flops too, and release it at once through the preset enable flops
+  bidir_register #(.WIDTH(16), .DELAY_VALUE(INPUT_DELAY_VALUE), .OUTPUT_CELL("OREG")) data_pins (
+    .clock(host_clock), .reset(host_reset), .out_data(ad_out), .drive(ad_drive), .in_data(ad_in), .pin(host_ad_pin));
 
 endmodule

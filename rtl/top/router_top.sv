@@ -81,7 +81,7 @@ module router_top #(
   logic host_ad_drive, host_ale_q, host_cs_n_q, host_wr_n_q, host_rd_n_q, host_wait_n_next, host_irq_n_next;
 
   host_io #(.INPUT_DELAY_VALUE(HOST_DELAY_VALUE)) host_pins (
-    .host_clock,
+    .host_clock, .host_reset,
     .ad_in(host_ad_in), .ad_out(host_ad_out), .ad_drive(host_ad_drive), .ale(host_ale_q), .cs_n(host_cs_n_q),
     .wr_n(host_wr_n_q), .rd_n(host_rd_n_q), .wait_n(host_wait_n_next), .irq_n(host_irq_n_next),
     .host_ad_pin(host_ad), .host_ale_pin(host_ale), .host_cs_n_pin(host_cs_n), .host_wr_n_pin(host_wr_n),

@@ -129,3 +129,10 @@ module FD1S3BX #(parameter string GSR = "ENABLED") (input logic D, input logic C
     if (PD) Q <= 1'b1;
     else Q <= D;
 endmodule
+
+module FD1S3DX #(parameter string GSR = "ENABLED") (input logic D, input logic CK, input logic CD, output logic Q);
+  initial Q = 1'b0;
+  always @(posedge CK or posedge CD)
+    if (CD) Q <= 1'b0;
+    else Q <= D;
+endmodule

@@ -53,8 +53,8 @@ module host_tb;
   logic [7:0] phy_reset_n;
 
   host_io host_pins (
-    .host_clock(host_clock), .ad_in(ad_in), .ad_out(ad_out), .ad_drive(ad_drive), .ale(ale), .cs_n(cs_n),
-    .wr_n(wr_n), .rd_n(rd_n), .wait_n(wait_n), .irq_n(irq_n),
+    .host_clock(host_clock), .host_reset(host_reset), .ad_in(ad_in), .ad_out(ad_out), .ad_drive(ad_drive),
+    .ale(ale), .cs_n(cs_n), .wr_n(wr_n), .rd_n(rd_n), .wait_n(wait_n), .irq_n(irq_n),
     .host_ad_pin(host_ad), .host_ale_pin(host_ale), .host_cs_n_pin(host_cs_n), .host_wr_n_pin(host_wr_n),
     .host_rd_n_pin(host_rd_n), .host_wait_n_pin(host_wait_n), .host_irq_n_pin(host_irq_n));
 
