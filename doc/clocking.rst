@@ -341,29 +341,48 @@ Pins during a reset
 ~~~~~~~~~~~~~~~~~~~
 
 The pins that the core drives to the PHYs take the core reset in their I/O
-registers, so they reach their reset levels while ``core_clk`` is stopped.
+registers, and the host bus outputs take the host-domain reset in theirs, so
+each pin reaches its reset level while its clock is stopped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 16 22 40
 
    * - Pin
-     - Level in a core reset
+     - Reset
+     - Level
      - Register
    * - ``PHY_RESET_N[7:0]``
+     - ``core_reset``
      - low
-     - ODDRX1F, ``RST`` from ``core_reset``
+     - ODDRX1F, ``RST``
    * - ``MDC[1:0]``
+     - ``core_reset``
      - low
-     - ODDRX1F, ``RST`` from ``core_reset``
+     - ODDRX1F, ``RST``
    * - ``MDIO[1:0]``
+     - ``core_reset``
      - released (high-impedance)
-     - enable flop preset by ``core_reset``, ODDRX1F and input flop cleared
+     - enable flop preset, ODDRX1F and input flop cleared
+   * - ``WAIT_N``, ``IRQ_N``
+     - ``host_reset``
+     - high
+     - output flop (FD1S3BX) preset
+   * - ``AD[15:0]``
+     - ``host_reset``
+     - released (high-impedance)
+     - enable flop preset, output flop (FD1S3DX) and input flop cleared
+
+``host_reset`` is the output of the host domain's reset synchronizer, so
+RESET_N sets these pins at once, with ``host_clk`` running or stopped, and
+they are released with the rest of the host domain. An ODDRX1F can only
+clear its output, which is the wrong level for WAIT_N and IRQ_N, so the host
+outputs use plain flops in the I/O cells.
 
 An I/O cell has one reset line for its input, output and enable registers,
-so the MDIO input flop is cleared with the others. The IOLOGIC reset mode is
-left at its default, ``ASYNC``. The registers stay in the I/O cells, so the
-MDC and MDIO timing at the pins does not change.
+so the input flops of MDIO and AD are cleared with the others. The IOLOGIC
+reset mode is left at its default, ``ASYNC``. The registers stay in the I/O
+cells, so the MDC, MDIO and host bus timing at the pins does not change.
 
 The transmit MAC clears the registers in front of its ODDRX1F cells on
 ``tx_reset`` without a ``tx_clk`` edge, so the first TXC edge after a stop

@@ -537,9 +537,10 @@ and needs no delay.
 Outputs
 ~~~~~~~
 
-AD[15:0], WAIT_N and IRQ_N leave from output registers with 8 mA drive and
-slow slew. From the clock pin, the output delay is t_ib33 + G_host + t_oreg +
-t_ob33 (+ t_slow) ± t_load, which gives 4.16 to 7.08 ns.
+AD[15:0], WAIT_N and IRQ_N leave from the output flops of their I/O cells
+(OREG, whose clock-to-output time is t_oreg) with 8 mA drive and slow slew.
+From the clock pin, the output delay is t_ib33 + G_host + t_oreg + t_ob33
+(+ t_slow) ± t_load, which gives 4.16 to 7.08 ns.
 
 .. list-table::
    :header-rows: 1

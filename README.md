@@ -84,7 +84,9 @@ Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
   database by `scripts/pinplan.py --check`; both PLLs, twelve primary clocks, the I/O cell settings
   of `doc/io_settings.txt` checked in the netlist by `flow/io_check.py`.
-  `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` is empty: no pin moved.
+  No pin moved: `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` shows only the
+  drive and slew of the 18 host outputs (AD[15:0], WAIT_N and IRQ_N), which are set to 8 mA and
+  slow slew, the host setting of the I/O settings.
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
