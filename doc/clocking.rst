@@ -365,19 +365,24 @@ each pin reaches its reset level while its clock is stopped.
      - released (high-impedance)
      - enable flop preset, ODDRX1F and input flop cleared
    * - ``WAIT_N``, ``IRQ_N``
-     - ``host_reset``
+     - ``host_pin_reset``
      - high
      - output flop (FD1S3BX) preset
    * - ``AD[15:0]``
-     - ``host_reset``
+     - ``host_pin_reset``
      - released (high-impedance)
      - enable flop preset, output flop (FD1S3DX) and input flop cleared
 
-``host_reset`` is the output of the host domain's reset synchronizer, so
-RESET_N sets these pins at once, with ``host_clk`` running or stopped, and
-they are released with the rest of the host domain. An ODDRX1F can only
-clear its output, which is the wrong level for WAIT_N and IRQ_N, so the host
-outputs use plain flops in the I/O cells.
+``host_pin_reset`` comes from a second synchronizer of RESET_N beside that of
+``host_reset``. It is asserted at once with it, so RESET_N sets these pins
+with ``host_clk`` running or stopped, and it is released one ``host_clk``
+edge earlier (two stages instead of three). The early release lets the AD
+capture flops, which the cell's reset line also clears, sample an address
+cycle that ends at the edge that releases ``host_reset``. The bus logic holds
+WAIT_N and IRQ_N high and the AD enables off until ``host_reset`` is
+released, so the pins keep their reset levels through that edge. An ODDRX1F
+can only clear its output, which is the wrong level for WAIT_N and IRQ_N, so
+the host outputs use plain flops in the I/O cells.
 
 An I/O cell has one reset line for its input, output and enable registers,
 so the input flops of MDIO and AD are cleared with the others. The IOLOGIC
@@ -575,9 +580,9 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - reset synchronizer
      - not bounded, asynchronous assertion
    * - RESET_N pin
-     - 1
+     - 2
      - pin to ``host_clk``
-     - reset synchronizer
+     - reset synchronizers of the host domain and of its pins
      - not bounded, asynchronous assertion
    * - PHY interrupt, left and right
      - 2

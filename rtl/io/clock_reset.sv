@@ -23,7 +23,8 @@ module clock_reset (
   output logic sram_reset,
   output logic [7:0] tx_reset,
   output logic [7:0] rx_reset,
-  output logic host_reset
+  output logic host_reset,
+  output logic host_pin_reset
 );
 
   // Global clock buffers. nextpnr-ecp5 gives a clock that drives block RAM one of global
@@ -80,6 +81,12 @@ module clock_reset (
 
   reset_sync host_reset_sync (
     .clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
+
+  // Release the host bus I/O cells one edge before the host domain. The cell's one reset line
+  // also clears the AD capture flops, which must sample an address cycle that ends at the edge
+  // that releases host_reset. The bus logic holds the outputs at their reset levels until then.
+  reset_sync #(.STAGES(2)) host_pin_reset_sync (
+    .clock(host_clock), .async_reset(!host_reset_n), .reset(host_pin_reset));
 
   // Synchronize the transmit reset once per port, next to its MAC, because one synchronizer
   // would drive the MACs of both side banks.

@@ -39,7 +39,7 @@ module router_top #(
   logic core_clock, sram_clock, tx_clock, host_clock;
   logic [7:0] rx_clock;
   logic core_pll_locked, tx_pll_locked;
-  logic core_reset, sram_reset, host_reset;
+  logic core_reset, sram_reset, host_reset, host_pin_reset;
   logic [7:0] rx_reset, tx_reset;
   logic core_reset_request, sram_reset_request, tx_reset_request;
   logic [7:0] rx_reset_request, rx_clock_lost;
@@ -49,7 +49,7 @@ module router_top #(
     .ref_clk, .host_clk, .rx_clk(rgmii_rxc), .host_reset_n,
     .core_reset_request, .sram_reset_request, .tx_reset_request, .rx_reset_request, .rx_clock_lost,
     .core_clock, .sram_clock, .tx_clock, .rx_clock, .host_clock, .core_pll_locked, .tx_pll_locked,
-    .core_reset, .sram_reset, .tx_reset, .rx_reset, .host_reset);
+    .core_reset, .sram_reset, .tx_reset, .rx_reset, .host_reset, .host_pin_reset);
 
   // RGMII
   logic [7:0][4:0] rx_rise, rx_fall, tx_rise, tx_fall;
@@ -81,7 +81,7 @@ module router_top #(
   logic host_ad_drive, host_ale_q, host_cs_n_q, host_wr_n_q, host_rd_n_q, host_wait_n_next, host_irq_n_next;
 
   host_io #(.INPUT_DELAY_VALUE(HOST_DELAY_VALUE)) host_pins (
-    .host_clock, .host_reset,
+    .host_clock, .host_reset(host_pin_reset),
     .ad_in(host_ad_in), .ad_out(host_ad_out), .ad_drive(host_ad_drive), .ale(host_ale_q), .cs_n(host_cs_n_q),
     .wr_n(host_wr_n_q), .rd_n(host_rd_n_q), .wait_n(host_wait_n_next), .irq_n(host_irq_n_next),
     .host_ad_pin(host_ad), .host_ale_pin(host_ale), .host_cs_n_pin(host_cs_n), .host_wr_n_pin(host_wr_n),
