@@ -23,7 +23,8 @@ module clock_reset (
   output logic sram_reset,
   output logic [7:0] tx_reset,
   output logic [7:0] rx_reset,
-  output logic host_reset
+  output logic host_reset,
+  output logic host_pin_reset
 );
 
   // Global clock buffers. nextpnr-ecp5 gives a clock that drives block RAM one of global
@@ -40,7 +41,13 @@ module clock_reset (
     DCCA buffer (.CLKI(rx_clk[port]), .CE(1'b1), .CLKO(rx_clock[port]));
   end
 
+  // Give both PLLs the loop filter attributes that ecppll writes. nextpnr-ecp5 sets the filter
+  // words of the PLL tile from them and writes 0 where one is missing, and a PLL with no charge
+  // pump current never locks.
+
   // upper-left PLL: VCO 450 MHz from a 5 MHz PFD
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90", FREQUENCY_PIN_CLKOS = "150" *)
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV("5"), .CLKFB_DIV("18"), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
@@ -53,6 +60,8 @@ module clock_reset (
     .LOCK(core_pll_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
   // upper-right PLL: VCO 625 MHz from a 25 MHz PFD
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125" *)
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV("1"), .CLKFB_DIV("5"), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
@@ -72,6 +81,12 @@ module clock_reset (
 
   reset_sync host_reset_sync (
     .clock(host_clock), .async_reset(!host_reset_n), .reset(host_reset));
+
+  // Release the host bus I/O cells one edge before the host domain. The cell's one reset line
+  // also clears the AD capture flops, which must sample an address cycle that ends at the edge
+  // that releases host_reset. The bus logic holds the outputs at their reset levels until then.
+  reset_sync #(.STAGES(2)) host_pin_reset_sync (
+    .clock(host_clock), .async_reset(!host_reset_n), .reset(host_pin_reset));
 
   // Synchronize the transmit reset once per port, next to its MAC, because one synchronizer
   // would drive the MACs of both side banks.
