@@ -380,6 +380,14 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - ``host_reset_n`` in mid-traffic, once idle and once during a core access, with a domain held through ``CONTROL``. A receive domain's hold starts in a gap between frames, so that no frame is cut
      - no frame lost, ``CONTROL`` reads 0 and the held domain is released, ``STATUS.core_reset_seen`` set, the first core access after ``core_ready`` is executed once
      - passes (short run in ``make test``, full run in ``make test-top-full``)
+   * - ``tb_host_reset_stopped``
+     - ``host_reset_n`` low for 2 µs with ``host_clk`` stopped and IRQ_N low from ``phy_irq_n[0]``, once between accesses, 17 ns after the clock stopped, and once in the wait of a ``COUNTER_LOW`` read, half a cycle after the clock stopped at a rising edge. The board drives AD with 0x0000, 0xFFFF and 0x5AA5 during the reset
+     - WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the fall to the end of the reset, sampled every nanosecond and at every pin change, no ``host_clk`` edge in the reset, the cut read ends and ``core_ready`` returns (testbench README, section Host reset at the pins)
+     - fails on the design as it stands (known miss): IRQ_N low in all 2,000 samples of both resets, WAIT_N low in all 2,000 of the read and AD driven (0xDEAD against 0x0000) in 1,200, each from 0.001 ns after the fall. 14 checks pass and 4 fail
+   * - ``tb_host_reset_running``
+     - the same two resets with ``host_clk`` running at 50 MHz, each falling 7 ns after a rising edge
+     - the same pins, and at least 99 ``host_clk`` edges in the reset
+     - fails on the design as it stands (known miss): IRQ_N low, and in the read WAIT_N low and AD driven, for the 13 samples up to the next rising edge. 14 checks pass and 4 fail
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever

@@ -120,6 +120,8 @@ int run_case(const std::string& path, Fault fault) {
   const Case& test_case = loaded_case();
   if (test_case.loopback)
     return -2;
+  if (test_case.host_pins != 0)
+    return -3;
 
   // SRAM errors that the case plants before its frames, so that the stand-in reads the same words
   for (const HostAction& action : test_case.actions) {
@@ -834,6 +836,8 @@ int main(int argc, char** argv) {
     int failures = run_case(path, Fault::none);
     if (failures == -2)
       result(true, path + " parses (loop-back case)");
+    else if (failures == -3)
+      result(true, path + " parses (host pin case)");
     else
       result(failures == 0, path + " closes on the reference model with " + std::to_string(failures) + " failures");
   }

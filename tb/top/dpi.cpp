@@ -2042,6 +2042,7 @@ int tb_setup(const char* case_path, int full) {
 
 double tb_port_ppm(int port) { return run->test_case.ports.at(size_t(port)).ppm; }
 int tb_loopback() { return run->test_case.loopback ? 1 : 0; }
+int tb_host_pins() { return run->test_case.host_pins; }
 
 // A wait before the traffic, in ns, from +start_ns=N. It moves the start of every frame and action
 // against the core, SRAM and host clocks, to show that a check does not rest on one clock phase.

@@ -300,6 +300,11 @@ Case load_case(const std::string& path, bool full) {
         random.seed(test_case.seed);
       } else if (keyword == "loopback") {
         test_case.loopback = true;
+      } else if (keyword == "host_pins") {
+        std::string clock = tokens.take();
+        if (clock != "stopped" && clock != "running")
+          throw std::runtime_error("host_pins takes stopped or running");
+        test_case.host_pins = clock == "stopped" ? 1 : 2;
       } else if (keyword == "ppm") {
         for (unsigned port = 0; port < kPorts; port++)
           test_case.ports[port].ppm = double(tokens.number());

@@ -5,6 +5,7 @@ module tb_top;
   import "DPI-C" function int tb_setup(input string case_path, input int full);
   import "DPI-C" function real tb_port_ppm(input int port);
   import "DPI-C" function int tb_loopback();
+  import "DPI-C" function int tb_host_pins();
   import "DPI-C" function real tb_host_mhz();
   import "DPI-C" function void tb_plan_tables();
   import "DPI-C" function void tb_plan_drain();
@@ -76,10 +77,17 @@ module tb_top;
   end
 `endif
 
-  // reference at 25 MHz and host clock at 50 MHz unless the run asks for a slower one
+  // Reference at 25 MHz and host clock at 50 MHz unless the run asks for a slower one. A stopped
+  // host clock keeps its level and its phase, so it runs on from its old grid.
   realtime host_half_period = 10000;
+  bit host_clock_running = 1'b1;
   always #20000 ref_clk = ~ref_clk;
-  always #(host_half_period) host_clk = ~host_clk;
+  always #(host_half_period) if (host_clock_running) host_clk = ~host_clk;
+
+  // the board's own drive of AD, used while the device must not drive it
+  bit board_drive = 1'b0;
+  logic [15:0] board_value = '0;
+  assign host_ad = board_drive ? board_value : 16'bz;
 
   // SRAM and host bus, with the data pins' release register taken from the design. The netlist
   // keeps that register's net under its flattened, escaped name.
@@ -939,6 +947,7 @@ module tb_top;
   endfunction
 
   `include "tb_models.svh"
+  `include "tb_host_pins.svh"
 
   // scenario selected by +test=NAME, cases in +cases=DIR
   initial begin
@@ -959,6 +968,7 @@ module tb_top;
 
     #200000 host_reset_n = 1'b1;
     if (tb_loopback() != 0) run_models();
+    else if (tb_host_pins() != 0) run_host_pins(tb_host_pins() == 1);
     else run_router();
 
     tb_check(int'(sram.violations == 0), $sformatf("%0d SRAM bus rule violations", sram.violations));
@@ -967,7 +977,7 @@ module tb_top;
       tb_note($sformatf("host bus: %0d accesses, longest wait %0d cycles", host.accesses, host.longest_wait));
       tb_note($sformatf("SRAM: %0d lookups, %0d commits", sram.lookups, sram.commits));
     end
-    failed = tb_finish(tb_loopback() == 0 ? 1 : 0);
+    failed = tb_finish(tb_loopback() == 0 && tb_host_pins() == 0 ? 1 : 0);
     if (failed != 0) $fatal(1, "tb_top: %s failed", test_name);
     $finish;
   end

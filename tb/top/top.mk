@@ -2,7 +2,7 @@
 
 TB_TOP_BUILD := $(BUILD)/tb/top
 TB_TOP_MODELS := tb/top/rgmii_phy_model.sv tb/top/host_bus_model.sv tb/top/sram_nbt_model.sv tb/top/mdio_phy_model.sv
-TB_TOP_SOURCES := $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/tb_models.svh
+TB_TOP_SOURCES := $(TB_TOP_MODELS) tb/top/tb_top.sv tb/top/tb_models.svh tb/top/tb_host_pins.svh
 TB_TOP_CPP := tb/top/stimulus.cpp tb/top/scoreboard.cpp tb/top/dpi.cpp tb/top/probe.cpp
 TB_TOP_CASES := $(wildcard tests/cases/top/*.txt)
 TB_TOP_HEADERS := tb/top/bench.h $(wildcard refmodel/include/*.h)
@@ -38,6 +38,10 @@ TB_PUNT_RESETS := tb_reset_core_punt tb_reset_host_punt tb_reset_sram_punt tb_re
 TB_PUNT_CASES := tb_punt_reports tb_punt_classes_off tb_punt_all_ports tb_punt_flood tb_punt_ecc tb_inject_ports \
 	tb_inject_drops tb_inject_cut tb_record_commit_inject tb_latency_idle_punt $(TB_PUNT_RESETS)
 TB_TOP_SHORT += $(TB_PUNT_CASES)
+
+# a host reset at the pins with host_clk stopped and running
+TB_HOST_PIN_CASES := tb_host_reset_stopped tb_host_reset_running
+TB_TOP_SHORT += $(TB_HOST_PIN_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
 # the router image still holds the skeleton core until the datapath is integrated
