@@ -22,6 +22,7 @@ all: lint test synth pack
 check-generated:
 	python3 scripts/pinplan.py --check
 	python3 scripts/gen_hash.py --check
+	python3 flow/lpf_check.py constraints/router.lpf
 
 # lint with Verilator and slang
 lint: check-generated

@@ -674,6 +674,14 @@ Models, synthesis and scripts
      - ``scripts/pinplan.py --check``
      - every pin against the device database, and the committed Pinout and ``constraints/router.lpf`` equal to what the script generates
      - passes (``make test`` and ``make lint``)
+   * - ``lpf_check``
+     - ``flow/lpf_check.py`` on ``constraints/router.lpf`` in ``make check-generated``
+     - IO_TYPE, DRIVE, SLEWRATE and PULLMODE of every IOBUF row against the row of ``doc/io_settings.txt`` that names its group (``HOST_DRIVE`` for AD, WAIT_N and IRQ_N, ``SRAM_DQ_PULLMODE`` for DQ, ``PHY_INT_N_*`` for ``phy_irq_n``), a port that no row covers, a DRIVE or SLEWRATE that no row gives, an attribute or line that is not understood. A 2.5 V row may leave DRIVE unset (Pinout), and a PULLMODE that no row gives is not compared
+     - fails on the pin plan as it stands: ``host_ad[15:0]`` and ``host_wait_n`` at ``SLEWRATE=FAST`` and ``host_irq_n`` at ``DRIVE=4`` against ``HOST_DRIVE = 8`` and ``HOST_SLEWRATE = SLOW`` (18 errors, 637 settings compared on 232 ports). ``make test-checks`` shows it failing on a host output at fast slew, an uncovered port, an unknown attribute and an unparsed line
+   * - ``io_check``
+     - ``flow/io_check.py`` on the netlists of ``make synth`` and ``make skeleton-synth``
+     - the DELAYG, IDDRX1F and ODDRX1F cells, and every ``PLL_LEFT_*`` and ``PLL_RIGHT_*`` row against the parameters of ``clocks.core_pll`` and ``clocks.tx_pll``, the ``_ATTR_`` rows against their attributes. A value is read as Yosys writes it (a string of bits is a number, a trailing space marks a string), and bits with x or z fail
+     - fails on both netlists as they stand: none of the 13 ``_ATTR_`` rows is an attribute of its PLL cell (``clocks.core_pll: attribute ICP_CURRENT missing``). ``make test-checks`` shows it failing on a missing, a wrong and an unreadable attribute and passing on attributes written as strings and as numbers
 
 Gate-level smoke test
 ---------------------

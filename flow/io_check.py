@@ -21,6 +21,35 @@ def as_int(value):
     return int(value, 2) if re.fullmatch(r"[01]{8,}", value) else int(value)
 
 
+def decode(value):
+    """Value of a parameter or attribute as Yosys writes it in a JSON netlist.
+
+    A number is a string of bits, most significant first, or a JSON integer from write_json
+    -compat-int. A string that could be read as bits carries one trailing space, and any other
+    string is written as it is. Bits with x or z, and any other type, raise ValueError.
+    """
+    if isinstance(value, bool):
+        raise ValueError(f"unexpected value {value!r}")
+    if isinstance(value, int):
+        return value
+    if not isinstance(value, str):
+        raise ValueError(f"unexpected value {value!r}")
+    if re.fullmatch(r"[01]+", value):
+        return int(value, 2)
+    if re.fullmatch(r"[01xz]+", value):
+        raise ValueError(f"bits {value!r} are not all 0 or 1")
+    if re.fullmatch(r"[01xz]+ ", value):
+        return value[:-1]
+    return value
+
+
+def matches(actual, wanted):
+    """True when a decoded netlist value is the setting as the settings file writes it."""
+    if isinstance(actual, int):
+        return re.fullmatch(r"-?\d+", wanted) is not None and actual == int(wanted)
+    return actual == wanted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="synthesized JSON netlist")
@@ -61,23 +90,33 @@ def main():
         for pin in ("D0", "D1"):
             expect(f"{name} {pin}", cell["connections"][pin][0], setting(f"{prefix}_{pin}"))
 
-    # PLL dividers and phases
+    # PLL parameters, and the attributes that nextpnr reads for the loop filter and pin frequencies
     for name, prefix in (("clocks.core_pll", "PLL_LEFT"), ("clocks.tx_pll", "PLL_RIGHT")):
         cell = cells.get(name)
         if cell is None:
             failures.append(f"{name} not in the netlist")
             continue
+        attributes_checked = 0
         for key, value in settings.items():
-            if not key.startswith(prefix + "_") or "_ATTR_" in key:
+            if not key.startswith(prefix + "_"):
                 continue
-            parameter = key[len(prefix) + 1:]
-            actual = cell["parameters"].get(parameter)
-            if actual is None:
-                failures.append(f"{name}: {parameter} not set")
-            elif re.fullmatch(r"-?\d+", value):
-                expect(f"{name} {parameter}", as_int(actual), int(value))
+            if key.startswith(prefix + "_ATTR_"):
+                kind, field, values = "attribute", key[len(prefix) + 6:], cell.get("attributes", {})
+                attributes_checked += 1
             else:
-                expect(f"{name} {parameter}", str(actual).strip(), value)
+                kind, field, values = "parameter", key[len(prefix) + 1:], cell["parameters"]
+            if field not in values:
+                failures.append(f"{name}: {kind} {field} missing, {key} = {value}")
+                continue
+            try:
+                actual = decode(values[field])
+            except ValueError as error:
+                failures.append(f"{name}: {kind} {field} cannot be read: {error}")
+                continue
+            if not matches(actual, value):
+                failures.append(f"{name}: {kind} {field} is {actual!r} in the netlist, {key} = {value}")
+        if attributes_checked == 0:
+            failures.append(f"{name}: no {prefix}_ATTR_ row in {args.settings}")
 
     # receive capture and transmit cells
     expect("IDDRX1F count", sum(1 for c in cells.values() if c["type"] == "IDDRX1F"), 40)

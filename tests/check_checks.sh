@@ -31,6 +31,98 @@ expect_failure pinplan_pin_twice python3 scripts/pinplan.py --check --pins "$scr
 sed 's/SITE "N6"/SITE "N7"/' constraints/router.lpf > "$scratch/router.lpf"
 expect_failure pinplan_stale_lpf python3 scripts/pinplan.py --check --lpf "$scratch/router.lpf"
 
+# LPF settings: a host output at fast slew, a port that no settings row covers, an unknown attribute,
+# a line that is not understood, each against the LPF with its host outputs at the settings
+sed -E '/^IOBUF PORT "host_(ad\[[0-9]+\]|wait_n|irq_n)"/ s/DRIVE=[0-9]+ SLEWRATE=[A-Z]+/DRIVE=8 SLEWRATE=SLOW/' \
+  constraints/router.lpf > "$scratch/lpf_good.lpf"
+if ! python3 flow/lpf_check.py "$scratch/lpf_good.lpf" > "$scratch/lpf_good.log" 2>&1; then
+  echo "check_checks: FAIL lpf_check rejects a good LPF"
+  failed=$((failed + 1))
+fi
+sed 's/^\(IOBUF PORT "host_wait_n" .*\)SLEWRATE=SLOW/\1SLEWRATE=FAST/' "$scratch/lpf_good.lpf" > "$scratch/lpf_slew.lpf"
+expect_failure lpf_host_slew python3 flow/lpf_check.py "$scratch/lpf_slew.lpf"
+if ! grep -q 'host_wait_n: SLEWRATE=FAST in the LPF, HOST_SLEWRATE = SLOW' "$scratch/lpf_host_slew.log"; then
+  echo "check_checks: FAIL lpf_check does not name the host output's slew"
+  failed=$((failed + 1))
+fi
+sed 's/"sram_oe_n"/"sram_zz"/g' "$scratch/lpf_good.lpf" > "$scratch/lpf_uncovered.lpf"
+expect_failure lpf_uncovered_port python3 flow/lpf_check.py "$scratch/lpf_uncovered.lpf"
+sed 's/^\(IOBUF PORT "mdc\[0\]" .*\);$/\1 OPENDRAIN=ON;/' "$scratch/lpf_good.lpf" > "$scratch/lpf_attribute.lpf"
+expect_failure lpf_unknown_attribute python3 flow/lpf_check.py "$scratch/lpf_attribute.lpf"
+sed 's/^IOBUF PORT "sram_clk" IO_TYPE=/IOBUF PORT "sram_clk" IO_TYPE /' "$scratch/lpf_good.lpf" > "$scratch/lpf_unparsed.lpf"
+expect_failure lpf_unparsed_line python3 flow/lpf_check.py "$scratch/lpf_unparsed.lpf"
+
+# PLL settings: a loop-filter attribute missing, one at another value, one that cannot be read
+python3 - "$scratch" <<'PY'
+import copy, json, re, sys
+scratch = sys.argv[1]
+settings = {}
+for line in open("doc/io_settings.txt"):
+    line = line.split("#", 1)[0].strip()
+    if "=" in line:
+        key, value = (part.strip() for part in line.split("=", 1))
+        settings[key] = value
+
+def as_json(value):
+    # numbers as 32 bits, strings that look like bits with a trailing space, as Yosys writes them
+    if re.fullmatch(r"\d+", value):
+        return format(int(value), "032b")
+    return value + " " if re.fullmatch(r"[01xz]+", value) else value
+
+cells = {}
+for prefix, count, key in (("rgmii", 40, "RGMII_RX_DEL_VALUE"), ("host_pins", 20, "HOST_IN_DEL_VALUE")):
+    for index in range(count):
+        cells[f"{prefix}.delay_{index}"] = {"type": "DELAYG", "parameters": {
+            "DEL_MODE": "USER_DEFINED", "DEL_VALUE": format(int(settings[key]), "032b")}}
+cells["sram_pins.clock_out"] = {"type": "ODDRX1F", "connections": {
+    "D0": [settings["SRAM_CLK_ODDR_D0"]], "D1": [settings["SRAM_CLK_ODDR_D1"]]}}
+for port in range(8):
+    cells[f"rgmii[{port}].tx_pins.clock_out"] = {"type": "ODDRX1F", "connections": {
+        "D0": [settings["RGMII_TXC_ODDR_D0"]], "D1": [settings["RGMII_TXC_ODDR_D1"]]}}
+    for index in range(5):
+        cells[f"rgmii[{port}].tx_pins.data_{index}"] = {"type": "ODDRX1F", "connections": {}}
+    for index in range(5):
+        cells[f"rgmii[{port}].rx_pins.data_{index}"] = {"type": "IDDRX1F", "connections": {}}
+for name, prefix in (("clocks.core_pll", "PLL_LEFT_"), ("clocks.tx_pll", "PLL_RIGHT_")):
+    cell = {"type": "EHXPLLL", "parameters": {}, "attributes": {}}
+    for key, value in settings.items():
+        if key.startswith(prefix + "ATTR_"):
+            cell["attributes"][key[len(prefix) + 5:]] = value + " " if value in ("0", "1") else value
+        elif key.startswith(prefix):
+            cell["parameters"][key[len(prefix):]] = as_json(value)
+    cells[name] = cell
+
+def write(name, changed):
+    json.dump({"modules": {"router_top": {"cells": changed}}}, open(f"{scratch}/{name}.json", "w"))
+
+write("pll_good", cells)
+numeric = copy.deepcopy(cells)
+numeric["clocks.tx_pll"]["attributes"]["ICP_CURRENT"] = format(12, "032b")
+write("pll_good_numeric", numeric)
+missing = copy.deepcopy(cells)
+del missing["clocks.core_pll"]["attributes"]["ICP_CURRENT"]
+write("pll_missing", missing)
+wrong = copy.deepcopy(cells)
+wrong["clocks.tx_pll"]["attributes"]["LPF_RESISTOR"] = format(9, "032b")
+write("pll_wrong", wrong)
+unread = copy.deepcopy(cells)
+unread["clocks.core_pll"]["attributes"]["MFG_GMCREF_SEL"] = "0000000000000000000000000000001x"
+write("pll_unread", unread)
+PY
+for netlist in pll_good pll_good_numeric; do
+  if ! python3 flow/io_check.py "$scratch/$netlist.json" > "$scratch/$netlist.log" 2>&1; then
+    echo "check_checks: FAIL io_check rejects $netlist"
+    failed=$((failed + 1))
+  fi
+done
+expect_failure pll_attribute_missing python3 flow/io_check.py "$scratch/pll_missing.json"
+if ! grep -q 'clocks.core_pll: attribute ICP_CURRENT missing' "$scratch/pll_attribute_missing.log"; then
+  echo "check_checks: FAIL io_check does not name the missing attribute"
+  failed=$((failed + 1))
+fi
+expect_failure pll_attribute_wrong python3 flow/io_check.py "$scratch/pll_wrong.json"
+expect_failure pll_attribute_unread python3 flow/io_check.py "$scratch/pll_unread.json"
+
 # hash tables: a hand edit of the generated package
 mkdir -p "$scratch/hash/rtl/pkg" "$scratch/hash/refmodel/include"
 sed '0,/64.h/s/64.h\(.\)/64'"'"'h0/' rtl/pkg/router_hash_pkg.sv > "$scratch/hash/rtl/pkg/router_hash_pkg.sv"
