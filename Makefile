@@ -84,7 +84,8 @@ pnr: $(SYNTH_STEP)
 	python3 flow/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png
 	python3 flow/paths.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/paths.txt
 	python3 flow/hold.py $(BUILD)/pnr/router.sdf
-	python3 flow/crossings.py $(BUILD)/pnr/report.json --minimum 274
+	python3 flow/crossings.py $(BUILD)/pnr/report.json --minimum 275 --sdf $(BUILD)/pnr/router.sdf \
+	  --routed $(BUILD)/pnr/routed.json --buses host_request host_read sram_write sram_readback
 	python3 flow/report.py $(BUILD)/pnr/pnr.log --routed $(BUILD)/pnr/routed.json
 
 # Sign-off place and route: every seed of PNR_SEEDS side by side, all reported, passing when the

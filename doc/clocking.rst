@@ -490,6 +490,16 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - core to ``sram_clk``
      - 2 stages per bit
      - 5.6
+   * - Entry staging words (``staged_parts``), read into ``write_stage_data``
+     - 1
+     - core to ``sram_clk``
+     - held while an entry command is busy, read only after the command has crossed the lookup request FIFO
+     - 5.6
+   * - Entry read-back words and flags (``readback_words``, ``readback_uncorrectable``, ``readback_corrected``, ``readback_corrected_words``), copied into ``staged_parts``, ``uncorrectable``, ``corrected`` and ``corrected_words``
+     - 1
+     - ``sram_clk`` to core
+     - loaded in the edge that flips the done toggle, copied on the synchronized toggle
+     - 5.6
    * - FIFO reset state, each side to the other
      - 36
      - both ways, per FIFO
@@ -566,6 +576,13 @@ two primary clocks, which nextpnr does not model. It is rounded down to
      - 2 stages
      - 10.1
 
+The two entry buses of the lookup unit have the bound of the other crossings
+between ``core_clk`` and ``sram_clk``, one period of ``sram_clk`` at +50 ppm
+(6.67 ns) less 1.0 ns. Staging writes are refused while a command is busy, so
+the staging words are still when the SRAM side reads them, and the read-back
+words settle a whole SRAM cycle plus the synchronizer delay before the core
+copies them.
+
 The launching side of a request bus loads the bus one cycle before it flips
 the toggle, and the far side loads the bus only after its synchronized toggle
 has changed. The bus then has at least one capturing period plus the
@@ -593,6 +610,17 @@ rules apply to every synchronizer:
   every crossing by its capturing register,
 - no logic sits between the launching register and the first stage, or
   between the two stages.
+
+The four handshake buses (host request, host read data, entry staging and
+entry read-back) pass through multiplexers, so they are measured as paths in
+the routed SDF. For every capturing register of a bus, the largest delay from
+the output of any register of the launching clock to its data pin, logic
+included, must not exceed the bound. The clock-to-output time of the
+launching register is left out, because the 1.0 ns of the bound holds it.
+Every bit of a bus must be reached, which is 33 for the host request
+(``sampled_address``, ``sampled_data``, ``sampled_write``), 16 for the AD
+output registers, 64 for ``write_stage_data`` and 389 for the read-back copy
+(six words of 64 bits, two flags and the 3-bit count).
 
 The mean time between failures of the synchronizers has not been computed,
 because no metastability figures for the ECP5 were found.

@@ -659,9 +659,9 @@ Models, synthesis and scripts
      - every clock met, hold included, with no allow-fail option, all four reported
      - passes in release 1.1 (``75e4965``, run record "Release 1.1 of the whole design"): seeds 1, 3 and 4 meet every clock with the core clock at 95.4, 93.7 and 93.7 MHz against 90, and seed 2 misses the core clock at 89.9 MHz. Seeds 5 to 8 of the same netlist give 90.6, 89.5, 90.9 and 88.7 MHz. The run record gives the runs on ``2ead322`` (committed seed missed at 89.8 MHz, change taken back), ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
-     - the routed design's crossing nets
-     - each routed delay within its bound in Clocks and resets, section Clock-domain crossings
-     - passes in release 1.1 on seeds 1 to 4 (``flow/crossings.py``, 274 synchronizer inputs, same run record)
+     - the routed design's crossing nets, and the paths into the capturing registers of the host request, host read data, entry staging and entry read-back buses in the routed SDF
+     - each routed delay within its bound in Clocks and resets, section Clock-domain crossings, at least 275 synchronizer inputs (92 in the skeleton), and every bit of each bus reached from its launching clock (33, 16, 64 and 389)
+     - the synchronizer nets pass in release 1.1 on seeds 1 to 4 (274 synchronizer inputs, same run record). The bus paths have not been measured on the whole design. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0

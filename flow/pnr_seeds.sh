@@ -21,7 +21,8 @@ for seed in "${seeds[@]}"; do
     echo $? > "$dir/report.status"
     python3 flow/hold.py "$dir/router.sdf" > "$dir/hold.txt" 2>&1
     echo $? > "$dir/hold.status"
-    python3 flow/crossings.py "$dir/report.json" --minimum 274 > "$dir/crossings.txt" 2>&1
+    python3 flow/crossings.py "$dir/report.json" --minimum 275 --sdf "$dir/router.sdf" --routed "$dir/routed.json" \
+      --buses host_request host_read sram_write sram_readback > "$dir/crossings.txt" 2>&1
     echo $? > "$dir/crossings.status"
     python3 flow/paths.py "$dir/report.json" --sdf "$dir/router.sdf" --endpoints 25 > "$dir/paths.txt" 2>&1
     echo "pnr-seeds: seed $seed done"

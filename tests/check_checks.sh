@@ -203,6 +203,75 @@ fi
 expect_failure crossing_late python3 flow/crossings.py "$scratch/crossing_late.json"
 expect_failure crossing_no_timings python3 flow/crossings.py "$scratch/crossing_none.json"
 
+# handshake buses: a bus beyond its bound, a bus with no capturing register, a bus one bit short,
+# buses asked for without the SDF
+python3 - "$scratch" <<'PY'
+import json, sys
+scratch = sys.argv[1]
+clocks = {"host_clk": "host_clock", "core_clock": "$glbnet$core_clock", "sram_clock": "sram_clock"}
+buses = {
+    "host_request": ("host_clk", [f"core.host.registers.sampled_{field}_TRELLIS_FF_Q_{bit}"
+                                  for field, width in (("address", 16), ("data", 16), ("write", 1))
+                                  for bit in range(width)], "M"),
+    "host_read": ("core_clock", [f"host_pins.data_pins.pin_cell[{bit}].buffer$IOL" for bit in range(16)], "TXDATA0"),
+    "sram_write": ("core_clock", [f"core.lookup.engine.write_stage_data_TRELLIS_FF_Q_{bit}" for bit in range(64)], "DI"),
+    "sram_readback": ("sram_clock", [f"core.lookup.staging.{field}_TRELLIS_FF_Q_{bit}"
+                                     for field, width in (("staged_parts", 384), ("uncorrectable", 1),
+                                                          ("corrected", 1), ("corrected_words", 3))
+                                     for bit in range(width)], "DI"),
+}
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+def write(name, skip=(), late=None):
+    cells, wires, routed = [], [], {}
+    for bus, (launch, captures, pin) in buses.items():
+        for index, capture in enumerate(captures):
+            if (bus, index) in skip or (bus, None) in skip:
+                continue
+            source, logic = f"launch_{bus}_{index}", f"mux_{bus}_{index}"
+            routed[source] = clocks[launch]
+            cells.append(f'(CELL (CELLTYPE "TRELLIS_FF") (INSTANCE {source}) (DELAY (ABSOLUTE (IOPATH CLK Q (300:350:400) (300:350:400)))) '
+                         f'(TIMINGCHECK (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (0:0:0))))')
+            cells.append(f'(CELL (CELLTYPE "TRELLIS_COMB") (INSTANCE {logic}) (DELAY (ABSOLUTE (IOPATH A F (150:180:210) (150:180:210)))))')
+            delay = 6000 if late == (bus, index) else 900
+            wires.append(f"(INTERCONNECT {source}/Q {logic}/A (500:700:{delay}) (500:700:{delay}))")
+            wires.append(f"(INTERCONNECT {logic}/F {escape(capture)}/{pin} (400:600:800) (400:600:800))")
+    top = '(CELL (CELLTYPE "top") (INSTANCE ) (DELAY (ABSOLUTE ' + " ".join(wires) + ")))"
+    with open(f"{scratch}/{name}.sdf", "w") as handle:
+        handle.write('(DELAYFILE (SDFVERSION "3.0") (DESIGN "top") (TIMESCALE 1ps)\n' + top + "\n" + "\n".join(cells) + ")\n")
+    bits = {net: index + 2 for index, net in enumerate(clocks.values())}
+    module = {"netnames": {net: {"bits": [bit]} for net, bit in bits.items()},
+              "cells": {cell: {"connections": {"CLK": [bits[net]]}} for cell, net in routed.items()}}
+    json.dump({"modules": {"top": module}}, open(f"{scratch}/{name}.routed.json", "w"))
+
+net = {"net": "gray[0]", "event": "posedge $glbnet$tx_clock",
+       "endpoints": [{"cell": "sync.first_meta_TRELLIS_FF_Q", "delay": [0.5, 0.8], "event": "posedge $glbnet$core_clock"}]}
+json.dump({"detailed_net_timings": [net]}, open(f"{scratch}/buses_report.json", "w"))
+write("buses_good")
+write("buses_late", late=("sram_write", 17))
+write("buses_missing", skip={("sram_write", None)})
+write("buses_short", skip={("sram_readback", 388)})
+PY
+bus_check() {
+  python3 flow/crossings.py "$scratch/buses_report.json" --sdf "$scratch/$1.sdf" --routed "$scratch/$1.routed.json" \
+    --buses host_request host_read sram_write sram_readback
+}
+if ! bus_check buses_good > "$scratch/buses_good.log" 2>&1; then
+  echo "check_checks: FAIL crossings rejects four complete buses"
+  failed=$((failed + 1))
+fi
+expect_failure buses_late bus_check buses_late
+expect_failure buses_missing bus_check buses_missing
+expect_failure buses_short bus_check buses_short
+if ! grep -q 'sram_readback: 388 capturing registers reached from sram_clock, the bus has 389 bits' \
+     "$scratch/buses_short.log"; then
+  echo "check_checks: FAIL crossings does not count the bits of a short bus"
+  failed=$((failed + 1))
+fi
+expect_failure buses_without_sdf python3 flow/crossings.py "$scratch/buses_report.json" --buses sram_write
+
 # hold check: a register feeding a register whose hold exceeds the clock-to-output time
 write_sdf() {
   cat > "$1" <<SDF
