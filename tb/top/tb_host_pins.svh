@@ -101,14 +101,14 @@
   // Start a COUNTER_LOW read and return at the rising edge that ends D3 or a later data cycle in
   // which WAIT_N was low, so that the read waits and the device drives AD.
   bit read_done;
+  logic [15:0] cut_read_value;
 
   task automatic start_waiting_read(input string label);
-    logic [15:0] value;
     int data_cycle = 0;
     read_done = 1'b0;
     fork
       begin
-        host.read(16'h0081, value, wait_limit(16'h0081));
+        host.read(16'h0081, cut_read_value, wait_limit(16'h0081));
         read_done = 1'b1;
       end
     join_none
@@ -129,6 +129,7 @@
     realtime deadline = $realtime + 10.0e6;
     while (!read_done && $realtime < deadline) #100000;
     tb_check(int'(read_done), $sformatf("%s: the cut read never ended", label));
+    tb_note($sformatf("%s: the cut read returned %h", label, cut_read_value));
     wait_core_ready();
   endtask
 
