@@ -121,8 +121,10 @@ def check_buses(names, sdf, register_clocks, renames, failures):
     for name in names:
         launch, capture, pattern, bits = BUSES[name]
         bound = bound_for(launch, capture)
-        launching = {cell for cell, clock in register_clocks.items() if renames.get(clock, clock) == launch}
-        cells = sorted({cell for cell, pin in arcs if pin in CAPTURE_PINS and re.search(pattern, cell)})
+        clocks = {cell: renames.get(clock, clock) for cell, clock in register_clocks.items()}
+        launching = {cell for cell, clock in clocks.items() if clock == launch}
+        cells = sorted({cell for cell, pin in arcs
+                        if pin in CAPTURE_PINS and re.search(pattern, cell) and clocks.get(cell) == capture})
         memo, measured, worst = {}, 0, (0.0, "")
         for cell in cells:
             delays = [latest_launch((cell, pin), arcs, launches, launching, memo) for pin in CAPTURE_PINS
@@ -135,7 +137,7 @@ def check_buses(names, sdf, register_clocks, renames, failures):
             worst = max(worst, (delay, cell))
             if delay > bound:
                 failures.append(f"{name}: {cell} {delay:.2f} ns from {launch} against {bound:.1f} ns")
-        print(f"  {name:<14} {launch} -> {capture}, {len(cells)} capturing cells, {measured} of {bits} bits "
+        print(f"  {name:<14} {launch} -> {capture}, {len(cells)} capturing registers, {measured} of {bits} bits "
               f"reached, worst {worst[0]:5.2f} ns ({worst[1] or '-'}), bound {bound} ns")
         if measured < bits:
             failures.append(f"{name}: {measured} capturing registers reached from {launch}, the bus has {bits} bits")

@@ -221,6 +221,9 @@ buses = {
                                      for bit in range(width)], "DI"),
 }
 
+capture_clocks = {"host_request": "core_clock", "host_read": "host_clk", "sram_write": "sram_clock",
+                  "sram_readback": "core_clock"}
+
 def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -232,6 +235,7 @@ def write(name, skip=(), late=None):
                 continue
             source, logic = f"launch_{bus}_{index}", f"mux_{bus}_{index}"
             routed[source] = clocks[launch]
+            routed[capture] = clocks[capture_clocks[bus]]
             cells.append(f'(CELL (CELLTYPE "TRELLIS_FF") (INSTANCE {source}) (DELAY (ABSOLUTE (IOPATH CLK Q (300:350:400) (300:350:400)))) '
                          f'(TIMINGCHECK (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (0:0:0))))')
             cells.append(f'(CELL (CELLTYPE "TRELLIS_COMB") (INSTANCE {logic}) (DELAY (ABSOLUTE (IOPATH A F (150:180:210) (150:180:210)))))')
