@@ -383,11 +383,11 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_host_reset_stopped``
      - ``host_reset_n`` low for 2 µs with ``host_clk`` stopped and IRQ_N low from ``phy_irq_n[0]``, once between accesses, 17 ns after the clock stopped, and once in the wait of a ``COUNTER_LOW`` read, half a cycle after the clock stopped at a rising edge. The board drives AD with 0x0000, 0xFFFF and 0x5AA5 during the reset
      - WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the fall to the end of the reset, sampled every nanosecond and at every pin change, no ``host_clk`` edge in the reset, the cut read ends and ``core_ready`` returns (testbench README, section Host reset at the pins)
-     - fails on the design as it stands (known miss): IRQ_N low in all 2,000 samples of both resets, WAIT_N low in all 2,000 of the read and AD driven (0xDEAD against 0x0000) in 1,200, each from 0.001 ns after the fall. 14 checks pass and 4 fail
+     - passes, 18 checks in the short and the full run (by hand with ``+test`` and ``+full``). Before WAIT_N, IRQ_N and AD took the host reset in their I/O cells it failed 4 of 18: IRQ_N low in all 2,000 samples of both resets, WAIT_N low in all 2,000 of the read and AD driven (0xDEAD against 0x0000) in 1,200, each from 0.001 ns after the fall
    * - ``tb_host_reset_running``
      - the same two resets with ``host_clk`` running at 50 MHz, each falling 7 ns after a rising edge
      - the same pins, and at least 99 ``host_clk`` edges in the reset
-     - fails on the design as it stands (known miss): IRQ_N low, and in the read WAIT_N low and AD driven, for the 13 samples up to the next rising edge. 14 checks pass and 4 fail
+     - passes, 18 checks in the short and the full run (by hand). Before the same change it failed 4 of 18, with IRQ_N low, and in the read WAIT_N low and AD driven, for the 13 samples up to the next rising edge
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever
@@ -616,8 +616,8 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - passes, 74 checks in each
    * - ``test-checks``
      - ``tests/check_checks.sh``, which feeds each check script of the flow a planted bad input
-     - each planted input rejected (pin plan, hash tables, timing, hold, crossing, coverage, four-state and mutation reports)
-     - passes
+     - each planted input rejected (pin plan, LPF settings, PLL attributes, hash tables, timing, hold, crossing nets and handshake buses, coverage, four-state and mutation reports)
+     - passes, 44 bad inputs rejected
 
 Models, synthesis and scripts
 -----------------------------
@@ -677,11 +677,11 @@ Models, synthesis and scripts
    * - ``lpf_check``
      - ``flow/lpf_check.py`` on ``constraints/router.lpf`` in ``make check-generated``
      - IO_TYPE, DRIVE, SLEWRATE and PULLMODE of every IOBUF row against the row of ``doc/io_settings.txt`` that names its group (``HOST_DRIVE`` for AD, WAIT_N and IRQ_N, ``SRAM_DQ_PULLMODE`` for DQ, ``PHY_INT_N_*`` for ``phy_irq_n``), a port that no row covers, a DRIVE or SLEWRATE that no row gives, an attribute or line that is not understood. A 2.5 V row may leave DRIVE unset (Pinout), and a PULLMODE that no row gives is not compared
-     - fails on the pin plan as it stands: ``host_ad[15:0]`` and ``host_wait_n`` at ``SLEWRATE=FAST`` and ``host_irq_n`` at ``DRIVE=4`` against ``HOST_DRIVE = 8`` and ``HOST_SLEWRATE = SLOW`` (18 errors, 637 settings compared on 232 ports). ``make test-checks`` shows it failing on a host output at fast slew, an uncovered port, an unknown attribute and an unparsed line
+     - passes, 637 settings compared on 232 ports. It failed on the pin plan of ``51c8c80`` with 18 errors, ``host_ad[15:0]`` and ``host_wait_n`` at ``SLEWRATE=FAST`` and ``host_irq_n`` at ``DRIVE=4`` against ``HOST_DRIVE = 8`` and ``HOST_SLEWRATE = SLOW``. ``make test-checks`` shows it failing on a host output at fast slew, an uncovered port, an unknown attribute and an unparsed line
    * - ``io_check``
      - ``flow/io_check.py`` on the netlists of ``make synth`` and ``make skeleton-synth``
      - the DELAYG, IDDRX1F and ODDRX1F cells, and every ``PLL_LEFT_*`` and ``PLL_RIGHT_*`` row against the parameters of ``clocks.core_pll`` and ``clocks.tx_pll``, the ``_ATTR_`` rows against their attributes. A value is read as Yosys writes it (a string of bits is a number, a trailing space marks a string), and bits with x or z fail
-     - fails on both netlists as they stand: none of the 13 ``_ATTR_`` rows is an attribute of its PLL cell (``clocks.core_pll: attribute ICP_CURRENT missing``). ``make test-checks`` shows it failing on a missing, a wrong and an unreadable attribute and passing on attributes written as strings and as numbers
+     - passes on the skeleton's netlist (``MFG_ENABLE_FILTEROPAMP`` is written as the marked string ``"1 "``). Before both PLL instances carried their attributes it failed on both netlists, none of the 13 ``_ATTR_`` rows being an attribute of its PLL cell (``clocks.core_pll: attribute ICP_CURRENT missing``). ``make test-checks`` shows it failing on a missing, a wrong and an unreadable attribute and passing on attributes written as strings and as numbers
 
 Gate-level smoke test
 ---------------------
