@@ -681,7 +681,7 @@ Models, synthesis and scripts
    * - ``io_check``
      - ``flow/io_check.py`` on the netlists of ``make synth`` and ``make skeleton-synth``
      - the DELAYG, IDDRX1F and ODDRX1F cells, and every ``PLL_LEFT_*`` and ``PLL_RIGHT_*`` row against the parameters of ``clocks.core_pll`` and ``clocks.tx_pll``, the ``_ATTR_`` rows against their attributes. A value is read as Yosys writes it (a string of bits is a number, a trailing space marks a string), and bits with x or z fail
-     - passes on the skeleton's netlist (``MFG_ENABLE_FILTEROPAMP`` is written as the marked string ``"1 "``). Before both PLL instances carried their attributes it failed on both netlists, none of the 13 ``_ATTR_`` rows being an attribute of its PLL cell (``clocks.core_pll: attribute ICP_CURRENT missing``). ``make test-checks`` shows it failing on a missing, a wrong and an unreadable attribute and passing on attributes written as strings and as numbers
+     - passes on both netlists, 101,191 cells in the whole design's and 2,420 in the skeleton's (``MFG_ENABLE_FILTEROPAMP`` is written as the marked string ``"1 "``). Before both PLL instances carried their attributes it failed on both netlists, none of the 13 ``_ATTR_`` rows being an attribute of its PLL cell (``clocks.core_pll: attribute ICP_CURRENT missing``). ``make test-checks`` shows it failing on a missing, a wrong and an unreadable attribute and passing on attributes written as strings and as numbers
 
 Gate-level smoke test
 ---------------------
