@@ -31,6 +31,98 @@ expect_failure pinplan_pin_twice python3 scripts/pinplan.py --check --pins "$scr
 sed 's/SITE "N6"/SITE "N7"/' constraints/router.lpf > "$scratch/router.lpf"
 expect_failure pinplan_stale_lpf python3 scripts/pinplan.py --check --lpf "$scratch/router.lpf"
 
+# LPF settings: a host output at fast slew, a port that no settings row covers, an unknown attribute,
+# a line that is not understood, each against the LPF with its host outputs at the settings
+sed -E '/^IOBUF PORT "host_(ad\[[0-9]+\]|wait_n|irq_n)"/ s/DRIVE=[0-9]+ SLEWRATE=[A-Z]+/DRIVE=8 SLEWRATE=SLOW/' \
+  constraints/router.lpf > "$scratch/lpf_good.lpf"
+if ! python3 flow/lpf_check.py "$scratch/lpf_good.lpf" > "$scratch/lpf_good.log" 2>&1; then
+  echo "check_checks: FAIL lpf_check rejects a good LPF"
+  failed=$((failed + 1))
+fi
+sed 's/^\(IOBUF PORT "host_wait_n" .*\)SLEWRATE=SLOW/\1SLEWRATE=FAST/' "$scratch/lpf_good.lpf" > "$scratch/lpf_slew.lpf"
+expect_failure lpf_host_slew python3 flow/lpf_check.py "$scratch/lpf_slew.lpf"
+if ! grep -q 'host_wait_n: SLEWRATE=FAST in the LPF, HOST_SLEWRATE = SLOW' "$scratch/lpf_host_slew.log"; then
+  echo "check_checks: FAIL lpf_check does not name the host output's slew"
+  failed=$((failed + 1))
+fi
+sed 's/"sram_oe_n"/"sram_zz"/g' "$scratch/lpf_good.lpf" > "$scratch/lpf_uncovered.lpf"
+expect_failure lpf_uncovered_port python3 flow/lpf_check.py "$scratch/lpf_uncovered.lpf"
+sed 's/^\(IOBUF PORT "mdc\[0\]" .*\);$/\1 OPENDRAIN=ON;/' "$scratch/lpf_good.lpf" > "$scratch/lpf_attribute.lpf"
+expect_failure lpf_unknown_attribute python3 flow/lpf_check.py "$scratch/lpf_attribute.lpf"
+sed 's/^IOBUF PORT "sram_clk" IO_TYPE=/IOBUF PORT "sram_clk" IO_TYPE /' "$scratch/lpf_good.lpf" > "$scratch/lpf_unparsed.lpf"
+expect_failure lpf_unparsed_line python3 flow/lpf_check.py "$scratch/lpf_unparsed.lpf"
+
+# PLL settings: a loop-filter attribute missing, one at another value, one that cannot be read
+python3 - "$scratch" <<'PY'
+import copy, json, re, sys
+scratch = sys.argv[1]
+settings = {}
+for line in open("doc/io_settings.txt"):
+    line = line.split("#", 1)[0].strip()
+    if "=" in line:
+        key, value = (part.strip() for part in line.split("=", 1))
+        settings[key] = value
+
+def as_json(value):
+    # numbers as 32 bits, strings that look like bits with a trailing space, as Yosys writes them
+    if re.fullmatch(r"\d+", value):
+        return format(int(value), "032b")
+    return value + " " if re.fullmatch(r"[01xz]+", value) else value
+
+cells = {}
+for prefix, count, key in (("rgmii", 40, "RGMII_RX_DEL_VALUE"), ("host_pins", 20, "HOST_IN_DEL_VALUE")):
+    for index in range(count):
+        cells[f"{prefix}.delay_{index}"] = {"type": "DELAYG", "parameters": {
+            "DEL_MODE": "USER_DEFINED", "DEL_VALUE": format(int(settings[key]), "032b")}}
+cells["sram_pins.clock_out"] = {"type": "ODDRX1F", "connections": {
+    "D0": [settings["SRAM_CLK_ODDR_D0"]], "D1": [settings["SRAM_CLK_ODDR_D1"]]}}
+for port in range(8):
+    cells[f"rgmii[{port}].tx_pins.clock_out"] = {"type": "ODDRX1F", "connections": {
+        "D0": [settings["RGMII_TXC_ODDR_D0"]], "D1": [settings["RGMII_TXC_ODDR_D1"]]}}
+    for index in range(5):
+        cells[f"rgmii[{port}].tx_pins.data_{index}"] = {"type": "ODDRX1F", "connections": {}}
+    for index in range(5):
+        cells[f"rgmii[{port}].rx_pins.data_{index}"] = {"type": "IDDRX1F", "connections": {}}
+for name, prefix in (("clocks.core_pll", "PLL_LEFT_"), ("clocks.tx_pll", "PLL_RIGHT_")):
+    cell = {"type": "EHXPLLL", "parameters": {}, "attributes": {}}
+    for key, value in settings.items():
+        if key.startswith(prefix + "ATTR_"):
+            cell["attributes"][key[len(prefix) + 5:]] = value + " " if value in ("0", "1") else value
+        elif key.startswith(prefix):
+            cell["parameters"][key[len(prefix):]] = as_json(value)
+    cells[name] = cell
+
+def write(name, changed):
+    json.dump({"modules": {"router_top": {"cells": changed}}}, open(f"{scratch}/{name}.json", "w"))
+
+write("pll_good", cells)
+numeric = copy.deepcopy(cells)
+numeric["clocks.tx_pll"]["attributes"]["ICP_CURRENT"] = format(12, "032b")
+write("pll_good_numeric", numeric)
+missing = copy.deepcopy(cells)
+del missing["clocks.core_pll"]["attributes"]["ICP_CURRENT"]
+write("pll_missing", missing)
+wrong = copy.deepcopy(cells)
+wrong["clocks.tx_pll"]["attributes"]["LPF_RESISTOR"] = format(9, "032b")
+write("pll_wrong", wrong)
+unread = copy.deepcopy(cells)
+unread["clocks.core_pll"]["attributes"]["MFG_GMCREF_SEL"] = "0000000000000000000000000000001x"
+write("pll_unread", unread)
+PY
+for netlist in pll_good pll_good_numeric; do
+  if ! python3 flow/io_check.py "$scratch/$netlist.json" > "$scratch/$netlist.log" 2>&1; then
+    echo "check_checks: FAIL io_check rejects $netlist"
+    failed=$((failed + 1))
+  fi
+done
+expect_failure pll_attribute_missing python3 flow/io_check.py "$scratch/pll_missing.json"
+if ! grep -q 'clocks.core_pll: attribute ICP_CURRENT missing' "$scratch/pll_attribute_missing.log"; then
+  echo "check_checks: FAIL io_check does not name the missing attribute"
+  failed=$((failed + 1))
+fi
+expect_failure pll_attribute_wrong python3 flow/io_check.py "$scratch/pll_wrong.json"
+expect_failure pll_attribute_unread python3 flow/io_check.py "$scratch/pll_unread.json"
+
 # hash tables: a hand edit of the generated package
 mkdir -p "$scratch/hash/rtl/pkg" "$scratch/hash/refmodel/include"
 sed '0,/64.h/s/64.h\(.\)/64'"'"'h0/' rtl/pkg/router_hash_pkg.sv > "$scratch/hash/rtl/pkg/router_hash_pkg.sv"
@@ -110,6 +202,79 @@ if ! python3 flow/crossings.py "$scratch/crossing_good.json" > "$scratch/crossin
 fi
 expect_failure crossing_late python3 flow/crossings.py "$scratch/crossing_late.json"
 expect_failure crossing_no_timings python3 flow/crossings.py "$scratch/crossing_none.json"
+
+# handshake buses: a bus beyond its bound, a bus with no capturing register, a bus one bit short,
+# buses asked for without the SDF
+python3 - "$scratch" <<'PY'
+import json, sys
+scratch = sys.argv[1]
+clocks = {"host_clk": "host_clock", "core_clock": "$glbnet$core_clock", "sram_clock": "sram_clock"}
+buses = {
+    "host_request": ("host_clk", [f"core.host.registers.sampled_{field}_TRELLIS_FF_Q_{bit}"
+                                  for field, width in (("address", 16), ("data", 16), ("write", 1))
+                                  for bit in range(width)], "M"),
+    "host_read": ("core_clock", [f"host_pins.data_pins.pin_cell[{bit}].buffer$IOL" for bit in range(16)], "TXDATA0"),
+    "sram_write": ("core_clock", [f"core.lookup.engine.write_stage_data_TRELLIS_FF_Q_{bit}" for bit in range(64)], "DI"),
+    "sram_readback": ("sram_clock", [f"core.lookup.staging.{field}_TRELLIS_FF_Q_{bit}"
+                                     for field, width in (("staged_parts", 384), ("uncorrectable", 1),
+                                                          ("corrected", 1), ("corrected_words", 3))
+                                     for bit in range(width)], "DI"),
+}
+
+capture_clocks = {"host_request": "core_clock", "host_read": "host_clk", "sram_write": "sram_clock",
+                  "sram_readback": "core_clock"}
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+def write(name, skip=(), late=None):
+    cells, wires, routed = [], [], {}
+    for bus, (launch, captures, pin) in buses.items():
+        for index, capture in enumerate(captures):
+            if (bus, index) in skip or (bus, None) in skip:
+                continue
+            source, logic = f"launch_{bus}_{index}", f"mux_{bus}_{index}"
+            routed[source] = clocks[launch]
+            routed[capture] = clocks[capture_clocks[bus]]
+            cells.append(f'(CELL (CELLTYPE "TRELLIS_FF") (INSTANCE {source}) (DELAY (ABSOLUTE (IOPATH CLK Q (300:350:400) (300:350:400)))) '
+                         f'(TIMINGCHECK (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (0:0:0))))')
+            cells.append(f'(CELL (CELLTYPE "TRELLIS_COMB") (INSTANCE {logic}) (DELAY (ABSOLUTE (IOPATH A F (150:180:210) (150:180:210)))))')
+            delay = 6000 if late == (bus, index) else 900
+            wires.append(f"(INTERCONNECT {source}/Q {logic}/A (500:700:{delay}) (500:700:{delay}))")
+            wires.append(f"(INTERCONNECT {logic}/F {escape(capture)}/{pin} (400:600:800) (400:600:800))")
+    top = '(CELL (CELLTYPE "top") (INSTANCE ) (DELAY (ABSOLUTE ' + " ".join(wires) + ")))"
+    with open(f"{scratch}/{name}.sdf", "w") as handle:
+        handle.write('(DELAYFILE (SDFVERSION "3.0") (DESIGN "top") (TIMESCALE 1ps)\n' + top + "\n" + "\n".join(cells) + ")\n")
+    bits = {net: index + 2 for index, net in enumerate(clocks.values())}
+    module = {"netnames": {net: {"bits": [bit]} for net, bit in bits.items()},
+              "cells": {cell: {"connections": {"CLK": [bits[net]]}} for cell, net in routed.items()}}
+    json.dump({"modules": {"top": module}}, open(f"{scratch}/{name}.routed.json", "w"))
+
+net = {"net": "gray[0]", "event": "posedge $glbnet$tx_clock",
+       "endpoints": [{"cell": "sync.first_meta_TRELLIS_FF_Q", "delay": [0.5, 0.8], "event": "posedge $glbnet$core_clock"}]}
+json.dump({"detailed_net_timings": [net]}, open(f"{scratch}/buses_report.json", "w"))
+write("buses_good")
+write("buses_late", late=("sram_write", 17))
+write("buses_missing", skip={("sram_write", None)})
+write("buses_short", skip={("sram_readback", 388)})
+PY
+bus_check() {
+  python3 flow/crossings.py "$scratch/buses_report.json" --sdf "$scratch/$1.sdf" --routed "$scratch/$1.routed.json" \
+    --buses host_request host_read sram_write sram_readback
+}
+if ! bus_check buses_good > "$scratch/buses_good.log" 2>&1; then
+  echo "check_checks: FAIL crossings rejects four complete buses"
+  failed=$((failed + 1))
+fi
+expect_failure buses_late bus_check buses_late
+expect_failure buses_missing bus_check buses_missing
+expect_failure buses_short bus_check buses_short
+if ! grep -q 'sram_readback: 388 capturing registers reached from sram_clock, the bus has 389 bits' \
+     "$scratch/buses_short.log"; then
+  echo "check_checks: FAIL crossings does not count the bits of a short bus"
+  failed=$((failed + 1))
+fi
+expect_failure buses_without_sdf python3 flow/crossings.py "$scratch/buses_report.json" --buses sram_write
 
 # hold check: a register feeding a register whose hold exceeds the clock-to-output time
 write_sdf() {
