@@ -422,7 +422,9 @@ synchronizes the toggle, and because a change lasts more than five
 the last change. At 90 cycles (1 µs) the port's clock is declared missing. The core then
 asserts the port's receive reset, aborts the partial frame, releases its
 cells and resets its receive FIFO as a unit. When the toggle changes again,
-the core releases the reset, and the port resumes at the next start of frame.
+the core releases the reset, and the port receives every frame whose SFD
+comes at least 156.4 ns after the first RXC edge back (Interface, section
+Receive).
 
 The counter behind the toggle must not be reset by the domain's own reset.
 Otherwise the domain, once held because its clock went missing, would never

@@ -268,7 +268,7 @@ Two changes were reviewed against Clocks and resets, sections Reset distribution
      - Made in cb848e9. The derivation gives the case and its 6 entries, and ``unit-host`` drives it through the host bus. With a host read the queue stayed at 6 in the bench, but a cycle model of the two arbiters without the snapshot barrier, written for this review and not kept, reaches 7 with a host slot in cycle 60, and no run of the bench placed a slot between cycles 53 and 62. The cycle model ``tb/unit/host/event_bound.cpp``, which steps the barrier, later derived the case with host reads for ``RX_ABORTED`` in cycle 58: the lookup queue stays at 6 in 12,307,320 cases whose first host slot falls in cycles 53 to 62 (Specification, section Event rates). Host reads with other abort cycles, and ports cut in different cycles, are not swept.
      - ``unit-host``, lookup flush with receive resets (passes at 20, 27.3 and 100 ns, 6 entries without a read and 6 in all 65 runs), ``make event-bound-full`` (deepest queue 6 of 8, no event lost), ``make event-bound``, run by ``unit-host`` (the quick sweep reaches 6 entries with the cut frames of both flushes, and fails with 6 entries)
 
-The cases below were worked through the RTL, the netlists and the derivation without a fault. Every reset copy takes ``core_reset`` or the one-stage dispatch copy, both flops of ``core_clk``, so no copy input can glitch or come from another clock. Each copy still releases two cycles behind ``core_reset``, as before, and the SDF of the skeleton carries setup and hold checks on ``LSR`` for slice flops and I/O registers, so the release is timed (``tb_reset_core``, ``tb_host_core_reset`` and ``tb_pll_unlock`` pass). In the packed MDIO cells of the skeleton the ODDRX1F, the enable register (``TSREG.REGSET`` ``SET``) and the input flop (``FF.REGSET`` ``RESET``) share the one ``LSR`` of the cell, ``core_reset``, in ``SRMODE`` ``ASYNC``, which the Trellis database gives as the default. The SRAM and host cells keep their ``LSR`` low (``make skeleton`` routes and packs on seed 1, and ``make pack`` of the whole design passes). While the upper-left PLL is unlocked the PHY resets read low in ``tb_pll_unlock``, which passes and fails on a copy of the design whose output registers have ``RST`` tied low. MDC and MDIO take the same ``LSR``, and ``tb_pll_unlock`` checks both pins over every lost lock, with MDC running and MDIO driven when the lock falls. It fails on a copy with the output registers' ``RST`` tied low (MDC high) and on one with the release registers' ``PD`` tied low (MDIO driven). The transmit MAC's pin registers are cleared by ``tx_reset``, which its synchronizer releases on ``tx_clk`` (``tb_reset_tx``, ``tb_tx_reset_mid_copy`` and ``tb_pll_unlock`` pass). In the ODDRX1F model the first TXC edge after a stop sends idle, and the pipeline depth of the device's ODDRX1F was not checked. ``make synth`` builds, and yosys gives the same messages as for the design before both changes (c998ce0), with no warning other than the ABC note that both give. The copies map to flops with ``REGSET`` ``SET`` and ``SRMODE`` ``ASYNC``, 12 of the 174 ODDRX1F cells take ``core_reset``, and the design has 43,958 LUT4 and 43,867 flip-flops against 43,844 and 43,799. The 68 added flip-flops match the 68 that the deeper queues add to the host port out of context.
+The cases below were worked through the RTL, the netlists and the derivation without a fault. Every reset copy takes ``core_reset`` or the one-stage dispatch copy, both flops of ``core_clk``, so no copy input can glitch or come from another clock. Each copy still releases two cycles behind ``core_reset``, as before, and the SDF of the skeleton carries setup and hold checks on ``LSR`` for slice flops and I/O registers, so the release is timed (``tb_reset_core``, ``tb_host_core_reset`` and ``tb_pll_unlock`` pass). In the packed MDIO cells of the skeleton the ODDRX1F, the enable register (``TSREG.REGSET`` ``SET``) and the input flop (``FF.REGSET`` ``RESET``) share the one ``LSR`` of the cell, ``core_reset``, in ``SRMODE`` ``ASYNC``, which the Trellis database gives as the default. The SRAM cells keep their ``LSR`` low, and the host bus cells take ``host_pin_reset`` (Clocks and resets, section Pins during a reset). ``make skeleton`` routes and packs on seed 1, and ``make pack`` of the whole design passes. While the upper-left PLL is unlocked the PHY resets read low in ``tb_pll_unlock``, which passes and fails on a copy of the design whose output registers have ``RST`` tied low. MDC and MDIO take the same ``LSR``, and ``tb_pll_unlock`` checks both pins over every lost lock, with MDC running and MDIO driven when the lock falls. It fails on a copy with the output registers' ``RST`` tied low (MDC high) and on one with the release registers' ``PD`` tied low (MDIO driven). The transmit MAC's pin registers are cleared by ``tx_reset``, which its synchronizer releases on ``tx_clk`` (``tb_reset_tx``, ``tb_tx_reset_mid_copy`` and ``tb_pll_unlock`` pass). In the ODDRX1F model the first TXC edge after a stop sends idle, and the pipeline depth of the device's ODDRX1F was not checked. ``make synth`` builds, and yosys gives the same messages as for the design before both changes (c998ce0), with no warning other than the ABC note that both give. The copies map to flops with ``REGSET`` ``SET`` and ``SRMODE`` ``ASYNC``, 12 of the 174 ODDRX1F cells take ``core_reset``, and the design has 43,958 LUT4 and 43,867 flip-flops against 43,844 and 43,799. The 68 added flip-flops match the 68 that the deeper queues add to the host port out of context.
 
 The figures of the derivation were recomputed: 4 × 3 / 19 = 0.63 events per cycle, 12 events per 528 ns is 22.7 M/s or 25 % of the bank's cycles, the clearing takes 6 × 256 = 1,536 cycles, and 19⁴ × 9 × 30 and × 40 read starts give the 35.2 and 46.9 million cases. ``unit-ingress`` reads 64-byte frames at full rate every 19 cycles, ``unit-host`` measures host slots 27 core cycles apart at 50 MHz, and out-of-context synthesis of the host port gives the stated 5,392 LUT4 and 4,249 flip-flops. The clock figures of that paragraph were not run again. The cycle model above, over all 1,172,889 parser and pointer phases of each form of the flush, gives 5 entries without a host read and 6 with host slots every 20 cycles from 20 cycles before the flush to 20 into it, as the derivation states.
 
