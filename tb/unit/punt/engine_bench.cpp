@@ -188,7 +188,7 @@ class Bench {
   }
 
   // run until the parsers, engine and host are done and every cell is free again
-  void drain(int limit = 400000) {
+  bool drain(int limit = 400000) {
     int cycle = 0;
     for (; cycle < limit; cycle++) {
       step();
@@ -199,6 +199,7 @@ class Bench {
     score.check(cycle < limit, "not drained: %zu frames unread, free_cells %d, level %d", expected_.size(),
                 dut_->free_cells, dut_->store_level);
     score.check(dut_->free_cells == kCells, "free_cells %d after the drain", dut_->free_cells);
+    return cycle < limit && dut_->free_cells == kCells;
   }
 
   bool engine_idle() const { return dut_->engine_idle; }
@@ -518,9 +519,10 @@ void every_size(Bench& bench) {
   for (int cells = 3; cells <= 23; cells++) lengths.push_back(64 * cells - bench.random(0, 63));
   int port = 0;
   int before = bench.frames_read();
+  // stop the case at the first frame that does not drain, so that a broken design fails fast
   for (int length : lengths) {
     bench.start(port, length);
-    bench.drain();
+    if (!bench.drain()) break;
     port = (port + 1) % kPorts;
     // reset after each round of the ports so that every bucket starts full again
     if (port == 0) bench.reset();
@@ -539,7 +541,7 @@ void earliest_hand_off(Bench& bench) {
   bench.reset();
   for (int round = 0; round < 3; round++) {
     for (int port = 0; port < kPorts; port++) bench.start(port, 60 + bench.random(0, 8));
-    bench.drain();
+    if (!bench.drain()) break;
   }
   bench.score.check(bench.refused() == 0, "%d frames refused", bench.refused());
   bench.score.end();
@@ -607,7 +609,7 @@ void uncorrectable(Bench& bench) {
     bench.run(12);
     bench.flip(0, plant.row, plant.quarter, plant.bits);
     bench.hold_offer(0, false);
-    bench.drain();
+    if (!bench.drain()) break;
   }
   bench.score.end();
 }
@@ -632,7 +634,9 @@ void random_traffic(Bench& bench, int frames) {
   bench.score.begin("random control frames on every port");
   bench.reset();
   int started = 0;
-  while (started < frames) {
+  int cycle = 0;
+  int limit = 2000 * frames;
+  for (; started < frames && cycle < limit; cycle++) {
     for (int port = 0; port < kPorts; port++)
       if (bench.idle(port) && bench.random(0, 199) == 0 && started < frames) {
         int length = bench.random(0, 2) == 0 ? bench.random(60, 1518) : bench.random(60, 200);
@@ -641,6 +645,7 @@ void random_traffic(Bench& bench, int frames) {
       }
     bench.step();
   }
+  bench.score.check(started == frames, "only %d of %d frames started in %d cycles", started, frames, limit);
   bench.drain();
   char summary[64];
   std::snprintf(summary, sizeof summary, "(%d taken, %d refused)", bench.taken(), bench.refused());
