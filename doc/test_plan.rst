@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of release 1.1 (``75e4965``, 73 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
+The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of the release run on ``4771963`` (run record "Release 1.2 of the whole design", 91 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
 
 Top-level testbench
 -------------------
@@ -601,7 +601,7 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
    * - ``unit-punt``
      - three benches. The hand-off bench drives ``punt_handoff`` alone and plays the engine and the store: offers at the policer, store-room and punt-charge limits, a tick in the cycle before, of and after a decision, a bucket capped by ``PUNT_BURST``, eight parsers offering at once, 24 frames queued behind a stopped engine, and random offers with random ``PUNT_RATE`` and ``PUNT_BURST`` and a core reset. The engine bench (``tb/unit/punt/punt_system.sv``) joins the hand-off, engine and store to the cell buffer and refcount manager, stores each chain through the parsers' ALLOC and write ports and offers it as soon as its last quarter is granted: frames of 60 to 1,518 bytes and 1 to 24 cells, short frames from eight parsers at once, eight readers asking for a row and a link in every cycle beside the engine, one- and two-bit errors planted in stored quarters, a core reset with a chain in the engine, and random traffic whose refused frames are aborted. The store bench writes frames as the engine does and reads them as the host does, with a discard at every read position and the ring wrapping
      - every answer against the reference model's hand-off in the cycle of its decision, the tokens against the model in quiet cycles, an idle hand-off's answer exactly three cycles after the offer (with the decision in the cycle before, of and after a tick, and for an offer in the first cycle after a core reset), every answer 3 to 24 cycles after the offer, the answered port among the offers held at its grant with the port answered in the cycle before left out, round-robin order among them, no cycle in which an offer is held and the hand-off is free without a grant, the queue in hand-off order and the store level in every cycle. Every stored byte and descriptor field read through ``data`` against the model's ``PUNT_DATA`` halfwords, the engine's row response, link response and release seen only in their slot cycles (counts 7, 2 and 9 of the 16) with no other grant beside them, each reader answered every 8 cycles alone and at most every 9 beside the engine, in round-robin order, the charge returned with the chain's cells, the descriptor written last at the frame's base, ``free_cells`` back at 2,816 after every case. The free one cycle after a frame's last byte with its words, and ``data`` at 0 while no frame is ready
-     - passes on the RTL of ``07b647b`` (held offers), 9, 6 and 5 cases on seed 1, with 24,993 answers and queue heads compared with the model, 40,424 frame bytes and 75,642 store reads checked, in about 19 s, and 72 s with the build of the three benches. The hand-off bench also passes on seeds 2 and 3. Five faults planted in copies of that RTL each fail the hand-off bench with and without the RTL's assertions: the held offer not masked in its answer cycle (answers to ports no longer offering, and with assertions the grant assertion first), the hand-off as it was before the held offers (every answer two cycles after its offer and outside the held offers), the decision reading the tokens of the previous request's port (outcomes, tokens and store level against the model), a second register in the held offer (an idle hand-off answering four cycles after the offer, also after a core reset) and an idle cycle after every answer (held offers left without a grant, and waits of up to 31 cycles). On the RTL before the held offers, faults planted by hand in copies of the RTL (``PUNT_UNIT_RTL_DIR`` and ``PUNT_UNIT_BUFFER_DIR``) were each caught: the policer at ``>`` and at one token short, store room and charge at ``<``, the charge never returned, drops decided before policing, tokens taken on a drop, an uncapped tick, a tick not deferred past an update, a reset bucket of 47 cells, an unfair grant, a LIFO queue, the level never freed, each slot at another count, the engine's row or link served beside a grant (also caught by the buffer's and refcount manager's own assertions), a release one cell short, bytes swapped in the engine or in the store, the uncorrectable flag or arrival port lost, the engine base kept over a reset, the store's odd last byte not cleared, the free one read early, a discard before the first read ignored, a discard taken with nothing ready, stale ``data`` after a free or a reset, the ring address skipping a word, free words without the descriptor and ready raised before the descriptor. Two plants are equivalent: a row of the next cell issued while its link is outstanding (the link always returns first at one slot in 16) and a read taken without ``ready`` (``loaded`` implies it)
+     - passes on the RTL of ``07b647b`` (held offers), 9, 6 and 5 cases on seed 1, with 24,993 answers and queue heads compared with the model, 40,424 frame bytes and 75,642 store reads checked, in about 19 s, and 72 s with the build of the three benches. The hand-off bench also passes on seeds 2 and 3. An engine bench case stops at its first frame that does not drain, and the random case fails when it cannot start its frames within 2,000 cycles each. With the store fault of mutation row 10 the three benches fail the engine bench's six cases in 2 min 52 s with the build, and with the hand-off never answering the random case reports 8 of 300 frames started in 600,000 cycles. Five faults planted in copies of that RTL each fail the hand-off bench with and without the RTL's assertions: the held offer not masked in its answer cycle (answers to ports no longer offering, and with assertions the grant assertion first), the hand-off as it was before the held offers (every answer two cycles after its offer and outside the held offers), the decision reading the tokens of the previous request's port (outcomes, tokens and store level against the model), a second register in the held offer (an idle hand-off answering four cycles after the offer, also after a core reset) and an idle cycle after every answer (held offers left without a grant, and waits of up to 31 cycles). On the RTL before the held offers, faults planted by hand in copies of the RTL (``PUNT_UNIT_RTL_DIR`` and ``PUNT_UNIT_BUFFER_DIR``) were each caught: the policer at ``>`` and at one token short, store room and charge at ``<``, the charge never returned, drops decided before policing, tokens taken on a drop, an uncapped tick, a tick not deferred past an update, a reset bucket of 47 cells, an unfair grant, a LIFO queue, the level never freed, each slot at another count, the engine's row or link served beside a grant (also caught by the buffer's and refcount manager's own assertions), a release one cell short, bytes swapped in the engine or in the store, the uncorrectable flag or arrival port lost, the engine base kept over a reset, the store's odd last byte not cleared, the free one read early, a discard before the first read ignored, a discard taken with nothing ready, stale ``data`` after a free or a reset, the ring address skipping a word, free words without the descriptor and ready raised before the descriptor. Two plants are equivalent: a row of the next cell issued while its link is outstanding (the link always returns first at one slot in 16) and a read taken without ``ready`` (``loaded`` implies it)
    * - ``event_burst``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow
@@ -637,7 +637,7 @@ Models, synthesis and scripts
    * - ``model_cell_lifetime``, punt engine
      - the same model with the punt engine as an owner of unadmitted chains (Cell lifetime, section Punt Engine): the hand-off after the last quarter's grant, hand-offs refused for the punt charge, the engine's reads and its release as an ABORT, and a core reset while the hand-off queue or the engine holds a chain
      - a punted chain held once, by the hand-off queue or the engine, no row read before it is written, the charge within its limit, every cell back once after the sweep, and the nine fault mutants of the punt path each caught by its own check (``make model-mutants``)
-     - passes in the release run on ``5a88d76``, 1,492,078 states in 71 s
+     - passes in the release run on ``4771963``, 1,492,078 states in 120 s
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
@@ -645,7 +645,7 @@ Models, synthesis and scripts
    * - ``model_negative``
      - the eight deliberately wrong model variants kept in ``make model``, among them ``cell_lifetime_early_punt`` and ``cell_lifetime_reset_keeps_punt``
      - each variant fails with its own error
-     - passes in the release run on ``5a88d76``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
+     - passes in the release runs on ``5a88d76`` and ``4771963``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all
@@ -657,11 +657,11 @@ Models, synthesis and scripts
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - passes in release 1.1 (``75e4965``, run record "Release 1.1 of the whole design"): seeds 1, 3 and 4 meet every clock with the core clock at 95.4, 93.7 and 93.7 MHz against 90, and seed 2 misses the core clock at 89.9 MHz. Seeds 5 to 8 of the same netlist give 90.6, 89.5, 90.9 and 88.7 MHz. The run record gives the runs on ``2ead322`` (committed seed missed at 89.8 MHz, change taken back), ``f3bf518`` and ``99a3bc8``
+     - fails in the release run on ``4771963`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 88.6 MHz, seeds 4, 6 and 8 meet every clock (core 91.2, 92.5 and 90.6 MHz), seeds 2 and 5 miss the core clock (87.4 and 83.6 MHz, seed 2 also the transmit clock at 123.7 MHz), and seeds 3 and 7 had not finished routing. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
      - the routed design's crossing nets, and the paths into the capturing registers of the host request, host read data, entry staging and entry read-back buses in the routed SDF
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings, at least 275 synchronizer inputs (92 in the skeleton), and every bit of each bus reached from its launching clock (33, 16, 64 and 389)
-     - the synchronizer nets pass in release 1.1 on seeds 1 to 4 (274 synchronizer inputs, same run record). The bus paths have not been measured on the whole design. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
+     - passes on the six seeds that finished in the release run on ``4771963``: 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.42 ns at worst against 10.1 ns and the entry buses at 2.88 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0

@@ -1,88 +1,196 @@
 Release 1.2 of the whole design, with the control-plane path
 =============================================================
 
-``make release`` was run in a clean clone of commit ``5a88d76``. That commit adds the control-plane
-path to release 1.1 (``75e4965``): the parser's classes and hand-off, the punt hand-off with its
-eight policers and punt charge, the punt engine on fixed slots of the cell buffer's read port, the
-link table and the refcount manager's request stage, the punt store, the inject buffer and engine,
-the readers' inject path, the host registers and counter kinds 32 to 36. It also has the core
-clock changes of run record "Core clock across eight seeds" (the record commit's registered
-drained flag, a sweep address for every lane and drop bank, the lanes' registered prune tests and
-a region for the reader of port 0). Seeds 5 to 8 were placed and routed beside the release from
-the same netlist (``flow/pnr_seeds.sh`` on the synthesis of the integration branch at ``f9119b8``,
-whose netlist is byte for byte that of the release: same MD5).
+``make release`` was run in a clean clone of commit ``4771963``. Seeds 5 to 8 were placed and
+routed beside it with ``flow/pnr_seeds.sh`` on a copy of the release's netlist (same MD5,
+``c22e60d35211141e98bb44c6eddfafdc``). The commit has the control-plane path of the earlier run on
+``5a88d76`` (last section) and these changes:
 
-Every step passed but ``pnr-seeds``, which fails: the core clock misses on every seed that finished
-routing, so release 1.2 is not made. The worst core path of each of them runs from a parser's
-offer into the punt hand-off. When this record was written, seeds 1, 2 and 4 of the release were
-still routing, so the summary has no line for ``pnr-seeds`` and the
-run has no total.
+- The punt hand-off holds every parser's offer in a register and grants among the held offers, so
+  the grant no longer sees the parsers' wires across the die. The answer comes one cycle later,
+  at most 24 cycles after the first offer cycle (Punt path, section Hand-off).
+- WAIT_N and IRQ_N leave from output flops of their I/O cells preset by ``host_pin_reset``, and AD
+  from output flops cleared by it beside its preset enable flops, so a host reset sets the pins
+  with ``host_clk`` stopped (Clocks and resets, section Pins during a reset).
+- ``core_pll`` and ``tx_pll`` carry the loop-filter and ``FREQUENCY_PIN_*`` attributes, which
+  ``flow/io_check.py`` now compares with the I/O settings.
+- The 18 host outputs are driven at 8 mA with slow slew in the pin plan and the LPF, and
+  ``flow/lpf_check.py`` compares every LPF row with the I/O settings.
+- ``flow/crossings.py`` measures every bit of the host request, host read data, entry staging and
+  entry read-back buses in the routed SDF against its bound.
+
+Every step passed but ``mutants`` and ``pnr-seeds``. Release 1.2 is therefore not made.
+
+- ``pnr-seeds`` fails: the committed seed 1 misses the core clock (88.6 MHz). Of the six seeds
+  that finished, 4, 6 and 8 meet every clock (core 91.2, 92.5 and 90.6 MHz) and 1, 2 and 5 miss the
+  core clock (88.6, 87.4 and 83.6 MHz). Seed 2 also misses the transmit clock (123.7 MHz). Seeds 3
+  and 7 were still routing when this record was written, so the summary has no ``pnr-seeds`` line.
+- ``mutants`` ran past its limit on one fault (below). Run again alone in the same clone it caught
+  all ten.
 
 Release summary
 ---------------
 
 From ``build/release/summary.txt``::
 
-  release: commit 5a88d76
-  lint             pass      9 s
-  synth-test       pass    673 s
-  pack             pass      7 s
-  model            pass    344 s
-  coverage         pass    478 s
-  test-top-full    pass   1409 s
-  test-top-xinit   pass    550 s
-  coverage-full    pass   1848 s
-  mutants          pass    526 s
-  skeleton         pass     12 s
-  gate-smoke       pass   1280 s
+  release: commit 4771963
+  lint             pass     18 s
+  synth-test       pass   1564 s
+  pack             pass     19 s
+  model            pass    573 s
+  coverage         pass    822 s
+  test-top-full    pass   2489 s
+  test-top-xinit   pass    684 s
+  coverage-full    pass   2929 s
+  mutants          FAIL   1234 s
+  skeleton         pass     29 s
+  gate-smoke       pass   2313 s
 
-``make test`` passed all 89 short top-level tests (73 of release 1.1, ``tb_line_rate_spread`` and 15
-of the control-plane path) with no known miss, and every unit test, among them ``unit-punt``.
-``make model`` ran the cell lifetime model with the punt engine (1,492,078 states in 71 s) and the
-unchanged refcount pipeline model (1,042,174 states in 83 s), and saw its eight wrong variants fail,
-the two new ones with "punt engine reads a row that is not written" and "every punted chain is held
-once by the hand-off queue or the engine". ``test-top-full`` passed all 89 tests at full length and
-``test-top-xinit`` its 60 runs (15 reset tests on four seeds). ``coverage`` and ``coverage-full``
-passed with 98.37 % of the RTL's lines against 90 %.
-``mutants`` caught all ten planted faults that it runs, and listed the eleventh as equivalent.
-``gate-smoke`` passed ``tb_smoke`` (8,318 checks) and ``tb_mixed_traffic`` (3,503) on the netlist,
-and ``tb_smoke`` failed 168 checks with the planted fault.
-``git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf`` is empty: no pin moved.
+``make test`` passed all 91 short top-level tests, among them ``tb_host_reset_stopped`` and
+``tb_host_reset_running``, with no known miss, and every unit test. ``make model`` ran the cell
+lifetime model (1,492,078 states in 120 s) and the refcount pipeline model (1,042,174 states in
+137 s) and saw its eight wrong variants fail. ``test-top-full`` passed all 91 tests at full length
+and ``test-top-xinit`` its 60 runs. ``coverage`` and ``coverage-full`` gave 98.37 % of the RTL's
+lines against 90 %. ``gate-smoke`` passed ``tb_smoke`` (8,318 checks) and ``tb_mixed_traffic``
+(3,503) on the netlist, and ``tb_smoke`` failed 168 checks with the planted fault. ``make skeleton``
+passed with the new host pin registers and PLL attributes.
 
-At full length ``tb_line_rate_full``, with control frames mixed into every port, gave::
+``mutants`` caught nine faults and stopped the tenth at its 1,200 s limit::
 
-  tb_top: offered: 120000 frames, 15000 of them control frames, 11.9049 Mpps on eight ports
-  tb_top: intake: 105000 lookups of 105000 frames
-  tb_top: SRAM: 630000 reads, 6.000 per packet
-  tb_top: dispatch: 105000 packets in 907170 core cycles, 7.560 cycles per packet against 7.6
-  tb_top: port 0: ... 64 to 64 bytes ..., 1.4881 M copies/s against 1.4881 M/s at line rate
-  tb_top: port 2: ... 68 to 68 bytes ..., 1.4205 M copies/s against 1.4205 M/s at line rate
-  tb_top: port 6: ... 72 to 72 bytes ..., 1.3587 M copies/s against 1.3587 M/s at line rate
+  run_mutations: fault 10 not caught: its check ran past 1200 s, see build/mutants/fault10.log
 
-and ``tb_line_rate_spread``, the case of release 1.0 with 32 legs four to a port and no push::
+The log ends in the punt engine bench, which prints nothing until it exits. Eight place-and-route
+runs and two test streams shared the machine. With the punt store fault every engine case ran its
+drains to their 400,000-cycle limit, 37 of them in the first case alone. ``make mutants`` run again
+in the same clone after the test streams had ended caught all ten, fault 10 with "0 passed, 6
+failed". From ``37b1b5c`` an engine case stops at its first frame that does not drain, and the
+random case fails when it cannot start its frames within 2,000 cycles each. ``unit-punt`` with the
+fault then fails the six engine cases in 2 min 52 s with the build, and with a hand-off that never
+answers the random case reports "only 8 of 300 frames started in 600000 cycles".
 
-  tb_top: offered: 120000 frames, 0 of them control frames, 11.9049 Mpps on eight ports
-  tb_top: intake: 120000 lookups of 120000 frames
-  tb_top: SRAM: 71.43 M reads/s over 10080.3 us against 105 M/s
-  tb_top: dispatch: 120000 packets in 907235 core cycles, 7.560 cycles per packet against 7.6
-  tb_top: port 0: ... 68 to 68 bytes ..., 1.4205 M copies/s against 1.4205 M/s at line rate
+The full-length figures are those of the earlier run: ``tb_line_rate_full`` 11.9049 Mpps with
+105,000 lookups of 105,000 frames, 6.000 reads per packet and 7.560 cycles per packet, and every
+port at the line rate of its copy length (1.4881, 1.4205 and 1.3587 M copies/s), latency 1,632 ns
+in ``tb_latency_idle_port`` and 1,496 ns in ``tb_latency_idle_punt``, and the commit waits
+247.94 to 248.16 us and 249.26 us.
 
-The cycles per packet of ``tb_line_rate_full`` are counted over every frame offered, because a
-control frame takes an arrival slot and no ADMIT. Other figures of the full runs::
+Utilization
+-----------
 
-  tb_latency_idle_port    latency to port 7: largest 1632.0 ns over 84 copies, limit 2000 ns
-  tb_latency_idle_punt    latency to port 7: largest 1496.0 ns over 84 copies, limit 1927 ns
-  tb_record_commit_wait   busy cleared 248.16 and 247.94 us after the commit, limit 250.0 us
-  tb_record_commit_inject busy cleared 249.26 us after the commit (ports 3 and 7), limit 250.0 us
-  tb_punt_flood           port 0: 67 cells punted in 2488.1 us, at most 68.4 by burst 48 and rate 8
+``flow/units.py`` on the release netlist::
 
-``tb_record_commit_inject`` stays within the 250 us of Interface, but 0.26 us above the 249.0 us
-that Specification, section Record update, derives for a commit behind a full queue with inject.
-The derivation therefore misses a term when a query lies in the transmit FIFO as the drain starts.
-The cause was not studied.
+  Unit                                                          LUTs    plan     FFs  EBR plan
+  Gigabit MAC with FIFOs and counters                           6852   16000    5257   16   16
+  Ingress parser and key builder                                6007    7200    4432    0    0
+  Group lookup and SRAM controller                              2621    3500    3243    4    4
+  Leg evaluator lane with banked state                         10478    8800    7376   32   32
+  Prefix-sum compaction and copy scheduler                      9256    2500    5721    8    0
+  Cell buffer, 256-bit with SECDED, and refcount manager        5671    3000    4512   96   84
+  Egress queue and rewrite                                      9486    8800   10272   25    8
+  Host port, per-leg statistics, PHY management                 7695    2200    4550    9    4
+  Punt hand-off, engine and store, inject engine                2177    3000    1351    5    5
+  I/O ring, clocks and glue                                      213       -     341    0    -
+  Total                                                        60456   55000   47055  195  153
 
-Utilization by unit
--------------------
+Against ``5a88d76`` (60,417 LUTs, 46,683 flops) the held offers add 352 flip-flops to the
+hand-off, and synthesis moved about 260 LUTs from the parsers into the punt units. After packing
+65,624 of 83,640 logic cells are used (seed 6).
+
+Routing
+-------
+
+Fmax in MHz from ``flow/report.py`` (seeds 1, 2 and 4 from ``build/pnr-seeds`` of the release,
+seeds 5, 6 and 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 4   Seed 5   Seed 6   Seed 8
+  core_clock        90.0     88.6     87.4     91.2     83.6     92.5     90.6
+  sram_clock       150.0    188.3    184.6    181.8    185.1    181.2    172.3
+  tx_clock         125.0    135.7    123.7    135.3    139.0    148.5    131.4
+  host_clk          50.0    144.3    140.6    157.7    145.5    147.3    152.9
+  rgmii_rxc[*]     125.0    155.6    136.1    149.1    143.7    149.7    144.1   (slowest)
+  hold                       pass     pass     pass     pass     pass     pass   (worst slack 0.359 ns)
+  crossings                  pass     pass     pass     pass     pass     pass   (275 synchronizer inputs)
+  handshake buses            pass     pass     pass     pass     pass     pass
+
+Seeds 3 and 7 were still routing at this record (router1 stalled on seed 7 for about an hour with
+500 of each 1,000 arcs ripped up and 100 to 250 s per batch). Seeds 2, 6 and 4 took 7,939, 8,918
+and 8,378 s in the router under the load of the release, against 1,600 to 5,200 s before.
+
+The handshake buses on every finished seed, worst delay against the bound (ns)::
+
+  Bus              Bits   Seed 1   Seed 2   Seed 4   Seed 5   Seed 6   Seed 8   Bound
+  host request       33     0.98     1.39     1.03     1.06     1.24     1.17    10.1
+  host read data     16     1.90     2.11     2.23     2.42     2.08     1.91    10.1
+  entry staging      64     2.71     2.63     2.88     2.84     2.50     2.69     5.6
+  entry read-back   389     2.11     1.99     2.51     2.15     2.25     2.05     5.6
+
+Each bus reaches all its bits from its launching clock on every seed.
+
+The worst core path of each failing seed runs into the hand-off again::
+
+  seed 1  11.28 ns  10 levels  core.handoff.held_valid (81, 39) -> core.handoff.taken_request (53, 71)
+  seed 2  11.44 ns  11 levels  core.handoff.held_valid (83, 38) -> core.handoff.taken_request (53, 69)
+  seed 5  11.96 ns  10 levels  core.handoff.held_valid (82, 38) -> core.handoff.arbiter.above_last (90, 35)
+
+The held offers did take the parsers' wires out of the path, but the hand-off itself is spread
+over the die. The held registers and the arbiter lie near column 82, row 38, and ``taken_request``
+near column 53, row 70, beside the queue and the punt engine that read it, so ``taken_words`` and
+the request multiplexer cross about 30 columns and 30 rows. The arbiter's own loop is 10 LUT levels
+in the whole design (``above_last`` to ``above_last`` is 11.08 ns on seed 4, 8.77 ns of it
+routing), as the cell buffer's and the refcount manager's arbiters are. Out of context the hand-off
+reached 155.7 and 147.5 MHz. Two fixes are left for the next layout: a placement region that keeps
+the hand-off's decision registers together, and a grant registered one cycle before the request
+multiplexer, which adds a cycle to the answer and needs the 24-cycle bound and the reserve's
+margin (Specification, section Buffer reserve) derived again.
+
+Seed 2's transmit clock misses on ``clocks.tx_domain[1].tx_reset_sync.reset`` into port 1's
+transmit FIFO (8.08 ns, 7.22 ns routing, a 5.99 ns hop from column 102 to column 2). The
+synchronizer of port 1 was placed on the far side of the die from its MAC. A region per transmit
+reset synchronizer would hold it beside its MAC.
+
+Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``)::
+
+  Family                           Seed 1   Seed 2   Seed 4   Seed 5   Seed 6   Seed 8
+  punt hand-off                     11.51    11.67    11.08    12.08    10.53    11.27
+  reader inject path                10.63    10.60    10.16    10.70    10.83    10.79
+  reader record index                9.74     8.61     9.38     9.21    10.45     9.93
+  refcount request arbiter          10.37    10.06    10.59    10.33    10.34    10.93
+  reader link ready, link write     10.67    10.40     9.96    10.49    10.31    10.30
+  host read value                   10.71    10.37    10.08    10.48    10.21    10.02
+  parser output and hand-over       10.82     9.78     9.83    10.84    10.47    11.09
+  record commit, drained flag        7.08     6.57     7.38     6.63     6.80     6.95
+  sweep address                      5.70     5.28     5.91     5.39     5.57     5.32
+
+Seven families lie between 10.0 and 11.1 ns on every seed, so a seed that clears the hand-off can
+still meet another of them at the period.
+
+PLL and host pins
+-----------------
+
+Both PLL tiles of seed 6's ``router.config`` carry the loop filter::
+
+  .tile_group MIB_R4C126:PLL0_UR MIB_R5C126:PLL1_UR
+  word: LPF_RESISTOR 0001000
+  word: ICP_CURRENT 01100
+  word: MFG_GMCREF_SEL 10
+  word: MFG_ENABLE_FILTEROPAMP 1
+
+and the same four words under ``PLL0_UL``, as in both PLL tiles of seed 1. ``flow/report.py`` counts 0 I/O flops left in slices on
+every seed, so the 18 host outputs stay in their I/O cells (218 IOLOGIC on seed 2).
+``git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf`` shows the drive and slew of the
+18 host outputs and nothing else.
+
+Earlier run on 5a88d76
+----------------------
+
+``make release`` was run in a clean clone of ``5a88d76``, the control-plane path before the held
+offers and the I/O changes. Every step passed but ``pnr-seeds``. Seed 3 of the release and seeds
+5 to 8 of the same netlist finished with the core clock at 87.7, 85.3, 81.1, 87.9 and 86.9 MHz, each
+limited by a parser's ``punt_valid`` through the hand-off's round-robin into ``taken_request``
+(11.6 to 12.6 ns, 10 to 11 levels). Seeds 1, 2 and 4 were still routing when that run was recorded.
+
+Utilization by unit, 5a88d76
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``flow/units.py`` on the synthesized netlists of release 1.1 and of this run (LUTs count LUT4
 once, carry twice and RAM LUTs four times)::
@@ -107,8 +215,8 @@ against the plan's 2,000 to 3,000, and five EBRs as planned (195 of 208). The la
 LUTs and lost 592 flip-flops with the core clock changes. After packing 65,585 of 83,640 logic
 cells are used (78 %, against 72 % at release 1.1).
 
-Routing
--------
+Routing, 5a88d76
+~~~~~~~~~~~~~~~~
 
 Fmax in MHz from ``flow/report.py`` of the seeds that finished (seed 3 from ``build/pnr-seeds`` of
 the release, seeds 5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
@@ -135,7 +243,8 @@ selects the 45-bit request into ``taken_request``. The parsers sit by the MAC re
 of the die and the hand-off near the bottom, so about 9 to 10 ns of the path is routing. Out of
 context the hand-off reached 170.9 and 153.2 MHz, because there its inputs are pins beside it.
 The fix is a register per parser at the hand-off that holds the offer, as the cell buffer holds
-each parser's quarter, with the round-robin granting among the held offers. It was not made.
+each parser's quarter, with the round-robin granting among the held offers. That is the change of
+``4771963`` above.
 
 Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``). The
 first column gives the range over the eight seeds of the second run on the RTL of
@@ -183,7 +292,5 @@ itself in router1 was not studied further.
 Placement picture
 -----------------
 
-``placement.png`` shows the placement of seed 1 of the release netlist, one dot per tile, coloured
-by the second level of the hierarchy. It was written by a placement-only run of nextpnr with the
-release's settings (static placer, the floorplan script and the site table), because the routed
-seed 1 of the release did not finish within this record.
+``placement.png`` shows the placement of the routed seed 1 of the release on ``4771963``, one dot
+per tile, coloured by the second level of the hierarchy (``flow/placement_png.py``).

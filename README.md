@@ -32,12 +32,12 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: checks of the generated files and of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), the four-state run of the router image in Icarus, the reference model's cases, every unit test and the short top-level suite |
+| `make test` | the test command: checks of the generated files and of the LPF's I/O settings, checks of the project's checks, the skeleton testbench in Verilator and in Icarus (four-state), the four-state run of the router image in Icarus, the reference model's cases, every unit test and the short top-level suite |
 | `make lint` | Verilator `-Wall` and slang on the whole design |
-| `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings against the clock plan, and utilization by unit |
+| `make synth` | `synth_ecp5` of the whole design, its I/O and PLL settings (parameters and loop-filter attributes) against the clock plan, and utilization by unit |
 | `make pack` | nextpnr packing of the synthesized design on the frozen pinout |
 | `make pnr` | place (static placer, `flow/floorplan.py` regions and fixed block RAM sites), route (router1) and bitstream of the whole design, with the placement picture, worst paths, hold check and clock report; `TIMING_ALLOW_FAIL=1` keeps a run that fails timing |
-| `make pnr-seeds` | the sign-off place and route: seeds 1 to 4 side by side from one synthesis (`PNR_SEEDS`), each with its clock report, hold and crossing checks and worst paths, and a table that passes only if the committed seed and at least one other pass every check |
+| `make pnr-seeds` | the sign-off place and route: seeds 1 to 4 side by side from one synthesis (`PNR_SEEDS`), each with its clock report, hold check, crossing check (synchronizer nets and the four handshake buses) and worst paths, and a table that passes only if the committed seed and at least one other pass every check |
 | `make ebr-sites` | remake `constraints/ebr_sites.csv` from a placement with free block RAMs (or from `EBR_PLACEMENT`); `EBR_KEEP=constraints/ebr_sites.csv` keeps every site that the table already gives and places only new block RAMs |
 | `make skeleton-synth` | synthesis of the skeleton image and its I/O and PLL settings against the clock plan |
 | `make skeleton` | place, route and bitstream of the skeleton image, with the clock report, crossing and hold checks, and the placement picture |
@@ -58,48 +58,57 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-The control-plane path is on main and was run through `make release` in a clean clone of commit
-`5a88d76` (`runs/release-1.2/record.rst`). Every step of that run passed but `pnr-seeds`, and
-release 1.2 is not made: the core clock misses on every seed that finished routing, limited by the
-parsers' offers into the punt hand-off (see Open). The path adds to release 1.1 (`75e4965`,
-`runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token
-bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and
-24-cell punt charge, the punt engine on fixed slots of the cell buffer's read port, the link table
-and the refcount manager's request stage, the punt store that the host reads (`PUNT_STATUS`,
-`PUNT_DATA`, `PUNT_COMMAND`, interrupt bit 15), the inject buffer and engine and the readers' inject
-path (`INJECT_LENGTH`, `INJECT_DATA`, `INJECT_PORTS`, `INJECT_COMMAND`, `INJECT_STATUS`,
-`STATUS.inject_aborted`) and counter kinds 32 to 36 (Specification, section Control-plane path;
-Interface, sections Control frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also
-has the core clock changes of `runs/core-clock/record.rst`: the record commit's registered drained
-flag, a sweep address for every lane and drop bank, the lanes' registered prune tests and a
-placement region for the reader of port 0.
+Release 1.2 was run through `make release` in a clean clone of commit `4771963`
+(`runs/release-1.2/record.rst`), with seeds 5 to 8 of the same netlist placed and routed beside
+it. Every step passed but `mutants`, which ran past its time limit on one fault under load and
+passed when run again alone, and `pnr-seeds`, which fails: the committed seed misses
+the core clock, and three of the six seeds that finished routing meet every clock. Release 1.2 is
+therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`,
+`runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token bucket per port in cells
+(`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and 24-cell punt charge, the punt
+engine on fixed slots of the cell buffer's read port, the link table and the refcount manager's
+request stage, the punt store that the host reads (`PUNT_STATUS`, `PUNT_DATA`, `PUNT_COMMAND`,
+interrupt bit 15), the inject buffer and engine and the readers' inject path (`INJECT_LENGTH`,
+`INJECT_DATA`, `INJECT_PORTS`, `INJECT_COMMAND`, `INJECT_STATUS`, `STATUS.inject_aborted`) and
+counter kinds 32 to 36 (Specification, section Control-plane path; Interface, sections Control
+frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also has the core clock changes
+of `runs/core-clock/record.rst` (the record commit's registered drained flag, a sweep address for
+every lane and drop bank, the lanes' registered prune tests and a placement region for the reader
+of port 0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the
+I/O ring takes the host-domain reset into the host bus pin registers, both PLLs carry their
+loop-filter attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed
+crossing check measures the four handshake buses.
 
-The figures below come from the release run on `5a88d76` unless a line names another commit or
-run. Release 1.1 stays commit `75e4965`, the last release. The commits after `5a88d76` add the run
-record, this file and result lines of the test plan, so the RTL of every later commit is that of
-`5a88d76`. `.ci/run` passed in clean clones with an empty HOME on `5a88d76` in 654 s and on `1afb921` in
-610 s, on a machine loaded by the place-and-route runs.
+The figures below come from that run unless a line names another commit or run. Release 1.1 stays
+commit `75e4965`. `37b1b5c` changes only the punt engine's unit bench (a case stops at its first
+frame that does not drain), and the later commits add the run record, this file and result lines
+of the documents, so the RTL of every later commit is that of `4771963`. `.ci/run` passed in clean
+clones with an empty HOME on `4771963` in 1,472 s and on `37b1b5c` in 891 s, both on a machine
+loaded by the release run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
   database by `scripts/pinplan.py --check`; both PLLs, twelve primary clocks, the I/O cell settings
-  of `doc/io_settings.txt` checked in the netlist by `flow/io_check.py`.
-  No pin moved: `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` shows only the
-  drive and slew of the 18 host outputs (AD[15:0], WAIT_N and IRQ_N), which are set to 8 mA and
-  slow slew, the host setting of the I/O settings.
+  of `doc/io_settings.txt`, among them both PLLs' loop-filter and `FREQUENCY_PIN_*` attributes,
+  checked in the netlist by `flow/io_check.py`, and the IO_TYPE, DRIVE, SLEWRATE and PULLMODE of
+  every LPF row checked against them by `flow/lpf_check.py` in `make test`. No pin moved:
+  `git diff 51c8c80 -- constraints/pins.csv constraints/router.lpf` shows only the drive and slew
+  of the 18 host outputs (AD[15:0], WAIT_N and IRQ_N), which are set to 8 mA and slow slew, the host
+  setting of the I/O settings.
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- On the RTL of release 1.1 with the core clock changes alone (`runs/core-clock/record.rst`, work
-  tree, not a release), the core clock met on all eight seeds (93.4 to 101.2 MHz), with every
-  other clock, hold and the crossings. The four families that limited release 1.1 (the record
-  commit's drained flag, the sweep address, the lanes' read enable and the reader of port 0) stay
-  at or below 9.5 ns on every seed of the release netlist that finished (table in
-  `runs/release-1.2/record.rst`).
-- On the seeds of the release netlist that finished routing, every clock but the core clock
-  passes (SRAM 183.6 to 196.5 MHz, transmit 130.9 to 136.8, host 135.3 to 172.6, slowest receive
-  141.2 to 150.7), hold passes (worst slack 0.359 ns) and every crossing is within its bound (275
-  synchronizer inputs, one more than release 1.1 for the inject engine's busy flag).
+- On seeds 4, 6 and 8 of the release netlist every clock passes (core 91.2, 92.5 and 90.6 MHz,
+  SRAM 172.3 to 181.8, transmit 131.4 to 148.5, host 147.3 to 157.7, slowest receive 144.1 to
+  149.7). On all six seeds that finished, hold passes (worst slack 0.359 ns), every synchronizer
+  net is within its bound (275 synchronizer inputs) and every bit of the four handshake buses is
+  reached within its bound: host request and read data at 2.42 ns at worst against 10.1 ns, entry
+  staging and read-back at 2.88 ns against 5.6 ns (`runs/release-1.2/record.rst`).
+- A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
+  and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
+  `COUNTER_LOW` read, and see WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the
+  fall. The routed PLL tiles of the committed seed carry the loop filter (`LPF_RESISTOR` 0001000,
+  `ICP_CURRENT` 01100, `MFG_GMCREF_SEL` 10, `MFG_ENABLE_FILTEROPAMP` 1).
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
@@ -108,7 +117,7 @@ Met:
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, the punt hand-off, engine and store, the inject engine,
   eight egress queues and readers with rewrite and inject path, and the host port.
-- `make test` passes in the release: all 89 short top-level tests against the bit-exact reference
+- `make test` passes in the release: all 91 short top-level tests against the bit-exact reference
   model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
   known miss (each test is in Test plan); every unit test, among them the parser's control phases,
   the three punt benches (`unit-punt`), the egress bench's eight inject tests and the host bench's
@@ -123,8 +132,10 @@ Met:
   60 and 1,526 bytes to one port and to all eight between copies at line rate, drops for a link
   down and a flush, a transmit reset and a lost link in mid-inject, the timed record commit with
   queries injected, the latency to an idle port beside a busy punt engine, and each clock domain's
-  reset alone in mid-punt and mid-inject with an access to each new register after it.
-- `make test-top-full` passes all 89 tests at full length in the release. `tb_line_rate_full`, with
+  reset alone in mid-punt and mid-inject with an access to each new register after it. The punt
+  hand-off's unit bench checks every answer in its cycle against the held offers (exactly three
+  cycles after an offer to an idle hand-off, at most 24 with eight offering).
+- `make test-top-full` passes all 91 tests at full length in the release. `tb_line_rate_full`, with
   every leg pushing and control frames mixed into every port, offers 11.905 Mpps with no intake
   drop (105,000 lookups of the 105,000 frames that are not control frames), reads the SRAM 6.000
   times per packet, dispatches at 7.560 core cycles per frame against 7.6, and sends at line rate
@@ -141,7 +152,7 @@ Met:
   netlist with the same checks as on the RTL (8,318 and 3,503), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
 - `make model` runs both Murphi models without error (the cell lifetime model with the punt engine
-  in 1,492,078 states in 71 s, and the refcount pipeline model in 1,042,174 states in 83 s) and
+  in 1,492,078 states in 120 s, and the refcount pipeline model in 1,042,174 states in 137 s) and
   eight wrong variants that must fail, two of them for the punt engine (rumur 2025.02.02 from
   Debian). The engine's release enters the refcount pipeline as a parser's abort does, so the
   pipeline model is unchanged.
@@ -156,15 +167,19 @@ Met:
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
 - CI plants ten faults from `tests/mutations/table.csv`, seven of them in main-path units (fan-out,
   parser, transmit MAC, the egress's per-epoch outer TPID and the reader's outer word, the punt
-  store and the inject engine), and the check named for each catches it with its own failure report
-  (`make mutants` passes in the release). An eleventh, drawn from the inject engine, is equivalent
-  to the design and is listed with its reason.
-- Synthesis of the whole design in the release: 60,417 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 46,683 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
+  store and the inject engine), and the check named for each catches it with its own failure report.
+  An eleventh, drawn from the inject engine, is equivalent to the design and is listed with its
+  reason. In the release `make mutants` failed: the punt store fault ran past its 1,200 s limit on
+  the loaded machine. Run again alone in the same clone after the other streams had ended, it
+  caught all ten (0 of 6 engine cases passed on the store fault). From `37b1b5c` the engine bench
+  stops a case at its first frame that does not drain, and the store fault fails `unit-punt` in
+  2 min 52 s with the build.
+- Synthesis of the whole design in the release: 60,456 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 47,055 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
   the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
 - Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit):
   the parser reaches 184.7 and 180.8 MHz on seeds 1 and 2 (`make ooc-ingress`), the punt hand-off
-  170.9 and 153.2 MHz, the punt engine 198.9 and 193.0 MHz and the punt store 166.6 and 152.2 MHz
+  with its held offers 155.7 and 147.5 MHz (on `07b647b`), the punt engine 198.9 and 193.0 MHz and the punt store 166.6 and 152.2 MHz
   (`make -f tb/unit/punt/ooc.mk ooc-punt`), the egress unit with the inject path 125.0 and 139.5 MHz
   (`make ooc-egress`), the host port 136.3, 131.5, 136.6 and 139.1 MHz (`make ooc-host`), the cell
   buffer 153.4 and 152.9 MHz and the refcount manager 127.6 and 129.4 MHz with the punt slots
@@ -174,28 +189,41 @@ Met:
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- Release 1.2 is not made. In the release run on `5a88d76` seed 3 finished at 87.7 MHz for the core
-  clock, and seeds 5 to 8 of the same netlist, routed beside it, at 85.3, 81.1, 87.9 and 86.9 MHz.
-  Seeds 1, 2 and 4 were still routing when this file was written (router1 stalled for up to 80
-  minutes on seeds 1, 4, 5 and 7). On every finished seed the worst core path runs from a parser's
-  `punt_valid` through the hand-off's round-robin and request multiplexer into `taken_request`
-  (11.6 to 12.6 ns, 10 to 11 logic levels, 9.0 to 10.1 ns of routing): the hand-off grants straight
-  from the eight parsers at the die's edges. The fix is to hold each parser's offer in a register at
-  the hand-off, as the cell buffer holds its quarters, and grant among the held offers. It was not
-  made in this work. The bar of six of eight seeds on the release netlist is therefore not shown.
+- Release 1.2 is not made. `pnr-seeds` of the release fails: the committed seed 1 gives 88.6 MHz
+  for the core clock, seed 2 87.4 MHz (and 123.7 MHz for the transmit clock) and seed 5 83.6 MHz,
+  while seeds 4, 6 and 8 meet every clock. Seeds 3 and 7 were still routing when this file was
+  written. The bar of six of eight seeds is not met. Against the earlier run on `5a88d76` (81.1 to
+  87.9 MHz on five seeds, none meeting the core clock) the held offers took the parsers' wires out
+  of the worst path, but the hand-off's own grant and request multiplexer still limit the failing
+  seeds (11.3 to 12.0 ns, 10 to 11 levels): the placer put the held registers and the arbiter about
+  30 columns and 30 rows from `taken_request`, which sits by the queue and the punt engine. A
+  placement region for the hand-off and a registered grant are the next steps; the second adds a
+  cycle to the answer, so the 24-cycle bound and the reserve would be derived again. Seven other
+  families lie between 10.0 and 11.1 ns on every seed (run record, section Routing).
+- The new layout is slower than the earlier run's figures on two clocks: seed 8's SRAM clock gives
+  172.3 MHz and seed 2's transmit clock 123.7 MHz, against 183.6 to 196.5 and 130.9 to 136.8 MHz on
+  the seeds of `5a88d76` (the SRAM clock still passes on every seed). The core clock is faster
+  (83.6 to 92.5 MHz against 81.1 to 87.9).
+- Seed 2's transmit clock misses on the transmit reset synchronizer of port 1, which was placed on
+  the far side of the die from its MAC (8.08 ns against 8.0 ns). No region holds the transmit reset
+  synchronizers beside their MACs.
+- `make mutants` failed in the release by its 1,200 s limit on the punt store fault, with eight
+  place-and-route runs beside it. It passed when run again alone in the same clone, and the engine
+  bench now stops a case at its first frame that does not drain (`37b1b5c`), but no whole release
+  run has passed it since.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 60,417 LUTs in the release (55,713 at release 1.1, 54,412 at release 1.0)
+- The design takes 60,456 LUTs in the release run (55,713 at release 1.1, 54,412 at release 1.0)
   against the product's estimate of about 52,000 and the plan's 2,000 to 3,000 more for the
   control-plane path, which added about 4,400 (the punt and inject units 1,937, the parsers 586, the
-  readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79). The compaction
-  and dispatch take 9,242 LUTs against the unit table's 2,500, mostly packing each port's legs in
-  slot order for the bundle format, and the host port 7,687 LUTs and 9 EBRs against 2,200 and 4. The
+  readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79, counted on
+  `5a88d76`). The compaction and dispatch take 9,256 LUTs against the unit table's 2,500, mostly packing each port's legs in
+  slot order for the bundle format, and the host port 7,695 LUTs and 9 EBRs against 2,200 and 4. The
   cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8 tables). After packing 78 %
-  of the logic cells are used (65,585 of 83,640), against 72 % at release 1.1 and the static
+  of the logic cells are used (65,624 of 83,640), against 72 % at release 1.1 and the static
   placer's fixed 70 % target.
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
   on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,686 to
@@ -208,7 +236,9 @@ Each line gives the figure and, where it is known, the cause.
   netlist fills 78 % of the logic cells against 72 %, and has 7 % more arcs and 9 % more placed wire.
   router2's congestion map of seed 1's placement (nine iterations) puts 24 % of the overuse in the
   fan-out, 21 % in the cell buffer, 20 % in the readers and 16 % in the port paths, in the middle
-  of the die, and 3 % in the punt and inject units (`runs/release-1.2/record.rst`).
+  of the die, and 3 % in the punt and inject units (`runs/release-1.2/record.rst`). In the release
+  run on `4771963` router1 took 7,900 to 10,000 s per seed with the test streams beside it, and
+  stalled on seed 7 for about an hour at 100 to 250 s per batch of 1,000 arcs.
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
   whole design meets with them.
@@ -287,8 +317,8 @@ Each line gives the figure and, where it is known, the cause.
 - The egress reader of port 0 is 9 logic levels from `copies` to `record_index`, 5 to 7 at release
   1.1, and is held in a placement region against its distance (Floorplan). A registered last-copy
   flag and a registered next leg would take off the depth; they were not made.
-- The read arbiter of the cell buffer and the request arbiter of the refcount manager are 10 to 11
-  LUT levels in the whole design (5 alone), and the refcount manager's `alloc_asking` into
+- The read arbiter of the cell buffer, the request arbiter of the refcount manager and the punt
+  hand-off's arbiter are 10 to 11 LUT levels in the whole design (5 alone), and the refcount manager's `alloc_asking` into
   `link_write_address` reaches 10.9 ns on some seeds (`runs/core-clock/record.rst`). An arbiter form
   proved equal with `equiv_induct` took one level off but slowed both units out of context, so it
   was not kept.
@@ -303,6 +333,24 @@ Each line gives the figure and, where it is known, the cause.
   offering, which spreads the events out; that shape is not in the model's sweep.
 - Fault 11 of `tests/mutations/table.csv` is equivalent to the design (its wider cast differs only
   for a length that the inject engine refuses anyway) and is listed, not run.
+- The host bus pin registers take `host_pin_reset`, which is released one `host_clk` edge before
+  `host_reset` so that the AD capture flops, cleared by the same reset line of the I/O cell, can
+  take an address cycle that ends at the edge that releases the host domain. The host unit bench
+  feeds `host_io` the domain's own reset and does not model that earlier release, and no top-level
+  test starts an access at that edge.
+- `tb_host_reset_stopped` sees AD still driven against the board's 0x0000 and 0x5AA5, but not
+  against 0xFFFF, because Verilator resolves two drivers on a pin as the OR of their values. The
+  four-state Icarus run of the router image does not stop `host_clk` and does not see that fault.
+- The I/O settings give no pull setting for `host_cs_n`, `host_wr_n`, `host_rd_n` (pulled up in the
+  pin plan) or the clock inputs, so `flow/lpf_check.py` compares PULLMODE only where a settings row
+  gives one, and the drive of the 2.5 V pins, which the LPF cannot set.
+- The receive port's bound after a lost clock returns, 156.4 ns from the first RXC edge back
+  (Interface, section Receive), is derived from the RTL and the routed bounds of its crossings. The
+  simulation snaps to the 8 ns RXC grid and receives every frame from 136 ns on. Receive overflow
+  above the product's rate (Specification, section Frame acceptance) and a snapshot of 0 for
+  counter kinds 37 to 63 are documented without a test.
+- With eight parsers offering, the punt hand-off's unit bench sees answers exactly at the 24-cycle
+  bound of Specification, section Control-plane path, with no cycle to spare.
 - Hold is checked on nextpnr's SDF, whose model gives the primary clock network zero delay; the skew
   that the design tolerates is its worst hold slack.
 - Drive strength cannot be set on the 2.5 V pins, because the Trellis database sets `DRIVE` on 3.3 V
