@@ -59,12 +59,12 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 ## Status
 
 Release 1.2 was run through `make release` in a clean clone of commit `4771963`
-(`runs/release-1.2/record.rst`), with seeds 5 to 8 of the same netlist placed and routed beside
-it. Every step passed but `mutants`, which ran past its time limit on one fault under load and
-passed when run again alone, and `pnr-seeds`, which fails: the committed seed misses
-the core clock, and three of the six seeds that finished routing meet every clock. Release 1.2 is
-therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`,
-`runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token bucket per port in cells
+(`runs/release-1.2/record.rst`), with seeds 5 to 8 of the same netlist placed and routed beside it.
+Every step passed but `mutants`, which ran past its time limit on one fault under load and passed
+when run again alone, and `pnr-seeds`, which fails: the committed seed misses the core clock, and
+three of the six seeds that finished routing meet every clock. Release 1.2 is therefore not made
+(see Open). The control-plane path adds to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`)
+the classes of control frames in the parser (`PUNT_CONTROL`), a token bucket per port in cells
 (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and 24-cell punt charge, the punt
 engine on fixed slots of the cell buffer's read port, the link table and the refcount manager's
 request stage, the punt store that the host reads (`PUNT_STATUS`, `PUNT_DATA`, `PUNT_COMMAND`,
@@ -73,11 +73,11 @@ interrupt bit 15), the inject buffer and engine and the readers' inject path (`I
 counter kinds 32 to 36 (Specification, section Control-plane path; Interface, sections Control
 frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also has the core clock changes
 of `runs/core-clock/record.rst` (the record commit's registered drained flag, a sweep address for
-every lane and drop bank, the lanes' registered prune tests and a placement region for the reader
-of port 0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the
-I/O ring takes the host-domain reset into the host bus pin registers, both PLLs carry their
-loop-filter attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed
-crossing check measures the four handshake buses.
+every lane and drop bank, the lanes' registered prune tests and a placement region for the reader of
+port 0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the I/O ring
+takes the host-domain reset into the host bus pin registers, both PLLs carry their loop-filter
+attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed crossing check
+measures the four handshake buses.
 
 The figures below come from that run unless a line names another commit or run. Release 1.1 stays
 commit `75e4965`. `37b1b5c` changes only the punt engine's unit bench (a case stops at its first
@@ -177,14 +177,15 @@ Met:
 - Synthesis of the whole design in the release: 60,456 LUTs (LUT4, carry and RAM LUTs counted as
   LUTs), 47,055 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
   the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
-- Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit):
-  the parser reaches 184.7 and 180.8 MHz on seeds 1 and 2 (`make ooc-ingress`), the punt hand-off
-  with its held offers 155.7 and 147.5 MHz (on `07b647b`), the punt engine 198.9 and 193.0 MHz and the punt store 166.6 and 152.2 MHz
-  (`make -f tb/unit/punt/ooc.mk ooc-punt`), the egress unit with the inject path 125.0 and 139.5 MHz
-  (`make ooc-egress`), the host port 136.3, 131.5, 136.6 and 139.1 MHz (`make ooc-host`), the cell
-  buffer 153.4 and 152.9 MHz and the refcount manager 127.6 and 129.4 MHz with the punt slots
-  (`make ooc-buffer`), and the fan-out 122.9 MHz (`make ooc-fanout`). Those figures come from the
-  work of each unit before integration (design notes and `runs/core-clock/record.rst`).
+- Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit): the
+  parser reaches 184.7 and 180.8 MHz on seeds 1 and 2 (`make ooc-ingress`), the punt hand-off with
+  its held offers 155.7 and 147.5 MHz (on `07b647b`), the punt engine 198.9 and 193.0 MHz and the
+  punt store 166.6 and 152.2 MHz (`make -f tb/unit/punt/ooc.mk ooc-punt`), the egress unit with the
+  inject path 125.0 and 139.5 MHz (`make ooc-egress`), the host port 136.3, 131.5, 136.6 and 139.1
+  MHz (`make ooc-host`), the cell buffer 153.4 and 152.9 MHz and the refcount manager 127.6 and
+  129.4 MHz with the punt slots (`make ooc-buffer`), and the fan-out 122.9 MHz (`make ooc-fanout`).
+  Those figures come from the work of each unit before integration (design notes and
+  `runs/core-clock/record.rst`).
 - The parser's ready into its receive FIFO, its hand-off offer and its hand-off request come from
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
@@ -220,16 +221,16 @@ Each line gives the figure and, where it is known, the cause.
   against the product's estimate of about 52,000 and the plan's 2,000 to 3,000 more for the
   control-plane path, which added about 4,400 (the punt and inject units 1,937, the parsers 586, the
   readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79, counted on
-  `5a88d76`). The compaction and dispatch take 9,256 LUTs against the unit table's 2,500, mostly packing each port's legs in
-  slot order for the bundle format, and the host port 7,695 LUTs and 9 EBRs against 2,200 and 4. The
-  cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8 tables). After packing 78 %
-  of the logic cells are used (65,624 of 83,640), against 72 % at release 1.1 and the static
-  placer's fixed 70 % target.
+  `5a88d76`). The compaction and dispatch take 9,256 LUTs against the unit table's 2,500, mostly
+  packing each port's legs in slot order for the bundle format, and the host port 7,695 LUTs and 9
+  EBRs against 2,200 and 4. The cell buffer and refcount manager take 96 EBRs against 84 (88 data, 8
+  tables). After packing 78 % of the logic cells are used (65,624 of 83,640), against 72 % at
+  release 1.1 and the static placer's fixed 70 % target.
 - router2 does not converge on the whole design (lowest overuse 6,011 to 7,937 wires on seeds 1 to 3
   on the RTL of `451d04e`), so `make pnr` and `make pnr-seeds` use router1. router1 took 1,686 to
-  2,173 s per seed in the release run of release 1.1 and `make release` 58 minutes, against 3,109 to 6,622 s and 154
-  minutes for the run on `99a3bc8`, which ran on another machine; the cause of the spread was not
-  studied.
+  2,173 s per seed in the release run of release 1.1 and `make release` 58 minutes, against 3,109 to
+  6,622 s and 154 minutes for the run on `99a3bc8`, which ran on another machine; the cause of the
+  spread was not studied.
 - router1 stalled on four of eight seeds of the control-plane netlist (seeds 1, 4, 5 and 7 of
   `5a88d76`), with 500 to 600 of each 1,000 arcs ripped up and tens of seconds per batch for up to
   80 minutes, and took 5,200 s or more per seed against 1,600 to 2,200 s at release 1.1. The
@@ -318,10 +319,10 @@ Each line gives the figure and, where it is known, the cause.
   1.1, and is held in a placement region against its distance (Floorplan). A registered last-copy
   flag and a registered next leg would take off the depth; they were not made.
 - The read arbiter of the cell buffer, the request arbiter of the refcount manager and the punt
-  hand-off's arbiter are 10 to 11 LUT levels in the whole design (5 alone), and the refcount manager's `alloc_asking` into
-  `link_write_address` reaches 10.9 ns on some seeds (`runs/core-clock/record.rst`). An arbiter form
-  proved equal with `equiv_induct` took one level off but slowed both units out of context, so it
-  was not kept.
+  hand-off's arbiter are 10 to 11 LUT levels in the whole design (5 alone), and the refcount
+  manager's `alloc_asking` into `link_write_address` reaches 10.9 ns on some seeds
+  (`runs/core-clock/record.rst`). An arbiter form proved equal with `equiv_induct` took one level
+  off but slowed both units out of context, so it was not kept.
 - The unit benches of the control-plane path use models where the top level uses the real blocks:
   the egress bench's transmit FIFOs and per-port transmit resets, the host bench's punt store and
   inject engine. The punt engine bench ties ADMIT off, so ADMIT's priority over the engine's release
@@ -343,7 +344,7 @@ Each line gives the figure and, where it is known, the cause.
   four-state Icarus run of the router image does not stop `host_clk` and does not see that fault.
 - The I/O settings give no pull setting for `host_cs_n`, `host_wr_n`, `host_rd_n` (pulled up in the
   pin plan) or the clock inputs, so `flow/lpf_check.py` compares PULLMODE only where a settings row
-  gives one, and the drive of the 2.5 V pins, which the LPF cannot set.
+  gives one. It does not compare the drive of the 2.5 V pins, which the LPF cannot set.
 - The receive port's bound after a lost clock returns, 156.4 ns from the first RXC edge back
   (Interface, section Receive), is derived from the RTL and the routed bounds of its crossings. The
   simulation snaps to the 8 ns RXC grid and receives every frame from 136 ns on. Receive overflow
