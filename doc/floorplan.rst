@@ -36,6 +36,14 @@ freely.
    * - ``port_0_reader``
      - 21 to 44, 46 to 66
      - the egress reader of port 0, without its queue
+   * - ``punt_handoff``
+     - 62 to 90, 42 to 66
+     - the punt hand-off: held offers, arbiter, decision, policers, store level and queue
+
+The reset synchronizer of each receive and transmit domain is kept in the MAC region of its port,
+and the SRAM clock's reset synchronizer in ``sram_engine``. ``flow/floorplan.py`` fails when the
+whole design leaves a region empty or when an image with the I/O ring lacks one of these 17
+synchronizers, so that a renamed cell cannot drop out of its region unseen.
 
 The MAC regions keep each receive domain within reach of its IDDRX1F cells and each transmit
 FIFO next to its ODDRX1F cells. Without them the placer drew the receive MACs towards the core,
@@ -56,6 +64,22 @@ crossed between them four times. The path from ``copies`` into ``record_index`` 
 ``left_ports``. Its 24 by 21 tiles hold the reader's 864 logic cells and 958 flip-flops at about a
 quarter of their capacity. The queues of ports 3, 4 and 6 are split as well, but no path of their
 readers limited a seed.
+
+The punt hand-off has a region because, placed freely, it spread over columns 47 to 124 and rows
+29 to 76 on every finished seed of the netlist of ``4771963`` (release 1.2 run record): its held
+offers between columns 47 and 92, its arbiter around (87, 39), its decision registers between
+columns 51 and 95 and its policers around column 105. The path from a held offer through the
+arbiter and the request multiplexer into the decision registers (10 logic levels) then limited the
+core clock on every failing seed, at 11.3 to 12.0 ns. The region gives the hand-off's 1,286 logic
+cells and 661 flip-flops 29 by 25 tiles, about a quarter of their capacity, between the parsers of
+both sides and the punt engine. The answer to a parser, a register followed by 3 or 4 logic levels,
+then crosses at most half the die.
+
+On the same seeds each transmit reset synchronizer was drawn to the right edge: port 1's stood at
+columns 100 to 107 while its MAC sits at columns 1 to 20, and the hop of its reset, 5.4 to 6.0 ns,
+limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM clock's reset
+synchronizer stood near the host pins on rows 87 to 89, about 75 rows from the SRAM side of the
+lookup unit, and limited the SRAM clock on three seeds (5.4 to 5.5 ns).
 
 The parsers are left to the placer. A region beside the MACs for the parsers' logic (their row
 registers excluded) lengthened the placed wire by 17 % and gave more overuse, because the parsers'

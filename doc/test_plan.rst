@@ -616,8 +616,8 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
      - passes, 74 checks in each
    * - ``test-checks``
      - ``tests/check_checks.sh``, which feeds each check script of the flow a planted bad input
-     - each planted input rejected (pin plan, LPF settings, PLL attributes, hash tables, timing, hold, crossing nets and handshake buses, coverage, four-state and mutation reports)
-     - passes, 44 bad inputs rejected
+     - each planted input rejected (pin plan, LPF settings, PLL attributes, hash tables, floorplan regions and reset synchronizers, timing, hold, crossing nets and handshake buses, coverage, four-state and mutation reports)
+     - passes, 46 bad inputs rejected
 
 Models, synthesis and scripts
 -----------------------------

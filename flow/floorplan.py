@@ -8,12 +8,15 @@ import re
 # across block RAM rows 22, 46 and 70, and the SRAM engine sits along the SRAM pins on the top
 # edge, which span columns 6 to 116. The reader of port 0 is held between rows 46 and 66, right
 # of the left MAC region, because its queue's block RAMs on rows 22, 46 and 82 pulled its copy
-# sequencing apart into two clusters 30 rows apart.
+# sequencing apart into two clusters 30 rows apart. The punt hand-off is held together in the
+# middle of the die, between the parsers of both sides, the punt engine and the host registers,
+# because its grant loop and request multiplexer spread over 70 columns when placed freely.
 REGIONS = {
     "left_ports": (1, 20, 18, 74),
     "right_ports": (106, 125, 18, 74),
     "sram_engine": (16, 110, 1, 16),
     "port_0_reader": (21, 44, 46, 66),
+    "punt_handoff": (62, 90, 42, 66),
 }
 
 
@@ -37,8 +40,17 @@ def region_of(name):
     match = re.match(r"core\.port_path\[(\d)\]\.(receive|transmit)\.", name)
     if match:
         return "left_ports" if int(match[1]) < 4 else "right_ports"
+    # each receive and transmit reset synchronizer beside the MAC whose logic it resets
+    match = re.match(r"clocks\.(rx|tx)_domain\[(\d)\]\.", name)
+    if match:
+        return "left_ports" if int(match[2]) < 4 else "right_ports"
     if name.startswith("core.lookup.engine."):
         return "sram_engine"
+    # the SRAM clock's reset synchronizer beside the SRAM side of the lookup unit that it resets
+    if re.match(r"clocks\.sram_reset(_sync\.|_TRELLIS_FF)", name):
+        return "sram_engine"
+    if name.startswith("core.handoff."):
+        return "punt_handoff"
     if name.startswith("core.readers.ports[0].reader."):
         return "port_0_reader"
     return None
@@ -69,12 +81,17 @@ if "ctx" in globals():
 
     placed = {region: 0 for region in REGIONS}
     names = []
+    synchronizers = set()
     for name, cell in ctx.cells:
         names.append((name, str(cell.type)))
         region = region_of(name)
         if region is not None:
             ctx.constrainCellToRegion(name, region)
             placed[region] += 1
+            match = re.match(r"clocks\.((rx|tx)_domain\[\d\]|sram_reset)", name)
+            if match:
+                synchronizers.add(match[1])
+    print(f"floorplan: {len(synchronizers)} reset synchronizers beside their domains")
 
     for region, count in placed.items():
         print(f"floorplan: {count} cells in {region} {REGIONS[region]}")
@@ -86,6 +103,11 @@ if "ctx" in globals():
         wrong = [region for region in placed if region.startswith("buffer_slice_") and placed[region] != 11]
         if empty or wrong:
             raise RuntimeError(f"floorplan: regions empty {empty}, buffer slices without eleven block RAMs {wrong}")
+
+    # The same for the reset synchronizers of the eight receive and eight transmit domains and of
+    # the SRAM clock, which every image with the I/O ring has.
+    if any(name.startswith("clocks.") for name, _ in names) and len(synchronizers) != 17:
+        raise RuntimeError(f"floorplan: {len(synchronizers)} of 17 reset synchronizers found: {sorted(synchronizers)}")
 
     sites = fixed_sites(names)
     for name, site in sites.items():

@@ -276,6 +276,39 @@ if ! grep -q 'sram_readback: 388 capturing registers reached from sram_clock, th
 fi
 expect_failure buses_without_sdf python3 flow/crossings.py "$scratch/buses_report.json" --buses sram_write
 
+# floorplan: a whole design without one transmit reset synchronizer and one without the hand-off,
+# each run through flow/floorplan.py with a stand-in for nextpnr's context
+cat > "$scratch/floorplan_fake.py" <<'PY'
+import sys
+drop = sys.argv[1]
+names = [f"core.buffer.banks[{bank}].slices[{part}].memory.0.0" for bank in range(11) for part in range(8)]
+names += [f"core.port_path[{port}].receive.mac" for port in range(8)]
+names += ["core.lookup.engine.state", "core.readers.ports[0].reader.state", "core.handoff.held_valid"]
+names += [f"clocks.{kind}_domain[{port}].{kind}_reset_sync.chain" for kind in ("rx", "tx") for port in range(8)]
+names += ["clocks.sram_reset_sync.chain_TRELLIS_FF_Q", "clocks.sram_reset_TRELLIS_FF_Q"]
+names = [name for name in names if not name.startswith(drop)] if drop else names
+
+class Cell:
+    type = "TRELLIS_FF"
+    def setAttr(self, key, value):
+        pass
+
+class Context:
+    cells = [(name, Cell()) for name in names]
+    def createRectangularRegion(self, *args):
+        pass
+    def constrainCellToRegion(self, *args):
+        pass
+
+exec(open("flow/floorplan.py").read(), {"ctx": Context(), "__name__": "floorplan"})
+PY
+if ! python3 "$scratch/floorplan_fake.py" "" > "$scratch/floorplan_good.log" 2>&1; then
+  echo "check_checks: FAIL floorplan rejects a whole design with every region and synchronizer"
+  failed=$((failed + 1))
+fi
+expect_failure floorplan_synchronizer python3 "$scratch/floorplan_fake.py" "clocks.tx_domain[5]"
+expect_failure floorplan_handoff python3 "$scratch/floorplan_fake.py" "core.handoff."
+
 # hold check: a register feeding a register whose hold exceeds the clock-to-output time
 write_sdf() {
   cat > "$1" <<SDF
