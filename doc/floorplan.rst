@@ -70,16 +70,16 @@ The punt hand-off has a region because, placed freely, it spread over columns 47
 offers between columns 47 and 92, its arbiter around (87, 39), its decision registers between
 columns 51 and 95 and its policers around column 105. The path from a held offer through the
 arbiter and the request multiplexer into the decision registers (10 logic levels) then limited the
-core clock on every failing seed, at 11.3 to 12.0 ns. The region gives the hand-off's 1,286 logic
-cells and 661 flip-flops 29 by 25 tiles, about a quarter of their capacity, between the parsers of
-both sides and the punt engine. The answer to a parser, a register followed by 3 or 4 logic levels,
-then crosses at most half the die.
+core clock on every failing seed, at 11.3 to 12.0 ns. In the region's 29 by 25 tiles, between the
+parsers of both sides and the punt engine, the hand-off's 1,286 logic cells and 661 flip-flops take
+about a fifth of the logic cells and a ninth of the flip-flops. The answer to a parser, a register
+followed by 3 or 4 logic levels, then crosses at most half the die.
 
-On the same seeds each transmit reset synchronizer was drawn to the right edge: port 1's stood at
-columns 100 to 107 while its MAC sits at columns 1 to 20, and the hop of its reset, 5.4 to 6.0 ns,
-limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM clock's reset
-synchronizer stood near the host pins on rows 87 to 89, about 75 rows from the SRAM side of the
-lookup unit, and limited the SRAM clock on three seeds (5.4 to 5.5 ns).
+On the same seeds the transmit reset synchronizers of ports 0 to 3 stood at columns 100 to 108,
+near the right edge, while their MACs sit at columns 1 to 20. The hop of port
+1's reset, 5.4 to 6.0 ns, limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM
+clock's reset synchronizer stood near the host pins on rows 87 to 89, about 75 rows from the SRAM
+side of the lookup unit, and limited the SRAM clock on three seeds (5.4 to 5.5 ns).
 
 The parsers are left to the placer. A region beside the MACs for the parsers' logic (their row
 registers excluded) lengthened the placed wire by 17 % and gave more overuse, because the parsers'

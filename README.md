@@ -58,12 +58,10 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-Release 1.2 was run through `make release` in a clean clone of commit `4771963`
-(`runs/release-1.2/record.rst`), with seeds 5 to 8 of the same netlist placed and routed beside it.
-Every step passed but `mutants`, which ran past its time limit on one fault under load and passed
-when run again alone, and `pnr-seeds`, which fails: the committed seed misses the core clock, and
-three of the six seeds that finished routing meet every clock. Release 1.2 is therefore not made
-(see Open). The control-plane path adds to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`)
+`make release` was last run in a clean clone of commit `a9cc9a1` (`runs/release-1.2/record.rst`),
+with seeds 5 to 8 of the same netlist placed and routed beside it. Every step passed but
+`pnr-seeds`, which fails: the committed seed misses the core clock by 0.20 ns (89.3 MHz), and seeds
+2 and 4 meet every clock. Release 1.2 is therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`)
 the classes of control frames in the parser (`PUNT_CONTROL`), a token bucket per port in cells
 (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and 24-cell punt charge, the punt
 engine on fixed slots of the cell buffer's read port, the link table and the refcount manager's
@@ -77,14 +75,15 @@ every lane and drop bank, the lanes' registered prune tests and a placement regi
 port 0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the I/O ring
 takes the host-domain reset into the host bus pin registers, both PLLs carry their loop-filter
 attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed crossing check
-measures the four handshake buses.
+measures the four handshake buses. `a9cc9a1` adds placement regions to the layout of `4771963`:
+one for the punt hand-off, and the reset synchronizer of each receive and transmit domain in its
+port's MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
 
-The figures below come from that run unless a line names another commit or run. Release 1.1 stays
-commit `75e4965`. `37b1b5c` changes only the punt engine's unit bench (a case stops at its first
-frame that does not drain), and the later commits add the run record, this file and result lines
-of the documents, so the RTL of every later commit is that of `4771963`. `.ci/run` passed in clean
-clones with an empty HOME on `4771963` in 1,472 s and on `37b1b5c` in 891 s, both on a machine
-loaded by the release run.
+The figures below come from the run on `a9cc9a1` unless a line names another commit or run.
+Release 1.1 stays commit `75e4965`. The RTL of `a9cc9a1` and of every later commit is that of
+`4771963`, and synthesis gives the same netlist; the commits after `a9cc9a1` add the run record,
+this file and result lines of the documents. `.ci/run` passed in a clean clone with an empty HOME
+on `a9cc9a1` in 1,024 s, beside the release run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -98,12 +97,13 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- On seeds 4, 6 and 8 of the release netlist every clock passes (core 91.2, 92.5 and 90.6 MHz,
-  SRAM 172.3 to 181.8, transmit 131.4 to 148.5, host 147.3 to 157.7, slowest receive 144.1 to
-  149.7). On all six seeds that finished, hold passes (worst slack 0.359 ns), every synchronizer
-  net is within its bound (275 synchronizer inputs) and every bit of the four handshake buses is
-  reached within its bound: host request and read data at 2.42 ns at worst against 10.1 ns, entry
-  staging and read-back at 2.88 ns against 5.6 ns (`runs/release-1.2/record.rst`).
+- On seeds 2 and 4 of the release every clock passes (core 95.2 and 92.2 MHz). On seeds 1 to 5 the
+  SRAM clock reaches 182.2 to 197.9 MHz, the transmit clock 151.6 to 163.0, the host clock 135.8
+  to 143.7 and the slowest receive clock 138.9 to 147.9. On all five, hold passes (worst slack
+  0.317 ns), every synchronizer net is within its bound (275 synchronizer inputs) and every bit of
+  the four handshake buses is reached within its bound: host request and read data at 2.21 ns at
+  worst against 10.1 ns, entry staging and read-back at 2.84 ns against 5.6 ns
+  (`runs/release-1.2/record.rst`).
 - A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
   and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
   `COUNTER_LOW` read, and see WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the
@@ -152,7 +152,7 @@ Met:
   netlist with the same checks as on the RTL (8,318 and 3,503), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
 - `make model` runs both Murphi models without error (the cell lifetime model with the punt engine
-  in 1,492,078 states in 120 s, and the refcount pipeline model in 1,042,174 states in 137 s) and
+  in 1,492,078 states in 99 s, and the refcount pipeline model in 1,042,174 states in 102 s) and
   eight wrong variants that must fail, two of them for the punt engine (rumur 2025.02.02 from
   Debian). The engine's release enters the refcount pipeline as a parser's abort does, so the
   pipeline model is unchanged.
@@ -167,13 +167,9 @@ Met:
   (Specification, section Event rates, from the cycle model of `make event-bound-full`).
 - CI plants ten faults from `tests/mutations/table.csv`, seven of them in main-path units (fan-out,
   parser, transmit MAC, the egress's per-epoch outer TPID and the reader's outer word, the punt
-  store and the inject engine), and the check named for each catches it with its own failure report.
-  An eleventh, drawn from the inject engine, is equivalent to the design and is listed with its
-  reason. In the release `make mutants` failed: the punt store fault ran past its 1,200 s limit on
-  the loaded machine. Run again alone in the same clone after the other streams had ended, it
-  caught all ten (0 of 6 engine cases passed on the store fault). From `37b1b5c` the engine bench
-  stops a case at its first frame that does not drain, and the store fault fails `unit-punt` in
-  2 min 52 s with the build.
+  store and the inject engine), and the check named for each catches it with its own failure report
+  (`make mutants` passed in the release in 250 s). An eleventh, drawn from the inject engine, is
+  equivalent to the design and is listed with its reason.
 - Synthesis of the whole design in the release: 60,456 LUTs (LUT4, carry and RAM LUTs counted as
   LUTs), 47,055 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
   the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
@@ -190,28 +186,25 @@ Met:
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- Release 1.2 is not made. `pnr-seeds` of the release fails: the committed seed 1 gives 88.6 MHz
-  for the core clock, seed 2 87.4 MHz (and 123.7 MHz for the transmit clock) and seed 5 83.6 MHz,
-  while seeds 4, 6 and 8 meet every clock. Seeds 3 and 7 were still routing when this file was
-  written. The bar of six of eight seeds is not met. Against the earlier run on `5a88d76` (81.1 to
-  87.9 MHz on five seeds, none meeting the core clock) the held offers took the parsers' wires out
-  of the worst path, but the hand-off's own grant and request multiplexer still limit the failing
-  seeds (11.3 to 12.0 ns, 10 to 11 levels): the placer put the held registers and the arbiter about
-  30 columns and 30 rows from `taken_request`, which sits by the queue and the punt engine. A
-  placement region for the hand-off and a registered grant are the next steps; the second adds a
-  cycle to the answer, so the 24-cycle bound and the reserve would be derived again. Seven other
-  families lie between 10.0 and 11.1 ns on every seed (run record, section Routing).
-- The new layout is slower than the earlier run's figures on two clocks: seed 8's SRAM clock gives
-  172.3 MHz and seed 2's transmit clock 123.7 MHz, against 183.6 to 196.5 and 130.9 to 136.8 MHz on
-  the seeds of `5a88d76` (the SRAM clock still passes on every seed). The core clock is faster
-  (83.6 to 92.5 MHz against 81.1 to 87.9).
-- Seed 2's transmit clock misses on the transmit reset synchronizer of port 1, which was placed on
-  the far side of the die from its MAC (8.08 ns against 8.0 ns). No region holds the transmit reset
-  synchronizers beside their MACs.
-- `make mutants` failed in the release by its 1,200 s limit on the punt store fault, with eight
-  place-and-route runs beside it. It passed when run again alone in the same clone, and the engine
-  bench now stops a case at its first frame that does not drain (`37b1b5c`), but no whole release
-  run has passed it since.
+- Release 1.2 is not made. `pnr-seeds` of the release on `a9cc9a1` fails: the committed seed 1
+  gives 89.3 MHz for the core clock (11.31 ns against 11.11), seed 3 88.9 MHz and seed 5 84.3 MHz,
+  while seeds 2 and 4 meet every clock (95.2 and 92.2 MHz). Seeds 6 to 8 were still routing when
+  this file was written. The bar of six of eight seeds is not met. Seed 1 misses on port 5's reader:
+  from the room flag of its transmit FIFO in the right MAC region, through 7 logic levels, into the
+  reader's `read_last` and `inject_address` near the middle of the die (9.54 ns of routing); seed 5
+  on the same family (11.86 ns) and on the refcount manager's link write (11.61 ns); seed 3 on the
+  punt hand-off (11.48 ns). The hand-off's region shortened its worst path from 10.5 to 12.1 ns on
+  `4771963` to 10.4 to 11.5 ns, but it still has 10 or 11 levels. Nine families lie between 10.0
+  and 11.9 ns. A region per reader beside its MAC side or a registered room flag at the reader, and
+  a grant of the hand-off registered before its request multiplexer, are the next steps; none was
+  run (run record, section What the regions changed).
+- Against the figures of the earlier run on `5a88d76` (SRAM 183.6 to 196.5 MHz, slowest receive
+  141.2 to 150.7 MHz), seed 5's SRAM clock gives 182.2 MHz, limited by the single-bit decode of the
+  SECDED check (5.49 ns, the lookup unit's known path, see Known issues), and seed 1's receive clock
+  of port 0 gives 138.9 MHz (7.20 ns from the RX_CTL pin register into the receive crossing FIFO,
+  7 levels). Both still pass. The transmit clock (151.6 to 163.0 MHz, against 130.9 to 136.8), the
+  host clock (135.8 to 143.7, against 135.3 to 172.6) and the core clock (84.3 to 95.2, against
+  81.1 to 87.9) are not slower.
 
 ## Known issues
 
@@ -239,7 +232,9 @@ Each line gives the figure and, where it is known, the cause.
   fan-out, 21 % in the cell buffer, 20 % in the readers and 16 % in the port paths, in the middle
   of the die, and 3 % in the punt and inject units (`runs/release-1.2/record.rst`). In the release
   run on `4771963` router1 took 7,900 to 10,000 s per seed with the test streams beside it, and
-  stalled on seed 7 for about an hour at 100 to 250 s per batch of 1,000 arcs.
+  stalled on seed 7 for about an hour at 100 to 250 s per batch of 1,000 arcs. In the run on
+  `a9cc9a1` it took 8,835 to 10,204 s on seeds 1 to 4 with eight place-and-route runs on the
+  machine, and `make release` 13,106 s.
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
   whole design meets with them.
