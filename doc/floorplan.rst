@@ -75,11 +75,11 @@ parsers of both sides and the punt engine, the hand-off's 1,286 logic cells and 
 about a fifth of the logic cells and a ninth of the flip-flops. The answer to a parser, a register
 followed by 3 or 4 logic levels, then crosses at most half the die.
 
-On the same seeds the transmit reset synchronizers of ports 0 to 3 stood at columns 100 to 108,
-near the right edge, while their MACs sit at columns 1 to 20. The hop of port
-1's reset, 5.4 to 6.0 ns, limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM
-clock's reset synchronizer stood near the host pins on rows 87 to 89, about 75 rows from the SRAM
-side of the lookup unit, and limited the SRAM clock on three seeds (5.4 to 5.5 ns).
+On the same seeds the transmit reset synchronizers of ports 0 to 3 stood at columns 100 to 108, near
+the right edge, while their MACs sit at columns 1 to 20. The hop of port 1's reset, 5.4 to 6.0 ns,
+limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM clock's reset synchronizer
+stood near the host pins on rows 87 to 89, about 75 rows from the SRAM side of the lookup unit, and
+limited the SRAM clock on three seeds (5.4 to 5.5 ns).
 
 The parsers are left to the placer. A region beside the MACs for the parsers' logic (their row
 registers excluded) lengthened the placed wire by 17 % and gave more overuse, because the parsers'

@@ -61,23 +61,24 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 `make release` was last run in a clean clone of commit `a9cc9a1` (`runs/release-1.2/record.rst`),
 with seeds 5 to 8 of the same netlist placed and routed beside it. Every step passed but
 `pnr-seeds`, which fails: the committed seed misses the core clock by 0.20 ns (89.3 MHz), and seeds
-2 and 4 meet every clock. Release 1.2 is therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`)
-the classes of control frames in the parser (`PUNT_CONTROL`), a token bucket per port in cells
-(`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and 24-cell punt charge, the punt
-engine on fixed slots of the cell buffer's read port, the link table and the refcount manager's
-request stage, the punt store that the host reads (`PUNT_STATUS`, `PUNT_DATA`, `PUNT_COMMAND`,
-interrupt bit 15), the inject buffer and engine and the readers' inject path (`INJECT_LENGTH`,
-`INJECT_DATA`, `INJECT_PORTS`, `INJECT_COMMAND`, `INJECT_STATUS`, `STATUS.inject_aborted`) and
-counter kinds 32 to 36 (Specification, section Control-plane path; Interface, sections Control
-frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also has the core clock changes
-of `runs/core-clock/record.rst` (the record commit's registered drained flag, a sweep address for
-every lane and drop bank, the lanes' registered prune tests and a placement region for the reader of
-port 0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the I/O ring
+2 and 4 meet every clock. Release 1.2 is therefore not made (see Open). The control-plane path adds
+to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`) the classes of control frames in the
+parser (`PUNT_CONTROL`), a token bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt
+hand-off with its store room and 24-cell punt charge, the punt engine on fixed slots of the cell
+buffer's read port, the link table and the refcount manager's request stage, the punt store that the
+host reads (`PUNT_STATUS`, `PUNT_DATA`, `PUNT_COMMAND`, interrupt bit 15), the inject buffer and
+engine and the readers' inject path (`INJECT_LENGTH`, `INJECT_DATA`, `INJECT_PORTS`,
+`INJECT_COMMAND`, `INJECT_STATUS`, `STATUS.inject_aborted`) and counter kinds 32 to 36
+(Specification, section Control-plane path; Interface, sections Control frames, Inject and
+Control-plane procedures; `VERSION` 0x0102). It also has the core clock changes of
+`runs/core-clock/record.rst` (the record commit's registered drained flag, a sweep address for every
+lane and drop bank, the lanes' registered prune tests and a placement region for the reader of port
+0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the I/O ring
 takes the host-domain reset into the host bus pin registers, both PLLs carry their loop-filter
 attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed crossing check
-measures the four handshake buses. `a9cc9a1` adds placement regions to the layout of `4771963`:
-one for the punt hand-off, and the reset synchronizer of each receive and transmit domain in its
-port's MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
+measures the four handshake buses. `a9cc9a1` adds placement regions to the layout of `4771963`: one
+for the punt hand-off, and the reset synchronizer of each receive and transmit domain in its port's
+MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
 
 The figures below come from the run on `a9cc9a1` unless a line names another commit or run.
 Release 1.1 stays commit `75e4965`. The RTL of `a9cc9a1` and of every later commit is that of
