@@ -80,8 +80,8 @@ seed::
 
 Both PLL tiles of seed 1 (``PLL0_UR`` and ``PLL0_UL``) carry ``LPF_RESISTOR`` 0001000,
 ``ICP_CURRENT`` 01100, ``MFG_GMCREF_SEL`` 10 and ``MFG_ENABLE_FILTEROPAMP`` 1. ``flow/report.py``
-counts 218 IOLOGIC and 0 I/O flops left in slices on every seed in the table, so the 18 host outputs stay in
-their I/O cells.
+counts 218 IOLOGIC and 0 I/O flops left in slices on every seed in the table, so the 18 host outputs
+stay in their I/O cells.
 
 What the regions changed
 ------------------------
