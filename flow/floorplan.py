@@ -33,6 +33,13 @@ for slice_index in range(8):
     REGIONS[f"buffer_slice_{slice_index}"] = (groups[0][0], groups[-1][1], row, row)
 
 
+# Reset synchronizers kept beside the logic that they reset: the receive and transmit domains' in
+# their port's MAC region, the SRAM clock's in sram_engine. Placement and the check of the 17 below
+# both use this one pattern.
+SYNCHRONIZER = re.compile(r"clocks\.(?:(?P<domain>(?:rx|tx)_domain\[(?P<port>\d)\])\."
+                          r"|(?P<sram>sram_reset)(?:_sync\.|_TRELLIS_FF))")
+
+
 def region_of(name):
     match = re.match(r"core\.buffer\.banks\[\d+\]\.slices\[(\d)\]\.memory\.0\.0$", name)
     if match:
@@ -40,14 +47,12 @@ def region_of(name):
     match = re.match(r"core\.port_path\[(\d)\]\.(receive|transmit)\.", name)
     if match:
         return "left_ports" if int(match[1]) < 4 else "right_ports"
-    # each receive and transmit reset synchronizer beside the MAC whose logic it resets
-    match = re.match(r"clocks\.(rx|tx)_domain\[(\d)\]\.", name)
+    match = SYNCHRONIZER.match(name)
     if match:
-        return "left_ports" if int(match[2]) < 4 else "right_ports"
+        if match["sram"]:
+            return "sram_engine"
+        return "left_ports" if int(match["port"]) < 4 else "right_ports"
     if name.startswith("core.lookup.engine."):
-        return "sram_engine"
-    # the SRAM clock's reset synchronizer beside the SRAM side of the lookup unit that it resets
-    if re.match(r"clocks\.sram_reset(_sync\.|_TRELLIS_FF)", name):
         return "sram_engine"
     if name.startswith("core.handoff."):
         return "punt_handoff"
@@ -88,9 +93,9 @@ if "ctx" in globals():
         if region is not None:
             ctx.constrainCellToRegion(name, region)
             placed[region] += 1
-            match = re.match(r"clocks\.((rx|tx)_domain\[\d\]|sram_reset)", name)
+            match = SYNCHRONIZER.match(name)
             if match:
-                synchronizers.add(match[1])
+                synchronizers.add(match["domain"] or match["sram"])
     print(f"floorplan: {len(synchronizers)} reset synchronizers beside their domains")
 
     for region, count in placed.items():
