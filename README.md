@@ -80,11 +80,12 @@ measures the four handshake buses. `a9cc9a1` adds placement regions to the layou
 for the punt hand-off, and the reset synchronizer of each receive and transmit domain in its port's
 MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
 
-The figures below come from the run on `a9cc9a1` unless a line names another commit or run.
-Release 1.1 stays commit `75e4965`. The RTL of `a9cc9a1` and of every later commit is that of
-`4771963`, and synthesis gives the same netlist; the commits after `a9cc9a1` add the run record,
-this file and result lines of the documents. `.ci/run` passed in a clean clone with an empty HOME
-on `a9cc9a1` in 1,024 s, beside the release run.
+The figures below come from the run on `a9cc9a1` unless a line names another commit or run. Release
+1.1 stays commit `75e4965`. The RTL of `a9cc9a1` and of every later commit is that of `4771963`, and
+synthesis gives the same netlist; the commits after `a9cc9a1` add the run record, this file and
+result lines of the documents, and `edcf62e` puts the floorplan script's patterns for the reset
+synchronizers into one, which gives every cell the same region as before. `.ci/run` passed in a
+clean clone with an empty HOME on `a9cc9a1` in 1,024 s, beside the release run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
