@@ -657,11 +657,11 @@ Models, synthesis and scripts
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - fails in the release run on ``a9cc9a1`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 89.3 MHz, seeds 2 and 4 meet every clock (core 95.2 and 92.2 MHz), seed 3 misses the core clock at 88.9 MHz, and of seeds 5, 7 and 8 of the same netlist seed 8 meets every clock (91.0 MHz) and seeds 5 and 7 miss the core clock (84.3 and 85.3 MHz). In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
+     - fails in the release run on ``a9cc9a1`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 89.3 MHz, seeds 2 and 4 meet every clock (core 95.2 and 92.2 MHz), seed 3 misses the core clock at 88.9 MHz, and of seeds 5 to 8 of the same netlist seed 8 meets every clock (91.0 MHz) and seeds 5, 6 and 7 miss the core clock (84.3, 89.8 and 85.3 MHz). In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
      - the routed design's crossing nets, and the paths into the capturing registers of the host request, host read data, entry staging and entry read-back buses in the routed SDF
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings, at least 275 synchronizer inputs (92 in the skeleton), and every bit of each bus reached from its launching clock (33, 16, 64 and 389)
-     - passes on seeds 1 to 5, 7 and 8 of the release run on ``a9cc9a1``: 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.21 ns at worst against 10.1 ns and the entry buses at 2.84 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
+     - passes on seeds 1 to 8 of the release run on ``a9cc9a1``: 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.26 ns at worst against 10.1 ns and the entry buses at 2.84 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0

@@ -12,7 +12,8 @@ routed beside it with ``flow/pnr_seeds.sh`` on a copy of the release's netlist. 
 - the SRAM clock's reset synchronizer in ``sram_engine``.
 
 Every step passed but ``pnr-seeds``, which fails because the committed seed 1 misses the core
-clock by 0.20 ns (89.3 MHz). Seeds 2 and 4 of the release and seed 8 meet every clock.
+clock by 0.20 ns (89.3 MHz). Seeds 2 and 4 of the release and seed 8 meet every clock, three of
+eight.
 
 Release summary
 ---------------
@@ -48,23 +49,20 @@ Routing
 -------
 
 Fmax in MHz from ``flow/report.py`` (seeds 1 to 4 from ``build/pnr-seeds`` of the release, seeds
-5, 7 and 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
+5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
 
-  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 7   Seed 8
-  core_clock        90.0     89.3     95.2     88.9     92.2     84.3     85.3     91.0
-  sram_clock       150.0    193.8    187.6    197.9    192.0    182.2    192.7    196.0
-  tx_clock         125.0    151.6    163.0    162.8    158.0    160.9    164.4    164.2
-  host_clk          50.0    143.6    135.8    139.4    143.7    143.3    135.1    148.1
-  rgmii_rxc[*]     125.0    138.9    147.9    144.6    144.9    140.1    147.4    152.0   (slowest)
-  hold                       pass     pass     pass     pass     pass     pass     pass   (worst slack 0.317 ns)
-  crossings                  pass     pass     pass     pass     pass     pass     pass   (275 synchronizer inputs)
-  handshake buses            pass     pass     pass     pass     pass     pass     pass
-
-Seed 6 was still routing when this record was written (16,900 wires overused after 10,200 s in
-router1).
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     89.3     95.2     88.9     92.2     84.3     89.8     85.3     91.0
+  sram_clock       150.0    193.8    187.6    197.9    192.0    182.2    191.2    192.7    196.0
+  tx_clock         125.0    151.6    163.0    162.8    158.0    160.9    161.5    164.4    164.2
+  host_clk          50.0    143.6    135.8    139.4    143.7    143.3    142.0    135.1    148.1
+  rgmii_rxc[*]     125.0    138.9    147.9    144.6    144.9    140.1    141.6    147.4    152.0   (slowest)
+  hold                       pass     pass     pass     pass     pass     pass     pass     pass   (worst slack 0.317 ns)
+  crossings                  pass     pass     pass     pass     pass     pass     pass     pass   (275 synchronizer inputs)
+  handshake buses            pass     pass     pass     pass     pass     pass     pass     pass
 
 router1 took 8,835 to 10,204 s on seeds 1 to 4 with eight runs on the machine, and 1,063,512 to
-1,115,916 iterations, and 8,973 to 9,990 s on seeds 5, 7 and 8. The release's table ends::
+1,115,916 iterations, and 8,973 to 11,605 s on seeds 5 to 8. The release's table ends::
 
   pnr-seeds: seeds passing: 2 4
   pnr-seeds: error: committed seed 1 fails
@@ -72,11 +70,11 @@ router1 took 8,835 to 10,204 s on seeds 1 to 4 with eight runs on the machine, a
 The handshake buses, worst delay against the bound (ns); every bit of each bus is reached on every
 seed::
 
-  Bus              Bits   Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 7   Seed 8   Bound
-  host request       33     1.30     1.23     0.98     1.07     1.17     0.97     1.21    10.1
-  host read data     16     2.01     2.21     2.00     2.08     2.16     2.02     2.16    10.1
-  entry staging      64     2.78     2.84     2.47     2.54     2.59     2.43     2.63     5.6
-  entry read-back   389     1.91     2.00     1.89     1.83     1.79     1.89     2.06     5.6
+  Bus              Bits   Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8   Bound
+  host request       33     1.30     1.23     0.98     1.07     1.17     1.08     0.97     1.21    10.1
+  host read data     16     2.01     2.21     2.00     2.08     2.16     2.26     2.02     2.16    10.1
+  entry staging      64     2.78     2.84     2.47     2.54     2.59     2.70     2.43     2.63     5.6
+  entry read-back   389     1.91     2.00     1.89     1.83     1.79     2.01     1.89     2.06     5.6
 
 Both PLL tiles of seed 1 (``PLL0_UR`` and ``PLL0_UL``) carry ``LPF_RESISTOR`` 0001000,
 ``ICP_CURRENT`` 01100, ``MFG_GMCREF_SEL`` 10 and ``MFG_ENABLE_FILTEROPAMP`` 1. ``flow/report.py``
@@ -95,39 +93,39 @@ The transmit clock is now limited inside each port's transmit MAC and FIFO (6.08
 The SRAM clock is limited on seeds 1, 3, 5 and 8 by the single-bit decode of the SECDED check
 (``syndrome_lower`` into ``decoded_data`` or ``decoded_terms``, 5.05 to 5.49 ns, 5 or 6 levels), on
 seeds 2 and 7 by the engine's ``level`` into ``room`` (5.33 and 5.19 ns, 7 levels) and on seed 4 by
-the write staging (5.21 ns), no longer by the SRAM reset, whose synchronizer stands at row 15 beside
-the lookup unit. Seed 5's 182.2 MHz (5.49 ns) is the decode's, the known path of the lookup unit out
-of context.
+the write staging (5.21 ns) and on seed 6 by the read word into the syndrome (5.23 ns, 3 levels), no
+longer by the SRAM reset, whose synchronizer stands at row 15 beside the lookup unit. Seed 5's 182.2
+MHz (5.49 ns) is the decode's, the known path of the lookup unit out of context.
 
 The hand-off stays within columns 58 to 91 and rows 41 to 66 (seed 1). Its worst path, from a held
-offer through the arbiter into ``taken_request``, is 10.35 to 11.48 ns on the seven seeds, against
+offer through the arbiter into ``taken_request``, is 10.35 to 11.48 ns on the eight seeds, against
 10.53 to 12.08 ns on ``4771963``: the region shortened its hops, but it still has 10 or 11 logic
 levels and 8 to 9 ns of routing inside the region, and it limits seed 3 (11.48 ns).
 
 Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``)::
 
-  Family                             Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 7   Seed 8
-  punt hand-off                       10.57    10.35    11.48    10.77    10.95    10.76    10.96
-  reader inject path                  11.31    10.50    11.13    10.84    11.86    11.84    11.10
-  buffer read arbiter                 10.94    10.38    10.17    10.80    10.71     9.44    10.51
-  reader record index                  9.67     9.87     9.70     9.61     9.88    10.51    10.01
-  refcount request arbiter            10.44    10.17    10.08    10.62    10.56    11.07    10.94
-  reader link ready, link write       10.29     9.74    10.65    10.67    11.61    10.10    10.76
-  host read value                     10.29    10.72    10.76    10.44    10.86    10.87    10.81
-  parser output and hand-over         10.55    10.45    10.73     9.86    10.19    10.97    10.16
-  record commit, drained flag          7.28     7.21     7.17     7.25     6.87     7.27     7.49
-  sweep address                        4.47     5.26     5.45     5.40     5.24     5.40     6.37
+  Family                             Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  punt hand-off                       10.57    10.35    11.48    10.77    10.95    11.02    10.76    10.96
+  reader inject path                  11.31    10.50    11.13    10.84    11.86    11.14    11.84    11.10
+  buffer read arbiter                 10.94    10.38    10.17    10.80    10.71    10.52     9.44    10.51
+  reader record index                  9.67     9.87     9.70     9.61     9.88     9.42    10.51    10.01
+  refcount request arbiter            10.44    10.17    10.08    10.62    10.56    10.18    11.07    10.94
+  reader link ready, link write       10.29     9.74    10.65    10.67    11.61    10.66    10.10    10.76
+  host read value                     10.29    10.72    10.76    10.44    10.86    10.62    10.87    10.81
+  parser output and hand-over         10.55    10.45    10.73     9.86    10.19    10.21    10.97    10.16
+  record commit, drained flag          7.28     7.21     7.17     7.25     6.87     6.76     7.27     7.49
+  sweep address                        4.47     5.26     5.45     5.40     5.24     6.17     5.40     6.37
 
 The committed seed misses on the reader inject path of port 5: from ``room_for_two`` of port 5's
 transmit FIFO at (112, 27), in the right MAC region, through 7 logic levels into the reader's
 ``read_last`` and ``inject_address`` at (71, 71), 11.31 ns with 9.54 ns of routing and a hop of 2.78
-ns. Port 5's reader is spread over columns 44 to 110 and rows 30 to 92. Seeds 5 and 7 miss on the
+ns. Port 5's reader is spread over columns 44 to 110 and rows 30 to 92. Seeds 5, 6 and 7 miss on the
 same family (``out_count`` into ``inject_address`` of port 5, 11.86 ns, and ``room_for_two`` into
-``read_last`` of port 5, 11.84 ns), seed 5 also on the refcount manager's link write (11.61 ns). It
-is the worst family on four of the seven seeds. Seed 4 passes with 0.04 ns to spare, on the refcount
-manager's ``selected`` into ``use_read`` (11.07 ns, 10 levels), and seed 8 with 0.01 ns, on port 5's
-reader (11.10 ns). Nine families lie between 10.0 and 11.9 ns, so a seed that clears one can still
-meet another at the period (11.11 ns).
+``inject_address`` and ``read_last`` of port 5, 11.14 and 11.84 ns), seed 5 also on the refcount
+manager's link write (11.61 ns). It is the worst family on five of the eight seeds. Seed 4 passes
+with 0.04 ns to spare, on the refcount manager's ``selected`` into ``use_read`` (11.07 ns, 10
+levels), and seed 8 with 0.01 ns, on port 5's reader (11.10 ns). Nine families lie between 10.0 and
+11.9 ns, so a seed that clears one can still meet another at the period (11.11 ns).
 
 Next steps, not run: a region for each reader beside its MAC side, as port 0's reader has, or a
 register on the transmit FIFO's room flag at the reader, which delays the flag by a cycle, so that

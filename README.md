@@ -100,11 +100,11 @@ Met:
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
 - On seeds 2 and 4 of the release and seed 8 of the same netlist every clock passes (core 95.2,
-  92.2 and 91.0 MHz). On seeds 1 to 5, 7 and 8 the SRAM clock reaches 182.2 to 197.9 MHz, the
-  transmit clock 151.6 to 164.4, the host clock 135.1 to 148.1 and the slowest receive clock 138.9
-  to 152.0. On all seven, hold passes (worst slack 0.317 ns), every synchronizer net is within its
+  92.2 and 91.0 MHz). On seeds 1 to 8 the SRAM clock reaches 182.2 to 197.9 MHz, the transmit
+  clock 151.6 to 164.4, the host clock 135.1 to 148.1 and the slowest receive clock 138.9 to 152.0.
+  On all eight, hold passes (worst slack 0.317 ns), every synchronizer net is within its
   bound (275 synchronizer inputs) and every bit of the four handshake buses is reached within its
-  bound: host request and read data at 2.21 ns at worst against 10.1 ns, entry staging and
+  bound: host request and read data at 2.26 ns at worst against 10.1 ns, entry staging and
   read-back at 2.84 ns against 5.6 ns (`runs/release-1.2/record.rst`).
 - A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
   and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
@@ -188,20 +188,19 @@ Met:
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- Release 1.2 is not made. `pnr-seeds` of the release on `a9cc9a1` fails: the committed seed 1
-  gives 89.3 MHz for the core clock (11.31 ns against 11.11) and seed 3 88.9 MHz, while seeds 2 and
-  4 meet every clock (95.2 and 92.2 MHz). Of seeds 5, 7 and 8 of the same netlist, seed 8 meets
-  every clock (91.0 MHz) and seeds 5 and 7 miss the core clock (84.3 and 85.3 MHz). Seed 6 was
-  still routing when this file was written. Three of seven seeds meet the core clock, and the bar
-  of six of eight is not met. Seeds 1, 5 and 7 miss on port 5's reader: from the room flag of its
-  transmit FIFO in the right MAC region, or from its `out_count`, through 7 or 8 logic levels into
-  the reader's `read_last` and `inject_address` near the middle of the die (11.31 to 11.86 ns, 9.5
-  to 10.1 ns of routing); seed 3 misses on the punt hand-off (11.48 ns). The hand-off's region
-  shortened its worst path from 10.5 to 12.1 ns on `4771963` to 10.4 to 11.5 ns, but it still has
-  10 or 11 levels. Nine families lie between 10.0 and 11.9 ns. A region per reader beside its MAC
-  side or a registered room flag at the reader, and a grant of the hand-off registered before its
-  request multiplexer, are the next steps; none was run (run record, section What the regions
-  changed).
+- Release 1.2 is not made. `pnr-seeds` of the release on `a9cc9a1` fails: the committed seed 1 gives
+  89.3 MHz for the core clock (11.31 ns against 11.11) and seed 3 88.9 MHz, while seeds 2 and 4 meet
+  every clock (95.2 and 92.2 MHz). Of seeds 5 to 8 of the same netlist, seed 8 meets every clock
+  (91.0 MHz) and seeds 5, 6 and 7 miss the core clock (84.3, 89.8 and 85.3 MHz). Three of eight
+  seeds meet the core clock, and the bar of six of eight is not met. Seeds 1, 5, 6 and 7 miss on
+  port 5's reader: from the room flag of its transmit FIFO in the right MAC region, or from its
+  `out_count`, through 7 or 8 logic levels into the reader's `read_last` and `inject_address` near
+  the middle of the die (11.14 to 11.86 ns, 9.2 to 10.1 ns of routing); seed 3 misses on the punt
+  hand-off (11.48 ns). The hand-off's region shortened its worst path from 10.5 to 12.1 ns on
+  `4771963` to 10.4 to 11.5 ns, but it still has 10 or 11 levels. Nine families lie between 10.0 and
+  11.9 ns. A region per reader beside its MAC side or a registered room flag at the reader, and a
+  grant of the hand-off registered before its request multiplexer, are the next steps; none was run
+  (run record, section What the regions changed).
 - Against the figures of the earlier run on `5a88d76` (SRAM 183.6 to 196.5 MHz, host 135.3 to
   172.6, slowest receive 141.2 to 150.7), three figures are lower, all still passing: seed 5's SRAM
   clock gives 182.2 MHz, limited by the single-bit decode of the SECDED check (5.49 ns, the lookup
@@ -238,7 +237,7 @@ Each line gives the figure and, where it is known, the cause.
   of the die, and 3 % in the punt and inject units (`runs/release-1.2/record.rst`). In the release
   run on `4771963` router1 took 7,900 to 10,000 s per seed with the test streams beside it, and
   stalled on seed 7 for about an hour at 100 to 250 s per batch of 1,000 arcs. In the run on
-  `a9cc9a1` it took 8,835 to 10,204 s on seeds 1 to 4 and 8,973 to 9,990 s on seeds 5, 7 and 8
+  `a9cc9a1` it took 8,835 to 10,204 s on seeds 1 to 4 and 8,973 to 11,605 s on seeds 5 to 8
   with eight place-and-route runs on the machine, and `make release` 13,106 s.
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
