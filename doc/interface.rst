@@ -176,7 +176,7 @@ Receive
 
 RXC must be 125 MHz within 100 ppm. The receive MAC looks at RXD only while RX_DV is high. In-band status (RXD while RX_DV is low) is ignored, and so are false carrier and carrier extension codes, which are signalled with RX_DV low. The link state reaches the router only through ``PORT_CONTROL.link_up``, which you set from the PHY status that you read over MDIO, and through the receive clock monitor. RX_ER in any byte while RX_DV is high (falling-edge flag low), preamble and SFD included, makes the burst an error frame (``RX_ERROR``). Frame acceptance after the start frame delimiter is given in Specification, section Frame acceptance.
 
-A port whose RXC stops is declared to have lost its receive clock between 0.9 and 1.1 µs after its last RXC edge (Clocks and resets, section Missing receive clock). ``PORT_STATUS.rx_clock`` then reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The bit is set only for a receive clock that ran since the last core reset, so a port whose RXC has not run since then, or stopped during the reset, shows ``rx_clock`` at 0 with the bit clear. A frame is complete once RXC has run four cycles after RX_DV falls, and a frame whose RXC stops sooner is cut by the receive reset that the loss asserts (Specification, section Resets).
+A port whose RXC stops is declared to have lost its receive clock between 0.9 and 1.1 µs after its last RXC edge (Clocks and resets, section Missing receive clock). ``PORT_STATUS.rx_clock`` then reads 0 and ``IRQ_STATUS.rx_clock_lost`` is set for the port. The bit is set only for a receive clock that ran since the last core reset, so a port whose RXC has not run since then, or stopped during the reset, shows ``rx_clock`` at 0 with the bit clear. A frame is complete once RXC has run four cycles after RX_DV falls, or three when its length is a multiple of four bytes, and a frame whose RXC stops sooner is cut by the receive reset that the loss asserts (Specification, section Resets).
 
 When RXC returns, the port receives again without a device reset. It receives every frame whose SFD comes at least 156.4 ns after the first rising RXC edge back, and may ignore an earlier one, uncounted. The bound adds 8 RXC cycles for the first activity toggle to reach the core, 4 ``core_clk`` cycles to synchronize it and clear the lost flag, and 8 RXC cycles for the flag to reach the reset synchronizer, its three edges and the release edge four edges later (Specification, section Resets), less the 2 RXC cycles by which the MAC sees a byte after the pins.
 
