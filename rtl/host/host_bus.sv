@@ -58,8 +58,10 @@ module host_bus
     .clock(host_clock), .reset(host_reset),
     .data_in({core_ready, core_irq, response_toggle}), .data_out({core_ready_sync, core_irq_sync, response_sync}));
 
-  bit_sync #(.WIDTH(3), .RESET_VALUE(3'b001)) lock_sync (
-    .clock(host_clock), .reset(host_reset),
+  // The PLL locks and the SRAM reset are live bits of STATUS, so their synchronizer follows the
+  // levels through a host reset and shows them in the first access that the reset lets through.
+  bit_sync #(.WIDTH(3)) lock_sync (
+    .clock(host_clock), .reset(1'b0),
     .data_in({core_pll_locked, tx_pll_locked, sram_reset}),
     .data_out({core_locked_sync, tx_locked_sync, sram_reset_sync}));
 
