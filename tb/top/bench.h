@@ -172,7 +172,7 @@ struct Case {
   bool measure_rates = false;       // the rates of Specification, section Rates, are measured
   bool expect_exact = false;        // every frame keeps exactly one possible outcome
   bool punt_used = false;           // some port sends control frames to the host
-  int host_pins = 0;                // host reset at the pins alone: 1 with host_clk stopped, 2 running
+  int host_pins = 0;                // host reset at the pins alone: 1 with host_clk stopped, 2 running, 3 first access
 };
 
 // parse tests/cases/top/NAME.txt, throws std::runtime_error with the line on any error

@@ -49,14 +49,17 @@ module host_bus_model (
     data = host_ad;
   endtask
 
-  // one access, cycles A, D1, D2 and on, then one idle cycle
+  // One access, cycles A, D1, D2 and on, then one idle cycle. The address cycle starts after the
+  // rising edge START_EDGES from now, so it ends at the edge after that.
   task automatic access(input bit write, input logic [15:0] address, input logic [15:0] write_data,
-                        input int limit, output logic [15:0] read_data);
+                        input int limit, input int start_edges, output logic [15:0] read_data);
     logic wait_n;
     logic [15:0] data;
 
     // address cycle
-    next_cycle();
+    if (start_edges < 1) violation($sformatf("access to %h placed %0d edges from now", address, start_edges));
+    repeat (start_edges < 1 ? 1 : start_edges) @(posedge host_clk);
+    #(OUTPUT_DELAY);
     host_cs_n = 1'b0;
     host_ale = 1'b1;
     host_wr_n = !write;
@@ -101,11 +104,21 @@ module host_bus_model (
   logic [15:0] last_read = '0;
 
   task automatic write(input logic [15:0] address, input logic [15:0] data, input int limit);
-    access(1'b1, address, data, limit, last_read);
+    access(1'b1, address, data, limit, 1, last_read);
   endtask
 
   task automatic read(input logic [15:0] address, output logic [15:0] data, input int limit);
-    access(1'b0, address, 16'd0, limit, last_read);
+    access(1'b0, address, 16'd0, limit, 1, last_read);
+    data = last_read;
+  endtask
+
+  // accesses whose address cycle ends at rising edge EDGES from now
+  task automatic write_at(input int edges, input logic [15:0] address, input logic [15:0] data, input int limit);
+    access(1'b1, address, data, limit, edges - 1, last_read);
+  endtask
+
+  task automatic read_at(input int edges, input logic [15:0] address, output logic [15:0] data, input int limit);
+    access(1'b0, address, 16'd0, limit, edges - 1, last_read);
     data = last_read;
   endtask
 

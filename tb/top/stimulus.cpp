@@ -302,9 +302,9 @@ Case load_case(const std::string& path, bool full) {
         test_case.loopback = true;
       } else if (keyword == "host_pins") {
         std::string clock = tokens.take();
-        if (clock != "stopped" && clock != "running")
-          throw std::runtime_error("host_pins takes stopped or running");
-        test_case.host_pins = clock == "stopped" ? 1 : 2;
+        if (clock != "stopped" && clock != "running" && clock != "first_access")
+          throw std::runtime_error("host_pins takes stopped, running or first_access");
+        test_case.host_pins = clock == "stopped" ? 1 : clock == "running" ? 2 : 3;
       } else if (keyword == "ppm") {
         for (unsigned port = 0; port < kPorts; port++)
           test_case.ports[port].ppm = double(tokens.number());

@@ -184,3 +184,234 @@
     phy_irq_n[0] = 1'b1;
     host_write(16'h0005, 16'h0000);
   endtask
+
+  // First access after a host reset
+
+  // Interface, section Host reset: the reset ends at E2, the second rising edge of host_clk that
+  // samples host_reset_n high, so the address cycle that ends at E3 is the first one served, and the
+  // handshake is back within 32 cycles of E2. +first_edge=2 places the first access one edge early,
+  // where the device may ignore it, to show that the checks of its value fail.
+  localparam real FIRST_ACCESS_SLOW_MHZ = 17.0;
+  localparam logic [15:0] STATUS_FIRST = 16'h002E, STATUS_READY = 16'h002F, STATUS_RUNNING = 16'h000F;
+
+  bit edges_counted = 1'b0;
+  int release_edges, first_address_edge, last_address_edge, edges_in_reset;
+  realtime last_host_edge = 0, first_edge_after = -1;
+
+  // Count rising edges from the release and note the address cycles after it. The strobes change
+  // 2 ns after an edge, so the values at an edge are those of the cycle that it ends.
+  always @(posedge host_clk) begin
+    if (edges_counted) begin
+      release_edges++;
+      if (host_cs_n === 1'b0 && host_ale === 1'b1) begin
+        if (first_address_edge < 0) first_address_edge = release_edges;
+        last_address_edge = release_edges;
+      end
+    end
+    if (host_reset_n === 1'b0) edges_in_reset++;
+  end
+
+  always @(host_clk) begin
+    if (edges_counted && first_edge_after < 0) first_edge_after = $realtime;
+    last_host_edge = $realtime;
+  end
+
+  // Pull host_reset_n low for WIDTH to WIDTH plus one period and raise it PHASE into a cycle of the
+  // host_clk grid. A stopped clock stops at a rising or falling edge 5 ns before the fall and starts
+  // again at the release, on its old grid.
+  task automatic pulse_for_first_access(input bit clock_stopped, input bit stop_high, input realtime phase,
+                                        input realtime width, output realtime release_time,
+                                        output realtime low_for, output realtime gap_before);
+    realtime period = 2.0 * host_half_period;
+    realtime grid_rise, fall_time;
+
+    // start from an edge, and stop the clock there if asked
+    if (clock_stopped && !stop_high) begin
+      @(negedge host_clk);
+      grid_rise = $realtime - host_half_period;
+    end else begin
+      @(posedge host_clk);
+      grid_rise = $realtime;
+    end
+    if (clock_stopped) host_clock_running = 1'b0;
+    edges_in_reset = 0;
+
+    // pull host_reset_n low
+    #5000;
+    fall_time = $realtime;
+    host_reset_n = 1'b0;
+
+    // release at the first time PHASE into a grid cycle that is WIDTH or more after the fall
+    if (clock_stopped) begin
+      release_time = grid_rise + $ceil((fall_time + width - phase - grid_rise) / period) * period + phase;
+      #(release_time - $realtime);
+    end else begin
+      #(width - phase);
+      @(posedge host_clk);
+      #(phase);
+      release_time = $realtime;
+    end
+    gap_before = release_time - last_host_edge;
+    low_for = release_time - fall_time;
+
+    // release, and count edges from here
+    release_edges = 0;
+    first_address_edge = -1;
+    last_address_edge = -1;
+    first_edge_after = -1;
+    edges_counted = 1'b1;
+    host_reset_n = 1'b1;
+    if (clock_stopped) host_clock_running = 1'b1;
+  endtask
+
+  // One reset with one access in the first address cycle served. KIND 0 reads STATUS, 1 VERSION and
+  // 2 ID, and 3 writes CONTROL with the receive hold of PORT and reads it back. STATUS is then read
+  // in the address cycle that ends 32 cycles after E2.
+  task automatic reset_first_access(input string label, input bit clock_stopped, input bit stop_high,
+                                    input realtime phase, input realtime width, input int kind, input int port,
+                                    input int first_edge);
+    logic [15:0] status, control, value, expected, port_status;
+    realtime release_time, low_for, gap_before, gap_after;
+    int access_edge;
+    string access, outcome;
+
+    // start from the running state with the sticky bits cleared
+    host_write(16'h0002, 16'h0030);
+    host_read(16'h0002, status);
+    host_read(16'h0003, control);
+    tb_check(int'(status == STATUS_RUNNING && control == 16'h0000),
+             $sformatf("%s: before the reset STATUS reads %h and CONTROL %h, not %h and 0000", label, status, control,
+                       STATUS_RUNNING));
+
+    pulse_for_first_access(clock_stopped, stop_high, phase, width, release_time, low_for, gap_before);
+
+    // make the first access, its address cycle ending at edge FIRST_EDGE
+    expected = 16'h0000;
+    outcome = "returns";
+    case (kind)
+      0: begin
+        access = "STATUS read";
+        host.read_at(first_edge, 16'h0002, value, 0);
+      end
+      1: begin
+        access = "VERSION read";
+        expected = 16'h0102;
+        host.read_at(first_edge, 16'h0001, value, 0);
+      end
+      2: begin
+        access = "ID read";
+        expected = 16'h4D52;
+        host.read_at(first_edge, 16'h0000, value, 0);
+      end
+      default: begin
+        expected = 16'h0100 << port;
+        access = $sformatf("CONTROL write of %h", expected);
+        outcome = "reads back";
+        host.write_at(first_edge, 16'h0003, expected, 0);
+        host_read(16'h0003, value);
+      end
+    endcase
+    access_edge = first_address_edge;
+    gap_after = first_edge_after - release_time;
+
+    // Check its placement, then its value. The clock's half period is kept to the femtosecond, so
+    // the 1 ns margins are allowed 1 ps of rounding.
+    tb_check(int'(access_edge == 3 && low_for >= 100000 && low_for <= 1000000 && gap_before >= 999 &&
+                  gap_after >= 999 && !(clock_stopped && edges_in_reset != 0)),
+             $sformatf("%s: %s with its address cycle ending at E%0d (must be E3), host_reset_n low for %0.1f ns (100 to 1,000), released %0.3f ns after an edge of host_clk and %0.3f ns before the next (1 or more), %0d rising edges in a stopped reset",
+                       label, access, access_edge, in_ns(low_for), in_ns(gap_before), in_ns(gap_after),
+                       edges_in_reset));
+    if (kind == 0)
+      tb_check(int'(value == STATUS_FIRST || value == STATUS_READY),
+               $sformatf("%s: STATUS reads %h in the address cycle that ends at E%0d, not %h or %h (both PLLs locked, SRAM domain out of reset, core_reset_seen set)",
+                         label, value, access_edge, STATUS_FIRST, STATUS_READY));
+    else
+      tb_check(int'(value == expected),
+               $sformatf("%s: %s at E%0d %s %h, not %h", label, access, access_edge, outcome, value, expected));
+
+    // read STATUS with the handshake rebuilt
+    host.read_at(34 - release_edges, 16'h0002, status, 0);
+    tb_check(int'(last_address_edge == 34 && status == STATUS_READY),
+             $sformatf("%s: STATUS reads %h in the address cycle that ends at E%0d, not %h at E34", label, status,
+                       last_address_edge, STATUS_READY));
+    tb_note($sformatf("%s: low %0.1f ns, released %0.3f ns after an edge and %0.3f ns before the next, %s at E%0d gives %h, STATUS at E%0d %h",
+                      label, in_ns(low_for), in_ns(gap_before), in_ns(gap_after), access, access_edge, value,
+                      last_address_edge, status));
+    edges_counted = 1'b0;
+
+    // The receive hold must take effect. Clearing it is checked before the next reset.
+    if (kind == 3) begin
+      host_read(16'h0010 + 16'(port), port_status);
+      tb_check(int'(port_status[2]),
+               $sformatf("%s: PORT_STATUS[%0d] reads %h after the CONTROL write at E%0d, rx_in_reset clear", label,
+                         port, port_status, access_edge));
+      host_write(16'h0003, 16'h0000);
+    end
+  endtask
+
+  // stop host_clk at a rising edge and start it again at another rate
+  task automatic set_host_rate(input real mhz);
+    @(posedge host_clk);
+    host_clock_running = 1'b0;
+    host_half_period = 500000.0 / mhz;
+    #(host_half_period);
+    host_clock_running = 1'b1;
+  endtask
+
+  // Every access kind at every release phase, with host_clk running and stopped, at the run's rate
+  // and at the slow rate. A full run steps the phase by 1 ns.
+  task automatic run_first_access();
+    real rates [2];
+    int first_edge = 3, resets = 0, writes = 0;
+    realtime period, phase, width;
+    realtime phases [$];
+    bit clock_stopped;
+    string label, clock_name;
+
+    if ($value$plusargs("first_edge=%d", first_edge)) tb_note($sformatf("first access placed at E%0d", first_edge));
+    tb_note("waiting for core_ready");
+    wait_core_ready();
+
+    rates[0] = 500000.0 / host_half_period;
+    rates[1] = FIRST_ACCESS_SLOW_MHZ;
+    foreach (rates[rate]) begin
+      if (rate > 0) set_host_rate(rates[rate]);
+      period = 2.0 * host_half_period;
+
+      // take phases at least 1 ns from both edges of the cycle
+      phases.delete();
+      if ($test$plusargs("full")) begin
+        for (int ns = 1; ns * 1000.0 <= period - 1000; ns++)
+          if (ns * 1000.0 <= host_half_period - 1000 || ns * 1000.0 >= host_half_period + 1000)
+            phases.push_back(ns * 1000.0);
+      end else begin
+        phases.push_back(1000);
+        phases.push_back(period / 4);
+        phases.push_back(host_half_period - 1000);
+        phases.push_back(host_half_period + 1000);
+        phases.push_back(3 * period / 4);
+        phases.push_back(period - 1000);
+      end
+
+      for (int mode = 0; mode < 2; mode++) begin
+        clock_stopped = mode == 1;
+        if (clock_stopped) tb_note($sformatf("host_clk at %0.2f MHz, stopped through the reset, %0d release phases",
+                                             rates[rate], phases.size()));
+        else tb_note($sformatf("host_clk at %0.2f MHz, running, %0d release phases", rates[rate], phases.size()));
+        foreach (phases[index]) begin
+          phase = phases[index];
+          for (int kind = 0; kind < 4; kind++) begin
+            width = 100000 + (resets * 173000) % int'(880000 - period);
+            if (!clock_stopped) clock_name = "running";
+            else if (index % 2 == 0) clock_name = "stopped high";
+            else clock_name = "stopped low";
+            label = $sformatf("%0.2f MHz %s, release %0.1f ns into the cycle", rates[rate], clock_name, in_ns(phase));
+            reset_first_access(label, clock_stopped, index % 2 == 0, phase, width, kind, writes % 8, first_edge);
+            resets++;
+            if (kind == 3) writes++;
+          end
+        end
+      end
+    end
+    tb_note($sformatf("%0d host resets, each with one access in the first address cycle served", resets));
+  endtask

@@ -968,6 +968,7 @@ module tb_top;
 
     #200000 host_reset_n = 1'b1;
     if (tb_loopback() != 0) run_models();
+    else if (tb_host_pins() == 3) run_first_access();
     else if (tb_host_pins() != 0) run_host_pins(tb_host_pins() == 1);
     else run_router();
 

@@ -39,8 +39,8 @@ TB_PUNT_CASES := tb_punt_reports tb_punt_classes_off tb_punt_all_ports tb_punt_f
 	tb_inject_drops tb_inject_cut tb_record_commit_inject tb_latency_idle_punt $(TB_PUNT_RESETS)
 TB_TOP_SHORT += $(TB_PUNT_CASES)
 
-# a host reset at the pins with host_clk stopped and running
-TB_HOST_PIN_CASES := tb_host_reset_stopped tb_host_reset_running
+# a host reset at the pins with host_clk stopped and running, and the first access after one
+TB_HOST_PIN_CASES := tb_host_reset_stopped tb_host_reset_running tb_host_reset_first_access
 TB_TOP_SHORT += $(TB_HOST_PIN_CASES)
 TB_TOP_FULL := $(TB_TOP_SHORT)
 
@@ -133,7 +133,7 @@ test-top-icarus: $(TB_TOP_BUILD)/four_state.vvp
 # value matters shows up as it would after a reset of its own domain alone.
 TB_XINIT_BUILD := $(TB_TOP_BUILD)/xinit
 TB_XINIT_TESTS ?= tb_smoke tb_mixed_traffic tb_reset_core tb_drain_free_list tb_host_core_reset tb_reset_tx \
-	tb_tx_reset_mid_copy tb_reset_sram tb_reset_rx tb_reset_host $(TB_PUNT_RESETS)
+	tb_tx_reset_mid_copy tb_reset_sram tb_reset_rx tb_reset_host tb_host_reset_first_access $(TB_PUNT_RESETS)
 TB_XINIT_SEEDS ?= 1 2 3 7
 
 .PHONY: test-top-xinit
