@@ -388,6 +388,10 @@ Each reset test holds one domain in reset in the middle of full traffic and then
      - the same two resets with ``host_clk`` running at 50 MHz, each falling 7 ns after a rising edge
      - the same pins, and at least 99 ``host_clk`` edges in the reset
      - passes, 18 checks in the short and the full run (by hand). Before the same change it failed 4 of 18, with IRQ_N low, and in the read WAIT_N low and AD driven, for the 13 samples up to the next rising edge
+   * - ``tb_host_reset_first_access``
+     - ``host_reset_n`` low for 0.1 to 1 µs and raised at six phases of a ``host_clk`` cycle (full run every whole nanosecond), at least 1 ns from either edge, with ``host_clk`` running and with it stopped through the reset, at 50 and 17 MHz. Each reset is followed by one access whose address cycle ends at E3, the third rising edge after the release: a read of ``STATUS``, ``VERSION`` or ``ID``, or a write of a receive hold to ``CONTROL``, read back at once
+     - the access is placed at E3, ``STATUS`` reads 0x002E or 0x002F (both lock bits and ``sram_ready`` live, ``core_reset_seen`` set), ``VERSION`` 0x0102, ``ID`` 0x4D52, ``CONTROL`` reads back the value written and ``PORT_STATUS.rx_in_reset`` shows the hold, ``STATUS`` reads 0x002F at E34, 32 cycles after the reset ended (testbench README, section First access after a host reset)
+     - passes on the RTL of ``00ca045``, 411 checks in 96 resets in the short run (in ``make test-top``) and 2,485 in 584 resets in the full run (by hand with ``+full``, 35 s), and with ``+host_mhz=33`` and ``+host_mhz=10``. With ``host_bus.sv`` of ``787ff67``, whose PLL lock and SRAM reset synchronizer took the host reset, the first ``STATUS`` read gave 0x0020 in every reset that made it, at both rates and with the clock running or stopped: 24 of 411 checks failed in the short run and 146 of 2,485 in the full run. ``+first_edge=2`` puts the access at E2, where it is ignored, and fails 216 of 411 (every placement, first access and receive hold check). On a copy whose ``host_bus`` waits 40 cycles instead of 2 for its synchronizers after the reset, the read at E34 fails in all 96 resets
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever
@@ -811,6 +815,8 @@ RTL                                                    Runs passed  Failures
 =====================================================  ===========  ==================================================
 
 The last row was run on a local copy in which ``rise`` and ``fall`` of ``mac_tx`` start at 0. Every one of the 287 failures on ``2a35c4a`` is one of three kinds, all from the first ``tx_clk`` edge: a cut or bad frame at 144 ns (150), TXD not zero while TX_EN low before the next frame (136), and one cut frame that breaks the idle rules for the same reason. At that edge the ODDR samples ``rise`` and ``fall`` of ``mac_tx``, which the transmit reset clears only on the same edge. The device starts them at 0, and a transmit reset alone finds them holding a frame, which the testbench already counts as cut by the reset, so this is a power-up effect and not a fault of a domain reset. It stays open, and the target fails until ``rise`` and ``fall`` get a start value of 0. The core, SRAM, receive and host resets in mid-traffic showed no register read before it was written on any seed. The other tests and the full-length runs were not run with random initial values.
+
+``tb_host_reset_first_access`` was added to the default list later. On the RTL of ``00ca045`` it passed its 411 checks on each of seeds 1, 2, 3 and 7, and the rest of the list was not run again then.
 
 Coverage
 --------

@@ -318,7 +318,7 @@
     // the 1 ns margins are allowed 1 ps of rounding.
     tb_check(int'(access_edge == 3 && low_for >= 100000 && low_for <= 1000000 && gap_before >= 999 &&
                   gap_after >= 999 && !(clock_stopped && edges_in_reset != 0)),
-             $sformatf("%s: %s with its address cycle ending at E%0d (must be E3), host_reset_n low for %0.1f ns (100 to 1,000), released %0.3f ns after an edge of host_clk and %0.3f ns before the next (1 or more), %0d rising edges in a stopped reset",
+             $sformatf("%s: %s with its address cycle ending at E%0d (must be E3), host_reset_n low for %0.1f ns (100 to 1,000), released %0.3f ns after an edge of host_clk and %0.3f ns before the next (1 or more), %0d rising edges in the reset (none with the clock stopped)",
                        label, access, access_edge, in_ns(low_for), in_ns(gap_before), in_ns(gap_after),
                        edges_in_reset));
     if (kind == 0)
