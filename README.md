@@ -336,8 +336,12 @@ Each line gives the figure and, where it is known, the cause.
 - The host bus pin registers take `host_pin_reset`, which is released one `host_clk` edge before
   `host_reset` so that the AD capture flops, cleared by the same reset line of the I/O cell, can
   take an address cycle that ends at the edge that releases the host domain. The host unit bench
-  feeds `host_io` the domain's own reset and does not model that earlier release, and no top-level
-  test starts an access at that edge.
+  feeds `host_io` the domain's own reset and does not model that earlier release. Only the top
+  level makes an access at that edge (`tb_host_reset_first_access`).
+- After a host reset IRQ_N goes low about two `host_clk` cycles later than the first cycle that the
+  reset lets through, even with an enabled interrupt pending, because the host bus gates the
+  interrupt with the core's ready flag and a two-cycle settle count, both cleared by the host reset.
+  This is read from the RTL and was not measured. No test checks IRQ_N in those cycles.
 - `tb_host_reset_stopped` sees AD still driven against the board's 0x0000 and 0x5AA5, but not
   against 0xFFFF, because Verilator resolves two drivers on a pin as the OR of their values. The
   four-state Icarus run of the router image does not stop `host_clk` and does not see that fault.
