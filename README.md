@@ -338,10 +338,13 @@ Each line gives the figure and, where it is known, the cause.
   take an address cycle that ends at the edge that releases the host domain. The host unit bench
   feeds `host_io` the domain's own reset and does not model that earlier release. Only the top
   level makes an access at that edge (`tb_host_reset_first_access`).
-- After a host reset IRQ_N goes low about two `host_clk` cycles later than the first cycle that the
-  reset lets through, even with an enabled interrupt pending, because the host bus gates the
-  interrupt with the core's ready flag and a two-cycle settle count, both cleared by the host reset.
-  This is read from the RTL and was not measured. No test checks IRQ_N in those cycles.
+- After a host reset an enabled interrupt that is pending shows on IRQ_N only from the cycle after
+  E6, the sixth rising edge of `host_clk` after RESET_N rises, two cycles after the first cycle in
+  which the host bus could drive it low (after E4). The host bus gates the interrupt with the core's
+  ready flag and a two-cycle settle count, both cleared by the host reset. This was measured in all
+  96 resets of the short run of `tb_host_reset_first_access` on a copy of the testbench that holds a
+  PHY interrupt enabled and pending. That copy is not in the tree, and no test checks IRQ_N in those
+  cycles.
 - `tb_host_reset_stopped` sees AD still driven against the board's 0x0000 and 0x5AA5, but not
   against 0xFFFF, because Verilator resolves two drivers on a pin as the OR of their values. The
   four-state Icarus run of the router image does not stop `host_clk` and does not see that fault.
