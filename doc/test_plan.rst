@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of the release run on ``a9cc9a1`` (run record "Release 1.2 of the whole design", 91 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
+The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of the release run on ``00ca045`` (run record "Release 1.2 of the whole design", 91 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. ``tb_host_reset_first_access`` came after that run, and its row gives its own results. Rows that name another commit or run give that run's figures.
 
 Top-level testbench
 -------------------
@@ -641,7 +641,7 @@ Models, synthesis and scripts
    * - ``model_cell_lifetime``, punt engine
      - the same model with the punt engine as an owner of unadmitted chains (Cell lifetime, section Punt Engine): the hand-off after the last quarter's grant, hand-offs refused for the punt charge, the engine's reads and its release as an ABORT, and a core reset while the hand-off queue or the engine holds a chain
      - a punted chain held once, by the hand-off queue or the engine, no row read before it is written, the charge within its limit, every cell back once after the sweep, and the nine fault mutants of the punt path each caught by its own check (``make model-mutants``)
-     - passes in the release run on ``a9cc9a1``, 1,492,078 states in 99 s
+     - passes in the release run on ``00ca045``, 1,492,078 states in 88 s
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
@@ -649,7 +649,7 @@ Models, synthesis and scripts
    * - ``model_negative``
      - the eight deliberately wrong model variants kept in ``make model``, among them ``cell_lifetime_early_punt`` and ``cell_lifetime_reset_keeps_punt``
      - each variant fails with its own error
-     - passes in the release runs on ``5a88d76``, ``4771963`` and ``a9cc9a1``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
+     - passes in the release runs on ``5a88d76``, ``4771963``, ``a9cc9a1`` and ``00ca045``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all
@@ -661,11 +661,11 @@ Models, synthesis and scripts
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - fails in the release run on ``a9cc9a1`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 89.3 MHz, seeds 2 and 4 meet every clock (core 95.2 and 92.2 MHz), seed 3 misses the core clock at 88.9 MHz, and of seeds 5 to 8 of the same netlist seed 8 meets every clock (91.0 MHz) and seeds 5, 6 and 7 miss the core clock (84.3, 89.8 and 85.3 MHz). In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
+     - fails in the release run on ``00ca045`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 84.5 MHz on the punt hand-off, seed 2 meets every clock (core 92.0 MHz), seeds 3 and 4 had not finished routing when the record was written, and of seeds 5 to 8 of the same netlist seeds 6, 7 and 8 meet every clock (92.2, 91.1 and 91.1 MHz) and seed 5 misses the core clock (86.6 MHz). In the run on ``a9cc9a1`` the committed seed gave 89.3 MHz and seeds 2, 4 and 8 met every clock. In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
      - the routed design's crossing nets, and the paths into the capturing registers of the host request, host read data, entry staging and entry read-back buses in the routed SDF
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings, at least 275 synchronizer inputs (92 in the skeleton), and every bit of each bus reached from its launching clock (33, 16, 64 and 389)
-     - passes on seeds 1 to 8 of the release run on ``a9cc9a1``: 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.26 ns at worst against 10.1 ns and the entry buses at 2.84 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
+     - passes on seeds 1, 2 and 5 to 8 of the release run on ``00ca045`` (seeds 3 and 4 had not finished): 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.41 ns at worst against 10.1 ns and the entry buses at 2.81 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0

@@ -1,6 +1,156 @@
 Release 1.2 of the whole design, with the control-plane path
 =============================================================
 
+``make release`` was run in a clean clone of commit ``00ca045``. Seeds 5 to 8 were placed and
+routed beside it with ``flow/pnr_seeds.sh`` on a copy of the release's netlist (MD5
+``2eaee47f8057b39ea5c0a988a54a95a2``). The layout is that of ``a9cc9a1`` (next section), with the
+same placement regions and LPF. The RTL differs from it in one change: the level synchronizer of
+both PLL locks and of the SRAM domain's reset in ``host_bus`` no longer takes the host reset, so
+``STATUS`` bits 3:1 are live in the first access after a host reset (Interface, section Host
+reset). Synthesis gives 60,491 LUTs against 60,456, with the same 47,055 flops and 195 EBRs. The
+units move by 41 fewer LUTs (host port) to 35 more (lookup unit), although only three flops of the
+host port changed::
+
+  Unit                                                          LUTs    plan     FFs  EBR plan
+  Gigabit MAC with FIFOs and counters                           6864   16000    5256   16   16
+  Ingress parser and key builder                                6016    7200    4432    0    0
+  Group lookup and SRAM controller                              2656    3500    3243    4    4
+  Leg evaluator lane with banked state                         10481    8800    7376   32   32
+  Prefix-sum compaction and copy scheduler                      9238    2500    5721    8    0
+  Cell buffer, 256-bit with SECDED, and refcount manager        5657    3000    4512   96   84
+  Egress queue and rewrite                                      9503    8800   10272   25    8
+  Host port, per-leg statistics, PHY management                 7654    2200    4551    9    4
+  Punt hand-off, engine and store, inject engine                2198    3000    1351    5    5
+  I/O ring, clocks and glue                                      224       -     341    0    -
+  Total                                                        60491   55000   47055  195  153
+
+Every step that ended passed. ``pnr-seeds`` had not ended when this record was written, because
+seeds 3 and 4 were still in router1 after more than 13,000 s (both stalled for an hour or more at
+50 to 540 s per batch of 1,000 arcs), so the summary has no ``pnr-seeds`` line and release 1.2 is
+not made. Its verdict is known already: ``flow/seeds.py`` run by hand on the two finished seeds of
+the release fails, because the committed seed 1 misses the core clock at 84.5 MHz, against 89.3
+MHz on ``a9cc9a1``. Seed 2 of the release and seeds 6, 7 and 8 of the same netlist meet every
+clock, and seed 5 misses the core clock (86.6 MHz).
+
+Release summary
+---------------
+
+From ``build/release/summary.txt``::
+
+  release: commit 00ca045
+  lint             pass     11 s
+  synth-test       pass   1323 s
+  pack             pass     19 s
+  model            pass    565 s
+  coverage         pass    873 s
+  test-top-full    pass   2633 s
+  test-top-xinit   pass    547 s
+  mutants          pass    261 s
+  skeleton         pass     31 s
+  coverage-full    pass   2864 s
+  gate-smoke       pass   2078 s
+
+``make test`` passed all 91 short top-level tests with no known miss, every unit test and the
+checks of the project's checks (46 bad inputs rejected). ``test-top-full`` passed all 91 tests at
+full length and ``test-top-xinit`` its 60 runs. ``make model`` ran the cell lifetime model
+(1,492,078 states in 88 s) and the refcount pipeline model (1,042,174 states in 102 s) and saw its
+wrong variants fail. ``coverage`` and ``coverage-full`` gave 98.37 % of the RTL's lines against 90
+%. ``gate-smoke`` passed ``tb_smoke`` (8,318 checks) and ``tb_mixed_traffic`` (3,503) on the
+netlist, and ``tb_smoke`` failed 168 checks with the planted fault. ``mutants`` caught all ten
+faults.
+
+``tb_host_reset_first_access``, the top-level test of the change, was added after ``00ca045`` and
+is not in the release's runs. It passes 411 checks in ``make test-top`` (92 tests, in ``.ci/run``
+on ``6ebaa78``) and 2,485 in its full run (by hand on ``3cbb52a``). With ``host_bus.sv`` of
+``787ff67`` every first ``STATUS`` read returns 0x0020, and 24 of 411 checks fail (Test plan).
+
+Routing
+-------
+
+Fmax in MHz from ``flow/report.py`` (seeds 1 to 4 from ``build/pnr-seeds`` of the release, seeds
+5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     84.5     92.0        -        -     86.6     92.2     91.1     91.1
+  sram_clock       150.0    180.4    188.2        -        -    185.4    198.5    182.7    192.3
+  tx_clock         125.0    169.1    166.8        -        -    153.1    153.8    167.8    169.9
+  host_clk          50.0    142.4    147.3        -        -    144.1    149.9    150.2    152.7
+  rgmii_rxc[*]     125.0    149.1    142.6        -        -    139.3    141.5    149.9    148.2   (slowest)
+  hold                       pass     pass        -        -     pass     pass     pass     pass   (worst slack 0.317 ns)
+  crossings                  pass     pass        -        -     pass     pass     pass     pass   (275 synchronizer inputs)
+  handshake buses            pass     pass        -        -     pass     pass     pass     pass
+
+Seeds 3 and 4 were still routing (a dash). router1 took 10,578 and 10,079 s on seeds 1 and 2 and
+11,883 to 13,232 s on seeds 5 to 8, with eight runs on the machine and, for the first two hours,
+the release's test streams beside them. The table of ``flow/seeds.py`` on seeds 1 and 2 ends::
+
+  pnr-seeds: seeds passing: 2
+  pnr-seeds: error: committed seed 1 fails
+
+The handshake buses, worst delay against the bound (ns); every bit of each bus is reached on every
+seed in the table::
+
+  Bus              Bits   Seed 1   Seed 2   Seed 5   Seed 6   Seed 7   Seed 8   Bound
+  host request       33     1.16     1.29     0.97     1.01     1.18     1.23    10.1
+  host read data     16     2.29     2.41     2.05     2.25     2.12     2.05    10.1
+  entry staging      64     2.65     2.58     2.81     2.68     2.72     2.77     5.6
+  entry read-back   389     1.87     1.79     1.77     1.81     1.78     1.71     5.6
+
+Both PLL tiles of seed 1 carry ``LPF_RESISTOR`` 0001000, ``ICP_CURRENT`` 01100, ``MFG_GMCREF_SEL``
+10 and ``MFG_ENABLE_FILTEROPAMP`` 1, and ``flow/report.py`` counts 218 IOLOGIC and 0 I/O flops
+left in slices on seed 1.
+
+What limits the core clock
+--------------------------
+
+Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``)::
+
+  Family                             Seed 1   Seed 2   Seed 5   Seed 6   Seed 7   Seed 8
+  punt hand-off                       12.07    10.32    11.78    10.96    10.31    11.06
+  reader inject path                  11.04    10.83    10.52    10.76    10.98    10.88
+  buffer read arbiter                 10.05     9.13    10.23     9.42     9.37    10.18
+  reader record index                  9.88     9.94     9.87     9.44     9.15     9.51
+  refcount request arbiter            10.47    10.62    10.89    10.52    10.99    10.80
+  reader link ready, link write       10.31    10.66    10.86    10.23     9.79    11.21
+  host read value                     10.93    11.10    10.36    10.75    10.90    10.85
+  parser output and hand-over          9.91    10.66     9.99     9.90     9.67    10.09
+  record commit, drained flag          7.89     6.96     6.99     7.04     6.85     7.15
+  sweep address                        5.76     5.46     5.54     5.70     5.70     5.24
+
+The committed seed misses on the punt hand-off: from ``held_valid`` at (70, 43) through 10 logic
+levels into ``taken_request`` at (62, 65), 11.84 ns in nextpnr's report (12.07 ns in the routed
+SDF) with 9.65 ns of routing and a hop of 2.57 ns on ``taken_request`` itself. Both ends lie inside
+the hand-off's region (columns 62 to 90, rows 42 to 66), near opposite corners of it. The
+hand-off's 1,972 cells fill columns 61 to 91 and rows 41 to 66, and the 301 cells of
+``taken_request`` alone spread over rows 42 to 65, so the region holds the unit together but is
+loose enough for this path to cross it. Seed 5 misses on the same path (11.55 ns,
+``taken_request`` at (62, 60)). On ``a9cc9a1`` this family was 10.35 to 11.48 ns and limited only
+seed 3, while port 5's reader inject path limited the committed seed; here that path is 10.52 to
+11.04 ns. The RTL differs only in three synchronizer flops of the host bus, so the new limiter is
+the placement of a slightly different netlist, not a new path. Two steps would act on it: the
+hand-off's grant registered before its request multiplexer, named for ``a9cc9a1``, which cuts the
+10 levels but adds a cycle to the answer, and a tighter region for the hand-off. Neither is part of
+this change, and neither was run.
+
+Against the figures of ``a9cc9a1``
+----------------------------------
+
+The run on ``a9cc9a1`` gave the committed seed 89.3 MHz for the core clock, and on seeds 1 to 8
+the SRAM clock 182.2 to 197.9 MHz, the transmit clock 151.6 to 164.4, the host clock 135.1 to
+148.1 and the slowest receive clock 138.9 to 152.0. Two figures of this run are lower:
+
+- the core clock of the committed seed, 84.45 MHz against 89.3 (the hand-off, above);
+- the SRAM clock of seed 1, 180.41 MHz against 182.2 at worst, still passing at 150 MHz. Its path
+  runs from the engine's ``read_word`` at (21, 2) through 4 levels into ``syndrome_lower`` at (81,
+  3), 5.54 ns with a hop of 2.83 ns along the bottom row.
+
+The transmit clock (153.1 to 169.9 MHz), the host clock (142.4 to 152.7) and the slowest receive
+clock (139.3 to 149.9) are not lower than on ``a9cc9a1``, and of the six finished seeds four meet
+every clock, against three of eight there.
+
+Earlier run on a9cc9a1
+----------------------
+
 ``make release`` was run in a clean clone of commit ``a9cc9a1``. Seeds 5 to 8 were placed and
 routed beside it with ``flow/pnr_seeds.sh`` on a copy of the release's netlist. The RTL is that of
 ``4771963`` (next section), and synthesis gave the same netlist (MD5
@@ -15,8 +165,8 @@ Every step passed but ``pnr-seeds``, which fails because the committed seed 1 mi
 clock by 0.20 ns (89.3 MHz). Seeds 2 and 4 of the release and seed 8 meet every clock, three of
 eight.
 
-Release summary
----------------
+Release summary, a9cc9a1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/release/summary.txt``::
 
@@ -45,8 +195,8 @@ and ``tb_mixed_traffic`` (3,503) on the netlist, and ``tb_smoke`` failed 168 che
 planted fault. ``mutants`` caught all ten faults, the punt store fault with "0 passed, 6 failed".
 ``make skeleton`` passed with the synchronizers in their regions.
 
-Routing
--------
+Routing, a9cc9a1
+~~~~~~~~~~~~~~~~
 
 Fmax in MHz from ``flow/report.py`` (seeds 1 to 4 from ``build/pnr-seeds`` of the release, seeds
 5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
@@ -81,8 +231,8 @@ Both PLL tiles of seed 1 (``PLL0_UR`` and ``PLL0_UL``) carry ``LPF_RESISTOR`` 00
 counts 218 IOLOGIC and 0 I/O flops left in slices on every seed in the table, so the 18 host outputs
 stay in their I/O cells.
 
-What the regions changed
-------------------------
+What the regions changed, a9cc9a1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The transmit clock is now limited inside each port's transmit MAC and FIFO (6.08 to 6.59 ns, 7 to
 10 levels, for example ``byte_index`` into ``stage_lasts`` of port 3 on seed 4) and reaches 151.6 to
@@ -428,5 +578,5 @@ itself in router1 was not studied further.
 Placement picture
 -----------------
 
-``placement.png`` shows the placement of the routed seed 1 of the release on ``a9cc9a1``, one dot
+``placement.png`` shows the placement of the routed seed 1 of the release on ``00ca045``, one dot
 per tile, coloured by the second level of the hierarchy (``flow/placement_png.py``).

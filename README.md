@@ -58,34 +58,37 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-`make release` was last run in a clean clone of commit `a9cc9a1` (`runs/release-1.2/record.rst`),
-with seeds 5 to 8 of the same netlist placed and routed beside it. Every step passed but
-`pnr-seeds`, which fails: the committed seed misses the core clock by 0.20 ns (89.3 MHz), and seeds
-2 and 4 meet every clock. Release 1.2 is therefore not made (see Open). The control-plane path adds
-to release 1.1 (`75e4965`, `runs/release-1.1/record.rst`) the classes of control frames in the
-parser (`PUNT_CONTROL`), a token bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt
-hand-off with its store room and 24-cell punt charge, the punt engine on fixed slots of the cell
-buffer's read port, the link table and the refcount manager's request stage, the punt store that the
-host reads (`PUNT_STATUS`, `PUNT_DATA`, `PUNT_COMMAND`, interrupt bit 15), the inject buffer and
-engine and the readers' inject path (`INJECT_LENGTH`, `INJECT_DATA`, `INJECT_PORTS`,
-`INJECT_COMMAND`, `INJECT_STATUS`, `STATUS.inject_aborted`) and counter kinds 32 to 36
-(Specification, section Control-plane path; Interface, sections Control frames, Inject and
-Control-plane procedures; `VERSION` 0x0102). It also has the core clock changes of
-`runs/core-clock/record.rst` (the record commit's registered drained flag, a sweep address for every
-lane and drop bank, the lanes' registered prune tests and a placement region for the reader of port
-0) and the punt hand-off's registered offers. Against the earlier run on `5a88d76` the I/O ring
-takes the host-domain reset into the host bus pin registers, both PLLs carry their loop-filter
-attributes, the 18 host outputs are driven at 8 mA with slow slew, and the routed crossing check
-measures the four handshake buses. `a9cc9a1` adds placement regions to the layout of `4771963`: one
-for the punt hand-off, and the reset synchronizer of each receive and transmit domain in its port's
-MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
+`make release` was last run in a clean clone of commit `00ca045` (`runs/release-1.2/record.rst`),
+with seeds 5 to 8 of the same netlist placed and routed beside it. Every step that ended passed.
+`pnr-seeds` had not ended when this was written, because seeds 3 and 4 were still routing, and it
+fails: the committed seed misses the core clock at 84.5 MHz, slower than the 89.3 MHz of the run on
+`a9cc9a1`. Seed 2 and seeds 6, 7 and 8 of the same netlist meet every clock. Release 1.2 is
+therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`,
+`runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token
+bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and
+24-cell punt charge, the punt engine on fixed slots of the cell buffer's read port, the link table
+and the refcount manager's request stage, the punt store that the host reads (`PUNT_STATUS`,
+`PUNT_DATA`, `PUNT_COMMAND`, interrupt bit 15), the inject buffer and engine and the readers' inject
+path (`INJECT_LENGTH`, `INJECT_DATA`, `INJECT_PORTS`, `INJECT_COMMAND`, `INJECT_STATUS`,
+`STATUS.inject_aborted`) and counter kinds 32 to 36 (Specification, section Control-plane path;
+Interface, sections Control frames, Inject and Control-plane procedures; `VERSION` 0x0102). It also
+has the core clock changes of `runs/core-clock/record.rst` (the record commit's registered drained
+flag, a sweep address for every lane and drop bank, the lanes' registered prune tests and a
+placement region for the reader of port 0) and the punt hand-off's registered offers. Against the
+earlier run on `5a88d76` the I/O ring takes the host-domain reset into the host bus pin registers,
+both PLLs carry their loop-filter attributes, the 18 host outputs are driven at 8 mA with slow slew,
+and the routed crossing check measures the four handshake buses. `a9cc9a1` adds placement regions to
+the layout of `4771963`: one for the punt hand-off, and the reset synchronizer of each receive and
+transmit domain in its port's MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
+`00ca045` keeps the host bus's synchronizer of both PLL locks and of the SRAM domain's reset out of
+the host reset, so `STATUS` bits 3:1 are live in the first access after a host reset (Interface,
+section Host reset), and keeps the layout of `a9cc9a1`.
 
-The figures below come from the run on `a9cc9a1` unless a line names another commit or run. Release
-1.1 stays commit `75e4965`. The RTL of `a9cc9a1` and of every later commit is that of `4771963`, and
-synthesis gives the same netlist; the commits after `a9cc9a1` add the run record, this file and
-result lines of the documents, and `edcf62e` puts the floorplan script's patterns for the reset
-synchronizers into one, which gives every cell the same region as before. `.ci/run` passed in a
-clean clone with an empty HOME on `a9cc9a1` in 1,024 s, beside the release run.
+The figures below come from the run on `00ca045` unless a line names another commit or run. Release
+1.1 stays commit `75e4965`. The RTL of every later commit is that of `00ca045`. The commits after it
+add the top-level test `tb_host_reset_first_access` with its host bus model tasks and documents,
+the run record, this file and result lines of the documents. `.ci/run` passed in a clean clone with
+an empty HOME on `6ebaa78` in 1,265 s, beside the release run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -99,18 +102,27 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- On seeds 2 and 4 of the release and seed 8 of the same netlist every clock passes (core 95.2,
-  92.2 and 91.0 MHz). On seeds 1 to 8 the SRAM clock reaches 182.2 to 197.9 MHz, the transmit
-  clock 151.6 to 164.4, the host clock 135.1 to 148.1 and the slowest receive clock 138.9 to 152.0.
-  On all eight, hold passes (worst slack 0.317 ns), every synchronizer net is within its
-  bound (275 synchronizer inputs) and every bit of the four handshake buses is reached within its
-  bound: host request and read data at 2.26 ns at worst against 10.1 ns, entry staging and
-  read-back at 2.84 ns against 5.6 ns (`runs/release-1.2/record.rst`).
+- On seed 2 of the release and seeds 6, 7 and 8 of the same netlist every clock passes (core 92.0,
+  92.2, 91.1 and 91.1 MHz). On the six seeds that finished (1, 2 and 5 to 8) the SRAM clock
+  reaches 180.4 to 198.5 MHz, the transmit clock 153.1 to 169.9, the host clock 142.4 to 152.7 and
+  the slowest receive clock 139.3 to 149.9. On all six, hold passes (worst slack 0.317 ns), every
+  synchronizer net is within its bound (275 synchronizer inputs) and every bit of the four
+  handshake buses is reached within its bound: host request and read data at 2.41 ns at worst
+  against 10.1 ns, entry staging and read-back at 2.81 ns against 5.6 ns
+  (`runs/release-1.2/record.rst`). Seeds 3 and 4 were still routing when this was written.
 - A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
   and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
   `COUNTER_LOW` read, and see WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the
   fall. The routed PLL tiles of the committed seed carry the loop filter (`LPF_RESISTOR` 0001000,
   `ICP_CURRENT` 01100, `MFG_GMCREF_SEL` 10, `MFG_ENABLE_FILTEROPAMP` 1).
+- The first access after a host reset is served with live values: `tb_host_reset_first_access`
+  raises RESET_N at phases across a `host_clk` cycle, with the clock running and stopped, at 50 and
+  17 MHz, and makes an access whose address cycle ends at the first edge that the reset serves,
+  which is also the edge that releases the host domain. `STATUS` reads 0x002E (both PLLs locked,
+  the SRAM domain ready), `VERSION` and `ID` their values, and a `CONTROL` write takes effect, in
+  all 96 resets of the short run (in `make test`, 92 short tests, in `.ci/run` on `6ebaa78`) and
+  the 584 of the full run (by hand). With the host bus of `787ff67` every first `STATUS` read gave
+  0x0020.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
@@ -154,7 +166,7 @@ Met:
   netlist with the same checks as on the RTL (8,318 and 3,503), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
 - `make model` runs both Murphi models without error (the cell lifetime model with the punt engine
-  in 1,492,078 states in 99 s, and the refcount pipeline model in 1,042,174 states in 102 s) and
+  in 1,492,078 states in 88 s, and the refcount pipeline model in 1,042,174 states in 102 s) and
   eight wrong variants that must fail, two of them for the punt engine (rumur 2025.02.02 from
   Debian). The engine's release enters the refcount pipeline as a parser's abort does, so the
   pipeline model is unchanged.
@@ -170,9 +182,9 @@ Met:
 - CI plants ten faults from `tests/mutations/table.csv`, seven of them in main-path units (fan-out,
   parser, transmit MAC, the egress's per-epoch outer TPID and the reader's outer word, the punt
   store and the inject engine), and the check named for each catches it with its own failure report
-  (`make mutants` passed in the release in 250 s). An eleventh, drawn from the inject engine, is
+  (`make mutants` passed in the release in 261 s). An eleventh, drawn from the inject engine, is
   equivalent to the design and is listed with its reason.
-- Synthesis of the whole design in the release: 60,456 LUTs (LUT4, carry and RAM LUTs counted as
+- Synthesis of the whole design in the release: 60,491 LUTs (LUT4, carry and RAM LUTs counted as
   LUTs), 47,055 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
   the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
 - Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit): the
@@ -188,33 +200,33 @@ Met:
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- Release 1.2 is not made. `pnr-seeds` of the release on `a9cc9a1` fails: the committed seed 1 gives
-  89.3 MHz for the core clock (11.31 ns against 11.11) and seed 3 88.9 MHz, while seeds 2 and 4 meet
-  every clock (95.2 and 92.2 MHz). Of seeds 5 to 8 of the same netlist, seed 8 meets every clock
-  (91.0 MHz) and seeds 5, 6 and 7 miss the core clock (84.3, 89.8 and 85.3 MHz). Three of eight
-  seeds meet the core clock, and the bar of six of eight is not met. Seeds 1, 5, 6 and 7 miss on
-  port 5's reader: from the room flag of its transmit FIFO in the right MAC region, or from its
-  `out_count`, through 7 or 8 logic levels into the reader's `read_last` and `inject_address` near
-  the middle of the die (11.14 to 11.86 ns, 9.2 to 10.1 ns of routing); seed 3 misses on the punt
-  hand-off (11.48 ns). The hand-off's region shortened its worst path from 10.5 to 12.1 ns on
-  `4771963` to 10.4 to 11.5 ns, but it still has 10 or 11 levels. Nine families lie between 10.0 and
-  11.9 ns. A region per reader beside its MAC side or a registered room flag at the reader, and a
-  grant of the hand-off registered before its request multiplexer, are the next steps; none was run
-  (run record, section What the regions changed).
-- Against the figures of the earlier run on `5a88d76` (SRAM 183.6 to 196.5 MHz, host 135.3 to
-  172.6, slowest receive 141.2 to 150.7), three figures are lower, all still passing: seed 5's SRAM
-  clock gives 182.2 MHz, limited by the single-bit decode of the SECDED check (5.49 ns, the lookup
-  unit's known path, see Known issues); seed 7's host clock 135.1 MHz (7.40 ns in the host bus
-  logic, 8 levels, against 50 MHz); and seed 1's receive clock of port 0 138.9 MHz (7.20 ns from the
-  RX_CTL input register into the receive crossing FIFO, 7 levels). The transmit clock (151.6 to
-  164.4 MHz, against 130.9 to 136.8) and the core clock (84.3 to 95.2, against 81.1 to 87.9) are not
-  slower.
+- Release 1.2 is not made. `pnr-seeds` of the release on `00ca045` had not ended when this was
+  written (seeds 3 and 4 still in router1 after 13,000 s), and it fails: the committed seed 1 gives
+  84.5 MHz for the core clock (11.84 ns against 11.11), slower than the 89.3 MHz of the run on
+  `a9cc9a1`, which was the listed miss before. Seed 2 meets every clock (92.0 MHz), and of seeds 5
+  to 8 of the same netlist seeds 6, 7 and 8 meet every clock (92.2, 91.1 and 91.1 MHz) and seed 5
+  misses the core clock (86.6 MHz). Four of the six finished seeds meet the core clock, and the bar
+  of six of eight is not met. Seeds 1 and 5 miss on the punt hand-off: from a held offer through
+  10 logic levels into `taken_request`, across the hand-off's region (11.84 and 11.55 ns, 9.4 to
+  9.7 ns of routing). Port 5's reader inject path, which limited the committed seed on `a9cc9a1`,
+  is 10.5 to 11.0 ns here. Seven families exceed 10.0 ns on at least one seed. The RTL differs
+  from `a9cc9a1` in three flops of the host bus, so the new limiter comes from the placement of a
+  slightly different netlist, not from a new path. The next steps are a grant of the hand-off
+  registered before its request multiplexer (it adds a cycle to the answer, so the 24-cycle bound
+  and the reserve margin must be derived again), a tighter region for the hand-off, and a region
+  per reader beside its MAC side or a registered room flag at the reader. None was run (run record,
+  section What limits the core clock).
+- Against the figures of the run on `a9cc9a1` (SRAM 182.2 to 197.9 MHz, transmit 151.6 to 164.4,
+  host 135.1 to 148.1, slowest receive 138.9 to 152.0), one more figure is lower, still passing:
+  seed 1's SRAM clock gives 180.4 MHz, from the engine's `read_word` at (21, 2) through 4 levels
+  into `syndrome_lower` at (81, 3), 5.54 ns with a hop of 2.83 ns along the bottom row. The
+  transmit, host and receive clocks are not lower.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 60,456 LUTs in the release run (55,713 at release 1.1, 54,412 at release 1.0)
+- The design takes 60,491 LUTs in the release run (55,713 at release 1.1, 54,412 at release 1.0)
   against the product's estimate of about 52,000 and the plan's 2,000 to 3,000 more for the
   control-plane path, which added about 4,400 (the punt and inject units 1,937, the parsers 586, the
   readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79, counted on
