@@ -250,7 +250,10 @@ Each line gives the figure and, where it is known, the cause.
   run on `4771963` router1 took 7,900 to 10,000 s per seed with the test streams beside it, and
   stalled on seed 7 for about an hour at 100 to 250 s per batch of 1,000 arcs. In the run on
   `a9cc9a1` it took 8,835 to 10,204 s on seeds 1 to 4 and 8,973 to 11,605 s on seeds 5 to 8
-  with eight place-and-route runs on the machine, and `make release` 13,106 s.
+  with eight place-and-route runs on the machine, and `make release` 13,106 s. In the run on
+  `00ca045` it took 10,079 and 10,578 s on seeds 1 and 2 and 11,883 to 13,232 s on seeds 5 to 8,
+  and seeds 3 and 4 stalled for an hour or more each, at 50 to 540 s per batch of 1,000 arcs, and
+  had not finished after 13,000 s.
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
   whole design meets with them.
