@@ -139,8 +139,8 @@ The run on ``a9cc9a1`` gave the committed seed 89.3 MHz for the core clock, and 
 the SRAM clock 182.2 to 197.9 MHz, the transmit clock 151.6 to 164.4, the host clock 135.1 to
 148.1 and the slowest receive clock 138.9 to 152.0. Two figures of this run are lower:
 
-- the core clock of the committed seed, 84.45 MHz against 89.3 (the hand-off, above);
-- the SRAM clock of seed 1, 180.41 MHz against 182.2 at worst, still passing at 150 MHz. Its path
+- the core clock of the committed seed, 84.5 MHz against 89.3 (the hand-off, above);
+- the SRAM clock of seed 1, 180.4 MHz against 182.2 at worst, still passing at 150 MHz. Its path
   runs from the engine's ``read_word`` at (21, 2) through 4 levels into ``syndrome_lower`` at (81,
   3), 5.54 ns with a hop of 2.83 ns along the bottom row.
 

@@ -109,7 +109,7 @@ Met:
   synchronizer net is within its bound (275 synchronizer inputs) and every bit of the four
   handshake buses is reached within its bound: host request and read data at 2.41 ns at worst
   against 10.1 ns, entry staging and read-back at 2.81 ns against 5.6 ns
-  (`runs/release-1.2/record.rst`). Seeds 3 and 4 were still routing when this was written.
+  (`runs/release-1.2/record.rst`).
 - A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
   and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
   `COUNTER_LOW` read, and see WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the
