@@ -27,6 +27,9 @@ freely.
    * - ``sram_engine``
      - 16 to 110, 1 to 16
      - the SRAM side of the lookup unit
+   * - ``sram_check``
+     - 60 to 96, 1 to 10
+     - inside ``sram_engine``: the fabric registers of the read word and the syndrome registers
    * - ``buffer_slice_0`` to ``_3``
      - three EBR groups each, row 46, columns 13 to 120
      - EBR ``j`` (bits 36j to 36j+35) of all eleven cell buffer banks
@@ -80,6 +83,17 @@ the right edge, while their MACs sit at columns 1 to 20. The hop of port 1's res
 limited the transmit clock on every seed (123.7 to 148.5 MHz). The SRAM clock's reset synchronizer
 stood near the host pins on rows 87 to 89, about 75 rows from the SRAM side of the lookup unit, and
 limited the SRAM clock on three seeds (5.4 to 5.5 ns).
+
+The read word reaches the SECDED check through two registers: the input registers in the I/O
+cells along the top edge, and ``read_word`` in the fabric, so that the hop from a pin at either end
+of columns 6 to 116 has a cycle with no logic of its own. Placed freely within ``sram_engine``,
+``read_word`` spread over columns 20 to 106 on seed 1 of ``00ca045`` (release 1.2 run record),
+beside its pins, while the syndrome registers that it feeds stood at columns 74 to 90. The long hop
+then fell in the cycle with the syndrome's two LUT levels: ``read_word`` at (21, 2) into
+``syndrome_lower`` at (81, 3), 2.83 ns of its 5.54 ns, which set that seed's SRAM clock to
+180.4 MHz. ``sram_check`` holds ``read_word`` and the syndrome registers in columns 60 to 96, so
+that the hop from the farthest pin (column 6, 54 columns) is taken by ``read_word``'s cycle, which
+has no logic.
 
 The parsers are left to the placer. A region beside the MACs for the parsers' logic (their row
 registers excluded) lengthened the placed wire by 17 % and gave more overuse, because the parsers'

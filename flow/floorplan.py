@@ -3,18 +3,22 @@ import csv
 import os
 import re
 
-# Tile columns run from 0 (left pins) to 126 (right pins) and rows from 0 (top pins) to 95.
-# The MACs of ports 0 to 3 sit by the left bank and those of ports 4 to 7 by the right bank,
-# across block RAM rows 22, 46 and 70, and the SRAM engine sits along the SRAM pins on the top
-# edge, which span columns 6 to 116. The reader of port 0 is held between rows 46 and 66, right
-# of the left MAC region, because its queue's block RAMs on rows 22, 46 and 82 pulled its copy
-# sequencing apart into two clusters 30 rows apart. The punt hand-off is held together in the
-# middle of the die, between the parsers of both sides, the punt engine and the host registers,
-# because its grant loop and request multiplexer spread over 70 columns when placed freely.
+# Tile columns run from 0 (left pins) to 126 (right pins) and rows from 0 (top pins) to 95. The MACs
+# of ports 0 to 3 sit by the left bank and those of ports 4 to 7 by the right bank, across block RAM
+# rows 22, 46 and 70, and the SRAM engine sits along the SRAM pins on the top edge, which span
+# columns 6 to 116. Within it, the registers that take the read word from the input registers, and
+# the syndrome registers behind them, are held in the columns of the check and decode, so that the
+# hop from a pin at either end is the one with a cycle of its own. The reader of port 0 is held
+# between rows 46 and 66, right of the left MAC region, because its queue's block RAMs on rows 22,
+# 46 and 82 pulled its copy sequencing apart into two clusters 30 rows apart. The punt hand-off is
+# held together in the middle of the die, between the parsers of both sides, the punt engine and the
+# host registers, because its grant loop and request multiplexer spread over 70 columns when placed
+# freely.
 REGIONS = {
     "left_ports": (1, 20, 18, 74),
     "right_ports": (106, 125, 18, 74),
     "sram_engine": (16, 110, 1, 16),
+    "sram_check": (60, 96, 1, 10),
     "port_0_reader": (21, 44, 46, 66),
     "punt_handoff": (62, 90, 42, 66),
 }
@@ -52,6 +56,8 @@ def region_of(name):
         if match["sram"]:
             return "sram_engine"
         return "left_ports" if int(match["port"]) < 4 else "right_ports"
+    if re.match(r"core\.lookup\.engine\.(?:read_word|syndrome_(?:lower|upper|data))", name):
+        return "sram_check"
     if name.startswith("core.lookup.engine."):
         return "sram_engine"
     if name.startswith("core.handoff."):

@@ -6,7 +6,7 @@ The punt path carries control frames from the ingress parsers to the management 
 Hand-off
 --------
 
-The hand-off registers every parser's ``punt_valid`` and request beside its own ``buffer_arbiter`` and serves the held offers round-robin, because the parsers lie across the die and a grant formed from their wires did not fit the core clock. It decides one request at a time in three cycles, so a parser is answered three cycles after its first offer at the earliest, two cycles after its grant, and the next grant follows one cycle later. With all eight parsers offering, an offer is answered at most 24 cycles after its first cycle. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
+The hand-off registers every parser's ``punt_valid`` and request beside its own ``buffer_arbiter`` and serves the held offers round-robin, because the parsers lie across the die and a grant formed from their wires did not fit the core clock. The arbiter decides each grant one cycle ahead, from the offers as they enter the held registers, and the grant is registered, so that the request multiplexer starts from a register and not from the arbiter's prefixes; the grant of each cycle is the one that an arbiter of the held offers would give in that cycle. It decides one request at a time in three cycles, so a parser is answered three cycles after its first offer at the earliest, two cycles after its grant, and the next grant follows one cycle later. With all eight parsers offering, an offer is answered at most 24 cycles after its first cycle. A parser offers a frame at most once per frame time, and eight ports of 64-byte frames offer one every 7.6 cycles, so the hand-off is never the bottleneck.
 
 ==========  ========================================================================================
 Cycle       Step

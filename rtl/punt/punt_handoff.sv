@@ -59,28 +59,45 @@ module punt_handoff
   words_t update_words;
   logic [8:0] update_need;
 
-  logic busy;
   logic [PORTS-1:0] grant;
+  logic granted;
+  logic [PORTS-1:0] next_grant;
+  logic [PORTS-1:0] next_held;
+  logic next_enable;
   words_t [PORTS-1:0] offered_words;
 
-  logic [PORTS-1:0] held_valid;
   punt_request_t [PORTS-1:0] held_request;
 
-  assign busy = taken_valid || update_valid;
+  // Hold every offer in a register beside the arbiter, so that the request multiplexer sees no
+  // wire from the parsers across the die. A parser drops its offer one edge after its answer, so
+  // the offer is masked in the answer cycle. Grants wait while a request is taken or being
+  // updated, so the stale offer of the cycle before is never granted.
+  assign next_held = reset ? '0 : request_valid & ~answer_valid;
 
-  // Hold every offer in a register beside the arbiter, so that the grant and the request
-  // multiplexer see no wire from the parsers across the die. A parser drops its offer one edge
-  // after its answer, so the held copy is masked in the answer cycle. Grants wait while the
-  // answer is pending, so the stale copy of the cycle before is never granted.
-  always_ff @(posedge clock) begin
-    held_valid <= request_valid & ~answer_valid;
+  always_ff @(posedge clock)
     held_request <= request;
-    if (reset) held_valid <= '0;
-  end
 
-  // grant one held offer
+  // Grant one held offer. The grant is decided one cycle ahead, from the offers as they enter the
+  // held registers, and registered, so that the request multiplexer starts from a register and
+  // not from the arbiter's prefixes. The grant of a cycle is the one that an arbiter of the held
+  // offers would give in that cycle: next_held is the set of offers held in the next cycle, and
+  // next_enable is the arbiter's enable of the next cycle, in which taken_valid is this cycle's
+  // granted and update_valid this cycle's taken_valid. A grant moves the arbiter's priority one
+  // edge earlier than an arbiter of the held offers would, which no other grant can see, because
+  // the two cycles after a grant are busy.
+  assign next_enable = !reset && !granted && !taken_valid;
+
   buffer_arbiter #(.REQUESTERS(PORTS)) arbiter (
-    .clock, .reset, .request(held_valid), .enable(!reset && !busy), .grant);
+    .clock, .reset, .request(next_held), .enable(next_enable), .grant(next_grant));
+
+  always_ff @(posedge clock) begin
+    grant <= next_grant;
+    granted <= next_grant != '0;
+    if (reset) begin
+      grant <= '0;
+      granted <= 1'b0;
+    end
+  end
 
   // Size every held request in store words before the grant, so that the decision does not
   // wait for an adder behind the request multiplexer.
@@ -100,7 +117,7 @@ module punt_handoff
       chosen_port = chosen_port | (port_t'(port) & {$bits(port_t){grant[port]}});
       chosen_words = chosen_words | (offered_words[port] & {$bits(words_t){grant[port]}});
     end
-    taken_valid <= grant != '0;
+    taken_valid <= granted;
     taken_request <= chosen;
     taken_port <= chosen_port;
     taken_words <= chosen_words;
@@ -234,6 +251,8 @@ module punt_handoff
       if (charge_return_valid)
         assert (charge_return_cells <= charge)
         else $error("punt_handoff: %0d cells returned at charge %0d", charge_return_cells, charge);
+      assert ($onehot0(grant) && granted == (grant != '0))
+      else $error("punt_handoff: grant %b, granted %b", grant, granted);
       assert ((grant & ~request_valid) == '0)
       else $error("punt_handoff: grant %b with requests %b", grant, request_valid);
       for (int port = 0; port < PORTS; port++)
