@@ -605,7 +605,7 @@ Each unit has a bench of its own under ``tb/unit/``, run by ``make unit-<name>``
    * - ``unit-punt``
      - three benches. The hand-off bench drives ``punt_handoff`` alone and plays the engine and the store: offers at the policer, store-room and punt-charge limits, a tick in the cycle before, of and after a decision, a bucket capped by ``PUNT_BURST``, eight parsers offering at once, 24 frames queued behind a stopped engine, and random offers with random ``PUNT_RATE`` and ``PUNT_BURST`` and a core reset. The engine bench (``tb/unit/punt/punt_system.sv``) joins the hand-off, engine and store to the cell buffer and refcount manager, stores each chain through the parsers' ALLOC and write ports and offers it as soon as its last quarter is granted: frames of 60 to 1,518 bytes and 1 to 24 cells, short frames from eight parsers at once, eight readers asking for a row and a link in every cycle beside the engine, one- and two-bit errors planted in stored quarters, a core reset with a chain in the engine, and random traffic whose refused frames are aborted. The store bench writes frames as the engine does and reads them as the host does, with a discard at every read position and the ring wrapping
      - every answer against the reference model's hand-off in the cycle of its decision, the tokens against the model in quiet cycles, an idle hand-off's answer exactly three cycles after the offer (with the decision in the cycle before, of and after a tick, and for an offer in the first cycle after a core reset), every answer 3 to 24 cycles after the offer, the answered port among the offers held at its grant with the port answered in the cycle before left out, round-robin order among them, no cycle in which an offer is held and the hand-off is free without a grant, the queue in hand-off order and the store level in every cycle. Every stored byte and descriptor field read through ``data`` against the model's ``PUNT_DATA`` halfwords, the engine's row response, link response and release seen only in their slot cycles (counts 7, 2 and 9 of the 16) with no other grant beside them, each reader answered every 8 cycles alone and at most every 9 beside the engine, in round-robin order, the charge returned with the chain's cells, the descriptor written last at the frame's base, ``free_cells`` back at 2,816 after every case. The free one cycle after a frame's last byte with its words, and ``data`` at 0 while no frame is ready
-     - passes on the RTL of ``07b647b`` (held offers), 9, 6 and 5 cases on seed 1, with 24,993 answers and queue heads compared with the model, 40,424 frame bytes and 75,642 store reads checked, in about 19 s, and 72 s with the build of the three benches. The hand-off bench also passes on seeds 2 and 3. An engine bench case stops at its first frame that does not drain, and the random case fails when it cannot start its frames within 2,000 cycles each. With the store fault of mutation row 10 the three benches fail the engine bench's six cases in 2 min 52 s with the build, and with the hand-off never answering the random case reports 8 of 300 frames started in 600,000 cycles. Five faults planted in copies of that RTL each fail the hand-off bench with and without the RTL's assertions: the held offer not masked in its answer cycle (answers to ports no longer offering, and with assertions the grant assertion first), the hand-off as it was before the held offers (every answer two cycles after its offer and outside the held offers), the decision reading the tokens of the previous request's port (outcomes, tokens and store level against the model), a second register in the held offer (an idle hand-off answering four cycles after the offer, also after a core reset) and an idle cycle after every answer (held offers left without a grant, and waits of up to 31 cycles). On the RTL before the held offers, faults planted by hand in copies of the RTL (``PUNT_UNIT_RTL_DIR`` and ``PUNT_UNIT_BUFFER_DIR``) were each caught: the policer at ``>`` and at one token short, store room and charge at ``<``, the charge never returned, drops decided before policing, tokens taken on a drop, an uncapped tick, a tick not deferred past an update, a reset bucket of 47 cells, an unfair grant, a LIFO queue, the level never freed, each slot at another count, the engine's row or link served beside a grant (also caught by the buffer's and refcount manager's own assertions), a release one cell short, bytes swapped in the engine or in the store, the uncorrectable flag or arrival port lost, the engine base kept over a reset, the store's odd last byte not cleared, the free one read early, a discard before the first read ignored, a discard taken with nothing ready, stale ``data`` after a free or a reset, the ring address skipping a word, free words without the descriptor and ready raised before the descriptor. Two plants are equivalent: a row of the next cell issued while its link is outstanding (the link always returns first at one slot in 16) and a read taken without ``ready`` (``loaded`` implies it)
+     - passes on the RTL of ``07b647b`` (held offers) and of ``196a217`` (grant registered one cycle ahead, hand-off bench on seeds 1 to 3), 9, 6 and 5 cases on seed 1, with 24,993 answers and queue heads compared with the model, 40,424 frame bytes and 75,642 store reads checked, in about 19 s, and 72 s with the build of the three benches. The hand-off bench also passes on seeds 2 and 3. An engine bench case stops at its first frame that does not drain, and the random case fails when it cannot start its frames within 2,000 cycles each. With the store fault of mutation row 10 the three benches fail the engine bench's six cases in 2 min 52 s with the build, and with the hand-off never answering the random case reports 8 of 300 frames started in 600,000 cycles. Five faults planted in copies of that RTL each fail the hand-off bench with and without the RTL's assertions: the held offer not masked in its answer cycle (answers to ports no longer offering, and with assertions the grant assertion first), the hand-off as it was before the held offers (every answer two cycles after its offer and outside the held offers), the decision reading the tokens of the previous request's port (outcomes, tokens and store level against the model), a second register in the held offer (an idle hand-off answering four cycles after the offer, also after a core reset) and an idle cycle after every answer (held offers left without a grant, and waits of up to 31 cycles). On the RTL before the held offers, faults planted by hand in copies of the RTL (``PUNT_UNIT_RTL_DIR`` and ``PUNT_UNIT_BUFFER_DIR``) were each caught: the policer at ``>`` and at one token short, store room and charge at ``<``, the charge never returned, drops decided before policing, tokens taken on a drop, an uncapped tick, a tick not deferred past an update, a reset bucket of 47 cells, an unfair grant, a LIFO queue, the level never freed, each slot at another count, the engine's row or link served beside a grant (also caught by the buffer's and refcount manager's own assertions), a release one cell short, bytes swapped in the engine or in the store, the uncorrectable flag or arrival port lost, the engine base kept over a reset, the store's odd last byte not cleared, the free one read early, a discard before the first read ignored, a discard taken with nothing ready, stale ``data`` after a free or a reset, the ring address skipping a word, free words without the descriptor and ready raised before the descriptor. Two plants are equivalent: a row of the next cell issued while its link is outstanding (the link always returns first at one slot in 16) and a read taken without ``ready`` (``loaded`` implies it)
    * - ``event_burst``
      - the counter store alone (``tb/unit/host/event_burst_tb.sv``), run by ``unit-host`` through ``tb/unit/host/run_event_burst.sh``: eight lookup misses one per 3 cycles and then one per 4 cycles while every port sends three events per 18 cycles, each over the nine phases of the arbiter pointers
      - every event of the 18 runs counted, no queue overflow

@@ -276,14 +276,14 @@ if ! grep -q 'sram_readback: 388 capturing registers reached from sram_clock, th
 fi
 expect_failure buses_without_sdf python3 flow/crossings.py "$scratch/buses_report.json" --buses sram_write
 
-# floorplan: a whole design without one transmit reset synchronizer and one without the hand-off,
-# each run through flow/floorplan.py with a stand-in for nextpnr's context
+# floorplan: a whole design without one transmit reset synchronizer, one without the hand-off and
+# one without the SRAM read word registers, each run through flow/floorplan.py with a stand-in for nextpnr's context
 cat > "$scratch/floorplan_fake.py" <<'PY'
 import sys
 drop = sys.argv[1]
 names = [f"core.buffer.banks[{bank}].slices[{part}].memory.0.0" for bank in range(11) for part in range(8)]
 names += [f"core.port_path[{port}].receive.mac" for port in range(8)]
-names += ["core.lookup.engine.state", "core.readers.ports[0].reader.state", "core.handoff.held_valid"]
+names += ["core.lookup.engine.state", "core.lookup.engine.read_word_TRELLIS_FF_Q", "core.readers.ports[0].reader.state", "core.handoff.held_valid"]
 names += [f"clocks.{kind}_domain[{port}].{kind}_reset_sync.chain" for kind in ("rx", "tx") for port in range(8)]
 names += ["clocks.sram_reset_sync.chain_TRELLIS_FF_Q", "clocks.sram_reset_TRELLIS_FF_Q"]
 names = [name for name in names if not name.startswith(drop)] if drop else names
@@ -308,6 +308,7 @@ if ! python3 "$scratch/floorplan_fake.py" "" > "$scratch/floorplan_good.log" 2>&
 fi
 expect_failure floorplan_synchronizer python3 "$scratch/floorplan_fake.py" "clocks.tx_domain[5]"
 expect_failure floorplan_handoff python3 "$scratch/floorplan_fake.py" "core.handoff."
+expect_failure floorplan_sram_check python3 "$scratch/floorplan_fake.py" "core.lookup.engine.read_word"
 
 # hold check: a register feeding a register whose hold exceeds the clock-to-output time
 write_sdf() {
