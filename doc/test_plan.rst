@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of the release run on ``00ca045`` (run record "Release 1.2 of the whole design", 91 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. ``tb_host_reset_first_access`` came after that run, and its row gives its own results. Rows that name another commit or run give that run's figures.
+The design is verified by a self-checking top-level testbench, by two Murphi models of the cell lifetime protocol, by checks on the synthesis and place-and-route reports, and by the unit tests of the reference model. Every test and check that Specification and Design review rely on has one row below. Its name is stable, and its make target and its log take the same name. The status column gives the result on the current design. A short run marked as passing in ``make test`` passed in the ``make test`` step of the release run on ``2ed85f2`` (run record "Release 1.2 of the whole design", 92 top-level tests passed, none failed), and the unit tests below passed in the same run, as did every full run of ``make test-top-full``. Rows that name another commit or run give that run's figures.
 
 Top-level testbench
 -------------------
@@ -391,7 +391,7 @@ Each reset test holds one domain in reset in the middle of full traffic and then
    * - ``tb_host_reset_first_access``
      - ``host_reset_n`` low for 0.1 to 1 µs and raised at six phases of a ``host_clk`` cycle (full run every whole nanosecond), at least 1 ns from either edge, with ``host_clk`` running and with it stopped through the reset, at 50 and 17 MHz. Each reset is followed by one access whose address cycle ends at E3, the third rising edge after the release: a read of ``STATUS``, ``VERSION`` or ``ID``, or a write of a receive hold to ``CONTROL``, read back at once
      - the access is placed at E3, ``STATUS`` reads 0x002E or 0x002F (both lock bits and ``sram_ready`` live, ``core_reset_seen`` set), ``VERSION`` 0x0102, ``ID`` 0x4D52, ``CONTROL`` reads back the value written and ``PORT_STATUS.rx_in_reset`` shows the hold, ``STATUS`` reads 0x002F at E34, 32 cycles after the reset ended (testbench README, section First access after a host reset)
-     - passes on the RTL of ``00ca045``, 411 checks in 96 resets in the short run (in ``make test-top``) and 2,485 in 584 resets in the full run (by hand with ``+full``, 35 s), and with ``+host_mhz=33`` and ``+host_mhz=10``. With ``host_bus.sv`` of ``787ff67``, whose PLL lock and SRAM reset synchronizer took the host reset, the first ``STATUS`` read gave 0x0020 in every reset that made it, at both rates and with the clock running or stopped: 24 of 411 checks failed in the short run and 146 of 2,485 in the full run. ``+first_edge=2`` puts the access at E2, where it is ignored, and fails 216 of 411 (every placement, first access and receive hold check). On a copy whose ``host_bus`` waits 40 cycles instead of 2 for its synchronizers after the reset, the read at E34 fails in all 96 resets
+     - passes on the RTL of ``00ca045`` and in the release run on ``2ed85f2``, 411 checks in 96 resets in the short run (in ``make test-top``) and 2,485 in 584 resets in the full run (by hand with ``+full``, 35 s, and in ``make test-top-full`` of the release), and with ``+host_mhz=33`` and ``+host_mhz=10``. With ``host_bus.sv`` of ``787ff67``, whose PLL lock and SRAM reset synchronizer took the host reset, the first ``STATUS`` read gave 0x0020 in every reset that made it, at both rates and with the clock running or stopped: 24 of 411 checks failed in the short run and 146 of 2,485 in the full run. ``+first_edge=2`` puts the access at E2, where it is ignored, and fails 216 of 411 (every placement, first access and receive hold check). On a copy whose ``host_bus`` waits 40 cycles instead of 2 for its synchronizers after the reset, the read at E34 fails in all 96 resets
    * - ``tb_host_core_reset``
      - host reads and writes during a core reset and in each of the first cycles after ``core_ready`` rises, after an odd and after an even number of earlier accesses
      - every access is refused without effect or executed exactly once, no read returns stale data, no access waits for ever
@@ -641,7 +641,7 @@ Models, synthesis and scripts
    * - ``model_cell_lifetime``, punt engine
      - the same model with the punt engine as an owner of unadmitted chains (Cell lifetime, section Punt Engine): the hand-off after the last quarter's grant, hand-offs refused for the punt charge, the engine's reads and its release as an ABORT, and a core reset while the hand-off queue or the engine holds a chain
      - a punted chain held once, by the hand-off queue or the engine, no row read before it is written, the charge within its limit, every cell back once after the sweep, and the nine fault mutants of the punt path each caught by its own check (``make model-mutants``)
-     - passes in the release run on ``00ca045``, 1,492,078 states in 88 s
+     - passes in the release run on ``2ed85f2``, 1,492,078 states in 115 s
    * - ``model_refcount_pipeline``
      - the Murphi model of the refcount update pipeline, cycle by cycle (``make model``)
      - the same properties with the pipeline's stalls and bypasses
@@ -649,7 +649,7 @@ Models, synthesis and scripts
    * - ``model_negative``
      - the eight deliberately wrong model variants kept in ``make model``, among them ``cell_lifetime_early_punt`` and ``cell_lifetime_reset_keeps_punt``
      - each variant fails with its own error
-     - passes in the release runs on ``5a88d76``, ``4771963``, ``a9cc9a1`` and ``00ca045``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
+     - passes in the release runs on ``5a88d76``, ``4771963``, ``a9cc9a1``, ``00ca045`` and ``2ed85f2``, all eight variants, the two punt ones with "punt engine reads a row that is not written" and "every punted chain is held once by the hand-off queue or the engine"
    * - ``syn_rx_fifo_ebr``
      - ``synth_ecp5`` on the whole design
      - the utilization report shows one block RAM for each receive FIFO and 208 or fewer block RAMs in all
@@ -661,11 +661,11 @@ Models, synthesis and scripts
    * - ``pnr_seeds``
      - nextpnr-ecp5 on the committed seed and three others (``make pnr-seeds``)
      - every clock met, hold included, with no allow-fail option, all four reported
-     - fails in the release run on ``00ca045`` (run record "Release 1.2 of the whole design"): the committed seed 1 misses the core clock at 84.5 MHz on the punt hand-off, seed 2 meets every clock (core 92.0 MHz), seeds 3 and 4 had not finished routing when the record was written, and of seeds 5 to 8 of the same netlist seeds 6, 7 and 8 meet every clock (92.2, 91.1 and 91.1 MHz) and seed 5 misses the core clock (86.6 MHz). In the run on ``a9cc9a1`` the committed seed gave 89.3 MHz and seeds 2, 4 and 8 met every clock. In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
+     - passes in the release run on ``2ed85f2`` (run record "Release 1.2 of the whole design"): the committed seed 1 and seeds 2 and 4 meet every clock (core 92.4, 96.8 and 90.8 MHz) and seed 3 misses the core clock (86.9 MHz); of seeds 5 to 8 of the same netlist seed 7 meets every clock (92.8 MHz), seeds 5 and 8 miss the core clock (88.6 and 87.8 MHz) and seed 6 was stopped at the 14,400 s limit. The release's added bar of the core clock on six of eight seeds is not met. In the run on ``00ca045`` the committed seed gave 84.5 MHz, missing on the punt hand-off. In the run on ``a9cc9a1`` the committed seed gave 89.3 MHz and seeds 2, 4 and 8 met every clock. In the run on ``4771963`` the committed seed gave 88.6 MHz and seeds 4, 6 and 8 met every clock. In release 1.1 (``75e4965``) seeds 1, 3 and 4 met every clock with the core clock at 95.4, 93.7 and 93.7 MHz, and the run record of release 1.1 gives the runs on ``2ead322``, ``f3bf518`` and ``99a3bc8``
    * - ``cdc_bounds``
      - the routed design's crossing nets, and the paths into the capturing registers of the host request, host read data, entry staging and entry read-back buses in the routed SDF
      - each routed delay within its bound in Clocks and resets, section Clock-domain crossings, at least 275 synchronizer inputs (92 in the skeleton), and every bit of each bus reached from its launching clock (33, 16, 64 and 389)
-     - passes on seeds 1, 2 and 5 to 8 of the release run on ``00ca045`` (seeds 3 and 4 had not finished): 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.41 ns at worst against 10.1 ns and the entry buses at 2.81 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
+     - passes on seeds 1 to 5, 7 and 8 of the release run on ``2ed85f2`` (seed 6 did not finish): 275 synchronizer inputs, and every bit of the four buses reached, the host buses at 2.22 ns at worst against 10.1 ns and the entry buses at 2.82 ns against 5.6 ns. Out of context (lookup unit, seed 1, heap placer) all 64 bits of ``write_stage_data`` are reached at 2.21 ns at worst and all 389 of the read-back copy at 1.57 ns, against 5.6 ns, and on the skeleton the 16 AD output registers are found and reached from ``host_clk``, the only clock that feeds them there. ``make test-checks`` shows the check failing on a bus beyond its bound, a bus with no capturing register and a bus one bit short
    * - ``refmodel_test``
      - the reference model's unit tests (``make refmodel-test``)
      - every hand-worked case, among them SECDED errors, thresholds at equality, the 65-byte copy charging two cells, a full queue at exactly 320 cells and the installer separating a pair with equal h2 and h1_0
@@ -816,7 +816,7 @@ RTL                                                    Runs passed  Failures
 
 The last row was run on a local copy in which ``rise`` and ``fall`` of ``mac_tx`` start at 0. Every one of the 287 failures on ``2a35c4a`` is one of three kinds, all from the first ``tx_clk`` edge: a cut or bad frame at 144 ns (150), TXD not zero while TX_EN low before the next frame (136), and one cut frame that breaks the idle rules for the same reason. At that edge the ODDR samples ``rise`` and ``fall`` of ``mac_tx``, which the transmit reset clears only on the same edge. The device starts them at 0, and a transmit reset alone finds them holding a frame, which the testbench already counts as cut by the reset, so this is a power-up effect and not a fault of a domain reset. It stays open, and the target fails until ``rise`` and ``fall`` get a start value of 0. The core, SRAM, receive and host resets in mid-traffic showed no register read before it was written on any seed. The other tests and the full-length runs were not run with random initial values.
 
-``tb_host_reset_first_access`` was added to the default list later. On the RTL of ``00ca045`` it passed its 411 checks on each of seeds 1, 2, 3 and 7, and the rest of the list was not run again then.
+``tb_host_reset_first_access`` is in the default list; the release run on ``2ed85f2`` passed all 64 runs (sixteen tests on four seeds).
 
 Coverage
 --------

@@ -1,6 +1,183 @@
 Release 1.2 of the whole design, with the control-plane path
 =============================================================
 
+``make release`` was run in a clean clone of commit ``2ed85f2`` and passed. Seeds 5 to 8 were placed
+and routed beside it with ``flow/pnr_seeds.sh`` on a netlist of the same RTL synthesized in another
+folder (MD5 ``1c558afe3d2610e862e1f5d25e352ac8``, the same as the release's). The RTL differs from
+``00ca045`` (next section) in the punt hand-off alone: its arbiter decides each grant one cycle
+ahead, from the offers as they enter the held registers, and the grant is registered, so the
+request multiplexer starts from a register. The grant of each cycle is the one an arbiter of the
+held offers gives, so every answer comes in the same cycle as before (Punt path, section Hand-off).
+The layout adds one placement region, ``sram_check`` (columns 60 to 96, rows 1 to 10), which holds
+the SRAM engine's ``read_word`` and syndrome registers by the check and decode (Floorplan). The LPF
+and every other region are those of ``a9cc9a1``. Synthesis gives 60,498 LUTs against 60,491,
+47,056 flops against 47,055 and the same 195 EBRs::
+
+  Unit                                                          LUTs    plan     FFs  EBR plan
+  Gigabit MAC with FIFOs and counters                           6862   16000    5256   16   16
+  Ingress parser and key builder                                6037    7200    4432    0    0
+  Group lookup and SRAM controller                              2669    3500    3243    4    4
+  Leg evaluator lane with banked state                         10460    8800    7376   32   32
+  Prefix-sum compaction and copy scheduler                      9268    2500    5721    8    0
+  Cell buffer, 256-bit with SECDED, and refcount manager        5678    3000    4512   96   84
+  Egress queue and rewrite                                      9539    8800   10272   25    8
+  Host port, per-leg statistics, PHY management                 7635    2200    4551    9    4
+  Punt hand-off, engine and store, inject engine                2134    3000    1352    5    5
+  I/O ring, clocks and glue                                      216       -     341    0    -
+  Total                                                        60498   55000   47056  195  153
+
+The committed seed 1 meets every clock (core 92.4 MHz), and so do seeds 2 and 4 of the release and
+seed 7 of the same netlist. Seeds 3, 5 and 8 miss the core clock (86.9, 88.6 and 87.8 MHz), and
+seed 6 was stopped by the 14,400 s limit of ``flow/pnr.sh`` in router1.
+
+Release summary
+---------------
+
+From ``build/release/summary.txt``::
+
+  release: commit 2ed85f2
+  lint             pass     18 s
+  synth-test       pass   1437 s
+  pack             pass     17 s
+  model            pass    532 s
+  coverage         pass    956 s
+  test-top-full    pass   2767 s
+  test-top-xinit   pass    689 s
+  mutants          pass    221 s
+  skeleton         pass     27 s
+  coverage-full    pass   2975 s
+  gate-smoke       pass   2483 s
+  pnr-seeds        pass  12819 s
+  release: done in 14823 s
+  release: pass
+
+``make test`` passed all 92 short top-level tests with no known miss, among them
+``tb_host_reset_first_access`` (411 checks), every unit test and the checks of the project's checks
+(47 bad inputs rejected). ``test-top-full`` passed all 92 tests at full length
+(``tb_host_reset_first_access`` 2,485 checks) and ``test-top-xinit`` its 64 runs (sixteen tests on
+four seeds). ``make model`` ran the cell lifetime model (1,492,078 states in 115 s) and the
+refcount pipeline model (1,042,174 states in 107 s) and saw its wrong variants fail. ``coverage``
+and ``coverage-full`` gave 98.37 % of the RTL's lines against 90 %. ``gate-smoke`` passed
+``tb_smoke`` (8,318 checks) and ``tb_mixed_traffic`` (3,503) on the netlist, and ``tb_smoke``
+failed 168 checks with the planted fault. ``mutants`` caught all ten faults.
+
+Before the release, the hand-off was checked against the one of ``00ca045`` in a side-by-side
+simulation that is not part of the project (800,000 cycles with random offers, policer settings,
+frees and core resets, on three seeds, with about 7,400 frames taken and 140,000 answers): no
+cycle differed in the answers, outcomes, frames or store level, and two planted variants (the
+enable without the taken cycle, and offers not masked in their answer cycle) failed it. The
+hand-off's unit bench passes unchanged on seeds 1 to 3. Out of context the hand-off reaches 169.0
+and 166.3 MHz on seeds 1 and 2 (``make -f tb/unit/punt/ooc.mk ooc-punt``), limited by the decision
+from ``taken_words`` into ``answer_outcome``.
+
+Routing
+-------
+
+Fmax in MHz from ``flow/report.py`` (seeds 1 to 4 from ``build/pnr-seeds`` of the release, seeds
+5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
+
+  Clock           Target  Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 6   Seed 7   Seed 8
+  core_clock        90.0     92.4     96.8     86.9     90.8     88.6        -     92.8     87.8
+  sram_clock       150.0    198.8    183.8    189.8    192.9    192.2        -    185.1    189.2
+  tx_clock         125.0    150.1    160.1    164.4    159.8    161.6        -    161.7    156.2
+  host_clk          50.0    136.3    142.4    133.5    140.3    143.2        -    145.6    147.4
+  rgmii_rxc[*]     125.0    142.2    139.4    144.0    153.1    143.9        -    153.5    139.4   (slowest)
+  hold                       pass     pass     pass     pass     pass        -     pass     pass   (worst slack 0.317 ns)
+  crossings                  pass     pass     pass     pass     pass        -     pass     pass   (275 synchronizer inputs)
+  handshake buses            pass     pass     pass     pass     pass        -     pass     pass
+
+The table of ``flow/seeds.py`` in the release ends::
+
+  pnr-seeds: seeds passing: 1 2 4
+  pnr-seeds: pass
+
+router1 took 10,674, 10,508, 11,184 and 11,649 s on seeds 1 to 4, and 11,905, 13,180 and 13,053 s
+on seeds 5, 7 and 8, with eight runs on the machine, the release's test streams beside them for
+their first two hours, and seeds 5 to 8 at the lowest priority. Seed 6 still had 28,703 arcs to
+route when ``flow/pnr.sh``'s limit of 14,400 s stopped it. The shells of ``flow/pnr_seeds.sh`` for
+seeds 5 to 8 were lost when an earlier start of the release was stopped (its check of the checks
+failed, fixed in ``2ed85f2``), while their nextpnr runs went on, so the checks that
+``flow/pnr_seeds.sh`` runs after nextpnr (``report.py``, ``hold.py``, ``crossings.py``,
+``paths.py``) were run by hand with the same arguments on seeds 5, 7 and 8. No bitstream was
+packed for them.
+
+The handshake buses, worst delay against the bound (ns); every bit of each bus is reached on every
+seed in the table::
+
+  Bus              Bits   Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 7   Seed 8   Bound
+  host request       33     0.81     0.99     1.09     1.10     1.23     1.21     0.78    10.1
+  host read data     16     2.22     2.00     2.01     2.08     2.00     2.01     2.17    10.1
+  entry staging      64     2.79     2.50     2.54     2.82     2.72     2.64     2.55     5.6
+  entry read-back   389     1.69     1.84     1.75     1.76     1.69     1.80     1.86     5.6
+
+Both PLL tiles of seed 1 carry ``LPF_RESISTOR`` 0001000, ``ICP_CURRENT`` 01100, ``MFG_GMCREF_SEL``
+10 and ``MFG_ENABLE_FILTEROPAMP`` 1, and ``flow/report.py`` counts 218 IOLOGIC and 0 I/O flops
+left in slices on every finished seed. On seed 1 the SRAM engine's ``read_word`` stands in columns
+64 to 96 and its syndrome registers in columns 64 to 80 (rows 2 to 7), and 12 of the hand-off's
+1,953 cells stand one or two tiles outside its region (ten held request flops on rows 40, 41 and
+67 and column 60, one carry LUT of the policers at column 91 and one LUT of the grant on row 41).
+
+What limits the core clock
+--------------------------
+
+Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``; the
+hand-off's family now includes its grant register)::
+
+  Family                             Seed 1   Seed 2   Seed 3   Seed 4   Seed 5   Seed 7   Seed 8
+  punt hand-off                        9.79     9.99     9.70     9.61     9.43     9.84    10.08
+  reader inject path                  10.94    10.14    10.83    10.66    10.81    10.83    11.48
+  buffer read arbiter                 10.86    10.02    11.66     9.43    10.22    10.30    10.36
+  reader record index                  9.98     9.53    10.24     9.64    10.44    10.37    10.59
+  refcount request arbiter             9.79     9.58    10.73    11.12    10.73     9.96    10.68
+  reader link ready, link write        9.79    10.57    10.93    10.21    10.57    10.31    10.84
+  host read value                     10.91    10.51    10.84    10.99    11.52    10.79    11.18
+  parser output and hand-over         10.75     9.95    10.51    10.12    10.66    10.91    11.43
+  record commit, drained flag          6.71     6.52     6.71     6.61     6.37     6.08     6.64
+  sweep address                        5.70     5.66     5.23     5.99     5.66     5.94     5.51
+
+The hand-off no longer limits any seed: its worst path, 9.43 to 10.08 ns against 10.31 to 12.07 on
+``00ca045``, now runs from a parser's ``punt_valid`` or the engine's reset across the die into the
+arbiter's priority register (9 levels). The committed seed is limited by port 1's reader inject
+path: the transmit FIFO's ``room_for_two`` at (9, 28) through 7 levels into the reader's
+``read_last`` at (48, 71), 10.82 ns with 9.16 ns of routing. The failing seeds miss on three other
+families, each a path that no change of this run touched:
+
+- seed 3: the cell buffer's read arbiter, ``request_held`` at (45, 74) through 10 levels into
+  ``read_arbiter.above_last`` at (47, 83), 11.51 ns;
+- seed 5: the host read value, ``read_index`` at (95, 49) through 11 levels into ``read_value`` at
+  (97, 87), 11.29 ns;
+- seed 8: the inject grant, port 3's reader ``inject_grant`` at (74, 71) through 4 levels into
+  port 0's at (39, 49), 11.40 ns with 9.99 ns of routing.
+
+Eight families exceed 10.0 ns on at least one seed, so whichever of them the placer stretches
+limits the seed. Steps that would act on them, none of them run: a region per reader beside its MAC
+side or a registered room flag at the reader (one more word of transmit FIFO room), a registered
+inject grant (one more cycle before an inject starts), and a shallower form of the cell buffer's
+read arbiter and the refcount manager's request arbiter (one form proved equal took a level off but
+slowed both units out of context, README, Known issues).
+
+Against the figures of ``a9cc9a1``
+----------------------------------
+
+The run on ``a9cc9a1`` gave the committed seed 89.3 MHz for the core clock, and on seeds 1 to 8
+the SRAM clock 182.2 to 197.9 MHz, the transmit clock 151.6 to 164.4, the host clock 135.1 to
+148.1 and the slowest receive clock 138.9 to 152.0. On the seven finished seeds of this run the
+committed seed gives 92.4 MHz for the core clock, the SRAM clock 183.8 to 198.8, the slowest
+receive clock 139.4 to 153.5, and four seeds meet every clock against three of eight. Two figures
+are lower, both passing by far:
+
+- the transmit clock of seed 1, 150.1 MHz against 151.6 at worst (target 125): port 4's transmit
+  FIFO, ``fetch`` at (107, 24) through 8 levels into ``move`` at (109, 24), 6.66 ns within the
+  right MAC region;
+- the host clock of seed 3, 133.5 MHz against 135.1 at worst (target 50): the AD capture register
+  at (103, 95) through 7 levels into the WAIT_N output register at (119, 95), 7.49 ns.
+
+Both paths lie within one region or beside their pins and were not changed; they move with the
+placement of the whole design.
+
+Earlier run on 00ca045
+----------------------
+
 ``make release`` was run in a clean clone of commit ``00ca045``. Seeds 5 to 8 were placed and
 routed beside it with ``flow/pnr_seeds.sh`` on a copy of the release's netlist (MD5
 ``2eaee47f8057b39ea5c0a988a54a95a2``). The layout is that of ``a9cc9a1`` (next section), with the
@@ -32,8 +209,8 @@ the release fails, because the committed seed 1 misses the core clock at 84.5 MH
 MHz on ``a9cc9a1``. Seed 2 of the release and seeds 6, 7 and 8 of the same netlist meet every
 clock, and seed 5 misses the core clock (86.6 MHz).
 
-Release summary
----------------
+Release summary, 00ca045
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/release/summary.txt``::
 
@@ -64,8 +241,8 @@ is not in the release's runs. It passes 411 checks in ``make test-top`` (92 test
 on ``6ebaa78``) and 2,485 in its full run (by hand on ``3cbb52a``). With ``host_bus.sv`` of
 ``787ff67`` every first ``STATUS`` read returns 0x0020, and 24 of 411 checks fail (Test plan).
 
-Routing
--------
+Routing, 00ca045
+~~~~~~~~~~~~~~~~
 
 Fmax in MHz from ``flow/report.py`` (seeds 1 to 4 from ``build/pnr-seeds`` of the release, seeds
 5 to 8 from ``flow/pnr_seeds.sh`` on the same netlist)::
@@ -100,8 +277,8 @@ Both PLL tiles of seed 1 carry ``LPF_RESISTOR`` 0001000, ``ICP_CURRENT`` 01100, 
 10 and ``MFG_ENABLE_FILTEROPAMP`` 1, and ``flow/report.py`` counts 218 IOLOGIC and 0 I/O flops
 left in slices on seed 1.
 
-What limits the core clock
---------------------------
+What limits the core clock, 00ca045
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst path of each family (ns, from the routed SDF with ``flow/paths.py --sdf --match``)::
 
@@ -132,8 +309,8 @@ hand-off's grant registered before its request multiplexer, named for ``a9cc9a1`
 10 levels but adds a cycle to the answer, and a tighter region for the hand-off. Neither is part of
 this change, and neither was run.
 
-Against the figures of ``a9cc9a1``
-----------------------------------
+Against the figures of ``a9cc9a1``, 00ca045
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run on ``a9cc9a1`` gave the committed seed 89.3 MHz for the core clock, and on seeds 1 to 8
 the SRAM clock 182.2 to 197.9 MHz, the transmit clock 151.6 to 164.4, the host clock 135.1 to

@@ -58,11 +58,11 @@ database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ and, for `make model`
 
 ## Status
 
-`make release` was last run in a clean clone of commit `00ca045` (`runs/release-1.2/record.rst`),
-with seeds 5 to 8 of the same netlist placed and routed beside it. Every step that ended passed.
-`pnr-seeds` had not ended when this was written, because seeds 3 and 4 were still routing, and it
-fails: the committed seed misses the core clock at 84.5 MHz, slower than the 89.3 MHz of the run on
-`a9cc9a1`. Seed 2 and seeds 6, 7 and 8 of the same netlist meet every clock. Release 1.2 is
+`make release` was last run in a clean clone of commit `2ed85f2` (`runs/release-1.2/record.rst`),
+with seeds 5 to 8 of the same netlist placed and routed beside it, and passed, `pnr-seeds`
+included: the committed seed 1 meets every clock (core 92.4 MHz), and so do seeds 2 and 4 and seed
+7 of the same netlist. Seeds 3, 5 and 8 miss the core clock and seed 6 did not finish, so the
+release's added bar of the core clock met on six of eight seeds is not met, and release 1.2 is
 therefore not made (see Open). The control-plane path adds to release 1.1 (`75e4965`,
 `runs/release-1.1/record.rst`) the classes of control frames in the parser (`PUNT_CONTROL`), a token
 bucket per port in cells (`PUNT_RATE`, `PUNT_BURST`), the punt hand-off with its store room and
@@ -82,13 +82,15 @@ the layout of `4771963`: one for the punt hand-off, and the reset synchronizer o
 transmit domain in its port's MAC region and the SRAM clock's in the SRAM engine's (Floorplan).
 `00ca045` keeps the host bus's synchronizer of both PLL locks and of the SRAM domain's reset out of
 the host reset, so `STATUS` bits 3:1 are live in the first access after a host reset (Interface,
-section Host reset), and keeps the layout of `a9cc9a1`.
+section Host reset), and keeps the layout of `a9cc9a1`. `196a217` registers the punt hand-off's
+grant, decided one cycle ahead from the offers as they are held, with every answer in the same
+cycle as before (Punt path, section Hand-off), and adds a placement region that holds the SRAM
+engine's read word and syndrome registers by the check (Floorplan).
 
-The figures below come from the run on `00ca045` unless a line names another commit or run. Release
-1.1 stays commit `75e4965`. The RTL of every later commit is that of `00ca045`. The commits after it
-add the top-level test `tb_host_reset_first_access` with its host bus model tasks and documents,
-the run record, this file and result lines of the documents. `.ci/run` passed in a clean clone with
-an empty HOME on `6ebaa78` in 1,265 s, beside the release run.
+The figures below come from the run on `2ed85f2` unless a line names another commit or run. Release
+1.1 stays commit `75e4965`. The RTL and the flow of every later commit are those of `2ed85f2`. The
+commits after it change the run record, this file, the test plan and the placement picture. `.ci/run`
+passed in a clean clone with an empty HOME on `2ed85f2` in 1,363 s, beside the release run.
 
 Met:
 - Pin, bank and clock plan frozen in `constraints/pins.csv` (232 pins), checked against the Trellis
@@ -102,14 +104,14 @@ Met:
 - Every clock reaches the global network: only the core and transmit clocks clock block RAM, and the
   other ten are buffered by DCCAs in the netlist (Clocks and resets). `flow/report.py` fails a run
   in which any clock is missing from nextpnr's global routing lines.
-- On seed 2 of the release and seeds 6, 7 and 8 of the same netlist every clock passes (core 92.0,
-  92.2, 91.1 and 91.1 MHz). On the six seeds that finished (1, 2 and 5 to 8) the SRAM clock
-  reaches 180.4 to 198.5 MHz, the transmit clock 153.1 to 169.9, the host clock 142.4 to 152.7 and
-  the slowest receive clock 139.3 to 149.9. On all six, hold passes (worst slack 0.317 ns), every
-  synchronizer net is within its bound (275 synchronizer inputs) and every bit of the four
-  handshake buses is reached within its bound: host request and read data at 2.41 ns at worst
-  against 10.1 ns, entry staging and read-back at 2.81 ns against 5.6 ns
-  (`runs/release-1.2/record.rst`).
+- `make pnr-seeds` passes in the release: on the committed seed 1, on seeds 2 and 4 of the release
+  and on seed 7 of the same netlist every clock passes (core 92.4, 96.8, 90.8 and 92.8 MHz). On the
+  seven seeds that finished (1 to 5, 7 and 8) the SRAM clock reaches 183.8 to 198.8 MHz, the
+  transmit clock 150.1 to 164.4, the host clock 133.5 to 147.4 and the slowest receive clock 139.4
+  to 153.5. On all seven, hold passes (worst slack 0.317 ns), every synchronizer net is within its
+  bound (275 synchronizer inputs) and every bit of the four handshake buses is reached within its
+  bound: host request and read data at 2.22 ns at worst against 10.1 ns, entry staging and
+  read-back at 2.82 ns against 5.6 ns (`runs/release-1.2/record.rst`).
 - A host reset sets the host bus pins with `host_clk` stopped or running: `tb_host_reset_stopped`
   and `tb_host_reset_running` hold RESET_N low for 2 us between accesses and in the wait of a
   `COUNTER_LOW` read, and see WAIT_N and IRQ_N high and AD released at the pins from 1 ps after the
@@ -120,9 +122,9 @@ Met:
   17 MHz, and makes an access whose address cycle ends at the first edge that the reset serves,
   which is also the edge that releases the host domain. `STATUS` reads 0x002E (both PLLs locked,
   the SRAM domain ready), `VERSION` and `ID` their values, and a `CONTROL` write takes effect, in
-  all 96 resets of the short run (in `make test`, 92 short tests, in `.ci/run` on `6ebaa78`) and
-  the 584 of the full run (by hand). With the host bus of `787ff67` every first `STATUS` read gave
-  0x0020.
+  all 96 resets of the short run (411 checks, in `make test`) and the 584 of the full run (2,485
+  checks, in `make test-top-full`), both in the release. With the host bus of `787ff67` every first
+  `STATUS` read gave 0x0020.
 - The skeleton image (real I/O ring, both PLLs, every clock, one registered loop per interface)
   routes and packs on the frozen LPF with every clock passing, hold passing and every crossing
   within its bound (`make skeleton` in the release, and `runs/skeleton/record.rst` for four seeds).
@@ -131,7 +133,7 @@ Met:
   leg lanes, the 32-input compaction and dispatch with eight drop banks, the eleven-bank cell buffer
   with SECDED and the refcount manager, the punt hand-off, engine and store, the inject engine,
   eight egress queues and readers with rewrite and inject path, and the host port.
-- `make test` passes in the release: all 91 short top-level tests against the bit-exact reference
+- `make test` passes in the release: all 92 short top-level tests against the bit-exact reference
   model, with the RTL's assertions checked (`--assert`), `bench_check` and `tb_models`, with no
   known miss (each test is in Test plan); every unit test, among them the parser's control phases,
   the three punt benches (`unit-punt`), the egress bench's eight inject tests and the host bench's
@@ -148,8 +150,9 @@ Met:
   queries injected, the latency to an idle port beside a busy punt engine, and each clock domain's
   reset alone in mid-punt and mid-inject with an access to each new register after it. The punt
   hand-off's unit bench checks every answer in its cycle against the held offers (exactly three
-  cycles after an offer to an idle hand-off, at most 24 with eight offering).
-- `make test-top-full` passes all 91 tests at full length in the release. `tb_line_rate_full`, with
+  cycles after an offer to an idle hand-off, at most 24 with eight offering), and passes on the
+  registered grant on seeds 1 to 3.
+- `make test-top-full` passes all 92 tests at full length in the release. `tb_line_rate_full`, with
   every leg pushing and control frames mixed into every port, offers 11.905 Mpps with no intake
   drop (105,000 lookups of the 105,000 frames that are not control frames), reads the SRAM 6.000
   times per packet, dispatches at 7.560 core cycles per frame against 7.6, and sends at line rate
@@ -158,15 +161,15 @@ Met:
   `tb_line_rate_spread`, the case of release 1.0 (32 legs four to a port, no push), gives 11.905
   Mpps, 6.000 reads per packet at 71.43 M reads/s against 105 M/s, 7.560 cycles per packet and
   1.4205 M copies/s of 68 bytes on every port.
-- `make test-top-xinit` passes in the release: fifteen reset tests under random initial values of
-  every register on four seeds (60 runs).
+- `make test-top-xinit` passes in the release: sixteen reset tests under random initial values of
+  every register on four seeds (64 runs).
 - `make coverage` and `make coverage-full` pass in the release: the top-level tests cover 98.37 %
   of the RTL's lines against 90 % (Test plan, section Coverage).
 - `make gate-smoke` passes in the release: `tb_smoke` and `tb_mixed_traffic` pass on the synthesized
   netlist with the same checks as on the RTL (8,318 and 3,503), and `tb_smoke` fails 168 checks on
   a copy with one checksum LUT inverted.
 - `make model` runs both Murphi models without error (the cell lifetime model with the punt engine
-  in 1,492,078 states in 88 s, and the refcount pipeline model in 1,042,174 states in 102 s) and
+  in 1,492,078 states in 115 s, and the refcount pipeline model in 1,042,174 states in 107 s) and
   eight wrong variants that must fail, two of them for the punt engine (rumur 2025.02.02 from
   Debian). The engine's release enters the refcount pipeline as a parser's abort does, so the
   pipeline model is unchanged.
@@ -182,14 +185,14 @@ Met:
 - CI plants ten faults from `tests/mutations/table.csv`, seven of them in main-path units (fan-out,
   parser, transmit MAC, the egress's per-epoch outer TPID and the reader's outer word, the punt
   store and the inject engine), and the check named for each catches it with its own failure report
-  (`make mutants` passed in the release in 261 s). An eleventh, drawn from the inject engine, is
+  (`make mutants` passed in the release in 221 s). An eleventh, drawn from the inject engine, is
   equivalent to the design and is listed with its reason.
-- Synthesis of the whole design in the release: 60,491 LUTs (LUT4, carry and RAM LUTs counted as
-  LUTs), 47,055 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
+- Synthesis of the whole design in the release: 60,498 LUTs (LUT4, carry and RAM LUTs counted as
+  LUTs), 47,056 flops and 195 of 208 EBRs (`flow/units.py`, table by unit against `75e4965` in
   the run record). Each new block RAM has its site from `flow/ebr_sites.py`.
 - Out of context (nextpnr `--out-of-context`, static placer, against 120 MHz for a 90 MHz unit): the
   parser reaches 184.7 and 180.8 MHz on seeds 1 and 2 (`make ooc-ingress`), the punt hand-off with
-  its held offers 155.7 and 147.5 MHz (on `07b647b`), the punt engine 198.9 and 193.0 MHz and the
+  its registered grant 169.0 and 166.3 MHz (on `196a217`), the punt engine 198.9 and 193.0 MHz and the
   punt store 166.6 and 152.2 MHz (`make -f tb/unit/punt/ooc.mk ooc-punt`), the egress unit with the
   inject path 125.0 and 139.5 MHz (`make ooc-egress`), the host port 136.3, 131.5, 136.6 and 139.1
   MHz (`make ooc-host`), the cell buffer 153.4 and 152.9 MHz and the refcount manager 127.6 and
@@ -200,33 +203,30 @@ Met:
   registers in all eight parsers (`check_registered.py` in `make synth`).
 
 Open:
-- Release 1.2 is not made. `pnr-seeds` of the release on `00ca045` had not ended when this was
-  written (seeds 3 and 4 still in router1 after 13,000 s), and it fails: the committed seed 1 gives
-  84.5 MHz for the core clock (11.84 ns against 11.11), slower than the 89.3 MHz of the run on
-  `a9cc9a1`, which was the listed miss before. Seed 2 meets every clock (92.0 MHz), and of seeds 5
-  to 8 of the same netlist seeds 6, 7 and 8 meet every clock (92.2, 91.1 and 91.1 MHz) and seed 5
-  misses the core clock (86.6 MHz). Four of the six finished seeds meet the core clock, and the bar
-  of six of eight is not met. Seeds 1 and 5 miss on the punt hand-off: from a held offer through
-  10 logic levels into `taken_request`, across the hand-off's region (11.84 and 11.55 ns, 9.4 to
-  9.7 ns of routing). Port 5's reader inject path, which limited the committed seed on `a9cc9a1`,
-  is 10.5 to 11.0 ns here. Seven families exceed 10.0 ns on at least one seed. The RTL differs
-  from `a9cc9a1` in three flops of the host bus, so the new limiter comes from the placement of a
-  slightly different netlist, not from a new path. The next steps are a grant of the hand-off
-  registered before its request multiplexer (it adds a cycle to the answer, so the 24-cycle bound
-  and the reserve margin must be derived again), a tighter region for the hand-off, and a region
-  per reader beside its MAC side or a registered room flag at the reader. None was run (run record,
-  section What limits the core clock).
-- Against the figures of the run on `a9cc9a1` (SRAM 182.2 to 197.9 MHz, transmit 151.6 to 164.4,
-  host 135.1 to 148.1, slowest receive 138.9 to 152.0), one more figure is lower, still passing:
-  seed 1's SRAM clock gives 180.4 MHz, from the engine's `read_word` at (21, 2) through 4 levels
-  into `syndrome_lower` at (81, 3), 5.54 ns with a hop of 2.83 ns along the bottom row. The
-  transmit, host and receive clocks are not lower.
+- Release 1.2 is not made. `make release` on `2ed85f2` passes, but the release's added bar, the core
+  clock met on six of eight seeds, is not: seeds 1, 2, 4 and 7 meet it (92.4, 96.8, 90.8 and 92.8
+  MHz), seeds 3, 5 and 8 miss it (86.9, 88.6 and 87.8 MHz) and seed 6 was stopped by `flow/pnr.sh`'s
+  limit of 14,400 s with 28,703 arcs left. The punt hand-off, which limited seeds 1 and 5 on
+  `00ca045` at 11.55 to 11.84 ns, now reaches 9.43 to 10.08 ns and limits no seed. The failing seeds
+  miss on three other families, each on one seed: the cell buffer's read arbiter (seed 3, 10 levels,
+  11.51 ns), the host read value (seed 5, 11 levels, 11.29 ns) and the readers' inject grant
+  (seed 8, 4 levels with 9.99 ns of routing, 11.40 ns). Eight families exceed 10.0 ns on at least
+  one seed (run record, section What limits the core clock). Next steps named there and not run: a
+  region per reader beside its MAC side or a registered room flag at the reader, a registered
+  inject grant, and a shallower form of the read and request arbiters.
+- Against the figures of the run on `a9cc9a1` (committed core 89.3 MHz, SRAM 182.2 to 197.9 MHz,
+  transmit 151.6 to 164.4, host 135.1 to 148.1, slowest receive 138.9 to 152.0), two figures are
+  lower, both passing by far: seed 1's transmit clock gives 150.1 MHz (port 4's transmit FIFO,
+  `fetch` through 8 levels into `move` within the right MAC region, 6.66 ns against 8 ns), and seed
+  3's host clock 133.5 MHz (the AD capture register through 7 levels into the WAIT_N output
+  register, 7.49 ns against 20 ns). The committed core clock (92.4 MHz), the SRAM clock (183.8 to
+  198.8) and the slowest receive clock (139.4 to 153.5) are not lower.
 
 ## Known issues
 
 Each line gives the figure and, where it is known, the cause.
 
-- The design takes 60,491 LUTs in the release run (55,713 at release 1.1, 54,412 at release 1.0)
+- The design takes 60,498 LUTs in the release run (55,713 at release 1.1, 54,412 at release 1.0)
   against the product's estimate of about 52,000 and the plan's 2,000 to 3,000 more for the
   control-plane path, which added about 4,400 (the punt and inject units 1,937, the parsers 586, the
   readers 900, the host port 703, the MAC's FIFO level 164, the buffer's slots 79, counted on
@@ -253,7 +253,9 @@ Each line gives the figure and, where it is known, the cause.
   with eight place-and-route runs on the machine, and `make release` 13,106 s. In the run on
   `00ca045` it took 10,079 and 10,578 s on seeds 1 and 2 and 11,883 to 13,232 s on seeds 5 to 8,
   and seeds 3 and 4 stalled for an hour or more each, at 50 to 540 s per batch of 1,000 arcs, and
-  had not finished after 13,000 s.
+  had not finished after 13,000 s. In the run on `2ed85f2` it took 10,508 to 11,649 s on seeds 1
+  to 4 and 11,905 to 13,180 s on seeds 5, 7 and 8, and seed 6 was stopped at the 14,400 s limit
+  with 28,703 arcs left.
 - The reset copies set without a clock edge, the cell buffer's read ready copies and the management
   and transmit pin registers cleared from their domain resets were not timed out of context; the
   whole design meets with them.
@@ -332,8 +334,9 @@ Each line gives the figure and, where it is known, the cause.
 - The egress reader of port 0 is 9 logic levels from `copies` to `record_index`, 5 to 7 at release
   1.1, and is held in a placement region against its distance (Floorplan). A registered last-copy
   flag and a registered next leg would take off the depth; they were not made.
-- The read arbiter of the cell buffer, the request arbiter of the refcount manager and the punt
-  hand-off's arbiter are 10 to 11 LUT levels in the whole design (5 alone), and the refcount
+- The read arbiter of the cell buffer and the request arbiter of the refcount manager are 10 to 11
+  LUT levels in the whole design (5 alone); the punt hand-off's grant is 9 levels from a parser's
+  offer across the die into the arbiter's priority register (9.43 to 10.08 ns). The refcount
   manager's `alloc_asking` into `link_write_address` reaches 10.9 ns on some seeds
   (`runs/core-clock/record.rst`). An arbiter form proved equal with `equiv_induct` took one level
   off but slowed both units out of context, so it was not kept.
