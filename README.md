@@ -336,7 +336,8 @@ Each line gives the figure and, where it is known, the cause.
   flag and a registered next leg would take off the depth; they were not made.
 - The read arbiter of the cell buffer and the request arbiter of the refcount manager are 10 to 11
   LUT levels in the whole design (5 alone); the punt hand-off's grant is 9 levels from a parser's
-  offer across the die into the arbiter's priority register (9.43 to 10.08 ns). The refcount
+  offer or the punt engine's reset across the die into the arbiter's priority register (9.43 to
+  10.08 ns). The refcount
   manager's `alloc_asking` into `link_write_address` reaches 10.9 ns on some seeds
   (`runs/core-clock/record.rst`). An arbiter form proved equal with `equiv_induct` took one level
   off but slowed both units out of context, so it was not kept.
